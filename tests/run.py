@@ -169,7 +169,7 @@ def vector_list(bench, directory):
 
 
 def generate_case(case_json, directory):
-    out = ROOT / "build" / "cases" / Path(case_json).stem
+    out = directory / "generated"
     if out.exists():
         shutil.rmtree(out)
     command = [sys.executable, "-m", "model.gen_vectors", "--top", str(case_json), "--out", str(out)]
@@ -177,7 +177,7 @@ def generate_case(case_json, directory):
     return out if code == 0 else None
 
 
-def run_bench(bench, quick, coverage, build_jobs):
+def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
     directory = BUILD / bench.name
     directory.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -199,7 +199,7 @@ def run_bench(bench, quick, coverage, build_jobs):
 
     cases = [None]
     if bench.top_cases:
-        pattern = bench.quick_cases if quick else bench.top_cases
+        pattern = case_pattern or (bench.quick_cases if quick else bench.top_cases)
         cases = sorted(glob.glob(str(ROOT / pattern)))
         if not cases:
             return bench.name, "ERROR", f"no cases match {pattern}", started
@@ -287,7 +287,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=8, help="benches built and run at once")
     parser.add_argument("--coverage", action="store_true", help="collect line coverage")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
+    parser.add_argument("--case", metavar="PATTERN", help="top-level cases to run instead of the set's")
+    parser.add_argument("--build", metavar="DIR", help="build folder, build/tests by default")
     options = parser.parse_args()
+
+    global BUILD
+    if options.build:
+        BUILD = Path(options.build).resolve()
 
     if options.list:
         for bench in BENCHES:
@@ -318,7 +324,8 @@ def main():
     build_jobs = 1 if options.jobs > 1 else 2
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        futures = {pool.submit(run_bench, b, quick, options.coverage, build_jobs): b for b in chosen}
+        futures = {pool.submit(run_bench, b, quick, options.coverage, build_jobs, options.case): b
+                   for b in chosen}
         for future in concurrent.futures.as_completed(futures):
             bench = futures[future]
             try:
