@@ -1,0 +1,170 @@
+I/O timing budgets
+==================
+
+Every external interface of the shell has a timing budget that is checked on the
+routed design. ``flow/io_delays.py`` runs inside nextpnr after routing and writes the
+routed delay of every net that leaves or enters an I/O cell, its I/O logic or a global
+clock buffer. ``flow/io_budget.py`` reads that file and the figures table below, works
+out each budget and fails when a margin is negative, when a net it needs is missing,
+or when the file is cut off. Every figure that does not come from the routed delays
+is listed once, in the figures table, and marked with its source.
+
+Method
+------
+
+A source-synchronous input is captured by a register clocked from the forwarded
+clock. The budget takes the clock lag at the capture register, the clock path delay
+less the data path delay, and compares it with the window in which the data bit is
+valid at the pins. For a clock centred in the bit the window runs from
+-(bit/2 - skew) + setup to bit/2 - skew - hold. For a clock that changes with the
+data (edge-aligned) it runs from skew + setup to bit - skew - hold. The clock path is
+the routed pad-to-buffer net, the primary clock network and the routed net to the
+register. The data path is the routed pad net, the input delay cell (taps times the
+tap delay) and, for a fabric register, the routed net from the I/O cell.
+
+A forwarded-clock output drives data and clock from ``ODDRX1F`` cells on two outputs
+of one PLL. The budget takes the time from a data change to the following clock edge
+at the pins (the PLL phase, the difference of the two routed PLL-to-buffer nets and
+the difference of the two routed I/O-logic-to-pad nets) and requires the receiver's
+setup and hold plus the output skew on both sides.
+
+nextpnr gives the primary clock network no delay, and it has no model of the input
+and output buffers. The budgets therefore carry the clock insertion delay as the
+figure ``global.insertion``, taken as 0 ns as in nextpnr's model. The real insertion
+delay from a PCLK pin is larger and is not known from the routed design, so every
+input budget below is only as good as that figure. This is the main limit of the
+check and applies to the link, RGMII receive and HyperRAM read budgets alike.
+
+Budgets
+-------
+
+===================  ===========================================================
+Interface            Budget
+===================  ===========================================================
+Link capture         100 MHz forwarded clock, 5 ns bits on both edges, captured
+                     by ``IDDRX1F`` in the I/O cell. The front-end centres the
+                     clock in the bit. ``DATA_DELAY`` taps on the data.
+HyperRAM read        RWDS and DQ change together (edge-aligned). DQ is captured
+                     on both RWDS edges in fabric flip-flops (design-review
+                     finding V1). ``DQ_DELAY`` taps on DQ.
+HyperRAM write       DQ and CS# from ``hram_clk``, CK from ``hram_clk90``, 2.5 ns
+                     later, so every CK edge falls in the middle of a DQ bit.
+RGMII transmit       TXD and TX_CTL from ``eth_clk``, TXC from ``eth_clk90``, 2 ns
+                     later. The PHY adds no delay.
+RGMII receive        The PHY centres RXC in the data (internal delay on), and
+                     ``IDDRX1F`` captures RXD and RX_CTL.
+SPI                  SCK, CS_N and MOSI are sampled together by ``core_clk``
+                     through two flip-flops. MISO comes from a ``core_clk``
+                     flip-flop, up to 30 ns after the SCK falling edge.
+Timestamp broadcast  One bit per ``ts_clk`` cycle from a flip-flop clocked by
+                     the 27 MHz reference, sampled by the front-ends on their
+                     copy of the reference.
+===================  ===========================================================
+
+The SPI input budget takes the MOSI sample at the first ``core_clk`` edge that sees
+SCK high, or one cycle later when that sample is metastable and resolves low. The
+sample then lies between the SCK rising edge plus the routed SCK-to-MOSI difference
+and two ``core_clk`` periods after it. The MISO budget takes the 40 ns low time of a
+12.5 MHz SCK with a 50 % duty cycle.
+
+The timestamp budget requires the output to change after the front-ends' hold time
+and before their setup time, each widened by the skew between the two copies of the
+reference. The fixed latency of the broadcast follows from this.
+
+Figures
+-------
+
+Sources: specification (``doc/specification.rst``, ``doc/interface.rst`` and the
+unit documents), design (RTL parameters and PLL settings), nextpnr (the speed-8
+timing model that nextpnr 0.11 uses for the LFE5U-85F, read from its SDF output),
+assumed (not taken from a data sheet of the parts on the board, to be replaced when
+the parts are fixed).
+
+==========================  ========  =============  ==========================================
+Figure                      ns        Source         Meaning
+==========================  ========  =============  ==========================================
+``global.insertion``        0.000     nextpnr        primary clock network delay
+``delay.tap``               0.025     assumed        ``DELAYG`` delay per tap
+``link.bit``                5.000     specification  link bit time
+``link.skew``               0.500     assumed        front-end clock-to-data skew at the pins,
+                                                     each side, board included
+``link.taps``               0         design         ``DATA_DELAY`` of ``link_rx``
+``iddr.setup``              0.100     nextpnr        I/O register setup
+``iddr.hold``               0.000     nextpnr        I/O register hold
+``register.setup``          0.000     nextpnr        flip-flop setup
+``register.hold``           0.232     nextpnr        flip-flop hold
+``register.clock_to_q``     0.395     nextpnr        flip-flop clock to output, slowest
+``hyperram.bit``            5.000     specification  HyperRAM bit time at 100 MHz DDR
+``hyperram.read_skew``      0.800     assumed        RWDS-to-DQ skew of the device
+``hyperram.dq_taps``        0         design         ``DQ_DELAY`` of ``hram_capture``
+``hyperram.ck_phase``       2.500     design         ``hram_clk90`` after ``hram_clk``
+``hyperram.write_setup``    1.000     assumed        device setup of DQ and CS# to CK
+``hyperram.write_hold``     1.000     assumed        device hold of DQ and CS# to CK
+``output.skew``             0.200     assumed        output skew between pins of one bank
+``rgmii.bit``               4.000     specification  RGMII bit time at 1000 Mb/s
+``rgmii.tx_phase``          2.000     design         ``eth_clk90`` after ``eth_clk``
+``rgmii.tx_setup``          1.000     assumed        PHY setup to TXC
+``rgmii.tx_hold``           1.000     assumed        PHY hold after TXC
+``rgmii.rx_valid``          1.200     assumed        RXD valid each side of RXC at the pins
+``spi.core_period``         10.000    design         ``core_clk`` period
+``spi.sample_cycles``       2         design         sampling uncertainty in ``core_clk``
+                                                     cycles
+``spi.mosi_setup``          20.000    specification  MOSI setup before SCK rising
+``spi.mosi_hold``           20.000    specification  MOSI hold after SCK rising
+``spi.miso_latency``        30.000    specification  SCK falling to the MISO register
+``spi.sck_low``             40.000    specification  SCK low time at 12.5 MHz
+``spi.host_setup``          5.000     assumed        host setup of MISO
+``lvcmos33.output``         3.000     assumed        3.3 V output buffer delay
+``lvds.output``             1.500     assumed        LVDS output buffer delay
+``board.flight``            1.000     assumed        board trace delay
+``ts.bit``                  37.037    specification  one period of 27 MHz
+``ts.reference_skew``       2.000     assumed        skew between the reference copies
+``ts.frontend_setup``       2.000     assumed        front-end setup of the broadcast
+``ts.frontend_hold``        2.000     assumed        front-end hold of the broadcast
+==========================  ========  =============  ==========================================
+
+The flip-flop setup of 0 ns and hold of 0.232 ns are nextpnr's figures as it writes
+them in the SDF. They look exchanged against common FPGA practice, so both the
+budgets and ``flow/check_crossings.py`` should be read with that in mind.
+
+Results
+-------
+
+The budgets have been run on the shell alone, routed with a registered stand-in for
+the core (``tests/cases/flow/shell_top.sv``, nextpnr 0.11.1, seed 1, the real
+constraints), not yet on either full variant. The worst pin of each interface:
+
+===================  ==============  ==================  ===========  ======
+Interface            Value (ns)      Window (ns)         Margin (ns)  Result
+===================  ==============  ==================  ===========  ======
+Link capture         0.200           -1.900 to 2.000     1.800        met
+HyperRAM read        -1.643          0.800 to 3.968      -2.443       failed
+HyperRAM write       2.500           1.200 to 3.800      1.300        met
+RGMII transmit       2.000           1.200 to 2.800      0.800        met
+RGMII receive        0.200           -1.100 to 1.200     1.000        met
+SPI MOSI             20.937          -20.000 to 20.000   -0.937       failed
+SPI MISO             38.001          0 to 35.000         -3.001       failed
+Timestamp broadcast  8.174           4.000 to 33.037     4.174        met
+===================  ==============  ==================  ===========  ======
+
+The HyperRAM read fails on every DQ flip-flop. The routed DQ nets from the I/O cells
+to the capture flip-flops take 0.8 to 1.9 ns, while nextpnr gives RWDS only 0.25 ns
+to its clock buffer, so DQ arrives after the RWDS edge instead of 2.5 ns before it
+as the testbenches assume. ``DQ_DELAY`` delays DQ and can only make this worse. The
+read capture stays open as design-review finding V1.
+
+The SPI input fails because a 20 ns MOSI hold covers the two ``core_clk`` cycles of
+sampling uncertainty with nothing left for the routing and the flip-flop hold. The
+SPI output fails with the assumed buffer, board and host figures, as the 10 ns left
+by the 30 ns MISO latency at 12.5 MHz is less than their sum.
+
+Running the check
+-----------------
+
+The hook is run by ``flow/pnr.sh`` and writes ``io_delays.txt`` beside the report.
+The check is run as::
+
+    python3 flow/io_budget.py build/pnr/a/seed1/io_delays.txt
+
+It prints one line per pin with the value, the window and the margin, and exits with
+1 when a budget fails and with 2 when it cannot run.

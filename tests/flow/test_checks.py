@@ -1,0 +1,168 @@
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases", "flow")
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", script), *arguments],
+                            cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def crossings(dump, table=None, sdf=None):
+    return run("check_crossings.py", dump, "--sdf", sdf or os.path.join(CASES, "xing.sdf"),
+               "--table", table or os.path.join(CASES, "xing_crossings.tsv"))
+
+
+def edited(tmp_path, source, name, change):
+    text = open(source).read()
+    path = tmp_path / name
+    path.write_text(change(text))
+    return str(path)
+
+
+# clock crossings
+
+def test_good_crossings_pass():
+    code, output = crossings(os.path.join(CASES, "xing_good.crossings"))
+    assert code == 0, output
+    assert "bus    u_fifo.u_wgray.meta" in output
+
+
+def test_unsynchronized_bus_is_rejected():
+    code, output = crossings(os.path.join(CASES, "xing_bad.crossings"))
+    assert code == 1
+    assert re.search(r"g_bad\.u_raw\.value_b\S*\.M \(clk_b\): not in a listed crossing structure", output)
+    assert re.search(r"g_bad\.u_lut\.meta\S*\.DI \(clk_b\): not in a listed crossing structure", output)
+
+
+def test_logic_ahead_of_synchronizer_is_rejected(tmp_path):
+    table = edited(tmp_path, os.path.join(CASES, "xing_crossings.tsv"), "table.tsv",
+                   lambda text: text + "crossing\tg_bad\\.u_lut\tsync_bits\tclk_a\tclk_b\n")
+    code, output = crossings(os.path.join(CASES, "xing_bad.crossings"), table=table)
+    assert code == 1
+    assert "logic or an enable ahead of the first synchronizer stage" in output
+
+
+def test_bus_delay_over_one_period_fails(tmp_path):
+    def slow(text):
+        return re.sub(r"^(cross\t[^\n]*u_gray\.u_sync\.meta[^\t]*\t[^\t]*\t[^\t]*\t[^\t]*\t)[^\t]*\t[^\t]*",
+                      r"\g<1>0.500\t40.000", text, count=1, flags=re.M)
+    dump = edited(tmp_path, os.path.join(CASES, "xing_good.crossings"), "slow.crossings", slow)
+    code, output = crossings(dump)
+    assert code == 1
+    assert re.search(r"u_gray\.u_sync\.meta\S*\.M \(clk_b\): \d+\.\d+ ns against 37\.037 ns", output)
+    assert re.search(r"bus u_gray\.u_sync\.meta: skew \d+\.\d+ ns against 37\.037 ns", output)
+
+
+def test_hold_violation_fails(tmp_path):
+    def late_clock(text):
+        return re.sub(r"^(hold\t[^\n]*\t)0\.000$", r"\g<1>2.000", text, count=1, flags=re.M)
+    dump = edited(tmp_path, os.path.join(CASES, "xing_good.crossings"), "hold.crossings", late_clock)
+    code, output = crossings(dump)
+    assert code == 1
+    assert re.search(r"FAIL hold \S+ \(posedge:\S+\): slack -\d+\.\d+ ns", output)
+
+
+def test_unlisted_clock_fails(tmp_path):
+    table = edited(tmp_path, os.path.join(CASES, "xing_crossings.tsv"), "table.tsv",
+                   lambda text: text.replace("37.037", "40.000"))
+    code, output = crossings(os.path.join(CASES, "xing_good.crossings"), table=table)
+    assert code == 1
+    assert "constrained to 27.000 MHz, the table has 40.000 ns" in output
+
+
+@pytest.mark.parametrize("change, message", [
+    (lambda text: text.rsplit("end\t", 1)[0], "no end record"),
+    (lambda text: text.replace("\nhold\t", "\nhold\tbroken\t", 1), "unknown record"),
+    (lambda text: text.replace("\ncross\t", "\ncross\tx\t", 1), "unknown record"),
+    (lambda text: re.sub(r"\nend\t\d+", "\nend\t9", text), "does not match"),
+])
+def test_unreadable_dump_fails(tmp_path, change, message):
+    dump = edited(tmp_path, os.path.join(CASES, "xing_good.crossings"), "broken.crossings", change)
+    code, output = crossings(dump)
+    assert code == 2
+    assert message in output
+
+
+def test_missing_sdf_fails(tmp_path):
+    code, output = crossings(os.path.join(CASES, "xing_good.crossings"), sdf=str(tmp_path / "none.sdf"))
+    assert code == 2
+
+
+def test_sdf_without_flip_flops_fails(tmp_path):
+    sdf = edited(tmp_path, os.path.join(CASES, "xing.sdf"), "partial.sdf",
+                 lambda text: text.replace('"TRELLIS_FF"', '"OTHER"'))
+    code, output = crossings(os.path.join(CASES, "xing_good.crossings"), sdf=sdf)
+    assert code == 2
+
+
+def test_project_table_reads():
+    code, output = crossings(os.path.join(CASES, "xing_good.crossings"), table=os.path.join(ROOT, "flow", "crossings.tsv"))
+    assert code == 1
+    assert "clock rgmii_rxc$TRELLIS_IO_IN" not in output
+
+
+# I/O budgets
+
+def budget(dump, figures=None):
+    return run("io_budget.py", dump, "--figures", figures or os.path.join(ROOT, "doc", "io_budgets.rst"))
+
+
+def test_routed_shell_budgets():
+    # the routed shell misses the HyperRAM read window (review finding V1) and the SPI figures
+    code, output = budget(os.path.join(CASES, "shell.io_delays"))
+    assert code == 1
+    assert re.search(r"^link 0 .* ok$", output, re.M)
+    assert re.search(r"^hyperram read +hr_dq\[0\] -> \S+ .* FAILED$", output, re.M)
+    assert re.search(r"^hyperram write +hr_ck edge after hr_dq\[0\] .* ok$", output, re.M)
+
+
+def test_budgets_pass_with_rwds_lag_and_host_figures(tmp_path):
+    # the testbench's 2.5 ns RWDS lag at the capture flip-flops, equal SPI pad routes,
+    # and a host that holds MOSI and samples MISO with more room
+    def lag(text):
+        text = re.sub(r"^(io\t\$glbnet\$hr_rwds\S*\t[^\n]*\tCLK\t)\S+$", r"\g<1>2.500", text, flags=re.M)
+        text = re.sub(r"^(io\tspi_\w+\$TRELLIS_IO_(IN|OUT)\t[^\n]*\t)\S+$", r"\g<1>0.000", text, flags=re.M)
+        return text
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "lag.io_delays", lag)
+    def host(text):
+        text = re.sub(r"(``spi\.mosi_hold``\s+)20\.000", r"\g<1>21.000", text)
+        return re.sub(r"(``spi\.host_setup``\s+)5\.000", r"\g<1>1.000", text)
+    figures = edited(tmp_path, os.path.join(ROOT, "doc", "io_budgets.rst"), "figures.rst", host)
+    code, output = budget(dump, figures)
+    assert code == 0, output
+
+
+def test_hyperram_window_fails_without_lag():
+    code, output = budget(os.path.join(CASES, "shell.io_delays"))
+    assert "FAIL hyperram read" in output
+
+
+@pytest.mark.parametrize("change, message", [
+    (lambda text: text.rsplit("end\t", 1)[0], "no end record"),
+    (lambda text: re.sub(r"^io\thr_rwds\$TRELLIS_IO_IN\t[^\n]*\n", "", text, flags=re.M), "does not match"),
+    (lambda text: text.replace("\nio\t", "\nio\tx\t", 1), "not an io record"),
+])
+def test_unreadable_io_dump_fails(tmp_path, change, message):
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "broken.io_delays", change)
+    code, output = budget(dump)
+    assert code == 2
+    assert message in output
+
+
+def test_missing_net_fails(tmp_path):
+    def drop(text):
+        lines = [line for line in text.splitlines(True) if not line.startswith("io\thr_rwds$TRELLIS_IO_IN\t")]
+        count = sum(1 for line in lines if line.startswith("io\t"))
+        return re.sub(r"^end\t\d+$", f"end\t{count}", "".join(lines), flags=re.M)
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "short.io_delays", drop)
+    code, output = budget(dump)
+    assert code == 2
+    assert "no routed net for hr_rwds to its clock buffer" in output
