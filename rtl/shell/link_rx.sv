@@ -135,17 +135,23 @@ module link_rx
 
   sync_bits u_heartbeat (.clk(clk), .rst_n(core_xrst_n), .d(heartbeat_count[2]), .q(heartbeat_core));
 
+  // link_dead is a register because it crosses into cap_clk, where a
+  // glitch from a counter comparison could start a false hunt
   always_ff @(posedge clk or negedge core_xrst_n)
     if (!core_xrst_n) begin
       heartbeat_last <= 1'b0;
       silence        <= '0;
+      link_dead      <= 1'b0;
     end else begin
       heartbeat_last <= heartbeat_core;
-      if (heartbeat_core != heartbeat_last) silence <= '0;
-      else if (!link_dead)                  silence <= silence + 7'd1;
+      if (heartbeat_core != heartbeat_last) begin
+        silence   <= '0;
+        link_dead <= 1'b0;
+      end else if (!link_dead) begin
+        silence   <= silence + 7'd1;
+        link_dead <= silence == 7'(WATCHDOG_LIMIT - 1);
+      end
     end
-
-  assign link_dead = silence == 7'(WATCHDOG_LIMIT);
 
   // crossing reset seen from the running core domain
   logic xrst_seen, xrst_last;
