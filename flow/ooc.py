@@ -42,7 +42,8 @@ def run_unit(unit, clocks, work):
     # pads do not exist out of context, so tri-state drivers become logic
     tristate = f"hierarchy -top {unit}; proc; tribuf -formal; " if unit in IO_UNITS else ""
     script = (f"{library}read_slang {' '.join(sources(unit))} --top {unit}; {tristate}"
-              f"synth_ecp5 -nowidelut -top {unit} -json {netlist}")
+              f"synth_ecp5 -nowidelut -top {unit} -run begin:coarse; proc; techmap -map flow/compare_map.v; "
+              f"synth_ecp5 -nowidelut -top {unit} -json {netlist} -run coarse:")
     environment = dict(os.environ, TMPDIR="/tmp")
     synthesis = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "synth.log"), "-p", script],
                                capture_output=True, text=True, env=environment)

@@ -19,7 +19,10 @@ sources="flow/ecp5_blackbox.sv rtl/c2rx_pkg.sv $(echo rtl/gen/*.sv rtl/common/*.
 yosys -q -l "$out/core.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v;
   read_slang $sources -G VARIANT=$variant_value --top c2rx_core;
-  synth_ecp5 -nowidelut -noflatten -top c2rx_core;
+  synth_ecp5 -nowidelut -noflatten -top c2rx_core -run begin:coarse;
+  proc;
+  techmap -map flow/compare_map.v;
+  synth_ecp5 -nowidelut -noflatten -top c2rx_core -run coarse:;
   flatten;
   tee -q -o $out/core_stat.txt stat;
   select c2rx_core;

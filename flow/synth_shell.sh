@@ -10,7 +10,10 @@ sources="flow/ecp5_blackbox.sv rtl/c2rx_pkg.sv $(echo rtl/common/*.sv rtl/shell/
 yosys -q -l "$out/synth.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v;
   read_slang $sources --top c2rx_shell;
-  synth_ecp5 -nowidelut -noflatten -top c2rx_shell;
+  synth_ecp5 -nowidelut -noflatten -top c2rx_shell -run begin:coarse;
+  proc;
+  techmap -map flow/compare_map.v;
+  synth_ecp5 -nowidelut -noflatten -top c2rx_shell -run coarse:;
   flatten;
   tee -q -o $out/stat.txt stat;
   select c2rx_shell;
