@@ -9,7 +9,7 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
 
 ci: pins lint test synth pack boundary-refuses faults
 
@@ -22,7 +22,7 @@ lint-%:
 	verilator --lint-only -Wall $(LINT_WAIVERS) -Wno-TIMESCALEMOD $(SIM_MODELS) $(RTL) --top-module c2rx_top_$*
 
 test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/flow
 	$(PYTHON) tests/run.py --quick
 
 test-full:
@@ -35,11 +35,11 @@ synth: $(foreach v,$(VARIANTS),synth-$(v))
 
 synth-shell:
 	$(STAGE) --stamp build/synth/shell/.stamp --inputs rtl/c2rx_pkg.sv rtl/common/*.sv rtl/shell/*.sv \
-	  flow/ecp5_blackbox.sv flow/synth_shell.sh \
+	  flow/ecp5_blackbox.sv flow/compare_map.v flow/synth_shell.sh \
 	  --outputs build/synth/shell/c2rx_shell.json -- flow/synth_shell.sh build/synth/shell
 
 synth-%: synth-shell
-	$(STAGE) --stamp build/synth/$*/.stamp --inputs $(RTL) flow/ecp5_blackbox.sv flow/synth.sh \
+	$(STAGE) --stamp build/synth/$*/.stamp --inputs $(RTL) flow/ecp5_blackbox.sv flow/compare_map.v flow/synth.sh \
 	  build/synth/shell/c2rx_shell.json --outputs build/synth/$*/c2rx_top_$*.json \
 	  -- flow/synth.sh $* build/synth/shell build/synth/$*
 	$(PYTHON) flow/report.py synth build/synth/$*
@@ -61,17 +61,35 @@ boundary-refuses:
 faults:
 	$(PYTHON) flow/faults.py --table flow/faults.tsv --work build/faults
 
-# full-size place and route, every seed side by side, outside CI
+# full-size place and route, outside CI. Variant A on seed 1 places the
+# shell, and every other run locks the shell to that placement.
+SHELL_REFERENCE := build/pnr/a/seed1/shell_placement.txt
+PNR_INPUTS := constraints/c2rx.lpf flow/pnr.sh flow/floorplan.py flow/shell_lock.py flow/io_delays.py \
+  flow/crossings_dump.py flow/shell_place_dump.py
+
 pnr: pnr-a pnr-b
 
-pnr-%: synth-%
+pnr-shell: synth-a
+	$(STAGE) --stamp build/pnr/a/seed1/.stamp --inputs build/synth/a/c2rx_top_a.json $(PNR_INPUTS) \
+	  --outputs $(SHELL_REFERENCE) build/pnr/a/seed1/report.json \
+	  -- env FLOORPLAN=1 flow/pnr.sh a 1 build/synth/a/c2rx_top_a.json build/pnr/a/seed1
+
+pnr-%: synth-% pnr-shell
 	for seed in $(SEEDS); do \
+	  if [ $* = a ] && [ $$seed = 1 ]; then continue; fi; \
 	  $(STAGE) --stamp build/pnr/$*/seed$$seed/.stamp \
-	    --inputs build/synth/$*/c2rx_top_$*.json constraints/c2rx.lpf flow/pnr.sh \
+	    --inputs build/synth/$*/c2rx_top_$*.json $(SHELL_REFERENCE) $(PNR_INPUTS) \
 	    --outputs build/pnr/$*/seed$$seed/report.json \
-	    -- flow/pnr.sh $* $$seed build/synth/$*/c2rx_top_$*.json build/pnr/$*/seed$$seed & \
+	    -- env FLOORPLAN=1 SHELL_LOCK=$(SHELL_REFERENCE) \
+	       flow/pnr.sh $* $$seed build/synth/$*/c2rx_top_$*.json build/pnr/$*/seed$$seed & \
 	done; wait
 	$(PYTHON) flow/report.py pnr build/pnr/$* --seeds $(SEEDS)
+	status=0; for seed in $(SEEDS); do \
+	  run=build/pnr/$*/seed$$seed; \
+	  $(PYTHON) flow/check_crossings.py --quiet $$run/crossings.txt --sdf $$run/timing.sdf || status=1; \
+	  $(PYTHON) flow/io_budget.py $$run/io_delays.txt || status=1; \
+	  $(PYTHON) flow/compare_shell.py $(SHELL_REFERENCE) $$run/shell_placement.txt || status=1; \
+	done; exit $$status
 
 ooc:
 	$(PYTHON) flow/ooc.py --work build/ooc

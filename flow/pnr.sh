@@ -8,15 +8,22 @@ out=$4
 top=c2rx_top_$variant
 mkdir -p "$out"
 
-# FLOORPLAN=1 applies the regions of flow/floorplan.py, which do not yet legalise
+# FLOORPLAN=1 locks the block RAMs by unit (flow/floorplan.py).
+# SHELL_LOCK names a shell placement dump to reproduce (flow/shell_lock.py).
+# ALLOW_FAIL=1 lets a diagnostic run finish with timing failed, so that its
+# routed delays can be read; release runs never set it.
+# PLACER, ROUTER and PNR_OPTIONS change the tool settings for a recorded
+# experiment; the defaults are the release settings.
 
-IO_DELAYS="$out/io_delays.txt" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+IO_DELAYS="$out/io_delays.txt" CROSSINGS_DUMP="$out/crossings.txt" SHELL_DUMP="$out/shell_placement.txt" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/c2rx.lpf \
-  --placer static --router router2 --seed "$seed" \
-  --report "$out/report.json" --textcfg "$out/$top.config" \
-  --placed-svg "$out/placement.svg" \
-  ${FLOORPLAN:+--pre-place flow/floorplan.py} --post-route flow/io_delays.py \
-  --log "$out/pnr.log"
+  --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+  ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
+  ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
+  --post-route flow/io_delays.py --post-route flow/crossings_dump.py --post-route flow/shell_place_dump.py \
+  --report "$out/report.json" --sdf "$out/timing.sdf" --textcfg "$out/$top.config" \
+  --placed-svg "$out/placement.svg" --log "$out/pnr.log"
 
 ecppack --compress "$out/$top.config" "$out/$top.bit"
 rsvg-convert -w 900 -b white "$out/placement.svg" > "$out/placement.png"
