@@ -148,20 +148,22 @@ reviewer who had only the requirements, the plan and the list of changes.
        bit allows, and nextpnr times no input path.
      - high
      - Not fixed. The capture flip-flops must be locked beside the DQ
-       pads, the DQ delay trained, and a post-route check must bound the
-       spread. ``flow/io_delays.py`` writes the routed delays of every
-       I/O net as the first step.
+       pads and the DQ delay trained. ``flow/io_budget.py`` computes the
+       capture window from the routed delays and fails when it is not met.
      - Open, listed in the README. The testbenches pass only with an
-       assumed RWDS lag of 2.5 ns.
+       assumed RWDS lag of 2.5 ns. On the routed shell with a stand-in
+       core the window check fails by 0.7 to 2.4 ns: DQ reaches the
+       capture flip-flops 0.8 to 1.9 ns after the pad and RWDS 0.25 ns.
    * - V2
      - The decoders need 41 EBRs each (Q buffer 18, check state 4), so
        the design uses 182 EBRs in synthesis, and about 59,000
        LUT-equivalents against the estimate of 51,000.
      - medium
      - The figures are recorded (``runs/ooc_ldpc_decoder.md``) and the
-       floorplan must give each decoder EBRs in two rows. The estimates
-       are not targets.
-     - Synthesis report in CI. Floorplan not built.
+       floorplan gives each decoder EBRs in two rows (``flow/floorplan.py``).
+       The estimates are not targets. The parser's record buffer later
+       moved to an EBR, which brings the total to 188.
+     - Synthesis report in CI. Placed and routed runs in ``runs/pnr_a.md``.
    * - V3
      - A change of constellation changes the block length L, and the
        stored block cannot be read with the new stride.
@@ -180,3 +182,38 @@ reviewer who had only the requirements, the plan and the list of changes.
      - The admission rule of ``doc/units/merger.rst`` (group start and
        rejoin rows). No testbench case keeps one member silent from
        power-up yet.
+
+Findings of the routed checks
+-----------------------------
+
+The checks on routed delays (``flow/check_crossings.py``,
+``flow/io_budget.py``) were first run on the shell joined to a core of
+registers only, placed and routed on the device with the real pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The link watchdog flag ``link_dead`` was a comparison on a
+       ``core_clk`` counter and reached the ``cap_clk`` synchronizer
+       through a LUT, so a glitch could start a false hunt.
+     - medium
+     - The flag is a register with the same cycle behaviour.
+     - ``flow/check_crossings.py`` lists any LUT ahead of a synchronizer
+       as an error; ``link_rx`` passes after the fix.
+   * - C2
+     - The SPI budgets fail with the assumed figures: MOSI by 0.94 ns
+       (the 20 ns hold of ``doc/interface.rst`` does not cover two
+       ``core_clk`` cycles of sampling uncertainty and the routing) and
+       MISO by 3.0 ns.
+     - medium
+     - Not fixed. The host timing in ``doc/interface.rst`` must be
+       widened or MISO driven earlier.
+     - ``flow/io_budget.py``, open and listed in the README.
+

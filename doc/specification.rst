@@ -493,12 +493,12 @@ Link receiver FIFO                      6      1                0 (LUT RAM)
 Deinterleaver                           6      13               13
 Bit deinterleaver                       6      1                1
 LDPC decoder                            2      21               41
-Baseband frame parser                   6      1                1
+Baseband frame parser                   6      1                2
 Merger                                  1      8                4
 HyperRAM controller                     1      4                1
 MAC                                     1      6                4
 Register bus and timestamp              1      2                1
-Total                                   158    182 of 208
+Total                                   158    188 of 208
 ======================================  =====  ===============  ================
 
 The decoder's 41 are the APP memory (16), the Q buffer that keeps each

@@ -17,8 +17,10 @@ before use.
 
 The ``core_clk`` side fetches one 32-bit entry and then hands out its four
 bytes, one per cycle. Packet bytes are gathered into 32-bit words and written
-into a record buffer in distributed RAM with two slots of 48 words, one for
-the packet being received and one for the packet waiting for its CRC.
+into a record buffer in an EBR with two slots of 48 words, one for the packet
+being received and one for the packet waiting for its CRC. The buffer is read
+through its output register, so the emitter presents the address of the word
+it takes in the next cycle.
 
 Ports
 -----
@@ -140,6 +142,8 @@ Reset alone        Effect
 Resources
 ---------
 
-The unit uses 1 EBR, of which the frame store takes half, and 64
-distributed-RAM cells for the record buffer. Out-of-context figures are kept
+The unit uses 2 EBRs: the frame store, which takes half of its EBR, and the
+record buffer. The record buffer was first in 64 distributed-RAM cells, which
+cost 256 logic cells per slice at a utilisation where routing did not
+converge (``runs/pnr_a.md``). Out-of-context figures are kept
 in ``runs/ooc_slice.md``.

@@ -464,14 +464,25 @@ module bb_parser
 
   // record output, outside the crossing reset so a record that has
   // started is always finished
-  logic [31:0] record_memory [128];
-  logic        emitting, emit_from;
+  (* ram_style = "block" *) logic [31:0] record_memory [128];
+  logic        emitting, emit_from, emit_advance;
   logic [5:0]  emit_index;
   logic [23:0] emit_issy;
   logic [7:0]  emit_flags;
+  logic [6:0]  emit_address;
+  logic [31:0] emit_word;
 
   always_ff @(posedge clk)
     if (record_write) record_memory[record_address] <= record_data;
+
+  // the read is registered, so the address is the word that the output
+  // register takes in the next cycle
+  assign emit_advance = emitting && (!rec_valid || rec_ready);
+  assign emit_address = emit_start   ? {emit_slot, 6'd0}
+                      : emit_advance ? {emit_from, emit_index + 6'd1}
+                      :                {emit_from, emit_index};
+
+  always_ff @(posedge clk) emit_word <= record_memory[emit_address];
 
   assign emitter_busy = emitting || emit_start;
 
@@ -492,11 +503,10 @@ module bb_parser
         emit_index <= '0;
         emit_issy  <= released_issy;
         emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap) << FLAG_GAP);
-      end else if (emitting && (!rec_valid || rec_ready)) begin
+      end else if (emit_advance) begin
         rec_valid  <= 1'b1;
         rec_last   <= emit_index == 6'(RECORD_WORDS - 1);
-        rec_word   <= emit_index == 6'(RECORD_WORDS - 1) ? {emit_flags, emit_issy}
-                                                         : record_memory[{emit_from, emit_index}];
+        rec_word   <= emit_index == 6'(RECORD_WORDS - 1) ? {emit_flags, emit_issy} : emit_word;
         emit_index <= emit_index + 1'b1;
         if (emit_index == 6'(RECORD_WORDS - 1)) emitting <= 1'b0;
       end else if (rec_ready) begin
