@@ -57,10 +57,10 @@ plan = []
 for side, (first, step) in enumerate(((0, 1), (51, -1))):
     base = 3 * side
     plan += [
-        (slice_memories(base), [(70, first, step, 15)]),
-        (slice_memories(base + 1), [(82, first, step, 15)]),
-        (slice_memories(base + 2), [(70, first + 15 * step, step, 13 if side == 0 else 9),
-                                   (82, first + 15 * step, step, 6)]),
+        (slice_memories(base), [(70, first, step, 16)]),
+        (slice_memories(base + 1), [(82, first, step, 16)]),
+        (slice_memories(base + 2), [(70, first + 16 * step, step, 12 if side == 0 else 8),
+                                   (82, first + 16 * step, step, 8)]),
     ]
 plan += [
     (decoder(0, r"u_datapath\.u_app\."), [(22, 5, 1, 16)]),
@@ -73,7 +73,7 @@ plan += [
     (decoder(1, r"u_datapath\.u_sign\.") + decoder(1, r"u_schedule\."), [(22, 46, 1, 3)]),
     (take(r"u_shell\.u_mac\."), [(22, 24, 1, 4)]),
     (take(r"u_shell\.u_hyperram\."), [(46, 27, 1, 1)]),
-    (take(r"u_core\.u_merger\.") + take(r"u_shell\.u_regs\."), [(82, 17, 1, 5)]),
+    (take(r"u_core\.u_merger\.") + take(r"u_shell\.u_regs\."), [(82, 20, 1, 5)]),
 ]
 
 used = {}
