@@ -387,9 +387,20 @@ top_b                 pass    ``b_basic``, three groups bit-exact, counters in r
 
 The top-level fault cases ran by hand on commit 34adf82, outside the
 runner, each about 8 minutes: ``a_stop`` (378 checks), ``a_noise`` (384) and
-``a_skew`` (200) pass. ``a_faults`` and ``b_faults`` deliver every expected
-datagram but each fails one counter check: the packet CRC error counter of
-one slice (0x468 and 0x528) reads 1 where the model allows 0. Without the
+``a_skew`` (200) pass. ``a_faults`` and ``b_faults`` first failed one
+counter check each: the packet CRC error counter of one slice (0x468 and
+0x528) read 1 where the model allowed 0. The model was wrong. When a block is
+refused, the last packet of the block before it waits for its CRC, which
+comes from the first packet of the block after it, so it fails, is dropped
+and is counted, as ``doc/units/bb_parser.rst`` requires. The expected header
+and packet CRC counts now come from the model's own parser, and the model
+also applies the parser flush that each relock gives (a new case,
+``a_relock``, has an outage right after a complete block). Regenerating the
+earlier cases changed only those two counters. On commit ead59a1,
+``a_faults`` (284 checks) and ``b_faults`` (250) pass, and ``a_relock``
+(286) passes with the new model and fails from datagram 29 with the old
+one. A copy of the parser with its packet CRC event tied to 0 fails
+``a_faults`` on counter 0x468. Without the
 RWDS lag, every packet read back from the HyperRAM model is wrong, as in
 ``hyperram_ctrl``.
 
@@ -413,8 +424,8 @@ R5       ``link_rx`` stopped clock, ``merger`` silent slice,            unit ben
 R6       ``merger`` time base restart, ``timestamp`` ``ts_clk`` reset   both pass
 R7       a reset of each side alone with an access in the first         passes in every unit bench
          cycle after it, in every unit bench
-R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit benches pass, ``a_faults``
-         ``ldpc_decoder`` frame with no iterations, ``a_faults``        output right, one counter off
+R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit benches and ``a_faults``
+         ``ldpc_decoder`` frame with no iterations, ``a_faults``        pass
 S1       ``merger`` headend ISCR step back and second group start       passes
 S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes

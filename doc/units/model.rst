@@ -335,6 +335,13 @@ every expected datagram is out. Datagrams after the last expected one are not
 compared. ``run_ms`` is 1 ms after the model's last release plus one hold for
 every hold, and is a guide for the testbench's time limit.
 
+The receiver model follows the core where a top-level case needs it. Each
+relock of a slice flushes its parser between the last frame read out before
+the relock and the first after it, as the core's flush on the rising edge of
+``locked`` does, and the expected header and packet CRC counts are the model
+parser's own counts. A relock less than one decoding latency after the loss
+of lock is not modelled.
+
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 
 =============  ================================================================

@@ -116,6 +116,7 @@ class Deinterleaver:
         self.block_bad_mode = 0
         self.block_dropped = 0
         self.addresses = []
+        self.relocks = []
 
     def cut(self):
         # a frame partly read out of the stored block is aborted
@@ -189,6 +190,8 @@ class Deinterleaver:
             self.current = None
 
     def lock(self, data):
+        if data & 1 and not self.locked:
+            self.relocks.append(len(self.outputs))
         self.locked = bool(data & 1)
         if self.locked:
             self.leave_outage()
@@ -214,7 +217,7 @@ def frames_from_outputs(outputs, times=None):
     current = None
     for index, item in enumerate(outputs):
         if item[0] == "S":
-            current = {"constellation": item[1], "rate": item[2], "cells": [], "time": None}
+            current = {"constellation": item[1], "rate": item[2], "cells": [], "time": None, "start": index}
             frames.append(current)
         elif item[0] == "C":
             current["cells"].append(item[1])

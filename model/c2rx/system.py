@@ -225,7 +225,13 @@ def receive(case, messages, times, stopped=False):
     delivered = []
     failed = 0
     iterations = {}
+    relocks = list(model.relocks)
     for frame in interleave.frames_from_outputs(model.outputs, output_times):
+        # a relock comes at least one outage after the last frame before it,
+        # so its flush reaches the parser between the two frames
+        while relocks and relocks[0] <= frame["start"]:
+            parser.flush()
+            relocks.pop(0)
         time = frame["time"]
         constellation, rate = frame["constellation"], frame["rate"]
         cells = [split_cell(data) for data in frame["cells"]]
@@ -282,9 +288,9 @@ def write_top_case(path, out):
         if failed and "noise" not in kinds[slice_number]:
             raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode")
         deliveries[slice_number] = delivered
-        statistics[slice_number] = {"deinterleaver": model.counts(), "failed": failed}
+        statistics[slice_number] = {"deinterleaver": model.counts(), "parser": parser.counts(), "failed": failed}
         summary.append(f"slice {slice_number}: {len(messages)} messages, {frames} frames, {failed} failed, "
-                       f"{parser.packets} packets, iterations {dict(sorted(iterations.items()))}, "
+                       f"{parser.packets} packets, {parser.packet_crc} packet CRC errors, iterations {dict(sorted(iterations.items()))}, "
                        f"deinterleaver {model.counts()}")
 
     traffic_end = case["traffic_ms"] * 1e-3
@@ -351,8 +357,14 @@ def write_top_case(path, out):
             counts = statistics[s]["deinterleaver"]
             from_slice = {id(record) for _, record in deliveries[s]}
             packets_in = sum(1 for _, record, _ in released if id(record) in from_slice)
-            for event in (0, 1, 2, 9, 10, 12, 14, 15):
+            for event in (0, 1, 2, 12, 14, 15):
                 counters.append((slice_counter(s, event), 0, 0))
+
+            # taken from the model's parser, because a packet whose successor was lost
+            # with a refused block fails its CRC
+            parsed = statistics[s]["parser"]
+            counters.append((slice_counter(s, 9), parsed["header_crc"], parsed["header_crc"]))
+            counters.append((slice_counter(s, 10), parsed["packet_crc"], parsed["packet_crc"]))
             counters.append((slice_counter(s, 4), counts["block_bad_mode"], counts["block_bad_mode"]))
             counters.append((slice_counter(s, 5), counts["block_dropped"], counts["block_dropped"]))
             if "noise" in kinds[s]:
