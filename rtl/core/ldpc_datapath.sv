@@ -237,16 +237,19 @@ module ldpc_datapath
     for (int lane = 0; lane < Z; lane++) q_word[9*lane +: 9] <= saturate9(q_sum_raw[10*lane +: 10]);
     hard_q <= hard_aligned;
 
-    // min(|Q|, 31)
+    // max(min(|Q|, 31) - 1, 0): the offset is taken before the minimum
+    // search, which leaves every R value as it was because the offset never
+    // reorders two magnitudes, and where it makes two equal their R values
+    // are equal too. For -31 <= Q <= -1, |Q| - 1 is ~Q in five bits.
     for (int lane = 0; lane < Z; lane++) begin
       logic [8:0] value;
       value = q_word[9*lane +: 9];
       if (!value[8])
-        magnitude[lane] <= value[7:5] != 3'd0 ? 5'd31 : value[4:0];
+        magnitude[lane] <= value[7:5] != 3'd0 ? 5'd30 : value[4:0] == 5'd0 ? 5'd0 : value[4:0] - 5'd1;
       else if (value[7:5] != 3'b111 || value[4:0] == 5'd0)
-        magnitude[lane] <= 5'd31;
+        magnitude[lane] <= 5'd30;
       else
-        magnitude[lane] <= 5'd0 - value[4:0];
+        magnitude[lane] <= ~value[4:0];
       sign_q[lane] <= value[8];
     end
     hard_magnitude <= hard_q;
@@ -262,7 +265,7 @@ module ldpc_datapath
       for (int lane = 0; lane < Z; lane++) begin
         if (side[ST_MAGNITUDE].layer_first) begin
           minimum1[lane]      <= magnitude[lane];
-          minimum2[lane]      <= 5'd31;
+          minimum2[lane]      <= 5'd30;
           minimum_index[lane] <= side[ST_MAGNITUDE].position;
         end else if (magnitude[lane] < minimum1[lane]) begin
           minimum1[lane]      <= magnitude[lane];
@@ -313,9 +316,7 @@ module ldpc_datapath
   always_ff @(posedge clk)
     if (layer_done)
       for (int lane = 0; lane < Z; lane++)
-        hold[lane] <= {sign_product[lane], minimum_index[lane],
-                       minimum2[lane] == 5'd0 ? 5'd0 : minimum2[lane] - 5'd1,
-                       minimum1[lane] == 5'd0 ? 5'd0 : minimum1[lane] - 5'd1};
+        hold[lane] <= {sign_product[lane], minimum_index[lane], minimum2[lane], minimum1[lane]};
 
   // check memory: a layer is 8 beats of 8 lanes, written after the layer
   // ends and read back during the layer before it in the next iteration
