@@ -4,10 +4,12 @@
 # legalise at this utilisation (runs/pnr_a.md, run 7).
 #
 # The die has four block RAM rows (y 22, 46, 70 and 82) of 52 sites each,
-# 28 left of the centre clock spine and 24 right of it. Each decoder takes
-# the upper rows on its side, with APP word k above Q buffer word k so that
-# a lane's two memories share columns. The slices of each side take the
-# lower rows, with the 13 banks of each deinterleaver side by side in one row.
+# 28 left of the centre clock spine and 24 right of it. The decoders take the
+# two upper rows, with APP word k above Q buffer word k so that a lane's two
+# memories share columns; decoder 1 reaches left across the spine, because
+# the right side is narrower and also holds the MAC and HyperRAM logic. The
+# slices take the two lower rows, 24 columns for the left three and 28 for
+# the right three, with the 13 banks of a deinterleaver side by side.
 import re
 
 ROWS = (22, 46, 70, 82)
@@ -53,27 +55,24 @@ def decoder(index, part):
 
 
 # cells and their runs of sites (row, first column, step, count), filled in order
-plan = []
-for side, (first, step) in enumerate(((0, 1), (51, -1))):
-    base = 3 * side
-    plan += [
-        (slice_memories(base), [(70, first, step, 16)]),
-        (slice_memories(base + 1), [(82, first, step, 16)]),
-        (slice_memories(base + 2), [(70, first + 16 * step, step, 12 if side == 0 else 8),
-                                   (82, first + 16 * step, step, 8)]),
-    ]
-plan += [
-    (decoder(0, r"u_datapath\.u_app\."), [(22, 5, 1, 16)]),
+plan = [
+    (slice_memories(0), [(70, 0, 1, 16)]),
+    (slice_memories(1), [(82, 0, 1, 16)]),
+    (slice_memories(2), [(70, 16, 1, 8), (82, 16, 1, 8)]),
+    (slice_memories(3), [(70, 51, -1, 16)]),
+    (slice_memories(4), [(82, 51, -1, 16)]),
+    (slice_memories(5), [(70, 35, -1, 8), (82, 35, -1, 8)]),
+    (decoder(0, r"u_datapath\.u_app\."), [(22, 6, 1, 16)]),
     (decoder(0, r"u_datapath\.u_fifo\."), [(46, 5, 1, 18)]),
-    (decoder(0, r"u_datapath\.u_check\."), [(46, 23, 1, 4)]),
-    (decoder(0, r"u_datapath\.u_sign\.") + decoder(0, r"u_schedule\."), [(22, 21, 1, 3)]),
-    (decoder(1, r"u_datapath\.u_app\."), [(22, 30, 1, 16)]),
-    (decoder(1, r"u_datapath\.u_fifo\."), [(46, 29, 1, 18)]),
-    (decoder(1, r"u_datapath\.u_check\."), [(46, 47, 1, 4)]),
-    (decoder(1, r"u_datapath\.u_sign\.") + decoder(1, r"u_schedule\."), [(22, 46, 1, 3)]),
-    (take(r"u_shell\.u_mac\."), [(22, 24, 1, 4)]),
-    (take(r"u_shell\.u_hyperram\."), [(46, 27, 1, 1)]),
-    (take(r"u_core\.u_merger\.") + take(r"u_shell\.u_regs\."), [(82, 20, 1, 5)]),
+    (decoder(0, r"u_datapath\.u_check\."), [(46, 1, 1, 4)]),
+    (decoder(0, r"u_datapath\.u_sign\.") + decoder(0, r"u_schedule\."), [(22, 3, 1, 3)]),
+    (decoder(1, r"u_datapath\.u_app\."), [(22, 27, 1, 16)]),
+    (decoder(1, r"u_datapath\.u_fifo\."), [(46, 26, 1, 18)]),
+    (decoder(1, r"u_datapath\.u_check\."), [(46, 44, 1, 4)]),
+    (decoder(1, r"u_datapath\.u_sign\.") + decoder(1, r"u_schedule\."), [(22, 43, 1, 3)]),
+    (take(r"u_shell\.u_mac\."), [(22, 22, 1, 4)]),
+    (take(r"u_shell\.u_hyperram\."), [(22, 26, 1, 1)]),
+    (take(r"u_core\.u_merger\.") + take(r"u_shell\.u_regs\."), [(70, 24, 1, 4), (82, 24, 1, 1)]),
 ]
 
 used = {}

@@ -13,12 +13,18 @@ mkdir -p "$out"
 # ALLOW_FAIL=1 lets a diagnostic run finish with timing failed, so that its
 # routed delays can be read; release runs never set it.
 # PLACER, ROUTER and PNR_OPTIONS change the tool settings for a recorded
-# experiment; the defaults are the release settings.
+# experiment; the defaults are the release settings. Placement is by wire
+# length and router2 takes its alternate weights, because with timing-driven
+# placement or the default weights the routing did not converge at this
+# utilisation (runs/pnr_a.md); TIMING_DRIVEN=1 and DEFAULT_WEIGHTS=1 restore
+# nextpnr's own choices.
 
 IO_DELAYS="$out/io_delays.txt" CROSSINGS_DUMP="$out/crossings.txt" SHELL_DUMP="$out/shell_placement.txt" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/c2rx.lpf \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+  $([ "${TIMING_DRIVEN:-0}" = 1 ] || echo --no-tmdriv) \
+  $([ "${DEFAULT_WEIGHTS:-0}" = 1 ] || echo --router2-alt-weights) \
   ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
   ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
   --post-route flow/io_delays.py --post-route flow/crossings_dump.py --post-route flow/shell_place_dump.py \
