@@ -65,7 +65,7 @@ faults:
 # shell, and every other run locks the shell to that placement.
 SHELL_REFERENCE := build/pnr/a/seed1/shell_placement.txt
 PNR_INPUTS := constraints/c2rx.lpf flow/pnr.sh flow/floorplan.py flow/shell_lock.py flow/io_delays.py \
-  flow/crossings_dump.py flow/shell_place_dump.py
+  flow/crossings_dump.py flow/shell_place_dump.py flow/unit_map.py
 
 pnr: pnr-a pnr-b
 

@@ -22,12 +22,38 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+COLOURS = {
+    "decoder0": (200, 60, 60), "decoder1": (230, 140, 40), "slices_left": (60, 110, 200),
+    "slices_right": (60, 170, 200), "merger": (60, 160, 80), "core_other": (150, 150, 150),
+    "shell": (140, 80, 170), "other": (90, 90, 90),
+}
+
+
+def read_units(path):
+    counts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[2] not in COLOURS:
+                sys.exit(f"placement_png: {path}:{number}: not an 'x y unit' line")
+            tile = (int(fields[0]), int(fields[1]))
+            counts.setdefault(tile, {}).setdefault(fields[2], 0)
+            counts[tile][fields[2]] += 1
+    if not counts:
+        sys.exit(f"placement_png: {path} lists no cells")
+    return {tile: max(units, key=units.get) for tile, units in counts.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("svg")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=5)
+    parser.add_argument("--units", help="unit map written by flow/unit_map.py; tiles take the colour of their main unit")
     arguments = parser.parse_args()
+    owners = read_units(arguments.units) if arguments.units else {}
 
     pattern = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)" width="[\d.]+" height="[\d.]+" stroke="[^"]*" fill="([^"]*)"')
     used = {}
@@ -58,9 +84,14 @@ def main():
             share = used.get((column, row), 0) / count if count else 0.0
             if count == 0:
                 colour = (255, 255, 255)
+            elif share == 0:
+                colour = (235, 235, 235)
+            elif (column, row) in owners:
+                base = COLOURS[owners[(column, row)]]
+                colour = tuple(int(255 - (255 - channel) * (0.35 + 0.65 * share)) for channel in base)
             else:
                 level = int(255 * (1.0 - share))
-                colour = (255, level, level) if share > 0 else (235, 235, 235)
+                colour = (255, level, level)
             line += list(colour) * scale
         for _ in range(scale):
             pixels.append(line)

@@ -20,6 +20,7 @@ mkdir -p "$out"
 # nextpnr's own choices.
 
 IO_DELAYS="$out/io_delays.txt" CROSSINGS_DUMP="$out/crossings.txt" SHELL_DUMP="$out/shell_placement.txt" \
+UNIT_MAP="$out/unit_map.txt" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/c2rx.lpf \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
@@ -28,8 +29,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
   ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
   --post-route flow/io_delays.py --post-route flow/crossings_dump.py --post-route flow/shell_place_dump.py \
+  --post-route flow/unit_map.py \
   --report "$out/report.json" --sdf "$out/timing.sdf" --textcfg "$out/$top.config" \
   --placed-svg "$out/placement.svg" --log "$out/pnr.log"
 
 ecppack --compress "$out/$top.config" "$out/$top.bit"
-rsvg-convert -w 900 -b white "$out/placement.svg" > "$out/placement.png"
+python3 flow/placement_png.py "$out/placement.svg" "$out/placement.png" --units "$out/unit_map.txt"
