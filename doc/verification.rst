@@ -354,6 +354,21 @@ lag as in ``hyperram_ctrl``. The quick set runs ``a_basic`` and ``b_basic``,
 and ``--full`` runs every case. ``a_basic`` takes about 6 minutes of wall
 time and ``b_basic`` about 7, so the quick set runs over its 10-minute aim.
 
+Flow checks
+-----------
+
+``make test`` also runs the pytest files of ``tests/flow``, on samples
+committed in ``tests/cases/flow``. ``test_checks.py`` runs
+``flow/check_crossings.py`` and ``flow/io_budget.py`` on dumps of small
+routed designs, good and bad: a bus crossed without a synchronizer, a LUT
+ahead of a synchronizer, a path over one destination period, a hold
+violation, a wrong clock period, a missed HyperRAM window, and cut-off or
+unreadable dumps, each of which must fail. ``test_shell_lock.py`` compares
+shell placement dumps and runs the lock end to end on a small design with a
+shell and two cores, and ``test_compare_map.py`` proves
+``flow/compare_map.v`` equal to the comparisons it replaces with a Yosys
+equivalence check and shows that a map without the equality term fails it.
+
 Results
 -------
 

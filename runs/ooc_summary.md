@@ -37,3 +37,13 @@
 | `timestamp` | 355 | 424 | 0 | 0 |
 
 Every unit meets its target on this seed. The merger's own record (`runs/ooc_merger.md`) has seeds 1 and 2 in both variants, where variant B misses 133 MHz by 0.07 ns on seed 2, and the decoder's (`runs/ooc_ldpc_decoder.md`) has its nine attempts. Hold is not reported out of context.
+
+## After the comparison map and the offset change
+
+`flow/ooc.py --only ldpc_decoder merger spi_regs` was run again with comparisons of up to 8 bits mapped to LUTs (`flow/compare_map.v`, commit 77fce92), and `flow/ooc.py --only ldpc_decoder` once more after the decoder took its min-sum offset before the minimum search (commit 5d1c1ae). The other units were not run again.
+
+| Unit | Clock | Before | After the map | After the offset change | Target |
+|---|---|---|---|---|---|
+| `ldpc_decoder` | `clk` | 125.7 MHz, 17,863 cells | 133.6 MHz, 17,414 cells | 134.2 MHz, 16,059 cells | 120.0 MHz |
+| `merger` | `clk` | 149.5 MHz, 7,150 cells | 147.0 MHz, 7,125 cells | not run | 133.0 MHz |
+| `spi_regs` | `clk` | 144.0 MHz, 4,561 cells | 137.1 MHz, 4,523 cells | not run | 133.0 MHz |
