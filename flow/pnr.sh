@@ -29,7 +29,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
   ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
   --post-route flow/io_delays.py --post-route flow/crossings_dump.py --post-route flow/shell_place_dump.py \
-  --post-route flow/unit_map.py \
+  --pre-route flow/unit_map.py \
   --report "$out/report.json" --sdf "$out/timing.sdf" --textcfg "$out/$top.config" \
   --placed-svg "$out/placement.svg" --log "$out/pnr.log"
 

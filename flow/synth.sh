@@ -28,7 +28,9 @@ yosys -q -l "$out/core.log" -p "
   select c2rx_core;
   write_json -selected $out/c2rx_core.json"
 
-# top: the shell netlist and this core joined as they are
+# top: the shell netlist and this core joined as they are; no clean-up runs
+# after the join, because it would drop the shell registers that this
+# variant's core leaves unread, and the shell must be the same in both
 sed 's/c2rx_core #(.VARIANT(VARIANT)) u_core/c2rx_core u_core/' rtl/top/c2rx_top.sv > "$out/c2rx_top_netlist.sv"
 yosys -q -l "$out/synth.log" -p "
   read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v;
@@ -37,7 +39,6 @@ yosys -q -l "$out/synth.log" -p "
   read_slang rtl/c2rx_pkg.sv $out/c2rx_top_netlist.sv --top c2rx_top;
   hierarchy -top c2rx_top;
   flatten;
-  opt_clean;
   tee -q -o $out/stat.txt stat;
   select c2rx_top;
   write_json -selected $out/c2rx_top_$variant.json"

@@ -1,4 +1,4 @@
-# nextpnr post-route hook: the tile of every placed cell with the unit it
+# nextpnr pre-route hook: the tile of every placed cell with the unit it
 # belongs to, for flow/placement_png.py --units
 import os
 import re
