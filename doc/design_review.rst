@@ -154,6 +154,8 @@ reviewer who had only the requirements, the plan and the list of changes.
        assumed RWDS lag of 2.5 ns. On the routed shell with a stand-in
        core the window check fails by 0.7 to 2.4 ns: DQ reaches the
        capture flip-flops 0.8 to 1.9 ns after the pad and RWDS 0.25 ns.
+       On the first routed full-size run (``runs/pnr_a.md``, run 19) the
+       figure is -2.37 to -4.11 ns against a window of 0.80 to 3.97 ns.
    * - V2
      - The decoders need 41 EBRs each (Q buffer 18, check state 4), so
        the design uses 182 EBRs in synthesis, and about 59,000
@@ -208,7 +210,8 @@ registers only, placed and routed on the device with the real pins.
      - ``flow/check_crossings.py`` lists any LUT ahead of a synchronizer
        as an error; ``link_rx`` passes after the fix.
    * - C2
-     - The SPI budgets fail with the assumed figures: MOSI by 0.94 ns
+     - The SPI budgets fail with the assumed figures (on the shell with a
+       stand-in core; on the full-size run 19 by 0.15 and 1.8 ns): MOSI by 0.94 ns
        (the 20 ns hold of ``doc/interface.rst`` does not cover two
        ``core_clk`` cycles of sampling uncertainty and the routing) and
        MISO by 3.0 ns.

@@ -54,10 +54,10 @@ inputs changes (`flow/stage.py`).
 
 Each figure below names the run it comes from; the run records are in
 `runs/`. Test and synthesis figures come from `.ci/run` on a clean clone of
-commit 3d044b4 with an empty HOME, which passed in 9 minutes 21 seconds:
-22 benches passed, both variants synthesized and packed, the boundary
-check passed on both and refused the bad netlist, and 4 of 4 planted
-faults were caught.
+commit CIREF with an empty HOME, which passed in CITIME: 22 benches and
+the model and flow tests passed, both variants synthesized and packed, the
+boundary check passed on both and refused the bad netlist, and 4 of 4
+planted faults were caught.
 
 | Requirement | State |
 |---|---|
@@ -65,94 +65,97 @@ faults were caught.
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
-| Top-level testbench, variant A | 6 slices at 4096-QAM 9/10 through HyperRAM and RGMII, 76 datagrams bit-exact (`top_a`) |
-| Top-level testbench, variant B | 3 groups of 2 slices at 1024-QAM 3/4, bit-exact (`top_b`) |
+| Top-level testbench, variant A | 6 slices at 4096-QAM 9/10 through HyperRAM and RGMII, 76 datagrams bit-exact (`top_a`); the fault cases `a_stop`, `a_noise`, `a_skew`, `a_faults` and `a_relock` pass by hand (`doc/verification.rst`) |
+| Top-level testbench, variant B | 3 groups of 2 slices at 1024-QAM 3/4, bit-exact (`top_b`); `b_faults` passes by hand |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides | checked in CI on both joined netlists |
 | Planted faults | 4 of 4 caught (`flow/faults.tsv`) |
-| Unit timing out of context, a third above each clock | met by all ten units on the default seed (`runs/ooc_summary.md`); the merger misses by 0.07 ns in variant B on seed 2 (`runs/ooc_merger.md`) |
-| Full-size place and route, every clock met | not met, see `runs/pnr_a.md` and the known issues |
-| Identical shell placement in both variants | not built |
+| Unit timing out of context, a third above each clock | met by all ten units on the default seed (`runs/ooc_summary.md`); after the changes of this round the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; the merger missed by 0.07 ns in variant B on seed 2 before them (`runs/ooc_merger.md`) |
+| Full-size place and route of variant A | routed once: run 19 of `runs/pnr_a.md` (commit 5d1c1ae, seed 2) reached zero overused wires, router1 found it legal and the bitstream packs; it used `--timing-allow-fail` |
+| Every clock met at full size, hold, both variants | not met, see the known issues |
+| Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
+| Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
 | Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
-| Netlist smoke test, four-state top-level run | not done |
+| Netlist smoke test, four-state top-level run | NETLISTSTATE |
 
-Synthesized resources (Yosys, the same run on commit 3d044b4):
+Synthesized resources (Yosys, the same run):
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|
-| A | 46,516 | 6,452 | 659 | 52,250 | 182 | 6 |
-| B | 48,299 | 6,628 | 659 | 52,896 | 182 | 6 |
-
+| A | 46,619 | 5,124 | 275 | 52,694 | 188 | 6 |
+| B | 48,482 | 5,301 | 275 | 53,340 | 188 | 6 |
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set and is listed here.
 
-1. **Full-size place and route not finished, no clock met.** Variant A
-   placed at 82% of the logic cells (69,027 of 83,640) and 87% of the
-   EBRs, variant B at 85%. Across five runs the placer estimated
-   `core_clk` at 44 to 67 MHz and `dec_clk` at 43 to 77 MHz, and router2
-   did not converge (the overused wires fell to about 32,000 and then rose
-   again), so no run finished and no bitstream exists (`runs/pnr_a.md`).
-   The cause is a design larger than planned with no working floorplan:
-   every unit meets its target alone. A first floorplan
-   (`flow/floorplan.py`) left too little room, and its placement did not
-   legalise in 30 minutes. Hold and the routed skew of the crossings
-   are therefore not reported either.
+1. **Timing not met at full size.** Run 19 (commit 5d1c1ae, variant A,
+   seed 2, with `--timing-allow-fail`) routed completely, with `core_clk`
+   at 67.48 MHz, `dec_clk` 69.83, `eth_clk` 66.56, RGMII RXC 114.73, and
+   three link domains at 90.03 to 94.98 MHz against 100, 90, 125, 125 and
+   100 MHz; `hram_clk`, `rwds`, `ts_clk` and the other links meet. Routing
+   is 11.8 to 13.9 ns of each failing path, because placement is by wire
+   length (with timing-driven placement router2 did not converge) and the
+   link capture logic is not held at its pins; the `core_clk` path from
+   the register file to the MAC configuration crossing is also 71 steps
+   long. Seeds 1 and 3 had not finished routing when this was written,
+   seed 4 has not run, variant B has not been routed with the shell
+   locked, and nextpnr models no clock-network skew (`runs/pnr_a.md`).
 2. **HyperRAM read capture has no timing guarantee** (review finding V1).
    DQ is captured by RWDS in fabric flip-flops, because an ECP5 I/O cell
    takes one clock and DQ's already holds the `hram_clk` output register.
-   nextpnr times no input path, so the capture window rests on routing.
-   The testbenches pass only with an assumed RWDS lag of 2.5 ns at the
-   capture flip-flops (reads are right at 1.0 and 2.5 ns, wrong at 0 and
-   4.0 ns). `flow/io_delays.py` writes the routed I/O delays; the budget
-   check on them is not written.
-3. **Merger timing in variant B.** The merger reaches 143.37 and
-   141.78 MHz out of context in variant A (seeds 1 and 2) against 133 MHz,
-   and 139.18 and 131.80 MHz in variant B, where seed 2 misses by 0.07 ns
-   (`runs/ooc_merger.md`). No full-size run has used this merger yet.
-4. **Merger cases not driven.** No bench drives `hr_restart` in the cycle
+   `flow/io_budget.py` computes the capture window from the routed delays
+   and fails: on run 19 of `runs/pnr_a.md` its figure at the capture
+   flip-flops is -2.37 to -4.11 ns against a window of 0.80 to 3.97 ns
+   (on the shell with a stand-in core it missed by 0.7 to 2.4 ns). The testbenches pass only with an
+   assumed RWDS lag of 2.5 ns (reads are right at 1.0 and 2.5 ns, wrong at
+   0 and 4.0 ns). The capture flip-flops are not locked beside the pads and
+   the DQ delay is not trained.
+3. **SPI budgets fail** (review finding C2). With the assumed figures of
+   `doc/io_budgets.rst`, the late MOSI sample misses by 0.15 ns and MISO by
+   1.8 ns on run 19 (0.94 and 3.0 ns on the shell with a stand-in core); the
+   host timing in `doc/interface.rst` must be widened or MISO driven
+   earlier.
+4. **Merger timing in variant B.** Before the comparison map the merger
+   reached 139.18 and 131.80 MHz out of context in variant B on seeds 1
+   and 2, where seed 2 missed 133 MHz by 0.07 ns (`runs/ooc_merger.md`).
+   Variant B has not been timed again since.
+5. **Merger cases not driven.** No bench drives `hr_restart` in the cycle
    an admission is applied, and none covers a restart with records pending
-   across the end of a ring. The independent merger bench's design case 5
-   first failed because it timed a hold from a record lost to a HyperRAM
-   restart; the unit document now says that only records that reach
-   HyperRAM count as delivered (Murphi run 12), and the bench follows it.
-5. **Block RAM and logic over the plan.** Each decoder needs 41 EBRs
-   (the plan had 21, without the Q buffer), so the design uses 182 of
-   208. Logic is about 59,000 LUT-equivalents against the estimate of
-   51,000, with the decoders at about 17,900 each. The estimates are not
-   targets, and nothing was padded or cut.
-6. **Shell placement lock not built.** The shell is synthesized once and
-   joined unchanged to both cores, so its cell names agree, but its
-   placement is not locked from the first run and no script compares the
-   two routed placements.
-7. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
+   across the end of a ring.
+6. **Block RAM and logic over the plan.** Each decoder needs 41 EBRs
+   (the plan had 21, without the Q buffer), and each parser 2, so the
+   design uses 188 of 208. Variant A packs to 62,626 logic cells (74%)
+   against the estimate of about 51,000 LUTs, with each decoder at 16,059
+   against 9,000. The estimates are not targets, and nothing was padded
+   or cut.
+7. **Shell placement lock not run at full size.** The lock and the
+   comparison work on the shell with a stand-in core (19,282 of 19,282
+   cells reproduced), but no full-size variant B run has used them, and
+   equal placement does not give equal routing: 14 shell flip-flops took
+   their general input in the locked run.
+8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits (codewords
    of weight 7 to 10). Only the packet CRC-8 catches them.
-8. **Decoder margins.** Loading and unloading take 95 to 134 cycles per
+9. **Decoder margins.** Loading and unloading take 95 to 134 cycles per
    frame, which is at the 5% allowance at 4096-QAM; three modes sit on a
    whole number of iterations. Only one seed of the long decoder bench
    was run.
-9. **Cross-clock skew and hold.** No script checks the routed skew of
-   each crossing against a destination period, and hold is not reported
-   by the runs recorded so far.
-10. **Interface budgets.** The HyperRAM figures (latency, CS# high time,
-    RWDS-to-DQ skew), the RGMII budget and the link capture budget are
-    assumed, not derived from data sheets or routed delays.
-11. **Release items not done.** The smoke test on the synthesized
-    netlist, the four-state Icarus run of the top level (done per unit for
-    some units only), full-length Verilator runs at the stated rates, and
-    seeds 3 and 4.
-12. **Top-level fault cases.** Run by hand on commit 34adf82 (not in the
-    CI set, about 8 minutes each): `a_stop` (a link clock stops, R5),
-    `a_noise` (a slice's frames all fail while it reports lock, R5) and
-    `a_skew` (100 ms of skew, D = 140 ms) pass. `a_faults` and `b_faults`
-    deliver every expected datagram but fail one counter check each: the
-    packet CRC error counter of one slice (0x468, slice 1, and 0x528,
-    slice 4) reads 1 where the model allows 0. The cause has not been
-    analysed. Resets of one domain alone and broadcasts in mid-traffic are
-    not yet covered at the top level.
+10. **Interface budgets rest on assumed figures.** The HyperRAM and RGMII
+    device timing, buffer and board delays and the front-ends' skew are
+    assumed and marked so in `doc/io_budgets.rst`. nextpnr gives the
+    primary clock network no delay and has no model of the I/O buffers, so
+    every input budget is only as good as that.
+11. **Release items not done.** NETLISTISSUE Full-length Verilator runs at
+    the stated rates and seeds 3 and 4 of both variants have not been run.
+12. **Top-level cases.** Resets of one domain alone and broadcasts in
+    mid-traffic are not covered at the top level. When a block is refused,
+    the last packet before it fails its CRC and is counted as a CRC error
+    although it was lost with the block, and in about 1 case in 256 the
+    CRC byte matches by chance, so the packet is released with no gap
+    flag. Marking the first frame after a refused block as a loss would
+    fix both; it is not built.
 13. **Top-level time scale.** The top-level cases drive the 27 MHz
     reference 10 times fast, so the 105 ms release delay fits a short run.
     The ring margin of finding R1 is shown in the merger benches with real

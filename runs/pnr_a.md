@@ -1,6 +1,8 @@
 # Full-size place and route of variant A
 
-Variant A was synthesized whole (shell and core joined as separate netlists) and placed and routed on the LFE5U-85F-8 in CABGA554 with the real LPF. No run has finished routing, so no clock is met yet and no bitstream exists. The runs below were stopped by hand.
+Variant A was synthesized whole (shell and core joined as separate netlists) and placed and routed on the LFE5U-85F-8 in CABGA554 with the real LPF. Run 19 (commit 5d1c1ae, seed 2) is the first that routed completely: router2 reached zero overused wires, router1 found the routing legal, the bitstream packed, hold has no failing input, and every clock-to-clock connection is within its bound. No clock domain apart from the HyperRAM, timestamp and one link capture domain meets its frequency, and that run used `--timing-allow-fail`. Runs 1 to 18 did not finish routing and were stopped by hand.
+
+The first runs used these commands:
 
 ```
 make synth-a
@@ -61,9 +63,7 @@ router2 did not converge. The overused wires fell to about 41,000 and then rose 
 
 Seed 2 was stopped at iteration 7 after 33 minutes of routing and seed 1 at iteration 12 after 40 minutes, with the congestion growing.
 
-![placement density, seed 1](pnr_a_placement.png)
-
-The picture shows the share of used logic bels per tile (darker is fuller). The logic is spread evenly over the whole die, because no floorplan regions are set.
+The logic of these runs was spread evenly over the whole die, because no floorplan regions were set.
 
 ## Runs 4 to 6: commit fdc84c2, variant A on seeds 1 and 2, variant B on seed 1
 
@@ -111,14 +111,110 @@ The static placer ended its 601 iterations with more overlap than without region
 
 The regions as drawn leave too little room where the decoder bands overlap the slice regions, because each decoder band must also hold about a third of its FFs. Wider bands or regions by EBR row are the next attempt.
 
+## Runs 8 to 10: commit c33eab2, placers and a heat map
+
+The netlist of commit c33eab2 packs to 69,607 logic cells (83%) and 182 EBRs. Run 8 repeated the release settings on seed 1 with `--router2-heatmap`, and runs 9 and 10 tried the heap placer.
+
+The static placer ends global placement with 9.8% of the logic cells overlapping, and strict legalisation then adds 455,531 to a wire length of 608,756 (75%). The refinement brings it back to 871,302. Routing fell to 53,741 overused wires at iteration 6 and rose again. The heat map of iteration 2 shows congestion spread over the whole die, on every wire type (H01/V01 to H06/V06), not at the EBR pins. By net, 37.5% of the overuse was in the decoder datapaths and 17.9% in the deinterleavers, whose 6,812 nets are only 10% of the logic.
+
+The heap placer stopped at once (`Unable to find legal placement for cell 'u_core.g_parser[0].u_parser.parse_rst_n_TRELLIS_FF_Q' after 10001 attempts`), and with `--placer-heap-cell-placement-timeout 0` it printed nothing more in 30 minutes.
+
+## Runs 11 to 13: block RAMs locked by unit
+
+`flow/floorplan.py` now locks every block RAM to a site chosen by unit and leaves the logic free. Region constraints on the logic had not legalised (run 7), while locked RAMs always do. Each decoder takes two upper rows with APP word k above Q buffer word k, and each deinterleaver's 13 banks sit side by side in one lower row near its slice's other memories.
+
+| Run | Netlist | Settings | Placed wire length | Fewest overused wires |
+|---|---|---|---|---|
+| 8 | c33eab2 | release, seed 1 | 871,302 | 53,741 (iteration 6) |
+| 11 | c33eab2 | RAMs locked, seed 1 | 800,495 | 31,634 (iteration 8) |
+| 11 | c33eab2 | RAMs locked, seed 2 | 756,514 | 22,986 (iteration 9) |
+| 12 | c33eab2 | RAMs locked, seed 1, `--router2-alt-weights` | 800,495 | 25,460 (iteration 29, still falling slowly) |
+| 13 | c33eab2 | RAMs locked, seed 1, router1 | 800,495 | 160,259 arcs left after 268,000 |
+
+With the RAMs locked, the deinterleavers' share of the overuse fell to 10%, and 57% was left in the decoder datapaths, most in the upper right, where decoder 1 shares a narrower quadrant (24 RAM columns against 28) with the MAC and HyperRAM logic.
+
+## Runs 14 to 18: a smaller netlist, a second RAM plan and wire-length placement
+
+Two changes took the logic down: comparisons of up to 8 bits map to LUTs (`flow/compare_map.v`), because nextpnr adds a carry cell at both ends of every carry chain, and the parser's record buffer moved from 64 LUT RAMs per slice to an EBR. The netlist of commit ead59a1 packs to 65,350 logic cells (78%) and 188 EBRs (90%). A second RAM plan (`fp_b`, now in `flow/floorplan.py`) moves decoder 1 left of its old columns and the right slices' memories into the columns it freed, so both decoders have room of about the same width.
+
+| Run | Netlist | Settings | Placed wire length | Overused wires |
+|---|---|---|---|---|
+| 14 | ead59a1 | RAMs locked, seed 2 | 679,443 | fewest 11,146 (iteration 12), then rising |
+| 15 | ead59a1 | `fp_b`, seeds 1 and 2 | 680,081 and 695,863 | fewest 13,200 and 15,569, then rising |
+| 16 | ead59a1 | RAMs locked, heap placer | 842,132 after 12 placer iterations (30 min) | stopped before routing |
+| 17 | ead59a1 | `fp_b`, seeds 1 and 2, `--router2-alt-weights` | 680,081 and 695,863 | fewest 9,254 and 11,338, stopped at iteration 71 |
+| 18 | ead59a1 | `fp_b`, seed 2, `--no-tmdriv --router2-alt-weights` | 571,299 | fewest 89 at iteration 1,697, stopped at 1,732 |
+| 18 | ead59a1 | RAMs locked, seed 1, the same options | 612,454 | fewest 1,057 at iteration 385, stopped at 440 |
+| 18 | ead59a1 | `fp_b`, seed 1, the same options | 585,214 | fewest 686 at iteration 561, stopped at 706 |
+
+Wire-length placement (`--no-tmdriv`) gave the largest single gain: the legalisation step added 201,058 to the placed wire length instead of 316,231, and the refined placement was 16% shorter. Timing-driven placement pulls the critical decoder paths together, which is where the congestion was. The alternate router2 weights keep the overuse falling where the default weights turn back up after about ten iterations on every netlist tried.
+
+Run 18 on seed 2 came within 89 overused wires after 1,697 iterations and was stopped once run 19 had routed.
+
+## Run 19: commit 5d1c1ae, routed
+
+The decoder now takes its min-sum offset before the minimum search, which removes two clamped subtractors per lane (16,059 logic cells per decoder instead of 17,414). Seeds 1, 2 and 3 ran side by side from `make synth-a` on commit 5d1c1ae:
+
+```
+FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> c2rx_top_a.json <out>
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json c2rx_top_a.json --lpf constraints/c2rx.lpf
+    --placer static --router router2 --seed <seed> --no-tmdriv --router2-alt-weights --timing-allow-fail
+    --pre-place flow/floorplan.py --post-route flow/io_delays.py --post-route flow/crossings_dump.py
+    --post-route flow/shell_place_dump.py --report report.json --sdf timing.sdf --textcfg c2rx_top_a.config
+```
+
+`--timing-allow-fail` was used, because no clock was expected to meet yet and the routed delays were wanted for the checks. Seed 2 placed in about 10 minutes (wire length 548,885) and router2 reached zero overused wires at iteration 1,011 after 2,332 s; router1 then found the routing legal. `ecppack --compress` packed the bitstream (1,779,843 bytes). The script's own `ecppack` step did not run, because `flow/pnr.sh` was edited in place while the run was going; the two steps after nextpnr were run by hand on its outputs.
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 62,626 | 83,640 | 74% |
+| TRELLIS_FF | 52,694 | 83,640 | 63% |
+| DP16KD | 188 | 208 | 90% |
+| MULT18X18D | 6 | 156 | 3% |
+| TRELLIS_RAMW (LUT RAM) | 275 | 10,455 | 2% |
+| EHXPLLL | 3 | 4 | 75% |
+| DCCA (global clocks) | 15 | 56 | 26% |
+| TRELLIS_IO | 53 | 365 | 14% |
+
+Routed frequencies from `report.json`:
+
+| Clock | Achieved | Target | |
+|---|---|---|---|
+| `core_clk` | 67.48 MHz | 100 MHz | fails |
+| `dec_clk` | 69.83 MHz | 90 MHz | fails |
+| `eth_clk` | 66.56 MHz | 125 MHz | fails |
+| `eth_rx_clk` (RXC) | 114.73 MHz | 125 MHz | fails |
+| `hram_clk` | 114.06 MHz | 100 MHz | met |
+| `hram_clk90` | 346.98 MHz | 100 MHz | met |
+| `rwds` | 329.16 MHz | 100 MHz | met |
+| `ts_clk` | 201.37 MHz | 27 MHz | met |
+| `link_clk[0]` to `[5]` | 110.07, 90.48, 108.65, 94.98, 101.55, 90.03 MHz | 100 MHz | three fail |
+
+The critical paths are made of routing. `dec_clk`: 14.32 ns, of which 13.21 ns routing, from `sign_q` to `minimum2` in decoder 0. `eth_clk`: 15.02 ns, 13.91 ns routing, inside the MAC transmitter. The link domains: 9 to 11 ns, 6.5 to 9.5 ns routing, from the data pin's I/O logic to the deframer. `core_clk`: 14.82 ns over 71 steps, 11.81 ns routing, from the counter index of the register file into the MAC configuration crossing, so this path is also long in logic.
+
+Checks on the routed delays:
+
+```
+hold   118539 register inputs, worst slack 0.215 ns at u_core.g_slice[4].u_demap.frame_rate_TRELLIS_FF_Q_3.DI, 0 failing
+table  48 crossings listed, 48 seen in this design, 1448 clock-to-clock connections
+```
+
+`flow/check_crossings.py` first reported 141 failures. 139 were the demapper and parser descriptors, values held by a request and acknowledge pair that the crossing table did not list yet, and two were a reset assertion into the `eth_clk` synchronizer of the MAC at 8.3 ns against one period of 8.0 ns. The table gained the two descriptor rows and a bound of two destination periods for reset assertion (commit 2b815e5), and the check then passed on every crossing; it still fails, correctly, on the seven clocks above. Hold uses nextpnr's delays, which give the primary clock network no delay, so clock skew is not in it. `flow/io_budget.py` fails on the HyperRAM read (its figure at the RWDS capture flip-flops is −2.37 to −4.11 ns against a window of 0.80 to 3.97 ns, review finding V1) and on SPI (MOSI late sample by 0.15 ns and MISO by 1.8 ns, finding C2); every other interface meets its budget with the assumed figures of `doc/io_budgets.rst`.
+
+![placement of run 19](pnr_a_placement.png)
+
+The picture shows the share of used logic bels per tile, darker where fuller, with the four block RAM rows and three multiplier rows as light lines. The unit colouring of `flow/placement_png.py --units` was added after this run had started.
+
 ## Cause
 
-The design is larger than planned: 69,035 logic cells against the requirements' estimate of about 51,000, with the two decoders at about 17,900 each and the merger and register file each near twice their estimates. At 82% of the logic cells, with no floorplan, the router cannot clear the congestion. The placement estimates of 44 to 67 MHz for `core_clk` and 43 to 77 MHz for `dec_clk` also show long paths across the die: the decoder meets 124 MHz alone but its 64-lane datapath and 41 EBRs are spread over four EBR rows, and the link capture domains (at 90 to 95 MHz) are placed far from their pins.
+The design is larger than planned, and at 83% of the logic cells router2 could not clear the congestion. The heat maps placed it in the decoder datapaths and the deinterleavers, spread over the whole die and every wire type, and the static placer's legalisation added 75% to the placed wire length. Four changes, each measured on its own, brought the routing home: block RAMs locked by unit, comparisons in LUTs and the parser's record buffer in an EBR (83% to 78%), placement by wire length with the alternate router weights, and the decoder's offset taken before the minimum search (74%).
+
+Timing is now set by routing delay on every failing clock. Placement by wire length ignores the critical paths, and the link capture logic is not held near its pins.
 
 ## Next steps
 
-These follow from the cause and are not yet done: floorplan regions for the decoders beside their EBR rows, the slices at their link sides and the link capture logic at its pins; smaller logic where the plan allows it (the register file's 136 exact counters, the decoder's barrel shifters); the merger pipelined to 133 MHz alone; then seeds 1 to 4 of both variants.
+These follow from the figures above and are not yet done: timing-driven placement now that routing converges with margin, regions for each link's capture logic beside its pins, a shorter path from the register file to the MAC configuration crossing, the HyperRAM capture flip-flops locked beside the DQ pads, and variant B routed with the shell locked to the reference placement of variant A.
 
 ## Not checked
 
-Hold, cross-clock skew and the I/O delays (no run reached the post-route hook), and seeds 3 and 4.
+Clock skew on the primary clock network (nextpnr models none), seeds 1, 3 and 4 to the end, variant B at full size with the shell locked, and any run without `--timing-allow-fail`.
