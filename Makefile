@@ -9,7 +9,7 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: netlist pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
 
 ci: pins lint test synth pack boundary-refuses faults
 
@@ -61,22 +61,23 @@ boundary-refuses:
 faults:
 	$(PYTHON) flow/faults.py --table flow/faults.tsv --work build/faults
 
-# full-size place and route, outside CI. Variant A on seed 1 places the
-# shell, and every other run locks the shell to that placement.
-SHELL_REFERENCE := build/pnr/a/seed1/shell_placement.txt
+# full-size place and route, outside CI. Variant A on the committed seed
+# places the shell, and every other run locks the shell to that placement.
+REFERENCE_SEED := 2
+SHELL_REFERENCE := build/pnr/a/seed$(REFERENCE_SEED)/shell_placement.txt
 PNR_INPUTS := constraints/c2rx.lpf flow/pnr.sh flow/floorplan.py flow/shell_lock.py flow/io_delays.py \
   flow/crossings_dump.py flow/shell_place_dump.py flow/unit_map.py
 
 pnr: pnr-a pnr-b
 
 pnr-shell: synth-a
-	$(STAGE) --stamp build/pnr/a/seed1/.stamp --inputs build/synth/a/c2rx_top_a.json $(PNR_INPUTS) \
-	  --outputs $(SHELL_REFERENCE) build/pnr/a/seed1/report.json \
-	  -- env FLOORPLAN=1 flow/pnr.sh a 1 build/synth/a/c2rx_top_a.json build/pnr/a/seed1
+	$(STAGE) --stamp build/pnr/a/seed$(REFERENCE_SEED)/.stamp --inputs build/synth/a/c2rx_top_a.json $(PNR_INPUTS) \
+	  --outputs $(SHELL_REFERENCE) build/pnr/a/seed$(REFERENCE_SEED)/report.json \
+	  -- env FLOORPLAN=1 flow/pnr.sh a $(REFERENCE_SEED) build/synth/a/c2rx_top_a.json build/pnr/a/seed$(REFERENCE_SEED)
 
 pnr-%: synth-% pnr-shell
 	for seed in $(SEEDS); do \
-	  if [ $* = a ] && [ $$seed = 1 ]; then continue; fi; \
+	  if [ $* = a ] && [ $$seed = $(REFERENCE_SEED) ]; then continue; fi; \
 	  $(STAGE) --stamp build/pnr/$*/seed$$seed/.stamp \
 	    --inputs build/synth/$*/c2rx_top_$*.json $(SHELL_REFERENCE) $(PNR_INPUTS) \
 	    --outputs build/pnr/$*/seed$$seed/report.json \
@@ -91,6 +92,11 @@ pnr-%: synth-% pnr-shell
 	  $(PYTHON) flow/compare_shell.py $(SHELL_REFERENCE) $$run/shell_placement.txt || status=1; \
 	done; exit $$status
 
+# smoke test and four-state run on the synthesized netlist, outside CI
+netlist: synth-a
+	$(PYTHON) tests/netlist.py --netlist build/synth/a/c2rx_top_a.json
+	$(PYTHON) tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json --fault unreset-hr-reset-n --expect-fail
+
 ooc:
 	$(PYTHON) flow/ooc.py --work build/ooc
 
@@ -100,7 +106,7 @@ model:
 vectors:
 	$(PYTHON) -m model.gen_vectors --out tests/cases
 
-release: ci test-full coverage pnr model
+release: ci test-full coverage netlist pnr model
 
 clean:
 	rm -rf build/*

@@ -185,12 +185,13 @@ reviewer who had only the requirements, the plan and the list of changes.
        rejoin rows). No testbench case keeps one member silent from
        power-up yet.
 
-Findings of the routed checks
------------------------------
+Findings of the routed and netlist checks
+-----------------------------------------
 
 The checks on routed delays (``flow/check_crossings.py``,
 ``flow/io_budget.py``) were first run on the shell joined to a core of
-registers only, placed and routed on the device with the real pins.
+registers only, placed and routed on the device with the real pins, and
+the four-state run of ``tests/netlist.py`` on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -219,4 +220,12 @@ registers only, placed and routed on the device with the real pins.
      - Not fixed. The host timing in ``doc/interface.rst`` must be
        widened or MISO driven earlier.
      - ``flow/io_budget.py``, open and listed in the README.
-
+   * - C3
+     - ``mdio`` was an inout released with ``1'bz`` inside the shell. The
+       shell is synthesized without I/O buffers, so the netlist drove the
+       pin with an undefined constant, and the four-state run showed it as
+       X after reset.
+     - medium
+     - MDIO is not used, so the pin is an input on the shell and the top
+       level and is never driven.
+     - ``tests/netlist.py four-state`` on the synthesized netlist.

@@ -61,7 +61,7 @@ rgmii_txd[1]  out    D19   1     LVCMOS18      eth_clk             RGMII transmi
 rgmii_txd[2]  out    C19   1     LVCMOS18      eth_clk             RGMII transmit data, both edges
 rgmii_txd[3]  out    B19   1     LVCMOS18      eth_clk             RGMII transmit data, both edges
 mdc           out    A18   1     LVCMOS18      none                PHY management clock, held low
-mdio          inout  A19   1     LVCMOS18      none                PHY management data, released
+mdio          in     A19   1     LVCMOS18      none                PHY management data, not driven (MDIO is not used)
 phy_reset_n   out    A21   1     LVCMOS18      none                PHY reset, follows reset_n
 spi_sck       in     AA22  4     LVCMOS33      core_clk (sampled)  SPI clock from the host, at most 12.5 MHz
 spi_cs_n      in     AA23  4     LVCMOS33      core_clk (sampled)  SPI chip select

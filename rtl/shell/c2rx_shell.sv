@@ -29,7 +29,10 @@ module c2rx_shell
   output logic                  irq_n,
   output logic [3:0]            status_led,
   output logic                  mdc,
-  inout  wire                   mdio,
+  // MDIO is not used, so the pin is an input and never driven
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire                   mdio,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  phy_reset_n,
 
   output logic                  core_clk,
@@ -329,6 +332,5 @@ module c2rx_shell
     end
 
   assign mdc         = 1'b0;
-  assign mdio        = 1'bz;
   assign phy_reset_n = reset_n;
 endmodule

@@ -1,0 +1,168 @@
+Netlist tests
+=============
+
+Two checks run on the synthesized netlist of variant A, the Yosys JSON
+``build/synth/a/c2rx_top_a.json`` that ``make synth-a`` writes. The smoke
+test runs the top-level testbench on the netlist in Verilator and compares
+the RGMII output with the model's expected datagrams exactly as the RTL run
+does. The four-state run resets the netlist in Icarus Verilog and checks
+that no control output of the top level is unknown or floating once every
+domain reset has ended. Both are run by ``tests/netlist.py``, which prints
+one PASS, FAIL or ERROR line per check and ``netlist: N passed, M failed``,
+and exits non-zero on any failure, on a missing tool, model or netlist, on
+a netlist older than an RTL source, on a build failure, a time-out or a
+missing summary line.
+
+Netlist and models
+------------------
+
+The JSON is read by Yosys, its top is renamed ``c2rx_top_netlist`` and it is
+written as Verilog. Internal names are hidden (``rename -hide``) to keep the
+generated code small, so a failing run is traced on the port signals. The
+Yosys models are read in place from ``yosys-config --datdir``.
+
+=====================  ==========================================  ==========================================
+Cell                   Smoke test (Verilator)                      Four-state run (Icarus)
+=====================  ==========================================  ==========================================
+``LUT4``               table lookup, ``tb/netlist/lut_map.v``      expanded from ``ecp5/common_sim.vh``
+``CCU2C``              expanded from ``ecp5/ccu2c_sim.vh``         expanded from ``ecp5/ccu2c_sim.vh``
+``TRELLIS_DPR16X4``    expanded from ``ecp5/common_sim.vh``        expanded from ``ecp5/common_sim.vh``
+``TRELLIS_FF``         expanded from ``ecp5/common_sim.vh``        ``tb/netlist/TRELLIS_FF_UNINITIALIZED.sv``
+``DP16KD``             ``tb/netlist/DP16KD.sv``                    the same, unwritten contents unknown
+``MULT18X18D``         ``tb/netlist/MULT18X18D.sv``                the same
+``IDDRX1F``            ``sim/ecp5/IDDRX1F.sv``                     the same
+``ODDRX1F``            ``sim/ecp5/ODDRX1F.sv``                     the same
+``DELAYG``             ``sim/ecp5/DELAYG.sv``                      the same
+``EHXPLLL``            ``sim/ecp5/EHXPLLL.sv``                     the same
+``$_TBUF_``            ``simcells.v``                              the same
+=====================  ==========================================  ==========================================
+
+The slice cells are expanded by ``techmap`` with the Yosys models as the map,
+followed by ``opt_expr -mux_bool`` and ``opt_clean``, which fold the
+constant LUT masks. The netlist with the cells left as instances was tried
+first in Verilator: every ``LUT4`` kept its mux tree as separate variables,
+the C++ grew past 500 MB, and the build was stopped after 12 minutes of C++
+compilation. With the flip-flops still instances the build took 24 minutes
+and the run more than 7 minutes per simulated millisecond, because every
+instance had its own trigger. For Verilator the ``LUT4`` is therefore one
+table lookup, and the nets are split to single bits (``splitnets``). The
+four-state run keeps the mux trees of the Yosys model, because a table
+lookup with an unknown input is unknown even where the mask does not
+depend on it.
+
+Yosys gives no ``DP16KD`` behaviour and no ``MULT18X18D`` at all, so both
+are modelled in ``tb/netlist/``. The ``DP16KD`` model covers what
+``synth_ecp5`` maps to: 9 and 18-bit true dual port with ``READBEFOREWRITE``,
+``WRITETHROUGH`` or ``NORMAL``, and the 36-bit pseudo dual port, whose write
+data is ``{DIB, DIA}`` with byte enables on ``ADA[3:0]`` and whose read data
+is ``{DOB, DOA}`` from port B. The output latch is cleared by ``RSTA`` or
+``RSTB``. Any other width, an output register or an inverted control pin
+stops the simulation with ``$fatal``. The ``MULT18X18D`` model is the
+unregistered multiplier, signed per operand by ``SIGNEDA`` and ``SIGNEDB``.
+
+Smoke test
+----------
+
+``tests/cases/top/a_smoke.json`` is variant A with all six slices at
+4096-QAM, rate 9/10, and the model releases 9 datagrams (63 packets) between
+6.05 and 6.47 ms. The time scale is 40 (the 27 MHz reference runs 40 times
+fast), so the 105 ms release delay takes 2.6 ms of simulated time. The
+testbench is ``tb/top/tb_top.sv`` unchanged. ``tb/netlist/netlist_top.sv``
+stands in for ``c2rx_top`` and instantiates the netlist, so the bench, its
+HyperRAM model and its checks are those of the RTL run (``+rwds_lag_ps=2500``
+as in ``tests/run.py``). The case also runs on the RTL with the other
+``a_*`` cases.
+
+Four-state run
+--------------
+
+``tb/netlist/tb_four_state.sv`` runs the netlist with the board clocks, idle
+links, an idle SPI port and no memory on the HyperRAM bus (weak pulls as in
+the HyperRAM model). ``reset_n`` is released after 1 µs. Checking starts
+when the eleven domain resets of ``clk_reset`` (core, decoder, HyperRAM,
+Ethernet, timestamp and the six capture resets) have all ended, and every
+change of a control output is checked from then until the end of the run
+(20 µs by default, ``--run-us``). A run in which the resets never all end
+fails.
+
+==================  =====================================================
+Output              Check
+==================  =====================================================
+``ts_broadcast``    neither X nor Z
+``hr_ck``           neither X nor Z
+``hr_ck_n``         neither X nor Z
+``hr_cs_n``         neither X nor Z
+``hr_reset_n``      neither X nor Z
+``hr_rwds``         not X, with the bench's pull-down (Z cannot be seen)
+``rgmii_txc``       neither X nor Z
+``rgmii_tx_ctl``    neither X nor Z
+``mdc``             neither X nor Z
+``mdio``            not X, with the bench's pull-up (the pin is never driven)
+``phy_reset_n``     neither X nor Z
+``spi_miso``        neither X nor Z
+``irq_n``           neither X nor Z
+``led[3:0]``        neither X nor Z
+==================  =====================================================
+
+Every ``TRELLIS_FF`` of the netlist is replaced by
+``TRELLIS_FF_UNINITIALIZED``, which starts unknown, so that a register the
+reset does not reach shows up as it would in an RTL simulation. The six
+flip-flops of the core soft-reset stretch in ``spi_regs`` keep the Yosys
+model and start at their reset value, because the RTL gives them a
+power-up value on purpose (their own reset is the one they start). Yosys
+keeps no ``init`` attribute in the netlist, so these cells are named in
+``tests/netlist.py``, and the run fails if they are not found exactly. A
+``DP16KD`` without initial contents also starts unknown.
+
+Running
+-------
+
+===============================================  ==============================================
+Command                                          Effect
+===============================================  ==============================================
+``python3 tests/netlist.py``                     both checks on ``build/synth/a/c2rx_top_a.json``
+``python3 tests/netlist.py smoke``               the smoke test only
+``python3 tests/netlist.py four-state``          the four-state run only
+``--synth``                                      synthesizes variant A into the build folder first
+``--netlist FILE``                               another netlist of variant A
+``--fault invert-txd0 --expect-fail``            inverts ``rgmii_txd[0]`` behind its driver, and
+                                                 passes only if the smoke test fails
+``--fault unreset-hr-reset-n --expect-fail``     ties the reset of the ``hr_reset_n`` register
+                                                 low, and passes only if the four-state run fails
+===============================================  ==============================================
+
+Results are written to ``build/netlist/<fault or clean>/<check>/``. A
+netlist older than any RTL source is refused. ``--allow-stale`` runs the
+checks on it anyway and counts the stale netlist as one more failure, so
+the exit status stays non-zero.
+
+Results
+-------
+
+The figures below were taken on the variant A netlist of the RTL as it was
+before the last decoder datapath change, with two cores.
+
+=====================================  ==================================================  =========================
+Run                                    Outcome                                             Time
+=====================================  ==================================================  =========================
+smoke, RTL (earlier ``top_a`` build)  passes, 112 checks, 9 datagrams                     run 214 s for 7.1 ms
+smoke, netlist, cells as instances     build stopped, C++ over 500 MB                      over 12 min of C++
+smoke, netlist, LUT as table           builds, under 1 ms simulated in 7 min, stopped      build 24 min
+smoke, netlist, as in the script       C++ not finished after 45 min, stopped, not run     Verilator 4 min, C++ >45
+four-state, clean netlist              fails: ``mdio`` is X from the end of reset on       yosys 2 min, Icarus
+                                                                                           build 4 min, run 7 min
+four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), so the      the same
+                                       planted fault is caught
+=====================================  ==================================================  =========================
+
+The smoke test on the netlist has therefore not passed yet, and its build
+is far above the 15 minutes it should take. Most of the time is gcc on the
+two output groups of Verilator (about 60 MB of C++ each).
+
+The ``mdio`` failure is a fault of the netlist, not of the check. The RTL
+leaves the pin floating (``assign mdio = 1'bz`` in ``c2rx_shell``), and the
+synthesized netlist drives it with the constant ``1'hx`` instead of
+releasing it, because the flow maps no tristate for this pin. What the
+placed design then drives on the pin was not checked. Every other control
+output is known from the end of reset to the end of the run (4,655 changes
+checked over 18.6 µs).

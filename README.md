@@ -29,6 +29,7 @@ Full-size runs are outside CI:
 | `make coverage` | line coverage of the RTL under the testbenches |
 | `make model` | the Murphi protocol models with rumur |
 | `make vectors` | regenerates the committed test vectors from the model |
+| `make netlist` | smoke test and four-state run on the synthesized netlist (`doc/netlist_tests.rst`) |
 | `make release` | all of the above |
 
 `build/` holds every result. Stages are redone when the content of their
