@@ -97,7 +97,6 @@ Output              Check
 ``rgmii_txc``       neither X nor Z
 ``rgmii_tx_ctl``    neither X nor Z
 ``mdc``             neither X nor Z
-``mdio``            not X, with the bench's pull-up (the pin is never driven)
 ``phy_reset_n``     neither X nor Z
 ``spi_miso``        neither X nor Z
 ``irq_n``           neither X nor Z
@@ -139,8 +138,9 @@ the exit status stays non-zero.
 Results
 -------
 
-The figures below were taken on the variant A netlist of the RTL as it was
-before the last decoder datapath change, with two cores.
+The first figures below were taken on the variant A netlist of commit
+c14eea0. The last two rows are from commit 54edf95, after ``mdio`` became an
+input.
 
 =====================================  ==================================================  =========================
 Run                                    Outcome                                             Time
@@ -153,16 +153,19 @@ four-state, clean netlist              fails: ``mdio`` is X from the end of rese
                                                                                            build 4 min, run 7 min
 four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), so the      the same
                                        planted fault is caught
+smoke, RTL (``tests/run.py --only      passes, 112 checks                                  254 s
+top_a --case a_smoke.json``)
+four-state, clean netlist              passes, 74,512 checks                               579 s in all
 =====================================  ==================================================  =========================
 
 The smoke test on the netlist has therefore not passed yet, and its build
 is far above the 15 minutes it should take. Most of the time is gcc on the
 two output groups of Verilator (about 60 MB of C++ each).
 
-The ``mdio`` failure is a fault of the netlist, not of the check. The RTL
-leaves the pin floating (``assign mdio = 1'bz`` in ``c2rx_shell``), and the
-synthesized netlist drives it with the constant ``1'hx`` instead of
-releasing it, because the flow maps no tristate for this pin. What the
-placed design then drives on the pin was not checked. Every other control
-output is known from the end of reset to the end of the run (4,655 changes
-checked over 18.6 µs).
+The ``mdio`` failure was a fault of the netlist, not of the check. The RTL
+left the pin floating (``assign mdio = 1'bz`` in ``c2rx_shell``), and the
+synthesized netlist drove it with the constant ``1'hx`` instead of
+releasing it, because the shell is synthesized without I/O buffers. MDIO is
+not used, so the pin is now an input of the shell and the top level. The
+planted faults ``invert-txd0`` and ``wrong-expected`` of the smoke test have
+not been run, because its build has not finished.
