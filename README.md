@@ -77,7 +77,7 @@ planted faults were caught.
 | Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
 | Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
 | Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
-| Netlist smoke test, four-state top-level run | NETLISTSTATE |
+| Netlist smoke test, four-state top-level run | the four-state run passes on the synthesized netlist of commit 54edf95 (74,512 checks, `make netlist`, `doc/netlist_tests.rst`); the smoke test on the netlist has not run, because its Verilator build did not finish in 45 minutes |
 
 Synthesized resources (Yosys, the same run):
 
@@ -148,8 +148,10 @@ test set and is listed here.
     assumed and marked so in `doc/io_budgets.rst`. nextpnr gives the
     primary clock network no delay and has no model of the I/O buffers, so
     every input budget is only as good as that.
-11. **Release items not done.** NETLISTISSUE Full-length Verilator runs at
-    the stated rates and seeds 3 and 4 of both variants have not been run.
+11. **Release items not done.** The smoke test on the synthesized netlist
+    has not run, because its Verilator build did not finish in 45 minutes
+    (`doc/netlist_tests.rst`). Full-length Verilator runs at the stated
+    rates and seeds 3 and 4 of both variants have not been run.
 12. **Top-level cases.** Resets of one domain alone and broadcasts in
     mid-traffic are not covered at the top level. When a block is refused,
     the last packet before it fails its CRC and is counted as a CRC error
