@@ -55,7 +55,7 @@ inputs changes (`flow/stage.py`).
 
 Each figure below names the run it comes from; the run records are in
 `runs/`. Test and synthesis figures come from `.ci/run` on a clean clone of
-commit CIREF with an empty HOME, which passed in CITIME: 22 benches and
+commit db67dcf with an empty HOME, which passed in 10 minutes 52 seconds: 22 benches and
 the model and flow tests passed, both variants synthesized and packed, the
 boundary check passed on both and refused the bad netlist, and 4 of 4
 planted faults were caught.
@@ -83,8 +83,8 @@ Synthesized resources (Yosys, the same run):
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|
-| A | 46,619 | 5,124 | 275 | 52,694 | 188 | 6 |
-| B | 48,482 | 5,301 | 275 | 53,340 | 188 | 6 |
+| A | 46,620 | 5,124 | 275 | 52,782 | 188 | 6 |
+| B | 48,483 | 5,301 | 275 | 53,372 | 188 | 6 |
 
 ## Known issues
 
