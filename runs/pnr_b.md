@@ -7,7 +7,7 @@ Variant B was synthesized on commit 5d1c1ae (`make synth-b`) and placed and rout
 `SHELL_LOCK` named the shell dump of variant A's run 19. `flow/shell_lock.py` refused it before placement:
 
 ```
-shell_lock: 56 problems with build/lead/s2/shell_ref_r14s2.txt:
+shell_lock: 56 problems with shell_placement.txt:
   shell cell u_shell.slice_group_TRELLIS_FF_Q_7 is not in the dump
 ```
 
