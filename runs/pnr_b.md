@@ -4,7 +4,7 @@ Variant B was synthesized on commit 5d1c1ae (`make synth-b`) and placed and rout
 
 ## Run 1: shell locked to variant A's placement
 
-`SHELL_LOCK` named the shell dump of variant A's run 19. `flow/shell_lock.py` refused it before placement:
+`SHELL_LOCK` named the shell dump of variant A's run 19. `flow/shell_lock.py` refused it before placement (the dump's path shortened):
 
 ```
 shell_lock: 56 problems with shell_placement.txt:
