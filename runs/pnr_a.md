@@ -201,9 +201,24 @@ table  48 crossings listed, 48 seen in this design, 1448 clock-to-clock connecti
 
 `flow/check_crossings.py` first reported 141 failures. 139 were the demapper and parser descriptors, values held by a request and acknowledge pair that the crossing table did not list yet, and two were a reset assertion into the `eth_clk` synchronizer of the MAC at 8.3 ns against one period of 8.0 ns. The table gained the two descriptor rows and a bound of two destination periods for reset assertion (commit 2b815e5), and the check then passed on every crossing; it still fails, correctly, on the seven clocks above. Hold uses nextpnr's delays, which give the primary clock network no delay, so clock skew is not in it. `flow/io_budget.py` fails on the HyperRAM read (its figure at the RWDS capture flip-flops is −2.37 to −4.11 ns against a window of 0.80 to 3.97 ns, review finding V1) and on SPI (MOSI late sample by 0.15 ns and MISO by 1.8 ns, finding C2); every other interface meets its budget with the assumed figures of `doc/io_budgets.rst`.
 
-![placement of run 19](pnr_a_placement.png)
+## Run 20: a third RAM plan, routed
 
-The picture shows the share of used logic bels per tile, darker where fuller, with the four block RAM rows and three multiplier rows as light lines. The unit colouring of `flow/placement_png.py --units` was added after this run had started.
+Run 20 used the netlist of run 19 on seed 2 with a variant of the RAM plan (`fp_c`): the MAC's four RAMs beside the RGMII pins at the right of the upper row, and two of decoder 1's small memories moved next to the spine. It routed too, after 1,786 iterations and 3,578 s of router2, and its bitstream packed (`flow/pnr.sh` ran to the end). Hold and the crossings pass as in run 19 (118,539 inputs, worst slack 0.215 ns; 1,448 connections in 48 crossings), and the I/O budgets fail as in run 19.
+
+| Clock | Run 19 | Run 20 | Target |
+|---|---|---|---|
+| `core_clk` | 67.48 | 60.46 | 100 |
+| `dec_clk` | 69.83 | 65.30 | 90 |
+| `eth_clk` | 66.56 | 89.61 | 125 |
+| `eth_rx_clk` | 114.73 | 121.86 | 125 |
+| `hram_clk` | 114.06 | 91.19 | 100 |
+| worst `link_clk[k]` | 90.03 | 84.70 | 100 |
+
+Moving the MAC's RAMs to its pins helped `eth_clk` and cost `hram_clk`, whose logic now shares the upper centre with decoder 1's memories. The committed plan stays that of run 19.
+
+![placement of run 20, coloured by unit](pnr_a_placement.png)
+
+The picture is of run 20, drawn by `flow/placement_png.py --units` from the placement and the unit map: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile. The light lines are the block RAM and multiplier rows. Run 19 was started before the unit map existed, and its own density picture shows the same even fill.
 
 ## Cause
 
