@@ -100,9 +100,10 @@ test set and is listed here.
    length (with timing-driven placement router2 did not converge) and the
    link capture logic is not held at its pins; the `core_clk` path from
    the register file to the MAC configuration crossing is also 71 steps
-   long. Seeds 1 and 3 had not finished routing when this was written,
-   seed 4 has not run, variant B has not been routed with the shell
-   locked, and nextpnr models no clock-network skew (`runs/pnr_a.md`).
+   long. Seed 1 also routed, with slower clocks (`core_clk` 44.05 MHz);
+   seed 3 had not finished routing when this was written, seed 4 has not
+   run, variant B has not been routed with the shell locked, and nextpnr
+   models no clock-network skew (`runs/pnr_a.md`).
 2. **HyperRAM read capture has no timing guarantee** (review finding V1).
    DQ is captured by RWDS in fabric flip-flops, because an ECP5 I/O cell
    takes one clock and DQ's already holds the `hram_clk` output register.
@@ -118,10 +119,11 @@ test set and is listed here.
    1.8 ns on run 19 (0.94 and 3.0 ns on the shell with a stand-in core); the
    host timing in `doc/interface.rst` must be widened or MISO driven
    earlier.
-4. **Merger timing in variant B.** Before the comparison map the merger
-   reached 139.18 and 131.80 MHz out of context in variant B on seeds 1
-   and 2, where seed 2 missed 133 MHz by 0.07 ns (`runs/ooc_merger.md`).
-   Variant B has not been timed again since.
+4. **Merger timing in variant B.** Out of context at 133 MHz the merger
+   reaches 139.18 and 131.80 MHz in variant B on seeds 1 and 2 without the
+   comparison map, and 127.96 and 107.98 MHz with it, as the flow now
+   synthesizes it (`runs/ooc_merger.md`). The map helps the decoder and
+   should be applied to it alone.
 5. **Merger cases not driven.** No bench drives `hr_restart` in the cycle
    an admission is applied, and none covers a restart with records pending
    across the end of a ring.

@@ -92,3 +92,15 @@ The LUT use of variant A (3,738 LUT4 and 1,288 CCU2C, 7,150 TRELLIS_COMB after a
 Both variants were linted and simulated. The full design was not placed with this merger.
 
 No testbench puts `hr_restart` in the cycle in which an admission is applied. A copy of attempt 16 without the cancel (`apply_now = apply_valid`) passed `merger` and failed `merger_spec_a` only on its known case 5 line, so that path is unchecked by simulation.
+
+## With the comparison map
+
+After comparisons of up to 8 bits were mapped to LUTs (`flow/compare_map.v`, commit 77fce92), variant B of the merger was synthesized again with the map (`-G VARIANT=1`, the commands of `flow/ooc.py`) and without it, on the RTL of commit 5d1c1ae, and placed out of context at 133 MHz on seeds 1 and 2.
+
+| Variant B | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|
+| without the map | 9,410 | 139.18 MHz | 131.80 MHz |
+| with the map | 9,366 | 127.96 MHz | 107.98 MHz |
+
+The map costs the merger up to 24 MHz in variant B, while it gained the decoder 8 MHz. The critical path with the map runs from `jump_next` to `pick_gap` (9.26 ns, 7.61 ns of it routing, seed 2). Applying the map to the decoder alone is the next step; the full-size runs 19 and 20 of `runs/pnr_a.md` used the map on every unit.
+

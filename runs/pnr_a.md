@@ -201,6 +201,8 @@ table  48 crossings listed, 48 seen in this design, 1448 clock-to-clock connecti
 
 `flow/check_crossings.py` first reported 141 failures. 139 were the demapper and parser descriptors, values held by a request and acknowledge pair that the crossing table did not list yet, and two were a reset assertion into the `eth_clk` synchronizer of the MAC at 8.3 ns against one period of 8.0 ns. The table gained the two descriptor rows and a bound of two destination periods for reset assertion (commit 2b815e5), and the check then passed on every crossing; it still fails, correctly, on the seven clocks above. Hold uses nextpnr's delays, which give the primary clock network no delay, so clock skew is not in it. `flow/io_budget.py` fails on the HyperRAM read (its figure at the RWDS capture flip-flops is −2.37 to −4.11 ns against a window of 0.80 to 3.97 ns, review finding V1) and on SPI (MOSI late sample by 0.15 ns and MISO by 1.8 ns, finding C2); every other interface meets its budget with the assumed figures of `doc/io_budgets.rst`.
 
+Seed 1 of the same run routed as well, after 2,899 iterations and 7,185 s of router2, and its bitstream packed. Hold and the crossings pass as on seed 2, and its clocks are slower: `core_clk` 44.05, `dec_clk` 55.52, `eth_clk` 50.84, RXC 110.02 and `hram_clk` 112.21 MHz, with the links at 93.58 to 106.55 MHz. Seed 3 was still routing, at about 250 to 300 overused wires after 2,200 iterations, when this record was written.
+
 ## Run 20: a third RAM plan, routed
 
 Run 20 used the netlist of run 19 on seed 2 with a variant of the RAM plan (`fp_c`): the MAC's four RAMs beside the RGMII pins at the right of the upper row, and two of decoder 1's small memories moved next to the spine. It routed too, after 1,786 iterations and 3,578 s of router2, and its bitstream packed (`flow/pnr.sh` ran to the end). Hold and the crossings pass as in run 19 (118,539 inputs, worst slack 0.215 ns; 1,448 connections in 48 crossings), and the I/O budgets fail as in run 19.
@@ -232,4 +234,4 @@ These follow from the figures above and are not yet done: timing-driven placemen
 
 ## Not checked
 
-Clock skew on the primary clock network (nextpnr models none), seeds 1, 3 and 4 to the end, variant B at full size with the shell locked, and any run without `--timing-allow-fail`.
+Clock skew on the primary clock network (nextpnr models none), seeds 3 and 4 to the end, variant B at full size with the shell locked, and any run without `--timing-allow-fail`.
