@@ -122,8 +122,9 @@ test set and is listed here.
 4. **Merger timing in variant B.** Out of context at 133 MHz the merger
    reaches 139.18 and 131.80 MHz in variant B on seeds 1 and 2 without the
    comparison map, and 127.96 and 107.98 MHz with it, as the flow now
-   synthesizes it (`runs/ooc_merger.md`). The map helps the decoder and
-   should be applied to it alone.
+   synthesizes it (`runs/ooc_merger.md`). The map helps the decoder; the
+   merger must be left out of it by cell name, because the core reaches
+   Yosys as one flat module, and that is not done.
 5. **Merger cases not driven.** No bench drives `hr_restart` in the cycle
    an admission is applied, and none covers a restart with records pending
    across the end of a ring.

@@ -102,5 +102,5 @@ After comparisons of up to 8 bits were mapped to LUTs (`flow/compare_map.v`, com
 | without the map | 9,410 | 139.18 MHz | 131.80 MHz |
 | with the map | 9,366 | 127.96 MHz | 107.98 MHz |
 
-The map costs the merger up to 24 MHz in variant B, while it gained the decoder 8 MHz. The critical path with the map runs from `jump_next` to `pick_gap` (9.26 ns, 7.61 ns of it routing, seed 2). Applying the map to the decoder alone is the next step; the full-size runs 19 and 20 of `runs/pnr_a.md` used the map on every unit.
+The map costs the merger up to 24 MHz in variant B, while it gained the decoder 8 MHz. The critical path with the map runs from `jump_next` to `pick_gap` (9.26 ns, 7.61 ns of it routing, seed 2). Leaving the merger out of the map was tried and not kept. `read_slang` hands the core to Yosys as one flat module, so a selection by module name (`* merger* %d`) excludes nothing in `flow/synth.sh`, and the selection must name the merger's cells (`*/*u_merger.*`). That was not run again at full size before this record. Out of context, with the merger unmapped, it reached 149.5 MHz in variant A, and `spi_regs` reached 144.0 MHz. The map still applies to every unit, as in runs 19 and 20 of `runs/pnr_a.md`.
 
