@@ -71,7 +71,7 @@ planted faults were caught.
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides | checked in CI on both joined netlists |
 | Planted faults | 4 of 4 caught (`flow/faults.tsv`) |
-| Unit timing out of context, a third above each clock | met by all ten units on the default seed (`runs/ooc_summary.md`); after the changes of this round the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; the merger missed by 0.07 ns in variant B on seed 2 before them (`runs/ooc_merger.md`) |
+| Unit timing out of context, a third above each clock | met by all ten units in variant A on the default seed (`runs/ooc_summary.md`); with the comparison map the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; in variant B the merger misses, at 127.96 and 107.98 MHz on seeds 1 and 2 (known issue 4, `runs/ooc_merger.md`) |
 | Full-size place and route of variant A | routed: run 19 of `runs/pnr_a.md` (commit 5d1c1ae, seed 2) reached zero overused wires, router1 found it legal and the bitstream packs; run 20 routed the same netlist with a variant of the RAM plan; both used `--timing-allow-fail` |
 | Every clock met at full size, hold, both variants | not met, see the known issues |
 | Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
