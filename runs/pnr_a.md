@@ -201,7 +201,7 @@ table  48 crossings listed, 48 seen in this design, 1448 clock-to-clock connecti
 
 `flow/check_crossings.py` first reported 141 failures. 139 were the demapper and parser descriptors, values held by a request and acknowledge pair that the crossing table did not list yet, and two were a reset assertion into the `eth_clk` synchronizer of the MAC at 8.3 ns against one period of 8.0 ns. The table gained the two descriptor rows and a bound of two destination periods for reset assertion (commit 2b815e5), and the check then passed on every crossing; it still fails, correctly, on the seven clocks above. Hold uses nextpnr's delays, which give the primary clock network no delay, so clock skew is not in it. `flow/io_budget.py` fails on the HyperRAM read (its figure at the RWDS capture flip-flops is −2.37 to −4.11 ns against a window of 0.80 to 3.97 ns, review finding V1) and on SPI (MOSI late sample by 0.15 ns and MISO by 1.8 ns, finding C2); every other interface meets its budget with the assumed figures of `doc/io_budgets.rst`.
 
-Seed 1 of the same run routed as well, after 2,899 iterations and 7,185 s of router2, and its bitstream packed. Hold and the crossings pass as on seed 2, and its clocks are slower: `core_clk` 44.05, `dec_clk` 55.52, `eth_clk` 50.84, RXC 110.02 and `hram_clk` 112.21 MHz, with the links at 93.58 to 106.55 MHz. Seed 3 was still routing, at about 250 to 300 overused wires after 2,200 iterations, when this record was written.
+Seed 1 of the same run routed as well, after 2,899 iterations and 7,185 s of router2, and its bitstream packed. Hold and the crossings pass as on seed 2, and its clocks are slower: `core_clk` 44.05, `dec_clk` 55.52, `eth_clk` 50.84, RXC 110.02 and `hram_clk` 112.21 MHz, with the links at 93.58 to 106.55 MHz. Seed 3 was still routing when the runs were stopped, at 451 overused wires after 2,658 iterations. A run of seed 2 on the netlist of commit 54edf95, in which MDIO is an input and the join of shell and core keeps the shell registers that variant A leaves unread, was at 210 overused wires after 1,335 iterations when it was stopped; it was meant as the shell reference for variant B.
 
 ## Run 20: a third RAM plan, routed
 

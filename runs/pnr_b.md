@@ -21,7 +21,7 @@ All 56 were registers of the register file (`group_delay` of groups 1 and 2, `sl
 | TRELLIS_FF | 53,340 | 83,640 | 63% |
 | DP16KD | 188 | 208 | 90% |
 
-The placed wire length was 594,521, against 548,885 for variant A, and the router fell to 4,354 overused wires at iteration 70. It was still routing when this record was written.
+The placed wire length was 594,521, against 548,885 for variant A, and the router fell to 4,354 overused wires at iteration 70. It was stopped at 1,719 overused wires after 419 iterations, still falling.
 
 ![placement of variant B, run 2](pnr_b_placement.png)
 
