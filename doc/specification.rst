@@ -289,6 +289,42 @@ Bonding merger           ``doc/units/merger.rst``          ``rtl/core/merger.sv`
 Bit-exact model          ``doc/units/model.rst``           ``model/``
 =======================  ================================  ==========================================
 
+Lost blocks and frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+No packet that overlaps a lost block or frame leaves its parser, and the next
+record of the slice carries the gap flag. A block or frame is lost before the
+parser in these cases, each counted where it happens:
+
+* a block refused for its mode (``EV_BLOCK_BAD_MODE``)
+* a block dropped by the deinterleaver, short, overdue, cut by an outage or
+  by the start of a new run (``EV_BLOCK_DROPPED``)
+* a frame dropped by the demapper, by an abort, a crossing overflow or a
+  queue overrun (``EV_CROSSING_DROP`` for the last two)
+* a frame discarded by the decoder because its mode has no iteration limit
+
+The first frame that reaches the parser after such a loss is marked, and the
+parser takes a marked frame as a loss before it reads the header. The mark is
+set in three places:
+
+* In ``c2rx_core``, from the deinterleaver's events. After a refused or
+  dropped block, the first frame read out of the next block that the
+  deinterleaver stores is marked. A refused block leaves the stored block in
+  place, and that block is still read out in order before the gap.
+* In the demapper, on the next frame after any frame that it drops.
+* In ``c2rx_core`` between the demapper and the parser (``dec_clk``). The
+  mark of each frame that the decoder takes is queued per slice and given to
+  the parser with the frame's first decoded word. A frame that the decoder
+  discards passes its mark on to the next frame of its slice. The queue
+  relies on the decoder's rule that the frames of one slice leave in the
+  order in which they arrived and that only aborted frames and frames
+  without an iteration limit are discarded.
+
+The packet that straddles the loss and the packet waiting for its CRC-8 are
+dropped without a packet CRC count. A reset of ``dec_clk`` alone is a loss of
+the same kind: frames in the decoder and in the parser's store are lost, and
+the first record after the reset carries the gap flag.
+
 Shell and core boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -378,7 +414,8 @@ Reset alone        Effect
                    crossings are reset as units, so nothing stale arrives afterwards.
 ``dec_clk``        both decoders drop their frames. The LLR and frame crossings are reset
                    as units. The deinterleavers drop the frame being sent and restart at
-                   the next frame. Packets resume from the next decoded frame.
+                   the next frame. Packets resume from the next decoded frame, and the
+                   first record of each slice after the reset carries the gap flag.
 ``hram_clk``       the HyperRAM controller drops every queued command and pulses restart.
                    The merger marks records whose write had not completed as invalid,
                    repeats unfinished reads and flags the gap.

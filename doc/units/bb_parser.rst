@@ -7,13 +7,19 @@ reads the stored frame byte by byte, checks the baseband header, follows the
 user packets with DFL and SYNCD, checks each packet's CRC-8 and hands every
 good packet to the merger as a 48-word record.
 
-The frame store is one EBR holding two frame slots of 64 words, each word as
-two 32-bit entries (low half first). Information bit ``64g + i`` is bit ``i``
-of word ``g``, and information bit ``t`` is bit ``7 − (t mod 8)`` of frame
-byte ``t / 8``, so the first header bit is information bit 0. A frame is handed to the ``core_clk`` side with a toggle handshake
-when its last word has been written. The descriptor (slot, rate, ``ok``) is
-held until the handshake returns and is copied into ``core_clk`` registers
-before use.
+The frame store is one EBR holding four frame slots of 64 words, each word
+as two 32-bit entries (low half first). Information bit ``64g + i`` is bit
+``i`` of word ``g``, and information bit ``t`` is bit ``7 − (t mod 8)`` of
+frame byte ``t / 8``, so the first header bit is information bit 0. The slots
+are used in turn, so the store is a queue of frames between the two clocks.
+When the last word of a frame has been written, its descriptor (rate, ``ok``,
+mark) is written into the slot's descriptor registers and the count of frames
+handed over is advanced. The ``core_clk`` side sees that count through a Gray
+code synchronizer, copies the descriptor of the oldest frame into its own
+registers before use, and advances its count of released frames, which goes
+back the same way, when it has finished the frame. A descriptor is written at
+least one cycle before the count that announces it, and it is not written
+again until its slot is released.
 
 The ``core_clk`` side fetches one 32-bit entry and then hands out its four
 bytes, one per cycle. Packet bytes are gathered into 32-bit words and written
@@ -31,12 +37,13 @@ Port                  Width  Dir  Description
 ``dec_clk``           1      in   ``dec_clk``
 ``dec_rst_n``         1      in   ``dec_clk`` reset, active low
 ``in_valid``          1      in   an information word is on offer
-``in_ready``          1      out  the word is taken, low in reset and while both slots are full
+``in_ready``          1      out  the word is taken, low in reset and while all four slots are full
 ``in_word``           64     in   information word ``g``, bit ``i`` is information bit ``64g + i``
 ``in_first``          1      in   first word of a frame
 ``in_last``           1      in   last word of a frame
 ``in_ok``             1      in   decoding stopped on a clean iteration
 ``in_rate``           4      in   code rate of the frame
+``in_mark``           1      in   the frame is the first after a lost block or frame, with ``in_first``
 ``clk``               1      in   ``core_clk``
 ``rst_n``             1      in   ``core_clk`` reset, active low
 ``flush``             1      in   pulse, drop the partial packet and flag the next record
@@ -56,11 +63,12 @@ Write side
 A word is taken every second ``dec_clk`` cycle at most, because each word
 is written as two EBR entries. A frame of 54 words therefore takes 108
 cycles. Words before the first ``in_first`` are taken and ignored, and an
-``in_first`` inside a frame restarts the frame. ``in_ready`` stays low from
-the last word of a frame until the frame can be handed over, which is when
-the ``core_clk`` side has released the other slot. A frame is marked not ok
-when any of its words has ``in_ok`` low or when it does not have K/64 words
-for its rate.
+``in_first`` inside a frame restarts the frame. A frame is handed over two
+cycles after its last word. ``in_ready`` is low while all four slots hold
+frames that the ``core_clk`` side has not released, and for one cycle after
+each handover. A frame is marked not ok when any of its words has ``in_ok``
+low or when it does not have K/64 words for its rate. ``in_mark`` is taken
+from the word with ``in_first``.
 
 Header
 ------
@@ -96,10 +104,32 @@ SYNCD, and the gap flag is set when bytes were skipped (SYNCD other than 0
 and 0xFFFF). A field with SYNCD = 0xFFFF is skipped whole.
 
 A loss drops the partial packet and the waiting packet and sets the gap
-flag. Losses are a frame that is not ok, an invalid header and a packet
-boundary that disagrees with SYNCD. ``flush`` drops both packets too, sets
-the gap flag if it dropped any bytes, and sets the relock flag. Parsing then
-resumes at the next SYNCD.
+flag. Losses are a marked frame, a frame that is not ok, an invalid header
+and a packet boundary that disagrees with SYNCD. ``flush`` drops both packets
+too, sets the gap flag if it dropped any bytes, and sets the relock flag.
+Parsing then resumes at the next SYNCD.
+
+Lost blocks and frames
+----------------------
+
+A frame with ``in_mark`` follows a block or frame of the slice that was lost
+before the parser (specification, Lost blocks and frames). The loss is taken
+before the header is read, whatever the header and SYNCD say, so a packet that
+began before the lost data is never completed with bytes from after it. The
+gap flag is set even when the marked frame's SYNCD is 0, because whole packets
+can have been lost. Neither dropped packet is counted in ``ev_packet_crc`` or
+``ev_header_crc``. The loss is counted where the block or frame was dropped.
+
+Without the mark, the partial packet would be completed with the marked
+frame's bytes whenever SYNCD happens to place the next packet where the
+partial packet ends. Its CRC-8 would then be checked against an unrelated
+byte, which fails and counts a packet CRC error, or in about 1 case in 256
+matches and releases a wrong packet with no gap flag.
+
+For benches, the parser has a hook that makes every packet CRC-8 check pass,
+to stand for the chance match. It is the variable ``force_crc_match``, set by
+the plusarg ``+force_crc_match`` or by a hierarchical assignment, and it
+exists only when ``SYNTHESIS`` is not defined.
 
 Records
 -------
@@ -107,8 +137,8 @@ Records
 A record is 48 transfers with ``rec_last`` on word 47. Words 0 to 46 hold
 the packet with 0x47 restored in bits 31:24 of word 0, and word 47 holds the
 flags in bits 31:24 and the ISSY in bits 23:0. Flag bit 0 (gap) is set on
-the first record after any loss, CRC failure, skipped bytes or flush that
-dropped data.
+the first record after any loss, CRC failure, skipped bytes, flush that
+dropped data or reset of ``dec_clk`` alone.
 Flag bit 2 is set on the first record after ``flush``. Flag bit 1 is never
 set, because a packet that fails its CRC is dropped, not flagged. Parsing
 stops while a record is being sent, so ``rec_ready`` held low stops the
@@ -134,16 +164,19 @@ Reset alone        Effect
                    waiting packets and the gap and relock flags. The frame being written on
                    the ``dec_clk`` side is dropped, and words are ignored up to the next
                    ``in_first``.
-``dec_clk``        Both sides of the frame crossing restart. A frame that the ``core_clk``
-                   side had taken and not finished is counted in ``ev_crossing_drop``. The
-                   partial and waiting packets are dropped without setting the gap flag.
+``dec_clk``        Both sides of the frame crossing restart and the frames in the store are
+                   lost. A frame that the ``core_clk`` side had taken and not finished is
+                   counted in ``ev_crossing_drop``, the others are not counted. The partial
+                   and waiting packets are dropped, and the first record after the reset
+                   carries the gap flag, because whole packets are lost with the frames in
+                   the store and in the decoder.
 =================  ===========================================================================
 
 Resources
 ---------
 
-The unit uses 2 EBRs: the frame store, which takes half of its EBR, and the
-record buffer. The record buffer was first in 64 distributed-RAM cells, which
+The unit uses 2 EBRs: the frame store, which fills its EBR (512 × 32), and
+the record buffer. The record buffer was first in 64 distributed-RAM cells, which
 cost 256 logic cells per slice at a utilisation where routing did not
 converge (``runs/pnr_a.md``). Out-of-context figures are kept
 in ``runs/ooc_slice.md``.
