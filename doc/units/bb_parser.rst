@@ -64,9 +64,9 @@ A word is taken every second ``dec_clk`` cycle at most, because each word
 is written as two EBR entries. A frame of 54 words therefore takes 108
 cycles. Words before the first ``in_first`` are taken and ignored, and an
 ``in_first`` inside a frame restarts the frame. A frame is handed over two
-cycles after its last word. ``in_ready`` is low while all four slots hold
-frames that the ``core_clk`` side has not released, and for one cycle after
-each handover. A frame is marked not ok when any of its words has ``in_ok``
+cycles after its last word is taken, and ``in_ready`` stays low from that word
+until the cycle after the handover. It is also low while all four slots hold
+frames that the ``core_clk`` side has not released. A frame is marked not ok when any of its words has ``in_ok``
 low or when it does not have K/64 words for its rate. ``in_mark`` is taken
 from the word with ``in_first``.
 
@@ -125,6 +125,11 @@ frame's bytes whenever SYNCD happens to place the next packet where the
 partial packet ends. Its CRC-8 would then be checked against an unrelated
 byte, which fails and counts a packet CRC error, or in about 1 case in 256
 matches and releases a wrong packet with no gap flag.
+
+The vector file ``tests/cases/parser/lost.txt`` drops as many frames as it
+takes for the marked frame's SYNCD to end the cut packet exactly, so that
+without the mark the parser would complete that packet and count a packet
+CRC error. Both parser benches run it.
 
 For benches, the parser has a hook that makes every packet CRC-8 check pass,
 to stand for the chance match. It is the variable ``force_crc_match``, set by

@@ -129,7 +129,10 @@ class Parser:
         self.records.append(words)
         self.packets += 1
 
-    def frame(self, rate, ok, words):
+    def frame(self, rate, ok, words, marked=False):
+        # a frame after a lost block or frame never continues a packet
+        if marked:
+            self.lose()
         if not ok:
             self.lose()
             return

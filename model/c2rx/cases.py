@@ -1,3 +1,4 @@
+import copy
 import os
 
 import numpy as np
@@ -286,14 +287,18 @@ class ParserCase:
         while self.adapter.queued_bits() < modes.info_bits(rate):
             self.add_packets(1)
 
-    def frame(self, rate, ok=True, corrupt=None):
+    def frame(self, rate, ok=True, corrupt=None, marked=False):
         data = bytearray(self.adapter.frame(rate))
         if corrupt is not None:
             data[corrupt // 8] ^= 0x80 >> (corrupt % 8)
         words = bbframe.bits_to_words(bbframe.frame_to_bits(data))
-        self.lines.append(f"F {rate} {int(ok)}")
+        self.lines.append(f"F {rate} {int(ok)}" + (" 1" if marked else ""))
         self.lines.extend(f"D {word:016X}" for word in words)
-        self.parser.frame(rate, ok, words)
+        self.parser.frame(rate, ok, words, marked)
+
+    def lose(self, rate):
+        # a frame lost before the parser, as with a refused block
+        self.adapter.frame(rate)
 
     def exact_end(self, rate):
         # the next frame carries only the tail of a packet, SYNCD = 0xFFFF
@@ -378,6 +383,38 @@ def parser_errors(rng):
     case.frame(rate)
     case.fill(rate)
     case.frame(rate)
+    return case
+
+
+def parser_lost(rng):
+    # frames lost as with a refused block, in a number chosen so that the
+    # marked frame's SYNCD ends the packet cut by the loss exactly; without
+    # the mark that packet would be completed from unrelated bytes
+    rate = modes.RATE_9_10
+    case = ParserCase(rng, stream=3)
+    for _ in range(4):
+        case.fill(rate)
+        case.frame(rate)
+    for lost in range(1, 200):
+        trial = copy.deepcopy(case)
+        for _ in range(lost):
+            trial.fill(rate)
+            trial.lose(rate)
+        trial.fill(rate)
+        errors = trial.parser.packet_crc
+        trial.frame(rate)
+        if trial.parser.packet_crc > errors:
+            break
+    else:
+        raise RuntimeError("no loss length lines the packets up")
+    for _ in range(lost):
+        case.fill(rate)
+        case.lose(rate)
+    case.fill(rate)
+    case.frame(rate, marked=True)
+    for _ in range(4):
+        case.fill(rate)
+        case.frame(rate)
     return case
 
 
@@ -467,4 +504,9 @@ def write_unit_cases(directory):
         summary.append(f"mac/{name}")
     write_lines(os.path.join(directory, "mac", "arp.txt"), mac_arp())
     summary.append("mac/arp")
+
+    # own generator, so that the cases above keep their vectors
+    case = parser_lost(np.random.default_rng(SEED + 1))
+    write_lines(os.path.join(directory, "parser", "lost.txt"), case.output())
+    summary.append(f"parser/lost: {case.parser.counts()}")
     return summary

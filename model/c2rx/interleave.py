@@ -117,6 +117,8 @@ class Deinterleaver:
         self.block_dropped = 0
         self.addresses = []
         self.relocks = []
+        # a refused or dropped block marks the first frame of the next block stored
+        self.lost = False
 
     def cut(self):
         # a frame partly read out of the stored block is aborted
@@ -127,8 +129,10 @@ class Deinterleaver:
                 if position % modes.cells_per_frame(self.stored["constellation"]):
                     self.outputs.append(("A",))
             self.block_dropped += 1
+            self.lost = True
         if self.stored is not None:
             self.block_dropped += 1
+            self.lost = True
         self.stored = None
         self.current = None
 
@@ -154,6 +158,7 @@ class Deinterleaver:
             self.cut()
         if not modes.mode_allowed(self.variant, constellation, rate):
             self.block_bad_mode += 1
+            self.lost = True
             self.current = {"accepted": False}
             return
         length = modes.block_length(constellation)
@@ -162,6 +167,7 @@ class Deinterleaver:
         else:
             if self.stored is not None:
                 self.block_dropped += 1
+                self.lost = True
                 self.stored = None
             stride = 1
         self.current = {"accepted": True, "constellation": constellation, "rate": rate,
@@ -179,13 +185,16 @@ class Deinterleaver:
         if self.stored is not None:
             frame_cells = modes.cells_per_frame(self.stored["constellation"])
             if j % frame_cells == 0:
-                self.outputs.append(("S", self.stored["constellation"], self.stored["rate"]))
+                marked = j == 0 and self.stored["marked"]
+                self.outputs.append(("S", self.stored["constellation"], self.stored["rate"], marked))
             self.outputs.append(("C", self.memory[address]))
         self.memory[address] = data
         current["count"] = j + 1
         if current["count"] == current["length"]:
             self.block_ok += 1
             self.addresses.append((current["length"], current["stride"], current.pop("addresses")))
+            current["marked"] = self.lost
+            self.lost = False
             self.stored = current
             self.current = None
 
@@ -212,12 +221,19 @@ class Deinterleaver:
 
 
 def frames_from_outputs(outputs, times=None):
-    # complete frames only, each with the time of its last cell when times are given
+    # complete frames only, each with the time of its last cell when times are given;
+    # a frame follows a loss when its block was marked or the frame before it was cut
     frames = []
     current = None
+    cut = False
     for index, item in enumerate(outputs):
         if item[0] == "S":
-            current = {"constellation": item[1], "rate": item[2], "cells": [], "time": None, "start": index}
+            if frames and len(frames[-1]["cells"]) < modes.cells_per_frame(frames[-1]["constellation"]):
+                frames.pop()
+                cut = True
+            current = {"constellation": item[1], "rate": item[2], "cells": [], "time": None, "start": index,
+                       "mark": bool(item[3]) or cut}
+            cut = False
             frames.append(current)
         elif item[0] == "C":
             current["cells"].append(item[1])
@@ -225,6 +241,7 @@ def frames_from_outputs(outputs, times=None):
                 current["time"] = times[index]
         elif frames and len(frames[-1]["cells"]) < modes.cells_per_frame(frames[-1]["constellation"]):
             frames.pop()
+            cut = True
     if frames and len(frames[-1]["cells"]) < modes.cells_per_frame(frames[-1]["constellation"]):
         frames.pop()
     return frames

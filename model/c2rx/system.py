@@ -244,7 +244,7 @@ def receive(case, messages, times, stopped=False):
         iterations[used] = iterations.get(used, 0) + 1
         failed += not ok
         before = len(parser.records)
-        parser.frame(rate, ok, bbframe.bits_to_words(info))
+        parser.frame(rate, ok, bbframe.bits_to_words(info), frame["mark"])
         for record in parser.records[before:]:
             delivered.append((time + DECODE_LATENCY_S, record))
     return delivered, model, parser, failed, iterations
@@ -360,8 +360,7 @@ def write_top_case(path, out):
             for event in (0, 1, 2, 12, 14, 15):
                 counters.append((slice_counter(s, event), 0, 0))
 
-            # taken from the model's parser, because a packet whose successor was lost
-            # with a refused block fails its CRC
+            # taken from the model's parser, which follows the frames after lost blocks
             parsed = statistics[s]["parser"]
             counters.append((slice_counter(s, 9), parsed["header_crc"], parsed["header_crc"]))
             counters.append((slice_counter(s, 10), parsed["packet_crc"], parsed["packet_crc"]))

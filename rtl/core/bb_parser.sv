@@ -10,6 +10,7 @@ module bb_parser
   input  logic        in_last,
   input  logic        in_ok,
   input  logic [3:0]  in_rate,
+  input  logic        in_mark,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -49,9 +50,9 @@ module bb_parser
     .xrst_b_n(parse_rst_n)
   );
 
-  // frame store, two slots of 64 words in 32-bit halves
-  logic [31:0] frame_memory [256];
-  logic [7:0]  write_address, read_address;
+  // frame store, four slots of 64 words in 32-bit halves
+  logic [31:0] frame_memory [512];
+  logic [8:0]  write_address, read_address;
   logic [31:0] write_data, read_data;
   logic        write_enable, read_enable;
 
@@ -61,21 +62,34 @@ module bb_parser
   always_ff @(posedge clk)
     if (read_enable) read_data <= frame_memory[read_address];
 
+  // frame queue: frames handed over and released, counted on each side
+  logic [2:0] handed, handed_parse, released, released_write;
+  logic       space;
+
+  gray_sync #(.WIDTH(3)) u_handed (
+    .clk_a(dec_clk), .rst_a_n(write_rst_n), .value_a(handed),
+    .clk_b(clk), .rst_b_n(parse_rst_n), .value_b(handed_parse)
+  );
+
+  gray_sync #(.WIDTH(3)) u_released (
+    .clk_a(clk), .rst_a_n(parse_rst_n), .value_a(released),
+    .clk_b(dec_clk), .rst_b_n(write_rst_n), .value_b(released_write)
+  );
+
+  // descriptors, held from the handover until the slot is released
+  logic       desc_ok [4], desc_mark [4];
+  logic [3:0] desc_rate [4];
+
   // write side
-  logic        request, acknowledge, acknowledge_write, busy;
-  logic        desc_slot, desc_ok;
-  logic [3:0]  desc_rate;
-
-  sync_bits u_acknowledge (.clk(dec_clk), .rst_n(write_rst_n), .d(acknowledge), .q(acknowledge_write));
-
-  assign busy = request != acknowledge_write;
-
-  logic        accept, filling, slot, high_pending, hold_last, hold_write, frame_ok, frame_complete;
+  logic [1:0]  slot;
+  logic        accept, filling, high_pending, hold_last, hold_write, frame_ok, frame_mark, frame_complete;
   logic [31:0] hold_high;
   logic [6:0]  word_count;
   logic [3:0]  frame_rate;
 
   assign accept = in_valid && in_ready;
+  assign slot   = handed[1:0];
+  assign space  = 3'(handed - released_write) != 3'd4;
 
   // information words per frame, K / 64
   logic [6:0] expected_words;
@@ -93,22 +107,16 @@ module bb_parser
     if (!write_rst_n) begin
       in_ready       <= 1'b0;
       filling        <= 1'b0;
-      slot           <= 1'b0;
+      handed         <= '0;
       high_pending   <= 1'b0;
       hold_last      <= 1'b0;
       hold_write     <= 1'b0;
-      hold_high      <= '0;
       frame_ok       <= 1'b0;
+      frame_mark     <= 1'b0;
       frame_rate     <= '0;
       word_count     <= '0;
       frame_complete <= 1'b0;
       write_enable   <= 1'b0;
-      write_address  <= '0;
-      write_data     <= '0;
-      request        <= 1'b0;
-      desc_slot      <= 1'b0;
-      desc_ok        <= 1'b0;
-      desc_rate      <= '0;
     end else begin
       write_enable <= 1'b0;
       high_pending <= 1'b0;
@@ -116,13 +124,13 @@ module bb_parser
       // one word takes two write cycles
       if (accept) begin
         in_ready  <= 1'b0;
-        hold_high <= in_word[63:32];
         hold_last <= in_last;
         if (in_first) begin
           filling    <= 1'b1;
           hold_write <= 1'b1;
           word_count <= '0;
           frame_ok   <= in_ok;
+          frame_mark <= in_mark;
           frame_rate <= in_rate;
         end else begin
           hold_write <= filling && word_count != 7'd64;
@@ -130,34 +138,40 @@ module bb_parser
           frame_ok   <= frame_ok && in_ok;
         end
         write_enable  <= in_first || (filling && word_count != 7'd64);
-        write_address <= {slot, in_first ? 6'd0 : word_count[5:0], 1'b0};
-        write_data    <= in_word[31:0];
         high_pending  <= 1'b1;
       end else if (high_pending) begin
-        write_enable  <= hold_write;
-        write_address <= {slot, word_count[5:0], 1'b1};
-        write_data    <= hold_high;
+        write_enable <= hold_write;
         if (hold_write) word_count <= word_count + 1'b1;
         if (hold_write && hold_last) begin
           frame_complete <= 1'b1;
           filling        <= 1'b0;
         end else begin
-          in_ready <= 1'b1;
+          in_ready <= space;
         end
       end else if (frame_complete) begin
-        if (!busy) begin
-          frame_complete <= 1'b0;
-          request        <= !request;
-          desc_slot      <= slot;
-          desc_ok        <= frame_ok && word_count == expected_words;
-          desc_rate      <= frame_rate;
-          slot           <= !slot;
-          in_ready       <= 1'b1;
-        end
+        // the slot was free when the frame began, so the handover never waits
+        frame_complete <= 1'b0;
+        handed         <= handed + 1'b1;
       end else begin
-        in_ready <= 1'b1;
+        in_ready <= space;
       end
     end
+
+  always_ff @(posedge dec_clk) begin
+    if (accept) begin
+      hold_high     <= in_word[63:32];
+      write_address <= {slot, in_first ? 6'd0 : word_count[5:0], 1'b0};
+      write_data    <= in_word[31:0];
+    end else if (high_pending) begin
+      write_address <= {slot, word_count[5:0], 1'b1};
+      write_data    <= hold_high;
+    end
+    if (frame_complete) begin
+      desc_ok[slot]   <= frame_ok && word_count == expected_words;
+      desc_mark[slot] <= frame_mark;
+      desc_rate[slot] <= frame_rate;
+    end
+  end
 
   // parse side
   typedef enum logic [1:0] {
@@ -168,7 +182,8 @@ module bb_parser
   } parse_state_t;
 
   parse_state_t parse_state;
-  logic        request_parse, frame_slot, frame_good;
+  logic [1:0]  frame_slot;
+  logic        frame_good, frame_marked;
   logic [3:0]  parse_rate;
   logic [6:0]  entry_index;
   logic        entry_valid, read_pending;
@@ -193,16 +208,14 @@ module bb_parser
 
   assign flush_now = flush || (flush_held && parse_rst_n);
 
-  sync_bits u_request (.clk(clk), .rst_n(parse_rst_n), .d(request), .q(request_parse));
-
   always_comb
     for (int bit_index = 0; bit_index < 8; bit_index++)
       current_byte[7 - bit_index] = entry[{byte_select, 3'(bit_index)}];
 
-  // the descriptor is held by the write side until it is acknowledged, and is
-  // copied into parse registers before any logic uses it so that the
+  // the descriptor is held by the write side until the slot is released, and
+  // is copied into parse registers before any logic uses it so that the
   // crossing stays flip-flop to flip-flop
-  assign take_frame   = parse_state == IDLE && request_parse != acknowledge;
+  assign take_frame   = parse_state == IDLE && handed_parse != released;
   assign read_enable  = (parse_state == HEADER || parse_state == DATA) && !entry_valid && !read_pending;
   assign read_address = {frame_slot, entry_index};
   assign take_byte    = (parse_state == HEADER || parse_state == DATA) && entry_valid && !emitter_busy && !flush_now;
@@ -216,6 +229,14 @@ module bb_parser
       RATE_5_6: field_limit = 9'd390;
       default:  field_limit = 9'd422;
     endcase
+
+`ifndef SYNTHESIS
+  // bench hook standing for a chance CRC-8 match
+  logic force_crc_match;
+  initial force_crc_match = $test$plusargs("force_crc_match") != 0;
+`else
+  localparam logic force_crc_match = 1'b0;
+`endif
 
   // packet state
   logic        consuming, pending_valid, pending_slot, write_slot, crc_match, gap, relock;
@@ -260,7 +281,7 @@ module bb_parser
   assign header_valid   = current_byte == header_crc && data_length[2:0] == 0
                           && data_length[15:3] <= {4'd0, field_limit}
                           && (sync_none || (sync_distance[2:0] == 0 && sync_distance < data_length));
-  assign lose = (parse_state == START && !frame_good)
+  assign lose = (parse_state == START && (!frame_good || frame_marked))
              || (parse_state == HEADER && take_byte && position == 4'd9 && !header_valid)
              || (data_byte && at_start && up_position != 0)
              || (complete && !complete_valid);
@@ -268,9 +289,10 @@ module bb_parser
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
       parse_state    <= IDLE;
-      acknowledge    <= 1'b0;
-      frame_slot     <= 1'b0;
+      released       <= '0;
+      frame_slot     <= '0;
       frame_good     <= 1'b0;
+      frame_marked   <= 1'b0;
       parse_rate     <= '0;
       entry_index    <= '0;
       entry_valid    <= 1'b0;
@@ -307,9 +329,10 @@ module bb_parser
       case (parse_state)
         IDLE:
           if (take_frame) begin
-            frame_slot  <= desc_slot;
-            frame_good  <= desc_ok;
-            parse_rate  <= desc_rate;
+            frame_slot   <= released[1:0];
+            frame_good   <= desc_ok[released[1:0]];
+            frame_marked <= desc_mark[released[1:0]];
+            parse_rate   <= desc_rate[released[1:0]];
             entry_index <= '0;
             entry_valid <= 1'b0;
             position    <= '0;
@@ -320,7 +343,7 @@ module bb_parser
           if (frame_good) parse_state <= HEADER;
           else begin
             parse_state <= IDLE;
-            acknowledge <= !acknowledge;
+            released    <= released + 1'b1;
           end
         HEADER:
           if (take_byte) begin
@@ -340,7 +363,7 @@ module bb_parser
                 header_bad  <= !header_valid;
                 frame_done  <= 1'b1;
                 parse_state <= IDLE;
-                acknowledge <= !acknowledge;
+                released    <= released + 1'b1;
               end else begin
                 parse_state <= DATA;
               end
@@ -352,7 +375,7 @@ module bb_parser
             if (data_index == data_bytes - 1'b1) begin
               frame_done  <= 1'b1;
               parse_state <= IDLE;
-              acknowledge <= !acknowledge;
+              released    <= released + 1'b1;
             end
           end
         default: ;
@@ -401,7 +424,7 @@ module bb_parser
 
       if (data_byte && (consuming || at_start)) begin
         if (at_start || up_position == 0) begin
-          crc_match   <= current_byte == pending_crc;
+          crc_match   <= current_byte == pending_crc || force_crc_match;
           packet_crc  <= '0;
           gather      <= {16'd0, SYNC_BYTE};
           up_position <= 8'd1;
@@ -462,6 +485,18 @@ module bb_parser
       end
     end
 
+  // a reset of dec_clk alone is seen as the crossing entering reset while
+  // rst_n stays high, and flags the gap on the next record
+  logic crossing_held_n, crossing_held_last, crossing_entered;
+
+  sync_bits u_crossing_held (.clk(clk), .rst_n(rst_n), .d(parse_rst_n), .q(crossing_held_n));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) crossing_held_last <= 1'b0;
+    else        crossing_held_last <= crossing_held_n;
+
+  assign crossing_entered = crossing_held_last && !crossing_held_n;
+
   // record output, outside the crossing reset so a record that has
   // started is always finished
   (* ram_style = "block" *) logic [31:0] record_memory [128];
@@ -471,6 +506,7 @@ module bb_parser
   logic [7:0]  emit_flags;
   logic [6:0]  emit_address;
   logic [31:0] emit_word;
+  logic        reset_gap;
 
   always_ff @(posedge clk)
     if (record_write) record_memory[record_address] <= record_data;
@@ -496,13 +532,16 @@ module bb_parser
       rec_valid  <= 1'b0;
       rec_word   <= '0;
       rec_last   <= 1'b0;
+      reset_gap  <= 1'b0;
     end else begin
+      if (crossing_entered) reset_gap <= 1'b1;
+      else if (emit_start)  reset_gap <= 1'b0;
       if (emit_start) begin
         emitting   <= 1'b1;
         emit_from  <= emit_slot;
         emit_index <= '0;
         emit_issy  <= released_issy;
-        emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap) << FLAG_GAP);
+        emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap || reset_gap) << FLAG_GAP);
       end else if (emit_advance) begin
         rec_valid  <= 1'b1;
         rec_last   <= emit_index == 6'(RECORD_WORDS - 1);
@@ -515,9 +554,7 @@ module bb_parser
     end
 
   // events and frames in flight
-  logic flight_set, crossing_held_n, in_flight;
-
-  sync_bits u_crossing_held (.clk(clk), .rst_n(rst_n), .d(parse_rst_n), .q(crossing_held_n));
+  logic flight_set, in_flight;
 
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) flight_set <= 1'b0;

@@ -24,6 +24,7 @@ module tb_bb_parser;
   logic        in_last = 1'b0;
   logic        in_ok = 1'b0;
   logic [3:0]  in_rate = '0;
+  logic        in_mark = 1'b0;
   logic        flush = 1'b0;
   logic        rec_valid;
   logic        rec_ready = 1'b0;
@@ -34,7 +35,7 @@ module tb_bb_parser;
   bb_parser dut (
     .dec_clk(dec_clk), .dec_rst_n(dec_rst_n), .in_valid(in_valid), .in_ready(in_ready), .in_word(in_word),
     .in_first(in_first), .in_last(in_last), .in_ok(in_ok), .in_rate(in_rate),
-    .clk(clk), .rst_n(rst_n), .flush(flush), .rec_valid(rec_valid), .rec_ready(rec_ready),
+    .in_mark(in_mark), .clk(clk), .rst_n(rst_n), .flush(flush), .rec_valid(rec_valid), .rec_ready(rec_ready),
     .rec_word(rec_word), .rec_last(rec_last),
     .ev_header_crc(ev_header_crc), .ev_packet_crc(ev_packet_crc), .ev_packet(ev_packet),
     .ev_crossing_drop(ev_crossing_drop)
@@ -44,6 +45,7 @@ module tb_bb_parser;
   typedef struct {
     logic [3:0]  rate;
     bit          ok;
+    bit          mark;
     bit          flush_before;
     logic [63:0] words [$];
   } frame_t;
@@ -53,7 +55,7 @@ module tb_bb_parser;
   int          expected_header_crc, expected_packet_crc, expected_packets;
 
   task automatic read_vector_file(input string path);
-    int     fd, line_number, rate, ok, offset;
+    int     fd, line_number, rate, ok, mark, offset;
     string  line;
     frame_t frame, blank;
     bit     open_frame, pending_flush;
@@ -74,9 +76,12 @@ module tb_bb_parser;
         "F": begin
           if (open_frame) frames.push_back(frame);
           frame = blank;
+          // an optional third field marks the first frame after a lost block
           if ($sscanf(line, "F %d %d", rate, ok) != 2) vector_error(path, line_number, "bad F line");
+          if ($sscanf(line, "F %d %d %d", rate, ok, mark) != 3) mark = 0;
           frame.rate = 4'(rate);
           frame.ok = ok != 0;
+          frame.mark = mark != 0;
           frame.flush_before = pending_flush;
           pending_flush = 1'b0;
           open_frame = 1'b1;
@@ -148,6 +153,7 @@ module tb_bb_parser;
       in_last = next_word == frames[next_frame].words.size() - 1;
       in_ok = frames[next_frame].ok;
       in_rate = frames[next_frame].rate;
+      in_mark = frames[next_frame].mark;
     end else begin
       in_valid = 1'b0;
     end
@@ -184,6 +190,7 @@ module tb_bb_parser;
   bit          offered = 1'b0;
   logic [32:0] offered_value;
   bit          mask_flags = 1'b0;
+  bit          gap_expected = 1'b0;
   bit          skip_record = 1'b0;
   bit          flip_expected;
 
@@ -229,11 +236,17 @@ module tb_bb_parser;
           seen[24] = 1'b0;
           seen[26] = 1'b0;
         end
+        if (gap_expected && index == 47) begin
+          expected[24] = 1'b1;
+          expected[26] = 1'b0;
+          seen[26] = 1'b0;
+        end
         check(seen == expected, $sformatf("record %0d word %0d is %h, expected %h", records_seen, index, seen,
                                           expected));
       end
     end
     mask_flags = 1'b0;
+    gap_expected = 1'b0;
     records_seen++;
     record_words.delete();
   endtask
@@ -324,7 +337,9 @@ module tb_bb_parser;
       @(posedge dec_clk);
       #0.05;
       dec_rst_n = 1'b1;
-      mask_flags = 1'b1;
+      // whole packets can be lost with the frames in flight, so the first
+      // record after a dec_clk reset carries the gap flag
+      gap_expected = 1'b1;
     end else begin
       @(posedge clk);
       #0.1;

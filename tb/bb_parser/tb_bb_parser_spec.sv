@@ -25,6 +25,7 @@ module tb_bb_parser_spec;
   logic        in_last = 1'b0;
   logic        in_ok = 1'b0;
   logic [3:0]  in_rate = '0;
+  logic        in_mark = 1'b0;
   logic        flush = 1'b0;
   logic        rec_valid;
   logic        rec_ready = 1'b0;
@@ -34,7 +35,7 @@ module tb_bb_parser_spec;
 
   bb_parser dut (
     .dec_clk(dec_clk), .dec_rst_n(dec_rst_n), .in_valid(in_valid), .in_ready(in_ready),
-    .in_word(in_word), .in_first(in_first), .in_last(in_last), .in_ok(in_ok), .in_rate(in_rate),
+    .in_word(in_word), .in_first(in_first), .in_last(in_last), .in_ok(in_ok), .in_rate(in_rate), .in_mark(in_mark),
     .clk(clk), .rst_n(rst_n), .flush(flush), .rec_valid(rec_valid), .rec_ready(rec_ready),
     .rec_word(rec_word), .rec_last(rec_last), .ev_header_crc(ev_header_crc),
     .ev_packet_crc(ev_packet_crc), .ev_packet(ev_packet), .ev_crossing_drop(ev_crossing_drop)
@@ -45,6 +46,7 @@ module tb_bb_parser_spec;
   typedef struct {
     logic [3:0]  rate;
     bit          ok;
+    bit          mark;
     bit          flush_before;
     logic [63:0] words [$];
     int          first_packet;
@@ -65,7 +67,7 @@ module tb_bb_parser_spec;
   endtask
 
   task automatic read_vector_file(input string path);
-    int          fd, line_number, r, ok, count;
+    int          fd, line_number, r, ok, mark, count;
     bit          flush_pending, has_counts;
     string       line;
     logic [63:0] word;
@@ -88,6 +90,7 @@ module tb_bb_parser_spec;
           frame = blank;
           frame.rate = 4'(r);
           frame.ok = ok != 0;
+          if ($sscanf(line, "F %d %d %d", r, ok, mark) == 3) frame.mark = mark != 0;
           frame.flush_before = flush_pending;
           flush_pending = 1'b0;
           frames.push_back(frame);
@@ -215,6 +218,7 @@ module tb_bb_parser_spec;
       in_last = index == frame.words.size() - 1;
       in_ok = frame.ok;
       in_rate = frame.rate;
+      in_mark = frame.mark;
       do @(posedge dec_clk); while (!(in_ready && dec_rst_n) && !abort_send);
       #0.1;
       in_valid = 1'b0;
@@ -227,6 +231,9 @@ module tb_bb_parser_spec;
 
   // wait until no record has moved for a while, the parser being idle
   task automatic wait_quiet(input int cycles = 4000);
+    // the store takes four frames, so the sender can finish before the first
+    // record leaves; the quiet time counts from the call at the earliest
+    last_record_cycle = core_cycle;
     do @(posedge clk); while (core_cycle - last_record_cycle < cycles || (rec_valid && rst_n));
     #0.1;
   endtask
@@ -520,7 +527,9 @@ module tb_bb_parser_spec;
     #0.1;
     dec_rst_n = 1'b1;
     stall_percent = 30;
-    expect_from(built, first_kept, complete, 200, gap_if_skipped(built[first_kept]));
+    // whole packets can be lost with the frames in the decoder, so the first
+    // record after the reset carries the gap flag whatever SYNCD says
+    expect_from(built, first_kept, complete, 200, 8'h01);
     send_frame(built[first_kept], 1'b1);
     for (int index = first_kept + 1; index < built.size(); index++) send_frame(built[index]);
     wait_quiet();

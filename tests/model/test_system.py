@@ -237,7 +237,7 @@ def test_small_top_case_with_faults(tmp_path):
     assert "stop_link 1" in lines(tmp_path / "out" / "case.txt")
     counters = {line.split()[0]: line.split()[1:] for line in lines(tmp_path / "out" / "counters.txt")}
     assert counters[f"{system.slice_counter(2, 4):03X}"] == ["1", "1"]
-    # the packet waiting for its CRC across the refused block fails it
-    assert counters[f"{system.slice_counter(2, 10):03X}"] == ["1", "1"]
+    # the packet across the refused block is dropped as a loss, not counted as a CRC error
+    assert counters[f"{system.slice_counter(2, 10):03X}"] == ["0", "0"]
     assert counters[f"{system.slice_counter(1, 13):03X}"] == ["1", "1"]
     assert counters[f"{system.group_counter(0, 1):03X}"] == ["2", "2"]
