@@ -44,6 +44,7 @@ Port                    Width  Dir  Description
 ``constellation``       4      in   constellation of the frame, sampled with ``frame_start``
 ``rate``                4      in   rate of the frame, sampled with ``frame_start``
 ``frame_abort``         1      in   pulse, the partial frame is dropped on both sides
+``frame_mark``          1      in   with ``frame_start``, the frame follows a lost block
 ``dec_clk``             1      in   ``dec_clk``
 ``dec_rst_n``           1      in   ``dec_clk`` reset, active low
 ``word_valid``          1      out  a word or an abort is on offer
@@ -52,6 +53,7 @@ Port                    Width  Dir  Description
 ``word_first``          1      out  column group 0 of a frame
 ``word_last``           1      out  column group 59 of a frame
 ``word_abort``          1      out  the decoder must drop its partial frame of this slice
+``word_mark``           1      out  with ``word_first``, the frame follows a lost block or frame
 ``word_constellation``  4      out  constellation of the frame
 ``word_rate``           4      out  rate of the frame
 ``ev_crossing_drop``    1      out  ``core_clk`` pulse per frame dropped, see Counting
@@ -94,6 +96,12 @@ frame on the ``core_clk`` side and, if a block of that frame has been handed
 over, sends an abort to the decoder. A ``frame_start`` inside a frame acts as
 an abort followed by the new frame. Cells outside a frame are ignored.
 
+``frame_mark`` is queued with the frame's first cell and given out as
+``word_mark`` with the frame's first word. The next frame after any frame
+that the unit drops (abort, unexpected start, crossing overflow, queue
+overrun) is marked too, so the parser never joins packets across the lost
+frame (specification, Lost blocks and frames).
+
 Reset
 -----
 
@@ -105,14 +113,26 @@ Reset alone        Effect
 ``core_clk``       The queue, the demapper and both sides of the crossing restart. The
                    ``dec_clk`` output register finishes the word it offers, and then an abort
                    is sent if the decoder holds an open frame of this slice. No drop is
-                   counted, because the counters restart too.
+                   counted, because the counters restart too. The ``core_clk`` side leaves
+                   reset together with ``rst_n``, so a frame whose first cell comes in the
+                   first cycle after the reset is taken.
 ``dec_clk``        The output register and both sides of the crossing restart. Every frame
                    that had started on the ``core_clk`` side and was not yet fully
-                   acknowledged is counted once in ``ev_crossing_drop``. Cells are ignored
-                   up to the next ``frame_start``.
+                   acknowledged is counted once in ``ev_crossing_drop``. The ``core_clk``
+                   side leaves reset two ``core_clk`` cycles after ``dec_rst_n`` is
+                   synchronized, and cells are ignored up to the next ``frame_start`` after
+                   that. A frame whose first cell comes before then is lost without a
+                   count, because its start is never seen. The parser flags the gap after
+                   a reset of ``dec_clk`` alone.
 =================  ===========================================================================
 
-Cells that arrive while the ``core_clk`` side is in reset are lost.
+Cells that arrive while the ``core_clk`` side is in reset are lost. The
+side used to leave reset two cycles after ``rst_n`` as well, so a frame
+starting in the first cycle after a ``core_clk`` reset was dropped, against
+the rule that an access in the first cycle after a reset is served. It now
+leaves reset with ``rst_n``, which is already released in ``core_clk``, and
+the ``dec_clk`` side still waits for both resets through its own
+synchronizer.
 
 Counting
 --------

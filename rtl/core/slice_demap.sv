@@ -9,6 +9,7 @@ module slice_demap
   input  logic [3:0]               constellation,
   input  logic [3:0]               rate,
   input  logic                     frame_abort,
+  input  logic                     frame_mark,
 
   input  logic                     dec_clk,
   input  logic                     dec_rst_n,
@@ -18,27 +19,30 @@ module slice_demap
   output logic                     word_first,
   output logic                     word_last,
   output logic                     word_abort,
+  output logic                     word_mark,
   output logic [3:0]               word_constellation,
   output logic [3:0]               word_rate,
 
   output logic                     ev_crossing_drop
 );
   localparam int FIFO_LOG2 = 4;
-  localparam int ENTRY_BITS = 43;
+  localparam int ENTRY_BITS = 44;
 
   // core_rst_n is also sampled as data to count a crossing reset
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n, read_rst_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  crossing_reset u_crossing_reset (
-    .clk_a   (clk),
-    .rst_a_n (rst_n),
-    .clk_b   (dec_clk),
-    .rst_b_n (dec_rst_n),
-    .xrst_a_n(core_rst_n),
-    .xrst_b_n(read_rst_n)
-  );
+  // the crossing is reset as a unit, but the core side leaves reset with rst_n
+  // itself, which is already released in core_clk, so that a frame starting
+  // in the first cycle after a core_clk reset is kept; after a dec_clk reset
+  // it waits for the two synchronizer stages
+  logic dec_held_n;
+
+  reset_sync u_dec_held (.clk(clk), .arst_n(dec_rst_n), .rst_n(dec_held_n));
+  reset_sync u_read_reset (.clk(dec_clk), .arst_n(rst_n && dec_rst_n), .rst_n(read_rst_n));
+
+  assign core_rst_n = rst_n && dec_held_n;
 
   // cell queue
   logic [ENTRY_BITS-1:0] queue [1 << FIFO_LOG2];
@@ -54,8 +58,8 @@ module slice_demap
 
   always_ff @(posedge clk)
     if (push)
-      queue[queue_write[FIFO_LOG2-1:0]] <= {frame_abort || owe_abort, cell_valid, frame_start,
-                                            constellation, rate, cell_data};
+      queue[queue_write[FIFO_LOG2-1:0]] <= {frame_mark && frame_start, frame_abort || owe_abort, cell_valid,
+                                            frame_start, constellation, rate, cell_data};
 
   always_ff @(posedge clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -69,12 +73,12 @@ module slice_demap
       else if (push) owe_abort <= 1'b0;
     end
 
-  logic       head_abort, head_cell, head_start;
+  logic       head_mark, head_abort, head_cell, head_start;
   logic [3:0] head_constellation, head_rate;
   logic [11:0] head_i, head_q;
   logic [7:0] head_csi;
 
-  assign {head_abort, head_cell, head_start, head_constellation, head_rate,
+  assign {head_mark, head_abort, head_cell, head_start, head_constellation, head_rate,
           head_i, head_q, head_csi} = head;
 
   // mode of the frame being filled
@@ -104,7 +108,7 @@ module slice_demap
 
   assign busy = request != acknowledge_core;
 
-  logic       desc_abort, desc_data, desc_buffer, desc_first, desc_last;
+  logic       desc_abort, desc_data, desc_buffer, desc_first, desc_last, desc_mark;
   logic [3:0] desc_words_m1, desc_constellation, desc_rate;
 
   // sequencer, one LLR per cycle
@@ -117,6 +121,7 @@ module slice_demap
   logic [2:0]  cell_group, next_group;
   logic [3:0]  block_index;
   logic        fill_buffer;
+  logic        lost, frame_marked;
 
   logic bit_last, block_end, frame_end, can_hand, overflow, frame_live, drop_frame;
   logic write_enable, write_hand;
@@ -170,6 +175,8 @@ module slice_demap
       frame_constellation <= QAM4096;
       frame_rate          <= '0;
       sent_any            <= 1'b0;
+      lost                <= 1'b0;
+      frame_marked        <= 1'b0;
       abort_pending       <= 1'b0;
       handover_pending    <= 1'b0;
       desc_abort          <= 1'b0;
@@ -177,6 +184,7 @@ module slice_demap
       desc_buffer         <= 1'b0;
       desc_first          <= 1'b0;
       desc_last           <= 1'b0;
+      desc_mark           <= 1'b0;
       desc_words_m1       <= '0;
       desc_constellation  <= '0;
       desc_rate           <= '0;
@@ -215,6 +223,7 @@ module slice_demap
           desc_buffer        <= fill_buffer;
           desc_first         <= block_index == 0;
           desc_last          <= frame_end;
+          desc_mark          <= frame_marked && block_index == 0;
           desc_words_m1      <= words_m1;
           desc_constellation <= frame_constellation;
           desc_rate          <= frame_rate;
@@ -232,6 +241,14 @@ module slice_demap
         frame_active <= 1'b0;
         if (sent_any || (block_end && can_hand)) abort_pending <= 1'b1;
         sent_any <= 1'b0;
+      end
+
+      // the next frame after one that is dropped here is marked as following a loss
+      if (take_start) begin
+        frame_marked <= head_mark || lost || drop_frame;
+        lost         <= 1'b0;
+      end else if (drop_frame) begin
+        lost <= 1'b1;
       end
 
       // next cell
@@ -281,6 +298,7 @@ module slice_demap
         desc_data     <= 1'b0;
         desc_first    <= 1'b0;
         desc_last     <= 1'b0;
+        desc_mark     <= 1'b0;
         abort_pending <= 1'b0;
       end
     end
@@ -397,7 +415,7 @@ module slice_demap
 
   read_state_t read_state;
   logic        request_read;
-  logic        take_abort, take_data, take_buffer, take_first, take_last;
+  logic        take_abort, take_data, take_buffer, take_first, take_last, take_mark;
   logic [3:0]  take_words_m1, take_constellation, take_rate;
   logic [3:0]  read_word, read_group;
   logic        shift_in, shift_load, shift_first, shift_last;
@@ -419,6 +437,7 @@ module slice_demap
       take_buffer        <= 1'b0;
       take_first         <= 1'b0;
       take_last          <= 1'b0;
+      take_mark          <= 1'b0;
       take_words_m1      <= '0;
       take_constellation <= '0;
       take_rate          <= '0;
@@ -464,6 +483,7 @@ module slice_demap
             take_buffer        <= desc_buffer;
             take_first         <= desc_first;
             take_last          <= desc_last;
+            take_mark          <= desc_mark;
             take_words_m1      <= desc_words_m1;
             take_constellation <= desc_constellation;
             take_rate          <= desc_rate;
@@ -487,6 +507,7 @@ module slice_demap
       word_first         <= 1'b0;
       word_last          <= 1'b0;
       word_abort         <= 1'b0;
+      word_mark          <= 1'b0;
       word_constellation <= '0;
       word_rate          <= '0;
       decoder_open       <= 1'b0;
@@ -500,6 +521,7 @@ module slice_demap
         word_first         <= shift_load && shift_first;
         word_last          <= shift_load && shift_last;
         word_abort         <= load_abort;
+        word_mark          <= shift_load && shift_first && take_mark;
         word_constellation <= take_constellation;
         word_rate          <= take_rate;
       end else if (word_ready) begin

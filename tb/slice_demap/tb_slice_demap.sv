@@ -33,9 +33,9 @@ module tb_slice_demap;
   slice_demap dut (
     .clk(clk), .rst_n(rst_n), .cell_valid(cell_valid), .cell_data(cell_data),
     .frame_start(frame_start), .constellation(constellation), .rate(rate), .frame_abort(frame_abort),
-    .dec_clk(dec_clk), .dec_rst_n(dec_rst_n),
+    .frame_mark(1'b0), .dec_clk(dec_clk), .dec_rst_n(dec_rst_n),
     .word_valid(word_valid), .word_ready(word_ready), .word(word), .word_first(word_first),
-    .word_last(word_last), .word_abort(word_abort), .word_constellation(word_constellation),
+    .word_last(word_last), .word_abort(word_abort), .word_mark(), .word_constellation(word_constellation),
     .word_rate(word_rate), .ev_crossing_drop(ev_crossing_drop)
   );
 
@@ -318,10 +318,11 @@ module tb_slice_demap;
       @(posedge clk);
       #0.1;
     end
-    // the crossing leaves reset two cycles after the domain, and cells that
-    // arrive before that are lost, so this frame may be missing but never wrong
+    // after a core_clk reset the frame must arrive; after a dec_clk reset the
+    // core side waits for the synchronizer, and cells that arrive before that
+    // are lost, so the frame may be missing but never wrong
     send_cells(next, 0, inputs[next].cells.size(), 1'b1);
-    expected.push_back(inputs[next].expected | OPTIONAL);
+    expected.push_back(dec_side ? inputs[next].expected | OPTIONAL : inputs[next].expected);
     send_frame(cut);
     drain(dec_side ? "after a dec_clk reset" : "after a core_clk reset");
     if (dec_side) check(drops == drops_before + 1,
