@@ -332,12 +332,42 @@ The shell is synthesized once for both variants and joined to each
 variant's core netlist without further optimization, so its cells keep
 the same names. Every net between them runs from a flip-flop on one side
 to a flip-flop on the other (``flow/boundary.py`` checks the joined
-netlist). A handshake across the boundary uses ``boundary_tx`` on the
-sending side, which registers the receiver's permission, and
-``boundary_rx`` on the receiving side, an 8-entry buffer that lowers its
-permission while fewer than 4 entries are free, because 3 beats can still
-be on their way. The variant reaches the register map as a constant from
-the core.
+netlist). The variant reaches the register map as a constant from the core.
+
+A bus with a ready signal that is registered on both sides, or relayed, uses
+``boundary_tx`` on the sending side, which registers the receiver's
+permission, any number of ``relay`` stages (one register each way), and ends
+in a ``boundary_rx`` receive buffer. With the permission registered at the
+receiver and again at the sender, 3 words are still on their way when the
+receiver lowers it: one in the receive register, one on the link and one
+that the sender issues. Each relay adds one register forward and one back,
+so a buffer for R relays must take 3 + 2R words after it lowers its
+permission. ``boundary_rx`` takes R as its parameter ``RELAYS``. Its depth is
+the power of two that is at least twice the round trip, 2 × (4 + 2R), so a
+steady stream never waits for the permission, and it raises its permission
+while at most depth − (3 + 2R) − 1 entries are in use after the current cycle.
+
+The shell's buffers are placed and frozen with the shell, so their relay
+count is fixed here for the deepest chain of either variant. Each
+shell-facing bus has one relay stage in the core, next to its
+``boundary_tx``. The decoder to parser bus stays inside the core and has no
+relay.
+
+=========================================  ======  ======  ===================  ==================
+Bus                                        Relays  Depth   Permission raised    Words in flight
+                                                           at most (entries)    after it falls
+=========================================  ======  ======  ===================  ==================
+``hr_cmd`` (merger to HyperRAM, shell)     1       16      10                   5
+``hr_wdata`` (merger to HyperRAM, shell)   1       16      10                   5
+``ts`` (merger to MAC, shell)              1       16      10                   5
+decoder to parser (one buffer per slice)   0       8       4                    3
+=========================================  ======  ======  ===================  ==================
+
+The buses from the shell to the core (link messages, HyperRAM read data,
+write completions, restart, time base) have no ready signal and need no
+buffer. The demapper to decoder and parser to merger handshakes are not
+registered on the ready side (the ready is a register of the receiver, used
+directly by the sender), so no word is in flight when it falls.
 
 Clocks
 ------
@@ -502,6 +532,77 @@ bytes (design-review finding R2), 116 clocks (83%). With 6 slices at
 27,618 records/s written and read, the load is 331,416 transactions of 192
 bytes per second, 37.9 ms of every second at 100 MHz (38%). Catch-up after
 a hold at twice the group rate raises the read share to 25%, 57% in all.
+
+Blocking between slices
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A decoder serves three slices through one output, so a parser that cannot
+take its frames could stop the decoder for the other two. The figures below
+are for the full cell rate, 4 Mcells/s per slice at 4096-QAM 9/10, where a
+slice completes a frame every 80 µs and a frame ends at most 3 packets (422
+data bytes). They are worked out from the rates of this specification and
+the unit documents, not measured.
+
+Nothing between the link and the demapper can wait. The link FIFO only
+bridges the clock difference, and the deinterleaver writes every cell in
+place as it arrives, so neither can hold cells back. The first buffer that
+can wait is the demapper's double buffer. A block of 64 cells arrives in
+16 µs and is sent to the decoder in 216 ``dec_clk`` cycles (2.4 µs), so the
+decoder may stop taking a slice's words for 13.6 µs before the next block
+finds the handshake busy and the frame is dropped. The decoder's eight frame
+slots add nothing in the worst case: at full rate three slots are being
+loaded, one frame is decoded and up to two wait for decoding or output, and
+the two slices that complete a frame first after the output stops can take
+the last two slots at once. A decoder output that stops for more than
+13.6 µs can therefore cost a frame of any of its slices.
+
+Each parser's share of the decoder output ends in its own buffer, so a
+parser that is held back stops the decoder only when that buffer is full.
+The receive buffer (8 words) sends the decoder's permission per slice, and
+behind it the parser's frame store keeps four frames: one being parsed and
+three waiting. The frames of one slice leave the decoder in order, and they
+enter it 80 µs apart. The decoder's latency lies between about 5 µs (an early
+stop) and 83 µs (two frames of the other slices ahead, each run to its 12
+iterations of 2,188 cycles, and an unload of up to 900 cycles), so the k-th
+frame after frame A reaches the parser no earlier than k × 80 − 78 µs after
+A. The decoder is stopped by this slice only when the fifth frame arrives
+while A is still being parsed, which is 242 µs after A at the earliest, so a
+parser held for H from the arrival of A stops its decoder for at most
+H − 242 µs. With the two-slot store that the parser had before, the third
+frame did it, 82 µs after A.
+
+The holds on a parser are the following.
+
+* MAC back-pressure. A full MAC buffer holds ``ts_ready`` low for up to about
+  67 µs. The merger then sends nothing, its prefetch buffers stay full and it
+  issues no reads, but it goes on admitting and writing records, so the hold
+  does not reach any parser. The rings take the 11 records that the six
+  slices deliver meanwhile. Its stall on a decoder is 0.
+* The merger in service. The merger takes one record at a time, round robin,
+  and the HyperRAM writes a record in 1.15 µs and reads one in 1.19 µs, with
+  writes and reads alternating when both wait, so at least one record is
+  taken per 2.34 µs. Taking every other slice to have a record waiting in
+  every round, and two records staged and three in the HyperRAM write FIFO
+  ahead of the first, a parser waits at most 3 × 6 × 2.34 + 5 × 2.34 = 54 µs
+  for the records of one frame, 64 µs with its own parsing (about 1,000
+  cycles). Frame k of a slice then leaves the parser at the latest
+  80k + 83 + 64 µs from the slice's frame clock, before frame k + 2 can
+  arrive (80k + 165 µs), so at most one frame waits behind the one being
+  parsed and the stall on a decoder is 0, with either store.
+* A reset of ``hram_clk`` alone. The controller takes commands again about
+  151 µs after the reset. The six slices have then delivered about 25
+  records, which drain at 1 per 2.34 µs against new arrivals of 1 per
+  6.03 µs, in about 96 µs more, so every parser is held for about 247 µs.
+  With the four-slot store the decoders stop for about 5 µs, within the
+  13.6 µs of the demappers. With the two-slot store they stopped for about
+  165 µs and frames of every slice were dropped. The margin is small and
+  rests on the estimates above. Frames dropped this way are counted as
+  crossing drops, and the packets around them leave with the gap flag (see
+  Lost blocks and frames).
+
+A decoder output that the parsers stop also stops loading once its slots
+are taken, and its own slices' frames are then at risk in the same way, so
+the figures above hold for the slices of both decoders.
 
 Release delay
 ~~~~~~~~~~~~~

@@ -1,5 +1,6 @@
 module boundary_rx #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int RELAYS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,42 +12,48 @@ module boundary_rx #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
-  localparam int DEPTH = 8;
-  // beats that can still arrive after link_ready falls: the one in the
-  // receive register, the one on the link and the one the sender issues
-  localparam int IN_FLIGHT = 3;
+  // words that can still arrive after link_ready falls: the one in the
+  // receive register, the one on the link and the one the sender issues,
+  // and two for each relay stage, one on the way out and one on the way back
+  localparam int IN_FLIGHT = 3 + 2 * RELAYS;
 
-  logic             valid_q;
-  logic [WIDTH-1:0] data_q;
-  logic [WIDTH-1:0] entries [DEPTH];
-  logic [2:0]       head, tail;
-  logic [3:0]       count, count_next;
-  logic             push, pop;
+  // twice the round trip, so a steady stream never waits for link_ready
+  localparam int DEPTH = 1 << $clog2(2 * (IN_FLIGHT + 1));
+  localparam int THRESHOLD = DEPTH - IN_FLIGHT - 1;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+
+  logic                    valid_q;
+  logic [WIDTH-1:0]        data_q;
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] head, tail;
+  logic [COUNT_BITS-1:0]   count, count_next;
+  logic                    push, pop;
 
   assign push = valid_q;
   assign pop  = out_valid && out_ready;
-  assign count_next = count + 4'(push) - 4'(pop);
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   assign out_valid = count != 0;
   assign out_data  = entries[tail];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    data_q <= link_data;
     if (push) entries[head] <= data_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       valid_q    <= 1'b0;
-      data_q     <= '0;
       head       <= '0;
       tail       <= '0;
       count      <= '0;
       link_ready <= 1'b0;
     end else begin
       valid_q    <= link_valid;
-      data_q     <= link_data;
-      head       <= head + 3'(push);
-      tail       <= tail + 3'(pop);
+      head       <= head + POINTER_BITS'(push);
+      tail       <= tail + POINTER_BITS'(pop);
       count      <= count_next;
-      link_ready <= count_next <= 4'(DEPTH - IN_FLIGHT - 1);
+      link_ready <= count_next <= COUNT_BITS'(THRESHOLD);
     end
 endmodule

@@ -21,10 +21,10 @@ module boundary_tx #(
     if (!rst_n) begin
       ready_q    <= 1'b0;
       link_valid <= 1'b0;
-      link_data  <= '0;
     end else begin
       ready_q    <= link_ready;
       link_valid <= in_valid && ready_q;
-      link_data  <= in_data;
     end
+
+  always_ff @(posedge clk) link_data <= in_data;
 endmodule

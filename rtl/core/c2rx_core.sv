@@ -1,5 +1,6 @@
 module c2rx_core
   import c2rx_pkg::*;
+  import ldpc_tables_pkg::*;
 #(
   parameter int VARIANT = 0
 ) (
@@ -81,7 +82,8 @@ module c2rx_core
   logic [5:0]               slice_locked;
   logic [5:0]               ev_block_ok, ev_block_bad_mode, ev_block_dropped;
 
-  logic [5:0]               word_valid, word_ready, word_first, word_last, word_abort;
+  logic [5:0]               frame_mark;
+  logic [5:0]               word_valid, word_ready, word_first, word_last, word_abort, word_mark;
   logic [WORD_LLR_BITS-1:0] word [6];
   logic [3:0]               word_constellation [6], word_rate [6];
   logic [5:0]               ev_demap_drop;
@@ -114,6 +116,7 @@ module c2rx_core
       .constellation     (cell_constellation[slice]),
       .rate              (cell_rate[slice]),
       .frame_abort       (frame_abort[slice]),
+      .frame_mark        (frame_mark[slice]),
       .dec_clk, .dec_rst_n,
       .word_valid        (word_valid[slice]),
       .word_ready        (word_ready[slice]),
@@ -121,11 +124,37 @@ module c2rx_core
       .word_first        (word_first[slice]),
       .word_last         (word_last[slice]),
       .word_abort        (word_abort[slice]),
+      .word_mark         (word_mark[slice]),
       .word_constellation(word_constellation[slice]),
       .word_rate         (word_rate[slice]),
       .ev_crossing_drop  (ev_demap_drop[slice])
     );
   end
+
+  // lost blocks: the first frame read out of the next block stored after a
+  // refused or dropped block is marked, because a refused block leaves the
+  // stored block to be read out before the gap
+  logic [5:0] block_lost, stored_marked, mark_armed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      block_lost    <= '0;
+      stored_marked <= '0;
+      mark_armed    <= '0;
+    end else begin
+      for (int slice = 0; slice < 6; slice++) begin
+        if (ev_block_ok[slice]) begin
+          stored_marked[slice] <= block_lost[slice] || ev_block_bad_mode[slice] || ev_block_dropped[slice];
+          block_lost[slice]    <= 1'b0;
+          mark_armed[slice]    <= 1'b1;
+        end else begin
+          if (ev_block_bad_mode[slice] || ev_block_dropped[slice]) block_lost[slice] <= 1'b1;
+          if (cell_valid[slice] && frame_start[slice])            mark_armed[slice] <= 1'b0;
+        end
+      end
+    end
+
+  assign frame_mark = mark_armed & stored_marked;
 
   // relock flush for the parsers
   always_ff @(posedge clk or negedge rst_n)
@@ -141,7 +170,59 @@ module c2rx_core
   logic [3:0]  dec_out_rate [2];
   logic [2:0]  dec_ev_ok [2], dec_ev_failed [2], dec_ev_max_iter [2];
 
-  logic [5:0]  parser_valid, parser_ready;
+  // marks of the frames inside each decoder, queued per slice in arrival order
+  logic [5:0]  frame_open, open_mark, open_void, carry_mark;
+  logic [15:0] mark_queue [6];
+  logic [4:0]  mark_write [6], mark_read [6];
+  logic [5:0]  mark_pop;
+
+  for (genvar slice = 0; slice < 6; slice++) begin : g_mark
+    logic taken;
+
+    assign taken = word_valid[slice] && word_ready[slice];
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n)
+      if (!dec_rst_n) begin
+        frame_open[slice] <= 1'b0;
+        open_mark[slice]  <= 1'b0;
+        open_void[slice]  <= 1'b0;
+        carry_mark[slice] <= 1'b0;
+        mark_write[slice] <= '0;
+        mark_read[slice]  <= '0;
+      end else begin
+        // the decoder drops an aborted frame and a frame of a mode without
+        // an iteration limit, and the next frame of the slice then carries the mark
+        if (taken && word_first[slice]) begin
+          frame_open[slice] <= 1'b1;
+          open_mark[slice]  <= word_mark[slice] || carry_mark[slice] || frame_open[slice];
+          open_void[slice]  <= max_iterations(word_constellation[slice], word_rate[slice]) == 5'd0;
+          carry_mark[slice] <= 1'b0;
+        end else if (taken && frame_open[slice] && (word_last[slice] || word_abort[slice])) begin
+          frame_open[slice] <= 1'b0;
+          if (word_abort[slice] || open_void[slice]) begin
+            carry_mark[slice] <= 1'b1;
+          end else begin
+            mark_queue[slice][mark_write[slice][3:0]] <= open_mark[slice];
+            mark_write[slice] <= mark_write[slice] + 1'b1;
+          end
+        end
+        if (mark_pop[slice]) mark_read[slice] <= mark_read[slice] + 1'b1;
+      end
+  end
+
+  // decoder output, registered towards the parsers' receive buffers
+  localparam int LINK_BITS = 64 + 4 + 4;
+
+  logic [1:0]           link_valid;
+  logic [1:0]           link_slice [2];
+  logic [LINK_BITS-1:0] link_data [2];
+  logic [2:0]           slice_ready [2];
+  logic [1:0]           out_mark;
+  logic [5:0]           buffer_ready;
+
+  logic [5:0]  parser_valid, parser_ready, parser_first, parser_last, parser_ok, parser_mark;
+  logic [63:0] parser_word [6];
+  logic [3:0]  parser_rate [6];
 
   for (genvar decoder = 0; decoder < 2; decoder++) begin : g_decoder
     localparam int FIRST = 3 * decoder;
@@ -171,12 +252,47 @@ module c2rx_core
       .ev_frame_max_iter(dec_ev_max_iter[decoder])
     );
 
-    for (genvar local_slice = 0; local_slice < 3; local_slice++) begin : g_route
-      assign parser_valid[FIRST + local_slice] = dec_out_valid[decoder] &&
-                                                 dec_out_slice[decoder] == local_slice;
+    // the ready of each slice is a registered copy of its buffer's, so one
+    // slice that is held back stops the decoder only once its buffer is full
+    logic [2:0] first_taken;
+    logic       queue_empty;
+
+    assign dec_out_ready[decoder] = dec_out_slice[decoder] != 2'd3 && slice_ready[decoder][dec_out_slice[decoder]];
+
+    for (genvar local_slice = 0; local_slice < 3; local_slice++) begin : g_pop
+      assign first_taken[local_slice] = dec_out_valid[decoder] && dec_out_ready[decoder] && dec_out_first[decoder]
+                                        && dec_out_slice[decoder] == local_slice;
+      assign mark_pop[FIRST + local_slice] = first_taken[local_slice];
     end
 
-    assign dec_out_ready[decoder] = parser_ready[FIRST + int'(dec_out_slice[decoder])];
+    // a frame with no queued mark would mean the queue lost step with the
+    // decoder, and is taken as a loss
+    always_comb begin
+      queue_empty = 1'b1;
+      out_mark[decoder] = 1'b1;
+      for (int local_slice = 0; local_slice < 3; local_slice++)
+        if (dec_out_slice[decoder] == 2'(local_slice)) begin
+          queue_empty = mark_write[FIRST + local_slice] == mark_read[FIRST + local_slice];
+          out_mark[decoder] = queue_empty ||
+                              mark_queue[FIRST + local_slice][mark_read[FIRST + local_slice][3:0]];
+        end
+    end
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n)
+      if (!dec_rst_n) begin
+        slice_ready[decoder] <= '0;
+        link_valid[decoder]  <= 1'b0;
+      end else begin
+        slice_ready[decoder] <= buffer_ready[FIRST +: 3];
+        link_valid[decoder]  <= dec_out_valid[decoder] && dec_out_ready[decoder];
+      end
+
+    always_ff @(posedge dec_clk) begin
+      link_slice[decoder] <= dec_out_slice[decoder];
+      link_data[decoder]  <= {dec_out_word[decoder], dec_out_first[decoder], dec_out_last[decoder],
+                              dec_out_ok[decoder], out_mark[decoder] && dec_out_first[decoder],
+                              dec_out_rate[decoder]};
+    end
   end
 
   // baseband frame parsers
@@ -187,15 +303,28 @@ module c2rx_core
   for (genvar slice = 0; slice < 6; slice++) begin : g_parser
     localparam int DECODER = slice / 3;
 
+    boundary_rx #(.WIDTH(LINK_BITS), .RELAYS(0)) u_frame_in (
+      .clk       (dec_clk),
+      .rst_n     (dec_rst_n),
+      .link_valid(link_valid[DECODER] && link_slice[DECODER] == 2'(slice % 3)),
+      .link_data (link_data[DECODER]),
+      .link_ready(buffer_ready[slice]),
+      .out_valid (parser_valid[slice]),
+      .out_ready (parser_ready[slice]),
+      .out_data  ({parser_word[slice], parser_first[slice], parser_last[slice], parser_ok[slice],
+                   parser_mark[slice], parser_rate[slice]})
+    );
+
     bb_parser u_parser (
       .dec_clk, .dec_rst_n,
       .in_valid        (parser_valid[slice]),
       .in_ready        (parser_ready[slice]),
-      .in_word         (dec_out_word[DECODER]),
-      .in_first        (dec_out_first[DECODER]),
-      .in_last         (dec_out_last[DECODER]),
-      .in_ok           (dec_out_ok[DECODER]),
-      .in_rate         (dec_out_rate[DECODER]),
+      .in_word         (parser_word[slice]),
+      .in_first        (parser_first[slice]),
+      .in_last         (parser_last[slice]),
+      .in_ok           (parser_ok[slice]),
+      .in_rate         (parser_rate[slice]),
+      .in_mark         (parser_mark[slice]),
       .clk, .rst_n,
       .flush           (relock[slice]),
       .rec_valid       (rec_valid[slice]),
@@ -269,15 +398,32 @@ module c2rx_core
     .ev_lost_write, .ev_retry_read
   );
 
-  // boundary buffers on the core side
+  // boundary senders and one relay stage each on the core side; the shell's
+  // receive buffers are sized for one relay
+  logic        cmd_link_valid, cmd_link_ready, wdata_link_valid, wdata_link_ready;
+  logic        stream_link_valid, stream_link_ready;
+  logic [29:0] cmd_link;
+  logic [31:0] wdata_link;
+  logic [36:0] stream_link;
+
   boundary_tx #(.WIDTH(30)) u_cmd_out (
     .clk, .rst_n,
     .in_valid  (cmd_valid),
     .in_ready  (cmd_ready),
     .in_data   ({cmd_write, cmd_addr, cmd_words}),
-    .link_valid(hr_cmd_valid),
-    .link_data ({hr_cmd_write, hr_cmd_addr, hr_cmd_words}),
-    .link_ready(hr_cmd_ready)
+    .link_valid(cmd_link_valid),
+    .link_data (cmd_link),
+    .link_ready(cmd_link_ready)
+  );
+
+  relay #(.WIDTH(30)) u_cmd_relay (
+    .clk, .rst_n,
+    .in_valid (cmd_link_valid),
+    .in_data  (cmd_link),
+    .in_ready (cmd_link_ready),
+    .out_valid(hr_cmd_valid),
+    .out_data ({hr_cmd_write, hr_cmd_addr, hr_cmd_words}),
+    .out_ready(hr_cmd_ready)
   );
 
   boundary_tx #(.WIDTH(32)) u_wdata_out (
@@ -285,9 +431,19 @@ module c2rx_core
     .in_valid  (wdata_valid),
     .in_ready  (wdata_ready),
     .in_data   (wdata),
-    .link_valid(hr_wdata_valid),
-    .link_data (hr_wdata),
-    .link_ready(hr_wdata_ready)
+    .link_valid(wdata_link_valid),
+    .link_data (wdata_link),
+    .link_ready(wdata_link_ready)
+  );
+
+  relay #(.WIDTH(32)) u_wdata_relay (
+    .clk, .rst_n,
+    .in_valid (wdata_link_valid),
+    .in_data  (wdata_link),
+    .in_ready (wdata_link_ready),
+    .out_valid(hr_wdata_valid),
+    .out_data (hr_wdata),
+    .out_ready(hr_wdata_ready)
   );
 
   boundary_tx #(.WIDTH(37)) u_stream_out (
@@ -295,9 +451,19 @@ module c2rx_core
     .in_valid  (stream_valid),
     .in_ready  (stream_ready),
     .in_data   ({stream_word, stream_first, stream_last, stream_id, stream_gap}),
-    .link_valid(ts_valid),
-    .link_data ({ts_word, ts_first, ts_last, ts_stream, ts_gap}),
-    .link_ready(ts_ready)
+    .link_valid(stream_link_valid),
+    .link_data (stream_link),
+    .link_ready(stream_link_ready)
+  );
+
+  relay #(.WIDTH(37)) u_stream_relay (
+    .clk, .rst_n,
+    .in_valid (stream_link_valid),
+    .in_data  (stream_link),
+    .in_ready (stream_link_ready),
+    .out_valid(ts_valid),
+    .out_data ({ts_word, ts_first, ts_last, ts_stream, ts_gap}),
+    .out_ready(ts_ready)
   );
 
   // decoder events into core_clk

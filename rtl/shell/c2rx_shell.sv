@@ -145,7 +145,7 @@ module c2rx_shell
   logic        rdata_valid, write_done, restart, hram_ready, ev_hram_xreset;
   logic [31:0] rdata;
 
-  boundary_rx #(.WIDTH(30)) u_cmd_in (
+  boundary_rx #(.WIDTH(30), .RELAYS(1)) u_cmd_in (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .link_valid(hr_cmd_valid),
@@ -156,7 +156,7 @@ module c2rx_shell
     .out_data  ({cmd_write, cmd_addr, cmd_words})
   );
 
-  boundary_rx #(.WIDTH(32)) u_wdata_in (
+  boundary_rx #(.WIDTH(32), .RELAYS(1)) u_wdata_in (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .link_valid(hr_wdata_valid),
@@ -191,7 +191,7 @@ module c2rx_shell
   logic [2:0]  ev_datagram;
   logic        ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop;
 
-  boundary_rx #(.WIDTH(37)) u_stream_in (
+  boundary_rx #(.WIDTH(37), .RELAYS(1)) u_stream_in (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .link_valid(ts_valid),
