@@ -369,6 +369,12 @@ buffer. The demapper to decoder and parser to merger handshakes are not
 registered on the ready side (the ready is a register of the receiver, used
 directly by the sender), so no word is in flight when it falls.
 
+Note that a reset of ``hram_clk`` alone empties neither the shell's
+``hr_cmd`` and ``hr_wdata`` buffers nor the core's senders and relays, and the
+controller takes the command and data words held there once it is ready
+again, after its ``restart`` pulse. The merger has by then dropped those
+writes from its tracking. This is not handled yet.
+
 Clocks
 ------
 
@@ -407,7 +413,7 @@ From                To              Data                                 Method
 ==================  ==============  ===================================  ===========================================
 ``cap_clk[k]``      ``core_clk``    link messages                        asynchronous FIFO, Gray pointers
 ``core_clk``        ``dec_clk``     LLR blocks                           dual-clock EBR, toggle handshake per block
-``dec_clk``         ``core_clk``    decoded frames                       dual-clock EBR, toggle handshake per frame
+``dec_clk``         ``core_clk``    decoded frames                       dual-clock EBR, Gray-coded frame counts
 ``dec_clk``         ``core_clk``    decoder events                       toggle pulse synchronizer
 ``core_clk``        ``hram_clk``    commands, write data                 asynchronous FIFOs
 ``hram_clk``        ``core_clk``    read data, completions, restart      asynchronous FIFO, toggle synchronizers
@@ -600,9 +606,7 @@ The holds on a parser are the following.
   crossing drops, and the packets around them leave with the gap flag (see
   Lost blocks and frames).
 
-A decoder output that the parsers stop also stops loading once its slots
-are taken, and its own slices' frames are then at risk in the same way, so
-the figures above hold for the slices of both decoders.
+The two decoders are alike, so the figures hold for each of them.
 
 Release delay
 ~~~~~~~~~~~~~

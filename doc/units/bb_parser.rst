@@ -147,7 +147,7 @@ dropped data or reset of ``dec_clk`` alone.
 Flag bit 2 is set on the first record after ``flush``. Flag bit 1 is never
 set, because a packet that fails its CRC is dropped, not flagged. Parsing
 stops while a record is being sent, so ``rec_ready`` held low stops the
-parser and, once both slots are full, ``in_ready``.
+parser and, once all four slots are full, ``in_ready``.
 
 At 4 Mcells/s a slice delivers a frame every 80 µs (8,000 ``core_clk``
 cycles at 4096-QAM). Parsing takes about 1.5 cycles per byte and 48 cycles
