@@ -166,9 +166,9 @@ asserted.
 Reset alone        Effect
 =================  ===========================================================================
 ``core_clk``       Everything on the ``core_clk`` side restarts, including the partial and
-                   waiting packets and the gap and relock flags. The frame being written on
-                   the ``dec_clk`` side is dropped, and words are ignored up to the next
-                   ``in_first``.
+                   waiting packets and the gap and relock flags. The frames in the store
+                   and the frame being written on the ``dec_clk`` side are dropped, and
+                   words are ignored up to the next ``in_first``.
 ``dec_clk``        Both sides of the frame crossing restart and the frames in the store are
                    lost. A frame that the ``core_clk`` side had taken and not finished is
                    counted in ``ev_crossing_drop``, the others are not counted. The partial
