@@ -152,6 +152,40 @@ the same barrel shifter, with the rotation that the last circulant of each
 column left in the table. It takes the cycles in which the decoder does not
 read.
 
+Lane groups
+-----------
+
+The 64 lanes form 8 lane groups of 8 lanes, the same groups as the 8 beats
+of the check state. Every control that reaches all lanes is driven from a
+registered copy per group, so that no control net spans the whole datapath.
+A copy is registered from the stage before the register it stands for and
+carries the same value in the same cycle, so the copies add no cycle to the
+read pipeline or the write-back. P stays 11, and the iteration budget of the
+specification is unchanged.
+
+=================  ==============  ======================================  ===================================================
+Copy               Bits per group  Copied signal                           Drives within the group
+=================  ==============  ======================================  ===================================================
+``ldpc_rotation``  6               rotation amount at a + 2, a + 3, a + 4  the selects of the three shifter stages (72 bits)
+``ldpc_r_old``     7               position, first iteration, layer start  R old select, load of the working check state
+``ldpc_search``    8               position, layer start, layer continue,  min1, min2, position of min1, sign product, parity,
+                                   layer end                               load of the layer's new state
+``ldpc_write``     7               write position and valid at R new,      R new select, choice of Q or load word,
+                                   valid one cycle later                   hard-decision change
+=================  ==============  ======================================  ===================================================
+
+The beats of the check-state read are captured with one registered enable
+per group. Each decoder also has two copies of its reset (``ldpc_reset``), one
+for the schedule and one for the datapath (see Reset).
+
+The copies are ``keep_register`` instances. This module puts ``keep`` and a
+``register_copy`` attribute with the copy's name on its flip-flops, because
+Yosys merges registers with the same inputs, and ``read_slang`` flattens the
+hierarchy, which drops ``keep`` on an instance or a variable together with
+the instance names. After ``make synth-a`` and ``make synth-b``,
+``flow/check_copies.py`` counts the distinct flip-flops of each name against
+``flow/copies.tsv`` and fails when any name has fewer.
+
 Memories
 --------
 
@@ -259,3 +293,11 @@ Reset
 queued, decoding or waiting for output are lost without an event. After
 release every slot is free, ``in_ready`` rises in the second cycle and a word
 offered through the reset is taken then.
+
+The schedule and the datapath are reset by registered copies of ``rst_n``,
+asserted with it and released one cycle after it. The first word can reach
+the staging register no earlier than the fourth cycle after release, so this
+is not seen at the ports. Only control state and valid flags are reset. The
+sideband of the read pipeline, the layer tokens, the check-state registers,
+the lane arithmetic and the result fields are not, and each of them is used
+only under a valid flag.

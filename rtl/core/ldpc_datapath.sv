@@ -61,8 +61,6 @@ module ldpc_datapath
   end
 
   typedef struct packed {
-    logic                valid;
-    logic                unload;
     logic [5:0]          delta;
     logic [5:0]          column;
     logic [7:0]          edge_index;
@@ -133,13 +131,15 @@ module ldpc_datapath
     return {value[8], value} + (negative ? ~operand : operand) + {9'd0, negative};
   endfunction
 
-  // sideband of the read pipeline
-  side_t side [ST_MAGNITUDE+1];
+  // sideband of the read pipeline, with its flags apart because only they are reset
+  side_t                 side [ST_MAGNITUDE+1];
+  logic [ST_MAGNITUDE:0] side_valid, side_unload;
+
+  assign side_valid[0]  = read_valid;
+  assign side_unload[0] = read_unload;
 
   always_comb begin
     side[0]                 = '0;
-    side[0].valid           = read_valid;
-    side[0].unload          = read_unload;
     side[0].delta           = read_delta;
     side[0].column          = read_address[5:0];
     side[0].edge_index      = read_edge;
@@ -154,12 +154,60 @@ module ldpc_datapath
     side[0].unload_tag      = read_unload_tag;
   end
 
+  always_ff @(posedge clk)
+    for (int stage = 1; stage <= ST_MAGNITUDE; stage++) side[stage] <= side[stage-1];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int stage = 1; stage <= ST_MAGNITUDE; stage++) side[stage] <= '0;
+      side_valid[ST_MAGNITUDE:1]  <= '0;
+      side_unload[ST_MAGNITUDE:1] <= '0;
     end else begin
-      for (int stage = 1; stage <= ST_MAGNITUDE; stage++) side[stage] <= side[stage-1];
+      side_valid[ST_MAGNITUDE:1]  <= side_valid[ST_MAGNITUDE-1:0];
+      side_unload[ST_MAGNITUDE:1] <= side_unload[ST_MAGNITUDE-1:0];
     end
+
+  // lane group copies of the lane controls; each copy is registered from the
+  // stage before its original, so it carries the same value in the same cycle
+  localparam int GROUPS = 8;
+  localparam int GROUP_LANES = Z / GROUPS;
+  localparam int GROUP_BITS = 9 * GROUP_LANES;
+
+  logic [GROUPS-1:0][1:0] select16, select4, select1;
+  logic [GROUPS-1:0][4:0] old_position, search_position, rnew_position;
+  logic [GROUPS-1:0]      old_first, current_load, search_start, search_update, hold_load;
+  logic [GROUPS-1:0]      rnew_valid, sum_valid;
+  write_side_t            write_fetch;
+  commit_t                write_rnew;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    keep_register #(.WIDTH(6), .NAME("ldpc_rotation")) u_rotation (
+      .clk, .rst_n,
+      .d ({side[ST_SHIFT1-1].delta[5:4], side[ST_SHIFT2-1].delta[3:2], side[ST_SHIFT3-1].delta[1:0]}),
+      .q ({select16[group], select4[group], select1[group]})
+    );
+
+    keep_register #(.WIDTH(7), .NAME("ldpc_r_old")) u_old (
+      .clk, .rst_n,
+      .d ({side[ST_SHIFT3-1].position, side[ST_SHIFT3-1].first_iteration,
+           side_valid[ST_SHIFT3-2] && side[ST_SHIFT3-2].layer_first}),
+      .q ({old_position[group], old_first[group], current_load[group]})
+    );
+
+    keep_register #(.WIDTH(8), .NAME("ldpc_search")) u_search (
+      .clk, .rst_n,
+      .d ({side[ST_MAGNITUDE-1].position,
+           side_valid[ST_MAGNITUDE-1] && side[ST_MAGNITUDE-1].layer_first,
+           side_valid[ST_MAGNITUDE-1] && !side[ST_MAGNITUDE-1].layer_first,
+           side_valid[ST_MAGNITUDE] && side[ST_MAGNITUDE].layer_last}),
+      .q ({search_position[group], search_start[group], search_update[group], hold_load[group]})
+    );
+
+    keep_register #(.WIDTH(7), .NAME("ldpc_write")) u_write (
+      .clk, .rst_n,
+      .d ({write_fetch.position, write_fetch.valid, rnew_valid[group]}),
+      .q ({rnew_position[group], rnew_valid[group], sum_valid[group]})
+    );
+  end
 
   // APP memory: 8 frame slots of 64 column-group words
   logic                 app_write_enable;
@@ -199,9 +247,15 @@ module ldpc_datapath
   always_ff @(posedge clk) begin
     app_pipe[0] <= app_raw;
     for (int stage = 1; stage <= EXTRA; stage++) app_pipe[stage] <= app_pipe[stage-1];
-    shifted1 <= rotate_step(app_pipe[EXTRA], side[ST_SHIFT1].delta[5:4], 16);
-    shifted2 <= rotate_step(shifted1, side[ST_SHIFT2].delta[3:2], 4);
-    aligned  <= rotate_step(shifted2, side[ST_SHIFT3].delta[1:0], 1);
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
+      rotated16 = rotate_step(app_pipe[EXTRA], select16[group], 16);
+      rotated4  = rotate_step(shifted1, select4[group], 4);
+      rotated1  = rotate_step(shifted2, select1[group], 1);
+      shifted1[GROUP_BITS*group +: GROUP_BITS] <= rotated16[GROUP_BITS*group +: GROUP_BITS];
+      shifted2[GROUP_BITS*group +: GROUP_BITS] <= rotated4[GROUP_BITS*group +: GROUP_BITS];
+      aligned[GROUP_BITS*group +: GROUP_BITS]  <= rotated1[GROUP_BITS*group +: GROUP_BITS];
+    end
 
     sign_pipe[1] <= sign_raw;
     for (int stage = 2; stage < ST_SHIFT3; stage++) sign_pipe[stage] <= sign_pipe[stage-1];
@@ -215,9 +269,9 @@ module ldpc_datapath
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
       logic [4:0] selected;
-      selected = side[ST_SHIFT3].position == current[lane][14:10] ? current[lane][9:5]
-                                                                   : current[lane][4:0];
-      r_old_magnitude[lane] <= side[ST_SHIFT3].first_iteration ? 5'd0 : selected;
+      selected = old_position[lane / GROUP_LANES] == current[lane][14:10] ? current[lane][9:5]
+                                                                          : current[lane][4:0];
+      r_old_magnitude[lane] <= old_first[lane / GROUP_LANES] ? 5'd0 : selected;
       r_old_negative[lane]  <= current[lane][15] ^ sign_pipe[ST_SHIFT3-1][lane];
     end
 
@@ -261,23 +315,26 @@ module ldpc_datapath
   logic [Z-1:0] sign_product, check_parity;
 
   always_ff @(posedge clk)
-    if (side[ST_MAGNITUDE].valid) begin
-      for (int lane = 0; lane < Z; lane++) begin
-        if (side[ST_MAGNITUDE].layer_first) begin
-          minimum1[lane]      <= magnitude[lane];
-          minimum2[lane]      <= 5'd30;
-          minimum_index[lane] <= side[ST_MAGNITUDE].position;
-        end else if (magnitude[lane] < minimum1[lane]) begin
+    for (int lane = 0; lane < Z; lane++) begin
+      int group;
+      group = lane / GROUP_LANES;
+      if (search_start[group]) begin
+        minimum1[lane]      <= magnitude[lane];
+        minimum2[lane]      <= 5'd30;
+        minimum_index[lane] <= search_position[group];
+        sign_product[lane]  <= sign_q[lane];
+        check_parity[lane]  <= hard_magnitude[lane];
+      end else if (search_update[group]) begin
+        if (magnitude[lane] < minimum1[lane]) begin
           minimum1[lane]      <= magnitude[lane];
           minimum2[lane]      <= minimum1[lane];
-          minimum_index[lane] <= side[ST_MAGNITUDE].position;
+          minimum_index[lane] <= search_position[group];
         end else if (magnitude[lane] < minimum2[lane]) begin
           minimum2[lane] <= magnitude[lane];
         end
+        sign_product[lane] <= sign_product[lane] ^ sign_q[lane];
+        check_parity[lane] <= check_parity[lane] ^ hard_magnitude[lane];
       end
-      sign_product <= side[ST_MAGNITUDE].layer_first ? sign_q : sign_product ^ sign_q;
-      check_parity <= side[ST_MAGNITUDE].layer_first ? hard_magnitude
-                                                     : check_parity ^ hard_magnitude;
     end
 
   // layer end: keep the new state for the write-back and the check memory
@@ -285,43 +342,38 @@ module ldpc_datapath
   logic [4:0] layer_done_layer;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      layer_done        <= 1'b0;
-      layer_done_tag    <= 1'b0;
-      layer_done_parity <= 1'b0;
-      layer_done_layer  <= '0;
-    end else begin
-      layer_done        <= side[ST_MAGNITUDE].valid && side[ST_MAGNITUDE].layer_last;
-      layer_done_tag    <= side[ST_MAGNITUDE].tag;
-      layer_done_parity <= side[ST_MAGNITUDE].parity;
-      layer_done_layer  <= side[ST_MAGNITUDE].layer;
-    end
+    if (!rst_n) layer_done <= 1'b0;
+    else        layer_done <= side_valid[ST_MAGNITUDE] && side[ST_MAGNITUDE].layer_last;
+
+  always_ff @(posedge clk) begin
+    layer_done_tag    <= side[ST_MAGNITUDE].tag;
+    layer_done_parity <= side[ST_MAGNITUDE].parity;
+    layer_done_layer  <= side[ST_MAGNITUDE].layer;
+  end
 
   // the parity of a layer is reduced one cycle after the layer ends
   logic layer_checked, layer_checked_tag, layer_checked_parity;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      layer_checked        <= 1'b0;
-      layer_checked_tag    <= 1'b0;
-      layer_checked_parity <= 1'b0;
-      layer_unsatisfied    <= 1'b0;
-    end else begin
-      layer_checked        <= layer_done;
-      layer_checked_tag    <= layer_done_tag;
-      layer_checked_parity <= layer_done_parity;
-      layer_unsatisfied    <= check_parity != '0;
-    end
+    if (!rst_n) layer_checked <= 1'b0;
+    else        layer_checked <= layer_done;
+
+  always_ff @(posedge clk) begin
+    layer_checked_tag    <= layer_done_tag;
+    layer_checked_parity <= layer_done_parity;
+    layer_unsatisfied    <= check_parity != '0;
+  end
 
   always_ff @(posedge clk)
-    if (layer_done)
-      for (int lane = 0; lane < Z; lane++)
+    for (int lane = 0; lane < Z; lane++)
+      if (hold_load[lane / GROUP_LANES])
         hold[lane] <= {sign_product[lane], minimum_index[lane], minimum2[lane], minimum1[lane]};
 
   // check memory: a layer is 8 beats of 8 lanes, written after the layer
   // ends and read back during the layer before it in the next iteration
-  logic       prefetch_active, address_valid, capture_valid, writeback_active;
-  logic [2:0] prefetch_beat, capture_beat, writeback_beat;
+  logic        prefetch_active, address_valid, writeback_active;
+  logic [2:0]  prefetch_beat, writeback_beat;
+  logic [7:0]  capture_enable;
   logic [4:0] prefetch_layer, writeback_layer;
   logic [7:0] check_read_address;
   logic [127:0] check_raw;
@@ -356,8 +408,7 @@ module ldpc_datapath
       address_valid      <= 1'b0;
       data_valid         <= 1'b0;
       data_beat          <= '0;
-      capture_valid      <= 1'b0;
-      capture_beat       <= '0;
+      capture_enable     <= '0;
       writeback_active   <= 1'b0;
       writeback_beat     <= '0;
       writeback_layer    <= '0;
@@ -365,7 +416,7 @@ module ldpc_datapath
     end else begin
       address_valid      <= 1'b0;
       check_write_enable <= writeback_active;
-      if (side[ST_PREFETCH].valid && side[ST_PREFETCH].layer_first) begin
+      if (side_valid[ST_PREFETCH] && side[ST_PREFETCH].layer_first) begin
         prefetch_active    <= 1'b1;
         prefetch_beat      <= 3'd1;
         prefetch_layer     <= side[ST_PREFETCH].next_layer;
@@ -379,8 +430,7 @@ module ldpc_datapath
       end
       data_valid    <= address_valid;
       data_beat     <= check_read_address[2:0];
-      capture_valid <= data_valid;
-      capture_beat  <= data_beat;
+      capture_enable <= data_valid ? 8'd1 << data_beat : 8'd0;
 
       if (layer_done) begin
         writeback_active <= 1'b1;
@@ -396,8 +446,10 @@ module ldpc_datapath
     check_write_address <= {writeback_layer, writeback_beat};
     check_write_data    <= hold[8*writeback_beat +: 8];
     check_data          <= check_raw;
-    if (capture_valid) prefetch[8*capture_beat +: 8] <= check_data;
-    if (side[ST_SHIFT3-1].valid && side[ST_SHIFT3-1].layer_first) current <= prefetch;
+    for (int beat = 0; beat < 8; beat++)
+      if (capture_enable[beat]) prefetch[8*beat +: 8] <= check_data;
+    for (int lane = 0; lane < Z; lane++)
+      if (current_load[lane / GROUP_LANES]) current[lane] <= prefetch[lane];
   end
 
   // sign memory and Q buffer writes
@@ -406,7 +458,7 @@ module ldpc_datapath
   logic [5:0]            fifo_write_pointer, fifo_read_pointer;
   logic [FIFO_WIDTH-1:0] fifo_raw, fifo_data;
 
-  assign sign_write_enable  = side[ST_Q].valid;
+  assign sign_write_enable  = side_valid[ST_Q];
   assign sign_write_address = side[ST_Q].edge_index;
   for (genvar lane = 0; lane < Z; lane++) begin : g_sign
     assign sign_write_data[lane] = q_word[9*lane+8];
@@ -414,7 +466,7 @@ module ldpc_datapath
 
   ldpc_ram #(.WIDTH(FIFO_WIDTH), .DEPTH(64)) u_fifo (
     .clk           (clk),
-    .write_enable  (side[ST_Q].valid),
+    .write_enable  (side_valid[ST_Q]),
     .write_address (fifo_write_pointer),
     .write_data    ({side[ST_Q].column, hard_q, q_word}),
     .read_address  (fifo_read_pointer),
@@ -423,16 +475,13 @@ module ldpc_datapath
 
   // unloaded hard decisions
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      unload_valid <= 1'b0;
-      unload_tag   <= '0;
-    end else begin
-      unload_valid <= side[ST_ALIGNED].unload;
-      unload_tag   <= side[ST_ALIGNED].unload_tag;
-    end
+    if (!rst_n) unload_valid <= 1'b0;
+    else        unload_valid <= side_unload[ST_ALIGNED];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    unload_tag <= side[ST_ALIGNED].unload_tag;
     for (int lane = 0; lane < Z; lane++) unload_word[lane] <= aligned[9*lane+8];
+  end
 
   // layer token: starts the write-back P cycles after the last read
   token_t     token [1:ST_TOKEN];
@@ -449,24 +498,20 @@ module ldpc_datapath
     token_in.final_iteration = read_final;
   end
 
+  always_ff @(posedge clk) begin
+    token[1] <= token_in;
+    for (int stage = 2; stage <= ST_TOKEN; stage++) token[stage] <= token[stage-1];
+  end
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int stage = 1; stage <= ST_TOKEN; stage++) token[stage] <= '0;
-      token_valid <= '0;
-    end else begin
-      token[1]       <= token_in;
-      token_valid[1] <= read_valid && read_layer_last;
-      for (int stage = 2; stage <= ST_TOKEN; stage++) begin
-        token[stage]       <= token[stage-1];
-        token_valid[stage] <= token_valid[stage-1];
-      end
-    end
+    if (!rst_n) token_valid <= '0;
+    else        token_valid <= {token_valid[ST_TOKEN-1:1], read_valid && read_layer_last};
 
   // write sequencer
   logic        sequence_active;
   logic [4:0]  sequence_position;
   token_t      sequence_token;
-  write_side_t write_issue, write_fetch, write_rnew;
+  write_side_t write_issue;
   commit_t     write_sum, write_commit, write_check;
 
   always_comb begin
@@ -509,7 +554,7 @@ module ldpc_datapath
         sequence_active   <= sequence_position != sequence_token.degree - 5'd1;
       end
       if (write_issue.valid) fifo_read_pointer <= fifo_read_pointer + 6'd1;
-      if (side[ST_Q].valid) fifo_write_pointer <= fifo_write_pointer + 6'd1;
+      if (side_valid[ST_Q]) fifo_write_pointer <= fifo_write_pointer + 6'd1;
       write_fetch <= write_issue;
     end
 
@@ -536,11 +581,13 @@ module ldpc_datapath
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < Z; lane++) begin
       logic [4:0] selected;
-      selected = write_rnew.position == hold[lane][14:10] ? hold[lane][9:5] : hold[lane][4:0];
-      r_new_magnitude[lane] <= write_rnew.valid ? selected : 5'd0;
-      r_new_negative[lane]  <= write_rnew.valid && (hold[lane][15] ^ fifo_data[9*lane+8]);
-      q_sum[9*lane +: 9]    <= write_rnew.valid ? fifo_data[9*lane +: 9]
-                                                : {{3{load_word[6*lane+5]}}, load_word[6*lane +: 6]};
+      int group;
+      group = lane / GROUP_LANES;
+      selected = rnew_position[group] == hold[lane][14:10] ? hold[lane][9:5] : hold[lane][4:0];
+      r_new_magnitude[lane] <= rnew_valid[group] ? selected : 5'd0;
+      r_new_negative[lane]  <= rnew_valid[group] && (hold[lane][15] ^ fifo_data[9*lane+8]);
+      q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9]
+                                                 : {{3{load_word[6*lane+5]}}, load_word[6*lane +: 6]};
     end
     hard_sum         <= fifo_data[APP_WIDTH +: Z];
     column_sum       <= fifo_data[APP_WIDTH+Z +: 6];
@@ -556,16 +603,16 @@ module ldpc_datapath
       app_write_enable  <= 1'b0;
       app_write_address <= '0;
     end else begin
-      write_rnew                <= write_fetch;
-      write_sum.valid           <= write_rnew.valid;
-      write_sum.slot            <= write_rnew.slot;
-      write_sum.tag             <= write_rnew.tag;
-      write_sum.iteration       <= write_rnew.iteration;
-      write_sum.iteration_end   <= write_rnew.iteration_end;
-      write_sum.final_iteration <= write_rnew.final_iteration;
-      load_sum                  <= load_accept;
-      write_commit              <= write_sum;
-      write_commit.valid        <= write_sum.valid && !killed;
+      write_rnew.valid           <= write_fetch.valid;
+      write_rnew.slot            <= write_fetch.slot;
+      write_rnew.tag             <= write_fetch.tag;
+      write_rnew.iteration       <= write_fetch.iteration;
+      write_rnew.iteration_end   <= write_fetch.iteration_end;
+      write_rnew.final_iteration <= write_fetch.final_iteration;
+      write_sum                  <= write_rnew;
+      load_sum                   <= load_accept;
+      write_commit               <= write_sum;
+      write_commit.valid         <= write_sum.valid && !killed;
 
       // a write of the iteration after a clean one is dropped, because the
       // frame is finished and its slot is about to be unloaded
@@ -585,7 +632,7 @@ module ldpc_datapath
       logic [8:0] value;
       value = saturate9(add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]));
       app_write_data[9*lane +: 9] <= value;
-      change[lane] <= write_sum.valid && (value[8] ^ hard_sum[lane]);
+      change[lane] <= sum_valid[lane / GROUP_LANES] && (value[8] ^ hard_sum[lane]);
     end
 
   // early termination: the decision is taken one cycle after the last write
@@ -605,11 +652,6 @@ module ldpc_datapath
       dirty           <= '0;
       kill_sticky     <= '0;
       done_valid      <= 1'b0;
-      done_slot       <= '0;
-      done_tag        <= 1'b0;
-      done_ok         <= 1'b0;
-      done_final      <= 1'b0;
-      done_iterations <= '0;
     end else begin
       write_check <= write_commit;
       change_any  <= change != '0;
@@ -624,10 +666,13 @@ module ldpc_datapath
       end
 
       done_valid      <= iteration_done && (clean || write_check.final_iteration);
-      done_slot       <= write_check.slot;
-      done_tag        <= write_check.tag;
-      done_ok         <= clean;
-      done_final      <= write_check.final_iteration;
-      done_iterations <= write_check.iteration;
     end
+
+  always_ff @(posedge clk) begin
+    done_slot       <= write_check.slot;
+    done_tag        <= write_check.tag;
+    done_ok         <= clean;
+    done_final      <= write_check.final_iteration;
+    done_iterations <= write_check.iteration;
+  end
 endmodule

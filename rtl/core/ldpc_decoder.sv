@@ -154,6 +154,13 @@ module ldpc_decoder
   assign frame_slot  = ready_queue[ready_head];
   assign unload_slot = done_queue[done_head];
 
+  // local resets of the schedule and the datapath, released one cycle after
+  // this level's own, which is before a word can reach the staging register
+  logic schedule_rst_n, datapath_rst_n;
+
+  keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
+  keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
+
   // datapath and schedule
   logic                read_valid, read_unload, read_layer_first, read_layer_last;
   logic                read_first_iteration, read_frame_first, read_tag;
@@ -172,7 +179,7 @@ module ldpc_decoder
 
   ldpc_schedule #(.TAG_BITS(TAG_BITS)) u_schedule (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (schedule_rst_n),
     .frame_valid           (ready_count != 4'd0),
     .frame_take            (frame_take),
     .frame_slot            (frame_slot),
@@ -212,7 +219,7 @@ module ldpc_decoder
 
   ldpc_datapath #(.TAG_BITS(TAG_BITS + 2)) u_datapath (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (datapath_rst_n),
     .read_valid           (read_valid),
     .read_unload          (read_unload),
     .read_address         (read_address),
