@@ -44,6 +44,7 @@ synth-%: synth-shell
 	  -- flow/synth.sh $* build/synth/shell build/synth/$*
 	$(PYTHON) flow/report.py synth build/synth/$*
 	$(PYTHON) flow/boundary.py build/synth/$*/c2rx_top_$*.json
+	$(PYTHON) flow/check_copies.py --table flow/copies.tsv build/synth/$*/c2rx_top_$*.json
 
 pack: $(foreach v,$(VARIANTS),pack-$(v))
 
