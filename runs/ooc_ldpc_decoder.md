@@ -62,6 +62,71 @@ The sixth run reached 128.80 MHz and 125.13 MHz on seed 2, but used 42 EBRs. Reg
 | 8 | parity reduction registered | 132.00 MHz | +0.76 ns | 42 |
 | 9 | unload table kept in logic | 124.35 MHz | +0.29 ns | 41 |
 
+## Lane-group copies (runs 10 and 11)
+
+Out of context the decoder had margin, but in run 19 of `runs/pnr_a.md` (the whole of variant A, seed 2) `dec_clk` reached 69.83 MHz against 90. Its worst path was a control register of decoder 0's minimum search whose net crossed the die twice before it reached the clock enables of the minimum registers in all 64 lanes:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_decoder[0].u_decoder.u_datapath.sign_q_LUT4_D_B_TRELLIS_FF_Q.Q
+Info:    routing  4.96  5.35 Net ...minimum2[1]_TRELLIS_FF_Q_155_DI_LUT4_Z_D_LUT4_D_C[1] (13,56) -> (44,16)
+Info:    routing  5.18  10.71 Net ...minimum1[0]_TRELLIS_FF_Q_25_CE_LUT4_Z_D_LUT4_Z_C[0] (44,16) -> (2,49)
+Info:      setup  0.00  14.32 Source u_core.g_decoder[0].u_decoder.u_datapath.minimum2[0]_TRELLIS_FF_Q_72.CE
+Info: 1.12 ns logic, 13.21 ns routing
+```
+
+Every control that reaches all lanes now comes from a registered copy per group of 8 lanes: the rotation selects of the three shifter stages, the R old select and the load of the working check state, the minimum-search start, continue and position, the load of the layer's new state, and the R new and write-back selects. The layer start and continue of the minimum search are decoded before the copy, so each lane sees two flip-flops of its own group and no shared gate. Each copy is registered from the stage before the register it stands for, which adds no cycle, so P stays 11 and the iteration table of the specification is unchanged. The schedule and the datapath take registered copies of the reset, and the sideband of the read pipeline, the layer tokens, the result fields and the schedule's read outputs other than the flags lost their reset. The copies are `keep_register` instances (`rtl/common/keep_register.sv`), which put `keep` and a `register_copy` name on the flip-flop cells.
+
+On the committed RTL `tb/ldpc_decoder` passed (409,144 checks) and so did the quick top-level cases `top_a` (246 checks) and `top_b` (268 checks), run with `python3 tests/run.py --only ldpc_decoder`, `--only top_a` and `--only top_b`.
+
+Run 10 also took the reset off the schedule's four issue stages. It reached 140.08 MHz on the default seed and 133.37 MHz on seed 2 but used 42 EBRs: without a reset on stage 2, Yosys merged the stage's column register into the address of the unload rotation table and put the table in a block RAM, which the negation behind the table had prevented until then. The issue stages keep their reset in run 11, the committed netlist.
+
+Run 11 was `python3 flow/ooc.py --only ldpc_decoder --work build/ooc_final2` (default seed), and the same netlist with the same command line plus `--seed 2`, because `flow/ooc.py` has no seed option.
+
+| | Before (commit 5d1c1ae, default seed) | Run 11, default seed | Run 11, seed 2 |
+|---|---|---|---|
+| Fmax | 134.23 MHz | 134.50 MHz | 134.07 MHz |
+| TRELLIS_COMB | 16,059 | 16,549 | 16,549 |
+| TRELLIS_FF | 14,645 | 14,853 | 14,853 |
+| DP16KD | 41 | 41 | 41 |
+| Yosys LUT4, CCU2C | not recorded | 13,681, 911 | 13,681, 911 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_datapath.magnitude[1]_TRELLIS_FF_Q_36.Q
+Info:    routing  2.23  2.63 Net u_datapath.magnitude[1][5] (69,40) -> (103,41)
+Info:    routing  1.74  7.43 Net u_datapath.minimum2[1]_TRELLIS_FF_Q_150_DI_LUT4_Z_C_LUT4_Z_D_LUT4_D_Z[1] (105,40) -> (104,62)
+Info:      setup  0.00  7.43 Source u_datapath.minimum_index[4]_TRELLIS_FF_Q_6.CE
+Info: 1.48 ns logic, 5.96 ns routing
+Info: Max frequency for clock 'clk': 134.50 MHz (PASS at 120.00 MHz)
+```
+
+On the default seed the worst path is now inside one lane, from its magnitude register through the 5-bit comparisons (six LUT levels with the comparison map) to the clock enable of the minimum registers. On seed 2 it is the unload rotation lookup of the schedule (7.46 ns, 5.04 ns routing). Out of context the copies change little, because the unit alone is placed compactly and its control nets stay short. Their purpose is the full design, where the decoder is spread over its region.
+
+`flow/check_copies.py` counts the copies in the netlist. With a table for one decoder (half of `flow/copies.tsv`) it passed on the netlist of run 11 with 226 copy flip-flops of 14,853. The same synthesis with `keep` removed from `keep_register` failed, because `opt_merge` folded each group's copies into one flip-flop, and the reset copies into the decoder's own ready flag:
+
+```
+copies: ldpc_rotation            6 flip-flops, at least 48 wanted, TOO FEW
+copies: ldpc_r_old               7 flip-flops, at least 56 wanted, TOO FEW
+copies: ldpc_search              8 flip-flops, at least 64 wanted, TOO FEW
+copies: ldpc_write               7 flip-flops, at least 56 wanted, TOO FEW
+copies: ldpc_reset               0 flip-flops, at least 2 wanted, TOO FEW
+copies: 5 of 5 groups have fewer copies than the table wants; were they merged?
+```
+
+The check also passed on the same netlist after `nextpnr-ecp5 --out-of-context --pack-only --write`, because nextpnr keeps the cell attributes. In the flow, `make synth-a` runs it after the boundary check, and on variant A it counted every copy of both decoders:
+
+```
+synth build/synth/a: LUT4 47701, TRELLIS_FF 53199, CCU2C 5116, DP16KD 188, MULT18X18D 6, TRELLIS_DPR16X4 275, EHXPLLL 3, IDDRX1F 11, ODDRX1F 17, DELAYG 14
+boundary: 499 boundary nets, all registered on both sides
+copies: ldpc_rotation           96 flip-flops, at least 96 wanted, ok
+copies: ldpc_r_old             112 flip-flops, at least 112 wanted, ok
+copies: ldpc_search            128 flip-flops, at least 128 wanted, ok
+copies: ldpc_write             112 flip-flops, at least 112 wanted, ok
+copies: ldpc_reset               4 flip-flops, at least 4 wanted, ok
+copies: 5 groups, 452 copy flip-flops of 53199
+```
+
+The README's synthesis of commit db67dcf had 46,620 LUT4 and 52,782 flip-flops. No RTL changed between that commit and this change, so the two decoders account for the 1,081 LUT4 and 417 flip-flops added. `make synth-b` was not run.
+
 ## Not checked
 
-The final netlist was also placed with `--seed 2` and reached 135.72 MHz, and the netlists of runs 6 and 8 reached 125.13 and 128.68 MHz with seed 2, so placement alone moves Fmax by about 10%. No other seeds were run. Hold time is not reported by nextpnr-ecp5. The unit was not placed in its floorplan region beside the other decoder and the slice pipelines, where routing will be longer. With two decoders the design's EBR count grows by 40 over the planned 158, which leaves 10 of 208 free.
+The lane-group copies have not been through a full-size place and route, so their effect on `dec_clk` in the whole design is not known, and the 90 MHz of run 19 is not shown to be met. Copies of the table ROM and APP memory addresses were not made. The run 9 netlist was also placed with `--seed 2` and reached 135.72 MHz, and the netlists of runs 6 and 8 reached 125.13 and 128.68 MHz with seed 2, so placement alone moves Fmax by about 10%. No other seeds were run. Hold time is not reported by nextpnr-ecp5. The unit was not placed in its floorplan region beside the other decoder and the slice pipelines, where routing will be longer. With two decoders the design's EBR count grows by 40 over the planned 158, which leaves 10 of 208 free.
