@@ -76,7 +76,7 @@ Info: 1.12 ns logic, 13.21 ns routing
 
 Every control that reaches all lanes now comes from a registered copy per group of 8 lanes: the rotation selects of the three shifter stages, the R old select and the load of the working check state, the minimum-search start, continue and position, the load of the layer's new state, and the R new and write-back selects. The layer start and continue of the minimum search are decoded before the copy, so each lane sees two flip-flops of its own group and no shared gate. Each copy is registered from the stage before the register it stands for, which adds no cycle, so P stays 11 and the iteration table of the specification is unchanged. The schedule and the datapath take registered copies of the reset, and the sideband of the read pipeline, the layer tokens, the result fields and the schedule's read outputs other than the flags lost their reset. The copies are `keep_register` instances (`rtl/common/keep_register.sv`), which put `keep` and a `register_copy` name on the flip-flop cells.
 
-On the committed RTL `tb/ldpc_decoder` passed (409,144 checks) and so did the quick top-level cases `top_a` (246 checks) and `top_b` (268 checks), run with `python3 tests/run.py --only ldpc_decoder`, `--only top_a` and `--only top_b`.
+On the committed RTL `tb/ldpc_decoder` passed (409,144 checks) and so did the quick top-level cases `top_a` (246 checks) and `top_b` (268 checks), run with `python3 tests/run.py --only ldpc_decoder`, `--only top_a` and `--only top_b`. Because resets were removed, the four-state run was repeated on the synthesized netlist of variant A (`python3 tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json`) and passed with 74,512 checks. Its links are idle, so it shows only that no unknown value reaches a control output after reset.
 
 Run 10 also took the reset off the schedule's four issue stages. It reached 140.08 MHz on the default seed and 133.37 MHz on seed 2 but used 42 EBRs: without a reset on stage 2, Yosys merged the stage's column register into the address of the unload rotation table and put the table in a block RAM, which the negation behind the table had prevented until then. The issue stages keep their reset in run 11, the committed netlist.
 
@@ -125,7 +125,7 @@ copies: ldpc_reset               4 flip-flops, at least 4 wanted, ok
 copies: 5 groups, 452 copy flip-flops of 53199
 ```
 
-The README's synthesis of commit db67dcf had 46,620 LUT4 and 52,782 flip-flops. No RTL changed between that commit and this change, so the two decoders account for the 1,081 LUT4 and 417 flip-flops added. `make synth-b` was not run.
+The README's synthesis of commit db67dcf had 46,620 LUT4 and 52,782 flip-flops. No RTL changed between that commit and this change, so the two decoders account for the 1,081 LUT4 and 417 flip-flops added. `make synth-b` passed the check with the same 452 copies, at 49,511 LUT4, 53,789 flip-flops and 188 EBRs (48,483, 53,372 and 188 in the README).
 
 ## Not checked
 
