@@ -78,7 +78,7 @@ Every control that reaches all lanes now comes from a registered copy per group 
 
 On the committed RTL `tb/ldpc_decoder` passed (409,144 checks) and so did the quick top-level cases `top_a` (246 checks) and `top_b` (268 checks), run with `python3 tests/run.py --only ldpc_decoder`, `--only top_a` and `--only top_b`. Because resets were removed, the four-state run was repeated on the synthesized netlist of variant A (`python3 tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json`) and passed with 74,512 checks. Its links are idle, so it shows only that no unknown value reaches a control output after reset.
 
-Run 10 also took the reset off the schedule's four issue stages. It reached 140.08 MHz on the default seed and 133.37 MHz on seed 2 but used 42 EBRs: without a reset on stage 2, Yosys merged the stage's column register into the address of the unload rotation table and put the table in a block RAM, which the negation behind the table had prevented until then. The issue stages keep their reset in run 11, the committed netlist.
+Run 10 also took the reset off the schedule's four issue stages. It reached 140.08 MHz on the default seed and 133.37 MHz on seed 2 but used 42 EBRs: without a reset on stage 2, Yosys merged the stage's column register into the address of the unload rotation table and put the table in a block RAM. The reset on that register had prevented this, while the negation behind the table only keeps the output register out. The issue stages keep their reset in run 11, the committed netlist.
 
 Run 11 was `python3 flow/ooc.py --only ldpc_decoder --work build/ooc_final2` (default seed), and the same netlist with the same command line plus `--seed 2`, because `flow/ooc.py` has no seed option.
 
