@@ -433,42 +433,32 @@ module ldpc_schedule
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_valid           <= 1'b0;
-      read_unload          <= 1'b0;
-      read_address         <= '0;
-      read_delta           <= '0;
-      read_edge            <= '0;
-      read_position        <= '0;
-      read_layer_first     <= 1'b0;
-      read_layer_last      <= 1'b0;
-      read_first_iteration <= 1'b0;
-      read_frame_first     <= 1'b0;
-      read_tag             <= 1'b0;
-      read_layer           <= '0;
-      read_next_layer      <= '0;
-      read_degree          <= '0;
-      read_iteration       <= '0;
-      read_iteration_last  <= 1'b0;
-      read_final           <= 1'b0;
-      read_unload_tag      <= '0;
+      read_valid       <= 1'b0;
+      read_unload      <= 1'b0;
+      read_layer_first <= 1'b0;
+      read_layer_last  <= 1'b0;
+      read_frame_first <= 1'b0;
     end else begin
-      read_valid           <= stage4.valid;
-      read_unload          <= stage4.unload;
-      read_address         <= {stage4.slot, stage4.column};
-      read_delta           <= stage4.valid ? stage4.shift - stage4_rotation : stage4_delta;
-      read_edge            <= stage4.edge_index;
-      read_position        <= stage4.position;
-      read_layer_first     <= stage4.valid && stage4.layer_first;
-      read_layer_last      <= stage4.valid && stage4.layer_last;
-      read_first_iteration <= stage4.first_iteration;
-      read_frame_first     <= stage4.valid && stage4.frame_first;
-      read_tag             <= stage4.tag;
-      read_layer           <= stage4.layer;
-      read_next_layer      <= stage4.next_layer;
-      read_degree          <= stage4.degree;
-      read_iteration       <= stage4.iteration;
-      read_iteration_last  <= stage4.iteration_last;
-      read_final           <= stage4.final_iteration;
-      read_unload_tag      <= stage4.unload_tag;
+      read_valid       <= stage4.valid;
+      read_unload      <= stage4.unload;
+      read_layer_first <= stage4.valid && stage4.layer_first;
+      read_layer_last  <= stage4.valid && stage4.layer_last;
+      read_frame_first <= stage4.valid && stage4.frame_first;
     end
+
+  always_ff @(posedge clk) begin
+    read_address         <= {stage4.slot, stage4.column};
+    read_delta           <= stage4.valid ? stage4.shift - stage4_rotation : stage4_delta;
+    read_edge            <= stage4.edge_index;
+    read_position        <= stage4.position;
+    read_first_iteration <= stage4.first_iteration;
+    read_tag             <= stage4.tag;
+    read_layer           <= stage4.layer;
+    read_next_layer      <= stage4.next_layer;
+    read_degree          <= stage4.degree;
+    read_iteration       <= stage4.iteration;
+    read_iteration_last  <= stage4.iteration_last;
+    read_final           <= stage4.final_iteration;
+    read_unload_tag      <= stage4.unload_tag;
+  end
 endmodule
