@@ -92,10 +92,104 @@ needs no forwarded clock. A message takes 41 cycles. The local counter
 applies the command in the cycle after the last data bit leaves the output
 register, which is the fixed latency that the front-ends match.
 
-Message alignment: a receiver is in HUNT until it has seen 8 idle bits, and
-then in SYNC. In SYNC a 1 after idle is a start bit. A 1 in the bit after
-the last data bit is a framing error: the message is kept, the error is
-counted and the receiver goes back to HUNT.
+Link alignment
+~~~~~~~~~~~~~~
+
+A message carries no pattern that data cannot repeat, because the data
+field may hold any 32 bits and a message can contain up to 40 zeros after
+its start bit. A receiver therefore takes alignment only from a run of
+messages that all fit the format, and it holds alignment until framing
+errors show that it is lost.
+
+A good message, for link k, is 43 consecutive line bits:
+
+* a 0,
+* a 1 (the start bit),
+* 4 address bits equal to k,
+* 4 command bits holding CELL, BLOCK_START or LOCK,
+* 32 data bits of any value,
+* a 0 (the stop bit).
+
+The receiver is in one of three states.
+
+=======  ==================================================================
+State    Behaviour
+=======  ==================================================================
+HUNT     At every line bit the last 43 bits are tested. When they form a
+         good message, the receiver moves to VERIFY with a count of 1.
+VERIFY   The first 1 after a stop bit is a start bit, and the next 41 bits
+         are the message and its stop bit. A good message adds 1 to the
+         count, and the eighth good message moves the receiver to SYNC. Any
+         other message returns it to HUNT.
+SYNC     Messages are framed as in VERIFY and delivered. A stop bit of 1 is
+         a framing error. The message is still delivered and the error is
+         counted. Framing errors in two consecutive messages return the
+         receiver to HUNT.
+=======  ==================================================================
+
+Nothing is delivered or counted in HUNT or VERIFY, except that the eighth
+good message, which ends VERIFY, is delivered. In SYNC a message whose
+address or command does not fit is dropped and counted, and it neither
+breaks nor confirms alignment. A new state applies from the bit after the
+stop bit that caused it. A receiver leaves reset in HUNT. Line bits
+received before its capture side leaves reset, or before the link clock
+watchdog releases it, are never tested.
+
+The rule has two figures, the number of good messages that gives SYNC
+(N = 8) and the number of consecutive framing errors that ends it (M = 2).
+
+False lock in random data. In random line bits a framed message is good
+with probability 1/2 (stop bit) · 1/16 (address) · 3/16 (command) = 3/512.
+In HUNT the test at one bit position also needs a 0 and a 1 before the
+address, so it passes with probability 1/4 · 3/512 = 3/2048, or 1.46 · 10^-3.
+Once VERIFY has begun, every later message is framed from the first 1 after
+the previous stop bit, which random data always provides, so each of the
+other seven passes with probability 3/512. The probability that random data
+starting at a given bit position reaches SYNC is therefore
+
+  P = 1/4 · (3/512)^8 = 3.5 · 10^-19.
+
+At 200 Mb/s a receiver hunting in random data tests 2 · 10^8 positions per
+second, so false locks occur at 6.9 · 10^-11 per second, and the mean time to
+a false lock is 1.4 · 10^10 s (about 460 years). This neglects the time
+spent in VERIFY on false starts, which only lengthens it. N = 7 would give
+2.7 years and N = 6 about 6 days. A receiver that has locked falsely on
+random data sees a framing error in half of its messages and returns to
+HUNT after 6 messages on average.
+
+Real traffic is not random, and a false start can repeat in step with the
+true messages. On link 1 with messages sent back to back, a start taken at
+the 1 of the address field sees the command bits (0001) as address 1, takes
+data bits 31:28 (I[11:8]) as its command, and puts its stop bit on bit 3 of
+the next message, which is always 0. Each message of that false chain is
+good when I[11:8] is 1, 2 or 3, with whatever frequency the cells give
+(q), so the chain reaches SYNC with probability q^8. It can only begin when
+HUNT starts within the 4 bits after a true stop bit, because the true
+message is found first otherwise. On every other link the worst repeating
+start fixes the stop bit only, so each of its messages passes with
+probability 3/256 instead of 3/512.
+
+Time to lock. On an idle line in HUNT, the receiver reaches SYNC at the
+stop bit of the eighth message. With one idle bit between messages that is
+7 · 42 + 42 = 336 bit times (1.68 us) from the first start bit, and
+7 · 50 + 42 = 392 bit times (1.96 us) at 4 Mcells/s with the idle bits
+spread evenly. The first
+seven messages are lost, so a front-end must send at least seven messages
+(for example LOCK) ahead of the first BLOCK_START after the link starts.
+When HUNT begins in the middle of a message, that message counts as the
+first if its stop bit arrives in HUNT, so SYNC comes with the stop bit of
+the eighth message whose stop bit arrives in HUNT, within 8 message times.
+A false start found before that message costs at most 2 message times,
+because it fails at its next message with probability 1 − 3/512 and the
+true message is found at its stop bit after that. In random data at most 41
+positions of one message can start it, with probability at most
+41 · 3/2048 = 6%, so the expected time to lock from mid-message is about
+8.1 message times.
+
+A single stop bit lost to a line error costs no message. A start bit made
+from an idle bit by a line error puts the receiver out of step, and it
+delivers what it frames until two consecutive framing errors return it to
+HUNT, 6 messages later on average with random data.
 
 Interleaver block
 ~~~~~~~~~~~~~~~~~

@@ -13,30 +13,47 @@ The forwarded clock (``pad_clk``) arrives on a PCLK pin and is used directly as 
 capture clock ``cap_clk`` on a primary clock net. The data pin passes through a
 ``DELAYG`` and is sampled by an ``IDDRX1F`` in the I/O cell. ``Q0`` holds the bit sampled
 on the rising edge, which is the earlier bit of the pair, and ``Q1`` the bit sampled on
-the following falling edge.
+the following falling edge. Both outputs are registered once more in the fabric, so the
+only net that leaves the I/O cell ends in a flip-flop, and the unit's floorplan region
+places that flip-flop beside the pin.
 
-The deframer in ``link_deframer`` takes the two bits of each ``cap_clk`` cycle in line
-order and applies the message alignment rules of the specification. It keeps the last
-41 line bits in a window, so a message is cut out of the window at a fixed offset for
-either bit phase and nothing is shifted by a variable amount. A message is passed on in
-the cycle after its last data bit is seen, and the framing check of the following bit
-is reported separately.
+``link_deframer`` applies the lock rule of the specification (Link alignment) to two
+line bits per ``cap_clk`` cycle. It shifts the bits into a 42-bit window, so every
+message is cut out of the window at one of two fixed offsets and nothing is shifted by
+a variable amount. The deframer has three parts, each working from registers only:
 
-A message is accepted when its address equals the ``LINK`` parameter and its command is
-CELL, BLOCK_START or LOCK. Every other message is dropped and counted on
-``ev_command``. Accepted messages are written into the FIFO as 36 bits (command and
-data), because the address is known. The FIFO is ``async_fifo`` with 16 entries in
-distributed RAM (nine ``TRELLIS_DPR16X4``). Its read side is never stalled, because
-``msg_valid`` has no ready signal, and a message takes at least 21 ``cap_clk`` cycles,
-so the FIFO holds one or two entries in normal operation. A block RAM is not used.
+* The tester checks, for both bit positions of every cycle, whether the window ends in
+  a good message. The header part (the 0 and the start bit ahead of the message, the
+  address and the command) is checked one cycle ahead, and the stop bit is added in
+  the next cycle.
+* The framer follows the chain of messages. It finds the first 1 after a stop bit and
+  loads a down counter with the number of cycles to the stop bit, 20 or 21 depending
+  on the bit position of the start bit. The stop cycle is flagged by a register set
+  when the counter reads 1, so no counter value is compared in the cycle that uses it.
+* The lock state machine (HUNT, VERIFY, SYNC) counts good messages in VERIFY and
+  consecutive framing errors in SYNC, and reloads the framer from the tester when a
+  good message is found in HUNT.
 
-``aligned`` is the deframer's SYNC state, synchronized to ``core_clk``, gated by a
-watchdog on the link clock. A three-bit counter runs on ``cap_clk`` and its top bit,
-which changes every 4 ``cap_clk`` cycles, is synchronized to ``core_clk``. When it has
-not changed for 64 ``core_clk`` cycles the link is taken as dead, ``aligned`` falls and
-the deframer is forced into HUNT through a synchronizer back into ``cap_clk``. The
-force is seen as soon as the link clock runs again, so a link whose clock stopped in
-the middle of a message restarts in HUNT.
+The message, its address and command check and its stop bit are registered in the
+cycle after its stop bit and handed to ``link_rx`` together. ``link_rx`` drops messages
+whose address or command does not fit, counts them on ``ev_command`` and writes the
+others into the FIFO as 36 bits (command and data), because the address is known. The
+FIFO is ``async_fifo`` with 16 entries in distributed RAM (nine ``TRELLIS_DPR16X4``) and
+its ready output registered, so the write enable of the RAM is the AND of two
+flip-flops. The registered ready leaves one entry unused. Its read side is never
+stalled, because ``msg_valid`` has no ready signal, and a message takes at least 21
+``cap_clk`` cycles, so the FIFO holds one or two entries in normal operation.
+
+The window, the cut message and the FIFO data carry no reset. Only the lock state, the
+framer, the valid flags and the event flags are reset.
+
+``aligned`` is the SYNC state, synchronized to ``core_clk`` and gated by a watchdog on
+the link clock. A three-bit counter runs on ``cap_clk`` and its top bit, which changes
+every 4 ``cap_clk`` cycles, is synchronized to ``core_clk``. When it has not changed
+for 64 ``core_clk`` cycles the link is taken as dead, ``aligned`` falls and the
+deframer is forced into HUNT through a synchronizer back into ``cap_clk``. The force is
+seen as soon as the link clock runs again, so a link whose clock stopped in the middle
+of a message restarts in HUNT, and its window is refilled before the first test.
 
 Parameters
 ----------
@@ -69,30 +86,36 @@ Port                    Dir   Clock        Description
 ======================  ====  ===========  ==============================================
 
 Every output is a flip-flop in ``core_clk``. Messages leave in line order. From the
-middle of the last data bit on the line to ``msg_valid`` takes 9 to 10 ``core_clk``
-cycles when both clocks are at 100 MHz (91 and 95 ns measured in the smoke bench for
-the two bit phases), and never more than 15 cycles.
+middle of the last data bit on the line to ``msg_valid`` takes never more than 15
+``core_clk`` cycles when both clocks are at 100 MHz. The message is held until its stop
+bit has been seen, because the stop bit decides whether it is delivered in VERIFY.
 
-Alignment
----------
+Lock
+----
 
-The receiver leaves reset in HUNT. It enters SYNC after 8 consecutive idle bits, and an
-idle line is therefore aligned about 4 ``cap_clk`` cycles after reset. In SYNC a 1 is a
-start bit and the next 40 bits are the message. The bit after the last data bit must
-be 0. If it is 1, the message is still delivered, ``ev_framing`` pulses and the
-receiver returns to HUNT.
+The lock rule, its figures (N = 8 good messages, M = 2 consecutive framing errors) and
+its false-lock rate are given in the specification under Link alignment. Seen at the
+ports, the rule gives the following.
 
-A receiver in HUNT can take 8 zeros inside a message's data for idle and frame a false
-message from the next 1. Such a message is dropped when its address or command does
-not fit, but a false message that happens to fit is delivered. The receiver is back in
-step after any run of at least 49 idle bits (41 to finish a false message and 8 more),
-so front-ends should send such a run after a framing error is possible, for example
-between interleaver blocks.
+* After reset, and after the link clock has stopped, no message is delivered and
+  ``aligned`` is 0 until 8 good messages have arrived in a row. The eighth is the
+  first message delivered, and ``aligned`` rises after it.
+* A message whose address or command does not fit, arriving before SYNC, restarts the
+  count, so a link that carries other addresses between its own messages takes longer
+  to lock. In SYNC such a message is dropped and counted and has no effect on lock.
+* In SYNC a stop bit of 1 pulses ``ev_framing`` and the message is still delivered.
+  When the next message also has a stop bit of 1, it too is delivered and counted,
+  ``aligned`` falls and the count restarts from HUNT.
+* Nothing is counted on ``ev_framing`` or ``ev_command`` outside SYNC.
+
+The receiver no longer needs idle runs on the line to realign, and a front-end must
+send at least seven messages (for example LOCK) ahead of the first BLOCK_START after its
+link starts, because those messages are not delivered.
 
 Event counts
 ------------
 
-``ev_framing`` and ``ev_command`` can both pulse for the same message. ``ev_overflow``
+``ev_framing`` and ``ev_command`` can both pulse for the same message, in SYNC only. ``ev_overflow``
 cannot occur while ``core_clk`` runs at its nominal rate and is counted for
 completeness. ``ev_crossing_drop`` pulses once for every reset of the crossing that the
 capture domain caused while ``rst_n`` was high, whether or not a message was in flight.
@@ -110,12 +133,12 @@ ended.
 Event                  Outcome
 =====================  ===============================================================
 ``cap_rst_n`` alone    messages in the FIFO and in the deframer are lost,
-                       ``ev_crossing_drop`` pulses, ``aligned`` is 0 until the
-                       receiver sees 8 idle bits after the capture side is released
+                       ``ev_crossing_drop`` pulses, ``aligned`` is 0 until 8 good
+                       messages have arrived after the capture side is released
 ``rst_n`` alone        the same loss without a count; the capture side restarts in HUNT
 link clock stops       no message is made up; ``aligned`` falls within 1 us
                        (at most 4 + 3 + 64 + 1 cycles, about 0.72 us at 100 MHz)
-link clock restarts    HUNT, then SYNC after 8 idle bits
+link clock restarts    HUNT, then SYNC after 8 good messages
 =====================  ===============================================================
 
 The watchdog assumes ``cap_clk`` is faster than 6.25 MHz (4 periods under 640 ns).
@@ -128,7 +151,7 @@ Signal                                Direction     Method
 ====================================  ============  =======================================
 FIFO write and read pointers          both          Gray code, 5 bits, two flip-flops
 ``framing``, ``command``, overflow    cap to core   ``pulse_sync`` toggles
-SYNC state                            cap to core   two flip-flops
+SYNC state (``aligned``)              cap to core   two flip-flops
 heartbeat (counter bit 2)             cap to core   two flip-flops
 link dead (force HUNT)                core to cap   two flip-flops
 crossing reset                        both          ``crossing_reset``
