@@ -5,7 +5,7 @@ import numpy as np
 
 from . import bbframe, interleave, modes, qam
 from .. import channel, ldpc
-from .link import LinkReceiver, LinkStream, Message, block_start_data
+from .link import LOCK_MESSAGES, LinkReceiver, LinkStream, Message, block_start_data
 
 
 def bit_spreading(constellation, rule=None):
@@ -97,7 +97,8 @@ def link_round_trip(rng, corrupt=False):
     bits = stream.bits()
     if corrupt:
         bits[8 + 41] = 1
-    return LinkReceiver(1).run(bits).messages == sent
+    # the messages ahead of the eighth are used to lock and are not delivered
+    return LinkReceiver(1).run(bits).messages == sent[LOCK_MESSAGES - 1:]
 
 
 def bbframe_round_trip(rate, rng, corrupt=False):

@@ -6,7 +6,7 @@ import numpy as np
 
 from . import bbframe, interleave, modes, qam
 from .. import channel, ldpc
-from .link import LinkStream, Message, block_start_data, cell_data, split_cell
+from .link import LOCK_MESSAGES, LinkStream, Message, block_start_data, cell_data, split_cell
 from .merger import Merger
 from .udp import UdpFramer, default_stream, format_bytes
 
@@ -193,6 +193,13 @@ def link_stream(case, slice_number, messages):
     stream = LinkStream()
     position = 0
     times = []
+
+    # a receiver locks on its eighth good message, so the front-end sends
+    # seven LOCK messages ahead of its first one
+    for _ in range(LOCK_MESSAGES - 1):
+        stream.message(Message(slice_number, modes.CMD_LOCK, 1))
+        position += 42
+
     for due, message in messages:
         wanted = max(position, math.ceil(due * bit_rate - 1e-9))
         stream.idle(wanted - position)

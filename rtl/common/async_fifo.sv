@@ -1,6 +1,7 @@
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit READY_REGISTERED = 1'b0
 ) (
   input  logic                wclk,
   input  logic                wrst_n,
@@ -40,8 +41,21 @@ module async_fifo #(
 
   assign rbin_w = from_gray(rgray_w);
   assign wlevel = wbin - rbin_w;
-  assign wready = wrst_n && wlevel != DEPTH[DEPTH_LOG2:0];
-  assign write  = wvalid && wready;
+  // a registered ready takes the level compare off the write enable. It is set
+  // from the level before the current write, so it can refuse the last entry.
+  if (READY_REGISTERED) begin : g_ready_registered
+    logic ready;
+
+    always_ff @(posedge wclk or negedge wrst_n)
+      if (!wrst_n) ready <= 1'b0;
+      else         ready <= wlevel < (DEPTH_LOG2 + 1)'(DEPTH - 1);
+
+    assign wready = ready;
+  end else begin : g_ready_direct
+    assign wready = wrst_n && wlevel != DEPTH[DEPTH_LOG2:0];
+  end
+
+  assign write = wvalid && wready;
 
   always_ff @(posedge wclk)
     if (write) memory[wbin[DEPTH_LOG2-1:0]] <= wdata;

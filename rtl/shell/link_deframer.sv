@@ -1,4 +1,8 @@
-module link_deframer (
+module link_deframer
+  import c2rx_pkg::*;
+#(
+  parameter logic [3:0] ADDRESS = 4'd0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hunt,
@@ -6,96 +10,148 @@ module link_deframer (
   output logic        in_sync,
   output logic        frame_valid,
   output logic [39:0] frame,
+  output logic        frame_fits,
   output logic        framing_error
 );
-  typedef enum logic [1:0] {HUNT, IDLE, DATA, CHECK} state_t;
+  localparam int LOCK_MESSAGES = 8;
+  localparam int FILL_CYCLES = 24;
 
-  typedef struct packed {
-    state_t     state;
-    logic [5:0] count;
-  } position_t;
-
-  typedef struct packed {
-    position_t position;
-    logic      last_data;
-    logic      bad_stop;
-  } step_t;
-
-  function automatic position_t at(input state_t state);
-    position_t result;
-    result.state = state;
-    result.count = '0;
-    return result;
-  endfunction
-
-  // one line bit, with count holding idle bits in HUNT and data bits in DATA
-  function automatic step_t advance(input position_t now, input logic bit_value);
-    position_t next;
-    logic      last_data, bad_stop;
-    step_t     result;
-    next      = now;
-    last_data = 1'b0;
-    bad_stop  = 1'b0;
-    case (now.state)
-      HUNT:
-        if (bit_value)               next.count = '0;
-        else if (now.count == 6'd7)  next = at(IDLE);
-        else                         next.count = now.count + 6'd1;
-      IDLE:
-        if (bit_value)               next = at(DATA);
-      DATA: begin
-        next.count = now.count + 6'd1;
-        if (now.count == 6'd39) begin
-          next.state = CHECK;
-          last_data  = 1'b1;
-        end
-      end
-      default:
-        if (bit_value) begin
-          next     = at(HUNT);
-          bad_stop = 1'b1;
-        end else begin
-          next     = at(IDLE);
-        end
+  function automatic logic fits(input logic [7:0] header);
+    logic command_known;
+    case (header[3:0])
+      CMD_CELL, CMD_BLOCK_START, CMD_LOCK: command_known = 1'b1;
+      default:                             command_known = 1'b0;
     endcase
-    result.position  = next;
-    result.last_data = last_data;
-    result.bad_stop  = bad_stop;
-    return result;
+    return header[7:4] == ADDRESS && command_known;
   endfunction
 
-  position_t  position, after;
-  step_t      first_step, second_step;
-  logic       last_first, last_second, bad_first, bad_second;
-  logic [38:0] history;
-  logic [40:0] window;
-
-  // bits[1] is the earlier bit of the pair
-  assign first_step  = advance(position, bits[1]);
-  assign second_step = advance(first_step.position, bits[0]);
-  assign after       = second_step.position;
-  assign last_first  = first_step.last_data;
-  assign last_second = second_step.last_data;
-  assign bad_first   = first_step.bad_stop;
-  assign bad_second  = second_step.bad_stop;
+  // window, newest bit at index 0; bits[1] is the earlier bit of the pair
+  logic [41:0] history;
+  logic [43:0] window;
 
   assign window = {history, bits};
 
+  always_ff @(posedge clk) history <= window[41:0];
+
+  // fill guard after reset and after a forced hunt
+  logic [4:0] fill_count;
+  logic       filled;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      position      <= at(HUNT);
-      history       <= '0;
-      in_sync       <= 1'b0;
+      fill_count <= '0;
+      filled     <= 1'b0;
+    end else if (hunt) begin
+      fill_count <= '0;
+      filled     <= 1'b0;
+    end else if (!filled) begin
+      fill_count <= fill_count + 5'd1;
+      filled     <= fill_count == 5'(FILL_CYCLES - 1);
+    end
+
+  // tester. The header is checked a cycle ahead of its stop bit: header_ok[j]
+  // is for a stop bit at window[j], good[j] for a stop bit at history[j].
+  logic [1:0] header_ok, header_fits, good;
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 2; j++) begin
+      header_fits[j] <= fits(window[j+38 -: 8]);
+      header_ok[j]   <= fits(window[j+38 -: 8]) && window[j+39] && !window[j+40];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) good <= '0;
+    else        good <= header_ok & ~window[1:0] & {2{filled}};
+
+  // framer state and lock state
+  logic       hunting, verifying, synced, framing_last;
+  logic [2:0] verify_count;
+  logic       seeking, last, late_start, started_early, started_late;
+  logic [4:0] count;
+  logic       stop_good, stop_bit, stop_fits;
+  logic       early, late;
+
+  assign early = history[1];
+  assign late  = history[0];
+
+  // message facts at the stop bit, chosen a cycle early by the start position
+  always_ff @(posedge clk) begin
+    stop_good <= late_start ? header_ok[1] && !window[1] : header_ok[0] && !window[0];
+    stop_bit  <= late_start ? window[1] : window[0];
+    stop_fits <= late_start ? header_fits[1] : header_fits[0];
+  end
+
+  // framer
+  logic reload_early, stop_in_early, stop_in_late;
+
+  assign reload_early  = hunting && good[1];
+  assign stop_in_early = last && late_start;
+  assign stop_in_late  = last && !late_start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      seeking       <= 1'b1;
+      started_early <= 1'b0;
+      started_late  <= 1'b0;
+      late_start    <= 1'b0;
+      count         <= '0;
+      last          <= 1'b0;
+    end else begin
+      started_early <= !hunting && seeking && early;
+      started_late  <= (!hunting && seeking && !early && late) || ((stop_in_early || reload_early) && late);
+      if (hunting) seeking <= !(good[1] && late);
+      else         seeking <= (seeking && !early && !late) || stop_in_late || (stop_in_early && !late);
+
+      if (started_late)       late_start <= 1'b1;
+      else if (started_early) late_start <= 1'b0;
+
+      // the stop bit is 20 cycles after an early start and 21 after a late one
+      if (hunting)            count <= '0;
+      else if (started_early) count <= 5'd18;
+      else if (started_late)  count <= 5'd19;
+      else if (count != '0)   count <= count - 5'd1;
+      last <= !hunting && count == 5'd1;
+    end
+
+  // lock
+  logic any_good, confirm, fail_verify, lose_sync;
+
+  assign any_good    = good[1] || good[0];
+  assign confirm     = last && verifying && stop_good && verify_count == 3'(LOCK_MESSAGES - 1);
+  assign fail_verify = last && verifying && !stop_good;
+  assign lose_sync   = last && synced && framing_last && stop_bit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hunting      <= 1'b1;
+      verifying    <= 1'b0;
+      synced       <= 1'b0;
+      verify_count <= '0;
+      framing_last <= 1'b0;
+    end else begin
+      hunting   <= hunt || (hunting && !any_good) || fail_verify || lose_sync;
+      verifying <= !hunt && ((hunting && any_good) || (verifying && !fail_verify && !confirm));
+      synced    <= !hunt && ((synced && !lose_sync) || confirm);
+      if (hunting)                           verify_count <= 3'd1;
+      else if (last && verifying && stop_good) verify_count <= verify_count + 3'd1;
+      if (last) framing_last <= synced && stop_bit;
+    end
+
+  // delivery in the cycle after the stop bit
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       frame_valid   <= 1'b0;
-      frame         <= '0;
       framing_error <= 1'b0;
     end else begin
-      position      <= hunt ? at(HUNT) : after;
-      history       <= window[38:0];
-      in_sync       <= !hunt && after.state != HUNT;
-      frame_valid   <= !hunt && (last_first || last_second);
-      framing_error <= !hunt && (bad_first || bad_second);
-      if (last_first)       frame <= window[40:1];
-      else if (last_second) frame <= window[39:0];
+      frame_valid   <= !hunt && last && (synced || confirm);
+      framing_error <= !hunt && last && synced && stop_bit;
     end
+
+  always_ff @(posedge clk)
+    if (last) begin
+      frame      <= late_start ? history[41:2] : history[40:1];
+      frame_fits <= stop_fits;
+    end
+
+  assign in_sync = synced;
 endmodule

@@ -51,43 +51,45 @@ module link_rx
     .D(data_delayed), .SCLK(cap_clk), .RST(1'b0), .Q0(first_bit), .Q1(second_bit)
   );
 
+  // pin registers, placed beside the I/O cell
+  logic [1:0] line_bits;
+
+  always_ff @(posedge cap_clk) line_bits <= {first_bit, second_bit};
+
   // deframing
-  logic        hunt, in_sync, frame_valid, framing_error;
+  logic        hunt, in_sync, frame_valid, frame_fits, framing_error;
   logic [39:0] frame;
   logic        link_dead;
 
-  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_hunt (
+  // the deframer leaves reset in HUNT by itself. A force held through the
+  // release would restart its fill guard and lose the first bits.
+  sync_bits #(.WIDTH(1)) u_hunt (
     .clk(cap_clk), .rst_n(cap_xrst_n), .d(link_dead), .q(hunt)
   );
 
-  link_deframer u_deframer (
-    .clk(cap_clk), .rst_n(cap_xrst_n), .hunt(hunt), .bits({first_bit, second_bit}),
-    .in_sync(in_sync), .frame_valid(frame_valid), .frame(frame), .framing_error(framing_error)
+  link_deframer #(.ADDRESS(ADDRESS)) u_deframer (
+    .clk(cap_clk), .rst_n(cap_xrst_n), .hunt(hunt), .bits(line_bits),
+    .in_sync(in_sync), .frame_valid(frame_valid), .frame(frame), .frame_fits(frame_fits),
+    .framing_error(framing_error)
   );
 
   // address and command filter
-  logic        command_known, accept, reject, framing_cap, overflow_cap;
+  logic        accept, reject, framing_cap, overflow_cap;
   logic [35:0] accepted;
   logic        fifo_ready;
-
-  always_comb
-    case (frame[35:32])
-      CMD_CELL, CMD_BLOCK_START, CMD_LOCK: command_known = 1'b1;
-      default:                             command_known = 1'b0;
-    endcase
 
   always_ff @(posedge cap_clk or negedge cap_xrst_n)
     if (!cap_xrst_n) begin
       accept      <= 1'b0;
       reject      <= 1'b0;
-      accepted    <= '0;
       framing_cap <= 1'b0;
     end else begin
-      accept      <= frame_valid && frame[39:36] == ADDRESS && command_known;
-      reject      <= frame_valid && !(frame[39:36] == ADDRESS && command_known);
-      accepted    <= frame[35:0];
+      accept      <= frame_valid && frame_fits;
+      reject      <= frame_valid && !frame_fits;
       framing_cap <= framing_error;
     end
+
+  always_ff @(posedge cap_clk) accepted <= frame[35:0];
 
   assign overflow_cap = accept && !fifo_ready;
 
@@ -96,7 +98,7 @@ module link_rx
   logic [35:0] fifo_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) u_fifo (
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(4), .READY_REGISTERED(1'b1)) u_fifo (
     .wclk(cap_clk), .wrst_n(cap_xrst_n), .wvalid(accept), .wready(fifo_ready),
     .wdata(accepted), .wlevel(),
     .rclk(clk), .rrst_n(core_xrst_n), .rvalid(fifo_valid), .rready(1'b1), .rdata(fifo_data)

@@ -101,9 +101,14 @@ module tb_link_rx;
       item_t item;
       bit    overlapped;
       abort_item = 1'b0;
+      // a receiver may have counted good messages that the reference did not
+      // see, so a reserved command after the idle run returns every receiver
+      // in VERIFY to HUNT
       if (end_uncertain) begin
         end_uncertain = 1'b0;
         uncertain = 1'b0;
+        items.push_front(idle_item(8));
+        items.push_front(message_item(4'd0, 4'h0, 32'h8888_8888));
         items.push_front(idle_item(RECOVERY_BITS));
       end
       if (items.size() == 0) begin
@@ -135,24 +140,47 @@ module tb_link_rx;
 
   // bit-level reference receiver, one per link, held in HUNT while the
   // bench cannot know what the receiver saw
-  value_queue expected [LINKS];
-  value_queue expected_time [LINKS];
-  int         reference_idle [LINKS];
-  bit         reference_sync [LINKS];
-  int         reference_count [LINKS];
-  bit         reference_check [LINKS];
-  logic [40:0] reference_shift [LINKS];
-  int         framing_expected [LINKS];
-  int         command_expected [LINKS];
-  int         possible_extra [LINKS];
-  int         possible_missing [LINKS];
+  localparam int GOOD_BITS = 43;
+  localparam int LOCK_MESSAGES = 8;
+  localparam int LOSS_ERRORS = 2;
+
+  typedef enum {REF_HUNT, REF_VERIFY, REF_SYNC} reference_state_t;
+
+  value_queue       expected [LINKS];
+  value_queue       expected_time [LINKS];
+  reference_state_t reference_state [LINKS];
+  bit               reference_sync [LINKS];
+  logic [42:0]      reference_recent [LINKS];
+  int               reference_filled [LINKS];
+  bit               reference_seeking [LINKS];
+  int               reference_count [LINKS];
+  int               reference_good [LINKS];
+  int               reference_framing_run [LINKS];
+  logic [40:0]      reference_shift [LINKS];
+  longint           reference_last_time [LINKS];
+  int               framing_expected [LINKS];
+  int               command_expected [LINKS];
+  int               possible_extra [LINKS];
+  int               possible_missing [LINKS];
 
   function automatic void reference_reset();
     for (int link = 0; link < LINKS; link++) begin
-      reference_idle[link] = 0;
+      reference_state[link] = REF_HUNT;
       reference_sync[link] = 1'b0;
+      reference_filled[link] = 0;
+      reference_seeking[link] = 1'b1;
       reference_count[link] = 0;
-      reference_check[link] = 1'b0;
+      reference_good[link] = 0;
+      reference_framing_run[link] = 0;
+    end
+  endfunction
+
+  function automatic void reference_deliver(input int link, input logic [39:0] value);
+    if (accepts(link, value)) begin
+      expected[link].push(value);
+      expected_time[link].push(reference_last_time[link]);
+    end else begin
+      command_expected[link]++;
     end
   endfunction
 
@@ -162,34 +190,51 @@ module tb_link_rx;
       return;
     end
     for (int link = 0; link < LINKS; link++) begin
-      if (reference_count[link] > 0) begin
+      logic [42:0] recent;
+      recent = {reference_recent[link][41:0], value};
+      reference_recent[link] = recent;
+      if (reference_filled[link] < GOOD_BITS) reference_filled[link]++;
+
+      if (reference_state[link] == REF_HUNT) begin
+        if (reference_filled[link] == GOOD_BITS && !recent[42] && recent[41] && !recent[0]
+            && accepts(link, recent[40:1])) begin
+          reference_state[link] = REF_VERIFY;
+          reference_good[link] = 1;
+          reference_seeking[link] = 1'b1;
+        end
+      end else if (reference_seeking[link]) begin
+        if (value) begin
+          reference_seeking[link] = 1'b0;
+          reference_shift[link] = 41'b1;
+          reference_count[link] = 1;
+        end
+      end else if (reference_count[link] < MESSAGE_BITS) begin
         reference_shift[link] = {reference_shift[link][39:0], value};
         reference_count[link]++;
-        if (reference_count[link] == MESSAGE_BITS) begin
-          reference_count[link] = 0;
-          reference_check[link] = 1'b1;
-          if (accepts(link, reference_shift[link])) begin
-            expected[link].push(reference_shift[link][39:0]);
-            expected_time[link].push(longint'($realtime * 1000.0));
+        if (reference_count[link] == MESSAGE_BITS)
+          reference_last_time[link] = longint'($realtime * 1000.0);
+      end else begin
+        reference_seeking[link] = 1'b1;
+        reference_count[link] = 0;
+        if (reference_state[link] == REF_VERIFY) begin
+          if (value || !accepts(link, reference_shift[link][39:0])) begin
+            reference_state[link] = REF_HUNT;
+          end else if (++reference_good[link] == LOCK_MESSAGES) begin
+            reference_state[link] = REF_SYNC;
+            reference_framing_run[link] = 0;
+            reference_deliver(link, reference_shift[link][39:0]);
           end
-          else command_expected[link]++;
-        end
-      end else if (reference_check[link]) begin
-        reference_check[link] = 1'b0;
-        if (value) begin
-          framing_expected[link]++;
-          reference_sync[link] = 1'b0;
-          reference_idle[link] = 0;
         end else begin
-          reference_idle[link] = 1;
+          reference_deliver(link, reference_shift[link][39:0]);
+          if (value) begin
+            framing_expected[link]++;
+            if (++reference_framing_run[link] == LOSS_ERRORS) reference_state[link] = REF_HUNT;
+          end else begin
+            reference_framing_run[link] = 0;
+          end
         end
-      end else if (!reference_sync[link]) begin
-        reference_idle[link] = value ? 0 : reference_idle[link] + 1;
-        if (reference_idle[link] >= 8) reference_sync[link] = 1'b1;
-      end else if (value) begin
-        reference_shift[link] = 41'b1;
-        reference_count[link] = 1;
       end
+      reference_sync[link] = reference_state[link] == REF_SYNC;
     end
   endfunction
 
@@ -302,12 +347,20 @@ module tb_link_rx;
     end
   endtask
 
-  // traffic
+  // traffic, in runs of one address so that every receiver can lock
+  int burst_address = 0;
+  int burst_left = 0;
+
   function automatic item_t random_message();
     int         choice;
     logic [3:0] address, command;
+    if (burst_left == 0) begin
+      burst_address = $urandom_range(0, 5);
+      burst_left = $urandom_range(1, 40);
+    end
+    burst_left--;
     choice = $urandom_range(0, 99);
-    address = 4'($urandom_range(0, 5));
+    address = 4'(burst_address);
     command = choice < 90 ? CMD_CELL : choice < 94 ? CMD_BLOCK_START : CMD_LOCK;
     if ($urandom_range(0, 99) < 3) address = 4'($urandom_range(6, 15));
     if ($urandom_range(0, 99) < 3) command = 4'($urandom_range(4, 15));
@@ -334,6 +387,16 @@ module tb_link_rx;
     end
   endtask
 
+  // each vector file starts from reset with the line idle, as in the model
+  task automatic reset_quietly();
+    cap_rst_n = 1'b0;
+    #(50.0);
+    @(negedge pad_clk);
+    #0.1;
+    cap_rst_n = 1'b1;
+    wait_bits(64);
+  endtask
+
   // vectors from the model
   task automatic run_vector_file(input string path);
     int     fd, link, framing, command, count;
@@ -358,6 +421,7 @@ module tb_link_rx;
     end
     $fclose(fd);
     if (link < 0 || link >= LINKS || framing < 0) vector_error(exp_path, "no LINK or X line");
+    reset_quietly();
 
     fd = $fopen(path, "r");
     if (fd == 0) vector_error(path, "cannot open");
@@ -442,16 +506,17 @@ module tb_link_rx;
     cap_rst_n = 1'b0;
     #(200.0);
 
-    // the capture side leaves reset two cycles after cap_rst_n, and its first
-    // cycle carries the first of exactly 8 idle bits, so the message behind
-    // them must be delivered. the message has a 1 in every data nibble, so no
-    // part of it can pass for idle.
+    // the capture side leaves reset two cycles after cap_rst_n, and the idle
+    // bit of its first cycle already counts, so the eighth message of a run
+    // that follows it at once must be delivered
     @(negedge pad_clk);
     #0.1;
     abort_item = 1'b1;
     items.delete();
-    first_after_reset = {4'($urandom_range(0, 5)), CMD_CELL, $urandom | 32'h8888_8888};
-    items.push_back(idle_item(2 * RELEASE_CYCLES + 8));
+    first_after_reset = {4'($urandom_range(0, 5)), CMD_CELL, $urandom};
+    items.push_back(idle_item(2 * RELEASE_CYCLES + 1));
+    for (int index = 1; index < LOCK_MESSAGES; index++)
+      items.push_back(message_item(first_after_reset[39:36], CMD_CELL, $urandom));
     items.push_back(message_item(first_after_reset[39:36], first_after_reset[35:32], first_after_reset[31:0]));
     items.push_back(idle_item(RECOVERY_BITS));
     cap_rst_n = 1'b1;
@@ -459,7 +524,7 @@ module tb_link_rx;
     uncertain = 1'b0;
     queue_traffic(100, 0);
     settle("capture-side reset");
-    check(first_delivered, $sformatf("message %h sent 8 idle bits after a capture-side reset was lost",
+    check(first_delivered, $sformatf("message %h, the eighth after a capture-side reset, was lost",
                                      first_after_reset));
     for (int link = 0; link < LINKS; link++)
       check(crossing_seen[link] == crossings_before[link] + 1,
