@@ -118,7 +118,7 @@ State    Behaviour
 HUNT     At every line bit the last 43 bits are tested. When they form a
          good message, the receiver moves to VERIFY with a count of 1.
 VERIFY   The first 1 after a stop bit is a start bit, and the next 41 bits
-         are the message and its stop bit. A good message adds 1 to the
+         are the rest of the message and its stop bit. A good message adds 1 to the
          count, and the eighth good message moves the receiver to SYNC. Any
          other message returns it to HUNT.
 SYNC     Messages are framed as in VERIFY and delivered. A stop bit of 1 is

@@ -88,8 +88,9 @@ Port                    Dir   Clock        Description
 
 Every output is a flip-flop in ``core_clk``. Messages leave in line order. From the
 middle of the last data bit on the line to ``msg_valid`` takes never more than 15
-``core_clk`` cycles when both clocks are at 100 MHz. The message is held until its stop
-bit has been seen, because the stop bit decides whether it is delivered in VERIFY.
+``core_clk`` cycles when both clocks are at 100 MHz, and at most 123 ns in the link
+bench (``python3 tests/run.py --only link_rx``). The message is held until its stop bit
+has been seen, because the stop bit decides whether it is delivered in VERIFY.
 
 Lock
 ----
@@ -108,6 +109,11 @@ ports, the rule gives the following.
   When the next message also has a stop bit of 1, it too is delivered and counted,
   ``aligned`` falls and the count restarts from HUNT.
 * Nothing is counted on ``ev_framing`` or ``ev_command`` outside SYNC.
+* A window is tested only when every one of its bits was sampled on or after the first
+  rising edge of ``pad_clk`` at which the capture side is out of reset. That is the
+  third rising edge after ``cap_rst_n`` rises, so a 0 sampled on that edge can be the
+  bit ahead of the first good message. After a forced HUNT the first 24 ``cap_clk``
+  cycles are not tested.
 
 The receiver no longer needs idle runs on the line to realign, and a front-end must
 send at least seven messages (for example LOCK) ahead of the first BLOCK_START after its
@@ -160,6 +166,29 @@ crossing reset                        both          ``crossing_reset``
 
 The FIFO memory is written in ``cap_clk`` and read in ``core_clk`` only at addresses
 that the synchronized write pointer has passed.
+
+Timing
+------
+
+The data pin reaches the fabric only through the pin registers, and no compare or
+reset net lies in front of the FIFO's write enable. Of the 200 flip-flops in the
+capture domain, 180 are fed by at most two logic cells and 20 by three or four
+(``python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx``, where
+every carry cell counts as one level). The deeper ones are the framer's counter, the
+fill guard, the FIFO's write pointer and registered ready, the header test, the lock
+state and the delivery flags. Out of context (``python3 flow/ooc.py --only link_rx``,
+targets a third above the clocks) the unit packs to 258 ``TRELLIS_COMB`` and 353
+flip-flops.
+
+=========  ==========  ==========
+Clock      Reached     Target
+=========  ==========  ==========
+pad_clk    287.0 MHz   133 MHz
+clk        341.4 MHz   133 MHz
+=========  ==========  ==========
+
+The out-of-context run places fabric stand-ins for the I/O cells, so the path from the
+pin registers to the window is timed only in a run with the real pin constraints.
 
 I/O timing
 ----------

@@ -42,13 +42,22 @@ module async_fifo #(
   assign rbin_w = from_gray(rgray_w);
   assign wlevel = wbin - rbin_w;
   // a registered ready takes the level compare off the write enable. It is set
-  // from the level before the current write, so it can refuse the last entry.
+  // from the level before the current write and a read pointer one cycle old,
+  // so it can refuse the last entry.
   if (READY_REGISTERED) begin : g_ready_registered
-    logic ready;
+    logic [DEPTH_LOG2:0] read_count, level;
+    logic                ready;
+
+    assign level = wbin - read_count;
 
     always_ff @(posedge wclk or negedge wrst_n)
-      if (!wrst_n) ready <= 1'b0;
-      else         ready <= wlevel < (DEPTH_LOG2 + 1)'(DEPTH - 1);
+      if (!wrst_n) begin
+        read_count <= '0;
+        ready      <= 1'b0;
+      end else begin
+        read_count <= rbin_w;
+        ready      <= level < (DEPTH_LOG2 + 1)'(DEPTH - 1);
+      end
 
     assign wready = ready;
   end else begin : g_ready_direct

@@ -9,7 +9,7 @@ module link_deframer
   input  logic [1:0]  bits,
   output logic        in_sync,
   output logic        frame_valid,
-  output logic [39:0] frame,
+  output logic [35:0] frame,
   output logic        frame_fits,
   output logic        framing_error
 );
@@ -149,7 +149,7 @@ module link_deframer
 
   always_ff @(posedge clk)
     if (last) begin
-      frame      <= late_start ? history[41:2] : history[40:1];
+      frame      <= late_start ? history[37:2] : history[36:1];
       frame_fits <= stop_fits;
     end
 

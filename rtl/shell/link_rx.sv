@@ -58,7 +58,7 @@ module link_rx
 
   // deframing
   logic        hunt, in_sync, frame_valid, frame_fits, framing_error;
-  logic [39:0] frame;
+  logic [35:0] frame;
   logic        link_dead;
 
   // the deframer leaves reset in HUNT by itself. A force held through the
@@ -89,7 +89,7 @@ module link_rx
       framing_cap <= framing_error;
     end
 
-  always_ff @(posedge cap_clk) accepted <= frame[35:0];
+  always_ff @(posedge cap_clk) accepted <= frame;
 
   assign overflow_cap = accept && !fifo_ready;
 
