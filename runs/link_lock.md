@@ -1,0 +1,84 @@
+# Link receiver lock rule and capture path
+
+A receiver in HUNT took 8 zeros as idle, so it could lock onto zeros inside message
+data and deliver a false message that happened to carry its address and a known
+command. It is replaced by the lock rule of the specification (Link alignment): the
+receiver tests every bit position for a good message (a 0, a start bit, its own
+address, a known command, 32 data bits and a stop bit of 0), reaches SYNC on the eighth
+good message in a row and returns to HUNT after framing errors in two consecutive
+messages. In random data the mean time to a false lock is about 460 years at 200 Mb/s.
+
+The same change rebuilt the capture path for timing. On run 19 of `runs/pnr_a.md` three
+link domains reached 90 to 95 MHz, with the worst path running from `cap_xrst_n`
+through a carry-chain compare into the FIFO's write enable, and 6.5 to 9.5 ns of
+routing from the data pin's I/O cell into the deframer's combinational logic. Now the
+I/O cell outputs end in a pair of pin registers, the deframer works from registers
+(header test a cycle ahead, framer counter with a registered stop flag), and the FIFO's
+ready is a register set from a registered read pointer (`async_fifo` parameter
+`READY_REGISTERED`), so the RAM's write enable is the AND of two flip-flops.
+
+## Results
+
+| Figure | Before (c922246) | After | Command |
+|---|---|---|---|
+| `link_rx` out of context, `pad_clk` | 183.5 MHz | 287.0 MHz | `python3 flow/ooc.py --only link_rx` |
+| `link_rx` out of context, `clk` | 331.3 MHz | 341.4 MHz | same |
+| one link on the real pins of link 0, `link_clk` | 185.60 MHz | 243.01 MHz | `flow/link_pins.sh` |
+| one link on the real pins, `core_clk` | 296.38 MHz | 307.13 MHz | same |
+| I/O cell to first fabric flip-flop | deframer logic | 1.65 and 2.00 ns, one net each | same |
+| packed size out of context | 257 `TRELLIS_COMB`, 324 FF | 258 `TRELLIS_COMB`, 353 FF | `python3 flow/ooc.py --only link_rx` |
+| link bench | passed (old rule) | 16,876 checks passed | `python3 tests/run.py --only link_rx` |
+| longest delivery after the last data bit | 98 ns | 123 ns | same |
+
+Every "before" figure was made with the same command on an export of commit c922246.
+
+Logic depth in front of each capture-domain flip-flop after the change, from
+`python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx` (a carry
+cell counts as one level):
+
+```
+cap_clk: 200 flip-flops, 83 at depth 0, 83 at depth 1, 14 at depth 2, 16 at depth 3, 4 at depth 4
+  depth 4: 1 at rtl/shell/link_deframer.sv:91.3
+  depth 4: 1 at rtl/shell/link_deframer.sv:40.3
+  depth 4: 1 at rtl/common/async_fifo.sv:72.3
+  depth 4: 1 at rtl/common/async_fifo.sv:53.5
+```
+
+The four at depth 4 are the tops of 5-bit counters (framer, fill guard, write pointer)
+and the registered ready, each a short carry chain and one LUT. The 16 at depth 3 are
+the lower counter bits, the header test, the lock state and a delivery flag.
+
+Report lines of the real-pin run:
+
+```
+Info: Max frequency for clock '$glbnet$link_clk$TRELLIS_IO_IN': 243.01 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock '$glbnet$core_clk$TRELLIS_IO_IN': 307.13 MHz (PASS at 100.00 MHz)
+u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.65 ns
+u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.00 ns
+```
+
+## Checks shown to fail
+
+* The link bench fails with the lock count set to 7 in the RTL (1,020 failures, the
+  first being an unexpected message on link 2) and with one framing error taken as loss
+  of lock (404 failures, counts of `errors.msg` wrong).
+* Planted fault F1 follows the stop-cycle compare to its new line
+  (`last <= !hunting && count == 5'd1;`). With `==` turned into `!=` the link bench
+  fails (286 failures).
+* `flow/link_pins.sh` stops when the report lacks one of the four capture nets, as it
+  did on the old RTL, which has no pin registers.
+
+## Not run or not met
+
+* No full-device place and route was made with the new receiver, so the link domains'
+  figures of run 19 are not yet replaced. The real-pin run places one receiver alone,
+  and its logic landed about 27 columns from the pins, because only the link pins are
+  constrained. In the full design the floorplan region keeps it beside the bank.
+* Twenty capture-domain flip-flops are fed by three or four cells, above the two LUT
+  levels aimed at. None of them is on a path from the I/O cell, and the out-of-context
+  figure is more than twice the target.
+* The clock constraint of the real-pin run comes from `--freq 133`, because the LPF
+  names the port `link_clk[0]` and the one-link top calls its net `link_clk`.
+* The false-lock figures are derived, not simulated. Real traffic can repeat a false
+  start in step with the true messages (the specification gives the link 1 case), and
+  no bench measures how often that happens with real cell statistics.
