@@ -40,9 +40,9 @@ whose address or command does not fit, counts them on ``ev_command`` and writes 
 others into the FIFO as 36 bits (command and data), because the address is known. The
 FIFO is ``async_fifo`` with 16 entries in distributed RAM (nine ``TRELLIS_DPR16X4``) and
 its ready output registered, so the write enable of the RAM is the AND of two
-flip-flops. The registered ready is set from the level before the current write, so it
-can refuse a write while one entry is still free. Its read side is never
-stalled, because ``msg_valid`` has no ready signal, and a message takes at least 21
+flip-flops. The registered ready is set from the level before the current write and
+from a read pointer one cycle old, so it can refuse a write while one entry is still
+free. The read side is never stalled, because ``msg_valid`` has no ready signal, and a message takes at least 21
 ``cap_clk`` cycles, so the FIFO holds one or two entries in normal operation.
 
 The window, the cut message and the FIFO data carry no reset. Only the lock state, the
