@@ -189,30 +189,35 @@ Link receiver
 
 Six receivers (``LINK`` 0 to 5) share one line, so that every message is
 meant for one of them and is a wrong address for the other five. A
-bit-level reference of the alignment rules (HUNT until 8 idle bits, start
-bit in SYNC, framing error on a 1 after the last data bit, the message kept)
+bit-level reference of the lock rule of the specification (Link alignment)
 runs on the bits as they are put on the line and predicts, per receiver, the
-delivered messages and the framing and command counts. Bits change a quarter
-period before their edge, rising-edge bit first. The bench runs:
+delivered messages, the framing and command counts and ``aligned``. Bits
+change a quarter period before their edge, rising-edge bit first. The bench
+runs:
 
-* the model's vector files, compared with their ``.exp`` lists and counts
-* 4,000 random messages at nominal rate and at −100 and +100 ppm, with 60%
-  of the gaps a single idle bit, 3% wrong addresses, 3% reserved commands
-  and 2% framing errors
+* the model's vector files, each after a reset of the capture side and 64
+  idle bits, compared with their ``.exp`` lists and counts
+* 4,000 random messages at nominal rate and at −100 and +100 ppm, sent in
+  runs of 1 to 40 messages for one address so that every receiver locks,
+  with 60% of the gaps a single idle bit, 3% wrong addresses, 3% reserved
+  commands and 2% framing errors
 * the link clock stopped for 20 µs in the middle of a message: ``aligned``
   must be low 1 µs after the stop and no message may be made up
 * three resets of ``cap_clk`` alone in mid-traffic. The capture side leaves
   reset 2 cycles after ``cap_rst_n`` (``doc/units/link_rx.rst``), and its
-  first cycle carries the first of exactly 8 idle bits ahead of a message,
-  which must be delivered. ``ev_crossing_drop`` must count one per reset.
+  first cycle carries the idle bit ahead of a run of 8 messages for one
+  address, the eighth of which must be delivered. ``ev_crossing_drop`` must
+  count one per reset.
 * three resets of ``core_clk`` alone in mid-traffic, with no crossing drop
   counted and no ``msg_valid`` during reset
 
 Each message must reach ``msg_valid`` within 15 ``core_clk`` cycles of its last
 data bit. Messages on the line while a reset was asserted, and messages
 still in the FIFO when it started, may be lost but never altered. After a
-stopped clock and after a core reset the bench sends 256 idle bits before
-new traffic, so the receiver's own recovery time is not checked.
+stopped clock and after a core reset the bench sends 256 idle bits and one
+message with a reserved command before new traffic, so that every receiver
+and the reference are in HUNT, and the receiver's own recovery time is not
+checked.
 
 Deinterleaver, demapper and parser
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ Module              Content
 ==================  ==========================================================
 ``modes.py``        constellations, rates, block lengths, allowed pairs, limits
 ``crc.py``          DVB CRC-8, Ethernet FCS, IPv4 header checksum
-``link.py``         41-bit link messages, link bit streams, HUNT/SYNC receiver
+``link.py``         41-bit messages, bit streams, HUNT/VERIFY/SYNC receiver
 ``qam.py``          Gray mapping, 12-bit scaling, piecewise max-log demapper
 ``interleave.py``   cell permutation, in-place deinterleaver, bit interleaver
 ``bbframe.py``      TS source, ISSY, mode adaptation, baseband frame parser
@@ -61,8 +61,10 @@ the cell permutation (G = 1,031).
 Links
 -----
 
-A link starts with a LOCK message (locked = 1) and then sends one BLOCK_START
-and L cells per block. Cell *n* of a slice is due at 4 Mcells/s of the headend
+A link starts with eight LOCK messages (locked = 1), because a receiver
+locks on its eighth good message, and then sends one BLOCK_START and L cells
+per block. The first seven take the first 294 bits and are not part of the
+slice's message list. Cell *n* of a slice is due at 4 Mcells/s of the headend
 clock after the slice's start. Each message is placed on the link's own bit
 clock, which is 200 Mb/s off by ``link_ppm[k]``, at the first bit that is
 both due and at least one idle bit after the previous message. The idle bits
@@ -202,8 +204,8 @@ Link (``link/<case>.msg`` and ``link/<case>.exp``)
 
 The ``.msg`` file is a bit stream, read in order. The line idles at 0 before
 the first line and after the last. Bits go two per link clock, the earlier
-one on the rising edge. Every file begins with at least 8 idle bits, so the
-receiver is in SYNC at the first message however long the line idled before.
+one on the rising edge. The receiver starts in HUNT at the first bit of the
+file, and the link bench resets its capture side before each file to match.
 
 =======================  ======================================================
 Line                     Bits sent
