@@ -166,8 +166,13 @@ test set and is listed here.
     reference 10 times fast, so the 105 ms release delay fits a short run.
     The ring margin of finding R1 is shown in the merger benches with real
     ISCR units, not at the top level.
-14. **Link alignment.** A receiver in HUNT can lock onto 8 zeros inside
-    message data; realignment is sure only after 49 idle bits.
+14. **Link lock.** A receiver locks on the eighth good message in a row,
+    which gives a mean time to a false lock of about 460 years in random
+    data (specification, Link alignment). Real traffic can repeat a false
+    start in step with the true messages (on link 1 with back-to-back
+    cells), and no bench measures how often that locks with real cell
+    statistics. The first seven messages after a link starts are lost, and
+    no full-device run has timed the new capture path (`runs/link_lock.md`).
 15. **Blocking between streams and slices.** A full MAC buffer holds
     `ts_ready` low (up to about 67 us), and a parser that the merger holds
     back stalls its decoder's output for the other two slices.
