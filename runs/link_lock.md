@@ -57,6 +57,22 @@ u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.65 ns
 u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.00 ns
 ```
 
+Time to lock of the model's receiver (`model/c2rx/link.py`, the reference of the
+vectors) when it starts at a random bit of back-to-back cell traffic with random data,
+3,000 starts per row, from `python3 flow/link_lock_time.py`:
+
+```
+link 1, extra idle bits [0]: 3000 locked, mean 360 bits, longest 501, false locks 0, never locked 0
+link 1, extra idle bits [0, 1, 8]: 3000 locked, mean 383 bits, longest 605, false locks 0, never locked 0
+link 2, extra idle bits [0]: 3000 locked, mean 359 bits, longest 460, false locks 0, never locked 0
+```
+
+The other links give 358 to 383 bits on average. The mean of about 359 bits with
+one idle bit per message is the derived 8 message times (336 bits) plus the part of
+a message that the receiver starts in, because a receiver with no history cannot use
+the message it starts in. The model has no history at its start, while the RTL's
+window has, so the RTL can lock one message sooner.
+
 ## Checks shown to fail
 
 * The link bench fails with the lock count set to 7 in the RTL (1,020 failures, the
@@ -67,6 +83,8 @@ u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.00 ns
   fails (286 failures).
 * `flow/link_pins.sh` stops when the report lacks one of the four capture nets, as it
   did on the old RTL, which has no pin registers.
+* `flow/link_lock_time.py` exits with an error when the model's lock count is set to 1,
+  because its receivers then never reach SYNC.
 
 ## Not run or not met
 
