@@ -41,9 +41,10 @@ def main():
                 for bit in cell["connections"][port]:
                     source = driver.get(bit)
                     if source is not None and cells[source]["type"] in COMBINATIONAL:
-                        yield source
+                        yield port, source
 
-    # a carry cell counts as one level, so a counter of n bits shows about n/2 levels
+    # a carry chain counts as one level however long it is, because the carry
+    # between its cells does not leave the dedicated path
     depth = {}
 
     def cell_depth(name, visiting):
@@ -52,7 +53,10 @@ def main():
         if name in visiting:
             sys.exit(f"logic_depth: combinational loop through {name}")
         visiting.add(name)
-        result = 1 + max((cell_depth(source, visiting) for source in inputs(cells[name])), default=0)
+        result = 1
+        for port, source in inputs(cells[name]):
+            along_chain = port == "CIN" and cells[source]["type"] == "CCU2C"
+            result = max(result, cell_depth(source, visiting) + (0 if along_chain else 1))
         visiting.discard(name)
         depth[name] = result
         return result
@@ -63,7 +67,7 @@ def main():
             continue
         clock = cell["connections"].get("CLK") or cell["connections"].get("WCK")
         clock_name = names.get(clock[0], "?") if clock else "?"
-        levels = max((cell_depth(source, set()) for source in inputs(cell)), default=0)
+        levels = max((cell_depth(source, set()) for _, source in inputs(cell)), default=0)
         source = cell["attributes"].get("src", "").split("|")[0]
         rows.append((clock_name, levels, source))
     if not rows:

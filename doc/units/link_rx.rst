@@ -23,9 +23,9 @@ message is cut out of the window at one of two fixed offsets and nothing is shif
 a variable amount. The deframer has three parts, each working from registers only:
 
 * The tester checks, for both bit positions of every cycle, whether the window ends in
-  a good message. The header part (the 0 and the start bit ahead of the message, the
-  address and the command) is checked one cycle ahead, and the stop bit is added in
-  the next cycle.
+  a good message. The address and the command are checked two cycles ahead of the stop
+  bit, the 0 and the start bit ahead of the message one cycle ahead, and the stop bit
+  is added last.
 * The framer follows the chain of messages. It finds the first 1 after a stop bit and
   loads a down counter with the number of cycles to the stop bit, 20 or 21 depending
   on the bit position of the start bit. The stop cycle is flagged by a register set
@@ -171,20 +171,18 @@ Timing
 ------
 
 The data pin reaches the fabric only through the pin registers, and no compare or
-reset net lies in front of the FIFO's write enable. Of the 200 flip-flops in the
-capture domain, 180 are fed by at most two logic cells and 20 by three or four
-(``python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx``, where
-every carry cell counts as one level). The deeper ones are the framer's counter, the
-fill guard, the FIFO's write pointer and registered ready, the header test, the lock
-state and the delivery flags. Out of context (``python3 flow/ooc.py --only link_rx``,
-targets a third above the clocks) the unit packs to 258 ``TRELLIS_COMB`` and 353
-flip-flops.
+reset net lies in front of the FIFO's write enable. Of the 204 flip-flops in the
+capture domain, 200 are fed by at most two levels of logic and four by three: two
+framer controls and the FIFO's write pointer (``python3 flow/logic_depth.py
+build/ooc/link_rx/link_rx.json --top link_rx``, a carry chain counting as one level).
+Out of context (``python3 flow/ooc.py --only link_rx``, targets a third above the
+clocks) the unit packs to 255 ``TRELLIS_COMB`` and 357 flip-flops.
 
 =========  ==========  ==========
 Clock      Reached     Target
 =========  ==========  ==========
-pad_clk    287.0 MHz   133 MHz
-clk        341.4 MHz   133 MHz
+pad_clk    339.4 MHz   133 MHz
+clk        300.3 MHz   133 MHz
 =========  ==========  ==========
 
 The out-of-context run places fabric stand-ins for the I/O cells, so the path from the

@@ -49,19 +49,28 @@ module link_deframer
       filled     <= fill_count == 5'(FILL_CYCLES - 1);
     end
 
-  // tester. The header is checked a cycle ahead of its stop bit: header_ok[j]
-  // is for a stop bit at window[j], good[j] for a stop bit at history[j].
-  logic [1:0] header_ok, header_fits, good;
+  // tester. Address and command are checked two cycles ahead of the stop bit
+  // and the header one cycle ahead: header_ok[j] is for a stop bit at
+  // window[j], good[j] for a stop bit at history[j].
+  logic [1:0] fields_fit, header_ok, header_fits, good;
+  logic       any_good;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      header_fits[j] <= fits(window[j+38 -: 8]);
-      header_ok[j]   <= fits(window[j+38 -: 8]) && window[j+39] && !window[j+40];
+      fields_fit[j]  <= fits(window[j+36 -: 8]);
+      header_fits[j] <= fields_fit[j];
+      header_ok[j]   <= fields_fit[j] && window[j+39] && !window[j+40];
     end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) good <= '0;
-    else        good <= header_ok & ~window[1:0] & {2{filled}};
+    if (!rst_n) begin
+      good     <= '0;
+      any_good <= 1'b0;
+    end else begin
+      good     <= header_ok & ~window[1:0] & {2{filled}};
+      any_good <= |(header_ok & ~window[1:0]) && filled;
+    end
 
   // framer state and lock state
   logic       hunting, verifying, synced, framing_last;
@@ -113,13 +122,22 @@ module link_deframer
       last <= !hunting && count == 5'd1;
     end
 
-  // lock
-  logic any_good, confirm, fail_verify, lose_sync;
+  // lock. The count and the framing flag change only at a stop bit, so their
+  // registered summaries are current by the next one, 20 cycles later.
+  logic confirm, fail_verify, lose_sync, count_full, lose_armed;
 
-  assign any_good    = good[1] || good[0];
-  assign confirm     = last && verifying && stop_good && verify_count == 3'(LOCK_MESSAGES - 1);
+  assign confirm     = last && verifying && stop_good && count_full;
   assign fail_verify = last && verifying && !stop_good;
-  assign lose_sync   = last && synced && framing_last && stop_bit;
+  assign lose_sync   = last && lose_armed && stop_bit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      count_full <= 1'b0;
+      lose_armed <= 1'b0;
+    end else begin
+      count_full <= verify_count == 3'(LOCK_MESSAGES - 1);
+      lose_armed <= synced && framing_last;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

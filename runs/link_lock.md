@@ -21,40 +21,43 @@ ready is a register set from a registered read pointer (`async_fifo` parameter
 
 | Figure | Before (c922246) | After | Command |
 |---|---|---|---|
-| `link_rx` out of context, `pad_clk` | 183.5 MHz | 287.0 MHz | `python3 flow/ooc.py --only link_rx` |
-| `link_rx` out of context, `clk` | 331.3 MHz | 341.4 MHz | same |
-| one link on the real pins of link 0, `link_clk` | 185.60 MHz | 243.01 MHz | `flow/link_pins.sh` |
-| one link on the real pins, `core_clk` | 296.38 MHz | 307.13 MHz | same |
-| I/O cell to first fabric flip-flop | deframer logic | 1.65 and 2.00 ns, one net each | same |
-| packed size out of context | 257 `TRELLIS_COMB`, 324 FF | 258 `TRELLIS_COMB`, 353 FF | `python3 flow/ooc.py --only link_rx` |
+| `link_rx` out of context, `pad_clk` | 183.5 MHz | 339.4 MHz | `python3 flow/ooc.py --only link_rx` |
+| `link_rx` out of context, `clk` | 331.3 MHz | 300.3 MHz | same |
+| packed size out of context | 257 `TRELLIS_COMB`, 324 FF | 255 `TRELLIS_COMB`, 357 FF | same |
+| deepest logic in front of a `cap_clk` flip-flop | 6 levels | 3 levels | `python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx` |
+| one link on the real pins of link 0, `link_clk` | 185.60 MHz | 249.56 MHz | `flow/link_pins.sh` |
+| one link on the real pins, `core_clk` | 296.38 MHz | 327.87 MHz | same |
+| I/O cell to first fabric flip-flop | into deframer logic | 1.91 and 2.01 ns, one net each | same |
 | link bench | passed (old rule) | 16,876 checks passed | `python3 tests/run.py --only link_rx` |
 | longest delivery after the last data bit | 98 ns | 123 ns | same |
 
 Every "before" figure was made with the same command on an export of commit c922246.
+The `clk` domain was not changed, and its figure moves with placement alone.
 
-Logic depth in front of each capture-domain flip-flop after the change, from
-`python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx` (a carry
-cell counts as one level):
+Logic depth in front of each flip-flop, from `flow/logic_depth.py` (a LUT is one level
+and a carry chain is one level however long):
 
 ```
-cap_clk: 200 flip-flops, 83 at depth 0, 83 at depth 1, 14 at depth 2, 16 at depth 3, 4 at depth 4
-  depth 4: 1 at rtl/shell/link_deframer.sv:91.3
-  depth 4: 1 at rtl/shell/link_deframer.sv:40.3
-  depth 4: 1 at rtl/common/async_fifo.sv:72.3
-  depth 4: 1 at rtl/common/async_fifo.sv:53.5
+before
+cap_clk: 171 flip-flops, 4 at depth 0, 95 at depth 1, 2 at depth 3, 3 at depth 4, 23 at depth 5, 44 at depth 6
+  depth 6: 44 at rtl/shell/link_deframer.sv:84.3
+  depth 5: 9 at rtl/common/async_fifo.sv:49.3
+after
+cap_clk: 204 flip-flops, 85 at depth 0, 90 at depth 1, 25 at depth 2, 4 at depth 3
+  depth 3: 2 at rtl/shell/link_deframer.sv:100.3
+  depth 3: 2 at rtl/common/async_fifo.sv:53.5
 ```
 
-The four at depth 4 are the tops of 5-bit counters (framer, fill guard, write pointer)
-and the registered ready, each a short carry chain and one LUT. The 16 at depth 3 are
-the lower counter bits, the header test, the lock state and a delivery flag.
+The four at depth 3 are two framer controls (the start flags, from the pair, the state
+and the tester) and the FIFO's write pointer (write enable, increment, Gray code).
 
 Report lines of the real-pin run:
 
 ```
-Info: Max frequency for clock '$glbnet$link_clk$TRELLIS_IO_IN': 243.01 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock '$glbnet$core_clk$TRELLIS_IO_IN': 307.13 MHz (PASS at 100.00 MHz)
-u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.65 ns
-u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.00 ns
+Info: Max frequency for clock '$glbnet$link_clk$TRELLIS_IO_IN': 249.56 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock '$glbnet$core_clk$TRELLIS_IO_IN': 327.87 MHz (PASS at 100.00 MHz)
+u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.91 ns
+u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.01 ns
 ```
 
 Time to lock of the model's receiver (`model/c2rx/link.py`, the reference of the
@@ -92,9 +95,11 @@ window has, so the RTL can lock one message sooner.
   figures of run 19 are not yet replaced. The real-pin run places one receiver alone,
   and its logic landed about 27 columns from the pins, because only the link pins are
   constrained. In the full design the floorplan region keeps it beside the bank.
-* Twenty capture-domain flip-flops are fed by three or four cells, above the two LUT
-  levels aimed at. None of them is on a path from the I/O cell, and the out-of-context
-  figure is more than twice the target.
+* Four capture-domain flip-flops are fed by three levels, one above the two aimed at.
+  None of them is on a path from the I/O cell.
+* The deepest paths moved between runs as ABC mapped small changes differently (one
+  variant of the framer that flagged each stop position apart left ten flip-flops at
+  depth 3), so the figure holds for this netlist only.
 * The clock constraint of the real-pin run comes from `--freq 133`, because the LPF
   names the port `link_clk[0]` and the one-link top calls its net `link_clk`.
 * The false-lock figures are derived, not simulated. Real traffic can repeat a false
