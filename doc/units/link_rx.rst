@@ -176,13 +176,13 @@ capture domain, 200 are fed by at most two levels of logic and four by three: tw
 framer controls and the FIFO's write pointer (``python3 flow/logic_depth.py
 build/ooc/link_rx/link_rx.json --top link_rx``, a carry chain counting as one level).
 Out of context (``python3 flow/ooc.py --only link_rx``, targets a third above the
-clocks) the unit packs to 255 ``TRELLIS_COMB`` and 357 flip-flops.
+clocks) the unit packs to 258 ``TRELLIS_COMB`` and 357 flip-flops.
 
 =========  ==========  ==========
 Clock      Reached     Target
 =========  ==========  ==========
-pad_clk    339.4 MHz   133 MHz
-clk        300.3 MHz   133 MHz
+pad_clk    292.8 MHz   133 MHz
+clk        309.5 MHz   133 MHz
 =========  ==========  ==========
 
 The out-of-context run places fabric stand-ins for the I/O cells, so the path from the

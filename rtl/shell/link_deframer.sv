@@ -51,9 +51,9 @@ module link_deframer
 
   // tester. Address and command are checked two cycles ahead of the stop bit
   // and the header one cycle ahead: header_ok[j] is for a stop bit at
-  // window[j], good[j] for a stop bit at history[j].
-  logic [1:0] fields_fit, header_ok, header_fits, good;
-  logic       any_good;
+  // window[j], good_early and any_good for stop bits in history[1:0].
+  logic [1:0] fields_fit, header_ok, header_fits;
+  logic       good_early, any_good;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
@@ -65,11 +65,11 @@ module link_deframer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      good     <= '0;
-      any_good <= 1'b0;
+      good_early <= 1'b0;
+      any_good   <= 1'b0;
     end else begin
-      good     <= header_ok & ~window[1:0] & {2{filled}};
-      any_good <= |(header_ok & ~window[1:0]) && filled;
+      good_early <= header_ok[1] && !window[1] && filled;
+      any_good   <= |(header_ok & ~window[1:0]) && filled;
     end
 
   // framer state and lock state
@@ -93,7 +93,7 @@ module link_deframer
   // framer
   logic reload_early, stop_in_early, stop_in_late;
 
-  assign reload_early  = hunting && good[1];
+  assign reload_early  = hunting && good_early;
   assign stop_in_early = last && late_start;
   assign stop_in_late  = last && !late_start;
 
@@ -108,7 +108,7 @@ module link_deframer
     end else begin
       started_early <= !hunting && seeking && early;
       started_late  <= (!hunting && seeking && !early && late) || ((stop_in_early || reload_early) && late);
-      if (hunting) seeking <= !(good[1] && late);
+      if (hunting) seeking <= !(good_early && late);
       else         seeking <= (seeking && !early && !late) || stop_in_late || (stop_in_early && !late);
 
       if (started_late)       late_start <= 1'b1;

@@ -21,18 +21,19 @@ ready is a register set from a registered read pointer (`async_fifo` parameter
 
 | Figure | Before (c922246) | After | Command |
 |---|---|---|---|
-| `link_rx` out of context, `pad_clk` | 183.5 MHz | 339.4 MHz | `python3 flow/ooc.py --only link_rx` |
-| `link_rx` out of context, `clk` | 331.3 MHz | 300.3 MHz | same |
-| packed size out of context | 257 `TRELLIS_COMB`, 324 FF | 255 `TRELLIS_COMB`, 357 FF | same |
+| `link_rx` out of context, `pad_clk` | 183.5 MHz | 292.8 MHz | `python3 flow/ooc.py --only link_rx` |
+| `link_rx` out of context, `clk` | 331.3 MHz | 309.5 MHz | same |
+| packed size out of context | 257 `TRELLIS_COMB`, 324 FF | 258 `TRELLIS_COMB`, 357 FF | same |
 | deepest logic in front of a `cap_clk` flip-flop | 6 levels | 3 levels | `python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx` |
-| one link on the real pins of link 0, `link_clk` | 185.60 MHz | 249.56 MHz | `flow/link_pins.sh` |
-| one link on the real pins, `core_clk` | 296.38 MHz | 327.87 MHz | same |
-| I/O cell to first fabric flip-flop | into deframer logic | 1.91 and 2.01 ns, one net each | same |
+| one link on the real pins of link 0, `link_clk` | 185.60 MHz | 254.19 MHz | `flow/link_pins.sh` |
+| one link on the real pins, `core_clk` | 296.38 MHz | 297.09 MHz | same |
+| I/O cell to first fabric flip-flop | into deframer logic | 1.06 and 1.27 ns, one net each | same |
 | link bench | passed (old rule) | 16,876 checks passed | `python3 tests/run.py --only link_rx` |
 | longest delivery after the last data bit | 98 ns | 123 ns | same |
 
 Every "before" figure was made with the same command on an export of commit c922246.
-The `clk` domain was not changed, and its figure moves with placement alone.
+The `clk` domain was not changed, and its figure moves with placement alone. Small
+changes of the RTL moved the `pad_clk` figure between 287 and 339 MHz.
 
 Logic depth in front of each flip-flop, from `flow/logic_depth.py` (a LUT is one level
 and a carry chain is one level however long):
@@ -54,10 +55,10 @@ and the tester) and the FIFO's write pointer (write enable, increment, Gray code
 Report lines of the real-pin run:
 
 ```
-Info: Max frequency for clock '$glbnet$link_clk$TRELLIS_IO_IN': 249.56 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock '$glbnet$core_clk$TRELLIS_IO_IN': 327.87 MHz (PASS at 100.00 MHz)
-u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.91 ns
-u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 2.01 ns
+Info: Max frequency for clock '$glbnet$link_clk$TRELLIS_IO_IN': 254.19 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock '$glbnet$core_clk$TRELLIS_IO_IN': 297.09 MHz (PASS at 100.00 MHz)
+u_link.second_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q 1.06 ns
+u_link.first_bit: link_data$tr_io$IOL -> u_link.line_bits_TRELLIS_FF_Q_1 1.27 ns
 ```
 
 Time to lock of the model's receiver (`model/c2rx/link.py`, the reference of the
