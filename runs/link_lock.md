@@ -93,9 +93,10 @@ window has, so the RTL can lock one message sooner.
 ## Not run or not met
 
 * No full-device place and route was made with the new receiver, so the link domains'
-  figures of run 19 are not yet replaced. The real-pin run places one receiver alone,
-  and its logic landed about 27 columns from the pins, because only the link pins are
-  constrained. In the full design the floorplan region keeps it beside the bank.
+  figures of run 19 are not yet replaced. The real-pin run places one receiver alone
+  on an empty die with only the link pins constrained, so it shows the path from the
+  I/O cell without the congestion of the full design, where the floorplan region must
+  keep the pin registers beside the bank.
 * Four capture-domain flip-flops are fed by three levels, one above the two aimed at.
   None of them is on a path from the I/O cell.
 * The deepest paths moved between runs as ABC mapped small changes differently (one
