@@ -167,15 +167,16 @@ good when I[11:8] is 1, 2 or 3, with whatever frequency the cells give
 HUNT starts within the 4 bits after a true stop bit, because the true
 message is found first otherwise. On every other link the worst repeating
 start fixes the stop bit only, so each of its messages passes with
-probability 3/256 instead of 3/512.
+probability 3/256 instead of 3/512, as long as the messages are CELL
+messages sent back to back.
 
 Time to lock. On an idle line in HUNT, the receiver reaches SYNC at the
 stop bit of the eighth message. With one idle bit between messages that is
 7 · 42 + 42 = 336 bit times (1.68 us) from the first start bit, and
 7 · 50 + 42 = 392 bit times (1.96 us) at 4 Mcells/s with the idle bits
-spread evenly. The first
-seven messages are lost, so a front-end must send at least seven messages
-(for example LOCK) ahead of the first BLOCK_START after the link starts.
+spread evenly. The first seven messages are lost, so a front-end must send
+at least seven messages (for example LOCK) ahead of the first BLOCK_START
+after its link starts or its link clock returns.
 When HUNT begins in the middle of a message, that message counts as the
 first if its stop bit arrives in HUNT, so SYNC comes with the stop bit of
 the eighth message whose stop bit arrives in HUNT, within 8 message times.
