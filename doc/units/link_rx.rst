@@ -115,10 +115,6 @@ ports, the rule gives the following.
   bit ahead of the first good message. After a forced HUNT the first 24 ``cap_clk``
   cycles are not tested.
 
-The receiver no longer needs idle runs on the line to realign, and a front-end must
-send at least seven messages (for example LOCK) ahead of the first BLOCK_START after its
-link starts, because those messages are not delivered.
-
 Event counts
 ------------
 
