@@ -32,6 +32,13 @@ ready is a register set from a registered read pointer (`async_fifo` parameter
 | longest delivery after the last data bit | 98 ns | 123 ns | same |
 
 Every "before" figure was made with the same command on an export of commit c922246.
+
+The top-level cases run with the front-end model's seven LOCK messages ahead of each
+link's first message. `a_basic` and `a_stop` passed on the final RTL (624 checks,
+`python3 tests/run.py --only top_a --case 'tests/cases/top/a_[bs][at]*.json'`), and
+`a_relock` (286 checks) and `b_basic` (268 checks) passed on an earlier revision of
+this change whose link bench results were the same bit for bit. The other top-level
+cases were not run.
 The `clk` domain was not changed, and its figure moves with placement alone. Small
 changes of the RTL moved the `pad_clk` figure between 287 and 339 MHz.
 
