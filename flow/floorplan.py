@@ -1,95 +1,294 @@
-# nextpnr pre-place script: every block RAM is locked to a site chosen by
-# unit, and the logic is left free, so that the placer pulls each unit's
-# logic to its own memories. Region constraints on the logic did not
-# legalise at this utilisation (runs/pnr_a.md, run 7).
+# nextpnr pre-place script: a rectangular region for every unit, its block
+# RAMs and multipliers locked beside it, and a fill report. The plan and its
+# arithmetic are in doc/floorplan.rst.
 #
-# The die has four block RAM rows (y 22, 46, 70 and 82) of 52 sites each,
-# 28 left of the centre clock spine and 24 right of it. The decoders take the
-# two upper rows, with APP word k above Q buffer word k so that a lane's two
-# memories share columns; decoder 1 reaches left across the spine, because
-# the right side is narrower and also holds the MAC and HyperRAM logic. The
-# slices take the two lower rows, 24 columns for the left three and 28 for
-# the right three, with the 13 banks of a deinterleaver side by side.
+# FLOORPLAN_REPORT names the fill report. FLOORPLAN_DRY=1 stops after the
+# report, for sizing the regions without placing. FLOORPLAN_REGIONS=shell
+# constrains only the shell units, and none only locks the memories.
+import collections
+import os
 import re
+import sys
 
-ROWS = (22, 46, 70, 82)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from shell_place_dump import clusters
 
-sites = {}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
-        location = ctx.getBelLocation(bel)
-        sites.setdefault(location.y, []).append((location.x, bel))
-for y in sites:
-    sites[y] = [bel for _, bel in sorted(sites[y])]
-if sorted(sites) != list(ROWS) or any(len(sites[y]) != 52 for y in ROWS):
-    raise RuntimeError("floorplan: block RAM rows differ from the LFE5U-85F")
+BLOCK_RAM_ROWS = (22, 46, 70, 82)
+SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
+LOGIC = (2, 2, 124, 93)
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
+# unit, cell name pattern; the first match wins
+UNITS = [
+    ("link0", r"u_shell\.g_link\[0\]\."),
+    ("link1", r"u_shell\.g_link\[1\]\."),
+    ("link2", r"u_shell\.g_link\[2\]\."),
+    ("link3", r"u_shell\.g_link\[3\]\."),
+    ("link4", r"u_shell\.g_link\[4\]\."),
+    ("link5", r"u_shell\.g_link\[5\]\."),
+    ("hyperram", r"u_shell\.(u_hyperram|u_cmd_in|u_wdata_in)\."),
+    ("mac", r"u_shell\.(u_mac|u_stream_in)\."),
+    ("regs", r"u_shell\.(u_regs|u_mdio)\."),
+    ("timestamp", r"u_shell\.u_timestamp\."),
+    ("decoder0", r"u_core\.g_decoder\[0\]\."),
+    ("decoder1", r"u_core\.g_decoder\[1\]\."),
+    ("slice0", r"u_core\.g_(slice|parser)\[0\]\."),
+    ("slice1", r"u_core\.g_(slice|parser)\[1\]\."),
+    ("slice2", r"u_core\.g_(slice|parser)\[2\]\."),
+    ("slice3", r"u_core\.g_(slice|parser)\[3\]\."),
+    ("slice4", r"u_core\.g_(slice|parser)\[4\]\."),
+    ("slice5", r"u_core\.g_(slice|parser)\[5\]\."),
+    ("merger", r"u_core\.u_merger\."),
+]
+PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
+SHELL_UNITS = ("link0", "link1", "link2", "link3", "link4", "link5", "hyperram", "mac", "regs", "timestamp")
+
+# x0 y0 x1 y1, inclusive tile coordinates
+REGIONS = {
+    # left edge, beside banks 7 and 6
+    "timestamp": (2, 2, 7, 26),
+    "link1": (2, 27, 7, 36),
+    "link0": (2, 37, 7, 46),
+    "link2": (2, 47, 7, 69),
+    # top band, beside banks 0 and 1
+    "regs": (8, 2, 34, 21),
+    "hyperram": (35, 2, 41, 21),
+    "merger": (42, 2, 94, 21),
+    "mac": (95, 2, 124, 21),
+    # right edge, beside banks 2 and 3
+    "link4": (119, 23, 124, 36),
+    "link3": (119, 37, 124, 46),
+    "link5": (119, 47, 124, 69),
+    # decoders between the edges, on block RAM rows 22 and 46
+    "decoder0": (8, 23, 62, 69),
+    "decoder1": (63, 23, 118, 69),
+    # slices below, on block RAM rows 70 and 82
+    "slice1": (2, 71, 20, 93),
+    "slice0": (21, 71, 38, 93),
+    "slice2": (39, 71, 56, 93),
+    "slice5": (57, 71, 76, 93),
+    "slice3": (77, 71, 94, 93),
+    "slice4": (95, 71, 124, 93),
+}
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-# the cell map's iterator cannot be passed into a generator
-memories = []
-for name, cell in ctx.cells:
-    if cell.type == "DP16KD":
-        memories.append(name)
-memories.sort(key=natural)
+def unit_of(name):
+    for unit, pattern in PATTERNS:
+        if pattern.match(name):
+            return unit
+    return None
 
 
-def take(pattern):
-    found = [name for name in memories if re.match(pattern, name)]
-    if not found:
-        raise RuntimeError(f"floorplan: no block RAM matches {pattern}")
-    return found
+def logic_rows(y0, y1):
+    return [y for y in range(max(y0, LOGIC[1]), min(y1, LOGIC[3]) + 1) if y not in SPECIAL_ROWS]
 
 
-def slice_memories(index):
-    return take(rf"u_core\.g_slice\[{index}\]\.u_deinterleaver\.") + \
-           take(rf"u_core\.g_slice\[{index}\]\.u_demap\.") + \
-           take(rf"u_core\.g_parser\[{index}\]\.")
+def logic_tiles(x0, y0, x1, y1):
+    return len(logic_rows(y0, y1)) * (min(x1, LOGIC[2]) - max(x0, LOGIC[0]) + 1)
 
 
-def decoder(index, part):
-    return take(rf"u_core\.g_decoder\[{index}\]\.u_decoder\.{part}")
+def overlaps(first, second):
+    return not (first[2] < second[0] or second[2] < first[0] or first[3] < second[1] or second[3] < first[1])
 
 
-# cells and their runs of sites (row, first column, step, count), filled in order
-plan = [
-    (slice_memories(0), [(70, 0, 1, 16)]),
-    (slice_memories(1), [(82, 0, 1, 16)]),
-    (slice_memories(2), [(70, 16, 1, 8), (82, 16, 1, 8)]),
-    (slice_memories(3), [(70, 51, -1, 16)]),
-    (slice_memories(4), [(82, 51, -1, 16)]),
-    (slice_memories(5), [(70, 35, -1, 8), (82, 35, -1, 8)]),
-    (decoder(0, r"u_datapath\.u_app\."), [(22, 6, 1, 16)]),
-    (decoder(0, r"u_datapath\.u_fifo\."), [(46, 5, 1, 18)]),
-    (decoder(0, r"u_datapath\.u_check\."), [(46, 1, 1, 4)]),
-    (decoder(0, r"u_datapath\.u_sign\.") + decoder(0, r"u_schedule\."), [(22, 3, 1, 3)]),
-    (decoder(1, r"u_datapath\.u_app\."), [(22, 27, 1, 16)]),
-    (decoder(1, r"u_datapath\.u_fifo\."), [(46, 26, 1, 18)]),
-    (decoder(1, r"u_datapath\.u_check\."), [(46, 44, 1, 4)]),
-    (decoder(1, r"u_datapath\.u_sign\.") + decoder(1, r"u_schedule\."), [(22, 43, 1, 3)]),
-    (take(r"u_shell\.u_mac\."), [(22, 22, 1, 4)]),
-    (take(r"u_shell\.u_hyperram\."), [(22, 26, 1, 1)]),
-    (take(r"u_core\.u_merger\.") + take(r"u_shell\.u_regs\."), [(70, 24, 1, 4), (82, 24, 1, 1)]),
-]
+def check_regions():
+    names = sorted(REGIONS)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(REGIONS[first], REGIONS[second]):
+                raise RuntimeError(f"floorplan: regions {first} and {second} overlap")
+    covered = sum(logic_tiles(*region) for region in REGIONS.values())
+    if covered != logic_tiles(*LOGIC):
+        raise RuntimeError(f"floorplan: regions cover {covered} of {logic_tiles(*LOGIC)} logic tiles")
+    for unit, _ in UNITS:
+        if unit not in REGIONS:
+            raise RuntimeError(f"floorplan: unit {unit} has no region")
 
-used = {}
-for cells, runs in plan:
-    columns = [(row, start + step * offset) for row, start, step, count in runs for offset in range(count)]
-    if len(columns) < len(cells):
-        raise RuntimeError(f"floorplan: {len(cells)} block RAMs for {len(columns)} sites at {cells[0]}")
-    for name, (row, column) in zip(cells, columns):
-        bel = sites[row][column]
-        if bel in used:
-            raise RuntimeError(f"floorplan: {bel} given to {used[bel]} and {name}")
-        used[bel] = name
-        # a shell memory already locked by flow/shell_lock.py keeps its site
-        if ctx.cells[name].bel is None:
-            ctx.cells[name].setAttr("BEL", bel)
 
-left = [name for name in memories if name not in used.values()]
-if left:
-    raise RuntimeError(f"floorplan: {len(left)} block RAMs without a site, first {left[0]}")
-print(f"floorplan: {len(used)} block RAMs locked")
+def attribute():
+    # a packed cluster (LUT with its flip-flop, a carry chain) takes the unit
+    # of most of its named members, so that it is never split over regions
+    members = clusters(ctx)
+    units = {}
+    for name, cell in ctx.cells:
+        units[name] = unit_of(name)
+    mixed = 0
+    done = set()
+    for name, group in members.items():
+        if group[0] in done:
+            continue
+        done.add(group[0])
+        votes = collections.Counter(units[member] for member in group if units[member] is not None)
+        if not votes:
+            continue
+        if len(votes) > 1:
+            mixed += 1
+        unit = votes.most_common(1)[0][0]
+        for member in group:
+            units[member] = unit
+    return units, mixed
+
+
+def block_ram_sites():
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            sites[(location.x, location.y)] = bel
+    rows = sorted({y for _, y in sites})
+    if tuple(rows) != BLOCK_RAM_ROWS or len(sites) != 208:
+        raise RuntimeError("floorplan: block RAM sites differ from the LFE5U-85F")
+    return sites
+
+
+def candidate_sites(unit, sites):
+    # block RAM rows inside the region, then the rows on its top and bottom
+    # edges, which it shares with the region on the other side
+    x0, y0, x1, y1 = REGIONS[unit]
+    inside = [y for y in BLOCK_RAM_ROWS if y0 <= y <= y1]
+    edges = [y for y in BLOCK_RAM_ROWS if y == y0 - 1 or y == y1 + 1]
+    return [(x, y) for (x, y) in sites if x0 <= x <= x1 and (y in inside or y in edges)], inside
+
+
+def place_block_rams(units, sites):
+    memories = collections.defaultdict(list)
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD":
+            if units[name] is None:
+                raise RuntimeError(f"floorplan: block RAM {name} belongs to no unit")
+            memories[units[name]].append(name)
+    candidates = {unit: candidate_sites(unit, sites) for unit in memories}
+    demand = collections.Counter(site for found, _ in candidates.values() for site in found)
+
+    # the unit with the least spare takes its sites first, and every unit
+    # prefers the sites that fewest others can use
+    taken = {}
+    order = sorted(memories, key=lambda unit: (len(candidates[unit][0]) - len(memories[unit]), unit))
+    for unit in order:
+        found, inside = candidates[unit]
+        x0, _, x1, _ = REGIONS[unit]
+        centre = (x0 + x1) / 2
+        free = [site for site in found if site not in taken]
+        free.sort(key=lambda site: (demand[site], site[1] not in inside, abs(site[0] - centre)))
+        names = sorted(memories[unit], key=natural)
+        if len(free) < len(names):
+            raise RuntimeError(f"floorplan: {unit} has {len(names)} block RAMs and {len(free)} free sites")
+        chosen = sorted(free[:len(names)], key=lambda site: (site[1], site[0]))
+        if unit.startswith("decoder"):
+            chosen = decoder_order(names, chosen)
+        for name, site in zip(names, chosen):
+            taken[site] = name
+            cell = ctx.cells[name]
+            # a shell memory already locked by flow/shell_lock.py keeps its site
+            if cell.bel is None:
+                cell.setAttr("BEL", sites[site])
+    return len(taken)
+
+
+def decoder_order(names, free):
+    # the APP words and the Q buffer words of one lane share columns, one
+    # above the other, and the small memories take what is left
+    rows = sorted({y for _, y in free})
+    if len(rows) < 2:
+        return free
+    upper = sorted(x for x, y in free if y == rows[0])
+    lower = sorted(x for x, y in free if y == rows[1])
+    shared = [x for x in upper if x in lower]
+    app = [name for name in names if ".u_app." in name]
+    queue = [name for name in names if ".u_fifo." in name]
+    if len(shared) < max(len(app), len(queue)):
+        return free
+    order = {}
+    for name, x in zip(app, shared):
+        order[name] = (x, rows[0])
+    for name, x in zip(queue, shared):
+        order[name] = (x, rows[1])
+    rest = [site for site in free if site not in order.values()]
+    ordered = []
+    for name in names:
+        ordered.append(order[name] if name in order else rest.pop(0))
+    return ordered
+
+
+def place_multipliers(units):
+    # the demappers' multipliers take the multiplier row nearest their slice
+    multipliers = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "MULT18X18D":
+            location = ctx.getBelLocation(bel)
+            multipliers.append((location.x, location.y, bel))
+    used = set()
+    for name, cell in ctx.cells:
+        if cell.type != "MULT18X18D" or cell.bel is not None:
+            continue
+        unit = units[name]
+        if unit is None:
+            raise RuntimeError(f"floorplan: multiplier {name} belongs to no unit")
+        x0, y0, x1, y1 = REGIONS[unit]
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        choice = min((site for site in multipliers if site[2] not in used),
+                     key=lambda site: abs(site[0] - centre[0]) + abs(site[1] - centre[1]))
+        used.add(choice[2])
+        cell.setAttr("BEL", choice[2])
+    return len(used)
+
+
+def constrain(units, chosen):
+    for unit, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(unit, x0, y0, x1, y1)
+    count = 0
+    for name, cell in ctx.cells:
+        unit = units[name]
+        if unit not in chosen or cell.type not in LOGIC_TYPES or cell.bel is not None:
+            continue
+        ctx.constrainCellToRegion(name, unit)
+        count += 1
+    return count
+
+
+def report(units, mixed):
+    count = {unit: collections.Counter() for unit in REGIONS}
+    free = collections.Counter()
+    for name, cell in ctx.cells:
+        unit = units[name]
+        if unit is None:
+            if cell.type in LOGIC_TYPES:
+                prefix = ".".join(name.split(".")[:2]) if name.startswith("u_") else "(other)"
+                free[prefix] += cell.type == "TRELLIS_COMB"
+        else:
+            count[unit][cell.type] += 1
+    lines = ["unit          x0  y0  x1  y1   tiles    LUT     FF   fill   EBR"]
+    for unit, _ in UNITS:
+        x0, y0, x1, y1 = REGIONS[unit]
+        tiles = logic_tiles(x0, y0, x1, y1)
+        comb, flops = count[unit]["TRELLIS_COMB"], count[unit]["TRELLIS_FF"]
+        fill = max(comb, flops) / (8 * tiles)
+        lines.append(f"{unit:12s} {x0:3d} {y0:3d} {x1:3d} {y1:3d}  {tiles:6d} {comb:6d} {flops:6d}  {fill:5.1%}"
+                     f"  {count[unit]['DP16KD']:4d}")
+    total_comb = sum(counter["TRELLIS_COMB"] for counter in count.values()) + sum(free.values())
+    lines.append(f"logic tiles {logic_tiles(*LOGIC)}, LUT cells {total_comb} "
+                 f"({total_comb / (8 * logic_tiles(*LOGIC)):.1%}), {sum(free.values())} in no region, "
+                 f"{mixed} clusters with cells of two units")
+    for prefix, number in free.most_common(8):
+        lines.append(f"  no region: {prefix} {number}")
+    return "\n".join(lines)
+
+
+check_regions()
+units, mixed = attribute()
+text = report(units, mixed)
+print(text)
+if os.environ.get("FLOORPLAN_REPORT"):
+    with open(os.environ["FLOORPLAN_REPORT"], "w") as handle:
+        handle.write(text + "\n")
+if os.environ.get("FLOORPLAN_DRY") == "1":
+    raise SystemExit("floorplan: dry run")
+rams = place_block_rams(units, block_ram_sites())
+multipliers = place_multipliers(units)
+scope = os.environ.get("FLOORPLAN_REGIONS", "all")
+chosen = {"all": set(REGIONS), "shell": set(SHELL_UNITS), "none": set()}[scope]
+constrained = constrain(units, chosen)
+print(f"floorplan: {rams} block RAMs and {multipliers} multipliers locked, {constrained} cells in regions")
