@@ -229,3 +229,154 @@ the four-state run of ``tests/netlist.py`` on the synthesized netlist.
      - MDIO is not used, so the pin is an input on the shell and the top
        level and is never driven.
      - ``tests/netlist.py four-state`` on the synthesized netlist.
+
+Review of the as-built revision
+-------------------------------
+
+The revision that the specification now describes was reviewed in the same
+way, with only the requirements and the documents of the revision: the link
+lock rule and its lead-in, lost-block marking, the parser's four-frame store,
+the receive buffers and relay counts, the decoder's registered control copies,
+the floorplan, and the HyperRAM read training, SPI and MDIO changes and RGMII
+receive reset as they stood before they were merged. Every case below was
+worked from the documents' own figures. The RTL was read only to confirm A4
+and A5. A8 comes from evaluating the block RAM site choice of
+``flow/floorplan.py`` (``place_block_rams``) on the 188 memories by unit and
+the device's 52 site columns per row, without placing. Nothing was simulated
+or routed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With read training, a ``hram_clk`` reset alone keeps the controller
+       from taking commands for about 223 µs (1 µs RESET#, 150 µs power-up,
+       72 µs training), not the 151 µs used under Blocking between slices.
+       About 37 records wait by then and drain in about 141 µs more, so every
+       parser is held about 364 µs and each decoder stops for about 122 µs
+       against the 13.6 µs that the demappers allow, and frames of all six
+       slices are dropped.
+     - medium
+     - Restart a reset of ``hram_clk`` alone without RESET# and the 150 µs
+       wait, which the device needs only at power-up, so the controller is
+       ready after training (about 119 µs of hold), or give the parser store
+       six slots (the seventh frame arrives no earlier than 402 µs after the
+       first). Recompute Blocking between slices with the training time.
+     - open
+   * - A2
+     - With x = tCKD + round trip = 5.9 ns, inside the assumed 2.0 to 8.5 ns,
+       and an eye half-width of 1.0 ns at the pins, alignment 0 passes only
+       taps 0 to 4 and alignment 1 only taps 124 to 127. Training sets tap 2,
+       50 ps from the eye edge, and with a half-width of 0.95 ns neither
+       window reaches the 4-tap minimum, so training fails every 1 ms and
+       ``ready`` never rises. Any x between 5.0 and 6.825 ns leaves a margin
+       of only h − 0.91 ns, and no document states h.
+     - high
+     - State the eye half-width assumed and a least sampling margin, and fail
+       a training whose tap lies closer than that margin to the inner edge of
+       a window cut by the range. Give training a coarse step that moves x
+       out of the gap, for example a selectable CK phase from PLL A, with the
+       write window budgeted at each phase.
+     - open
+   * - A3
+     - A read with a strobe error still delivers its 48 words, and
+       ``ev_strobe_error`` is only counted. The merger has no input that ties
+       the error to the read, so a record read at the tap of A2 with one bit
+       wrong goes into its prefetch buffer and is released as a good packet
+       without ``ts_gap``.
+     - medium
+     - Return an error flag with the last word of each read. The merger
+       repeats a flagged read after the tracking round, as it already repeats
+       reads after a restart, and releases a second failure with the gap flag
+       or drops it.
+     - open
+   * - A4
+     - When a stopped link clock returns, the watchdog's force into HUNT is
+       released about 10 ``cap_clk`` cycles (20 bit times) later, because
+       the heartbeat bit changes within 4 cycles and then passes two
+       ``core_clk`` flip-flops, the ``link_dead`` register and two
+       ``cap_clk`` flip-flops. A front-end that starts its seven lead-in messages on the
+       first clock edge loses the first of them, so the BLOCK_START is the
+       seventh good message and is not delivered (see A5).
+     - medium
+     - Require eight lead-in messages, or at least 24 idle bit times before
+       the first one, and give the release time of the force as a figure of
+       the link receiver.
+     - open
+   * - A5
+     - The deinterleaver is not told when its link leaves SYNC and does not
+       check the BLOCK_START sequence number. A relock that loses the last 4
+       cells of block k and the BLOCK_START of block k + 1 lets 4 cells of
+       block k + 1 complete block k (counted in ``ev_block_ok``), the other
+       6,396 cells are ignored without a count, and block k + 2 continues the
+       run, so 20 frames vanish with no ``EV_BLOCK_DROPPED`` and no loss mark,
+       and the parser joins packets across them on SYNCD alone. A bit error in
+       the address or command of a BLOCK_START in SYNC does the same.
+     - medium
+     - Take a sequence number other than the previous one plus 1, and the
+       link leaving SYNC, as the start of an outage, which drops and counts
+       the block in progress and the stored block and marks the first frame
+       of the next stored block.
+     - open
+   * - A6
+     - On link 1 in SYNC with CELL messages back to back, a line error that
+       clears a start bit makes the framer take the last address bit (the
+       first 1) as the start bit. Every false stop bit then falls on a 0 of
+       the next message's address and the next false start on its last
+       address bit, so no framing error ever comes, ``aligned`` stays 1, 13
+       of 16 messages are dropped as command errors and the rest are
+       delivered as garbage, as long as the gaps stay at 1 to 3 idle bits
+       (1 to 7 on link 0). The specification's return to HUNT after about 6
+       messages does not hold for this case.
+     - medium
+     - In SYNC, count a message whose address or command does not fit as a
+       framing error for the rule of M = 2 consecutive errors. Otherwise the
+       front-ends must leave at least 8 idle bits between messages.
+     - open
+   * - A7
+     - The parser to merger handshakes use the merger's ready register
+       directly in each parser, and the floorplan puts the slices (y 71 to 93)
+       and the merger (y 2 to 21) on opposite sides of the decoder band. Each
+       record bus (valid, last, 32 data bits and ready) must cross at least 50
+       tile rows at about 83% fill in one 10 ns ``core_clk`` cycle, where the
+       plan asks for a relay between distant regions. The failing
+       ``core_clk`` paths of run 19 already spent 11.8 to 13.9 ns in routing.
+     - medium
+     - Give each record bus a ``boundary_tx`` at the parser, relays across
+       the band and a ``boundary_rx`` at the merger (with 2 relays, 7 words
+       in flight and a depth of 16, in LUT RAM), or place the merger in the
+       slice band.
+     - open
+   * - A8
+     - The slices take every site of row 70 first, so decoder 0 gets 25 sites
+       in row 46 and only 16 in row 22, fewer than the 18 shared columns that
+       the pairing step of ``flow/floorplan.py`` asks for, and the step falls
+       back to plain order. Decoder 1 also loses row 22 sites to the MAC and
+       the merger and takes 4 sites in row 70. Only 6 of decoder 0's 16 APP
+       words lie above their Q buffer word and none of decoder 1's, against
+       the pairing that ``doc/floorplan.rst`` gives as the reason for the
+       layout.
+     - medium
+     - Pair the 16 APP words with 16 Q buffer words and put the other two Q
+       words beside them. Lock the merger's four memories at x 42 to 62 and
+       the MAC's at x 120 and the three sites nearest it, so that decoder 1
+       keeps 21 sites in row 22 and no decoder memory goes to row 70.
+     - open
+   * - A9
+     - An MDIO_COMMAND write is accepted as soon as PHY_CONTROL bit 0 is
+       cleared or ``reset_n`` rises, while the PHY is still in its own reset
+       recovery. A BMCR write sent 1 µs after the release goes out, the PHY
+       ignores it, MDIO_STATUS bit 16 falls after 32.6 µs as for a write that
+       took effect, and nothing reports the loss, because only reads report
+       a missing answer.
+     - low
+     - Refuse MDIO_COMMAND for a register-set time after ``phy_reset_n``
+       rises, or state in ``doc/interface.rst`` that writes in that time are
+       lost and must be checked by reading the register back.
+     - open
