@@ -20,14 +20,23 @@ module spi_frame (
   typedef enum logic [2:0] {HEADER, WRITE, DUMMY, READ, IGNORE} phase_t;
 
   // the pin synchronizer keeps sampling during reset, so that at the release it
-  // tells a frame that started before the reset from one that starts after it
+  // tells a frame that started before the reset from one that starts after it.
+  // CS_N and MOSI are sampled in their I/O cells. SCK is sampled in the fabric,
+  // because its pad also clocks the MISO register and nextpnr then refuses the
+  // I/O cell flip-flop.
+  (* syn_useioff *) logic cs_n_pin, mosi_pin;
+  logic sck_pin;
   logic sck, cs_n, mosi, sck_last;
 
-  sync_bits #(.WIDTH(3)) u_pins (
-    .clk(clk), .rst_n(1'b1), .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
-  );
-
-  always_ff @(posedge clk) sck_last <= sck;
+  always_ff @(posedge clk) begin
+    sck_pin  <= spi_sck;
+    cs_n_pin <= spi_cs_n;
+    mosi_pin <= spi_mosi;
+    sck      <= sck_pin;
+    cs_n     <= cs_n_pin;
+    mosi     <= mosi_pin;
+    sck_last <= sck;
+  end
 
   // a frame already running when reset ends is ignored until cs_n goes high
   logic armed, active, rise, fall;
@@ -43,10 +52,11 @@ module spi_frame (
   phase_t      phase;
   logic [4:0]  count;
   logic [30:0] shift_in;
-  logic [31:0] shift_out;
+  logic [29:0] shift_out;
   logic [15:0] address;
   logic        read;
   logic [31:0] word_in;
+  logic        miso_next, miso_clear;
 
   assign word_in = {shift_in, mosi};
 
@@ -58,7 +68,8 @@ module spi_frame (
       shift_out     <= '0;
       address       <= '0;
       read          <= 1'b0;
-      spi_miso      <= 1'b0;
+      miso_next     <= 1'b0;
+      miso_clear    <= 1'b1;
       write_valid   <= 1'b0;
       write_address <= '0;
       write_data    <= '0;
@@ -71,11 +82,12 @@ module spi_frame (
       fetch_request <= 1'b0;
       word_loaded   <= 1'b0;
       word_sent     <= 1'b0;
+      miso_clear    <= !active;
 
       if (!active) begin
-        phase    <= HEADER;
-        count    <= '0;
-        spi_miso <= 1'b0;
+        phase     <= HEADER;
+        count     <= '0;
+        miso_next <= 1'b0;
       end else if (rise) begin
         shift_in <= word_in[30:0];
         count    <= count + 5'd1;
@@ -114,19 +126,36 @@ module spi_frame (
             end
           default: ;
         endcase
-      end else if (fall && phase == READ) begin
+      end else if (fall) begin
+        // miso_next is the bit for the falling edge after this one
+        if (phase == DUMMY && count == 5'd7) miso_next <= fetch_data[31];
+
         // a new word goes out after the last rising edge of the previous unit
-        if (count == '0) begin
-          word_loaded   <= 1'b1;
-          spi_miso      <= fetch_data[31];
-          shift_out     <= {fetch_data[30:0], 1'b0};
-          fetch_request <= 1'b1;
-          fetch_address <= address + 16'd4;
-          address       <= address + 16'd4;
-        end else begin
-          spi_miso  <= shift_out[31];
-          shift_out <= {shift_out[30:0], 1'b0};
+        if (phase == READ) begin
+          if (count == '0) begin
+            word_loaded   <= 1'b1;
+            shift_out     <= fetch_data[29:0];
+            miso_next     <= fetch_data[30];
+            fetch_request <= 1'b1;
+            fetch_address <= address + 16'd4;
+            address       <= address + 16'd4;
+          end else begin
+            shift_out <= {shift_out[28:0], 1'b0};
+            miso_next <= count == 5'd31 ? fetch_data[31] : shift_out[29];
+          end
         end
       end
     end
+
+  // MISO is launched by the SCK falling edge itself. A core_clk register sees the
+  // edge up to three cycles late, which leaves a 12.5 MHz host too little setup.
+  // miso_next changes only while a falling edge is handled, at least two core_clk
+  // cycles after that edge and long before the next one.
+  (* syn_useioff *) logic miso_out;
+
+  always_ff @(negedge spi_sck or posedge miso_clear)
+    if (miso_clear) miso_out <= 1'b0;
+    else            miso_out <= miso_next;
+
+  assign spi_miso = miso_out;
 endmodule
