@@ -29,10 +29,7 @@ module c2rx_shell
   output logic                  irq_n,
   output logic [3:0]            status_led,
   output logic                  mdc,
-  // MDIO is not used, so the pin is an input and never driven
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire                   mdio,
-  /* verilator lint_on UNUSEDSIGNAL */
+  inout  wire                   mdio,
   output logic                  phy_reset_n,
 
   output logic                  core_clk,
@@ -232,6 +229,9 @@ module c2rx_shell
   logic [5:0]            reg_slice_enable;
   logic [1:0]            reg_slice_group [6];
   logic [21:0]           reg_group_delay [3];
+  logic                  mdio_start, mdio_read, mdio_busy, mdio_no_response, mdio_drive_low, phy_reset;
+  logic [4:0]            mdio_phy_address, mdio_register_address;
+  logic [15:0]           mdio_write_data, mdio_read_data;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -285,8 +285,32 @@ module c2rx_shell
     .dest_ip, .dest_port, .src_port, .dest_mac, .group_enable, .rtp_enable,
     .own_mac, .own_ip,
     .ts_command_valid, .ts_command,
-    .ev_refused
+    .ev_refused,
+    .mdio_start, .mdio_read, .mdio_phy_address, .mdio_register_address, .mdio_write_data,
+    .mdio_busy, .mdio_read_data, .mdio_no_response,
+    .phy_reset
   );
+
+  // PHY management, 2 MHz MDC
+  mdio_master #(.HALF_PERIOD(25)) u_mdio (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .start           (mdio_start),
+    .read            (mdio_read),
+    .phy_address     (mdio_phy_address),
+    .register_address(mdio_register_address),
+    .write_data      (mdio_write_data),
+    .busy            (mdio_busy),
+    .read_data       (mdio_read_data),
+    .no_response     (mdio_no_response),
+    .mdc,
+    .mdio_drive_low,
+    .mdio_in         (mdio)
+  );
+
+  // open drain: the pin is only ever pulled low, and the board pull-up makes the ones
+  assign mdio        = mdio_drive_low ? 1'b0 : 1'bz;
+  assign phy_reset_n = reset_n && !phy_reset;
 
   // boundary registers on the shell side
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -320,7 +344,7 @@ module c2rx_shell
       hr_restart     <= restart;
     end
 
-  // outputs straight from flip-flops, and the strapped phy's idle management
+  // outputs straight from flip-flops
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -330,7 +354,4 @@ module c2rx_shell
       irq_n      <= ~irq;
       status_led <= {hram_ready, |link_aligned, &pll_locked, ts_running};
     end
-
-  assign mdc         = 1'b0;
-  assign phy_reset_n = reset_n;
 endmodule

@@ -31,7 +31,17 @@ module spi_regs
   output logic [31:0]           own_ip,
   output logic                  ts_command_valid,
   output logic [3:0]            ts_command,
-  output logic                  ev_refused
+  output logic                  ev_refused,
+
+  output logic                  mdio_start,
+  output logic                  mdio_read,
+  output logic [4:0]            mdio_phy_address,
+  output logic [4:0]            mdio_register_address,
+  output logic [15:0]           mdio_write_data,
+  input  logic                  mdio_busy,
+  input  logic [15:0]           mdio_read_data,
+  input  logic                  mdio_no_response,
+  output logic                  phy_reset
 );
   // one netlist serves both variants, so the variant is an input
   logic [1:0]  group_count;
@@ -65,6 +75,11 @@ module spi_regs
   localparam logic [2:0] GROUP_CONTROL  = 3'd3;
   localparam logic [2:0] GROUP_MAC_HI   = 3'd4;
   localparam logic [2:0] GROUP_MAC_LO   = 3'd5;
+
+  // PHY management block
+  localparam logic [15:0] ADDR_MDIO_COMMAND = 16'h0E0;
+  localparam logic [15:0] ADDR_MDIO_STATUS  = 16'h0E4;
+  localparam logic [15:0] ADDR_PHY_CONTROL  = 16'h0E8;
 
   // serial port
   logic        write_valid, fetch_request, word_loaded, word_sent;
@@ -161,6 +176,8 @@ module spi_regs
       else if (write_address == ADDR_TS_COMMAND)
         refuse = ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                               || write_data[3:0] == CMD_TS_STOP);
+      else if (write_address == ADDR_MDIO_COMMAND)
+        refuse = mdio_busy || mdio_start || phy_reset;
       else if (is_group(write_address[15:5]) && group_of(write_address[7:5]) < group_count
                && write_address[4:2] == GROUP_DELAY)
         refuse = write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
@@ -259,6 +276,25 @@ module spi_regs
     assign rtp_enable[group]   = group < group_count && rtp_enable_q[group];
   end
 
+  // PHY management
+  logic [26:0] mdio_command;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mdio_command <= '0;
+      mdio_start   <= 1'b0;
+      phy_reset    <= 1'b0;
+    end else begin
+      mdio_start <= write_valid && !refuse && write_address == ADDR_MDIO_COMMAND;
+      if (write_valid && !refuse && write_address == ADDR_MDIO_COMMAND) mdio_command <= write_data[26:0];
+      if (write_valid && write_address == ADDR_PHY_CONTROL) phy_reset <= write_data[0];
+    end
+
+  assign mdio_read             = mdio_command[26];
+  assign mdio_phy_address      = mdio_command[25:21];
+  assign mdio_register_address = mdio_command[20:16];
+  assign mdio_write_data       = mdio_command[15:0];
+
   // core soft reset: the stretch counter has no reset because the reset it
   // starts also clears the rest of this block
   logic [4:0] stretch;
@@ -304,6 +340,9 @@ module spi_regs
       ADDR_OWN_MAC_HI:   read_value = {16'd0, own_mac[47:32]};
       ADDR_OWN_MAC_LO:   read_value = own_mac[31:0];
       ADDR_OWN_IP:       read_value = own_ip;
+      ADDR_MDIO_COMMAND: read_value = {5'd0, mdio_command};
+      ADDR_MDIO_STATUS:  read_value = {14'd0, mdio_no_response, mdio_busy || mdio_start, mdio_read_data};
+      ADDR_PHY_CONTROL:  read_value = {31'd0, phy_reset};
       default:
         if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
           for (int group = 0; group < NUM_GROUPS; group++)

@@ -22,7 +22,7 @@ module c2rx_top #(
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
   output logic       mdc,
-  input  wire        mdio,
+  inout  wire        mdio,
   output logic       phy_reset_n,
   input  logic       spi_sck,
   input  logic       spi_cs_n,

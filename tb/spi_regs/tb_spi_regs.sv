@@ -45,7 +45,9 @@ module tb_spi_regs #(
     .soft_reset(soft_reset), .slice_enable(slice_enable), .slice_group(slice_group), .group_delay(group_delay),
     .dest_ip(dest_ip), .dest_port(dest_port), .src_port(src_port), .dest_mac(dest_mac),
     .group_enable(group_enable), .rtp_enable(rtp_enable), .own_mac(own_mac), .own_ip(own_ip),
-    .ts_command_valid(ts_command_valid), .ts_command(ts_command), .ev_refused(ev_refused)
+    .ts_command_valid(ts_command_valid), .ts_command(ts_command), .ev_refused(ev_refused),
+    .mdio_start(), .mdio_read(), .mdio_phy_address(), .mdio_register_address(), .mdio_write_data(),
+    .mdio_busy(1'b0), .mdio_read_data(16'h0), .mdio_no_response(1'b0), .phy_reset()
   );
 
   // refusals are counted the way the top level connects them
