@@ -60,13 +60,13 @@ rgmii_txd[0]  out    E19   1     LVCMOS18      eth_clk             RGMII transmi
 rgmii_txd[1]  out    D19   1     LVCMOS18      eth_clk             RGMII transmit data, both edges
 rgmii_txd[2]  out    C19   1     LVCMOS18      eth_clk             RGMII transmit data, both edges
 rgmii_txd[3]  out    B19   1     LVCMOS18      eth_clk             RGMII transmit data, both edges
-mdc           out    A18   1     LVCMOS18      none                PHY management clock, held low
-mdio          in     A19   1     LVCMOS18      none                PHY management data, not driven (MDIO is not used)
-phy_reset_n   out    A21   1     LVCMOS18      none                PHY reset, follows reset_n
-spi_sck       in     AA22  4     LVCMOS33      core_clk (sampled)  SPI clock from the host, at most 12.5 MHz
+mdc           out    A18   1     LVCMOS18      core_clk            PHY management clock, 1.96 MHz in a frame, low between frames
+mdio          inout  A19   1     LVCMOS18      core_clk            PHY management data, open drain with a pull-up
+phy_reset_n   out    A21   1     LVCMOS18      none                PHY reset, low while reset_n is low or PHY_CONTROL bit 0 is 1
+spi_sck       in     AA22  4     LVCMOS33      core_clk (sampled)  SPI clock from the host, at most 12.5 MHz, clocks MISO
 spi_cs_n      in     AA23  4     LVCMOS33      core_clk (sampled)  SPI chip select
 spi_mosi      in     AB24  4     LVCMOS33      core_clk (sampled)  SPI data in
-spi_miso      out    AA24  4     LVCMOS33      core_clk            SPI data out
+spi_miso      out    AA24  4     LVCMOS33      spi_sck falling     SPI data out
 irq_n         out    AB25  4     LVCMOS33      core_clk            interrupt to the host, active low
 reset_n       in     AA25  4     LVCMOS33      none                board reset, active low, asynchronous
 led[0]        out    AE25  4     LVCMOS33      core_clk            status: ts running, PLLs locked, link aligned, HyperRAM ready
@@ -107,8 +107,9 @@ SPI port
 
 The port runs in SPI mode 0 (SCK idles low, data sampled on the rising edge). SCK, CS_N
 and MOSI pass through two flip-flops in ``core_clk``, and the port works from the edges
-that it sees there. Every write and every read is a frame between a falling and a
-rising edge of CS_N.
+that it sees there. The first flip-flops of CS_N and MOSI are in their I/O cells. That
+of SCK is a fabric flip-flop, because the SCK pad also clocks the MISO register. Every
+write and every read is a frame between a falling and a rising edge of CS_N.
 
 ==========  ==================================================================
 Byte        Content
@@ -142,14 +143,16 @@ SCK high time, SCK low time                               30 ns at least
 CS_N high time between frames                             40 ns at least
 CS_N falling to first SCK rising edge                     30 ns at least
 MOSI setup and hold around the SCK rising edge            20 ns
-MISO change after the SCK falling edge                    20 to 30 ns plus the
-                                                          output delay
+MISO change after the SCK falling edge, at the pins       15 ns at most
 ========================================================  =====================
 
-MISO is driven from a ``core_clk`` flip-flop. At 12.5 MHz with a 50 % duty cycle the
-host therefore sees MISO settle at least 10 ns, less the pad and board delay, before
-the rising edge that samples it. A host that needs more setup time must run SCK
-slower. MISO is 0 while CS_N is high.
+MISO comes from a register in its I/O cell that is clocked by the falling SCK edge.
+That register takes a bit which the ``core_clk`` logic set while it handled the
+previous falling edge, two to three ``core_clk`` cycles after that edge and at least
+50 ns before the next one. With the shortest SCK low time of 30 ns, a host therefore
+has 15 ns for the board delays and its own MISO setup time. MISO returns to 0 within
+40 ns after CS_N rises and stays 0 while CS_N is high, in write frames and in
+ignored frames.
 
 A frame that is running when ``core_rst_n`` is released is ignored until CS_N has been
 high. A frame that starts after the release is served from its first bit, including
@@ -185,6 +188,9 @@ Address            Name                Access  Reset           Used by
 0x0A0              OWN_MAC_HI          RW      0x00000200      MAC
 0x0A4              OWN_MAC_LO          RW      0x00000001      MAC
 0x0A8              OWN_IP              RW      0xC0A80164      MAC
+0x0E0              MDIO_COMMAND        RW      0x00000000      PHY management
+0x0E4              MDIO_STATUS         RO      0x00000000      host
+0x0E8              PHY_CONTROL         RW      0x00000000      PHY reset
 0x400 + 4 i        COUNTER[i]          RO      0               host, write clears
 =================  ==================  ======  ==============  ========================
 
@@ -265,6 +271,23 @@ OWN_MAC_HI, OWN_MAC_LO, OWN_IP
   The receiver's own addresses, laid out as the group MAC. Reset 02:00:00:00:00:01 and
   192.168.1.100.
 
+MDIO_COMMAND
+  Bits 15:0 are the write data, bits 20:16 the PHY register address, bits 25:21 the PHY
+  address, and bit 26 is 1 for a read and 0 for a write. A write starts one management
+  frame and reads back as written. A write is refused while a frame runs (MDIO_STATUS
+  bit 16) and while PHY_CONTROL bit 0 holds the PHY in reset.
+
+MDIO_STATUS
+  Bits 15:0 are the data of the last read frame, and bit 17 is 1 when no PHY answered
+  it (the data are then 0xFFFF). Both change only at the end of a read frame. Bit 16 is
+  1 from the cycle after an accepted MDIO_COMMAND write until the frame has ended,
+  32.6 us later.
+
+PHY_CONTROL
+  Bit 0 holds ``phy_reset_n`` low while it is 1. It is 0 after a core reset, so the PHY
+  leaves reset with the ``reset_n`` pin. The PHY's own time to become ready after its
+  reset is not counted here, and a read sent too early finds no PHY.
+
 COUNTER[i]
   A 32-bit count of event input ``events[i]``, wrapping at 2^32. A write of any value
   clears it. Reading returns the count of every event up to the counter's slot, at
@@ -279,7 +302,8 @@ sets IRQ_STATUS bit 0. The top level connects ``ev_refused`` to ``events[130]``
 
 * GROUP_DELAY outside 177,188 to 236,250, for a group that the variant has,
 * SLICE_CONFIG with a group value of 3, in variant B,
-* TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy.
+* TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy,
+* MDIO_COMMAND while a frame runs or while PHY_CONTROL bit 0 is 1.
 
 Writes to read-only or unused addresses are ignored without an event.
 
@@ -330,6 +354,9 @@ counter clear while events arrive      events up to the cycle of the clear slot 
                                        events are counted from 0
 IRQ_STATUS clear and a new event       the bit stays set
 TS_COMMAND while a command is busy     refused, the busy command goes on
+MDIO_COMMAND while a frame runs        refused, the running frame goes on unchanged
+PHY_CONTROL bit 0 set during a frame   the PHY is reset at once, and the frame runs to
+                                       its end unanswered (a read reports no response)
 SOFT_RESET bit 0 in a burst            the words after it in the same frame are lost,
                                        because the frame is ignored after the reset
 configuration write in traffic         taken by the unit at its next packet or datagram
@@ -344,6 +371,55 @@ counters are set to 0 by the first sweep after the reset, which ends 144 cycles 
 the release. A counter read cannot be requested earlier, because a read frame needs at
 least 24 SCK periods (1.92 us) before its address is complete. Resets of the other
 domains do not change any register.
+
+A core reset also stops a management frame and clears PHY_CONTROL, but it does not
+reset the PHY. The reset is seen at the pins as described under PHY management below.
+An MDIO_COMMAND write in the first cycle after the reset is accepted.
+
+PHY management
+--------------
+
+``mdio_master`` sends IEEE 802.3 clause 22 frames on ``mdc`` and ``mdio`` for the
+MDIO_COMMAND register. Every frame has 64 bits: a preamble of 32 ones, the start
+pattern 01, the operation (10 read, 01 write), the 5-bit PHY address and register
+address, the turnaround and 16 data bits, most significant bit first. In a write the
+turnaround is 10 and the data come from MDIO_COMMAND. In a read the line is released
+from the turnaround on, and the PHY drives the second turnaround bit low and then the
+data.
+
+======================================================  ==========================
+Parameter                                               Value
+======================================================  ==========================
+MDC high time                                           250 ns (25 ``core_clk``)
+MDC low time                                            260 ns (26 ``core_clk``)
+MDC frequency                                           1.96 MHz
+MDIO change                                             with the MDC falling edge
+MDIO sample, read data                                  30 ns before the MDC
+                                                        rising edge
+Frame length                                            32.6 us
+======================================================  ==========================
+
+MDC is low between frames. The master never drives MDIO high. The shell drives the
+pin through a tristate buffer whose input is 0, the LPF sets the pin to open drain
+(``OPENDRAIN=ON``), and the ones come from the pull-up. The weak pull-up of the I/O
+cell is also on, but it is far too weak for the 260 ns low phase, so the board must
+provide the pull-up (for example 1.5 kohm with at most 60 pF on the line gives a 90 ns
+time constant). This is a board assumption. A read takes MDIO 480 ns after the
+previous MDC rising edge, which covers the 300 ns output delay that clause 22 allows
+with 180 ns for the board and the pin delays.
+
+A core reset stops a frame at once, with one exception that protects the PHY. If MDC
+is high when the reset arrives, both pins keep their state until that high phase
+has lasted its full 250 ns, so that the PHY never sees a runt clock pulse or a data
+change inside its hold time. MDC then stays low and MDIO is released. The PHY is left
+in the middle of the frame, because clause 22 has no way to abort one, and it takes
+the first bits of the next frame's preamble as the rest of it. A read cut short is
+therefore harmless. A write cut after its start field is completed with ones, in
+whichever of its address and data bits were not yet sent (a write cut after 8 of its
+data bits writes those 8 bits and 8 ones). The next
+frame is still decoded when the PHY accepts a frame after a short preamble, which
+clause 22 PHYs that set status bit 6 do. After a core reset that may have cut a write,
+the host should write that register again or reset the PHY through PHY_CONTROL.
 
 Requests that meet
 ------------------

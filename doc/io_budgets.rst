@@ -54,18 +54,35 @@ RGMII transmit       TXD and TX_CTL from ``eth_clk``, TXC from ``eth_clk90``, 2 
 RGMII receive        The PHY centres RXC in the data (internal delay on), and
                      ``IDDRX1F`` captures RXD and RX_CTL.
 SPI                  SCK, CS_N and MOSI are sampled together by ``core_clk``
-                     through two flip-flops. MISO comes from a ``core_clk``
-                     flip-flop, up to 30 ns after the SCK falling edge.
+                     through two flip-flops, the first of CS_N and MOSI in
+                     their I/O cells. MISO comes from an I/O cell register on
+                     the falling SCK edge.
 Timestamp broadcast  One bit per ``ts_clk`` cycle from a flip-flop clocked by
                      the 27 MHz reference, sampled by the front-ends on their
                      copy of the reference.
 ===================  ===========================================================
 
-The SPI input budget takes the MOSI sample at the first ``core_clk`` edge that sees
-SCK high, or one cycle later when that sample is metastable and resolves low. The
-sample then lies between the SCK rising edge plus the routed SCK-to-MOSI difference
-and two ``core_clk`` periods after it. The MISO budget takes the 40 ns low time of a
-12.5 MHz SCK with a 50 % duty cycle.
+In the SPI budgets each pin's path is its routed pad net less the routed ``core_clk``
+net to its sampling register. A ``core_clk`` edge that comes at least the setup time
+after an SCK edge takes it cleanly, so the first such edge comes at most one period
+plus the setup after the SCK edge. Only the edge before it can fall inside the setup
+and hold window, and when that edge resolves to the new level, the SCK edge is taken
+earlier, not later. MOSI is taken by the same edge as SCK, so its sample lies between
+the SCK rise less the hold time and one period plus the setup after it, shifted by the
+difference of the two paths. That must fall inside the 20 ns of MOSI setup and hold.
+The edge that takes the CS_N fall must come no later than the one that takes the
+first SCK rise 30 ns later. The last SCK rise must be taken at least one edge before
+the CS_N rise, which follows it by at least the SCK high time.
+
+MISO is launched by SCK itself. The SCK input buffer, the routed net to its clock
+buffer, the primary clock network, the register and the output buffer must stay
+within the 15 ns that ``doc/interface.rst`` gives for the MISO change. The host then
+has the shortest SCK low time of 30 ns, less that change, the board delay each way
+and its own setup. The bit that the MISO register takes is set in ``core_clk``,
+two periods after the earliest and three periods plus the setup after the latest
+``core_clk`` edge that can take the SCK fall, plus the routed path to the I/O cell.
+It must change after the register's hold at this falling edge and settle before its
+setup at the next, one SCK period later.
 
 The timestamp budget requires the output to change after the front-ends' hold time
 and before their setup time, each widened by the skew between the two copies of the
@@ -107,13 +124,17 @@ Figure                      ns        Source         Meaning
 ``rgmii.tx_hold``           1.000     assumed        PHY hold after TXC
 ``rgmii.rx_valid``          1.200     assumed        RXD valid each side of RXC at the pins
 ``spi.core_period``         10.000    design         ``core_clk`` period
-``spi.sample_cycles``       2         design         sampling uncertainty in ``core_clk``
-                                                     cycles
+``spi.sck_period``          80.000    specification  shortest SCK period (12.5 MHz)
+``spi.sck_high``            30.000    specification  shortest SCK high time
+``spi.sck_low``             30.000    specification  shortest SCK low time
+``spi.cs_lead``             30.000    specification  CS_N falling to the first SCK rising edge
 ``spi.mosi_setup``          20.000    specification  MOSI setup before SCK rising
 ``spi.mosi_hold``           20.000    specification  MOSI hold after SCK rising
-``spi.miso_latency``        30.000    specification  SCK falling to the MISO register
-``spi.sck_low``             40.000    specification  SCK low time at 12.5 MHz
+``spi.miso_change``         15.000    specification  SCK falling to MISO change, at the pins
 ``spi.host_setup``          5.000     assumed        host setup of MISO
+``io.clock_to_out``         0.500     assumed        I/O cell output register clock to
+                                                     output (nextpnr gives none)
+``lvcmos33.input``          1.500     assumed        3.3 V input buffer delay
 ``lvcmos33.output``         3.000     assumed        3.3 V output buffer delay
 ``lvds.output``             1.500     assumed        LVDS output buffer delay
 ``board.flight``            1.000     assumed        board trace delay
@@ -131,32 +152,46 @@ Results
 -------
 
 The budgets have been run on the shell alone, routed with a registered stand-in for
-the core (``tests/cases/flow/shell_top.sv``, nextpnr 0.11.1, seed 1, the real
-constraints), not yet on either full variant. The worst pin of each interface:
+the core (``tests/cases/flow/shell_top.sv`` through ``tests/cases/flow/make_samples.sh``,
+nextpnr 0.11.1, seed 1, the real constraints), not yet on either full variant. The
+figures below are from the run after MISO moved to the SCK edge. The worst pin or
+path of each interface:
 
-===================  ==============  ==================  ===========  ======
-Interface            Value (ns)      Window (ns)         Margin (ns)  Result
-===================  ==============  ==================  ===========  ======
-Link capture         0.200           -1.900 to 2.000     1.800        met
-HyperRAM read        -1.643          0.800 to 3.968      -2.443       failed
-HyperRAM write       2.500           1.200 to 3.800      1.300        met
-RGMII transmit       2.000           1.200 to 2.800      0.800        met
-RGMII receive        0.200           -1.100 to 1.200     1.000        met
-SPI MOSI             20.937          -20.000 to 20.000   -0.937       failed
-SPI MISO             38.001          0 to 35.000         -3.001       failed
-Timestamp broadcast  8.174           4.000 to 33.037     4.174        met
-===================  ==============  ==================  ===========  ======
+=========================  ==============  ==================  ===========  ======
+Interface                  Value (ns)      Window (ns)         Margin (ns)  Result
+=========================  ==============  ==================  ===========  ======
+Link capture               0.200           -1.900 to 2.000     1.800        met
+HyperRAM read              -2.197          0.800 to 3.968      -2.997       failed
+HyperRAM write             2.500           1.200 to 3.800      1.300        met
+RGMII transmit             2.000           1.200 to 2.800      0.800        met
+RGMII receive              0.200           -1.100 to 1.200     1.000        met
+SPI MOSI sample, latest    13.440          -20.000 to 20.000   6.560        met
+SPI CS_N around SCK        16.560          at least 0          16.560       met
+SPI MISO change            7.421           at most 15.000      7.579        met
+SPI MISO register input    28.052          3.821 to 83.721     24.231       met
+Timestamp broadcast        7.797           4.000 to 33.037     3.797        met
+=========================  ==============  ==================  ===========  ======
 
 The HyperRAM read fails on every DQ flip-flop. The routed DQ nets from the I/O cells
-to the capture flip-flops take 0.8 to 1.9 ns, while nextpnr gives RWDS only 0.25 ns
+to the capture flip-flops take 1.1 to 2.4 ns, while nextpnr gives RWDS only 0.25 ns
 to its clock buffer, so DQ arrives after the RWDS edge instead of 2.5 ns before it
 as the testbenches assume. ``DQ_DELAY`` delays DQ and can only make this worse. The
-read capture stays open as design-review finding V1.
+read capture stays open as design-review finding V1. In the earlier run of this
+shell the same nets took 0.8 to 1.9 ns, and the 2.5 ns lag of the testbenches was
+then enough for the read window. It is not on this placement (hr_dq[7] misses by
+0.5 ns), so ``tests/flow/test_checks.py`` now also shortens the DQ nets for its
+passing case.
 
-The SPI input fails because a 20 ns MOSI hold covers the two ``core_clk`` cycles of
-sampling uncertainty with nothing left for the routing and the flip-flop hold. The
-SPI output fails with the assumed buffer, board and host figures, as the 10 ns left
-by the 30 ns MISO latency at 12.5 MHz is less than their sum.
+The SPI budgets failed before this change by 0.94 ns (MOSI) and 3.0 ns (MISO) on the
+shell, and by 0.15 and 1.8 ns on the full-size run 19 of ``runs/pnr_a.md``. The MISO
+miss was real, because a ``core_clk`` register three cycles behind the SCK edge cannot
+meet a 30 ns low time. The MOSI miss came from the old budget itself, which added a
+second ``core_clk`` period for a metastable first sample. With one period the old
+path would have met its window by 9.1 ns on the shell. MISO now leaves 7.6
+ns of the 15 ns at the pins unused, and the host keeps 8 ns of the 30 ns low time
+with the assumed board and setup figures. The SCK sampling register is the one
+SPI register in the fabric, and its 3.5 ns pad net sets the MOSI margin. The full
+variants have not been routed with this change, so their SPI figures are not known.
 
 Running the check
 -----------------

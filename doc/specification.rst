@@ -319,13 +319,14 @@ Clock                Frequency   Source                              Logic
 ``eth_clk90``        125 MHz     PLL C, 90 degrees                   RGMII TXC output
 ``eth_rx_clk``       125 MHz     PHY RXC, PCLK                       MAC receive (ARP)
 ``rwds``             100 MHz     HyperRAM RWDS, PCLK, in bursts      read capture only
+``spi_sck``          12.5 MHz    SPI host, general pin, in frames    MISO register in its I/O cell
 ===================  ==========  ==================================  ===========================================
 
 PLLs A, B and C run from the 25 MHz board oscillator, because 125 MHz
 cannot be made from 27 MHz within the ECP5 PLL limits (phase detector at
 least 3.125 MHz, VCO 400 to 800 MHz) and Ethernet needs ±100 ppm. The link
 clocks come from front-ends locked to the shared 27 MHz reference, so they
-are plesiochronous to ``core_clk``. All fifteen clocks use primary clock
+are plesiochronous to ``core_clk``. All sixteen clocks use primary clock
 nets.
 
 Clock-domain crossings
@@ -351,6 +352,7 @@ From                To              Data                                 Method
 ``ts_clk``          ``core_clk``    release time base                    Gray code, 2-flop synchronizer
 ``ts_clk``          ``core_clk``    counter reset, start and stop        toggle handshake
 ``core_clk``        other domains   configuration                        held value with request and acknowledge
+``core_clk``        ``spi_sck``     next MISO bit, MISO clear            held between SCK edges by the SPI protocol
 ==================  ==============  ===================================  ===========================================
 
 Resets

@@ -57,9 +57,12 @@ class Routes:
     def __init__(self, records):
         self.records = records
 
+    def matching(self, **match):
+        return [record for record in self.records
+                if all(re.fullmatch(pattern, record[key]) for key, pattern in match.items())]
+
     def find(self, description, **match):
-        found = [record for record in self.records
-                 if all(re.fullmatch(pattern, record[key]) for key, pattern in match.items())]
+        found = self.matching(**match)
         if not found:
             raise InputError(f"no routed net for {description}")
         return found
@@ -102,6 +105,10 @@ class Budget:
             raise InputError(f"figure {key} is not in the figures table")
         self.used.add(key)
         return self.figures[key][0]
+
+    def fail(self, interface, what):
+        self.lines.append(f"{interface:16s} {what}  FAILED")
+        self.failures.append(f"{interface} {what}")
 
     def window(self, interface, what, value, low, high):
         margin = min(value - low, high - value)
@@ -149,6 +156,77 @@ def forwarded(budget, interface, routes, clock_port, data_ports, data_clock, for
         budget.window(interface, f"{clock_port} edge after {port}", offset, setup + skew, bit - hold - skew)
 
 
+# SPI: CS_N and MOSI sampled by core_clk in their I/O cells, SCK by core_clk in a
+# fabric flip-flop, and MISO launched by the falling SCK edge from its I/O cell
+
+def spi(budget, routes):
+    figure = {key: budget.figure(key) for key in (
+        "spi.core_period", "spi.sck_period", "spi.sck_high", "spi.sck_low", "spi.cs_lead", "spi.mosi_setup",
+        "spi.mosi_hold", "spi.miso_change", "spi.host_setup", "register.setup", "register.hold",
+        "register.clock_to_q", "iddr.setup", "iddr.hold", "io.clock_to_out", "lvcmos33.input", "lvcmos33.output",
+        "board.flight", "global.insertion")}
+    period = figure["spi.core_period"]
+    core_clock = r"(u_shell\.)?core_clk"
+
+    def io_register(port):
+        found = routes.find(f"{port} pad", driver=pin(port), driver_port="O")
+        outside = [record["sink"] for record in found if record["sink_type"] not in ("IOLOGIC", "SIOLOGIC")]
+        if outside:
+            budget.fail("spi", f"{port} is not registered in its I/O cell, it reaches {', '.join(outside)}")
+            return None
+        return found[0]["delay"] - clock_pin(routes, core_clock, f"{port}$tr_io$IOL")
+
+    # pad to sampling register, less the core_clk delay to that register
+    cs_n = io_register("spi_cs_n")
+    mosi = io_register("spi_mosi")
+    miso_cell = routes.matching(driver=pin("spi_miso") + r"\$IOL", driver_port="IOLDO")
+    if not miso_cell:
+        budget.fail("spi", "spi_miso is not driven from its I/O cell")
+    if cs_n is None or mosi is None or not miso_cell:
+        return
+    sck_samples = routes.find("spi_sck sample register", driver=pin("spi_sck"), driver_port="O",
+                              sink_type="TRELLIS_FF")
+    if len(sck_samples) != 1:
+        raise InputError(f"{len(sck_samples)} fabric registers sample spi_sck, expected one")
+    sck = sck_samples[0]["delay"] - clock_pin(routes, core_clock, sck_samples[0]["sink"])
+
+    # the core_clk edge that first takes an SCK edge comes at most one period plus
+    # the setup after it, or at the edge before when that one resolves the right way
+    register_setup, register_hold = figure["register.setup"], figure["register.hold"]
+    io_setup, io_hold = figure["iddr.setup"], figure["iddr.hold"]
+    mosi_window = (-figure["spi.mosi_setup"], figure["spi.mosi_hold"])
+    budget.window("spi", "MOSI sample after SCK rise, earliest", sck - mosi - register_hold - io_setup, *mosi_window)
+    budget.window("spi", "MOSI sample after SCK rise, latest", sck - mosi + register_setup + period + io_hold,
+                  *mosi_window)
+
+    # CS_N must be taken low no later than the first SCK rise, and high at least
+    # one edge after the last one
+    budget.window("spi", "CS_N fall taken before the first SCK rise",
+                  figure["spi.cs_lead"] + sck - cs_n - register_hold - io_setup - period, 0, float("inf"))
+    budget.window("spi", "last SCK rise taken before CS_N rise",
+                  figure["spi.sck_high"] + cs_n - sck - io_hold - register_setup - period, 0, float("inf"))
+
+    # MISO: SCK input buffer, clock buffer and global net to the I/O cell, then the pad
+    sck_clock = (figure["lvcmos33.input"] + clock_buffer_input(routes, "spi_sck") + figure["global.insertion"]
+                 + clock_pin(routes, r"spi_sck\$TRELLIS_IO_IN", "spi_miso$tr_io$IOL"))
+    change = sck_clock + figure["io.clock_to_out"] + miso_cell[0]["delay"] + figure["lvcmos33.output"]
+    budget.window("spi", "MISO change after SCK fall, at the pins", change, float("-inf"), figure["spi.miso_change"])
+    budget.window("spi", "MISO settled at the host before SCK rise",
+                  figure["spi.miso_change"] + 2 * figure["board.flight"] + figure["spi.host_setup"], float("-inf"),
+                  figure["spi.sck_low"])
+
+    # the bit for the next falling edge comes from core_clk, at least two and at
+    # most three periods after the falling edge that it follows
+    feed = routes.find("MISO register input", sink=re.escape("spi_miso$tr_io$IOL"), sink_port="TXDATA0")[0]
+    feed_launch = clock_pin(routes, core_clock, feed["driver"]) + feed["delay"]
+    sck_sample = figure["lvcmos33.input"] + sck
+    earliest = sck_sample - register_hold + 2 * period + feed_launch
+    latest = sck_sample + register_setup + 3 * period + figure["register.clock_to_q"] + feed_launch
+    low, high = sck_clock + io_hold, sck_clock + figure["spi.sck_period"] - io_setup
+    budget.window("spi", "MISO register input change after SCK fall, earliest", earliest, low, high)
+    budget.window("spi", "MISO register input change after SCK fall, latest", latest, low, high)
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the external interface timing budgets on routed delays")
     parser.add_argument("dump", help="I/O delays written by flow/io_delays.py")
@@ -185,19 +263,8 @@ def main():
         capture(budget, "rgmii receive", routes, "rgmii_rxc", [f"rgmii_rxd[{bit}]" for bit in range(4)] + ["rgmii_rx_ctl"],
                 False, f("rgmii.bit"), f("rgmii.bit") / 2 - f("rgmii.rx_valid"), f("iddr.setup"), f("iddr.hold"), 0, True)
 
-        # SPI: SCK and MOSI sampled together by core_clk through two flip-flops
-        period = f("spi.core_period")
-        sck = routes.one("spi_sck pad", driver=pin("spi_sck"), driver_port="O")
-        mosi = routes.one("spi_mosi pad", driver=pin("spi_mosi"), driver_port="O")
-        # the first core_clk edge that sees SCK high also samples MOSI, and a
-        # metastable first sample moves both one cycle later
-        earliest = sck - mosi
-        latest = sck - mosi + f("register.setup") + f("spi.sample_cycles") * period + f("register.hold")
-        budget.window("spi", "MOSI sample after SCK rise", earliest, -f("spi.mosi_setup"), f("spi.mosi_hold"))
-        budget.window("spi", "MOSI sample after SCK rise, late", latest, -f("spi.mosi_setup"), f("spi.mosi_hold"))
-        miso = routes.one("spi_miso output", sink=pin("spi_miso"), sink_port="I")
-        settle = f("spi.miso_latency") + f("register.clock_to_q") + miso + f("lvcmos33.output") + f("board.flight")
-        budget.window("spi", "MISO settled after SCK fall", settle, 0, f("spi.sck_low") - f("spi.host_setup"))
+        # SPI
+        spi(budget, routes)
 
         # timestamp broadcast: one bit per ts_clk cycle, sampled on the front-ends' 27 MHz copy
         reference = clock_buffer_input(routes, "ref_27m") + f("global.insertion")

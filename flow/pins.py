@@ -50,7 +50,7 @@ PLAN = [
     ("rgmii_txd[2]", "C19", 1, "LVCMOS18", "SLEWRATE=FAST"),
     ("rgmii_txd[3]", "B19", 1, "LVCMOS18", "SLEWRATE=FAST"),
     ("mdc", "A18", 1, "LVCMOS18", ""),
-    ("mdio", "A19", 1, "LVCMOS18", ""),
+    ("mdio", "A19", 1, "LVCMOS18", "OPENDRAIN=ON PULLMODE=UP"),
     ("phy_reset_n", "A21", 1, "LVCMOS18", ""),
     ("spi_sck", "AA22", 4, "LVCMOS33", ""),
     ("spi_cs_n", "AA23", 4, "LVCMOS33", ""),
@@ -67,12 +67,14 @@ PLAN = [
 VCCIO = {0: 1.8, 1: 1.8, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 STANDARD_VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS18": 1.8, "LVCMOS33": 3.3}
 CLOCK_PINS = {"link_clk", "ref_27m", "hr_rwds", "rgmii_rxc"}
+BIDIRECTIONAL = {"hr_rwds", "hr_dq", "mdio"}
 
 FREQUENCIES = [
     ("osc_25m", 25.0),
     ("ref_27m", 27.0),
     ("rgmii_rxc", 125.0),
     ("hr_rwds", 100.0),
+    ("spi_sck", 12.5),
 ] + [(f"link_clk[{k}]", 100.0) for k in range(6)]
 
 
@@ -81,7 +83,13 @@ def check(database):
     metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
     balls = {}
     errors = []
-    for port, ball, bank, standard, _ in PLAN:
+    for port, ball, bank, standard, extra in PLAN:
+        name = port.split("[")[0]
+        attributes = dict(item.split("=") for item in extra.split())
+        if attributes.get("OPENDRAIN") == "ON" and not standard.startswith("LVCMOS"):
+            errors.append(f"{port}: open drain needs an LVCMOS standard, not {standard}")
+        if name in BIDIRECTIONAL and (standard == "LVDS" or "DIFFRESISTOR" in attributes):
+            errors.append(f"{port}: a bidirectional pin cannot be {standard} {extra}".rstrip())
         if ball in balls:
             errors.append(f"{ball} used by {balls[ball]} and {port}")
         balls[ball] = port
@@ -95,7 +103,6 @@ def check(database):
         if STANDARD_VCCIO[standard] != VCCIO[bank]:
             errors.append(f"{port}: {standard} in bank {bank} at {VCCIO[bank]} V")
         function = info.get("function", "")
-        name = port.split("[")[0]
         if name in CLOCK_PINS and not function.startswith("PCLKT"):
             errors.append(f"{port}: {ball} is not a PCLK true pin ({function or 'general'})")
         if name == "osc_25m" and "GPLL" not in function:

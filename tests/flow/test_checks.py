@@ -116,28 +116,61 @@ def budget(dump, figures=None):
 
 
 def test_routed_shell_budgets():
-    # the routed shell misses the HyperRAM read window (review finding V1) and the SPI figures
+    # the routed shell misses the HyperRAM read window (review finding V1) only
     code, output = budget(os.path.join(CASES, "shell.io_delays"))
     assert code == 1
     assert re.search(r"^link 0 .* ok$", output, re.M)
     assert re.search(r"^hyperram read +hr_dq\[0\] -> \S+ .* FAILED$", output, re.M)
     assert re.search(r"^hyperram write +hr_ck edge after hr_dq\[0\] .* ok$", output, re.M)
+    spi = [line for line in output.splitlines() if line.startswith("spi ")]
+    assert len(spi) == 8 and all(line.endswith(" ok") for line in spi), output
+    assert "FAIL spi" not in output
 
 
-def test_budgets_pass_with_rwds_lag_and_host_figures(tmp_path):
-    # the testbench's 2.5 ns RWDS lag at the capture flip-flops, equal SPI pad routes,
-    # and a host that holds MOSI and samples MISO with more room
-    def lag(text):
-        text = re.sub(r"^(io\t\$glbnet\$hr_rwds\S*\t[^\n]*\tCLK\t)\S+$", r"\g<1>2.500", text, flags=re.M)
-        text = re.sub(r"^(io\tspi_\w+\$TRELLIS_IO_(IN|OUT)\t[^\n]*\t)\S+$", r"\g<1>0.000", text, flags=re.M)
-        return text
-    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "lag.io_delays", lag)
-    def host(text):
-        text = re.sub(r"(``spi\.mosi_hold``\s+)20\.000", r"\g<1>21.000", text)
-        return re.sub(r"(``spi\.host_setup``\s+)5\.000", r"\g<1>1.000", text)
-    figures = edited(tmp_path, os.path.join(ROOT, "doc", "io_budgets.rst"), "figures.rst", host)
-    code, output = budget(dump, figures)
+def good_hyperram(text):
+    # the testbench's 2.5 ns RWDS lag at the capture flip-flops, and DQ routed
+    # to them in 1 ns
+    text = re.sub(r"^(io\t\$glbnet\$hr_rwds\S*\t[^\n]*\tCLK\t)\S+$", r"\g<1>2.500", text, flags=re.M)
+    return re.sub(r"^(io\t[^\t]*\thr_dq\[\d\]\$tr_io\$IOL\t[^\t]*\tINDD\t[^\n]*\t)\S+$", r"\g<1>1.000", text,
+                  flags=re.M)
+
+
+def test_budgets_pass_with_good_hyperram_paths(tmp_path):
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "lag.io_delays", good_hyperram)
+    code, output = budget(dump)
     assert code == 0, output
+
+
+def routed(text, driver, sink_type, delay):
+    pattern = rf"^(io\t[^\t]*\t{re.escape(driver)}\t[^\t]*\t[^\t]*\t[^\t]*\t{sink_type}\t[^\t]*\t)\S+$"
+    changed, count = re.subn(pattern, rf"\g<1>{delay}", text, flags=re.M)
+    assert count == 1, (driver, sink_type, count)
+    return changed
+
+
+@pytest.mark.parametrize("driver, sink_type, delay, message", [
+    # SCK late to the MISO register's clock: MISO changes too late for the host
+    ("spi_sck$tr_io", "DCCA", "12.000", "MISO change after SCK fall, at the pins"),
+    # SCK late to its sampling register: MOSI is sampled after its hold time
+    ("spi_sck$tr_io", "TRELLIS_FF", "12.000", "MOSI sample after SCK rise, latest"),
+    # MOSI late to its I/O cell: MOSI is sampled before its setup
+    ("spi_mosi$tr_io", "SIOLOGIC", "25.000", "MOSI sample after SCK rise, earliest"),
+])
+def test_spi_budget_fails_on_slow_paths(tmp_path, driver, sink_type, delay, message):
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "slow.io_delays",
+                  lambda text: routed(good_hyperram(text), driver, sink_type, delay))
+    code, output = budget(dump)
+    assert code == 1
+    assert f"FAIL spi {message}" in output
+
+
+def test_spi_register_outside_io_cell_fails(tmp_path):
+    def moved(text):
+        return text.replace("\tspi_mosi$tr_io$IOL\tSIOLOGIC\tPADDI\t", "\tmosi_pin_TRELLIS_FF_Q\tTRELLIS_FF\tM\t")
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "moved.io_delays", moved)
+    code, output = budget(dump)
+    assert code == 1
+    assert "FAIL spi spi_mosi is not registered in its I/O cell" in output
 
 
 def test_hyperram_window_fails_without_lag():
