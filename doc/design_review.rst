@@ -217,15 +217,20 @@ the four-state run of ``tests/netlist.py`` on the synthesized netlist.
        ``core_clk`` cycles of sampling uncertainty and the routing) and
        MISO by 3.0 ns.
      - medium
-     - Not fixed. The host timing in ``doc/interface.rst`` must be
-       widened or MISO driven earlier.
-     - ``flow/io_budget.py``, open and listed in the README.
+     - MISO comes from an I/O cell register on the falling SCK edge,
+       which takes a bit that ``core_clk`` set at the previous falling
+       edge, and CS_N and MOSI are sampled in their I/O cells. The budget
+       counts one ``core_clk`` period of sampling uncertainty, not two.
+       The host timing is unchanged.
+     - ``flow/io_budget.py`` on the routed shell: MOSI met by 6.6 ns, MISO
+       by 7.6 ns. The full variants have not been routed with the fix.
    * - C3
      - ``mdio`` was an inout released with ``1'bz`` inside the shell. The
        shell is synthesized without I/O buffers, so the netlist drove the
        pin with an undefined constant, and the four-state run showed it as
        X after reset.
      - medium
-     - MDIO is not used, so the pin is an input on the shell and the top
-       level and is never driven.
+     - MDIO was first made an input. It now drives the PHY again,
+       through a tristate in the shell whose enable is a reset register,
+       in the same way as ``hr_rwds``.
      - ``tests/netlist.py four-state`` on the synthesized netlist.

@@ -31,8 +31,8 @@ module mdio_master #(
     .clk(clk), .rst_n(rst_n), .d(mdio_in), .q(mdio_sync)
   );
 
-  // a 1 in the frame releases the line; a read frame releases it from the
-  // turnaround on, so that the PHY can answer
+  // a 1 in the frame releases the line, and a read frame releases it from
+  // the turnaround on, so that the PHY can answer
   logic [63:0]          next_frame;
   logic [62:0]          frame;
   logic [5:0]           bit_index;

@@ -21,9 +21,8 @@ module spi_frame (
 
   // the pin synchronizer keeps sampling during reset, so that at the release it
   // tells a frame that started before the reset from one that starts after it.
-  // CS_N and MOSI are sampled in their I/O cells. SCK is sampled in the fabric,
-  // because its pad also clocks the MISO register and nextpnr then refuses the
-  // I/O cell flip-flop.
+  // SCK is sampled in the fabric, because nextpnr refuses an I/O cell flip-flop
+  // on a pad that also drives a clock.
   (* syn_useioff *) logic cs_n_pin, mosi_pin;
   logic sck_pin;
   logic sck, cs_n, mosi, sck_last;
