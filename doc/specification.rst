@@ -327,7 +327,8 @@ cannot be made from 27 MHz within the ECP5 PLL limits (phase detector at
 least 3.125 MHz, VCO 400 to 800 MHz) and Ethernet needs ±100 ppm. The link
 clocks come from front-ends locked to the shared 27 MHz reference, so they
 are plesiochronous to ``core_clk``. All sixteen clocks use primary clock
-nets.
+nets. In the packed variant A nextpnr promotes all sixteen to global networks
+(16 DCCA), which leaves no primary clock net for a further clock.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
