@@ -108,7 +108,9 @@ Every ``TRELLIS_FF`` of the netlist is replaced by
 reset does not reach shows up as it would in an RTL simulation. The six
 flip-flops of the core soft-reset stretch in ``spi_regs`` keep the Yosys
 model and start at their reset value, because the RTL gives them a
-power-up value on purpose (their own reset is the one they start). Yosys
+power-up value on purpose (their own reset is the one they start). So does
+the ``mdc`` register of ``mdio_master``, which has no reset so that it can
+finish an MDC pulse that a reset cuts short. Yosys
 keeps no ``init`` attribute in the netlist, so these cells are named in
 ``tests/netlist.py``, and the run fails if they are not found exactly. A
 ``DP16KD`` without initial contents also starts unknown.

@@ -122,9 +122,11 @@ def plant(text, fault):
 
 
 # registers that the RTL leaves to the power-up value of the device on purpose
-# (the core soft-reset stretch in spi_regs, whose own reset it would start)
-POWER_UP_CELLS = ["c:u_shell.u_regs.stretch_TRELLIS_FF_Q*", "c:u_shell.u_regs.soft_core_TRELLIS_FF_Q*"]
-POWER_UP_COUNT = 6
+# (the core soft-reset stretch in spi_regs, whose own reset it would start, and
+# the MDC pin register, which finishes a clock pulse that a reset cuts short)
+POWER_UP_CELLS = ["c:u_shell.u_regs.stretch_TRELLIS_FF_Q*", "c:u_shell.u_regs.soft_core_TRELLIS_FF_Q*",
+                  "c:u_shell.u_mdio.mdc_TRELLIS_FF_Q"]
+POWER_UP_COUNT = 7
 
 
 def write_verilog(netlist, target, four_state, fault):

@@ -100,14 +100,11 @@ module mdio_master #(
 
   // a reset that cuts a high MDC phase short keeps both pins until the phase
   // has had its full length, so that the PHY never sees a runt clock pulse or
-  // a data change inside its hold time
+  // a data change inside its hold time. The pins therefore have no reset, and
+  // mdc takes its power-up value instead.
   logic [TICK_BITS-1:0] high_time;
 
-  initial begin
-    mdc            = 1'b0;
-    mdio_drive_low = 1'b0;
-    high_time      = '0;
-  end
+  initial mdc = 1'b0;
 
   always_ff @(posedge clk) begin
     high_time <= mdc ? high_time + 1'b1 : '0;
