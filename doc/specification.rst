@@ -280,6 +280,7 @@ Clocks and resets        ``doc/units/clocking.rst``        ``rtl/shell/clk_reset
 HyperRAM controller      ``doc/units/hyperram_ctrl.rst``   ``rtl/shell/hyperram_ctrl.sv``
 Ethernet MAC             ``doc/units/eth_mac.rst``         ``rtl/shell/eth_mac.sv``
 Register port            ``doc/interface.rst``             ``rtl/shell/spi_regs.sv``
+PHY management           ``doc/interface.rst``             ``rtl/shell/mdio_master.sv``
 Deinterleaver            ``doc/units/deinterleaver.rst``   ``rtl/core/deinterleaver.sv``
 Demapper, bit deint.     ``doc/units/slice_demap.rst``     ``rtl/core/slice_demap.sv``
 LDPC code                ``doc/units/ldpc_code.rst``       ``rtl/gen/ldpc_tables_pkg.sv``

@@ -291,7 +291,7 @@ module c2rx_shell
     .phy_reset
   );
 
-  // PHY management, 2 MHz MDC
+  // PHY management, 1.96 MHz MDC
   mdio_master #(.HALF_PERIOD(25)) u_mdio (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
@@ -308,7 +308,7 @@ module c2rx_shell
     .mdio_in         (mdio)
   );
 
-  // open drain: the pin is only ever pulled low, and the board pull-up makes the ones
+  // the pin is only ever pulled low, and the board pull-up makes the ones
   assign mdio        = mdio_drive_low ? 1'b0 : 1'bz;
   assign phy_reset_n = reset_n && !phy_reset;
 
