@@ -390,6 +390,8 @@ Reset alone        Effect
                    as a unit. Output resumes with the next complete datagram.
 ``ts_clk``         the aligned counter clears and stops, the time base restarts, and every
                    group takes its offset again with the gap flagged.
+``spi_sck``        has no reset of its own. Its one register (MISO) is cleared from
+                   ``core_clk`` while no frame is active, during a ``core_clk`` reset too.
 =================  ========================================================================
 
 Rates and budgets
