@@ -135,7 +135,8 @@ def write_verilog(netlist, target, four_state, fault):
         # the yosys model of TRELLIS_FF starts at its reset value, which would
         # hide a register without reset, so every other flip-flop is swapped
         # for a model that starts unknown
-        commands += [f"select -set power_up {' '.join(POWER_UP_CELLS)} %u t:TRELLIS_FF %i",
+        commands += [f"select -set power_up {' '.join(POWER_UP_CELLS)} {'%u ' * (len(POWER_UP_CELLS) - 1)}"
+                     "t:TRELLIS_FF %i",
                      f"select -assert-count {POWER_UP_COUNT} @power_up",
                      "chtype -map TRELLIS_FF TRELLIS_FF_UNINITIALIZED t:TRELLIS_FF @power_up %d",
                      "select -assert-count 7 w:u_shell.u_clk_reset.*_rst_n",
