@@ -158,6 +158,8 @@ four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), s
 smoke, RTL (``tests/run.py --only      passes, 112 checks                                  254 s
 top_a --case a_smoke.json``)
 four-state, clean netlist              passes, 74,512 checks                               579 s in all
+four-state, netlist of 1faf71e,        passes, 74,512 checks                               1002 s in all
+``mdio`` driven again
 =====================================  ==================================================  =========================
 
 The smoke test on the netlist has therefore not passed yet, and its build

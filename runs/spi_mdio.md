@@ -53,8 +53,22 @@ enables of the group registers, with 9.0 of its 11.8 ns in routing. The crossing
 does not see the LSR pin of an I/O cell, so the MISO clear from `core_clk` is argued
 in `flow/crossings.tsv` and not checked.
 
-The benches `spi_regs`, `spi_regs_b`, `spi_regs_spec_a`, `spi_regs_spec_b`,
-`mdio_master`, `mdio_regs` and `top_a` (a_basic, 246 checks) pass. Planted faults
+The quick set (`python3 tests/run.py --quick --jobs 2`) passed, 24 of 24 benches,
+among them `mdio_master` (44 checks), `mdio_regs` (28), `top_a` (246) and `top_b`
+(268), and `pytest tests/flow` passed 49 cases.
+
+The four-state run first failed on the variant A netlist: `mdc is x as reset
+ends`. The MDC pin register has no reset, so that it can finish a pulse that a
+reset cuts short, and the run starts every flip-flop unknown unless it is named as
+one with a power-up value. `tests/netlist.py` now names it, and on the netlist of
+commit 1faf71e the run passed:
+
+```
+python3 tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json
+PASS  four-state 74512 passed, 0 failed, exit 0 (1002 s)
+```
+
+Planted faults
 were caught: MDC at 3.2 MHz, the turnaround sampled one bit early, a write
 turnaround of 11, MDIO_COMMAND not refused while busy, and the next-word bit of MISO
 taken one edge early. The MISO bit for the first read word set one falling edge
@@ -64,4 +78,5 @@ in between.
 ## Not run
 
 The full variants have not been placed and routed with these changes, so their SPI
-figures and their clock results are not known. Variant B has not been packed.
+figures and their clock results are not known. Variant B has not been packed or
+synthesized with them, and the smoke test on the netlist has not run.
