@@ -141,8 +141,9 @@ Results
 -------
 
 The first figures below were taken on the variant A netlist of commit
-c14eea0. The last two rows are from commit 54edf95, after ``mdio`` became an
-input.
+c14eea0. The two rows before the last are from commit 54edf95, after ``mdio``
+became an input, and the last is from commit 1faf71e, which drives it again
+as an open-drain pin.
 
 =====================================  ==================================================  =========================
 Run                                    Outcome                                             Time
@@ -158,8 +159,7 @@ four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), s
 smoke, RTL (``tests/run.py --only      passes, 112 checks                                  254 s
 top_a --case a_smoke.json``)
 four-state, clean netlist              passes, 74,512 checks                               579 s in all
-four-state, netlist of 1faf71e,        passes, 74,512 checks                               1002 s in all
-``mdio`` driven again
+four-state, netlist of 1faf71e         passes, 74,512 checks, with ``mdio`` driven again   1002 s in all
 =====================================  ==================================================  =========================
 
 The smoke test on the netlist has therefore not passed yet, and its build
