@@ -39,9 +39,20 @@ spi   MISO register input change after SCK fall, earliest  28.052 ns in [  3.821
 | MISO at the host | 38.001 ns against 35 ns, failed | change at the pins 7.421 ns against 15 ns; host keeps 8 ns of 30 ns |
 | SPI registers in I/O cells | none | CS_N, MOSI and MISO |
 
-`make pack-a` (11 min, both stages) packed `mosi_pin`, `cs_n_pin` and the MISO
-register into SIOLOGIC cells of bank 4 (25 SIOLOGIC in all), and promoted 16 clocks
-to global networks (16 DCCA, 15 in run 19), SCK among them. `mdio` became a
+`make pack-a` (11 min, both stages) and `make pack-b` packed `mosi_pin`, `cs_n_pin`
+and the MISO register into SIOLOGIC cells of bank 4 (25 SIOLOGIC in all), and
+promoted 16 clocks to global networks (16 DCCA, 15 in run 19), SCK among them. The
+boundary check passed on both (499 and 563 nets).
+
+| Yosys count | A before (README) | A after | B before (README) | B after |
+|---|---|---|---|---|
+| LUT4 | 46,620 | 46,776 | 48,483 | 48,639 |
+| FF | 52,782 | 52,933 | 53,372 | 53,523 |
+| CCU2C | 5,124 | 5,133 | 5,301 | 5,310 |
+
+The "before" figures are from an earlier commit than c922246, so the difference
+of about 156 LUT4 and 151 flip-flops is only roughly that of the MDIO master and
+its registers. `mdio` became a
 bidirectional pad driven from a `$_TBUF_` (`mdio$iobuf_i` in the pack log), whose
 enable reaches the pad through one inverting LUT in the routed shell.
 
@@ -78,5 +89,5 @@ in between.
 ## Not run
 
 The full variants have not been placed and routed with these changes, so their SPI
-figures and their clock results are not known. Variant B has not been packed or
-synthesized with them, and the smoke test on the netlist has not run.
+figures and their clock results are not known. The four-state run was made on
+variant A only, and the smoke test on the netlist has not run.
