@@ -50,7 +50,7 @@ boundary check passed on both (499 and 563 nets).
 | FF | 52,782 | 52,933 | 53,372 | 53,523 |
 | CCU2C | 5,124 | 5,133 | 5,301 | 5,310 |
 
-The "before" figures are from an earlier commit than c922246, so the difference
+The "before" figures are from commit db67dcf, several commits earlier, so the difference
 of about 156 LUT4 and 151 flip-flops is only roughly that of the MDIO master and
 its registers. `mdio` became a
 bidirectional pad driven from a `$_TBUF_` (`mdio$iobuf_i` in the pack log), whose
