@@ -108,7 +108,9 @@ Every ``TRELLIS_FF`` of the netlist is replaced by
 reset does not reach shows up as it would in an RTL simulation. The six
 flip-flops of the core soft-reset stretch in ``spi_regs`` keep the Yosys
 model and start at their reset value, because the RTL gives them a
-power-up value on purpose (their own reset is the one they start). Yosys
+power-up value on purpose (their own reset is the one they start). So does
+the ``mdc`` register of ``mdio_master``, which has no reset so that it can
+finish an MDC pulse that a reset cuts short. Yosys
 keeps no ``init`` attribute in the netlist, so these cells are named in
 ``tests/netlist.py``, and the run fails if they are not found exactly. A
 ``DP16KD`` without initial contents also starts unknown.
@@ -139,8 +141,9 @@ Results
 -------
 
 The first figures below were taken on the variant A netlist of commit
-c14eea0. The last two rows are from commit 54edf95, after ``mdio`` became an
-input.
+c14eea0. The two rows before the last are from commit 54edf95, after ``mdio``
+became an input, and the last is from commit 1faf71e, which drives it again
+as an open-drain pin.
 
 =====================================  ==================================================  =========================
 Run                                    Outcome                                             Time
@@ -156,6 +159,7 @@ four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), s
 smoke, RTL (``tests/run.py --only      passes, 112 checks                                  254 s
 top_a --case a_smoke.json``)
 four-state, clean netlist              passes, 74,512 checks                               579 s in all
+four-state, netlist of 1faf71e         passes, 74,512 checks, with ``mdio`` driven again   1002 s in all
 =====================================  ==================================================  =========================
 
 The smoke test on the netlist has therefore not passed yet, and its build

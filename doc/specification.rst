@@ -375,6 +375,7 @@ Clocks and resets        ``doc/units/clocking.rst``        ``rtl/shell/clk_reset
 HyperRAM controller      ``doc/units/hyperram_ctrl.rst``   ``rtl/shell/hyperram_ctrl.sv``
 Ethernet MAC             ``doc/units/eth_mac.rst``         ``rtl/shell/eth_mac.sv``
 Register port            ``doc/interface.rst``             ``rtl/shell/spi_regs.sv``
+PHY management           ``doc/interface.rst``             ``rtl/shell/mdio_master.sv``
 Deinterleaver            ``doc/units/deinterleaver.rst``   ``rtl/core/deinterleaver.sv``
 Demapper, bit deint.     ``doc/units/slice_demap.rst``     ``rtl/core/slice_demap.sv``
 LDPC code                ``doc/units/ldpc_code.rst``       ``rtl/gen/ldpc_tables_pkg.sv``
@@ -486,14 +487,16 @@ Clock                Frequency   Source                              Logic
 ``eth_clk90``        125 MHz     PLL C, 90 degrees                   RGMII TXC output
 ``eth_rx_clk``       125 MHz     PHY RXC, PCLK                       MAC receive (ARP)
 ``rwds``             100 MHz     HyperRAM RWDS, PCLK, in bursts      read capture only
+``spi_sck``          12.5 MHz    SPI host, general pin, in frames    MISO register in its I/O cell
 ===================  ==========  ==================================  ===========================================
 
 PLLs A, B and C run from the 25 MHz board oscillator, because 125 MHz
 cannot be made from 27 MHz within the ECP5 PLL limits (phase detector at
 least 3.125 MHz, VCO 400 to 800 MHz) and Ethernet needs ±100 ppm. The link
 clocks come from front-ends locked to the shared 27 MHz reference, so they
-are plesiochronous to ``core_clk``. All fifteen clocks use primary clock
-nets.
+are plesiochronous to ``core_clk``. All sixteen clocks use primary clock
+nets. In the packed variant A nextpnr promotes all sixteen to global networks
+(16 DCCA), which leaves no primary clock net for a further clock.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -518,6 +521,7 @@ From                To              Data                                 Method
 ``ts_clk``          ``core_clk``    release time base                    Gray code, 2-flop synchronizer
 ``ts_clk``          ``core_clk``    counter reset, start and stop        toggle handshake
 ``core_clk``        other domains   configuration                        held value with request and acknowledge
+``core_clk``        ``spi_sck``     next MISO bit, MISO clear            held between SCK edges by the SPI protocol
 ==================  ==============  ===================================  ===========================================
 
 Resets
@@ -554,6 +558,8 @@ Reset alone        Effect
                    as a unit. Output resumes with the next complete datagram.
 ``ts_clk``         the aligned counter clears and stops, the time base restarts, and every
                    group takes its offset again with the gap flagged.
+``spi_sck``        has no reset of its own. Its one register (MISO) is cleared from
+                   ``core_clk`` while no frame is active, during a ``core_clk`` reset too.
 =================  ========================================================================
 
 Rates and budgets
