@@ -76,9 +76,9 @@ module c2rx_shell
   // clocks and resets
   logic        hram_clk, hram_clk90, eth_clk, eth_clk90, ts_clk;
   logic [2:0]  pll_locked;
-  logic        hram_rst_n, eth_rst_n, ts_rst_n;
+  logic        hram_rst_n, eth_rst_n, eth_rx_rst_n, ts_rst_n;
   logic [5:0]  cap_rst_n;
-  logic [10:0] soft_reset;
+  logic [11:0] soft_reset;
 
   clk_reset u_clk_reset (
     .osc_25m, .ref_27m,
@@ -88,8 +88,7 @@ module c2rx_shell
     .pll_locked,
     .cap_clk   (link_clk),
     .eth_rx_clk(rgmii_rxc),
-    .core_rst_n, .dec_rst_n, .hram_rst_n, .eth_rst_n, .ts_rst_n, .cap_rst_n,
-    .eth_rx_rst_n()
+    .core_rst_n, .dec_rst_n, .hram_rst_n, .eth_rst_n, .ts_rst_n, .cap_rst_n, .eth_rx_rst_n
   );
 
   // link receivers
@@ -208,6 +207,7 @@ module c2rx_shell
   eth_mac u_mac (
     .eth_clk, .eth_clk90, .eth_rst_n,
     .eth_rx_clk (rgmii_rxc),
+    .eth_rx_rst_n,
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .ts_valid   (stream_valid && group_enable[stream_id]),

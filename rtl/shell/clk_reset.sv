@@ -2,7 +2,7 @@ module clk_reset (
   input  logic        osc_25m,
   input  logic        ref_27m,
   input  logic        rst_pad_n,
-  input  logic [10:0] soft_reset,
+  input  logic [11:0] soft_reset,
 
   output logic        core_clk,
   output logic        hram_clk,
@@ -82,8 +82,7 @@ module clk_reset (
                            .rst_n(hram_rst_n));
   reset_sync u_eth_reset  (.clk(eth_clk), .arst_n(rst_pad_n && pll_locked[2] && !soft_reset[3]),
                            .rst_n(eth_rst_n));
-  reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .arst_n(rst_pad_n && pll_locked[2] && !soft_reset[3]),
-                             .rst_n(eth_rx_rst_n));
+  reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .arst_n(rst_pad_n && !soft_reset[11]), .rst_n(eth_rx_rst_n));
   reset_sync u_ts_reset   (.clk(ts_clk), .arst_n(rst_pad_n && !soft_reset[4]), .rst_n(ts_rst_n));
 
   for (genvar link = 0; link < 6; link++) begin : gen_cap_reset

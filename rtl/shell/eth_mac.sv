@@ -3,6 +3,7 @@ module eth_mac (
   input  logic        eth_clk90,
   input  logic        eth_rst_n,
   input  logic        eth_rx_clk,
+  input  logic        eth_rx_rst_n,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -57,9 +58,10 @@ module eth_mac (
     .xrst_a_n(core_xrst_n), .xrst_b_n(eth_xrst_n)
   );
 
-  // the receive side has no reset of its own, so it follows eth_clk
+  // the receive parser sits behind the crossing reset, so it is held while
+  // either side is in reset and never writes into a FIFO that cannot take it
   crossing_reset u_rx_crossing (
-    .clk_a(eth_rx_clk), .rst_a_n(eth_xrst_n), .clk_b(eth_clk), .rst_b_n(eth_xrst_n),
+    .clk_a(eth_rx_clk), .rst_a_n(eth_rx_rst_n), .clk_b(eth_clk), .rst_b_n(eth_xrst_n),
     .xrst_a_n(rx_rst_n), .xrst_b_n(arp_rst_n)
   );
 
@@ -88,10 +90,13 @@ module eth_mac (
   logic [15:0]            src_port_eth [3];
   logic [2:0]             rtp_enable_eth;
 
-  assign config_core = {own_mac, own_ip,
-                        dest_mac[0], dest_mac[1], dest_mac[2], dest_ip[0], dest_ip[1], dest_ip[2],
-                        dest_port[0], dest_port[1], dest_port[2], src_port[0], src_port[1], src_port[2],
-                        rtp_enable};
+  // the register file is far from the mac, so the values are registered here
+  // before the held copy, whose enable reaches every bit
+  always_ff @(posedge clk)
+    config_core <= {own_mac, own_ip,
+                    dest_mac[0], dest_mac[1], dest_mac[2], dest_ip[0], dest_ip[1], dest_ip[2],
+                    dest_port[0], dest_port[1], dest_port[2], src_port[0], src_port[1], src_port[2],
+                    rtp_enable};
 
   handshake_sync #(.WIDTH(CONFIG_BITS)) u_config (
     .clk_a(clk), .rst_a_n(core_xrst_n), .value_a(config_core),
@@ -269,20 +274,28 @@ module eth_mac (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign arp_entry_pop = arp_entry_valid && !arp_pending;
+  // the reply state is not part of the crossing and leaves with a count when
+  // the crossing reset reaches it through the synchronizer
+  logic arp_live, lost_requests;
 
-  always_ff @(posedge eth_clk or negedge arp_rst_n)
-    if (!arp_rst_n) begin
-      arp_pending <= 1'b0;
-      arp_mac     <= '0;
-      arp_ip      <= '0;
+  sync_bits u_arp_live (.clk(eth_clk), .rst_n(eth_xrst_n), .d(arp_rst_n), .q(arp_live));
+
+  assign arp_entry_pop = arp_entry_valid && !arp_pending && arp_live;
+
+  always_ff @(posedge eth_clk or negedge eth_xrst_n)
+    if (!eth_xrst_n) begin
+      arp_pending   <= 1'b0;
+      lost_requests <= 1'b0;
     end else begin
-      if (arp_pop) arp_pending <= 1'b0;
-      if (arp_entry_pop) begin
-        arp_pending <= 1'b1;
-        arp_mac     <= arp_entry[79:32];
-        arp_ip      <= arp_entry[31:0];
-      end
+      lost_requests <= arp_pending && !arp_live;
+      if (!arp_live || arp_pop) arp_pending <= 1'b0;
+      if (arp_entry_pop)        arp_pending <= 1'b1;
+    end
+
+  always_ff @(posedge eth_clk)
+    if (arp_entry_pop) begin
+      arp_mac <= arp_entry[79:32];
+      arp_ip  <= arp_entry[31:0];
     end
 
   // transmitter
@@ -306,21 +319,20 @@ module eth_mac (
   logic       rx_drop_eth;
   logic [6:0] event_eth, event_core;
 
-  pulse_sync u_rx_drop (
-    .clk_a(eth_rx_clk), .rst_a_n(rx_rst_n), .pulse_a(rx_drop),
-    .clk_b(eth_clk), .rst_b_n(arp_rst_n), .pulse_b(rx_drop_eth)
+  eth_event_sync #(.COUNT_BITS(3)) u_rx_drop (
+    .clk_a(eth_rx_clk), .rst_a_n(rx_rst_n), .event_a(rx_drop),
+    .clk_b(eth_clk), .rst_b_n(arp_rst_n), .event_b(rx_drop_eth)
   );
 
-  assign event_eth = {datagram_done, frame_sent, arp_sent, rx_drop_eth, loader_drop};
+  assign event_eth = {datagram_done, frame_sent, arp_sent, rx_drop_eth || lost_requests, loader_drop};
 
+  // loader drops can come on consecutive cycles, the other events cannot
   for (genvar i = 0; i < 7; i++) begin : g_event
-    pulse_sync u_event (
-      .clk_a(eth_clk), .rst_a_n(eth_xrst_n), .pulse_a(event_eth[i]),
-      .clk_b(clk), .rst_b_n(core_xrst_n), .pulse_b(event_core[i])
+    eth_event_sync #(.COUNT_BITS(i == 0 ? 5 : 3)) u_event (
+      .clk_a(eth_clk), .rst_a_n(eth_xrst_n), .event_a(event_eth[i]),
+      .clk_b(clk), .rst_b_n(core_xrst_n), .event_b(event_core[i])
     );
   end
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) {ev_datagram, ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop} <= '0;
-    else              {ev_datagram, ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop} <= event_core;
+  assign {ev_datagram, ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop} = event_core;
 endmodule

@@ -60,8 +60,6 @@ module eth_rx (
     if (!rx_rst_n) begin
       state         <= IDLE;
       length        <= '0;
-      crc           <= '1;
-      fields        <= '0;
       errored       <= 1'b0;
       crc_match     <= 1'b0;
       fields_match  <= 1'b0;
@@ -94,18 +92,15 @@ module eth_rx (
           end else if (rx_byte == 8'hD5) begin
             state   <= DATA;
             length  <= '0;
-            crc     <= '1;
             errored <= 1'b0;
           end else if (rx_byte != 8'h55) begin
             state <= SKIP;
           end
         DATA:
           if (rx_dv) begin
-            crc       <= crc_next;
             crc_match <= crc_next == CRC_RESIDUE;
             errored   <= errored || rx_er;
             if (length != '1) length <= length + 1'b1;
-            if (length < 11'(ARP_BYTES)) fields <= {fields[327:0], rx_byte};
           end else begin
             state         <= IDLE;
             request_valid <= accept && room;
@@ -117,5 +112,15 @@ module eth_rx (
             drop  <= 1'b1;
           end
       endcase
+    end
+
+  // the frame's CRC and field window are written from its first byte on,
+  // so they need no reset
+  always_ff @(posedge rx_clk)
+    if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) begin
+      crc <= '1;
+    end else if (state == DATA && rx_dv) begin
+      crc <= crc_next;
+      if (length < 11'(ARP_BYTES)) fields <= {fields[327:0], rx_byte};
     end
 endmodule

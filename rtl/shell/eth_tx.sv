@@ -65,18 +65,19 @@ module eth_tx (
   prepare_t    prepare_state;
   tx_t         tx_state;
   logic        job_arp, job_marker, job_rtp, header_free;
+  logic        header_load, in_header;
   logic [2:0]  job_slot;
   logic [1:0]  job_stream;
   logic [47:0] job_mac, job_own_mac;
   logic [31:0] job_ip, job_own_ip;
   logic [15:0] job_source_port, job_dest_port, job_udp_length, job_ip_length, job_sequence;
-  logic        sum_done, header_free_last;
+  logic        sum_done;
   logic [3:0]  sum_index;
   logic [19:0] sum;
   logic [15:0] sum_term, sum_addend, identification;
   logic [15:0] sequence_number [3];
 
-  logic [HEADER_BYTES*8-1:0] header, header_next;
+  logic [HEADER_BYTES*8-1:0] header, header_arp, header_udp;
   logic [5:0]  next_header_bytes;
   logic [10:0] next_payload_bytes;
   logic        next_arp;
@@ -94,8 +95,61 @@ module eth_tx (
   assign count_zero  = count == 0;
   assign start_frame = prepare_state == PREPARE_DONE && (tx_state == TX_IDLE || (tx_state == TX_GAP && count_zero));
 
-  assign header_free = tx_state != TX_HEADER;
-  assign job_stream  = job_slot[2:1];
+  assign header_free = !in_header;
+
+  // header strobes, registered one cycle ahead
+  // header_load is exactly the old condition PREPARE_SUM, sum done and a free
+  // header in the cycle before, and in_header is exactly tx_state == TX_HEADER
+  logic header_load_next, in_header_next;
+
+  assign header_load_next = prepare_state == PREPARE_SUM && !header_load && (sum_done || sum_index == 4'd11)
+                            && header_free;
+  assign in_header_next   = start_frame || (in_header && !count_zero);
+
+  always_ff @(posedge eth_clk or negedge rst_n)
+    if (!rst_n) begin
+      header_load <= 1'b0;
+      in_header   <= 1'b0;
+    end else begin
+      header_load <= header_load_next;
+      in_header   <= in_header_next;
+    end
+
+  // the header register takes its strobes from its own copies, one pair per
+  // eight bytes, because a single strobe would reach all 496 bits
+  localparam int HEADER_GROUPS = (HEADER_BYTES + 7) / 8;
+
+  logic [HEADER_GROUPS-1:0] load_copy, enable_copy, arp_copy;
+
+  for (genvar group = 0; group < HEADER_GROUPS; group++) begin : g_header_copy
+    (* keep *) eth_copy u_load (.clk(eth_clk), .rst_n(rst_n), .d(header_load_next), .q(load_copy[group]));
+    (* keep *) eth_copy u_enable (
+      .clk(eth_clk), .rst_n(rst_n), .d(header_load_next || in_header_next), .q(enable_copy[group])
+    );
+    // job_arp is set at least 13 cycles before the header is loaded
+    (* keep *) eth_copy u_arp (.clk(eth_clk), .rst_n(rst_n), .d(job_arp), .q(arp_copy[group]));
+  end
+
+  // byte 0 of the header is the most significant
+  for (genvar position = 0; position < HEADER_BYTES; position++) begin : g_header_byte
+    localparam int GROUP = position / 8;
+    localparam int LOW   = (HEADER_BYTES - 1 - position) * 8;
+
+    logic [7:0] loaded, shifted;
+
+    assign loaded = arp_copy[GROUP] ? header_arp[LOW +: 8] : header_udp[LOW +: 8];
+
+    if (position == HEADER_BYTES - 1) begin : g_last
+      assign shifted = 8'd0;
+    end else begin : g_inner
+      assign shifted = header[LOW - 8 +: 8];
+    end
+
+    always_ff @(posedge eth_clk)
+      if (enable_copy[GROUP]) header[LOW +: 8] <= load_copy[GROUP] ? loaded : shifted;
+  end
+
+  assign job_stream = job_slot[2:1];
 
   always_comb
     case (sum_index)
@@ -111,61 +165,31 @@ module eth_tx (
       default: sum_term = 16'h0000;
     endcase
 
-  always_comb begin
-    header_next = '0;
-    if (job_arp)
-      header_next[HEADER_BYTES*8-1 -: 50*8] = {
-        {7{8'h55}}, 8'hD5, job_mac, job_own_mac, 16'h0806,
-        16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002,
-        job_own_mac, job_own_ip, job_mac, job_ip};
-    else
-      header_next = {
-        {7{8'h55}}, 8'hD5, job_mac, job_own_mac, 16'h0800,
-        16'h4500, job_ip_length, identification, 16'h4000, 16'h4011, ~sum[15:0],
-        job_own_ip, job_ip,
-        job_source_port, job_dest_port, job_udp_length, 16'h0000,
-        8'h80, job_marker, RTP_TYPE, job_sequence, timestamp, 30'd0, job_stream + 2'd1};
-  end
+  assign header_arp = {
+    {7{8'h55}}, 8'hD5, job_mac, job_own_mac, 16'h0806,
+    16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002,
+    job_own_mac, job_own_ip, job_mac, job_ip, 96'd0};
+
+  assign header_udp = {
+    {7{8'h55}}, 8'hD5, job_mac, job_own_mac, 16'h0800,
+    16'h4500, job_ip_length, identification, 16'h4000, 16'h4011, ~sum[15:0],
+    job_own_ip, job_ip,
+    job_source_port, job_dest_port, job_udp_length, 16'h0000,
+    8'h80, job_marker, RTP_TYPE, job_sequence, timestamp, 30'd0, job_stream + 2'd1};
 
   always_ff @(posedge eth_clk or negedge rst_n)
     if (!rst_n) begin
-      prepare_state      <= PREPARE_IDLE;
-      queue_pop          <= 1'b0;
-      arp_pop            <= 1'b0;
-      job_arp            <= 1'b0;
-      job_slot           <= '0;
-      job_marker         <= 1'b0;
-      job_rtp            <= 1'b0;
-      job_mac            <= '0;
-      job_ip             <= '0;
-      job_own_mac        <= '0;
-      job_own_ip         <= '0;
-      job_source_port    <= '0;
-      job_dest_port      <= '0;
-      job_udp_length     <= '0;
-      job_ip_length      <= '0;
-      job_sequence       <= '0;
-      sum_done           <= 1'b0;
-      header_free_last   <= 1'b0;
-      sum_index          <= '0;
-      sum                <= '0;
-      sum_addend         <= '0;
-      identification     <= '0;
+      prepare_state  <= PREPARE_IDLE;
+      queue_pop      <= 1'b0;
+      arp_pop        <= 1'b0;
+      job_arp        <= 1'b0;
+      sum_done       <= 1'b0;
+      sum_index      <= '0;
+      identification <= '0;
       for (int stream = 0; stream < 3; stream++) sequence_number[stream] <= '0;
-      header             <= '0;
-      next_header_bytes  <= '0;
-      next_payload_bytes <= '0;
-      next_arp           <= 1'b0;
-      next_slot          <= '0;
-      next_base          <= '0;
     end else begin
       queue_pop <= 1'b0;
       arp_pop   <= 1'b0;
-
-      // a frame only enters its header from PREPARE_DONE, so a stale copy is safe here
-      header_free_last <= header_free;
-
-      if (tx_state == TX_HEADER) header <= header << 8;
 
       case (prepare_state)
         PREPARE_IDLE:
@@ -174,50 +198,23 @@ module eth_tx (
               prepare_state <= PREPARE_SELECT;
               arp_pop       <= 1'b1;
               job_arp       <= 1'b1;
-              job_mac       <= arp_mac;
-              job_ip        <= arp_ip;
             end else if (queue_valid) begin
               prepare_state <= PREPARE_SELECT;
               queue_pop     <= 1'b1;
               job_arp       <= 1'b0;
-              job_slot      <= queue_slot;
-              job_marker    <= queue_marker;
             end
           end
         PREPARE_SELECT: begin
           prepare_state <= PREPARE_SUM;
           sum_index     <= '0;
-          sum           <= '0;
           sum_done      <= 1'b0;
-          job_sequence  <= sequence_number[job_stream];
-          job_own_mac   <= own_mac;
-          job_own_ip    <= own_ip;
-          if (!job_arp) begin
-            job_mac         <= dest_mac[job_stream];
-            job_ip          <= dest_ip[job_stream];
-            job_source_port <= src_port[job_stream];
-            job_dest_port   <= dest_port[job_stream];
-            job_rtp         <= rtp_enable[job_stream];
-            job_udp_length  <= rtp_enable[job_stream] ? 16'd1336 : 16'd1324;
-            job_ip_length   <= rtp_enable[job_stream] ? 16'd1356 : 16'd1344;
-          end
         end
         PREPARE_SUM:
-          // the terms are registered and summed wide, then the carries are folded twice
           if (!sum_done) begin
-            sum_index  <= sum_index + 1'b1;
-            sum_done   <= sum_index == 4'd11;
-            sum_addend <= sum_term;
-            if (sum_index >= 4'd1 && sum_index <= 4'd9) sum <= sum + 20'(sum_addend);
-            if (sum_index == 4'd10 || sum_index == 4'd11) sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
-          end else if (header_free_last) begin
-            prepare_state      <= PREPARE_DONE;
-            header             <= header_next;
-            next_arp           <= job_arp;
-            next_slot          <= job_slot;
-            next_base          <= {job_slot, 8'd0} + {2'd0, job_slot, 6'd0} + {4'd0, job_slot, 4'd0};
-            next_header_bytes  <= job_arp || !job_rtp ? 6'd50 : 6'(HEADER_BYTES);
-            next_payload_bytes <= job_arp ? 11'(ARP_PADDING) : 11'(PAYLOAD_BYTES);
+            sum_index <= sum_index + 1'b1;
+            sum_done  <= sum_index == 4'd11;
+          end else if (header_load) begin
+            prepare_state <= PREPARE_DONE;
             if (!job_arp) begin
               identification <= identification + 1'b1;
               if (job_rtp) sequence_number[job_stream] <= sequence_number[job_stream] + 1'b1;
@@ -227,6 +224,56 @@ module eth_tx (
           if (start_frame) prepare_state <= PREPARE_IDLE;
       endcase
     end
+
+  // job fields are written before they are used, so they need no reset
+  always_ff @(posedge eth_clk)
+    case (prepare_state)
+      PREPARE_IDLE:
+        if (config_valid) begin
+          if (arp_valid) begin
+            job_mac <= arp_mac;
+            job_ip  <= arp_ip;
+          end else if (queue_valid) begin
+            job_slot   <= queue_slot;
+            job_marker <= queue_marker;
+          end
+        end
+      PREPARE_SELECT: begin
+        sum          <= '0;
+        job_sequence <= sequence_number[job_stream];
+        job_own_mac  <= own_mac;
+        job_own_ip   <= own_ip;
+        if (!job_arp) begin
+          job_mac         <= dest_mac[job_stream];
+          job_ip          <= dest_ip[job_stream];
+          job_source_port <= src_port[job_stream];
+          job_dest_port   <= dest_port[job_stream];
+          job_rtp         <= rtp_enable[job_stream];
+          job_udp_length  <= rtp_enable[job_stream] ? 16'd1336 : 16'd1324;
+          job_ip_length   <= rtp_enable[job_stream] ? 16'd1356 : 16'd1344;
+        end
+      end
+      PREPARE_SUM:
+        // the terms are registered and summed wide, then the carries are folded twice
+        if (!sum_done) begin
+          sum_addend <= sum_term;
+          if (sum_index >= 4'd1 && sum_index <= 4'd9) sum <= sum + 20'(sum_addend);
+          if (sum_index == 4'd10 || sum_index == 4'd11) sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
+        end else if (header_load) begin
+          next_arp           <= job_arp;
+          next_slot          <= job_slot;
+          next_base          <= {job_slot, 8'd0} + {2'd0, job_slot, 6'd0} + {4'd0, job_slot, 4'd0};
+          next_header_bytes  <= job_arp || !job_rtp ? 6'd50 : 6'(HEADER_BYTES);
+          next_payload_bytes <= job_arp ? 11'(ARP_PADDING) : 11'(PAYLOAD_BYTES);
+        end
+      default: ;
+    endcase
+
+  // the buffer output is registered before use, so each word is read one
+  // cycle earlier than it is needed
+  logic [31:0] read_held;
+
+  always_ff @(posedge eth_clk) read_held <= read_data;
 
   // byte engine
   always_ff @(posedge eth_clk or negedge rst_n)
@@ -266,7 +313,7 @@ module eth_tx (
           a_valid         <= 1'b1;
           a_crc           <= header_position[5:3] != 3'd0;
           header_position <= header_position + 1'b1;
-          if (count == 11'd2 && !current_arp) begin
+          if (count == 11'd3 && !current_arp) begin
             read_enable  <= 1'b1;
             read_address <= current_base;
             word_counter <= 11'd1;
@@ -275,7 +322,7 @@ module eth_tx (
             tx_state      <= TX_PAYLOAD;
             count         <= next_payload_bytes - 1'b1;
             payload_index <= '0;
-            payload_word  <= current_arp ? 32'd0 : read_data;
+            payload_word  <= current_arp ? 32'd0 : read_held;
           end else begin
             count <= count - 1'b1;
           end
@@ -285,12 +332,12 @@ module eth_tx (
           a_valid       <= 1'b1;
           a_crc         <= 1'b1;
           payload_index <= payload_index + 1'b1;
-          if (payload_index[1:0] == 2'd1 && !current_arp) begin
+          if (payload_index[1:0] == 2'd0 && !current_arp) begin
             read_enable  <= 1'b1;
             read_address <= current_base + word_counter;
             word_counter <= word_counter + 1'b1;
           end
-          if (payload_index[1:0] == 2'd3) payload_word <= current_arp ? 32'd0 : read_data;
+          if (payload_index[1:0] == 2'd3) payload_word <= current_arp ? 32'd0 : read_held;
           if (count_zero) begin
             tx_state      <= TX_FCS;
             count         <= 11'd3;

@@ -17,7 +17,7 @@ module spi_regs
   input  logic [47:0]           time_base,
   input  logic                  ts_busy,
 
-  output logic [10:0]           soft_reset,
+  output logic [11:0]           soft_reset,
   output logic [5:0]            slice_enable,
   output logic [1:0]            slice_group [6],
   output logic [21:0]           group_delay [3],
@@ -126,12 +126,57 @@ module spi_regs
     end
   end
 
+  // write decode
+  // a write is decoded and range-checked in the cycle after write_valid and
+  // applied in the next, so no compare or refusal sits in front of an enable
+  logic        apply_valid;
+  logic [31:0] apply_data;
+  logic [2:0]  apply_field;
+  logic        hit_soft_reset, hit_irq_status, hit_irq_enable, hit_slice_config, hit_ts_command;
+  logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip;
+  logic [NUM_GROUPS-1:0] hit_group;
+  logic        slice_config_bad, command_bad, delay_bad;
+  logic        group_value_bad;
+
+  always_comb begin
+    group_value_bad = 1'b0;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      group_value_bad |= write_data[7 + 2 * slice -: 2] == 2'd3;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) apply_valid <= 1'b0;
+    else        apply_valid <= write_valid;
+
+  always_ff @(posedge clk) begin
+    apply_data       <= write_data;
+    apply_field      <= write_address[4:2];
+    hit_soft_reset   <= write_address == ADDR_SOFT_RESET;
+    hit_irq_status   <= write_address == ADDR_IRQ_STATUS;
+    hit_irq_enable   <= write_address == ADDR_IRQ_ENABLE;
+    hit_slice_config <= write_address == ADDR_SLICE_CONFIG;
+    hit_ts_command   <= write_address == ADDR_TS_COMMAND;
+    hit_own_mac_hi   <= write_address == ADDR_OWN_MAC_HI;
+    hit_own_mac_lo   <= write_address == ADDR_OWN_MAC_LO;
+    hit_own_ip       <= write_address == ADDR_OWN_IP;
+    for (int group = 0; group < NUM_GROUPS; group++)
+      hit_group[group] <= is_group(write_address[15:5]) && group_of(write_address[7:5]) == group
+                          && group < group_count;
+    slice_config_bad <= variant && group_value_bad;
+    command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
+                                     || write_data[3:0] == CMD_TS_STOP);
+    delay_bad        <= write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
+  end
+
   // registers
-  logic [9:0]  soft_levels;
+  logic [10:0] soft_levels;
   logic [3:0]  irq_status, irq_enable;
   logic [15:0] ts_high_hold, base_high_hold;
-  logic        refuse, write_group_config;
+  logic        refuse;
   logic [3:0]  irq_set;
+
+  assign refuse = apply_valid && ((hit_slice_config && slice_config_bad) || (hit_ts_command && command_bad)
+                                  || (|hit_group && apply_field == GROUP_DELAY && delay_bad));
 
   assign irq_set[0] = refuse;
   always_comb begin
@@ -143,32 +188,6 @@ module spi_regs
     end
     irq_set[3] = events_q[global_event(EV_HRAM_XRESET)];
   end
-
-  // refused writes
-  logic group_value_bad;
-
-  always_comb begin
-    group_value_bad = 1'b0;
-    for (int slice = 0; slice < NUM_SLICES; slice++)
-      group_value_bad |= write_data[7 + 2 * slice -: 2] == 2'd3;
-  end
-
-  always_comb begin
-    refuse = 1'b0;
-    if (write_valid) begin
-      if (write_address == ADDR_SLICE_CONFIG)
-        refuse = variant && group_value_bad;
-      else if (write_address == ADDR_TS_COMMAND)
-        refuse = ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
-                              || write_data[3:0] == CMD_TS_STOP);
-      else if (is_group(write_address[15:5]) && group_of(write_address[7:5]) < group_count
-               && write_address[4:2] == GROUP_DELAY)
-        refuse = write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
-    end
-  end
-
-  assign write_group_config = write_valid && !refuse && is_group(write_address[15:5])
-                              && group_of(write_address[7:5]) < group_count;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -188,30 +207,28 @@ module spi_regs
       ev_refused       <= refuse;
       irq              <= |(irq_status & irq_enable);
 
-      if (write_valid && write_address == ADDR_IRQ_STATUS)
-        irq_status <= (irq_status & ~write_data[3:0]) | irq_set;
+      if (apply_valid && hit_irq_status)
+        irq_status <= (irq_status & ~apply_data[3:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
 
-      if (write_valid && !refuse)
-        case (write_address)
-          ADDR_SOFT_RESET:   soft_levels <= write_data[10:1];
-          ADDR_IRQ_ENABLE:   irq_enable <= write_data[3:0];
-          ADDR_SLICE_CONFIG: begin
-            slice_enable <= write_data[5:0];
-            if (variant)
-              for (int slice = 0; slice < NUM_SLICES; slice++)
-                slice_group[slice] <= write_data[7 + 2 * slice -: 2];
-          end
-          ADDR_TS_COMMAND: begin
-            ts_command_valid <= 1'b1;
-            ts_command       <= write_data[3:0];
-          end
-          ADDR_OWN_MAC_HI:   own_mac[47:32] <= write_data[15:0];
-          ADDR_OWN_MAC_LO:   own_mac[31:0] <= write_data;
-          ADDR_OWN_IP:       own_ip <= write_data;
-          default: ;
-        endcase
+      if (apply_valid) begin
+        if (hit_soft_reset) soft_levels <= apply_data[11:1];
+        if (hit_irq_enable) irq_enable <= apply_data[3:0];
+        if (hit_slice_config && !slice_config_bad) begin
+          slice_enable <= apply_data[5:0];
+          if (variant)
+            for (int slice = 0; slice < NUM_SLICES; slice++)
+              slice_group[slice] <= apply_data[7 + 2 * slice -: 2];
+        end
+        if (hit_ts_command && !command_bad) begin
+          ts_command_valid <= 1'b1;
+          ts_command       <= apply_data[3:0];
+        end
+        if (hit_own_mac_hi) own_mac[47:32] <= apply_data[15:0];
+        if (hit_own_mac_lo) own_mac[31:0] <= apply_data;
+        if (hit_own_ip)     own_ip <= apply_data;
+      end
     end
 
   // group settings
@@ -232,20 +249,20 @@ module spi_regs
         group_enable_q[group] <= group == 0;
         rtp_enable_q[group]   <= 1'b1;
         dest_mac_q[group]     <= 48'h01_00_5E_00_00_01 + 48'(group);
-      end else if (write_group_config && group_of(write_address[7:5]) == group) begin
-        case (write_address[4:2])
-          GROUP_DELAY:   group_delay_q[group] <= write_data[21:0];
-          GROUP_DEST_IP: dest_ip_q[group] <= write_data;
+      end else if (apply_valid && hit_group[group]) begin
+        case (apply_field)
+          GROUP_DELAY:   if (!delay_bad) group_delay_q[group] <= apply_data[21:0];
+          GROUP_DEST_IP: dest_ip_q[group] <= apply_data;
           GROUP_PORTS: begin
-            dest_port_q[group] <= write_data[31:16];
-            src_port_q[group]  <= write_data[15:0];
+            dest_port_q[group] <= apply_data[31:16];
+            src_port_q[group]  <= apply_data[15:0];
           end
           GROUP_CONTROL: begin
-            group_enable_q[group] <= write_data[0];
-            rtp_enable_q[group]   <= write_data[1];
+            group_enable_q[group] <= apply_data[0];
+            rtp_enable_q[group]   <= apply_data[1];
           end
-          GROUP_MAC_HI:  dest_mac_q[group][47:32] <= write_data[15:0];
-          GROUP_MAC_LO:  dest_mac_q[group][31:0] <= write_data;
+          GROUP_MAC_HI:  dest_mac_q[group][47:32] <= apply_data[15:0];
+          GROUP_MAC_LO:  dest_mac_q[group][31:0] <= apply_data;
           default: ;
         endcase
       end
@@ -265,7 +282,7 @@ module spi_regs
   logic       soft_core;
   logic       core_reset_write;
 
-  assign core_reset_write = write_valid && write_address == ADDR_SOFT_RESET && write_data[0];
+  assign core_reset_write = apply_valid && hit_soft_reset && apply_data[0];
 
   initial begin
     stretch   = '0;
@@ -288,7 +305,7 @@ module spi_regs
     case (fetch_address)
       ADDR_ID:           read_value = id_value;
       ADDR_BUILD:        read_value = BUILD_VALUE;
-      ADDR_SOFT_RESET:   read_value = {21'd0, soft_levels, 1'b0};
+      ADDR_SOFT_RESET:   read_value = {20'd0, soft_levels, 1'b0};
       ADDR_STATUS:       read_value = status_q;
       ADDR_IRQ_STATUS:   read_value = {28'd0, irq_status};
       ADDR_IRQ_ENABLE:   read_value = {28'd0, irq_enable};

@@ -9,6 +9,7 @@ module tb_eth_mac;
   logic eth_rx_clk = 1'b0;
   logic rst_n = 1'b0;
   logic eth_rst_n = 1'b0;
+  logic eth_rx_rst_n = 1'b0;
 
   always #5.0 clk = ~clk;
   always #4.0 eth_clk = ~eth_clk;
@@ -45,7 +46,7 @@ module tb_eth_mac;
   logic        ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop;
 
   eth_mac dut (
-    .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst_n(eth_rst_n), .eth_rx_clk(eth_rx_clk),
+    .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst_n(eth_rst_n), .eth_rx_clk(eth_rx_clk), .eth_rx_rst_n(eth_rx_rst_n),
     .clk(clk), .rst_n(rst_n),
     .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_word(ts_word), .ts_first(ts_first), .ts_last(ts_last),
     .ts_stream(ts_stream), .ts_gap(ts_gap),
@@ -280,7 +281,11 @@ module tb_eth_mac;
     #1.0;
     rst_n = 1'b0;
     eth_rst_n = 1'b0;
+    eth_rx_rst_n = 1'b0;
     #(100.0);
+    @(posedge eth_rx_clk);
+    #0.1;
+    eth_rx_rst_n = 1'b1;
     @(posedge eth_clk);
     #0.1;
     eth_rst_n = 1'b1;

@@ -13,6 +13,7 @@ module tb_eth_mac_spec;
   logic eth_rx_clk = 1'b0;
   logic rst_n = 1'b0;
   logic eth_rst_n = 1'b0;
+  logic eth_rx_rst_n = 1'b0;
 
   always #5.0 clk = ~clk;
   always #4.0 eth_clk = ~eth_clk;
@@ -47,7 +48,7 @@ module tb_eth_mac_spec;
   logic        ev_frame_tx, ev_arp_reply, ev_rx_drop, ev_fifo_drop;
 
   eth_mac dut (
-    .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst_n(eth_rst_n), .eth_rx_clk(eth_rx_clk),
+    .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst_n(eth_rst_n), .eth_rx_clk(eth_rx_clk), .eth_rx_rst_n(eth_rx_rst_n),
     .clk(clk), .rst_n(rst_n), .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_word(ts_word),
     .ts_first(ts_first), .ts_last(ts_last), .ts_stream(ts_stream), .ts_gap(ts_gap),
     .own_mac(own_mac), .own_ip(own_ip), .dest_mac(dest_mac), .dest_ip(dest_ip),
@@ -222,11 +223,13 @@ module tb_eth_mac_spec;
   endtask
 
   // receive side driver: RXC centred in the data
-  task automatic receive_frame(input logic [7:0] body [$], input bit error_at_middle = 1'b0);
+  // with at_once set the first nibble is sampled at the next rising edge
+  task automatic receive_frame(input logic [7:0] body [$], input bit error_at_middle = 1'b0,
+                               input bit at_once = 1'b0);
     logic [7:0] bytes [$];
     bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
     foreach (body[index]) bytes.push_back(body[index]);
-    @(posedge eth_rx_clk);
+    if (!at_once) @(posedge eth_rx_clk);
     foreach (bytes[index]) begin
       @(negedge eth_rx_clk);
       #2.0;
@@ -269,6 +272,7 @@ module tb_eth_mac_spec;
     #1.0;
     rst_n = 1'b0;
     eth_rst_n = 1'b0;
+    eth_rx_rst_n = 1'b0;
     rgmii_rx_ctl = 1'b0;
     repeat (10) @(posedge clk);
     frames_compared = 0;
@@ -281,6 +285,9 @@ module tb_eth_mac_spec;
     expected.delete();
     frame_faults = 0;
     frames_cut = 0;
+    @(posedge eth_rx_clk);
+    #0.1;
+    eth_rx_rst_n = 1'b1;
     @(posedge eth_clk);
     #0.1;
     eth_rst_n = 1'b1;
@@ -505,6 +512,32 @@ module tb_eth_mac_spec;
     rtp_enable = 3'b101;
   endtask
 
+  // a broadcast ARP request for own_ip, without FCS, and the reply to it
+  function automatic void arp_request(output logic [7:0] request [$]);
+    request = {8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E,
+               8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01,
+               8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E, 8'hC0, 8'hA8, 8'h0A, 8'h09,
+               8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, own_ip[31:24], own_ip[23:16], own_ip[15:8], own_ip[7:0]};
+    while (request.size() < 60) request.push_back(8'h00);
+  endfunction
+
+  function automatic expected_t arp_reply(input string source);
+    expected_t  reply;
+    logic [7:0] body [$];
+    body = {8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E};
+    for (int index = 5; index >= 0; index--) body.push_back(own_mac[8 * index +: 8]);
+    body = {body, 8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02};
+    for (int index = 5; index >= 0; index--) body.push_back(own_mac[8 * index +: 8]);
+    body = {body, own_ip[31:24], own_ip[23:16], own_ip[15:8], own_ip[7:0],
+            8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E, 8'hC0, 8'hA8, 8'h0A, 8'h09};
+    while (body.size() < 60) body.push_back(8'h00);
+    append_fcs(body);
+    reply.bytes = body;
+    foreach (body[index]) reply.compare.push_back(1'b1);
+    reply.source = source;
+    return reply;
+  endfunction
+
   // frames that must be dropped without a reply
   task automatic receive_drops();
     logic [7:0] request [$];
@@ -514,11 +547,7 @@ module tb_eth_mac_spec;
     own_configuration();
     repeat (300) @(posedge clk);
     context_name = "receive drops";
-    request = {8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E,
-               8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01,
-               8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E, 8'hC0, 8'hA8, 8'h0A, 8'h09,
-               8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, own_ip[31:24], own_ip[23:16], own_ip[15:8], own_ip[7:0]};
-    while (request.size() < 60) request.push_back(8'h00);
+    arp_request(request);
 
     // bad FCS
     frame = request;
@@ -550,22 +579,7 @@ module tb_eth_mac_spec;
     frame = request;
     append_fcs(frame);
     receive_frame(frame);
-    begin
-      expected_t reply;
-      logic [7:0] body [$];
-      body = {8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E};
-      for (int index = 5; index >= 0; index--) body.push_back(own_mac[8 * index +: 8]);
-      body = {body, 8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02};
-      for (int index = 5; index >= 0; index--) body.push_back(own_mac[8 * index +: 8]);
-      body = {body, own_ip[31:24], own_ip[23:16], own_ip[15:8], own_ip[7:0],
-              8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'h5E, 8'hC0, 8'hA8, 8'h0A, 8'h09};
-      while (body.size() < 60) body.push_back(8'h00);
-      append_fcs(body);
-      reply.bytes = body;
-      foreach (body[index]) reply.compare.push_back(1'b1);
-      reply.source = "reply to the good request";
-      expected.push_back(reply);
-    end
+    expected.push_back(arp_reply("reply to the good request"));
     wait_wire_idle();
     take_frames();
     repeat (50) @(posedge clk);
@@ -656,6 +670,94 @@ module tb_eth_mac_spec;
     stall_percent = 20;
   endtask
 
+  // RGMII receive reset alone. A reply that waits behind a datagram on the wire
+  // is dropped and counted, and the datagrams go on untouched. Then a request
+  // whose first byte is sampled in the first cycle after the release is answered.
+  task automatic rx_reset_alone();
+    logic [7:0] request [$];
+    restart_both();
+    own_configuration();
+    repeat (300) @(posedge clk);
+    context_name = "RGMII receive reset in mid-traffic";
+    stall_percent = 0;
+    arp_request(request);
+    append_fcs(request);
+    expect_rounds(14, 2000, 0, 3'b001);
+    fork
+      send_rounds(14, 2000, 3'b001);
+      begin
+        // the next datagram is prepared while the first is on the wire, so the
+        // reply to this request waits until that frame ends
+        wait (in_frame);
+        repeat (100) @(posedge eth_clk);
+        receive_frame(request);
+        repeat (30) @(posedge eth_rx_clk);
+        #1.7;
+        eth_rx_rst_n = 1'b0;
+        check(in_frame, "receive reset: the datagram has left the wire before the reset");
+        repeat (40) @(posedge eth_rx_clk);
+        #0.3;
+        eth_rx_rst_n = 1'b1;
+      end
+    join
+    wait_wire_idle();
+    take_frames();
+    repeat (50) @(posedge clk);
+    check(frame_faults == 0 && frames_cut == 0,
+          $sformatf("%s: %0d frame faults, %0d cut frames", context_name, frame_faults, frames_cut));
+    check(expected.size() == 0, $sformatf("%s: %0d expected datagrams not sent", context_name, expected.size()));
+    check(arp_replies == 0, $sformatf("%s: %0d ARP replies, the waiting one must be dropped", context_name,
+                                      arp_replies));
+    check(rx_drops == 1, $sformatf("%s: %0d receive drops, expected 1 for the dropped reply", context_name,
+                                   rx_drops));
+    check(fifo_drops == 0, $sformatf("%s: %0d loader drops", context_name, fifo_drops));
+
+    context_name = "request in the first cycle after a receive reset";
+    rx_drops = 0;
+    arp_replies = 0;
+    frame_faults = 0;
+    #0.3;
+    eth_rx_rst_n = 1'b0;
+    repeat (10) @(posedge eth_rx_clk);
+    #0.1;
+    eth_rx_rst_n = 1'b1;
+    expected.push_back(arp_reply("reply to the request after the receive reset"));
+    receive_frame(request, 1'b0, 1'b1);
+    wait_wire_idle();
+    take_frames();
+    repeat (50) @(posedge clk);
+    check(frame_faults == 0, $sformatf("%s: %0d frame faults", context_name, frame_faults));
+    check(expected.size() == 0 && arp_replies == 1,
+          $sformatf("%s: reply not sent (%0d replies)", context_name, arp_replies));
+    check(rx_drops == 0, $sformatf("%s: %0d receive drops", context_name, rx_drops));
+    stall_percent = 20;
+  endtask
+
+  // one-word packets on consecutive clk cycles give a loader drop in nearly
+  // every eth_clk cycle, and each must be counted
+  task automatic close_events();
+    restart_both();
+    own_configuration();
+    repeat (300) @(posedge clk);
+    context_name = "loader drops on consecutive cycles";
+    for (int index = 0; index < 40; index++) begin
+      ts_valid = 1'b1;
+      ts_word = 32'h4700_0000 + index;
+      ts_first = 1'b1;
+      ts_last = 1'b1;
+      ts_stream = 2'(index % 3);
+      ts_gap = 1'b0;
+      do @(posedge clk); while (!ts_ready);
+      #0.1;
+    end
+    ts_valid = 1'b0;
+    ts_first = 1'b0;
+    ts_last = 1'b0;
+    repeat (200) @(posedge clk);
+    check(fifo_drops == 40, $sformatf("%s: %0d loader drops counted for 40 one-word packets", context_name,
+                                      fifo_drops));
+  endtask
+
   string listing;
   int    time_limit_us;
   int    files_run = 0;
@@ -691,6 +793,8 @@ module tb_eth_mac_spec;
     check(files_run > 0, "no vector files");
     receive_drops();
     eth_reset_mid_datagram();
+    rx_reset_alone();
+    close_events();
     finish_bench();
   end
 
