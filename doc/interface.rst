@@ -201,11 +201,20 @@ ID
 
 SOFT_RESET
   Bit 0 resets ``core_clk``: writing 1 starts a pulse of exactly 16 ``core_clk``
-  cycles on ``soft_reset[0]``, and the bit reads 0. Bits 1 to 10 reset ``dec_clk``,
-  ``hram_clk``, ``eth_clk`` (with the RGMII receive domain), ``ts_clk`` and ``cap_clk``
-  0 to 5, in that order. They are levels, held while 1, and read back as written. The
-  core reset that bit 0 causes clears this register, so it also ends every level reset
-  and returns every register to its reset value.
+  cycles on ``soft_reset[0]``, and the bit reads 0. Bits 1 to 11 reset ``dec_clk``,
+  ``hram_clk``, ``eth_clk``, ``ts_clk``, ``cap_clk`` 0 to 5 and the RGMII receive
+  domain (``eth_rx_clk``), in that order. They are levels, held while 1, and read back
+  as written. Bits 31:12 read 0. The core reset that bit 0 causes clears this
+  register, so it also ends every level reset and returns every register to its reset
+  value.
+
+  Bit 3 resets the MAC's transmit side. Every datagram not yet sent is lost, a frame on
+  the wire is cut, the identification and RTP sequence numbers restart at 0, and the
+  receive side is held with it. Bit 11 resets the receive side alone. The frame being
+  received and the ARP requests waiting in the MAC are lost, a reply waiting for the
+  wire is dropped and counted once as a MAC receive drop (global event 6), and
+  datagrams are not touched. A request that starts in the first cycle after bit 11 is
+  cleared is answered.
 
 STATUS
   The ``status`` input through two flip-flops: bits 2:0 PLL A, B and C locked, bits 8:3
@@ -351,11 +360,11 @@ Requests that meet
 ======================================  ====================================================
 Requests                                Outcome
 ======================================  ====================================================
-register write during traffic           applied in the cycle its last bit arrives; the MAC
-                                        takes its settings at the next datagram boundary,
-                                        the merger takes a group's delay at its next
-                                        admission. A change of slice enable or group in
-                                        service is not supported.
+register write during traffic           applied at the fifth ``core_clk`` edge after the SCK
+                                        edge of its last bit; the MAC takes its settings at
+                                        the next datagram boundary, the merger takes a
+                                        group's delay at its next admission. A change of
+                                        slice enable or group in service is not supported.
 event and counter clear in one cycle    as given under Event counters above
 IRQ status set and clear in one cycle   the bit stays set
 HyperRAM reads and writes               run in the order the merger queues them, never

@@ -383,7 +383,11 @@ Reset alone        Effect
                    The merger marks records whose write had not completed as invalid,
                    repeats unfinished reads and flags the gap.
 ``eth_clk``        the MAC drops the datagram being built or sent. The packet FIFO is reset
-                   as a unit. Output resumes with the next complete datagram.
+                   as a unit, and the receive side is held with it. Output resumes with
+                   the next complete datagram.
+``eth_rx_clk``     the MAC drops the frame being received and the ARP requests waiting,
+                   and a reply waiting for the wire is dropped and counted. The ARP FIFO
+                   is reset as a unit. Datagrams are not touched.
 ``ts_clk``         the aligned counter clears and stops, the time base restarts, and every
                    group takes its offset again with the gap flagged.
 =================  ========================================================================

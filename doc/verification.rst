@@ -595,7 +595,13 @@ reset of ``eth_clk`` alone 400 cycles into the fourth datagram of three
 interleaved streams. That reset must cut exactly one frame and count one
 loader drop for the packet in flight. A second reset follows with a packet
 offered before ``ts_ready`` rises, and the next datagrams must start again
-at identification 0 and sequence number 0.
+at identification 0 and sequence number 0. A reset of the RGMII receive
+domain alone follows a request whose reply waits behind a datagram on the
+wire. The datagrams of the three streams must come out whole and unchanged,
+the reply must be dropped and one receive drop counted, and a request whose
+first byte is sampled in the first receive cycle after the release must be
+answered. Last, 40 one-word packets offered on consecutive ``core_clk``
+cycles must count exactly 40 loader drops.
 
 Register port
 ~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ Port               Dir   Description
 ``osc_25m``        in    25 MHz oscillator, PLL input pin
 ``ref_27m``        in    27 MHz reference, PCLK pin
 ``rst_pad_n``      in    board reset, asynchronous
-``soft_reset``     in    [10:0] from SOFT_RESET, ``core_clk``
+``soft_reset``     in    [11:0] from SOFT_RESET, ``core_clk``
 ``core_clk``       out   100 MHz
 ``hram_clk``       out   100 MHz
 ``hram_clk90``     out   100 MHz, 2.5 ns after ``hram_clk``
@@ -80,13 +80,14 @@ Reset               Clock            PLL lock         SOFT_RESET    Pad ``rst_pa
 ``dec_rst_n``       ``dec_clk``      B                bit 1         yes
 ``hram_rst_n``      ``hram_clk``     A                bit 2         yes
 ``eth_rst_n``       ``eth_clk``      C                bit 3         yes
-``eth_rx_rst_n``    ``eth_rx_clk``   C                bit 3         yes
+``eth_rx_rst_n``    ``eth_rx_clk``   none             bit 11        yes
 ``ts_rst_n``        ``ts_clk``       none             bit 4         yes
 ``cap_rst_n[k]``    ``cap_clk[k]``   none             bit 5 + k     yes
 ==================  ===============  ===============  ============  ===================
 
-The MAC receive domain shares bit 3 and PLL C with the transmit domain, so the MAC is
-always reset as a whole. Bit 0 comes from the register file as a 16-cycle pulse, because
+The RGMII receive clock comes from the PHY, so its reset waits for no PLL. Inside the
+MAC the receive crossing joins ``eth_rx_rst_n`` with the MAC's other resets, so a
+reset of ``eth_clk`` also holds the receive parser (``doc/units/eth_mac.rst``). Bit 0 comes from the register file as a 16-cycle pulse, because
 the register file is itself reset by ``core_rst_n``. The other bits are levels held while
 1. Because the register file is cleared by a core reset, a core reset also ends every
 other soft reset.

@@ -30,6 +30,12 @@ fill is still queued or on the wire. The packets behind it, of any stream, wait 
 packet. A slot is freed when the last word of its payload has been read, and at
 most 5 other datagrams can be ahead of it, so a packet waits at most about 67 us.
 
+The buffer output is registered in the transmitter, so each word is read one cycle
+before the byte engine needs it. The 62-byte header shift register takes its load
+and shift strobes from registered copies, one set per 8 bytes, because one strobe
+would drive all 496 bits. The copies are ``eth_copy`` instances whose flip-flops
+carry ``keep``, so that Yosys does not merge them.
+
 Bytes are sent one per ``eth_clk`` cycle. Each ``rgmii_txd`` pin and ``rgmii_tx_ctl``
 are driven by an ``ODDRX1F`` on ``eth_clk``, with bits 3:0 of the byte on the rising
 edge and bits 7:4 on the falling edge. TX_CTL carries TX_EN on both edges, so TX_ER
@@ -113,8 +119,9 @@ is answered when all of the following hold:
 * bytes 12 to 21 are 0x0806, 0x0001, 0x0800, 6, 4, 0x0001 (ARP request)
 * the destination is broadcast or ``own_mac``, and the target IP is ``own_ip``
 
-``own_mac``, ``own_ip`` and the flag that the configuration has arrived reach
-``eth_rx_clk`` through a second ``handshake_sync``. An accepted request crosses into
+The receive side has its own reset, ``eth_rx_rst_n``. ``own_mac``, ``own_ip`` and
+the flag that the configuration has arrived reach ``eth_rx_clk`` through a second
+``handshake_sync``. An accepted request crosses into
 ``eth_clk`` through an ``async_fifo`` of 4 entries of 80 bits (sender MAC and sender
 IP). Up to 4 requests can wait in that FIFO and one reply can wait for the wire.
 Every other frame is dropped and counted on ``ev_rx_drop``, including a request
@@ -123,8 +130,9 @@ that finds the FIFO full.
 Configuration
 -------------
 
-The configuration inputs cross into ``eth_clk`` through a ``handshake_sync`` of 419
-bits, which refreshes its copy every few cycles. The transmitter takes the
+The configuration inputs are registered in ``clk`` at the MAC, because the register
+file is placed far from it, and then cross into ``eth_clk`` through a
+``handshake_sync`` of 419 bits, which refreshes its copy every few cycles. The transmitter takes the
 values of one frame together when it starts to build that frame's header, so a
 change takes effect at a datagram boundary. No frame is sent and no ARP request is
 answered before the first copy has arrived after a reset. A change of
@@ -141,6 +149,7 @@ Port                   Dir   Clock           Description
 ``eth_clk90``          in    (clock)         125 MHz, 90 degrees after ``eth_clk``
 ``eth_rst_n``          in    ``eth_clk``     Ethernet domain reset
 ``eth_rx_clk``         in    (clock)         PHY RXC, PCLK pin
+``eth_rx_rst_n``       in    ``eth_rx_clk``  RGMII receive domain reset
 ``clk``                in    (clock)         ``core_clk``
 ``rst_n``              in    ``clk``         core domain reset
 ``ts_valid``           in    ``clk``         packet word request
@@ -187,9 +196,29 @@ The loader discards a packet, and ``ev_fifo_drop`` pulses once, when:
 
 None of these happens with a merger that follows the packet format. They are
 expected after a reset of one side, and when a group is disabled while one of its
-packets is passing. Each event crosses to ``clk`` as a toggle, so two events of one
-kind less than about 3 ``eth_clk`` cycles apart can both be lost. Only
-``ev_fifo_drop`` can come that close, in a run of malformed one-word packets.
+packets is passing.
+
+Events
+------
+
+Each event crosses to ``clk`` as a running count (``eth_event_sync``), a binary
+counter in the source clock read through ``gray_sync``. The ``clk`` side pulses its
+output once per cycle until it has caught up, so events in consecutive cycles are
+all counted. The count must not run a full wrap ahead of the output:
+
+====================  ==========  =============================================
+Event                 Count bits  Closest spacing in the source clock
+====================  ==========  =============================================
+``ev_fifo_drop``      5           every cycle, in a run of malformed one-word
+                                  packets
+``ev_rx_drop``        3           2 ``eth_rx_clk`` cycles (a one-byte frame)
+other events          3           one frame or datagram apart
+====================  ==========  =============================================
+
+Loader drops are bounded by the packet words, which enter at most one per ``clk``
+cycle through the 16-entry FIFO, so at most about 21 can wait against the 31 that
+5 bits allow. Receive drops cross into ``eth_clk`` the same way before they cross
+into ``clk``.
 
 Rates
 -----
@@ -206,20 +235,36 @@ Resets
 
 ``crossing_reset`` joins ``rst_n`` and ``eth_rst_n`` for the packet FIFO, the
 configuration and event crossings, the loader, the buffer state and the transmitter.
-The receive side and the ARP FIFO form a second crossing that follows the joined
-reset, because the port list has no reset for ``eth_rx_clk``.
+A second ``crossing_reset`` joins that reset with ``eth_rx_rst_n`` for the receive
+parser, the ARP FIFO, the address crossing into ``eth_rx_clk`` and the receive-drop
+crossing. The parser is held with the crossing, so it never writes a request into a
+FIFO side that is in reset. The reply that waits for the wire is kept in ``eth_clk``
+outside the crossing. It is cleared when the receive crossing's reset reaches it
+through a two-flip-flop synchronizer, and if a reply was waiting then, one
+``ev_rx_drop`` is counted.
 
 =====================  ==================================================================
 Event                  Outcome
 =====================  ==================================================================
 ``rst_n`` alone        every packet and datagram not yet sent is lost, a frame on the
                        wire is cut (the PHY ends it without a valid FCS), the
-                       identification and sequence numbers restart at 0
+                       identification and sequence numbers restart at 0. The receive
+                       side is held as under ``eth_rx_rst_n`` below, and nothing that it
+                       loses is counted.
 ``eth_rst_n`` alone    the same, and the merger's packet in flight continues after the
                        release without its first words, which counts one
                        ``ev_fifo_drop``
-first cycle after      a packet word offered in the first cycle in which ``ts_ready``
-reset                  is 1 is taken normally
+``eth_rx_rst_n``       the frame being received is lost, and so are the requests in the
+alone                  ARP FIFO, without a count. A reply waiting for the wire is dropped
+                       and counts one ``ev_rx_drop``. A reply whose frame is already being
+                       built or sent goes out. Datagrams, the identification and sequence
+                       numbers and the packet port are not touched.
+first cycle after      a packet word offered in the first cycle in which ``ts_ready`` is
+reset                  1 is taken normally. A request whose first preamble byte is
+                       sampled in the first ``eth_rx_clk`` cycle after ``eth_rx_rst_n``
+                       rises is answered, because the parser leaves reset two cycles
+                       later, inside the preamble, and the own addresses cross again
+                       within about 10 cycles.
 =====================  ==================================================================
 
 Clock crossings
@@ -230,9 +275,9 @@ From              To              Method
 ================  ==============  ==================================================
 ``clk``           ``eth_clk``     packet words, ``async_fifo``; configuration,
                                   ``handshake_sync``
-``eth_clk``       ``clk``         seven events, ``pulse_sync`` each
+``eth_clk``       ``clk``         seven events, ``eth_event_sync`` each
 ``eth_rx_clk``    ``eth_clk``     ARP requests, ``async_fifo``; receive drops,
-                                  ``pulse_sync``
+                                  ``eth_event_sync``; reset, ``crossing_reset``
 ``eth_clk``       ``eth_rx_clk``  own addresses, ``handshake_sync``; reset,
                                   ``crossing_reset``
 ================  ==============  ==================================================
