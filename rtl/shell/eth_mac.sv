@@ -90,8 +90,7 @@ module eth_mac (
   logic [15:0]            src_port_eth [3];
   logic [2:0]             rtp_enable_eth;
 
-  // the register file is far from the mac, so the values are registered here
-  // before the held copy, whose enable reaches every bit
+  // registered here because the register file is placed far from the mac
   always_ff @(posedge clk)
     config_core <= {own_mac, own_ip,
                     dest_mac[0], dest_mac[1], dest_mac[2], dest_ip[0], dest_ip[1], dest_ip[2],

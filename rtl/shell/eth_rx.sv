@@ -114,8 +114,7 @@ module eth_rx (
       endcase
     end
 
-  // the frame's CRC and field window are written from its first byte on,
-  // so they need no reset
+  // frame CRC and field window
   always_ff @(posedge rx_clk)
     if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) begin
       crc <= '1;

@@ -97,9 +97,9 @@ module eth_tx (
 
   assign header_free = !in_header;
 
-  // header strobes, registered one cycle ahead
-  // header_load is exactly the old condition PREPARE_SUM, sum done and a free
-  // header in the cycle before, and in_header is exactly tx_state == TX_HEADER
+  // header strobes, one cycle ahead
+  // header_load matches PREPARE_SUM with the sum done and the header free a
+  // cycle earlier, and in_header matches tx_state == TX_HEADER
   logic header_load_next, in_header_next;
 
   assign header_load_next = prepare_state == PREPARE_SUM && !header_load && (sum_done || sum_index == 4'd11)
@@ -225,7 +225,7 @@ module eth_tx (
       endcase
     end
 
-  // job fields are written before they are used, so they need no reset
+  // job fields
   always_ff @(posedge eth_clk)
     case (prepare_state)
       PREPARE_IDLE:

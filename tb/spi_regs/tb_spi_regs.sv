@@ -22,7 +22,7 @@ module tb_spi_regs #(
   logic [47:0]           ts_counter = '0;
   logic [47:0]           time_base = '0;
   logic                  ts_busy = 1'b0;
-  logic [10:0]           soft_reset;
+  logic [11:0]           soft_reset;
   logic [5:0]            slice_enable;
   logic [1:0]            slice_group [6];
   logic [21:0]           group_delay [3];
@@ -254,7 +254,7 @@ module tb_spi_regs #(
     // soft reset: bit 0 pulses 16 cycles and returns every register to its reset value
     host.write(16'h008, 32'h0000_0006);
     repeat (4) @(posedge clk);
-    check(soft_reset == 11'h006, $sformatf("soft_reset levels %h after writing 6", soft_reset));
+    check(soft_reset == 12'h006, $sformatf("soft_reset levels %h after writing 6", soft_reset));
     expect_read(16'h008, 32'h6, "SOFT_RESET levels");
     soft_pulse_cycles = 0;
     host.write(16'h008, 32'h0000_0001);

@@ -45,7 +45,7 @@ module tb_spi_regs_spec #(
   logic [47:0]           ts_counter;
   logic [47:0]           time_base = '0;
   logic                  ts_busy = 1'b0;
-  logic [10:0]           soft_reset;
+  logic [11:0]           soft_reset;
   logic [5:0]            slice_enable;
   logic [1:0]            slice_group [6];
   logic [21:0]           group_delay [3];
@@ -272,7 +272,7 @@ module tb_spi_regs_spec #(
     expect_register(ADDR_OWN_MAC_LO, 32'h0000_0001, "OWN_MAC_LO");
     expect_register(ADDR_OWN_IP, 32'hC0A8_0164, "OWN_IP");
     check(own_mac == 48'h0200_0000_0001 && own_ip == 32'hC0A8_0164, "own address outputs at reset");
-    check(slice_enable == 6'h3F && soft_reset == 11'h0, "slice_enable and soft_reset outputs at reset");
+    check(slice_enable == 6'h3F && soft_reset == 12'h0, "slice_enable and soft_reset outputs at reset");
     for (int index = 0; index < NUM_EVENTS; index += 17)
       expect_register(16'(ADDR_COUNTER + 4 * index), 32'h0, $sformatf("COUNTER[%0d] at reset", index));
     foreach (unused_addresses[index]) expect_register(unused_addresses[index], 32'h0, "unused address");
@@ -476,9 +476,12 @@ module tb_spi_regs_spec #(
     expect_register(ADDR_SOFT_RESET, 32'h0, "SOFT_RESET bit 0 reads 0", 32'h1);
     write_register(ADDR_SOFT_RESET, 32'h0000_0554);
     expect_register(ADDR_SOFT_RESET, 32'h0000_0554, "SOFT_RESET level bits");
-    check(soft_reset == 11'h554, $sformatf("soft_reset output %h", soft_reset));
+    check(soft_reset == 12'h554, $sformatf("soft_reset output %h", soft_reset));
+    write_register(ADDR_SOFT_RESET, 32'hFFFF_FAAA);
+    expect_register(ADDR_SOFT_RESET, 32'h0000_0AAA, "SOFT_RESET level bits up to 11");
+    check(soft_reset == 12'hAAA, $sformatf("soft_reset output %h", soft_reset));
     write_register(ADDR_SOFT_RESET, 32'h0);
-    check(soft_reset == 11'h0, "soft_reset output after clearing");
+    check(soft_reset == 12'h0, "soft_reset output after clearing");
 
     refusals_before = command_count;
     write_register(ADDR_TS_COMMAND, 32'd9);
