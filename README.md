@@ -98,9 +98,11 @@ test set and is listed here.
    100 MHz; `hram_clk`, `rwds`, `ts_clk` and the other links meet. Routing
    is 11.8 to 13.9 ns of each failing path, because placement is by wire
    length (with timing-driven placement router2 did not converge) and the
-   link capture logic is not held at its pins; the `core_clk` path from
-   the register file to the MAC configuration crossing is also 71 steps
-   long. Seed 1 also routed, with slower clocks (`core_clk` 44.05 MHz);
+   link capture logic is not held at its pins. The 71-step `core_clk` path
+   from the register file to the MAC configuration crossing and the
+   `eth_clk` header path of the MAC are now cut by registers
+   (`runs/ooc_hram_mac.md`), but the full design has not been routed
+   since. Seed 1 also routed, with slower clocks (`core_clk` 44.05 MHz);
    seed 3 had not finished routing when this was written, seed 4 has not
    run, variant B has not been routed with the shell locked, and nextpnr
    models no clock-network skew (`runs/pnr_a.md`).
@@ -171,10 +173,8 @@ test set and is listed here.
 15. **Blocking between streams and slices.** A full MAC buffer holds
     `ts_ready` low (up to about 67 us), and a parser that the merger holds
     back stalls its decoder's output for the other two slices.
-16. **Smaller items.** `eth_mac` has no reset input for the RGMII receive
-    domain; two MAC events closer than about 3 `eth_clk` cycles can count
-    as one; a `dec_clk` reset alone drops a partial packet in the parser
-    without a gap flag; a frame starting in the first cycle after a
-    demapper reset is dropped; the register map has 144 counter
+16. **Smaller items.** A `dec_clk` reset alone drops a partial packet in
+    the parser without a gap flag; a frame starting in the first cycle
+    after a demapper reset is dropped; the register map has 144 counter
     addresses for 136 events (the rest read 0).
 

@@ -73,3 +73,49 @@ The controller met its targets in every run. Its first runs failed before placem
 ## Not checked
 
 Hold time is not reported. The I/O cells, the pad-to-register and register-to-pad paths and the RGMII and HyperBus interface budgets are not covered. The path from `hram_clk` to the falling edge of `hram_clk90` (7.5 ns for the CK enable) is a cross-clock path that nextpnr does not time, and the cross-domain paths that it lists (all flip-flop to flip-flop, 0.8 to 1.9 ns) are not checked against any constraint. The units were not placed in their floorplan regions.
+
+## Register file and MAC paths of the first routed run
+
+Run 19 of `runs/pnr_a.md` missed `eth_clk` at 66.56 MHz and `core_clk` at 67.48 MHz on paths that were mostly wire. The `eth_clk` path ran from the transmitter's state through the header load condition into the 496-bit header shift register. Its load and shift strobes were decoded from four flip-flops by LUTs that drove every header bit, so one net had 512 sinks. The `core_clk` path had 71 steps. It ran from the write address of the register file through the GROUP_DELAY range compare (`spi_regs.sv` line 171, a carry chain) and the refusal logic into the enables of the group registers, and from there to the MAC's configuration crossing at the far side of the die. Out of context the same path was the register file's worst, at 137.1 MHz:
+
+```
+spi_regs  Info:   clk-to-q  0.40  0.40 Source u_counters.host_index_LUT4_Z_7_C_TRELLIS_FF_Q.Q
+spi_regs  Info:      logic  0.35  2.33 Source ts_busy_LUT4_C_Z_..._CCU2C_COUT$CCU2_COMB1.FCO   (spi_regs.sv:171)
+spi_regs  Info:      setup  0.00  7.30 Sink dest_ip_LUT4_Z_38_C_TRELLIS_FF_Q.CE
+```
+
+The changes, each kept bit-exact on `eth_mac`, `eth_mac_spec`, the four register-port benches and `top_a` and `top_b`:
+
+- The register file registers every write with its address decode, the GROUP_DELAY range checks and the other refusal conditions, and applies it one cycle later. A refusal now only gates the register that it concerns.
+- The MAC registers its 419 configuration bits in `core_clk` before the held copy of the crossing, so the wire from the register file ends in a flip-flop with no logic.
+- The header load and shift strobes are computed one cycle ahead as flip-flops, and each 8-byte group of the header takes its own copies of them and of the ARP flag (`eth_copy`, 22 flip-flops after synthesis; two ARP copies are removed because the first 16 bytes are the same in both layouts).
+- The datagram buffer output is registered (`read_held`), and each word is read one cycle earlier.
+- The job fields of the transmitter, the receive CRC and the 336-bit field window have no reset. The reset net of the MAC's `eth_clk` side fell from 1,644 to 939 sinks.
+
+`python3 flow/ooc.py --only eth_mac spi_regs`, default seed, the same settings as `make ooc`:
+
+| Unit | Clock | Commit c922246 | After | Target |
+|---|---|---|---|---|
+| `eth_mac` | `eth_clk` | 181.2 MHz | 181.8 MHz | 167 MHz |
+| `eth_mac` | `eth_rx_clk` | 185.3 MHz | 182.5 MHz | 167 MHz |
+| `eth_mac` | `clk` | 170.4 MHz | 186.4 MHz | 133 MHz |
+| `eth_mac` | TRELLIS_COMB, TRELLIS_FF | 2,776, 3,130 | 2,374, 3,705 | |
+| `spi_regs` | `clk` | 137.1 MHz | 141.1 MHz | 133 MHz |
+| `spi_regs` | TRELLIS_COMB, TRELLIS_FF | 4,523, 2,398 | 4,483, 2,449 | |
+
+The limits after the change are a block RAM read (4.26 ns clock to output) through the 4-way output select into `read_held` on `eth_clk`, the receive CRC into its residue compare on `eth_rx_clk`, and the read decode from `fetch_address` into `fetch_data` on the register file (17 steps, 7.09 ns). The flip-flop count grew by the configuration copy (419), the copies and the event counts of the next section.
+
+## Event counts and the receive reset
+
+Each MAC event crossed to `core_clk` as a toggle, so two events of one kind less than about three `eth_clk` cycles apart could count as one. Each now crosses as a Gray-coded count (`eth_event_sync`, 5 bits for loader drops, 3 for the others). The receive side has its own reset, `eth_rx_rst_n`, from the reset pin and SOFT_RESET bit 11, and its crossing is reset as a unit with the MAC's `eth_clk` side.
+
+`eth_mac_spec` gained two cases. One resets the receive domain alone while a reply waits behind a datagram and then sends a request in the first receive cycle after the release; the other sends 40 one-word packets on consecutive `core_clk` cycles. On a copy of the RTL with the loader-drop count narrowed to 1 bit (a toggle, as before) and the count of the dropped reply removed, the bench failed at both checks, and it passes on the RTL as committed (45 checks):
+
+```
+eth_mac_spec: FAIL RGMII receive reset in mid-traffic: 0 receive drops, expected 1 for the dropped reply
+eth_mac_spec: FAIL loader drops on consecutive cycles: 20 loader drops counted for 40 one-word packets
+```
+
+## Not checked
+
+The full design has not been placed and routed since these changes, so the run 19 figures stand until it is. Hold is not reported out of context. The configuration crossing's enables still reach 420 flip-flops from one LUT on each side, and the receive field window's shift enable 336. Only the default seed was run.
