@@ -87,10 +87,12 @@ Reset               Clock            PLL lock         SOFT_RESET    Pad ``rst_pa
 
 The RGMII receive clock comes from the PHY, so its reset waits for no PLL. Inside the
 MAC the receive crossing joins ``eth_rx_rst_n`` with the MAC's other resets, so a
-reset of ``eth_clk`` also holds the receive parser (``doc/units/eth_mac.rst``). Bit 0 comes from the register file as a 16-cycle pulse, because
-the register file is itself reset by ``core_rst_n``. The other bits are levels held while
-1. Because the register file is cleared by a core reset, a core reset also ends every
-other soft reset.
+reset of ``eth_clk`` also holds the receive parser (``doc/units/eth_mac.rst``).
+
+Bit 0 comes from the register file as a 16-cycle pulse, because the register file is
+itself reset by ``core_rst_n``. The other bits are levels held while 1. Because the
+register file is cleared by a core reset, a core reset also ends every other soft
+reset.
 
 A domain whose clock is not running stays in reset until its clock runs, since the
 release needs two edges. A stopped link clock therefore keeps the last state of its
