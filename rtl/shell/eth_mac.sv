@@ -143,8 +143,6 @@ module eth_mac (
       word_last          <= 1'b0;
       word_index         <= '0;
       write_enable       <= 1'b0;
-      write_address      <= '0;
-      write_address_next <= '0;
       loader_drop        <= 1'b0;
       queue_push         <= 1'b0;
       push_slot          <= '0;
@@ -176,14 +174,10 @@ module eth_mac (
           word_last          <= 1'b0;
           word_index         <= '0;
           write_enable       <= 1'b1;
-          write_address      <= next_packet[head_stream];
-          write_address_next <= next_packet[head_stream] + 1'b1;
           if (head_gap) pending_marker[head_stream] <= 1'b1;
         end
       end else if (head_pop && in_packet) begin
         write_enable       <= 1'b1;
-        write_address      <= write_address_next;
-        write_address_next <= write_address_next + 1'b1;
         word_index         <= word_index + 1'b1;
         word_last          <= word_index == 6'(PACKET_WORDS - 3);
         if (head_last || word_last) begin
@@ -213,8 +207,18 @@ module eth_mac (
       end
     end
 
-  always_ff @(posedge eth_clk)
-    if (head_pop) write_data <= head_word;
+  // the write address and data follow the FIFO head without waiting for a
+  // stall to clear, because write_enable alone decides whether they are used
+  always_ff @(posedge eth_clk) begin
+    if (head_valid && head_first) begin
+      write_address      <= next_packet[head_stream];
+      write_address_next <= next_packet[head_stream] + 1'b1;
+    end else if (head_valid && in_packet) begin
+      write_address      <= write_address_next;
+      write_address_next <= write_address_next + 1'b1;
+    end
+    if (head_valid) write_data <= head_word;
+  end
 
   // datagram buffer, two slots per stream
   logic        read_enable;

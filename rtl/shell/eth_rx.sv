@@ -114,12 +114,35 @@ module eth_rx (
       endcase
     end
 
-  // frame CRC and field window
+  // frame CRC
   always_ff @(posedge rx_clk)
-    if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) begin
-      crc <= '1;
-    end else if (state == DATA && rx_dv) begin
-      crc <= crc_next;
-      if (length < 11'(ARP_BYTES)) fields <= {fields[327:0], rx_byte};
+    if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) crc <= '1;
+    else if (state == DATA && rx_dv)                     crc <= crc_next;
+
+  // field window, one cycle behind the parser
+  // each seven bytes take their own copy of the shift enable, because one
+  // enable would reach all 336 bits
+  localparam int WINDOW_GROUPS = ARP_BYTES / 7;
+
+  logic                     window_shift;
+  logic [7:0]               window_byte;
+  logic [WINDOW_GROUPS-1:0] shift_copy;
+
+  assign window_shift = state == DATA && rx_dv && length < 11'(ARP_BYTES);
+
+  always_ff @(posedge rx_clk) window_byte <= rx_byte;
+
+  for (genvar group = 0; group < WINDOW_GROUPS; group++) begin : g_window_copy
+    (* keep *) eth_copy u_shift (.clk(rx_clk), .rst_n(rx_rst_n), .d(window_shift), .q(shift_copy[group]));
+  end
+
+  for (genvar position = 0; position < ARP_BYTES; position++) begin : g_window
+    if (position == 0) begin : g_first
+      always_ff @(posedge rx_clk)
+        if (shift_copy[0]) fields[7:0] <= window_byte;
+    end else begin : g_next
+      always_ff @(posedge rx_clk)
+        if (shift_copy[position / 7]) fields[8 * position +: 8] <= fields[8 * (position - 1) +: 8];
     end
+  end
 endmodule

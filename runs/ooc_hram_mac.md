@@ -90,20 +90,28 @@ The changes, each kept bit-exact on `eth_mac`, `eth_mac_spec`, the four register
 - The MAC registers its 419 configuration bits in `core_clk` before the held copy of the crossing, so the wire from the register file ends in a flip-flop with no logic.
 - The header load and shift strobes are computed one cycle ahead as flip-flops, and each 8-byte group of the header takes its own copies of them and of the ARP flag (`eth_copy`, 22 flip-flops after synthesis; two ARP copies are removed because the first 16 bytes are the same in both layouts).
 - The datagram buffer output is registered (`read_held`), and each word is read one cycle earlier.
-- The job fields of the transmitter, the receive CRC and the 336-bit field window have no reset. The reset net of the MAC's `eth_clk` side fell from 1,644 to 939 sinks.
+- The job fields of the transmitter, the loader's write address and data, the receive CRC and the 336-bit field window have no reset. The reset net of the MAC's `eth_clk` side fell from 1,644 to 917 sinks in the synthesized netlist.
+- The receive field window is filled one cycle behind the parser, and each 7 bytes take their own copy of its shift enable, which had 336 sinks.
+- The loader's write address and data follow the head of the packet FIFO without waiting for a stall to clear, since the write enable alone decides whether they are used.
 
 `python3 flow/ooc.py --only eth_mac spi_regs`, default seed, the same settings as `make ooc`:
 
 | Unit | Clock | Commit c922246 | After | Target |
 |---|---|---|---|---|
-| `eth_mac` | `eth_clk` | 181.2 MHz | 181.8 MHz | 167 MHz |
-| `eth_mac` | `eth_rx_clk` | 185.3 MHz | 182.5 MHz | 167 MHz |
-| `eth_mac` | `clk` | 170.4 MHz | 186.4 MHz | 133 MHz |
-| `eth_mac` | TRELLIS_COMB, TRELLIS_FF | 2,776, 3,130 | 2,374, 3,705 | |
+| `eth_mac` | `eth_clk` | 181.2 MHz | 181.7 MHz | 167 MHz |
+| `eth_mac` | `eth_rx_clk` | 185.3 MHz | 203.3 MHz | 167 MHz |
+| `eth_mac` | `clk` | 170.4 MHz | 182.6 MHz | 133 MHz |
+| `eth_mac` | TRELLIS_COMB, TRELLIS_FF | 2,776, 3,130 | 2,364, 3,719 | |
 | `spi_regs` | `clk` | 137.1 MHz | 141.1 MHz | 133 MHz |
 | `spi_regs` | TRELLIS_COMB, TRELLIS_FF | 4,523, 2,398 | 4,483, 2,449 | |
 
-The limits after the change are a block RAM read (4.26 ns clock to output) through the 4-way output select into `read_held` on `eth_clk`, the receive CRC into its residue compare on `eth_rx_clk`, and the read decode from `fetch_address` into `fetch_data` on the register file (17 steps, 7.09 ns). The flip-flop count grew by the configuration copy (419), the copies and the event counts of the next section.
+The limits after the change are a block RAM read (4.26 ns clock to output) through the 4-way output select into `read_held` on `eth_clk` (5.51 ns), and the read decode from `fetch_address` into `fetch_data` on the register file (17 steps, 7.09 ns). A run between the last two changes, with the field window copies but the old loader, missed on the loader path from the FIFO head through the stall decision into the write address:
+
+```
+eth_mac   ERROR: Max frequency for clock    'eth_clk': 166.69 MHz (FAIL at 167.00 MHz)
+```
+
+That placement had put the same block RAM path at 5.5 ns as well, so the default seed moves `eth_clk` by about 15 MHz between netlists that differ in a few cells, and the figure above is one sample. The flip-flop count grew by the configuration copy (419), the copies and the event counts of the next section.
 
 ## Event counts and the receive reset
 
@@ -118,4 +126,4 @@ eth_mac_spec: FAIL loader drops on consecutive cycles: 20 loader drops counted f
 
 ## Not checked
 
-The full design has not been placed and routed since these changes, so the run 19 figures stand until it is. Hold is not reported out of context. The configuration crossing's enables still reach 420 flip-flops from one LUT on each side, and the receive field window's shift enable 336. Only the default seed was run.
+The full design has not been placed and routed since these changes, so the run 19 figures stand until it is; `make synth-a` passed on them (LUT4 46,193 and TRELLIS_FF 53,422, against 46,620 and 52,782 in the CI run of commit db67dcf named in the README; the boundary check passed on 499 nets, and the netlist holds all 28 `eth_copy` flip-flops, 22 in the transmitter and 6 in the receiver). Hold is not reported out of context. Only the default seed was run. Nets with large fan-out remain: the configuration crossing's enables reach 420 flip-flops from one LUT on each side, two bits of the transmitter's job slot reach 266 and 143 inputs through the stream select of the job fields, and the prepare state 181.
