@@ -35,19 +35,19 @@ link_clk[4]   in     K23   2     LVDS 100 ohm  cap_clk[4]          forwarded lin
 link_data[4]  in     F22   2     LVDS 100 ohm  cap_clk[4]          link data, 200 Mb/s, rising-edge bit first
 link_clk[5]   in     H25   3     LVDS 100 ohm  cap_clk[5]          forwarded link clock, 100 MHz, both edges carry data
 link_data[5]  in     L25   3     LVDS 100 ohm  cap_clk[5]          link data, 200 Mb/s, rising-edge bit first
-hr_rwds       inout  A12   0     LVCMOS18      rwds, hram_clk      HyperRAM read-write data strobe
+hr_rwds       inout  A12   0     LVCMOS18      hram_clk            HyperRAM read-write data strobe
 hr_ck         out    A10   0     LVCMOS18      hram_clk90          HyperRAM clock, 100 MHz, 90 degrees after data
 hr_ck_n       out    A11   0     LVCMOS18      hram_clk90          HyperRAM clock complement
 hr_cs_n       out    C10   0     LVCMOS18      hram_clk            HyperRAM chip select
 hr_reset_n    out    B10   0     LVCMOS18      hram_clk            HyperRAM reset
-hr_dq[0]      inout  E10   0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[1]      inout  D10   0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[2]      inout  D9    0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[3]      inout  C9    0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[4]      inout  E8    0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[5]      inout  D8    0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[6]      inout  B8    0     LVCMOS18      hram_clk, rwds      HyperRAM data
-hr_dq[7]      inout  C8    0     LVCMOS18      hram_clk, rwds      HyperRAM data
+hr_dq[0]      inout  E10   0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[1]      inout  D10   0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[2]      inout  D9    0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[3]      inout  C9    0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[4]      inout  E8    0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[5]      inout  D8    0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[6]      inout  B8    0     LVCMOS18      hram_clk            HyperRAM data
+hr_dq[7]      inout  C8    0     LVCMOS18      hram_clk            HyperRAM data
 rgmii_rxc     in     D13   1     LVCMOS18      eth_rx_clk          RGMII receive clock, 125 MHz
 rgmii_rx_ctl  in     B13   1     LVCMOS18      eth_rx_clk          RGMII receive control, both edges
 rgmii_rxd[0]  in     B14   1     LVCMOS18      eth_rx_clk          RGMII receive data, both edges
@@ -185,6 +185,10 @@ Address            Name                Access  Reset           Used by
 0x0A0              OWN_MAC_HI          RW      0x00000200      MAC
 0x0A4              OWN_MAC_LO          RW      0x00000001      MAC
 0x0A8              OWN_IP              RW      0xC0A80164      MAC
+0x0B0              HRAM_TRAIN_CONTROL  RW      0x00000001      HyperRAM controller
+0x0B4              HRAM_TRAIN_PERIOD   RW      100,000         HyperRAM controller
+0x0B8              HRAM_TRAIN_STATUS   RO      (input)         host
+0x0BC + 4 i        HRAM_TAP[i]         RO      (input)         host
 0x400 + 4 i        COUNTER[i]          RO      0               host, write clears
 =================  ==================  ======  ==============  ========================
 
@@ -209,19 +213,21 @@ SOFT_RESET
 
 STATUS
   The ``status`` input through two flip-flops: bits 2:0 PLL A, B and C locked, bits 8:3
-  link 0 to 5 aligned, bits 14:9 front-end 0 to 5 locked, bit 15 HyperRAM ready, bit 16
+  link 0 to 5 aligned, bits 14:9 front-end 0 to 5 locked, bit 15 HyperRAM ready (configured and read capture
+  trained), bit 16
   timestamp counter running, bit 17 timestamp command busy. Bits 31:18 are as driven
   by the top level (0).
 
 IRQ_STATUS
   Bit 0 a write was refused, bit 1 any slice absent event, bit 2 any ring overflow
-  event, bit 3 HyperRAM crossing reset event. A bit is set by its event and cleared by
+  event, bit 3 HyperRAM crossing reset event, bit 4 HyperRAM training failed (global
+  event 12). A bit is set by its event and cleared by
   writing 1 to it. When a set and a clear meet in one cycle the bit stays set. The
   ``irq`` output is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, one cycle after the
   change.
 
 IRQ_ENABLE
-  Bits 3:0 enable the matching IRQ_STATUS bits.
+  Bits 4:0 enable the matching IRQ_STATUS bits.
 
 SLICE_CONFIG
   Bits 5:0 enable slices 0 to 5. Bits 7+2k:6+2k give the group of slice k (bits 17:6
@@ -265,6 +271,34 @@ OWN_MAC_HI, OWN_MAC_LO, OWN_IP
   The receiver's own addresses, laid out as the group MAC. Reset 02:00:00:00:00:01 and
   192.168.1.100.
 
+HRAM_TRAIN_CONTROL
+  Bit 0 enables the tracking rounds of the HyperRAM read capture (reset 1). Writing 1
+  to bit 1 starts a full training, which holds STATUS bit 15 low until it passes. Bit
+  1 reads 0. The procedure is given in ``doc/units/hyperram_ctrl.rst`` (Read
+  training).
+
+HRAM_TRAIN_PERIOD
+  Bits 19:0 are the time from the end of one tracking round to the start of the next,
+  in microseconds. The reset value 100,000 is 100 ms. A write whose 32-bit value is
+  below 20 or above 1,000,000 is refused. Both limits are allowed.
+
+HRAM_TRAIN_STATUS
+  Bit 0 the read capture is trained, bit 1 a training is running, bit 2 the last
+  training found no window on some input, bit 3 a read had a data pair that RWDS did
+  not mark (strobe error) since the bit was last cleared, bits 16:8 the inputs without
+  a window in the last failed training (bit 8 + i for DQ i, bit 16 for RWDS). Bit 3 is
+  set by the event and cleared by writing 1 to it, and a set wins over a clear in the
+  same cycle. Writes to the other bits are ignored. All bits except bit 3 are a
+  snapshot taken at the end of the last training or tracking round, and read 0 until
+  the first one ends.
+
+HRAM_TAP[i]
+  Input i is DQ i for i = 0 to 7 and RWDS for i = 8 (0x0BC to 0x0DC). Bits 6:0 the
+  tap now set, bit 7 the alignment, bits 14:8 the low edge and bits 22:16 the high
+  edge of the passing window, bits 30:24 the entry edge of the other alignment and
+  bit 31 set when that edge exists. Taps are 25 ps (assumed). The value belongs to
+  the same snapshot as HRAM_TRAIN_STATUS.
+
 COUNTER[i]
   A 32-bit count of event input ``events[i]``, wrapping at 2^32. A write of any value
   clears it. Reading returns the count of every event up to the counter's slot, at
@@ -279,7 +313,8 @@ sets IRQ_STATUS bit 0. The top level connects ``ev_refused`` to ``events[130]``
 
 * GROUP_DELAY outside 177,188 to 236,250, for a group that the variant has,
 * SLICE_CONFIG with a group value of 3, in variant B,
-* TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy.
+* TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy,
+* HRAM_TRAIN_PERIOD below 20 or above 1,000,000.
 
 Writes to read-only or unused addresses are ignored without an event.
 
@@ -290,9 +325,9 @@ Counter i counts ``events[i]`` with the index of ``c2rx_pkg``: slice k event e i
 i = 16k + e, group g event e at 96 + 8g + e, and global event e at 120 + e, which
 gives 144 counters at 0x400 to 0x63C. Addresses 0x640 to 0x7FC read 0.
 
-==========  ======================  ==========  ======================  ==========  =======================
+==========  ======================  ==========  ======================  ==========  ========================
 Slice e     Event                   Group e     Event                   Global e    Event
-==========  ======================  ==========  ======================  ==========  =======================
+==========  ======================  ==========  ======================  ==========  ========================
 0           link framing error      0           packet out              0           HyperRAM write done
 1           link address/command    1           gap                     1           HyperRAM crossing reset
 2           link FIFO overflow      2           datagram                2           HyperRAM lost write
@@ -300,16 +335,16 @@ Slice e     Event                   Group e     Event                   Global e
 4           block bad mode          4           packet error            4           MAC frame sent
 5           block dropped           5           timestamp jitter        5           ARP reply
 6           frame ok                6, 7        (unused)                6           MAC receive drop
-7           frame failed            7           MAC FIFO drop
-8           frame at iteration max  8           timestamp broadcast
-9           header CRC error        9           timestamp event
-10          packet CRC error        10          refused write
-11          packet in               11          decoder crossing reset
-12          packet late             12 to 15    (unused)
-13          slice absent
-14          ring overflow
+7           frame failed                                                7           MAC FIFO drop
+8           frame at iteration max                                      8           timestamp broadcast
+9           header CRC error                                            9           timestamp event
+10          packet CRC error                                            10          refused write
+11          packet in                                                   11          decoder crossing reset
+12          packet late                                                 12          HyperRAM training failed
+13          slice absent                                                13          HyperRAM alignment moved
+14          ring overflow                                               14, 15      (unused)
 15          crossing drop
-==========  ======================  ==========  ======================  ==========  =======================
+==========  ======================  ==========  ======================  ==========  ========================
 
 The counters are kept in one block RAM. Each event input has an 8-bit count of pending
 events in flip-flops. A sweep visits one counter per cycle, adds its pending count to
@@ -334,6 +369,11 @@ SOFT_RESET bit 0 in a burst            the words after it in the same frame are 
                                        because the frame is ignored after the reset
 configuration write in traffic         taken by the unit at its next packet or datagram
                                        boundary, never in the middle of one
+HRAM_TRAIN_CONTROL bit 1 in traffic    the training starts after the transaction in
+                                       progress; commands wait and none is dropped
+HRAM_TRAIN_PERIOD in traffic           the new interval applies from the end of the next
+                                       round
+read of HRAM_TAP during a round        the snapshot of the previous training or round
 =====================================  ===================================================
 
 Resets
@@ -361,7 +401,9 @@ IRQ status set and clear in one cycle   the bit stays set
 HyperRAM reads and writes               run in the order the merger queues them, never
                                         reordered or merged; a read can wait behind queued
                                         writes (about 33 us at most), which delays a
-                                        release but never reorders it
+                                        release but never reorders it; a tracking round
+                                        of the read capture (up to 8.3 us) runs between
+                                        two commands and delays those behind it
 decoder input from three slices         each slice loads into its own frame slot; word
                                         writes are taken one per cycle in round-robin
                                         order, and frames are decoded in the order their

@@ -311,22 +311,21 @@ Clock                Frequency   Source                              Logic
 ===================  ==========  ==================================  ===========================================
 ``cap_clk[0..5]``    100 MHz     forwarded clock of each link, PCLK  capture, deframing, FIFO write side
 ``core_clk``         100 MHz     PLL A                               slice pipelines, merger, register bus, SPI
-``hram_clk``         100 MHz     PLL A                               HyperRAM controller
+``hram_clk``         100 MHz     PLL A                               HyperRAM controller, DQ and RWDS I/O cells
 ``hram_clk90``       100 MHz     PLL A, 90 degrees                   HyperRAM CK output
 ``dec_clk``          90 MHz      PLL B                               LDPC decoders
 ``ts_clk``           27 MHz      shared reference, PCLK              timestamp counter, time base, broadcast
 ``eth_clk``          125 MHz     PLL C                               MAC transmit
 ``eth_clk90``        125 MHz     PLL C, 90 degrees                   RGMII TXC output
 ``eth_rx_clk``       125 MHz     PHY RXC, PCLK                       MAC receive (ARP)
-``rwds``             100 MHz     HyperRAM RWDS, PCLK, in bursts      read capture only
 ===================  ==========  ==================================  ===========================================
 
 PLLs A, B and C run from the 25 MHz board oscillator, because 125 MHz
 cannot be made from 27 MHz within the ECP5 PLL limits (phase detector at
 least 3.125 MHz, VCO 400 to 800 MHz) and Ethernet needs ±100 ppm. The link
 clocks come from front-ends locked to the shared 27 MHz reference, so they
-are plesiochronous to ``core_clk``. All fifteen clocks use primary clock
-nets.
+are plesiochronous to ``core_clk``. All fourteen clocks use primary clock
+nets. RWDS is not a clock. It is sampled in ``hram_clk`` as data, like DQ.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,8 +343,8 @@ From                To              Data                                 Method
 ``dec_clk``         ``core_clk``    decoded frames                       dual-clock EBR, toggle handshake per frame
 ``dec_clk``         ``core_clk``    decoder events                       toggle pulse synchronizer
 ``core_clk``        ``hram_clk``    commands, write data                 asynchronous FIFOs
-``hram_clk``        ``core_clk``    read data, completions, restart      asynchronous FIFO, toggle synchronizers
-``rwds``            ``hram_clk``    read data                            strobe-clocked FIFO, written in data phase
+``hram_clk``        ``core_clk``    read data, completions, restart      asynchronous FIFO, toggle synchronizers,
+                                    read training state                  held value with request and acknowledge
 ``core_clk``        ``eth_clk``     packets of 3 streams                 asynchronous FIFO
 ``eth_rx_clk``      ``eth_clk``     ARP requests                         asynchronous FIFO
 ``ts_clk``          ``core_clk``    release time base                    Gray code, 2-flop synchronizer
@@ -379,9 +378,10 @@ Reset alone        Effect
 ``dec_clk``        both decoders drop their frames. The LLR and frame crossings are reset
                    as units. The deinterleavers drop the frame being sent and restart at
                    the next frame. Packets resume from the next decoded frame.
-``hram_clk``       the HyperRAM controller drops every queued command and pulses restart.
-                   The merger marks records whose write had not completed as invalid,
-                   repeats unfinished reads and flags the gap.
+``hram_clk``       the HyperRAM controller drops every queued command and pulses restart,
+                   and trains its read capture again before it is ready. The merger marks
+                   records whose write had not completed as invalid, repeats unfinished
+                   reads and flags the gap.
 ``eth_clk``        the MAC drops the datagram being built or sent. The packet FIFO is reset
                    as a unit. Output resumes with the next complete datagram.
 ``ts_clk``         the aligned counter clears and stops, the time base restarts, and every
@@ -460,11 +460,27 @@ Each slice has a ring of 7,281 records of 192 bytes (1,397,952 bytes, one
 sixth of 8 MB, starting at slice · 1,397,952), which lasts 263 ms at
 27,618 packets/s. One record is one HyperRAM transaction of 96 data clocks.
 A write takes 3 command clocks, 12 latency clocks and 3 recovery clocks
-besides, 114 clocks in all (84%). A read runs 2 more clocks and discards 4
-bytes (design-review finding R2), 116 clocks (83%). With 6 slices at
-27,618 records/s written and read, the load is 331,416 transactions of 192
-bytes per second, 37.9 ms of every second at 100 MHz (38%). Catch-up after
-a hold at twice the group rate raises the read share to 25%, 57% in all.
+besides, 114 clocks in all (84%). Read data are captured in the I/O cells
+on ``hram_clk``, so a read needs no CK clock beyond its data (the 2 extra
+clocks of design-review finding R2 belonged to capture on RWDS). CS# stays
+low one cycle longer after a read while its last byte is sampled, 115
+clocks (83%). With 6 slices at 27,618 records/s written and read, the load
+is 331,416 transactions of 192 bytes per second, 37.9 ms of every second at
+100 MHz (38%). Catch-up after a hold at twice the group rate raises the read share
+to 25%, 57% in all.
+
+The read capture is trained after every reset of the controller and then
+tracked (``doc/units/hyperram_ctrl.rst``, Read training). Training reads
+count against the same bus time. A tracking round makes 6 reads of 16 words
+(52 clocks each) and steps each input delay by at most 260 taps of 2 clocks,
+832 clocks in all. The interval follows from the assumed drift of the
+HyperRAM's CK-to-data delay, 0.1 ns/s: an edge of the passing window moves
+one 25 ps tap in 250 ms, tracking follows one tap per round, and one round
+every 100 ms leaves a factor of 2.5. The cost is 832 clocks in every
+10,000,000, 0.008%, so the catch-up load stays at 57%. The shortest interval
+that can be set, 20 us, would take 29% (832 clocks in every 2,832). Training
+after a reset takes about 7,200 clocks (72 us) before the controller is
+ready, and a read with a strobe error adds one round.
 
 Release delay
 ~~~~~~~~~~~~~

@@ -22,6 +22,10 @@ write data          ``async_fifo``, 32 bits     128 words, one EBR
 read data           ``async_fifo``, 32 bits     16 words, distributed RAM
 write done          ``pulse_sync``              one toggle per write
 device ready        ``sync_bits``               level
+training settings   ``handshake_sync``, 21      held value
+training state      ``handshake_sync``, 300     held value
+training start      ``pulse_sync``              one toggle per request
+training events     ``pulse_sync``              one toggle per event, three cells
 ==================  ==========================  ====================================
 
 A write command is held in ``core_clk`` until all of its words are in the write
@@ -30,9 +34,9 @@ data inside a burst. The words can be sent before or after their command, but th
 words of one command must not wait for a later command to be accepted. At most 128
 words can be ahead of their commands.
 
-The engine in ``hram_clk`` takes one command at a time. All pins are driven from
-``ODDRX1F`` cells, except the tristate enables and ``hr_reset_n``, which come from
-flip-flops. DQ and CS# are launched on ``hram_clk`` and CK and CK# on
+The engine in ``hram_clk`` takes one command at a time, and training and tracking
+take it between commands. All pins are driven from ``ODDRX1F`` cells, except the
+tristate enables and ``hr_reset_n``, which come from flip-flops. DQ and CS# are launched on ``hram_clk`` and CK and CK# on
 ``hram_clk90``, so every CK edge falls in the middle of a DQ half cycle. The
 CK enable is set in ``hram_clk`` and taken over on the falling edge of
 ``hram_clk90``, which leaves 7.5 ns for that path.
@@ -52,18 +56,16 @@ Cycles      Phase                      Pins
 3           command-address            CA bytes 47:40 to 7:0, two per clock
 12          latency (memory only)      write: DQ driven with 0, read: DQ released
 2N          write data                 byte 0 of each word first, RWDS driven low
-2N + 2      read data                  DQ and RWDS driven by the device
-1           finish                     CS# rises mid-cycle, no CK
+2N          read data                  DQ and RWDS driven by the device
+1           finish (2 for a read)      CS# rises mid-cycle, no CK
 2           recovery                   CS# high
 ==========  =========================  ==========================================
 
 The first data byte is transferred on the rising CK edge of the 16th clock after
 CS# falls, which is 12 clocks after the last command-address clock. RWDS is driven
 low from the last two latency clocks to the end of a write, so no byte is masked.
-A write of N words takes 19 + 2N cycles and a read 21 + 2N cycles. CS# is high for
-3 cycles (30 ns) between transactions. A read that directly follows a read starts 2
-cycles later than that, because it waits until the previous read's last word has
-been collected (see Read capture).
+A write of N words takes 19 + 2N cycles and a read 20 + 2N cycles. CS# is high for
+3 cycles (30 ns) between transactions.
 
 The command-address word is built from the byte address A of the command:
 
@@ -108,42 +110,235 @@ CR0 bits    Value    Meaning
 Read capture
 ~~~~~~~~~~~~
 
-Read data is captured by ``hram_capture`` in the RWDS domain. Each DQ pin passes
-through a ``DELAYG`` (``DQ_DELAY`` taps) into an ``IDDRX1F`` clocked by RWDS. The
-cell presents the bytes of rising edge n and the following falling edge only on
-rising edge n + 1, and a 16-entry pair memory in distributed RAM (written on the
-rising RWDS edge) takes them one edge later. The pair captured on edge n is
-therefore written on edge n + 2. Because RWDS toggles exactly once per CK clock of
-the data phase, a read runs CK for 2 more clocks than its data needs, so its last
-pair is written by the edges of those 2 clocks. The 4 bytes they carry are never
-written.
+Read data is captured in the I/O cells on ``hram_clk``. Each DQ pin and the RWDS pin
+passes through its own ``DELAYF`` into an ``IDDRX1F`` clocked by ``hram_clk``, in
+the same I/O cell as the pin's ``ODDRX1F``. RWDS is not used as a clock. It is
+sampled like a DQ bit, and its samples mark which half-cycles carry data. No read
+path runs through fabric routing before the first flip-flop, so the capture timing
+depends only on the I/O cell, the delay setting and the device.
 
-The data-phase window is known in the RWDS domain by counting edges. The write
-pointer and a two-stage edge counter are held in reset by ``capture_clear``, a
-flip-flop in ``hram_clk``. The engine releases it four clocks before the data phase
-of a read, when RWDS has been driven low by the device for several clocks and has
-no edges.
-From then on, the first two RWDS edges only fill the ``IDDRX1F`` pipeline, and
-every later edge writes one pair. A read of N words gives 2N + 2 edges and
-therefore exactly 2N writes. ``capture_clear`` is set again as soon as the 2N-th
-pair has been collected, and it stays set through writes, register writes and the
-command-address phase of every transaction, when RWDS may be driven high by the
-device or low by the controller. Clearing and releasing the pointer happen only
-while RWDS has no edges, so neither is a timing path.
+Every input has its own delay tap (0 to 127) and its own byte alignment:
 
-The write pointer is kept in Gray code in the RWDS domain and passed to
-``hram_clk`` through two flip-flops. It steps once per RWDS edge, which is at most
-once per ``hram_clk`` cycle because RWDS is derived from CK. The reader uses the
-synchronized pointer only while ``capture_clear`` is released, at least 10 cycles
-after the pointer was last cleared, so the multi-bit step of the clear itself is
-never sampled. A pair is read from the memory with the asynchronous read port two
-or more cycles after it was written.
+=========  ==========================================================================
+Alignment  First byte of each pair
+=========  ==========================================================================
+0          sampled on a rising edge of ``hram_clk``, second byte on the next falling
+           edge
+1          sampled on a falling edge of ``hram_clk``, second byte on the next rising
+           edge
+=========  ==========================================================================
 
-The collector in ``hram_clk`` takes the pairs in order, joins two pairs into a word
-(first byte in bits 31:24) and pushes the word into the read FIFO. If the pairs of
-a read are not all in 16 cycles after its CK stops (no device, or a broken strobe),
-the rest of the read is completed with zero words, so the requester still receives
-the number of words it asked for. The next read waits until the collector is idle.
+Both alignments are brought to the same fabric cycle, so the data of a read are
+taken at a fixed cycle after the command whatever the alignment. Let t0 be the
+rising edge of ``hram_clk90`` that launches the CK rising edge of the first data
+clock. Alignment 0 samples byte 0 on the ``hram_clk`` rising edge at t0 + 7.5 ns
+and alignment 1 on the falling edge at t0 + 12.5 ns, each less the tap delay. At
+the same tap, alignment 1 samples every byte 5 ns later than alignment 0.
+
+A data pair is valid when its two RWDS samples are 1 and 0 (the device raises RWDS
+with the byte of each CK rising edge). A read in which any pair has other RWDS
+samples is a strobe error. Its words are still delivered, ``ev_strobe_error``
+pulses once for the read, and a tracking round (see Read training) runs before
+the next command.
+
+The collector joins two pairs into a word (first byte in bits 31:24) and pushes it
+into the read FIFO. A read runs exactly 2N data clocks for N words, and no byte is
+discarded. The last byte is sampled up to 1.25 clocks after the last CK edge, so
+CS# is held low for one more cycle after a read and rises 1.75 clocks after that
+edge, while the device still drives the last byte and RWDS.
+
+Read training
+-------------
+
+The device's CK-to-data delay spans most of a bit between parts and drifts with
+temperature and voltage, so the delay taps and alignments are found by reading a
+known pattern. Training runs after every release of the crossing reset, once the
+device is configured, and again whenever tracking loses a window or the host asks
+for it. ``ready`` stays low until a training has passed.
+
+Figures
+~~~~~~~
+
+The following figures are assumed. None is taken from a data sheet of the part on
+the board.
+
+================================  ===============  ==================================================
+Figure                            Value            Use
+================================  ===============  ==================================================
+``DELAYF`` step                   25 ps per tap    128 taps, 0 to 3.175 ns
+CK-to-data delay (tCKD, tCKDS)    1.0 to 5.5 ns    spread between parts, DQ and RWDS alike
+Round trip outside the device     1.0 to 3.0 ns    CK output buffer and trace, DQ trace and input
+                                                   buffer
+Drift of the CK-to-data delay     0.1 ns/s         temperature and supply, at most
+================================  ===============  ==================================================
+
+With x = tCKD + round trip, byte 0 is centred at t0 + x + 2.5 ns. The sampling
+point can be placed at the centre of the bit when x lies between 1.825 and
+5.0 ns with alignment 0 (tap (5.0 ns - x) / 25 ps) or between 6.825 and 10.0 ns
+with alignment 1 (tap (10.0 ns - x) / 25 ps). The assumed x of 2.0 to 8.5 ns lies
+inside this span. Between 5.0 and 6.825 ns the window of each alignment is cut by
+an end of the delay range, and training takes the one with more margin. With a
+bit eye of half-width h at the pins, alignment 0 has a passing tap for x from
+1.825 ns - h to 5.0 ns + h and alignment 1 from 6.825 ns - h to 10.0 ns + h, so
+some tap passes for every x from 1.825 ns - h to 10.0 ns + h once h exceeds
+0.9125 ns.
+
+Pattern
+~~~~~~~
+
+The pattern is 16 words (64 bytes) at byte address 0x7FFF80, word address
+0x3FFFC0, the last 128 bytes of the device, which no slice ring reaches. It is the
+PRBS7 sequence x^7 + x^6 + 1 from a register of seven ones: each step outputs bit 6
+and shifts in bit 6 XOR bit 5. Byte m is made of output bits 8m to 8m + 7, the
+first in bit 7. The first bytes are 0xFE, 0x04, 0x18, 0x51, 0xE4, 0x59, 0xD4, 0xFA
+and the last is 0xAF. Every DQ bit then sees a sequence that differs from itself
+shifted by one to three half-cycles in 27 or more of the 64 places, so a wrong
+alignment or a sample one bit away never passes.
+
+A training read is one 16-word read of the pattern with every input set to the
+tap under test. An input passes at that tap in an alignment when all 64 of its
+samples match: bit i of every byte for DQ i, and 1, 0, 1, 0 and so on for RWDS.
+Both alignments of all nine inputs are judged on every training read. The words
+of a training read are not passed to the read FIFO.
+
+Training
+~~~~~~~~
+
+#. Write the pattern with one 16-word write to 0x7FFF80.
+#. Load every ``DELAYF`` to tap 0.
+#. Run one training read at each tap from 0 to 127, stepping every delay up by one
+   tap between reads.
+#. For each input and alignment, take the window as the longest run of passing
+   taps (the lowest on a tie), from its low edge ``lo`` to its high edge ``hi``.
+   The alignment with the longer window is chosen, alignment 0 on a tie. A window
+   shorter than 4 taps counts as none.
+#. Set each input's tap to floor((lo + hi) / 2), its alignment to the chosen one,
+   and its entry edge (see Tracking) from the other alignment's window if that
+   window touches the end of the range at which it enters.
+#. Load every delay to tap 0 again and step it up to its tap.
+
+Training passes when every input has a window. It takes 51 + 128 × 52 + 2 × 127 +
+2 × 127 = 7,215 ``hram_clk`` cycles (72.2 us) and a few cycles more for the loads,
+besides waiting for the engine to finish its current transaction.
+
+Tracking
+~~~~~~~~
+
+Tracking follows drift during traffic. It runs one round every ``train_interval``
+microseconds (100,000 by default) while ``train_enable`` is 1, counted from the end
+of the previous round, and also right after a strobe error. A round waits for the
+current transaction to end and then holds the bus until it is done.
+
+For each input, a round keeps the window ``lo`` to ``hi`` of its current alignment
+and the entry edge of the other alignment. As the data move later, the window of
+alignment 0 leaves the range at tap 0 and the window of alignment 1 enters at
+tap 127. As they move earlier, alignment 1 leaves at tap 127 and alignment 0
+enters at tap 0. The entry edge is the inner edge of the other alignment's window
+at its entry end (the lowest passing tap of alignment 1 counted from tap 127, or
+the highest passing tap of alignment 0 counted from tap 0), or none when the end
+tap itself fails.
+
+A round makes six training reads. On each, every input is set to its own probe
+tap, and each edge is tested at itself and at the next tap outward, clamped to
+the range:
+
+====  =======================================================  ====================
+Read  Probe tap                                                Alignment judged
+====  =======================================================  ====================
+1     ``lo``                                                   current
+2     ``lo`` - 1 (0 when ``lo`` is 0)                          current
+3     ``hi``                                                   current
+4     ``hi`` + 1 (127 when ``hi`` is 127)                      current
+5     entry edge, or the entry end when there is none          other
+6     one tap inward of the entry edge (the entry end when     other
+      there is none)
+====  =======================================================  ====================
+
+The updates are made after the six reads:
+
+* An edge whose own tap failed moves one tap inward. Otherwise, when its outward
+  tap passed and lies outside the window, it moves one tap outward. Each edge
+  therefore moves at most one tap per round.
+* The entry edge moves one tap toward its entry end when its own tap failed (and
+  becomes none when it was at the end), and one tap inward when the inward tap
+  passed. When there is none and the end tap passed, the entry edge is the end
+  tap.
+* When the current window is gone (``lo`` above ``hi``) and the other alignment
+  has an entry edge, or when the other alignment's window (from the entry edge to
+  the entry end) is more than 4 taps longer than the current one, the input moves
+  to the other alignment: the window becomes that one, and the entry edge becomes the inner
+  edge of the old window if it touched its exit end, or none. ``ev_align_moved``
+  pulses once for a round in which any input moved.
+* The tap is set to floor((lo + hi) / 2).
+
+Once an edge reaches the end of the range, its true position is beyond it, and
+the window shrinks from the other side as the drift goes on. The other alignment's
+window grows from the opposite end by the same amount, because the two windows
+are a half bit (200 taps) apart, so the input moves over before its own window is
+lost. A window is lost when ``lo`` passes ``hi`` and the other alignment has no
+window either. A lost window starts a full training.
+
+A round makes 6 reads of 52 clocks and steps each delay along lo - 1, lo, hi, hi +
+1, the entry edge and back to its tap, at most 2 × 128 + 4 steps of 2 clocks. It
+holds the bus for at most 832 ``hram_clk`` cycles (8.3 us).
+
+Interval
+~~~~~~~~
+
+Each edge follows at most one tap (25 ps) per round. At the assumed drift of
+0.1 ns/s an edge moves one tap in 250 ms, and the default interval of 100 ms
+leaves a factor of 2.5. Intervals from 20 us to 1 s can be set. A bench that
+drifts the delay quickly must keep the drift below one tap per interval.
+
+Bandwidth
+~~~~~~~~~
+
+One round in 100 ms takes 832 cycles in 10,000,000, 0.008 % of the bus time. At the
+shortest interval of 20 us, rounds would take 29 % of it (832 cycles in every
+2,832). Training after a reset takes 72.2 us once, before ``ready`` rises. These figures are counted in the Rates
+section below.
+
+No passing window
+~~~~~~~~~~~~~~~~~
+
+When training ends with an input that has no window in either alignment:
+
+* ``ready`` stays low (STATUS bit 15 reads 0), so no command is accepted, and
+  commands already accepted wait in their FIFOs,
+* ``train_status`` shows the failure and the inputs without a window,
+* ``ev_train_failed`` pulses once, which sets IRQ_STATUS bit 4 and counts global
+  event 12,
+* after 1 ms (100,000 cycles) the controller trains again from the pattern write,
+  and repeats this until a training passes or the domain is reset.
+
+A training started by the host or by a lost window also holds ``ready`` low until
+it passes. Commands accepted before it run after it, and no command is dropped.
+
+Registers and status
+~~~~~~~~~~~~~~~~~~~~
+
+The host sees training through the registers HRAM_TRAIN_CONTROL, HRAM_TRAIN_PERIOD,
+HRAM_TRAIN_STATUS and HRAM_TAP[0..8] at 0x0B0 to 0x0DC (``doc/interface.rst``),
+through global events 12 (training failed) and 13 (alignment moved), and through
+IRQ_STATUS bit 4. The controller side of them:
+
+=======================  ===  ======  ============================================================
+Port                     Dir  Width   Meaning
+=======================  ===  ======  ============================================================
+``train_enable``         in   1       tracking rounds run while 1
+``train_interval``       in   20      microseconds between rounds, 20 to 1,000,000
+``train_start``          in   1       one-cycle pulse, starts a full training
+``train_status``         out  12      bit 0 trained, bit 1 training running, bit 2 last training
+                                      failed, bits 11:3 inputs without a window in that training
+``train_taps``           out  9 × 32  per input, as HRAM_TAP
+``ev_strobe_error``      out  1       one pulse per read with a pair not marked 1, 0 by RWDS
+``ev_train_failed``      out  1       one pulse per failed training
+``ev_align_moved``       out  1       one pulse per round in which an input moved
+=======================  ===  ======  ============================================================
+
+Inputs are numbered 0 to 7 for DQ 0 to 7 and 8 for RWDS. ``train_status`` and
+``train_taps`` are copied from ``hram_clk`` as one held value, so all of them belong
+to the same moment. They are updated at the end of every training and every round.
 
 Parameters
 ----------
@@ -152,40 +347,49 @@ Parameters
 Parameter            Default  Meaning
 ===================  =======  =====================================================
 ``POWER_UP_CLOCKS``  15000    ``hram_clk`` cycles from RESET# high to the CR0 write
-``DQ_DELAY``         0        ``DEL_VALUE`` of each DQ ``DELAYG``, in delay taps
+``RETRY_CLOCKS``     100000   ``hram_clk`` cycles from a failed training to the next
 ===================  =======  =====================================================
 
 Ports
 -----
 
-==========================  ==============  ========================================  ===============================================
-Port                        Dir             Clock                                     Description
-==========================  ==============  ========================================  ===============================================
-``hram_clk``                in              (clock)                                   100 MHz
-``hram_clk90``              in              (clock)                                   100 MHz, 90 degrees after ``hram_clk``
-``hram_rst_n``              in              ``hram_clk``                              HyperRAM domain reset
-``clk``                     in              (clock)                                   ``core_clk``
-``rst_n``                   in              ``clk``                                   core domain reset
-``cmd_valid``               in              ``clk``                                   command request
-``cmd_ready``               out             ``clk``                                   command accepted when both are 1
-``cmd_write``               in              ``clk``                                   1 for a write
-``cmd_addr``                in              ``clk``                                   byte address, bit 0 ignored
-``cmd_words``               in              ``clk``                                   32-bit words, 1 to 48
-``wdata_valid``             in              ``clk``                                   write word request
-``wdata_ready``             out             ``clk``                                   word accepted when both are 1
-``wdata``                   in              ``clk``                                   byte 0 in bits 31:24, first on DQ
-``rdata_valid``             out             ``clk``                                   one cycle per read word, no back-pressure
-``rdata``                   out             ``clk``                                   read word, same byte order as ``wdata``
-``write_done``              out             ``clk``                                   one pulse per write, in command order
-``restart``                 out             ``clk``                                   one pulse after each crossing reset
-``ready``                   out             ``clk``                                   device initialized, commands accepted
-``hr_ck``, ``hr_ck_n`` out  ``hram_clk90``  HyperRAM clock, low (CK# high) when idle
-``hr_cs_n``                 out             ``hram_clk``                              chip select
-``hr_reset_n``              out             ``hram_clk``                              device reset, low for 1 us after ``hram_rst_n``
-``hr_rwds``                 inout           RWDS                                      read strobe in, write mask out (always 0)
-``hr_dq``                   inout           ``hram_clk``                              data, captured on RWDS in reads
-``ev_crossing_reset``       out             ``clk``                                   same pulse as ``restart``
-==========================  ==============  ========================================  ===============================================
+=========================  =====  ==============  ===============================================
+Port                       Dir    Clock           Description
+=========================  =====  ==============  ===============================================
+``hram_clk``               in     (clock)         100 MHz
+``hram_clk90``             in     (clock)         100 MHz, 90 degrees after ``hram_clk``
+``hram_rst_n``             in     ``hram_clk``    HyperRAM domain reset
+``clk``                    in     (clock)         ``core_clk``
+``rst_n``                  in     ``clk``         core domain reset
+``cmd_valid``              in     ``clk``         command request
+``cmd_ready``              out    ``clk``         command accepted when both are 1
+``cmd_write``              in     ``clk``         1 for a write
+``cmd_addr``               in     ``clk``         byte address, bit 0 ignored
+``cmd_words``              in     ``clk``         32-bit words, 1 to 48
+``wdata_valid``            in     ``clk``         write word request
+``wdata_ready``            out    ``clk``         word accepted when both are 1
+``wdata``                  in     ``clk``         byte 0 in bits 31:24, first on DQ
+``rdata_valid``            out    ``clk``         one cycle per read word, no back-pressure
+``rdata``                  out    ``clk``         read word, same byte order as ``wdata``
+``write_done``             out    ``clk``         one pulse per write, in command order
+``restart``                out    ``clk``         one pulse after each crossing reset
+``ready``                  out    ``clk``         device initialized and read capture trained
+``train_enable``           in     ``clk``         see Read training
+``train_interval``         in     ``clk``         see Read training
+``train_start``            in     ``clk``         see Read training
+``train_status``           out    ``clk``         see Read training
+``train_taps``             out    ``clk``         see Read training
+``ev_strobe_error``        out    ``clk``         see Read training
+``ev_train_failed``        out    ``clk``         see Read training
+``ev_align_moved``         out    ``clk``         see Read training
+``hr_ck``, ``hr_ck_n``     out    ``hram_clk90``  HyperRAM clock, low (CK# high) when idle
+``hr_cs_n``                out    ``hram_clk``    chip select
+``hr_reset_n``             out    ``hram_clk``    device reset, low for 1 us after ``hram_rst_n``
+``hr_rwds``                inout  ``hram_clk``    read data strobe, sampled as data; write mask
+                                                  out (always 0)
+``hr_dq``                  inout  ``hram_clk``    data
+``ev_crossing_reset``      out    ``clk``         same pulse as ``restart``
+=========================  =====  ==============  ===============================================
 
 Every output in ``clk`` is a flip-flop, and the inputs in ``clk`` are registered
 before any logic. ``cmd_ready`` is high at most every other cycle, so at most one
@@ -198,43 +402,47 @@ the command.
 Rates
 -----
 
-A record is 192 bytes, one command of 48 words. A write then takes 115 cycles
-(96 data cycles, 83.5 %) and a read 117 cycles (82.1 %), or 119 cycles (80.7 %)
-when it follows another read, as measured in a Verilator run against a behavioural
-device model.
-With 100 MHz and 2 bytes per cycle, mixed traffic moves 1.31 Gb/s of records.
+A record is 192 bytes, one command of 48 words. A write then takes 115 cycles (96
+data cycles, 83.5 %) and a read 116 cycles (82.8 %), from the transaction layout
+above. With 100 MHz and 2 bytes per cycle, mixed traffic moves 1.33 Gb/s of
+records.
 
 Each transport packet is written once and read once. At 259.2 Mb/s of payload, and
 counting every payload byte as a 191-byte user packet, there are at most 169,634
-packets/s. Records then take 0.52 Gb/s, and the bus is busy 39.7 % of the time
-(169,634 × (1.15 us + 1.19 us)). During catch-up after a hold, reads run at twice
-the group rate, which is 0.78 Gb/s of records and 59.9 % busy
-(169,634 × 1.15 us + 2 × 169,634 × 1.19 us).
+packets/s. Records then take 0.52 Gb/s, and the bus is busy 39.2 % of the time
+(169,634 × (1.15 us + 1.16 us)). During catch-up after a hold, reads run at twice
+the group rate, which is 0.78 Gb/s of records and 58.9 % busy
+(169,634 × 1.15 us + 2 × 169,634 × 1.16 us).
+Tracking adds 0.008 % at the default interval (see Read training).
 
-The longest transaction is a read of 48 words, with CS# low for 114 cycles
-(1.14 us), below the 4 us that the device's refresh allows.
+A tracking round holds the bus for up to 8.3 us. Commands wait behind it as they
+wait behind queued writes.
+
+The longest transaction is a read of 48 words, with CS# low for 113 cycles
+(1.13 us), below the 4 us that the device's refresh allows.
 
 Resets and restart
 ------------------
 
-``crossing_reset`` joins ``rst_n`` and ``hram_rst_n``. Either reset clears the three
-FIFOs, the write-done crossing, the held command and the transaction engine, and
-both sides are released in their own clocks after both resets have ended. The
-device initialization (RESET#, power-up wait, CR0) follows ``hram_rst_n`` only.
+``crossing_reset`` joins ``rst_n`` and ``hram_rst_n``. Either reset clears the
+FIFOs, the write-done and training crossings, the held command, the transaction
+engine and the training state, and both sides are released in their own clocks
+after both resets have ended. Every ``DELAYF`` is loaded to tap 0 during the reset.
+The device initialization (RESET#, power-up wait, CR0) follows ``hram_rst_n`` only.
 
-====================================================================================  =================================================================
-Event                                                                                 Outcome
-====================================================================================  =================================================================
-``rst_n`` alone                                                                       the transaction in progress is cut (CS# rises), every command
-                                                                                      accepted and not completed is dropped, ``restart`` pulses once,
-                                                                                      ``ready`` returns a few cycles after the release because the
-                                                                                      device stays configured
-``hram_rst_n`` alone                                                                  the same, and the device is reset and configured again, so
-                                                                                      ``ready`` returns after about 151 us
-power-up                                                                              ``restart`` pulses once after the first release
-first cycle after reset a command or word offered in the first cycle after ``ready``
-                                                                                      rises is accepted normally
-====================================================================================  =================================================================
+==========================  ==================================================================
+Event                       Outcome
+==========================  ==================================================================
+``rst_n`` alone             the transaction in progress is cut (CS# rises), every command
+                            accepted and not completed is dropped, ``restart`` pulses once,
+                            the read capture is trained again, so ``ready`` returns about
+                            73 us after the release
+``hram_rst_n`` alone        the same, and the device is reset and configured before the
+                            training, so ``ready`` returns after about 223 us
+power-up                    ``restart`` pulses once after the first release
+first cycle after reset     a command or word offered in the first cycle after ``ready``
+                            rises is accepted normally
+==========================  ==================================================================
 
 After ``restart`` no ``write_done`` pulse and no read word belongs to a command that
 was accepted before it. A cut write leaves the addressed bytes undefined, so the
@@ -248,16 +456,20 @@ Clock crossings
 =====================  ================  ================================================
 From                   To                Method
 =====================  ================  ================================================
-``clk``                ``hram_clk``      commands and write data, ``async_fifo``
-``hram_clk``           ``clk``           read data, ``async_fifo``; write done,
-                                         ``pulse_sync``; ready, ``sync_bits``
-RWDS                   ``hram_clk``      pair memory read two cycles after the write,
-                                         Gray pointer through ``sync_bits``
-``hram_clk``           RWDS              ``capture_clear``, an asynchronous reset
-                                         changed only while RWDS has no edges
+``clk``                ``hram_clk``      commands and write data, ``async_fifo``;
+                                         training settings, ``handshake_sync``;
+                                         training start, ``pulse_sync``
+``hram_clk``           ``clk``           read data, ``async_fifo``; write done and
+                                         training events, ``pulse_sync``; ready,
+                                         ``sync_bits``; training state,
+                                         ``handshake_sync``
 ``hram_clk``           ``hram_clk90``    CK enable, falling edge, 7.5 ns, not timed by
                                          nextpnr because the two clocks are distinct nets
 =====================  ================  ================================================
+
+The read capture has no crossing. RWDS is sampled in ``hram_clk`` like DQ, and the
+``DELAYF`` controls (load, move, direction) are driven from ``hram_clk`` flip-flops
+and change only between training reads, never during the data phase of a read.
 
 Assumptions
 -----------
@@ -273,6 +485,8 @@ not been checked against the chosen part.
 * CS# high for 30 ns between transactions is enough. Several parts ask for 35 to
   40 ns (tRWR) at 100 MHz, which would need one more recovery cycle per command
   (about 0.8 % of bandwidth).
-* The read capture window depends on the RWDS clock insertion delay against the DQ
-  input path. ``DQ_DELAY`` sets the DQ delay, and its value is not yet derived
-  from routed delays.
+* The read figures of the Read training section (tap step, CK-to-data delay,
+  round trip and drift) are assumed.
+* The ``DELAYF`` changes its delay by one tap on each rising edge of MOVE, up for
+  DIRECTION 0 and down for DIRECTION 1, and returns to ``DEL_VALUE`` (0) while LOADN
+  is low. One step every 2 ``hram_clk`` cycles is assumed to be allowed.
