@@ -148,6 +148,8 @@ package c2rx_pkg;
   localparam int EV_TS_EVENT         = 9;
   localparam int EV_REG_REFUSED      = 10;
   localparam int EV_DEC_XRESET       = 11;
+  localparam int EV_HRAM_TRAIN_FAIL  = 12;
+  localparam int EV_HRAM_ALIGN_MOVE  = 13;
   localparam int GLOBAL_EVENTS       = 16;
 
   localparam int NUM_EVENTS = NUM_SLICES * SLICE_EVENTS + NUM_GROUPS * GROUP_EVENTS + GLOBAL_EVENTS;

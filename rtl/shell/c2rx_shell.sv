@@ -167,6 +167,12 @@ module c2rx_shell
     .out_data  (wdata)
   );
 
+  logic        hram_train_enable, hram_train_start;
+  logic [19:0] hram_train_period;
+  logic [11:0] hram_train_status;
+  logic [31:0] hram_train_taps [9];
+  logic        ev_hram_strobe, ev_hram_train_fail, ev_hram_align_move;
+
   hyperram_ctrl u_hyperram (
     .hram_clk, .hram_clk90, .hram_rst_n,
     .clk        (core_clk),
@@ -174,7 +180,15 @@ module c2rx_shell
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_valid, .rdata, .write_done, .restart,
-    .ready      (hram_ready),
+    .ready          (hram_ready),
+    .train_enable   (hram_train_enable),
+    .train_interval (hram_train_period),
+    .train_start    (hram_train_start),
+    .train_status   (hram_train_status),
+    .train_taps     (hram_train_taps),
+    .ev_strobe_error(ev_hram_strobe),
+    .ev_train_failed(ev_hram_train_fail),
+    .ev_align_moved (ev_hram_align_move),
     .hr_ck, .hr_ck_n, .hr_cs_n, .hr_reset_n, .hr_rwds, .hr_dq,
     .ev_crossing_reset(ev_hram_xreset)
   );
@@ -257,6 +271,8 @@ module c2rx_shell
       events[group_event(group, EV_GROUP_DATAGRAM)] = ev_datagram[group];
     events[global_event(EV_HRAM_WRITE_DONE)] = write_done;
     events[global_event(EV_HRAM_XRESET)]     = ev_hram_xreset;
+    events[global_event(EV_HRAM_TRAIN_FAIL)] = ev_hram_train_fail;
+    events[global_event(EV_HRAM_ALIGN_MOVE)] = ev_hram_align_move;
     events[global_event(EV_MAC_FRAME_TX)]    = ev_frame_tx;
     events[global_event(EV_MAC_ARP_REPLY)]   = ev_arp_reply;
     events[global_event(EV_MAC_RX_DROP)]     = ev_rx_drop;
@@ -285,6 +301,9 @@ module c2rx_shell
     .dest_ip, .dest_port, .src_port, .dest_mac, .group_enable, .rtp_enable,
     .own_mac, .own_ip,
     .ts_command_valid, .ts_command,
+    .hram_train_enable, .hram_train_period, .hram_train_start,
+    .hram_train_status, .hram_train_taps,
+    .hram_strobe_error(ev_hram_strobe),
     .ev_refused
   );
 

@@ -31,6 +31,14 @@ module spi_regs
   output logic [31:0]           own_ip,
   output logic                  ts_command_valid,
   output logic [3:0]            ts_command,
+
+  output logic                  hram_train_enable,
+  output logic [19:0]           hram_train_period,
+  output logic                  hram_train_start,
+  input  logic [11:0]           hram_train_status,
+  input  logic [31:0]           hram_train_taps [9],
+  input  logic                  hram_strobe_error,
+
   output logic                  ev_refused
 );
   // one netlist serves both variants, so the variant is an input
@@ -57,6 +65,10 @@ module spi_regs
   localparam logic [15:0] ADDR_OWN_MAC_HI   = 16'h0A0;
   localparam logic [15:0] ADDR_OWN_MAC_LO   = 16'h0A4;
   localparam logic [15:0] ADDR_OWN_IP       = 16'h0A8;
+  localparam logic [15:0] ADDR_HRAM_CONTROL = 16'h0B0;
+  localparam logic [15:0] ADDR_HRAM_PERIOD  = 16'h0B4;
+  localparam logic [15:0] ADDR_HRAM_STATUS  = 16'h0B8;
+  localparam logic [15:0] ADDR_HRAM_TAP     = 16'h0BC;
 
   // group block at 0x040 + 0x20 g, word offsets within it
   localparam logic [2:0] GROUP_DELAY    = 3'd0;
@@ -128,10 +140,10 @@ module spi_regs
 
   // registers
   logic [9:0]  soft_levels;
-  logic [3:0]  irq_status, irq_enable;
+  logic [4:0]  irq_status, irq_enable;
   logic [15:0] ts_high_hold, base_high_hold;
   logic        refuse, write_group_config;
-  logic [3:0]  irq_set;
+  logic [4:0]  irq_set;
 
   assign irq_set[0] = refuse;
   always_comb begin
@@ -142,6 +154,7 @@ module spi_regs
       irq_set[2] |= events_q[slice_event(slice, EV_RING_OVERFLOW)];
     end
     irq_set[3] = events_q[global_event(EV_HRAM_XRESET)];
+    irq_set[4] = events_q[global_event(EV_HRAM_TRAIN_FAIL)];
   end
 
   // refused writes
@@ -164,6 +177,8 @@ module spi_regs
       else if (is_group(write_address[15:5]) && group_of(write_address[7:5]) < group_count
                && write_address[4:2] == GROUP_DELAY)
         refuse = write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
+      else if (write_address == ADDR_HRAM_PERIOD)
+        refuse = write_data < 32'd20 || write_data > 32'd1_000_000;
     end
   end
 
@@ -189,14 +204,14 @@ module spi_regs
       irq              <= |(irq_status & irq_enable);
 
       if (write_valid && write_address == ADDR_IRQ_STATUS)
-        irq_status <= (irq_status & ~write_data[3:0]) | irq_set;
+        irq_status <= (irq_status & ~write_data[4:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
 
       if (write_valid && !refuse)
         case (write_address)
           ADDR_SOFT_RESET:   soft_levels <= write_data[10:1];
-          ADDR_IRQ_ENABLE:   irq_enable <= write_data[3:0];
+          ADDR_IRQ_ENABLE:   irq_enable <= write_data[4:0];
           ADDR_SLICE_CONFIG: begin
             slice_enable <= write_data[5:0];
             if (variant)
@@ -259,6 +274,31 @@ module spi_regs
     assign rtp_enable[group]   = group < group_count && rtp_enable_q[group];
   end
 
+  // hyperram read training
+  logic        hram_strobe_seen;
+  logic [11:0] hram_status_q;
+  logic [31:0] hram_taps_q [9];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hram_train_enable <= 1'b1;
+      hram_train_period <= 20'd100_000;
+      hram_train_start  <= 1'b0;
+      hram_strobe_seen  <= 1'b0;
+      hram_status_q     <= '0;
+      for (int index = 0; index < 9; index++) hram_taps_q[index] <= '0;
+    end else begin
+      hram_status_q    <= hram_train_status;
+      hram_taps_q      <= hram_train_taps;
+      hram_train_start <= write_valid && write_address == ADDR_HRAM_CONTROL && write_data[1];
+      if (write_valid && write_address == ADDR_HRAM_CONTROL) hram_train_enable <= write_data[0];
+      if (write_valid && !refuse && write_address == ADDR_HRAM_PERIOD) hram_train_period <= write_data[19:0];
+      if (hram_strobe_error)
+        hram_strobe_seen <= 1'b1;
+      else if (write_valid && write_address == ADDR_HRAM_STATUS && write_data[3])
+        hram_strobe_seen <= 1'b0;
+    end
+
   // core soft reset: the stretch counter has no reset because the reset it
   // starts also clears the rest of this block
   logic [4:0] stretch;
@@ -290,8 +330,8 @@ module spi_regs
       ADDR_BUILD:        read_value = BUILD_VALUE;
       ADDR_SOFT_RESET:   read_value = {21'd0, soft_levels, 1'b0};
       ADDR_STATUS:       read_value = status_q;
-      ADDR_IRQ_STATUS:   read_value = {28'd0, irq_status};
-      ADDR_IRQ_ENABLE:   read_value = {28'd0, irq_enable};
+      ADDR_IRQ_STATUS:   read_value = {27'd0, irq_status};
+      ADDR_IRQ_ENABLE:   read_value = {27'd0, irq_enable};
       ADDR_SLICE_CONFIG: begin
         read_value[5:0] = slice_enable;
         for (int slice = 0; slice < NUM_SLICES; slice++)
@@ -304,8 +344,13 @@ module spi_regs
       ADDR_OWN_MAC_HI:   read_value = {16'd0, own_mac[47:32]};
       ADDR_OWN_MAC_LO:   read_value = own_mac[31:0];
       ADDR_OWN_IP:       read_value = own_ip;
+      ADDR_HRAM_CONTROL: read_value = {31'd0, hram_train_enable};
+      ADDR_HRAM_PERIOD:  read_value = {12'd0, hram_train_period};
+      ADDR_HRAM_STATUS:  read_value = {15'd0, hram_status_q[11:3], 4'd0, hram_strobe_seen, hram_status_q[2:0]};
       default:
-        if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
+        if (fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32)
+          read_value = hram_taps_q[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
+        else if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
           for (int group = 0; group < NUM_GROUPS; group++)
             if (group_of(fetch_address[7:5]) == group)
               case (fetch_address[4:2])
