@@ -12,15 +12,29 @@ is listed once, in the figures table, and marked with its source.
 Method
 ------
 
-A source-synchronous input is captured by a register clocked from the forwarded
-clock. The budget takes the clock lag at the capture register, the clock path delay
-less the data path delay, and compares it with the window in which the data bit is
-valid at the pins. For a clock centred in the bit the window runs from
--(bit/2 - skew) + setup to bit/2 - skew - hold. For a clock that changes with the
-data (edge-aligned) it runs from skew + setup to bit - skew - hold. The clock path is
-the routed pad-to-buffer net, the primary clock network and the routed net to the
-register. The data path is the routed pad net, the input delay cell (taps times the
-tap delay) and, for a fabric register, the routed net from the I/O cell.
+A source-synchronous input is captured by an ``IDDRX1F`` clocked from the forwarded
+clock. The budget takes the clock lag at the I/O logic, the clock path delay less the
+data path delay, and compares it with the window in which the data bit is valid at
+the pins, from -(bit/2 - skew) + setup to bit/2 - skew - hold for a clock centred in
+the bit. The clock path is the routed pad-to-buffer net, the primary clock network
+and the routed net to the I/O logic. The data path is the routed pad net and the
+input delay cell (taps times the tap delay).
+
+The HyperRAM read has no forwarded clock. DQ and RWDS are sampled on ``hram_clk`` in
+their own I/O logic, and training places the sample (see Read training in
+``doc/units/hyperram_ctrl.rst``). The budget first requires that the pad net of every
+DQ and RWDS input reaches exactly one I/O logic cell and no fabric cell, and that
+the cell is clocked by ``hram_clk``. It then takes x, the time from the
+``hram_clk90`` edge that launches a CK edge to the start of the data bit at the I/O
+logic: the device's CK-to-data delay and the board round trip from the figures, plus
+the difference of the two routed PLL-to-buffer nets, the routed CK output net and
+the routed DQ pad net. Alignment 0 puts the sample at the centre of the bit for x
+from ``hyperram.sample`` - bit/2 - 127 taps to ``hyperram.sample`` - bit/2, and
+alignment 1 for the same span one bit later. For the worst x in the range that the
+figures give, the margin is half the eye (bit - 2 × ``hyperram.read_skew`` - setup
+- hold) less the distance from x to the nearest reachable centre and less two taps
+(the tap is placed to within one tap and tracking lags by one). The drift in one
+tracking interval must stay below one tap.
 
 A forwarded-clock output drives data and clock from ``ODDRX1F`` cells on two outputs
 of one PLL. The budget takes the time from a data change to the following clock edge
@@ -44,9 +58,9 @@ Interface            Budget
 Link capture         100 MHz forwarded clock, 5 ns bits on both edges, captured
                      by ``IDDRX1F`` in the I/O cell. The front-end centres the
                      clock in the bit. ``DATA_DELAY`` taps on the data.
-HyperRAM read        RWDS and DQ change together (edge-aligned). DQ is captured
-                     on both RWDS edges in fabric flip-flops (design-review
-                     finding V1). ``DQ_DELAY`` taps on DQ.
+HyperRAM read        DQ and RWDS are sampled by ``IDDRX1F`` on ``hram_clk`` in
+                     their own I/O logic, behind a ``DELAYF`` whose tap and
+                     byte alignment are trained.
 HyperRAM write       DQ and CS# from ``hram_clk``, CK from ``hram_clk90``, 2.5 ns
                      later, so every CK edge falls in the middle of a DQ bit.
 RGMII transmit       TXD and TX_CTL from ``eth_clk``, TXC from ``eth_clk90``, 2 ns
@@ -78,13 +92,13 @@ Sources: specification (``doc/specification.rst``, ``doc/interface.rst`` and the
 unit documents), design (RTL parameters and PLL settings), nextpnr (the speed-8
 timing model that nextpnr 0.11 uses for the LFE5U-85F, read from its SDF output),
 assumed (not taken from a data sheet of the parts on the board, to be replaced when
-the parts are fixed).
+the parts are fixed). Values are in ns unless the meaning gives another unit.
 
 ==========================  ========  =============  ==========================================
-Figure                      ns        Source         Meaning
+Figure                      Value     Source         Meaning
 ==========================  ========  =============  ==========================================
 ``global.insertion``        0.000     nextpnr        primary clock network delay
-``delay.tap``               0.025     assumed        ``DELAYG`` delay per tap
+``delay.tap``               0.025     assumed        ``DELAYG`` and ``DELAYF`` delay per tap
 ``link.bit``                5.000     specification  link bit time
 ``link.skew``               0.500     assumed        front-end clock-to-data skew at the pins,
                                                      each side, board included
@@ -95,8 +109,19 @@ Figure                      ns        Source         Meaning
 ``register.hold``           0.232     nextpnr        flip-flop hold
 ``register.clock_to_q``     0.395     nextpnr        flip-flop clock to output, slowest
 ``hyperram.bit``            5.000     specification  HyperRAM bit time at 100 MHz DDR
-``hyperram.read_skew``      0.800     assumed        RWDS-to-DQ skew of the device
-``hyperram.dq_taps``        0         design         ``DQ_DELAY`` of ``hram_capture``
+``hyperram.read_skew``      0.800     assumed        uncertainty of each DQ and RWDS change
+                                                     at the pins, each side
+``hyperram.ckd_min``        1.000     assumed        CK-to-data delay of the device, fastest
+``hyperram.ckd_max``        5.500     assumed        CK-to-data delay of the device, slowest
+``hyperram.trip_min``       1.000     assumed        buffers and traces from CK out to data in,
+                                                     shortest
+``hyperram.trip_max``       3.000     assumed        the same, longest
+``hyperram.taps``           128       design         ``DELAYF`` taps
+``hyperram.sample``         7.500     design         alignment 0 samples byte 0 this long after
+                                                     the ``hram_clk90`` edge that launches its CK
+``hyperram.drift``          0.100     assumed        drift of the CK-to-data delay, in ns per
+                                                     second
+``hyperram.interval``       0.100     design         tracking interval, in seconds
 ``hyperram.ck_phase``       2.500     design         ``hram_clk90`` after ``hram_clk``
 ``hyperram.write_setup``    1.000     assumed        device setup of DQ and CS# to CK
 ``hyperram.write_hold``     1.000     assumed        device hold of DQ and CS# to CK

@@ -33,6 +33,9 @@ Cell                   Smoke test (Verilator)                      Four-state ru
 ``IDDRX1F``            ``sim/ecp5/IDDRX1F.sv``                     the same
 ``ODDRX1F``            ``sim/ecp5/ODDRX1F.sv``                     the same
 ``DELAYG``             ``sim/ecp5/DELAYG.sv``                      the same
+``DELAYF``             ``sim/ecp5/DELAYF.sv``                      the same
+``BB``                 ``sim/ecp5/BB.sv``                          the same
+``FD1S3BX``            ``sim/ecp5/FD1S3BX.sv``                     the same
 ``EHXPLLL``            ``sim/ecp5/EHXPLLL.sv``                     the same
 ``$_TBUF_``            ``simcells.v``                              the same
 =====================  ==========================================  ==========================================

@@ -147,18 +147,6 @@ def rule_async_fifo(line, row):
     return None
 
 
-def rule_hram_capture(line, row):
-    found = synchronizer(line, row, "u_pointer.meta")
-    if found is not None:
-        return found
-    if line["sink_port"] == "LSR" and under(line["sink"], row):
-        return "ok" if line["levels_max"] <= 1 else "clear through logic"
-    if under(line["source"], row, "pairs") and line["source_type"] == "TRELLIS_COMB":
-        # pair memory read two cycles after the write, by the collector outside the instance
-        return "ok"
-    return None
-
-
 def rule_reset(line, row):
     # the second stage of a reset_sync takes its name from the reset net it drives,
     # so the stage is found by its source file, and the row names the domains only
@@ -184,7 +172,6 @@ STRUCTURES = {
     "pulse_sync": rule_inner_sync,
     "handshake_sync": rule_handshake,
     "async_fifo": rule_async_fifo,
-    "hram_capture": rule_hram_capture,
     "reset": rule_reset,
     "held": rule_held,
     "phase": rule_phase,
@@ -291,7 +278,7 @@ def check(table_clocks, rows, clocks, crossings, holds, figures):
         if latest >= budget:
             failures.append(f"crossing {where}: {latest:.3f} ns against {budget:.3f} ns")
         # a bus is named by its synchronizer, or by the held or stored value it carries
-        if under(line["sink"], owner) and owner["structure"] not in ("held", "hram_capture"):
+        if under(line["sink"], owner) and owner["structure"] != "held":
             bus = bus_name(line["sink"])
         else:
             bus = "from " + bus_name(line["source"])

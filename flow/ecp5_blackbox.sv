@@ -52,3 +52,37 @@ module DELAYG #(
   output Z
 );
 endmodule
+
+(* blackbox *)
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter int DEL_VALUE = 0
+) (
+  input  A,
+  input  LOADN,
+  input  MOVE,
+  input  DIRECTION,
+  output Z,
+  output CFLAG
+);
+endmodule
+
+(* blackbox *)
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+endmodule
+
+(* blackbox *)
+module FD1S3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  CK,
+  input  PD,
+  output Q
+);
+endmodule

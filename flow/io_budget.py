@@ -103,6 +103,10 @@ class Budget:
         self.used.add(key)
         return self.figures[key][0]
 
+    def fail(self, interface, what, reason):
+        self.lines.append(f"{interface:16s} {what:44s} {reason}  FAILED")
+        self.failures.append(f"{interface} {what}: {reason}")
+
     def window(self, interface, what, value, low, high):
         margin = min(value - low, high - value)
         status = "ok" if margin >= 0 else "FAILED"
@@ -112,29 +116,64 @@ class Budget:
             self.failures.append(f"{interface} {what}: {value:.3f} ns outside [{low:.3f}, {high:.3f}] ns")
 
 
-# source-synchronous captures: lag of the clock behind the data at the capture register,
-# against the window in which the data bit is valid
+# source-synchronous captures into IDDRX1F, clock centred in the bit: lag of the clock
+# behind the data at the I/O logic, against the window in which the data bit is valid
 
-def capture(budget, interface, routes, clock_port, data_ports, edge_aligned, bit, skew, setup, hold, taps, io_register):
+def capture(budget, interface, routes, clock_port, data_ports, bit, skew, setup, hold, taps):
     insertion = budget.figure("global.insertion")
     tap = budget.figure("delay.tap")
     clock_route = clock_buffer_input(routes, clock_port) + insertion
-    if edge_aligned:
-        low, high = skew + setup, bit - skew - hold
-    else:
-        low, high = -(bit / 2 - skew) + setup, bit / 2 - skew - hold
+    low, high = -(bit / 2 - skew) + setup, bit / 2 - skew - hold
+    clock_net = re.escape(clock_port) + r"\$TRELLIS_IO_IN"
     for port in data_ports:
         pad = routes.one(f"{port} pad", driver=pin(port), driver_port="O")
-        if io_register:
-            clock_net = re.escape(clock_port) + r"\$TRELLIS_IO_IN"
-            lag = clock_route + clock_pin(routes, clock_net, f"{port}$tr_io$IOL") - (pad + taps * tap)
-            budget.window(interface, f"{port} clock lag", lag, low, high)
-        else:
-            registers = routes.find(f"{port} capture registers", driver=pin(port) + r"\$IOL", driver_port="INDD")
-            for register in registers:
-                clock_net = re.escape(clock_port) + r"\$TRELLIS_IO_IN"
-                lag = clock_route + clock_pin(routes, clock_net, register["sink"]) - (pad + taps * tap + register["delay"])
-                budget.window(interface, f"{port} -> {register['sink'].split('.')[-1]}", lag, low, high)
+        lag = clock_route + clock_pin(routes, clock_net, f"{port}$tr_io$IOL") - (pad + taps * tap)
+        budget.window(interface, f"{port} clock lag", lag, low, high)
+
+
+# trained capture: every input is sampled by IDDRX1F in its own I/O logic behind a
+# DELAYF, and training sets the tap and the byte alignment. The budget takes the
+# CK-to-data delay of the part as seen at the I/O logic (x), checks that the input
+# never reaches fabric routing before its first register, and finds the worst x in
+# the assumed range for the sampling points that the taps and alignments can reach.
+
+def reach_offset(x, centres):
+    # distance from x to the nearest centred sampling point
+    return min(max(low - x, x - high, 0.0) for low, high in centres)
+
+
+def trained_capture(budget, interface, routes, clock, clock_out, ports):
+    f = budget.figure
+    tap = f("delay.tap")
+    taps = f("hyperram.taps")
+    sample = f("hyperram.sample")
+    bit = f("hyperram.bit")
+    eye = bit - 2 * f("hyperram.read_skew") - f("iddr.setup") - f("iddr.hold")
+    # alignment 0 centres x from sample - bit/2 - (taps - 1) tap to sample - bit/2,
+    # alignment 1 one bit later
+    span = (taps - 1) * tap
+    centres = [(sample - bit / 2 - span + k * bit, sample - bit / 2 + k * bit) for k in (0, 1)]
+    clock_tree = pll_buffer_input(routes, clock_out) - pll_buffer_input(routes, clock)
+    ck_route = routes.one(f"{interface} CK output", driver=pin("hr_ck") + r"\$IOL", driver_port="IOLDO")
+    for port in ports:
+        pad = routes.find(f"{port} pad", driver=pin(port), driver_port="O")
+        fabric = [record["sink"] for record in pad if record["sink_type"] not in ("IOLOGIC", "SIOLOGIC")]
+        logic = [record for record in pad if record["sink_type"] in ("IOLOGIC", "SIOLOGIC")]
+        if fabric or len(logic) != 1:
+            budget.fail(interface, f"{port} capture", f"input reaches {', '.join(fabric) or 'no I/O logic'}")
+            continue
+        clock_pin(routes, r"(u_shell\.)?" + re.escape(clock), logic[0]["sink"])
+        routed = clock_tree + ck_route + logic[0]["delay"]
+        low = f("hyperram.ckd_min") + f("hyperram.trip_min") + routed
+        high = f("hyperram.ckd_max") + f("hyperram.trip_max") + routed
+        points = [low, high] + [edge for pair in centres for edge in pair if low < edge < high]
+        points += [(centres[0][1] + centres[1][0]) / 2] if low < (centres[0][1] + centres[1][0]) / 2 < high else []
+        worst = max(reach_offset(x, centres) for x in points)
+        # the tap is placed to within one tap of the centre, and tracking lags by one
+        margin = eye / 2 - worst - 2 * tap
+        budget.window(interface, f"{port} margin for x {low:.2f} to {high:.2f} ns", margin, 0.0, bit / 2)
+    drift = f("hyperram.drift") * f("hyperram.interval")
+    budget.window(interface, "drift per tracking round", drift, 0.0, tap)
 
 
 # forwarded-clock outputs: time from the data change to the clock edge at the pins
@@ -163,13 +202,12 @@ def main():
 
         # link capture into IDDRX1F, clock centred in the bit
         for link in range(6):
-            capture(budget, f"link {link}", routes, f"link_clk[{link}]", [f"link_data[{link}]"], False,
-                    f("link.bit"), f("link.skew"), f("iddr.setup"), f("iddr.hold"), f("link.taps"), True)
+            capture(budget, f"link {link}", routes, f"link_clk[{link}]", [f"link_data[{link}]"],
+                    f("link.bit"), f("link.skew"), f("iddr.setup"), f("iddr.hold"), f("link.taps"))
 
-        # HyperRAM read: DQ edge-aligned with RWDS, captured in fabric flip-flops
-        capture(budget, "hyperram read", routes, "hr_rwds", [f"hr_dq[{bit}]" for bit in range(8)], True,
-                f("hyperram.bit"), f("hyperram.read_skew"), f("register.setup"), f("register.hold"),
-                f("hyperram.dq_taps"), False)
+        # HyperRAM read: DQ and RWDS sampled in their I/O logic on hram_clk at a trained tap
+        trained_capture(budget, "hyperram read", routes, "hram_clk", "hram_clk90",
+                        [f"hr_dq[{bit}]" for bit in range(8)] + ["hr_rwds"])
 
         # HyperRAM write: CK from hram_clk90 centred in DQ and CS# from hram_clk
         forwarded(budget, "hyperram write", routes, "hr_ck", [f"hr_dq[{bit}]" for bit in range(8)] + ["hr_cs_n"],
@@ -183,7 +221,7 @@ def main():
 
         # RGMII receive: RXC centred by the PHY, IDDRX1F capture
         capture(budget, "rgmii receive", routes, "rgmii_rxc", [f"rgmii_rxd[{bit}]" for bit in range(4)] + ["rgmii_rx_ctl"],
-                False, f("rgmii.bit"), f("rgmii.bit") / 2 - f("rgmii.rx_valid"), f("iddr.setup"), f("iddr.hold"), 0, True)
+                f("rgmii.bit"), f("rgmii.bit") / 2 - f("rgmii.rx_valid"), f("iddr.setup"), f("iddr.hold"), 0)
 
         # SPI: SCK and MOSI sampled together by core_clk through two flip-flops
         period = f("spi.core_period")

@@ -27,3 +27,20 @@ endmodule
 module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (input A, output Z);
   assign Z = A;
 endmodule
+
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0)
+  (input A, input LOADN, input MOVE, input DIRECTION, output Z, output CFLAG);
+  assign Z = A;
+  assign CFLAG = 1'b0;
+endmodule
+
+module BB (input I, input T, output O, inout B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+
+module FD1S3BX #(parameter GSR = "ENABLED") (input D, input CK, input PD, output reg Q);
+  always @(posedge CK or posedge PD)
+    if (PD) Q <= 1'b1;
+    else    Q <= D;
+endmodule

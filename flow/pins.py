@@ -66,13 +66,12 @@ PLAN = [
 
 VCCIO = {0: 1.8, 1: 1.8, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 STANDARD_VCCIO = {"LVDS": 2.5, "LVCMOS25": 2.5, "LVCMOS18": 1.8, "LVCMOS33": 3.3}
-CLOCK_PINS = {"link_clk", "ref_27m", "hr_rwds", "rgmii_rxc"}
+CLOCK_PINS = {"link_clk", "ref_27m", "rgmii_rxc"}
 
 FREQUENCIES = [
     ("osc_25m", 25.0),
     ("ref_27m", 27.0),
     ("rgmii_rxc", 125.0),
-    ("hr_rwds", 100.0),
 ] + [(f"link_clk[{k}]", 100.0) for k in range(6)]
 
 

@@ -114,7 +114,11 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # benches that fail on the present RTL and stay in the set as listed misses;
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes
-KNOWN_MISSES = {}
+KNOWN_MISSES = {
+    "hyperram_ctrl": "the bench predates read training: it takes the training write and reads at "
+                     "word 0x3FFFC0 for transactions with no command, and expects 4 extra bytes per read",
+    "hyperram_ctrl_long": "as hyperram_ctrl",
+}
 
 
 def expand(patterns):

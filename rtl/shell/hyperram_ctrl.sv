@@ -254,19 +254,22 @@ module hyperram_ctrl #(
   init_t       init_state;
   logic [15:0] init_count;
   logic        configured;
+  (* syn_useioff *) logic reset_pin;
+
+  assign hr_reset_n = reset_pin;
 
   always_ff @(posedge hram_clk or negedge hram_rst_n)
     if (!hram_rst_n) begin
       init_state <= DEVICE_RESET;
       init_count <= 16'(RESET_CLOCKS - 1);
-      hr_reset_n <= 1'b0;
+      reset_pin  <= 1'b0;
     end else begin
       case (init_state)
         DEVICE_RESET:
           if (init_count == 0) begin
             init_state <= POWER_UP;
             init_count <= 16'(POWER_UP_CLOCKS - 1);
-            hr_reset_n <= 1'b1;
+            reset_pin  <= 1'b1;
           end else begin
             init_count <= init_count - 1'b1;
           end
@@ -452,8 +455,7 @@ module hyperram_ctrl #(
   // output cells
   // CK is launched from hram_clk90 so that its edges fall in the middle of
   // each DQ half cycle, and the hram_clk to falling hram_clk90 path has 7.5 ns
-  logic       ck_run_90, ck_idle_90, dq_drive, rwds_drive, rwds_out;
-  logic [7:0] dq_out;
+  logic ck_run_90, ck_idle_90;
 
   always_ff @(negedge hram_clk90 or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
@@ -468,41 +470,43 @@ module hyperram_ctrl #(
   ODDRX1F u_ck_n (.SCLK(hram_clk90), .RST(1'b0), .D0(ck_idle_90), .D1(1'b1), .Q(hr_ck_n));
   ODDRX1F u_cs   (.SCLK(hram_clk), .RST(1'b0), .D0(cs_first), .D1(cs_second), .Q(hr_cs_n));
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_dq
-    ODDRX1F u_oddr (.SCLK(hram_clk), .RST(1'b0), .D0(dq_first[bit_index]), .D1(dq_second[bit_index]),
-                    .Q(dq_out[bit_index]));
-    assign hr_dq[bit_index] = dq_drive ? dq_out[bit_index] : 1'bz;
-  end
+  // data cells: DQ 0 to 7 and RWDS (input 8)
+  // Each pin has its own tristate register in its I/O logic. They are
+  // primitive instances with keep, because Yosys merges equal registers, and
+  // they share the I/O logic's one reset with the DDR cells. The write mask
+  // is always 0, but RWDS still gets its ODDRX1F so that its I/O cell is
+  // built like the DQ cells.
+  logic                  io_reset;
+  logic [INPUTS-1:0]     pad_out, pad_in, pad_release, out_first, out_second, release_next;
+  logic [INPUTS-1:0]     delayed, sample_rise, sample_fall, rise_last, fall_last;
+  logic [INPUTS-1:0]     delay_load_n, delay_move, delay_down;
 
-  // the write mask is always 0, but RWDS still gets its ODDRX1F so that its
-  // I/O cell is built like the DQ cells
-  ODDRX1F u_rwds (.SCLK(hram_clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(rwds_out));
-  assign hr_rwds = rwds_drive ? rwds_out : 1'bz;
+  assign io_reset     = !hram_xrst_n;
+  assign out_first    = {1'b0, dq_first};
+  assign out_second   = {1'b0, dq_second};
+  assign release_next = {!rwds_enable, {8{!dq_enable}}};
 
-  // enables follow the output cells by one register
-  always_ff @(posedge hram_clk or negedge hram_xrst_n)
-    if (!hram_xrst_n) begin
-      dq_drive   <= 1'b0;
-      rwds_drive <= 1'b0;
-    end else begin
-      dq_drive   <= dq_enable;
-      rwds_drive <= rwds_enable;
+  for (genvar index = 0; index < INPUTS; index++) begin : g_pin
+    (* keep, syn_useioff *)
+    FD1S3BX u_release (.D(release_next[index]), .CK(hram_clk), .PD(io_reset), .Q(pad_release[index]));
+
+    ODDRX1F u_oddr (.SCLK(hram_clk), .RST(io_reset), .D0(out_first[index]), .D1(out_second[index]),
+                    .Q(pad_out[index]));
+
+    if (index < 8) begin : g_dq
+      BB u_pad (.I(pad_out[index]), .T(pad_release[index]), .O(pad_in[index]), .B(hr_dq[index]));
+    end else begin : g_rwds
+      BB u_pad (.I(pad_out[index]), .T(pad_release[index]), .O(pad_in[index]), .B(hr_rwds));
     end
 
-  // input cells: DQ 0 to 7 and RWDS (input 8)
-  logic [INPUTS-1:0] pad_in, delayed, sample_rise, sample_fall, rise_last, fall_last;
-  logic [INPUTS-1:0] delay_load_n, delay_move, delay_down;
-
-  assign pad_in = {hr_rwds, hr_dq};
-
-  for (genvar index = 0; index < INPUTS; index++) begin : g_input
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
       .A(pad_in[index]), .LOADN(delay_load_n[index]), .MOVE(delay_move[index]),
       .DIRECTION(delay_down[index]), .Z(delayed[index]), .CFLAG()
     );
     /* verilator lint_on PINCONNECTEMPTY */
-    IDDRX1F u_iddr (.D(delayed[index]), .SCLK(hram_clk), .RST(1'b0),
+
+    IDDRX1F u_iddr (.D(delayed[index]), .SCLK(hram_clk), .RST(io_reset),
                     .Q0(sample_rise[index]), .Q1(sample_fall[index]));
   end
 

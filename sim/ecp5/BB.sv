@@ -1,0 +1,9 @@
+module BB (
+  input  wire I,
+  input  wire T,
+  output wire O,
+  inout  wire B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
