@@ -32,9 +32,11 @@ Findings on the plan
      - IDDRX1F clocked by RWDS presents each pair on the next RWDS edge, so
        the last 4 bytes of a read wait for the next transaction's edges.
      - high
-     - Every read runs CK for 2 more clocks and discards 4 bytes. The
-       strobe FIFO is written only in the data phase.
-     - ``hyperram_ctrl`` against ``tb/models/hyperram_model.sv``, which stops RWDS exactly at the burst end, with back-to-back reads of distinct data: passes, with RWDS delayed 2.5 ns at the capture flip-flops (see V1). ``top_a`` and ``top_b`` run every record through it.
+     - Every read ran CK for 2 more clocks and discarded 4 bytes. Since
+       V1 was fixed, reads are captured on ``hram_clk`` and RWDS is not
+       a clock, so a read runs exactly its data clocks and holds CS# one
+       cycle longer while its last byte is sampled.
+     - ``top_a`` and ``top_b`` run every record through the controller and ``tb/models/hyperram_model.sv``: pass. ``hyperram_ctrl`` is a listed miss until its bench expects the training transactions and the shorter reads.
    * - R3
      - nextpnr packs a core LUT with the shell flip-flop it drives, so a
        locked shell cell drags core logic with it.
@@ -147,15 +149,18 @@ reviewer who had only the requirements, the plan and the list of changes.
        flip-flops spread over several nanoseconds, more than the 5 ns
        bit allows, and nextpnr times no input path.
      - high
-     - Not fixed. The capture flip-flops must be locked beside the DQ
-       pads and the DQ delay trained. ``flow/io_budget.py`` computes the
-       capture window from the routed delays and fails when it is not met.
-     - Open, listed in the README. The testbenches pass only with an
-       assumed RWDS lag of 2.5 ns. On the routed shell with a stand-in
-       core the window check fails by 0.7 to 2.4 ns: DQ reaches the
-       capture flip-flops 0.8 to 1.9 ns after the pad and RWDS 0.25 ns.
-       On the first routed full-size run (``runs/pnr_a.md``, run 19) the
-       figure is -2.37 to -4.11 ns against a window of 0.80 to 3.97 ns.
+     - Every DQ and RWDS input is captured by ``IDDRX1F`` on ``hram_clk``
+       in its own I/O logic behind a ``DELAYF``, RWDS is sampled as data,
+       and the taps and byte alignments are trained after reset and
+       tracked in traffic (Read training in ``doc/units/hyperram_ctrl.rst``).
+       ``flow/io_budget.py`` requires every input to stop at its I/O logic
+       and computes the trained margin.
+     - On the routed shell with a stand-in core every DQ and RWDS pin packs
+       its ``DELAYF``, ``IDDRX1F``, ``ODDRX1F`` and tristate register into
+       one SIOLOGIC, and the read budget is met with 0.688 ns
+       (``doc/io_budgets.rst``). The budget fails on the dump of the earlier
+       shell. A controller bench with the device's CK-to-data delay
+       drifting is not yet written.
    * - V2
      - The decoders need 41 EBRs each (Q buffer 18, check state 4), so
        the design uses 182 EBRs in synthesis, and about 59,000

@@ -402,7 +402,7 @@ HyperRAM reads and writes               run in the order the merger queues them,
                                         reordered or merged; a read can wait behind queued
                                         writes (about 33 us at most), which delays a
                                         release but never reorders it; a tracking round
-                                        of the read capture (up to 8.3 us) runs between
+                                        of the read capture (up to 9.6 us) runs between
                                         two commands and delays those behind it
 decoder input from three slices         each slice loads into its own frame slot; word
                                         writes are taken one per cycle in round-robin

@@ -157,31 +157,39 @@ Results
 
 The budgets have been run on the shell alone, routed with a registered stand-in for
 the core (``tests/cases/flow/shell_top.sv``, nextpnr 0.11.1, seed 1, the real
-constraints), not yet on either full variant. The worst pin of each interface:
+constraints, the routing command of ``tests/cases/flow/make_samples.sh``), not yet on
+either full variant. The worst pin of each interface:
 
 ===================  ==============  ==================  ===========  ======
 Interface            Value (ns)      Window (ns)         Margin (ns)  Result
 ===================  ==============  ==================  ===========  ======
 Link capture         0.200           -1.900 to 2.000     1.800        met
-HyperRAM read        -1.643          0.800 to 3.968      -2.443       failed
+HyperRAM read        0.688           0 to 2.500          0.688        met
 HyperRAM write       2.500           1.200 to 3.800      1.300        met
 RGMII transmit       2.000           1.200 to 2.800      0.800        met
 RGMII receive        0.200           -1.100 to 1.200     1.000        met
-SPI MOSI             20.937          -20.000 to 20.000   -0.937       failed
-SPI MISO             38.001          0 to 35.000         -3.001       failed
-Timestamp broadcast  8.174           4.000 to 33.037     4.174        met
+SPI MOSI             19.761          -20.000 to 20.000   0.239        met
+SPI MISO             38.365          0 to 35.000         -3.365       failed
+Timestamp broadcast  7.231           4.000 to 33.037     3.231        met
 ===================  ==============  ==================  ===========  ======
 
-The HyperRAM read fails on every DQ flip-flop. The routed DQ nets from the I/O cells
-to the capture flip-flops take 0.8 to 1.9 ns, while nextpnr gives RWDS only 0.25 ns
-to its clock buffer, so DQ arrives after the RWDS edge instead of 2.5 ns before it
-as the testbenches assume. ``DQ_DELAY`` delays DQ and can only make this worse. The
-read capture stays open as design-review finding V1.
+Every DQ and RWDS pad net ends in its own SIOLOGIC, which holds the ``DELAYF``, the
+``IDDRX1F``, the ``ODDRX1F`` and the tristate register of the pin. The routed part of
+x is 0.15 ns (0.10 ns CK output net and 0.05 ns DQ pad net, equal PLL-to-buffer
+nets), so x runs from 2.15 to 8.65 ns. The margin of 0.688 ns is set by the gap
+between the two alignments (x between 5.0 and 6.825 ns), where the sample can only
+come within 0.9125 ns of the centre of the bit: 3.3 / 2 - 0.9125 - 2 × 0.025. The
+drift per tracking round is 0.010 ns against one tap of 0.025 ns. The same check on
+the routed delays of the earlier shell, which captured DQ on RWDS in fabric
+flip-flops (``tests/cases/flow/shell_rwds_clock.io_delays``), fails on every DQ and
+RWDS input, as the flow tests show.
 
-The SPI input fails because a 20 ns MOSI hold covers the two ``core_clk`` cycles of
-sampling uncertainty with nothing left for the routing and the flip-flop hold. The
-SPI output fails with the assumed buffer, board and host figures, as the 10 ns left
-by the 30 ns MISO latency at 12.5 MHz is less than their sum.
+The SPI input margin depends on the placement: it was met on this route and failed
+by 0.937 ns on the earlier one, because a 20 ns MOSI hold covers the two
+``core_clk`` cycles of sampling uncertainty with little left for the routing and the
+flip-flop hold. The SPI output fails with the assumed buffer, board and host
+figures, as the 10 ns left by the 30 ns MISO latency at 12.5 MHz is less than their
+sum.
 
 Running the check
 -----------------

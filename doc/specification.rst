@@ -472,14 +472,14 @@ to 25%, 57% in all.
 The read capture is trained after every reset of the controller and then
 tracked (``doc/units/hyperram_ctrl.rst``, Read training). Training reads
 count against the same bus time. A tracking round makes 6 reads of 16 words
-(52 clocks each) and steps each input delay by at most 260 taps of 2 clocks,
-832 clocks in all. The interval follows from the assumed drift of the
+(52 clocks each) and steps each input delay by at most 256 taps of 2 clocks,
+about 960 clocks in all with settling. The interval follows from the assumed drift of the
 HyperRAM's CK-to-data delay, 0.1 ns/s: an edge of the passing window moves
 one 25 ps tap in 250 ms, tracking follows one tap per round, and one round
-every 100 ms leaves a factor of 2.5. The cost is 832 clocks in every
-10,000,000, 0.008%, so the catch-up load stays at 57%. The shortest interval
-that can be set, 20 us, would take 29% (832 clocks in every 2,832). Training
-after a reset takes about 7,200 clocks (72 us) before the controller is
+every 100 ms leaves a factor of 2.5. The cost is 960 clocks in every
+10,000,000, 0.01%, so the catch-up load stays at 57%. The shortest interval
+that can be set, 20 us, would take 32% (960 clocks in every 2,960). Training
+after a reset takes about 8,100 clocks (81 us) before the controller is
 ready, and a read with a strobe error adds one round.
 
 Release delay

@@ -75,6 +75,17 @@ def pin(name):
     return re.escape(name) + r"\$tr_io"
 
 
+# the HyperRAM data pads are the controller's BB instances, or buffers that
+# nextpnr inferred and named after the port
+HYPERRAM_PADS = {f"hr_dq[{bit}]": rf"({pin(f'hr_dq[{bit}]')}|u_shell\.u_hyperram\.g_pin\[{bit}\]\.g_dq\.u_pad)"
+                 for bit in range(8)}
+HYPERRAM_PADS["hr_rwds"] = rf"({pin('hr_rwds')}|u_shell\.u_hyperram\.g_pin\[8\]\.g_rwds\.u_pad)"
+
+
+def pad_cell(port):
+    return HYPERRAM_PADS.get(port, pin(port))
+
+
 def clock_buffer_input(routes, port):
     # pad to the global buffer, the only clock-tree delay that nextpnr models
     return routes.one(f"{port} to its clock buffer", driver=pin(port), sink_type="DCCA")
@@ -153,19 +164,28 @@ def trained_capture(budget, interface, routes, clock, clock_out, ports):
     # alignment 1 one bit later
     span = (taps - 1) * tap
     centres = [(sample - bit / 2 - span + k * bit, sample - bit / 2 + k * bit) for k in (0, 1)]
+    fastest = f("hyperram.ckd_min") + f("hyperram.trip_min")
+    slowest = f("hyperram.ckd_max") + f("hyperram.trip_max")
     clock_tree = pll_buffer_input(routes, clock_out) - pll_buffer_input(routes, clock)
     ck_route = routes.one(f"{interface} CK output", driver=pin("hr_ck") + r"\$IOL", driver_port="IOLDO")
     for port in ports:
-        pad = routes.find(f"{port} pad", driver=pin(port), driver_port="O")
+        pad = routes.find(f"{port} pad", driver=pad_cell(port), driver_port="O")
         fabric = [record["sink"] for record in pad if record["sink_type"] not in ("IOLOGIC", "SIOLOGIC")]
         logic = [record for record in pad if record["sink_type"] in ("IOLOGIC", "SIOLOGIC")]
         if fabric or len(logic) != 1:
             budget.fail(interface, f"{port} capture", f"input reaches {', '.join(fabric) or 'no I/O logic'}")
             continue
+        # the delayed input may only return into its own I/O logic, to the IDDRX1F
+        bypass = [record["sink"] for record in routes.records
+                  if record["driver"] == logic[0]["sink"] and record["driver_port"] == "INDD"
+                  and record["sink"] != logic[0]["sink"]]
+        if bypass:
+            budget.fail(interface, f"{port} capture", f"input leaves the I/O logic unregistered to {bypass[0]}")
+            continue
         clock_pin(routes, r"(u_shell\.)?" + re.escape(clock), logic[0]["sink"])
         routed = clock_tree + ck_route + logic[0]["delay"]
-        low = f("hyperram.ckd_min") + f("hyperram.trip_min") + routed
-        high = f("hyperram.ckd_max") + f("hyperram.trip_max") + routed
+        low = fastest + routed
+        high = slowest + routed
         points = [low, high] + [edge for pair in centres for edge in pair if low < edge < high]
         points += [(centres[0][1] + centres[1][0]) / 2] if low < (centres[0][1] + centres[1][0]) / 2 < high else []
         worst = max(reach_offset(x, centres) for x in points)
@@ -183,7 +203,7 @@ def forwarded(budget, interface, routes, clock_port, data_ports, data_clock, for
     clock_tree = pll_buffer_input(routes, forwarded_clock) - pll_buffer_input(routes, data_clock)
     clock_out = routes.one(f"{clock_port} output", driver=pin(clock_port) + r"\$IOL", driver_port="IOLDO")
     for port in data_ports:
-        data_out = routes.one(f"{port} output", driver=pin(port) + r"\$IOL", driver_port="IOLDO")
+        data_out = routes.one(f"{port} output", driver=pad_cell(port) + r"\$IOL", driver_port="IOLDO")
         offset = phase + clock_tree + clock_out - data_out
         budget.window(interface, f"{clock_port} edge after {port}", offset, setup + skew, bit - hold - skew)
 
@@ -206,8 +226,7 @@ def main():
                     f("link.bit"), f("link.skew"), f("iddr.setup"), f("iddr.hold"), f("link.taps"))
 
         # HyperRAM read: DQ and RWDS sampled in their I/O logic on hram_clk at a trained tap
-        trained_capture(budget, "hyperram read", routes, "hram_clk", "hram_clk90",
-                        [f"hr_dq[{bit}]" for bit in range(8)] + ["hr_rwds"])
+        trained_capture(budget, "hyperram read", routes, "hram_clk", "hram_clk90", list(HYPERRAM_PADS))
 
         # HyperRAM write: CK from hram_clk90 centred in DQ and CS# from hram_clk
         forwarded(budget, "hyperram write", routes, "hr_ck", [f"hr_dq[{bit}]" for bit in range(8)] + ["hr_cs_n"],

@@ -41,9 +41,11 @@ def run_unit(unit, clocks, work):
     library = "" if unit in IO_UNITS else "read_verilog -lib +/ecp5/cells_bb.v; "
     # pads do not exist out of context, so tri-state drivers become logic
     tristate = f"hierarchy -top {unit}; proc; tribuf -formal; " if unit in IO_UNITS else ""
+    # and registers meant for the I/O logic stay in the fabric
+    unpack = "setattr -unset syn_useioff; " if unit in IO_UNITS else ""
     script = (f"{library}read_slang {' '.join(sources(unit))} --top {unit}; {tristate}"
               f"synth_ecp5 -nowidelut -top {unit} -run begin:coarse; proc; techmap -map flow/compare_map.v; "
-              f"synth_ecp5 -nowidelut -top {unit} -json {netlist} -run coarse:")
+              f"synth_ecp5 -nowidelut -top {unit} -run coarse:; {unpack}write_json {netlist}")
     environment = dict(os.environ, TMPDIR="/tmp")
     synthesis = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "synth.log"), "-p", script],
                                capture_output=True, text=True, env=environment)

@@ -217,9 +217,10 @@ Training
    window touches the end of the range at which it enters.
 #. Load every delay to tap 0 again and step it up to its tap.
 
-Training passes when every input has a window. It takes 51 + 128 × 52 + 2 × 127 +
-2 × 127 = 7,215 ``hram_clk`` cycles (72.2 us) and a few cycles more for the loads,
-besides waiting for the engine to finish its current transaction.
+Training passes when every input has a window. Each tap takes a 52-cycle read, a
+step and about 7 cycles of evaluation and settling, so a training takes about 8,100
+``hram_clk`` cycles (81 us), besides waiting for the engine to finish its current
+transaction. The controller's simulation measures 8,118 to 8,190 cycles.
 
 Tracking
 ~~~~~~~~
@@ -238,21 +239,25 @@ at its entry end (the lowest passing tap of alignment 1 counted from tap 127, or
 the highest passing tap of alignment 0 counted from tap 0), or none when the end
 tap itself fails.
 
-A round makes six training reads. On each, every input is set to its own probe
-tap, and each edge is tested at itself and at the next tap outward, clamped to
-the range:
+A round makes six training reads. On each, every input is set to one of its own
+six probe taps, and each edge is tested at itself and at the next tap outward,
+clamped to the range:
 
-====  =======================================================  ====================
-Read  Probe tap                                                Alignment judged
-====  =======================================================  ====================
-1     ``lo``                                                   current
-2     ``lo`` - 1 (0 when ``lo`` is 0)                          current
-3     ``hi``                                                   current
-4     ``hi`` + 1 (127 when ``hi`` is 127)                      current
-5     entry edge, or the entry end when there is none          other
-6     one tap inward of the entry edge (the entry end when     other
-      there is none)
-====  =======================================================  ====================
+=====  =======================================================  ====================
+Probe  Tap                                                      Alignment judged
+=====  =======================================================  ====================
+1      ``lo``                                                   current
+2      ``lo`` - 1 (0 when ``lo`` is 0)                          current
+3      ``hi``                                                   current
+4      ``hi`` + 1 (127 when ``hi`` is 127)                      current
+5      entry edge, or the entry end when there is none          other
+6      one tap inward of the entry edge (the entry end when     other
+       there is none)
+=====  =======================================================  ====================
+
+An input in alignment 0 takes its probes in the order 2, 1, 3, 4, 6, 5 and an
+input in alignment 1 in the order 5, 6, 2, 1, 3, 4, so that its taps rise through
+the round.
 
 The updates are made after the six reads:
 
@@ -278,9 +283,11 @@ are a half bit (200 taps) apart, so the input moves over before its own window i
 lost. A window is lost when ``lo`` passes ``hi`` and the other alignment has no
 window either. A lost window starts a full training.
 
-A round makes 6 reads of 52 clocks and steps each delay along lo - 1, lo, hi, hi +
-1, the entry edge and back to its tap, at most 2 × 128 + 4 steps of 2 clocks. It
-holds the bus for at most 832 ``hram_clk`` cycles (8.3 us).
+Because each input's probe taps rise through the round, each delay sweeps the
+range at most once up and once back, 2 × 128 steps of 2 clocks. With 6 reads of 52 clocks and about 10 cycles of settling and
+evaluation per read, a round holds the bus for at most about 960 ``hram_clk``
+cycles (9.6 us). The longest round measured in the controller's simulation took
+948 cycles.
 
 Interval
 ~~~~~~~~
@@ -293,10 +300,10 @@ drifts the delay quickly must keep the drift below one tap per interval.
 Bandwidth
 ~~~~~~~~~
 
-One round in 100 ms takes 832 cycles in 10,000,000, 0.008 % of the bus time. At the
-shortest interval of 20 us, rounds would take 29 % of it (832 cycles in every
-2,832). Training after a reset takes 72.2 us once, before ``ready`` rises. These figures are counted in the Rates
-section below.
+One round in 100 ms takes 960 cycles in 10,000,000, 0.01 % of the bus time. At the
+shortest interval of 20 us, rounds would take 32 % of it (960 cycles in every
+2,960). Training after a reset takes about 81 us once, before ``ready`` rises. These
+figures are counted in the Rates section below.
 
 No passing window
 ~~~~~~~~~~~~~~~~~
@@ -413,9 +420,9 @@ packets/s. Records then take 0.52 Gb/s, and the bus is busy 39.2 % of the time
 (169,634 × (1.15 us + 1.16 us)). During catch-up after a hold, reads run at twice
 the group rate, which is 0.78 Gb/s of records and 58.9 % busy
 (169,634 × 1.15 us + 2 × 169,634 × 1.16 us).
-Tracking adds 0.008 % at the default interval (see Read training).
+Tracking adds 0.01 % at the default interval (see Read training).
 
-A tracking round holds the bus for up to 8.3 us. Commands wait behind it as they
+A tracking round holds the bus for up to 9.6 us. Commands wait behind it as they
 wait behind queued writes.
 
 The longest transaction is a read of 48 words, with CS# low for 113 cycles
@@ -436,9 +443,9 @@ Event                       Outcome
 ``rst_n`` alone             the transaction in progress is cut (CS# rises), every command
                             accepted and not completed is dropped, ``restart`` pulses once,
                             the read capture is trained again, so ``ready`` returns about
-                            73 us after the release
+                            82 us after the release
 ``hram_rst_n`` alone        the same, and the device is reset and configured before the
-                            training, so ``ready`` returns after about 223 us
+                            training, so ``ready`` returns after about 233 us
 power-up                    ``restart`` pulses once after the first release
 first cycle after reset     a command or word offered in the first cycle after ``ready``
                             rises is accepted normally

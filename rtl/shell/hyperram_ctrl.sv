@@ -614,13 +614,19 @@ module hyperram_ctrl #(
   // delay lines
   // every delay steps toward its target, one tap per two cycles, with the
   // direction set a cycle before MOVE rises
+  // moving is registered, so the sequencer waits two cycles after it sets
+  // new targets before it trusts the flag
   logic [6:0] tap_now [INPUTS], tap_target [INPUTS];
   logic       delay_load, step_phase, moving;
+  logic [1:0] settle;
 
-  always_comb begin
-    moving = 1'b0;
-    for (int index = 0; index < INPUTS; index++) moving |= tap_now[index] != tap_target[index];
-  end
+  always_ff @(posedge hram_clk or negedge hram_xrst_n)
+    if (!hram_xrst_n) begin
+      moving <= 1'b0;
+    end else begin
+      moving <= 1'b0;
+      for (int index = 0; index < INPUTS; index++) if (tap_now[index] != tap_target[index]) moving <= 1'b1;
+    end
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
@@ -648,9 +654,11 @@ module hyperram_ctrl #(
     end
 
   // training sequencer
-  typedef enum logic [3:0] {
-    T_DEVICE, T_LOAD, T_WRITE, T_WRITE_WAIT, T_SWEEP_MOVE, T_SWEEP_READ, T_SWEEP_WAIT, T_CHOOSE,
-    T_PLACE, T_RUN, T_CLAIM, T_PROBE_MOVE, T_PROBE_READ, T_PROBE_WAIT, T_UPDATE, T_FAILED
+  typedef enum logic [4:0] {
+    T_DEVICE, T_LOAD, T_WRITE, T_WRITE_WAIT, T_SWEEP_MOVE, T_SWEEP_READ, T_SWEEP_WAIT, T_SWEEP_RUN,
+    T_SWEEP_COMPARE, T_SWEEP_BEST, T_PICK, T_CHECK, T_CHOOSE,
+    T_CENTRE, T_PLACE, T_RUN, T_CLAIM, T_PROBE_MOVE, T_PROBE_READ, T_PROBE_WAIT, T_EDGES, T_LENGTHS,
+    T_DECIDE, T_UPDATE, T_FAILED
   } train_t;
 
   train_t            train_state;
@@ -671,6 +679,7 @@ module hyperram_ctrl #(
   // sweep runs per input and alignment
   logic [6:0] run_start [INPUTS][2], best_low [INPUTS][2];
   logic [7:0] run_length [INPUTS][2], best_length [INPUTS][2];
+  logic [1:0] run_longer [INPUTS];
 
   function automatic logic [6:0] probe_tap(input logic [2:0] read_index, input logic choice,
                                            input logic [6:0] low, input logic [6:0] high,
@@ -690,7 +699,16 @@ module hyperram_ctrl #(
     endcase
   endfunction
 
-  // window choice after a sweep
+  // the six reads of a round visit each input's probe taps in rising order,
+  // so its delay sweeps the range once up and once back
+  function automatic logic [2:0] probe_kind(input logic [2:0] slot, input logic choice);
+    logic [2:0] order [6];
+    order = choice ? '{3'd4, 3'd5, 3'd1, 3'd0, 3'd2, 3'd3} : '{3'd1, 3'd0, 3'd2, 3'd3, 3'd5, 3'd4};
+    return order[slot];
+  endfunction
+
+  // window choice after a sweep, the longer alignment registered first
+  logic [INPUTS-1:0] longer;
   logic              choose_alignment [INPUTS];
   logic [6:0]        choose_low [INPUTS], choose_high [INPUTS], choose_entry [INPUTS];
   logic [INPUTS-1:0] choose_entry_valid, choose_none;
@@ -700,7 +718,7 @@ module hyperram_ctrl #(
       logic       choice;
       logic [7:0] length, other_length;
       logic [6:0] other_low;
-      choice       = best_length[index][1] > best_length[index][0];
+      choice       = longer[index];
       length       = best_length[index][choice];
       other_length = best_length[index][!choice];
       other_low    = best_low[index][!choice];
@@ -717,70 +735,54 @@ module hyperram_ctrl #(
       end
     end
 
-  // tracking update after the six probe reads
-  logic              update_alignment [INPUTS];
-  logic [6:0]        update_low [INPUTS], update_high [INPUTS], update_entry [INPUTS];
-  logic [INPUTS-1:0] update_entry_valid, update_moved, update_lost;
+  // tracking update after the six probe reads, in registered steps: new
+  // edges, window lengths, the choice, then the new window
+  logic signed [8:0] edge_low [INPUTS], edge_high [INPUTS], current_length [INPUTS], other_length [INPUTS];
+  logic [6:0]        edge_entry [INPUTS];
+  logic [INPUTS-1:0] edge_entry_valid, edge_gone, edge_switch;
 
-  always_comb
+  always_ff @(posedge hram_clk)
     for (int index = 0; index < INPUTS; index++) begin
-      logic             choice, edge_valid, gone, switch_over;
-      logic signed [8:0] low, high, current_length, other_length;
-      logic [6:0]       edge_tap, inward;
+      logic       choice;
+      logic [6:0] inward;
       choice = alignment[index];
+      inward = probe_tap(3'd5, choice, window_low[index], window_high[index], entry_valid[index], entry[index]);
 
-      low = 9'(window_low[index]);
-      if (!probe_pass[0][index])                          low = low + 9'sd1;
-      else if (probe_pass[1][index] && window_low[index] != 0) low = low - 9'sd1;
-      high = 9'(window_high[index]);
-      if (!probe_pass[2][index])                          high = high - 9'sd1;
-      else if (probe_pass[3][index] && window_high[index] != 127) high = high + 9'sd1;
+      if (train_state == T_EDGES) begin
+        edge_low[index] <= 9'(window_low[index]);
+        if (!probe_pass[0][index])                                edge_low[index] <= 9'(window_low[index]) + 9'sd1;
+        else if (probe_pass[1][index] && window_low[index] != 0)  edge_low[index] <= 9'(window_low[index]) - 9'sd1;
+        edge_high[index] <= 9'(window_high[index]);
+        if (!probe_pass[2][index])                                edge_high[index] <= 9'(window_high[index]) - 9'sd1;
+        else if (probe_pass[3][index] && window_high[index] != 127) edge_high[index] <= 9'(window_high[index]) + 9'sd1;
 
-      edge_valid = entry_valid[index];
-      edge_tap   = entry[index];
-      inward     = probe_tap(3'd5, choice, window_low[index], window_high[index], entry_valid[index], entry[index]);
-      if (entry_valid[index]) begin
-        if (!probe_pass[4][index]) begin
-          if (edge_tap == (choice ? 7'd0 : 7'd127)) edge_valid = 1'b0;
-          else                                      edge_tap = choice ? edge_tap - 1'b1 : edge_tap + 1'b1;
-        end else if (probe_pass[5][index] && inward != edge_tap) begin
-          edge_tap = inward;
-        end
-      end else if (probe_pass[4][index]) begin
-        edge_valid = 1'b1;
-        edge_tap   = choice ? 7'd0 : 7'd127;
-      end
-
-      gone           = low > high;
-      current_length = high - low + 9'sd1;
-      other_length   = choice ? 9'(edge_tap) + 9'sd1 : 9'sd128 - 9'(edge_tap);
-      switch_over    = edge_valid && (gone || other_length > current_length + 9'(MOVE_MARGIN));
-
-      update_alignment[index]   = choice;
-      update_low[index]         = 7'(low);
-      update_high[index]        = 7'(high);
-      update_entry[index]       = edge_tap;
-      update_entry_valid[index] = edge_valid;
-      update_moved[index]       = switch_over;
-      update_lost[index]        = gone && !switch_over;
-      if (switch_over) begin
-        update_alignment[index] = !choice;
-        if (!choice) begin
-          update_low[index]         = edge_tap;
-          update_high[index]        = 7'd127;
-          update_entry_valid[index] = !gone && low == 0;
-          update_entry[index]       = 7'(high);
-        end else begin
-          update_low[index]         = 7'd0;
-          update_high[index]        = edge_tap;
-          update_entry_valid[index] = !gone && high == 127;
-          update_entry[index]       = 7'(low);
+        edge_entry_valid[index] <= entry_valid[index];
+        edge_entry[index]       <= entry[index];
+        if (entry_valid[index]) begin
+          if (!probe_pass[4][index]) begin
+            if (entry[index] == (choice ? 7'd0 : 7'd127)) edge_entry_valid[index] <= 1'b0;
+            else edge_entry[index] <= choice ? entry[index] - 1'b1 : entry[index] + 1'b1;
+          end else if (probe_pass[5][index] && inward != entry[index]) begin
+            edge_entry[index] <= inward;
+          end
+        end else if (probe_pass[4][index]) begin
+          edge_entry_valid[index] <= 1'b1;
+          edge_entry[index]       <= choice ? 7'd0 : 7'd127;
         end
       end
+
+      if (train_state == T_LENGTHS) begin
+        current_length[index] <= edge_high[index] - edge_low[index] + 9'sd1 + 9'(MOVE_MARGIN);
+        other_length[index]   <= choice ? 9'(edge_entry[index]) + 9'sd1 : 9'sd128 - 9'(edge_entry[index]);
+        edge_gone[index]      <= edge_low[index] > edge_high[index];
+      end
+
+      if (train_state == T_DECIDE)
+        edge_switch[index] <= edge_entry_valid[index]
+                              && (edge_gone[index] || other_length[index] > current_length[index]);
     end
 
   assign train_owns = train_state != T_RUN;
-  assign round_due  = track_request || (track_enable && interval_count >= track_interval);
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
@@ -792,6 +794,8 @@ module hyperram_ctrl #(
       delay_load          <= 1'b1;
       track_request       <= 1'b0;
       retrain_request     <= 1'b0;
+      round_due           <= 1'b0;
+      settle              <= '0;
       sweep_tap           <= '0;
       probe               <= '0;
       wait_count          <= '0;
@@ -804,6 +808,7 @@ module hyperram_ctrl #(
       align_moved         <= 1'b0;
       alignment           <= '0;
       entry_valid         <= '0;
+      longer              <= '0;
       for (int index = 0; index < INPUTS; index++) begin
         tap_target[index]  <= '0;
         window_low[index]  <= '0;
@@ -816,6 +821,8 @@ module hyperram_ctrl #(
       train_failed <= 1'b0;
       align_moved  <= 1'b0;
       delay_load   <= 1'b0;
+      if (settle != 0) settle <= settle - 1'b1;
+      round_due    <= train_state == T_RUN && (track_request || (track_enable && interval_count >= track_interval));
       device_ready <= init_state == RUNNING && trained;
       if (start_train) train_request <= 1'b0;
       if (strobe_error) track_request <= 1'b1;
@@ -843,6 +850,7 @@ module hyperram_ctrl #(
             best_length[index] <= '{default: '0};
           end
           sweep_tap           <= '0;
+          settle              <= 2'd2;
           train_request       <= 1'b1;
           train_request_write <= 1'b1;
           train_state         <= T_WRITE;
@@ -855,7 +863,7 @@ module hyperram_ctrl #(
           if (train_write_done) train_state <= T_SWEEP_MOVE;
 
         T_SWEEP_MOVE:
-          if (!moving && !delay_load) begin
+          if (settle == 0 && !moving && !delay_load) begin
             train_request       <= 1'b1;
             train_request_write <= 1'b0;
             train_state         <= T_SWEEP_READ;
@@ -865,34 +873,59 @@ module hyperram_ctrl #(
           if (start_train) train_state <= T_SWEEP_WAIT;
 
         T_SWEEP_WAIT:
-          if (train_result) begin
-            for (int index = 0; index < INPUTS; index++)
-              for (int choice = 0; choice < 2; choice++)
-                if (pass[choice][index]) begin
-                  logic [6:0] start;
-                  start = run_length[index][choice] == 0 ? sweep_tap : run_start[index][choice];
-                  run_start[index][choice]  <= start;
-                  run_length[index][choice] <= run_length[index][choice] + 1'b1;
-                  if (run_length[index][choice] + 1'b1 > best_length[index][choice]) begin
-                    best_low[index][choice]    <= start;
-                    best_length[index][choice] <= run_length[index][choice] + 1'b1;
-                  end
-                end else begin
-                  run_length[index][choice] <= '0;
-                end
-            if (sweep_tap == 7'd127) begin
-              train_state <= T_CHOOSE;
-            end else begin
-              sweep_tap <= sweep_tap + 1'b1;
-              for (int index = 0; index < INPUTS; index++) tap_target[index] <= sweep_tap + 1'b1;
-              train_state <= T_SWEEP_MOVE;
-            end
+          if (train_result) train_state <= T_SWEEP_RUN;
+
+        T_SWEEP_RUN: begin
+          for (int index = 0; index < INPUTS; index++)
+            for (int choice = 0; choice < 2; choice++)
+              if (pass[choice][index]) begin
+                if (run_length[index][choice] == 0) run_start[index][choice] <= sweep_tap;
+                run_length[index][choice] <= run_length[index][choice] + 1'b1;
+              end else begin
+                run_length[index][choice] <= '0;
+              end
+          train_state <= T_SWEEP_COMPARE;
+        end
+
+        // a longer run only replaces the best, so the lowest wins a tie
+        T_SWEEP_COMPARE: begin
+          for (int index = 0; index < INPUTS; index++)
+            for (int choice = 0; choice < 2; choice++)
+              run_longer[index][choice] <= run_length[index][choice] > best_length[index][choice];
+          train_state <= T_SWEEP_BEST;
+        end
+
+        T_SWEEP_BEST: begin
+          for (int index = 0; index < INPUTS; index++)
+            for (int choice = 0; choice < 2; choice++)
+              if (run_longer[index][choice]) begin
+                best_low[index][choice]    <= run_start[index][choice];
+                best_length[index][choice] <= run_length[index][choice];
+              end
+          if (sweep_tap == 7'd127) begin
+            train_state <= T_PICK;
+          end else begin
+            sweep_tap <= sweep_tap + 1'b1;
+            for (int index = 0; index < INPUTS; index++) tap_target[index] <= sweep_tap + 1'b1;
+            settle      <= 2'd2;
+            train_state <= T_SWEEP_MOVE;
           end
+        end
+
+        T_PICK: begin
+          for (int index = 0; index < INPUTS; index++)
+            longer[index] <= best_length[index][1] > best_length[index][0];
+          train_state <= T_CHECK;
+        end
+
+        T_CHECK: begin
+          no_window   <= choose_none;
+          train_state <= T_CHOOSE;
+        end
 
         T_CHOOSE: begin
-          no_window <= choose_none;
-          sweeping  <= 1'b0;
-          if (choose_none != 0) begin
+          sweeping <= 1'b0;
+          if (no_window != 0) begin
             failed_last  <= 1'b1;
             train_failed <= 1'b1;
             wait_count   <= 17'(RETRY_CLOCKS - 1);
@@ -905,15 +938,22 @@ module hyperram_ctrl #(
               window_high[index] <= choose_high[index];
               entry[index]       <= choose_entry[index];
               entry_valid[index] <= choose_entry_valid[index];
-              centre[index]      <= 7'((8'(choose_low[index]) + 8'(choose_high[index])) >> 1);
-              tap_target[index]  <= 7'((8'(choose_low[index]) + 8'(choose_high[index])) >> 1);
             end
-            train_state <= T_PLACE;
+            train_state <= T_CENTRE;
           end
         end
 
+        T_CENTRE: begin
+          for (int index = 0; index < INPUTS; index++) begin
+            centre[index]     <= 7'((8'(window_low[index]) + 8'(window_high[index])) >> 1);
+            tap_target[index] <= 7'((8'(window_low[index]) + 8'(window_high[index])) >> 1);
+          end
+          settle      <= 2'd2;
+          train_state <= T_PLACE;
+        end
+
         T_PLACE:
-          if (!moving) begin
+          if (settle == 0 && !moving) begin
             trained        <= 1'b1;
             interval_count <= '0;
             tick_count     <= '0;
@@ -933,14 +973,16 @@ module hyperram_ctrl #(
               track_request <= 1'b0;
               probe         <= '0;
               for (int index = 0; index < INPUTS; index++)
-                tap_target[index] <= probe_tap(3'd0, alignment[index], window_low[index], window_high[index],
-                                               entry_valid[index], entry[index]);
+                tap_target[index] <= probe_tap(probe_kind(3'd0, alignment[index]), alignment[index],
+                                               window_low[index], window_high[index], entry_valid[index],
+                                               entry[index]);
+              settle      <= 2'd2;
               train_state <= T_PROBE_MOVE;
             end
           end
 
         T_PROBE_MOVE:
-          if (!moving) begin
+          if (settle == 0 && !moving) begin
             train_request       <= 1'b1;
             train_request_write <= 1'b0;
             train_state         <= T_PROBE_READ;
@@ -951,34 +993,53 @@ module hyperram_ctrl #(
 
         T_PROBE_WAIT:
           if (train_result) begin
-            for (int index = 0; index < INPUTS; index++)
-              probe_pass[probe][index] <= pass[probe < 3'd4 ? alignment[index] : !alignment[index]][index];
+            for (int index = 0; index < INPUTS; index++) begin
+              logic [2:0] kind;
+              kind = probe_kind(probe, alignment[index]);
+              probe_pass[kind][index] <= pass[kind < 3'd4 ? alignment[index] : !alignment[index]][index];
+            end
             if (probe == 3'd5) begin
-              train_state <= T_UPDATE;
+              train_state <= T_EDGES;
             end else begin
               probe <= probe + 1'b1;
               for (int index = 0; index < INPUTS; index++)
-                tap_target[index] <= probe_tap(probe + 1'b1, alignment[index], window_low[index],
-                                               window_high[index], entry_valid[index], entry[index]);
+                tap_target[index] <= probe_tap(probe_kind(probe + 1'b1, alignment[index]), alignment[index],
+                                               window_low[index], window_high[index], entry_valid[index],
+                                               entry[index]);
+              settle      <= 2'd2;
               train_state <= T_PROBE_MOVE;
             end
           end
 
+        T_EDGES:   train_state <= T_LENGTHS;
+        T_LENGTHS: train_state <= T_DECIDE;
+        T_DECIDE:  train_state <= T_UPDATE;
+
         T_UPDATE:
-          if (update_lost != 0) begin
+          if ((edge_gone & ~edge_switch) != 0) begin
             train_state <= T_LOAD;
           end else begin
-            align_moved <= update_moved != 0;
+            align_moved <= edge_switch != 0;
             for (int index = 0; index < INPUTS; index++) begin
-              alignment[index]   <= update_alignment[index];
-              window_low[index]  <= update_low[index];
-              window_high[index] <= update_high[index];
-              entry[index]       <= update_entry[index];
-              entry_valid[index] <= update_entry_valid[index];
-              centre[index]      <= 7'((8'(update_low[index]) + 8'(update_high[index])) >> 1);
-              tap_target[index]  <= 7'((8'(update_low[index]) + 8'(update_high[index])) >> 1);
+              window_low[index]  <= 7'(edge_low[index]);
+              window_high[index] <= 7'(edge_high[index]);
+              entry[index]       <= edge_entry[index];
+              entry_valid[index] <= edge_entry_valid[index];
+              if (edge_switch[index]) begin
+                alignment[index] <= !alignment[index];
+                entry[index]     <= alignment[index] ? 7'(edge_low[index]) : 7'(edge_high[index]);
+                if (!alignment[index]) begin
+                  window_low[index]  <= edge_entry[index];
+                  window_high[index] <= 7'd127;
+                  entry_valid[index] <= !edge_gone[index] && edge_low[index] == 0;
+                end else begin
+                  window_low[index]  <= 7'd0;
+                  window_high[index] <= edge_entry[index];
+                  entry_valid[index] <= !edge_gone[index] && edge_high[index] == 127;
+                end
+              end
             end
-            train_state <= T_PLACE;
+            train_state <= T_CENTRE;
           end
 
         T_FAILED:

@@ -116,22 +116,22 @@ def budget(dump, figures=None):
 
 
 def test_routed_shell_budgets():
-    # the routed shell misses the HyperRAM read window (review finding V1) and the SPI figures
+    # the routed shell meets the HyperRAM read with its trained capture, and misses the SPI figures
     code, output = budget(os.path.join(CASES, "shell.io_delays"))
     assert code == 1
     assert re.search(r"^link 0 .* ok$", output, re.M)
-    assert re.search(r"^hyperram read +hr_dq\[0\] -> \S+ .* FAILED$", output, re.M)
+    for port in [f"hr_dq\\[{bit}\\]" for bit in range(8)] + ["hr_rwds"]:
+        assert re.search(rf"^hyperram read +{port} margin for x .* ok$", output, re.M), port
+    assert re.search(r"^hyperram read +drift per tracking round .* ok$", output, re.M)
     assert re.search(r"^hyperram write +hr_ck edge after hr_dq\[0\] .* ok$", output, re.M)
+    assert "FAIL hyperram" not in output
 
 
-def test_budgets_pass_with_rwds_lag_and_host_figures(tmp_path):
-    # the testbench's 2.5 ns RWDS lag at the capture flip-flops, equal SPI pad routes,
-    # and a host that holds MOSI and samples MISO with more room
-    def lag(text):
-        text = re.sub(r"^(io\t\$glbnet\$hr_rwds\S*\t[^\n]*\tCLK\t)\S+$", r"\g<1>2.500", text, flags=re.M)
-        text = re.sub(r"^(io\tspi_\w+\$TRELLIS_IO_(IN|OUT)\t[^\n]*\t)\S+$", r"\g<1>0.000", text, flags=re.M)
-        return text
-    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "lag.io_delays", lag)
+def test_budgets_pass_with_host_figures(tmp_path):
+    # equal SPI pad routes, and a host that holds MOSI and samples MISO with more room
+    def pads(text):
+        return re.sub(r"^(io\tspi_\w+\$TRELLIS_IO_(IN|OUT)\t[^\n]*\t)\S+$", r"\g<1>0.000", text, flags=re.M)
+    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "pads.io_delays", pads)
     def host(text):
         text = re.sub(r"(``spi\.mosi_hold``\s+)20\.000", r"\g<1>21.000", text)
         return re.sub(r"(``spi\.host_setup``\s+)5\.000", r"\g<1>1.000", text)
@@ -140,14 +140,31 @@ def test_budgets_pass_with_rwds_lag_and_host_figures(tmp_path):
     assert code == 0, output
 
 
-def test_hyperram_window_fails_without_lag():
-    code, output = budget(os.path.join(CASES, "shell.io_delays"))
-    assert "FAIL hyperram read" in output
+def test_hyperram_capture_in_fabric_fails():
+    # the earlier shell, whose DQ left the I/O logic for flip-flops clocked by RWDS
+    code, output = budget(os.path.join(CASES, "shell_rwds_clock.io_delays"))
+    assert code == 1
+    assert re.search(r"^FAIL hyperram read hr_dq\[0\] capture: input leaves the I/O logic unregistered", output, re.M)
+    assert re.search(r"^FAIL hyperram read hr_rwds capture: input reaches ", output, re.M)
+
+
+@pytest.mark.parametrize("figure, value, failure", [
+    ("hyperram.ckd_max", "9.000", r"hr_dq\[0\] margin for x"),
+    ("hyperram.read_skew", "1.500", r"hr_rwds margin for x"),
+    ("hyperram.drift", "0.500", r"drift per tracking round"),
+])
+def test_hyperram_read_fails_on_bad_figures(tmp_path, figure, value, failure):
+    def change(text):
+        return re.sub(rf"^(``{re.escape(figure)}``\s+)\S+", rf"\g<1>{value}", text, flags=re.M)
+    figures = edited(tmp_path, os.path.join(ROOT, "doc", "io_budgets.rst"), "figures.rst", change)
+    code, output = budget(os.path.join(CASES, "shell.io_delays"), figures)
+    assert code == 1
+    assert re.search(rf"^FAIL hyperram read {failure}", output, re.M), output
 
 
 @pytest.mark.parametrize("change, message", [
     (lambda text: text.rsplit("end\t", 1)[0], "no end record"),
-    (lambda text: re.sub(r"^io\thr_rwds\$TRELLIS_IO_IN\t[^\n]*\n", "", text, flags=re.M), "does not match"),
+    (lambda text: re.sub(r"^io\t[^\n]*\n", "", text, count=1, flags=re.M), "does not match"),
     (lambda text: text.replace("\nio\t", "\nio\tx\t", 1), "not an io record"),
 ])
 def test_unreadable_io_dump_fails(tmp_path, change, message):
@@ -159,10 +176,11 @@ def test_unreadable_io_dump_fails(tmp_path, change, message):
 
 def test_missing_net_fails(tmp_path):
     def drop(text):
-        lines = [line for line in text.splitlines(True) if not line.startswith("io\thr_rwds$TRELLIS_IO_IN\t")]
+        pad = r"io\t\S+\tu_shell\.u_hyperram\.g_pin\[8\]\.g_rwds\.u_pad\tTRELLIS_IO\tO\t"
+        lines = [line for line in text.splitlines(True) if not re.match(pad, line)]
         count = sum(1 for line in lines if line.startswith("io\t"))
         return re.sub(r"^end\t\d+$", f"end\t{count}", "".join(lines), flags=re.M)
     dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "short.io_delays", drop)
     code, output = budget(dump)
     assert code == 2
-    assert "no routed net for hr_rwds to its clock buffer" in output
+    assert "no routed net for hr_rwds pad" in output

@@ -65,7 +65,7 @@ for line in open(f"{work}/shell.io_delays"):
     fields = line.rstrip("\n").split("\t")
     if fields[0] != "io":
         continue
-    if fields[3] == "DCCA" and fields[7] == "CLK" and not re.search(r"\$IOL$|u_capture\.(rise|fall)_sample", fields[5]):
+    if fields[3] == "DCCA" and fields[7] == "CLK" and not fields[5].endswith("$IOL"):
         continue
     keep.append(line)
 with open(f"{cases}/shell.io_delays", "w") as out:

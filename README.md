@@ -74,7 +74,7 @@ planted faults were caught.
 | Unit timing out of context, a third above each clock | met by all ten units in variant A on the default seed (`runs/ooc_summary.md`); with the comparison map the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; in variant B the merger misses, at 127.96 and 107.98 MHz on seeds 1 and 2 (known issue 4, `runs/ooc_merger.md`) |
 | Full-size place and route of variant A | routed: run 19 of `runs/pnr_a.md` (commit 5d1c1ae, seed 2) reached zero overused wires, router1 found it legal and the bitstream packs; run 20 routed the same netlist with a variant of the RAM plan; both used `--timing-allow-fail` |
 | Every clock met at full size, hold, both variants | not met, see the known issues |
-| Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
+| Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read (since rebuilt, known issue 2) and SPI budgets fail (known issue 3) |
 | Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
 | Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
 | Netlist smoke test, four-state top-level run | the four-state run passes on the synthesized netlist of commit 54edf95 (74,512 checks, `make netlist`, `doc/netlist_tests.rst`); the smoke test on the netlist has not run, because its Verilator build did not finish in 45 minutes |
@@ -104,16 +104,14 @@ test set and is listed here.
    seed 3 had not finished routing when this was written, seed 4 has not
    run, variant B has not been routed with the shell locked, and nextpnr
    models no clock-network skew (`runs/pnr_a.md`).
-2. **HyperRAM read capture has no timing guarantee** (review finding V1).
-   DQ is captured by RWDS in fabric flip-flops, because an ECP5 I/O cell
-   takes one clock and DQ's already holds the `hram_clk` output register.
-   `flow/io_budget.py` computes the capture window from the routed delays
-   and fails: on run 19 of `runs/pnr_a.md` its figure at the capture
-   flip-flops is -2.37 to -4.11 ns against a window of 0.80 to 3.97 ns
-   (on the shell with a stand-in core it missed by 0.7 to 2.4 ns). The testbenches pass only with an
-   assumed RWDS lag of 2.5 ns (reads are right at 1.0 and 2.5 ns, wrong at
-   0 and 4.0 ns). The capture flip-flops are not locked beside the pads and
-   the DQ delay is not trained.
+2. **HyperRAM read training not yet covered by its own bench** (review
+   findings V1 and R11). Reads are now captured in the DQ and RWDS I/O
+   cells on `hram_clk` behind trained `DELAYF` taps, and the shell build
+   packs each pin's cells into one SIOLOGIC with the read budget met
+   (`doc/io_budgets.rst`). The `hyperram_ctrl` bench predates training and
+   is a listed miss; the bench with a drifting CK-to-data delay is not
+   written. Run 19 of `runs/pnr_a.md` predates the change. The delay step,
+   the device's CK-to-data range and its drift are assumed figures.
 3. **SPI budgets fail** (review finding C2). With the assumed figures of
    `doc/io_budgets.rst`, the late MOSI sample misses by 0.15 ns and MISO by
    1.8 ns on run 19 (0.94 and 3.0 ns on the shell with a stand-in core); the

@@ -1,0 +1,61 @@
+# HyperRAM read capture in the I/O cells
+
+The read path of `hyperram_ctrl` was rebuilt so that DQ and RWDS are sampled by `IDDRX1F` on `hram_clk` behind a trained `DELAYF` (review findings V1 and R11). Three kinds of run decided the design: the shell placed and routed with the real pins, the controller alone out of context, and simulation of the controller against a HyperRAM model whose CK-to-data delay was set and drifted.
+
+## Shell with the real pins
+
+The routing command of `tests/cases/flow/make_samples.sh` was run on the shell with its registered stand-in core (`tests/cases/flow/shell_top.sv`, nextpnr 0.11.1, seed 1, `constraints/c2rx.lpf`, `--write` added to read the packed cells).
+
+The first route, with `hr_dq` driven by an inferred tristate buffer, packed `DELAYF`, `IDDRX1F` and `ODDRX1F` into each pin's SIOLOGIC, but the tristate enable came from one fabric flip-flop through an inverter LUT (`hr_rwds$tr_io$invert_T`). The enables are now one `FD1S3BX` per pin with `keep` and `syn_useioff` driving the T input of a `BB` instance, and the DDR cells take the same reset, because nextpnr refused an I/O logic with two LSR signals (`IOLOGIC 'b$IOL' has conflicting LSR signals`) and Yosys merged the nine equal enables into one when they were plain registers (`Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`). `hr_reset_n` went into its I/O logic as an output register.
+
+In the final route every DQ and RWDS pin has one SIOLOGIC in mode `IDDRX1_ODDRX1` with `TSREG.OUTREGMODE=FF` and its MOVE, LOADN and DIRECTION inputs connected (9 of 9), and the pad nets end there:
+
+```
+u_shell.u_hyperram.g_pin[0].g_dq.u_pad$IOL SIOLOGIC X54/Y0/SIOLOGICA IDDRX1_ODDRX1 TSREG=FF
+u_shell.u_hyperram.g_pin[8].g_rwds.u_pad$IOL SIOLOGIC X65/Y0/SIOLOGICA IDDRX1_ODDRX1 TSREG=FF
+hr_reset_n$tr_io$IOL SIOLOGIC X56/Y0/SIOLOGICB IREG_OREG OUTREG=FF
+io  u_shell.u_hyperram.delayed[0]  u_shell.u_hyperram.g_pin[0].g_dq.u_pad  TRELLIS_IO  O  ...u_pad$IOL  SIOLOGIC  PADDI  0.050
+```
+
+`python3 flow/io_budget.py` on that route gives the read budget as met on all nine inputs:
+
+```
+hyperram read    hr_dq[0] margin for x 2.15 to 8.65 ns          0.688 ns in [  0.000,   2.500]  margin   0.688 ns  ok
+hyperram read    drift per tracking round                       0.010 ns in [  0.000,   0.025]  margin   0.010 ns  ok
+```
+
+The same check fails on the routed delays of the shell of commit c922246, where DQ left the I/O logic for fabric flip-flops clocked by RWDS (`FAIL hyperram read hr_dq[0] capture: input leaves the I/O logic unregistered`), and on figures with a CK-to-data delay up to 9 ns, an RWDS-to-DQ uncertainty of 1.5 ns or a drift of 0.5 ns/s (`tests/flow/test_checks.py`).
+
+| Shell route | `hram_clk` | Read budget | Tristate registers in I/O logic |
+|---|---|---|---|
+| first RTL, inferred tristate | 55.28 / 61.46 MHz | met | 0 of 9 |
+| final RTL | 107.25 MHz | met, 0.688 ns | 9 of 9 |
+
+`core_clk` (79.15 MHz) and `eth_clk` (106.77 MHz) miss in both shell routes, as the shell has no regions in this build.
+
+## Controller out of context
+
+`python3 flow/ooc.py --only hyperram_ctrl` places the controller alone at 133 MHz. The flow now removes `syn_useioff` there, because nextpnr cannot pack I/O registers without pads. Each attempt moved the critical path of `hram_clk` into one more registered step of the training sequencer:
+
+| Attempt | Change | `hram_clk` |
+|---|---|---|
+| 1 | first RTL | 118.16 MHz |
+| 2 | longer alignment registered before the choice | 111.81 MHz |
+| 3 | tracking update split into edges, lengths and new window | 117.43 MHz |
+| 4 | round start registered | 121.17 MHz |
+| 5 | sweep run and best run updated in separate cycles | 110.63 MHz |
+| 6 | delay movement flag registered, two cycles of settling | 118.41 MHz |
+| 7 | run against best run compared a cycle ahead | 121.36 MHz |
+| 8 | missing windows registered before the choice | 139.80 MHz, met |
+
+Attempt 8 meets every clock (`clk` 135.35 MHz, `hram_clk90` 517.06 MHz). Yosys counts 4,032 LUT4, 760 CCU2C, 2,769 flip-flops and one EBR, against 582 logic cells and 535 flip-flops before the change (`runs/ooc_summary.md`). Most of the growth is the 18 sweep run trackers, the per-input tracking update and the 300-bit state copy to `core_clk`. The area has not been reduced.
+
+## Simulation
+
+A development bench (not committed) drove the controller against a copy of `tb/models/hyperram_model.sv` with a settable CK-to-data delay, 48-word writes and reads of distinct records and every word checked. Training passed with the data read back correctly for delays of 1.0 to 11.0 ns and failed as specified at 14.0 ns (no window on any input, `train_status` 0xFFC, `ready` low, 3 failed attempts in 3 ms, one `ev_train_failed` pulse each). With a 20 us interval, a delay drifting by 0.5 ps/us from 2.0 to 11.0 ns and back from 11.0 to 2.0 ns gave 265,632 words each way with no error and no strobe error, each run with one round that moved inputs to the other alignment. At 2 ps/us, above the one tap per round that tracking follows, 6,000 of 40,608 words were wrong and 32 strobe errors were seen.
+
+Two faults of the simulation models were found on the way. Verilator keeps only the last pending intra-assignment delay, so the `DELAYF` model gives every edge its own process there. The HyperRAM model's forked `drive_read_byte` shares its locals between overlapping calls in Verilator, so with a CK-to-data delay plus skew above 5 ns it drives the next byte's data; the development copy schedules its pin changes from one process instead. The committed model is unchanged.
+
+Measured in the same bench, a training takes 8,062 to 8,190 `hram_clk` cycles and a tracking round 778 to 948.
+
+The existing `hyperram_ctrl` bench fails on the training transactions and on reads without the 4 extra bytes; with those two expectations changed in a copy it passes 25,854 checks with none failed, including the resets of each side in traffic. `top_a` (246 checks) and `top_b` (268 checks) pass with `python3 tests/run.py --build build/tests --only top_a` and `--only top_b`.
