@@ -288,16 +288,16 @@ HRAM_TRAIN_STATUS
   not mark (strobe error) since the bit was last cleared, bits 16:8 the inputs without
   a window in the last failed training (bit 8 + i for DQ i, bit 16 for RWDS). Bit 3 is
   set by the event and cleared by writing 1 to it, and a set wins over a clear in the
-  same cycle. Writes to the other bits are ignored. All bits except bit 3 are a
-  snapshot taken at the end of the last training or tracking round, and read 0 until
-  the first one ends.
+  same cycle. Writes to the other bits are ignored. The other bits follow the
+  controller within about 0.2 us and read 0 until the first training starts.
 
 HRAM_TAP[i]
   Input i is DQ i for i = 0 to 7 and RWDS for i = 8 (0x0BC to 0x0DC). Bits 6:0 the
   tap now set, bit 7 the alignment, bits 14:8 the low edge and bits 22:16 the high
   edge of the passing window, bits 30:24 the entry edge of the other alignment and
-  bit 31 set when that edge exists. Taps are 25 ps (assumed). The value belongs to
-  the same snapshot as HRAM_TRAIN_STATUS.
+  bit 31 set when that edge exists. Taps are 25 ps (assumed). The value is copied
+  with HRAM_TRAIN_STATUS as one snapshot and changes only at the end of a training
+  or a tracking round.
 
 COUNTER[i]
   A 32-bit count of event input ``events[i]``, wrapping at 2^32. A write of any value

@@ -138,8 +138,8 @@ the same tap, alignment 1 samples every byte 5 ns later than alignment 0.
 A data pair is valid when its two RWDS samples are 1 and 0 (the device raises RWDS
 with the byte of each CK rising edge). A read in which any pair has other RWDS
 samples is a strobe error. Its words are still delivered, ``ev_strobe_error``
-pulses once for the read, and a tracking round (see Read training) runs before
-the next command.
+pulses once for the read, and a tracking round (see Read training) runs after the
+transaction in progress.
 
 The collector joins two pairs into a word (first byte in bits 31:24) and pushes it
 into the read FIFO. A read runs exactly 2N data clocks for N words, and no byte is
@@ -215,7 +215,7 @@ Training
 #. Set each input's tap to floor((lo + hi) / 2), its alignment to the chosen one,
    and its entry edge (see Tracking) from the other alignment's window if that
    window touches the end of the range at which it enters.
-#. Load every delay to tap 0 again and step it up to its tap.
+#. Step every delay down from tap 127 to its tap.
 
 Training passes when every input has a window. Each tap takes a 52-cycle read, a
 step and about 7 cycles of evaluation and settling, so a training takes about 8,100
@@ -345,7 +345,8 @@ Port                     Dir  Width   Meaning
 
 Inputs are numbered 0 to 7 for DQ 0 to 7 and 8 for RWDS. ``train_status`` and
 ``train_taps`` are copied from ``hram_clk`` as one held value, so all of them belong
-to the same moment. They are updated at the end of every training and every round.
+to the same moment, a few cycles old. The windows, taps and alignments change only
+at the end of a training or a round.
 
 Parameters
 ----------

@@ -471,11 +471,10 @@ module hyperram_ctrl #(
   ODDRX1F u_cs   (.SCLK(hram_clk), .RST(1'b0), .D0(cs_first), .D1(cs_second), .Q(hr_cs_n));
 
   // data cells: DQ 0 to 7 and RWDS (input 8)
-  // Each pin has its own tristate register in its I/O logic. They are
-  // primitive instances with keep, because Yosys merges equal registers, and
-  // they share the I/O logic's one reset with the DDR cells. The write mask
-  // is always 0, but RWDS still gets its ODDRX1F so that its I/O cell is
-  // built like the DQ cells.
+  // each pin has its own tristate register in its I/O logic, as a primitive
+  // instance with keep because Yosys merges equal registers, and it shares
+  // the I/O logic's one reset with the DDR cells. The write mask is always 0,
+  // but RWDS still gets its ODDRX1F so that its cell is built like DQ's.
   logic                  io_reset;
   logic [INPUTS-1:0]     pad_out, pad_in, pad_release, out_first, out_second, release_next;
   logic [INPUTS-1:0]     delayed, sample_rise, sample_fall, rise_last, fall_last;
