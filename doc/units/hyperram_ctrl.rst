@@ -271,8 +271,9 @@ The updates are made after the six reads:
 * When the current window is gone (``lo`` above ``hi``) and the other alignment
   has an entry edge, or when the other alignment's window (from the entry edge to
   the entry end) is more than 4 taps longer than the current one, the input moves
-  to the other alignment: the window becomes that one, and the entry edge becomes the inner
-  edge of the old window if it touched its exit end, or none. ``ev_align_moved``
+  to the other alignment: the window becomes that one, and the entry edge becomes
+  the inner edge of the old window if that window touched its exit end (tap 0 for
+  alignment 0, tap 127 for alignment 1), or none. ``ev_align_moved``
   pulses once for a round in which any input moved.
 * The tap is set to floor((lo + hi) / 2).
 
@@ -284,9 +285,9 @@ lost. A window is lost when ``lo`` passes ``hi`` and the other alignment has no
 window either. A lost window starts a full training.
 
 Because each input's probe taps rise through the round, each delay sweeps the
-range at most once up and once back, 2 × 128 steps of 2 clocks. With 6 reads of 52 clocks and about 10 cycles of settling and
-evaluation per read, a round holds the bus for at most about 960 ``hram_clk``
-cycles (9.6 us). The longest round measured in the controller's simulation took
+range at most once up and once back, 2 × 128 steps of 2 clocks. With 6 reads of
+52 clocks and about 10 cycles of settling and evaluation per read, a round holds
+the bus for at most about 960 ``hram_clk`` cycles (9.6 us). The longest round measured in the controller's simulation took
 948 cycles.
 
 Interval
