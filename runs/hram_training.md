@@ -59,3 +59,7 @@ Two faults of the simulation models were found on the way. Verilator keeps only 
 Measured in the same bench, a training takes 8,062 to 8,190 `hram_clk` cycles and a tracking round 778 to 948.
 
 The existing `hyperram_ctrl` bench fails on the training transactions and on reads without the 4 extra bytes; with those two expectations changed in a copy it passes 25,854 checks with none failed, including the resets of each side in traffic. `top_a` (246 checks) and `top_b` (268 checks) pass with `python3 tests/run.py --build build/tests --only top_a` and `--only top_b`.
+
+## Variant A synthesis and packing
+
+`make pack-a` synthesized and packed variant A with the new controller. Yosys gives 50,743 LUT4, 55,286 flip-flops, 5,871 CCU2C, 188 EBR, 20 `IDDRX1F` and 18 `ODDRX1F`, against 46,620 LUT4 and 52,782 flip-flops in the README's table. The boundary check passed (499 boundary nets, all registered on both sides), and nextpnr packed the nine `DELAYF` cells into the I/O logic of their pins (`IOLOGIC component u_shell.u_hyperram.g_pin[0].u_delay connected to PIO Bel X54/Y0/PIOA`). Variant B was not synthesized in this change.
