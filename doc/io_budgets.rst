@@ -12,15 +12,29 @@ is listed once, in the figures table, and marked with its source.
 Method
 ------
 
-A source-synchronous input is captured by a register clocked from the forwarded
-clock. The budget takes the clock lag at the capture register, the clock path delay
-less the data path delay, and compares it with the window in which the data bit is
-valid at the pins. For a clock centred in the bit the window runs from
--(bit/2 - skew) + setup to bit/2 - skew - hold. For a clock that changes with the
-data (edge-aligned) it runs from skew + setup to bit - skew - hold. The clock path is
-the routed pad-to-buffer net, the primary clock network and the routed net to the
-register. The data path is the routed pad net, the input delay cell (taps times the
-tap delay) and, for a fabric register, the routed net from the I/O cell.
+A source-synchronous input is captured by an ``IDDRX1F`` clocked from the forwarded
+clock. The budget takes the clock lag at the I/O logic, the clock path delay less the
+data path delay, and compares it with the window in which the data bit is valid at
+the pins, from -(bit/2 - skew) + setup to bit/2 - skew - hold for a clock centred in
+the bit. The clock path is the routed pad-to-buffer net, the primary clock network
+and the routed net to the I/O logic. The data path is the routed pad net and the
+input delay cell (taps times the tap delay).
+
+The HyperRAM read has no forwarded clock. DQ and RWDS are sampled on ``hram_clk`` in
+their own I/O logic, and training places the sample (see Read training in
+``doc/units/hyperram_ctrl.rst``). The budget first requires that the pad net of every
+DQ and RWDS input reaches exactly one I/O logic cell and no fabric cell, and that
+the cell is clocked by ``hram_clk``. It then takes x, the time from the
+``hram_clk90`` edge that launches a CK edge to the start of the data bit at the I/O
+logic: the device's CK-to-data delay and the board round trip from the figures, plus
+the difference of the two routed PLL-to-buffer nets, the routed CK output net and
+the routed DQ pad net. Alignment 0 puts the sample at the centre of the bit for x
+from ``hyperram.sample`` - bit/2 - 127 taps to ``hyperram.sample`` - bit/2, and
+alignment 1 for the same span one bit later. For the worst x in the range that the
+figures give, the margin is half the eye (bit - 2 × ``hyperram.read_skew`` - setup
+- hold) less the distance from x to the nearest reachable centre and less two taps
+(the tap is placed to within one tap and tracking lags by one). The drift in one
+tracking interval must stay below one tap.
 
 A forwarded-clock output drives data and clock from ``ODDRX1F`` cells on two outputs
 of one PLL. The budget takes the time from a data change to the following clock edge
@@ -44,9 +58,9 @@ Interface            Budget
 Link capture         100 MHz forwarded clock, 5 ns bits on both edges, captured
                      by ``IDDRX1F`` in the I/O cell. The front-end centres the
                      clock in the bit. ``DATA_DELAY`` taps on the data.
-HyperRAM read        RWDS and DQ change together (edge-aligned). DQ is captured
-                     on both RWDS edges in fabric flip-flops (design-review
-                     finding V1). ``DQ_DELAY`` taps on DQ.
+HyperRAM read        DQ and RWDS are sampled by ``IDDRX1F`` on ``hram_clk`` in
+                     their own I/O logic, behind a ``DELAYF`` whose tap and
+                     byte alignment are trained.
 HyperRAM write       DQ and CS# from ``hram_clk``, CK from ``hram_clk90``, 2.5 ns
                      later, so every CK edge falls in the middle of a DQ bit.
 RGMII transmit       TXD and TX_CTL from ``eth_clk``, TXC from ``eth_clk90``, 2 ns
@@ -95,13 +109,13 @@ Sources: specification (``doc/specification.rst``, ``doc/interface.rst`` and the
 unit documents), design (RTL parameters and PLL settings), nextpnr (the speed-8
 timing model that nextpnr 0.11 uses for the LFE5U-85F, read from its SDF output),
 assumed (not taken from a data sheet of the parts on the board, to be replaced when
-the parts are fixed).
+the parts are fixed). Values are in ns unless the meaning gives another unit.
 
 ==========================  ========  =============  ==========================================
-Figure                      ns        Source         Meaning
+Figure                      Value     Source         Meaning
 ==========================  ========  =============  ==========================================
 ``global.insertion``        0.000     nextpnr        primary clock network delay
-``delay.tap``               0.025     assumed        ``DELAYG`` delay per tap
+``delay.tap``               0.025     assumed        ``DELAYG`` and ``DELAYF`` delay per tap
 ``link.bit``                5.000     specification  link bit time
 ``link.skew``               0.500     assumed        front-end clock-to-data skew at the pins,
                                                      each side, board included
@@ -112,8 +126,19 @@ Figure                      ns        Source         Meaning
 ``register.hold``           0.232     nextpnr        flip-flop hold
 ``register.clock_to_q``     0.395     nextpnr        flip-flop clock to output, slowest
 ``hyperram.bit``            5.000     specification  HyperRAM bit time at 100 MHz DDR
-``hyperram.read_skew``      0.800     assumed        RWDS-to-DQ skew of the device
-``hyperram.dq_taps``        0         design         ``DQ_DELAY`` of ``hram_capture``
+``hyperram.read_skew``      0.800     assumed        uncertainty of each DQ and RWDS change
+                                                     at the pins, each side
+``hyperram.ckd_min``        1.000     assumed        CK-to-data delay of the device, fastest
+``hyperram.ckd_max``        5.500     assumed        CK-to-data delay of the device, slowest
+``hyperram.trip_min``       1.000     assumed        buffers and traces from CK out to data in,
+                                                     shortest
+``hyperram.trip_max``       3.000     assumed        the same, longest
+``hyperram.taps``           128       design         ``DELAYF`` taps
+``hyperram.sample``         7.500     design         alignment 0 samples byte 0 this long after
+                                                     the ``hram_clk90`` edge that launches its CK
+``hyperram.drift``          0.100     assumed        drift of the CK-to-data delay, in ns per
+                                                     second
+``hyperram.interval``       0.100     design         tracking interval, in seconds
 ``hyperram.ck_phase``       2.500     design         ``hram_clk90`` after ``hram_clk``
 ``hyperram.write_setup``    1.000     assumed        device setup of DQ and CS# to CK
 ``hyperram.write_hold``     1.000     assumed        device hold of DQ and CS# to CK
@@ -153,45 +178,40 @@ Results
 
 The budgets have been run on the shell alone, routed with a registered stand-in for
 the core (``tests/cases/flow/shell_top.sv`` through ``tests/cases/flow/make_samples.sh``,
-nextpnr 0.11.1, seed 1, the real constraints), not yet on either full variant. The
-figures below are from the run after MISO moved to the SCK edge. The worst pin or
-path of each interface:
+nextpnr 0.11.1, seed 1, the real constraints), with the trained HyperRAM read capture
+and the SPI registers in their I/O cells. The worst pin or path of each interface:
 
 =========================  ==============  ==================  ===========  ======
 Interface                  Value (ns)      Window (ns)         Margin (ns)  Result
 =========================  ==============  ==================  ===========  ======
 Link capture               0.200           -1.900 to 2.000     1.800        met
-HyperRAM read              -2.197          0.800 to 3.968      -2.997       failed
+HyperRAM read (trained)    0.688           0 to 2.500          0.688        met
 HyperRAM write             2.500           1.200 to 3.800      1.300        met
 RGMII transmit             2.000           1.200 to 2.800      0.800        met
 RGMII receive              0.200           -1.100 to 1.200     1.000        met
-SPI MOSI sample, latest    13.440          -20.000 to 20.000   6.560        met
-SPI CS_N around SCK        16.560          at least 0          16.560       met
+SPI MOSI sample, latest    13.270          -20.000 to 20.000   6.730        met
+SPI CS_N around SCK        16.730          at least 0          16.730       met
 SPI MISO change            7.421           at most 15.000      7.579        met
-SPI MISO register input    28.052          3.821 to 83.721     24.231       met
-Timestamp broadcast        7.797           4.000 to 33.037     3.797        met
+SPI MISO register input    26.669          3.821 to 83.721     22.848       met
+Timestamp broadcast        7.450           4.000 to 33.037     3.450        met
 =========================  ==============  ==================  ===========  ======
 
-The HyperRAM read fails on every DQ flip-flop. The routed DQ nets from the I/O cells
-to the capture flip-flops take 1.1 to 2.4 ns, while nextpnr gives RWDS only 0.25 ns
-to its clock buffer, so DQ arrives after the RWDS edge instead of 2.5 ns before it
-as the testbenches assume. ``DQ_DELAY`` delays DQ and can only make this worse. The
-read capture stays open as design-review finding V1. In the earlier run of this
-shell the same nets took 0.8 to 1.9 ns, and the 2.5 ns lag of the testbenches was
-then enough for the read window. It is not on this placement (hr_dq[7] misses by
-0.5 ns), so ``tests/flow/test_checks.py`` now also shortens the DQ nets for its
-passing case.
+Every DQ and RWDS pad net ends in its own SIOLOGIC, which holds the ``DELAYF``, the
+``IDDRX1F``, the ``ODDRX1F`` and the tristate register of the pin, so the read window
+rests on the I/O cell and the trained delay alone. Its margin is set by the gap between
+the two alignments (x between 5.0 and 6.825 ns), where the sample can only come within
+0.9125 ns of the centre of the bit. The same check on the routed delays of an earlier
+shell, which captured DQ on RWDS in fabric flip-flops
+(``tests/cases/flow/shell_rwds_clock.io_delays``), fails on every DQ and RWDS input, as
+the flow tests show.
 
-The SPI budgets failed before this change by 0.94 ns (MOSI) and 3.0 ns (MISO) on the
+The SPI budgets failed before the SPI change by 0.94 ns (MOSI) and 3.0 ns (MISO) on the
 shell, and by 0.15 and 1.8 ns on the full-size run 19 of ``runs/pnr_a.md``. The MISO
 miss was real, because a ``core_clk`` register three cycles behind the SCK edge cannot
-meet a 30 ns low time. The MOSI miss came from the old budget itself, which added a
-second ``core_clk`` period for a metastable first sample. With one period the old
-path would have met its window by 9.1 ns on the shell. MISO now leaves 7.6
-ns of the 15 ns at the pins unused, and the host keeps 8 ns of the 30 ns low time
-with the assumed board and setup figures. The SCK sampling register is the one
-SPI register in the fabric, and its 3.5 ns pad net sets the MOSI margin. The full
-variants have not been routed with this change, so their SPI figures are not known.
+meet a 30 ns low time, and MISO now comes from a register in its I/O cell clocked by
+the falling SCK edge. The MOSI miss came from the old budget itself, which added a
+second ``core_clk`` period for a metastable first sample. The SCK sampling register is
+the one SPI register in the fabric, and its pad net sets the MOSI margin.
 
 Running the check
 -----------------

@@ -31,8 +31,6 @@ module spi_regs
   output logic [31:0]           own_ip,
   output logic                  ts_command_valid,
   output logic [3:0]            ts_command,
-  output logic                  ev_refused,
-
   output logic                  mdio_start,
   output logic                  mdio_read,
   output logic [4:0]            mdio_phy_address,
@@ -41,7 +39,16 @@ module spi_regs
   input  logic                  mdio_busy,
   input  logic [15:0]           mdio_read_data,
   input  logic                  mdio_no_response,
-  output logic                  phy_reset
+  output logic                  phy_reset,
+
+  output logic                  hram_train_enable,
+  output logic [19:0]           hram_train_period,
+  output logic                  hram_train_start,
+  input  logic [11:0]           hram_train_status,
+  input  logic [31:0]           hram_train_taps [9],
+  input  logic                  hram_strobe_error,
+
+  output logic                  ev_refused
 );
   // one netlist serves both variants, so the variant is an input
   logic [1:0]  group_count;
@@ -67,6 +74,10 @@ module spi_regs
   localparam logic [15:0] ADDR_OWN_MAC_HI   = 16'h0A0;
   localparam logic [15:0] ADDR_OWN_MAC_LO   = 16'h0A4;
   localparam logic [15:0] ADDR_OWN_IP       = 16'h0A8;
+  localparam logic [15:0] ADDR_HRAM_CONTROL = 16'h0B0;
+  localparam logic [15:0] ADDR_HRAM_PERIOD  = 16'h0B4;
+  localparam logic [15:0] ADDR_HRAM_STATUS  = 16'h0B8;
+  localparam logic [15:0] ADDR_HRAM_TAP     = 16'h0BC;
 
   // group block at 0x040 + 0x20 g, word offsets within it
   localparam logic [2:0] GROUP_DELAY    = 3'd0;
@@ -149,8 +160,9 @@ module spi_regs
   logic [2:0]  apply_field;
   logic        hit_soft_reset, hit_irq_status, hit_irq_enable, hit_slice_config, hit_ts_command;
   logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip, hit_mdio_command, hit_phy_control;
+  logic        hit_hram_control, hit_hram_period, hit_hram_status;
   logic [NUM_GROUPS-1:0] hit_group;
-  logic        slice_config_bad, command_bad, delay_bad, mdio_bad;
+  logic        slice_config_bad, command_bad, delay_bad, mdio_bad, period_bad;
   logic        group_value_bad;
 
   always_comb begin
@@ -176,6 +188,9 @@ module spi_regs
     hit_own_ip       <= write_address == ADDR_OWN_IP;
     hit_mdio_command <= write_address == ADDR_MDIO_COMMAND;
     hit_phy_control  <= write_address == ADDR_PHY_CONTROL;
+    hit_hram_control <= write_address == ADDR_HRAM_CONTROL;
+    hit_hram_period  <= write_address == ADDR_HRAM_PERIOD;
+    hit_hram_status  <= write_address == ADDR_HRAM_STATUS;
     for (int group = 0; group < NUM_GROUPS; group++)
       hit_group[group] <= is_group(write_address[15:5]) && group_of(write_address[7:5]) == group
                           && group < group_count;
@@ -184,17 +199,18 @@ module spi_regs
                                      || write_data[3:0] == CMD_TS_STOP);
     delay_bad        <= write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
     mdio_bad         <= mdio_busy || mdio_start || phy_reset;
+    period_bad       <= write_data < 32'd20 || write_data > 32'd1_000_000;
   end
 
   // registers
   logic [10:0] soft_levels;
-  logic [3:0]  irq_status, irq_enable;
+  logic [4:0]  irq_status, irq_enable;
   logic [15:0] ts_high_hold, base_high_hold;
   logic        refuse;
-  logic [3:0]  irq_set;
+  logic [4:0]  irq_set;
 
   assign refuse = apply_valid && ((hit_slice_config && slice_config_bad) || (hit_ts_command && command_bad)
-                                  || (hit_mdio_command && mdio_bad)
+                                  || (hit_mdio_command && mdio_bad) || (hit_hram_period && period_bad)
                                   || (|hit_group && apply_field == GROUP_DELAY && delay_bad));
 
   assign irq_set[0] = refuse;
@@ -206,6 +222,7 @@ module spi_regs
       irq_set[2] |= events_q[slice_event(slice, EV_RING_OVERFLOW)];
     end
     irq_set[3] = events_q[global_event(EV_HRAM_XRESET)];
+    irq_set[4] = events_q[global_event(EV_HRAM_TRAIN_FAIL)];
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -227,13 +244,13 @@ module spi_regs
       irq              <= |(irq_status & irq_enable);
 
       if (apply_valid && hit_irq_status)
-        irq_status <= (irq_status & ~apply_data[3:0]) | irq_set;
+        irq_status <= (irq_status & ~apply_data[4:0]) | irq_set;
       else
         irq_status <= irq_status | irq_set;
 
       if (apply_valid) begin
         if (hit_soft_reset) soft_levels <= apply_data[11:1];
-        if (hit_irq_enable) irq_enable <= apply_data[3:0];
+        if (hit_irq_enable) irq_enable <= apply_data[4:0];
         if (hit_slice_config && !slice_config_bad) begin
           slice_enable <= apply_data[5:0];
           if (variant)
@@ -314,6 +331,31 @@ module spi_regs
   assign mdio_register_address = mdio_command[20:16];
   assign mdio_write_data       = mdio_command[15:0];
 
+  // hyperram read training
+  logic        hram_strobe_seen;
+  logic [11:0] hram_status_q;
+  logic [31:0] hram_taps_q [9];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hram_train_enable <= 1'b1;
+      hram_train_period <= 20'd100_000;
+      hram_train_start  <= 1'b0;
+      hram_strobe_seen  <= 1'b0;
+      hram_status_q     <= '0;
+      for (int index = 0; index < 9; index++) hram_taps_q[index] <= '0;
+    end else begin
+      hram_status_q    <= hram_train_status;
+      hram_taps_q      <= hram_train_taps;
+      hram_train_start <= apply_valid && hit_hram_control && apply_data[1];
+      if (apply_valid && hit_hram_control) hram_train_enable <= apply_data[0];
+      if (apply_valid && hit_hram_period && !period_bad) hram_train_period <= apply_data[19:0];
+      if (hram_strobe_error)
+        hram_strobe_seen <= 1'b1;
+      else if (apply_valid && hit_hram_status && apply_data[3])
+        hram_strobe_seen <= 1'b0;
+    end
+
   // core soft reset: the stretch counter has no reset because the reset it
   // starts also clears the rest of this block
   logic [4:0] stretch;
@@ -345,8 +387,8 @@ module spi_regs
       ADDR_BUILD:        read_value = BUILD_VALUE;
       ADDR_SOFT_RESET:   read_value = {20'd0, soft_levels, 1'b0};
       ADDR_STATUS:       read_value = status_q;
-      ADDR_IRQ_STATUS:   read_value = {28'd0, irq_status};
-      ADDR_IRQ_ENABLE:   read_value = {28'd0, irq_enable};
+      ADDR_IRQ_STATUS:   read_value = {27'd0, irq_status};
+      ADDR_IRQ_ENABLE:   read_value = {27'd0, irq_enable};
       ADDR_SLICE_CONFIG: begin
         read_value[5:0] = slice_enable;
         for (int slice = 0; slice < NUM_SLICES; slice++)
@@ -362,8 +404,13 @@ module spi_regs
       ADDR_MDIO_COMMAND: read_value = {5'd0, mdio_command};
       ADDR_MDIO_STATUS:  read_value = {14'd0, mdio_no_response, mdio_busy || mdio_start, mdio_read_data};
       ADDR_PHY_CONTROL:  read_value = {31'd0, phy_reset};
+      ADDR_HRAM_CONTROL: read_value = {31'd0, hram_train_enable};
+      ADDR_HRAM_PERIOD:  read_value = {12'd0, hram_train_period};
+      ADDR_HRAM_STATUS:  read_value = {15'd0, hram_status_q[11:3], 4'd0, hram_strobe_seen, hram_status_q[2:0]};
       default:
-        if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
+        if (fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32)
+          read_value = hram_taps_q[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
+        else if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
           for (int group = 0; group < NUM_GROUPS; group++)
             if (group_of(fetch_address[7:5]) == group)
               case (fetch_address[4:2])

@@ -116,29 +116,17 @@ def budget(dump, figures=None):
 
 
 def test_routed_shell_budgets():
-    # the routed shell misses the HyperRAM read window (review finding V1) only
+    # the routed shell meets the HyperRAM read with its trained capture and the SPI budgets
     code, output = budget(os.path.join(CASES, "shell.io_delays"))
-    assert code == 1
+    assert code == 0, output
     assert re.search(r"^link 0 .* ok$", output, re.M)
-    assert re.search(r"^hyperram read +hr_dq\[0\] -> \S+ .* FAILED$", output, re.M)
+    for port in [f"hr_dq\\[{bit}\\]" for bit in range(8)] + ["hr_rwds"]:
+        assert re.search(rf"^hyperram read +{port} margin for x .* ok$", output, re.M), port
+    assert re.search(r"^hyperram read +drift per tracking round .* ok$", output, re.M)
     assert re.search(r"^hyperram write +hr_ck edge after hr_dq\[0\] .* ok$", output, re.M)
     spi = [line for line in output.splitlines() if line.startswith("spi ")]
     assert len(spi) == 8 and all(line.endswith(" ok") for line in spi), output
     assert "FAIL spi" not in output
-
-
-def good_hyperram(text):
-    # the testbench's 2.5 ns RWDS lag at the capture flip-flops, and DQ routed
-    # to them in 1 ns
-    text = re.sub(r"^(io\t\$glbnet\$hr_rwds\S*\t[^\n]*\tCLK\t)\S+$", r"\g<1>2.500", text, flags=re.M)
-    return re.sub(r"^(io\t[^\t]*\thr_dq\[\d\]\$tr_io\$IOL\t[^\t]*\tINDD\t[^\n]*\t)\S+$", r"\g<1>1.000", text,
-                  flags=re.M)
-
-
-def test_budgets_pass_with_good_hyperram_paths(tmp_path):
-    dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "lag.io_delays", good_hyperram)
-    code, output = budget(dump)
-    assert code == 0, output
 
 
 def routed(text, driver, sink_type, delay):
@@ -158,7 +146,7 @@ def routed(text, driver, sink_type, delay):
 ])
 def test_spi_budget_fails_on_slow_paths(tmp_path, driver, sink_type, delay, message):
     dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "slow.io_delays",
-                  lambda text: routed(good_hyperram(text), driver, sink_type, delay))
+                  lambda text: routed(text, driver, sink_type, delay))
     code, output = budget(dump)
     assert code == 1
     assert f"FAIL spi {message}" in output
@@ -171,16 +159,34 @@ def test_spi_register_outside_io_cell_fails(tmp_path):
     code, output = budget(dump)
     assert code == 1
     assert "FAIL spi spi_mosi is not registered in its I/O cell" in output
+    assert "FAIL hyperram" not in output
 
 
-def test_hyperram_window_fails_without_lag():
-    code, output = budget(os.path.join(CASES, "shell.io_delays"))
-    assert "FAIL hyperram read" in output
+def test_hyperram_capture_in_fabric_fails():
+    # the earlier shell, whose DQ left the I/O logic for flip-flops clocked by RWDS
+    code, output = budget(os.path.join(CASES, "shell_rwds_clock.io_delays"))
+    assert code == 1
+    assert re.search(r"^FAIL hyperram read hr_dq\[0\] capture: input leaves the I/O logic unregistered", output, re.M)
+    assert re.search(r"^FAIL hyperram read hr_rwds capture: input reaches ", output, re.M)
+
+
+@pytest.mark.parametrize("figure, value, failure", [
+    ("hyperram.ckd_max", "9.000", r"hr_dq\[0\] margin for x"),
+    ("hyperram.read_skew", "1.500", r"hr_rwds margin for x"),
+    ("hyperram.drift", "0.500", r"drift per tracking round"),
+])
+def test_hyperram_read_fails_on_bad_figures(tmp_path, figure, value, failure):
+    def change(text):
+        return re.sub(rf"^(``{re.escape(figure)}``\s+)\S+", rf"\g<1>{value}", text, flags=re.M)
+    figures = edited(tmp_path, os.path.join(ROOT, "doc", "io_budgets.rst"), "figures.rst", change)
+    code, output = budget(os.path.join(CASES, "shell.io_delays"), figures)
+    assert code == 1
+    assert re.search(rf"^FAIL hyperram read {failure}", output, re.M), output
 
 
 @pytest.mark.parametrize("change, message", [
     (lambda text: text.rsplit("end\t", 1)[0], "no end record"),
-    (lambda text: re.sub(r"^io\thr_rwds\$TRELLIS_IO_IN\t[^\n]*\n", "", text, flags=re.M), "does not match"),
+    (lambda text: re.sub(r"^io\t[^\n]*\n", "", text, count=1, flags=re.M), "does not match"),
     (lambda text: text.replace("\nio\t", "\nio\tx\t", 1), "not an io record"),
 ])
 def test_unreadable_io_dump_fails(tmp_path, change, message):
@@ -192,10 +198,11 @@ def test_unreadable_io_dump_fails(tmp_path, change, message):
 
 def test_missing_net_fails(tmp_path):
     def drop(text):
-        lines = [line for line in text.splitlines(True) if not line.startswith("io\thr_rwds$TRELLIS_IO_IN\t")]
+        pad = r"io\t\S+\tu_shell\.u_hyperram\.g_pin\[8\]\.g_rwds\.u_pad\tTRELLIS_IO\tO\t"
+        lines = [line for line in text.splitlines(True) if not re.match(pad, line)]
         count = sum(1 for line in lines if line.startswith("io\t"))
         return re.sub(r"^end\t\d+$", f"end\t{count}", "".join(lines), flags=re.M)
     dump = edited(tmp_path, os.path.join(CASES, "shell.io_delays"), "short.io_delays", drop)
     code, output = budget(dump)
     assert code == 2
-    assert "no routed net for hr_rwds to its clock buffer" in output
+    assert "no routed net for hr_rwds pad" in output
