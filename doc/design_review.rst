@@ -308,7 +308,11 @@ or routed for this review.
      - Require eight lead-in messages, or at least 24 idle bit times before
        the first one, and give the release time of the force as a figure of
        the link receiver.
-     - open
+     - link bench, lead-in after a stopped clock: 7 LOCK messages and a
+       BLOCK_START after 12 idle bits, four trials. The fill guard now
+       restarts when the force begins, so 7 idle bits suffice
+       (``+lead_in_sweep``, 13 to 16 before), and the specification asks for
+       12 and gives the figures.
    * - A5
      - The deinterleaver is not told when its link leaves SYNC and does not
        check the BLOCK_START sequence number. A relock that loses the last 4
@@ -338,7 +342,9 @@ or routed for this review.
      - In SYNC, count a message whose address or command does not fit as a
        framing error for the rule of M = 2 consecutive errors. Otherwise the
        front-ends must leave at least 8 idle bits between messages.
-     - open
+     - link bench, vector case ``tests/cases/link/slip.msg`` (link 1, start
+       bit cleared in SYNC, messages back to back): 16 messages lost before
+       the fix, every message that the model delivers after it
    * - A7
      - The parser to merger handshakes use the merger's ready register
        directly in each parser, and the floorplan puts the slices (y 71 to 93)

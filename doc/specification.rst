@@ -123,20 +123,21 @@ VERIFY   The first 1 after a stop bit is a start bit, and the next 41 bits
          other message returns it to HUNT.
 SYNC     Messages are framed as in VERIFY and delivered. A stop bit of 1 is
          a framing error. The message is still delivered and the error is
-         counted. Framing errors in two consecutive messages return the
-         receiver to HUNT.
+         counted. A message with a framing error or an address or command
+         that does not fit is bad, and two consecutive bad messages return
+         the receiver to HUNT.
 =======  ==================================================================
 
 Nothing is delivered or counted in HUNT or VERIFY, except that the eighth
 good message, which ends VERIFY, is delivered. In SYNC a message whose
-address or command does not fit is dropped and counted, and it neither
-breaks nor confirms alignment. A new state applies from the bit after the
-stop bit that caused it. A receiver leaves reset in HUNT. Line bits
-received before its capture side leaves reset, or before the link clock
-watchdog releases it, are never tested.
+address or command does not fit is dropped and counted as an address or
+command error, not as a framing error. A new state applies from the bit
+after the stop bit that caused it. A receiver leaves reset in HUNT. Line
+bits received before its capture side leaves reset, or in the first 6 bit
+times after a stopped link clock returns, are never tested.
 
 The rule has two figures, the number of good messages that gives SYNC
-(N = 8) and the number of consecutive framing errors that ends it (M = 2).
+(N = 8) and the number of consecutive bad messages that ends it (M = 2).
 
 False lock in random data. In random line bits a framed message is good
 with probability 1/2 (stop bit) · 1/16 (address) · 3/16 (command) = 3/512.
@@ -154,8 +155,8 @@ second, so false locks occur at 6.9 · 10^-11 per second, and the mean time to
 a false lock is 1.4 · 10^10 s (about 460 years). This neglects the time
 spent in VERIFY on false starts, which only lengthens it. N = 7 would give
 2.7 years and N = 6 about 6 days. A receiver that has locked falsely on
-random data sees a framing error in half of its messages and returns to
-HUNT after 6 messages on average.
+random data finds almost every message bad (all but 3/512) and returns to
+HUNT after about 2 messages.
 
 Real traffic is not random, and a false start can repeat in step with the
 true messages. On link 1 with messages sent back to back, a start taken at
@@ -176,7 +177,10 @@ stop bit of the eighth message. With one idle bit between messages that is
 7 · 50 + 42 = 392 bit times (1.96 us) at 4 Mcells/s with the idle bits
 spread evenly. The first seven messages are lost, so a front-end must send
 at least seven messages (for example LOCK) ahead of the first BLOCK_START
-after its link starts or its link clock returns.
+after its link starts or its link clock returns. After its link clock
+returns, it must also keep the line idle for at least 12 bit times before
+the first of them. The receiver needs 7 of them, because the window still
+holds bits from before the stop and its first 6 new bits are not tested.
 When HUNT begins in the middle of a message, that message counts as the
 first if its stop bit arrives in HUNT, so SYNC comes with the stop bit of
 the eighth message whose stop bit arrives in HUNT, within 8 message times.
@@ -189,8 +193,18 @@ positions of one message can start it, with probability at most
 
 A single stop bit lost to a line error costs no message. A start bit made
 from an idle bit by a line error puts the receiver out of step, and it
-delivers what it frames until two consecutive framing errors return it to
-HUNT, 6 messages later on average with random data.
+delivers what it frames until two consecutive bad messages return it to
+HUNT. With random data a false message is bad with probability
+1 − 3/512, so that takes 2 messages in most cases.
+
+A start bit cleared by a line error also puts the receiver out of step. On
+link 1 with messages sent back to back, the framer then starts at the last
+address bit (the only 1 of the address 0001), and every later false stop
+bit falls on a 0 of the next address, so no framing error comes. The false
+command is I[11:8] of the cell, which fits for 3 of its 16 values, so most
+false messages are bad and the receiver returns to HUNT. Note that a
+receiver in SYNC also loses lock on a run of messages for another address,
+which a cell link never carries.
 
 Interleaver block
 ~~~~~~~~~~~~~~~~~

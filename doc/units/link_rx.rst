@@ -31,8 +31,9 @@ a variable amount. The deframer has three parts, each working from registers onl
   on the bit position of the start bit. The stop cycle is flagged by a register set
   when the counter reads 1, so no counter value is compared in the cycle that uses it.
 * The lock state machine (HUNT, VERIFY, SYNC) counts good messages in VERIFY and
-  consecutive framing errors in SYNC, and reloads the framer from the tester when a
-  good message is found in HUNT.
+  consecutive bad messages in SYNC, and reloads the framer from the tester when a
+  good message is found in HUNT. In SYNC a message is bad when its stop bit is 1 or
+  its address or command does not fit.
 
 The message, its address and command check and its stop bit are registered in the
 cycle after its stop bit and handed to ``link_rx`` together. ``link_rx`` drops messages
@@ -53,8 +54,12 @@ the link clock. A three-bit counter runs on ``cap_clk`` and its top bit, which c
 every 4 ``cap_clk`` cycles, is synchronized to ``core_clk``. When it has not changed
 for 64 ``core_clk`` cycles the link is taken as dead, ``aligned`` falls and the
 deframer is forced into HUNT through a synchronizer back into ``cap_clk``. The force is
-seen as soon as the link clock runs again, so a link whose clock stopped in the middle
-of a message restarts in HUNT, and its window is refilled before the first test.
+seen on the second rising edge after the link clock runs again, so a link whose clock
+stopped in the middle of a message restarts in HUNT. The window still holds bits from
+before the stop, so the fill guard restarts when the force begins and runs on while
+it is held. The force itself ends only when the heartbeat has been seen in
+``core_clk`` and the release has crossed back, 5 to 10 ``cap_clk`` cycles after the
+clock returns, and it would cost the first lead-in message if the guard waited for it.
 
 Parameters
 ----------
@@ -106,14 +111,21 @@ ports, the rule gives the following.
   count, so a link that carries other addresses between its own messages takes longer
   to lock. In SYNC such a message is dropped and counted and has no effect on lock.
 * In SYNC a stop bit of 1 pulses ``ev_framing`` and the message is still delivered.
-  When the next message also has a stop bit of 1, it too is delivered and counted,
-  ``aligned`` falls and the count restarts from HUNT.
+  A message whose address or command does not fit is dropped and pulses
+  ``ev_command``. Two such bad messages in a row, of either kind, end SYNC. The second
+  is still delivered or counted, then ``aligned`` falls and the count restarts from
+  HUNT. A framer that slipped onto a 1 of the address field (a start bit cleared by a
+  line error, with messages sent back to back) frames mostly reserved commands, so it
+  returns to HUNT within a few messages.
 * Nothing is counted on ``ev_framing`` or ``ev_command`` outside SYNC.
 * A window is tested only when every one of its bits was sampled on or after the first
   rising edge of ``pad_clk`` at which the capture side is out of reset. That is the
   third rising edge after ``cap_rst_n`` rises, so a 0 sampled on that edge can be the
-  bit ahead of the first good message. After a forced HUNT the first 24 ``cap_clk``
-  cycles are not tested.
+  bit ahead of the first good message. After a forced HUNT the 6 bits of the first 3
+  ``cap_clk`` cycles after the clock returns are never tested, so the first message
+  found can have as few as 7 idle bits ahead of its start bit. The link bench finds 7
+  the least that works (``+lead_in_sweep``) and checks the 12 that the specification
+  asks of a front-end.
 
 Event counts
 ------------
@@ -141,7 +153,9 @@ Event                  Outcome
 ``rst_n`` alone        the same loss without a count; the capture side restarts in HUNT
 link clock stops       no message is made up; ``aligned`` falls within 1 us
                        (at most 4 + 3 + 64 + 1 cycles, about 0.72 us at 100 MHz)
-link clock restarts    HUNT, then SYNC after 8 good messages
+link clock restarts    forced HUNT from the second rising edge, released 5 to 10
+                       cycles later, no bit of the first 3 cycles tested, then SYNC
+                       after 8 good messages
 =====================  ===============================================================
 
 The watchdog assumes ``cap_clk`` is faster than 6.25 MHz (4 periods under 640 ns).

@@ -81,6 +81,23 @@ def link_errors(rng):
     return link, stream
 
 
+def link_slip(rng):
+    # on link 1 with messages back to back, a cleared start bit lets the
+    # framer start on the last address bit, and every false stop bit then
+    # falls on a 0 of the next address. Data 8xxxxxxx makes each false
+    # command reserved, so the false chain never fits.
+    link = 1
+    stream = LinkStream()
+    stream.idle(12)
+    for number in range(12):
+        stream.message(Message(link, CMD_CELL, 0x80000000 | number * 0x00010101))
+    stream.raw([0] + message_bits(Message(link, CMD_CELL, 0x8C0C0C0C))[1:] + [0])
+    for number in range(24):
+        stream.message(Message(link, CMD_CELL, 0x81000000 | number * 0x00010101))
+    stream.idle(20)
+    return link, stream
+
+
 def write_link_case(directory, name, link, stream):
     receiver = LinkReceiver(link).run(stream.bits())
     write_lines(os.path.join(directory, "link", name + ".msg"), stream.lines())
@@ -475,7 +492,7 @@ def write_unit_cases(directory):
     rng = np.random.default_rng(SEED)
     summary = []
 
-    for name, builder in (("basic", link_basic), ("errors", link_errors)):
+    for name, builder in (("basic", link_basic), ("errors", link_errors), ("slip", link_slip)):
         link, stream = builder(rng)
         receiver = write_link_case(directory, name, link, stream)
         summary.append(f"link/{name}: {len(receiver.messages)} messages, {receiver.framing_errors} framing, "

@@ -173,6 +173,7 @@ class LinkReceiver:
         self.deliver(word)
         if bit:
             self.framing_errors += 1
+        if bit or not self.fits(word):
             self.framing_run += 1
             if self.framing_run == LOSS_ERRORS:
                 self.state = "HUNT"

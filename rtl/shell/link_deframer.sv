@@ -33,20 +33,27 @@ module link_deframer
 
   always_ff @(posedge clk) history <= window[41:0];
 
-  // fill guard after reset and after a forced hunt
+  // fill guard after reset and after a forced hunt. The guard restarts when
+  // the force begins and runs on through it, because the force lasts about
+  // 10 cycles after the clock returns and only the stale bits from before
+  // the stop need flushing.
   logic [4:0] fill_count;
-  logic       filled;
+  logic       filled, hunt_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fill_count <= '0;
       filled     <= 1'b0;
-    end else if (hunt) begin
-      fill_count <= '0;
-      filled     <= 1'b0;
-    end else if (!filled) begin
-      fill_count <= fill_count + 5'd1;
-      filled     <= fill_count == 5'(FILL_CYCLES - 1);
+      hunt_last  <= 1'b0;
+    end else begin
+      hunt_last <= hunt;
+      if (hunt && !hunt_last) begin
+        fill_count <= '0;
+        filled     <= 1'b0;
+      end else if (!filled) begin
+        fill_count <= fill_count + 5'd1;
+        filled     <= fill_count == 5'(FILL_CYCLES - 1);
+      end
     end
 
   // tester. Address and command are checked two cycles ahead of the stop bit
@@ -124,11 +131,16 @@ module link_deframer
 
   // lock. The count and the framing flag change only at a stop bit, so their
   // registered summaries are current by the next one, 20 cycles later.
-  logic confirm, fail_verify, lose_sync, count_full, lose_armed;
+  logic confirm, fail_verify, lose_sync, count_full, lose_armed, message_error;
+
+  // in SYNC a message that does not fit counts towards the loss of lock like
+  // a framing error, because a framer that slipped onto a 1 of the address
+  // field puts its false stop bits on 0s and never sees a framing error
+  assign message_error = stop_bit || !stop_fits;
 
   assign confirm     = last && verifying && stop_good && count_full;
   assign fail_verify = last && verifying && !stop_good;
-  assign lose_sync   = last && lose_armed && stop_bit;
+  assign lose_sync   = last && lose_armed && message_error;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -152,7 +164,7 @@ module link_deframer
       synced    <= !hunt && ((synced && !lose_sync) || confirm);
       if (hunting)                           verify_count <= 3'd1;
       else if (last && verifying && stop_good) verify_count <= verify_count + 3'd1;
-      if (last) framing_last <= synced && stop_bit;
+      if (last) framing_last <= synced && message_error;
     end
 
   // delivery in the cycle after the stop bit

@@ -20,6 +20,10 @@ module tb_link_rx;
   localparam int LATENCY_CYCLES = 15;
   localparam realtime ALIGNED_FALL_NS = 1000.0;
 
+  // idle bits that a front-end sends after its clock returns, before the
+  // first of its lead-in messages
+  localparam int LEAD_IN_IDLE_BITS = 12;
+
   // clocks and resets
   logic    clk = 1'b0;
   logic    rst_n = 1'b0;
@@ -226,8 +230,8 @@ module tb_link_rx;
           end
         end else begin
           reference_deliver(link, reference_shift[link][39:0]);
-          if (value) begin
-            framing_expected[link]++;
+          if (value) framing_expected[link]++;
+          if (value || !accepts(link, reference_shift[link][39:0])) begin
             if (++reference_framing_run[link] == LOSS_ERRORS) reference_state[link] = REF_HUNT;
           end else begin
             reference_framing_run[link] = 0;
@@ -494,6 +498,42 @@ module tb_link_rx;
   bit          first_delivered = 1'b0;
   real         worst_latency = 0.0;
 
+  // lead-in after a stopped clock: the line is idle when the clock stops on
+  // a falling edge, and the first rising edge after it carries the first of
+  // idle_bits zeros, then seven LOCK messages and a BLOCK_START, which as the
+  // eighth good message must be delivered
+  task automatic lead_in_after_clock_stop(input int idle_bits, output bit delivered);
+    logic [3:0] address;
+    wait_quiet();
+    @(negedge pad_clk);
+    uncertain = 1'b1;
+    clock_running = 1'b0;
+    #(2.0 * ALIGNED_FALL_NS);
+    for (int link = 0; link < LINKS; link++)
+      check(!aligned[link], $sformatf("link %0d still aligned with its clock stopped", link));
+    reference_reset();
+
+    // the transmitter still holds the idle bit that it was sending
+    address = 4'($urandom_range(0, 5));
+    first_after_reset = {address, CMD_BLOCK_START, $urandom};
+    first_delivered = 1'b0;
+    if (idle_bits > 1) items.push_back(idle_item(idle_bits - 1));
+    for (int index = 1; index < LOCK_MESSAGES; index++)
+      items.push_back(message_item(address, CMD_LOCK, 32'(index)));
+    items.push_back(message_item(address, CMD_BLOCK_START, first_after_reset[31:0]));
+    items.push_back(idle_item(RECOVERY_BITS));
+    uncertain = 1'b0;
+    clock_running = 1'b1;
+    wait_quiet();
+    delivered = first_delivered;
+    for (int link = 0; link < LINKS; link++) begin
+      while (expected[link].size() > 0) begin
+        void'(expected[link].pop());
+        void'(expected_time[link].pop());
+      end
+    end
+  endtask
+
   int crossings_before [LINKS];
 
   task automatic reset_capture_side();
@@ -622,6 +662,26 @@ module tb_link_rx;
       settle($sformatf("traffic with a %.6f ns half period", half_period));
     end
     half_period = 5.0;
+
+    // lead-in after the clock returns, at the least idle time of the
+    // specification, or swept to find the receiver's own figure
+    if ($test$plusargs("lead_in_sweep")) begin
+      for (int idle_bits = 1; idle_bits <= 40; idle_bits++) begin
+        bit delivered;
+        clear_counts();
+        lead_in_after_clock_stop(idle_bits, delivered);
+        note($sformatf("lead-in after %0d idle bits: eighth message %s", idle_bits,
+                       delivered ? "delivered" : "lost"));
+      end
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      bit delivered;
+      clear_counts();
+      lead_in_after_clock_stop(LEAD_IN_IDLE_BITS, delivered);
+      check(delivered, $sformatf("BLOCK_START %h, the eighth message after %0d idle bits of a returning clock, was lost",
+                                 first_after_reset, LEAD_IN_IDLE_BITS));
+      settle("lead-in after a stopped clock");
+    end
 
     // clock stop and resets, each alone
     clear_counts();
