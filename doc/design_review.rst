@@ -358,7 +358,11 @@ or routed for this review.
        the band and a ``boundary_rx`` at the merger (with 2 relays, 7 words
        in flight and a depth of 16, in LUT RAM), or place the merger in the
        slice band.
-     - open
+     - ``relay_chain_2`` (``boundary_tx``, two relays and a buffer of depth
+       16, consumer stalled up to 78 cycles): passes, and fails with 164
+       words lost when the buffer is sized for one relay. ``top_a`` and
+       ``top_b`` pass with the relayed record buses, so the merger's output
+       is unchanged. Not yet placed and routed.
    * - A8
      - The slices take every site of row 70 first, so decoder 0 gets 25 sites
        in row 46 and only 16 in row 22, fewer than the 18 shared columns that

@@ -459,8 +459,8 @@ while at most depth − (3 + 2R) − 1 entries are in use after the current cycl
 The shell's buffers are placed and frozen with the shell, so their relay
 count is fixed here for the deepest chain of either variant. Each
 shell-facing bus has one relay stage in the core, next to its
-``boundary_tx``. The decoder to parser bus stays inside the core and has no
-relay.
+``boundary_tx``. Each parser's record bus to the merger crosses the decoder
+band and has two relays. The decoder to parser bus has none.
 
 =========================================  ======  ======  ===================  ==================
 Bus                                        Relays  Depth   Permission raised    Words in flight
@@ -469,20 +469,74 @@ Bus                                        Relays  Depth   Permission raised    
 ``hr_cmd`` (merger to HyperRAM, shell)     1       16      10                   5
 ``hr_wdata`` (merger to HyperRAM, shell)   1       16      10                   5
 ``ts`` (merger to MAC, shell)              1       16      10                   5
+parser to merger (one buffer per slice)    2       16      8                    7
 decoder to parser (one buffer per slice)   0       8       4                    3
 =========================================  ======  ======  ===================  ==================
 
 The buses from the shell to the core (link messages, HyperRAM read data,
 write completions, restart, time base) have no ready signal and need no
-buffer. The demapper to decoder and parser to merger handshakes are not
-registered on the ready side (the ready is a register of the receiver, used
-directly by the sender), so no word is in flight when it falls.
+buffer. The demapper to decoder handshake is not registered on the ready
+side (the ready is a register of the decoder, used directly by the
+demapper's read side), so no word is in flight when it falls.
 
 Note that a reset of ``hram_clk`` alone empties neither the shell's
 ``hr_cmd`` and ``hr_wdata`` buffers nor the core's senders and relays, and the
 controller takes the command and data words held there once it is ready
 again, after its ``restart`` pulse. The merger has by then dropped those
 writes from its tracking. This is not handled yet.
+
+Buses between regions
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bus that leaves a floorplan region (``doc/floorplan.rst``) is
+registered on both sides. Where two regions are more than about 30 tiles
+apart, a plain register-to-register bus also has relay stages between
+them. A boundary or relay register whose name matches no unit is left free
+by the floorplan, so the placer puts it along the way. The shell's own
+boundary registers (``msg_valid``, ``time_base``, ``core_events_q``) are such
+free registers too. A crossing through a dual-clock block RAM needs no
+relay, because the memory is the register on the far side.
+
+The distance below is the number of tiles between the nearest edges of the
+two regions, rows and columns added. The longest hop is that distance
+divided by the number of hops, as if the free registers were spread evenly,
+and is not taken from a routed run.
+
+=====================  =================  =================  ========  =======================  ======  ========
+Bus                    From               To                 Distance  Registers between        Relays  Longest
+                                                                       the regions                      hop
+=====================  =================  =================  ========  =======================  ======  ========
+link messages          link k (FIFO       slice k            34 to 50  shell and core           0       17
+                       read side)         (deinterleaver)              boundary, both free
+time base, restart     timestamp          merger             35        shell and core           0       12
+                                                                       boundary, both free
+configuration          register file      merger             adjacent  shell and core           0       short
+                                                                       boundary
+events, lock state     every core region  register file      up to     relay, core and shell    1       28
+                                                             111       boundary, all free
+demapper to decoder    slice k (bit       decoder k / 3      adjacent  dual-clock block RAM     0       short
+                       deinterleaver)
+decoder to parser      decoder k / 3      slice k            up to 12  decoder output,          0       12
+                                                                       receive register
+parser to merger       slice k            merger             50 to 72  ``boundary_tx``, two     2       24
+                                                                       relays, ``boundary_rx``
+``hr_cmd``,            merger             HyperRAM           adjacent  ``boundary_tx``,         1       short
+``hr_wdata``                                                           relay, shell receiver
+read data, write       HyperRAM           merger             adjacent  shell and core           0       short
+done, restart                                                          boundary
+``ts``                 merger             MAC                adjacent  ``boundary_tx``,         1       short
+                                                                       relay, shell receiver
+=====================  =================  =================  ========  =======================  ======  ========
+
+The link messages and the time base already pass two free registers on
+their way, so no relay is added. The events of slice 4 travel farthest
+(from x 95, y 71 to the register file at x 34, y 21), so the event and lock
+vectors get one relay stage in the core ahead of its boundary register.
+The parser to merger bus has its ``boundary_tx`` in the slice's region,
+while its relays and its receive buffer are free, so the buffer does not
+add to the merger region's fill. It delays each record word by 5
+``core_clk`` cycles on its way to the merger, against a release delay of at
+least 105 ms, so the merger's output is unchanged.
 
 Clocks
 ------

@@ -296,8 +296,10 @@ module c2rx_core
   end
 
   // baseband frame parsers
-  logic [5:0]  rec_valid, rec_ready, rec_last;
-  logic [31:0] rec_word [6];
+  logic [5:0]  record_valid, record_ready, record_last;
+  logic [31:0] record_word [6];
+  logic [5:0]  record_link_valid, record_link_ready;
+  logic [32:0] record_link [6];
   logic [5:0]  ev_header_crc, ev_packet_crc, ev_packet, ev_parser_drop;
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_parser
@@ -327,14 +329,64 @@ module c2rx_core
       .in_mark         (parser_mark[slice]),
       .clk, .rst_n,
       .flush           (relock[slice]),
-      .rec_valid       (rec_valid[slice]),
-      .rec_ready       (rec_ready[slice]),
-      .rec_word        (rec_word[slice]),
-      .rec_last        (rec_last[slice]),
+      .rec_valid       (record_valid[slice]),
+      .rec_ready       (record_ready[slice]),
+      .rec_word        (record_word[slice]),
+      .rec_last        (record_last[slice]),
       .ev_header_crc   (ev_header_crc[slice]),
       .ev_packet_crc   (ev_packet_crc[slice]),
       .ev_packet       (ev_packet[slice]),
       .ev_crossing_drop(ev_parser_drop[slice])
+    );
+
+    boundary_tx #(.WIDTH(33)) u_record_out (
+      .clk, .rst_n,
+      .in_valid  (record_valid[slice]),
+      .in_ready  (record_ready[slice]),
+      .in_data   ({record_last[slice], record_word[slice]}),
+      .link_valid(record_link_valid[slice]),
+      .link_data (record_link[slice]),
+      .link_ready(record_link_ready[slice])
+    );
+  end
+
+  // record buses up to the merger. The slices and the merger lie on opposite
+  // sides of the decoder band, about 50 tile rows apart, so each bus has two
+  // relays between its sender in the slice region and its receive buffer.
+  // None of them matches a unit's name, so the placer puts them along the way.
+  localparam int RECORD_RELAYS = 2;
+
+  logic [5:0]  rec_valid, rec_ready, rec_last;
+  logic [31:0] rec_word [6];
+
+  for (genvar slice = 0; slice < 6; slice++) begin : g_record
+    logic [RECORD_RELAYS:0]      stage_valid, stage_ready;
+    logic [RECORD_RELAYS:0][32:0] stage_data;
+
+    assign stage_valid[0]                  = record_link_valid[slice];
+    assign stage_data[0]                   = record_link[slice];
+    assign record_link_ready[slice]        = stage_ready[0];
+
+    for (genvar stage = 0; stage < RECORD_RELAYS; stage++) begin : g_relay
+      relay #(.WIDTH(33)) u_relay (
+        .clk, .rst_n,
+        .in_valid (stage_valid[stage]),
+        .in_data  (stage_data[stage]),
+        .in_ready (stage_ready[stage]),
+        .out_valid(stage_valid[stage + 1]),
+        .out_data (stage_data[stage + 1]),
+        .out_ready(stage_ready[stage + 1])
+      );
+    end
+
+    boundary_rx #(.WIDTH(33), .RELAYS(RECORD_RELAYS)) u_record_in (
+      .clk, .rst_n,
+      .link_valid(stage_valid[RECORD_RELAYS]),
+      .link_data (stage_data[RECORD_RELAYS]),
+      .link_ready(stage_ready[RECORD_RELAYS]),
+      .out_valid (rec_valid[slice]),
+      .out_ready (rec_ready[slice]),
+      .out_data  ({rec_last[slice], rec_word[slice]})
     );
   end
 
@@ -478,7 +530,7 @@ module c2rx_core
                       .clk_b(clk), .rst_b_n(rst_n), .pulse_b(frame_max_iter[slice]));
   end
 
-  // event vector, registered at the boundary
+  // event vector
   logic [NUM_EVENTS-1:0] core_events;
 
   always_comb begin
@@ -507,13 +559,22 @@ module c2rx_core
     core_events[global_event(EV_HRAM_RETRY_READ)] = ev_retry_read;
   end
 
+  // one relay stage ahead of the boundary register, because the events of
+  // the slice band travel up to about 110 tiles to the register file
+  logic [NUM_EVENTS-1:0] events_relay;
+  logic [5:0]            locked_relay;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      events <= '0;
-      locked <= '0;
+      events_relay <= '0;
+      locked_relay <= '0;
+      events       <= '0;
+      locked       <= '0;
     end else begin
-      events <= core_events;
-      locked <= slice_locked;
+      events_relay <= core_events;
+      locked_relay <= slice_locked;
+      events       <= events_relay;
+      locked       <= locked_relay;
     end
 
   // a constant, so the register map knows the variant while the core is in reset
