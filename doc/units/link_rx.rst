@@ -100,7 +100,7 @@ has been seen, because the stop bit decides whether it is delivered in VERIFY.
 Lock
 ----
 
-The lock rule, its figures (N = 8 good messages, M = 2 consecutive framing errors) and
+The lock rule, its figures (N = 8 good messages, M = 2 consecutive bad messages) and
 its false-lock rate are given in the specification under Link alignment. Seen at the
 ports, the rule gives the following.
 
@@ -181,18 +181,19 @@ Timing
 ------
 
 The data pin reaches the fabric only through the pin registers, and no compare or
-reset net lies in front of the FIFO's write enable. Of the 204 flip-flops in the
-capture domain, 200 are fed by at most two levels of logic and four by three: two
-framer controls and the FIFO's write pointer (``python3 flow/logic_depth.py
-build/ooc/link_rx/link_rx.json --top link_rx``, a carry chain counting as one level).
-Out of context (``python3 flow/ooc.py --only link_rx``, targets a third above the
-clocks) the unit packs to 258 ``TRELLIS_COMB`` and 357 flip-flops.
+reset net lies in front of the FIFO's write enable. Of the 205 flip-flops in the
+capture domain, 200 are fed by at most two levels of logic and five by three: two
+framer controls, one lock state flip-flop and the FIFO's write pointer
+(``python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx``, a
+carry chain counting as one level). Out of context (``python3 flow/ooc.py --only
+link_rx``, targets a third above the clocks) the unit packs to 259 ``TRELLIS_COMB``
+and 358 flip-flops.
 
 =========  ==========  ==========
 Clock      Reached     Target
 =========  ==========  ==========
-pad_clk    292.8 MHz   133 MHz
-clk        309.5 MHz   133 MHz
+pad_clk    282.0 MHz   133 MHz
+clk        355.4 MHz   133 MHz
 =========  ==========  ==========
 
 The out-of-context run places fabric stand-ins for the I/O cells, so the path from the

@@ -360,12 +360,12 @@ module c2rx_core
   logic [31:0] rec_word [6];
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_record
-    logic [RECORD_RELAYS:0]      stage_valid, stage_ready;
+    logic [RECORD_RELAYS:0]       stage_valid, stage_ready;
     logic [RECORD_RELAYS:0][32:0] stage_data;
 
-    assign stage_valid[0]                  = record_link_valid[slice];
-    assign stage_data[0]                   = record_link[slice];
-    assign record_link_ready[slice]        = stage_ready[0];
+    assign stage_valid[0]           = record_link_valid[slice];
+    assign stage_data[0]            = record_link[slice];
+    assign record_link_ready[slice] = stage_ready[0];
 
     for (genvar stage = 0; stage < RECORD_RELAYS; stage++) begin : g_relay
       relay #(.WIDTH(33)) u_relay (
