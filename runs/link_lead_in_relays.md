@@ -60,3 +60,22 @@ a consumer that stalls for up to 78 cycles.
 | every quick bench | 22 passed, 0 failed, `top_a` 246 checks, `top_b` 268 checks | `python3 tests/run.py --build build/tests --jobs 3` |
 | lint of both variants | clean | `make lint` |
 | `link_rx` out of context | `pad_clk` 282.0 MHz (292.8 before), `clk` 355.4 MHz (309.5), 259 `TRELLIS_COMB`, 358 FF | `python3 flow/ooc.py --only link_rx` |
+
+Synthesis of both variants passes `flow/boundary.py` (`make synth-a synth-b`: 498
+boundary nets in A and 562 in B, all registered on both sides) and the copy check. The
+floorplan's dry run (`FLOORPLAN_DRY=1` with `flow/floorplan.py` as the pre-place script
+of nextpnr) gives the cost in variant A. The "before" column was made with the same
+commands on an export of a9204ea.
+
+| Variant A | Before | After |
+|---|---|---|
+| LUT4 | 48,433 | 48,427 |
+| TRELLIS_FF | 54,301 | 55,314 |
+| TRELLIS_DPR16X4 | 389 | 443 |
+| LUT cells in no region | 1,039 | 1,936 (the six record paths 608) |
+| merger region fill | 85.9% | 84.4% |
+| slice region fill | 45.6 to 76.4% | 45.9 to 78.1% |
+
+The free cells now pass the figure of under 1,000 LUTs that `doc/floorplan.rst` gives.
+Nothing was placed or routed with the relays, so the gain in routing delay on the
+record buses is not measured, and variant B's dry run was not made.
