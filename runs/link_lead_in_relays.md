@@ -77,5 +77,7 @@ commands on an export of a9204ea.
 | slice region fill | 45.6 to 76.4% | 45.9 to 78.1% |
 
 The free cells now pass the figure of under 1,000 LUTs that `doc/floorplan.rst` gives.
-Nothing was placed or routed with the relays, so the gain in routing delay on the
-record buses is not measured, and variant B's dry run was not made.
+In variant B after the change, 2,063 LUT cells are in no region, the merger region
+is still over full (112.0%) and the slices are at 46.5 to 79.4%. No "before" dry run of
+B was made. Nothing was placed or routed with the relays, so the gain in routing delay
+on the record buses is not measured.
