@@ -318,7 +318,11 @@ or routed for this review.
      - Require eight lead-in messages, or at least 24 idle bit times before
        the first one, and give the release time of the force as a figure of
        the link receiver.
-     - open
+     - link bench, lead-in after a stopped clock: 7 LOCK messages and a
+       BLOCK_START after 12 idle bits, four trials. The fill guard now
+       restarts when the force begins, so 7 idle bits suffice
+       (``+lead_in_sweep``, 13 to 16 before), and the specification asks for
+       12 and gives the figures.
    * - A5
      - The deinterleaver is not told when its link leaves SYNC and does not
        check the BLOCK_START sequence number. A relock that loses the last 4
@@ -348,7 +352,9 @@ or routed for this review.
      - In SYNC, count a message whose address or command does not fit as a
        framing error for the rule of M = 2 consecutive errors. Otherwise the
        front-ends must leave at least 8 idle bits between messages.
-     - open
+     - link bench, vector case ``tests/cases/link/slip.msg`` (link 1, start
+       bit cleared in SYNC, messages back to back): 16 messages lost before
+       the fix, every message that the model delivers after it
    * - A7
      - The parser to merger handshakes use the merger's ready register
        directly in each parser, and the floorplan puts the slices (y 71 to 93)
@@ -362,7 +368,11 @@ or routed for this review.
        the band and a ``boundary_rx`` at the merger (with 2 relays, 7 words
        in flight and a depth of 16, in LUT RAM), or place the merger in the
        slice band.
-     - open
+     - ``relay_chain_2`` (``boundary_tx``, two relays and a buffer of depth
+       16, consumer stalled up to 78 cycles): passes, and fails with 164
+       words lost when the buffer is sized for one relay. ``top_a`` and
+       ``top_b`` pass with the relayed record buses, so the merger's output
+       is unchanged. Not yet placed and routed.
    * - A8
      - The slices take every site of row 70 first, so decoder 0 gets 25 sites
        in row 46 and only 16 in row 22, fewer than the 18 shared columns that

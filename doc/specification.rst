@@ -123,20 +123,21 @@ VERIFY   The first 1 after a stop bit is a start bit, and the next 41 bits
          other message returns it to HUNT.
 SYNC     Messages are framed as in VERIFY and delivered. A stop bit of 1 is
          a framing error. The message is still delivered and the error is
-         counted. Framing errors in two consecutive messages return the
-         receiver to HUNT.
+         counted. A message with a framing error or an address or command
+         that does not fit is bad, and two consecutive bad messages return
+         the receiver to HUNT.
 =======  ==================================================================
 
 Nothing is delivered or counted in HUNT or VERIFY, except that the eighth
 good message, which ends VERIFY, is delivered. In SYNC a message whose
-address or command does not fit is dropped and counted, and it neither
-breaks nor confirms alignment. A new state applies from the bit after the
-stop bit that caused it. A receiver leaves reset in HUNT. Line bits
-received before its capture side leaves reset, or before the link clock
-watchdog releases it, are never tested.
+address or command does not fit is dropped and counted as an address or
+command error, not as a framing error. A new state applies from the bit
+after the stop bit that caused it. A receiver leaves reset in HUNT. Line
+bits received before its capture side leaves reset, or in the first 6 bit
+times after a stopped link clock returns, are never tested.
 
 The rule has two figures, the number of good messages that gives SYNC
-(N = 8) and the number of consecutive framing errors that ends it (M = 2).
+(N = 8) and the number of consecutive bad messages that ends it (M = 2).
 
 False lock in random data. In random line bits a framed message is good
 with probability 1/2 (stop bit) · 1/16 (address) · 3/16 (command) = 3/512.
@@ -154,8 +155,8 @@ second, so false locks occur at 6.9 · 10^-11 per second, and the mean time to
 a false lock is 1.4 · 10^10 s (about 460 years). This neglects the time
 spent in VERIFY on false starts, which only lengthens it. N = 7 would give
 2.7 years and N = 6 about 6 days. A receiver that has locked falsely on
-random data sees a framing error in half of its messages and returns to
-HUNT after 6 messages on average.
+random data finds almost every message bad (all but 3/512) and returns to
+HUNT after about 2 messages.
 
 Real traffic is not random, and a false start can repeat in step with the
 true messages. On link 1 with messages sent back to back, a start taken at
@@ -176,7 +177,10 @@ stop bit of the eighth message. With one idle bit between messages that is
 7 · 50 + 42 = 392 bit times (1.96 us) at 4 Mcells/s with the idle bits
 spread evenly. The first seven messages are lost, so a front-end must send
 at least seven messages (for example LOCK) ahead of the first BLOCK_START
-after its link starts or its link clock returns.
+after its link starts or its link clock returns. After its link clock
+returns, it must also keep the line idle for at least 12 bit times before
+the first of them. The receiver needs 7 of them, because the window still
+holds bits from before the stop and its first 6 new bits are not tested.
 When HUNT begins in the middle of a message, that message counts as the
 first if its stop bit arrives in HUNT, so SYNC comes with the stop bit of
 the eighth message whose stop bit arrives in HUNT, within 8 message times.
@@ -189,8 +193,18 @@ positions of one message can start it, with probability at most
 
 A single stop bit lost to a line error costs no message. A start bit made
 from an idle bit by a line error puts the receiver out of step, and it
-delivers what it frames until two consecutive framing errors return it to
-HUNT, 6 messages later on average with random data.
+delivers what it frames until two consecutive bad messages return it to
+HUNT. With random data a false message is bad with probability
+1 − 3/512, so that takes 2 messages in most cases.
+
+A start bit cleared by a line error also puts the receiver out of step. On
+link 1 with messages sent back to back, the framer then starts at the last
+address bit (the only 1 of the address 0001), and every later false stop
+bit falls on a 0 of the next address, so no framing error comes. The false
+command is I[11:8] of the cell, which fits for 3 of its 16 values, so most
+false messages are bad and the receiver returns to HUNT. Note that a
+receiver in SYNC also loses lock on a run of messages for another address,
+which a cell link never carries.
 
 Interleaver block
 ~~~~~~~~~~~~~~~~~
@@ -446,8 +460,8 @@ while at most depth − (3 + 2R) − 1 entries are in use after the current cycl
 The shell's buffers are placed and frozen with the shell, so their relay
 count is fixed here for the deepest chain of either variant. Each
 shell-facing bus has one relay stage in the core, next to its
-``boundary_tx``. The decoder to parser bus stays inside the core and has no
-relay.
+``boundary_tx``. Each parser's record bus to the merger crosses the decoder
+band and has two relays. The decoder to parser bus has none.
 
 =========================================  ======  ======  ===================  ==================
 Bus                                        Relays  Depth   Permission raised    Words in flight
@@ -456,20 +470,74 @@ Bus                                        Relays  Depth   Permission raised    
 ``hr_cmd`` (merger to HyperRAM, shell)     1       16      10                   5
 ``hr_wdata`` (merger to HyperRAM, shell)   1       16      10                   5
 ``ts`` (merger to MAC, shell)              1       16      10                   5
+parser to merger (one buffer per slice)    2       16      8                    7
 decoder to parser (one buffer per slice)   0       8       4                    3
 =========================================  ======  ======  ===================  ==================
 
 The buses from the shell to the core (link messages, HyperRAM read data,
 write completions, restart, time base) have no ready signal and need no
-buffer. The demapper to decoder and parser to merger handshakes are not
-registered on the ready side (the ready is a register of the receiver, used
-directly by the sender), so no word is in flight when it falls.
+buffer. The demapper to decoder handshake is not registered on the ready
+side (the ready is a register of the decoder, used directly by the
+demapper's read side), so no word is in flight when it falls.
 
 Note that a reset of ``hram_clk`` alone empties neither the shell's
 ``hr_cmd`` and ``hr_wdata`` buffers nor the core's senders and relays, and the
 controller takes the command and data words held there once it is ready
 again, after its ``restart`` pulse. The merger has by then dropped those
 writes from its tracking. This is not handled yet.
+
+Buses between regions
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bus that leaves a floorplan region (``doc/floorplan.rst``) is
+registered on both sides. Where two regions are more than about 30 tiles
+apart, a plain register-to-register bus also has relay stages between
+them. A boundary or relay register whose name matches no unit is left free
+by the floorplan, so the placer puts it along the way. The shell's own
+boundary registers (``msg_valid``, ``time_base``, ``core_events_q``) are such
+free registers too. A crossing through a dual-clock block RAM needs no
+relay, because the memory is the register on the far side.
+
+The distance below is the number of tiles between the nearest edges of the
+two regions, rows and columns added. The longest hop is that distance
+divided by the number of hops, as if the free registers were spread evenly,
+and is not taken from a routed run.
+
+=====================  =================  =================  ========  =======================  ======  ========
+Bus                    From               To                 Distance  Registers between        Relays  Longest
+                                                                       the regions                      hop
+=====================  =================  =================  ========  =======================  ======  ========
+link messages          link k (FIFO       slice k            34 to 50  shell and core           0       17
+                       read side)         (deinterleaver)              boundary, both free
+time base, restart     timestamp          merger             35        shell and core           0       12
+                                                                       boundary, both free
+configuration          register file      merger             adjacent  shell and core           0       short
+                                                                       boundary
+events, lock state     every core region  register file      up to     relay, core and shell    1       28
+                                                             111       boundary, all free
+demapper to decoder    slice k (bit       decoder k / 3      adjacent  dual-clock block RAM     0       short
+                       deinterleaver)
+decoder to parser      decoder k / 3      slice k            up to 12  decoder output,          0       12
+                                                                       receive register
+parser to merger       slice k            merger             50 to 72  ``boundary_tx``, two     2       24
+                                                                       relays, ``boundary_rx``
+``hr_cmd``,            merger             HyperRAM           adjacent  ``boundary_tx``,         1       short
+``hr_wdata``                                                           relay, shell receiver
+read data, write       HyperRAM           merger             adjacent  shell and core           0       short
+done, restart                                                          boundary
+``ts``                 merger             MAC                adjacent  ``boundary_tx``,         1       short
+                                                                       relay, shell receiver
+=====================  =================  =================  ========  =======================  ======  ========
+
+The link messages and the time base already pass two free registers on
+their way, so no relay is added. The events of slice 4 travel farthest
+(from x 95, y 71 to the register file at x 34, y 21), so the event and lock
+vectors get one relay stage in the core ahead of its boundary register.
+The parser to merger bus has its ``boundary_tx`` in the slice's region,
+while its relays and its receive buffer are free, so the buffer does not
+add to the merger region's fill. It delays each record word by 5
+``core_clk`` cycles on its way to the merger, against a release delay of at
+least 105 ms, so the merger's output is unchanged.
 
 Clocks
 ------
