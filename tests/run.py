@@ -107,6 +107,18 @@ BENCHES = [
           parameters={"VARIANT": 0}),
     Bench("spi_regs_spec_b", "tb_spi_regs_spec", ["rtl/shell/spi_regs.sv", "tb/spi_regs/tb_spi_regs_spec.sv"],
           parameters={"VARIANT": 1}),
+    Bench("merger_restart", "tb_merger_spec", ["rtl/core/merger.sv", "tb/merger/tb_merger_spec.sv"],
+          parameters={"VARIANT": 0}, timeout=900, plusargs=["+only=restart"]),
+    # full-length runs at the real 27 MHz reference, outside the quick and full sets
+    Bench("full_a_140", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_a_140.json"),
+    Bench("full_a_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_a_105.json"),
+    Bench("full_b_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 1}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_b_105.json"),
 ]
 
 TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
@@ -141,7 +153,7 @@ def run_logged(command, log, timeout, cwd=None):
 
 def build(bench, directory, coverage, build_jobs):
     # modules below the named files are found by name in the library folders
-    sources = bench.sources if not bench.top_cases else TOP_SOURCES
+    sources = bench.sources if not bench.top_cases else TOP_SOURCES + bench.sources
     files = expand(PACKAGES + sources)
     libraries = LIBRARIES + (["sim/ecp5"] if bench.ecp5 else [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
