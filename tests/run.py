@@ -112,13 +112,13 @@ BENCHES = [
     # full-length runs at the real 27 MHz reference, outside the quick and full sets
     Bench("full_a_140", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
           parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
-          top_cases="tests/cases/top/full_a_140.json"),
+          top_cases="tests/cases/top/full_a_140.json", quick_cases="tests/cases/top/full_a_140.json"),
     Bench("full_a_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
           parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
-          top_cases="tests/cases/top/full_a_105.json"),
+          top_cases="tests/cases/top/full_a_105.json", quick_cases="tests/cases/top/full_a_105.json"),
     Bench("full_b_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
           parameters={"VARIANT": 1}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
-          top_cases="tests/cases/top/full_b_105.json"),
+          top_cases="tests/cases/top/full_b_105.json", quick_cases="tests/cases/top/full_b_105.json"),
 ]
 
 TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]

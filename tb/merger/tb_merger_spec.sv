@@ -1232,6 +1232,213 @@ module tb_merger_spec #(
     check_clean(6'b000011);
   endtask
 
+  // write commands of slice 0 in the order taken, for the restart cases
+  typedef struct {
+    longint cycle;
+    int     slot;
+  } write_log_t;
+
+  write_log_t write_log [$];
+
+  always @(posedge clk)
+    if (rst_n && hr_cmd_valid && hr_cmd_ready && hr_cmd_write && int'(hr_cmd_addr) < RING_BYTES)
+      write_log.push_back('{cycle, int'(hr_cmd_addr) / RECORD_BYTES});
+
+  function automatic int slot_of_write(input int number);
+    return number < write_log.size() ? write_log[number].slot : -1;
+  endfunction
+
+  task automatic restart_in_cycle(input longint target);
+    while (cycle < target - 1) @(posedge clk);
+    #0.2;
+    restart_request = 1'b1;
+    wait (!restart_request);
+  endtask
+
+  // every write of slice 0 takes the slot after the one before it, except
+  // that a write command lost in a restart has its slot taken again by the
+  // next write, and the last write shows that no slot was skipped
+  task automatic check_slots(input int reused_slot, input int last_slot);
+    int faults, next_slot, last;
+    faults = 0;
+    for (int index = 1; index < write_log.size(); index++) begin
+      next_slot = (write_log[index - 1].slot + 1) % RING_RECORDS;
+      if (write_log[index].slot != next_slot && write_log[index].slot != reused_slot) begin
+        faults++;
+        if (faults <= 3)
+          fail($sformatf("%s: write %0d of slice 0 to slot %0d after slot %0d", scenario, index,
+                         write_log[index].slot, write_log[index - 1].slot));
+      end
+    end
+    last = write_log.size() > 0 ? write_log[write_log.size() - 1].slot : -1;
+    check(faults == 0 && last == last_slot,
+          $sformatf("%s: %0d writes of slice 0, last in slot %0d, expected %0d", scenario, write_log.size(), last,
+                    last_slot));
+  endtask
+
+  // one record of slice 0 offered while the ring is otherwise idle, and
+  // hr_restart driven in a given cycle around its admission
+  localparam int RESTART_TARGET = 4;
+  localparam int RESTART_RECORDS = 8;
+
+  task automatic restart_admission_run(input longint restart_cycle, output bit kept);
+    longint start;
+    restart_one_group(D105, 6'b000001);
+    deterministic = 1'b1;
+    write_log.delete();
+    start = elapsed + 100;
+    add_traffic(0, start, start + RESTART_RECORDS * SPACING, SPACING, 0);
+    if (restart_cycle >= 0) restart_in_cycle(restart_cycle);
+    run_until(start + RESTART_RECORDS * SPACING + D105 + 2 * MS);
+    kept = is_released(packet_key(0, RESTART_TARGET));
+  endtask
+
+  task automatic restart_in_admission_cycle();
+    longint command_cycle;
+    int     first_lost, last_kept, transitions, kept_runs, lost_runs;
+    bit     kept, previous;
+    scenario = "restart around an admission, run without it";
+    restart_admission_run(-1, kept);
+    check(write_log.size() == RESTART_RECORDS && releases.size() == RESTART_RECORDS,
+          $sformatf("%s: %0d writes and %0d releases of %0d records", scenario, write_log.size(), releases.size(),
+                    RESTART_RECORDS));
+    if (write_log.size() <= RESTART_TARGET) return;
+    command_cycle = write_log[RESTART_TARGET].cycle;
+    transitions = 0;
+    kept_runs = 0;
+    lost_runs = 0;
+    first_lost = 0;
+    last_kept = 0;
+    previous = 1'b1;
+
+    // the record is kept while the restart comes before or in the cycle in
+    // which its admission is applied, and lost once it was applied and not
+    // written, so the sweep crosses the apply cycle exactly once
+    for (int offset = -10; offset <= 3; offset++) begin
+      scenario = $sformatf("restart %0d cycles from the write command of record %0d", offset, RESTART_TARGET);
+      restart_admission_run(command_cycle + offset, kept);
+      if (kept) begin
+        kept_runs++;
+        last_kept = offset;
+        check(lost_writes == 0, $sformatf("%s: ev_lost_write %0d with the record kept", scenario, lost_writes));
+        check(releases.size() == RESTART_RECORDS, $sformatf("%s: %0d of %0d records released", scenario,
+                                                           releases.size(), RESTART_RECORDS));
+        check(gaps_in(0, 0, elapsed + 1) == 1, $sformatf("%s: %0d gaps, only the group start expected", scenario,
+                                                         gaps_in(0, 0, elapsed + 1)));
+        check_slots(-1, RESTART_RECORDS - 1);
+      end else begin
+        int next;
+        lost_runs++;
+        if (first_lost == 0) first_lost = offset;
+        check(lost_writes == 1, $sformatf("%s: ev_lost_write %0d for one lost record", scenario, lost_writes));
+        check(releases.size() == RESTART_RECORDS - 1, $sformatf("%s: %0d of %0d other records released", scenario,
+                                                               releases.size(), RESTART_RECORDS - 1));
+        next = first_release_after(0, sent[packet_key(0, RESTART_TARGET)].iscr);
+        check(next >= 0 && releases[next].gap && releases[next].number == RESTART_TARGET + 1,
+              $sformatf("%s: record %0d not released with ts_gap after the lost one", scenario, RESTART_TARGET + 1));
+        check(gaps_in(0, 0, elapsed + 1) == 2, $sformatf("%s: %0d gaps, expected the start and the lost record",
+                                                         scenario, gaps_in(0, 0, elapsed + 1)));
+        check_slots(RESTART_TARGET, RESTART_RECORDS - 2);
+      end
+      if (kept != previous) transitions++;
+      previous = kept;
+      check(late_count[0] == 0 && overflow_count[0] == 0 && output_mismatches == 0,
+            $sformatf("%s: %0d late, %0d overflows, %0d bad packets", scenario, late_count[0], overflow_count[0],
+                      output_mismatches));
+      check(absent_count[0] <= 1 && (absent_count[0] == 0 || absent_cycle[0] > command_cycle + 1000),
+            $sformatf("%s: slice 0 marked absent around the restart", scenario));
+    end
+    scenario = "restart in the admission cycle";
+    note($sformatf("%s: record kept with the restart up to %0d cycles from its write command, lost from %0d",
+                   scenario, last_kept, first_lost));
+    check(kept_runs > 0 && lost_runs > 0 && transitions == 1,
+          $sformatf("%s: %0d runs kept, %0d lost, %0d changes of outcome, expected one", scenario, kept_runs,
+                    lost_runs, transitions));
+  endtask
+
+  // restart while records of slice 0 are pending in the last slots of its
+  // ring and the first slots after the wrap
+  localparam int WRAP_SPACING = 30;
+
+  task automatic restart_across_ring_end();
+    longint start, stop;
+    int     oldest_lost_slot, oldest_lost_iscr, lost_low, lost_high, lost_count, next;
+    bit     wrapped;
+    scenario = "restart with records pending across the end of the ring";
+    restart_one_group(D105, 6'b000001);
+    write_log.delete();
+    start = elapsed + 100;
+    stop = start + (RING_RECORDS + 600) * WRAP_SPACING;
+    add_traffic(0, start, stop, WRAP_SPACING, 0);
+
+    // hold every command once one of the last two slots is written, and
+    // restart after records for the first slots past the end have arrived
+    while (write_log.size() == 0 || write_log[write_log.size() - 1].slot < RING_RECORDS - 2) @(posedge clk);
+    freeze = 1'b1;
+    wrapped = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 20 * WRAP_SPACING * tick && !wrapped; wait_cycles++) begin
+      @(posedge clk);
+      wrapped = sent.num() >= RING_RECORDS + 2;
+    end
+    check(wrapped, $sformatf("%s: no record past the end of the ring arrived while commands were held", scenario));
+    restart_in_cycle(cycle + 1);
+    freeze = 1'b0;
+    run_until(stop + D105 + 2 * MS);
+
+    note($sformatf("%s: %0d writes and %0d reads dropped, %0d lost and %0d retried reported", scenario,
+                   dropped_writes, dropped_reads, lost_writes, retried_reads));
+    check(dropped_writes >= 2, $sformatf("%s: %0d writes dropped, expected several", scenario, dropped_writes));
+    // the lost records are the newest ones of the slice at the restart
+    lost_count = 0;
+    lost_low = -1;
+    lost_high = -1;
+    oldest_lost_iscr = 0;
+    foreach (sent[key])
+      if (!sent[key].released) begin
+        int number;
+        number = key % 1_000_000;
+        lost_count++;
+        if (lost_low < 0 || number < lost_low) begin
+          lost_low = number;
+          oldest_lost_iscr = sent[key].iscr;
+        end
+        if (number > lost_high) lost_high = number;
+      end
+    check(lost_count == lost_writes && lost_count >= dropped_writes,
+          $sformatf("%s: %0d records not released, ev_lost_write %0d, %0d writes dropped", scenario, lost_count,
+                    lost_writes, dropped_writes));
+    check(lost_count == 0 || lost_high - lost_low + 1 == lost_count,
+          $sformatf("%s: lost records %0d to %0d are not consecutive (%0d lost)", scenario, lost_low, lost_high,
+                    lost_count));
+    check(retried_reads >= dropped_reads, $sformatf("%s: ev_retry_read %0d for %0d dropped reads", scenario,
+                                                    retried_reads, dropped_reads));
+
+    // records take slots in admission order from slot 0 after the reset
+    oldest_lost_slot = lost_low % RING_RECORDS;
+    check(lost_low >= 0 && oldest_lost_slot >= RING_RECORDS - 8 && (lost_high % RING_RECORDS) < 100,
+          $sformatf("%s: lost records in slots %0d to %0d do not span the end of the ring", scenario,
+                    oldest_lost_slot, lost_high % RING_RECORDS));
+    note($sformatf("%s: records %0d to %0d lost, in slots %0d to %0d", scenario, lost_low, lost_high,
+                   oldest_lost_slot, lost_high % RING_RECORDS));
+    check_slots(oldest_lost_slot, (sent.num() - lost_count - 1) % RING_RECORDS);
+
+    // the gap lands on the first packet past the oldest lost record, found
+    // through the ISCR log, and nowhere before it
+    next = first_release_after(0, oldest_lost_iscr);
+    check(next >= 0 && releases[next].gap && releases[next].number == lost_high + 1,
+          $sformatf("%s: first packet past the lost records (ISCR %0d) not record %0d with ts_gap", scenario,
+                    oldest_lost_iscr, lost_high + 1));
+    check(next >= 0 && gaps_in(0, 0, releases[next].at) == 1,
+          $sformatf("%s: ts_gap before the lost records", scenario));
+    check(releases.size() + lost_count == sent.num(),
+          $sformatf("%s: %0d released and %0d lost of %0d sent", scenario, releases.size(), lost_count, sent.num()));
+    take_reference(0, D105);
+    check_order(0);
+    check(absent_count[0] <= 1 && (absent_count[0] == 0 || longint'(absent_log[0].front()) > stop),
+          $sformatf("%s: slice 0 marked absent before its traffic ended", scenario));
+    check_clean(6'b000001);
+  endtask
+
   int    time_limit_ms;
   string only;
   string skip;
@@ -1270,6 +1477,12 @@ module tb_merger_spec #(
       if (selected("expiry")) packet_at_hold_expiry();
       if (selected("idle")) last_member_silent();
       if (selected("reset")) reset_in_traffic();
+
+      // run on their own (+only=restart), kept out of the default list
+      if (only == "restart") begin
+        restart_in_admission_cycle();
+        restart_across_ring_end();
+      end
     end else begin
       three_groups();
       reset_in_traffic();
