@@ -9,7 +9,7 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: netlist pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
 
 ci: pins lint test synth pack boundary-refuses faults
 
@@ -92,10 +92,16 @@ pnr-%: synth-% pnr-shell
 	  $(PYTHON) flow/compare_shell.py $(SHELL_REFERENCE) $$run/shell_placement.txt || status=1; \
 	done; exit $$status
 
-# smoke test and four-state run on the synthesized netlist, outside CI
-netlist: synth-a
-	$(PYTHON) tests/netlist.py --netlist build/synth/a/c2rx_top_a.json
-	$(PYTHON) tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json --fault unreset-hr-reset-n --expect-fail
+# smoke test and four-state run on the synthesized netlists, outside CI
+netlist: synth-a synth-b
+	$(PYTHON) tests/netlist.py --variant a
+	$(PYTHON) tests/netlist.py smoke --variant b
+	$(PYTHON) tests/netlist.py --variant a --fault wrong-expected --expect-fail
+	$(PYTHON) tests/netlist.py --variant a --fault unreset-hr-reset-n --expect-fail
+
+# top level at the real 27 MHz reference, one case per bench, side by side
+full-length:
+	$(PYTHON) tests/run.py --only full_a_140 --only full_a_105 --only full_b_105 --jobs 3
 
 ooc:
 	$(PYTHON) flow/ooc.py --work build/ooc
@@ -106,7 +112,7 @@ model:
 vectors:
 	$(PYTHON) -m model.gen_vectors --out tests/cases
 
-release: ci test-full coverage netlist pnr model
+release: ci test-full coverage netlist full-length pnr model
 
 clean:
 	rm -rf build/*

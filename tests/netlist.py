@@ -14,7 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "netlist"
-SMOKE_CASE = ROOT / "tests" / "cases" / "top" / "a_smoke.json"
+SMOKE_CASES = {"a": ROOT / "tests" / "cases" / "top" / "a_smoke.json",
+               "b": ROOT / "tests" / "cases" / "netlist" / "b_smoke.json"}
 SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed\s*$")
 
 BENCH_SOURCES = ["tb/common/tb_report_pkg.sv", "tb/common/tb_queue_pkg.sv", "tb/models/hyperram_model.sv",
@@ -24,6 +25,12 @@ MODEL_SOURCES = ["tb/netlist/DP16KD.sv", "tb/netlist/MULT18X18D.sv", "sim/ecp5/D
 YOSYS_MODELS = ["ecp5/common_sim.vh", "ecp5/ccu2c_sim.vh", "simcells.v"]
 RTL_SOURCES = ["rtl/c2rx_pkg.sv", "rtl/gen/*.sv", "rtl/common/*.sv", "rtl/shell/*.sv", "rtl/core/*.sv",
                "rtl/top/*.sv"]
+
+# the flat netlist gives Verilator a few huge functions, which gcc took more
+# than 45 minutes to optimize, so the functions are split small and compiled
+# with little optimization
+SMOKE_BUILD = ["--x-assign", "fast", "--x-initial", "fast", "--output-split", "20000", "--output-split-cfuncs", "1000",
+               "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O1"]
 
 # planted faults: the check that must catch each, and the failure it must report
 FAULTS = {
@@ -80,24 +87,24 @@ def yosys_data():
     return [str(m) for m in models]
 
 
-def check_netlist_age(netlist):
+def check_netlist_age(netlist, variant):
     if not netlist.exists():
-        raise CheckError(f"no netlist {netlist}, run make synth-a or pass --synth")
+        raise CheckError(f"no netlist {netlist}, run make synth-{variant} or pass --synth")
     newer = [f for f in expand(RTL_SOURCES) if os.path.getmtime(f) > os.path.getmtime(netlist)]
     if newer:
         raise CheckError(f"netlist {netlist} is older than {os.path.relpath(newer[0], ROOT)}, "
-                         "run make synth-a or pass --synth")
+                         f"run make synth-{variant} or pass --synth")
 
 
-def synthesize(directory):
+def synthesize(directory, variant):
     shell = directory / "synth" / "shell"
-    out = directory / "synth" / "a"
-    for step in (["flow/synth_shell.sh", str(shell)], ["flow/synth.sh", "a", str(shell), str(out)]):
+    out = directory / "synth" / variant
+    for step in (["flow/synth_shell.sh", str(shell)], ["flow/synth.sh", variant, str(shell), str(out)]):
         code, seconds = run_logged(step, directory / f"{Path(step[0]).stem}.log", 3600, cwd=ROOT)
         if code != 0:
             raise CheckError(f"{step[0]} failed, see {directory / Path(step[0]).stem}.log")
         print(f"netlist: {step[0]} took {seconds:.0f} s")
-    return out / "c2rx_top_a.json"
+    return out / f"c2rx_top_{variant}.json"
 
 
 def plant(text, fault):
@@ -190,11 +197,12 @@ def smoke(options, netlist, directory, yosys_models):
         build.mkdir(parents=True, exist_ok=True)
         seconds = write_verilog(netlist, build / "netlist.v", False, fault)
         print(f"netlist: smoke: netlist written in {seconds:.0f} s")
+        variant_value = "0" if options.variant == "a" else "1"
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                    "-Wno-MULTIDRIVEN", "--top-module", "tb_top", "--timescale", "1ns/1ps", "-Mdir",
-                   str(build / "obj"), "-o", "sim", "-j", str(options.jobs), "--x-assign", "unique",
-                   "--x-initial", "unique", "-I" + str(ROOT / "tb" / "common"), "+define+NO_INCLUDES",
-                   "+define+NETLIST_VARIANT=0", "-GVARIANT=0"]
+                   str(build / "obj"), "-o", "sim", "-j", str(options.jobs), "-I" + str(ROOT / "tb" / "common"),
+                   "+define+NO_INCLUDES", f"+define+NETLIST_VARIANT={variant_value}", f"-GVARIANT={variant_value}"]
+        command += SMOKE_BUILD
         command += sources + [str(build / "netlist.v")]
         code, seconds = run_logged(command, build / "build.log", options.build_timeout, cwd=build)
         if code != 0:
@@ -206,18 +214,19 @@ def smoke(options, netlist, directory, yosys_models):
     case = directory / "case"
     if case.exists():
         shutil.rmtree(case)
-    command = [sys.executable, "-m", "model.gen_vectors", "--top", str(SMOKE_CASE), "--out", str(case)]
+    smoke_case = SMOKE_CASES[options.variant]
+    command = [sys.executable, "-m", "model.gen_vectors", "--top", str(smoke_case), "--out", str(case)]
     code, seconds = run_logged(command, directory / "generate.log", 1200, cwd=ROOT)
     if code != 0:
         raise CheckError(f"case generator failed, see {directory / 'generate.log'}")
-    print(f"netlist: smoke: {SMOKE_CASE.name} generated in {seconds:.0f} s")
+    print(f"netlist: smoke: {smoke_case.name} generated in {seconds:.0f} s")
 
     log = directory / "run.log"
     command = [str(binary), f"+case={case}", "+rwds_lag_ps=2500"]
     if options.fault == "wrong-expected":
         command.append("+flip_expected")
     code, seconds = run_logged(command, log, options.run_timeout)
-    counts = summary_of(log, "top_a")
+    counts = summary_of(log, f"top_{options.variant}")
     print(f"netlist: smoke: simulation took {seconds:.0f} s")
     if counts is None:
         raise CheckError(f"no summary line (exit {code}), see {log}")
@@ -256,16 +265,17 @@ def four_state(options, netlist, directory, yosys_models):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("checks", nargs="*", help="smoke, four-state or both (default)")
-    parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "synth" / "a" / "c2rx_top_a.json",
-                        help="Yosys JSON of variant A (make synth-a)")
-    parser.add_argument("--synth", action="store_true", help="synthesize variant A into the build folder first")
+    parser.add_argument("--variant", choices=("a", "b"), default="a", help="variant of the netlist")
+    parser.add_argument("--netlist", type=Path, help="Yosys JSON, build/synth/<variant>/c2rx_top_<variant>.json "
+                        "(make synth-a or synth-b) by default")
+    parser.add_argument("--synth", action="store_true", help="synthesize the variant into the build folder first")
     parser.add_argument("--allow-stale", action="store_true",
                         help="run on a netlist older than the RTL, which then counts as one more failure")
     parser.add_argument("--build", type=Path, default=BUILD, help="build folder, build/netlist by default")
-    parser.add_argument("--jobs", type=int, default=2, help="Verilator build jobs")
+    parser.add_argument("--jobs", type=int, default=1, help="Verilator build jobs")
     parser.add_argument("--run-us", type=int, default=20, help="four-state run length after the reset pin, in us")
-    parser.add_argument("--build-timeout", type=int, default=1800)
-    parser.add_argument("--run-timeout", type=int, default=1800)
+    parser.add_argument("--build-timeout", type=int, default=2700)
+    parser.add_argument("--run-timeout", type=int, default=3600)
     parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a fault that the check must catch")
     parser.add_argument("--expect-fail", action="store_true",
                         help="with --fault: pass only if the check fails on the planted fault")
@@ -279,16 +289,18 @@ def main():
     checks = options.checks or ["smoke", "four-state"]
     if options.fault:
         checks = [FAULTS[options.fault][0]]
-    directory = options.build.resolve() / (options.fault or "clean")
+    if options.netlist is None:
+        options.netlist = ROOT / "build" / "synth" / options.variant / f"c2rx_top_{options.variant}.json"
+    directory = options.build.resolve() / options.variant / (options.fault or "clean")
 
     results = []
     try:
         require_tools("yosys", "yosys-config")
         yosys_models = yosys_data()
-        netlist = synthesize(directory) if options.synth else options.netlist.resolve()
+        netlist = synthesize(directory, options.variant) if options.synth else options.netlist.resolve()
         if not options.synth:
             try:
-                check_netlist_age(netlist)
+                check_netlist_age(netlist, options.variant)
             except CheckError as error:
                 if not options.allow_stale or not netlist.exists():
                     raise
