@@ -126,7 +126,10 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # benches that fail on the present RTL and stay in the set as listed misses;
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes
-KNOWN_MISSES = {}
+KNOWN_MISSES = {
+    "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "
+                  "datagrams before its hold ends while the other groups run on (runs/full_length.md)",
+}
 
 
 def expand(patterns):

@@ -82,8 +82,9 @@ module ring_monitor
         #(report_ms * 1e6);
         rate = interval_packets * PAYLOAD_BITS / (report_ms * 1e-3) / 1e6;
         if (rate > best_interval_rate) best_interval_rate = rate;
-        $display("%0t ring: %.0f ms, packets %0d %0d %0d, %.1f Mb/s in the last %0d ms, used/peak%s",
-                 $time, $realtime / 1e6, packets[0], packets[1], packets[2], rate, report_ms, occupancy());
+        $display("%0t ring: %.0f ms, packets %0d %0d %0d, %.1f Mb/s in the last %0d ms, used/peak%s, late %0d, overflow %0d, lost %0d",
+                 $time, $realtime / 1e6, packets[0], packets[1], packets[2], rate, report_ms, occupancy(),
+                 late.sum(), overflow.sum(), lost);
         // the long runs may be stopped before they end, so the report is flushed as it goes
         $fflush();
         interval_packets = 0;

@@ -1,0 +1,70 @@
+# Full-length top-level runs at the stated rates
+
+The top-level testbench (`tb/top/tb_top.sv`) was run in Verilator with
+`ts_clk` at its real 27 MHz (`ts_scale` 1), every slice at 4 Mcells/s and the
+offered load at the full capacity of the mode (`load` 1.0). Each run is one
+bench of `tests/run.py` with one case of `tests/cases/top/full_*.json`, and
+`make full-length` runs the three side by side. `tb/top/ring_monitor.sv` is
+bound into the merger for these benches only. Every 5 ms of simulated time
+it prints the packets released per group, the payload rate of the last 5 ms
+(188-byte packets), and the present and peak occupancy of each ring. It
+fails the bench on any ring overflow or record lost by a HyperRAM restart.
+The bench itself compares every datagram with the model bit-exactly and
+checks the event counters (late drops, overflows, crossing drops and lost
+writes must read 0).
+
+The RTL is that of commit c922246. The case files, the monitor and the
+runner entries are those of commit 33cf357 (the 105 ms variant A case was
+shortened in the commit after it). Verilator 5.046 built each bench
+single-threaded with the runner's options. The machine was shared with
+other jobs at a load average of 20 to 30 on 15 cores, so the wall times are
+long against an idle machine.
+
+## Simulation speed
+
+A trial build with `--threads 2` ran slower than the single-threaded build
+(8 ms against 9 ms of simulated time in 120 s, with most slices idle), and
+`-O2` for the C++ instead of Verilator's `-Os` gave no measurable gain on
+`a_smoke` (2 ms in 90 s each, load average above 12). The runs below are
+therefore single-threaded. Variant A ran at 45 to 75 us of simulated time
+per wall second while slices were idle and about 55 us/s with all six
+slices decoding, and variant B at 47 us/s on average.
+
+## Results
+
+| Run | Case | Simulated | Output rate | Peak ring occupancy | Losses | Wall time |
+|---|---|---|---|---|---|---|
+| `python3 tests/run.py --only full_b_105 --jobs 1` | variant B, three groups of two slices, 1024-QAM 9/10, D = 105 ms, 99.5 ms skew in group 0, slice 1 stopped | 183.8 ms | 69.2 Mb/s per group, 207.3 Mb/s for the three groups (175 to 180 ms) | 2,871 of 7,281 (slice 4, during its group's hold), 2,413 in steady state | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; every expected datagram bit-exact (1,535 checks) | 4,000 s (3,894 s of simulation) |
+
+### Variant B, D = 105 ms
+
+Groups 0, 1 and 2 hold slices 0 and 3, 1 and 4, and 2 and 5, with skews of
+0 and 99.5 ms, 99.5 and 30 ms, and 50 and 70 ms. Slice 1 stops 8 blocks after
+its start, so group 1 holds for 20 ms and goes on with slice 4 alone. The
+model releases 3,423, 469 and 1,127 packets of the three groups by the end of
+the case.
+
+```
+110000001000 ring: 110 ms, packets 57 0 0, 17.1 Mb/s in the last 5 ms, used/peak 2411/2411 ...
+145000001000 ring: 145 ms, packets 1668 288 0, 138.4 Mb/s in the last 5 ms, ...
+175000001000 ring: 175 ms, packets 3049 747 747, 207.0 Mb/s in the last 5 ms, used/peak 2411/2413 0/235 2410/2413 122/123 2734/2871 1950/1953
+180000001000 ring: 180 ms, packets 3279 975 978, 207.3 Mb/s in the last 5 ms, used/peak 2410/2413 0/235 2411/2413 122/123 2621/2871 1950/1953
+183249160000 top_b: every expected datagram seen 182.960 ms after the links started
+183428680000 top_b: FAIL counter 05a4 reads 2, expected 1 to 1
+top_b: 1535 passed, 1 failed
+```
+
+Each group of two slices delivers 2 × 23,015 packets/s, 69.2 Mb/s of
+packets, and the three groups together 207.3 Mb/s once group 2 has
+started. The earliest slice of each group holds D worth of packets (2,413
+records for 105 ms), and slice 4 peaked at 2,871 while group 1 was held.
+
+The run fails one check, and the failure is in the case, not in the design.
+Counter 0x5A4 is group 1's gap count. The model cuts each group's expected
+datagrams 20 ms per hold before the end of the case, so group 1's list
+ends before its hold does and holds only the group start's gap. The bench
+runs on until groups 0 and 2 have delivered theirs, and by then group 1 has
+released the first packet after the hold, flagged as a gap as it must be. The
+bench is listed as a miss in `tests/run.py` for this reason. Stopping slice
+1 earlier (block 2 instead of 8) would end the hold within the expected list,
+but that case has not been run.
