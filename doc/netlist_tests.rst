@@ -173,6 +173,9 @@ Run                                    Outcome                                  
 smoke, netlist of variant A            passes, 112 checks, 9 datagrams bit-exact           yosys 119 s, Verilator
 (``tests/netlist.py smoke``)                                                               build 776 s, run 734 s
                                                                                            for 7.1 ms (10.8 us/s)
+smoke, netlist of variant B            passes, 138 checks, 6 datagrams per group           yosys 79 s, Verilator
+(``tests/netlist.py smoke --variant    bit-exact                                           build 692 s, run 817 s
+b``)                                                                                       for 8.5 ms (11.6 us/s)
 =====================================  ==================================================  =========================
 
 Earlier runs, on the variant A netlist of commit c14eea0 and, for the last

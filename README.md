@@ -29,8 +29,9 @@ Full-size runs are outside CI:
 | `make coverage` | line coverage of the RTL under the testbenches |
 | `make model` | the Murphi protocol models with rumur |
 | `make vectors` | regenerates the committed test vectors from the model |
-| `make netlist` | smoke test and four-state run on the synthesized netlist (`doc/netlist_tests.rst`) |
-| `make release` | all of the above |
+| `make netlist` | smoke test on the synthesized netlists of both variants and four-state run on variant A's (`doc/netlist_tests.rst`) |
+| `make full-length` | top-level runs with the 27 MHz reference at its real rate (`runs/full_length.md`) |
+| `make release` | `ci`, `test-full`, `coverage`, `netlist`, `full-length`, `pnr` and `model` |
 
 `build/` holds every result. Stages are redone when the content of their
 inputs changes (`flow/stage.py`).
@@ -125,9 +126,13 @@ test set and is listed here.
    synthesizes it (`runs/ooc_merger.md`). The map helps the decoder; the
    merger must be left out of it by cell name, because the core reaches
    Yosys as one flat module, and that is not done.
-5. **Merger cases not driven.** No bench drives `hr_restart` in the cycle
-   an admission is applied, and none covers a restart with records pending
-   across the end of a ring.
+5. **Merger restart cases.** The `merger_restart` bench drives
+   `hr_restart` in each cycle from 10 before to 3 after the write command of
+   an admitted record, and with records pending in the last slots of a ring
+   and the first slot past its end; both cases pass and each caught a
+   planted fault in a copy of the merger. Its HyperRAM responder queues at
+   most 6 commands, so a restart with all 18 records of a slice pending,
+   where ISCR log entries taken by ring index would alias, is not driven.
 6. **Block RAM and logic over the plan.** Each decoder needs 41 EBRs
    (the plan had 21, without the Q buffer), and each parser 2, so the
    design uses 188 of 208. Variant A packs to 62,626 logic cells (74%)
