@@ -34,7 +34,51 @@ slices decoding, and variant B at 47 us/s on average.
 
 | Run | Case | Simulated | Output rate | Peak ring occupancy | Losses | Wall time |
 |---|---|---|---|---|---|---|
+| `python3 tests/run.py --only full_a_140 --jobs 1` | variant A, six slices, 4096-QAM 9/10, D = 140 ms, offset taken from the slices 99.5 ms behind the earliest, slice 3 stopped | 355.8 ms | 41.5 Mb/s per slice, 207.9 Mb/s with five slices released (345 to 355 ms); the sixth slice's packets were not yet due when the run ended | 6,607 of 7,281 (slice 0, the earliest, still rising at the end) | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; 1,402 datagrams bit-exact (2,897 checks) | 6,990 s (6,602 s of simulation) |
 | `python3 tests/run.py --only full_b_105 --jobs 1` | variant B, three groups of two slices, 1024-QAM 9/10, D = 105 ms, 99.5 ms skew in group 0, slice 1 stopped | 183.8 ms | 69.2 Mb/s per group, 207.3 Mb/s for the three groups (175 to 180 ms) | 2,871 of 7,281 (slice 4, during its group's hold), 2,413 in steady state | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; every expected datagram bit-exact (1,535 checks) | 4,000 s (3,894 s of simulation) |
+
+### Variant A, D = 140 ms
+
+This is the failing case of finding R1 of the design review. Slices 1 and 5
+run 99.5 ms behind slice 0, and slices 2, 3 and 4 by 40, 70 and 20 ms.
+Slices 0, 2, 3 and 4 lock, take 100 cells and lose lock again at the start,
+and lock for good at about 114 ms. The group therefore starts from slice 1
+at about 101.5 ms and leaves ACQUIRE before the earlier slices join, so its
+offset stays with the slices 99.5 ms behind, and slice 0 keeps each packet
+D + 99.5 ms and the decoding latency, about 241 ms. Slice 3 stops at block
+72, which holds the group from about 357 ms. The headend sends its packets
+to the slices in turn, so the packets sent to a slice before it locked are
+missing from the stream, and the model expects them missing.
+
+```
+250000001000 ring: 250 ms, packets 383 0 0, 83.3 Mb/s in the last 5 ms, ...
+295000001000 ring: 295 ms, packets 3114 0 0, 124.5 Mb/s in the last 5 ms, ...
+325000001000 ring: 325 ms, packets 5880 0 0, 166.0 Mb/s in the last 5 ms, ...
+355000001000 ring: 355 ms, packets 9732 0 0, 208.8 Mb/s in the last 5 ms, used/peak 6605/6607 3858/3861 5502/5503 15/1918 6055/6056 3859/3861
+355503480000 top_a: every expected datagram seen 355.270 ms after the links started
+355815000000 top_a: FAIL counter 04f4 reads 0, expected 1 to 1
+top_a: 2897 passed, 1 failed
+```
+
+The output rises by 41.5 Mb/s (27,618 packets/s of 188 bytes) as the
+packets of each later-joining slice fall due, and stood at 207.9 Mb/s with
+five slices when the run ended. Six slices give 249.2 Mb/s of transport
+packets. The 259.2 Mb/s of the requirements is 6 × 4 Mcells/s × 12 bits ×
+9/10 and includes the baseband headers and the ISSY field, so it is not
+seen at the output. Slice 0's ring held 6,607 records at 355 ms, close to
+its steady 241 ms (about 6,650 records).
+
+The run fails one check, and again the case, not the design, is at fault.
+Counter 0x4F4 is slice 3's absence count. The model cuts the expected
+stream 20 ms before its end for the hold, and here that cut falls just
+before the hold starts (the last expected packet is due at 355.35 ms and
+the hold runs from about 357 to 377 ms), so the bench stops before slice 3
+is marked absent. For the same reason the run does not show R1's worst
+case, the hold on top of D + 99.5 ms. By the arithmetic of the merger
+document slice 0 would reach about 7,200 records in it, against 7,281. That
+peak is shown only in the merger bench (the two-stop case of `tb/merger/tb_merger_spec.sv`). A case that
+shows it needs about 60 ms more simulated time (`traffic_ms` near 435),
+about 20 minutes more at the speed above, and has not been run.
 
 ### Variant B, D = 105 ms
 
