@@ -78,7 +78,8 @@ planted faults were caught.
 | Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
 | Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
 | Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
-| Netlist smoke test, four-state top-level run | the four-state run passes on the synthesized netlist of commit 54edf95 (74,512 checks, `make netlist`, `doc/netlist_tests.rst`); the smoke test on the netlist has not run, because its Verilator build did not finish in 45 minutes |
+| Netlist smoke test, four-state top-level run | the smoke test passes on the synthesized netlists of both variants of commit c922246's RTL (112 and 138 checks, builds of 13 and 12 minutes, runs of 12 and 14 minutes, `tests/netlist.py smoke --variant a` and `--variant b`); the four-state run passes on the netlist of commit 54edf95 (74,512 checks, `make netlist`, `doc/netlist_tests.rst`) |
+| Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md`: variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms with the offset from slices 99.5 ms late reached 207.9 Mb/s with five of six slices due and a ring peak of 6,607; variant B (three groups, 1024-QAM 9/10, D = 105 ms) 207.3 Mb/s; no loss in any; the last two each miss one counter check because the hold falls at the end of the expected stream (listed misses) |
 
 Synthesized resources (Yosys, the same run):
 
@@ -156,10 +157,13 @@ test set and is listed here.
     assumed and marked so in `doc/io_budgets.rst`. nextpnr gives the
     primary clock network no delay and has no model of the I/O buffers, so
     every input budget is only as good as that.
-11. **Release items not done.** The smoke test on the synthesized netlist
-    has not run, because its Verilator build did not finish in 45 minutes
-    (`doc/netlist_tests.rst`). Full-length Verilator runs at the stated
-    rates and seeds 3 and 4 of both variants have not been run.
+11. **Release items not done.** Seeds 3 and 4 of both variants have not
+    been run. The full-length runs (`runs/full_length.md`) each miss one
+    counter check, because the case's hold falls at the end of the model's
+    expected stream (variant A: slice 3's absence count, variant B: group
+    1's gap count), and the variant A run ended before its sixth slice's
+    packets fell due, so the 249.2 Mb/s of six slices was not seen at the
+    output.
 12. **Top-level cases.** Resets of one domain alone and broadcasts in
     mid-traffic are not covered at the top level. When a block is refused,
     the last packet before it fails its CRC and is counted as a CRC error
@@ -167,10 +171,13 @@ test set and is listed here.
     CRC byte matches by chance, so the packet is released with no gap
     flag. Marking the first frame after a refused block as a loss would
     fix both; it is not built.
-13. **Top-level time scale.** The top-level cases drive the 27 MHz
+13. **Top-level time scale.** The quick top-level cases drive the 27 MHz
     reference 10 times fast, so the 105 ms release delay fits a short run.
-    The ring margin of finding R1 is shown in the merger benches with real
-    ISCR units, not at the top level.
+    The full-length cases run it at 27 MHz. The variant A case at
+    D = 140 ms takes its offset from slices 99.5 ms behind the earliest, as
+    in finding R1, and its earliest ring reached 6,607 records, but its hold
+    came after the last expected packet, so the hold on top of that (about
+    7,200 of 7,281 records) is shown only in the merger benches.
 14. **Link alignment.** A receiver in HUNT can lock onto 8 zeros inside
     message data; realignment is sure only after 49 idle bits.
 15. **Blocking between streams and slices.** A full MAC buffer holds

@@ -13,9 +13,10 @@ The bench itself compares every datagram with the model bit-exactly and
 checks the event counters (late drops, overflows, crossing drops and lost
 writes must read 0).
 
-The RTL is that of commit c922246. The case files, the monitor and the
-runner entries are those of commit 33cf357 (the 105 ms variant A case was
-shortened in the commit after it). Verilator 5.046 built each bench
+The RTL is that of commit c922246. The variant B and the 140 ms variant A
+runs used the case files, monitor and runner entries of commit 33cf357, and
+the 105 ms variant A run those of commit ade9f40, whose monitor also prints
+the loss totals with each report. Verilator 5.046 built each bench
 single-threaded with the runner's options. The machine was shared with
 other jobs at a load average of 20 to 30 on 15 cores, so the wall times are
 long against an idle machine.
@@ -26,15 +27,17 @@ A trial build with `--threads 2` ran slower than the single-threaded build
 (8 ms against 9 ms of simulated time in 120 s, with most slices idle), and
 `-O2` for the C++ instead of Verilator's `-Os` gave no measurable gain on
 `a_smoke` (2 ms in 90 s each, load average above 12). The runs below are
-therefore single-threaded. Variant A ran at 45 to 75 us of simulated time
-per wall second while slices were idle and about 55 us/s with all six
-slices decoding, and variant B at 47 us/s on average.
+therefore single-threaded. Variant A ran at 54 us of simulated time per
+wall second on average over 356 ms (30 to 75 us/s as the load of the
+machine changed), and variant B at 47 us/s. A run of 2 hours therefore
+covers about 350 ms.
 
 ## Results
 
 | Run | Case | Simulated | Output rate | Peak ring occupancy | Losses | Wall time |
 |---|---|---|---|---|---|---|
 | `python3 tests/run.py --only full_a_140 --jobs 1` | variant A, six slices, 4096-QAM 9/10, D = 140 ms, offset taken from the slices 99.5 ms behind the earliest, slice 3 stopped | 355.8 ms | 41.5 Mb/s per slice, 207.9 Mb/s with five slices released (345 to 355 ms); the sixth slice's packets were not yet due when the run ended | 6,607 of 7,281 (slice 0, the earliest, still rising at the end) | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; 1,402 datagrams bit-exact (2,897 checks) | 6,990 s (6,602 s of simulation) |
+| `python3 tests/run.py --only full_a_105 --jobs 1` | variant A, six slices, 4096-QAM 9/10, D = 105 ms, 99.5 ms skew, slice 3 stopped | 145.5 ms | 408.2 Mb/s in catch-up after the hold (twice the five-slice rate), 173.9 Mb/s on average from the first to the last release, hold included | 3,447 of 7,281 (slice 0, the earliest, at the end of the hold) | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; 597 datagrams bit-exact (1,288 checks), passes | 2,566 s (2,379 s of simulation) |
 | `python3 tests/run.py --only full_b_105 --jobs 1` | variant B, three groups of two slices, 1024-QAM 9/10, D = 105 ms, 99.5 ms skew in group 0, slice 1 stopped | 183.8 ms | 69.2 Mb/s per group, 207.3 Mb/s for the three groups (175 to 180 ms) | 2,871 of 7,281 (slice 4, during its group's hold), 2,413 in steady state | none: 0 late, 0 overflow, 0 lost writes, 0 crossing drops; every expected datagram bit-exact (1,535 checks) | 4,000 s (3,894 s of simulation) |
 
 ### Variant A, D = 140 ms
@@ -79,6 +82,29 @@ document slice 0 would reach about 7,200 records in it, against 7,281. That
 peak is shown only in the merger bench (the two-stop case of `tb/merger/tb_merger_spec.sv`). A case that
 shows it needs about 60 ms more simulated time (`traffic_ms` near 435),
 about 20 minutes more at the speed above, and has not been run.
+
+### Variant A, D = 105 ms
+
+The skews are those of the 140 ms case, but every slice locks from the
+start, so the group starts from slice 0, the earliest, and its offset stays
+there. Slice 3 stops at block 4, so the group holds from about 113.5 ms, 5 ms
+after the first release, and slice 3 is marked absent at 132.3 ms.
+
+```
+110000001000 ring: 110 ms, packets 226 0 0, 68.0 Mb/s in the last 5 ms, used/peak 2894/2895 147/148 1788/1790 63/101 2341/2343 147/148, late 0, overflow 0, lost 0
+120000001000 ring: 120 ms, packets 604 0 0, 0.0 Mb/s in the last 5 ms, ...
+140000001000 ring: 140 ms, packets 2699 0 0, 407.9 Mb/s in the last 5 ms, ...
+145463480000 top_a: every expected datagram seen 145.230 ms after the links started
+top_a: 1288 passed, 0 failed
+ring: slice 0 peak 3447 of 7281 records at 132.279 ms, late 0, absent 0, overflow 0
+ring: slice 3 peak 101 of 7281 records at 77.468 ms, late 0, absent 1, overflow 0
+```
+
+Release stops for the 20 ms hold and then runs at 408 Mb/s, twice the rate
+of the five remaining slices, which is the catch-up limit. The earliest
+ring peaks at the end of the hold with D + 20 ms of packets (3,447 records).
+The run is too short to show the steady six-slice rate, because the hold
+comes 5 ms after the first release.
 
 ### Variant B, D = 105 ms
 
