@@ -176,6 +176,10 @@ smoke, netlist of variant A            passes, 112 checks, 9 datagrams bit-exact
 smoke, netlist of variant B            passes, 138 checks, 6 datagrams per group           yosys 79 s, Verilator
 (``tests/netlist.py smoke --variant    bit-exact                                           build 692 s, run 817 s
 b``)                                                                                       for 8.5 ms (11.6 us/s)
+smoke, variant A, ``wrong-expected``  fails on datagram 3 (111 passed, 1 failed), so the    rebuilt in 631 s,
+                                       planted fault is caught                             run 575 s
+four-state, netlist of variant A       passes, 74,512 checks                               yosys 117 s, Icarus
+                                                                                           build 273 s, run 384 s
 =====================================  ==================================================  =========================
 
 Earlier runs, on the variant A netlist of commit c14eea0 and, for the last
@@ -196,6 +200,10 @@ smoke, RTL (``tests/run.py --only      passes, 112 checks                       
 top_a --case a_smoke.json``)
 four-state, clean netlist              passes, 74,512 checks                               579 s in all
 =====================================  ==================================================  =========================
+
+The ``wrong-expected`` run rebuilt the clean smoke binary, because a testbench
+file had changed since the clean build. ``invert-txd0`` and
+``unreset-hr-reset-n`` were not run on the present netlists.
 
 The ``mdio`` failure was a fault of the netlist, not of the check. The RTL
 left the pin floating (``assign mdio = 1'bz`` in ``c2rx_shell``), and the

@@ -78,7 +78,7 @@ planted faults were caught.
 | Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
 | Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
 | Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
-| Netlist smoke test, four-state top-level run | the smoke test passes on the synthesized netlists of both variants of commit c922246's RTL (112 and 138 checks, builds of 13 and 12 minutes, runs of 12 and 14 minutes, `tests/netlist.py smoke --variant a` and `--variant b`); the four-state run passes on the netlist of commit 54edf95 (74,512 checks, `make netlist`, `doc/netlist_tests.rst`) |
+| Netlist smoke test, four-state top-level run | the smoke test passes on the synthesized netlists of both variants of commit c922246's RTL (112 and 138 checks, builds of 13 and 12 minutes, runs of 12 and 14 minutes, `tests/netlist.py smoke --variant a` and `--variant b`); the smoke test fails as it must with a wrong expected datagram; the four-state run passes on the same netlist of variant A (74,512 checks, `make netlist`, `doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md`: variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms with the offset from slices 99.5 ms late reached 207.9 Mb/s with five of six slices due and a ring peak of 6,607; variant B (three groups, 1024-QAM 9/10, D = 105 ms) 207.3 Mb/s; no loss in any; the last two each miss one counter check because the hold falls at the end of the expected stream (listed misses) |
 
 Synthesized resources (Yosys, the same run):
