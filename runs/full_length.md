@@ -51,7 +51,11 @@ offset stays with the slices 99.5 ms behind, and slice 0 keeps each packet
 D + 99.5 ms and the decoding latency, about 241 ms. Slice 3 stops at block
 72, which holds the group from about 357 ms. The headend sends its packets
 to the slices in turn, so the packets sent to a slice before it locked are
-missing from the stream, and the model expects them missing.
+missing from the stream, and the model expects them missing. The skew is
+99.5 ms and not 100 ms, because a packet that arrives exactly
+`SKEW_LIMIT` (100 ms) earlier than the offset predicts sits on the
+merger's acceptance edge, where jitter of a frame decides, and the model
+has no such drop.
 
 ```
 250000001000 ring: 250 ms, packets 383 0 0, 83.3 Mb/s in the last 5 ms, ...
@@ -138,3 +142,14 @@ released the first packet after the hold, flagged as a gap as it must be. The
 bench is listed as a miss in `tests/run.py` for this reason. Stopping slice
 1 earlier (block 2 instead of 8) would end the hold within the expected list,
 but that case has not been run.
+
+## Not run or not checked
+
+- `make full-length` was not run as one command. The three benches were
+  started one by one with `--only`, which builds and runs them exactly as
+  the target does.
+- The hold on top of D + 99.5 ms (finding R1's worst case) and the output
+  rate of six slices at D = 140 ms were not reached, as described above.
+- A bench that fails ends in `$fatal` before the monitor's closing summary,
+  so the figures of the variant B and 140 ms variant A runs come from the
+  periodic reports, the absence of monitor failures and the counter checks.
