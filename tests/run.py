@@ -115,6 +115,18 @@ BENCHES = [
           parameters={"VARIANT": 0}),
     Bench("spi_regs_spec_b", "tb_spi_regs_spec", ["rtl/shell/spi_regs.sv", "tb/spi_regs/tb_spi_regs_spec.sv"],
           parameters={"VARIANT": 1}),
+    Bench("merger_restart", "tb_merger_spec", ["rtl/core/merger.sv", "tb/merger/tb_merger_spec.sv"],
+          parameters={"VARIANT": 0}, timeout=900, plusargs=["+only=restart"]),
+    # full-length runs at the real 27 MHz reference, outside the quick and full sets
+    Bench("full_a_140", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_a_140.json", quick_cases="tests/cases/top/full_a_140.json"),
+    Bench("full_a_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 0}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_a_105.json", quick_cases="tests/cases/top/full_a_105.json"),
+    Bench("full_b_105", "tb_top", ["tb/top/full_length/*.sv"], ecp5=True, quick=False, full=False, timeout=4 * 3600,
+          parameters={"VARIANT": 1}, plusargs=["+rwds_lag_ps=2500", "+ring_report_ms=5"],
+          top_cases="tests/cases/top/full_b_105.json", quick_cases="tests/cases/top/full_b_105.json"),
 ]
 
 TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
@@ -126,6 +138,10 @@ KNOWN_MISSES = {
     "hyperram_ctrl": "the bench predates read training: it takes the training write and reads at "
                      "word 0x3FFFC0 for transactions with no command, and expects 4 extra bytes per read",
     "hyperram_ctrl_long": "as hyperram_ctrl",
+    "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
+                  "the last expected datagram, where the bench stops (runs/full_length.md)",
+    "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "
+                  "datagrams before its hold ends while the other groups run on (runs/full_length.md)",
 }
 
 
@@ -153,7 +169,7 @@ def run_logged(command, log, timeout, cwd=None):
 
 def build(bench, directory, coverage, build_jobs):
     # modules below the named files are found by name in the library folders
-    sources = bench.sources if not bench.top_cases else TOP_SOURCES
+    sources = bench.sources if not bench.top_cases else TOP_SOURCES + bench.sources
     files = expand(PACKAGES + sources)
     libraries = LIBRARIES + (["sim/ecp5"] if bench.ecp5 else [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
