@@ -17,7 +17,9 @@ class Merger:
         deliveries = sorted(deliveries, key=lambda item: item[0])
         queues = {s: [] for s in self.slices}
         latest = {s: None for s in self.slices}
-        absent = {s: False for s in self.slices}
+        # members start absent and join with their first record, so one that never
+        # delivers never holds the group
+        absent = {s: True for s in self.slices}
         offset = None
         last = None
         release_point = None

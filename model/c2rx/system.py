@@ -4,7 +4,7 @@ import os
 
 import numpy as np
 
-from . import bbframe, interleave, modes, qam
+from . import bbframe, disturb, interleave, modes, qam
 from .. import channel, ldpc
 from .link import LinkStream, Message, block_start_data, cell_data, split_cell
 from .merger import Merger
@@ -31,6 +31,13 @@ DEFAULTS = {
     "ts_start_ms": 0.2,
     "min_datagrams": 1,
     "events": [],
+    "resets": [],
+    "broadcasts": [],
+    "silent": [],
+    "arp_ms": [],
+    "delay_band_us": None,
+    "late_limit_us": None,
+    "flag_losses": False,
 }
 REQUIRED = ("groups", "constellation", "rate", "es_n0_db", "skew_ms", "link_ppm", "traffic_ms")
 EVENTS = ("bad_mode", "outage", "stop", "noise")
@@ -58,6 +65,7 @@ def load_case(path):
     for event in case["events"]:
         if event.get("type") not in EVENTS or event.get("slice") not in slices:
             raise ValueError(f"event {event} has an unknown type or slice")
+    disturb.check_case(case, slices)
     if case["variant"] == "A" and len(case["groups"]) != 1:
         raise ValueError("variant A has one group")
     if not modes.mode_allowed(case["variant_index"], case["constellation"], case["rate"]):
@@ -92,10 +100,12 @@ def headend(case):
     packets = {}
     for group_number, group in enumerate(case["groups"]):
         adapters = {s: bbframe.ModeAdapter(matype2=group_number) for s in group}
+        # a silent member never locks, so the headend's packets go to the others
+        senders = [s for s in group if s not in case["silent"]]
         count = {s: 1 + math.ceil((traffic - slice_delay(case, s)) / block_period) for s in group}
         for s in group:
             blocks[s] = []
-        packet_rate = case["load"] * capacity * len(group) / bbframe.UPL
+        packet_rate = case["load"] * capacity * len(senders) / bbframe.UPL
         sent = []
         number = 0
         start = case["ts_start_ms"] * 1e-3
@@ -106,9 +116,9 @@ def headend(case):
                 ticks = math.floor(arrival * REFERENCE * scale / 16)
                 iscr = (case["iscr_start"] + ticks) % modes.ISCR_MODULUS
                 if case["split"] == "load":
-                    target = min(group, key=lambda s: (adapters[s].queued_bits(), s))
+                    target = min(senders, key=lambda s: (adapters[s].queued_bits(), s))
                 else:
-                    target = group[number % len(group)]
+                    target = senders[number % len(senders)]
                 packet = bbframe.ts_packet(group_number, number, 0x100 + group_number, case["seed"])
                 adapters[target].add(packet, iscr)
                 sent.append((number, iscr, target, packet))
@@ -154,6 +164,8 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
     stop = {event["block"]: event for event in events if event["type"] == "stop"}
     noise_from = min((event["block"] for event in events if event["type"] == "noise"), default=len(blocks))
 
+    if slice_number in case["silent"]:
+        return []
     out = [(start, Message(slice_number, modes.CMD_LOCK, 1))]
     resume = 0
     for number, frames in enumerate(blocks):
@@ -301,6 +313,8 @@ def write_top_case(path, out):
     last_release = 0.0
     total_holds = 0
     hold_s = modes.HOLD_LIMIT * 16 / (REFERENCE * scale)
+    table = bool(case["resets"] or case["broadcasts"] or case["silent"] or case["arp_ms"]
+                 or case["delay_band_us"] or case["late_limit_us"] or case["flag_losses"])
     for group_number, group in enumerate(case["groups"]):
         merger = Merger(group, delay)
         released, late = merger.run([(time * to_units, s, record)
@@ -342,6 +356,22 @@ def write_top_case(path, out):
         datagrams = len(framer.datagrams)
         if datagrams < case["min_datagrams"]:
             raise RuntimeError(f"group {group_number}: {datagrams} datagrams, {case['min_datagrams']} wanted")
+        if table:
+            origin = {id(record): (s, time) for s in group for time, record in deliveries[s]}
+            with open(os.path.join(out, f"packets_group{group_number}.txt"), "w") as handle:
+                handle.write(header + "\n")
+                for now, record, gap in released:
+                    slice_number, delivered = origin[id(record)]
+                    number = int.from_bytes(bbframe.record_packet(record)[4:8], "big")
+                    handle.write(f"{number} {slice_number} {delivered * 1e6:.3f} {now / to_units * 1e6:.3f} "
+                                 f"{int(gap)}\n")
+            if case["flag_losses"]:
+                kept = set(order)
+                with open(os.path.join(out, f"lost_group{group_number}.txt"), "w") as handle:
+                    handle.write(header + "\n")
+                    for number, _, target, _ in packets[group_number]:
+                        if order[0] < number < order[-1] and number not in kept:
+                            handle.write(f"{number} {target}\n")
         first = released[0][0] / to_units
         last_release = max(last_release, released[-1][0] / to_units)
         summary.append(f"group {group_number}: {len(released)} packets in {datagrams} datagrams, "
@@ -381,6 +411,42 @@ def write_top_case(path, out):
 
     for event in (2, 3, 6, 7, 10):
         counters.append((global_counter(event), 0, 0))
+    extra = []
+    if table:
+        # new kinds of case only, so that the earlier cases keep their files
+        block_s = modes.block_length(case["constellation"]) / CELL_RATE
+        slices = sorted(s for group in case["groups"] for s in group)
+        counters = disturb.adjust_counters(case, counters, case["groups"], slices,
+                                           (slice_counter, group_counter, global_counter))
+        # the testbench gives a TS_RESET in the first cycle after every ts_clk reset, and sends
+        # an ARP request in the first cycle after every reset of the RGMII receive domain
+        domains = [reset["domain"] for reset in case["resets"]]
+        commands = len(case["broadcasts"]) + domains.count("ts")
+        replies = len(case["arp_ms"]) + domains.count("eth_rx")
+        if not any(domain in disturb.RESTARTS for domain in domains):
+            counters.append((global_counter(8), commands, commands))
+            counters.append((global_counter(9), commands, commands))
+            counters.append((global_counter(5), replies, replies))
+        extra.append("packet_table 1")
+        if disturb.packet_checks(case):
+            extra.append("check packets")
+        if case["flag_losses"]:
+            extra.append("flag_model_losses 1")
+        for window in disturb.loss_windows(case, block_s):
+            extra.append(f"loss {window[0]} " + " ".join(f"{value * 1e6:.3f}" for value in window[1:5])
+                         + f" {window[5]}")
+        for start, end in disturb.marker_windows(case, hold_s):
+            extra.append(f"marker {start * 1e6:.3f} {end * 1e6:.3f}")
+        if case["delay_band_us"]:
+            extra.append(f"delay_band {case['delay_band_us']:.3f}")
+        if case["late_limit_us"]:
+            extra.append(f"late_limit {case['late_limit_us']:.3f}")
+        extra.extend(disturb.case_lines(case, scale))
+        if any(reset["domain"] in disturb.RESTARTS for reset in case["resets"]):
+            # a new group start can take its offset from a later member
+            run_ms += (max(case["skew_ms"]) / scale) + 2 * hold_s * 1e3
+        elif case["resets"]:
+            run_ms += hold_s * 1e3
 
     config = write_config(case, delay)
     with open(os.path.join(out, "config.txt"), "w") as handle:
@@ -404,6 +470,8 @@ def write_top_case(path, out):
                 handle.write(f"stop_link {s}\n")
         for group_number, port in enumerate(ports):
             handle.write(f"group{group_number}_port {port}\n")
+        for line in extra:
+            handle.write(line + "\n")
         handle.write(f"run_ms {run_ms:.3f}\n")
     summary.append(f"run until {run_ms:.2f} ms of simulated time")
     return summary

@@ -1,0 +1,167 @@
+from . import modes
+
+# domains that a top-level case can reset alone, with the SOFT_RESET bit of each
+SOFT_BITS = {"core": 0, "dec": 1, "hram": 2, "eth": 3, "ts": 4,
+             "cap0": 5, "cap1": 6, "cap2": 7, "cap3": 8, "cap4": 9, "cap5": 10}
+DOMAINS = tuple(SOFT_BITS) + ("eth_rx", "pin")
+COMMANDS = {"reset": 8, "start": 9, "stop": 10}
+
+# the register file and every group restart after these
+RESTARTS = ("core", "pin")
+
+# margins around a reset in which packets may be lost, in seconds
+FRAME_MARGIN_S = 500e-6
+MAC_MARGIN_S = 150e-6
+DATAGRAM_S = 500e-6
+CONFIG_S = 1e-3
+
+
+def check_case(case, slices):
+    for reset in case["resets"]:
+        if reset.get("domain") not in DOMAINS:
+            raise ValueError(f"reset {reset} names no known domain")
+        if reset.get("at_ms", -1) <= 0 or reset.get("length_us", 0) <= 0:
+            raise ValueError(f"reset {reset} needs at_ms and length_us above 0")
+        if reset["domain"].startswith("cap") and int(reset["domain"][3]) not in slices:
+            raise ValueError(f"reset {reset} is on a link that carries no slice")
+    for broadcast in case["broadcasts"]:
+        if broadcast.get("command") not in COMMANDS or broadcast.get("at_ms", -1) <= 0:
+            raise ValueError(f"broadcast {broadcast} needs a command of {sorted(COMMANDS)} and at_ms")
+    for silent in case["silent"]:
+        if silent not in slices:
+            raise ValueError(f"silent slice {silent} is in no group")
+    for group in case["groups"]:
+        if all(s in case["silent"] for s in group):
+            raise ValueError(f"group {group} has no slice that delivers")
+    if any(at <= 0 for at in case["arp_ms"]):
+        raise ValueError("arp_ms times must be above 0")
+
+
+def packet_checks(case):
+    return bool(case["resets"]) or case["flag_losses"]
+
+
+def loss_windows(case, block_s):
+    """(slice or -1, released from, to, delivered from, to, marked) for every packet that a reset may lose.
+
+    A packet may be lost when its model release time and the time at which the
+    model's parser hands it on both fall in their ranges. marked is 1 where the
+    gap must be flagged on a later packet of the group.
+    """
+    never, ever = -1e3, 1e3
+    windows = []
+    for reset in case["resets"]:
+        domain = reset["domain"]
+        start = reset["at_ms"] * 1e-3
+        end = start + reset["length_us"] * 1e-6
+        if domain.startswith("cap"):
+            # the cut block and the stored block it was reading out are both dropped
+            windows.append((int(domain[3]), never, ever, start - 2 * block_s, end + 3 * block_s, 1))
+        elif domain in ("dec", "hram"):
+            windows.append((-1, never, ever, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S, 1))
+        elif domain == "eth":
+            # the MAC drops the datagram it was building or sending, and the merger is not told
+            windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0))
+        elif domain in RESTARTS:
+            # the rings are cleared, and the deinterleavers need two blocks before they deliver
+            windows.append((-1, start - MAC_MARGIN_S, ever, never, end + CONFIG_S + 3 * block_s, 1))
+    return windows
+
+
+def marker_windows(case, hold_s):
+    """(from, to) in which every group must send a datagram with the RTP marker."""
+    windows = []
+    for reset in case["resets"]:
+        if reset["domain"] in ("ts",) + RESTARTS:
+            start = reset["at_ms"] * 1e-3
+            end = start + reset["length_us"] * 1e-6
+            windows.append((start, end + (hold_s if reset["domain"] == "ts" else 1e3)))
+    return windows
+
+
+def affected_slices(case, slices):
+    """Slices whose own counters a reset can move."""
+    out = set()
+    for reset in case["resets"]:
+        domain = reset["domain"]
+        if domain.startswith("cap"):
+            out.add(int(domain[3]))
+        elif domain in ("dec", "hram") + RESTARTS:
+            out |= set(slices)
+    return out
+
+
+def adjust_counters(case, counters, groups, slices, counter_of):
+    """Widen the model's counter ranges by what the specification states for each reset."""
+    if not case["resets"]:
+        return counters
+    slice_counter, group_counter, global_counter = counter_of
+    domains = [reset["domain"] for reset in case["resets"]]
+    restarted = any(domain in RESTARTS for domain in domains)
+    affected = affected_slices(case, slices)
+    table = {address: [low, high] for address, low, high in counters}
+    order = [address for address, _, _ in counters]
+
+    def put(address, low, high):
+        if address not in table:
+            order.append(address)
+        table[address] = [low, high]
+
+    if restarted:
+        # the counters restart with the core, so only the counts that the restart itself fixes are kept
+        table = {}
+        order = []
+        for group_number in range(len(groups)):
+            put(group_counter(group_number, 3), 1, 1)
+        for s in slices:
+            put(slice_counter(s, 14), 0, 0)
+        put(global_counter(10), 0, 0)
+        put(global_counter(1), 1, 1)
+        return [(address, table[address][0], table[address][1]) for address in order]
+
+    for s in affected:
+        put(slice_counter(s, 11), 0, None)
+        for event in (0, 1):
+            # a capture side that restarts in HUNT can lock onto zeros inside message data
+            if any(domain == f"cap{s}" for domain in domains):
+                put(slice_counter(s, event), 0, None)
+        low, high = table.get(slice_counter(s, 5), [0, 0])
+        put(slice_counter(s, 5), low, None if high is None else high + 3 * domains.count(f"cap{s}") +
+            2 * sum(domain in ("dec", "hram") for domain in domains))
+        low, high = table.get(slice_counter(s, 10), [0, 0])
+        put(slice_counter(s, 10), low, None if high is None else high + 2 * len(domains))
+        low, high = table.get(slice_counter(s, 13), [0, 0])
+        put(slice_counter(s, 13), low, None if high is None else high + 1)
+        drops = domains.count(f"cap{s}")
+        put(slice_counter(s, 15), drops, drops + 3 * domains.count("dec") + 3 * domains.count("hram"))
+    for group_number, group in enumerate(groups):
+        touched = any(s in affected for s in group) or "ts" in domains or "eth" in domains
+        if not touched:
+            continue
+        put(group_counter(group_number, 0), 0, None)
+        put(group_counter(group_number, 2), 0, None)
+        low, _ = table.get(group_counter(group_number, 1), [0, 0])
+        put(group_counter(group_number, 1), low + domains.count("ts"), None)
+        put(group_counter(group_number, 3), 1 + domains.count("ts"), 1 + domains.count("ts"))
+    hram = domains.count("hram")
+    put(global_counter(1), 1 + hram, 1 + hram)
+    if hram:
+        put(global_counter(2), 0, None)
+        put(global_counter(3), 0, None)
+    eth = domains.count("eth")
+    put(global_counter(7), 0, eth)
+    dec = domains.count("dec")
+    if dec:
+        put(global_counter(11), dec, dec)
+    return [(address, table[address][0], table[address][1]) for address in order]
+
+
+def case_lines(case, scale):
+    lines = []
+    for reset in case["resets"]:
+        lines.append(f"reset {reset['domain']} {reset['at_ms'] * 1e3:.3f} {reset['length_us']:.3f}")
+    for broadcast in case["broadcasts"]:
+        lines.append(f"broadcast {COMMANDS[broadcast['command']]} {broadcast['at_ms'] * 1e3:.3f}")
+    for at in case["arp_ms"]:
+        lines.append(f"arp {at * 1e3:.3f}")
+    return lines
