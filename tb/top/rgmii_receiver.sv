@@ -26,6 +26,7 @@ module rgmii_receiver (
   int        errors_allowed = 0;
 
   datagram_t datagrams [$];
+  frame_t    arp_seen [$];
   int        frames = 0;
   int        fcs_errors = 0;
   int        arp_frames = 0;
@@ -107,7 +108,10 @@ module rgmii_receiver (
 
     // IPv4 and UDP
     if (word_at(20) == 16'h0806) begin
+      frame_t reply;
       arp_frames++;
+      for (int index = 8; index < length - 4; index++) reply.bytes.push_back(frame[index]);
+      arp_seen.push_back(reply);
       frame.delete();
       return;
     end

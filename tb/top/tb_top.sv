@@ -11,6 +11,8 @@ module tb_top #(
   logic    osc_25m = 1'b0;
   logic    ref_27m = 1'b0;
   logic    rgmii_rxc = 1'b0;
+  logic    rgmii_rx_ctl = 1'b0;
+  logic [3:0] rgmii_rxd = 4'h0;
   logic    reset_n = 1'b0;
   realtime ref_half = 1000.0 / 27.0 / 2.0;
 
@@ -40,7 +42,7 @@ module tb_top #(
     .hr_ck(hr_ck), .hr_ck_n(hr_ck_n), .hr_cs_n(hr_cs_n), .hr_reset_n(hr_reset_n),
     .hr_rwds(hr_rwds), .hr_dq(hr_dq),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
-    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .irq_n(irq_n), .led(led)
@@ -83,6 +85,59 @@ module tb_top #(
   int      expected_count [GROUPS];
   int      seen_count [GROUPS];
 
+  // model packets of each group, keyed by group * KEY_STEP + headend packet number
+  bit      packet_table = 1'b0;
+  bit      packet_mode = 1'b0;
+  string   model_packet [int];
+  int      model_slice [int];
+  real     model_delivered [int];
+  real     model_released [int];
+  bit      model_gap [int];
+  int      model_first [GROUPS];
+  int      model_last [GROUPS];
+  int      model_count [GROUPS];
+  int      model_lost [int];
+
+  // what was received, keyed by group * KEY_STEP + index
+  int      got_number [int];
+  int      got_datagram [int];
+  int      got_count [GROUPS];
+  int      got_index [int];
+  real     datagram_arrival [int];
+  bit      datagram_marker [int];
+  int      datagram_last [int];
+  int      datagram_count [GROUPS];
+  int      last_number [GROUPS];
+  int      since_restart_packets [GROUPS];
+  int      since_restart_datagrams [GROUPS];
+
+  // disturbances and the windows in which they may lose packets
+  typedef struct {
+    string domain;
+    real   at_us;
+    real   length_us;
+  } reset_t;
+  typedef struct {
+    int  slice;
+    real released_from, released_to, delivered_from, delivered_to;
+    bit  marked;
+  } loss_t;
+  typedef struct {
+    int  command;
+    real at_us;
+  } broadcast_t;
+  reset_t     resets [$];
+  loss_t      losses [$];
+  broadcast_t broadcasts [$];
+  real        arp_times [$];
+  real        marker_from [$];
+  real        marker_to [$];
+  real        delay_band_us = 0.0;
+  real        late_limit_us = 0.0;
+  bit         flag_model_losses = 1'b0;
+  logic [31:0] delay_configured;
+  realtime    errors_allowed_until = 0.0;
+
   function automatic int open_case_file(input string name);
     int fd;
     fd = $fopen({case_folder, "/", name}, "r");
@@ -91,6 +146,11 @@ module tb_top #(
       $fatal(1, "case file missing");
     end
     return fd;
+  endfunction
+
+  function automatic void bad_line(input string line);
+    $display("tb_top: case.txt line not understood: %s", line);
+    $fatal(1, "bad case file");
   endfunction
 
   task automatic read_case();
@@ -114,6 +174,31 @@ module tb_top #(
       end else if (key == "ref_period_ps") ref_half = text.atoreal() / 2000.0;
       else if (key == "run_ms") run_ms = text.atoreal();
       else if (key == "stop_link") stop_link[text.atoi()] = 1'b1;
+      else if (key == "packet_table") packet_table = text.atoi() != 0;
+      else if (key == "check" && text == "packets") packet_mode = 1'b1;
+      else if (key == "delay_band") delay_band_us = text.atoreal();
+      else if (key == "flag_model_losses") flag_model_losses = text.atoi() != 0;
+      else if (key == "late_limit") late_limit_us = text.atoreal();
+      else if (key == "arp") arp_times.push_back(text.atoreal());
+      else if (key == "reset") begin
+        reset_t reset;
+        if ($sscanf(line, "reset %s %f %f", reset.domain, reset.at_us, reset.length_us) != 3) bad_line(line);
+        resets.push_back(reset);
+      end else if (key == "loss") begin
+        loss_t loss;
+        if ($sscanf(line, "loss %d %f %f %f %f %d", loss.slice, loss.released_from, loss.released_to,
+                    loss.delivered_from, loss.delivered_to, loss.marked) != 6) bad_line(line);
+        losses.push_back(loss);
+      end else if (key == "marker") begin
+        real from_us, to_us;
+        if ($sscanf(line, "marker %f %f", from_us, to_us) != 2) bad_line(line);
+        marker_from.push_back(from_us);
+        marker_to.push_back(to_us);
+      end else if (key == "broadcast") begin
+        broadcast_t broadcast;
+        if ($sscanf(line, "broadcast %d %f", broadcast.command, broadcast.at_us) != 2) bad_line(line);
+        broadcasts.push_back(broadcast);
+      end
       else if (key == "ts_scale") note($sformatf("time scale %s", text));
       else if (key.len() == 15 && key.substr(0, 3) == "link" && key.substr(5, 14) == "_period_ps")
         link_period_ps[key.substr(4, 4).atoi()] = text.atoreal();
@@ -150,8 +235,80 @@ module tb_top #(
         $display("tb_top: no expected datagram for group %0d", group);
         $fatal(1, "bad case file");
       end
+      if (packet_table) read_packet_table(group);
+      if (flag_model_losses) read_lost_table(group);
+    end
+    if (packet_mode && !packet_table) begin
+      $display("tb_top: packet checks need the packet table");
+      $fatal(1, "bad case file");
     end
   endtask
+
+  // the model's packets in release order, matched with the packets of its datagrams
+  task automatic read_packet_table(input int group);
+    int    fd, number, slice, gap, datagram, position;
+    real   delivered, released;
+    string line, payload;
+    fd = open_case_file($sformatf("packets_group%0d.txt", group));
+    model_count[group] = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d %f %f %d", number, slice, delivered, released, gap) != 5) begin
+        $display("tb_top: packets_group%0d.txt line not understood: %s", group, line);
+        $fatal(1, "bad case file");
+      end
+      datagram = model_count[group] / 7;
+      position = model_count[group] % 7;
+      if (datagram >= expected_count[group]) begin
+        $display("tb_top: packets_group%0d.txt lists more packets than the expected datagrams", group);
+        $fatal(1, "bad case file");
+      end
+      payload = expected_payload[group * KEY_STEP + datagram];
+      payload = payload.substr(payload.len() - 2 * 7 * 188 + 2 * 188 * position,
+                               payload.len() - 2 * 7 * 188 + 2 * 188 * (position + 1) - 1);
+      if (packet_number(payload) != number) begin
+        $display("tb_top: packet %0d of group %0d is not where its datagram has it", number, group);
+        $fatal(1, "bad case file");
+      end
+      if (model_count[group] == 0) model_first[group] = number;
+      model_last[group] = number;
+      model_packet[group * KEY_STEP + number] = payload;
+      model_slice[group * KEY_STEP + number] = slice;
+      model_delivered[group * KEY_STEP + number] = delivered;
+      model_released[group * KEY_STEP + number] = released;
+      model_gap[group * KEY_STEP + number] = gap != 0;
+      model_count[group]++;
+    end
+    $fclose(fd);
+    if (model_count[group] != 7 * expected_count[group]) begin
+      $display("tb_top: packets_group%0d.txt has %0d packets for %0d datagrams", group, model_count[group],
+               expected_count[group]);
+      $fatal(1, "bad case file");
+    end
+  endtask
+
+  // packets of the group that the model's own receiver loses, with their slices
+  task automatic read_lost_table(input int group);
+    int    fd, number, slice;
+    string line;
+    fd = open_case_file($sformatf("lost_group%0d.txt", group));
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d", number, slice) != 2) begin
+        $display("tb_top: lost_group%0d.txt line not understood: %s", group, line);
+        $fatal(1, "bad case file");
+      end
+      model_lost[group * KEY_STEP + number] = slice;
+    end
+    $fclose(fd);
+  endtask
+
+  // bytes 4 to 7 of a packet carry its headend number
+  function automatic int packet_number(input string packet_hex);
+    int number;
+    void'($sscanf(packet_hex.substr(8, 15), "%h", number));
+    return number;
+  endfunction
 
   task automatic write_config();
     int          fd;
@@ -166,6 +323,7 @@ module tb_top #(
         $fatal(1, "bad case file");
       end
       host.write(address, value);
+      if (address == 16'h040) delay_configured = value;
     end
     $fclose(fd);
   endtask
@@ -205,6 +363,44 @@ module tb_top #(
   endfunction
 
   bit flip_expected;
+  realtime started;
+
+  // every packet of a datagram is kept with its number, for the packet and timing checks
+  function automatic void take_packets(input int group, input string received, input bit marker);
+    int    header, datagram, number;
+    string packet;
+    datagram = datagram_count[group]++;
+    datagram_arrival[group * KEY_STEP + datagram] = ($realtime - started) / 1000.0;
+    datagram_marker[group * KEY_STEP + datagram] = marker;
+    since_restart_datagrams[group]++;
+    header = received.len() - 2 * 7 * 188;
+    if (header != 0 && header != 2 * 12) begin
+      fail($sformatf("group %0d datagram of %0d bytes", group, received.len() / 2));
+      return;
+    end
+    for (int position = 0; position < 7; position++) begin
+      packet = received.substr(header + 2 * 188 * position, header + 2 * 188 * (position + 1) - 1);
+      number = packet_number(packet);
+      datagram_last[group * KEY_STEP + datagram] = number;
+      since_restart_packets[group]++;
+      if (got_count[group] > 0 && number <= last_number[group])
+        fail($sformatf("group %0d packet %0d after packet %0d", group, number, last_number[group]));
+      last_number[group] = number;
+      got_number[group * KEY_STEP + got_count[group]] = number;
+      got_datagram[group * KEY_STEP + got_count[group]] = datagram;
+      got_index[group * KEY_STEP + number] = got_count[group];
+      got_count[group]++;
+      if (!packet_mode) continue;
+      if (model_packet.exists(group * KEY_STEP + number)) begin
+        string wanted = model_packet[group * KEY_STEP + number];
+        if (flip_expected && got_count[group] == 20) wanted[40] = wanted[40] == "0" ? "1" : "0";
+        check(packet == wanted,
+              $sformatf("group %0d packet %0d differs from the model", group, number));
+      end else if (number <= model_last[group]) begin
+        fail($sformatf("group %0d packet %0d was not sent to this group", group, number));
+      end
+    end
+  endfunction
 
   initial begin
     forever begin
@@ -215,6 +411,8 @@ module tb_top #(
         if (group_port[index] == ethernet.datagrams[0].port) group = index;
       if (group < 0) begin
         fail($sformatf("datagram to port %0d, which no group uses", ethernet.datagrams[0].port));
+      end else if (packet_mode) begin
+        take_packets(group, to_hex(ethernet.datagrams[0].payload), ethernet.datagrams[0].marker);
       end else if (seen_count[group] < expected_count[group]) begin
         string received, expected;
         received = to_hex(ethernet.datagrams[0].payload);
@@ -233,6 +431,7 @@ module tb_top #(
         check(ethernet.datagrams[0].marker == expected_gap[group * KEY_STEP + seen_count[group]],
               $sformatf("group %0d datagram %0d marker %0d, expected %0d", group, seen_count[group],
                         ethernet.datagrams[0].marker, expected_gap[group * KEY_STEP + seen_count[group]]));
+        if (packet_table) take_packets(group, received, ethernet.datagrams[0].marker);
         seen_count[group]++;
       end
       void'(ethernet.datagrams.pop_front());
@@ -249,13 +448,498 @@ module tb_top #(
   end
 
   function automatic bit all_seen();
-    for (int group = 0; group < GROUPS; group++)
-      if (seen_count[group] < expected_count[group]) return 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_port[group] < 0) continue;
+      if (packet_mode) begin
+        if (got_count[group] == 0 || last_number[group] < model_last[group]) return 1'b0;
+      end else if (seen_count[group] < expected_count[group]) begin
+        return 1'b0;
+      end
+    end
     return 1'b1;
   endfunction
 
-  int      time_limit_ms;
-  realtime started;
+  // domain resets as the clocking block gives them
+  wire       core_rst_n = dut.u_shell.core_rst_n;
+  wire       dec_rst_n = dut.u_shell.dec_rst_n;
+  wire       hram_rst_n = dut.u_shell.hram_rst_n;
+  wire       eth_rst_n = dut.u_shell.eth_rst_n;
+  wire       ts_rst_n = dut.u_shell.ts_rst_n;
+  wire [5:0] cap_rst_n = dut.u_shell.cap_rst_n;
+  wire       eth_rx_rst_n = dut.u_shell.u_clk_reset.eth_rx_rst_n;
+  wire       core_clk = dut.core_clk;
+  wire       dec_clk = dut.dec_clk;
+
+  // no port takes a transfer while the logic behind it is in reset
+  always @(negedge core_clk) begin
+    for (int link = 0; link < 6; link++)
+      if (dut.u_shell.link_valid[link] && !(cap_rst_n[link] && core_rst_n))
+        fail($sformatf("link %0d delivers a message while its crossing is in reset", link));
+    if (!core_rst_n && spi_miso) fail("MISO driven while core_clk is in reset");
+    if (!core_rst_n && (dut.hr_cmd_ready || dut.hr_wdata_ready || dut.ts_ready))
+      fail("a shell boundary buffer is ready while core_clk is in reset");
+    if (!core_rst_n && |dut.u_core.rec_ready) fail("the merger takes a record while core_clk is in reset");
+    if (!(hram_rst_n && core_rst_n) && (dut.u_shell.cmd_ready || dut.u_shell.wdata_ready))
+      fail("the HyperRAM controller is ready while its crossing is in reset");
+    if (!(eth_rst_n && core_rst_n) && dut.u_shell.mac_ready)
+      fail("the MAC takes a packet word while its crossing is in reset");
+  end
+
+  always @(negedge dec_clk)
+    if (!dec_rst_n && (|dut.u_core.word_ready || |dut.u_core.parser_ready))
+      fail("a decoder or parser input is ready while dec_clk is in reset");
+
+  always @(negedge hr_cs_n) begin
+    #0.1;
+    if (!hr_cs_n && !(hram_rst_n && core_rst_n)) fail("HyperRAM CS_N falls while the controller is in reset");
+  end
+
+  always @(posedge rgmii_tx_ctl) begin
+    #0.1;
+    if (rgmii_tx_ctl && !(eth_rst_n && core_rst_n)) fail("an RGMII frame starts while the MAC is in reset");
+  end
+
+  always @(negedge ref_27m)
+    if (!ts_rst_n && ts_broadcast) fail("the broadcast line is driven while ts_clk is in reset");
+
+  // broadcast messages, sampled between ts_clk edges
+  int commands_sent [$];
+  int commands_seen = 0;
+
+  initial begin
+    logic [40:0] message;
+    forever begin
+      @(negedge ref_27m);
+      if (ts_broadcast !== 1'b1) continue;
+      message[40] = 1'b1;
+      for (int bit_index = 39; bit_index >= 0; bit_index--) begin
+        @(negedge ref_27m);
+        message[bit_index] = ts_broadcast;
+      end
+      @(negedge ref_27m);
+      check(ts_broadcast === 1'b0, "no idle bit after a broadcast message");
+      check(message[39:36] == 4'hF, $sformatf("broadcast address %h, expected F (all front-ends)", message[39:36]));
+      check(message[31:0] == 32'h0, $sformatf("broadcast data %h, expected 0", message[31:0]));
+      if (commands_seen < commands_sent.size())
+        check(message[35:32] == commands_sent[commands_seen],
+              $sformatf("broadcast %0d carries command %h, expected %h", commands_seen, message[35:32],
+                        commands_sent[commands_seen]));
+      else
+        fail($sformatf("broadcast of command %h that the host did not send", message[35:32]));
+      note($sformatf("broadcast %0d: %041b", commands_seen, message));
+      commands_seen++;
+    end
+  end
+
+  // ARP requests on the RGMII receive pins, data centred between RXC edges
+  localparam logic [7:0]  arp_header [8] = '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01};
+  localparam logic [47:0] OWN_MAC = 48'h0200_0000_0001;
+  localparam logic [31:0] OWN_IP = 32'hC0A8_0164;
+
+  int arp_sent = 0;
+  int arp_answered_expected = 0;
+
+  task automatic send_arp();
+    logic [7:0]  frame [$];
+    logic [31:0] fcs;
+    logic [47:0] sender_mac = 48'h0011_2233_4455;
+    logic [31:0] sender_ip = 32'hC0A8_0101;
+    repeat (6) frame.push_back(8'hFF);
+    for (int index = 5; index >= 0; index--) frame.push_back(sender_mac[8 * index +: 8]);
+    frame.push_back(8'h08);
+    frame.push_back(8'h06);
+    foreach (arp_header[index]) frame.push_back(arp_header[index]);
+    for (int index = 5; index >= 0; index--) frame.push_back(sender_mac[8 * index +: 8]);
+    for (int index = 3; index >= 0; index--) frame.push_back(sender_ip[8 * index +: 8]);
+    repeat (6) frame.push_back(8'h00);
+    for (int index = 3; index >= 0; index--) frame.push_back(OWN_IP[8 * index +: 8]);
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = ethernet.crc32(frame, 0, frame.size() - 1);
+    for (int index = 0; index < 4; index++) frame.push_back(fcs[8 * index +: 8]);
+    repeat (7) frame.push_front(8'h55);
+    frame.insert(7, 8'hD5);
+    @(negedge rgmii_rxc);
+    foreach (frame[index]) begin
+      #2.0;
+      rgmii_rx_ctl = 1'b1;
+      rgmii_rxd = frame[index][3:0];
+      @(posedge rgmii_rxc);
+      #2.0;
+      rgmii_rxd = frame[index][7:4];
+      @(negedge rgmii_rxc);
+    end
+    #2.0;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'h0;
+    arp_sent++;
+  endtask
+
+  function automatic void check_arp_reply(input logic [7:0] bytes [$]);
+    logic [47:0] field;
+    logic [31:0] address;
+    if (bytes.size() < 42) begin
+      fail($sformatf("ARP reply of %0d bytes", bytes.size()));
+      return;
+    end
+    field = {bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]};
+    check(field == 48'h0011_2233_4455, $sformatf("ARP reply to %h", field));
+    check({bytes[20], bytes[21]} == 16'h0002, "ARP reply opcode is not 2");
+    field = {bytes[22], bytes[23], bytes[24], bytes[25], bytes[26], bytes[27]};
+    check(field == OWN_MAC, $sformatf("ARP reply sender MAC %h", field));
+    address = {bytes[28], bytes[29], bytes[30], bytes[31]};
+    check(address == OWN_IP, $sformatf("ARP reply sender IP %h", address));
+    address = {bytes[38], bytes[39], bytes[40], bytes[41]};
+    check(address == 32'hC0A8_0101, $sformatf("ARP reply target IP %h", address));
+  endfunction
+
+  // ARP requests of the case, with their own process so that SPI traffic goes on
+  initial begin
+    wait (links_start);
+    foreach (arp_times[index]) begin
+      wait_until(arp_times[index]);
+      send_arp();
+      arp_answered_expected++;
+    end
+  end
+
+  // register addresses
+  localparam logic [15:0] SOFT_RESET = 16'h008, STATUS = 16'h00C, TS_COUNTER_LO = 16'h020,
+                          TS_COUNTER_HI = 16'h024, TS_COMMAND = 16'h030, GROUP_DELAY = 16'h040;
+  localparam int DELAY_RESET_VALUE = 202_500;
+
+  function automatic int soft_bit(input string domain);
+    if (domain == "core") return 0;
+    if (domain == "dec") return 1;
+    if (domain == "hram") return 2;
+    if (domain == "eth") return 3;
+    if (domain == "ts") return 4;
+    if (domain.len() == 4 && domain.substr(0, 2) == "cap") return 5 + domain.substr(3, 3).atoi();
+    return -1;
+  endfunction
+
+  function automatic bit in_reset(input string domain);
+    int bit_number = soft_bit(domain);
+    if (domain == "dec") return !dec_rst_n;
+    if (domain == "hram") return !hram_rst_n;
+    if (domain == "eth") return !eth_rst_n;
+    if (domain == "ts") return !ts_rst_n;
+    if (domain == "eth_rx") return !eth_rx_rst_n;
+    if (bit_number >= 5) return !cap_rst_n[bit_number - 5];
+    return !core_rst_n;
+  endfunction
+
+  // polled every nanosecond, so the next clock edge is the first cycle after the change
+  task automatic wait_reset(input string domain, input bit asserted, input real limit_us);
+    realtime limit = $realtime + limit_us * 1000.0;
+    while (in_reset(domain) != asserted && $realtime < limit) #(1.0);
+    if (in_reset(domain) != asserted)
+      fail($sformatf("%s reset not %s within %.0f us", domain, asserted ? "asserted" : "released", limit_us));
+  endtask
+
+  task automatic restart_counts();
+    for (int group = 0; group < GROUPS; group++) begin
+      since_restart_packets[group] = 0;
+      since_restart_datagrams[group] = 0;
+    end
+  endtask
+
+  // after a core reset every register is back at its reset value; the frame starts in the
+  // first core_clk cycle after the release
+  task automatic after_core_release();
+    logic [31:0] value;
+    @(posedge core_clk);
+    #1.0;
+    restart_counts();
+    host.read(GROUP_DELAY, value);
+    check(value == DELAY_RESET_VALUE, $sformatf("GROUP_DELAY reads %0d in the first frame after a core reset, expected %0d",
+                                                value, DELAY_RESET_VALUE));
+    host.read(SOFT_RESET, value);
+    check(value == 0, $sformatf("SOFT_RESET reads %h after a core reset", value));
+    write_config();
+  endtask
+
+  task automatic reset_domain(input reset_t reset);
+    logic [31:0] value;
+    int          bit_number = soft_bit(reset.domain);
+    bit          cuts_frames = reset.domain == "eth" || reset.domain == "core" || reset.domain == "pin";
+    note($sformatf("%s reset for %.1f us", reset.domain, reset.length_us));
+    if (cuts_frames) begin
+      ethernet.allow_errors = 1'b1;
+      errors_allowed_until = $realtime + 1e9;
+    end
+
+    if (reset.domain == "pin") begin
+      // a read frame inside the reset must see MISO low throughout
+      reset_n = 1'b0;
+      #(1000.0);
+      host.read(16'h000, value);
+      check(value == 0, $sformatf("a read during the reset pin returns %h", value));
+      #(reset.length_us * 1000.0 - 1000.0 - 6000.0);
+      reset_n = 1'b1;
+      wait_reset("core", 1'b0, 300.0);
+      after_core_release();
+    end else if (reset.domain == "core") begin
+      host.write(SOFT_RESET, 32'h1);
+      wait_reset("core", 1'b1, 20.0);
+      wait_reset("core", 1'b0, 300.0);
+      after_core_release();
+    end else if (reset.domain == "eth_rx") begin
+      // no separate reset input reaches this domain at the top level, so its synchronized reset is forced
+      force dut.u_shell.u_clk_reset.eth_rx_rst_n = 1'b0;
+      #(1000.0);
+      send_arp();
+      #(reset.length_us * 1000.0);
+      release dut.u_shell.u_clk_reset.eth_rx_rst_n;
+      wait_reset("eth_rx", 1'b0, 100.0);
+      @(posedge rgmii_rxc);
+      send_arp();
+      arp_answered_expected++;
+    end else begin
+      host.write(SOFT_RESET, 32'h1 << bit_number);
+      wait_reset(reset.domain, 1'b1, 20.0);
+      #(reset.length_us * 1000.0);
+      host.write(SOFT_RESET, 32'h0);
+      wait_reset(reset.domain, 1'b0, 100.0);
+      if (reset.domain == "ts") begin
+        // a command given in the first cycle after the release is broadcast
+        @(posedge core_clk);
+        #1.0;
+        commands_sent.push_back(8);
+        host.write(TS_COMMAND, 32'h8);
+      end
+      host.read(SOFT_RESET, value);
+      check(value == 0, $sformatf("SOFT_RESET reads %h after the %s reset", value, reset.domain));
+      host.read(GROUP_DELAY, value);
+      check(value == delay_configured, $sformatf("GROUP_DELAY reads %0d after the %s reset, written %0d", value,
+                                                 reset.domain, delay_configured));
+    end
+    if (cuts_frames) errors_allowed_until = $realtime + 50_000.0;
+  endtask
+
+  // frames cut on the wire by a reset are counted, not reported
+  always #(1000.0) if (ethernet.allow_errors && $realtime > errors_allowed_until) ethernet.allow_errors = 1'b0;
+
+  task automatic send_broadcast(input broadcast_t broadcast);
+    logic [31:0] value, high, later;
+    int          sent_before = commands_seen;
+    note($sformatf("TS_COMMAND %0d", broadcast.command));
+    commands_sent.push_back(broadcast.command);
+    host.write(TS_COMMAND, broadcast.command);
+    for (int waited = 0; waited < 200 && commands_seen == sent_before; waited++) #(100.0);
+    check(commands_seen > sent_before, $sformatf("no broadcast within 20 us of TS_COMMAND %0d", broadcast.command));
+    #(2_000.0);
+    host.read(STATUS, value);
+    host.read(TS_COUNTER_LO, value);
+    host.read(TS_COUNTER_HI, high);
+    host.read(TS_COUNTER_LO, later);
+    if (broadcast.command == 8) begin
+      check(value == 0 && high == 0 && later == 0,
+            $sformatf("aligned counter reads %h %h and %h after TS_RESET", high, value, later));
+    end else if (broadcast.command == 9) begin
+      check(later > value, $sformatf("aligned counter does not count after TS_START (%0d, then %0d)", value, later));
+    end
+  endtask
+
+  function automatic real event_time(input int item);
+    return item < 1000 ? resets[item].at_us : broadcasts[item - 1000].at_us;
+  endfunction
+
+  task automatic wait_until(input real at_us);
+    realtime due = started + at_us * 1000.0;
+    if (due > $realtime) #(due - $realtime);
+  endtask
+
+  // disturbances in time order, from their own process
+  bit disturbances_done = 1'b0;
+
+  initial begin
+    int order [$];
+    wait (links_start);
+    foreach (resets[index]) order.push_back(index);
+    foreach (broadcasts[index]) order.push_back(1000 + index);
+    for (int pass = 0; pass < order.size(); pass++)
+      for (int index = 0; index + 1 < order.size(); index++)
+        if (event_time(order[index + 1]) < event_time(order[index])) begin
+          int swap = order[index];
+          order[index] = order[index + 1];
+          order[index + 1] = swap;
+        end
+    foreach (order[index]) begin
+      wait_until(event_time(order[index]));
+      if (order[index] < 1000) reset_domain(resets[order[index]]);
+      else send_broadcast(broadcasts[order[index] - 1000]);
+    end
+    disturbances_done = 1'b1;
+  end
+
+  // packets lost where no reset allows it, gaps that are not flagged, and markers with no cause
+  // release windows are compared with the model's release time moved by the offset that the
+  // first datagram shows, because the model's decoding latency is an estimate
+  function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked);
+    int  key = group * KEY_STEP + number;
+    real released = model_released[key] + shift;
+    bit  found = 1'b0;
+    marked = 1'b0;
+    foreach (losses[index]) begin
+      if (losses[index].slice >= 0 && losses[index].slice != model_slice[key]) continue;
+      if (released < losses[index].released_from || released > losses[index].released_to) continue;
+      if (model_delivered[key] < losses[index].delivered_from || model_delivered[key] > losses[index].delivered_to)
+        continue;
+      found = 1'b1;
+      marked |= losses[index].marked;
+    end
+    return found;
+  endfunction
+
+  function automatic int first_received_after(input int group, input int number, input int slice);
+    for (int index = 0; index < got_count[group]; index++) begin
+      int received = got_number[group * KEY_STEP + index];
+      if (received <= number) continue;
+      if (slice < 0) return index;
+      if (model_slice.exists(group * KEY_STEP + received) && model_slice[group * KEY_STEP + received] == slice)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // the gap before a lost packet is flagged from the first datagram after it up to the one that
+  // carries the next packet of the same slice, where the parser sets its gap flag
+  function automatic void require_marker(input int group, input int number, input int slice, ref bit explained [int],
+                                         ref int unresolved);
+    int low = first_received_after(group, number, -1);
+    int high = first_received_after(group, number, slice);
+    bit flagged = 1'b0;
+    if (low < 0 || high < 0) begin
+      unresolved++;
+      return;
+    end
+    low = got_datagram[group * KEY_STEP + low];
+    high = got_datagram[group * KEY_STEP + high];
+    for (int datagram = low; datagram <= high; datagram++) begin
+      flagged |= datagram_marker[group * KEY_STEP + datagram];
+      explained[datagram] = 1'b1;
+    end
+    check(flagged, $sformatf("group %0d packet %0d of slice %0d lost, and no marker in datagrams %0d to %0d",
+                             group, number, slice, low, high));
+  endfunction
+
+  task automatic check_packets(input int group);
+    bit explained [int];
+    int  lost = 0, unresolved = 0, key, number;
+    bit  marked;
+    real shift;
+    if (got_count[group] == 0) begin
+      fail($sformatf("group %0d: no packet received", group));
+      return;
+    end
+    check(datagram_marker[group * KEY_STEP], $sformatf("group %0d: the first datagram has no marker", group));
+    explained[0] = 1'b1;
+    shift = 0.0;
+    if (model_released.exists(group * KEY_STEP + datagram_last[group * KEY_STEP]))
+      shift = datagram_arrival[group * KEY_STEP] - model_released[group * KEY_STEP + datagram_last[group * KEY_STEP]];
+    else
+      fail($sformatf("group %0d: the first datagram ends with a packet that the model does not release", group));
+
+    // every packet of the model that did not arrive must lie in a reset's window
+    for (number = model_first[group]; number <= model_last[group]; number++) begin
+      key = group * KEY_STEP + number;
+      if (!model_packet.exists(key) || got_index.exists(key)) continue;
+      lost++;
+      if (!loss_allowed(group, number, shift, marked)) begin
+        fail($sformatf("group %0d packet %0d of slice %0d (delivered %.1f us, released %.1f us) lost outside every reset",
+                       group, number, model_slice[key], model_delivered[key], model_released[key]));
+        continue;
+      end
+      if (marked) require_marker(group, number, model_slice[key], explained, unresolved);
+    end
+
+    // packets that the model loses too must still leave a flagged gap
+    foreach (model_lost[lost_key]) begin
+      if (lost_key / KEY_STEP != group) continue;
+      number = lost_key % KEY_STEP;
+      if (got_index.exists(lost_key)) begin
+        fail($sformatf("group %0d packet %0d arrived, and the model loses it", group, number));
+        continue;
+      end
+      require_marker(group, number, model_lost[lost_key], explained, unresolved);
+    end
+    note($sformatf("group %0d: %0d packets received, %0d of the model's %0d lost, %0d datagrams", group,
+                   got_count[group], lost, model_count[group], datagram_count[group]));
+    if (unresolved > 0)
+      note($sformatf("group %0d: %0d lost packets have no later packet of their slice in the checked stream, so their gap flag is not checked",
+                     group, unresolved));
+
+
+    // every marker has a cause
+    for (int index = 0; index < got_count[group]; index++) begin
+      number = got_number[group * KEY_STEP + index];
+      if (model_gap.exists(group * KEY_STEP + number) && model_gap[group * KEY_STEP + number])
+        explained[got_datagram[group * KEY_STEP + index]] = 1'b1;
+    end
+    for (int datagram = 0; datagram < datagram_count[group]; datagram++) begin
+      bit windowed = 1'b0;
+      foreach (marker_from[index])
+        windowed |= datagram_arrival[group * KEY_STEP + datagram] >= marker_from[index]
+                    && datagram_arrival[group * KEY_STEP + datagram] <= marker_to[index];
+      if (datagram_marker[group * KEY_STEP + datagram] && !explained.exists(datagram) && !windowed)
+        fail($sformatf("group %0d datagram %0d (%.1f us) has a marker that no loss or reset explains", group,
+                       datagram, datagram_arrival[group * KEY_STEP + datagram]));
+    end
+
+    // a reset that restarts the group or its time base flags the next datagram
+    foreach (marker_from[index]) begin
+      bit seen = 1'b0;
+      for (int datagram = 0; datagram < datagram_count[group]; datagram++)
+        seen |= datagram_marker[group * KEY_STEP + datagram]
+                && datagram_arrival[group * KEY_STEP + datagram] >= marker_from[index]
+                && datagram_arrival[group * KEY_STEP + datagram] <= marker_to[index];
+      check(seen, $sformatf("group %0d: no marker between %.1f and %.1f us", group, marker_from[index],
+                            marker_to[index]));
+    end
+  endtask
+
+  // arrival of each datagram against the model's release of its last packet
+  task automatic check_timing(input int group);
+    real offset, lowest, highest;
+    int  counted = 0;
+    for (int datagram = 0; datagram < datagram_count[group]; datagram++) begin
+      int number = datagram_last[group * KEY_STEP + datagram];
+      if (!model_released.exists(group * KEY_STEP + number)) continue;
+      offset = datagram_arrival[group * KEY_STEP + datagram] - model_released[group * KEY_STEP + number];
+      if (counted == 0 || offset < lowest) lowest = offset;
+      if (counted == 0 || offset > highest) highest = offset;
+      counted++;
+      if (late_limit_us > 0.0)
+        check(offset <= late_limit_us, $sformatf("group %0d datagram %0d arrives %.1f us after the model's release, limit %.1f",
+                                                 group, datagram, offset, late_limit_us));
+    end
+    if (counted == 0) begin
+      fail($sformatf("group %0d: no datagram to time", group));
+      return;
+    end
+    note($sformatf("group %0d: datagrams arrive %.1f to %.1f us after the model's release times", group, lowest,
+                   highest));
+    if (delay_band_us > 0.0)
+      check(highest - lowest <= delay_band_us,
+            $sformatf("group %0d: release delay moves by %.1f us, band %.1f", group, highest - lowest, delay_band_us));
+  endtask
+
+  // the merger and the MAC count at least what reached the wire since the last core reset
+  task automatic check_output_counters();
+    logic [31:0] value;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_port[group] < 0) continue;
+      host.read(16'h400 + 4 * (96 + 8 * group), value);
+      check(value >= since_restart_packets[group], $sformatf("group %0d packet counter %0d, %0d packets received",
+                                                             group, value, since_restart_packets[group]));
+      host.read(16'h400 + 4 * (96 + 8 * group + 2), value);
+      check(value >= since_restart_datagrams[group],
+            $sformatf("group %0d datagram counter %0d, %0d datagrams received", group, value,
+                      since_restart_datagrams[group]));
+    end
+  endtask
+
+  int time_limit_ms;
 
   initial begin
     bench_name = VARIANT == 0 ? "top_a" : "top_b";
@@ -277,10 +961,26 @@ module tb_top #(
     started = $realtime;
     links_start = 1'b1;
 
-    while (!all_seen()) #(10_000.0);
-    note($sformatf("every expected datagram seen %.3f ms after the links started", ($realtime - started) / 1e6));
+    if (packet_mode) begin
+      while (!(all_seen() && disturbances_done) && ($realtime - started) / 1e6 < run_ms) #(10_000.0);
+    end else begin
+      while (!all_seen()) #(10_000.0);
+    end
+    wait (disturbances_done);
+    note($sformatf("stream checked up to %.3f ms after the links started", ($realtime - started) / 1e6));
     check(ethernet.fcs_errors == 0, $sformatf("%0d frames with a bad FCS", ethernet.fcs_errors));
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_port[group] < 0) continue;
+      if (packet_mode) check_packets(group);
+      if (packet_table) check_timing(group);
+    end
+    check(commands_seen == commands_sent.size(), $sformatf("%0d broadcasts seen, %0d commands sent", commands_seen,
+                                                           commands_sent.size()));
+    check(ethernet.arp_seen.size() == arp_answered_expected,
+          $sformatf("%0d ARP replies, %0d expected", ethernet.arp_seen.size(), arp_answered_expected));
+    foreach (ethernet.arp_seen[index]) check_arp_reply(ethernet.arp_seen[index].bytes);
     check_counters();
+    if (packet_mode) check_output_counters();
     finish_bench();
   end
 
@@ -291,7 +991,7 @@ module tb_top #(
     if (time_limit_ms == 0) time_limit_ms = int'(run_ms * 2.0) + 5;
     #(time_limit_ms * 1e6);
     for (int group = 0; group < GROUPS; group++)
-      if (seen_count[group] < expected_count[group])
+      if (!packet_mode && seen_count[group] < expected_count[group])
         fail($sformatf("group %0d: %0d of %0d expected datagrams seen", group, seen_count[group],
                        expected_count[group]));
     time_out("tb_top");
