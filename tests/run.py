@@ -82,10 +82,12 @@ BENCHES = [
           ["rtl/shell/timestamp.sv", "tb/timestamp/tb_timestamp.sv"], ecp5=True),
     Bench("top_a", "tb_top", [], ecp5=True, timeout=3600, parameters={"VARIANT": 0},
           plusargs=["+rwds_lag_ps=2500"],
-          top_cases="tests/cases/top/a_*.json", quick_cases="tests/cases/top/a_basic.json"),
+          top_cases="tests/cases/top/a_*.json",
+          quick_cases="tests/cases/top/a_basic.json tests/cases/top/a_ci.json"),
     Bench("top_b", "tb_top", [], ecp5=True, timeout=3600, parameters={"VARIANT": 1},
           plusargs=["+rwds_lag_ps=2500"],
-          top_cases="tests/cases/top/b_*.json", quick_cases="tests/cases/top/b_basic.json"),
+          top_cases="tests/cases/top/b_*.json",
+          quick_cases="tests/cases/top/b_basic.json tests/cases/top/b_ci.json"),
     Bench("deinterleaver_spec_a", "tb_deinterleaver_spec",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_spec.sv"],
           vectors="tests/cases/deint/*.txt", parameters={"VARIANT": 0}),
@@ -113,7 +115,7 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 
 # benches that fail on the present RTL and stay in the set as listed misses;
 # each runs every time, is reported as MISS with its reason, and must be
-# taken off this list once it passes
+# taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {}
 
 
@@ -200,12 +202,13 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
     cases = [None]
     if bench.top_cases:
         pattern = case_pattern or (bench.quick_cases if quick else bench.top_cases)
-        cases = sorted(glob.glob(str(ROOT / pattern)))
+        cases = sorted({match for part in pattern.split() for match in glob.glob(str(ROOT / part))})
         if not cases:
             return bench.name, "ERROR", f"no cases match {pattern}", started
 
     passed = failed = 0
     notes = []
+    misses = []
     for case in cases:
         arguments = list(plusargs)
         log = directory / "run.log"
@@ -232,13 +235,20 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
         case_passed, case_failed = int(counts[-1].group(2)), int(counts[-1].group(3))
         passed += case_passed
         failed += case_failed
-        if code != 0 or case_failed or case_passed == 0:
-            notes.append(f"{Path(case).stem if case else bench.name}: exit {code}, see {log}")
+        name = Path(case).stem if case else bench.name
+        listed = KNOWN_MISSES.get(f"{bench.name}/{name}")
+        bad = code != 0 or case_failed or case_passed == 0
+        if bad and listed:
+            misses.append(f"{name}: listed miss, {listed}, see {log}")
+        elif bad:
+            notes.append(f"{name}: exit {code}, see {log}")
+        elif listed:
+            notes.append(f"{name}: listed as a miss but passes, so take it off the list")
 
-    status = "FAIL" if notes else "PASS"
+    status = "FAIL" if notes else "MISS" if misses else "PASS"
     detail = f"{passed} passed, {failed} failed"
-    if notes:
-        detail += "; " + "; ".join(notes)
+    if notes or misses:
+        detail += "; " + "; ".join(notes + misses)
     return bench.name, status, detail, started
 
 
