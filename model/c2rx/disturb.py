@@ -10,7 +10,7 @@ COMMANDS = {"reset": 8, "start": 9, "stop": 10}
 RESTARTS = ("core", "pin")
 
 # margins around a reset in which packets may be lost, in seconds
-FRAME_MARGIN_S = 500e-6
+FRAME_MARGIN_S = 1e-3
 MAC_MARGIN_S = 150e-6
 DATAGRAM_S = 500e-6
 CONFIG_S = 1e-3

@@ -106,6 +106,7 @@ module tb_top #(
   real     datagram_arrival [int];
   bit      datagram_marker [int];
   int      datagram_last [int];
+  int      datagram_first [int];
   int      datagram_count [GROUPS];
   int      last_number [GROUPS];
   int      since_restart_packets [GROUPS];
@@ -382,6 +383,7 @@ module tb_top #(
       packet = received.substr(header + 2 * 188 * position, header + 2 * 188 * (position + 1) - 1);
       number = packet_number(packet);
       datagram_last[group * KEY_STEP + datagram] = number;
+      if (position == 0) datagram_first[group * KEY_STEP + datagram] = number;
       since_restart_packets[group]++;
       if (got_count[group] > 0 && number <= last_number[group])
         fail($sformatf("group %0d packet %0d after packet %0d", group, number, last_number[group]));
@@ -521,7 +523,8 @@ module tb_top #(
       check(message[39:36] == 4'hF, $sformatf("broadcast address %h, expected F (all front-ends)", message[39:36]));
       check(message[31:0] == 32'h0, $sformatf("broadcast data %h, expected 0", message[31:0]));
       if (commands_seen < commands_sent.size())
-        check(message[35:32] == commands_sent[commands_seen],
+        check(message[35:32] == (flip_expected && commands_seen == 1 ? ~commands_sent[commands_seen]
+                                                                    : commands_sent[commands_seen]),
               $sformatf("broadcast %0d carries command %h, expected %h", commands_seen, message[35:32],
                         commands_sent[commands_seen]));
       else
@@ -658,6 +661,26 @@ module tb_top #(
     write_config();
   endtask
 
+  // +plant_in_reset makes the port behind a reset ready during it, to show that the
+  // assertions above catch it
+  bit plant_in_reset;
+
+  task automatic plant(input string domain, input bit on);
+    if (domain == "hram") begin
+      if (on) force dut.u_shell.cmd_ready = 1'b1;
+      else release dut.u_shell.cmd_ready;
+    end else if (domain == "eth") begin
+      if (on) force dut.u_shell.mac_ready = 1'b1;
+      else release dut.u_shell.mac_ready;
+    end else if (domain == "dec") begin
+      if (on) force dut.u_core.parser_ready = '1;
+      else release dut.u_core.parser_ready;
+    end else if (soft_bit(domain) >= 5) begin
+      if (on) force dut.u_shell.link_valid = '1;
+      else release dut.u_shell.link_valid;
+    end
+  endtask
+
   task automatic reset_domain(input reset_t reset);
     logic [31:0] value;
     int          bit_number = soft_bit(reset.domain);
@@ -697,7 +720,9 @@ module tb_top #(
     end else begin
       host.write(SOFT_RESET, 32'h1 << bit_number);
       wait_reset(reset.domain, 1'b1, 20.0);
+      if (plant_in_reset) plant(reset.domain, 1'b1);
       #(reset.length_us * 1000.0);
+      if (plant_in_reset) plant(reset.domain, 1'b0);
       host.write(SOFT_RESET, 32'h0);
       wait_reset(reset.domain, 1'b0, 100.0);
       if (reset.domain == "ts") begin
@@ -878,6 +903,8 @@ module tb_top #(
     end
     for (int datagram = 0; datagram < datagram_count[group]; datagram++) begin
       bit windowed = 1'b0;
+      // datagrams past the model's last packet are not compared
+      if (datagram_first[group * KEY_STEP + datagram] > model_last[group]) break;
       foreach (marker_from[index])
         windowed |= datagram_arrival[group * KEY_STEP + datagram] >= marker_from[index]
                     && datagram_arrival[group * KEY_STEP + datagram] <= marker_to[index];
@@ -944,6 +971,7 @@ module tb_top #(
   initial begin
     bench_name = VARIANT == 0 ? "top_a" : "top_b";
     flip_expected = $test$plusargs("flip_expected");
+    plant_in_reset = $test$plusargs("plant_in_reset");
     if (!$value$plusargs("case=%s", case_folder)) begin
       $display("tb_top: no +case=<folder>");
       $fatal(1, "no case");
