@@ -42,7 +42,8 @@ def packet_checks(case):
 
 
 def loss_windows(case, block_s):
-    """(slice or -1, released from, to, delivered from, to, marked) for every packet that a reset may lose.
+    """(slice or -1, released from, to, delivered from, to, marked, reset start) for every packet
+    that a reset may lose.
 
     A packet may be lost when its model release time and the time at which the
     model's parser hands it on both fall in their ranges. marked is 1 where the
@@ -56,15 +57,15 @@ def loss_windows(case, block_s):
         end = start + reset["length_us"] * 1e-6
         if domain.startswith("cap"):
             # the cut block and the stored block it was reading out are both dropped
-            windows.append((int(domain[3]), never, ever, start - 2 * block_s, end + 3 * block_s, 1))
+            windows.append((int(domain[3]), never, ever, start - 2 * block_s, end + 3 * block_s, 1, start))
         elif domain in ("dec", "hram"):
-            windows.append((-1, never, ever, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S, 1))
+            windows.append((-1, never, ever, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S, 1, start))
         elif domain == "eth":
             # the MAC drops the datagram it was building or sending, and the merger is not told
-            windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0))
+            windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0, start))
         elif domain in RESTARTS:
             # the rings are cleared, and the deinterleavers need two blocks before they deliver
-            windows.append((-1, start - MAC_MARGIN_S, ever, never, end + CONFIG_S + 3 * block_s, 1))
+            windows.append((-1, start - MAC_MARGIN_S, ever, never, end + CONFIG_S + 3 * block_s, 1, start))
     return windows
 
 

@@ -122,6 +122,7 @@ module tb_top #(
     int  slice;
     real released_from, released_to, delivered_from, delivered_to;
     bit  marked;
+    real reset_us;
   } loss_t;
   typedef struct {
     int  command;
@@ -138,6 +139,7 @@ module tb_top #(
   bit         flag_model_losses = 1'b0;
   logic [31:0] delay_configured;
   realtime    errors_allowed_until = 0.0;
+  realtime    aborts_allowed_until = 0.0;
 
   function automatic int open_case_file(input string name);
     int fd;
@@ -187,8 +189,8 @@ module tb_top #(
         resets.push_back(reset);
       end else if (key == "loss") begin
         loss_t loss;
-        if ($sscanf(line, "loss %d %f %f %f %f %d", loss.slice, loss.released_from, loss.released_to,
-                    loss.delivered_from, loss.delivered_to, loss.marked) != 6) bad_line(line);
+        if ($sscanf(line, "loss %d %f %f %f %f %d %f", loss.slice, loss.released_from, loss.released_to,
+                    loss.delivered_from, loss.delivered_to, loss.marked, loss.reset_us) != 7) bad_line(line);
         losses.push_back(loss);
       end else if (key == "marker") begin
         real from_us, to_us;
@@ -685,10 +687,15 @@ module tb_top #(
     logic [31:0] value;
     int          bit_number = soft_bit(reset.domain);
     bit          cuts_frames = reset.domain == "eth" || reset.domain == "core" || reset.domain == "pin";
+    bit          cuts_memory = reset.domain == "hram" || reset.domain == "core" || reset.domain == "pin";
     note($sformatf("%s reset for %.1f us", reset.domain, reset.length_us));
     if (cuts_frames) begin
       ethernet.allow_errors = 1'b1;
       errors_allowed_until = $realtime + 1e9;
+    end
+    if (cuts_memory) begin
+      memory.allow_abort = 1'b1;
+      aborts_allowed_until = $realtime + 1e9;
     end
 
     if (reset.domain == "pin") begin
@@ -739,10 +746,14 @@ module tb_top #(
                                                  reset.domain, delay_configured));
     end
     if (cuts_frames) errors_allowed_until = $realtime + 50_000.0;
+    if (cuts_memory) aborts_allowed_until = $realtime + 50_000.0;
   endtask
 
   // frames cut on the wire by a reset are counted, not reported
   always #(1000.0) if (ethernet.allow_errors && $realtime > errors_allowed_until) ethernet.allow_errors = 1'b0;
+
+  // a transaction cut by a reset is counted by the HyperRAM model, not reported
+  always #(1000.0) if (memory.allow_abort && $realtime > aborts_allowed_until) memory.allow_abort = 1'b0;
 
   task automatic send_broadcast(input broadcast_t broadcast);
     logic [31:0] value, high, later;
@@ -800,11 +811,13 @@ module tb_top #(
   // packets lost where no reset allows it, gaps that are not flagged, and markers with no cause
   // release windows are compared with the model's release time moved by the offset that the
   // first datagram shows, because the model's decoding latency is an estimate
-  function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked);
+  function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked,
+                                      output real reset_us);
     int  key = group * KEY_STEP + number;
     real released = model_released[key] + shift;
     bit  found = 1'b0;
     marked = 1'b0;
+    reset_us = 1e12;
     foreach (losses[index]) begin
       if (losses[index].slice >= 0 && losses[index].slice != model_slice[key]) continue;
       if (released < losses[index].released_from || released > losses[index].released_to) continue;
@@ -812,6 +825,7 @@ module tb_top #(
         continue;
       found = 1'b1;
       marked |= losses[index].marked;
+      if (losses[index].marked && losses[index].reset_us < reset_us) reset_us = losses[index].reset_us;
     end
     return found;
   endfunction
@@ -827,10 +841,12 @@ module tb_top #(
     return -1;
   endfunction
 
-  // the gap before a lost packet is flagged from the first datagram after it up to the one that
-  // carries the next packet of the same slice, where the parser sets its gap flag
-  function automatic void require_marker(input int group, input int number, input int slice, ref bit explained [int],
-                                         ref int unresolved);
+  // the gap before a lost packet must be flagged no later than the datagram that carries the next
+  // packet of the same slice, where the parser sets its gap flag. A packet dropped when it is
+  // admitted flags the next release in time, which can come before the lost packet's place, so
+  // for a packet lost to a reset the flag may come from the first datagram after the reset on.
+  function automatic void require_marker(input int group, input int number, input int slice, input real reset_us,
+                                         ref bit explained [int], ref int unresolved);
     int low = first_received_after(group, number, -1);
     int high = first_received_after(group, number, slice);
     bit flagged = 1'b0;
@@ -840,6 +856,8 @@ module tb_top #(
     end
     low = got_datagram[group * KEY_STEP + low];
     high = got_datagram[group * KEY_STEP + high];
+    if (reset_us >= 0.0)
+      while (low > 0 && datagram_arrival[group * KEY_STEP + low - 1] >= reset_us) low--;
     for (int datagram = low; datagram <= high; datagram++) begin
       flagged |= datagram_marker[group * KEY_STEP + datagram];
       explained[datagram] = 1'b1;
@@ -852,7 +870,7 @@ module tb_top #(
     bit explained [int];
     int  lost = 0, unresolved = 0, key, number;
     bit  marked;
-    real shift;
+    real shift, reset_us;
     if (got_count[group] == 0) begin
       fail($sformatf("group %0d: no packet received", group));
       return;
@@ -870,12 +888,12 @@ module tb_top #(
       key = group * KEY_STEP + number;
       if (!model_packet.exists(key) || got_index.exists(key)) continue;
       lost++;
-      if (!loss_allowed(group, number, shift, marked)) begin
+      if (!loss_allowed(group, number, shift, marked, reset_us)) begin
         fail($sformatf("group %0d packet %0d of slice %0d (delivered %.1f us, released %.1f us) lost outside every reset",
                        group, number, model_slice[key], model_delivered[key], model_released[key]));
         continue;
       end
-      if (marked) require_marker(group, number, model_slice[key], explained, unresolved);
+      if (marked) require_marker(group, number, model_slice[key], reset_us, explained, unresolved);
     end
 
     // packets that the model loses too must still leave a flagged gap
@@ -886,7 +904,7 @@ module tb_top #(
         fail($sformatf("group %0d packet %0d arrived, and the model loses it", group, number));
         continue;
       end
-      require_marker(group, number, model_lost[lost_key], explained, unresolved);
+      require_marker(group, number, model_lost[lost_key], -1.0, explained, unresolved);
     end
     note($sformatf("group %0d: %0d packets received, %0d of the model's %0d lost, %0d datagrams", group,
                    got_count[group], lost, model_count[group], datagram_count[group]));
@@ -936,7 +954,7 @@ module tb_top #(
       if (counted == 0 || offset < lowest) lowest = offset;
       if (counted == 0 || offset > highest) highest = offset;
       counted++;
-      if (late_limit_us > 0.0)
+      if (late_limit_us != 0.0)
         check(offset <= late_limit_us, $sformatf("group %0d datagram %0d arrives %.1f us after the model's release, limit %.1f",
                                                  group, datagram, offset, late_limit_us));
     end
@@ -978,6 +996,9 @@ module tb_top #(
     end
     read_case();
     case_read = 1'b1;
+    // the case's timing limits can be overridden, to show that the timing checks fail
+    void'($value$plusargs("delay_band=%f", delay_band_us));
+    void'($value$plusargs("late_limit=%f", late_limit_us));
 
     // reset, HyperRAM power-up, configuration
     #(1000.0);
