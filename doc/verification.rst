@@ -72,7 +72,7 @@ spi_regs,          ``spi_regs``        SPI frames from the bench                
 spi_regs_b
 timestamp          ``timestamp``       commands from the bench                          broadcast, R6, R7
 top_a, top_b       ``c2rx_top``        ``tests/cases/top/*.json`` through the model     output stream, R1 to
-                                                                                        R8
+                                                                                        R8, V4, resets
 =================  ==================  ===============================================  ======================
 
 LDPC decoder
@@ -350,9 +350,148 @@ exactly on the datagrams after a ``GAP`` line. The bench passes when every
 expected datagram has been seen, no frame had a bad FCS, and every counter
 in ``counters.txt`` read over SPI lies in its range. Datagrams after the last
 expected one are not compared. The HyperRAM model runs with the same RWDS
-lag as in ``hyperram_ctrl``. The quick set runs ``a_basic`` and ``b_basic``,
-and ``--full`` runs every case. ``a_basic`` takes about 6 minutes of wall
-time and ``b_basic`` about 7, so the quick set runs over its 10-minute aim.
+lag as in ``hyperram_ctrl``.
+
+Cases with resets, broadcasts, silent members or ARP requests also get a
+packet table from the model (``packets_group<g>.txt``: headend packet number,
+slice, time at which the model's parser delivers it, model release time and
+gap flag, one line per released packet). The bench then times every datagram
+against the model's release of its last packet. The model's release times
+run early or late by a constant share of its assumed decoding latency, so the
+checks use the spread of this offset over a case (``delay_band``) or its
+largest value (``late_limit``), never its absolute value.
+
+Packet checks
+^^^^^^^^^^^^^
+
+Where the model cannot say which packets a reset loses, the case asks for
+packet checks (``check packets``) instead of the datagram comparison. The
+bench splits each datagram into its seven packets and reads the headend
+number from bytes 4 to 7 of each. Then:
+
+* every packet must equal the model's packet of that number and group
+  (a packet of another group is a failure), and numbers must rise
+* every packet of the model that did not arrive must lie in a loss window
+  of a reset (``loss`` lines: slice or any, a range of model release times
+  moved by the first datagram's offset, and a range of delivery times). A
+  lost packet outside every window is a failure, so slices and groups that
+  a reset does not reach must come through whole.
+* where the window asks for a flag, a datagram with the RTP marker must lie
+  between the first datagram that arrives after the reset started and the
+  datagram that carries the next packet of the same slice, where the parser
+  sets its gap flag. The merger flags a packet dropped at admission on the
+  next release in time, which can come before the lost packet's place in the
+  stream, so the range starts at the reset. A lost packet with no later
+  packet of its slice in the checked stream is counted in a note and not
+  checked.
+* every marker needs a cause: a packet that the model flags, a lost packet
+  as above, or a ``marker`` window, and a ``marker`` window must hold a
+  marked datagram of every group
+* the group packet and datagram counters must be at least what reached the
+  wire since the last core reset
+
+The check ends when every group has passed the model's last packet number,
+or at ``run_ms``, and datagrams that start past the model's last packet are
+not checked. A case with ``flag_losses`` also lists the packets that the
+model's own receiver loses (``lost_group<g>.txt``). None of them may arrive,
+and each must leave a marker from the first datagram after it to the one
+that carries the next packet of its slice.
+
+Resets of one domain
+^^^^^^^^^^^^^^^^^^^^
+
+A case lists resets by domain, start and length. The bench drives
+SOFT_RESET over SPI (a level for bits 1 to 10, the 16-cycle pulse of bit 0),
+the ``reset_n`` pin, or, for the RGMII receive domain, which has no reset
+input of its own at the top level today, a ``force`` of
+``u_clk_reset.eth_rx_rst_n``. It waits for the domain's synchronized reset to
+assert and to be released, polled every nanosecond, and then makes an access
+in the first clock cycle after the release:
+
+========================  =============================================================
+Reset                     Access after the release and checks
+========================  =============================================================
+``cap_clk[k]`` (bits 5    the link carries message bits in every cycle; SOFT_RESET and
+to 10)                    GROUP_DELAY read back unchanged
+``dec_clk`` (bit 1),      frames and commands from the running traffic; SOFT_RESET
+``hram_clk`` (bit 2),     and GROUP_DELAY read back unchanged
+``eth_clk`` (bit 3)
+``ts_clk`` (bit 4)        an SPI frame writing TS_COMMAND 8 starts in the first
+                          ``core_clk`` cycle, and its broadcast must follow
+``core_clk`` (bit 0),     an SPI frame starts in the first ``core_clk`` cycle and must
+reset pin                 read GROUP_DELAY at its reset value 202,500, then SOFT_RESET
+                          reads 0 and the bench writes ``config.txt`` again. During a
+                          pin reset a read frame must return 0.
+RGMII receive (forced)    an ARP request sent inside the reset must not be answered,
+                          and one started in the first RXC cycle after it must be
+========================  =============================================================
+
+In every case the bench asserts, sampling between clock edges, that no port
+or crossing takes a transfer while the logic behind it is in reset: no
+message leaves a link receiver while its ``cap_clk`` or ``core_clk`` side is
+in reset, MISO stays 0 and the shell boundary buffers, the merger's record
+inputs, the HyperRAM controller and the MAC are not ready during the resets
+of their crossings, no decoder or parser input is ready while ``dec_clk`` is
+in reset, HyperRAM CS_N does not fall and no RGMII frame starts while the
+controller or the MAC is in reset, and the broadcast line stays low while
+``ts_clk`` is in reset. Frames cut on the wire by an ``eth_clk``, core or pin
+reset, and HyperRAM transactions cut by a ``hram_clk``, core or pin reset,
+are counted, not reported, until 50 µs after the release.
+
+The model gives each reset the loss window and the counter ranges that the
+specification states, and keeps the exact model counts of every slice and
+group that the reset does not reach:
+
+=================  ================================  ====================================
+Reset              Packets that may be lost          Counters
+=================  ================================  ====================================
+``cap_clk[k]``     slice k, delivered from two       slice k crossing drop exactly 1 per
+                   blocks before to three blocks     reset, blocks dropped up to 3 more,
+                   after, gap flagged                packet CRC up to 2 more, absent up
+                                                     to 1, framing and command errors
+                                                     not bounded
+``dec_clk``        any slice, delivered within       decoder crossing reset (global 11)
+                   1 ms, gap flagged                 exactly 1, crossing drops up to 3
+                                                     per slice
+``hram_clk``       any slice, delivered within       HyperRAM crossing reset exactly 1
+                   1 ms, gap flagged                 more, lost writes and read retries
+                                                     not bounded
+``eth_clk``        any slice, released from 500 µs   MAC packet drop at most 1, packet
+                   before to 150 µs after, no flag   and datagram counters not bounded
+``ts_clk``         none, a marked datagram within    reacquire exactly 1 more per group,
+                   20 ms (scaled) of the reset       gaps at least 1 more
+``core_clk``,      any packet released after the     restart: reacquire exactly 1 per
+reset pin          reset and delivered before three  group, HyperRAM crossing reset 1,
+                   blocks and 1 ms after it, group   ring overflow and refused writes 0
+                   start flagged
+=================  ================================  ====================================
+
+The margins are the deinterleaver's two-block loss (a cut block and the
+stored block it was reading out), the decoder queue and the HyperRAM
+reinitialization of about 151 µs, and the datagram being built when the MAC
+is reset (seven packets take about 50 µs in variant A and 240 µs in a
+group of variant B). The delivery times are the model's, which lead or lag
+the design by up to about 300 µs. The windows are wider than what a single
+reset can lose, so these cases show that losses stay near their reset and on
+the slices that it reaches, not their exact extent. The 500 µs first used
+for ``dec_clk`` was 27 µs short for one packet in ``a_reset_dec_rgmii``.
+
+Broadcasts
+^^^^^^^^^^
+
+A case can send TS_COMMAND writes in traffic. The bench decodes
+``ts_broadcast`` between ``ts_clk`` edges and checks each message bit by bit
+against the message format of the XCOM reference document ("XCOM: Full Mesh
+Network Synchronization and Low-Latency Communication for QICK (Quantum
+Instrumentation Control Kit)", section Operation and Validation), as the
+specification extends it: a start bit, address 15, the command sent by the
+host, 32 data bits of 0 and at least one idle bit. Each command must appear
+within 20 µs of its write, none may appear that the host did not send, and
+after TS_RESET the aligned counter must read 0 twice while after TS_START it
+must count. The broadcast and timestamp event counters must equal the
+commands sent. The output of a broadcast case is compared datagram by
+datagram, so no packet may be lost and no marker added, and the release
+delay may spread by at most ``delay_band``.
 
 Flow checks
 -----------
@@ -475,13 +614,24 @@ Not yet covered
 ---------------
 
 * The clocking block has no unit bench.
-* Only ``a_basic`` and ``b_basic`` run in CI. The other top-level cases run
-  by hand (see Results).
+* Only ``a_basic``, ``a_ci``, ``b_basic`` and ``b_ci`` run in CI. The other
+  top-level cases run with ``--full`` or by hand (see Results).
 * The R1 ring margin cannot be shown in a scaled top-level case (see
   ``doc/units/model.rst``).
-* Resets of ``dec_clk``, ``eth_clk`` and ``ts_clk`` alone at the top level,
-  TS_RESET and TS_START broadcasts in mid-traffic (R6) and ARP are not yet
-  driven by the top-level bench.
+* The top-level reset cases check loss windows and flags, not the exact
+  output after a reset, and the windows are wider than one reset's loss.
+  Framing and command errors after a ``cap_clk`` reset, lost writes and read
+  retries after a ``hram_clk`` reset, and the packet and datagram counters
+  after an ``eth_clk`` reset have no upper bound. After a core or pin reset
+  only the reacquire, HyperRAM crossing reset, ring overflow and refused
+  write counters are checked.
+* The RGMII receive domain is reset by a ``force`` on its synchronized reset,
+  because no SOFT_RESET bit reaches it alone yet. MAC back-pressure and RGMII
+  pauses are not driven: the receiver model takes every frame, and the only
+  extra load on the transmitter is the ARP replies.
+* The first-cycle access after a ``cap_clk``, ``dec_clk``, ``hram_clk`` or
+  ``eth_clk`` reset is the running traffic, not a transfer placed by the
+  bench on that cycle. The unit benches place it.
 * The timestamp bench checks the apply edge of TS_START only within the
   6-edge lag of the counter snapshot. The distance between the apply edges
   of TS_START and TS_STOP is checked exactly.

@@ -155,13 +155,17 @@ test set and is listed here.
     has not run, because its Verilator build did not finish in 45 minutes
     (`doc/netlist_tests.rst`). Full-length Verilator runs at the stated
     rates and seeds 3 and 4 of both variants have not been run.
-12. **Top-level cases.** Resets of one domain alone and broadcasts in
-    mid-traffic are not covered at the top level. When a block is refused,
-    the last packet before it fails its CRC and is counted as a CRC error
-    although it was lost with the block, and in about 1 case in 256 the
-    CRC byte matches by chance, so the packet is released with no gap
-    flag. Marking the first frame after a refused block as a loss would
-    fix both; it is not built.
+12. **Top-level cases.** When a block is refused, the last packet before
+    it fails its CRC and is counted as a CRC error although it was lost
+    with the block, and in about 1 case in 256 the CRC byte matches by
+    chance, so the packet is released with no gap flag (`a_lost_block`
+    fails on this). Marking the first frame after a refused block as a
+    loss would fix both; it is not built. After a `hram_clk` reset alone
+    in traffic the merger stops releasing (`a_reset_hram`, `b_reset_hram`).
+    `a_reset_dec_rgmii` and `b_reset_dec_rgmii` fail on the two items of
+    16 below. These five cases are listed misses in `tests/run.py`, and
+    the reset cases check loss windows, not exact output
+    (`doc/verification.rst`).
 13. **Top-level time scale.** The top-level cases drive the 27 MHz
     reference 10 times fast, so the 105 ms release delay fits a short run.
     The ring margin of finding R1 is shown in the merger benches with real
