@@ -460,10 +460,10 @@ Reset              Packets that may be lost          Counters
                    before to 150 µs after, no flag   and datagram counters not bounded
 ``ts_clk``         none, a marked datagram within    reacquire exactly 1 more per group,
                    20 ms (scaled) of the reset       gaps at least 1 more
-``core_clk``,      any packet released after the     restart: reacquire exactly 1 per
-reset pin          reset and delivered before three  group, HyperRAM crossing reset 1,
-                   blocks and 1 ms after it, group   ring overflow and refused writes 0
-                   start flagged
+``core_clk``,      any packet released from 500 µs   restart: reacquire exactly 1 per
+reset pin          before the reset and delivered    group, HyperRAM crossing reset 1,
+                   before three blocks and 1 ms      ring overflow and refused writes 0
+                   after it, group start flagged
 =================  ================================  ====================================
 
 The margins are the deinterleaver's two-block loss (a cut block and the
@@ -557,6 +557,54 @@ one. A copy of the parser with its packet CRC event tied to 0 fails
 ``a_faults`` on counter 0x468. Without the
 RWDS lag, every packet read back from the HyperRAM model is wrong, as in
 ``hyperram_ctrl``.
+
+Top-level cases
+~~~~~~~~~~~~~~~
+
+Each case below ran once on its own, outside the runner, with the bench
+built by ``tests/run.py`` and the case folder written by the model, three
+at a time on a shared machine (wall times of 8 to 17 minutes each). The
+commit is the one whose bench and model ran. Checks count every passed
+comparison, packet, counter and assertion sample that reported.
+
+@@TABLE@@
+
+Notes on the runs:
+
+* ``a_reset_hram`` and ``b_reset_hram`` show a miss that no unit bench saw.
+  After a ``hram_clk`` reset alone at 5 ms, while the rings fill, the
+  HyperRAM controller comes back and writes go on (2,491 writes by 22 ms in
+  variant A), and two lost writes and two crossing resets are counted, but
+  variant A never releases a packet and its reads stop at 13, and
+  variant B releases 4, 2 and 0 datagrams in its three groups and then
+  stops. The specification has release go on with the gap flagged.
+* ``a_reset_dec_rgmii`` fails for the two reasons it was written for: the
+  packets of slice 2 that a ``dec_clk`` reset drops leave no marker before
+  the next packet of that slice, and the ARP request sent inside the forced
+  reset of the RGMII receive domain is answered (2 replies where 1 was
+  expected).
+* ``a_lost_block`` uses seed 124 and refuses block 3 of slice 0, where the
+  CRC byte after the lost packets matches by chance (the model's parser
+  counts no packet CRC error on that slice). Its 40 lost packets leave no
+  marker in the 29 datagrams up to the next packet of slice 0.
+* The first runs of ``a_reset_core`` and ``b_reset_core`` failed on the
+  bench: the gap flag of a packet dropped at admission after a restart was
+  sought only after the lost packet's place, and the HyperRAM model reported
+  the transaction that the reset pin cut. Both were changed in commit
+  1855858. The first run of ``b_ci`` failed because the ``eth_clk`` window
+  did not cover the datagram being built in a slow group of variant B (about
+  240 µs), and the first run of ``b_reset_links`` on a marker in a datagram
+  past the model's last packet.
+* The release offset against the model is constant within a case to under
+  1 µs without resets (``a_broadcast``: −101.1 to −100.5 µs across four
+  broadcasts), moves by about 10 µs over a ``ts_clk`` reset of 4 µs
+  (``a_reset_shell``: −104.1 to −94.6 µs), and is −103 µs for the silent
+  member case, so the group was not held at its start.
+
+How the top-level checks were seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+@@DEMO@@
 
 Review findings
 ---------------

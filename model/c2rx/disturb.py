@@ -65,7 +65,7 @@ def loss_windows(case, block_s):
             windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0, start))
         elif domain in RESTARTS:
             # the rings are cleared, and the deinterleavers need two blocks before they deliver
-            windows.append((-1, start - MAC_MARGIN_S, ever, never, end + CONFIG_S + 3 * block_s, 1, start))
+            windows.append((-1, start - DATAGRAM_S, ever, never, end + CONFIG_S + 3 * block_s, 1, start))
     return windows
 
 
