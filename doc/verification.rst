@@ -350,7 +350,12 @@ exactly on the datagrams after a ``GAP`` line. The bench passes when every
 expected datagram has been seen, no frame had a bad FCS, and every counter
 in ``counters.txt`` read over SPI lies in its range. Datagrams after the last
 expected one are not compared. The HyperRAM model runs with the same RWDS
-lag as in ``hyperram_ctrl``.
+lag as in ``hyperram_ctrl``. The quick set runs ``a_basic``, ``a_ci``,
+``b_basic`` and ``b_ci``, and ``--full`` runs every case. ``a_basic`` takes
+about 6 minutes of wall time and ``b_basic`` about 7. ``a_ci`` and ``b_ci``
+took 390 to 410 s of processor time each on a shared machine, so each top
+bench of the quick set runs for about 13 to 14 minutes after its build.
+``.ci/run`` was not run again after they were added.
 
 Cases with resets, broadcasts, silent members or ARP requests also get a
 packet table from the model (``packets_group<g>.txt``: headend packet number,
@@ -567,7 +572,45 @@ at a time on a shared machine (wall times of 8 to 17 minutes each). The
 commit is the one whose bench and model ran. Checks count every passed
 comparison, packet, counter and assertion sample that reported.
 
-@@TABLE@@
+======================  ====================================================  ========================================
+Case                    What it checks                                        Last run
+======================  ====================================================  ========================================
+``a_ci``                quick set: refused block, outage, ``cap_clk[0]`` and  @@A_CI@@
+                        ``eth_clk`` resets, two ARP requests, links at ±100
+                        ppm
+``b_ci``                quick set: the same in three groups, ``cap_clk[3]``   @@B_CI@@
+                        reset
+``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
+                        0.8 ms apart                                          lost in windows, b4a2cb7 (1)
+``b_reset_links``       the same in variant B                                 @@B_LINKS@@
+``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
+                        TS_RESET in the first cycle after the ``ts_clk``
+                        reset
+``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
+``a_reset_hram``        ``hram_clk`` alone (bit 2)                            miss, no packet released, b4a2cb7
+``b_reset_hram``        the same in variant B                                 miss, 263 failed, release stops, b4a2cb7
+``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      miss, 9 failed: 5 unflagged losses, ARP,
+                        domain alone (forced) with ARP requests inside and    counters, 7e759ca (2)
+                        after it
+``b_reset_dec_rgmii``   the same in variant B                                 miss, 3 failed: ARP and counters,
+                                                                              1855858
+``a_reset_core``        SOFT_RESET bit 0 at 4.5 ms and the reset pin at 19    pass, 3,165 checks, 1855858
+                        ms, SPI frames in the first cycle after each
+``b_reset_core``        the same in variant B, the pin at 20 ms               @@B_CORE@@
+``a_broadcast``         TS_RESET, TS_START, TS_RESET, TS_START in traffic,    pass, 276 checks, 1b4cbe0
+                        datagrams exact (R6)
+``b_broadcast_qam256``  256-QAM 2/3 in three groups (R4), with TS_RESET,      pass, 251 checks, 1855858
+                        TS_START, TS_STOP, TS_START
+``a_silent``            slice 3 silent from power-up, late limit 20 ms (V4)   pass, 288 checks, 1b4cbe0
+``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
+``a_lost_block``        a refused block whose loss the CRC byte misses,       miss, 40 unflagged losses, 7e759ca (2)
+                        every lost packet flagged
+======================  ====================================================  ========================================
+
+(1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
+which the case does not use. (2) An earlier state of the bench of 7e759ca,
+without those plusargs and without the shift of release windows, neither of
+which the case uses, and with the ``dec_clk`` window at 500 µs.
 
 Notes on the runs:
 
@@ -604,7 +647,26 @@ Notes on the runs:
 How the top-level checks were seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-@@DEMO@@
+Each check of the top-level bench was seen to fail on a bad input:
+
+* ``+plant_in_reset`` forces the port behind a reset ready (or a link
+  message valid) while the reset lasts. On ``a_ci`` (commit 1855858,
+  ``+time_limit_ms=15``) the first of 40 printed failures is ``link 0
+  delivers a message while its crossing is in reset`` at 3.938 ms, during
+  the ``cap_clk[0]`` reset.
+* ``a_broadcast`` with ``+flip_expected +delay_band=0.1 +late_limit=-200``
+  (commit 1855858) fails with 79 counted failures: datagram 3 differs at
+  byte 20, broadcast 1 does not carry the inverted command, each of the 76
+  datagrams arrives later than −200 µs after the model, and the delay spread
+  of 0.6 µs exceeds 0.1 µs (counted, not printed, past the 40-message limit).
+* The packet checks failed on the design itself: ``a_lost_block`` on
+  unflagged losses, the first run of ``b_ci`` on losses outside every
+  window, the first run of ``b_reset_links`` on a marker without a cause,
+  ``a_reset_hram`` on a group that sent nothing, and the reset cases on the
+  decoder crossing reset counter (0x60C) and the ARP reply counter (0x5F4).
+  @@A_CI_FLIP@@
+* The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
+  fails when members start present, as before this change.
 
 Review findings
 ---------------
@@ -620,18 +682,24 @@ R2       ``hyperram_model`` (132 RWDS edges for 132 bytes),             passes, 
          ``hyperram_ctrl`` (back-to-back reads of backdoor data,        lag in ``hyperram_ctrl``
          4 extra bytes per read)
 R3       ``flow/boundary.py`` in CI, not a simulation                   passes, refuses the bad netlist
-R4       ``slice_demap`` 256-QAM vectors of 96-cell blocks              passes
+R4       ``slice_demap`` 256-QAM vectors of 96-cell blocks,             both pass
+         ``b_broadcast_qam256``
 R5       ``link_rx`` stopped clock, ``merger`` silent slice,            unit benches and both top-level
          ``a_stop`` and ``a_noise``                                     cases pass
-R6       ``merger`` time base restart, ``timestamp`` ``ts_clk`` reset   both pass
-R7       a reset of each side alone with an access in the first         passes in every unit bench
-         cycle after it, in every unit bench
+R6       ``merger`` time base restart, ``timestamp`` ``ts_clk`` reset,  all pass
+         ``a_broadcast``, ``b_broadcast_qam256``, ``a_reset_shell``,
+         ``b_reset_shell``
+R7       a reset of each side alone with an access in the first         passes in every unit bench; at
+         cycle after it, in every unit bench, and each domain alone     the top level ``hram_clk`` and
+         at the top level (``*_reset_*``)                               ``dec_clk`` cases miss, see
+                                                                        Top-level cases
 R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit benches and ``a_faults``
          ``ldpc_decoder`` frame with no iterations, ``a_faults``        pass
 S1       ``merger`` headend ISCR step back and second group start       passes
 S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes
 S4       ``hyperram_ctrl`` resets, ``merger`` ``hr_restart``            passes
+V4       ``a_silent``, ``b_silent``                                     both pass
 =======  =============================================================  =================================
 
 How each bench was seen to fail

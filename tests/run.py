@@ -119,10 +119,12 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 KNOWN_MISSES = {
     "top_a/a_lost_block": "a refused block whose lost packets the next packet's CRC byte does not catch "
                           "leaves no gap flag (README known issue 12)",
-    "top_a/a_reset_dec_rgmii": "a dec_clk reset alone drops a partial packet without the gap flag, and an ARP "
-                               "request inside a reset of the RGMII receive domain is answered, because the MAC "
-                               "has no reset for that domain (README known issue 16)",
-    "top_b/b_reset_dec_rgmii": "as top_a/a_reset_dec_rgmii",
+    "top_a/a_reset_dec_rgmii": "a dec_clk reset alone drops a partial packet without the gap flag, the decoder "
+                               "crossing reset counter stays 0, and an ARP request inside a reset of the RGMII "
+                               "receive domain is answered, because the MAC has no reset for that domain "
+                               "(README known issues 12 and 16)",
+    "top_b/b_reset_dec_rgmii": "the decoder crossing reset counter stays 0 after a dec_clk reset, and an ARP request "
+                               "inside a reset of the RGMII receive domain is answered",
     "top_a/a_reset_hram": "after a hram_clk reset alone in traffic no packet is released",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams",
 }

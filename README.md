@@ -163,7 +163,8 @@ test set and is listed here.
     loss would fix both; it is not built. After a `hram_clk` reset alone
     in traffic the merger stops releasing (`a_reset_hram`, `b_reset_hram`).
     `a_reset_dec_rgmii` and `b_reset_dec_rgmii` fail on the two items of
-    16 below. These five cases are listed misses in `tests/run.py`, and
+    16 below, and because the decoder crossing reset counter (global
+    event 11) stays 0 after a `dec_clk` reset. These five cases are listed misses in `tests/run.py`, and
     the reset cases check loss windows, not exact output
     (`doc/verification.rst`).
 13. **Top-level time scale.** The top-level cases drive the 27 MHz
