@@ -575,14 +575,14 @@ comparison, packet, counter and assertion sample that reported.
 ======================  ====================================================  ========================================
 Case                    What it checks                                        Last run
 ======================  ====================================================  ========================================
-``a_ci``                quick set: refused block, outage, ``cap_clk[0]`` and  @@A_CI@@
-                        ``eth_clk`` resets, two ARP requests, links at ±100
+``a_ci``                quick set: refused block, outage, ``cap_clk[0]`` and  pass, 604 checks, 44 of 490 packets lost
+                        ``eth_clk`` resets, two ARP requests, links at ±100   in windows, 1855858
                         ppm
-``b_ci``                quick set: the same in three groups, ``cap_clk[3]``   @@B_CI@@
-                        reset
+``b_ci``                quick set: the same in three groups, ``cap_clk[3]``   pass, 401 checks, 37 of 280 packets lost
+                        reset                                                 in windows, 1855858
 ``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
                         0.8 ms apart                                          lost in windows, b4a2cb7 (1)
-``b_reset_links``       the same in variant B                                 @@B_LINKS@@
+``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862
 ``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
@@ -596,7 +596,7 @@ Case                    What it checks                                        La
                                                                               1855858
 ``a_reset_core``        SOFT_RESET bit 0 at 4.5 ms and the reset pin at 19    pass, 3,165 checks, 1855858
                         ms, SPI frames in the first cycle after each
-``b_reset_core``        the same in variant B, the pin at 20 ms               @@B_CORE@@
+``b_reset_core``        the same in variant B, the pin at 20 ms               pass, 2,078 checks, 9e2a862
 ``a_broadcast``         TS_RESET, TS_START, TS_RESET, TS_START in traffic,    pass, 276 checks, 1b4cbe0
                         datagrams exact (R6)
 ``b_broadcast_qam256``  256-QAM 2/3 in three groups (R4), with TS_RESET,      pass, 251 checks, 1855858
@@ -634,7 +634,10 @@ Notes on the runs:
   bench: the gap flag of a packet dropped at admission after a restart was
   sought only after the lost packet's place, and the HyperRAM model reported
   the transaction that the reset pin cut. Both were changed in commit
-  1855858. The first run of ``b_ci`` failed because the ``eth_clk`` window
+  1855858. On that commit ``b_reset_core`` still failed one packet, released
+  155 µs before the reset pin in the datagram that its group was building,
+  and commit 9e2a862 starts the restart window 500 µs early, as for
+  ``eth_clk``. The first run of ``b_ci`` failed because the ``eth_clk`` window
   did not cover the datagram being built in a slow group of variant B (about
   240 µs), and the first run of ``b_reset_links`` on a marker in a datagram
   past the model's last packet.
@@ -664,7 +667,8 @@ Each check of the top-level bench was seen to fail on a bad input:
   window, the first run of ``b_reset_links`` on a marker without a cause,
   ``a_reset_hram`` on a group that sent nothing, and the reset cases on the
   decoder crossing reset counter (0x60C) and the ARP reply counter (0x5F4).
-  @@A_CI_FLIP@@
+  ``a_ci`` with ``+flip_expected`` (commit 1855858) fails on ``group 0
+  packet 22 differs from the model``.
 * The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
   fails when members start present, as before this change.
 
