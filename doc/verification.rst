@@ -366,6 +366,26 @@ run early or late by a constant share of its assumed decoding latency, so the
 checks use the spread of this offset over a case (``delay_band``) or its
 largest value (``late_limit``), never its absolute value.
 
+A case description (``tests/cases/top/<case>.json``) can add these keys to
+those of ``doc/units/model.rst``. Any of them makes the model write the
+packet table, and ``resets`` and ``flag_losses`` turn on the packet checks.
+
+=================  ===========================================================
+Key                Meaning
+=================  ===========================================================
+``resets``         list of ``domain`` (``cap0`` to ``cap5``, ``core``, ``dec``,
+                   ``hram``, ``eth``, ``eth_rx``, ``ts``, ``pin``), ``at_ms``
+                   after the links start, ``length_us``
+``broadcasts``     list of ``command`` (``reset``, ``start``, ``stop``) and
+                   ``at_ms``
+``silent``         slices that never send a message; the headend splits the
+                   group's packets over the other members
+``arp_ms``         times of ARP requests for the own address
+``delay_band_us``  largest spread of the release offset over the case
+``late_limit_us``  largest release offset of any datagram
+``flag_losses``    every packet that the model loses must leave a flagged gap
+=================  ===========================================================
+
 Packet checks
 ^^^^^^^^^^^^^
 

@@ -648,8 +648,8 @@ module tb_top #(
     end
   endtask
 
-  // after a core reset every register is back at its reset value; the frame starts in the
-  // first core_clk cycle after the release
+  // every register is back at its reset value after a core reset, and the first frame starts
+  // in the first core_clk cycle after the release
   task automatic after_core_release();
     logic [31:0] value;
     @(posedge core_clk);
@@ -808,7 +808,6 @@ module tb_top #(
     disturbances_done = 1'b1;
   end
 
-  // packets lost where no reset allows it, gaps that are not flagged, and markers with no cause
   // release windows are compared with the model's release time moved by the offset that the
   // first datagram shows, because the model's decoding latency is an estimate
   function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked,
