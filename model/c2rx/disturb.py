@@ -42,12 +42,13 @@ def packet_checks(case):
 
 
 def loss_windows(case, block_s):
-    """(slice or -1, released from, to, delivered from, to, marked, reset start) for every packet
+    """(slice or -1, released from, to, delivered from, to, marked, restart) for every packet
     that a reset may lose.
 
     A packet may be lost when its model release time and the time at which the
     model's parser hands it on both fall in their ranges. marked is 1 where the
-    gap must be flagged on a later packet of the group.
+    gap must be flagged on a later packet of the group. restart is the start of
+    a core or pin reset, from which on the flag may come, and -1 otherwise.
     """
     never, ever = -1e3, 1e3
     windows = []
@@ -57,12 +58,12 @@ def loss_windows(case, block_s):
         end = start + reset["length_us"] * 1e-6
         if domain.startswith("cap"):
             # the cut block and the stored block it was reading out are both dropped
-            windows.append((int(domain[3]), never, ever, start - 2 * block_s, end + 3 * block_s, 1, start))
+            windows.append((int(domain[3]), never, ever, start - 2 * block_s, end + 3 * block_s, 1, -1))
         elif domain in ("dec", "hram"):
-            windows.append((-1, never, ever, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S, 1, start))
+            windows.append((-1, never, ever, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S, 1, -1))
         elif domain == "eth":
             # the MAC drops the datagram it was building or sending, and the merger is not told
-            windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0, start))
+            windows.append((-1, start - DATAGRAM_S, end + MAC_MARGIN_S, never, ever, 0, -1))
         elif domain in RESTARTS:
             # the rings are cleared, and the deinterleavers need two blocks before they deliver
             windows.append((-1, start - DATAGRAM_S, ever, never, end + CONFIG_S + 3 * block_s, 1, start))

@@ -434,7 +434,7 @@ def write_top_case(path, out):
             extra.append("flag_model_losses 1")
         for window in disturb.loss_windows(case, block_s):
             extra.append(f"loss {window[0]} " + " ".join(f"{value * 1e6:.3f}" for value in window[1:5])
-                         + f" {window[5]} {window[6] * 1e6:.3f}")
+                         + f" {window[5]} {window[6] * 1e6 if window[6] >= 0 else -1:.3f}")
         for start, end in disturb.marker_windows(case, hold_s):
             extra.append(f"marker {start * 1e6:.3f} {end * 1e6:.3f}")
         if case["delay_band_us"]:

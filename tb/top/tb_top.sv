@@ -816,7 +816,7 @@ module tb_top #(
     real released = model_released[key] + shift;
     bit  found = 1'b0;
     marked = 1'b0;
-    reset_us = 1e12;
+    reset_us = -1.0;
     foreach (losses[index]) begin
       if (losses[index].slice >= 0 && losses[index].slice != model_slice[key]) continue;
       if (released < losses[index].released_from || released > losses[index].released_to) continue;
@@ -824,7 +824,8 @@ module tb_top #(
         continue;
       found = 1'b1;
       marked |= losses[index].marked;
-      if (losses[index].marked && losses[index].reset_us < reset_us) reset_us = losses[index].reset_us;
+      if (losses[index].marked && losses[index].reset_us >= 0.0 && (reset_us < 0.0 || losses[index].reset_us < reset_us))
+        reset_us = losses[index].reset_us;
     end
     return found;
   endfunction
@@ -840,10 +841,10 @@ module tb_top #(
     return -1;
   endfunction
 
-  // the gap before a lost packet must be flagged no later than the datagram that carries the next
-  // packet of the same slice, where the parser sets its gap flag. A packet dropped when it is
-  // admitted flags the next release in time, which can come before the lost packet's place, so
-  // for a packet lost to a reset the flag may come from the first datagram after the reset on.
+  // the gap before a lost packet must be flagged from the first datagram after it up to the one
+  // that carries the next packet of the same slice, where the parser sets its gap flag. After a
+  // core or pin reset a packet dropped at admission flags the next release in time, which can
+  // come before the lost packet's place, so there the flag may come from the reset on.
   function automatic void require_marker(input int group, input int number, input int slice, input real reset_us,
                                          ref bit explained [int], ref int unresolved);
     int low = first_received_after(group, number, -1);
