@@ -378,7 +378,7 @@ Key                Meaning
                    after the links start, ``length_us``
 ``broadcasts``     list of ``command`` (``reset``, ``start``, ``stop``) and
                    ``at_ms``
-``silent``         slices that never send a message; the headend splits the
+``silent``         slices that never send a message. The headend splits the
                    group's packets over the other members
 ``arp_ms``         times of ARP requests for the own address
 ``delay_band_us``  largest spread of the release offset over the case
@@ -402,13 +402,13 @@ number from bytes 4 to 7 of each. Then:
   lost packet outside every window is a failure, so slices and groups that
   a reset does not reach must come through whole.
 * where the window asks for a flag, a datagram with the RTP marker must lie
-  between the first datagram that arrives after the reset started and the
-  datagram that carries the next packet of the same slice, where the parser
-  sets its gap flag. The merger flags a packet dropped at admission on the
-  next release in time, which can come before the lost packet's place in the
-  stream, so the range starts at the reset. A lost packet with no later
-  packet of its slice in the checked stream is counted in a note and not
-  checked.
+  between the first datagram after the lost packet and the datagram that
+  carries the next packet of the same slice, where the parser sets its gap
+  flag. After a core or pin reset the merger flags a packet dropped at
+  admission on the next release in time, which can come before the lost
+  packet's place in the stream, so for those two the range starts at the
+  first datagram after the reset. A lost packet with no later packet of its
+  slice in the checked stream is counted in a note and not checked.
 * every marker needs a cause: a packet that the model flags, a lost packet
   as above, or a ``marker`` window, and a ``marker`` window must hold a
   marked datagram of every group
@@ -586,9 +586,10 @@ RWDS lag, every packet read back from the HyperRAM model is wrong, as in
 Top-level cases
 ~~~~~~~~~~~~~~~
 
-Each case below ran once on its own, outside the runner, with the bench
-built by ``tests/run.py`` and the case folder written by the model, three
-at a time on a shared machine (wall times of 8 to 17 minutes each). The
+Each case below ran on its own, outside the runner, with the bench built by
+``tests/run.py`` and the case folder written by the model, three at a time
+on a shared machine (wall times of 6.5 to 17 minutes each, ``a_ci`` 390 s and
+``b_ci`` 409 s on the last run). The
 commit is the one whose bench and model ran. Checks count every passed
 comparison, packet, counter and assertion sample that reported.
 
@@ -596,24 +597,24 @@ comparison, packet, counter and assertion sample that reported.
 Case                    What it checks                                        Last run
 ======================  ====================================================  ========================================
 ``a_ci``                quick set: refused block, outage, ``cap_clk[0]`` and  pass, 604 checks, 44 of 490 packets lost
-                        ``eth_clk`` resets, two ARP requests, links at ±100   in windows, 1855858
+                        ``eth_clk`` resets, two ARP requests, links at ±100   in windows, 4d481d9
                         ppm
 ``b_ci``                quick set: the same in three groups, ``cap_clk[3]``   pass, 401 checks, 37 of 280 packets lost
-                        reset                                                 in windows, 1855858
+                        reset                                                 in windows, 4d481d9
 ``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
                         0.8 ms apart                                          lost in windows, b4a2cb7 (1)
-``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862
+``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862 (2)
 ``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
 ``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
 ``a_reset_hram``        ``hram_clk`` alone (bit 2)                            miss, no packet released, b4a2cb7
 ``b_reset_hram``        the same in variant B                                 miss, 263 failed, release stops, b4a2cb7
-``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      miss, 9 failed: 5 unflagged losses, ARP,
-                        domain alone (forced) with ARP requests inside and    counters, 7e759ca (2)
+``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      miss, 9 failed: 6 unflagged losses, ARP,
+                        domain alone (forced) with ARP requests inside and    counters, 4d481d9
                         after it
 ``b_reset_dec_rgmii``   the same in variant B                                 miss, 3 failed: ARP and counters,
-                                                                              1855858
+                                                                              1855858 (2)
 ``a_reset_core``        SOFT_RESET bit 0 at 4.5 ms and the reset pin at 19    pass, 3,165 checks, 1855858
                         ms, SPI frames in the first cycle after each
 ``b_reset_core``        the same in variant B, the pin at 20 ms               pass, 2,078 checks, 9e2a862
@@ -623,14 +624,15 @@ Case                    What it checks                                        La
                         TS_START, TS_STOP, TS_START
 ``a_silent``            slice 3 silent from power-up, late limit 20 ms (V4)   pass, 288 checks, 1b4cbe0
 ``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
-``a_lost_block``        a refused block whose loss the CRC byte misses,       miss, 40 unflagged losses, 7e759ca (2)
+``a_lost_block``        a refused block whose loss the CRC byte misses,       miss, 40 unflagged losses, 9e2a862
                         every lost packet flagged
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
-which the case does not use. (2) An earlier state of the bench of 7e759ca,
-without those plusargs and without the shift of release windows, neither of
-which the case uses, and with the ``dec_clk`` window at 500 µs.
+which the case does not use. (2) With
+the gap flag range from the reset for every reset, which 4d481d9 narrowed
+again, so the flags of these losses were checked more loosely than the
+table above says.
 
 Notes on the runs:
 
@@ -642,10 +644,11 @@ Notes on the runs:
   variant B releases 4, 2 and 0 datagrams in its three groups and then
   stops. The specification has release go on with the gap flagged.
 * ``a_reset_dec_rgmii`` fails for the two reasons it was written for: the
-  packets of slice 2 that a ``dec_clk`` reset drops leave no marker before
-  the next packet of that slice, and the ARP request sent inside the forced
-  reset of the RGMII receive domain is answered (2 replies where 1 was
-  expected).
+  six packets of slice 2 that a ``dec_clk`` reset drops leave no marker
+  before the next packet of that slice, and the ARP request sent inside the
+  forced reset of the RGMII receive domain is answered (2 replies where 1
+  was expected, also on counter 0x5F4). The decoder crossing reset counter
+  (0x60C) reads 0 where the interface names the event, in both variants.
 * ``a_lost_block`` uses seed 124 and refuses block 3 of slice 0, where the
   CRC byte after the lost packets matches by chance (the model's parser
   counts no packet CRC error on that slice). Its 40 lost packets leave no
@@ -654,7 +657,10 @@ Notes on the runs:
   bench: the gap flag of a packet dropped at admission after a restart was
   sought only after the lost packet's place, and the HyperRAM model reported
   the transaction that the reset pin cut. Both were changed in commit
-  1855858. On that commit ``b_reset_core`` still failed one packet, released
+  1855858, which let the flag come from the first datagram after any reset.
+  That also let the group start flag of ``a_reset_dec_rgmii``, whose reset
+  comes before the first release, stand for its ``dec_clk`` losses, so
+  commit 4d481d9 keeps the wider range for core and pin resets only. On that commit ``b_reset_core`` still failed one packet, released
   155 µs before the reset pin in the datagram that its group was building,
   and commit 9e2a862 starts the restart window 500 µs early, as for
   ``eth_clk``. The first run of ``b_ci`` failed because the ``eth_clk`` window
