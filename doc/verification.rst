@@ -72,7 +72,7 @@ spi_regs,          ``spi_regs``        SPI frames from the bench                
 spi_regs_b
 timestamp          ``timestamp``       commands from the bench                          broadcast, R6, R7
 top_a, top_b       ``c2rx_top``        ``tests/cases/top/*.json`` through the model     output stream, R1 to
-                                                                                        R8
+                                                                                        R8, V4, resets
 =================  ==================  ===============================================  ======================
 
 LDPC decoder
@@ -355,9 +355,173 @@ exactly on the datagrams after a ``GAP`` line. The bench passes when every
 expected datagram has been seen, no frame had a bad FCS, and every counter
 in ``counters.txt`` read over SPI lies in its range. Datagrams after the last
 expected one are not compared. The HyperRAM model runs with the same RWDS
-lag as in ``hyperram_ctrl``. The quick set runs ``a_basic`` and ``b_basic``,
-and ``--full`` runs every case. ``a_basic`` takes about 6 minutes of wall
-time and ``b_basic`` about 7, so the quick set runs over its 10-minute aim.
+lag as in ``hyperram_ctrl``. The quick set runs ``a_basic``, ``a_ci``,
+``b_basic`` and ``b_ci``, and ``--full`` runs every case. ``a_basic`` takes
+about 6 minutes of wall time and ``b_basic`` about 7. ``a_ci`` and ``b_ci``
+took 390 to 410 s of processor time each on a shared machine, so each top
+bench of the quick set runs for about 13 to 14 minutes after its build.
+``.ci/run`` was not run again after they were added.
+
+Cases with resets, broadcasts, silent members or ARP requests also get a
+packet table from the model (``packets_group<g>.txt``: headend packet number,
+slice, time at which the model's parser delivers it, model release time and
+gap flag, one line per released packet). The bench then times every datagram
+against the model's release of its last packet. The model's release times
+run early or late by a constant share of its assumed decoding latency, so the
+checks use the spread of this offset over a case (``delay_band``) or its
+largest value (``late_limit``), never its absolute value.
+
+A case description (``tests/cases/top/<case>.json``) can add these keys to
+those of ``doc/units/model.rst``. Any of them makes the model write the
+packet table, and ``resets`` and ``flag_losses`` turn on the packet checks.
+
+=================  ===========================================================
+Key                Meaning
+=================  ===========================================================
+``resets``         list of ``domain`` (``cap0`` to ``cap5``, ``core``, ``dec``,
+                   ``hram``, ``eth``, ``eth_rx``, ``ts``, ``pin``), ``at_ms``
+                   after the links start, ``length_us``
+``broadcasts``     list of ``command`` (``reset``, ``start``, ``stop``) and
+                   ``at_ms``
+``silent``         slices that never send a message. The headend splits the
+                   group's packets over the other members
+``arp_ms``         times of ARP requests for the own address
+``delay_band_us``  largest spread of the release offset over the case
+``late_limit_us``  largest release offset of any datagram
+``flag_losses``    every packet that the model loses must leave a flagged gap
+=================  ===========================================================
+
+Packet checks
+^^^^^^^^^^^^^
+
+Where the model cannot say which packets a reset loses, the case asks for
+packet checks (``check packets``) instead of the datagram comparison. The
+bench splits each datagram into its seven packets and reads the headend
+number from bytes 4 to 7 of each. Then:
+
+* every packet must equal the model's packet of that number and group
+  (a packet of another group is a failure), and numbers must rise
+* every packet of the model that did not arrive must lie in a loss window
+  of a reset (``loss`` lines: slice or any, a range of model release times
+  moved by the first datagram's offset, and a range of delivery times). A
+  lost packet outside every window is a failure, so slices and groups that
+  a reset does not reach must come through whole.
+* where the window asks for a flag, a datagram with the RTP marker must lie
+  between the first datagram after the lost packet and the datagram that
+  carries the next packet of the same slice, where the parser sets its gap
+  flag. After a core or pin reset the merger flags a packet dropped at
+  admission on the next release in time, which can come before the lost
+  packet's place in the stream, so for those two the range starts at the
+  first datagram after the reset. A lost packet with no later packet of its
+  slice in the checked stream is counted in a note and not checked.
+* every marker needs a cause: a packet that the model flags, a lost packet
+  as above, or a ``marker`` window, and a ``marker`` window must hold a
+  marked datagram of every group
+* the group packet and datagram counters must be at least what reached the
+  wire since the last core reset
+
+The check ends when every group has passed the model's last packet number,
+or at ``run_ms``, and datagrams that start past the model's last packet are
+not checked. A case with ``flag_losses`` also lists the packets that the
+model's own receiver loses (``lost_group<g>.txt``). None of them may arrive,
+and each must leave a marker from the first datagram after it to the one
+that carries the next packet of its slice.
+
+Resets of one domain
+^^^^^^^^^^^^^^^^^^^^
+
+A case lists resets by domain, start and length. The bench drives
+SOFT_RESET over SPI (a level for bits 1 to 10, the 16-cycle pulse of bit 0),
+the ``reset_n`` pin, or, for the RGMII receive domain, which has no reset
+input of its own at the top level today, a ``force`` of
+``u_clk_reset.eth_rx_rst_n``. It waits for the domain's synchronized reset to
+assert and to be released, polled every nanosecond, and then makes an access
+in the first clock cycle after the release:
+
+========================  =============================================================
+Reset                     Access after the release and checks
+========================  =============================================================
+``cap_clk[k]`` (bits 5    the link carries message bits in every cycle; SOFT_RESET and
+to 10)                    GROUP_DELAY read back unchanged
+``dec_clk`` (bit 1),      frames and commands from the running traffic; SOFT_RESET
+``hram_clk`` (bit 2),     and GROUP_DELAY read back unchanged
+``eth_clk`` (bit 3)
+``ts_clk`` (bit 4)        an SPI frame writing TS_COMMAND 8 starts in the first
+                          ``core_clk`` cycle, and its broadcast must follow
+``core_clk`` (bit 0),     an SPI frame starts in the first ``core_clk`` cycle and must
+reset pin                 read GROUP_DELAY at its reset value 202,500, then SOFT_RESET
+                          reads 0 and the bench writes ``config.txt`` again. During a
+                          pin reset a read frame must return 0.
+RGMII receive (forced)    an ARP request sent inside the reset must not be answered,
+                          and one started in the first RXC cycle after it must be
+========================  =============================================================
+
+In every case the bench asserts, sampling between clock edges, that no port
+or crossing takes a transfer while the logic behind it is in reset: no
+message leaves a link receiver while its ``cap_clk`` or ``core_clk`` side is
+in reset, MISO stays 0 and the shell boundary buffers, the merger's record
+inputs, the HyperRAM controller and the MAC are not ready during the resets
+of their crossings, no decoder or parser input is ready while ``dec_clk`` is
+in reset, HyperRAM CS_N does not fall and no RGMII frame starts while the
+controller or the MAC is in reset, and the broadcast line stays low while
+``ts_clk`` is in reset. Frames cut on the wire by an ``eth_clk``, core or pin
+reset, and HyperRAM transactions cut by a ``hram_clk``, core or pin reset,
+are counted, not reported, until 50 µs after the release.
+
+The model gives each reset the loss window and the counter ranges that the
+specification states, and keeps the exact model counts of every slice and
+group that the reset does not reach:
+
+=================  ================================  ====================================
+Reset              Packets that may be lost          Counters
+=================  ================================  ====================================
+``cap_clk[k]``     slice k, delivered from two       slice k crossing drop exactly 1 per
+                   blocks before to three blocks     reset, blocks dropped up to 3 more,
+                   after, gap flagged                packet CRC up to 2 more, absent up
+                                                     to 1, framing and command errors
+                                                     not bounded
+``dec_clk``        any slice, delivered within       decoder crossing reset (global 11)
+                   1 ms, gap flagged                 exactly 1, crossing drops up to 3
+                                                     per slice
+``hram_clk``       any slice, delivered within       HyperRAM crossing reset exactly 1
+                   1 ms, gap flagged                 more, lost writes and read retries
+                                                     not bounded
+``eth_clk``        any slice, released from 500 µs   MAC packet drop at most 1, packet
+                   before to 150 µs after, no flag   and datagram counters not bounded
+``ts_clk``         none, a marked datagram within    reacquire exactly 1 more per group,
+                   20 ms (scaled) of the reset       gaps at least 1 more
+``core_clk``,      any packet released from 500 µs   restart: reacquire exactly 1 per
+reset pin          before the reset and delivered    group, HyperRAM crossing reset 1,
+                   before three blocks and 1 ms      ring overflow and refused writes 0
+                   after it, group start flagged
+=================  ================================  ====================================
+
+The margins are the deinterleaver's two-block loss (a cut block and the
+stored block it was reading out), the decoder queue and the HyperRAM
+reinitialization of about 151 µs, and the datagram being built when the MAC
+is reset (seven packets take about 50 µs in variant A and 240 µs in a
+group of variant B). The delivery times are the model's, which lead or lag
+the design by up to about 300 µs. The windows are wider than what a single
+reset can lose, so these cases show that losses stay near their reset and on
+the slices that it reaches, not their exact extent. The 500 µs first used
+for ``dec_clk`` was 27 µs short for one packet in ``a_reset_dec_rgmii``.
+
+Broadcasts
+^^^^^^^^^^
+
+A case can send TS_COMMAND writes in traffic. The bench decodes
+``ts_broadcast`` between ``ts_clk`` edges and checks each message bit by bit
+against the message format of the XCOM reference document ("XCOM: Full Mesh
+Network Synchronization and Low-Latency Communication for QICK (Quantum
+Instrumentation Control Kit)", section Operation and Validation), as the
+specification extends it: a start bit, address 15, the command sent by the
+host, 32 data bits of 0 and at least one idle bit. Each command must appear
+within 20 µs of its write, none may appear that the host did not send, and
+after TS_RESET the aligned counter must read 0 twice while after TS_START it
+must count. The broadcast and timestamp event counters must equal the
+commands sent. The output of a broadcast case is compared datagram by
+datagram, so no packet may be lost and no marker added, and the release
+delay may spread by at most ``delay_band``.
 
 Flow checks
 -----------
@@ -424,6 +588,121 @@ one. A copy of the parser with its packet CRC event tied to 0 fails
 RWDS lag, every packet read back from the HyperRAM model is wrong, as in
 ``hyperram_ctrl``.
 
+Top-level cases
+~~~~~~~~~~~~~~~
+
+Each case below ran on its own, outside the runner, with the bench built by
+``tests/run.py`` and the case folder written by the model, three at a time
+on a shared machine (wall times of 6.5 to 17 minutes each, ``a_ci`` 390 s and
+``b_ci`` 409 s on the last run). The
+commit is the one whose bench and model ran. Checks count every passed
+comparison, packet, counter and assertion sample that reported.
+
+======================  ====================================================  ========================================
+Case                    What it checks                                        Last run
+======================  ====================================================  ========================================
+``a_ci``                quick set: refused block, outage, ``cap_clk[0]`` and  pass, 604 checks, 44 of 490 packets lost
+                        ``eth_clk`` resets, two ARP requests, links at ±100   in windows, 4d481d9
+                        ppm
+``b_ci``                quick set: the same in three groups, ``cap_clk[3]``   pass, 401 checks, 37 of 280 packets lost
+                        reset                                                 in windows, 4d481d9
+``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
+                        0.8 ms apart                                          lost in windows, b4a2cb7 (1)
+``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862 (2)
+``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
+                        TS_RESET in the first cycle after the ``ts_clk``
+                        reset
+``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
+``a_reset_hram``        ``hram_clk`` alone (bit 2)                            miss, no packet released, b4a2cb7
+``b_reset_hram``        the same in variant B                                 miss, 263 failed, release stops, b4a2cb7
+``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      miss, 9 failed: 6 unflagged losses, ARP,
+                        domain alone (forced) with ARP requests inside and    counters, 4d481d9
+                        after it
+``b_reset_dec_rgmii``   the same in variant B                                 miss, 3 failed: ARP and counters,
+                                                                              1855858 (2)
+``a_reset_core``        SOFT_RESET bit 0 at 4.5 ms and the reset pin at 19    pass, 3,165 checks, 1855858
+                        ms, SPI frames in the first cycle after each
+``b_reset_core``        the same in variant B, the pin at 20 ms               pass, 2,078 checks, 9e2a862
+``a_broadcast``         TS_RESET, TS_START, TS_RESET, TS_START in traffic,    pass, 276 checks, 1b4cbe0
+                        datagrams exact (R6)
+``b_broadcast_qam256``  256-QAM 2/3 in three groups (R4), with TS_RESET,      pass, 251 checks, 1855858
+                        TS_START, TS_STOP, TS_START
+``a_silent``            slice 3 silent from power-up, late limit 20 ms (V4)   pass, 288 checks, 1b4cbe0
+``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
+``a_lost_block``        a refused block whose loss the CRC byte misses,       miss, 40 unflagged losses, 9e2a862
+                        every lost packet flagged
+======================  ====================================================  ========================================
+
+(1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
+which the case does not use. (2) With
+the gap flag range from the reset for every reset, which 4d481d9 narrowed
+again, so the flags of these losses were checked more loosely than the
+table above says.
+
+Notes on the runs:
+
+* ``a_reset_hram`` and ``b_reset_hram`` show a miss that no unit bench saw.
+  After a ``hram_clk`` reset alone at 5 ms, while the rings fill, the
+  HyperRAM controller comes back and writes go on (2,491 writes by 22 ms in
+  variant A), and two lost writes and two crossing resets are counted, but
+  variant A never releases a packet and its reads stop at 13, and
+  variant B releases 4, 2 and 0 datagrams in its three groups and then
+  stops. The specification has release go on with the gap flagged.
+* ``a_reset_dec_rgmii`` fails for the two reasons it was written for: the
+  six packets of slice 2 that a ``dec_clk`` reset drops leave no marker
+  before the next packet of that slice, and the ARP request sent inside the
+  forced reset of the RGMII receive domain is answered (2 replies where 1
+  was expected, also on counter 0x5F4). The decoder crossing reset counter
+  (0x60C) reads 0 where the interface names the event, in both variants.
+* ``a_lost_block`` uses seed 124 and refuses block 3 of slice 0, where the
+  CRC byte after the lost packets matches by chance (the model's parser
+  counts no packet CRC error on that slice). Its 40 lost packets leave no
+  marker in the 29 datagrams up to the next packet of slice 0.
+* The first runs of ``a_reset_core`` and ``b_reset_core`` failed on the
+  bench: the gap flag of a packet dropped at admission after a restart was
+  sought only after the lost packet's place, and the HyperRAM model reported
+  the transaction that the reset pin cut. Both were changed in commit
+  1855858, which let the flag come from the first datagram after any reset.
+  That also let the group start flag of ``a_reset_dec_rgmii``, whose reset
+  comes before the first release, stand for its ``dec_clk`` losses, so
+  commit 4d481d9 keeps the wider range for core and pin resets only. On that commit ``b_reset_core`` still failed one packet, released
+  155 µs before the reset pin in the datagram that its group was building,
+  and commit 9e2a862 starts the restart window 500 µs early, as for
+  ``eth_clk``. The first run of ``b_ci`` failed because the ``eth_clk`` window
+  did not cover the datagram being built in a slow group of variant B (about
+  240 µs), and the first run of ``b_reset_links`` on a marker in a datagram
+  past the model's last packet.
+* The release offset against the model is constant within a case to under
+  1 µs without resets (``a_broadcast``: −101.1 to −100.5 µs across four
+  broadcasts), moves by about 10 µs over a ``ts_clk`` reset of 4 µs
+  (``a_reset_shell``: −104.1 to −94.6 µs), and is −103 µs for the silent
+  member case, so the group was not held at its start.
+
+How the top-level checks were seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each check of the top-level bench was seen to fail on a bad input:
+
+* ``+plant_in_reset`` forces the port behind a reset ready (or a link
+  message valid) while the reset lasts. On ``a_ci`` (commit 1855858,
+  ``+time_limit_ms=15``) the first of 40 printed failures is ``link 0
+  delivers a message while its crossing is in reset`` at 3.938 ms, during
+  the ``cap_clk[0]`` reset.
+* ``a_broadcast`` with ``+flip_expected +delay_band=0.1 +late_limit=-200``
+  (commit 1855858) fails with 79 counted failures: datagram 3 differs at
+  byte 20, broadcast 1 does not carry the inverted command, each of the 76
+  datagrams arrives later than −200 µs after the model, and the delay spread
+  of 0.6 µs exceeds 0.1 µs (counted, not printed, past the 40-message limit).
+* The packet checks failed on the design itself: ``a_lost_block`` on
+  unflagged losses, the first run of ``b_ci`` on losses outside every
+  window, the first run of ``b_reset_links`` on a marker without a cause,
+  ``a_reset_hram`` on a group that sent nothing, and the reset cases on the
+  decoder crossing reset counter (0x60C) and the ARP reply counter (0x5F4).
+  ``a_ci`` with ``+flip_expected`` (commit 1855858) fails on ``group 0
+  packet 22 differs from the model``.
+* The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
+  fails when members start present, as before this change.
+
 Review findings
 ---------------
 
@@ -438,18 +717,24 @@ R2       ``hyperram_model`` (132 RWDS edges for 132 bytes),             passes, 
          ``hyperram_ctrl`` (back-to-back reads of backdoor data,        lag in ``hyperram_ctrl``
          4 extra bytes per read)
 R3       ``flow/boundary.py`` in CI, not a simulation                   passes, refuses the bad netlist
-R4       ``slice_demap`` 256-QAM vectors of 96-cell blocks              passes
+R4       ``slice_demap`` 256-QAM vectors of 96-cell blocks,             both pass
+         ``b_broadcast_qam256``
 R5       ``link_rx`` stopped clock, ``merger`` silent slice,            unit benches and both top-level
          ``a_stop`` and ``a_noise``                                     cases pass
-R6       ``merger`` time base restart, ``timestamp`` ``ts_clk`` reset   both pass
-R7       a reset of each side alone with an access in the first         passes in every unit bench
-         cycle after it, in every unit bench
+R6       ``merger`` time base restart, ``timestamp`` ``ts_clk`` reset,  all pass
+         ``a_broadcast``, ``b_broadcast_qam256``, ``a_reset_shell``,
+         ``b_reset_shell``
+R7       a reset of each side alone with an access in the first         passes in every unit bench; at
+         cycle after it, in every unit bench, and each domain alone     the top level ``hram_clk`` and
+         at the top level (``*_reset_*``)                               ``dec_clk`` cases miss, see
+                                                                        Top-level cases
 R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit benches and ``a_faults``
          ``ldpc_decoder`` frame with no iterations, ``a_faults``        pass
 S1       ``merger`` headend ISCR step back and second group start       passes
 S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes
 S4       ``hyperram_ctrl`` resets, ``merger`` ``hr_restart``            passes
+V4       ``a_silent``, ``b_silent``                                     both pass
 =======  =============================================================  =================================
 
 How each bench was seen to fail
@@ -480,13 +765,24 @@ Not yet covered
 ---------------
 
 * The clocking block has no unit bench.
-* Only ``a_basic`` and ``b_basic`` run in CI. The other top-level cases run
-  by hand (see Results).
+* Only ``a_basic``, ``a_ci``, ``b_basic`` and ``b_ci`` run in CI. The other
+  top-level cases run with ``--full`` or by hand (see Results).
 * The R1 ring margin cannot be shown in a scaled top-level case (see
   ``doc/units/model.rst``).
-* Resets of ``dec_clk``, ``eth_clk`` and ``ts_clk`` alone at the top level,
-  TS_RESET and TS_START broadcasts in mid-traffic (R6) and ARP are not yet
-  driven by the top-level bench.
+* The top-level reset cases check loss windows and flags, not the exact
+  output after a reset, and the windows are wider than one reset's loss.
+  Framing and command errors after a ``cap_clk`` reset, lost writes and read
+  retries after a ``hram_clk`` reset, and the packet and datagram counters
+  after an ``eth_clk`` reset have no upper bound. After a core or pin reset
+  only the reacquire, HyperRAM crossing reset, ring overflow and refused
+  write counters are checked.
+* The RGMII receive domain is reset by a ``force`` on its synchronized reset,
+  because no SOFT_RESET bit reaches it alone yet. MAC back-pressure and RGMII
+  pauses are not driven: the receiver model takes every frame, and the only
+  extra load on the transmitter is the ARP replies.
+* The first-cycle access after a ``cap_clk``, ``dec_clk``, ``hram_clk`` or
+  ``eth_clk`` reset is the running traffic, not a transfer placed by the
+  bench on that cycle. The unit benches place it.
 * The timestamp bench checks the apply edge of TS_START only within the
   6-edge lag of the counter snapshot. The distance between the apply edges
   of TS_START and TS_STOP is checked exactly.

@@ -164,15 +164,19 @@ test set and is listed here.
     1's gap count), and the variant A run ended before its sixth slice's
     packets fell due, so the 249.2 Mb/s of six slices was not seen at the
     output.
-12. **Top-level cases.** Resets of one domain alone and broadcasts in
-    mid-traffic are not covered at the top level. When a block is refused,
-    the last packet before it fails its CRC and is counted as a CRC error
-    although it was lost with the block, and in about 1 case in 256 the
-    CRC byte matches by chance, so the packet is released with no gap
-    flag. Marking the first frame after a refused block as a loss would
-    fix both; it is not built.
-13. **Top-level time scale.** The quick top-level cases drive the 27 MHz
-    reference 10 times fast, so the 105 ms release delay fits a short run.
+12. **Top-level cases.** When a block is refused, the last packet before
+    it fails its CRC and is counted as a CRC error although it was lost
+    with the block, and in about 1 case in 256 the CRC byte matches by
+    chance, so the packet is released with no gap flag (`a_lost_block`
+    fails on this). Marking the first frame after a refused block as a
+    loss would fix both; it is not built. After a `hram_clk` reset alone
+    in traffic the merger stops releasing (`a_reset_hram`, `b_reset_hram`).
+    `a_reset_dec_rgmii` and `b_reset_dec_rgmii` fail on the two items of
+    16 below, and because the decoder crossing reset counter (global
+    event 11) stays 0 after a `dec_clk` reset. These five cases are listed misses in `tests/run.py`, and
+    the reset cases check loss windows, not exact output
+    (`doc/verification.rst`).
+13. **Top-level time scale.** The quick top-level cases drive the 27 MHz    reference 10 times fast, so the 105 ms release delay fits a short run.
     The full-length cases run it at 27 MHz. The variant A case at
     D = 140 ms takes its offset from slices 99.5 ms behind the earliest, as
     in finding R1, and its earliest ring reached 6,607 records, but its hold
