@@ -60,7 +60,7 @@ BENCHES = [
     Bench("link_rx_long", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
           vectors="tests/cases/link/*.msg", quick=False, timeout=3600,
-          plusargs=["+messages=200000", "+time_limit_us=200000"]),
+          plusargs=["+messages=200000", "+random_bits=40000000", "+time_limit_us=500000"]),
     Bench("deinterleaver", "tb_deinterleaver",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver.sv"],
           vectors="tests/cases/deint/*.txt"),

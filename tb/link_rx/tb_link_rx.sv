@@ -53,6 +53,7 @@ module tb_link_rx;
   } item_t;
 
   item_t items [$];
+  int    ones_percent = 50;
   bit    clock_running = 1'b1;
   bit    abort_item = 1'b0;
   bit    uncertain = 1'b0;
@@ -116,6 +117,21 @@ module tb_link_rx;
         continue;
       end
       item = items.pop_front();
+
+      // capture-side reset on an idle line
+      if (item.kind == "Z") begin
+        cap_rst_n = 1'b0;
+        repeat (item.length) put_bit(1'b0);
+        cap_rst_n = 1'b1;
+        continue;
+      end
+
+      // random line bits
+      if (item.kind == "N") begin
+        repeat (item.length) put_bit($urandom_range(0, 99) < ones_percent);
+        continue;
+      end
+
       overlapped = uncertain;
       sending_message = item.kind == "M";
       for (int index = 0; index < item.length && !abort_item; index++) begin
@@ -162,6 +178,9 @@ module tb_link_rx;
   int               command_expected [LINKS];
   int               possible_extra [LINKS];
   int               possible_missing [LINKS];
+  longint           reference_hunt_bits [LINKS];
+  int               reference_entries [LINKS];
+  int               reference_second [LINKS];
 
   function automatic void reference_reset();
     for (int link = 0; link < LINKS; link++) begin
@@ -196,9 +215,11 @@ module tb_link_rx;
       if (reference_filled[link] < GOOD_BITS) reference_filled[link]++;
 
       if (reference_state[link] == REF_HUNT) begin
+        if (reference_filled[link] == GOOD_BITS) reference_hunt_bits[link]++;
         if (reference_filled[link] == GOOD_BITS && !recent[42] && recent[41] && !recent[0]
             && accepts(link, recent[40:1])) begin
           reference_state[link] = REF_VERIFY;
+          reference_entries[link]++;
           reference_good[link] = 1;
           reference_seeking[link] = 1'b1;
         end
@@ -219,7 +240,9 @@ module tb_link_rx;
         if (reference_state[link] == REF_VERIFY) begin
           if (value || !accepts(link, reference_shift[link][39:0])) begin
             reference_state[link] = REF_HUNT;
-          end else if (++reference_good[link] == LOCK_MESSAGES) begin
+          end else if (++reference_good[link] == 2) begin
+            reference_second[link]++;
+          end else if (reference_good[link] == LOCK_MESSAGES) begin
             reference_state[link] = REF_SYNC;
             reference_framing_run[link] = 0;
             reference_deliver(link, reference_shift[link][39:0]);
@@ -440,6 +463,12 @@ module tb_link_rx;
           raw.length = 1;
           items.push_back(raw);
         end
+      end else if (line[0] == "Z") begin
+        item_t reset;
+        reset.kind = "Z";
+        reset.value = 0;
+        reset.length = 8;
+        items.push_back(reset);
       end else if ($sscanf(line, "%h %h", head, data) == 2) begin
         items.push_back(message_item(head[7:4], head[3:0], data));
       end else begin
@@ -468,6 +497,98 @@ module tb_link_rx;
   task automatic vector_error(input string path, input string line);
     $display("link_rx: %s: cannot read '%s'", path, line);
     $fatal(1, "bad vector file");
+  endtask
+
+  // false lock in random line bits. The deframer's VERIFY entries and second good
+  // messages are counted inside the receivers, because nothing reaches the ports
+  // before SYNC.
+  int  rtl_entries [LINKS];
+  int  rtl_second [LINKS];
+  bit  probing = 1'b0;
+  bit  aligned_seen = 1'b0;
+
+  for (genvar link = 0; link < LINKS; link++) begin : gen_probe
+    logic       verifying_last = 1'b0;
+    logic [2:0] count_last = '0;
+
+    always @(posedge pad_clk) begin
+      if (probing) begin
+        if (gen_dut[link].dut.u_deframer.verifying && !verifying_last) rtl_entries[link]++;
+        if (gen_dut[link].dut.u_deframer.verify_count == 3'd2 && count_last == 3'd1) rtl_second[link]++;
+      end
+      verifying_last <= gen_dut[link].dut.u_deframer.verifying;
+      count_last     <= gen_dut[link].dut.u_deframer.verify_count;
+    end
+  end
+
+  always @(posedge clk) if (probing && |aligned) aligned_seen = 1'b1;
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  task automatic random_line(input longint bit_count);
+    item_t  reset, idle, noise;
+    int     delivered_before [LINKS];
+    longint hunt_bits = 0;
+    int     entries = 0, second = 0, rtl_total_entries = 0, rtl_total_second = 0;
+    real    expected_entries, expected_second, first_rate, verify_rate, mean_years;
+
+    delivered_before = delivered;
+    reset.kind = "Z";
+    reset.value = 0;
+    reset.length = 8;
+    idle = idle_item(64);
+    noise.kind = "N";
+    noise.value = 0;
+    noise.length = int'(bit_count);
+    items.push_back(reset);
+    items.push_back(idle);
+    wait_quiet();
+    for (int link = 0; link < LINKS; link++) begin
+      reference_hunt_bits[link] = 0;
+      reference_entries[link] = 0;
+      reference_second[link] = 0;
+      rtl_entries[link] = 0;
+      rtl_second[link] = 0;
+    end
+    aligned_seen = 1'b0;
+    probing = 1'b1;
+    items.push_back(noise);
+    items.push_back(idle_item(64));
+    wait_quiet();
+    probing = 1'b0;
+
+    for (int link = 0; link < LINKS; link++) begin
+      check(delivered[link] == delivered_before[link],
+            $sformatf("random line: link %0d delivered %0d messages", link, delivered[link] - delivered_before[link]));
+      check(rtl_entries[link] == reference_entries[link] && rtl_second[link] == reference_second[link],
+            $sformatf("random line: link %0d entered VERIFY %0d times with %0d second good messages, the rule gives %0d and %0d",
+                      link, rtl_entries[link], rtl_second[link], reference_entries[link], reference_second[link]));
+      hunt_bits += reference_hunt_bits[link];
+      entries += reference_entries[link];
+      second += reference_second[link];
+      rtl_total_entries += rtl_entries[link];
+      rtl_total_second += rtl_second[link];
+    end
+    check(!aligned_seen, "random line: a receiver reached SYNC");
+
+    // a test in HUNT passes with 3/2048, and a message framed in VERIFY with 3/512;
+    // the bounds are five standard deviations and 2% for the correlation of
+    // neighbouring positions
+    expected_entries = hunt_bits * 3.0 / 2048.0;
+    expected_second = entries * 3.0 / 512.0;
+    check(magnitude(rtl_total_entries - expected_entries) <= 5.0 * $sqrt(expected_entries) + 0.02 * expected_entries,
+          $sformatf("random line: %0d VERIFY entries in %0d hunting positions, %.1f expected", rtl_total_entries,
+                    hunt_bits, expected_entries));
+    check(magnitude(rtl_total_second - expected_second) <= 5.0 * $sqrt(expected_second) + 1.0,
+          $sformatf("random line: %0d second good messages after %0d entries, %.1f expected", rtl_total_second,
+                    entries, expected_second));
+    first_rate = real'(rtl_total_entries) / real'(hunt_bits);
+    verify_rate = real'(rtl_total_second) / real'(rtl_total_entries);
+    mean_years = 1.0 / (2.0e8 * first_rate * verify_rate ** 7) / 3.156e7;
+    note($sformatf("random line: %0d hunting positions, %0d VERIFY entries (%.3e per position, 1.465e-03 derived), %0d second good messages (%.3e per message, 5.859e-03 derived), mean time to a false lock %.3g years from these rates",
+                   hunt_bits, rtl_total_entries, first_rate, rtl_total_second, verify_rate, mean_years));
   endtask
 
   // clock and reset cases
@@ -622,6 +743,15 @@ module tb_link_rx;
       settle($sformatf("traffic with a %.6f ns half period", half_period));
     end
     half_period = 5.0;
+
+    // random line bits, all six receivers hunting
+    begin
+      int random_bits;
+      if (!$value$plusargs("random_bits=%d", random_bits)) random_bits = 1_000_000;
+      if (!$value$plusargs("ones_percent=%d", ones_percent)) ones_percent = 50;
+      random_line(random_bits);
+      ones_percent = 50;
+    end
 
     // clock stop and resets, each alone
     clear_counts();
