@@ -341,7 +341,7 @@ module tb_bb_parser_spec;
 
   // frames of the given rate from packets first_packet onwards, every data field full
   task automatic build_frames(input logic [3:0] code_rate, input int first_packet, input int count,
-                              output frame_t built [$], output int packets_started);
+                              output frame_t built [$], output int packets_started, input int lead = 0);
     logic [7:0] stream [$];
     int         packet_start [$];
     int         packet, field_bytes, offset;
@@ -353,6 +353,8 @@ module tb_bb_parser_spec;
     field_bytes = (info_words(code_rate) * 64 - 80) / 8;
     previous_crc = 8'h00;
     packet = first_packet;
+    // the tail of a packet that started before these frames
+    for (int index = 0; index < lead; index++) stream.push_back(8'($urandom));
     while (stream.size() < count * field_bytes) begin
       user = {previous_crc};
       for (int index = 1; index < 188; index++) user.push_back(packet_byte(packet, index));
@@ -562,9 +564,44 @@ module tb_bb_parser_spec;
     final_checks(0, 0, complete - 1, 0);
   endtask
 
+  // lost frames with every packet CRC-8 check forced to pass, as a chance match
+  // would. The next frame after the loss is marked and its SYNCD ends the cut
+  // packet exactly (lead) or elsewhere, so only the mark keeps the cut packet
+  // from leaving without the gap flag.
+  task automatic lost_frames_forced_match(input logic [3:0] code_rate, input int kept, input int lead_extra);
+    frame_t ahead [$], behind [$];
+    int     complete_before, complete_after, field_bytes, partial_start, remaining, released;
+    bit     withhold_mark;
+    reset_both();
+    withhold_mark = $test$plusargs("withhold_mark");
+    dut.force_crc_match = 1'b1;
+    field_bytes = (info_words(code_rate) * 64 - 80) / 8;
+    build_frames(code_rate, 500, kept, ahead, complete_before);
+
+    // bytes still missing from the packet cut by the loss
+    partial_start = (kept * field_bytes / USER_PACKET_BYTES) * USER_PACKET_BYTES;
+    remaining = partial_start + USER_PACKET_BYTES - kept * field_bytes;
+    build_frames(code_rate, 600, 4, behind, complete_after, remaining + lead_extra);
+    behind[0].mark = !withhold_mark;
+    context_name = $sformatf("lost frames after %0d frames at rate %0d, CRC-8 forced, SYNCD %0d bytes past the cut",
+                             kept, code_rate, lead_extra);
+
+    // the packet waiting for its CRC-8 and the cut packet are dropped
+    released = kept * field_bytes / USER_PACKET_BYTES - 1;
+    for (int packet = 500; packet < 500 + released; packet++) expected.push_back(packet_record(packet, 8'h00));
+    expect_from(behind, 0, complete_after, 600, 8'h01);
+
+    foreach (ahead[index]) send_frame(ahead[index]);
+    foreach (behind[index]) send_frame(behind[index]);
+    wait_quiet();
+    final_checks(0, 0, released + complete_after - 1, 0);
+    dut.force_crc_match = 1'b0;
+  endtask
+
   string listing;
   int    time_limit_us;
   int    files_run = 0;
+  logic [3:0] lost_rates [3] = '{RATE_9_10, RATE_5_6, RATE_2_3};
 
   initial begin
     bench_name = "bb_parser_spec";
@@ -592,6 +629,11 @@ module tb_bb_parser_spec;
     check(files_run > 0, "no vector files");
 
     own_frames();
+    foreach (lost_rates[index])
+      for (int kept = 1; kept <= 3; kept++) begin
+        lost_frames_forced_match(lost_rates[index], kept, 0);
+        lost_frames_forced_match(lost_rates[index], kept, 9);
+      end
     long_record_stall();
     core_reset_mid_frame();
     dec_reset_mid_frame();
