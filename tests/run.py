@@ -35,7 +35,13 @@ class Bench:
     vectors: str = ""
     top_cases: str = ""
     quick_cases: str = ""
+    # the bench must run to its summary with failures, and its log must hold this
+    # line with a count above zero; used where a case shows a fault that is needed
+    must_fail_with: str = ""
 
+
+HRAM_SOURCES = ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv", "tb/hyperram_ctrl/tb_hyperram_ctrl.sv",
+                "tb/hyperram_ctrl/untrained_capture.sv"]
 
 BENCHES = [
     Bench("ldpc_decoder", "tb_ldpc_decoder",
@@ -47,13 +53,13 @@ BENCHES = [
           plusargs=["+rounds=20", "+load_frames=600", "+time_limit_us=1000000"]),
     Bench("hyperram_model", "tb_hyperram_model",
           ["tb/models/hyperram_model.sv", "tb/hyperram_model/tb_hyperram_model.sv"]),
-    Bench("hyperram_ctrl", "tb_hyperram_ctrl",
-          ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv",
-           "tb/hyperram_ctrl/tb_hyperram_ctrl.sv"], ecp5=True, plusargs=["+rwds_lag_ps=2500"]),
-    Bench("hyperram_ctrl_long", "tb_hyperram_ctrl",
-          ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv",
-           "tb/hyperram_ctrl/tb_hyperram_ctrl.sv"], ecp5=True, quick=False, timeout=3600,
-          plusargs=["+rwds_lag_ps=2500", "+records=2000", "+time_limit_us=20000"]),
+    Bench("hyperram_ctrl", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, plusargs=["+time_limit_us=40000"]),
+    Bench("hyperram_ctrl_long", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, quick=False, timeout=3600,
+          plusargs=["+records=2000", "+sweep_step_ps=100", "+drift_back", "+time_limit_us=120000"]),
+    Bench("hyperram_untrained_early", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True,
+          plusargs=["+untrained", "+hram_delay_ps=2000"]),
+    Bench("hyperram_untrained_late", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True,
+          plusargs=["+untrained", "+hram_delay_ps=8500"]),
     Bench("link_rx", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
           vectors="tests/cases/link/*.msg"),
@@ -90,6 +96,28 @@ BENCHES = [
     Bench("top_b", "tb_top", [], ecp5=True, timeout=3600, parameters={"VARIANT": 1},
           plusargs=["+rwds_lag_ps=2500"],
           top_cases="tests/cases/top/b_*.json", quick_cases="tests/cases/top/b_basic.json"),
+    # the HyperRAM's CK-to-data delay at both ends of its assumed range, and the
+    # capture left untrained at the late end, where the datagrams must go wrong
+    Bench("top_a_hram_early", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=2000"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json"),
+    Bench("top_a_hram_late", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=8500"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json"),
+    Bench("top_b_hram_early", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=2000"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json"),
+    Bench("top_b_hram_late", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=8500"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json"),
+    Bench("top_a_hram_untrained", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=8500", "+untrained"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json",
+          must_fail_with="hyperram_untrained"),
+    Bench("top_b_hram_untrained", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=8500", "+untrained"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json",
+          must_fail_with="hyperram_untrained"),
     Bench("deinterleaver_spec_a", "tb_deinterleaver_spec",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_spec.sv"],
           vectors="tests/cases/deint/*.txt", parameters={"VARIANT": 0}),
@@ -118,11 +146,7 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # benches that fail on the present RTL and stay in the set as listed misses;
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes
-KNOWN_MISSES = {
-    "hyperram_ctrl": "the bench predates read training: it takes the training write and reads at "
-                     "word 0x3FFFC0 for transactions with no command, and expects 4 extra bytes per read",
-    "hyperram_ctrl_long": "as hyperram_ctrl",
-}
+KNOWN_MISSES = {}
 
 
 def expand(patterns):
@@ -149,7 +173,7 @@ def run_logged(command, log, timeout, cwd=None):
 
 def build(bench, directory, coverage, build_jobs):
     # modules below the named files are found by name in the library folders
-    sources = bench.sources if not bench.top_cases else TOP_SOURCES
+    sources = bench.sources if not bench.top_cases else TOP_SOURCES + bench.sources
     files = expand(PACKAGES + sources)
     libraries = LIBRARIES + (["sim/ecp5"] if bench.ecp5 else [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -240,8 +264,14 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
         case_passed, case_failed = int(counts[-1].group(2)), int(counts[-1].group(3))
         passed += case_passed
         failed += case_failed
-        if code != 0 or case_failed or case_passed == 0:
-            notes.append(f"{Path(case).stem if case else bench.name}: exit {code}, see {log}")
+        name = Path(case).stem if case else bench.name
+        if bench.must_fail_with:
+            shown = re.search(rf"^{bench.must_fail_with}: (\d+) ", text, re.MULTILINE)
+            if not case_failed or not shown or int(shown.group(1)) == 0:
+                notes.append(f"{name}: the fault did not show ({case_failed} failed checks, "
+                             f"{bench.must_fail_with} {shown.group(1) if shown else 'missing'}), see {log}")
+        elif code != 0 or case_failed or case_passed == 0:
+            notes.append(f"{name}: exit {code}, see {log}")
 
     status = "FAIL" if notes else "PASS"
     detail = f"{passed} passed, {failed} failed"

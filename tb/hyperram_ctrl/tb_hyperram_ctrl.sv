@@ -3,6 +3,9 @@
 module tb_hyperram_ctrl;
   import tb_report_pkg::*;
 
+  // retry after a failed training, shortened from the default 1 ms
+  parameter int RETRY_CLOCKS = 20000;
+
   localparam int RECORD_WORDS = 48;
   localparam int RECORD_BYTES = 192;
   localparam int SLOTS = (1 << 23) / RECORD_BYTES;
@@ -42,16 +45,25 @@ module tb_hyperram_ctrl;
   logic        restart;
   logic        ready;
   logic        ev_crossing_reset;
+  logic        train_enable = 1'b1;
+  logic [19:0] train_interval = 20'd100_000;
+  logic        train_start = 1'b0;
+  logic [11:0] train_status;
+  logic [31:0] train_taps [9];
+  logic        ev_strobe_error, ev_train_failed, ev_align_moved;
   wire         hr_ck, hr_ck_n, hr_cs_n, hr_reset_n, hr_rwds;
   wire  [7:0]  hr_dq;
 
-  hyperram_ctrl dut (
+  hyperram_ctrl #(.RETRY_CLOCKS(RETRY_CLOCKS)) dut (
     .hram_clk(hram_clk), .hram_clk90(hram_clk90), .hram_rst_n(hram_rst_n),
     .clk(clk), .rst_n(rst_n),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write), .cmd_addr(cmd_addr),
     .cmd_words(cmd_words), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
     .rdata_valid(rdata_valid), .rdata(rdata), .write_done(write_done), .restart(restart),
     .ready(ready),
+    .train_enable(train_enable), .train_interval(train_interval), .train_start(train_start),
+    .train_status(train_status), .train_taps(train_taps), .ev_strobe_error(ev_strobe_error),
+    .ev_train_failed(ev_train_failed), .ev_align_moved(ev_align_moved),
     .hr_ck(hr_ck), .hr_ck_n(hr_ck_n), .hr_cs_n(hr_cs_n), .hr_reset_n(hr_reset_n),
     .hr_rwds(hr_rwds), .hr_dq(hr_dq),
     .ev_crossing_reset(ev_crossing_reset)
@@ -81,6 +93,12 @@ module tb_hyperram_ctrl;
   int unsigned restarts = 0;
   int unsigned crossing_events = 0;
   bit          flip_expected;
+  bit          expect_bad_reads = 1'b0;
+  int unsigned read_mismatches = 0;
+  int unsigned read_words_checked = 0;
+  int unsigned strobe_errors = 0;
+  int unsigned train_failures = 0;
+  int unsigned align_moves = 0;
   bit          presenting = 1'b0;
   command_t    presented;
 
@@ -93,7 +111,7 @@ module tb_hyperram_ctrl;
   endfunction
 
   // reads compare against the shadow as it stood when the command was accepted
-  // one device transaction per command, reads 4 bytes longer
+  // one device transaction per command
   typedef struct {
     bit          write;
     int unsigned word_address;
@@ -102,10 +120,30 @@ module tb_hyperram_ctrl;
 
   expected_burst_t bursts_expected [$];
 
+  // training uses the last 128 bytes of the device with 16-word bursts
+  localparam int unsigned PATTERN_WORD = 32'h3F_FFC0;
+  localparam int          PATTERN_BYTES = 64;
+
+  int unsigned training_writes = 0;
+  int unsigned training_reads = 0;
+  realtime     training_write_time = 0.0;
+
   always @(posedge clk)
     while (memory.log.size() > 0) begin
-      if (!memory.log[0].register_space && !memory.log[0].cut)
-        check_burst(memory.log[0].read, memory.log[0].word_address, memory.log[0].data_edges);
+      if (!memory.log[0].register_space && !memory.log[0].cut) begin
+        if (memory.log[0].word_address == PATTERN_WORD) begin
+          check(memory.log[0].data_edges == PATTERN_BYTES,
+                $sformatf("training %s of %0d bytes", memory.log[0].read ? "read" : "write", memory.log[0].data_edges));
+          if (memory.log[0].read) begin
+            training_reads++;
+          end else begin
+            training_writes++;
+            training_write_time = $realtime;
+          end
+        end else begin
+          check_burst(memory.log[0].read, memory.log[0].word_address, memory.log[0].data_edges);
+        end
+      end
       void'(memory.log.pop_front());
     end
 
@@ -128,7 +166,7 @@ module tb_hyperram_ctrl;
     expected_burst_t burst;
     burst.write = command.write;
     burst.word_address = slot_address(command.slot) / 2;
-    burst.bytes = 4 * command.words + (command.write ? 0 : 4);
+    burst.bytes = 4 * command.words;
     bursts_expected.push_back(burst);
     commands_accepted++;
     if (command.write) begin
@@ -192,8 +230,11 @@ module tb_hyperram_ctrl;
         logic [31:0] expected;
         expected = reads_open[0].data[read_words_seen];
         if (flip_expected && reads_done == 5 && read_words_seen == RECORD_WORDS - 1) expected[0] = ~expected[0];
-        check(rdata == expected, $sformatf("slot %0d word %0d read %h, expected %h", reads_open[0].slot,
-                                           read_words_seen, rdata, expected));
+        if (rdata != expected) read_mismatches++;
+        if (!expect_bad_reads)
+          check(rdata == expected, $sformatf("slot %0d word %0d read %h, expected %h", reads_open[0].slot,
+                                             read_words_seen, rdata, expected));
+        read_words_checked++;
         read_words_seen++;
         if (read_words_seen == reads_open[0].words) begin
           void'(reads_open.pop_front());
@@ -211,6 +252,9 @@ module tb_hyperram_ctrl;
       end
     end
     if (restart) restarts++;
+    if (ev_strobe_error) strobe_errors++;
+    if (ev_train_failed) train_failures++;
+    if (ev_align_moved) align_moves++;
     if (ev_crossing_reset) crossing_events++;
   end
 
@@ -360,6 +404,252 @@ module tb_hyperram_ctrl;
                                                     hram_side ? "hram_clk" : "core_clk"));
   endtask
 
+  // read training. Byte 0 is valid at the pins from x + skew to x + 5 ns - skew
+  // after the CK edge (x the CK-to-data delay), and alignment a samples it at
+  // 7.5 ns + 5 ns * a less the tap delay, so its passing taps follow from x.
+  localparam real TAP_NS = 0.025;
+  localparam int  LAST_TAP = 127;
+  localparam int  MIN_WINDOW = 4;
+
+  // the model sees CK 50 ps late through its glitch filter, and an edge may land a
+  // tap either way of the figure, so edges are checked to within EDGE_TAPS
+  localparam real CK_FILTER_NS = 0.05;
+  localparam int  EDGE_TAPS = 2;
+
+  function automatic void expected_window(input real x, input int alignment, input int input_index,
+                                          output int low, output int high);
+    real margin, shift, first, last;
+    margin = input_index < 8 ? memory.skew : 0.0;
+    shift = CK_FILTER_NS + (input_index < 8 ? 0.0 : memory.rwds_lag);
+    first = (2.5 + 5.0 * alignment - x - shift + margin) / TAP_NS;
+    last = (7.5 + 5.0 * alignment - x - shift - margin) / TAP_NS;
+    low = first <= 0.0 ? 0 : int'($ceil(first));
+    high = last >= LAST_TAP ? LAST_TAP : int'($floor(last));
+    if (high - low + 1 < MIN_WINDOW) begin
+      low = -1;
+      high = -1;
+    end
+  endfunction
+
+  function automatic int span(input int low, input int high);
+    return low < 0 ? 0 : high - low + 1;
+  endfunction
+
+  function automatic int distance(input int a, input int b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // status and taps after a training at a constant delay
+  task automatic check_training(input string what);
+    real x;
+    // the snapshot crosses to clk as a held value and may follow ready by a few cycles
+    repeat (40) @(posedge clk);
+    x = memory.data_delay();
+    check(train_status[0] && !train_status[1] && !train_status[2] && train_status[11:3] == '0,
+          $sformatf("%s: training status %03h at %.3f ns, trained and no failure expected", what, train_status, x));
+    for (int index = 0; index < 9; index++) begin
+      logic [31:0] value;
+      int          tap, alignment, low, high, entry;
+      int          low0, high0, low1, high1, want_low, want_high, other_low, other_high, want_alignment;
+      bit          has_entry, want_entry, either;
+      value = train_taps[index];
+      tap = value[6:0];
+      alignment = value[7];
+      low = value[14:8];
+      high = value[22:16];
+      entry = value[30:24];
+      has_entry = value[31];
+      expected_window(x, 0, index, low0, high0);
+      expected_window(x, 1, index, low1, high1);
+      want_alignment = span(low1, high1) > span(low0, high0) ? 1 : 0;
+      either = distance(span(low0, high0), span(low1, high1)) <= 2;
+      check(either || alignment == want_alignment,
+            $sformatf("%s: input %0d in alignment %0d at %.3f ns, windows %0d..%0d and %0d..%0d", what, index,
+                      alignment, x, low0, high0, low1, high1));
+      want_low = alignment ? low1 : low0;
+      want_high = alignment ? high1 : high0;
+      check(want_low >= 0 && distance(low, want_low) <= EDGE_TAPS && distance(high, want_high) <= EDGE_TAPS,
+            $sformatf("%s: input %0d window %0d..%0d in alignment %0d at %.3f ns, %0d..%0d expected", what, index,
+                      low, high, alignment, x, want_low, want_high));
+      check(tap == (low + high) / 2, $sformatf("%s: input %0d tap %0d for window %0d..%0d", what, index, tap,
+                                               low, high));
+
+      // the other alignment enters at tap 127 (alignment 1) or tap 0 (alignment 0)
+      other_low = alignment ? low0 : low1;
+      other_high = alignment ? high0 : high1;
+      want_entry = other_low >= 0 && (alignment ? other_low == 0 : other_high == LAST_TAP);
+      if (other_low >= 0 && (alignment ? other_low <= EDGE_TAPS : other_high >= LAST_TAP - EDGE_TAPS)) begin
+        if (has_entry)
+          check(distance(entry, alignment ? other_high : other_low) <= EDGE_TAPS,
+                $sformatf("%s: input %0d entry edge %0d, %0d expected", what, index, entry,
+                          alignment ? other_high : other_low));
+      end else begin
+        check(has_entry == want_entry, $sformatf("%s: input %0d entry edge flag %0d at %.3f ns, %0d expected", what,
+                                                 index, has_entry, x, want_entry));
+      end
+    end
+  endtask
+
+  // a core_clk reset alone on an idle bus, which trains the capture again
+  task automatic retrain(input string what);
+    int unsigned writes_before, reads_before;
+    wait_idle(200_000.0, what);
+    writes_before = training_writes;
+    reads_before = training_reads;
+    memory.allow_abort = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    #(100.0);
+    @(posedge clk);
+    #0.05;
+    rst_n = 1'b1;
+    memory.allow_abort = 1'b0;
+    wait_ready(150_000.0, what);
+    check(training_writes == writes_before + 1 && training_reads >= reads_before + LAST_TAP + 1,
+          $sformatf("%s: %0d pattern writes and %0d training reads", what, training_writes - writes_before,
+                    training_reads - reads_before));
+  endtask
+
+  task automatic records_at(input int count, input string what);
+    random_traffic(count);
+    wait_idle(count * 10_000.0, what);
+  endtask
+
+  // the assumed CK-to-data delay with the round trip outside the device, 2.0 to 8.5 ns
+  task automatic delay_sweep(input real first, input real last, input real step);
+    for (real x = first; x <= last + 0.001; x += step) begin
+      string what;
+      what = $sformatf("delay %.2f ns", x);
+      memory.set_delay(x);
+      retrain(what);
+      check_training(what);
+      records_at(24, what);
+    end
+  endtask
+
+  // the delay drifts through a whole bit during traffic, every read checked, and
+  // tracking must follow it without a full training
+  bit      watch_ready = 1'b0;
+  realtime ready_lost_at = -1.0;
+
+  always @(posedge clk) if (watch_ready && !ready && ready_lost_at < 0.0) ready_lost_at = $realtime;
+
+  task automatic drift_through_bit(input real from, input real to, input real ns_per_ms);
+    int unsigned moves_before, strobes_before, reads_before, words_before;
+    realtime     started_at;
+    string       what;
+    what = $sformatf("drift from %.2f to %.2f ns at %.2f ns/ms", from, to, ns_per_ms);
+    train_interval = 20'd20;
+    memory.set_delay(from);
+    retrain(what);
+    moves_before = align_moves;
+    strobes_before = strobe_errors;
+    reads_before = reads_done;
+    words_before = read_words_checked;
+    ready_lost_at = -1.0;
+    watch_ready = 1'b1;
+    started_at = $realtime;
+    memory.set_drift(to > from ? ns_per_ms : -ns_per_ms, from < to ? from : to, from < to ? to : from);
+    while (memory.data_delay() != to) begin
+      random_traffic(8);
+      wait_idle(100_000.0, what);
+    end
+
+    // a few rounds at the final delay so the edges settle
+    repeat (10) begin
+      random_traffic(8);
+      wait_idle(100_000.0, what);
+    end
+    watch_ready = 1'b0;
+    check(ready_lost_at < 0.0, $sformatf("%s: ready fell at %.0f ns", what, ready_lost_at));
+    check(strobe_errors == strobes_before, $sformatf("%s: %0d strobe errors", what, strobe_errors - strobes_before));
+    check(align_moves > moves_before, $sformatf("%s: no alignment move", what));
+    for (int index = 0; index < 9; index++)
+      check(train_taps[index][7] == (to > from),
+            $sformatf("%s: input %0d ends in alignment %0d", what, index, train_taps[index][7]));
+    note($sformatf("%s: %.0f us, %0d reads (%0d words) checked, %0d rounds moved an alignment", what,
+                   ($realtime - started_at) / 1000.0, reads_done - reads_before, read_words_checked - words_before,
+                   align_moves - moves_before));
+    train_interval = 20'd100_000;
+  endtask
+
+  // a DQ pin that never passes: the training fails, ready stays low, commands
+  // wait, and the retry after RETRY_CLOCKS passes once the pin is good again
+  bit watch_accept = 1'b0;
+
+  always @(posedge clk)
+    if (watch_accept && cmd_valid && cmd_ready && !ready) fail("command accepted while ready is low");
+
+  task automatic no_window();
+    int unsigned failures_before, reads_before, writes_before;
+    realtime     failed_at, retried_at;
+    wait_idle(200_000.0, "no window");
+    failures_before = train_failures;
+    reads_before = reads_done;
+    writes_before = writes_done;
+    memory.stuck_low = 8'h08;
+    watch_accept = 1'b1;
+
+    // commands offered as the host starts the training
+    random_traffic(12);
+    @(posedge clk);
+    #0.1;
+    train_start = 1'b1;
+    @(posedge clk);
+    #0.1;
+    train_start = 1'b0;
+
+    while (train_failures == failures_before) @(posedge clk);
+    failed_at = $realtime;
+    repeat (4) @(posedge clk);
+    check(!ready, "no window: ready high after a failed training");
+    check(train_status[2] && !train_status[0] && train_status[11:3] == 9'h008,
+          $sformatf("no window: training status %03h, DQ 3 without a window expected", train_status));
+
+    // the controller trains again from the pattern write after RETRY_CLOCKS
+    while (training_write_time < failed_at) @(posedge clk);
+    retried_at = training_write_time;
+    check(retried_at - failed_at >= RETRY_CLOCKS * 10.0 - 100.0,
+          $sformatf("no window: trained again %.0f ns after the failure, %0d cycles expected", retried_at - failed_at,
+                    RETRY_CLOCKS));
+    while (train_failures == failures_before + 1) @(posedge clk);
+    check(!ready, "no window: ready high after the second failed training");
+
+    // the pin recovers, the next retry passes and the commands run
+    memory.stuck_low = 8'h00;
+    wait_ready(RETRY_CLOCKS * 10.0 + 150_000.0, "no window retry");
+    wait_idle(200_000.0, "no window, commands after the retry");
+    watch_accept = 1'b0;
+    check(train_failures == failures_before + 2,
+          $sformatf("no window: %0d failed trainings counted, 2 expected", train_failures - failures_before));
+    check(reads_done + writes_done - reads_before - writes_before == 12,
+          $sformatf("no window: %0d of 12 commands completed", reads_done + writes_done - reads_before - writes_before));
+    check_training("after the failed trainings");
+  endtask
+
+  // the capture left at its reset setting (every tap 0, alignment 0): at a delay
+  // outside that setting's window the reads must fail
+  task automatic untrained();
+    realtime limit;
+    limit = $realtime + 400_000.0;
+    while (!ready && $realtime < limit) @(posedge clk);
+
+    // below the setting's window neither alignment passes at tap 0, so the
+    // controller's own training fails and no read can be made at all
+    if (!ready) begin
+      note($sformatf("untrained at %.2f ns: never ready, training status %03h", memory.data_delay(), train_status));
+      check(train_status[2], $sformatf("untrained at %.2f ns: not ready and no failed training reported",
+                                       memory.data_delay()));
+      return;
+    end
+    expect_bad_reads = 1'b1;
+    records_at(40, "untrained");
+    note($sformatf("untrained at %.2f ns: %0d of %0d read words wrong, %0d strobe errors", memory.data_delay(),
+                   read_mismatches, read_words_checked, strobe_errors));
+    check(read_words_checked > 0 && read_mismatches > 0,
+          $sformatf("untrained at %.2f ns: all %0d read words right", memory.data_delay(), read_words_checked));
+  endtask
+
   int unsigned errors_seen;
   realtime     started;
   real         rate;
@@ -386,8 +676,14 @@ module tb_hyperram_ctrl;
     @(posedge clk);
     #0.05;
     rst_n = 1'b1;
+    if ($test$plusargs("untrained")) begin
+      untrained();
+      finish_bench();
+    end
     wait_ready(400_000.0, "power-up");
     check(memory.cr0_written, "no CR0 write before ready");
+    check_training("power-up");
+    if ($test$plusargs("power_up_only")) finish_bench();
 
     // back-to-back reads of distinct data loaded through the backdoor
     for (int slot = 100; slot < 108; slot++) begin
@@ -434,6 +730,19 @@ module tb_hyperram_ctrl;
     reset_mid_traffic(1'b1, 1500);
     reset_mid_traffic(1'b0, 50);
     check(crossing_events >= 4, $sformatf("%0d crossing reset events for 4 resets", crossing_events));
+
+    // read training across the delay range, a drift through a whole bit, and a
+    // training that finds no window
+    begin
+      real sweep_step, drift_rate;
+      int  step_ps, rate_ps;
+      sweep_step = $value$plusargs("sweep_step_ps=%d", step_ps) ? step_ps / 1000.0 : 0.5;
+      drift_rate = $value$plusargs("drift_ps_per_ms=%d", rate_ps) ? rate_ps / 1000.0 : 0.6;
+      delay_sweep(2.0, 8.5, sweep_step);
+      drift_through_bit(2.5, 7.5, drift_rate);
+      if ($test$plusargs("drift_back")) drift_through_bit(7.5, 2.5, drift_rate);
+      no_window();
+    end
 
     // every record still known reads back, and sits where the address says
     foreach (known_slots[index]) pending.push_back(make_read(known_slots[index], RECORD_WORDS));

@@ -184,7 +184,7 @@ module hyperram_model
   end
 
   task automatic release_bus();
-    #(T_CKD);
+    #(data_delay());
     dq_enable = 1'b0;
     rwds_enable = 1'b0;
   endtask
@@ -196,26 +196,68 @@ module hyperram_model
   realtime skew = T_SKEW;
   realtime rwds_lag = 0.0;
 
+  // CK-to-data delay as the controller's pins see it, CK output and data
+  // return included, moving at drift ns per ms from drift_start and held
+  // between delay_low and delay_high
+  realtime delay = T_CKD;
+  realtime drift = 0.0;
+  realtime drift_start = 0.0;
+  realtime delay_low = 0.0;
+  realtime delay_high = 20.0;
+
+  // DQ bits that the device leaves at 0 in reads
+  logic [7:0] stuck_low = '0;
+
   initial begin
     int value_ps;
     if ($value$plusargs("hram_skew_ps=%d", value_ps)) skew = value_ps / 1000.0;
     if ($value$plusargs("rwds_lag_ps=%d", value_ps)) rwds_lag = value_ps / 1000.0;
+    if ($value$plusargs("hram_delay_ps=%d", value_ps)) delay = value_ps / 1000.0;
+    if ($value$plusargs("hram_drift_ps_per_ms=%d", value_ps)) drift = value_ps / 1000.0;
   end
 
+  function automatic realtime data_delay();
+    realtime value;
+    value = delay + drift * ($realtime - drift_start) / 1.0e6;
+    return value < delay_low ? delay_low : value > delay_high ? delay_high : value;
+  endfunction
+
+  // the delay starts moving from its value now
+  function automatic void set_drift(input realtime ns_per_ms, input realtime low, input realtime high);
+    delay = data_delay();
+    drift_start = $realtime;
+    drift = ns_per_ms;
+    delay_low = low;
+    delay_high = high;
+  endfunction
+
+  function automatic void set_delay(input realtime ns);
+    delay = ns;
+    drift = 0.0;
+    drift_start = $realtime;
+  endfunction
+
+  // each byte is driven by its own forked process with its own copies, because
+  // at a delay above a half period less the skew a byte is still being driven
+  // when the next one starts
   task automatic drive_read_byte(input logic [7:0] data, input logic level);
     fork
       begin
-        #(T_CKD - skew);
-        dq_value = ~data;
+        automatic logic [7:0] value = data & ~stuck_low;
+        automatic realtime    now = data_delay();
+        #(now - skew);
+        dq_value = ~value & ~stuck_low;
         #(2.0 * skew);
-        dq_value = data;
+        dq_value = value;
       end
       begin
-        #(T_CKD + rwds_lag);
-        rwds_value = level;
+        automatic logic    strobe = level;
+        automatic realtime now = data_delay();
+        #(now + rwds_lag);
+        rwds_value = strobe;
         rwds_edges++;
       end
-    join
+    join_none
   endtask
 
   task automatic transaction();
@@ -304,7 +346,7 @@ module hyperram_model
           if (rwds !== 1'b0) error("RWDS driven by the controller during read latency");
           fork
             begin
-              #(T_CKD);
+              #(data_delay());
               rwds_value = 1'b0;
               rwds_enable = 1'b1;
             end
@@ -322,9 +364,7 @@ module hyperram_model
           if (is_register) sample = register_byte(word_address, data_edges);
           else sample = peek(byte_address % (2 * WORDS));
           if (!is_register && byte_address >= 2 * WORDS) error("read burst ran past the end of the device");
-          fork
-            drive_read_byte(sample, ck_seen);
-          join_none
+          drive_read_byte(sample, ck_seen);
           if (!is_register) read_bytes++;
         end else if (is_register) begin
           if (data_edges < 2) register_value = {register_value[7:0], dq};
