@@ -76,6 +76,8 @@ BENCHES = [
     Bench("bb_parser", "tb_bb_parser",
           ["rtl/core/bb_parser.sv", "tb/bb_parser/tb_bb_parser.sv"],
           vectors="tests/cases/parser/*.txt"),
+    Bench("mdio_master_spec", "tb_mdio_master_spec",
+          ["rtl/shell/mdio_master.sv", "tb/models/mdio_phy_model.sv", "tb/mdio_master/tb_mdio_master_spec.sv"]),
     Bench("relay", "tb_relay",
           ["rtl/common/boundary_tx.sv", "rtl/common/relay.sv", "rtl/common/boundary_rx.sv", "tb/relay/tb_relay.sv"]),
     Bench("decoder_parser", "tb_decoder_parser", ["rtl/core/c2rx_core.sv", "tb/relay/tb_decoder_parser.sv"],
