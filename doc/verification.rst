@@ -162,7 +162,9 @@ The controller runs against the model with ``core_clk`` 300 ppm slow against
 * 300 records of 48 words (and some of 1 to 47 words) written and read at
   random 192-byte slots, with 20% gaps on ``wdata_valid``
 * each command is one device transaction at the command's address that
-  moves exactly 4 × ``cmd_words`` bytes for a write and 4 more for a read
+  moves exactly 4 × ``cmd_words`` bytes. The training writes and reads of
+  16 words at word address 0x3FFFC0 are counted apart, and any other size
+  there fails.
 * 64 record writes and 64 reads back to back at no less than 97.5 MB/s,
   which is the 0.78 Gb/s of catch-up in the specification
 * ``hram_clk`` reset alone and ``core_clk`` reset alone, twice each, in
@@ -175,14 +177,9 @@ The controller runs against the model with ``core_clk`` 300 ppm slow against
 * after all resets every record still known reads back, and sits in the
   model at its byte address with byte 0 in bits 31:24
 
-The primitive models in ``sim/ecp5`` have no clock-network delay, so RWDS
-reaches the capture cells in the same instant as DQ, where the pins carry
-the transition. The runner therefore passes ``+rwds_lag_ps=2500``, which
-makes the model delay its RWDS edges by 2.5 ns to stand in for the
-insertion delay of the RWDS clock net. This figure is assumed and must come
-from the interface timing budget. With the lag at 0 or 4 ns every read word
-is wrong, and at 1 ns and 2.5 ns every word is right. ``+hram_skew_ps=0``
-removes the invalid window instead.
+The read training cases are described under Read training, lock and
+buffers below. The controller bench no longer passes ``+rwds_lag_ps``,
+because RWDS is sampled like DQ and its CK-to-data delay is the same.
 
 Link receiver
 ~~~~~~~~~~~~~
@@ -657,3 +654,171 @@ with one planted fault under ``build/``: the deinterleaver time-out at
 100,400 cycles, the parser CRC polynomial 0xD4, the merger hold at
 ``HOLD_LIMIT`` + 3,000, the TTL of the MAC at 65, and the upper GROUP_DELAY
 limit at 141 ms. Each fault failed its bench at the check named for it.
+
+Read training, lock and buffers
+-------------------------------
+
+These cases are written from the read training of
+``doc/units/hyperram_ctrl.rst``, the link alignment rule of the
+specification, the receive buffers of the shell and core boundary (review
+finding R9), the lost blocks and frames of the parser and the PHY management
+of ``doc/interface.rst``.
+
+HyperRAM read training
+~~~~~~~~~~~~~~~~~~~~~~
+
+The HyperRAM model takes a CK-to-data delay x as its pins see it, the
+device's tCKD and the round trip outside the device together
+(``+hram_delay_ps``, 1.5 ns by default). Benches can set it and make it drift
+linearly between two bounds (``set_delay``, ``set_drift``,
+``+hram_drift_ps_per_ms``). The specification assumes x from 2.0 to 8.5 ns.
+Each read byte is driven by its own forked process, because above 4.4 ns a
+byte is still being driven when the next CK edge comes, and a shared task
+frame then gave each byte the data of the next.
+
+Byte 0 is valid at the pins from x + 0.6 ns to x + 4.4 ns after the CK edge,
+and alignment a samples it at 7.5 ns + 5 ns × a less the tap delay, so the
+passing taps of each input and alignment follow from x alone (RWDS without
+the 0.6 ns). The model sees CK 50 ps late through its glitch filter, which the
+figure includes. After every training the bench checks, at the controller
+ports, that the status reads trained with no failure, and for each of the
+nine inputs that the alignment is the one with the longer window, that both
+window edges lie within 2 taps of the figure, that the tap is the floor of
+their mean, and that the entry edge is set exactly when the other
+alignment's window reaches its entry end.
+
+=================================  ===========================================================
+Case                               What it checks
+=================================  ===========================================================
+delay sweep                        a ``core_clk`` reset alone at x = 2.0, 2.5, ... 8.5 ns
+                                   (0.1 ns steps in the long run): one pattern write and at
+                                   least 128 training reads, status and taps as above, then
+                                   24 records written and read back
+drift through a bit (R11)          train at 2.5 ns with a 20 us interval, then x drifts to
+                                   7.5 ns at 0.6 ns/ms (0.7 taps per round) in traffic. Every
+                                   read word is checked, ``ready`` must stay high, no strobe
+                                   error, at least one alignment move, and every input ends in
+                                   alignment 1. The long run drifts back as well.
+no window                          DQ 3 held low in reads and a training started by the host
+                                   with 12 commands offered: ``ev_train_failed``, status bit 2
+                                   and only the DQ 3 bit of 11:3, ``ready`` low and no command
+                                   taken while it is low, the pattern written again no earlier
+                                   than ``RETRY_CLOCKS`` later, a second failure, then the pin
+                                   freed, the retry passes and all 12 commands complete
+untrained, early and late          every ``DELAYF`` held at tap 0 and the alignment at 0 (bound
+                                   in by ``tb/hyperram_ctrl/untrained_capture.sv`` on
+                                   ``+untrained``). At 8.5 ns every read word must be wrong; at
+                                   2.0 ns no tap passes in either alignment, the controller's
+                                   own training fails and no read can be made. Each case
+                                   passes when the reads fail.
+top level at 2.0 and 8.5 ns        ``a_basic`` and ``b_basic`` with the model delay at each
+                                   end of the range (``top_a_hram_early`` and so on)
+top level untrained                the same at 8.5 ns with the capture held untrained; the
+                                   runner counts the case as passed only when the top-level
+                                   bench fails and the bound module reports strobe errors
+=================================  ===========================================================
+
+The controller bench shortens ``RETRY_CLOCKS`` to 20,000 cycles (200 us).
+Drift at the top level is not driven, because the top-level bench leaves
+the tracking interval at 100 ms, where one tap of drift takes longer than
+the run. The registers HRAM_TRAIN_CONTROL, HRAM_TRAIN_PERIOD,
+HRAM_TRAIN_STATUS and HRAM_TAP are checked only through the controller's
+ports, not through the register port.
+
+Link lock
+~~~~~~~~~
+
+``tests/cases/link/lock_vectors.py`` writes ``lock_link0`` to
+``lock_link5``. Its own bit-level implementation of the lock rule gives the
+expected messages and counts, and it refuses to write a file whose lock
+times break the figures of the specification. For every offset at which a
+good message of the link can start inside a message (the known start,
+address, command and idle bits rule out the others, the script prints which)
+each file holds:
+
+* a capture-side reset (a ``Z`` line, 8 bits with ``cap_rst_n`` low), 64 idle
+  bits and 11 messages that each hide a good message at that offset, so that
+  a false chain would be good at every message. The first message
+  delivered must be the eighth true one, 336 bit times after the first start
+  bit.
+* two framing errors, the second hiding a good message whose stop bit falls
+  in the next message ahead of the true stop bit, so that HUNT finds the
+  false start first. The first message delivered after the relock must be
+  the eighth to tenth after the framing errors (a false start costs at most
+  2 message times).
+
+Data bits 31:28 of the relock messages are kept out of the command codes,
+because on link 1 a start taken at the 1 of the address reads them as its
+command and can repeat in step with the true messages, which the
+specification names as a case of its own. A last group locks at 4 Mcells/s
+spacing, 392 bit times. ``link_rx`` replays the files with its other vectors.
+
+The random-line case resets the capture side and sends 1,000,000 random line
+bits (40,000,000 in ``link_rx_long``) to all six receivers. Nothing may be
+delivered and ``aligned`` must stay low. The deframer's VERIFY entries and
+second good messages, counted inside each receiver, must equal the bench's
+reference of the rule exactly, and their rates must match the derivation
+(3/2048 per hunting position and 3/512 per framed message) within five
+standard deviations and 2%.
+
+Receive buffers
+~~~~~~~~~~~~~~~
+
+``relay`` builds ``boundary_tx``, R ``relay`` stages and a ``boundary_rx``
+for each bus of the specification's table (``hr_cmd``, ``hr_wdata`` and
+``ts`` with one relay, the decoder to parser width with none) and for two,
+three and four relays. Each carries numbered words through four phases:
+a steady stream with the consumer always ready (one word per cycle must
+leave), random ready, stalls of the round trip plus 1 to 20 round trips, and
+stalls of 1,000 to 7,000 cycles. Every word must arrive once and in order,
+and the words in the receive register and buffer must never exceed the
+depth plus one.
+
+``decoder_parser`` runs the bus inside ``c2rx_core`` as built: decoder 0's
+output and the three parsers' ready are forced, words go to the three slices
+at random, and slice 0 is held for up to 3,000 cycles at a time while the
+others stall briefly. Every word must reach its slice's parser input once
+and in order.
+
+Lost blocks and frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bb_parser_spec`` sets the parser's ``force_crc_match`` hook, which makes
+every packet CRC-8 check pass as a chance match would, sends 1 to 3 frames
+at rates 9/10, 5/6 and 2/3 and then a marked frame from another stream.
+The marked frame's SYNCD either ends the cut packet exactly, so that without
+the mark the parser would complete it with unrelated bytes, or 9 bytes
+later. The records must be exactly the packets wholly before the loss less
+the one waiting for its CRC-8, then the new stream's packets with the gap
+flag on the first, with no packet CRC or header count.
+
+MDIO master
+~~~~~~~~~~~
+
+``tb/mdio_master/tb_mdio_master_spec.sv`` drives ``mdio_master`` with the
+two PHY models of the existing bench on an open-drain line:
+
+* every register 0 to 31 of both PHYs read at its reset value and again after
+  a write to each, compared with the model's own register value, and a PHY
+  address that nobody answers (0xFFFF and no response)
+* a start in every cycle of a running write: the frame goes on unchanged, in
+  64 MDC cycles and 32.6 us, and no second frame follows
+* a core reset 5 cycles (MDC high) and 30 cycles (MDC low) after the 1st,
+  10th, 20th and 31st preamble bit and after each of the 48th to 64th
+  bit: MDC must not rise again, MDC and MDIO must be idle 27 cycles later,
+  and the next read must show the register unchanged (preamble) or the data
+  bits sent so far followed by ones
+* throughout, every MDC period is at least 400 ns (2.5 MHz), every high
+  phase 250 ns and every low phase 260 ns, the master never moves MDIO
+  while MDC is high, and it never pulls the line while a PHY answers
+
+The master has only a pull-low output, so a driven high level cannot be
+seen at its ports. The pin's open-drain buffer in the shell and the LPF
+setting are not checked by this bench. A register write while a frame runs
+is refused by the register port, which the register-level bench of the
+MDIO master covers. Cuts in the start, operation, address and turnaround
+fields are not made, because the PHY model rejects the frame that the
+following ones complete.
+
+Results of these cases
+~~~~~~~~~~~~~~~~~~~~~~
