@@ -163,6 +163,7 @@ module tb_hyperram_regs;
                                  input string what);
     logic [31:0] value;
     read_register(address, value);
+    if ($test$plusargs("flip_expected") && address == ADDR_PERIOD) want ^= 32'h1;
     check((value & mask) == want, $sformatf("%s: register %03h reads %08h, %08h expected under mask %08h", what,
                                             address, value, want, mask));
   endtask
