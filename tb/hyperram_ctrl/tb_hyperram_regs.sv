@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// the read training registers of doc/interface.rst, through the SPI register
-// port, with the controller and the HyperRAM model behind them
+// the read training registers through the SPI register port, with the
+// controller and the HyperRAM model behind them
 module tb_hyperram_regs;
   import c2rx_pkg::*;
   import tb_report_pkg::*;

@@ -19,7 +19,7 @@ LOCK_MESSAGES = 8
 LOSS_ERRORS = 2
 IDLE_START = 64
 
-# a false start costs at most this many message times (specification, Link alignment)
+# a false start costs at most this many message times
 FALSE_START_COST = 2
 
 
