@@ -10,10 +10,18 @@ module hyperram_untrained;
       force hyperram_ctrl.alignment = '0;
     end
 
-  always @(posedge hyperram_ctrl.clk) strobe_errors += hyperram_ctrl.ev_strobe_error;
+  // a failing bench ends in $fatal, where final blocks do not run, so the
+  // count is printed as it passes 1, 10, 100 and so on
+  int unsigned next_report = 1;
 
-  final
-    if ($test$plusargs("untrained")) $display("hyperram_untrained: %0d reads with strobe errors", strobe_errors);
+  always @(posedge hyperram_ctrl.clk)
+    if (hyperram_ctrl.ev_strobe_error) begin
+      strobe_errors++;
+      if (strobe_errors == next_report && $test$plusargs("untrained")) begin
+        $display("hyperram_untrained: %0d reads with strobe errors", strobe_errors);
+        next_report *= 10;
+      end
+    end
 endmodule
 
 bind hyperram_ctrl hyperram_untrained u_untrained ();
