@@ -822,3 +822,75 @@ following ones complete.
 
 Results of these cases
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The quick benches ran with ``python3 tests/run.py --build build/tests --only
+<bench>`` on commit 2bb4d78, the top-level ones one at a time with the same
+command. ``mdio_master_spec`` cannot build on this branch, whose tree does
+not yet hold ``rtl/shell/mdio_master.sv`` and its PHY model, so the runner
+reports it as ERROR until the MDIO master is merged. It was built by hand
+against those two files as they stand in the MDIO master's commit 976d366.
+
+==========================  ======  ==========================================================
+Case                        Result  Note
+==========================  ======  ==========================================================
+link_rx                     pass    22,773 checks with the six lock files. Random line:
+                                    5,644,499 hunting positions, 8,237 VERIFY entries
+                                    (1.459e-3 per position, 1.465e-3 derived), 48 second good
+                                    messages (5.827e-3, 5.859e-3 derived), equal to the
+                                    reference in every receiver; about 476 years to a false
+                                    lock from these rates
+bb_parser_spec              pass    157 checks, 18 lost-frame cases
+relay                       pass    28 checks; the most words held is exactly the depth
+                                    (8 with no relay, 16 with one or two, 32 with three or
+                                    four), so the in-flight figure of the table is tight
+decoder_parser              pass    16,185 to 16,497 words per slice
+hyperram_ctrl               pass    293,968 checks; every delay from 2.0 to 8.5 ns trains
+                                    with the taps of the eye figure; the 5 ns drift took
+                                    8,465 us with 2,931 reads (116,216 words) checked, no
+                                    strobe error, one round moved all nine inputs; records
+                                    at 165 MB/s
+hyperram_regs               pass    84 checks
+hyperram_untrained_early    pass    130 checks; at 2.0 ns the controller never became ready,
+                                    training status ffc
+hyperram_untrained_late     pass    288 checks; at 8.5 ns 805 of 805 read words wrong, 21
+                                    strobe errors
+mdio_master_spec            ERROR   on this branch (missing source); 51,733 checks passed
+                                    against commit 976d366 of the MDIO master; shortest MDC
+                                    period 510 ns, high 250 ns, low 260 ns
+top_a_hram_early            pass    246 checks, ``a_basic`` at 2.0 ns
+top_a_hram_late             pass    246 checks, ``a_basic`` at 8.5 ns
+top_b_hram_late             pass    268 checks, ``b_basic`` at 8.5 ns
+==========================  ======  ==========================================================
+
+Each check was seen to fail on a bad input:
+
+* a copy of ``lock_link1.exp`` without its first message: link 1 delivered
+  321 messages, 320 in the file, and every message after the first differs
+* random line bits that are 1 in 60% of cases: 646 VERIFY entries where
+  1,718.6 were expected
+* ``+withhold_mark`` on ``bb_parser_spec``: the packet cut by the loss is
+  completed with the next stream's bytes and leaves with flags 00
+* ``relay`` built with ``UNDER_SIZED=1``, a two-relay bus ending in a buffer
+  for one relay: 536 words out of order, lost or repeated
+* ``+ignore_permission`` on ``decoder_parser``, the sender's copies of the
+  buffers' permission forced high: words of slice 2 lost
+* ``hyperram_ctrl`` with ``+drift_ps_per_ms=3000``, above one tap per round:
+  read words wrong from 3.9 ms on
+* ``+untrained`` at 5.0 ns, inside the untrained setting's window: all 805
+  read words right, so the case fails
+* ``+flip_expected`` on ``hyperram_regs``: every HRAM_TRAIN_PERIOD check
+  fails
+* ``mdio_master_spec`` built with ``HALF_PERIOD=15``: MDC high for 150 ns
+  and a period of 310 ns (3.2 MHz) are reported
+
+Open items of these cases:
+
+* The top-level cases at the ends of the delay range run ``a_basic`` and
+  ``b_basic`` only, with no drift, and the top-level bench does not set the
+  tracking interval.
+* A jump of the delay by a whole bit in traffic is followed by tracking one
+  tap per round, so reads stay wrong until the host starts a training or the
+  window is lost. The specification covers drift, not a jump, and the
+  register bench starts a training after its jump.
+* The MDIO pin's open-drain buffer in the shell and its LPF setting are not
+  checked by a bench.
