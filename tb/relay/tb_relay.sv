@@ -124,7 +124,7 @@ module relay_chain_check
     end
   end
 
-  task automatic stop_and_check();
+  task automatic stop_sending();
     sending = 1'b0;
   endtask
 
@@ -177,13 +177,13 @@ module tb_relay;
       repeat (cycles[step]) @(posedge clk);
     end
     phase = 4;
-    u_cmd.stop_and_check();
-    u_wdata.stop_and_check();
-    u_stream.stop_and_check();
-    u_frame.stop_and_check();
-    u_two.stop_and_check();
-    u_three.stop_and_check();
-    u_four.stop_and_check();
+    u_cmd.stop_sending();
+    u_wdata.stop_sending();
+    u_stream.stop_sending();
+    u_frame.stop_sending();
+    u_two.stop_sending();
+    u_three.stop_sending();
+    u_four.stop_sending();
     repeat (200) @(posedge clk);
     u_cmd.summary();
     u_wdata.summary();
