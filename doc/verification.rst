@@ -857,10 +857,23 @@ hyperram_untrained_late     pass    288 checks; at 8.5 ns 805 of 805 read words 
 mdio_master_spec            ERROR   on this branch (missing source); 51,733 checks passed
                                     against commit 976d366 of the MDIO master; shortest MDC
                                     period 510 ns, high 250 ns, low 260 ns
+link_rx_long                pass    677,891 checks. Random line: 225,796,798 hunting
+                                    positions, 328,333 VERIFY entries (1.454e-3 per position),
+                                    1,979 second good messages (6.027e-3 per message)
 top_a_hram_early            pass    246 checks, ``a_basic`` at 2.0 ns
 top_a_hram_late             pass    246 checks, ``a_basic`` at 8.5 ns
+top_b_hram_early            pass    268 checks, ``b_basic`` at 2.0 ns
 top_b_hram_late             pass    268 checks, ``b_basic`` at 8.5 ns
+top_a_hram_untrained        pass    the top-level bench failed 159 of 246 checks (datagrams
+                                    shifted by a byte from the first on) and over 100 reads
+                                    had strobe errors
 ==========================  ======  ==========================================================
+
+In the long random-line run the VERIFY entries fall 0.75% short of 3/2048
+per hunting position, about 13 standard deviations, which the 2% allowance
+covers. A test in HUNT that follows a failed VERIFY overlaps bits that the
+failure has already conditioned, so the positions are not independent, and
+the derivation of the specification does not count this.
 
 Each check was seen to fail on a bad input:
 
