@@ -871,9 +871,11 @@ top_a_hram_untrained        pass    the top-level bench failed 159 of 246 checks
 
 In the long random-line run the VERIFY entries fall 0.75% short of 3/2048
 per hunting position, about 13 standard deviations, which the 2% allowance
-covers. A test in HUNT that follows a failed VERIFY overlaps bits that the
-failure has already conditioned, so the positions are not independent, and
-the derivation of the specification does not count this.
+covers. The RTL and the bench's reference agree exactly, so the shortfall
+belongs to the rule, not to the receiver. A likely cause is that a test in
+HUNT right after a failed VERIFY overlaps bits that the failure has already
+conditioned, which the derivation does not count. This was not examined
+further.
 
 Each check was seen to fail on a bad input:
 
