@@ -416,13 +416,21 @@ module tb_hyperram_ctrl;
   localparam real CK_FILTER_NS = 0.05;
   localparam int  EDGE_TAPS = 2;
 
-  function automatic void expected_window(input real x, input int alignment, input int input_index,
-                                          output int low, output int high);
-    real margin, shift, first, last;
+  // passing taps of one alignment as reals, before they are cut to the range
+  function automatic void passing_span(input real x, input int alignment, input int input_index,
+                                       output real first, output real last);
+    real margin, shift;
     margin = input_index < 8 ? memory.skew : 0.0;
     shift = CK_FILTER_NS + (input_index < 8 ? 0.0 : memory.rwds_lag);
     first = (2.5 + 5.0 * alignment - x - shift + margin) / TAP_NS;
     last = (7.5 + 5.0 * alignment - x - shift - margin) / TAP_NS;
+  endfunction
+
+  // the window as training takes it, none when shorter than MIN_WINDOW
+  function automatic void expected_window(input real x, input int alignment, input int input_index,
+                                          output int low, output int high);
+    real first, last;
+    passing_span(x, alignment, input_index, first, last);
     low = first <= 0.0 ? 0 : int'($ceil(first));
     high = last >= LAST_TAP ? LAST_TAP : int'($floor(last));
     if (high - low + 1 < MIN_WINDOW) begin
@@ -450,7 +458,7 @@ module tb_hyperram_ctrl;
     for (int index = 0; index < 9; index++) begin
       logic [31:0] value;
       int          tap, alignment, low, high, entry;
-      int          low0, high0, low1, high1, want_low, want_high, other_low, other_high, want_alignment;
+      int          low0, high0, low1, high1, want_low, want_high, want_alignment;
       bit          has_entry, want_entry, either;
       value = train_taps[index];
       tap = value[6:0];
@@ -474,18 +482,20 @@ module tb_hyperram_ctrl;
       check(tap == (low + high) / 2, $sformatf("%s: input %0d tap %0d for window %0d..%0d", what, index, tap,
                                                low, high));
 
-      // the other alignment enters at tap 127 (alignment 1) or tap 0 (alignment 0)
-      other_low = alignment ? low0 : low1;
-      other_high = alignment ? high0 : high1;
-      want_entry = other_low >= 0 && (alignment ? other_low == 0 : other_high == LAST_TAP);
-      if (other_low >= 0 && (alignment ? other_low <= EDGE_TAPS : other_high >= LAST_TAP - EDGE_TAPS)) begin
-        if (has_entry)
-          check(distance(entry, alignment ? other_high : other_low) <= EDGE_TAPS,
-                $sformatf("%s: input %0d entry edge %0d, %0d expected", what, index, entry,
-                          alignment ? other_high : other_low));
-      end else begin
-        check(has_entry == want_entry, $sformatf("%s: input %0d entry edge flag %0d at %.3f ns, %0d expected", what,
-                                                 index, has_entry, x, want_entry));
+      // the other alignment enters at tap 127 (alignment 1) or tap 0 (alignment 0),
+      // and has an entry edge whenever its end tap passes, however short its window
+      begin
+        real first, last, end_tap, inner;
+        passing_span(x, alignment ? 0 : 1, index, first, last);
+        end_tap = alignment ? 0.0 : real'(LAST_TAP);
+        inner = alignment ? last : first;
+        want_entry = first <= end_tap && last >= end_tap;
+        if (want_entry && has_entry)
+          check(distance(entry, alignment ? int'($floor(last)) : int'($ceil(first))) <= EDGE_TAPS,
+                $sformatf("%s: input %0d entry edge %0d at %.3f ns, %.1f expected", what, index, entry, x, inner));
+        if (distance(int'(first), int'(end_tap)) > EDGE_TAPS && distance(int'(last), int'(end_tap)) > EDGE_TAPS)
+          check(has_entry == want_entry, $sformatf("%s: input %0d entry edge flag %0d at %.3f ns, %0d expected", what,
+                                                   index, has_entry, x, want_entry));
       end
     end
   endtask

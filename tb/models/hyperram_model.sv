@@ -289,7 +289,8 @@ module hyperram_model
     else if ($realtime - reset_rise_time < T_RESET_RECOVERY)
       error($sformatf("CS# asserted %.1f ns after RESET# rose", $realtime - reset_rise_time));
     if (ck_seen !== 1'b0) error("CS# fell while CK was not low");
-    if (cs_fall_time - cs_rise_time < CS_HIGH_MIN)
+    // 1 ps allowed for the rounding of realtime sums
+    if (cs_fall_time - cs_rise_time < CS_HIGH_MIN - 0.001)
       error($sformatf("CS# high for only %.1f ns between transactions", cs_fall_time - cs_rise_time));
 
     forever begin
