@@ -823,9 +823,10 @@ following ones complete.
 Results of these cases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The quick benches ran with ``python3 tests/run.py --build build/tests --only
-<bench>`` on commit 2bb4d78, the top-level ones one at a time with the same
-command. ``mdio_master_spec`` cannot build on this branch, whose tree does
+The quick benches and the long ones ran with ``python3 tests/run.py --build
+build/tests --only <bench>`` on commit cdc9b5a, and the top-level ones with
+the same command on commit 2bb4d78, whose RTL and top-level sources are the
+same. ``mdio_master_spec`` cannot build on this branch, whose tree does
 not yet hold ``rtl/shell/mdio_master.sv`` and its PHY model, so the runner
 reports it as ERROR until the MDIO master is merged. It was built by hand
 against those two files as they stand in the MDIO master's commit 976d366.
@@ -844,7 +845,7 @@ relay                       pass    28 checks; the most words held is exactly th
                                     (8 with no relay, 16 with one or two, 32 with three or
                                     four), so the in-flight figure of the table is tight
 decoder_parser              pass    16,185 to 16,497 words per slice
-hyperram_ctrl               pass    293,968 checks; every delay from 2.0 to 8.5 ns trains
+hyperram_ctrl               pass    294,004 checks; every delay from 2.0 to 8.5 ns trains
                                     with the taps of the eye figure; the 5 ns drift took
                                     8,465 us with 2,931 reads (116,216 words) checked, no
                                     strobe error, one round moved all nine inputs; records
@@ -857,6 +858,9 @@ hyperram_untrained_late     pass    288 checks; at 8.5 ns 805 of 805 read words 
 mdio_master_spec            ERROR   on this branch (missing source); 51,733 checks passed
                                     against commit 976d366 of the MDIO master; shortest MDC
                                     period 510 ns, high 250 ns, low 260 ns
+hyperram_ctrl_long          pass    685,358 checks; delays in 0.1 ns steps, 2,000 records,
+                                    the drift up and back, each in about 8,460 us with
+                                    about 2,930 reads checked
 link_rx_long                pass    677,891 checks. Random line: 225,796,798 hunting
                                     positions, 328,333 VERIFY entries (1.454e-3 per position),
                                     1,979 second good messages (6.027e-3 per message)
@@ -867,7 +871,17 @@ top_b_hram_late             pass    268 checks, ``b_basic`` at 8.5 ns
 top_a_hram_untrained        pass    the top-level bench failed 159 of 246 checks (datagrams
                                     shifted by a byte from the first on) and over 100 reads
                                     had strobe errors
+top_b_hram_untrained        pass    172 of 268 checks failed, over 100 reads with strobe
+                                    errors
 ==========================  ======  ==========================================================
+
+The first long run of ``hyperram_ctrl_long`` failed twice over, both times
+in the bench. The model flagged CS# high for 30.0 ns as under its 30 ns
+minimum, a rounding of the sum of realtime values, and now allows 1 ps. The
+bench expected no entry edge where the other alignment's window was under 4
+taps long, at 4.3, 4.9, 6.8 and 7.4 ns, while the document gives an entry
+edge whenever the end tap passes and keeps the 4-tap minimum for the choice
+of window only.
 
 In the long random-line run the VERIFY entries fall 0.75% short of 3/2048
 per hunting position, about 13 standard deviations, which the 2% allowance
