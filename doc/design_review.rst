@@ -159,8 +159,9 @@ reviewer who had only the requirements, the plan and the list of changes.
        its ``DELAYF``, ``IDDRX1F``, ``ODDRX1F`` and tristate register into
        one SIOLOGIC, and the read budget is met with 0.688 ns
        (``doc/io_budgets.rst``). The budget fails on the dump of the earlier
-       shell. A controller bench with the device's CK-to-data delay
-       drifting is not yet written.
+       shell. ``hyperram_ctrl`` trains at every CK-to-data delay from 2.0
+       to 8.5 ns and checks every read through a 5 ns drift in traffic
+       (``doc/verification.rst``).
    * - V2
      - The decoders need 41 EBRs each (Q buffer 18, check state 4), so
        the design uses 182 EBRs in synthesis, and about 59,000

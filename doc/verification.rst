@@ -660,8 +660,8 @@ Read training, lock and buffers
 
 These cases are written from the read training of
 ``doc/units/hyperram_ctrl.rst``, the link alignment rule of the
-specification, the receive buffers of the shell and core boundary (review
-finding R9), the lost blocks and frames of the parser and the PHY management
+specification, the receive buffers of the shell and core boundary, the
+lost blocks and frames of the parser and the PHY management
 of ``doc/interface.rst``.
 
 HyperRAM read training
@@ -694,7 +694,7 @@ delay sweep                        a ``core_clk`` reset alone at x = 2.0, 2.5, .
                                    (0.1 ns steps in the long run): one pattern write and at
                                    least 128 training reads, status and taps as above, then
                                    24 records written and read back
-drift through a bit (R11)          train at 2.5 ns with a 20 us interval, then x drifts to
+drift through a bit                train at 2.5 ns with a 20 us interval, then x drifts to
                                    7.5 ns at 0.6 ns/ms (0.7 taps per round) in traffic. Every
                                    read word is checked, ``ready`` must stay high, no strobe
                                    error, at least one alignment move, and every input ends in
