@@ -431,9 +431,9 @@ Finding  Check                                                          State
 =======  =============================================================  =================================
 R1       ``spi_regs`` write of D = 141 ms and of each limit,            register refusal passes,
          ``merger_spec_a`` with D = 140 ms, ``a_skew``                  merger case and ``a_skew`` pass
-R2       ``hyperram_model`` (132 RWDS edges for 132 bytes),             passes, with the assumed RWDS
-         ``hyperram_ctrl`` (back-to-back reads of backdoor data,        lag in ``hyperram_ctrl``
-         4 extra bytes per read)
+R2       ``hyperram_model`` (132 RWDS edges for 132 bytes),             passes
+         ``hyperram_ctrl`` (back-to-back reads of backdoor data,
+         exactly the command's bytes per read)
 R3       ``flow/boundary.py`` in CI, not a simulation                   passes, refuses the bad netlist
 R4       ``slice_demap`` 256-QAM vectors of 96-cell blocks              passes
 R5       ``link_rx`` stopped clock, ``merger`` silent slice,            unit benches and both top-level
