@@ -386,8 +386,8 @@ ldpc_decoder_long     pass    4,015,174 checks; 1024-QAM 5/6 takes 2,729 of 2,88
                               per frame at 15 iterations (it needed 2,902 at 16 before the
                               budget counted the schedule's two extra cycles)
 hyperram_model        pass
-hyperram_ctrl         pass    with the assumed RWDS lag of 2.5 ns, records at 163 MB/s
-hyperram_ctrl_long    pass    2,000 records
+hyperram_ctrl         pass    see Read training, lock and buffers for the present run
+hyperram_ctrl_long    pass    as above
 link_rx               pass    longest delivery 98 ns after the last data bit
 link_rx_long          pass    200,000 messages per clock setting
 deinterleaver         pass
