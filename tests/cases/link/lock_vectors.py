@@ -37,9 +37,13 @@ class Receiver:
 
     def __init__(self, link):
         self.link = link
-        self.reset()
+        self.delivered = []
+        self.framing = 0
+        self.command = 0
+        self.restart()
 
-    def reset(self):
+    def restart(self):
+        """A capture-side reset: HUNT with an empty window, counts kept."""
         self.state = "HUNT"
         self.recent = []
         self.seeking = True
@@ -47,9 +51,6 @@ class Receiver:
         self.shift = 0
         self.good = 0
         self.framing_run = 0
-        self.delivered = []
-        self.framing = 0
-        self.command = 0
 
     def bit(self, index, value):
         """Returns the message delivered at this bit, or None."""
@@ -237,17 +238,12 @@ def build(link, seed):
 
 def run(link, stream):
     receiver = Receiver(link)
-    delivered = []
     for index, value in enumerate(stream.bits):
         if value is None:
-            receiver.state = "HUNT"
-            receiver.recent = []
-            receiver.seeking = True
-            continue
-        body = receiver.bit(index, value)
-        if body is not None:
-            delivered.append((index, body))
-    return receiver, delivered
+            receiver.restart()
+        else:
+            receiver.bit(index, value)
+    return receiver, receiver.delivered
 
 
 def check(link, stream, checks, delivered):
