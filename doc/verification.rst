@@ -864,6 +864,8 @@ hyperram_ctrl_long          pass    685,358 checks; delays in 0.1 ns steps, 2,00
 link_rx_long                pass    677,891 checks. Random line: 225,796,798 hunting
                                     positions, 328,333 VERIFY entries (1.454e-3 per position),
                                     1,979 second good messages (6.027e-3 per message)
+top_a, top_b                pass    246 and 268 checks with the changed HyperRAM model, at
+                                    its default delay and the runner's RWDS lag of 2.5 ns
 top_a_hram_early            pass    246 checks, ``a_basic`` at 2.0 ns
 top_a_hram_late             pass    246 checks, ``a_basic`` at 8.5 ns
 top_b_hram_early            pass    268 checks, ``b_basic`` at 2.0 ns
