@@ -35,7 +35,13 @@ class Bench:
     vectors: str = ""
     top_cases: str = ""
     quick_cases: str = ""
+    # the bench must run to its summary with failures, and its log must hold this
+    # line with a count above zero; used where a case shows a fault that is needed
+    must_fail_with: str = ""
 
+
+HRAM_SOURCES = ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv", "tb/hyperram_ctrl/tb_hyperram_ctrl.sv",
+                "tb/hyperram_ctrl/untrained_capture.sv"]
 
 BENCHES = [
     Bench("ldpc_decoder", "tb_ldpc_decoder",
@@ -47,20 +53,23 @@ BENCHES = [
           plusargs=["+rounds=20", "+load_frames=600", "+time_limit_us=1000000"]),
     Bench("hyperram_model", "tb_hyperram_model",
           ["tb/models/hyperram_model.sv", "tb/hyperram_model/tb_hyperram_model.sv"]),
-    Bench("hyperram_ctrl", "tb_hyperram_ctrl",
-          ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv",
-           "tb/hyperram_ctrl/tb_hyperram_ctrl.sv"], ecp5=True, plusargs=["+rwds_lag_ps=2500"]),
-    Bench("hyperram_ctrl_long", "tb_hyperram_ctrl",
-          ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv",
-           "tb/hyperram_ctrl/tb_hyperram_ctrl.sv"], ecp5=True, quick=False, timeout=3600,
-          plusargs=["+rwds_lag_ps=2500", "+records=2000", "+time_limit_us=20000"]),
+    Bench("hyperram_ctrl", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, plusargs=["+time_limit_us=40000"]),
+    Bench("hyperram_ctrl_long", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, quick=False, timeout=3600,
+          plusargs=["+records=2000", "+sweep_step_ps=100", "+drift_back", "+time_limit_us=120000"]),
+    Bench("hyperram_regs", "tb_hyperram_regs",
+          ["rtl/shell/spi_regs.sv", "rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv", "tb/top/spi_host.sv",
+           "tb/hyperram_ctrl/tb_hyperram_regs.sv"], ecp5=True),
+    Bench("hyperram_untrained_early", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True,
+          plusargs=["+untrained", "+hram_delay_ps=2000"]),
+    Bench("hyperram_untrained_late", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True,
+          plusargs=["+untrained", "+hram_delay_ps=8500"]),
     Bench("link_rx", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
           vectors="tests/cases/link/*.msg"),
     Bench("link_rx_long", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
           vectors="tests/cases/link/*.msg", quick=False, timeout=3600,
-          plusargs=["+messages=200000", "+time_limit_us=200000"]),
+          plusargs=["+messages=200000", "+random_bits=40000000", "+time_limit_us=500000"]),
     Bench("deinterleaver", "tb_deinterleaver",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver.sv"],
           vectors="tests/cases/deint/*.txt"),
@@ -70,6 +79,12 @@ BENCHES = [
     Bench("bb_parser", "tb_bb_parser",
           ["rtl/core/bb_parser.sv", "tb/bb_parser/tb_bb_parser.sv"],
           vectors="tests/cases/parser/*.txt"),
+    Bench("mdio_master_spec", "tb_mdio_master_spec",
+          ["rtl/shell/mdio_master.sv", "tb/models/mdio_phy_model.sv", "tb/mdio_master/tb_mdio_master_spec.sv"]),
+    Bench("relay", "tb_relay",
+          ["rtl/common/boundary_tx.sv", "rtl/common/relay.sv", "rtl/common/boundary_rx.sv", "tb/relay/tb_relay.sv"]),
+    Bench("decoder_parser", "tb_decoder_parser", ["rtl/core/c2rx_core.sv", "tb/relay/tb_decoder_parser.sv"],
+          timeout=900),
     Bench("merger", "tb_merger", ["rtl/core/merger.sv", "tb/merger/tb_merger.sv"]),
     Bench("eth_mac", "tb_eth_mac",
           ["rtl/shell/eth_mac.sv", "tb/top/rgmii_receiver.sv", "tb/eth_mac/tb_eth_mac.sv"], ecp5=True,
@@ -96,6 +111,28 @@ BENCHES = [
           plusargs=["+rwds_lag_ps=2500"],
           top_cases="tests/cases/top/b_*.json",
           quick_cases="tests/cases/top/b_basic.json tests/cases/top/b_ci.json"),
+              # the HyperRAM's CK-to-data delay at both ends of its assumed range, and the
+    # capture left untrained at the late end, where the datagrams must go wrong
+    Bench("top_a_hram_early", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=2000"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json"),
+    Bench("top_a_hram_late", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=8500"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json"),
+    Bench("top_b_hram_early", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=2000"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json"),
+    Bench("top_b_hram_late", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=8500"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json"),
+    Bench("top_a_hram_untrained", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 0}, plusargs=["+hram_delay_ps=8500", "+untrained"],
+          top_cases="tests/cases/top/a_basic.json", quick_cases="tests/cases/top/a_basic.json",
+          must_fail_with="hyperram_untrained"),
+    Bench("top_b_hram_untrained", "tb_top", ["tb/hyperram_ctrl/untrained_capture.sv"], ecp5=True, quick=False,
+          timeout=3600, parameters={"VARIANT": 1}, plusargs=["+hram_delay_ps=8500", "+untrained"],
+          top_cases="tests/cases/top/b_basic.json", quick_cases="tests/cases/top/b_basic.json",
+          must_fail_with="hyperram_untrained"),
     Bench("deinterleaver_spec_a", "tb_deinterleaver_spec",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_spec.sv"],
           vectors="tests/cases/deint/*.txt", parameters={"VARIANT": 0}),
@@ -147,9 +184,6 @@ KNOWN_MISSES = {
                                "inside a reset of the RGMII receive domain is answered",
     "top_a/a_reset_hram": "after a hram_clk reset alone in traffic no packet is released",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams",
-    "hyperram_ctrl": "the bench predates read training: it takes the training write and reads at "
-                     "word 0x3FFFC0 for transactions with no command, and expects 4 extra bytes per read",
-    "hyperram_ctrl_long": "as hyperram_ctrl",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
     "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "
@@ -275,6 +309,12 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
         failed += case_failed
         name = Path(case).stem if case else bench.name
         listed = KNOWN_MISSES.get(f"{bench.name}/{name}")
+        if bench.must_fail_with:
+            shown = re.search(rf"^{bench.must_fail_with}: (\d+) ", text, re.MULTILINE)
+            if not case_failed or not shown or int(shown.group(1)) == 0:
+                notes.append(f"{name}: the fault did not show ({case_failed} failed checks, "
+                             f"{bench.must_fail_with} {shown.group(1) if shown else 'missing'}), see {log}")
+            continue
         bad = code != 0 or case_failed or case_passed == 0
         if bad and listed:
             misses.append(f"{name}: listed miss, {listed}, see {log}")
