@@ -3,8 +3,10 @@
 # arithmetic are in doc/floorplan.rst.
 #
 # FLOORPLAN_REPORT names the fill report. FLOORPLAN_DRY=1 stops after the
-# report, for sizing the regions without placing. FLOORPLAN_REGIONS=shell
-# constrains only the shell units, and none only locks the memories.
+# report, for sizing the regions without placing. By default the regions
+# act through the locked memories only, because neither placer finished with
+# them as constraints (runs/pnr_a.md, runs 23 to 26); FLOORPLAN_REGIONS=all or
+# shell constrains the logic too, for experiments.
 import collections
 import os
 import re
@@ -172,7 +174,9 @@ def place_block_rams(units, sites):
         x0, _, x1, _ = REGIONS[unit]
         centre = (x0 + x1) / 2
         free = [site for site in found if site not in taken]
-        free.sort(key=lambda site: (demand[site], site[1] not in inside, abs(site[0] - centre)))
+        # a decoder keeps to its own two rows, where APP and Q words pair up
+        far = (lambda site: site[1] == BLOCK_RAM_ROWS[2]) if unit.startswith("decoder") else (lambda site: False)
+        free.sort(key=lambda site: (far(site), demand[site], site[1] not in inside, abs(site[0] - centre)))
         names = sorted(memories[unit], key=natural)
         if len(free) < len(names):
             raise RuntimeError(f"floorplan: {unit} has {len(names)} block RAMs and {len(free)} free sites")
@@ -199,13 +203,17 @@ def decoder_order(names, free):
     shared = [x for x in upper if x in lower]
     app = [name for name in names if ".u_app." in name]
     queue = [name for name in names if ".u_fifo." in name]
-    if len(shared) < max(len(app), len(queue)):
+    if len(shared) < len(app):
         return free
     order = {}
     for name, x in zip(app, shared):
         order[name] = (x, rows[0])
-    for name, x in zip(queue, shared):
+    for name, x in zip(queue, shared[:len(app)]):
         order[name] = (x, rows[1])
+    for name in queue[len(app):]:
+        spare = [x for x in lower if (x, rows[1]) not in order.values()]
+        if spare:
+            order[name] = (spare[0], rows[1])
     rest = [site for site in free if site not in order.values()]
     ordered = []
     for name in names:
@@ -277,18 +285,24 @@ def report(units, mixed):
     return "\n".join(lines)
 
 
-check_regions()
-units, mixed = attribute()
-text = report(units, mixed)
-print(text)
-if os.environ.get("FLOORPLAN_REPORT"):
-    with open(os.environ["FLOORPLAN_REPORT"], "w") as handle:
-        handle.write(text + "\n")
-if os.environ.get("FLOORPLAN_DRY") == "1":
-    raise SystemExit("floorplan: dry run")
-rams = place_block_rams(units, block_ram_sites())
-multipliers = place_multipliers(units)
-scope = os.environ.get("FLOORPLAN_REGIONS", "all")
-chosen = {"all": set(REGIONS), "shell": set(SHELL_UNITS), "none": set()}[scope]
-constrained = constrain(units, chosen)
-print(f"floorplan: {rams} block RAMs and {multipliers} multipliers locked, {constrained} cells in regions")
+def main():
+    check_regions()
+    units, mixed = attribute()
+    text = report(units, mixed)
+    print(text)
+    if os.environ.get("FLOORPLAN_REPORT"):
+        with open(os.environ["FLOORPLAN_REPORT"], "w") as handle:
+            handle.write(text + "\n")
+    if os.environ.get("FLOORPLAN_DRY") == "1":
+        raise SystemExit("floorplan: dry run")
+    rams = place_block_rams(units, block_ram_sites())
+    multipliers = place_multipliers(units)
+    scope = os.environ.get("FLOORPLAN_REGIONS", "none")
+    chosen = {"all": set(REGIONS), "shell": set(SHELL_UNITS), "none": set()}[scope]
+    constrained = constrain(units, chosen)
+    print(f"floorplan: {rams} block RAMs and {multipliers} multipliers locked, {constrained} cells in regions")
+
+
+# nextpnr runs this file with ctx set; flow/region_check.py imports it
+if "ctx" in globals():
+    main()

@@ -1,4 +1,4 @@
-# nextpnr post-route hook: the bel of every shell cell, written to the file
+# nextpnr pre-route hook: the bel of every shell cell, written to the file
 # named by SHELL_DUMP, for flow/shell_lock.py and flow/compare_shell.py
 import os
 import re
