@@ -241,6 +241,82 @@ the four-state run of ``tests/netlist.py`` on the synthesized netlist.
        in the same way as ``hr_rwds``.
      - ``tests/netlist.py four-state`` on the synthesized netlist.
 
+Review of the closure revision
+------------------------------
+
+The revision that moved the HyperRAM read capture into the I/O cells and
+planned closure by unit regions and timing-driven placement was reviewed
+after the first full-size routed runs, with the requirements, the revised
+plan and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - A boundary receiver of 8 words that drops ready at 4 allows 3 words in
+       flight. With one relay register each way a stalled consumer receives 10
+       words and with two 12, so the last ones overwrite the first. The
+       decoder-to-parser bus sent two words after the parser dropped ready.
+     - high
+     - Every buffered bus ends in a receive buffer whose threshold allows
+       3 + 2 × (relay count) words in flight, with the relay count of each bus
+       fixed in the specification (Buses between regions). The decoder output
+       has an 8-word buffer per parser.
+     - ``relay_chain_0``, ``_1`` and ``_2`` (consumer stalled up to 78 cycles,
+       no word lost, repeated or reordered; a chain with one relay more than its
+       buffer allows fails with 164 overwritten words), and ``bb_parser`` with
+       the parser's store full: pass.
+   * - R10
+     - Yosys merges identical flip-flops, so a register copied for fan-out came
+       out of synthesis as one flip-flop.
+     - medium
+     - The copies are instances of ``keep_register`` (``eth_copy`` in the MAC),
+       and ``flow/check_copies.py`` counts them in the netlist against
+       ``flow/copies.tsv`` after every synthesis.
+     - ``make synth-a`` and ``synth-b`` (452 decoder copies each), and
+       ``tests/flow/test_copies.py``, which shows the check failing on a netlist
+       synthesized without ``keep`` (4 of 32 copies).
+   * - R11
+     - A one-tap search around the trained tap follows drift only to the edge of
+       the window, and a part whose window runs past the end of the delay range
+       reaches the last tap after about 0.8 ns of drift.
+     - medium
+     - Tracking probes both edges of the window and keeps the midpoint, chooses
+       the byte alignment by margin and moves to the other alignment at the end
+       of the range (``doc/units/hyperram_ctrl.rst``, Read training).
+     - A run against a copy of the HyperRAM model with a settable delay read
+       265,632 words with no error while the delay drifted from 2 to 11 ns and
+       back (``runs/hram_training.md``). The committed controller bench predates
+       training and is a listed miss until the delay and drift cases replace it.
+   * - R12
+     - Out-of-context runs place no I/O primitives, so the paths from the pins
+       into a unit are not timed there. The link receiver reached 181.8 MHz
+       alone and 90 to 95 MHz in run 19.
+     - medium
+     - The link capture was pipelined from its I/O cell (one pin register per
+       input, no logic ahead of the FIFO write), and the shell units are timed
+       with the real LPF in the shell-only build.
+     - ``flow/link_pins.sh`` (link 0 on its real pins: 254.2 MHz) and the
+       placement estimates of run 28, where every link clock passes at 140 to
+       197 MHz. The in-region out-of-context runs are in ``runs/ooc_summary.md``.
+   * - R13
+     - At 80% per region variant B's regions would need 97% of the die.
+     - medium
+     - Regions cover the whole die, sized near the average fill, and stand only
+       once variant B has legalised with them.
+     - Not met. The fill report of ``flow/floorplan.py`` (``doc/floorplan.rst``)
+       shows variant B's merger at 114% of its region, and the block RAM
+       arithmetic leaves no rectangle plan at or below about 88%. Placement
+       with the regions as constraints did not finish with either placer
+       (``runs/pnr_a.md``, runs 23, 24 and 26), so the regions steer placement
+       through the locked block RAMs only.
+
 Review of the as-built revision
 -------------------------------
 
@@ -388,7 +464,10 @@ or routed for this review.
        words beside them. Lock the merger's four memories at x 42 to 62 and
        the MAC's at x 120 and the three sites nearest it, so that decoder 1
        keeps 21 sites in row 22 and no decoder memory goes to row 70.
-     - open
+     - ``flow/floorplan.py`` now keeps a decoder to its own two rows and pairs its
+       16 APP words with 16 Q buffer words by column. A pre-place run on the
+       netlist of commit c922246 put all 16 pairs of both decoders one above the
+       other, and no decoder memory in row 70 (``runs/pnr_a.md``, runs 21 to 28).
    * - A9
      - An MDIO_COMMAND write is accepted as soon as PHY_CONTROL bit 0 is
        cleared or ``reset_n`` rises, while the PHY is still in its own reset

@@ -222,6 +222,28 @@ Moving the MAC's RAMs to its pins helped `eth_clk` and cost `hram_clk`, whose lo
 
 The picture is of run 20, drawn by `flow/placement_png.py --units` from the placement and the unit map: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile. The light lines are the block RAM and multiplier rows. Run 19 was started before the unit map existed, and its own density picture shows the same even fill.
 
+## Runs 21 to 27: timing-driven placement and unit regions
+
+These runs used the netlist of commit c922246 (the RTL of run 19 with the shell registers kept, 62,644 logic cells after packing) on seed 2, each started by hand with the `nextpnr-ecp5` command of `flow/pnr.sh` and `--timing-allow-fail`. Runs 23 to 27 used the region plan of `flow/floorplan.py` (`doc/floorplan.rst`), whose block RAM sites follow the regions; runs 21 and 22 kept the block RAM plan of run 19.
+
+| Run | Placer | Timing-driven | Regions | Outcome |
+|---|---|---|---|---|
+| 21 | static | yes | none | placed (HPWL 604,635); router2 at 3,588 overused wires after 200 iterations, stopped |
+| 22 | heap | yes | none | placed after about 60 min, 2,195 s of it in strict legalisation (wire length 636,053); 12,880 overused after 16 iterations, stopped |
+| 23 | heap | yes | all units | the first analytic iteration had not ended after 45 min, stopped |
+| 24 | static | yes | all units | global placement diverged: overlap 30.5% at iteration 1,408 (run 27: 9.8% at iteration 544), stopped |
+| 25 | heap | yes | all units, variant B | stopped: the merger needs 114% of its region |
+| 26 | static | yes | shell units only | strict legalisation had not ended after 40 min (run 27: under a minute), stopped |
+| 27 | static | yes | none | placed normally with the new block RAM sites, stopped to free the machine |
+
+The router's progress shows what timing-driven placement costs in routing demand. Run 19, placed by wire length on the same plan, had 2,635, 1,527 and 933 overused wires after 50, 100 and 200 iterations and finished after 1,011; run 21 had 5,396, 4,504 and 3,588. Its placement estimates were much better (`core_clk` 77.96, `dec_clk` 73.56, `eth_clk` 103.46 MHz against run 19's routed 67.48, 69.83 and 66.56), but at this density its routing would take several times the 40 minutes of run 19, if it converges at all.
+
+Neither placer honours the regions as constraints here. The static placer ignores them in global placement and enforces them only in strict legalisation, which then searches outward from each cell's solver position at random; with every unit constrained its global placement diverged, and with only the shell's ten small regions its legalisation did not finish. The heap placer honours regions while spreading, but its first iteration did not finish. The regions therefore act through the locked block RAMs and multipliers only, and `flow/region_check.py` reports after placement how many of each unit's cells lie inside its rectangle.
+
+## Run 28: the region plan's block RAM sites, placed by wire length
+
+Run 28 used the netlist of commit a9204ea (run 19's RTL with the lock rule, the lost-block marking, the receive buffers and the decoder's control copies, 64,159 logic cells) on seed 2, placed by wire length with the new block RAM sites and no region constraints (`FLOORPLAN=1 FLOORPLAN_REGIONS=none TIMING_DRIVEN=0 PLACER=static ALLOW_FAIL=1 flow/pnr.sh a 2 ...`). Placement took about 15 minutes (HPWL 574,797). The placement estimates met every link clock at 140 to 197 MHz after the capture pipelining (run 19: three links at 90 to 95 MHz routed), while `core_clk` (47.6), `dec_clk` (60.2), `eth_clk` (58.2) and RXC (100.2) missed. Routing was slower than run 19: 4,915, 3,013 and 1,805 overused wires after 50, 100 and 200 iterations, with 4% more wires in use.
+
 ## Cause
 
 The design is larger than planned, and at 83% of the logic cells router2 could not clear the congestion. The heat maps placed it in the decoder datapaths and the deinterleavers, spread over the whole die and every wire type, and the static placer's legalisation added 75% to the placed wire length. Four changes, each measured on its own, brought the routing home: block RAMs locked by unit, comparisons in LUTs and the parser's record buffer in an EBR (83% to 78%), placement by wire length with the alternate router weights, and the decoder's offset taken before the minimum search (74%).
