@@ -174,16 +174,11 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_lost_block": "a refused block whose lost packets the next packet's CRC byte does not catch "
-                          "leaves no gap flag (README known issue 12)",
-    "top_a/a_reset_dec_rgmii": "a dec_clk reset alone drops a partial packet without the gap flag, the decoder "
-                               "crossing reset counter stays 0, and an ARP request inside a reset of the RGMII "
-                               "receive domain is answered, because the MAC has no reset for that domain "
-                               "(README known issues 12 and 16)",
-    "top_b/b_reset_dec_rgmii": "the decoder crossing reset counter stays 0 after a dec_clk reset, and an ARP request "
-                               "inside a reset of the RGMII receive domain is answered",
-    "top_a/a_reset_hram": "after a hram_clk reset alone in traffic no packet is released",
-    "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams",
+    "top_a/a_reset_hram": "after a hram_clk reset alone in traffic no packet is released; by reading, not yet "
+                          "confirmed, the shell's command and write-data buffers and the core's relays keep words "
+                          "from before the reset, which the controller carries out after its restart",
+    "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
+                          "reason of top_a/a_reset_hram",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
     "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "

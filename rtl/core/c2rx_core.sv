@@ -530,6 +530,20 @@ module c2rx_core
                       .clk_b(clk), .rst_b_n(rst_n), .pulse_b(frame_max_iter[slice]));
   end
 
+  // decoder crossing reset, one count per dec_clk reset seen from core_clk
+  logic dec_reset_seen, dec_reset_was, ev_dec_xreset;
+
+  sync_bits u_dec_reset (.clk(clk), .rst_n(rst_n), .d(dec_rst_n), .q(dec_reset_seen));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      dec_reset_was <= 1'b0;
+      ev_dec_xreset <= 1'b0;
+    end else begin
+      dec_reset_was <= dec_reset_seen;
+      ev_dec_xreset <= dec_reset_was && !dec_reset_seen;
+    end
+
   // event vector
   logic [NUM_EVENTS-1:0] core_events;
 
@@ -557,6 +571,7 @@ module c2rx_core
     end
     core_events[global_event(EV_HRAM_LOST_WRITE)] = ev_lost_write;
     core_events[global_event(EV_HRAM_RETRY_READ)] = ev_retry_read;
+    core_events[global_event(EV_DEC_XRESET)]      = ev_dec_xreset;
   end
 
   // one relay stage ahead of the boundary register, because the events of
