@@ -463,7 +463,18 @@ module tb_top #(
     return 1'b1;
   endfunction
 
-  // domain resets as the clocking block gives them
+  // domain resets as the clocking block gives them; a synthesized netlist
+  // has no hierarchy to read them from, so there they read as released and
+  // the reset assertions below are left out
+`ifdef NETLIST_VARIANT
+  wire       core_rst_n = 1'b1;
+  wire       dec_rst_n = 1'b1;
+  wire       hram_rst_n = 1'b1;
+  wire       eth_rst_n = 1'b1;
+  wire       ts_rst_n = 1'b1;
+  wire [5:0] cap_rst_n = '1;
+  wire       eth_rx_rst_n = 1'b1;
+`else
   wire       core_rst_n = dut.u_shell.core_rst_n;
   wire       dec_rst_n = dut.u_shell.dec_rst_n;
   wire       hram_rst_n = dut.u_shell.hram_rst_n;
@@ -497,6 +508,7 @@ module tb_top #(
     #0.1;
     if (!hr_cs_n && !(hram_rst_n && core_rst_n)) fail("HyperRAM CS_N falls while the controller is in reset");
   end
+`endif
 
   always @(posedge rgmii_tx_ctl) begin
     #0.1;
@@ -668,6 +680,7 @@ module tb_top #(
   bit plant_in_reset;
 
   task automatic plant(input string domain, input bit on);
+`ifndef NETLIST_VARIANT
     if (domain == "hram") begin
       if (on) force dut.u_shell.cmd_ready = 1'b1;
       else release dut.u_shell.cmd_ready;
@@ -681,6 +694,7 @@ module tb_top #(
       if (on) force dut.u_shell.link_valid = '1;
       else release dut.u_shell.link_valid;
     end
+`endif
   endtask
 
   task automatic reset_domain(input reset_t reset);
@@ -715,11 +729,15 @@ module tb_top #(
       after_core_release();
     end else if (reset.domain == "eth_rx") begin
       // no separate reset input reaches this domain at the top level, so its synchronized reset is forced
+`ifndef NETLIST_VARIANT
       force dut.u_shell.u_clk_reset.eth_rx_rst_n = 1'b0;
+`endif
       #(1000.0);
       send_arp();
       #(reset.length_us * 1000.0);
+`ifndef NETLIST_VARIANT
       release dut.u_shell.u_clk_reset.eth_rx_rst_n;
+`endif
       wait_reset("eth_rx", 1'b0, 100.0);
       @(posedge rgmii_rxc);
       send_arp();
