@@ -50,7 +50,7 @@ Findings on the plan
        put two bits of a cell into one column group.
      - medium
      - 96-cell blocks at 256-QAM, 12 words, 5 blocks per frame.
-     - The model's spreading check in every allowed mode (``runs/model_checks.md``, ``tests/model/test_system.py``) and ``slice_demap`` with the model's 256-QAM vectors: pass. No top-level 256-QAM case yet.
+     - The model's spreading check in every allowed mode (``runs/model_checks.md``, ``tests/model/test_system.py``) and ``slice_demap`` with the model's 256-QAM vectors: pass. At the top level ``b_broadcast_qam256`` runs variant B at 256-QAM and passes (251 checks).
    * - R5
      - A front-end that stops its clock without an unlock message, or
        whose frames all fail, holds its group for ever.
@@ -65,7 +65,7 @@ Findings on the plan
      - Release runs on a free-running time base that broadcasts never
        touch. A ``ts_clk`` reset alone makes every group take its offset
        again with the gap flagged.
-     - The merger benches step the time base (``time_restart``) in traffic: pass. Broadcasts in mid-traffic at the top level are not yet covered.
+     - The merger benches step the time base (``time_restart``) in traffic: pass. At the top level ``a_broadcast`` sends TS_RESET, TS_START and TS_STOP in traffic, checks the output exactly and the broadcast pair bit by bit against the XCOM message format, and passes (276 checks), and ``a_reset_shell`` and ``b_reset_shell`` reset ``ts_clk`` alone and pass.
    * - R7
      - Resetting one side of a crossing replays a transfer (a toggle seen
        twice, a FIFO pointer moved back).
@@ -188,8 +188,9 @@ reviewer who had only the requirements, the plan and the list of changes.
      - No change: members start absent and join with their first
        record, so a slice that never delivers never holds the group.
      - The admission rule of ``doc/units/merger.rst`` (group start and
-       rejoin rows). No testbench case keeps one member silent from
-       power-up yet.
+       rejoin rows), and the top-level cases ``a_silent`` and ``b_silent``,
+       which keep one member silent from power-up: pass (288 and 305
+       checks), with no hold at all.
 
 Findings of the routed and netlist checks
 -----------------------------------------

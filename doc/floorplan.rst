@@ -20,8 +20,10 @@ Regions
 rectangles do not overlap and together cover every logic tile. Each packed
 cell takes the unit of its name, and a cluster that the packer built (a LUT
 with its flip-flop, a carry chain) takes the unit of most of its named cells,
-so that it is never split over two regions. The few cells that belong to no
-unit (event pulses and glue between units, under 1,000 LUTs) are left free.
+so that it is never split over two regions. The cells that belong to no unit
+(about 1,400 LUTs in variant A, most of them the relay stages of the parser
+record buses, and event pulses) are left free, so that the relays settle
+between the regions that they join.
 
 The die is cut into three bands along the block RAM rows:
 
@@ -82,33 +84,55 @@ deinterleaver and 2 for the parser), which is 8 columns of rows 70 and 82,
 about 18 tiles wide. The six slices therefore fill the width of the slice
 band, and its 22 rows give them 42 to 73% fill, below the die's average.
 
+Placement
+---------
+
+Neither placer of nextpnr 0.11.1 finished with the regions as constraints on
+this design (``runs/pnr_a.md``, runs 23, 24 and 26). The static placer
+ignores regions in global placement and enforces them only when it
+legalises, by a random search outward from each cell's solver position, and
+the heap placer did not finish its first iteration. The regions therefore act
+through the locked block RAMs and multipliers, which draw each unit's logic
+towards its rectangle, and ``flow/region_check.py`` reports after placement
+the share of each unit's cells that lie inside it. ``FLOORPLAN_REGIONS=all``
+(or ``shell``) applies them as constraints for an experiment.
+
 Fill
 ----
 
 The fill of a region is its larger count of LUTs or flip-flops over eight
 times its tiles. The figures below come from ``flow/floorplan.py`` with
-``FLOORPLAN_DRY=1`` on the netlists of commit c922246.
+``FLOORPLAN_DRY=1`` on the netlists of commit 3ef8823, which pack to 71,754
+logic cells in variant A (85.8%) and 73,991 in variant B (88.5%).
 
 =============  ======  ======  ======  ======  ======
 Unit           Tiles   LUT A   Fill A  LUT B   Fill B
 =============  ======  ======  ======  ======  ======
-timestamp      138     457     41%     457     41%
-link0 to 5     54-132  273-289 31-78%  273-290 31-78%
-regs           513     3,374   82%     3,374   82%
-hyperram       133     772     73%     772     73%
-merger         1,007   6,832   85%     9,202   114%
-mac            570     3,133   75%     3,133   75%
-decoder0       2,420   16,029  83%     16,324  84%
-decoder1       2,464   16,057  82%     16,423  83%
-slices         396-660 2,179   42-73%  2,249   43-75%
-                       -2,303          -2,363
-whole die      10,455  62,644  75%     65,905  79%
+timestamp      138     344     35%     344     35%
+link1 to 5     54-132  269-294 36-87%  269-294 36-87%
+link0          54      991     229%    991     229%
+regs           513     3,705   90%     3,705   90%
+hyperram       133     6,754   635%    6,754   635%
+merger         1,007   6,797   84%     9,022   112%
+mac            570     2,717   87%     2,716   87%
+decoder0       2,420   16,514  85%     16,258  84%
+decoder1       2,464   16,451  84%     16,414  83%
+slices         396-660 2,406   46-78%  2,405   46-79%
+                       -2,474          -2,656
+whole die      10,455  71,754  86%     73,991  89%
 =============  ======  ======  ======  ======  ======
 
-Variant B's merger does not fit its region. Its 9,202 LUTs need 1,150 tiles
-at 100% and about 1,440 at the decoders' fill, against 1,007. No other
-rectangle plan found here does better, for a reason of arithmetic: the
-slices' block RAMs hold about 5,300 tiles at 42 to 73% fill and the link
-columns another 650 at 31 to 78%, so the remaining 4,500 tiles would have to
-take the merger, the decoders, the MAC, the register file and the HyperRAM
-controller at 88% on average.
+The plan does not fit the present netlists. The HyperRAM controller grew
+from 582 to about 6,750 LUTs with read training, which builds the window
+search once per input for its nine inputs, and its region was drawn for the
+controller before training. Variant B's merger needs 112% of its region.
+Link 0's count includes cells that the packer clustered with its own, which
+the attribution gives to the unit of most of a cluster's named cells.
+
+The block RAM budget leaves little room to redraw the rectangles. A slice's
+16 block RAMs fix its region at 8 columns of rows 70 and 82, so the slices
+fill the width of the slice band at 46 to 79%, and the link and timestamp
+columns sit at 35 to 87%. At 86% over the whole die, the remaining regions
+would have to take the decoders, the merger, the MAC, the register file and
+the HyperRAM controller at about 92% on average, which no placement of this
+design has legalised.

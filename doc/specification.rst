@@ -841,33 +841,9 @@ built figures are the synthesis counts of ``make ci``. The demappers use one
 Floorplan
 ---------
 
-The block RAMs lie in four rows (y 22, 46, 70 and 82) of 52 sites, 28 left of
-the centre clock spine and 24 right of it, and the multipliers in three rows
-(y 10, 34 and 58). ``flow/floorplan.py`` locks every block RAM to a site by
-unit and leaves the logic to the placer, which draws each unit's logic to its
-memories. Region constraints on the logic itself did not legalise at this
-utilisation.
+Every unit has a rectangular region, its block RAMs and multipliers are
+locked to sites inside or along the edge of it, and the shell's placement
+is made once on variant A and reproduced in every other run
+(``flow/shell_lock.py``). The regions, the block RAM plan, their fill and
+how the placers treat them are in ``doc/floorplan.rst``.
 
-=====================  ==========  ===========================================
-Memories               Rows        Columns (site index in the row, 0 at the left)
-=====================  ==========  ===========================================
-Decoder 0, APP         22          6 to 21, word k in column 6 + k
-Decoder 0, Q buffer    46          5 to 22, word k in column 5 + k
-Decoder 0, others      22, 46      check state 1 to 4 (46), signs and ROM 3 to 5 (22)
-Decoder 1, APP         22          27 to 42, across the spine
-Decoder 1, Q buffer    46          26 to 43
-Decoder 1, others      22, 46      check state 44 to 47 (46), signs and ROM 43 to 45 (22)
-Slices 0 and 1         70, 82      0 to 15, the 13 banks side by side
-Slice 2                70, 82      16 to 23 in both rows
-Slices 3 and 4         70, 82      51 down to 36
-Slice 5                70, 82      35 down to 28 in both rows
-Merger, register file  70, 82      24 to 27 (70), 24 (82)
-MAC, HyperRAM          22          22 to 25 and 26
-=====================  ==========  ===========================================
-
-The decoders take the upper rows because their memories carry 576-bit words,
-and APP word k sits above Q buffer word k so that a lane's two memories share
-columns. Decoder 1 reaches left across the spine, because the right side is
-narrower and also holds the MAC and HyperRAM logic. Variant A on the
-committed seed places the shell, and every other run locks each shell cell
-to the site of that run (``flow/shell_lock.py``).
