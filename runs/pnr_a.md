@@ -244,16 +244,26 @@ Neither placer honours the regions as constraints here. The static placer ignore
 
 Run 28 used the netlist of commit a9204ea (run 19's RTL with the lock rule, the lost-block marking, the receive buffers and the decoder's control copies, 64,159 logic cells) on seed 2, placed by wire length with the new block RAM sites and no region constraints (`FLOORPLAN=1 FLOORPLAN_REGIONS=none TIMING_DRIVEN=0 PLACER=static ALLOW_FAIL=1 flow/pnr.sh a 2 ...`). Placement took about 15 minutes (HPWL 574,797). The placement estimates met every link clock at 140 to 197 MHz after the capture pipelining (run 19: three links at 90 to 95 MHz routed), while `core_clk` (47.6), `dec_clk` (60.2), `eth_clk` (58.2) and RXC (100.2) missed. Routing was slower than run 19: 4,915, 3,013 and 1,805 overused wires after 50, 100 and 200 iterations, with 4% more wires in use.
 
+After placement `flow/region_check.py` gave the share of each unit's logic cells inside its rectangle: the decoders 76.9% and 73.5%, the slices 48.5 to 74.8%, the merger 68.1%, and the shell units 0 to 32.7%. The link regions, six tiles wide, held none of their cells, which the placer spread towards the core, but every link clock still met its frequency in the estimates, because the capture logic is pipelined from its I/O cell.
+
+![placement of run 28, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the placement of run 28: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile. The light lines are the block RAM and multiplier rows.
+
+Its shell placement (`shell_placement.txt`, written before routing) is the reference of variant B's run 3 (`runs/pnr_b.md`), whose 19,511 shell cells `flow/compare_shell.py` found placed alike.
+
+## Run 29: the netlist of commit 3ef8823
+
+Run 29 used the netlists with every change of this revision (trained HyperRAM capture, SPI and MDIO, MAC and register-file pipelining, relays on the record buses), seed 2, by wire length. The design now packs to 71,754 logic cells (85.8%) and 58,603 flip-flops, against 64,159 (76.7%) in run 28; the HyperRAM controller alone grew by about 6,000 LUTs. Two runs were started, one with the block RAM plan of run 19 and one with that of the regions. Both finished global placement normally, but strict legalisation of 86,732 cells had not ended after 60 minutes (run 28: under a minute), when the first was stopped; the second was still legalising when the figures of the README were taken. Variant B packs to 73,991 logic cells (88.5%).
+
 ## Cause
 
-The design is larger than planned, and at 83% of the logic cells router2 could not clear the congestion. The heat maps placed it in the decoder datapaths and the deinterleavers, spread over the whole die and every wire type, and the static placer's legalisation added 75% to the placed wire length. Four changes, each measured on its own, brought the routing home: block RAMs locked by unit, comparisons in LUTs and the parser's record buffer in an EBR (83% to 78%), placement by wire length with the alternate router weights, and the decoder's offset taken before the minimum search (74%).
-
-Timing is now set by routing delay on every failing clock. Placement by wire length ignores the critical paths, and the link capture logic is not held near its pins.
+The design has outgrown the routing of this device. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, routed about twice as slowly; and run 29, at 86%, did not legalise. Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21), and neither placer finishes with the unit regions as constraints (runs 23 to 26). Every clock that fails in the estimates of run 28 fails on routing between placed cells, and every unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
 
 ## Next steps
 
-These follow from the figures above and are not yet done: timing-driven placement now that routing converges with margin, regions for each link's capture logic beside its pins, a shorter path from the register file to the MAC configuration crossing, the HyperRAM capture flip-flops locked beside the DQ pads, and variant B routed with the shell locked to the reference placement of variant A.
+Make the HyperRAM training datapath serve its nine inputs in turn instead of in parallel (about 6,000 LUTs now), which brings variant A back near 80%; then route the reference run of variant A and variant B locked to it on four seeds, and only then try timing-driven placement again.
 
 ## Not checked
 
-Clock skew on the primary clock network (nextpnr models none), seeds 3 and 4 to the end, variant B at full size with the shell locked, and any run without `--timing-allow-fail`.
+Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists of this revision, seeds 1, 3 and 4, and any run without `--timing-allow-fail`.

@@ -23,6 +23,20 @@ All 56 were registers of the register file (`group_delay` of groups 1 and 2, `sl
 
 The placed wire length was 594,521, against 548,885 for variant A, and the router fell to 4,354 overused wires at iteration 70. It was stopped at 1,719 overused wires after 419 iterations, still falling.
 
-![placement of variant B, run 2](pnr_b_placement.png)
+## Run 3: shell locked to run 28 of variant A
 
-The picture shows the share of used logic bels per tile, darker where fuller.
+Run 3 is the first full-size run of variant B with the shell locked. The reference is run 28 of `runs/pnr_a.md`, and the variant B netlist was synthesized from the same commit (a9204ea), so the shell netlists are the same cell for cell:
+
+```
+FLOORPLAN=1 ALLOW_FAIL=1 SHELL_LOCK=<run 28>/shell_placement.txt flow/pnr.sh b 2 c2rx_top_b.json <out>
+shell_lock: 19511 shell cells locked from .../shell_placement.txt, 10 flip-flops moved from DI to M
+floorplan: 188 block RAMs and 6 multipliers locked, 0 cells in regions
+python3 flow/compare_shell.py <run 28>/shell_placement.txt <run 3>/shell_placement.txt
+compare_shell: 19511 shell cells placed alike
+```
+
+Every shell cell of variant B sits on the bel of variant A, and the comparison, made on the placement dumps written before routing, passes. The run used the LPF of commit 03ef580, which no longer constrains `hr_rwds` as a clock, while this netlist still clocks its read capture by RWDS, so nextpnr timed that domain at its default of 12 MHz; the placement is locked and does not depend on it. Placement took about 6 minutes (HPWL 676,211). The placement estimates of the shell clocks equal those of run 28, and the core's were `core_clk` 47.61 and `dec_clk` 69.89 MHz. Routing started at 11,027 overused wires after 22 iterations; the outcome is in the README.
+
+![placement of variant B, run 3, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
