@@ -54,146 +54,120 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-Each figure below names the run it comes from; the run records are in
-`runs/`. Test and synthesis figures come from `.ci/run` on a clean clone of
-commit db67dcf with an empty HOME, which passed in 10 minutes 52 seconds: 22 benches and
-the model and flow tests passed, both variants synthesized and packed, the
-boundary check passed on both and refused the bad netlist, and 4 of 4
-planted faults were caught.
+Each figure below names the run or command it comes from; the run records
+are in `runs/`. The figures of this revision come from commit COMMIT_FIG;
+`.ci/run` on a clean clone of commit CI_COMMIT with an empty HOME CI_RESULT.
 
 | Requirement | State |
 |---|---|
-| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst`, `constraints/c2rx.lpf` |
+| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training and MDIO registers), `constraints/c2rx.lpf` |
+| Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`) |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
-| Top-level testbench, variant A | 6 slices at 4096-QAM 9/10 through HyperRAM and RGMII, 76 datagrams bit-exact (`top_a`); the fault cases `a_stop`, `a_noise`, `a_skew`, `a_faults` and `a_relock` pass by hand (`doc/verification.rst`) |
-| Top-level testbench, variant B | 3 groups of 2 slices at 1024-QAM 3/4, bit-exact (`top_b`); `b_faults` passes by hand |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
+| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone fails in both variants (known issue 3) |
+| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (294,004 checks), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
+| SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
+| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
-| Shell and core boundary registered on both sides | checked in CI on both joined netlists |
-| Planted faults | 4 of 4 caught (`flow/faults.tsv`) |
-| Unit timing out of context, a third above each clock | met by all ten units in variant A on the default seed (`runs/ooc_summary.md`); with the comparison map the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; in variant B the merger misses, at 127.96 and 107.98 MHz on seeds 1 and 2 (known issue 4, `runs/ooc_merger.md`) |
-| Full-size place and route of variant A | routed: run 19 of `runs/pnr_a.md` (commit 5d1c1ae, seed 2) reached zero overused wires, router1 found it legal and the bitstream packs; run 20 routed the same netlist with a variant of the RAM plan; both used `--timing-allow-fail` |
-| Every clock met at full size, hold, both variants | not met, see the known issues |
-| Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read (since rebuilt, known issue 2) and SPI budgets fail (known issue 3) |
-| Identical shell placement in both variants | lock, dump and comparison written and shown on the shell with a stand-in core (`flow/shell_lock.py`, `flow/compare_shell.py`); not yet run on the full variants |
-| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (4,391 of 4,443) under the quick set, `python3 tests/run.py --coverage` on commit 636fe48 |
-| Netlist smoke test, four-state top-level run | the smoke test passes on the synthesized netlists of both variants of commit c922246's RTL (112 and 138 checks, builds of 13 and 12 minutes, runs of 12 and 14 minutes, `tests/netlist.py smoke --variant a` and `--variant b`); the smoke test fails as it must with a wrong expected datagram; the four-state run passes on the same netlist of variant A (74,512 checks, `make netlist`, `doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md`: variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms with the offset from slices 99.5 ms late reached 207.9 Mb/s with five of six slices due and a ring peak of 6,607; variant B (three groups, 1024-QAM 9/10, D = 105 ms) 207.3 Mb/s; no loss in any; the last two each miss one counter check because the hold falls at the end of the expected stream (listed misses) |
+| Shell and core boundary registered on both sides, register copies kept | `flow/boundary.py` and `flow/check_copies.py` (452 copies) in CI on both variants |
+| Planted faults | 6 of 6 caught (`python3 flow/faults.py --table flow/faults.tsv`), two of them drawn in the new link and MAC code |
+| Unit timing out of context | OOC_STATE |
+| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, ROUTE28; variant A of this revision (85.8%) did not legalise (run 29) |
+| Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`); ROUTEB3 |
+| Every clock met at full size, hold, both variants | not met (known issue 1) |
+| Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
+| Line coverage of the RTL, 90% wanted | COVERAGE |
+| Netlist smoke test, four-state run | NETLIST |
+| Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md` (RTL of commit c922246): variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms reached 207.9 Mb/s with five slices due and a ring peak of 6,607; variant B 207.3 Mb/s; no loss in any; the last two each miss one counter check (known issue 11) |
 
-Synthesized resources (Yosys, the same run):
+Synthesized resources (Yosys, `make synth-a synth-b` on commit 3ef8823):
 
-| Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D |
-|---|---|---|---|---|---|---|
-| A | 46,620 | 5,124 | 275 | 52,782 | 188 | 6 |
-| B | 48,483 | 5,301 | 275 | 53,372 | 188 | 6 |
+| Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
+|---|---|---|---|---|---|---|---|
+| A | 52,343 | 5,937 | 439 | 58,616 | 188 | 6 | 71,754 (85.8%) |
+| B | 54,164 | 6,113 | 439 | 59,214 | 188 | 6 | 73,991 (88.5%) |
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
-test set and is listed here.
+test set as a listed miss and is named here.
 
-1. **Timing not met at full size.** Run 19 (commit 5d1c1ae, variant A,
-   seed 2, with `--timing-allow-fail`) routed completely, with `core_clk`
-   at 67.48 MHz, `dec_clk` 69.83, `eth_clk` 66.56, RGMII RXC 114.73, and
-   three link domains at 90.03 to 94.98 MHz against 100, 90, 125, 125 and
-   100 MHz; `hram_clk`, `rwds`, `ts_clk` and the other links meet. Routing
-   is 11.8 to 13.9 ns of each failing path, because placement is by wire
-   length (with timing-driven placement router2 did not converge) and the
-   link capture logic is not held at its pins. The 71-step `core_clk` path
-   from the register file to the MAC configuration crossing and the
-   `eth_clk` header path of the MAC are now cut by registers
-   (`runs/ooc_hram_mac.md`), but the full design has not been routed
-   since. Seed 1 also routed, with slower clocks (`core_clk` 44.05 MHz);
-   seed 3 had not finished routing when this was written, seed 4 has not
-   run, variant B has not been routed with the shell locked, and nextpnr
-   models no clock-network skew (`runs/pnr_a.md`).
-2. **HyperRAM read training not yet covered by its own bench** (review
-   findings V1 and R11). Reads are now captured in the DQ and RWDS I/O
-   cells on `hram_clk` behind trained `DELAYF` taps, and the shell build
-   packs each pin's cells into one SIOLOGIC with the read budget met
-   (`doc/io_budgets.rst`). The `hyperram_ctrl` bench predates training and
-   is a listed miss; the bench with a drifting CK-to-data delay is not
-   written. Run 19 of `runs/pnr_a.md` predates the change. The delay step,
-   the device's CK-to-data range and its drift are assumed figures.
-3. **SPI budgets fail** (review finding C2). With the assumed figures of
-   `doc/io_budgets.rst`, the late MOSI sample misses by 0.15 ns and MISO by
-   1.8 ns on run 19 (0.94 and 3.0 ns on the shell with a stand-in core); the
-   host timing in `doc/interface.rst` must be widened or MISO driven
-   earlier.
-4. **Merger timing in variant B.** Out of context at 133 MHz the merger
-   reaches 139.18 and 131.80 MHz in variant B on seeds 1 and 2 without the
-   comparison map, and 127.96 and 107.98 MHz with it, as the flow now
-   synthesizes it (`runs/ooc_merger.md`). The map helps the decoder; the
-   merger must be left out of it by cell name, because the core reaches
-   Yosys as one flat module, and that is not done.
-5. **Merger restart cases.** The `merger_restart` bench drives
-   `hr_restart` in each cycle from 10 before to 3 after the write command of
-   an admitted record, and with records pending in the last slots of a ring
-   and the first slot past its end; both cases pass and each caught a
-   planted fault in a copy of the merger. Its HyperRAM responder queues at
-   most 6 commands, so a restart with all 18 records of a slice pending,
-   where ISCR log entries taken by ring index would alias, is not driven.
-6. **Block RAM and logic over the plan.** Each decoder needs 41 EBRs
-   (the plan had 21, without the Q buffer), and each parser 2, so the
-   design uses 188 of 208. Variant A packs to 62,626 logic cells (74%)
-   against the estimate of about 51,000 LUTs, with each decoder at 16,059
-   against 9,000. The estimates are not targets, and nothing was padded
-   or cut.
-7. **Shell placement lock not run at full size.** The lock and the
-   comparison work on the shell with a stand-in core (19,282 of 19,282
-   cells reproduced), but no full-size variant B run has used them, and
-   equal placement does not give equal routing: 14 shell flip-flops took
-   their general input in the locked run.
+1. **Timing not met at full size, and the present netlist does not place.**
+   The last routed full-size run is run 19 (commit 5d1c1ae, variant A,
+   74% of the logic cells, `--timing-allow-fail`): `core_clk` 67.48 MHz,
+   `dec_clk` 69.83, `eth_clk` 66.56, RXC 114.73, three links at 90 to 95
+   against 100, 90, 125, 125 and 100 MHz. This revision cut the failing
+   paths found there (register file to MAC configuration, MAC header,
+   link capture, decoder controls), and run 28 (76.7%) met every link clock
+   in its placement estimates, but the design grew to 85.8% of the logic
+   cells in variant A and 88.5% in B, mostly by the HyperRAM training
+   (about 6,000 LUTs), and run 29 did not legalise. Three attempts at
+   locality were recorded (`runs/pnr_a.md`): timing-driven placement doubled
+   the routing demand (run 21), and the heap and static placers did not
+   finish with the regions as constraints (runs 22 to 26). Seeds 3 and 4,
+   and every run without `--timing-allow-fail`, have not been made.
+2. **Floorplan regions not met** (review finding R13). The regions cover
+   the die without overlap and hold their units' memories, but they act
+   only through the locked memories (run 28: decoders 74 to 77% of their
+   cells inside, shell units 0 to 33%). At the present sizes the
+   HyperRAM controller needs 635% of its region and variant B's merger
+   112% (`doc/floorplan.rst`).
+3. **`hram_clk` reset alone stops the output.** `a_reset_hram` and
+   `b_reset_hram` fail (listed misses): no packet, or a few datagrams, after
+   the reset. By reading, not confirmed, the shell's command and write-data
+   buffers and the core's relays keep words from before the reset, which
+   the controller carries out after its restart. Review finding A1 adds that
+   the restart with training holds every parser about 364 us, more than the
+   13.6 us that the demappers absorb.
+4. **Review findings of the as-built revision.** A1, A2 (training margin
+   at a CK-to-data delay between 5.0 and 6.8 ns), A3 (a strobe error is
+   counted but the record is released), A5 (a relock that loses a
+   BLOCK_START joins two blocks) and A9 (MDIO commands right after a PHY
+   reset) are open (`doc/design_review.rst`). A4, A6, A7 and A8 are fixed.
+5. **Merger timing in variant B.** Out of context the merger misses 133 MHz
+   in variant B (`runs/ooc_merger.md`), and the comparison map is not
+   excluded from it.
+6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 71,754 logic
+   cells in variant A against the estimate of about 51,000 LUTs. The
+   estimates are not targets, and nothing was padded or cut.
+7. **Full-size checks on the routed design of this revision** (crossings,
+   hold, I/O budgets, shell comparison after routing) have not run,
+   because no netlist of this revision routed.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
-   frame errors stopped on a clean iteration with wrong bits (codewords
-   of weight 7 to 10). Only the packet CRC-8 catches them.
+   frame errors stopped on a clean iteration with wrong bits. Only the
+   packet CRC-8 catches them.
 9. **Decoder margins.** Loading and unloading take 95 to 134 cycles per
-   frame, which is at the 5% allowance at 4096-QAM; three modes sit on a
-   whole number of iterations. Only one seed of the long decoder bench
-   was run.
-10. **Interface budgets rest on assumed figures.** The HyperRAM and RGMII
-    device timing, buffer and board delays and the front-ends' skew are
-    assumed and marked so in `doc/io_budgets.rst`. nextpnr gives the
-    primary clock network no delay and has no model of the I/O buffers, so
-    every input budget is only as good as that.
-11. **Release items not done.** Seeds 3 and 4 of both variants have not
-    been run. The full-length runs (`runs/full_length.md`) each miss one
-    counter check, because the case's hold falls at the end of the model's
-    expected stream (variant A: slice 3's absence count, variant B: group
-    1's gap count), and the variant A run ended before its sixth slice's
-    packets fell due, so the 249.2 Mb/s of six slices was not seen at the
-    output.
-12. **Top-level cases.** When a block is refused, the last packet before
-    it fails its CRC and is counted as a CRC error although it was lost
-    with the block, and in about 1 case in 256 the CRC byte matches by
-    chance, so the packet is released with no gap flag (`a_lost_block`
-    fails on this). Marking the first frame after a refused block as a
-    loss would fix both; it is not built. After a `hram_clk` reset alone
-    in traffic the merger stops releasing (`a_reset_hram`, `b_reset_hram`).
-    `a_reset_dec_rgmii` and `b_reset_dec_rgmii` fail on the two items of
-    16 below, and because the decoder crossing reset counter (global
-    event 11) stays 0 after a `dec_clk` reset. These five cases are listed misses in `tests/run.py`, and
-    the reset cases check loss windows, not exact output
-    (`doc/verification.rst`).
-13. **Top-level time scale.** The quick top-level cases drive the 27 MHz    reference 10 times fast, so the 105 ms release delay fits a short run.
-    The full-length cases run it at 27 MHz. The variant A case at
-    D = 140 ms takes its offset from slices 99.5 ms behind the earliest, as
-    in finding R1, and its earliest ring reached 6,607 records, but its hold
-    came after the last expected packet, so the hold on top of that (about
-    7,200 of 7,281 records) is shown only in the merger benches.
-14. **Link lock.** A receiver locks on the eighth good message in a row,
-    which gives a mean time to a false lock of about 460 years in random
-    data (specification, Link alignment). Real traffic can repeat a false
-    start in step with the true messages (on link 1 with back-to-back
-    cells), and no bench measures how often that locks with real cell
-    statistics. The first seven messages after a link starts are lost, and
-    no full-device run has timed the new capture path (`runs/link_lock.md`).
-15. **Blocking between streams and slices.** A full MAC buffer holds
-    `ts_ready` low (up to about 67 us), and a parser that the merger holds
-    back stalls its decoder's output for the other two slices.
-16. **Smaller items.** A `dec_clk` reset alone drops a partial packet in
-    the parser without a gap flag; a frame starting in the first cycle
-    after a demapper reset is dropped; the register map has 144 counter
-    addresses for 136 events (the rest read 0).
-
+   frame, at the 5% allowance at 4096-QAM; only one seed of the long decoder
+   bench was run.
+10. **Interface budgets rest on assumed figures.** The HyperRAM, RGMII,
+    SPI host and MDIO board figures, the DELAYF step and the CK-to-data
+    range and drift are assumed and marked so in `doc/io_budgets.rst` and
+    `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
+    no delay and has no model of the I/O buffers.
+11. **Full-length runs.** Made on the RTL of commit c922246, before this
+    revision. Two of them miss one counter check each (listed misses),
+    because the case's hold falls at the end of the model's expected
+    stream, and the variant A run at D = 140 ms ended before its sixth
+    slice's packets fell due, so the hold on top of D + 100 ms (about 7,200
+    of 7,281 records) is shown only in the merger benches.
+12. **Reset cases are weaker than exact.** The top-level reset cases check
+    loss windows, gap flags and counter moves, not exact output; the RGMII
+    receive domain is reset there by a bench `force`; MAC back-pressure and
+    RGMII pauses are not driven (`doc/verification.rst`).
+13. **Head-of-line blocking margin.** The derivation in the specification
+    (Blocking between slices) leaves a decoder stall of about 5 us against
+    13.6 us of demapper buffering; the figures are arithmetic, not measured.
+14. **Link lock.** Lock on the eighth good message in a row (mean time to a
+    false lock about 460 years in random data). Real traffic can repeat a
+    false start in step with the true messages, and no bench measures that
+    with real cell statistics. The front-ends must send seven lead-in
+    messages and 12 idle bits after their clock returns.
+15. **Smaller items.** Requests inside the ARP FIFO when the RGMII receive
+    side is reset are lost without a count; the register map has 144
+    counter addresses for 136 events; the MISO register's clear from
+    `core_clk` is argued in `flow/crossings.tsv`, not checked; all 15 clocks
+    take a global network, with none left spare; the `merger_restart` bench
+    queues at most 6 HyperRAM commands, so a restart with all 18 records of a
+    slice pending is not driven.
