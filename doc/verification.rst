@@ -612,11 +612,10 @@ Case                    What it checks                                        La
 ``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
 ``a_reset_hram``        ``hram_clk`` alone (bit 2)                            miss, no packet released, b4a2cb7
 ``b_reset_hram``        the same in variant B                                 miss, 263 failed, release stops, b4a2cb7
-``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      miss, 9 failed: 6 unflagged losses, ARP,
-                        domain alone (forced) with ARP requests inside and    counters, 4d481d9
+``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      pass, 643 checks, fedeed9 (3)
+                        domain alone (forced) with ARP requests inside and
                         after it
-``b_reset_dec_rgmii``   the same in variant B                                 miss, 3 failed: ARP and counters,
-                                                                              1855858 (2)
+``b_reset_dec_rgmii``   the same in variant B                                 pass, 510 checks, fedeed9 (3)
 ``a_reset_core``        SOFT_RESET bit 0 at 4.5 ms and the reset pin at 19    pass, 3,165 checks, 1855858
                         ms, SPI frames in the first cycle after each
 ``b_reset_core``        the same in variant B, the pin at 20 ms               pass, 2,078 checks, 9e2a862
@@ -626,7 +625,7 @@ Case                    What it checks                                        La
                         TS_START, TS_STOP, TS_START
 ``a_silent``            slice 3 silent from power-up, late limit 20 ms (V4)   pass, 288 checks, 1b4cbe0
 ``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
-``a_lost_block``        a refused block whose loss the CRC byte misses,       miss, 40 unflagged losses, 9e2a862
+``a_lost_block``        a refused block whose loss the CRC byte misses,       pass, 857 checks, 3ef8823 (3)
                         every lost packet flagged
 ======================  ====================================================  ========================================
 
@@ -634,7 +633,10 @@ Case                    What it checks                                        La
 which the case does not use. (2) With
 the gap flag range from the reset for every reset, which 4d481d9 narrowed
 again, so the flags of these losses were checked more loosely than the
-table above says.
+table above says. (3) On the merged RTL: the lost-block marking of the parser,
+the RGMII receive reset of the MAC and the decoder crossing reset event
+(commit fedeed9) made these cases pass, and they left the list of misses.
+The first runs, on the RTL before those changes, are described below.
 
 Notes on the runs:
 
