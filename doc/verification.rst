@@ -61,7 +61,7 @@ ldpc_decoder       ``ldpc_decoder``    ``tests/cases/ldpc/*.vec``, three slices 
                                        interleaved                                      R8, resets
 hyperram_model     behavioural model   HyperBus master in the bench                     R2 (model side)
 hyperram_ctrl      ``hyperram_ctrl``   records to the HyperRAM model                    R2, R7, S4
-link_rx            ``link_rx``         ``tests/cases/link/*.msg`` and random traffic    link message, R5, R7
+link_rx            ``link_rx``         ``tests/cases/link*/*.msg`` and random traffic   link message, R5, R7
 deinterleaver      ``deinterleaver``   ``tests/cases/deint/*.txt``                      interleaver block, S3
 slice_demap        ``slice_demap``     ``tests/cases/demap/*.txt``                      demapper, bit
                                                                                         interleaver, R4, R7
@@ -1032,7 +1032,7 @@ ports, not through the register port.
 Link lock
 ~~~~~~~~~
 
-``tests/cases/link/lock_vectors.py`` writes ``lock_link0`` to
+``tests/cases/link_lock/lock_vectors.py`` writes ``lock_link0`` to
 ``lock_link5``. Its own bit-level implementation of the lock rule gives the
 expected messages and counts, and it refuses to write a file whose lock
 times break the figures of the specification. For every offset at which a

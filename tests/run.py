@@ -65,10 +65,10 @@ BENCHES = [
           plusargs=["+untrained", "+hram_delay_ps=8500"]),
     Bench("link_rx", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
-          vectors="tests/cases/link/*.msg"),
+          vectors="tests/cases/link/*.msg tests/cases/link_lock/*.msg"),
     Bench("link_rx_long", "tb_link_rx",
           ["rtl/shell/link_rx.sv", "tb/link_rx/tb_link_rx.sv"], ecp5=True,
-          vectors="tests/cases/link/*.msg", quick=False, timeout=3600,
+          vectors="tests/cases/link/*.msg tests/cases/link_lock/*.msg", quick=False, timeout=3600,
           plusargs=["+messages=200000", "+random_bits=40000000", "+time_limit_us=500000"]),
     Bench("deinterleaver", "tb_deinterleaver",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver.sv"],
@@ -229,7 +229,7 @@ def build(bench, directory, coverage, build_jobs):
 
 
 def vector_list(bench, directory):
-    files = sorted(glob.glob(str(ROOT / bench.vectors)))
+    files = sorted({match for part in bench.vectors.split() for match in glob.glob(str(ROOT / part))})
     if not files:
         return None
     listing = directory / "vectors.lst"

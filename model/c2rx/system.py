@@ -207,10 +207,11 @@ def link_stream(case, slice_number, messages):
     times = []
 
     # a receiver locks on its eighth good message, so the front-end sends
-    # seven LOCK messages ahead of its first one
-    for _ in range(LOCK_MESSAGES - 1):
-        stream.message(Message(slice_number, modes.CMD_LOCK, 1))
-        position += 42
+    # seven LOCK messages ahead of its first one; a silent one sends nothing
+    if messages:
+        for _ in range(LOCK_MESSAGES - 1):
+            stream.message(Message(slice_number, modes.CMD_LOCK, 1))
+            position += 42
 
     for due, message in messages:
         wanted = max(position, math.ceil(due * bit_rate - 1e-9))
