@@ -98,7 +98,9 @@ netlist: synth-a
 	$(PYTHON) tests/netlist.py --netlist build/synth/a/c2rx_top_a.json
 	$(PYTHON) tests/netlist.py four-state --netlist build/synth/a/c2rx_top_a.json --fault unreset-hr-reset-n --expect-fail
 
-ooc:
+# every core unit in its own region and the shell-only build with the real
+# pins, outside CI; block RAM sites follow the full netlists of both variants
+ooc: synth-a synth-b
 	$(PYTHON) flow/ooc.py --work build/ooc
 
 model:

@@ -2,102 +2,414 @@
 import argparse
 import concurrent.futures
 import glob
+import hashlib
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
+import threading
 
-# unit, clocks with their out-of-context targets in MHz (a third above the clock)
-UNITS = {
-    "ldpc_decoder": {"clk": 120},
-    "deinterleaver": {"clk": 133},
-    "slice_demap": {"clk": 133, "dec_clk": 120},
-    "bb_parser": {"clk": 133, "dec_clk": 120},
-    "merger": {"clk": 133},
-    "link_rx": {"pad_clk": 133, "clk": 133},
-    "timestamp": {"ts_clk": 36, "clk": 133},
-    "spi_regs": {"clk": 133},
-    "hyperram_ctrl": {"hram_clk": 133, "hram_clk90": 133, "clk": 133},
-    "eth_mac": {"eth_clk": 167, "eth_clk90": 167, "eth_rx_clk": 167, "clk": 133},
-}
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
+FLOW = os.path.dirname(os.path.abspath(__file__))
+HARD_TYPES = ("DP16KD", "MULT18X18D")
+# the heap placer keeps cells inside their regions while it spreads, but
+# at the decoders' fill it had not finished its first iteration after 15
+# minutes; the static placer moves cells into the regions when it legalises
+PLACERS = {"decoder0": "static", "decoder1": "static", "shell": "static"}
+# the static placer loops without end when a region cannot be legalised, so
+# every run has a time limit and a run that reaches it fails
+TIMEOUT = 3600
+SYNTH_LOCKS = {}
 
-
-IO_UNITS = {"link_rx", "hyperram_ctrl", "eth_mac"}
-
-
-def sources(unit):
-    files = ["rtl/c2rx_pkg.sv"]
-    files.append("flow/ooc_standins.sv" if unit in IO_UNITS else "flow/ecp5_blackbox.sv")
-    for pattern in ["rtl/gen/*.sv", "rtl/common/*.sv", "rtl/shell/*.sv", "rtl/core/*.sv"]:
-        files += sorted(glob.glob(pattern))
-    return [path for path in files if not path.endswith(("c2rx_shell.sv", "c2rx_core.sv"))]
+# out-of-context targets are a third above each clock, and the MAC's are
+# rounded up to the 167 MHz of the plan
+STATED = {125.0: 167.0}
 
 
-def run_unit(unit, clocks, work):
-    folder = os.path.join(work, unit)
+def target(nominal):
+    return round(max(nominal * 4 / 3, STATED.get(nominal, 0.0)), 3)
+
+
+# core units: synthesis top, its region in flow/floorplan.py, the prefix
+# that turns its cell names into those of the full design, nominal clocks
+CORE = {}
+CORE["decoder0"] = dict(top="ldpc_decoder", region="decoder0", variants="a",
+                        rename={"": "u_core.g_decoder[0].u_decoder."}, clocks={"clk": 90.0})
+CORE["decoder1"] = dict(top="ldpc_decoder", region="decoder1", variants="a",
+                        rename={"": "u_core.g_decoder[1].u_decoder."}, clocks={"clk": 90.0})
+for slice_number in range(6):
+    CORE[f"slice{slice_number}"] = dict(
+        top="ooc_slice", region=f"slice{slice_number}", variants="ab", parameters={"SLICE": slice_number},
+        rename={"u_deinterleaver.": f"u_core.g_slice[{slice_number}].u_deinterleaver.",
+                "u_demap.": f"u_core.g_slice[{slice_number}].u_demap.",
+                "u_frame_in.": f"u_core.g_parser[{slice_number}].u_frame_in.",
+                "u_parser.": f"u_core.g_parser[{slice_number}].u_parser."},
+        clocks={"clk": 100.0, "dec_clk": 90.0})
+CORE["merger"] = dict(top="merger", region="merger", variants="ab",
+                      rename={"": "u_core.u_merger."}, clocks={"clk": 100.0})
+
+CORE_SOURCES = ["flow/ecp5_blackbox.sv", "rtl/c2rx_pkg.sv", "rtl/gen/*.sv", "rtl/common/*.sv",
+                "rtl/core/*.sv", "flow/ooc_units.sv"]
+
+
+def expand(patterns, skip=()):
+    files = []
+    for pattern in patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise SystemExit(f"ooc: no file matches {pattern}")
+        files += [path for path in found if os.path.basename(path) not in skip]
+    return files
+
+
+def run(command, log, environment=None, timeout=None):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                env=dict(os.environ, TMPDIR="/tmp", **(environment or {})))
+    return result.returncode
+
+
+def yosys(script, folder, name, inputs, output):
+    # a netlist is made again only when its script or an input has changed
+    hasher = hashlib.sha256(script.encode())
+    for path in sorted(inputs):
+        hasher.update(path.encode() + open(path, "rb").read())
+    stamp = os.path.join(folder, f".{name}.stamp")
+    if os.path.exists(output) and os.path.exists(stamp) and open(stamp).read() == hasher.hexdigest():
+        return
+    log = os.path.join(folder, f"{name}.log")
+    if run(["yosys", "-q", "-l", os.path.join(folder, f"{name}_full.log"), "-p", script], log) != 0:
+        raise RuntimeError(f"yosys failed, see {log}")
+    open(stamp, "w").write(hasher.hexdigest())
+
+
+def hard_cells(netlist, listing):
+    # block RAMs and multipliers of the whole design, for floorplan.py's site choice
+    design = json.load(open(netlist))
+    tops = [module for module in design["modules"].values() if module.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        raise SystemExit(f"ooc: {netlist} has {len(tops)} top modules")
+    cells = sorted((name, cell["type"]) for name, cell in tops[0]["cells"].items() if cell["type"] in HARD_TYPES)
+    with open(listing, "w") as handle:
+        handle.write(f"# block RAMs and multipliers of {netlist}\n")
+        for name, kind in cells:
+            handle.write(f"{name}\t{kind}\n")
+    return listing
+
+
+def rename_cells(netlist, rename):
+    # only cell names change, so that the ports and clock nets keep theirs
+    design = json.load(open(netlist))
+    for module in design["modules"].values():
+        if not module.get("attributes", {}).get("top"):
+            continue
+        cells = {}
+        for name, cell in module["cells"].items():
+            for prefix, replacement in rename.items():
+                if name.startswith(prefix):
+                    name = replacement + name[len(prefix):]
+                    break
+            cells[name] = cell
+        module["cells"] = cells
+    json.dump(design, open(netlist, "w"))
+
+
+def synth_core(unit, variant, work):
+    spec = CORE[unit]
+    top = spec["top"]
+    parameters = dict(spec.get("parameters", {}))
+    if top != "ldpc_decoder":
+        parameters["VARIANT"] = "ab".index(variant)
+    options = " ".join(f"-G {key}={value}" for key, value in parameters.items())
+    # the two decoders share one netlist
+    key = "_".join([top, *(f"{name}{value}" for name, value in sorted(parameters.items()))])
+    folder = os.path.join(work, "synth", key)
     os.makedirs(folder, exist_ok=True)
-    netlist = os.path.join(folder, f"{unit}.json")
-    library = "" if unit in IO_UNITS else "read_verilog -lib +/ecp5/cells_bb.v; "
-    # pads do not exist out of context, so tri-state drivers become logic
-    tristate = f"hierarchy -top {unit}; proc; tribuf -formal; " if unit in IO_UNITS else ""
-    script = (f"{library}read_slang {' '.join(sources(unit))} --top {unit}; {tristate}"
-              f"synth_ecp5 -nowidelut -top {unit} -run begin:coarse; proc; techmap -map flow/compare_map.v; "
-              f"synth_ecp5 -nowidelut -top {unit} -json {netlist} -run coarse:")
-    environment = dict(os.environ, TMPDIR="/tmp")
-    synthesis = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "synth.log"), "-p", script],
-                               capture_output=True, text=True, env=environment)
-    if synthesis.returncode != 0:
-        return unit, None, "synthesis failed"
-    constraints = os.path.join(folder, "clocks.py")
-    with open(constraints, "w") as handle:
-        for clock, mhz in clocks.items():
-            handle.write(f'ctx.addClock("{clock}", {mhz})\n')
+    files = expand(CORE_SOURCES, skip=("c2rx_core.sv",))
+    raw = os.path.join(folder, f"{top}.json")
+    with SYNTH_LOCKS.setdefault(key, threading.Lock()):
+        yosys(f"read_verilog -lib +/ecp5/cells_bb.v; read_slang {' '.join(files)} {options} --top {top}; "
+              f"synth_ecp5 -nowidelut -top {top} -run begin:coarse; proc; techmap -map flow/compare_map.v; "
+              f"synth_ecp5 -nowidelut -top {top} -run coarse:; tee -q -o {folder}/stat.txt stat; "
+              f"write_json {raw}", folder, "synth", files + ["flow/compare_map.v"], raw)
+    netlist = os.path.join(work, f"{unit}_{variant}", f"{unit}.json")
+    os.makedirs(os.path.dirname(netlist), exist_ok=True)
+    shutil.copyfile(raw, netlist)
+    rename_cells(netlist, spec["rename"])
+    return netlist
+
+
+def synth_shell(shell, work):
+    # the shell netlist of the full flow joined with a core stand-in, as flow/synth.sh joins the real core
+    folder = os.path.join(work, "synth", "shell")
+    os.makedirs(folder, exist_ok=True)
+    standin = os.path.join(folder, "standin.json")
+    yosys(f"read_slang rtl/c2rx_pkg.sv flow/ooc_standins.sv --top c2rx_core; "
+          f"synth_ecp5 -nowidelut -noflatten -top c2rx_core; flatten; select c2rx_core; "
+          f"write_json -selected {standin}", folder, "standin", ["rtl/c2rx_pkg.sv", "flow/ooc_standins.sv"], standin)
+    top = open("rtl/top/c2rx_top.sv").read()
+    top = top.replace("c2rx_core #(.VARIANT(VARIANT)) u_core", "c2rx_core u_core")
+    open(os.path.join(folder, "c2rx_top_netlist.sv"), "w").write(top)
+    netlist = os.path.join(folder, "c2rx_shell_only.json")
+    yosys(f"read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_json {shell}; "
+          f"read_json {folder}/standin.json; read_slang rtl/c2rx_pkg.sv {folder}/c2rx_top_netlist.sv --top c2rx_top; "
+          f"hierarchy -top c2rx_top; flatten; tee -q -o {folder}/stat.txt stat; select c2rx_top; "
+          f"write_json -selected {netlist}", folder, "join", [shell, standin, "rtl/top/c2rx_top.sv"], netlist)
+    return netlist
+
+
+def lpf_clocks(lpf):
+    clocks = {}
+    for line in open(lpf):
+        found = re.match(r'\s*FREQUENCY\s+PORT\s+"([^"]+)"\s+([\d.]+)\s*MHz\s*;', line)
+        if found:
+            clocks[found.group(1)] = float(found.group(2))
+        elif line.strip().startswith("FREQUENCY"):
+            raise SystemExit(f"ooc: {lpf}: cannot read {line.strip()}")
+    if not clocks:
+        raise SystemExit(f"ooc: {lpf} has no FREQUENCY PORT line")
+    return clocks
+
+
+def clock_script(path, clocks, targets, plls):
+    # nextpnr pre-pack script: every clock at its target, PLL outputs from the
+    # FREQUENCY_PIN attributes of their cells. Each target is written out with
+    # whether its net reaches more than PLL inputs, because only such a net
+    # gets a figure in the report.
+    lines = ["import json", "targets = {}"]
+    for net, nominal in clocks.items():
+        lines.append(f"ctx.addClock({net!r}, {target(nominal)})")
+        lines.append(f"targets[{net!r}] = [{nominal}, {target(nominal)}]")
+    if plls:
+        lines += [
+            "for name, cell in ctx.cells:",
+            "    if cell.type != 'EHXPLLL':",
+            "        continue",
+            "    for port in ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3'):",
+            "        net = cell.ports[port].net if port in cell.ports else None",
+            "        if net is None or net.name in targets:",
+            "            continue",
+            "        key = 'FREQUENCY_PIN_' + port",
+            "        if key not in cell.attrs:",
+            "            raise RuntimeError(f'PLL {name} gives no {key} for {net.name}')",
+            "        nominal = float(str(cell.attrs[key]).strip('\"'))",
+            f"        goal = round(max(nominal * 4 / 3, {STATED!r}.get(nominal, 0.0)), 3)",
+            "        ctx.addClock(net.name, goal)",
+            "        targets[net.name] = [nominal, goal]",
+        ]
+    lines += [
+        "for net in list(targets):",
+        "    users = []",
+        "    for user in ctx.nets[net].users:",
+        "        if user.cell is not None:",
+        "            users.append(user.cell.type)",
+        "    targets[net].append(any(kind != 'EHXPLLL' for kind in users))",
+        f"json.dump(targets, open({targets!r}, 'w'))",
+    ]
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None, box=None):
+    os.makedirs(folder, exist_ok=True)
+    script = os.path.join(folder, "clocks.py")
+    targets = os.path.join(folder, "targets.json")
+    clock_script(script, clocks, targets, plls)
     report = os.path.join(folder, "report.json")
-    placement = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
-                                "--out-of-context", "--placer", "static", "--json", netlist,
-                                "--pre-pack", constraints, "--report", report,
-                                "--log", os.path.join(folder, "pnr.log")],
-                               capture_output=True, text=True)
-    if placement.returncode != 0 or not os.path.exists(report):
-        return unit, None, "place and route failed"
-    data = json.load(open(report))
-    return unit, data, None
+    for stale in (report, targets):
+        if os.path.exists(stale):
+            os.remove(stale)
+    placer = PLACERS.get(name.split()[0], "heap")
+    command = ["nextpnr-ecp5", *DEVICE, "--json", netlist, "--placer", placer, "--seed", str(seed),
+               "--pre-pack", script, "--pre-place", os.path.join(FLOW, "ooc_region.py"),
+               "--pre-route", os.path.join(FLOW, "ooc_check.py"),
+               "--report", report, "--detailed-timing-report", "--timing-allow-fail",
+               "--log", os.path.join(folder, "pnr.log")]
+    environment = {"OOC_SCOPE": scope, "OOC_HARD_CELLS": hard}
+    if box:
+        environment["OOC_BOX"] = box
+    if lpf:
+        command += ["--lpf", lpf, "--post-route", os.path.join(FLOW, "io_delays.py")]
+        environment["IO_DELAYS"] = os.path.join(folder, "io_delays.txt")
+    else:
+        command.append("--out-of-context")
+    try:
+        code = run(command, os.path.join(folder, "pnr.out"), environment, timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return name, seed, None, f"nextpnr ran past {TIMEOUT} s"
+    if code != 0:
+        return name, seed, None, f"nextpnr failed ({failure(folder)})"
+    if not os.path.exists(report) or not os.path.exists(targets):
+        return name, seed, None, "nextpnr wrote no report"
+    return name, seed, (json.load(open(report)), json.load(open(targets))), None
+
+
+def failure(folder):
+    text = open(os.path.join(folder, "pnr.out")).read()
+    errors = [line.strip() for line in text.splitlines() if "ERROR" in line or "Error" in line]
+    return errors[-1][:300] if errors else "exit code without an error line"
+
+
+
+def clock_net(clock):
+    # a promoted clock is renamed, and so is the input net of a bidirectional pin
+    return re.sub(r"^(posedge |negedge )?(\$glbnet\$)?|\$TRELLIS_IO_IN$", "", clock)
+
+
+def critical(report):
+    # the instance at the end of each clock's worst path, and its routing share
+    paths = {}
+    for entry in report.get("critical_paths", []):
+        if clock_net(entry["from"]) != clock_net(entry["to"]) or not entry["path"]:
+            continue
+        end = entry["path"][-1]["to"]["cell"]
+        found = re.match(r"(?:u_core\.|u_shell\.)?((?:g_\w+\[\d+\]\.)?u_\w+)", end)
+        total = sum(step["delay"] for step in entry["path"])
+        routing = sum(step["delay"] for step in entry["path"] if step["type"] == "routing")
+        paths[clock_net(entry["from"])] = f"{found.group(1) if found else end}, {routing:.1f} of {total:.1f} ns routing"
+    return paths
+
+
+def verdicts(name, seed, result):
+    report, targets = result
+    rows, misses = [], 0
+    achieved = {}
+    for clock, entry in report.get("fmax", {}).items():
+        achieved[clock_net(clock)] = entry["achieved"]
+    paths = critical(report)
+    for net, mhz in achieved.items():
+        if net not in targets:
+            rows.append((name, net, seed, mhz, None, "no target"))
+            misses += 1
+    for net, (nominal, goal, clocks_logic) in sorted(targets.items()):
+        if net not in achieved:
+            if not clocks_logic:
+                continue
+            rows.append((name, net, seed, None, goal, "no figure"))
+            misses += 1
+            continue
+        status = "met" if achieved[net] >= goal else "MISSED"
+        misses += status != "met"
+        rows.append((name, net, seed, achieved[net], goal, status, paths.get(net, "")))
+    if not rows:
+        rows.append((name, "-", seed, None, None, "no clock in the report"))
+        misses += 1
+    return rows, misses
+
+
+IO_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYG", "DCCA")
+FABRIC_TYPES = ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD")
+
+
+def io_paths(path):
+    # the longest routed net between an I/O cell and the fabric of each shell unit
+    sys.path.insert(0, FLOW)
+    from ooc_floorplan import load_floorplan
+    unit_of = load_floorplan(None)["unit_of"]
+    lines = open(path).read().splitlines()
+    if not lines or not lines[-1].startswith("end\t") or int(lines[-1].split("\t")[1]) != len(lines) - 2:
+        raise SystemExit(f"ooc: {path} is cut off")
+    worst = {}
+    for line in lines[1:-1]:
+        fields = line.split("\t")
+        if len(fields) != 9 or fields[0] != "io":
+            raise SystemExit(f"ooc: {path}: cannot read {line}")
+        _, net, driver, driver_type, _, sink, sink_type, _, delay = fields
+        if driver_type in IO_TYPES and sink_type in FABRIC_TYPES:
+            key = (unit_of(sink), "in")
+        elif driver_type in FABRIC_TYPES and sink_type in IO_TYPES and sink_type != "DCCA":
+            key = (unit_of(driver), "out")
+        else:
+            continue
+        if key not in worst or float(delay) > worst[key][0]:
+            worst[key] = (float(delay), net)
+    return worst
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/ooc")
-    parser.add_argument("--only", nargs="*")
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--only", nargs="*", help="core units and shell")
+    parser.add_argument("--variants", default="ab")
+    parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2])
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--netlist-a", default="build/synth/a/c2rx_top_a.json")
+    parser.add_argument("--netlist-b", default="build/synth/b/c2rx_top_b.json")
+    parser.add_argument("--shell", default="build/synth/shell/c2rx_shell.json")
+    parser.add_argument("--lpf", default="constraints/c2rx.lpf")
+    parser.add_argument("--box", help="replaces the region of the one unit run, x0,y0,x1,y1")
+    parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds for each nextpnr run")
     arguments = parser.parse_args()
-    units = {name: clocks for name, clocks in UNITS.items() if not arguments.only or name in arguments.only}
-    failures = 0
-    rows = []
+    globals()["TIMEOUT"] = arguments.timeout
+
+    names = arguments.only or [*CORE, "shell"]
+    unknown = [name for name in names if name not in CORE and name != "shell"]
+    if unknown:
+        raise SystemExit(f"ooc: unknown unit {unknown[0]}")
+    if arguments.box and len(names) != 1:
+        raise SystemExit("ooc: --box needs exactly one unit")
+    work = arguments.work
+    os.makedirs(work, exist_ok=True)
+    hard = {}
+    for variant in arguments.variants:
+        netlist = getattr(arguments, f"netlist_{variant}")
+        if not os.path.exists(netlist):
+            raise SystemExit(f"ooc: {netlist} is missing; it gives the block RAM sites of the full design")
+        hard[variant] = hard_cells(netlist, os.path.join(work, f"hard_cells_{variant}.txt"))
+
+    jobs = [(name, variant) for name in names if name in CORE
+            for variant in CORE[name]["variants"] if variant in arguments.variants]
+    rows, misses, io = [], 0, {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        futures = [pool.submit(run_unit, name, clocks, arguments.work) for name, clocks in units.items()]
-        for future in concurrent.futures.as_completed(futures):
-            unit, data, error = future.result()
+        synthesis = {pool.submit(synth_core, name, variant, work): (name, variant) for name, variant in jobs}
+        if "shell" in names:
+            synthesis[pool.submit(synth_shell, arguments.shell, work)] = ("shell", "a")
+        placements = []
+        for future in concurrent.futures.as_completed(synthesis):
+            name, variant = synthesis[future]
+            label = name if name == "shell" else f"{name} {variant.upper()}"
+            try:
+                netlist = future.result()
+            except RuntimeError as error:
+                rows.append((label, "-", "-", None, None, f"synthesis failed: {error}"))
+                misses += 1
+                continue
+            for seed in arguments.seeds:
+                folder = os.path.join(work, f"{name}_{variant}", f"seed{seed}")
+                if name == "shell":
+                    placements.append(pool.submit(place, label, netlist, folder, seed, "shell", hard["a"],
+                                                  lpf_clocks(arguments.lpf), plls=True, lpf=arguments.lpf))
+                else:
+                    placements.append(pool.submit(place, label, netlist, folder, seed, CORE[name]["region"],
+                                                  hard[variant], CORE[name]["clocks"], box=arguments.box))
+        for future in concurrent.futures.as_completed(placements):
+            label, seed, result, error = future.result()
             if error:
-                rows.append(f"{unit:14s} ERROR {error}")
-                failures += 1
+                rows.append((label, "-", seed, None, None, error))
+                misses += 1
                 continue
-            used = {cell: data["utilization"].get(cell, {}).get("used", 0)
-                    for cell in ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]}
-            if not data["fmax"]:
-                rows.append(f"{unit:14s} ERROR no clock in the report")
-                failures += 1
-                continue
-            for clock, entry in sorted(data["fmax"].items()):
-                status = "met" if entry["achieved"] >= entry["constraint"] else "MISSED"
-                failures += status != "met"
-                rows.append(f"{unit:14s} {clock:30s} {entry['achieved']:7.1f} MHz target {entry['constraint']:6.1f} {status}")
-            rows.append(f"{unit:14s} " + ", ".join(f"{cell} {count}" for cell, count in used.items()))
-    summary = "\n".join(sorted(rows))
-    open(os.path.join(arguments.work, "summary.txt"), "w").write(summary + "\n")
+            found, missed = verdicts(label, seed, result)
+            rows += found
+            misses += missed
+            if label == "shell":
+                io[seed] = io_paths(os.path.join(work, "shell_a", f"seed{seed}", "io_delays.txt"))
+
+    lines = [f"{'unit':12s} {'clock':34s} {'seed':>4s} {'fmax':>8s} {'target':>8s}  result"]
+    for label, clock, seed, mhz, goal, status, *path in sorted(rows, key=lambda row: [str(field) for field in row[:3]]):
+        shown = f"{mhz:8.2f}" if mhz is not None else f"{'-':>8s}"
+        wanted = f"{goal:8.2f}" if goal is not None else f"{'-':>8s}"
+        ending = f"  ({path[0]})" if path and path[0] else ""
+        lines.append(f"{label:12s} {clock:34s} {seed!s:>4s} {shown} {wanted}  {status}{ending}")
+    for seed, worst in sorted(io.items()):
+        lines.append(f"shell seed {seed}: longest routed net between an I/O cell and each region (ns)")
+        for (unit, direction), (delay, net) in sorted(worst.items(), key=lambda item: str(item[0])):
+            lines.append(f"  {unit!s:10s} {direction:4s} {delay:6.2f}  {net}")
+    summary = "\n".join(lines)
+    open(os.path.join(work, "summary.txt"), "w").write(summary + "\n")
     print(summary)
-    print(f"ooc: {len(units) - min(failures, len(units))} passed, {failures} failed")
-    sys.exit(1 if failures else 0)
+    print(f"ooc: {misses} clocks or runs missed" if misses else "ooc: every clock met")
+    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":

@@ -1,29 +1,68 @@
-// fabric stand-ins for the I/O primitives, for out-of-context timing only:
-// nextpnr cannot place I/O logic without pads, so the pad-side paths are
-// left to the full-chip run
-module IDDRX1F (input D, input SCLK, input RST, output reg Q0, output reg Q1);
-  reg rise, fall;
+// core stand-in for the shell-only build: every port of the real core ends
+// in a flip-flop, so the shell's boundary registers keep their own paths and
+// the shell netlist is joined unchanged
+module c2rx_core
+  import c2rx_pkg::*;
+#(
+  parameter int VARIANT = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  dec_clk,
+  input  logic                  dec_rst_n,
 
-  always @(posedge SCLK) rise <= D;
-  always @(negedge SCLK) fall <= D;
+  input  logic [5:0]            msg_valid_in,
+  input  link_msg_t [5:0]       msg_in,
 
-  always @(posedge SCLK) begin
-    Q0 <= rise;
-    Q1 <= fall;
-  end
-endmodule
+  input  logic [47:0]           time_base_in,
+  input  logic                  time_restart_in,
+  input  logic [5:0]            slice_enable_in,
+  input  logic [5:0][1:0]       slice_group_in,
+  input  logic [2:0][21:0]      group_delay_in,
 
-module ODDRX1F (input D0, input D1, input SCLK, input RST, output Q);
-  reg first, second;
+  output logic                  hr_cmd_valid,
+  input  logic                  hr_cmd_ready,
+  output logic                  hr_cmd_write,
+  output logic [22:0]           hr_cmd_addr,
+  output logic [5:0]            hr_cmd_words,
+  output logic                  hr_wdata_valid,
+  input  logic                  hr_wdata_ready,
+  output logic [31:0]           hr_wdata,
+  input  logic                  hr_rdata_valid,
+  input  logic [31:0]           hr_rdata,
+  input  logic                  hr_write_done,
+  input  logic                  hr_restart,
 
-  always @(posedge SCLK) begin
-    first  <= D0;
-    second <= D1;
-  end
+  output logic                  ts_valid,
+  input  logic                  ts_ready,
+  output logic [31:0]           ts_word,
+  output logic                  ts_first,
+  output logic                  ts_last,
+  output logic [1:0]            ts_stream,
+  output logic                  ts_gap,
 
-  assign Q = SCLK ? first : second;
-endmodule
+  output logic                  variant,
+  output logic [5:0]            locked,
+  output logic [NUM_EVENTS-1:0] events
+);
+  localparam int IN_BITS  = 6 + 6 * $bits(link_msg_t) + 48 + 1 + 6 + 12 + 66 + 2 + 32 + 3 + 1;
+  localparam int OUT_BITS = 1 + 1 + 23 + 6 + 1 + 32 + 1 + 32 + 1 + 1 + 2 + 1 + 6 + NUM_EVENTS;
 
-module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (input A, output Z);
-  assign Z = A;
+  logic [IN_BITS-1:0]  taken;
+  logic [OUT_BITS-1:0] given;
+
+  // inputs
+  always_ff @(posedge clk)
+    taken <= {msg_valid_in, msg_in, time_base_in, time_restart_in, slice_enable_in, slice_group_in,
+              group_delay_in, hr_cmd_ready, hr_wdata_ready, hr_rdata, hr_rdata_valid, hr_write_done,
+              hr_restart, ts_ready};
+
+  // outputs, each bit a fold of the inputs so that none is constant
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) given <= '0;
+    else        given <= OUT_BITS'(taken) ^ OUT_BITS'(taken >> OUT_BITS) ^ {given[OUT_BITS-2:0], ^taken};
+
+  assign {hr_cmd_valid, hr_cmd_write, hr_cmd_addr, hr_cmd_words, hr_wdata_valid, hr_wdata, ts_valid, ts_word,
+          ts_first, ts_last, ts_stream, ts_gap, locked, events} = given;
+  assign variant = VARIANT != 0;
 endmodule

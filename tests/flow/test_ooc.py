@@ -1,0 +1,143 @@
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "flow"
+sys.path.insert(0, str(ROOT / "flow"))
+
+import ooc  # noqa: E402
+
+PREFIX = "u_core.g_slice[0].u_deinterleaver."
+
+
+@pytest.fixture(scope="module")
+def small_unit(tmp_path_factory):
+    for tool in ("yosys", "nextpnr-ecp5"):
+        assert shutil.which(tool), f"{tool} is not installed"
+    work = tmp_path_factory.mktemp("ooc")
+    netlist = work / "small.json"
+    result = subprocess.run(["yosys", "-q", "-p", f"read_slang {CASES / 'ooc_small.sv'} --top ooc_small; "
+                             f"synth_ecp5 -nowidelut -top ooc_small; write_json {netlist}"],
+                            capture_output=True, text=True, timeout=300, env={**os.environ, "TMPDIR": "/tmp"})
+    assert result.returncode == 0, result.stderr
+    ooc.rename_cells(str(netlist), {"": PREFIX})
+    hard = work / "hard_cells.txt"
+    hard.write_text(f"# block RAMs of the small unit\n{PREFIX}memory.0.0\tDP16KD\n")
+    clocks = work / "clocks.py"
+    clocks.write_text('ctx.addClock("clk", 133.333)\n')
+    return work, netlist, hard, clocks
+
+
+def place(small_unit, box=None, hooks=("ooc_region.py", "ooc_check.py"), placer="heap"):
+    work, netlist, hard, clocks = small_unit
+    command = ["nextpnr-ecp5", *ooc.DEVICE, "--json", str(netlist), "--out-of-context", "--placer", placer,
+               "--seed", "1", "--pre-pack", str(clocks), "--timing-allow-fail"]
+    for step, hook in zip(("--pre-place", "--pre-route"), hooks):
+        if hook:
+            command += [step, str(ROOT / "flow" / hook)]
+    environment = {**os.environ, "TMPDIR": "/tmp", "OOC_SCOPE": "slice0", "OOC_HARD_CELLS": str(hard)}
+    if box:
+        environment["OOC_BOX"] = box
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600, env=environment)
+
+
+def test_unit_inside_its_region(small_unit):
+    result = place(small_unit)
+    assert result.returncode == 0, result.stderr[-3000:]
+    assert "ooc region slice0 21 71 38 93" in result.stdout
+    assert "1 block RAMs and multipliers locked" in result.stdout
+    assert "cells inside their regions" in result.stdout
+
+
+def test_region_that_cannot_legalise_fails(small_unit):
+    # four tiles hold the cells but not the 32 carry cells of one chain
+    result = place(small_unit, box="21,71,24,93")
+    assert result.returncode != 0
+    assert "Unable to find legal placement" in result.stderr
+
+
+def test_region_without_room_fails(small_unit):
+    result = place(small_unit, box="21,71,21,71")
+    assert result.returncode != 0
+    assert "region slice0 has 8 LUT and FF sites for 139 cells" in result.stderr
+
+
+def test_cells_off_their_region_fail(small_unit):
+    # without the region hook nothing keeps the cells or the block RAM in slice0
+    result = place(small_unit, hooks=(None, "ooc_check.py"))
+    assert result.returncode != 0
+    assert "cells off their region or site" in result.stderr
+
+
+def test_bad_box_fails(small_unit):
+    result = place(small_unit, box="38,71,21,93")
+    assert result.returncode != 0
+    assert "is not x0,y0,x1,y1" in result.stderr
+
+
+def test_unlisted_block_ram_fails(small_unit, tmp_path):
+    work, netlist, _, clocks = small_unit
+    other = tmp_path / "hard_cells.txt"
+    other.write_text("u_core.g_slice[0].u_deinterleaver.g_bank[0].u_ram.memory.0.0\tDP16KD\n")
+    result = place((work, netlist, other, clocks))
+    assert result.returncode != 0
+    assert "is not in the full design's list" in result.stderr
+
+
+# verdicts on nextpnr reports
+
+def report(**fmax):
+    return {"fmax": {name: {"achieved": mhz, "constraint": 0.0} for name, mhz in fmax.items()}}
+
+
+def test_met_and_missed():
+    targets = {"clk": [100.0, 133.333, True], "dec_clk": [90.0, 120.0, True]}
+    rows, misses = ooc.verdicts("unit", 1, (report(clk=133.4, dec_clk=119.9), targets))
+    assert misses == 1
+    assert [row[5] for row in rows] == ["met", "MISSED"]
+
+
+def test_clock_without_figure_fails():
+    rows, misses = ooc.verdicts("unit", 1, (report(clk=150.0), {"clk": [100.0, 133.333, True],
+                                                               "dec_clk": [90.0, 120.0, True]}))
+    assert misses == 1 and rows[-1][-1] == "no figure"
+
+
+def test_pll_input_needs_no_figure():
+    rows, misses = ooc.verdicts("shell", 1, (report(clk=150.0), {"clk": [100.0, 133.333, True],
+                                                                "osc_25m": [25.0, 33.333, False]}))
+    assert misses == 0 and len(rows) == 1
+
+
+def test_clock_without_target_fails():
+    rows, misses = ooc.verdicts("unit", 1, (report(**{"clk": 150.0, "$glbnet$other": 300.0}),
+                                            {"clk": [100.0, 133.333, True]}))
+    assert misses == 1 and ("unit", "other", 1, 300.0, None, "no target") in [row[:6] for row in rows]
+
+
+def test_empty_report_fails():
+    rows, misses = ooc.verdicts("unit", 1, ({"fmax": {}}, {}))
+    assert misses == 1
+
+
+def test_targets():
+    assert ooc.target(100.0) == 133.333
+    assert ooc.target(90.0) == 120.0
+    assert ooc.target(125.0) == 167.0
+    assert ooc.target(27.0) == 36.0
+
+
+def test_cut_off_io_report_fails(tmp_path):
+    lines = (CASES / "shell.io_delays").read_text().splitlines()
+    whole = tmp_path / "whole.txt"
+    whole.write_text("\n".join(lines) + "\n")
+    ooc.io_paths(str(whole))
+    cut = tmp_path / "cut.txt"
+    cut.write_text("\n".join(lines[:-2]) + "\n")
+    with pytest.raises(SystemExit, match="cut off"):
+        ooc.io_paths(str(cut))
