@@ -14,11 +14,14 @@ import threading
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 FLOW = os.path.dirname(os.path.abspath(__file__))
 HARD_TYPES = ("DP16KD", "MULT18X18D")
-# the heap placer keeps cells inside their regions while it spreads, but
-# at the decoders' fill it had not finished its first iteration after 15
-# minutes; the static placer moves cells into the regions when it legalises
-PLACERS = {"decoder0": "static", "decoder1": "static", "shell": "static"}
-# the static placer loops without end when a region cannot be legalised, so
+
+# the heap placer keeps cells inside their regions while it spreads and
+# stops with an error on a region that it cannot fill; the static placer
+# ignores regions until it legalises and then loops without end on such a
+# region, so it is not used here
+PLACER = "heap"
+
+# a nearly full region kept both placers busy for over half an hour, so
 # every run has a time limit and a run that reaches it fails
 TIMEOUT = 3600
 SYNTH_LOCKS = {}
@@ -220,8 +223,7 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
     for stale in (report, targets):
         if os.path.exists(stale):
             os.remove(stale)
-    placer = PLACERS.get(name.split()[0], "heap")
-    command = ["nextpnr-ecp5", *DEVICE, "--json", netlist, "--placer", placer, "--seed", str(seed),
+    command = ["nextpnr-ecp5", *DEVICE, "--json", netlist, "--placer", PLACER, "--seed", str(seed),
                "--pre-pack", script, "--pre-place", os.path.join(FLOW, "ooc_region.py"),
                "--pre-route", os.path.join(FLOW, "ooc_check.py"),
                "--report", report, "--detailed-timing-report", "--timing-allow-fail",
@@ -247,8 +249,8 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
 
 def failure(folder):
     text = open(os.path.join(folder, "pnr.out")).read()
-    errors = [line.strip() for line in text.splitlines() if "ERROR" in line or "Error" in line]
-    return errors[-1][:300] if errors else "exit code without an error line"
+    errors = [line.strip() for line in text.splitlines() if re.search(r"ERROR: |Error: ", line)]
+    return errors[0][:300] if errors else "exit code without an error line"
 
 
 

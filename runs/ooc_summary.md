@@ -1,49 +1,125 @@
-# Out-of-context timing of every unit
+# Out-of-context timing in the floorplan regions
 
-`make ooc` (`flow/ooc.py`) synthesized each unit alone and placed and routed it out of context with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static`, default seed, each clock set a third above its own clock by a pre-pack script. The I/O primitives of `link_rx`, `hyperram_ctrl` and `eth_mac` were replaced by fabric stand-ins (`flow/ooc_standins.sv`) and their tri-state drivers by logic, because nextpnr cannot place I/O logic without pads, so their pad-side paths are not timed here. The run was made on commit 34adf82 and took about 8 minutes with five units at a time.
+`make ooc` (`flow/ooc.py`) times every core unit inside its own rectangle of `flow/floorplan.py` and the shell units in the shell-only build with the real pins. The figures below come from the RTL of commit b3375e8 and the flow of the commit that adds this record, with Yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 and 2.
 
-| Unit | Clock | Fmax | Target | |
-|---|---|---|---|---|
-| `bb_parser` | `clk` | 153.1 MHz | 133.0 MHz | met |
-| `bb_parser` | `dec_clk` | 294.7 MHz | 120.0 MHz | met |
-| `deinterleaver` | `clk` | 143.9 MHz | 133.0 MHz | met |
-| `eth_mac` | `clk` | 183.5 MHz | 133.0 MHz | met |
-| `eth_mac` | `eth_clk` | 168.8 MHz | 167.0 MHz | met |
-| `eth_mac` | `eth_rx_clk` | 178.9 MHz | 167.0 MHz | met |
-| `hyperram_ctrl` | `clk` | 170.3 MHz | 133.0 MHz | met |
-| `hyperram_ctrl` | `hram_clk` | 179.3 MHz | 133.0 MHz | met |
-| `hyperram_ctrl` | `hram_clk90` | 654.5 MHz | 133.0 MHz | met |
-| `ldpc_decoder` | `clk` | 125.7 MHz | 120.0 MHz | met |
-| `link_rx` | `clk` | 243.8 MHz | 133.0 MHz | met |
-| `link_rx` | `pad_clk` | 181.8 MHz | 133.0 MHz | met |
-| `merger` | `clk` | 149.5 MHz | 133.0 MHz | met |
-| `slice_demap` | `clk` | 157.8 MHz | 133.0 MHz | met |
-| `slice_demap` | `dec_clk` | 198.5 MHz | 120.0 MHz | met |
-| `spi_regs` | `clk` | 144.0 MHz | 133.0 MHz | met |
-| `timestamp` | `clk` | 244.7 MHz | 133.0 MHz | met |
-| `timestamp` | `ts_clk` | 248.1 MHz | 36.0 MHz | met |
+## Method
 
-| Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
-|---|---|---|---|---|
-| `bb_parser` | 1140 | 467 | 1 | 0 |
-| `deinterleaver` | 1142 | 617 | 13 | 0 |
-| `eth_mac` | 2773 | 3130 | 4 | 0 |
-| `hyperram_ctrl` | 582 | 535 | 1 | 0 |
-| `ldpc_decoder` | 17863 | 14645 | 41 | 0 |
-| `link_rx` | 259 | 323 | 0 | 0 |
-| `merger` | 7150 | 2728 | 4 | 0 |
-| `slice_demap` | 553 | 733 | 1 | 1 |
-| `spi_regs` | 4561 | 2398 | 1 | 0 |
-| `timestamp` | 355 | 424 | 0 | 0 |
+A core unit is synthesized alone and its cells are renamed to their names in the full netlist (`u_core.g_decoder[0].u_decoder.` and so on). The pre-place hook `flow/ooc_region.py` creates the unit's rectangle, constrains every logic cell to it and locks the unit's block RAMs and multipliers to the sites that `floorplan.py` picks when it is given every block RAM and multiplier of the full netlist of the same variant (`build/synth/<variant>/c2rx_top_<variant>.json`). The three units of a slice share one region in the full design, so they are placed together (`ooc_slice` in `flow/ooc_units.sv`: deinterleaver, demapper, receive buffer and parser). The decoders are placed in both decoder regions.
 
-Every unit meets its target on this seed. The merger's own record (`runs/ooc_merger.md`) has seeds 1 and 2 in both variants, where variant B misses 133 MHz by 0.07 ns on seed 2, and the decoder's (`runs/ooc_ldpc_decoder.md`) has its nine attempts. Hold is not reported out of context.
+The shell-only build joins the shell netlist of `flow/synth_shell.sh` with a core stand-in (`flow/ooc_standins.sv`, every core port on a flip-flop) as `flow/synth.sh` joins the real core, and it is placed with `constraints/c2rx.lpf` (real pins and I/O standards) and the ten shell regions. The paths from the I/O cells into each region are part of each clock's figure there, and `flow/io_delays.py` lists the routed delay of every net that leaves or enters an I/O cell.
 
-## After the comparison map and the offset change
+`floorplan.py` cannot be imported as it stands, because executing it runs its whole pre-place step. `flow/ooc_floorplan.py` therefore takes only the part of the file up to its last function (imports, `REGIONS`, `UNITS` and the functions) and calls `attribute`, `place_block_rams` and `place_multipliers` from there, so the table is not copied.
 
-`flow/ooc.py --only ldpc_decoder merger spi_regs` was run again with comparisons of up to 8 bits mapped to LUTs (`flow/compare_map.v`, commit 77fce92), and `flow/ooc.py --only ldpc_decoder` once more after the decoder took its min-sum offset before the minimum search (commit 5d1c1ae). The other units were not run again.
+Every clock is constrained a third above its nominal rate, and the MAC clocks at 167 MHz as planned (166.7 MHz would be a third above 125 MHz). The LPF's port clocks are raised by a pre-pack script, and each PLL output is set from the `FREQUENCY_PIN` attribute of its cell. nextpnr runs with `--timing-allow-fail` so that a miss still gives its figure, and `flow/ooc.py` then fails on every clock below its target, on a clock without a target or without a figure, and on every run that fails or runs past its time limit.
 
-| Unit | Clock | Before | After the map | After the offset change | Target |
+| Clock | Nominal | Target |
+|---|---|---|
+| `core_clk` (`clk` of a unit), `hram_clk`, `hram_clk90`, `link_clk[0..5]`, `hr_rwds` | 100 MHz | 133.3 MHz |
+| `dec_clk` | 90 MHz | 120.0 MHz |
+| `eth_clk`, `eth_clk90`, `rgmii_rxc` | 125 MHz | 167.0 MHz |
+| `ts_clk` (`ref_27m`) | 27 MHz | 36.0 MHz |
+
+## Checks
+
+A region that cannot hold its unit must fail the run. `ooc_region.py` refuses a rectangle with fewer LUT or flip-flop sites than the unit has cells before placement starts, and the pre-route hook `flow/ooc_check.py` fails the run if any constrained cell lies outside its rectangle or any block RAM or multiplier is off its site. `tests/flow/test_ooc.py` shows each of these failing on a small unit (a 64-bit counter and one block RAM, `tests/cases/flow/ooc_small.sv`): a 4-tile-wide region that holds its cells but not its 32-cell carry chain makes the heap placer stop with `Unable to find legal placement`, a one-tile region is refused before placement, and a run without the region hook fails the check.
+
+The static placer loops without end on that 4-tile region (stopped after 300 s in strict legalisation), so every nextpnr run of `flow/ooc.py` has a time limit (`--timeout`, 3600 s unless given) and a run that reaches it fails.
+
+## Results
+
+Every slice and merger A meet their targets on both seeds. The decoders and the shell did not finish placement in their regions, so they have no figure, and merger B does not fit its region. The run was `python3 flow/ooc.py --only slice0 slice1 slice2 slice3 slice4 slice5 merger shell --jobs 2 --timeout 2400` (the shell was then placed with the static placer, and the decoder runs are described below). It took 66 minutes and ended with `ooc: 4 clocks or runs missed` and exit status 1.
+
+| Region | Variant | Clock | Seed 1 | Seed 2 | Target | Result | Worst path ends in (seed 1; seed 2) |
+|---|---|---|---|---|---|---|---|
+| slice0 | A | `clk` | 139.5 | 145.9 | 133.3 | met | parser; demapper |
+| slice0 | A | `dec_clk` | 172.9 | 185.1 | 120.0 | met | receive buffer; demapper |
+| slice0 | B | `clk` | 145.0 | 140.0 | 133.3 | met | demapper; demapper |
+| slice0 | B | `dec_clk` | 174.1 | 193.8 | 120.0 | met | receive buffer; demapper |
+| slice1 | A | `clk` | 148.2 | 145.5 | 133.3 | met | demapper; parser |
+| slice1 | A | `dec_clk` | 176.6 | 188.7 | 120.0 | met | receive buffer; demapper |
+| slice1 | B | `clk` | 145.6 | 142.6 | 133.3 | met | parser; deinterleaver |
+| slice1 | B | `dec_clk` | 181.9 | 186.9 | 120.0 | met | demapper; demapper |
+| slice2 | A | `clk` | 139.8 | 146.0 | 133.3 | met | deinterleaver; deinterleaver |
+| slice2 | A | `dec_clk` | 180.4 | 187.0 | 120.0 | met | receive buffer; demapper |
+| slice2 | B | `clk` | 144.1 | 139.4 | 133.3 | met | demapper; deinterleaver |
+| slice2 | B | `dec_clk` | 183.5 | 182.9 | 120.0 | met | receive buffer; demapper |
+| slice3 | A | `clk` | 138.0 | 145.0 | 133.3 | met | deinterleaver; demapper |
+| slice3 | A | `dec_clk` | 187.7 | 185.1 | 120.0 | met | receive buffer; demapper |
+| slice3 | B | `clk` | 135.9 | 145.0 | 133.3 | met | demapper; deinterleaver |
+| slice3 | B | `dec_clk` | 195.6 | 190.0 | 120.0 | met | demapper; demapper |
+| slice4 | A | `clk` | 144.8 | 144.5 | 133.3 | met | parser; parser |
+| slice4 | A | `dec_clk` | 197.0 | 195.7 | 120.0 | met | demapper; demapper |
+| slice4 | B | `clk` | 149.8 | 147.2 | 133.3 | met | demapper; demapper |
+| slice4 | B | `dec_clk` | 197.1 | 192.0 | 120.0 | met | demapper; demapper |
+| slice5 | A | `clk` | 142.5 | 138.2 | 133.3 | met | parser; demapper |
+| slice5 | A | `dec_clk` | 182.9 | 185.5 | 120.0 | met | receive buffer; receive buffer |
+| slice5 | B | `clk` | 145.5 | 143.1 | 133.3 | met | demapper; demapper |
+| slice5 | B | `dec_clk` | 185.3 | 193.0 | 120.0 | met | demapper; receive buffer |
+| merger | A | `clk` | 148.3 | 147.3 | 133.3 | met | merger |
+
+Fmax is in MHz after routing. Each slice region holds 2,415 LUT cells (2,412 in variant B), 2,008 flip-flops, 16 block RAMs and one multiplier, at 46% (slice4) to 76% (slices 0, 2 and 3) fill, and the merger's region holds 7,125 LUT cells and 2,728 flip-flops at 88%. The closest figure is slice3 B on seed 1, 2.6 MHz above the target, where 4.9 of the 7.4 ns path are routing. Seed 1 report lines:
+
+```
+slice3 B  ooc region slice3 77 71 94 93: 2412 LUT, 2008 FF, 3168 sites, fill 76.1%
+slice3 B  Info: Max frequency for clock     'clk': 135.94 MHz (PASS at 133.33 MHz)
+slice3 B  ooc check: 4450 cells inside their regions
+merger A  ooc region merger 42 2 94 21: 7125 LUT, 2728 FF, 8056 sites, fill 88.4%
+merger A  Info: Max frequency for clock 'clk': 148.28 MHz (PASS at 133.33 MHz)
+```
+
+## Misses
+
+**Decoders.** Each decoder packs to 16,549 LUT cells and 14,853 flip-flops, 85.5% of the sites of `decoder0` and 84.0% of `decoder1`. With the heap placer, no decoder run finished its first placement iteration. The longest runs on seed 1 were stopped after 22 minutes (`decoder0`) and 16 minutes (`decoder1`), still in that iteration, and the seed 2 runs earlier. The static placer on `decoder0` ran 17 minutes of global placement with its overlap held at 32 to 35% of the LUT cells (it ends at about 20% for a slice), and was stopped too. Grouped by clock, clock enable and set or reset net, the decoder's flip-flops alone need 7,643 of the region's 9,680 slices (79%, two flip-flops per slice, `python3 flow/ooc_control_sets.py build/ooc/decoder0_a/decoder0.json`), and each of those slices must also take its two LUTs, so the region is likely too full to legalise. The decoder out of context therefore has no figure in its region, and the whole-die figure below is the last one.
+
+**Merger, variant B.** The merger of variant B packs to 9,366 LUT cells and 3,254 flip-flops, 116% of the 8,056 LUT sites of its region, so `ooc_region.py` refuses it before placement on both seeds:
+
+```
+ooc region merger 42 2 94 21: 9366 LUT, 3254 FF, 8056 sites, fill 116.3%
+ooc_floorplan.FloorplanError: region merger has 8056 LUT and FF sites for 9366 cells
+```
+
+**Shell.** The shell-only build did not legalise in its regions. With the static placer (the setting of this run) both seeds ended global placement at about 20% overlap and were still in `Strict legalising 12458 cells...` when the 2400 s limit stopped them. Seed 1 was then placed by hand with the heap placer and the same hooks, which `flow/ooc.py` now uses, and nextpnr stopped after 33 minutes:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_4$CCU2_COMB0' of type 'TRELLIS_COMB' after 52864904 attempts, check constraints and utilisation.
+```
+
+So no shell clock has a figure yet, and the paths from the I/O cells into the regions remain untimed. The fill of the shell regions, from `ooc_region.py`, and the slices that their flip-flops need (`python3 flow/ooc_control_sets.py build/ooc/synth/shell/c2rx_shell_only.json`) point at the link regions beside banks 7 and 2 and at the register file:
+
+| Region | Tiles | LUT | FF | Fill | Slices for the flip-flops |
 |---|---|---|---|---|---|
-| `ldpc_decoder` | `clk` | 125.7 MHz, 17,863 cells | 133.6 MHz, 17,414 cells | 134.2 MHz, 16,059 cells | 120.0 MHz |
-| `merger` | `clk` | 149.5 MHz, 7,150 cells | 147.0 MHz, 7,125 cells | not run | 133.0 MHz |
-| `spi_regs` | `clk` | 144.0 MHz, 4,561 cells | 137.1 MHz, 4,523 cells | not run | 133.0 MHz |
+| link0 | 54 | 281 | 369 | 85% | 194 of 216 (90%) |
+| link1 | 54 | 273 | 368 | 85% | 194 of 216 (90%) |
+| link3 | 54 | 283 | 373 | 86% | 196 of 216 (91%) |
+| link4 | 78 | 266 | 365 | 59% | 192 of 312 (62%) |
+| link2, link5 | 132 | 285, 272 | 377, 368 | 36%, 35% | 38%, 37% |
+| hyperram | 133 | 794 | 710 | 75% | 69% |
+| mac | 570 | 3,171 | 3,416 | 75% | 76% |
+| regs | 513 | 3,665 | 1,968 | 89% | 49% |
+| timestamp | 138 | 467 | 391 | 42% | 36% |
+
+Each link region of 6 by 9 tiles holds two clock domains (`link_clk[k]` and `core_clk`) in 26 flip-flop groups, and 90% of its slices are needed for the flip-flops alone. Only the region sizes of `flow/floorplan.py` can change that, and they were not changed here.
+
+## Before and after
+
+The earlier figures (commit 34adf82, the decoder and merger after commit 5d1c1ae) were placed out of context anywhere on the die with the static placer, on the default seed, with fabric stand-ins for the I/O cells of the link receiver, the HyperRAM controller and the MAC. They are kept here for comparison. The in-region figures of the slices are a few MHz below the whole-die figures of their units, because a slice's three units now share 400 to 660 tiles.
+
+| Unit | Clock | Whole die | In its region, worst of seeds 1 and 2 |
+|---|---|---|---|
+| `deinterleaver` | `clk` | 143.9 | 135.9 (worst slice, all three units together) |
+| `slice_demap` | `clk` | 157.8 | as above |
+| `slice_demap` | `dec_clk` | 198.5 | 172.9 (worst slice) |
+| `bb_parser` | `clk` | 153.1 | as `deinterleaver` |
+| `bb_parser` | `dec_clk` | 294.7 | as `slice_demap` |
+| `ldpc_decoder` | `clk` | 134.2 | not placed |
+| `merger` A | `clk` | 147.0 | 147.3 |
+| `merger` B | `clk` | 107.98 (seed 2) | does not fit |
+| `link_rx` | `pad_clk` | 181.8 | not placed |
+| `hyperram_ctrl` | `hram_clk` | 179.3 | not placed |
+| `eth_mac` | `eth_clk`, `eth_rx_clk` | 168.8, 178.9 | not placed |
+| `spi_regs` | `clk` | 137.1 | not placed |
+| `timestamp` | `ts_clk` | 248.1 | not placed |
+
+## Not checked
+
+Hold is not reported out of context. The decoders, merger B and the shell have no in-region figure, so the paths from the I/O cells into the shell regions are still untimed, and R12 stays open. The core stand-in of the shell-only build places its boundary flip-flops freely, so the shell's paths to the core are not timed at the density of the full design. The demapper's multiplier sits on the multiplier row nearest its slice, outside the slice band (there is none inside), as in the full run, and `floorplan.py` chooses those sites in the order of the cell list, which can differ from nextpnr's order in the full run when two slices are equally near a site. Both decoders were placed with the netlist of variant A only, because their RTL is the same in both variants.
