@@ -24,7 +24,7 @@ Full-size runs are outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of both variants on seeds 1 to 4, side by side |
-| `make ooc` | out-of-context timing of each unit at a third above its clock |
+| `make ooc` | timing of each core unit in its own floorplan region, and of the shell with the real pins and its regions, at a third above each clock |
 | `make test-full` | long testbench runs |
 | `make coverage` | line coverage of the RTL under the testbenches |
 | `make model` | the Murphi protocol models with rumur |
@@ -71,7 +71,7 @@ planted faults were caught.
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides | checked in CI on both joined netlists |
 | Planted faults | 4 of 4 caught (`flow/faults.tsv`) |
-| Unit timing out of context, a third above each clock | met by all ten units in variant A on the default seed (`runs/ooc_summary.md`); with the comparison map the decoder reaches 134.2 MHz, the merger 147.0 and `spi_regs` 137.1 MHz; in variant B the merger misses, at 127.96 and 107.98 MHz on seeds 1 and 2 (known issue 4, `runs/ooc_merger.md`) |
+| Unit timing in its own region, a third above each clock | every slice of both variants and merger A met on seeds 1 and 2; the decoders and the shell-only build did not legalise in their regions, and merger B does not fit its region, so they have no figure (`runs/ooc_summary.md`) |
 | Full-size place and route of variant A | routed: run 19 of `runs/pnr_a.md` (commit 5d1c1ae, seed 2) reached zero overused wires, router1 found it legal and the bitstream packs; run 20 routed the same netlist with a variant of the RAM plan; both used `--timing-allow-fail` |
 | Every clock met at full size, hold, both variants | not met, see the known issues |
 | Clock crossings, hold and I/O budgets from routed delays | checks written and tested on small routed designs (`flow/check_crossings.py`, `flow/io_budget.py`, `doc/io_budgets.rst`); on run 19 hold has no failing input of 118,539 (worst slack 0.215 ns) and all 1,448 clock-to-clock connections of the 48 listed crossings are within their bounds, while the HyperRAM read and SPI budgets fail (known issues 2 and 3) |
@@ -183,3 +183,10 @@ test set and is listed here.
     demapper reset is dropped; the register map has 144 counter
     addresses for 136 events (the rest read 0).
 
+15. **Units not timed in their regions.** The decoders (85% of their
+    regions' LUT sites) did not finish placement in their regions with
+    either placer, the shell-only build did not legalise in its regions
+    (links 0, 1 and 3 need 90% of their slices for flip-flops alone), and
+    merger B packs to 116% of its region, so these have no in-region
+    figure and the paths from the I/O cells into the shell regions are
+    untimed (review finding R12, `runs/ooc_summary.md`).
