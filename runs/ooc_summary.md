@@ -1,6 +1,6 @@
 # Out-of-context timing in the floorplan regions
 
-`make ooc` (`flow/ooc.py`) times every core unit inside its own rectangle of `flow/floorplan.py` and the shell units in the shell-only build with the real pins. The figures below come from the RTL of commit b3375e8 and the flow of the commit that adds this record, with Yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 and 2.
+`make ooc` (`flow/ooc.py`) times every core unit inside its own rectangle of `flow/floorplan.py` and the shell units in the shell-only build with the real pins. The figures below come from the RTL of commit b3375e8 and the flow of commit 75eaef6, with Yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 and 2. That flow placed the shell with the static placer and every core unit with the heap placer, and the flow now uses the heap placer for the shell as well.
 
 ## Method
 
@@ -23,11 +23,11 @@ Every clock is constrained a third above its nominal rate, and the MAC clocks at
 
 A region that cannot hold its unit must fail the run. `ooc_region.py` refuses a rectangle with fewer LUT or flip-flop sites than the unit has cells before placement starts, and the pre-route hook `flow/ooc_check.py` fails the run if any constrained cell lies outside its rectangle or any block RAM or multiplier is off its site. `tests/flow/test_ooc.py` shows each of these failing on a small unit (a 64-bit counter and one block RAM, `tests/cases/flow/ooc_small.sv`): a 4-tile-wide region that holds its cells but not its 32-cell carry chain makes the heap placer stop with `Unable to find legal placement`, a one-tile region is refused before placement, and a run without the region hook fails the check.
 
-The static placer loops without end on that 4-tile region (stopped after 300 s in strict legalisation), so every nextpnr run of `flow/ooc.py` has a time limit (`--timeout`, 3600 s unless given) and a run that reaches it fails.
+Every run uses the heap placer, which keeps the cells inside their regions while it spreads them. The static placer spreads over the whole die and moves the cells into their regions only when it legalises, and on the 4-tile region above it loops (stopped after 300 s in strict legalisation) where the heap placer stops with the error. Where both finished, on slice0 A seed 1, the static placer reached 142.7 MHz on `clk` and the heap placer 139.5 MHz. Nearly full regions kept both placers busy for over half an hour (below), so every nextpnr run of `flow/ooc.py` has a time limit (`--timeout`, 3600 s unless given) and a run that reaches it fails.
 
 ## Results
 
-Every slice and merger A meet their targets on both seeds. The decoders and the shell did not finish placement in their regions, so they have no figure, and merger B does not fit its region. The run was `python3 flow/ooc.py --only slice0 slice1 slice2 slice3 slice4 slice5 merger shell --jobs 2 --timeout 2400` (the shell was then placed with the static placer, and the decoder runs are described below). It took 66 minutes and ended with `ooc: 4 clocks or runs missed` and exit status 1.
+Every slice and merger A meet their targets on both seeds. The decoders and the shell did not finish placement in their regions, so they have no figure, and merger B does not fit its region. The run was `python3 flow/ooc.py --only slice0 slice1 slice2 slice3 slice4 slice5 merger shell --jobs 2 --timeout 2400` (the decoder runs are described below). It took 66 minutes and ended with `ooc: 4 clocks or runs missed` and exit status 1.
 
 | Region | Variant | Clock | Seed 1 | Seed 2 | Target | Result | Worst path ends in (seed 1; seed 2) |
 |---|---|---|---|---|---|---|---|
@@ -78,7 +78,7 @@ ooc region merger 42 2 94 21: 9366 LUT, 3254 FF, 8056 sites, fill 116.3%
 ooc_floorplan.FloorplanError: region merger has 8056 LUT and FF sites for 9366 cells
 ```
 
-**Shell.** The shell-only build did not legalise in its regions. With the static placer (the setting of this run) both seeds ended global placement at about 20% overlap and were still in `Strict legalising 12458 cells...` when the 2400 s limit stopped them. Seed 1 was then placed by hand with the heap placer and the same hooks, which `flow/ooc.py` now uses, and nextpnr stopped after 33 minutes:
+**Shell.** The shell-only build did not legalise in its regions. With the static placer both seeds ended global placement at about 20% overlap and were still in `Strict legalising 12458 cells...` when the 2400 s limit stopped them. Seed 1 was then placed by hand with the heap placer and the same hooks, which `flow/ooc.py` now uses, and nextpnr stopped after 33 minutes:
 
 ```
 ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_4$CCU2_COMB0' of type 'TRELLIS_COMB' after 52864904 attempts, check constraints and utilisation.
