@@ -104,7 +104,9 @@ netlist: synth-a synth-b
 full-length:
 	$(PYTHON) tests/run.py --only full_a_140 --only full_a_105 --only full_b_105 --jobs 3
 
-ooc:
+# every core unit in its own region and the shell-only build with the real
+# pins, outside CI; block RAM sites follow the full netlists of both variants
+ooc: synth-a synth-b
 	$(PYTHON) flow/ooc.py --work build/ooc
 
 model:
