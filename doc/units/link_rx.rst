@@ -185,9 +185,10 @@ reset net lies in front of the FIFO's write enable. Of the 205 flip-flops in the
 capture domain, 200 are fed by at most two levels of logic and five by three: two
 framer controls, one lock state flip-flop and the FIFO's write pointer
 (``python3 flow/logic_depth.py build/ooc/link_rx/link_rx.json --top link_rx``, a
-carry chain counting as one level). Out of context (``python3 flow/ooc.py --only
-link_rx``, targets a third above the clocks) the unit packs to 259 ``TRELLIS_COMB``
-and 358 flip-flops.
+carry chain counting as one level). Out of context (the whole-die
+``flow/ooc.py --only link_rx`` of commit 719906b, targets a third above the clocks;
+``flow/ooc.py`` now times the links inside the shell-only build instead) the unit
+packs to 259 ``TRELLIS_COMB`` and 358 flip-flops.
 
 =========  ==========  ==========
 Clock      Reached     Target
