@@ -189,13 +189,11 @@ module hyperram_ctrl #(
     if (!core_xrst_n) write_done <= 1'b0;
     else              write_done <= write_finished_core;
 
-  // training settings, state and events
+  // training settings, events and snapshot
   logic        track_enable, retrain_hram, strobe_error, train_failed, align_moved;
   logic        strobe_error_core, train_failed_core, align_moved_core;
   logic [19:0] track_interval;
   logic [11:0] status_hram;
-  logic [31:0] taps_hram [INPUTS];
-  logic [INPUTS*32+11:0] state_hram, state_core;
 
   handshake_sync #(.WIDTH(21)) u_train_config (
     .clk_a(clk), .rst_a_n(core_xrst_n), .value_a({train_enable, train_interval}),
@@ -207,20 +205,31 @@ module hyperram_ctrl #(
     .clk_b(hram_clk), .rst_b_n(hram_xrst_n), .pulse_b(retrain_hram)
   );
 
-  always_comb begin
-    state_hram[11:0] = status_hram;
-    for (int index = 0; index < INPUTS; index++) state_hram[12 + 32 * index +: 32] = taps_hram[index];
-  end
+  // snapshot words, one input at a time and the status last
+  // a word is {index, value}, with value {entry valid, entry, high, low,
+  // alignment, centre} for inputs 0 to 8 and the status for index 9
+  logic        snapshot_push, snapshot_ready, snapshot_valid;
+  logic [33:0] snapshot_word, snapshot_core;
+  logic [29:0] tap_value;
 
-  handshake_sync #(.WIDTH(INPUTS * 32 + 12)) u_train_state (
-    .clk_a(hram_clk), .rst_a_n(hram_xrst_n), .value_a(state_hram),
-    .clk_b(clk), .rst_b_n(core_xrst_n), .value_b(state_core), .update_b()
+  async_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) u_train_state (
+    .wclk(hram_clk), .wrst_n(hram_xrst_n), .wvalid(snapshot_push), .wready(snapshot_ready),
+    .wdata(snapshot_word), .wlevel(),
+    .rclk(clk), .rrst_n(core_xrst_n), .rvalid(snapshot_valid), .rready(1'b1), .rdata(snapshot_core)
   );
 
-  assign train_status = state_core[11:0];
-  for (genvar index = 0; index < INPUTS; index++) begin : g_tap_out
-    assign train_taps[index] = state_core[12 + 32 * index +: 32];
-  end
+  assign tap_value = snapshot_core[29:0];
+
+  always_ff @(posedge clk or negedge core_xrst_n)
+    if (!core_xrst_n) begin
+      train_status <= '0;
+      for (int index = 0; index < INPUTS; index++) train_taps[index] <= '0;
+    end else if (snapshot_valid) begin
+      if (snapshot_core[33:30] == 4'(INPUTS)) train_status <= snapshot_core[11:0];
+      for (int index = 0; index < INPUTS; index++)
+        if (snapshot_core[33:30] == 4'(index))
+          train_taps[index] <= {tap_value[29:22], 1'b0, tap_value[21:15], 1'b0, tap_value[14:0]};
+    end
 
   pulse_sync u_strobe_error (
     .clk_a(hram_clk), .rst_a_n(hram_xrst_n), .pulse_a(strobe_error),
@@ -612,11 +621,12 @@ module hyperram_ctrl #(
 
   // delay lines
   // every delay steps toward its target, one tap per two cycles, with the
-  // direction set a cycle before MOVE rises
-  // moving is registered, so the sequencer waits two cycles after it sets
-  // new targets before it trusts the flag
+  // direction set a cycle before MOVE rises. The steps stop while delay_hold
+  // is set, so that the targets of the next probe read can be written during
+  // the current one. moving is registered, so the sequencer waits two cycles
+  // after it sets new targets before it trusts the flag.
   logic [6:0] tap_now [INPUTS], tap_target [INPUTS];
-  logic       delay_load, step_phase, moving;
+  logic       delay_load, delay_hold, step_phase, moving;
   logic [1:0] settle;
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
@@ -640,7 +650,7 @@ module hyperram_ctrl #(
       if (delay_load) begin
         delay_move <= '0;
         for (int index = 0; index < INPUTS; index++) tap_now[index] <= '0;
-      end else if (!step_phase) begin
+      end else if (delay_hold || !step_phase) begin
         delay_move <= '0;
         for (int index = 0; index < INPUTS; index++) delay_down[index] <= tap_target[index] < tap_now[index];
       end else begin
@@ -652,33 +662,8 @@ module hyperram_ctrl #(
       end
     end
 
-  // training sequencer
-  typedef enum logic [4:0] {
-    T_DEVICE, T_LOAD, T_WRITE, T_WRITE_WAIT, T_SWEEP_MOVE, T_SWEEP_READ, T_SWEEP_WAIT, T_SWEEP_RUN,
-    T_SWEEP_COMPARE, T_SWEEP_BEST, T_PICK, T_CHECK, T_CHOOSE,
-    T_CENTRE, T_PLACE, T_RUN, T_CLAIM, T_PROBE_MOVE, T_PROBE_READ, T_PROBE_WAIT, T_EDGES, T_LENGTHS,
-    T_DECIDE, T_UPDATE, T_FAILED
-  } train_t;
-
-  train_t            train_state;
-  logic              round_due, track_request, retrain_request;
-  logic [6:0]        sweep_tap;
-  logic [2:0]        probe;
-  logic [16:0]       wait_count;
-  logic [6:0]        tick_count;
-  logic [19:0]       interval_count;
   logic [INPUTS-1:0] no_window;
-  logic              failed_last, sweeping;
-
-  // per input state: window of the current alignment, entry edge of the other
-  logic [6:0]        window_low [INPUTS], window_high [INPUTS], entry [INPUTS], centre [INPUTS];
-  logic [INPUTS-1:0] entry_valid;
   logic [INPUTS-1:0] probe_pass [6];
-
-  // sweep runs per input and alignment
-  logic [6:0] run_start [INPUTS][2], best_low [INPUTS][2];
-  logic [7:0] run_length [INPUTS][2], best_length [INPUTS][2];
-  logic [1:0] run_longer [INPUTS];
 
   function automatic logic [6:0] probe_tap(input logic [2:0] read_index, input logic choice,
                                            input logic [6:0] low, input logic [6:0] high,
@@ -706,82 +691,243 @@ module hyperram_ctrl #(
     return order[slot];
   endfunction
 
-  // window choice after a sweep, the longer alignment registered first
-  logic [INPUTS-1:0] longer;
-  logic              choose_alignment [INPUTS];
-  logic [6:0]        choose_low [INPUTS], choose_high [INPUTS], choose_entry [INPUTS];
-  logic [INPUTS-1:0] choose_entry_valid, choose_none;
+  // sweep records per input and alignment: run length, best low edge, best length
+  // after each training read the serial unit reads one record per cycle and
+  // writes it back a cycle later. It takes the pass bits directly, because
+  // the next training read changes them no earlier than 20 cycles after its
+  // request.
+  logic [22:0] record_read [2], record_write [2], record_1 [2];
+  logic [3:0]  unit_index, index_1;
+  logic [6:0]  evaluate_tap;
+  logic        valid_1;
 
+  typedef enum logic [2:0] {U_EVALUATE, U_TARGETS, U_CHECK, U_CHOOSE, U_JUDGE, U_UPDATE} unit_t;
+
+  unit_t       unit_task;
+
+  for (genvar choice = 0; choice < 2; choice++) begin : g_record
+    logic [22:0] memory [16];
+
+    always_ff @(posedge hram_clk)
+      if (valid_1 && unit_task == U_EVALUATE) memory[index_1] <= record_write[choice];
+
+    assign record_read[choice] = memory[unit_index];
+  end
+
+  // a longer run only replaces the best, so the lowest wins a tie
   always_comb
-    for (int index = 0; index < INPUTS; index++) begin
-      logic       choice;
-      logic [7:0] length, other_length;
-      logic [6:0] other_low;
-      choice       = longer[index];
-      length       = best_length[index][choice];
-      other_length = best_length[index][!choice];
-      other_low    = best_low[index][!choice];
-      choose_alignment[index] = choice;
-      choose_none[index]      = length < 8'(MIN_WINDOW);
-      choose_low[index]       = best_low[index][choice];
-      choose_high[index]      = 7'(best_low[index][choice] + length - 1'b1);
-      if (!choice) begin
-        choose_entry_valid[index] = other_length != 0 && 8'(other_low) + other_length == 8'd128;
-        choose_entry[index]       = other_low;
-      end else begin
-        choose_entry_valid[index] = other_length != 0 && other_low == 0;
-        choose_entry[index]       = 7'(other_length - 1'b1);
+    for (int choice = 0; choice < 2; choice++) begin
+      logic [22:0] previous;
+      previous             = evaluate_tap == 0 ? '0 : record_1[choice];
+      record_write[choice] = {8'd0, previous[14:0]};
+      if (pass[choice][index_1]) begin
+        record_write[choice][22:15] = previous[22:15] + 1'b1;
+        if (previous[22:15] >= previous[7:0])
+          record_write[choice][14:0] = {7'(evaluate_tap - previous[21:15]), 8'(previous[22:15] + 1'b1)};
       end
     end
 
-  // tracking update after the six probe reads, in registered steps: new
-  // edges, window lengths, the choice, then the new window
-  logic signed [8:0] edge_low [INPUTS], edge_high [INPUTS], current_length [INPUTS], other_length [INPUTS];
-  logic [6:0]        edge_entry [INPUTS];
-  logic [INPUTS-1:0] edge_entry_valid, edge_gone, edge_switch;
+  // serial unit
+  // one input per cycle: its state is read in stage 1 and worked on in
+  // stages 2 to 4, whose results go out on registered write buses
+  logic              unit_run, unit_idle;
+  logic [3:0]        state_index, publish_index;
+  logic [2:0]        target_slot;
 
-  always_ff @(posedge hram_clk)
-    for (int index = 0; index < INPUTS; index++) begin
-      logic       choice;
+  logic              valid_2, valid_3;
+  logic [3:0]        index_2, index_3;
+  logic              choice_1, choice_2, choice_3;
+  logic [6:0]        low_1, high_1, entry_1;
+  logic              entry_valid_1;
+  logic [5:0]        passes_1;
+
+  logic [6:0]        pick_low, pick_other_low;
+  logic [7:0]        pick_length, pick_other_length;
+  logic signed [8:0] edge_low_2, edge_high_2, edge_low_3, edge_high_3;
+  logic signed [8:0] current_length, other_length;
+  logic [6:0]        edge_entry_2, edge_entry_3;
+  logic              edge_entry_valid_2, edge_entry_valid_3, edge_gone;
+  logic              edge_switch, round_lost, round_moved;
+
+  logic              target_valid, check_valid, check_none, write_valid, place_valid;
+  logic [3:0]        target_index, check_index, write_index, place_index;
+  logic [6:0]        target_tap, place_tap;
+  logic              write_alignment, write_entry_valid;
+  logic [6:0]        write_low, write_high, write_entry;
+
+  assign state_index = unit_run ? unit_index : publish_index;
+
+  // per input state: window of the current alignment, entry edge of the
+  // other, and the tap at the centre of the window
+  logic [21:0] window_read;
+  logic [6:0]  centre_read;
+  logic [21:0] window_memory [16];
+  logic [6:0]  centre_memory [16];
+
+  always_ff @(posedge hram_clk) begin
+    if (write_valid) window_memory[write_index] <= {write_entry_valid, write_entry, write_high, write_low};
+    if (place_valid) centre_memory[place_index] <= place_tap;
+  end
+
+  assign window_read = window_memory[state_index];
+  assign centre_read = centre_memory[state_index];
+  assign unit_idle   = !unit_run && !valid_1 && !valid_2 && !valid_3 && !target_valid && !check_valid
+                       && !write_valid && !place_valid;
+  assign edge_switch = edge_entry_valid_3 && (edge_gone || other_length > current_length);
+
+  always_ff @(posedge hram_clk or negedge hram_xrst_n)
+    if (!hram_xrst_n) begin
+      valid_1      <= 1'b0;
+      valid_2      <= 1'b0;
+      valid_3      <= 1'b0;
+      target_valid <= 1'b0;
+      check_valid  <= 1'b0;
+      write_valid  <= 1'b0;
+      place_valid  <= 1'b0;
+      round_lost   <= 1'b0;
+      round_moved  <= 1'b0;
+    end else begin
+      valid_1      <= unit_run;
+      valid_2      <= valid_1 && (unit_task == U_CHOOSE || unit_task == U_JUDGE || unit_task == U_UPDATE);
+      valid_3      <= valid_2 && unit_task != U_CHOOSE;
+      target_valid <= valid_1 && unit_task == U_TARGETS;
+      check_valid  <= valid_1 && unit_task == U_CHECK;
+      write_valid  <= unit_task == U_CHOOSE ? valid_2 : valid_3 && unit_task == U_UPDATE;
+      place_valid  <= write_valid;
+
+      if (unit_run && unit_index == 0) begin
+        round_lost  <= 1'b0;
+        round_moved <= 1'b0;
+      end else if (valid_3 && unit_task == U_JUDGE) begin
+        if (edge_gone && !edge_switch) round_lost  <= 1'b1;
+        if (edge_switch)               round_moved <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge hram_clk) begin
+    // stage 1: read
+    index_1       <= unit_index;
+    choice_1      <= alignment[state_index];
+    low_1         <= window_read[6:0];
+    high_1        <= window_read[13:7];
+    entry_1       <= window_read[20:14];
+    entry_valid_1 <= window_read[21];
+    record_1      <= record_read;
+    for (int read_index = 0; read_index < 6; read_index++) passes_1[read_index] <= probe_pass[read_index][state_index];
+
+    // stage 2: probe tap, window check, alignment choice or new edges
+    index_2    <= index_1;
+    choice_2   <= choice_1;
+    target_index <= index_1;
+    target_tap   <= probe_tap(probe_kind(target_slot, choice_1), choice_1, low_1, high_1, entry_valid_1, entry_1);
+    check_index  <= index_1;
+    check_none   <= record_1[0][7:0] < 8'(MIN_WINDOW) && record_1[1][7:0] < 8'(MIN_WINDOW);
+
+    if (unit_task == U_CHOOSE) begin
+      logic longer;
+      longer            = record_1[1][7:0] > record_1[0][7:0];
+      choice_2          <= longer;
+      pick_low          <= record_1[longer][14:8];
+      pick_length       <= record_1[longer][7:0];
+      pick_other_low    <= record_1[!longer][14:8];
+      pick_other_length <= record_1[!longer][7:0];
+    end
+
+    begin
       logic [6:0] inward;
-      choice = alignment[index];
-      inward = probe_tap(3'd5, choice, window_low[index], window_high[index], entry_valid[index], entry[index]);
+      inward = probe_tap(3'd5, choice_1, low_1, high_1, entry_valid_1, entry_1);
 
-      if (train_state == T_EDGES) begin
-        edge_low[index] <= 9'(window_low[index]);
-        if (!probe_pass[0][index])                                edge_low[index] <= 9'(window_low[index]) + 9'sd1;
-        else if (probe_pass[1][index] && window_low[index] != 0)  edge_low[index] <= 9'(window_low[index]) - 9'sd1;
-        edge_high[index] <= 9'(window_high[index]);
-        if (!probe_pass[2][index])                                edge_high[index] <= 9'(window_high[index]) - 9'sd1;
-        else if (probe_pass[3][index] && window_high[index] != 127) edge_high[index] <= 9'(window_high[index]) + 9'sd1;
+      edge_low_2 <= 9'(low_1);
+      if (!passes_1[0])                      edge_low_2 <= 9'(low_1) + 9'sd1;
+      else if (passes_1[1] && low_1 != 0)    edge_low_2 <= 9'(low_1) - 9'sd1;
+      edge_high_2 <= 9'(high_1);
+      if (!passes_1[2])                      edge_high_2 <= 9'(high_1) - 9'sd1;
+      else if (passes_1[3] && high_1 != 127) edge_high_2 <= 9'(high_1) + 9'sd1;
 
-        edge_entry_valid[index] <= entry_valid[index];
-        edge_entry[index]       <= entry[index];
-        if (entry_valid[index]) begin
-          if (!probe_pass[4][index]) begin
-            if (entry[index] == (choice ? 7'd0 : 7'd127)) edge_entry_valid[index] <= 1'b0;
-            else edge_entry[index] <= choice ? entry[index] - 1'b1 : entry[index] + 1'b1;
-          end else if (probe_pass[5][index] && inward != entry[index]) begin
-            edge_entry[index] <= inward;
-          end
-        end else if (probe_pass[4][index]) begin
-          edge_entry_valid[index] <= 1'b1;
-          edge_entry[index]       <= choice ? 7'd0 : 7'd127;
+      edge_entry_valid_2 <= entry_valid_1;
+      edge_entry_2       <= entry_1;
+      if (entry_valid_1) begin
+        if (!passes_1[4]) begin
+          if (entry_1 == (choice_1 ? 7'd0 : 7'd127)) edge_entry_valid_2 <= 1'b0;
+          else edge_entry_2 <= choice_1 ? entry_1 - 1'b1 : entry_1 + 1'b1;
+        end else if (passes_1[5] && inward != entry_1) begin
+          edge_entry_2 <= inward;
+        end
+      end else if (passes_1[4]) begin
+        edge_entry_valid_2 <= 1'b1;
+        edge_entry_2       <= choice_1 ? 7'd0 : 7'd127;
+      end
+    end
+
+    // stage 3: window lengths
+    index_3            <= index_2;
+    choice_3           <= choice_2;
+    edge_low_3         <= edge_low_2;
+    edge_high_3        <= edge_high_2;
+    edge_entry_3       <= edge_entry_2;
+    edge_entry_valid_3 <= edge_entry_valid_2;
+    current_length     <= edge_high_2 - edge_low_2 + 9'sd1 + 9'(MOVE_MARGIN);
+    other_length       <= choice_2 ? 9'(edge_entry_2) + 9'sd1 : 9'sd128 - 9'(edge_entry_2);
+    edge_gone          <= edge_low_2 > edge_high_2;
+
+    // write bus: the chosen window after a sweep, or the tracked one
+    if (unit_task == U_CHOOSE) begin
+      write_index     <= index_2;
+      write_alignment <= choice_2;
+      write_low       <= pick_low;
+      write_high      <= 7'(pick_low + pick_length - 1'b1);
+      if (!choice_2) begin
+        write_entry_valid <= pick_other_length != 0 && 8'(pick_other_low) + pick_other_length == 8'd128;
+        write_entry       <= pick_other_low;
+      end else begin
+        write_entry_valid <= pick_other_length != 0 && pick_other_low == 0;
+        write_entry       <= 7'(pick_other_length - 1'b1);
+      end
+    end else begin
+      write_index       <= index_3;
+      write_alignment   <= choice_3;
+      write_low         <= 7'(edge_low_3);
+      write_high        <= 7'(edge_high_3);
+      write_entry       <= edge_entry_3;
+      write_entry_valid <= edge_entry_valid_3;
+      if (edge_switch) begin
+        write_alignment <= !choice_3;
+        write_entry     <= choice_3 ? 7'(edge_low_3) : 7'(edge_high_3);
+        if (!choice_3) begin
+          write_low         <= edge_entry_3;
+          write_high        <= 7'd127;
+          write_entry_valid <= !edge_gone && edge_low_3 == 0;
+        end else begin
+          write_low         <= 7'd0;
+          write_high        <= edge_entry_3;
+          write_entry_valid <= !edge_gone && edge_high_3 == 127;
         end
       end
-
-      if (train_state == T_LENGTHS) begin
-        current_length[index] <= edge_high[index] - edge_low[index] + 9'sd1 + 9'(MOVE_MARGIN);
-        other_length[index]   <= choice ? 9'(edge_entry[index]) + 9'sd1 : 9'sd128 - 9'(edge_entry[index]);
-        edge_gone[index]      <= edge_low[index] > edge_high[index];
-      end
-
-      if (train_state == T_DECIDE)
-        edge_switch[index] <= edge_entry_valid[index]
-                              && (edge_gone[index] || other_length[index] > current_length[index]);
     end
 
+    // centre of the written window
+    place_index <= write_index;
+    place_tap   <= 7'((8'(write_low) + 8'(write_high)) >> 1);
+  end
+
+  // training sequencer
+  typedef enum logic [4:0] {
+    T_DEVICE, T_LOAD, T_WRITE, T_WRITE_WAIT, T_SWEEP_MOVE, T_SWEEP_READ, T_SWEEP_WAIT, T_SWEEP_DRAIN,
+    T_CHECK, T_CHOOSE, T_SETTLE, T_PLACE, T_RUN, T_CLAIM, T_PROBE_MOVE, T_PROBE_READ, T_PROBE_WAIT,
+    T_JUDGE, T_FAILED
+  } train_t;
+
+  train_t      train_state;
+  logic        round_due, track_request, retrain_request;
+  logic [6:0]  sweep_tap;
+  logic [2:0]  probe;
+  logic [16:0] wait_count;
+  logic [6:0]  tick_count;
+  logic [19:0] interval_count;
+  logic        failed_last, sweeping;
+
   assign train_owns = train_state != T_RUN;
+  assign delay_hold = train_state == T_CLAIM || train_state == T_PROBE_READ || train_state == T_PROBE_WAIT;
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
@@ -806,20 +952,17 @@ module hyperram_ctrl #(
       train_failed        <= 1'b0;
       align_moved         <= 1'b0;
       alignment           <= '0;
-      entry_valid         <= '0;
-      longer              <= '0;
-      for (int index = 0; index < INPUTS; index++) begin
-        tap_target[index]  <= '0;
-        window_low[index]  <= '0;
-        window_high[index] <= '0;
-        entry[index]       <= '0;
-        centre[index]      <= '0;
-      end
+      evaluate_tap        <= '0;
+      unit_run            <= 1'b0;
+      unit_index          <= '0;
+      unit_task           <= U_TARGETS;
+      target_slot         <= '0;
+      for (int index = 0; index < INPUTS; index++) tap_target[index] <= '0;
       for (int read_index = 0; read_index < 6; read_index++) probe_pass[read_index] <= '0;
     end else begin
-      train_failed <= 1'b0;
-      align_moved  <= 1'b0;
-      delay_load   <= 1'b0;
+      train_failed  <= 1'b0;
+      align_moved   <= 1'b0;
+      delay_load    <= 1'b0;
       if (settle != 0) settle <= settle - 1'b1;
       round_due    <= train_state == T_RUN && (track_request || (track_enable && interval_count >= track_interval));
       device_ready <= init_state == RUNNING && trained;
@@ -833,6 +976,18 @@ module hyperram_ctrl #(
         if (tick_count == 7'(TICK_CLOCKS - 1) && interval_count != '1) interval_count <= interval_count + 1'b1;
       end
 
+      // serial unit and its write buses
+      if (unit_run) begin
+        unit_index <= unit_index + 1'b1;
+        if (unit_index == 4'(INPUTS - 1)) unit_run <= 1'b0;
+      end
+
+      if (target_valid) tap_target[target_index] <= target_tap;
+      if (check_valid) no_window[check_index] <= check_none;
+
+      if (write_valid) alignment[write_index] <= write_alignment;
+      if (place_valid) tap_target[place_index] <= place_tap;
+
       case (train_state)
         T_DEVICE:
           if (init_state == RUNNING && phase == IDLE) train_state <= T_LOAD;
@@ -843,11 +998,7 @@ module hyperram_ctrl #(
           sweeping        <= 1'b1;
           retrain_request <= 1'b0;
           track_request   <= 1'b0;
-          for (int index = 0; index < INPUTS; index++) begin
-            tap_target[index]  <= '0;
-            run_length[index]  <= '{default: '0};
-            best_length[index] <= '{default: '0};
-          end
+          for (int index = 0; index < INPUTS; index++) tap_target[index] <= '0;
           sweep_tap           <= '0;
           settle              <= 2'd2;
           train_request       <= 1'b1;
@@ -872,55 +1023,31 @@ module hyperram_ctrl #(
           if (start_train) train_state <= T_SWEEP_WAIT;
 
         T_SWEEP_WAIT:
-          if (train_result) train_state <= T_SWEEP_RUN;
-
-        T_SWEEP_RUN: begin
-          for (int index = 0; index < INPUTS; index++)
-            for (int choice = 0; choice < 2; choice++)
-              if (pass[choice][index]) begin
-                if (run_length[index][choice] == 0) run_start[index][choice] <= sweep_tap;
-                run_length[index][choice] <= run_length[index][choice] + 1'b1;
-              end else begin
-                run_length[index][choice] <= '0;
-              end
-          train_state <= T_SWEEP_COMPARE;
-        end
-
-        // a longer run only replaces the best, so the lowest wins a tie
-        T_SWEEP_COMPARE: begin
-          for (int index = 0; index < INPUTS; index++)
-            for (int choice = 0; choice < 2; choice++)
-              run_longer[index][choice] <= run_length[index][choice] > best_length[index][choice];
-          train_state <= T_SWEEP_BEST;
-        end
-
-        T_SWEEP_BEST: begin
-          for (int index = 0; index < INPUTS; index++)
-            for (int choice = 0; choice < 2; choice++)
-              if (run_longer[index][choice]) begin
-                best_low[index][choice]    <= run_start[index][choice];
-                best_length[index][choice] <= run_length[index][choice];
-              end
-          if (sweep_tap == 7'd127) begin
-            train_state <= T_PICK;
-          end else begin
-            sweep_tap <= sweep_tap + 1'b1;
-            for (int index = 0; index < INPUTS; index++) tap_target[index] <= sweep_tap + 1'b1;
-            settle      <= 2'd2;
-            train_state <= T_SWEEP_MOVE;
+          if (train_result) begin
+            unit_run       <= 1'b1;
+            unit_index     <= '0;
+            unit_task      <= U_EVALUATE;
+            evaluate_tap   <= sweep_tap;
+            if (sweep_tap == 7'd127) begin
+              train_state <= T_SWEEP_DRAIN;
+            end else begin
+              sweep_tap <= sweep_tap + 1'b1;
+              for (int index = 0; index < INPUTS; index++) tap_target[index] <= sweep_tap + 1'b1;
+              settle      <= 2'd2;
+              train_state <= T_SWEEP_MOVE;
+            end
           end
-        end
 
-        T_PICK: begin
-          for (int index = 0; index < INPUTS; index++)
-            longer[index] <= best_length[index][1] > best_length[index][0];
-          train_state <= T_CHECK;
-        end
+        T_SWEEP_DRAIN:
+          if (unit_idle) begin
+            unit_run    <= 1'b1;
+            unit_index  <= '0;
+            unit_task   <= U_CHECK;
+            train_state <= T_CHECK;
+          end
 
-        T_CHECK: begin
-          no_window   <= choose_none;
-          train_state <= T_CHOOSE;
-        end
+        T_CHECK:
+          if (unit_idle) train_state <= T_CHOOSE;
 
         T_CHOOSE: begin
           sweeping <= 1'b0;
@@ -931,25 +1058,18 @@ module hyperram_ctrl #(
             train_state  <= T_FAILED;
           end else begin
             failed_last <= 1'b0;
-            for (int index = 0; index < INPUTS; index++) begin
-              alignment[index]   <= choose_alignment[index];
-              window_low[index]  <= choose_low[index];
-              window_high[index] <= choose_high[index];
-              entry[index]       <= choose_entry[index];
-              entry_valid[index] <= choose_entry_valid[index];
-            end
-            train_state <= T_CENTRE;
+            unit_run    <= 1'b1;
+            unit_index  <= '0;
+            unit_task   <= U_CHOOSE;
+            train_state <= T_SETTLE;
           end
         end
 
-        T_CENTRE: begin
-          for (int index = 0; index < INPUTS; index++) begin
-            centre[index]     <= 7'((8'(window_low[index]) + 8'(window_high[index])) >> 1);
-            tap_target[index] <= 7'((8'(window_low[index]) + 8'(window_high[index])) >> 1);
+        T_SETTLE:
+          if (unit_idle) begin
+            settle      <= 2'd2;
+            train_state <= T_PLACE;
           end
-          settle      <= 2'd2;
-          train_state <= T_PLACE;
-        end
 
         T_PLACE:
           if (settle == 0 && !moving) begin
@@ -960,23 +1080,25 @@ module hyperram_ctrl #(
           end
 
         T_RUN:
-          if (retrain_request || round_due) train_state <= T_CLAIM;
+          if (retrain_request || round_due) begin
+            unit_run    <= 1'b1;
+            unit_index  <= '0;
+            unit_task   <= U_TARGETS;
+            target_slot <= '0;
+            train_state <= T_CLAIM;
+          end
 
         // the capture is shared with commands, so the taps move only once
         // the bus and the collector are idle
         T_CLAIM:
-          if (phase == IDLE && !pair_valid && !pair_valid_last && !train_result) begin
+          if (unit_idle && phase == IDLE && !pair_valid && !pair_valid_last && !train_result) begin
             if (retrain_request) begin
               train_state <= T_LOAD;
             end else begin
               track_request <= 1'b0;
               probe         <= '0;
-              for (int index = 0; index < INPUTS; index++)
-                tap_target[index] <= probe_tap(probe_kind(3'd0, alignment[index]), alignment[index],
-                                               window_low[index], window_high[index], entry_valid[index],
-                                               entry[index]);
-              settle      <= 2'd2;
-              train_state <= T_PROBE_MOVE;
+              settle        <= 2'd2;
+              train_state   <= T_PROBE_MOVE;
             end
           end
 
@@ -987,8 +1109,18 @@ module hyperram_ctrl #(
             train_state         <= T_PROBE_READ;
           end
 
+        // the next probe taps are written while this read runs, with the
+        // delays held
         T_PROBE_READ:
-          if (start_train) train_state <= T_PROBE_WAIT;
+          if (start_train) begin
+            if (probe != 3'd5) begin
+              unit_run    <= 1'b1;
+              unit_index  <= '0;
+              unit_task   <= U_TARGETS;
+              target_slot <= probe + 1'b1;
+            end
+            train_state <= T_PROBE_WAIT;
+          end
 
         T_PROBE_WAIT:
           if (train_result) begin
@@ -998,47 +1130,28 @@ module hyperram_ctrl #(
               probe_pass[kind][index] <= pass[kind < 3'd4 ? alignment[index] : !alignment[index]][index];
             end
             if (probe == 3'd5) begin
-              train_state <= T_EDGES;
+              unit_run    <= 1'b1;
+              unit_index  <= '0;
+              unit_task   <= U_JUDGE;
+              train_state <= T_JUDGE;
             end else begin
-              probe <= probe + 1'b1;
-              for (int index = 0; index < INPUTS; index++)
-                tap_target[index] <= probe_tap(probe_kind(probe + 1'b1, alignment[index]), alignment[index],
-                                               window_low[index], window_high[index], entry_valid[index],
-                                               entry[index]);
+              probe       <= probe + 1'b1;
               settle      <= 2'd2;
               train_state <= T_PROBE_MOVE;
             end
           end
 
-        T_EDGES:   train_state <= T_LENGTHS;
-        T_LENGTHS: train_state <= T_DECIDE;
-        T_DECIDE:  train_state <= T_UPDATE;
-
-        T_UPDATE:
-          if ((edge_gone & ~edge_switch) != 0) begin
-            train_state <= T_LOAD;
-          end else begin
-            align_moved <= edge_switch != 0;
-            for (int index = 0; index < INPUTS; index++) begin
-              window_low[index]  <= 7'(edge_low[index]);
-              window_high[index] <= 7'(edge_high[index]);
-              entry[index]       <= edge_entry[index];
-              entry_valid[index] <= edge_entry_valid[index];
-              if (edge_switch[index]) begin
-                alignment[index] <= !alignment[index];
-                entry[index]     <= alignment[index] ? 7'(edge_low[index]) : 7'(edge_high[index]);
-                if (!alignment[index]) begin
-                  window_low[index]  <= edge_entry[index];
-                  window_high[index] <= 7'd127;
-                  entry_valid[index] <= !edge_gone[index] && edge_low[index] == 0;
-                end else begin
-                  window_low[index]  <= 7'd0;
-                  window_high[index] <= edge_entry[index];
-                  entry_valid[index] <= !edge_gone[index] && edge_high[index] == 127;
-                end
-              end
+        T_JUDGE:
+          if (unit_idle && unit_task == U_JUDGE) begin
+            if (round_lost) begin
+              train_state <= T_LOAD;
+            end else begin
+              align_moved <= round_moved;
+              unit_run    <= 1'b1;
+              unit_index  <= '0;
+              unit_task   <= U_UPDATE;
+              train_state <= T_SETTLE;
             end
-            train_state <= T_CENTRE;
           end
 
         T_FAILED:
@@ -1050,10 +1163,44 @@ module hyperram_ctrl #(
     end
 
   // snapshot for the host
-  assign status_hram = {no_window, failed_last, sweeping, trained};
+  // the status word is sent as soon as the status changes, and the word of
+  // an input after every write to its state. Each word waits in a register
+  // until the FIFO takes it.
+  logic [11:0]       status_last;
+  logic [INPUTS-1:0] tap_dirty;
+  logic              status_dirty, status_send, snapshot_load;
 
-  always_comb
-    for (int index = 0; index < INPUTS; index++)
-      taps_hram[index] = {entry_valid[index], entry[index], 1'b0, window_high[index], 1'b0, window_low[index],
-                          alignment[index], centre[index]};
+  assign status_hram   = {no_window, failed_last, sweeping, trained};
+  assign status_send   = status_dirty || status_hram != status_last;
+  assign snapshot_load = !snapshot_push || snapshot_ready;
+
+  always_comb begin
+    publish_index = '0;
+    for (int index = INPUTS - 1; index >= 0; index--) if (tap_dirty[index]) publish_index = 4'(index);
+  end
+
+  always_ff @(posedge hram_clk or negedge hram_xrst_n)
+    if (!hram_xrst_n) begin
+      status_last   <= '0;
+      status_dirty  <= 1'b0;
+      tap_dirty     <= '0;
+      snapshot_push <= 1'b0;
+      snapshot_word <= '0;
+    end else begin
+      status_last  <= status_hram;
+      status_dirty <= status_send && !snapshot_load;
+
+      if (snapshot_load) begin
+        snapshot_push <= status_send || (tap_dirty != 0 && !unit_run);
+        snapshot_word <= status_send
+                         ? {4'(INPUTS), 18'd0, status_hram}
+                         : {publish_index, window_read, alignment[state_index], centre_read};
+      end
+
+      for (int index = 0; index < INPUTS; index++)
+        if ((write_valid && write_index == 4'(index)) || (place_valid && place_index == 4'(index)))
+          tap_dirty[index] <= 1'b1;
+        else if (snapshot_load && !status_send && !unit_run && publish_index == 4'(index))
+          tap_dirty[index] <= 1'b0;
+    end
 endmodule

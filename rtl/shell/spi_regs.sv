@@ -332,9 +332,9 @@ module spi_regs
   assign mdio_write_data       = mdio_command[15:0];
 
   // hyperram read training
+  // the training status and taps are read straight from the controller's
+  // core_clk registers, which it updates one word at a time
   logic        hram_strobe_seen;
-  logic [11:0] hram_status_q;
-  logic [31:0] hram_taps_q [9];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -342,11 +342,7 @@ module spi_regs
       hram_train_period <= 20'd100_000;
       hram_train_start  <= 1'b0;
       hram_strobe_seen  <= 1'b0;
-      hram_status_q     <= '0;
-      for (int index = 0; index < 9; index++) hram_taps_q[index] <= '0;
     end else begin
-      hram_status_q    <= hram_train_status;
-      hram_taps_q      <= hram_train_taps;
       hram_train_start <= apply_valid && hit_hram_control && apply_data[1];
       if (apply_valid && hit_hram_control) hram_train_enable <= apply_data[0];
       if (apply_valid && hit_hram_period && !period_bad) hram_train_period <= apply_data[19:0];
@@ -406,10 +402,10 @@ module spi_regs
       ADDR_PHY_CONTROL:  read_value = {31'd0, phy_reset};
       ADDR_HRAM_CONTROL: read_value = {31'd0, hram_train_enable};
       ADDR_HRAM_PERIOD:  read_value = {12'd0, hram_train_period};
-      ADDR_HRAM_STATUS:  read_value = {15'd0, hram_status_q[11:3], 4'd0, hram_strobe_seen, hram_status_q[2:0]};
+      ADDR_HRAM_STATUS:  read_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen, hram_train_status[2:0]};
       default:
         if (fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32)
-          read_value = hram_taps_q[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
+          read_value = hram_train_taps[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
         else if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
           for (int group = 0; group < NUM_GROUPS; group++)
             if (group_of(fetch_address[7:5]) == group)
