@@ -310,9 +310,9 @@ HRAM_TAP[i]
   Input i is DQ i for i = 0 to 7 and RWDS for i = 8 (0x0BC to 0x0DC). Bits 6:0 the
   tap now set, bit 7 the alignment, bits 14:8 the low edge and bits 22:16 the high
   edge of the passing window, bits 30:24 the entry edge of the other alignment and
-  bit 31 set when that edge exists. Taps are 25 ps (assumed). The value is copied
-  with HRAM_TRAIN_STATUS as one snapshot and changes only at the end of a training
-  or a tracking round.
+  bit 31 set when that edge exists. Taps are 25 ps (assumed). The value changes only
+  at the end of a training or a tracking round, within about 0.3 us, and never
+  after HRAM_TRAIN_STATUS has shown the end of that training.
 
 MDIO_COMMAND
   Bits 15:0 are the write data, bits 20:16 the PHY register address, bits 25:21 the PHY
@@ -487,7 +487,7 @@ HyperRAM reads and writes               run in the order the merger queues them,
                                         reordered or merged; a read can wait behind queued
                                         writes (about 33 us at most), which delays a
                                         release but never reorders it; a tracking round
-                                        of the read capture (up to 9.6 us) runs between
+                                        of the read capture (up to 9.9 us) runs between
                                         two commands and delays those behind it
 decoder input from three slices         each slice loads into its own frame slot; word
                                         writes are taken one per cycle in round-robin

@@ -582,7 +582,7 @@ From                To              Data                                 Method
 ``dec_clk``         ``core_clk``    decoder events                       toggle pulse synchronizer
 ``core_clk``        ``hram_clk``    commands, write data                 asynchronous FIFOs
 ``hram_clk``        ``core_clk``    read data, completions, restart      asynchronous FIFO, toggle synchronizers,
-                                    read training state                  held value with request and acknowledge
+                                    read training state                  asynchronous FIFO, one word per input
 ``core_clk``        ``eth_clk``     packets of 3 streams                 asynchronous FIFO
 ``eth_rx_clk``      ``eth_clk``     ARP requests                         asynchronous FIFO
 ``ts_clk``          ``core_clk``    release time base                    Gray code, 2-flop synchronizer
@@ -719,13 +719,13 @@ The read capture is trained after every reset of the controller and then
 tracked (``doc/units/hyperram_ctrl.rst``, Read training). Training reads
 count against the same bus time. A tracking round makes 6 reads of 16 words
 (52 clocks each) and steps each input delay by at most 256 taps of 2 clocks,
-about 960 clocks in all with settling. The interval follows from the assumed drift of the
+about 990 clocks in all with settling and the update. The interval follows from the assumed drift of the
 HyperRAM's CK-to-data delay, 0.1 ns/s: an edge of the passing window moves
 one 25 ps tap in 250 ms, tracking follows one tap per round, and one round
-every 100 ms leaves a factor of 2.5. The cost is 960 clocks in every
+every 100 ms leaves a factor of 2.5. The cost is 990 clocks in every
 10,000,000, 0.01%, so the catch-up load stays at 57%. The shortest interval
-that can be set, 20 us, would take 32% (960 clocks in every 2,960). Training
-after a reset takes about 8,100 clocks (81 us) before the controller is
+that can be set, 20 us, would take 33% (990 clocks in every 2,990). Training
+after a reset takes about 7,900 clocks (79 us) before the controller is
 ready, and a read with a strobe error adds one round.
 
 Blocking between slices

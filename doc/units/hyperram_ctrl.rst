@@ -23,7 +23,8 @@ read data           ``async_fifo``, 32 bits     16 words, distributed RAM
 write done          ``pulse_sync``              one toggle per write
 device ready        ``sync_bits``               level
 training settings   ``handshake_sync``, 21      held value
-training state      ``handshake_sync``, 300     held value
+training state      ``async_fifo``, 34 bits     4 entries, distributed RAM, one word
+                                                per input and one for the status
 training start      ``pulse_sync``              one toggle per request
 training events     ``pulse_sync``              one toggle per event, three cells
 ==================  ==========================  ====================================
@@ -218,9 +219,11 @@ Training
 #. Step every delay down from tap 127 to its tap.
 
 Training passes when every input has a window. Each tap takes a 52-cycle read, a
-step and about 7 cycles of evaluation and settling, so a training takes about 8,100
-``hram_clk`` cycles (81 us), besides waiting for the engine to finish its current
-transaction. The controller's simulation measures 8,118 to 8,190 cycles.
+step and about 6 cycles of settling, and the records of one tap are updated while
+the read of the next is set up (see Serial unit). The window check and choice then
+take about 30 cycles and the last step down up to 256, so a training takes about
+7,900 ``hram_clk`` cycles (79 us), besides waiting for the engine to finish its
+current transaction. The controller's simulation measures 7,832 to 7,978 cycles.
 
 Tracking
 ~~~~~~~~
@@ -286,9 +289,10 @@ window either. A lost window starts a full training.
 
 Because each input's probe taps rise through the round, each delay sweeps the
 range at most once up and once back, 2 × 128 steps of 2 clocks. With 6 reads of
-52 clocks and about 10 cycles of settling and evaluation per read, a round holds
-the bus for at most about 960 ``hram_clk`` cycles (9.6 us). The longest round measured in the controller's simulation took
-948 cycles.
+52 clocks, about 10 cycles of settling per read and about 30 cycles for the two
+passes of the update, a round holds the bus for at most about 990 ``hram_clk``
+cycles (9.9 us). The longest round measured in the controller's simulation took 962
+cycles from the claim of the bus.
 
 Interval
 ~~~~~~~~
@@ -301,9 +305,9 @@ drifts the delay quickly must keep the drift below one tap per interval.
 Bandwidth
 ~~~~~~~~~
 
-One round in 100 ms takes 960 cycles in 10,000,000, 0.01 % of the bus time. At the
-shortest interval of 20 us, rounds would take 32 % of it (960 cycles in every
-2,960). Training after a reset takes about 81 us once, before ``ready`` rises. These
+One round in 100 ms takes 990 cycles in 10,000,000, 0.01 % of the bus time. At the
+shortest interval of 20 us, rounds would take 33 % of it (990 cycles in every
+2,990). Training after a reset takes about 79 us once, before ``ready`` rises. These
 figures are counted in the Rates section below.
 
 No passing window
@@ -321,6 +325,37 @@ When training ends with an input that has no window in either alignment:
 
 A training started by the host or by a lost window also holds ``ready`` low until
 it passes. Commands accepted before it run after it, and no command is dropped.
+
+Serial unit
+~~~~~~~~~~~
+
+The pass check of each training read and the delay stepping are built once per
+input, because all nine inputs are sampled and moved at once. The rest of
+training and tracking is done by one unit that serves the inputs in turn, one per
+cycle, through a pipeline of up to five stages. It runs in passes of 9 cycles:
+
+============  ===============================================  ================================
+Pass          Work for each input                              Runs
+============  ===============================================  ================================
+evaluate      run and best window of both alignments           after each sweep read, while the
+                                                               next tap is set up
+check         whether the input has a window                   after the sweep
+choose        alignment, window, entry edge and tap            after a check that passed
+targets       delay target for the next probe read             at the claim and during each
+                                                               probe read
+judge         new edges, lost window, move to the other        after the sixth probe read
+              alignment
+update        new window, alignment, entry edge and tap        after a judge without a lost
+                                                               window
+============  ===============================================  ================================
+
+The sweep records (run length, best low edge and best length of each input and
+alignment) and the window state of each input are held in distributed RAM. The
+alignments and the delay targets stay in flip-flops, because the collector and the
+delay lines use all nine at once. The delays are held while the targets of the
+next probe are written, so they still change only between training reads. The
+judge pass covers every input before the update writes any, so a lost window
+leaves the state of all inputs as it was.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~
@@ -345,9 +380,13 @@ Port                     Dir  Width   Meaning
 =======================  ===  ======  ============================================================
 
 Inputs are numbered 0 to 7 for DQ 0 to 7 and 8 for RWDS. ``train_status`` and
-``train_taps`` are copied from ``hram_clk`` as one held value, so all of them belong
-to the same moment, a few cycles old. The windows, taps and alignments change only
-at the end of a training or a round.
+``train_taps`` are ``clk`` flip-flops fed from ``hram_clk`` through a FIFO of
+34-bit words, each carrying an index and either one input's HRAM_TAP value or the
+status. The word of an input is sent after every write to its state, and the status
+word once the status has changed and no input word is waiting, so a status never
+reaches ``clk`` ahead of the windows it belongs to. Every word is written whole,
+and the words of one training or round arrive within about 0.3 us. The windows,
+taps and alignments change only at the end of a training or a round.
 
 Parameters
 ----------
@@ -424,7 +463,7 @@ the group rate, which is 0.78 Gb/s of records and 58.9 % busy
 (169,634 × 1.15 us + 2 × 169,634 × 1.16 us).
 Tracking adds 0.01 % at the default interval (see Read training).
 
-A tracking round holds the bus for up to 9.6 us. Commands wait behind it as they
+A tracking round holds the bus for up to 9.9 us. Commands wait behind it as they
 wait behind queued writes.
 
 The longest transaction is a read of 48 words, with CS# low for 113 cycles
@@ -445,9 +484,9 @@ Event                       Outcome
 ``rst_n`` alone             the transaction in progress is cut (CS# rises), every command
                             accepted and not completed is dropped, ``restart`` pulses once,
                             the read capture is trained again, so ``ready`` returns about
-                            82 us after the release
+                            80 us after the release
 ``hram_rst_n`` alone        the same, and the device is reset and configured before the
-                            training, so ``ready`` returns after about 233 us
+                            training, so ``ready`` returns after about 231 us
 power-up                    ``restart`` pulses once after the first release
 first cycle after reset     a command or word offered in the first cycle after ``ready``
                             rises is accepted normally
@@ -471,7 +510,7 @@ From                   To                Method
 ``hram_clk``           ``clk``           read data, ``async_fifo``; write done and
                                          training events, ``pulse_sync``; ready,
                                          ``sync_bits``; training state,
-                                         ``handshake_sync``
+                                         ``async_fifo``
 ``hram_clk``           ``hram_clk90``    CK enable, falling edge, 7.5 ns, not timed by
                                          nextpnr because the two clocks are distinct nets
 =====================  ================  ================================================

@@ -1163,15 +1163,17 @@ module hyperram_ctrl #(
     end
 
   // snapshot for the host
-  // the status word is sent as soon as the status changes, and the word of
-  // an input after every write to its state. Each word waits in a register
-  // until the FIFO takes it.
+  // the word of an input is sent after every write to its state, and the
+  // status word once the status has changed and no input word is waiting,
+  // so a status never reaches clk ahead of the windows it belongs to. Each
+  // word waits in a register until the FIFO takes it.
   logic [11:0]       status_last;
   logic [INPUTS-1:0] tap_dirty;
-  logic              status_dirty, status_send, snapshot_load;
+  logic              status_dirty, status_send, tap_send, snapshot_load;
 
   assign status_hram   = {no_window, failed_last, sweeping, trained};
-  assign status_send   = status_dirty || status_hram != status_last;
+  assign tap_send      = tap_dirty != 0;
+  assign status_send   = (status_dirty || status_hram != status_last) && !tap_send;
   assign snapshot_load = !snapshot_push || snapshot_ready;
 
   always_comb begin
@@ -1188,19 +1190,19 @@ module hyperram_ctrl #(
       snapshot_word <= '0;
     end else begin
       status_last  <= status_hram;
-      status_dirty <= status_send && !snapshot_load;
+      status_dirty <= (status_dirty || status_hram != status_last) && !(status_send && snapshot_load);
 
       if (snapshot_load) begin
-        snapshot_push <= status_send || (tap_dirty != 0 && !unit_run);
-        snapshot_word <= status_send
-                         ? {4'(INPUTS), 18'd0, status_hram}
-                         : {publish_index, window_read, alignment[state_index], centre_read};
+        snapshot_push <= (tap_send && !unit_run) || status_send;
+        snapshot_word <= tap_send
+                         ? {publish_index, window_read, alignment[state_index], centre_read}
+                         : {4'(INPUTS), 18'd0, status_hram};
       end
 
       for (int index = 0; index < INPUTS; index++)
         if ((write_valid && write_index == 4'(index)) || (place_valid && place_index == 4'(index)))
           tap_dirty[index] <= 1'b1;
-        else if (snapshot_load && !status_send && !unit_run && publish_index == 4'(index))
+        else if (snapshot_load && !unit_run && publish_index == 4'(index))
           tap_dirty[index] <= 1'b0;
     end
 endmodule
