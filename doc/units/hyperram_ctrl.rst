@@ -221,9 +221,9 @@ Training
 Training passes when every input has a window. Each tap takes a 52-cycle read, a
 step and about 6 cycles of settling, and the records of one tap are updated while
 the read of the next is set up (see Serial unit). The window check and choice then
-take about 30 cycles and the last step down up to 256, so a training takes about
-7,900 ``hram_clk`` cycles (79 us), besides waiting for the engine to finish its
-current transaction. The controller's simulation measures 7,832 to 7,978 cycles.
+take about 30 cycles and the final step down up to 256 cycles, so a training takes
+about 7,900 ``hram_clk`` cycles (79 us), besides waiting for the engine to finish
+its current transaction. The controller's simulation measures 7,832 to 7,978 cycles.
 
 Tracking
 ~~~~~~~~

@@ -63,3 +63,46 @@ The existing `hyperram_ctrl` bench fails on the training transactions and on rea
 ## Variant A synthesis and packing
 
 `make pack-a` synthesized and packed variant A with the new controller. Yosys gives 50,743 LUT4, 55,286 flip-flops, 5,871 CCU2C, 188 EBR, 20 `IDDRX1F` and 18 `ODDRX1F`, against 46,620 LUT4 and 52,782 flip-flops in the README's table. The boundary check passed (499 boundary nets, all registered on both sides), and nextpnr packed the nine `DELAYF` cells into the I/O logic of their pins (`IOLOGIC component u_shell.u_hyperram.g_pin[0].u_delay connected to PIO Bel X54/Y0/PIOA`). Variant B was not synthesized in this change.
+
+## Serial training datapath
+
+The first read training built the window search, the edge tracking and the alignment choice once per input for all nine inputs, and copied the whole training state (300 bits) to `core_clk` through one `handshake_sync`. The controller grew from 582 logic cells to 4,792, and the full design packed to 85 % of the logic cells. The datapath was rebuilt around one serial unit that serves the inputs one per cycle. The sweep records and the window state moved into distributed RAM, the records of a tap are updated while the read of the next tap is set up, and the probe targets of the next read are written while the current read runs, with the delay steps held. The training state now crosses as one 34-bit word per input (and one for the status) through a four-entry `async_fifo`, into the same `train_taps` and `train_status` registers, and `spi_regs` reads those registers without its own copy.
+
+The first placement of the new controller missed `hram_clk` at 120.39 MHz on the record update, which read the record RAM through an address multiplexer and wrote it back in the same cycle. The read and the write were split into two pipeline stages on the unit's own index. The next placement missed at 131.61 MHz on the path from the status compare through the word multiplexer into the FIFO RAM, and the word now waits in a register. The one after that missed `clk` at 131.82 MHz on the write FIFO level path, which this change does not touch. Moving the window state from flip-flops into distributed RAM removed enough logic that every clock then met.
+
+| `python3 flow/ooc.py --only hyperram_ctrl` | LUT4 | CCU2C | DPR16X4 | FF | nextpnr comb | `hram_clk` | `clk` |
+|---|---|---|---|---|---|---|---|
+| before (commit 91c183f) | 4,032 | 760 | 16 | 2,769 | 6,392 | 139.80 MHz | 135.35 MHz |
+| after | 1,743 | 228 | 45 | 1,714 | 2,681 | 142.0 MHz | 141.8 MHz |
+
+`hram_clk90` is 542.3 MHz after the change. The 29 more `TRELLIS_DPR16X4` hold the two sweep record RAMs (12), the window and centre RAMs (8) and the word FIFO (9).
+
+| `make synth-a` | LUT4 | CCU2C | LUT4 + CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|---|
+| before | 52,343 | 5,937 | 58,280 | 439 | 58,616 |
+| after | 49,920 | 5,387 | 55,307 | 468 | 57,202 |
+
+The boundary check passed after the change (498 boundary nets, all registered on both sides). `spi_regs` alone drops from 2,811 to 2,511 flip-flops in Yosys. Its out-of-context placement fails before and after the change on `Failed to pack flipflop 'u_frame.mosi_pin_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC`, so no Fmax was obtained for it.
+
+`tb/hyperram_ctrl/train_timing.sh DIR PLUSARGS` builds the controller bench with a monitor that counts `hram_clk` cycles from `T_LOAD` to `T_RUN` for each training and from the claim of the bus to `T_RUN` for each round. With the plusargs of `hyperram_ctrl_long`:
+
+| Run | Trainings | Training cycles | Rounds | Round cycles from the claim |
+|---|---|---|---|---|
+| before | 74 | 8,058 to 8,206 | 574 | 699 to 941 |
+| after | 74 | 7,832 to 7,978 | 570 | 719 to 962 |
+
+A training became about 225 cycles shorter, and a round up to 21 cycles longer for the judge and update passes, which run over all nine inputs in turn. The controller document now gives about 7,900 cycles (79 us) per training and at most about 990 cycles (9.9 us) per round, so rounds at the 20 us interval take 33 % of the bus instead of 32 %.
+
+The benches were run with `python3 tests/run.py --build build/tests --only NAME`:
+
+| Bench | Result |
+|---|---|
+| `hyperram_ctrl` | 291,060 passed, 0 failed |
+| `hyperram_ctrl_long` | 683,200 passed, 0 failed |
+| `hyperram_regs` | 84 passed, 0 failed |
+| `hyperram_untrained_early` | 130 passed, 0 failed |
+| `hyperram_untrained_late` | 288 passed, 0 failed |
+
+Three faults were planted in copies of the new RTL and `hyperram_ctrl` was run on each. The tie rule of the sweep records turned to keep the highest run failed 19 checks (`input 8 entry edge flag 0 at 4.500 ns, 1 expected`). Removing the hold of the delay steps during the claim and the probe reads failed 100 checks with wrong read data. Not marking an input's word for sending when its centre is written passed, because with the present pipeline every word is sent after its centre is written, so that mark only guards later changes in timing.
+
+Variant B was not synthesized, and no placement of the whole design was run, so `flow/check_crossings.py` has not been run on the changed `u_train_state` rows of `flow/crossings.tsv`.
