@@ -102,6 +102,8 @@ The benches were run with `python3 tests/run.py --build build/tests --only NAME`
 | `hyperram_regs` | 84 passed, 0 failed |
 | `hyperram_untrained_early` | 130 passed, 0 failed |
 | `hyperram_untrained_late` | 288 passed, 0 failed |
+| `top_a` (a_basic and a_ci) | 852 passed, 0 failed |
+| `top_b` (b_basic and b_ci) | 671 passed, 0 failed |
 
 Three faults were planted in copies of the new RTL and `hyperram_ctrl` was run on each. The tie rule of the sweep records turned to keep the highest run failed 19 checks (`input 8 entry edge flag 0 at 4.500 ns, 1 expected`). Removing the hold of the delay steps during the claim and the probe reads failed 100 checks with wrong read data. Not marking an input's word for sending when its centre is written passed, because with the present pipeline every word is sent after its centre is written, so that mark only guards later changes in timing.
 
