@@ -100,6 +100,7 @@ def check_netlist_age(netlist, variant):
 def synthesize(directory, variant):
     shell = directory / "synth" / "shell"
     out = directory / "synth" / variant
+    directory.mkdir(parents=True, exist_ok=True)
     for step in (["flow/synth_shell.sh", str(shell)], ["flow/synth.sh", variant, str(shell), str(out)]):
         code, seconds = run_logged(step, directory / f"{Path(step[0]).stem}.log", 3600, cwd=ROOT)
         if code != 0:
