@@ -102,37 +102,37 @@ Fill
 
 The fill of a region is its larger count of LUTs or flip-flops over eight
 times its tiles. The figures below come from ``flow/floorplan.py`` with
-``FLOORPLAN_DRY=1`` on the netlists of commit 3ef8823, which pack to 71,754
-logic cells in variant A (85.8%) and 73,991 in variant B (88.5%).
+``FLOORPLAN_DRY=1`` on the netlists of commit 513d5d8, which pack to 67,896
+logic cells in variant A (81.2%) and 70,135 in variant B (83.9%).
 
 =============  ======  ======  ======  ======  ======
 Unit           Tiles   LUT A   Fill A  LUT B   Fill B
 =============  ======  ======  ======  ======  ======
-timestamp      138     344     35%     344     35%
-link1 to 5     54-132  269-294 36-87%  269-294 36-87%
-link0          54      991     229%    991     229%
-regs           513     3,705   90%     3,705   90%
-hyperram       133     6,754   635%    6,754   635%
-merger         1,007   6,797   84%     9,022   112%
-mac            570     2,717   87%     2,716   87%
-decoder0       2,420   16,514  85%     16,258  84%
-decoder1       2,464   16,451  84%     16,414  83%
-slices         396-660 2,406   46-78%  2,405   46-79%
-                       -2,474          -2,656
-whole die      10,455  71,754  86%     73,991  89%
+timestamp      138     336     36%     335     36%
+link0 to 5     54-132  266-285 35-85%  266-285 35-85%
+regs           513     3,702   90%     3,702   90%
+hyperram       133     2,875   270%    2,876   270%
+merger         1,007   6,533   81%     9,038   112%
+mac            570     2,701   87%     2,701   87%
+decoder0       2,420   16,494  85%     16,511  85%
+decoder1       2,464   16,504  84%     16,410  83%
+slices         396-660 2,409   46-77%  2,433   46-77%
+                       -2,469          -2,498
+whole die      10,455  67,896  81%     70,135  84%
 =============  ======  ======  ======  ======  ======
 
 The plan does not fit the present netlists. The HyperRAM controller grew
-from 582 to about 6,750 LUTs with read training, which builds the window
-search once per input for its nine inputs, and its region was drawn for the
-controller before training. Variant B's merger needs 112% of its region.
-Link 0's count includes cells that the packer clustered with its own, which
-the attribution gives to the unit of most of a cluster's named cells.
+from 582 to about 2,900 LUTs with read training, and its region was drawn
+for the controller before training. Before its training datapath was made to
+serve the nine inputs in turn (commit 513d5d8) it took about 6,750 LUTs and
+variant A packed to 85.8% (commit 3ef8823). Variant B's merger needs 112%
+of its region.
 
 The block RAM budget leaves little room to redraw the rectangles. A slice's
 16 block RAMs fix its region at 8 columns of rows 70 and 82, so the slices
 fill the width of the slice band at 46 to 79%, and the link and timestamp
-columns sit at 35 to 87%. At 86% over the whole die, the remaining regions
+columns sit at 35 to 85%. At 81% over the whole die, the remaining regions
 would have to take the decoders, the merger, the MAC, the register file and
-the HyperRAM controller at about 92% on average, which no placement of this
-design has legalised.
+the HyperRAM controller at 86% on average in variant A, or 91% with the
+2,451 LUTs that belong to no unit, which no placement of this design has
+legalised with regions.
