@@ -474,6 +474,8 @@ module tb_top #(
   wire       ts_rst_n = 1'b1;
   wire [5:0] cap_rst_n = '1;
   wire       eth_rx_rst_n = 1'b1;
+  wire       core_clk = 1'b0;
+  wire       dec_clk = 1'b0;
 `else
   wire       core_rst_n = dut.u_shell.core_rst_n;
   wire       dec_rst_n = dut.u_shell.dec_rst_n;
