@@ -167,9 +167,16 @@ non-zero.
 Results
 -------
 
-The runs below used the netlists of commit c922246. The RTL has changed since
-(read training, SPI and MDIO, relays, lock rule), and the rerun on the present
-netlists is recorded in the README. The machine was shared with other
+On the netlists of the present RTL (commit 513d5d8) the smoke test does not
+build. Verilator stops with ``Unsupported: tristate in top-level IO: 'T'`` on
+the ``TRELLIS_IO`` cells of the HyperRAM DQ and RWDS pins, whose output enable
+now comes from a register in each pin's I/O cell. The four-state run passed on
+the netlist of variant A of commit 3ef8823 (74,496 checks, Icarus). A build of
+the smoke test that Verilator accepts with these cells has not been found, and
+it is a listed known issue in the README.
+
+The runs below used the netlists of commit c922246, before the read training,
+SPI and MDIO changes, relays and lock rule. The machine was shared with other
 jobs (load average about 25 on 15 cores), so the times are wall times under
 that load.
 
