@@ -169,8 +169,9 @@ Results
 
 On the netlists of the present RTL (commit 513d5d8) the smoke test does not
 build. Verilator stops with ``Unsupported: tristate in top-level IO: 'T'`` on
-the ``TRELLIS_IO`` cells of the HyperRAM DQ and RWDS pins, whose output enable
-now comes from a register in each pin's I/O cell. The four-state run passed on
+the ``TRELLIS_IO`` cells of the HyperRAM DQ and RWDS pins. Their I/O cells were
+rebuilt for the trained read capture, and the cause inside Verilator has not
+been traced; the netlists of commit c922246 built. The four-state run passed on
 the netlist of variant A of commit 3ef8823 (74,496 checks, Icarus). A build of
 the smoke test that Verilator accepts with these cells has not been found, and
 it is a listed known issue in the README.
