@@ -55,8 +55,14 @@ inputs changes (`flow/stage.py`).
 ## Status
 
 Each figure below names the run or command it comes from; the run records
-are in `runs/`. The figures of this revision come from commit COMMIT_FIG;
-`.ci/run` on a clean clone of commit CI_COMMIT with an empty HOME CI_RESULT.
+are in `runs/`; each row names the commit whose RTL it ran. `.ci/run` on a
+clean clone of commit 8c932a6 with an empty HOME passed in 17 minutes 46
+seconds: the model and flow tests (159), the 34 benches of the quick set with
+`a_ci` and `b_ci`, lint, synthesis and packing of both variants, the boundary
+and copy checks, and 6 of 6 planted faults. The README and record commits after
+it change no RTL, test or flow file apart from the HyperRAM training unit of
+commit 513d5d8, whose benches passed (`runs/hram_training.md`), and the bench
+and netlist-test fixes named in the history.
 
 | Requirement | State |
 |---|---|
@@ -73,21 +79,22 @@ are in `runs/`. The figures of this revision come from commit COMMIT_FIG;
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register copies kept | `flow/boundary.py` and `flow/check_copies.py` (452 copies) in CI on both variants |
 | Planted faults | 6 of 6 caught (`python3 flow/faults.py --table flow/faults.tsv`), two of them drawn in the new link and MAC code |
-| Unit timing out of context | OOC_STATE |
-| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, ROUTE28; variant A of this revision (85.8%) did not legalise (run 29) |
-| Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`); ROUTEB3 |
+| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell-only build did not finish placement inside their regions, merger B does not fit its region (116%), so those have no in-region figure (known issue 2); the whole-die figures of each unit alone are in the unit records (decoder 134.5 MHz, MAC 181.7 MHz, register file 141.1 MHz, HyperRAM controller 139.8 MHz) |
+| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, router2 stopped at 1,072 overused wires after 1,336 iterations (run 19 reached zero at 1,011); commit 3ef8823 (85.8%) did not legalise (run 29); commit 513d5d8 (81.2%) placed, with every link clock met in the placement estimates, and was still routing when this was written (router2 at 6,651 overused wires after 96 iterations, run 30) |
+| Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`), router2 stopped at 4,411 overused wires after 220 iterations; variant B of commit 513d5d8 locked to run 30 (run 4): every shell cell with logic placed alike, one constant driver (`$PACKER_VCC`) listed only in variant A's dump, so `flow/compare_shell.py` fails on it (known issue 7) |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | COVERAGE |
-| Netlist smoke test, four-state run | NETLIST |
+| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,031 of 5,092) under the quick set, `python3 tests/run.py --coverage` on commit 2afb185 (RTL of 513d5d8) |
+| Netlist smoke test, four-state run | the four-state run passes on variant A's netlist of commit 3ef8823 (74,496 checks); the smoke test does not build in Verilator on the present netlists (known issue 16), and last passed on the netlists of commit c922246 (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md` (RTL of commit c922246): variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms reached 207.9 Mb/s with five slices due and a ring peak of 6,607; variant B 207.3 Mb/s; no loss in any; the last two each miss one counter check (known issue 11) |
 
-Synthesized resources (Yosys, `make synth-a synth-b` on commit 3ef8823):
+Synthesized resources (Yosys, `make synth-a synth-b` on commit 513d5d8; packed
+cells from `flow/floorplan.py` with `FLOORPLAN_DRY=1`):
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
 |---|---|---|---|---|---|---|---|
-| A | 52,343 | 5,937 | 439 | 58,616 | 188 | 6 | 71,754 (85.8%) |
-| B | 54,164 | 6,113 | 439 | 59,214 | 188 | 6 | 73,991 (88.5%) |
+| A | 49,959 | 5,387 | 468 | 57,208 | 188 | 6 | 67,896 (81.2%) |
+| B | 51,782 | 5,563 | 468 | 57,806 | 188 | 6 | 70,135 (83.9%) |
 
 ## Known issues
 
@@ -103,7 +110,10 @@ test set as a listed miss and is named here.
    link capture, decoder controls), and run 28 (76.7%) met every link clock
    in its placement estimates, but the design grew to 85.8% of the logic
    cells in variant A and 88.5% in B, mostly by the HyperRAM training
-   (about 6,000 LUTs), and run 29 did not legalise. Three attempts at
+   (about 6,000 LUTs), and run 29 did not legalise. Making the training
+   serve its nine inputs in turn brought variant A back to 81.2% (commit
+   513d5d8), and run 30 placed it; its routing had not finished when the
+   session's runs were stopped. Three attempts at
    locality were recorded (`runs/pnr_a.md`): timing-driven placement doubled
    the routing demand (run 21), and the heap and static placers did not
    finish with the regions as constraints (runs 22 to 26). Seeds 3 and 4,
@@ -112,8 +122,10 @@ test set as a listed miss and is named here.
    the die without overlap and hold their units' memories, but they act
    only through the locked memories (run 28: decoders 74 to 77% of their
    cells inside, shell units 0 to 33%). At the present sizes the
-   HyperRAM controller needs 635% of its region and variant B's merger
-   112% (`doc/floorplan.rst`).
+   HyperRAM controller needs 270% of its region and variant B's merger
+   112% (`doc/floorplan.rst`). In context of their regions the decoders and
+   the shell did not finish placement and merger B does not fit, so they
+   have no in-region out-of-context figure (`runs/ooc_summary.md`).
 3. **`hram_clk` reset alone stops the output.** `a_reset_hram` and
    `b_reset_hram` fail (listed misses): no packet, or a few datagrams, after
    the reset. By reading, not confirmed, the shell's command and write-data
@@ -129,12 +141,16 @@ test set as a listed miss and is named here.
 5. **Merger timing in variant B.** Out of context the merger misses 133 MHz
    in variant B (`runs/ooc_merger.md`), and the comparison map is not
    excluded from it.
-6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 71,754 logic
-   cells in variant A against the estimate of about 51,000 LUTs. The
+6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 67,896 logic
+   cells in variant A against the estimate of about 51,000 LUTs, with the
+   HyperRAM controller at about 2,900 against 1,500. The
    estimates are not targets, and nothing was padded or cut.
 7. **Full-size checks on the routed design of this revision** (crossings,
    hold, I/O budgets, shell comparison after routing) have not run,
-   because no netlist of this revision routed.
+   because no netlist of this revision routed in the session. The shell
+   comparison of the placements of run 30 and variant B's run 4 finds one
+   difference, the constant driver `$PACKER_VCC`, which only variant A's
+   dump lists; the cause was not traced.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.
@@ -171,3 +187,7 @@ test set as a listed miss and is named here.
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
     slice pending is not driven.
+16. **Netlist smoke test.** On the netlists of commit 513d5d8 Verilator
+    stops with `Unsupported: tristate in top-level IO` on the `TRELLIS_IO`
+    cells of the HyperRAM pins, so the smoke test on the synthesized netlist
+    does not run (`doc/netlist_tests.rst`); the cause was not traced.

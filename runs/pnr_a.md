@@ -246,15 +246,27 @@ Run 28 used the netlist of commit a9204ea (run 19's RTL with the lock rule, the 
 
 After placement `flow/region_check.py` gave the share of each unit's logic cells inside its rectangle: the decoders 76.9% and 73.5%, the slices 48.5 to 74.8%, the merger 68.1%, and the shell units 0 to 32.7%. The link regions, six tiles wide, held none of their cells, which the placer spread towards the core, but every link clock still met its frequency in the estimates, because the capture logic is pipelined from its I/O cell.
 
-![placement of run 28, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the placement of run 28: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile. The light lines are the block RAM and multiplier rows.
-
 Its shell placement (`shell_placement.txt`, written before routing) is the reference of variant B's run 3 (`runs/pnr_b.md`), whose 19,511 shell cells `flow/compare_shell.py` found placed alike.
 
 ## Run 29: the netlist of commit 3ef8823
 
-Run 29 used the netlists with every change of this revision (trained HyperRAM capture, SPI and MDIO, MAC and register-file pipelining, relays on the record buses), seed 2, by wire length. The design now packs to 71,754 logic cells (85.8%) and 58,603 flip-flops, against 64,159 (76.7%) in run 28; the HyperRAM controller alone grew by about 6,000 LUTs. Two runs were started, one with the block RAM plan of run 19 and one with that of the regions. Both finished global placement normally, but strict legalisation of 86,732 cells had not ended after 60 minutes (run 28: under a minute), when the first was stopped; the second was still legalising when the figures of the README were taken. Variant B packs to 73,991 logic cells (88.5%).
+Run 29 used the netlists with every change of this revision (trained HyperRAM capture, SPI and MDIO, MAC and register-file pipelining, relays on the record buses), seed 2, by wire length. The design now packs to 71,754 logic cells (85.8%) and 58,603 flip-flops, against 64,159 (76.7%) in run 28; the HyperRAM controller alone grew by about 6,000 LUTs. Two runs were started, one with the block RAM plan of run 19 and one with that of the regions. Both finished global placement normally, but strict legalisation of 86,732 cells had not ended after 60 minutes (run 28: under a minute), when the first was stopped; the second was stopped after 75 minutes, still legalising. Variant B packs to 73,991 logic cells (88.5%).
+
+## Run 30: the netlist of commit 513d5d8
+
+With the HyperRAM training serving its nine inputs in turn, variant A packs to 67,896 logic cells (81.2%) and 57,208 flip-flops, and it legalised (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a 2 ...`, HPWL 706,393 after legalisation). The placement estimates met every link clock (139.2 to 181.4 MHz), `hram_clk90` and `ts_clk`, and missed `hram_clk` (95.49 MHz, in the training unit), RXC (109.21), `eth_clk` (96.70), `dec_clk` (46.23) and `core_clk` (45.83). Router2 had 6,651 overused wires after 96 iterations when the records were written (run 28: 3,013 after 100), and the run was stopped with the session. Its shell placement is the reference of variant B's run 4.
+
+| Unit | Cells | Inside its region |
+|---|---|---|
+| decoders | 31,282 and 31,290 | 79.2% and 77.7% |
+| slices | 4,406 to 4,548 | 49.9 to 75.9% |
+| merger | 9,313 | 56.7% |
+| MAC, register file, HyperRAM | 6,722, 5,813, 4,703 | 26.3%, 15.9%, 6.1% |
+| links, timestamp | 641 to 728 | 0% |
+
+![placement of run 30, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the placement of run 30: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Run 28's picture showed the same arrangement.
 
 ## Cause
 
@@ -262,7 +274,7 @@ The design has outgrown the routing of this device. Run 19 routed at 74% of the 
 
 ## Next steps
 
-Make the HyperRAM training datapath serve its nine inputs in turn instead of in parallel (about 6,000 LUTs now), which brings variant A back near 80%; then route the reference run of variant A and variant B locked to it on four seeds, and only then try timing-driven placement again.
+The HyperRAM training now serves its nine inputs in turn, and variant A at 81% legalises again (run 30). Route the reference run of variant A and variant B locked to it on four seeds, size the regions again from the fill report, and only then try timing-driven placement again.
 
 ## Not checked
 

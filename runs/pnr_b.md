@@ -35,8 +35,20 @@ python3 flow/compare_shell.py <run 28>/shell_placement.txt <run 3>/shell_placeme
 compare_shell: 19511 shell cells placed alike
 ```
 
-Every shell cell of variant B sits on the bel of variant A, and the comparison, made on the placement dumps written before routing, passes. The run used the LPF of commit 03ef580, which no longer constrains `hr_rwds` as a clock, while this netlist still clocks its read capture by RWDS, so nextpnr timed that domain at its default of 12 MHz; the placement is locked and does not depend on it. Placement took about 6 minutes (HPWL 676,211). The placement estimates of the shell clocks equal those of run 28, and the core's were `core_clk` 47.61 and `dec_clk` 69.89 MHz. Routing started at 11,027 overused wires after 22 iterations; the outcome is in the README.
+Every shell cell of variant B sits on the bel of variant A, and the comparison, made on the placement dumps written before routing, passes. The run used the LPF of commit 03ef580, which no longer constrains `hr_rwds` as a clock, while this netlist still clocks its read capture by RWDS, so nextpnr timed that domain at its default of 12 MHz; the placement is locked and does not depend on it. Placement took about 6 minutes (HPWL 676,211). The placement estimates of the shell clocks equal those of run 28, and the core's were `core_clk` 47.61 and `dec_clk` 69.89 MHz. Router2 was stopped at 4,411 overused wires after 220 iterations.
 
-![placement of variant B, run 3, coloured by unit](pnr_b_placement.png)
+## Run 4: shell locked to run 30 of variant A
+
+Run 4 repeats run 3 on the netlists of commit 513d5d8 (variant B packs to 70,135 logic cells, 83.9%):
+
+```
+shell_lock: 23673 shell cells locked from <run 30>/shell_placement.txt, 13 flip-flops moved from DI to M
+compare_shell: 1 of 23673 shell cells differ (cell, <run 30>, <run 4>)
+$PACKER_VCC	X38/Y12/SLICEA.K0	(absent)
+```
+
+Every shell cell with logic sits on the bel of variant A. The one difference is the constant driver `$PACKER_VCC`, which the dump of variant A lists as a shell cell at X38/Y12 and that of variant B does not list; why the two dumps classify it differently was not traced, and `flow/compare_shell.py` fails on it as it should. Placement legalised (HPWL 778,576 after strict legalisation of 70,960 cells), the shell clocks' estimates equal those of run 30, and router2 had 28,078 overused wires after 8 iterations when the run was stopped with the session.
+
+![placement of variant B, run 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
