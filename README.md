@@ -73,13 +73,13 @@ and netlist-test fixes named in the history.
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
 | Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone fails in both variants (known issue 3) |
-| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (294,004 checks), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
+| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (291,060 checks on commit 513d5d8), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
 | SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register copies kept | `flow/boundary.py` and `flow/check_copies.py` (452 copies) in CI on both variants |
 | Planted faults | 6 of 6 caught (`python3 flow/faults.py --table flow/faults.tsv`), two of them drawn in the new link and MAC code |
-| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell-only build did not finish placement inside their regions, merger B does not fit its region (116%), so those have no in-region figure (known issue 2); the whole-die figures of each unit alone are in the unit records (decoder 134.5 MHz, MAC 181.7 MHz, register file 141.1 MHz, HyperRAM controller 139.8 MHz) |
+| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell-only build did not finish placement inside their regions, merger B does not fit its region (116%), so those have no in-region figure (known issue 2); the whole-die figures of each unit alone are in the unit records (decoder 134.5 MHz, MAC 181.7 MHz, register file 141.1 MHz, HyperRAM controller 142.0 MHz after the serial training unit) |
 | Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, router2 stopped at 1,072 overused wires after 1,336 iterations (run 19 reached zero at 1,011); commit 3ef8823 (85.8%) did not legalise (run 29); commit 513d5d8 (81.2%) placed, with every link clock met in the placement estimates, and was still routing when this was written (router2 at 6,651 overused wires after 96 iterations, run 30) |
 | Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`), router2 stopped at 4,411 overused wires after 220 iterations; variant B of commit 513d5d8 locked to run 30 (run 4): every shell cell with logic placed alike, one constant driver (`$PACKER_VCC`) listed only in variant A's dump, so `flow/compare_shell.py` fails on it (known issue 7) |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
