@@ -56,13 +56,12 @@ inputs changes (`flow/stage.py`).
 
 Each figure below names the run or command it comes from; the run records
 are in `runs/`; each row names the commit whose RTL it ran. `.ci/run` on a
-clean clone of commit 8c932a6 with an empty HOME passed in 17 minutes 46
-seconds: the model and flow tests (159), the 34 benches of the quick set with
+clean clone of commit 5b90d6c with an empty HOME passed in 16 minutes 59
+seconds: the model and flow tests, the 34 benches of the quick set with
 `a_ci` and `b_ci`, lint, synthesis and packing of both variants, the boundary
-and copy checks, and 6 of 6 planted faults. The README and record commits after
-it change no RTL, test or flow file apart from the HyperRAM training unit of
-commit 513d5d8, whose benches passed (`runs/hram_training.md`), and the bench
-and netlist-test fixes named in the history.
+and copy checks, and the 6 planted faults of the table at that commit. The
+commits after it add the planted fault F7 (caught, 7 of 7 on commit c54430e)
+and change the README.
 
 | Requirement | State |
 |---|---|
@@ -78,9 +77,9 @@ and netlist-test fixes named in the history.
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register copies kept | `flow/boundary.py` and `flow/check_copies.py` (452 copies) in CI on both variants |
-| Planted faults | 6 of 6 caught (`python3 flow/faults.py --table flow/faults.tsv`), two of them drawn in the new link and MAC code |
+| Planted faults | 7 of 7 caught (`python3 flow/faults.py --table flow/faults.tsv` on commit c54430e), three of them drawn in the new link, MAC and HyperRAM training code |
 | Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell-only build did not finish placement inside their regions, merger B does not fit its region (116%), so those have no in-region figure (known issue 2); the whole-die figures of each unit alone are in the unit records (decoder 134.5 MHz, MAC 181.7 MHz, register file 141.1 MHz, HyperRAM controller 142.0 MHz after the serial training unit) |
-| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, router2 stopped at 1,072 overused wires after 1,336 iterations (run 19 reached zero at 1,011); commit 3ef8823 (85.8%) did not legalise (run 29); commit 513d5d8 (81.2%) placed, with every link clock met in the placement estimates, and was still routing when this was written (router2 at 6,651 overused wires after 96 iterations, run 30) |
+| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, router2 stopped at 1,072 overused wires after 1,336 iterations (run 19 reached zero at 1,011); commit 3ef8823 (85.8%) did not legalise (run 29); commit 513d5d8 (81.2%) placed, with every link clock met in the placement estimates, and was still routing when this was written (router2 at 5,864 overused wires after 187 iterations, run 30) |
 | Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`), router2 stopped at 4,411 overused wires after 220 iterations; variant B of commit 513d5d8 locked to run 30 (run 4): every shell cell with logic placed alike, one constant driver (`$PACKER_VCC`) listed only in variant A's dump, so `flow/compare_shell.py` fails on it (known issue 7) |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |

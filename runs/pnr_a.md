@@ -254,7 +254,7 @@ Run 29 used the netlists with every change of this revision (trained HyperRAM ca
 
 ## Run 30: the netlist of commit 513d5d8
 
-With the HyperRAM training serving its nine inputs in turn, variant A packs to 67,896 logic cells (81.2%) and 57,208 flip-flops, and it legalised (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a 2 ...`, HPWL 706,393 after legalisation). The placement estimates met every link clock (139.2 to 181.4 MHz), `hram_clk90` and `ts_clk`, and missed `hram_clk` (95.49 MHz, in the training unit), RXC (109.21), `eth_clk` (96.70), `dec_clk` (46.23) and `core_clk` (45.83). Router2 had 6,651 overused wires after 96 iterations when the records were written (run 28: 3,013 after 100), and the run was stopped with the session. Its shell placement is the reference of variant B's run 4.
+With the HyperRAM training serving its nine inputs in turn, variant A packs to 67,896 logic cells (81.2%) and 57,208 flip-flops, and it legalised (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a 2 ...`, HPWL 706,393 after legalisation). The placement estimates met every link clock (139.2 to 181.4 MHz), `hram_clk90` and `ts_clk`, and missed `hram_clk` (95.49 MHz, in the training unit), RXC (109.21), `eth_clk` (96.70), `dec_clk` (46.23) and `core_clk` (45.83). Router2 had 5,864 overused wires after 187 iterations when the records were written (run 28: 3,013 after 100), and the run was stopped with the session. Its shell placement is the reference of variant B's run 4.
 
 | Unit | Cells | Inside its region |
 |---|---|---|

@@ -47,7 +47,7 @@ compare_shell: 1 of 23673 shell cells differ (cell, <run 30>, <run 4>)
 $PACKER_VCC	X38/Y12/SLICEA.K0	(absent)
 ```
 
-Every shell cell with logic sits on the bel of variant A. The one difference is the constant driver `$PACKER_VCC`, which the dump of variant A lists as a shell cell at X38/Y12 and that of variant B does not list; why the two dumps classify it differently was not traced, and `flow/compare_shell.py` fails on it as it should. Placement legalised (HPWL 778,576 after strict legalisation of 70,960 cells), the shell clocks' estimates equal those of run 30, and router2 had 28,078 overused wires after 8 iterations when the run was stopped with the session.
+Every shell cell with logic sits on the bel of variant A. The one difference is the constant driver `$PACKER_VCC`, which the dump of variant A lists as a shell cell at X38/Y12 and that of variant B does not list; why the two dumps classify it differently was not traced, and `flow/compare_shell.py` fails on it as it should. Placement legalised (HPWL 778,576 after strict legalisation of 70,960 cells), the shell clocks' estimates equal those of run 30, and router2 had 19,670 overused wires after 50 iterations when the run was stopped with the session.
 
 ![placement of variant B, run 4, coloured by unit](pnr_b_placement.png)
 
