@@ -348,7 +348,7 @@ module tb_ldpc_decoder;
     end
   endtask
 
-  // helpers
+  // small functions
   function automatic int outstanding();
     int total = 0;
     for (int slice = 0; slice < 3; slice++) total += expected[slice].size() + to_send[slice].size() + busy[slice];
