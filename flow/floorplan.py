@@ -205,15 +205,21 @@ def decoder_order(names, free):
     queue = [name for name in names if ".u_fifo." in name]
     if len(shared) < len(app):
         return free
+    # FLOORPLAN_APP_ROW=lower puts the APP words in the row nearer the middle
+    # of the region and the Q buffer words on its edge
+    app_row, queue_row = rows[0], rows[1]
+    if os.environ.get("FLOORPLAN_APP_ROW", "upper") == "lower":
+        app_row, queue_row = rows[1], rows[0]
+    queue_columns = lower if queue_row == rows[1] else upper
     order = {}
     for name, x in zip(app, shared):
-        order[name] = (x, rows[0])
+        order[name] = (x, app_row)
     for name, x in zip(queue, shared[:len(app)]):
-        order[name] = (x, rows[1])
+        order[name] = (x, queue_row)
     for name in queue[len(app):]:
-        spare = [x for x in lower if (x, rows[1]) not in order.values()]
+        spare = [x for x in queue_columns if (x, queue_row) not in order.values()]
         if spare:
-            order[name] = (spare[0], rows[1])
+            order[name] = (spare[0], queue_row)
     rest = [site for site in free if site not in order.values()]
     ordered = []
     for name in names:
