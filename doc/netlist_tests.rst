@@ -36,6 +36,7 @@ Cell                   Smoke test (Verilator)                      Four-state ru
 ``DELAYG``             ``sim/ecp5/DELAYG.sv``                      the same
 ``DELAYF``             ``sim/ecp5/DELAYF.sv``                      the same
 ``BB``                 ``sim/ecp5/BB.sv``                          the same
+``TRELLIS_IO``         ``sim/ecp5/TRELLIS_IO.sv``                  ``ecp5/common_sim.vh``
 ``FD1S3BX``            ``sim/ecp5/FD1S3BX.sv``                     the same
 ``EHXPLLL``            ``sim/ecp5/EHXPLLL.sv``                     the same
 ``$_TBUF_``            ``simcells.v``                              the same
@@ -63,6 +64,17 @@ is ``{DOB, DOA}`` from port B. The output latch is cleared by ``RSTA`` or
 ``RSTB``. Any other width, an output register or an inverted control pin
 stops the simulation with ``$fatal``. The ``MULT18X18D`` model is the
 unregistered multiplier, signed per operand by ``SIGNEDA`` and ``SIGNEDB``.
+
+The HyperRAM DQ and RWDS pins are ``BB`` instances in the RTL, and
+``synth_ecp5`` maps them to ``TRELLIS_IO`` cells. The Yosys model of
+``TRELLIS_IO`` compares ``T`` with ``1'bz`` so that an open enable counts as 0.
+That comparison makes Verilator treat ``T`` as a tristate net, and it stops
+with ``Unsupported: tristate in top-level IO: 'T'``. The smoke test therefore
+uses ``sim/ecp5/TRELLIS_IO.sv``, which takes ``T`` as a plain enable and drives
+``B`` only while ``T`` is 0, and reads nothing else from
+``ecp5/common_sim.vh``, because every other cell defined there is expanded
+before the build. The four-state run keeps the Yosys model, which Icarus
+accepts.
 
 Verilator build
 ---------------
@@ -167,19 +179,41 @@ non-zero.
 Results
 -------
 
-On the netlists of the present RTL (commit 513d5d8) the smoke test does not
-build. Verilator stops with ``Unsupported: tristate in top-level IO: 'T'`` on
-the ``TRELLIS_IO`` cells of the HyperRAM DQ and RWDS pins. Their I/O cells were
-rebuilt for the trained read capture, and the cause inside Verilator has not
-been traced; the netlists of commit c922246 built. The four-state run passed on
-the netlist of variant A of commit 3ef8823 (74,496 checks, Icarus). A build of
-the smoke test that Verilator accepts with these cells has not been found, and
-it is a listed known issue in the README.
+The runs below used the netlists of the RTL of commit 513d5d8, synthesized
+side by side by ``make synth-a synth-b`` in 6 minutes, and the models and
+checks of this revision. The machine was shared with other jobs (load average
+18 to 24 on 15 cores), so the times are wall times under that load.
 
-The runs below used the netlists of commit c922246, before the read training,
-SPI and MDIO changes, relays and lock rule. The machine was shared with other
-jobs (load average about 25 on 15 cores), so the times are wall times under
-that load.
+=====================================  ==================================================  =========================
+Run                                    Outcome                                             Time
+=====================================  ==================================================  =========================
+smoke, netlist of variant A            passes, 114 checks, 9 datagrams bit-exact           yosys 78 s, Verilator
+(``tests/netlist.py smoke``)                                                               build 572 s, run 603 s
+                                                                                           for 7.15 ms
+smoke, netlist of variant B            passes, 140 checks, 6 datagrams per group           yosys 83 s, Verilator
+(``tests/netlist.py smoke --variant    bit-exact                                           build 573 s, run 706 s
+b``)                                                                                       for 8.14 ms
+smoke, variant A, ``invert-txd0``      fails, 497 failures (preamble, SFD and FCS of       yosys 69 s, Verilator
+                                       every frame, no datagram), then the bench's time    build 596 s, run 1259 s
+                                       limit
+four-state, netlist of variant A       passes, 74,496 checks                               yosys 91 s, Icarus
+(``tests/netlist.py four-state``)                                                          build 202 s, run 273 s
+=====================================  ==================================================  =========================
+
+The ``invert-txd0`` netlist drives ``rgmii_txd[0]`` inverted, so every nibble
+on the wire has a wrong bit 0 and the RGMII receiver of the bench rejects each
+frame before any datagram is compared. The ``--expect-fail`` wrapper looked for
+a datagram difference at the time, so it reported the fault as not caught, and
+it now looks for the frame errors. ``wrong-expected`` and
+``unreset-hr-reset-n`` were not run on these netlists.
+
+Before the smoke build had its own ``TRELLIS_IO`` model, Verilator stopped on
+these netlists as described under Netlist and models. The netlists of commit
+c922246 built, because their HyperRAM pins were still tristate assignments
+(``$_TBUF_``) and had no ``TRELLIS_IO`` cells.
+
+Earlier runs used the netlists of commit c922246, before the read training,
+SPI and MDIO changes, relays and lock rule (load average about 25 on 15 cores):
 
 =====================================  ==================================================  =========================
 Run                                    Outcome                                             Time

@@ -24,6 +24,12 @@ MODEL_SOURCES = ["tb/netlist/DP16KD.sv", "tb/netlist/MULT18X18D.sv", "sim/ecp5/D
                  "sim/ecp5/EHXPLLL.sv", "sim/ecp5/IDDRX1F.sv", "sim/ecp5/ODDRX1F.sv", "sim/ecp5/BB.sv",
                  "sim/ecp5/FD1S3BX.sv"]
 YOSYS_MODELS = ["ecp5/common_sim.vh", "ecp5/ccu2c_sim.vh", "simcells.v"]
+
+# the smoke build expands the slice cells first and needs only simcells.v of the
+# yosys models. TRELLIS_IO has a model of its own, because the yosys one compares
+# T with z, which makes Verilator refuse the netlist's inout pins.
+SMOKE_MODELS = ["sim/ecp5/TRELLIS_IO.sv"]
+SMOKE_YOSYS_MODELS = ["simcells.v"]
 RTL_SOURCES = ["rtl/c2rx_pkg.sv", "rtl/gen/*.sv", "rtl/common/*.sv", "rtl/shell/*.sv", "rtl/core/*.sv",
                "rtl/top/*.sv"]
 
@@ -35,7 +41,7 @@ SMOKE_BUILD = ["--x-assign", "fast", "--x-initial", "fast", "--output-split", "2
 
 # planted faults: the check that must catch each, and the failure it must report
 FAULTS = {
-    "invert-txd0": ("smoke", r"FAIL group 0 datagram \d+ differs from the model"),
+    "invert-txd0": ("smoke", r"FAIL (preamble byte \d+ is|SFD is|FCS [0-9a-f]+, computed)"),
     "wrong-expected": ("smoke", r"FAIL group 0 datagram 3 differs from the model"),
     "unreset-hr-reset-n": ("four-state", r"FAIL hr_reset_n is x"),
 }
@@ -196,7 +202,8 @@ def smoke(options, netlist, directory, yosys_models):
     # when it is newer than everything it was built from
     fault = options.fault if options.fault != "wrong-expected" else None
     build = directory if options.fault != "wrong-expected" else directory.parent.parent / "clean" / "smoke"
-    sources = expand(BENCH_SOURCES + MODEL_SOURCES) + yosys_models
+    sources = expand(BENCH_SOURCES + MODEL_SOURCES + SMOKE_MODELS)
+    sources += [model for model in yosys_models if Path(model).name in SMOKE_YOSYS_MODELS]
     binary = build / "obj" / "sim"
     if not (options.fault == "wrong-expected" and newer_than(binary, sources + [str(netlist), __file__])):
         build.mkdir(parents=True, exist_ok=True)
