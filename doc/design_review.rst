@@ -480,4 +480,12 @@ or routed for this review.
      - Refuse MDIO_COMMAND for a register-set time after ``phy_reset_n``
        rises, or state in ``doc/interface.rst`` that writes in that time are
        lost and must be checked by reading the register back.
-     - open
+     - ``mdio_regs`` bench, with PHY_READY_TIME (100 ms by default, an
+       assumed figure) and MDIO_STATUS bit 18: the first command after the
+       core reset and one 0.2 µs before the end of the 100 ms wait are
+       refused, a BMCR write 4.7 µs after a PHY_CONTROL release and one
+       0.2 µs before the end of a 20 µs wait are refused, and one 0.2 µs
+       after it reaches a PHY model that ignores frames for 15 µs. With the
+       wait set to 0 the write goes out and the model ignores it. The bench
+       fails with the wait left out of the refusal and with the wait 1 µs
+       short.

@@ -195,6 +195,7 @@ Address            Name                Access  Reset           Used by
 0x0E0              MDIO_COMMAND        RW      0x00000000      PHY management
 0x0E4              MDIO_STATUS         RO      0x00000000      host
 0x0E8              PHY_CONTROL         RW      0x00000000      PHY reset
+0x0EC              PHY_READY_TIME      RW      100,000         PHY management
 0x400 + 4 i        COUNTER[i]          RO      0               host, write clears
 =================  ==================  ======  ==============  ========================
 
@@ -318,18 +319,26 @@ MDIO_COMMAND
   Bits 15:0 are the write data, bits 20:16 the PHY register address, bits 25:21 the PHY
   address, and bit 26 is 1 for a read and 0 for a write. A write starts one management
   frame and reads back as written. A write is refused while a frame runs (MDIO_STATUS
-  bit 16) and while PHY_CONTROL bit 0 holds the PHY in reset.
+  bit 16) and while the PHY is held in reset or recovering from it (MDIO_STATUS bit 18).
 
 MDIO_STATUS
   Bits 15:0 are the data of the last read frame, and bit 17 is 1 when no PHY answered
   it (the data are then 0xFFFF). Both change only at the end of a read frame. Bit 16 is
   1 from the cycle after an accepted MDIO_COMMAND write until the frame has ended,
-  32.6 us later.
+  32.6 us later. Bit 18 is 1 while PHY_CONTROL bit 0 is 1 and during the PHY wait that
+  follows (see PHY_READY_TIME).
 
 PHY_CONTROL
   Bit 0 holds ``phy_reset_n`` low while it is 1. It is 0 after a core reset, so the PHY
-  leaves reset with the ``reset_n`` pin. The PHY's own time to become ready after its
-  reset is not counted here, and a read sent too early finds no PHY.
+  leaves reset with the ``reset_n`` pin.
+
+PHY_READY_TIME
+  Bits 19:0 give the PHY wait in microseconds. The wait starts at the end of a core
+  reset and when a PHY_CONTROL write clears bit 0, and it ends when the time since its
+  start reaches PHY_READY_TIME, to within 30 ns. The reset value, 100 ms, is an assumed
+  figure meant to cover the reset recovery of a typical gigabit PHY. The board's PHY
+  data sheet gives the real figure, which the host can write here. A value of 0 ends
+  the wait at once.
 
 COUNTER[i]
   A 32-bit count of event input ``events[i]``, wrapping at 2^32. A write of any value
@@ -346,7 +355,7 @@ sets IRQ_STATUS bit 0. The top level connects ``ev_refused`` to ``events[130]``
 * GROUP_DELAY outside 177,188 to 236,250, for a group that the variant has,
 * SLICE_CONFIG with a group value of 3, in variant B,
 * TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy,
-* MDIO_COMMAND while a frame runs or while PHY_CONTROL bit 0 is 1,
+* MDIO_COMMAND while a frame runs, while PHY_CONTROL bit 0 is 1 or during the PHY wait,
 * HRAM_TRAIN_PERIOD below 20 or above 1,000,000.
 
 Writes to read-only or unused addresses are ignored without an event.
@@ -401,6 +410,9 @@ TS_COMMAND while a command is busy     refused, the busy command goes on
 MDIO_COMMAND while a frame runs        refused, the running frame goes on unchanged
 PHY_CONTROL bit 0 set during a frame   the PHY is reset at once, and the frame runs to
                                        its end unanswered (a read reports no response)
+PHY_READY_TIME during the PHY wait     the wait ends when the time since its start
+                                       reaches the new value, at once if it already has
+PHY_READY_TIME after the PHY wait      no new wait, the next one takes the value
 SOFT_RESET bit 0 in a burst            the words after it in the same frame are lost,
                                        because the frame is ignored after the reset
 configuration write in traffic         taken by the unit at its next packet or datagram
@@ -423,7 +435,8 @@ domains do not change any register.
 
 A core reset also stops a management frame and clears PHY_CONTROL, but it does not
 reset the PHY. The reset is seen at the pins as described under PHY management below.
-An MDIO_COMMAND write in the first cycle after the reset is accepted.
+The PHY wait starts when the core reset ends, so an MDIO_COMMAND write in the first
+cycle after the reset is refused.
 
 PHY management
 --------------
@@ -456,6 +469,17 @@ provide the pull-up (for example 1.5 kohm with at most 60 pF on the line gives a
 time constant). This is a board assumption. A read takes MDIO 480 ns after the
 previous MDC rising edge, which covers the 300 ns output delay that clause 22 allows
 with 180 ns for the board and the pin delays.
+
+A PHY ignores management frames for a while after its reset ends, and a write sent
+then is lost without any sign on the line. MDIO_COMMAND is therefore refused from the
+release of the PHY reset until PHY_READY_TIME has passed (100 ms unless the host sets
+another figure). A release by the ``reset_n`` pin is counted from the end of the core
+reset, which comes a few cycles after the pin rises, or later if PLL A has not locked,
+so the PHY gets at least the set time. A core reset from SOFT_RESET bit 0 starts the
+wait as well, although it leaves the PHY alone, because the register block cannot tell
+it from the pin. The host can end that wait by writing 0 to PHY_READY_TIME. With a wait
+of 0 a write right after a PHY reset can go out while the PHY still ignores frames, and
+it must then be checked by reading the register back.
 
 A core reset stops a frame at once, with one exception that protects the PHY. If MDC
 is high when the reset arrives, both pins keep their state until that high phase

@@ -59,6 +59,11 @@ module spi_regs
   localparam logic [31:0] BUILD_VALUE = 32'h0001_0000;
   localparam logic [21:0] DELAY_RESET = 22'd202500;
 
+  // PHY wait after its reset. The 100 ms are assumed to cover a typical
+  // gigabit PHY, and the host can write its own figure.
+  localparam logic [19:0] PHY_READY_RESET        = 20'd100_000;
+  localparam int          CYCLES_PER_MICROSECOND = 100;
+
   localparam logic [15:0] ADDR_ID           = 16'h000;
   localparam logic [15:0] ADDR_BUILD        = 16'h004;
   localparam logic [15:0] ADDR_SOFT_RESET   = 16'h008;
@@ -91,6 +96,7 @@ module spi_regs
   localparam logic [15:0] ADDR_MDIO_COMMAND = 16'h0E0;
   localparam logic [15:0] ADDR_MDIO_STATUS  = 16'h0E4;
   localparam logic [15:0] ADDR_PHY_CONTROL  = 16'h0E8;
+  localparam logic [15:0] ADDR_PHY_READY    = 16'h0EC;
 
   // serial port
   logic        write_valid, fetch_request, word_loaded, word_sent;
@@ -159,11 +165,12 @@ module spi_regs
   logic [31:0] apply_data;
   logic [2:0]  apply_field;
   logic        hit_soft_reset, hit_irq_status, hit_irq_enable, hit_slice_config, hit_ts_command;
-  logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip, hit_mdio_command, hit_phy_control;
+  logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip, hit_mdio_command, hit_phy_control, hit_phy_ready;
   logic        hit_hram_control, hit_hram_period, hit_hram_status;
   logic [NUM_GROUPS-1:0] hit_group;
   logic        slice_config_bad, command_bad, delay_bad, mdio_bad, period_bad;
   logic        group_value_bad;
+  logic        phy_waiting;
 
   always_comb begin
     group_value_bad = 1'b0;
@@ -188,6 +195,7 @@ module spi_regs
     hit_own_ip       <= write_address == ADDR_OWN_IP;
     hit_mdio_command <= write_address == ADDR_MDIO_COMMAND;
     hit_phy_control  <= write_address == ADDR_PHY_CONTROL;
+    hit_phy_ready    <= write_address == ADDR_PHY_READY;
     hit_hram_control <= write_address == ADDR_HRAM_CONTROL;
     hit_hram_period  <= write_address == ADDR_HRAM_PERIOD;
     hit_hram_status  <= write_address == ADDR_HRAM_STATUS;
@@ -198,7 +206,7 @@ module spi_regs
     command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                                      || write_data[3:0] == CMD_TS_STOP);
     delay_bad        <= write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
-    mdio_bad         <= mdio_busy || mdio_start || phy_reset;
+    mdio_bad         <= mdio_busy || mdio_start || phy_waiting;
     period_bad       <= write_data < 32'd20 || write_data > 32'd1_000_000;
   end
 
@@ -314,22 +322,53 @@ module spi_regs
 
   // PHY management
   logic [26:0] mdio_command;
+  logic [19:0] phy_ready_time;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      mdio_command <= '0;
-      mdio_start   <= 1'b0;
-      phy_reset    <= 1'b0;
+      mdio_command   <= '0;
+      mdio_start     <= 1'b0;
+      phy_reset      <= 1'b0;
+      phy_ready_time <= PHY_READY_RESET;
     end else begin
       mdio_start <= apply_valid && hit_mdio_command && !mdio_bad;
       if (apply_valid && hit_mdio_command && !mdio_bad) mdio_command <= apply_data[26:0];
       if (apply_valid && hit_phy_control) phy_reset <= apply_data[0];
+      if (apply_valid && hit_phy_ready) phy_ready_time <= apply_data[19:0];
     end
 
   assign mdio_read             = mdio_command[26];
   assign mdio_phy_address      = mdio_command[25:21];
   assign mdio_register_address = mdio_command[20:16];
   assign mdio_write_data       = mdio_command[15:0];
+
+  // PHY reset recovery
+  // The wait also starts at a core reset from SOFT_RESET, which leaves the PHY
+  // alone, because this block cannot tell that reset from the reset pin.
+  logic [6:0]  microsecond_tick;
+  logic [19:0] phy_elapsed;
+  logic        phy_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      microsecond_tick <= '0;
+      phy_elapsed      <= '0;
+      phy_ready        <= 1'b0;
+    end else if (phy_reset) begin
+      microsecond_tick <= '0;
+      phy_elapsed      <= '0;
+      phy_ready        <= 1'b0;
+    end else if (!phy_ready) begin
+      phy_ready <= phy_elapsed >= phy_ready_time;
+      if (microsecond_tick == 7'(CYCLES_PER_MICROSECOND - 1)) begin
+        microsecond_tick <= '0;
+        phy_elapsed      <= phy_elapsed + 20'd1;
+      end else begin
+        microsecond_tick <= microsecond_tick + 7'd1;
+      end
+    end
+
+  assign phy_waiting = phy_reset || !phy_ready;
 
   // hyperram read training
   // the training status and taps are read straight from the controller's
@@ -398,8 +437,10 @@ module spi_regs
       ADDR_OWN_MAC_LO:   read_value = own_mac[31:0];
       ADDR_OWN_IP:       read_value = own_ip;
       ADDR_MDIO_COMMAND: read_value = {5'd0, mdio_command};
-      ADDR_MDIO_STATUS:  read_value = {14'd0, mdio_no_response, mdio_busy || mdio_start, mdio_read_data};
+      ADDR_MDIO_STATUS:  read_value = {13'd0, phy_waiting, mdio_no_response, mdio_busy || mdio_start,
+                                       mdio_read_data};
       ADDR_PHY_CONTROL:  read_value = {31'd0, phy_reset};
+      ADDR_PHY_READY:    read_value = {12'd0, phy_ready_time};
       ADDR_HRAM_CONTROL: read_value = {31'd0, hram_train_enable};
       ADDR_HRAM_PERIOD:  read_value = {12'd0, hram_train_period};
       ADDR_HRAM_STATUS:  read_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen, hram_train_status[2:0]};
