@@ -13,12 +13,16 @@ def main():
     parser.add_argument("other", help="dump of the run to check")
     arguments = parser.parse_args()
 
+    ignored = []
     try:
-        reference = read_placement(arguments.reference)
-        other = read_placement(arguments.other)
+        reference = read_placement(arguments.reference, ignored)
+        other = read_placement(arguments.other, ignored)
     except (OSError, ShellError) as error:
         print(f"compare_shell: {error}", file=sys.stderr)
         return 2
+
+    if ignored:
+        print(f"compare_shell: constant drivers ignored: {', '.join(ignored)}")
 
     differences = []
     for key in sorted(set(reference) | set(other)):

@@ -10,9 +10,6 @@ from shell_place_dump import CONSTANT_CELLS, ShellError, classify, connections, 
 def lock(ctx, path):
     placement = read_placement(path)
     side, members = classify(ctx)
-    for name in CONSTANT_CELLS:
-        if side.get(name) == "constant" and name in placement:
-            side[name] = "shell"
     keys = shell_keys(ctx, side, members)
     cells = {key: name for name, key in keys.items()}
     bels = set(ctx.getBels())
@@ -55,6 +52,32 @@ def lock(ctx, path):
             continue
         targets.append((cell, bel))
 
+    # A constant driver that the packer paired with a shell flip-flop goes to
+    # the LUT beside it. It is in no dump, but the pair cannot be split from
+    # here, and the placer fails on a locked flip-flop whose LUT it may move.
+    bel_of = {cell.name: bel for cell, bel in targets}
+    taken = {bel: cell.name for cell, bel in targets}
+    constants = 0
+    for name in CONSTANT_CELLS:
+        if name not in ctx.cells:
+            continue
+        partners = [member for member in members[name] if member != name]
+        if not any(side[member] == "shell" for member in partners):
+            continue
+        if len(partners) != 1 or ctx.cells[partners[0]].type != "TRELLIS_FF" or partners[0] not in bel_of:
+            errors.append(f"{name} is paired with {', '.join(partners)}, which is not one locked shell flip-flop")
+            continue
+        bel = bel_of[partners[0]].replace(".FF", ".K")
+        if bel in taken:
+            errors.append(f"{name} is paired with {partners[0]}, but the dump puts {taken[bel]} on {bel} beside it")
+            continue
+        holder = ctx.getBoundBelCell(bel)
+        if holder is not None and holder.name not in locked:
+            errors.append(f"{bel} for {name} beside {partners[0]} is taken by {holder.name}")
+            continue
+        targets.append((ctx.cells[name], bel))
+        constants += 1
+
     if errors:
         raise ShellError(f"shell_lock: {len(errors)} problems with {path}:\n  " + "\n  ".join(errors))
 
@@ -94,7 +117,8 @@ def lock(ctx, path):
             invalid.append(bel)
     if invalid:
         raise ShellError(f"shell_lock: the locked cells make {len(invalid)} sites illegal, first {invalid[0]}")
-    print(f"shell_lock: {len(targets)} shell cells locked from {path}, {rewired} flip-flops moved from DI to M")
+    print(f"shell_lock: {len(targets) - constants} shell cells locked from {path}, {constants} constant drivers "
+          f"beside them, {rewired} flip-flops moved from DI to M")
 
 
 def slot(bel):

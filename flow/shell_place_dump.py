@@ -154,14 +154,12 @@ def classify(ctx):
                 side[name] = known.pop()
                 continue
         elif name in CONSTANT_CELLS:
-            # the packer pairs the first flip-flop with a constant D input with the constant driver
-            known = {side.get(member) for member in members[name] if member != name}
-            if not known:
-                side[name] = "constant"
-                continue
-            if len(known) == 1 and known <= {"shell", "core"}:
-                side[name] = known.pop()
-                continue
+            # One constant driver serves the whole design, and the packer pairs
+            # it with the first flip-flop with that constant on D that it meets.
+            # That flip-flop is a shell one in some netlists and a core one in
+            # others, so the driver belongs to neither side and is never listed.
+            side[name] = "constant"
+            continue
         unknown.append(f"{name} ({cell.type})")
     if unknown:
         raise ShellError("cells that are neither shell nor core:\n  " + "\n  ".join(sorted(unknown)))
@@ -180,12 +178,15 @@ def mixed_clusters(ctx, side, members):
         if group[0] in seen or len(group) == 1:
             continue
         seen.add(group[0])
-        sides = {side[member] for member in group}
+
+        # a constant driver paired with a shell flip-flop is placed beside it
+        # by the lock
+        sides = {side[member] for member in group if side[member] != "constant"}
         if "shell" not in sides or sides == {"shell"}:
             continue
         root = cluster_root(ctx, group)
         inside = [member for member in group if side[member] == "shell"]
-        outside = [member for member in group if side[member] != "shell"]
+        outside = [member for member in group if side[member] not in ("shell", "constant")]
         where = "outside" if root is None or side[root] != "shell" else "inside"
         problems.append(f"cluster rooted at {root or '(root unknown)'} {where} the shell joins "
                         f"{listing(inside)} with {listing(outside)}")
@@ -209,7 +210,8 @@ def shell_keys(ctx, side, members):
     return keys
 
 
-def read_placement(path):
+def read_placement(path, ignored=None):
+    # dumps written before the constant drivers were left out may still list them
     placement = {}
     bels = {}
     with open(path) as dump:
@@ -223,6 +225,10 @@ def read_placement(path):
         if len(fields) != 2 or not fields[0] or not BEL_NAME.match(fields[1]):
             raise ShellError(f"{path}:{number}: not a cell and bel line: {line!r}")
         key, bel = fields
+        if key in CONSTANT_CELLS:
+            if ignored is not None:
+                ignored.append(key)
+            continue
         if key in placement:
             raise ShellError(f"{path}:{number}: {key} is listed twice")
         if bel in bels:
