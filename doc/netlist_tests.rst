@@ -191,21 +191,36 @@ smoke, netlist of variant A            passes, 114 checks, 9 datagrams bit-exact
 (``tests/netlist.py smoke``)                                                               build 572 s, run 603 s
                                                                                            for 7.15 ms
 smoke, netlist of variant B            passes, 140 checks, 6 datagrams per group           yosys 83 s, Verilator
-(``tests/netlist.py smoke --variant    bit-exact                                           build 573 s, run 706 s
-b``)                                                                                       for 8.14 ms
+(``tests/netlist.py smoke``            bit-exact                                           build 573 s, run 706 s
+``--variant b``)                                                                           for 8.14 ms
 smoke, variant A, ``invert-txd0``      fails, 497 failures (preamble, SFD and FCS of       yosys 69 s, Verilator
                                        every frame, no datagram), then the bench's time    build 596 s, run 1259 s
                                        limit
+the same, ``--expect-fail`` with the   passes, the fault is caught (the same 497           yosys 76 s, Verilator
+frame-error pattern                    failures)                                           build 576 s, run 1430 s
 four-state, netlist of variant A       passes, 74,496 checks                               yosys 91 s, Icarus
 (``tests/netlist.py four-state``)                                                          build 202 s, run 273 s
 =====================================  ==================================================  =========================
 
 The ``invert-txd0`` netlist drives ``rgmii_txd[0]`` inverted, so every nibble
 on the wire has a wrong bit 0 and the RGMII receiver of the bench rejects each
-frame before any datagram is compared. The ``--expect-fail`` wrapper looked for
-a datagram difference at the time, so it reported the fault as not caught, and
-it now looks for the frame errors. ``wrong-expected`` and
-``unreset-hr-reset-n`` were not run on these netlists.
+frame before any datagram is compared. The ``--expect-fail`` pattern named a
+datagram difference at first, so the first run reported the fault as not caught
+although the smoke test failed. The pattern now names the frame errors, and the
+second run passes. ``wrong-expected`` and ``unreset-hr-reset-n`` were not run on
+these netlists.
+
+The smoke test was run again on the netlists of commit e2c8c6e, which adds the
+PHY wait to the register block (``--build build/netlist_e2c8c6e``):
+
+=====================================  ==================================================  =========================
+Run                                    Outcome                                             Time
+=====================================  ==================================================  =========================
+smoke, netlist of variant A            passes, 114 checks, 9 datagrams bit-exact           yosys 84 s, Verilator
+                                                                                           build 530 s, run 464 s
+smoke, netlist of variant B            passes, 140 checks, 6 datagrams per group           yosys 84 s, Verilator
+                                       bit-exact                                           build 547 s, run 507 s
+=====================================  ==================================================  =========================
 
 Before the smoke build had its own ``TRELLIS_IO`` model, Verilator stopped on
 these netlists as described under Netlist and models. The netlists of commit
@@ -222,9 +237,9 @@ smoke, netlist of variant A            passes, 112 checks, 9 datagrams bit-exact
 (``tests/netlist.py smoke``)                                                               build 776 s, run 734 s
                                                                                            for 7.1 ms (10.8 us/s)
 smoke, netlist of variant B            passes, 138 checks, 6 datagrams per group           yosys 79 s, Verilator
-(``tests/netlist.py smoke --variant    bit-exact                                           build 692 s, run 817 s
-b``)                                                                                       for 8.5 ms (11.6 us/s)
-smoke, variant A, ``wrong-expected``  fails on datagram 3 (111 passed, 1 failed), so the    rebuilt in 631 s,
+(``tests/netlist.py smoke``            bit-exact                                           build 692 s, run 817 s
+``--variant b``)                                                                           for 8.5 ms (11.6 us/s)
+smoke, variant A, ``wrong-expected``   fails on datagram 3 (111 passed, 1 failed), so the  rebuilt in 631 s,
                                        planted fault is caught                             run 575 s
 four-state, netlist of variant A       passes, 74,512 checks                               yosys 117 s, Icarus
                                                                                            build 273 s, run 384 s
@@ -236,7 +251,7 @@ two rows, of commit 54edf95 after ``mdio`` became an input:
 =====================================  ==================================================  =========================
 Run                                    Outcome                                             Time
 =====================================  ==================================================  =========================
-smoke, RTL (earlier ``top_a`` build)  passes, 112 checks, 9 datagrams                     run 214 s for 7.1 ms
+smoke, RTL (earlier ``top_a`` build)   passes, 112 checks, 9 datagrams                     run 214 s for 7.1 ms
 smoke, netlist, cells as instances     build stopped, C++ over 500 MB                      over 12 min of C++
 smoke, netlist, LUT as table           builds, under 1 ms simulated in 7 min, stopped      build 24 min
 smoke, netlist, ``-Os``, no splitting  C++ not finished after 45 min, stopped, not run     Verilator 4 min, C++ >45
@@ -244,8 +259,8 @@ four-state, clean netlist              fails: ``mdio`` is X from the end of rese
                                                                                            build 4 min, run 7 min
 four-state, ``unreset-hr-reset-n``     fails on ``hr_reset_n`` (and ``mdio``), so the      the same
                                        planted fault is caught
-smoke, RTL (``tests/run.py --only      passes, 112 checks                                  254 s
-top_a --case a_smoke.json``)
+smoke, RTL (``tests/run.py``           passes, 112 checks                                  254 s
+``--only top_a --case a_smoke.json``)
 four-state, clean netlist              passes, 74,512 checks                               579 s in all
 four-state, netlist of 1faf71e         passes, 74,512 checks, with ``mdio`` driven again   1002 s in all
 =====================================  ==================================================  =========================
