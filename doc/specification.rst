@@ -72,7 +72,11 @@ others   reserved      dropped and counted as address/command errors
 I and Q are two's-complement and scaled as described under Demapper. CSI
 is unsigned. A BLOCK_START precedes the
 first cell of each interleaver block. The cells of a block follow it without
-other messages except LOCK. Constellation codes: 0 = 16-QAM, 1 = 64-QAM,
+other messages except LOCK. The block sequence number of each BLOCK_START is
+that of the previous one on the link plus 1, modulo 2^16, and a block whose
+mode the receiver refuses is numbered like any other. The first BLOCK_START
+after the link starts, and the first after a LOCK with locked = 0, may carry
+any number. Constellation codes: 0 = 16-QAM, 1 = 64-QAM,
 2 = 256-QAM, 3 = 1024-QAM, 4 = 4096-QAM. Rate codes: 0 = 2/3, 1 = 3/4,
 2 = 4/5, 3 = 5/6, 4 = 9/10.
 
@@ -235,6 +239,23 @@ data cells 0, 1, 2, ... of block k in order. A block whose L differs from
 the previous block's starts a new run at S = 1, and the previous block is
 dropped and counted. A block that ends early (BLOCK_START before L cells)
 or is overdue is dropped and counted, and the next block starts a new run.
+
+An outage drops the block in progress and the stored block, each counted,
+and the first frame of the next block that the deinterleaver stores is marked
+lost (see Lost blocks and frames). An outage starts on a LOCK with locked = 0,
+on 100,000 ``core_clk`` cycles without a message while a block is held, when
+the link receiver leaves SYNC, and on a BLOCK_START whose sequence number is
+not the previous one plus 1 (modulo 2^16). It ends at the next BLOCK_START
+or LOCK with locked = 1, and a BLOCK_START that starts an outage by its
+number also ends it. The first BLOCK_START after a reset or an outage is
+accepted with any sequence number.
+
+The last two causes keep a block from being completed with cells of the
+next one. A relock loses at least seven messages, and when these hold the
+last cells of block k and the BLOCK_START of block k + 1, the cells of
+block k + 1 would otherwise fill block k. A BLOCK_START dropped for an
+address or command error while the link stays in SYNC is found at the next
+BLOCK_START by its number.
 
 Demapper
 ~~~~~~~~
@@ -474,7 +495,7 @@ parser to merger (one buffer per slice)    2       16      8                    
 decoder to parser (one buffer per slice)   0       8       4                    3
 =========================================  ======  ======  ===================  ==================
 
-The buses from the shell to the core (link messages, HyperRAM read data,
+The buses from the shell to the core (link messages, link state, HyperRAM read data,
 write completions, restart, time base) have no ready signal and need no
 buffer. The demapper to decoder handshake is not registered on the ready
 side (the ready is a register of the decoder, used directly by the
@@ -507,8 +528,8 @@ and is not taken from a routed run.
 Bus                    From               To                 Distance  Registers between        Relays  Longest
                                                                        the regions                      hop
 =====================  =================  =================  ========  =======================  ======  ========
-link messages          link k (FIFO       slice k            34 to 50  shell and core           0       17
-                       read side)         (deinterleaver)              boundary, both free
+link messages, link    link k (FIFO       slice k            34 to 50  shell and core           0       17
+state                  read side)         (deinterleaver)              boundary, both free
 time base, restart     timestamp          merger             35        shell and core           0       12
                                                                        boundary, both free
 configuration          register file      merger             adjacent  shell and core           0       short
@@ -610,7 +631,8 @@ transfer. The transfer in flight is dropped and counted.
 Reset alone        Effect
 =================  ========================================================================
 ``cap_clk[k]``     link k's deframer goes to HUNT, its FIFO is emptied, the message in
-                   flight is dropped and counted. Other links and the core are untouched.
+                   flight is dropped and counted. The link leaves SYNC, so deinterleaver k
+                   starts an outage. Other links and slices are untouched.
 ``core_clk``       slice pipelines, parsers, merger and register file restart with reset
                    values. The link FIFOs, the decoder crossings and the HyperRAM and MAC
                    crossings are reset as units, so nothing stale arrives afterwards.

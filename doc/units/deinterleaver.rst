@@ -28,6 +28,7 @@ Port                   Width  Dir      Description
 ``rst_n``              1      in       ``core_clk`` reset, active low
 ``msg_valid``          1      in       one link message in this cycle
 ``msg``                40     in       ``link_msg_t``, address already checked by the link receiver
+``link_sync``          1      in       the slice's link receiver is in SYNC (``aligned``), registered
 ``cell_valid``         1      out      one data cell in this cycle
 ``cell_data``          32     out      I[31:20], Q[19:8], CSI[7:0]
 ``frame_start``        1      out      first cell of an LDPC frame, with ``cell_valid``
@@ -65,6 +66,12 @@ A BLOCK_START is handled as follows:
 * The pair is allowed and L differs, or no block is stored. The stored block
   is dropped and the run restarts at S = 1. This block produces no output.
 
+Before any of these, the sequence number in data bits 15:0 is compared with
+the number of the previous BLOCK_START plus 1, modulo 2^16. A BLOCK_START
+that does not match starts an outage and ends it at once (see Outage), and is
+then handled as the first BLOCK_START after an outage. Every BLOCK_START,
+refused or not, sets the number that the next one must carry.
+
 A BLOCK_START that arrives before the block in progress has L cells ends
 that block as short. The short block and the stored block, whose read-out
 it had started, are both dropped, and the next block starts a new run.
@@ -74,18 +81,50 @@ are ignored without a count.
 Outage
 ------
 
-An outage starts on a LOCK with ``locked`` = 0, or when 100,000 cycles pass
-without any message while a block is being received or is stored. The
-time-out fires in the 100,000th cycle after the last message. An outage
-drops the block in progress and the stored block, so a block held during a
-loss of signal is never sent later as new data. Cells are ignored during an
-outage. It ends at the next LOCK with ``locked`` = 1 or the next BLOCK_START,
-and the next accepted block starts a new run.
+An outage starts on any of these:
+
+* a LOCK with ``locked`` = 0,
+* 100,000 cycles without any message while a block is being received or is
+  stored (the time-out fires in the 100,000th cycle after the last message),
+* a fall of ``link_sync``,
+* a BLOCK_START whose sequence number does not follow the previous one.
+
+An outage drops the block in progress and the stored block, so a block held
+during a loss of signal is never sent later as new data. Cells are ignored
+during an outage. It ends at the next LOCK with ``locked`` = 1 or the next
+BLOCK_START, and the next accepted block starts a new run. The first
+BLOCK_START after an outage or a reset is accepted with any sequence number.
+A BLOCK_START that starts an outage by its number is also the one that ends
+it, so it is accepted (or refused for its mode) as the first block of a new
+run. Only the fall of ``link_sync`` acts. Messages are taken whatever its
+level, because the message that completes a new lock can arrive before
+``link_sync`` rises.
+
+The fall acts in the first cycle without a message at least 32 cycles after
+it reaches ``link_sync``. In the link receiver the SYNC state passes two
+flip-flops to ``core_clk`` while a message passes the FIFO, so the last
+messages delivered before the link left SYNC can arrive up to about 15
+cycles after the fall, and they are handled first. A new lock takes eight
+messages of at least 42 bit times, so the first message after it comes at
+least 168 cycles after the fall.
+
+A relock loses at least the seven messages ahead of the one that completes
+the lock. When these hold the last cells of block k and the BLOCK_START of
+block k + 1, the fall of ``link_sync`` drops block k and the stored block,
+the cells of block k + 1 are ignored, and block k + 2 starts a new run. When
+a BLOCK_START is dropped by the link receiver for an address or command error
+while the link stays in SYNC, the cells of block k + 1 can complete block k,
+which is counted in ``ev_block_ok``. The BLOCK_START of block k + 2 then
+drops it by its number before its read-out begins. A bit error in the
+sequence number itself costs two blocks, because the wrong number starts a
+run and the next correct one ends it.
 
 ``frame_abort`` is pulsed when the read-out of the stored block stops inside
-a frame (short block, loss of lock, time-out) and again when an outage ends,
-so two pulses can follow each other. The demapper drops its partial frame on
-the first, and the relock flush of the parser follows the second.
+a frame (short block, loss of lock, time-out, fall of ``link_sync``) and again
+when an outage ends, so two pulses can follow each other. An outage started
+and ended by one BLOCK_START gives a single pulse. The demapper drops its
+partial frame on the first, and the relock flush of the parser follows the
+second. A pulse with no frame open has no effect in the demapper.
 
 Counting
 --------
@@ -94,15 +133,18 @@ Every event output is a one-cycle pulse. ``ev_block_ok`` counts blocks that
 received all L cells, whether or not they are read out later.
 ``ev_block_dropped`` counts once for a block in progress that is cut off and
 once for a stored block that is discarded before its read-out ends, so a
-short block that follows a complete block counts 2. When one message drops
-two blocks, the two pulses come on consecutive cycles. With these rules the
+short block that follows a complete block counts 2, and so does any outage
+that finds a block in progress and a stored block. When one message or a
+fall of ``link_sync`` drops two blocks, the two pulses come on consecutive
+cycles. With these rules the
 vectors in ``tests/cases/deint`` give the exact counts.
 
 Reset
 -----
 
-``rst_n`` clears the block state, the stride, ``locked``, the outage state and
-the output pipeline. The memory keeps its contents but holds no stored block,
+``rst_n`` clears the block state, the stride, ``locked``, the outage state,
+the sequence number and a pending fall of ``link_sync``, and the output
+pipeline. The memory keeps its contents but holds no stored block,
 so nothing written before the reset is read out. Cells still in the output
 pipeline when the reset is asserted are lost. The message presented in the
 first cycle after the reset ends is accepted.
