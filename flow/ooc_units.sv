@@ -13,6 +13,7 @@ module ooc_slice
 
   input  logic                     msg_valid,
   input  link_msg_t                msg,
+  input  logic                     link_sync,
   input  logic                     frame_mark,
   output logic                     locked,
   output logic                     ev_block_ok,
@@ -49,7 +50,7 @@ module ooc_slice
   logic [3:0]  constellation, rate;
 
   deinterleaver #(.VARIANT(VARIANT), .SLICE(SLICE)) u_deinterleaver (
-    .clk, .rst_n, .msg_valid, .msg,
+    .clk, .rst_n, .msg_valid, .msg, .link_sync,
     .cell_valid, .cell_data, .frame_start, .constellation, .rate, .frame_abort,
     .locked, .ev_block_ok, .ev_block_bad_mode, .ev_block_dropped
   );

@@ -100,13 +100,14 @@ run. Only the fall of ``link_sync`` acts. Messages are taken whatever its
 level, because the message that completes a new lock can arrive before
 ``link_sync`` rises.
 
-The fall acts in the first cycle without a message at least 32 cycles after
-it reaches ``link_sync``. In the link receiver the SYNC state passes two
-flip-flops to ``core_clk`` while a message passes the FIFO, so the last
-messages delivered before the link left SYNC can arrive up to about 15
-cycles after the fall, and they are handled first. A new lock takes eight
-messages of at least 42 bit times, so the first message after it comes at
-least 168 cycles after the fall.
+A message presented in the first cycle in which ``link_sync`` is low, or in
+any of the 32 cycles after it, is handled before the fall, and the fall then
+acts in the first cycle that brings no message. The wait is needed because
+in the link receiver the SYNC state passes two flip-flops to ``core_clk``
+while a message passes the FIFO, so the last messages delivered before the
+link left SYNC can arrive up to about 15 cycles after the fall. A new lock
+takes eight messages of at least 42 bit times, so the first message after it
+comes at least 168 cycles after the fall.
 
 A relock loses at least the seven messages ahead of the one that completes
 the lock. When these hold the last cells of block k and the BLOCK_START of

@@ -127,9 +127,12 @@ class DeintCase:
         self.inputs.append(f"I {cycles}")
         self.model.idle(cycles)
 
-    def block(self, constellation, rate, cells=None):
+    def start(self, constellation, rate):
         self.send(CMD_BLOCK_START, block_start_data(constellation, rate, self.sequence))
         self.sequence += 1
+
+    def block(self, constellation, rate, cells=None):
+        self.start(constellation, rate)
         if cells is None:
             cells = modes.block_length(constellation) if modes.mode_allowed(self.variant, constellation, rate) else 500
         for data in self.rng.integers(0, 1 << 32, cells):
@@ -139,11 +142,15 @@ class DeintCase:
         for data in self.rng.integers(0, 1 << 32, count):
             self.send(CMD_CELL, int(data))
 
+    def link(self, sync):
+        self.inputs.append(f"L {int(sync)}")
+        self.model.link(sync)
+
     def lines(self):
         out = list(self.inputs)
         for item in self.model.outputs:
             if item[0] == "S":
-                out.append(f"S {item[1]} {item[2]}")
+                out.append(f"S {item[1]} {item[2]} {int(item[3])}")
             elif item[0] == "C":
                 out.append(f"C {item[1]:08X}")
             else:
@@ -202,11 +209,11 @@ def deint_restart(rng):
     case.block(modes.QAM16, modes.RATE_4_5)
 
     # pairs that are not allowed are dropped and leave the run alone
-    case.send(CMD_BLOCK_START, block_start_data(modes.QAM4096, modes.RATE_4_5, 99))
+    case.start(modes.QAM4096, modes.RATE_4_5)
     case.cells(200)
-    case.send(CMD_BLOCK_START, block_start_data(5, 0, 100))
+    case.start(5, 0)
     case.cells(10)
-    case.send(CMD_BLOCK_START, block_start_data(modes.QAM16, 7, 101))
+    case.start(modes.QAM16, 7)
     case.block(modes.QAM16, modes.RATE_4_5)
 
     # lock loss between blocks drops the stored block
@@ -225,6 +232,77 @@ def deint_variant_b(rng):
     case.block(modes.QAM1024, modes.RATE_3_4)
     case.block(modes.QAM4096, modes.RATE_9_10, cells=300)
     case.block(modes.QAM1024, modes.RATE_3_4)
+    return case
+
+
+# a block only needs enough cells at the end of a case to read out the
+# first frame of the stored block, which carries the loss mark
+FIRST_FRAME_CELLS = 400
+
+
+def deint_relock(rng):
+    # the relock loses the last 4 cells of block 1, the BLOCK_START of block
+    # 2 and its first 2 cells, 7 messages in all
+    case = DeintCase(0, 3, rng)
+    length = modes.block_length(modes.QAM4096)
+    mode = (modes.QAM4096, modes.RATE_9_10)
+    case.send(CMD_LOCK, 1)
+    case.block(*mode)
+    case.block(*mode, cells=length - 4)
+    case.link(False)
+    case.sequence += 1
+    case.link(True)
+    case.cells(length - 2)
+    case.block(*mode)
+    case.block(*mode, cells=FIRST_FRAME_CELLS)
+    return case
+
+
+def deint_gap(rng):
+    # the BLOCK_START of block 2 is lost to a command error while the link
+    # stays in SYNC, so its first 4 cells complete block 1
+    case = DeintCase(0, 0, rng)
+    length = modes.block_length(modes.QAM4096)
+    mode = (modes.QAM4096, modes.RATE_9_10)
+    case.send(CMD_LOCK, 1)
+    case.block(*mode)
+    case.block(*mode, cells=length - 4)
+    case.sequence += 1
+    case.cells(length)
+    case.block(*mode)
+    case.block(*mode, cells=FIRST_FRAME_CELLS)
+    return case
+
+
+def deint_sync_fall(rng):
+    # the link leaves SYNC in the middle of block 1 and the BLOCK_START of
+    # block 2 arrives after the relock; a second fall then comes between
+    # blocks, with only the stored block to drop
+    case = DeintCase(1, 1, rng)
+    length = modes.block_length(modes.QAM1024)
+    mode = (modes.QAM1024, modes.RATE_3_4)
+    case.send(CMD_LOCK, 1)
+    case.block(*mode)
+    case.block(*mode, cells=3000)
+    case.link(False)
+    case.link(True)
+    case.cells(length - 3000 - 7)
+    case.block(*mode)
+    case.link(False)
+    case.link(True)
+    case.block(*mode)
+    case.block(*mode, cells=FIRST_FRAME_CELLS)
+    return case
+
+
+def deint_wrap(rng):
+    case = DeintCase(0, 2, rng)
+    mode = (modes.QAM16, modes.RATE_5_6)
+    case.sequence = 0xFFFE
+    case.send(CMD_LOCK, 1)
+    for _ in range(3):
+        case.block(*mode)
+    case.block(*mode, cells=FIRST_FRAME_CELLS)
     return case
 
 
@@ -526,4 +604,11 @@ def write_unit_cases(directory):
     case = parser_lost(np.random.default_rng(SEED + 1))
     write_lines(os.path.join(directory, "parser", "lost.txt"), case.output())
     summary.append(f"parser/lost: {case.parser.counts()}")
+
+    rng = np.random.default_rng(SEED + 2)
+    for name, builder in (("relock", deint_relock), ("gap", deint_gap), ("sync_fall", deint_sync_fall),
+                          ("wrap", deint_wrap)):
+        case = builder(rng)
+        write_lines(os.path.join(directory, "deint", name + ".txt"), case.lines())
+        summary.append(f"deint/{name}: {case.model.counts()}")
     return summary

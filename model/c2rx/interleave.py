@@ -119,14 +119,17 @@ class Deinterleaver:
         self.relocks = []
         # a refused or dropped block marks the first frame of the next block stored
         self.lost = False
+        # number that the next BLOCK_START must carry, None after reset and outages
+        self.sequence = None
+        self.sync = True
 
-    def cut(self):
+    def cut(self, abort=True):
         # a frame partly read out of the stored block is aborted
         current = self.current
         if current is not None and current["accepted"]:
             if self.stored is not None:
                 position = current["count"]
-                if position % modes.cells_per_frame(self.stored["constellation"]):
+                if abort and position % modes.cells_per_frame(self.stored["constellation"]):
                     self.outputs.append(("A",))
             self.block_dropped += 1
             self.lost = True
@@ -139,6 +142,7 @@ class Deinterleaver:
     def enter_outage(self):
         self.cut()
         self.outage = True
+        self.sequence = None
 
     def leave_outage(self):
         if self.outage:
@@ -152,7 +156,12 @@ class Deinterleaver:
                 self.enter_outage()
 
     def block_start(self, data):
-        constellation, rate, _ = split_block_start(data)
+        constellation, rate, sequence = split_block_start(data)
+        if self.sequence is not None and sequence != self.sequence:
+            # an outage that this BLOCK_START starts and ends, with one abort
+            self.cut(abort=False)
+            self.outputs.append(("A",))
+        self.sequence = (sequence + 1) & 0xFFFF
         self.leave_outage()
         if self.current is not None and self.current["accepted"]:
             self.cut()
@@ -206,6 +215,12 @@ class Deinterleaver:
             self.leave_outage()
         elif not self.outage:
             self.enter_outage()
+
+    def link(self, sync):
+        # the fall of the link's SYNC state, taken after the messages delivered before it
+        if self.sync and not sync:
+            self.enter_outage()
+        self.sync = sync
 
     def message(self, message):
         if message.command == CMD_BLOCK_START:

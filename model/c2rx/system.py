@@ -236,7 +236,8 @@ def receive(case, messages, times, stopped=False):
         model.message(message)
         output_times.extend([time] * (len(model.outputs) - len(output_times)))
     if stopped:
-        model.idle(interleave.TIMEOUT_CYCLES)
+        # the watchdog of the link receiver ends SYNC well before the time-out
+        model.link(False)
     for length, stride, addresses in model.addresses:
         if not interleave.is_permutation(addresses, length):
             raise RuntimeError(f"block with stride {stride} does not write a permutation of 0..{length - 1}")

@@ -11,6 +11,7 @@ module c2rx_core
 
   input  logic [5:0]            msg_valid_in,
   input  link_msg_t [5:0]       msg_in,
+  input  logic [5:0]            link_sync_in,
 
   input  logic [47:0]           time_base_in,
   input  logic                  time_restart_in,
@@ -46,6 +47,7 @@ module c2rx_core
   // boundary registers on the core side
   logic [5:0]  msg_valid;
   link_msg_t   msg [6];
+  logic [5:0]  link_sync;
   logic [47:0] time_base;
   logic        time_restart;
   logic [5:0]  slice_enable;
@@ -55,6 +57,7 @@ module c2rx_core
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       msg_valid    <= '0;
+      link_sync    <= '0;
       time_base    <= '0;
       time_restart <= 1'b0;
       slice_enable <= '0;
@@ -65,6 +68,7 @@ module c2rx_core
       for (int group = 0; group < 3; group++) group_delay[group] <= '0;
     end else begin
       msg_valid    <= msg_valid_in;
+      link_sync    <= link_sync_in;
       time_base    <= time_base_in;
       time_restart <= time_restart_in;
       slice_enable <= slice_enable_in;
@@ -96,6 +100,7 @@ module c2rx_core
       .clk, .rst_n,
       .msg_valid        (msg_valid[slice]),
       .msg              (msg[slice]),
+      .link_sync        (link_sync[slice]),
       .cell_valid       (cell_valid[slice]),
       .cell_data        (cells[slice]),
       .frame_start      (frame_start[slice]),

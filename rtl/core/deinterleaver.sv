@@ -13,6 +13,7 @@ module deinterleaver
   /* verilator lint_off UNUSEDSIGNAL */
   input  link_msg_t   msg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        link_sync,
 
   output logic        cell_valid,
   output logic [31:0] cell_data,
@@ -28,6 +29,7 @@ module deinterleaver
 );
   localparam int BANKS = 13;
   localparam logic [16:0] TIMEOUT_CYCLES = 17'd100_000;
+  localparam logic [5:0]  SYNC_FALL_WAIT = 6'd32;
   localparam logic [15:0] G_BITS = 16'(INTERLEAVER_G);
 
   typedef enum logic [1:0] {
@@ -68,6 +70,30 @@ module deinterleaver
 
   assign timeout = !in_valid && silent_cycles == TIMEOUT_CYCLES - 1;
 
+  // link left SYNC. The fall is held back so that the messages the link
+  // receiver delivered before it, which take the longer path through its
+  // FIFO, are handled first, and it then acts in a cycle without a message.
+  logic       sync_last, sync_pending, sync_lost;
+  logic [5:0] sync_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sync_last    <= 1'b0;
+      sync_pending <= 1'b0;
+      sync_wait    <= '0;
+    end else begin
+      sync_last <= link_sync;
+      if (sync_last && !link_sync) begin
+        sync_pending <= 1'b1;
+        sync_wait    <= SYNC_FALL_WAIT;
+      end else if (sync_pending) begin
+        if (sync_wait != 0) sync_wait    <= sync_wait - 1'b1;
+        else if (!in_valid) sync_pending <= 1'b0;
+      end
+    end
+
+  assign sync_lost = sync_pending && sync_wait == 0 && !in_valid;
+
   // announced mode
   logic [3:0]  new_constellation, new_rate;
   logic        new_allowed;
@@ -103,23 +129,30 @@ module deinterleaver
   logic        output_frame_open;
 
   logic        lose, recover, start_accept, start_reject, continue_run;
+  logic        sequence_known, sequence_gap;
+  logic [15:0] sequence_next;
   logic        take_cell, last_cell, cut_block, cut_stored;
   logic [1:0]  drops;
 
-  // an outage starts on loss of lock, or on silence while a block is held
+  // an outage starts on loss of lock, on silence while a block is held, or
+  // when the link leaves SYNC. A BLOCK_START out of sequence starts one and
+  // ends it in the same cycle.
   assign lose         = (is_lock && !in_data[0] && !outage)
-                      || (timeout && (stored_valid || state == RECEIVE));
+                      || (timeout && (stored_valid || state == RECEIVE))
+                      || sync_lost;
   assign recover      = outage && (is_block_start || (is_lock && in_data[0]));
+  assign sequence_gap = is_block_start && sequence_known && in_data[15:0] != sequence_next;
   assign start_accept = is_block_start && new_allowed;
   assign start_reject = is_block_start && !new_allowed;
-  assign continue_run = stored_valid && state != RECEIVE && new_length == length && next_stride_ready;
+  assign continue_run = stored_valid && state != RECEIVE && new_length == length && next_stride_ready
+                      && !sequence_gap;
   assign take_cell    = is_cell && state == RECEIVE;
   assign last_cell    = take_cell && count == length - 1'b1;
 
   // a refused block leaves the stored block alone, so the next allowed block
   // with the same length still reads it out
   assign cut_block  = (lose || is_block_start) && state == RECEIVE;
-  assign cut_stored = stored_valid && (lose || cut_block || (start_accept && !continue_run));
+  assign cut_stored = stored_valid && (lose || cut_block || sequence_gap || (start_accept && !continue_run));
   assign drops      = 2'(cut_block) + 2'(cut_stored);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -137,8 +170,17 @@ module deinterleaver
       stored_valid         <= 1'b0;
       stored_constellation <= '0;
       stored_rate          <= '0;
+      sequence_known       <= 1'b0;
+      sequence_next        <= '0;
     end else begin
       if (is_lock) locked <= in_data[0];
+
+      if (lose) begin
+        sequence_known <= 1'b0;
+      end else if (is_block_start) begin
+        sequence_known <= 1'b1;
+        sequence_next  <= in_data[15:0] + 1'b1;
+      end
 
       if (recover) outage <= 1'b0;
 
@@ -217,7 +259,7 @@ module deinterleaver
 
   logic emit, abort_now;
   assign emit      = take_cell && stored_valid;
-  assign abort_now = (cut_stored && output_frame_open) || recover;
+  assign abort_now = (cut_stored && output_frame_open) || recover || sequence_gap;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

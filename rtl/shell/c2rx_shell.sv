@@ -39,6 +39,7 @@ module c2rx_shell
 
   output logic [5:0]            msg_valid,
   output link_msg_t [5:0]       msg,
+  output logic [5:0]            link_sync,
   output logic [47:0]           time_base,
   output logic                  time_restart,
   output logic [5:0]            slice_enable,
@@ -335,6 +336,7 @@ module c2rx_shell
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       msg_valid      <= '0;
+      link_sync      <= '0;
       time_base      <= '0;
       time_restart   <= 1'b0;
       slice_enable   <= '0;
@@ -349,6 +351,7 @@ module c2rx_shell
       for (int group = 0; group < 3; group++) group_delay[group] <= '0;
     end else begin
       msg_valid      <= link_valid;
+      link_sync      <= link_aligned;
       time_base      <= ts_time_base;
       time_restart   <= ts_time_restart;
       slice_enable   <= reg_slice_enable;

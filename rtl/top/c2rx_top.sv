@@ -38,6 +38,7 @@ module c2rx_top #(
   logic                  core_clk, core_rst_n, dec_clk, dec_rst_n;
   logic [5:0]            msg_valid;
   link_msg_t [5:0]       msg;
+  logic [5:0]            link_sync;
   logic [47:0]           time_base;
   logic                  time_restart;
   logic [5:0]            slice_enable;
@@ -65,7 +66,7 @@ module c2rx_top #(
     .status_led (led),
     .mdc, .mdio, .phy_reset_n,
     .core_clk, .core_rst_n, .dec_clk, .dec_rst_n,
-    .msg_valid, .msg, .time_base, .time_restart, .slice_enable, .slice_group, .group_delay,
+    .msg_valid, .msg, .link_sync, .time_base, .time_restart, .slice_enable, .slice_group, .group_delay,
     .hr_cmd_valid, .hr_cmd_ready, .hr_cmd_write, .hr_cmd_addr, .hr_cmd_words,
     .hr_wdata_valid, .hr_wdata_ready, .hr_wdata,
     .hr_rdata_valid, .hr_rdata, .hr_write_done, .hr_restart,
@@ -79,6 +80,7 @@ module c2rx_top #(
     .dec_clk, .dec_rst_n,
     .msg_valid_in   (msg_valid),
     .msg_in         (msg),
+    .link_sync_in   (link_sync),
     .time_base_in   (time_base),
     .time_restart_in(time_restart),
     .slice_enable_in(slice_enable),

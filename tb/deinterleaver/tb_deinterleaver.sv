@@ -12,6 +12,7 @@ module tb_deinterleaver;
   // one instance per variant, both fed from one message bus
   logic        msg_valid [2];
   link_msg_t   msg;
+  logic        link_sync [2];
   logic        cell_valid [2];
   logic [31:0] cell_data [2];
   logic        frame_start [2];
@@ -25,7 +26,7 @@ module tb_deinterleaver;
 
   for (genvar variant = 0; variant < 2; variant++) begin : gen_dut
     deinterleaver #(.VARIANT(variant), .SLICE(variant)) dut (
-      .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid[variant]), .msg(msg),
+      .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid[variant]), .msg(msg), .link_sync(link_sync[variant]),
       .cell_valid(cell_valid[variant]), .cell_data(cell_data[variant]), .frame_start(frame_start[variant]),
       .constellation(constellation[variant]), .rate(rate[variant]), .frame_abort(frame_abort[variant]),
       .locked(locked[variant]), .ev_block_ok(ev_block_ok[variant]), .ev_block_bad_mode(ev_block_bad_mode[variant]),
@@ -33,10 +34,13 @@ module tb_deinterleaver;
     );
   end
 
-  // a vector file: messages with idle gaps, then the ordered output list
+  // a vector file: messages with idle gaps and link_sync steps, then the
+  // ordered output list
   typedef struct {
     logic [39:0] value;
     int          idle_before;
+    int          sync_steps;
+    logic [7:0]  sync_levels;
   } message_t;
 
   message_t    messages [$];
@@ -46,17 +50,25 @@ module tb_deinterleaver;
 
   localparam longint START = 64'h1 << 40;
   localparam longint ABORT = 64'h1 << 41;
+  localparam longint MARK  = 64'h1 << 8;
+
+  // after a fall of link_sync the bench waits longer than the unit holds the
+  // fall back, so that the next message comes after the fall has acted
+  localparam int SYNC_QUIET = 48;
 
   task automatic read_vector_file(input string path);
-    int    fd, line_number, count, variant_code, constellation_code, rate_code;
+    int    fd, line_number, count, variant_code, constellation_code, rate_code, mark_code, level;
     string line;
-    int    idle;
+    int    idle, sync_steps;
+    logic [7:0] sync_levels;
     messages.delete();
     outputs.delete();
     expected_locked = -1;
     fd = $fopen(path, "r");
     if (fd == 0) vector_error(path, 0, "cannot open");
     idle = 0;
+    sync_steps = 0;
+    sync_levels = '0;
     line_number = 0;
     while ($fgets(line, fd) > 0) begin
       logic [7:0]  head;
@@ -73,13 +85,23 @@ module tb_deinterleaver;
           if ($sscanf(line, "M %h %h", head, data) != 2) vector_error(path, line_number, "bad M line");
           message.value = {head, data};
           message.idle_before = idle;
+          message.sync_steps = sync_steps;
+          message.sync_levels = sync_levels;
           messages.push_back(message);
           idle = 0;
+          sync_steps = 0;
         end
         "I": if ($sscanf(line, "I %d", count) == 1) idle = count; else vector_error(path, line_number, "bad I line");
+        "L": begin
+          if ($sscanf(line, "L %d", level) != 1 || level > 1 || sync_steps == 8)
+            vector_error(path, line_number, "bad L line");
+          sync_levels[sync_steps] = level[0];
+          sync_steps++;
+        end
         "S": begin
-          if ($sscanf(line, "S %d %d", constellation_code, rate_code) != 2) vector_error(path, line_number, "bad S line");
-          outputs.push_back(START | (constellation_code << 4) | rate_code);
+          if ($sscanf(line, "S %d %d %d", constellation_code, rate_code, mark_code) != 3 || mark_code > 1)
+            vector_error(path, line_number, "bad S line");
+          outputs.push_back(START | (mark_code != 0 ? MARK : 0) | (constellation_code << 4) | rate_code);
         end
         "C": begin
           if ($sscanf(line, "C %h", data) != 1) vector_error(path, line_number, "bad C line");
@@ -94,6 +116,7 @@ module tb_deinterleaver;
     end
     $fclose(fd);
     if (messages.size() == 0 || expected_locked < 0) vector_error(path, line_number, "no messages or no X line");
+    if (sync_steps != 0) vector_error(path, line_number, "L line after the last message");
   endtask
 
   task automatic vector_error(input string path, input int line_number, input string message);
@@ -126,6 +149,10 @@ module tb_deinterleaver;
     position++;
   endtask
 
+  // the lost-block mark as c2rx_core forms it from the events: the first
+  // frame read out of the next block stored after a refused or dropped block
+  bit block_lost, stored_marked, mark_armed;
+
   always @(posedge clk) begin
     if (rst_n) begin
       ok_seen += ev_block_ok[active];
@@ -134,10 +161,20 @@ module tb_deinterleaver;
       if (frame_abort[active]) expect_item(ABORT, "abort");
       if (cell_valid[active]) begin
         if (frame_start[active])
-          expect_item(START | (constellation[active] << 4) | rate[active], "frame start");
+          expect_item(START | (mark_armed && stored_marked ? MARK : 0) | (constellation[active] << 4)
+                      | rate[active], "frame start");
         expect_item(longint'(cell_data[active]), "cell");
       end
       if (cell_valid[1 - active] || frame_abort[1 - active]) fail("output from the idle instance");
+
+      if (ev_block_ok[active]) begin
+        stored_marked = block_lost || ev_block_bad_mode[active] || ev_block_dropped[active];
+        block_lost = 1'b0;
+        mark_armed = 1'b1;
+      end else begin
+        if (ev_block_bad_mode[active] || ev_block_dropped[active]) block_lost = 1'b1;
+        if (cell_valid[active] && frame_start[active]) mark_armed = 1'b0;
+      end
     end
   end
 
@@ -155,6 +192,10 @@ module tb_deinterleaver;
   task automatic send_messages(input int first, input int last);
     idle_cycles(1);
     for (int index = first; index < last; index++) begin
+      for (int step = 0; step < messages[index].sync_steps; step++) begin
+        link_sync[active] = messages[index].sync_levels[step];
+        if (!messages[index].sync_levels[step]) idle_cycles(SYNC_QUIET);
+      end
       idle_cycles(messages[index].idle_before);
       if (messages[index].idle_before < 100_000) idle_cycles($urandom_range(0, gap_limit));
       send_one(index);
@@ -175,6 +216,9 @@ module tb_deinterleaver;
     ok_seen = 0;
     bad_mode_seen = 0;
     dropped_seen = 0;
+    block_lost = 1'b0;
+    stored_marked = 1'b0;
+    mark_armed = 1'b0;
   endtask
 
   task automatic check_end(input string what);
@@ -192,6 +236,8 @@ module tb_deinterleaver;
     rst_n = 1'b0;
     msg_valid[0] = 1'b0;
     msg_valid[1] = 1'b0;
+    link_sync[0] = 1'b1;
+    link_sync[1] = 1'b1;
     repeat (5) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
@@ -211,6 +257,8 @@ module tb_deinterleaver;
     end
     msg_valid[0] = 1'b0;
     msg_valid[1] = 1'b0;
+    link_sync[0] = 1'b1;
+    link_sync[1] = 1'b1;
     msg = '0;
     if (!$value$plusargs("vectors=%s", listing)) begin
       $display("deinterleaver: no +vectors=<list file>");

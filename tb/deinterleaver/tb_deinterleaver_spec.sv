@@ -8,6 +8,7 @@ module tb_deinterleaver_spec #(
 
   localparam int LATENCY = 4;
   localparam int TIME_OUT = 100_000;
+  localparam int SYNC_FALL_WAIT = 32;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -16,6 +17,7 @@ module tb_deinterleaver_spec #(
 
   logic        msg_valid = 1'b0;
   link_msg_t   msg = '0;
+  logic        link_sync = 1'b1;
   logic        cell_valid;
   logic [31:0] cell_data;
   logic        frame_start;
@@ -26,7 +28,7 @@ module tb_deinterleaver_spec #(
   logic        ev_block_ok, ev_block_bad_mode, ev_block_dropped;
 
   deinterleaver #(.VARIANT(VARIANT), .SLICE(2)) dut (
-    .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid), .msg(msg),
+    .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid), .msg(msg), .link_sync(link_sync),
     .cell_valid(cell_valid), .cell_data(cell_data), .frame_start(frame_start),
     .constellation(constellation), .rate(rate), .frame_abort(frame_abort),
     .locked(locked), .ev_block_ok(ev_block_ok), .ev_block_bad_mode(ev_block_bad_mode),
@@ -36,6 +38,7 @@ module tb_deinterleaver_spec #(
   // input items and expected output events
   typedef struct {
     bit        idle;
+    bit        sync_step;
     int        cycles;
     link_msg_t message;
   } input_item_t;
@@ -80,6 +83,7 @@ module tb_deinterleaver_spec #(
         "M": begin
           if ($sscanf(line, "M %h %h", head, data) != 2) vector_error(path, line_number, "bad M line");
           item.idle = 1'b0;
+          item.sync_step = 1'b0;
           item.cycles = 0;
           item.message = {head, data};
           stimulus.push_back(item);
@@ -87,6 +91,16 @@ module tb_deinterleaver_spec #(
         "I": begin
           if ($sscanf(line, "I %d", value) != 1) vector_error(path, line_number, "bad I line");
           item.idle = 1'b1;
+          item.sync_step = 1'b0;
+          item.cycles = value;
+          item.message = '0;
+          stimulus.push_back(item);
+        end
+        "L": begin
+          if ($sscanf(line, "L %d", value) != 1 || value < 0 || value > 1)
+            vector_error(path, line_number, "bad L line");
+          item.idle = 1'b0;
+          item.sync_step = 1'b1;
           item.cycles = value;
           item.message = '0;
           stimulus.push_back(item);
@@ -229,6 +243,7 @@ module tb_deinterleaver_spec #(
   task automatic restart_unit();
     #2.0;
     rst_n = 1'b0;
+    link_sync = 1'b1;
     idle(5);
     expected.delete();
     block_ok = 0;
@@ -266,9 +281,14 @@ module tb_deinterleaver_spec #(
     foreach (stimulus[index]) begin
       if (stimulus[index].idle) begin
         idle(stimulus[index].cycles);
+      end else if (stimulus[index].sync_step) begin
+        // a fall acts after the unit's wait, before the next message
+        link_sync = stimulus[index].cycles != 0;
+        if (!link_sync) idle(SYNC_FALL_WAIT + 1 + $urandom_range(1, 40));
       end else begin
         present(stimulus[index].message);
-        if (index + 1 < stimulus.size() && !stimulus[index + 1].idle) idle(random_gap());
+        if (index + 1 < stimulus.size() && !stimulus[index + 1].idle && !stimulus[index + 1].sync_step)
+          idle(random_gap());
       end
     end
     drain_and_check(expected_counts[0], expected_counts[1], expected_counts[2], expected_counts[3] != 0);
@@ -297,9 +317,29 @@ module tb_deinterleaver_spec #(
     end
   endtask
 
+  // the first cells of a block, sent in headend order
+  task automatic send_partial(input logic [3:0] mode, input logic [3:0] code_rate, input int tag,
+                              input int number, input int cells);
+    int length;
+    int data_of [];
+    length = block_length(mode);
+    data_of = new[length];
+    for (int n = 0; n < length; n++) data_of[(INTERLEAVER_G * n) % length] = n;
+    present(make_message(CMD_BLOCK_START, {mode, code_rate, 8'd0, 16'(number)}));
+    for (int position = 0; position < cells; position++) begin
+      idle($urandom_range(0, 3));
+      present(make_message(CMD_CELL, data_cell(tag, data_of[position])));
+    end
+  endtask
+
   task automatic expect_block(input logic [3:0] mode, input logic [3:0] code_rate, input int tag);
+    expect_partial(mode, code_rate, tag, block_length(mode));
+  endtask
+
+  task automatic expect_partial(input logic [3:0] mode, input logic [3:0] code_rate, input int tag,
+                                input int cells);
     event_t entry;
-    for (int n = 0; n < block_length(mode); n++) begin
+    for (int n = 0; n < cells; n++) begin
       if (n % cells_per_frame(mode) == 0) begin
         entry.kind = "S";
         entry.value = {24'd0, mode, code_rate};
@@ -390,6 +430,69 @@ module tb_deinterleaver_spec #(
     drain_and_check(2, 1, 0, 1'b1);
   endtask
 
+  // messages presented up to 32 cycles after link_sync falls are handled
+  // before the fall, and the fall then acts in the first cycle without one
+  task automatic sync_fall_timing(input int delay, input bit taken);
+    int head_cells;
+    restart_unit();
+    context_name = $sformatf("cell %0d cycles after a fall of link_sync", delay);
+    head_cells = 1000;
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h41, 0);
+    expect_partial(run_mode, run_rate, 8'h41, head_cells + (taken ? 1 : 0));
+    expect_abort();
+    send_partial(run_mode, run_rate, 8'h42, 1, head_cells);
+    idle(5);
+    link_sync = 1'b0;
+    idle(delay);
+    present(make_message(CMD_CELL, data_cell(8'h42, 999_999)));
+    idle(SYNC_FALL_WAIT + 10);
+    check(block_dropped == 2, $sformatf("%s: %0d blocks dropped by the fall, expected 2", context_name,
+                                        block_dropped));
+
+    // link_sync stays low: the level does not gate messages, and any number is taken
+    expect_abort();
+    send_block(run_mode, run_rate, 8'h43, 700);
+    expect_block(run_mode, run_rate, 8'h43);
+    send_block(run_mode, run_rate, 8'h44, 701);
+    drain_and_check(3, 0, 2, 1'b1);
+  endtask
+
+  // a refused pair out of sequence still ends the run
+  task automatic refused_out_of_sequence();
+    logic [3:0] bad_rate;
+    bad_rate = VARIANT == 0 ? RATE_4_5 : RATE_5_6;
+    restart_unit();
+    context_name = "refused pair out of sequence";
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h51, 0);
+    expect_block(run_mode, run_rate, 8'h51);
+    send_block(run_mode, run_rate, 8'h52, 1);
+    expect_abort();
+    send_partial(QAM4096, bad_rate, 8'h53, 5, 300);
+    send_block(run_mode, run_rate, 8'h54, 6);
+    expect_block(run_mode, run_rate, 8'h54);
+    send_block(run_mode, run_rate, 8'h55, 7);
+    drain_and_check(4, 1, 1, 1'b1);
+  endtask
+
+  // a number that repeats the previous one is out of sequence too
+  task automatic repeated_number();
+    restart_unit();
+    context_name = "repeated sequence number";
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h61, 16'hFFFF);
+    expect_block(run_mode, run_rate, 8'h61);
+    send_block(run_mode, run_rate, 8'h62, 0);
+    expect_abort();
+    send_block(run_mode, run_rate, 8'h63, 0);
+    expect_block(run_mode, run_rate, 8'h63);
+    send_block(run_mode, run_rate, 8'h64, 1);
+    expect_block(run_mode, run_rate, 8'h64);
+    send_block(run_mode, run_rate, 8'h65, 2);
+    drain_and_check(5, 0, 1, 1'b1);
+  endtask
+
   string listing;
   int    time_limit_us;
   int    files_run = 0;
@@ -430,11 +533,15 @@ module tb_deinterleaver_spec #(
     reset_in_mid_block();
     overdue_block();
     refused_pair();
+    sync_fall_timing(SYNC_FALL_WAIT, 1'b1);
+    sync_fall_timing(SYNC_FALL_WAIT + 1, 1'b0);
+    refused_out_of_sequence();
+    repeated_number();
     finish_bench();
   end
 
   initial begin
-    if (!$value$plusargs("time_limit_us=%d", time_limit_us)) time_limit_us = 50000;
+    if (!$value$plusargs("time_limit_us=%d", time_limit_us)) time_limit_us = 100000;
     #(time_limit_us * 1000.0);
     time_out(bench_name);
   end

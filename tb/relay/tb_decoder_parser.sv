@@ -31,7 +31,7 @@ module tb_decoder_parser;
 
   c2rx_core #(.VARIANT(0)) dut (
     .clk, .rst_n, .dec_clk, .dec_rst_n,
-    .msg_valid_in('0), .msg_in,
+    .msg_valid_in('0), .msg_in, .link_sync_in('0),
     .time_base_in('0), .time_restart_in(1'b0),
     .slice_enable_in('0), .slice_group_in('0), .group_delay_in('0),
     .hr_cmd_valid, .hr_cmd_ready(1'b0), .hr_cmd_write, .hr_cmd_addr, .hr_cmd_words,
