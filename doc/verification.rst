@@ -377,7 +377,11 @@ Key                Meaning
 =================  ===========================================================
 ``resets``         list of ``domain`` (``cap0`` to ``cap5``, ``core``, ``dec``,
                    ``hram``, ``eth``, ``eth_rx``, ``ts``, ``pin``), ``at_ms``
-                   after the links start, ``length_us``
+                   after the links start, ``length_us``, and for a link
+                   ``block_start``, which asks that a BLOCK_START of the
+                   link lie between 6 µs after ``at_ms`` and the end of
+                   ``length_us`` and raises the slice's lower bound of
+                   blocks dropped by 2
 ``broadcasts``     list of ``command`` (``reset``, ``start``, ``stop``) and
                    ``at_ms``
 ``silent``         slices that never send a message. The headend splits the
@@ -732,6 +736,9 @@ R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit ben
 S1       ``merger`` headend ISCR step back and second group start       passes
 S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes
+A5       ``deinterleaver`` ``relock.txt``, ``gap.txt``,                 unit benches pass,
+         ``sync_fall.txt``, ``wrap.txt``, the spec benches' fall        see Top-level cases
+         timing, ``a_relock_start``, ``b_relock_start``
 S4       ``hyperram_ctrl`` resets, ``merger`` ``hr_restart``            passes
 V4       ``a_silent``, ``b_silent``                                     both pass
 =======  =============================================================  =================================
@@ -820,6 +827,12 @@ cover:
   when the outage ends) so that it never comes out when cells return (S3)
 * a refused pair (4096-QAM 4/5 in variant A, 4096-QAM 5/6 in variant B)
   between two blocks of one run, which must keep the run (R8)
+* a cell presented 32 cycles after ``link_sync`` falls, which must be taken
+  before the fall, and one presented 33 cycles after it with no message
+  between, which must be ignored. ``link_sync`` then stays low while the
+  next block is accepted with sequence number 700 (A5)
+* a refused pair whose sequence number does not follow, which must drop the
+  stored block, and a repeated sequence number (A5)
 
 Parser
 ~~~~~~

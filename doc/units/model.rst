@@ -105,11 +105,14 @@ Deinterleaver:
   so the next allowed block with the same L continues it and reads out the
   stored block.
 * Cells after the L-th cell of a block are discarded without a count.
-* The slice is in outage after a LOCK with locked = 0, or when 100,000
-  cycles pass without a message while a block is being received or stored.
-  An outage drops the block in progress and the stored block. It ends at the
-  next LOCK with locked = 1 or the next BLOCK_START, and cells in between
-  are discarded.
+* The slice is in outage after a LOCK with locked = 0, when 100,000
+  cycles pass without a message while a block is being received or stored,
+  when its link leaves SYNC, and at a BLOCK_START whose sequence number is
+  not the previous one plus 1 (modulo 2^16). An outage drops the block in
+  progress and the stored block. It ends at the next LOCK with locked = 1 or
+  the next BLOCK_START, and cells in between are discarded. A BLOCK_START
+  out of sequence ends the outage that it starts, with one abort, and the
+  first BLOCK_START after reset or an outage may carry any number.
 * ``frame_abort`` is pulsed when the read-out of the stored block stops inside
   a frame (short block, loss of lock, time-out), and again when an outage
   ends. Two aborts can follow each other.
@@ -231,8 +234,12 @@ Line                   Meaning
 ``M <a><c> <data>``    input message
 ``I <n>``              at least *n* idle ``core_clk`` cycles before the next
                        message
-``S <c> <r>``          expected: the next cell has ``frame_start`` with
-                       constellation *c* and rate *r*
+``L <s>``              ``link_sync`` becomes *s* before the next message. After
+                       a fall the testbench waits more than 33 cycles, so that
+                       the fall acts before the next message
+``S <c> <r> <m>``      expected: the next cell has ``frame_start`` with
+                       constellation *c* and rate *r*, and *m* is 1 when the
+                       core marks the frame as following a loss
 ``C <data>``           expected output cell
 ``A``                  expected ``frame_abort`` pulse
 ``X ...``              expected final counts of ``block_ok``,

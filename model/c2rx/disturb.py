@@ -15,6 +15,9 @@ MAC_MARGIN_S = 150e-6
 DATAGRAM_S = 500e-6
 CONFIG_S = 1e-3
 
+# a SOFT_RESET write over SPI asserts its reset within this time of its start
+SPI_WRITE_S = 6e-6
+
 
 def check_case(case, slices):
     for reset in case["resets"]:
@@ -24,6 +27,8 @@ def check_case(case, slices):
             raise ValueError(f"reset {reset} needs at_ms and length_us above 0")
         if reset["domain"].startswith("cap") and int(reset["domain"][3]) not in slices:
             raise ValueError(f"reset {reset} is on a link that carries no slice")
+        if reset.get("block_start") and not reset["domain"].startswith("cap"):
+            raise ValueError(f"reset {reset} asks for a lost BLOCK_START on a domain without a link")
     for broadcast in case["broadcasts"]:
         if broadcast.get("command") not in COMMANDS or broadcast.get("at_ms", -1) <= 0:
             raise ValueError(f"broadcast {broadcast} needs a command of {sorted(COMMANDS)} and at_ms")
@@ -68,6 +73,19 @@ def loss_windows(case, block_s):
             # the rings are cleared, and the deinterleavers need two blocks before they deliver
             windows.append((-1, start - DATAGRAM_S, ever, never, end + CONFIG_S + 3 * block_s, 1, start))
     return windows
+
+
+def check_block_start_resets(case, slice_number, messages, times):
+    """A link reset marked block_start must hold its link in reset over a BLOCK_START."""
+    for reset in case["resets"]:
+        if not reset.get("block_start") or reset["domain"] != f"cap{slice_number}":
+            continue
+        start = reset["at_ms"] * 1e-3 + SPI_WRITE_S
+        end = reset["at_ms"] * 1e-3 + reset["length_us"] * 1e-6
+        starts = [time for time, (_, message) in zip(times, messages)
+                  if message.command == modes.CMD_BLOCK_START and start <= time <= end]
+        if not starts:
+            raise ValueError(f"reset {reset} holds no BLOCK_START of link {slice_number} in reset")
 
 
 def marker_windows(case, hold_s):
@@ -127,7 +145,9 @@ def adjust_counters(case, counters, groups, slices, counter_of):
             # a capture side that restarts in HUNT can lock onto zeros inside message data
             if any(domain == f"cap{s}" for domain in domains):
                 put(slice_counter(s, event), 0, None)
+        # a relock over a BLOCK_START drops the block in progress and the stored block
         low, high = table.get(slice_counter(s, 5), [0, 0])
+        low += 2 * sum(1 for reset in case["resets"] if reset["domain"] == f"cap{s}" and reset.get("block_start"))
         put(slice_counter(s, 5), low, None if high is None else high + 3 * domains.count(f"cap{s}") +
             2 * sum(domain in ("dec", "hram") for domain in domains))
         low, high = table.get(slice_counter(s, 10), [0, 0])

@@ -299,6 +299,7 @@ def write_top_case(path, out):
         rng = np.random.default_rng([case["seed"], slice_number])
         messages = link_messages(case, slice_number, blocks[slice_number], headend_rate, rng)
         stream, times = link_stream(case, slice_number, messages)
+        disturb.check_block_start_resets(case, slice_number, messages, times)
         with open(os.path.join(out, f"link{slice_number}.msg"), "w") as handle:
             handle.write(header + "\n")
             for line in stream.lines():
