@@ -415,7 +415,16 @@ or routed for this review.
        link leaving SYNC, as the start of an outage, which drops and counts
        the block in progress and the stored block and marks the first frame
        of the next stored block.
-     - open
+     - Fixed. The shell's new ``link_sync`` output reaches each
+       deinterleaver, whose outage rules and 32-cycle wait on a fall are in
+       ``doc/units/deinterleaver.rst``. Deinterleaver vectors ``relock.txt``
+       (the last 4 cells of block k and the BLOCK_START of k + 1 lost in a
+       relock), ``gap.txt``, ``sync_fall.txt`` and ``wrap.txt`` pass in
+       ``deinterleaver`` and both ``deinterleaver_spec`` benches and fail on the
+       unit without the fix. ``a_relock_start`` (link 2 reset over a
+       BLOCK_START, counter 0x494 reads 2) and ``b_relock_start`` (0x514 reads
+       2) pass on commit 507bff2. Without the fix ``a_relock_start`` fails
+       with 0x494 at 0 and 41 packets lost.
    * - A6
      - On link 1 in SYNC with CELL messages back to back, a line error that
        clears a start bit makes the framer take the last address bit (the

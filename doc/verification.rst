@@ -631,6 +631,9 @@ Case                    What it checks                                        La
 ``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
 ``a_lost_block``        a refused block whose loss the CRC byte misses,       pass, 857 checks, 3ef8823 (3)
                         every lost packet flagged
+``a_relock_start``      ``cap_clk[2]`` reset for 10 µs over a BLOCK_START     pass, 861 checks, 81 of 756 packets
+                        (A5), 2 or 3 blocks dropped on slice 2                lost in windows, 507bff2 (4)
+``b_relock_start``      the same on ``cap_clk[4]`` in variant B               pass, 602 checks, 507bff2
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -641,6 +644,11 @@ table above says. (3) On the merged RTL: the lost-block marking of the parser,
 the RGMII receive reset of the MAC and the decoder crossing reset event
 (commit fedeed9) made these cases pass, and they left the list of misses.
 The first runs, on the RTL before those changes, are described below.
+(4) With the deinterleaver of commit 706bb6a, which ignores ``link_sync`` and
+the sequence number, the case fails on counter 0x494 (0 blocks dropped, 2 to
+3 expected) with 41 packets lost. On commit 507bff2 ``a_reset_links`` passes
+with 303 of 756 packets lost in its windows, more than before because every
+link reset now drops two blocks.
 
 Notes on the runs:
 
