@@ -609,7 +609,7 @@ Case                    What it checks                                        La
                         reset                                                 in windows, 4d481d9
 ``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
                         0.8 ms apart                                          lost in windows, b4a2cb7 (1)
-``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862 (2)
+``b_reset_links``       the same in variant B                                 miss, 517 passed, 1 failed, 3eafcc4 (5)
 ``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
@@ -648,7 +648,16 @@ The first runs, on the RTL before those changes, are described below.
 the sequence number, the case fails on counter 0x494 (0 blocks dropped, 2 to
 3 expected) with 41 packets lost. On commit 507bff2 ``a_reset_links`` passes
 with 303 of 756 packets lost in its windows, more than before because every
-link reset now drops two blocks.
+link reset now drops two blocks. (5) Passed on commit 9e2a862. Since every
+link reset drops two blocks, the resets of links 2 and 5 lose packets 59 to
+146 of group 2, up to the model's last packet. The next packets of those
+slices (153 to 156) share the marked datagram 7 with packets 54, 56 and 58,
+so the datagram is compared, but the lost packets have no later packet of
+their slice in the checked stream and the bench finds no cause for its
+marker. This is a limit of the packet check at the end of the stream, shown
+by listing the packets of each marked datagram in a copy of the bench. The
+case is a listed miss until the check takes such losses as the marker's
+cause.
 
 Notes on the runs:
 

@@ -71,7 +71,7 @@ and change the README.
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone fails in both variants (known issue 3) |
+| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone fails in both variants (known issue 3), and `b_reset_links` fails on a limit of the packet check since each link reset drops two blocks (known issue 17) |
 | HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (291,060 checks on commit 513d5d8), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
 | SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
@@ -190,3 +190,8 @@ test set as a listed miss and is named here.
     stops with `Unsupported: tristate in top-level IO` on the `TRELLIS_IO`
     cells of the HyperRAM pins, so the smoke test on the synthesized netlist
     does not run (`doc/netlist_tests.rst`); the cause was not traced.
+17. **`b_reset_links` fails (listed miss).** Each link reset now drops
+    two blocks, and in group 2 the packets after the losses lie past the
+    model's last packet, so the bench cannot explain the gap marker that
+    they carry (`doc/verification.rst`, Top-level cases). The check, not the
+    design, is at fault, and it has not been changed yet.
