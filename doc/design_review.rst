@@ -420,8 +420,8 @@ or routed for this review.
        ``doc/units/deinterleaver.rst``. Deinterleaver vectors ``relock.txt``
        (the last 4 cells of block k and the BLOCK_START of k + 1 lost in a
        relock), ``gap.txt``, ``sync_fall.txt`` and ``wrap.txt`` pass in
-       ``deinterleaver`` and both ``deinterleaver_spec`` benches and fail on the
-       unit without the fix. ``a_relock_start`` (link 2 reset over a
+       ``deinterleaver`` and both ``deinterleaver_spec`` benches, and the first
+       three fail on the unit without the fix. ``a_relock_start`` (link 2 reset over a
        BLOCK_START, counter 0x494 reads 2) and ``b_relock_start`` (0x514 reads
        2) pass on commit 507bff2. Without the fix ``a_relock_start`` fails
        with 0x494 at 0 and 41 packets lost.
