@@ -377,7 +377,11 @@ Key                Meaning
 =================  ===========================================================
 ``resets``         list of ``domain`` (``cap0`` to ``cap5``, ``core``, ``dec``,
                    ``hram``, ``eth``, ``eth_rx``, ``ts``, ``pin``), ``at_ms``
-                   after the links start, ``length_us``
+                   after the links start, ``length_us``, and for a link
+                   ``block_start``, which asks that a BLOCK_START of the
+                   link lie between 6 µs after ``at_ms`` and the end of
+                   ``length_us`` and raises the slice's lower bound of
+                   blocks dropped by 2
 ``broadcasts``     list of ``command`` (``reset``, ``start``, ``stop``) and
                    ``at_ms``
 ``silent``         slices that never send a message. The headend splits the
@@ -605,7 +609,7 @@ Case                    What it checks                                        La
                         reset                                                 in windows, 4d481d9
 ``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
                         0.8 ms apart                                          lost in windows, b4a2cb7 (1)
-``b_reset_links``       the same in variant B                                 pass, 563 checks, 9e2a862 (2)
+``b_reset_links``       the same in variant B                                 miss, 517 passed, 1 failed, 3eafcc4 (5)
 ``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
@@ -627,6 +631,9 @@ Case                    What it checks                                        La
 ``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
 ``a_lost_block``        a refused block whose loss the CRC byte misses,       pass, 857 checks, 3ef8823 (3)
                         every lost packet flagged
+``a_relock_start``      ``cap_clk[2]`` reset for 10 µs over a BLOCK_START     pass, 861 checks, 81 of 756 packets
+                        (A5), 2 or 3 blocks dropped on slice 2                lost in windows, 507bff2 (4)
+``b_relock_start``      the same on ``cap_clk[4]`` in variant B               pass, 602 checks, 507bff2
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -637,6 +644,20 @@ table above says. (3) On the merged RTL: the lost-block marking of the parser,
 the RGMII receive reset of the MAC and the decoder crossing reset event
 (commit fedeed9) made these cases pass, and they left the list of misses.
 The first runs, on the RTL before those changes, are described below.
+(4) With the deinterleaver of commit 706bb6a, which ignores ``link_sync`` and
+the sequence number, the case fails on counter 0x494 (0 blocks dropped, 2 to
+3 expected) with 41 packets lost. On commit 507bff2 ``a_reset_links`` passes
+with 303 of 756 packets lost in its windows, more than before because every
+link reset now drops two blocks. (5) Passed on commit 9e2a862. Since every
+link reset drops two blocks, the resets of links 2 and 5 lose packets 59 to
+146 of group 2, up to the model's last packet. The next packets of those
+slices (153 to 156) share the marked datagram 7 with packets 54, 56 and 58,
+so the datagram is compared, but the lost packets have no later packet of
+their slice in the checked stream and the bench finds no cause for its
+marker. This is a limit of the packet check at the end of the stream, shown
+by listing the packets of each marked datagram in a copy of the bench. The
+case is a listed miss until the check takes such losses as the marker's
+cause.
 
 Notes on the runs:
 
@@ -732,6 +753,9 @@ R8       ``deinterleaver`` ``restart.txt`` (refused pairs),             unit ben
 S1       ``merger`` headend ISCR step back and second group start       passes
 S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes
+A5       ``deinterleaver`` ``relock.txt``, ``gap.txt``,                 unit benches pass,
+         ``sync_fall.txt``, ``wrap.txt``, the spec benches' fall        see Top-level cases
+         timing, ``a_relock_start``, ``b_relock_start``
 S4       ``hyperram_ctrl`` resets, ``merger`` ``hr_restart``            passes
 V4       ``a_silent``, ``b_silent``                                     both pass
 =======  =============================================================  =================================
@@ -820,6 +844,12 @@ cover:
   when the outage ends) so that it never comes out when cells return (S3)
 * a refused pair (4096-QAM 4/5 in variant A, 4096-QAM 5/6 in variant B)
   between two blocks of one run, which must keep the run (R8)
+* a cell presented 32 cycles after ``link_sync`` falls, which must be taken
+  before the fall, and one presented 33 cycles after it with no message
+  between, which must be ignored. ``link_sync`` then stays low while the
+  next block is accepted with sequence number 700 (A5)
+* a refused pair whose sequence number does not follow, which must drop the
+  stored block, and a repeated sequence number (A5)
 
 Parser
 ~~~~~~

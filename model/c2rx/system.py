@@ -236,7 +236,8 @@ def receive(case, messages, times, stopped=False):
         model.message(message)
         output_times.extend([time] * (len(model.outputs) - len(output_times)))
     if stopped:
-        model.idle(interleave.TIMEOUT_CYCLES)
+        # the watchdog of the link receiver ends SYNC well before the time-out
+        model.link(False)
     for length, stride, addresses in model.addresses:
         if not interleave.is_permutation(addresses, length):
             raise RuntimeError(f"block with stride {stride} does not write a permutation of 0..{length - 1}")
@@ -298,6 +299,7 @@ def write_top_case(path, out):
         rng = np.random.default_rng([case["seed"], slice_number])
         messages = link_messages(case, slice_number, blocks[slice_number], headend_rate, rng)
         stream, times = link_stream(case, slice_number, messages)
+        disturb.check_block_start_resets(case, slice_number, messages, times)
         with open(os.path.join(out, f"link{slice_number}.msg"), "w") as handle:
             handle.write(header + "\n")
             for line in stream.lines():
