@@ -181,8 +181,6 @@ KNOWN_MISSES = {
                           "reason of top_a/a_reset_hram",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
-    "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "
-                  "datagrams before its hold ends while the other groups run on (runs/full_length.md)",
 }
 
 
