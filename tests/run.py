@@ -179,8 +179,6 @@ KNOWN_MISSES = {
                           "from before the reset, which the controller carries out after its restart",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
                           "reason of top_a/a_reset_hram",
-    "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
-                  "the last expected datagram, where the bench stops (runs/full_length.md)",
 }
 
 

@@ -25,13 +25,16 @@ average of 15 to 24 on 15 cores.
 
 | Run | Simulated | Output rate | Peak ring occupancy | Losses | Wall time | Result |
 |---|---|---|---|---|---|---|
-| `full_a_140` | running | | | | | |
+| `full_a_140` | 418.1 ms | 249.4 Mb/s with six slices (355 to 365 ms), 408.2 Mb/s in catch-up after the hold, 162.2 Mb/s on average from the first to the last release | 7,158 of 7,281 (slice 0 at the end of the hold, 389.9 ms), 6,607 in steady state | 0 late, 0 overflow, 0 lost writes, 0 crossing drops | 7,322 s (7,093 s of simulation) | pass, 5,484 checks, 2,694 datagrams bit-exact |
 | `full_a_105` | 145.5 ms | 408.2 Mb/s in catch-up after the hold, 173.9 Mb/s on average from the first to the last release | 3,447 of 7,281 (slice 0 at the end of the hold, 132.3 ms) | 0 late, 0 overflow, 0 lost writes, 0 crossing drops | 2,734 s (2,612 s of simulation) | pass, 1,290 checks, 597 datagrams bit-exact |
 | `full_b_105` | 203.2 ms | 207.3 Mb/s (175 to 185 ms) with group 1 in catch-up, 173.0 Mb/s after it (195 to 200 ms) | 2,871 of 7,281 (slice 4 during its group's hold, 168.9 ms), 2,413 in steady state | 0 late, 0 overflow, 0 lost writes, 0 crossing drops | 3,768 s (3,638 s of simulation) | pass, 2,288 checks, 1,092 datagrams bit-exact |
 
 The wall time is that reported by the runner, which includes the
 Verilator build (about 70 s) and the model's generation of the case (about
-3 minutes for the longest case).
+3 minutes for the longest case). `full_a_140` and `full_b_105` were still
+listed misses in commit cf64be3, so the runner reported each as `FAIL` with
+"listed as a miss but passes, so take it off the list". Both entries have
+been removed.
 
 ## Case changes
 
@@ -47,8 +50,8 @@ the way the model counted it.
 
 | Case | Change | Hold (simulated) | Expected stream ends | Before (RTL c922246) | After (RTL 513d5d8) |
 |---|---|---|---|---|---|
-| `full_a_140` | slice 3 stops at block 81 instead of 72, `traffic_ms` 440 instead of 395 | about 371 to 391 ms | 418.0 ms | counter 0x4F4 (slice 3 absent) read 0 against 1, run ended at 355.8 ms before slice 0 was due | running |
-| `full_b_105` | `traffic_ms` 205 instead of 185 | about 150 to 170 ms (group 1) | 182.7 ms (group 1), 202.9 ms (groups 0 and 2) | counter 0x5A4 (group 1 gaps) read 2 against 1 | 0x5A4 reads 2 against 2, pass |
+| `full_a_140` | slice 3 stops at block 81 instead of 72, `traffic_ms` 440 instead of 395 | 369.8 to 389.9 ms | 418.0 ms | counter 0x4F4 (slice 3 absent) read 0 against 1, run ended at 355.8 ms before slice 0 was due | 0x4F4 reads 1 against 1, pass, run to 418.1 ms |
+| `full_b_105` | `traffic_ms` 205 instead of 185 | 148.9 to 168.9 ms (group 1) | 182.7 ms (group 1), 202.9 ms (groups 0 and 2) | counter 0x5A4 (group 1 gaps) read 2 against 1 | 0x5A4 reads 2 against 2, pass |
 
 In `full_a_140` the later stop also moves the hold behind the first
 release of slice 0, so the six slices release together for about 15 ms and
@@ -74,7 +77,36 @@ The skew is 99.5 ms and not 100 ms, because a packet that arrives exactly
 merger's acceptance edge, where jitter of a frame decides, and the model
 has no such drop.
 
-The run had not ended when this was written.
+```
+360000001000 ring: 360 ms, packets 10561 0 0, 249.4 Mb/s in the last 5 ms, used/peak 6606/6607 3859/3861 5501/5503 274/2315 6054/6056 3860/3861, late 0, overflow 0, lost 0
+370000001000 ring: 370 ms, packets 12200 0 0, 243.9 Mb/s in the last 5 ms, used/peak 6609/6609 3863/3863 5504/5504 0/2315 6057/6057 3863/3863, late 0, overflow 0, lost 0
+390000001000 ring: 390 ms, packets 12232 0 0, 9.6 Mb/s in the last 5 ms, used/peak 7156/7158 4409/4413 6050/6054 0/2315 6602/6607 4408/4413, late 0, overflow 0, lost 0
+400000001000 ring: 400 ms, packets 14945 0 0, 408.2 Mb/s in the last 5 ms, used/peak 6889/7158 4142/4413 5784/6054 0/2315 6337/6607 4143/4413, late 0, overflow 0, lost 0
+415000001000 ring: 415 ms, packets 18430 0 0, 232.5 Mb/s in the last 5 ms, used/peak 6605/7158 3861/4413 5500/6054 0/2315 6055/6607 3859/4413, late 0, overflow 0, lost 0
+418113480000 top_a: stream checked up to 417.880 ms after the links started
+418425000000 top_a: counter 04f4 reads 1
+top_a: 5484 passed, 0 failed
+ring: 18928 packets released from 243.082 to 418.603 ms, 162.2 Mb/s payload, best 5 ms interval 408.2 Mb/s
+ring: slice 0 peak 7158 of 7281 records at 389.897 ms, late 0, absent 0, overflow 0
+ring: slice 3 peak 2315 of 7281 records at 200.658 ms, late 0, absent 1, overflow 0
+```
+
+The output rises by 41.5 Mb/s (27,618 packets/s of 188 bytes) as the
+packets of each later-joining slice fall due. Slice 0's packets fall due
+from about 355 ms, and the six slices then deliver 249.4 Mb/s, the 249.2
+Mb/s of transport packets that six slices carry. The 259.2 Mb/s of the
+requirements is 6 × 4 Mcells/s × 12 bits × 9/10 and includes the baseband
+headers and the ISSY field, so it is not seen at the output.
+
+Slice 3 stops at block 81, about 200.7 ms, and its ring drains until the
+group holds at about 369.8 ms. At the end of the hold, 389.9 ms, slice 0
+holds 7,158 records, its steady 6,607 and 20 ms of packets on top. This is
+finding R1's worst case at the top level, and it leaves 123 records (about
+4.5 ms) in the ring. The merger document's margin of 3.6 ms is for a skew
+of exactly 100 ms, so the 0.5 ms less skew of this case accounts for most
+of the difference. Release then runs at 408 Mb/s, twice the rate of the five
+remaining slices, until about 412 ms, and slice 3's absence counter reads
+1 as the model expects.
 
 ### Variant A, D = 105 ms
 
@@ -107,7 +139,7 @@ comes 5 ms after the first release.
 Groups 0, 1 and 2 hold slices 0 and 3, 1 and 4, and 2 and 5, with skews of
 0 and 99.5 ms, 99.5 and 30 ms, and 50 and 70 ms. The groups start releasing
 at 108.5, 138.5 and 158.5 ms. Slice 1 stops 8 blocks after its start, so
-group 1 holds from about 150 to 170 ms, catches up at twice the rate of
+group 1 holds from 148.9 to 168.9 ms, catches up at twice the rate of
 slice 4 until about 190 ms and then goes on with slice 4 alone.
 
 ```
@@ -140,11 +172,21 @@ A trial build with `--threads 2` ran slower than the single-threaded build
 (8 ms against 9 ms of simulated time in 120 s, with most slices idle), and
 `-O2` for the C++ instead of Verilator's `-Os` gave no measurable gain on
 `a_smoke` (2 ms in 90 s each, load average above 12), so the benches run
-single-threaded. In these runs variant A at D = 105 ms ran at 56 us of
-simulated time per wall second and variant B at 56 us/s.
+single-threaded. In these runs variant A ran at 59 us of simulated time per
+wall second at D = 140 ms (418 ms in 7,093 s) and at 56 us/s at D = 105 ms,
+and variant B at 56 us/s. Over intervals of 10 minutes the speed ranged
+from about 50 to 67 us/s as the load of the machine changed. The 140 ms run
+took 2.0 hours of wall time, inside the 3 hours aimed at.
 
 ## Not run or not checked
 
 - `make full-length` was not run as one command. The three benches were
   started one by one with `--only`, which builds and runs them exactly as
   the target does, apart from the build folder.
+- Each bench was run once, on one seed per case.
+- The runs at D = 105 ms do not show a steady rate with all six slices or
+  all three groups released, because their holds start within a few
+  milliseconds of the release of the last slice or group.
+- The ring margin in `full_a_140` is measured at a skew of 99.5 ms. The
+  edge case of exactly 100 ms, where the margin is smallest, is covered by
+  the merger bench only.
