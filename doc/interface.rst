@@ -375,8 +375,8 @@ Slice e     Event                   Group e     Event                   Global e
 11          packet in                                                   11          decoder crossing reset
 12          packet late                                                 12          HyperRAM training failed
 13          slice absent                                                13          HyperRAM alignment moved
-14          ring overflow                                               14, 15      (unused)
-15          crossing drop
+14          ring overflow                                               14          HyperRAM read dropped
+15          crossing drop                                               15          (unused)
 ==========  ======================  ==========  ======================  ==========  ========================
 
 The counters are kept in one block RAM. Each event input has an 8-bit count of pending

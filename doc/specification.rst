@@ -474,8 +474,8 @@ parser to merger (one buffer per slice)    2       16      8                    
 decoder to parser (one buffer per slice)   0       8       4                    3
 =========================================  ======  ======  ===================  ==================
 
-The buses from the shell to the core (link messages, HyperRAM read data,
-write completions, restart, time base) have no ready signal and need no
+The buses from the shell to the core (link messages, HyperRAM read data with
+its error flag, write completions, restart, time base) have no ready signal and need no
 buffer. The demapper to decoder handshake is not registered on the ready
 side (the ready is a register of the decoder, used directly by the
 demapper's read side), so no word is in flight when it falls.
@@ -727,6 +727,41 @@ every 100 ms leaves a factor of 2.5. The cost is 990 clocks in every
 that can be set, 20 us, would take 33% (990 clocks in every 2,990). Training
 after a reset takes about 7,900 clocks (79 us) before the controller is
 ready, and a read with a strobe error adds one round.
+
+HyperRAM read errors
+~~~~~~~~~~~~~~~~~~~~
+
+A read whose capture sees a strobe error still returns all its words. The
+controller marks the last of them (``hr_rdata_error`` at the shell and core
+boundary) and starts a tracking round. The merger reads the record once more,
+and since the repeat reaches the controller after the flag, it runs after the
+round, at the new taps. When the repeat is flagged too, the record is dropped,
+counted as global event 14 (HyperRAM read dropped), and the next packet that
+its group releases carries the gap flag. Each repeat is counted as global
+event 3 (HyperRAM read retry). The rules are in ``doc/units/merger.rst``
+(Read errors).
+
+The record is dropped rather than released with the gap flag, for these
+reasons:
+
+* RWDS is sampled by its own delay tap, so a strobe error shows that the
+  capture is off, not which word is wrong. Word 47, with the ISCR and the
+  flags, is as much in doubt as the payload.
+* The ISCR is the release key. A wrong bit moves the record in the release
+  order. From bit 19 up (2^19 units, 311 ms) a wrong key lies beyond the
+  263 ms of a ring, so the record would hold its slice at the head of its
+  group until the ring overflows.
+* The gap flag marks a discontinuity in front of a packet (the RTP marker of
+  the next datagram) and does not tell the receiver that the packet itself
+  is damaged, so wrong payload bytes would go out as data.
+
+A dropped record has no trustworthy ISCR, so its gap cannot be placed by ISCR
+as for a write lost in a restart. It is flagged on the next packet that the
+group releases, which is never later than the first packet after the dropped
+one. A second repeat is not made. After a read that failed at two settings of
+the taps the fault is likely to last, and each repeat holds the group for
+about 11 us (one tracking round of up to 9.9 us and one read), against the
+ring margin of 3.6 ms.
 
 Blocking between slices
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ Path                Cell                        Depth
 ==================  ==========================  ====================================
 commands            ``async_fifo``, 29 bits     4 entries, distributed RAM
 write data          ``async_fifo``, 32 bits     128 words, one EBR
-read data           ``async_fifo``, 32 bits     16 words, distributed RAM
+read data           ``async_fifo``, 33 bits     16 words, distributed RAM
 write done          ``pulse_sync``              one toggle per write
 device ready        ``sync_bits``               level
 training settings   ``handshake_sync``, 21      held value
@@ -138,9 +138,9 @@ the same tap, alignment 1 samples every byte 5 ns later than alignment 0.
 
 A data pair is valid when its two RWDS samples are 1 and 0 (the device raises RWDS
 with the byte of each CK rising edge). A read in which any pair has other RWDS
-samples is a strobe error. Its words are still delivered, ``ev_strobe_error``
-pulses once for the read, and a tracking round (see Read training) runs after the
-transaction in progress.
+samples is a strobe error. Its words are still delivered, the last one with
+``rdata_error``, ``ev_strobe_error`` pulses once for the read, and a tracking round
+(see Read training) runs after the transaction in progress.
 
 The collector joins two pairs into a word (first byte in bits 31:24) and pushes it
 into the read FIFO. A read runs exactly 2N data clocks for N words, and no byte is
@@ -419,6 +419,9 @@ Port                       Dir    Clock           Description
 ``wdata``                  in     ``clk``         byte 0 in bits 31:24, first on DQ
 ``rdata_valid``            out    ``clk``         one cycle per read word, no back-pressure
 ``rdata``                  out    ``clk``         read word, same byte order as ``wdata``
+``rdata_error``            out    ``clk``         with the last word of a read, the read had a strobe
+                                                  error. Like ``rdata``, only valid with
+                                                  ``rdata_valid``
 ``write_done``             out    ``clk``         one pulse per write, in command order
 ``restart``                out    ``clk``         one pulse after each crossing reset
 ``ready``                  out    ``clk``         device initialized and read capture trained

@@ -55,6 +55,7 @@ Port                        Dir  Description
 ``hr_wdata``                out  write data word
 ``hr_rdata_valid``          in   read data word valid, no back-pressure
 ``hr_rdata``                in   read data word
+``hr_rdata_error``          in   with word 47 of a read, the read saw a strobe error
 ``hr_write_done``           in   one pulse per completed write command, in order
 ``hr_restart``              in   one pulse, the controller dropped its queue
 ``ts_valid``                out  packet word valid
@@ -71,12 +72,13 @@ Port                        Dir  Description
 ``ev_group_gap[g]``         out  packet released by group g with ``ts_gap``
 ``ev_group_reacquire[g]``   out  group g started, or took its offset again
 ``ev_lost_write``           out  one pulse per record lost by a HyperRAM restart
-``ev_retry_read``           out  one pulse per read repeated after a HyperRAM restart
+``ev_retry_read``           out  one pulse per read repeated after a HyperRAM restart or a read error
+``ev_read_dropped``         out  one pulse per record dropped after two flagged reads
 ==========================  ===  ==============================================================
 
 Every ``ev_*`` output is a one-cycle pulse per event. ``ev_lost_write`` and
 ``ev_retry_read`` pulse on consecutive cycles, one per record, after the
-restart.
+restart. A flagged read that is repeated adds one ``ev_retry_read`` pulse.
 
 Constants
 ---------
@@ -218,7 +220,8 @@ Gap flag
 ~~~~~~~~
 
 ``ts_gap`` is set on the next packet released by a group after any of:
-group start, ``time_restart``, a late drop or a slice marked absent. It is
+group start, ``time_restart``, a late drop, a slice marked absent or a record
+dropped after a read error. It is
 also set when the record's flag bit 0 is set. A ring
 overflow or a record lost by a HyperRAM restart sets a mark instead, and the
 first packet released with an ISCR later than the lost record (for an
@@ -237,9 +240,45 @@ Each accepted write command puts its slice and ISCR in the write tracking FIFO,
 and ``hr_write_done`` takes the oldest entry. A slice's records become readable
 when their write is complete, so a record whose write did not complete is
 never read, let alone released. A read command is issued only into a free
-prefetch buffer, so ``hr_rdata`` always has a place. Read data fills the
-buffer named by the oldest entry of the read tracking FIFO. Word 47 completes
-the buffer.
+prefetch buffer or into the buffer whose read it repeats, so ``hr_rdata``
+always has a place. Read data fills the buffer named by the oldest entry of the
+read tracking FIFO. Word 47 completes the buffer, unless ``hr_rdata_error``
+comes with it.
+
+The two buffers of a slice form a queue in ring order. The head buffer holds the
+record at the slice's read index and the other one the record after it, so a
+buffer that is read again needs no address of its own. A read for a buffer that
+must be read again goes ahead of a read that extends the queue.
+
+Read errors
+~~~~~~~~~~~
+
+``hr_rdata_error`` marks a read in which the controller's capture saw a data
+pair that RWDS did not mark. Any word of that read can be wrong, word 47 with
+the ISCR and flags included, so nothing of it is used. The buffer keeps its
+place in the queue and is read again from the same ring slot, and
+``ev_retry_read`` pulses once. The controller starts a tracking round when it
+finds the error and holds commands until the round ends. The repeat leaves the
+command register after the flag has arrived, so it runs at the taps of that
+round.
+
+A buffer whose repeat is flagged too is marked failed. When it is at the head
+of its slice's queue, its record is taken from the ring in the same way as a
+release takes one, but nothing is sent. ``ev_read_dropped`` pulses, and the
+next packet that the group releases carries ``ts_gap``. The ISCR of the record
+is not known, so the gap cannot be placed by ISCR as for a lost write. The
+packet that carries it is never later than the first packet after the dropped
+record. The slice's newest ISCR stays as it is, because the record did reach
+HyperRAM.
+
+A buffer counts its flagged reads from the read that filled it first. A
+HyperRAM restart does not clear the count, so a record whose first read was
+flagged is dropped when its next completed read is flagged too, whether that
+read is the repeat or the read issued after the restart.
+
+While the head buffer of a slice waits for a repeat or for its drop, the slice
+is WAIT and its group releases nothing. The cycle of a drop is given under
+Evaluation pipeline.
 
 HyperRAM restart
 ~~~~~~~~~~~~~~~~
@@ -249,8 +288,9 @@ In the ``hr_restart`` cycle:
 * every record admitted but not written completely is lost. Its slot is given
   back, it is never sent, and ``ev_lost_write`` pulses once for it. The write
   in progress is abandoned and the staging half freed.
-* every prefetch buffer waiting for read data is freed and its read is issued
-  again from the ring. ``ev_retry_read`` pulses once for it.
+* every prefetch buffer waiting for read data keeps its place in the queue and
+  is read again from the same ring slot. ``ev_retry_read`` pulses once for it.
+  A buffer waiting for a repeat or for its drop stays as it is.
 * both tracking FIFOs are emptied. ``hr_write_done`` and ``hr_rdata_valid`` in
   that cycle are ignored.
 
@@ -282,18 +322,25 @@ Evaluation pipeline
 The evaluation takes three registered stages (kinds and keys, pairwise
 comparison, winner per group). A packet is picked only when none of these
 events happened in the current cycle or the three before it: an applied
-admission, a pick, a slice marked absent, ``hr_restart``, the ISCR log scan, a
-time base step, or the restart wait. A pick also waits while an admission is
-being decided or applied, and while the first stage holds an expired hold
-test, so a pick and an absence never share a cycle. A slice is marked absent
-from the hold test of the first stage only when none of these events happened
-in the three cycles before and no admission is being decided or applied.
+admission, a pick, a dropped record, a slice marked absent, ``hr_restart``,
+the ISCR log scan, a time base step, or the restart wait. A pick also waits
+while an admission is being decided or applied, and while the first stage
+holds an expired hold test, so a pick and an absence never share a cycle. A
+slice is marked absent from the hold test of the first stage only when none of
+these events happened in the three cycles before and no admission is being
+decided or applied.
+
+A failed head record is dropped from the current state, not from the
+evaluation, in a cycle without a pick, in which a pick would not have to wait
+for anything but the three quiet cycles. The lowest slice number goes first
+when several slices have one. A drop and an absence never share a cycle,
+because an expired hold test stops the drop as it stops a pick.
 
 The operands, the arrival error and then the comparisons of an admission are
 registered in the three cycles before the decision. A decision is taken in a
 cycle that has no restart of either kind, scan, time base step, slew boundary
 or restart wait and no time base step due in the next cycle, and whose three
-previous cycles had none of these and no pick or absence either. The outcome
+previous cycles had none of these and no pick, drop or absence either. The outcome
 is registered and applied in the cycle after the decision. An ``hr_restart``
 in that cycle cancels it, and the record is decided again after the scan. A
 slew boundary that falls in that cycle is handled one cycle later. Each slice
@@ -321,6 +368,9 @@ Requirements on neighbours
 * ``hr_restart`` is a single pulse after the controller has dropped its queue,
   and no ``hr_write_done`` or read data follows for commands accepted before
   it. A command or data word offered in the pulse cycle is not transferred.
+* ``hr_rdata_error`` is 1 only with word 47 of a read. A command accepted
+  after that word has arrived runs after the tracking round that the error
+  started.
 * Commands execute in order, and the 48 data words of a write follow their
   command on ``hr_wdata`` in command order.
 * ``slice_enable``, ``slice_group`` and ``group_delay`` change only while the
@@ -350,6 +400,15 @@ queue ahead of a read is a few commands, so a read completes in well under
 10 µs. A burst of writes can fill the write tracking FIFO (16 commands, 18 µs
 of bursts) ahead of a read. The group then waits in WAIT for the read, which
 delays the release but never reorders it.
+
+A flagged read costs one more read and the tracking round ahead of it, at most
+9.9 µs plus 1.16 µs besides the commands queued before the repeat, so the
+group waits about 11 µs more while the record is at the head of its slice.
+Each flagged read adds one round, 0.01% of the bus time per flagged read in
+every 100 ms. A part that flags every read reads each record twice, drops it,
+and holds the bus with a round after each read, so its rings overflow. That
+case is left to the host, which sees it in global events 3 and 14 and in
+HRAM_TRAIN_STATUS bit 3.
 
 The staging buffer takes one record in 49 cycles, about 2 million records per
 second. The output sends one word per cycle.
@@ -434,3 +493,12 @@ stated. D is 105 ms and packets of a slice are 36 µs apart.
    * - 10
      - ``hr_restart`` while one prefetch buffer of slice 0 is full, its other buffer and one buffer of slice 1 wait for read data, and one write is outstanding.
      - Both waiting buffers are read again (``ev_retry_read`` twice) and the write is lost (``ev_lost_write`` once). The full buffer is released unchanged, and the data of every packet sent equals what was written.
+   * - 11
+     - One read of a slice 0 record ends with ``hr_rdata_error``, and its words 9 and 47 are wrong.
+     - The record is read again (``ev_retry_read`` once) and released with the words that were written, in ISCR order and without ``ts_gap``. ``ev_read_dropped`` stays 0.
+   * - 12
+     - As case 11, and the repeat is flagged too.
+     - The record is never sent, ``ev_read_dropped`` and ``ev_retry_read`` pulse once each, and the next packet released by the group has ``ts_gap``. Every other packet is released unchanged and in ISCR order.
+   * - 13
+     - As case 11, with ``hr_restart`` while the repeat waits in the controller's queue. Run once with a clean read after the restart and once with a flagged one.
+     - ``ev_retry_read`` counts the flag and the restart. With the clean read the record is released unchanged. With the flagged one it is dropped as in case 12.
