@@ -14,6 +14,9 @@ const
   READ_TRACK: 3;
   HR_DEPTH: 2;
   TAGS: 3;
+  -- strobe errors hit reads of this slice only; the slices are alike, and
+  -- errors on both took the search past its time limit
+  FLAGGED_SLICE: 0;
 
 type
   slice_t: 0..NUM_SLICES-1;
@@ -22,7 +25,8 @@ type
   buffer_t: 0..BUFFER_SLOTS-1;
   buffer_count_t: 0..BUFFER_SLOTS;
   tag_t: 0..TAGS-1;
-  slot_state_t: enum { FREE, PENDING, FULL, SENDING };
+  -- RETRY waits for a repeat of its read, FAILED for its drop at the head
+  slot_state_t: enum { FREE, PENDING, FULL, SENDING, RETRY, FAILED };
 
   staged_t: record
     slice: slice_t;
@@ -47,6 +51,7 @@ type
     state: slot_state_t;
     index: ring_t;
     tag: tag_t;
+    flagged: boolean;
   end;
 
   slice_state_t: record
@@ -113,6 +118,7 @@ begin
   slices[k].buffers[b].state := FREE;
   undefine slices[k].buffers[b].index;
   undefine slices[k].buffers[b].tag;
+  undefine slices[k].buffers[b].flagged;
 end;
 
 procedure pop_write_track();
@@ -157,6 +163,55 @@ begin
   end;
   stage_count := stage_count - 1;
   undefine stage[stage_count];
+end;
+
+-- a queued buffer that waits for a repeat; the head goes first
+function retry_step(k: slice_t): buffer_count_t;
+begin
+  for step := 0 to BUFFER_SLOTS-1 do
+    if step < slices[k].queued then
+      if slices[k].buffers[buffer_next(slices[k].head, step)].state = RETRY then
+        return step;
+      end;
+    end;
+  end;
+  return BUFFER_SLOTS;
+end;
+
+procedure push_read(k: slice_t; b: buffer_t; index: ring_t);
+begin
+  hr_queue[hr_count].write := false;
+  hr_queue[hr_count].slice := k;
+  hr_queue[hr_count].slot := index;
+  undefine hr_queue[hr_count].tag;
+  hr_queue[hr_count].buffer := b;
+  hr_count := hr_count + 1;
+  read_track[read_count].slice := k;
+  read_track[read_count].buffer := b;
+  read_count := read_count + 1;
+end;
+
+-- the oldest read leaves the controller: checks common to a clean and a
+-- flagged read, and the slot it was for
+procedure take_read(command: command_t; var b: buffer_t);
+var
+  k: slice_t;
+begin
+  if read_count = 0 then
+    error "read data with no read outstanding";
+  end;
+  k := read_track[0].slice;
+  b := read_track[0].buffer;
+  pop_read_track();
+  if k != command.slice | b != command.buffer then
+    error "read data for another buffer slot";
+  end;
+  if slices[k].buffers[b].state != PENDING then
+    error "read data into a slot that is not pending";
+  end;
+  if isundefined(memory[k][command.slot]) then
+    error "read of a slot never written";
+  end;
 end;
 
 startstate
@@ -243,7 +298,7 @@ end;
 ruleset k: slice_t do
   rule "issue read"
     hr_count < HR_DEPTH & read_count < READ_TRACK & fetchable(k)
-    & slices[k].queued < BUFFER_SLOTS
+    & slices[k].queued < BUFFER_SLOTS & retry_step(k) = BUFFER_SLOTS
     & slices[k].buffers[buffer_next(slices[k].head, slices[k].queued)].state = FREE
   ==>
   var
@@ -254,16 +309,28 @@ ruleset k: slice_t do
     index := ring_next(slices[k].rd, slices[k].queued);
     slices[k].buffers[b].state := PENDING;
     slices[k].buffers[b].index := index;
+    slices[k].buffers[b].flagged := false;
     slices[k].queued := slices[k].queued + 1;
-    hr_queue[hr_count].write := false;
-    hr_queue[hr_count].slice := k;
-    hr_queue[hr_count].slot := index;
-    undefine hr_queue[hr_count].tag;
-    hr_queue[hr_count].buffer := b;
-    hr_count := hr_count + 1;
-    read_track[read_count].slice := k;
-    read_track[read_count].buffer := b;
-    read_count := read_count + 1;
+    push_read(k, b, index);
+  end;
+
+  -- the RTL keeps no address per buffer: the slot follows from the place of
+  -- the buffer in the queue, which the check below compares with the slot of
+  -- the record that the buffer was first read for
+  rule "issue repeat"
+    hr_count < HR_DEPTH & read_count < READ_TRACK & retry_step(k) < BUFFER_SLOTS
+  ==>
+  var
+    b: buffer_t;
+    index: ring_t;
+  begin
+    b := buffer_next(slices[k].head, retry_step(k));
+    index := ring_next(slices[k].rd, retry_step(k));
+    if index != slices[k].buffers[b].index then
+      error "repeat read of another ring slot";
+    end;
+    slices[k].buffers[b].state := PENDING;
+    push_read(k, b, index);
   end;
 end;
 
@@ -294,26 +361,37 @@ begin
     end;
     slices[k].pending := slices[k].pending - 1;
   else
-    if read_count = 0 then
-      error "read data with no read outstanding";
-    end;
-    k := read_track[0].slice;
-    b := read_track[0].buffer;
-    pop_read_track();
-    if k != command.slice | b != command.buffer then
-      error "read data for another buffer slot";
-    end;
-    if slices[k].buffers[b].state != PENDING then
-      error "read data into a slot that is not pending";
-    end;
-    if isundefined(memory[k][command.slot]) then
-      error "read of a slot never written";
-    end;
+    k := command.slice;
+    take_read(command, b);
     if memory[k][command.slot] != slices[k].expected[slices[k].buffers[b].index] then
       error "read returned data of another record";
     end;
     slices[k].buffers[b].state := FULL;
     slices[k].buffers[b].tag := memory[k][command.slot];
+    undefine slices[k].buffers[b].flagged;
+  end;
+end;
+
+-- a read whose capture saw a strobe error: its data is not used, the first
+-- one is repeated and a second one marks the record for its drop
+rule "HyperRAM executes a read with a strobe error"
+  hr_count > 0 & !hr_queue[0].write & hr_queue[0].slice = FLAGGED_SLICE
+==>
+var
+  command: command_t;
+  k: slice_t;
+  b: buffer_t;
+begin
+  command := hr_queue[0];
+  pop_hr_queue();
+  k := command.slice;
+  take_read(command, b);
+  if slices[k].buffers[b].flagged then
+    slices[k].buffers[b].state := FAILED;
+    undefine slices[k].buffers[b].flagged;
+  else
+    slices[k].buffers[b].state := RETRY;
+    slices[k].buffers[b].flagged := true;
   end;
 end;
 
@@ -346,21 +424,10 @@ begin
     slices[k].used := slices[k].used - lost;
     slices[k].pending := 0;
 
-    -- full slots are a prefix of the queue, pending ones are read again
-    for step := 0 to BUFFER_SLOTS-1 do
-      if step < slices[k].queued then
-        if slices[k].buffers[buffer_next(slices[k].head, step)].state = PENDING then
-          clear_buffer(k, buffer_next(slices[k].head, step));
-        end;
-      end;
-    end;
-    if slices[k].queued > 0 then
-      if slices[k].buffers[slices[k].head].state != FULL then
-        slices[k].queued := 0;
-      elsif slices[k].queued = 2 then
-        if slices[k].buffers[buffer_next(slices[k].head, 1)].state != FULL then
-          slices[k].queued := 1;
-        end;
+    -- pending slots keep their place in the queue and are read again
+    for b: buffer_t do
+      if slices[k].buffers[b].state = PENDING then
+        slices[k].buffers[b].state := RETRY;
       end;
     end;
   end;
@@ -431,6 +498,35 @@ begin
   undefine eval_buffer;
 end;
 
+-- a record whose repeat failed too leaves the ring without being sent, and
+-- like a pick it makes the registered evaluation stale
+ruleset k: slice_t do
+  rule "drop failed head"
+    slices[k].queued > 0 & slices[k].buffers[slices[k].head].state = FAILED
+  ==>
+  var
+    b: buffer_t;
+    index: ring_t;
+  begin
+    b := slices[k].head;
+    index := slices[k].buffers[b].index;
+    if index != slices[k].rd then
+      error "drop out of ring order";
+    end;
+    if !slices[k].live[index] then
+      error "drop of a record that is not live";
+    end;
+    clear_buffer(k, b);
+    slices[k].head := buffer_next(b, 1);
+    slices[k].queued := slices[k].queued - 1;
+    slices[k].live[index] := false;
+    undefine slices[k].expected[index];
+    slices[k].rd := ring_next(index, 1);
+    slices[k].used := slices[k].used - 1;
+    eval_dirty := true;
+  end;
+end;
+
 rule "last word sent"
   sending
 ==>
@@ -453,6 +549,19 @@ invariant "ring counts agree"
     slices[k].pending <= slices[k].used
     & slices[k].queued + slices[k].pending <= slices[k].used
     & ring_next(slices[k].rd, slices[k].used) = slices[k].wr
+  endforall;
+
+invariant "queued buffers hold the records that follow the read index"
+  forall k: slice_t do
+    forall step: buffer_t do
+      (step < slices[k].queued
+       -> slices[k].buffers[buffer_next(slices[k].head, step)].state != FREE
+          & slices[k].buffers[buffer_next(slices[k].head, step)].state != SENDING
+          & slices[k].buffers[buffer_next(slices[k].head, step)].index = ring_next(slices[k].rd, step))
+      & (step >= slices[k].queued
+         -> (slices[k].buffers[buffer_next(slices[k].head, step)].state = FREE
+             | slices[k].buffers[buffer_next(slices[k].head, step)].state = SENDING))
+    endforall
   endforall;
 
 invariant "live slots are exactly the ring contents"
