@@ -30,6 +30,7 @@ module c2rx_core
   output logic [31:0]           hr_wdata,
   input  logic                  hr_rdata_valid,
   input  logic [31:0]           hr_rdata,
+  input  logic                  hr_rdata_error,
   input  logic                  hr_write_done,
   input  logic                  hr_restart,
 
@@ -45,7 +46,7 @@ module c2rx_core
   output logic [5:0]            locked,
   output logic [NUM_EVENTS-1:0] events
 );
-  localparam int IN_BITS  = 6 + 6 * $bits(link_msg_t) + 48 + 1 + 6 + 12 + 66 + 2 + 32 + 3 + 1;
+  localparam int IN_BITS  = 6 + 6 * $bits(link_msg_t) + 48 + 1 + 6 + 12 + 66 + 2 + 32 + 4 + 1;
   localparam int OUT_BITS = 1 + 1 + 23 + 6 + 1 + 32 + 1 + 32 + 1 + 1 + 2 + 1 + 6 + NUM_EVENTS;
 
   logic [IN_BITS-1:0]  taken;
@@ -54,8 +55,8 @@ module c2rx_core
   // inputs
   always_ff @(posedge clk)
     taken <= {msg_valid_in, msg_in, time_base_in, time_restart_in, slice_enable_in, slice_group_in,
-              group_delay_in, hr_cmd_ready, hr_wdata_ready, hr_rdata, hr_rdata_valid, hr_write_done,
-              hr_restart, ts_ready};
+              group_delay_in, hr_cmd_ready, hr_wdata_ready, hr_rdata, hr_rdata_valid, hr_rdata_error,
+              hr_write_done, hr_restart, ts_ready};
 
   // outputs, each bit a fold of the inputs so that none is constant
   always_ff @(posedge clk or negedge rst_n)

@@ -150,6 +150,7 @@ package c2rx_pkg;
   localparam int EV_DEC_XRESET       = 11;
   localparam int EV_HRAM_TRAIN_FAIL  = 12;
   localparam int EV_HRAM_ALIGN_MOVE  = 13;
+  localparam int EV_HRAM_READ_DROP   = 14;
   localparam int GLOBAL_EVENTS       = 16;
 
   localparam int NUM_EVENTS = NUM_SLICES * SLICE_EVENTS + NUM_GROUPS * GROUP_EVENTS + GLOBAL_EVENTS;

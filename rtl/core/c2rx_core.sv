@@ -28,6 +28,7 @@ module c2rx_core
   output logic [31:0]           hr_wdata,
   input  logic                  hr_rdata_valid,
   input  logic [31:0]           hr_rdata,
+  input  logic                  hr_rdata_error,
   input  logic                  hr_write_done,
   input  logic                  hr_restart,
 
@@ -393,7 +394,7 @@ module c2rx_core
   // merger
   logic [5:0] ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0] ev_group_packet_out, ev_group_gap, ev_group_reacquire;
-  logic       ev_lost_write, ev_retry_read;
+  logic       ev_lost_write, ev_retry_read, ev_read_dropped;
 
   logic        cmd_valid, cmd_ready, cmd_write;
   logic [22:0] cmd_addr;
@@ -404,18 +405,20 @@ module c2rx_core
   logic [31:0] stream_word;
   logic [1:0]  stream_id;
 
-  logic        rdata_valid, write_done, restart;
+  logic        rdata_valid, rdata_error, write_done, restart;
   logic [31:0] rdata;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rdata_valid <= 1'b0;
       rdata       <= '0;
+      rdata_error <= 1'b0;
       write_done  <= 1'b0;
       restart     <= 1'b0;
     end else begin
       rdata_valid <= hr_rdata_valid;
       rdata       <= hr_rdata;
+      rdata_error <= hr_rdata_error;
       write_done  <= hr_write_done;
       restart     <= hr_restart;
     end
@@ -436,6 +439,7 @@ module c2rx_core
     .hr_wdata       (wdata),
     .hr_rdata_valid (rdata_valid),
     .hr_rdata       (rdata),
+    .hr_rdata_error (rdata_error),
     .hr_write_done  (write_done),
     .hr_restart     (restart),
     .ts_valid       (stream_valid),
@@ -447,7 +451,7 @@ module c2rx_core
     .ts_gap         (stream_gap),
     .ev_packet_late, .ev_absent, .ev_ring_overflow,
     .ev_group_packet_out, .ev_group_gap, .ev_group_reacquire,
-    .ev_lost_write, .ev_retry_read
+    .ev_lost_write, .ev_retry_read, .ev_read_dropped
   );
 
   // boundary senders and one relay stage each on the core side; the shell's
@@ -571,6 +575,7 @@ module c2rx_core
     end
     core_events[global_event(EV_HRAM_LOST_WRITE)] = ev_lost_write;
     core_events[global_event(EV_HRAM_RETRY_READ)] = ev_retry_read;
+    core_events[global_event(EV_HRAM_READ_DROP)]  = ev_read_dropped;
     core_events[global_event(EV_DEC_XRESET)]      = ev_dec_xreset;
   end
 

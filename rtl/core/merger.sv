@@ -29,6 +29,7 @@ module merger
   output logic [31:0] hr_wdata,
   input  logic        hr_rdata_valid,
   input  logic [31:0] hr_rdata,
+  input  logic        hr_rdata_error,
   input  logic        hr_write_done,
   input  logic        hr_restart,
 
@@ -47,7 +48,8 @@ module merger
   output logic [2:0]  ev_group_gap,
   output logic [2:0]  ev_group_reacquire,
   output logic        ev_lost_write,
-  output logic        ev_retry_read
+  output logic        ev_retry_read,
+  output logic        ev_read_dropped
 );
   localparam int S = NUM_SLICES;
   localparam int GROUPS = VARIANT == 0 ? 1 : NUM_GROUPS;
@@ -64,7 +66,9 @@ module merger
   typedef logic [2:0] slice_t;
 
   typedef enum logic [1:0] {KIND_NONE, KIND_HEAD, KIND_WAIT, KIND_FRONT} kind_t;
-  typedef enum logic [1:0] {BUF_FREE, BUF_PENDING, BUF_FULL, BUF_SENDING} buffer_state_t;
+  // a RETRY buffer waits for its read to be repeated, a FAILED one for its
+  // record to be dropped at the head of the queue
+  typedef enum logic [2:0] {BUF_FREE, BUF_PENDING, BUF_FULL, BUF_SENDING, BUF_RETRY, BUF_FAILED} buffer_state_t;
   typedef enum logic [1:0] {HALF_FREE, HALF_FILLING, HALF_DECIDE, HALF_QUEUED} half_state_t;
   typedef enum logic [1:0] {GROUP_IDLE, GROUP_ACQUIRE, GROUP_TRACK} group_state_t;
 
@@ -186,6 +190,7 @@ module merger
   buffer_state_t buffer_state [S][2];
   iscr_t buffer_iscr [S][2];
   logic buffer_gap [S][2];
+  logic buffer_flagged [S][2];
 
   group_state_t group_state [NUM_GROUPS];
   logic armed [NUM_GROUPS];
@@ -411,7 +416,7 @@ module merger
   logic cmd_valid_q, cmd_write_q;
   logic [22:0] cmd_addr_q;
   slice_t cmd_slice_q;
-  logic cmd_buffer_q;
+  logic cmd_buffer_q, cmd_retry_q;
   logic cmd_accept;
   logic prefer_read;
 
@@ -497,8 +502,9 @@ module merger
   logic write_finished;
   assign write_finished = hr_wdata_valid && hr_wdata_ready && write_stream_last;
 
-  // prefetch selection
-  logic [S-1:0] fetch_want;
+  // prefetch selection, a repeat ahead of a read that extends the queue; the
+  // queue is in ring order, so a repeated buffer's slot follows from its place
+  logic [S-1:0] fetch_want, fetch_retry;
   logic fetch_found;
   slice_t fetch_slice, fetch_last;
   logic fetch_buffer [S];
@@ -507,11 +513,15 @@ module merger
   always_comb
     for (int k = 0; k < S; k++) begin
       automatic index_t step_one = ring_step(rd_index[k]);
-      fetch_buffer[k] = head[k] ^ queued[k][0];
-      fetch_index[k] = queued[k] == 2'd0 ? rd_index[k] : step_one;
-      fetch_want[k] = queued[k] < 2'd2
-                      && used[k] > index_t'(pending[k]) + index_t'(queued[k])
-                      && buffer_state[k][fetch_buffer[k]] == BUF_FREE;
+      automatic logic retry_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_RETRY;
+      automatic logic retry_next = queued[k] == 2'd2 && buffer_state[k][!head[k]] == BUF_RETRY;
+      automatic logic extend = queued[k] < 2'd2
+                               && used[k] > index_t'(pending[k]) + index_t'(queued[k])
+                               && buffer_state[k][head[k] ^ queued[k][0]] == BUF_FREE;
+      fetch_retry[k] = retry_head || retry_next;
+      fetch_buffer[k] = retry_head ? head[k] : retry_next ? !head[k] : head[k] ^ queued[k][0];
+      fetch_index[k] = retry_head || (!retry_next && queued[k] == 2'd0) ? rd_index[k] : step_one;
+      fetch_want[k] = fetch_retry[k] || extend;
     end
 
   // three registered stages, the wants of every slice, the choice and the
@@ -519,11 +529,13 @@ module merger
   // or a restart, because those move the slice's queue
   logic [S-1:0] fetch_want_q;
   logic fetch_buffer_w [S];
+  logic fetch_retry_w [S];
   index_t fetch_index_w [S];
   logic fetch_valid_q, fetch_valid_r;
   logic [2:0] fetch_block;
   slice_t fetch_slice_q, fetch_slice_r;
   logic fetch_buffer_q, fetch_buffer_r;
+  logic fetch_retry_q, fetch_retry_r;
   index_t fetch_index_q;
   logic [22:0] fetch_addr_r;
 
@@ -534,31 +546,37 @@ module merger
       fetch_want_q <= '0;
       for (int k = 0; k < S; k++) begin
         fetch_buffer_w[k] <= 1'b0;
+        fetch_retry_w[k] <= 1'b0;
         fetch_index_w[k] <= '0;
       end
       fetch_valid_q <= 1'b0;
       fetch_block <= '0;
       fetch_slice_q <= '0;
       fetch_buffer_q <= 1'b0;
+      fetch_retry_q <= 1'b0;
       fetch_index_q <= '0;
       fetch_valid_r <= 1'b0;
       fetch_slice_r <= '0;
       fetch_buffer_r <= 1'b0;
+      fetch_retry_r <= 1'b0;
       fetch_addr_r <= '0;
     end else begin
       fetch_want_q <= fetch_want;
       for (int k = 0; k < S; k++) begin
         fetch_buffer_w[k] <= fetch_buffer[k];
+        fetch_retry_w[k] <= fetch_retry[k];
         fetch_index_w[k] <= fetch_index[k];
       end
       fetch_valid_q <= fetch_found;
       fetch_block <= {fetch_block[1:0], hr_restart || cmd_accept};
       fetch_slice_q <= fetch_slice;
       fetch_buffer_q <= fetch_buffer_w[fetch_slice];
+      fetch_retry_q <= fetch_retry_w[fetch_slice];
       fetch_index_q <= fetch_index_w[fetch_slice];
       fetch_valid_r <= fetch_valid_q;
       fetch_slice_r <= fetch_slice_q;
       fetch_buffer_r <= fetch_buffer_q;
+      fetch_retry_r <= fetch_retry_q;
       fetch_addr_r <= ring_address(fetch_slice_q, fetch_index_q);
     end
 
@@ -733,8 +751,24 @@ module merger
   slice_t out_slice;
   logic out_buffer;
 
+  // a record whose repeated read was flagged too leaves the ring from the
+  // current state, in a cycle that holds the pick back
+  logic [S-1:0] drop_want;
+  logic drop_any, drop_now;
+  slice_t drop_slice;
+
+  always_comb begin
+    drop_slice = '0;
+    for (int k = S - 1; k >= 0; k--) begin
+      drop_want[k] = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FAILED;
+      if (drop_want[k]) drop_slice = slice_t'(k);
+    end
+  end
+
+  assign drop_any = |drop_want;
+
   assign event_now = apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                     || time_jump || pick_now || (|leave_now);
+                     || time_jump || pick_now || drop_now || (|leave_now);
 
   always_comb begin
     automatic logic found = 1'b0;
@@ -749,9 +783,13 @@ module merger
     pick_now = found && !output_busy && quiet == 2'd3 && !event_now_except_pick;
   end
 
-  // a pending absence holds the pick back, so the two never meet in a cycle
-  assign event_now_except_pick = prepare_valid || apply_valid || hr_restart || scan_active || scan_valid
-                                 || restart_busy || time_jump || hold_any;
+  // a pending absence or drop holds the pick back, so neither meets a pick
+  // in a cycle, and the expired hold holds the drop back in turn
+  logic drop_blocked;
+  assign drop_blocked = prepare_valid || apply_valid || hr_restart || scan_active || scan_valid || restart_busy
+                        || time_jump || hold_any;
+  assign drop_now = drop_any && !drop_blocked;
+  assign event_now_except_pick = drop_blocked || drop_any;
   assign pick_slice = slice_c[pick_group];
   assign pick_buffer = buffer_c[pick_group];
   assign pick_key = key_c[pick_group];
@@ -788,7 +826,7 @@ module merger
   // arrival error, compares), and a cycle with any event that writes their
   // inputs makes them stale, so the decision then waits for the next
   // preparation
-  assign disturb_now = pick_now || (|leave_now) || hr_restart || time_jump || window_now
+  assign disturb_now = pick_now || drop_now || (|leave_now) || hr_restart || time_jump || window_now
                        || scan_active || scan_valid || restart_busy;
 
   logic operand_valid, operand_started, operand_full, operand_member;
@@ -963,6 +1001,7 @@ module merger
   logic [4:0] lost_count;
   logic [3:0] retry_count;
   logic restart_seen, restart_counted;
+  logic strobe_retry;
   logic [4:0] lost_pending [S];
   logic [2*S-1:0] retry_pending;
   logic [1:0] retry_part [4];
@@ -1032,6 +1071,7 @@ module merger
       cmd_addr_q <= '0;
       cmd_slice_q <= '0;
       cmd_buffer_q <= 1'b0;
+      cmd_retry_q <= 1'b0;
       prefer_read <= 1'b0;
       fetch_last <= slice_t'(S - 1);
       write_track_wr <= '0;
@@ -1055,6 +1095,7 @@ module merger
           buffer_state[k][b] <= BUF_FREE;
           buffer_iscr[k][b] <= '0;
           buffer_gap[k][b] <= 1'b0;
+          buffer_flagged[k][b] <= 1'b0;
         end
       end
       for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -1086,6 +1127,7 @@ module merger
       retry_count <= '0;
       restart_seen <= 1'b0;
       restart_counted <= 1'b0;
+      strobe_retry <= 1'b0;
 
       ev_packet_late <= '0;
       ev_absent <= '0;
@@ -1093,6 +1135,7 @@ module merger
       ev_group_packet_out <= '0;
       ev_group_gap <= '0;
       ev_group_reacquire <= '0;
+      ev_read_dropped <= 1'b0;
     end else begin
       ev_packet_late <= '0;
       ev_absent <= '0;
@@ -1143,6 +1186,8 @@ module merger
       for (int k = 0; k < S; k++) begin
         automatic logic admit_here = admit_now && apply_hot[k];
         automatic logic pick_here = pick_now && winner_c[pick_group][k];
+        automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
+        automatic logic take_here = pick_here || drop_here;
         automatic logic done_here = write_done_now && done_slice == slice_t'(k);
         automatic logic read_here = cmd_accept && !cmd_write_q && cmd_slice_q == slice_t'(k);
         automatic logic fill_here = read_end && fill_slice == slice_t'(k);
@@ -1160,12 +1205,12 @@ module merger
           end
           // both neighbours are formed from the registers alone, so the
           // late admission and pick decisions only select
-          if (admit_here && !pick_here) used[k] <= used_up[k];
-          else if (pick_here && !admit_here) used[k] <= used_down[k];
+          if (admit_here && !take_here) used[k] <= used_up[k];
+          else if (take_here && !admit_here) used[k] <= used_down[k];
           if (admit_here && !done_here) pending[k] <= pending[k] + 1'b1;
           else if (done_here && !admit_here) pending[k] <= pending[k] - 1'b1;
         end
-        if (pick_here) rd_index[k] <= ring_step(rd_index[k]);
+        if (take_here) rd_index[k] <= ring_step(rd_index[k]);
 
         // lost records do not count as delivered, and a slice left with no
         // record in its ring is marked absent at once
@@ -1178,23 +1223,32 @@ module merger
           ev_absent[k] <= 1'b1;
         end
 
-        // prefetch queue, full slots ahead of pending ones in ring order
+        // prefetch queue in ring order; a read cut by a restart keeps its
+        // place and is repeated, and a flagged read is repeated once
         if (hr_restart) begin
           for (int b = 0; b < 2; b++)
-            if (buffer_state[k][b] == BUF_PENDING) buffer_state[k][b] <= BUF_FREE;
-          if (queued[k] != 2'd0 && buffer_state[k][head[k]] != BUF_FULL) queued[k] <= 2'd0;
-          else if (queued[k] == 2'd2 && buffer_state[k][!head[k]] != BUF_FULL) queued[k] <= 2'd1;
+            if (buffer_state[k][b] == BUF_PENDING) buffer_state[k][b] <= BUF_RETRY;
         end else begin
-          queued[k] <= queued[k] + 2'(read_here) - 2'(pick_here);
-          if (read_here) buffer_state[k][cmd_buffer_q] <= BUF_PENDING;
+          queued[k] <= queued[k] + 2'(read_here && !cmd_retry_q) - 2'(take_here);
+          if (read_here) begin
+            buffer_state[k][cmd_buffer_q] <= BUF_PENDING;
+            if (!cmd_retry_q) buffer_flagged[k][cmd_buffer_q] <= 1'b0;
+          end
           if (fill_here) begin
-            buffer_state[k][fill_buffer] <= BUF_FULL;
+            if (!hr_rdata_error) buffer_state[k][fill_buffer] <= BUF_FULL;
+            else if (buffer_flagged[k][fill_buffer]) buffer_state[k][fill_buffer] <= BUF_FAILED;
+            else buffer_state[k][fill_buffer] <= BUF_RETRY;
+            if (hr_rdata_error) buffer_flagged[k][fill_buffer] <= 1'b1;
             buffer_iscr[k][fill_buffer] <= hr_rdata[ISCR_BITS-1:0];
             buffer_gap[k][fill_buffer] <= hr_rdata[24 + FLAG_GAP];
           end
         end
         if (pick_here) begin
           buffer_state[k][pick_buffer] <= BUF_SENDING;
+          head[k] <= !head[k];
+        end
+        if (drop_here) begin
+          buffer_state[k][head[k]] <= BUF_FREE;
           head[k] <= !head[k];
         end
         if (output_done && out_slice == slice_t'(k)) buffer_state[k][out_buffer] <= BUF_FREE;
@@ -1257,7 +1311,7 @@ module merger
         // packet released with a later iscr than the lost record
         begin
           automatic logic immediate = (start_now && here) || (retake_now && group_state[g] != GROUP_IDLE)
-                                      || (late_now && here) || absent_here;
+                                      || (late_now && here) || absent_here || (drop_now && member[g][drop_slice]);
 
           if (immediate) gap_pending[g] <= 1'b1;
           else if (pick_here) gap_pending[g] <= 1'b0;
@@ -1280,6 +1334,7 @@ module merger
         cmd_write_q <= 1'b1;
         cmd_slice_q <= half_slice[write_half];
         cmd_buffer_q <= write_half;
+        cmd_retry_q <= 1'b0;
         cmd_addr_q <= half_addr[write_half];
         prefer_read <= 1'b1;
       end else if (load_read) begin
@@ -1287,6 +1342,7 @@ module merger
         cmd_write_q <= 1'b0;
         cmd_slice_q <= fetch_slice_r;
         cmd_buffer_q <= fetch_buffer_r;
+        cmd_retry_q <= fetch_retry_r;
         cmd_addr_q <= fetch_addr_r;
         fetch_last <= fetch_slice_r;
         prefer_read <= 1'b0;
@@ -1357,13 +1413,15 @@ module merger
       restart_counted <= restart_seen;
       lost_count <= lost_sum;
       retry_count <= retry_sum;
+      strobe_retry <= read_end && hr_rdata_error && !buffer_flagged[fill_slice][fill_buffer];
       if (restart_counted) begin
         lost_backlog <= lost_backlog + 8'(lost_count) - 8'(lost_backlog != '0);
-        retry_backlog <= retry_backlog + 8'(retry_count) - 8'(retry_backlog != '0);
+        retry_backlog <= retry_backlog + 8'(retry_count) + 8'(strobe_retry) - 8'(retry_backlog != '0);
       end else begin
         if (lost_backlog != '0) lost_backlog <= lost_backlog - 1'b1;
-        if (retry_backlog != '0) retry_backlog <= retry_backlog - 1'b1;
+        retry_backlog <= retry_backlog + 8'(strobe_retry) - 8'(retry_backlog != '0);
       end
+      ev_read_dropped <= drop_now;
     end
 
   logic unused;

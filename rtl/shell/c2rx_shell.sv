@@ -55,6 +55,7 @@ module c2rx_shell
   input  logic [31:0]           hr_wdata,
   output logic                  hr_rdata_valid,
   output logic [31:0]           hr_rdata,
+  output logic                  hr_rdata_error,
   output logic                  hr_write_done,
   output logic                  hr_restart,
 
@@ -138,7 +139,7 @@ module c2rx_shell
   logic [5:0]  cmd_words;
   logic        wdata_valid, wdata_ready;
   logic [31:0] wdata;
-  logic        rdata_valid, write_done, restart, hram_ready, ev_hram_xreset;
+  logic        rdata_valid, rdata_error, write_done, restart, hram_ready, ev_hram_xreset;
   logic [31:0] rdata;
 
   boundary_rx #(.WIDTH(30), .RELAYS(1)) u_cmd_in (
@@ -175,7 +176,7 @@ module c2rx_shell
     .rst_n      (core_rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
-    .rdata_valid, .rdata, .write_done, .restart,
+    .rdata_valid, .rdata, .rdata_error, .write_done, .restart,
     .ready          (hram_ready),
     .train_enable   (hram_train_enable),
     .train_interval (hram_train_period),
@@ -340,6 +341,7 @@ module c2rx_shell
       slice_enable   <= '0;
       hr_rdata_valid <= 1'b0;
       hr_rdata       <= '0;
+      hr_rdata_error <= 1'b0;
       hr_write_done  <= 1'b0;
       hr_restart     <= 1'b0;
       for (int link = 0; link < 6; link++) begin
@@ -359,6 +361,7 @@ module c2rx_shell
       for (int group = 0; group < 3; group++) group_delay[group] <= reg_group_delay[group];
       hr_rdata_valid <= rdata_valid;
       hr_rdata       <= rdata;
+      hr_rdata_error <= rdata_valid && rdata_error;
       hr_write_done  <= write_done;
       hr_restart     <= restart;
     end

@@ -20,6 +20,7 @@ module hyperram_ctrl #(
   input  logic [31:0] wdata,
   output logic        rdata_valid,
   output logic [31:0] rdata,
+  output logic        rdata_error,
   output logic        write_done,
   output logic        restart,
   output logic        ready,
@@ -153,7 +154,7 @@ module hyperram_ctrl #(
   logic [5:0]  command_words;
   logic        word_valid, word_pop;
   logic [31:0] word;
-  logic        read_push;
+  logic        read_push, read_word_error;
   logic [31:0] read_word;
 
   async_fifo #(.WIDTH(29), .DEPTH_LOG2(2)) u_command_fifo (
@@ -171,10 +172,10 @@ module hyperram_ctrl #(
 
   // the read FIFO is never full, because clk drains it every cycle and
   // hram_clk fills it at most every other cycle
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) u_read_fifo (
-    .wclk(hram_clk), .wrst_n(hram_xrst_n), .wvalid(read_push), .wready(), .wdata(read_word),
-    .wlevel(),
-    .rclk(clk), .rrst_n(core_xrst_n), .rvalid(rdata_valid), .rready(1'b1), .rdata(rdata)
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) u_read_fifo (
+    .wclk(hram_clk), .wrst_n(hram_xrst_n), .wvalid(read_push), .wready(),
+    .wdata({read_word_error, read_word}), .wlevel(),
+    .rclk(clk), .rrst_n(core_xrst_n), .rvalid(rdata_valid), .rready(1'b1), .rdata({rdata_error, rdata})
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -618,6 +619,10 @@ module hyperram_ctrl #(
       if (word_half) read_word  <= {upper_pair, byte_first, byte_second};
       else           upper_pair <= {byte_first, byte_second};
     end
+
+  // the last word of a read is pushed in the cycle after its last pair, when
+  // strobe_bad holds the verdict of the whole read and is about to clear
+  assign read_word_error = strobe_bad && !pair_valid;
 
   // delay lines
   // every delay steps toward its target, one tap per two cycles, with the

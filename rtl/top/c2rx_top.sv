@@ -48,7 +48,7 @@ module c2rx_top #(
   logic [5:0]            hr_cmd_words;
   logic                  hr_wdata_valid, hr_wdata_ready;
   logic [31:0]           hr_wdata;
-  logic                  hr_rdata_valid, hr_write_done, hr_restart;
+  logic                  hr_rdata_valid, hr_rdata_error, hr_write_done, hr_restart;
   logic [31:0]           hr_rdata;
   logic                  ts_valid, ts_ready, ts_first, ts_last, ts_gap;
   logic [31:0]           ts_word;
@@ -68,7 +68,7 @@ module c2rx_top #(
     .msg_valid, .msg, .time_base, .time_restart, .slice_enable, .slice_group, .group_delay,
     .hr_cmd_valid, .hr_cmd_ready, .hr_cmd_write, .hr_cmd_addr, .hr_cmd_words,
     .hr_wdata_valid, .hr_wdata_ready, .hr_wdata,
-    .hr_rdata_valid, .hr_rdata, .hr_write_done, .hr_restart,
+    .hr_rdata_valid, .hr_rdata, .hr_rdata_error, .hr_write_done, .hr_restart,
     .ts_valid, .ts_ready, .ts_word, .ts_first, .ts_last, .ts_stream, .ts_gap,
     .core_variant, .core_locked, .core_events
   );
@@ -86,7 +86,7 @@ module c2rx_top #(
     .group_delay_in (group_delay),
     .hr_cmd_valid, .hr_cmd_ready, .hr_cmd_write, .hr_cmd_addr, .hr_cmd_words,
     .hr_wdata_valid, .hr_wdata_ready, .hr_wdata,
-    .hr_rdata_valid, .hr_rdata, .hr_write_done, .hr_restart,
+    .hr_rdata_valid, .hr_rdata, .hr_rdata_error, .hr_write_done, .hr_restart,
     .ts_valid, .ts_ready, .ts_word, .ts_first, .ts_last, .ts_stream, .ts_gap,
     .variant        (core_variant),
     .locked         (core_locked),

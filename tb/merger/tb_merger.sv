@@ -31,6 +31,7 @@ module tb_merger;
   logic [31:0] hr_wdata;
   logic        hr_rdata_valid = 1'b0;
   logic [31:0] hr_rdata = '0;
+  logic        hr_rdata_error = 1'b0;
   logic        hr_write_done = 1'b0;
   logic        hr_restart = 1'b0;
   logic        ts_valid, ts_ready, ts_first, ts_last, ts_gap;
@@ -38,7 +39,7 @@ module tb_merger;
   logic [1:0]  ts_stream;
   logic [5:0]  ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0]  ev_group_packet_out, ev_group_gap, ev_group_reacquire;
-  logic        ev_lost_write, ev_retry_read;
+  logic        ev_lost_write, ev_retry_read, ev_read_dropped;
 
   merger #(.VARIANT(0)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -48,13 +49,15 @@ module tb_merger;
     .hr_cmd_valid(hr_cmd_valid), .hr_cmd_ready(hr_cmd_ready), .hr_cmd_write(hr_cmd_write),
     .hr_cmd_addr(hr_cmd_addr), .hr_cmd_words(hr_cmd_words),
     .hr_wdata_valid(hr_wdata_valid), .hr_wdata_ready(hr_wdata_ready), .hr_wdata(hr_wdata),
-    .hr_rdata_valid(hr_rdata_valid), .hr_rdata(hr_rdata), .hr_write_done(hr_write_done),
+    .hr_rdata_valid(hr_rdata_valid), .hr_rdata(hr_rdata), .hr_rdata_error(hr_rdata_error),
+    .hr_write_done(hr_write_done),
     .hr_restart(hr_restart),
     .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_word(ts_word), .ts_first(ts_first), .ts_last(ts_last),
     .ts_stream(ts_stream), .ts_gap(ts_gap),
     .ev_packet_late(ev_packet_late), .ev_absent(ev_absent), .ev_ring_overflow(ev_ring_overflow),
     .ev_group_packet_out(ev_group_packet_out), .ev_group_gap(ev_group_gap),
-    .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read)
+    .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read),
+    .ev_read_dropped(ev_read_dropped)
   );
 
   // time base

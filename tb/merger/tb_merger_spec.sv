@@ -44,6 +44,7 @@ module tb_merger_spec #(
   logic [31:0] hr_wdata;
   logic        hr_rdata_valid = 1'b0;
   logic [31:0] hr_rdata = '0;
+  logic        hr_rdata_error = 1'b0;
   logic        hr_write_done = 1'b0;
   logic        hr_restart = 1'b0;
   logic        ts_valid;
@@ -54,7 +55,7 @@ module tb_merger_spec #(
   logic        ts_gap;
   logic [5:0]  ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0]  ev_group_packet_out, ev_group_gap, ev_group_reacquire;
-  logic        ev_lost_write, ev_retry_read;
+  logic        ev_lost_write, ev_retry_read, ev_read_dropped;
 
   merger #(.VARIANT(VARIANT)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -64,13 +65,14 @@ module tb_merger_spec #(
     .hr_cmd_valid(hr_cmd_valid), .hr_cmd_ready(hr_cmd_ready), .hr_cmd_write(hr_cmd_write),
     .hr_cmd_addr(hr_cmd_addr), .hr_cmd_words(hr_cmd_words),
     .hr_wdata_valid(hr_wdata_valid), .hr_wdata_ready(hr_wdata_ready), .hr_wdata(hr_wdata),
-    .hr_rdata_valid(hr_rdata_valid), .hr_rdata(hr_rdata), .hr_write_done(hr_write_done),
-    .hr_restart(hr_restart),
+    .hr_rdata_valid(hr_rdata_valid), .hr_rdata(hr_rdata), .hr_rdata_error(hr_rdata_error),
+    .hr_write_done(hr_write_done), .hr_restart(hr_restart),
     .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_word(ts_word), .ts_first(ts_first),
     .ts_last(ts_last), .ts_stream(ts_stream), .ts_gap(ts_gap),
     .ev_packet_late(ev_packet_late), .ev_absent(ev_absent), .ev_ring_overflow(ev_ring_overflow),
     .ev_group_packet_out(ev_group_packet_out), .ev_group_gap(ev_group_gap),
-    .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read)
+    .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read),
+    .ev_read_dropped(ev_read_dropped)
   );
 
   // time base: one ISCR unit every TICK cycles, bits 25:4 carry the unit
@@ -265,9 +267,19 @@ module tb_merger_spec #(
   int          writes_issued = 0;
   bit          in_restart_cycle = 1'b0;
 
+  // reads to flag with hr_rdata_error, counted down per record address; a
+  // flagged read also returns wrong words 9 and 47, which must never go out
+  int          flag_plan [int];
+  bit          engine_flag = 1'b0;
+  int          flagged_reads = 0;
+  bit          freeze_after_flag = 1'b0;
+  int          flag_address = -1;
+  bit          repeat_queued = 1'b0;
+
   always @(posedge clk) begin
     hr_write_done <= 1'b0;
     hr_rdata_valid <= 1'b0;
+    hr_rdata_error <= 1'b0;
     hr_restart <= 1'b0;
     if (!rst_n) begin
       commands.delete();
@@ -297,6 +309,7 @@ module tb_merger_spec #(
           reads_issued++;
           if (!complete_slot.exists(command.address) || !complete_slot[command.address])
             fail($sformatf("read of address %h whose write has not completed", command.address));
+          if (command.address == flag_address && flagged_reads > 0) repeat_queued = 1'b1;
         end
       end
       if (hr_wdata_valid && hr_wdata_ready) write_words.push_back(hr_wdata);
@@ -342,6 +355,12 @@ module tb_merger_spec #(
         engine_command = commands.pop_front();
         engine_count = engine_command.write ? write_latency : read_latency;
         engine_state = 1;
+        engine_flag = 1'b0;
+        if (!engine_command.write && flag_plan.exists(engine_command.address) &&
+            flag_plan[engine_command.address] > 0) begin
+          flag_plan[engine_command.address]--;
+          engine_flag = 1'b1;
+        end
       end
       1: if (engine_count > 0) begin
         engine_count--;
@@ -359,11 +378,24 @@ module tb_merger_spec #(
         engine_state = 2;
       end
       2: begin
+        logic [31:0] data;
+        data = memory.exists(engine_command.address / 4 + engine_count)
+               ? memory[engine_command.address / 4 + engine_count] : 32'hDEAD_BEEF;
+        if (engine_flag && engine_count == 9) data ^= 32'h0000_0001;
+        if (engine_flag && engine_count == RECORD_WORDS - 1) data ^= 32'h0108_0000;
         hr_rdata_valid <= 1'b1;
-        hr_rdata <= memory.exists(engine_command.address / 4 + engine_count)
-                    ? memory[engine_command.address / 4 + engine_count] : 32'hDEAD_BEEF;
+        hr_rdata <= data;
+        hr_rdata_error <= engine_flag && engine_count == engine_command.words - 1;
         engine_count++;
-        if (engine_count == engine_command.words) engine_state = 0;
+        if (engine_count == engine_command.words) begin
+          engine_state = 0;
+          if (engine_flag) begin
+            flagged_reads++;
+            flag_address = engine_command.address;
+            if (freeze_after_flag) freeze = 1'b1;
+            freeze_after_flag = 1'b0;
+          end
+        end
       end
       default: engine_state = 0;
     endcase
@@ -390,6 +422,9 @@ module tb_merger_spec #(
   int          reacquire_count [3];
   int          lost_writes = 0;
   int          retried_reads = 0;
+  int          read_drops = 0;
+  int          drop_pick_state = 0;
+  bit          gap_after_drop = 1'b0;
   int          output_mismatches = 0;
   bit          flip_expected;
   bit          verbose;
@@ -420,6 +455,13 @@ module tb_merger_spec #(
       end
       lost_writes += ev_lost_write;
       retried_reads += ev_retry_read;
+      read_drops += ev_read_dropped;
+      // the first pick of group 0 after a drop, which must carry the gap
+      if (ev_read_dropped) drop_pick_state = 1;
+      else if (drop_pick_state == 1 && ev_group_packet_out[0]) begin
+        gap_after_drop = ev_group_gap[0];
+        drop_pick_state = 2;
+      end
     end
     ts_ready <= deterministic || $urandom_range(0, 99) < ready_percent;
   end
@@ -528,6 +570,15 @@ module tb_merger_spec #(
     completed_packets.delete();
     lost_writes = 0;
     retried_reads = 0;
+    read_drops = 0;
+    drop_pick_state = 0;
+    gap_after_drop = 1'b0;
+    flag_plan.delete();
+    engine_flag = 1'b0;
+    flagged_reads = 0;
+    freeze_after_flag = 1'b0;
+    flag_address = -1;
+    repeat_queued = 1'b0;
     dropped_writes = 0;
     dropped_reads = 0;
     reads_issued = 0;
@@ -1439,6 +1490,108 @@ module tb_merger_spec #(
     check_clean(6'b000001);
   endtask
 
+  // read errors (cases 11 to 13): record 30 of slice 0 between two slices in
+  // steady traffic, read with hr_rdata_error a given number of times
+  localparam int FLAGGED = 30;
+
+  function automatic int record_address(input int slice, input int number);
+    return slice * RING_BYTES + (number % RING_RECORDS) * RECORD_BYTES;
+  endfunction
+
+  task automatic flagged_read_run(input int flags, input bit with_restart, output longint stop);
+    longint start;
+    restart_one_group(D105, 6'b000011);
+    start = elapsed + 100;
+    stop = start + 20 * MS;
+    add_traffic(0, start, stop, SPACING, 0);
+    add_traffic(1, start + 150, stop, SPACING, 1 * MS);
+    flag_plan[record_address(0, FLAGGED)] = flags;
+    freeze_after_flag = with_restart;
+    if (with_restart) begin
+      // the repeat waits in the frozen responder until the restart drops it
+      wait (repeat_queued);
+      repeat (20) @(posedge clk);
+      #0.2;
+      begin
+        bit queued;
+        queued = 1'b0;
+        foreach (commands[index])
+          if (!commands[index].write && commands[index].address == record_address(0, FLAGGED)) queued = 1'b1;
+        check(freeze && queued, $sformatf("%s: the repeat is not queued at the restart", scenario));
+      end
+      hyperram_restart();
+      freeze = 1'b0;
+    end
+    run_until(stop + D105 + HOLD_LIMIT + 2 * MS);
+    note($sformatf("%s: %0d flagged reads, %0d reads and %0d writes dropped by a restart", scenario, flagged_reads,
+                   dropped_reads, dropped_writes));
+    note($sformatf("%s: ev_retry_read %0d, ev_read_dropped %0d, ev_lost_write %0d", scenario, retried_reads,
+                   read_drops, lost_writes));
+    check(flagged_reads == flags, $sformatf("%s: %0d reads flagged, expected %0d", scenario, flagged_reads, flags));
+    check(retried_reads == dropped_reads + 1,
+          $sformatf("%s: ev_retry_read %0d for one flagged read and %0d reads dropped by the restart", scenario,
+                    retried_reads, dropped_reads));
+    take_reference(0, D105);
+    check_order(0);
+    check(output_mismatches == 0, $sformatf("%s: %0d bad output packets", scenario, output_mismatches));
+    check(late_count[0] == 0 && late_count[1] == 0 && overflow_count[0] == 0 && overflow_count[1] == 0,
+          $sformatf("%s: late or overflow drops", scenario));
+  endtask
+
+  // gaps counted up to the end of traffic, where the slice that stops first
+  // is marked absent
+  function automatic int steady_gaps(input longint stop);
+    return gaps_in(0, 0, due(wrap(stop - 2 * SPACING + headend_zero)));
+  endfunction
+
+  task automatic check_flagged_kept(input longint stop);
+    check(read_drops == 0, $sformatf("%s: ev_read_dropped %0d, expected 0", scenario, read_drops));
+    check(is_released(packet_key(0, FLAGGED)), $sformatf("%s: the flagged record was not released", scenario));
+    check(releases.size() + lost_writes == sent.num(),
+          $sformatf("%s: %0d released and %0d lost of %0d sent", scenario, releases.size(), lost_writes, sent.num()));
+    check(lost_writes > 0 || steady_gaps(stop) == 1,
+          $sformatf("%s: %0d gaps, only the group start expected", scenario, steady_gaps(stop)));
+  endtask
+
+  task automatic check_flagged_dropped(input longint stop);
+    check(read_drops == 1, $sformatf("%s: ev_read_dropped %0d, expected 1", scenario, read_drops));
+    check(!is_released(packet_key(0, FLAGGED)), $sformatf("%s: the record read twice with errors was sent", scenario));
+    check(releases.size() + lost_writes + 1 == sent.num(),
+          $sformatf("%s: %0d released, %0d lost and one dropped of %0d sent", scenario, releases.size(), lost_writes,
+                    sent.num()));
+    check(drop_pick_state == 2 && gap_after_drop,
+          $sformatf("%s: the next packet after the drop was %0s", scenario,
+                    drop_pick_state == 2 ? "released without ts_gap" : "never released"));
+  endtask
+
+  task automatic read_flagged_once();
+    longint stop;
+    scenario = "read flagged once";
+    flagged_read_run(1, 1'b0, stop);
+    check_flagged_kept(stop);
+    check_delay(0, 0, due(wrap(stop - 2 * SPACING + headend_zero)), 0);
+  endtask
+
+  task automatic read_flagged_twice();
+    longint stop;
+    scenario = "read and its repeat flagged";
+    flagged_read_run(2, 1'b0, stop);
+    check_flagged_dropped(stop);
+    check(steady_gaps(stop) == 2, $sformatf("%s: %0d gaps, expected the start and the drop", scenario,
+                                            steady_gaps(stop)));
+    check_delay(0, 0, due(wrap(stop - 2 * SPACING + headend_zero)), 0);
+  endtask
+
+  task automatic read_flagged_restart();
+    longint stop;
+    scenario = "read flagged, its repeat cut by a restart, then read clean";
+    flagged_read_run(1, 1'b1, stop);
+    check_flagged_kept(stop);
+    scenario = "read flagged, its repeat cut by a restart, then flagged again";
+    flagged_read_run(2, 1'b1, stop);
+    check_flagged_dropped(stop);
+  endtask
+
   int    time_limit_ms;
   string only;
   string skip;
@@ -1477,6 +1630,9 @@ module tb_merger_spec #(
       if (selected("expiry")) packet_at_hold_expiry();
       if (selected("idle")) last_member_silent();
       if (selected("reset")) reset_in_traffic();
+      if (selected("flag_once")) read_flagged_once();
+      if (selected("flag_twice")) read_flagged_twice();
+      if (selected("flag_restart")) read_flagged_restart();
 
       // run on their own (+only=restart), kept out of the default list
       if (only == "restart") begin

@@ -36,7 +36,7 @@ module tb_decoder_parser;
     .slice_enable_in('0), .slice_group_in('0), .group_delay_in('0),
     .hr_cmd_valid, .hr_cmd_ready(1'b0), .hr_cmd_write, .hr_cmd_addr, .hr_cmd_words,
     .hr_wdata_valid, .hr_wdata_ready(1'b0), .hr_wdata,
-    .hr_rdata_valid(1'b0), .hr_rdata('0), .hr_write_done(1'b0), .hr_restart(1'b0),
+    .hr_rdata_valid(1'b0), .hr_rdata('0), .hr_rdata_error(1'b0), .hr_write_done(1'b0), .hr_restart(1'b0),
     .ts_valid, .ts_ready(1'b0), .ts_word, .ts_first, .ts_last, .ts_stream, .ts_gap,
     .variant, .locked, .events
   );

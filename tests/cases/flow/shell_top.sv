@@ -26,14 +26,16 @@ module shell_top
   logic [5:0]            slice_enable;
   logic [5:0][1:0]       slice_group;
   logic [2:0][21:0]      group_delay;
-  logic                  hr_cmd_ready, hr_wdata_ready, hr_rdata_valid, hr_write_done, hr_restart, ts_ready;
+  logic                  hr_cmd_ready, hr_wdata_ready, hr_rdata_valid, hr_rdata_error, hr_write_done, hr_restart;
+  logic                  ts_ready;
   logic [31:0]           hr_rdata;
 
   // stand-in core: registers in core_clk only
   logic [63:0] state;
   logic        fold;
   assign fold = ^{msg_valid, msg, time_base, time_restart, slice_enable, slice_group, group_delay,
-                  hr_cmd_ready, hr_wdata_ready, hr_rdata_valid, hr_rdata, hr_write_done, hr_restart, ts_ready};
+                  hr_cmd_ready, hr_wdata_ready, hr_rdata_valid, hr_rdata, hr_rdata_error, hr_write_done, hr_restart,
+                  ts_ready};
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) state <= 64'h1;
     else             state <= {state[62:0], state[63] ^ state[62] ^ fold};
@@ -50,7 +52,7 @@ module shell_top
     .hr_cmd_valid (state[0]), .hr_cmd_ready, .hr_cmd_write (state[1]), .hr_cmd_addr (state[24:2]),
     .hr_cmd_words (state[30:25]),
     .hr_wdata_valid (state[31]), .hr_wdata_ready, .hr_wdata (state[63:32]),
-    .hr_rdata_valid, .hr_rdata, .hr_write_done, .hr_restart,
+    .hr_rdata_valid, .hr_rdata, .hr_rdata_error, .hr_write_done, .hr_restart,
     .ts_valid (state[5]), .ts_ready, .ts_word (state[47:16]), .ts_first (state[7]), .ts_last (state[9]),
     .ts_stream (state[11:10]), .ts_gap (state[13]),
     .core_variant (1'b0), .core_locked (state[21:16]), .core_events ({(NUM_EVENTS / 64 + 1){state}})
