@@ -383,7 +383,14 @@ or routed for this review.
        repeats a flagged read after the tracking round, as it already repeats
        reads after a restart, and releases a second failure with the gap flag
        or drops it.
-     - open
+     - Fixed: a second failure is dropped and counted (global event 14).
+       ``merger_spec_a`` cases 11 to 14 of ``doc/units/merger.rst`` (read
+       flagged once, twice, around ``hr_restart``, and a drop before a
+       pause) pass, and ``hyperram_untrained_late`` finds ``rdata_error`` on
+       the last word of every read with a strobe error (21 of 21).
+       ``buffer_pipeline.m`` and ``release_drops`` (``make model``) pass. No
+       top-level case has a strobe error. A long run of drops with no release
+       between them ages the release point, which is not handled.
    * - A4
      - When a stopped link clock returns, the watchdog's force into HUNT is
        released about 10 ``cap_clk`` cycles (20 bit times) later, because

@@ -761,7 +761,10 @@ group releases, which is never later than the first packet after the dropped
 one. A second repeat is not made. After a read that failed at two settings of
 the taps the fault is likely to last, and each repeat holds the group for
 about 11 us (one tracking round of up to 9.9 us and one read), against the
-ring margin of 3.6 ms.
+ring margin of 3.6 ms. The release point stays at the packet released before
+a dropped record. A long run of drops with no release between them can age
+it past half the ISCR range, and the merger does not handle that case
+(``doc/units/merger.rst``, Read errors).
 
 Blocking between slices
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -269,7 +269,15 @@ next packet that the group releases carries ``ts_gap``. The ISCR of the record
 is not known, so the gap cannot be placed by ISCR as for a lost write. The
 packet that carries it is never later than the first packet after the dropped
 record. The slice's newest ISCR stays as it is, because the record did reach
-HyperRAM.
+HyperRAM. The release point stays at the packet released before the dropped
+one, so the span from the release point to the newest arrival grows by up to
+one packet interval (D + ``HOLD_LIMIT`` + ``SKEW_LIMIT``, about 0.26 s) until
+the group releases again. One drop between releases keeps the span near
+0.6 s, well inside half the ISCR range (1.24 s). A run of drops and lost
+writes with no release between them, as from a HyperRAM that fails most
+reads while the slices stay present, has no such bound. Once the span passes
+1.24 s, the next packet of a present slice is dropped as late, and the slice
+comes back through absence. This is not handled.
 
 A buffer counts its flagged reads from the read that filled it first. A
 HyperRAM restart does not clear the count, so a record whose first read was
@@ -417,11 +425,13 @@ Protocol models
 ---------------
 
 Two Murphi models in ``formal/murphi`` were checked with rumur before this RTL
-was written, and again as it changed. ``formal/murphi/run.sh`` (``make model``)
-runs them. ``release.m`` models one group of two slices at packet level.
-``buffer_pipeline.m`` models the tables of the buffer manager of two slices
-with two ring slots each, one unit action per rule. What each leaves out is recorded in
-``runs/model_murphi.md``.
+was written, and again as it changed. The read-error rules were added to both
+before the RTL that carries them. ``formal/murphi/run.sh`` (``make model``)
+runs them. ``release.m`` models one group of two slices at packet level, and
+is run a second time with records dropped after flagged reads, a longer ISCR
+range and no headend restart. ``buffer_pipeline.m`` models the tables of the
+buffer manager of two slices with two ring slots each, one unit action per
+rule. What each leaves out is recorded in ``runs/model_murphi.md``.
 
 The models led to these decisions:
 
@@ -446,6 +456,19 @@ The models led to these decisions:
 * The order and loss checks hold only while the headend's ISCR count is
   continuous. After a headend jump a group recovers through absence and a
   group start.
+* A read cut by a HyperRAM restart keeps its buffer's place in the queue and
+  is repeated into that buffer, as a flagged read is. Every queued buffer then
+  holds the record that its place names, whatever its state, which lets the
+  RTL address a repeat without a slot per buffer. Freeing the buffer, as was
+  done before, would put a full buffer behind an empty one once the head had
+  been flagged.
+* The count of flagged reads belongs to the buffer and survives a restart.
+* A failed record leaves only from the head of the queue, so the ring is
+  taken in order and no slot is skipped.
+* A dropped record leaves the release point at the packet released before it,
+  so the span from the release point to the newest arrival grows by one
+  packet interval. At the model's first ISCR range this span passed half the
+  range (case 14).
 
 Cases from the protocol models
 ------------------------------
@@ -502,3 +525,6 @@ stated. D is 105 ms and packets of a slice are 36 µs apart.
    * - 13
      - As case 11, with ``hr_restart`` while the repeat waits in the controller's queue. Run once with a clean read after the restart and once with a flagged one.
      - ``ev_retry_read`` counts the flag and the restart. With the clean read the record is released unchanged. With the flagged one it is dropped as in case 12.
+   * - 14
+     - Slice 0 alone. Its last record before a pause is dropped after two flagged reads, and its next packet arrives 2 ms before the hold of the dropped record ends.
+     - The packet is admitted while the slice is present, released with ``ts_gap``, and nothing is dropped as late. The group is not started again.

@@ -13,10 +13,9 @@ const
   WRITE_TRACK: 2;
   READ_TRACK: 3;
   HR_DEPTH: 2;
-  TAGS: 3;
-  -- strobe errors hit reads of this slice only; the slices are alike, and
-  -- errors on both took the search past its time limit
-  FLAGGED_SLICE: 0;
+  TAGS: 2;
+  -- strobe errors hit reads of slices below this number
+  FLAGGED_SLICES: 2;
 
 type
   slice_t: 0..NUM_SLICES-1;
@@ -156,7 +155,7 @@ end;
 
 procedure pop_stage();
 begin
-  for e := 0 to STAGE_DEPTH-2 do
+  for e := 0 to STAGE_DEPTH-1 do
     if e + 1 < stage_count then
       stage[e] := stage[e + 1];
     end;
@@ -375,7 +374,7 @@ end;
 -- a read whose capture saw a strobe error: its data is not used, the first
 -- one is repeated and a second one marks the record for its drop
 rule "HyperRAM executes a read with a strobe error"
-  hr_count > 0 & !hr_queue[0].write & hr_queue[0].slice = FLAGGED_SLICE
+  hr_count > 0 & !hr_queue[0].write & hr_queue[0].slice < FLAGGED_SLICES
 ==>
 var
   command: command_t;

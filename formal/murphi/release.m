@@ -10,6 +10,10 @@ const
   NUM_SLICES: 2;
   ISCR_RANGE: 20;
   HALF_RANGE: 10;
+  -- run.sh checks the model twice: as it stands, and with records dropped
+  -- after flagged reads, a longer ISCR range and no headend restart
+  READ_DROPS: false;
+  HEADEND_RESTARTS: true;
   DELAY: 2;
   HOLD_LIMIT: 2;
   SKEW_LIMIT: 1;
@@ -36,6 +40,7 @@ type
     count: count_t;
     present: boolean;
     newest: iscr_t;
+    dropped: boolean;
   end;
 
 var
@@ -49,6 +54,7 @@ var
   release_point: iscr_t;
   release_valid: boolean;
   gap: boolean;
+  dropped: boolean;
   intact: boolean;
   stall: 0..HOLD_LIMIT+2;
 
@@ -241,8 +247,10 @@ begin
     slices[k].count := 0;
     slices[k].present := false;
     undefine slices[k].newest;
+    slices[k].dropped := false;
   end;
   emitted := false;
+  dropped := false;
   go_idle();
   gap := false;
   intact := true;
@@ -280,7 +288,7 @@ end;
 
 ruleset jump: iscr_t do
   rule "headend restart"
-    jump != 0 & !(exists k: slice_t do slices[k].in_link endexists)
+    HEADEND_RESTARTS & jump != 0 & !(exists k: slice_t do slices[k].in_link endexists)
   ==>
   begin
     shift_time(wrap(0 - jump));
@@ -396,7 +404,8 @@ ruleset k: slice_t do
 end;
 
 rule "HyperRAM restart"
-  exists k: slice_t do exists e: entry_t do
+  !READ_DROPS
+  & exists k: slice_t do exists e: entry_t do
     e < slices[k].count & !slices[k].ring[e].written
   endexists endexists
 ==>
@@ -435,6 +444,30 @@ begin
   end;
 end;
 
+-- a record whose read and repeated read were both flagged leaves the head of
+-- its ring unsent; its ISCR is unknown to the merger, so the gap goes on the
+-- next packet released, and the slice's newest ISCR stays. The group drops
+-- no second record before it has released one, and a slice none before one
+-- of its own, because each loss without a release leaves the release point
+-- further behind
+ruleset k: slice_t do
+  rule "head record dropped after two flagged reads"
+    READ_DROPS & slices[k].count > 0 & slices[k].ring[0].written & !dropped & !slices[k].dropped
+  ==>
+  begin
+    dropped := true;
+    slices[k].dropped := true;
+    for e := 0 to RING_DEPTH-2 do
+      if e + 1 < slices[k].count then
+        slices[k].ring[e] := slices[k].ring[e + 1];
+      end;
+    end;
+    slices[k].count := slices[k].count - 1;
+    undefine slices[k].ring[slices[k].count];
+    gap := true;
+  end;
+end;
+
 -- merger: release, absence and offset tracking
 
 rule "release"
@@ -455,6 +488,8 @@ begin
   release_point := x;
   release_valid := true;
   gap := false;
+  dropped := false;
+  slices[winner].dropped := false;
 
   for e := 0 to RING_DEPTH-2 do
     if e + 1 < slices[winner].count then

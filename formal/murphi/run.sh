@@ -6,7 +6,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-build/model}
-models=${MODELS:-"release buffer_pipeline"}
+models=${MODELS:-"release release_drops buffer_pipeline"}
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
 
@@ -14,11 +14,22 @@ command -v rumur >/dev/null || { echo "rumur not found"; exit 2; }
 command -v cc >/dev/null || { echo "cc not found"; exit 2; }
 mkdir -p "$out"
 
+# release.m again with records dropped after flagged reads, on an ISCR range
+# long enough for the release point that a drop leaves behind, and without
+# headend restarts, which the first run covers
+sed -e 's/^  ISCR_RANGE: 20;/  ISCR_RANGE: 36;/' -e 's/^  HALF_RANGE: 10;/  HALF_RANGE: 18;/' \
+    -e 's/^  READ_DROPS: false;/  READ_DROPS: true;/' -e 's/^  HEADEND_RESTARTS: true;/  HEADEND_RESTARTS: false;/' \
+    "$here/release.m" > "$out/release_drops.m"
+[ "$(grep -c -e '^  ISCR_RANGE: 36;' -e '^  HALF_RANGE: 18;' -e '^  READ_DROPS: true;' -e '^  HEADEND_RESTARTS: false;' \
+    "$out/release_drops.m")" = 4 ] || { echo "release_drops: constants of release.m not found"; exit 2; }
+
 status=0
 for model in $models; do
   log=$out/$model.log
 
-  rumur --threads "$threads" --deadlock-detection stuck --output "$out/$model.c" "$here/$model.m" \
+  source=$here/$model.m
+  [ -f "$source" ] || source=$out/$model.m
+  rumur --threads "$threads" --deadlock-detection stuck --output "$out/$model.c" "$source" \
     || { echo "$model: rumur failed"; status=1; continue; }
   cc -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread \
     || { echo "$model: compile failed"; status=1; continue; }

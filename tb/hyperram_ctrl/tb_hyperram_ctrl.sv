@@ -41,6 +41,7 @@ module tb_hyperram_ctrl;
   logic [31:0] wdata = '0;
   logic        rdata_valid;
   logic [31:0] rdata;
+  logic        rdata_error;
   logic        write_done;
   logic        restart;
   logic        ready;
@@ -59,8 +60,8 @@ module tb_hyperram_ctrl;
     .clk(clk), .rst_n(rst_n),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write), .cmd_addr(cmd_addr),
     .cmd_words(cmd_words), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
-    .rdata_valid(rdata_valid), .rdata(rdata), .write_done(write_done), .restart(restart),
-    .ready(ready),
+    .rdata_valid(rdata_valid), .rdata(rdata), .rdata_error(rdata_error), .write_done(write_done),
+    .restart(restart), .ready(ready),
     .train_enable(train_enable), .train_interval(train_interval), .train_start(train_start),
     .train_status(train_status), .train_taps(train_taps), .ev_strobe_error(ev_strobe_error),
     .ev_train_failed(ev_train_failed), .ev_align_moved(ev_align_moved),
@@ -97,6 +98,7 @@ module tb_hyperram_ctrl;
   int unsigned read_mismatches = 0;
   int unsigned read_words_checked = 0;
   int unsigned strobe_errors = 0;
+  int unsigned flagged_reads = 0;
   int unsigned train_failures = 0;
   int unsigned align_moves = 0;
   bit          presenting = 1'b0;
@@ -234,6 +236,12 @@ module tb_hyperram_ctrl;
         if (!expect_bad_reads)
           check(rdata == expected, $sformatf("slot %0d word %0d read %h, expected %h", reads_open[0].slot,
                                              read_words_seen, rdata, expected));
+        // the error flag may only mark the last word of a read
+        if (rdata_error) begin
+          flagged_reads++;
+          if (read_words_seen != reads_open[0].words - 1)
+            fail($sformatf("rdata_error on word %0d of a read of %0d words", read_words_seen, reads_open[0].words));
+        end
         read_words_checked++;
         read_words_seen++;
         if (read_words_seen == reads_open[0].words) begin
@@ -654,8 +662,11 @@ module tb_hyperram_ctrl;
     end
     expect_bad_reads = 1'b1;
     records_at(40, "untrained");
-    note($sformatf("untrained at %.2f ns: %0d of %0d read words wrong, %0d strobe errors", memory.data_delay(),
-                   read_mismatches, read_words_checked, strobe_errors));
+    note($sformatf("untrained at %.2f ns: %0d of %0d read words wrong, %0d strobe errors, %0d reads flagged",
+                   memory.data_delay(), read_mismatches, read_words_checked, strobe_errors, flagged_reads));
+    check(flagged_reads == strobe_errors && strobe_errors > 0,
+          $sformatf("untrained at %.2f ns: %0d reads flagged with rdata_error for %0d strobe errors",
+                    memory.data_delay(), flagged_reads, strobe_errors));
     check(read_words_checked > 0 && read_mismatches > 0,
           $sformatf("untrained at %.2f ns: all %0d read words right", memory.data_delay(), read_words_checked));
   endtask

@@ -1592,6 +1592,39 @@ module tb_merger_spec #(
     check_flagged_dropped(stop);
   endtask
 
+  // a lone slice loses its last record before a pause to two flagged reads,
+  // and its next packet comes just inside its hold; the release point stays at
+  // the packet before the dropped one, which must not turn the next packet late
+  task automatic read_dropped_before_pause();
+    longint start, pause, resume, stop;
+    int     last;
+    scenario = "last record before a pause dropped, next packet inside the hold";
+    restart_one_group(D105, 6'b000001);
+    start = elapsed + 100;
+    pause = start + 10 * MS;
+    add_traffic(0, start, pause, SPACING, 0);
+    last = next_number[0] - 1;
+    flag_plan[record_address(0, last)] = 2;
+    // the offset is taken from the first packet, so the last one is due D
+    // after its arrival
+    resume = sources[0].items[sources[0].items.size() - 1].arrival + D105 + HOLD_LIMIT - 2 * MS;
+    add_traffic(0, resume, resume + 5 * MS, SPACING, 0);
+    stop = resume + 5 * MS;
+    run_until(stop + D105 + HOLD_LIMIT + 2 * MS);
+    check(read_drops == 1 && !is_released(packet_key(0, last)),
+          $sformatf("%s: ev_read_dropped %0d, the last record before the pause %0s", scenario, read_drops,
+                    is_released(packet_key(0, last)) ? "released" : "not released"));
+    check(late_count[0] == 0, $sformatf("%s: %0d packets dropped as late", scenario, late_count[0]));
+    check(reacquire_count[0] == 1, $sformatf("%s: %0d group starts, expected 1", scenario, reacquire_count[0]));
+    check(releases.size() + 1 == sent.num(), $sformatf("%s: %0d released and one dropped of %0d sent", scenario,
+                                                       releases.size(), sent.num()));
+    check(drop_pick_state == 2 && gap_after_drop, $sformatf("%s: the first packet after the pause without ts_gap",
+                                                            scenario));
+    take_reference(0, D105);
+    check_order(0);
+    check(output_mismatches == 0, $sformatf("%s: %0d bad output packets", scenario, output_mismatches));
+  endtask
+
   int    time_limit_ms;
   string only;
   string skip;
@@ -1633,6 +1666,7 @@ module tb_merger_spec #(
       if (selected("flag_once")) read_flagged_once();
       if (selected("flag_twice")) read_flagged_twice();
       if (selected("flag_restart")) read_flagged_restart();
+      if (selected("flag_pause")) read_dropped_before_pause();
 
       // run on their own (+only=restart), kept out of the default list
       if (only == "restart") begin

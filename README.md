@@ -133,10 +133,13 @@ test set as a listed miss and is named here.
    the restart with training holds every parser about 364 us, more than the
    13.6 us that the demappers absorb.
 4. **Review findings of the as-built revision.** A1, A2 (training margin
-   at a CK-to-data delay between 5.0 and 6.8 ns), A3 (a strobe error is
-   counted but the record is released), A5 (a relock that loses a
+   at a CK-to-data delay between 5.0 and 6.8 ns), A5 (a relock that loses a
    BLOCK_START joins two blocks) and A9 (MDIO commands right after a PHY
-   reset) are open (`doc/design_review.rst`). A4, A6, A7 and A8 are fixed.
+   reset) are open (`doc/design_review.rst`). A3, A4, A6, A7 and A8 are
+   fixed. For A3 a HyperRAM read with a strobe error is repeated once and
+   the record is dropped when the repeat fails too. A long run of such drops
+   with no release between them can age the release point past half the
+   ISCR range, which is not handled (`doc/units/merger.rst`, Read errors).
 5. **Merger timing in variant B.** Out of context the merger misses 133 MHz
    in variant B (`runs/ooc_merger.md`), and the comparison map is not
    excluded from it.

@@ -1,6 +1,6 @@
 # Murphi models of the bonding merger
 
-Both models were written and first run with rumur 2025.02.02 before the merger RTL. Runs 10 to 12 of `release.m` below were made while the RTL was written, and the RTL was changed with them. The final files were run again at the end. The verifier C was compiled with `cc -O2 -mcx16` and run with two threads. `make model` (that is `formal/murphi/run.sh build/model`) runs both and fails on any error, deadlock, liveness failure, time-out (300 s each) or missing summary.
+Both models were written and first run with rumur 2025.02.02 before the merger RTL. Runs 10 to 12 of `release.m` below were made while the RTL was written, and the RTL was changed with them. The final files were run again at the end. The read-error rules (a HyperRAM read repeated after a strobe error, a record dropped after a second one) were added to both models before the RTL that carries them (section Read errors). The verifier C was compiled with `cc -O2 -mcx16` and run with two threads. `make model` (that is `formal/murphi/run.sh build/model`) runs `release.m`, `release.m` a second time with read drops (`release_drops`, constants set by the script) and `buffer_pipeline.m`, and fails on any error, deadlock, liveness failure, time-out (300 s each) or missing summary.
 
 ```
 rumur --threads 2 --deadlock-detection stuck --output build/model/<model>.c formal/murphi/<model>.m
@@ -9,19 +9,50 @@ cc -O2 -mcx16 -o build/model/<model> build/model/<model>.c -lpthread
 
 ## Final results
 
+`make model` on the files with the read-error rules:
+
 | Model | Result | States | Rules fired | Time (2 threads) |
 |---|---|---|---|---|
-| `release.m` | no error found | 5,163,930 | 109,477,842 | 129 s |
-| `buffer_pipeline.m` | no error found, liveness proved | 9,725,419 | 45,223,850 | 206 s |
-
-The summary lines of the last `make model` run were:
+| `release.m` | no error found | 5,163,930 | 109,477,842 | 155 s |
+| `release_drops` | no error found | 508,386 | 2,769,262 | 5 s |
+| `buffer_pipeline.m` | no error found, liveness proved | 4,107,405 | 19,827,938 | 114 s |
 
 ```
-release: pass, 5163930 states, 109477842 rules fired in 129s., 129 s wall
-buffer_pipeline: pass, 9725419 states, 45223850 rules fired in 206s., 206 s wall
+release: pass, 5163930 states, 109477842 rules fired in 155s., 155 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 5s., 5 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 114s., 114 s wall
 ```
 
-Both are within the 300 s limit, the buffer pipeline with about 90 s to spare on a shared machine.
+All three are within the 300 s limit. `release.m` with its drops switched off reaches the same states as before them, and took 155 s against 129 s because the machine was shared. Before the read-error rules the buffer pipeline, with data tags modulo 3, passed with 9,725,419 states in 206 s.
+
+## Read errors
+
+In `buffer_pipeline.m` a read of either slice can end with a strobe error. Its buffer then waits for a repeat (`RETRY`), a second flagged read marks it `FAILED`, and a failed head leaves the ring without being sent. A HyperRAM restart now turns a pending buffer into `RETRY` in place, as the RTL does. A new invariant requires every queued buffer to hold the record that its place in the queue names, and the repeat checks its slot against the slot of the first read.
+
+| Run | Sizes | Result |
+|---|---|---|
+| 1 | as before (tags modulo 3), errors on both slices, 3 threads | no error in 23.9 million states, stopped at 280 s with the queue growing |
+| 2 | errors on slice 0 only | every state searched (22.85 million, 452 s), no error; stopped in the liveness proof |
+| 3 | as run 2, one staging entry | no error, liveness proved, 19,083,151 states in 602 s |
+| 4 | as run 3, data tags modulo 2 | no error, 2,096,181 states in 72 s |
+| 5 | two staging entries, tags modulo 2, errors on both slices (final) | no error, liveness proved, 4,107,405 states in 121 s |
+| 6 | as before the read errors (tags modulo 3, no strobe errors), with the new restart | no error, liveness proved, 13,557,178 states in 378 s |
+
+Run 6 was made once, outside `make model`, so that the restart that now repeats a read in place was also checked with the tags that tell a slot's previous record apart.
+
+In `release.m` a written head record can be dropped, with the gap set and the slice's newest ISCR kept. At the ISCR range of 20 the first run stopped with `packet of a present slice dropped as late` after 5,727,255 states (119 s): a lone slice lost its only record, so the release point stayed at the packet before it while the slice stayed present, and its next packet arrived when the release point lay half the range back. Without headend restarts the search is small, so the drop was checked in a second configuration, and the runs below narrowed the cause.
+
+| Run | Drops allowed | ISCR range | Result |
+|---|---|---|---|
+| 1 | any written head | 20 | late drop of a present slice, the lone slice above |
+| 2 | a head with a record behind it, one per group between releases | 20 | late drop of a present slice (5,942,531 states, 153 s, with headend restarts) |
+| 3 | as run 2 | 24 | no error in 17.8 million states, stopped at 514 s |
+| 4 | any written head, one per group between releases, no headend restart | 24, 28, 32 | late drop: a slice's records dropped one after another with releases of the other slice between |
+| 5 | any written head, one per slice between its own releases, no headend restart | 24, 28, 32 | late drop: drops of both slices and a HyperRAM restart with no release between |
+| 6 | one per group and one per slice between releases, no headend or HyperRAM restart | 20, 24, 28, 32 | late drop at every range: one drop on each slice, each slice silent for almost its hold (at 32: 455,785 states, 3 s) |
+| 7 | as run 6 (final `release_drops`) | 36 and 40 | no error, 508,386 states at both |
+
+Each dropped record leaves the release point at the packet released before it, so every loss without a release in between adds up to one packet interval (at most D + `HOLD_LIMIT` + `SKEW_LIMIT`, about 0.26 s) to the span from the release point to the newest arrival. With one drop between releases the span is about twice that, near 0.6 s against the real half range of 1.24 s. In the model the same case needed a range of 36 (half range 18, against a D + `HOLD_LIMIT` + `SKEW_LIMIT` of 5 steps). A run of losses with no release at all, as from a HyperRAM that fails most reads while the slices stay present, is not bounded: once the span passes 1.24 s the next packet of a present slice is dropped as late, and the slice recovers through absence. The RTL is not changed for it (`doc/units/merger.rst`, Read errors).
 
 ## Counterexamples and fixes in `release.m`
 
@@ -60,9 +91,15 @@ The first run, with three ring slots, three write and four read tracking entries
 * The order and loss properties are checked only while the headend's ISCR count is continuous. After a headend jump the model checks only that no record is released before its write completes, that absent slices hold no records and that a group start finds every ring empty.
 * The gap flag is not checked against an independent reference.
 
+## What `release_drops` leaves out
+
+* Everything that `release.m` leaves out, and headend restarts and HyperRAM restarts, which the first configuration checks.
+* ISCR range 36, so the range covers the release point that one drop leaves behind.
+* Runs of drops. A group drops no second record before it has released one, and a slice none before one of its own has been released.
+
 ## What `buffer_pipeline.m` leaves out
 
-* Two slices, two ring slots and two prefetch buffers per slice, two staging entries, two write and three read tracking entries, a HyperRAM queue of two, data tags modulo 3 (so a slot's previous record is told apart).
+* Two slices, two ring slots and two prefetch buffers per slice, two staging entries, two write and three read tracking entries, a HyperRAM queue of two, data tags modulo 2. Adjacent records are told apart, a slot's previous record (two admissions back) is not. Tags modulo 3 were checked without strobe errors in run 6 of Read errors.
 * ISCR order. Any slice whose head buffer is full may be evaluated and picked.
 * The three evaluation stages and the four-cycle quiet window are one registered evaluation that an admission marks stale. The two registered steps that prepare an admission in the RTL are not modelled.
 * The ISCR log scan after a restart, and the gap mark that it sets.
