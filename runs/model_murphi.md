@@ -109,3 +109,5 @@ The first run, with three ring slots, three write and four read tracking entries
 ## Checks that were seen to fail
 
 A copy of `buffer_pipeline.m` without the rule that a read goes only into a free prefetch buffer, and a copy of `release.m` that marks a slice absent while its ring still holds records, were run with the same script. Both stopped with an error, and a run of `release.m` with a 3 s limit ended with a time-out and exit status 1.
+
+For the read-error rules, a copy of `buffer_pipeline.m` whose repeat reads the slot at the read index whatever the buffer's place stopped with `repeat read of another ring slot` (1,373 states), and a copy whose restart frees a pending buffer, as the RTL did before, stopped with `invariant "queued buffers hold the records that follow the read index" failed` (53 states). The drop configuration of `release.m` failed at every range below 36, as recorded under Read errors.
