@@ -388,9 +388,11 @@ or routed for this review.
        flagged once, twice, around ``hr_restart``, and a drop before a
        pause) pass, and ``hyperram_untrained_late`` finds ``rdata_error`` on
        the last word of every read with a strobe error (21 of 21).
-       ``buffer_pipeline.m`` and ``release_drops`` (``make model``) pass. No
-       top-level case has a strobe error. A long run of drops with no release
-       between them ages the release point, which is not handled.
+       ``buffer_pipeline.m`` and ``release_drops`` (``make model``) pass.
+       ``top_a_hram_untrained`` (full set) flags over 1,000 reads of its
+       untrained capture, sends no datagram in 42 ms and fails as it must.
+       A long run of drops with no release between them ages the release
+       point, which is not handled.
    * - A4
      - When a stopped link clock returns, the watchdog's force into HUNT is
        released about 10 ``cap_clk`` cycles (20 bit times) later, because
