@@ -1,7 +1,8 @@
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit READY_REGISTERED = 1'b0
+  parameter bit READY_REGISTERED = 1'b0,
+  parameter bit RESET_DATA = 1'b1
 ) (
   input  logic                wclk,
   input  logic                wrst_n,
@@ -96,18 +97,22 @@ module async_fifo #(
       rgray         <= '0;
       fetched_valid <= 1'b0;
       rvalid        <= 1'b0;
-      rdata         <= '0;
     end else begin
       if (fetch) begin
         rbin  <= rbin + 1'b1;
         rgray <= to_gray(rbin + 1'b1);
       end
       fetched_valid <= fetch || (fetched_valid && !advance);
-      if (advance) begin
-        rvalid <= 1'b1;
-        rdata  <= fetched;
-      end else if (rready) begin
-        rvalid <= 1'b0;
-      end
+      if (advance)     rvalid <= 1'b1;
+      else if (rready) rvalid <= 1'b0;
     end
+
+  if (RESET_DATA) begin : g_data_reset
+    always_ff @(posedge rclk or negedge rrst_n)
+      if (!rrst_n)      rdata <= '0;
+      else if (advance) rdata <= fetched;
+  end else begin : g_data
+    always_ff @(posedge rclk)
+      if (advance) rdata <= fetched;
+  end
 endmodule

@@ -109,11 +109,7 @@ module bb_parser
       filling        <= 1'b0;
       handed         <= '0;
       high_pending   <= 1'b0;
-      hold_last      <= 1'b0;
       hold_write     <= 1'b0;
-      frame_ok       <= 1'b0;
-      frame_mark     <= 1'b0;
-      frame_rate     <= '0;
       word_count     <= '0;
       frame_complete <= 1'b0;
       write_enable   <= 1'b0;
@@ -123,19 +119,14 @@ module bb_parser
 
       // one word takes two write cycles
       if (accept) begin
-        in_ready  <= 1'b0;
-        hold_last <= in_last;
+        in_ready <= 1'b0;
         if (in_first) begin
           filling    <= 1'b1;
           hold_write <= 1'b1;
           word_count <= '0;
-          frame_ok   <= in_ok;
-          frame_mark <= in_mark;
-          frame_rate <= in_rate;
         end else begin
           hold_write <= filling && word_count != 7'd64;
           if (word_count == 7'd64) filling <= 1'b0;
-          frame_ok   <= frame_ok && in_ok;
         end
         write_enable  <= in_first || (filling && word_count != 7'd64);
         high_pending  <= 1'b1;
@@ -159,9 +150,15 @@ module bb_parser
 
   always_ff @(posedge dec_clk) begin
     if (accept) begin
+      hold_last     <= in_last;
+      frame_ok      <= in_first ? in_ok : frame_ok && in_ok;
       hold_high     <= in_word[63:32];
       write_address <= {slot, in_first ? 6'd0 : word_count[5:0], 1'b0};
       write_data    <= in_word[31:0];
+      if (in_first) begin
+        frame_mark <= in_mark;
+        frame_rate <= in_rate;
+      end
     end else if (high_pending) begin
       write_address <= {slot, word_count[5:0], 1'b1};
       write_data    <= hold_high;
@@ -290,20 +287,11 @@ module bb_parser
     if (!parse_rst_n) begin
       parse_state    <= IDLE;
       released       <= '0;
-      frame_slot     <= '0;
-      frame_good     <= 1'b0;
-      frame_marked   <= 1'b0;
-      parse_rate     <= '0;
       entry_index    <= '0;
       entry_valid    <= 1'b0;
       read_pending   <= 1'b0;
       byte_select    <= '0;
-      entry          <= '0;
       position       <= '0;
-      header_crc     <= '0;
-      data_length    <= '0;
-      sync_distance  <= '0;
-      data_bytes     <= '0;
       data_index     <= '0;
       frame_done     <= 1'b0;
       header_bad     <= 1'b0;
@@ -314,7 +302,6 @@ module bb_parser
       // fetch one 32-bit half word, then hand out its bytes
       read_pending <= read_enable;
       if (read_pending) begin
-        entry       <= read_data;
         entry_valid <= 1'b1;
         byte_select <= '0;
       end
@@ -329,14 +316,9 @@ module bb_parser
       case (parse_state)
         IDLE:
           if (take_frame) begin
-            frame_slot   <= released[1:0];
-            frame_good   <= desc_ok[released[1:0]];
-            frame_marked <= desc_mark[released[1:0]];
-            parse_rate   <= desc_rate[released[1:0]];
             entry_index <= '0;
             entry_valid <= 1'b0;
             position    <= '0;
-            header_crc  <= '0;
             parse_state <= START;
           end
         START:
@@ -347,16 +329,7 @@ module bb_parser
           end
         HEADER:
           if (take_byte) begin
-            position <= position + 1'b1;
-            if (position != 4'd9) header_crc <= crc8(header_crc, current_byte);
-            case (position)
-              4'd4: data_length[15:8]   <= current_byte;
-              4'd5: data_length[7:0]    <= current_byte;
-              4'd7: sync_distance[15:8] <= current_byte;
-              4'd8: sync_distance[7:0]  <= current_byte;
-              default: ;
-            endcase
-            data_bytes <= data_length[11:3];
+            position   <= position + 1'b1;
             data_index <= '0;
             if (position == 4'd9) begin
               if (!header_valid || data_length[15:3] == 0) begin
@@ -382,28 +355,40 @@ module bb_parser
       endcase
     end
 
+  // fields of the frame being parsed
+  always_ff @(posedge clk) begin
+    if (read_pending) entry <= read_data;
+    if (take_frame) begin
+      frame_slot   <= released[1:0];
+      frame_good   <= desc_ok[released[1:0]];
+      frame_marked <= desc_mark[released[1:0]];
+      parse_rate   <= desc_rate[released[1:0]];
+      header_crc   <= '0;
+    end else if (parse_state == HEADER && take_byte) begin
+      if (position != 4'd9) header_crc <= crc8(header_crc, current_byte);
+      case (position)
+        4'd4: data_length[15:8]   <= current_byte;
+        4'd5: data_length[7:0]    <= current_byte;
+        4'd7: sync_distance[15:8] <= current_byte;
+        4'd8: sync_distance[7:0]  <= current_byte;
+        default: ;
+      endcase
+      data_bytes <= data_length[11:3];
+    end
+  end
+
   // packets
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
       consuming      <= 1'b0;
       pending_valid  <= 1'b0;
-      pending_slot   <= 1'b0;
-      pending_crc    <= '0;
       write_slot     <= 1'b0;
       crc_match      <= 1'b0;
       gap            <= 1'b0;
       relock         <= 1'b0;
       up_position    <= '0;
-      packet_crc     <= '0;
-      gather         <= '0;
-      issy           <= '0;
-      pending_issy   <= '0;
-      released_issy  <= '0;
       record_write   <= 1'b0;
-      record_address <= '0;
-      record_data    <= '0;
       emit_start     <= 1'b0;
-      emit_slot      <= 1'b0;
       packet_bad     <= 1'b0;
       packet_good    <= 1'b0;
     end else begin
@@ -425,42 +410,25 @@ module bb_parser
       if (data_byte && (consuming || at_start)) begin
         if (at_start || up_position == 0) begin
           crc_match   <= current_byte == pending_crc || force_crc_match;
-          packet_crc  <= '0;
-          gather      <= {16'd0, SYNC_BYTE};
           up_position <= 8'd1;
           consuming   <= 1'b1;
         end else begin
-          packet_crc  <= crc8(packet_crc, current_byte);
-          gather      <= {gather[15:0], current_byte};
           up_position <= up_position == 8'(PACKET_BYTES - 1) ? 8'd0 : up_position + 1'b1;
-          if (up_position < 8'd188) begin
-            if (up_position[1:0] == 2'd3) begin
-              record_write   <= 1'b1;
-              record_address <= {write_slot, up_position[7:2]};
-              record_data    <= {gather[23:0], current_byte};
-            end
-          end else begin
-            issy <= {issy[7:0], current_byte};
-          end
+          if (up_position < 8'd188 && up_position[1:0] == 2'd3) record_write <= 1'b1;
         end
       end
 
       if (complete && complete_valid) begin
         if (pending_valid) begin
           if (crc_match) begin
-            emit_start    <= 1'b1;
-            emit_slot     <= pending_slot;
-            released_issy <= pending_issy;
-            packet_good   <= 1'b1;
+            emit_start  <= 1'b1;
+            packet_good <= 1'b1;
           end else begin
             packet_bad <= 1'b1;
             gap        <= 1'b1;
           end
         end
         pending_valid <= 1'b1;
-        pending_slot  <= write_slot;
-        pending_crc   <= crc8(packet_crc, current_byte);
-        pending_issy  <= {issy[15:0], current_byte};
         write_slot    <= !write_slot;
       end
 
@@ -484,6 +452,35 @@ module bb_parser
         up_position   <= '0;
       end
     end
+
+  // packet bytes, CRCs and timestamps
+  always_ff @(posedge clk) begin
+    if (data_byte && (consuming || at_start)) begin
+      if (at_start || up_position == 0) begin
+        packet_crc <= '0;
+        gather     <= {16'd0, SYNC_BYTE};
+      end else begin
+        packet_crc <= crc8(packet_crc, current_byte);
+        gather     <= {gather[15:0], current_byte};
+        if (up_position < 8'd188) begin
+          record_address <= {write_slot, up_position[7:2]};
+          record_data    <= {gather[23:0], current_byte};
+        end else begin
+          issy <= {issy[7:0], current_byte};
+        end
+      end
+    end
+
+    if (complete && complete_valid) begin
+      if (pending_valid) begin
+        emit_slot     <= pending_slot;
+        released_issy <= pending_issy;
+      end
+      pending_slot <= write_slot;
+      pending_crc  <= crc8(packet_crc, current_byte);
+      pending_issy <= {issy[15:0], current_byte};
+    end
+  end
 
   // a reset of dec_clk alone is seen as the crossing entering reset while
   // rst_n stays high, and flags the gap on the next record
@@ -525,32 +522,32 @@ module bb_parser
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       emitting   <= 1'b0;
-      emit_from  <= 1'b0;
       emit_index <= '0;
-      emit_issy  <= '0;
-      emit_flags <= '0;
       rec_valid  <= 1'b0;
-      rec_word   <= '0;
-      rec_last   <= 1'b0;
       reset_gap  <= 1'b0;
     end else begin
       if (crossing_entered) reset_gap <= 1'b1;
       else if (emit_start)  reset_gap <= 1'b0;
       if (emit_start) begin
         emitting   <= 1'b1;
-        emit_from  <= emit_slot;
         emit_index <= '0;
-        emit_issy  <= released_issy;
-        emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap || reset_gap) << FLAG_GAP);
       end else if (emit_advance) begin
         rec_valid  <= 1'b1;
-        rec_last   <= emit_index == 6'(RECORD_WORDS - 1);
-        rec_word   <= emit_index == 6'(RECORD_WORDS - 1) ? {emit_flags, emit_issy} : emit_word;
         emit_index <= emit_index + 1'b1;
         if (emit_index == 6'(RECORD_WORDS - 1)) emitting <= 1'b0;
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
+    end
+
+  always_ff @(posedge clk)
+    if (emit_start) begin
+      emit_from  <= emit_slot;
+      emit_issy  <= released_issy;
+      emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap || reset_gap) << FLAG_GAP);
+    end else if (emit_advance) begin
+      rec_last <= emit_index == 6'(RECORD_WORDS - 1);
+      rec_word <= emit_index == 6'(RECORD_WORDS - 1) ? {emit_flags, emit_issy} : emit_word;
     end
 
   // events and frames in flight

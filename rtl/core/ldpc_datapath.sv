@@ -180,20 +180,20 @@ module ldpc_datapath
   commit_t                write_rnew;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    keep_register #(.WIDTH(6), .NAME("ldpc_rotation")) u_rotation (
+    keep_register #(.WIDTH(6), .NAME("ldpc_rotation"), .RESET(1'b0)) u_rotation (
       .clk, .rst_n,
       .d ({side[ST_SHIFT1-1].delta[5:4], side[ST_SHIFT2-1].delta[3:2], side[ST_SHIFT3-1].delta[1:0]}),
       .q ({select16[group], select4[group], select1[group]})
     );
 
-    keep_register #(.WIDTH(7), .NAME("ldpc_r_old")) u_old (
+    keep_register #(.WIDTH(7), .NAME("ldpc_r_old"), .RESET(1'b0)) u_old (
       .clk, .rst_n,
       .d ({side[ST_SHIFT3-1].position, side[ST_SHIFT3-1].first_iteration,
            side_valid[ST_SHIFT3-2] && side[ST_SHIFT3-2].layer_first}),
       .q ({old_position[group], old_first[group], current_load[group]})
     );
 
-    keep_register #(.WIDTH(8), .NAME("ldpc_search")) u_search (
+    keep_register #(.WIDTH(8), .NAME("ldpc_search"), .RESET(1'b0)) u_search (
       .clk, .rst_n,
       .d ({side[ST_MAGNITUDE-1].position,
            side_valid[ST_MAGNITUDE-1] && side[ST_MAGNITUDE-1].layer_first,
@@ -202,7 +202,7 @@ module ldpc_datapath
       .q ({search_position[group], search_start[group], search_update[group], hold_load[group]})
     );
 
-    keep_register #(.WIDTH(7), .NAME("ldpc_write")) u_write (
+    keep_register #(.WIDTH(7), .NAME("ldpc_write"), .RESET(1'b0)) u_write (
       .clk, .rst_n,
       .d ({write_fetch.position, write_fetch.valid, rnew_valid[group]}),
       .q ({rnew_position[group], rnew_valid[group], sum_valid[group]})
@@ -399,48 +399,55 @@ module ldpc_datapath
   logic [2:0]   data_beat;
   logic [127:0] check_data;
 
+  logic prefetch_start;
+
+  assign prefetch_start = side_valid[ST_PREFETCH] && side[ST_PREFETCH].layer_first;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       prefetch_active    <= 1'b0;
       prefetch_beat      <= '0;
-      prefetch_layer     <= '0;
-      check_read_address <= '0;
       address_valid      <= 1'b0;
       data_valid         <= 1'b0;
-      data_beat          <= '0;
       capture_enable     <= '0;
       writeback_active   <= 1'b0;
       writeback_beat     <= '0;
-      writeback_layer    <= '0;
       check_write_enable <= 1'b0;
     end else begin
       address_valid      <= 1'b0;
       check_write_enable <= writeback_active;
-      if (side_valid[ST_PREFETCH] && side[ST_PREFETCH].layer_first) begin
-        prefetch_active    <= 1'b1;
-        prefetch_beat      <= 3'd1;
-        prefetch_layer     <= side[ST_PREFETCH].next_layer;
-        check_read_address <= {side[ST_PREFETCH].next_layer, 3'd0};
-        address_valid      <= 1'b1;
+      if (prefetch_start) begin
+        prefetch_active <= 1'b1;
+        prefetch_beat   <= 3'd1;
+        address_valid   <= 1'b1;
       end else if (prefetch_active) begin
-        prefetch_beat      <= prefetch_beat + 3'd1;
-        prefetch_active    <= prefetch_beat != 3'd7;
-        check_read_address <= {prefetch_layer, prefetch_beat};
-        address_valid      <= 1'b1;
+        prefetch_beat   <= prefetch_beat + 3'd1;
+        prefetch_active <= prefetch_beat != 3'd7;
+        address_valid   <= 1'b1;
       end
-      data_valid    <= address_valid;
-      data_beat     <= check_read_address[2:0];
+      data_valid     <= address_valid;
       capture_enable <= data_valid ? 8'd1 << data_beat : 8'd0;
 
       if (layer_done) begin
         writeback_active <= 1'b1;
         writeback_beat   <= 3'd0;
-        writeback_layer  <= layer_done_layer;
       end else if (writeback_active) begin
         writeback_beat   <= writeback_beat + 3'd1;
         writeback_active <= writeback_beat != 3'd7;
       end
     end
+
+  // check memory addresses
+  always_ff @(posedge clk) begin
+    if (prefetch_start) begin
+      prefetch_layer     <= side[ST_PREFETCH].next_layer;
+      check_read_address <= {side[ST_PREFETCH].next_layer, 3'd0};
+    end else if (prefetch_active) begin
+      check_read_address <= {prefetch_layer, prefetch_beat};
+    end
+    data_beat <= check_read_address[2:0];
+    if (layer_done) writeback_layer <= layer_done_layer;
+  end
 
   always_ff @(posedge clk) begin
     check_write_address <= {writeback_layer, writeback_beat};
@@ -536,17 +543,18 @@ module ldpc_datapath
     end
   end
 
+  always_ff @(posedge clk)
+    if (token_valid[ST_TOKEN]) sequence_token <= token[ST_TOKEN];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sequence_active    <= 1'b0;
       sequence_position  <= '0;
-      sequence_token     <= '0;
       fifo_write_pointer <= '0;
       fifo_read_pointer  <= '0;
       write_fetch        <= '0;
     end else begin
       if (token_valid[ST_TOKEN]) begin
-        sequence_token    <= token[ST_TOKEN];
         sequence_position <= 5'd1;
         sequence_active   <= token[ST_TOKEN].degree != 5'd1;
       end else if (sequence_active) begin
@@ -601,7 +609,6 @@ module ldpc_datapath
       write_commit      <= '0;
       load_sum          <= 1'b0;
       app_write_enable  <= 1'b0;
-      app_write_address <= '0;
     end else begin
       write_rnew.valid           <= write_fetch.valid;
       write_rnew.slot            <= write_fetch.slot;
@@ -616,14 +623,11 @@ module ldpc_datapath
 
       // a write of the iteration after a clean one is dropped, because the
       // frame is finished and its slot is about to be unloaded
-      if (write_sum.valid) begin
-        app_write_enable  <= !killed;
-        app_write_address <= {write_sum.slot, column_sum};
-      end else begin
-        app_write_enable  <= load_sum;
-        app_write_address <= load_address_sum;
-      end
+      app_write_enable <= write_sum.valid ? !killed : load_sum;
     end
+
+  always_ff @(posedge clk)
+    app_write_address <= write_sum.valid ? {write_sum.slot, column_sum} : load_address_sum;
 
   assign killed = kill_sticky[write_sum.tag] || (kill_now && write_sum.tag == write_check.tag);
 

@@ -268,17 +268,12 @@ module ldpc_decoder
       output_memory[output_write_pointer] <= {unload_tag[TAG_BITS+1:TAG_BITS], unload_tag[TAG_BITS-4:0], unload_word};
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      out_valid      <= 1'b0;
-      out_word       <= '0;
-      out_first      <= 1'b0;
-      out_last       <= 1'b0;
-      out_slice      <= '0;
-      out_ok         <= 1'b0;
-      out_iterations <= '0;
-      out_rate       <= '0;
-    end else if (output_advance) begin
-      out_valid      <= 1'b1;
+    if (!rst_n)              out_valid <= 1'b0;
+    else if (output_advance) out_valid <= 1'b1;
+    else if (out_ready)      out_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (output_advance) begin
       out_word       <= output_head[63:0];
       out_first      <= output_head[76];
       out_last       <= output_head[75];
@@ -286,8 +281,6 @@ module ldpc_decoder
       out_ok         <= output_head[72];
       out_iterations <= output_head[71:67];
       out_rate       <= {1'b0, output_head[66:64]};
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
     end
 
   // control state
@@ -295,38 +288,18 @@ module ldpc_decoder
     if (!rst_n) begin
       ready_enable         <= 1'b0;
       hold_full            <= '0;
-      hold_first           <= '0;
-      hold_writable        <= '0;
-      hold_complete        <= '0;
-      hold_ends_frame      <= '0;
-      hold_index           <= '{default: '0};
       receiving            <= '0;
       slot_valid           <= '0;
       word_count           <= '{default: '0};
-      slice_slot           <= '{default: '0};
-      slice_rate           <= '{default: '0};
-      slice_limit          <= '{default: '0};
       load_turn            <= '0;
       load_pick            <= '0;
       pick_valid           <= 1'b0;
       stage_valid          <= 1'b0;
-      stage_complete       <= 1'b0;
-      stage_address        <= '0;
-      stage_slice          <= '0;
-      stage_rate           <= '0;
-      stage_limit          <= '0;
       allocate_turn        <= '0;
       slot_busy            <= '0;
-      slot_slice           <= '{default: '0};
-      slot_rate            <= '{default: '0};
-      slot_limit           <= '{default: '0};
-      slot_ok              <= '{default: 1'b0};
-      slot_iterations      <= '{default: '0};
-      ready_queue          <= '{default: '0};
       ready_head           <= '0;
       ready_tail           <= '0;
       ready_count          <= '0;
-      done_queue           <= '{default: '0};
       done_head            <= '0;
       done_tail            <= '0;
       done_count           <= '0;
@@ -342,16 +315,8 @@ module ldpc_decoder
 
       // input transfers and words that are dropped without a write
       for (int slice = 0; slice < 3; slice++) begin
-        logic [5:0] index;
-        index = in_first[slice] ? 6'd0 : word_count[slice];
         if (in_valid[slice] && in_ready[slice]) begin
-          hold_full[slice]       <= 1'b1;
-          hold_first[slice]      <= in_first[slice];
-          hold_index[slice]      <= index;
-          hold_complete[slice]   <= index == 6'(LAST_WORD);
-          hold_ends_frame[slice] <= in_abort[slice] || in_last[slice];
-          hold_writable[slice]   <= !in_abort[slice] && (in_first[slice] || receiving[slice]) &&
-                                    !(in_last[slice] && index != 6'(LAST_WORD));
+          hold_full[slice] <= 1'b1;
         end else if (discard[slice] || (consume && load_pick == 2'(slice))) begin
           hold_full[slice] <= 1'b0;
         end
@@ -363,10 +328,6 @@ module ldpc_decoder
 
         // staging; the 60th word completes the frame
         if (consume && load_pick == 2'(slice)) begin
-          if (hold_first[slice]) begin
-            slice_rate[slice]  <= hold_rate[slice][2:0];
-            slice_limit[slice] <= max_iterations(hold_constellation[slice], hold_rate[slice]);
-          end
           if (hold_complete[slice]) begin
             receiving[slice]  <= 1'b0;
             word_count[slice] <= '0;
@@ -386,28 +347,14 @@ module ldpc_decoder
       end
 
       if (load_accept) stage_valid <= 1'b0;
-      if (consume) begin
-        stage_valid    <= 1'b1;
-        stage_address  <= {slice_slot[load_pick], hold_index[load_pick]};
-        stage_slice    <= load_pick;
-        stage_complete <= hold_complete[load_pick];
-        stage_rate     <= slice_rate[load_pick];
-        stage_limit    <= slice_limit[load_pick];
-      end
+      if (consume)     stage_valid <= 1'b1;
 
       // the frame is queued when its last word is accepted, two cycles before
       // the write, and starting a frame takes longer than that
-      if (load_complete) begin
-        slot_slice[stage_address[8:6]] <= stage_slice;
-        slot_rate[stage_address[8:6]]  <= stage_rate;
-        slot_limit[stage_address[8:6]] <= stage_limit;
-        ready_queue[ready_tail]        <= stage_address[8:6];
-        ready_tail                     <= ready_tail + 3'd1;
-      end
+      if (load_complete) ready_tail <= ready_tail + 3'd1;
 
       if (allocate) begin
         slot_valid[allocate_pick] <= 1'b1;
-        slice_slot[allocate_pick] <= free_slot;
         slot_busy[free_slot]      <= 1'b1;
         allocate_turn             <= allocate_pick == 2'd2 ? 2'd0 : allocate_pick + 2'd1;
       end
@@ -420,10 +367,7 @@ module ldpc_decoder
       ev_frame_failed   <= '0;
       ev_frame_max_iter <= '0;
       if (done_valid) begin
-        slot_ok[done_slot]         <= done_ok;
-        slot_iterations[done_slot] <= done_iterations;
-        done_queue[done_tail]      <= done_slot;
-        done_tail                  <= done_tail + 3'd1;
+        done_tail                                <= done_tail + 3'd1;
         ev_frame_ok[slot_slice[done_slot]]       <= done_ok;
         ev_frame_failed[slot_slice[done_slot]]   <= !done_ok;
         ev_frame_max_iter[slot_slice[done_slot]] <= done_iterations == slot_limit[done_slot];
@@ -440,4 +384,47 @@ module ldpc_decoder
       output_count  <= output_count + 5'(unload_valid) - 5'(output_advance);
       output_credit <= output_credit - 5'(unload_issue) + 5'(output_advance);
     end
+
+  // payload of the holds, the staging register, the slots and the queues
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 3; slice++) begin
+      logic [5:0] index;
+      index = in_first[slice] ? 6'd0 : word_count[slice];
+      if (in_valid[slice] && in_ready[slice]) begin
+        hold_first[slice]      <= in_first[slice];
+        hold_index[slice]      <= index;
+        hold_complete[slice]   <= index == 6'(LAST_WORD);
+        hold_ends_frame[slice] <= in_abort[slice] || in_last[slice];
+        hold_writable[slice]   <= !in_abort[slice] && (in_first[slice] || receiving[slice]) &&
+                                  !(in_last[slice] && index != 6'(LAST_WORD));
+      end
+      if (consume && load_pick == 2'(slice) && hold_first[slice]) begin
+        slice_rate[slice]  <= hold_rate[slice][2:0];
+        slice_limit[slice] <= max_iterations(hold_constellation[slice], hold_rate[slice]);
+      end
+    end
+
+    if (consume) begin
+      stage_address  <= {slice_slot[load_pick], hold_index[load_pick]};
+      stage_slice    <= load_pick;
+      stage_complete <= hold_complete[load_pick];
+      stage_rate     <= slice_rate[load_pick];
+      stage_limit    <= slice_limit[load_pick];
+    end
+
+    if (allocate) slice_slot[allocate_pick] <= free_slot;
+
+    if (load_complete) begin
+      slot_slice[stage_address[8:6]] <= stage_slice;
+      slot_rate[stage_address[8:6]]  <= stage_rate;
+      slot_limit[stage_address[8:6]] <= stage_limit;
+      ready_queue[ready_tail]        <= stage_address[8:6];
+    end
+
+    if (done_valid) begin
+      slot_ok[done_slot]         <= done_ok;
+      slot_iterations[done_slot] <= done_iterations;
+      done_queue[done_tail]      <= done_slot;
+    end
+  end
 endmodule

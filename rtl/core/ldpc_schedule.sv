@@ -315,8 +315,6 @@ module ldpc_schedule
 
   // read pipeline: decision, table ROM, rotation, memory address
   typedef struct packed {
-    logic                valid;
-    logic                unload;
     logic [2:0]          slot;
     logic [5:0]          column;
     logic [5:0]          shift;
@@ -343,32 +341,38 @@ module ldpc_schedule
   logic [9:0] rom_index;
   logic [5:0] rom_column, rom_shift;
 
+  // the flags are reset and kept apart from the fields they qualify
+  logic [4:1] stage_valid, stage_unload;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      stage1    <= '0;
-      rom_index <= '0;
+      stage_valid  <= '0;
+      stage_unload <= '0;
     end else begin
-      stage1                 <= '0;
-      stage1.valid           <= issue;
-      stage1.unload          <= unload_issue;
-      stage1.slot            <= issue ? slot : unload_slot;
-      stage1.column          <= unload_column;
-      stage1.edge_index      <= edge_index;
-      stage1.position        <= position;
-      stage1.layer_first     <= position == 5'd0;
-      stage1.layer_last      <= layer_end;
-      stage1.first_iteration <= iteration == 5'd1;
-      stage1.frame_first     <= frame_first;
-      stage1.tag             <= tag;
-      stage1.layer           <= layer;
-      stage1.next_layer      <= layer_following;
-      stage1.degree          <= degree;
-      stage1.iteration       <= iteration;
-      stage1.iteration_last  <= iteration_end;
-      stage1.final_iteration <= final_iteration;
-      stage1.unload_tag      <= {unload_column == 6'd0, unload_last, unload_tag};
-      rom_index              <= index;
+      stage_valid  <= {stage_valid[3:1], issue};
+      stage_unload <= {stage_unload[3:1], unload_issue};
     end
+
+  always_ff @(posedge clk) begin
+    stage1                 <= '0;
+    stage1.slot            <= issue ? slot : unload_slot;
+    stage1.column          <= unload_column;
+    stage1.edge_index      <= edge_index;
+    stage1.position        <= position;
+    stage1.layer_first     <= position == 5'd0;
+    stage1.layer_last      <= layer_end;
+    stage1.first_iteration <= iteration == 5'd1;
+    stage1.frame_first     <= frame_first;
+    stage1.tag             <= tag;
+    stage1.layer           <= layer;
+    stage1.next_layer      <= layer_following;
+    stage1.degree          <= degree;
+    stage1.iteration       <= iteration;
+    stage1.iteration_last  <= iteration_end;
+    stage1.final_iteration <= final_iteration;
+    stage1.unload_tag      <= {unload_column == 6'd0, unload_last, unload_tag};
+    rom_index              <= index;
+  end
 
   // the table ROM, inferred as one block RAM
   always_ff @(posedge clk) begin
@@ -388,18 +392,14 @@ module ldpc_schedule
     unload_delta <= 6'd0 - TABLES.rotation[{unload_rate2, stage2.column}];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      stage2 <= '0;
-      stage3 <= '0;
-    end else begin
-      stage2 <= stage1;
-      stage3 <= stage2;
-      if (stage2.valid) begin
-        stage3.column <= rom_column;
-        stage3.shift  <= rom_shift;
-      end
+  always_ff @(posedge clk) begin
+    stage2 <= stage1;
+    stage3 <= stage2;
+    if (stage_valid[2]) begin
+      stage3.column <= rom_column;
+      stage3.shift  <= rom_shift;
     end
+  end
 
   // rotation each column group is stored with, 0 after loading
   logic [5:0]  rotation [64];
@@ -413,23 +413,18 @@ module ldpc_schedule
       current_rotation = rotation[stage3.column];
 
   always_ff @(posedge clk)
-    if (stage3.valid) rotation[stage3.column] <= stage3.shift;
+    if (stage_valid[3]) rotation[stage3.column] <= stage3.shift;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) rotation_known <= '0;
-    else if (stage3.valid)
+    else if (stage_valid[3])
       rotation_known <= (stage3.frame_first ? 64'd0 : rotation_known) | (64'd1 << stage3.column);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      stage4          <= '0;
-      stage4_rotation <= '0;
-      stage4_delta    <= '0;
-    end else begin
-      stage4          <= stage3;
-      stage4_rotation <= current_rotation;
-      stage4_delta    <= unload_delta;
-    end
+  always_ff @(posedge clk) begin
+    stage4          <= stage3;
+    stage4_rotation <= current_rotation;
+    stage4_delta    <= unload_delta;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -439,16 +434,16 @@ module ldpc_schedule
       read_layer_last  <= 1'b0;
       read_frame_first <= 1'b0;
     end else begin
-      read_valid       <= stage4.valid;
-      read_unload      <= stage4.unload;
-      read_layer_first <= stage4.valid && stage4.layer_first;
-      read_layer_last  <= stage4.valid && stage4.layer_last;
-      read_frame_first <= stage4.valid && stage4.frame_first;
+      read_valid       <= stage_valid[4];
+      read_unload      <= stage_unload[4];
+      read_layer_first <= stage_valid[4] && stage4.layer_first;
+      read_layer_last  <= stage_valid[4] && stage4.layer_last;
+      read_frame_first <= stage_valid[4] && stage4.frame_first;
     end
 
   always_ff @(posedge clk) begin
     read_address         <= {stage4.slot, stage4.column};
-    read_delta           <= stage4.valid ? stage4.shift - stage4_rotation : stage4_delta;
+    read_delta           <= stage_valid[4] ? stage4.shift - stage4_rotation : stage4_delta;
     read_edge            <= stage4.edge_index;
     read_position        <= stage4.position;
     read_first_iteration <= stage4.first_iteration;

@@ -162,9 +162,6 @@ module slice_demap
       cell_busy           <= 1'b0;
       bit_index           <= '0;
       word_index          <= '0;
-      distance_i          <= '0;
-      distance_q          <= '0;
-      csi                 <= '0;
       cell_index          <= '0;
       cell_group          <= '0;
       next_cell           <= '0;
@@ -191,26 +188,13 @@ module slice_demap
       request             <= 1'b0;
       s2_valid            <= 1'b0;
       s2_hand             <= 1'b0;
-      s2_address          <= '0;
-      s2_lane             <= '0;
-      s2_shift            <= '0;
-      s2_distance         <= '0;
-      s2_csi              <= '0;
     end else begin
       // per bit
-      s2_valid    <= cell_busy;
-      s2_hand     <= block_end && can_hand;
-      s2_distance <= distance;
-      s2_csi      <= csi;
-      s2_shift    <= shift;
-      s2_address  <= wide ? {fill_buffer, word_index, cell_group, bit_index[2]}
-                          : {fill_buffer, word_index, cell_index[5:2]};
-      s2_lane     <= wide ? bit_index[1:0] : cell_index[1:0];
+      s2_valid <= cell_busy;
+      s2_hand  <= block_end && can_hand;
       if (cell_busy) begin
         bit_index  <= bit_index + 1'b1;
         word_index <= word_next;
-        if (bit_index[0]) distance_q <= distance_next;
-        else              distance_i <= distance_next;
         if (bit_last) cell_busy <= 1'b0;
       end
 
@@ -253,11 +237,8 @@ module slice_demap
 
       // next cell
       if (take_cell) begin
-        cell_busy  <= 1'b1;
-        bit_index  <= '0;
-        distance_i <= 13'(signed'(head_i));
-        distance_q <= 13'(signed'(head_q));
-        csi        <= head_csi;
+        cell_busy <= 1'b1;
+        bit_index <= '0;
         if (take_start) begin
           frame_active        <= 1'b1;
           frame_constellation <= head_constellation;
@@ -302,6 +283,24 @@ module slice_demap
         abort_pending <= 1'b0;
       end
     end
+
+  // cell values and the first LLR stage
+  always_ff @(posedge clk) begin
+    if (take_cell) begin
+      distance_i <= 13'(signed'(head_i));
+      distance_q <= 13'(signed'(head_q));
+      csi        <= head_csi;
+    end else if (cell_busy) begin
+      if (bit_index[0]) distance_q <= distance_next;
+      else              distance_i <= distance_next;
+    end
+    s2_distance <= distance;
+    s2_csi      <= csi;
+    s2_shift    <= shift;
+    s2_address  <= wide ? {fill_buffer, word_index, cell_group, bit_index[2]}
+                        : {fill_buffer, word_index, cell_index[5:2]};
+    s2_lane     <= wide ? bit_index[1:0] : cell_index[1:0];
+  end
 
   // LLR pipeline
   logic        s3_valid, s3_hand, s4_valid, s4_hand, s5_valid, s5_hand;

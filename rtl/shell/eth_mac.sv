@@ -71,7 +71,7 @@ module eth_mac (
   logic [31:0] head_word;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(37), .DEPTH_LOG2(4)) u_packet_fifo (
+  async_fifo #(.WIDTH(37), .DEPTH_LOG2(4), .RESET_DATA(1'b0)) u_packet_fifo (
     .wclk(clk), .wrst_n(core_xrst_n), .wvalid(ts_valid), .wready(ts_ready),
     .wdata({ts_word, ts_first, ts_last, ts_stream, ts_gap}), .wlevel(),
     .rclk(eth_clk), .rrst_n(eth_xrst_n), .rvalid(head_valid), .rready(head_pop),
@@ -97,7 +97,7 @@ module eth_mac (
                     dest_port[0], dest_port[1], dest_port[2], src_port[0], src_port[1], src_port[2],
                     rtp_enable};
 
-  handshake_sync #(.WIDTH(CONFIG_BITS)) u_config (
+  handshake_sync #(.WIDTH(CONFIG_BITS), .RESET_HELD(1'b0), .RESET_VALUE(1'b0)) u_config (
     .clk_a(clk), .rst_a_n(core_xrst_n), .value_a(config_core),
     .clk_b(eth_clk), .rst_b_n(eth_xrst_n), .value_b(config_eth), .update_b(config_update)
   );
@@ -137,15 +137,11 @@ module eth_mac (
     if (!eth_xrst_n) begin
       in_packet          <= 1'b0;
       orphan             <= 1'b0;
-      packet_stream      <= '0;
-      packet_slot        <= '0;
-      packet_closes      <= 1'b0;
       word_last          <= 1'b0;
       word_index         <= '0;
       write_enable       <= 1'b0;
       loader_drop        <= 1'b0;
       queue_push         <= 1'b0;
-      push_slot          <= '0;
       fill_half          <= '0;
       pending_marker     <= '0;
       datagram_done      <= '0;
@@ -154,7 +150,6 @@ module eth_mac (
         next_packet[stream]  <= 11'(2 * stream * SLOT_WORDS);
       end
       slot_busy          <= '0;
-      slot_marker        <= '0;
     end else begin
       write_enable  <= 1'b0;
       loader_drop   <= 1'b0;
@@ -168,9 +163,6 @@ module eth_mac (
         in_packet   <= head_stream != 2'd3 && !head_last;
         orphan      <= head_stream == 2'd3;
         if (head_stream != 2'd3 && !head_last) begin
-          packet_stream      <= head_stream;
-          packet_slot        <= {head_stream, fill_half[head_stream]};
-          packet_closes      <= packet_count[head_stream] == 3'd6;
           word_last          <= 1'b0;
           word_index         <= '0;
           write_enable       <= 1'b1;
@@ -191,9 +183,7 @@ module eth_mac (
             next_packet[packet_stream]    <= slot_base(packet_slot ^ 3'd1);
             pending_marker[packet_stream] <= 1'b0;
             slot_busy[packet_slot]        <= 1'b1;
-            slot_marker[packet_slot]      <= pending_marker[packet_stream];
             queue_push                    <= 1'b1;
-            push_slot                     <= packet_slot;
             datagram_done[packet_stream]  <= 1'b1;
           end else begin
             packet_count[packet_stream] <= packet_count[packet_stream] + 1'b1;
@@ -205,6 +195,17 @@ module eth_mac (
         loader_drop <= !orphan;
         orphan      <= 1'b1;
       end
+    end
+
+  // packet and datagram fields
+  always_ff @(posedge eth_clk)
+    if (head_pop && head_first && head_stream != 2'd3 && !head_last) begin
+      packet_stream <= head_stream;
+      packet_slot   <= {head_stream, fill_half[head_stream]};
+      packet_closes <= packet_count[head_stream] == 3'd6;
+    end else if (head_pop && !head_first && in_packet && head_last && word_last && packet_closes) begin
+      slot_marker[packet_slot] <= pending_marker[packet_stream];
+      push_slot                <= packet_slot;
     end
 
   // the write address and data follow the FIFO head without waiting for a
@@ -258,7 +259,7 @@ module eth_mac (
   logic        rx_config_valid;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  handshake_sync #(.WIDTH(81)) u_rx_config (
+  handshake_sync #(.WIDTH(81), .RESET_HELD(1'b0)) u_rx_config (
     .clk_a(eth_clk), .rst_a_n(arp_rst_n), .value_a({config_valid, own_mac_eth, own_ip_eth}),
     .clk_b(eth_rx_clk), .rst_b_n(rx_rst_n), .value_b({rx_config_valid, rx_own_mac, rx_own_ip}),
     .update_b()
@@ -270,7 +271,7 @@ module eth_mac (
     .request_valid(request_valid), .request_ready(request_ready), .request(request), .drop(rx_drop)
   );
 
-  async_fifo #(.WIDTH(80), .DEPTH_LOG2(2)) u_arp_fifo (
+  async_fifo #(.WIDTH(80), .DEPTH_LOG2(2), .RESET_DATA(1'b0)) u_arp_fifo (
     .wclk(eth_rx_clk), .wrst_n(rx_rst_n), .wvalid(request_valid), .wready(request_ready), .wdata(request),
     .wlevel(),
     .rclk(eth_clk), .rrst_n(arp_rst_n), .rvalid(arp_entry_valid), .rready(arp_entry_pop), .rdata(arp_entry)

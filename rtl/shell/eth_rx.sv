@@ -31,14 +31,14 @@ module eth_rx (
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
-      rx_byte <= '0;
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
+      rx_dv <= 1'b0;
+      rx_er <= 1'b0;
     end else begin
-      rx_byte <= {fall_nibble, rise_nibble};
-      rx_dv   <= ctl_rise;
-      rx_er   <= ctl_rise ^ ctl_fall;
+      rx_dv <= ctl_rise;
+      rx_er <= ctl_rise ^ ctl_fall;
     end
+
+  always_ff @(posedge rx_clk) rx_byte <= {fall_nibble, rise_nibble};
 
   // frame parser
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, SKIP} state_t;

@@ -283,17 +283,10 @@ module eth_tx (
       payload_index   <= '0;
       word_counter    <= '0;
       header_position <= '0;
-      current_arp     <= 1'b0;
-      current_slot    <= '0;
-      current_base    <= '0;
-      payload_word    <= '0;
       read_enable     <= 1'b0;
-      read_address    <= '0;
       release_valid   <= 1'b0;
-      release_slot    <= '0;
       frame_sent      <= 1'b0;
       arp_sent        <= 1'b0;
-      a_byte          <= '0;
       a_valid         <= 1'b0;
       a_crc           <= 1'b0;
       a_fcs           <= 1'b0;
@@ -305,44 +298,36 @@ module eth_tx (
       a_valid       <= 1'b0;
       a_crc         <= 1'b0;
       a_fcs         <= 1'b0;
-      a_byte        <= '0;
 
       case (tx_state)
         TX_HEADER: begin
-          a_byte          <= header[HEADER_BYTES*8-1 -: 8];
           a_valid         <= 1'b1;
           a_crc           <= header_position[5:3] != 3'd0;
           header_position <= header_position + 1'b1;
           if (count == 11'd3 && !current_arp) begin
             read_enable  <= 1'b1;
-            read_address <= current_base;
             word_counter <= 11'd1;
           end
           if (count_zero) begin
             tx_state      <= TX_PAYLOAD;
             count         <= next_payload_bytes - 1'b1;
             payload_index <= '0;
-            payload_word  <= current_arp ? 32'd0 : read_held;
           end else begin
             count <= count - 1'b1;
           end
         end
         TX_PAYLOAD: begin
-          a_byte        <= payload_word[31 - 8 * payload_index[1:0] -: 8];
           a_valid       <= 1'b1;
           a_crc         <= 1'b1;
           payload_index <= payload_index + 1'b1;
           if (payload_index[1:0] == 2'd0 && !current_arp) begin
             read_enable  <= 1'b1;
-            read_address <= current_base + word_counter;
             word_counter <= word_counter + 1'b1;
           end
-          if (payload_index[1:0] == 2'd3) payload_word <= current_arp ? 32'd0 : read_held;
           if (count_zero) begin
             tx_state      <= TX_FCS;
             count         <= 11'd3;
             release_valid <= !current_arp;
-            release_slot  <= current_slot;
           end else begin
             count <= count - 1'b1;
           end
@@ -369,11 +354,33 @@ module eth_tx (
         tx_state        <= TX_HEADER;
         count           <= 11'(next_header_bytes) - 1'b1;
         header_position <= '0;
-        current_arp     <= next_arp;
-        current_slot    <= next_slot;
-        current_base    <= next_base;
       end
     end
+
+  // bytes, buffer addresses and the fields of the frame being sent
+  always_ff @(posedge eth_clk) begin
+    a_byte <= '0;
+    case (tx_state)
+      TX_HEADER: begin
+        a_byte <= header[HEADER_BYTES*8-1 -: 8];
+        if (count == 11'd3 && !current_arp) read_address <= current_base;
+        if (count_zero) payload_word <= current_arp ? 32'd0 : read_held;
+      end
+      TX_PAYLOAD: begin
+        a_byte <= payload_word[31 - 8 * payload_index[1:0] -: 8];
+        if (payload_index[1:0] == 2'd0 && !current_arp) read_address <= current_base + word_counter;
+        if (payload_index[1:0] == 2'd3) payload_word <= current_arp ? 32'd0 : read_held;
+        if (count_zero) release_slot <= current_slot;
+      end
+      default: ;
+    endcase
+
+    if (start_frame) begin
+      current_arp  <= next_arp;
+      current_slot <= next_slot;
+      current_base <= next_base;
+    end
+  end
 
   // frame check sequence
   logic [31:0] crc, crc_next;
@@ -382,15 +389,17 @@ module eth_tx (
 
   eth_crc u_crc (.crc(crc), .data(a_byte), .crc_next(crc_next));
 
+  // the CRC starts again in every cycle without a byte, so it needs no reset
+  always_ff @(posedge eth_clk)
+    if (!a_valid)   crc <= '1;
+    else if (a_crc) crc <= crc_next;
+    else if (a_fcs) crc <= {8'hFF, crc[31:8]};
+
   always_ff @(posedge eth_clk or negedge rst_n)
     if (!rst_n) begin
-      crc        <= '1;
       out_byte   <= '0;
       out_enable <= 1'b0;
     end else begin
-      if (!a_valid)   crc <= '1;
-      else if (a_crc) crc <= crc_next;
-      else if (a_fcs) crc <= {8'hFF, crc[31:8]};
       out_byte   <= a_fcs ? ~crc[7:0] : a_byte;
       out_enable <= a_valid;
     end

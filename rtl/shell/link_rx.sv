@@ -98,7 +98,7 @@ module link_rx
   logic [35:0] fifo_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(4), .READY_REGISTERED(1'b1)) u_fifo (
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(4), .READY_REGISTERED(1'b1), .RESET_DATA(1'b0)) u_fifo (
     .wclk(cap_clk), .wrst_n(cap_xrst_n), .wvalid(accept), .wready(fifo_ready),
     .wdata(accepted), .wlevel(),
     .rclk(clk), .rrst_n(core_xrst_n), .rvalid(fifo_valid), .rready(1'b1), .rdata(fifo_data)
@@ -170,17 +170,17 @@ module link_rx
     end
 
   // core outputs
+  always_ff @(posedge clk) msg <= {ADDRESS, fifo_data};
+
   always_ff @(posedge clk or negedge core_xrst_n)
     if (!core_xrst_n) begin
       msg_valid   <= 1'b0;
-      msg         <= '0;
       aligned     <= 1'b0;
       ev_framing  <= 1'b0;
       ev_command  <= 1'b0;
       ev_overflow <= 1'b0;
     end else begin
       msg_valid   <= fifo_valid;
-      msg         <= {ADDRESS, fifo_data};
       aligned     <= sync_core && !link_dead;
       ev_framing  <= framing_core;
       ev_command  <= command_core;

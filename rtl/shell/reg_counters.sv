@@ -15,7 +15,6 @@ module reg_counters #(
   typedef enum logic [1:0] {SWEEP, HOST_READ, HOST_CLEAR} kind_t;
 
   typedef struct packed {
-    logic       valid;
     logic [7:0] index;
     kind_t      kind;
     logic       stored;
@@ -29,6 +28,7 @@ module reg_counters #(
 
   // slot pipeline: slot is the counter captured this cycle, stage1 and stage2 follow it
   slot_t      slot, stage1, stage2, next_slot;
+  logic       slot_valid, stage1_valid, stage2_valid, next_valid;
   logic [7:0] sweep_index;
   logic       first_pass;
   logic       take_host;
@@ -36,12 +36,12 @@ module reg_counters #(
   // a counter is read again only after its write-back, so the next slot avoids
   // the two counters still in flight
   function automatic logic in_flight(input logic [7:0] index);
-    return (slot.valid && slot.index == index) || (stage1.valid && stage1.index == index);
+    return (slot_valid && slot.index == index) || (stage1_valid && stage1.index == index);
   endfunction
 
   always_comb begin
     take_host        = host_pending && !first_pass && !in_flight(host_pending_index);
-    next_slot.valid  = take_host || !in_flight(sweep_index);
+    next_valid       = take_host || !in_flight(sweep_index);
     next_slot.index  = take_host ? host_pending_index : sweep_index;
     if (!take_host)              next_slot.kind = SWEEP;
     else if (host_pending_clear) next_slot.kind = HOST_CLEAR;
@@ -50,23 +50,21 @@ module reg_counters #(
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      host_pending       <= 1'b0;
-      host_pending_clear <= 1'b0;
-      host_pending_index <= '0;
-    end else if (host_valid) begin
-      host_pending       <= 1'b1;
+    if (!rst_n)          host_pending <= 1'b0;
+    else if (host_valid) host_pending <= 1'b1;
+    else if (take_host)  host_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (host_valid) begin
       host_pending_clear <= host_clear;
       host_pending_index <= host_index;
-    end else if (take_host) begin
-      host_pending <= 1'b0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sweep_index <= '0;
       first_pass  <= 1'b1;
-    end else if (next_slot.valid && next_slot.kind == SWEEP) begin
+    end else if (next_valid && next_slot.kind == SWEEP) begin
       if (sweep_index == 8'(COUNT - 1)) begin
         sweep_index <= '0;
         first_pass  <= 1'b0;
@@ -86,7 +84,7 @@ module reg_counters #(
 
   for (genvar index = 0; index < COUNT; index++) begin : gen_pending
     always_ff @(posedge clk)
-      if (clearing || (slot.valid && slot.index == 8'(index))) pending[index] <= '0;
+      if (clearing || (slot_valid && slot.index == 8'(index))) pending[index] <= '0;
       else if (events[index])                                  pending[index] <= pending[index] + 8'd1;
   end
 
@@ -110,8 +108,8 @@ module reg_counters #(
   logic [8:0]  increment;
 
   ram_dp #(.WIDTH(32), .DEPTH(256)) u_memory (
-    .wclk(clk), .we(stage2.valid), .waddr(stage2.index), .wdata(write_value),
-    .rclk(clk), .re(slot.valid), .raddr(slot.index), .rdata(stored)
+    .wclk(clk), .we(stage2_valid), .waddr(stage2.index), .wdata(write_value),
+    .rclk(clk), .re(slot_valid), .raddr(slot.index), .rdata(stored)
   );
 
   assign write_value = stage2.kind == HOST_CLEAR ? 32'd0
@@ -119,20 +117,23 @@ module reg_counters #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot        <= '0;
-      stage1      <= '0;
-      stage2      <= '0;
-      increment   <= '0;
-      stored_held <= '0;
-      host_done   <= 1'b0;
-      host_value  <= '0;
+      slot_valid   <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      host_done    <= 1'b0;
     end else begin
-      slot        <= next_slot;
-      stage1      <= slot;
-      stage2      <= stage1;
-      increment   <= {1'b0, group_pending[stage1.index[7:4]]} + {8'd0, group_event[stage1.index[7:4]]};
-      stored_held <= stored;
-      host_done   <= stage2.valid && stage2.kind == HOST_READ;
-      if (stage2.valid && stage2.kind == HOST_READ) host_value <= write_value;
+      slot_valid   <= next_valid;
+      stage1_valid <= slot_valid;
+      stage2_valid <= stage1_valid;
+      host_done    <= stage2_valid && stage2.kind == HOST_READ;
     end
+
+  always_ff @(posedge clk) begin
+    slot        <= next_slot;
+    stage1      <= slot;
+    stage2      <= stage1;
+    increment   <= {1'b0, group_pending[stage1.index[7:4]]} + {8'd0, group_event[stage1.index[7:4]]};
+    stored_held <= stored;
+    if (stage2_valid && stage2.kind == HOST_READ) host_value <= write_value;
+  end
 endmodule

@@ -63,17 +63,10 @@ module spi_frame (
     if (!rst_n) begin
       phase         <= HEADER;
       count         <= '0;
-      shift_in      <= '0;
-      shift_out     <= '0;
-      address       <= '0;
-      read          <= 1'b0;
       miso_next     <= 1'b0;
       miso_clear    <= 1'b1;
       write_valid   <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
       fetch_request <= 1'b0;
-      fetch_address <= '0;
       word_loaded   <= 1'b0;
       word_sent     <= 1'b0;
     end else begin
@@ -88,36 +81,22 @@ module spi_frame (
         count     <= '0;
         miso_next <= 1'b0;
       end else if (rise) begin
-        shift_in <= word_in[30:0];
-        count    <= count + 5'd1;
+        count <= count + 5'd1;
 
         // the host has taken the first bit of a read word
         if (phase == READ && count == '0) word_sent <= 1'b1;
 
         case (phase)
           HEADER: begin
-            if (count == 5'd7) begin
-              read <= word_in[7:0] == 8'h80;
-              if (word_in[7:0] != 8'h80 && word_in[7:0] != 8'h00) phase <= IGNORE;
-            end
+            if (count == 5'd7 && word_in[7:0] != 8'h80 && word_in[7:0] != 8'h00) phase <= IGNORE;
             if (count == 5'd23) begin
-              address <= {word_in[15:2], 2'b00};
-              count   <= '0;
-              if (read) phase <= DUMMY;
-              else      phase <= WRITE;
-              if (read) begin
-                fetch_request <= 1'b1;
-                fetch_address <= {word_in[15:2], 2'b00};
-              end
+              count         <= '0;
+              phase         <= read ? DUMMY : WRITE;
+              fetch_request <= read;
             end
           end
           WRITE:
-            if (count == 5'd31) begin
-              write_valid   <= 1'b1;
-              write_address <= address;
-              write_data    <= word_in;
-              address       <= address + 16'd4;
-            end
+            if (count == 5'd31) write_valid <= 1'b1;
           DUMMY:
             if (count == 5'd7) begin
               phase <= READ;
@@ -133,16 +112,36 @@ module spi_frame (
         if (phase == READ) begin
           if (count == '0) begin
             word_loaded   <= 1'b1;
-            shift_out     <= fetch_data[29:0];
             miso_next     <= fetch_data[30];
             fetch_request <= 1'b1;
-            fetch_address <= address + 16'd4;
-            address       <= address + 16'd4;
           end else begin
-            shift_out <= {shift_out[28:0], 1'b0};
             miso_next <= count == 5'd31 ? fetch_data[31] : shift_out[29];
           end
         end
+      end
+    end
+
+  // shift registers, address and words, read only in the phase that sets them
+  always_ff @(posedge clk)
+    if (active && rise) begin
+      shift_in <= word_in[30:0];
+      if (phase == HEADER && count == 5'd7) read <= word_in[7:0] == 8'h80;
+      if (phase == HEADER && count == 5'd23) begin
+        address       <= {word_in[15:2], 2'b00};
+        fetch_address <= {word_in[15:2], 2'b00};
+      end
+      if (phase == WRITE && count == 5'd31) begin
+        write_address <= address;
+        write_data    <= word_in;
+        address       <= address + 16'd4;
+      end
+    end else if (active && fall && phase == READ) begin
+      if (count == '0) begin
+        shift_out     <= fetch_data[29:0];
+        fetch_address <= address + 16'd4;
+        address       <= address + 16'd4;
+      end else begin
+        shift_out <= {shift_out[28:0], 1'b0};
       end
     end
 

@@ -427,25 +427,23 @@ module spi_regs
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_data        <= '0;
-      fetched_address   <= '0;
-      shifting_address  <= '0;
-      ts_high_pending   <= '0;
-      base_high_pending <= '0;
-      ts_high_hold      <= '0;
-      base_high_hold    <= '0;
+      ts_high_hold   <= '0;
+      base_high_hold <= '0;
     end else begin
-      if (word_loaded) shifting_address <= fetched_address;
       if (word_sent && shifting_address == ADDR_TS_LO)   ts_high_hold   <= ts_high_pending;
       if (word_sent && shifting_address == ADDR_BASE_LO) base_high_hold <= base_high_pending;
-
-      if (fetch_request) begin
-        fetched_address <= fetch_address;
-        if (!is_counter(fetch_address[15:2])) fetch_data <= read_value;
-        if (fetch_address == ADDR_TS_LO)   ts_high_pending   <= ts_counter[47:32];
-        if (fetch_address == ADDR_BASE_LO) base_high_pending <= time_base[47:32];
-      end else if (counter_done) begin
-        fetch_data <= counter_value;
-      end
     end
+
+  // a word is fetched before the frame can send it or show its high half
+  always_ff @(posedge clk) begin
+    if (word_loaded) shifting_address <= fetched_address;
+    if (fetch_request) begin
+      fetched_address <= fetch_address;
+      if (!is_counter(fetch_address[15:2])) fetch_data <= read_value;
+      if (fetch_address == ADDR_TS_LO)   ts_high_pending   <= ts_counter[47:32];
+      if (fetch_address == ADDR_BASE_LO) base_high_pending <= time_base[47:32];
+    end else if (counter_done) begin
+      fetch_data <= counter_value;
+    end
+  end
 endmodule

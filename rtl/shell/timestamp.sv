@@ -43,15 +43,16 @@ module timestamp
   always_ff @(posedge clk or negedge core_xrst_n)
     if (!core_xrst_n) begin
       request      <= 1'b0;
-      held_command <= '0;
       command_busy <= 1'b1;
     end else if (accept) begin
       request      <= ~request;
-      held_command <= command;
       command_busy <= 1'b1;
     end else begin
       command_busy <= request != acknowledge_core;
     end
+
+  always_ff @(posedge clk)
+    if (accept) held_command <= command;
 
   logic request_ts, taken, acknowledge;
 
@@ -68,26 +69,27 @@ module timestamp
 
   always_ff @(posedge ts_clk or negedge ts_rst_n)
     if (!ts_rst_n) begin
-      shift           <= '0;
-      bits_left       <= '0;
-      sending_command <= '0;
-      applying        <= 1'b0;
-      broadcast_out   <= 1'b0;
+      bits_left     <= '0;
+      applying      <= 1'b0;
+      broadcast_out <= 1'b0;
     end else begin
       applying <= bits_left == 6'd1;
       if (bits_left != '0) begin
         broadcast_out <= shift[40];
-        shift         <= shift << 1;
         bits_left     <= bits_left - 6'd1;
       end else begin
         broadcast_out <= 1'b0;
-        if (start) begin
-          // held_command is stable here because it changes only before request toggles
-          shift           <= {1'b1, ADDR_BROADCAST, held_command, 32'h0};
-          bits_left       <= 6'd41;
-          sending_command <= held_command;
-        end
+        if (start) bits_left <= 6'd41;
       end
+    end
+
+  // held_command is stable here because it changes only before request toggles
+  always_ff @(posedge ts_clk)
+    if (bits_left != '0) begin
+      shift <= shift << 1;
+    end else if (start) begin
+      shift           <= {1'b1, ADDR_BROADCAST, held_command, 32'h0};
+      sending_command <= held_command;
     end
 
   // a core reset clears taken and acknowledge, and a message already on the line still completes
@@ -123,7 +125,7 @@ module timestamp
 
   logic update_unused;
 
-  handshake_sync #(.WIDTH(49)) u_counter_sync (
+  handshake_sync #(.WIDTH(49), .RESET_HELD(1'b0)) u_counter_sync (
     .clk_a(ts_clk), .rst_a_n(ts_xrst_n), .value_a({running, aligned_count}),
     .clk_b(clk), .rst_b_n(core_xrst_n), .value_b({counter_running, counter}),
     .update_b(update_unused)
