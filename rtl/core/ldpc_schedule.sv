@@ -384,13 +384,20 @@ module ldpc_schedule
     rom_shift  <= entry.shift;
   end
 
-  always_ff @(posedge clk) begin
-    unload_rate1    <= unload_rate;
-    unload_rate2    <= unload_rate1;
-    // the negation keeps this small table in logic, a bare registered lookup
-    // is inferred as a block RAM
-    unload_delta <= 6'd0 - TABLES.rotation[{unload_rate2, stage2.column}];
-  end
+  // the rate registers keep their reset, because yosys otherwise folds them
+  // with stage2 into the address of this small table and infers a block RAM
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      unload_rate1 <= '0;
+      unload_rate2 <= '0;
+    end else begin
+      unload_rate1 <= unload_rate;
+      unload_rate2 <= unload_rate1;
+    end
+
+  // the negation keeps this small table in logic, a bare registered lookup
+  // is inferred as a block RAM
+  always_ff @(posedge clk) unload_delta <= 6'd0 - TABLES.rotation[{unload_rate2, stage2.column}];
 
   always_ff @(posedge clk) begin
     stage2 <= stage1;
