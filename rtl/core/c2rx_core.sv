@@ -91,9 +91,19 @@ module c2rx_core
   logic [5:0]               relock;
   logic [5:0]               locked_last;
 
+  // local reset copies in each slice region and the merger's, released one
+  // cycle after rst_n, which is before a cell can reach the deinterleaver
+  logic [5:0] slice_rst_n;
+  logic       merger_rst_n;
+
+  keep_register #(.NAME("merger_reset")) u_merger_reset (.clk, .rst_n, .d(1'b1), .q(merger_rst_n));
+
   for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+    keep_register #(.NAME("slice_reset")) u_slice_reset (.clk, .rst_n, .d(1'b1), .q(slice_rst_n[slice]));
+
     deinterleaver #(.VARIANT(VARIANT), .SLICE(slice)) u_deinterleaver (
-      .clk, .rst_n,
+      .clk,
+      .rst_n            (slice_rst_n[slice]),
       .msg_valid        (msg_valid[slice]),
       .msg              (msg[slice]),
       .cell_valid       (cell_valid[slice]),
@@ -109,7 +119,8 @@ module c2rx_core
     );
 
     slice_demap u_demap (
-      .clk, .rst_n,
+      .clk,
+      .rst_n             (slice_rst_n[slice]),
       .cell_valid        (cell_valid[slice]),
       .cell_data         (cells[slice]),
       .frame_start       (frame_start[slice]),
@@ -327,7 +338,8 @@ module c2rx_core
       .in_ok           (parser_ok[slice]),
       .in_rate         (parser_rate[slice]),
       .in_mark         (parser_mark[slice]),
-      .clk, .rst_n,
+      .clk,
+      .rst_n           (slice_rst_n[slice]),
       .flush           (relock[slice]),
       .rec_valid       (record_valid[slice]),
       .rec_ready       (record_ready[slice]),
@@ -421,7 +433,8 @@ module c2rx_core
     end
 
   merger #(.VARIANT(VARIANT)) u_merger (
-    .clk, .rst_n,
+    .clk,
+    .rst_n          (merger_rst_n),
     .rec_valid, .rec_ready, .rec_word, .rec_last,
     .slice_locked,
     .time_base, .time_restart,

@@ -154,10 +154,12 @@ module ldpc_decoder
   assign frame_slot  = ready_queue[ready_head];
   assign unload_slot = done_queue[done_head];
 
-  // local resets of the schedule and the datapath, released one cycle after
-  // this level's own, which is before a word can reach the staging register
-  logic schedule_rst_n, datapath_rst_n;
+  // local resets of the control, the schedule and the datapath, released
+  // together one cycle after rst_n; ready_enable keeps the inputs closed for
+  // one more cycle, so no word reaches the staging register before
+  logic control_rst_n, schedule_rst_n, datapath_rst_n;
 
+  keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
   keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
   keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
 
@@ -267,8 +269,8 @@ module ldpc_decoder
     if (unload_valid)
       output_memory[output_write_pointer] <= {unload_tag[TAG_BITS+1:TAG_BITS], unload_tag[TAG_BITS-4:0], unload_word};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)              out_valid <= 1'b0;
+  always_ff @(posedge clk or negedge control_rst_n)
+    if (!control_rst_n)      out_valid <= 1'b0;
     else if (output_advance) out_valid <= 1'b1;
     else if (out_ready)      out_valid <= 1'b0;
 
@@ -284,8 +286,8 @@ module ldpc_decoder
     end
 
   // control state
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n)
+    if (!control_rst_n) begin
       ready_enable         <= 1'b0;
       hold_full            <= '0;
       receiving            <= '0;

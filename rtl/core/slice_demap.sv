@@ -500,8 +500,12 @@ module slice_demap
       word <= {read_data[32:27], read_data[23:18], read_data[14:9], read_data[5:0],
                word[WORD_LLR_BITS-1:24]};
 
-  always_ff @(posedge dec_clk or negedge dec_rst_n)
-    if (!dec_rst_n) begin
+  logic word_rst_n;
+
+  keep_register #(.NAME("demap_reset")) u_word_reset (.clk(dec_clk), .rst_n(dec_rst_n), .d(1'b1), .q(word_rst_n));
+
+  always_ff @(posedge dec_clk or negedge word_rst_n)
+    if (!word_rst_n) begin
       word_valid         <= 1'b0;
       word_first         <= 1'b0;
       word_last          <= 1'b0;

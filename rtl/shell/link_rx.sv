@@ -155,13 +155,15 @@ module link_rx
       end
     end
 
-  // crossing reset seen from the running core domain
-  logic xrst_seen, xrst_last;
+  // crossing reset seen from the running core domain, on a local copy of rst_n
+  logic link_rst_n, xrst_seen, xrst_last;
 
-  sync_bits u_xrst_seen (.clk(clk), .rst_n(rst_n), .d(core_xrst_n), .q(xrst_seen));
+  keep_register #(.NAME("link_reset")) u_link_reset (.clk, .rst_n, .d(1'b1), .q(link_rst_n));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  sync_bits u_xrst_seen (.clk(clk), .rst_n(link_rst_n), .d(core_xrst_n), .q(xrst_seen));
+
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n) begin
       xrst_last        <= 1'b0;
       ev_crossing_drop <= 1'b0;
     end else begin

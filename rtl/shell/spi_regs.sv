@@ -92,13 +92,18 @@ module spi_regs
   localparam logic [15:0] ADDR_MDIO_STATUS  = 16'h0E4;
   localparam logic [15:0] ADDR_PHY_CONTROL  = 16'h0E8;
 
+  // local reset of the register file, its serial port and its counters
+  logic regs_rst_n;
+
+  keep_register #(.NAME("regs_reset")) u_regs_reset (.clk, .rst_n, .d(1'b1), .q(regs_rst_n));
+
   // serial port
   logic        write_valid, fetch_request, word_loaded, word_sent;
   logic [15:0] write_address, fetch_address;
   logic [31:0] write_data, fetch_data;
 
   spi_frame u_frame (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(regs_rst_n),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .write_valid(write_valid), .write_address(write_address), .write_data(write_data),
     .fetch_request(fetch_request), .fetch_address(fetch_address), .fetch_data(fetch_data),
@@ -109,11 +114,11 @@ module spi_regs
   logic [NUM_EVENTS-1:0] events_q;
   logic [31:0]           status_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) events_q <= '0;
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) events_q <= '0;
     else        events_q <= events;
 
-  sync_bits #(.WIDTH(32)) u_status (.clk(clk), .rst_n(rst_n), .d(status), .q(status_q));
+  sync_bits #(.WIDTH(32)) u_status (.clk(clk), .rst_n(regs_rst_n), .d(status), .q(status_q));
 
   // address decode
   function automatic logic is_group(input logic [15:5] address);
@@ -134,7 +139,7 @@ module spi_regs
   logic [31:0] counter_value;
 
   reg_counters #(.COUNT(NUM_EVENTS)) u_counters (
-    .clk(clk), .rst_n(rst_n), .events(events_q),
+    .clk(clk), .rst_n(regs_rst_n), .events(events_q),
     .host_valid(counter_valid), .host_clear(counter_clear), .host_index(counter_index),
     .host_done(counter_done), .host_value(counter_value)
   );
@@ -171,8 +176,8 @@ module spi_regs
       group_value_bad |= write_data[7 + 2 * slice -: 2] == 2'd3;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) apply_valid <= 1'b0;
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) apply_valid <= 1'b0;
     else        apply_valid <= write_valid;
 
   always_ff @(posedge clk) begin
@@ -225,8 +230,8 @@ module spi_regs
     irq_set[4] = events_q[global_event(EV_HRAM_TRAIN_FAIL)];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) begin
       soft_levels      <= '0;
       irq_status       <= '0;
       irq_enable       <= '0;
@@ -276,8 +281,8 @@ module spi_regs
   logic [NUM_GROUPS-1:0] group_enable_q, rtp_enable_q;
 
   for (genvar group = 0; group < NUM_GROUPS; group++) begin : gen_group
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge regs_rst_n)
+      if (!regs_rst_n) begin
         group_delay_q[group]  <= DELAY_RESET;
         dest_ip_q[group]      <= 32'hEF00_0001 + 32'(group);
         dest_port_q[group]    <= 16'(5000 + group);
@@ -336,8 +341,8 @@ module spi_regs
   // core_clk registers, which it updates one word at a time
   logic        hram_strobe_seen;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) begin
       hram_train_enable <= 1'b1;
       hram_train_period <= 20'd100_000;
       hram_train_start  <= 1'b0;
@@ -425,8 +430,8 @@ module spi_regs
   // LO fetch but shown only once that LO word has really gone out
   logic [15:0] fetched_address, shifting_address, ts_high_pending, base_high_pending;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) begin
       ts_high_hold   <= '0;
       base_high_hold <= '0;
     end else begin
