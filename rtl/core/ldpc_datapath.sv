@@ -85,7 +85,6 @@ module ldpc_datapath
   } token_t;
 
   typedef struct packed {
-    logic       valid;
     logic [4:0] position;
     logic [2:0] slot;
     logic       tag;
@@ -95,7 +94,6 @@ module ldpc_datapath
   } write_side_t;
 
   typedef struct packed {
-    logic       valid;
     logic [2:0] slot;
     logic       tag;
     logic [4:0] iteration;
@@ -178,6 +176,7 @@ module ldpc_datapath
   logic [GROUPS-1:0]      rnew_valid, sum_valid;
   write_side_t            write_fetch;
   commit_t                write_rnew;
+  logic                   write_fetch_valid, write_rnew_valid;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     keep_register #(.WIDTH(6), .NAME("ldpc_rotation"), .RESET(1'b0)) u_rotation (
@@ -204,7 +203,7 @@ module ldpc_datapath
 
     keep_register #(.WIDTH(7), .NAME("ldpc_write"), .RESET(1'b0)) u_write (
       .clk, .rst_n,
-      .d ({write_fetch.position, write_fetch.valid, rnew_valid[group]}),
+      .d ({write_fetch.position, write_fetch_valid, rnew_valid[group]}),
       .q ({rnew_position[group], rnew_valid[group], sum_valid[group]})
     );
   end
@@ -520,11 +519,13 @@ module ldpc_datapath
   token_t      sequence_token;
   write_side_t write_issue;
   commit_t     write_sum, write_commit, write_check;
+  logic        write_issue_valid, write_sum_valid, write_commit_valid, write_check_valid;
+
+  assign write_issue_valid = token_valid[ST_TOKEN] || sequence_active;
 
   always_comb begin
     write_issue = '0;
     if (token_valid[ST_TOKEN]) begin
-      write_issue.valid           = 1'b1;
       write_issue.position        = 5'd0;
       write_issue.slot            = token[ST_TOKEN].slot;
       write_issue.tag             = token[ST_TOKEN].tag;
@@ -532,7 +533,6 @@ module ldpc_datapath
       write_issue.iteration_end   = token[ST_TOKEN].iteration_last && token[ST_TOKEN].degree == 5'd1;
       write_issue.final_iteration = token[ST_TOKEN].final_iteration;
     end else if (sequence_active) begin
-      write_issue.valid           = 1'b1;
       write_issue.position        = sequence_position;
       write_issue.slot            = sequence_token.slot;
       write_issue.tag             = sequence_token.tag;
@@ -543,8 +543,11 @@ module ldpc_datapath
     end
   end
 
-  always_ff @(posedge clk)
+  // the write pipeline's fields are not reset, its valid flags are
+  always_ff @(posedge clk) begin
     if (token_valid[ST_TOKEN]) sequence_token <= token[ST_TOKEN];
+    write_fetch <= write_issue;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -552,7 +555,7 @@ module ldpc_datapath
       sequence_position  <= '0;
       fifo_write_pointer <= '0;
       fifo_read_pointer  <= '0;
-      write_fetch        <= '0;
+      write_fetch_valid  <= 1'b0;
     end else begin
       if (token_valid[ST_TOKEN]) begin
         sequence_position <= 5'd1;
@@ -561,9 +564,9 @@ module ldpc_datapath
         sequence_position <= sequence_position + 5'd1;
         sequence_active   <= sequence_position != sequence_token.degree - 5'd1;
       end
-      if (write_issue.valid) fifo_read_pointer <= fifo_read_pointer + 6'd1;
+      if (write_issue_valid) fifo_read_pointer <= fifo_read_pointer + 6'd1;
       if (side_valid[ST_Q]) fifo_write_pointer <= fifo_write_pointer + 6'd1;
-      write_fetch <= write_issue;
+      write_fetch_valid <= write_issue_valid;
     end
 
   // R new and the APP update
@@ -584,7 +587,7 @@ module ldpc_datapath
   logic       load_sum;
   logic [8:0] load_address_sum;
 
-  assign load_accept = load_valid && !write_rnew.valid;
+  assign load_accept = load_valid && !write_rnew_valid;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < Z; lane++) begin
@@ -604,30 +607,32 @@ module ldpc_datapath
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_rnew        <= '0;
-      write_sum         <= '0;
-      write_commit      <= '0;
-      load_sum          <= 1'b0;
-      app_write_enable  <= 1'b0;
+      write_rnew_valid   <= 1'b0;
+      write_sum_valid    <= 1'b0;
+      write_commit_valid <= 1'b0;
+      load_sum           <= 1'b0;
+      app_write_enable   <= 1'b0;
     end else begin
-      write_rnew.valid           <= write_fetch.valid;
-      write_rnew.slot            <= write_fetch.slot;
-      write_rnew.tag             <= write_fetch.tag;
-      write_rnew.iteration       <= write_fetch.iteration;
-      write_rnew.iteration_end   <= write_fetch.iteration_end;
-      write_rnew.final_iteration <= write_fetch.final_iteration;
-      write_sum                  <= write_rnew;
-      load_sum                   <= load_accept;
-      write_commit               <= write_sum;
-      write_commit.valid         <= write_sum.valid && !killed;
+      write_rnew_valid   <= write_fetch_valid;
+      write_sum_valid    <= write_rnew_valid;
+      load_sum           <= load_accept;
+      write_commit_valid <= write_sum_valid && !killed;
 
       // a write of the iteration after a clean one is dropped, because the
       // frame is finished and its slot is about to be unloaded
-      app_write_enable <= write_sum.valid ? !killed : load_sum;
+      app_write_enable <= write_sum_valid ? !killed : load_sum;
     end
 
-  always_ff @(posedge clk)
-    app_write_address <= write_sum.valid ? {write_sum.slot, column_sum} : load_address_sum;
+  always_ff @(posedge clk) begin
+    write_rnew.slot            <= write_fetch.slot;
+    write_rnew.tag             <= write_fetch.tag;
+    write_rnew.iteration       <= write_fetch.iteration;
+    write_rnew.iteration_end   <= write_fetch.iteration_end;
+    write_rnew.final_iteration <= write_fetch.final_iteration;
+    write_sum                  <= write_rnew;
+    write_commit               <= write_sum;
+    app_write_address          <= write_sum_valid ? {write_sum.slot, column_sum} : load_address_sum;
+  end
 
   assign killed = kill_sticky[write_sum.tag] || (kill_now && write_sum.tag == write_check.tag);
 
@@ -645,23 +650,23 @@ module ldpc_datapath
   // frame is stopped
   logic change_any;
 
-  assign iteration_done = write_check.valid && write_check.iteration_end;
+  assign iteration_done = write_check_valid && write_check.iteration_end;
   assign clean = !dirty[write_check.tag][write_check.iteration[0]] && !change_any;
   assign kill_now = iteration_done && clean && !write_check.final_iteration;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_check     <= '0;
-      change_any      <= 1'b0;
-      dirty           <= '0;
-      kill_sticky     <= '0;
-      done_valid      <= 1'b0;
+      write_check_valid <= 1'b0;
+      change_any        <= 1'b0;
+      dirty             <= '0;
+      kill_sticky       <= '0;
+      done_valid        <= 1'b0;
     end else begin
-      write_check <= write_commit;
-      change_any  <= change != '0;
+      write_check_valid <= write_commit_valid;
+      change_any        <= change != '0;
 
       if (layer_checked && layer_unsatisfied) dirty[layer_checked_tag][layer_checked_parity] <= 1'b1;
-      if (write_check.valid && change_any) dirty[write_check.tag][write_check.iteration[0]] <= 1'b1;
+      if (write_check_valid && change_any) dirty[write_check.tag][write_check.iteration[0]] <= 1'b1;
       if (iteration_done) dirty[write_check.tag][write_check.iteration[0]] <= 1'b0;
       if (kill_now) kill_sticky[write_check.tag] <= 1'b1;
       if (read_valid && read_frame_first) begin
@@ -673,6 +678,7 @@ module ldpc_datapath
     end
 
   always_ff @(posedge clk) begin
+    write_check     <= write_commit;
     done_slot       <= write_check.slot;
     done_tag        <= write_check.tag;
     done_ok         <= clean;

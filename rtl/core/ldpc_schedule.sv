@@ -422,9 +422,9 @@ module ldpc_schedule
   always_ff @(posedge clk)
     if (stage_valid[3]) rotation[stage3.column] <= stage3.shift;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) rotation_known <= '0;
-    else if (stage_valid[3])
+  // the first read of every frame clears the known flags, so they need no reset
+  always_ff @(posedge clk)
+    if (stage_valid[3])
       rotation_known <= (stage3.frame_first ? 64'd0 : rotation_known) | (64'd1 << stage3.column);
 
   always_ff @(posedge clk) begin
