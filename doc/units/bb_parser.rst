@@ -160,7 +160,12 @@ Reset
 The two sides of the frame crossing are reset as a unit by
 ``crossing_reset``. The record output is outside the crossing reset, so a
 record that has started is always sent to the end unless ``rst_n`` itself is
-asserted.
+asserted. Only the states, the slot counts, the valid and pending flags and
+the counters that decide a transition are reset. The frame fields (rate, OK
+and mark flags, slot), the fetched word, the header fields and CRC, the
+packet CRCs, the byte gather and ISSY registers, the record write data and
+the output word are not, because each is loaded before the state or flag
+that reads it is set.
 
 =================  ===========================================================================
 Reset alone        Effect

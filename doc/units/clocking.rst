@@ -94,6 +94,23 @@ itself reset by ``core_rst_n``. The other bits are levels held while 1. Because 
 register file is cleared by a core reset, a core reset also ends every other soft
 reset.
 
+Inside the units a domain reset reaches only control state, counters, valid flags and
+the registers whose reset value the register map states. Where a reset net would span
+regions, each region takes a registered copy, asserted with the domain reset and
+released one cycle after it. The copies are ``keep_register`` instances, counted by
+``flow/check_copies.py`` against ``flow/copies.tsv``.
+
+==================  =====  ============================================================
+Copy                Count  Reset and what it drives
+==================  =====  ============================================================
+``slice_reset``     6      ``core_rst_n``: deinterleaver, demapper and parser of a slice
+``merger_reset``    1      ``core_rst_n``: the merger
+``regs_reset``      1      ``core_rst_n``: register file, SPI port and event counters
+``link_reset``      6      ``core_rst_n``: crossing-reset detector of a link receiver
+``ldpc_reset``      6      ``dec_rst_n``: control, schedule and datapath of a decoder
+``demap_reset``     6      ``dec_rst_n``: output register of a demapper
+==================  =====  ============================================================
+
 A domain whose clock is not running stays in reset until its clock runs, since the
 release needs two edges. A stopped link clock therefore keeps the last state of its
 ``cap_rst_n``, and the crossings of that link are reset from the core side when needed.

@@ -243,6 +243,13 @@ outside the crossing. It is cleared when the receive crossing's reset reaches it
 through a two-flip-flop synchronizer, and if a reply was waiting then, one
 ``ev_rx_drop`` is counted.
 
+Only states, pointers, counts, valid flags and the configuration flag are reset. The
+FIFO output data, the packet and slot fields of the loader, the configuration copies on
+both sides of its crossing, the transmitter's bytes, words, buffer addresses and frame
+fields, its running CRC and the received byte carry no reset. The configuration copies
+are used only once ``config_valid`` is set by the first update after a reset, and the
+address copy into ``eth_rx_clk`` keeps its reset because it carries that flag.
+
 =====================  ==================================================================
 Event                  Outcome
 =====================  ==================================================================

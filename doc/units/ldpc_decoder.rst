@@ -174,9 +174,12 @@ Copy               Bits per group  Copied signal                           Drive
                                    valid one cycle later                   hard-decision change
 =================  ==============  ======================================  ===================================================
 
-The beats of the check-state read are captured with one registered enable
-per group. Each decoder also has two copies of its reset (``ldpc_reset``), one
-for the schedule and one for the datapath (see Reset).
+The lane copies carry no reset, because every register that they drive is
+itself without one, and each copied flag follows a reset valid flag one stage
+earlier. The beats of the check-state read are captured with one registered
+enable per group. Each decoder also has three copies of its reset
+(``ldpc_reset``), one each for the control state, the schedule and the
+datapath (see Reset).
 
 The copies are ``keep_register`` instances. This module puts ``keep`` and a
 ``register_copy`` attribute with the copy's name on its flip-flops, because
@@ -291,13 +294,17 @@ Reset
 ``rst_n`` clears every slot, queue and buffer. In reset ``in_ready`` and
 ``out_valid`` are low and no event is pulsed. Frames that were loading,
 queued, decoding or waiting for output are lost without an event. After
-release every slot is free, ``in_ready`` rises in the second cycle and a word
+release every slot is free, ``in_ready`` rises in the third cycle and a word
 offered through the reset is taken then.
 
-The schedule and the datapath are reset by registered copies of ``rst_n``,
-asserted with it and released one cycle after it. The first word can reach
-the staging register no earlier than the fourth cycle after release, so this
-is not seen at the ports. Only control state and valid flags are reset. The
-sideband of the read pipeline, the layer tokens, the check-state registers,
-the lane arithmetic and the result fields are not, and each of them is used
-only under a valid flag.
+The control state, the schedule and the datapath are reset by registered
+copies of ``rst_n``, asserted with it and released one cycle after it. The
+first word can reach the staging register no earlier than the fifth cycle
+after release. Only control state, counters and valid flags are reset. The
+hold registers' fields, the staging register, the slot and queue contents,
+the output word and its fields, the sideband of the read pipeline, the
+write sequencer's token, the memory addresses, the layer tokens, the check-state
+registers, the lane arithmetic and the result fields are not, and each of
+them is used only under a valid flag or a count. The rate registers of the
+unload table keep their reset only so that Yosys leaves the table in logic
+instead of a block RAM.

@@ -46,8 +46,11 @@ from a read pointer one cycle old, so it can refuse a write while one entry is s
 free. The read side is never stalled, because ``msg_valid`` has no ready signal, and a message takes at least 21
 ``cap_clk`` cycles, so the FIFO holds one or two entries in normal operation.
 
-The window, the cut message and the FIFO data carry no reset. Only the lock state, the
-framer, the valid flags and the event flags are reset.
+The window, the cut message, the FIFO data and output register and the ``msg`` register
+carry no reset. Only the lock state, the framer, the valid flags and the event flags are
+reset. The detector of crossing resets in ``core_clk`` is reset by a registered copy of
+``rst_n`` (``link_reset``), released one cycle after it, so that the core reset net ends
+at one flip-flop in each link's region.
 
 ``aligned`` is the SYNC state, synchronized to ``core_clk`` and gated by a watchdog on
 the link clock. A three-bit counter runs on ``cap_clk`` and its top bit, which changes

@@ -92,7 +92,10 @@ Resets
 The request and acknowledge, the counter snapshot, the time base synchronizer and the
 event crossing are one crossing, reset by ``crossing_reset`` from ``ts_rst_n`` and
 ``rst_n``. The transmitter, the aligned counter and the time base themselves are reset
-by ``ts_rst_n`` only, so a reset of ``core_clk`` never disturbs the front-ends.
+by ``ts_rst_n`` only, so a reset of ``core_clk`` never disturbs the front-ends. The
+broadcast shift register, the command being sent, the held host command and the held
+counter snapshot carry no reset, because each is loaded before the flag or toggle that
+makes it read.
 
 ================  ====================================================================
 Event             Outcome
