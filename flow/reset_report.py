@@ -23,6 +23,19 @@ UNITS = [
     ("other", r""),
 ]
 PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
+
+# Yosys names a flip-flop after the net that it drives, so an output register
+# can carry the name of the unit that it feeds; the source file of the cell
+# decides for the files that belong to one unit
+SOURCES = {
+    "merger.sv": "merger", "merger_reader.sv": "merger", "deinterleaver.sv": "slice",
+    "slice_demap.sv": "slice", "bb_parser.sv": "parser", "c2rx_core.sv": "core other",
+    "link_rx.sv": "link", "link_deframer.sv": "link", "eth_mac.sv": "mac", "eth_tx.sv": "mac",
+    "eth_rx.sv": "mac", "eth_copy.sv": "mac", "eth_event_sync.sv": "mac", "spi_regs.sv": "regs",
+    "spi_frame.sv": "regs", "reg_counters.sv": "regs", "mdio_master.sv": "regs",
+    "hyperram_ctrl.sv": "hyperram", "timestamp.sv": "timestamp", "c2rx_shell.sv": "shell other",
+    "clk_reset.sv": "shell other",
+}
 SETTINGS = ("CLKMUX", "CEMUX", "LSRMUX", "SRMODE", "REGSET")
 REPEATED = {"slice": r"g_slice\[(\d)\]", "parser": r"g_parser\[(\d)\]", "link": r"g_link\[(\d)\]"}
 
@@ -31,8 +44,10 @@ def fail(message):
     sys.exit(f"reset_report: {message}")
 
 
-def unit_of(name):
-    return next(unit for unit, pattern in PATTERNS if pattern.match(name))
+def unit_of(name, cell):
+    source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+    unit = SOURCES.get(source.rsplit("/", 1)[-1])
+    return unit or next(unit for unit, pattern in PATTERNS if pattern.match(name))
 
 
 def main():
@@ -67,13 +82,14 @@ def main():
     for name, cell in module.get("cells", {}).items():
         if cell["type"] != "TRELLIS_FF":
             continue
-        unit = unit_of(name)
+        unit = unit_of(name, cell)
         flops[unit] += 1
         ports = cell["connections"]
         control_sets[(*(tuple(ports.get(port, ())) for port in ("CLK", "CE", "LSR")),
                       *(cell["parameters"].get(setting, "") for setting in SETTINGS))] += 1
-        if unit in REPEATED:
-            instances[unit].add(re.search(REPEATED[unit], name).group(1))
+        match = re.search(REPEATED.get(unit, "^$"), name)
+        if unit in REPEATED and match:
+            instances[unit].add(match.group(1))
         lsr = cell["connections"].get("LSR", ["0"])
         if len(lsr) != 1:
             fail(f"{name} has an LSR of {len(lsr)} bits")
