@@ -49,8 +49,7 @@ free. The read side is never stalled, because ``msg_valid`` has no ready signal,
 The window, the cut message, the FIFO data and output register and the ``msg`` register
 carry no reset. Only the lock state, the framer, the valid flags and the event flags are
 reset. The detector of crossing resets in ``core_clk`` is reset by a registered copy of
-``rst_n`` (``link_reset``), released one cycle after it, so that the core reset net ends
-at one flip-flop in each link's region.
+``rst_n`` (``link_reset``), asserted with it and released one cycle after it.
 
 ``aligned`` is the SYNC state, synchronized to ``core_clk`` and gated by a watchdog on
 the link clock. A three-bit counter runs on ``cap_clk`` and its top bit, which changes

@@ -136,8 +136,7 @@ synchronizer.
 
 The flags of the output register are reset by a registered copy of
 ``dec_rst_n`` (``demap_reset`` in ``flow/copies.tsv``), asserted with it and
-released one cycle after it, so that the decoder's reset net does not reach
-into the slice's region. The cell values, the first LLR stage, the LLR
+released one cycle after it. The cell values, the first LLR stage, the LLR
 pipeline and the output word carry no reset. Each is used only under
 ``cell_busy`` or a valid flag of its stage. At the top level ``rst_n`` is the
 slice's own registered copy of the core reset (``slice_reset``), which the

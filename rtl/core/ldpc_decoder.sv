@@ -155,8 +155,8 @@ module ldpc_decoder
   assign unload_slot = done_queue[done_head];
 
   // local resets of the control, the schedule and the datapath, released
-  // together one cycle after rst_n; ready_enable keeps the inputs closed for
-  // one more cycle, so no word reaches the staging register before
+  // together one cycle after rst_n. ready_enable keeps the inputs closed for
+  // a further cycle.
   logic control_rst_n, schedule_rst_n, datapath_rst_n;
 
   keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));

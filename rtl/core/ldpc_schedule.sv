@@ -384,8 +384,9 @@ module ldpc_schedule
     rom_shift  <= entry.shift;
   end
 
-  // the rate registers keep their reset, because yosys otherwise folds them
-  // with stage2 into the address of this small table and infers a block RAM
+  // the negation and the reset of the rate registers keep this small table in
+  // logic. Yosys infers a block RAM for a bare registered lookup, and folds
+  // reset-free registers in front of it into the RAM's read address.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       unload_rate1 <= '0;
@@ -395,8 +396,6 @@ module ldpc_schedule
       unload_rate2 <= unload_rate1;
     end
 
-  // the negation keeps this small table in logic, a bare registered lookup
-  // is inferred as a block RAM
   always_ff @(posedge clk) unload_delta <= 6'd0 - TABLES.rotation[{unload_rate2, stage2.column}];
 
   always_ff @(posedge clk) begin
