@@ -143,6 +143,7 @@ connections and in the span of the reset nets, which only a place-and-route run 
 | copy check, `keep` taken out of `keep_register` | fails, 9 of 10 groups too few (`slice_reset` 1 of 6, `link_reset` 0 of 6, `ldpc_rotation` 12 of 96) | `flow/synth.sh a` on an export of f211d93 with `keep` removed, then `flow/check_copies.py` |
 | copy check, new table on the netlist of 706bb6a | fails, 6 of 10 groups too few | `python3 flow/check_copies.py --table flow/copies.tsv <netlist of 706bb6a>` |
 | copy unit tests | 5 passed | `python3 -m pytest -q tests/flow/test_copies.py` |
+| reset report on a netlist without flip-flops, and on a missing file | fails with exit 1 in both (`no TRELLIS_FF`, `cannot read`) | `python3 flow/reset_report.py <file>` |
 | boundary check | 499 nets in A, 563 in B, all registered on both sides | `make synth-a synth-b` |
 | planted faults | 7 of 7 caught, F3 and F6 on lines in changed files | `make faults` |
 | lint | clean in both variants | `make lint` |
