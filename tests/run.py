@@ -190,11 +190,6 @@ KNOWN_MISSES = {
                           "from before the reset, which the controller carries out after its restart",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
                           "reason of top_a/a_reset_hram",
-    "top_b/b_reset_links": "group 2's datagram 7 carries the gap marker after packets 59 to 146, which the resets "
-                           "of links 2 and 5 drop with two blocks each, but the packets after the loss in that datagram "
-                           "(153 to 156) lie past the model's last packet, so the packet check finds no cause for "
-                           "the marker "
-                           "(doc/verification.rst, Top-level cases)",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
     "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "

@@ -368,13 +368,17 @@ module tb_top #(
   bit flip_expected;
   realtime started;
 
+  // +plant_marker=<group>:<datagram> sets the RTP marker of one received datagram, to show that
+  // a marker without a cause fails the packet check
+  int planted_marker = -1;
+
   // every packet of a datagram is kept with its number, for the packet and timing checks
   function automatic void take_packets(input int group, input string received, input bit marker);
     int    header, datagram, number;
     string packet;
     datagram = datagram_count[group]++;
     datagram_arrival[group * KEY_STEP + datagram] = ($realtime - started) / 1000.0;
-    datagram_marker[group * KEY_STEP + datagram] = marker;
+    datagram_marker[group * KEY_STEP + datagram] = marker || group * KEY_STEP + datagram == planted_marker;
     since_restart_datagrams[group]++;
     header = received.len() - 2 * 7 * 188;
     if (header != 0 && header != 2 * 12) begin
@@ -870,10 +874,22 @@ module tb_top #(
     int low = first_received_after(group, number, -1);
     int high = first_received_after(group, number, slice);
     bit flagged = 1'b0;
-    if (low < 0 || high < 0) begin
+    bit to_end = high < 0;
+    if (low < 0) begin
       unresolved++;
       return;
     end
+
+    // With no later packet of its slice up to the model's last one, the slice's next packet
+    // comes past the end of the expected stream, at the earliest in the first datagram that
+    // carries such a packet. That datagram is the last one checked, and the flag cannot be
+    // required because the packet may come later still.
+    if (to_end) begin
+      unresolved++;
+      high = first_received_after(group, model_last[group], -1);
+      if (high < 0) return;
+    end
+
     low = got_datagram[group * KEY_STEP + low];
     high = got_datagram[group * KEY_STEP + high];
     if (reset_us >= 0.0)
@@ -882,8 +898,9 @@ module tb_top #(
       flagged |= datagram_marker[group * KEY_STEP + datagram];
       explained[datagram] = 1'b1;
     end
-    check(flagged, $sformatf("group %0d packet %0d of slice %0d lost, and no marker in datagrams %0d to %0d",
-                             group, number, slice, low, high));
+    if (!to_end)
+      check(flagged, $sformatf("group %0d packet %0d of slice %0d lost, and no marker in datagrams %0d to %0d",
+                               group, number, slice, low, high));
   endfunction
 
   task automatic check_packets(input int group);
@@ -929,7 +946,7 @@ module tb_top #(
     note($sformatf("group %0d: %0d packets received, %0d of the model's %0d lost, %0d datagrams", group,
                    got_count[group], lost, model_count[group], datagram_count[group]));
     if (unresolved > 0)
-      note($sformatf("group %0d: %0d lost packets have no later packet of their slice in the checked stream, so their gap flag is not checked",
+      note($sformatf("group %0d: %0d lost packets have no later packet of their slice in the checked stream, so their gap flag is not required",
                      group, unresolved));
 
 
@@ -1010,6 +1027,14 @@ module tb_top #(
     bench_name = VARIANT == 0 ? "top_a" : "top_b";
     flip_expected = $test$plusargs("flip_expected");
     plant_in_reset = $test$plusargs("plant_in_reset");
+    begin
+      string planted;
+      int    planted_group, planted_datagram;
+      if ($value$plusargs("plant_marker=%s", planted)) begin
+        if ($sscanf(planted, "%d:%d", planted_group, planted_datagram) != 2) $fatal(1, "bad +plant_marker");
+        planted_marker = planted_group * KEY_STEP + planted_datagram;
+      end
+    end
     if (!$value$plusargs("case=%s", case_folder)) begin
       $display("tb_top: no +case=<folder>");
       $fatal(1, "no case");
