@@ -414,7 +414,12 @@ number from bytes 4 to 7 of each. Then:
   admission on the next release in time, which can come before the lost
   packet's place in the stream, so for those two the range starts at the
   first datagram after the reset. A lost packet with no later packet of its
-  slice in the checked stream is counted in a note and not checked.
+  slice in the checked stream is counted in a note, and its flag is not
+  required, because the slice's next packet comes past the model's last
+  packet, where the check ends. Such a loss still explains a marker from the
+  first datagram after it up to the first datagram that carries a packet past
+  the model's last one, the last datagram checked, in which the slice's next
+  packet can come at the earliest.
 * every marker needs a cause: a packet that the model flags, a lost packet
   as above, or a ``marker`` window, and a ``marker`` window must hold a
   marked datagram of every group
@@ -609,7 +614,8 @@ Case                    What it checks                                        La
                         reset                                                 in windows, 4d481d9
 ``a_reset_links``       SOFT_RESET bits 5 to 10, each ``cap_clk[k]`` alone,   pass, 871 checks, 245 of 756 packets
                         0.8 ms apart                                          lost in windows, b4a2cb7 (1)
-``b_reset_links``       the same in variant B                                 miss, 517 passed, 1 failed, 3eafcc4 (5)
+``b_reset_links``       the same in variant B                                 pass, 517 checks, 95 of 147 packets of
+                                                                                      group 2 lost in windows, 9d3b6a0 (5)
 ``a_reset_shell``       ``eth_clk`` (bit 3) and ``ts_clk`` (bit 4) alone, a   pass, 860 checks, b4a2cb7
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
@@ -651,13 +657,15 @@ with 303 of 756 packets lost in its windows, more than before because every
 link reset now drops two blocks. (5) Passed on commit 9e2a862. Since every
 link reset drops two blocks, the resets of links 2 and 5 lose packets 59 to
 146 of group 2, up to the model's last packet. The next packets of those
-slices (153 to 156) share the marked datagram 7 with packets 54, 56 and 58,
-so the datagram is compared, but the lost packets have no later packet of
-their slice in the checked stream and the bench finds no cause for its
-marker. This is a limit of the packet check at the end of the stream, shown
-by listing the packets of each marked datagram in a copy of the bench. The
-case is a listed miss until the check takes such losses as the marker's
-cause.
+slices (153 to 156) share the marked datagram 7 with packets 54, 56 and 58.
+The marker is right, because the specification puts the gap flag on the
+next record of a slice after a lost block and the RTP marker on the first
+datagram after the gap. The bench found no cause for it on commit 3eafcc4,
+since the lost packets have no later packet of their slice in the checked
+stream, and the case was a listed miss. The check now takes such a loss as
+the cause of a marker up to the first datagram past the model's last packet
+(Packet checks), and the case passes with the bench of commit 8e37c44 on the
+RTL of 9d3b6a0.
 
 Notes on the runs:
 
@@ -718,6 +726,12 @@ Each check of the top-level bench was seen to fail on a bad input:
   window, the first run of ``b_reset_links`` on a marker without a cause,
   ``a_reset_hram`` on a group that sent nothing, and the reset cases on the
   decoder crossing reset counter (0x60C) and the ARP reply counter (0x5F4).
+* ``+plant_marker=<group>:<datagram>`` sets the RTP marker of one received
+  datagram. ``b_reset_links`` with ``+plant_marker=2:1``, the sim built by the
+  runner on commit 8e37c44, fails once with ``group 2 datagram 1 (15593.9
+  us) has a marker that no loss or reset explains``, in the group whose 95
+  losses run to the end of the expected stream, while the run without it
+  passes.
   ``a_ci`` with ``+flip_expected`` (commit 1855858) fails on ``group 0
   packet 22 differs from the model``.
 * The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
@@ -755,7 +769,9 @@ S2       ``merger_spec_a``, two slices held by one disturbance          passes
 S3       ``deinterleaver`` ``restart.txt`` (outages)                    passes
 A5       ``deinterleaver`` ``relock.txt``, ``gap.txt``,                 unit benches pass,
          ``sync_fall.txt``, ``wrap.txt``, the spec benches' fall        see Top-level cases
-         timing, ``a_relock_start``, ``b_relock_start``
+         timing, ``deinterleaver_outage_a``, ``_b`` and ``_core``,
+         ``a_relock_start``, ``b_relock_start``
+A9       ``mdio_regs``, ``mdio_wait``                                   both pass
 S4       ``hyperram_ctrl`` resets, ``merger`` ``hr_restart``            passes
 V4       ``a_silent``, ``b_silent``                                     both pass
 =======  =============================================================  =================================
@@ -1259,3 +1275,166 @@ Open items of these cases:
   register bench starts a training after its jump.
 * The MDIO pin's open-drain buffer in the shell and its LPF setting are not
   checked by a bench.
+
+Deinterleaver outages and the PHY wait
+--------------------------------------
+
+These two benches were written from ``doc/specification.rst``,
+``doc/units/deinterleaver.rst`` and ``doc/interface.rst``, with the RTL read
+for its ports and for the signal names inside ``c2rx_core``. They share no
+model or expected values with the benches above.
+
+Deinterleaver outages
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/deinterleaver/tb_deinterleaver_outage.sv`` keeps its own model of the
+unit. In every cycle the model takes what the unit samples and keeps the
+stored and the received block, the number that the next BLOCK_START must
+carry, the outage, a pending fall of ``link_sync`` and the cycles since the
+last message. From the headend rule (data cell n sent in position 1,031 n
+mod L) it expects every output cell, frame start, constellation and rate,
+every ``frame_abort`` in order with the cells, the three counts and
+``locked``. Drop pulses must come in runs of consecutive cycles, one run of
+2 for each message or fall that drops two blocks. The counts are compared
+after every step of a case, 40 idle cycles after it. With ``CORE`` set the
+unit runs as slice 0 of ``c2rx_core``, and ``frame_mark`` must be 1 on the
+first frame read out of the first block stored after a dropped or refused
+block, and 0 on every other frame start.
+
+Where the documents could be read two ways the bench takes these readings:
+
+* The read-out stops inside a frame when some but not all cells of the
+  frame have come out, so a fall after exactly two frames gives no abort of
+  its own.
+* Every outage ends with an abort, also one that found nothing to drop.
+* A LOCK with locked = 0, a fall or a time-out during an outage starts
+  nothing new and drops nothing.
+* A fall acts in the first cycle without a message once the first cycle
+  with ``link_sync`` low and the 32 after it have passed, so messages that
+  follow back to back beyond the wait are still taken. The documents do not
+  say whether the fall acts in an idle 33rd cycle when a message comes in
+  the 34th, and the bench fails its check if its own stimulus meets that
+  case.
+* A fall still acts when ``link_sync`` rises again inside the wait.
+* Whether an outage that drops nothing marks the next stored block is not
+  stated, and no case depends on it.
+
+=================================  ==========================================================
+Case                               Steps
+=================================  ==========================================================
+two outages back to back           LOCK 0 in a frame of the read-out, LOCK 1 and LOCK 0
+                                   with nothing held, three blocks from number 40, a fall
+                                   with a block in progress, a new run ended after 100
+                                   cells by a number break
+fall and break, break in the wait  a BLOCK_START out of sequence 3 cycles after the fall is
+                                   handled first (2 dropped, one abort), and the fall then
+                                   drops the new block after its 10th cell
+fall and break, break after it     a BLOCK_START out of sequence after the fall has acted
+                                   is taken as the first of a new run while ``link_sync``
+                                   stays low
+0xFFFF after an outage             0xFFFF after LOCK 0, followed by 0 and 1 in one run,
+                                   and after another LOCK 0 by 1, which breaks the run
+fall in the read-out (3 cases)     after 3 frames and 10 cells with 20 cells back to back
+                                   in the wait, after exactly 2 frames, and after 1 frame
+                                   and 1 cell with 60 cells back to back past the wait
+short fall                         ``link_sync`` back 3 cycles after the fall
+LOCK during an outage              cells and a second LOCK 0 in the outage, cells and
+                                   LOCK 1 with no block accepted, LOCK 0 and LOCK 1 with
+                                   nothing held, LOCK 1 inside a block
+time-out edges                     two messages each in the 99,999th cycle after the one
+                                   before, then 100,000 idle cycles with a block in
+                                   progress and one stored, and with one stored and the
+                                   next message in the 100,001st cycle, and 100,005 idle
+                                   cycles with nothing held
+reset in the wait                  a reset 10 cycles after a fall clears it
+=================================  ==========================================================
+
+PHY wait
+~~~~~~~~
+
+``tb/mdio_master/tb_mdio_wait.sv`` joins ``spi_regs`` and ``mdio_master``
+with the PHY model, which ignores frames for 8 us after its reset, and drives
+the registers over SPI. Every frame starts 1 ns after a ``core_clk`` edge, so
+a write is applied the same time after the start of its frame every time
+(4,529 ns). The bench measures this once and then places each MDIO_COMMAND
+write on a chosen edge. A write is taken when ``mdio_start`` pulses and
+refused when ``ev_refused`` pulses, and is dated to the edge that applied it.
+A wait after a PHY_CONTROL write starts at the edge that clears
+``phy_reset``, and a wait after a core reset at the first edge with
+``rst_n`` high. The end may lie 30 ns either side of its nominal time, so a
+write 40 ns before it must be refused and one 40 ns after it taken (50 ns
+after a core reset, whose end the bench knows to one cycle).
+
+* In the 100 ms wait after power-up, a read and a write are refused: no MDC
+  pulse, MDIO_COMMAND still 0, IRQ_STATUS bit 0 set, the refusal counter at 2,
+  the PHY register unchanged, and MDIO_STATUS reads only bit 18.
+* A read 50 ns before the end of that wait is refused, and after a second
+  core reset one 50 ns after its end is taken.
+* A 12 us wait after a PHY_CONTROL pulse, with a read placed at every 10 ns
+  from 60 ns before to 60 ns after its end, a new pulse each time. Reads
+  more than 30 ns before the end must be refused, reads more than 30 ns
+  after it taken, and nothing may be refused after an earlier offset was
+  taken.
+* MDIO_STATUS with PHY_CONTROL bit 0 held and in the wait after it: bit 18
+  set, bit 16 clear, bits 17 and 15:0 those of the last read frame, and a
+  write refused while held.
+* PHY_CONTROL set again 6.7 us into a 30 us wait and cleared 16.7 us into
+  it: a write 40 ns after the end of the first wait and one 40 ns before
+  the end of the second are refused, and in a second round one 40 ns after
+  the end of the second wait is taken and reaches the PHY.
+* PHY_READY_TIME written during the wait: raised from 12 to 30 us (refused
+  after 12 us and 40 ns before 30 us, taken 40 ns after 30 us), lowered from
+  30 to 15 us (refused 40 ns before, taken 40 ns after), and lowered from 40
+  to 5 us or to 0 about 17 us into it, which must end the wait at once: the next
+  status read shows bit 18 clear and the next write is taken.
+* A wait of 0: a read is refused while PHY_CONTROL bit 0 is 1 and taken in
+  the next write after it is cleared, and MDIO_STATUS bit 18 is clear in the
+  first read after a PHY_CONTROL pulse.
+* PHY_READY_TIME written after the wait has ended starts no new wait, and
+  the next wait takes it (25 us: refused 40 ns after 12 us, taken 40 ns
+  after 25 us).
+* After a core reset, PHY_READY_TIME lowered to 20 us in the wait: a read
+  50 ns before its end is refused, and after another core reset one 50 ns
+  after it is taken.
+
+The document does not say whether a PHY_CONTROL write of 0 while bit 0 is
+already 0 starts a wait, and the bench does not make one. A command cannot
+be placed closer to a PHY_CONTROL or PHY_READY_TIME write than one SPI frame
+(about 4.5 us), so "at once" is checked only as far as the next access.
+
+Results
+~~~~~~~
+
+Run with ``python3 tests/run.py --build build/tests --only <bench>`` on
+commit 8e37c44 (RTL of 9d3b6a0).
+
+==========================  ======  ==========================================================
+Bench                       Result  Note
+==========================  ======  ==========================================================
+deinterleaver_outage_a      pass    296 checks, 2 s of simulation wall time
+deinterleaver_outage_b      pass    296 checks
+deinterleaver_outage_core   pass    297 checks, 13 marked frames, 4.3 s after a 28 s build
+mdio_wait                   pass    142 checks, 201 ms simulated in 36 s; a read applied at
+                                    the nominal end of the 12 us wait, and 10 and 20 ns after
+                                    it, is refused, and one 30 ns after it is taken, at the
+                                    limit of the 30 ns allowed
+==========================  ======  ==========================================================
+
+Each bench was seen to fail on a bad unit, built by hand with the runner's
+Verilator command and one source replaced:
+
+* the deinterleaver of commit 4a0e1bc, before the A5 change, with an unused
+  ``link_sync`` port added: 64 of 320 checks fail, among them ``ev_block_dropped
+  2, expected 4`` after a fall and a missing abort after each number break
+* the present deinterleaver with a fall wait of 20 cycles instead of 32: 12
+  checks fail, with an abort that comes before the model's fall acts in each
+  of the four cases with idle cycles in the wait
+* ``c2rx_core`` with ``frame_mark`` taken from the pending loss, which the
+  stored block clears, instead of the stored block's own flag: ``frame_mark
+  0 on a frame start, expected 1`` in every case with a loss
+* ``spi_regs`` with the wait ending one microsecond late (``>`` for ``>=``):
+  the reads 40 to 60 ns after the end of the 12 us wait and the read 50 ns
+  after the 100 ms wait are refused
+* ``spi_regs`` whose wait does not start again when PHY_CONTROL is set during
+  it: reads 40 to 60 ns before the end are taken and the write after the end
+  of the first wait, inside the second, is taken

@@ -90,6 +90,7 @@ module tb_mdio_wait;
   bit      accepted;
   realtime decided_at = 0.0;
   realtime wait_started = 0.0;
+  realtime reset_set = 0.0;
   realtime reset_ended = 0.0;
   bit      reset_before = 1'b0;
   bit      rst_before = 1'b0;
@@ -107,6 +108,7 @@ module tb_mdio_wait;
       decided_at = $realtime - PERIOD;
     end
     if (reset_before && !phy_reset) wait_started = $realtime - PERIOD;
+    if (!reset_before && phy_reset) reset_set = $realtime - PERIOD;
     reset_before = phy_reset;
     if (rst_n && !rst_before) reset_ended = $realtime;
     rst_before = rst_n;
@@ -300,6 +302,9 @@ module tb_mdio_wait;
         expect_register(ADDR_MDIO_STATUS, PHY_WAIT | 32'h0000_A5C1, "MDIO_STATUS with the PHY held again");
         write_register(ADDR_PHY_CONTROL, 32'h0);
         check(wait_started > first_start, "no new wait start seen");
+        if (round == 0)
+          note($sformatf("PHY_CONTROL set again %0.1f us into the wait and cleared %0.1f us into it",
+                         (reset_set - first_start) / 1000.0, (wait_started - first_start) / 1000.0));
         if (round == 0) begin
           command_at(first_start + 30_000.0 + MARGIN, command(1'b0, 5'd4, 16'h05E1), 1'b0,
                      "write after the end of the first wait, inside the second");
@@ -350,6 +355,7 @@ module tb_mdio_wait;
       #(12_000.0);
       write_register(ADDR_PHY_READY, round == 0 ? 32'd5 : 32'd0);
       written = $realtime;
+      note($sformatf("PHY_READY_TIME lowered %0.1f us into the wait", (written - wait_started) / 1000.0));
       expect_register(ADDR_MDIO_STATUS, 32'h0000_0D1E, $sformatf("MDIO_STATUS after PHY_READY_TIME %0d in the wait",
                                                                  round == 0 ? 5 : 0));
       command_at($realtime + latency + 100.0, command(1'b1, 5'd2, 16'h0), 1'b1,
