@@ -146,6 +146,12 @@ BENCHES = [
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], parameters={"VARIANT": 0}),
     Bench("deinterleaver_outage_b", "tb_deinterleaver_outage",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], parameters={"VARIANT": 1}),
+    Bench("deinterleaver_outage_a_long", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], quick=False, timeout=1800,
+          parameters={"VARIANT": 0}, plusargs=["+rounds=2000", "+verilator+seed+11", "+time_limit_us=2000000"]),
+    Bench("deinterleaver_outage_b_long", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], quick=False, timeout=1800,
+          parameters={"VARIANT": 1}, plusargs=["+rounds=2000", "+verilator+seed+12", "+time_limit_us=2000000"]),
     # the same cases inside c2rx_core, where the lost-frame mark is made
     Bench("deinterleaver_outage_core", "tb_deinterleaver_outage",
           ["rtl/core/c2rx_core.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], timeout=900,

@@ -483,6 +483,7 @@ module tb_deinterleaver_outage #(
 
   logic [3:0] mode, code_rate;
   int         frame;
+  int         rounds;
 
   // LOCK outage, LOCK relock and a second LOCK outage with nothing held, then a
   // fall and a number break that each find one block
@@ -693,6 +694,58 @@ module tb_deinterleaver_outage #(
     checkpoint("blocks after the reset");
   endtask
 
+  // rounds of one block each, with a random disturbance in some of them; a
+  // fall is followed by back-to-back cells and then a long idle, so that it
+  // never meets the case that the documents leave open
+  task automatic random_rounds(input int rounds);
+    logic [15:0] number;
+    logic [3:0]  round_mode, round_rate;
+    int          pick, cells_sent, back_to_back;
+    number = 16'($urandom);
+    restart_unit("random disturbances");
+    lock(1);
+    for (int round = 0; round < rounds; round++) begin
+      pick = $urandom_range(0, 99);
+      round_mode = mode;
+      round_rate = code_rate;
+      if (pick >= 88 && pick < 93) begin
+        round_mode = VARIANT == 0 ? 4'd0 : 4'd2;
+        round_rate = 4'd0;
+      end else if (pick >= 93 && pick < 97) begin
+        round_mode = 4'd1;
+        round_rate = 4'd2;
+      end else if (pick >= 83 && pick < 88) begin
+        round_mode = 4'd4;
+        round_rate = VARIANT == 0 ? 4'd2 : 4'd3;
+      end
+      if (pick >= 97) number = number + 16'($urandom_range(2, 60000));
+      cells_sent = pick < 50 || pick >= 79 ? length_of(round_mode) : $urandom_range(1, length_of(round_mode) - 1);
+      start(round_mode, round_rate, number);
+      number++;
+      idle($urandom_range(0, 2));
+      cells(round_mode, round, 0, cells_sent, -1);
+      if (pick >= 50 && pick < 58) begin
+        idle($urandom_range(0, 5));
+        lock(0);
+        cells(round_mode, round, cells_sent, cells_sent + $urandom_range(0, 30), -1);
+        if ($urandom_range(0, 1)) lock(1);
+      end else if (pick >= 58 && pick < 66) begin
+        back_to_back = $urandom_range(0, 50);
+        if (cells_sent + back_to_back > length_of(round_mode)) back_to_back = length_of(round_mode) - cells_sent;
+        fall();
+        cells(round_mode, round, cells_sent, cells_sent + back_to_back, 0);
+        idle(FALL_WINDOW + 8);
+        link_sync = 1'b1;
+      end else if (pick >= 66 && pick < 73) begin
+        number = number + 16'($urandom_range(1, 60000));
+      end else if (pick >= 79 && pick < 83) begin
+        idle(TIME_OUT + $urandom_range(0, 10));
+      end
+      idle($urandom_range(1, 4));
+      checkpoint($sformatf("round %0d, pick %0d, %0d cells", round, pick, cells_sent));
+    end
+  endtask
+
   int time_limit_us;
 
   initial begin
@@ -700,6 +753,7 @@ module tb_deinterleaver_outage #(
     mode = VARIANT == 0 ? 4'd4 : 4'd3;
     code_rate = VARIANT == 0 ? 4'd4 : 4'd1;
     frame = frame_cells(mode);
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 60;
     #20.0;
 
     two_outages();
@@ -713,6 +767,7 @@ module tb_deinterleaver_outage #(
     locks_in_outage();
     time_out_edges();
     reset_in_wait();
+    random_rounds(rounds);
     if (CORE) check(marks_checked > 0, "no marked frame was expected");
     note($sformatf("%0d marked frames checked", marks_checked));
     finish_bench();
