@@ -723,17 +723,18 @@ Each check of the top-level bench was seen to fail on a bad input:
   of 0.6 µs exceeds 0.1 µs (counted, not printed, past the 40-message limit).
 * The packet checks failed on the design itself: ``a_lost_block`` on
   unflagged losses, the first run of ``b_ci`` on losses outside every
-  window, the first run of ``b_reset_links`` on a marker without a cause,
-  ``a_reset_hram`` on a group that sent nothing, and the reset cases on the
-  decoder crossing reset counter (0x60C) and the ARP reply counter (0x5F4).
-* ``+plant_marker=<group>:<datagram>`` sets the RTP marker of one received
-  datagram. ``b_reset_links`` with ``+plant_marker=2:1``, the sim built by the
-  runner on commit 8e37c44, fails once with ``group 2 datagram 1 (15593.9
-  us) has a marker that no loss or reset explains``, in the group whose 95
-  losses run to the end of the expected stream, while the run without it
-  passes.
+  window, ``a_reset_hram`` on a group that sent nothing, and the reset cases
+  on the decoder crossing reset counter (0x60C) and the ARP reply counter
+  (0x5F4). The first runs of ``b_reset_links`` failed on a marker whose
+  cause lay past the end of the expected stream, a limit of the check that
+  is now removed (Top-level cases, note 5).
   ``a_ci`` with ``+flip_expected`` (commit 1855858) fails on ``group 0
   packet 22 differs from the model``.
+* ``+plant_marker=<group>:<datagram>`` sets the RTP marker of one received
+  datagram. ``b_reset_links`` with ``+plant_marker=2:1``, on the bench of
+  commit 8e37c44, fails once with ``group 2 datagram 1 (15593.9 us) has a
+  marker that no loss or reset explains``, in the group whose 95 losses run
+  to the end of the expected stream, while the run without it passes.
 * The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
   fails when members start present, as before this change.
 
@@ -1347,6 +1348,15 @@ time-out edges                     two messages each in the 99,999th cycle after
                                    next message in the 100,001st cycle, and 100,005 idle
                                    cycles with nothing held
 reset in the wait                  a reset 10 cycles after a fall clears it
+random rounds                      one block per round from a random number, half of them
+                                   disturbed: LOCK 0 in the block (8%), a fall with up to
+                                   50 cells back to back after it (8%), a number break
+                                   (7%) or a short block (6%) at the next BLOCK_START, a
+                                   time-out after the block (4%), a refused pair (5%), a
+                                   block of another L (5%), 64-QAM (4%, the same L as
+                                   4096-QAM in variant A) and a number break after a
+                                   whole block (3%); 60 rounds in the quick set, 2,000 in
+                                   ``deinterleaver_outage_a_long`` and ``_b_long``
 =================================  ==========================================================
 
 PHY wait
@@ -1406,35 +1416,40 @@ Results
 ~~~~~~~
 
 Run with ``python3 tests/run.py --build build/tests --only <bench>`` on
-commit 8e37c44 (RTL of 9d3b6a0).
+commit 11ae57a (RTL of 9d3b6a0).
 
-==========================  ======  ==========================================================
-Bench                       Result  Note
-==========================  ======  ==========================================================
-deinterleaver_outage_a      pass    296 checks, 2 s of simulation wall time
-deinterleaver_outage_b      pass    296 checks
-deinterleaver_outage_core   pass    297 checks, 13 marked frames, 4.3 s after a 28 s build
-mdio_wait                   pass    142 checks, 201 ms simulated in 36 s; a read applied at
-                                    the nominal end of the 12 us wait, and 10 and 20 ns after
-                                    it, is refused, and one 30 ns after it is taken, at the
-                                    limit of the 30 ns allowed
-==========================  ======  ==========================================================
+=============================  ======  ==========================================================
+Bench                          Result  Note
+=============================  ======  ==========================================================
+deinterleaver_outage_a         pass    776 checks, 3.1 s of simulation
+deinterleaver_outage_b         pass    776 checks
+deinterleaver_outage_core      pass    777 checks, 27 marked frames, 5.4 s of simulation
+deinterleaver_outage_a_long    pass    16,296 checks, 46 s of simulation
+deinterleaver_outage_b_long    pass    16,296 checks, 43 s of simulation
+mdio_wait                      pass    142 checks, 201 ms simulated in 36 s; a read applied at
+                                       the nominal end of the 12 us wait, and 10 and 20 ns after
+                                       it, is refused, and one 30 ns after it is taken, at the
+                                       limit of the 30 ns allowed
+=============================  ======  ==========================================================
 
 Each bench was seen to fail on a bad unit, built by hand with the runner's
 Verilator command and one source replaced:
 
 * the deinterleaver of commit 4a0e1bc, before the A5 change, with an unused
-  ``link_sync`` port added: 64 of 320 checks fail, among them ``ev_block_dropped
-  2, expected 4`` after a fall and a missing abort after each number break
-* the present deinterleaver with a fall wait of 20 cycles instead of 32: 12
-  checks fail, with an abort that comes before the model's fall acts in each
-  of the four cases with idle cycles in the wait
+  ``link_sync`` port added: 159 of 810 checks fail, among them
+  ``ev_block_dropped 2, expected 4`` after a fall and a missing abort after
+  each number break
+* the present deinterleaver with a fall wait of 20 cycles instead of 32: 18
+  of 782 checks fail, each on an abort that comes before the model's fall
+  acts, in the cases with idle cycles in the wait
 * ``c2rx_core`` with ``frame_mark`` taken from the pending loss, which the
-  stored block clears, instead of the stored block's own flag: ``frame_mark
-  0 on a frame start, expected 1`` in every case with a loss
+  stored block clears, instead of the stored block's own flag: 56 of 805
+  checks fail, each ``frame_mark 0 on a frame start, expected 1`` or the
+  step that follows it
 * ``spi_regs`` with the wait ending one microsecond late (``>`` for ``>=``):
-  the reads 40 to 60 ns after the end of the 12 us wait and the read 50 ns
-  after the 100 ms wait are refused
+  19 of 138 checks fail, among them the reads 40 to 60 ns after the end of
+  the 12 us wait and the read 50 ns after the 100 ms wait, all refused
 * ``spi_regs`` whose wait does not start again when PHY_CONTROL is set during
-  it: reads 40 to 60 ns before the end are taken and the write after the end
-  of the first wait, inside the second, is taken
+  it: 9 of 151 checks fail, among them the reads 40 to 60 ns before the end,
+  and the write after the end of the first wait, inside the second, which
+  are taken
