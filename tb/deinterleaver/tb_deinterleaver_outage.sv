@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// With CORE set, the deinterleaver of slice 0 is driven inside c2rx_core, so that
-// the lost-frame mark that the core derives from its events can be checked too.
 module tb_deinterleaver_outage #(
   parameter int VARIANT = 0,
   parameter bit CORE = 1'b0
@@ -35,6 +33,8 @@ module tb_deinterleaver_outage #(
   logic [3:0]  out_constellation, out_rate;
   logic        out_ok, out_bad_mode, out_dropped;
 
+  // with CORE set, slice 0's deinterleaver runs inside c2rx_core, so that the
+  // lost-frame mark made there from its events is checked too
   if (CORE) begin : g_core
     link_msg_t [5:0] msg_in;
     logic            hr_cmd_valid, hr_cmd_write, hr_wdata_valid, ts_valid, ts_first, ts_last, ts_gap;

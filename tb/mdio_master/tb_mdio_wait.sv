@@ -224,7 +224,7 @@ module tb_mdio_wait;
     rst_n = 1'b1;
     settle();
 
-    // in the wait after power-up: a read and a write are refused
+    // refusals after power-up
     expect_register(ADDR_MDIO_STATUS, PHY_WAIT, "MDIO_STATUS in the wait after power-up");
     calibrate();
     write_register(ADDR_MDIO_COMMAND, command(1'b0, 5'd4, 16'h0DE1));
@@ -239,7 +239,7 @@ module tb_mdio_wait;
     check(phy.registers[4] == 16'h01E1, $sformatf("PHY register 4 is %h after a refused write", phy.registers[4]));
     write_register(ADDR_IRQ_STATUS, 32'h1);
 
-    // the end of the 100 ms wait, before and after it in two waits
+    // end of the 100 ms wait
     command_at(reset_ended + RESET_WAIT_US * 1000.0 - MARGIN - PERIOD, command(1'b1, 5'd2, 16'h0), 1'b0,
                "read just before the end of the 100 ms wait after power-up");
     expect_register(ADDR_MDIO_STATUS, 32'h0, "MDIO_STATUS after the wait after power-up");
@@ -250,7 +250,7 @@ module tb_mdio_wait;
     wait_frame_end("read after the core reset wait");
     expect_register(ADDR_MDIO_STATUS, 32'h0000_0D1E, "MDIO_STATUS after reading register 2");
 
-    // the end of a 12 us wait after a PHY_CONTROL pulse, in steps of one period
+    // end of a 12 us wait, in steps of one period
     begin
       int     first_accepted = 1000;
       realtime wait_ns = 12_000.0;
@@ -281,7 +281,7 @@ module tb_mdio_wait;
       expect_register(ADDR_MDIO_STATUS, 32'h0000_A5C1, "MDIO_STATUS after reading register 3");
     end
 
-    // status while the PHY is held and in the wait that follows
+    // status while held and in the wait
     write_register(ADDR_PHY_READY, 32'd20);
     write_register(ADDR_PHY_CONTROL, 32'h1);
     expect_register(ADDR_MDIO_STATUS, PHY_WAIT | 32'h0000_A5C1, "MDIO_STATUS with the PHY held in reset");
@@ -290,7 +290,7 @@ module tb_mdio_wait;
     expect_register(ADDR_MDIO_STATUS, PHY_WAIT | 32'h0000_A5C1, "MDIO_STATUS in the wait");
     expect_register(ADDR_MDIO_COMMAND, command(1'b1, 5'd3, 16'h0), "MDIO_COMMAND keeps the last accepted command");
 
-    // PHY_CONTROL set again in the wait: the wait starts over from the second release
+    // PHY_CONTROL set again in the wait
     write_register(ADDR_PHY_READY, 32'd30);
     begin
       realtime first_start;
@@ -347,7 +347,7 @@ module tb_mdio_wait;
       if (round == 1) wait_frame_end("read after a lowered wait");
     end
 
-    // lowered below the time already waited, and set to 0: the wait ends at once
+    // lowered below the time already waited, or to 0
     for (int round = 0; round < 2; round++) begin
       realtime written;
       write_register(ADDR_PHY_READY, 32'd40);
@@ -364,7 +364,7 @@ module tb_mdio_wait;
       wait_frame_end("read after a lowered wait");
     end
 
-    // a wait of 0: the PHY is still refused while held, and taken right after
+    // wait of 0
     write_register(ADDR_PHY_READY, 32'd0);
     write_register(ADDR_PHY_CONTROL, 32'h1);
     expect_register(ADDR_MDIO_STATUS, PHY_WAIT | 32'h0000_0D1E, "MDIO_STATUS held in reset with a wait of 0");
@@ -377,7 +377,7 @@ module tb_mdio_wait;
     check((last_status & (PHY_WAIT | BUSY)) == 0,
           $sformatf("MDIO_STATUS %h right after a PHY reset with a wait of 0", last_status));
 
-    // PHY_READY_TIME after the wait has ended: no new wait, the next one uses it
+    // PHY_READY_TIME after the wait
     write_register(ADDR_PHY_READY, 32'd12);
     pulse_phy_reset();
     #(14_000.0);
@@ -394,7 +394,7 @@ module tb_mdio_wait;
                "read after 25 us in the next wait");
     wait_frame_end("read after the next wait");
 
-    // the lowered wait after a core reset
+    // core reset wait lowered
     core_reset();
     write_register(ADDR_PHY_READY, 32'd20);
     command_at(reset_ended + 20_000.0 - MARGIN - PERIOD, command(1'b1, 5'd2, 16'h0), 1'b0,
