@@ -665,7 +665,8 @@ since the lost packets have no later packet of their slice in the checked
 stream, and the case was a listed miss. The check now takes such a loss as
 the cause of a marker up to the first datagram past the model's last packet
 (Packet checks), and the case passes with the bench of commit 8e37c44 on the
-RTL of 9d3b6a0.
+RTL of 9d3b6a0. ``a_ci`` (603 checks) and ``b_ci`` (403) pass with the same
+bench. The other top-level cases were not run again after the change.
 
 Notes on the runs:
 
