@@ -98,6 +98,9 @@ BENCHES = [
     Bench("mdio_regs", "tb_mdio_regs",
           ["rtl/shell/spi_regs.sv", "rtl/shell/mdio_master.sv", "tb/models/mdio_phy_model.sv", "tb/top/spi_host.sv",
            "tb/mdio_master/tb_mdio_regs.sv"]),
+    Bench("mdio_wait", "tb_mdio_wait",
+          ["rtl/shell/spi_regs.sv", "rtl/shell/mdio_master.sv", "tb/models/mdio_phy_model.sv", "tb/top/spi_host.sv",
+           "tb/mdio_master/tb_mdio_wait.sv"]),
     Bench("timestamp", "tb_timestamp",
           ["rtl/shell/timestamp.sv", "tb/timestamp/tb_timestamp.sv"], ecp5=True),
     Bench("relay_chain_0", "tb_relay_chain", ["tb/relay/tb_relay_chain.sv"], parameters={"RELAYS": 0}),
@@ -139,6 +142,20 @@ BENCHES = [
     Bench("deinterleaver_spec_b", "tb_deinterleaver_spec",
           ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_spec.sv"],
           vectors="tests/cases/deint/*.txt", parameters={"VARIANT": 1}),
+    Bench("deinterleaver_outage_a", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], parameters={"VARIANT": 0}),
+    Bench("deinterleaver_outage_b", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], parameters={"VARIANT": 1}),
+    Bench("deinterleaver_outage_a_long", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], quick=False, timeout=1800,
+          parameters={"VARIANT": 0}, plusargs=["+rounds=2000", "+verilator+seed+11", "+time_limit_us=2000000"]),
+    Bench("deinterleaver_outage_b_long", "tb_deinterleaver_outage",
+          ["rtl/core/deinterleaver.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], quick=False, timeout=1800,
+          parameters={"VARIANT": 1}, plusargs=["+rounds=2000", "+verilator+seed+12", "+time_limit_us=2000000"]),
+    # the same cases inside c2rx_core, where the lost-frame mark is made
+    Bench("deinterleaver_outage_core", "tb_deinterleaver_outage",
+          ["rtl/core/c2rx_core.sv", "tb/deinterleaver/tb_deinterleaver_outage.sv"], timeout=900,
+          parameters={"VARIANT": 0, "CORE": 1}),
     Bench("bb_parser_spec", "tb_bb_parser_spec",
           ["rtl/core/bb_parser.sv", "tb/bb_parser/tb_bb_parser_spec.sv"],
           vectors="tests/cases/parser/*.txt"),
@@ -179,11 +196,6 @@ KNOWN_MISSES = {
                           "from before the reset, which the controller carries out after its restart",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
                           "reason of top_a/a_reset_hram",
-    "top_b/b_reset_links": "group 2's datagram 7 carries the gap marker after packets 59 to 146, which the resets "
-                           "of links 2 and 5 drop with two blocks each, but the packets after the loss in that datagram "
-                           "(153 to 156) lie past the model's last packet, so the packet check finds no cause for "
-                           "the marker "
-                           "(doc/verification.rst, Top-level cases)",
 }
 
 
