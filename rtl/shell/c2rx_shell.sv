@@ -138,12 +138,14 @@ module c2rx_shell
   logic [5:0]  cmd_words;
   logic        wdata_valid, wdata_ready;
   logic [31:0] wdata;
-  logic        rdata_valid, write_done, restart, hram_ready, ev_hram_xreset;
+  logic        rdata_valid, write_done, restart, hram_ready, ev_hram_xreset, hram_buffer_rst_n;
   logic [31:0] rdata;
 
+  // the buffers are reset with the controller's crossing, so words from
+  // before a hram_clk reset are dropped there
   boundary_rx #(.WIDTH(30), .RELAYS(1)) u_cmd_in (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hram_buffer_rst_n),
     .link_valid(hr_cmd_valid),
     .link_data ({hr_cmd_write, hr_cmd_addr, hr_cmd_words}),
     .link_ready(hr_cmd_ready),
@@ -154,7 +156,7 @@ module c2rx_shell
 
   boundary_rx #(.WIDTH(32), .RELAYS(1)) u_wdata_in (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hram_buffer_rst_n),
     .link_valid(hr_wdata_valid),
     .link_data (hr_wdata),
     .link_ready(hr_wdata_ready),
@@ -177,6 +179,7 @@ module c2rx_shell
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_valid, .rdata, .write_done, .restart,
     .ready          (hram_ready),
+    .buffer_rst_n   (hram_buffer_rst_n),
     .train_enable   (hram_train_enable),
     .train_interval (hram_train_period),
     .train_start    (hram_train_start),

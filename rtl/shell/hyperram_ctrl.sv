@@ -23,6 +23,7 @@ module hyperram_ctrl #(
   output logic        write_done,
   output logic        restart,
   output logic        ready,
+  output logic        buffer_rst_n,
 
   input  logic        train_enable,
   input  logic [19:0] train_interval,
@@ -79,6 +80,18 @@ module hyperram_ctrl #(
     end
 
   assign ev_crossing_reset = restart;
+
+  // receive buffers ahead of cmd and wdata
+  // they are reset with the crossing and released 4 cycles after it, so a word
+  // that the requester sent before restart reached it (two boundary registers
+  // on the way) dies in them and never runs after the restart
+  logic [3:0] buffer_release;
+
+  always_ff @(posedge clk or negedge core_xrst_n)
+    if (!core_xrst_n) buffer_release <= '0;
+    else              buffer_release <= {buffer_release[2:0], 1'b1};
+
+  assign buffer_rst_n = buffer_release[3];
 
   logic device_ready;
 

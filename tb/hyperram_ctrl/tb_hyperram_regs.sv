@@ -88,7 +88,7 @@ module tb_hyperram_regs;
   hyperram_ctrl #(.RETRY_CLOCKS(RETRY_CLOCKS)) dut (
     .hram_clk, .hram_clk90, .hram_rst_n, .clk, .rst_n,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words, .wdata_valid, .wdata_ready, .wdata,
-    .rdata_valid, .rdata, .write_done, .restart, .ready,
+    .rdata_valid, .rdata, .write_done, .restart, .ready, .buffer_rst_n(),
     .train_enable, .train_interval, .train_start, .train_status, .train_taps,
     .ev_strobe_error, .ev_train_failed, .ev_align_moved,
     .hr_ck, .hr_ck_n, .hr_cs_n, .hr_reset_n, .hr_rwds, .hr_dq, .ev_crossing_reset
