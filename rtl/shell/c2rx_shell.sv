@@ -133,6 +133,12 @@ module c2rx_shell
   );
 
   // hyperram controller behind its boundary buffers
+  // the device itself is reset only by the pin and by PLL A, never by
+  // SOFT_RESET bit 2
+  logic hram_device_rst_n;
+
+  reset_sync u_hram_device_reset (.clk(hram_clk), .arst_n(reset_n && pll_locked[0]), .rst_n(hram_device_rst_n));
+
   logic        cmd_valid, cmd_ready, cmd_write;
   logic [22:0] cmd_addr;
   logic [5:0]  cmd_words;
@@ -173,6 +179,7 @@ module c2rx_shell
 
   hyperram_ctrl u_hyperram (
     .hram_clk, .hram_clk90, .hram_rst_n,
+    .device_rst_n   (hram_device_rst_n),
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words,

@@ -5,6 +5,7 @@ module hyperram_ctrl #(
   input  logic        hram_clk,
   input  logic        hram_clk90,
   input  logic        hram_rst_n,
+  input  logic        device_rst_n,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -271,6 +272,8 @@ module hyperram_ctrl #(
     end
 
   // device initialization
+  // the device keeps its configuration through a reset of hram_clk alone, so
+  // RESET#, the power-up wait and the CR0 write follow device_rst_n only
   typedef enum logic [1:0] {DEVICE_RESET, POWER_UP, CONFIGURE, RUNNING} init_t;
 
   init_t       init_state;
@@ -280,8 +283,8 @@ module hyperram_ctrl #(
 
   assign hr_reset_n = reset_pin;
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n)
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge device_rst_n)
+    if (!device_rst_n) begin
       init_state <= DEVICE_RESET;
       init_count <= 16'(RESET_CLOCKS - 1);
       reset_pin  <= 1'b0;

@@ -11,11 +11,17 @@ module tb_hyperram_ctrl;
   localparam int SLOTS = (1 << 23) / RECORD_BYTES;
   localparam real PEAK_MBYTES = 97.5;
 
+  // a hram_clk reset alone is followed by the training only (about 8,000 cycles),
+  // a device reset by RESET#, the power-up wait and CR0 besides
+  localparam real RESTART_LIMIT_US = 85.0;
+  localparam real POWER_UP_US = 151.0;
+
   // clocks and resets
   logic hram_clk = 1'b0;
   logic hram_clk90 = 1'b0;
   logic clk = 1'b0;
   logic hram_rst_n = 1'b0;
+  logic device_rst_n = 1'b0;
   logic rst_n = 1'b0;
 
   always #5.0 hram_clk = ~hram_clk;
@@ -44,6 +50,7 @@ module tb_hyperram_ctrl;
   logic        write_done;
   logic        restart;
   logic        ready;
+  logic        buffer_rst_n;
   logic        ev_crossing_reset;
   logic        train_enable = 1'b1;
   logic [19:0] train_interval = 20'd100_000;
@@ -55,12 +62,12 @@ module tb_hyperram_ctrl;
   wire  [7:0]  hr_dq;
 
   hyperram_ctrl #(.RETRY_CLOCKS(RETRY_CLOCKS)) dut (
-    .hram_clk(hram_clk), .hram_clk90(hram_clk90), .hram_rst_n(hram_rst_n),
+    .hram_clk(hram_clk), .hram_clk90(hram_clk90), .hram_rst_n(hram_rst_n), .device_rst_n(device_rst_n),
     .clk(clk), .rst_n(rst_n),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write), .cmd_addr(cmd_addr),
     .cmd_words(cmd_words), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready), .wdata(wdata),
     .rdata_valid(rdata_valid), .rdata(rdata), .write_done(write_done), .restart(restart),
-    .ready(ready),
+    .ready(ready), .buffer_rst_n(buffer_rst_n),
     .train_enable(train_enable), .train_interval(train_interval), .train_start(train_start),
     .train_status(train_status), .train_taps(train_taps), .ev_strobe_error(ev_strobe_error),
     .ev_train_failed(ev_train_failed), .ev_align_moved(ev_align_moved),
@@ -265,6 +272,20 @@ module tb_hyperram_ctrl;
       if (wdata_ready) fail("wdata_ready asserted during a reset");
     end
 
+  // the receive buffers ahead of the ports stay in reset until restart has pulsed
+  bit restart_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !hram_rst_n) restart_seen = 1'b0;
+    else if (restart) restart_seen = 1'b1;
+    if (buffer_rst_n && (!rst_n || !hram_rst_n)) fail("buffer_rst_n high during a reset");
+    else if (buffer_rst_n && !restart_seen) fail("buffer_rst_n high before the restart pulse");
+  end
+
+  int unsigned device_resets = 0;
+
+  always @(negedge hr_reset_n) device_resets++;
+
   // traffic
   function automatic command_t make_write(input int unsigned slot, input int words);
     command_t command;
@@ -363,19 +384,28 @@ module tb_hyperram_ctrl;
         known_slots.delete(known);
   endtask
 
+  // +device_with_hram resets the device with every hram_clk reset, as before the
+  // short restart, to show that its checks fail
+  bit      device_with_hram;
+  real     short_restart_us = 0.0;
+  realtime released_at;
+
   task automatic reset_mid_traffic(input bit hram_side, input int unsigned hold_ns);
-    int unsigned restarts_before;
+    int unsigned restarts_before, device_resets_before;
     command_t    first;
     int unsigned slot;
+    real         restart_us;
 
     random_traffic(40);
     repeat ($urandom_range(300, 2500)) @(posedge clk);
     restarts_before = restarts;
+    device_resets_before = device_resets;
     memory.allow_abort = 1'b1;
 
     #($urandom_range(0, 9) * 1.0);
     if (hram_side) hram_rst_n = 1'b0;
     else rst_n = 1'b0;
+    if (hram_side && device_with_hram) device_rst_n = 1'b0;
     #(1.0);
     drop_outstanding();
 
@@ -391,17 +421,69 @@ module tb_hyperram_ctrl;
       @(posedge hram_clk);
       #0.2;
       hram_rst_n = 1'b1;
+      device_rst_n = 1'b1;
     end else begin
       @(posedge clk);
       #0.05;
       rst_n = 1'b1;
     end
     memory.allow_abort = 1'b0;
+    released_at = $realtime;
 
     wait_ready(400_000.0, hram_side ? "hram reset" : "core reset");
+    restart_us = ($realtime - released_at) / 1000.0;
+    note($sformatf("%s reset alone: ready %.1f us after the release", hram_side ? "hram_clk" : "core_clk", restart_us));
+    if (hram_side) begin
+      short_restart_us = restart_us > short_restart_us ? restart_us : short_restart_us;
+      check(device_resets == device_resets_before,
+            $sformatf("RESET# pulsed %0d times after a hram_clk reset alone", device_resets - device_resets_before));
+      check(restart_us <= RESTART_LIMIT_US,
+            $sformatf("ready %.1f us after a hram_clk reset alone, limit %.1f us", restart_us, RESTART_LIMIT_US));
+    end
     wait_idle(200_000.0, hram_side ? "after hram reset" : "after core reset");
     check(restarts == restarts_before + 1, $sformatf("%0d restart pulses after a %s reset", restarts - restarts_before,
                                                     hram_side ? "hram_clk" : "core_clk"));
+  endtask
+
+  // the reset pin and PLL A reset the device with both domains
+  task automatic device_reset_mid_traffic(input int unsigned hold_ns);
+    int unsigned restarts_before, device_resets_before;
+    real         restart_us;
+
+    random_traffic(40);
+    repeat ($urandom_range(300, 2500)) @(posedge clk);
+    restarts_before = restarts;
+    device_resets_before = device_resets;
+    memory.allow_abort = 1'b1;
+
+    #($urandom_range(0, 9) * 1.0);
+    device_rst_n = 1'b0;
+    hram_rst_n = 1'b0;
+    rst_n = 1'b0;
+    #(1.0);
+    drop_outstanding();
+    #(hold_ns * 1.0);
+    @(posedge hram_clk);
+    #0.2;
+    device_rst_n = 1'b1;
+    hram_rst_n = 1'b1;
+    @(posedge clk);
+    #0.05;
+    rst_n = 1'b1;
+    memory.allow_abort = 1'b0;
+    released_at = $realtime;
+
+    wait_ready(400_000.0, "device reset");
+    restart_us = ($realtime - released_at) / 1000.0;
+    note($sformatf("device reset: ready %.1f us after the release", restart_us));
+    check(device_resets == device_resets_before + 1,
+          $sformatf("RESET# pulsed %0d times after a device reset", device_resets - device_resets_before));
+    check(memory.cr0_written, "no CR0 write after a device reset");
+    check(restart_us >= POWER_UP_US,
+          $sformatf("ready %.1f us after a device reset, the power-up wait is %.1f us", restart_us, POWER_UP_US));
+    wait_idle(200_000.0, "after device reset");
+    check(restarts == restarts_before + 1, $sformatf("%0d restart pulses after a device reset",
+                                                    restarts - restarts_before));
   endtask
 
   // read training. Byte 0 is valid at the pins from x + skew to x + 5 ns - skew
@@ -669,6 +751,7 @@ module tb_hyperram_ctrl;
   initial begin
     bench_name = "hyperram_ctrl";
     flip_expected = $test$plusargs("flip_expected");
+    device_with_hram = $test$plusargs("device_with_hram");
     memory.verbose = $test$plusargs("verbose");
     memory.keep_log = 1'b1;
     if (!$value$plusargs("time_limit_us=%d", time_limit_us)) time_limit_us = 6000;
@@ -683,6 +766,7 @@ module tb_hyperram_ctrl;
     @(posedge hram_clk);
     #0.2;
     hram_rst_n = 1'b1;
+    device_rst_n = 1'b1;
     @(posedge clk);
     #0.05;
     rst_n = 1'b1;
@@ -739,7 +823,8 @@ module tb_hyperram_ctrl;
     reset_mid_traffic(1'b0, 300);
     reset_mid_traffic(1'b1, 1500);
     reset_mid_traffic(1'b0, 50);
-    check(crossing_events >= 4, $sformatf("%0d crossing reset events for 4 resets", crossing_events));
+    device_reset_mid_traffic(2000);
+    check(crossing_events >= 5, $sformatf("%0d crossing reset events for 5 resets", crossing_events));
 
     // read training across the delay range, a drift through a whole bit, and a
     // training that finds no window

@@ -86,7 +86,7 @@ module tb_hyperram_regs;
   wire  [7:0]  hr_dq;
 
   hyperram_ctrl #(.RETRY_CLOCKS(RETRY_CLOCKS)) dut (
-    .hram_clk, .hram_clk90, .hram_rst_n, .clk, .rst_n,
+    .hram_clk, .hram_clk90, .hram_rst_n, .device_rst_n(hram_rst_n), .clk, .rst_n,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words, .wdata_valid, .wdata_ready, .wdata,
     .rdata_valid, .rdata, .write_done, .restart, .ready, .buffer_rst_n(),
     .train_enable, .train_interval, .train_start, .train_status, .train_taps,
