@@ -53,6 +53,7 @@ module hyperram_ctrl #(
   localparam int CAPTURE_DELAY     = 5;
   localparam int TRAIN_CLOCKS      = 32;
   localparam int MIN_WINDOW        = 4;
+  localparam int MIN_MARGIN        = 4;
   localparam int MOVE_MARGIN       = 4;
   localparam int TICK_CLOCKS       = 100;
 
@@ -699,6 +700,14 @@ module hyperram_ctrl #(
     endcase
   endfunction
 
+  // taps from the centre tap to the nearer edge of the window that lies inside
+  // the range; a window that covers the whole range has none
+  function automatic logic [7:0] inner_margin(input logic [6:0] low, input logic [7:0] length);
+    if (low != 0)              return (length - 1'b1) >> 1;
+    else if (length != 8'd128) return length >> 1;
+    else                       return 8'd255;
+  endfunction
+
   // the six reads of a round visit each input's probe taps in rising order,
   // so its delay sweeps the range once up and once back
   function automatic logic [2:0] probe_kind(input logic [2:0] slot, input logic choice);
@@ -837,7 +846,12 @@ module hyperram_ctrl #(
     target_index <= index_1;
     target_tap   <= probe_tap(probe_kind(target_slot, choice_1), choice_1, low_1, high_1, entry_valid_1, entry_1);
     check_index  <= index_1;
-    check_none   <= record_1[0][7:0] < 8'(MIN_WINDOW) && record_1[1][7:0] < 8'(MIN_WINDOW);
+    begin
+      logic longer;
+      longer     = record_1[1][7:0] > record_1[0][7:0];
+      check_none <= record_1[longer][7:0] < 8'(MIN_WINDOW)
+                    || inner_margin(record_1[longer][14:8], record_1[longer][7:0]) < 8'(MIN_MARGIN);
+    end
 
     if (unit_task == U_CHOOSE) begin
       logic longer;

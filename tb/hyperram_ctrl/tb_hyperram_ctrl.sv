@@ -719,6 +719,39 @@ module tb_hyperram_ctrl;
     check_training("after the failed trainings");
   endtask
 
+  // an eye of 1.0 ns half-width at a delay in the gap between the alignments
+  // leaves DQ only taps 0 to 4 in alignment 0 and 125 to 127 in alignment 1, so
+  // the tap would sit 2 taps from the inner edge: the training must fail on the
+  // sampling margin, and pass on the retry once the eye is wide again
+  task automatic narrow_eye();
+    int unsigned failures_before;
+    real         skew_before;
+    wait_idle(200_000.0, "narrow eye");
+    failures_before = train_failures;
+    skew_before = memory.skew;
+    memory.skew = 1.5;
+    memory.set_delay(5.84);
+    @(posedge clk);
+    #0.1;
+    train_start = 1'b1;
+    @(posedge clk);
+    #0.1;
+    train_start = 1'b0;
+
+    for (int cycle = 0; cycle < 20_000 && train_failures == failures_before; cycle++) @(posedge clk);
+    repeat (40) @(posedge clk);
+    check(train_failures == failures_before + 1, "narrow eye: no failed training within 200 us");
+    check(!ready, "narrow eye: ready high after a training at 2 taps of margin");
+    check(train_status[2] && !train_status[0] && train_status[11:3] == 9'h0FF,
+          $sformatf("narrow eye: training status %03h, every DQ input without a usable window expected",
+                    train_status));
+
+    memory.skew = skew_before;
+    memory.set_delay(5.0);
+    wait_ready(RETRY_CLOCKS * 10.0 + 150_000.0, "narrow eye retry");
+    check_training("after the narrow eye");
+  endtask
+
   // the capture left at its reset setting (every tap 0, alignment 0): at a delay
   // outside that setting's window the reads must fail
   task automatic untrained();
@@ -837,6 +870,7 @@ module tb_hyperram_ctrl;
       drift_through_bit(2.5, 7.5, drift_rate);
       if ($test$plusargs("drift_back")) drift_through_bit(7.5, 2.5, drift_rate);
       no_window();
+      narrow_eye();
     end
 
     // every record still known reads back, and sits where the address says
