@@ -351,12 +351,19 @@ or routed for this review.
        against the 13.6 µs that the demappers allow, and frames of all six
        slices are dropped.
      - medium
-     - Restart a reset of ``hram_clk`` alone without RESET# and the 150 µs
-       wait, which the device needs only at power-up, so the controller is
-       ready after training (about 119 µs of hold), or give the parser store
-       six slots (the seventh frame arrives no earlier than 402 µs after the
-       first). Recompute Blocking between slices with the training time.
-     - open
+     - A reset of ``hram_clk`` alone no longer resets the device. RESET#,
+       the power-up wait and the CR0 write follow only the reset pin and
+       PLL A (``device_rst_n``), so the controller is ready one training after
+       the reset. Blocking between slices now holds each parser about
+       1.63 (t + 80 µs) for a reset of length t, 139 µs for 5 µs, against the
+       242 µs after which the four-slot store stops a decoder. The parser store
+       keeps four slots.
+     - ``hyperram_ctrl``: each ``hram_clk`` reset alone in traffic is ready
+       78.7 µs after its release with no RESET# pulse, and a device reset
+       229.7 µs after it with RESET# and CR0 again. With
+       ``+device_with_hram`` the bench resets the device with every
+       ``hram_clk`` reset and fails both checks (229.7 µs, one RESET#
+       pulse). ``a_reset_hram`` passes with the short restart.
    * - A2
      - With x = tCKD + round trip = 5.9 ns, inside the assumed 2.0 to 8.5 ns,
        and an eye half-width of 1.0 ns at the pins, alignment 0 passes only
@@ -366,12 +373,18 @@ or routed for this review.
        ``ready`` never rises. Any x between 5.0 and 6.825 ns leaves a margin
        of only h − 0.91 ns, and no document states h.
      - high
-     - State the eye half-width assumed and a least sampling margin, and fail
-       a training whose tap lies closer than that margin to the inner edge of
-       a window cut by the range. Give training a coarse step that moves x
-       out of the gap, for example a selectable CK phase from PLL A, with the
-       write window budgeted at each phase.
-     - open
+     - The unit document assumes an eye half-width of 1.65 ns and a least
+       sampling margin of 4 taps (100 ps). A training whose middle tap lies
+       closer than 4 taps to a window edge inside the range fails with the
+       existing status, so no x in the gap trains while h is at least
+       1.1125 ns, and a smaller eye fails in a band around 5.9 ns instead of
+       running at 50 ps. The coarse step (a selectable CK phase) is not built
+       and stays open.
+     - ``hyperram_ctrl``, narrow eye: half-width 1.0 ns at x = 5.84 ns, where
+       DQ passes taps 0 to 4. Every DQ input is reported without a usable
+       window (status 0x0FF in bits 11:3), ``ready`` stays low, and the retry
+       passes once the eye is wide again. With the margin set to 0 the
+       training passes at 2 taps and the case fails.
    * - A3
      - A read with a strobe error still delivers its 48 words, and
        ``ev_strobe_error`` is only counted. The merger has no input that ties

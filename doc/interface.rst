@@ -299,9 +299,11 @@ HRAM_TRAIN_PERIOD
 
 HRAM_TRAIN_STATUS
   Bit 0 the read capture is trained, bit 1 a training is running, bit 2 the last
-  training found no window on some input, bit 3 a read had a data pair that RWDS did
-  not mark (strobe error) since the bit was last cleared, bits 16:8 the inputs without
-  a window in the last failed training (bit 8 + i for DQ i, bit 16 for RWDS). Bit 3 is
+  training found no usable window on some input, bit 3 a read had a data pair that
+  RWDS did not mark (strobe error) since the bit was last cleared, bits 16:8 the inputs
+  without a usable window in the last failed training (bit 8 + i for DQ i, bit 16 for
+  RWDS). A window is usable when it is at least 4 taps long and its middle tap lies at
+  least 4 taps from each of its edges inside the tap range. Bit 3 is
   set by the event and cleared by writing 1 to it, and a set wins over a clear in the
   same cycle. Writes to the other bits are ignored. The other bits follow the
   controller within about 0.2 us and read 0 until the first training starts.

@@ -480,11 +480,13 @@ buffer. The demapper to decoder handshake is not registered on the ready
 side (the ready is a register of the decoder, used directly by the
 demapper's read side), so no word is in flight when it falls.
 
-Note that a reset of ``hram_clk`` alone empties neither the shell's
-``hr_cmd`` and ``hr_wdata`` buffers nor the core's senders and relays, and the
-controller takes the command and data words held there once it is ready
-again, after its ``restart`` pulse. The merger has by then dropped those
-writes from its tracking. This is not handled yet.
+The shell's ``hr_cmd`` and ``hr_wdata`` receive buffers are reset with the
+HyperRAM controller's crossing, not with ``core_clk`` alone. They fall into
+reset with the crossing and leave it 4 cycles after the crossing does, which
+is after ``restart`` has reached the merger. The words that the buffers and
+the core's senders and relays hold when ``hram_clk`` is reset alone are
+dropped there, and the controller only ever runs words that the merger sent
+after it saw ``restart``.
 
 Buses between regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -618,10 +620,13 @@ Reset alone        Effect
                    as units. The deinterleavers drop the frame being sent and restart at
                    the next frame. Packets resume from the next decoded frame, and the
                    first record of each slice after the reset carries the gap flag.
-``hram_clk``       the HyperRAM controller drops every queued command and pulses restart,
-                   and trains its read capture again before it is ready. The merger marks
-                   records whose write had not completed as invalid, repeats unfinished
-                   reads and flags the gap.
+``hram_clk``       the HyperRAM controller drops every queued command, with the words in
+                   the shell's ``hr_cmd`` and ``hr_wdata`` buffers, pulses restart, and
+                   trains its read capture again before it is ready, about 80 µs after
+                   the reset. The device is not reset, because its own reset in the shell
+                   follows only the reset pin and PLL A. The merger marks records whose
+                   write had not completed as invalid, repeats unfinished reads and flags
+                   the gap.
 ``eth_clk``        the MAC drops the datagram being built or sent. The packet FIFO is reset
                    as a unit, and the receive side is held with it. Output resumes with
                    the next complete datagram.
@@ -784,16 +789,23 @@ The holds on a parser are the following.
   80k + 83 + 64 µs from the slice's frame clock, before frame k + 2 can
   arrive (80k + 165 µs), so at most one frame waits behind the one being
   parsed and the stall on a decoder is 0, with either store.
-* A reset of ``hram_clk`` alone. The controller takes commands again about
-  151 µs after the reset. The six slices have then delivered about 25
-  records, which drain at 1 per 2.34 µs against new arrivals of 1 per
-  6.03 µs, in about 96 µs more, so every parser is held for about 247 µs.
-  With the four-slot store the decoders stop for about 5 µs, within the
-  13.6 µs of the demappers. With the two-slot store they stopped for about
-  165 µs and frames of every slice were dropped. The margin is small and
-  rests on the estimates above. Frames dropped this way are counted as
-  crossing drops, and the packets around them leave with the gap flag (see
-  Lost blocks and frames).
+* A reset of ``hram_clk`` alone. The device is not reset, so the controller
+  takes commands again one training after the reset ends, about 80 µs
+  (78.7 µs in the controller bench). For a reset that lasts t, the six
+  slices deliver (t + 80 µs) / 6.03 µs records in that time. They drain at 1
+  per 2.34 µs against new arrivals of 1 per 6.03 µs, which takes
+  0.63 (t + 80 µs) more, so every parser is held for about 1.63 (t + 80 µs).
+  A host that sets and clears SOFT_RESET bit 2 in two frames at the highest
+  SCK rate holds it for about 5 µs, and the parsers are then held for about
+  139 µs, 103 µs less than the 242 µs after which a parser stops its
+  decoder, so the stall on a decoder is 0. The decoders stop only when the
+  bit is held for more than about 68 µs, and frames are dropped beyond
+  about 76 µs. When the controller also reset the device (RESET#, the
+  150 µs wait and the training), it took commands about 230 µs after a
+  5 µs reset ended, the parsers were held for about 384 µs, and each decoder
+  stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames dropped
+  this way are counted as crossing drops, and the packets around them leave
+  with the gap flag (see Lost blocks and frames).
 
 The two decoders are alike, so the figures hold for each of them.
 

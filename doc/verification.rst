@@ -610,8 +610,10 @@ Case                    What it checks                                        La
                         TS_RESET in the first cycle after the ``ts_clk``
                         reset
 ``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
-``a_reset_hram``        ``hram_clk`` alone (bit 2)                            miss, no packet released, b4a2cb7
-``b_reset_hram``        the same in variant B                                 miss, 263 failed, release stops, b4a2cb7
+``a_reset_hram``        ``hram_clk`` alone (bit 2)                            pass, 861 checks, 1 of 756 packets lost
+                                                                              in the window, e91235a
+``b_reset_hram``        the same in variant B                                 miss, 601 passed, 1 failed (a second
+                                                                              lost record unflagged), e91235a
 ``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      pass, 643 checks, fedeed9 (3)
                         domain alone (forced) with ARP requests inside and
                         after it
@@ -640,13 +642,15 @@ The first runs, on the RTL before those changes, are described below.
 
 Notes on the runs:
 
-* ``a_reset_hram`` and ``b_reset_hram`` show a miss that no unit bench saw.
-  After a ``hram_clk`` reset alone at 5 ms, while the rings fill, the
-  HyperRAM controller comes back and writes go on (2,491 writes by 22 ms in
-  variant A), and two lost writes and two crossing resets are counted, but
-  variant A never releases a packet and its reads stop at 13, and
-  variant B releases 4, 2 and 0 datagrams in its three groups and then
-  stops. The specification has release go on with the gap flagged.
+* ``a_reset_hram`` and ``b_reset_hram`` first showed a miss that no unit
+  bench saw: after a ``hram_clk`` reset alone at 5 ms, variant A never
+  released a packet and variant B stopped after a few datagrams. A trace
+  of the top-level bench showed a command and 16 write words left in the
+  shell's receive buffers at the restart, which the controller ran once it
+  was ready, so every later record was written 16 words off. The buffers
+  are now reset with the controller's crossing. ``b_reset_hram`` then fails
+  one check: the reset loses two records of slice 4, the merger marks only
+  the oldest, and the gap flag lands on a packet of slice 1 between them.
 * ``a_reset_dec_rgmii`` fails for the two reasons it was written for: the
   six packets of slice 2 that a ``dec_clk`` reset drops leave no marker
   before the next packet of that slice, and the ARP request sent inside the

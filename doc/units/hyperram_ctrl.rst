@@ -35,6 +35,16 @@ data inside a burst. The words can be sent before or after their command, but th
 words of one command must not wait for a later command to be accepted. At most 128
 words can be ahead of their commands.
 
+The requester's receive buffers ahead of ``cmd_*`` and ``wdata_*`` (the shell's
+``boundary_rx`` cells) take their reset from ``buffer_rst_n``. It falls with the
+crossing reset and rises 4 ``clk`` cycles after the crossing leaves reset, which is
+after ``restart`` has reached the merger through its two boundary registers. Words
+that the merger sent before it saw ``restart`` are therefore dropped in those
+buffers, together with the words still in the core's relays, and never run after
+the restart. With the buffers on ``rst_n`` alone, a ``hram_clk`` reset in traffic
+left a command and 16 write words in them, and every later record was written 16
+words off.
+
 The engine in ``hram_clk`` takes one command at a time, and training and tracking
 take it between commands. All pins are driven from ``ODDRX1F`` cells, except the
 tristate enables and ``hr_reset_n``, which come from flip-flops. DQ and CS# are launched on ``hram_clk`` and CK and CK# on
@@ -89,12 +99,18 @@ boundaries.
 Initialization
 ~~~~~~~~~~~~~~
 
-After ``hram_rst_n`` ends, ``hr_reset_n`` is held low for 100 cycles (1 us), then
-released, and the controller waits ``POWER_UP_CLOCKS`` cycles (150 us by default)
-before the first transaction. It then writes CR0 with a register write: CA
-0x6000_0100_0000 (register space, CR0), no latency, and one data clock carrying
-0x8F then 0x1F. ``ready`` rises a few ``core_clk`` cycles after that write ends.
-No command is accepted before.
+The device is initialized after ``device_rst_n`` ends, which the shell takes from
+the reset pin and the lock of PLL A, so at power-up and after the reset pin.
+``hr_reset_n`` is held low for 100 cycles (1 us), then released, and the controller
+waits ``POWER_UP_CLOCKS`` cycles (150 us by default) before the first transaction.
+It then writes CR0 with a register write: CA 0x6000_0100_0000 (register space,
+CR0), no latency, and one data clock carrying 0x8F then 0x1F. The read capture is
+trained next, and ``ready`` rises a few ``core_clk`` cycles after the training
+passes. No command is accepted before.
+
+A reset of ``hram_clk`` alone (SOFT_RESET bit 2) leaves ``device_rst_n`` high. The
+device keeps CR0, RESET# stays high, and the controller only trains the read capture
+again, so ``ready`` returns about 80 us after the reset ends instead of about 230 us.
 
 ==========  =======  ====================================================
 CR0 bits    Value    Meaning
@@ -171,6 +187,9 @@ CK-to-data delay (tCKD, tCKDS)    1.0 to 5.5 ns    spread between parts, DQ and 
 Round trip outside the device     1.0 to 3.0 ns    CK output buffer and trace, DQ trace and input
                                                    buffer
 Drift of the CK-to-data delay     0.1 ns/s         temperature and supply, at most
+Eye half-width at the pins (h)    1.65 ns          half of the 5 ns bit less 0.8 ns of DQ and RWDS
+                                                   uncertainty on each side and the 0.1 ns setup of
+                                                   ``IDDRX1F``, as in ``doc/io_budgets.rst``
 ================================  ===============  ==================================================
 
 With x = tCKD + round trip, byte 0 is centred at t0 + x + 2.5 ns. The sampling
@@ -178,11 +197,34 @@ point can be placed at the centre of the bit when x lies between 1.825 and
 5.0 ns with alignment 0 (tap (5.0 ns - x) / 25 ps) or between 6.825 and 10.0 ns
 with alignment 1 (tap (10.0 ns - x) / 25 ps). The assumed x of 2.0 to 8.5 ns lies
 inside this span. Between 5.0 and 6.825 ns the window of each alignment is cut by
-an end of the delay range, and training takes the one with more margin. With a
-bit eye of half-width h at the pins, alignment 0 has a passing tap for x from
-1.825 ns - h to 5.0 ns + h and alignment 1 from 6.825 ns - h to 10.0 ns + h, so
-some tap passes for every x from 1.825 ns - h to 10.0 ns + h once h exceeds
-0.9125 ns.
+an end of the delay range, and training takes the longer one. Alignment 0 then
+passes taps 0 to (5.0 ns - x + h) / 25 ps and alignment 1 taps
+(10.0 ns - x - h) / 25 ps to 127.
+
+Training sets the tap at the middle of the window it sees, so in a cut window the
+tap lies half the window from the inner edge, which is the only measured edge. The
+least sampling margin is 4 taps (100 ps) from the tap to every window edge inside
+the range: one tap because each edge is found to within a tap, one because tracking
+follows an edge a round late, one for drift between rounds (below a tap at the
+default interval) and one for the rounding of the middle. A window whose tap lies
+closer than that to an edge inside the range is not usable, and an input without
+a usable window fails the training.
+
+In the gap, alignment 0 keeps the margin for x up to 5.0 ns + h - 2 × 0.1 ns and
+alignment 1 from 6.825 ns - h + 2 × 0.1 ns, so every x between 1.825 ns and
+10.0 ns can be trained while h is at least 1.1125 ns. With the assumed h of 1.65 ns
+the least margin lies at the middle of the gap (x = 5.9125 ns), where both windows
+are 30 taps long and the tap lies 15 taps (0.375 ns) from the inner edge. A smaller
+eye opens a band of x around 5.9 ns where training fails every time and ``ready``
+never rises (x from 5.8 to 6.025 ns at h = 1.0 ns). The training then reports the
+failure rather than run with a tap 50 ps from the edge of the eye.
+
+A coarse step that moves the sampling point out of the gap, for example a
+selectable CK phase with the write window budgeted at each phase, is not built.
+The band above is therefore covered only by the assumed eye, and the margin in the
+gap is the one given here. Note that ``doc/io_budgets.rst`` counts the margin in the
+gap from the reachable tap nearest the centre of the bit (0.688 ns), while training
+takes the middle of the cut window, which halves it.
 
 Pattern
 ~~~~~~~
@@ -211,14 +253,16 @@ Training
    tap between reads.
 #. For each input and alignment, take the window as the longest run of passing
    taps (the lowest on a tie), from its low edge ``lo`` to its high edge ``hi``.
-   The alignment with the longer window is chosen, alignment 0 on a tie. A window
-   shorter than 4 taps counts as none.
+   The alignment with the longer window is chosen, alignment 0 on a tie. The
+   chosen window is not usable when it is shorter than 4 taps or when its middle
+   tap lies closer than 4 taps to an edge inside the range (``lo`` above 0 or
+   ``hi`` below 127).
 #. Set each input's tap to floor((lo + hi) / 2), its alignment to the chosen one,
    and its entry edge (see Tracking) from the other alignment's window if that
    window touches the end of the range at which it enters.
 #. Step every delay down from tap 127 to its tap.
 
-Training passes when every input has a window. Each tap takes a 52-cycle read, a
+Training passes when every input has a usable window. Each tap takes a 52-cycle read, a
 step and about 6 cycles of settling, and the records of one tap are updated while
 the read of the next is set up (see Serial unit). The window check and choice then
 take about 30 cycles and the final step down up to 256 cycles, so a training takes
@@ -313,7 +357,7 @@ figures are counted in the Rates section below.
 No passing window
 ~~~~~~~~~~~~~~~~~
 
-When training ends with an input that has no window in either alignment:
+When training ends with an input that has no usable window:
 
 * ``ready`` stays low (STATUS bit 15 reads 0), so no command is accepted, and
   commands already accepted wait in their FIFOs,
@@ -372,7 +416,8 @@ Port                     Dir  Width   Meaning
 ``train_interval``       in   20      microseconds between rounds, 20 to 1,000,000
 ``train_start``          in   1       one-cycle pulse, starts a full training
 ``train_status``         out  12      bit 0 trained, bit 1 training running, bit 2 last training
-                                      failed, bits 11:3 inputs without a window in that training
+                                      failed, bits 11:3 inputs without a usable window in that
+                                      training
 ``train_taps``           out  9 × 32  per input, as HRAM_TAP
 ``ev_strobe_error``      out  1       one pulse per read with a pair not marked 1, 0 by RWDS
 ``ev_train_failed``      out  1       one pulse per failed training
@@ -407,6 +452,8 @@ Port                       Dir    Clock           Description
 ``hram_clk``               in     (clock)         100 MHz
 ``hram_clk90``             in     (clock)         100 MHz, 90 degrees after ``hram_clk``
 ``hram_rst_n``             in     ``hram_clk``    HyperRAM domain reset
+``device_rst_n``           in     ``hram_clk``    device reset from the reset pin and PLL A, never
+                                                  asserted without ``hram_rst_n``
 ``clk``                    in     (clock)         ``core_clk``
 ``rst_n``                  in     ``clk``         core domain reset
 ``cmd_valid``              in     ``clk``         command request
@@ -422,6 +469,8 @@ Port                       Dir    Clock           Description
 ``write_done``             out    ``clk``         one pulse per write, in command order
 ``restart``                out    ``clk``         one pulse after each crossing reset
 ``ready``                  out    ``clk``         device initialized and read capture trained
+``buffer_rst_n``           out    ``clk``         reset of the requester's receive buffers, low from
+                                                  the crossing reset to 4 cycles after its release
 ``train_enable``           in     ``clk``         see Read training
 ``train_interval``         in     ``clk``         see Read training
 ``train_start``            in     ``clk``         see Read training
@@ -432,7 +481,7 @@ Port                       Dir    Clock           Description
 ``ev_align_moved``         out    ``clk``         see Read training
 ``hr_ck``, ``hr_ck_n``     out    ``hram_clk90``  HyperRAM clock, low (CK# high) when idle
 ``hr_cs_n``                out    ``hram_clk``    chip select
-``hr_reset_n``             out    ``hram_clk``    device reset, low for 1 us after ``hram_rst_n``
+``hr_reset_n``             out    ``hram_clk``    device reset, low for 1 us after ``device_rst_n``
 ``hr_rwds``                inout  ``hram_clk``    read data strobe, sampled as data; write mask
                                                   out (always 0)
 ``hr_dq``                  inout  ``hram_clk``    data
@@ -476,17 +525,21 @@ Resets and restart
 FIFOs, the write-done and training crossings, the held command, the transaction
 engine and the training state, and both sides are released in their own clocks
 after both resets have ended. Every ``DELAYF`` is loaded to tap 0 during the reset.
-The device initialization (RESET#, power-up wait, CR0) follows ``hram_rst_n`` only.
+The device initialization (RESET#, power-up wait, CR0) follows ``device_rst_n`` only.
 
 ==========================  ==================================================================
 Event                       Outcome
 ==========================  ==================================================================
 ``rst_n`` alone             the transaction in progress is cut (CS# rises), every command
-                            accepted and not completed is dropped, ``restart`` pulses once,
+                            accepted and not completed is dropped, with the words in the
+                            receive buffers ahead of the ports, ``restart`` pulses once,
                             the read capture is trained again, so ``ready`` returns about
                             80 us after the release
-``hram_rst_n`` alone        the same, and the device is reset and configured before the
-                            training, so ``ready`` returns after about 231 us
+``hram_rst_n`` alone        the same, with no RESET# pulse, so ``ready`` returns about 80 us
+                            after the release (78.7 us in the controller bench)
+``device_rst_n``            the same, and the device is reset and configured before the
+                            training, so ``ready`` returns after about 230 us (229.7 us in
+                            the controller bench)
 power-up                    ``restart`` pulses once after the first release
 first cycle after reset     a command or word offered in the first cycle after ``ready``
                             rises is accepted normally
