@@ -612,8 +612,9 @@ Case                    What it checks                                        La
 ``b_reset_shell``       the same in variant B                                 pass, 603 checks, b4a2cb7
 ``a_reset_hram``        ``hram_clk`` alone (bit 2)                            pass, 861 checks, 1 of 756 packets lost
                                                                               in the window, e91235a
-``b_reset_hram``        the same in variant B                                 miss, 601 passed, 1 failed (a second
-                                                                              lost record unflagged), e91235a
+``b_reset_hram``        the same in variant B                                 pass, 602 checks, 2 of 161 packets of
+                                                                              group 1 lost in the window, with the
+                                                                              gap marks per slice
 ``a_reset_dec_rgmii``   ``dec_clk`` alone (bit 1), and the RGMII receive      pass, 643 checks, fedeed9 (3)
                         domain alone (forced) with ARP requests inside and
                         after it
@@ -648,9 +649,12 @@ Notes on the runs:
   of the top-level bench showed a command and 16 write words left in the
   shell's receive buffers at the restart, which the controller ran once it
   was ready, so every later record was written 16 words off. The buffers
-  are now reset with the controller's crossing. ``b_reset_hram`` then fails
-  one check: the reset loses two records of slice 4, the merger marks only
-  the oldest, and the gap flag lands on a packet of slice 1 between them.
+  are now reset with the controller's crossing. ``b_reset_hram`` then failed
+  one check: the reset lost two records of slice 4, the merger marked only
+  the oldest and kept one mark per group, and the gap flag landed on a packet
+  of slice 1 between them. The merger now marks each slice at its newest
+  lost record, and the restart case of ``merger_spec_a`` checks the gap after
+  the newest lost record of each slice (it fails on the earlier merger).
 * ``a_reset_dec_rgmii`` fails for the two reasons it was written for: the
   six packets of slice 2 that a ``dec_clk`` reset drops leave no marker
   before the next packet of that slice, and the ARP request sent inside the

@@ -174,10 +174,6 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_b/b_reset_hram": "the hram_clk reset loses two records of slice 4, and the merger marks only the oldest "
-                          "lost record of a slice and keeps one gap mark per group, so the gap flag lands on a "
-                          "packet of slice 1 between the two and the second loss leaves no flag before the next "
-                          "packet of slice 4",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
     "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "

@@ -220,11 +220,23 @@ Gap flag
 ``ts_gap`` is set on the next packet released by a group after any of:
 group start, ``time_restart``, a late drop or a slice marked absent. It is
 also set when the record's flag bit 0 is set. A ring
-overflow or a record lost by a HyperRAM restart sets a mark instead, and the
-first packet released with an ISCR later than the lost record (for an
-overflow, later than the slice's newest kept ISCR) carries the gap. Only the
-earliest pending mark of a group is kept. ``ev_group_gap`` pulses with each
-packet that carries ``ts_gap``.
+overflow or a HyperRAM restart sets a mark on its slice instead, at the
+slice's newest kept ISCR for an overflow and at the ISCR of the slice's newest
+lost record for a restart. The first packet that the group releases with an
+ISCR later than any member's mark carries the gap and clears every mark that it
+passes. A mark at the newest lost record covers every lost record of the
+slice, because the lost records of a restart are the newest ones of their
+slice. Each slice keeps only its earliest pending mark, so a second restart
+that loses records of a slice before the group has released past its first
+mark can leave the later loss without a flag.
+``ev_group_gap`` pulses with each packet that carries ``ts_gap``.
+
+With one mark per group at the oldest lost record, a restart that lost two
+records of one slice had its flag carried by a packet of another slice that
+lay between them, and the second loss reached the output unflagged. The marks
+per slice cost 30 more 22-bit comparisons in the release evaluation (Yosys,
+merger alone: 485 LUT4 and 370 CCU2C more in variant A, 255 and 348 in
+variant B).
 
 HyperRAM
 --------
@@ -254,13 +266,13 @@ In the ``hr_restart`` cycle:
 * both tracking FIFOs are emptied. ``hr_write_done`` and ``hr_rdata_valid`` in
   that cycle are ignored.
 
-In the seven cycles after the restart the ISCR of each slice's oldest lost
-record is read from the ISCR log and sets the gap mark of its group. No record
-is admitted and no packet is picked during these cycles. At most 18 records of
-a slice can be pending (16 tracked writes and two staged records), so the log
-entry of the oldest lost record is never overwritten. The log is indexed by
-admission count and not by ring index, because 7,281 is not a multiple of 32
-and ring indices alias across the end of the ring.
+In the seven cycles after the restart the ISCR of each slice's newest lost
+record is read from the ISCR log, one slot below the slice's admission count,
+and sets the gap mark of the slice. No record is admitted and no packet is
+picked during these cycles, so the entry is never overwritten before it is
+read. The log is indexed by admission count and not by ring index, because
+7,281 is not a multiple of 32 and ring indices alias across the end of the
+ring.
 
 Records in full prefetch buffers stay. In the cycle after the restart a slice
 that still has records in its ring takes the ISCR of its newest completed

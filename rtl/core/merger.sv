@@ -195,8 +195,8 @@ module merger
   iscr_t last_out [NUM_GROUPS];
   logic last_valid [NUM_GROUPS];
   logic gap_pending [NUM_GROUPS];
-  logic mark_valid [NUM_GROUPS];
-  iscr_t mark [NUM_GROUPS];
+  logic [S-1:0] mark_valid;
+  iscr_t mark [S];
   iscr_t min_error [NUM_GROUPS];
   logic min_valid [NUM_GROUPS];
 
@@ -586,6 +586,7 @@ module merger
   logic [S-1:0] due_b;
   logic before_b [S][S];
   logic [S-1:0] marked_b, flagged_b;
+  logic [S-1:0] passed_b [S];
   logic hold_any;
 
   logic release_c [NUM_GROUPS];
@@ -594,6 +595,7 @@ module merger
   logic buffer_c [NUM_GROUPS];
   iscr_t key_c [NUM_GROUPS];
   logic marked_c [NUM_GROUPS];
+  logic [S-1:0] passed_c [NUM_GROUPS];
   logic flagged_c [NUM_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -653,18 +655,23 @@ module merger
         key_b[k] <= '0;
         due_b[k] <= 1'b0;
         for (int m = 0; m < S; m++) before_b[k][m] <= 1'b0;
+        passed_b[k] <= '0;
       end
       marked_b <= '0;
       flagged_b <= '0;
     end else begin
       for (int k = 0; k < S; k++) begin
         automatic logic [1:0] g = group_of[k];
+        automatic logic [S-1:0] passed = '0;
         kind_b[k] <= kind_a[k];
         head_b[k] <= head_a[k];
         key_b[k] <= key_a[k];
         due_b[k] <= !later(key_a[k], horizon[g])
                     && (pace_free[g] || !later(key_a[k], pace_horizon[g]));
-        marked_b[k] <= mark_valid[g] && later(key_a[k], mark[g]);
+        // the marks of every member slice that this key would pass
+        for (int m = 0; m < S; m++) passed[m] = mark_valid[m] && member[g][m] && later(key_a[k], mark[m]);
+        passed_b[k] <= passed;
+        marked_b[k] <= |passed;
         flagged_b[k] <= buffer_gap[k][head_a[k]];
         // a slice without records stands for its newest ISCR and wins ties
         for (int m = 0; m < S; m++) begin
@@ -687,6 +694,7 @@ module merger
         key_c[g] <= '0;
         marked_c[g] <= 1'b0;
         flagged_c[g] <= 1'b0;
+        passed_c[g] <= '0;
       end
     end else begin
       // the order is strict, so at most one slice wins and its fields are
@@ -696,6 +704,7 @@ module merger
         automatic logic [S-1:0] wins = '0;
         automatic slice_t winner = '0;
         automatic iscr_t key = '0;
+        automatic logic [S-1:0] passed = '0;
         for (int k = 0; k < S; k++) begin
           if (member[g][k] && kind_b[k] == KIND_WAIT) wait_any = 1'b1;
           wins[k] = member[g][k] && kind_b[k] == KIND_HEAD;
@@ -708,6 +717,7 @@ module merger
           if (wins[k]) begin
             winner = winner | slice_t'(k);
             key = key | key_b[k];
+            passed = passed | passed_b[k];
           end
         release_c[g] <= |(wins & due_b) && !wait_any && started[g];
         slice_c[g] <= winner;
@@ -716,6 +726,7 @@ module merger
         key_c[g] <= key;
         marked_c[g] <= |(wins & marked_b);
         flagged_c[g] <= |(wins & flagged_b);
+        passed_c[g] <= passed;
       end
     end
 
@@ -757,7 +768,9 @@ module merger
   assign pick_key = key_c[pick_group];
 
   logic pick_gap, pick_marked;
+  logic [S-1:0] pick_passed;
   assign pick_marked = marked_c[pick_group];
+  assign pick_passed = passed_c[pick_group];
   assign pick_gap = gap_pending[pick_group] || flagged_c[pick_group] || pick_marked;
 
   // absence
@@ -918,15 +931,16 @@ module merger
 
   assign iscr_we = admit_now;
   assign iscr_waddr = {apply_slice, apply_log_slot};
-  assign iscr_raddr = {scan_slice, log_slot[scan_slice]};
+  assign iscr_raddr = {scan_slice, 5'(log_slot[scan_slice] - 1'b1)};
 
   ram_dp #(.WIDTH(ISCR_BITS), .DEPTH(256)) u_iscr (
     .wclk(clk), .we(iscr_we), .waddr(iscr_waddr), .wdata(apply_iscr),
     .rclk(clk), .re(1'b1), .raddr(iscr_raddr), .rdata(iscr_rdata)
   );
 
-  // after a restart each slice's log slot points at its oldest lost record,
-  // and the scan reads their iscr one slice per cycle
+  // a slice's newest record sits one slot below its log slot, and after a
+  // restart the scan reads it for every slice that lost records, one slice
+  // per cycle
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       scan_active <= 1'b0;
@@ -991,19 +1005,18 @@ module merger
   assign ev_lost_write = lost_backlog != '0;
   assign ev_retry_read = retry_backlog != '0;
 
-  // a lost record (overflow or restart) reaches its group's gap mark one
+  // a lost record (overflow or restart) reaches its slice's gap mark one
   // cycle later, and the quiet window keeps a pick away until then
-  logic [NUM_GROUPS-1:0] offer_group;
+  logic [S-1:0] offer_slice;
   iscr_t offer_iscr;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      offer_group <= '0;
+      offer_slice <= '0;
       offer_iscr <= '0;
     end else begin
-      for (int g = 0; g < NUM_GROUPS; g++)
-        offer_group[g] <= (scan_valid && member[g][scan_result_slice])
-                          || (overflow_now && 32'(apply_group) == g);
+      for (int k = 0; k < S; k++)
+        offer_slice[k] <= (scan_valid && scan_result_slice == slice_t'(k)) || (overflow_now && apply_hot[k]);
       offer_iscr <= scan_valid ? iscr_rdata : apply_newest;
     end
 
@@ -1046,6 +1059,8 @@ module merger
         used[k] <= '0;
         pending[k] <= '0;
         log_slot[k] <= '0;
+        mark_valid[k] <= 1'b0;
+        mark[k] <= '0;
         present[k] <= 1'b0;
         newest[k] <= '0;
         done_iscr[k] <= '0;
@@ -1066,8 +1081,6 @@ module merger
         last_out[g] <= '0;
         last_valid[g] <= 1'b0;
         gap_pending[g] <= 1'b0;
-        mark_valid[g] <= 1'b0;
-        mark[g] <= '0;
         min_error[g] <= '0;
         min_valid[g] <= 1'b0;
       end
@@ -1152,7 +1165,6 @@ module merger
                                                              : wr_index[k] + index_t'(RING_RECORDS) - index_t'(pending[k]);
           used[k] <= used[k] - index_t'(pending[k]);
           pending[k] <= '0;
-          log_slot[k] <= log_slot[k] - pending[k];
         end else begin
           if (admit_here) begin
             wr_index[k] <= ring_step(wr_index[k]);
@@ -1166,6 +1178,16 @@ module merger
           else if (done_here && !admit_here) pending[k] <= pending[k] - 1'b1;
         end
         if (pick_here) rd_index[k] <= ring_step(rd_index[k]);
+
+        // a loss inside the ring (lost write, overflow) marks its slice, and the
+        // first packet that the group releases with a later iscr clears the mark
+        // and carries the gap
+        if (pick_now && pick_passed[k]) begin
+          mark_valid[k] <= 1'b0;
+        end else if (offer_slice[k] && (!mark_valid[k] || later(mark[k], offer_iscr))) begin
+          mark_valid[k] <= 1'b1;
+          mark[k] <= offer_iscr;
+        end
 
         // lost records do not count as delivered, and a slice left with no
         // record in its ring is marked absent at once
@@ -1253,20 +1275,13 @@ module merger
           last_out[g] <= last_out[g] + time_step;
         end
 
-        // a loss inside the ring (lost write, overflow) is flagged on the first
-        // packet released with a later iscr than the lost record
+        // gap flags
         begin
           automatic logic immediate = (start_now && here) || (retake_now && group_state[g] != GROUP_IDLE)
                                       || (late_now && here) || absent_here;
 
           if (immediate) gap_pending[g] <= 1'b1;
           else if (pick_here) gap_pending[g] <= 1'b0;
-          if (pick_here && pick_marked) begin
-            mark_valid[g] <= 1'b0;
-          end else if (offer_group[g] && (!mark_valid[g] || later(mark[g], offer_iscr))) begin
-            mark_valid[g] <= 1'b1;
-            mark[g] <= offer_iscr;
-          end
         end
       end
 

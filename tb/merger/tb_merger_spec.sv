@@ -915,15 +915,20 @@ module tb_merger_spec #(
                                                     retried_reads, dropped_reads));
     check(releases.size() + lost_writes == sent.num(),
           $sformatf("%s: %0d released and %0d lost of %0d sent", scenario, releases.size(), lost_writes, sent.num()));
-    lost_first = -1;
-    foreach (sent[key])
-      if (!sent[key].released && (lost_first < 0 || iscr_distance(sent[key].iscr, lost_first) < 0))
-        lost_first = sent[key].iscr;
-    if (lost_first >= 0) begin
-      int first;
-      first = first_release_after(0, lost_first);
-      check(first >= 0 && releases[first].gap,
-            $sformatf("%s: first packet past the lost record (ISCR %0d) without ts_gap", scenario, lost_first));
+    // the first packet past the newest lost record of each slice carries the gap
+    for (int slice = 0; slice < 2; slice++) begin
+      lost_first = -1;
+      foreach (sent[key])
+        if (key / 1_000_000 == slice && !sent[key].released
+            && (lost_first < 0 || iscr_distance(sent[key].iscr, lost_first) > 0))
+          lost_first = sent[key].iscr;
+      if (lost_first >= 0) begin
+        int first;
+        first = first_release_after(0, lost_first);
+        check(first >= 0 && releases[first].gap,
+              $sformatf("%s: first packet past the newest lost record of slice %0d (ISCR %0d) without ts_gap",
+                        scenario, slice, lost_first));
+      end
     end
     take_reference(0, D105);
     check_order(0);

@@ -71,7 +71,7 @@ and change the README.
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone passes in variant A (`a_reset_hram`, 861 checks) and fails one gap-flag check in variant B (known issue 3) |
+| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone passes in both variants (`a_reset_hram` 861 checks, `b_reset_hram` 602, limits in known issue 3) |
 | HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (291,060 checks on commit 513d5d8), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
 | SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
@@ -125,17 +125,17 @@ test set as a listed miss and is named here.
    112% (`doc/floorplan.rst`). In context of their regions the decoders and
    the shell did not finish placement and merger B does not fit, so they
    have no in-region out-of-context figure (`runs/ooc_summary.md`).
-3. **A second record lost by a `hram_clk` reset can go unflagged.**
-   `b_reset_hram` fails one check (listed miss): the reset loses two records
-   of slice 4, the merger marks only the oldest lost record of each slice
-   and keeps one gap mark per group, so the flag lands on a packet of
-   slice 1 that lies between the two, and the second loss has no flag
-   before the next packet of slice 4. Marking each slice's newest lost
-   record, with one mark per slice, would cover it; the merger was not
-   changed. The stopped output that both reset cases showed before came
-   from a command and 16 write words left in the shell's receive buffers,
-   which are now reset with the controller's crossing, and a `hram_clk`
-   reset alone no longer resets the device (review finding A1).
+3. **Limits of the `hram_clk` reset alone.** The reset cases pass since
+   the shell's receive buffers are reset with the controller's crossing, a
+   `hram_clk` reset alone no longer resets the device (review finding A1)
+   and the merger keeps a gap mark per slice at its newest lost record. A
+   host that holds SOFT_RESET bit 2 for more than about 68 us stops the
+   decoders, and beyond about 76 us frames are dropped (arithmetic in
+   Blocking between slices, not measured). A second restart that loses
+   records of a slice before its first mark is released can leave the later
+   loss unflagged. The marks per slice add 485 LUT4 and 370 CCU2C to the
+   merger alone in variant A and 255 and 348 in B (Yosys), which no
+   floorplan or timing run has seen yet.
 4. **Review findings of the as-built revision.** A2 is fixed only in part:
    a training whose tap lies within 4 taps (100 ps) of a window edge now
    fails, but the coarse step that would move the sampling point out of the
