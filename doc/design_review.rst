@@ -376,9 +376,9 @@ or routed for this review.
      - The unit document assumes an eye half-width of 1.65 ns and a least
        sampling margin of 4 taps (100 ps). A training whose middle tap lies
        closer than 4 taps to a window edge inside the range fails with the
-       existing status, so no x in the gap trains while h is at least
-       1.1125 ns, and a smaller eye fails in a band around 5.9 ns instead of
-       running at 50 ps. The coarse step (a selectable CK phase) is not built
+       existing status. Every x in the gap still trains while h is at least
+       1.1125 ns (0.375 ns of margin at the assumed 1.65 ns), and a smaller eye
+       fails in a band around 5.9 ns instead of running at 50 ps. The coarse step (a selectable CK phase) is not built
        and stays open.
      - ``hyperram_ctrl``, narrow eye: half-width 1.0 ns at x = 5.84 ns, where
        DQ passes taps 0 to 4. Every DQ input is reported without a usable

@@ -803,9 +803,9 @@ The holds on a parser are the following.
   about 76 µs. When the controller also reset the device (RESET#, the
   150 µs wait and the training), it took commands about 230 µs after a
   5 µs reset ended, the parsers were held for about 384 µs, and each decoder
-  stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames dropped
-  this way are counted as crossing drops, and the packets around them leave
-  with the gap flag (see Lost blocks and frames).
+  stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames
+  dropped this way are counted as crossing drops, and the packets around them
+  leave with the gap flag (see Lost blocks and frames).
 
 The two decoders are alike, so the figures hold for each of them.
 

@@ -72,7 +72,7 @@ and change the README.
 | Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
 | Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone passes in both variants (`a_reset_hram` 861 checks, `b_reset_hram` 602, limits in known issue 3) |
-| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (291,060 checks on commit 513d5d8), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
+| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (293,335 checks on commit be4b7c8, with the restart after each reset alone, a device reset and a training refused on a 1.0 ns half-width eye), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
 | SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
