@@ -700,8 +700,8 @@ module hyperram_ctrl #(
     endcase
   endfunction
 
-  // taps from the centre tap to the nearer edge of the window that lies inside
-  // the range; a window that covers the whole range has none
+  // taps from the centre tap to the nearer window edge inside the range, 255
+  // for a window over the whole range
   function automatic logic [7:0] inner_margin(input logic [6:0] low, input logic [7:0] length);
     if (low != 0)              return (length - 1'b1) >> 1;
     else if (length != 8'd128) return length >> 1;
