@@ -191,11 +191,6 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_reset_hram": "after a hram_clk reset alone in traffic no packet is released; by reading, not yet "
-                          "confirmed, the shell's command and write-data buffers and the core's relays keep words "
-                          "from before the reset, which the controller carries out after its restart",
-    "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
-                          "reason of top_a/a_reset_hram",
 }
 
 

@@ -135,17 +135,25 @@ module c2rx_shell
   );
 
   // hyperram controller behind its boundary buffers
+  // the device itself is reset only by the pin and by PLL A, never by
+  // SOFT_RESET bit 2
+  logic hram_device_rst_n;
+
+  reset_sync u_hram_device_reset (.clk(hram_clk), .arst_n(reset_n && pll_locked[0]), .rst_n(hram_device_rst_n));
+
   logic        cmd_valid, cmd_ready, cmd_write;
   logic [22:0] cmd_addr;
   logic [5:0]  cmd_words;
   logic        wdata_valid, wdata_ready;
   logic [31:0] wdata;
-  logic        rdata_valid, rdata_error, write_done, restart, hram_ready, ev_hram_xreset;
+  logic        rdata_valid, rdata_error, write_done, restart, hram_ready, ev_hram_xreset, hram_buffer_rst_n;
   logic [31:0] rdata;
 
+  // the buffers are reset with the controller's crossing, so words from
+  // before a hram_clk reset are dropped there
   boundary_rx #(.WIDTH(30), .RELAYS(1)) u_cmd_in (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hram_buffer_rst_n),
     .link_valid(hr_cmd_valid),
     .link_data ({hr_cmd_write, hr_cmd_addr, hr_cmd_words}),
     .link_ready(hr_cmd_ready),
@@ -156,7 +164,7 @@ module c2rx_shell
 
   boundary_rx #(.WIDTH(32), .RELAYS(1)) u_wdata_in (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hram_buffer_rst_n),
     .link_valid(hr_wdata_valid),
     .link_data (hr_wdata),
     .link_ready(hr_wdata_ready),
@@ -173,12 +181,14 @@ module c2rx_shell
 
   hyperram_ctrl u_hyperram (
     .hram_clk, .hram_clk90, .hram_rst_n,
+    .device_rst_n   (hram_device_rst_n),
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_valid, .rdata, .rdata_error, .write_done, .restart,
     .ready          (hram_ready),
+    .buffer_rst_n   (hram_buffer_rst_n),
     .train_enable   (hram_train_enable),
     .train_interval (hram_train_period),
     .train_start    (hram_train_start),

@@ -5,6 +5,7 @@ module hyperram_ctrl #(
   input  logic        hram_clk,
   input  logic        hram_clk90,
   input  logic        hram_rst_n,
+  input  logic        device_rst_n,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +25,7 @@ module hyperram_ctrl #(
   output logic        write_done,
   output logic        restart,
   output logic        ready,
+  output logic        buffer_rst_n,
 
   input  logic        train_enable,
   input  logic [19:0] train_interval,
@@ -52,6 +54,7 @@ module hyperram_ctrl #(
   localparam int CAPTURE_DELAY     = 5;
   localparam int TRAIN_CLOCKS      = 32;
   localparam int MIN_WINDOW        = 4;
+  localparam int MIN_MARGIN        = 4;
   localparam int MOVE_MARGIN       = 4;
   localparam int TICK_CLOCKS       = 100;
 
@@ -80,6 +83,18 @@ module hyperram_ctrl #(
     end
 
   assign ev_crossing_reset = restart;
+
+  // receive buffers ahead of cmd and wdata
+  // they are reset with the crossing and released 4 cycles after it, so a word
+  // that the requester sent before restart reached it (two boundary registers
+  // on the way) dies in them and never runs after the restart
+  logic [3:0] buffer_release;
+
+  always_ff @(posedge clk or negedge core_xrst_n)
+    if (!core_xrst_n) buffer_release <= '0;
+    else              buffer_release <= {buffer_release[2:0], 1'b1};
+
+  assign buffer_rst_n = buffer_release[3];
 
   logic device_ready;
 
@@ -259,6 +274,8 @@ module hyperram_ctrl #(
     end
 
   // device initialization
+  // the device keeps its configuration through a reset of hram_clk alone, so
+  // RESET#, the power-up wait and the CR0 write follow device_rst_n only
   typedef enum logic [1:0] {DEVICE_RESET, POWER_UP, CONFIGURE, RUNNING} init_t;
 
   init_t       init_state;
@@ -268,8 +285,8 @@ module hyperram_ctrl #(
 
   assign hr_reset_n = reset_pin;
 
-  always_ff @(posedge hram_clk or negedge hram_rst_n)
-    if (!hram_rst_n) begin
+  always_ff @(posedge hram_clk or negedge device_rst_n)
+    if (!device_rst_n) begin
       init_state <= DEVICE_RESET;
       init_count <= 16'(RESET_CLOCKS - 1);
       reset_pin  <= 1'b0;
@@ -688,6 +705,14 @@ module hyperram_ctrl #(
     endcase
   endfunction
 
+  // taps from the centre tap to the nearer window edge inside the range, 255
+  // for a window over the whole range
+  function automatic logic [7:0] inner_margin(input logic [6:0] low, input logic [7:0] length);
+    if (low != 0)              return (length - 1'b1) >> 1;
+    else if (length != 8'd128) return length >> 1;
+    else                       return 8'd255;
+  endfunction
+
   // the six reads of a round visit each input's probe taps in rising order,
   // so its delay sweeps the range once up and once back
   function automatic logic [2:0] probe_kind(input logic [2:0] slot, input logic choice);
@@ -826,7 +851,12 @@ module hyperram_ctrl #(
     target_index <= index_1;
     target_tap   <= probe_tap(probe_kind(target_slot, choice_1), choice_1, low_1, high_1, entry_valid_1, entry_1);
     check_index  <= index_1;
-    check_none   <= record_1[0][7:0] < 8'(MIN_WINDOW) && record_1[1][7:0] < 8'(MIN_WINDOW);
+    begin
+      logic longer;
+      longer     = record_1[1][7:0] > record_1[0][7:0];
+      check_none <= record_1[longer][7:0] < 8'(MIN_WINDOW)
+                    || inner_margin(record_1[longer][14:8], record_1[longer][7:0]) < 8'(MIN_MARGIN);
+    end
 
     if (unit_task == U_CHOOSE) begin
       logic longer;
