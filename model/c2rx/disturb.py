@@ -6,6 +6,9 @@ SOFT_BITS = {"core": 0, "dec": 1, "hram": 2, "eth": 3, "ts": 4,
 DOMAINS = tuple(SOFT_BITS) + ("eth_rx", "pin")
 COMMANDS = {"reset": 8, "start": 9, "stop": 10}
 
+# points that a top-level case can hold back, as the testbench forces them
+STALL_POINTS = ("mac", "parser")
+
 # the register file and every group restart after these
 RESTARTS = ("core", "pin")
 
@@ -35,10 +38,21 @@ def check_case(case, slices):
             raise ValueError(f"group {group} has no slice that delivers")
     if any(at <= 0 for at in case["arp_ms"]):
         raise ValueError("arp_ms times must be above 0")
+    for stall in case["stalls"]:
+        if stall.get("point") not in STALL_POINTS:
+            raise ValueError(f"stall {stall} names no known point")
+        if stall.get("at_ms", -1) <= 0 or stall.get("length_us", 0) <= 0:
+            raise ValueError(f"stall {stall} needs at_ms and length_us above 0")
+        if stall["point"] == "parser" and stall.get("slice") not in slices:
+            raise ValueError(f"stall {stall} holds a parser of no slice in a group")
+        # the figures that the testbench checks the hold against
+        wanted = ("store_us", "margin_us") if stall["point"] == "parser" else ("wait_us",)
+        if any(stall.get(figure, 0) <= 0 for figure in wanted):
+            raise ValueError(f"stall {stall} needs {' and '.join(wanted)} above 0")
 
 
 def packet_checks(case):
-    return bool(case["resets"]) or case["flag_losses"]
+    return bool(case["resets"] or case["stalls"]) or case["flag_losses"]
 
 
 def loss_windows(case, block_s):
@@ -166,4 +180,8 @@ def case_lines(case, scale):
         lines.append(f"broadcast {COMMANDS[broadcast['command']]} {broadcast['at_ms'] * 1e3:.3f}")
     for at in case["arp_ms"]:
         lines.append(f"arp {at * 1e3:.3f}")
+    for stall in case["stalls"]:
+        lines.append(f"stall {stall['point']} {stall.get('slice', -1)} {stall['at_ms'] * 1e3:.3f} "
+                     f"{stall['length_us']:.3f} {stall.get('store_us', 0):.3f} {stall.get('margin_us', 0):.3f} "
+                     f"{stall.get('wait_us', 0):.3f}")
     return lines

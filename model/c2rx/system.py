@@ -32,6 +32,7 @@ DEFAULTS = {
     "min_datagrams": 1,
     "events": [],
     "resets": [],
+    "stalls": [],
     "broadcasts": [],
     "silent": [],
     "arp_ms": [],
@@ -321,7 +322,7 @@ def write_top_case(path, out):
     last_release = 0.0
     total_holds = 0
     hold_s = modes.HOLD_LIMIT * 16 / (REFERENCE * scale)
-    table = bool(case["resets"] or case["broadcasts"] or case["silent"] or case["arp_ms"]
+    table = bool(case["resets"] or case["stalls"] or case["broadcasts"] or case["silent"] or case["arp_ms"]
                  or case["delay_band_us"] or case["late_limit_us"] or case["flag_losses"])
     for group_number, group in enumerate(case["groups"]):
         merger = Merger(group, delay)
@@ -452,7 +453,7 @@ def write_top_case(path, out):
         if any(reset["domain"] in disturb.RESTARTS for reset in case["resets"]):
             # a new group start can take its offset from a later member
             run_ms += (max(case["skew_ms"]) / scale) + 2 * hold_s * 1e3
-        elif case["resets"]:
+        elif case["resets"] or case["stalls"]:
             run_ms += hold_s * 1e3
 
     config = write_config(case, delay)

@@ -128,7 +128,13 @@ module tb_top #(
     int  command;
     real at_us;
   } broadcast_t;
+  typedef struct {
+    string point;
+    int    slice;
+    real   at_us, length_us, store_us, margin_us, wait_us;
+  } stall_t;
   reset_t     resets [$];
+  stall_t     stalls [$];
   loss_t      losses [$];
   broadcast_t broadcasts [$];
   real        arp_times [$];
@@ -137,6 +143,9 @@ module tb_top #(
   real        delay_band_us = 0.0;
   real        late_limit_us = 0.0;
   bit         flag_model_losses = 1'b0;
+  bit         widened [int];
+  real        wait_tolerance_us = 1.0;
+  int         output_in_flight = 5;
   logic [31:0] delay_configured;
   realtime    errors_allowed_until = 0.0;
   realtime    aborts_allowed_until = 0.0;
@@ -201,6 +210,12 @@ module tb_top #(
         broadcast_t broadcast;
         if ($sscanf(line, "broadcast %d %f", broadcast.command, broadcast.at_us) != 2) bad_line(line);
         broadcasts.push_back(broadcast);
+      end else if (key == "stall") begin
+        stall_t stall;
+        if ($sscanf(line, "stall %s %d %f %f %f %f %f", stall.point, stall.slice, stall.at_us, stall.length_us,
+                    stall.store_us, stall.margin_us, stall.wait_us) != 7) bad_line(line);
+        if (stall.point != "mac" && !(stall.point == "parser" && stall.slice >= 0 && stall.slice < 6)) bad_line(line);
+        stalls.push_back(stall);
       end
       else if (key == "ts_scale") note($sformatf("time scale %s", text));
       else if (key.len() == 15 && key.substr(0, 3) == "link" && key.substr(5, 14) == "_period_ps")
@@ -344,6 +359,10 @@ module tb_top #(
         $fatal(1, "bad case file");
       end
       host.read(address, value);
+      if (widened.exists(address)) begin
+        minimum = 0;
+        maximum = "-";
+      end
       if (value != 0 || minimum != 0) note($sformatf("counter %h reads %0d", address, value));
       check(value >= minimum && (maximum == "-" || value <= maximum.atoi()),
             $sformatf("counter %h reads %0d, expected %0d to %s", address, value, minimum, maximum));
@@ -828,6 +847,285 @@ module tb_top #(
     disturbances_done = 1'b1;
   end
 
+  // held back output or records: the MAC's ts_ready, or one parser's record bus
+  localparam real SETTLE_US = 500.0;
+
+  bit  stalls_done = 1'b0;
+  bit  loss_expected [2];
+  real loss_excess_us [2];
+  real decoder_stall_us [2];
+  real demapper_worst_us [6];
+  real demapper_margin_us [6];
+
+`ifdef NETLIST_VARIANT
+  initial begin
+    wait (case_read);
+    if (stalls.size() > 0) begin
+      $display("tb_top: stall cases need the RTL hierarchy");
+      $fatal(1, "stall case on a netlist");
+    end
+    stalls_done = 1'b1;
+  end
+
+  task automatic check_stall_losses();
+  endtask
+`else
+  // longest runs since the last clear of a word on offer and not taken: at each decoder's
+  // output, at each demapper's output and at each parser's record output
+  realtime decoder_from [2], decoder_longest [2], decoder_longest_at [2];
+  realtime demapper_from [6], demapper_longest [6];
+  realtime record_from [6], record_longest [6];
+  realtime held_arrivals [$];
+  int      held_slice = -1;
+  bit      parser_hold [6];
+  realtime parser_hold_from;
+  int      parser_hold_leaks = 0;
+  bit      output_hold = 1'b0;
+  int      output_hold_words = 0;
+
+  // returns the length of a run that ends in this cycle
+  function automatic realtime run_end(input bit waiting, inout realtime from);
+    realtime length = 0.0;
+    if (waiting && from == 0.0) from = $realtime;
+    if (!waiting && from != 0.0) begin
+      length = $realtime - from;
+      from = 0.0;
+    end
+    return length;
+  endfunction
+
+  always @(posedge dec_clk) begin
+    realtime from, length;
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      from = decoder_from[decoder];
+      length = run_end(dut.u_core.dec_out_valid[decoder] && !dut.u_core.dec_out_ready[decoder], from);
+      if (length > decoder_longest[decoder]) begin
+        decoder_longest[decoder] = length;
+        decoder_longest_at[decoder] = decoder_from[decoder];
+      end
+      decoder_from[decoder] = from;
+    end
+    for (int slice = 0; slice < 6; slice++) begin
+      from = demapper_from[slice];
+      length = run_end(dut.u_core.word_valid[slice] && !dut.u_core.word_ready[slice], from);
+      if (length > demapper_longest[slice]) demapper_longest[slice] = length;
+      demapper_from[slice] = from;
+    end
+    if (held_slice >= 0 && dut.u_core.parser_valid[held_slice] && dut.u_core.parser_ready[held_slice]
+        && dut.u_core.parser_first[held_slice])
+      held_arrivals.push_back($realtime);
+  end
+
+  always @(posedge core_clk) begin
+    realtime from, length;
+    for (int slice = 0; slice < 6; slice++) begin
+      from = record_from[slice];
+      length = run_end(dut.u_core.record_valid[slice] && !dut.u_core.record_ready[slice], from);
+      if (length > record_longest[slice]) record_longest[slice] = length;
+      record_from[slice] = from;
+      if (parser_hold[slice] && $realtime - parser_hold_from > 100.0 && dut.u_core.record_ready[slice])
+        parser_hold_leaks++;
+    end
+    if (output_hold && dut.ts_valid) output_hold_words++;
+  end
+
+  // the permission of the first relay stage is withheld, so the parser's boundary_tx stops
+  // sending and every word already on the way still finds room in the receive buffer
+  for (genvar slice = 0; slice < 6; slice++) begin : gen_parser_hold
+    always @(parser_hold[slice])
+      if (parser_hold[slice]) force dut.u_core.record_link_ready[slice] = 1'b0;
+      else release dut.u_core.record_link_ready[slice];
+  end
+
+  function automatic string wait_list(input realtime values [6]);
+    string text = "";
+    foreach (values[index]) text = {text, $sformatf(" %.2f", values[index] / 1000.0)};
+    return text;
+  endfunction
+
+  // a run still open counts up to now, and one open at a clear starts again from it
+  function automatic void close_waits();
+    foreach (decoder_from[decoder])
+      if (decoder_from[decoder] != 0.0 && $realtime - decoder_from[decoder] > decoder_longest[decoder]) begin
+        decoder_longest[decoder] = $realtime - decoder_from[decoder];
+        decoder_longest_at[decoder] = decoder_from[decoder];
+      end
+    foreach (demapper_from[slice])
+      if (demapper_from[slice] != 0.0 && $realtime - demapper_from[slice] > demapper_longest[slice])
+        demapper_longest[slice] = $realtime - demapper_from[slice];
+    foreach (record_from[slice])
+      if (record_from[slice] != 0.0 && $realtime - record_from[slice] > record_longest[slice])
+        record_longest[slice] = $realtime - record_from[slice];
+  endfunction
+
+  function automatic void clear_waits(input string label);
+    close_waits();
+    note($sformatf("%s: longest waits in us, decoder outputs %.2f %.2f, demappers%s, parser records%s", label,
+                   decoder_longest[0] / 1000.0, decoder_longest[1] / 1000.0, wait_list(demapper_longest),
+                   wait_list(record_longest)));
+    foreach (decoder_from[decoder]) begin
+      decoder_longest[decoder] = 0.0;
+      if (decoder_from[decoder] != 0.0) decoder_from[decoder] = $realtime;
+    end
+    foreach (demapper_from[slice]) begin
+      demapper_longest[slice] = 0.0;
+      record_longest[slice] = 0.0;
+      if (demapper_from[slice] != 0.0) demapper_from[slice] = $realtime;
+      if (record_from[slice] != 0.0) record_from[slice] = $realtime;
+    end
+  endfunction
+
+  // the MAC's ts_ready held low at the shell's receive buffer, as a full MAC buffer holds it
+  task automatic hold_output(input stall_t stall);
+    int writes, reads;
+    clear_waits("traffic before the output hold");
+    writes = memory.writes;
+    reads = memory.reads;
+    output_hold_words = 0;
+    force dut.ts_ready = 1'b0;
+    output_hold = 1'b1;
+    #(stall.length_us * 1000.0);
+    release dut.ts_ready;
+    output_hold = 1'b0;
+    writes = memory.writes - writes;
+    reads = memory.reads - reads;
+    #(SETTLE_US * 1000.0);
+    close_waits();
+    note($sformatf("output held for %.1f us at %.1f us: %0d HyperRAM writes and %0d reads meanwhile, %0d words sent",
+                   stall.length_us, stall.at_us, writes, reads, output_hold_words));
+    check(output_hold_words <= output_in_flight,
+          $sformatf("the merger sent %0d words while ts_ready was held low, %0d can be in flight", output_hold_words,
+                    output_in_flight));
+
+    // the merger goes on taking records, so no parser and no decoder waits for it
+    foreach (decoder_longest[decoder])
+      check(decoder_longest[decoder] / 1000.0 <= wait_tolerance_us,
+            $sformatf("the output hold at %.1f us stopped decoder %0d for %.2f us", stall.at_us, decoder,
+                      decoder_longest[decoder] / 1000.0));
+    foreach (record_longest[slice])
+      check(record_longest[slice] / 1000.0 <= stall.wait_us,
+            $sformatf("parser %0d waited %.2f us for the merger around the output hold at %.1f us, limit %.1f us",
+                      slice, record_longest[slice] / 1000.0, stall.at_us, stall.wait_us));
+    clear_waits($sformatf("output hold and %.0f us after it", SETTLE_US));
+  endtask
+
+  task automatic hold_parser(input stall_t stall);
+    int      decoder = stall.slice / 3;
+    realtime arrival, limit;
+    real     stall_us, start_us, bound_us, excess_us, from_us;
+    string   arrivals = "";
+
+    // timed from the arrival of a frame, as the specification counts the hold
+    held_arrivals.delete();
+    held_slice = stall.slice;
+    limit = $realtime + 1e6;
+    while (held_arrivals.size() == 0 && $realtime < limit) @(posedge dec_clk);
+    if (held_arrivals.size() == 0) begin
+      fail($sformatf("no frame reached parser %0d within 1 ms of %.1f us", stall.slice, stall.at_us));
+      held_slice = -1;
+      return;
+    end
+    arrival = held_arrivals[0];
+    clear_waits("traffic before the parser hold");
+    parser_hold_leaks = 0;
+    parser_hold_from = $realtime;
+    parser_hold[stall.slice] = 1'b1;
+    #(stall.length_us * 1000.0 - ($realtime - arrival));
+    parser_hold[stall.slice] = 1'b0;
+    #(SETTLE_US * 1000.0);
+    close_waits();
+    held_slice = -1;
+
+    stall_us = decoder_longest[decoder] / 1000.0;
+    start_us = (decoder_longest_at[decoder] - arrival) / 1000.0;
+    bound_us = stall.length_us > stall.store_us ? stall.length_us - stall.store_us : 0.0;
+    excess_us = stall.length_us - stall.store_us - stall.margin_us;
+    foreach (held_arrivals[index]) arrivals = {arrivals, $sformatf(" %.1f", (held_arrivals[index] - arrival) / 1000.0)};
+    note($sformatf("parser %0d held for %.1f us from the frame that arrived at %.1f us, its frames arrived at%s us",
+                   stall.slice, stall.length_us, (arrival - started) / 1000.0, arrivals));
+    note($sformatf("decoder %0d stopped for %.2f us from %.1f us after that arrival, bound %.1f us, margin %.1f us",
+                   decoder, stall_us, start_us, bound_us, stall.margin_us));
+    for (int slice = 3 * decoder; slice < 3 * decoder + 3; slice++)
+      if (demapper_longest[slice] / 1000.0 > demapper_worst_us[slice])
+        demapper_worst_us[slice] = demapper_longest[slice] / 1000.0;
+    clear_waits($sformatf("parser hold and %.0f us after it", SETTLE_US));
+
+    check(parser_hold_leaks == 0, $sformatf("parser %0d was ready in %0d cycles of its hold", stall.slice,
+                                            parser_hold_leaks));
+    check(stall_us <= bound_us + wait_tolerance_us,
+          $sformatf("decoder %0d stopped for %.2f us, more than the specification's %.1f us for a hold of %.1f us",
+                    decoder, stall_us, bound_us, stall.length_us));
+    if (stall_us > wait_tolerance_us)
+      check(start_us >= stall.store_us - wait_tolerance_us,
+            $sformatf("decoder %0d stopped %.1f us after the held frame arrived, the store should last %.1f us",
+                      decoder, start_us, stall.store_us));
+    if (stall_us > decoder_stall_us[decoder]) decoder_stall_us[decoder] = stall_us;
+
+    // over the margin the specification lets a frame of any slice of this decoder go
+    if (excess_us > 0.0) begin
+      loss_expected[decoder] = 1'b1;
+      if (excess_us > loss_excess_us[decoder]) loss_excess_us[decoder] = excess_us;
+      from_us = (arrival - started) / 1000.0;
+      for (int slice = 3 * decoder; slice < 3 * decoder + 3; slice++) begin
+        loss_t loss;
+        loss.slice = slice;
+        loss.released_from = -1e9;
+        loss.released_to = 1e9;
+        loss.delivered_from = from_us - 1000.0;
+        loss.delivered_to = from_us + stall.length_us + 1000.0;
+        loss.marked = 1'b1;
+        loss.reset_us = -1.0;
+        losses.push_back(loss);
+        widened[16'h400 + 4 * (16 * slice + 11)] = 1'b1;
+        widened[16'h400 + 4 * (16 * slice + 15)] = 1'b1;
+      end
+      for (int group = 0; group < GROUPS; group++)
+        for (int event_index = 0; event_index < 3; event_index++)
+          widened[16'h400 + 4 * (96 + 8 * group + event_index)] = 1'b1;
+    end
+  endtask
+
+  // the demapper keeps a block for the margin before the next one overflows its handshake
+  task automatic check_stall_losses();
+    logic [31:0] value;
+    int          drops [2];
+    foreach (drops[decoder]) drops[decoder] = 0;
+    for (int slice = 0; slice < 6; slice++) begin
+      if (demapper_margin_us[slice] == 0.0) continue;
+      host.read(16'h400 + 4 * (16 * slice + 15), value);
+      drops[slice / 3] += value;
+      note($sformatf("slice %0d: longest demapper wait %.2f us in the holds, %0d frames dropped", slice,
+                     demapper_worst_us[slice], value));
+      if (demapper_worst_us[slice] > demapper_margin_us[slice] + wait_tolerance_us)
+        check(value > 0, $sformatf("slice %0d waited %.2f us for its decoder, over the margin of %.1f us, and lost no frame",
+                                   slice, demapper_worst_us[slice], demapper_margin_us[slice]));
+      if (demapper_worst_us[slice] < demapper_margin_us[slice] - wait_tolerance_us)
+        check(value == 0, $sformatf("slice %0d dropped %0d frames after waiting only %.2f us for its decoder", slice,
+                                    value, demapper_worst_us[slice]));
+    end
+    foreach (loss_expected[decoder])
+      if (loss_expected[decoder])
+        check(drops[decoder] > 0,
+              $sformatf("decoder %0d: the hold exceeds the specification's margin by %.1f us, and no frame of its slices was lost (decoder stopped for %.2f us at most)",
+                        decoder, loss_excess_us[decoder], decoder_stall_us[decoder]));
+  endtask
+
+  initial begin
+    wait (links_start);
+    foreach (stalls[index]) begin
+      wait_until(stalls[index].at_us);
+      if (stalls[index].point == "mac") begin
+        hold_output(stalls[index]);
+      end else begin
+        for (int slice = 3 * (stalls[index].slice / 3); slice < 3 * (stalls[index].slice / 3) + 3; slice++)
+          demapper_margin_us[slice] = stalls[index].margin_us;
+        hold_parser(stalls[index]);
+      end
+    end
+    stalls_done = 1'b1;
+  end
+`endif
+
   // release windows are compared with the model's release time moved by the offset that the
   // first datagram shows, because the model's decoding latency is an estimate
   function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked,
@@ -1016,9 +1314,11 @@ module tb_top #(
     end
     read_case();
     case_read = 1'b1;
-    // the case's timing limits can be overridden, to show that the timing checks fail
+    // the case's timing and stall limits can be overridden, to show that their checks fail
     void'($value$plusargs("delay_band=%f", delay_band_us));
     void'($value$plusargs("late_limit=%f", late_limit_us));
+    void'($value$plusargs("wait_tolerance_us=%f", wait_tolerance_us));
+    void'($value$plusargs("output_in_flight=%d", output_in_flight));
 
     // reset, HyperRAM power-up, configuration
     #(1000.0);
@@ -1031,11 +1331,11 @@ module tb_top #(
     links_start = 1'b1;
 
     if (packet_mode) begin
-      while (!(all_seen() && disturbances_done) && ($realtime - started) / 1e6 < run_ms) #(10_000.0);
+      while (!(all_seen() && disturbances_done && stalls_done) && ($realtime - started) / 1e6 < run_ms) #(10_000.0);
     end else begin
       while (!all_seen()) #(10_000.0);
     end
-    wait (disturbances_done);
+    wait (disturbances_done && stalls_done);
     note($sformatf("stream checked up to %.3f ms after the links started", ($realtime - started) / 1e6));
     check(ethernet.fcs_errors == 0, $sformatf("%0d frames with a bad FCS", ethernet.fcs_errors));
     for (int group = 0; group < GROUPS; group++) begin
@@ -1050,6 +1350,7 @@ module tb_top #(
     foreach (ethernet.arp_seen[index]) check_arp_reply(ethernet.arp_seen[index].bytes);
     check_counters();
     if (packet_mode) check_output_counters();
+    check_stall_losses();
     finish_bench();
   end
 
