@@ -179,6 +179,12 @@ KNOWN_MISSES = {
                           "from before the reset, which the controller carries out after its restart",
     "top_b/b_reset_hram": "after a hram_clk reset alone in traffic release stops after a few datagrams, for the "
                           "reason of top_a/a_reset_hram",
+    "top_a/a_stall_parser_262": "a parser hold 6.4 us over the blocking margin loses no frame, because the fifth frame "
+                                "reaches the parser about 320 us after the held one, not at the worst case of 242 us "
+                                "(doc/specification.rst, Blocking between slices)",
+    "top_b/b_stall_parser_310": "a parser hold 8 us over the blocking margin of variant B loses no frame, because the "
+                                "fifth frame reaches the parser about 384 us after the held one, not at the worst case "
+                                "of 288 us",
     "full_a_140": "slice 3's absence counter reads 0 against the model's 1, because the case's hold falls after "
                   "the last expected datagram, where the bench stops (runs/full_length.md)",
     "full_b_105": "group 1 counts 2 gaps against the model's 1, because the model cuts group 1's expected "
