@@ -797,6 +797,25 @@ The holds on a parser are the following.
 
 The two decoders are alike, so the figures hold for each of them.
 
+By the same rule, in variant B at 1024-QAM 9/10 (a frame every 96 µs, at
+most 15 iterations of 178 cycles, 10 words per block) the fifth frame can
+arrive 288 µs after the first, and the demappers take a stop of 14.0 µs. The
+top-level cases ``a_stall_*`` and ``b_stall_*`` measured the blocking in
+traffic at load 1.0, where decoding stops after two or three iterations
+(``doc/verification.rst``, Held output and records). A parser held for 600
+µs (A) or 700 µs (B) took three more frames into its store, and the fifth
+frame stopped its decoder 324 µs (A) or 384 µs (B) after the first, for 281
+µs or 321 µs. The decoder's free slots took the first 124 µs or more of that
+stop. The demappers then waited 103 to 172 µs, and each slice of that
+decoder lost two frames, counted and flagged. Holds of 250 and 262 µs (A)
+and of 295 and 310 µs (B) stopped no decoder, because the fifth frame came
+four frame periods after the first. The holds of 262 and 310 µs lie over the
+margin and lost nothing, so the simulation neither reaches nor confirms the
+worst case of 242 µs (288 µs in B) or the demappers' margin. Holding
+``ts_ready`` low for 67 and 200 µs stopped no parser and no decoder in
+either variant and lost nothing, while the merger wrote 11 to 33 records and
+read none.
+
 Release delay
 ~~~~~~~~~~~~~
 

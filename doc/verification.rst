@@ -370,7 +370,8 @@ largest value (``late_limit``), never its absolute value.
 
 A case description (``tests/cases/top/<case>.json``) can add these keys to
 those of ``doc/units/model.rst``. Any of them makes the model write the
-packet table, and ``resets`` and ``flag_losses`` turn on the packet checks.
+packet table, and ``resets``, ``stalls`` and ``flag_losses`` turn on the
+packet checks.
 
 =================  ===========================================================
 Key                Meaning
@@ -386,6 +387,10 @@ Key                Meaning
 ``delay_band_us``  largest spread of the release offset over the case
 ``late_limit_us``  largest release offset of any datagram
 ``flag_losses``    every packet that the model loses must leave a flagged gap
+``stalls``         list of ``point`` (``mac`` or ``parser`` with ``slice``),
+                   ``at_ms``, ``length_us`` and the figures it is checked
+                   against: ``wait_us`` for ``mac``, ``store_us`` and
+                   ``margin_us`` for ``parser`` (see Held output and records)
 =================  ===========================================================
 
 Packet checks
@@ -520,6 +525,52 @@ commands sent. The output of a broadcast case is compared datagram by
 datagram, so no packet may be lost and no marker added, and the release
 delay may spread by at most ``delay_band``.
 
+Held output and records
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A case can hold back the merger's output or one parser's records
+(``stalls``), to measure the blocking between slices that the specification
+works out (Blocking between slices). The bench applies each hold with a
+``force`` and measures, in every cycle of the clock concerned, the longest run
+in which a word is on offer and not taken at each decoder output, each
+demapper output and each parser record output. It prints these figures for
+the traffic before each hold and for the hold and the 500 µs after it.
+
+==========  ====================================================  ==================================================
+Point       Forced low                                            Start
+==========  ====================================================  ==================================================
+``mac``     ``ts_ready`` between the shell's receive buffer and   at ``at_ms``
+            the core, as a full MAC buffer holds it
+``parser``  the permission of the first relay stage of the        at the first word of the next frame that enters
+            slice's record bus, so the parser's ``rec_ready``     the parser after ``at_ms``, and H is counted from
+            falls and the words on the way still find room        that frame's arrival
+==========  ====================================================  ==================================================
+
+An output hold must leave at most 5 words sent (3 + 2R with R = 1), no decoder
+output may wait longer than 1 µs and no parser record longer than ``wait_us``
+(54 µs, the specification's longest wait of a parser in service), and no
+packet may be lost. For a parser hold of length H, with the store time T
+(``store_us``) and the demapper margin M (``margin_us``):
+
+* the parser's ``rec_ready`` stays low from 100 ns after the force
+* the decoder stops for at most max(0, H − T) + 1 µs, and not earlier than
+  T − 1 µs after the held frame arrived
+* a slice whose demapper waited longer than M + 1 µs must count a crossing
+  drop, and one that waited less than M − 1 µs must count none
+* when H > T + M, at least one frame of the three slices of that decoder
+  must be lost. Their packets delivered from 1 ms before the hold to 1 ms
+  after it may then be missing, each with its gap flagged, and their packet
+  and crossing drop counters and the group packet, gap and datagram counters
+  are not bounded. Otherwise no packet may be lost, and every counter keeps
+  the model's range.
+
+Packets of the other decoder's slices may never be lost. The 1 µs covers the
+few cycles in which a receive buffer of the decoder output withholds its
+permission in normal flow (0.08 µs in every run below). The plusargs
+``+wait_tolerance_us`` and ``+output_in_flight`` override the 1 µs and the
+5 words, to show that the checks fail. Each case takes T and M from the
+specification (Blocking between slices) for its variant at its highest mode.
+
 Flow checks
 -----------
 
@@ -627,6 +678,20 @@ Case                    What it checks                                        La
 ``b_silent``            slice 4 of group 1 silent from power-up (V4)          pass, 305 checks, 1b4cbe0
 ``a_lost_block``        a refused block whose loss the CRC byte misses,       pass, 857 checks, 3ef8823 (3)
                         every lost packet flagged
+``a_stall_mac``         ``ts_ready`` held low for 67 µs at 14.5 ms and 200    pass, 792 checks, no packet lost,
+                        µs at 16 ms, 4096-QAM 9/10 at load 1.0                807d241 (4)
+``a_stall_parser_250``  parser 1 held for 250 µs from a frame's arrival,      pass, 779 checks, no packet lost,
+                        under the margin (T + M = 255.6 µs)                   807d241 (4)
+``a_stall_parser_262``  the same for 262 µs, 6.4 µs over the margin           miss, no frame lost, 807d241 (4)
+``a_stall_parser_600``  the same for 600 µs                                   pass, 781 checks, 14 of 672 packets
+                                                                              lost in windows, 807d241 (4)
+``b_stall_mac``         the output holds of ``a_stall_mac`` in three groups   pass, 596 checks, no packet lost,
+                        of variant B at 1024-QAM 9/10, at 15 and 16.5 ms      807d241 (4)
+``b_stall_parser_295``  parser 4 held for 295 µs, under the margin (T + M =   pass, 583 checks, no packet lost,
+                        302 µs)                                               807d241 (4)
+``b_stall_parser_310``  the same for 310 µs, 8 µs over the margin             miss, no frame lost, 807d241 (4)
+``b_stall_parser_700``  the same for 700 µs                                   pass, 585 checks, 20 of 462 packets
+                                                                              lost in windows, 807d241 (4)
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -637,6 +702,10 @@ table above says. (3) On the merged RTL: the lost-block marking of the parser,
 the RGMII receive reset of the MAC and the decoder crossing reset event
 (commit fedeed9) made these cases pass, and they left the list of misses.
 The first runs, on the RTL before those changes, are described below.
+(4) Through the runner (``python3 tests/run.py --build build/tests --only
+top_a --case "tests/cases/top/a_stall_*.json"``, and the same for ``top_b``),
+each case in 370 to 410 s of wall time, both benches side by side on a shared
+machine (1,641 s and 1,651 s for the four cases of each, with the build).
 
 Notes on the runs:
 
@@ -677,6 +746,72 @@ Notes on the runs:
   (``a_reset_shell``: −104.1 to −94.6 µs), and is −103 µs for the silent
   member case, so the group was not held at its start.
 
+Measured blocking
+^^^^^^^^^^^^^^^^^
+
+The bench notes of the stall runs above give the figures below. Frame times
+count from the arrival of the held frame, and a time in parentheses is that
+of the first frame that entered the parser after the hold ended. T + M is
+255.6 µs in variant A and 302 µs in variant B.
+
+======================  ======  =======================  ================  ===============  ==================
+Case                    H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost
+                                store (µs)               (µs, from µs)     demapper wait
+                                                                           (µs)
+======================  ======  =======================  ================  ===============  ==================
+``a_stall_parser_250``  250     80, 160, 240, (320)      no                0.61             none
+``a_stall_parser_262``  262     80, 158, 238, (318)      no                0.61             none
+``a_stall_parser_600``  600     80, 160, 242, (605)      281 from 324      117 to 157       2 of each slice
+``b_stall_parser_295``  295     98, 192, 288, (384)      no                0.30             none
+``b_stall_parser_310``  310     96, 192, 288, (384)      no                0.30             none
+``b_stall_parser_700``  700     96, 192, 288, (705)      321 from 384      103 to 172       2 of each slice
+======================  ======  =======================  ================  ===============  ==================
+
+"No" means that no decoder output waited longer than 0.08 µs, as in the
+traffic before the hold. The lost frames are counted as crossing drops of
+all three slices of the decoder, the held one too, and every lost packet
+left its gap flag.
+
+==================  ========  ======================  ====================  ===================
+Case                Hold      HyperRAM writes and     Longest parser        Longest decoder
+                    (µs)      reads in the hold       record wait (µs)      output wait (µs)
+==================  ========  ======================  ====================  ===================
+``a_stall_mac``     67        13, 0                   0.99                  0.08
+``a_stall_mac``     200       33, 0                   0.89                  0.08
+``b_stall_mac``     67        11, 0                   0.00                  0.08
+``b_stall_mac``     200       25, 0                   0.00                  0.08
+==================  ========  ======================  ====================  ===================
+
+The merger wrote records of every slice during the output holds and read
+none, as the specification describes, and no parser waited longer than in
+traffic without a hold (up to 1.01 µs). The 200 µs holds delayed the output
+by about 195 µs, the largest release offset against the model being 176.0
+µs in variant A and 168.3 µs in variant B, against about −20 µs and −27 µs
+without a hold.
+
+Notes on these runs:
+
+* The holds just over the margin lose nothing in either variant, which
+  disagrees with the specification's arithmetic, so the two cases are listed
+  misses. In this traffic every frame stops decoding after two or three
+  iterations, and the decoding latency hardly varies, so the fifth frame of
+  a slice enters the parser four frame periods after the first (320 µs in
+  A, 384 µs in B) and not at the worst case of 242 µs (288 µs). The worst
+  case needs the held frame to wait behind two frames that run to their
+  limit while the next frames stop early, which no case drives.
+* The decoder's eight slots also absorb part of a stop in this traffic. In
+  ``a_stall_parser_600`` the demappers waited only from 124 µs or more after
+  the decoder stopped, in ``b_stall_parser_700`` from 149 µs. By these
+  figures a parser hold in variant A loses a frame from about 460 µs
+  (324 + 124 + 13.6), which is an estimate and was not run.
+* The first run of ``b_stall_parser_700`` held parser 4 from 5.0 ms. The
+  frames after the held one carried no packet, because at load 1.0 the
+  model's headend leaves the last frames of each block of 17 frames padded,
+  so the parser finished them without sending a record. Six frames entered
+  the store in 480 µs, the decoder stopped 576 µs after the first for 128
+  µs, no demapper waited, and the loss check failed. The parser cases of
+  variant B therefore start at 5.25 ms, after such a gap.
+
 How the top-level checks were seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -701,6 +836,20 @@ Each check of the top-level bench was seen to fail on a bad input:
   packet 22 differs from the model``.
 * The model test ``test_a_member_that_never_delivers_does_not_hold_its_group``
   fails when members start present, as before this change.
+* The stall checks were run with wrong figures on the bench of commit
+  807d241. ``a_stall_parser_600`` with T = 400 µs and M = 200 µs fails the
+  stop bound (281.49 µs against 200 µs), the store time (the stop began
+  323.9 µs after the held frame, against 400 µs), 14 packets lost outside
+  every window, 3 markers without a cause and the demapper check of each
+  slice (``slice 0 dropped 2 frames after waiting only 118.23 us``).
+  ``a_stall_mac`` with ``wait_us`` 0.1, ``+wait_tolerance_us=0.01`` and
+  ``+output_in_flight=-1`` fails the words in flight, both decoder waits
+  (0.08 µs) and three parser record waits at its first hold. A copy of the
+  bench that forces the record permission high instead of low fails
+  ``a_stall_parser_250`` with ``parser 1 was ready in 24989 cycles of its
+  hold``. The check that a hold over the margin loses a frame fails in the
+  two listed misses. The model refuses a stall with an unknown point or
+  without its figures.
 
 Review findings
 ---------------
@@ -776,9 +925,16 @@ Not yet covered
   only the reacquire, HyperRAM crossing reset, ring overflow and refused
   write counters are checked.
 * The RGMII receive domain is reset by a ``force`` on its synchronized reset,
-  because no SOFT_RESET bit reaches it alone yet. MAC back-pressure and RGMII
-  pauses are not driven: the receiver model takes every frame, and the only
-  extra load on the transmitter is the ARP replies.
+  because no SOFT_RESET bit reaches it alone yet. RGMII pauses are not
+  driven: the receiver model takes every frame, and the only extra load on
+  the transmitter is the ARP replies. MAC back-pressure is driven only by
+  forcing ``ts_ready`` low (``a_stall_mac``, ``b_stall_mac``), not by a full
+  MAC buffer.
+* The stall cases hold a parser through its record bus, which stands for the
+  merger holding it back. They do not reach the specification's worst case
+  of blocking (see Measured blocking), so the store time of 242 µs and the
+  demapper margin of 13.6 µs are not confirmed by simulation. They run with
+  ``--full`` only, at about 6 to 7 minutes each.
 * The first-cycle access after a ``cap_clk``, ``dec_clk``, ``hram_clk`` or
   ``eth_clk`` reset is the running traffic, not a transfer placed by the
   bench on that cycle. The unit benches place it.
