@@ -169,11 +169,17 @@ test set as a listed miss and is named here.
     of 7,281 records) is shown only in the merger benches.
 12. **Reset cases are weaker than exact.** The top-level reset cases check
     loss windows, gap flags and counter moves, not exact output; the RGMII
-    receive domain is reset there by a bench `force`; MAC back-pressure and
-    RGMII pauses are not driven (`doc/verification.rst`).
+    receive domain is reset there by a bench `force`; RGMII pauses are not
+    driven, and MAC back-pressure only by forcing `ts_ready` low
+    (`doc/verification.rst`).
 13. **Head-of-line blocking margin.** The derivation in the specification
     (Blocking between slices) leaves a decoder stall of about 5 us against
-    13.6 us of demapper buffering; the figures are arithmetic, not measured.
+    13.6 us of demapper buffering. The `a_stall_*` and `b_stall_*` cases
+    measure the blocking, but their traffic does not reach the worst case of
+    the arithmetic: parser holds just over the margin (262 us in A, 310 us
+    in B) lose no frame, and `a_stall_parser_262` and `b_stall_parser_310`
+    are listed misses. Holds of 600 and 700 us lose two frames of each slice
+    of the decoder, as the specification allows.
 14. **Link lock.** Lock on the eighth good message in a row (mean time to a
     false lock about 460 years in random data). Real traffic can repeat a
     false start in step with the true messages, and no bench measures that
