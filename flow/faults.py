@@ -24,6 +24,21 @@ RTL_OPERATORS = ["equal_to_unequal", "unequal_to_equal", "and_to_or", "or_to_and
                  "increment_constant"]
 CONSTRAINT_OPERATORS = ["site_to_neighbour", "frequency_halved"]
 
+# a fault is caught only by a check that ran to a failing verdict; a check
+# that crashed or never judged anything says nothing about the fault
+VERDICTS = [re.compile(r"^tests: \d+ passed, [1-9]\d* failed$", re.M),
+            re.compile(r"^pins: (?!\d+ ports checked).+", re.M)]
+CRASHES = [re.compile(r"^Traceback \(most recent call last\)", re.M), re.compile(r"verilator not found")]
+
+
+def verdict(result):
+    output = result.stdout + result.stderr
+    if result.returncode == 0:
+        return "MISSED"
+    if any(crash.search(output) for crash in CRASHES) or not any(found.search(output) for found in VERDICTS):
+        return "NO VERDICT"
+    return "caught"
+
 
 def mutate(line, operator):
     pattern, replacement = OPERATORS[operator]
@@ -137,12 +152,12 @@ def run(arguments):
         result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
                                 timeout=arguments.timeout)
         elapsed = time.time() - start
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        caught += result.returncode != 0
-        print(f"faults: {row['id']} {row['operator']:20s} {row['file']}: {verdict} by '{row['check']}' "
+        outcome = verdict(result)
+        caught += outcome == "caught"
+        print(f"faults: {row['id']} {row['operator']:20s} {row['file']}: {outcome} by '{row['check']}' "
               f"in {elapsed:.0f} s")
-        if result.returncode == 0:
-            print(result.stdout[-2000:])
+        if outcome != "caught":
+            print((result.stdout + result.stderr)[-2000:])
         shutil.rmtree(copy, ignore_errors=True)
     print(f"faults: {caught} passed, {len(active) - caught} failed")
     if caught != len(active):
