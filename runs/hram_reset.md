@@ -59,7 +59,25 @@ A training now fails on an input whose middle tap lies within 4 taps of a window
 | `hyperram_ctrl` | 291,060 passed (513d5d8) | 293,335 passed |
 | quick set (`tests/run.py --quick --jobs 3`) | | 34 passed, `top_a` 852 and `top_b` 671 checks |
 
-On the same RTL, other cases of the full set that touch the restart, the gap marks or the training ran again and pass: `a_reset_core` 3,165 checks, `b_reset_core` 2,078, `a_lost_block` 857, `b_faults` 252, `a_reset_shell` 860, `a_skew` 202, `top_a_hram_early` and `top_a_hram_late` 248 each, and `hyperram_ctrl_long` 685,390. `make lint` is clean, and `make -j2 synth pack` passes with the boundary and copy checks:
+On the same RTL every other top-level case ran again and passes, so all 26 cases of `tests/cases/top` pass:
+
+| Case | Checks | Case | Checks |
+|---|---|---|---|
+| `a_broadcast` | 276 | `b_broadcast_qam256` | 251 |
+| `a_faults` | 286 | `b_faults` | 252 |
+| `a_lost_block` | 857 | `b_reset_core` | 2,078 |
+| `a_noise` | 386 | `b_reset_dec_rgmii` | 510 |
+| `a_relock` | 288 | `b_reset_links` | 563 |
+| `a_reset_core` | 3,165 | `b_reset_shell` | 603 |
+| `a_reset_dec_rgmii` | 643 | `b_silent` | 305 |
+| `a_reset_links` | 871 | | |
+| `a_reset_shell` | 860 | | |
+| `a_silent` | 288 | | |
+| `a_skew` | 202 | | |
+| `a_smoke` | 114 | | |
+| `a_stop` | 380 | | |
+
+`top_a_hram_early` and `top_a_hram_late` pass with 248 checks each, and `hyperram_ctrl_long` with 685,390. `make lint` is clean, and `make -j2 synth pack` passes with the boundary and copy checks:
 
 ```
 synth build/synth/a: LUT4 50674, TRELLIS_FF 57375, CCU2C 5759, DP16KD 188, MULT18X18D 6, TRELLIS_DPR16X4 468, EHXPLLL 3, IDDRX1F 20, ODDRX1F 18, DELAYG 6
@@ -67,4 +85,4 @@ synth build/synth/b: LUT4 52199, TRELLIS_FF 57937, CCU2C 5913, DP16KD 188, MULT1
 boundary: 563 boundary nets, all registered on both sides
 ```
 
-Not run: the coarse step out of the gap between the alignments is not built, so an eye below 1.1125 ns half-width fails to train for x around 5.9 ns. The merger's added comparisons have not been placed, routed or timed out of context. The planted-fault script was not run, because it prunes git worktrees; its HyperRAM fault F7 was applied by hand to a copy and is still caught by `hyperram_ctrl` (19 failures). The full-length runs, the netlist smoke test and the remaining top-level cases were not run again.
+Not run: the coarse step out of the gap between the alignments is not built, so an eye below 1.1125 ns half-width fails to train for x around 5.9 ns. The merger's added comparisons have not been placed, routed or timed out of context. The planted-fault script was not run, because it prunes git worktrees; its HyperRAM fault F7 was applied by hand to a copy and is still caught by `hyperram_ctrl` (19 failures). The full-length runs, the netlist smoke test, the variant B ends of the CK-to-data range and the untrained top-level benches were not run again.
