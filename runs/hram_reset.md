@@ -77,7 +77,7 @@ On the same RTL every other top-level case ran again and passes, so all 26 cases
 | `a_smoke` | 114 | | |
 | `a_stop` | 380 | | |
 
-`top_a_hram_early` and `top_a_hram_late` pass with 248 checks each, and `hyperram_ctrl_long` with 685,390. `make lint` is clean, and `make -j2 synth pack` passes with the boundary and copy checks:
+`top_a_hram_early` and `top_a_hram_late` pass with 248 checks each, `top_b_hram_early` and `top_b_hram_late` with 270 each, `top_a_hram_untrained` fails as it must (159 failed checks), and `hyperram_ctrl_long` passes with 685,390. `make lint` is clean, and `make -j2 synth pack` passes with the boundary and copy checks:
 
 ```
 synth build/synth/a: LUT4 50674, TRELLIS_FF 57375, CCU2C 5759, DP16KD 188, MULT18X18D 6, TRELLIS_DPR16X4 468, EHXPLLL 3, IDDRX1F 20, ODDRX1F 18, DELAYG 6
@@ -85,4 +85,4 @@ synth build/synth/b: LUT4 52199, TRELLIS_FF 57937, CCU2C 5913, DP16KD 188, MULT1
 boundary: 563 boundary nets, all registered on both sides
 ```
 
-Not run: the coarse step out of the gap between the alignments is not built, so an eye below 1.1125 ns half-width fails to train for x around 5.9 ns. The merger's added comparisons have not been placed, routed or timed out of context. The planted-fault script was not run, because it prunes git worktrees; its HyperRAM fault F7 was applied by hand to a copy and is still caught by `hyperram_ctrl` (19 failures). The full-length runs, the netlist smoke test, the variant B ends of the CK-to-data range and the untrained top-level benches were not run again.
+Not run: the coarse step out of the gap between the alignments is not built, so an eye below 1.1125 ns half-width fails to train for x around 5.9 ns. The merger's added comparisons have not been placed, routed or timed out of context. The planted-fault script was not run. Its HyperRAM fault F7 was applied by hand to a copy and is still caught by `hyperram_ctrl` (19 failures). The full-length runs, the netlist smoke test and `top_b_hram_untrained` were not run again.
