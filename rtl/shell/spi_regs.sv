@@ -418,54 +418,83 @@ module spi_regs
   assign soft_reset = {soft_levels, soft_core};
 
   // reads
-  logic [31:0] read_value;
+  // the register values are taken in the fetch cycle in three groups, and
+  // the group is chosen in the next, so no single cycle holds the whole
+  // address decode; the frame needs the word 7 SCK periods later
+  logic [31:0] named_value, tap_value, group_value;
+  logic        named_hit, tap_hit, group_hit;
+  logic [31:0] named_held, tap_held, group_held;
+  logic        named_hit_held, tap_hit_held, group_hit_held, select_pending;
 
   always_comb begin
-    read_value = '0;
+    named_value = '0;
+    named_hit   = 1'b1;
     case (fetch_address)
-      ADDR_ID:           read_value = id_value;
-      ADDR_BUILD:        read_value = BUILD_VALUE;
-      ADDR_SOFT_RESET:   read_value = {20'd0, soft_levels, 1'b0};
-      ADDR_STATUS:       read_value = status_q;
-      ADDR_IRQ_STATUS:   read_value = {27'd0, irq_status};
-      ADDR_IRQ_ENABLE:   read_value = {27'd0, irq_enable};
+      ADDR_ID:           named_value = id_value;
+      ADDR_BUILD:        named_value = BUILD_VALUE;
+      ADDR_SOFT_RESET:   named_value = {20'd0, soft_levels, 1'b0};
+      ADDR_STATUS:       named_value = status_q;
+      ADDR_IRQ_STATUS:   named_value = {27'd0, irq_status};
+      ADDR_IRQ_ENABLE:   named_value = {27'd0, irq_enable};
       ADDR_SLICE_CONFIG: begin
-        read_value[5:0] = slice_enable;
+        named_value[5:0] = slice_enable;
         for (int slice = 0; slice < NUM_SLICES; slice++)
-          read_value[7 + 2 * slice -: 2] = slice_group[slice];
+          named_value[7 + 2 * slice -: 2] = slice_group[slice];
       end
-      ADDR_TS_LO:        read_value = ts_counter[31:0];
-      ADDR_TS_HI:        read_value = {16'd0, ts_high_hold};
-      ADDR_BASE_LO:      read_value = time_base[31:0];
-      ADDR_BASE_HI:      read_value = {16'd0, base_high_hold};
-      ADDR_OWN_MAC_HI:   read_value = {16'd0, own_mac[47:32]};
-      ADDR_OWN_MAC_LO:   read_value = own_mac[31:0];
-      ADDR_OWN_IP:       read_value = own_ip;
-      ADDR_MDIO_COMMAND: read_value = {5'd0, mdio_command};
-      ADDR_MDIO_STATUS:  read_value = {13'd0, phy_waiting, mdio_no_response, mdio_busy || mdio_start,
-                                       mdio_read_data};
-      ADDR_PHY_CONTROL:  read_value = {31'd0, phy_reset};
-      ADDR_PHY_READY:    read_value = {12'd0, phy_ready_time};
-      ADDR_HRAM_CONTROL: read_value = {31'd0, hram_train_enable};
-      ADDR_HRAM_PERIOD:  read_value = {12'd0, hram_train_period};
-      ADDR_HRAM_STATUS:  read_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen, hram_train_status[2:0]};
-      default:
-        if (fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32)
-          read_value = hram_train_taps[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
-        else if (is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count)
-          for (int group = 0; group < NUM_GROUPS; group++)
-            if (group_of(fetch_address[7:5]) == group)
-              case (fetch_address[4:2])
-                GROUP_DELAY:   read_value = {10'd0, group_delay[group]};
-                GROUP_DEST_IP: read_value = dest_ip[group];
-                GROUP_PORTS:   read_value = {dest_port[group], src_port[group]};
-                GROUP_CONTROL: read_value = {30'd0, rtp_enable[group], group_enable[group]};
-                GROUP_MAC_HI:  read_value = {16'd0, dest_mac[group][47:32]};
-                GROUP_MAC_LO:  read_value = dest_mac[group][31:0];
-                default: ;
-              endcase
+      ADDR_TS_LO:        named_value = ts_counter[31:0];
+      ADDR_TS_HI:        named_value = {16'd0, ts_high_hold};
+      ADDR_BASE_LO:      named_value = time_base[31:0];
+      ADDR_BASE_HI:      named_value = {16'd0, base_high_hold};
+      ADDR_OWN_MAC_HI:   named_value = {16'd0, own_mac[47:32]};
+      ADDR_OWN_MAC_LO:   named_value = own_mac[31:0];
+      ADDR_OWN_IP:       named_value = own_ip;
+      ADDR_MDIO_COMMAND: named_value = {5'd0, mdio_command};
+      ADDR_MDIO_STATUS:  named_value = {13'd0, phy_waiting, mdio_no_response, mdio_busy || mdio_start,
+                                        mdio_read_data};
+      ADDR_PHY_CONTROL:  named_value = {31'd0, phy_reset};
+      ADDR_PHY_READY:    named_value = {12'd0, phy_ready_time};
+      ADDR_HRAM_CONTROL: named_value = {31'd0, hram_train_enable};
+      ADDR_HRAM_PERIOD:  named_value = {12'd0, hram_train_period};
+      ADDR_HRAM_STATUS:  named_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen,
+                                        hram_train_status[2:0]};
+      default:           named_hit = 1'b0;
     endcase
   end
+
+  always_comb begin
+    tap_hit   = fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32;
+    tap_value = hram_train_taps[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
+  end
+
+  always_comb begin
+    group_value = '0;
+    group_hit   = is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
+    for (int group = 0; group < NUM_GROUPS; group++)
+      if (group_of(fetch_address[7:5]) == group)
+        case (fetch_address[4:2])
+          GROUP_DELAY:   group_value = {10'd0, group_delay[group]};
+          GROUP_DEST_IP: group_value = dest_ip[group];
+          GROUP_PORTS:   group_value = {dest_port[group], src_port[group]};
+          GROUP_CONTROL: group_value = {30'd0, rtp_enable[group], group_enable[group]};
+          GROUP_MAC_HI:  group_value = {16'd0, dest_mac[group][47:32]};
+          GROUP_MAC_LO:  group_value = dest_mac[group][31:0];
+          default: ;
+        endcase
+  end
+
+  always_ff @(posedge clk)
+    if (fetch_request) begin
+      named_held     <= named_value;
+      tap_held       <= tap_value;
+      group_held     <= group_value;
+      named_hit_held <= named_hit;
+      tap_hit_held   <= tap_hit;
+      group_hit_held <= group_hit;
+    end
+
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) select_pending <= 1'b0;
+    else             select_pending <= fetch_request && !is_counter(fetch_address[15:2]);
 
   // a read prefetches the next word, so the high halves are taken at the
   // LO fetch but shown only once that LO word has really gone out
@@ -485,11 +514,12 @@ module spi_regs
     if (word_loaded) shifting_address <= fetched_address;
     if (fetch_request) begin
       fetched_address <= fetch_address;
-      if (!is_counter(fetch_address[15:2])) fetch_data <= read_value;
       if (fetch_address == ADDR_TS_LO)   ts_high_pending   <= ts_counter[47:32];
       if (fetch_address == ADDR_BASE_LO) base_high_pending <= time_base[47:32];
-    end else if (counter_done) begin
-      fetch_data <= counter_value;
     end
+    if (select_pending)
+      fetch_data <= named_hit_held ? named_held : tap_hit_held ? tap_held : group_hit_held ? group_held : 32'd0;
+    else if (counter_done)
+      fetch_data <= counter_value;
   end
 endmodule
