@@ -44,7 +44,7 @@ Findings on the plan
      - Every shell and core boundary signal is registered on both sides,
        and the pre-place script fails on a locked cell whose cluster root
        is outside the shell.
-     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. The shell placement lock and its comparison script are not built.
+     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. At full size, variant B of commit ff77d07 was placed with its shell locked to variant A's seed 2 (``runs/pnr_b.md``, run 6), and ``flow/compare_shell.py`` found all 23,817 shell cells placed alike in the two placement dumps. Neither variant finished routing, so the comparison after routing has not run.
    * - R4
      - A 256-QAM frame is 7.5 blocks of 64 cells, and 32-cell blocks would
        put two bits of a cell into one column group.
@@ -306,6 +306,16 @@ plan and the run records.
      - ``flow/link_pins.sh`` (link 0 on its real pins: 254.2 MHz) and the
        placement estimates of run 28, where every link clock passes at 140 to
        197 MHz. The in-region out-of-context runs are in ``runs/ooc_summary.md``.
+       The shell-only build (the shell with the registered stand-in core of
+       ``tests/cases/flow/shell_top.sv``, real LPF, seed 1, routed, no regions)
+       on commit ff77d07 met every shell clock except ``core_clk`` (91.85 MHz,
+       the register file's read decode in one cycle); with that decode split
+       over two cycles (commit fe2a789) ``core_clk`` reached 111.77 MHz,
+       ``hram_clk`` 120.35, RXC 151.40 and the links 190.1 to 245.6 MHz, and
+       ``eth_clk`` fell to 107.58 MHz against 125 on a ten-level path of the
+       MAC's event and loader logic (139.72 MHz on the previous placement).
+       The paths from the I/O cells into the regions are in the link and RXC
+       figures.
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium

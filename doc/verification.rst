@@ -595,6 +595,23 @@ shell and two cores, and ``test_compare_map.py`` proves
 ``flow/compare_map.v`` equal to the comparisons it replaces with a Yosys
 equivalence check and shows that a map without the equality term fails it.
 
+Planted faults
+~~~~~~~~~~~~~~
+
+``make faults`` applies each active row of ``flow/faults.tsv`` to a copy of
+the tree and runs the row's check, after every check has passed on an
+unchanged copy. A fault counts as caught only when its check runs to a
+failing verdict (a ``tests:`` summary with failures, or a pin plan
+difference); a traceback, a missing Verilator or a check that prints no
+verdict is reported as ``NO VERDICT`` and fails the run. Before that rule, a
+run whose copies were taken while the tree held merge conflict markers in
+``tests/run.py`` counted F3 to F9 as caught in under a second each.
+``tests/flow/test_fault_verdict.py`` shows the rule on crashed, silent and
+failing checks. F8 (merger) and F9 (deinterleaver) were drawn by
+``flow/faults.py --draw`` in the files of the read repeat and the outage
+rules before any run. On a clone of commit 9a0723d all 9 are caught, in 0 to
+157 s each.
+
 Results
 -------
 

@@ -85,6 +85,12 @@ Reset               Clock            PLL lock         SOFT_RESET    Pad ``rst_pa
 ``cap_rst_n[k]``    ``cap_clk[k]``   none             bit 5 + k     yes
 ==================  ===============  ===============  ============  ===================
 
+A further reset in ``hram_clk``, ``hram_device_rst_n``, follows PLL A's lock and
+the reset pad only, and starts the HyperRAM device's own power-up sequence
+(RESET#, the 150 µs wait and the CR0 write). A reset of ``hram_clk`` alone by
+SOFT_RESET bit 2 restarts the controller and its training without it
+(``doc/units/hyperram_ctrl.rst``).
+
 The RGMII receive clock comes from the PHY, so its reset waits for no PLL. Inside the
 MAC the receive crossing joins ``eth_rx_rst_n`` with the MAC's other resets, so a
 reset of ``eth_clk`` also holds the receive parser (``doc/units/eth_mac.rst``).

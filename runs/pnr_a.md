@@ -264,9 +264,76 @@ With the HyperRAM training serving its nine inputs in turn, variant A packs to 6
 | MAC, register file, HyperRAM | 6,722, 5,813, 4,703 | 26.3%, 15.9%, 6.1% |
 | links, timestamp | 641 to 728 | 0% |
 
-![placement of run 30, coloured by unit](pnr_a_placement.png)
+Run 30's picture is replaced by that of run 33 below; it showed the same arrangement.
 
-The picture is drawn by `flow/placement_png.py --units` from the placement of run 30: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Run 28's picture showed the same arrangement.
+## Run 31: run 30 routed longer, with a heat map
+
+Run 31 repeated run 30 on the same netlist (commit 706bb6a, whose RTL is that of 513d5d8) with `--router2-heatmap` added, so its placement is run 30's (HPWL 706,393). Router2 ran for about 2.5 hours and stalled near 5,000 overused wires:
+
+| Iteration | 1 | 50 | 100 | 200 | 300 | 400 | 468 |
+|---|---|---|---|---|---|---|---|
+| Overused wires | 59,793 | 9,119 | 6,570 | 6,208 | 5,230 | 5,365 | 5,071 |
+
+The run was stopped at iteration 468. `flow/heatmap.py` sums the router's tables by unit (by net name) and by band of rows:
+
+| Iteration | Decoder 0 | Decoder 1 | Merger | MAC | Six slices | Rest |
+|---|---|---|---|---|---|---|
+| 30 | 32.6% | 22.9% | 9.3% | 3.8% | 19.7% | 11.7% |
+| 468 | 32.1% | 26.6% | 10.6% | 5.4% | 11.4% | 13.9% |
+
+| Rows | 0 to 19 (merger, MAC, HyperRAM) | 20 to 33 (below the APP row 22) | 34 to 69 | 70 to 94 (slices) |
+|---|---|---|---|---|
+| Share at iteration 42 | 18.0% | 38.0% | 24.3% | 19.7% |
+| Share at iteration 468 | 26.0% | 31.6% | 30.1% | 12.3% |
+
+The overuse sits in the decoders, most of it in the 14 rows under block RAM row 22, where both decoders keep their 576-bit APP words at the upper edge of their regions, and in the top band that the merger, MAC and HyperRAM controller share.
+
+![router2 overuse at iteration 468 of run 31, blue to red](pnr_a_heat.png)
+
+Seed 1 of the same netlist had 13,231 overused wires at iteration 39 and was stopped to free its core. A run of seed 2 with `--router router1` was stopped before routing, because router1 left 160,259 arcs after 268,000 iterations in run 13.
+
+## Run 32: the APP words in the middle of the decoder regions
+
+If the APP-side congestion comes from the memories sitting on the region's edge, moving the APP words to row 46, in the middle of each decoder region, lets the datapath spread on both sides; the Q buffer words take row 22 instead (`FLOORPLAN_APP_ROW=lower`, `flow/floorplan.py`). Same netlist and seed as run 31. Strict legalisation took about 35 minutes (run 31: under a minute) and ended at HPWL 889,813 (run 31: 706,393), and the routing demand grew:
+
+| Router2 | Iteration 1 | Iteration 2 | Iteration 3 |
+|---|---|---|---|
+| Run 31 | 59,793 | 43,332 | 33,896 |
+| Run 32 | 67,908 | 56,723 | 50,242 |
+
+At iteration 3 the decoders held 39,416 and 28,781 overused wires (run 31: 19,986 and 16,643). The lane logic packs around its memories whichever row they take, and the middle row leaves the region's upper band to logic that must then reach row 46 across the lane logic. The run was stopped, and the committed plan keeps the APP words in the upper row.
+
+## Synthesis settings
+
+Three settings of the core's synthesis were compared on the RTL of commit 706bb6a (`synth_ecp5` on `c2rx_core` of variant A alone):
+
+| Setting | LUT4 | CCU2C | PFUMX | FF |
+|---|---|---|---|---|
+| committed (`-nowidelut -noflatten`) | 42,241 | 4,155 | 0 | 46,003 |
+| `-abc9` added | 42,241 | 4,155 | 0 | 46,003 |
+| flattened before synthesis | 42,241 | 4,155 | 0 | 46,003 |
+| wide LUTs allowed | 42,313 | 4,221 | 7,224 | 46,159 |
+
+`-abc9` is already the default of this Yosys, and flattening finds nothing to share across unit boundaries. Wide LUTs fold 4:1 multiplexers into PFUMX cells but keep the LUT4 count, so none of the three frees logic cells.
+
+## Run 33: this revision's netlist on four seeds
+
+The netlist of commit ff77d07 adds the fixes of review findings A1, A3, A5 and A9, the reset of the shell's HyperRAM receive buffers with the controller's crossing, the merger's gap marks per slice, and the removal of datapath resets with local reset copies (`runs/resets.md`). Variant A packs to 69,772 logic cells (83.4%), 57,398 flip-flops and 188 EBRs, against 67,896 in run 30; the merger grew by about 1,600 LUTs (the gap marks per slice and the read repeat), the MAC by 450 and the register file by 390, while the decoders shrank by about 110 each. Seeds 1 to 4 were placed side by side (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> ...`):
+
+| Seed | HPWL after legalisation | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | Router2 at iteration 50 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 708,680 | 49.97 | 47.31 | 78.61 | 113.03 | 81.09 | 145.43 | 12,315 |
+| 2 | 735,404 | 48.61 | 48.45 | 75.31 | 114.64 | 70.77 | 120.45 | RUN33_S2_50 |
+| 3 | 723,776 | 47.16 | 46.23 | 74.61 | 117.05 | 73.68 | 141.60 | 12,666 |
+| 4 | 724,606 | 48.46 | 47.17 | 75.66 | 100.37 | 70.77 | 135.65 | RUN33_S4_50 |
+
+Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The estimates of `eth_clk` and `hram_clk` fell from 96.70 and 95.49 MHz in run 30; RUN33_SHELL The unit fill after placement (seed 2, `flow/region_check.py`): decoders 79.4% and 77.1% of their cells inside their regions, slices 46.4 to 80.0%, merger 52.0% (11,179 cells), MAC, register file and HyperRAM controller 33.7%, 21.8% and 8.2%, links and timestamp 0%.
+
+![placement of run 33 seed 2, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the placement of run 33 seed 2: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows.
+
+RUN33_END
 
 ## Cause
 

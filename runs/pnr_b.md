@@ -49,6 +49,25 @@ $PACKER_VCC	X38/Y12/SLICEA.K0	(absent)
 
 Every shell cell with logic sits on the bel of variant A. The one difference is the constant driver `$PACKER_VCC`, which the dump of variant A lists as a shell cell at X38/Y12 and that of variant B does not list; why the two dumps classify it differently was not traced, and `flow/compare_shell.py` fails on it as it should. Placement legalised (HPWL 778,576 after strict legalisation of 70,960 cells), the shell clocks' estimates equal those of run 30, and router2 had 19,670 overused wires after 50 iterations when the run was stopped with the session.
 
-![placement of variant B, run 4, coloured by unit](pnr_b_placement.png)
+Run 4's picture is replaced by that of run 6 below. The difference in `$PACKER_VCC` was traced since: nextpnr makes one constant driver for the whole design and pairs it with the first flip-flop that takes a constant on D, which in run 30 was a shell flip-flop and in run 4 was not. The dump no longer lists constant drivers, `flow/compare_shell.py` ignores them in older dumps and says so, and `flow/shell_lock.py` places a constant driver paired with a shell flip-flop beside it. Compared again, the dumps of runs 30 and 4 place 23,671 shell cells alike.
 
-The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+## Run 5: shell locked to run 31 of variant A
+
+The netlists of commit 706bb6a, as in run 4, with the shell locked to run 31 of `runs/pnr_a.md` (the placement of run 30). The lock placed 23,673 shell cells, the dumps compare alike (23,671 shell cells, constant drivers ignored), and router2 had 65,235, 19,670 and 19,342 overused wires after 1, 50 and 67 iterations (variant A on the same placement of the shell: 59,793, 9,119 and 8,126), when it was stopped.
+
+## Run 6: shell locked to run 33 of variant A
+
+The netlists of commit ff77d07. Variant B packs to 71,742 logic cells (85.8%), 57,960 flip-flops and 188 EBRs.
+
+```
+FLOORPLAN=1 ALLOW_FAIL=1 SHELL_LOCK=<run 33 seed 2>/shell_placement.txt flow/pnr.sh b 2 c2rx_top_b.json <out>
+shell_lock: 23817 shell cells locked from .../shell_placement.txt, 1 constant drivers beside them, 15 flip-flops moved from DI to M
+python3 flow/compare_shell.py <run 33 seed 2>/shell_placement.txt <run 6>/shell_placement.txt
+compare_shell: 23817 shell cells placed alike
+```
+
+Strict legalisation ended at HPWL 801,108 (variant A, seed 2: 735,404). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 48.61 and `dec_clk` 48.02 MHz. Router2 had 68,091 and 45,472 overused wires after 1 and 3 iterations RUNB6_END
+
+![placement of variant B, run 6, coloured by unit](pnr_b_placement.png)
+
+The picture of run 6 is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
