@@ -54,110 +54,133 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-Each figure below names the run or command it comes from; the run records
-are in `runs/`; each row names the commit whose RTL it ran. `.ci/run` on a
-clean clone of commit 5b90d6c with an empty HOME passed in 16 minutes 59
-seconds: the model and flow tests, the 34 benches of the quick set with
-`a_ci` and `b_ci`, lint, synthesis and packing of both variants, the boundary
-and copy checks, and the 6 planted faults of the table at that commit. The
-commits after it add the planted fault F7 (caught, 7 of 7 on commit c54430e)
-and change the README.
+This is release 1.0 of both variants. What is met and what is open is listed
+below, and every figure names the run or command it comes from; the run
+records are in `runs/`. The RTL of the release is that of commit fe2a789;
+the commits after it change documents, records and flow scripts only.
+CI_SENTENCE
+
+Closure is not met. No netlist of this revision routes on the LFE5U-85F, so
+no clock is met at full size, and the routed checks (hold, crossings, I/O
+budgets and the shell comparison after routing) have not run on this
+revision (known issue 1).
 
 | Requirement | State |
 |---|---|
-| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training and MDIO registers), `constraints/c2rx.lpf` |
-| Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`) |
+| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers), `constraints/c2rx.lpf` |
+| Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
-| Merger protocol models | `make model` passes (`runs/model_murphi.md`) |
+| Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level resets of one domain alone, broadcasts, 256-QAM, silent member | 17 cases (`doc/verification.rst`): every link capture domain, `core_clk` by SOFT_RESET and by the reset pin, `dec_clk`, `eth_clk`, the RGMII receive domain, `ts_clk`, broadcasts checked bit by bit, 256-QAM and a member silent from power-up pass; the `hram_clk` reset alone passes in both variants (`a_reset_hram` 861 checks, `b_reset_hram` 602, limits in known issue 3) |
-| HyperRAM read capture (V1, R11) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic (293,335 checks on commit be4b7c8, with the restart after each reset alone, a device reset and a training refused on a 1.0 ns half-width eye), fails with training disabled outside the untrained window, and the top-level benches pass at both ends of the range |
-| SPI budget (C2), MDIO master | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, benches against two PHY models |
-| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not yet on a routed full-size variant of this revision |
+| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | TOP_FULL |
+| Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`) |
+| A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
+| Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
+| SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
+| Head-of-line blocking | measured at the full cell rate by output and parser holds (`a_stall_*`, `b_stall_*`): no loss of another slice; parser holds just over the arithmetic margin lose nothing (two listed misses, known issue 13) |
+| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
-| Shell and core boundary registered on both sides, register copies kept | `flow/boundary.py` and `flow/check_copies.py` (452 copies) in CI on both variants |
-| Planted faults | 7 of 7 caught (`python3 flow/faults.py --table flow/faults.tsv` on commit c54430e), three of them drawn in the new link, MAC and HyperRAM training code |
-| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell-only build did not finish placement inside their regions, merger B does not fit its region (116%), so those have no in-region figure (known issue 2); the whole-die figures of each unit alone are in the unit records (decoder 134.5 MHz, MAC 181.7 MHz, register file 141.1 MHz, HyperRAM controller 142.0 MHz after the serial training unit) |
-| Full-size place and route | variant A, run 28 (netlist of commit a9204ea, 76.7% of the logic cells): placed by wire length with the region plan's memories, router2 stopped at 1,072 overused wires after 1,336 iterations (run 19 reached zero at 1,011); commit 3ef8823 (85.8%) did not legalise (run 29); commit 513d5d8 (81.2%) placed, with every link clock met in the placement estimates, and was still routing when this was written (router2 at 5,864 overused wires after 187 iterations, run 30) |
-| Shell placed once, identical in both variants | variant B (run 3 of `runs/pnr_b.md`) locked to run 28's shell: all 19,511 shell cells placed alike (`flow/compare_shell.py`), router2 stopped at 4,411 overused wires after 220 iterations; variant B of commit 513d5d8 locked to run 30 (run 4): every shell cell with logic placed alike, one constant driver (`$PACKER_VCC`) listed only in variant A's dump, so `flow/compare_shell.py` fails on it (known issue 7) |
+| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
+| Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
+| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell did not finish placement inside their regions, merger B does not fit its region, so those have no in-region figure (known issue 2); not run on this revision's RTL |
+| Shell-only build with the real LPF (R12) | commit fe2a789, seed 1, routed with a stand-in core: `core_clk` 111.77 MHz, `hram_clk` 120.35, RXC 151.40, links 190.1 to 245.6, `eth_clk` 107.58 against 125 (139.72 on the placement of commit ff77d07) (`doc/design_review.rst`, R12) |
+| Full-size place and route | variant A of commit ff77d07 (83.4% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 33): placed, every link clock met in the placement estimates, router2 not converging (PNR_STATE); variant A of commit 706bb6a (81.2%) stalled near 5,000 overused wires after 468 iterations (run 31) |
+| Shell placed once, identical in both variants | variant B of commit ff77d07 locked to variant A's seed 2: all 23,817 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 6); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,031 of 5,092) under the quick set, `python3 tests/run.py --coverage` on commit 2afb185 (RTL of 513d5d8) |
-| Netlist smoke test, four-state run | the four-state run passes on variant A's netlist of commit 3ef8823 (74,496 checks); the smoke test does not build in Verilator on the present netlists (known issue 16), and last passed on the netlists of commit c922246 (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | `make full-length`, `runs/full_length.md` (RTL of commit c922246): variant A at D = 105 ms passes (one 20 ms hold, catch-up at 408 Mb/s, ring peak 3,447 of 7,281); variant A at D = 140 ms reached 207.9 Mb/s with five slices due and a ring peak of 6,607; variant B 207.3 Mb/s; no loss in any; the last two each miss one counter check (known issue 11) |
+| Line coverage of the RTL, 90% wanted | COVERAGE |
+| Netlist smoke test, four-state run | NETLIST |
+| Full-length runs with the 27 MHz reference at its rate | `runs/full_length.md`, RTL of commit 513d5d8: all three pass; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any; not run on the RTL of this release (known issue 11) |
 
-Synthesized resources (Yosys, `make synth-a synth-b` on commit 513d5d8; packed
-cells from `flow/floorplan.py` with `FLOORPLAN_DRY=1`):
+Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` on commit
+fe2a789; logic cells from nextpnr's packer):
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
 |---|---|---|---|---|---|---|---|
-| A | 49,959 | 5,387 | 468 | 57,208 | 188 | 6 | 67,896 (81.2%) |
-| B | 51,782 | 5,563 | 468 | 57,806 | 188 | 6 | 70,135 (83.9%) |
+| A | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
+| B | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
+
+The place-and-route runs of this revision used the netlists of commit
+ff77d07, which differ only in the register read decode (69,772 and 71,742
+logic cells).
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Timing not met at full size, and the present netlist does not place.**
-   The last routed full-size run is run 19 (commit 5d1c1ae, variant A,
-   74% of the logic cells, `--timing-allow-fail`): `core_clk` 67.48 MHz,
-   `dec_clk` 69.83, `eth_clk` 66.56, RXC 114.73, three links at 90 to 95
-   against 100, 90, 125, 125 and 100 MHz. This revision cut the failing
-   paths found there (register file to MAC configuration, MAC header,
-   link capture, decoder controls), and run 28 (76.7%) met every link clock
-   in its placement estimates, but the design grew to 85.8% of the logic
-   cells in variant A and 88.5% in B, mostly by the HyperRAM training
-   (about 6,000 LUTs), and run 29 did not legalise. Making the training
-   serve its nine inputs in turn brought variant A back to 81.2% (commit
-   513d5d8), and run 30 placed it; its routing had not finished when the
-   session's runs were stopped. Three attempts at
-   locality were recorded (`runs/pnr_a.md`): timing-driven placement doubled
-   the routing demand (run 21), and the heap and static placers did not
-   finish with the regions as constraints (runs 22 to 26). Seeds 3 and 4,
-   and every run without `--timing-allow-fail`, have not been made.
+1. **Timing not met at full size; the netlist of this revision does not
+   route.** The last routed full-size run is run 19 (commit 5d1c1ae,
+   variant A, 74% of the logic cells, `--timing-allow-fail`): `core_clk`
+   67.48 MHz, `dec_clk` 69.83, `eth_clk` 66.56, RXC 114.73, three links at
+   90 to 95, against 100, 90, 125, 125 and 100 MHz. These are the best
+   routed figures. The failing paths found there were pipelined (register
+   file to MAC configuration, MAC header, link capture, decoder controls,
+   register read decode), and every link clock now meets its target in the
+   placement estimates, but the design grew with the HyperRAM training and
+   the fixes of this revision to 83.4% of the logic cells in variant A and
+   85.8% in B, and router2 does not converge at that fill: run 31 (81.2%)
+   stalled near 5,000 overused wires after 468 iterations, and the four
+   seeds of run 33 (83.4%) PNR_ISSUE. The attempts at routability and
+   locality, each recorded with its cause in `runs/pnr_a.md`: timing-driven
+   placement doubled the routing demand (run 21); the heap and static
+   placers did not finish with the regions as constraints (runs 22 to 26);
+   block RAM plans by unit made run 19 route at 74% but no later netlist
+   (runs 11 to 20, 28); moving the decoders' APP words to the middle of
+   their regions doubled their overuse (run 32); taking the reset off the
+   datapath registers cut the logic cells by 0.4% (`runs/resets.md`); and
+   synthesis with `-abc9`, flattening or wide LUTs frees no logic cells.
+   The overuse sits in the decoders under their APP memories and in the top
+   band of the merger, MAC and HyperRAM controller (run 31). No run was made
+   without `--timing-allow-fail`, and no routed figure, hold check, crossing
+   check or I/O budget exists for this revision.
 2. **Floorplan regions not met** (review finding R13). The regions cover
    the die without overlap and hold their units' memories, but they act
-   only through the locked memories (run 28: decoders 74 to 77% of their
-   cells inside, shell units 0 to 33%). At the present sizes the
-   HyperRAM controller needs 270% of its region and variant B's merger
-   112% (`doc/floorplan.rst`). In context of their regions the decoders and
-   the shell did not finish placement and merger B does not fit, so they
-   have no in-region out-of-context figure (`runs/ooc_summary.md`).
-3. **Limits of the `hram_clk` reset alone.** The reset cases pass since
+   only through the locked memories (run 33: decoders 77 to 79% of their
+   cells inside, shell units 0 to 34%). At the present sizes the HyperRAM
+   controller needs 271% of its region and the merger 103% in variant A and
+   130% in B (`doc/floorplan.rst`). In their regions the decoders and the
+   shell did not finish placement and merger B does not fit, so they have
+   no in-region out-of-context figure (`runs/ooc_summary.md`).
+3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
-   `hram_clk` reset alone no longer resets the device (review finding A1)
-   and the merger keeps a gap mark per slice at its newest lost record. A
-   host that holds SOFT_RESET bit 2 for more than about 68 us stops the
-   decoders, and beyond about 76 us frames are dropped (arithmetic in
-   Blocking between slices, not measured). A second restart that loses
-   records of a slice before its first mark is released can leave the later
-   loss unflagged. The marks per slice add 485 LUT4 and 370 CCU2C to the
-   merger alone in variant A and 255 and 348 in B (Yosys), which no
-   floorplan or timing run has seen yet.
-4. **Review findings of the as-built revision.** A2 is fixed only in part:
-   a training whose tap lies within 4 taps (100 ps) of a window edge now
-   fails, but the coarse step that would move the sampling point out of the
-   gap between the alignments is not built, so an eye narrower than
-   1.1125 ns half-width cannot be trained at a CK-to-data delay around
-   5.9 ns. A3 (a strobe error is counted but the record is released), A5
-   (a relock that loses a BLOCK_START joins two blocks) and A9 (MDIO
-   commands right after a PHY reset) are open (`doc/design_review.rst`).
-   A1, A4, A6, A7 and A8 are fixed.
+   `hram_clk` reset alone no longer resets the device (A1), and the merger
+   keeps a gap mark per slice at its newest lost record. A host that holds
+   SOFT_RESET bit 2 for more than about 68 us stops the decoders, and
+   beyond about 76 us frames are dropped (arithmetic, not measured). A
+   second restart that loses records of a slice before its first mark is
+   released can leave the later loss unflagged.
+4. **Review findings open in part.** A2: a training whose tap lies within
+   4 taps (100 ps) of a window edge now fails, but the coarse step that
+   would move the sampling point out of the gap between the two alignments
+   is not built, so an eye narrower than 1.1125 ns half-width cannot be
+   trained at a CK-to-data delay near 5.9 ns; and `doc/io_budgets.rst`
+   counts the HyperRAM read margin from the tap nearest the bit centre
+   (0.688 ns), while training takes the middle of the cut window, which
+   roughly halves it; `flow/io_budget.py` was not changed. A3: a long run of
+   dropped reads with no release between them can age the release point
+   past half the ISCR range, so a present slice's packets are then dropped
+   as late; not handled (`doc/units/merger.rst`, Read errors). A5: an
+   error in a BLOCK_START's sequence number costs two blocks, and the
+   document leaves open whether a fall of `link_sync` acts in an idle 33rd
+   cycle when a message comes in the 34th (the RTL acts). A9: a core reset
+   by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
+   the nominal end of the wait is refused until 30 ns after it, exactly
+   the documented tolerance.
 5. **Merger timing in variant B.** Out of context the merger misses 133 MHz
-   in variant B (`runs/ooc_merger.md`), and the comparison map is not
-   excluded from it.
-6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 67,896 logic
+   in variant B (`runs/ooc_merger.md`); the merger grew by about 1,600 LUTs
+   in this revision and has not been timed out of context since.
+6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 69,760 logic
    cells in variant A against the estimate of about 51,000 LUTs, with the
-   HyperRAM controller at about 2,900 against 1,500. The
-   estimates are not targets, and nothing was padded or cut.
+   HyperRAM controller at about 2,900 against 1,500 and the merger at about
+   8,300 against 4,000. The estimates are not targets, and nothing was
+   padded or cut.
 7. **Full-size checks on the routed design of this revision** (crossings,
    hold, I/O budgets, shell comparison after routing) have not run,
-   because no netlist of this revision routed in the session. The shell
-   comparison of the placements of run 30 and variant B's run 4 finds one
-   difference, the constant driver `$PACKER_VCC`, which only variant A's
-   dump lists; the cause was not traced.
+   because no netlist of this revision routed. The shell comparison passes
+   on the placement dumps (23,817 cells, run 6 of `runs/pnr_b.md`).
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.
@@ -165,31 +188,35 @@ test set as a listed miss and is named here.
    frame, at the 5% allowance at 4096-QAM; only one seed of the long decoder
    bench was run.
 10. **Interface budgets rest on assumed figures.** The HyperRAM, RGMII,
-    SPI host and MDIO board figures, the DELAYF step and the CK-to-data
-    range and drift are assumed and marked so in `doc/io_budgets.rst` and
+    SPI host and MDIO board figures, the PHY's reset recovery, the DELAYF
+    step, the eye half-width and the CK-to-data range and drift are assumed
+    and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs.** Made on the RTL of commit c922246, before this
-    revision. Two of them miss one counter check each (listed misses),
-    because the case's hold falls at the end of the model's expected
-    stream, and the variant A run at D = 140 ms ended before its sixth
-    slice's packets fell due, so the hold on top of D + 100 ms (about 7,200
-    of 7,281 records) is shown only in the merger benches.
-12. **Reset cases are weaker than exact.** The top-level reset cases check
-    loss windows, gap flags and counter moves, not exact output; the RGMII
-    receive domain is reset there by a bench `force`; RGMII pauses are not
-    driven, and MAC back-pressure only by forcing `ts_ready` low
-    (`doc/verification.rst`).
-13. **Head-of-line blocking margin.** The derivation in the specification
-    (Blocking between slices) leaves no decoder stall after a `hram_clk`
-    reset that the host holds for less than about 68 us, and frames are
-    dropped beyond about 76 us; those figures are arithmetic. The `a_stall_*`
-    and `b_stall_*` cases measure the blocking by parser and output holds,
-    but their traffic does not reach the worst case of the arithmetic:
-    parser holds just over the margin (262 us in A, 310 us in B) lose no
-    frame, and `a_stall_parser_262` and `b_stall_parser_310` are listed
-    misses. Holds of 600 and 700 us lose two frames of each slice of the
-    decoder, as the specification allows.
+11. **Full-length runs** were made on the RTL of commit 513d5d8, before the
+    fixes of this revision, on one seed each. The two 105 ms runs do not
+    show a steady six-slice or three-group rate because their holds come
+    early, and the exact 100 ms skew is shown only in the merger benches
+    (`full_a_140` uses 99.5 ms).
+12. **Reset and stall cases are weaker than exact.** The top-level reset
+    cases check loss windows, gap flags and counter moves, not exact
+    output; the RGMII receive domain is reset there by a bench `force`;
+    RGMII pauses are not driven, MAC back-pressure only by forcing
+    `ts_ready` low and a held parser by forcing its record permission
+    (`doc/verification.rst`). The CK-to-data range benches at the top level
+    (`top_*_hram_early`, `top_*_hram_late`, `top_*_hram_untrained`) ran on
+    the RTL of the HyperRAM fixes before the other fixes of this revision
+    were merged, not on the release.
+13. **Head-of-line blocking margin.** The specification's margins (a
+    parser held 242 us stops its decoder, and 13.6 us more drops a frame)
+    are arithmetic. In the `a_stall_*` and `b_stall_*` cases the decoder
+    stops only from about 324 us (384 us in B), and its eight slots absorb
+    at least 124 us more, so parser holds just over the arithmetic margin
+    (262 us in A, 310 us in B) lose no frame: `top_a/a_stall_parser_262`
+    and `top_b/b_stall_parser_310` are listed misses. Holds of 600 and
+    700 us lose two frames of each slice of the decoder, flagged, and no
+    other slice loses anything. The worst case of the arithmetic is not
+    reached by the simulated traffic.
 14. **Link lock.** Lock on the eighth good message in a row (mean time to a
     false lock about 460 years in random data). Real traffic can repeat a
     false start in step with the true messages, and no bench measures that
@@ -197,17 +224,8 @@ test set as a listed miss and is named here.
     messages and 12 idle bits after their clock returns.
 15. **Smaller items.** Requests inside the ARP FIFO when the RGMII receive
     side is reset are lost without a count; the register map has 144
-    counter addresses for 136 events; the MISO register's clear from
+    counter addresses for the events; the MISO register's clear from
     `core_clk` is argued in `flow/crossings.tsv`, not checked; all 15 clocks
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
-    slice pending is not driven.
-16. **Netlist smoke test.** On the netlists of commit 513d5d8 Verilator
-    stops with `Unsupported: tristate in top-level IO` on the `TRELLIS_IO`
-    cells of the HyperRAM pins, so the smoke test on the synthesized netlist
-    does not run (`doc/netlist_tests.rst`); the cause was not traced.
-17. **`b_reset_links` fails (listed miss).** Each link reset now drops
-    two blocks, and in group 2 the packets after the losses lie past the
-    model's last packet, so the bench cannot explain the gap marker that
-    they carry (`doc/verification.rst`, Top-level cases). The check, not the
-    design, is at fault, and it has not been changed yet.
+    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms.

@@ -323,11 +323,11 @@ The netlist of commit ff77d07 adds the fixes of review findings A1, A3, A5 and A
 | Seed | HPWL after legalisation | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | Router2 at iteration 50 |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 708,680 | 49.97 | 47.31 | 78.61 | 113.03 | 81.09 | 145.43 | 12,315 |
-| 2 | 735,404 | 48.61 | 48.45 | 75.31 | 114.64 | 70.77 | 120.45 | RUN33_S2_50 |
+| 2 | 735,404 | 48.61 | 48.45 | 75.31 | 114.64 | 70.77 | 120.45 | 14,260 |
 | 3 | 723,776 | 47.16 | 46.23 | 74.61 | 117.05 | 73.68 | 141.60 | 12,666 |
-| 4 | 724,606 | 48.46 | 47.17 | 75.66 | 100.37 | 70.77 | 135.65 | RUN33_S4_50 |
+| 4 | 724,606 | 48.46 | 47.17 | 75.66 | 100.37 | 70.77 | 135.65 | 13,555 |
 
-Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The estimates of `eth_clk` and `hram_clk` fell from 96.70 and 95.49 MHz in run 30; RUN33_SHELL The unit fill after placement (seed 2, `flow/region_check.py`): decoders 79.4% and 77.1% of their cells inside their regions, slices 46.4 to 80.0%, merger 52.0% (11,179 cells), MAC, register file and HyperRAM controller 33.7%, 21.8% and 8.2%, links and timestamp 0%.
+Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The estimates of `eth_clk` and `hram_clk` fell from 96.70 and 95.49 MHz in run 30; the shell-only build of the same commit (the shell with a registered stand-in core, routed, `doc/design_review.rst` row R12) met both at 113.25 and 139.72 MHz, so the loss is in the full-die placement of the shell's logic (the MAC, register file and HyperRAM controller keep 8 to 34% of their cells in their regions), not in their logic depth. The unit fill after placement (seed 2, `flow/region_check.py`): decoders 79.4% and 77.1% of their cells inside their regions, slices 46.4 to 80.0%, merger 52.0% (11,179 cells), MAC, register file and HyperRAM controller 33.7%, 21.8% and 8.2%, links and timestamp 0%.
 
 ![placement of run 33 seed 2, coloured by unit](pnr_a_placement.png)
 
@@ -337,12 +337,12 @@ RUN33_END
 
 ## Cause
 
-The design has outgrown the routing of this device. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, routed about twice as slowly; and run 29, at 86%, did not legalise. Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21), and neither placer finishes with the unit regions as constraints (runs 23 to 26). Every clock that fails in the estimates of run 28 fails on routing between placed cells, and every unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
+The design has outgrown the routing of this device with these tools. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; and the netlist of this revision packs to 83.4% (variant A) and 85.8% (variant B), where router2 has 1.35 to 1.56 times run 31's overuse at iteration 50 (runs 33 and 31). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the reset pins by a quarter but the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build except `eth_clk` on its second placement (107.58 MHz, `doc/design_review.rst` row R12), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
 
 ## Next steps
 
-The HyperRAM training now serves its nine inputs in turn, and variant A at 81% legalises again (run 30). Route the reference run of variant A and variant B locked to it on four seeds, size the regions again from the fill report, and only then try timing-driven placement again.
+Routing needs fewer logic cells or a router that converges at this fill. The decoders hold 47% of the logic and most of the overuse, so a decoder that keeps its APP words rotated in its memory addressing instead of a 576-bit barrel shifter, or one with fewer lanes at a higher clock, is the largest lever; both change the architecture and its iteration budget. Inside the present architecture, the merger's growth in this revision (about 1,600 LUTs) and the register file's counters are the next candidates.
 
 ## Not checked
 
-Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists of this revision, seeds 1, 3 and 4, and any run without `--timing-allow-fail`.
+Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists of this revision, and any run without `--timing-allow-fail`.
