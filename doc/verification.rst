@@ -665,6 +665,13 @@ RWDS lag, every packet read back from the HyperRAM model is wrong, as in
 Top-level cases
 ~~~~~~~~~~~~~~~
 
+On the release RTL (a clone of commit c1e6dcf, whose RTL is that of fe2a789)
+all 36 cases of ``tests/cases/top`` ran in eight groups side by side, each
+group with ``python3 tests/run.py --only top_a`` or ``top_b`` and ``--case``
+naming its cases. 34 pass, and ``a_stall_parser_262`` and
+``b_stall_parser_310`` fail as listed misses; the groups took 42 to 58 minutes each on a
+loaded machine. The table below gives the run of each case before that.
+
 Each case below ran on its own, outside the runner, with the bench built by
 ``tests/run.py`` and the case folder written by the model, three at a time
 on a shared machine (wall times of 6.5 to 17 minutes each, ``a_ci`` 390 s and

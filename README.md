@@ -58,7 +58,14 @@ This is release 1.0 of both variants. What is met and what is open is listed
 below, and every figure names the run or command it comes from; the run
 records are in `runs/`. The RTL of the release is that of commit fe2a789;
 the commits after it change documents, records and flow scripts only.
-CI_SENTENCE
+`.ci/run` on a clean clone of commit dc0e8c1 with an empty HOME passed in
+29 minutes 50 seconds, on a machine loaded by the release runs (load average
+about 18 on 15 cores): the model and flow tests (170), the 38 benches of the
+quick set with `a_ci` and `b_ci`, lint, synthesis and packing of both
+variants, the boundary and copy checks, and the 9 planted faults. The
+commits after it change the README and the run records only. `make release`
+was not run as one command: its place-and-route step does not finish, and
+its other parts ran one by one as the rows below say.
 
 Closure is not met. No netlist of this revision routes on the LFE5U-85F, so
 no clock is met at full size, and the routed checks (hold, crossings, I/O
@@ -73,7 +80,7 @@ revision (known issue 1).
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | TOP_FULL |
+| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on a clone of commit c1e6dcf (RTL of fe2a789), eight groups side by side: 34 pass, among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
 | Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`) |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
@@ -83,15 +90,15 @@ revision (known issue 1).
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
-| Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
+| Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI run of commit dc0e8c1); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
 | Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell did not finish placement inside their regions, merger B does not fit its region, so those have no in-region figure (known issue 2); not run on this revision's RTL |
 | Shell-only build with the real LPF (R12) | commit fe2a789, seed 1, routed with a stand-in core: `core_clk` 111.77 MHz, `hram_clk` 120.35, RXC 151.40, links 190.1 to 245.6, `eth_clk` 107.58 against 125 (139.72 on the placement of commit ff77d07) (`doc/design_review.rst`, R12) |
-| Full-size place and route | variant A of commit ff77d07 (83.4% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 33): placed, every link clock met in the placement estimates, router2 not converging (PNR_STATE); variant A of commit 706bb6a (81.2%) stalled near 5,000 overused wires after 468 iterations (run 31) |
+| Full-size place and route | variant A of commit ff77d07 (83.4% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 33): placed, every link clock met in the placement estimates, router2 not converging (seed 1 at 8,960 overused wires after 189 iterations, seed 2 at 11,143 after 158, when stopped); variant A of commit 706bb6a (81.2%) stalled near 5,000 overused wires after 468 iterations (run 31) |
 | Shell placed once, identical in both variants | variant B of commit ff77d07 locked to variant A's seed 2: all 23,817 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 6); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | COVERAGE |
-| Netlist smoke test, four-state run | NETLIST |
+| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,077 of 5,140) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit fe2a789, the release RTL (38 benches pass) |
+| Netlist smoke test, four-state run | on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `runs/full_length.md`, RTL of commit 513d5d8: all three pass; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any; not run on the RTL of this release (known issue 11) |
 
 Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` on commit
@@ -123,7 +130,8 @@ test set as a listed miss and is named here.
    the fixes of this revision to 83.4% of the logic cells in variant A and
    85.8% in B, and router2 does not converge at that fill: run 31 (81.2%)
    stalled near 5,000 overused wires after 468 iterations, and the four
-   seeds of run 33 (83.4%) PNR_ISSUE. The attempts at routability and
+   seeds of run 33 (83.4%) stood at 8,960 to 11,812 overused wires after
+   82 to 189 iterations when they were stopped. The attempts at routability and
    locality, each recorded with its cause in `runs/pnr_a.md`: timing-driven
    placement doubled the routing demand (run 21); the heap and static
    placers did not finish with the regions as constraints (runs 22 to 26);

@@ -333,7 +333,7 @@ Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet t
 
 The picture is drawn by `flow/placement_png.py --units` from the placement of run 33 seed 2: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows.
 
-RUN33_END
+Router2 did not converge on any seed. When the records were written, seed 1 had 8,960 overused wires after 189 iterations (run 31: 6,208 after 200) and seed 2 11,143 after 158; seeds 3 and 4 were stopped at 11,201 after 91 and 11,812 after 82 iterations to free cores for the release checks, and seeds 1 and 2 were stopped with the session.
 
 ## Cause
 

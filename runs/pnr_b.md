@@ -66,7 +66,7 @@ python3 flow/compare_shell.py <run 33 seed 2>/shell_placement.txt <run 6>/shell_
 compare_shell: 23817 shell cells placed alike
 ```
 
-Strict legalisation ended at HPWL 801,108 (variant A, seed 2: 735,404). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 48.61 and `dec_clk` 48.02 MHz. Router2 had 68,091 and 45,472 overused wires after 1 and 3 iterations RUNB6_END
+Strict legalisation ended at HPWL 801,108 (variant A, seed 2: 735,404). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 48.61 and `dec_clk` 48.02 MHz. Router2 had 68,091 and 45,472 overused wires after 1 and 3 iterations, 23,690 after 50 and 23,204 after 69 (variant A, seed 2: 14,260 after 50), and it was stopped with the session.
 
 ![placement of variant B, run 6, coloured by unit](pnr_b_placement.png)
 
