@@ -160,7 +160,7 @@ verification record gives 263 failed checks at b4a2cb7, and the case was not run
 
 No placement or routing was run on these netlists, so the effect on routing demand and
 timing is not measured. The out-of-context runs (`make ooc`), the netlist smoke test
-(which does not build, known issue 16) and the full-length runs were not repeated. The
+(which did not build on these netlists at the time) and the full-length runs were not repeated. The
 merger, the deinterleavers, the HyperRAM controller, the MDIO registers and the boundary
 registers of `c2rx_core` and `c2rx_shell` keep their resets, and they now hold most of
 the asynchronous reset pins that remain.
