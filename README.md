@@ -82,7 +82,7 @@ revision (known issue 1).
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
 | Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on a clone of commit c1e6dcf (RTL of fe2a789), eight groups side by side: 34 pass, among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
 | Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
-| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`) |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on the release RTL (a clone of commit c1e6dcf) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
@@ -211,10 +211,7 @@ test set as a listed miss and is named here.
     output; the RGMII receive domain is reset there by a bench `force`;
     RGMII pauses are not driven, MAC back-pressure only by forcing
     `ts_ready` low and a held parser by forcing its record permission
-    (`doc/verification.rst`). The CK-to-data range benches at the top level
-    (`top_*_hram_early`, `top_*_hram_late`, `top_*_hram_untrained`) ran on
-    the RTL of the HyperRAM fixes before the other fixes of this revision
-    were merged, not on the release.
+    (`doc/verification.rst`).
 13. **Head-of-line blocking margin.** The specification's margins (a
     parser held 242 us stops its decoder, and 13.6 us more drops a frame)
     are arithmetic. In the `a_stall_*` and `b_stall_*` cases the decoder
