@@ -157,7 +157,8 @@ reviewer who had only the requirements, the plan and the list of changes.
        and computes the trained margin.
      - On the routed shell with a stand-in core every DQ and RWDS pin packs
        its ``DELAYF``, ``IDDRX1F``, ``ODDRX1F`` and tristate register into
-       one SIOLOGIC, and the read budget is met with 0.688 ns
+       one SIOLOGIC, and the read budget, which trains every CK-to-data
+       delay of the range by the controller's rule, is met with 0.275 ns
        (``doc/io_budgets.rst``). The budget fails on the dump of the earlier
        shell. ``hyperram_ctrl`` trains at every CK-to-data delay from 2.0
        to 8.5 ns and checks every read through a 5 ns drift in traffic

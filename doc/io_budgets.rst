@@ -30,10 +30,17 @@ logic: the device's CK-to-data delay and the board round trip from the figures, 
 the difference of the two routed PLL-to-buffer nets, the routed CK output net and
 the routed DQ pad net. Alignment 0 puts the sample at the centre of the bit for x
 from ``hyperram.sample`` - bit/2 - 127 taps to ``hyperram.sample`` - bit/2, and
-alignment 1 for the same span one bit later. For the worst x in the range that the
-figures give, the margin is half the eye (bit - 2 × ``hyperram.read_skew`` - setup
-- hold) less the distance from x to the nearest reachable centre and less two taps
-(the tap is placed to within one tap and tracking lags by one). The drift in one
+alignment 1 for the same span one bit later. The budget trains every x of the range
+that the figures give, in steps of 1 ps, by the controller's rule: the passing taps
+of each alignment are those whose sample lies inside the eye (bit - 2 ×
+``hyperram.read_skew`` - setup - hold), the longer window is chosen (alignment 0 on
+a tie) and the tap is set to the middle of that window. The margin at x is the
+distance from that sample to the nearer eye edge less ``hyperram.least_margin``
+taps, which covers the edge found to within a tap, tracking a round late, drift
+between rounds and the rounding of the middle. Where a window is cut by an end of
+the delay range, the middle lies half the window from its inner edge, so the worst
+x lies in the gap between the two alignments. A negative margin is also where the
+controller refuses the window and training fails. The drift in one
 tracking interval must stay below one tap.
 
 A forwarded-clock output drives data and clock from ``ODDRX1F`` cells on two outputs
@@ -139,6 +146,8 @@ Figure                      Value     Source         Meaning
 ``hyperram.drift``          0.100     assumed        drift of the CK-to-data delay, in ns per
                                                      second
 ``hyperram.interval``       0.100     design         tracking interval, in seconds
+``hyperram.least_margin``   4         design         taps kept between the trained tap and an
+                                                     eye edge, ``MIN_MARGIN`` of the controller
 ``hyperram.ck_phase``       2.500     design         ``hram_clk90`` after ``hram_clk``
 ``hyperram.write_setup``    1.000     assumed        device setup of DQ and CS# to CK
 ``hyperram.write_hold``     1.000     assumed        device hold of DQ and CS# to CK
@@ -185,7 +194,7 @@ and the SPI registers in their I/O cells. The worst pin or path of each interfac
 Interface                  Value (ns)      Window (ns)         Margin (ns)  Result
 =========================  ==============  ==================  ===========  ======
 Link capture               0.200           -1.900 to 2.000     1.800        met
-HyperRAM read (trained)    0.688           0 to 2.500          0.688        met
+HyperRAM read (trained)    0.275           0 to 2.500          0.275        met
 HyperRAM write             2.500           1.200 to 3.800      1.300        met
 RGMII transmit             2.000           1.200 to 2.800      0.800        met
 RGMII receive              0.200           -1.100 to 1.200     1.000        met

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -148,12 +149,25 @@ def capture(budget, interface, routes, clock_port, data_ports, bit, skew, setup,
 # trained capture: every input is sampled by IDDRX1F in its own I/O logic behind a
 # DELAYF, and training sets the tap and the byte alignment. The budget takes the
 # CK-to-data delay of the part as seen at the I/O logic (x), checks that the input
-# never reaches fabric routing before its first register, and finds the worst x in
-# the assumed range for the sampling points that the taps and alignments can reach.
+# never reaches fabric routing before its first register, and trains every x of the
+# assumed range as the controller does, so that the margin is the one at the tap
+# that training actually sets.
 
-def reach_offset(x, centres):
-    # distance from x to the nearest centred sampling point
-    return min(max(low - x, x - high, 0.0) for low, high in centres)
+def trained_margin(x, half_eye, sample, bit, tap, taps, least):
+    # passing taps of each alignment, where the sample lies inside the eye
+    windows = []
+    for alignment in (0, 1):
+        centre = sample - bit / 2 + alignment * bit
+        low = max(0, math.ceil((centre - x - half_eye) / tap - 1e-9))
+        high = min(taps - 1, math.floor((centre - x + half_eye) / tap + 1e-9))
+        windows.append((low, high, centre))
+
+    # the longer window, alignment 0 on a tie, and its middle tap
+    low, high, centre = max(windows, key=lambda window: window[1] - window[0])
+    if high < low:
+        return -half_eye
+    middle = (low + high) // 2
+    return half_eye - abs(x - (centre - middle * tap)) - least * tap
 
 
 def trained_capture(budget, interface, routes, clock, clock_out, ports):
@@ -163,10 +177,7 @@ def trained_capture(budget, interface, routes, clock, clock_out, ports):
     sample = f("hyperram.sample")
     bit = f("hyperram.bit")
     eye = bit - 2 * f("hyperram.read_skew") - f("iddr.setup") - f("iddr.hold")
-    # alignment 0 centres x from sample - bit/2 - (taps - 1) tap to sample - bit/2,
-    # alignment 1 one bit later
-    span = (taps - 1) * tap
-    centres = [(sample - bit / 2 - span + k * bit, sample - bit / 2 + k * bit) for k in (0, 1)]
+    least = f("hyperram.least_margin")
     fastest = f("hyperram.ckd_min") + f("hyperram.trip_min")
     slowest = f("hyperram.ckd_max") + f("hyperram.trip_max")
     clock_tree = pll_buffer_input(routes, clock_out) - pll_buffer_input(routes, clock)
@@ -189,11 +200,10 @@ def trained_capture(budget, interface, routes, clock, clock_out, ports):
         routed = clock_tree + ck_route + logic[0]["delay"]
         low = fastest + routed
         high = slowest + routed
-        points = [low, high] + [edge for pair in centres for edge in pair if low < edge < high]
-        points += [(centres[0][1] + centres[1][0]) / 2] if low < (centres[0][1] + centres[1][0]) / 2 < high else []
-        worst = max(reach_offset(x, centres) for x in points)
-        # the tap is placed to within one tap of the centre, and tracking lags by one
-        margin = eye / 2 - worst - 2 * tap
+        # every picosecond of x, since the middle tap moves with both window edges
+        steps = int(round((high - low) / 0.001))
+        margin = min(trained_margin(low + step * 0.001, eye / 2, sample, bit, tap, int(taps), least)
+                     for step in range(steps + 1))
         budget.window(interface, f"{port} margin for x {low:.2f} to {high:.2f} ns", margin, 0.0, bit / 2)
     drift = f("hyperram.drift") * f("hyperram.interval")
     budget.window(interface, "drift per tracking round", drift, 0.0, tap)

@@ -222,9 +222,9 @@ failure rather than run with a tap 50 ps from the edge of the eye.
 A coarse step that moves the sampling point out of the gap, for example a
 selectable CK phase with the write window budgeted at each phase, is not built.
 The band above is therefore covered only by the assumed eye, and the margin in the
-gap is the one given here. Note that ``doc/io_budgets.rst`` counts the margin in the
-gap from the reachable tap nearest the centre of the bit (0.688 ns), while training
-takes the middle of the cut window, which halves it.
+gap is the one given here. ``flow/io_budget.py`` trains every x of the assumed
+range by the same rule and finds the least margin of 0.275 ns there (15 taps less
+the 4 of ``MIN_MARGIN``).
 
 Pattern
 ~~~~~~~

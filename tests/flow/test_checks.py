@@ -173,6 +173,9 @@ def test_hyperram_capture_in_fabric_fails():
 @pytest.mark.parametrize("figure, value, failure", [
     ("hyperram.ckd_max", "9.000", r"hr_dq\[0\] margin for x"),
     ("hyperram.read_skew", "1.500", r"hr_rwds margin for x"),
+    # an eye of 1.05 ns half-width: the nearest reachable centre is 0.91 ns away in the
+    # gap, but training takes the middle of a 6-tap window, 3.5 taps from its edge
+    ("hyperram.read_skew", "1.450", r"hr_dq\[0\] margin for x"),
     ("hyperram.drift", "0.500", r"drift per tracking round"),
 ])
 def test_hyperram_read_fails_on_bad_figures(tmp_path, figure, value, failure):

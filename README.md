@@ -87,7 +87,7 @@ revision (known issue 1).
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
 | Head-of-line blocking | measured at the full cell rate by output and parser holds (`a_stall_*`, `b_stall_*`): no loss of another slice; parser holds just over the arithmetic margin lose nothing (two listed misses, known issue 13) |
-| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.688 ns, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
+| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.275 ns at the trained tap, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
 | Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI run of commit dc0e8c1); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
@@ -164,10 +164,10 @@ test set as a listed miss and is named here.
    4 taps (100 ps) of a window edge now fails, but the coarse step that
    would move the sampling point out of the gap between the two alignments
    is not built, so an eye narrower than 1.1125 ns half-width cannot be
-   trained at a CK-to-data delay near 5.9 ns; and `doc/io_budgets.rst`
-   counts the HyperRAM read margin from the tap nearest the bit centre
-   (0.688 ns), while training takes the middle of the cut window, which
-   roughly halves it; `flow/io_budget.py` was not changed. A3: a long run of
+   trained at a CK-to-data delay near 5.9 ns. `flow/io_budget.py` trains
+   every delay of the assumed range by the controller's rule and finds
+   0.275 ns of margin at the middle of that gap with the assumed eye.
+   A3: a long run of
    dropped reads with no release between them can age the release point
    past half the ISCR range, so a present slice's packets are then dropped
    as late; not handled (`doc/units/merger.rst`, Read errors). A5: an

@@ -108,3 +108,13 @@ The benches were run with `python3 tests/run.py --build build/tests --only NAME`
 Three faults were planted in copies of the new RTL and `hyperram_ctrl` was run on each. The tie rule of the sweep records turned to keep the highest run failed 19 checks (`input 8 entry edge flag 0 at 4.500 ns, 1 expected`). Removing the hold of the delay steps during the claim and the probe reads failed 100 checks with wrong read data. Not marking an input's word for sending when its centre is written passed, because with the present pipeline every word is sent after its centre is written, so that mark only guards later changes in timing.
 
 Variant B was not synthesized, and no placement of the whole design was run, so `flow/check_crossings.py` has not been run on the changed `u_train_state` rows of `flow/crossings.tsv`.
+
+## The budget at the trained tap
+
+The margin above was counted from the reachable tap nearest the centre of the bit, while training sets the tap at the middle of the window that it sees, which in the gap between the two alignments lies half a cut window from its inner edge. `flow/io_budget.py` now trains every CK-to-data delay of the assumed range in 1 ps steps by the controller's rule (longer window, alignment 0 on a tie, middle tap) and subtracts the controller's 4-tap least margin. On the same routed dump (`tests/cases/flow/shell.io_delays`) the least margin is 0.275 ns on all nine inputs, at the middle of the gap:
+
+```
+hyperram read    hr_dq[0] margin for x 2.15 to 8.65 ns          0.275 ns in [  0.000,   2.500]  margin   0.275 ns  ok
+```
+
+With an RWDS and DQ uncertainty of 1.45 ns (eye half-width 1.05 ns) the earlier count still passed with 0.038 ns, and the new one fails, as the controller does when it refuses a 6-tap window (`tests/flow/test_checks.py`).
