@@ -67,6 +67,21 @@ merger A  ooc region merger 42 2 94 21: 7125 LUT, 2728 FF, 8056 sites, fill 88.4
 merger A  Info: Max frequency for clock 'clk': 148.28 MHz (PASS at 133.33 MHz)
 ```
 
+## Slices on the RTL of this revision
+
+The slices were timed again on the core RTL of commit fe2a789 (the deinterleaver with the link SYNC state and the BLOCK_START sequence check, and the datapath resets removed), on a clone of commit 05d316c: `make synth-a synth-b`, then `python3 flow/ooc.py --work build/ooc --only slice0 slice1 slice2 slice3 slice4 slice5 --jobs 3 --timeout 2400`. It took 10 minutes and ended with `ooc: every clock met`. A slice region now holds 2,458 LUT cells and 2,034 flip-flops (2,415 and 2,008 before), at 73.5 to 77.6% fill in the four narrow regions. Figures in MHz, seeds 1 and 2:
+
+| Slice | `clk` A | `dec_clk` A | `clk` B | `dec_clk` B |
+|---|---|---|---|---|
+| slice0 | 142.35, 138.77 | 182.15, 181.23 | 140.41, 146.26 | 185.91, 190.01 |
+| slice1 | 142.78, 145.35 | 186.57, 185.12 | 140.19, 146.33 | 191.90, 192.42 |
+| slice2 | 134.44, 145.75 | 183.55, 183.69 | 145.50, 139.59 | 176.40, 171.79 |
+| slice3 | 138.45, 140.27 | 181.98, 186.85 | 139.84, 143.14 | 185.12, 189.25 |
+| slice4 | 142.49, 148.08 | 194.93, 194.14 | 148.63, 146.43 | 191.98, 197.01 |
+| slice5 | 144.26, 139.90 | 196.23, 169.29 | 145.33, 140.13 | 184.81, 184.74 |
+
+The closest is slice2 A on seed 1, 1.1 MHz above its 133.33 MHz target, on a parser path with 4.9 of 7.4 ns in routing. The merger, the decoders and the shell were not run on this RTL here.
+
 ## Misses
 
 **Decoders.** Each decoder packs to 16,549 LUT cells and 14,853 flip-flops, 85.5% of the sites of `decoder0` and 84.0% of `decoder1`. With the heap placer, no decoder run finished its first placement iteration. A later run of both on seed 1 (`python3 flow/ooc.py --only decoder0 decoder1 --variants a --seeds 1 --jobs 2 --timeout 2400`) ended with `nextpnr ran past 2400 s` for each, still in that iteration, and earlier runs on seeds 1 and 2 were stopped by hand after 4 to 22 minutes. The static placer on `decoder0` ran 17 minutes of global placement with its overlap held at 32 to 35% of the LUT cells (it ends at about 20% for a slice), and was stopped too. Grouped by clock, clock enable and set or reset net, the decoder's flip-flops alone need 7,643 of the region's 9,680 slices (79%, two flip-flops per slice, `python3 flow/ooc_control_sets.py build/ooc/decoder0_a/decoder0.json`), and each of those slices must also take its two LUTs, so the region is likely too full to legalise. The decoder out of context therefore has no figure in its region, and the whole-die figure below is the last one.
