@@ -79,15 +79,15 @@ module merger
     return a != b && !difference[ISCR_BITS-1];
   endfunction
 
-  // round-robin choice after last, written with constant indices so that
-  // no modulo is built
+  // round-robin choice after last: the lowest request above last, or else
+  // the lowest request
   function automatic logic [3:0] round_robin(input logic [S-1:0] request, input slice_t last);
     logic [3:0] choice;
     choice = '0;
-    for (int l = 0; l < S; l++)
-      if (last == slice_t'(l))
-        for (int step = S; step >= 1; step--)
-          if (request[(l + step) % S]) choice = {1'b1, slice_t'((l + step) % S)};
+    for (int k = S - 1; k >= 0; k--)
+      if (request[k]) choice = {1'b1, slice_t'(k)};
+    for (int k = S - 1; k >= 0; k--)
+      if (request[k] && slice_t'(k) > last) choice = {1'b1, slice_t'(k)};
     return choice;
   endfunction
 
@@ -602,9 +602,8 @@ module merger
   logic [S-1:0] head_b;
   iscr_t key_b [S];
   logic [S-1:0] due_b;
-  logic before_b [S][S];
-  logic [S-1:0] marked_b, flagged_b;
-  logic [S-1:0] passed_b [S];
+  logic [S-1:0] before_b [S];
+  logic [S-1:0] flagged_b;
   logic hold_any;
 
   logic release_c [NUM_GROUPS];
@@ -612,8 +611,6 @@ module merger
   logic [S-1:0] winner_c [NUM_GROUPS];
   logic buffer_c [NUM_GROUPS];
   iscr_t key_c [NUM_GROUPS];
-  logic marked_c [NUM_GROUPS];
-  logic [S-1:0] passed_c [NUM_GROUPS];
   logic flagged_c [NUM_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -672,32 +669,27 @@ module merger
         head_b[k] <= 1'b0;
         key_b[k] <= '0;
         due_b[k] <= 1'b0;
-        for (int m = 0; m < S; m++) before_b[k][m] <= 1'b0;
-        passed_b[k] <= '0;
+        before_b[k] <= '0;
       end
-      marked_b <= '0;
       flagged_b <= '0;
     end else begin
       for (int k = 0; k < S; k++) begin
         automatic logic [1:0] g = group_of[k];
-        automatic logic [S-1:0] passed = '0;
         kind_b[k] <= kind_a[k];
         head_b[k] <= head_a[k];
         key_b[k] <= key_a[k];
         due_b[k] <= !later(key_a[k], horizon[g])
                     && (pace_free[g] || !later(key_a[k], pace_horizon[g]));
-        // the marks of every member slice that this key would pass
-        for (int m = 0; m < S; m++) passed[m] = mark_valid[m] && member[g][m] && later(key_a[k], mark[m]);
-        passed_b[k] <= passed;
-        marked_b[k] <= |passed;
         flagged_b[k] <= buffer_gap[k][head_a[k]];
-        // a slice without records stands for its newest ISCR and wins ties
-        for (int m = 0; m < S; m++) begin
+        // only the pairs with k < m are compared, because the order is
+        // antisymmetric; a slice without records stands for its newest ISCR
+        // and wins ties
+        for (int m = k + 1; m < S; m++) begin
           automatic iscr_t distance = key_a[m] - key_a[k];
           if (key_a[k] != key_a[m]) before_b[k][m] <= !distance[ISCR_BITS-1];
           else if ((kind_a[k] == KIND_FRONT) != (kind_a[m] == KIND_FRONT))
             before_b[k][m] <= kind_a[k] == KIND_FRONT;
-          else before_b[k][m] <= k < m;
+          else before_b[k][m] <= 1'b1;
         end
       end
     end
@@ -710,9 +702,7 @@ module merger
         winner_c[g] <= '0;
         buffer_c[g] <= 1'b0;
         key_c[g] <= '0;
-        marked_c[g] <= 1'b0;
         flagged_c[g] <= 1'b0;
-        passed_c[g] <= '0;
       end
     end else begin
       // the order is strict, so at most one slice wins and its fields are
@@ -722,29 +712,25 @@ module merger
         automatic logic [S-1:0] wins = '0;
         automatic slice_t winner = '0;
         automatic iscr_t key = '0;
-        automatic logic [S-1:0] passed = '0;
         for (int k = 0; k < S; k++) begin
           if (member[g][k] && kind_b[k] == KIND_WAIT) wait_any = 1'b1;
           wins[k] = member[g][k] && kind_b[k] == KIND_HEAD;
           for (int m = 0; m < S; m++)
             if (m != k && member[g][m] && (kind_b[m] == KIND_HEAD || kind_b[m] == KIND_FRONT)
-                && !before_b[k][m])
+                && !(k < m ? before_b[k][m] : !before_b[m][k]))
               wins[k] = 1'b0;
         end
         for (int k = 0; k < S; k++)
           if (wins[k]) begin
             winner = winner | slice_t'(k);
             key = key | key_b[k];
-            passed = passed | passed_b[k];
           end
         release_c[g] <= |(wins & due_b) && !wait_any && started[g];
         slice_c[g] <= winner;
         winner_c[g] <= wins;
         buffer_c[g] <= |(wins & head_b);
         key_c[g] <= key;
-        marked_c[g] <= |(wins & marked_b);
         flagged_c[g] <= |(wins & flagged_b);
-        passed_c[g] <= passed;
       end
     end
 
@@ -805,11 +791,21 @@ module merger
   assign pick_buffer = buffer_c[pick_group];
   assign pick_key = key_c[pick_group];
 
-  logic pick_gap, pick_marked;
-  logic [S-1:0] pick_passed;
-  assign pick_marked = marked_c[pick_group];
-  assign pick_passed = passed_c[pick_group];
-  assign pick_gap = gap_pending[pick_group] || flagged_c[pick_group] || pick_marked;
+  // the gap marks are compared with the released key only, in the cycle
+  // after the pick, when nothing else writes them; ts_gap is ready two
+  // cycles before the first word
+  logic pick_gap;
+  logic sent_valid;
+  logic [1:0] sent_group;
+  iscr_t sent_key;
+  logic sent_gap;
+  logic [S-1:0] sent_passed;
+
+  assign pick_gap = gap_pending[pick_group] || flagged_c[pick_group];
+
+  always_comb
+    for (int m = 0; m < S; m++)
+      sent_passed[m] = sent_valid && mark_valid[m] && member[sent_group][m] && later(sent_key, mark[m]);
 
   // absence
   logic [S-1:0] absence_now;
@@ -1134,6 +1130,10 @@ module merger
       out_buffer <= 1'b0;
       ts_stream <= '0;
       ts_gap <= 1'b0;
+      sent_valid <= 1'b0;
+      sent_group <= '0;
+      sent_key <= '0;
+      sent_gap <= 1'b0;
       lost_backlog <= '0;
       retry_backlog <= '0;
       lost_count <= '0;
@@ -1227,7 +1227,7 @@ module merger
         // a loss inside the ring (lost write, overflow) marks its slice, and the
         // first packet that the group releases with a later iscr clears the mark
         // and carries the gap
-        if (pick_now && pick_passed[k]) begin
+        if (sent_passed[k]) begin
           mark_valid[k] <= 1'b0;
         end else if (offer_slice[k] && (!mark_valid[k] || later(mark[k], offer_iscr))) begin
           mark_valid[k] <= 1'b1;
@@ -1414,12 +1414,18 @@ module merger
         out_slice <= pick_slice;
         out_buffer <= pick_buffer;
         ts_stream <= pick_group;
-        ts_gap <= pick_gap;
-        ev_group_packet_out[pick_group] <= 1'b1;
-        ev_group_gap[pick_group] <= pick_gap;
+        sent_group <= pick_group;
+        sent_key <= pick_key;
+        sent_gap <= pick_gap;
       end else if (output_busy) begin
         output_started <= 1'b1;
         if (output_done) output_busy <= 1'b0;
+      end
+      sent_valid <= pick_now;
+      if (sent_valid) begin
+        ts_gap <= sent_gap || (|sent_passed);
+        ev_group_packet_out[sent_group] <= 1'b1;
+        ev_group_gap[sent_group] <= sent_gap || (|sent_passed);
       end
 
       // restart counters, one pulse per record, counted from the state
