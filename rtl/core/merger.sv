@@ -277,6 +277,7 @@ module merger
   logic decide_full, decide_below_min, decide_member;
   iscr_t decide_newest;
   logic [22:0] decide_addr;
+  index_t decide_next;
   logic [4:0] decide_log_slot;
   logic prepare_valid, disturb_now;
   logic admit_start, admit_rejoin, admit_accept, drop_late, drop_overflow;
@@ -354,6 +355,7 @@ module merger
   logic [1:0] apply_group;
   iscr_t apply_iscr, apply_error, apply_newest;
   logic [22:0] apply_addr;
+  index_t apply_next;
   logic [4:0] apply_log_slot;
   logic apply_now, admit_now, start_now, join_now, late_now, overflow_now;
 
@@ -374,6 +376,7 @@ module merger
       apply_error <= '0;
       apply_newest <= '0;
       apply_addr <= '0;
+      apply_next <= '0;
       apply_log_slot <= '0;
     end else begin
       apply_valid <= decide_now;
@@ -391,6 +394,7 @@ module merger
       apply_error <= decide_error;
       apply_newest <= decide_newest;
       apply_addr <= decide_addr;
+      apply_next <= decide_next;
       apply_log_slot <= decide_log_slot;
     end
 
@@ -589,7 +593,8 @@ module merger
   // release evaluation, three registered stages
 
   iscr_t horizon [NUM_GROUPS];
-  iscr_t hold_horizon [S];
+  slice_t hold_slice, hold_index;
+  iscr_t hold_horizon, hold_newest;
   iscr_t pace_horizon [NUM_GROUPS];
   logic pace_free [NUM_GROUPS];
 
@@ -620,7 +625,10 @@ module merger
         pace_horizon[g] <= '0;
         pace_free[g] <= 1'b1;
       end
-      for (int k = 0; k < S; k++) hold_horizon[k] <= '0;
+      hold_slice <= '0;
+      hold_index <= '0;
+      hold_horizon <= '0;
+      hold_newest <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         automatic iscr_t elapsed = now - last_out[g];
@@ -628,9 +636,13 @@ module merger
         pace_horizon[g] <= release_point[g] + {elapsed[ISCR_BITS-2:0], 1'b0};
         pace_free[g] <= !last_valid[g] || elapsed[ISCR_BITS-1:ISCR_BITS-2] != 2'b00;
       end
-      // the hold test takes its horizon one cycle later than the release
-      // test, which the three quiet cycles before an absence cover
-      for (int k = 0; k < S; k++) hold_horizon[k] <= horizon[group_of[k]];
+      // one slice per cycle takes the hold test, with operands one cycle
+      // older than the release test's, which the three quiet cycles before
+      // an absence cover
+      hold_slice <= hold_slice == slice_t'(S - 1) ? '0 : hold_slice + 1'b1;
+      hold_index <= hold_slice;
+      hold_horizon <= horizon[group_of[hold_slice]];
+      hold_newest <= newest[hold_slice];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -644,10 +656,11 @@ module merger
       hold_any <= 1'b0;
     end else begin
       automatic logic [S-1:0] hold = '0;
+      automatic iscr_t silence = hold_horizon - hold_newest;
+      automatic logic expired = !silence[ISCR_BITS-1] && silence >= iscr_t'(HOLD_LIMIT);
       for (int k = 0; k < S; k++) begin
         automatic logic full_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FULL;
         automatic logic [1:0] g = group_of[k];
-        automatic iscr_t silence = hold_horizon[k] - newest[k];
         if (!member[g][k]) kind_a[k] <= KIND_NONE;
         else if (full_head) kind_a[k] <= KIND_HEAD;
         else if (used[k] != '0) kind_a[k] <= KIND_WAIT;
@@ -655,8 +668,7 @@ module merger
         else kind_a[k] <= KIND_NONE;
         key_a[k] <= full_head ? buffer_iscr[k][head[k]] : newest[k];
         head_a[k] <= head[k];
-        hold[k] = member[g][k] && present[k] && used[k] == '0
-                  && !silence[ISCR_BITS-1] && silence >= iscr_t'(HOLD_LIMIT);
+        hold[k] = hold_index == slice_t'(k) && member[g][k] && present[k] && used[k] == '0 && expired;
         hold_a[k] <= hold[k];
       end
       hold_any <= |hold;
@@ -889,6 +901,7 @@ module merger
       decide_log_slot <= '0;
       decide_newest <= '0;
       decide_addr <= '0;
+      decide_next <= '0;
     end else begin
       operand_valid <= (half_state[0] == HALF_DECIDE || half_state[1] == HALF_DECIDE)
                        && !decide_now && !apply_valid && !disturb_now;
@@ -931,6 +944,7 @@ module merger
       decide_log_slot <= operand_log_slot;
       decide_newest <= operand_newest;
       decide_addr <= ring_address(operand_slice, operand_index);
+      decide_next <= ring_step(operand_index);
     end
 
   // output of released records
@@ -1043,17 +1057,24 @@ module merger
   // a lost record (overflow or restart) reaches its slice's gap mark one
   // cycle later, and the quiet window keeps a pick away until then
   logic [S-1:0] offer_slice;
+  slice_t offer_index;
   iscr_t offer_iscr;
+  logic offer_earlier;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       offer_slice <= '0;
+      offer_index <= '0;
       offer_iscr <= '0;
     end else begin
       for (int k = 0; k < S; k++)
         offer_slice[k] <= (scan_valid && scan_result_slice == slice_t'(k)) || (overflow_now && apply_hot[k]);
+      offer_index <= scan_valid ? scan_result_slice : apply_slice;
       offer_iscr <= scan_valid ? iscr_rdata : apply_newest;
     end
+
+  // only one slice has an offer in a cycle
+  assign offer_earlier = !mark_valid[offer_index] || later(mark[offer_index], offer_iscr);
 
   // state update
 
@@ -1212,7 +1233,7 @@ module merger
           pending[k] <= '0;
         end else begin
           if (admit_here) begin
-            wr_index[k] <= ring_step(wr_index[k]);
+            wr_index[k] <= apply_next;
             log_slot[k] <= log_slot[k] + 1'b1;
           end
           // both neighbours are formed from the registers alone, so the
@@ -1229,7 +1250,7 @@ module merger
         // and carries the gap
         if (sent_passed[k]) begin
           mark_valid[k] <= 1'b0;
-        end else if (offer_slice[k] && (!mark_valid[k] || later(mark[k], offer_iscr))) begin
+        end else if (offer_slice[k] && offer_earlier) begin
           mark_valid[k] <= 1'b1;
           mark[k] <= offer_iscr;
         end
@@ -1281,6 +1302,7 @@ module merger
         automatic logic here = 32'(apply_group) == g;
         automatic logic absent_here = |(leave_now & member[g]);
         automatic logic pick_here = pick_now && 32'(pick_group) == g;
+        automatic iscr_t moved = offset[g] + (time_jump ? time_step : min_error[g][ISCR_BITS-1] ? '1 : iscr_t'(1));
 
         if (start_now && here) begin
           group_state[g] <= GROUP_ACQUIRE;
@@ -1298,7 +1320,7 @@ module merger
             min_valid[g] <= 1'b1;
           end
         end else if (time_jump) begin
-          offset[g] <= offset[g] + time_step;
+          offset[g] <= moved;
         end else if (retake_now && group_state[g] != GROUP_IDLE) begin
           group_state[g] <= GROUP_ACQUIRE;
           armed[g] <= 1'b0;
@@ -1309,8 +1331,7 @@ module merger
             if (armed[g]) group_state[g] <= GROUP_TRACK;
             armed[g] <= 1'b1;
           end else if (group_state[g] == GROUP_TRACK && min_valid[g]) begin
-            if (min_error[g][ISCR_BITS-1]) offset[g] <= offset[g] - 1'b1;
-            else if (min_error[g] != '0) offset[g] <= offset[g] + 1'b1;
+            if (min_error[g] != '0) offset[g] <= moved;
             min_valid[g] <= 1'b0;
           end
         end
