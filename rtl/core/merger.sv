@@ -590,11 +590,11 @@ module merger
   assign load_write = !cmd_valid_q && !hr_restart && want_write && (!prefer_read || !want_read);
   assign load_read = !cmd_valid_q && !hr_restart && want_read && !load_write;
 
-  // release evaluation, three registered stages
+  // release evaluation, four registered stages
 
   iscr_t horizon [NUM_GROUPS];
   slice_t hold_slice, hold_index;
-  iscr_t hold_horizon, hold_newest;
+  iscr_t hold_silence;
   iscr_t pace_horizon [NUM_GROUPS];
   logic pace_free [NUM_GROUPS];
 
@@ -606,7 +606,6 @@ module merger
   kind_t kind_b [S];
   logic [S-1:0] head_b;
   iscr_t key_b [S];
-  logic [S-1:0] due_b;
   logic [S-1:0] before_b [S];
   logic [S-1:0] flagged_b;
   logic hold_any;
@@ -618,6 +617,13 @@ module merger
   iscr_t key_c [NUM_GROUPS];
   logic flagged_c [NUM_GROUPS];
 
+  logic release_d [NUM_GROUPS];
+  slice_t slice_d [NUM_GROUPS];
+  logic [S-1:0] winner_d [NUM_GROUPS];
+  logic buffer_d [NUM_GROUPS];
+  iscr_t key_d [NUM_GROUPS];
+  logic flagged_d [NUM_GROUPS];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -627,8 +633,7 @@ module merger
       end
       hold_slice <= '0;
       hold_index <= '0;
-      hold_horizon <= '0;
-      hold_newest <= '0;
+      hold_silence <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         automatic iscr_t elapsed = now - last_out[g];
@@ -636,13 +641,12 @@ module merger
         pace_horizon[g] <= release_point[g] + {elapsed[ISCR_BITS-2:0], 1'b0};
         pace_free[g] <= !last_valid[g] || elapsed[ISCR_BITS-1:ISCR_BITS-2] != 2'b00;
       end
-      // one slice per cycle takes the hold test, with operands one cycle
-      // older than the release test's, which the three quiet cycles before
-      // an absence cover
+      // one slice per cycle takes the hold test, its silence taken a cycle
+      // ahead of the compare, which the three quiet cycles before an
+      // absence cover
       hold_slice <= hold_slice == slice_t'(S - 1) ? '0 : hold_slice + 1'b1;
       hold_index <= hold_slice;
-      hold_horizon <= horizon[group_of[hold_slice]];
-      hold_newest <= newest[hold_slice];
+      hold_silence <= horizon[group_of[hold_slice]] - newest[hold_slice];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -656,8 +660,7 @@ module merger
       hold_any <= 1'b0;
     end else begin
       automatic logic [S-1:0] hold = '0;
-      automatic iscr_t silence = hold_horizon - hold_newest;
-      automatic logic expired = !silence[ISCR_BITS-1] && silence >= iscr_t'(HOLD_LIMIT);
+      automatic logic expired = !hold_silence[ISCR_BITS-1] && hold_silence >= iscr_t'(HOLD_LIMIT);
       for (int k = 0; k < S; k++) begin
         automatic logic full_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FULL;
         automatic logic [1:0] g = group_of[k];
@@ -680,18 +683,14 @@ module merger
         kind_b[k] <= KIND_NONE;
         head_b[k] <= 1'b0;
         key_b[k] <= '0;
-        due_b[k] <= 1'b0;
         before_b[k] <= '0;
       end
       flagged_b <= '0;
     end else begin
       for (int k = 0; k < S; k++) begin
-        automatic logic [1:0] g = group_of[k];
         kind_b[k] <= kind_a[k];
         head_b[k] <= head_a[k];
         key_b[k] <= key_a[k];
-        due_b[k] <= !later(key_a[k], horizon[g])
-                    && (pace_free[g] || !later(key_a[k], pace_horizon[g]));
         flagged_b[k] <= buffer_gap[k][head_a[k]];
         // only the pairs with k < m are compared, because the order is
         // antisymmetric; a slice without records stands for its newest ISCR
@@ -737,7 +736,7 @@ module merger
             winner = winner | slice_t'(k);
             key = key | key_b[k];
           end
-        release_c[g] <= |(wins & due_b) && !wait_any && started[g];
+        release_c[g] <= |wins && !wait_any && started[g];
         slice_c[g] <= winner;
         winner_c[g] <= wins;
         buffer_c[g] <= |(wins & head_b);
@@ -746,9 +745,33 @@ module merger
       end
     end
 
+  // the release time and the catch-up limit are tested on the winner's key
+  // alone
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        release_d[g] <= 1'b0;
+        slice_d[g] <= '0;
+        winner_d[g] <= '0;
+        buffer_d[g] <= 1'b0;
+        key_d[g] <= '0;
+        flagged_d[g] <= 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        release_d[g] <= release_c[g] && !later(key_c[g], horizon[g])
+                        && (pace_free[g] || !later(key_c[g], pace_horizon[g]));
+        slice_d[g] <= slice_c[g];
+        winner_d[g] <= winner_c[g];
+        buffer_d[g] <= buffer_c[g];
+        key_d[g] <= key_c[g];
+        flagged_d[g] <= flagged_c[g];
+      end
+    end
+
   // pick and quiet window
 
-  logic [1:0] quiet;
+  logic [2:0] quiet;
   logic event_now, event_now_except_pick;
   logic output_busy, output_started;
   logic pick_now;
@@ -760,18 +783,24 @@ module merger
   slice_t out_slice;
   logic out_buffer;
 
-  // a record whose repeated read was flagged too leaves the ring from the
-  // current state, in a cycle that holds the pick back
+  // a record whose repeated read was flagged too leaves the ring in a cycle
+  // that holds the pick back; the wants are registered, and a slice's want
+  // is cleared with its drop, because the registered copy still shows it
   logic [S-1:0] drop_want;
   logic drop_any, drop_now;
   slice_t drop_slice;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) drop_want <= '0;
+    else
+      for (int k = 0; k < S; k++)
+        drop_want[k] <= queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FAILED
+                        && !(drop_now && drop_slice == slice_t'(k));
+
   always_comb begin
     drop_slice = '0;
-    for (int k = S - 1; k >= 0; k--) begin
-      drop_want[k] = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FAILED;
+    for (int k = S - 1; k >= 0; k--)
       if (drop_want[k]) drop_slice = slice_t'(k);
-    end
   end
 
   assign drop_any = |drop_want;
@@ -785,11 +814,11 @@ module merger
     for (int l = 0; l < GROUPS; l++)
       if (pick_last == 2'(l))
         for (int step = GROUPS; step >= 1; step--)
-          if (release_c[(l + step) % GROUPS]) begin
+          if (release_d[(l + step) % GROUPS]) begin
             found = 1'b1;
             pick_group = 2'((l + step) % GROUPS);
           end
-    pick_now = found && !output_busy && quiet == 2'd3 && !event_now_except_pick;
+    pick_now = found && !output_busy && quiet == 3'd4 && !event_now_except_pick;
   end
 
   // a pending absence or drop holds the pick back, so neither meets a pick
@@ -799,9 +828,9 @@ module merger
                         || time_jump || hold_any;
   assign drop_now = drop_any && !drop_blocked;
   assign event_now_except_pick = drop_blocked || drop_any;
-  assign pick_slice = slice_c[pick_group];
-  assign pick_buffer = buffer_c[pick_group];
-  assign pick_key = key_c[pick_group];
+  assign pick_slice = slice_d[pick_group];
+  assign pick_buffer = buffer_d[pick_group];
+  assign pick_key = key_d[pick_group];
 
   // the gap marks are compared with the released key only, in the cycle
   // after the pick, when nothing else writes them; ts_gap is ready two
@@ -813,7 +842,7 @@ module merger
   logic sent_gap;
   logic [S-1:0] sent_passed;
 
-  assign pick_gap = gap_pending[pick_group] || flagged_c[pick_group];
+  assign pick_gap = gap_pending[pick_group] || flagged_d[pick_group];
 
   always_comb
     for (int m = 0; m < S; m++)
@@ -825,7 +854,7 @@ module merger
 
   always_comb
     for (int k = 0; k < S; k++)
-      absence_now[k] = hold_a[k] && quiet == 2'd3 && !restart_busy && !time_jump && !prepare_valid
+      absence_now[k] = hold_a[k] && quiet >= 3'd3 && !restart_busy && !time_jump && !prepare_valid
                        && !apply_valid;
 
   // a slice whose ring the restart left empty leaves in the next cycle,
@@ -1219,7 +1248,7 @@ module merger
       // per slice pointers
       for (int k = 0; k < S; k++) begin
         automatic logic admit_here = admit_now && apply_hot[k];
-        automatic logic pick_here = pick_now && winner_c[pick_group][k];
+        automatic logic pick_here = pick_now && winner_d[pick_group][k];
         automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
         automatic logic take_here = pick_here || drop_here;
         automatic logic done_here = write_done_now && done_slice == slice_t'(k);
@@ -1425,7 +1454,7 @@ module merger
       end
 
       // quiet window after events that the evaluation has not yet seen
-      quiet <= event_now ? 2'd0 : (quiet == 2'd3 ? 2'd3 : quiet + 1'b1);
+      quiet <= event_now ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 1'b1);
 
       // output
       if (pick_now) begin
