@@ -73,9 +73,10 @@ begin
   return value;
 end;
 
+-- as in the RTL, a value half the range ahead counts as later
 function later(a: iscr_t; b: iscr_t): boolean;
 begin
-  return signed(wrap(a - b)) > 0;
+  return signed(wrap(a - b)) > 0 | wrap(a - b) = HALF_RANGE;
 end;
 
 -- time since the release time of an ISCR, negative before it

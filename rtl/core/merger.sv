@@ -72,11 +72,12 @@ module merger
   typedef enum logic [1:0] {HALF_FREE, HALF_FILLING, HALF_DECIDE, HALF_QUEUED} half_state_t;
   typedef enum logic [1:0] {GROUP_IDLE, GROUP_ACQUIRE, GROUP_TRACK} group_state_t;
 
-  // equality is taken from the operands, beside the subtraction
+  // a is later than b when a - b lies in 1 to 2^21 modulo 2^22, which is
+  // the sign of b - a alone, with no zero test
   function automatic logic later(input iscr_t a, input iscr_t b);
     iscr_t difference;
-    difference = a - b;
-    return a != b && !difference[ISCR_BITS-1];
+    difference = b - a;
+    return difference[ISCR_BITS-1];
   endfunction
 
   // round-robin choice after last: the lowest request above last, or else
@@ -693,14 +694,13 @@ module merger
         key_b[k] <= key_a[k];
         flagged_b[k] <= buffer_gap[k][head_a[k]];
         // only the pairs with k < m are compared, because the order is
-        // antisymmetric; a slice without records stands for its newest ISCR
-        // and wins ties
+        // antisymmetric; k comes first when key m - key k - 1 + tie is not
+        // negative, and tie is set where k wins equal keys (a slice without
+        // records stands for its newest ISCR and wins ties)
         for (int m = k + 1; m < S; m++) begin
-          automatic iscr_t distance = key_a[m] - key_a[k];
-          if (key_a[k] != key_a[m]) before_b[k][m] <= !distance[ISCR_BITS-1];
-          else if ((kind_a[k] == KIND_FRONT) != (kind_a[m] == KIND_FRONT))
-            before_b[k][m] <= kind_a[k] == KIND_FRONT;
-          else before_b[k][m] <= 1'b1;
+          automatic logic tie = kind_a[k] == KIND_FRONT || kind_a[m] != KIND_FRONT;
+          automatic logic [ISCR_BITS:0] distance = {key_a[m], 1'b1} + {~key_a[k], tie};
+          before_b[k][m] <= !distance[ISCR_BITS];
         end
       end
     end
