@@ -776,9 +776,13 @@ module merger
   logic output_busy, output_started;
   logic pick_now;
   logic [1:0] pick_group, pick_last;
-  slice_t pick_slice;
-  logic pick_buffer;
-  iscr_t pick_key;
+  logic take_valid, take_now;
+  logic [1:0] take_group;
+  slice_t take_slice;
+  logic [S-1:0] take_winner;
+  logic take_buffer;
+  iscr_t take_key;
+  logic take_gap;
   logic output_done;
   slice_t out_slice;
   logic out_buffer;
@@ -806,7 +810,7 @@ module merger
   assign drop_any = |drop_want;
 
   assign event_now = apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                     || time_jump || pick_now || drop_now || (|leave_now);
+                     || time_jump || pick_now || take_valid || drop_now || (|leave_now);
 
   always_comb begin
     automatic logic found = 1'b0;
@@ -825,28 +829,45 @@ module merger
   // in a cycle, and the expired hold holds the drop back in turn
   logic drop_blocked;
   assign drop_blocked = prepare_valid || apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                        || time_jump || hold_any;
+                        || time_jump || hold_any || take_valid;
   assign drop_now = drop_any && !drop_blocked;
   assign event_now_except_pick = drop_blocked || drop_any;
-  assign pick_slice = slice_d[pick_group];
-  assign pick_buffer = buffer_d[pick_group];
-  assign pick_key = key_d[pick_group];
+
+  // the pick is registered and takes its record in the next cycle, unless
+  // hr_restart comes in that cycle and cancels it; nothing else that writes
+  // the same registers can happen then
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_group <= '0;
+      take_slice <= '0;
+      take_winner <= '0;
+      take_buffer <= 1'b0;
+      take_key <= '0;
+      take_gap <= 1'b0;
+    end else begin
+      take_valid <= pick_now;
+      if (pick_now) begin
+        take_group <= pick_group;
+        take_slice <= slice_d[pick_group];
+        take_winner <= winner_d[pick_group];
+        take_buffer <= buffer_d[pick_group];
+        take_key <= key_d[pick_group];
+        take_gap <= gap_pending[pick_group] || flagged_d[pick_group];
+      end
+    end
+
+  assign take_now = take_valid && !hr_restart;
 
   // the gap marks are compared with the released key only, in the cycle
-  // after the pick, when nothing else writes them; ts_gap is ready two
-  // cycles before the first word
-  logic pick_gap;
+  // after the take, when nothing else writes them; ts_gap is ready a cycle
+  // before the first word
   logic sent_valid;
-  logic [1:0] sent_group;
-  iscr_t sent_key;
-  logic sent_gap;
   logic [S-1:0] sent_passed;
-
-  assign pick_gap = gap_pending[pick_group] || flagged_d[pick_group];
 
   always_comb
     for (int m = 0; m < S; m++)
-      sent_passed[m] = sent_valid && mark_valid[m] && member[sent_group][m] && later(sent_key, mark[m]);
+      sent_passed[m] = sent_valid && mark_valid[m] && member[take_group][m] && later(take_key, mark[m]);
 
   // absence
   logic [S-1:0] absence_now;
@@ -876,7 +897,7 @@ module merger
   // arrival error, compares), and a cycle with any event that writes their
   // inputs makes them stale, so the decision then waits for the next
   // preparation
-  assign disturb_now = pick_now || drop_now || (|leave_now) || hr_restart || time_jump || window_now
+  assign disturb_now = pick_now || take_valid || drop_now || (|leave_now) || hr_restart || time_jump || window_now
                        || scan_active || scan_valid || restart_busy;
 
   logic operand_valid, operand_started, operand_full, operand_member;
@@ -994,7 +1015,7 @@ module merger
 
   merger_reader #(.ADDR_BITS(10), .WORD_BITS(6)) u_out_reader (
     .clk, .rst_n, .clear(1'b0),
-    .start(pick_now), .base({pick_slice, pick_buffer, 6'd0}), .last_word(6'd46), .busy(out_reader_busy),
+    .start(take_now), .base({take_slice, take_buffer, 6'd0}), .last_word(6'd46), .busy(out_reader_busy),
     .ram_re(prefetch_re), .ram_addr(prefetch_raddr), .ram_rdata(prefetch_rdata),
     .out_valid(ts_valid), .out_ready(ts_ready), .out_data(ts_word),
     .out_first(ts_first), .out_last(ts_last)
@@ -1181,9 +1202,6 @@ module merger
       ts_stream <= '0;
       ts_gap <= 1'b0;
       sent_valid <= 1'b0;
-      sent_group <= '0;
-      sent_key <= '0;
-      sent_gap <= 1'b0;
       lost_backlog <= '0;
       retry_backlog <= '0;
       lost_count <= '0;
@@ -1248,7 +1266,7 @@ module merger
       // per slice pointers
       for (int k = 0; k < S; k++) begin
         automatic logic admit_here = admit_now && apply_hot[k];
-        automatic logic pick_here = pick_now && winner_d[pick_group][k];
+        automatic logic pick_here = take_now && take_winner[k];
         automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
         automatic logic take_here = pick_here || drop_here;
         automatic logic done_here = write_done_now && done_slice == slice_t'(k);
@@ -1316,7 +1334,7 @@ module merger
           end
         end
         if (pick_here) begin
-          buffer_state[k][pick_buffer] <= BUF_SENDING;
+          buffer_state[k][take_buffer] <= BUF_SENDING;
           head[k] <= !head[k];
         end
         if (drop_here) begin
@@ -1330,7 +1348,7 @@ module merger
       for (int g = 0; g < GROUPS; g++) begin
         automatic logic here = 32'(apply_group) == g;
         automatic logic absent_here = |(leave_now & member[g]);
-        automatic logic pick_here = pick_now && 32'(pick_group) == g;
+        automatic logic pick_here = take_now && 32'(take_group) == g;
         automatic iscr_t moved = offset[g] + (time_jump ? time_step : min_error[g][ISCR_BITS-1] ? '1 : iscr_t'(1));
 
         if (start_now && here) begin
@@ -1371,7 +1389,7 @@ module merger
         end
 
         if (pick_here) begin
-          release_point[g] <= pick_key;
+          release_point[g] <= take_key;
           release_valid[g] <= 1'b1;
           last_out[g] <= now;
           last_valid[g] <= 1'b1;
@@ -1457,25 +1475,22 @@ module merger
       quiet <= event_now ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 1'b1);
 
       // output
-      if (pick_now) begin
+      if (take_now) begin
         output_busy <= 1'b1;
         output_started <= 1'b0;
-        pick_last <= pick_group;
-        out_slice <= pick_slice;
-        out_buffer <= pick_buffer;
-        ts_stream <= pick_group;
-        sent_group <= pick_group;
-        sent_key <= pick_key;
-        sent_gap <= pick_gap;
+        pick_last <= take_group;
+        out_slice <= take_slice;
+        out_buffer <= take_buffer;
+        ts_stream <= take_group;
       end else if (output_busy) begin
         output_started <= 1'b1;
         if (output_done) output_busy <= 1'b0;
       end
-      sent_valid <= pick_now;
+      sent_valid <= take_now;
       if (sent_valid) begin
-        ts_gap <= sent_gap || (|sent_passed);
-        ev_group_packet_out[sent_group] <= 1'b1;
-        ev_group_gap[sent_group] <= sent_gap || (|sent_passed);
+        ts_gap <= take_gap || (|sent_passed);
+        ev_group_packet_out[take_group] <= 1'b1;
+        ev_group_gap[take_group] <= take_gap || (|sent_passed);
       end
 
       // restart counters, one pulse per record, counted from the state
