@@ -1059,15 +1059,6 @@ module merger
       end
     end
 
-  // ring counts one up and one down
-  index_t used_up [S], used_down [S];
-
-  always_comb
-    for (int k = 0; k < S; k++) begin
-      used_up[k] = used[k] + 1'b1;
-      used_down[k] = used[k] - 1'b1;
-    end
-
   // restart accounting
   logic [4:0] lost_sum;
   logic [3:0] retry_sum;
@@ -1276,21 +1267,18 @@ module merger
         if (hr_restart) begin
           wr_index[k] <= wr_index[k] >= index_t'(pending[k]) ? wr_index[k] - index_t'(pending[k])
                                                              : wr_index[k] + index_t'(RING_RECORDS) - index_t'(pending[k]);
-          used[k] <= used[k] - index_t'(pending[k]);
           pending[k] <= '0;
         end else begin
           if (admit_here) begin
             wr_index[k] <= apply_next;
             log_slot[k] <= log_slot[k] + 1'b1;
           end
-          // both neighbours are formed from the registers alone, so the
-          // late admission and pick decisions only select
-          if (admit_here && !take_here) used[k] <= used_up[k];
-          else if (take_here && !admit_here) used[k] <= used_down[k];
-          if (admit_here && !done_here) pending[k] <= pending[k] + 1'b1;
-          else if (done_here && !admit_here) pending[k] <= pending[k] - 1'b1;
+          if (admit_here != done_here) pending[k] <= pending[k] + (admit_here ? 5'd1 : '1);
         end
         if (take_here) rd_index[k] <= ring_step(rd_index[k]);
+        // one adder per ring count; a restart gives back the pending records
+        if (hr_restart || admit_here != take_here)
+          used[k] <= used[k] + (hr_restart ? -index_t'(pending[k]) : admit_here ? index_t'(1) : '1);
 
         // a loss inside the ring (lost write, overflow) marks its slice, and the
         // first packet that the group releases with a later iscr clears the mark
