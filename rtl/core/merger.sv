@@ -1265,8 +1265,9 @@ module merger
         automatic logic fill_here = read_end && fill_slice == slice_t'(k);
 
         if (hr_restart) begin
-          wr_index[k] <= wr_index[k] >= index_t'(pending[k]) ? wr_index[k] - index_t'(pending[k])
-                                                             : wr_index[k] + index_t'(RING_RECORDS) - index_t'(pending[k]);
+          // the borrow of the subtraction tells when the slots wrap
+          automatic logic [13:0] back = {1'b0, wr_index[k]} - 14'(pending[k]);
+          wr_index[k] <= back[13] ? back[12:0] + index_t'(RING_RECORDS) : back[12:0];
           pending[k] <= '0;
         end else begin
           if (admit_here) begin
