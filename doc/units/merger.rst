@@ -102,7 +102,9 @@ Time arithmetic
 ---------------
 
 All ISCR values and times are 22-bit and compared with wrap-around. Value a is later
-than b when (a − b) mod 2^22 is between 1 and 2^21 − 1. The current time is
+than b when (a − b) mod 2^22 is between 1 and 2^21. This is the sign of b − a,
+so no compare needs a zero test. Two values exactly 2^21 apart are each later
+than the other, which normal operation never produces. The current time is
 ``now`` = ``time_base[25:4]`` after three registers. Group g has an offset O. The
 release time of a packet with ISCR x is rt(x) = x + O + D. Its arrival error
 is e = now − x − O at admission.
@@ -177,10 +179,14 @@ NONE   ring empty and slice absent                      none
 
 The winner of a group is the member whose key is earliest among the HEAD and
 FRONT members. On equal keys FRONT wins over HEAD, and between two of the same
-kind the lower slice number wins. A packet is released when the winner is a
-HEAD, no member is WAIT, the group has a present member, rt(key) has passed,
-and the catch-up limit allows it. A FRONT winner means that a present slice
-may still deliver an earlier packet, so the group waits.
+kind the lower slice number wins. Slices k < m are ordered by the sign of
+key(m) − key(k) − 1 + t, where t is 1 when k wins equal keys, and m before k
+is the inverse. Two keys exactly 2^21 apart are therefore ordered as if the
+higher slice number held the earlier key, unless only that slice is FRONT. A
+packet is released when the winner is a HEAD, no member is WAIT, the group
+has a present member, rt(key) has passed, and the catch-up limit allows it.
+A FRONT winner means that a present slice may still deliver an earlier packet,
+so the group waits.
 
 The catch-up limit lets a packet x go no earlier than half its ISCR distance
 from the previous released packet p after that one was released, that is when
@@ -237,9 +243,10 @@ mark can leave the later loss without a flag.
 With one mark per group at the oldest lost record, a restart that lost two
 records of one slice had its flag carried by a packet of another slice that
 lay between them, and the second loss reached the output unflagged. The marks
-per slice cost 30 more 22-bit comparisons in the release evaluation (Yosys,
-merger alone: 485 LUT4 and 370 CCU2C more in variant A, 255 and 348 in
-variant B).
+are therefore kept per slice. They are compared with the key of the released
+packet only, in the cycle after the take, so they cost six comparisons and
+none in the evaluation. ``ts_gap``, ``ev_group_packet_out`` and
+``ev_group_gap`` are set in that cycle, a cycle before the first word.
 
 HyperRAM
 --------
@@ -339,29 +346,39 @@ cross from ``ts_clk`` by different paths.
 Evaluation pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-The evaluation takes three registered stages (kinds and keys, pairwise
-comparison, winner per group). A packet is picked only when none of these
-events happened in the current cycle or the three before it: an applied
-admission, a pick, a dropped record, a slice marked absent, ``hr_restart``,
-the ISCR log scan, a time base step, or the restart wait. A pick also waits
-while an admission is being decided or applied, and while the first stage
-holds an expired hold test, so a pick and an absence never share a cycle. A
-slice is marked absent from the hold test of the first stage only when none of
-these events happened in the three cycles before and no admission is being
-decided or applied.
+The evaluation takes four registered stages: kinds and keys, pairwise
+comparison, the winner of each group, and the release time and catch-up test
+of that winner. A packet is picked from the fourth stage only when none of
+these events happened in the current cycle or the four before it: an applied
+admission, a pick or its take, a dropped record, a slice marked absent,
+``hr_restart``, the ISCR log scan, a time base step, or the restart wait. A
+pick also waits while an admission is being decided or applied, and while the
+first stage holds an expired hold test, so a pick and an absence never share a
+cycle.
 
-A failed head record is dropped from the current state, not from the
-evaluation, in a cycle without a pick, in which a pick would not have to wait
-for anything but the three quiet cycles. The lowest slice number goes first
-when several slices have one. A drop and an absence never share a cycle,
-because an expired hold test stops the drop as it stops a pick.
+The pick is registered, and its record is taken from the ring in the next
+cycle. An ``hr_restart`` in that cycle cancels the take, and the packet is
+picked again after the scan. Nothing else that writes the same registers can
+come in that cycle, because no admission is decided in the cycle of a pick, the
+quiet window keeps an absence away and a drop waits for the take.
+
+The hold test takes one slice per cycle in turn, with the silence registered a
+cycle ahead of its compare, so an expired hold reaches the first stage within
+eight cycles. A slice is marked absent from it only when none of these events
+happened in the three cycles before and no admission is being decided or
+applied.
+
+A failed head record is dropped from registered drop requests, one cycle after
+its buffer failed, in a cycle without a pick or a take. The lowest slice number
+goes first when several slices have one. A drop and an absence never share a
+cycle, because an expired hold test stops the drop as it stops a pick.
 
 The operands, the arrival error and then the comparisons of an admission are
 registered in the three cycles before the decision. A decision is taken in a
 cycle that has no restart of either kind, scan, time base step, slew boundary
 or restart wait and no time base step due in the next cycle, and whose three
-previous cycles had none of these and no pick, drop or absence either. The outcome
-is registered and applied in the cycle after the decision. An ``hr_restart``
+previous cycles had none of these and no pick, take, drop or absence either.
+The outcome is registered and applied in the cycle after the decision. An ``hr_restart``
 in that cycle cancels it, and the record is decided again after the scan. A
 slew boundary that falls in that cycle is handled one cycle later. Each slice
 and group register has one writer per cycle this way. The pick re-checks
@@ -432,6 +449,29 @@ HRAM_TRAIN_STATUS bit 3.
 
 The staging buffer takes one record in 49 cycles, about 2 million records per
 second. The output sends one word per cycle.
+
+Resources
+---------
+
+Comparisons that only the winner needs are made once per group or per
+release and not per slice: the release time and the catch-up limit in the
+fourth stage, the gap marks after the take. The pair order is formed for
+k < m only, and the hold test and the gap-mark offer each use one comparator
+shared by the slices. The figures below come from ``python3 flow/ooc.py
+--only merger``, which synthesizes the merger alone with the comparison map
+and places it in its region.
+
+=================================  =========  =========
+Resource                           Variant A  Variant B
+=================================  =========  =========
+LUT4                               3,214      4,183
+CCU2C                              764        918
+TRELLIS_DPR16X4                    24         24
+Flip-flops                         2,961      3,395
+DP16KD                             4          4
+LUT cells after packing            5,326      6,659
+Fill of the region (8,056 sites)   66.1%      82.7%
+=================================  =========  =========
 
 Protocol models
 ---------------

@@ -25,6 +25,18 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 114s., 114 s wall
 
 All three are within the 300 s limit. `release.m` with its drops switched off reaches the same states as before them, and took 155 s against 129 s because the machine was shared. Before the read-error rules the buffer pipeline, with data tags modulo 3, passed with 9,725,419 states in 206 s.
 
+## Later at half the range
+
+The merger's `later` now counts a value exactly half the ISCR range ahead as later, because that is the sign of one subtraction with no zero test, and `release.m` takes the same definition. `make model` passed on the changed file, with the machine shared by other runs:
+
+```
+release: pass, 9775814 states, 197194270 rules fired in 241s., 241 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 4s., 4 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 109s., 109 s wall
+```
+
+`release.m` reaches 9,775,814 states against 5,163,930 before, and 241 s of the 300 s limit. `buffer_pipeline.m` has no ISCR order and is unchanged.
+
 ## Read errors
 
 In `buffer_pipeline.m` a read of either slice can end with a strobe error. Its buffer then waits for a repeat (`RETRY`), a second flagged read marks it `FAILED`, and a failed head leaves the ring without being sent. A HyperRAM restart now turns a pending buffer into `RETRY` in place, as the RTL does. A new invariant requires every queued buffer to hold the record that its place in the queue names, and the repeat checks its slot against the slot of the first read.
@@ -85,7 +97,7 @@ The first run, with three ring slots, three write and four read tracking entries
 * Writes of one slice complete in order, but in any order across slices. The global order is checked in `buffer_pipeline.m`.
 * No prefetch. A head is available once its write has completed, and a head not yet written makes the group wait.
 * The 100 ppm slew and the catch-up limit, which move release times only. The acquisition window ends at an arbitrary step.
-* The 63-cycle wait after `time_restart` and the three-stage evaluation pipeline.
+* The 63-cycle wait after `time_restart` and the four-stage evaluation pipeline.
 * Ring overflow. A full ring holds the packet in the link instead.
 * A headend restart happens only while no packet is in a link, and a link that is up delivers within `SKEW_LIMIT` steps (a slower link is modelled by its loss of lock).
 * The order and loss properties are checked only while the headend's ISCR count is continuous. After a headend jump the model checks only that no record is released before its write completes, that absent slices hold no records and that a group start finds every ring empty.
@@ -101,7 +113,7 @@ The first run, with three ring slots, three write and four read tracking entries
 
 * Two slices, two ring slots and two prefetch buffers per slice, two staging entries, two write and three read tracking entries, a HyperRAM queue of two, data tags modulo 2. Adjacent records are told apart, a slot's previous record (two admissions back) is not. Tags modulo 3 were checked without strobe errors in run 6 of Read errors.
 * ISCR order. Any slice whose head buffer is full may be evaluated and picked.
-* The three evaluation stages and the four-cycle quiet window are one registered evaluation that an admission marks stale. The two registered steps that prepare an admission in the RTL are not modelled.
+* The four evaluation stages and the quiet window are one registered evaluation that an admission marks stale. The RTL takes a picked record one cycle after the pick, and an `hr_restart` in that cycle cancels the take. The model's pick is one atomic step, which covers this because the actions that can fall between the pick and its take (a fill, a read command, a completed write, the end of a sending) touch other buffers or add to counts that the take only decrements, and a cancelled take is a restart before the pick. The two registered steps that prepare an admission in the RTL are not modelled.
 * The ISCR log scan after a restart, and the gap mark that it sets.
 * A write command and its 48 data words, a read and its data, a restart and the sending of a packet are each one atomic step.
 * Group start, absence and the gap flag (in `release.m`).

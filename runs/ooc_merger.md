@@ -104,3 +104,60 @@ After comparisons of up to 8 bits were mapped to LUTs (`flow/compare_map.v`, com
 
 The map costs the merger up to 24 MHz in variant B, while it gained the decoder 8 MHz. The critical path with the map runs from `jump_next` to `pick_gap` (9.26 ns, 7.61 ns of it routing, seed 2). Leaving the merger out of the map was tried and not kept. `read_slang` hands the core to Yosys as one flat module, so a selection by module name (`* merger* %d`) excludes nothing in `flow/synth.sh`, and the selection must name the merger's cells (`*/*u_merger.*`). That was not run again at full size before this record. Out of context, with the merger unmapped, it reached 149.5 MHz in variant A, and `spi_regs` reached 144.0 MHz. The map still applies to every unit, as in runs 19 and 20 of `runs/pnr_a.md`.
 
+
+## Cells cut, variant B at 133 MHz
+
+On commit 65ff3b5 the merger packed to 8,869 LUT cells in variant A and 10,894 in variant B, which is 110% and 135% of the 8,056 sites of its region, and neither variant met 133 MHz placed anywhere on the die. It had grown with the gap marks per slice and the repeat of a flagged read. Each netlist below was synthesized alone with the parameters of `c2rx_core.sv` and the flow's settings, and placed with the static placer of the earlier attempts on seeds 1 and 2:
+
+```
+yosys -p 'read_verilog -lib +/ecp5/cells_bb.v; read_slang flow/ecp5_blackbox.sv rtl/c2rx_pkg.sv rtl/common/ram_dp.sv rtl/core/merger_reader.sv rtl/core/merger.sv -G VARIANT=1 --top merger; synth_ecp5 -nowidelut -noflatten -top merger -run begin:coarse; proc; techmap -map flow/compare_map.v; synth_ecp5 -nowidelut -noflatten -top merger -run coarse:; stat; write_json merger.json'
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --json merger.json --freq 133 --seed 1
+```
+
+Each LUT cell of the first netlist was charged to the always block of the flip-flops that it feeds. The main state update took 43%, then the second evaluation stage, the admission preparation, the prefetch choice and the first evaluation stage. The 22-bit wrap-around comparisons were the largest single item: 36 gap-mark compares and 30 pairwise key compares in the second stage, 12 release and catch-up compares and 6 hold tests, each with a 22-bit equality test beside its carry chain.
+
+| Step | Commit | Change | A: LUT4 / CCU2C / FF | B: LUT4 / CCU2C / FF | LUT cells A / B | A seed 1 / 2 | B seed 1 / 2 |
+|---|---|---|---|---|---|---|---|
+| 0 | 65ff3b5 | start | 4,607 / 1,655 / 2,925 | 6,268 / 1,809 / 3,415 | 8,869 / 10,894 | 127.13 / 127.16 | 106.08 / 117.91 |
+| 1 | df32c7e | gap marks compared with the released key only, pairs k < m only, round-robin from two priority searches | 3,932 / 1,160 / 2,859 | 5,428 / 1,314 / 3,357 | 7,024 / 8,884 | 130.60 / 135.17 | 120.60 / 122.62 |
+| 2 | 7de1cc0 | one offset adder per group, next write index once per admission, one mark compare per offer, hold test one slice per cycle | 3,991 / 943 / 2,916 | 5,511 / 1,053 / 3,304 | 6,561 / 8,341 | 133.32 / 128.12 | 117.37 / 122.99 |
+| 3 | f0cf821 | release and catch-up test on the winner in a fourth stage, silence registered ahead of the hold compare, drop wants registered | 3,792 / 833 / 2,928 | 4,826 / 987 / 3,384 | 6,102 / 7,500 | 129.99 / 140.63 | 117.41 / 114.47 |
+| 4 | 2e5ddd6 | `later` from the sign of b − a, pair order from one carry chain with the tie as carry-in | 3,396 / 848 / 2,928 | 4,383 / 1,002 / 3,384 | 5,736 / 7,087 | 151.65 / 145.45 | 132.17 / 126.68 |
+| 5 | 13f5f08 | pick registered, record taken in the next cycle | 3,388 / 848 / 2,961 | 4,383 / 1,002 / 3,395 | 5,728 / 7,087 | 147.78 / 126.74 | 141.76 / 127.93 |
+| 6 | d27a373 | one adder per ring count and pending count | 3,270 / 764 / 2,961 | 4,274 / 918 / 3,395 | not placed | | |
+| 7 | d010213 | write index rewound from the borrow of one subtraction | 3,214 / 764 / 2,961 | 4,183 / 918 / 3,395 | 5,326 / 6,659 | 148.41 / 146.74 | 138.33 / 139.92 |
+
+Fmax is in MHz after routing. In step 1 the gap marks, which every slice had compared with every other slice's key, are compared with the key of the released packet in the cycle after the take, so `ts_gap` and the two group events come a cycle later and still ahead of the first word. Step 3 moved the release and catch-up compares from the six slices to the winner of each group, which needs a fourth evaluation stage and a quiet window of four cycles before a pick. Step 4 changed `later` at exactly half the ISCR range, where a value now counts as later; `formal/murphi/release.m` takes the same definition. The tie-break of the pair order is the carry-in of the subtraction, so the evaluation has no equality test left.
+
+The worst paths moved with each step. On the start netlist of B (seed 1, 9.43 ns, 7.95 ns of it routing) the path ran from `jump_next` through `decide_now` and `pick_now` to the enables of the group registers. After step 2 it was the hold test of B, a subtraction and a compare in one cycle, and after step 4 the pick, whose choice drove the take of every slice in the same cycle. Step 5 registers the pick and takes the record in the next cycle, which an `hr_restart` in that cycle cancels. After step 7 the worst path of both variants and seeds runs from the read tracking count through `read_end` and the fill of a prefetch buffer (B: 7.22 ns, 5.57 ns routing, seed 1). The figures move by up to 20 MHz between seeds and between netlists that differ by a few cells (step 5, variant A), so each single figure above says little on its own.
+
+Tried without effect and not kept:
+
+* The write index given back one slice per scan cycle through one shared subtraction, after a restart. It saved 50 CCU2C and added 113 LUT4 in variant A for the multiplexers and the counts kept for the scan.
+* The buffer states written as one next state per buffer instead of by indexed assignments: 4 LUT4 fewer.
+
+The hold test for one slice per cycle (step 2) saved 105 CCU2C and added 98 LUT4 in variant A, so it is mostly kept for the shorter path of step 3.
+
+In its region with `flow/ooc.py` (heap placer, block RAMs locked to the merger's sites, target 133.33 MHz):
+
+```
+python3 flow/ooc.py --work build/ooc --only merger --jobs 3
+```
+
+| Netlist | Variant | LUT cells | Flip-flops | Fill | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 65ff3b5 | A | 8,869 | 2,925 | 110.1% | refused | refused |
+| 65ff3b5 | B | 10,894 | 3,415 | 135.2% | refused | refused |
+| d010213 | A | 5,326 | 2,961 | 66.1% | 153.40 | 156.84 |
+| d010213 | B | 6,659 | 3,395 | 82.7% | 137.34 | 136.93 |
+
+```
+ooc region merger 42 2 94 21: 10894 LUT, 3415 FF, 8056 sites, fill 135.2%
+ooc_floorplan.FloorplanError: region merger has 8056 LUT and FF sites for 10894 cells
+ooc region merger 42 2 94 21: 6659 LUT, 3395 FF, 8056 sites, fill 82.7%
+merger B     clk                                   1   137.34   133.33  met  (u_merger, 5.6 of 7.3 ns routing)
+merger B     clk                                   2   136.93   133.33  met  (u_merger, 5.8 of 7.3 ns routing)
+ooc: every clock met
+```
+
+Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Seeds 3 and 4 were not run. The full design was not synthesized and placed again with this merger, so the fill of the whole die and the regions of `doc/floorplan.rst` still give the figures of commit ff77d07.
