@@ -1412,6 +1412,56 @@ module tb_merger_spec #(
                     lost_runs, transitions));
   endtask
 
+  // hr_restart driven in a given cycle around the release of one record, so
+  // that it falls before, in and after the cycle that takes the record
+  longint packet_cycles [$];
+
+  always @(posedge clk)
+    if (rst_n && ts_valid && ts_ready && ts_first) packet_cycles.push_back(cycle);
+
+  task automatic restart_release_run(input longint restart_cycle);
+    longint start;
+    restart_one_group(D105, 6'b000001);
+    deterministic = 1'b1;
+    packet_cycles.delete();
+    start = elapsed + 100;
+    add_traffic(0, start, start + RESTART_RECORDS * SPACING, SPACING, 0);
+    if (restart_cycle >= 0) restart_in_cycle(restart_cycle);
+    run_until(start + RESTART_RECORDS * SPACING + D105 + 2 * MS);
+  endtask
+
+  task automatic restart_around_release();
+    longint word_cycle;
+    int     missing;
+    scenario = "restart around a release, run without it";
+    restart_release_run(-1);
+    check(packet_cycles.size() == RESTART_RECORDS, $sformatf("%s: %0d of %0d records released", scenario,
+                                                            packet_cycles.size(), RESTART_RECORDS));
+    if (packet_cycles.size() <= RESTART_TARGET) return;
+    word_cycle = packet_cycles[RESTART_TARGET];
+
+    // every record is written long before its release, so nothing is lost
+    // and each record leaves exactly once, in order, whatever the offset
+    for (int offset = -8; offset <= 1; offset++) begin
+      scenario = $sformatf("restart %0d cycles from the first word of record %0d", offset, RESTART_TARGET);
+      restart_release_run(word_cycle + offset);
+      missing = 0;
+      for (int number = 0; number < RESTART_RECORDS; number++)
+        if (!is_released(packet_key(0, number))) missing++;
+      check(missing == 0 && releases.size() == RESTART_RECORDS,
+            $sformatf("%s: %0d releases, %0d records never released", scenario, releases.size(), missing));
+      for (int index = 1; index < releases.size(); index++)
+        check(releases[index].number == releases[index - 1].number + 1,
+              $sformatf("%s: record %0d released after record %0d", scenario, releases[index].number,
+                        releases[index - 1].number));
+      check(lost_writes == 0 && late_count[0] == 0 && output_mismatches == 0,
+            $sformatf("%s: %0d lost, %0d late, %0d bad packets", scenario, lost_writes, late_count[0],
+                      output_mismatches));
+      check(gaps_in(0, 0, elapsed + 1) == 1, $sformatf("%s: %0d gaps, only the group start expected", scenario,
+                                                       gaps_in(0, 0, elapsed + 1)));
+    end
+  endtask
+
   // restart while records of slice 0 are pending in the last slots of its
   // ring and the first slots after the wrap
   localparam int WRAP_SPACING = 30;
@@ -1676,6 +1726,7 @@ module tb_merger_spec #(
       // run on their own (+only=restart), kept out of the default list
       if (only == "restart") begin
         restart_in_admission_cycle();
+        restart_around_release();
         restart_across_ring_end();
       end
     end else begin
