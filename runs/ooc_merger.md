@@ -160,4 +160,6 @@ merger B     clk                                   2   136.93   133.33  met  (u_
 ooc: every clock met
 ```
 
-Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Seeds 3 and 4 were not run. The full design was not synthesized and placed again with this merger, so the fill of the whole die and the regions of `doc/floorplan.rst` still give the figures of commit ff77d07.
+Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Placed anywhere with the static placer, the netlists of step 7 reached 144.63 and 141.40 MHz in variant A and 131.67 and 136.35 MHz in variant B on seeds 3 and 4, so variant B misses the target on seed 3 by 0.08 ns. Seeds 3 and 4 were not run in the region.
+
+The take of a pick that `hr_restart` cancels is checked by a sweep of the restart over the release of one record in `merger_restart` (`restart_around_release`). A copy of the merger whose take ignores the restart failed it at 5 cycles before the first word of the record (`6 releases, 2 records never released`), and the merger passes it with 210 checks. The full design was not synthesized and placed again with this merger, so the fill of the whole die and the regions of `doc/floorplan.rst` still give the figures of commit ff77d07.
