@@ -135,6 +135,7 @@ Tried without effect and not kept:
 
 * The write index given back one slice per scan cycle through one shared subtraction, after a restart. It saved 50 CCU2C and added 113 LUT4 in variant A for the multiplexers and the counts kept for the scan.
 * The buffer states written as one next state per buffer instead of by indexed assignments: 4 LUT4 fewer.
+* A count per slice of the written records not yet queued for prefetch, in place of the test `used > pending + queued`: 12 CCU2C and 5 LUT4 fewer and 78 flip-flops more in variant A, 29 LUT4 more in variant B.
 
 The hold test for one slice per cycle (step 2) saved 105 CCU2C and added 98 LUT4 in variant A, so it is mostly kept for the shorter path of step 3.
 
@@ -161,5 +162,7 @@ ooc: every clock met
 ```
 
 Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Placed anywhere with the static placer, the netlists of step 7 reached 144.63 and 141.40 MHz in variant A and 131.67 and 136.35 MHz in variant B on seeds 3 and 4, so variant B misses the target on seed 3 by 0.08 ns. Seeds 3 and 4 were not run in the region.
+
+On the RTL of step 7, `merger`, `merger_spec_a`, `merger_spec_b`, `merger_restart` and the quick top-level cases `a_basic`, `a_ci`, `b_basic` and `b_ci` passed (`python3 tests/run.py --build build/tests --only ...`), and `make lint` is clean.
 
 The take of a pick that `hr_restart` cancels is checked by a sweep of the restart over the release of one record in `merger_restart` (`restart_around_release`). A copy of the merger whose take ignores the restart failed it at 5 cycles before the first word of the record (`6 releases, 2 records never released`), and the merger passes it with 210 checks. The full design was not synthesized and placed again with this merger, so the fill of the whole die and the regions of `doc/floorplan.rst` still give the figures of commit ff77d07.
