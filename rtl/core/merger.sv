@@ -72,22 +72,23 @@ module merger
   typedef enum logic [1:0] {HALF_FREE, HALF_FILLING, HALF_DECIDE, HALF_QUEUED} half_state_t;
   typedef enum logic [1:0] {GROUP_IDLE, GROUP_ACQUIRE, GROUP_TRACK} group_state_t;
 
-  // equality is taken from the operands, beside the subtraction
+  // a is later than b when a - b lies in 1 to 2^21 modulo 2^22, which is
+  // the sign of b - a alone, with no zero test
   function automatic logic later(input iscr_t a, input iscr_t b);
     iscr_t difference;
-    difference = a - b;
-    return a != b && !difference[ISCR_BITS-1];
+    difference = b - a;
+    return difference[ISCR_BITS-1];
   endfunction
 
-  // round-robin choice after last, written with constant indices so that
-  // no modulo is built
+  // round-robin choice after last: the lowest request above last, or else
+  // the lowest request
   function automatic logic [3:0] round_robin(input logic [S-1:0] request, input slice_t last);
     logic [3:0] choice;
     choice = '0;
-    for (int l = 0; l < S; l++)
-      if (last == slice_t'(l))
-        for (int step = S; step >= 1; step--)
-          if (request[(l + step) % S]) choice = {1'b1, slice_t'((l + step) % S)};
+    for (int k = S - 1; k >= 0; k--)
+      if (request[k]) choice = {1'b1, slice_t'(k)};
+    for (int k = S - 1; k >= 0; k--)
+      if (request[k] && slice_t'(k) > last) choice = {1'b1, slice_t'(k)};
     return choice;
   endfunction
 
@@ -277,6 +278,7 @@ module merger
   logic decide_full, decide_below_min, decide_member;
   iscr_t decide_newest;
   logic [22:0] decide_addr;
+  index_t decide_next;
   logic [4:0] decide_log_slot;
   logic prepare_valid, disturb_now;
   logic admit_start, admit_rejoin, admit_accept, drop_late, drop_overflow;
@@ -354,6 +356,7 @@ module merger
   logic [1:0] apply_group;
   iscr_t apply_iscr, apply_error, apply_newest;
   logic [22:0] apply_addr;
+  index_t apply_next;
   logic [4:0] apply_log_slot;
   logic apply_now, admit_now, start_now, join_now, late_now, overflow_now;
 
@@ -374,6 +377,7 @@ module merger
       apply_error <= '0;
       apply_newest <= '0;
       apply_addr <= '0;
+      apply_next <= '0;
       apply_log_slot <= '0;
     end else begin
       apply_valid <= decide_now;
@@ -391,6 +395,7 @@ module merger
       apply_error <= decide_error;
       apply_newest <= decide_newest;
       apply_addr <= decide_addr;
+      apply_next <= decide_next;
       apply_log_slot <= decide_log_slot;
     end
 
@@ -586,10 +591,11 @@ module merger
   assign load_write = !cmd_valid_q && !hr_restart && want_write && (!prefer_read || !want_read);
   assign load_read = !cmd_valid_q && !hr_restart && want_read && !load_write;
 
-  // release evaluation, three registered stages
+  // release evaluation, four registered stages
 
   iscr_t horizon [NUM_GROUPS];
-  iscr_t hold_horizon [S];
+  slice_t hold_slice, hold_index;
+  iscr_t hold_silence;
   iscr_t pace_horizon [NUM_GROUPS];
   logic pace_free [NUM_GROUPS];
 
@@ -601,10 +607,8 @@ module merger
   kind_t kind_b [S];
   logic [S-1:0] head_b;
   iscr_t key_b [S];
-  logic [S-1:0] due_b;
-  logic before_b [S][S];
-  logic [S-1:0] marked_b, flagged_b;
-  logic [S-1:0] passed_b [S];
+  logic [S-1:0] before_b [S];
+  logic [S-1:0] flagged_b;
   logic hold_any;
 
   logic release_c [NUM_GROUPS];
@@ -612,9 +616,14 @@ module merger
   logic [S-1:0] winner_c [NUM_GROUPS];
   logic buffer_c [NUM_GROUPS];
   iscr_t key_c [NUM_GROUPS];
-  logic marked_c [NUM_GROUPS];
-  logic [S-1:0] passed_c [NUM_GROUPS];
   logic flagged_c [NUM_GROUPS];
+
+  logic release_d [NUM_GROUPS];
+  slice_t slice_d [NUM_GROUPS];
+  logic [S-1:0] winner_d [NUM_GROUPS];
+  logic buffer_d [NUM_GROUPS];
+  iscr_t key_d [NUM_GROUPS];
+  logic flagged_d [NUM_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -623,7 +632,9 @@ module merger
         pace_horizon[g] <= '0;
         pace_free[g] <= 1'b1;
       end
-      for (int k = 0; k < S; k++) hold_horizon[k] <= '0;
+      hold_slice <= '0;
+      hold_index <= '0;
+      hold_silence <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         automatic iscr_t elapsed = now - last_out[g];
@@ -631,9 +642,12 @@ module merger
         pace_horizon[g] <= release_point[g] + {elapsed[ISCR_BITS-2:0], 1'b0};
         pace_free[g] <= !last_valid[g] || elapsed[ISCR_BITS-1:ISCR_BITS-2] != 2'b00;
       end
-      // the hold test takes its horizon one cycle later than the release
-      // test, which the three quiet cycles before an absence cover
-      for (int k = 0; k < S; k++) hold_horizon[k] <= horizon[group_of[k]];
+      // one slice per cycle takes the hold test, its silence taken a cycle
+      // ahead of the compare, which the three quiet cycles before an
+      // absence cover
+      hold_slice <= hold_slice == slice_t'(S - 1) ? '0 : hold_slice + 1'b1;
+      hold_index <= hold_slice;
+      hold_silence <= horizon[group_of[hold_slice]] - newest[hold_slice];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -647,10 +661,10 @@ module merger
       hold_any <= 1'b0;
     end else begin
       automatic logic [S-1:0] hold = '0;
+      automatic logic expired = !hold_silence[ISCR_BITS-1] && hold_silence >= iscr_t'(HOLD_LIMIT);
       for (int k = 0; k < S; k++) begin
         automatic logic full_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FULL;
         automatic logic [1:0] g = group_of[k];
-        automatic iscr_t silence = hold_horizon[k] - newest[k];
         if (!member[g][k]) kind_a[k] <= KIND_NONE;
         else if (full_head) kind_a[k] <= KIND_HEAD;
         else if (used[k] != '0) kind_a[k] <= KIND_WAIT;
@@ -658,8 +672,7 @@ module merger
         else kind_a[k] <= KIND_NONE;
         key_a[k] <= full_head ? buffer_iscr[k][head[k]] : newest[k];
         head_a[k] <= head[k];
-        hold[k] = member[g][k] && present[k] && used[k] == '0
-                  && !silence[ISCR_BITS-1] && silence >= iscr_t'(HOLD_LIMIT);
+        hold[k] = hold_index == slice_t'(k) && member[g][k] && present[k] && used[k] == '0 && expired;
         hold_a[k] <= hold[k];
       end
       hold_any <= |hold;
@@ -671,33 +684,23 @@ module merger
         kind_b[k] <= KIND_NONE;
         head_b[k] <= 1'b0;
         key_b[k] <= '0;
-        due_b[k] <= 1'b0;
-        for (int m = 0; m < S; m++) before_b[k][m] <= 1'b0;
-        passed_b[k] <= '0;
+        before_b[k] <= '0;
       end
-      marked_b <= '0;
       flagged_b <= '0;
     end else begin
       for (int k = 0; k < S; k++) begin
-        automatic logic [1:0] g = group_of[k];
-        automatic logic [S-1:0] passed = '0;
         kind_b[k] <= kind_a[k];
         head_b[k] <= head_a[k];
         key_b[k] <= key_a[k];
-        due_b[k] <= !later(key_a[k], horizon[g])
-                    && (pace_free[g] || !later(key_a[k], pace_horizon[g]));
-        // the marks of every member slice that this key would pass
-        for (int m = 0; m < S; m++) passed[m] = mark_valid[m] && member[g][m] && later(key_a[k], mark[m]);
-        passed_b[k] <= passed;
-        marked_b[k] <= |passed;
         flagged_b[k] <= buffer_gap[k][head_a[k]];
-        // a slice without records stands for its newest ISCR and wins ties
-        for (int m = 0; m < S; m++) begin
-          automatic iscr_t distance = key_a[m] - key_a[k];
-          if (key_a[k] != key_a[m]) before_b[k][m] <= !distance[ISCR_BITS-1];
-          else if ((kind_a[k] == KIND_FRONT) != (kind_a[m] == KIND_FRONT))
-            before_b[k][m] <= kind_a[k] == KIND_FRONT;
-          else before_b[k][m] <= k < m;
+        // only the pairs with k < m are compared, because the order is
+        // antisymmetric; k comes first when key m - key k - 1 + tie is not
+        // negative, and tie is set where k wins equal keys (a slice without
+        // records stands for its newest ISCR and wins ties)
+        for (int m = k + 1; m < S; m++) begin
+          automatic logic tie = kind_a[k] == KIND_FRONT || kind_a[m] != KIND_FRONT;
+          automatic logic [ISCR_BITS:0] distance = {key_a[m], 1'b1} + {~key_a[k], tie};
+          before_b[k][m] <= !distance[ISCR_BITS];
         end
       end
     end
@@ -710,9 +713,7 @@ module merger
         winner_c[g] <= '0;
         buffer_c[g] <= 1'b0;
         key_c[g] <= '0;
-        marked_c[g] <= 1'b0;
         flagged_c[g] <= 1'b0;
-        passed_c[g] <= '0;
       end
     end else begin
       // the order is strict, so at most one slice wins and its fields are
@@ -722,64 +723,94 @@ module merger
         automatic logic [S-1:0] wins = '0;
         automatic slice_t winner = '0;
         automatic iscr_t key = '0;
-        automatic logic [S-1:0] passed = '0;
         for (int k = 0; k < S; k++) begin
           if (member[g][k] && kind_b[k] == KIND_WAIT) wait_any = 1'b1;
           wins[k] = member[g][k] && kind_b[k] == KIND_HEAD;
           for (int m = 0; m < S; m++)
             if (m != k && member[g][m] && (kind_b[m] == KIND_HEAD || kind_b[m] == KIND_FRONT)
-                && !before_b[k][m])
+                && !(k < m ? before_b[k][m] : !before_b[m][k]))
               wins[k] = 1'b0;
         end
         for (int k = 0; k < S; k++)
           if (wins[k]) begin
             winner = winner | slice_t'(k);
             key = key | key_b[k];
-            passed = passed | passed_b[k];
           end
-        release_c[g] <= |(wins & due_b) && !wait_any && started[g];
+        release_c[g] <= |wins && !wait_any && started[g];
         slice_c[g] <= winner;
         winner_c[g] <= wins;
         buffer_c[g] <= |(wins & head_b);
         key_c[g] <= key;
-        marked_c[g] <= |(wins & marked_b);
         flagged_c[g] <= |(wins & flagged_b);
-        passed_c[g] <= passed;
+      end
+    end
+
+  // the release time and the catch-up limit are tested on the winner's key
+  // alone
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        release_d[g] <= 1'b0;
+        slice_d[g] <= '0;
+        winner_d[g] <= '0;
+        buffer_d[g] <= 1'b0;
+        key_d[g] <= '0;
+        flagged_d[g] <= 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        release_d[g] <= release_c[g] && !later(key_c[g], horizon[g])
+                        && (pace_free[g] || !later(key_c[g], pace_horizon[g]));
+        slice_d[g] <= slice_c[g];
+        winner_d[g] <= winner_c[g];
+        buffer_d[g] <= buffer_c[g];
+        key_d[g] <= key_c[g];
+        flagged_d[g] <= flagged_c[g];
       end
     end
 
   // pick and quiet window
 
-  logic [1:0] quiet;
+  logic [2:0] quiet;
   logic event_now, event_now_except_pick;
   logic output_busy, output_started;
   logic pick_now;
   logic [1:0] pick_group, pick_last;
-  slice_t pick_slice;
-  logic pick_buffer;
-  iscr_t pick_key;
+  logic take_valid, take_now;
+  logic [1:0] take_group;
+  slice_t take_slice;
+  logic [S-1:0] take_winner;
+  logic take_buffer;
+  iscr_t take_key;
+  logic take_gap;
   logic output_done;
   slice_t out_slice;
   logic out_buffer;
 
-  // a record whose repeated read was flagged too leaves the ring from the
-  // current state, in a cycle that holds the pick back
+  // a record whose repeated read was flagged too leaves the ring in a cycle
+  // that holds the pick back; the wants are registered, and a slice's want
+  // is cleared with its drop, because the registered copy still shows it
   logic [S-1:0] drop_want;
   logic drop_any, drop_now;
   slice_t drop_slice;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) drop_want <= '0;
+    else
+      for (int k = 0; k < S; k++)
+        drop_want[k] <= queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FAILED
+                        && !(drop_now && drop_slice == slice_t'(k));
+
   always_comb begin
     drop_slice = '0;
-    for (int k = S - 1; k >= 0; k--) begin
-      drop_want[k] = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FAILED;
+    for (int k = S - 1; k >= 0; k--)
       if (drop_want[k]) drop_slice = slice_t'(k);
-    end
   end
 
   assign drop_any = |drop_want;
 
   assign event_now = apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                     || time_jump || pick_now || drop_now || (|leave_now);
+                     || time_jump || pick_now || take_valid || drop_now || (|leave_now);
 
   always_comb begin
     automatic logic found = 1'b0;
@@ -787,29 +818,56 @@ module merger
     for (int l = 0; l < GROUPS; l++)
       if (pick_last == 2'(l))
         for (int step = GROUPS; step >= 1; step--)
-          if (release_c[(l + step) % GROUPS]) begin
+          if (release_d[(l + step) % GROUPS]) begin
             found = 1'b1;
             pick_group = 2'((l + step) % GROUPS);
           end
-    pick_now = found && !output_busy && quiet == 2'd3 && !event_now_except_pick;
+    pick_now = found && !output_busy && quiet == 3'd4 && !event_now_except_pick;
   end
 
   // a pending absence or drop holds the pick back, so neither meets a pick
   // in a cycle, and the expired hold holds the drop back in turn
   logic drop_blocked;
   assign drop_blocked = prepare_valid || apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                        || time_jump || hold_any;
+                        || time_jump || hold_any || take_valid;
   assign drop_now = drop_any && !drop_blocked;
   assign event_now_except_pick = drop_blocked || drop_any;
-  assign pick_slice = slice_c[pick_group];
-  assign pick_buffer = buffer_c[pick_group];
-  assign pick_key = key_c[pick_group];
 
-  logic pick_gap, pick_marked;
-  logic [S-1:0] pick_passed;
-  assign pick_marked = marked_c[pick_group];
-  assign pick_passed = passed_c[pick_group];
-  assign pick_gap = gap_pending[pick_group] || flagged_c[pick_group] || pick_marked;
+  // the pick is registered and takes its record in the next cycle, unless
+  // hr_restart comes in that cycle and cancels it; nothing else that writes
+  // the same registers can happen then
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_group <= '0;
+      take_slice <= '0;
+      take_winner <= '0;
+      take_buffer <= 1'b0;
+      take_key <= '0;
+      take_gap <= 1'b0;
+    end else begin
+      take_valid <= pick_now;
+      if (pick_now) begin
+        take_group <= pick_group;
+        take_slice <= slice_d[pick_group];
+        take_winner <= winner_d[pick_group];
+        take_buffer <= buffer_d[pick_group];
+        take_key <= key_d[pick_group];
+        take_gap <= gap_pending[pick_group] || flagged_d[pick_group];
+      end
+    end
+
+  assign take_now = take_valid && !hr_restart;
+
+  // the gap marks are compared with the released key only, in the cycle
+  // after the take, when nothing else writes them; ts_gap is ready a cycle
+  // before the first word
+  logic sent_valid;
+  logic [S-1:0] sent_passed;
+
+  always_comb
+    for (int m = 0; m < S; m++)
+      sent_passed[m] = sent_valid && mark_valid[m] && member[take_group][m] && later(take_key, mark[m]);
 
   // absence
   logic [S-1:0] absence_now;
@@ -817,7 +875,7 @@ module merger
 
   always_comb
     for (int k = 0; k < S; k++)
-      absence_now[k] = hold_a[k] && quiet == 2'd3 && !restart_busy && !time_jump && !prepare_valid
+      absence_now[k] = hold_a[k] && quiet >= 3'd3 && !restart_busy && !time_jump && !prepare_valid
                        && !apply_valid;
 
   // a slice whose ring the restart left empty leaves in the next cycle,
@@ -839,7 +897,7 @@ module merger
   // arrival error, compares), and a cycle with any event that writes their
   // inputs makes them stale, so the decision then waits for the next
   // preparation
-  assign disturb_now = pick_now || drop_now || (|leave_now) || hr_restart || time_jump || window_now
+  assign disturb_now = pick_now || take_valid || drop_now || (|leave_now) || hr_restart || time_jump || window_now
                        || scan_active || scan_valid || restart_busy;
 
   logic operand_valid, operand_started, operand_full, operand_member;
@@ -893,6 +951,7 @@ module merger
       decide_log_slot <= '0;
       decide_newest <= '0;
       decide_addr <= '0;
+      decide_next <= '0;
     end else begin
       operand_valid <= (half_state[0] == HALF_DECIDE || half_state[1] == HALF_DECIDE)
                        && !decide_now && !apply_valid && !disturb_now;
@@ -935,6 +994,7 @@ module merger
       decide_log_slot <= operand_log_slot;
       decide_newest <= operand_newest;
       decide_addr <= ring_address(operand_slice, operand_index);
+      decide_next <= ring_step(operand_index);
     end
 
   // output of released records
@@ -955,7 +1015,7 @@ module merger
 
   merger_reader #(.ADDR_BITS(10), .WORD_BITS(6)) u_out_reader (
     .clk, .rst_n, .clear(1'b0),
-    .start(pick_now), .base({pick_slice, pick_buffer, 6'd0}), .last_word(6'd46), .busy(out_reader_busy),
+    .start(take_now), .base({take_slice, take_buffer, 6'd0}), .last_word(6'd46), .busy(out_reader_busy),
     .ram_re(prefetch_re), .ram_addr(prefetch_raddr), .ram_rdata(prefetch_rdata),
     .out_valid(ts_valid), .out_ready(ts_ready), .out_data(ts_word),
     .out_first(ts_first), .out_last(ts_last)
@@ -999,15 +1059,6 @@ module merger
       end
     end
 
-  // ring counts one up and one down
-  index_t used_up [S], used_down [S];
-
-  always_comb
-    for (int k = 0; k < S; k++) begin
-      used_up[k] = used[k] + 1'b1;
-      used_down[k] = used[k] - 1'b1;
-    end
-
   // restart accounting
   logic [4:0] lost_sum;
   logic [3:0] retry_sum;
@@ -1047,17 +1098,24 @@ module merger
   // a lost record (overflow or restart) reaches its slice's gap mark one
   // cycle later, and the quiet window keeps a pick away until then
   logic [S-1:0] offer_slice;
+  slice_t offer_index;
   iscr_t offer_iscr;
+  logic offer_earlier;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       offer_slice <= '0;
+      offer_index <= '0;
       offer_iscr <= '0;
     end else begin
       for (int k = 0; k < S; k++)
         offer_slice[k] <= (scan_valid && scan_result_slice == slice_t'(k)) || (overflow_now && apply_hot[k]);
+      offer_index <= scan_valid ? scan_result_slice : apply_slice;
       offer_iscr <= scan_valid ? iscr_rdata : apply_newest;
     end
+
+  // only one slice has an offer in a cycle
+  assign offer_earlier = !mark_valid[offer_index] || later(mark[offer_index], offer_iscr);
 
   // state update
 
@@ -1134,6 +1192,7 @@ module merger
       out_buffer <= 1'b0;
       ts_stream <= '0;
       ts_gap <= 1'b0;
+      sent_valid <= 1'b0;
       lost_backlog <= '0;
       retry_backlog <= '0;
       lost_count <= '0;
@@ -1198,7 +1257,7 @@ module merger
       // per slice pointers
       for (int k = 0; k < S; k++) begin
         automatic logic admit_here = admit_now && apply_hot[k];
-        automatic logic pick_here = pick_now && winner_c[pick_group][k];
+        automatic logic pick_here = take_now && take_winner[k];
         automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
         automatic logic take_here = pick_here || drop_here;
         automatic logic done_here = write_done_now && done_slice == slice_t'(k);
@@ -1206,30 +1265,28 @@ module merger
         automatic logic fill_here = read_end && fill_slice == slice_t'(k);
 
         if (hr_restart) begin
-          wr_index[k] <= wr_index[k] >= index_t'(pending[k]) ? wr_index[k] - index_t'(pending[k])
-                                                             : wr_index[k] + index_t'(RING_RECORDS) - index_t'(pending[k]);
-          used[k] <= used[k] - index_t'(pending[k]);
+          // the borrow of the subtraction tells when the slots wrap
+          automatic logic [13:0] back = {1'b0, wr_index[k]} - 14'(pending[k]);
+          wr_index[k] <= back[13] ? back[12:0] + index_t'(RING_RECORDS) : back[12:0];
           pending[k] <= '0;
         end else begin
           if (admit_here) begin
-            wr_index[k] <= ring_step(wr_index[k]);
+            wr_index[k] <= apply_next;
             log_slot[k] <= log_slot[k] + 1'b1;
           end
-          // both neighbours are formed from the registers alone, so the
-          // late admission and pick decisions only select
-          if (admit_here && !take_here) used[k] <= used_up[k];
-          else if (take_here && !admit_here) used[k] <= used_down[k];
-          if (admit_here && !done_here) pending[k] <= pending[k] + 1'b1;
-          else if (done_here && !admit_here) pending[k] <= pending[k] - 1'b1;
+          if (admit_here != done_here) pending[k] <= pending[k] + (admit_here ? 5'd1 : '1);
         end
         if (take_here) rd_index[k] <= ring_step(rd_index[k]);
+        // one adder per ring count; a restart gives back the pending records
+        if (hr_restart || admit_here != take_here)
+          used[k] <= used[k] + (hr_restart ? -index_t'(pending[k]) : admit_here ? index_t'(1) : '1);
 
         // a loss inside the ring (lost write, overflow) marks its slice, and the
         // first packet that the group releases with a later iscr clears the mark
         // and carries the gap
-        if (pick_now && pick_passed[k]) begin
+        if (sent_passed[k]) begin
           mark_valid[k] <= 1'b0;
-        end else if (offer_slice[k] && (!mark_valid[k] || later(mark[k], offer_iscr))) begin
+        end else if (offer_slice[k] && offer_earlier) begin
           mark_valid[k] <= 1'b1;
           mark[k] <= offer_iscr;
         end
@@ -1266,7 +1323,7 @@ module merger
           end
         end
         if (pick_here) begin
-          buffer_state[k][pick_buffer] <= BUF_SENDING;
+          buffer_state[k][take_buffer] <= BUF_SENDING;
           head[k] <= !head[k];
         end
         if (drop_here) begin
@@ -1280,7 +1337,8 @@ module merger
       for (int g = 0; g < GROUPS; g++) begin
         automatic logic here = 32'(apply_group) == g;
         automatic logic absent_here = |(leave_now & member[g]);
-        automatic logic pick_here = pick_now && 32'(pick_group) == g;
+        automatic logic pick_here = take_now && 32'(take_group) == g;
+        automatic iscr_t moved = offset[g] + (time_jump ? time_step : min_error[g][ISCR_BITS-1] ? '1 : iscr_t'(1));
 
         if (start_now && here) begin
           group_state[g] <= GROUP_ACQUIRE;
@@ -1298,7 +1356,7 @@ module merger
             min_valid[g] <= 1'b1;
           end
         end else if (time_jump) begin
-          offset[g] <= offset[g] + time_step;
+          offset[g] <= moved;
         end else if (retake_now && group_state[g] != GROUP_IDLE) begin
           group_state[g] <= GROUP_ACQUIRE;
           armed[g] <= 1'b0;
@@ -1309,8 +1367,7 @@ module merger
             if (armed[g]) group_state[g] <= GROUP_TRACK;
             armed[g] <= 1'b1;
           end else if (group_state[g] == GROUP_TRACK && min_valid[g]) begin
-            if (min_error[g][ISCR_BITS-1]) offset[g] <= offset[g] - 1'b1;
-            else if (min_error[g] != '0) offset[g] <= offset[g] + 1'b1;
+            if (min_error[g] != '0) offset[g] <= moved;
             min_valid[g] <= 1'b0;
           end
         end
@@ -1321,7 +1378,7 @@ module merger
         end
 
         if (pick_here) begin
-          release_point[g] <= pick_key;
+          release_point[g] <= take_key;
           release_valid[g] <= 1'b1;
           last_out[g] <= now;
           last_valid[g] <= 1'b1;
@@ -1404,22 +1461,25 @@ module merger
       end
 
       // quiet window after events that the evaluation has not yet seen
-      quiet <= event_now ? 2'd0 : (quiet == 2'd3 ? 2'd3 : quiet + 1'b1);
+      quiet <= event_now ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 1'b1);
 
       // output
-      if (pick_now) begin
+      if (take_now) begin
         output_busy <= 1'b1;
         output_started <= 1'b0;
-        pick_last <= pick_group;
-        out_slice <= pick_slice;
-        out_buffer <= pick_buffer;
-        ts_stream <= pick_group;
-        ts_gap <= pick_gap;
-        ev_group_packet_out[pick_group] <= 1'b1;
-        ev_group_gap[pick_group] <= pick_gap;
+        pick_last <= take_group;
+        out_slice <= take_slice;
+        out_buffer <= take_buffer;
+        ts_stream <= take_group;
       end else if (output_busy) begin
         output_started <= 1'b1;
         if (output_done) output_busy <= 1'b0;
+      end
+      sent_valid <= take_now;
+      if (sent_valid) begin
+        ts_gap <= take_gap || (|sent_passed);
+        ev_group_packet_out[take_group] <= 1'b1;
+        ev_group_gap[take_group] <= take_gap || (|sent_passed);
       end
 
       // restart counters, one pulse per record, counted from the state
