@@ -66,16 +66,21 @@ module eth_mac (
   );
 
   // packet words into eth_clk
-  logic        head_valid, head_pop, head_first, head_last, head_gap;
-  logic [1:0]  head_stream;
-  logic [31:0] head_word;
+  typedef struct packed {
+    logic [31:0] data;
+    logic        first, last;
+    logic [1:0]  stream;
+    logic        gap;
+  } packet_word_t;
+
+  packet_word_t head;
+  logic         head_valid, head_pop;
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(37), .DEPTH_LOG2(4), .RESET_DATA(1'b0)) u_packet_fifo (
     .wclk(clk), .wrst_n(core_xrst_n), .wvalid(ts_valid), .wready(ts_ready),
     .wdata({ts_word, ts_first, ts_last, ts_stream, ts_gap}), .wlevel(),
-    .rclk(eth_clk), .rrst_n(eth_xrst_n), .rvalid(head_valid), .rready(head_pop),
-    .rdata({head_word, head_first, head_last, head_stream, head_gap})
+    .rclk(eth_clk), .rrst_n(eth_xrst_n), .rvalid(head_valid), .rready(head_pop), .rdata(head)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -128,97 +133,152 @@ module eth_mac (
   logic [2:0]  push_slot;
   logic        release_valid;
   logic [2:0]  release_slot;
-  logic        stall;
 
-  assign stall    = head_first && head_stream != 2'd3 && slot_busy[{head_stream, fill_half[head_stream]}];
-  assign head_pop = head_valid && !stall;
+  // skid buffer behind the FIFO
+  // the FIFO is read whenever the spare entry is empty, so that its read
+  // enable is a flip-flop and the slot check stays off the FIFO pointers
+  packet_word_t word, spare, load;
+  logic         word_valid, spare_valid, load_valid, take;
+  logic [3:0]   blocked;
+  logic [1:0]   last_taken;
+  logic         close_pending, packet_done;
+
+  assign head_pop = !spare_valid;
+
+  // a first word waits while its slot is busy. A packet end reaches the slot
+  // state three cycles after its last word is taken and blocked a cycle after
+  // that, so a first word also waits in the three cycles after a last word.
+  assign take = word_valid && !(word.first && word.stream != 2'd3 && (blocked[word.stream] || close_pending));
 
   always_ff @(posedge eth_clk or negedge eth_xrst_n)
     if (!eth_xrst_n) begin
-      in_packet          <= 1'b0;
-      orphan             <= 1'b0;
-      word_last          <= 1'b0;
-      word_index         <= '0;
-      write_enable       <= 1'b0;
-      loader_drop        <= 1'b0;
-      queue_push         <= 1'b0;
-      fill_half          <= '0;
-      pending_marker     <= '0;
-      datagram_done      <= '0;
-      for (int stream = 0; stream < 3; stream++) begin
-        packet_count[stream] <= '0;
-        next_packet[stream]  <= 11'(2 * stream * SLOT_WORDS);
-      end
-      slot_busy          <= '0;
+      word_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
+      load_valid    <= 1'b0;
+      last_taken    <= '0;
+      close_pending <= 1'b0;
+      blocked       <= '0;
     end else begin
-      write_enable  <= 1'b0;
-      loader_drop   <= 1'b0;
-      queue_push    <= 1'b0;
-      datagram_done <= '0;
+      if (!word_valid || take) begin
+        word_valid  <= spare_valid || head_valid;
+        spare_valid <= 1'b0;
+      end else if (head_valid && !spare_valid) begin
+        spare_valid <= 1'b1;
+      end
+      load_valid    <= take;
+      last_taken    <= {last_taken[0], take && word.last && !word.first};
+      close_pending <= (take && word.last && !word.first) || last_taken != 2'd0;
+      for (int stream = 0; stream < 3; stream++)
+        blocked[stream] <= slot_busy[{stream[1:0], fill_half[stream]}];
+    end
 
-      if (release_valid) slot_busy[release_slot] <= 1'b0;
+  always_ff @(posedge eth_clk) begin
+    if (!spare_valid)        spare <= head;
+    if (!word_valid || take) word  <= spare_valid ? spare : head;
+    load <= word;
+  end
 
-      if (head_pop && head_first) begin
-        loader_drop <= in_packet || head_stream == 2'd3 || head_last;
-        in_packet   <= head_stream != 2'd3 && !head_last;
-        orphan      <= head_stream == 2'd3;
-        if (head_stream != 2'd3 && !head_last) begin
-          word_last          <= 1'b0;
-          word_index         <= '0;
-          write_enable       <= 1'b1;
-          if (head_gap) pending_marker[head_stream] <= 1'b1;
+  // packet state, one word per cycle
+  always_ff @(posedge eth_clk or negedge eth_xrst_n)
+    if (!eth_xrst_n) begin
+      in_packet    <= 1'b0;
+      orphan       <= 1'b0;
+      word_last    <= 1'b0;
+      word_index   <= '0;
+      write_enable <= 1'b0;
+      loader_drop  <= 1'b0;
+      packet_done  <= 1'b0;
+    end else begin
+      write_enable <= 1'b0;
+      loader_drop  <= 1'b0;
+      packet_done  <= 1'b0;
+
+      if (load_valid && load.first) begin
+        loader_drop <= in_packet || load.stream == 2'd3 || load.last;
+        in_packet   <= load.stream != 2'd3 && !load.last;
+        orphan      <= load.stream == 2'd3;
+        if (load.stream != 2'd3 && !load.last) begin
+          word_last    <= 1'b0;
+          word_index   <= '0;
+          write_enable <= 1'b1;
         end
-      end else if (head_pop && in_packet) begin
-        write_enable       <= 1'b1;
-        word_index         <= word_index + 1'b1;
-        word_last          <= word_index == 6'(PACKET_WORDS - 3);
-        if (head_last || word_last) begin
+      end else if (load_valid && in_packet) begin
+        write_enable <= 1'b1;
+        word_index   <= word_index + 1'b1;
+        word_last    <= word_index == 6'(PACKET_WORDS - 3);
+        if (load.last || word_last) begin
           in_packet <= 1'b0;
-          if (!(head_last && word_last)) begin
+          if (!(load.last && word_last)) begin
             loader_drop <= 1'b1;
-            orphan      <= !head_last;
-          end else if (packet_closes) begin
-            packet_count[packet_stream]   <= '0;
-            fill_half[packet_stream]      <= !packet_slot[0];
-            next_packet[packet_stream]    <= slot_base(packet_slot ^ 3'd1);
-            pending_marker[packet_stream] <= 1'b0;
-            slot_busy[packet_slot]        <= 1'b1;
-            queue_push                    <= 1'b1;
-            datagram_done[packet_stream]  <= 1'b1;
+            orphan      <= !load.last;
           end else begin
-            packet_count[packet_stream] <= packet_count[packet_stream] + 1'b1;
-            next_packet[packet_stream]  <= next_packet[packet_stream] + 11'(PACKET_WORDS);
+            packet_done <= 1'b1;
           end
         end
-      end else if (head_pop) begin
+      end else if (load_valid) begin
         // words of a packet whose start was lost count once as a drop
         loader_drop <= !orphan;
         orphan      <= 1'b1;
       end
     end
 
+  // slot state, a cycle after the packet's last word
+  always_ff @(posedge eth_clk or negedge eth_xrst_n)
+    if (!eth_xrst_n) begin
+      queue_push     <= 1'b0;
+      fill_half      <= '0;
+      pending_marker <= '0;
+      datagram_done  <= '0;
+      for (int stream = 0; stream < 3; stream++) begin
+        packet_count[stream] <= '0;
+        next_packet[stream]  <= 11'(2 * stream * SLOT_WORDS);
+      end
+      slot_busy      <= '0;
+    end else begin
+      queue_push    <= 1'b0;
+      datagram_done <= '0;
+
+      if (release_valid) slot_busy[release_slot] <= 1'b0;
+
+      if (packet_done && packet_closes) begin
+        packet_count[packet_stream]   <= '0;
+        fill_half[packet_stream]      <= !packet_slot[0];
+        next_packet[packet_stream]    <= slot_base(packet_slot ^ 3'd1);
+        pending_marker[packet_stream] <= 1'b0;
+        slot_busy[packet_slot]        <= 1'b1;
+        queue_push                    <= 1'b1;
+        datagram_done[packet_stream]  <= 1'b1;
+      end else if (packet_done) begin
+        packet_count[packet_stream] <= packet_count[packet_stream] + 1'b1;
+        next_packet[packet_stream]  <= next_packet[packet_stream] + 11'(PACKET_WORDS);
+      end
+
+      if (load_valid && load.first && load.stream != 2'd3 && !load.last && load.gap)
+        pending_marker[load.stream] <= 1'b1;
+    end
+
   // packet and datagram fields
-  always_ff @(posedge eth_clk)
-    if (head_pop && head_first && head_stream != 2'd3 && !head_last) begin
-      packet_stream <= head_stream;
-      packet_slot   <= {head_stream, fill_half[head_stream]};
-      packet_closes <= packet_count[head_stream] == 3'd6;
-    end else if (head_pop && !head_first && in_packet && head_last && word_last && packet_closes) begin
+  always_ff @(posedge eth_clk) begin
+    if (load_valid && load.first && load.stream != 2'd3 && !load.last) begin
+      packet_stream <= load.stream;
+      packet_slot   <= {load.stream, fill_half[load.stream]};
+      packet_closes <= packet_count[load.stream] == 3'd6;
+    end
+    if (packet_done && packet_closes) begin
       slot_marker[packet_slot] <= pending_marker[packet_stream];
       push_slot                <= packet_slot;
     end
+  end
 
-  // the write address and data follow the FIFO head without waiting for a
-  // stall to clear, because write_enable alone decides whether they are used
   always_ff @(posedge eth_clk) begin
-    if (head_valid && head_first) begin
-      write_address      <= next_packet[head_stream];
-      write_address_next <= next_packet[head_stream] + 1'b1;
-    end else if (head_valid && in_packet) begin
+    if (load_valid && load.first) begin
+      write_address      <= next_packet[load.stream];
+      write_address_next <= next_packet[load.stream] + 1'b1;
+    end else if (load_valid && in_packet) begin
       write_address      <= write_address_next;
       write_address_next <= write_address_next + 1'b1;
     end
-    if (head_valid) write_data <= head_word;
+    write_data <= load.data;
   end
 
   // datagram buffer, two slots per stream
