@@ -78,21 +78,20 @@ module eth_tx (
   logic [15:0] sequence_number [3];
 
   logic [HEADER_BYTES*8-1:0] header, header_arp, header_udp;
-  logic [5:0]  next_header_bytes;
-  logic [10:0] next_payload_bytes;
+  logic [5:0]  next_header_count;
+  logic [10:0] next_payload_count;
   logic        next_arp;
   logic [2:0]  next_slot;
   logic [10:0] next_base;
 
-  logic [10:0] count, payload_index, word_counter, current_base;
+  logic [10:0] count, count_reload, payload_index, word_counter, current_base;
   logic [5:0]  header_position;
-  logic        count_zero, current_arp, start_frame;
+  logic        count_zero, reload_zero, current_arp, start_frame;
   logic [2:0]  current_slot;
   logic [31:0] payload_word;
   logic [7:0]  a_byte;
   logic        a_valid, a_crc, a_fcs;
 
-  assign count_zero  = count == 0;
   assign start_frame = prepare_state == PREPARE_DONE && (tx_state == TX_IDLE || (tx_state == TX_GAP && count_zero));
 
   assign header_free = !in_header;
@@ -263,8 +262,8 @@ module eth_tx (
           next_arp           <= job_arp;
           next_slot          <= job_slot;
           next_base          <= {job_slot, 8'd0} + {2'd0, job_slot, 6'd0} + {4'd0, job_slot, 4'd0};
-          next_header_bytes  <= job_arp || !job_rtp ? 6'd50 : 6'(HEADER_BYTES);
-          next_payload_bytes <= job_arp ? 11'(ARP_PADDING) : 11'(PAYLOAD_BYTES);
+          next_header_count  <= job_arp || !job_rtp ? 6'd49 : 6'(HEADER_BYTES - 1);
+          next_payload_count <= job_arp ? 11'(ARP_PADDING - 1) : 11'(PAYLOAD_BYTES - 1);
         end
       default: ;
     endcase
@@ -276,10 +275,15 @@ module eth_tx (
   always_ff @(posedge eth_clk) read_held <= read_data;
 
   // byte engine
+  // count runs down to zero in every state and then takes count_reload, the
+  // length of the next state, so that count_zero can be a flip-flop
   always_ff @(posedge eth_clk or negedge rst_n)
     if (!rst_n) begin
       tx_state        <= TX_IDLE;
       count           <= '0;
+      count_zero      <= 1'b1;
+      count_reload    <= '0;
+      reload_zero     <= 1'b1;
       payload_index   <= '0;
       word_counter    <= '0;
       header_position <= '0;
@@ -299,6 +303,10 @@ module eth_tx (
       a_crc         <= 1'b0;
       a_fcs         <= 1'b0;
 
+      if (count_zero) count <= count_reload;
+      else            count <= count - 1'b1;
+      count_zero <= count_zero ? reload_zero : count == 11'd1;
+
       case (tx_state)
         TX_HEADER: begin
           a_valid         <= 1'b1;
@@ -310,10 +318,8 @@ module eth_tx (
           end
           if (count_zero) begin
             tx_state      <= TX_PAYLOAD;
-            count         <= next_payload_bytes - 1'b1;
+            count_reload  <= 11'd3;
             payload_index <= '0;
-          end else begin
-            count <= count - 1'b1;
           end
         end
         TX_PAYLOAD: begin
@@ -326,33 +332,32 @@ module eth_tx (
           end
           if (count_zero) begin
             tx_state      <= TX_FCS;
-            count         <= 11'd3;
+            count_reload  <= 11'(GAP_BYTES - 1);
             release_valid <= !current_arp;
-          end else begin
-            count <= count - 1'b1;
           end
         end
         TX_FCS: begin
           a_valid <= 1'b1;
           a_fcs   <= 1'b1;
           if (count_zero) begin
-            tx_state   <= TX_GAP;
-            count      <= 11'(GAP_BYTES - 1);
-            frame_sent <= 1'b1;
-            arp_sent   <= current_arp;
-          end else begin
-            count <= count - 1'b1;
+            tx_state     <= TX_GAP;
+            count_reload <= '0;
+            reload_zero  <= 1'b1;
+            frame_sent   <= 1'b1;
+            arp_sent     <= current_arp;
           end
         end
         TX_GAP:
-          if (!count_zero) count <= count - 1'b1;
-          else             tx_state <= TX_IDLE;
+          if (count_zero) tx_state <= TX_IDLE;
         default: ;
       endcase
 
       if (start_frame) begin
         tx_state        <= TX_HEADER;
-        count           <= 11'(next_header_bytes) - 1'b1;
+        count           <= 11'(next_header_count);
+        count_zero      <= 1'b0;
+        count_reload    <= next_payload_count;
+        reload_zero     <= 1'b0;
         header_position <= '0;
       end
     end
@@ -383,25 +388,39 @@ module eth_tx (
   end
 
   // frame check sequence
-  logic [31:0] crc, crc_next;
-  logic [7:0]  out_byte;
-  logic        out_enable;
+  // the CRC is linear, so the byte's share of it is computed a cycle ahead
+  // and the register that feeds back on itself only adds its own share
+  logic [31:0] crc, crc_shifted, byte_term, byte_term_next;
+  logic [7:0]  crc_byte, out_byte;
+  logic        crc_valid, crc_add, crc_fcs, out_enable;
 
-  eth_crc u_crc (.crc(crc), .data(a_byte), .crc_next(crc_next));
+  eth_crc u_byte_term (.crc(32'd0), .data(a_byte), .crc_next(byte_term_next));
+  eth_crc u_crc (.crc(crc), .data(8'd0), .crc_next(crc_shifted));
+
+  always_ff @(posedge eth_clk) begin
+    crc_byte  <= a_byte;
+    byte_term <= byte_term_next;
+  end
 
   // the CRC starts again in every cycle without a byte, so it needs no reset
   always_ff @(posedge eth_clk)
-    if (!a_valid)   crc <= '1;
-    else if (a_crc) crc <= crc_next;
-    else if (a_fcs) crc <= {8'hFF, crc[31:8]};
+    if (!crc_valid)   crc <= '1;
+    else if (crc_add) crc <= crc_shifted ^ byte_term;
+    else if (crc_fcs) crc <= {8'hFF, crc[31:8]};
 
   always_ff @(posedge eth_clk or negedge rst_n)
     if (!rst_n) begin
+      crc_valid  <= 1'b0;
+      crc_add    <= 1'b0;
+      crc_fcs    <= 1'b0;
       out_byte   <= '0;
       out_enable <= 1'b0;
     end else begin
-      out_byte   <= a_fcs ? ~crc[7:0] : a_byte;
-      out_enable <= a_valid;
+      crc_valid  <= a_valid;
+      crc_add    <= a_crc;
+      crc_fcs    <= a_fcs;
+      out_byte   <= crc_fcs ? ~crc[7:0] : crc_byte;
+      out_enable <= crc_valid;
     end
 
   // output cells, TXC from eth_clk90 so that its edges sit mid-nibble
