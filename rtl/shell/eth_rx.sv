@@ -46,15 +46,16 @@ module eth_rx (
   state_t       state;
   logic [10:0]  length;
   logic [31:0]  crc, crc_next;
-  logic [335:0] fields;
   logic         errored, accept, crc_match, fields_match, address_match, long_enough, room;
+  logic         type_ok, destination_broadcast, destination_own, target_own;
+  logic [79:0]  sender;
 
   eth_crc u_crc (.crc(crc), .data(rx_byte), .crc_next(crc_next));
 
   assign accept = crc_match && fields_match && address_match && long_enough && !errored;
 
-  // the fields hold still until the next frame has passed its preamble
-  assign request = fields[159:80];
+  // the sender fields hold still until the next frame has passed byte 22
+  assign request = sender;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
@@ -74,11 +75,8 @@ module eth_rx (
 
       // checks settle while the frame runs on, so the end of frame needs one LUT
       room          <= request_ready;
-      fields_match  <= fields[239:224] == 16'h0806 && fields[223:208] == 16'h0001
-                       && fields[207:192] == 16'h0800 && fields[191:176] == 16'h0604
-                       && fields[175:160] == 16'h0001;
-      address_match <= config_valid && fields[31:0] == own_ip
-                       && (fields[335:288] == '1 || fields[335:288] == own_mac);
+      fields_match  <= type_ok;
+      address_match <= config_valid && target_own && (destination_broadcast || destination_own);
       long_enough   <= length >= 11'd63;
 
       case (state)
@@ -119,30 +117,53 @@ module eth_rx (
     if (state == PREAMBLE && rx_dv && rx_byte == 8'hD5) crc <= '1;
     else if (state == DATA && rx_dv)                     crc <= crc_next;
 
-  // field window, one cycle behind the parser
-  // each seven bytes take their own copy of the shift enable, because one
-  // enable would reach all 336 bits
-  localparam int WINDOW_GROUPS = ARP_BYTES / 7;
+  // field checks, one cycle behind the parser
+  // each byte is compared as it passes, and only the sender fields are kept
+  localparam logic [79:0] ARP_REQUEST_FIELDS = 80'h0806_0001_0800_0604_0001;
 
-  logic                     window_shift;
-  logic [7:0]               window_byte;
-  logic [WINDOW_GROUPS-1:0] shift_copy;
+  logic       window_valid, window_start;
+  logic [7:0] window_byte;
+  logic [5:0] position;
+  logic [7:0] own_mac_byte, own_ip_byte, type_byte;
 
-  assign window_shift = state == DATA && rx_dv && length < 11'(ARP_BYTES);
-
-  always_ff @(posedge rx_clk) window_byte <= rx_byte;
-
-  for (genvar group = 0; group < WINDOW_GROUPS; group++) begin : g_window_copy
-    (* keep *) eth_copy u_shift (.clk(rx_clk), .rst_n(rx_rst_n), .d(window_shift), .q(shift_copy[group]));
-  end
-
-  for (genvar position = 0; position < ARP_BYTES; position++) begin : g_window
-    if (position == 0) begin : g_first
-      always_ff @(posedge rx_clk)
-        if (shift_copy[0]) fields[7:0] <= window_byte;
-    end else begin : g_next
-      always_ff @(posedge rx_clk)
-        if (shift_copy[position / 7]) fields[8 * position +: 8] <= fields[8 * (position - 1) +: 8];
+  always_ff @(posedge rx_clk or negedge rx_rst_n)
+    if (!rx_rst_n) begin
+      window_valid <= 1'b0;
+      window_start <= 1'b0;
+    end else begin
+      window_valid <= state == DATA && rx_dv && length < 11'(ARP_BYTES);
+      window_start <= state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
     end
+
+  always_ff @(posedge rx_clk) begin
+    window_byte <= rx_byte;
+    position    <= length[5:0];
   end
+
+  assign own_mac_byte = own_mac[8 * (5 - 3'(position)) +: 8];
+  assign own_ip_byte  = own_ip[8 * (3 - int'(2'(position - 6'd38))) +: 8];
+  assign type_byte    = ARP_REQUEST_FIELDS[8 * (9 - 4'(position - 6'd12)) +: 8];
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n)
+    if (!rx_rst_n) begin
+      type_ok               <= 1'b0;
+      destination_broadcast <= 1'b0;
+      destination_own       <= 1'b0;
+      target_own            <= 1'b0;
+    end else if (window_start) begin
+      type_ok               <= 1'b1;
+      destination_broadcast <= 1'b1;
+      destination_own       <= 1'b1;
+      target_own            <= 1'b1;
+    end else if (window_valid) begin
+      if (position < 6'd6) begin
+        if (window_byte != 8'hFF)         destination_broadcast <= 1'b0;
+        if (window_byte != own_mac_byte)  destination_own       <= 1'b0;
+      end
+      if (position >= 6'd12 && position < 6'd22 && window_byte != type_byte) type_ok <= 1'b0;
+      if (position >= 6'd38 && window_byte != own_ip_byte) target_own <= 1'b0;
+    end
+
+  always_ff @(posedge rx_clk)
+    if (window_valid && position >= 6'd22 && position < 6'd32) sender <= {sender[71:0], window_byte};
 endmodule
