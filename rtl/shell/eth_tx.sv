@@ -410,18 +410,26 @@ module eth_tx (
 
   always_ff @(posedge eth_clk or negedge rst_n)
     if (!rst_n) begin
-      crc_valid  <= 1'b0;
-      crc_add    <= 1'b0;
-      crc_fcs    <= 1'b0;
-      out_byte   <= '0;
-      out_enable <= 1'b0;
+      crc_valid <= 1'b0;
+      crc_add   <= 1'b0;
+      crc_fcs   <= 1'b0;
     end else begin
-      crc_valid  <= a_valid;
-      crc_add    <= a_crc;
-      crc_fcs    <= a_fcs;
-      out_byte   <= crc_fcs ? ~crc[7:0] : crc_byte;
-      out_enable <= crc_valid;
+      crc_valid <= a_valid;
+      crc_add   <= a_crc;
+      crc_fcs   <= a_fcs;
     end
+
+  // the output registers sit at the pins, far from the domain reset, so they
+  // take a local copy of it, and the byte needs none because TX_EN is low
+  logic out_rst_n;
+
+  eth_copy u_out_reset (.clk(eth_clk), .rst_n(rst_n), .d(1'b1), .q(out_rst_n));
+
+  always_ff @(posedge eth_clk) out_byte <= crc_fcs ? ~crc[7:0] : crc_byte;
+
+  always_ff @(posedge eth_clk or negedge out_rst_n)
+    if (!out_rst_n) out_enable <= 1'b0;
+    else            out_enable <= crc_valid;
 
   // output cells, TXC from eth_clk90 so that its edges sit mid-nibble
   for (genvar i = 0; i < 4; i++) begin : g_txd
