@@ -139,6 +139,24 @@ module spi_regs
     return address[15:10] == 6'b000001 && address[9:2] < 8'(NUM_EVENTS);
   endfunction
 
+  // range checks against constants as plain logic, which takes fewer LUTs
+  // than a carry chain, from the least significant bit up
+  function automatic logic below(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      result = limit[bit_index] ? !value[bit_index] || result : !value[bit_index] && result;
+    return result;
+  endfunction
+
+  function automatic logic above(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      result = limit[bit_index] ? value[bit_index] && result : value[bit_index] || result;
+    return result;
+  endfunction
+
   // counters
   logic        counter_valid, counter_clear, counter_done;
   logic [7:0]  counter_index;
@@ -210,9 +228,9 @@ module spi_regs
     slice_config_bad <= variant && group_value_bad;
     command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                                      || write_data[3:0] == CMD_TS_STOP);
-    delay_bad        <= write_data < 32'(DELAY_MIN) || write_data > 32'(DELAY_MAX);
+    delay_bad        <= below(write_data, 32'(DELAY_MIN)) || above(write_data, 32'(DELAY_MAX));
     mdio_bad         <= mdio_busy || mdio_start || phy_waiting;
-    period_bad       <= write_data < 32'd20 || write_data > 32'd1_000_000;
+    period_bad       <= below(write_data, 32'd20) || above(write_data, 32'd1_000_000);
   end
 
   // registers
