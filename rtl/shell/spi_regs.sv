@@ -140,21 +140,22 @@ module spi_regs
   endfunction
 
   // range checks against constants as plain logic, which takes fewer LUTs
-  // than a carry chain, from the least significant bit up
+  // than a carry chain: each nibble is compared alone and the results are
+  // joined in a tree, most significant nibble first
   function automatic logic below(input logic [31:0] value, input logic [31:0] limit);
-    logic result;
-    result = 1'b0;
-    for (int bit_index = 0; bit_index < 32; bit_index++)
-      result = limit[bit_index] ? !value[bit_index] || result : !value[bit_index] && result;
-    return result;
-  endfunction
-
-  function automatic logic above(input logic [31:0] value, input logic [31:0] limit);
-    logic result;
-    result = 1'b0;
-    for (int bit_index = 0; bit_index < 32; bit_index++)
-      result = limit[bit_index] ? value[bit_index] && result : value[bit_index] || result;
-    return result;
+    logic [7:0] less, equal;
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      less[nibble]  = 1'b0;
+      for (int bit_index = 4 * nibble; bit_index < 4 * nibble + 4; bit_index++)
+        less[nibble] = limit[bit_index] ? !value[bit_index] || less[nibble] : !value[bit_index] && less[nibble];
+      equal[nibble] = value[4 * nibble +: 4] == limit[4 * nibble +: 4];
+    end
+    for (int width = 1; width < 8; width *= 2)
+      for (int nibble = 0; nibble < 8; nibble += 2 * width) begin
+        less[nibble]  = less[nibble + width] || (equal[nibble + width] && less[nibble]);
+        equal[nibble] = equal[nibble + width] && equal[nibble];
+      end
+    return less[0];
   endfunction
 
   // counters
@@ -228,9 +229,9 @@ module spi_regs
     slice_config_bad <= variant && group_value_bad;
     command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                                      || write_data[3:0] == CMD_TS_STOP);
-    delay_bad        <= below(write_data, 32'(DELAY_MIN)) || above(write_data, 32'(DELAY_MAX));
+    delay_bad        <= below(write_data, 32'(DELAY_MIN)) || below(32'(DELAY_MAX), write_data);
     mdio_bad         <= mdio_busy || mdio_start || phy_waiting;
-    period_bad       <= below(write_data, 32'd20) || above(write_data, 32'd1_000_000);
+    period_bad       <= below(write_data, 32'd20) || below(32'd1_000_000, write_data);
   end
 
   // registers
@@ -436,60 +437,100 @@ module spi_regs
   assign soft_reset = {soft_levels, soft_core};
 
   // reads
-  // the register values are taken in the fetch cycle in three groups, and
-  // the group is chosen in the next, so no single cycle holds the whole
-  // address decode; the frame needs the word 7 SCK periods later
+  // the address is decoded to small indices in the cycle after the fetch, the
+  // values are taken in three groups in the next, and the group is chosen in
+  // the third, so no cycle holds a wide compare in front of a wide multiplexer;
+  // the frame needs the word 7 SCK periods later
+  localparam int NAMED_COUNT = 21;
+  localparam logic [15:0] NAMED_ADDRESS [NAMED_COUNT] = '{
+    ADDR_ID, ADDR_BUILD, ADDR_SOFT_RESET, ADDR_STATUS,
+    ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_SLICE_CONFIG, ADDR_TS_LO,
+    ADDR_TS_HI, ADDR_BASE_LO, ADDR_BASE_HI, ADDR_OWN_MAC_HI,
+    ADDR_OWN_MAC_LO, ADDR_OWN_IP, ADDR_MDIO_COMMAND, ADDR_MDIO_STATUS,
+    ADDR_PHY_CONTROL, ADDR_PHY_READY, ADDR_HRAM_CONTROL, ADDR_HRAM_PERIOD,
+    ADDR_HRAM_STATUS
+  };
+
+  // an index, not a state, and Yosys would try to extract it as an FSM
+  (* fsm_encoding = "none" *) logic [4:0] named_index;
+  logic [3:0]  tap_index;
+  logic [1:0]  group_index;
+  logic [2:0]  group_field;
+  logic        named_hit, tap_hit, group_hit, fetch_decoded;
   logic [31:0] named_value, tap_value, group_value;
-  logic        named_hit, tap_hit, group_hit;
   logic [31:0] named_held, tap_held, group_held;
   logic        named_hit_held, tap_hit_held, group_hit_held, select_pending;
 
+  // the addresses are distinct, so the index is an OR of the matches
+  logic [NAMED_COUNT-1:0] named_match;
+  logic [4:0]             named_match_index;
+
+  always_comb begin
+    named_match_index = '0;
+    for (int index = 0; index < NAMED_COUNT; index++) begin
+      named_match[index] = fetch_address == NAMED_ADDRESS[index];
+      if (named_match[index]) named_match_index = named_match_index | 5'(index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    named_hit   <= |named_match;
+    named_index <= named_match_index;
+    tap_hit     <= fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32;
+    tap_index   <= 4'((fetch_address - ADDR_HRAM_TAP) >> 2);
+    group_hit   <= is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
+    group_index <= 2'(group_of(fetch_address[7:5]));
+    group_field <= fetch_address[4:2];
+  end
+
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) begin
+      fetch_decoded  <= 1'b0;
+      select_pending <= 1'b0;
+    end else begin
+      fetch_decoded  <= fetch_request && !is_counter(fetch_address[15:2]);
+      select_pending <= fetch_decoded;
+    end
+
   always_comb begin
     named_value = '0;
-    named_hit   = 1'b1;
-    case (fetch_address)
-      ADDR_ID:           named_value = id_value;
-      ADDR_BUILD:        named_value = BUILD_VALUE;
-      ADDR_SOFT_RESET:   named_value = {20'd0, soft_levels, 1'b0};
-      ADDR_STATUS:       named_value = status_q;
-      ADDR_IRQ_STATUS:   named_value = {27'd0, irq_status};
-      ADDR_IRQ_ENABLE:   named_value = {27'd0, irq_enable};
-      ADDR_SLICE_CONFIG: begin
+    case (named_index)
+      5'd0:  named_value = id_value;
+      5'd1:  named_value = BUILD_VALUE;
+      5'd2:  named_value = {20'd0, soft_levels, 1'b0};
+      5'd3:  named_value = status_q;
+      5'd4:  named_value = {27'd0, irq_status};
+      5'd5:  named_value = {27'd0, irq_enable};
+      5'd6:  begin
         named_value[5:0] = slice_enable;
         for (int slice = 0; slice < NUM_SLICES; slice++)
           named_value[7 + 2 * slice -: 2] = slice_group[slice];
       end
-      ADDR_TS_LO:        named_value = ts_counter[31:0];
-      ADDR_TS_HI:        named_value = {16'd0, ts_high_hold};
-      ADDR_BASE_LO:      named_value = time_base[31:0];
-      ADDR_BASE_HI:      named_value = {16'd0, base_high_hold};
-      ADDR_OWN_MAC_HI:   named_value = {16'd0, own_mac[47:32]};
-      ADDR_OWN_MAC_LO:   named_value = own_mac[31:0];
-      ADDR_OWN_IP:       named_value = own_ip;
-      ADDR_MDIO_COMMAND: named_value = {5'd0, mdio_command};
-      ADDR_MDIO_STATUS:  named_value = {13'd0, phy_waiting, mdio_no_response, mdio_busy || mdio_start,
-                                        mdio_read_data};
-      ADDR_PHY_CONTROL:  named_value = {31'd0, phy_reset};
-      ADDR_PHY_READY:    named_value = {12'd0, phy_ready_time};
-      ADDR_HRAM_CONTROL: named_value = {31'd0, hram_train_enable};
-      ADDR_HRAM_PERIOD:  named_value = {12'd0, hram_train_period};
-      ADDR_HRAM_STATUS:  named_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen,
-                                        hram_train_status[2:0]};
-      default:           named_hit = 1'b0;
+      5'd7:  named_value = ts_counter[31:0];
+      5'd8:  named_value = {16'd0, ts_high_hold};
+      5'd9:  named_value = time_base[31:0];
+      5'd10: named_value = {16'd0, base_high_hold};
+      5'd11: named_value = {16'd0, own_mac[47:32]};
+      5'd12: named_value = own_mac[31:0];
+      5'd13: named_value = own_ip;
+      5'd14: named_value = {5'd0, mdio_command};
+      5'd15: named_value = {13'd0, phy_waiting, mdio_no_response, mdio_busy || mdio_start, mdio_read_data};
+      5'd16: named_value = {31'd0, phy_reset};
+      5'd17: named_value = {12'd0, phy_ready_time};
+      5'd18: named_value = {31'd0, hram_train_enable};
+      5'd19: named_value = {12'd0, hram_train_period};
+      5'd20: named_value = {15'd0, hram_train_status[11:3], 4'd0, hram_strobe_seen, hram_train_status[2:0]};
+      default: ;
     endcase
   end
 
-  always_comb begin
-    tap_hit   = fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32;
-    tap_value = hram_train_taps[4'((fetch_address - ADDR_HRAM_TAP) >> 2)];
-  end
+  assign tap_value = hram_train_taps[tap_index];
 
   always_comb begin
     group_value = '0;
-    group_hit   = is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
     for (int group = 0; group < NUM_GROUPS; group++)
-      if (group_of(fetch_address[7:5]) == group)
-        case (fetch_address[4:2])
+      if (group_index == 2'(group))
+        case (group_field)
           GROUP_DELAY:   group_value = {10'd0, group_delay[group]};
           GROUP_DEST_IP: group_value = dest_ip[group];
           GROUP_PORTS:   group_value = {dest_port[group], src_port[group]};
@@ -501,7 +542,7 @@ module spi_regs
   end
 
   always_ff @(posedge clk)
-    if (fetch_request) begin
+    if (fetch_decoded) begin
       named_held     <= named_value;
       tap_held       <= tap_value;
       group_held     <= group_value;
@@ -509,10 +550,6 @@ module spi_regs
       tap_hit_held   <= tap_hit;
       group_hit_held <= group_hit;
     end
-
-  always_ff @(posedge clk or negedge regs_rst_n)
-    if (!regs_rst_n) select_pending <= 1'b0;
-    else             select_pending <= fetch_request && !is_counter(fetch_address[15:2]);
 
   // a read prefetches the next word, so the high halves are taken at the
   // LO fetch but shown only once that LO word has really gone out
@@ -530,7 +567,7 @@ module spi_regs
   // a word is fetched before the frame can send it or show its high half
   always_ff @(posedge clk) begin
     if (word_loaded) shifting_address <= fetched_address;
-    if (fetch_request) begin
+    if (fetch_decoded) begin
       fetched_address <= fetch_address;
       if (fetch_address == ADDR_TS_LO)   ts_high_pending   <= ts_counter[47:32];
       if (fetch_address == ADDR_BASE_LO) base_high_pending <= time_base[47:32];
