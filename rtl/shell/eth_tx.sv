@@ -41,6 +41,19 @@ module eth_tx (
   localparam int GAP_BYTES        = 12;
   localparam logic [6:0] RTP_TYPE = 7'd33;
 
+  // first word of each 336-word slot, as a table because an adder here sat on
+  // the longest eth_clk path
+  function automatic logic [10:0] slot_base(input logic [2:0] slot);
+    case (slot)
+      3'd0:    return 11'd0;
+      3'd1:    return 11'd336;
+      3'd2:    return 11'd672;
+      3'd3:    return 11'd1008;
+      3'd4:    return 11'd1344;
+      default: return 11'd1680;
+    endcase
+  endfunction
+
   // 90 kHz timestamp, 125 MHz times 9 / 12500
   logic [13:0] tick_phase;
   logic [31:0] timestamp;
@@ -261,7 +274,7 @@ module eth_tx (
         end else if (header_load) begin
           next_arp           <= job_arp;
           next_slot          <= job_slot;
-          next_base          <= {job_slot, 8'd0} + {2'd0, job_slot, 6'd0} + {4'd0, job_slot, 4'd0};
+          next_base          <= slot_base(job_slot);
           next_header_count  <= job_arp || !job_rtp ? 6'd49 : 6'(HEADER_BYTES - 1);
           next_payload_count <= job_arp ? 11'(ARP_PADDING - 1) : 11'(PAYLOAD_BYTES - 1);
         end
