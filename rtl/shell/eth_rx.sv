@@ -118,13 +118,14 @@ module eth_rx (
     else if (state == DATA && rx_dv)                     crc <= crc_next;
 
   // field checks, one cycle behind the parser
-  // each byte is compared as it passes, and only the sender fields are kept
+  // each byte is compared as it passes, and only the sender fields are kept.
+  // The expected byte and the field of each position are registered with the
+  // byte, so the compare starts from flip-flops.
   localparam logic [79:0] ARP_REQUEST_FIELDS = 80'h0806_0001_0800_0604_0001;
 
   logic       window_valid, window_start;
-  logic [7:0] window_byte;
-  logic [5:0] position;
-  logic [7:0] own_mac_byte, own_ip_byte, type_byte;
+  logic [7:0] window_byte, mac_byte, ip_byte, type_byte;
+  logic       in_destination, in_type, in_sender, in_target;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
@@ -136,13 +137,15 @@ module eth_rx (
     end
 
   always_ff @(posedge rx_clk) begin
-    window_byte <= rx_byte;
-    position    <= length[5:0];
+    window_byte    <= rx_byte;
+    mac_byte       <= own_mac[8 * (5 - int'(3'(length))) +: 8];
+    ip_byte        <= own_ip[8 * (3 - int'(2'(length - 11'd38))) +: 8];
+    type_byte      <= ARP_REQUEST_FIELDS[8 * (9 - int'(4'(length - 11'd12))) +: 8];
+    in_destination <= length < 11'd6;
+    in_type        <= length >= 11'd12 && length < 11'd22;
+    in_sender      <= length >= 11'd22 && length < 11'd32;
+    in_target      <= length >= 11'd38;
   end
-
-  assign own_mac_byte = own_mac[8 * (5 - 3'(position)) +: 8];
-  assign own_ip_byte  = own_ip[8 * (3 - int'(2'(position - 6'd38))) +: 8];
-  assign type_byte    = ARP_REQUEST_FIELDS[8 * (9 - 4'(position - 6'd12)) +: 8];
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
@@ -156,14 +159,12 @@ module eth_rx (
       destination_own       <= 1'b1;
       target_own            <= 1'b1;
     end else if (window_valid) begin
-      if (position < 6'd6) begin
-        if (window_byte != 8'hFF)         destination_broadcast <= 1'b0;
-        if (window_byte != own_mac_byte)  destination_own       <= 1'b0;
-      end
-      if (position >= 6'd12 && position < 6'd22 && window_byte != type_byte) type_ok <= 1'b0;
-      if (position >= 6'd38 && window_byte != own_ip_byte) target_own <= 1'b0;
+      if (in_destination && window_byte != 8'hFF)    destination_broadcast <= 1'b0;
+      if (in_destination && window_byte != mac_byte) destination_own       <= 1'b0;
+      if (in_type && window_byte != type_byte)       type_ok               <= 1'b0;
+      if (in_target && window_byte != ip_byte)       target_own            <= 1'b0;
     end
 
   always_ff @(posedge rx_clk)
-    if (window_valid && position >= 6'd22 && position < 6'd32) sender <= {sender[71:0], window_byte};
+    if (window_valid && in_sender) sender <= {sender[71:0], window_byte};
 endmodule
