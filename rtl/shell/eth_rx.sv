@@ -136,15 +136,32 @@ module eth_rx (
       window_start <= state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
     end
 
+  // positions by equality only, so that no carry chain is built for them
   always_ff @(posedge rx_clk) begin
     window_byte    <= rx_byte;
-    mac_byte       <= own_mac[8 * (5 - int'(3'(length))) +: 8];
-    ip_byte        <= own_ip[8 * (3 - int'(2'(length - 11'd38))) +: 8];
-    type_byte      <= ARP_REQUEST_FIELDS[8 * (9 - int'(4'(length - 11'd12))) +: 8];
-    in_destination <= length < 11'd6;
-    in_type        <= length >= 11'd12 && length < 11'd22;
-    in_sender      <= length >= 11'd22 && length < 11'd32;
-    in_target      <= length >= 11'd38;
+    mac_byte       <= '0;
+    ip_byte        <= '0;
+    type_byte      <= '0;
+    in_destination <= 1'b0;
+    in_type        <= 1'b0;
+    in_sender      <= 1'b0;
+    in_target      <= 1'b0;
+    for (int position = 0; position < ARP_BYTES; position++)
+      if (length[5:0] == 6'(position)) begin
+        if (position < 6) begin
+          mac_byte       <= own_mac[8 * (5 - position) +: 8];
+          in_destination <= 1'b1;
+        end
+        if (position >= 12 && position < 22) begin
+          type_byte <= ARP_REQUEST_FIELDS[8 * (21 - position) +: 8];
+          in_type   <= 1'b1;
+        end
+        if (position >= 22 && position < 32) in_sender <= 1'b1;
+        if (position >= 38) begin
+          ip_byte   <= own_ip[8 * (41 - position) +: 8];
+          in_target <= 1'b1;
+        end
+      end
   end
 
   always_ff @(posedge rx_clk or negedge rx_rst_n)
