@@ -18,23 +18,46 @@ Each stream owns two slots of 336 words in the buffer, and a slot holds the 329
 words of one datagram, packet p of the datagram at word 47 · p of the slot. One slot
 of a stream fills while the other waits for the wire or is being sent.
 
+The FIFO output feeds a two-entry skid buffer, and the FIFO is read whenever the
+spare entry is empty, so its read enable is a flip-flop. A word is taken from the
+skid buffer into a load register, and the loader works on that register in the
+next cycle. The slot state of a stream (packet count, next address, fill half and
+busy flags) is updated one cycle after the last word of a packet, and the busy
+flag that the skid buffer checks is registered once more.
+
 When the seventh packet of a slot is complete, the slot is put into an 8-entry
 queue of completed datagrams and ``ev_datagram`` pulses for its stream. The
 transmitter takes datagrams from that queue in order. A pending ARP reply is sent
 before the next queued datagram. The next frame's header is built while the
 current frame sends its payload, so back-to-back frames are 12 bytes apart.
 
-The first packet of a new datagram waits in the FIFO while the slot that it would
-fill is still queued or on the wire. The packets behind it, of any stream, wait too, and
-``ts_ready`` falls once the FIFO is full. A full buffer therefore never loses a
-packet. A slot is freed when the last word of its payload has been read, and at
-most 5 other datagrams can be ahead of it, so a packet waits at most about 67 us.
+The first packet of a new datagram waits in the skid buffer while the slot that it
+would fill is still queued or on the wire. The packets behind it, of any stream, wait
+too, and ``ts_ready`` falls once the FIFO is full. A full buffer therefore never
+loses a packet. A slot is freed when the last word of its payload has been read, and
+at most 5 other datagrams can be ahead of it, so a packet waits at most about 67 us.
+Because the slot state follows a packet end with the delay above, every first word
+also waits in the three cycles after a last word has been taken. A packet therefore
+takes at least 50 ``eth_clk`` cycles (400 ns) in the loader, against 470 ns for its
+47 words at one per ``core_clk`` cycle.
 
 The buffer output is registered in the transmitter, so each word is read one cycle
-before the byte engine needs it. The 62-byte header shift register takes its load
-and shift strobes from registered copies, one set per 8 bytes, because one strobe
-would drive all 496 bits. The copies are ``eth_copy`` instances whose flip-flops
-carry ``keep``, so that Yosys does not merge them.
+before the byte engine needs it. The byte counter runs down to zero in each state
+and is then loaded with the length of the next state, which is held in its own
+register, so that its zero flag is a flip-flop. The 62-byte header shift register
+takes its load and shift strobes from registered copies, one set per 8 bytes,
+because one strobe would drive all 496 bits. The copies are ``eth_copy`` instances
+whose flip-flops carry ``keep``, so that Yosys does not merge them.
+
+The CRC is linear in its register and in the byte, so the share of each byte is
+computed a cycle ahead from the byte alone, and the CRC register adds it to its own
+share. This puts one register stage between the byte engine and the output registers.
+The output registers at the pins take a local copy of the domain reset (an
+``eth_copy``), and the output byte carries no reset because TX_EN is low after a
+reset.
+
+No ``eth_clk`` path of the MAC has more than five LUT levels in the flattened
+shell netlist (``flow/logic_depth.py``), and most have four or fewer.
 
 Bytes are sent one per ``eth_clk`` cycle. Each ``rgmii_txd`` pin and ``rgmii_tx_ctl``
 are driven by an ``ODDRX1F`` on ``eth_clk``, with bits 3:0 of the byte on the rising
@@ -118,6 +141,10 @@ is answered when all of the following hold:
 * it has at least 64 bytes from destination to FCS
 * bytes 12 to 21 are 0x0806, 0x0001, 0x0800, 6, 4, 0x0001 (ARP request)
 * the destination is broadcast or ``own_mac``, and the target IP is ``own_ip``
+
+Each of these bytes is compared as it passes, one cycle behind the parser, and
+only the sender MAC and IP (bytes 22 to 31) are kept. They hold still until the
+next frame reaches byte 22, long after the request has entered the FIFO.
 
 The receive side has its own reset, ``eth_rx_rst_n``. ``own_mac``, ``own_ip`` and
 the flag that the configuration has arrived reach ``eth_rx_clk`` through a second
@@ -243,11 +270,12 @@ outside the crossing. It is cleared when the receive crossing's reset reaches it
 through a two-flip-flop synchronizer, and if a reply was waiting then, one
 ``ev_rx_drop`` is counted.
 
-Only states, pointers, counts, valid flags and the configuration flag are reset. The
-FIFO output data, the packet and slot fields of the loader, the configuration copies on
-both sides of its crossing, the transmitter's bytes, words, buffer addresses and frame
-fields, its running CRC and the received byte carry no reset. The configuration copies
-are used only once ``config_valid`` is set by the first update after a reset, and the
+Only states, pointers, counts, valid flags and the configuration flag are reset.
+The FIFO output data, the skid and load registers, the packet and slot fields of
+the loader, the configuration copies on both sides of its crossing, the
+transmitter's bytes, words, buffer addresses and frame fields, its running CRC, the
+received byte and the sender fields carry no reset. The configuration copies are
+used only once ``config_valid`` is set by the first update after a reset, and the
 address copy into ``eth_rx_clk`` keeps its reset because it carries that flag.
 
 =====================  ==================================================================

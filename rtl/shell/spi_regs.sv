@@ -461,21 +461,24 @@ module spi_regs
   logic [31:0] named_held, tap_held, group_held;
   logic        named_hit_held, tap_hit_held, group_hit_held, select_pending;
 
-  // the addresses are distinct, so the index is an OR of the matches
-  logic [NAMED_COUNT-1:0] named_match;
-  logic [4:0]             named_match_index;
+  // every named register lies below 0x100 and addresses are word aligned, so the
+  // index is a function of address bits 7:2 alone
+  logic       named_word_hit;
+  logic [4:0] named_word_index;
 
   always_comb begin
-    named_match_index = '0;
-    for (int index = 0; index < NAMED_COUNT; index++) begin
-      named_match[index] = fetch_address == NAMED_ADDRESS[index];
-      if (named_match[index]) named_match_index = named_match_index | 5'(index);
-    end
+    named_word_hit   = 1'b0;
+    named_word_index = '0;
+    for (int index = 0; index < NAMED_COUNT; index++)
+      if (fetch_address[7:2] == NAMED_ADDRESS[index][7:2]) begin
+        named_word_hit   = 1'b1;
+        named_word_index = 5'(index);
+      end
   end
 
   always_ff @(posedge clk) begin
-    named_hit   <= |named_match;
-    named_index <= named_match_index;
+    named_hit   <= fetch_address[15:8] == 8'h00 && named_word_hit;
+    named_index <= named_word_index;
     tap_hit     <= fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32;
     tap_index   <= 4'((fetch_address - ADDR_HRAM_TAP) >> 2);
     group_hit   <= is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
