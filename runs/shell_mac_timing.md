@@ -4,18 +4,19 @@
 
 The shell-only build (the shell with the registered stand-in core of
 `tests/cases/flow/shell_top.sv`, real LPF, no regions, the yosys line and the
-`route` command of `tests/cases/flow/make_samples.sh` with `--seed 1` or `--seed 2`)
-of commit 65ff3b5 missed `eth_clk` on both seeds (nextpnr run with `--threads 1`). On seed 2 the critical path ran
-from the packet FIFO's output register through the slot check of the loader and its
+`route` command of `tests/cases/flow/make_samples.sh` with `--seed 1` or `--seed 2`
+and `--threads 1`) of commit 65ff3b5 missed `eth_clk` on both seeds. On seed 2 the
+critical path ran from the packet FIFO's output register through the slot check of the loader and its
 packet-end logic into the clock enable of a slot register:
 
     Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.u_packet_fifo.rdata_TRELLIS_FF_Q_1.Q
     ...
     Info:      setup  0.00  8.85 Source u_shell.u_mac.head_gap_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_C_TRELLIS_FF_Q.CE
 
-`flow/logic_depth.py` on the flattened shell netlist of the same build found 178
-`eth_clk` flip-flops at six to ten LUT levels, all in the loader (stall check, pop,
-packet end and the per-stream slot updates) and the transmitter (the 11-bit
+`flow/logic_depth.py` on the flattened shell netlist of the same build found 218
+`eth_clk` flip-flops at six to ten LUT levels, in the loader (stall check, pop,
+packet end and the per-stream slot updates), the FIFO read side behind its pop and
+the transmitter (the 11-bit
 `count == 0` compare in front of `start_frame` and the count multiplexer, and the
 CRC byte update).
 
@@ -64,7 +65,7 @@ Logic levels ahead of each flip-flop, `flow/logic_depth.py` on the flattened
 
 | Clock | Before | After |
 |---|---|---|
-| `eth_clk` | 30 flip-flops at 10 levels, 178 at 6 to 10 | 15 at 5, none deeper |
+| `eth_clk` | 30 flip-flops at 10 levels, 218 at 6 to 10 | 15 at 5, none deeper |
 | `core_clk` | 19 at 9, 29 at 8 | 3 at 9 (`gray_sync`, `boundary_rx`), 33 at 8 |
 | RXC | 1 at 8 | 1 at 7 |
 
