@@ -315,8 +315,13 @@ plan and the run records.
        ``hram_clk`` 120.35, RXC 151.40 and the links 190.1 to 245.6 MHz, and
        ``eth_clk`` fell to 107.58 MHz against 125 on a ten-level path of the
        MAC's event and loader logic (139.72 MHz on the previous placement).
-       The paths from the I/O cells into the regions are in the link and RXC
-       figures.
+       With the MAC loader and transmitter pipelined to at most five LUT
+       levels (commit e999e76, ``runs/shell_mac_timing.md``) every shell
+       clock is met on seeds 1 and 2: ``eth_clk`` 141.46 and 155.88 MHz,
+       ``core_clk`` 121.58 and 118.53, ``hram_clk`` 120.79 and 119.43, RXC
+       175.01 and 162.73, the links 178.9 to 225.1. The paths from the I/O
+       cells into the regions are in the link and RXC figures. The MAC's
+       out-of-context target of 167 MHz was not run in this build.
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium
