@@ -115,10 +115,14 @@ module ldpc_datapath
     return select[0] ? rotate_lanes(half, unit) : half;
   endfunction
 
+  // saturation to +-255 written bit by bit: bits 7 to 1 only need the two top
+  // bits, and -256 differs from -255 in bit 0 alone
   function automatic logic [8:0] saturate9(input logic [9:0] value);
-    if (!value[9] && value[8]) return 9'h0ff;
-    if (value[9] && (!value[8] || value[7:0] == 8'd0)) return 9'h101;
-    return value[8:0];
+    logic [8:0] result;
+    result[8] = value[9];
+    for (int b = 1; b < 8; b++) result[b] = value[9] ? value[8] && value[b] : value[8] || value[b];
+    result[0] = value[9] != value[8] || value[0] || (value[9] && value[7:1] == 7'd0);
+    return result;
   endfunction
 
   // value + sign * magnitude in one carry chain
@@ -294,15 +298,23 @@ module ldpc_datapath
     // search, which leaves every R value as it was because the offset never
     // reorders two magnitudes, and where it makes two equal their R values
     // are equal too. For -31 <= Q <= -1, |Q| - 1 is ~Q in five bits.
+    // The decrement is written as a borrow chain, because a subtractor would
+    // take a carry chain of three cells per lane.
     for (int lane = 0; lane < Z; lane++) begin
       logic [8:0] value;
+      logic [4:0] borrow;
+      logic       zero, saturated;
       value = q_word[9*lane +: 9];
-      if (!value[8])
-        magnitude[lane] <= value[7:5] != 3'd0 ? 5'd30 : value[4:0] == 5'd0 ? 5'd0 : value[4:0] - 5'd1;
-      else if (value[7:5] != 3'b111 || value[4:0] == 5'd0)
+      borrow[0] = 1'b1;
+      for (int b = 1; b < 5; b++) borrow[b] = borrow[b-1] && !value[b-1];
+      zero = borrow[4] && !value[4];
+      saturated = value[8] ? value[7:5] != 3'b111 || zero : value[7:5] != 3'd0;
+      if (saturated)
         magnitude[lane] <= 5'd30;
+      else if (!value[8] && zero)
+        magnitude[lane] <= 5'd0;
       else
-        magnitude[lane] <= ~value[4:0];
+        magnitude[lane] <= value[4:0] ^ (value[8] ? 5'h1f : borrow);
       sign_q[lane] <= value[8];
     end
     hard_magnitude <= hard_q;
@@ -313,26 +325,24 @@ module ldpc_datapath
   logic [4:0]   minimum_index [Z];
   logic [Z-1:0] sign_product, check_parity;
 
+  // Each register takes one data value under its own enable. min1 never
+  // exceeds min2, so a magnitude below min1 is below min2 too.
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      int group;
-      group = lane / GROUP_LANES;
-      if (search_start[group]) begin
+      logic start, update, below1, below2;
+      start  = search_start[lane / GROUP_LANES];
+      update = search_update[lane / GROUP_LANES];
+      below1 = magnitude[lane] < minimum1[lane];
+      below2 = magnitude[lane] < minimum2[lane];
+      if (start || (update && below1)) begin
         minimum1[lane]      <= magnitude[lane];
-        minimum2[lane]      <= 5'd30;
-        minimum_index[lane] <= search_position[group];
-        sign_product[lane]  <= sign_q[lane];
-        check_parity[lane]  <= hard_magnitude[lane];
-      end else if (search_update[group]) begin
-        if (magnitude[lane] < minimum1[lane]) begin
-          minimum1[lane]      <= magnitude[lane];
-          minimum2[lane]      <= minimum1[lane];
-          minimum_index[lane] <= search_position[group];
-        end else if (magnitude[lane] < minimum2[lane]) begin
-          minimum2[lane] <= magnitude[lane];
-        end
-        sign_product[lane] <= sign_product[lane] ^ sign_q[lane];
-        check_parity[lane] <= check_parity[lane] ^ hard_magnitude[lane];
+        minimum_index[lane] <= search_position[lane / GROUP_LANES];
+      end
+      if (start || (update && below2))
+        minimum2[lane] <= start ? 5'd30 : below1 ? minimum1[lane] : magnitude[lane];
+      if (start || update) begin
+        sign_product[lane] <= sign_q[lane] ^ (sign_product[lane] && !start);
+        check_parity[lane] <= hard_magnitude[lane] ^ (check_parity[lane] && !start);
       end
     end
 
@@ -372,6 +382,7 @@ module ldpc_datapath
   // ends and read back during the layer before it in the next iteration
   logic        prefetch_active, address_valid, writeback_active;
   logic [2:0]  prefetch_beat, writeback_beat;
+  logic [7:0]  writeback_select;
   logic [7:0]  capture_enable;
   logic [4:0] prefetch_layer, writeback_layer;
   logic [7:0] check_read_address;
@@ -411,6 +422,7 @@ module ldpc_datapath
       capture_enable     <= '0;
       writeback_active   <= 1'b0;
       writeback_beat     <= '0;
+      writeback_select   <= '0;
       check_write_enable <= 1'b0;
     end else begin
       address_valid      <= 1'b0;
@@ -430,8 +442,10 @@ module ldpc_datapath
       if (layer_done) begin
         writeback_active <= 1'b1;
         writeback_beat   <= 3'd0;
+        writeback_select <= 8'd1;
       end else if (writeback_active) begin
         writeback_beat   <= writeback_beat + 3'd1;
+        writeback_select <= writeback_select << 1;
         writeback_active <= writeback_beat != 3'd7;
       end
     end
@@ -448,9 +462,15 @@ module ldpc_datapath
     if (layer_done) writeback_layer <= layer_done_layer;
   end
 
+  // the write data is an and-or of the beats under a one-hot select, which
+  // takes fewer LUTs than a multiplexer on the beat count
   always_ff @(posedge clk) begin
+    logic [127:0] beat_data;
+    beat_data = '0;
+    for (int beat = 0; beat < 8; beat++)
+      if (writeback_select[beat]) beat_data |= hold[8*beat +: 8];
     check_write_address <= {writeback_layer, writeback_beat};
-    check_write_data    <= hold[8*writeback_beat +: 8];
+    check_write_data    <= beat_data;
     check_data          <= check_raw;
     for (int beat = 0; beat < 8; beat++)
       if (capture_enable[beat]) prefetch[8*beat +: 8] <= check_data;
@@ -638,10 +658,10 @@ module ldpc_datapath
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      logic [8:0] value;
-      value = saturate9(add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]));
-      app_write_data[9*lane +: 9] <= value;
-      change[lane] <= sum_valid[lane / GROUP_LANES] && (value[8] ^ hard_sum[lane]);
+      logic [9:0] sum;
+      sum = add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]);
+      app_write_data[9*lane +: 9] <= saturate9(sum);
+      change[lane] <= sum_valid[lane / GROUP_LANES] && (sum[9] ^ hard_sum[lane]);
     end
 
   // early termination: the decision is taken one cycle after the last write
