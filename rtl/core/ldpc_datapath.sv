@@ -125,14 +125,6 @@ module ldpc_datapath
     return result;
   endfunction
 
-  // value + sign * magnitude in one carry chain
-  function automatic logic [9:0] add_signed(input logic [8:0] value, input logic negative,
-                                            input logic [4:0] magnitude);
-    logic [9:0] operand;
-    operand = {5'd0, magnitude};
-    return {value[8], value} + (negative ? ~operand : operand) + {9'd0, negative};
-  endfunction
-
   // sideband of the read pipeline, with its flags apart because only they are reset
   side_t                 side [ST_MAGNITUDE+1];
   logic [ST_MAGNITUDE:0] side_valid, side_unload;
@@ -267,7 +259,7 @@ module ldpc_datapath
   // check-node state per lane: sign product, index of min1, min2 - 1, min1 - 1
   logic [Z-1:0][15:0] prefetch, current, hold;
   logic [4:0]          r_old_magnitude [Z];
-  logic [Z-1:0]        r_old_negative;
+  logic [Z-1:0]        r_old_positive;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
@@ -275,7 +267,7 @@ module ldpc_datapath
       selected = old_position[lane / GROUP_LANES] == current[lane][14:10] ? current[lane][9:5]
                                                                           : current[lane][4:0];
       r_old_magnitude[lane] <= old_first[lane / GROUP_LANES] ? 5'd0 : selected;
-      r_old_negative[lane]  <= current[lane][15] ^ sign_pipe[ST_SHIFT3-1][lane];
+      r_old_positive[lane]  <= current[lane][15] == sign_pipe[ST_SHIFT3-1][lane];
     end
 
   // Q, hard decision and minimum search
@@ -283,12 +275,21 @@ module ldpc_datapath
   logic [10*Z-1:0]      q_sum_raw;
   logic [Z-1:0]         hard_aligned, hard_q, hard_magnitude, sign_q;
   logic [4:0]           magnitude [Z];
+  logic [9:0]           q_difference [Z];
+
+  // Q = APP - R old, saturated in the next cycle
+  for (genvar lane = 0; lane < Z; lane++) begin : g_q_add
+    ldpc_signed_add u_add (
+      .value     (aligned[9*lane +: 9]),
+      .negative  (r_old_positive[lane]),
+      .magnitude (r_old_magnitude[lane]),
+      .sum       (q_difference[lane])
+    );
+  end
 
   always_ff @(posedge clk) begin
-    // Q = APP - R old, saturated in the next cycle
     for (int lane = 0; lane < Z; lane++) begin
-      q_sum_raw[10*lane +: 10] <= add_signed(aligned[9*lane +: 9], !r_old_negative[lane],
-                                             r_old_magnitude[lane]);
+      q_sum_raw[10*lane +: 10] <= q_difference[lane];
       hard_aligned[lane] <= aligned[9*lane+8];
     end
     for (int lane = 0; lane < Z; lane++) q_word[9*lane +: 9] <= saturate9(q_sum_raw[10*lane +: 10]);
@@ -656,12 +657,21 @@ module ldpc_datapath
 
   assign killed = kill_sticky[write_sum.tag] || (kill_now && write_sum.tag == write_check.tag);
 
+  logic [9:0] app_sum [Z];
+
+  for (genvar lane = 0; lane < Z; lane++) begin : g_app_add
+    ldpc_signed_add u_add (
+      .value     (q_sum[9*lane +: 9]),
+      .negative  (r_new_negative[lane]),
+      .magnitude (r_new_magnitude[lane]),
+      .sum       (app_sum[lane])
+    );
+  end
+
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      logic [9:0] sum;
-      sum = add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]);
-      app_write_data[9*lane +: 9] <= saturate9(sum);
-      change[lane] <= sum_valid[lane / GROUP_LANES] && (sum[9] ^ hard_sum[lane]);
+      app_write_data[9*lane +: 9] <= saturate9(app_sum[lane]);
+      change[lane] <= sum_valid[lane / GROUP_LANES] && (app_sum[lane][9] ^ hard_sum[lane]);
     end
 
   // early termination: the decision is taken one cycle after the last write
