@@ -281,6 +281,7 @@ module ldpc_datapath
   for (genvar lane = 0; lane < Z; lane++) begin : g_q_add
     ldpc_signed_add u_add (
       .value     (aligned[9*lane +: 9]),
+      .load      (6'd0),
       .negative  (r_old_positive[lane]),
       .magnitude (r_old_magnitude[lane]),
       .sum       (q_difference[lane])
@@ -602,11 +603,13 @@ module ldpc_datapath
 
   always_ff @(posedge clk) fifo_data <= fifo_raw;
 
-  // a load word takes a cycle without a decoder write and enters the adder
-  // with R = 0, which leaves an LLR unchanged, so the memory write data needs
-  // no multiplexer behind the adder
-  logic       load_sum;
-  logic [8:0] load_address_sum;
+  // A load word takes a cycle without a decoder write. It enters the adder
+  // with Q and R at 0, which leaves the LLR unchanged, and is 0 itself in a
+  // decoder write, so neither the adder input nor the memory write data needs
+  // a multiplexer.
+  logic         load_sum;
+  logic [8:0]   load_address_sum;
+  logic [6*Z-1:0] load_llr;
 
   assign load_accept = load_valid && !write_rnew_valid;
 
@@ -618,8 +621,8 @@ module ldpc_datapath
       selected = rnew_position[group] == hold[lane][14:10] ? hold[lane][9:5] : hold[lane][4:0];
       r_new_magnitude[lane] <= rnew_valid[group] ? selected : 5'd0;
       r_new_negative[lane]  <= rnew_valid[group] && (hold[lane][15] ^ fifo_data[9*lane+8]);
-      q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9]
-                                                 : {{3{load_word[6*lane+5]}}, load_word[6*lane +: 6]};
+      q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9] : 9'd0;
+      load_llr[6*lane +: 6] <= rnew_valid[group] ? 6'd0 : load_word[6*lane +: 6];
     end
     hard_sum         <= fifo_data[APP_WIDTH +: Z];
     column_sum       <= fifo_data[APP_WIDTH+Z +: 6];
@@ -662,6 +665,7 @@ module ldpc_datapath
   for (genvar lane = 0; lane < Z; lane++) begin : g_app_add
     ldpc_signed_add u_add (
       .value     (q_sum[9*lane +: 9]),
+      .load      (load_llr[6*lane +: 6]),
       .negative  (r_new_negative[lane]),
       .magnitude (r_new_magnitude[lane]),
       .sum       (app_sum[lane])

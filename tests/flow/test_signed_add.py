@@ -31,10 +31,10 @@ def test_carry_cells_match_the_adder(tmp_path):
 
 
 def test_wrong_carry_cell_is_refused(tmp_path):
-    # a propagate function without input C drops the inversion of the magnitude
+    # a generate half that ignores input B drops the carries of a load word
     wrong = tmp_path / "ldpc_signed_add.sv"
     text = ADDER.read_text()
-    assert text.count("16'h96aa") == 2
-    wrong.write_text(text.replace("(pair == 0 ? 16'h000a : 16'h96aa)", "(pair == 0 ? 16'h000a : 16'h66aa)"))
+    assert text.count("16'he11e") == 2
+    wrong.write_text(text.replace("(pair == 0 ? 16'h000a : 16'he11e)", "(pair == 0 ? 16'h000a : 16'he11a)"))
     ok, _ = equivalent(wrong, tmp_path)
     assert not ok
