@@ -108,3 +108,15 @@ module CCU2C #(
   output COUT
 );
 endmodule
+
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  A,
+  input  B,
+  input  C,
+  input  D,
+  output Z
+);
+endmodule

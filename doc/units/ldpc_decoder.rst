@@ -168,8 +168,8 @@ Copy               Bits per group  Copied signal                           Drive
 =================  ==============  ======================================  ===================================================
 ``ldpc_rotation``  6               rotation amount at a + 2, a + 3, a + 4  the selects of the three shifter stages (72 bits)
 ``ldpc_r_old``     7               position, first iteration, layer start  R old select, load of the working check state
-``ldpc_search``    8               position, layer start, layer continue,  min1, min2, position of min1, sign product, parity,
-                                   layer end                               load of the layer's new state
+``ldpc_search``    7               position, layer start, layer end        min1, min2, position of min1, sign product, parity,
+                                                                           load of the layer's new state
 ``ldpc_write``     7               write position and valid at R new,      R new select, choice of Q or load word,
                                    valid one cycle later                   hard-decision change
 =================  ==============  ======================================  ===================================================

@@ -168,7 +168,7 @@ module ldpc_datapath
 
   logic [GROUPS-1:0][1:0] select16, select4, select1;
   logic [GROUPS-1:0][4:0] old_position, search_position, rnew_position;
-  logic [GROUPS-1:0]      old_first, current_load, search_start, search_update, hold_load;
+  logic [GROUPS-1:0]      old_first, current_load, search_start, hold_load;
   logic [GROUPS-1:0]      rnew_valid, sum_valid;
   write_side_t            write_fetch;
   commit_t                write_rnew;
@@ -188,13 +188,12 @@ module ldpc_datapath
       .q ({old_position[group], old_first[group], current_load[group]})
     );
 
-    keep_register #(.WIDTH(8), .NAME("ldpc_search"), .RESET(1'b0)) u_search (
+    keep_register #(.WIDTH(7), .NAME("ldpc_search"), .RESET(1'b0)) u_search (
       .clk, .rst_n,
       .d ({side[ST_MAGNITUDE-1].position,
            side_valid[ST_MAGNITUDE-1] && side[ST_MAGNITUDE-1].layer_first,
-           side_valid[ST_MAGNITUDE-1] && !side[ST_MAGNITUDE-1].layer_first,
            side_valid[ST_MAGNITUDE] && side[ST_MAGNITUDE].layer_last}),
-      .q ({search_position[group], search_start[group], search_update[group], hold_load[group]})
+      .q ({search_position[group], search_start[group], hold_load[group]})
     );
 
     keep_register #(.WIDTH(7), .NAME("ldpc_write"), .RESET(1'b0)) u_write (
@@ -327,25 +326,41 @@ module ldpc_datapath
   logic [4:0]   minimum_index [Z];
   logic [Z-1:0] sign_product, check_parity;
 
-  // Each register takes one data value under its own enable. min1 never
-  // exceeds min2, so a magnitude below min1 is below min2 too.
+  // The search also runs in the cycles between layers, on whatever the
+  // magnitude register holds. The result of a layer is taken (hold, parity)
+  // in the cycle after its last edge, before any such update lands, and the
+  // next layer starts from its first edge, so no enable for a valid edge is
+  // needed. min1 never exceeds min2, so a magnitude below min1 is below min2
+  // too.
+  logic [Z-1:0] take1, take2;
+
+  for (genvar lane = 0; lane < Z; lane++) begin : g_search
+    ldpc_below u_below1 (
+      .value (magnitude[lane]),
+      .limit (minimum1[lane]),
+      .start (search_start[lane / GROUP_LANES]),
+      .take  (take1[lane])
+    );
+    ldpc_below u_below2 (
+      .value (magnitude[lane]),
+      .limit (minimum2[lane]),
+      .start (search_start[lane / GROUP_LANES]),
+      .take  (take2[lane])
+    );
+  end
+
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      logic start, update, below1, below2;
-      start  = search_start[lane / GROUP_LANES];
-      update = search_update[lane / GROUP_LANES];
-      below1 = magnitude[lane] < minimum1[lane];
-      below2 = magnitude[lane] < minimum2[lane];
-      if (start || (update && below1)) begin
+      logic start;
+      start = search_start[lane / GROUP_LANES];
+      if (take1[lane]) begin
         minimum1[lane]      <= magnitude[lane];
         minimum_index[lane] <= search_position[lane / GROUP_LANES];
       end
-      if (start || (update && below2))
-        minimum2[lane] <= start ? 5'd30 : below1 ? minimum1[lane] : magnitude[lane];
-      if (start || update) begin
-        sign_product[lane] <= sign_q[lane] ^ (sign_product[lane] && !start);
-        check_parity[lane] <= hard_magnitude[lane] ^ (check_parity[lane] && !start);
-      end
+      if (take2[lane])
+        minimum2[lane] <= start ? 5'd30 : take1[lane] ? minimum1[lane] : magnitude[lane];
+      sign_product[lane] <= sign_q[lane] ^ (sign_product[lane] && !start);
+      check_parity[lane] <= hard_magnitude[lane] ^ (check_parity[lane] && !start);
     end
 
   // layer end: keep the new state for the write-back and the check memory
