@@ -101,20 +101,6 @@ module ldpc_datapath
     logic       final_iteration;
   } commit_t;
 
-  function automatic logic [APP_WIDTH-1:0] rotate_lanes(input logic [APP_WIDTH-1:0] value,
-                                                        input int lanes);
-    return (value >> (9 * lanes)) | (value << (APP_WIDTH - 9 * lanes));
-  endfunction
-
-  // two binary levels per pipeline stage, which is cheaper than a 4:1 mux
-  // when the wide-LUT multiplexers are not used
-  function automatic logic [APP_WIDTH-1:0] rotate_step(input logic [APP_WIDTH-1:0] value,
-                                                       input logic [1:0] select, input int unit);
-    logic [APP_WIDTH-1:0] half;
-    half = select[1] ? rotate_lanes(value, 2 * unit) : value;
-    return select[0] ? rotate_lanes(half, unit) : half;
-  endfunction
-
   // saturation to +-255 written bit by bit: bits 7 to 1 only need the two top
   // bits, and -256 differs from -255 in bit 0 alone
   function automatic logic [8:0] saturate9(input logic [9:0] value);
@@ -238,18 +224,39 @@ module ldpc_datapath
   logic [APP_WIDTH-1:0] shifted1, shifted2, aligned;
   logic [Z-1:0]         sign_pipe [1:ST_SHIFT3-1];
 
+  logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
+
+  // each stage rotates by 0 to 3 units of 16, 4 and 1 lanes, bit i taking
+  // bit i + 9 x lanes
+  for (genvar position = 0; position < APP_WIDTH; position++) begin : g_shift
+    localparam int GROUP = position / GROUP_BITS;
+
+    ldpc_select4 u_stage16 (
+      .select (select16[GROUP]),
+      .data   ({app_pipe[EXTRA][(position + 9*48) % APP_WIDTH], app_pipe[EXTRA][(position + 9*32) % APP_WIDTH],
+                app_pipe[EXTRA][(position + 9*16) % APP_WIDTH], app_pipe[EXTRA][position]}),
+      .out    (rotated16[position])
+    );
+    ldpc_select4 u_stage4 (
+      .select (select4[GROUP]),
+      .data   ({shifted1[(position + 9*12) % APP_WIDTH], shifted1[(position + 9*8) % APP_WIDTH],
+                shifted1[(position + 9*4) % APP_WIDTH], shifted1[position]}),
+      .out    (rotated4[position])
+    );
+    ldpc_select4 u_stage1 (
+      .select (select1[GROUP]),
+      .data   ({shifted2[(position + 9*3) % APP_WIDTH], shifted2[(position + 9*2) % APP_WIDTH],
+                shifted2[(position + 9) % APP_WIDTH], shifted2[position]}),
+      .out    (rotated1[position])
+    );
+  end
+
   always_ff @(posedge clk) begin
     app_pipe[0] <= app_raw;
     for (int stage = 1; stage <= EXTRA; stage++) app_pipe[stage] <= app_pipe[stage-1];
-    for (int group = 0; group < GROUPS; group++) begin
-      logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
-      rotated16 = rotate_step(app_pipe[EXTRA], select16[group], 16);
-      rotated4  = rotate_step(shifted1, select4[group], 4);
-      rotated1  = rotate_step(shifted2, select1[group], 1);
-      shifted1[GROUP_BITS*group +: GROUP_BITS] <= rotated16[GROUP_BITS*group +: GROUP_BITS];
-      shifted2[GROUP_BITS*group +: GROUP_BITS] <= rotated4[GROUP_BITS*group +: GROUP_BITS];
-      aligned[GROUP_BITS*group +: GROUP_BITS]  <= rotated1[GROUP_BITS*group +: GROUP_BITS];
-    end
+    shifted1 <= rotated16;
+    shifted2 <= rotated4;
+    aligned  <= rotated1;
 
     sign_pipe[1] <= sign_raw;
     for (int stage = 2; stage < ST_SHIFT3; stage++) sign_pipe[stage] <= sign_pipe[stage-1];

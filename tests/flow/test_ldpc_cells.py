@@ -57,3 +57,17 @@ def test_wrong_lut_chain_is_refused(tmp_path):
     wrong = mutated(BELOW, tmp_path, "LUT4 #(.INIT(16'hb2b2)) u_bit2", "LUT4 #(.INIT(16'hb6b6)) u_bit2")
     ok, _ = equivalent(wrong, "ldpc_below", "LUT4", 4, tmp_path)
     assert not ok
+
+
+def test_lut_pair_matches_the_multiplexer(tmp_path):
+    select4 = ROOT / "rtl" / "core" / "ldpc_select4.sv"
+    ok, log = equivalent(select4, "ldpc_select4", "LUT4", 2, tmp_path)
+    assert ok, log
+
+
+def test_wrong_lut_pair_is_refused(tmp_path):
+    # a first LUT that passes select[1] on in place of select[0]
+    select4 = ROOT / "rtl" / "core" / "ldpc_select4.sv"
+    wrong = mutated(select4, tmp_path, "LUT4 #(.INIT(16'hba98)) u_low", "LUT4 #(.INIT(16'hfedc)) u_low")
+    ok, _ = equivalent(wrong, "ldpc_select4", "LUT4", 2, tmp_path)
+    assert not ok
