@@ -297,11 +297,13 @@ module ldpc_schedule
       else if (layer_end) gap_zero <= frame_end || (layer_gap == 5'd0 && !steal);
       else gap_zero <= gap_count <= 6'd1;
 
-      // a layer may start once the writes of the layer before can end first
+      // A layer may start once the writes of the layer before can end first.
+      // Both outcomes of a layer end are compared ahead, so that the late
+      // early-stop decision only selects one.
       if (start)
         clear_to_start <= collision <= TABLES.degree[layer_slot(pending_rate, 5'd0)] + 5'd1;
       else if (layer_end)
-        clear_to_start <= (iteration_end && !frame_end ? degree + 5'd1 : degree) <= next_degree;
+        clear_to_start <= iteration_end && !frame_end ? degree + 5'd1 <= next_degree : degree <= next_degree;
       else
         clear_to_start <= collision <= degree + 5'd1;
 
