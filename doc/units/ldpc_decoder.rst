@@ -193,34 +193,40 @@ the instance names. After ``make synth-a`` and ``make synth-b``,
 Lane cells
 ----------
 
-Three functions of every lane are placed by hand on ECP5 cells in synthesis,
-because ABC maps them with more LUTs than they need. Each module has a
-behavioural branch, which the benches simulate, and a branch under
-``SYNTHESIS`` with the cells. ``tests/flow/test_ldpc_cells.py`` proves the two
-branches equal for every input with Yosys's models of the cells, and shows
-that the proof fails on a cell with a wrong ``INIT``. The benches never run
-the cell branch, so beyond that proof it is covered only by the netlist
-tests.
+Three functions of every lane are mapped onto ECP5 cells by hand, because ABC
+maps them with more LUTs than they need. Each module has a behavioural
+branch, which the benches simulate, and a branch under ``SYNTHESIS`` with the
+cells. ``tests/flow/test_ldpc_cells.py`` proves the two branches equal for
+every input with Yosys's models of the cells, and shows that the proof fails
+on a cell with a wrong ``INIT``. The benches never run the cell branch, so
+beyond that proof it is covered only by the netlist tests.
 
 =====================  ===============  =============================================================
 Module                 Cells            Function
 =====================  ===============  =============================================================
 ``ldpc_select4``       2 LUT4           one bit of a shifter stage, a 4:1 multiplexer
-``ldpc_signed_add``    6 CCU2C          value + load + sign × magnitude for Q and the APP update
-``ldpc_below``         4 LUT4           layer start or magnitude below a minimum, the search enables
+``ldpc_signed_add``    6 CCU2C          value or load word, plus or minus a magnitude (Q, APP update)
+``ldpc_below``         4 LUT4           layer start, or a magnitude below a minimum (search enables)
 =====================  ===============  =============================================================
 
-``ldpc_select4`` needs two LUTs per bit without sharing, where the binary tree
-shares its first level between neighbouring bits, which the lane-group copies
-of the selects prevent. ``ldpc_signed_add`` inverts the magnitude in each carry
-cell's own LUT and ors a load word into the other addend, so the adder
-needs no LUT in front and the APP write data no load multiplexer. The load
-word and Q are each held at zero while the other is used. ``ldpc_below`` is a
-chain of four LUTs, which is no deeper than ABC's mapping of the compare.
+A binary tree needs two LUTs per bit of a 4:1 step only when neighbouring
+bits share its first level, which the lane-group copies of the selects
+prevent, and ``ldpc_select4`` needs two without sharing. ``ldpc_signed_add``
+inverts the magnitude in each carry cell's own LUT and ors the load word into
+the other addend, so the adder needs no LUT in front of it and the APP write
+data no load multiplexer. The load word is held at zero in a decoder write
+and Q in a load. ``ldpc_below`` is a chain of four LUTs, which is no deeper
+than ABC's mapping of the compare.
 
 The minimum search runs in every cycle, not only on valid edges. The state of
 a layer is taken in the cycle after its last edge, before an update in a
 following idle cycle lands, and every layer starts from its first edge.
+
+The first iteration of a frame is always read in full, because an early stop
+needs the result of a whole iteration. A column group therefore holds its
+loaded rotation, 0, exactly at its first read in table order in that
+iteration, and the schedule marks these reads from a table that it builds
+from the code tables at elaboration.
 
 Memories
 --------

@@ -226,8 +226,8 @@ module ldpc_datapath
 
   logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
 
-  // each stage rotates by 0 to 3 units of 16, 4 and 1 lanes, bit i taking
-  // bit i + 9 x lanes
+  // each stage rotates by 0 to 3 steps of 16, 4 or 1 lanes, and bit i of
+  // its result is bit i + 9 * lanes of its input
   for (genvar position = 0; position < APP_WIDTH; position++) begin : g_shift
     localparam int GROUP = position / GROUP_BITS;
 
