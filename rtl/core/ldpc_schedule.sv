@@ -430,12 +430,11 @@ module ldpc_schedule
   end
 
   // Rotation each column group is stored with, 0 after loading. The first
-  // iteration reads every circulant of the rate before any read of the
-  // next, because an early stop comes no sooner than the end of an
-  // iteration, so a column group still holds its loaded rotation exactly at
-  // its first read in table order. That read is marked from a table, where
-  // a flag per column group, cleared at every frame start, would put a 64:1
-  // lookup in front of this register.
+  // iteration of a frame reads every circulant of the rate, because an early
+  // stop comes no sooner than the end of an iteration, so a column group
+  // holds its loaded rotation exactly until its first read in table order.
+  // That read is marked from a table, where a flag per column group, cleared
+  // at every frame start, would put a 64:1 lookup in front of this register.
   logic [5:0] rotation [64];
   logic [5:0] current_rotation;
 
