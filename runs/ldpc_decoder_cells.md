@@ -21,7 +21,7 @@ Each lane function was synthesized alone for one lane group (8 lanes, registered
 | Side pipelines (sideband, tokens, hard decisions) | 0 | 0 | 0 | 0 |
 | Rotation state of the schedule (`ldpc_schedule` total) | 664 | 50 | 583 | 50 |
 
-The side pipelines are flip-flops only. The staging multiplexer of `ldpc_decoder` (384 bits, 3:1) takes 768 LUT4, two per bit, which is the least a 3:1 multiplexer with a binary select needs in LUT4s, and it was left as it was.
+The side pipelines are flip-flops only. The two adds had five CCU2C each before, and nextpnr added a sixth as a feed-in cell when packing, because their carry in was a signal. The new adds make the carry in themselves, so their packed size is unchanged. The staging multiplexer of `ldpc_decoder` (384 bits, 3:1) takes 768 LUT4, two per bit, which is the least a 3:1 multiplexer with a binary select needs in LUT4s, and it was left as it was.
 
 The shifter cost 975 LUT4 more than its six binary levels. Every lane group has its own registered copy of the selects, so the first level of each 4:1 step, which neighbouring bits share in a plain binary tree, was built again for each group: 144, 108 and 81 first-level bits per group for the steps of 16, 4 and 1 lanes.
 
@@ -30,10 +30,11 @@ The shifter cost 975 LUT4 more than its six binary levels. Every lane group has 
 | Change | Cells saved |
 |---|---|
 | Each 4:1 shifter step as two LUT4s per bit (`ldpc_select4`): the first passes `select[0]` on when `select[1]` is set, so no level is shared | 975 LUT4 |
-| Q and the APP update on six CCU2C each (`ldpc_signed_add`): the magnitude is inverted by input C of each carry cell's LUT and the carry in is made in the first half cell, as nextpnr's feed-in cell does | 5 LUT4 per add and lane |
+| Q and the APP update on six CCU2C each (`ldpc_signed_add`): the magnitude is inverted by input C of each carry cell's LUT and the carry in is made in the first half cell, as nextpnr's feed-in cell does | 6 LUT4 per lane in the Q add, 5 in the APP add with its saturation |
 | The load word is ored into the APP adder through input B of the carry cells, with Q held at 0 by the register's reset in a load cycle and the load word held at 0 in a decoder write | 9 LUT4 per lane, 6 flip-flops more |
 | The two compares of the minimum search as chains of four LUT4s (`ldpc_below`) that also take the layer start, so each gives its register enable directly; the search runs in every cycle, which removes the `update` flag and its copy per group | 6 LUT4 per lane |
-| Magnitude decrement as a borrow chain in LUTs in place of a three-cell carry chain; saturation written bit by bit | 3 CCU2C and 2 LUT4 per lane |
+| Magnitude decrement as a borrow chain in LUTs in place of a three-cell carry chain | 3 CCU2C per lane |
+| Q saturation written bit by bit | 2 LUT4 per lane |
 | Check-state write data as an and-or under a one-hot beat select | 128 LUT4 |
 | First read of each column group marked from a table built at elaboration, in place of 64 known flags and their 64:1 lookup | 81 LUT4, 61 flip-flops |
 
@@ -60,7 +61,16 @@ Yosys 0.69 with the settings of `flow/synth.sh` (`read_slang` of the decoder fil
 | 6 | 292cb2c | start condition compared ahead | 10,616 | 849 | 15,068 | 41 | 13,184 | 138.16 MHz |
 | 7 | 817036a | first-read table | 10,528 | 849 | 15,007 | 41 | 13,096 | 145.69 MHz |
 
-On seed 2 the starting RTL reached 135.63 MHz and run 7 146.52 MHz. Without `flow/compare_map.v` (a plain `synth_ecp5 -nowidelut -noflatten`) the starting RTL gives 12,904 LUT4, 1,175 CCU2C and 14,684 flip-flops, and run 7 gives 10,540, 859 and 15,007.
+On seed 2 the starting RTL reached 135.63 MHz and run 7 146.52 MHz, and on seed 3 135.54 and 150.20 MHz. Without `flow/compare_map.v` (a plain `synth_ecp5 -nowidelut -noflatten` of each module alone) the figures are:
+
+| Module | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|
+| `ldpc_decoder`, start | 12,904 | 1,175 | 14,684 | 41 |
+| `ldpc_decoder`, run 7 | 10,540 | 859 | 15,007 | 41 |
+| `ldpc_datapath`, start | 11,137 | 1,100 | 12,270 | 40 |
+| `ldpc_datapath`, run 7 | 8,833 | 780 | 12,654 | 40 |
+| `ldpc_schedule`, start | 674 | 58 | 592 | 1 |
+| `ldpc_schedule`, run 7 | 584 | 60 | 531 | 1 |
 
 Runs 4 to 6 fell below the 141.66 MHz of the start on seed 1, each on a path of the schedule that the change had not touched:
 
@@ -104,7 +114,7 @@ In both variants the boundary check and the copy check passed. `ldpc_search` has
 
 ## Tests
 
-On commit 817036a (the RTL of run 7):
+On commit 817036a (the RTL of run 7), and for the netlist tests on a netlist of the final commit, whose RTL differs from it in comments only:
 
 | Command | Result |
 |---|---|
@@ -114,6 +124,10 @@ On commit 817036a (the RTL of run 7):
 | `python3 tests/run.py --build build/tests --only top_a --only top_b` | pass, 851 and 673 checks (`a_basic`, `a_ci`, `b_basic`, `b_ci`) |
 | `make lint` | clean |
 | `python3 -m pytest -q tests/flow` | 86 passed, among them the six of `test_ldpc_cells.py` |
+| `python3 tests/netlist.py smoke --variant a` on the netlist of `make synth-a` | pass, 114 checks, 9 datagrams compared with the model (1,098 s) |
+| `python3 tests/netlist.py four-state --variant a` on the same netlist | pass, 74,496 checks (495 s) |
+
+The netlist smoke test is the only run that simulates the cells of the three lane modules, through Yosys's models of `LUT4` and `CCU2C`.
 
 ## Tried without a saving
 
@@ -124,4 +138,4 @@ On commit 817036a (the RTL of run 7):
 
 ## Not run
 
-No full-size place and route of either variant was made with this RTL, so whether variant A now routes is not known. The decoder was timed out of context on seeds 1 and 2 only, with the default placer, not inside its floorplan region. The cell branches of the three modules are simulated only by the netlist tests, which were not run with this RTL.
+No full-size place and route of either variant was made with this RTL, so whether variant A now routes is not known. The decoder was timed out of context on seeds 1 to 3 only, with the default placer, not inside its floorplan region, and hold time was not reported. Variant B's netlist smoke test was not run.
