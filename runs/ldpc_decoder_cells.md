@@ -124,7 +124,7 @@ On commit 817036a (the RTL of run 7), and for the netlist tests on a netlist of 
 | `python3 tests/run.py --build build/tests --only top_a --only top_b` | pass, 851 and 673 checks (`a_basic`, `a_ci`, `b_basic`, `b_ci`) |
 | `make lint` | clean |
 | `python3 -m pytest -q tests/flow` | 86 passed, among them the six of `test_ldpc_cells.py` |
-| `python3 tests/netlist.py smoke --variant a` on the netlist of `make synth-a` | pass, 114 checks, 9 datagrams compared with the model (1,098 s) |
+| `python3 tests/netlist.py smoke --variant a` on the netlist of `make synth-a` | pass, 114 checks, 9 datagrams compared with the model (1,135 s) |
 | `python3 tests/netlist.py four-state --variant a` on the same netlist | pass, 74,496 checks (495 s) |
 
 The netlist smoke test is the only run that simulates the cells of the three lane modules, through Yosys's models of `LUT4` and `CCU2C`.
