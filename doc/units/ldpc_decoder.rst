@@ -17,8 +17,7 @@ per layer and lane, and the sign of Q is kept per edge and lane.
 
 The unit consists of ``ldpc_decoder`` (slots, loading, output), ``ldpc_schedule``
 (table ROM, read issue, rotation state, unload reads), ``ldpc_datapath``
-(memories, lanes, write-back, early termination), ``ldpc_ram`` and three
-small lane cells (``ldpc_select4``, ``ldpc_signed_add``, ``ldpc_below``).
+(memories, lanes, write-back, early termination) and ``ldpc_ram``.
 
 Ports
 -----
@@ -169,8 +168,8 @@ Copy               Bits per group  Copied signal                           Drive
 =================  ==============  ======================================  ===================================================
 ``ldpc_rotation``  6               rotation amount at a + 2, a + 3, a + 4  the selects of the three shifter stages (72 bits)
 ``ldpc_r_old``     7               position, first iteration, layer start  R old select, load of the working check state
-``ldpc_search``    7               position, layer start, layer end        min1, min2, position of min1, sign product, parity,
-                                                                           load of the layer's new state
+``ldpc_search``    8               position, layer start, layer continue,  min1, min2, position of min1, sign product, parity,
+                                   layer end                               load of the layer's new state
 ``ldpc_write``     7               write position and valid at R new,      R new select, choice of Q or load word,
                                    valid one cycle later                   hard-decision change
 =================  ==============  ======================================  ===================================================
@@ -189,44 +188,6 @@ hierarchy, which drops ``keep`` on an instance or a variable together with
 the instance names. After ``make synth-a`` and ``make synth-b``,
 ``flow/check_copies.py`` counts the distinct flip-flops of each name against
 ``flow/copies.tsv`` and fails when any name has fewer.
-
-Lane cells
-----------
-
-Three functions of every lane are mapped onto ECP5 cells by hand, because ABC
-maps them with more LUTs than they need. Each module has a behavioural
-branch, which the benches simulate, and a branch under ``SYNTHESIS`` with the
-cells. ``tests/flow/test_ldpc_cells.py`` proves the two branches equal for
-every input with Yosys's models of the cells, and shows that the proof fails
-on a cell with a wrong ``INIT``. The benches never run the cell branch, so
-beyond that proof it is covered only by the netlist tests.
-
-=====================  ===============  =============================================================
-Module                 Cells            Function
-=====================  ===============  =============================================================
-``ldpc_select4``       2 LUT4           one bit of a shifter stage, a 4:1 multiplexer
-``ldpc_signed_add``    6 CCU2C          value or load word, plus or minus a magnitude (Q, APP update)
-``ldpc_below``         4 LUT4           layer start, or a magnitude below a minimum (search enables)
-=====================  ===============  =============================================================
-
-A binary tree needs two LUTs per bit of a 4:1 step only when neighbouring
-bits share its first level, which the lane-group copies of the selects
-prevent, and ``ldpc_select4`` needs two without sharing. ``ldpc_signed_add``
-inverts the magnitude in each carry cell's own LUT and ors the load word into
-the other addend, so the adder needs no LUT in front of it and the APP write
-data no load multiplexer. The load word is held at zero in a decoder write
-and Q in a load. ``ldpc_below`` is a chain of four LUTs, which is no deeper
-than ABC's mapping of the compare.
-
-The minimum search runs in every cycle, not only on valid edges. The state of
-a layer is taken in the cycle after its last edge, before an update in a
-following idle cycle lands, and every layer starts from its first edge.
-
-The first iteration of a frame is always read in full, because an early stop
-needs the result of a whole iteration. A column group therefore holds its
-loaded rotation, 0, exactly at its first read in table order in that
-iteration, and the schedule marks these reads from a table that it builds
-from the code tables at elaboration.
 
 Memories
 --------

@@ -101,14 +101,32 @@ module ldpc_datapath
     logic       final_iteration;
   } commit_t;
 
-  // saturation to +-255 written bit by bit: bits 7 to 1 only need the two top
-  // bits, and -256 differs from -255 in bit 0 alone
+  function automatic logic [APP_WIDTH-1:0] rotate_lanes(input logic [APP_WIDTH-1:0] value,
+                                                        input int lanes);
+    return (value >> (9 * lanes)) | (value << (APP_WIDTH - 9 * lanes));
+  endfunction
+
+  // two binary levels per pipeline stage, which is cheaper than a 4:1 mux
+  // when the wide-LUT multiplexers are not used
+  function automatic logic [APP_WIDTH-1:0] rotate_step(input logic [APP_WIDTH-1:0] value,
+                                                       input logic [1:0] select, input int unit);
+    logic [APP_WIDTH-1:0] half;
+    half = select[1] ? rotate_lanes(value, 2 * unit) : value;
+    return select[0] ? rotate_lanes(half, unit) : half;
+  endfunction
+
   function automatic logic [8:0] saturate9(input logic [9:0] value);
-    logic [8:0] result;
-    result[8] = value[9];
-    for (int b = 1; b < 8; b++) result[b] = value[9] ? value[8] && value[b] : value[8] || value[b];
-    result[0] = value[9] != value[8] || value[0] || (value[9] && value[7:1] == 7'd0);
-    return result;
+    if (!value[9] && value[8]) return 9'h0ff;
+    if (value[9] && (!value[8] || value[7:0] == 8'd0)) return 9'h101;
+    return value[8:0];
+  endfunction
+
+  // value + sign * magnitude in one carry chain
+  function automatic logic [9:0] add_signed(input logic [8:0] value, input logic negative,
+                                            input logic [4:0] magnitude);
+    logic [9:0] operand;
+    operand = {5'd0, magnitude};
+    return {value[8], value} + (negative ? ~operand : operand) + {9'd0, negative};
   endfunction
 
   // sideband of the read pipeline, with its flags apart because only they are reset
@@ -154,7 +172,7 @@ module ldpc_datapath
 
   logic [GROUPS-1:0][1:0] select16, select4, select1;
   logic [GROUPS-1:0][4:0] old_position, search_position, rnew_position;
-  logic [GROUPS-1:0]      old_first, current_load, search_start, hold_load;
+  logic [GROUPS-1:0]      old_first, current_load, search_start, search_update, hold_load;
   logic [GROUPS-1:0]      rnew_valid, sum_valid;
   write_side_t            write_fetch;
   commit_t                write_rnew;
@@ -174,12 +192,13 @@ module ldpc_datapath
       .q ({old_position[group], old_first[group], current_load[group]})
     );
 
-    keep_register #(.WIDTH(7), .NAME("ldpc_search"), .RESET(1'b0)) u_search (
+    keep_register #(.WIDTH(8), .NAME("ldpc_search"), .RESET(1'b0)) u_search (
       .clk, .rst_n,
       .d ({side[ST_MAGNITUDE-1].position,
            side_valid[ST_MAGNITUDE-1] && side[ST_MAGNITUDE-1].layer_first,
+           side_valid[ST_MAGNITUDE-1] && !side[ST_MAGNITUDE-1].layer_first,
            side_valid[ST_MAGNITUDE] && side[ST_MAGNITUDE].layer_last}),
-      .q ({search_position[group], search_start[group], hold_load[group]})
+      .q ({search_position[group], search_start[group], search_update[group], hold_load[group]})
     );
 
     keep_register #(.WIDTH(7), .NAME("ldpc_write"), .RESET(1'b0)) u_write (
@@ -224,39 +243,18 @@ module ldpc_datapath
   logic [APP_WIDTH-1:0] shifted1, shifted2, aligned;
   logic [Z-1:0]         sign_pipe [1:ST_SHIFT3-1];
 
-  logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
-
-  // each stage rotates by 0 to 3 steps of 16, 4 or 1 lanes, and bit i of
-  // its result is bit i + 9 * lanes of its input
-  for (genvar position = 0; position < APP_WIDTH; position++) begin : g_shift
-    localparam int GROUP = position / GROUP_BITS;
-
-    ldpc_select4 u_stage16 (
-      .select (select16[GROUP]),
-      .data   ({app_pipe[EXTRA][(position + 9*48) % APP_WIDTH], app_pipe[EXTRA][(position + 9*32) % APP_WIDTH],
-                app_pipe[EXTRA][(position + 9*16) % APP_WIDTH], app_pipe[EXTRA][position]}),
-      .out    (rotated16[position])
-    );
-    ldpc_select4 u_stage4 (
-      .select (select4[GROUP]),
-      .data   ({shifted1[(position + 9*12) % APP_WIDTH], shifted1[(position + 9*8) % APP_WIDTH],
-                shifted1[(position + 9*4) % APP_WIDTH], shifted1[position]}),
-      .out    (rotated4[position])
-    );
-    ldpc_select4 u_stage1 (
-      .select (select1[GROUP]),
-      .data   ({shifted2[(position + 9*3) % APP_WIDTH], shifted2[(position + 9*2) % APP_WIDTH],
-                shifted2[(position + 9) % APP_WIDTH], shifted2[position]}),
-      .out    (rotated1[position])
-    );
-  end
-
   always_ff @(posedge clk) begin
     app_pipe[0] <= app_raw;
     for (int stage = 1; stage <= EXTRA; stage++) app_pipe[stage] <= app_pipe[stage-1];
-    shifted1 <= rotated16;
-    shifted2 <= rotated4;
-    aligned  <= rotated1;
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
+      rotated16 = rotate_step(app_pipe[EXTRA], select16[group], 16);
+      rotated4  = rotate_step(shifted1, select4[group], 4);
+      rotated1  = rotate_step(shifted2, select1[group], 1);
+      shifted1[GROUP_BITS*group +: GROUP_BITS] <= rotated16[GROUP_BITS*group +: GROUP_BITS];
+      shifted2[GROUP_BITS*group +: GROUP_BITS] <= rotated4[GROUP_BITS*group +: GROUP_BITS];
+      aligned[GROUP_BITS*group +: GROUP_BITS]  <= rotated1[GROUP_BITS*group +: GROUP_BITS];
+    end
 
     sign_pipe[1] <= sign_raw;
     for (int stage = 2; stage < ST_SHIFT3; stage++) sign_pipe[stage] <= sign_pipe[stage-1];
@@ -265,7 +263,7 @@ module ldpc_datapath
   // check-node state per lane: sign product, index of min1, min2 - 1, min1 - 1
   logic [Z-1:0][15:0] prefetch, current, hold;
   logic [4:0]          r_old_magnitude [Z];
-  logic [Z-1:0]        r_old_positive;
+  logic [Z-1:0]        r_old_negative;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
@@ -273,7 +271,7 @@ module ldpc_datapath
       selected = old_position[lane / GROUP_LANES] == current[lane][14:10] ? current[lane][9:5]
                                                                           : current[lane][4:0];
       r_old_magnitude[lane] <= old_first[lane / GROUP_LANES] ? 5'd0 : selected;
-      r_old_positive[lane]  <= current[lane][15] == sign_pipe[ST_SHIFT3-1][lane];
+      r_old_negative[lane]  <= current[lane][15] ^ sign_pipe[ST_SHIFT3-1][lane];
     end
 
   // Q, hard decision and minimum search
@@ -281,22 +279,12 @@ module ldpc_datapath
   logic [10*Z-1:0]      q_sum_raw;
   logic [Z-1:0]         hard_aligned, hard_q, hard_magnitude, sign_q;
   logic [4:0]           magnitude [Z];
-  logic [9:0]           q_difference [Z];
-
-  // Q = APP - R old, saturated in the next cycle
-  for (genvar lane = 0; lane < Z; lane++) begin : g_q_add
-    ldpc_signed_add u_add (
-      .value     (aligned[9*lane +: 9]),
-      .load      (6'd0),
-      .negative  (r_old_positive[lane]),
-      .magnitude (r_old_magnitude[lane]),
-      .sum       (q_difference[lane])
-    );
-  end
 
   always_ff @(posedge clk) begin
+    // Q = APP - R old, saturated in the next cycle
     for (int lane = 0; lane < Z; lane++) begin
-      q_sum_raw[10*lane +: 10] <= q_difference[lane];
+      q_sum_raw[10*lane +: 10] <= add_signed(aligned[9*lane +: 9], !r_old_negative[lane],
+                                             r_old_magnitude[lane]);
       hard_aligned[lane] <= aligned[9*lane+8];
     end
     for (int lane = 0; lane < Z; lane++) q_word[9*lane +: 9] <= saturate9(q_sum_raw[10*lane +: 10]);
@@ -306,23 +294,15 @@ module ldpc_datapath
     // search, which leaves every R value as it was because the offset never
     // reorders two magnitudes, and where it makes two equal their R values
     // are equal too. For -31 <= Q <= -1, |Q| - 1 is ~Q in five bits.
-    // The decrement is written as a borrow chain, because a subtractor would
-    // take a carry chain of three cells per lane.
     for (int lane = 0; lane < Z; lane++) begin
       logic [8:0] value;
-      logic [4:0] borrow;
-      logic       zero, saturated;
       value = q_word[9*lane +: 9];
-      borrow[0] = 1'b1;
-      for (int b = 1; b < 5; b++) borrow[b] = borrow[b-1] && !value[b-1];
-      zero = borrow[4] && !value[4];
-      saturated = value[8] ? value[7:5] != 3'b111 || zero : value[7:5] != 3'd0;
-      if (saturated)
+      if (!value[8])
+        magnitude[lane] <= value[7:5] != 3'd0 ? 5'd30 : value[4:0] == 5'd0 ? 5'd0 : value[4:0] - 5'd1;
+      else if (value[7:5] != 3'b111 || value[4:0] == 5'd0)
         magnitude[lane] <= 5'd30;
-      else if (!value[8] && zero)
-        magnitude[lane] <= 5'd0;
       else
-        magnitude[lane] <= value[4:0] ^ (value[8] ? 5'h1f : borrow);
+        magnitude[lane] <= ~value[4:0];
       sign_q[lane] <= value[8];
     end
     hard_magnitude <= hard_q;
@@ -333,41 +313,27 @@ module ldpc_datapath
   logic [4:0]   minimum_index [Z];
   logic [Z-1:0] sign_product, check_parity;
 
-  // The search also runs in the cycles between layers, on whatever the
-  // magnitude register holds. The result of a layer is taken (hold, parity)
-  // in the cycle after its last edge, before any such update lands, and the
-  // next layer starts from its first edge, so no enable for a valid edge is
-  // needed. min1 never exceeds min2, so a magnitude below min1 is below min2
-  // too.
-  logic [Z-1:0] take1, take2;
-
-  for (genvar lane = 0; lane < Z; lane++) begin : g_search
-    ldpc_below u_below1 (
-      .value (magnitude[lane]),
-      .limit (minimum1[lane]),
-      .start (search_start[lane / GROUP_LANES]),
-      .take  (take1[lane])
-    );
-    ldpc_below u_below2 (
-      .value (magnitude[lane]),
-      .limit (minimum2[lane]),
-      .start (search_start[lane / GROUP_LANES]),
-      .take  (take2[lane])
-    );
-  end
-
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      logic start;
-      start = search_start[lane / GROUP_LANES];
-      if (take1[lane]) begin
+      int group;
+      group = lane / GROUP_LANES;
+      if (search_start[group]) begin
         minimum1[lane]      <= magnitude[lane];
-        minimum_index[lane] <= search_position[lane / GROUP_LANES];
+        minimum2[lane]      <= 5'd30;
+        minimum_index[lane] <= search_position[group];
+        sign_product[lane]  <= sign_q[lane];
+        check_parity[lane]  <= hard_magnitude[lane];
+      end else if (search_update[group]) begin
+        if (magnitude[lane] < minimum1[lane]) begin
+          minimum1[lane]      <= magnitude[lane];
+          minimum2[lane]      <= minimum1[lane];
+          minimum_index[lane] <= search_position[group];
+        end else if (magnitude[lane] < minimum2[lane]) begin
+          minimum2[lane] <= magnitude[lane];
+        end
+        sign_product[lane] <= sign_product[lane] ^ sign_q[lane];
+        check_parity[lane] <= check_parity[lane] ^ hard_magnitude[lane];
       end
-      if (take2[lane])
-        minimum2[lane] <= start ? 5'd30 : take1[lane] ? minimum1[lane] : magnitude[lane];
-      sign_product[lane] <= sign_q[lane] ^ (sign_product[lane] && !start);
-      check_parity[lane] <= hard_magnitude[lane] ^ (check_parity[lane] && !start);
     end
 
   // layer end: keep the new state for the write-back and the check memory
@@ -406,7 +372,6 @@ module ldpc_datapath
   // ends and read back during the layer before it in the next iteration
   logic        prefetch_active, address_valid, writeback_active;
   logic [2:0]  prefetch_beat, writeback_beat;
-  logic [7:0]  writeback_select;
   logic [7:0]  capture_enable;
   logic [4:0] prefetch_layer, writeback_layer;
   logic [7:0] check_read_address;
@@ -446,7 +411,6 @@ module ldpc_datapath
       capture_enable     <= '0;
       writeback_active   <= 1'b0;
       writeback_beat     <= '0;
-      writeback_select   <= '0;
       check_write_enable <= 1'b0;
     end else begin
       address_valid      <= 1'b0;
@@ -466,10 +430,8 @@ module ldpc_datapath
       if (layer_done) begin
         writeback_active <= 1'b1;
         writeback_beat   <= 3'd0;
-        writeback_select <= 8'd1;
       end else if (writeback_active) begin
         writeback_beat   <= writeback_beat + 3'd1;
-        writeback_select <= writeback_select << 1;
         writeback_active <= writeback_beat != 3'd7;
       end
     end
@@ -486,15 +448,9 @@ module ldpc_datapath
     if (layer_done) writeback_layer <= layer_done_layer;
   end
 
-  // the write data is an and-or of the beats under a one-hot select, which
-  // takes fewer LUTs than a multiplexer on the beat count
   always_ff @(posedge clk) begin
-    logic [127:0] beat_data;
-    beat_data = '0;
-    for (int beat = 0; beat < 8; beat++)
-      if (writeback_select[beat]) beat_data |= hold[8*beat +: 8];
     check_write_address <= {writeback_layer, writeback_beat};
-    check_write_data    <= beat_data;
+    check_write_data    <= hold[8*writeback_beat +: 8];
     check_data          <= check_raw;
     for (int beat = 0; beat < 8; beat++)
       if (capture_enable[beat]) prefetch[8*beat +: 8] <= check_data;
@@ -625,13 +581,11 @@ module ldpc_datapath
 
   always_ff @(posedge clk) fifo_data <= fifo_raw;
 
-  // A load word takes a cycle without a decoder write. It enters the adder
-  // with Q and R at 0, which leaves the LLR unchanged, and is 0 itself in a
-  // decoder write, so neither the adder input nor the memory write data needs
-  // a multiplexer.
-  logic         load_sum;
-  logic [8:0]   load_address_sum;
-  logic [6*Z-1:0] load_llr;
+  // a load word takes a cycle without a decoder write and enters the adder
+  // with R = 0, which leaves an LLR unchanged, so the memory write data needs
+  // no multiplexer behind the adder
+  logic       load_sum;
+  logic [8:0] load_address_sum;
 
   assign load_accept = load_valid && !write_rnew_valid;
 
@@ -643,8 +597,8 @@ module ldpc_datapath
       selected = rnew_position[group] == hold[lane][14:10] ? hold[lane][9:5] : hold[lane][4:0];
       r_new_magnitude[lane] <= rnew_valid[group] ? selected : 5'd0;
       r_new_negative[lane]  <= rnew_valid[group] && (hold[lane][15] ^ fifo_data[9*lane+8]);
-      q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9] : 9'd0;
-      load_llr[6*lane +: 6] <= rnew_valid[group] ? 6'd0 : load_word[6*lane +: 6];
+      q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9]
+                                                 : {{3{load_word[6*lane+5]}}, load_word[6*lane +: 6]};
     end
     hard_sum         <= fifo_data[APP_WIDTH +: Z];
     column_sum       <= fifo_data[APP_WIDTH+Z +: 6];
@@ -682,22 +636,12 @@ module ldpc_datapath
 
   assign killed = kill_sticky[write_sum.tag] || (kill_now && write_sum.tag == write_check.tag);
 
-  logic [9:0] app_sum [Z];
-
-  for (genvar lane = 0; lane < Z; lane++) begin : g_app_add
-    ldpc_signed_add u_add (
-      .value     (q_sum[9*lane +: 9]),
-      .load      (load_llr[6*lane +: 6]),
-      .negative  (r_new_negative[lane]),
-      .magnitude (r_new_magnitude[lane]),
-      .sum       (app_sum[lane])
-    );
-  end
-
   always_ff @(posedge clk)
     for (int lane = 0; lane < Z; lane++) begin
-      app_write_data[9*lane +: 9] <= saturate9(app_sum[lane]);
-      change[lane] <= sum_valid[lane / GROUP_LANES] && (app_sum[lane][9] ^ hard_sum[lane]);
+      logic [8:0] value;
+      value = saturate9(add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]));
+      app_write_data[9*lane +: 9] <= value;
+      change[lane] <= sum_valid[lane / GROUP_LANES] && (value[8] ^ hard_sum[lane]);
     end
 
   // early termination: the decision is taken one cycle after the last write

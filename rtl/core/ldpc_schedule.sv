@@ -84,24 +84,6 @@ module ldpc_schedule
 
   localparam tables_t TABLES = build_tables();
 
-  // the first read of each column group in table order, per rate
-  function automatic logic [1023:0] build_first_reads();
-    logic [1023:0] result = '0;
-    for (int rate = 0; rate < RATES; rate++) begin
-      logic [63:0] seen = '0;
-      for (int k = 0; k < RATE_CIRCULANTS[rate]; k++) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        ldpc_entry_t entry = ldpc_entry(10'(RATE_BASE[rate] + k));
-        /* verilator lint_on UNUSEDSIGNAL */
-        if (!seen[entry.column]) result[RATE_BASE[rate] + k] = 1'b1;
-        seen[entry.column] = 1'b1;
-      end
-    end
-    return result;
-  endfunction
-
-  localparam logic [1023:0] FIRST_READS = build_first_reads();
-
   function automatic bit layers_valid();
     for (int rate = 0; rate < RATES; rate++)
       for (int layer = 0; layer < RATE_LAYERS[rate]; layer++)
@@ -315,13 +297,11 @@ module ldpc_schedule
       else if (layer_end) gap_zero <= frame_end || (layer_gap == 5'd0 && !steal);
       else gap_zero <= gap_count <= 6'd1;
 
-      // A layer may start once the writes of the layer before can end first.
-      // Both outcomes of a layer end are compared ahead, so that the late
-      // early-stop decision only selects one.
+      // a layer may start once the writes of the layer before can end first
       if (start)
         clear_to_start <= collision <= TABLES.degree[layer_slot(pending_rate, 5'd0)] + 5'd1;
       else if (layer_end)
-        clear_to_start <= iteration_end && !frame_end ? degree + 5'd1 <= next_degree : degree <= next_degree;
+        clear_to_start <= (iteration_end && !frame_end ? degree + 5'd1 : degree) <= next_degree;
       else
         clear_to_start <= collision <= degree + 5'd1;
 
@@ -360,7 +340,6 @@ module ldpc_schedule
   logic [5:0] stage4_rotation, stage4_delta;
   logic [9:0] rom_index;
   logic [5:0] rom_column, rom_shift;
-  logic [3:1] first_read;
 
   // the flags are reset and kept apart from the fields they qualify
   logic [4:1] stage_valid, stage_unload;
@@ -393,7 +372,6 @@ module ldpc_schedule
     stage1.final_iteration <= final_iteration;
     stage1.unload_tag      <= {unload_column == 6'd0, unload_last, unload_tag};
     rom_index              <= index;
-    first_read             <= {first_read[2:1], iteration == 5'd1 && FIRST_READS[index]};
   end
 
   // the table ROM, inferred as one block RAM
@@ -429,19 +407,24 @@ module ldpc_schedule
     end
   end
 
-  // Rotation each column group is stored with, 0 after loading. The first
-  // iteration of a frame reads every circulant of the rate, because an early
-  // stop comes no sooner than the end of an iteration, so a column group
-  // holds its loaded rotation exactly until its first read in table order.
-  // That read is marked from a table, where a flag per column group, cleared
-  // at every frame start, would put a 64:1 lookup in front of this register.
-  logic [5:0] rotation [64];
-  logic [5:0] current_rotation;
+  // rotation each column group is stored with, 0 after loading
+  logic [5:0]  rotation [64];
+  logic [63:0] rotation_known;
+  logic [5:0]  current_rotation;
 
-  assign current_rotation = first_read[3] ? 6'd0 : rotation[stage3.column];
+  always_comb
+    if (stage3.frame_first || !rotation_known[stage3.column])
+      current_rotation = 6'd0;
+    else
+      current_rotation = rotation[stage3.column];
 
   always_ff @(posedge clk)
     if (stage_valid[3]) rotation[stage3.column] <= stage3.shift;
+
+  // the first read of every frame clears the known flags, so they need no reset
+  always_ff @(posedge clk)
+    if (stage_valid[3])
+      rotation_known <= (stage3.frame_first ? 64'd0 : rotation_known) | (64'd1 << stage3.column);
 
   always_ff @(posedge clk) begin
     stage4          <= stage3;

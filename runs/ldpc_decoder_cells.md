@@ -139,3 +139,7 @@ The netlist smoke test is the only run that simulates the cells of the three lan
 ## Not run
 
 No full-size place and route of either variant was made with this RTL, so whether variant A now routes is not known. The decoder was timed out of context on seeds 1 to 3 only, with the default placer, not inside its floorplan region, and hold time was not reported. Variant B's netlist smoke test was not run.
+
+## Placed at full size, and taken out
+
+The full design was placed with these changes and those of the merger and the MAC (run 34 of `runs/pnr_a.md`, 71.3% of the logic cells), and router2 had twice the overuse of the same design with the earlier decoder (run 35, 79.3%) at every iteration from the tenth on. The decoder's routed connections barely fell (83,706 input pins against 84,742 per decoder in the packed netlists), while its cells fell by a fifth, and the static placer gives each unit an area in proportion to its cells, so the decoder's connections were packed into less area. The selects of the 4:1 steps, which now drive both LUTs of each bit, the one-hot write beat and the magnitudes that feed both compare chains added overuse of their own. The RTL was therefore reverted to that of the earlier decoder, and the changes stay in the history (the merge before the revert) with this record.
