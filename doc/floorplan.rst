@@ -102,38 +102,37 @@ Fill
 
 The fill of a region is its larger count of LUTs or flip-flops over eight
 times its tiles. The figures below come from the floorplan report
-(``FLOORPLAN_REPORT``) of run 33 of ``runs/pnr_a.md`` and run 6 of
-``runs/pnr_b.md``, on the netlists of commit ff77d07, which pack to 69,772
-logic cells in variant A (83.4%) and 71,742 in variant B (85.8%).
+(``FLOORPLAN_REPORT``) of run 35 of ``runs/pnr_a.md`` and run 7 of
+``runs/pnr_b.md``, on the netlists of commit 1ca43cd, which pack to 66,290
+logic cells in variant A (79.3%) and 67,492 in variant B (80.7%).
 
 =============  ========  ===========  ========  ===========  ========
 Unit           Tiles     LUT A        Fill A    LUT B        Fill B
 =============  ========  ===========  ========  ===========  ========
-timestamp      138       333          35%       333          35%
-link0 to 5     54-132    273-298      35-86%    273-298      35-86%
-regs           513       4,072        99%       4,072        99%
-hyperram       133       2,879        271%      2,878        271%
-merger         1,007     8,269        103%      10,484       130%
-mac            570       3,153        89%       3,153        89%
-decoder0       2,420     16,407       85%       16,409       85%
-decoder1       2,464     16,430       83%       16,418       83%
-slices         396-660   2,453-2,478  47-78%    2,468-2,509  47-79%
-whole die      10,455    69,772       83%       71,742       86%
+timestamp      138       336          35%       336          35%
+link0 to 5     54-132    264-277      35-85%    264-277      35-85%
+regs           513       4,493        110%      4,493        110%
+hyperram       133       2,873        270%      2,873        270%
+merger         1,007     4,980        62%       6,362        79%
+mac            570       2,747        86%       2,746        86%
+decoder0       2,420     16,448       85%       16,393       85%
+decoder1       2,464     16,458       84%       16,379       83%
+slices         396-660   2,448-2,514  48-79%    2,441-2,457  46-78%
+whole die      10,455    66,290       79%       67,492       81%
 =============  ========  ===========  ========  ===========  ========
 
-The plan does not fit the present netlists. The HyperRAM controller grew
-from 582 to about 2,900 LUTs with read training, and its region was drawn
-for the controller before training. The merger grew by about 1,600 LUTs in
-variant A with the gap marks per slice and the repeat of a read with a strobe
-error, and now needs 103% of its region in variant A and 130% in variant B.
-On commit 513d5d8 the two variants packed to 67,896 and 70,135 logic cells
-(81.2% and 83.9%), with the merger at 81% and 112%.
+The plan does not fit the HyperRAM controller and the register file. The
+HyperRAM controller grew from 582 to about 2,900 LUTs with read training, and
+its region was drawn for the controller before training. The register file
+needs 110% of its region. The merger, which needed 103% of its region in
+variant A and 130% in variant B on commit ff77d07, fits at 62% and 79% since
+its release tests are made once per group (``runs/ooc_merger.md``).
 
 The block RAM budget leaves little room to redraw the rectangles. A slice's
 16 block RAMs fix its region at 8 columns of rows 70 and 82, so the slices
 fill the width of the slice band at 46 to 79%, and the link and timestamp
-columns sit at 35 to 85%. At 83% over the whole die, the remaining regions
+columns sit at 35 to 85%. At 79% over the whole die, the remaining regions
 would have to take the decoders, the merger, the MAC, the register file and
-the HyperRAM controller at 90% on average in variant A, or 93% with the
-1,737 LUTs that belong to no unit, which no placement of this design has
-legalised with regions.
+the HyperRAM controller at 84% on average in variant A, or 87% with the
+1,398 LUTs that belong to no unit (87% and 89% in variant B), which no
+placement of this design has legalised with regions.

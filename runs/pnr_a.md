@@ -218,9 +218,7 @@ Run 20 used the netlist of run 19 on seed 2 with a variant of the RAM plan (`fp_
 
 Moving the MAC's RAMs to its pins helped `eth_clk` and cost `hram_clk`, whose logic now shares the upper centre with decoder 1's memories. The committed plan stays that of run 19.
 
-![placement of run 20, coloured by unit](pnr_a_placement.png)
-
-The picture is of run 20, drawn by `flow/placement_png.py --units` from the placement and the unit map: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile. The light lines are the block RAM and multiplier rows. Run 19 was started before the unit map existed, and its own density picture shows the same even fill.
+The placement picture of run 20 was replaced by that of run 35 (below).
 
 ## Runs 21 to 27: timing-driven placement and unit regions
 
@@ -329,20 +327,46 @@ The netlist of commit ff77d07 adds the fixes of review findings A1, A3, A5 and A
 
 Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The estimates of `eth_clk` and `hram_clk` fell from 96.70 and 95.49 MHz in run 30; the shell-only build of the same commit (the shell with a registered stand-in core, routed, `doc/design_review.rst` row R12) met both at 113.25 and 139.72 MHz, so the loss is in the full-die placement of the shell's logic (the MAC, register file and HyperRAM controller keep 8 to 34% of their cells in their regions), not in their logic depth. The unit fill after placement (seed 2, `flow/region_check.py`): decoders 79.4% and 77.1% of their cells inside their regions, slices 46.4 to 80.0%, merger 52.0% (11,179 cells), MAC, register file and HyperRAM controller 33.7%, 21.8% and 8.2%, links and timestamp 0%.
 
-![placement of run 33 seed 2, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the placement of run 33 seed 2: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows.
-
 Router2 did not converge on any seed. When the records were written, seed 1 had 8,960 overused wires after 189 iterations (run 31: 6,208 after 200) and seed 2 11,143 after 158; seeds 3 and 4 were stopped at 11,201 after 91 and 11,812 after 82 iterations to free cores for the release checks, and seeds 1 and 2 were stopped with the session.
+
+## Run 34: fewer logic cells in the decoders, the merger and the MAC
+
+The decoder was rebuilt for fewer LUTs with the same output (`runs/ldpc_decoder_cells.md`: hand-mapped 4:1 shifter steps of two LUTs per bit, carry-cell adds that take the load word in their LUTs, compare chains in the minimum search and a one-hot check-write select), the merger took its release tests per group and its pair orders with one carry chain each (`runs/ooc_merger.md`), and the MAC was pipelined (`runs/shell_mac_timing.md`). The netlist of the RTL of commit 6b53c98 with the decoder of commit 292cb2c, the merger of commit d010213 and the shell of commit aeee900 packs to 59,634 logic cells in variant A (71.3%) and 60,907 in variant B (72.8%), with 58,219 and 58,725 flip-flops. Seeds 1 and 2 were placed by wire length as committed and seeds 3 and 4 with `TIMING_DRIVEN=1`:
+
+| Router2 overused wires | Iteration 1 | 5 | 10 | 20 | 30 |
+|---|---|---|---|---|---|
+| Run 33, seed 1 (83.4%) | 61,195 | 26,674 | 19,387 | 14,673 | 13,351 |
+| Run 34, seed 1 | 65,804 | 39,446 | 33,634 | 30,541 | 29,668 |
+| Run 34, seed 2 | 65,390 | 38,502 | 32,830 | 29,387 | 28,363 |
+| Run 34, seed 4, timing-driven | 64,408 | 38,559 | 31,087 | 26,093 | 24,579 |
+
+The placement's wire length rose from 628,272 (run 33 seed 1) to 751,550, and the overuse doubled from the tenth iteration on. The router's heat map at iteration 3 (`flow/heatmap.py`, seed 2 repeated with `--router2-heatmap`) put 62% of the overuse in the decoders, 32,547 wires in decoder 0 against 19,986 in run 31. The nets that grew are the magnitudes that now feed both compare chains (864 to 2,324), the hold registers behind the one-hot write select (749 to 1,784, and 1,003 on the select itself) and the select copies of the shifter (2,861, each now driving both LUTs of every bit), while the outputs of the shifter's first two stages fell (4,122 to 3,322). The decoder's connections hardly fell: 83,706 LUT and flip-flop input pins per decoder against 84,742, for a fifth fewer cells. The static placer gives each unit an area in proportion to its cells, so the decoders' connections were packed into 11% less area. The runs were stopped after 22 to 50 iterations, the decoder was reverted (commit 081bb79), and the merger and MAC changes were kept.
+
+## Run 35: the smaller merger and the pipelined MAC
+
+The netlist of commit 1ca43cd (the decoder as in run 33, the merger and MAC of run 34) packs to 66,290 logic cells in variant A (79.3%) and 67,492 in variant B (80.7%), 57,476 and 57,982 flip-flops, 188 EBRs, 6 multipliers, 3 PLLs and 15 global clocks. Seeds 1 to 4 of variant A were placed by wire length with the floorplan's block RAM sites (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> ...`), side by side, about 20 minutes each:
+
+| Seed | HPWL | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | Overused at 10 | at 50 | at 100 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 627,905 | 44.83 | 46.49 | 88.58 | 104.42 | 101.50 | 166.17 | 14,778 | 7,536 | 5,162 |
+| 2 | 642,307 | 44.83 | 48.60 | 100.76 | 122.47 | 101.50 | 137.97 | 15,818 | 7,860 | 6,066 |
+| 3 | 606,919 | 46.24 | 52.38 | 100.15 | 131.46 | 91.17 | 131.23 | 14,486 | 6,455 | RUN35_S3_100 |
+| 4 | 629,266 | 45.85 | 47.31 | 92.65 | 119.06 | 84.93 | 161.45 | 15,805 | 7,272 | RUN35_S4_100 |
+
+Frequencies are the placement estimates in MHz. The overuse is a third to a half of run 33's at the same iterations (seed 1: 19,387, 12,315 and 9,973), so the 3,500 cells that left the merger and the top band helped where the decoders' did not. RUN35_STALL
+
+![placement of run 35 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the placement of run 35 seed 1: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. The unit fill after placement (`flow/region_check.py`, seed 1): decoders 78.7% and 76.0% of their cells inside their regions, slices 44.3 to 72.6%, merger 57.4%, MAC, register file and HyperRAM controller 27.5%, 19.4% and 7.9%, links and timestamp 0%.
 
 ## Cause
 
-The design has outgrown the routing of this device with these tools. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; and the netlist of this revision packs to 83.4% (variant A) and 85.8% (variant B), where router2 has 1.35 to 1.56 times run 31's overuse at iteration 50 (runs 33 and 31). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the reset pins by a quarter but the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build except `eth_clk` on its second placement (107.58 MHz, `doc/design_review.rst` row R12), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
+The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% CAUSE_RUN35. The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by half to two thirds at the same iterations (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
 
 ## Next steps
 
-Routing needs fewer logic cells or a router that converges at this fill. The decoders hold 47% of the logic and most of the overuse, so a decoder that keeps its APP words rotated in its memory addressing instead of a 576-bit barrel shifter, or one with fewer lanes at a higher clock, is the largest lever; both change the architecture and its iteration budget. Inside the present architecture, the merger's growth in this revision (about 1,600 LUTs) and the register file's counters are the next candidates.
+Routing needs fewer connections in the decoders or more area for them. The decoders hold 49.6% of the logic cells and 48.9% of the LUT, carry and flip-flop input pins (commit 1ca43cd), most of them in the 576-bit datapath between the APP memories and the lanes, so a decoder with fewer lanes per cycle at the same 90 MHz, or a shifter that crosses fewer bits per stage, is the largest lever; both change the architecture and its iteration budget. Placement that gives the decoders their regions at a lower fill than the rest of the die would help without an architecture change, but neither placer of nextpnr 0.11.1 has finished with regions on this design.
 
 ## Not checked
 
-Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists of this revision, and any run without `--timing-allow-fail`.
+Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists since run 19, and any run without `--timing-allow-fail`.

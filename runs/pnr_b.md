@@ -68,6 +68,20 @@ compare_shell: 23817 shell cells placed alike
 
 Strict legalisation ended at HPWL 801,108 (variant A, seed 2: 735,404). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 48.61 and `dec_clk` 48.02 MHz. Router2 had 68,091 and 45,472 overused wires after 1 and 3 iterations, 23,690 after 50 and 23,204 after 69 (variant A, seed 2: 14,260 after 50), and it was stopped with the session.
 
-![placement of variant B, run 6, coloured by unit](pnr_b_placement.png)
 
-The picture of run 6 is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+## Run 7: shell locked to run 35 of variant A
+
+The netlists of commit 1ca43cd, with the smaller merger (`runs/ooc_merger.md`). Variant B packs to 67,492 logic cells (80.7%, run 6: 71,742), 57,982 flip-flops and 188 EBRs; its merger fell from 10,484 to 6,362 LUTs.
+
+```
+FLOORPLAN=1 ALLOW_FAIL=1 SHELL_LOCK=<run 35 seed 2>/shell_placement.txt flow/pnr.sh b 1 c2rx_top_b.json <out>
+shell_lock: 23871 shell cells locked from .../shell_placement.txt, 1 constant drivers beside them, 9 flip-flops moved from DI to M
+python3 flow/compare_shell.py <run 35 seed 2>/shell_placement.txt <run 7>/shell_placement.txt
+compare_shell: 23871 shell cells placed alike
+```
+
+Legalisation ended at HPWL 653,347 (variant A, seed 2: 642,307). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 44.83 and `dec_clk` 52.21 MHz. Router2 had 60,075, 17,218 and 9,334 overused wires after 1, 10 and 50 iterations (run 6: 68,091, 31,376 and 23,690). RUN7_STALL
+
+![placement of variant B, run 7, coloured by unit](pnr_b_placement.png)
+
+The picture of run 7 is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
