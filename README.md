@@ -54,21 +54,23 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-This is release 1.0 of both variants. What is met and what is open is listed
-below, and every figure names the run or command it comes from; the run
-records are in `runs/`. The RTL of the release is that of commit fe2a789;
-the commits after it change documents, records and flow scripts only.
-`.ci/run` on a clean clone of commit dc0e8c1 with an empty HOME passed in
-29 minutes 50 seconds, on a machine loaded by the release runs (load average
-about 18 on 15 cores): the model and flow tests (170), the 38 benches of the
-quick set with `a_ci` and `b_ci`, lint, synthesis and packing of both
-variants, the boundary and copy checks, and the 9 planted faults. The
-commits after it change the README and the run records only. `make release`
+This is release 1.0 of both variants, with the closure work that followed
+it. What is met and what is open is listed below, and every figure names the
+run or command it comes from; the run records are in `runs/`. The RTL of
+release 1.0 is that of commit fe2a789. Since then the merger takes its
+release tests once per group and orders its slices with one carry chain per
+pair (commit d010213, `runs/ooc_merger.md`), the MAC's loader and
+transmitter are pipelined and the register file decodes its read address a
+cycle early (commit e999e76, `runs/shell_mac_timing.md`), and a decoder
+rebuilt for fewer logic cells was placed and taken out again (commit 081bb79,
+`runs/ldpc_decoder_cells.md`). The RTL of this state is that of commit
+5a52aca; the commits after it change documents, records and flow scripts
+only. CI_SENTENCE `make release`
 was not run as one command: its place-and-route step does not finish, and
 its other parts ran one by one as the rows below say.
 
-Closure is not met. No netlist of this revision routes on the LFE5U-85F, so
-no clock is met at full size, and the routed checks (hold, crossings, I/O
+Closure is not met. No netlist since run 19 routes on the LFE5U-85F, so no
+clock is met at full size, and the routed checks (hold, crossings, I/O
 budgets and the shell comparison after routing) have not run on this
 revision (known issue 1).
 
@@ -80,7 +82,7 @@ revision (known issue 1).
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on a clone of commit c1e6dcf (RTL of fe2a789), eight groups side by side: 34 pass, among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
+| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | TSET_SENTENCE all 36 cases of `tests/cases/top` ran on a clone of commit c1e6dcf (RTL of fe2a789), eight groups side by side: 34 pass, among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
 | Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on the release RTL (a clone of commit c1e6dcf) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
@@ -90,68 +92,78 @@ revision (known issue 1).
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.275 ns at the trained tap, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
-| Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI run of commit dc0e8c1); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
-| Unit timing out of context, inside each unit's region | `make ooc` (`runs/ooc_summary.md`, RTL of commit b3375e8): the six slices in both variants and merger A meet their targets (133.3 and 120 MHz) on seeds 1 and 2; the decoders and the shell did not finish placement inside their regions, merger B does not fit its region, so those have no in-region figure (known issue 2); not run on this revision's RTL |
-| Shell-only build with the real LPF (R12) | commit fe2a789, seed 1, routed with a stand-in core: `core_clk` 111.77 MHz, `hram_clk` 120.35, RXC 151.40, links 190.1 to 245.6, `eth_clk` 107.58 against 125 (139.72 on the placement of commit ff77d07) (`doc/design_review.rst`, R12) |
-| Full-size place and route | variant A of commit ff77d07 (83.4% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 33): placed, every link clock met in the placement estimates, router2 not converging (seed 1 at 8,960 overused wires after 189 iterations, seed 2 at 11,143 after 158, when stopped); variant A of commit 706bb6a (81.2%) stalled near 5,000 overused wires after 468 iterations (run 31) |
-| Shell placed once, identical in both variants | variant B of commit ff77d07 locked to variant A's seed 2: all 23,817 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 6); not compared after routing, since neither routed |
+| Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
+| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.3 MHz in its region on the RTL of commit d010213 (variant A 153.40 and 156.84 MHz, variant B 137.34 and 136.93 on seeds 1 and 2); the decoders and the shell did not finish placement inside their regions (RTL of commit b3375e8), so they have no in-region figure (known issue 2) |
+| Shell-only build with the real LPF (R12) | commit e999e76, seeds 1 and 2, routed with a stand-in core: every shell clock met, `eth_clk` 141.46 and 155.88 MHz (107.58 and 113.05 before the MAC was pipelined), `core_clk` 121.58 and 118.53, `hram_clk` 120.79 and 119.43, RXC 175.01 and 162.73, links 178.9 to 225.1 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); the MAC's out-of-context target of 167 MHz was not run |
+| Full-size place and route | variant A of commit 1ca43cd (79.3% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 35): placed, every link clock met in the placement estimates, PNR_SENTENCE; with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
+| Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,077 of 5,140) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit fe2a789, the release RTL (38 benches pass) |
-| Netlist smoke test, four-state run | on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
+| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,077 of 5,140) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit fe2a789, the release RTL (38 benches pass); not run on the merger and MAC of commit 5a52aca |
+| Netlist smoke test, four-state run | not run on the netlists of commit 5a52aca; on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `runs/full_length.md`, RTL of commit 513d5d8: all three pass; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any; not run on the RTL of this release (known issue 11) |
 
-Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` on commit
-fe2a789; logic cells from nextpnr's packer):
+Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` in the CI
+run of commit 5b8dba8, whose RTL is that of 5a52aca; logic cells from
+nextpnr's packer), with release 1.0 (commit fe2a789) for comparison:
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
 |---|---|---|---|---|---|---|---|
-| A | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
-| B | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
+| A | 49,385 | 4,873 | 491 | 57,488 | 188 | 6 | 66,220 (79.2%) |
+| B | 50,223 | 5,027 | 491 | 57,994 | 188 | 6 | 67,422 (80.6%) |
+| A, release 1.0 | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
+| B, release 1.0 | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
 
-The place-and-route runs of this revision used the netlists of commit
-ff77d07, which differ only in the register read decode (69,772 and 71,742
-logic cells).
+Run 35 of variant A and run 7 of variant B used the netlists of commit
+1ca43cd, which differ only in the register read decode and the ARP checks
+(66,290 and 67,492 logic cells).
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Timing not met at full size; the netlist of this revision does not
-   route.** The last routed full-size run is run 19 (commit 5d1c1ae,
-   variant A, 74% of the logic cells, `--timing-allow-fail`): `core_clk`
-   67.48 MHz, `dec_clk` 69.83, `eth_clk` 66.56, RXC 114.73, three links at
-   90 to 95, against 100, 90, 125, 125 and 100 MHz. These are the best
-   routed figures. The failing paths found there were pipelined (register
-   file to MAC configuration, MAC header, link capture, decoder controls,
-   register read decode), and every link clock now meets its target in the
-   placement estimates, but the design grew with the HyperRAM training and
-   the fixes of this revision to 83.4% of the logic cells in variant A and
-   85.8% in B, and router2 does not converge at that fill: run 31 (81.2%)
-   stalled near 5,000 overused wires after 468 iterations, and the four
-   seeds of run 33 (83.4%) stood at 8,960 to 11,812 overused wires after
-   82 to 189 iterations when they were stopped. The attempts at routability and
-   locality, each recorded with its cause in `runs/pnr_a.md`: timing-driven
-   placement doubled the routing demand (run 21); the heap and static
-   placers did not finish with the regions as constraints (runs 22 to 26);
-   block RAM plans by unit made run 19 route at 74% but no later netlist
-   (runs 11 to 20, 28); moving the decoders' APP words to the middle of
-   their regions doubled their overuse (run 32); taking the reset off the
-   datapath registers cut the logic cells by 0.4% (`runs/resets.md`); and
-   synthesis with `-abc9`, flattening or wide LUTs frees no logic cells.
-   The overuse sits in the decoders under their APP memories and in the top
-   band of the merger, MAC and HyperRAM controller (run 31). No run was made
+1. **Timing not met at full size; no netlist since run 19 routes.** The
+   last routed full-size run is run 19 (commit 5d1c1ae, variant A, 74% of
+   the logic cells, `--timing-allow-fail`): `core_clk` 67.48 MHz, `dec_clk`
+   69.83, `eth_clk` 66.56, RXC 114.73, three links at 90 to 95, against 100,
+   90, 125, 125 and 100 MHz. These are the best routed figures. The failing
+   paths found there were pipelined (register file to MAC configuration, MAC
+   header and loader, link capture, decoder controls, register read decode),
+   every link clock meets its target in the placement estimates, and every
+   shell clock meets its target in the shell-only build, but the design grew
+   with the HyperRAM training and the fixes of release 1.0 to 83.4% of the
+   logic cells in variant A, where router2 did not converge (run 33). The
+   smaller merger and the pipelined MAC bring variant A to 79.3% (run 35),
+   where PNR_KNOWN. The attempts at routability and locality, each recorded
+   with its cause in `runs/pnr_a.md`: timing-driven placement doubled the
+   routing demand (run 21); the heap and static placers did not finish with
+   the regions as constraints (runs 22 to 26); block RAM plans by unit made
+   run 19 route at 74% but no later netlist (runs 11 to 20, 28); moving the
+   decoders' APP words to the middle of their regions doubled their overuse
+   (run 32); a decoder with a fifth fewer logic cells but the same
+   connections doubled the overuse, because the placer gave it less area
+   (run 34, reverted); taking the reset off the datapath registers cut the
+   logic cells by 0.4% (`runs/resets.md`); and synthesis with `-abc9`,
+   flattening or wide LUTs frees no logic cells. The overuse sits in the
+   decoders, which hold 49% of the cells and of the connections, most of
+   them in the 576-bit datapath between the APP memories and the lanes. A
+   decoder with fewer connections (fewer lanes per cycle, or a shifter that
+   crosses fewer bits per stage) is the largest lever left, and it changes
+   the architecture and its iteration budget. The placement estimates with
+   wire-length placement are 45 to 52 MHz for `core_clk` and `dec_clk`
+   (run 35), so routing alone would not meet those clocks. No run was made
    without `--timing-allow-fail`, and no routed figure, hold check, crossing
-   check or I/O budget exists for this revision.
+   check or I/O budget exists for the netlists since run 19.
 2. **Floorplan regions not met** (review finding R13). The regions cover
    the die without overlap and hold their units' memories, but they act
-   only through the locked memories (run 33: decoders 77 to 79% of their
-   cells inside, shell units 0 to 34%). At the present sizes the HyperRAM
-   controller needs 271% of its region and the merger 103% in variant A and
-   130% in B (`doc/floorplan.rst`). In their regions the decoders and the
-   shell did not finish placement and merger B does not fit, so they have
-   no in-region out-of-context figure (`runs/ooc_summary.md`).
+   only through the locked memories (run 35: decoders 76 to 79% of their
+   cells inside, shell units 0 to 28%). At the present sizes the HyperRAM
+   controller needs 270% of its region and the register file 110%, while
+   the merger now fits at 62% in variant A and 79% in B
+   (`doc/floorplan.rst`). In their regions the decoders and the shell did
+   not finish placement, so they have no in-region out-of-context figure
+   (`runs/ooc_summary.md`).
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
@@ -177,18 +189,22 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Merger timing in variant B.** Out of context the merger misses 133 MHz
-   in variant B (`runs/ooc_merger.md`); the merger grew by about 1,600 LUTs
-   in this revision and has not been timed out of context since.
-6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 69,760 logic
+5. **Merger timing in variant B.** In its region the merger of commit
+   d010213 meets 133.3 MHz on seeds 1 and 2 (137.34 and 136.93 MHz), but
+   placed anywhere on the die it misses on seed 3 by 0.08 ns (131.67 MHz,
+   `runs/ooc_merger.md`), on a path from the read tracking count through the
+   end of a read into the prefetch buffer fill. Seeds 3 and 4 were not run
+   in the region.
+6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,220 logic
    cells in variant A against the estimate of about 51,000 LUTs, with the
-   HyperRAM controller at about 2,900 against 1,500 and the merger at about
-   8,300 against 4,000. The estimates are not targets, and nothing was
-   padded or cut.
-7. **Full-size checks on the routed design of this revision** (crossings,
-   hold, I/O budgets, shell comparison after routing) have not run,
-   because no netlist of this revision routed. The shell comparison passes
-   on the placement dumps (23,817 cells, run 6 of `runs/pnr_b.md`).
+   HyperRAM controller at about 2,900 against 1,500, the merger at about
+   5,000 against 4,000 and the register file at about 4,500 against 1,800.
+   The estimates are not targets. The merger and the MAC were changed for
+   timing and routing, and nothing was padded or cut to meet an estimate.
+7. **Full-size checks on the routed design** (crossings, hold, I/O budgets,
+   shell comparison after routing) have not run since run 19, because no
+   later netlist routed. The shell comparison passes on the placement dumps
+   (23,871 cells, run 7 of `runs/pnr_b.md`).
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.

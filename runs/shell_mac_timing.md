@@ -126,3 +126,8 @@ Attributed by the flip-flop that each LUT feeds, in the module-alone netlists:
   `top_b` (673 checks) with their quick cases, `make lint`, and `make synth-a synth-b`, whose `flow/boundary.py`
   and `flow/check_copies.py` pass (507 and 571 boundary nets, 474 copies). The long
   benches of the `full` set and the routed full-size runs were not run.
+* Two commit messages of this work say more than the final netlist shows. Commit
+  ae0cd5c gives 58 fewer LUT4 and a read decode cut from nine to eight levels, where
+  the final register file has 22 fewer LUT4 and its deepest read path still has eight
+  levels. Commit 23f311e says the reset net is off the pins' `eth_clk` paths, while
+  reset routing still led `eth_clk` on seed 1 of the next build.
