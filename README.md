@@ -65,7 +65,13 @@ cycle early (commit e999e76, `runs/shell_mac_timing.md`), and a decoder
 rebuilt for fewer logic cells was placed and taken out again (commit 081bb79,
 `runs/ldpc_decoder_cells.md`). The RTL of this state is that of commit
 5a52aca; the commits after it change documents, records and flow scripts
-only. CI_SENTENCE `make release`
+only. `.ci/run` on a clean clone of commit 5b8dba8 (RTL of 5a52aca) with an
+empty HOME passed in 28 minutes 12 seconds on a machine loaded by the
+full-size runs and the top-level cases (load average about 20 on 15 cores):
+the model and flow tests, the 38 benches of the quick set with `a_ci` and
+`b_ci`, lint, synthesis and packing of both variants, the boundary and copy
+checks, and the 9 planted faults. At a load average of about 7, the clean
+clone of commit 65ff3b5 passed in 20 minutes 22 seconds. `make release`
 was not run as one command: its place-and-route step does not finish, and
 its other parts ran one by one as the rows below say.
 
