@@ -327,9 +327,11 @@ plan and the run records.
      - medium
      - Regions cover the whole die, sized near the average fill, and stand only
        once variant B has legalised with them.
-     - Not met. The fill report of ``flow/floorplan.py`` (``doc/floorplan.rst``)
-       shows variant B's merger at 114% of its region, and the block RAM
-       arithmetic leaves no rectangle plan at or below about 88%. Placement
+     - Not met. The fill report of ``flow/floorplan.py`` (``doc/floorplan.rst``,
+       netlists of commit 1ca43cd) shows variant B's merger at 79% of its
+       region (130% before its release tests were made once per group), but
+       the HyperRAM controller at 270% and the register file at 110%, and
+       the block RAM arithmetic leaves the remaining regions at 87 to 89%. Placement
        with the regions as constraints did not finish with either placer
        (``runs/pnr_a.md``, runs 23, 24 and 26), so the regions steer placement
        through the locked block RAMs only.
