@@ -88,9 +88,9 @@ revision (known issue 1).
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | TSET_SENTENCE all 36 cases of `tests/cases/top` ran on a clone of commit c1e6dcf (RTL of fe2a789), eight groups side by side: 34 pass, among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
+| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on a clone of commit 1ca43cd (the smaller merger and the pipelined MAC; the register index decode and the ARP position decode of 5a52aca came later and ran in the quick set of CI), six groups side by side: 34 pass, as on release 1.0 (commit fe2a789), among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
 | Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
-| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on the release RTL (a clone of commit c1e6dcf) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on a clone of commit 1ca43cd (and before on release 1.0) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
@@ -105,8 +105,8 @@ revision (known issue 1).
 | Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.8% of Verilator's line points (5,077 of 5,140) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit fe2a789, the release RTL (38 benches pass); not run on the merger and MAC of commit 5a52aca |
-| Netlist smoke test, four-state run | not run on the netlists of commit 5a52aca; on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
+| Line coverage of the RTL, 90% wanted | 98.7% of Verilator's line points (5,217 of 5,285) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit 5b8dba8 (RTL of 5a52aca, 38 benches pass); 98.8% on release 1.0 |
+| Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks); before, on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `runs/full_length.md`, RTL of commit 513d5d8: all three pass; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any; not run on the RTL of this release (known issue 11) |
 
 Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` in the CI
