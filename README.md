@@ -101,13 +101,13 @@ revision (known issue 1).
 | Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.3 MHz in its region on the RTL of commit d010213 (variant A 153.40 and 156.84 MHz, variant B 137.34 and 136.93 on seeds 1 and 2); the decoders and the shell did not finish placement inside their regions (RTL of commit b3375e8), so they have no in-region figure (known issue 2) |
 | Shell-only build with the real LPF (R12) | commit e999e76, seeds 1 and 2, routed with a stand-in core: every shell clock met, `eth_clk` 141.46 and 155.88 MHz (107.58 and 113.05 before the MAC was pipelined), `core_clk` 121.58 and 118.53, `hram_clk` 120.79 and 119.43, RXC 175.01 and 162.73, links 178.9 to 225.1 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); the MAC's out-of-context target of 167 MHz was not run |
-| Full-size place and route | variant A of commit 1ca43cd (79.3% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 35): placed, every link clock met in the placement estimates, PNR_SENTENCE; with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
+| Full-size place and route | variant A of commit 1ca43cd (79.3% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
 | Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
 | Line coverage of the RTL, 90% wanted | 98.7% of Verilator's line points (5,217 of 5,285) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit 5b8dba8 (RTL of 5a52aca, 38 benches pass); 98.8% on release 1.0 |
 | Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks); before, on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | `runs/full_length.md`, RTL of commit 513d5d8: all three pass; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any; not run on the RTL of this release (known issue 11) |
+| Full-length runs with the 27 MHz reference at its rate | `make full-length` on a clone of commit 1ca43cd: all three pass with the figures of the RTL of commit 513d5d8 (`runs/full_length.md`), 5,484, 1,290 and 2,288 checks; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any (known issue 11) |
 
 Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` in the CI
 run of commit 5b8dba8, whose RTL is that of 5a52aca; logic cells from
@@ -141,7 +141,7 @@ test set as a listed miss and is named here.
    with the HyperRAM training and the fixes of release 1.0 to 83.4% of the
    logic cells in variant A, where router2 did not converge (run 33). The
    smaller merger and the pipelined MAC bring variant A to 79.3% (run 35),
-   where PNR_KNOWN. The attempts at routability and locality, each recorded
+   where router2 comes closer but still stalls: the best seed went down to 807 overused wires and stood at 1,057 after 1,807 iterations (run 35), and the overuse left sits in the decoders (60%, run 36). The attempts at routability and locality, each recorded
    with its cause in `runs/pnr_a.md`: timing-driven placement doubled the
    routing demand (run 21); the heap and static placers did not finish with
    the regions as constraints (runs 22 to 26); block RAM plans by unit made
@@ -223,11 +223,10 @@ test set as a listed miss and is named here.
     and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs** were made on the RTL of commit 513d5d8, before the
-    fixes of this revision, on one seed each. The two 105 ms runs do not
-    show a steady six-slice or three-group rate because their holds come
-    early, and the exact 100 ms skew is shown only in the merger benches
-    (`full_a_140` uses 99.5 ms).
+11. **Full-length runs** were made on a clone of commit 1ca43cd, on one seed
+    each. The two 105 ms runs do not show a steady six-slice or three-group
+    rate because their holds come early, and the exact 100 ms skew is shown
+    only in the merger benches (`full_a_140` uses 99.5 ms).
 12. **Reset and stall cases are weaker than exact.** The top-level reset
     cases check loss windows, gap flags and counter moves, not exact
     output; the RGMII receive domain is reset there by a bench `force`;

@@ -190,3 +190,7 @@ took 2.0 hours of wall time, inside the 3 hours aimed at.
 - The ring margin in `full_a_140` is measured at a skew of 99.5 ms. The
   edge case of exactly 100 ms, where the margin is smallest, is covered by
   the merger bench only.
+
+## Rerun on the smaller merger and the pipelined MAC
+
+`make full-length` was run again on a clone of commit 1ca43cd, beside the full-size place-and-route runs and the top-level cases (load average 7 to 30 on 15 cores). All three pass with the same figures as above: `full_a_140` 5,484 checks, 249.4 Mb/s at 360 ms with six slices, 408.2 Mb/s in catch-up and a ring peak of 7,158 of 7,281 records with 0 lost writes (8,800 s); `full_a_105` 1,290 checks and 408.2 Mb/s in catch-up (3,749 s); `full_b_105` 2,288 checks and 207.3 Mb/s at best (4,747 s). No case reported a late, overflowed or lost record.

@@ -353,7 +353,14 @@ The netlist of commit 1ca43cd (the decoder as in run 33, the merger and MAC of r
 | 3 | 606,919 | 46.24 | 52.38 | 100.15 | 131.46 | 91.17 | 131.23 | 14,486 | 6,455 | 4,622 |
 | 4 | 629,266 | 45.85 | 47.31 | 92.65 | 119.06 | 84.93 | 161.45 | 15,805 | 7,272 | 5,849 |
 
-Frequencies are the placement estimates in MHz. On seed 1 the overuse is 76% of run 33's at iteration 10, 61% at 50 and 52% at 100 (run 33: 19,387, 12,315 and 9,973), so the 3,500 cells that left the merger and the top band helped where the decoders' did not. RUN35_STALL
+Frequencies are the placement estimates in MHz. On seed 1 the overuse is 76% of run 33's at iteration 10, 61% at 50 and 52% at 100 (run 33: 19,387, 12,315 and 9,973), so the 3,500 cells that left the merger and the top band helped where the decoders' did not. 
+Router2 did not converge on any seed. Seeds 2 and 4 stalled near 4,400 and 4,900 overused wires and were stopped after 238 and 137 iterations to free cores. Seed 1 went down to 1,775 at iteration 996 and stood at 2,695 after 1,156 iterations; seed 3 went down to 807 at iteration 1,772 and stood at 1,057 after 1,807 iterations, about 4.5 hours of routing, when both were stopped before the session ended.
+
+## Run 36: heat map of the netlist of commit 5a52aca
+
+Seed 1 of the netlist of commit 5a52aca (run 35's with the register index decode and the ARP position decode, 66,220 logic cells) was placed and routed with `--router2-heatmap`. It went down to 2,164 overused wires at iteration 649 and stood at 2,517 after 836 iterations when it was stopped. `flow/heatmap.py` at iteration 836 puts 60% of the overuse in the decoders (decoder 0 1,566, decoder 1 1,448 of 5,034), and the top right ninth of the die, where decoder 1 meets the MAC below block RAM row 22, holds the most (1,010).
+
+![router2 overuse at iteration 836 of run 36, blue to red](pnr_a_heat36.png)
 
 ![placement of run 35 seed 1, coloured by unit](pnr_a_placement.png)
 
@@ -361,7 +368,7 @@ The picture is drawn by `flow/placement_png.py --units` from the placement of ru
 
 ## Cause
 
-The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% CAUSE_RUN35. The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
+The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
 
 ## Next steps
 

@@ -80,7 +80,7 @@ python3 flow/compare_shell.py <run 35 seed 2>/shell_placement.txt <run 7>/shell_
 compare_shell: 23871 shell cells placed alike
 ```
 
-Legalisation ended at HPWL 653,347 (variant A, seed 2: 642,307). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 44.83 and `dec_clk` 52.21 MHz. Router2 had 60,075, 17,218 and 9,334 overused wires after 1, 10 and 50 iterations (run 6: 68,091, 31,376 and 23,690). RUN7_STALL
+Legalisation ended at HPWL 653,347 (variant A, seed 2: 642,307). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 44.83 and `dec_clk` 52.21 MHz. Router2 had 60,075, 17,218 and 9,334 overused wires after 1, 10 and 50 iterations (run 6: 68,091, 31,376 and 23,690). It went down to 4,578 at iteration 372 and stood at 4,697 after 478 iterations when it was stopped before the session ended. The shell placement was therefore not compared after routing.
 
 ![placement of variant B, run 7, coloured by unit](pnr_b_placement.png)
 
