@@ -71,7 +71,10 @@ full-size runs and the top-level cases (load average about 20 on 15 cores):
 the model and flow tests, the 38 benches of the quick set with `a_ci` and
 `b_ci`, lint, synthesis and packing of both variants, the boundary and copy
 checks, and the 9 planted faults. At a load average of about 7, the clean
-clone of commit 65ff3b5 passed in 20 minutes 22 seconds. `make release`
+clone of commit 65ff3b5 passed in 20 minutes 22 seconds, and on a clean
+clone of commit 30a6372 (the same RTL, on a newly installed machine with
+empty build caches, beside a synthesis of both variants for its first
+six minutes) in 20 minutes 26 seconds. `make release`
 was not run as one command: its place-and-route step does not finish, and
 its other parts ran one by one as the rows below say.
 
