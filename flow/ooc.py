@@ -214,7 +214,7 @@ def clock_script(path, clocks, targets, plls):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None, box=None):
+def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None, box=None, regions=True):
     os.makedirs(folder, exist_ok=True)
     script = os.path.join(folder, "clocks.py")
     targets = os.path.join(folder, "targets.json")
@@ -224,10 +224,13 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
         if os.path.exists(stale):
             os.remove(stale)
     command = ["nextpnr-ecp5", *DEVICE, "--json", netlist, "--placer", PLACER, "--seed", str(seed),
-               "--pre-pack", script, "--pre-place", os.path.join(FLOW, "ooc_region.py"),
-               "--pre-route", os.path.join(FLOW, "ooc_check.py"),
-               "--report", report, "--detailed-timing-report", "--timing-allow-fail",
+               "--pre-pack", script, "--report", report, "--detailed-timing-report", "--timing-allow-fail",
                "--log", os.path.join(folder, "pnr.log")]
+    # the region hook also locks the block RAMs and multipliers to their sites in
+    # the full design, so without it they are placed freely as well
+    if regions:
+        command += ["--pre-place", os.path.join(FLOW, "ooc_region.py"),
+                    "--pre-route", os.path.join(FLOW, "ooc_check.py")]
     environment = {"OOC_SCOPE": scope, "OOC_HARD_CELLS": hard}
     if box:
         environment["OOC_BOX"] = box
@@ -341,6 +344,8 @@ def main():
     parser.add_argument("--shell", default="build/synth/shell/c2rx_shell.json")
     parser.add_argument("--lpf", default="constraints/c2rx.lpf")
     parser.add_argument("--box", help="replaces the region of the one unit run, x0,y0,x1,y1")
+    parser.add_argument("--no-shell-regions", action="store_true",
+                        help="places the shell-only build anywhere on the die, in the folder shell_anywhere")
     parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds for each nextpnr run")
     arguments = parser.parse_args()
     globals()["TIMEOUT"] = arguments.timeout
@@ -360,6 +365,7 @@ def main():
             raise SystemExit(f"ooc: {netlist} is missing; it gives the block RAM sites of the full design")
         hard[variant] = hard_cells(netlist, os.path.join(work, f"hard_cells_{variant}.txt"))
 
+    shell_folder = os.path.join(work, "shell_anywhere" if arguments.no_shell_regions else "shell_a")
     jobs = [(name, variant) for name in names if name in CORE
             for variant in CORE[name]["variants"] if variant in arguments.variants]
     rows, misses, io = [], 0, {}
@@ -380,8 +386,10 @@ def main():
             for seed in arguments.seeds:
                 folder = os.path.join(work, f"{name}_{variant}", f"seed{seed}")
                 if name == "shell":
+                    folder = os.path.join(shell_folder, f"seed{seed}")
                     placements.append(pool.submit(place, label, netlist, folder, seed, "shell", hard["a"],
-                                                  lpf_clocks(arguments.lpf), plls=True, lpf=arguments.lpf))
+                                                  lpf_clocks(arguments.lpf), plls=True, lpf=arguments.lpf,
+                                                  regions=not arguments.no_shell_regions))
                 else:
                     placements.append(pool.submit(place, label, netlist, folder, seed, CORE[name]["region"],
                                                   hard[variant], CORE[name]["clocks"], box=arguments.box))
@@ -395,7 +403,7 @@ def main():
             rows += found
             misses += missed
             if label == "shell":
-                io[seed] = io_paths(os.path.join(work, "shell_a", f"seed{seed}", "io_delays.txt"))
+                io[seed] = io_paths(os.path.join(shell_folder, f"seed{seed}", "io_delays.txt"))
 
     lines = [f"{'unit':12s} {'clock':34s} {'seed':>4s} {'fmax':>8s} {'target':>8s}  result"]
     for label, clock, seed, mhz, goal, status, *path in sorted(rows, key=lambda row: [str(field) for field in row[:3]]):

@@ -89,6 +89,20 @@ def test_unlisted_block_ram_fails(small_unit, tmp_path):
     assert "is not in the full design's list" in result.stderr
 
 
+@pytest.mark.parametrize("regions", [True, False])
+def test_place_with_and_without_regions(small_unit, tmp_path, regions):
+    # --no-shell-regions leaves out both hooks, and the clock still gets its figure
+    _, netlist, hard, _ = small_unit
+    name, seed, result, error = ooc.place("small", str(netlist), str(tmp_path), 1, "slice0", str(hard),
+                                          {"clk": 100.0}, regions=regions)
+    assert error is None, error
+    log = (tmp_path / "pnr.out").read_text()
+    assert ("ooc region slice0 21 71 38 93" in log) == regions
+    assert ("cells inside their regions" in log) == regions
+    rows, misses = ooc.verdicts(name, seed, result)
+    assert [row[1] for row in rows] == ["clk"] and rows[0][3] is not None
+
+
 # verdicts on nextpnr reports
 
 def report(**fmax):

@@ -161,8 +161,40 @@ merger B     clk                                   2   136.93   133.33  met  (u_
 ooc: every clock met
 ```
 
-Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Placed anywhere with the static placer, the netlists of step 7 reached 144.63 and 141.40 MHz in variant A and 131.67 and 136.35 MHz in variant B on seeds 3 and 4, so variant B misses the target on seed 3 by 0.08 ns. Seeds 3 and 4 were not run in the region.
+Both variants now meet the 133 MHz target out of context, placed anywhere and in their region, on seeds 1 and 2. Placed anywhere with the static placer, the netlists of step 7 reached 144.63 and 141.40 MHz in variant A and 131.67 and 136.35 MHz in variant B on seeds 3 and 4, so variant B misses the target on seed 3 by 0.08 ns. Seeds 3 and 4 in the region are given in the next section.
 
 On the RTL of step 7, `merger`, `merger_spec_a`, `merger_spec_b`, `merger_restart` and the quick top-level cases `a_basic`, `a_ci`, `b_basic` and `b_ci` passed (`python3 tests/run.py --build build/tests --only ...`), and `make lint` is clean.
 
 The take of a pick that `hr_restart` cancels is checked by a sweep of the restart over the release of one record in `merger_restart` (`restart_around_release`). A copy of the merger whose take ignores the restart failed it at 5 cycles before the first word of the record (`6 releases, 2 records never released`), and the merger passes it with 210 checks. The full design was not synthesized and placed again with this merger, so the fill of the whole die and the regions of `doc/floorplan.rst` still give the figures of commit ff77d07.
+
+## Seeds 3 and 4 in the region
+
+The merger was placed in its region on seeds 3 and 4 with the flow above. Its netlists come from the RTL of commit 081bb79, the last RTL change, whose merger sources are unchanged since commit d010213, so the cell counts and fills are those of step 7. The block RAM sites come from the full netlists of the same tree (`build/synth/a/c2rx_top_a.json` and `build/synth/b/c2rx_top_b.json`), which were not built again.
+
+```
+python3 flow/ooc.py --work build/ooc_s7 --only merger --variants ab --seeds 3 4 --jobs 2
+```
+
+The run took 2 minutes 22 seconds and ended with `ooc: 1 clocks or runs missed` and exit status 1. Every cell was inside the region and every block RAM on its site (`ooc check: 8311 cells inside their regions` in variant A, 10,078 in variant B).
+
+| Variant | LUT cells | Flip-flops | Fill | Seed | Fmax | Target | Result | Path, routing of total |
+|---|---|---|---|---|---|---|---|---|
+| A | 5,326 | 2,961 | 66.1% | 3 | 149.66 | 133.33 | met | `scan_slice` to a `fetch_want` enable, 5.21 of 6.68 ns |
+| A | 5,326 | 2,961 | 66.1% | 4 | 143.91 | 133.33 | met | `decide_now` to a `fetch_want` enable, 5.47 of 6.95 ns |
+| B | 6,659 | 3,395 | 82.7% | 3 | 132.64 | 133.33 | missed | input half to `operand_member`, 6.06 of 7.54 ns |
+| B | 6,659 | 3,395 | 82.7% | 4 | 138.18 | 133.33 | met | input half to `operand_member`, 5.76 of 7.24 ns |
+
+Fmax is in MHz after routing. In the region, variant B meets the target on seeds 1, 2 and 4 and misses it on seed 3 by 0.04 ns, as it did on seed 3 placed anywhere (by 0.08 ns). Variant A meets it on all four seeds.
+
+Both paths of variant B start at a flip-flop of the input halves (named after `free_half` by Yosys) and run through `arrived_slice` (on seed 4 after `arrived_half`) and the group lookup `arrived_group` to the membership bit `member[arrived_group][arrived_slice]` that `operand_member` takes. They have six LUT levels, and their routing runs across most of the region's width and partly back. On seed 3 the net into the last `arrived_group` LUT alone takes 2.28 ns:
+
+```
+Info:      logic  0.18  2.42 Source u_core.u_merger.arrived_group_LUT4_Z_D_LUT4_Z_2.F
+Info:    routing  2.28  4.70 Net arrived_group_LUT4_Z_D[2] (89,9) -> (54,6)
+Info:      logic  0.18  4.88 Source u_core.u_merger.arrived_group_LUT4_Z.F
+Info:    routing  1.03  5.91 Net arrived_group[0] (54,6) -> (69,6)
+Info: 1.48 ns logic, 6.06 ns routing
+Warning: Max frequency for clock 'clk': 132.64 MHz (FAIL at 133.33 MHz)
+```
+
+This is not the worst path of step 7 placed anywhere (the read tracking count through `read_end`), so variant B has at least two paths within a few percent of the target. The paths of variant A run from `scan_slice` or `decide_now` through `jump_next`, `take_now` and `drop_now` into the enable of a prefetch register, also at six LUT levels. Hold is not reported out of context.

@@ -104,8 +104,9 @@ Attributed by the flip-flop that each LUT feeds, in the module-alone netlists:
 
 ## Not done, failed or unchecked
 
-* The MAC target of 167 MHz out of context was not measured: `make ooc` was not run.
-  In the shell-only build `eth_clk` meets 125 MHz on both seeds but stays below 167.
+* The MAC target of 167 MHz out of context was not measured with these builds. In
+  the shell-only build `eth_clk` meets 125 MHz on both seeds but stays below 167. The
+  out-of-context run of the next section misses it.
 * The shell netlist did not get smaller in LUTs. The pipelining added about 60 LUT4
   to the MAC and the range checks and read decode saved about 20 LUT4 and 58 CCU2C in
   the register file, so the LUT-equivalents of the shell fell only from 10,234 to
@@ -131,3 +132,93 @@ Attributed by the flip-flop that each LUT feeds, in the module-alone netlists:
   the final register file has 22 fewer LUT4 and its deepest read path still has eight
   levels. Commit 23f311e says the reset net is off the pins' `eth_clk` paths, while
   reset routing still led `eth_clk` on seed 1 of the next build.
+
+## MAC at its out-of-context target
+
+The MAC's out-of-context target is 167 MHz, a third above the 125 MHz of `eth_clk`,
+`eth_clk90` and RXC, and every other shell clock is timed a third above its nominal
+rate. The run used the shell-only build of `flow/ooc.py`: the shell netlist
+`build/synth/shell/c2rx_shell.json` joined with the core stand-in of
+`flow/ooc_standins.sv`, the real LPF and pins, the pre-pack clock script of
+`flow/ooc.py`, the heap placer and nextpnr's default router (router1). The RTL is
+that of commit 081bb79, whose shell sources are unchanged since commit e999e76, so the
+shell is the one of the After columns above.
+
+In its regions the build is refused before placement on both seeds, because the
+HyperRAM controller needs 270% of the sites of its region in `flow/floorplan.py`. No
+clock has a figure from this run (exit status 1 after 14 s).
+
+    python3 flow/ooc.py --work build/ooc_s7 --only shell --seeds 1 2 --jobs 2 --timeout 3600
+
+    ooc region hyperram 35 2 41 21: 2874 LUT, 1772 FF, 1064 sites, fill 270.1%
+    ooc_floorplan.FloorplanError: region hyperram has 1064 LUT and FF sites for 2874 cells
+    ooc: 2 clocks or runs missed
+
+The option `--no-shell-regions` of `flow/ooc.py` leaves out the region and check hooks,
+so the shell units and their block RAMs are placed anywhere on the die and everything
+else stays as above. That run took 2 minutes 36 seconds and ended with `ooc: 11 clocks
+or runs missed` and exit status 1.
+
+    python3 flow/ooc.py --work build/ooc_s7 --only shell --seeds 1 2 --jobs 2 --timeout 3600 --no-shell-regions
+
+| Clock | Nominal | Target | Seed 1 | Seed 2 | Worst path ends in, routing of total (seed 1; seed 2) |
+|---|---|---|---|---|---|
+| `eth_clk` | 125 | 167.00 | 165.48 (missed) | 156.35 (missed) | `u_mac`, 1.60 of 6.04 ns; `u_mac`, 4.48 of 6.40 ns |
+| `eth_clk90` | 125 | 167.00 | no figure | no figure | no path inside the domain |
+| RXC | 125 | 167.00 | 160.98 (missed) | 153.16 (missed) | `u_mac`, 4.56 of 6.21 ns; `u_mac`, 4.51 of 6.53 ns |
+| `core_clk` | 100 | 133.33 | 120.02 (missed) | 103.67 (missed) | `u_regs`, 7.04 of 8.33 ns; `u_regs`, 8.71 of 9.65 ns |
+| `hram_clk` | 100 | 133.33 | 140.73 | 126.21 (missed) | `u_hyperram`, 5.27 of 7.11 ns; `u_hyperram`, 5.91 of 7.92 ns |
+| `hram_clk90` | 100 | 133.33 | 401.28 | 400.96 | HyperRAM clock output cells |
+| `ts_clk` (`ref_27m`) | 27 | 36.00 | 234.52 | 238.78 | `u_timestamp` |
+| links 0 to 5 | 100 | 133.33 | 266.67 to 285.80 | 245.16 to 323.52 | each link receiver |
+| `dec_clk` | 90 | 120.00 | 882.61 | 1,416.43 | the stand-in core only |
+| `spi_sck` | 12.5 | 16.67 | no figure | no figure | no path inside the domain |
+
+The MAC misses 167 MHz on both seeds. Its best figures are 165.48 MHz for `eth_clk`
+and 160.98 MHz for RXC, both on seed 1, 0.05 ns and 0.22 ns short of the 5.99 ns
+period.
+
+On seed 1 the worst `eth_clk` path starts at a block RAM of the packet buffer
+(`u_buffer` of `eth_mac`) and ends, after one LUT on the read data, at `read_held` in
+the transmitter. Routing is 26% of it. The block RAM's clock-to-output of 4.26 ns is
+most of the path, because `ram_dp` reads the DP16KD without its output register
+(`REGMODE_B` is `NOREG`).
+
+    Info:   clk-to-q  4.26  4.26 Source u_shell.u_mac.u_buffer.memory.0.1.DOB7
+    Info:    routing  1.48  5.74 Net u_shell.u_mac.u_buffer.memory.0.1_DOB7[0] (93,22) -> (92,9)
+    Info:      logic  0.18  5.93 Source u_shell.u_mac.u_buffer.rdata_LUT4_Z_11.F
+    Info:      setup  0.00  6.04 Source u_shell.u_mac.u_tx.read_held_TRELLIS_FF_Q_26.DI
+    Info: 4.44 ns logic, 1.60 ns routing
+    Warning: Max frequency for clock           '$glbnet$u_shell.eth_clk': 165.48 MHz (FAIL at 167.00 MHz)
+
+On seed 2 the worst `eth_clk` path runs from `job_slot` through three LUTs of the
+stream selection and the carry chain of the sequence number increment into a
+`sequence_number` flip-flop of `eth_tx`, with 70% routing. This is the path that led
+seed 2 at 125 MHz in the Results above. The worst RXC path on both seeds runs from
+`rx_byte` through the receive CRC (`crc_next`) into a state flip-flop of `eth_rx`, at
+seven and nine LUT levels with 73% and 69% routing. The longest routed net between an
+RGMII I/O cell and the MAC is 1.56 ns (`rise_nibble[3]`, seed 1).
+
+`eth_clk90` and `spi_sck` have no figure, and `flow/ooc.py` counts each as a miss.
+nextpnr reports `Clock '$glbnet$u_shell.eth_clk90' has no interior paths`, because the
+clock drives only the TXC output cell (`u_txc`, an ODDRX1F with constant data). `spi_sck`
+clocks only the MISO output register in its I/O cell, whose data comes from `core_clk`.
+
+The other misses are outside the MAC. The `core_clk` paths start at the synchronized
+`cs_n` of the SPI frame, which sits near the SPI pins, and cross 50 to 65 rows to the
+frame logic. The `hram_clk` path of seed 2 ends at the write data of a sweep record's
+distributed RAM (`g_record[0]`, the `record_write` update).
+
+Not run or not checked:
+
+* Seeds 3 and 4 were not run.
+* The shell has no figure inside its regions, because the HyperRAM region cannot hold
+  its unit, so the paths from the I/O cells into the regions remain untimed.
+* Hold is not reported out of context, and the I/O budgets of `doc/io_budgets.rst`
+  were not checked on this build.
+* The core stand-in places its boundary flip-flops freely, so the shell's paths to the
+  core are not timed at the density of the full design, and the shell's block RAMs are
+  not on their sites of the full design.
+* The placer, router and stand-in differ from those of the Results table (static
+  placer, router2, `shell_top.sv`), so the two sets of figures are not compared clock
+  by clock.
