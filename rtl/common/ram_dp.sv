@@ -1,7 +1,8 @@
 module ram_dp #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
-  parameter int ADDR_BITS = $clog2(DEPTH)
+  parameter int ADDR_BITS = $clog2(DEPTH),
+  parameter bit NO_COLLISION = 1'b0
 ) (
   input  logic                 wclk,
   input  logic                 we,
@@ -12,7 +13,9 @@ module ram_dp #(
   input  logic [ADDR_BITS-1:0] raddr,
   output logic [WIDTH-1:0]     rdata
 );
-  logic [WIDTH-1:0] memory [DEPTH];
+  // set NO_COLLISION where an address is never read in the cycle in which it
+  // is written, so that Yosys adds no collision logic behind the block RAM
+  (* no_rw_check = NO_COLLISION *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge wclk)
     if (we) memory[waddr] <= wdata;

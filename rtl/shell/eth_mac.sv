@@ -286,7 +286,9 @@ module eth_mac (
   logic [10:0] read_address;
   logic [31:0] read_data;
 
-  ram_dp #(.WIDTH(32), .DEPTH(2048)) u_buffer (
+  // the loader writes only slots that are free and the transmitter reads only
+  // slots that are queued, so a word is never read in the cycle it is written
+  ram_dp #(.WIDTH(32), .DEPTH(2048), .NO_COLLISION(1'b1)) u_buffer (
     .wclk(eth_clk), .we(write_enable), .waddr(write_address), .wdata(write_data),
     .rclk(eth_clk), .re(read_enable), .raddr(read_address), .rdata(read_data)
   );
