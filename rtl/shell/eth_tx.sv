@@ -84,6 +84,8 @@ module eth_tx (
   logic [47:0] job_mac, job_own_mac;
   logic [31:0] job_ip, job_own_ip;
   logic [15:0] job_source_port, job_dest_port, job_udp_length, job_ip_length, job_sequence;
+  logic [15:0] job_sequence_next;
+  logic [2:0]  sequence_step;
   logic        sum_done;
   logic [3:0]  sum_index;
   logic [19:0] sum;
@@ -227,10 +229,9 @@ module eth_tx (
             sum_done  <= sum_index == 4'd11;
           end else if (header_load) begin
             prepare_state <= PREPARE_DONE;
-            if (!job_arp) begin
-              identification <= identification + 1'b1;
-              if (job_rtp) sequence_number[job_stream] <= sequence_number[job_stream] + 1'b1;
-            end
+            if (!job_arp) identification <= identification + 1'b1;
+            for (int stream = 0; stream < 3; stream++)
+              if (sequence_step[stream]) sequence_number[stream] <= job_sequence_next;
           end
         PREPARE_DONE:
           if (start_frame) prepare_state <= PREPARE_IDLE;
@@ -269,6 +270,9 @@ module eth_tx (
         // the terms are registered and summed wide, then the carries are folded twice
         if (!sum_done) begin
           sum_addend <= sum_term;
+          job_sequence_next <= job_sequence + 1'b1;
+          for (int stream = 0; stream < 3; stream++)
+            sequence_step[stream] <= !job_arp && job_rtp && job_stream == 2'(stream);
           if (sum_index >= 4'd1 && sum_index <= 4'd9) sum <= sum + 20'(sum_addend);
           if (sum_index == 4'd10 || sum_index == 4'd11) sum <= 20'(sum[15:0]) + 20'(sum[19:16]);
         end else if (header_load) begin
