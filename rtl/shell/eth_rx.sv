@@ -46,13 +46,12 @@ module eth_rx (
   state_t       state;
   logic [10:0]  length;
   logic [31:0]  crc, crc_next;
-  logic         errored, accept, crc_match, fields_match, address_match, long_enough, room;
+  logic         errored, crc_match, fields_match, address_match, long_enough, room;
+  logic         frame_end, frame_ok, crc_updated;
   logic         type_ok, destination_broadcast, destination_own, target_own;
   logic [79:0]  sender;
 
   eth_crc u_crc (.crc(crc), .data(rx_byte), .crc_next(crc_next));
-
-  assign accept = crc_match && fields_match && address_match && long_enough && !errored;
 
   // the sender fields hold still until the next frame has passed byte 22
   assign request = sender;
@@ -67,17 +66,31 @@ module eth_rx (
       address_match <= 1'b0;
       long_enough   <= 1'b0;
       room          <= 1'b0;
+      frame_end     <= 1'b0;
+      frame_ok      <= 1'b0;
+      crc_updated   <= 1'b0;
       request_valid <= 1'b0;
       drop          <= 1'b0;
     end else begin
       request_valid <= 1'b0;
       drop          <= 1'b0;
+      frame_end     <= 1'b0;
 
       // checks settle while the frame runs on, so the end of frame needs one LUT
       room          <= request_ready;
       fields_match  <= type_ok;
       address_match <= config_valid && target_own && (destination_broadcast || destination_own);
       long_enough   <= length >= 11'd63;
+
+      // the FCS residue is checked on the registered CRC a cycle after each
+      // byte, so the answer to a frame comes one cycle after its end
+      crc_updated <= state == DATA && rx_dv;
+      if (crc_updated) crc_match <= crc == CRC_RESIDUE;
+
+      if (frame_end) begin
+        request_valid <= frame_ok && crc_match;
+        drop          <= !(frame_ok && crc_match);
+      end
 
       case (state)
         IDLE:
@@ -96,13 +109,12 @@ module eth_rx (
           end
         DATA:
           if (rx_dv) begin
-            crc_match <= crc_next == CRC_RESIDUE;
-            errored   <= errored || rx_er;
+            errored <= errored || rx_er;
             if (length != '1) length <= length + 1'b1;
           end else begin
-            state         <= IDLE;
-            request_valid <= accept && room;
-            drop          <= !(accept && room);
+            state     <= IDLE;
+            frame_end <= 1'b1;
+            frame_ok  <= fields_match && address_match && long_enough && !errored && room;
           end
         SKIP:
           if (!rx_dv) begin
