@@ -42,12 +42,20 @@ takes at least 50 ``eth_clk`` cycles (400 ns) in the loader, against 470 ns for 
 47 words at one per ``core_clk`` cycle.
 
 The buffer output is registered in the transmitter, so each word is read one cycle
-before the byte engine needs it. The byte counter runs down to zero in each state
-and is then loaded with the length of the next state, which is held in its own
-register, so that its zero flag is a flip-flop. The 62-byte header shift register
+before the byte engine needs it. The loader writes only free slots and the
+transmitter reads only queued ones, so no word is read in the cycle in which it
+is written. The buffer is therefore built without collision logic
+(``NO_COLLISION`` of ``ram_dp``), and the block RAM output goes straight into that
+register. The byte counter runs down to zero in each state and is then loaded
+with the length of the next state, which is held in its own register, so that its
+zero flag is a flip-flop. The 62-byte header shift register
 takes its load and shift strobes from registered copies, one set per 8 bytes,
 because one strobe would drive all 496 bits. The copies are ``eth_copy`` instances
 whose flip-flops carry ``keep``, so that Yosys does not merge them.
+
+The RTP sequence number of the next frame is incremented, and the stream that it
+belongs to decoded, while the header checksum is summed. Only the write-back
+happens when the header is loaded.
 
 The CRC is linear in its register and in the byte, so the share of each byte is
 computed a cycle ahead from the byte alone, and the CRC register adds it to its own
@@ -56,8 +64,8 @@ The output registers at the pins take a local copy of the domain reset (an
 ``eth_copy``), and the output byte carries no reset because TX_EN is low after a
 reset.
 
-No ``eth_clk`` path of the MAC has more than five LUT levels in the flattened
-shell netlist (``flow/logic_depth.py``), and most have four or fewer.
+No ``eth_clk`` or ``eth_rx_clk`` path of the MAC has more than five LUT levels in
+the flattened shell netlist (``flow/logic_depth.py``), and most have four or fewer.
 
 Bytes are sent one per ``eth_clk`` cycle. Each ``rgmii_txd`` pin and ``rgmii_tx_ctl``
 are driven by an ``ODDRX1F`` on ``eth_clk``, with bits 3:0 of the byte on the rising
@@ -144,7 +152,10 @@ is answered when all of the following hold:
 
 Each of these bytes is compared as it passes, one cycle behind the parser, and
 only the sender MAC and IP (bytes 22 to 31) are kept. They hold still until the
-next frame reaches byte 22, long after the request has entered the FIFO.
+next frame reaches byte 22, long after the request has entered the FIFO. The FCS
+residue is compared on the registered CRC, one cycle after each byte, so a frame
+is decided one cycle after the parser sees RX_DV low, and an accepted request is
+written into the ARP FIFO in the cycle after that.
 
 The receive side has its own reset, ``eth_rx_rst_n``. ``own_mac``, ``own_ip`` and
 the flag that the configuration has arrived reach ``eth_rx_clk`` through a second
