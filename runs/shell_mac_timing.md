@@ -222,3 +222,104 @@ Not run or not checked:
 * The placer, router and stand-in differ from those of the Results table (static
   placer, router2, `shell_top.sv`), so the two sets of figures are not compared clock
   by clock.
+
+## MAC buffer read, sequence number and receive FCS check at 167 MHz
+
+Three MAC paths missed 167 MHz in the shell-only build of the previous section.
+A run of `flow/ooc.py` on the RTL of commit 987cb07 with seeds 1 to 4 gave the
+Before column below. On seeds 1, 3 and 4 the worst `eth_clk` path ran from a block
+RAM of the packet buffer through one LUT into `read_held` of the transmitter. The
+LUT was collision logic that Yosys adds behind a block RAM whose read and write
+ports share a clock (a mux between the RAM output and the last write data, selected
+by an address compare a cycle earlier). On seed 2 the worst path ran from `job_slot`
+through the stream selection and the carry chain of the sequence number increment.
+On every seed the worst RXC path ran from `rx_byte` (the CRC register on seed 4)
+through the CRC update (`crc_next`) and the 32-bit residue compare into a flip-flop of the parser's main
+block, which Yosys names after the ARP FIFO's `wready` net (seven to nine LUT
+levels).
+
+    Info:   clk-to-q  4.26  4.26 Source u_shell.u_mac.u_buffer.memory.0.1.DOB7
+    Info:      logic  0.18  5.93 Source u_shell.u_mac.u_buffer.rdata_LUT4_Z_11.F
+    Info:      setup  0.00  6.04 Source u_shell.u_mac.u_tx.read_held_TRELLIS_FF_Q_26.DI
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.u_tx.job_slot_TRELLIS_FF_Q_1.Q
+    Info:    routing  1.39  1.78 Net u_shell.u_mac.u_tx.job_arp_LUT4_C_1_Z[0] (80,11) -> (95,11)
+    Info: 2.02 ns logic, 4.51 ns routing
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.u_rx.rx_byte_TRELLIS_FF_Q_3.Q
+    Info:    routing  0.85  3.03 Net u_shell.u_mac.u_rx.crc_next[6] (77,3) -> (76,2)
+    Info:      setup  0.00  6.53 Source u_shell.u_mac.u_arp_fifo.wready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.DI
+
+The fixes are these:
+
+* `ram_dp` has a parameter `NO_COLLISION` (off by default, so every other user is
+  unchanged), which sets Yosys's `no_rw_check` on the memory. The MAC buffer sets
+  it, because the loader writes only free slots and the transmitter reads only
+  queued ones. The block RAM output now goes straight into `read_held`. The
+  shell netlist loses 30 LUT4 and 77 flip-flops with this change alone.
+* The transmitter takes the incremented sequence number and the stream's write
+  flag into registers while the header checksum is summed, so the cycle that
+  loads the header only writes them back.
+* The receive parser compares the registered CRC with the residue one cycle after
+  each byte and decides the frame one cycle after RX_DV falls. The length, field,
+  address, error and room flags are taken at the old decision point, so every
+  frame gets the decision it got before, one `eth_rx_clk` cycle later. A frame
+  with no byte after the SFD still uses the match of the last byte received, as
+  before.
+
+What goes out on RGMII is unchanged in content. An ARP request enters the ARP FIFO
+one `eth_rx_clk` cycle later, and the unit document says so. The shell netlist went
+from 7,866 LUT4, 1,173 CCU2C and 11,309 flip-flops to 7,798, 1,173 and 11,254, and
+no `eth_clk` or RXC flip-flop of the MAC has more than five LUT levels ahead of it
+(`flow/logic_depth.py`), where one RXC flip-flop of the parser had nine before.
+
+Routed maximum frequencies in MHz. Before is the run on commit 987cb07 and After the
+run on the RTL of this change, both with the commands below and `--work` set to
+`build/ooc_before` and `build/ooc`. Both runs took their block RAM sites from the
+same full netlists of an earlier `make synth-a synth-b`, which were not rebuilt.
+
+| Clock | Target | Seed | Before | After | Worst path after |
+|---|---|---|---|---|---|
+| `eth_clk` | 167 | 1 | 165.48 (missed) | 173.88 | buffer block RAM to `read_held`, 1.49 of 5.75 ns routing |
+| `eth_clk` | 167 | 2 | 156.35 (missed) | 180.05 | buffer block RAM to `read_held`, 1.29 of 5.55 ns |
+| `eth_clk` | 167 | 3 | 156.96 (missed) | 175.53 | buffer block RAM to `read_held`, 1.43 of 5.70 ns |
+| `eth_clk` | 167 | 4 | 163.99 (missed) | 180.60 | buffer block RAM to `read_held`, 1.27 of 5.54 ns |
+| RXC | 167 | 1 | 160.98 (missed) | 212.49 | `rx_byte` into the parser state, 4.71 ns |
+| RXC | 167 | 2 | 153.16 (missed) | 196.73 | ARP field compare (`ip_byte`), 5.08 ns |
+| RXC | 167 | 3 | 162.21 (missed) | 199.24 | ARP field compare (`window_byte`), 5.02 ns |
+| RXC | 167 | 4 | 172.41 | 195.16 | `rx_byte` into the parser state, 5.12 ns |
+
+Both MAC clocks now meet 167 MHz on all four seeds. The block RAM path is left with
+0.24 to 0.45 ns of slack. Its clock-to-output (4.26 ns without the DP16KD output
+register, which Yosys does not infer) is most of it, and the placer put
+`read_held` 13 to 16 rows from the block RAM.
+
+    make synth-shell
+    python3 flow/ooc.py --work build/ooc --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 --timeout 3600
+    python3 tests/run.py --build build/tests --jobs 2 --only eth_mac --only eth_mac_spec
+    python3 tests/run.py --build build/tests --jobs 4 --only top_a --only top_b
+    make lint
+    python3 -m pytest -q tests/flow
+
+Tests on the RTL of this change:
+
+    PASS  eth_mac              55 passed, 0 failed (24 s)
+    PASS  eth_mac_spec         45 passed, 0 failed (206 s)
+    PASS  top_a                851 passed, 0 failed (950 s)
+    PASS  top_b                673 passed, 0 failed (1036 s)
+
+`make lint` passed on both variants and `python3 -m pytest -q tests/flow` gave 83
+passed.
+
+Not run or not checked:
+
+* The shell was not timed inside its regions, which still cannot hold the HyperRAM
+  controller, and hold is not reported out of context.
+* `make synth-a synth-b`, `flow/boundary.py`, `flow/check_copies.py`, the netlist
+  tests, the long benches of the `full` set and the full-size place and route were
+  not run on this change.
+* The other shell clocks moved with the new placement but are not part of this
+  change. `core_clk` (95.80 to 107.24 MHz) and `hram_clk` (123.17 to 140.69 MHz) still
+  miss 133.33 MHz on most seeds.
+* The DP16KD output register would take most of the 4.26 ns out of the buffer path,
+  but it needs a direct instance and a simulation model, and was not tried.
