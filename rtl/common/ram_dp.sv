@@ -22,4 +22,12 @@ module ram_dp #(
 
   always_ff @(posedge rclk)
     if (re) rdata <= memory[raddr];
+
+`ifndef SYNTHESIS
+  // without the collision logic the block RAM returns an undefined word for
+  // such a read, while simulation returns the old one, so no bench may make it
+  always_ff @(posedge rclk)
+    if (NO_COLLISION && re && we && raddr == waddr)
+      $error("ram_dp: address %0d read in the cycle in which it is written", raddr);
+`endif
 endmodule
