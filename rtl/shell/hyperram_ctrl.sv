@@ -744,16 +744,36 @@ module hyperram_ctrl #(
     assign record_read[choice] = memory[unit_index];
   end
 
+  // record update terms
+  // the run count, the compare and the run start are taken from the record
+  // as it is read, so the write back is only a select
+  logic       first_1;
+  logic [1:0] pass_1, extend_1;
+  logic [7:0] run_next_1 [2];
+  logic [6:0] run_start_1 [2];
+
+  always_ff @(posedge hram_clk) begin
+    first_1 <= evaluate_tap == 0;
+    for (int choice = 0; choice < 2; choice++) begin
+      logic [7:0] run, best_length;
+      run                  = evaluate_tap == 0 ? '0 : record_read[choice][22:15];
+      best_length          = evaluate_tap == 0 ? '0 : record_read[choice][7:0];
+      pass_1[choice]      <= pass[choice][unit_index];
+      extend_1[choice]    <= run >= best_length;
+      run_next_1[choice]  <= run + 1'b1;
+      run_start_1[choice] <= 7'(evaluate_tap - run[6:0]);
+    end
+  end
+
   // a longer run only replaces the best, so the lowest wins a tie
   always_comb
     for (int choice = 0; choice < 2; choice++) begin
-      logic [22:0] previous;
-      previous             = evaluate_tap == 0 ? '0 : record_1[choice];
-      record_write[choice] = {8'd0, previous[14:0]};
-      if (pass[choice][index_1]) begin
-        record_write[choice][22:15] = previous[22:15] + 1'b1;
-        if (previous[22:15] >= previous[7:0])
-          record_write[choice][14:0] = {7'(evaluate_tap - previous[21:15]), 8'(previous[22:15] + 1'b1)};
+      logic [14:0] best;
+      best                 = first_1 ? '0 : record_1[choice][14:0];
+      record_write[choice] = {8'd0, best};
+      if (pass_1[choice]) begin
+        record_write[choice][22:15] = run_next_1[choice];
+        if (extend_1[choice]) record_write[choice][14:0] = {run_start_1[choice], run_next_1[choice]};
       end
     end
 
