@@ -981,12 +981,12 @@ module hyperram_ctrl #(
   logic [19:0] interval_count;
   logic        failed_last, sweeping;
 
-  assign train_owns = train_state != T_RUN;
   assign delay_hold = train_state == T_CLAIM || train_state == T_PROBE_READ || train_state == T_PROBE_WAIT;
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
       train_state         <= T_DEVICE;
+      train_owns          <= 1'b1;
       train_request       <= 1'b0;
       train_request_write <= 1'b0;
       trained             <= 1'b0;
@@ -1126,8 +1126,11 @@ module hyperram_ctrl #(
             train_state <= T_PLACE;
           end
 
+        // train_owns is kept equal to train_state != T_RUN in its own flip-flop,
+        // which takes the state decode off the command FIFO's read
         T_PLACE:
           if (settle == 0 && !moving) begin
+            train_owns     <= 1'b0;
             trained        <= 1'b1;
             interval_count <= '0;
             tick_count     <= '0;
@@ -1136,6 +1139,7 @@ module hyperram_ctrl #(
 
         T_RUN:
           if (retrain_request || round_due) begin
+            train_owns  <= 1'b1;
             unit_run    <= 1'b1;
             unit_index  <= '0;
             unit_task   <= U_TARGETS;
@@ -1213,7 +1217,10 @@ module hyperram_ctrl #(
           if (retrain_request || wait_count == 0) train_state <= T_LOAD;
           else                                    wait_count <= wait_count - 1'b1;
 
-        default: train_state <= T_DEVICE;
+        default: begin
+          train_owns  <= 1'b1;
+          train_state <= T_DEVICE;
+        end
       endcase
     end
 
