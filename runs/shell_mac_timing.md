@@ -222,3 +222,85 @@ Not run or not checked:
 * The placer, router and stand-in differ from those of the Results table (static
   placer, router2, `shell_top.sv`), so the two sets of figures are not compared clock
   by clock.
+
+## HyperRAM controller record update and command read
+
+The same shell-only build misses `hram_clk` at 133.33 MHz on seeds 2, 3 and 4. On all
+three the worst path starts at a flip-flop that feeds the carry chains of the sweep
+record update (`record_1` or `evaluate_tap`, which Yosys names `record_write_..._A1`)
+and runs through the compare of the run length against the best length and the
+select of the new record into the write data of a record RAM (`g_record[0]` or
+`g_record[1]`), in nine LUT levels.
+On seed 1, which meets, the worst path runs from `train_state` through the
+`train_state != T_RUN` decode into the start condition of a memory command and on
+through `advance` and `fetch` of the command FIFO to its read pointer. Both are from
+the run `before` below (seed 2, then seed 1):
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_hyperram.record_write_LUT4_Z_7_D_CCU2C_S1_CIN_CCU2C_COUT_B0_CCU2C_B0_A1_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  7.92 Source u_shell.u_hyperram.g_record[0].memory.0.2$DPRAM_COMB0.WD
+    Info: 2.02 ns logic, 5.91 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_hyperram.train_state_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.11 Source u_shell.u_hyperram.u_command_fifo.rgray_TRELLIS_FF_Q_1.CE
+
+The record terms are now formed in the cycle in which the serial unit reads the
+record: the compare, the incremented run length, the start tap of the run and the
+pass bit of the input are registered beside `record_1`, so the write back is a select
+of one LUT level. `train_owns` is held in a flip-flop that is set and cleared with the
+moves into and out of `T_RUN`, so it equals `train_state != T_RUN` in every cycle.
+Neither change moves a cycle. The controller bench, built with the training monitor
+(`tb/hyperram_ctrl/train_timing.sh` and `+time_limit_us=40000`), prints the same log
+on commit 987cb07 and on this change, including the time of every event, 23
+trainings of 7,836 to 7,966 cycles and 285 rounds of 719 to 962 cycles from the
+claim, so the training and tracking figures of the controller document stand. Yosys
+gives the controller 1,725 LUT4, 232 CCU2C and 1,712 flip-flops, against 1,761, 233
+and 1,692 before.
+
+After the change every seed meets, and the worst `hram_clk` path is the write side of
+the read FIFO, from its synchronized read pointer through the level compare into
+`wgray` and `wbin` (6.37 to 6.89 ns, `rtl/common/async_fifo.sv`, unchanged).
+
+| Clock | Target | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| `hram_clk` | 133.33 | before | 140.73 | 126.21 (missed) | 132.12 (missed) | 130.86 (missed) |
+| `hram_clk` | 133.33 | after | 148.77 | 157.06 | 152.98 | 145.18 |
+| `hram_clk90` | 133.33 | before | 401.28 | 400.96 | 383.44 | 400.96 |
+| `hram_clk90` | 133.33 | after | 340.37 | 379.36 | 343.17 | 345.78 |
+
+The run `before` is on commit 987cb07 and the run `after` on this change, each after
+`make synth-shell`. The full netlists, which give only the block RAM sites, were those
+of `make synth-a synth-b` on commit 987cb07, read from another checkout of it:
+
+    python3 flow/ooc.py --work build/ooc_before --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 --timeout 3600 --netlist-a build/synth/a/c2rx_top_a.json --netlist-b build/synth/b/c2rx_top_b.json
+    python3 flow/ooc.py --work build/ooc --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 --timeout 3600 --netlist-a build/synth/a/c2rx_top_a.json --netlist-b build/synth/b/c2rx_top_b.json
+
+Both ended with exit status 1 (`ooc: 22 clocks or runs missed` before, 20 after),
+for the clocks of the MAC and the register file and for `eth_clk90` and `spi_sck`,
+which have no figure. The `core_clk`, `eth_clk` and RXC figures are those of other
+units and are not compared here.
+
+The benches were run with `python3 tests/run.py --build build/tests --jobs 4 --only NAME ...`:
+
+| Bench | Result |
+|---|---|
+| `hyperram_model` | 558 passed, 0 failed |
+| `hyperram_ctrl` | 293,335 passed, 0 failed |
+| `hyperram_regs` | 84 passed, 0 failed |
+| `hyperram_untrained_early` | 130 passed, 0 failed |
+| `hyperram_untrained_late` | 289 passed, 0 failed |
+| `hyperram_ctrl_long` | 685,390 passed, 0 failed |
+| `top_a` (a_basic and a_ci) | 851 passed, 0 failed |
+| `top_b` (b_basic and b_ci) | 673 passed, 0 failed |
+
+`make lint` passes. No document states a figure that this change alters, so
+`tests/flow` was not run.
+
+Not run or not checked:
+
+* The read FIFO path that now leads `hram_clk` was left as it is, with 0.61 ns of
+  slack on the worst seed (seed 4).
+* The controller was not placed in its region, which cannot hold it, and hold was not
+  reported.
+* Variants A and B were not synthesized or placed with this change, so the boundary
+  and copy checks and the full-size figures are not refreshed.
+* The benches were run on the two commits of this change together, not on the first
+  alone.
