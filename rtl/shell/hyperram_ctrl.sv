@@ -744,16 +744,36 @@ module hyperram_ctrl #(
     assign record_read[choice] = memory[unit_index];
   end
 
+  // record update terms
+  // the run count, the compare and the run start are taken from the record
+  // as it is read, so the write back is only a select
+  logic       first_1;
+  logic [1:0] pass_1, extend_1;
+  logic [7:0] run_next_1 [2];
+  logic [6:0] run_start_1 [2];
+
+  always_ff @(posedge hram_clk) begin
+    first_1 <= evaluate_tap == 0;
+    for (int choice = 0; choice < 2; choice++) begin
+      logic [7:0] run, best_length;
+      run                  = evaluate_tap == 0 ? '0 : record_read[choice][22:15];
+      best_length          = evaluate_tap == 0 ? '0 : record_read[choice][7:0];
+      pass_1[choice]      <= pass[choice][unit_index];
+      extend_1[choice]    <= run >= best_length;
+      run_next_1[choice]  <= run + 1'b1;
+      run_start_1[choice] <= 7'(evaluate_tap - run[6:0]);
+    end
+  end
+
   // a longer run only replaces the best, so the lowest wins a tie
   always_comb
     for (int choice = 0; choice < 2; choice++) begin
-      logic [22:0] previous;
-      previous             = evaluate_tap == 0 ? '0 : record_1[choice];
-      record_write[choice] = {8'd0, previous[14:0]};
-      if (pass[choice][index_1]) begin
-        record_write[choice][22:15] = previous[22:15] + 1'b1;
-        if (previous[22:15] >= previous[7:0])
-          record_write[choice][14:0] = {7'(evaluate_tap - previous[21:15]), 8'(previous[22:15] + 1'b1)};
+      logic [14:0] best;
+      best                 = first_1 ? '0 : record_1[choice][14:0];
+      record_write[choice] = {8'd0, best};
+      if (pass_1[choice]) begin
+        record_write[choice][22:15] = run_next_1[choice];
+        if (extend_1[choice]) record_write[choice][14:0] = {run_start_1[choice], run_next_1[choice]};
       end
     end
 
@@ -961,12 +981,12 @@ module hyperram_ctrl #(
   logic [19:0] interval_count;
   logic        failed_last, sweeping;
 
-  assign train_owns = train_state != T_RUN;
   assign delay_hold = train_state == T_CLAIM || train_state == T_PROBE_READ || train_state == T_PROBE_WAIT;
 
   always_ff @(posedge hram_clk or negedge hram_xrst_n)
     if (!hram_xrst_n) begin
       train_state         <= T_DEVICE;
+      train_owns          <= 1'b1;
       train_request       <= 1'b0;
       train_request_write <= 1'b0;
       trained             <= 1'b0;
@@ -1106,8 +1126,11 @@ module hyperram_ctrl #(
             train_state <= T_PLACE;
           end
 
+        // train_owns is kept equal to train_state != T_RUN in its own flip-flop,
+        // which takes the state decode off the command FIFO's read
         T_PLACE:
           if (settle == 0 && !moving) begin
+            train_owns     <= 1'b0;
             trained        <= 1'b1;
             interval_count <= '0;
             tick_count     <= '0;
@@ -1116,6 +1139,7 @@ module hyperram_ctrl #(
 
         T_RUN:
           if (retrain_request || round_due) begin
+            train_owns  <= 1'b1;
             unit_run    <= 1'b1;
             unit_index  <= '0;
             unit_task   <= U_TARGETS;
@@ -1193,7 +1217,10 @@ module hyperram_ctrl #(
           if (retrain_request || wait_count == 0) train_state <= T_LOAD;
           else                                    wait_count <= wait_count - 1'b1;
 
-        default: train_state <= T_DEVICE;
+        default: begin
+          train_owns  <= 1'b1;
+          train_state <= T_DEVICE;
+        end
       endcase
     end
 
