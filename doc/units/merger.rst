@@ -16,7 +16,9 @@ staging buffer of two 64-word halves (one EBR). When the last word has
 arrived, the record is admitted or dropped (see Admission). An
 admitted record gets the next slot of its slice's ring and is written to
 HyperRAM with one write command of 48 words from the staging buffer. While one
-half is written, the other can take the next record.
+half is written, the other can take the next record. No slice is granted while
+a record waits for its decision, so the admission takes the waiting half and
+its slice from the registers of the last grant.
 
 Each slice has a prefetch queue of two record buffers in the prefetch RAM (two
 EBRs, addressed by slice, buffer and word). A record is read back once its

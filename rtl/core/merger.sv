@@ -167,6 +167,7 @@ module merger
 
   logic [1:0] group_of [S];
   logic [S-1:0] member [NUM_GROUPS];
+  logic [S-1:0] own_member;
 
   always_comb
     for (int k = 0; k < S; k++) begin
@@ -174,6 +175,7 @@ module merger
       for (int g = 0; g < NUM_GROUPS; g++)
         member[g][k] = g < GROUPS && slice_enable[k] && group_of[k] == 2'(g)
                        && (VARIANT == 0 || 32'(slice_group[k]) < GROUPS);
+      own_member[k] = member[group_of[k]][k];
     end
 
   // slice and group state
@@ -306,11 +308,13 @@ module merger
       restart_busy <= restart_wait != 6'd1;
     end
 
-  assign arrived_half = half_state[1] == HALF_DECIDE;
-  assign arrived_slice = half_slice[arrived_half];
+  // no slice is granted while a half waits for its decision, so the waiting
+  // half and its slice are those of the last grant, taken from the grant
+  // registers to keep the half states off the operand paths
+  assign arrived_half = input_half;
+  assign arrived_slice = input_slice;
   assign arrived_iscr = half_iscr[arrived_half];
   assign arrived_group = group_of[arrived_slice];
-
 
   // admission waits for any event that writes the same slice or group
   // registers in this cycle, so each register has one writer per cycle, and
@@ -957,7 +961,7 @@ module merger
                        && !decide_now && !apply_valid && !disturb_now;
       operand_started <= started[arrived_group];
       operand_full <= used[arrived_slice] == index_t'(RING_RECORDS);
-      operand_member <= member[arrived_group][arrived_slice];
+      operand_member <= own_member[arrived_slice];
       operand_release_valid <= release_valid[arrived_group];
       operand_min_valid <= min_valid[arrived_group];
       operand_iscr <= arrived_iscr;
