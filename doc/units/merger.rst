@@ -364,11 +364,14 @@ picked again after the scan. Nothing else that writes the same registers can
 come in that cycle, because no admission is decided in the cycle of a pick, the
 quiet window keeps an absence away and a drop waits for the take.
 
-The hold test takes one slice per cycle in turn, with the silence registered a
-cycle ahead of its compare, so an expired hold reaches the first stage within
-eight cycles. A slice is marked absent from it only when none of these events
-happened in the three cycles before and no admission is being decided or
-applied.
+The hold test takes one slice per cycle in turn. Its operands (the horizon of
+the slice's group, the newest ISCR and the newest ISCR plus ``HOLD_LIMIT``) are
+registered a cycle ahead of the test, so an expired hold reaches the first
+stage within eight cycles. The silence is the horizon less the newest ISCR, and
+the hold has expired when neither the silence nor the silence less
+``HOLD_LIMIT`` is negative, which is ``HOLD_LIMIT`` ≤ silence < 2^21. A slice is
+marked absent from it only when none of these events happened in the three
+cycles before and no admission is being decided or applied.
 
 A failed head record is dropped from registered drop requests, one cycle after
 its buffer failed, in a cycle without a pick or a take. The lowest slice number

@@ -599,7 +599,7 @@ module merger
 
   iscr_t horizon [NUM_GROUPS];
   slice_t hold_slice, hold_index;
-  iscr_t hold_silence;
+  iscr_t hold_horizon, hold_newest, hold_newest_limit;
   iscr_t pace_horizon [NUM_GROUPS];
   logic pace_free [NUM_GROUPS];
 
@@ -638,7 +638,9 @@ module merger
       end
       hold_slice <= '0;
       hold_index <= '0;
-      hold_silence <= '0;
+      hold_horizon <= '0;
+      hold_newest <= '0;
+      hold_newest_limit <= iscr_t'(HOLD_LIMIT);
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         automatic iscr_t elapsed = now - last_out[g];
@@ -646,12 +648,14 @@ module merger
         pace_horizon[g] <= release_point[g] + {elapsed[ISCR_BITS-2:0], 1'b0};
         pace_free[g] <= !last_valid[g] || elapsed[ISCR_BITS-1:ISCR_BITS-2] != 2'b00;
       end
-      // one slice per cycle takes the hold test, its silence taken a cycle
-      // ahead of the compare, which the three quiet cycles before an
-      // absence cover
+      // one slice per cycle takes the hold test, its operands taken a cycle
+      // ahead of the test, which the three quiet cycles before an absence
+      // cover
       hold_slice <= hold_slice == slice_t'(S - 1) ? '0 : hold_slice + 1'b1;
       hold_index <= hold_slice;
-      hold_silence <= horizon[group_of[hold_slice]] - newest[hold_slice];
+      hold_horizon <= horizon[group_of[hold_slice]];
+      hold_newest <= newest[hold_slice];
+      hold_newest_limit <= newest[hold_slice] + iscr_t'(HOLD_LIMIT);
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -665,18 +669,22 @@ module merger
       hold_any <= 1'b0;
     end else begin
       automatic logic [S-1:0] hold = '0;
-      automatic logic expired = !hold_silence[ISCR_BITS-1] && hold_silence >= iscr_t'(HOLD_LIMIT);
+      // the silence lies in HOLD_LIMIT to 2^21 - 1 exactly when neither it
+      // nor the silence less HOLD_LIMIT is negative, so the two subtractions
+      // run side by side and no compare follows them
+      automatic iscr_t silence = hold_horizon - hold_newest;
+      automatic iscr_t silence_over = hold_horizon - hold_newest_limit;
+      automatic logic expired = !silence[ISCR_BITS-1] && !silence_over[ISCR_BITS-1];
       for (int k = 0; k < S; k++) begin
         automatic logic full_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FULL;
-        automatic logic [1:0] g = group_of[k];
-        if (!member[g][k]) kind_a[k] <= KIND_NONE;
+        if (!own_member[k]) kind_a[k] <= KIND_NONE;
         else if (full_head) kind_a[k] <= KIND_HEAD;
         else if (used[k] != '0) kind_a[k] <= KIND_WAIT;
         else if (present[k]) kind_a[k] <= KIND_FRONT;
         else kind_a[k] <= KIND_NONE;
         key_a[k] <= full_head ? buffer_iscr[k][head[k]] : newest[k];
         head_a[k] <= head[k];
-        hold[k] = hold_index == slice_t'(k) && member[g][k] && present[k] && used[k] == '0 && expired;
+        hold[k] = hold_index == slice_t'(k) && own_member[k] && present[k] && used[k] == '0 && expired;
         hold_a[k] <= hold[k];
       end
       hold_any <= |hold;
