@@ -198,3 +198,60 @@ Warning: Max frequency for clock 'clk': 132.64 MHz (FAIL at 133.33 MHz)
 ```
 
 This is not the worst path of step 7 placed anywhere (the read tracking count through `read_end`), so variant B has at least two paths within a few percent of the target. The paths of variant A run from `scan_slice` or `decide_now` through `jump_next`, `take_now` and `drop_now` into the enable of a prefetch register, also at six LUT levels. Hold is not reported out of context.
+
+## Admission operands and hold test, variant B on four seeds
+
+The paths of variant B on seeds 3 and 4 in the region (previous section) ran from the half states through `arrived_slice` and the group lookup `arrived_group` into the membership bit `member[arrived_group][arrived_slice]` of `operand_member`, six LUT levels. The last lines of seed 3 on commit 987cb07:
+
+```
+Info:      logic  0.18  7.42 Source u_core.u_merger.operand_member_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:    routing  0.12  7.54 Net operand_member_TRELLIS_FF_Q_DI (68,6) -> (68,6)
+Info: 1.48 ns logic, 6.06 ns routing
+Warning: Max frequency for clock 'clk': 132.64 MHz (FAIL at 133.33 MHz)
+```
+
+Commit 38981fe takes the admitted half and slice from the grant registers (`input_half`, `input_slice`) instead of decoding them from the half states. A half enters `HALF_DECIDE` only at the end of the record that `input_half` is filling, and no slice is granted while either half is in `HALF_DECIDE`, so in every cycle with a half in `HALF_DECIDE` it is `input_half` and its slice is `input_slice`. In the other cycles the operand registers still load, but `operand_valid` is low and nothing downstream uses them. The membership bit is now `own_member[k] = member[group_of[k]][k]`, a function of slice k's own enable and group, selected by the slice alone. No decision moves to another cycle, so `release.m` and `buffer_pipeline.m` are unchanged.
+
+With that change alone (the command below on commit 38981fe), variant A reached 149.95, 143.00, 142.39 and 153.66 MHz and variant B 139.20, 147.02, 143.10 and 132.84 MHz on seeds 1 to 4, so B missed the target on seed 4 (5.3 of 7.5 ns routing). That path ran from `hold_slice` through the group lookup and the horizon multiplexer (four LUT levels) into the 22-bit subtraction of `hold_silence`. Commit 3374c6d registers the hold test's operands instead: the horizon of the slice's group, its newest ISCR and the newest ISCR plus `HOLD_LIMIT`. The test in the next stage forms the silence and the silence less `HOLD_LIMIT` side by side and takes expiry from their signs, since `HOLD_LIMIT` ≤ silence < 2^21 holds exactly when neither is negative. The operands are sampled in the cycle in which the silence was sampled before, so expiry is seen in the same cycle. The sum register resets to `HOLD_LIMIT` so that the first test after a reset also matches the old one. Commit 3374c6d also takes `own_member` for the membership tests of the first evaluation stage.
+
+Before committing, a copy of the merger with a simulation monitor was run through `merger`, `merger_spec_a`, `merger_spec_b` and `merger_restart`. The monitor compared the old half and slice selection and membership bit with the new ones in every cycle with a half in `HALF_DECIDE` (174,268 cycles), and the old silence and expiry with the new ones in every cycle out of reset (56,557,112 cycles, 40,496,085 of them expired). It found no difference. The monitor was not committed.
+
+```
+python3 flow/ooc.py --work build/ooc --only merger --variants ab --seeds 1 2 3 4 --jobs 4 --netlist-a /work/main/build/synth/a/c2rx_top_a.json --netlist-b /work/main/build/synth/b/c2rx_top_b.json
+```
+
+The run before the change (commit 987cb07, the same command with `--work build/ooc_before`) ended with `ooc: 1 clocks or runs missed`, and the run on commit 3374c6d with `ooc: every clock met`. The block RAM sites come from the full netlists of `/work/main/build/synth`, which were not built again.
+
+| Variant | Seed | Before, MHz | After, MHz | Path after, routing of total |
+|---|---|---|---|---|
+| A | 1 | 153.40 | 141.94 | read tracking count (`read_data_now`) into a register of the state update, 5.39 of 7.05 ns |
+| A | 2 | 156.84 | 140.04 | read tracking count into the state update, 5.49 of 7.14 ns |
+| A | 3 | 149.66 | 151.42 | read tracking count into the state update, 4.95 of 6.60 ns |
+| A | 4 | 143.91 | 146.71 | read tracking count into the state update, 5.16 of 6.82 ns |
+| B | 1 | 137.34 | 146.16 | `pending` through the prefetch extend test into a registered want, 4.32 of 6.84 ns |
+| B | 2 | 136.93 | 140.86 | a take register into a register of the state update, 5.62 of 7.10 ns |
+| B | 3 | 132.64 | 146.80 | read tracking count into a register of the state update, 5.16 of 6.81 ns |
+| B | 4 | 138.18 | 143.08 | hold operands through the silence subtraction into `hold_a`, 5.11 of 6.99 ns |
+
+The target is 133.33 MHz. Variant A has no group lookup, and its figures moved by placement alone, down to 140.04 MHz on seed 2. Variant B now meets the target on all four seeds with at least 0.40 ns of slack.
+
+| Netlist | Variant | LUT4 | CCU2C | FF | LUT cells | Fill |
+|---|---|---|---|---|---|---|
+| 987cb07 | A | 3,214 | 764 | 2,961 | 5,326 | 66.1% |
+| 3374c6d | A | 3,207 | 776 | 3,005 | 5,347 | 66.4% |
+| 987cb07 | B | 4,183 | 918 | 3,395 | 6,659 | 82.7% |
+| 3374c6d | B | 4,156 | 930 | 3,439 | 6,660 | 82.7% |
+
+On commit 3374c6d, `python3 tests/run.py --build build/tests --jobs 4 --only merger --only merger_spec_a --only merger_spec_b --only merger_restart --only top_a --only top_b` passed:
+
+```
+PASS  merger               132763 passed, 0 failed (26 s)
+PASS  top_a                851 passed, 0 failed (903 s)
+PASS  top_b                673 passed, 0 failed (1018 s)
+PASS  merger_spec_a        219 passed, 0 failed (145 s)
+PASS  merger_spec_b        37 passed, 0 failed (40 s)
+PASS  merger_restart       210 passed, 0 failed (114 s)
+tests: 6 passed, 0 failed
+```
+
+`make lint` is clean. The top-level benches were run on commit 3374c6d only, and commit 38981fe was simulated only with the monitor copy of the four merger benches. `make model` was not run, because no decision changed its cycle and rumur is not installed on this machine. No latency or documented figure changed, so `tests/flow` was not run. The full design was not synthesized or placed with this merger, and hold is not reported out of context.
