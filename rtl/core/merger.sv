@@ -167,6 +167,7 @@ module merger
 
   logic [1:0] group_of [S];
   logic [S-1:0] member [NUM_GROUPS];
+  logic [S-1:0] own_member;
 
   always_comb
     for (int k = 0; k < S; k++) begin
@@ -174,6 +175,7 @@ module merger
       for (int g = 0; g < NUM_GROUPS; g++)
         member[g][k] = g < GROUPS && slice_enable[k] && group_of[k] == 2'(g)
                        && (VARIANT == 0 || 32'(slice_group[k]) < GROUPS);
+      own_member[k] = member[group_of[k]][k];
     end
 
   // slice and group state
@@ -306,11 +308,13 @@ module merger
       restart_busy <= restart_wait != 6'd1;
     end
 
-  assign arrived_half = half_state[1] == HALF_DECIDE;
-  assign arrived_slice = half_slice[arrived_half];
+  // no slice is granted while a half waits for its decision, so the waiting
+  // half and its slice are those of the last grant, taken from the grant
+  // registers to keep the half states off the operand paths
+  assign arrived_half = input_half;
+  assign arrived_slice = input_slice;
   assign arrived_iscr = half_iscr[arrived_half];
   assign arrived_group = group_of[arrived_slice];
-
 
   // admission waits for any event that writes the same slice or group
   // registers in this cycle, so each register has one writer per cycle, and
@@ -595,7 +599,7 @@ module merger
 
   iscr_t horizon [NUM_GROUPS];
   slice_t hold_slice, hold_index;
-  iscr_t hold_silence;
+  iscr_t hold_horizon, hold_newest, hold_newest_limit;
   iscr_t pace_horizon [NUM_GROUPS];
   logic pace_free [NUM_GROUPS];
 
@@ -634,7 +638,9 @@ module merger
       end
       hold_slice <= '0;
       hold_index <= '0;
-      hold_silence <= '0;
+      hold_horizon <= '0;
+      hold_newest <= '0;
+      hold_newest_limit <= iscr_t'(HOLD_LIMIT);
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         automatic iscr_t elapsed = now - last_out[g];
@@ -642,12 +648,14 @@ module merger
         pace_horizon[g] <= release_point[g] + {elapsed[ISCR_BITS-2:0], 1'b0};
         pace_free[g] <= !last_valid[g] || elapsed[ISCR_BITS-1:ISCR_BITS-2] != 2'b00;
       end
-      // one slice per cycle takes the hold test, its silence taken a cycle
-      // ahead of the compare, which the three quiet cycles before an
-      // absence cover
+      // one slice per cycle takes the hold test, its operands taken a cycle
+      // ahead of the test, which the three quiet cycles before an absence
+      // cover
       hold_slice <= hold_slice == slice_t'(S - 1) ? '0 : hold_slice + 1'b1;
       hold_index <= hold_slice;
-      hold_silence <= horizon[group_of[hold_slice]] - newest[hold_slice];
+      hold_horizon <= horizon[group_of[hold_slice]];
+      hold_newest <= newest[hold_slice];
+      hold_newest_limit <= newest[hold_slice] + iscr_t'(HOLD_LIMIT);
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -661,18 +669,22 @@ module merger
       hold_any <= 1'b0;
     end else begin
       automatic logic [S-1:0] hold = '0;
-      automatic logic expired = !hold_silence[ISCR_BITS-1] && hold_silence >= iscr_t'(HOLD_LIMIT);
+      // the silence lies in HOLD_LIMIT to 2^21 - 1 exactly when neither it
+      // nor the silence less HOLD_LIMIT is negative, so the two subtractions
+      // run side by side and no compare follows them
+      automatic iscr_t silence = hold_horizon - hold_newest;
+      automatic iscr_t silence_over = hold_horizon - hold_newest_limit;
+      automatic logic expired = !silence[ISCR_BITS-1] && !silence_over[ISCR_BITS-1];
       for (int k = 0; k < S; k++) begin
         automatic logic full_head = queued[k] != 2'd0 && buffer_state[k][head[k]] == BUF_FULL;
-        automatic logic [1:0] g = group_of[k];
-        if (!member[g][k]) kind_a[k] <= KIND_NONE;
+        if (!own_member[k]) kind_a[k] <= KIND_NONE;
         else if (full_head) kind_a[k] <= KIND_HEAD;
         else if (used[k] != '0) kind_a[k] <= KIND_WAIT;
         else if (present[k]) kind_a[k] <= KIND_FRONT;
         else kind_a[k] <= KIND_NONE;
         key_a[k] <= full_head ? buffer_iscr[k][head[k]] : newest[k];
         head_a[k] <= head[k];
-        hold[k] = hold_index == slice_t'(k) && member[g][k] && present[k] && used[k] == '0 && expired;
+        hold[k] = hold_index == slice_t'(k) && own_member[k] && present[k] && used[k] == '0 && expired;
         hold_a[k] <= hold[k];
       end
       hold_any <= |hold;
@@ -957,7 +969,7 @@ module merger
                        && !decide_now && !apply_valid && !disturb_now;
       operand_started <= started[arrived_group];
       operand_full <= used[arrived_slice] == index_t'(RING_RECORDS);
-      operand_member <= member[arrived_group][arrived_slice];
+      operand_member <= own_member[arrived_slice];
       operand_release_valid <= release_valid[arrived_group];
       operand_min_valid <= min_valid[arrived_group];
       operand_iscr <= arrived_iscr;
