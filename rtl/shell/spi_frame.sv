@@ -25,28 +25,39 @@ module spi_frame (
   // on a pad that also drives a clock.
   (* syn_useioff *) logic cs_n_pin, mosi_pin;
   logic sck_pin;
-  logic sck, cs_n, mosi, sck_last;
+  logic sck_sync, cs_n_sync, mosi_sync;
+  logic sck, mosi, sck_last;
 
   always_ff @(posedge clk) begin
-    sck_pin  <= spi_sck;
-    cs_n_pin <= spi_cs_n;
-    mosi_pin <= spi_mosi;
-    sck      <= sck_pin;
-    cs_n     <= cs_n_pin;
-    mosi     <= mosi_pin;
-    sck_last <= sck;
+    sck_pin   <= spi_sck;
+    cs_n_pin  <= spi_cs_n;
+    mosi_pin  <= spi_mosi;
+    sck_sync  <= sck_pin;
+    cs_n_sync <= cs_n_pin;
+    mosi_sync <= mosi_pin;
+    sck       <= sck_sync;
+    mosi      <= mosi_sync;
+    sck_last  <= sck;
   end
 
   // a frame already running when reset ends is ignored until cs_n goes high
-  logic armed, active, rise, fall;
+  logic armed, selected, active, rise, fall;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)    armed <= 1'b0;
-    else if (cs_n) armed <= 1'b1;
+    if (!rst_n)         armed <= 1'b0;
+    else if (cs_n_sync) armed <= 1'b1;
 
-  assign active = armed && !cs_n;
-  assign rise   = active && sck && !sck_last;
-  assign fall   = active && !sck && sck_last;
+  assign selected = armed && !cs_n_sync;
+
+  // The second samples sit near the pins and the frame logic may be placed far
+  // away, so every input takes one more register before the logic. active is
+  // that register for CS_N, and it stays level with sck and mosi.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) active <= 1'b0;
+    else        active <= selected;
+
+  assign rise = active && sck && !sck_last;
+  assign fall = active && !sck && sck_last;
 
   phase_t      phase;
   logic [4:0]  count;
@@ -74,7 +85,7 @@ module spi_frame (
       fetch_request <= 1'b0;
       word_loaded   <= 1'b0;
       word_sent     <= 1'b0;
-      miso_clear    <= !active;
+      miso_clear    <= !selected;
 
       if (!active) begin
         phase     <= HEADER;
@@ -146,9 +157,10 @@ module spi_frame (
     end
 
   // MISO is launched by the SCK falling edge itself. A core_clk register sees the
-  // edge up to three cycles late, which leaves a 12.5 MHz host too little setup.
-  // miso_next changes only while a falling edge is handled, at least two core_clk
-  // cycles after that edge and long before the next one.
+  // edge up to four cycles late, which leaves a 12.5 MHz host too little setup.
+  // miso_next changes only while a falling edge is handled, at least three core_clk
+  // cycles after that edge and long before the next one. miso_clear is taken
+  // ahead of the relay, so MISO still returns to 0 within 40 ns of CS_N rising.
   (* syn_useioff *) logic miso_out;
 
   always_ff @(negedge spi_sck or posedge miso_clear)
