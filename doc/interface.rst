@@ -106,10 +106,11 @@ SPI port
 ~~~~~~~~
 
 The port runs in SPI mode 0 (SCK idles low, data sampled on the rising edge). SCK, CS_N
-and MOSI pass through two flip-flops in ``core_clk``, and the port works from the edges
-that it sees there. The first flip-flops of CS_N and MOSI are in their I/O cells. That
-of SCK is a fabric flip-flop, because the SCK pad also clocks the MISO register. Every
-write and every read is a frame between a falling and a rising edge of CS_N.
+and MOSI pass through three flip-flops in ``core_clk``, and the port works from the edges
+that it sees after the third. The first flip-flops of CS_N and MOSI are in their I/O cells.
+That of SCK is a fabric flip-flop, because the SCK pad also clocks the MISO register. The
+third stage lets the frame logic be placed away from the pins. Every write and every read
+is a frame between a falling and a rising edge of CS_N.
 
 ==========  ==================================================================
 Byte        Content
@@ -148,11 +149,11 @@ MISO change after the SCK falling edge, at the pins       15 ns at most
 
 MISO comes from a register in its I/O cell that is clocked by the falling SCK edge.
 That register takes a bit which the ``core_clk`` logic set while it handled the
-previous falling edge, two to three ``core_clk`` cycles after that edge and at least
-50 ns before the next one. With the shortest SCK low time of 30 ns, a host therefore
+previous falling edge, three to four ``core_clk`` cycles after that edge and at least
+40 ns before the next one. With the shortest SCK low time of 30 ns, a host therefore
 has 15 ns for the board delays and its own MISO setup time. MISO returns to 0 within
 40 ns after CS_N rises and stays 0 while CS_N is high, in write frames and in
-ignored frames.
+ignored frames. Its clear is taken from the second CS_N flip-flop, ahead of the third.
 
 A frame that is running when ``core_rst_n`` is released is ignored until CS_N has been
 high. A frame that starts after the release is served from its first bit, including
@@ -502,7 +503,7 @@ Requests that meet
 ======================================  ====================================================
 Requests                                Outcome
 ======================================  ====================================================
-register write during traffic           applied at the fifth ``core_clk`` edge after the SCK
+register write during traffic           applied at the sixth ``core_clk`` edge after the SCK
                                         edge of its last bit; the MAC takes its settings at
                                         the next datagram boundary, the merger takes a
                                         group's delay at its next admission. A change of

@@ -76,8 +76,9 @@ RGMII receive        The PHY centres RXC in the data (internal delay on), and
                      ``IDDRX1F`` captures RXD and RX_CTL.
 SPI                  SCK, CS_N and MOSI are sampled together by ``core_clk``
                      through two flip-flops, the first of CS_N and MOSI in
-                     their I/O cells. MISO comes from an I/O cell register on
-                     the falling SCK edge.
+                     their I/O cells, and pass a third before the frame
+                     logic. MISO comes from an I/O cell register on the
+                     falling SCK edge.
 Timestamp broadcast  One bit per ``ts_clk`` cycle from a flip-flop clocked by
                      the 27 MHz reference, sampled by the front-ends on their
                      copy of the reference.
@@ -100,8 +101,9 @@ buffer, the primary clock network, the register and the output buffer must stay
 within the 15 ns that ``doc/interface.rst`` gives for the MISO change. The host then
 has the shortest SCK low time of 30 ns, less that change, the board delay each way
 and its own setup. The bit that the MISO register takes is set in ``core_clk``,
-two periods after the earliest and three periods plus the setup after the latest
+three periods after the earliest and four periods plus the setup after the latest
 ``core_clk`` edge that can take the SCK fall, plus the routed path to the I/O cell.
+The third period is the register between the samples and the frame logic.
 It must change after the register's hold at this falling edge and settle before its
 setup at the next, one SCK period later.
 
@@ -201,7 +203,7 @@ RGMII receive              0.200           -1.100 to 1.200     1.000        met
 SPI MOSI sample, latest    13.270          -20.000 to 20.000   6.730        met
 SPI CS_N around SCK        16.730          at least 0          16.730       met
 SPI MISO change            7.421           at most 15.000      7.579        met
-SPI MISO register input    26.669          3.821 to 83.721     22.848       met
+SPI MISO register input    36.669          3.821 to 83.721     32.848       met
 Timestamp broadcast        7.450           4.000 to 33.037     3.450        met
 =========================  ==============  ==================  ===========  ======
 
@@ -221,6 +223,10 @@ meet a 30 ns low time, and MISO now comes from a register in its I/O cell clocke
 the falling SCK edge. The MOSI miss came from the old budget itself, which added a
 second ``core_clk`` period for a metastable first sample. The SCK sampling register is
 the one SPI register in the fabric, and its pad net sets the MOSI margin.
+
+The routed shell of the table predates the third SPI flip-flop. Its MISO register input
+row is the check on the same routed delays with that flip-flop counted, which moves both
+bounds one ``core_clk`` period later and leaves the other SPI rows as they were.
 
 Running the check
 -----------------

@@ -280,13 +280,14 @@ def spi(budget, routes):
                   figure["spi.miso_change"] + 2 * figure["board.flight"] + figure["spi.host_setup"], float("-inf"),
                   figure["spi.sck_low"])
 
-    # the bit for the next falling edge comes from core_clk, at least two and at
-    # most three periods after the falling edge that it follows
+    # the bit for the next falling edge comes from core_clk, at least three and at
+    # most four periods after the falling edge that it follows: the two samples, the
+    # relay in front of the frame logic and the register that the logic sets
     feed = routes.find("MISO register input", sink=re.escape("spi_miso$tr_io$IOL"), sink_port="TXDATA0")[0]
     feed_launch = clock_pin(routes, core_clock, feed["driver"]) + feed["delay"]
     sck_sample = figure["lvcmos33.input"] + sck
-    earliest = sck_sample - register_hold + 2 * period + feed_launch
-    latest = sck_sample + register_setup + 3 * period + figure["register.clock_to_q"] + feed_launch
+    earliest = sck_sample - register_hold + 3 * period + feed_launch
+    latest = sck_sample + register_setup + 4 * period + figure["register.clock_to_q"] + feed_launch
     low, high = sck_clock + io_hold, sck_clock + figure["spi.sck_period"] - io_setup
     budget.window("spi", "MISO register input change after SCK fall, earliest", earliest, low, high)
     budget.window("spi", "MISO register input change after SCK fall, latest", latest, low, high)
