@@ -222,3 +222,105 @@ Not run or not checked:
 * The placer, router and stand-in differ from those of the Results table (static
   placer, router2, `shell_top.sv`), so the two sets of figures are not compared clock
   by clock.
+
+## SPI frame inputs registered once more before the frame logic
+
+The worst `core_clk` path of the shell-only build out of context started on every seed at
+the second CS_N sample of the SPI frame (`u_regs.u_frame.cs_n`). The placer put that
+flip-flop and the LUT behind it next to the SPI pins, where the MISO clear also sits,
+and the path then crossed 50 to 65 rows to the SCK edge logic and on into the clock
+enables of `fetch_address` (seeds 1 and 4) or `miso_next` (seeds 2 and 3). On seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_regs.u_frame.cs_n_TRELLIS_FF_Q.Q
+    Info:    routing  4.52  5.64 Net u_shell.u_regs.u_frame.cs_n_LUT4_C_Z[2] (100,83) -> (72,19)
+    Info:    routing  1.97  7.80 Net u_shell.u_regs.u_frame.miso_next_TRELLIS_FF_Q_CE_LUT4_Z_D[1] (72,19) -> (93,31)
+    Info:      setup  0.00  9.65 Source u_shell.u_regs.u_frame.miso_next_TRELLIS_FF_Q.CE
+    Info: 0.94 ns logic, 8.71 ns routing
+
+SCK and MOSI now pass one more flip-flop after their second sample, and CS_N passes one
+too as `active`, which registers `armed && !cs_n_sync`. The frame logic
+therefore sees exactly the signals of before, one `core_clk` cycle later, and the long
+route ends at a flip-flop with a whole period to itself. The MISO clear is still taken
+from the second CS_N sample, so MISO returns to 0 within 40 ns of CS_N rising as
+before, and the bench limit of 3 cycles for MISO high after CS_N rises holds unchanged.
+
+The added cycle moves the MISO bit to three to four `core_clk` periods after the
+falling SCK edge that it follows, at least 40 ns before the next one at 12.5 MHz. The
+SPI budget of `flow/io_budget.py` now counts it. On the routed delays of
+`tests/cases/flow/shell.io_delays` the MISO register input changes 36.67 to 47.30 ns
+after the SCK fall, in a window of 3.82 to 83.72 ns (margin 32.85 ns, 22.85 before).
+On the routed delays of the four runs below, every SPI check passes, with the MOSI
+latest sample the closest (margin 6.18 to 6.46 ns) and the MISO register input at
+39.03 to 49.93 ns. The host timing in the interface document is unchanged. A register
+write is now applied at the sixth `core_clk` edge after the SCK edge of its last bit
+instead of the fifth, and the `miso_next` crossing bound in `flow/crossings.tsv` is
+40 ns instead of 50.
+
+Figures in MHz, `core_clk` target 133.33 MHz, the other shell clocks for comparison.
+Before is the RTL of commit 987cb07 and after the RTL of commit f84692e, each run once
+with the commands below (the before run was moved to `build/ooc_before` afterwards).
+
+| Clock | Target | Before 1 | Before 2 | Before 3 | Before 4 | After 1 | After 2 | After 3 | After 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 133.33 | 120.02 | 103.67 | 101.46 | 109.24 | 130.07 | 128.30 | 127.34 | 122.70 |
+| `eth_clk` | 167.00 | 165.48 | 156.35 | 156.96 | 163.99 | 160.15 | 159.82 | 165.48 | 157.75 |
+| RXC | 167.00 | 160.98 | 153.16 | 162.21 | 172.41 | 173.16 | 164.99 | 164.83 | 163.16 |
+| `hram_clk` | 133.33 | 140.73 | 126.21 | 132.12 | 130.86 | 140.39 | 137.23 | 137.19 | 129.70 |
+
+Only the SPI frame changed, so the moves of `eth_clk`, RXC and `hram_clk` come from the
+placement alone. `core_clk` still misses 133.33 MHz on every seed, but no longer in the
+register file. Its worst paths are now the read pointer synchronizer of the HyperRAM
+write FIFO into the block RAM address (seeds 1 and 4, 7.69 and 8.15 ns) and the
+shell's stream input count into `ts_ready` (seeds 2 and 3, 7.79 and 7.85 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_hyperram.u_write_fifo.u_rgray.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.20  7.69 Source u_shell.u_hyperram.u_write_fifo.memory.0.0.ADA3
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.core_xrst_n_LUT4_A_D_CCU2C_S0_B0_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.79 Source u_shell.ts_ready_TRELLIS_FF_Q.DI
+
+nextpnr reports only the worst path of each clock. To see the rest, the four runs
+were repeated with the same arguments and a throwaway post-route hook that adds the
+routed net delays of every `core_clk` path to fixed cell delays (0.40 ns clock to
+output, 0.18 ns a LUT, 0.35 ns a carry cell), which gave the worst paths above within
+0.12 ns and the same maximum frequencies. By that estimate the longest path into or
+out of the SPI frame is 5.08 to 5.77 ns on the four seeds, and the longest in the rest
+of the register file is at most 7.49 ns (seed 4, the named register read index into
+`named_held`). The hook is not kept, and these figures are estimates, not nextpnr's.
+
+Commands, in the work tree:
+
+    make synth-shell
+    python3 flow/ooc.py --work build/ooc --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 --timeout 3600 --netlist-a /work/main/build/synth/a/c2rx_top_a.json --netlist-b /work/main/build/synth/b/c2rx_top_b.json
+    python3 flow/io_budget.py build/ooc/shell_anywhere/seed<N>/io_delays.txt
+    python3 tests/run.py --build build/tests --jobs 4 --only spi_regs --only spi_regs_b --only spi_regs_spec_a --only spi_regs_spec_b --only mdio_regs --only mdio_wait
+    python3 tests/run.py --build build/tests --jobs 4 --only top_a --only top_b
+    python3 -m pytest -q tests/flow
+    make lint
+
+The netlists given to `flow/ooc.py` are the full netlists of an earlier build, read
+only for the block RAM sites. Each `flow/ooc.py` run ended with exit status 1, for the
+clocks that miss and for `eth_clk90` and `spi_sck`, which have no figure.
+
+Results on the RTL of commit f84692e:
+
+    PASS  spi_regs             105 passed, 0 failed (28 s)
+    PASS  spi_regs_b           107 passed, 0 failed (29 s)
+    PASS  mdio_regs            51 passed, 0 failed (48 s)
+    PASS  mdio_wait            142 passed, 0 failed (79 s)
+    PASS  spi_regs_spec_a      225 passed, 0 failed (50 s)
+    PASS  spi_regs_spec_b      226 passed, 0 failed (49 s)
+    PASS  top_a                851 passed, 0 failed (916 s)
+    PASS  top_b                673 passed, 0 failed (1020 s)
+
+`python3 -m pytest -q tests/flow` gave 83 passed, with the budget, crossing table and
+documents of commit 14b5ddf, and `make lint` passed on both variants.
+
+Not run or not checked:
+
+* `core_clk` still misses its out-of-context target on all four seeds, on paths in the
+  HyperRAM controller and the shell's stream input, which were left alone here.
+* Each seed was run once before and once after. The shell was not run in its regions,
+  which still cannot hold the HyperRAM controller.
+* `make synth-a synth-b` with `flow/boundary.py` and `flow/check_copies.py`, the
+  crossing check on routed delays, hold, the long benches, the netlist tests and the
+  full-size runs were not run on this change.
