@@ -476,7 +476,10 @@ so a buffer for R relays must take 3 + 2R words after it lowers its
 permission. ``boundary_rx`` takes R as its parameter ``RELAYS``. Its depth is
 the power of two that is at least twice the round trip, 2 × (4 + 2R), so a
 steady stream never waits for the permission, and it raises its permission
-while at most depth − (3 + 2R) − 1 entries are in use after the current cycle.
+while at most depth − (3 + 2R) − 1 entries are in use after the current
+cycle's write. A read in the same cycle is not counted, so the consumer's
+ready does not reach the permission register, and the permission can only
+fall a cycle early or rise a cycle late.
 
 The shell's buffers are placed and frozen with the shell, so their relay
 count is fixed here for the deepest chain of either variant. Each

@@ -54,6 +54,8 @@ module boundary_rx #(
       head       <= head + POINTER_BITS'(push);
       tail       <= tail + POINTER_BITS'(pop);
       count      <= count_next;
-      link_ready <= count_next <= COUNT_BITS'(THRESHOLD);
+      // this cycle's pop is left out, so that the consumer's ready does not
+      // reach link_ready; it can only fall a cycle early or rise a cycle late
+      link_ready <= count + COUNT_BITS'(push) <= COUNT_BITS'(THRESHOLD);
     end
 endmodule
