@@ -366,13 +366,46 @@ Seed 1 of the netlist of commit 5a52aca (run 35's with the register index decode
 
 The picture is drawn by `flow/placement_png.py --units` from the placement of run 35 seed 1: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. The unit fill after placement (`flow/region_check.py`, seed 1): decoders 78.7% and 76.0% of their cells inside their regions, slices 44.3 to 72.6%, merger 57.4%, MAC, register file and HyperRAM controller 27.5%, 19.4% and 7.9%, links and timestamp 0%.
 
+## Routed input pins by unit
+
+`flow/pin_count.py` counts the input pins that need general routing in a synthesized netlist: every LUT, carry and flip-flop input except clocks, carry-ins and the inputs of the slice's own wide-function multiplexers. It was run on the netlist of variant A from `make synth-a` on commit b5a0e7c (RTL of commit 5a52aca).
+
+```
+python3 flow/pin_count.py build/synth/a/c2rx_top_a.json
+python3 flow/pin_count.py build/synth/a/c2rx_top_a.json --within 'u_core.g_decoder[0].u_decoder.u_datapath.'
+```
+
+| Unit | Routed input pins | Share |
+|---|---|---|
+| decoder 0, decoder 1 | 69,405, 69,401 | 24.3% each |
+| six slices | 11,284 to 11,463 each | 23.9% together |
+| merger | 19,069 | 6.7% |
+| register file, MAC, HyperRAM controller | 15,776, 15,093, 11,153 | 14.7% together |
+| top level, timestamp, six link receivers | 17,187 | 6.0% |
+| total | 285,393 | |
+
+The datapath holds 58,303 of a decoder's pins. The three shifter stages (`shifted1`, `shifted2`, `aligned`) take 14,912 of them, the lane arithmetic from APP − R to Q and the R magnitudes 12,543, the minimum search 9,850, the three 1,024-bit check-state registers (`prefetch`, `hold`, `current`) 6,144 and the APP write word 4,928. No single part holds most of the pins, so a cut that leaves the 64 lanes in place takes at most a few percent off the decoder.
+
+Wide LUTs do not help. The same core synthesized without `-nowidelut` maps 2,371 PFUMX cells into each decoder, and its routed pins rise to 74,424 and 74,682 (7.2% and 7.6% more), select inputs of the PFUMX cells included. The total rose from 285,393 to 295,618. The trial used a copy of `flow/synth.sh` without the option and was not kept.
+
+## Run 37: the heap placer by wire length
+
+The heap placer had not been run by wire length on this design. With the block RAM sites of the floorplan (`FLOORPLAN=1 ALLOW_FAIL=1 PLACER=heap flow/pnr.sh a 1 ...`) on the netlist above, it stopped in its first legalisation after about four minutes:
+
+```
+Info: Running main analytical placer, max placement attempts per cell = 10000.
+ERROR: Unable to find legal placement for cell 'u_core.g_decoder[1].u_decoder.u_datapath.q_word_TRELLIS_FF_Q_467' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+`--placer-heap-beta 0.82`, which caps the density at about the die's average fill so that the decoders would be spread as far as the rest, stopped at the same cell, and so did `--placer-heap-cell-placement-timeout 100000` (the log still gave 10,000 attempts per cell). With `--placer-heap-cell-placement-timeout 0` (no limit) it printed nothing after `Running main analytical placer.` for 90 minutes and was stopped by its time limit, as run 8 did on an older netlist. The heap placer therefore does not place this design by wire length, and the static placer stays the committed one.
+
 ## Cause
 
 The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
 
 ## Next steps
 
-Routing needs fewer connections in the decoders or more area for them. The decoders hold 49.6% of the logic cells and 48.9% of the LUT, carry and flip-flop input pins (commit 1ca43cd), most of them in the 576-bit datapath between the APP memories and the lanes, so a decoder with fewer lanes per cycle at the same 90 MHz, or a shifter that crosses fewer bits per stage, is the largest lever; both change the architecture and its iteration budget. Placement that gives the decoders their regions at a lower fill than the rest of the die would help without an architecture change, but neither placer of nextpnr 0.11.1 has finished with regions on this design.
+Routing needs fewer connections in the decoders or more area for them. The decoders hold 49.6% of the logic cells and 48.6% of the routed input pins, spread over the shifter, the lane arithmetic, the minimum search and the check state (Routed input pins, above), so only a decoder with fewer lanes per cycle at the same 90 MHz, or a shifter that crosses fewer bits per stage, takes a large share off. The architecture fixes the decoder at 64 lanes and one circulant per `dec_clk` cycle, with 9-bit APP words and one barrel shifter, and requires at least 8 iterations in every allowed mode. With 32 lanes each circulant would take two cycles, an iteration at rate 9/10 about 2 × 175 + 1 + 2 = 353 cycles, and 4096-QAM 9/10 would get 2,280 / 353 = 6.5, so 6 iterations. With 48 lanes (three circulants in four cycles, each rotation then crossing word boundaries) it would get about 2,280 / 236 = 9.7, so 9 iterations, at three quarters of the datapath. Either is a change of the architecture that needs its own review, and neither was built. Placement that gives the decoders their regions at a lower fill than the rest of the die would help without an architecture change, but neither placer of nextpnr 0.11.1 has finished with regions on this design, and the heap placer does not finish even without them (run 37).
 
 ## Not checked
 
