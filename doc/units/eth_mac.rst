@@ -41,17 +41,24 @@ also waits in the three cycles after a last word has been taken. A packet theref
 takes at least 50 ``eth_clk`` cycles (400 ns) in the loader, against 470 ns for its
 47 words at one per ``core_clk`` cycle.
 
-The buffer output is registered in the transmitter, so each word is read one cycle
-before the byte engine needs it. The loader writes only free slots and the
-transmitter reads only queued ones, so no word is read in the cycle in which it
-is written. The buffer is therefore built without collision logic
-(``NO_COLLISION`` of ``ram_dp``), and the block RAM output goes straight into that
-register. The byte counter runs down to zero in each state and is then loaded
-with the length of the next state, which is held in its own register, so that its
-zero flag is a flip-flop. The 62-byte header shift register
-takes its load and shift strobes from registered copies, one set per 8 bytes,
-because one strobe would drive all 496 bits. The copies are ``eth_copy`` instances
-whose flip-flops carry ``keep``, so that Yosys does not merge them.
+The buffer read data passes two registers before the byte engine uses it, so each
+word is read two cycles before it is needed. The first is the output register of
+``ram_dp`` (``OUTPUT_REGISTER``), a fabric register fed only by the block RAM,
+because Yosys maps the DP16KD without its own output register and the 4.26 ns
+clock-to-output of the block RAM leaves little time for routing at 167 MHz. The
+second is in the transmitter. The first word of a datagram is read four cycles
+before the end of the header, the second in the last cycle of the header, and every
+later word in the cycle that takes the last byte of the word two places before it.
+The loader writes only free slots and the transmitter reads only queued ones, so no
+word is read in the cycle in which it is written. The buffer is therefore built
+without collision logic (``NO_COLLISION`` of ``ram_dp``).
+
+The byte counter runs down to zero in each state and is then loaded with the length
+of the next state, which is held in its own register, so that its zero flag is a
+flip-flop. The 62-byte header shift register takes its load and shift strobes from
+registered copies, one set per 8 bytes, because one strobe would drive all 496 bits.
+The copies are ``eth_copy`` instances whose flip-flops carry ``keep``, so that Yosys
+does not merge them.
 
 The RTP sequence number of the next frame is incremented, and the stream that it
 belongs to decoded, while the header checksum is summed. Only the write-back

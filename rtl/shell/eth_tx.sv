@@ -285,8 +285,8 @@ module eth_tx (
       default: ;
     endcase
 
-  // the buffer output is registered before use, so each word is read one
-  // cycle earlier than it is needed
+  // the buffer has an output register and its data is registered again here,
+  // so each word is read two cycles earlier than it is needed
   logic [31:0] read_held;
 
   always_ff @(posedge eth_clk) read_held <= read_data;
@@ -329,9 +329,13 @@ module eth_tx (
           a_valid         <= 1'b1;
           a_crc           <= header_position[5:3] != 3'd0;
           header_position <= header_position + 1'b1;
-          if (count == 11'd3 && !current_arp) begin
+          if (count == 11'd4 && !current_arp) begin
             read_enable  <= 1'b1;
             word_counter <= 11'd1;
+          end
+          if (count_zero && !current_arp) begin
+            read_enable  <= 1'b1;
+            word_counter <= word_counter + 1'b1;
           end
           if (count_zero) begin
             tx_state      <= TX_PAYLOAD;
@@ -343,7 +347,7 @@ module eth_tx (
           a_valid       <= 1'b1;
           a_crc         <= 1'b1;
           payload_index <= payload_index + 1'b1;
-          if (payload_index[1:0] == 2'd0 && !current_arp) begin
+          if (payload_index[1:0] == 2'd3 && !count_zero && !current_arp) begin
             read_enable  <= 1'b1;
             word_counter <= word_counter + 1'b1;
           end
@@ -385,12 +389,13 @@ module eth_tx (
     case (tx_state)
       TX_HEADER: begin
         a_byte <= header[HEADER_BYTES*8-1 -: 8];
-        if (count == 11'd3 && !current_arp) read_address <= current_base;
+        if (count == 11'd4 && !current_arp) read_address <= current_base;
+        if (count_zero && !current_arp) read_address <= current_base + word_counter;
         if (count_zero) payload_word <= current_arp ? 32'd0 : read_held;
       end
       TX_PAYLOAD: begin
         a_byte <= payload_word[31 - 8 * payload_index[1:0] -: 8];
-        if (payload_index[1:0] == 2'd0 && !current_arp) read_address <= current_base + word_counter;
+        if (payload_index[1:0] == 2'd3 && !count_zero && !current_arp) read_address <= current_base + word_counter;
         if (payload_index[1:0] == 2'd3) payload_word <= current_arp ? 32'd0 : read_held;
         if (count_zero) release_slot <= current_slot;
       end

@@ -7,11 +7,12 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 
 
-@pytest.fixture(scope="module")
-def simulation(tmp_path_factory):
+@pytest.fixture(scope="module", params=[0, 1], ids=["direct", "output_register"])
+def simulation(tmp_path_factory, request):
     assert shutil.which("verilator"), "verilator is not installed"
     work = tmp_path_factory.mktemp("ram_dp")
     result = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", "ram_dp_collision",
+                             f"-GOUTPUT_REGISTER={request.param}",
                              "-Mdir", str(work), str(ROOT / "rtl/common/ram_dp.sv"),
                              str(ROOT / "tests/cases/flow/ram_dp_collision.sv")],
                             capture_output=True, text=True, timeout=600)
