@@ -507,3 +507,100 @@ Not run or not checked:
 * `make synth-a synth-b` with `flow/boundary.py` and `flow/check_copies.py`, the
   crossing check on routed delays, hold, the long benches, the netlist tests and the
   full-size runs were not run on this change.
+
+## Register behind the MAC buffer block RAM
+
+With the fixes of the sections above merged (commit 0427da7), the shell-only build
+out of context still missed `eth_clk` on seed 2 (162.87 MHz against 167). On every
+seed the worst `eth_clk` path ran from a block RAM of the packet buffer straight
+into `read_held` of the transmitter, with no LUT in between. The DP16KD is mapped
+without its output register, so its clock-to-output of 4.26 ns left 1.73 ns for the
+route, and the placer put `read_held` 11 to 17 rows from the block RAM row. Seed 2
+of the run `before`:
+
+    Info:   clk-to-q  4.26  4.26 Source u_shell.u_mac.u_buffer.memory.0.3.DOB1
+    Info:    routing  1.88  6.14 Net u_shell.u_mac.read_data[28] (84,22) -> (95,5)
+    Info:      setup  0.00  6.14 Source u_shell.u_mac.u_tx.read_held_TRELLIS_FF_Q_17.M
+    Info: 4.26 ns logic, 1.88 ns routing
+
+Yosys 0.69 sets `REGMODE_B` to `NOREG` in every DP16KD that it maps (its ECP5 block
+RAM map has no output register option), and the synthesized shell netlist confirms
+it for the buffer. `ram_dp` therefore has a new parameter `OUTPUT_REGISTER` (off by
+default, so no other user changes) that adds a fabric register behind the block RAM
+read and delays the data one cycle. The MAC buffer sets it, so each block RAM output
+drives exactly one flip-flop (`u_buffer.rdata`), and `read_held` is fed from that
+flip-flop. The transmitter reads each word one cycle earlier to match: the first
+word at a count of 4 instead of 3 in the header, the second in the last header
+cycle, and every later word at byte 3 of a payload word instead of byte 0 of the
+next one. The same addresses are read as before, the last one (word 329, never
+written) one cycle earlier, and the slot is still released at the end of the
+payload, so the frame on RGMII is unchanged. The `NO_COLLISION` check stays at the
+ports of the block RAM, and `tests/flow/test_ram_dp.py` now runs its collision case
+with the output register as well as without. The shell netlist went from 7,810 LUT4
+and 11,277 flip-flops to 7,809 and 11,309 (CCU2C unchanged at 1,173).
+
+The register did not end up next to the block RAM. The placer put it where
+`read_held` had been, 11 to 17 rows away on seeds 2 to 4, so the block RAM path kept most of its
+routing and now ends at the new register. `eth_clk` meets 167 MHz on all four seeds
+with 0.38 to 0.50 ns of slack. On seed 1 the worst path is now the next packet
+address of the loader's slot state, from `packet_stream` through the stream select
+and the carry chain of the 47-word increment (1.84 ns logic, 3.77 ns routing). The
+run `after`, seed 3 and then seed 1:
+
+    Info:   clk-to-q  4.26  4.26 Source u_shell.u_mac.u_buffer.memory.0.3.DOB3
+    Info:    routing  1.32  5.59 Net u_shell.u_mac.u_buffer.g_output.read_word[30] (87,22) -> (87,5)
+    Info:      setup  0.00  5.59 Source u_shell.u_mac.u_buffer.rdata_TRELLIS_FF_Q_16.M
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.packet_stream_TRELLIS_FF_Q.Q
+    Info: 1.84 ns logic, 3.77 ns routing
+
+Routed maximum frequencies in MHz. The run `before` is on commit 0427da7 and the run
+`after` on the RTL of this change, each after `make synth-shell`, in the same work
+tree with the commands below (`--work build/ooc_before` for the first).
+
+| Clock | Target | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| `eth_clk` | 167 | before | 182.18 | 162.87 (missed) | 180.60 | 173.94 |
+| `eth_clk` | 167 | after | 178.16 | 182.15 | 179.05 | 179.89 |
+| RXC | 167 | before | 204.08 | 183.65 | 208.29 | 199.24 |
+| RXC | 167 | after | 191.46 | 197.39 | 194.59 | 197.16 |
+
+RXC and the other shell clocks moved with the placement only. `core_clk` missed
+133.33 MHz on seeds 1, 3 and 4 before (113.03, 135.15, 132.15 and 131.06) and on all
+four after (124.21, 118.82, 114.65 and 128.98), outside the MAC. `hram_clk` met on
+every seed in both runs (135.87 MHz at worst).
+
+    make synth-shell
+    python3 flow/ooc.py --work build/ooc --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 --timeout 3600 --netlist-a /work/main/build/synth/a/c2rx_top_a.json --netlist-b /work/main/build/synth/b/c2rx_top_b.json
+    python3 tests/run.py --build build/tests --jobs 2 --only eth_mac --only eth_mac_spec
+    python3 tests/run.py --build build/tests --jobs 4 --only top_a --only top_b
+    python3 -m pytest -q tests/flow
+    make lint
+
+The full netlists given to `flow/ooc.py` are those of an earlier `make synth-a
+synth-b`, read only for the block RAM sites. Both runs ended with exit status 1
+(`ooc: 12 clocks or runs missed`), for `core_clk` and for `eth_clk90` and `spi_sck`,
+which have no figure.
+
+Tests on the RTL of this change:
+
+    PASS  eth_mac              55 passed, 0 failed (25 s)
+    PASS  eth_mac_spec         45 passed, 0 failed (192 s)
+    PASS  top_a                851 passed, 0 failed (887 s)
+    PASS  top_b                673 passed, 0 failed (992 s)
+
+`python3 -m pytest -q tests/flow` gave 87 passed and `make lint` passed on both
+variants. In a copy of the work tree with the output register in place and the old
+read timing, `eth_mac` failed 30 checks (25 passed) and `eth_mac_spec` 29 (40
+passed), so both benches see a word taken one cycle off.
+
+Not run or not checked:
+
+* The DP16KD output register was not used. The ECP5 timing database gives 0.72 ns
+  from CLKB to DOB with `REGMODE_B` at `OUTREG` against 4.26 ns with `NOREG`, which
+  would leave the placement of the register free, but it needs a direct DP16KD
+  instance with its own simulation model or a pass after Yosys's mapping.
+* The loader path that leads seed 1 was left as it is, since it meets.
+* The shell was not placed in its regions, and hold was not reported.
+* `make synth-a synth-b` with `flow/boundary.py` and `flow/check_copies.py`, the
+  netlist tests, the long benches and the full-size runs were not run on this
+  change.
