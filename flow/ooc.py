@@ -30,6 +30,14 @@ SYNTH_LOCKS = {}
 # rounded up to the 167 MHz of the plan
 STATED = {125.0: 167.0}
 
+# clocks that drive only I/O cell registers, whose data comes from another
+# clock. nextpnr reports no interior path for them, their timing is that of the
+# I/O budgets, and they pass without a figure only while nextpnr says so.
+IO_CELLS_ONLY = {
+    "u_shell.eth_clk90": "TXC output cell only",
+    "spi_sck": "MISO output register only",
+}
+
 
 def target(nominal):
     return round(max(nominal * 4 / 3, STATED.get(nominal, 0.0)), 3)
@@ -247,7 +255,9 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
         return name, seed, None, f"nextpnr failed ({failure(folder)})"
     if not os.path.exists(report) or not os.path.exists(targets):
         return name, seed, None, "nextpnr wrote no report"
-    return name, seed, (json.load(open(report)), json.load(open(targets))), None
+    quiet = [clock_net(found) for found in re.findall(r"Clock '([^']+)' has no interior paths",
+                                                       open(os.path.join(folder, "pnr.log")).read())]
+    return name, seed, (json.load(open(report)), json.load(open(targets)), quiet), None
 
 
 def failure(folder):
@@ -277,7 +287,8 @@ def critical(report):
 
 
 def verdicts(name, seed, result):
-    report, targets = result
+    report, targets, *rest = result
+    quiet = set(rest[0]) if rest else set()
     rows, misses = [], 0
     achieved = {}
     for clock, entry in report.get("fmax", {}).items():
@@ -290,6 +301,9 @@ def verdicts(name, seed, result):
     for net, (nominal, goal, clocks_logic) in sorted(targets.items()):
         if net not in achieved:
             if not clocks_logic:
+                continue
+            if net in IO_CELLS_ONLY and net in quiet:
+                rows.append((name, net, seed, None, goal, "no interior path", IO_CELLS_ONLY[net]))
                 continue
             rows.append((name, net, seed, None, goal, "no figure"))
             misses += 1

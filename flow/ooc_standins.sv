@@ -59,10 +59,17 @@ module c2rx_core
               group_delay_in, hr_cmd_ready, hr_wdata_ready, hr_rdata, hr_rdata_valid, hr_rdata_error,
               hr_write_done, hr_restart, ts_ready};
 
-  // outputs, each bit a fold of the inputs so that none is constant
+  // outputs, each bit a fold of the inputs so that none is constant. Each
+  // bit is one LUT of three inputs and its neighbour, so that the stand-in
+  // adds no logic path of its own to core_clk.
+  if (IN_BITS > 3 * OUT_BITS) begin : g_fold_check
+    $error("ooc stand-in: %0d inputs do not fold into %0d outputs", IN_BITS, OUT_BITS);
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) given <= '0;
-    else        given <= OUT_BITS'(taken) ^ OUT_BITS'(taken >> OUT_BITS) ^ {given[OUT_BITS-2:0], ^taken};
+    else        given <= OUT_BITS'(taken) ^ OUT_BITS'(taken >> OUT_BITS) ^ OUT_BITS'(taken >> (2 * OUT_BITS))
+                         ^ {given[OUT_BITS-2:0], given[OUT_BITS-1]};
 
   assign {hr_cmd_valid, hr_cmd_write, hr_cmd_addr, hr_cmd_words, hr_wdata_valid, hr_wdata, ts_valid, ts_word,
           ts_first, ts_last, ts_stream, ts_gap, locked, events} = given;

@@ -65,7 +65,8 @@ module eth_mac (
     .xrst_a_n(rx_rst_n), .xrst_b_n(arp_rst_n)
   );
 
-  // packet words into eth_clk
+  // packet words into eth_clk. The registered ready keeps the level compare
+  // off the shell's stream buffer, at the cost of the last entry.
   typedef struct packed {
     logic [31:0] data;
     logic        first, last;
@@ -77,7 +78,7 @@ module eth_mac (
   logic         head_valid, head_pop;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(37), .DEPTH_LOG2(4), .RESET_DATA(1'b0)) u_packet_fifo (
+  async_fifo #(.WIDTH(37), .DEPTH_LOG2(4), .READY_REGISTERED(1'b1), .RESET_DATA(1'b0)) u_packet_fifo (
     .wclk(clk), .wrst_n(core_xrst_n), .wvalid(ts_valid), .wready(ts_ready),
     .wdata({ts_word, ts_first, ts_last, ts_stream, ts_gap}), .wlevel(),
     .rclk(eth_clk), .rrst_n(eth_xrst_n), .rvalid(head_valid), .rready(head_pop), .rdata(head)

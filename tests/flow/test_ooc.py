@@ -128,6 +128,20 @@ def test_pll_input_needs_no_figure():
     assert misses == 0 and len(rows) == 1
 
 
+def test_io_cell_clock_without_interior_path_passes():
+    targets = {"clk": [100.0, 133.333, True], "spi_sck": [12.5, 16.667, True]}
+    rows, misses = ooc.verdicts("shell", 1, (report(clk=150.0), targets, ["spi_sck"]))
+    assert misses == 0
+    assert any(row[1] == "spi_sck" and row[5] == "no interior path" for row in rows)
+
+
+def test_io_cell_clock_with_interior_path_needs_its_figure():
+    # nextpnr did not report spi_sck as path-free, so its missing figure is a miss
+    targets = {"clk": [100.0, 133.333, True], "spi_sck": [12.5, 16.667, True]}
+    rows, misses = ooc.verdicts("shell", 1, (report(clk=150.0), targets, []))
+    assert misses == 1
+
+
 def test_clock_without_target_fails():
     rows, misses = ooc.verdicts("unit", 1, (report(**{"clk": 150.0, "$glbnet$other": 300.0}),
                                             {"clk": [100.0, 133.333, True]}))
