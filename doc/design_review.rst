@@ -320,8 +320,15 @@ plan and the run records.
        clock is met on seeds 1 and 2: ``eth_clk`` 141.46 and 155.88 MHz,
        ``core_clk`` 121.58 and 118.53, ``hram_clk`` 120.79 and 119.43, RXC
        175.01 and 162.73, the links 178.9 to 225.1. The paths from the I/O
-       cells into the regions are in the link and RXC figures. The MAC's
-       out-of-context target of 167 MHz was not run in this build.
+       cells into the regions are in the link and RXC figures. At a third
+       above every clock (``flow/ooc.py --only shell --no-shell-regions``,
+       seeds 1 to 4, RTL of commit c13fd75) every shell clock meets its
+       target after the MAC, HyperRAM, SPI frame and stream buffer paths
+       were pipelined: ``eth_clk`` 173.88 to 178.92 MHz and RXC 202.35 to
+       214.96 against 167, ``core_clk`` 134.48 to 146.33 and ``hram_clk``
+       149.12 to 156.05 against 133.33 (``runs/shell_mac_timing.md``). The
+       shell regions cannot hold the HyperRAM controller, so that build
+       places the shell anywhere on the die.
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium

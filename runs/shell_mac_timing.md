@@ -604,3 +604,54 @@ Not run or not checked:
 * `make synth-a synth-b` with `flow/boundary.py` and `flow/check_copies.py`, the
   netlist tests, the long benches and the full-size runs were not run on this
   change.
+
+## Every shell fix together
+
+With the MAC, HyperRAM controller and SPI frame fixes above merged, the shell-only
+build still missed `core_clk` on seeds 2 and 4 (123.12 and 130.57 MHz, commit c50fa71).
+On seed 2 the path ran from the level compare of the MAC's packet crossing FIFO
+(`u_packet_fifo`, whose ready was combinational) through the shell's stream buffer
+(`u_stream_in`, a `boundary_rx`) into its count, 13 LUT levels. On seed 4 it ran
+through the reduction XOR of the core stand-in into its event outputs, a path of the
+stand-in and not of the shell. Three changes followed:
+
+* `boundary_rx` raises its permission from the count and the current write, without
+  the current read, so the consumer's ready no longer reaches the permission register
+  (commit d95cf72; `doc/specification.rst`, section on buffered buses).
+* The packet crossing FIFO of the MAC takes its registered ready
+  (`READY_REGISTERED`, as in the link receivers), at the cost of its last entry.
+* The stand-in folds its inputs into its outputs in one LUT level, so it adds no
+  `core_clk` path of its own (`flow/ooc_standins.sv`).
+
+`flow/ooc.py` now also passes `eth_clk90` and `spi_sck` without a figure, but only
+while nextpnr reports `has no interior paths` for them, because each clocks nothing
+but an I/O cell register whose data comes from another clock; their timing is that
+of the I/O budgets. A test in `tests/flow/test_ooc.py` shows that the same clock
+without that report is a miss.
+
+    make synth-shell
+    python3 flow/ooc.py --work build/ooc_merged3 --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4 \
+      --timeout 3600 --shell build/ooc_merged3/c2rx_shell.json
+
+The run on the RTL of commit c13fd75 ended with `ooc: every clock met`. Figures in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 133.33 | 139.06 | 136.09 | 146.33 | 134.48 |
+| `eth_clk` | 167.00 | 175.38 | 173.88 | 178.92 | 174.13 |
+| RXC | 167.00 | 208.77 | 205.47 | 202.35 | 214.96 |
+| `hram_clk` | 133.33 | 156.05 | 151.72 | 149.12 | 155.28 |
+| `hram_clk90` | 133.33 | 376.22 | 330.25 | 400.96 | 330.69 |
+| `ts_clk` (`ref_27m`) | 36.00 | 207.25 | 242.66 | 245.34 | 216.68 |
+| links 0 to 5 | 133.33 | 278.78 to 322.16 | 238.32 to 300.66 | 272.63 to 309.41 | 273.22 to 295.42 |
+| `eth_clk90`, `spi_sck` | | no interior path | no interior path | no interior path | no interior path |
+
+The worst `core_clk` paths now end in the register file (seeds 1 and 4) and the
+HyperRAM controller (seeds 2 and 3), with 5.4 to 5.6 ns of routing in 7.2 to 7.4 ns.
+`eth_clk` is still the buffer's block RAM into its new register, with 0.2 to 0.4 ns
+to spare, because the placer puts that register 11 to 17 rows from the block RAM.
+
+The eth_mac, eth_mac_spec, top_a and top_b benches pass on this RTL (55, 45, 851 and
+673 checks), and relay, relay_chain_0 to 2 and decoder_parser on the `boundary_rx`
+change. The shell is placed anywhere on the die here, since its regions cannot hold
+the HyperRAM controller, and hold is not reported.
