@@ -102,8 +102,8 @@ revision (known issue 1).
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
 | Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
-| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.3 MHz in its region on the RTL of commit d010213 (variant A 153.40 and 156.84 MHz, variant B 137.34 and 136.93 on seeds 1 and 2); the decoders and the shell did not finish placement inside their regions (RTL of commit b3375e8), so they have no in-region figure (known issue 2) |
-| Shell-only build with the real LPF (R12) | commit e999e76, seeds 1 and 2, routed with a stand-in core: every shell clock met, `eth_clk` 141.46 and 155.88 MHz (107.58 and 113.05 before the MAC was pipelined), `core_clk` 121.58 and 118.53, `hram_clk` 120.79 and 119.43, RXC 175.01 and 162.73, links 178.9 to 225.1 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); the MAC's out-of-context target of 167 MHz was not run |
+| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), and the shell regions cannot hold the HyperRAM controller, so neither has an in-region figure (known issue 2) |
+| Shell-only build with the real LPF (R12) | a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
 | Full-size place and route | variant A of commit 1ca43cd (79.3% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
 | Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
@@ -153,13 +153,21 @@ test set as a listed miss and is named here.
    (run 32); a decoder with a fifth fewer logic cells but the same
    connections doubled the overuse, because the placer gave it less area
    (run 34, reverted); taking the reset off the datapath registers cut the
-   logic cells by 0.4% (`runs/resets.md`); and synthesis with `-abc9`,
-   flattening or wide LUTs frees no logic cells. The overuse sits in the
-   decoders, which hold 49% of the cells and of the connections, most of
-   them in the 576-bit datapath between the APP memories and the lanes. A
-   decoder with fewer connections (fewer lanes per cycle, or a shifter that
-   crosses fewer bits per stage) is the largest lever left, and it changes
-   the architecture and its iteration budget. The placement estimates with
+   logic cells by 0.4% (`runs/resets.md`); synthesis with `-abc9`,
+   flattening or wide LUTs frees no logic cells, and wide LUTs add 7% to
+   the decoders' routed input pins; and the heap placer does not place the
+   design by wire length, with or without a lower density cap (run 37). The
+   overuse sits in the decoders, which hold 49% of the cells and 48.6% of
+   the routed input pins (`flow/pin_count.py`), spread over the barrel
+   shifter, the lane arithmetic, the minimum search and the check state, so
+   no cut that keeps 64 lanes takes more than a few percent off. A decoder
+   with fewer lanes per cycle, or a shifter that crosses fewer bits per
+   stage, is the lever left, and it changes the decoder that the
+   architecture fixes (64 lanes, one circulant per `dec_clk` cycle, at least
+   8 iterations in every allowed mode): with 32 lanes 4096-QAM 9/10 would
+   get 6 iterations, with 48 lanes 9 (arithmetic in `runs/pnr_a.md`, Next
+   steps). Closure therefore waits on a change of the architecture, which
+   needs its own review. The placement estimates with
    wire-length placement are 45 to 52 MHz for `core_clk` and `dec_clk`
    (run 35), so routing alone would not meet those clocks. No run was made
    without `--timing-allow-fail`, and no routed figure, hold check, crossing
@@ -170,9 +178,12 @@ test set as a listed miss and is named here.
    cells inside, shell units 0 to 28%). At the present sizes the HyperRAM
    controller needs 270% of its region and the register file 110%, while
    the merger now fits at 62% in variant A and 79% in B
-   (`doc/floorplan.rst`). In their regions the decoders and the shell did
-   not finish placement, so they have no in-region out-of-context figure
-   (`runs/ooc_summary.md`).
+   (`doc/floorplan.rst`). In their regions the decoders did not finish
+   placement and the shell is refused before placement (the HyperRAM
+   controller needs 2,874 cells in 1,064 sites), so neither has an
+   in-region out-of-context figure (`runs/ooc_summary.md`,
+   `runs/shell_mac_timing.md`); the shell's figures come from the shell
+   placed anywhere on the die.
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
@@ -198,12 +209,14 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Merger timing in variant B.** In its region the merger of commit
-   d010213 meets 133.3 MHz on seeds 1 and 2 (137.34 and 136.93 MHz), but
-   placed anywhere on the die it misses on seed 3 by 0.08 ns (131.67 MHz,
-   `runs/ooc_merger.md`), on a path from the read tracking count through the
-   end of a read into the prefetch buffer fill. Seeds 3 and 4 were not run
-   in the region.
+5. **Small out-of-context margins.** The merger now meets 133.33 MHz in
+   its region on seeds 1 to 4, but variant B's worst path has 0.40 ns to
+   spare, and the merger was not timed again placed anywhere on the die.
+   In the shell-only build `eth_clk` has 0.2 to 0.4 ns to spare on the MAC
+   buffer's block RAM read, because the placer puts the register behind the
+   block RAM 11 to 17 rows away; the DP16KD's own output register would
+   take most of its 4.26 ns clock-to-output away but needs a direct
+   instance and is not used (`runs/shell_mac_timing.md`).
 6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,220 logic
    cells in variant A against the estimate of about 51,000 LUTs, with the
    HyperRAM controller at about 2,900 against 1,500, the merger at about
