@@ -63,18 +63,25 @@ pair (commit d010213, `runs/ooc_merger.md`), the MAC's loader and
 transmitter are pipelined and the register file decodes its read address a
 cycle early (commit e999e76, `runs/shell_mac_timing.md`), and a decoder
 rebuilt for fewer logic cells was placed and taken out again (commit 081bb79,
-`runs/ldpc_decoder_cells.md`). The RTL of this state is that of commit
-5a52aca; the commits after it change documents, records and flow scripts
-only. `.ci/run` on a clean clone of commit 5b8dba8 (RTL of 5a52aca) with an
-empty HOME passed in 28 minutes 12 seconds on a machine loaded by the
-full-size runs and the top-level cases (load average about 20 on 15 cores):
-the model and flow tests, the 38 benches of the quick set with `a_ci` and
-`b_ci`, lint, synthesis and packing of both variants, the boundary and copy
-checks, and the 9 planted faults. At a load average of about 7, the clean
-clone of commit 65ff3b5 passed in 20 minutes 22 seconds, and on a clean
-clone of commit 30a6372 (the same RTL, on a newly installed machine with
-empty build caches, beside a synthesis of both variants for its first
-six minutes) in 20 minutes 26 seconds. `make release`
+`runs/ldpc_decoder_cells.md`). After that the paths that the shell-only
+build and the merger's region showed a third above their clocks were
+pipelined: the MAC's buffer read, sequence number, receive FCS check and
+packet crossing ready, the HyperRAM controller's record update and command
+read, the SPI frame's inputs, the permission of the boundary receive buffers,
+and the merger's admission operands and hold test (commits 8359114 to
+c13fd75, `runs/shell_mac_timing.md`, `runs/ooc_merger.md`). The RTL of this
+state is that of commit c13fd75; the commits after it change documents,
+records and flow scripts only. `.ci/run` on a clean clone of commit fff9ff7
+(RTL of c13fd75) with an empty HOME passed in 25 minutes 59 seconds on a
+machine loaded by four full-size runs and six groups of top-level cases
+(load average about 16 on 15 cores): the model and flow tests, the 38
+benches of the quick set with `a_ci` and `b_ci`, lint, synthesis and packing
+of both variants, the boundary and copy checks, and the 9 planted faults.
+Earlier, on the RTL of 5a52aca, a clean clone of commit 30a6372 on a newly
+installed machine with empty build caches passed in 20 minutes 26 seconds.
+Line coverage, the netlist tests and the full-length runs were not run again
+on the RTL of c13fd75, and their rows below name the RTL they ran on.
+`make release`
 was not run as one command: its place-and-route step does not finish, and
 its other parts ran one by one as the rows below say.
 
@@ -91,7 +98,7 @@ revision (known issue 1).
 | Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
 | Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on a clone of commit 1ca43cd (the smaller merger and the pipelined MAC; the register index decode and the ARP position decode of 5a52aca came later and ran in the quick set of CI), six groups side by side: 34 pass, as on release 1.0 (commit fe2a789), among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
+| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on the RTL of commit c13fd75 (a clone of commit fff9ff7, 34 cases in six groups side by side with `python3 tests/run.py --only top_a` or `top_b` and `--case`, 36 to 66 minutes per group, and `a_ci` and `b_ci` in its CI run): 34 pass, as on commit 1ca43cd and release 1.0 (commit fe2a789), among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
 | Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on a clone of commit 1ca43cd (and before on release 1.0) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
@@ -104,7 +111,7 @@ revision (known issue 1).
 | Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), and the shell regions cannot hold the HyperRAM controller, so neither has an in-region figure (known issue 2) |
 | Shell-only build with the real LPF (R12) | a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
-| Full-size place and route | variant A of commit 1ca43cd (79.3% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
+| Full-size place and route | variant A of commit c13fd75 (79.1% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 38): placed, `core_clk` 48.6 to 49.4 MHz and `dec_clk` 48.0 to 59.8 in the placement estimates, router2 as in run 35 (4,852 to 6,866 overused wires at iteration 100, not converging when stopped after 397 to 936 iterations, fewest 1,045 on seed 4); the heap placer does not place the design by wire length (run 37); variant A of commit 1ca43cd (79.3%) on seeds 1 to 4 (run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
 | Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
 | Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
@@ -112,14 +119,16 @@ revision (known issue 1).
 | Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks); before, on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `make full-length` on a clone of commit 1ca43cd: all three pass with the figures of the RTL of commit 513d5d8 (`runs/full_length.md`), 5,484, 1,290 and 2,288 checks; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any (known issue 11) |
 
-Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` in the CI
-run of commit 5b8dba8, whose RTL is that of 5a52aca; logic cells from
-nextpnr's packer), with release 1.0 (commit fe2a789) for comparison:
+Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` on commit
+c13fd75; logic cells from nextpnr's packer), with the RTL of 5a52aca (CI run
+of commit 5b8dba8) and release 1.0 (commit fe2a789) for comparison:
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
 |---|---|---|---|---|---|---|---|
-| A | 49,385 | 4,873 | 491 | 57,488 | 188 | 6 | 66,220 (79.2%) |
-| B | 50,223 | 5,027 | 491 | 57,994 | 188 | 6 | 67,422 (80.6%) |
+| A | 49,210 | 4,912 | 491 | 57,538 | 188 | 6 | 66,163 (79.1%) |
+| B | 50,101 | 5,066 | 491 | 58,044 | 188 | 6 | 67,418 (80.6%) |
+| A, 5a52aca | 49,385 | 4,873 | 491 | 57,488 | 188 | 6 | 66,220 (79.2%) |
+| B, 5a52aca | 50,223 | 5,027 | 491 | 57,994 | 188 | 6 | 67,422 (80.6%) |
 | A, release 1.0 | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
 | B, release 1.0 | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
 
@@ -144,7 +153,7 @@ test set as a listed miss and is named here.
    with the HyperRAM training and the fixes of release 1.0 to 83.4% of the
    logic cells in variant A, where router2 did not converge (run 33). The
    smaller merger and the pipelined MAC bring variant A to 79.3% (run 35),
-   where router2 comes closer but still stalls: the best seed went down to 807 overused wires and stood at 1,057 after 1,807 iterations (run 35), and the overuse left sits in the decoders (60%, run 36). The attempts at routability and locality, each recorded
+   where router2 comes closer but still stalls: the best seed went down to 807 overused wires and stood at 1,057 after 1,807 iterations (run 35), and the overuse left sits in the decoders (60%, run 36). The netlist with the shell and merger paths pipelined (79.1%, run 38) routes no better. The attempts at routability and locality, each recorded
    with its cause in `runs/pnr_a.md`: timing-driven placement doubled the
    routing demand (run 21); the heap and static placers did not finish with
    the regions as constraints (runs 22 to 26); block RAM plans by unit made
@@ -217,7 +226,7 @@ test set as a listed miss and is named here.
    block RAM 11 to 17 rows away; the DP16KD's own output register would
    take most of its 4.26 ns clock-to-output away but needs a direct
    instance and is not used (`runs/shell_mac_timing.md`).
-6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,220 logic
+6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,163 logic
    cells in variant A against the estimate of about 51,000 LUTs, with the
    HyperRAM controller at about 2,900 against 1,500, the merger at about
    5,000 against 4,000 and the register file at about 4,500 against 1,800.

@@ -84,6 +84,8 @@ The closest is slice2 A on seed 1, 1.1 MHz above its 133.33 MHz target, on a par
 
 ## Misses
 
+The merger and the shell were timed again later: the merger meets 133.33 MHz in its region on seeds 1 to 4 in both variants (`runs/ooc_merger.md`, last section), and the shell, placed anywhere on the die because its regions cannot hold the HyperRAM controller, meets every clock a third above its rate on seeds 1 to 4 (`runs/shell_mac_timing.md`, "Every shell fix together"). The misses below are those of the RTL of commit b3375e8.
+
 **Decoders.** Each decoder packs to 16,549 LUT cells and 14,853 flip-flops, 85.5% of the sites of `decoder0` and 84.0% of `decoder1`. With the heap placer, no decoder run finished its first placement iteration. A later run of both on seed 1 (`python3 flow/ooc.py --only decoder0 decoder1 --variants a --seeds 1 --jobs 2 --timeout 2400`) ended with `nextpnr ran past 2400 s` for each, still in that iteration, and earlier runs on seeds 1 and 2 were stopped by hand after 4 to 22 minutes. The static placer on `decoder0` ran 17 minutes of global placement with its overlap held at 32 to 35% of the LUT cells (it ends at about 20% for a slice), and was stopped too. Grouped by clock, clock enable and set or reset net, the decoder's flip-flops alone need 7,643 of the region's 9,680 slices (79%, two flip-flops per slice, `python3 flow/ooc_control_sets.py build/ooc/decoder0_a/decoder0.json`), and each of those slices must also take its two LUTs, so the region is likely too full to legalise. The decoder out of context therefore has no figure in its region, and the whole-die figure below is the last one.
 
 **Merger, variant B.** The merger of variant B packs to 9,366 LUT cells and 3,254 flip-flops, 116% of the 8,056 LUT sites of its region, so `ooc_region.py` refuses it before placement on both seeds:

@@ -399,6 +399,19 @@ ERROR: Unable to find legal placement for cell 'u_core.g_decoder[1].u_decoder.u_
 
 `--placer-heap-beta 0.82`, which caps the density at about the die's average fill so that the decoders would be spread as far as the rest, stopped at the same cell, and so did `--placer-heap-cell-placement-timeout 100000` (the log still gave 10,000 attempts per cell). With `--placer-heap-cell-placement-timeout 0` (no limit) it printed nothing after `Running main analytical placer.` for 90 minutes and was stopped by its time limit, as run 8 did on an older netlist. The heap placer therefore does not place this design by wire length, and the static placer stays the committed one.
 
+## Run 38: the netlist with the shell and merger paths pipelined
+
+The netlist of commit c13fd75 adds the shell and merger changes of `runs/shell_mac_timing.md` and `runs/ooc_merger.md` (MAC buffer register, sequence number and receive FCS check, HyperRAM record update, SPI frame relay, stream buffer permission, merger admission operands and hold test). Variant A packs to 66,163 logic cells (79.1%) and 57,525 flip-flops, against 66,220 and 57,488 in run 36. Seeds 1 to 4 were placed by wire length with the floorplan's block RAM sites, side by side (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> ...`), in about 15 minutes each:
+
+| Seed | HPWL after legalisation | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | Overused at 10 | at 50 | at 100 | at 200 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 713,412 | 49.20 | 50.42 | 99.57 | 145.45 | 85.84 | 109.79 | 15,473 | 7,627 | 5,913 | 4,213 |
+| 2 | 721,716 | 49.35 | 49.64 | 97.12 | 140.39 | 91.69 | 137.65 | 16,631 | 8,851 | 6,866 | 5,339 |
+| 3 | 708,603 | 48.61 | 59.76 | 95.96 | 140.39 | 109.79 | 153.52 | 15,092 | 7,428 | 5,946 | 3,476 |
+| 4 | 690,347 | 49.20 | 48.02 | 100.82 | 123.23 | 114.48 | 137.97 | 14,846 | 6,575 | 4,852 | 3,542 |
+
+Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The shell's clocks meet a third above their rates in the shell-only build, but here `eth_clk` is estimated at 96 to 101 MHz and `hram_clk` at 86 to 114 MHz, because the static placer spreads the shell's cells over the top band of the full design as in run 35 (the MAC, register file and HyperRAM controller keep a quarter or less of their cells in their regions). The router's progress is that of run 35 within about a tenth (run 35 seed 1: 14,778, 7,536 and 5,162 at iterations 10, 50 and 100). Router2 did not converge on any seed in about an hour of routing, after which the runs were stopped for the release checks: the fewest overused wires were 2,662 (seed 1, iteration 546), 3,663 (seed 2, 391), 1,929 (seed 3, 541) and 1,045 (seed 4, 749), and the last figures 2,866, 4,114, 2,987 and 2,130 after 569, 397, 649 and 936 iterations. No routed figure, hold check or crossing check exists for this netlist.
+
 ## Cause
 
 The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
