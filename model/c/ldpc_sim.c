@@ -123,7 +123,11 @@ static uint64_t next_random(void) {
   return result;
 }
 
+static int gaussian_cached = 0;
+static double gaussian_spare;
+
 static void seed_random(uint64_t seed) {
+  gaussian_cached = 0;
   for (int i = 0; i < 4; i++) {
     seed += 0x9e3779b97f4a7c15ULL;
     uint64_t z = seed;
@@ -136,17 +140,27 @@ static void seed_random(uint64_t seed) {
 static double uniform(void) { return ((next_random() >> 11) + 0.5) * (1.0 / 9007199254740992.0); }
 
 static double gaussian(void) {
-  static int cached = 0;
-  static double spare;
-  if (cached) {
-    cached = 0;
-    return spare;
+  if (gaussian_cached) {
+    gaussian_cached = 0;
+    return gaussian_spare;
   }
   double radius = sqrt(-2.0 * log(uniform()));
   double angle = 2.0 * M_PI * uniform();
-  spare = radius * sin(angle);
-  cached = 1;
+  gaussian_spare = radius * sin(angle);
+  gaussian_cached = 1;
   return radius * cos(angle);
+}
+
+static uint64_t mix64(uint64_t z) {
+  z += 0x9e3779b97f4a7c15ULL;
+  z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ULL;
+  z = (z ^ (z >> 27)) * 0x94d049bb133111ebULL;
+  return z ^ (z >> 31);
+}
+
+/* every paired frame has its own seed, so one frame can be drawn again with -S SEED -f 1 */
+static uint64_t frame_seed(uint64_t seed, int centi_db, uint32_t index) {
+  return mix64(mix64(seed ^ ((uint64_t)(uint16_t)centi_db << 32)) + index);
 }
 
 /* encoder */
@@ -193,7 +207,8 @@ static int clip(int value, int limit) { return value > limit ? limit : value < -
 
 static int16_t app[N];
 
-static int decode(const code_t *code, const int8_t *llr, int iteration_limit, uint8_t *decoded, int *ok) {
+static int decode(const code_t *code, const int8_t *llr, int iteration_limit, uint8_t *decoded, int *ok,
+                  const uint8_t *info, int *errors_after) {
   static int8_t check[MAX_ROWS][MAX_DEGREE][Z];
   int16_t q[MAX_DEGREE][Z];
 
@@ -252,6 +267,12 @@ static int decode(const code_t *code, const int8_t *llr, int iteration_limit, ui
           app[address] = (int16_t)written;
         }
       }
+    }
+
+    if (errors_after) {
+      int errors = 0;
+      for (int n = 0; n < code->k; n++) errors += (app[n] < 0) != info[n];
+      errors_after[iterations - 1] = errors;
     }
   }
   for (int n = 0; n < code->k; n++) decoded[n] = app[n] < 0;
@@ -338,7 +359,7 @@ static void usage(void) {
   fprintf(stderr,
           "usage: ldpc_sim -c CONSTELLATION -r RATE [-e ES_N0_DB] [-s STEP -t STOP] [-f FRAMES]\n"
           "                [-x FRAME_ERRORS] [-i ITERATIONS] [-S SEED] [-g TABLE_DIR] [-d DUMP]\n"
-          "                [-q LLR_STEPS_PER_NAT] [-T FER_TARGET]\n");
+          "                [-q LLR_STEPS_PER_NAT] [-T FER_TARGET] [-P PAIRED_RECORD]\n");
   exit(2);
 }
 
@@ -349,6 +370,7 @@ int main(int argc, char **argv) {
   uint64_t seed = 1;
   const char *table_dir = "model/gen";
   const char *dump_path = NULL;
+  const char *paired_path = NULL;
 
   for (int a = 1; a < argc; a++) {
     if (a + 1 >= argc || argv[a][0] != '-' || strlen(argv[a]) != 2) usage();
@@ -367,6 +389,7 @@ int main(int argc, char **argv) {
       case 'd': dump_path = value; break;
       case 'q': llr_steps_per_nat = atof(value); break;
       case 'T': fer_target = atof(value); break;
+      case 'P': paired_path = value; break;
       default: usage();
     }
   }
@@ -393,6 +416,19 @@ int main(int argc, char **argv) {
     return 1;
   }
 
+  /* paired records: 8-byte tag, constellation, rate, counting limit, C, seed, then one record per frame */
+  FILE *paired = NULL;
+  if (paired_path) {
+    if (!(paired = fopen(paired_path, "wb"))) {
+      fprintf(stderr, "error: cannot write %s\n", paired_path);
+      return 1;
+    }
+    int32_t settings[4] = {constellation, rate, iteration_limit, code.cycles_per_iteration};
+    fwrite("C2FERP01", 1, 8, paired);
+    fwrite(settings, sizeof settings, 1, paired);
+    fwrite(&seed, sizeof seed, 1, paired);
+  }
+
   int m = bits_per_cell[constellation];
   int cells = N / m;
   build_mapping(m / 2);
@@ -402,11 +438,19 @@ int main(int argc, char **argv) {
   printf("# %s rate %s, %d iterations, %d + %d cycles per iteration, seed %llu\n",
          constellation_names[constellation], rate_names[rate], iteration_limit, code.cycles_per_iteration,
          SCHEDULE_OVERHEAD, (unsigned long long)seed);
+  if (paired)
+    printf("# paired: every frame decoded to %d iterations with its own seed, counts at the %d-iteration limit\n",
+           MAX_ITERATIONS, iteration_limit);
   printf("# es_n0_db  csi  frames  frame_errors  fer  ber  mean_iterations  not_ok  undetected  seconds\n");
 
   for (;;) {
     double sigma2 = es / (2.0 * pow(10.0, esn0 / 10.0));
     int csi = csi_for(sigma2);
+    long centi_db = lround(esn0 * 100.0);
+    if (paired && (centi_db < INT16_MIN || centi_db > INT16_MAX)) {
+      fprintf(stderr, "error: Es/N0 %.2f dB does not fit the paired record\n", esn0);
+      return 1;
+    }
     long frame_errors = 0, bit_errors = 0, not_ok = 0, undetected = 0, iteration_sum = 0, count = 0;
     clock_t begin = clock();
 
@@ -414,6 +458,7 @@ int main(int argc, char **argv) {
       uint8_t info[N], codeword[N], decoded[N];
       int16_t cell_i[MAX_CELLS], cell_q[MAX_CELLS];
       int8_t llr[N];
+      if (paired) seed_random(frame_seed(seed, (int)centi_db, (uint32_t)count));
       for (int n = 0; n < code.k; n++) info[n] = (uint8_t)(next_random() >> 63);
       encode(&code, info, codeword);
       if (!syndrome_clear(&code, codeword)) {
@@ -422,10 +467,34 @@ int main(int argc, char **argv) {
       }
       channel(constellation, codeword, sigma2, csi, cell_i, cell_q, llr);
 
-      int ok;
-      int iterations = decode(&code, llr, iteration_limit, decoded, &ok);
-      int errors = 0;
-      for (int n = 0; n < code.k; n++) errors += decoded[n] != info[n];
+      int ok, iterations, errors = 0, last = 0, last_ok = 0;
+      if (paired) {
+        /* a layered decoder's state after iteration n does not depend on its limit, so one decode to the
+           largest limit gives the outcome at every limit */
+        int errors_after[MAX_ITERATIONS];
+        last = decode(&code, llr, MAX_ITERATIONS, decoded, &last_ok, info, errors_after);
+        int first_clean = last_ok ? last : 0;
+        uint32_t right = 0;
+        for (int n = 0; n < last; n++) right |= (uint32_t)(errors_after[n] == 0) << n;
+
+        int16_t record_db = (int16_t)centi_db;
+        uint8_t record_clean = (uint8_t)first_clean, record_csi = (uint8_t)csi;
+        uint32_t record_index = (uint32_t)count;
+        uint64_t record_seed = frame_seed(seed, (int)centi_db, record_index);
+        fwrite(&record_db, sizeof record_db, 1, paired);
+        fwrite(&record_clean, 1, 1, paired);
+        fwrite(&record_csi, 1, 1, paired);
+        fwrite(&record_index, sizeof record_index, 1, paired);
+        fwrite(&record_seed, sizeof record_seed, 1, paired);
+        fwrite(&right, sizeof right, 1, paired);
+
+        iterations = last < iteration_limit ? last : iteration_limit;
+        ok = last_ok && last <= iteration_limit;
+        errors = errors_after[iterations - 1];
+      } else {
+        iterations = decode(&code, llr, iteration_limit, decoded, &ok, NULL, NULL);
+        for (int n = 0; n < code.k; n++) errors += decoded[n] != info[n];
+      }
       iteration_sum += iterations;
       bit_errors += errors;
       frame_errors += errors > 0;
@@ -438,7 +507,7 @@ int main(int argc, char **argv) {
       }
 
       if (dump) {
-        int32_t header[4] = {cells, iterations, ok, csi};
+        int32_t header[4] = {cells, paired ? last : iterations, paired ? last_ok : ok, csi};
         fwrite(header, sizeof header, 1, dump);
         fwrite(cell_i, sizeof(int16_t), cells, dump);
         fwrite(cell_q, sizeof(int16_t), cells, dump);
@@ -465,5 +534,9 @@ int main(int argc, char **argv) {
     esn0 += step;
   }
   if (dump) fclose(dump);
+  if (paired && (ferror(paired) | fclose(paired))) {
+    fprintf(stderr, "error: writing %s failed\n", paired_path);
+    return 1;
+  }
   return 0;
 }
