@@ -208,7 +208,34 @@ def read_summary(path):
     return points
 
 
-def evaluate(path, limit, stop_cycles=0):
+def midpoint(value):
+    return None if None in value else (value[0] + value[1]) / 2
+
+
+def loss_interval(points, replicates, seed=1):
+    """5th and 95th percentiles of the losses at G and with the pool, resampling the frames of every point.
+
+    Each frame falls in one of 8 classes (wrong at G, at the 64-lane budget, with the pool), and every
+    replicate draws each point's classes again from their observed shares. A zero-error point counts at
+    the middle of its range, and a replicate that does not bracket the target is dropped.
+    """
+    rng = np.random.default_rng(seed)
+    es_n0 = [row["es_n0"] for row in points]
+    draws = np.stack([rng.multinomial(row["frames"], row["classes"] / row["frames"], size=replicates)
+                      for row in points], axis=1)
+    masks = {"g": [4, 5, 6, 7], "budget": [2, 3, 6, 7], "pool": [1, 3, 5, 7]}
+    errors = {name: draws[:, :, mask].sum(axis=2) for name, mask in masks.items()}
+    frames = np.array([row["frames"] for row in points])
+    losses = {"g": [], "pool": []}
+    for n in range(replicates):
+        crossings = {name: midpoint(crossing(es_n0, errors[name][n] / frames)) for name in masks}
+        for name in losses:
+            if crossings[name] is not None and crossings["budget"] is not None:
+                losses[name].append(crossings[name] - crossings["budget"])
+    return {name: tuple(np.percentile(values, [5, 95])) if values else None for name, values in losses.items()}
+
+
+def evaluate(path, limit, stop_cycles=0, cap=CREDIT_CAP, replicates=0):
     header, records = read_records(path)
     constellation, rate = int(header["constellation"]), int(header["rate"])
     mode = (constellation, rate)
@@ -216,7 +243,8 @@ def evaluate(path, limit, stop_cycles=0):
         raise ValueError(f"{path}: {mode_name(*mode)} is not an allowed mode")
     if header["circulants"] != ldpc.code(rate).cycles_per_iteration:
         raise ValueError(f"{path}: written with other tables ({header['circulants']} circulants and gaps)")
-    if header["limit"] != limit:
+    # a sweep that stopped on FER at its counting limit may not reach the target at a lower G
+    if header["limit"] > limit:
         raise ValueError(f"{path}: counted at {header['limit']} iterations, G is {limit}")
 
     cycles = cycles_per_iteration(rate)
@@ -230,17 +258,19 @@ def evaluate(path, limit, stop_cycles=0):
     for es_n0, point in points_of(records):
         at_g = at_limit(point, limit)
         at_budget = at_limit(point, budget)
-        pooled = with_pool(point, limit, cycles, ceiling, stop_cycles=stop_cycles)
+        pooled = with_pool(point, limit, cycles, ceiling, cap=cap, stop_cycles=stop_cycles)
         row = {"es_n0": es_n0, "frames": len(point), "seconds": None}
         for name, (iterations, wrong, undetected) in (("g", at_g), ("budget", at_budget), ("pool", pooled[:3])):
             row[name] = (int(wrong.sum()), float(iterations.mean()), int(undetected.sum()))
         row["extended"] = int(pooled[3].sum())
         row["g_only"] = int((at_g[1] & ~at_budget[1]).sum())
         row["budget_only"] = int((at_budget[1] & ~at_g[1]).sum())
+        row["classes"] = np.bincount(4 * at_g[1] + 2 * at_budget[1] + pooled[1], minlength=8)
 
         if summary is not None:
             key = round(es_n0 * 100)
-            if key not in summary or summary[key][:2] != (len(point), row["g"][0]):
+            counted = int(at_limit(point, int(header["limit"]))[1].sum())
+            if key not in summary or summary[key][:2] != (len(point), counted):
                 raise ValueError(f"{summary_path}: {es_n0:.2f} dB does not match the records")
             row["seconds"] = summary[key][2]
         result["points"].append(row)
@@ -251,6 +281,7 @@ def evaluate(path, limit, stop_cycles=0):
     for name in ("g", "budget", "pool"):
         fer = [row[name][0] / row["frames"] for row in result["points"]]
         result[f"cross_{name}"] = crossing(es_n0, fer)
+    result["interval"] = loss_interval(result["points"], replicates) if replicates else {"g": None, "pool": None}
     return result
 
 
@@ -272,6 +303,10 @@ def format_crossing(value):
     return f"{low:.2f} to {high:.2f}"
 
 
+def format_interval(value):
+    return "n/a" if value is None else f"{value[0]:+.2f} to {value[1]:+.2f}"
+
+
 def format_difference(value):
     if value is None:
         return "open"
@@ -291,13 +326,14 @@ def loss_verdict(value, margin=0.1):
     return "open"
 
 
-def report(results, source, stop_cycles):
-    lines = [f"G from {source}; pool cap {CREDIT_CAP} cycles per slice, "
+def report(results, source, stop_cycles, cap):
+    lines = [f"G from {source}; pool cap {cap} cycles per slice, "
              f"{stop_cycles} cycles charged at a clean stop, one slice per Es/N0 point", ""]
     lines.append("| Mode | G | 64-lane | Pool ceiling | Es/N0 at 1e-4, G (dB) | 64-lane (dB) | Pool (dB) "
-                 "| G - 64-lane (dB) | Pool - 64-lane (dB) | Mean iterations at last point, G / 64-lane / pool "
+                 "| G - 64-lane (dB) | 90% interval | Pool - 64-lane (dB) | 90% interval "
+                 "| Mean iterations at last point, G / 64-lane / pool "
                  "| Undetected, G / 64-lane / pool | Loss over 0.1 dB, G / pool | CPU seconds |")
-    lines.append("|" + "---|" * 13)
+    lines.append("|" + "---|" * 15)
     for result in results:
         at_g = difference(result["cross_g"], result["cross_budget"])
         pooled = difference(result["cross_pool"], result["cross_budget"])
@@ -307,7 +343,9 @@ def report(results, source, stop_cycles):
         lines.append(
             f"| {mode_name(*result['mode'])} | {result['limit']} | {result['budget']} | {result['ceiling']} "
             f"| {format_crossing(result['cross_g'])} | {format_crossing(result['cross_budget'])} "
-            f"| {format_crossing(result['cross_pool'])} | {format_difference(at_g)} | {format_difference(pooled)} "
+            f"| {format_crossing(result['cross_pool'])} | {format_difference(at_g)} "
+            f"| {format_interval(result['interval']['g'])} | {format_difference(pooled)} "
+            f"| {format_interval(result['interval']['pool'])} "
             f"| {last['g'][1]:.2f} / {last['budget'][1]:.2f} / {last['pool'][1]:.2f} "
             f"| {undetected[0]} / {undetected[1]} / {undetected[2]} "
             f"| {loss_verdict(at_g)} / {loss_verdict(pooled)} "
@@ -335,6 +373,9 @@ def main():
     evaluation.add_argument("directory")
     evaluation.add_argument("--stop-cycles", default="0",
                             help="cycles charged at every clean stop, or 'layer' for the longest layer's two passes")
+    evaluation.add_argument("--cap", type=int, default=CREDIT_CAP, help="credit cap per slice in cycles")
+    evaluation.add_argument("--replicates", type=int, default=2000,
+                            help="resamples for the interval of each loss, 0 for none")
     arguments = parser.parse_args()
 
     limits, source = guaranteed_limits(arguments.limits, arguments.limit)
@@ -360,8 +401,8 @@ def main():
             stop_cycles = 2 * max(len(edges) for _, _, edges in ldpc.code(mode[1]).layers)
         else:
             stop_cycles = int(arguments.stop_cycles)
-        results.append(evaluate(found[mode], limits[mode], stop_cycles))
-    print(report(results, source, arguments.stop_cycles))
+        results.append(evaluate(found[mode], limits[mode], stop_cycles, arguments.cap, arguments.replicates))
+    print(report(results, source, arguments.stop_cycles, arguments.cap))
 
     open_modes = [mode_name(*r["mode"]) for r in results
                   if any(None in r[f"cross_{name}"] for name in ("g", "budget", "pool"))]

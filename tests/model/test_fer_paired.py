@@ -129,7 +129,27 @@ def test_summary_counts_errors_at_the_counting_limit(simulator, tmp_path):
     with pytest.raises(ValueError, match="does not match"):
         fer_paired.evaluate(str(records_path), limit)
     with pytest.raises(ValueError, match="counted at 6"):
-        fer_paired.evaluate(str(records_path), 7)
+        fer_paired.evaluate(str(records_path), 5)
+
+    (tmp_path / f"fer_{constellation}_{rate}.txt").write_text(output)
+    higher = fer_paired.evaluate(str(records_path), 8)
+    assert higher["points"][0]["g"][0] <= 20
+
+
+def test_loss_interval_holds_the_loss():
+    # FER at G ten times that at the 64-lane budget, and the pool as good as the budget
+    points = []
+    for es_n0, wrong_budget, wrong_g in ((30.0, 50, 500), (30.25, 1, 10), (30.5, 1, 2)):
+        classes = np.zeros(8, dtype=np.int64)
+        classes[7] = wrong_budget
+        classes[4] = wrong_g - wrong_budget
+        classes[0] = 50000 - wrong_g
+        points.append({"es_n0": es_n0, "frames": 50000, "classes": classes})
+    g = fer_paired.crossing([30.0, 30.25, 30.5], [500 / 5e4, 10 / 5e4, 2 / 5e4])[0]
+    budget = fer_paired.crossing([30.0, 30.25, 30.5], [50 / 5e4, 1 / 5e4, 1 / 5e4])[0]
+    interval = fer_paired.loss_interval(points, 500)
+    assert interval["g"][0] < g - budget < interval["g"][1]
+    assert interval["pool"][0] <= 0 <= interval["pool"][1]
 
 
 # records and the pool rule
