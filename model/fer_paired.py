@@ -316,14 +316,16 @@ def format_difference(value):
     return f"{low:+.2f} to {high:+.2f}"
 
 
-def loss_verdict(value, margin=0.1):
+def loss_verdict(value, interval=None, margin=0.1):
+    """yes or no by the figure, with a question mark when its 90% interval spans the margin."""
     if value is None:
         return "open"
-    if value[0] > margin + 1e-9:
-        return "yes"
-    if value[1] <= margin + 1e-9:
-        return "no"
-    return "open"
+    if value[0] <= margin + 1e-9 < value[1] + 1e-9 and value[0] != value[1]:
+        return "open"
+    verdict = "yes" if value[0] > margin + 1e-9 else "no"
+    if interval is not None and interval[0] <= margin + 1e-9 < interval[1]:
+        verdict += "?"
+    return verdict
 
 
 def report(results, source, stop_cycles, cap):
@@ -348,7 +350,7 @@ def report(results, source, stop_cycles, cap):
             f"| {format_interval(result['interval']['pool'])} "
             f"| {last['g'][1]:.2f} / {last['budget'][1]:.2f} / {last['pool'][1]:.2f} "
             f"| {undetected[0]} / {undetected[1]} / {undetected[2]} "
-            f"| {loss_verdict(at_g)} / {loss_verdict(pooled)} "
+            f"| {loss_verdict(at_g, result['interval']['g'])} / {loss_verdict(pooled, result['interval']['pool'])} "
             f"| {'n/a' if None in seconds else f'{sum(seconds):.0f}'} |")
 
     lines += ["", "| Mode | Es/N0 (dB) | Frames | Errors at G | at 64-lane | with pool | Wrong at G only "

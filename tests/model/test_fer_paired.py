@@ -208,6 +208,9 @@ def test_crossing():
     assert fer_paired.loss_verdict((0.05, 0.05)) == "no"
     assert fer_paired.loss_verdict((0.0, 0.25)) == "open"
     assert fer_paired.loss_verdict(None) == "open"
+    assert fer_paired.loss_verdict((0.2, 0.2), (0.05, 0.3)) == "yes?"
+    assert fer_paired.loss_verdict((0.05, 0.05), (0.0, 0.08)) == "no"
+    assert fer_paired.loss_verdict((0.2, 0.4)) == "yes"
 
 
 def test_limits_follow_the_formula_until_the_model_changes():
