@@ -38,7 +38,7 @@ xargs -P 6 -L 1 sh -c 'build/model/ldpc_sim -g model/gen -c $0 -r $1 -e $2 -i $3
 python3 model/fer_paired.py report build/fer_paired/full
 ```
 
-`fer_paired.py modes` prints one line per mode (constellation, rate, first Es/N0, G), for example `4 4 34.00 6` for 4096-QAM 9/10, which then ran `build/model/ldpc_sim -g model/gen -c 4 -r 4 -e 34.00 -i 6 -s 0.25 -t 45 -f 50000 -x 500 -T 1e-4 -S 11 -P build/fer_paired/full/fer_4_4.bin`. The `-i` limit only sets where the simulator counts errors for `-x` and `-T`. A short run at 2,000 frames per point took 66 s on 6 processes (269,012 frames, 364 CPU seconds), so the full sweep was expected to take well under an hour and every mode kept its 50,000 frames per point. The sweep ran from 21:42:00 to 21:53:12 (11 min 12 s on 6 processes, 3,424 CPU seconds, 3.97 million frames). Because many losses had intervals that spanned 0.1 dB, the sweep was run again in `build/fer_paired/long` with `-f 200000` and otherwise the same command, from 21:57:16 to 22:35:47 (38 min 31 s, 9,957 CPU seconds, 13.15 million frames). The machine was shared with other jobs (load average 13 to 57 on 15 cores), so the wall times are long. Since the seeds depend only on Es/N0 and index, the second run holds every frame of the first. All 3,967,816 records of the first run were found unchanged in the second.
+`fer_paired.py modes` prints one line per mode (constellation, rate, first Es/N0, G), for example `4 4 34.00 6` for 4096-QAM 9/10, which then ran `build/model/ldpc_sim -g model/gen -c 4 -r 4 -e 34.00 -i 6 -s 0.25 -t 45 -f 50000 -x 500 -T 1e-4 -S 11 -P build/fer_paired/full/fer_4_4.bin`. The `-i` limit only sets where the simulator counts errors for `-x` and `-T`. A short run at 2,000 frames per point took 66 s on 6 processes (269,012 frames, 364 CPU seconds), so the full sweep was expected to take well under an hour and every mode kept its 50,000 frames per point. The sweep ran from 21:42:00 to 21:53:12 (11 min 12 s on 6 processes, 3,424 CPU seconds, 3.97 million frames). Because many losses had intervals that spanned 0.1 dB, the sweep was run again in `build/fer_paired/long` with `-f 200000` and otherwise the same command, from 21:57:16 to 22:35:47 (38 min 31 s, 9,957 CPU seconds, 13.15 million frames). Other jobs ran on the machine at the same time (load average 13 to 57 on 15 cores), so the wall times are long. Since the seeds depend only on Es/N0 and index, the second run holds every frame of the first. All 3,967,816 records of the first run were found unchanged in the second.
 
 ### Results at 50,000 frames per point
 
@@ -109,7 +109,7 @@ Some lines of the second run's per-point report (4096-QAM 5/6, G = 6):
 
 The figures below are those of the 200,000-frame run. At G, halving the lanes costs more than 0.1 dB at FER 1e-4 in 14 of the 21 modes. The largest losses are 0.61 dB at 4096-QAM 5/6 and 0.51 dB at 1024-QAM 3/4, and every 256-, 1024- and 4096-QAM mode loses 0.16 dB or more. At 64-QAM the loss is 0.20 dB at 2/3 and 0.17 dB at 3/4, while 4/5, 5/6 and 9/10 lie at 0.09, 0.07 and 0.11 dB, each with an interval that spans 0.1 dB. 16-QAM, where G is 19 or 20, loses at most 0.01 dB.
 
-The pool takes back between a third and three fifths of each loss at 64-QAM and above, but 11 modes still lose more than 0.1 dB with it. The figures are 0.30 dB at 1024-QAM 3/4, 0.28 dB at 4096-QAM 5/6, 0.20 to 0.22 dB at 1024-QAM 4/5 and 5/6 and at 256-QAM 2/3 and 5/6, 0.18 dB at 256-QAM 3/4, 0.14 dB at 4096-QAM 9/10, 0.13 dB at 256-QAM 4/5, and 0.11 dB at 64-QAM 2/3 and 1024-QAM 9/10, the last four with intervals that reach below 0.1 dB. These are known issues with their figures.
+The pool takes back between a third and three fifths of each loss at 64-QAM and above, but 11 modes still lose more than 0.1 dB with it. The figures are 0.30 dB at 1024-QAM 3/4, 0.28 dB at 4096-QAM 5/6, 0.20 to 0.22 dB at 1024-QAM 4/5 and 5/6 and at 256-QAM 2/3 and 5/6, 0.18 dB at 256-QAM 3/4, 0.14 dB at 4096-QAM 9/10, 0.13 dB at 256-QAM 4/5, and 0.11 dB at 64-QAM 2/3 and 1024-QAM 9/10, the last four with intervals that reach below 0.1 dB. These losses stay open, each with the figure given here.
 
 The cap is what limits the pool. At 334 to 354 cycles per iteration, 800 cycles buy at most two iterations beyond G, so a 4096-QAM frame gets at most 8 iterations against the 12 or 13 of the 64-lane budget. Evaluated on the same frames without the cap (`--cap 100000`, the ceiling H alone), the pool comes within 0.01 dB of the 64-lane figure in every mode. Where H exceeds the 64-lane budget it does better, by up to 0.14 dB at 4096-QAM 5/6.
 
