@@ -197,11 +197,22 @@ Address            Name                Access  Reset           Used by
 0x0E4              MDIO_STATUS         RO      0x00000000      host
 0x0E8              PHY_CONTROL         RW      0x00000000      PHY reset
 0x0EC              PHY_READY_TIME      RW      100,000         PHY management
+0x100 + 0x40 g     STATS_CONTROL       WO      none            group statistics
+0x104 + 0x40 g     STATS_PACKETS       RO      0               host
+0x108 + 0x40 g     STATS_CRC           RO      0               host
+0x10C + 0x40 g     STATS_FRAME_LOSS    RO      0               host
+0x110 + 0x40 g     STATS_MERGER_DROP   RO      0               host
+0x114 + 0x40 g     STATS_MAC_DROP      RO      0               host
+0x118 + 0x40 g     JITTER_LATE         RO      0               host
+0x11C + 0x40 g     JITTER_EARLY        RO      0               host
+0x120 + 0x40 g     JITTER_COUNT        RO      0               host
+0x124 + 0x40 g     JITTER_LIMIT        RW      0x03FFFFF0      group statistics
 0x400 + 4 i        COUNTER[i]          RO      0               host, write clears
 =================  ==================  ======  ==============  ========================
 
 Group g is 0 to 2 in variant B. Variant A has group 0 only. Its group 1 and 2
-registers read 0 and ignore writes, and the matching outputs are 0. Every register
+registers, the statistics blocks at 0x140 and 0x180 included, read 0 and ignore
+writes, and the matching outputs are 0. Every register
 output is a ``core_clk`` flip-flop, and each unit takes a new setting at its own packet
 or datagram boundary.
 
@@ -343,6 +354,36 @@ PHY_READY_TIME
   data sheet gives the real figure, which the host can write here. A value of 0 ends
   the wait at once.
 
+STATS_CONTROL
+  A write with bit 0 set takes a snapshot of the group's statistics, and a write with
+  bit 1 set clears them. Both may be set in one write. The register reads 0. The
+  snapshot registers below hold their value until the next snapshot, and every one of
+  them belongs to the same ``core_clk`` cycle (see Group statistics).
+
+STATS_PACKETS
+  Packets released by the group (the events of group event 0), bits 23:0. The count
+  saturates at 0xFFFFFF. Bit 31 is set when any of the group's deviations was measured
+  in the interval, so that JITTER_LATE and JITTER_EARLY of 0 can be told from no
+  measurement.
+
+STATS_CRC, STATS_FRAME_LOSS, STATS_MERGER_DROP, STATS_MAC_DROP
+  Packet errors of the group by cause, bits 15:0 each, saturating at 0xFFFF. The
+  causes are defined under Group statistics.
+
+JITTER_LATE, JITTER_EARLY
+  The largest and the smallest arrival deviation of the interval, in 27 MHz periods as
+  a signed 32-bit value. Bits 3:0 are 0, because the deviation is measured in ISCR
+  units of 16 periods. JITTER_LATE is never below 0 and JITTER_EARLY never above 0, so
+  both read 0 when no deviation of that sign was measured.
+
+JITTER_COUNT
+  Packets whose absolute deviation exceeded the limit, bits 15:0, saturating at 0xFFFF.
+
+JITTER_LIMIT
+  Bits 25:4 give the deviation limit in 27 MHz periods, a multiple of 16. Bits 3:0 and
+  31:26 read 0 and ignore writes. The reset value 0x03FFFFF0 lies above every
+  deviation, so nothing is counted until the host sets a limit.
+
 COUNTER[i]
   A 32-bit count of event input ``events[i]``, wrapping at 2^32. A write of any value
   clears it. Reading returns the count of every event up to the counter's slot, at
@@ -391,12 +432,96 @@ Slice e     Event                   Group e     Event                   Global e
 15          crossing drop                                               15          (unused)
 ==========  ======================  ==========  ======================  ==========  ========================
 
+Group events 4 and 5 are made in the register file from the group statistics (see
+Group statistics). Every other event comes from the unit that finds it.
+
 The counters are kept in one block RAM. Each event input has an 8-bit count of pending
 events in flip-flops. A sweep visits one counter per cycle, adds its pending count to
 the stored value and clears the pending count, and every counter is visited at least
 once every 147 cycles. Any input can therefore pulse in every cycle without a count
 being lost. A host read or clear takes the next free slot of the sweep, at most 5
 cycles after its request.
+
+Group statistics
+~~~~~~~~~~~~~~~~
+
+Each group has a block of live statistics in the register file and a copy of it
+that the host reads. A write of STATS_CONTROL bit 0 copies every live value of the
+group into its snapshot registers in one ``core_clk`` cycle, so a burst read of the
+block returns values of one instant. Bit 1 sets the live values to 0. Together they
+close one interval and open the next, and every event reaches the live values in
+exactly one cycle, so it is counted in exactly one interval.
+
+The events of slice k are counted in the group that SLICE_CONFIG gives slice k in the
+cycle in which the event reaches the register file, which is 5 ``core_clk`` cycles
+after the pulse of the unit that finds it. Events of a disabled slice are counted
+nowhere. The per-cause counts and the deviations come from these units:
+
+=================  ==========================================================================
+Count              Each packet of a member slice that is
+=================  ==========================================================================
+STATS_PACKETS      released by the merger (group event 0)
+STATS_CRC          dropped by its parser because its CRC-8 did not match (slice event 10)
+STATS_FRAME_LOSS   dropped by its parser in a loss, or estimated to begin inside a frame that
+                   failed decoding or its header check (``doc/units/bb_parser.rst``, Lost
+                   packets)
+STATS_MERGER_DROP  dropped by the merger as late or discontinuous (slice event 12), for a full
+                   ring (slice event 14), lost in a HyperRAM restart before its write completed,
+                   or dropped after two flagged reads (``doc/units/merger.rst``, Statistics)
+STATS_MAC_DROP     released by the group and discarded at the MAC input while GROUP_CONTROL
+                   bit 0 of the group is 0 (``doc/units/eth_mac.rst``, Disabled groups)
+=================  ==========================================================================
+
+Group event 4 pulses once for every packet that any of the four error counts takes.
+Several errors can reach the register file in one cycle, so each group keeps a count
+of errors still to be pulsed and gives one pulse per cycle while it is not 0. The
+count holds at least 255, and the pulses lag the statistics by at most a few cycles in
+the traffic that the parsers and the merger can produce. Group event 5 pulses once for
+every packet that JITTER_COUNT takes.
+
+Packets sent by the headend. A packet of a member slice that reaches its parser is
+counted once, either in STATS_PACKETS or in one of STATS_CRC, STATS_FRAME_LOSS and
+STATS_MERGER_DROP. The sum of these four counts over an interval is therefore the
+number of packets that the headend sent in the interval, as seen at those counting
+points. STATS_MAC_DROP is not added, because its packets are in STATS_PACKETS
+already; the packets of a group that reach the MAC are STATS_PACKETS less
+STATS_MAC_DROP. The sum is exact when all of these hold over the interval:
+
+* no count of the sum has saturated,
+* every frame that failed decoding or its header check carried a full data field
+  (DFL = K − 80) and the packets ran back to back across it, which a headend with a
+  constant packet stream and no padding gives,
+* no block or frame of a member slice was lost before its parser (slice events 4, 5
+  and 15 stayed 0), no member slice relocked or was marked absent (slice event 13),
+  and no packet boundary disagreed with SYNCD,
+* the ``core_clk`` and ``dec_clk`` domains were not reset and the group was not
+  started again by a record with an ISCR discontinuity,
+* the path between the parsers and the merger's output held the same number of
+  packets at both snapshots.
+
+The last condition is met to within a few packets in steady traffic, and exactly when
+both snapshots are taken while the group is idle (no member delivered a packet for
+D + 20 ms). In the other cases the sum is short by the packets of the lost blocks,
+frames, outages and resets, and a lost frame without a full data field makes it too
+high by the packets that its missing bytes would have held.
+
+Arrival deviation. The merger measures the arrival deviation e = now − x − O of
+every record that it admits to a group in TRACK, where x is the record's ISCR, O the
+group's offset at that moment and ``now`` the release time base in ISCR units at the
+admission. The arithmetic is modulo 2^22 and e is read as a signed 22-bit value, so
+an ISCR wrap and a step of the time base change nothing, and e spans −2^21 to
+2^21 − 1 units. The registers give 16 e in 27 MHz periods, which no deviation
+saturates. Because O follows the earliest present member by at most one unit per
+slew window, the drift between the headend and local clocks (100 ppm at most) is
+taken out, to within about one unit. e then holds the skew of the record's slice
+behind the earliest member (up to 100 ms) and the jitter of its arrival.
+
+The group start's record and the records admitted in ACQUIRE are not measured,
+because O is still being taken from them. That is from a group start, and from a
+re-acquisition after a ``ts_clk`` reset, up to the second slew window boundary
+(10,000 to 20,000 ISCR units, 5.9 to 11.9 ms). A record that rejoins a group in TRACK
+is measured. Records that the merger drops are not measured. A measured record with
+abs(e) above the limit, abs(−2^21) taken as 2^21, is counted in JITTER_COUNT.
 
 Writes that meet traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,6 +550,20 @@ HRAM_TRAIN_CONTROL bit 1 in traffic    the training starts after the transaction
 HRAM_TRAIN_PERIOD in traffic           the new interval applies from the end of the next
                                        round
 read of HRAM_TAP during a round        the snapshot of the previous training or round
+statistics event in the cycle of a     counted in the new snapshot and in the live value
+STATS_CONTROL snapshot
+statistics event in the cycle of a     discarded; the live value starts from 0 after that
+STATS_CONTROL clear                    cycle
+statistics event in the cycle of a     counted in the new snapshot only; the live value
+snapshot and clear in one write        starts from 0 after that cycle, so no event is lost
+                                       or counted twice
+read of a snapshot register in the     the value of the new snapshot when the word is
+cycle of a snapshot                    requested in that cycle or later, the old one
+                                       before
+JITTER_LIMIT in traffic                applies to deviations that reach the register file
+                                       from the cycle after the write is applied
+COUNTER clear of group event 4 or 5    the statistics are not touched, and a STATS_CONTROL
+                                       clear does not touch the counters
 =====================================  ===================================================
 
 Resets
@@ -435,6 +574,28 @@ counters are set to 0 by the first sweep after the reset, which ends 144 cycles 
 the release. A counter read cannot be requested earlier, because a read frame needs at
 least 24 SCK periods (1.92 us) before its address is complete. Resets of the other
 domains do not change any register.
+
+The group statistics, live and snapshot, return to 0 with the core reset, JITTER_LIMIT
+returns to 0x03FFFFF0, and the error counts still to be pulsed on group event 4 are
+dropped. The resets of the other domains change no statistic register, and the packets
+that they lose are counted as follows:
+
+=================  ========================================================================
+Reset alone        Packets counted
+=================  ========================================================================
+``dec_clk``        the frames in the decoders and parser stores, the parser's partial
+                   packet and the packet waiting for its CRC are lost without a statistic
+                   (slice event 15 counts a frame that the parser had started)
+``hram_clk``       every record lost before its write completed counts in
+                   STATS_MERGER_DROP; a repeated read counts nothing
+``eth_clk``        packets in the MAC are lost without a statistic; they are in
+                   STATS_PACKETS already
+``ts_clk``         nothing is lost; deviations are not measured until the groups have
+                   re-acquired (ACQUIRE)
+``cap_clk[k]``     the blocks lost in the outage are not counted; the parser counts its
+                   partial and waiting packets in STATS_FRAME_LOSS at the marked frame
+``eth_rx_clk``     none
+=================  ========================================================================
 
 A core reset also stops a management frame and clears PHY_CONTROL, but it does not
 reset the PHY. The reset is seen at the pins as described under PHY management below.

@@ -54,6 +54,7 @@ Port                  Width  Dir  Description
 ``ev_header_crc``     1      out  pulse per frame with an invalid header
 ``ev_packet_crc``     1      out  pulse per packet dropped for its CRC-8
 ``ev_packet``         1      out  pulse per record released to the output
+``ev_packet_lost``    1      out  pulse per packet lost in a loss (see Lost packets)
 ``ev_crossing_drop``  1      out  pulse per frame lost to a reset of ``dec_clk`` alone
 ====================  =====  ===  ==========================================================
 
@@ -136,6 +137,40 @@ to stand for the chance match. It is the variable ``force_crc_match``, set by
 the plusarg ``+force_crc_match`` or by a hierarchical assignment, and it
 exists only when ``SYNTHESIS`` is not defined.
 
+Lost packets
+------------
+
+``ev_packet_lost`` counts the packets that a loss costs, so that the register file
+can add them to the released packets (``doc/interface.rst``, Group statistics). It
+counts two kinds of packet.
+
+* Packets dropped with their bytes in hand. At every loss and at ``flush``, the packet
+  waiting for its CRC and the partial packet (``up_position`` not 0) count one each,
+  so a loss counts 0 to 2. The packet completed against SYNCD counts as the partial
+  one. A loss and a flush in the same cycle count these packets once.
+* Packets that begin inside a frame that is not ok or whose header is invalid. Such a
+  frame's header cannot be trusted, so its data field is taken to be full, L = K/8 − 10
+  bytes for its code rate (310, 350, 374, 390 and 422 bytes at 2/3, 3/4, 4/5, 5/6 and
+  9/10). The parser keeps the phase P, the bytes of the stream since the last packet
+  start. At the first such frame P is ``up_position`` when a packet is partial, and 191
+  when the last packet ended at the end of the previous field, so that a packet begins
+  at the first byte. The frame adds L to P, and each time P exceeds 191 a packet is
+  counted and 191 taken off. Frames of this kind that follow go on from the P that
+  is left. The estimate ends at the next frame that has a valid header, at a marked
+  frame and at ``flush``. It does not start when no packet was being followed at the
+  loss (after a reset, a flush or a marked frame, before the first SYNCD).
+
+When the frames in question were full and the packets ran back to back, the
+estimate counts exactly the packets that began in them, so the packet at SYNCD of
+the next good frame, which is received, is never counted. A frame that skipped its
+data field whole (SYNCD 0xFFFF) with a valid header ends the estimate, and holds no
+packet start. Packets skipped before SYNCD at a marked frame, at a packet boundary
+that disagrees with SYNCD and after a flush are not counted.
+
+The output pulses at most once per cycle, one cycle or more after the loss or the
+frame that caused it. A frame is not taken from the store while pulses are still
+due, which delays it by at most 5 cycles after a lost frame.
+
 Records
 -------
 
@@ -171,7 +206,7 @@ that reads it is set.
 Reset alone        Effect
 =================  ===========================================================================
 ``core_clk``       Everything on the ``core_clk`` side restarts, including the partial and
-                   waiting packets and the gap and relock flags. The frames in the store
+                   waiting packets, the gap and relock flags and the lost packet estimate. The frames in the store
                    and the frame being written on the ``dec_clk`` side are dropped, and
                    words are ignored up to the next ``in_first``.
 ``dec_clk``        Both sides of the frame crossing restart and the frames in the store are
@@ -179,7 +214,8 @@ Reset alone        Effect
                    counted in ``ev_crossing_drop``, the others are not counted. The partial
                    and waiting packets are dropped, and the first record after the reset
                    carries the gap flag, because whole packets are lost with the frames in
-                   the store and in the decoder.
+                   the store and in the decoder. The packets lost are not counted on
+                   ``ev_packet_lost``, and the estimate of lost packets ends.
 =================  ===========================================================================
 
 Resources

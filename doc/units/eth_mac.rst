@@ -243,6 +243,18 @@ None of these happens with a merger that follows the packet format. They are
 expected after a reset of one side, and when a group is disabled while one of its
 packets is passing.
 
+Disabled groups
+---------------
+
+The shell discards the packets of a group whose GROUP_CONTROL bit 0 is 0 ahead of the
+MAC. Their words are taken from the shell's stream buffer at one per cycle and never
+reach ``ts_valid``. The register file counts one such packet in the group's
+STATS_MAC_DROP for every first word discarded this way (``doc/interface.rst``, Group
+statistics). A group disabled in the middle of a packet lets the first words through
+and discards the rest, and the loader then drops the packet and counts it in
+``ev_fifo_drop``, which has no group. Packets that the loader drops and datagrams lost
+in a reset are not counted per group.
+
 Events
 ------
 

@@ -76,11 +76,16 @@ Port                        Dir  Description
 ``ev_lost_write``           out  one pulse per record lost by a HyperRAM restart
 ``ev_retry_read``           out  one pulse per read repeated after a HyperRAM restart or a read error
 ``ev_read_dropped``         out  one pulse per record dropped after two flagged reads
+``ev_record_lost[k]``       out  record of slice k lost in a HyperRAM restart or dropped after two flagged reads
+``jitter_valid``            out  an arrival deviation was measured
+``jitter_group``            out  group of the deviation, with ``jitter_valid``
+``jitter_value``            out  arrival deviation e in ISCR units, 22-bit signed, with ``jitter_valid``
 ==========================  ===  ==============================================================
 
 Every ``ev_*`` output is a one-cycle pulse per event. ``ev_lost_write`` and
 ``ev_retry_read`` pulse on consecutive cycles, one per record, after the
 restart. A flagged read that is repeated adds one ``ev_retry_read`` pulse.
+The ``jitter_*`` outputs are registers that change only with ``jitter_valid``.
 
 Constants
 ---------
@@ -250,6 +255,31 @@ packet only, in the cycle after the take, so they cost six comparisons and
 none in the evaluation. ``ts_gap``, ``ev_group_packet_out`` and
 ``ev_group_gap`` are set in that cycle, a cycle before the first word.
 
+Statistics
+----------
+
+The register file counts the group statistics (``doc/interface.rst``, Group
+statistics) from the merger's event outputs. The late and overflow drops of slice k
+are ``ev_packet_late[k]`` and ``ev_ring_overflow[k]``. ``ev_record_lost[k]`` adds the
+records of slice k that the merger loses after admitting them: one pulse per record
+lost in a HyperRAM restart, as counted in ``ev_lost_write``, and one per record
+dropped after two flagged reads, as counted in ``ev_read_dropped``. The lost records
+of a restart are pulsed one per cycle for each slice, from the cycle after the
+restart's counts are registered, all slices side by side. A drop of the same slice
+in one of those cycles is pulsed first and the restart's records wait. The sum of
+``ev_record_lost`` over the slices therefore equals ``ev_lost_write`` plus
+``ev_read_dropped``, and the pulses of a restart end at most 24 cycles after it.
+
+The arrival deviation is e = ``now`` − x − O, the arrival error of the admission
+(Time arithmetic), taken in the cycle in which the admission is applied. It is
+given for every record admitted to a group in TRACK, by an ordinary admission or a
+rejoin, and not for a group start, for a record admitted in ACQUIRE or for a record
+dropped for any reason. ``jitter_valid`` is 1 in the cycle after the admission is
+applied, with the group and e on ``jitter_group`` and ``jitter_value``. The state of
+the group is the one before the admission, so the admission that starts a group is
+never measured. At most one deviation is given per cycle, because admissions are
+applied one at a time.
+
 HyperRAM
 --------
 
@@ -397,7 +427,8 @@ Reset
 -----
 
 ``rst_n`` clears every ring, queue and group, so the HyperRAM contents are
-forgotten. While ``rst_n`` is low ``rec_ready``, ``hr_cmd_valid``,
+forgotten. Records lost in a restart and not yet pulsed on ``ev_record_lost`` are
+not pulsed. While ``rst_n`` is low ``rec_ready``, ``hr_cmd_valid``,
 ``hr_wdata_valid`` and ``ts_valid`` are low. A record can be offered in the
 first cycle after the reset. The controller must not return
 ``hr_write_done`` or read data for commands accepted before a ``core_clk``
