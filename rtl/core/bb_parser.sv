@@ -23,6 +23,7 @@ module bb_parser
   output logic        ev_header_crc,
   output logic        ev_packet_crc,
   output logic        ev_packet,
+  output logic        ev_packet_lost,
   output logic        ev_crossing_drop
 );
   localparam logic [7:0] SYNC_BYTE = 8'h47;
@@ -212,7 +213,9 @@ module bb_parser
   // the descriptor is held by the write side until the slot is released, and
   // is copied into parse registers before any logic uses it so that the
   // crossing stays flip-flop to flip-flop
-  assign take_frame   = parse_state == IDLE && handed_parse != released;
+  logic lost_idle;
+
+  assign take_frame   = parse_state == IDLE && handed_parse != released && lost_idle;
   assign read_enable  = (parse_state == HEADER || parse_state == DATA) && !entry_valid && !read_pending;
   assign read_address = {frame_slot, entry_index};
   assign take_byte    = (parse_state == HEADER || parse_state == DATA) && entry_valid && !emitter_busy && !flush_now;
@@ -453,6 +456,53 @@ module bb_parser
       end
     end
 
+  // lost packets
+  // The packets dropped at a loss are counted as they are, and those that
+  // begin inside a frame with an untrusted header are estimated from its
+  // longest data field and the byte phase of the stream. A frame is not
+  // taken while pulses are due, so a new estimate never meets a drain.
+  logic       estimate_frame, estimate_end, estimating, packet_lost;
+  logic [2:0] lost_held, lost_held_next;
+  logic [9:0] phase, phase_next;
+  logic [1:0] dropped;
+
+  assign estimate_frame = (parse_state == START && !frame_good && !frame_marked)
+                       || (parse_state == HEADER && take_byte && position == 4'd9 && !header_valid);
+  assign estimate_end   = flush_now || (parse_state == START && frame_marked)
+                       || (parse_state == HEADER && take_byte && position == 4'd9 && header_valid);
+  assign dropped        = lose || flush_now ? 2'(pending_valid) + 2'(up_position != 0) : 2'd0;
+
+  always_comb begin
+    packet_lost    = 1'b0;
+    lost_held_next = lost_held + 3'(dropped);
+    phase_next     = phase;
+    if (lost_held != 0) begin
+      packet_lost    = 1'b1;
+      lost_held_next = lost_held_next - 3'd1;
+    end else if (phase > 10'(PACKET_BYTES)) begin
+      packet_lost = 1'b1;
+      phase_next  = phase - 10'(PACKET_BYTES);
+    end
+    if (estimate_frame && estimating)
+      phase_next = phase + {1'b0, field_limit};
+    else if (estimate_frame && consuming)
+      phase_next = (up_position == 0 ? 10'(PACKET_BYTES) : {2'd0, up_position}) + {1'b0, field_limit};
+  end
+
+  always_ff @(posedge clk or negedge parse_rst_n)
+    if (!parse_rst_n) begin
+      estimating <= 1'b0;
+      lost_held  <= '0;
+      phase      <= '0;
+      lost_idle  <= 1'b1;
+    end else begin
+      lost_held <= lost_held_next;
+      phase     <= phase_next;
+      lost_idle <= lost_held_next == 0 && phase_next <= 10'(PACKET_BYTES);
+      if (estimate_frame && (estimating || consuming)) estimating <= 1'b1;
+      else if (estimate_end)                            estimating <= 1'b0;
+    end
+
   // packet bytes, CRCs and timestamps
   always_ff @(posedge clk) begin
     if (data_byte && (consuming || at_start)) begin
@@ -563,11 +613,13 @@ module bb_parser
       ev_header_crc    <= 1'b0;
       ev_packet_crc    <= 1'b0;
       ev_packet        <= 1'b0;
+      ev_packet_lost   <= 1'b0;
       ev_crossing_drop <= 1'b0;
     end else begin
       ev_header_crc    <= header_bad;
       ev_packet_crc    <= packet_bad;
       ev_packet        <= packet_good;
+      ev_packet_lost   <= packet_lost;
       ev_crossing_drop <= !crossing_held_n && in_flight;
       if (!crossing_held_n) in_flight <= 1'b0;
       else if (flight_set)  in_flight <= 1'b1;

@@ -43,7 +43,12 @@ module c2rx_core
 
   output logic                  variant,
   output logic [5:0]            locked,
-  output logic [NUM_EVENTS-1:0] events
+  output logic [NUM_EVENTS-1:0] events,
+  output logic [5:0]            packet_lost,
+  output logic [5:0]            record_lost,
+  output logic                  jitter_valid,
+  output logic [1:0]            jitter_group,
+  output logic [21:0]           jitter_value
 );
   // boundary registers on the core side
   logic [5:0]  msg_valid;
@@ -317,7 +322,7 @@ module c2rx_core
   logic [31:0] record_word [6];
   logic [5:0]  record_link_valid, record_link_ready;
   logic [32:0] record_link [6];
-  logic [5:0]  ev_header_crc, ev_packet_crc, ev_packet, ev_parser_drop;
+  logic [5:0]  ev_header_crc, ev_packet_crc, ev_packet, ev_parser_lost, ev_parser_drop;
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_parser
     localparam int DECODER = slice / 3;
@@ -354,6 +359,7 @@ module c2rx_core
       .ev_header_crc   (ev_header_crc[slice]),
       .ev_packet_crc   (ev_packet_crc[slice]),
       .ev_packet       (ev_packet[slice]),
+      .ev_packet_lost  (ev_parser_lost[slice]),
       .ev_crossing_drop(ev_parser_drop[slice])
     );
 
@@ -412,6 +418,10 @@ module c2rx_core
   logic [5:0] ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0] ev_group_packet_out, ev_group_gap, ev_group_reacquire;
   logic       ev_lost_write, ev_retry_read, ev_read_dropped;
+  logic [5:0] ev_record_lost;
+  logic       merger_jitter_valid;
+  logic [1:0] merger_jitter_group;
+  logic [21:0] merger_jitter_value;
 
   logic        cmd_valid, cmd_ready, cmd_write;
   logic [22:0] cmd_addr;
@@ -469,7 +479,10 @@ module c2rx_core
     .ts_gap         (stream_gap),
     .ev_packet_late, .ev_absent, .ev_ring_overflow,
     .ev_group_packet_out, .ev_group_gap, .ev_group_reacquire,
-    .ev_lost_write, .ev_retry_read, .ev_read_dropped
+    .ev_lost_write, .ev_retry_read, .ev_read_dropped, .ev_record_lost,
+    .jitter_valid   (merger_jitter_valid),
+    .jitter_group   (merger_jitter_group),
+    .jitter_value   (merger_jitter_value)
   );
 
   // boundary senders and one relay stage each on the core side; the shell's
@@ -600,20 +613,43 @@ module c2rx_core
   // one relay stage ahead of the boundary register, because the events of
   // the slice band travel up to about 110 tiles to the register file
   logic [NUM_EVENTS-1:0] events_relay;
-  logic [5:0]            locked_relay;
+  logic [5:0]            locked_relay, packet_lost_relay, record_lost_relay;
+  logic                  jitter_valid_relay;
+  logic [1:0]            jitter_group_relay;
+  logic [21:0]           jitter_value_relay;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      events_relay <= '0;
-      locked_relay <= '0;
-      events       <= '0;
-      locked       <= '0;
+      events_relay       <= '0;
+      locked_relay       <= '0;
+      packet_lost_relay  <= '0;
+      record_lost_relay  <= '0;
+      jitter_valid_relay <= 1'b0;
+      events             <= '0;
+      locked             <= '0;
+      packet_lost        <= '0;
+      record_lost        <= '0;
+      jitter_valid       <= 1'b0;
     end else begin
-      events_relay <= core_events;
-      locked_relay <= slice_locked;
-      events       <= events_relay;
-      locked       <= locked_relay;
+      events_relay       <= core_events;
+      locked_relay       <= slice_locked;
+      packet_lost_relay  <= ev_parser_lost;
+      record_lost_relay  <= ev_record_lost;
+      jitter_valid_relay <= merger_jitter_valid;
+      events             <= events_relay;
+      locked             <= locked_relay;
+      packet_lost        <= packet_lost_relay;
+      record_lost        <= record_lost_relay;
+      jitter_valid       <= jitter_valid_relay;
     end
+
+  // the deviation is held between its valid pulses, so it needs no reset
+  always_ff @(posedge clk) begin
+    jitter_group_relay <= merger_jitter_group;
+    jitter_value_relay <= merger_jitter_value;
+    jitter_group       <= jitter_group_relay;
+    jitter_value       <= jitter_value_relay;
+  end
 
   // a constant, so the register map knows the variant while the core is in reset
   assign variant = VARIANT != 0;

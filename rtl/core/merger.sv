@@ -49,7 +49,12 @@ module merger
   output logic [2:0]  ev_group_reacquire,
   output logic        ev_lost_write,
   output logic        ev_retry_read,
-  output logic        ev_read_dropped
+  output logic        ev_read_dropped,
+  output logic [5:0]  ev_record_lost,
+
+  output logic        jitter_valid,
+  output logic [1:0]  jitter_group,
+  output logic [21:0] jitter_value
 );
   localparam int S = NUM_SLICES;
   localparam int GROUPS = VARIANT == 0 ? 1 : NUM_GROUPS;
@@ -1509,6 +1514,31 @@ module merger
         retry_backlog <= retry_backlog + 8'(strobe_retry) - 8'(retry_backlog != '0);
       end
       ev_read_dropped <= drop_now;
+    end
+
+  // statistics: records lost after admission, by slice, and the arrival
+  // error of every admission to a tracking group
+  logic [5:0] lost_left [S];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int k = 0; k < S; k++) lost_left[k] <= '0;
+      ev_record_lost <= '0;
+      jitter_valid <= 1'b0;
+    end else begin
+      for (int k = 0; k < S; k++) begin
+        automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
+        automatic logic lost_here = !drop_here && lost_left[k] != '0;
+        lost_left[k] <= lost_left[k] + (restart_seen ? 6'(lost_pending[k]) : 6'd0) - 6'(lost_here);
+        ev_record_lost[k] <= drop_here || lost_here;
+      end
+      jitter_valid <= admit_now && !apply_start && group_state[apply_group] == GROUP_TRACK;
+    end
+
+  always_ff @(posedge clk)
+    if (admit_now) begin
+      jitter_group <= apply_group;
+      jitter_value <= apply_error;
     end
 
   logic unused;

@@ -70,7 +70,12 @@ module c2rx_shell
 
   input  logic                  core_variant,
   input  logic [5:0]            core_locked,
-  input  logic [NUM_EVENTS-1:0] core_events
+  input  logic [NUM_EVENTS-1:0] core_events,
+  input  logic [5:0]            core_packet_lost,
+  input  logic [5:0]            core_record_lost,
+  input  logic                  core_jitter_valid,
+  input  logic [1:0]            core_jitter_group,
+  input  logic [21:0]           core_jitter_value
 );
   // clocks and resets
   logic        hram_clk, hram_clk90, eth_clk, eth_clk90, ts_clk;
@@ -224,8 +229,17 @@ module c2rx_shell
     .out_data  ({stream_word, stream_first, stream_last, stream_id, stream_gap})
   );
 
-  // a disabled group's packets are discarded here
+  // a disabled group's packets are discarded here, and counted by their
+  // first word
+  logic [2:0] mac_discard;
+
   assign stream_ready = group_enable[stream_id] ? mac_ready : 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) mac_discard <= '0;
+    else
+      for (int group = 0; group < 3; group++)
+        mac_discard[group] <= stream_valid && stream_first && stream_id == 2'(group) && !group_enable[group];
 
   eth_mac u_mac (
     .eth_clk, .eth_clk90, .eth_rst_n,
@@ -259,14 +273,30 @@ module c2rx_shell
   logic [4:0]            mdio_phy_address, mdio_register_address;
   logic [15:0]           mdio_write_data, mdio_read_data;
 
+  logic [5:0]  packet_lost_q, record_lost_q;
+  logic        jitter_valid_q;
+  logic [1:0]  jitter_group_q;
+  logic [21:0] jitter_value_q;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      core_events_q <= '0;
-      locked_q      <= '0;
+      core_events_q  <= '0;
+      locked_q       <= '0;
+      packet_lost_q  <= '0;
+      record_lost_q  <= '0;
+      jitter_valid_q <= 1'b0;
     end else begin
-      core_events_q <= core_events;
-      locked_q      <= core_locked;
+      core_events_q  <= core_events;
+      locked_q       <= core_locked;
+      packet_lost_q  <= core_packet_lost;
+      record_lost_q  <= core_record_lost;
+      jitter_valid_q <= core_jitter_valid;
     end
+
+  always_ff @(posedge core_clk) begin
+    jitter_group_q <= core_jitter_group;
+    jitter_value_q <= core_jitter_value;
+  end
 
   always_ff @(posedge core_clk) variant_q <= core_variant;
 
@@ -316,6 +346,12 @@ module c2rx_shell
     .hram_train_enable, .hram_train_period, .hram_train_start,
     .hram_train_status, .hram_train_taps,
     .hram_strobe_error(ev_hram_strobe),
+    .packet_lost (packet_lost_q),
+    .record_lost (record_lost_q),
+    .mac_discard,
+    .jitter_valid(jitter_valid_q),
+    .jitter_group(jitter_group_q),
+    .jitter_value(jitter_value_q),
     .ev_refused,
     .mdio_start, .mdio_read, .mdio_phy_address, .mdio_register_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data, .mdio_no_response,

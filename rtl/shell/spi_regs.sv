@@ -48,6 +48,13 @@ module spi_regs
   input  logic [31:0]           hram_train_taps [9],
   input  logic                  hram_strobe_error,
 
+  input  logic [5:0]            packet_lost,
+  input  logic [5:0]            record_lost,
+  input  logic [2:0]            mac_discard,
+  input  logic                  jitter_valid,
+  input  logic [1:0]            jitter_group,
+  input  logic [21:0]           jitter_value,
+
   output logic                  ev_refused
 );
   // one netlist serves both variants, so the variant is an input
@@ -92,6 +99,10 @@ module spi_regs
   localparam logic [2:0] GROUP_MAC_HI   = 3'd4;
   localparam logic [2:0] GROUP_MAC_LO   = 3'd5;
 
+  // statistics block at 0x100 + 0x40 g, word offsets within it
+  localparam logic [3:0] STATS_CONTROL = 4'd0;
+  localparam logic [3:0] STATS_LIMIT   = 4'd9;
+
   // PHY management block
   localparam logic [15:0] ADDR_MDIO_COMMAND = 16'h0E0;
   localparam logic [15:0] ADDR_MDIO_STATUS  = 16'h0E4;
@@ -124,6 +135,30 @@ module spi_regs
     if (!regs_rst_n) events_q <= '0;
     else        events_q <= events;
 
+  logic [5:0]  packet_lost_q, record_lost_q;
+  logic [2:0]  mac_discard_q;
+  logic        jitter_valid_q;
+  logic [1:0]  jitter_group_q;
+  logic [21:0] jitter_value_q;
+
+  always_ff @(posedge clk or negedge regs_rst_n)
+    if (!regs_rst_n) begin
+      packet_lost_q  <= '0;
+      record_lost_q  <= '0;
+      mac_discard_q  <= '0;
+      jitter_valid_q <= 1'b0;
+    end else begin
+      packet_lost_q  <= packet_lost;
+      record_lost_q  <= record_lost;
+      mac_discard_q  <= mac_discard;
+      jitter_valid_q <= jitter_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    jitter_group_q <= jitter_group;
+    jitter_value_q <= jitter_value;
+  end
+
   sync_bits #(.WIDTH(32)) u_status (.clk(clk), .rst_n(regs_rst_n), .d(status), .q(status_q));
 
   // address decode
@@ -133,6 +168,10 @@ module spi_regs
 
   function automatic int group_of(input logic [7:5] address);
     return int'(address) - 2;
+  endfunction
+
+  function automatic logic is_stats(input logic [15:6] address);
+    return address[15:8] == 8'h01 && address[7:6] != 2'd3;
   endfunction
 
   function automatic logic is_counter(input logic [15:2] address);
@@ -163,8 +202,21 @@ module spi_regs
   logic [7:0]  counter_index;
   logic [31:0] counter_value;
 
+  // group events 4 and 5 come from the group statistics, or-ed into event
+  // inputs that the shell leaves at 0
+  logic [NUM_EVENTS-1:0] counter_events;
+  logic [2:0]            ev_group_error, ev_group_jitter;
+
+  always_comb begin
+    counter_events = events_q;
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      counter_events[group_event(group, EV_GROUP_PACKET_ERR)] |= ev_group_error[group];
+      counter_events[group_event(group, EV_GROUP_JITTER)]     |= ev_group_jitter[group];
+    end
+  end
+
   reg_counters #(.COUNT(NUM_EVENTS)) u_counters (
-    .clk(clk), .rst_n(regs_rst_n), .events(events_q),
+    .clk(clk), .rst_n(regs_rst_n), .events(counter_events),
     .host_valid(counter_valid), .host_clear(counter_clear), .host_index(counter_index),
     .host_done(counter_done), .host_value(counter_value)
   );
@@ -192,6 +244,9 @@ module spi_regs
   logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip, hit_mdio_command, hit_phy_control, hit_phy_ready;
   logic        hit_hram_control, hit_hram_period, hit_hram_status;
   logic [NUM_GROUPS-1:0] hit_group;
+  logic        hit_stats;
+  logic [1:0]  apply_stats_group;
+  logic [3:0]  apply_stats_field;
   logic        slice_config_bad, command_bad, delay_bad, mdio_bad, period_bad;
   logic        group_value_bad;
   logic        phy_waiting;
@@ -226,6 +281,9 @@ module spi_regs
     for (int group = 0; group < NUM_GROUPS; group++)
       hit_group[group] <= is_group(write_address[15:5]) && group_of(write_address[7:5]) == group
                           && group < group_count;
+    hit_stats        <= is_stats(write_address[15:6]) && write_address[7:6] < group_count;
+    apply_stats_group <= write_address[7:6];
+    apply_stats_field <= write_address[5:2];
     slice_config_bad <= variant && group_value_bad;
     command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                                      || write_data[3:0] == CMD_TS_STOP);
@@ -344,6 +402,48 @@ module spi_regs
     assign rtp_enable[group]   = group < group_count && rtp_enable_q[group];
   end
 
+  // group statistics
+  logic [5:0]  packet_crc, packet_late, ring_overflow;
+  logic [2:0]  packet_out;
+  logic [1:0]  stats_group;
+  logic [3:0]  stats_field;
+  logic [31:0] stats_value;
+
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      packet_crc[slice]    = events_q[slice_event(slice, EV_PACKET_CRC)];
+      packet_late[slice]   = events_q[slice_event(slice, EV_PACKET_LATE)];
+      ring_overflow[slice] = events_q[slice_event(slice, EV_RING_OVERFLOW)];
+    end
+    for (int group = 0; group < NUM_GROUPS; group++)
+      packet_out[group] = events_q[group_event(group, EV_GROUP_PACKET_OUT)];
+  end
+
+  group_stats u_stats (
+    .clk(clk), .rst_n(regs_rst_n), .group_count,
+    .slice_enable, .slice_group,
+    .packet_out, .packet_crc,
+    .packet_lost     (packet_lost_q),
+    .packet_late, .ring_overflow,
+    .record_lost     (record_lost_q),
+    .mac_discard     (mac_discard_q),
+    .jitter_valid    (jitter_valid_q),
+    .jitter_group    (jitter_group_q),
+    .jitter_value    (jitter_value_q),
+    .control_valid   (apply_valid && hit_stats && apply_stats_field == STATS_CONTROL),
+    .control_group   (apply_stats_group),
+    .control_snapshot(apply_data[0]),
+    .control_clear   (apply_data[1]),
+    .limit_valid     (apply_valid && hit_stats && apply_stats_field == STATS_LIMIT),
+    .limit_group     (apply_stats_group),
+    .limit_value     (apply_data[25:4]),
+    .read_group      (stats_group),
+    .read_field      (stats_field),
+    .read_value      (stats_value),
+    .ev_error        (ev_group_error),
+    .ev_jitter       (ev_group_jitter)
+  );
+
   // PHY management
   logic [26:0] mdio_command;
   logic [19:0] phy_ready_time;
@@ -456,10 +556,10 @@ module spi_regs
   logic [3:0]  tap_index;
   logic [1:0]  group_index;
   logic [2:0]  group_field;
-  logic        named_hit, tap_hit, group_hit, fetch_decoded;
+  logic        named_hit, tap_hit, group_hit, stats_hit, fetch_decoded;
   logic [31:0] named_value, tap_value, group_value;
-  logic [31:0] named_held, tap_held, group_held;
-  logic        named_hit_held, tap_hit_held, group_hit_held, select_pending;
+  logic [31:0] named_held, tap_held, group_held, stats_held;
+  logic        named_hit_held, tap_hit_held, group_hit_held, stats_hit_held, select_pending;
 
   // every named register lies below 0x100 and addresses are word aligned, so the
   // index is a function of address bits 7:2 alone
@@ -484,6 +584,9 @@ module spi_regs
     group_hit   <= is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
     group_index <= 2'(group_of(fetch_address[7:5]));
     group_field <= fetch_address[4:2];
+    stats_hit   <= is_stats(fetch_address[15:6]) && fetch_address[7:6] < group_count;
+    stats_group <= fetch_address[7:6];
+    stats_field <= fetch_address[5:2];
   end
 
   always_ff @(posedge clk or negedge regs_rst_n)
@@ -549,9 +652,11 @@ module spi_regs
       named_held     <= named_value;
       tap_held       <= tap_value;
       group_held     <= group_value;
+      stats_held     <= stats_value;
       named_hit_held <= named_hit;
       tap_hit_held   <= tap_hit;
       group_hit_held <= group_hit;
+      stats_hit_held <= stats_hit;
     end
 
   // a read prefetches the next word, so the high halves are taken at the
@@ -576,7 +681,8 @@ module spi_regs
       if (fetch_address == ADDR_BASE_LO) base_high_pending <= time_base[47:32];
     end
     if (select_pending)
-      fetch_data <= named_hit_held ? named_held : tap_hit_held ? tap_held : group_hit_held ? group_held : 32'd0;
+      fetch_data <= named_hit_held ? named_held : tap_hit_held ? tap_held : group_hit_held ? group_held
+                  : stats_hit_held ? stats_held : 32'd0;
     else if (counter_done)
       fetch_data <= counter_value;
   end

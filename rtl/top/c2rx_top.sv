@@ -57,6 +57,10 @@ module c2rx_top #(
   logic                  core_variant;
   logic [5:0]            core_locked;
   logic [NUM_EVENTS-1:0] core_events;
+  logic [5:0]            core_packet_lost, core_record_lost;
+  logic                  core_jitter_valid;
+  logic [1:0]            core_jitter_group;
+  logic [21:0]           core_jitter_value;
 
   c2rx_shell u_shell (
     .osc_25m, .ref_27m, .reset_n, .link_clk, .link_data, .ts_broadcast,
@@ -71,7 +75,8 @@ module c2rx_top #(
     .hr_wdata_valid, .hr_wdata_ready, .hr_wdata,
     .hr_rdata_valid, .hr_rdata, .hr_rdata_error, .hr_write_done, .hr_restart,
     .ts_valid, .ts_ready, .ts_word, .ts_first, .ts_last, .ts_stream, .ts_gap,
-    .core_variant, .core_locked, .core_events
+    .core_variant, .core_locked, .core_events,
+    .core_packet_lost, .core_record_lost, .core_jitter_valid, .core_jitter_group, .core_jitter_value
   );
 
   c2rx_core #(.VARIANT(VARIANT)) u_core (
@@ -92,7 +97,12 @@ module c2rx_top #(
     .ts_valid, .ts_ready, .ts_word, .ts_first, .ts_last, .ts_stream, .ts_gap,
     .variant        (core_variant),
     .locked         (core_locked),
-    .events         (core_events)
+    .events         (core_events),
+    .packet_lost    (core_packet_lost),
+    .record_lost    (core_record_lost),
+    .jitter_valid   (core_jitter_valid),
+    .jitter_group   (core_jitter_group),
+    .jitter_value   (core_jitter_value)
   );
 
 endmodule
