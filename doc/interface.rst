@@ -452,10 +452,10 @@ block returns values of one instant. Bit 1 sets the live values to 0. Together t
 close one interval and open the next, and every event reaches the live values in
 exactly one cycle, so it is counted in exactly one interval.
 
-The events of slice k are counted in the group that SLICE_CONFIG gives slice k in the
-cycle in which the event reaches the register file, which is 5 ``core_clk`` cycles
-after the pulse of the unit that finds it. Events of a disabled slice are counted
-nowhere. The per-cause counts and the deviations come from these units:
+Every event is counted in one cycle, which is 4 ``core_clk`` cycles after the pulse
+of the parser or merger output that gives it, 5 cycles for a deviation and 1 cycle
+for a discard at the MAC input. The events of slice k are counted in the group that
+SLICE_CONFIG gives slice k, and the events of a disabled slice are counted nowhere. The per-cause counts and the deviations come from these units:
 
 =================  ==========================================================================
 Count              Each packet of a member slice that is
@@ -560,8 +560,8 @@ snapshot and clear in one write        starts from 0 after that cycle, so no eve
 read of a snapshot register in the     the value of the new snapshot when the word is
 cycle of a snapshot                    requested in that cycle or later, the old one
                                        before
-JITTER_LIMIT in traffic                applies to deviations that reach the register file
-                                       from the cycle after the write is applied
+JITTER_LIMIT in traffic                applies to deviations counted two or more cycles
+                                       after the write is applied
 COUNTER clear of group event 4 or 5    the statistics are not touched, and a STATS_CONTROL
                                        clear does not touch the counters
 =====================================  ===================================================

@@ -157,7 +157,7 @@ counts two kinds of packet.
   at the first byte. The frame adds L to P, and each time P exceeds 191 a packet is
   counted and 191 taken off. Frames of this kind that follow go on from the P that
   is left. The estimate ends at the next frame that has a valid header, at a marked
-  frame and at ``flush``. It does not start when no packet was being followed at the
+  frame (also when it is not ok) and at ``flush``. It does not start when no packet was being followed at the
   loss (after a reset, a flush or a marked frame, before the first SYNCD).
 
 When the frames in question were full and the packets ran back to back, the

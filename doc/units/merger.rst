@@ -270,9 +270,9 @@ in one of those cycles is pulsed first and the restart's records wait. The sum o
 ``ev_record_lost`` over the slices therefore equals ``ev_lost_write`` plus
 ``ev_read_dropped``, and the pulses of a restart end at most 24 cycles after it.
 
-The arrival deviation is e = ``now`` − x − O, the arrival error of the admission
-(Time arithmetic), taken in the cycle in which the admission is applied. It is
-given for every record admitted to a group in TRACK, by an ordinary admission or a
+The arrival deviation is e = ``now`` − x − O, the arrival error that decides the
+admission (Time arithmetic), formed from ``now`` three cycles before the decision. It
+is given for every record admitted to a group in TRACK, by an ordinary admission or a
 rejoin, and not for a group start, for a record admitted in ACQUIRE or for a record
 dropped for any reason. ``jitter_valid`` is 1 in the cycle after the admission is
 applied, with the group and e on ``jitter_group`` and ``jitter_value``. The state of
