@@ -361,14 +361,13 @@ STATS_CONTROL
   them belongs to the same ``core_clk`` cycle (see Group statistics).
 
 STATS_PACKETS
-  Packets released by the group (the events of group event 0), bits 23:0. The count
-  saturates at 0xFFFFFF. Bit 31 is set when any of the group's deviations was measured
-  in the interval, so that JITTER_LATE and JITTER_EARLY of 0 can be told from no
-  measurement.
+  Packets released by the group (the events of group event 0), bits 23:0, counted
+  modulo 2^24. Bit 31 is set when the count has passed 0xFFFFFF in the interval.
 
 STATS_CRC, STATS_FRAME_LOSS, STATS_MERGER_DROP, STATS_MAC_DROP
-  Packet errors of the group by cause, bits 15:0 each, saturating at 0xFFFF. The
-  causes are defined under Group statistics.
+  Packet errors of the group by cause, bits 15:0 each, counted modulo 2^16, with bit
+  31 set when the count has passed 0xFFFF in the interval. The causes are defined
+  under Group statistics.
 
 JITTER_LATE, JITTER_EARLY
   The largest and the smallest arrival deviation of the interval, in 27 MHz periods as
@@ -377,7 +376,10 @@ JITTER_LATE, JITTER_EARLY
   both read 0 when no deviation of that sign was measured.
 
 JITTER_COUNT
-  Packets whose absolute deviation exceeded the limit, bits 15:0, saturating at 0xFFFF.
+  Packets whose absolute deviation exceeded the limit, bits 15:0, counted modulo 2^16,
+  with bit 31 set when the count has passed 0xFFFF in the interval. Bit 30 is set when
+  any deviation of the group was measured in the interval, so that JITTER_LATE and
+  JITTER_EARLY of 0 can be told from no measurement.
 
 JITTER_LIMIT
   Bits 25:4 give the deviation limit in 27 MHz periods, a multiple of 16. Bits 3:0 and
@@ -453,8 +455,8 @@ close one interval and open the next, and every event reaches the live values in
 exactly one cycle, so it is counted in exactly one interval.
 
 Every event is counted in one cycle, which is 4 ``core_clk`` cycles after the pulse
-of the parser or merger output that gives it, 5 cycles for a deviation and 1 cycle
-for a discard at the MAC input. The events of slice k are counted in the group that
+of the parser or merger output that gives it, 5 cycles for a deviation (6 when it
+meets a snapshot or clear of its group) and 1 cycle for a discard at the MAC input. The events of slice k are counted in the group that
 SLICE_CONFIG gives slice k, and the events of a disabled slice are counted nowhere. The per-cause counts and the deviations come from these units:
 
 =================  ==========================================================================
@@ -487,7 +489,7 @@ points. STATS_MAC_DROP is not added, because its packets are in STATS_PACKETS
 already; the packets of a group that reach the MAC are STATS_PACKETS less
 STATS_MAC_DROP. The sum is exact when all of these hold over the interval:
 
-* no count of the sum has saturated,
+* no count of the sum has bit 31 set,
 * every frame that failed decoding or its header check carried a full data field
   (DFL = K − 80) and the packets ran back to back across it, which a headend with a
   constant packet stream and no padding gives,
@@ -550,13 +552,16 @@ HRAM_TRAIN_CONTROL bit 1 in traffic    the training starts after the transaction
 HRAM_TRAIN_PERIOD in traffic           the new interval applies from the end of the next
                                        round
 read of HRAM_TAP during a round        the snapshot of the previous training or round
-statistics event in the cycle of a     counted in the new snapshot and in the live value
+packet or error event in the cycle of  counted in the new snapshot and in the live value
 STATS_CONTROL snapshot
-statistics event in the cycle of a     discarded; the live value starts from 0 after that
+packet or error event in the cycle of  discarded; the live value starts from 0 after that
 STATS_CONTROL clear                    cycle
-statistics event in the cycle of a     counted in the new snapshot only; the live value
+packet or error event in the cycle of  counted in the new snapshot only; the live value
 snapshot and clear in one write        starts from 0 after that cycle, so no event is lost
                                        or counted twice
+deviation in the cycle of a snapshot   counted one cycle later, so it belongs to the
+or clear of its group                  next interval, or to the live values alone after
+                                       a snapshot without a clear
 read of a snapshot register in the     the value of the new snapshot when the word is
 cycle of a snapshot                    requested in that cycle or later, the old one
                                        before

@@ -168,8 +168,9 @@ packet start. Packets skipped before SYNCD at a marked frame, at a packet bounda
 that disagrees with SYNCD and after a flush are not counted.
 
 The output pulses at most once per cycle, one cycle or more after the loss or the
-frame that caused it. A frame is not taken from the store while pulses are still
-due, which delays it by at most 5 cycles after a lost frame.
+frame that caused it. The dropped packets are pulsed first, and the estimate takes
+the frame's field one cycle after the frame. A frame is not taken from the store
+while pulses are still due, which delays it by at most 6 cycles after a lost frame.
 
 Records
 -------

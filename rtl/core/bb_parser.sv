@@ -459,11 +459,13 @@ module bb_parser
   // lost packets
   // The packets dropped at a loss are counted as they are, and those that
   // begin inside a frame with an untrusted header are estimated from its
-  // longest data field and the byte phase of the stream. A frame is not
-  // taken while pulses are due, so a new estimate never meets a drain.
+  // longest data field and the byte phase of the stream. The phase takes
+  // the field in the cycle after the frame, through the adder that also
+  // drains it, and no frame is taken while pulses are due.
   logic       estimate_frame, estimate_end, estimating, packet_lost;
-  logic [2:0] lost_held, lost_held_next;
-  logic [9:0] phase, phase_next;
+  logic       field_due, phase_over;
+  logic [2:0] lost_held;
+  logic [9:0] phase, phase_step;
   logic [1:0] dropped;
 
   assign estimate_frame = (parse_state == START && !frame_good && !frame_marked)
@@ -471,34 +473,24 @@ module bb_parser
   assign estimate_end   = flush_now || (parse_state == START && frame_marked)
                        || (parse_state == HEADER && take_byte && position == 4'd9 && header_valid);
   assign dropped        = lose || flush_now ? 2'(pending_valid) + 2'(up_position != 0) : 2'd0;
-
-  always_comb begin
-    packet_lost    = 1'b0;
-    lost_held_next = lost_held + 3'(dropped);
-    phase_next     = phase;
-    if (lost_held != 0) begin
-      packet_lost    = 1'b1;
-      lost_held_next = lost_held_next - 3'd1;
-    end else if (phase > 10'(PACKET_BYTES)) begin
-      packet_lost = 1'b1;
-      phase_next  = phase - 10'(PACKET_BYTES);
-    end
-    if (estimate_frame && estimating)
-      phase_next = phase + {1'b0, field_limit};
-    else if (estimate_frame && consuming)
-      phase_next = (up_position == 0 ? 10'(PACKET_BYTES) : {2'd0, up_position}) + {1'b0, field_limit};
-  end
+  assign phase_over     = phase > 10'(PACKET_BYTES);
+  assign phase_step     = field_due ? {1'b0, field_limit} : -10'(PACKET_BYTES);
+  assign packet_lost    = lost_held != 0 || (!field_due && phase_over);
+  assign lost_idle      = lost_held == 0 && !field_due && !phase_over;
 
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
       estimating <= 1'b0;
+      field_due  <= 1'b0;
       lost_held  <= '0;
       phase      <= '0;
-      lost_idle  <= 1'b1;
     end else begin
-      lost_held <= lost_held_next;
-      phase     <= phase_next;
-      lost_idle <= lost_held_next == 0 && phase_next <= 10'(PACKET_BYTES);
+      lost_held <= lost_held + 3'(dropped) - 3'(lost_held != 0);
+      field_due <= estimate_frame && (estimating || consuming);
+      if (estimate_frame && !estimating && consuming)
+        phase <= up_position == 0 ? 10'(PACKET_BYTES) : {2'd0, up_position};
+      else if (field_due || (lost_held == 0 && phase_over))
+        phase <= phase + phase_step;
       if (estimate_frame && (estimating || consuming)) estimating <= 1'b1;
       else if (estimate_end)                            estimating <= 1'b0;
     end

@@ -1518,7 +1518,7 @@ module merger
 
   // statistics: records lost after admission, by slice, and the arrival
   // error of every admission to a tracking group
-  logic [5:0] lost_left [S];
+  logic [4:0] lost_left [S];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1529,7 +1529,10 @@ module merger
       for (int k = 0; k < S; k++) begin
         automatic logic drop_here = drop_now && drop_slice == slice_t'(k);
         automatic logic lost_here = !drop_here && lost_left[k] != '0;
-        lost_left[k] <= lost_left[k] + (restart_seen ? 6'(lost_pending[k]) : 6'd0) - 6'(lost_here);
+        // restarts are a controller training apart, so a backlog has always
+        // drained before the next one loads
+        if (restart_seen) lost_left[k] <= lost_pending[k];
+        else if (lost_here) lost_left[k] <= lost_left[k] - 1'b1;
         ev_record_lost[k] <= drop_here || lost_here;
       end
       jitter_valid <= admit_now && !apply_start && group_state[apply_group] == GROUP_TRACK;

@@ -45,16 +45,10 @@ module group_stats
     return count;
   endfunction
 
-  function automatic logic [15:0] saturated(input logic [15:0] value, input logic [2:0] increment);
-    logic [16:0] sum;
-    sum = {1'b0, value} + 17'(increment);
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
-
   // membership from the register file's own settings
   logic [S-1:0] member [G];
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) begin
       for (int g = 0; g < G; g++) member[g] <= '0;
     end else begin
@@ -64,44 +58,59 @@ module group_stats
     end
 
   // deviation: magnitude and the group's limit first, then the compares
-  // against the live peaks in the cycle that updates them
-  logic       deviation_valid;
+  // against the live peaks in the cycle that updates them. A deviation that
+  // meets a snapshot or clear of its group waits one cycle, so the peaks are
+  // copied and cleared without a multiplexer; admissions are far more than
+  // two cycles apart, so the next deviation never finds it waiting.
+  logic       deviation_valid, deviation_waits;
   logic [1:0] deviation_group;
   deviation_t deviation, magnitude, limit_selected;
   deviation_t limit [G];
 
-  always_ff @(posedge clk or negedge rst_n)
+  assign deviation_waits = deviation_valid && control_valid && control_group == deviation_group
+                           && (control_snapshot || control_clear);
+
+  always_ff @(posedge clk)
     if (!rst_n) deviation_valid <= 1'b0;
-    else        deviation_valid <= jitter_valid;
+    else        deviation_valid <= jitter_valid || deviation_waits;
 
-  always_ff @(posedge clk) begin
-    deviation_group <= jitter_group;
-    deviation       <= jitter_value;
-    magnitude       <= jitter_value[21] ? -jitter_value : jitter_value;
-    limit_selected  <= limit[jitter_group];
-  end
+  always_ff @(posedge clk)
+    if (!deviation_waits) begin
+      deviation_group <= jitter_group;
+      deviation       <= jitter_value;
+      magnitude       <= jitter_value[21] ? -jitter_value : jitter_value;
+      limit_selected  <= limit[jitter_group];
+    end
 
-  // live values, snapshots and the event backlog of each group
-  logic [23:0] live_packets [G], snap_packets [G];
-  logic [15:0] live_crc [G], snap_crc [G];
-  logic [15:0] live_frame [G], snap_frame [G];
-  logic [15:0] live_drop [G], snap_drop [G];
-  logic [15:0] live_mac [G], snap_mac [G];
-  logic [15:0] live_count [G], snap_count [G];
-  deviation_t  live_late [G], snap_late [G];
-  deviation_t  live_early [G], snap_early [G];
-  logic        live_measured [G], snap_measured [G];
-  logic [7:0]  backlog [G];
+  // live values and the event backlog of each group. The counts wrap and
+  // keep a sticky flag, and the clear shares the synchronous reset of the
+  // flip-flops, so neither costs a multiplexer per bit. The whole block
+  // takes its reset synchronously, which works because the core reset is
+  // held for at least two edges of the running clock.
+  typedef struct packed {
+    logic        measured;
+    logic [5:0]  wrapped;
+    logic [23:0] packets;
+    logic [15:0] crc;
+    logic [15:0] frame;
+    logic [15:0] drop;
+    logic [15:0] mac;
+    logic [15:0] count;
+    deviation_t  late;
+    deviation_t  early;
+  } stats_t;
+
+  stats_t     live [G], next [G], held [G];
+  logic [G-1:0] snapshot, clear;
+  logic [7:0] backlog [G];
 
   for (genvar g = 0; g < G; g++) begin : gen_group
     logic [2:0]  add_crc, add_frame, add_drop;
-    logic        add_packet, add_mac, measured, over;
+    logic        add_packet, add_mac, measured, over, raise, lower;
     logic [4:0]  errors;
-    logic [23:0] packets;
-    logic [15:0] crc, frame, drop, mac, count;
-    deviation_t  late, early;
     logic [8:0]  due;
-    logic        snapshot, clear;
+    logic [24:0] packets;
+    logic [16:0] crc, frame, drop, mac, count;
 
     // late and overflow drops come from one admission per cycle, so at most
     // one of them is set across the slices
@@ -110,82 +119,60 @@ module group_stats
     assign add_frame  = ones(packet_lost & member[g]);
     assign add_drop   = ones(record_lost & member[g]) + 3'(|((packet_late | ring_overflow) & member[g]));
     assign add_mac    = mac_discard[g];
-    assign measured   = deviation_valid && deviation_group == 2'(g);
+    assign measured   = deviation_valid && !deviation_waits && deviation_group == 2'(g);
     assign over       = measured && magnitude > limit_selected;
     assign errors     = 5'(add_crc) + 5'(add_frame) + 5'(add_drop) + 5'(add_mac);
 
-    assign packets = live_packets[g] == '1 ? live_packets[g] : live_packets[g] + 24'(add_packet);
-    assign crc     = saturated(live_crc[g], add_crc);
-    assign frame   = saturated(live_frame[g], add_frame);
-    assign drop    = saturated(live_drop[g], add_drop);
-    assign mac     = saturated(live_mac[g], 3'(add_mac));
-    assign count   = saturated(live_count[g], 3'(over));
-    assign late    = measured && $signed(deviation) > $signed(live_late[g]) ? deviation : live_late[g];
-    assign early   = measured && $signed(deviation) < $signed(live_early[g]) ? deviation : live_early[g];
-    assign due     = 9'(backlog[g]) + 9'(errors);
+    assign packets = {1'b0, live[g].packets} + 25'(add_packet);
+    assign crc     = {1'b0, live[g].crc} + 17'(add_crc);
+    assign frame   = {1'b0, live[g].frame} + 17'(add_frame);
+    assign drop    = {1'b0, live[g].drop} + 17'(add_drop);
+    assign mac     = {1'b0, live[g].mac} + 17'(add_mac);
+    assign count   = {1'b0, live[g].count} + 17'(over);
 
-    assign snapshot = control_valid && control_group == 2'(g) && control_snapshot;
-    assign clear    = control_valid && control_group == 2'(g) && control_clear;
+    always_comb begin
+      next[g]          = live[g];
+      next[g].measured = live[g].measured || measured;
+      next[g].wrapped  = live[g].wrapped | {count[16], mac[16], drop[16], frame[16], crc[16], packets[24]};
+      next[g].packets  = packets[23:0];
+      next[g].crc      = crc[15:0];
+      next[g].frame    = frame[15:0];
+      next[g].drop     = drop[15:0];
+      next[g].mac      = mac[15:0];
+      next[g].count    = count[15:0];
+      if (raise) next[g].late = deviation;
+      if (lower) next[g].early = deviation;
+    end
 
-    always_ff @(posedge clk or negedge rst_n)
+    assign raise = measured && $signed(deviation) > $signed(live[g].late);
+    assign lower = measured && $signed(deviation) < $signed(live[g].early);
+
+    assign snapshot[g] = control_valid && control_group == 2'(g) && control_snapshot;
+    assign clear[g]    = control_valid && control_group == 2'(g) && control_clear;
+
+    // a snapshot takes this cycle's events, and a clear starts the next
+    // interval after them, so a snapshot with a clear loses nothing
+    always_ff @(posedge clk)
+      if (!rst_n || clear[g]) live[g] <= '0;
+      else                    live[g] <= next[g];
+
+    // no deviation is measured in the cycle of a snapshot, so the peaks are
+    // copied from the live registers
+    always_ff @(posedge clk)
+      if (!rst_n) held[g] <= '0;
+      else if (snapshot[g]) begin
+        held[g]       <= next[g];
+        held[g].late  <= live[g].late;
+        held[g].early <= live[g].early;
+      end
+
+    always_ff @(posedge clk)
       if (!rst_n) begin
-        live_packets[g]  <= '0;
-        live_crc[g]      <= '0;
-        live_frame[g]    <= '0;
-        live_drop[g]     <= '0;
-        live_mac[g]      <= '0;
-        live_count[g]    <= '0;
-        live_late[g]     <= '0;
-        live_early[g]    <= '0;
-        live_measured[g] <= 1'b0;
-        snap_packets[g]  <= '0;
-        snap_crc[g]      <= '0;
-        snap_frame[g]    <= '0;
-        snap_drop[g]     <= '0;
-        snap_mac[g]      <= '0;
-        snap_count[g]    <= '0;
-        snap_late[g]     <= '0;
-        snap_early[g]    <= '0;
-        snap_measured[g] <= 1'b0;
-        limit[g]         <= '1;
-        backlog[g]       <= '0;
-        ev_error[g]      <= 1'b0;
-        ev_jitter[g]     <= 1'b0;
+        limit[g]          <= '1;
+        backlog[g]        <= '0;
+        ev_error[g]       <= 1'b0;
+        ev_jitter[g]      <= 1'b0;
       end else begin
-        // a snapshot takes this cycle's events, and a clear starts the next
-        // interval after them, so a snapshot with a clear loses nothing
-        if (snapshot) begin
-          snap_packets[g]  <= packets;
-          snap_crc[g]      <= crc;
-          snap_frame[g]    <= frame;
-          snap_drop[g]     <= drop;
-          snap_mac[g]      <= mac;
-          snap_count[g]    <= count;
-          snap_late[g]     <= late;
-          snap_early[g]    <= early;
-          snap_measured[g] <= live_measured[g] || measured;
-        end
-        if (clear) begin
-          live_packets[g]  <= '0;
-          live_crc[g]      <= '0;
-          live_frame[g]    <= '0;
-          live_drop[g]     <= '0;
-          live_mac[g]      <= '0;
-          live_count[g]    <= '0;
-          live_late[g]     <= '0;
-          live_early[g]    <= '0;
-          live_measured[g] <= 1'b0;
-        end else begin
-          live_packets[g]  <= packets;
-          live_crc[g]      <= crc;
-          live_frame[g]    <= frame;
-          live_drop[g]     <= drop;
-          live_mac[g]      <= mac;
-          live_count[g]    <= count;
-          live_late[g]     <= late;
-          live_early[g]    <= early;
-          live_measured[g] <= live_measured[g] || measured;
-        end
         if (limit_valid && limit_group == 2'(g)) limit[g] <= limit_value;
 
         // group event 4, one pulse per error
@@ -193,24 +180,28 @@ module group_stats
         backlog[g]   <= due == '0 ? 8'd0 : due > 9'd256 ? 8'hFF : 8'(due - 9'd1);
         ev_jitter[g] <= over;
       end
+
+    assign due = 9'(backlog[g]) + 9'(errors);
   end
+
+  stats_t snapshot_word;
+
+  assign snapshot_word = held[read_group];
 
   // snapshot read, word index within the group's block
   always_comb begin
     read_value = '0;
-    for (int g = 0; g < G; g++)
-      if (read_group == 2'(g))
-        case (read_field)
-          4'd1: read_value = {snap_measured[g], 7'd0, snap_packets[g]};
-          4'd2: read_value = {16'd0, snap_crc[g]};
-          4'd3: read_value = {16'd0, snap_frame[g]};
-          4'd4: read_value = {16'd0, snap_drop[g]};
-          4'd5: read_value = {16'd0, snap_mac[g]};
-          4'd6: read_value = {{6{snap_late[g][21]}}, snap_late[g], 4'd0};
-          4'd7: read_value = {{6{snap_early[g][21]}}, snap_early[g], 4'd0};
-          4'd8: read_value = {16'd0, snap_count[g]};
-          4'd9: read_value = {6'd0, limit[g], 4'd0};
-          default: ;
-        endcase
+    case (read_field)
+      4'd1: read_value = {snapshot_word.wrapped[0], 7'd0, snapshot_word.packets};
+      4'd2: read_value = {snapshot_word.wrapped[1], 15'd0, snapshot_word.crc};
+      4'd3: read_value = {snapshot_word.wrapped[2], 15'd0, snapshot_word.frame};
+      4'd4: read_value = {snapshot_word.wrapped[3], 15'd0, snapshot_word.drop};
+      4'd5: read_value = {snapshot_word.wrapped[4], 15'd0, snapshot_word.mac};
+      4'd6: read_value = {{6{snapshot_word.late[21]}}, snapshot_word.late, 4'd0};
+      4'd7: read_value = {{6{snapshot_word.early[21]}}, snapshot_word.early, 4'd0};
+      4'd8: read_value = {snapshot_word.wrapped[5], snapshot_word.measured, 14'd0, snapshot_word.count};
+      4'd9: read_value = {6'd0, limit[read_group], 4'd0};
+      default: ;
+    endcase
   end
 endmodule

@@ -210,8 +210,10 @@ module spi_regs
   always_comb begin
     counter_events = events_q;
     for (int group = 0; group < NUM_GROUPS; group++) begin
-      counter_events[group_event(group, EV_GROUP_PACKET_ERR)] |= ev_group_error[group];
-      counter_events[group_event(group, EV_GROUP_JITTER)]     |= ev_group_jitter[group];
+      counter_events[group_event(group, EV_GROUP_PACKET_ERR)] = events_q[group_event(group, EV_GROUP_PACKET_ERR)]
+                                                                | ev_group_error[group];
+      counter_events[group_event(group, EV_GROUP_JITTER)]     = events_q[group_event(group, EV_GROUP_JITTER)]
+                                                                | ev_group_jitter[group];
     end
   end
 
