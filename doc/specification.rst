@@ -539,8 +539,8 @@ time base, restart     timestamp          merger             35        shell and
                                                                        boundary, both free
 configuration          register file      merger             adjacent  shell and core           0       short
                                                                        boundary
-events, lock state     every core region  register file      up to     relay, core and shell    1       28
-                                                             111       boundary, all free
+events, lock state,    every core region  register file      up to     relay, core and shell    1       28
+statistics                                                   111       boundary, all free
 demapper to decoder    slice k (bit       decoder k / 3      adjacent  dual-clock block RAM     0       short
                        deinterleaver)
 decoder to parser      decoder k / 3      slice k            up to 12  decoder output,          0       12

@@ -610,7 +610,11 @@ run whose copies were taken while the tree held merge conflict markers in
 failing checks. F8 (merger) and F9 (deinterleaver) were drawn by
 ``flow/faults.py --draw`` in the files of the read repeat and the outage
 rules before any run. On a clone of commit 9a0723d all 9 are caught, in 0 to
-157 s each.
+157 s each. F10 was drawn the same way in ``rtl/shell/group_stats.sv``, the
+group statistics of the register file, with ``top_b`` as its check. No bench
+reads the statistics block or group events 4 and 5 yet, so ``top_b`` does not
+catch it, and ``make faults`` fails on that row until the top-level cases
+check the statistics.
 
 Results
 -------

@@ -71,7 +71,10 @@ read, the SPI frame's inputs, the permission of the boundary receive buffers,
 and the merger's admission operands and hold test (commits 8359114 to
 c13fd75, `runs/shell_mac_timing.md`, `runs/ooc_merger.md`). The RTL of this
 state is that of commit c13fd75; the commits after it change documents,
-records and flow scripts only. `.ci/run` on a clean clone of commit fff9ff7
+records and flow scripts only, up to the per-group packet-error and
+arrival-deviation statistics that the requirements add after the release
+(commits d900eb1 to 983b787, `doc/interface.rst`, Group statistics), whose
+runs are given in their rows below. `.ci/run` on a clean clone of commit fff9ff7
 (RTL of c13fd75) with an empty HOME passed in 25 minutes 59 seconds on a
 machine loaded by four full-size runs and six groups of top-level cases
 (load average about 16 on 15 cores): the model and flow tests, the 38
@@ -119,18 +122,29 @@ revision (known issue 1).
 | Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks); before, on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | `make full-length` on a clone of commit 1ca43cd: all three pass with the figures of the RTL of commit 513d5d8 (`runs/full_length.md`), 5,484, 1,290 and 2,288 checks; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any (known issue 11) |
 
-Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b` on commit
-c13fd75; logic cells from nextpnr's packer), with the RTL of 5a52aca (CI run
-of commit 5b8dba8) and release 1.0 (commit fe2a789) for comparison:
+Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b`; logic
+cells from nextpnr's packer) with the group statistics (commit 983b787), on
+commit c13fd75 before them, and with the RTL of 5a52aca (CI run of commit
+5b8dba8) and release 1.0 (commit fe2a789) for comparison:
 
 | Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
 |---|---|---|---|---|---|---|---|
-| A | 49,210 | 4,912 | 491 | 57,538 | 188 | 6 | 66,163 (79.1%) |
-| B | 50,101 | 5,066 | 491 | 58,044 | 188 | 6 | 67,418 (80.6%) |
+| A, statistics | 50,344 | 5,279 | 491 | 58,993 | 188 | 6 | 68,243 (81.6%) |
+| B, statistics | 51,376 | 5,433 | 491 | 59,505 | 188 | 6 | 69,639 (83.3%) |
+| A, c13fd75 | 49,210 | 4,912 | 491 | 57,538 | 188 | 6 | 66,163 (79.1%) |
+| B, c13fd75 | 50,101 | 5,066 | 491 | 58,044 | 188 | 6 | 67,418 (80.6%) |
 | A, 5a52aca | 49,385 | 4,873 | 491 | 57,488 | 188 | 6 | 66,220 (79.2%) |
 | B, 5a52aca | 50,223 | 5,027 | 491 | 57,994 | 188 | 6 | 67,422 (80.6%) |
 | A, release 1.0 | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
 | B, release 1.0 | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
+
+The statistics add 2,080 logic cells and 1,455 flip-flops to variant A and
+2,221 and 1,461 to variant B. Of these, the register file's `group_stats`
+takes 823 LUT4, 289 CCU2C and 1,113 flip-flops synthesized alone, the same in
+both variants because the shell is shared, and its snapshot read multiplexer
+is the largest part. The six parsers' lost packet estimate and the merger's
+per-slice lost records take the rest. No place and route has run on this
+netlist.
 
 Run 35 of variant A and run 7 of variant B used the netlists of commit
 1ca43cd, which differ only in the register read decode and the ARP checks
