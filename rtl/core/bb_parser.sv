@@ -457,11 +457,9 @@ module bb_parser
     end
 
   // lost packets
-  // The packets dropped at a loss are counted as they are, and those that
-  // begin inside a frame with an untrusted header are estimated from its
-  // longest data field and the byte phase of the stream. The phase takes
-  // the field in the cycle after the frame, through the adder that also
-  // drains it, and no frame is taken while pulses are due.
+  // packets that begin inside a frame with an untrusted header are estimated
+  // from its longest field and the byte phase, and no frame is taken while
+  // pulses are due, so an estimate never meets a drain
   logic       estimate_frame, estimate_end, estimating, packet_lost;
   logic       field_due, phase_over;
   logic [2:0] lost_held;

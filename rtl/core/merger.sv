@@ -1516,8 +1516,7 @@ module merger
       ev_read_dropped <= drop_now;
     end
 
-  // statistics: records lost after admission, by slice, and the arrival
-  // error of every admission to a tracking group
+  // statistics outputs
   logic [4:0] lost_left [S];
 
   always_ff @(posedge clk or negedge rst_n)

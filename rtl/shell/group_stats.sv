@@ -57,11 +57,9 @@ module group_stats
           member[g][k] <= slice_enable[k] && slice_group[k] == 2'(g) && 2'(g) < group_count;
     end
 
-  // deviation: magnitude and the group's limit first, then the compares
-  // against the live peaks in the cycle that updates them. A deviation that
-  // meets a snapshot or clear of its group waits one cycle, so the peaks are
-  // copied and cleared without a multiplexer; admissions are far more than
-  // two cycles apart, so the next deviation never finds it waiting.
+  // deviation, magnitude and limit
+  // a deviation that meets a snapshot or clear of its group waits one cycle,
+  // so the peaks need no multiplexer; admissions are at least 49 cycles apart
   logic       deviation_valid, deviation_waits;
   logic [1:0] deviation_group;
   deviation_t deviation, magnitude, limit_selected;
@@ -82,11 +80,9 @@ module group_stats
       limit_selected  <= limit[jitter_group];
     end
 
-  // live values and the event backlog of each group. The counts wrap and
-  // keep a sticky flag, and the clear shares the synchronous reset of the
-  // flip-flops, so neither costs a multiplexer per bit. The whole block
-  // takes its reset synchronously, which works because the core reset is
-  // held for at least two edges of the running clock.
+  // live values and the event backlog of each group
+  // the clear shares the synchronous reset of the flip-flops to save a
+  // multiplexer per bit; the core reset lasts at least two clock edges
   typedef struct packed {
     logic        measured;
     logic [5:0]  wrapped;
@@ -156,8 +152,7 @@ module group_stats
       if (!rst_n || clear[g]) live[g] <= '0;
       else                    live[g] <= next[g];
 
-    // no deviation is measured in the cycle of a snapshot, so the peaks are
-    // copied from the live registers
+    // no deviation is measured in a snapshot cycle, so the peaks come from live
     always_ff @(posedge clk)
       if (!rst_n) held[g] <= '0;
       else if (snapshot[g]) begin
