@@ -81,7 +81,7 @@ module group_stats
     end
 
   // live values and the event backlog of each group
-  // the clear shares the synchronous reset of the flip-flops to save a
+  // the clear uses the synchronous reset of the flip-flops to save a
   // multiplexer per bit; the core reset lasts at least two clock edges
   typedef struct packed {
     logic        measured;

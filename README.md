@@ -142,7 +142,7 @@ commit c13fd75 before them, and with the RTL of 5a52aca (CI run of commit
 The statistics add 2,080 logic cells and 1,455 flip-flops to variant A and
 2,221 and 1,461 to variant B. Of these, the register file's `group_stats`
 takes 823 LUT4, 289 CCU2C and 1,113 flip-flops synthesized alone, the same in
-both variants because the shell is shared, and its snapshot read multiplexer
+both variants because they use one shell netlist, and its snapshot read multiplexer
 is the largest part. The six parsers' lost packet estimate and the merger's
 per-slice lost records take the rest. No place and route has run on this
 netlist.
