@@ -50,7 +50,15 @@ module c2rx_core
   output logic [1:0]            jitter_group,
   output logic [21:0]           jitter_value
 );
-  // boundary registers on the core side
+  // local reset copies of the boundary, event and bus logic, released one
+  // cycle after rst_n, so that no reset net crosses the die
+  logic boundary_rst_n, event_rst_n, bus_rst_n;
+
+  keep_register #(.NAME("core_reset")) u_boundary_reset (.clk, .rst_n, .d(1'b1), .q(boundary_rst_n));
+  keep_register #(.NAME("core_reset")) u_event_reset (.clk, .rst_n, .d(1'b1), .q(event_rst_n));
+  keep_register #(.NAME("core_reset")) u_bus_reset (.clk, .rst_n, .d(1'b1), .q(bus_rst_n));
+
+  // boundary registers on the core side; only the valid flags are reset
   logic [5:0]  msg_valid;
   link_msg_t   msg [6];
   logic [5:0]  link_sync;
@@ -60,30 +68,27 @@ module c2rx_core
   logic [1:0]  slice_group [6];
   logic [21:0] group_delay [3];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge boundary_rst_n)
+    if (!boundary_rst_n) begin
       msg_valid    <= '0;
       link_sync    <= '0;
-      time_base    <= '0;
       time_restart <= 1'b0;
       slice_enable <= '0;
-      for (int slice = 0; slice < 6; slice++) begin
-        msg[slice]         <= '0;
-        slice_group[slice] <= '0;
-      end
-      for (int group = 0; group < 3; group++) group_delay[group] <= '0;
     end else begin
       msg_valid    <= msg_valid_in;
       link_sync    <= link_sync_in;
-      time_base    <= time_base_in;
       time_restart <= time_restart_in;
       slice_enable <= slice_enable_in;
-      for (int slice = 0; slice < 6; slice++) begin
-        msg[slice]         <= msg_in[slice];
-        slice_group[slice] <= slice_group_in[slice];
-      end
-      for (int group = 0; group < 3; group++) group_delay[group] <= group_delay_in[group];
     end
+
+  always_ff @(posedge clk) begin
+    time_base <= time_base_in;
+    for (int slice = 0; slice < 6; slice++) begin
+      msg[slice]         <= msg_in[slice];
+      slice_group[slice] <= slice_group_in[slice];
+    end
+    for (int group = 0; group < 3; group++) group_delay[group] <= group_delay_in[group];
+  end
 
   // slice front ends
   logic [5:0]               cell_valid, frame_start, frame_abort;
@@ -99,7 +104,6 @@ module c2rx_core
   logic [5:0]               ev_demap_drop;
 
   logic [5:0]               relock;
-  logic [5:0]               locked_last;
 
   // local reset copies in each slice region and the merger's, released one
   // cycle after rst_n, which is before a cell can reach the deinterleaver
@@ -156,34 +160,32 @@ module c2rx_core
   // lost blocks: the first frame read out of the next block stored after a
   // refused or dropped block is marked, because a refused block leaves the
   // stored block to be read out before the gap
-  logic [5:0] block_lost, stored_marked, mark_armed;
+  for (genvar slice = 0; slice < 6; slice++) begin : g_lost
+    logic block_lost, stored_marked, mark_armed, locked_last;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      block_lost    <= '0;
-      stored_marked <= '0;
-      mark_armed    <= '0;
-    end else begin
-      for (int slice = 0; slice < 6; slice++) begin
+    always_ff @(posedge clk or negedge slice_rst_n[slice])
+      if (!slice_rst_n[slice]) begin
+        block_lost    <= 1'b0;
+        stored_marked <= 1'b0;
+        mark_armed    <= 1'b0;
+        locked_last   <= 1'b0;
+      end else begin
         if (ev_block_ok[slice]) begin
-          stored_marked[slice] <= block_lost[slice] || ev_block_bad_mode[slice] || ev_block_dropped[slice];
-          block_lost[slice]    <= 1'b0;
-          mark_armed[slice]    <= 1'b1;
+          stored_marked <= block_lost || ev_block_bad_mode[slice] || ev_block_dropped[slice];
+          block_lost    <= 1'b0;
+          mark_armed    <= 1'b1;
         end else begin
-          if (ev_block_bad_mode[slice] || ev_block_dropped[slice]) block_lost[slice] <= 1'b1;
-          if (cell_valid[slice] && frame_start[slice])            mark_armed[slice] <= 1'b0;
+          if (ev_block_bad_mode[slice] || ev_block_dropped[slice]) block_lost <= 1'b1;
+          if (cell_valid[slice] && frame_start[slice])            mark_armed <= 1'b0;
         end
+        locked_last <= slice_locked[slice];
       end
-    end
 
-  assign frame_mark = mark_armed & stored_marked;
+    assign frame_mark[slice] = mark_armed && stored_marked;
 
-  // relock flush for the parsers
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) locked_last <= '0;
-    else        locked_last <= slice_locked;
-
-  assign relock = slice_locked & ~locked_last;
+    // relock flush for the parsers
+    assign relock[slice] = slice_locked[slice] && !locked_last;
+  end
 
   // decoders, three slices each
   logic [1:0]  dec_out_valid, dec_out_ready, dec_out_first, dec_out_last, dec_out_ok;
@@ -364,7 +366,8 @@ module c2rx_core
     );
 
     boundary_tx #(.WIDTH(33)) u_record_out (
-      .clk, .rst_n,
+      .clk,
+      .rst_n     (slice_rst_n[slice]),
       .in_valid  (record_valid[slice]),
       .in_ready  (record_ready[slice]),
       .in_data   ({record_last[slice], record_word[slice]}),
@@ -386,6 +389,9 @@ module c2rx_core
   for (genvar slice = 0; slice < 6; slice++) begin : g_record
     logic [RECORD_RELAYS:0]       stage_valid, stage_ready;
     logic [RECORD_RELAYS:0][32:0] stage_data;
+    logic                         record_rst_n;
+
+    keep_register #(.NAME("record_reset")) u_record_reset (.clk, .rst_n, .d(1'b1), .q(record_rst_n));
 
     assign stage_valid[0]           = record_link_valid[slice];
     assign stage_data[0]            = record_link[slice];
@@ -393,7 +399,8 @@ module c2rx_core
 
     for (genvar stage = 0; stage < RECORD_RELAYS; stage++) begin : g_relay
       relay #(.WIDTH(33)) u_relay (
-        .clk, .rst_n,
+        .clk,
+        .rst_n    (record_rst_n),
         .in_valid (stage_valid[stage]),
         .in_data  (stage_data[stage]),
         .in_ready (stage_ready[stage]),
@@ -404,7 +411,8 @@ module c2rx_core
     end
 
     boundary_rx #(.WIDTH(33), .RELAYS(RECORD_RELAYS)) u_record_in (
-      .clk, .rst_n,
+      .clk,
+      .rst_n     (record_rst_n),
       .link_valid(stage_valid[RECORD_RELAYS]),
       .link_data (stage_data[RECORD_RELAYS]),
       .link_ready(stage_ready[RECORD_RELAYS]),
@@ -435,20 +443,20 @@ module c2rx_core
   logic        rdata_valid, rdata_error, write_done, restart;
   logic [31:0] rdata;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge boundary_rst_n)
+    if (!boundary_rst_n) begin
       rdata_valid <= 1'b0;
-      rdata       <= '0;
       rdata_error <= 1'b0;
       write_done  <= 1'b0;
       restart     <= 1'b0;
     end else begin
       rdata_valid <= hr_rdata_valid;
-      rdata       <= hr_rdata;
       rdata_error <= hr_rdata_error;
       write_done  <= hr_write_done;
       restart     <= hr_restart;
     end
+
+  always_ff @(posedge clk) rdata <= hr_rdata;
 
   merger #(.VARIANT(VARIANT)) u_merger (
     .clk,
@@ -494,7 +502,8 @@ module c2rx_core
   logic [36:0] stream_link;
 
   boundary_tx #(.WIDTH(30)) u_cmd_out (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid  (cmd_valid),
     .in_ready  (cmd_ready),
     .in_data   ({cmd_write, cmd_addr, cmd_words}),
@@ -504,7 +513,8 @@ module c2rx_core
   );
 
   relay #(.WIDTH(30)) u_cmd_relay (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid (cmd_link_valid),
     .in_data  (cmd_link),
     .in_ready (cmd_link_ready),
@@ -514,7 +524,8 @@ module c2rx_core
   );
 
   boundary_tx #(.WIDTH(32)) u_wdata_out (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid  (wdata_valid),
     .in_ready  (wdata_ready),
     .in_data   (wdata),
@@ -524,7 +535,8 @@ module c2rx_core
   );
 
   relay #(.WIDTH(32)) u_wdata_relay (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid (wdata_link_valid),
     .in_data  (wdata_link),
     .in_ready (wdata_link_ready),
@@ -534,7 +546,8 @@ module c2rx_core
   );
 
   boundary_tx #(.WIDTH(37)) u_stream_out (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid  (stream_valid),
     .in_ready  (stream_ready),
     .in_data   ({stream_word, stream_first, stream_last, stream_id, stream_gap}),
@@ -544,7 +557,8 @@ module c2rx_core
   );
 
   relay #(.WIDTH(37)) u_stream_relay (
-    .clk, .rst_n,
+    .clk,
+    .rst_n     (bus_rst_n),
     .in_valid (stream_link_valid),
     .in_data  (stream_link),
     .in_ready (stream_link_ready),
@@ -558,20 +572,20 @@ module c2rx_core
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_dec_events
     pulse_sync u_ok (.clk_a(dec_clk), .rst_a_n(dec_rst_n), .pulse_a(dec_ev_ok[slice / 3][slice % 3]),
-                     .clk_b(clk), .rst_b_n(rst_n), .pulse_b(frame_ok[slice]));
+                     .clk_b(clk), .rst_b_n(event_rst_n), .pulse_b(frame_ok[slice]));
     pulse_sync u_failed (.clk_a(dec_clk), .rst_a_n(dec_rst_n), .pulse_a(dec_ev_failed[slice / 3][slice % 3]),
-                         .clk_b(clk), .rst_b_n(rst_n), .pulse_b(frame_failed[slice]));
+                         .clk_b(clk), .rst_b_n(event_rst_n), .pulse_b(frame_failed[slice]));
     pulse_sync u_max (.clk_a(dec_clk), .rst_a_n(dec_rst_n), .pulse_a(dec_ev_max_iter[slice / 3][slice % 3]),
-                      .clk_b(clk), .rst_b_n(rst_n), .pulse_b(frame_max_iter[slice]));
+                      .clk_b(clk), .rst_b_n(event_rst_n), .pulse_b(frame_max_iter[slice]));
   end
 
   // decoder crossing reset, one count per dec_clk reset seen from core_clk
   logic dec_reset_seen, dec_reset_was, ev_dec_xreset;
 
-  sync_bits u_dec_reset (.clk(clk), .rst_n(rst_n), .d(dec_rst_n), .q(dec_reset_seen));
+  sync_bits u_dec_reset (.clk(clk), .rst_n(event_rst_n), .d(dec_rst_n), .q(dec_reset_seen));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge event_rst_n)
+    if (!event_rst_n) begin
       dec_reset_was <= 1'b0;
       ev_dec_xreset <= 1'b0;
     end else begin
@@ -618,8 +632,8 @@ module c2rx_core
   logic [1:0]            jitter_group_relay;
   logic [21:0]           jitter_value_relay;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge event_rst_n)
+    if (!event_rst_n) begin
       events_relay       <= '0;
       locked_relay       <= '0;
       packet_lost_relay  <= '0;

@@ -95,6 +95,16 @@ module c2rx_shell
     .core_rst_n, .dec_rst_n, .hram_rst_n, .eth_rst_n, .ts_rst_n, .cap_rst_n, .eth_rx_rst_n
   );
 
+  // local copies of the core_clk reset for the units beside their own pins,
+  // released one cycle after core_rst_n, so that no reset net crosses the die
+  logic boundary_rst_n, mac_side_rst_n, hram_side_rst_n, ts_side_rst_n, mdio_rst_n;
+
+  keep_register #(.NAME("shell_reset")) u_boundary_reset (.clk(core_clk), .rst_n(core_rst_n), .d(1'b1), .q(boundary_rst_n));
+  keep_register #(.NAME("shell_reset")) u_mac_reset (.clk(core_clk), .rst_n(core_rst_n), .d(1'b1), .q(mac_side_rst_n));
+  keep_register #(.NAME("shell_reset")) u_hram_reset (.clk(core_clk), .rst_n(core_rst_n), .d(1'b1), .q(hram_side_rst_n));
+  keep_register #(.NAME("shell_reset")) u_ts_reset (.clk(core_clk), .rst_n(core_rst_n), .d(1'b1), .q(ts_side_rst_n));
+  keep_register #(.NAME("shell_reset")) u_mdio_reset (.clk(core_clk), .rst_n(core_rst_n), .d(1'b1), .q(mdio_rst_n));
+
   // link receivers
   logic [5:0] link_valid, link_aligned;
   link_msg_t  link_msg [6];
@@ -126,7 +136,7 @@ module c2rx_shell
   timestamp u_timestamp (
     .ts_clk, .ts_rst_n,
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ts_side_rst_n),
     .command_valid  (ts_command_valid),
     .command        (ts_command),
     .command_busy   (ts_busy),
@@ -188,7 +198,7 @@ module c2rx_shell
     .hram_clk, .hram_clk90, .hram_rst_n,
     .device_rst_n   (hram_device_rst_n),
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (hram_side_rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_valid, .rdata, .rdata_error, .write_done, .restart,
@@ -220,7 +230,7 @@ module c2rx_shell
 
   boundary_rx #(.WIDTH(37), .RELAYS(1)) u_stream_in (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (mac_side_rst_n),
     .link_valid(ts_valid),
     .link_data ({ts_word, ts_first, ts_last, ts_stream, ts_gap}),
     .link_ready(ts_ready),
@@ -235,8 +245,8 @@ module c2rx_shell
 
   assign stream_ready = group_enable[stream_id] ? mac_ready : 1'b1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) mac_discard <= '0;
+  always_ff @(posedge core_clk or negedge mac_side_rst_n)
+    if (!mac_side_rst_n) mac_discard <= '0;
     else
       for (int group = 0; group < 3; group++)
         mac_discard[group] <= stream_valid && stream_first && stream_id == 2'(group) && !group_enable[group];
@@ -246,7 +256,7 @@ module c2rx_shell
     .eth_rx_clk (rgmii_rxc),
     .eth_rx_rst_n,
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (mac_side_rst_n),
     .ts_valid   (stream_valid && group_enable[stream_id]),
     .ts_ready   (mac_ready),
     .ts_word    (stream_word),
@@ -278,8 +288,8 @@ module c2rx_shell
   logic [1:0]  jitter_group_q;
   logic [21:0] jitter_value_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge boundary_rst_n)
+    if (!boundary_rst_n) begin
       core_events_q  <= '0;
       locked_q       <= '0;
       packet_lost_q  <= '0;
@@ -361,7 +371,7 @@ module c2rx_shell
   // PHY management, 1.96 MHz MDC
   mdio_master #(.HALF_PERIOD(25)) u_mdio (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (mdio_rst_n),
     .start           (mdio_start),
     .read            (mdio_read),
     .phy_address     (mdio_phy_address),
@@ -379,46 +389,42 @@ module c2rx_shell
   assign mdio        = mdio_drive_low ? 1'b0 : 1'bz;
   assign phy_reset_n = reset_n && !phy_reset;
 
-  // boundary registers on the shell side
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  // boundary registers on the shell side; only the valid flags are reset
+  always_ff @(posedge core_clk or negedge boundary_rst_n)
+    if (!boundary_rst_n) begin
       msg_valid      <= '0;
       link_sync      <= '0;
-      time_base      <= '0;
       time_restart   <= 1'b0;
       slice_enable   <= '0;
       hr_rdata_valid <= 1'b0;
-      hr_rdata       <= '0;
       hr_rdata_error <= 1'b0;
       hr_write_done  <= 1'b0;
       hr_restart     <= 1'b0;
-      for (int link = 0; link < 6; link++) begin
-        msg[link]         <= '0;
-        slice_group[link] <= '0;
-      end
-      for (int group = 0; group < 3; group++) group_delay[group] <= '0;
     end else begin
       msg_valid      <= link_valid;
       link_sync      <= link_aligned;
-      time_base      <= ts_time_base;
       time_restart   <= ts_time_restart;
       slice_enable   <= reg_slice_enable;
-      for (int link = 0; link < 6; link++) begin
-        msg[link]         <= link_msg[link];
-        slice_group[link] <= reg_slice_group[link];
-      end
-      for (int group = 0; group < 3; group++) group_delay[group] <= reg_group_delay[group];
       hr_rdata_valid <= rdata_valid;
-      hr_rdata       <= rdata;
       hr_rdata_error <= rdata_valid && rdata_error;
       hr_write_done  <= write_done;
       hr_restart     <= restart;
     end
 
+  always_ff @(posedge core_clk) begin
+    time_base <= ts_time_base;
+    hr_rdata  <= rdata;
+    for (int link = 0; link < 6; link++) begin
+      msg[link]         <= link_msg[link];
+      slice_group[link] <= reg_slice_group[link];
+    end
+    for (int group = 0; group < 3; group++) group_delay[group] <= reg_group_delay[group];
+  end
+
   // outputs straight from flip-flops
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge boundary_rst_n)
+    if (!boundary_rst_n) begin
       irq_n      <= 1'b1;
       status_led <= '0;
     end else begin
