@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from .ldpc_gen import SCHEDULE_OVERHEAD
+from . import ldpc_gen
 
 Z = 64
 COLUMNS = 60
@@ -73,7 +73,7 @@ class LdpcCode:
             shifts = np.array([s for _, s in edges])
             self.layer_index.append(Z * columns[:, None] + (lanes[None, :] + shifts[:, None]) % Z)
 
-        self.cycles_per_iteration = sum(len(edges) + gap for _, gap, edges in self.layers)
+        self.cycles_per_iteration = sum(ldpc_gen.PASSES * len(edges) + gap for _, gap, edges in self.layers)
 
     def syndrome(self, bits):
         bits = np.asarray(bits, dtype=np.uint8).reshape(COLUMNS, Z)
@@ -170,5 +170,4 @@ def code(rate):
 def max_iterations(constellation, rate):
     if not mode_allowed(constellation, rate):
         return 0
-    cycles = code(rate).cycles_per_iteration + SCHEDULE_OVERHEAD
-    return min(MAX_ITERATIONS, (57 * CELLS_PER_FRAME[constellation]) // (8 * cycles))
+    return ldpc_gen.max_iterations(constellation, rate, code(rate).cycles_per_iteration)

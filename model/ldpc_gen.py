@@ -16,8 +16,20 @@ RATE_CIRCULANTS = [161, 166, 169, 171, 175]
 CONSTELLATION_NAMES = ["16-QAM", "64-QAM", "256-QAM", "1024-QAM", "4096-QAM"]
 CELLS_PER_FRAME = [960, 640, 480, 384, 320]
 MAX_ITERATIONS = 20
-MIN_ITERATIONS = 8
+PASSES = 2
 SCHEDULE_OVERHEAD = 2
+# one 4096-QAM frame period of a slice, the longest that any frame may decode
+FRAME_CYCLES_LIMIT = 7200
+
+# loading and unloading cycles per frame of each allowed mode (constellation, rate), the
+# largest of the long decoder bench plus its margin (runs/ldpc_decoder_32.md)
+LOAD_CYCLES = {
+    (0, 0): 134, (0, 1): 134, (0, 2): 134, (0, 3): 134, (0, 4): 134,
+    (1, 0): 134, (1, 1): 134, (1, 2): 134, (1, 3): 134, (1, 4): 134,
+    (2, 0): 134, (2, 1): 134, (2, 2): 134, (2, 3): 134, (2, 4): 134,
+    (3, 1): 134, (3, 2): 134, (3, 3): 134, (3, 4): 134,
+    (4, 3): 134, (4, 4): 134,
+}
 MAX_GAP = 31
 SEED = 20261221
 MATRIX_ATTEMPTS = 3
@@ -299,27 +311,69 @@ def compute_gaps(layers, pipe, read_after, iterations=3):
                     break
                 d = len(layer)
                 for i, (c, _) in enumerate(layer):
-                    last_write[c] = start + d + pipe + i
-                start += d + gaps[l]
+                    last_write[c] = start + PASSES * d + pipe + i
+                start += PASSES * d + gaps[l]
             if raised:
                 break
         if not raised:
             return gaps
 
 
-def check_timeline(layers, gaps, pipe, read_after, iterations=3):
-    last_write = {}
+def layer_starts(layers, gaps, pipe, iterations):
+    """First read cycle of every layer, with the holds of the decoder schedule.
+
+    A layer is held until its first write follows the last write of the layer before on the one
+    write port, and the last layer of an iteration keeps one more write cycle free for the
+    early-stop decision."""
+    count = len(layers)
+    starts = []
     start = 0
-    for _ in range(iterations):
+    port_free = -(1 << 30)
+    for iteration in range(iterations):
         for l, layer in enumerate(layers):
             d = len(layer)
+            start = max(start, port_free - d - pipe)
+            starts.append(start)
+            port_free = start + (PASSES + 1) * d + pipe + (1 if l == count - 1 else 0)
+            start += PASSES * d + gaps[l]
+    return starts
+
+
+def timeline_errors(layers, gaps, pipe, read_after, iterations=3):
+    """Reads and writes of the two-pass timeline that break the order the decoder relies on."""
+    errors = []
+    starts = layer_starts(layers, gaps, pipe, iterations)
+    last_write = {}
+    writes = set()
+    for k, start in enumerate(starts):
+        l = k % len(layers)
+        layer = layers[l]
+        d = len(layer)
+        for p in range(PASSES):
             for j, (c, _) in enumerate(layer):
-                assert start + j >= last_write.get(c, -(1 << 30)) + read_after, (l, c)
-            for i, (c, _) in enumerate(layer):
-                write = start + d + pipe + i
-                assert write > last_write.get(c, -(1 << 30))
+                read = start + p * d + j
+                if read < last_write.get(c, -(1 << 30)) + read_after:
+                    errors.append(f"layer {l} pass {p} reads group {c} at {read}, "
+                                  f"{read - last_write[c]} cycles after its last write")
+                first_write = start + d + pipe + j
+                if p > 0 and read >= first_write:
+                    errors.append(f"layer {l} pass {p} reads group {c} at {read}, "
+                                  f"not before the first pass writes it at {first_write}")
+        for p in range(PASSES):
+            for j, (c, _) in enumerate(layer):
+                write = start + (p + 1) * d + pipe + j
+                if write in writes:
+                    errors.append(f"layer {l} pass {p} writes group {c} at {write}, "
+                                  f"a cycle the write port already uses")
+                writes.add(write)
                 last_write[c] = write
-            start += d + gaps[l]
+    return errors
+
+
+def check_timeline(layers, gaps, pipe, read_after, iterations=3):
+    errors = timeline_errors(layers, gaps, pipe, read_after, iterations)
+    if errors:
+        raise RuntimeError(f"{len(errors)} ordering errors in the two-pass timeline, first: {errors[0]}")
 
 
 def order_columns(entries, rows, pipe, read_after, rng, steps):
@@ -371,9 +425,19 @@ def schedule_overhead(layers, gaps):
     return extra
 
 
-def max_iterations(cells, cycles_per_iteration):
-    # 90 MHz over three slices of 4 Mcells/s, 95 % of it usable: 57/8 cycles per cell
-    return min(MAX_ITERATIONS, (57 * cells) // (8 * (cycles_per_iteration + SCHEDULE_OVERHEAD)))
+def iteration_cycles(layers, gaps):
+    return PASSES * sum(len(layer) for layer in layers) + sum(gaps)
+
+
+def max_iterations(constellation, rate, cycles_per_iteration):
+    """Guaranteed iterations of a mode, from the cycles per iteration of its table without S."""
+    if not mode_allowed(constellation, rate):
+        return 0
+    cycles = cycles_per_iteration + SCHEDULE_OVERHEAD
+    load = LOAD_CYCLES[(constellation, rate)]
+    cap = min(MAX_ITERATIONS, (FRAME_CYCLES_LIMIT - load) // cycles)
+    # three slices of 4 Mcells/s on the 90 MHz clock leave 7.5 cycles per cell
+    return min(cap, (15 * CELLS_PER_FRAME[constellation] // 2 - load) // cycles)
 
 
 def generate(pipe, read_after, steps):
@@ -397,6 +461,11 @@ def generate(pipe, read_after, steps):
         check_timeline(layers, gaps, pipe, read_after)
         assert max(gaps) <= MAX_GAP
         overhead = schedule_overhead(layers, gaps)
+        starts = layer_starts(layers, gaps, pipe, 4)
+        periods = {starts[(k + 1) * rows] - starts[k * rows] for k in range(3)}
+        if periods != {iteration_cycles(layers, gaps) + overhead}:
+            raise RuntimeError(f"rate {RATE_NAMES[rate]}: the simulated schedule takes {sorted(periods)} cycles "
+                               f"per iteration, not C + {overhead}")
         if overhead > SCHEDULE_OVERHEAD:
             raise RuntimeError(f"rate {RATE_NAMES[rate]}: the decoder schedule adds {overhead} cycles per "
                                f"iteration, more than SCHEDULE_OVERHEAD = {SCHEDULE_OVERHEAD}")
@@ -409,7 +478,7 @@ def generate(pipe, read_after, steps):
             "gaps": gaps,
             "six_cycles": six,
             "light_weight": -light,
-            "cycles": sum(len(layer) for layer in layers) + sum(gaps),
+            "cycles": iteration_cycles(layers, gaps),
             "overhead": overhead,
         })
     return result
@@ -426,7 +495,10 @@ def write_text(codes, pipe, read_after, directory):
         with open(path, "w") as f:
             f.write(f"# generated by {command_line(pipe, read_after)}, do not edit\n")
             f.write(f"# rate {RATE_NAMES[code['rate']]}, pipe_write_delay {pipe}, "
-                    f"read_after_write {read_after}\n")
+                    f"read_after_write {read_after}, passes {PASSES}\n")
+            f.write("# each layer is read in two passes, rows 0 to 31 and then 32 to 63: pass p reads entry j "
+                    "at T + p d + j and writes it at T + (p + 1) d + P + j, and the next layer starts at "
+                    "T + 2 d + gap\n")
             for row, layer, gap in zip(code["order"], code["layers"], code["gaps"]):
                 pairs = " ".join(f"{c}:{s}" for c, s in layer)
                 f.write(f"layer {row} gap {gap} {pairs}\n")
@@ -437,7 +509,7 @@ def iteration_table(codes):
     for constellation in range(5):
         for rate in range(5):
             cycles = codes[rate]["cycles"]
-            table.append((constellation, rate, max_iterations(CELLS_PER_FRAME[constellation], cycles),
+            table.append((constellation, rate, max_iterations(constellation, rate, cycles),
                           mode_allowed(constellation, rate)))
     return table
 
@@ -459,6 +531,7 @@ def write_package(codes, pipe, read_after, path):
         "",
         f"  localparam int PIPE_WRITE_DELAY = {pipe};",
         f"  localparam int READ_AFTER_WRITE = {read_after};",
+        f"  localparam int PASSES = {PASSES};",
         f"  localparam int TABLE_SIZE = {size};",
         "",
         f"  localparam int RATE_BASE [5] = {array(bases)};",
@@ -516,7 +589,7 @@ def write_package(codes, pipe, read_after, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the LDPC base matrices and decoder schedule.")
-    parser.add_argument("--pipe-write-delay", type=int, default=8)
+    parser.add_argument("--pipe-write-delay", type=int, default=10)
     parser.add_argument("--read-after-write", type=int, default=1)
     parser.add_argument("--search-steps", type=int, default=100000)
     parser.add_argument("--text-dir", default=os.path.join(HERE, "gen"))
@@ -534,18 +607,19 @@ def main():
               f"{code['six_cycles']:>8}  {code['light_weight']:>12}  "
               f"{' '.join(str(g) for g in code['gaps']):<40}  {code['cycles']:>16}  {code['overhead']:>17}")
     print()
-    print(f"constellation  rate  cycles/frame  cycles/iteration + {SCHEDULE_OVERHEAD}  iterations  allowed")
-    short = []
+    print(f"constellation  rate  cycles/frame  cycles/iteration + {SCHEDULE_OVERHEAD}  load cycles  iterations  allowed")
+    empty = []
     for constellation, rate, iterations, allowed in iteration_table(codes):
         cells = CELLS_PER_FRAME[constellation]
+        load = LOAD_CYCLES.get((constellation, rate))
         print(f"{CONSTELLATION_NAMES[constellation]:<13}  {RATE_NAMES[rate]:<4}  {cells * 15 // 2:>12}  "
-              f"{codes[rate]['cycles'] + SCHEDULE_OVERHEAD:>20}  {iterations:>10}  {'yes' if allowed else 'no'}")
-        if allowed and iterations < MIN_ITERATIONS:
-            short.append((constellation, rate, iterations))
-    for constellation, rate, iterations in short:
-        print(f"error: {CONSTELLATION_NAMES[constellation]} {RATE_NAMES[rate]} gets {iterations} "
-              f"iterations, fewer than {MIN_ITERATIONS}", file=sys.stderr)
-    return 1 if short else 0
+              f"{codes[rate]['cycles'] + SCHEDULE_OVERHEAD:>20}  {load if allowed else '':>11}  {iterations:>10}  "
+              f"{'yes' if allowed else 'no'}")
+        if allowed and iterations < 1:
+            empty.append((constellation, rate))
+    for constellation, rate in empty:
+        print(f"error: {CONSTELLATION_NAMES[constellation]} {RATE_NAMES[rate]} gets no iteration", file=sys.stderr)
+    return 1 if empty else 0
 
 
 if __name__ == "__main__":

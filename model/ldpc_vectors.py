@@ -17,6 +17,16 @@ ERASED_SHARE_OF_PARITY = 0.2
 # a little below the waterfall of the lowest rate, in dB
 START_ES_N0_DB = [7.0, 12.0, 17.0, 23.0, 31.0]
 
+# Frames are chosen against the iteration limits of the 64-lane decoder, so that a change of the
+# limits changes the expected results of the frames that reach it and leaves the frames as they are.
+SEARCH_LIMITS = {
+    (0, 0): 20, (0, 1): 20, (0, 2): 20, (0, 3): 20, (0, 4): 20,
+    (1, 0): 20, (1, 1): 20, (1, 2): 20, (1, 3): 20, (1, 4): 20,
+    (2, 0): 20, (2, 1): 20, (2, 2): 20, (2, 3): 19, (2, 4): 19,
+    (3, 1): 16, (3, 2): 16, (3, 3): 15, (3, 4): 15,
+    (4, 3): 13, (4, 4): 12,
+}
+
 
 def mode_name(constellation, rate):
     return f"{CONSTELLATION_FILE_NAMES[constellation]}_{RATE_FILE_NAMES[rate]}"
@@ -40,7 +50,7 @@ def frame_llr(code, constellation, es_n0_db, rng, erase=0.0):
 def find_frames(constellation, rate, rng):
     """Three frames: an early stop, a slow convergence with erasures, and a failure."""
     code = ldpc.code(rate)
-    limit = ldpc.max_iterations(constellation, rate)
+    limit = SEARCH_LIMITS[(constellation, rate)]
     frames = []
 
     es_n0_db = 40.0

@@ -16,8 +16,13 @@
 #define MAGNITUDE_MAX 31
 #define MAX_CELLS 960
 
-/* must match SCHEDULE_OVERHEAD in model/ldpc_gen.py */
+/* must match PASSES, SCHEDULE_OVERHEAD, FRAME_CYCLES_LIMIT and LOAD_CYCLES in model/ldpc_gen.py */
+#define PASSES 2
 #define SCHEDULE_OVERHEAD 2
+#define FRAME_CYCLES_LIMIT 7200
+static const int load_cycles[5][5] = {
+    {134, 134, 134, 134, 134}, {134, 134, 134, 134, 134}, {134, 134, 134, 134, 134},
+    {0, 134, 134, 134, 134}, {0, 0, 0, 134, 134}};
 
 static const int rate_rows[5] = {20, 15, 12, 10, 6};
 static const char *rate_names[5] = {"2/3", "3/4", "4/5", "5/6", "9/10"};
@@ -84,7 +89,7 @@ static int read_code(const char *directory, int rate, code_t *code) {
       code->base[row][column] = shift;
       p += n;
     }
-    code->cycles_per_iteration += code->degree[l] + gap;
+    code->cycles_per_iteration += PASSES * code->degree[l] + gap;
   }
   fclose(f);
   if (code->layers != code->rows) {
@@ -100,10 +105,14 @@ static int mode_allowed(int constellation, int rate) {
   return 1;
 }
 
-static int max_iterations(const code_t *code, int constellation) {
+static int max_iterations(const code_t *code, int constellation, int rate) {
   int cells = N / bits_per_cell[constellation];
-  int iterations = 57 * cells / (8 * (code->cycles_per_iteration + SCHEDULE_OVERHEAD));
-  return iterations < MAX_ITERATIONS ? iterations : MAX_ITERATIONS;
+  int cycles = code->cycles_per_iteration + SCHEDULE_OVERHEAD;
+  int load = load_cycles[constellation][rate];
+  int cap = (FRAME_CYCLES_LIMIT - load) / cycles;
+  int iterations = (15 * cells / 2 - load) / cycles;
+  if (cap > MAX_ITERATIONS) cap = MAX_ITERATIONS;
+  return iterations < cap ? iterations : cap;
 }
 
 /* random numbers */
@@ -380,7 +389,7 @@ int main(int argc, char **argv) {
               rate_names[rate]);
       return 1;
     }
-    iteration_limit = max_iterations(&code, constellation);
+    iteration_limit = max_iterations(&code, constellation, rate);
   }
   if (iteration_limit < 1 || iteration_limit > MAX_ITERATIONS) {
     fprintf(stderr, "error: iteration limit %d out of range\n", iteration_limit);

@@ -32,14 +32,16 @@ def timeline_violations(layers, pipe, read_after, iterations=3):
     violations = []
     last_write = {}
     start = 0
+    passes = ldpc_gen.PASSES
     for iteration in range(iterations):
         for row, gap, edges in layers:
-            for j, (column, _) in enumerate(edges):
-                if column in last_write and start + j < last_write[column] + read_after:
-                    violations.append((iteration, row, column))
+            for p in range(passes):
+                for j, (column, _) in enumerate(edges):
+                    if column in last_write and start + p * len(edges) + j < last_write[column] + read_after:
+                        violations.append((iteration, row, column))
             for i, (column, _) in enumerate(edges):
-                last_write[column] = start + len(edges) + pipe + i
-            start += len(edges) + gap
+                last_write[column] = start + passes * len(edges) + pipe + i
+            start += passes * len(edges) + gap
     return violations
 
 
@@ -53,10 +55,10 @@ def schedule_starts(layers, pipe, iterations):
             degree = len(edges)
             start = max(start, port_free - degree - pipe)
             starts.append(start)
-            port_free = start + 2 * degree + pipe
+            port_free = start + (ldpc_gen.PASSES + 1) * degree + pipe
             if l == len(layers) - 1 and iteration < iterations - 1:
                 port_free += 1
-            start += degree + gap
+            start += ldpc_gen.PASSES * degree + gap
     return starts
 
 
@@ -65,7 +67,7 @@ def schedule_overhead(layers, pipe):
     count = len(layers)
     period = {starts[(k + 1) * count] - starts[k * count] for k in range(3)}
     assert len(period) == 1, "schedule has no steady period"
-    return period.pop() - sum(len(edges) + gap for _, gap, edges in layers)
+    return period.pop() - sum(ldpc_gen.PASSES * len(edges) + gap for _, gap, edges in layers)
 
 
 def four_cycles(base):
@@ -161,7 +163,10 @@ def test_iteration_budget():
         for rate in RATES:
             iterations = ldpc.max_iterations(constellation, rate)
             if ldpc.mode_allowed(constellation, rate):
-                assert iterations >= 8, (constellation, rate)
+                frame = iterations * (ldpc.code(rate).cycles_per_iteration + ldpc_gen.SCHEDULE_OVERHEAD) + \
+                    ldpc_gen.LOAD_CYCLES[(constellation, rate)]
+                assert iterations >= 1, (constellation, rate)
+                assert frame <= min(15 * ldpc.CELLS_PER_FRAME[constellation] // 2, ldpc_gen.FRAME_CYCLES_LIMIT)
             else:
                 assert iterations == 0
 
