@@ -10,15 +10,16 @@ module ldpc_datapath
   input  logic                read_unload,
   input  logic [8:0]          read_address,
   input  logic [5:0]          read_delta,
-  input  logic [7:0]          read_edge,
+  input  logic                read_pass,
+  input  logic [8:0]          read_edge,
   input  logic [4:0]          read_position,
   input  logic                read_layer_first,
   input  logic                read_layer_last,
   input  logic                read_first_iteration,
   input  logic                read_frame_first,
   input  logic                read_tag,
-  input  logic [4:0]          read_layer,
-  input  logic [4:0]          read_next_layer,
+  input  logic [5:0]          read_state,
+  input  logic [5:0]          read_next_state,
   input  logic [4:0]          read_degree,
   input  logic [4:0]          read_iteration,
   input  logic                read_iteration_last,
@@ -42,41 +43,46 @@ module ldpc_datapath
   output logic [4:0]          done_iterations
 );
   localparam int Z = 64;
+  localparam int LANES = 32;
   localparam int APP_WIDTH = 9 * Z;
+  localparam int HALF_WIDTH = 9 * LANES;
 
-  // the read path takes 11 cycles from read address to the first write of the
-  // layer, and a table built for a longer write delay is met by holding the
-  // memory output for the difference
-  localparam int EXTRA = PIPE_WRITE_DELAY - 11;
-  localparam int ST_SHIFT1 = 2 + EXTRA;
-  localparam int ST_SHIFT2 = 3 + EXTRA;
-  localparam int ST_SHIFT3 = 4 + EXTRA;
-  localparam int ST_ALIGNED = 5 + EXTRA;
-  localparam int ST_Q = 7 + EXTRA;
-  localparam int ST_MAGNITUDE = 8 + EXTRA;
-  localparam int ST_TOKEN = 8 + EXTRA;
+  // lanes kept after the rotation by 16, 32 or 48 and after the rotation by
+  // 4, 8 or 12, enough for 32 lanes after the last step of up to 3
+  localparam int FAR_LANES = LANES + 15;
+  localparam int NEAR_LANES = LANES + 3;
 
-  if (PIPE_WRITE_DELAY < 11 || READ_AFTER_WRITE != 1) begin : g_table_mismatch
-    $error("ldpc tables built for a schedule this pipeline cannot meet");
+  // the read path takes 10 cycles from read address to the first write of a pass
+  localparam int ST_SHIFT1 = 1;
+  localparam int ST_SHIFT2 = 2;
+  localparam int ST_SHIFT3 = 3;
+  localparam int ST_ALIGNED = 4;
+  localparam int ST_Q = 6;
+  localparam int ST_MAGNITUDE = 7;
+  localparam int ST_TOKEN = 7;
+
+  if (PIPE_WRITE_DELAY != 10 || READ_AFTER_WRITE != 1 || PASSES != 2) begin : g_table_mismatch
+    $error("ldpc tables built for a schedule this pipeline does not follow");
   end
 
   typedef struct packed {
     logic [5:0]          delta;
     logic [5:0]          column;
-    logic [7:0]          edge_index;
+    logic [8:0]          edge_index;
     logic [4:0]          position;
     logic                layer_first;
     logic                layer_last;
     logic                first_iteration;
     logic                tag;
     logic                parity;
-    logic [4:0]          layer;
-    logic [4:0]          next_layer;
+    logic [5:0]          state;
+    logic [5:0]          next_state;
     logic [TAG_BITS-1:0] unload_tag;
   } side_t;
 
   typedef struct packed {
     logic [2:0] slot;
+    logic       pass;
     logic [4:0] degree;
     logic       tag;
     logic [4:0] iteration;
@@ -87,6 +93,7 @@ module ldpc_datapath
   typedef struct packed {
     logic [4:0] position;
     logic [2:0] slot;
+    logic       pass;
     logic       tag;
     logic [4:0] iteration;
     logic       iteration_end;
@@ -101,18 +108,12 @@ module ldpc_datapath
     logic       final_iteration;
   } commit_t;
 
-  function automatic logic [APP_WIDTH-1:0] rotate_lanes(input logic [APP_WIDTH-1:0] value,
-                                                        input int lanes);
-    return (value >> (9 * lanes)) | (value << (APP_WIDTH - 9 * lanes));
+  function automatic logic [8:0] pick(input logic [3:0][8:0] choices, input logic [1:0] select);
+    return select[1] ? (select[0] ? choices[3] : choices[2]) : (select[0] ? choices[1] : choices[0]);
   endfunction
 
-  // two binary levels per pipeline stage, which is cheaper than a 4:1 mux
-  // when the wide-LUT multiplexers are not used
-  function automatic logic [APP_WIDTH-1:0] rotate_step(input logic [APP_WIDTH-1:0] value,
-                                                       input logic [1:0] select, input int unit);
-    logic [APP_WIDTH-1:0] half;
-    half = select[1] ? rotate_lanes(value, 2 * unit) : value;
-    return select[0] ? rotate_lanes(half, unit) : half;
+  function automatic logic pick_bit(input logic [3:0] choices, input logic [1:0] select);
+    return select[1] ? (select[0] ? choices[3] : choices[2]) : (select[0] ? choices[1] : choices[0]);
   endfunction
 
   function automatic logic [8:0] saturate9(input logic [9:0] value);
@@ -147,8 +148,8 @@ module ldpc_datapath
     side[0].first_iteration = read_first_iteration;
     side[0].tag             = read_tag;
     side[0].parity          = read_iteration[0];
-    side[0].layer           = read_layer;
-    side[0].next_layer      = read_next_layer;
+    side[0].state           = read_state;
+    side[0].next_state      = read_next_state;
     side[0].unload_tag      = read_unload_tag;
   end
 
@@ -166,9 +167,9 @@ module ldpc_datapath
 
   // lane group copies of the lane controls; each copy is registered from the
   // stage before its original, so it carries the same value in the same cycle
-  localparam int GROUPS = 8;
-  localparam int GROUP_LANES = Z / GROUPS;
-  localparam int GROUP_BITS = 9 * GROUP_LANES;
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = LANES / GROUPS;
+  localparam int GROUP_BITS = 16 * GROUP_LANES;
 
   logic [GROUPS-1:0][1:0] select16, select4, select1;
   logic [GROUPS-1:0][4:0] old_position, search_position, rnew_position;
@@ -176,7 +177,7 @@ module ldpc_datapath
   logic [GROUPS-1:0]      rnew_valid, sum_valid;
   write_side_t            write_fetch;
   commit_t                write_rnew;
-  logic                   write_fetch_valid, write_rnew_valid;
+  logic                   write_fetch_valid, write_rnew_valid, write_rnew_pass, write_sum_pass;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     keep_register #(.WIDTH(6), .NAME("ldpc_rotation"), .RESET(1'b0)) u_rotation (
@@ -208,28 +209,38 @@ module ldpc_datapath
     );
   end
 
-  // APP memory: 8 frame slots of 64 column-group words
-  logic                 app_write_enable;
-  logic [8:0]           app_write_address;
-  logic [APP_WIDTH-1:0] app_write_data;
-  logic [APP_WIDTH-1:0] app_raw;
+  // APP memory: 8 frame slots of 64 column-group words, rows 0 to 31 of the
+  // word in the lower half and rows 32 to 63 in the upper half
+  logic                  app_write_low, app_write_high;
+  logic [8:0]            app_write_address;
+  logic [HALF_WIDTH-1:0] app_write_data_low, app_write_data_high;
+  logic [APP_WIDTH-1:0]  app_raw;
 
-  ldpc_ram #(.WIDTH(APP_WIDTH), .DEPTH(512)) u_app (
+  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(512)) u_app_low (
     .clk           (clk),
-    .write_enable  (app_write_enable),
+    .write_enable  (app_write_low),
     .write_address (app_write_address),
-    .write_data    (app_write_data),
+    .write_data    (app_write_data_low),
     .read_address  (read_address),
-    .read_data     (app_raw)
+    .read_data     (app_raw[0 +: HALF_WIDTH])
+  );
+
+  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(512)) u_app_high (
+    .clk           (clk),
+    .write_enable  (app_write_high),
+    .write_address (app_write_address),
+    .write_data    (app_write_data_high),
+    .read_address  (read_address),
+    .read_data     (app_raw[HALF_WIDTH +: HALF_WIDTH])
   );
 
   // one sign bit per edge and lane, the sign of Q
-  logic [Z-1:0] sign_raw;
-  logic [7:0]   sign_write_address;
-  logic [Z-1:0] sign_write_data;
-  logic         sign_write_enable;
+  logic [LANES-1:0] sign_raw;
+  logic [8:0]       sign_write_address;
+  logic [LANES-1:0] sign_write_data;
+  logic             sign_write_enable;
 
-  ldpc_ram #(.WIDTH(Z), .DEPTH(256)) u_sign (
+  ldpc_ram #(.WIDTH(LANES), .DEPTH(512)) u_sign (
     .clk           (clk),
     .write_enable  (sign_write_enable),
     .write_address (sign_write_address),
@@ -238,35 +249,63 @@ module ldpc_datapath
     .read_data     (sign_raw)
   );
 
-  // memory output register and barrel shifter
-  logic [APP_WIDTH-1:0] app_pipe [EXTRA+1];
-  logic [APP_WIDTH-1:0] shifted1, shifted2, aligned;
-  logic [Z-1:0]         sign_pipe [1:ST_SHIFT3-1];
+  // rotator; the first step takes the block RAM outputs directly, so no
+  // plain register sits between the APP row and the multiplexers
+  logic [9*FAR_LANES-1:0]  shifted1;
+  logic [9*NEAR_LANES-1:0] shifted2;
+  logic [HALF_WIDTH-1:0]   aligned;
+  logic [LANES-1:0]        sign_pipe [1:ST_SHIFT3-1];
 
   always_ff @(posedge clk) begin
-    app_pipe[0] <= app_raw;
-    for (int stage = 1; stage <= EXTRA; stage++) app_pipe[stage] <= app_pipe[stage-1];
-    for (int group = 0; group < GROUPS; group++) begin
-      logic [APP_WIDTH-1:0] rotated16, rotated4, rotated1;
-      rotated16 = rotate_step(app_pipe[EXTRA], select16[group], 16);
-      rotated4  = rotate_step(shifted1, select4[group], 4);
-      rotated1  = rotate_step(shifted2, select1[group], 1);
-      shifted1[GROUP_BITS*group +: GROUP_BITS] <= rotated16[GROUP_BITS*group +: GROUP_BITS];
-      shifted2[GROUP_BITS*group +: GROUP_BITS] <= rotated4[GROUP_BITS*group +: GROUP_BITS];
-      aligned[GROUP_BITS*group +: GROUP_BITS]  <= rotated1[GROUP_BITS*group +: GROUP_BITS];
+    for (int lane = 0; lane < FAR_LANES; lane++) begin
+      logic [3:0][8:0] choices;
+      for (int step = 0; step < 4; step++) choices[step] = app_raw[9*((lane + 16 * step) % Z) +: 9];
+      shifted1[9*lane +: 9] <= pick(choices, select16[(lane / GROUP_LANES) % GROUPS]);
+    end
+    for (int lane = 0; lane < NEAR_LANES; lane++) begin
+      logic [3:0][8:0] choices;
+      for (int step = 0; step < 4; step++) choices[step] = shifted1[9*(lane + 4 * step) +: 9];
+      shifted2[9*lane +: 9] <= pick(choices, select4[(lane / GROUP_LANES) % GROUPS]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0][8:0] choices;
+      for (int step = 0; step < 4; step++) choices[step] = shifted2[9*(lane + step) +: 9];
+      aligned[9*lane +: 9] <= pick(choices, select1[lane / GROUP_LANES]);
     end
 
     sign_pipe[1] <= sign_raw;
     for (int stage = 2; stage < ST_SHIFT3; stage++) sign_pipe[stage] <= sign_pipe[stage-1];
   end
 
+  // hard decisions of all 64 rows for the unload, rotated apart from the lanes
+  logic [Z-1:0] hard_far, hard_near;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < Z; lane++) begin
+      logic [3:0] far, near, last;
+      for (int step = 0; step < 4; step++) begin
+        far[step]  = app_raw[9*((lane + 16 * step) % Z) + 8];
+        near[step] = hard_far[(lane + 4 * step) % Z];
+        last[step] = hard_near[(lane + step) % Z];
+      end
+      hard_far[lane]    <= pick_bit(far, side[ST_SHIFT1].delta[5:4]);
+      hard_near[lane]   <= pick_bit(near, side[ST_SHIFT2].delta[3:2]);
+      unload_word[lane] <= pick_bit(last, side[ST_SHIFT3].delta[1:0]);
+    end
+    unload_tag <= side[ST_SHIFT3].unload_tag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) unload_valid <= 1'b0;
+    else        unload_valid <= side_unload[ST_SHIFT3];
+
   // check-node state per lane: sign product, index of min1, min2 - 1, min1 - 1
-  logic [Z-1:0][15:0] prefetch, current, hold;
-  logic [4:0]          r_old_magnitude [Z];
-  logic [Z-1:0]        r_old_negative;
+  logic [LANES-1:0][15:0] prefetch, current, hold;
+  logic [4:0]             r_old_magnitude [LANES];
+  logic [LANES-1:0]       r_old_negative;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [4:0] selected;
       selected = old_position[lane / GROUP_LANES] == current[lane][14:10] ? current[lane][9:5]
                                                                           : current[lane][4:0];
@@ -275,26 +314,26 @@ module ldpc_datapath
     end
 
   // Q, hard decision and minimum search
-  logic [APP_WIDTH-1:0] q_word;
-  logic [10*Z-1:0]      q_sum_raw;
-  logic [Z-1:0]         hard_aligned, hard_q, hard_magnitude, sign_q;
-  logic [4:0]           magnitude [Z];
+  logic [HALF_WIDTH-1:0] q_word;
+  logic [10*LANES-1:0]   q_sum_raw;
+  logic [LANES-1:0]      hard_aligned, hard_q, hard_magnitude, sign_q;
+  logic [4:0]            magnitude [LANES];
 
   always_ff @(posedge clk) begin
     // Q = APP - R old, saturated in the next cycle
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       q_sum_raw[10*lane +: 10] <= add_signed(aligned[9*lane +: 9], !r_old_negative[lane],
                                              r_old_magnitude[lane]);
       hard_aligned[lane] <= aligned[9*lane+8];
     end
-    for (int lane = 0; lane < Z; lane++) q_word[9*lane +: 9] <= saturate9(q_sum_raw[10*lane +: 10]);
+    for (int lane = 0; lane < LANES; lane++) q_word[9*lane +: 9] <= saturate9(q_sum_raw[10*lane +: 10]);
     hard_q <= hard_aligned;
 
     // max(min(|Q|, 31) - 1, 0): the offset is taken before the minimum
     // search, which leaves every R value as it was because the offset never
     // reorders two magnitudes, and where it makes two equal their R values
     // are equal too. For -31 <= Q <= -1, |Q| - 1 is ~Q in five bits.
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [8:0] value;
       value = q_word[9*lane +: 9];
       if (!value[8])
@@ -308,13 +347,13 @@ module ldpc_datapath
     hard_magnitude <= hard_q;
   end
 
-  logic [4:0]   minimum1 [Z];
-  logic [4:0]   minimum2 [Z];
-  logic [4:0]   minimum_index [Z];
-  logic [Z-1:0] sign_product, check_parity;
+  logic [4:0]       minimum1 [LANES];
+  logic [4:0]       minimum2 [LANES];
+  logic [4:0]       minimum_index [LANES];
+  logic [LANES-1:0] sign_product, check_parity;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       int group;
       group = lane / GROUP_LANES;
       if (search_start[group]) begin
@@ -336,9 +375,9 @@ module ldpc_datapath
       end
     end
 
-  // layer end: keep the new state for the write-back and the check memory
+  // pass end: keep the new state for the write-back and the check memory
   logic       layer_done, layer_done_tag, layer_done_parity, layer_unsatisfied;
-  logic [4:0] layer_done_layer;
+  logic [5:0] layer_done_state;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) layer_done <= 1'b0;
@@ -347,10 +386,10 @@ module ldpc_datapath
   always_ff @(posedge clk) begin
     layer_done_tag    <= side[ST_MAGNITUDE].tag;
     layer_done_parity <= side[ST_MAGNITUDE].parity;
-    layer_done_layer  <= side[ST_MAGNITUDE].layer;
+    layer_done_state  <= side[ST_MAGNITUDE].state;
   end
 
-  // the parity of a layer is reduced one cycle after the layer ends
+  // the parity of a pass is reduced one cycle after the pass ends
   logic layer_checked, layer_checked_tag, layer_checked_parity;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -364,24 +403,26 @@ module ldpc_datapath
   end
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < Z; lane++)
+    for (int lane = 0; lane < LANES; lane++)
       if (hold_load[lane / GROUP_LANES])
         hold[lane] <= {sign_product[lane], minimum_index[lane], minimum2[lane], minimum1[lane]};
 
-  // check memory: a layer is 8 beats of 8 lanes, written after the layer
-  // ends and read back during the layer before it in the next iteration
-  logic        prefetch_active, address_valid, writeback_active;
-  logic [2:0]  prefetch_beat, writeback_beat;
-  logic [7:0]  capture_enable;
-  logic [4:0] prefetch_layer, writeback_layer;
-  logic [7:0] check_read_address;
-  logic [127:0] check_raw;
+  // check memory: a pass is 4 beats of 8 lanes, written after the pass ends
+  // and read back during the pass before it in the next iteration
+  localparam int BEATS = GROUPS;
 
-  logic         check_write_enable;
-  logic [7:0]   check_write_address;
-  logic [127:0] check_write_data;
+  logic                  prefetch_active, address_valid, writeback_active;
+  logic [1:0]            prefetch_beat, writeback_beat;
+  logic [BEATS-1:0]      capture_enable;
+  logic [5:0]            prefetch_state, writeback_state;
+  logic [7:0]            check_read_address;
+  logic [GROUP_BITS-1:0] check_raw;
 
-  ldpc_ram #(.WIDTH(128), .DEPTH(256)) u_check (
+  logic                  check_write_enable;
+  logic [7:0]            check_write_address;
+  logic [GROUP_BITS-1:0] check_write_data;
+
+  ldpc_ram #(.WIDTH(GROUP_BITS), .DEPTH(256)) u_check (
     .clk           (clk),
     .write_enable  (check_write_enable),
     .write_address (check_write_address),
@@ -390,17 +431,12 @@ module ldpc_datapath
     .read_data     (check_raw)
   );
 
-  // the memory output is registered before it spreads to the prefetch
-  // register, so the read starts one stage earlier to land at the same time
-  localparam int ST_PREFETCH = ST_SHIFT1 - 2;
+  logic                  data_valid;
+  logic [1:0]            data_beat;
+  logic [GROUP_BITS-1:0] check_data;
+  logic                  prefetch_start;
 
-  logic         data_valid;
-  logic [2:0]   data_beat;
-  logic [127:0] check_data;
-
-  logic prefetch_start;
-
-  assign prefetch_start = side_valid[ST_PREFETCH] && side[ST_PREFETCH].layer_first;
+  assign prefetch_start = side_valid[0] && side[0].layer_first;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -417,56 +453,57 @@ module ldpc_datapath
       check_write_enable <= writeback_active;
       if (prefetch_start) begin
         prefetch_active <= 1'b1;
-        prefetch_beat   <= 3'd1;
+        prefetch_beat   <= 2'd1;
         address_valid   <= 1'b1;
       end else if (prefetch_active) begin
-        prefetch_beat   <= prefetch_beat + 3'd1;
-        prefetch_active <= prefetch_beat != 3'd7;
+        prefetch_beat   <= prefetch_beat + 2'd1;
+        prefetch_active <= prefetch_beat != 2'd3;
         address_valid   <= 1'b1;
       end
       data_valid     <= address_valid;
-      capture_enable <= data_valid ? 8'd1 << data_beat : 8'd0;
+      capture_enable <= data_valid ? BEATS'(1) << data_beat : '0;
 
       if (layer_done) begin
         writeback_active <= 1'b1;
-        writeback_beat   <= 3'd0;
+        writeback_beat   <= 2'd0;
       end else if (writeback_active) begin
-        writeback_beat   <= writeback_beat + 3'd1;
-        writeback_active <= writeback_beat != 3'd7;
+        writeback_beat   <= writeback_beat + 2'd1;
+        writeback_active <= writeback_beat != 2'd3;
       end
     end
 
   // check memory addresses
   always_ff @(posedge clk) begin
     if (prefetch_start) begin
-      prefetch_layer     <= side[ST_PREFETCH].next_layer;
-      check_read_address <= {side[ST_PREFETCH].next_layer, 3'd0};
+      prefetch_state     <= side[0].next_state;
+      check_read_address <= {side[0].next_state, 2'd0};
     end else if (prefetch_active) begin
-      check_read_address <= {prefetch_layer, prefetch_beat};
+      check_read_address <= {prefetch_state, prefetch_beat};
     end
-    data_beat <= check_read_address[2:0];
-    if (layer_done) writeback_layer <= layer_done_layer;
+    data_beat <= check_read_address[1:0];
+    if (layer_done) writeback_state <= layer_done_state;
   end
 
   always_ff @(posedge clk) begin
-    check_write_address <= {writeback_layer, writeback_beat};
-    check_write_data    <= hold[8*writeback_beat +: 8];
+    check_write_address <= {writeback_state, writeback_beat};
+    check_write_data    <= hold[GROUP_LANES*writeback_beat +: GROUP_LANES];
     check_data          <= check_raw;
-    for (int beat = 0; beat < 8; beat++)
-      if (capture_enable[beat]) prefetch[8*beat +: 8] <= check_data;
-    for (int lane = 0; lane < Z; lane++)
+    for (int beat = 0; beat < BEATS; beat++)
+      if (capture_enable[beat]) prefetch[GROUP_LANES*beat +: GROUP_LANES] <= check_data;
+    for (int lane = 0; lane < LANES; lane++)
       if (current_load[lane / GROUP_LANES]) current[lane] <= prefetch[lane];
   end
 
   // sign memory and Q buffer writes
-  localparam int FIFO_WIDTH = APP_WIDTH + Z + 6;
+  localparam int FIFO_WIDTH = HALF_WIDTH + LANES;
 
   logic [5:0]            fifo_write_pointer, fifo_read_pointer;
   logic [FIFO_WIDTH-1:0] fifo_raw, fifo_data;
+  logic [5:0]            column_raw;
 
   assign sign_write_enable  = side_valid[ST_Q];
   assign sign_write_address = side[ST_Q].edge_index;
-  for (genvar lane = 0; lane < Z; lane++) begin : g_sign
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sign
     assign sign_write_data[lane] = q_word[9*lane+8];
   end
 
@@ -474,29 +511,31 @@ module ldpc_datapath
     .clk           (clk),
     .write_enable  (side_valid[ST_Q]),
     .write_address (fifo_write_pointer),
-    .write_data    ({side[ST_Q].column, hard_q, q_word}),
+    .write_data    ({hard_q, q_word}),
     .read_address  (fifo_read_pointer),
     .read_data     (fifo_raw)
   );
 
-  // unloaded hard decisions
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) unload_valid <= 1'b0;
-    else        unload_valid <= side_unload[ST_ALIGNED];
+  // the column rides in its own small memory, because with it the Q buffer
+  // would need a tenth block RAM for 2 bits
+  ldpc_ram #(.WIDTH(6), .DEPTH(64)) u_fifo_column (
+    .clk           (clk),
+    .write_enable  (side_valid[ST_Q]),
+    .write_address (fifo_write_pointer),
+    .write_data    (side[ST_Q].column),
+    .read_address  (fifo_read_pointer),
+    .read_data     (column_raw)
+  );
 
-  always_ff @(posedge clk) begin
-    unload_tag <= side[ST_ALIGNED].unload_tag;
-    for (int lane = 0; lane < Z; lane++) unload_word[lane] <= aligned[9*lane+8];
-  end
-
-  // layer token: starts the write-back P cycles after the last read
-  token_t     token [1:ST_TOKEN];
+  // pass token: starts the write-back P cycles after the last read
+  token_t            token [1:ST_TOKEN];
   logic [ST_TOKEN:1] token_valid;
-  token_t     token_in;
+  token_t            token_in;
 
   always_comb begin
     token_in                 = '0;
     token_in.slot            = read_address[8:6];
+    token_in.pass            = read_pass;
     token_in.degree          = read_degree;
     token_in.tag             = read_tag;
     token_in.iteration       = read_iteration;
@@ -528,6 +567,7 @@ module ldpc_datapath
     if (token_valid[ST_TOKEN]) begin
       write_issue.position        = 5'd0;
       write_issue.slot            = token[ST_TOKEN].slot;
+      write_issue.pass            = token[ST_TOKEN].pass;
       write_issue.tag             = token[ST_TOKEN].tag;
       write_issue.iteration       = token[ST_TOKEN].iteration;
       write_issue.iteration_end   = token[ST_TOKEN].iteration_last && token[ST_TOKEN].degree == 5'd1;
@@ -535,6 +575,7 @@ module ldpc_datapath
     end else if (sequence_active) begin
       write_issue.position        = sequence_position;
       write_issue.slot            = sequence_token.slot;
+      write_issue.pass            = sequence_token.pass;
       write_issue.tag             = sequence_token.tag;
       write_issue.iteration       = sequence_token.iteration;
       write_issue.iteration_end   = sequence_token.iteration_last &&
@@ -570,27 +611,30 @@ module ldpc_datapath
     end
 
   // R new and the APP update
-  logic [4:0]           r_new_magnitude [Z];
-  logic [Z-1:0]         r_new_negative;
-  logic [APP_WIDTH-1:0] q_sum;
-  logic [Z-1:0]         hard_sum, change;
-  logic [5:0]           column_sum;
-  logic [1:0][1:0]      dirty;
-  logic [1:0]           kill_sticky;
-  logic                 iteration_done, clean, kill_now, killed;
+  logic [4:0]            r_new_magnitude [LANES];
+  logic [LANES-1:0]      r_new_negative;
+  logic [HALF_WIDTH-1:0] q_sum, load_high_sum;
+  logic [LANES-1:0]      hard_sum, change;
+  logic [5:0]            column_data, column_sum;
+  logic [1:0][1:0]       dirty;
+  logic [1:0]            kill_sticky;
+  logic                  iteration_done, clean, kill_now, killed;
 
-  always_ff @(posedge clk) fifo_data <= fifo_raw;
+  always_ff @(posedge clk) begin
+    fifo_data   <= fifo_raw;
+    column_data <= column_raw;
+  end
 
-  // a load word takes a cycle without a decoder write and enters the adder
-  // with R = 0, which leaves an LLR unchanged, so the memory write data needs
-  // no multiplexer behind the adder
+  // a load word takes a cycle without a decoder write. Its lower 32 lanes
+  // enter the adder with R = 0, which leaves an LLR unchanged, and its upper
+  // 32 lanes bypass the adder into the upper half's write data.
   logic       load_sum;
   logic [8:0] load_address_sum;
 
   assign load_accept = load_valid && !write_rnew_valid;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [4:0] selected;
       int group;
       group = lane / GROUP_LANES;
@@ -599,9 +643,10 @@ module ldpc_datapath
       r_new_negative[lane]  <= rnew_valid[group] && (hold[lane][15] ^ fifo_data[9*lane+8]);
       q_sum[9*lane +: 9]    <= rnew_valid[group] ? fifo_data[9*lane +: 9]
                                                  : {{3{load_word[6*lane+5]}}, load_word[6*lane +: 6]};
+      load_high_sum[9*lane +: 9] <= {{3{load_word[6*(lane+LANES)+5]}}, load_word[6*(lane+LANES) +: 6]};
     end
-    hard_sum         <= fifo_data[APP_WIDTH +: Z];
-    column_sum       <= fifo_data[APP_WIDTH+Z +: 6];
+    hard_sum         <= fifo_data[HALF_WIDTH +: LANES];
+    column_sum       <= column_data;
     load_address_sum <= load_address;
   end
 
@@ -611,7 +656,8 @@ module ldpc_datapath
       write_sum_valid    <= 1'b0;
       write_commit_valid <= 1'b0;
       load_sum           <= 1'b0;
-      app_write_enable   <= 1'b0;
+      app_write_low      <= 1'b0;
+      app_write_high     <= 1'b0;
     end else begin
       write_rnew_valid   <= write_fetch_valid;
       write_sum_valid    <= write_rnew_valid;
@@ -620,11 +666,14 @@ module ldpc_datapath
 
       // a write of the iteration after a clean one is dropped, because the
       // frame is finished and its slot is about to be unloaded
-      app_write_enable <= write_sum_valid ? !killed : load_sum;
+      app_write_low  <= write_sum_valid ? !killed && !write_sum_pass : load_sum;
+      app_write_high <= write_sum_valid ? !killed && write_sum_pass : load_sum;
     end
 
   always_ff @(posedge clk) begin
     write_rnew.slot            <= write_fetch.slot;
+    write_rnew_pass            <= write_fetch.pass;
+    write_sum_pass             <= write_rnew_pass;
     write_rnew.tag             <= write_fetch.tag;
     write_rnew.iteration       <= write_fetch.iteration;
     write_rnew.iteration_end   <= write_fetch.iteration_end;
@@ -637,10 +686,11 @@ module ldpc_datapath
   assign killed = kill_sticky[write_sum.tag] || (kill_now && write_sum.tag == write_check.tag);
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < Z; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [8:0] value;
       value = saturate9(add_signed(q_sum[9*lane +: 9], r_new_negative[lane], r_new_magnitude[lane]));
-      app_write_data[9*lane +: 9] <= value;
+      app_write_data_low[9*lane +: 9]  <= value;
+      app_write_data_high[9*lane +: 9] <= load_sum ? load_high_sum[9*lane +: 9] : value;
       change[lane] <= sum_valid[lane / GROUP_LANES] && (value[8] ^ hard_sum[lane]);
     end
 
@@ -674,7 +724,7 @@ module ldpc_datapath
         kill_sticky[read_tag] <= 1'b0;
       end
 
-      done_valid      <= iteration_done && (clean || write_check.final_iteration);
+      done_valid <= iteration_done && (clean || write_check.final_iteration);
     end
 
   always_ff @(posedge clk) begin

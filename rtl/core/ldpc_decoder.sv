@@ -166,11 +166,10 @@ module ldpc_decoder
   // datapath and schedule
   logic                read_valid, read_unload, read_layer_first, read_layer_last;
   logic                read_first_iteration, read_frame_first, read_tag;
-  logic                read_iteration_last, read_final;
-  logic [8:0]          read_address;
-  logic [5:0]          read_delta;
-  logic [7:0]          read_edge;
-  logic [4:0]          read_position, read_layer, read_next_layer, read_degree, read_iteration;
+  logic                read_iteration_last, read_final, read_pass;
+  logic [8:0]          read_address, read_edge;
+  logic [5:0]          read_delta, read_state, read_next_state;
+  logic [4:0]          read_position, read_degree, read_iteration;
   logic [TAG_BITS+1:0] read_unload_tag, unload_tag;
   logic                unload_valid;
   logic [63:0]         unload_word;
@@ -203,6 +202,7 @@ module ldpc_decoder
     .read_unload           (read_unload),
     .read_address          (read_address),
     .read_delta            (read_delta),
+    .read_pass             (read_pass),
     .read_edge             (read_edge),
     .read_position         (read_position),
     .read_layer_first      (read_layer_first),
@@ -210,8 +210,8 @@ module ldpc_decoder
     .read_first_iteration  (read_first_iteration),
     .read_frame_first      (read_frame_first),
     .read_tag              (read_tag),
-    .read_layer            (read_layer),
-    .read_next_layer       (read_next_layer),
+    .read_state            (read_state),
+    .read_next_state       (read_next_state),
     .read_degree           (read_degree),
     .read_iteration        (read_iteration),
     .read_iteration_last   (read_iteration_last),
@@ -226,6 +226,7 @@ module ldpc_decoder
     .read_unload          (read_unload),
     .read_address         (read_address),
     .read_delta           (read_delta),
+    .read_pass            (read_pass),
     .read_edge            (read_edge),
     .read_position        (read_position),
     .read_layer_first     (read_layer_first),
@@ -233,8 +234,8 @@ module ldpc_decoder
     .read_first_iteration (read_first_iteration),
     .read_frame_first     (read_frame_first),
     .read_tag             (read_tag),
-    .read_layer           (read_layer),
-    .read_next_layer      (read_next_layer),
+    .read_state           (read_state),
+    .read_next_state      (read_next_state),
     .read_degree          (read_degree),
     .read_iteration       (read_iteration),
     .read_iteration_last  (read_iteration_last),

@@ -30,15 +30,16 @@ module ldpc_schedule
   output logic                read_unload,
   output logic [8:0]          read_address,
   output logic [5:0]          read_delta,
-  output logic [7:0]          read_edge,
+  output logic                read_pass,
+  output logic [8:0]          read_edge,
   output logic [4:0]          read_position,
   output logic                read_layer_first,
   output logic                read_layer_last,
   output logic                read_first_iteration,
   output logic                read_frame_first,
   output logic                read_tag,
-  output logic [4:0]          read_layer,
-  output logic [4:0]          read_next_layer,
+  output logic [5:0]          read_state,
+  output logic [5:0]          read_next_state,
   output logic [4:0]          read_degree,
   output logic [4:0]          read_iteration,
   output logic                read_iteration_last,
@@ -132,18 +133,18 @@ module ldpc_schedule
     end
 
   // issue state; the table values of the next two layers are looked up ahead
-  logic       active, stopping, tag, frame_first, kill_request, last_layer, final_iteration;
+  logic       active, stopping, tag, frame_first, kill_request, last_layer, final_iteration, pass;
   logic       at_first, at_last, gap_zero, clear_to_start, service_due, next_final;
   logic [2:0] slot, rate;
   logic [4:0] iteration_limit, iteration, layers, position, last_position, degree, collision;
   logic [4:0] layer, layer_following, layer_after, next_degree, layer_gap;
-  logic [9:0] index, base;
-  logic [7:0] edge_index;
+  logic [9:0] index, base, layer_index;
+  logic [8:0] edge_index;
   logic [5:0] gap_count, steal_holdoff;
   logic [4:0] service_wait;
   logic [5:0] unload_column, unload_last_column;
 
-  logic issue, end_now, kill, layer_end, iteration_end, frame_end, steal, service_reset;
+  logic issue, end_now, kill, pass_end, layer_end, iteration_end, frame_end, steal, service_reset;
   logic unload_last;
 
   function automatic logic [4:0] wrap_layer(input logic [4:0] value, input logic [4:0] count);
@@ -154,7 +155,8 @@ module ldpc_schedule
   assign kill = active && kill_request;
   assign end_now = active && at_first && (stopping || kill);
   assign issue = active && !end_now && gap_zero && (!at_first || clear_to_start);
-  assign layer_end = issue && at_last;
+  assign pass_end = issue && at_last;
+  assign layer_end = pass_end && pass;
   assign iteration_end = layer_end && last_layer;
   assign frame_end = layer_end && (stopping || kill || (last_layer && final_iteration));
   assign steal = layer_end && !frame_end && service_due && steal_holdoff == 6'd0;
@@ -173,6 +175,7 @@ module ldpc_schedule
       kill_request       <= 1'b0;
       last_layer         <= 1'b0;
       final_iteration    <= 1'b0;
+      pass               <= 1'b0;
       slot               <= '0;
       rate               <= '0;
       iteration_limit    <= '0;
@@ -189,6 +192,7 @@ module ldpc_schedule
       layer_gap          <= '0;
       index              <= '0;
       base               <= '0;
+      layer_index        <= '0;
       edge_index         <= '0;
       gap_count          <= '0;
       steal_holdoff      <= '0;
@@ -229,7 +233,9 @@ module ldpc_schedule
         layer_gap       <= TABLES.gap[layer_slot(pending_rate, 5'd0)];
         base            <= rate_base(pending_rate);
         index           <= rate_base(pending_rate);
-        edge_index      <= 8'd0;
+        layer_index     <= rate_base(pending_rate);
+        pass            <= 1'b0;
+        edge_index      <= 9'd0;
         gap_count       <= 6'd0;
       end
 
@@ -240,12 +246,16 @@ module ldpc_schedule
         stopping <= 1'b1;
       end
 
-      // read issue
+      // read issue; the second pass reads the layer's entries again
       if (issue) begin
         frame_first <= 1'b0;
-        position    <= layer_end ? 5'd0 : position + 5'd1;
-        index       <= iteration_end ? base : index + 10'd1;
-        edge_index  <= iteration_end ? 8'd0 : edge_index + 8'd1;
+        position    <= pass_end ? 5'd0 : position + 5'd1;
+        edge_index  <= iteration_end ? 9'd0 : edge_index + 9'd1;
+        if (iteration_end)          index <= base;
+        else if (pass_end && !pass) index <= layer_index;
+        else                        index <= index + 10'd1;
+        if (pass_end) pass <= !pass;
+        if (layer_end) layer_index <= iteration_end ? base : index + 10'd1;
       end
 
       // layer end: the next layer may not start before this one's writes end
@@ -290,7 +300,7 @@ module ldpc_schedule
       if (start || layer_end) at_first <= 1'b1;
       else if (issue) at_first <= 1'b0;
 
-      if (start || layer_end) at_last <= 1'b0;
+      if (start || pass_end) at_last <= 1'b0;
       else if (issue) at_last <= position + 5'd1 == last_position;
 
       if (start) gap_zero <= 1'b1;
@@ -318,15 +328,16 @@ module ldpc_schedule
     logic [2:0]          slot;
     logic [5:0]          column;
     logic [5:0]          shift;
-    logic [7:0]          edge_index;
+    logic                pass;
+    logic [8:0]          edge_index;
     logic [4:0]          position;
     logic                layer_first;
     logic                layer_last;
     logic                first_iteration;
     logic                frame_first;
     logic                tag;
-    logic [4:0]          layer;
-    logic [4:0]          next_layer;
+    logic [5:0]          state;
+    logic [5:0]          next_state;
     logic [4:0]          degree;
     logic [4:0]          iteration;
     logic                iteration_last;
@@ -357,15 +368,16 @@ module ldpc_schedule
     stage1                 <= '0;
     stage1.slot            <= issue ? slot : unload_slot;
     stage1.column          <= unload_column;
+    stage1.pass            <= pass;
     stage1.edge_index      <= edge_index;
     stage1.position        <= position;
     stage1.layer_first     <= position == 5'd0;
-    stage1.layer_last      <= layer_end;
+    stage1.layer_last      <= pass_end;
     stage1.first_iteration <= iteration == 5'd1;
     stage1.frame_first     <= frame_first;
     stage1.tag             <= tag;
-    stage1.layer           <= layer;
-    stage1.next_layer      <= layer_following;
+    stage1.state           <= {layer, pass};
+    stage1.next_state      <= pass ? {layer_following, 1'b0} : {layer, 1'b1};
     stage1.degree          <= degree;
     stage1.iteration       <= iteration;
     stage1.iteration_last  <= iteration_end;
@@ -407,7 +419,9 @@ module ldpc_schedule
     end
   end
 
-  // rotation each column group is stored with, 0 after loading
+  // rotation each column group is stored with, 0 after loading. Both passes
+  // of a layer read the word as the layer before left it, so only the second
+  // pass moves the rotation on.
   logic [5:0]  rotation [64];
   logic [63:0] rotation_known;
   logic [5:0]  current_rotation;
@@ -419,12 +433,13 @@ module ldpc_schedule
       current_rotation = rotation[stage3.column];
 
   always_ff @(posedge clk)
-    if (stage_valid[3]) rotation[stage3.column] <= stage3.shift;
+    if (stage_valid[3] && stage3.pass) rotation[stage3.column] <= stage3.shift;
 
   // the first read of every frame clears the known flags, so they need no reset
   always_ff @(posedge clk)
     if (stage_valid[3])
-      rotation_known <= (stage3.frame_first ? 64'd0 : rotation_known) | (64'd1 << stage3.column);
+      rotation_known <= (stage3.frame_first ? 64'd0 : rotation_known) |
+                        (stage3.pass ? 64'd1 << stage3.column : 64'd0);
 
   always_ff @(posedge clk) begin
     stage4          <= stage3;
@@ -449,13 +464,14 @@ module ldpc_schedule
 
   always_ff @(posedge clk) begin
     read_address         <= {stage4.slot, stage4.column};
-    read_delta           <= stage_valid[4] ? stage4.shift - stage4_rotation : stage4_delta;
+    read_delta           <= stage_valid[4] ? stage4.shift - stage4_rotation + {stage4.pass, 5'd0} : stage4_delta;
+    read_pass            <= stage4.pass;
     read_edge            <= stage4.edge_index;
     read_position        <= stage4.position;
     read_first_iteration <= stage4.first_iteration;
     read_tag             <= stage4.tag;
-    read_layer           <= stage4.layer;
-    read_next_layer      <= stage4.next_layer;
+    read_state           <= stage4.state;
+    read_next_state      <= stage4.next_state;
     read_degree          <= stage4.degree;
     read_iteration       <= stage4.iteration;
     read_iteration_last  <= stage4.iteration_last;
