@@ -580,6 +580,16 @@ def write_package(codes, pipe, read_after, path):
         "    return iterations;",
         "  endfunction",
         "",
+        "  function automatic int load_cycles(input logic [3:0] constellation, input logic [3:0] rate);",
+        "    case ({constellation, rate})",
+    ]
+    for (constellation, rate), load in sorted(LOAD_CYCLES.items()):
+        lines.append(f"      {{4'd{constellation}, 4'd{rate}}}: return {load};")
+    lines += [
+        "      default: return 0;",
+        "    endcase",
+        "  endfunction",
+        "",
         "endpackage",
     ]
     os.makedirs(os.path.dirname(path), exist_ok=True)

@@ -50,7 +50,7 @@ BENCHES = [
     Bench("ldpc_decoder_long", "tb_ldpc_decoder",
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_decoder.sv"],
           vectors="tests/cases/ldpc/*.vec", quick=False, timeout=3600,
-          plusargs=["+rounds=20", "+load_frames=600", "+time_limit_us=1000000"]),
+          plusargs=["+rounds=20", "+load_frames=300", "+load_seeds=3", "+time_limit_us=2000000"]),
     Bench("hyperram_model", "tb_hyperram_model",
           ["tb/models/hyperram_model.sv", "tb/hyperram_model/tb_hyperram_model.sv"]),
     Bench("hyperram_ctrl", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, plusargs=["+time_limit_us=40000"]),

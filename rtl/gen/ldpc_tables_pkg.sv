@@ -904,4 +904,31 @@ package ldpc_tables_pkg;
     return iterations;
   endfunction
 
+  function automatic int load_cycles(input logic [3:0] constellation, input logic [3:0] rate);
+    case ({constellation, rate})
+      {4'd0, 4'd0}: return 134;
+      {4'd0, 4'd1}: return 134;
+      {4'd0, 4'd2}: return 134;
+      {4'd0, 4'd3}: return 134;
+      {4'd0, 4'd4}: return 134;
+      {4'd1, 4'd0}: return 134;
+      {4'd1, 4'd1}: return 134;
+      {4'd1, 4'd2}: return 134;
+      {4'd1, 4'd3}: return 134;
+      {4'd1, 4'd4}: return 134;
+      {4'd2, 4'd0}: return 134;
+      {4'd2, 4'd1}: return 134;
+      {4'd2, 4'd2}: return 134;
+      {4'd2, 4'd3}: return 134;
+      {4'd2, 4'd4}: return 134;
+      {4'd3, 4'd1}: return 134;
+      {4'd3, 4'd2}: return 134;
+      {4'd3, 4'd3}: return 134;
+      {4'd3, 4'd4}: return 134;
+      {4'd4, 4'd3}: return 134;
+      {4'd4, 4'd4}: return 134;
+      default: return 0;
+    endcase
+  endfunction
+
 endpackage

@@ -2,6 +2,7 @@
 
 module tb_ldpc_decoder;
   import c2rx_pkg::*;
+  import ldpc_tables_pkg::*;
   import tb_report_pkg::*;
   import tb_queue_pkg::*;
 
@@ -388,35 +389,62 @@ module tb_ldpc_decoder;
     return 28800 / bits_per_cell(constellation);
   endfunction
 
-  // steady load of one frame from all three slices, timed after the pipeline fills
+  // steady load from all three slices of frames that run to their limit,
+  // timed after the pipeline fills; the cycles per frame above the
+  // iterations are the loading and unloading cycles of the mode
+  int load_worst [int];
+
   task automatic throughput(input logic [3:0] constellation, input logic [3:0] rate, input int count);
-    int     worst = -1;
+    int     limited [$];
+    int     skip, iterations, cycles_per_iteration, budget;
     longint elapsed;
-    real    per_frame;
-    int     skip;
+    real    per_frame, load;
+    iterations = int'(max_iterations(constellation, rate));
     foreach (frames[index])
-      if (frames[index].constellation == constellation && frames[index].rate == rate)
-        if (worst < 0 || frames[index].iterations > frames[worst].iterations
-            || (frames[index].iterations == frames[worst].iterations && !frames[index].ok))
-          worst = index;
-    if (worst < 0) return;
+      if (frames[index].constellation == constellation && frames[index].rate == rate && !frames[index].ok
+          && frames[index].iterations == iterations)
+        limited.push_back(index);
+    if (limited.size() == 0) begin
+      fail($sformatf("constellation %0d rate %0d: no vector frame runs to the limit of %0d", constellation, rate,
+                     iterations));
+      return;
+    end
+    cycles_per_iteration = CYCLES_PER_ITERATION[rate] + SCHEDULE_OVERHEAD;
+    budget = budget_cycles(constellation);
+
+    // the slices start a random distance apart
     last_cycles.delete();
-    for (int index = 0; index < count; index++) to_send[index % 3].push(worst);
-    drain($sformatf("load %0d/%0d", constellation, rate), longint'(count) * budget_cycles(constellation) * 4 + 20000);
+    for (int slice = 0; slice < 3; slice++) begin
+      for (int index = slice; index < count; index += 3) begin
+        int pick;
+        pick = limited[$urandom_range(0, limited.size() - 1)];
+        to_send[slice].push(pick);
+      end
+      repeat ($urandom_range(0, 200)) @(posedge clk);
+    end
+    drain($sformatf("load %0d/%0d", constellation, rate), longint'(count) * budget * 4 + 20000);
+
     skip = count / 4;
     if (last_cycles.size() < count) return;
     elapsed = last_cycles[count - 1] - last_cycles[skip - 1];
     per_frame = real'(elapsed) / (count - skip);
-    note($sformatf("constellation %0d rate %0d: %0d iterations (ok %0d), %.0f cycles per frame, budget %0d",
-                   constellation, rate, frames[worst].iterations, frames[worst].ok, per_frame,
-                   budget_cycles(constellation)));
-    check(per_frame <= budget_cycles(constellation),
-          $sformatf("constellation %0d rate %0d: %.0f cycles per frame over the budget of %0d", constellation,
-                    rate, per_frame, budget_cycles(constellation)));
+    load = per_frame - iterations * cycles_per_iteration;
+    if (!load_worst.exists(constellation * 16 + rate) || load > load_worst[constellation * 16 + rate])
+      load_worst[constellation * 16 + rate] = int'($ceil(load));
+    note($sformatf("constellation %0d rate %0d: %0d iterations of %0d cycles, %.1f cycles per frame, load %.1f of %0d, frame period %0d",
+                   constellation, rate, iterations, cycles_per_iteration, per_frame, load,
+                   load_cycles(constellation, rate), budget));
+    check(per_frame <= budget,
+          $sformatf("constellation %0d rate %0d: %.1f cycles per frame over the frame period of %0d", constellation,
+                    rate, per_frame, budget));
+    check(load <= load_cycles(constellation, rate),
+          $sformatf("constellation %0d rate %0d: %.1f loading cycles per frame over the %0d of the limit",
+                    constellation, rate, load, load_cycles(constellation, rate)));
   endtask
 
   int     rounds;
   int     load_frames;
+  int     load_seeds;
   int     time_limit_us;
   int     order [$];
   bit     mode_seen [int];
@@ -430,6 +458,7 @@ module tb_ldpc_decoder;
     flip_expected = $test$plusargs("flip_expected");
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 2;
     if (!$value$plusargs("load_frames=%d", load_frames)) load_frames = 60;
+    if (!$value$plusargs("load_seeds=%d", load_seeds)) load_seeds = 1;
     begin
       int unsigned seed;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -501,13 +530,21 @@ module tb_ldpc_decoder;
     end
     drain("cut frames", 400000);
 
-    // full load, frames back to back, no stalls
+    // full load, frames back to back, no output stalls; the first seed has no
+    // input gaps and the others up to a fifth
     clear_counts();
-    gap_percent = 0;
     stall_percent = 0;
-    for (int constellation = 4; constellation >= 0; constellation--)
-      for (int rate = 4; rate >= 0; rate--)
-        if (mode_allowed(0, 4'(constellation), 4'(rate))) throughput(4'(constellation), 4'(rate), load_frames);
+    for (int seed = 1; seed <= load_seeds; seed++) begin
+      void'($urandom(seed));
+      gap_percent = seed == 1 ? 0 : $urandom_range(0, 20);
+      note($sformatf("full load, seed %0d, input gaps %0d%%", seed, gap_percent));
+      for (int constellation = 4; constellation >= 0; constellation--)
+        for (int rate = 4; rate >= 0; rate--)
+          if (mode_allowed(0, 4'(constellation), 4'(rate))) throughput(4'(constellation), 4'(rate), load_frames);
+    end
+    foreach (load_worst[mode])
+      note($sformatf("constellation %0d rate %0d: at most %0d loading cycles per frame over %0d seeds, limit %0d",
+                     mode / 16, mode % 16, load_worst[mode], load_seeds, load_cycles(4'(mode / 16), 4'(mode % 16))));
 
     check_counts("full load");
     note($sformatf("%0d frames received (%0d, %0d, %0d per slice)", received, received_slice[0],
