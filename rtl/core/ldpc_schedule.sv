@@ -49,10 +49,13 @@ module ldpc_schedule
   localparam int RATES = 5;
 
   // extra idle cycles added at a layer end when loading or unloading has
-  // waited too long, and the minimum spacing of such steals
+  // waited too long, and the minimum spacing of such steals. One cycle at a
+  // time wastes least: at full load only one slice is loading as a rule, and
+  // its input register refills every second cycle, so longer steals went
+  // half unused (runs/ldpc_decoder_32.md).
   localparam int SERVICE_PATIENCE = 16;
-  localparam int STEAL_CYCLES = 4;
-  localparam int STEAL_HOLDOFF = 48;
+  localparam int STEAL_CYCLES = 1;
+  localparam int STEAL_HOLDOFF = 32;
 
   // code tables
   typedef struct packed {

@@ -424,10 +424,12 @@ module tb_ldpc_decoder;
     end
     drain($sformatf("load %0d/%0d", constellation, rate), longint'(count) * budget * 4 + 20000);
 
+    // the first and last quarters are left out: the slots fill at the start,
+    // and at the end the last frames unload at once into an idle decoder
     skip = count / 4;
     if (last_cycles.size() < count) return;
-    elapsed = last_cycles[count - 1] - last_cycles[skip - 1];
-    per_frame = real'(elapsed) / (count - skip);
+    elapsed = last_cycles[count - skip - 1] - last_cycles[skip - 1];
+    per_frame = real'(elapsed) / (count - 2 * skip);
     load = per_frame - iterations * cycles_per_iteration;
     if (!load_worst.exists(constellation * 16 + rate) || load > load_worst[constellation * 16 + rate])
       load_worst[constellation * 16 + rate] = int'($ceil(load));
@@ -445,6 +447,7 @@ module tb_ldpc_decoder;
   int     rounds;
   int     load_frames;
   int     load_seeds;
+  int     load_constellation;
   int     time_limit_us;
   int     order [$];
   bit     mode_seen [int];
@@ -459,6 +462,7 @@ module tb_ldpc_decoder;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 2;
     if (!$value$plusargs("load_frames=%d", load_frames)) load_frames = 60;
     if (!$value$plusargs("load_seeds=%d", load_seeds)) load_seeds = 1;
+    if (!$value$plusargs("load_constellation=%d", load_constellation)) load_constellation = -1;
     begin
       int unsigned seed;
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -502,7 +506,7 @@ module tb_ldpc_decoder;
         to_send[slice].push(order[index]);
       end
     end
-    drain("interleaved frames", 3000000);
+    drain("interleaved frames", longint'(rounds) * frames.size() * 7200 + 200000);
     check_counts("interleaved frames");
 
     // resets in mid-frame
@@ -540,7 +544,9 @@ module tb_ldpc_decoder;
       note($sformatf("full load, seed %0d, input gaps %0d%%", seed, gap_percent));
       for (int constellation = 4; constellation >= 0; constellation--)
         for (int rate = 4; rate >= 0; rate--)
-          if (mode_allowed(0, 4'(constellation), 4'(rate))) throughput(4'(constellation), 4'(rate), load_frames);
+          if (mode_allowed(0, 4'(constellation), 4'(rate)) &&
+              (load_constellation < 0 || constellation == load_constellation))
+            throughput(4'(constellation), 4'(rate), load_frames);
     end
     foreach (load_worst[mode])
       note($sformatf("constellation %0d rate %0d: at most %0d loading cycles per frame over %0d seeds, limit %0d",
