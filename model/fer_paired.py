@@ -52,7 +52,8 @@ def allowed_modes():
 
 
 def cycles_per_iteration(rate):
-    return 2 * ldpc.code(rate).cycles_per_iteration + ldpc_gen.SCHEDULE_OVERHEAD
+    # the tables give both passes of every layer and the gaps
+    return ldpc.code(rate).cycles_per_iteration + ldpc_gen.SCHEDULE_OVERHEAD
 
 
 def load_cycles(constellation):

@@ -213,15 +213,15 @@ def test_crossing():
     assert fer_paired.loss_verdict((0.2, 0.4)) == "yes"
 
 
-def test_limits_follow_the_formula_until_the_model_changes():
-    limits, source = fer_paired.guaranteed_limits("formula")
+def test_limits_follow_the_model():
+    limits, source = fer_paired.guaranteed_limits("auto")
+    assert source == "model"
     assert {(4, 4): 6, (4, 3): 6, (3, 4): 7, (3, 3): 7, (3, 2): 8, (3, 1): 8, (2, 0): 10}.items() <= limits.items()
-    assert fer_paired.guaranteed_limits("model")[0] == {mode: ldpc.max_iterations(*mode)
-                                                        for mode in fer_paired.allowed_modes()}
-    limits, source = fer_paired.guaranteed_limits("formula", ["4:4=5"])
+    assert limits == {mode: ldpc.max_iterations(*mode) for mode in fer_paired.allowed_modes()}
+    limits, source = fer_paired.guaranteed_limits("model", ["4:4=5"])
     assert limits[(4, 4)] == 5 and "4:4=5" in source
     with pytest.raises(ValueError):
-        fer_paired.guaranteed_limits("formula", ["4:2=5"])
+        fer_paired.guaranteed_limits("model", ["4:2=5"])
 
 
 def test_bad_records_are_refused(tmp_path):
