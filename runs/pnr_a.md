@@ -412,6 +412,40 @@ The netlist of commit c13fd75 adds the shell and merger changes of `runs/shell_m
 
 Frequencies are the placement estimates in MHz; `hram_clk90` and `ts_clk` meet theirs on every seed. The shell's clocks meet a third above their rates in the shell-only build, but here `eth_clk` is estimated at 96 to 101 MHz and `hram_clk` at 86 to 114 MHz, because the static placer spreads the shell's cells over the top band of the full design as in run 35 (the MAC, register file and HyperRAM controller keep a quarter or less of their cells in their regions). The router's progress is that of run 35 within about a tenth (run 35 seed 1: 14,778, 7,536 and 5,162 at iterations 10, 50 and 100). Router2 did not converge on any seed in about an hour of routing, after which the runs were stopped for the release checks: the fewest overused wires were 2,662 (seed 1, iteration 546), 3,663 (seed 2, 391), 1,929 (seed 3, 541) and 1,045 (seed 4, 749), and the last figures 2,866, 4,114, 2,987 and 2,130 after 569, 397, 649 and 936 iterations. No routed figure, hold check or crossing check exists for this netlist.
 
+## Run 39: the 32-lane decoder, by wire length
+
+The netlist of commit cfa883b has the 32-lane decoder (`runs/ldpc_decoder_32.md`) and nothing else new. Variant A packs to 54,447 logic cells (65.1%) against 66,163 in run 38, with 47,115 flip-flops and 168 block RAMs. Seeds 1 and 2 ran side by side with the settings of run 38 (`FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> ...`, static placer, `--no-tmdriv`, `--router2-alt-weights`). Both routed: router2 reached zero overused wires after 772 and 1,003 iterations (883 s and 1,621 s), router1 found the routing legal, and `ecppack` packed the bitstream. This is the first routed full-size netlist since run 19.
+
+| Seed | HPWL | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 478,454 | 70.01 | 80.55 | 101.90 | 134.95 | 102.88 | 200.76 | 172.83 |
+| 2 | 487,927 | 61.87 | 84.02 | 100.56 | 135.87 | 103.19 | 200.36 | 151.47 |
+
+Routed frequencies in MHz from the log; `hram_clk90` meets on both. The critical paths are wire between placed cells. `core_clk` (seed 2, 16.16 ns) runs from the shell's reset flip-flop through the inverter that Yosys puts in front of every asynchronous reset to the LSR pins of 718 core flip-flops, with 12.37 ns of routing; on seed 1 (14.28 ns) the same holds for the register file's reset. `dec_clk` (seed 1, 12.41 ns) carries the APP write data 20 tile rows to block RAM row 22, and `eth_clk` (9.81 ns) crosses 75 tiles inside the MAC, which the wire-length placer spreads over the top band.
+
+Checks on the routed delays (`flow/check_crossings.py`, `flow/io_budget.py`), the same on both seeds:
+
+```
+hold   106665 register inputs, worst slack 0.215 ns at u_core.g_parser[4].u_parser.hold_last_TRELLIS_FF_Q.DI, 0 failing
+table  56 crossings listed, 55 seen in this design, 1584 clock-to-clock connections
+io_budget: passed, 0 failures
+```
+
+Every listed crossing is within its bound. The crossing check fails only on the three clocks above.
+
+## Run 40: the same netlist, timing-driven
+
+Seeds 3 and 4 of the same netlist ran with timing-driven placement (`TIMING_DRIVEN=1`, otherwise as run 39). With the decoders at a third fewer connections the routing no longer doubles as in run 21: 7,468 overused wires at iteration 10, 510 at 100, zero at 353 and 523 (678 s and 977 s of routing).
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 3 | 94.59 | 90.78 | 157.90 | 193.61 | 136.18 | 125.45 | 229.73 |
+| 4 | 88.68 | 105.01 | 167.53 | 186.85 | 132.03 | 134.63 | 237.87 |
+
+Every clock but `core_clk` meets its target on both seeds. The `core_clk` path of seed 3 (10.57 ns) is the reset again: the shell's `core_rst_n` through its inverter to the LSR of a boundary register of `group_delay`, 9.71 ns of routing. `dec_clk` on seed 3 (11.02 ns) runs from the frame mark queue in the core to the enable of a decoder input register, 9.31 ns of routing. Hold, crossings and I/O budgets pass as in run 39.
+
+The fix that followed gives the `core_clk` reset one registered copy per unit in the shell and the core (13 copy groups in `flow/copies.tsv`) and takes the reset off the boundary data registers, so that no reset net crosses the die (commit bf4e6d5).
+
 ## Cause
 
 The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.

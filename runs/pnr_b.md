@@ -85,3 +85,24 @@ Legalisation ended at HPWL 653,347 (variant A, seed 2: 642,307). The shell clock
 ![placement of variant B, run 7, coloured by unit](pnr_b_placement.png)
 
 The picture of run 7 is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 8: the 32-lane decoder, by wire length
+
+The netlist of commit cfa883b packs to 55,777 logic cells (66.7%), 47,621 flip-flops and 168 block RAMs. Seeds 1 and 2 ran with the settings of variant A's run 39, without the shell lock. Both routed, after 833 and 1,184 router2 iterations (1,060 s and 1,129 s).
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 60.20 | 74.60 | 106.79 | 158.68 | 114.63 | 199.60 | 203.38 |
+| 2 | 58.94 | 81.59 | 109.52 | 150.67 | 106.62 | 203.50 | 226.14 |
+
+## Run 9: the same netlist, timing-driven
+
+Seeds 3 and 4 with `TIMING_DRIVEN=1` routed after 687 and 754 iterations (1,792 s and 1,709 s).
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 3 | 91.79 | 110.63 | 125.11 | 181.49 | 133.82 | 142.27 | 213.17 |
+| 4 | 96.60 | 108.81 | 142.35 | 162.21 | 129.53 | 125.82 | 222.27 |
+
+On all four seeds hold passes (107,876 register inputs, worst slack 0.215 ns, none failing), every listed crossing is within its bound and every I/O budget passes. As in variant A, only `core_clk` fails with timing-driven placement, but here on the merger rather than on the reset: seed 3 (10.89 ns) runs from the registered HyperRAM `restart` flag through the merger's decision logic to the enable of a record register, and seed 4 (10.35 ns) from the count of slice 0's record receive buffer to the enable of the merger's arrival ISCR, with 9.24 and 8.70 ns of routing over six to seven LUT levels.
+
