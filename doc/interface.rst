@@ -454,9 +454,9 @@ block returns values of one instant. Bit 1 sets the live values to 0. Together t
 close one interval and open the next, and every event reaches the live values in
 exactly one cycle, so it is counted in exactly one interval.
 
-Every event is counted in one cycle, which is 4 ``core_clk`` cycles after the pulse
-of the parser or merger output that gives it, 5 cycles for a deviation (6 when it
-meets a snapshot or clear of its group) and 1 cycle for a discard at the MAC input. The events of slice k are counted in the group that
+Every event is counted in one cycle, which is 5 ``core_clk`` cycles after the pulse
+of the parser or merger output that gives it, 6 cycles for a deviation (7 when it
+meets a snapshot or clear of its group) and 2 cycles for a discard at the MAC input. The events of slice k are counted in the group that
 SLICE_CONFIG gives slice k, and the events of a disabled slice are counted nowhere. The per-cause counts and the deviations come from these units:
 
 =================  ==========================================================================

@@ -45,6 +45,40 @@ module group_stats
     return count;
   endfunction
 
+  // every event and deviation is registered once on entry, so that the
+  // membership, sums and backlog start from flip-flops
+  logic [2:0]  packet_out_q, mac_discard_q;
+  logic [5:0]  packet_crc_q, packet_lost_q, packet_late_q, ring_overflow_q, record_lost_q;
+  logic        jitter_valid_q;
+  logic [1:0]  jitter_group_q;
+  logic [21:0] jitter_value_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      packet_out_q    <= '0;
+      mac_discard_q   <= '0;
+      packet_crc_q    <= '0;
+      packet_lost_q   <= '0;
+      packet_late_q   <= '0;
+      ring_overflow_q <= '0;
+      record_lost_q   <= '0;
+      jitter_valid_q  <= 1'b0;
+    end else begin
+      packet_out_q    <= packet_out;
+      mac_discard_q   <= mac_discard;
+      packet_crc_q    <= packet_crc;
+      packet_lost_q   <= packet_lost;
+      packet_late_q   <= packet_late;
+      ring_overflow_q <= ring_overflow;
+      record_lost_q   <= record_lost;
+      jitter_valid_q  <= jitter_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    jitter_group_q <= jitter_group;
+    jitter_value_q <= jitter_value;
+  end
+
   // membership from the register file's own settings
   logic [S-1:0] member [G];
 
@@ -70,14 +104,14 @@ module group_stats
 
   always_ff @(posedge clk)
     if (!rst_n) deviation_valid <= 1'b0;
-    else        deviation_valid <= jitter_valid || deviation_waits;
+    else        deviation_valid <= jitter_valid_q || deviation_waits;
 
   always_ff @(posedge clk)
     if (!deviation_waits) begin
-      deviation_group <= jitter_group;
-      deviation       <= jitter_value;
-      magnitude       <= jitter_value[21] ? -jitter_value : jitter_value;
-      limit_selected  <= limit[jitter_group];
+      deviation_group <= jitter_group_q;
+      deviation       <= jitter_value_q;
+      magnitude       <= jitter_value_q[21] ? -jitter_value_q : jitter_value_q;
+      limit_selected  <= limit[jitter_group_q];
     end
 
   // live values and the event backlog of each group
@@ -110,11 +144,11 @@ module group_stats
 
     // late and overflow drops come from one admission per cycle, so at most
     // one of them is set across the slices
-    assign add_packet = packet_out[g];
-    assign add_crc    = ones(packet_crc & member[g]);
-    assign add_frame  = ones(packet_lost & member[g]);
-    assign add_drop   = ones(record_lost & member[g]) + 3'(|((packet_late | ring_overflow) & member[g]));
-    assign add_mac    = mac_discard[g];
+    assign add_packet = packet_out_q[g];
+    assign add_crc    = ones(packet_crc_q & member[g]);
+    assign add_frame  = ones(packet_lost_q & member[g]);
+    assign add_drop   = ones(record_lost_q & member[g]) + 3'(|((packet_late_q | ring_overflow_q) & member[g]));
+    assign add_mac    = mac_discard_q[g];
     assign measured   = deviation_valid && !deviation_waits && deviation_group == 2'(g);
     assign over       = measured && magnitude > limit_selected;
     assign errors     = 5'(add_crc) + 5'(add_frame) + 5'(add_drop) + 5'(add_mac);
