@@ -9,10 +9,11 @@ top=c2rx_top_$variant
 mkdir -p "$out"
 
 # FLOORPLAN=1 locks the block RAMs and multipliers to the sites of the unit
-# regions (flow/floorplan.py, doc/floorplan.rst). Placement is by wire length
-# with the static placer, because timing-driven placement doubled the routing
-# demand and the heap placer took an hour to place (runs/pnr_a.md, runs 21 and
-# 22); TIMING_DRIVEN=1 and PLACER=heap restore them.
+# regions (flow/floorplan.py, doc/floorplan.rst). Placement is timing-driven
+# with the static placer: with the 32-lane decoders the netlist routes either
+# way, and only timing-driven placement brings the clocks near their targets
+# (runs/pnr_a.md, runs 39 and 40). TIMING_DRIVEN=0 places by wire length, and
+# PLACER=heap selects the other placer.
 # SHELL_LOCK names a shell placement dump to reproduce (flow/shell_lock.py).
 # ALLOW_FAIL=1 lets a diagnostic run finish with timing failed, so that its
 # routed delays can be read; release runs never set it.
@@ -24,7 +25,7 @@ UNIT_MAP="$out/unit_map.txt" FLOORPLAN_REPORT="$out/floorplan.txt" REGION_CHECK=
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/c2rx.lpf \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
-  $([ "${TIMING_DRIVEN:-0}" = 1 ] || echo --no-tmdriv) \
+  $([ "${TIMING_DRIVEN:-1}" = 1 ] || echo --no-tmdriv) \
   $([ "${DEFAULT_WEIGHTS:-0}" = 1 ] || echo --router2-alt-weights) \
   ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
   ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
