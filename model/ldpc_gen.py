@@ -21,14 +21,15 @@ SCHEDULE_OVERHEAD = 2
 # one 4096-QAM frame period of a slice, the longest that any frame may decode
 FRAME_CYCLES_LIMIT = 7200
 
-# loading and unloading cycles per frame of each allowed mode (constellation, rate), the
-# largest of the long decoder bench plus its margin (runs/ldpc_decoder_32.md)
+# loading and unloading cycles per frame of each allowed mode (constellation, rate): twice the
+# largest figure of the long decoder bench on three seeds, rounded up to a multiple of 8
+# (runs/ldpc_decoder_32.md)
 LOAD_CYCLES = {
-    (0, 0): 134, (0, 1): 134, (0, 2): 134, (0, 3): 134, (0, 4): 134,
-    (1, 0): 134, (1, 1): 134, (1, 2): 134, (1, 3): 134, (1, 4): 134,
-    (2, 0): 134, (2, 1): 134, (2, 2): 134, (2, 3): 134, (2, 4): 134,
-    (3, 1): 134, (3, 2): 134, (3, 3): 134, (3, 4): 134,
-    (4, 3): 134, (4, 4): 134,
+    (0, 0): 120, (0, 1): 160, (0, 2): 160, (0, 3): 160, (0, 4): 104,
+    (1, 0): 120, (1, 1): 160, (1, 2): 136, (1, 3): 128, (1, 4): 72,
+    (2, 0): 120, (2, 1): 136, (2, 2): 104, (2, 3): 80, (2, 4): 96,
+    (3, 1): 104, (3, 2): 96, (3, 3): 96, (3, 4): 104,
+    (4, 3): 104, (4, 4): 104,
 }
 MAX_GAP = 31
 SEED = 20261221
