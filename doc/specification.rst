@@ -678,36 +678,53 @@ Decoder iterations
 ~~~~~~~~~~~~~~~~~~
 
 Each decoder serves three slices at up to 4 Mcells/s each. A frame of c
-cells therefore leaves 90 MHz / (3 · 4 Mcells/s / c) = 7.5 c cycles, and
-95% of them are used for decoding, because loading and unloading take the
-rest. One iteration takes C + S cycles, where C is the number of circulants
-plus the gaps between layers from the generated tables and S = 2 is the
-schedule's own overhead (a write-port wait after the weight-3 parity row
-and an idle write cycle at the end of the iteration). The budget is
-min(20, floor(57 c / (8 (C + S)))) iterations.
+cells therefore leaves 90 MHz / (3 · 4 Mcells/s / c) = 7.5 c cycles. The
+decoder reads each layer in two passes, so one iteration takes C + S cycles,
+where C is twice the number of circulants plus the gaps between layers from
+the generated tables and S = 2 is the schedule's own overhead (a write-port
+wait after the weight-3 parity row and an idle write cycle at the end of the
+iteration). Loading and unloading take L cycles of the decoder per frame,
+set per mode at twice the largest figure of the long decoder bench
+(``load_cycles()`` in the table package). No frame may decode for longer
+than one 4096-QAM frame period of a slice, 7,200 cycles. The guarantee is
 
-=============  ====  ================  ==========  =====  =====================  ==========
-Constellation  Rate  Cycles per frame  Circulants  Gaps   Cycles per iteration   Iterations
-=============  ====  ================  ==========  =====  =====================  ==========
-4096-QAM       9/10  2,400             175         1      178                    12
-4096-QAM       5/6   2,400             171         0      173                    13
-1024-QAM       3/4   2,880             166         0      168                    16
-256-QAM        2/3   3,600             161         5      168                    20
-=============  ====  ================  ==========  =====  =====================  ==========
+    G = min(20, floor((7,200 − L) / (C + S)), floor((7.5 c − L) / (C + S)))
 
-Every allowed mode keeps at least 12 iterations (``runs/ldpc_iterations.md``
-gives all of them). The allowed pairs are 4096-QAM at 5/6 and 9/10 (variant
-A only), 1024-QAM at 3/4, 4/5, 5/6 and 9/10, and every rate at 256-QAM and
-below. A block that announces any other pair is rejected, and its block is
-dropped and counted. With the generated tables the rejected pairs would
-also keep 8 iterations, but the rule stays as the plan's review set it.
+iterations.
+
+=============  ====  ================  ==========  ====  ===========  ===  ==========
+Constellation  Rate  Cycles per frame  Circulants  Gaps  C + S        L    Iterations
+=============  ====  ================  ==========  ====  ===========  ===  ==========
+4096-QAM       9/10  2,400             175         0     352          104  6
+4096-QAM       5/6   2,400             171         0     344          104  6
+1024-QAM       9/10  2,880             175         0     352          104  7
+1024-QAM       5/6   2,880             171         0     344          96   8
+1024-QAM       4/5   2,880             169         0     340          96   8
+1024-QAM       3/4   2,880             166         0     334          104  8
+256-QAM        9/10  3,600             175         0     352          96   9
+256-QAM        2/3   3,600             161         4     328          120  10
+=============  ====  ================  ==========  ====  ===========  ===  ==========
+
+The other allowed modes get 10 at 256-QAM, 13 or 14 at 64-QAM and 20 at
+16-QAM (``doc/units/ldpc_code.rst``, Iteration budget). The allowed pairs are
+4096-QAM at 5/6 and 9/10 (variant A only), 1024-QAM at 3/4, 4/5, 5/6 and
+9/10, and every rate at 256-QAM and below. A block that announces any other
+pair is rejected, and its block is dropped and counted.
+
+The plan gave 354 cycles per iteration at 9/10 and 334 at 2/3, from
+2 (circulants + gaps) + S with the gaps of a write delay of 11. A layer's gap
+follows only its second pass, and with the decoder's write delay of 10 the
+only gap is one of 4 cycles at 2/3, so an iteration takes 352 and 328
+cycles. The guarantees of the plan's modes are unchanged by the difference.
 
 Decoding margins
 ~~~~~~~~~~~~~~~~
 
-The Es/N0 at a frame error rate of 1e-4 on the AWGN channel, at each mode's
-iteration budget, through the bit-exact C model of the whole receive path
-(``runs/ldpc_fer.md``, uncertain by about ±0.1 dB):
+The Es/N0 at a frame error rate of 1e-4 on the AWGN channel, through the
+bit-exact C model of the whole receive path (``runs/ldpc_fer.md``, uncertain
+by about ±0.1 dB), at the iteration limits of the 64-lane decoder (12 to 20).
+They have not been measured again at the guarantees above, which are lower
+in every mode above 16-QAM:
 
 =============  =====  =====  =====  =====  =====
 Constellation  2/3    3/4    4/5    5/6    9/10
@@ -804,7 +821,11 @@ take its frames could stop the decoder for the other two. The figures below
 are for the full cell rate, 4 Mcells/s per slice at 4096-QAM 9/10, where a
 slice completes a frame every 80 µs and a frame ends at most 3 packets (422
 data bytes). They are worked out from the rates of this specification and
-the unit documents, not measured.
+the unit documents, not measured. They were worked out for the 64-lane
+decoder (12 iterations of 178 cycles, unloading in up to 900 cycles) and have
+not been worked again for the 32-lane decoder, whose frames take 6 iterations
+of 352 cycles and whose unloading at full load spreads over up to 4,700
+cycles (``doc/units/ldpc_decoder.rst``, Throughput and latency).
 
 Nothing between the link and the demapper can wait. The link FIFO only
 bridges the clock difference, and the deinterleaver writes every cell in
@@ -917,18 +938,18 @@ Unit                                    Count  EBR each (plan)  EBR each (built)
 Link receiver FIFO                      6      1                0 (LUT RAM)
 Deinterleaver                           6      13               13
 Bit deinterleaver                       6      1                1
-LDPC decoder                            2      21               41
+LDPC decoder                            2      21               31
 Baseband frame parser                   6      1                2
 Merger                                  1      8                4
 HyperRAM controller                     1      4                1
 MAC                                     1      6                4
 Register bus and timestamp              1      2                1
-Total                                   158    188 of 208
+Total                                   158    168 of 208
 ======================================  =====  ===============  ================
 
-The decoder's 41 are the APP memory (16), the Q buffer that keeps each
-edge's Q value from its read to its write (18), the check state (4), the
-edge signs (2) and the table ROM (1). The plan left out the Q buffer. The
+The decoder's 31 are the APP memory (16), the Q buffer that keeps each
+edge's Q value from its read to its write (9), the check state (4), the
+edge signs (1) and the table ROM (1). The plan left out the Q buffer. The
 built figures are the synthesis counts of ``make ci``. The demappers use one
 18 × 18 multiplier each, because the LLRs are computed one at a time.
 

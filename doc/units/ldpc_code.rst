@@ -56,51 +56,83 @@ Decoder schedule
 ----------------
 
 Decoding is layered offset min-sum, one block row per layer, in the order of
-the table. The decoder reads one circulant per cycle and writes it back
-after its pipeline.
+the table. The decoder has 32 lanes and reads each layer in two passes, rows
+0 to 31 and then rows 32 to 63, one circulant per cycle, and writes every
+circulant back after its pipeline. With P the decoder's write delay, R the
+read-after-write distance and d_l the circulant count of layer l:
 
-* Layer l reads its d_l circulants at cycles t_l + i, for i = 0 to d_l − 1,
+* Layer l starts at T_l. Pass p (0 or 1) reads entry j at T_l + p d_l + j,
   in table order.
-* It writes them back at cycles t_l + d_l + P + i, in the same order.
-* The next layer starts at t_(l+1) = t_l + d_l + gap_l.
+* Pass p writes entry j back at T_l + (p + 1) d_l + P + j, into the half of
+  the word that holds its rows.
+* The next layer starts at T_(l+1) = T_l + 2 d_l + gap_l, or later where the
+  decoder holds it for its write port.
 * A read at cycle t sees a write made at cycle t − R or earlier.
 
-The gaps are the smallest values for which every read of a column group
-comes after the last earlier write of that group, across layers and across
-the wrap into the next iteration. The generator raises gaps until a
-simulated timeline of three iterations has no stale read, checks the result
-again, and fails if a gap exceeds 31. With these gaps the RTL result equals
-the sequential schedule.
+The decoder relies on two orders. Every read of pass 1 of a column group
+comes before pass 0 of the same layer writes that group, so that the second
+pass reads the whole word in the rotation that the first pass saw. This holds
+for every table, because the read of entry j comes P cycles before the write
+of entry j. Every read of a layer comes at least R cycles after the last
+write of the earlier layers to its group, across layers and across the wrap
+into the next iteration, which the gaps ensure.
+
+The gaps are the smallest values for which the second order holds. Both
+passes of a layer are as long as each other, so the gaps are those of a
+single pass with the same P. The generator raises gaps until a simulated
+timeline of three iterations has no stale read. It then simulates three
+iterations again with both passes and the holds of the decoder schedule,
+checks both orders and that no two writes share a cycle, and raises an error
+if any fails, or if a gap exceeds 31.
 
 The column order within each layer is found by simulated annealing on the
 total gap, starting from an order in which groups needed by the following
 layers come first and groups written by the preceding layers come last.
 
-The committed tables use P = 11 (the decoder's write delay) and R = 1. The
-cycles per iteration and the iteration budget of every mode are recorded in
-``runs/ldpc_iterations.md``. A different P needs the generator to be run
-again with ``--pipe-write-delay``. The matrices stay the same, and only the
-column orders and gaps change.
+The committed tables use P = 10 (the decoder's write delay) and R = 1. All
+gaps are 0 except one of 4 cycles at rate 2/3, after block row 11. A
+different P needs the generator to be run again with ``--pipe-write-delay``.
+The matrices and the layer order stay the same, and only the column orders
+and gaps change, which leaves every decoding result as it was.
 
 Iteration budget
 ----------------
 
-An iteration of the table takes C cycles, the circulants plus the gaps. The
+An iteration of the table takes C = 2 × circulants + gaps cycles. The
 decoder schedule spends S = 2 more (``SCHEDULE_OVERHEAD``), because it has
 one write port and leaves one idle write cycle between iterations:
 
 * A layer waits until its writes can follow those of the layer before it.
-  This costs d_l − d_(l+1) − gap_l cycles where that is positive.
+  The writes of a layer take 2 d_l cycles and start d_l + P cycles after
+  the layer starts, so this costs d_l − d_(l+1) − gap_l cycles where that
+  is positive.
 * The last layer of an iteration counts as one circulant longer when the
   next layer is compared with it.
 
 With the committed tables every rate has one wait of one cycle after block
 row M/2 and one at the end of the iteration, which is S. The generator
-computes this overhead for every rate and fails if it exceeds S. A frame of
-c cells leaves 57 c / 8 cycles for decoding (three slices at 4 Mcells/s on
-90 MHz, 95% usable), so the budget of an allowed mode is
+computes this overhead for every rate, checks it against the period of the
+simulated schedule, and fails if it exceeds S.
 
-    min(20, floor(57 c / (8 (C + S))))
+====  ==========  ====  ===  =====
+Rate  Circulants  Gaps  C    C + S
+====  ==========  ====  ===  =====
+2/3   161         4     326  328
+3/4   166         0     332  334
+4/5   169         0     338  340
+5/6   171         0     342  344
+9/10  175         0     350  352
+====  ==========  ====  ===  =====
+
+A frame of c cells arrives every 7.5 c cycles (three slices at 4 Mcells/s
+on 90 MHz). Loading the frame and unloading its information words take L
+cycles of the decoder's time per frame, which depends on the mode and is
+set from the long decoder bench with a margin (``LOAD_CYCLES`` in
+``model/ldpc_gen.py``, ``load_cycles()`` in the package). No frame may take
+longer than one 4096-QAM frame period, 7,200 cycles. The guarantee of an
+allowed mode is
+
+    G = min(H, floor((7.5 c − L) / (C + S))),   H = min(20, floor((7,200 − L) / (C + S)))
 
 iterations. ``model/ldpc_gen.py``, ``model/ldpc.py``, ``model/c/ldpc_sim.c``
 and ``max_iterations`` in the package all use this rule. S is a constant,
@@ -112,8 +144,9 @@ Table files
 
 ``model/gen/ldpc_rate<k>.txt`` holds rate code k (0 = 2/3 to 4 = 9/10).
 Lines that start with ``#`` are comments. The first states the command that
-made the file, and the second gives the rate, P and R. Every other line is
-one layer in processing order::
+made the file, the second gives the rate, P, R and the number of passes
+(``passes 2``), and the third states the timeline of the two passes. Every
+other line is one layer in processing order::
 
     layer <block row> gap <gap> <column>:<shift> <column>:<shift> ...
 
@@ -126,17 +159,19 @@ Item                                     Content
 =======================================  ==================================================
 ``PIPE_WRITE_DELAY``                     P used for the gaps
 ``READ_AFTER_WRITE``                     R used for the gaps
+``PASSES``                               passes per layer, 2
 ``TABLE_SIZE``                           842 entries over all rates
 ``RATE_BASE[5]``                         first entry of each rate
 ``RATE_CIRCULANTS[5]``                   entries of each rate
 ``RATE_LAYERS[5]``                       layers of each rate
-``CYCLES_PER_ITERATION[5]``              C, circulants plus gaps
+``CYCLES_PER_ITERATION[5]``              C, 2 × circulants plus gaps
 ``SCHEDULE_OVERHEAD``                    S, schedule cycles per iteration besides C
 ``ldpc_entry_t``                         ``layer_last``, ``column[5:0]``, ``shift[5:0]``,
                                          ``gap[4:0]`` (gap only on ``layer_last`` entries,
                                          0 elsewhere)
 ``ldpc_entry(index)``                    the entry ROM, a case statement
-``max_iterations(constellation, rate)``  iteration budget, 0 for a pair that is not allowed
+``max_iterations(constellation, rate)``  iteration budget G, 0 for a pair that is not allowed
+``load_cycles(constellation, rate)``     L of the mode, which the long decoder bench checks
 =======================================  ==================================================
 
 Synthesized alone, the entry ROM maps to one DP16KD (1,024 × 18).
@@ -193,7 +228,7 @@ Name                                                    Function
 ``.K``, ``.N``, ``.M``                                  information bits, codeword bits, block rows
 ``.H``                                                  base matrix, M × 60, shift or −1
 ``.layers``                                             (block row, gap, [(column, shift), ...]) in processing order
-``.cycles_per_iteration``                               C, circulants plus gaps (without S)
+``.cycles_per_iteration``                               C, 2 × circulants plus gaps (without S)
 ``.encode(info_bits)``                                  K bits to the N-bit codeword (uint8)
 ``.decode(llr, max_iterations)``                        (K decoded bits, iterations, ok)
 ``.decode_app(llr, max_iterations)``                    (N final APP values, iterations, ok)
@@ -256,8 +291,15 @@ named by constellation and rate (``qam4096_9_10.vec``). They are made by
 
 * A frame at high Es/N0 that is clean after one or two iterations.
 * A frame near the waterfall with some channel LLRs set to 0, which
-  converges after several iterations.
+  converged after six or more iterations within the 64-lane decoder's
+  budget.
 * A frame below the waterfall that does not converge within the budget.
+
+The frames are chosen against the iteration limits of the 64-lane decoder
+(``SEARCH_LIMITS``, 12 to 20), so that a change of the limits changes only
+the results of frames that reach the new limit. With the limits of the
+32-lane decoder the second frame reaches its limit without converging in
+every mode except 16-QAM, 64-QAM 5/6 and 9/10 and 256-QAM 3/4.
 
 A frame has 1 + 60 + 1 + K/64 lines. Lines that start with ``#`` are
 comments.
@@ -284,13 +326,14 @@ Test                              Check
 ================================  ==============================================================
 base matrix structure             circulant counts, weight 3, equal row loads, exact parity
                                   part, no 4-cycle
-schedule                          every row once, gaps 0..31, no stale read over three
-                                  iterations, no gap can be one smaller
+schedule                          every row once, gaps 0..31, no stale read of either pass
+                                  over three iterations, no gap can be one smaller
 schedule overhead                 a cycle-by-cycle model of the write port gives the same
                                   overhead as the generator, at most S, for every rate
 package                           every ROM entry, base, cycle count, S and budget equals the
                                   text tables
-iteration budget                  at least 8 in every allowed mode, 0 elsewhere
+iteration budget                  at least 1 in every allowed mode, G (C + S) + L within the
+                                  frame period and 7,200 cycles, 0 elsewhere
 C budget                          the C simulator's limit, C and S equal the model's in every
                                   allowed mode
 encoder                           zero syndrome, one iteration on a noiseless frame

@@ -8,12 +8,16 @@ LDPC code) and returns the K information bits to the slice's baseband frame
 parser. The result is bit-exact with ``model/ldpc.py``, including the
 iteration count and the ``ok`` flag.
 
-The datapath has 64 lanes and reads one circulant per cycle. APP values are
-kept as 9-bit words, one 576-bit word per column group, rotated by the shift
-of the circulant that last wrote them. A single barrel shifter on the read
-side turns the stored word into check order, and the updated word is written
-back without a second rotation. Check-node state is kept in compressed form
-per layer and lane, and the sign of Q is kept per edge and lane.
+The datapath has 32 lanes. Each layer is decoded in two passes of 32 check
+rows, rows 0 to 31 and then rows 32 to 63, and each pass reads the layer's
+circulants one per cycle, so a circulant takes two cycles. APP values are kept
+as 9-bit words, one 576-bit word per column group, rotated by the shift of
+the circulant that last wrote them. Each pass reads the whole word, one
+rotator turns it into the 32 values of its rows, and the pass writes back
+its own half of the word in the new rotation. The two passes of a layer
+update disjoint APP values, so the result equals that of a 64-row layer.
+Check-node state is kept in compressed form per pass and lane, and the sign
+of Q is kept per edge, pass and lane.
 
 The unit consists of ``ldpc_decoder`` (slots, loading, output), ``ldpc_schedule``
 (table ROM, read issue, rotation state, unload reads), ``ldpc_datapath``
@@ -99,31 +103,52 @@ Decoding
 --------
 
 The schedule reads the circulants of the rate from the table ROM in table
-order, one per cycle, with the stall after each layer given by the table.
+order, one per cycle. A layer of d circulants is read twice: pass 0 reads
+entries 0 to d − 1 and pass 1 reads them again, and the stall given by the
+table follows the second pass. Lane i of pass p takes the value of row
+32p + i. For a circulant with shift s in a column group stored with rotation
+r, that is stored position (i + 32p + s − r) mod 64, so the rotation amount
+is s − r, plus 32 in the second pass. The stored rotation of a group moves to
+s with the second pass's read, because both passes read the word as the layer
+before left it.
+
 With the read address presented at cycle *a*, the datapath runs:
 
 =======  ================================================================
 Cycle    Step
 =======  ================================================================
-a        read address to the APP memory, edge index to the sign memory
-a + 1    APP word and sign bits registered at the memory outputs
-a + 2    barrel shifter, rotation by 32 and 16 lanes
-a + 3    rotation by 8 and 4 lanes
-a + 4    rotation by 2 and 1 lane, R old from the check state of the layer
-a + 5    APP − R old in 10 bits, hard decision of the APP value
-a + 6    saturation to Q
-a + 7    ``max(min(|Q|, 31) − 1, 0)``, Q with hard decision and column into the Q buffer,
-         sign of Q into the sign memory
-a + 8    min1, min2, position of min1, sign product and parity of the layer
+a        read address to both APP halves, edge index to the sign memory
+a + 1    rotation by 0, 16, 32 or 48 lanes taken from the block RAM outputs
+         into 47 lanes, sign bits registered
+a + 2    rotation by 0, 4, 8 or 12 lanes into 35 lanes
+a + 3    rotation by 0 to 3 lanes into the 32 lanes, R old from the check
+         state of the pass
+a + 4    APP − R old in 10 bits, hard decision of the APP value
+a + 5    saturation to Q
+a + 6    ``max(min(|Q|, 31) − 1, 0)``, Q with hard decision into the Q buffer,
+         column into the column memory, sign of Q into the sign memory
+a + 7    min1, min2, position of min1, sign product and parity of the pass
 =======  ================================================================
 
-The write-back of a layer starts P = 11 cycles after the cycle that follows
+The first rotation step has no register between the block RAM outputs and
+its multiplexers, so that the 576 outputs of the APP row feed logic that
+already narrows them to 423 bits.
+
+The write-back of a pass starts P = 10 cycles after the cycle that follows
 its last read (``PIPE_WRITE_DELAY``), one circulant per cycle in read order:
-Q from the Q buffer, R new from the layer's new state, APP = sat9(Q + R new)
-and the write. A read sees every write made in an earlier cycle
-(``READ_AFTER_WRITE`` = 1). The pipeline needs exactly 11 cycles. A table
-built for a longer delay is met by holding the memory output for the
-difference, and one built for less fails elaboration.
+Q from the Q buffer, R new from the pass's new state, APP = sat9(Q + R new)
+and the write into the pass's half of the word (the lower 8 block RAMs for
+pass 0, the upper 8 for pass 1). A read sees every write made in an earlier
+cycle (``READ_AFTER_WRITE`` = 1). The pipeline needs exactly 10 cycles, two
+passes and R = 1, and a table package built for anything else fails
+elaboration.
+
+With the table's stalls, a layer starting at T reads entry j of pass p at
+T + pd + j and writes it at T + (p + 1)d + P + j. The second pass therefore
+reads every group P cycles before the first pass writes it, and reads the
+word still in the old rotation. The next layer starts at T + 2d + gap, after
+the writes of the layers before it to the groups it reads
+(``doc/units/ldpc_code.rst``, Decoder schedule).
 
 The write port takes one word per cycle, so a layer may not start before the
 writes of the layer before it can end. The schedule adds the missing cycles
@@ -132,44 +157,47 @@ happens once per iteration, after the layer that holds the weight-3 parity
 column.
 
 An iteration is clean when every layer's checks are satisfied by the hard
-decisions read and no write changes a hard decision. The result for an
-iteration is known one cycle after its last write, by which time the next
-iteration has started. The schedule therefore leaves one idle write cycle
-between iterations of a frame. If the iteration is clean and below the
-frame's limit, the writes still to come for that frame are dropped, the
-schedule finishes the layer it is reading and moves to the next frame. The
-memory therefore holds the APP values after the clean iteration, as in the
-sequential algorithm. A frame that reaches its limit is not read again, and
-the next frame starts while the last writes of the previous one are still in
-flight.
+decisions read and no write changes a hard decision. Each pass checks its
+own 32 rows. The result for an iteration is known one cycle after its last
+write, by which time the next iteration has started. The schedule therefore
+leaves one idle write cycle between iterations of a frame. If the iteration
+is clean and below the frame's limit, the writes still to come for that
+frame are dropped, the schedule finishes both passes of the layer it is
+reading and moves to the next frame. The memory therefore holds the APP
+values after the clean iteration, as in the sequential algorithm. A frame
+that reaches its limit is not read again, and the next frame starts while
+the last writes of the previous one are still in flight.
 
 With the current tables the write-port rule and the idle cycle between
 iterations add two cycles to every iteration, which ``CYCLES_PER_ITERATION``
-does not count.
+does not count. The iteration limit of a frame is an input of the schedule
+(``frame_iteration_limit``), taken from ``max_iterations()`` when the frame's
+first word is loaded.
 
-Unloading reads the information column groups of the frame in order, through
-the same barrel shifter, with the rotation that the last circulant of each
-column left in the table. It takes the cycles in which the decoder does not
-read.
+Unloading reads the information column groups of the frame in order. The
+sign bits of all 64 values of the word go through their own rotator of
+three steps, by the inverse of the rotation that the last circulant of each
+column left in the table, so a word of 64 hard decisions takes one read. It
+takes the cycles in which the decoder does not read.
 
 Lane groups
 -----------
 
-The 64 lanes form 8 lane groups of 8 lanes, the same groups as the 8 beats
-of the check state. Every control that reaches all lanes is driven from a
-registered copy per group, so that no control net spans the whole datapath.
-A copy is registered from the stage before the register it stands for and
-carries the same value in the same cycle, so the copies add no cycle to the
-read pipeline or the write-back. P stays 11, and the iteration budget of the
-specification is unchanged.
+The 32 lanes form 4 lane groups of 8 lanes, the same groups as the 4 beats
+of the check state. The lanes that the first two rotation steps keep beyond
+the 32 are given to the groups in turn. Every control that reaches all lanes
+is driven from a registered copy per group, so that no control net spans the
+whole datapath. A copy is registered from the stage before the register it
+stands for and carries the same value in the same cycle, so the copies add no
+cycle to the read pipeline or the write-back.
 
 =================  ==============  ======================================  ===================================================
 Copy               Bits per group  Copied signal                           Drives within the group
 =================  ==============  ======================================  ===================================================
-``ldpc_rotation``  6               rotation amount at a + 2, a + 3, a + 4  the selects of the three shifter stages (72 bits)
-``ldpc_r_old``     7               position, first iteration, layer start  R old select, load of the working check state
-``ldpc_search``    8               position, layer start, layer continue,  min1, min2, position of min1, sign product, parity,
-                                   layer end                               load of the layer's new state
+``ldpc_rotation``  6               rotation amount at a + 1, a + 2, a + 3  the selects of the three rotation steps
+``ldpc_r_old``     7               position, first iteration, pass start   R old select, load of the working check state
+``ldpc_search``    8               position, pass start, pass continue,    min1, min2, position of min1, sign product, parity,
+                                   pass end                                load of the pass's new state
 ``ldpc_write``     7               write position and valid at R new,      R new select, choice of Q or load word,
                                    valid one cycle later                   hard-decision change
 =================  ==============  ======================================  ===================================================
@@ -177,8 +205,9 @@ Copy               Bits per group  Copied signal                           Drive
 The lane copies carry no reset, because every register that they drive is
 itself without one, and each copied flag follows a reset valid flag one stage
 earlier. The beats of the check-state read are captured with one registered
-enable per group. Each decoder also has three copies of its reset
-(``ldpc_reset``), one each for the control state, the schedule and the
+enable per group. The hard-decision rotator of the unload takes its selects
+from the read pipeline's sideband. Each decoder also has three copies of its
+reset (``ldpc_reset``), one each for the control state, the schedule and the
 datapath (see Reset).
 
 The copies are ``keep_register`` instances. This module puts ``keep`` and a
@@ -192,29 +221,32 @@ the instance names. After ``make synth-a`` and ``make synth-b``,
 Memories
 --------
 
-================  ===========  ====  ===================================================
-Memory            Size         EBR   Contents
-================  ===========  ====  ===================================================
-APP               512 × 576    16    8 slots of 64 column groups, 9 bits per lane
-Q buffer          64 × 646     18    Q, hard decision and column of each edge in flight
-Check state       256 × 128    4     per layer 8 beats of 8 lanes, 16 bits per lane
-Edge signs        256 × 64     2     sign of Q per edge and lane, edge index within the rate
-Table ROM         1,024 × 12   1     column and shift of every circulant of the five rates
-================  ===========  ====  ===================================================
+================  ================  ====  ============================================================
+Memory            Size              EBR   Contents
+================  ================  ====  ============================================================
+APP               2 × 512 × 288     16    8 slots of 64 column groups, 9 bits per row, rows 0 to 31
+                                          and rows 32 to 63 in separate halves
+Q buffer          64 × 320          9     Q and hard decision of each edge in flight, per pass
+Column            64 × 6            0     column of each edge in flight (LUT RAM)
+Check state       256 × 128         4     per layer and pass 4 beats of 8 lanes, 16 bits per lane
+Edge signs        512 × 32          1     sign of Q per edge, pass and lane, read index within the
+                                          iteration
+Table ROM         1,024 × 12        1     column and shift of every circulant of the five rates
+================  ================  ====  ============================================================
 
-The Q buffer is needed because every circulant is read once and written once,
-and its Q value must be kept from the read to the write, 19 to 41 cycles
-later. At one circulant per cycle the APP memory and the Q buffer each need a
-576-bit read and a 576-bit write per cycle, which is 16 EBRs each. The hard
-decision of the value read (64 bits) is kept beside Q for the sign-change
-test, and fills the buffer to 18 EBRs.
+The Q buffer is needed because every circulant is read once and written once
+in each pass, and its Q value must be kept from the read to the write, d + 10
+cycles later plus any stall. The hard decision of the value read (32 bits)
+is kept beside Q for the sign-change test, which fills 9 EBRs of 36 bits to
+320 of their 324 bits. The column is kept apart in LUT RAM, because it would
+need a tenth EBR.
 
-The check state of a layer is 1,024 bits, with each lane laid out as:
+The check state of a pass is 512 bits, with each lane laid out as:
 
 ======  =============================================
 Bits    Field
 ======  =============================================
-15      sign product of the layer
+15      sign product of the pass
 14:10   position of min1 in the layer
 9:5     max(min2 − 1, 0)
 4:0     max(min1 − 1, 0)
@@ -226,18 +258,17 @@ subtractor. Because the offset never reorders two magnitudes, min1 and min2
 come out as in the specification. It can make two magnitudes equal (0 and
 1), and the stored position is then the first of them, which may differ from
 the specification's, but min1 and min2 are then equal too and every R value
-is the same. The change took 1,355 logic cells out of each decoder.
+is the same.
 
-The state of layer *l* is read into a prefetch register during layer *l* − 1
-and moved to the working register when *l* starts. The shortest layer is 8
-circulants (rate 2/3), so the 8 beats must be read in 8 cycles, which needs
-128 bits per cycle and four EBRs of 36 bits. Three EBRs give 108 bits and 10
-cycles. The new state is written back in 8 beats after the layer ends. In
-the first iteration R old is forced to 0 and the stored state is not used.
+The state of the next pass is read into a prefetch register in 4 beats of
+128 bits while the current pass is read, and moved to the working register
+when the next pass starts. The shortest pass is 8 circulants (rate 2/3), and
+the 4 beats with the memory's output register are done within 7 cycles. The
+new state is written back in 4 beats after the pass ends. In the first
+iteration R old is forced to 0 and the stored state is not used.
 
-The planned budget was 21 EBRs per decoder (APP 16, check state 3, signs 2),
-which leaves out the Q buffer and is one EBR short for the check state. The
-decoder uses 41.
+The decoder uses 31 EBRs. The 64-lane decoder used 41 (APP 16, Q buffer 18,
+check state 4, signs 2, ROM 1).
 
 Output
 ------
@@ -256,37 +287,47 @@ first word is offered. ``ev_frame_max_iter`` is set together with either
 Throughput and latency
 ----------------------
 
-At 4 Mcells/s on each of three slices a frame arrives every 2,400 cycles at
-4096-QAM, 2,880 at 1024-QAM and 3,600 at 256-QAM. ``max_iterations()`` leaves
-5% of these cycles for loading and unloading. A frame at its limit takes
-``limit × (CYCLES_PER_ITERATION + 2)`` cycles in the schedule, plus one or
-two cycles to start.
+At 4 Mcells/s on each of three slices a frame arrives every 7.5 c cycles,
+2,400 at 4096-QAM, 2,880 at 1024-QAM and 3,600 at 256-QAM. A frame at its
+limit n takes n × (``CYCLES_PER_ITERATION`` + 2) cycles in the schedule, plus
+the cycles that loading and unloading take from it. ``max_iterations()``
+leaves ``load_cycles()`` of the frame period for those (``doc/units/ldpc_code.rst``,
+Iteration budget).
 
 Loading takes the write port in cycles without a decoder write, and
 unloading the read port in cycles without a decoder read. The tables leave
 few such cycles, so when a staged word or an unload read has waited 16
-cycles, the schedule adds 4 idle cycles after the current layer, at most once
-in 48 cycles. Each of these cycles gives one free read at once and one free
-write P plus one layer later.
+cycles, the schedule adds one idle cycle after the current layer, at most
+once in 32 cycles. Each of these cycles gives one free read at once and one
+free write P plus one layer later. At full load one slice is loading as a
+rule, and its input register refills every second cycle, so longer steals
+went partly unused (``runs/ldpc_decoder_32.md``).
 
-The figures below were measured in a Verilator simulation at full load, with
-30 frames from three slices, one block per slice every 16 µs (24 µs for the
-96-cell blocks of 256-QAM), and every frame running to its limit.
+The long decoder bench (``ldpc_decoder_long``) loads every allowed mode at
+full load from three slices with frames that run to their limit, on three
+seeds, and times the middle half of 300 frames. Some of its figures:
 
-=============  =====  ================  =============  ===========  ==================
-Mode           Limit  Schedule cycles   Frame period   Idle cycles  Longest ``in_ready``
-                      per frame         (cycles)       added        low (cycles)
-=============  =====  ================  =============  ===========  ==================
-4096-QAM 9/10  12     2,188             2,400          58           119
-1024-QAM 3/4   16     2,739             2,880          53           69
-256-QAM 2/3    20     3,405             3,600          47           67
-=============  =====  ================  =============  ===========  ==================
+=============  =====  =====  ================  ============  ==========  ===============
+Mode           Limit  C + S  Cycles per frame  Frame period  Loading     ``load_cycles``
+                             (worst seed)                    (measured)
+=============  =====  =====  ================  ============  ==========  ===============
+4096-QAM 9/10  6      352    2,161             2,400         49          104
+4096-QAM 5/6   6      344    2,115             2,400         51          104
+1024-QAM 9/10  7      352    2,514             2,880         50          104
+1024-QAM 5/6   8      344    2,798             2,880         46          96
+1024-QAM 4/5   8      340    2,765             2,880         45          96
+256-QAM 2/3    10     328    3,339             3,600         59          120
+16-QAM 3/4     20     334    6,760             7,200         80          160
+=============  =====  =====  ================  ============  ==========  ===============
 
-With the decoder otherwise idle, the first word of a frame is offered about
-``n × (CYCLES_PER_ITERATION + 2) + 70`` cycles after its last input word, for
-*n* iterations, and the other words follow one per cycle. While another frame
-is decoded, unloading runs in the idle cycles only and takes up to about 900
-cycles for 54 words.
+With the decoder otherwise idle, the first word of a frame that runs to its
+limit n is offered n × (``CYCLES_PER_ITERATION`` + 2) + 40 to 62 cycles after
+its last input word, and the first word of a frame that stops early after n
+iterations n × (``CYCLES_PER_ITERATION`` + 2) + 49 to 75 cycles after it.
+The other words follow one per cycle.
+At full load unloading runs in the idle cycles only, and the words of a
+frame are spread over 1,500 to 2,900 cycles (up to 4,700 when a frame waits
+behind the unload of another).
 
 Reset
 -----
