@@ -98,17 +98,42 @@ class Parser:
         self.packet_crc = 0
         self.packets = 0
 
+        # packets lost by the parser's own rule (bb_parser, Lost packets)
+        self.lost = 0
+        self.following = False
+        self.phase = None
+
+    def in_hand(self):
+        return (self.pending is not None) + bool(self.partial)
+
     def lose(self):
+        self.lost += self.in_hand()
         self.partial = None
         self.pending = None
         self.gap = True
 
     def flush(self):
+        self.lost += self.in_hand()
         if self.partial is not None or self.pending is not None:
             self.gap = True
         self.partial = None
         self.pending = None
         self.relock = True
+        self.following = False
+        self.phase = None
+
+    def lose_untrusted(self, rate):
+        # a frame that is not ok or has an invalid header is taken to carry a full field
+        if self.phase is None and self.following:
+            self.phase = len(self.partial) if self.partial else UP_BYTES
+        self.lose()
+        self.following = False
+        if self.phase is None:
+            return
+        self.phase += modes.info_bits(rate) // 8 - HEADER_BYTES
+        while self.phase > UP_BYTES:
+            self.lost += 1
+            self.phase -= UP_BYTES
 
     def complete(self, user_packet):
         if self.pending is not None:
@@ -133,8 +158,10 @@ class Parser:
         # a frame after a lost block or frame never continues a packet
         if marked:
             self.lose()
+            self.following = False
+            self.phase = None
         if not ok:
-            self.lose()
+            self.lose_untrusted(rate)
             return
         data = bits_to_frame(words_to_bits(words))
         k_bytes = modes.info_bits(rate) // 8
@@ -145,8 +172,9 @@ class Parser:
             and (syncd == SYNCD_NONE or (syncd % 8 == 0 and syncd < dfl))
         if not valid:
             self.header_crc += 1
-            self.lose()
+            self.lose_untrusted(rate)
             return
+        self.phase = None
         field = data[HEADER_BYTES:HEADER_BYTES + dfl // 8]
         if syncd == SYNCD_NONE:
             if self.partial is not None:
@@ -156,6 +184,7 @@ class Parser:
                     self.partial = None
                 elif len(self.partial) > UP_BYTES:
                     self.lose()
+                    self.following = False
             return
         start = syncd // 8
         if self.partial is not None:
@@ -165,6 +194,7 @@ class Parser:
                 self.lose()
         elif start:
             self.gap = True
+        self.following = True
         position = start
         while position + UP_BYTES <= len(field):
             self.complete(field[position:position + UP_BYTES])

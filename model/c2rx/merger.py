@@ -12,6 +12,10 @@ class Merger:
         self.hold = hold
         self.hold_times = []
 
+        # (time, slice, unwrapped ISCR) of every admission and (time, slice) of every late drop
+        self.admissions = []
+        self.drops = []
+
     def run(self, deliveries):
         # times are in ISCR units of the local time base
         deliveries = sorted(deliveries, key=lambda item: item[0])
@@ -42,10 +46,15 @@ class Merger:
                 value = unwrap(record_iscr(record))
                 if offset is None:
                     offset = time - value
-                if release_point is not None and value <= release_point:
+                # a present slice whose ISCR does not rise is discontinuous
+                stale = not absent[slice_number] and latest[slice_number] is not None \
+                    and value <= latest[slice_number]
+                if stale or (release_point is not None and value <= release_point):
                     late += 1
                     gap = True
+                    self.drops.append((time, slice_number))
                     continue
+                self.admissions.append((time, slice_number, value))
                 absent[slice_number] = False
                 queues[slice_number].append((value, record))
                 if latest[slice_number] is None or value > latest[slice_number]:

@@ -8,6 +8,7 @@ from . import bbframe, disturb, interleave, modes, qam
 from .. import channel, ldpc
 from .link import LOCK_MESSAGES, LinkStream, Message, block_start_data, cell_data, split_cell
 from .merger import Merger
+from . import stats
 from .udp import UdpFramer, default_stream, format_bytes
 
 CELL_RATE = 4e6
@@ -39,9 +40,11 @@ DEFAULTS = {
     "delay_band_us": None,
     "late_limit_us": None,
     "flag_losses": False,
+    "disabled_groups": [],
+    "stats": None,
 }
 REQUIRED = ("groups", "constellation", "rate", "es_n0_db", "skew_ms", "link_ppm", "traffic_ms")
-EVENTS = ("bad_mode", "outage", "stop", "noise")
+EVENTS = ("bad_mode", "outage", "stop", "noise", "packet_crc", "bad_frames", "shift")
 
 
 def load_case(path):
@@ -67,6 +70,7 @@ def load_case(path):
         if event.get("type") not in EVENTS or event.get("slice") not in slices:
             raise ValueError(f"event {event} has an unknown type or slice")
     disturb.check_case(case, slices)
+    check_stats_case(case)
     if case["variant"] == "A" and len(case["groups"]) != 1:
         raise ValueError("variant A has one group")
     if not modes.mode_allowed(case["variant_index"], case["constellation"], case["rate"]):
@@ -110,6 +114,8 @@ def headend(case):
         sent = []
         number = 0
         start = case["ts_start_ms"] * 1e-3
+        shifts = {event["slice"]: event for event in case["events"] if event["type"] == "shift"}
+        corrupt = {(event["slice"], event["block"]) for event in case["events"] if event["type"] == "packet_crc"}
         for block in range(max(count.values())):
             formed = block * block_period
             while start + number / packet_rate <= formed:
@@ -121,23 +127,32 @@ def headend(case):
                 else:
                     target = senders[number % len(senders)]
                 packet = bbframe.ts_packet(group_number, number, 0x100 + group_number, case["seed"])
+                if target in shifts and 0 <= block - shifts[target]["block"] < shifts[target].get("blocks", 1 << 30):
+                    iscr = (iscr - shifts[target]["units"]) % modes.ISCR_MODULUS
                 adapters[target].add(packet, iscr)
                 sent.append((number, iscr, target, packet))
                 number += 1
             for s in group:
+                # a payload byte of the newest queued packet is flipped after its CRC-8 was taken
+                if (s, block) in corrupt and len(adapters[s].queue) >= bbframe.UP_BYTES:
+                    adapters[s].queue[-100] ^= 0x01
                 if block < count[s]:
                     blocks[s].append([adapters[s].frame(rate) for _ in range(frames_per_block)])
         packets[group_number] = sent
     return blocks, packets, headend_rate
 
 
-def modulate_block(case, frames, rng):
+def modulate_block(case, frames, rng, spoiled=()):
     constellation, rate = case["constellation"], case["rate"]
     code = ldpc.code(rate)
     sigma2 = channel.sigma2_for(constellation, case["es_n0_db"])
     csi = channel.csi_for(sigma2)
     cells = []
-    for frame in frames:
+    for index, frame in enumerate(frames):
+        if index in spoiled:
+            # random cells, which no decoding turns into a codeword
+            cells.extend(noise_cells(case, modes.cells_per_frame(constellation), rng))
+            continue
         codeword = code.encode(bbframe.frame_to_bits(frame))
         bits = interleave.interleave_bits(codeword, constellation)
         i_levels, q_levels = qam.map_bits(bits, constellation)
@@ -164,6 +179,10 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
     outage = {event["block"]: event for event in events if event["type"] == "outage"}
     stop = {event["block"]: event for event in events if event["type"] == "stop"}
     noise_from = min((event["block"] for event in events if event["type"] == "noise"), default=len(blocks))
+    spoiled = {}
+    for event in events:
+        if event["type"] == "bad_frames":
+            spoiled.setdefault(event["block"], set()).update(event["frames"])
 
     if slice_number in case["silent"]:
         return []
@@ -183,7 +202,7 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
         elif number >= noise_from:
             cells = noise_cells(case, length, rng)
         else:
-            cells = modulate_block(case, frames, rng)
+            cells = modulate_block(case, frames, rng, spoiled.get(number, ()))
         out.append((due, Message(slice_number, modes.CMD_BLOCK_START, block_start_data(*announced, number))))
 
         count = len(cells)
@@ -244,6 +263,7 @@ def receive(case, messages, times, stopped=False):
             raise RuntimeError(f"block with stride {stride} does not write a permutation of 0..{length - 1}")
 
     parser = bbframe.Parser()
+    parser.events = []
     delivered = []
     failed = 0
     iterations = {}
@@ -251,10 +271,11 @@ def receive(case, messages, times, stopped=False):
     for frame in interleave.frames_from_outputs(model.outputs, output_times):
         # a relock comes at least one outage after the last frame before it,
         # so its flush reaches the parser between the two frames
+        time = frame["time"]
+        counted = (parser.packet_crc, parser.lost)
         while relocks and relocks[0] <= frame["start"]:
             parser.flush()
             relocks.pop(0)
-        time = frame["time"]
         constellation, rate = frame["constellation"], frame["rate"]
         cells = [split_cell(data) for data in frame["cells"]]
         i_raw = np.array([cell[0] for cell in cells])
@@ -269,6 +290,8 @@ def receive(case, messages, times, stopped=False):
         parser.frame(rate, ok, bbframe.bits_to_words(info), frame["mark"])
         for record in parser.records[before:]:
             delivered.append((time + DECODE_LATENCY_S, record))
+        if (parser.packet_crc, parser.lost) != counted:
+            parser.events.append((time + DECODE_LATENCY_S, parser.packet_crc - counted[0], parser.lost - counted[1]))
     return delivered, model, parser, failed, iterations
 
 
@@ -308,10 +331,13 @@ def write_top_case(path, out):
         stopped = "stop" in kinds[slice_number]
         delivered, model, parser, failed, iterations = receive(case, messages, times, stopped)
         frames = sum(iterations.values())
-        if failed and "noise" not in kinds[slice_number]:
-            raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode")
+        spoiled = spoiled_frames(case, slice_number)
+        if failed and "noise" not in kinds[slice_number] and failed != spoiled:
+            raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode, "
+                               f"{spoiled} spoiled")
         deliveries[slice_number] = delivered
-        statistics[slice_number] = {"deinterleaver": model.counts(), "parser": parser.counts(), "failed": failed}
+        statistics[slice_number] = {"deinterleaver": model.counts(), "parser": parser.counts(), "failed": failed,
+                                    "lost": parser.lost, "events": parser.events}
         summary.append(f"slice {slice_number}: {len(messages)} messages, {frames} frames, {failed} failed, "
                        f"{parser.packets} packets, {parser.packet_crc} packet CRC errors, iterations {dict(sorted(iterations.items()))}, "
                        f"deinterleaver {model.counts()}")
@@ -326,11 +352,14 @@ def write_top_case(path, out):
     hold_s = modes.HOLD_LIMIT * 16 / (REFERENCE * scale)
     table = bool(case["resets"] or case["stalls"] or case["broadcasts"] or case["silent"] or case["arp_ms"]
                  or case["delay_band_us"] or case["late_limit_us"] or case["flag_losses"])
+    mergers = {}
+    shifted = {event["slice"] for event in case["events"] if event["type"] == "shift"}
     for group_number, group in enumerate(case["groups"]):
         merger = Merger(group, delay)
         released, late = merger.run([(time * to_units, s, record)
                                      for s in group for time, record in deliveries[s]])
-        if late:
+        mergers[group_number] = (merger, list(released))
+        if late and not shifted & set(group):
             raise RuntimeError(f"group {group_number}: {late} packets late in the model")
         limit = (traffic_end - RELEASE_MARGIN_S) * to_units
         holds = sum(1 for time in merger.hold_times if time <= limit)
@@ -348,8 +377,12 @@ def write_top_case(path, out):
 
         sent = {packet: number for number, _, _, packet in packets[group_number]}
         order = [sent.get(bbframe.record_packet(record)) for _, record, _ in released]
-        if None in order or order != sorted(set(order)):
+        if None in order or len(set(order)) != len(order):
+            raise RuntimeError(f"group {group_number}: released packets that were not sent or twice")
+        # shifted timestamps move a slice's packets against the others, so only ISCR order holds there
+        if order != sorted(order) and not shifted & set(group):
             raise RuntimeError(f"group {group_number}: released packets out of the headend's order")
+        order = sorted(order)
         missing = order[-1] + 1 - len(order) if order else 0
         if missing and not case["events"]:
             raise RuntimeError(f"group {group_number}: {missing} packets missing")
@@ -365,7 +398,8 @@ def write_top_case(path, out):
                     handle.write("GAP\n")
                 handle.write(format_bytes(datagram.payload) + "\n")
         datagrams = len(framer.datagrams)
-        if datagrams < case["min_datagrams"]:
+        enabled = group_number not in case["disabled_groups"]
+        if datagrams < case["min_datagrams"] and enabled:
             raise RuntimeError(f"group {group_number}: {datagrams} datagrams, {case['min_datagrams']} wanted")
         if table:
             origin = {id(record): (s, time) for s in group for time, record in deliveries[s]}
@@ -388,18 +422,22 @@ def write_top_case(path, out):
         summary.append(f"group {group_number}: {len(released)} packets in {datagrams} datagrams, "
                        f"{gaps} gap(s), {holds} hold(s), first release {first * 1e3:.2f} ms, last {released[-1][0] / to_units * 1e3:.2f} ms, "
                        f"packets {order[0]}..{order[-1]} of {len(packets[group_number])} sent, {missing} missing")
-        ports.append(5000 + group_number)
+        if enabled:
+            ports.append((group_number, 5000 + group_number))
 
         counters.append((group_counter(group_number, 0), len(released), None))
         counters.append((group_counter(group_number, 1), gaps, gaps))
-        counters.append((group_counter(group_number, 2), datagrams, None))
+        counters.append((group_counter(group_number, 2), datagrams, None) if enabled else
+                        (group_counter(group_number, 2), 0, 0))
         counters.append((group_counter(group_number, 3), 1, 1))
         for s in group:
             counts = statistics[s]["deinterleaver"]
             from_slice = {id(record) for _, record in deliveries[s]}
             packets_in = sum(1 for _, record, _ in released if id(record) in from_slice)
-            for event in (0, 1, 2, 12, 14, 15):
+            for event in (0, 1, 2, 14, 15):
                 counters.append((slice_counter(s, event), 0, 0))
+            late_drops = sum(1 for _, dropped in merger.drops if dropped == s)
+            counters.append((slice_counter(s, 12), late_drops, late_drops))
 
             # taken from the model's parser, which follows the frames after lost blocks
             parsed = statistics[s]["parser"]
@@ -410,6 +448,10 @@ def write_top_case(path, out):
             if "noise" in kinds[s]:
                 counters.append((slice_counter(s, 7), 1, None))
                 counters.append((slice_counter(s, 8), 1, None))
+            elif "bad_frames" in kinds[s]:
+                spoiled = spoiled_frames(case, s)
+                counters.append((slice_counter(s, 7), spoiled, spoiled))
+                counters.append((slice_counter(s, 8), spoiled, None))
             else:
                 counters.append((slice_counter(s, 7), 0, 0))
                 counters.append((slice_counter(s, 8), 0, 0))
@@ -458,6 +500,17 @@ def write_top_case(path, out):
         elif case["resets"] or case["stalls"]:
             run_ms += hold_s * 1e3
 
+    if case["stats"] is not None:
+        rows, lines, final_s, totals = stats_expectations(case, statistics, mergers, to_units, summary)
+        run_ms = max(run_ms, final_s * 1e3 + 1.0)
+        for group_number, (errors, over) in totals.items():
+            counters.append((group_counter(group_number, 4), errors, errors))
+            counters.append((group_counter(group_number, 5), over, over))
+        with open(os.path.join(out, "stats.txt"), "w") as handle:
+            handle.write(header + "\n")
+            for line in lines + rows:
+                handle.write(line + "\n")
+
     config = write_config(case, delay)
     with open(os.path.join(out, "config.txt"), "w") as handle:
         handle.write(header + "\n")
@@ -478,10 +531,12 @@ def write_top_case(path, out):
         for s in sorted(blocks):
             if "stop" in kinds[s]:
                 handle.write(f"stop_link {s}\n")
-        for group_number, port in enumerate(ports):
+        for group_number, port in ports:
             handle.write(f"group{group_number}_port {port}\n")
         for line in extra:
             handle.write(line + "\n")
+        if case["stats"] is not None:
+            handle.write("stats 1\n")
         handle.write(f"run_ms {run_ms:.3f}\n")
     summary.append(f"run until {run_ms:.2f} ms of simulated time")
     return summary
@@ -502,5 +557,134 @@ def write_config(case, delay):
         config.append((base + 0x8, ((5000 + group_number) << 16) | (5000 + group_number)))
         config.append((base + 0x10, 0x0100))
         config.append((base + 0x14, 0x5E000001 + group_number))
-        config.append((base + 0xC, 1 | (2 if case["rtp"] else 0)))
+        enable = 0 if group_number in case["disabled_groups"] else 1
+        config.append((base + 0xC, enable | (2 if case["rtp"] else 0)))
+    if case["stats"] is not None:
+        # the limit of every group block, those that variant A lacks included
+        for group_number in range(3):
+            units = stats_limit(case, group_number)
+            config.append((stats.block_address(group_number, stats.JITTER_LIMIT), stats.limit_register(units)))
     return config
+
+
+# group statistics
+
+def spoiled_frames(case, slice_number):
+    return sum(len(event["frames"]) for event in case["events"]
+               if event["type"] == "bad_frames" and event["slice"] == slice_number)
+
+
+def check_stats_case(case):
+    for event in case["events"]:
+        if event["type"] in ("packet_crc", "bad_frames", "shift") and event.get("block", -1) < 0:
+            raise ValueError(f"event {event} needs a block")
+        if event["type"] == "bad_frames" and not event.get("frames"):
+            raise ValueError(f"event {event} names no frame")
+        if event["type"] == "shift" and not 0 < abs(event.get("units", 0)) < modes.ISCR_MODULUS // 2:
+            raise ValueError(f"event {event} needs units of a shift")
+    for group in case["disabled_groups"]:
+        if not 0 <= group < len(case["groups"]):
+            raise ValueError(f"disabled group {group} is not a group of the case")
+    described = case["stats"]
+    if described is None:
+        return
+    for op in described.get("ops", []):
+        if op.get("at_ms", -1) <= 0 or op.get("control") not in (1, 2, 3):
+            raise ValueError(f"statistics write {op} needs at_ms above 0 and a control of 1, 2 or 3")
+        if any(group >= len(case["groups"]) for group in op.get("groups", [])):
+            raise ValueError(f"statistics write {op} names a group that the case lacks")
+
+
+def stats_limit(case, group_number):
+    limit = case["stats"].get("limit_ms")
+    if limit is None:
+        return stats.LIMIT_RESET // 16
+    if isinstance(limit, list):
+        limit = limit[group_number] if group_number < len(limit) else limit[-1]
+    return min(0x3FFFFF, math.floor(limit * 1e-3 * REFERENCE / 16 + 1e-9))
+
+
+def stats_expectations(case, statistics, mergers, to_units, summary):
+    described = case["stats"]
+    spread = described.get("spread_us", 300.0) * 1e-6
+    jitter_spread = math.ceil(described.get("jitter_spread_us", 40.0) * 1e-6 * to_units)
+    intervals = {}
+    limits = {}
+    last_release = 0.0
+    for group_number, group in enumerate(case["groups"]):
+        interval = stats.Interval()
+        merger, released = mergers[group_number]
+        for s in group:
+            for time, crc_errors, lost in statistics[s]["events"]:
+                if crc_errors:
+                    interval.add(time, "crc", crc_errors, spread)
+                if lost:
+                    interval.add(time, "frame_loss", lost, spread)
+        for time, _ in merger.drops:
+            interval.add(time / to_units, "merger_drop", 1, spread)
+        for now, _, _ in released:
+            interval.add(now / to_units, "packet", 1, spread)
+            if group_number in case["disabled_groups"]:
+                interval.add(now / to_units, "mac_drop", 1, spread)
+        admissions = merger.admissions
+        for index, e in stats.deviations(admissions):
+            interval.add(admissions[index][0] / to_units, "deviation", e, spread)
+        intervals[group_number] = interval
+        limits[group_number] = stats_limit(case, group_number)
+        if released:
+            last_release = max(last_release, released[-1][0] / to_units)
+
+    # the last snapshot comes once every record has been released, so the group is idle
+    final_s = described.get("final_ms", (last_release + 1e-3) * 1e3) * 1e-3
+    ops = []
+    for op in described.get("ops", []):
+        for group_number in op.get("groups", range(len(case["groups"]))):
+            ops.append((op["at_ms"] * 1e-3, group_number, op["control"], bool(op.get("in_traffic"))))
+    for group_number in range(len(case["groups"])):
+        ops.append((final_s, group_number, 1, False))
+    ops.sort(key=lambda op: op[0])
+    if final_s <= ops[-1][0] - 1e-9 or final_s <= last_release:
+        raise ValueError(f"statistics write at {ops[-1][0] * 1e3:.3f} ms after the last release")
+
+    # a write is applied when its last bit is in, a few microseconds after it starts
+    applied = [(time + disturb.SPI_WRITE_S, group, control) for time, group, control, _ in ops]
+    rows = stats.run_ops(intervals, applied, limits, jitter_spread)
+
+    lines = []
+    for index, (time, group, control, _) in enumerate(ops):
+        lines.append(f"stats_op {index} {time * 1e6:.3f} {group} {control}")
+    if case["variant"] == "A":
+        # the blocks of groups 1 and 2 read 0 after a snapshot, a clear and a limit write
+        index = len(ops)
+        first = ops[0][0]
+        for group_number in (1, 2):
+            lines.append(f"stats_op {index} {first * 1e6:.3f} {group_number} 3")
+            for offset in range(0x04, 0x28, 4):
+                rows.append((index, group_number, offset, 0xFFFFFFFF, 0, 0, 0))
+            index += 1
+
+    lines.sort(key=lambda line: float(line.split()[2]))
+    inexact = []
+    for index, group_number, offset, mask, signed, low, high in rows:
+        if low == high or offset in (stats.JITTER_LATE, stats.JITTER_EARLY):
+            continue
+        where = f"write {index} group {group_number} register {offset:02X} mask {mask:X}: {low} to {high}"
+        if offset == stats.PACKETS and mask != stats.MEASURED and ops[index][3]:
+            inexact.append(where)
+            continue
+        raise RuntimeError(f"statistics expectation not exact, {where}; move the write away from the events")
+    if inexact:
+        summary.append("statistics ranges in traffic: " + "; ".join(inexact))
+    for group_number, interval in intervals.items():
+        measured = [value for _, kind, value, _ in interval.events if kind == "deviation"]
+        summary.append(f"group {group_number} statistics: {len(interval.split('packet', -1e9, 1e9)[0])} released, "
+                       f"{interval.total('crc')} CRC, {interval.total('frame_loss')} frame loss, "
+                       f"{interval.total('merger_drop')} merger drops, {interval.total('mac_drop')} MAC drops, "
+                       f"{len(measured)} deviations from {min(measured, default=0)} to {max(measured, default=0)} "
+                       f"units, limit {limits[group_number]}")
+    totals = {group_number: stats.counter_totals(interval, limits[group_number])
+              for group_number, interval in intervals.items()}
+    out_rows = [f"stats_expect {index} {group_number} {stats.block_address(group_number, offset):03X} {mask:08X} "
+                f"{signed} {low} {high}" for index, group_number, offset, mask, signed, low, high in rows]
+    summary.append(f"statistics: {len(ops)} writes, last at {final_s * 1e3:.3f} ms")
+    return out_rows, lines, final_s, totals

@@ -147,6 +147,27 @@ module tb_top #(
   real        wait_tolerance_us = 1.0;
   int         output_in_flight = 5;
   logic [31:0] delay_configured;
+
+  // group statistics: STATS_CONTROL writes at set times, each snapshot read back and compared
+  typedef struct {
+    int  index;
+    real at_us;
+    int  group;
+    int  control;
+  } stats_op_t;
+  typedef struct {
+    int          index;
+    int          group;
+    logic [15:0] address;
+    logic [31:0] mask;
+    bit          signed_value;
+    longint      low, high;
+  } stats_expect_t;
+
+  bit            stats_mode = 1'b0;
+  bit            stats_done = 1'b0;
+  stats_op_t     stats_ops [$];
+  stats_expect_t stats_expects [$];
   realtime    errors_allowed_until = 0.0;
   realtime    aborts_allowed_until = 0.0;
 
@@ -217,6 +238,7 @@ module tb_top #(
         if (stall.point != "mac" && !(stall.point == "parser" && stall.slice >= 0 && stall.slice < 6)) bad_line(line);
         stalls.push_back(stall);
       end
+      else if (key == "stats") stats_mode = text.atoi() != 0;
       else if (key == "ts_scale") note($sformatf("time scale %s", text));
       else if (key.len() == 15 && key.substr(0, 3) == "link" && key.substr(5, 14) == "_period_ps")
         link_period_ps[key.substr(4, 4).atoi()] = text.atoreal();
@@ -256,6 +278,7 @@ module tb_top #(
       if (packet_table) read_packet_table(group);
       if (flag_model_losses) read_lost_table(group);
     end
+    if (stats_mode) read_stats();
     if (packet_mode && !packet_table) begin
       $display("tb_top: packet checks need the packet table");
       $fatal(1, "bad case file");
@@ -386,6 +409,76 @@ module tb_top #(
 
   bit flip_expected;
   realtime started;
+
+  task automatic read_stats();
+    int    fd;
+    string line, key;
+    fd = open_case_file("stats.txt");
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      void'($sscanf(line, "%s", key));
+      if (key == "stats_op") begin
+        stats_op_t op;
+        if ($sscanf(line, "stats_op %d %f %d %d", op.index, op.at_us, op.group, op.control) != 4) bad_line(line);
+        stats_ops.push_back(op);
+      end else if (key == "stats_expect") begin
+        stats_expect_t wanted;
+        int            signed_value;
+        if ($sscanf(line, "stats_expect %d %d %h %h %d %d %d", wanted.index, wanted.group, wanted.address, wanted.mask,
+                    signed_value, wanted.low, wanted.high) != 7) bad_line(line);
+        wanted.signed_value = signed_value != 0;
+        stats_expects.push_back(wanted);
+      end else begin
+        bad_line(line);
+      end
+    end
+    $fclose(fd);
+    if (stats_ops.size() == 0 || stats_expects.size() == 0) begin
+      $display("tb_top: stats.txt has no write or no expected value");
+      $fatal(1, "bad case file");
+    end
+  endtask
+
+  // the snapshot block of a group is read in one burst, so every word belongs to one instant
+  task automatic stats_write(input stats_op_t op);
+    logic [31:0] values [$];
+    longint      value;
+    int          compared = 0;
+    host.write(16'h100 + 16'(16'h40 * op.group), 32'(op.control));
+    if (!op.control[0]) return;
+    host.read_burst(16'h104 + 16'(16'h40 * op.group), 9, values);
+    foreach (stats_expects[index]) begin
+      stats_expect_t wanted = stats_expects[index];
+      int            word;
+      if (wanted.index != op.index || wanted.group != op.group) continue;
+      word = (int'(wanted.address) - 16'h104 - 16'h40 * op.group) / 4;
+      if (word < 0 || word > 8) begin
+        fail($sformatf("statistics expectation for register %03h outside the block of group %0d", wanted.address,
+                       op.group));
+        continue;
+      end
+      value = wanted.signed_value ? longint'($signed(values[word] & wanted.mask))
+                                  : longint'(values[word] & wanted.mask);
+      compared++;
+      check(value >= wanted.low && value <= wanted.high,
+            $sformatf("statistics write %0d at %.3f us (snapshot written at %.3f us): group %0d register %03h mask %h reads %0d (%h), expected %0d to %0d",
+                      op.index, op.at_us, ($realtime - started) / 1000.0, op.group, wanted.address, wanted.mask,
+                      value, values[word], wanted.low, wanted.high));
+    end
+    note($sformatf("statistics write %0d of group %0d (control %0d) at %.3f us: %0d values compared, block %h %h %h %h %h %h %h %h %h",
+                   op.index, op.group, op.control, ($realtime - started) / 1000.0, compared, values[0], values[1],
+                   values[2], values[3], values[4], values[5], values[6], values[7], values[8]));
+  endtask
+
+  initial begin
+    wait (links_start);
+    foreach (stats_ops[index]) begin
+      wait_until(stats_ops[index].at_us);
+      stats_write(stats_ops[index]);
+    end
+    stats_done = 1'b1;
+  end
+
 
   // +plant_marker=<group>:<datagram> sets the RTP marker of one received datagram, to show that
   // a marker without a cause fails the packet check
@@ -1356,11 +1449,12 @@ module tb_top #(
     links_start = 1'b1;
 
     if (packet_mode) begin
-      while (!(all_seen() && disturbances_done && stalls_done) && ($realtime - started) / 1e6 < run_ms) #(10_000.0);
+      while (!(all_seen() && disturbances_done && stalls_done && (stats_done || !stats_mode))
+             && ($realtime - started) / 1e6 < run_ms) #(10_000.0);
     end else begin
       while (!all_seen()) #(10_000.0);
     end
-    wait (disturbances_done && stalls_done);
+    wait (disturbances_done && stalls_done && (stats_done || !stats_mode));
     note($sformatf("stream checked up to %.3f ms after the links started", ($realtime - started) / 1e6));
     check(ethernet.fcs_errors == 0, $sformatf("%0d frames with a bad FCS", ethernet.fcs_errors));
     for (int group = 0; group < GROUPS; group++) begin
