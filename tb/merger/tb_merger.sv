@@ -40,6 +40,10 @@ module tb_merger;
   logic [5:0]  ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0]  ev_group_packet_out, ev_group_gap, ev_group_reacquire;
   logic        ev_lost_write, ev_retry_read, ev_read_dropped;
+  logic [5:0]  ev_record_lost;
+  logic        jitter_valid;
+  logic [1:0]  jitter_group;
+  logic [21:0] jitter_value;
 
   merger #(.VARIANT(0)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -57,14 +61,18 @@ module tb_merger;
     .ev_packet_late(ev_packet_late), .ev_absent(ev_absent), .ev_ring_overflow(ev_ring_overflow),
     .ev_group_packet_out(ev_group_packet_out), .ev_group_gap(ev_group_gap),
     .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read),
-    .ev_read_dropped(ev_read_dropped)
+    .ev_read_dropped(ev_read_dropped), .ev_record_lost(ev_record_lost),
+    .jitter_valid(jitter_valid), .jitter_group(jitter_group), .jitter_value(jitter_value)
   );
 
   // time base
   logic [21:0] now;
   assign now = time_base[25:4];
 
-  always @(posedge clk) time_base <= time_base + TIME_STEP;
+  // the deviation case runs the time base 16 cycles per unit
+  int time_step = TIME_STEP;
+
+  always @(posedge clk) time_base <= time_base + 48'(time_step);
 
   // packets: word 0 names the slice and the packet number, the other words follow from them
   typedef struct {
@@ -72,6 +80,7 @@ module tb_merger;
     int          number;
     logic [21:0] iscr;
     logic [21:0] arrival;
+    bit          dropped;
   } packet_t;
 
   packet_t packets [$];
@@ -86,6 +95,7 @@ module tb_merger;
   // record sources, each record offered once its arrival time has come
   value_queue to_send [6];
   int         delivered [6];
+  int         sending [6];
   bit         source_stop = 1'b0;
   int         gap_percent = 20;
 
@@ -102,6 +112,7 @@ module tb_merger;
         packet = packets[index];
         if (22'(now - packet.arrival) >= 22'h20_0000) continue;
         void'(to_send[slice].pop());
+        sending[slice] = index;
         for (int word = 0; word < 48; word++) begin
           rec_valid[slice] = word == 0 || $urandom_range(0, 99) >= gap_percent;
           rec_word[slice] = word < 47 ? payload(slice, packet.number, word) : {8'h00, 2'b10, packet.iscr};
@@ -225,6 +236,8 @@ module tb_merger;
   int          late = 0, absent = 0, overflow = 0, packet_out = 0, group_gap = 0, reacquire = 0;
   int          lost_write = 0, retry_read = 0;
   int          absent_slice [6];
+  int          record_lost = 0, record_lost_slice [6];
+  longint      cycle = 0, last_record_lost = -1, restart_cycle = -1;
 
   always @(posedge clk) ts_ready <= $urandom_range(0, 99) < 80;
 
@@ -240,6 +253,14 @@ module tb_merger;
     reacquire += ev_group_reacquire[0];
     lost_write += ev_lost_write;
     retry_read += ev_retry_read;
+    cycle++;
+    for (int slice = 0; slice < 6; slice++) begin
+      record_lost += ev_record_lost[slice];
+      record_lost_slice[slice] += ev_record_lost[slice];
+      if (ev_record_lost[slice]) last_record_lost = cycle;
+    end
+    deviation_monitor();
+    if (hr_restart) restart_cycle = cycle;
     if (!rst_n && (ts_valid || hr_cmd_valid || hr_wdata_valid || rec_ready != 0))
       fail("an output valid or ready during reset");
     if (rst_n && ts_valid && ts_ready) take_word();
@@ -302,6 +323,7 @@ module tb_merger;
       packet.number = base + n;
       packet.iscr = first + 22'(n * spacing);
       packet.arrival = packet.iscr + 22'(skew[slice]);
+      packet.dropped = 1'b0;
       find_index[slice * 65536 + packet.number] = packets.size();
       to_send[slice].push(packets.size());
       packets.push_back(packet);
@@ -336,6 +358,135 @@ module tb_merger;
     end
   endtask
 
+
+  // arrival deviations. Records are admitted one at a time in the order in which their last
+  // word is taken, so each deviation belongs to the oldest record taken and not yet accounted.
+  // The deviation is formed from now three cycles before the decision, which is two cycles
+  // before jitter_valid, and now is the time base three registers late.
+  localparam int DEVIATION_DELAY = 8;
+  localparam int SLEW_WINDOW = 10000;
+
+  typedef struct {
+    int          index;
+    longint      taken;
+  } taken_t;
+
+  taken_t      taken_records [$];
+  logic [21:0] base_ring [64];
+  bit          deviation_mode = 1'b0;
+  bit          measuring = 1'b0;
+  int          measured = 0, unmeasured_after = 0;
+  longint      start_now = -1, last_unmeasured_now = -1, first_measured_now = -1;
+  logic [21:0] start_offset;
+  logic [21:0] offset;
+  bit          offset_known = 1'b0;
+  int          offset_changes = 0;
+  longint      change_now [$];
+  longint      deviation_now [$];
+  int          deviation_value [$];
+  int          deviation_latest = -(1 << 22), deviation_earliest = 1 << 22;
+
+  function automatic int signed22(input logic [21:0] value);
+    return int'($signed(value));
+  endfunction
+
+  task automatic deviation_monitor();
+    base_ring[cycle % 64] = time_base[25:4];
+    if (deviation_mode) begin
+      if (jitter_valid) take_deviation();
+      for (int slice = 0; slice < 6; slice++)
+        if (rec_valid[slice] && rec_ready[slice] && rec_last[slice]) begin
+          taken_t record;
+          record.index = sending[slice];
+          record.taken = cycle;
+          taken_records.push_back(record);
+          if (start_now < 0) begin
+            start_now = base_ring[cycle % 64];
+            start_offset = 22'(start_now) - packets[record.index].iscr;
+          end
+        end
+    end else if (jitter_valid && jitter_group != 0) begin
+      fail($sformatf("deviation of group %0d in variant A", jitter_group));
+    end
+  endtask
+
+  task automatic take_deviation();
+    taken_t      record;
+    packet_t     packet;
+    logic [21:0] now_used, implied;
+    int          e;
+    check(jitter_group == 0, $sformatf("deviation of group %0d in variant A", jitter_group));
+
+    // no record is granted while one waits for its decision, so the deviation belongs to the
+    // newest record taken, and the records before it were dropped or admitted without one
+    if (taken_records.size() == 0) begin
+      fail("a deviation without a record taken before it");
+      return;
+    end
+    record = taken_records.pop_back();
+    settle_unmeasured();
+    packet = packets[record.index];
+    check(!packet.dropped, $sformatf("deviation for the record of slice %0d ISCR %0d, which must be dropped",
+                                     packet.slice, packet.iscr));
+    if (!measuring) first_measured_now = base_ring[record.taken % 64];
+    measuring = 1'b1;
+    measured++;
+
+    e = signed22(jitter_value);
+    now_used = base_ring[(cycle - DEVIATION_DELAY) % 64];
+    implied = now_used - packet.iscr - jitter_value;
+    deviation_now.push_back(now_used);
+    deviation_value.push_back(e);
+    if (e > deviation_latest) deviation_latest = e;
+    if (e < deviation_earliest) deviation_earliest = e;
+
+    if (!offset_known) begin
+      // the offset from the group start, lowered in ACQUIRE by at most the start's own slack
+      check(signed22(implied - start_offset) inside {[-4:2]},
+            $sformatf("first deviation implies offset %0d, the group start gives %0d", implied, start_offset));
+      offset = implied;
+      offset_known = 1'b1;
+      change_now.push_back(now_used);
+    end else if (implied != offset) begin
+      check_slew(signed22(implied - offset), now_used);
+      offset = implied;
+    end
+  endtask
+
+  task automatic settle_unmeasured();
+    while (taken_records.size() > 0) begin
+      packet_t packet = packets[taken_records[0].index];
+      if (!packet.dropped) begin
+        if (measuring) fail($sformatf("record of slice %0d ISCR %0d admitted in TRACK without a deviation",
+                                      packet.slice, packet.iscr));
+        else last_unmeasured_now = base_ring[taken_records[0].taken % 64];
+      end
+      void'(taken_records.pop_front());
+    end
+  endtask
+
+  // a slew moves the offset by one at a window boundary, against the sign of the smallest e of
+  // the window that ended there; the boundary lies between the last deviation with the old
+  // offset and this one
+  task automatic check_slew(input int step, input logic [21:0] now_used);
+    int     count = deviation_now.size();
+    longint previous = deviation_now[count - 2];
+    longint current = now_used;
+    bit     seen_negative = 1'b0, all_positive = 1'b1;
+    offset_changes++;
+    check(step == 1 || step == -1, $sformatf("offset moved by %0d at now %0d", step, current));
+    check(current - change_now[change_now.size() - 1] >= SLEW_WINDOW - 1,
+          $sformatf("offset moved at now %0d, %0d units after its last move", current,
+                    current - change_now[change_now.size() - 1]));
+    change_now.push_back(current);
+    for (int index = 0; index < count - 1; index++) begin
+      if (deviation_now[index] > previous - SLEW_WINDOW && deviation_value[index] < 0) seen_negative = 1'b1;
+      if (deviation_now[index] >= current - SLEW_WINDOW && deviation_value[index] <= 0) all_positive = 1'b0;
+    end
+    if (step > 0) check(all_positive, $sformatf("offset raised at now %0d after a window with e of 0 or below", current));
+    else check(seen_negative, $sformatf("offset lowered at now %0d after a window without a negative e", current));
+  endtask
+
   task automatic clear_state();
     packets.delete();
     released.delete();
@@ -353,7 +504,9 @@ module tb_merger;
     reacquire = 0;
     lost_write = 0;
     retry_read = 0;
+    record_lost = 0;
     foreach (absent_slice[slice]) absent_slice[slice] = 0;
+    foreach (record_lost_slice[slice]) record_lost_slice[slice] = 0;
     foreach (delivered[slice]) delivered[slice] = 0;
   endtask
 
@@ -463,6 +616,20 @@ module tb_merger;
           $sformatf("HyperRAM restart: %0d released and %0d lost of %0d", released.size(), lost_write,
                     releasable(60)));
     check(lost_write >= 1, "no record lost by a restart during a write");
+
+    // the lost records are pulsed per slice, each slice one per cycle, within 24 cycles
+    check(record_lost == lost_write, $sformatf("HyperRAM restart: %0d records lost by slice, %0d lost writes",
+                                               record_lost, lost_write));
+    check(last_record_lost - restart_cycle <= 24 && (record_lost == 0 || last_record_lost > restart_cycle),
+          $sformatf("HyperRAM restart at cycle %0d: last lost record pulsed at cycle %0d", restart_cycle,
+                    last_record_lost));
+    for (int slice = 0; slice < 2; slice++) begin
+      int kept = 0;
+      foreach (released[index]) kept += packets[released[index]].slice == slice;
+      check(record_lost_slice[slice] <= delivered[slice] - kept,
+            $sformatf("HyperRAM restart: %0d records of slice %0d lost, %0d delivered and %0d released", record_lost_slice[slice],
+                      slice, delivered[slice], kept));
+    end
     check(retry_read <= 4, $sformatf("%0d reads repeated for two slices of two buffers", retry_read));
     check_order("HyperRAM restart");
 
@@ -566,6 +733,76 @@ module tb_merger;
                 "ISCR step back: order broken before the new group");
       end
     end
+
+    // arrival deviations: slice 1 runs 300 units behind, then 20 of its packets carry ISCRs 500
+    // units early, of which the first 6 fall behind its newest ISCR and are dropped as late, and
+    // slice 0's ISCRs move 200 units late from packet 700 on. The time base runs 16 cycles per
+    // unit, so that ACQUIRE and a slew window pass within the case.
+    reset_merger();
+    time_step = 1;
+    taken_records.delete();
+    deviation_now.delete();
+    deviation_value.delete();
+    change_now.delete();
+    measuring = 1'b0;
+    offset_known = 1'b0;
+    measured = 0;
+    offset_changes = 0;
+    start_now = -1;
+    last_unmeasured_now = -1;
+    deviation_latest = -(1 << 22);
+    deviation_earliest = 1 << 22;
+    members = '{0, 1};
+    skew = '{0, 300, 0, 0, 0, 0};
+    begin
+      int          drops, waited, late_released, lowered;
+      logic [21:0] newest;
+      make_traffic(1000, 40, skew, now + 22'd20);
+      drops = 0;
+      newest = packets[1].iscr;
+      for (int index = 0; index < packets.size(); index++) begin
+        if (packets[index].slice == 0 && index >= 700) packets[index].iscr += 22'd200;
+        if (packets[index].slice != 1) continue;
+        if (index >= 560 && index < 600) packets[index].iscr -= 22'd500;
+        if (index > 1 && 22'(packets[index].iscr - newest - 1) >= 22'h20_0000) begin
+          packets[index].dropped = 1'b1;
+          drops++;
+        end else begin
+          newest = packets[index].iscr;
+        end
+      end
+      deviation_mode = 1'b1;
+      waited = 0;
+      while (released.size() < releasable(1000) - drops && waited < (1000 * 40 + delay_units + 4000) * 16) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (200) @(posedge clk);
+      deviation_mode = 1'b0;
+      settle_unmeasured();
+      late_released = 0;
+      foreach (released[index]) late_released += packets[released[index]].dropped;
+      check(drops == 6 && late == drops, $sformatf("deviations: %0d late drops, %0d expected", late, drops));
+      check(late_released == 0, $sformatf("deviations: %0d packets released that must be dropped", late_released));
+      check(released.size() >= releasable(1000) - drops,
+            $sformatf("deviations: %0d of %0d packets released", released.size(), releasable(1000) - drops));
+      check(measured > 100, $sformatf("deviations: only %0d measured", measured));
+      check(22'(first_measured_now - start_now) >= SLEW_WINDOW && 22'(last_unmeasured_now - start_now) < 2 * SLEW_WINDOW,
+            $sformatf("deviations: ACQUIRE from now %0d, last record without a deviation at %0d, first with one at %0d",
+                      start_now, last_unmeasured_now, first_measured_now));
+      check(deviation_latest >= 795 && deviation_latest <= 806,
+            $sformatf("deviations: latest %0d units, the shifted packets of slice 1 arrive about 800 late", deviation_latest));
+      check(deviation_earliest >= -205 && deviation_earliest <= -195,
+            $sformatf("deviations: earliest %0d units, the shifted packets of slice 0 arrive about 200 early",
+                      deviation_earliest));
+      lowered = 0;
+      foreach (change_now[index]) if (index > 0 && 22'(change_now[index] - packets[700].arrival) < 22'h20_0000) lowered++;
+      check(lowered >= 1, $sformatf("deviations: the offset never moved after slice 0 ran early (%0d moves in all)",
+                                    offset_changes));
+      note($sformatf("deviations: %0d measured from %0d to %0d units, %0d offset moves, %0d late drops", measured,
+                     deviation_earliest, deviation_latest, offset_changes, late));
+    end
+    time_step = TIME_STEP;
 
     // a reset in mid-traffic, and a record offered in the first cycle after it
     reset_merger();

@@ -56,6 +56,10 @@ module tb_merger_spec #(
   logic [5:0]  ev_packet_late, ev_absent, ev_ring_overflow;
   logic [2:0]  ev_group_packet_out, ev_group_gap, ev_group_reacquire;
   logic        ev_lost_write, ev_retry_read, ev_read_dropped;
+  logic [5:0]  ev_record_lost;
+  logic        jitter_valid;
+  logic [1:0]  jitter_group;
+  logic [21:0] jitter_value;
 
   merger #(.VARIANT(VARIANT)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -72,7 +76,8 @@ module tb_merger_spec #(
     .ev_packet_late(ev_packet_late), .ev_absent(ev_absent), .ev_ring_overflow(ev_ring_overflow),
     .ev_group_packet_out(ev_group_packet_out), .ev_group_gap(ev_group_gap),
     .ev_group_reacquire(ev_group_reacquire), .ev_lost_write(ev_lost_write), .ev_retry_read(ev_retry_read),
-    .ev_read_dropped(ev_read_dropped)
+    .ev_read_dropped(ev_read_dropped), .ev_record_lost(ev_record_lost),
+    .jitter_valid(jitter_valid), .jitter_group(jitter_group), .jitter_value(jitter_value)
   );
 
   // time base: one ISCR unit every TICK cycles, bits 25:4 carry the unit
@@ -91,6 +96,40 @@ module tb_merger_spec #(
       elapsed = elapsed + 1;
     end
     time_base <= 48'((elapsed + base_shift) << 4) | 48'(phase * 16 / tick);
+  end
+
+  // the lost records by slice add up to the lost writes and dropped reads once the pulses of a
+  // restart are over, which is within 24 cycles of it; a reset drops the pulses still due
+  int     lost_by_slice_total = 0, lost_events_total = 0, lost_quiet = 0, lost_checks = 0;
+  longint restart_seen = -1000;
+  bit     drop_since_restart = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lost_by_slice_total = 0;
+      lost_events_total = 0;
+      lost_quiet = 0;
+    end else begin
+      lost_by_slice_total += $countones(ev_record_lost);
+      lost_events_total += ev_lost_write + ev_read_dropped;
+      if (hr_restart) begin
+        restart_seen = cycle;
+        drop_since_restart = 1'b0;
+      end
+      if (ev_read_dropped) drop_since_restart = 1'b1;
+      if (ev_record_lost != 0 && !drop_since_restart && cycle - restart_seen > 24)
+        fail($sformatf("ev_record_lost %b pulses %0d cycles after the HyperRAM restart", ev_record_lost,
+                       cycle - restart_seen));
+      if (jitter_valid && VARIANT == 0 && jitter_group != 0)
+        fail($sformatf("deviation of group %0d in variant A", jitter_group));
+      if (ev_record_lost != 0 || ev_lost_write || ev_read_dropped || hr_restart) lost_quiet = 0;
+      else if (++lost_quiet == 32) begin
+        lost_checks++;
+        check(lost_by_slice_total == lost_events_total,
+              $sformatf("%0d records lost by slice, %0d lost writes and dropped reads", lost_by_slice_total,
+                        lost_events_total));
+      end
+    end
   end
 
   function automatic int wrap(input longint value);

@@ -461,7 +461,7 @@ module tb_top #(
                                   : longint'(values[word] & wanted.mask);
       compared++;
       check(value >= wanted.low && value <= wanted.high,
-            $sformatf("statistics write %0d at %.3f us (snapshot written at %.3f us): group %0d register %03h mask %h reads %0d (%h), expected %0d to %0d",
+            $sformatf("statistics write %0d at %.3f us (read back at %.3f us): group %0d register %03h mask %h reads %0d (%h), expected %0d to %0d",
                       op.index, op.at_us, ($realtime - started) / 1000.0, op.group, wanted.address, wanted.mask,
                       value, values[word], wanted.low, wanted.high));
     end
