@@ -506,6 +506,7 @@ def write_top_case(path, out):
         for group_number, (errors, over) in totals.items():
             counters.append((group_counter(group_number, 4), errors, errors))
             counters.append((group_counter(group_number, 5), over, over))
+        counters = after_traffic_counters(case, counters, kinds)
         with open(os.path.join(out, "stats.txt"), "w") as handle:
             handle.write(header + "\n")
             for line in lines + rows:
@@ -634,8 +635,10 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
         if released:
             last_release = max(last_release, released[-1][0] / to_units)
 
-    # the last snapshot comes once every record has been released, so the group is idle
-    final_s = described.get("final_ms", (last_release + 1e-3) * 1e3) * 1e-3
+    # the last snapshot comes once every record has been released and every member has been
+    # marked absent, so the groups are idle
+    hold_s = modes.HOLD_LIMIT / to_units
+    final_s = described.get("final_ms", (last_release + hold_s + 1e-3) * 1e3) * 1e-3
     ops = []
     for op in described.get("ops", []):
         for group_number in op.get("groups", range(len(case["groups"]))):
@@ -688,3 +691,21 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
                 f"{signed} {low} {high}" for index, group_number, offset, mask, signed, low, high in rows]
     summary.append(f"statistics: {len(ops)} writes, last at {final_s * 1e3:.3f} ms")
     return out_rows, lines, final_s, totals
+
+
+def after_traffic_counters(case, counters, kinds):
+    """Counters read after the links have fallen silent and every member is absent."""
+    table = {address: [low, high] for address, low, high in counters}
+    order = [address for address, _, _ in counters]
+    for group_number, group in enumerate(case["groups"]):
+        # the holds at the end of the traffic flag gaps that the compared stream does not hold
+        table[group_counter(group_number, 1)][1] = None
+        for s in group:
+            if s in case["silent"]:
+                continue
+            if "stop" not in kinds[s]:
+                # a link that goes idle drops the block that it stored
+                low, high = table[slice_counter(s, 5)]
+                table[slice_counter(s, 5)] = [low + 1, None if high is None else high + 1]
+            table[slice_counter(s, 13)] = [1, 1]
+    return [(address, table[address][0], table[address][1]) for address in order]
