@@ -157,7 +157,7 @@ counts two kinds of packet.
   at the first byte. The frame adds L to P, and each time P exceeds 191 a packet is
   counted and 191 taken off. Frames of this kind that follow go on from the P that
   is left. The estimate ends at the next frame that has a valid header, at a marked
-  frame and at ``flush``. It does not start when no packet was being followed at the
+  frame (also when it is not ok) and at ``flush``. It does not start when no packet was being followed at the
   loss (after a reset, a flush or a marked frame, before the first SYNCD).
 
 When the frames in question were full and the packets ran back to back, the
@@ -168,8 +168,9 @@ packet start. Packets skipped before SYNCD at a marked frame, at a packet bounda
 that disagrees with SYNCD and after a flush are not counted.
 
 The output pulses at most once per cycle, one cycle or more after the loss or the
-frame that caused it. A frame is not taken from the store while pulses are still
-due, which delays it by at most 5 cycles after a lost frame.
+frame that caused it. The dropped packets are pulsed first, and the estimate takes
+the frame's field one cycle after the frame. A frame is not taken from the store
+while pulses are still due, which delays it by at most 6 cycles after a lost frame.
 
 Records
 -------
