@@ -13,7 +13,8 @@ COUNTS = {PACKETS: ("packet", 0xFFFFFF), CRC: ("crc", 0xFFFF), FRAME_LOSS: ("fra
           MERGER_DROP: ("merger_drop", 0xFFFF), MAC_DROP: ("mac_drop", 0xFFFF)}
 ERRORS = ("crc", "frame_loss", "merger_drop", "mac_drop")
 LIMIT_RESET = 0x03FFFFF0
-MEASURED = 0x80000000
+WRAPPED = 0x80000000
+MEASURED = 0x40000000
 
 
 def block_address(group, offset):
@@ -88,20 +89,30 @@ class Interval:
         return sure, maybe
 
 
+def count_row(offset, full, low, high):
+    if high > full and low != high:
+        raise ValueError(f"count of register {offset:02X} may or may not wrap, {low} to {high}")
+    if high > full:
+        return offset, full, 0, low & full, high & full
+    return offset, full, 0, low, high
+
+
 def snapshot(interval, begin, end, limit_units, jitter_spread):
     """Expected (offset, mask, signed, low, high) of the registers of one snapshot.
 
     high None means no upper bound. The deviation peaks carry the model's
     arrival uncertainty, jitter_spread units on either side.
     """
+    # counts run modulo their width, and bit 31 is set once a count has passed its width
     rows = []
     for offset, (kind, full) in COUNTS.items():
         sure, maybe = interval.split(kind, begin, end)
-        rows.append((offset, full, 0, min(full, sum(sure)), min(full, sum(maybe))))
+        rows.append(count_row(offset, full, sum(sure), sum(maybe)))
+        rows.append((offset, WRAPPED, 0, int(sum(sure) > full), int(sum(maybe) > full)))
 
     sure, maybe = interval.split("deviation", begin, end)
     measured = 1 if sure else 0 if not maybe else None
-    rows.append((PACKETS, MEASURED, 0, measured if measured is not None else 0,
+    rows.append((JITTER_COUNT, MEASURED, 0, measured if measured is not None else 0,
                  measured if measured is not None else 1))
 
     late_low = max(0, max(sure) - jitter_spread) if sure else 0
@@ -116,7 +127,8 @@ def snapshot(interval, begin, end, limit_units, jitter_spread):
 
     count_low = sum(1 for v in sure if over(v, jitter_spread))
     count_high = sum(1 for v in maybe if over(v, -jitter_spread))
-    rows.append((JITTER_COUNT, 0xFFFF, 0, min(0xFFFF, count_low), min(0xFFFF, count_high)))
+    rows.append(count_row(JITTER_COUNT, 0xFFFF, count_low, count_high))
+    rows.append((JITTER_COUNT, WRAPPED, 0, int(count_low > 0xFFFF), int(count_high > 0xFFFF)))
     rows.append((JITTER_LIMIT, 0xFFFFFFFF, 0, limit_register(limit_units), limit_register(limit_units)))
     return rows
 

@@ -672,7 +672,7 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
         if low == high or offset in (stats.JITTER_LATE, stats.JITTER_EARLY):
             continue
         where = f"write {index} group {group_number} register {offset:02X} mask {mask:X}: {low} to {high}"
-        if offset == stats.PACKETS and mask != stats.MEASURED and ops[index][3]:
+        if offset == stats.PACKETS and mask != stats.WRAPPED and ops[index][3]:
             inexact.append(where)
             continue
         raise RuntimeError(f"statistics expectation not exact, {where}; move the write away from the events")

@@ -361,14 +361,16 @@ module tb_merger;
 
   // arrival deviations. Records are admitted one at a time in the order in which their last
   // word is taken, so each deviation belongs to the oldest record taken and not yet accounted.
-  // The deviation is formed from now three cycles before the decision, which is two cycles
-  // before jitter_valid, and now is the time base three registers late.
-  localparam int DEVIATION_DELAY = 8;
+  // The deviation is registered in the second of the three cycles before the decision, from
+  // now in that cycle, which is four cycles before jitter_valid, and now is the time base three
+  // registers late.
+  localparam int DEVIATION_DELAY = 7;
   localparam int SLEW_WINDOW = 10000;
 
   typedef struct {
     int          index;
     longint      taken;
+    logic [21:0] now;
   } taken_t;
 
   taken_t      taken_records [$];
@@ -399,6 +401,7 @@ module tb_merger;
           taken_t record;
           record.index = sending[slice];
           record.taken = cycle;
+          record.now = base_ring[cycle % 64];
           taken_records.push_back(record);
           if (start_now < 0) begin
             start_now = base_ring[cycle % 64];
@@ -428,7 +431,7 @@ module tb_merger;
     packet = packets[record.index];
     check(!packet.dropped, $sformatf("deviation for the record of slice %0d ISCR %0d, which must be dropped",
                                      packet.slice, packet.iscr));
-    if (!measuring) first_measured_now = base_ring[record.taken % 64];
+    if (!measuring) first_measured_now = record.now;
     measuring = 1'b1;
     measured++;
 
@@ -448,6 +451,12 @@ module tb_merger;
       offset_known = 1'b1;
       change_now.push_back(now_used);
     end else if (implied != offset) begin
+      string fitting = "";
+      for (int delay = 2; delay < 40; delay++)
+        if (base_ring[(cycle - delay) % 64] - packet.iscr - jitter_value == offset)
+          fitting = {fitting, $sformatf(" %0d", delay)};
+      note($sformatf("deviation %0d of slice %0d taken %0d cycles before it implies offset %0d, not %0d; now from%s cycles before it gives the offset",
+                     e, packet.slice, cycle - record.taken, implied, offset, fitting));
       check_slew(signed22(implied - offset), now_used);
       offset = implied;
     end
@@ -459,7 +468,7 @@ module tb_merger;
       if (!packet.dropped) begin
         if (measuring) fail($sformatf("record of slice %0d ISCR %0d admitted in TRACK without a deviation",
                                       packet.slice, packet.iscr));
-        else last_unmeasured_now = base_ring[taken_records[0].taken % 64];
+        else last_unmeasured_now = taken_records[0].now;
       end
       void'(taken_records.pop_front());
     end
@@ -624,7 +633,8 @@ module tb_merger;
           $sformatf("HyperRAM restart at cycle %0d: last lost record pulsed at cycle %0d", restart_cycle,
                     last_record_lost));
     for (int slice = 0; slice < 2; slice++) begin
-      int kept = 0;
+      int kept;
+      kept = 0;
       foreach (released[index]) kept += packets[released[index]].slice == slice;
       check(record_lost_slice[slice] <= delivered[slice] - kept,
             $sformatf("HyperRAM restart: %0d records of slice %0d lost, %0d delivered and %0d released", record_lost_slice[slice],
@@ -755,7 +765,7 @@ module tb_merger;
     members = '{0, 1};
     skew = '{0, 300, 0, 0, 0, 0};
     begin
-      int          drops, waited, late_released, lowered;
+      int          drops, waited, late_released, lowered, held;
       logic [21:0] newest;
       make_traffic(1000, 40, skew, now + 22'd20);
       drops = 0;
@@ -771,9 +781,21 @@ module tb_merger;
           newest = packets[index].iscr;
         end
       end
+      // packets later than the other member's newest wait for its absence
+      held = 0;
+      for (int slice = 0; slice < 2; slice++) begin
+        logic [21:0] other_newest;
+        other_newest = packets[1 - slice].iscr;
+        foreach (packets[index])
+          if (packets[index].slice != slice && !packets[index].dropped
+              && 22'(packets[index].iscr - other_newest) < 22'h20_0000) other_newest = packets[index].iscr;
+        foreach (packets[index])
+          if (packets[index].slice == slice && !packets[index].dropped
+              && 22'(packets[index].iscr - other_newest - 1) < 22'h20_0000) held++;
+      end
       deviation_mode = 1'b1;
       waited = 0;
-      while (released.size() < releasable(1000) - drops && waited < (1000 * 40 + delay_units + 4000) * 16) begin
+      while (released.size() < 1000 - drops - held && waited < (1000 * 40 + delay_units + 4000) * 16) begin
         @(posedge clk);
         waited++;
       end
@@ -784,8 +806,8 @@ module tb_merger;
       foreach (released[index]) late_released += packets[released[index]].dropped;
       check(drops == 6 && late == drops, $sformatf("deviations: %0d late drops, %0d expected", late, drops));
       check(late_released == 0, $sformatf("deviations: %0d packets released that must be dropped", late_released));
-      check(released.size() >= releasable(1000) - drops,
-            $sformatf("deviations: %0d of %0d packets released", released.size(), releasable(1000) - drops));
+      check(released.size() >= 1000 - drops - held,
+            $sformatf("deviations: %0d of %0d packets released", released.size(), 1000 - drops - held));
       check(measured > 100, $sformatf("deviations: only %0d measured", measured));
       check(22'(first_measured_now - start_now) >= SLEW_WINDOW && 22'(last_unmeasured_now - start_now) < 2 * SLEW_WINDOW,
             $sformatf("deviations: ACQUIRE from now %0d, last record without a deviation at %0d, first with one at %0d",
@@ -799,6 +821,8 @@ module tb_merger;
       foreach (change_now[index]) if (index > 0 && 22'(change_now[index] - packets[700].arrival) < 22'h20_0000) lowered++;
       check(lowered >= 1, $sformatf("deviations: the offset never moved after slice 0 ran early (%0d moves in all)",
                                     offset_changes));
+      note($sformatf("deviations: group start at now %0d, last record without a deviation taken at %0d, first with one at %0d",
+                     start_now, last_unmeasured_now, first_measured_now));
       note($sformatf("deviations: %0d measured from %0d to %0d units, %0d offset moves, %0d late drops", measured,
                      deviation_earliest, deviation_latest, offset_changes, late));
     end

@@ -130,7 +130,7 @@ def test_snapshot_and_clear_intervals():
     # the clear at 3 discards the first three packets and the first CRC error
     assert rows[(1, stats.PACKETS, 0xFFFFFF)] == (2, 2)
     assert rows[(1, stats.CRC, 0xFFFF)] == (0, 0)
-    assert rows[(1, stats.PACKETS, stats.MEASURED)] == (0, 0)
+    assert rows[(1, stats.JITTER_COUNT, stats.MEASURED)] == (0, 0)
     # a snapshot alone leaves the live values running
     assert rows[(2, stats.PACKETS, 0xFFFFFF)] == (6, 6)
     assert rows[(2, stats.CRC, 0xFFFF)] == (2, 2)
@@ -140,7 +140,7 @@ def test_snapshot_and_clear_intervals():
     # the snapshot and clear at 9 closes one interval and opens the next
     assert rows[(3, stats.PACKETS, 0xFFFFFF)] == (1, 1)
     assert rows[(3, stats.JITTER_LATE, 0xFFFFFFFF)] == (0, 0)
-    assert rows[(3, stats.PACKETS, stats.MEASURED)] == (0, 0)
+    assert rows[(3, stats.JITTER_COUNT, stats.MEASURED)] == (0, 0)
 
 
 def test_an_event_near_a_write_gives_a_range():
@@ -152,7 +152,7 @@ def test_an_event_near_a_write_gives_a_range():
     assert rows[(stats.CRC, 0xFFFF)] == (0, 1)
     assert rows[(stats.JITTER_COUNT, 0xFFFF)] == (0, 1)
     assert rows[(stats.JITTER_LATE, 0xFFFFFFFF)] == (0, 16 * 108)
-    assert rows[(stats.PACKETS, stats.MEASURED)] == (0, 1)
+    assert rows[(stats.JITTER_COUNT, stats.MEASURED)] == (0, 1)
 
 
 def small_stats_case(tmp_path, **changes):
