@@ -277,6 +277,22 @@ stream 0, in rising ISCR order. The cases are:
 * ``rst_n`` in mid-traffic, then new records from the first cycle after it:
   the first packet afterwards is a group start
 
+* arrival deviations: two slices 300 units apart with the time base at 16
+  cycles per unit, 20 packets of slice 1 with ISCRs 500 units low, of which
+  exactly 6 are dropped as late, and slice 0's ISCRs 200 units high from
+  packet 700 on. Each ``jitter_valid`` belongs to the newest record taken,
+  because no record is granted while one waits for its decision. The offset
+  that a deviation implies (now from 7 cycles before ``jitter_valid``, less the
+  ISCR and e) must equal the group start's to within the start's own latency
+  and then change only by one unit at a time, at least a window apart, in the
+  direction of the smallest e of the window before. ACQUIRE must take 10,000
+  to 20,000 units, every record admitted after it must give a deviation, and
+  the extremes must be those of the shifted packets (795 to 806 and −205 to
+  −195 units).
+* after the ``hr_restart`` case, ``ev_record_lost`` summed over the slices
+  must equal ``ev_lost_write``, its last pulse must come within 24 cycles of
+  the restart, and no slice may lose more records than it has unreleased.
+
 The newest packet of each member but one waits for a later packet of the
 others or for their absence, so each case waits for all packets but that
 many. Protocol-model cases 3, 5 and 7 to 10 of ``doc/units/merger.rst`` are
@@ -396,6 +412,36 @@ Key                Meaning
                    against: ``wait_us`` for ``mac``, ``store_us`` and
                    ``margin_us`` for ``parser`` (see Held output and records)
 =================  ===========================================================
+
+Group statistics
+^^^^^^^^^^^^^^^^
+
+A case with ``stats 1`` in ``case.txt`` reads ``stats.txt`` (``doc/units/model.rst``,
+Group statistics). At each listed time the bench writes STATS_CONTROL of the
+group, and after a snapshot it reads the block from STATS_PACKETS to
+JITTER_LIMIT in one burst and compares every listed field with its range. The
+group counters of events 4 and 5 are read with the other counters at the
+end. The bench waits for the last write before it ends, so such a case runs
+until its groups are idle.
+
+============================  ==========================================================
+Case                          Statistics checked
+============================  ==========================================================
+``a_stats``                   clear at 9.5 ms after a packet CRC error, snapshot at 16.4
+                              ms in the hold of stopped slice 4 after 14 late drops of
+                              slice 3 and 26 deviations over the limit, snapshot and
+                              clear at 17.55 ms in the same hold after a failed frame
+                              of slice 2, snapshot of the idle group; the blocks of
+                              groups 1 and 2 read 0
+``b_stats``                   the same in groups 0 and 1, each with its own writes
+                              inside its own hold; group 2 cleared at 4 ms and disabled, so every
+                              released packet is a MAC drop, with a limit that counts
+                              the deviations of its later slice
+``a_noise``                   clear at 3 ms, snapshot of the idle group: the failed-frame
+                              estimate over 240 noisy frames
+``a_faults``, ``b_faults``    clear at 3 ms, snapshot of the idle groups: the packets
+                              lost at marked frames and flushes
+============================  ==========================================================
 
 Packet checks
 ^^^^^^^^^^^^^

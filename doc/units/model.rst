@@ -353,18 +353,28 @@ of lock is not modelled.
 
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 
-=============  ================================================================
-Event          Effect on the link of ``slice``
-=============  ================================================================
-``bad_mode``   block ``block`` announces ``constellation`` and ``rate`` and
-               carries L random cells
-``outage``     after ``cells`` cells of block ``block`` a LOCK with locked = 0
-               is sent, the link idles, and a LOCK with locked = 1 precedes
-               block ``block`` + ``blocks``
-``stop``       the file ends after ``cells`` cells of block ``block``
-``noise``      from block ``block`` on, every cell has random I and Q, so no
-               frame decodes while the slice keeps reporting lock
-=============  ================================================================
+================  ================================================================
+Event             Effect on the link of ``slice``
+================  ================================================================
+``bad_mode``      block ``block`` announces ``constellation`` and ``rate`` and
+                  carries L random cells
+``outage``        after ``cells`` cells of block ``block`` a LOCK with locked = 0
+                  is sent, the link idles, and a LOCK with locked = 1 precedes
+                  block ``block`` + ``blocks``
+``stop``          the file ends after ``cells`` cells of block ``block``
+``noise``         from block ``block`` on, every cell has random I and Q, so no
+                  frame decodes while the slice keeps reporting lock
+``packet_crc``    a payload byte of the newest packet queued for the slice when
+                  block ``block`` is framed is inverted after its CRC-8 was taken,
+                  so the parser drops it for its CRC
+``bad_frames``    the frames ``frames`` of block ``block`` carry random cells and
+                  fail decoding
+``shift``         the packets that the headend hands to the slice while it frames
+                  blocks ``block`` to ``block`` + ``blocks`` − 1 carry ISCRs
+                  ``units`` lower. The first of them fall behind the slice's
+                  newest ISCR and are dropped as late, and the others arrive
+                  ``units`` later than their ISCR says
+================  ================================================================
 
 Packets carried by a faulted block are missing from the expected datagrams.
 An outage shorter than D causes no hold, because the slice has delivered later
@@ -406,11 +416,80 @@ Case                Events and settings (otherwise as ``a_basic``)
                     latency fit inside D, 53 datagrams
 ==================  =========================================================
 
-The generator checks that every frame decodes except on noisy slices, that no
-packet is late in the merger model, that released packets keep the headend's
-order, that only cases with a stopped or noisy slice hold, and that a case
+The generator checks that every frame decodes except on noisy slices and the
+spoiled frames, that no packet is late in the merger model unless its group has
+a shifted slice, that released packets keep the headend's order except in such
+a group, that only cases with a stopped or noisy slice hold, and that a case
 without events releases packets 0, 1, 2 and so on with no gap but the group
 start. It stops with an error otherwise.
+
+Group statistics
+----------------
+
+A case with ``stats`` checks the statistics blocks of the register file
+(``doc/interface.rst``, Group statistics). ``disabled_groups`` lists groups
+whose GROUP_CONTROL bit 0 is written 0, so that every packet they release is
+discarded at the MAC input. Such a group has no port line and no datagram of
+it may arrive.
+
+======================  ============================================================
+Key of ``stats``        Meaning
+======================  ============================================================
+``ops``                 STATS_CONTROL writes: ``at_ms`` after the links start,
+                        ``control`` 1 (snapshot), 2 (clear) or 3 (both), and
+                        ``groups`` (all by default). ``in_traffic`` allows a range
+                        for STATS_PACKETS at that write
+``limit_ms``            JITTER_LIMIT of every group, or a list by group, in ISCR
+                        milliseconds as the skews; the reset value when absent
+``spread_us``           time uncertainty of the model's events, 300 µs
+``jitter_spread_us``    uncertainty of a modelled deviation, 40 µs
+``final_ms``            time of the last snapshot, by default 1 ms and one hold
+                        after the model's last release
+======================  ============================================================
+
+The model takes its events from its own decisions. The parser counts the
+CRC-8 failures and the packets that the lost-packet rule of
+``doc/units/bb_parser.rst`` gives, at the time of the frame that causes them.
+The merger model drops a record as late when it is not later than the release
+point or, for a present slice, not later than the slice's newest ISCR, at its
+delivery time, and releases every other record. Every admission after
+ACQUIRE gives a deviation e = now − x − O, with O taken from the group start,
+lowered in ACQUIRE and slewed at each window boundary as
+``doc/units/merger.rst`` describes. The model places window boundaries at
+multiples of 10,000 units of its own time, while the design counts them from
+the group start, which moves a slew by part of a window and O by a unit at
+most. Packets of a disabled group count in STATS_MAC_DROP when released.
+
+Each STATS_CONTROL write is taken 6 µs after its start. An event counts in a
+snapshot when its time lies in the interval between the last clear and the
+snapshot, and the interval is widened by the spread at both ends. An event
+that may lie on either side makes a range. The generator stops when a count
+other than STATS_PACKETS at a write marked ``in_traffic`` is a range, so every
+write of a case lies at least the spread away from the errors, drops and
+over-limit deviations around it. STATS_PACKETS is exact at writes inside a
+hold and after the last release. The largest and smallest deviations carry
+the deviation spread, about 675 units at S = 10, because the model's delivery
+time assumes a fixed decoding latency. The group counters of events 4 and 5
+are expected exactly, as the sums over the whole run.
+
+The last snapshot comes after every link has gone quiet and every member has
+been marked absent. The counters are then read with each quiet link's stored
+block dropped and every member absent once, and the number of gaps has no
+upper bound, because the holds at the end of the traffic are released past
+the compared stream.
+
+The generator writes ``stats.txt``, and ``case.txt`` gets the line
+``stats 1``.
+
+``stats_op <n> <us> <g> <control>``
+  Write *n*: STATS_CONTROL of group *g*, started *us* after the links start.
+
+``stats_expect <n> <g> <address> <mask> <signed> <low> <high>``
+  After write *n*, the register at *address*, masked and read as signed when
+  *signed* is 1, lies in *low* to *high*.
+
+In variant A the first write also goes to the blocks of groups 1 and 2,
+whose registers must then read 0, after JITTER_LIMIT was written for them too.
 
 Checks
 ------
