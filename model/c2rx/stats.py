@@ -25,12 +25,13 @@ def limit_register(units):
     return (16 * units) & 0x03FFFFF0
 
 
-def deviations(admissions, phase=0.0, window=SLEW_WINDOW):
+def deviations(admissions, phase=0.0, window=SLEW_WINDOW, acquire=None):
     """Arrival deviation of every admission that the merger measures.
 
     admissions are (now, slice, x) in time order, now in ISCR units of the
     local time base and x the unwrapped ISCR. The first one starts the group.
-    Window boundaries lie where now + phase is a multiple of the window.
+    Window boundaries lie where now + phase is a multiple of the window, or,
+    with acquire given, ACQUIRE lasts that many units from the group start.
     Returns (index, e) for the admissions made in TRACK.
     """
     out = []
@@ -42,7 +43,10 @@ def deviations(admissions, phase=0.0, window=SLEW_WINDOW):
         now = math.floor(now)
         if offset is None:
             offset = now - iscr
-            first = (math.floor((now + phase) / window) + 1) * window - phase
+            if acquire is None:
+                first = (math.floor((now + phase) / window) + 1) * window - phase
+            else:
+                first = now + acquire - window
             track_from = first + window
             boundary = first
             continue
@@ -64,6 +68,23 @@ def deviations(admissions, phase=0.0, window=SLEW_WINDOW):
     return out
 
 
+def deviation_ranges(admissions, window=SLEW_WINDOW, steps=20):
+    """Deviations over every ACQUIRE length that the specification allows.
+
+    ACQUIRE ends at the second window boundary after the group start, 1 to 2
+    windows later, and the phase of the windows is not given. Returns, for each
+    admission measured under some length, (index, lowest e, highest e, measured
+    under every length).
+    """
+    lengths = [window + window * step // steps for step in range(1, steps + 1)]
+    seen = {}
+    for length in lengths:
+        for index, e in deviations(admissions, window=window, acquire=length):
+            low, high, count = seen.get(index, (e, e, 0))
+            seen[index] = (min(low, e), max(high, e), count + 1)
+    return [(index, low, high, count == len(lengths)) for index, (low, high, count) in sorted(seen.items())]
+
+
 class Interval:
     """Events of one group, each with a model time and a time uncertainty."""
 
@@ -77,12 +98,14 @@ class Interval:
         return sum(value for _, k, value, _ in self.events if k == kind)
 
     def split(self, kind, begin, end):
-        # events surely inside (begin, end] and events that may be inside
+        # events surely inside (begin, end] and events that may be inside; a deviation is
+        # (lowest, highest, surely measured)
         sure, maybe = [], []
         for time, k, value, spread in self.events:
             if k != kind:
                 continue
-            if time - spread > begin and time + spread <= end:
+            certain = value[2] if isinstance(value, tuple) else True
+            if time - spread > begin and time + spread <= end and certain:
                 sure.append(value)
             if time + spread > begin and time - spread <= end:
                 maybe.append(value)
@@ -95,6 +118,18 @@ def count_row(offset, full, low, high):
     if high > full:
         return offset, full, 0, low & full, high & full
     return offset, full, 0, low, high
+
+
+def magnitude(value):
+    return 2 ** 21 if value == -2 ** 21 else abs(value)
+
+
+def least(low, high):
+    return 0 if low <= 0 <= high else min(magnitude(low), magnitude(high))
+
+
+def most(low, high):
+    return max(magnitude(low), magnitude(high))
 
 
 def snapshot(interval, begin, end, limit_units, jitter_spread):
@@ -115,18 +150,17 @@ def snapshot(interval, begin, end, limit_units, jitter_spread):
     rows.append((JITTER_COUNT, MEASURED, 0, measured if measured is not None else 0,
                  measured if measured is not None else 1))
 
-    late_low = max(0, max(sure) - jitter_spread) if sure else 0
-    late_high = max(0, max(maybe) + jitter_spread) if maybe else 0
-    early_low = min(0, min(maybe) - jitter_spread) if maybe else 0
-    early_high = min(0, min(sure) + jitter_spread) if sure else 0
+    sure = [value if isinstance(value, tuple) else (value, value, True) for value in sure]
+    maybe = [value if isinstance(value, tuple) else (value, value, True) for value in maybe]
+    late_low = max(0, max(low for low, _, _ in sure) - jitter_spread) if sure else 0
+    late_high = max(0, max(high for _, high, _ in maybe) + jitter_spread) if maybe else 0
+    early_low = min(0, min(low for low, _, _ in maybe) - jitter_spread) if maybe else 0
+    early_high = min(0, min(high for _, high, _ in sure) + jitter_spread) if sure else 0
     rows.append((JITTER_LATE, 0xFFFFFFFF, 1, 16 * late_low, 16 * late_high))
     rows.append((JITTER_EARLY, 0xFFFFFFFF, 1, 16 * early_low, 16 * early_high))
 
-    def over(value, margin):
-        return (2 ** 21 if value == -2 ** 21 else abs(value)) > limit_units + margin
-
-    count_low = sum(1 for v in sure if over(v, jitter_spread))
-    count_high = sum(1 for v in maybe if over(v, -jitter_spread))
+    count_low = sum(1 for low, high, _ in sure if least(low, high) > limit_units + jitter_spread)
+    count_high = sum(1 for low, high, _ in maybe if most(low, high) > limit_units - jitter_spread)
     rows.append(count_row(JITTER_COUNT, 0xFFFF, count_low, count_high))
     rows.append((JITTER_COUNT, WRAPPED, 0, int(count_low > 0xFFFF), int(count_high > 0xFFFF)))
     rows.append((JITTER_LIMIT, 0xFFFFFFFF, 0, limit_register(limit_units), limit_register(limit_units)))
@@ -152,11 +186,15 @@ def run_ops(intervals, ops, limits, jitter_spread):
     return rows
 
 
-def counter_totals(interval, limit_units):
+def counter_totals(interval, limit_units, jitter_spread=0):
+    """Errors of the whole run, and the range of deviations over the limit."""
     errors = sum(interval.total(kind) for kind in ERRORS)
-    over = sum(1 for _, kind, value, _ in interval.events
-               if kind == "deviation" and (2 ** 21 if value == -2 ** 21 else abs(value)) > limit_units)
-    return errors, over
+    sure, maybe = interval.split("deviation", -math.inf, math.inf)
+    sure = [value if isinstance(value, tuple) else (value, value, True) for value in sure]
+    maybe = [value if isinstance(value, tuple) else (value, value, True) for value in maybe]
+    over_low = sum(1 for low, high, _ in sure if least(low, high) > limit_units + jitter_spread)
+    over_high = sum(1 for low, high, _ in maybe if most(low, high) > limit_units - jitter_spread)
+    return errors, (over_low, over_high)
 
 
 def limit_from_us(limit_us, scale):

@@ -503,7 +503,7 @@ def write_top_case(path, out):
     if case["stats"] is not None:
         rows, lines, final_s, totals = stats_expectations(case, statistics, mergers, to_units, summary)
         run_ms = max(run_ms, final_s * 1e3 + 1.0)
-        for group_number, (errors, over) in totals.items():
+        for group_number, (errors, (over, _)) in totals.items():
             counters.append((group_counter(group_number, 4), errors, errors))
             counters.append((group_counter(group_number, 5), over, over))
         counters = after_traffic_counters(case, counters, kinds)
@@ -628,8 +628,8 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
             if group_number in case["disabled_groups"]:
                 interval.add(now / to_units, "mac_drop", 1, spread)
         admissions = merger.admissions
-        for index, e in stats.deviations(admissions):
-            interval.add(admissions[index][0] / to_units, "deviation", e, spread)
+        for index, low, high, certain in stats.deviation_ranges(admissions):
+            interval.add(admissions[index][0] / to_units, "deviation", (low, high, certain), spread)
         intervals[group_number] = interval
         limits[group_number] = stats_limit(case, group_number)
         if released:
@@ -679,14 +679,17 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
     if inexact:
         summary.append("statistics ranges in traffic: " + "; ".join(inexact))
     for group_number, interval in intervals.items():
-        measured = [value for _, kind, value, _ in interval.events if kind == "deviation"]
+        measured = [value[0] for _, kind, value, _ in interval.events if kind == "deviation"]
         summary.append(f"group {group_number} statistics: {len(interval.split('packet', -1e9, 1e9)[0])} released, "
                        f"{interval.total('crc')} CRC, {interval.total('frame_loss')} frame loss, "
                        f"{interval.total('merger_drop')} merger drops, {interval.total('mac_drop')} MAC drops, "
                        f"{len(measured)} deviations from {min(measured, default=0)} to {max(measured, default=0)} "
                        f"units, limit {limits[group_number]}")
-    totals = {group_number: stats.counter_totals(interval, limits[group_number])
+    totals = {group_number: stats.counter_totals(interval, limits[group_number], jitter_spread)
               for group_number, interval in intervals.items()}
+    for group_number, (_, (low, high)) in totals.items():
+        if low != high:
+            raise RuntimeError(f"group {group_number}: {low} to {high} deviations over the limit in the whole run")
     out_rows = [f"stats_expect {index} {group_number} {stats.block_address(group_number, offset):03X} {mask:08X} "
                 f"{signed} {low} {high}" for index, group_number, offset, mask, signed, low, high in rows]
     summary.append(f"statistics: {len(ops)} writes, last at {final_s * 1e3:.3f} ms")

@@ -449,7 +449,7 @@ module tb_top #(
     host.read_burst(16'h104 + 16'(16'h40 * op.group), 9, values);
     foreach (stats_expects[index]) begin
       stats_expect_t wanted = stats_expects[index];
-      int            word;
+      int            word, shift;
       if (wanted.index != op.index || wanted.group != op.group) continue;
       word = (int'(wanted.address) - 16'h104 - 16'h40 * op.group) / 4;
       if (word < 0 || word > 8) begin
@@ -457,8 +457,11 @@ module tb_top #(
                        op.group));
         continue;
       end
+      // a field is read from the lowest bit of its mask
+      shift = 0;
+      while (shift < 31 && !wanted.mask[shift]) shift++;
       value = wanted.signed_value ? longint'($signed(values[word] & wanted.mask))
-                                  : longint'(values[word] & wanted.mask);
+                                  : longint'((values[word] & wanted.mask) >> shift);
       compared++;
       check(value >= wanted.low && value <= wanted.high,
             $sformatf("statistics write %0d at %.3f us (read back at %.3f us): group %0d register %03h mask %h reads %0d (%h), expected %0d to %0d",
