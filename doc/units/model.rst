@@ -455,10 +455,13 @@ point or, for a present slice, not later than the slice's newest ISCR, at its
 delivery time, and releases every other record. Every admission after
 ACQUIRE gives a deviation e = now − x − O, with O taken from the group start,
 lowered in ACQUIRE and slewed at each window boundary as
-``doc/units/merger.rst`` describes. The model places window boundaries at
-multiples of 10,000 units of its own time, while the design counts them from
-the group start, which moves a slew by part of a window and O by a unit at
-most. Packets of a disabled group count in STATS_MAC_DROP when released.
+``doc/units/merger.rst`` describes. The specification leaves the phase of the
+windows open, so ACQUIRE can last 10,000 to 20,000 units, and O after it
+depends on that length. The model therefore computes the deviations for 20
+lengths over that range and keeps the lowest and highest e of each
+admission. An admission that is measured under some lengths only is an
+uncertain event. The merger bench shows the design counting its windows from
+the group start, which gives the longest ACQUIRE. Packets of a disabled group count in STATS_MAC_DROP when released.
 
 Each STATS_CONTROL write is taken 6 µs after its start. An event counts in a
 snapshot when its time lies in the interval between the last clear and the
@@ -468,8 +471,10 @@ other than STATS_PACKETS at a write marked ``in_traffic`` is a range, so every
 write of a case lies at least the spread away from the errors, drops and
 over-limit deviations around it. STATS_PACKETS is exact at writes inside a
 hold and after the last release. The largest and smallest deviations carry
-the deviation spread, about 675 units at S = 10, because the model's delivery
-time assumes a fixed decoding latency. The group counters of events 4 and 5
+their range over the ACQUIRE lengths and the deviation spread, about 675 units
+at S = 10, because the model's delivery time assumes a fixed decoding
+latency. A deviation counts surely over the limit when its whole range lies
+above the limit by the spread. The group counters of events 4 and 5
 are expected exactly, as the sums over the whole run.
 
 The last snapshot comes after every link has gone quiet and every member has
