@@ -441,6 +441,10 @@ Case                          Statistics checked
                               estimate over 240 noisy frames
 ``a_faults``, ``b_faults``    clear at 3 ms, snapshot of the idle groups: the packets
                               lost at marked frames and flushes
+``b_ci``                      clear at 3 ms and snapshot and clear at 13 ms, before the
+                              first release: the packet of the refused block of slice 4
+                              counts in group 1 alone, and the ``cap_clk[3]`` reset
+                              allows 0 to 2 in group 0
 ============================  ==========================================================
 
 Packet checks

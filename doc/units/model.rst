@@ -437,14 +437,17 @@ Key of ``stats``        Meaning
 ======================  ============================================================
 ``ops``                 STATS_CONTROL writes: ``at_ms`` after the links start,
                         ``control`` 1 (snapshot), 2 (clear) or 3 (both), and
-                        ``groups`` (all by default). ``in_traffic`` allows a range
-                        for STATS_PACKETS at that write
+                        ``groups`` (all by default), and ``ranges``, the counts
+                        (``packets``, ``frame_loss`` and so on) that may be a range
+                        at that write
 ``limit_ms``            JITTER_LIMIT of every group, or a list by group, in ISCR
                         milliseconds as the skews; the reset value when absent
 ``spread_us``           time uncertainty of the model's events, 300 µs
 ``jitter_spread_us``    uncertainty of a modelled deviation, 40 µs
 ``final_ms``            time of the last snapshot, by default 1 ms and one hold
                         after the model's last release
+``final``               false leaves out the last snapshot, the expected counts of
+                        group events 4 and 5 and the waits for idle groups
 ======================  ============================================================
 
 The model takes its events from its own decisions. The parser counts the
@@ -467,9 +470,11 @@ Each STATS_CONTROL write is taken 6 µs after its start. An event counts in a
 snapshot when its time lies in the interval between the last clear and the
 snapshot, and the interval is widened by the spread at both ends. An event
 that may lie on either side makes a range. The generator stops when a count
-other than STATS_PACKETS at a write marked ``in_traffic`` is a range, so every
-write of a case lies at least the spread away from the errors, drops and
-over-limit deviations around it. STATS_PACKETS is exact at writes inside a
+that the write does not list in ``ranges`` is a range, so every write of a case
+lies at least the spread away from the errors, drops and over-limit deviations
+around it. A reset of ``cap_clk[k]`` adds 0 to 2 lost packets of slice k at
+some time in the 5 ms after it, because the parser counts the packets in hand
+at the marked frame. Core and pin resets are refused. STATS_PACKETS is exact at writes inside a
 hold and after the last release. The largest and smallest deviations carry
 their range over the ACQUIRE lengths and the deviation spread, about 675 units
 at S = 10, because the model's delivery time assumes a fixed decoding

@@ -95,7 +95,7 @@ class Interval:
         self.events.append((time, kind, value, spread))
 
     def total(self, kind):
-        return sum(value for _, k, value, _ in self.events if k == kind)
+        return sum(least_count(value) for _, k, value, _ in self.events if k == kind)
 
     def split(self, kind, begin, end):
         # events surely inside (begin, end] and events that may be inside; a deviation is
@@ -104,7 +104,7 @@ class Interval:
         for time, k, value, spread in self.events:
             if k != kind:
                 continue
-            certain = value[2] if isinstance(value, tuple) else True
+            certain = value[2] if kind == "deviation" and isinstance(value, tuple) else True
             if time - spread > begin and time + spread <= end and certain:
                 sure.append(value)
             if time + spread > begin and time - spread <= end:
@@ -118,6 +118,15 @@ def count_row(offset, full, low, high):
     if high > full:
         return offset, full, 0, low & full, high & full
     return offset, full, 0, low, high
+
+
+def least_count(value):
+    # a count is a number, or a (low, high) range where a reset leaves it open
+    return value[0] if isinstance(value, tuple) else value
+
+
+def most_count(value):
+    return value[1] if isinstance(value, tuple) else value
 
 
 def magnitude(value):
@@ -142,8 +151,9 @@ def snapshot(interval, begin, end, limit_units, jitter_spread):
     rows = []
     for offset, (kind, full) in COUNTS.items():
         sure, maybe = interval.split(kind, begin, end)
-        rows.append(count_row(offset, full, sum(sure), sum(maybe)))
-        rows.append((offset, WRAPPED, 0, int(sum(sure) > full), int(sum(maybe) > full)))
+        low, high = sum(least_count(v) for v in sure), sum(most_count(v) for v in maybe)
+        rows.append(count_row(offset, full, low, high))
+        rows.append((offset, WRAPPED, 0, int(low > full), int(high > full)))
 
     sure, maybe = interval.split("deviation", begin, end)
     measured = 1 if sure else 0 if not maybe else None

@@ -17,6 +17,7 @@ CORE_CLOCK = 100e6
 REFERENCE = 27e6
 LEAD_IDLE_S = 100e-6
 DECODE_LATENCY_S = 50e-6
+LINK_RESET_LOSS_S = 5e-3
 RELEASE_MARGIN_S = 2e-3
 
 DEFAULTS = {
@@ -502,11 +503,12 @@ def write_top_case(path, out):
 
     if case["stats"] is not None:
         rows, lines, final_s, totals = stats_expectations(case, statistics, mergers, to_units, summary)
-        run_ms = max(run_ms, final_s * 1e3 + 1.0)
-        for group_number, (errors, (over, _)) in totals.items():
-            counters.append((group_counter(group_number, 4), errors, errors))
-            counters.append((group_counter(group_number, 5), over, over))
-        counters = after_traffic_counters(case, counters, kinds)
+        if final_s:
+            run_ms = max(run_ms, final_s * 1e3 + 1.0)
+            for group_number, (errors, (over, _)) in totals.items():
+                counters.append((group_counter(group_number, 4), errors, errors))
+                counters.append((group_counter(group_number, 5), over, over))
+            counters = after_traffic_counters(case, counters, kinds)
         with open(os.path.join(out, "stats.txt"), "w") as handle:
             handle.write(header + "\n")
             for line in lines + rows:
@@ -589,6 +591,8 @@ def check_stats_case(case):
     described = case["stats"]
     if described is None:
         return
+    if any(reset["domain"] in disturb.RESTARTS for reset in case["resets"]):
+        raise ValueError("statistics are not modelled across a core or pin reset")
     for op in described.get("ops", []):
         if op.get("at_ms", -1) <= 0 or op.get("control") not in (1, 2, 3):
             raise ValueError(f"statistics write {op} needs at_ms above 0 and a control of 1, 2 or 3")
@@ -623,6 +627,12 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
                     interval.add(time, "frame_loss", lost, spread)
         for time, _ in merger.drops:
             interval.add(time / to_units, "merger_drop", 1, spread)
+        for reset in case["resets"]:
+            # a link reset drops up to two packets in hand at the marked frame, within a few blocks
+            if reset["domain"].startswith("cap") and int(reset["domain"][3]) in group:
+                start = reset["at_ms"] * 1e-3
+                window = LINK_RESET_LOSS_S
+                interval.add(start + window / 2, "frame_loss", (0, 2), window / 2)
         for now, _, _ in released:
             interval.add(now / to_units, "packet", 1, spread)
             if group_number in case["disabled_groups"]:
@@ -638,15 +648,17 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
     # the last snapshot comes once every record has been released and every member has been
     # marked absent, so the groups are idle
     hold_s = modes.HOLD_LIMIT / to_units
+    final = described.get("final", True)
     final_s = described.get("final_ms", (last_release + hold_s + 1e-3) * 1e3) * 1e-3
     ops = []
     for op in described.get("ops", []):
         for group_number in op.get("groups", range(len(case["groups"]))):
-            ops.append((op["at_ms"] * 1e-3, group_number, op["control"], bool(op.get("in_traffic"))))
-    for group_number in range(len(case["groups"])):
-        ops.append((final_s, group_number, 1, False))
+            ops.append((op["at_ms"] * 1e-3, group_number, op["control"], op.get("ranges", [])))
+    if final:
+        for group_number in range(len(case["groups"])):
+            ops.append((final_s, group_number, 1, []))
     ops.sort(key=lambda op: op[0])
-    if final_s <= ops[-1][0] - 1e-9 or final_s <= last_release:
+    if final and (final_s <= ops[-1][0] - 1e-9 or final_s <= last_release):
         raise ValueError(f"statistics write at {ops[-1][0] * 1e3:.3f} ms after the last release")
 
     # a write is applied when its last bit is in, a few microseconds after it starts
@@ -672,7 +684,9 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
         if low == high or offset in (stats.JITTER_LATE, stats.JITTER_EARLY):
             continue
         where = f"write {index} group {group_number} register {offset:02X} mask {mask:X}: {low} to {high}"
-        if offset == stats.PACKETS and mask != stats.WRAPPED and ops[index][3]:
+        names = {stats.PACKETS: "packets", stats.CRC: "crc", stats.FRAME_LOSS: "frame_loss",
+                 stats.MERGER_DROP: "merger_drop", stats.MAC_DROP: "mac_drop", stats.JITTER_COUNT: "jitter_count"}
+        if index < len(ops) and mask not in (stats.WRAPPED, stats.MEASURED) and names[offset] in ops[index][3]:
             inexact.append(where)
             continue
         raise RuntimeError(f"statistics expectation not exact, {where}; move the write away from the events")
@@ -687,13 +701,13 @@ def stats_expectations(case, statistics, mergers, to_units, summary):
                        f"units, limit {limits[group_number]}")
     totals = {group_number: stats.counter_totals(interval, limits[group_number], jitter_spread)
               for group_number, interval in intervals.items()}
-    for group_number, (_, (low, high)) in totals.items():
+    for group_number, (_, (low, high)) in (totals.items() if final else ()):
         if low != high:
             raise RuntimeError(f"group {group_number}: {low} to {high} deviations over the limit in the whole run")
     out_rows = [f"stats_expect {index} {group_number} {stats.block_address(group_number, offset):03X} {mask:08X} "
                 f"{signed} {low} {high}" for index, group_number, offset, mask, signed, low, high in rows]
-    summary.append(f"statistics: {len(ops)} writes, last at {final_s * 1e3:.3f} ms")
-    return out_rows, lines, final_s, totals
+    summary.append(f"statistics: {len(ops)} writes, last at {ops[-1][0] * 1e3:.3f} ms")
+    return out_rows, lines, final_s if final else 0.0, totals if final else {}
 
 
 def after_traffic_counters(case, counters, kinds):
