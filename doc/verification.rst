@@ -447,6 +447,27 @@ Case                          Statistics checked
                               allows 0 to 2 in group 0
 ============================  ==========================================================
 
+On the RTL of commit 983b787 merged with these benches, each case ran alone
+through the runner on a machine with a load average of about 25: ``a_stats``
+passes with 390 checks (1,207 s), ``a_faults`` with 322 (1,100 s),
+``b_faults`` with 306 (1,193 s) and ``b_ci`` with 451 (646 s). Every count
+of these cases is exact except the ``cap_clk[3]`` range of ``b_ci`` (read 2).
+``b_stats`` fails 2 checks: STATS_FRAME_LOSS of group 1 reads 1 in the
+snapshot at 20.28 ms where 3 are due, and the group 1 counter of event 4
+reads 2 where 4 are due. ``a_noise`` fails the same way, with
+STATS_FRAME_LOSS 1 where 532 are due. In both, the failed frames follow an
+empty data field (DFL 0, SYNCD 0xFFFF), after which the parser counts the
+waiting packet and starts no estimate. Both cases are listed misses.
+
+The checks were seen to fail. Before the RTL was merged, the statistics
+registers read 0, and ``a_stats`` failed 30 checks and ``b_stats`` 51, every
+expected count and peak among them, while the blocks of groups 1 and 2 of
+variant A passed. A copy of the tree with planted fault F10 (slice
+membership inverted in the register file) fails ``b_ci`` with STATS_FRAME_LOSS
+2 in group 1 and 3 in group 2, where 1 and 0 are due. The merger bench failed
+14 checks when the deviation was taken from the time base one cycle earlier,
+on the 4 of 498 deviations whose now crosses a unit in that cycle.
+
 Packet checks
 ^^^^^^^^^^^^^
 

@@ -111,8 +111,8 @@ revision (known issue 1).
 | I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.275 ns at the trained tap, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
-| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics, with the causes, when their sum with the released packets is exact, and the deviation against the tracked offset) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); `make lint`, `make synth-a synth-b pack-a pack-b boundary-refuses` (542 and 608 boundary nets, all registered), the 181 model and flow tests and the 38 benches of the quick set (`python3 tests/run.py --quick --jobs 1`, 52 minutes) pass on commit 983b787, but no bench checks the statistics yet (known issue 16) |
-| Planted faults | F1 to F9: 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, is missed: its mutant passes `top_b` (673 checks, 1,059 s) because no case reads the statistics (known issue 16) |
+| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics, with the causes, when their sum with the released packets is exact, and the deviation against the tracked offset) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); `make lint`, `make synth-a synth-b pack-a pack-b boundary-refuses` (542 and 608 boundary nets, all registered), the 181 model and flow tests and the 38 benches of the quick set (`python3 tests/run.py --quick --jobs 1`, 52 minutes) pass on commit 983b787, and the statistics are checked against the model (`model/c2rx/stats.py`, `doc/units/model.rst`, Group statistics) on the merge of that RTL: `merger` (deviations of every admission, late drops, lost records by slice) and the quick set pass, 38 of 38 benches; `a_stats` (390 checks), `a_faults` (322), `b_faults` (306) and `b_ci` (451) pass; `a_noise` and `b_stats` fail on the lost-packet estimate after an empty data field and are listed misses (known issue 16) |
+| Planted faults | F1 to F9: 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics (its mutant passed `top_b`, 673 checks, 1,059 s); `b_ci` now reads them, and a copy of the tree with the F10 mutant fails `b_ci` with 2 failures (STATS_FRAME_LOSS of groups 1 and 2), while `make faults` itself was not run again |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), and the shell regions cannot hold the HyperRAM controller, so neither has an in-region figure (known issue 2) |
 | Shell-only build with the real LPF (R12) | a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
 | Full-size place and route | variant A of commit c13fd75 (79.1% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 38): placed, `core_clk` 48.6 to 49.4 MHz and `dec_clk` 48.0 to 59.8 in the placement estimates, router2 as in run 35 (4,852 to 6,866 overused wires at iteration 100, not converging when stopped after 397 to 936 iterations, fewest 1,045 on seed 4); the heap placer does not place the design by wire length (run 37); variant A of commit 1ca43cd (79.3%) on seeds 1 to 4 (run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
@@ -295,12 +295,19 @@ test set as a listed miss and is named here.
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
     slice pending is not driven; the `mdio_regs` bench now simulates 100 ms.
-16. **Group statistics not yet verified.** The per-group statistics are
-    built from their specification, but no model count or bench check
-    covers them, so `top_b` misses planted fault F10 and `make faults` fails
-    on that row until the top-level cases check the statistics block and
-    group events 4 and 5. Packets that the MAC loader drops (global event 7)
-    and datagrams lost in a reset are not counted per group. The statistics
-    add 2,080 logic cells to variant A and 2,221 to B (81.6% and 83.3% of the
-    device), above the density at which no netlist has routed (known issue
-    1), and no place and route has run with them.
+16. **Lost-packet estimate after an empty data field.** The parser starts
+    no lost-packet estimate for a failed frame that follows a data field
+    skipped whole (DFL 0, SYNCD 0xFFFF), while the model takes the packets
+    as still followed, as the rule of `doc/units/bb_parser.rst` (Lost
+    packets) does not list that case among those that stop it. The headend
+    of the model leaves such fields at the end of most interleaver blocks, so
+    `a_noise` reads STATS_FRAME_LOSS 1 where the rule gives 532, and
+    `b_stats` reads 1 where it gives 3 (group event 4: 2 where 4 are due);
+    both are listed misses. The specification must settle the case. The
+    top-level deviation peaks carry the model's range over the ACQUIRE
+    lengths that the window phase allows and 40 us of decoding latency, up
+    to about ±1,400 units at S = 10. Packets that the MAC loader drops (global event
+    7) and datagrams lost in a reset are not counted per group. The
+    statistics add 2,080 logic cells to variant A and 2,221 to B (81.6% and
+    83.3% of the device), above the density at which no netlist has routed
+    (known issue 1), and no place and route has run with them.
