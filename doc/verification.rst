@@ -460,9 +460,10 @@ empty data field (DFL 0, SYNCD 0xFFFF), after which the parser counts the
 waiting packet and starts no estimate. Both cases are listed misses.
 
 The checks were seen to fail. Before the RTL was merged, the statistics
-registers read 0, and ``a_stats`` failed 30 checks and ``b_stats`` 51, every
-expected count and peak among them, while the blocks of groups 1 and 2 of
-variant A passed. A copy of the tree with planted fault F10 (slice
+registers read 0, and ``a_stats`` failed 30 checks and ``b_stats`` 51: every
+nonzero statistics field and the counters of events 4 and 5, and the block
+drops and absences of the idle groups, which the model then added, while the
+blocks of groups 1 and 2 of variant A passed. A copy of the tree with planted fault F10 (slice
 membership inverted in the register file) fails ``b_ci`` with STATS_FRAME_LOSS
 2 in group 1 and 3 in group 2, where 1 and 0 are due. The merger bench failed
 14 checks when the deviation was taken from the time base one cycle earlier,
