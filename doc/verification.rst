@@ -277,6 +277,22 @@ stream 0, in rising ISCR order. The cases are:
 * ``rst_n`` in mid-traffic, then new records from the first cycle after it:
   the first packet afterwards is a group start
 
+* arrival deviations: two slices 300 units apart with the time base at 16
+  cycles per unit, 20 packets of slice 1 with ISCRs 500 units low, of which
+  exactly 6 are dropped as late, and slice 0's ISCRs 200 units high from
+  packet 700 on. Each ``jitter_valid`` belongs to the newest record taken,
+  because no record is granted while one waits for its decision. The offset
+  that a deviation implies (now from 7 cycles before ``jitter_valid``, less the
+  ISCR and e) must equal the group start's to within the start's own latency
+  and then change only by one unit at a time, at least a window apart, in the
+  direction of the smallest e of the window before. ACQUIRE must take 10,000
+  to 20,000 units, every record admitted after it must give a deviation, and
+  the extremes must be those of the shifted packets (795 to 806 and −205 to
+  −195 units).
+* after the ``hr_restart`` case, ``ev_record_lost`` summed over the slices
+  must equal ``ev_lost_write``, its last pulse must come within 24 cycles of
+  the restart, and no slice may lose more records than it has unreleased.
+
 The newest packet of each member but one waits for a later packet of the
 others or for their absence, so each case waits for all packets but that
 many. Protocol-model cases 3, 5 and 7 to 10 of ``doc/units/merger.rst`` are
@@ -396,6 +412,62 @@ Key                Meaning
                    against: ``wait_us`` for ``mac``, ``store_us`` and
                    ``margin_us`` for ``parser`` (see Held output and records)
 =================  ===========================================================
+
+Group statistics
+^^^^^^^^^^^^^^^^
+
+A case with ``stats 1`` in ``case.txt`` reads ``stats.txt`` (``doc/units/model.rst``,
+Group statistics). At each listed time the bench writes STATS_CONTROL of the
+group, and after a snapshot it reads the block from STATS_PACKETS to
+JITTER_LIMIT in one burst and compares every listed field with its range. The
+group counters of events 4 and 5 are read with the other counters at the
+end. The bench waits for the last write before it ends, so such a case runs
+until its groups are idle.
+
+============================  ==========================================================
+Case                          Statistics checked
+============================  ==========================================================
+``a_stats``                   clear at 9.5 ms after a packet CRC error, snapshot at 16.4
+                              ms in the hold of stopped slice 4 after 14 late drops of
+                              slice 3 and 26 deviations over the limit, snapshot and
+                              clear at 17.55 ms in the same hold after a failed frame
+                              of slice 2, snapshot of the idle group; the blocks of
+                              groups 1 and 2 read 0
+``b_stats``                   the same in groups 0 and 1, each with its own writes
+                              inside its own hold; group 2 cleared at 4 ms and disabled, so every
+                              released packet is a MAC drop, with a limit that counts
+                              the deviations of its later slice
+``a_noise``                   clear at 3 ms, snapshot of the idle group: the failed-frame
+                              estimate over 240 noisy frames
+``a_faults``, ``b_faults``    clear at 3 ms, snapshot of the idle groups: the packets
+                              lost at marked frames and flushes
+``b_ci``                      clear at 3 ms and snapshot and clear at 13 ms, before the
+                              first release: the packet of the refused block of slice 4
+                              counts in group 1 alone, and the ``cap_clk[3]`` reset
+                              allows 0 to 2 in group 0
+============================  ==========================================================
+
+On the RTL of commit 983b787 merged with these benches, each case ran alone
+through the runner on a machine with a load average of about 25: ``a_stats``
+passes with 390 checks (1,207 s), ``a_faults`` with 322 (1,100 s),
+``b_faults`` with 306 (1,193 s) and ``b_ci`` with 451 (646 s). Every count
+of these cases is exact except the ``cap_clk[3]`` range of ``b_ci`` (read 2).
+``b_stats`` fails 2 checks: STATS_FRAME_LOSS of group 1 reads 1 in the
+snapshot at 20.28 ms where 3 are due, and the group 1 counter of event 4
+reads 2 where 4 are due. ``a_noise`` fails the same way, with
+STATS_FRAME_LOSS 1 where 532 are due. In both, the failed frames follow an
+empty data field (DFL 0, SYNCD 0xFFFF), after which the parser counts the
+waiting packet and starts no estimate. Both cases are listed misses.
+
+The checks were seen to fail. Before the RTL was merged, the statistics
+registers read 0, and ``a_stats`` failed 30 checks and ``b_stats`` 51: every
+nonzero statistics field and the counters of events 4 and 5, and the block
+drops and absences of the idle groups, which the model then added, while the
+blocks of groups 1 and 2 of variant A passed. A copy of the tree with planted fault F10 (slice
+membership inverted in the register file) fails ``b_ci`` with STATS_FRAME_LOSS
+2 in group 1 and 3 in group 2, where 1 and 0 are due. The merger bench failed
+14 checks when the deviation was taken from the time base one cycle earlier,
+on the 4 of 498 deviations whose now crosses a unit in that cycle.
 
 Packet checks
 ^^^^^^^^^^^^^
