@@ -158,7 +158,8 @@ counts two kinds of packet.
   counted and 191 taken off. Frames of this kind that follow go on from the P that
   is left. The estimate ends at the next frame that has a valid header, at a marked
   frame (also when it is not ok) and at ``flush``. It does not start when no packet was being followed at the
-  loss (after a reset, a flush or a marked frame, before the first SYNCD).
+  loss (after a reset, a flush or a marked frame, before the first SYNCD). A field
+  that ends on a packet boundary, or an empty one, does not stop the following.
 
 When the frames in question were full and the packets ran back to back, the
 estimate counts exactly the packets that began in them, so the packet at SYNCD of

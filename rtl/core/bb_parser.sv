@@ -239,7 +239,7 @@ module bb_parser
 `endif
 
   // packet state
-  logic        consuming, pending_valid, pending_slot, write_slot, crc_match, gap, relock;
+  logic        consuming, following, pending_valid, pending_slot, write_slot, crc_match, gap, relock;
   logic [7:0]  up_position, packet_crc, pending_crc;
   logic [23:0] gather;
   logic [15:0] issy;
@@ -384,6 +384,7 @@ module bb_parser
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
       consuming      <= 1'b0;
+      following      <= 1'b0;
       pending_valid  <= 1'b0;
       write_slot     <= 1'b0;
       crc_match      <= 1'b0;
@@ -415,6 +416,7 @@ module bb_parser
           crc_match   <= current_byte == pending_crc || force_crc_match;
           up_position <= 8'd1;
           consuming   <= 1'b1;
+          following   <= 1'b1;
         end else begin
           up_position <= up_position == 8'(PACKET_BYTES - 1) ? 8'd0 : up_position + 1'b1;
           if (up_position < 8'd188 && up_position[1:0] == 2'd3) record_write <= 1'b1;
@@ -438,11 +440,13 @@ module bb_parser
       // losses take effect after the byte above
       if (lose) begin
         consuming     <= 1'b0;
+        following     <= 1'b0;
         pending_valid <= 1'b0;
         up_position   <= '0;
         gap           <= 1'b1;
         if (data_byte && at_start) begin
           consuming   <= 1'b1;
+          following   <= 1'b1;
           up_position <= 8'd1;
         end
       end
@@ -451,6 +455,7 @@ module bb_parser
         if (up_position != 0 || pending_valid) gap <= 1'b1;
         relock        <= 1'b1;
         consuming     <= 1'b0;
+        following     <= 1'b0;
         pending_valid <= 1'b0;
         up_position   <= '0;
       end
@@ -459,7 +464,9 @@ module bb_parser
   // lost packets
   // packets that begin inside a frame with an untrusted header are estimated
   // from its longest field and the byte phase, and no frame is taken while
-  // pulses are due, so an estimate never meets a drain
+  // pulses are due, so an estimate never meets a drain. The stream is
+  // followed from a packet start at SYNCD to the next loss or flush, also
+  // across a field that ends on a packet boundary or is empty.
   logic       estimate_frame, estimate_end, estimating, packet_lost;
   logic       field_due, phase_over;
   logic [2:0] lost_held;
@@ -484,12 +491,12 @@ module bb_parser
       phase      <= '0;
     end else begin
       lost_held <= lost_held + 3'(dropped) - 3'(lost_held != 0);
-      field_due <= estimate_frame && (estimating || consuming);
-      if (estimate_frame && !estimating && consuming)
+      field_due <= estimate_frame && (estimating || following);
+      if (estimate_frame && !estimating && following)
         phase <= up_position == 0 ? 10'(PACKET_BYTES) : {2'd0, up_position};
       else if (field_due || (lost_held == 0 && phase_over))
         phase <= phase + phase_step;
-      if (estimate_frame && (estimating || consuming)) estimating <= 1'b1;
+      if (estimate_frame && (estimating || following)) estimating <= 1'b1;
       else if (estimate_end)                            estimating <= 1'b0;
     end
 

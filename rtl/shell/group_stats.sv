@@ -137,7 +137,7 @@ module group_stats
   for (genvar g = 0; g < G; g++) begin : gen_group
     logic [2:0]  add_crc, add_frame, add_drop;
     logic        add_packet, add_mac, measured, over, raise, lower;
-    logic [4:0]  errors;
+    logic [4:0]  errors, errors_q;
     logic [8:0]  due;
     logic [24:0] packets;
     logic [16:0] crc, frame, drop, mac, count;
@@ -199,18 +199,20 @@ module group_stats
       if (!rst_n) begin
         limit[g]          <= '1;
         backlog[g]        <= '0;
+        errors_q          <= '0;
         ev_error[g]       <= 1'b0;
         ev_jitter[g]      <= 1'b0;
       end else begin
         if (limit_valid && limit_group == 2'(g)) limit[g] <= limit_value;
 
-        // group event 4, one pulse per error
+        // group event 4, one pulse per error, a cycle behind the counts
+        errors_q     <= errors;
         ev_error[g]  <= due != '0;
         backlog[g]   <= due == '0 ? 8'd0 : due > 9'd256 ? 8'hFF : 8'(due - 9'd1);
         ev_jitter[g] <= over;
       end
 
-    assign due = 9'(backlog[g]) + 9'(errors);
+    assign due = 9'(backlog[g]) + 9'(errors_q);
   end
 
   stats_t snapshot_word;
