@@ -29,7 +29,7 @@ Cell                   Smoke test (Verilator)                      Four-state ru
 ``CCU2C``              expanded from ``ecp5/ccu2c_sim.vh``         expanded from ``ecp5/ccu2c_sim.vh``
 ``TRELLIS_DPR16X4``    expanded from ``ecp5/common_sim.vh``        expanded from ``ecp5/common_sim.vh``
 ``TRELLIS_FF``         expanded from ``ecp5/common_sim.vh``        ``tb/netlist/TRELLIS_FF_UNINITIALIZED.sv``
-``DP16KD``             ``tb/netlist/DP16KD.sv``                    the same, unwritten contents unknown
+``DP16KD``             ``sim/ecp5/DP16KD.sv``                      the same, unwritten contents unknown
 ``MULT18X18D``         ``tb/netlist/MULT18X18D.sv``                the same
 ``IDDRX1F``            ``sim/ecp5/IDDRX1F.sv``                     the same
 ``ODDRX1F``            ``sim/ecp5/ODDRX1F.sv``                     the same
@@ -56,13 +56,16 @@ lookup with an unknown input is unknown even where the mask does not
 depend on it.
 
 Yosys gives no ``DP16KD`` behaviour and no ``MULT18X18D`` at all, so both
-are modelled in ``tb/netlist/``. The ``DP16KD`` model covers what
-``synth_ecp5`` maps to: 9 and 18-bit true dual port with ``READBEFOREWRITE``,
-``WRITETHROUGH`` or ``NORMAL``, and the 36-bit pseudo dual port, whose write
-data is ``{DIB, DIA}`` with byte enables on ``ADA[3:0]`` and whose read data
-is ``{DOB, DOA}`` from port B. The output latch is cleared by ``RSTA`` or
-``RSTB``. Any other width, an output register or an inverted control pin
-stops the simulation with ``$fatal``. The ``MULT18X18D`` model is the
+are modelled by the project. The ``DP16KD`` model in ``sim/ecp5/`` also serves
+the RTL benches, because the MAC buffer instances the primitive directly. It
+covers what ``synth_ecp5`` maps to and that instance: 9 and 18-bit true dual
+port with ``READBEFOREWRITE``, ``WRITETHROUGH`` or ``NORMAL``, and the 36-bit
+pseudo dual port, whose write data is ``{DIB, DIA}`` with byte enables on
+``ADA[3:0]`` and whose read data is ``{DOB, DOA}`` from port B. The output
+latch is cleared by ``RSTA`` or ``RSTB``. With ``REGMODE`` at ``OUTREG`` the
+latch is followed by the output register, loaded while ``OCE`` is high. Any
+other width, a reset of an output register or an inverted control pin stops
+the simulation with ``$fatal``. The ``MULT18X18D`` model in ``tb/netlist/`` is the
 unregistered multiplier, signed per operand by ``SIGNEDA`` and ``SIGNEDB``.
 
 The HyperRAM DQ and RWDS pins are ``BB`` instances in the RTL, and

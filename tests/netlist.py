@@ -20,7 +20,7 @@ SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed\s*$")
 
 BENCH_SOURCES = ["tb/common/tb_report_pkg.sv", "tb/common/tb_queue_pkg.sv", "tb/models/hyperram_model.sv",
                  "tb/top/*.sv", "tb/netlist/netlist_top.sv"]
-MODEL_SOURCES = ["tb/netlist/DP16KD.sv", "tb/netlist/MULT18X18D.sv", "sim/ecp5/DELAYG.sv", "sim/ecp5/DELAYF.sv",
+MODEL_SOURCES = ["sim/ecp5/DP16KD.sv", "tb/netlist/MULT18X18D.sv", "sim/ecp5/DELAYG.sv", "sim/ecp5/DELAYF.sv",
                  "sim/ecp5/EHXPLLL.sv", "sim/ecp5/IDDRX1F.sv", "sim/ecp5/ODDRX1F.sv", "sim/ecp5/BB.sv",
                  "sim/ecp5/FD1S3BX.sv"]
 YOSYS_MODELS = ["ecp5/common_sim.vh", "ecp5/ccu2c_sim.vh", "simcells.v"]

@@ -43,15 +43,15 @@ takes at least 50 ``eth_clk`` cycles (400 ns) in the loader, against 470 ns for 
 
 The buffer read data passes two registers before the byte engine uses it, so each
 word is read two cycles before it is needed. The first is the output register of
-``ram_dp`` (``OUTPUT_REGISTER``), a fabric register fed only by the block RAM,
-because Yosys maps the DP16KD without its own output register and the 4.26 ns
-clock-to-output of the block RAM leaves little time for routing at 167 MHz. The
+the DP16KD itself (``REGMODE_B`` at ``OUTREG``), which brings the clock-to-output
+of the block RAM from 4.26 ns to 0.72 ns. Yosys does not use that register, so the
+buffer is the direct instance ``ram_dp_outreg``, four DP16KD of 2,048 × 9 bits. The
 second is in the transmitter. The first word of a datagram is read four cycles
 before the end of the header, the second in the last cycle of the header, and every
 later word in the cycle that takes the last byte of the word two places before it.
 The loader writes only free slots and the transmitter reads only queued ones, so no
-word is read in the cycle in which it is written. The buffer is therefore built
-without collision logic (``NO_COLLISION`` of ``ram_dp``).
+word is read in the cycle in which it is written. The buffer therefore has no
+collision logic, and a simulation that makes such a read stops with an error.
 
 The byte counter runs down to zero in each state and is then loaded with the length
 of the next state, which is held in its own register, so that its zero flag is a

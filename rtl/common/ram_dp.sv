@@ -2,8 +2,7 @@ module ram_dp #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
   parameter int ADDR_BITS = $clog2(DEPTH),
-  parameter bit NO_COLLISION = 1'b0,
-  parameter bit OUTPUT_REGISTER = 1'b0
+  parameter bit NO_COLLISION = 1'b0
 ) (
   input  logic                 wclk,
   input  logic                 we,
@@ -21,19 +20,8 @@ module ram_dp #(
   always_ff @(posedge wclk)
     if (we) memory[waddr] <= wdata;
 
-  // OUTPUT_REGISTER puts a fabric register behind the block RAM and delays the
-  // data one cycle, because Yosys maps the DP16KD without its own output register
-  if (OUTPUT_REGISTER) begin : g_output
-    logic [WIDTH-1:0] read_word;
-
-    always_ff @(posedge rclk)
-      if (re) read_word <= memory[raddr];
-
-    always_ff @(posedge rclk) rdata <= read_word;
-  end else begin : g_direct
-    always_ff @(posedge rclk)
-      if (re) rdata <= memory[raddr];
-  end
+  always_ff @(posedge rclk)
+    if (re) rdata <= memory[raddr];
 
 `ifndef SYNTHESIS
   // without the collision logic the block RAM returns an undefined word for

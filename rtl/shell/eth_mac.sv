@@ -289,7 +289,7 @@ module eth_mac (
 
   // the loader writes only slots that are free and the transmitter reads only
   // slots that are queued, so a word is never read in the cycle it is written
-  ram_dp #(.WIDTH(32), .DEPTH(2048), .NO_COLLISION(1'b1), .OUTPUT_REGISTER(1'b1)) u_buffer (
+  ram_dp_outreg #(.WIDTH(32), .DEPTH(2048)) u_buffer (
     .wclk(eth_clk), .we(write_enable), .waddr(write_address), .wdata(write_data),
     .rclk(eth_clk), .re(read_enable), .raddr(read_address), .rdata(read_data)
   );

@@ -1,11 +1,11 @@
-module ram_dp_collision #(parameter bit OUTPUT_REGISTER = 1'b0);
+module ram_dp_collision;
   logic       clk = 1'b0;
   logic       we = 1'b0, re = 1'b0;
   logic [3:0] waddr = '0, raddr = '0;
   logic [7:0] wdata = '0, rdata;
   bit         collide;
 
-  ram_dp #(.WIDTH(8), .DEPTH(16), .NO_COLLISION(1'b1), .OUTPUT_REGISTER(OUTPUT_REGISTER)) u_ram (
+  ram_dp #(.WIDTH(8), .DEPTH(16), .NO_COLLISION(1'b1)) u_ram (
     .wclk(clk), .we, .waddr, .wdata, .rclk(clk), .re, .raddr, .rdata
   );
 
@@ -21,7 +21,6 @@ module ram_dp_collision #(parameter bit OUTPUT_REGISTER = 1'b0);
     @(negedge clk);
     we = 1'b0; raddr = 4'd3;
     @(negedge clk);
-    if (OUTPUT_REGISTER) @(negedge clk);
     if (rdata != 8'h5A) $fatal(1, "read back %h", rdata);
     $display("ram_dp_collision: done");
     $finish;

@@ -1,5 +1,5 @@
-// behavioural model for netlist simulation, covering the modes that synth_ecp5
-// maps to: widths 9, 18 and 36 (pseudo dual port), output latch without register
+// behavioural model for simulation only: widths 9, 18 and 36 (pseudo dual
+// port), output latch with or without the output register
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off WIDTHEXPAND */
@@ -81,13 +81,15 @@ module DP16KD #(
   logic [17:0] out_a, out_b;
   logic [35:0] wide_out;
   wire  [35:0] wide_in = {di_b, di_a};
+  logic [17:0] held_a, held_b;
+  logic [35:0] wide_held;
 
   initial begin
     if ((DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36)
         || (DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18 && DATA_WIDTH_B != 36)
         || (RESETMODE != "ASYNC" && RESETMODE != "SYNC")
         || (WIDE && (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36))
-        || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
+        || (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
         || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" || CEAMUX != "CEA" || CEBMUX != "CEB"
         || WEAMUX != "WEA" || WEBMUX != "WEB" || RSTAMUX != "RSTA" || RSTBMUX != "RSTB") begin
       $display("DP16KD %m: mode not modelled (widths %0d/%0d, %s/%s)", DATA_WIDTH_A, DATA_WIDTH_B,
@@ -102,6 +104,9 @@ module DP16KD #(
       out_a = 'x;
       out_b = 'x;
       wide_out = 'x;
+      held_a = 'x;
+      held_b = 'x;
+      wide_held = 'x;
     end else
 `endif
     begin
@@ -112,6 +117,9 @@ module DP16KD #(
       out_a = '0;
       out_b = '0;
       wide_out = '0;
+      held_a = '0;
+      held_b = '0;
+      wide_held = '0;
     end
   end
 
@@ -202,9 +210,30 @@ module DP16KD #(
       if (CEB === 1'b1 && selected(CSDECODE_B, {CSB2, CSB1, CSB0})) access_b();
   end
 
+  // output registers, each loaded from its latch while OCE is high. The reset
+  // of a registered port is not modelled and stops the simulation.
+  always @(posedge CLKA)
+    if (REGMODE_A == "OUTREG") begin
+      if (RSTA === 1'b1) $fatal(1, "DP16KD %m: reset of the port A output register not modelled");
+      if (OCEA === 1'b1) held_a <= out_a;
+    end
+
+  always @(posedge CLKB)
+    if (REGMODE_B == "OUTREG") begin
+      if (RSTB === 1'b1) $fatal(1, "DP16KD %m: reset of the port B output register not modelled");
+      if (OCEB === 1'b1) begin
+        held_b <= out_b;
+        wide_held <= wide_out;
+      end
+    end
+
+  wire [17:0] last_a = REGMODE_A == "OUTREG" ? held_a : out_a;
+  wire [17:0] last_b = REGMODE_B == "OUTREG" ? held_b : out_b;
+  wire [35:0] last_wide = REGMODE_B == "OUTREG" ? wide_held : wide_out;
+
   // the upper bits of a 9-bit port read as zero
-  wire [17:0] do_a = WIDE ? wide_out[17:0] : DATA_WIDTH_A == 9 ? {9'h0, out_a[8:0]} : out_a;
-  wire [17:0] do_b = WIDE ? wide_out[35:18] : DATA_WIDTH_B == 9 ? {9'h0, out_b[8:0]} : out_b;
+  wire [17:0] do_a = WIDE ? last_wide[17:0] : DATA_WIDTH_A == 9 ? {9'h0, last_a[8:0]} : last_a;
+  wire [17:0] do_b = WIDE ? last_wide[35:18] : DATA_WIDTH_B == 9 ? {9'h0, last_b[8:0]} : last_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = do_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = do_b;
