@@ -43,9 +43,12 @@ module ldpc_decoder
 
   assign in_ready = ready_enable ? ~hold_full : 3'b000;
 
+  // an empty hold takes its input in every cycle, so that its enable is a
+  // local flip-flop and not the input valid from the slice band; only a
+  // transfer makes the hold full
   always_ff @(posedge clk)
     for (int slice = 0; slice < 3; slice++)
-      if (in_valid[slice] && in_ready[slice]) begin
+      if (!hold_full[slice]) begin
         hold_word[slice]          <= in_word[slice];
         hold_constellation[slice] <= in_constellation[slice];
         hold_rate[slice]          <= in_rate[slice];
@@ -393,7 +396,7 @@ module ldpc_decoder
     for (int slice = 0; slice < 3; slice++) begin
       logic [5:0] index;
       index = in_first[slice] ? 6'd0 : word_count[slice];
-      if (in_valid[slice] && in_ready[slice]) begin
+      if (!hold_full[slice]) begin
         hold_first[slice]      <= in_first[slice];
         hold_index[slice]      <= index;
         hold_complete[slice]   <= index == 6'(LAST_WORD);
