@@ -21,15 +21,15 @@ SCHEDULE_OVERHEAD = 2
 # one 4096-QAM frame period of a slice, the longest that any frame may decode
 FRAME_CYCLES_LIMIT = 7200
 
-# loading and unloading cycles per frame of each allowed mode (constellation, rate): twice the
-# largest figure of the long decoder bench on three seeds, rounded up to a multiple of 8
-# (runs/ldpc_decoder_32.md)
+# loading and unloading cycles per frame of each allowed mode (constellation, rate): the largest
+# figure of the long decoder bench on three seeds and half of it again, rounded up to a multiple
+# of 8 (runs/ldpc_decoder_32.md)
 LOAD_CYCLES = {
-    (0, 0): 120, (0, 1): 160, (0, 2): 160, (0, 3): 160, (0, 4): 104,
-    (1, 0): 120, (1, 1): 160, (1, 2): 136, (1, 3): 128, (1, 4): 72,
-    (2, 0): 120, (2, 1): 136, (2, 2): 104, (2, 3): 80, (2, 4): 96,
-    (3, 1): 104, (3, 2): 96, (3, 3): 96, (3, 4): 104,
-    (4, 3): 104, (4, 4): 104,
+    (0, 0): 128, (0, 1): 144, (0, 2): 152, (0, 3): 144, (0, 4): 144,
+    (1, 0): 128, (1, 1): 144, (1, 2): 152, (1, 3): 144, (1, 4): 144,
+    (2, 0): 128, (2, 1): 144, (2, 2): 152, (2, 3): 144, (2, 4): 120,
+    (3, 1): 144, (3, 2): 152, (3, 3): 144, (3, 4): 112,
+    (4, 3): 112, (4, 4): 112,
 }
 MAX_GAP = 31
 SEED = 20261221

@@ -197,6 +197,7 @@ module ldpc_decoder
     .unload_credit         (output_credit != 5'd0),
     .unload_issue          (unload_issue),
     .load_pending          (stage_valid),
+    .load_words            (3'(eligible[0]) + 3'(eligible[1]) + 3'(eligible[2]) + 3'(stage_valid)),
     .load_accept           (load_accept),
     .read_valid            (read_valid),
     .read_unload           (read_unload),

@@ -24,6 +24,7 @@ module ldpc_schedule
   output logic                unload_issue,
 
   input  logic                load_pending,
+  input  logic [2:0]          load_words,
   input  logic                load_accept,
 
   output logic                read_valid,
@@ -49,12 +50,14 @@ module ldpc_schedule
   localparam int RATES = 5;
 
   // extra idle cycles added at a layer end when loading or unloading has
-  // waited too long, and the minimum spacing of such steals. One cycle at a
-  // time wastes least: at full load only one slice is loading as a rule, and
-  // its input register refills every second cycle, so longer steals went
-  // half unused (runs/ldpc_decoder_32.md).
+  // waited too long, and the minimum spacing of such steals. A steal is as
+  // long as the words waiting for the write port, up to 4, or 4 when unload
+  // reads wait: a slice's input register refills only every second cycle,
+  // so a fixed 4 cycles went half unused at full load, and a fixed 1 cycle
+  // let the blocks of three slices wait past the demappers' margin
+  // (runs/ldpc_decoder_32.md).
   localparam int SERVICE_PATIENCE = 16;
-  localparam int STEAL_CYCLES = 1;
+  localparam int STEAL_CYCLES = 4;
   localparam int STEAL_HOLDOFF = 32;
 
   // code tables
@@ -144,6 +147,7 @@ module ldpc_schedule
   logic [9:0] index, base, layer_index;
   logic [8:0] edge_index;
   logic [5:0] gap_count, steal_holdoff;
+  logic [2:0] steal_length;
   logic [4:0] service_wait;
   logic [5:0] unload_column, unload_last_column;
 
@@ -199,6 +203,7 @@ module ldpc_schedule
       edge_index         <= '0;
       gap_count          <= '0;
       steal_holdoff      <= '0;
+      steal_length       <= 3'd1;
       service_wait       <= '0;
       unload_column      <= '0;
       unload_last_column <= '0;
@@ -282,7 +287,7 @@ module ldpc_schedule
           stopping  <= 1'b0;
           gap_count <= 6'd0;
         end else begin
-          gap_count <= 6'(layer_gap) + (steal ? 6'(STEAL_CYCLES) : 6'd0);
+          gap_count <= 6'(layer_gap) + (steal ? 6'(steal_length) : 6'd0);
         end
       end else begin
         if (collision != 5'd0) collision <= collision - 5'd1;
@@ -319,6 +324,10 @@ module ldpc_schedule
         clear_to_start <= collision <= degree + 5'd1;
 
       service_due <= !service_reset && service_wait >= 5'(SERVICE_PATIENCE) - 5'd1;
+
+      if (unload_valid && unload_credit || load_words >= 3'(STEAL_CYCLES)) steal_length <= 3'(STEAL_CYCLES);
+      else if (load_words == 3'd0)                                        steal_length <= 3'd1;
+      else                                                                steal_length <= load_words;
 
       // unload reads fill cycles without a decoder read; the word count is
       // registered and is stale only in the first read of a frame
