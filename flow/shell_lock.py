@@ -69,7 +69,8 @@ def lock(ctx, path):
             continue
         bel = bel_of[partners[0]].replace(".FF", ".K")
         if bel in taken:
-            errors.append(f"{name} is paired with {partners[0]}, but the dump puts {taken[bel]} on {bel} beside it")
+            # the reference put another shell LUT there, so the flip-flop
+            # takes its constant on M below, like any flip-flop away from its LUT
             continue
         holder = ctx.getBoundBelCell(bel)
         if holder is not None and holder.name not in locked:
