@@ -29,8 +29,8 @@ THRESHOLD_DB = [
     [None, None, None, 34.25, 36.41],
 ]
 
-# the crossing sends a block of 12 words in 216 dec_clk cycles (the specification,
-# Blocking between slices); seed 1 offers the words back to back instead
+# seed 2 spaces the words as the crossing does, 12 words in 216 dec_clk cycles
+# (the specification, Blocking between slices), and seed 1 offers them back to back
 WORD_SPACING = {1: 1, 2: 18}
 
 # the 16-QAM frame of the mixed case completes this many cycles before the two

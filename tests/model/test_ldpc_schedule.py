@@ -365,7 +365,7 @@ def test_parser_refuses_a_bad_line(tmp_path):
         parse_table(path)
 
 
-# tests that need the tables of the two-pass decoder; they fail on single-pass tables
+# these need the tables of the two-pass decoder and fail on single-pass tables
 
 @pytest.mark.parametrize("rate", RATES)
 def test_two_pass_package_cycles_per_iteration(rate):
