@@ -9,6 +9,10 @@ module tb_ldpc_load;
   localparam int WORDS_IN = LDPC_COLUMNS;
   localparam int MAX_FRAMES = 16;
 
+  // every slot may still hold a frame at its cap of one 4096-QAM frame period
+  // when the last word goes in
+  localparam int DRAIN_CYCLES = 8 * 7200 + 20000;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -427,7 +431,7 @@ module tb_ldpc_load;
         last_frame_end = plan[slice].offset + longint'(plan[slice].count) * plan[slice].period;
     end
     run_drivers();
-    drain("paced", 4 * 7200 + 20000);
+    drain("paced", DRAIN_CYCLES);
     check_phase("paced");
     for (int slice = 0; slice < 3; slice++) begin
       int block_period;
@@ -455,7 +459,7 @@ module tb_ldpc_load;
     drive_base = cycle;
     for (int slice = 0; slice < 3; slice++) drive_count[slice] = saturated_count;
     run_drivers();
-    drain("back to back", 4 * 7200 + 20000);
+    drain("back to back", DRAIN_CYCLES);
     check_phase("back to back");
 
     // the first quarter fills the pipeline and is not timed
