@@ -446,6 +446,17 @@ Every clock but `core_clk` meets its target on both seeds. The `core_clk` path o
 
 The fix that followed gives the `core_clk` reset one registered copy per unit in the shell and the core (13 copy groups in `flow/copies.tsv`) and takes the reset off the boundary data registers, so that no reset net crosses the die (commit bf4e6d5).
 
+## Run 41: the reset copies and the group statistics
+
+The netlist of commit 09f004b (synthesized from the tree of commit bf4e6d5 with the statistics of the register file, the 32-lane decoder and the reset copies) packs to 56,515 logic cells (67.6%), 2,068 more than run 40 for the group statistics. Seeds 1 and 2 ran timing-driven (`FLOORPLAN=1 ALLOW_FAIL=1 TIMING_DRIVEN=1`), on a machine loaded with about 25 other jobs. Both routed, after 393 and 577 iterations.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 80.57 | 94.49 | 145.73 | 163.24 | 122.50 | 146.09 | 241.90 |
+| 2 | 81.06 | 105.94 | 146.80 | 169.81 | 124.35 | 156.23 | 235.85 |
+
+The reset no longer limits `core_clk`. Its critical path on both seeds is new logic of the group statistics: from an event register of the register file through the group membership, the per-cause sums and the error backlog into the backlog's synchronous reset, ten LUT levels and a carry chain, 12.34 ns with 3.13 ns of logic. Hold (109,627 register inputs, worst slack 0.215 ns), the crossings and the I/O budgets pass on both seeds. The statistics now register every event once on entry and the error sum once more ahead of the backlog (commits 09f004b and 8acc754).
+
 ## Cause
 
 The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.

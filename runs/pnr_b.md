@@ -106,3 +106,14 @@ Seeds 3 and 4 with `TIMING_DRIVEN=1` routed after 687 and 754 iterations (1,792 
 
 On all four seeds hold passes (107,876 register inputs, worst slack 0.215 ns, none failing), every listed crossing is within its bound and every I/O budget passes. As in variant A, only `core_clk` fails with timing-driven placement, but here on the merger rather than on the reset: seed 3 (10.89 ns) runs from the registered HyperRAM `restart` flag through the merger's decision logic to the enable of a record register, and seed 4 (10.35 ns) from the count of slice 0's record receive buffer to the enable of the merger's arrival ISCR, with 9.24 and 8.70 ns of routing over six to seven LUT levels.
 
+## Run 10: the reset copies and the group statistics
+
+The netlist of commit 09f004b packs to 57,842 logic cells (69.2%). Seeds 1 and 2 ran timing-driven without the shell lock and routed after 547 and 790 iterations.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 77.41 | 89.76 | 131.34 | 180.12 | 130.36 | 141.96 | 238.44 |
+| 2 | 76.69 | 89.03 | 155.23 | 191.06 | 137.63 | 130.94 | 232.61 |
+
+`core_clk` fails on the group statistics as in variant A's run 41 (13.04 ns on seed 2, from a pending event count of the register file into the error backlog). `dec_clk` misses by 0.24 and 0.97 MHz: its path runs from the demapper's output valid in the slice band to the enable of the decoder's 400-bit input hold, with 10.57 ns of routing. The hold now takes its input in every cycle while it is empty, so its enable is a local flip-flop (commit 9b77a37). Hold (110,792 register inputs, worst slack 0.215 ns), crossings and I/O budgets pass.
+
