@@ -820,12 +820,9 @@ A decoder serves three slices through one output, so a parser that cannot
 take its frames could stop the decoder for the other two. The figures below
 are for the full cell rate, 4 Mcells/s per slice at 4096-QAM 9/10, where a
 slice completes a frame every 80 µs and a frame ends at most 3 packets (422
-data bytes). They are worked out from the rates of this specification and
-the unit documents, not measured. They were worked out for the 64-lane
-decoder (12 iterations of 178 cycles, unloading in up to 900 cycles) and have
-not been worked again for the 32-lane decoder, whose frames take 6 iterations
-of 352 cycles and whose unloading at full load spreads over up to 4,700
-cycles (``doc/units/ldpc_decoder.rst``, Throughput and latency).
+data bytes), and then for the worst mix of modes on one decoder. They are
+worked out from the rates of this specification and the unit documents;
+the decoder's part is checked against the load bench (``ldpc_load``).
 
 Nothing between the link and the demapper can wait. The link FIFO only
 bridges the clock difference, and the deinterleaver writes every cell in
@@ -845,15 +842,34 @@ parser that is held back stops the decoder only when that buffer is full.
 The receive buffer (8 words) sends the decoder's permission per slice, and
 behind it the parser's frame store keeps four frames: one being parsed and
 three waiting. The frames of one slice leave the decoder in order, and they
-enter it 80 µs apart. The decoder's latency lies between about 5 µs (an early
-stop) and 83 µs (two frames of the other slices ahead, each run to its 12
-iterations of 2,188 cycles, and an unload of up to 900 cycles), so the k-th
-frame after frame A reaches the parser no earlier than k × 80 − 78 µs after
-A. The decoder is stopped by this slice only when the fifth frame arrives
-while A is still being parsed, which is 242 µs after A at the earliest, so a
-parser held for H from the arrival of A stops its decoder for at most
-H − 242 µs. With the two-slot store that the parser had before, the third
-frame did it, 82 µs after A.
+enter it 80 µs apart. A frame decodes in at most G · (C + S) + L cycles,
+2,224 at 4096-QAM 9/10, and waits behind at most one frame of each other
+slice of its decoder. At full load the unloading of its 48 information words
+runs in the decoder's idle read cycles and is spread over up to 4,700 cycles
+(``doc/units/ldpc_decoder.rst``, Throughput and latency). The decoder's
+latency therefore lies between about 5 µs (an early stop) and 3 · 2,224 +
+4,700 = 11,372 cycles, 126 µs, so the k-th frame after frame A reaches the
+parser no earlier than k × 80 − 121 µs after A. The decoder is stopped by
+this slice only when the fifth frame arrives while A is still being parsed,
+which is 199 µs after A at the earliest, so a parser held for H from the
+arrival of A stops its decoder for at most H − 199 µs. With the 64-lane
+decoder the figure was 242 µs.
+
+The worst mix of modes puts the two other slices of the decoder at 16-QAM
+9/10, whose frames decode for up to 7,184 cycles (20 iterations of 352
+cycles and L = 144), beside one slice at 4096-QAM 9/10. A 4096-QAM frame then
+waits behind up to two such frames, and its latency reaches 2 · 7,184 +
+2,224 + 4,700 = 21,292 cycles, 237 µs, against 83 µs with the 64-lane
+decoder. The fifth frame then arrives 4 × 80 − 232 = 88 µs after the first
+at the earliest, so a parser held for more than 88 µs can stop the decoder
+in that mix. The load bench's mixed case (one slice at 16-QAM 2/3 beside two
+at 4096-QAM 9/10, the 16-QAM frame 30, 600 or 2,400 cycles ahead) loses no
+frame and no block, and its worst 4096-QAM latency is that of the bench's
+record in ``runs/ldpc_decoder_32.md``. No frame of any mode decodes for more
+than 7,200 cycles, one frame period of a 4096-QAM slice, so a slow frame
+delays the others of its decoder by one frame period at most. The eight
+frame slots cover this mix: three are being loaded, one frame is decoded, up
+to two wait for decoding and one or two are being unloaded.
 
 The holds on a parser are the following.
 
@@ -870,9 +886,11 @@ The holds on a parser are the following.
   ahead of the first, a parser waits at most 3 × 6 × 2.34 + 5 × 2.34 = 54 µs
   for the records of one frame, 64 µs with its own parsing (about 1,000
   cycles). Frame k of a slice then leaves the parser at the latest
-  80k + 83 + 64 µs from the slice's frame clock, before frame k + 2 can
-  arrive (80k + 165 µs), so at most one frame waits behind the one being
-  parsed and the stall on a decoder is 0, with either store.
+  80k + 126 + 64 µs from the slice's frame clock, before frame k + 3 can
+  arrive (80k + 245 µs), so at most two frames wait behind the one being
+  parsed and the stall on a decoder is 0 with the four-frame store. In the
+  worst mix of modes (latency 237 µs) frame k leaves at 80k + 301 µs, after
+  frame k + 3 can arrive, and the store is full with no slot to spare.
 * A reset of ``hram_clk`` alone. The device is not reset, so the controller
   takes commands again one training after the reset ends, about 80 µs
   (78.7 µs in the controller bench). For a reset that lasts t, the six
@@ -881,10 +899,11 @@ The holds on a parser are the following.
   0.63 (t + 80 µs) more, so every parser is held for about 1.63 (t + 80 µs).
   A host that sets and clears SOFT_RESET bit 2 in two frames at the highest
   SCK rate holds it for about 5 µs, and the parsers are then held for about
-  139 µs, 103 µs less than the 242 µs after which a parser stops its
+  139 µs, 60 µs less than the 199 µs after which a parser stops its
   decoder, so the stall on a decoder is 0. The decoders stop only when the
-  bit is held for more than about 68 µs, and frames are dropped beyond
-  about 76 µs. When the controller also reset the device (RESET#, the
+  bit is held for more than about 42 µs, and frames are dropped beyond
+  about 50 µs. In the worst mix of modes the margin is 88 µs, so a 5 µs
+  reset stops the decoder for about 51 µs and drops a frame of its slices. When the controller also reset the device (RESET#, the
   150 µs wait and the training), it took commands about 230 µs after a
   5 µs reset ended, the parsers were held for about 384 µs, and each decoder
   stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames
@@ -894,8 +913,12 @@ The holds on a parser are the following.
 The two decoders are alike, so the figures hold for each of them.
 
 By the same rule, in variant B at 1024-QAM 9/10 (a frame every 96 µs, at
-most 15 iterations of 178 cycles, 10 words per block) the fifth frame can
-arrive 288 µs after the first, and the demappers take a stop of 14.0 µs. The
+most 7 iterations of 352 cycles, L = 112, 10 words per block) the latency is
+at most 3 · 2,576 + 4,700 = 12,428 cycles, 138 µs, the fifth frame can arrive
+4 × 96 − 133 = 251 µs after the first, and the demappers take a stop of
+14.0 µs. The following measurements were made with the 64-lane decoder and
+have not been repeated with the 32-lane one, and the stall cases still run
+every slice in one mode rather than the worst mix above. The
 top-level cases ``a_stall_*`` and ``b_stall_*`` measured the blocking in
 traffic at load 1.0, where decoding stops after two or three iterations
 (``doc/verification.rst``, Held output and records). A parser held for 600
