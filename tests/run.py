@@ -201,11 +201,6 @@ KNOWN_MISSES = {
     "top_b/b_stall_parser_310": "a parser hold 8 us over the blocking margin of variant B loses no frame, because the "
                                 "fifth frame reaches the parser about 384 us after the held one, not at the worst case "
                                 "of 288 us",
-    "top_a/a_noise": "STATS_FRAME_LOSS reads 1 where the lost-packet rule gives 532: the first noisy frame of slice 5 "
-                     "follows an empty data field (DFL 0, SYNCD 0xFFFF), after which the parser starts no estimate, "
-                     "while the model takes the packets as still followed (doc/units/bb_parser.rst, Lost packets)",
-    "top_b/b_stats": "STATS_FRAME_LOSS of group 1 reads 1 where the lost-packet rule gives 3, and group event 4 reads 2 "
-                     "where 4 are due: the spoiled frame of slice 1 follows two empty data fields, as in a_noise",
 }
 
 
