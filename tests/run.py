@@ -195,12 +195,12 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_stall_parser_262": "a parser hold 6.4 us over the blocking margin loses no frame, because the fifth frame "
-                                "reaches the parser about 320 us after the held one, not at the worst case of 242 us "
-                                "(doc/specification.rst, Blocking between slices)",
-    "top_b/b_stall_parser_310": "a parser hold 8 us over the blocking margin of variant B loses no frame, because the "
-                                "fifth frame reaches the parser about 384 us after the held one, not at the worst case "
-                                "of 288 us",
+    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 199 us, loses no frame, because "
+                                "in the simulated traffic the fifth frame reaches the parser later than in the worst "
+                                "case (doc/specification.rst, Blocking between slices)",
+    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 251 us in variant B, loses no "
+                                "frame, because in the simulated traffic the fifth frame reaches the parser later than "
+                                "in the worst case",
 }
 
 
