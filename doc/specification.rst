@@ -684,8 +684,8 @@ where C is twice the number of circulants plus the gaps between layers from
 the generated tables and S = 2 is the schedule's own overhead (a write-port
 wait after the weight-3 parity row and an idle write cycle at the end of the
 iteration). Loading and unloading take L cycles of the decoder per frame,
-set per mode at twice the largest figure of the long decoder bench
-(``load_cycles()`` in the table package). No frame may decode for longer
+set per mode at the largest figure of the long decoder bench and half of it
+again (``load_cycles()`` in the table package). No frame may decode for longer
 than one 4096-QAM frame period of a slice, 7,200 cycles. The guarantee is
 
     G = min(20, floor((7,200 − L) / (C + S)), floor((7.5 c − L) / (C + S)))
@@ -695,14 +695,14 @@ iterations.
 =============  ====  ================  ==========  ====  ===========  ===  ==========
 Constellation  Rate  Cycles per frame  Circulants  Gaps  C + S        L    Iterations
 =============  ====  ================  ==========  ====  ===========  ===  ==========
-4096-QAM       9/10  2,400             175         0     352          104  6
-4096-QAM       5/6   2,400             171         0     344          104  6
-1024-QAM       9/10  2,880             175         0     352          104  7
-1024-QAM       5/6   2,880             171         0     344          96   8
-1024-QAM       4/5   2,880             169         0     340          96   8
-1024-QAM       3/4   2,880             166         0     334          104  8
-256-QAM        9/10  3,600             175         0     352          96   9
-256-QAM        2/3   3,600             161         4     328          120  10
+4096-QAM       9/10  2,400             175         0     352          112  6
+4096-QAM       5/6   2,400             171         0     344          112  6
+1024-QAM       9/10  2,880             175         0     352          112  7
+1024-QAM       5/6   2,880             171         0     344          144  7
+1024-QAM       4/5   2,880             169         0     340          152  8
+1024-QAM       3/4   2,880             166         0     334          144  8
+256-QAM        9/10  3,600             175         0     352          120  9
+256-QAM        2/3   3,600             161         4     328          128  10
 =============  ====  ================  ==========  ====  ===========  ===  ==========
 
 The other allowed modes get 10 at 256-QAM, 13 or 14 at 64-QAM and 20 at
@@ -824,7 +824,7 @@ data bytes). They are worked out from the rates of this specification and
 the unit documents, not measured. They were worked out for the 64-lane
 decoder (12 iterations of 178 cycles, unloading in up to 900 cycles) and have
 not been worked again for the 32-lane decoder, whose frames take 6 iterations
-of 352 cycles and whose unloading at full load spreads over up to 4,700
+of 352 cycles and whose unloading at full load spreads over up to 1,600
 cycles (``doc/units/ldpc_decoder.rst``, Throughput and latency).
 
 Nothing between the link and the demapper can wait. The link FIFO only

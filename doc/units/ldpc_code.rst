@@ -127,7 +127,8 @@ Rate  Circulants  Gaps  C    C + S
 A frame of c cells arrives every 7.5 c cycles (three slices at 4 Mcells/s
 on 90 MHz). Loading the frame and unloading its information words take L
 cycles of the decoder's time per frame, which depends on the mode and is
-set from the long decoder bench with a margin (``LOAD_CYCLES`` in
+set at the largest figure of the long decoder bench on three seeds and half
+of it again, rounded up to a multiple of 8 (``LOAD_CYCLES`` in
 ``model/ldpc_gen.py``, ``load_cycles()`` in the package). No frame may take
 longer than one 4096-QAM frame period, 7,200 cycles. The guarantee of an
 allowed mode is

@@ -297,11 +297,15 @@ Iteration budget).
 Loading takes the write port in cycles without a decoder write, and
 unloading the read port in cycles without a decoder read. The tables leave
 few such cycles, so when a staged word or an unload read has waited 16
-cycles, the schedule adds one idle cycle after the current layer, at most
-once in 32 cycles. Each of these cycles gives one free read at once and one
-free write P plus one layer later. At full load one slice is loading as a
-rule, and its input register refills every second cycle, so longer steals
-went partly unused (``runs/ldpc_decoder_32.md``).
+cycles, the schedule adds idle cycles after the current layer, at most once
+in 32 cycles. Each of these cycles gives one free read at once and one free
+write P plus one layer later. The steal is 4 cycles while unload reads wait,
+and otherwise one cycle for each word waiting for the write port (the
+staging register and the slices' input registers), from 1 to 4. A slice's
+input register refills only every second cycle, so at full load, where one
+slice is loading as a rule, a fixed 4 cycles went partly unused, and a fixed
+1 cycle let the blocks of three slices wait past the demappers' margin
+(``runs/ldpc_decoder_32.md``).
 
 The long decoder bench (``ldpc_decoder_long``) loads every allowed mode at
 full load from three slices with frames that run to their limit, on three
@@ -311,13 +315,13 @@ seeds, and times the middle half of 300 frames. Some of its figures:
 Mode           Limit  C + S  Cycles per frame  Frame period  Loading     ``load_cycles``
                              (worst seed)                    (measured)
 =============  =====  =====  ================  ============  ==========  ===============
-4096-QAM 9/10  6      352    2,161             2,400         49          104
-4096-QAM 5/6   6      344    2,115             2,400         51          104
-1024-QAM 9/10  7      352    2,514             2,880         50          104
-1024-QAM 5/6   8      344    2,798             2,880         46          96
-1024-QAM 4/5   8      340    2,765             2,880         45          96
-256-QAM 2/3    10     328    3,339             3,600         59          120
-16-QAM 3/4     20     334    6,760             7,200         80          160
+4096-QAM 9/10  6      352    2,186             2,400         74          112
+4096-QAM 5/6   6      344    2,136             2,400         72          112
+1024-QAM 9/10  7      352    2,536             2,880         72          112
+1024-QAM 5/6   7      344    2,500             2,880         92          144
+1024-QAM 4/5   8      340    2,819             2,880         99          152
+256-QAM 2/3    10     328    3,362             3,600         82          128
+16-QAM 4/5     20     340    6,899             7,200         99          152
 =============  =====  =====  ================  ============  ==========  ===============
 
 With the decoder otherwise idle, the first word of a frame that runs to its
@@ -326,8 +330,8 @@ its last input word, and the first word of a frame that stops early after n
 iterations n × (``CYCLES_PER_ITERATION`` + 2) + 49 to 75 cycles after it.
 The other words follow one per cycle.
 At full load unloading runs in the idle cycles only, and the words of a
-frame are spread over 1,500 to 2,900 cycles (up to 4,700 when a frame waits
-behind the unload of another).
+frame are spread over 340 to 940 cycles on average, depending on the mode,
+and over 1,600 cycles at most.
 
 Reset
 -----
