@@ -11,33 +11,33 @@ The datapath changes were made in one step and pass the unit benches bit for bit
 
 ## Size
 
-Synthesis of variant A with `make synth-a pack-a` (3 min 48 s for synthesis), and of one decoder alone with the flow's settings (`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --pack-only`). Routed input pins from `flow/pin_count.py` on the synthesized netlists:
+Synthesis of variant A with `make synth-a pack-a` (3 min 48 s for synthesis), of variant B with `make synth-b pack-b`, and of one decoder alone with the flow's settings (`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --pack-only`). Routed input pins from `flow/pin_count.py` on the synthesized netlists:
 
 ```
 python3 flow/pin_count.py build/synth/a/c2rx_top_a.json
 python3 flow/pin_count.py ldpc_decoder.json --within 'u_datapath.'
 ```
 
-"Before" is the RTL of commit c13fd75, synthesized again here on commit 4416617; run 38 packed the same netlist to the same 66,163 cells. The pin total of the 64-lane netlist is 285,192 here, against the 285,393 of `runs/pnr_a.md`, which was counted on the netlist of commit b5a0e7c.
+"After" is the RTL of commit 91e6d07. "Before" is the RTL of commit c13fd75, synthesized again here on commit 4416617; run 38 packed the same netlist to the same 66,163 cells. The pin total of the 64-lane netlist is 285,192 here, against the 285,393 of `runs/pnr_a.md`, which was counted on the netlist of commit b5a0e7c.
 
 | | Logic cells | Flip-flops | EBR | Routed input pins |
 |---|---|---|---|---|
 | one decoder alone, before | 16,900 | 14,684 | 41 | 68,763 |
-| one decoder alone, after | 10,826 | 9,471 | 31 | 45,016 |
+| one decoder alone, after | 10,840 | 9,474 | 31 | 45,062 |
 | decoder 0 in variant A, before | | 14,622 | 41 | 69,345 |
-| decoder 0 in variant A, after | | 9,411 | 31 | 45,100 |
+| decoder 0 in variant A, after | | 9,423 | 31 | 45,211 |
 | variant A, before | 66,163 (79.1%) | 57,525 | 188 | 285,192 |
-| variant A, after | 54,416 (65.1%) | 47,115 | 168 | 237,013 |
-| variant B, after | 55,779 (66.7%) | 47,621 | 168 | 242,098 |
+| variant A, after | 54,470 (65.1%) | 47,121 | 168 | 237,197 |
+| variant B, after | 55,761 (66.7%) | 47,627 | 168 | 241,968 |
 
-Variant A loses 11,747 logic cells and 48,179 routed input pins, against about 11,000 and 40,000 expected. Variant B lands at 66.7% of the logic cells, at the two thirds that closure aims for. The pins per cell of a decoder stay at 4.2 (4.07 before, 4.16 after), because the rotator shrank with the lanes:
+Variant A loses 11,693 logic cells and 47,995 routed input pins, against about 11,000 and 40,000 expected. Variant B lands at 66.7% of the logic cells, at the two thirds that closure aims for. The pins per cell of a decoder stay at 4.2 (4.07 before, 4.16 after, in the decoder alone), because the rotator shrank with the lanes:
 
 | Part of the datapath | Pins before | Pins after |
 |---|---|---|
 | rotator (`shifted1`, `shifted2`, `aligned`) | 14,912 | 8,402 |
-| APP write word | 4,928 | 3,744 |
-| R old, Q and magnitude (`r_old_magnitude`, `q_sum_raw`, `q_word`, `magnitude`) | 11,559 | 5,784 |
-| minimum search (`minimum1`, `minimum2`) | 4,627 | 2,315 |
+| APP write word | 4,928 | 3,698 |
+| R old, Q and magnitude (`r_old_magnitude`, `q_sum_raw`, `q_word`, `magnitude`) | 11,559 | 5,816 |
+| minimum search (`minimum1`, `minimum2`) | 4,627 | 2,312 |
 | check-state registers (`prefetch`, `current`, `hold`) | 6,144 | 3,072 |
 | unload hard decisions (`hard_far`, `hard_near`, `unload_word`) | | 1,660 |
 
@@ -53,6 +53,8 @@ The rotator keeps only the lanes that the next step needs, so the planned 14,912
 | commit 49bc9d2 | 2 | 123.92 MHz | a magnitude to the clock enable of `minimum2`, 1.65 ns logic and 6.41 ns routing |
 | commit 05027ef | 1 | 134.79 MHz | APP block RAM output to the first rotation step (`shifted1`), 4.62 ns logic and 2.80 ns routing |
 | commit 05027ef | 2 | 127.93 MHz | `minimum1` to the clock enable of `minimum2`, 1.65 ns logic and 6.16 ns routing |
+| commit 91e6d07 | 1 | 133.96 MHz | APP block RAM output to `shifted1`, 4.62 ns logic and 2.84 ns routing |
+| commit 91e6d07 | 2 | 133.42 MHz | APP block RAM output to `shifted1`, 4.62 ns logic and 2.87 ns routing |
 
 ```
 Info:   clk-to-q  4.26  4.26 Source u_core.g_decoder[0].u_decoder.u_datapath.u_app_high.memory.0.2.DOB6
@@ -60,72 +62,87 @@ Info:      setup  0.00  7.42 Source u_core.g_decoder[0].u_decoder.u_datapath.shi
 Info: Max frequency for clock 'clk': 134.79 MHz (PASS at 120.00 MHz)
 ```
 
-The first rotation step has no register in front of it, so the block RAM's 4.26 ns clock to output is on its path. It still leaves 0.9 ns at 120 MHz on seed 1 with the routing of the region, and the worst path of seed 2 lies in the minimum search.
+The first rotation step has no register in front of it, so the block RAM's 4.26 ns clock to output is on its path. It still leaves 0.8 to 0.9 ns at 120 MHz with the routing of the region, and it is the worst path of both seeds on the final RTL.
 
 ## Loading and unloading cycles
 
-The iteration limit of a mode is G = min(20, floor((7,200 − L) / (C + S)), floor((7.5 c − L) / (C + S))), where L is the decoder time that loading and unloading take per frame. The long decoder bench (`python3 tests/run.py --only ldpc_decoder_long`) loads each allowed mode from all three slices with frames that run to their limit, on three seeds (the slices started up to 200 cycles apart, input gaps of 0, 14 and 3%), and measures the cycles per frame over the middle half of 300 frames. L is the figure above G (C + S).
+The iteration limit of a mode is G = min(20, floor((7,200 − L) / (C + S)), floor((7.5 c − L) / (C + S))), where L is the decoder time that loading and unloading take per frame. The long decoder bench (`python3 tests/run.py --only ldpc_decoder_long`) loads each allowed mode from all three slices with frames that run to their limit, on three seeds (the slices started up to 200 cycles apart, input gaps of 0, 14 and 3%), and measures the cycles per frame over the middle half of 300 frames. L is the figure above G (C + S). The bench first timed the last three quarters, which let the last frames unload at once into an idle decoder and read L up to 100 cycles too low, so it now leaves the last quarter out.
 
-The first measurements, with the steal settings of the 64-lane decoder (4 idle cycles after 16 cycles of waiting, at most once in 48 cycles), gave 85 to 151 cycles on 256, 1024 and 4096-QAM, over the 134 that the 64-lane bench had measured at most. At full load the slots are full, so as a rule one slice is loading while the others wait for a slot, and its input register refills every second cycle: most write cycles of a 4-cycle steal found no word. The settings were swept on 256, 1024 and 4096-QAM, three seeds of 200 frames each (worst L over the 11 modes):
+Loading and unloading take idle cycles that the schedule steals after a layer once a word or an unload read has waited 16 cycles. With the steals of the 64-lane decoder (4 cycles, at most once in 48) L came to 85 to 151 cycles on 256, 1024 and 4096-QAM, over the 134 that the 64-lane bench had measured at most. At full load the slots are full, so as a rule one slice is loading while the others wait for a slot, and its input register refills only every second cycle, so most write cycles of a 4-cycle steal found no word. The settings were swept on 256, 1024 and 4096-QAM, three seeds of 200 frames each, worst L over the 11 modes:
 
-| Idle cycles per steal | At most once in | Patience | Worst L |
-|---|---|---|---|
-| 4 | 48 | 16 | 151 |
-| 2 | 48 | 16 | 94 |
-| 1 | 16 | 16 | 91 |
-| 1 | 24 | 16 | 85 |
-| 1 | 32 | 16 | 85 |
-| 1 | 48 | 16 | 85 |
+| Steal | At most once in | Worst L |
+|---|---|---|
+| 4 cycles | 48 | 151 |
+| 2 cycles | 48 | 94 |
+| 1 cycle | 16 | 91 |
+| 1 cycle | 32 | 85 |
+| 1 cycle | 48 | 85 |
+| as long as the words waiting, 4 while unload reads wait | 32 | 100 |
+| the same | 48 | 100 |
+| the same | 64 | 104 |
 
-One cycle at most once in 32 was kept. The same settings give different L in different runs of the same mode (50 for 1024-QAM 9/10 in the long bench, 85 in the sweep's shorter loads), so L is set with a wide margin: twice the largest figure of the three seeds, rounded up to a multiple of 8 (`LOAD_CYCLES` in `model/ldpc_gen.py`). The last run of the long bench, on the final limits:
+One cycle at most once in 32 (commit 0c46383) passed the decoder benches, but the top-level cases `a_basic` and `a_ci` then failed:
 
 ```
-PASS  ldpc_decoder_long    5836117 passed, 0 failed (649 s)
+17834120000 top_a: FAIL counter 04bc reads 8, expected 0 to 0
+18404120000 top_a: FAIL counter 04bc reads 5, expected 0 to 0
+```
+
+Counter 0x4BC is the crossing drop of slice 2. In traffic the demapper sends a block of 12 words and then waits, and the blocks of three slices can come together, so up to 36 words must be written within about 1,200 cycles. One write cycle in 32 takes 1,150 cycles for them, past the demappers' margin. The steal is now as long as the words that wait for the write port (the staging register and the slices' input registers, 1 to 4 cycles), and 4 cycles while unload reads wait, because unload reads use every stolen cycle. `a_basic` then passed (248 checks, 477 s). At full load this costs L up to 99 instead of 85, and the figures of the sweep and of the long bench now agree within a few cycles (for example 100 and 99 at 1024-QAM 4/5).
+
+L is set to the largest figure of the three seeds and half of it again, rounded up to a multiple of 8 (`LOAD_CYCLES` in `model/ldpc_gen.py`, `load_cycles()` in the package), and the long bench fails a mode whose measured L exceeds it. It was seen to fail with the L of 4096-QAM 9/10 set to 20 in a copy of the package (`FAIL constellation 4 rate 4: 48.0 loading cycles per frame over the 20 of the limit`). The last run of the long bench, on the final limits:
+
+```
+PASS  ldpc_decoder_long    5837017 passed, 0 failed (768 s)
 ```
 
 | Mode | G | C + S | Cycles per frame, seeds 1, 2, 3 | Frame period | L measured | L set |
 |---|---|---|---|---|---|---|
-| 16-QAM 2/3 | 20 | 328 | 6,618.0, 6,618.9, 6,618.2 | 7,200 | 59 | 120 |
-| 16-QAM 3/4 | 20 | 334 | 6,760.0 on each | 7,200 | 80 | 160 |
-| 16-QAM 4/5 | 20 | 340 | 6,877.0 on each | 7,200 | 77 | 160 |
-| 16-QAM 5/6 | 20 | 344 | 6,960.0 on each | 7,200 | 80 | 160 |
-| 16-QAM 9/10 | 20 | 352 | 7,090.0 on each | 7,200 | 50 | 104 |
-| 64-QAM 2/3 | 14 | 328 | 4,650.0, 4,650.8, 4,650.1 | 4,800 | 59 | 120 |
-| 64-QAM 3/4 | 13 | 334 | 4,422.0 on each | 4,800 | 80 | 160 |
-| 64-QAM 4/5 | 13 | 340 | 4,485.0 on each | 4,800 | 65 | 136 |
-| 64-QAM 5/6 | 13 | 344 | 4,536.0 on each | 4,800 | 64 | 128 |
-| 64-QAM 9/10 | 13 | 352 | 4,610.0, 4,610.8, 4,610.2 | 4,800 | 35 | 72 |
-| 256-QAM 2/3 | 10 | 328 | 3,338.0, 3,338.8, 3,338.2 | 3,600 | 59 | 120 |
-| 256-QAM 3/4 | 10 | 334 | 3,405.0 on each | 3,600 | 65 | 136 |
-| 256-QAM 4/5 | 10 | 340 | 3,450.0 on each | 3,600 | 50 | 104 |
-| 256-QAM 5/6 | 10 | 344 | 3,480.0 on each | 3,600 | 40 | 80 |
-| 256-QAM 9/10 | 9 | 352 | 3,210.0, 3,212.8, 3,210.6 | 3,600 | 45 | 96 |
-| 1024-QAM 3/4 | 8 | 334 | 2,724.0 on each | 2,880 | 52 | 104 |
-| 1024-QAM 4/5 | 8 | 340 | 2,764.1, 2,764.5, 2,764.0 | 2,880 | 45 | 96 |
-| 1024-QAM 5/6 | 8 | 344 | 2,796.0, 2,797.1, 2,796.3 | 2,880 | 46 | 96 |
-| 1024-QAM 9/10 | 7 | 352 | 2,510.0, 2,513.4, 2,511.0 | 2,880 | 50 | 104 |
-| 4096-QAM 5/6 | 6 | 344 | 2,112.0, 2,114.6, 2,114.0 | 2,400 | 51 | 104 |
-| 4096-QAM 9/10 | 6 | 352 | 2,160.0, 2,150.0, 2,161.0 | 2,400 | 49 | 104 |
+| 16-QAM 2/3 | 20 | 328 | 6,642.0 on each | 7,200 | 82 | 128 |
+| 16-QAM 3/4 | 20 | 334 | 6,776.0, 6,775.8, 6,776.0 | 7,200 | 96 | 144 |
+| 16-QAM 4/5 | 20 | 340 | 6,899.0 on each | 7,200 | 99 | 152 |
+| 16-QAM 5/6 | 20 | 344 | 6,976.0 on each | 7,200 | 96 | 144 |
+| 16-QAM 9/10 | 20 | 352 | 7,130.0, 7,130.1, 7,130.0 | 7,200 | 91 | 144 |
+| 64-QAM 2/3 | 14 | 328 | 4,674.0 on each | 4,800 | 82 | 128 |
+| 64-QAM 3/4 | 13 | 334 | 4,438.0, 4,437.8, 4,438.0 | 4,800 | 96 | 144 |
+| 64-QAM 4/5 | 13 | 340 | 4,519.0 on each | 4,800 | 99 | 152 |
+| 64-QAM 5/6 | 13 | 344 | 4,568.0 on each | 4,800 | 96 | 144 |
+| 64-QAM 9/10 | 13 | 352 | 4,666.0, 4,666.2, 4,666.0 | 4,800 | 91 | 144 |
+| 256-QAM 2/3 | 10 | 328 | 3,362.0 on each | 3,600 | 82 | 128 |
+| 256-QAM 3/4 | 10 | 334 | 3,436.0, 3,435.8, 3,436.0 | 3,600 | 96 | 144 |
+| 256-QAM 4/5 | 10 | 340 | 3,499.0 on each | 3,600 | 99 | 152 |
+| 256-QAM 5/6 | 10 | 344 | 3,536.0 on each | 3,600 | 96 | 144 |
+| 256-QAM 9/10 | 9 | 352 | 3,245.0 on each | 3,600 | 77 | 120 |
+| 1024-QAM 3/4 | 8 | 334 | 2,768.0, 2,767.9, 2,768.0 | 2,880 | 96 | 144 |
+| 1024-QAM 4/5 | 8 | 340 | 2,819.0 on each | 2,880 | 99 | 152 |
+| 1024-QAM 5/6 | 7 | 344 | 2,500.0 on each | 2,880 | 92 | 144 |
+| 1024-QAM 9/10 | 7 | 352 | 2,535.0, 2,535.3, 2,535.0 | 2,880 | 72 | 112 |
+| 4096-QAM 5/6 | 6 | 344 | 2,136.0 on each | 2,400 | 72 | 112 |
+| 4096-QAM 9/10 | 6 | 352 | 2,185.0, 2,185.4, 2,185.1 | 2,400 | 74 | 112 |
 
-The L figures used for the limits before this run were the 134 cycles of the 64-lane bench in every mode. With the final figures every limit is as before except 1024-QAM 5/6, which went from 7 to 8 (8 × 344 + 96 = 2,848 of 2,880 cycles). The guarantees of the plan hold: 6 at 4096-QAM, 7 at 1024-QAM 9/10, 8 at 1024-QAM 4/5 and 3/4 and 10 at 256-QAM 2/3. 1024-QAM 4/5 keeps its 8 iterations up to L = 160.
+The measured L of 1024-QAM 5/6 is that of its final limit of 7; at 8 iterations it measured 96. The limits are those of the plan: 6 at 4096-QAM, 7 at 1024-QAM 9/10, 8 at 1024-QAM 4/5 and 3/4 and 10 at 256-QAM 2/3. The tightest is 1024-QAM 4/5, which keeps 8 iterations up to L = 160 (8 × 340 + 152 = 2,872 of 2,880 cycles, 2,819 measured). 1024-QAM 5/6 would get 8 with L up to 128, and the 96 measured there would allow it only with a margin of a third.
 
-At full load unloading runs only in idle read cycles, and the words of a frame are spread over 1,500 to 2,900 cycles (4,700 at most when a frame waits behind another's unload), against up to 900 with 64 lanes. This was measured with a copy of the bench in the build folder, 120 frames per mode on 256, 1024 and 4096-QAM, and is not one of the committed benches.
+At full load unloading runs only in idle read cycles, and the words of a frame are spread over 340 to 940 cycles on average, depending on the mode, and 1,600 at most. This was measured with a copy of the bench in the build folder, 120 frames per mode on 256, 1024 and 4096-QAM, and is not one of the committed benches. With one-cycle steals it had been 1,500 to 2,900 cycles.
 
 ## Vectors
 
-`python3 model/ldpc_vectors.py` chooses its frames against the limits of the 64-lane decoder (`SEARCH_LIMITS`) and writes the results at the new limits, so the channel LLRs of every frame are unchanged. 16 of the 21 files changed: in every file the limit on the `F` lines, and the `E` and `D` lines of the frames that now reach their limit. The five 16-QAM files are unchanged, because their limit stays 20. In 64-QAM 5/6 and 9/10 and 256-QAM 3/4 only the third frame changed, and the second frame still converges within the new limit. In the other 13 files the second and third frames changed, and both now stop at the limit without converging (the third frame of 256-QAM 9/10 keeps its bits). `make vectors` (the unit cases of the other units) changed no file.
+`python3 model/ldpc_vectors.py` chooses its frames against the limits of the 64-lane decoder (`SEARCH_LIMITS`) and writes the results at the new limits, so the channel LLRs of every frame are unchanged. Against commit 4416617, 16 of the 21 files changed: in every file the limit on the `F` lines, and the `E` and `D` lines of the frames that now reach their limit. The five 16-QAM files are unchanged, because their limit stays 20. In 64-QAM 5/6 and 9/10 and 256-QAM 3/4 only the third frame changed, and the second frame still converges within the new limit. In the other 13 files the second and third frames changed, and both now stop at the limit without converging (the third frame of 256-QAM 9/10 keeps its bits). `make vectors` (the unit cases of the other units) changed no file.
 
 ## Benches run
 
 | Command | Result |
 |---|---|
-| `python3 tests/run.py --build build/t --only ldpc_decoder` | PASS, 408,055 passed, 0 failed (80 s) |
-| `python3 tests/run.py --build build/tl --only ldpc_decoder_long` | PASS, 5,836,117 passed, 0 failed (649 s) |
-| `python3 tests/run.py --build build/t --only decoder_parser` | PASS, 4 passed, 0 failed (56 s) |
-| `python3 -m pytest tests/model -q` | 90 passed (16 s) |
+| `python3 tests/run.py --build build/t --only ldpc_decoder` | PASS, 408,433 passed, 0 failed (66 s) |
+| `python3 tests/run.py --build build/tl --only ldpc_decoder_long` | PASS, 5,837,017 passed, 0 failed (768 s) |
+| `python3 tests/run.py --build build/t --only decoder_parser` | PASS, 4 passed, 0 failed (39 s) |
+| `python3 tests/run.py --build build/top3 --only top_a --only top_b` (quick cases) | `a_basic` 248, `a_ci` 604, `b_basic` 270, `b_ci` 403 passed, 0 failed (about 400 s of CPU each) |
+| `python3 -m pytest tests/model -q` | 90 passed (15 s) |
+| `python3 -m pytest tests/flow -q` | 91 passed (133 s, on commit 0c46383) |
+| `make lint` | clean (on commit 0c46383) |
+| `flow/faults.py` with F1, F3 and F4 | F3, the early-stop fault in `ldpc_datapath.sv`, caught by `ldpc_decoder` in 59 s (on commit 0c46383) |
 
 The first run of the new long bench failed: its 20 rounds of interleaved frames with gaps and stalls took longer than the bench's fixed drain limit of 3,000,000 cycles, because frames now take twice as long per iteration, and the frames still in flight were counted as lost. The limit now scales with the frames sent. The generator refuses a table that breaks the two-pass order: with the rate 2/3 gap lowered from 4 to 3 it stops with `3 ordering errors in the two-pass timeline, first: layer 6 pass 0 reads group 33 at 106, 0 cycles after its last write`, and so it does with P = 11 against the committed gaps.
 
 ## Not checked
 
-The top-level benches (`top_a`, `top_b`) and the full-size place and route were not run on this RTL. The bench at the real arrival rate, one block per slice every 16 µs, was not run here, so L is known only at full load. The frame error rates at the new limits are not measured, and the specification's margins table still gives those of the 64-lane limits. The specification's blocking and latency figures (Blocking between slices) were worked out for the 64-lane decoder and were not worked again.
+The top-level cases beyond the quick set (the stall, reset and 256-QAM cases of `tests/cases/top`) and the full-size place and route were not run on this RTL. No bench drives the decoder at the real arrival rate of one block per slice every 16 µs apart from the four top-level quick cases, so L is known only at full load. The frame error rates at the new limits are not measured, and the specification's margins table still gives those of the 64-lane limits. The specification's blocking and latency figures (Blocking between slices) were worked out for the 64-lane decoder and were not worked again.
