@@ -545,3 +545,94 @@ or routed for this review.
        wait set to 0 the write goes out and the model ignores it. The bench
        fails with the wait left out of the refusal and with the wait 1 µs
        short.
+
+Review of the decoder revision
+------------------------------
+
+The revision that halves the decoder's lanes after no 64-lane netlist routed
+was reviewed with the requirements, the revised plan, the change and the run
+records. The two-pass schedule itself held: the passes touch disjoint APP
+values, the second pass reads each column group before the first writes it,
+and the layer-to-layer order is that of the single-pass tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Variant B, decoder 0: two slices of one group near threshold beside a
+       slice of another group whose frames all fail. With one credit pool
+       per decoder the failing slice spends all of it, so the first group's
+       hard frames stop at G because of the other group's channel, and the
+       outcome depends on the order in which the slices' last words arrive.
+     - high
+     - Credit is kept per slice, earned and spent within one slice, capped at
+       800 cycles, charged by the iterations used and the overshoot of a
+       clean stop, and cleared by a ``dec_clk`` reset, a cut or dropped frame
+       of the slice, and the slice's absence or loss of lock.
+     - POOL_COVERAGE
+   * - R15
+     - A cell-count target does not follow the recorded cause of the
+       congestion: cutting the decoders' cells by a fifth with the same
+       connections doubled the overuse (run 34).
+     - high
+     - Closure is gated on routed input pins per unit and region, counted
+       before the datapath is committed; full-size runs route by wire length
+       first, then timing-driven; the rotator's first step takes the block
+       RAM outputs directly.
+     - ``runs/ldpc_decoder_32.md``: one decoder 45,016 routed input pins
+       against 68,763 (pins per cell 4.16 against 4.07), variant A 237,013
+       against 285,192 and 54,416 logic cells (65.1%) against 66,163. Run 19's
+       decoders, the only ones that routed, held 69,300 pins in about 16,059
+       cells at 74% fill, about 3.2 pins per site; the 32-lane decoder at the
+       die's average fill of 65 to 69% holds about 2.8. Variant A routed on
+       every seed tried by wire length (run 39, 772 and 1,003 router2
+       iterations) and timing-driven (runs 40 to 42, 353 to 577), variant B
+       likewise (runs 8 to 10 of ``runs/pnr_b.md``).
+   * - R16
+     - The flat 5% loading allowance overruns at 1024-QAM 4/5 (2,880 − 8 ×
+       340 = 160 cycles), and unloading through the 32-lane rotator would
+       need two reads per word.
+     - high
+     - Information bits are unloaded through their own 64-bit hard-decision
+       path; L is set per mode from the long decoder bench with a margin;
+       the write-port steals are sized by the words waiting.
+     - ``ldpc_decoder_long`` on three seeds with every allowed mode at full
+       load and frames at their limit measures L of 71 to 99 cycles and sets
+       112 to 152 (``runs/ldpc_decoder_32.md``); ``ldpc_load`` checks every
+       demapper block against its deadline and the cycles per frame against
+       the frame period in every allowed mode on two seeds. With one-cycle
+       steals the load bench and ``a_basic`` lost blocks; the sized steals
+       fixed both.
+   * - R17
+     - Variant A, one slice at 16-QAM beside two at 4096-QAM 9/10: the fast
+       slices' frames wait behind the long one, the 4096-QAM latency reaches
+       about 163 µs against the specification's 83 µs, and the parser-hold
+       margin falls from 242 to about 160 µs.
+     - medium
+     - No frame decodes for more than 7,200 cycles; the specification works
+       the slots, latency and margins again (``doc/specification.rst``,
+       Blocking between slices): 202 µs of latency and a 123 µs parser-hold
+       margin in the worst mix, 92 µs and 233 µs in one mode.
+     - ``ldpc_load``'s mixed cases (16-QAM 2/3 beside two 4096-QAM 9/10
+       slices, three offsets) lose no frame or block. The ``a_stall_*`` and
+       ``b_stall_*`` cases still run every slice in one mode and do not
+       follow the worst mix, and the HyperRAM reset alone drops a frame in
+       that mix by the arithmetic; both are known issues.
+   * - R18
+     - Two separate frame-error sweeps differ by about ±0.14 dB on noise
+       alone, so a 0.2 dB loss can read under 0.1 dB and the pool then not be
+       built.
+     - medium
+     - Each frame is decoded once to 20 iterations and the frame error rates
+       at G, at the 64-lane budget and with the pool are read from the same
+       frames.
+     - ``runs/ldpc_fer.md``, Paired sweep: 14 of 21 modes lose more than
+       0.1 dB at G and 11 with the pool, whose 800-cycle cap limits it to
+       two iterations beyond G; 90% intervals come from resampling each
+       point's frames.

@@ -684,8 +684,8 @@ where C is twice the number of circulants plus the gaps between layers from
 the generated tables and S = 2 is the schedule's own overhead (a write-port
 wait after the weight-3 parity row and an idle write cycle at the end of the
 iteration). Loading and unloading take L cycles of the decoder per frame,
-set per mode at twice the largest figure of the long decoder bench
-(``load_cycles()`` in the table package). No frame may decode for longer
+set per mode at the largest figure of the long decoder bench and half of it
+again (``load_cycles()`` in the table package). No frame may decode for longer
 than one 4096-QAM frame period of a slice, 7,200 cycles. The guarantee is
 
     G = min(20, floor((7,200 − L) / (C + S)), floor((7.5 c − L) / (C + S)))
@@ -695,14 +695,14 @@ iterations.
 =============  ====  ================  ==========  ====  ===========  ===  ==========
 Constellation  Rate  Cycles per frame  Circulants  Gaps  C + S        L    Iterations
 =============  ====  ================  ==========  ====  ===========  ===  ==========
-4096-QAM       9/10  2,400             175         0     352          104  6
-4096-QAM       5/6   2,400             171         0     344          104  6
-1024-QAM       9/10  2,880             175         0     352          104  7
-1024-QAM       5/6   2,880             171         0     344          96   8
-1024-QAM       4/5   2,880             169         0     340          96   8
-1024-QAM       3/4   2,880             166         0     334          104  8
-256-QAM        9/10  3,600             175         0     352          96   9
-256-QAM        2/3   3,600             161         4     328          120  10
+4096-QAM       9/10  2,400             175         0     352          112  6
+4096-QAM       5/6   2,400             171         0     344          112  6
+1024-QAM       9/10  2,880             175         0     352          112  7
+1024-QAM       5/6   2,880             171         0     344          144  7
+1024-QAM       4/5   2,880             169         0     340          152  8
+1024-QAM       3/4   2,880             166         0     334          144  8
+256-QAM        9/10  3,600             175         0     352          120  9
+256-QAM        2/3   3,600             161         4     328          128  10
 =============  ====  ================  ==========  ====  ===========  ===  ==========
 
 The other allowed modes get 10 at 256-QAM, 13 or 14 at 64-QAM and 20 at
@@ -845,23 +845,23 @@ three waiting. The frames of one slice leave the decoder in order, and they
 enter it 80 µs apart. A frame decodes in at most G · (C + S) + L cycles,
 2,224 at 4096-QAM 9/10, and waits behind at most one frame of each other
 slice of its decoder. At full load the unloading of its 48 information words
-runs in the decoder's idle read cycles and is spread over up to 4,700 cycles
+runs in the decoder's idle read cycles and is spread over up to 1,600 cycles
 (``doc/units/ldpc_decoder.rst``, Throughput and latency). The decoder's
 latency therefore lies between about 5 µs (an early stop) and 3 · 2,224 +
-4,700 = 11,372 cycles, 126 µs, so the k-th frame after frame A reaches the
-parser no earlier than k × 80 − 121 µs after A. The decoder is stopped by
+1,600 = 8,272 cycles, 92 µs, so the k-th frame after frame A reaches the
+parser no earlier than k × 80 − 87 µs after A. The decoder is stopped by
 this slice only when the fifth frame arrives while A is still being parsed,
-which is 199 µs after A at the earliest, so a parser held for H from the
-arrival of A stops its decoder for at most H − 199 µs. With the 64-lane
+which is 233 µs after A at the earliest, so a parser held for H from the
+arrival of A stops its decoder for at most H − 233 µs. With the 64-lane
 decoder the figure was 242 µs.
 
 The worst mix of modes puts the two other slices of the decoder at 16-QAM
 9/10, whose frames decode for up to 7,184 cycles (20 iterations of 352
 cycles and L = 144), beside one slice at 4096-QAM 9/10. A 4096-QAM frame then
 waits behind up to two such frames, and its latency reaches 2 · 7,184 +
-2,224 + 4,700 = 21,292 cycles, 237 µs, against 83 µs with the 64-lane
-decoder. The fifth frame then arrives 4 × 80 − 232 = 88 µs after the first
-at the earliest, so a parser held for more than 88 µs can stop the decoder
+2,224 + 1,600 = 18,192 cycles, 202 µs, against 83 µs with the 64-lane
+decoder. The fifth frame then arrives 4 × 80 − 197 = 123 µs after the first
+at the earliest, so a parser held for more than 123 µs can stop the decoder
 in that mix. The load bench's mixed case (one slice at 16-QAM 2/3 beside two
 at 4096-QAM 9/10, the 16-QAM frame 30, 600 or 2,400 cycles ahead) loses no
 frame and no block, and its worst 4096-QAM latency is that of the bench's
@@ -886,11 +886,11 @@ The holds on a parser are the following.
   ahead of the first, a parser waits at most 3 × 6 × 2.34 + 5 × 2.34 = 54 µs
   for the records of one frame, 64 µs with its own parsing (about 1,000
   cycles). Frame k of a slice then leaves the parser at the latest
-  80k + 126 + 64 µs from the slice's frame clock, before frame k + 3 can
-  arrive (80k + 245 µs), so at most two frames wait behind the one being
-  parsed and the stall on a decoder is 0 with the four-frame store. In the
-  worst mix of modes (latency 237 µs) frame k leaves at 80k + 301 µs, after
-  frame k + 3 can arrive, and the store is full with no slot to spare.
+  80k + 92 + 64 µs from the slice's frame clock, before frame k + 2 can
+  arrive (80k + 165 µs), so at most one frame waits behind the one being
+  parsed and the stall on a decoder is 0. In the worst mix of modes (latency
+  202 µs) frame k leaves at 80k + 266 µs, after frame k + 3 can arrive
+  (80k + 245 µs), and the four-frame store is full with no slot to spare.
 * A reset of ``hram_clk`` alone. The device is not reset, so the controller
   takes commands again one training after the reset ends, about 80 µs
   (78.7 µs in the controller bench). For a reset that lasts t, the six
@@ -899,11 +899,12 @@ The holds on a parser are the following.
   0.63 (t + 80 µs) more, so every parser is held for about 1.63 (t + 80 µs).
   A host that sets and clears SOFT_RESET bit 2 in two frames at the highest
   SCK rate holds it for about 5 µs, and the parsers are then held for about
-  139 µs, 60 µs less than the 199 µs after which a parser stops its
+  139 µs, 94 µs less than the 233 µs after which a parser stops its
   decoder, so the stall on a decoder is 0. The decoders stop only when the
-  bit is held for more than about 42 µs, and frames are dropped beyond
-  about 50 µs. In the worst mix of modes the margin is 88 µs, so a 5 µs
-  reset stops the decoder for about 51 µs and drops a frame of its slices. When the controller also reset the device (RESET#, the
+  bit is held for more than about 63 µs, and frames are dropped beyond
+  about 71 µs. In the worst mix of modes the margin is 123 µs, so a 5 µs
+  reset stops the decoder for about 16 µs, over the demappers' 13.6 µs, and
+  can drop a frame of its slices. When the controller also reset the device (RESET#, the
   150 µs wait and the training), it took commands about 230 µs after a
   5 µs reset ended, the parsers were held for about 384 µs, and each decoder
   stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames
@@ -914,8 +915,8 @@ The two decoders are alike, so the figures hold for each of them.
 
 By the same rule, in variant B at 1024-QAM 9/10 (a frame every 96 µs, at
 most 7 iterations of 352 cycles, L = 112, 10 words per block) the latency is
-at most 3 · 2,576 + 4,700 = 12,428 cycles, 138 µs, the fifth frame can arrive
-4 × 96 − 133 = 251 µs after the first, and the demappers take a stop of
+at most 3 · 2,576 + 1,600 = 9,328 cycles, 104 µs, the fifth frame can arrive
+4 × 96 − 99 = 285 µs after the first, and the demappers take a stop of
 14.0 µs. The following measurements were made with the 64-lane decoder and
 have not been repeated with the 32-lane one, and the stall cases still run
 every slice in one mode rather than the worst mix above. The

@@ -195,10 +195,10 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 199 us, loses no frame, because "
+    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 233 us, loses no frame, because "
                                 "in the simulated traffic the fifth frame reaches the parser later than in the worst "
                                 "case (doc/specification.rst, Blocking between slices)",
-    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 251 us in variant B, loses no "
+    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 285 us in variant B, loses no "
                                 "frame, because in the simulated traffic the fifth frame reaches the parser later than "
                                 "in the worst case",
 }
