@@ -864,8 +864,10 @@ decoder. The fifth frame then arrives 4 × 80 − 197 = 123 µs after the first
 at the earliest, so a parser held for more than 123 µs can stop the decoder
 in that mix. The load bench's mixed case (one slice at 16-QAM 2/3 beside two
 at 4096-QAM 9/10, the 16-QAM frame 30, 600 or 2,400 cycles ahead) loses no
-frame and no block, and its worst 4096-QAM latency is that of the bench's
-record in ``runs/ldpc_decoder_32.md``. No frame of any mode decodes for more
+frame and no block, and its worst 4096-QAM latency is 11,785 cycles
+(130.9 µs, the 16-QAM frame 30 cycles ahead), within the 13,232 cycles
+(147 µs) that the same arithmetic gives for one 16-QAM slice. With every
+slice at 4096-QAM 9/10 the bench's worst latency is 6,070 cycles (67.4 µs). No frame of any mode decodes for more
 than 7,200 cycles, one frame period of a 4096-QAM slice, so a slow frame
 delays the others of its decoder by one frame period at most. The eight
 frame slots cover this mix: three are being loaded, one frame is decoded, up
