@@ -13,7 +13,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from shell_place_dump import clusters
+from shell_place_dump import clusters, connections, parameter
 
 BLOCK_RAM_ROWS = (22, 46, 70, 82)
 SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
@@ -43,34 +43,42 @@ UNITS = [
     ("merger", r"u_core\.u_merger\."),
 ]
 PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
+
+# RTL files of modules that a single unit instantiates. A register or memory
+# whose source names one of them belongs to that unit, whatever net Yosys named
+# it after: a register that feeds another unit often takes that unit's port name.
+SOURCE_UNITS = {
+    "rtl/shell/spi_regs.sv": "regs", "rtl/shell/reg_counters.sv": "regs", "rtl/shell/spi_frame.sv": "regs",
+    "rtl/shell/mdio_master.sv": "regs", "rtl/shell/hyperram_ctrl.sv": "hyperram",
+    "rtl/shell/timestamp.sv": "timestamp", "rtl/shell/eth_mac.sv": "mac", "rtl/shell/eth_tx.sv": "mac",
+    "rtl/shell/eth_rx.sv": "mac", "rtl/shell/eth_crc.sv": "mac", "rtl/shell/eth_copy.sv": "mac",
+    "rtl/shell/eth_event_sync.sv": "mac", "rtl/core/merger.sv": "merger",
+}
 SHELL_UNITS = ("link0", "link1", "link2", "link3", "link4", "link5", "hyperram", "mac", "regs", "timestamp")
 
 # x0 y0 x1 y1, inclusive tile coordinates
 REGIONS = {
-    # left edge, beside banks 7 and 6
-    "timestamp": (2, 2, 7, 26),
-    "link1": (2, 27, 7, 36),
-    "link0": (2, 37, 7, 46),
-    "link2": (2, 47, 7, 69),
-    # top band, beside banks 0 and 1
-    "regs": (8, 2, 34, 21),
-    "hyperram": (35, 2, 41, 21),
-    "merger": (42, 2, 94, 21),
-    "mac": (95, 2, 124, 21),
-    # right edge, beside banks 2 and 3
-    "link4": (119, 23, 124, 36),
-    "link3": (119, 37, 124, 46),
-    "link5": (119, 47, 124, 69),
-    # decoders between the edges, on block RAM rows 22 and 46
-    "decoder0": (8, 23, 62, 69),
-    "decoder1": (63, 23, 118, 69),
-    # slices below, on block RAM rows 70 and 82
+    # shell, the same in both variants: each unit beside its own pins
+    "hyperram": (40, 2, 75, 21),
+    "mac": (76, 2, 124, 21),
+    "link1": (2, 23, 13, 33),
+    "link0": (2, 35, 13, 45),
+    "link2": (2, 47, 13, 69),
+    "link4": (113, 23, 124, 33),
+    "link3": (113, 35, 124, 45),
+    "link5": (113, 47, 124, 69),
+    "regs": (39, 83, 116, 93),
+    "timestamp": (117, 83, 124, 93),
+    # core, to be sized again from the next core netlist
+    "merger": (2, 2, 39, 21),
+    "decoder0": (14, 23, 62, 69),
+    "decoder1": (63, 23, 112, 69),
     "slice1": (2, 71, 20, 93),
     "slice0": (21, 71, 38, 93),
-    "slice2": (39, 71, 56, 93),
-    "slice5": (57, 71, 76, 93),
-    "slice3": (77, 71, 94, 93),
-    "slice4": (95, 71, 124, 93),
+    "slice2": (39, 71, 59, 81),
+    "slice5": (60, 71, 80, 81),
+    "slice3": (81, 71, 101, 81),
+    "slice4": (102, 71, 124, 81),
 }
 
 def natural(name):
@@ -111,27 +119,76 @@ def check_regions():
 
 
 def attribute():
-    # a packed cluster (LUT with its flip-flop, a carry chain) takes the unit
-    # of most of its named members, so that it is never split over regions
+    # Flip-flops, LUT RAMs and block RAMs are named by Yosys after the registers
+    # and memories of the RTL, but a LUT after one of its nets, often an input
+    # from another unit. A packed cluster therefore takes the unit of most of its
+    # named flip-flops and memories, and a cluster of LUTs alone (a lone LUT, a
+    # carry chain) the unit of most of the logic that it feeds, so that the
+    # event selects of the register file stay with the register file.
     members = clusters(ctx)
-    units = {}
+    named = {}
     for name, cell in ctx.cells:
-        units[name] = unit_of(name)
-    mixed = 0
-    done = set()
+        named[name] = unit_of(name)
+        if is_storage(cell) and "src" in cell.attrs:
+            source = str(cell.attrs["src"]).split("|")[0].rsplit(":", 1)[0]
+            named[name] = SOURCE_UNITS.get(source, named[name])
+    groups = {}
     for name, group in members.items():
-        if group[0] in done:
-            continue
-        done.add(group[0])
-        votes = collections.Counter(units[member] for member in group if units[member] is not None)
-        if not votes:
-            continue
+        groups[group[0]] = group
+    units, pending, mixed = {}, [], 0
+    for key, group in groups.items():
+        votes = collections.Counter(named[member] for member in group
+                                    if named[member] is not None and is_storage(ctx.cells[member]))
         if len(votes) > 1:
             mixed += 1
-        unit = votes.most_common(1)[0][0]
+        if votes:
+            units[key] = votes.most_common(1)[0][0]
+        elif any(is_storage(ctx.cells[member]) for member in group):
+            units[key] = None
+        else:
+            pending.append(key)
+
+    # lone LUTs and carry chains, through the LUTs that they feed
+    def loads(key):
+        found = []
+        for member in groups[key]:
+            for port, net in connections(ctx.cells[member]).items():
+                if port not in ("F", "OFX", "FCO") or net.driver.cell is None or net.driver.cell.name != member:
+                    continue
+                for user in net.users:
+                    if user.cell is not None and members[user.cell.name][0] != key:
+                        found.append(members[user.cell.name][0])
+        return found
+
+    state = {}
+    for start in pending:
+        stack = [start]
+        while stack:
+            key = stack[-1]
+            if key in units:
+                stack.pop()
+                continue
+            if key not in state:
+                state[key] = "open"
+                stack += [load for load in loads(key) if load not in units and load not in state]
+                continue
+            votes = collections.Counter(units[load] for load in loads(key) if units.get(load) is not None)
+            if not votes:
+                votes = collections.Counter(named[member] for member in groups[key] if named[member] is not None)
+            units[key] = votes.most_common(1)[0][0] if votes else None
+            stack.pop()
+
+    result = {}
+    for key, group in groups.items():
         for member in group:
-            units[member] = unit
-    return units, mixed
+            result[member] = units.get(key)
+    return result, mixed
+
+
+def is_storage(cell):
+    if cell.type != "TRELLIS_COMB":
+        return True
+    return parameter(cell, "MODE") in ("DPRAM", "RAMW_BLOCK")
 
 
 def block_ram_sites():

@@ -346,6 +346,41 @@ def io_paths(path):
     return worst
 
 
+def block_ram_reads(report, netlist, targets):
+    # the latest arrival at a flip-flop behind each shell block RAM read port and
+    # the margin left at its clock's target. nextpnr's net timings give arrival
+    # from the clock edge, clock to output included, and flip-flop inputs have
+    # no setup time in its model.
+    if "detailed_net_timings" not in report:
+        raise SystemExit("ooc: the nextpnr report has no net timings")
+    design = json.load(open(netlist))
+    tops = [module for module in design["modules"].values() if module.get("attributes", {}).get("top")]
+    memories = {name: cell["parameters"] for name, cell in tops[0]["cells"].items() if cell["type"] == "DP16KD"}
+    kinds = {name: cell["type"] for name, cell in tops[0]["cells"].items()}
+    worst = {}
+    for entry in report["detailed_net_timings"]:
+        name, port = entry["driver"], entry["port"]
+        if name not in memories or not port.startswith("DO"):
+            continue
+        clock = clock_net(entry["event"].split(" ")[-1])
+        if clock not in targets:
+            raise SystemExit(f"ooc: block RAM {name} reads on {clock}, which has no target")
+        period = 1000.0 / targets[clock][1]
+        mode = memories[name].get(f"REGMODE_{port[2]}", "NOREG")
+        for endpoint in entry["endpoints"]:
+            arrival = max(endpoint["delay"])
+            flop = kinds.get(endpoint["cell"]) == "TRELLIS_FF"
+            key = (name, port[:3])
+            if key not in worst or arrival > worst[key][0]:
+                worst[key] = (arrival, clock, period, mode, endpoint["cell"], flop)
+    if not worst:
+        raise SystemExit("ooc: no block RAM read port in the net timings")
+    for name in memories:
+        if not any(key[0] == name for key in worst):
+            worst[(name, "DO")] = None
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/ooc")
@@ -382,7 +417,8 @@ def main():
     shell_folder = os.path.join(work, "shell_anywhere" if arguments.no_shell_regions else "shell_a")
     jobs = [(name, variant) for name in names if name in CORE
             for variant in CORE[name]["variants"] if variant in arguments.variants]
-    rows, misses, io = [], 0, {}
+    rows, misses, io, reads = [], 0, {}, {}
+    shell_netlist = None
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         synthesis = {pool.submit(synth_core, name, variant, work): (name, variant) for name, variant in jobs}
         if "shell" in names:
@@ -400,6 +436,7 @@ def main():
             for seed in arguments.seeds:
                 folder = os.path.join(work, f"{name}_{variant}", f"seed{seed}")
                 if name == "shell":
+                    shell_netlist = netlist
                     folder = os.path.join(shell_folder, f"seed{seed}")
                     placements.append(pool.submit(place, label, netlist, folder, seed, "shell", hard["a"],
                                                   lpf_clocks(arguments.lpf), plls=True, lpf=arguments.lpf,
@@ -418,6 +455,7 @@ def main():
             misses += missed
             if label == "shell":
                 io[seed] = io_paths(os.path.join(shell_folder, f"seed{seed}", "io_delays.txt"))
+                reads[seed] = block_ram_reads(result[0], shell_netlist, result[1])
 
     lines = [f"{'unit':12s} {'clock':34s} {'seed':>4s} {'fmax':>8s} {'target':>8s}  result"]
     for label, clock, seed, mhz, goal, status, *path in sorted(rows, key=lambda row: [str(field) for field in row[:3]]):
@@ -429,6 +467,15 @@ def main():
         lines.append(f"shell seed {seed}: longest routed net between an I/O cell and each region (ns)")
         for (unit, direction), (delay, net) in sorted(worst.items(), key=lambda item: str(item[0])):
             lines.append(f"  {unit!s:10s} {direction:4s} {delay:6.2f}  {net}")
+    for seed, worst in sorted(reads.items()):
+        lines.append(f"shell seed {seed}: latest arrival behind each block RAM read port (ns)")
+        for (name, port), row in sorted(worst.items()):
+            if row is None:
+                lines.append(f"  {name} no read path in nextpnr's net timings")
+                continue
+            arrival, clock, period, mode, sink, flop = row
+            margin = f"margin {period - arrival:5.2f}" if flop else "into logic"
+            lines.append(f"  {name} {port} {mode:6s} {arrival:5.2f} of {period:5.2f} ({clock}), {margin}  {sink}")
     summary = "\n".join(lines)
     open(os.path.join(work, "summary.txt"), "w").write(summary + "\n")
     print(summary)

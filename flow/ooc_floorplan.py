@@ -115,10 +115,12 @@ def boxes(floorplan, scope, override=None):
 
 def cell_units(context, floorplan, scope):
     # a unit run puts every logic cell in its region; the shell-only build
-    # attributes cells as the full run does and leaves the rest free
+    # attributes cells as the full run does and leaves the rest free. I/O cells
+    # stay on their pins, outside every region, so only logic is constrained.
     units, _ = floorplan["attribute"]()
     if scope == "shell":
-        return {name: unit for name, unit in units.items() if unit in floorplan["SHELL_UNITS"]}
+        return {name: unit for name, unit in units.items()
+                if unit in floorplan["SHELL_UNITS"] and context.cells[name].type in floorplan["LOGIC_TYPES"]}
     strangers = sorted(name for name, unit in units.items() if unit not in (None, scope))
     if strangers:
         raise FloorplanError(f"{len(strangers)} cells belong to another unit than {scope}, first {strangers[0]}")
@@ -127,3 +129,30 @@ def cell_units(context, floorplan, scope):
         if cell.type in floorplan["LOGIC_TYPES"]:
             assigned[name] = scope
     return assigned
+
+
+def carry_lengths(context, units):
+    # the longest carry chain of each unit, in LUT cells. A chain runs along x,
+    # eight LUTs to a tile, so a region narrower than the chain cannot hold it
+    # and the heap placer searches for a placement without end.
+    from shell_place_dump import carry_in, parameter
+    following = {}
+    starts = []
+    for name in units:
+        cell = context.cells[name]
+        if cell.type != "TRELLIS_COMB" or parameter(cell, "MODE") != "CCU2":
+            continue
+        previous = carry_in(cell)
+        if previous is None:
+            starts.append(name)
+        else:
+            following[previous.name] = name
+    longest = {}
+    for name in starts:
+        length, current = 1, name
+        while current in following:
+            current = following[current]
+            length += 1
+        longest[units[name]] = max(longest.get(units[name], 0), length)
+    return longest
+

@@ -8,7 +8,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ooc_floorplan import HARD_TYPES, FloorplanError, boxes, cell_units, full_design_sites, load_floorplan
+from ooc_floorplan import HARD_TYPES, FloorplanError, boxes, carry_lengths, cell_units, full_design_sites, load_floorplan
 
 scope = os.environ["OOC_SCOPE"]
 floorplan = load_floorplan(ctx)
@@ -31,15 +31,61 @@ units = cell_units(ctx, floorplan, scope)
 count = collections.defaultdict(collections.Counter)
 for name, unit in units.items():
     count[unit][ctx.cells[name].type] += 1
+chains = carry_lengths(ctx, units)
+overfull = []
 for unit, (x0, y0, x1, y1) in rectangles.items():
     slots = 8 * floorplan["logic_tiles"](x0, y0, x1, y1)
     used = max(count[unit]["TRELLIS_COMB"], count[unit]["TRELLIS_FF"])
+    chain = chains.get(unit, 0)
     print(f"ooc region {unit} {x0} {y0} {x1} {y1}: {count[unit]['TRELLIS_COMB']} LUT, "
-          f"{count[unit]['TRELLIS_FF']} FF, {slots} sites, fill {used / slots:.1%}")
+          f"{count[unit]['TRELLIS_FF']} FF, {slots} sites, fill {used / slots:.1%}, longest carry chain {chain} LUT")
     if used > slots:
-        raise FloorplanError(f"region {unit} has {slots} LUT and FF sites for {used} cells")
+        overfull.append(f"region {unit} has {slots} LUT and FF sites for {used} cells")
+    if -(-chain // 8) >= x1 - x0 + 1:
+        overfull.append(f"region {unit} is {x1 - x0 + 1} tiles wide for a carry chain of {chain} LUT cells and its start")
     ctx.createRectangularRegion(unit, x0, y0, x1, y1)
+
+# every region is reported before the first refusal
+if overfull:
+    raise FloorplanError("; ".join(overfull))
+# nextpnr keeps only the root of a carry chain inside its region, and the chain
+# then runs on along x, so the roots get a region narrowed by the unit's
+# longest chain
+from shell_place_dump import carry_in, parameter
+
+for unit, (x0, y0, x1, y1) in rectangles.items():
+    if chains.get(unit):
+        ctx.createRectangularRegion(f"{unit}_carry", x0, y0, x1 - -(-chains[unit] // 8), y1)
 for name, unit in units.items():
-    if ctx.cells[name].bel is None:
+    cell = ctx.cells[name]
+    if cell.bel is not None:
+        continue
+    if cell.type == "TRELLIS_COMB" and parameter(cell, "MODE") == "CCU2" and carry_in(cell) is None:
+        ctx.constrainCellToRegion(name, f"{unit}_carry")
+    else:
         ctx.constrainCellToRegion(name, unit)
+# nextpnr's annealing refinement after the heap placer swaps a cell into an
+# occupied bel without testing the region of the cell that it displaces, so a
+# free cell can push a shell cell out of its region (37 to 55 cells on seeds 1
+# to 4). Free logic cells therefore get their own region, every logic bel
+# outside the shell's rectangles.
+free = []
+for name, cell in ctx.cells:
+    if cell.type in floorplan["LOGIC_TYPES"] and name not in units and cell.bel is None:
+        free.append(name)
+if scope == "shell" and free:
+    outside = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) not in floorplan["LOGIC_TYPES"]:
+            continue
+        location = ctx.getBelLocation(bel)
+        if not any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles.values()):
+            outside.append((location, bel))
+    first = outside[0][0]
+    ctx.createRectangularRegion("outside", first.x, first.y, first.x, first.y)
+    for _, bel in outside:
+        ctx.addBelToRegion("outside", bel)
+    for name in free:
+        ctx.constrainCellToRegion(name, "outside")
+    print(f"ooc region: {len(free)} free cells on {len(outside)} bels outside the shell's regions")
 print(f"ooc region: {len(units)} cells in {len(rectangles)} regions, {locked} block RAMs and multipliers locked")

@@ -1,3 +1,4 @@
+import json
 import os
 import shutil
 import subprocess
@@ -54,11 +55,13 @@ def test_unit_inside_its_region(small_unit):
     assert "cells inside their regions" in result.stdout
 
 
-def test_region_that_cannot_legalise_fails(small_unit):
-    # four tiles hold the cells but not the 32 carry cells of one chain
+def test_region_narrower_than_a_carry_chain_fails(small_unit):
+    # four tiles hold the cells but not the counter's chain of eight tiles, and
+    # the region is refused before the heap placer can search without end
     result = place(small_unit, box="21,71,24,93")
     assert result.returncode != 0
-    assert "Unable to find legal placement" in result.stderr
+    assert "region slice0 is 4 tiles wide for a carry chain of" in result.stderr
+    assert "longest carry chain" in result.stdout
 
 
 def test_region_without_room_fails(small_unit):
@@ -169,3 +172,33 @@ def test_cut_off_io_report_fails(tmp_path):
     cut.write_text("\n".join(lines[:-2]) + "\n")
     with pytest.raises(SystemExit, match="cut off"):
         ooc.io_paths(str(cut))
+
+
+# block RAM read paths of the shell-only build
+
+def read_report(tmp_path, arrival):
+    netlist = tmp_path / "shell.json"
+    cells = {"u_shell.u_ram": {"type": "DP16KD", "parameters": {"REGMODE_B": "OUTREG"}},
+             "u_shell.u_spare": {"type": "DP16KD", "parameters": {}},
+             "u_shell.held_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "parameters": {}}}
+    netlist.write_text(json.dumps({"modules": {"top": {"attributes": {"top": 1}, "cells": cells}}}))
+    timings = [{"driver": "u_shell.u_ram", "port": "DOB3", "event": "posedge $glbnet$eth_clk",
+                "endpoints": [{"cell": "u_shell.held_TRELLIS_FF_Q", "port": "M", "delay": [arrival - 0.05, arrival]}]}]
+    return {"detailed_net_timings": timings}, str(netlist), {"eth_clk": [125.0, 167.0, True]}
+
+
+def test_block_ram_read_margin(tmp_path):
+    report, netlist, targets = read_report(tmp_path, 2.0)
+    worst = ooc.block_ram_reads(report, netlist, targets)
+    arrival, clock, period, mode, sink, flop = worst[("u_shell.u_ram", "DOB")]
+    assert (clock, mode, flop) == ("eth_clk", "OUTREG", True)
+    assert abs(period - arrival - (1000.0 / 167.0 - 2.0)) < 1e-9
+    assert worst[("u_shell.u_spare", "DO")] is None
+
+
+def test_block_ram_read_needs_net_timings(tmp_path):
+    report, netlist, targets = read_report(tmp_path, 2.0)
+    with pytest.raises(SystemExit, match="no net timings"):
+        ooc.block_ram_reads({"fmax": {}}, netlist, targets)
+    with pytest.raises(SystemExit, match="no target"):
+        ooc.block_ram_reads(report, netlist, {})
