@@ -326,22 +326,28 @@ plan and the run records.
        target after the MAC, HyperRAM, SPI frame and stream buffer paths
        were pipelined: ``eth_clk`` 173.88 to 178.92 MHz and RXC 202.35 to
        214.96 against 167, ``core_clk`` 134.48 to 146.33 and ``hram_clk``
-       149.12 to 156.05 against 133.33 (``runs/shell_mac_timing.md``). The
-       shell regions cannot hold the HyperRAM controller, so that build
-       places the shell anywhere on the die.
+       149.12 to 156.05 against 133.33 (``runs/shell_mac_timing.md``). In
+       the shell's regions of ``doc/floorplan.rst`` (``flow/ooc.py --only
+       shell``, seeds 1 to 4) every shell cell lies inside its region and
+       every shell clock meets its target except ``core_clk`` (95.93 to
+       101.81 MHz, the register file's read-back through the MAC region and
+       the top-level reset LUT), and the I/O budgets pass on the routed
+       delays. Not met for ``core_clk``.
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium
      - Regions cover the whole die, sized near the average fill, and stand only
        once variant B has legalised with them.
-     - Not met. The fill report of ``flow/floorplan.py`` (``doc/floorplan.rst``,
-       netlists of commit 1ca43cd) shows variant B's merger at 79% of its
-       region (130% before its release tests were made once per group), but
-       the HyperRAM controller at 270% and the register file at 110%, and
-       the block RAM arithmetic leaves the remaining regions at 87 to 89%. Placement
-       with the regions as constraints did not finish with either placer
-       (``runs/pnr_a.md``, runs 23, 24 and 26), so the regions steer placement
-       through the locked block RAMs only.
+     - Not met. The shell's regions now hold their units in the shell-only
+       build, at about half fill for the HyperRAM controller and the MAC,
+       because the heap placer does not legalise them near the average fill
+       (``doc/floorplan.rst``). The fill report of ``flow/floorplan.py`` on
+       both variants then leaves the merger at 92% in A and 115% in B, the
+       decoders at 93 to 95% and four slices at 121 to 135%, until the core's
+       regions are sized again from the next core. Placement of the full
+       design with the regions as constraints did not finish with either
+       placer (``runs/pnr_a.md``, runs 23, 24 and 26), so there the regions
+       steer placement through the locked block RAMs only.
 
 Review of the as-built revision
 -------------------------------

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ooc_floorplan import HARD_TYPES, FloorplanError, boxes, carry_lengths, cell_units, full_design_sites, load_floorplan
+from shell_place_dump import carry_in, parameter
 
 scope = os.environ["OOC_SCOPE"]
 floorplan = load_floorplan(ctx)
@@ -48,11 +49,10 @@ for unit, (x0, y0, x1, y1) in rectangles.items():
 # every region is reported before the first refusal
 if overfull:
     raise FloorplanError("; ".join(overfull))
-# nextpnr keeps only the root of a carry chain inside its region, and the chain
-# then runs on along x, so the roots get a region narrowed by the unit's
-# longest chain
-from shell_place_dump import carry_in, parameter
 
+# nextpnr keeps only the start of a carry chain inside its region, and the
+# chain runs on along x, so the starts get a region narrowed by the unit's
+# longest chain
 for unit, (x0, y0, x1, y1) in rectangles.items():
     if chains.get(unit):
         ctx.createRectangularRegion(f"{unit}_carry", x0, y0, x1 - -(-chains[unit] // 8), y1)
@@ -64,11 +64,11 @@ for name, unit in units.items():
         ctx.constrainCellToRegion(name, f"{unit}_carry")
     else:
         ctx.constrainCellToRegion(name, unit)
+
 # nextpnr's annealing refinement after the heap placer swaps a cell into an
 # occupied bel without testing the region of the cell that it displaces, so a
-# free cell can push a shell cell out of its region (37 to 55 cells on seeds 1
-# to 4). Free logic cells therefore get their own region, every logic bel
-# outside the shell's rectangles.
+# free cell could push a shell cell out of its region. Free logic cells
+# therefore get their own region, every logic bel outside the shell's rectangles.
 free = []
 for name, cell in ctx.cells:
     if cell.type in floorplan["LOGIC_TYPES"] and name not in units and cell.bel is None:

@@ -109,8 +109,8 @@ revision (known issue 1).
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
 | Planted faults | 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision |
-| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), and the shell regions cannot hold the HyperRAM controller, so neither has an in-region figure (known issue 2) |
-| Shell-only build with the real LPF (R12) | a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
+| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), so they have no in-region figure; the shell's figures in its regions are in the next row (known issue 2) |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, the MAC buffer on the DP16KD output register): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets passed, but `core_clk` missed at 95.93 to 101.81 (known issue 2); before, with the shell placed anywhere, a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
 | Full-size place and route | variant A of commit c13fd75 (79.1% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 38): placed, `core_clk` 48.6 to 49.4 MHz and `dec_clk` 48.0 to 59.8 in the placement estimates, router2 as in run 35 (4,852 to 6,866 overused wires at iteration 100, not converging when stopped after 397 to 936 iterations, fewest 1,045 on seed 4); the heap placer does not place the design by wire length (run 37); variant A of commit 1ca43cd (79.3%) on seeds 1 to 4 (run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
 | Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
 | Every clock met at full size, hold, both variants | not met (known issue 1) |
@@ -181,18 +181,24 @@ test set as a listed miss and is named here.
    (run 35), so routing alone would not meet those clocks. No run was made
    without `--timing-allow-fail`, and no routed figure, hold check, crossing
    check or I/O budget exists for the netlists since run 19.
-2. **Floorplan regions not met** (review finding R13). The regions cover
-   the die without overlap and hold their units' memories, but they act
-   only through the locked memories (run 35: decoders 76 to 79% of their
-   cells inside, shell units 0 to 28%). At the present sizes the HyperRAM
-   controller needs 270% of its region and the register file 110%, while
-   the merger now fits at 62% in variant A and 79% in B
-   (`doc/floorplan.rst`). In their regions the decoders did not finish
-   placement and the shell is refused before placement (the HyperRAM
-   controller needs 2,874 cells in 1,064 sites), so neither has an
-   in-region out-of-context figure (`runs/ooc_summary.md`,
-   `runs/shell_mac_timing.md`); the shell's figures come from the shell
-   placed anywhere on the die.
+2. **Floorplan regions not met** (review finding R13). The shell's regions
+   hold their units in the shell-only build, beside their pins: every shell
+   cell lies inside its region on seeds 1 to 4, the HyperRAM controller and
+   the MAC at about half fill, the link receivers at 17 to 34% and the
+   register file at 70%, because the heap placer does not legalise the
+   shell's many clock and reset sets near the die's average fill
+   (`doc/floorplan.rst`). In these regions `core_clk` misses 133.33 MHz
+   (95.93 to 101.81 MHz): the register file reads back the MAC configuration
+   through the variant mask that the packer pairs with the MAC's
+   configuration register, and the reset LUT of the shell's top level drives
+   several regions, so the RTL needs a read-back before the mask and a
+   registered reset copy per region (`runs/shell_mac_timing.md`). The core's
+   regions were only moved out of the shell's way: the merger (92% in A, 115%
+   in B), the decoders (93 to 95%) and four slices (121 to 135%) are over
+   their regions until they are sized again from the next core. The decoders
+   did not finish placement in their regions (`runs/ooc_summary.md`), and in
+   the full-size runs the regions act only through the locked memories (run
+   35: decoders 76 to 79% of their cells inside, shell units 0 to 28%).
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
@@ -221,11 +227,9 @@ test set as a listed miss and is named here.
 5. **Small out-of-context margins.** The merger now meets 133.33 MHz in
    its region on seeds 1 to 4, but variant B's worst path has 0.40 ns to
    spare, and the merger was not timed again placed anywhere on the die.
-   In the shell-only build `eth_clk` has 0.2 to 0.4 ns to spare on the MAC
-   buffer's block RAM read, because the placer puts the register behind the
-   block RAM 11 to 17 rows away; the DP16KD's own output register would
-   take most of its 4.26 ns clock-to-output away but needs a direct
-   instance and is not used (`runs/shell_mac_timing.md`).
+   The MAC buffer now reads through the DP16KD's own output register, which
+   leaves 3.99 to 4.12 ns of its 5.99 ns at 167 MHz in the shell's regions
+   (0.24 to 0.40 ns before, `runs/shell_mac_timing.md`).
 6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,163 logic
    cells in variant A against the estimate of about 51,000 LUTs, with the
    HyperRAM controller at about 2,900 against 1,500, the merger at about

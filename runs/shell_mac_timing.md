@@ -655,3 +655,135 @@ The eth_mac, eth_mac_spec, top_a and top_b benches pass on this RTL (55, 45, 851
 673 checks), and relay, relay_chain_0 to 2 and decoder_parser on the `boundary_rx`
 change. The shell is placed anywhere on the die here, since its regions cannot hold
 the HyperRAM controller, and hold is not reported.
+
+## DP16KD output register and the shell in its regions
+
+### MAC buffer read
+
+The MAC buffer read kept 0.24 to 0.40 ns of slack at 167 MHz in the shell-only
+build, because the DP16KD was mapped without its output register (4.26 ns clock
+to output) and the placer put the fabric register behind it 11 to 17 rows away.
+The buffer is now `ram_dp_outreg`, four DP16KD of 2,048 × 9 bits instanced
+directly with `REGMODE_B` at `OUTREG` (0.72 ns clock to output in the speed 8
+timing database). The read data still arrives two `eth_clk` edges after its
+address, as from the fabric register it replaces, so the transmitter is
+unchanged. The shell netlist lost 22 LUT4 and 32 flip-flops. The DP16KD model
+moved from `tb/netlist/` to `sim/ecp5/` and gained the output register, which
+is loaded while `OCE` is high. The model stops the simulation on a reset of a
+registered port, because that reset was left out of the model.
+
+`flow/ooc.py` now reports, for every shell block RAM, the latest arrival at a
+flip-flop behind its read port. nextpnr gives that arrival from the clock edge
+with the clock to output included. Seed 1 after the change, in the regions:
+
+    u_shell.u_mac.u_buffer.g_block[1].u_ram DOB OUTREG  1.87 of  5.99 (u_shell.eth_clk), margin  4.12
+    u_shell.u_hyperram.u_write_fifo.memory.0.0 DOB NOREG   5.27 of  7.50 (u_shell.hram_clk), margin  2.23
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| before, anywhere on the die | 0.29 | 0.24 | 0.40 | 0.25 |
+| output register, anywhere on the die | 3.74 | 3.79 | 3.72 | 3.92 |
+| output register, in the regions | 4.12 | 4.10 | 3.99 | 4.10 |
+
+The figures are the margins in ns of the latest buffer read at 167 MHz. `eth_mac`
+(55 checks) and `eth_mac_spec` (45 checks) pass on the new buffer.
+`tests/flow/test_ram_dp.py` runs 20,000 random cycles against a two-edge
+reference and fails against a one-edge reference (15,014 of 20,004
+comparisons). With `REGMODE_B` at `NOREG` in the instance, `eth_mac` still
+passes, because the transmitter holds its read enable low while a word is
+used, so only the flow test sees the latency.
+
+### Shell regions
+
+The old regions refused the shell before placement (run on commit 4416617
+with the report of every region):
+
+    ooc region link3 119 36 124 46: 408 LUT, 490 FF, 432 sites, fill 113.4%
+    ooc region hyperram 35 2 41 21: 2857 LUT, 1792 FF, 1064 sites, fill 268.5%
+    ooc region regs 8 2 34 21: 4438 LUT, 2301 FF, 4104 sites, fill 108.1%
+
+The regions were drawn again beside their pins (`doc/floorplan.rst`), and
+the shell-only build was run on seeds 1 to 4 after each change below. Every
+failure was traced in the nextpnr log or in diagnostic runs that constrained
+one unit at a time.
+
+| Run | Change | Result |
+|---|---|---|
+| 1 | regions near 78% fill, timestamp 4 tiles wide, links 6 wide, register file below row 82 | no heap placer iteration in 6 minutes on any seed, stopped |
+| 2 | the HyperRAM's 18 I/O cells left on their pins instead of in the region | no iteration either |
+| 3 | timestamp 6 tiles wide | no iteration; the timestamp alone hangs, its counters make carry chains of 52 LUTs, 7 tiles |
+| 4 | timestamp 8 wide | `Unable to find legal placement for all cells` on seeds 1 to 4; alone, the HyperRAM fails at 62% and 78% and a link at 51% and 70%, on reset synchronizer flip-flops |
+| 5 | HyperRAM and MAC at about 52%, links 12 wide at 17 to 35% | placed, but 37 to 55 shell cells outside their regions, moved there by the annealing refinement |
+| 6 | cells of no unit held outside the shell's regions | every cell inside; `core_clk` 50.9 to 53.9 MHz, the register file's event selects sit in the link regions because they carry link names |
+| 7 | a LUT without a register takes the unit that it feeds | `core_clk` 73.5 to 76.9 MHz, a write strobe of the register file paired with a timestamp flip-flop crosses the die twice |
+| 8 | timestamp beside the register file at the bottom | `core_clk` 110.9 to 119.5 MHz, registers of `spi_regs.sv` named after MAC ports sit in the MAC region |
+| 9 | registers take the unit of their source file | `core_clk` 97.99 to 101.18 MHz |
+| 10, 11 | a LUT also votes by its drivers, or by its drivers first | `core_clk` 72.69 to 75.44 and 67.11 to 68.96 MHz, reverted |
+| 12 | run 9 with the registers of no unit kept free | below |
+
+Run 12 ended with `ooc check: 22993 cells inside their regions` on every seed.
+Routed maximum frequencies in MHz. Before is the shell of commit 4416617 placed
+anywhere on the die (`--no-shell-regions`), which gives the figures of the
+section above again, exactly.
+
+| Clock | Target | Before 1 | Before 2 | Before 3 | Before 4 | Regions 1 | Regions 2 | Regions 3 | Regions 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `eth_clk` | 167.00 | 175.38 | 173.88 | 178.92 | 174.13 | 194.93 | 181.62 | 192.60 | 192.86 |
+| RXC | 167.00 | 208.77 | 205.47 | 202.35 | 214.96 | 197.94 | 226.09 | 227.69 | 225.99 |
+| `hram_clk` | 133.33 | 156.05 | 151.72 | 149.12 | 155.28 | 154.32 | 154.70 | 155.23 | 158.38 |
+| `core_clk` | 133.33 | 139.06 | 136.09 | 146.33 | 134.48 | 98.97 (missed) | 96.16 (missed) | 95.93 (missed) | 101.81 (missed) |
+| links 0 to 5 | 133.33 | 238.3 to 322.2 | | | | 268.2 to 328.4 | | | |
+| `ts_clk` (`ref_27m`) | 36.00 | 207.25 | 242.66 | 245.34 | 216.68 | 252.53 | 249.94 | 240.62 | 231.43 |
+
+`core_clk` misses on every seed in the regions. On each seed 33 to 40 of the
+39 to 76 endpoints over 7.5 ns are the register file's read-back of the MAC
+configuration. The variant mask behind each configuration register feeds both
+the MAC's `config_core` register and the read multiplexer, and the packer pairs
+the mask LUT with `config_core`, so the read path goes from the register file
+to the MAC region and back:
+
+    Info:   clk-to-q  0.40  0.40 Source u_shell.u_mac.src_port_LUT4_Z_14_D_TRELLIS_FF_Q.Q
+    Info:    routing  3.74  4.13 Net u_shell.u_mac.src_port_LUT4_Z_14_D[1] (82,86) -> (83,21)
+    Info:    routing  3.10  7.41 Net u_shell.src_port[12] (83,21) -> (83,83)
+    Info:      setup  0.00 10.40 Source u_shell.u_regs.group_held_TRELLIS_FF_Q_12.DI
+    Info: 1.48 ns logic, 8.92 ns routing
+
+The rest, at 7.5 to 8.9 ns, are the reset LUT of the shell's top level driving
+LSR inputs in several regions, the shell's stream input buffer, and single
+link and timestamp events. These are combinational paths between units of the
+shell, which the shell-only build placed anywhere could keep short. They need
+the RTL: a read-back taken before the mask or a register behind it, and a
+registered reset copy per region. Neither is part of this change.
+
+With the register file beside bank 4, the SPI budget gains margin. The I/O
+budgets of `flow/io_budget.py` pass on the routed delays of all four seeds
+(MOSI latest sample 10.66 to 10.85 ns after SCK rise, margin 9.16 to 9.34 ns,
+6.18 to 6.46 ns before). The longest routed nets between an I/O cell and a
+region are 2.2 to 2.7 ns for the HyperRAM and 0.9 to 1.5 ns for the MAC.
+The `reset_n` input runs 6.1 to 7.6 ns to the left link blocks, which is
+asynchronous.
+
+Commands, in the work tree:
+
+    make synth-shell
+    make -j2 synth-a synth-b
+    python3 flow/ooc.py --work build/ooc_regions12 --only shell --seeds 1 2 3 4 --jobs 4 --timeout 3600
+    python3 flow/ooc.py --work build/ooc_before_anywhere --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 3 \
+      --timeout 3600 --shell <shell netlist of commit 4416617> --netlist-a <its variant A> --netlist-b <its variant B>
+    python3 flow/io_budget.py build/ooc_regions12/shell_a/seed<N>/io_delays.txt
+    python3 tests/run.py --build build/t --only eth_mac --only eth_mac_spec
+    python3 -m pytest -q tests/flow/test_ram_dp.py tests/flow/test_ooc.py tests/flow/test_floorplan.py
+
+A run of four seeds took 4 minutes 51 seconds in the regions (up to 11 minutes
+in runs 5 to 11) and 5 minutes 39 seconds anywhere on the die with three at once.
+Runs 12 and before ended with exit status 1 (`ooc: 4 clocks or runs missed`)
+and 0.
+
+Not run or not checked:
+
+* `core_clk` is not met in the regions (known issue 2).
+* The core's regions were only moved out of the shell's way. With the shell at
+  about half fill the merger, the decoders and four slices are over their
+  regions (`doc/floorplan.rst`, Fill), so no full-size run was made.
+* Hold is not reported out of context, and the netlist tests were not run with
+  the new DP16KD model.
