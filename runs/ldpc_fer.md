@@ -40,6 +40,44 @@ python3 model/fer_paired.py report build/fer_paired/full
 
 `fer_paired.py modes` prints one line per mode (constellation, rate, first Es/N0, G), for example `4 4 34.00 6` for 4096-QAM 9/10, which then ran `build/model/ldpc_sim -g model/gen -c 4 -r 4 -e 34.00 -i 6 -s 0.25 -t 45 -f 50000 -x 500 -T 1e-4 -S 11 -P build/fer_paired/full/fer_4_4.bin`. The `-i` limit only sets where the simulator counts errors for `-x` and `-T`. A short run at 2,000 frames per point took 66 s on 6 processes (269,012 frames, 364 CPU seconds), so the full sweep was expected to take well under an hour and every mode kept its 50,000 frames per point. The sweep ran from 21:42:00 to 21:53:12 (11 min 12 s on 6 processes, 3,424 CPU seconds, 3.97 million frames). Because many losses had intervals that spanned 0.1 dB, the sweep was run again in `build/fer_paired/long` with `-f 200000` and otherwise the same command, from 21:57:16 to 22:35:47 (38 min 31 s, 9,957 CPU seconds, 13.15 million frames). Other jobs ran on the machine at the same time (load average 13 to 57 on 15 cores), so the wall times are long. Since the seeds depend only on Es/N0 and index, the second run holds every frame of the first. All 3,967,816 records of the first run were found unchanged in the second.
 
+### Results at the committed limits
+
+The sweep was run again with the committed two-pass tables and G from `model/ldpc.py` (`--limits model`), 50,000 frames per point and the seed rule above, on 5 processes of a machine loaded with about 20 other jobs (41 min 7 s, 3,208 CPU seconds). The pool column charges 62 cycles at every clean stop, the largest overshoot O of the decoder's pool (`doc/units/ldpc_decoder.rst`, Iteration pool), and keeps each Es/N0 point's frames as one slice.
+
+```
+python3 model/fer_paired.py --limits model modes | sort -s -n -k4 > build/fer_s8/full/modes.txt
+xargs -P 5 -L 1 sh -c 'build/model/ldpc_sim -g model/gen -c $0 -r $1 -e $2 -i $3 -s 0.25 -t 45 \
+    -f 50000 -x 500 -T 1e-4 -S 11 -P build/fer_s8/full/fer_$0_$1.bin > build/fer_s8/full/fer_$0_$1.txt' \
+    < build/fer_s8/full/modes.txt
+python3 model/fer_paired.py --limits model report build/fer_s8/full --stop-cycles 62
+```
+
+| Mode | G | 64-lane | Pool ceiling | Es/N0 at 1e-4, G (dB) | 64-lane (dB) | Pool (dB) | G - 64-lane (dB) | 90% interval | Pool - 64-lane (dB) | 90% interval | Mean iterations at last point, G / 64-lane / pool | Undetected, G / 64-lane / pool | Loss over 0.1 dB, G / pool | CPU seconds |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 16-QAM 2/3 | 20 | 20 | 20 | 10.08 | 10.08 | 10.08 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | 5.18 / 5.18 / 5.18 | 3 / 3 / 3 | no / no | 209 |
+| 16-QAM 3/4 | 20 | 20 | 20 | 11.10 | 11.10 | 11.10 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | 4.82 / 4.82 / 4.82 | 0 / 0 / 0 | no / no | 158 |
+| 16-QAM 4/5 | 20 | 20 | 20 | 11.87 | 11.87 | 11.87 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | 4.36 / 4.36 / 4.36 | 2 / 2 / 2 | no / no | 143 |
+| 16-QAM 5/6 | 20 | 20 | 19 | 12.41 | 12.41 | 12.41 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | 4.10 / 4.10 / 4.10 | 1 / 1 / 1 | no / no | 133 |
+| 16-QAM 9/10 | 20 | 20 | 19 | 13.67 | 13.67 | 13.67 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | 3.40 / 3.40 / 3.40 | 2 / 2 / 2 | no / no | 102 |
+| 64-QAM 2/3 | 14 | 20 | 20 | 15.29 | 15.07 | 15.25 | +0.22 | +0.07 to +0.39 | +0.18 | +0.03 to +0.36 | 5.19 / 5.19 / 5.19 | 0 / 0 / 0 | yes? / yes? | 228 |
+| 64-QAM 3/4 | 13 | 20 | 20 | 16.60 | 16.38 | 16.57 | +0.22 | +0.11 to +0.31 | +0.19 | +0.08 to +0.29 | 4.71 / 4.71 / 4.71 | 0 / 0 / 0 | yes / yes? | 163 |
+| 64-QAM 4/5 | 13 | 20 | 20 | 17.48 | 17.41 | 17.45 | +0.07 | +0.01 to +0.12 | +0.04 | +0.00 to +0.09 | 4.51 / 4.51 / 4.51 | 1 / 1 / 1 | no? / no | 139 |
+| 64-QAM 5/6 | 13 | 20 | 20 | 18.03 | 17.95 | 17.98 | +0.07 | +0.01 to +0.19 | +0.03 | +0.00 to +0.12 | 3.89 / 3.89 / 3.89 | 0 / 0 / 0 | no? / no? | 134 |
+| 64-QAM 9/10 | 13 | 20 | 19 | 19.60 | 19.50 | 19.58 | +0.10 | +0.00 to +0.20 | +0.08 | +0.00 to +0.18 | 3.15 / 3.15 / 3.15 | 1 / 1 / 1 | no? / no? | 123 |
+| 256-QAM 2/3 | 10 | 20 | 20 | 20.50 | 20.29 | 20.43 | +0.21 | +0.04 to +0.39 | +0.13 | -0.01 to +0.33 | 5.65 / 5.65 / 5.65 | 0 / 2 / 1 | yes? / yes? | 192 |
+| 256-QAM 3/4 | 10 | 20 | 20 | 22.25 | 21.84 | 22.08 | +0.41 | +0.21 to +0.42 | +0.25 | +0.09 to +0.34 | 4.58 / 4.58 / 4.58 | 0 / 0 / 0 | yes / yes? | 188 |
+| 256-QAM 4/5 | 10 | 20 | 20 | 23.03 | 22.75 | 23.03 | +0.28 | +0.06 to +0.42 | +0.28 | +0.06 to +0.42 | 4.01 / 4.01 / 4.01 | 14 / 14 / 14 | yes? / yes? | 173 |
+| 256-QAM 5/6 | 10 | 19 | 20 | 23.75 | 23.47 | 23.60 | +0.28 | +0.05 to +0.33 | +0.13 | +0.00 to +0.25 | 3.97 / 3.97 / 3.97 | 0 / 0 / 0 | yes? / yes? | 136 |
+| 256-QAM 9/10 | 9 | 19 | 19 | 25.38 | 25.25 to 25.50 | 25.31 | -0.12 to +0.13 | -0.02 to +0.47 | -0.19 to +0.06 | -0.06 to +0.41 | 3.08 / 3.08 / 3.08 | 2 / 3 / 2 | open / no? | 129 |
+| 1024-QAM 3/4 | 8 | 16 | 20 | 27.22 | 26.83 | 27.07 | +0.40 | +0.26 to +0.45 | +0.24 | +0.08 to +0.36 | 4.77 / 4.77 / 4.77 | 0 / 0 / 0 | yes / yes? | 167 |
+| 1024-QAM 4/5 | 8 | 16 | 20 | 28.40 | 28.04 | 28.22 | +0.35 | +0.23 to +0.46 | +0.18 | +0.02 to +0.38 | 4.21 / 4.21 / 4.21 | 0 / 0 / 0 | yes / yes? | 154 |
+| 1024-QAM 5/6 | 7 | 15 | 20 | 29.19 | 28.75 to 29.00 | 29.03 | +0.19 to +0.44 | +0.25 to +0.38 | +0.03 to +0.28 | +0.06 to +0.25 | 3.89 / 3.89 / 3.89 | 0 / 0 / 0 | yes / open | 135 |
+| 1024-QAM 9/10 | 7 | 15 | 20 | 30.87 | 30.78 | 30.82 | +0.09 | +0.00 to +0.20 | +0.04 | +0.00 to +0.15 | 3.23 / 3.23 / 3.23 | 1 / 1 / 1 | no? / no? | 113 |
+| 4096-QAM 5/6 | 6 | 13 | 20 | 34.81 | 34.20 | 34.50 to 34.75 | +0.60 | +0.48 to +0.73 | +0.30 to +0.55 | +0.25 to +0.49 | 3.59 / 3.59 / 3.59 | 0 / 0 / 0 | yes / yes | 161 |
+| 4096-QAM 9/10 | 6 | 12 | 20 | 36.67 | 36.37 | 36.45 | +0.30 | +0.16 to +0.40 | +0.08 | +0.00 to +0.16 | 3.14 / 3.14 / 3.14 | 3 / 4 / 3 | yes / no? | 129 |
+
+At G, 11 modes lose more than 0.1 dB against the 64-lane budget ("yes" or "yes?", the latter when the 90% interval reaches below 0.1 dB) and 256-QAM 9/10 is open; the largest losses are 0.60 dB at 4096-QAM 5/6 and 0.41 dB at 256-QAM 3/4. With the pool 9 modes still lose more than 0.1 dB, 1024-QAM 5/6 is open, and the largest loss is 0.30 to 0.55 dB at 4096-QAM 5/6. The figures agree with the earlier runs below to within their intervals: the tables changed only in their gaps, which change no decoded bit.
+
 ### Results at 50,000 frames per point
 
 | Mode | G | 64-lane budget | Pool ceiling H | Es/N0 at 1e-4 at G (dB) | At 64-lane budget (dB) | With pool (dB) | Loss at G (dB) | Loss with pool (dB) | Mean iterations at last point, G / 64-lane / pool | Undetected errors, G / 64-lane / pool | Loss over 0.1 dB, G / pool | CPU seconds |
