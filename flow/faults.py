@@ -170,7 +170,7 @@ def main():
     parser.add_argument("--work", default="build/faults")
     parser.add_argument("--draw", nargs="*", help="file:check:kind, one fault each")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--timeout", type=int, default=2400)
     arguments = parser.parse_args()
     if arguments.draw:
         draw(arguments)
