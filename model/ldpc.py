@@ -12,6 +12,7 @@ RATE_NAMES = ["2/3", "3/4", "4/5", "5/6", "9/10"]
 RATE_ROWS = [20, 15, 12, 10, 6]
 CELLS_PER_FRAME = [960, 640, 480, 384, 320]
 MAX_ITERATIONS = 20
+CREDIT_MAX = ldpc_gen.CREDIT_MAX
 LLR_MAX = 31
 APP_MAX = 255
 MAGNITUDE_MAX = 31
@@ -74,6 +75,8 @@ class LdpcCode:
             self.layer_index.append(Z * columns[:, None] + (lanes[None, :] + shifts[:, None]) % Z)
 
         self.cycles_per_iteration = sum(ldpc_gen.PASSES * len(edges) + gap for _, gap, edges in self.layers)
+        self.stop_overshoot = ldpc_gen.stop_overshoot([edges for _, _, edges in self.layers],
+                                                      [gap for _, gap, _ in self.layers], ldpc_gen.PIPE_WRITE_DELAY)
 
     def syndrome(self, bits):
         bits = np.asarray(bits, dtype=np.uint8).reshape(COLUMNS, Z)
@@ -171,3 +174,60 @@ def max_iterations(constellation, rate):
     if not mode_allowed(constellation, rate):
         return 0
     return ldpc_gen.max_iterations(constellation, rate, code(rate).cycles_per_iteration)
+
+
+def iteration_cycles(rate):
+    """Decoder cycles per iteration, with the schedule's overhead (I)."""
+    return code(rate).cycles_per_iteration + ldpc_gen.SCHEDULE_OVERHEAD
+
+
+def iteration_ceiling(constellation, rate):
+    """Most iterations a frame may run with pool credit (H)."""
+    return ldpc_gen.iteration_ceiling(constellation, rate, code(rate).cycles_per_iteration)
+
+
+def stop_overshoot(rate):
+    """Cycles that a clean stop below the limit pays for the reads after its clean iteration (O)."""
+    return code(rate).stop_overshoot
+
+
+class IterationPool:
+    """Iteration credit of one slice on its decoder.
+
+    Frames are given in the order in which the decoder decodes them, which for one slice is the
+    order of arrival. clear() stands for every clear that falls between two frames: a reset, a
+    dropped frame of the slice at the decoder input, or the core's clear level. A clear while a
+    frame is decoded counts as one after it."""
+
+    def __init__(self):
+        self.credit = 0
+
+    def clear(self):
+        self.credit = 0
+
+    def limit(self, constellation, rate):
+        """Limit E of the next frame, from the credit as it stands."""
+        guaranteed = max_iterations(constellation, rate)
+        return min(iteration_ceiling(constellation, rate),
+                   guaranteed + self.credit // iteration_cycles(rate))
+
+    def settle(self, constellation, rate, limit, iterations, ok):
+        """Credit after a frame that ended after the given iterations under its limit E."""
+        guaranteed = max_iterations(constellation, rate)
+        if not 1 <= iterations <= limit or (not ok and iterations != limit):
+            raise ValueError(f"a frame cannot end after {iterations} iterations under a limit of {limit}")
+        credit = self.credit + (guaranteed - iterations) * iteration_cycles(rate)
+        if ok and iterations < limit:
+            credit -= stop_overshoot(rate)
+        if credit < 0:
+            raise ValueError(f"credit {credit} below 0")
+        self.credit = min(ldpc_gen.CREDIT_MAX, credit)
+
+    def decode(self, llr, constellation, rate):
+        """Decode one frame of the slice and settle it: (bits, iterations, ok, limit)."""
+        if max_iterations(constellation, rate) == 0:
+            raise ValueError("a frame of a refused mode is not decoded")
+        limit = self.limit(constellation, rate)
+        bits, iterations, ok = code(rate).decode(llr, limit)
+        self.settle(constellation, rate, limit, iterations, ok)
+        return bits, iterations, ok, limit

@@ -16,6 +16,7 @@ RATE_CIRCULANTS = [161, 166, 169, 171, 175]
 CONSTELLATION_NAMES = ["16-QAM", "64-QAM", "256-QAM", "1024-QAM", "4096-QAM"]
 CELLS_PER_FRAME = [960, 640, 480, 384, 320]
 MAX_ITERATIONS = 20
+MIN_ITERATIONS = 4
 PASSES = 2
 SCHEDULE_OVERHEAD = 2
 # one 4096-QAM frame period of a slice, the longest that any frame may decode
@@ -31,6 +32,17 @@ LOAD_CYCLES = {
     (4, 3): 134, (4, 4): 134,
 }
 MAX_GAP = 31
+PIPE_WRITE_DELAY = 10
+
+# iteration pool: the most credit a slice may hold, in cycles
+CREDIT_MAX = 800
+# ldpc_schedule: cycles from a read's issue to its read address, and from the last write of an
+# iteration to the stop request in the schedule
+READ_ISSUE_DELAY = 5
+STOP_DELAY = 3
+# ldpc_schedule: idle cycles added at a layer end for loading and unloading, and their spacing
+STEAL_CYCLES = 4
+STEAL_HOLDOFF = 48
 SEED = 20261221
 MATRIX_ATTEMPTS = 3
 WEIGHT_CANDIDATES = 64
@@ -339,6 +351,51 @@ def layer_starts(layers, gaps, pipe, iterations):
     return starts
 
 
+def stop_timeline(layers, gaps, pipe, steals):
+    """Cycles from the last read of a clean iteration to the end of its frame in the schedule.
+
+    The stop reaches the schedule a fixed time after the iteration's last write. The frame ends
+    then if no layer is being read, and otherwise with the last read of that layer. steals lists
+    the layer ends, 0 for the clean iteration's last layer and k for layer k - 1 of the next,
+    that get the idle cycles of a load or unload steal. Returns the cycles and the steal times."""
+    count = len(layers)
+    d = len(layers[-1])
+    start = layer_starts(layers, gaps, pipe, 2)[-1]
+    last = start + PASSES * d - 1
+    stop = last + READ_ISSUE_DELAY + d + pipe + STOP_DELAY
+    port_free = start + (PASSES + 1) * d + pipe + 1
+    boundary = last
+    times = []
+    for k in range(count):
+        following = boundary + 1 + gaps[k - 1]
+        if k in steals:
+            following += STEAL_CYCLES
+            times.append(boundary)
+        d = len(layers[k])
+        following = max(following, port_free - d - pipe)
+        if stop <= following:
+            return max(stop, boundary + 1) - last, times
+        boundary = following + PASSES * d - 1
+        if stop <= boundary:
+            return boundary - last, times
+        port_free = following + (PASSES + 1) * d + pipe + (1 if k == count - 1 else 0)
+    raise RuntimeError("the stop does not reach the schedule within an iteration")
+
+
+def stop_overshoot(layers, gaps, pipe):
+    """Worst cycles from the last read of a clean iteration to the end of its frame (O).
+
+    Every choice of steals that keeps their spacing is tried. Those before the clean iteration's
+    last layer end are left free, which can only raise the figure."""
+    worst = 0
+    for size in range(4):
+        for steals in itertools.combinations(range(4), size):
+            cycles, times = stop_timeline(layers, gaps, pipe, steals)
+            if all(b - a >= STEAL_HOLDOFF for a, b in zip(times, times[1:])):
+                worst = max(worst, cycles)
+    return worst
+
+
 def timeline_errors(layers, gaps, pipe, read_after, iterations=3):
     """Reads and writes of the two-pass timeline that break the order the decoder relies on."""
     errors = []
@@ -440,6 +497,14 @@ def max_iterations(constellation, rate, cycles_per_iteration):
     return min(cap, (15 * CELLS_PER_FRAME[constellation] // 2 - load) // cycles)
 
 
+def iteration_ceiling(constellation, rate, cycles_per_iteration):
+    """Most iterations a frame of the mode may run with pool credit (H)."""
+    if not mode_allowed(constellation, rate):
+        return 0
+    cycles = cycles_per_iteration + SCHEDULE_OVERHEAD
+    return min(MAX_ITERATIONS, (FRAME_CYCLES_LIMIT - LOAD_CYCLES[(constellation, rate)]) // cycles)
+
+
 def generate(pipe, read_after, steps):
     result = []
     for rate, rows in enumerate(RATE_ROWS):
@@ -469,6 +534,10 @@ def generate(pipe, read_after, steps):
         if overhead > SCHEDULE_OVERHEAD:
             raise RuntimeError(f"rate {RATE_NAMES[rate]}: the decoder schedule adds {overhead} cycles per "
                                f"iteration, more than SCHEDULE_OVERHEAD = {SCHEDULE_OVERHEAD}")
+        overshoot = stop_overshoot(layers, gaps, pipe)
+        if overshoot >= iteration_cycles(layers, gaps) + SCHEDULE_OVERHEAD:
+            raise RuntimeError(f"rate {RATE_NAMES[rate]}: a clean stop overshoots by {overshoot} cycles, "
+                               f"a whole iteration")
         result.append({
             "rate": rate,
             "rows": rows,
@@ -480,6 +549,7 @@ def generate(pipe, read_after, steps):
             "light_weight": -light,
             "cycles": iteration_cycles(layers, gaps),
             "overhead": overhead,
+            "overshoot": overshoot,
         })
     return result
 
@@ -510,7 +580,7 @@ def iteration_table(codes):
         for rate in range(5):
             cycles = codes[rate]["cycles"]
             table.append((constellation, rate, max_iterations(constellation, rate, cycles),
-                          mode_allowed(constellation, rate)))
+                          iteration_ceiling(constellation, rate, cycles), mode_allowed(constellation, rate)))
     return table
 
 
@@ -539,6 +609,9 @@ def write_package(codes, pipe, read_after, path):
         f"  localparam int RATE_LAYERS [5] = {array(RATE_ROWS)};",
         f"  localparam int CYCLES_PER_ITERATION [5] = {array(c['cycles'] for c in codes)};",
         f"  localparam int SCHEDULE_OVERHEAD = {SCHEDULE_OVERHEAD};",
+        f"  localparam int ITERATION_CYCLES [5] = {array(c['cycles'] + SCHEDULE_OVERHEAD for c in codes)};",
+        f"  localparam int STOP_OVERSHOOT [5] = {array(c['overshoot'] for c in codes)};",
+        f"  localparam int CREDIT_MAX = {CREDIT_MAX};",
         "",
         "  typedef struct packed {",
         "    logic       layer_last;",
@@ -571,9 +644,23 @@ def write_package(codes, pipe, read_after, path):
         "    logic [4:0] iterations;",
         "    case ({constellation, rate})",
     ]
-    for constellation, rate, iterations, allowed in iteration_table(codes):
+    for constellation, rate, iterations, _, allowed in iteration_table(codes):
         if allowed:
             lines.append(f"      {{4'd{constellation}, 4'd{rate}}}: iterations = 5'd{iterations};")
+    lines += [
+        "      default: iterations = 5'd0;",
+        "    endcase",
+        "    return iterations;",
+        "  endfunction",
+        "",
+        "  function automatic logic [4:0] iteration_ceiling(input logic [3:0] constellation,",
+        "                                                   input logic [3:0] rate);",
+        "    logic [4:0] iterations;",
+        "    case ({constellation, rate})",
+    ]
+    for constellation, rate, _, ceiling, allowed in iteration_table(codes):
+        if allowed:
+            lines.append(f"      {{4'd{constellation}, 4'd{rate}}}: iterations = 5'd{ceiling};")
     lines += [
         "      default: iterations = 5'd0;",
         "    endcase",
@@ -599,7 +686,7 @@ def write_package(codes, pipe, read_after, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the LDPC base matrices and decoder schedule.")
-    parser.add_argument("--pipe-write-delay", type=int, default=10)
+    parser.add_argument("--pipe-write-delay", type=int, default=PIPE_WRITE_DELAY)
     parser.add_argument("--read-after-write", type=int, default=1)
     parser.add_argument("--search-steps", type=int, default=100000)
     parser.add_argument("--text-dir", default=os.path.join(HERE, "gen"))
@@ -611,25 +698,30 @@ def main():
     write_package(codes, args.pipe_write_delay, args.read_after_write, args.package)
 
     print("rate   layers  circulants  6-cycles  light weight  gaps                                      "
-          "cycles/iteration  schedule overhead")
+          "cycles/iteration  schedule overhead  stop overshoot")
     for code in codes:
         print(f"{RATE_NAMES[code['rate']]:<6} {code['rows']:>6}  {len(code['entries']):>10}  "
               f"{code['six_cycles']:>8}  {code['light_weight']:>12}  "
-              f"{' '.join(str(g) for g in code['gaps']):<40}  {code['cycles']:>16}  {code['overhead']:>17}")
+              f"{' '.join(str(g) for g in code['gaps']):<40}  {code['cycles']:>16}  {code['overhead']:>17}  "
+              f"{code['overshoot']:>14}")
     print()
-    print(f"constellation  rate  cycles/frame  cycles/iteration + {SCHEDULE_OVERHEAD}  load cycles  iterations  allowed")
-    empty = []
-    for constellation, rate, iterations, allowed in iteration_table(codes):
+    print(f"constellation  rate  cycles/frame  cycles/iteration + {SCHEDULE_OVERHEAD}  load cycles  iterations  "
+          f"ceiling  allowed")
+    short = []
+    for constellation, rate, iterations, ceiling, allowed in iteration_table(codes):
         cells = CELLS_PER_FRAME[constellation]
         load = LOAD_CYCLES.get((constellation, rate))
         print(f"{CONSTELLATION_NAMES[constellation]:<13}  {RATE_NAMES[rate]:<4}  {cells * 15 // 2:>12}  "
               f"{codes[rate]['cycles'] + SCHEDULE_OVERHEAD:>20}  {load if allowed else '':>11}  {iterations:>10}  "
-              f"{'yes' if allowed else 'no'}")
-        if allowed and iterations < 1:
-            empty.append((constellation, rate))
-    for constellation, rate in empty:
-        print(f"error: {CONSTELLATION_NAMES[constellation]} {RATE_NAMES[rate]} gets no iteration", file=sys.stderr)
-    return 1 if empty else 0
+              f"{ceiling:>7}  {'yes' if allowed else 'no'}")
+        if allowed and iterations < MIN_ITERATIONS:
+            short.append((constellation, rate, iterations))
+    # the pool raises a frame's limit during its second iteration, when the
+    # schedule has already decided whether the third is the last
+    for constellation, rate, iterations in short:
+        print(f"error: {CONSTELLATION_NAMES[constellation]} {RATE_NAMES[rate]} gets {iterations} iterations, "
+              f"fewer than {MIN_ITERATIONS}", file=sys.stderr)
+    return 1 if short else 0
 
 
 if __name__ == "__main__":

@@ -247,27 +247,27 @@ mode.
 =============  =====  ===  ==  ==  ==
 Mode           Rate   I    G   H   O
 =============  =====  ===  ==  ==  ==
-16-QAM         2/3    328  20  20  38
-16-QAM         3/4    334  20  20  50
-16-QAM         4/5    340  20  20  58
-16-QAM         5/6    344  20  20  39
-16-QAM         9/10   352  20  20  63
-64-QAM         2/3    328  14  20  38
-64-QAM         3/4    334  13  20  50
-64-QAM         4/5    340  13  20  58
-64-QAM         5/6    344  13  20  39
-64-QAM         9/10   352  13  20  63
-256-QAM        2/3    328  10  20  38
-256-QAM        3/4    334  10  20  50
-256-QAM        4/5    340  10  20  58
-256-QAM        5/6    344  10  20  39
-256-QAM        9/10   352  9   20  63
-1024-QAM       3/4    334  8   20  50
-1024-QAM       4/5    340  8   20  58
-1024-QAM       5/6    344  7   20  39
-1024-QAM       9/10   352  7   20  63
-4096-QAM       5/6    344  6   20  39
-4096-QAM       9/10   352  6   20  63
+16-QAM         2/3    328  20  20  37
+16-QAM         3/4    334  20  20  49
+16-QAM         4/5    340  20  20  57
+16-QAM         5/6    344  20  20  38
+16-QAM         9/10   352  20  20  62
+64-QAM         2/3    328  14  20  37
+64-QAM         3/4    334  13  20  49
+64-QAM         4/5    340  13  20  57
+64-QAM         5/6    344  13  20  38
+64-QAM         9/10   352  13  20  62
+256-QAM        2/3    328  10  20  37
+256-QAM        3/4    334  10  20  49
+256-QAM        4/5    340  10  20  57
+256-QAM        5/6    344  10  20  38
+256-QAM        9/10   352  9   20  62
+1024-QAM       3/4    334  8   20  49
+1024-QAM       4/5    340  8   20  57
+1024-QAM       5/6    344  7   20  38
+1024-QAM       9/10   352  7   20  62
+4096-QAM       5/6    344  6   20  38
+4096-QAM       9/10   352  6   20  62
 =============  =====  ===  ==  ==  ==
 
 Lane groups

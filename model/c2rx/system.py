@@ -248,12 +248,19 @@ def receive(case, messages, times, stopped=False):
     failed = 0
     iterations = {}
     relocks = list(model.relocks)
+    # iteration credit of the slice, cleared at a relock and before a frame
+    # after a loss. The decoder clears it only for a frame cut short at its
+    # input, which makes no difference while frames stop below G.
+    pool = ldpc.IterationPool()
     for frame in interleave.frames_from_outputs(model.outputs, output_times):
         # a relock comes at least one outage after the last frame before it,
         # so its flush reaches the parser between the two frames
         while relocks and relocks[0] <= frame["start"]:
             parser.flush()
             relocks.pop(0)
+            pool.clear()
+        if frame["mark"]:
+            pool.clear()
         time = frame["time"]
         constellation, rate = frame["constellation"], frame["rate"]
         cells = [split_cell(data) for data in frame["cells"]]
@@ -261,8 +268,7 @@ def receive(case, messages, times, stopped=False):
         q_raw = np.array([cell[1] for cell in cells])
         csi = np.array([cell[2] for cell in cells])
         llrs = interleave.deinterleave_llrs(qam.demap(i_raw, q_raw, csi, constellation), constellation)
-        code = ldpc.code(rate)
-        info, used, ok = code.decode(llrs, ldpc.max_iterations(constellation, rate))
+        info, used, ok, _ = pool.decode(llrs, constellation, rate)
         iterations[used] = iterations.get(used, 0) + 1
         failed += not ok
         before = len(parser.records)

@@ -11,6 +11,9 @@ package ldpc_tables_pkg;
   localparam int RATE_LAYERS [5] = '{20, 15, 12, 10, 6};
   localparam int CYCLES_PER_ITERATION [5] = '{326, 332, 338, 342, 350};
   localparam int SCHEDULE_OVERHEAD = 2;
+  localparam int ITERATION_CYCLES [5] = '{328, 334, 340, 344, 352};
+  localparam int STOP_OVERSHOOT [5] = '{37, 49, 57, 38, 62};
+  localparam int CREDIT_MAX = 800;
 
   typedef struct packed {
     logic       layer_last;
@@ -899,6 +902,36 @@ package ldpc_tables_pkg;
       {4'd3, 4'd4}: iterations = 5'd7;
       {4'd4, 4'd3}: iterations = 5'd6;
       {4'd4, 4'd4}: iterations = 5'd6;
+      default: iterations = 5'd0;
+    endcase
+    return iterations;
+  endfunction
+
+  function automatic logic [4:0] iteration_ceiling(input logic [3:0] constellation,
+                                                   input logic [3:0] rate);
+    logic [4:0] iterations;
+    case ({constellation, rate})
+      {4'd0, 4'd0}: iterations = 5'd20;
+      {4'd0, 4'd1}: iterations = 5'd20;
+      {4'd0, 4'd2}: iterations = 5'd20;
+      {4'd0, 4'd3}: iterations = 5'd20;
+      {4'd0, 4'd4}: iterations = 5'd20;
+      {4'd1, 4'd0}: iterations = 5'd20;
+      {4'd1, 4'd1}: iterations = 5'd20;
+      {4'd1, 4'd2}: iterations = 5'd20;
+      {4'd1, 4'd3}: iterations = 5'd20;
+      {4'd1, 4'd4}: iterations = 5'd20;
+      {4'd2, 4'd0}: iterations = 5'd20;
+      {4'd2, 4'd1}: iterations = 5'd20;
+      {4'd2, 4'd2}: iterations = 5'd20;
+      {4'd2, 4'd3}: iterations = 5'd20;
+      {4'd2, 4'd4}: iterations = 5'd20;
+      {4'd3, 4'd1}: iterations = 5'd20;
+      {4'd3, 4'd2}: iterations = 5'd20;
+      {4'd3, 4'd3}: iterations = 5'd20;
+      {4'd3, 4'd4}: iterations = 5'd20;
+      {4'd4, 4'd3}: iterations = 5'd20;
+      {4'd4, 4'd4}: iterations = 5'd20;
       default: iterations = 5'd0;
     endcase
     return iterations;
