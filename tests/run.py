@@ -46,10 +46,10 @@ HRAM_SOURCES = ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv", "tb
 BENCHES = [
     Bench("ldpc_decoder", "tb_ldpc_decoder",
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_decoder.sv"],
-          vectors="tests/cases/ldpc/*.vec", timeout=900),
+          vectors="tests/cases/ldpc/*.vec tests/cases/ldpc/*.stream", timeout=900),
     Bench("ldpc_decoder_long", "tb_ldpc_decoder",
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_decoder.sv"],
-          vectors="tests/cases/ldpc/*.vec", quick=False, timeout=3600,
+          vectors="tests/cases/ldpc/*.vec tests/cases/ldpc/*.stream", quick=False, timeout=3600,
           plusargs=["+rounds=20", "+load_frames=300", "+load_seeds=3", "+time_limit_us=2000000"]),
     Bench("hyperram_model", "tb_hyperram_model",
           ["tb/models/hyperram_model.sv", "tb/hyperram_model/tb_hyperram_model.sv"]),

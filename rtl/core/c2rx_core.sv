@@ -186,6 +186,7 @@ module c2rx_core
   logic [1:0]  dec_out_slice [2];
   logic [3:0]  dec_out_rate [2];
   logic [2:0]  dec_ev_ok [2], dec_ev_failed [2], dec_ev_max_iter [2];
+  logic [5:0]  credit_clear;
 
   // marks of the frames inside each decoder, queued per slice in arrival order
   logic [5:0]  frame_open, open_mark, open_void, carry_mark;
@@ -255,6 +256,7 @@ module c2rx_core
       .in_abort         (word_abort[FIRST +: 3]),
       .in_constellation (word_constellation[FIRST:FIRST+2]),
       .in_rate          (word_rate[FIRST:FIRST+2]),
+      .credit_clear     (credit_clear[FIRST +: 3]),
       .out_valid        (dec_out_valid[decoder]),
       .out_ready        (dec_out_ready[decoder]),
       .out_word         (dec_out_word[decoder]),
@@ -471,6 +473,21 @@ module c2rx_core
     .ev_group_packet_out, .ev_group_gap, .ev_group_reacquire,
     .ev_lost_write, .ev_retry_read, .ev_read_dropped
   );
+
+  // iteration credit clears of the decoders, registered for their
+  // synchronizers. The absent event is held for three cycles so that dec_clk
+  // samples it.
+  logic [5:0] absent_recent [2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      absent_recent <= '{default: '0};
+      credit_clear  <= '1;
+    end else begin
+      absent_recent[0] <= ev_absent;
+      absent_recent[1] <= absent_recent[0];
+      credit_clear     <= ~slice_locked | ev_absent | absent_recent[0] | absent_recent[1];
+    end
 
   // boundary senders and one relay stage each on the core side; the shell's
   // receive buffers are sized for one relay

@@ -13,6 +13,7 @@ module ldpc_decoder
   input  logic [2:0]               in_abort,
   input  logic [3:0]               in_constellation [3],
   input  logic [3:0]               in_rate [3],
+  input  logic [2:0]               credit_clear,
 
   output logic                     out_valid,
   input  logic                     out_ready,
@@ -33,6 +34,29 @@ module ldpc_decoder
   localparam int OUTPUT_DEPTH = 16;
   localparam int TAG_BITS = 14;
   localparam int OUTPUT_WIDTH = TAG_BITS - 1 + 64;
+
+  // the pool gives at most two iterations beyond G
+  if (CREDIT_MAX >= 3 * ITERATION_CYCLES[0] || CREDIT_MAX >= 1024) begin : g_pool_check
+    $error("ldpc pool credit buys more than two iterations or does not fit 10 bits");
+  end
+
+  function automatic logic [1:0] headroom(input logic [3:0] constellation, input logic [3:0] rate);
+    logic [4:0] spare;
+    spare = iteration_ceiling(constellation, rate) - max_iterations(constellation, rate);
+    return spare > 5'd2 ? 2'd2 : spare[1:0];
+  endfunction
+
+  function automatic logic [10:0] rate_cycles(input logic [2:0] rate);
+    logic [10:0] cycles = '0;
+    for (int index = 0; index < 5; index++) if (rate == 3'(index)) cycles = 11'(ITERATION_CYCLES[index]);
+    return cycles;
+  endfunction
+
+  function automatic logic [6:0] rate_overshoot(input logic [2:0] rate);
+    logic [6:0] cycles = '0;
+    for (int index = 0; index < 5; index++) if (rate == 3'(index)) cycles = 7'(STOP_OVERSHOOT[index]);
+    return cycles;
+  endfunction
 
   // input hold registers, one word per slice
   logic [2:0]               hold_full, hold_first, hold_writable, hold_complete, hold_ends_frame;
@@ -58,6 +82,7 @@ module ldpc_decoder
   logic [2:0] slice_slot [3];
   logic [2:0] slice_rate [3];
   logic [4:0] slice_limit [3];
+  logic [1:0] slice_headroom [3];
   logic [5:0] hold_index [3];
   logic [2:0] eligible, discard;
 
@@ -79,6 +104,7 @@ module ldpc_decoder
   logic [1:0]               stage_slice;
   logic [2:0]               stage_rate;
   logic [4:0]               stage_limit;
+  logic [1:0]               stage_headroom;
 
   assign consume = pick_valid && (!stage_valid || load_accept);
 
@@ -115,6 +141,7 @@ module ldpc_decoder
   logic [1:0]       slot_slice [SLOTS];
   logic [2:0]       slot_rate [SLOTS];
   logic [4:0]       slot_limit [SLOTS];
+  logic [1:0]       slot_headroom [SLOTS];
   logic             slot_ok [SLOTS];
   logic [4:0]       slot_iterations [SLOTS];
   logic [2:0]       free_slot;
@@ -177,6 +204,9 @@ module ldpc_decoder
   logic [2:0]          done_slot;
   logic [4:0]          done_iterations;
   logic [4:0]          output_credit;
+  logic                limit_take, limit_raise;
+  logic [2:0]          limit_slot;
+  logic [4:0]          raised_limit;
 
   ldpc_schedule #(.TAG_BITS(TAG_BITS)) u_schedule (
     .clk                   (clk),
@@ -186,6 +216,10 @@ module ldpc_decoder
     .frame_slot            (frame_slot),
     .frame_rate            (slot_rate[frame_slot]),
     .frame_iteration_limit (slot_limit[frame_slot]),
+    .limit_take            (limit_take),
+    .limit_slot            (limit_slot),
+    .limit_raise           (limit_raise),
+    .raised_limit          (raised_limit),
     .stop                  (done_valid && !done_final),
     .stop_tag              (done_tag),
     .unload_valid          (done_count != 4'd0),
@@ -373,7 +407,7 @@ module ldpc_decoder
         done_tail                                <= done_tail + 3'd1;
         ev_frame_ok[slot_slice[done_slot]]       <= done_ok;
         ev_frame_failed[slot_slice[done_slot]]   <= !done_ok;
-        ev_frame_max_iter[slot_slice[done_slot]] <= done_iterations == slot_limit[done_slot];
+        ev_frame_max_iter[slot_slice[done_slot]] <= done_final && !done_ok;
       end
       if (unload_take) done_head <= done_head + 3'd1;
       done_count <= done_count + 4'(done_valid) - 4'(unload_take);
@@ -404,6 +438,7 @@ module ldpc_decoder
       if (consume && load_pick == 2'(slice) && hold_first[slice]) begin
         slice_rate[slice]  <= hold_rate[slice][2:0];
         slice_limit[slice] <= max_iterations(hold_constellation[slice], hold_rate[slice]);
+        slice_headroom[slice] <= headroom(hold_constellation[slice], hold_rate[slice]);
       end
     end
 
@@ -413,6 +448,7 @@ module ldpc_decoder
       stage_complete <= hold_complete[load_pick];
       stage_rate     <= slice_rate[load_pick];
       stage_limit    <= slice_limit[load_pick];
+      stage_headroom <= slice_headroom[load_pick];
     end
 
     if (allocate) slice_slot[allocate_pick] <= free_slot;
@@ -420,7 +456,8 @@ module ldpc_decoder
     if (load_complete) begin
       slot_slice[stage_address[8:6]] <= stage_slice;
       slot_rate[stage_address[8:6]]  <= stage_rate;
-      slot_limit[stage_address[8:6]] <= stage_limit;
+      slot_limit[stage_address[8:6]]    <= stage_limit;
+      slot_headroom[stage_address[8:6]] <= stage_headroom;
       ready_queue[ready_tail]        <= stage_address[8:6];
     end
 
@@ -430,4 +467,112 @@ module ldpc_decoder
       done_queue[done_tail]      <= done_slot;
     end
   end
+
+  // iteration pool, one credit per slice in cycles. A frame takes its slice's
+  // credit when its first iteration has been read and settles it when its
+  // decoding ends. Frames are decoded one at a time and settle within about
+  // 40 cycles of their last read, so one set of pool registers serves all.
+  logic [2:0]         clear_level, input_clear, credit_zero;
+  logic [9:0]         credit [3];
+  logic               pool_busy, pool_cleared, pool_extend, settle, pool_stop;
+  logic [1:0]         pool_slice, pool_headroom, extension;
+  logic [2:0]         pool_rate;
+  logic [4:0]         pool_guarantee, pool_iterations;
+  logic [9:0]         pool_credit;
+  logic [10:0]        step;
+  logic signed [12:0] settled;
+  logic [9:0]         settled_credit;
+
+  sync_bits #(.WIDTH(3)) u_credit_clear (.clk, .rst_n(control_rst_n), .d(credit_clear), .q(clear_level));
+
+  assign credit_zero = clear_level | input_clear;
+  assign step = rate_cycles(pool_rate);
+
+  always_comb begin
+    if (11'(pool_credit) >= 2 * step)  extension = 2'd2;
+    else if (11'(pool_credit) >= step) extension = 2'd1;
+    else                               extension = 2'd0;
+    if (extension > pool_headroom) extension = pool_headroom;
+  end
+
+  // a frame that stops three or more iterations below G fills the credit
+  always_comb begin
+    settled = $signed(13'(pool_credit)) - (pool_stop ? $signed(13'(rate_overshoot(pool_rate))) : 13'sd0);
+    case (5'(pool_iterations - pool_guarantee))
+      5'd2:    settled = settled - $signed(13'(2 * step));
+      5'd1:    settled = settled - $signed(13'(step));
+      5'd0:    settled = settled;
+      5'd31:   settled = settled + $signed(13'(step));
+      5'd30:   settled = settled + $signed(13'(2 * step));
+      default: settled = 13'(CREDIT_MAX);
+    endcase
+    if (settled > 13'(CREDIT_MAX)) settled_credit = 10'(CREDIT_MAX);
+    else if (settled < 0)          settled_credit = '0;
+    else                           settled_credit = settled[9:0];
+  end
+
+  always_ff @(posedge clk or negedge control_rst_n)
+    if (!control_rst_n) begin
+      input_clear  <= '0;
+      credit       <= '{default: '0};
+      pool_busy    <= 1'b0;
+      pool_cleared <= 1'b0;
+      pool_extend  <= 1'b0;
+      limit_raise  <= 1'b0;
+      settle       <= 1'b0;
+    end else begin
+      // an abort, a last word before the 60th or a first word inside a frame
+      for (int slice = 0; slice < 3; slice++)
+        input_clear[slice] <= in_valid[slice] && in_ready[slice] &&
+                              (in_abort[slice] || (in_first[slice] && receiving[slice]) ||
+                               (in_last[slice] && (in_first[slice] || word_count[slice] != 6'(LAST_WORD))));
+
+      pool_extend <= limit_take;
+      limit_raise <= pool_extend;
+      settle      <= done_valid;
+
+      if (limit_take) begin
+        pool_busy    <= 1'b1;
+        pool_cleared <= 1'b0;
+      end else if (pool_busy && credit_zero[pool_slice]) begin
+        pool_cleared <= 1'b1;
+      end
+      if (settle) pool_busy <= 1'b0;
+
+      for (int slice = 0; slice < 3; slice++)
+        if (credit_zero[slice])
+          credit[slice] <= '0;
+        else if (settle && pool_slice == 2'(slice))
+          credit[slice] <= pool_cleared ? '0 : settled_credit;
+    end
+
+  always_ff @(posedge clk) begin
+    if (limit_take) begin
+      pool_slice     <= slot_slice[limit_slot];
+      pool_rate      <= slot_rate[limit_slot];
+      pool_guarantee <= slot_limit[limit_slot];
+      pool_headroom  <= slot_headroom[limit_slot];
+      pool_credit    <= credit_zero[slot_slice[limit_slot]] ? '0 : credit[slot_slice[limit_slot]];
+    end
+    if (pool_extend) raised_limit <= pool_guarantee + 5'(extension);
+    if (done_valid) begin
+      pool_iterations <= done_iterations;
+      pool_stop       <= done_ok && !done_final;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (control_rst_n) begin
+      if (limit_take && pool_busy)
+        $error("ldpc_decoder: a frame takes its credit before the frame ahead of it is settled");
+      if (done_valid && (!pool_busy || slot_slice[done_slot] != pool_slice))
+        $error("ldpc_decoder: a frame of slot %0d ends without having taken its credit", done_slot);
+      if (done_valid && !done_ok && done_iterations < slot_limit[done_slot])
+        $error("ldpc_decoder: a frame of slot %0d ends after %0d iterations, none clean, below its guarantee of %0d",
+               done_slot, done_iterations, slot_limit[done_slot]);
+      if (settle && settled < 0)
+        $error("ldpc_decoder: slice %0d settles at a credit of %0d", pool_slice, settled);
+    end
+`endif
 endmodule

@@ -12,6 +12,11 @@ module ldpc_schedule
   input  logic [2:0]          frame_rate,
   input  logic [4:0]          frame_iteration_limit,
 
+  output logic                limit_take,
+  output logic [2:0]          limit_slot,
+  input  logic                limit_raise,
+  input  logic [4:0]          raised_limit,
+
   input  logic                stop,
   input  logic                stop_tag,
 
@@ -161,6 +166,12 @@ module ldpc_schedule
   assign frame_end = layer_end && (stopping || kill || (last_layer && final_iteration));
   assign steal = layer_end && !frame_end && service_due && steal_holdoff == 6'd0;
 
+  // the pool raises the limit a few cycles into the second iteration. The
+  // schedule has then decided only that the second and third iterations are
+  // not the last, which holds because every guarantee is at least 4.
+  assign limit_take = iteration_end && iteration == 5'd1;
+  assign limit_slot = slot;
+
   assign unload_issue = !issue && unload_valid && unload_credit;
   assign service_reset = !(load_pending || (unload_valid && unload_credit)) || load_accept || unload_issue;
   assign unload_last = unload_column == unload_last_column;
@@ -246,6 +257,8 @@ module ldpc_schedule
         stopping <= 1'b1;
       end
 
+      if (limit_raise && active) iteration_limit <= raised_limit;
+
       // read issue; the second pass reads the layer's entries again
       if (issue) begin
         frame_first <= 1'b0;
@@ -322,6 +335,29 @@ module ldpc_schedule
       unload_last_column <= 6'd59 - 6'(rate_layers(unload_rate));
       if (unload_issue) unload_column <= unload_last ? 6'd0 : unload_column + 6'd1;
     end
+
+`ifndef SYNTHESIS
+  // a clean stop may hold the schedule no longer than the overshoot that the
+  // pool charges for it, counted from the last read of the clean iteration
+  int overshoot;
+  int frame_guarantee;
+
+  always_ff @(posedge clk) begin
+    if (iteration_end) overshoot <= 1;
+    else               overshoot <= overshoot + 1;
+    if (start) frame_guarantee <= int'(pending_limit);
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      if ((end_now || (frame_end && (stopping || kill))) && overshoot > STOP_OVERSHOOT[rate])
+        $error("ldpc_schedule: a clean stop at rate %0d overshoots by %0d cycles, more than %0d", rate, overshoot,
+               STOP_OVERSHOOT[rate]);
+      if (frame_end && !(stopping || kill) && int'(iteration) < frame_guarantee)
+        $error("ldpc_schedule: a frame ends after %0d iterations, below its guarantee of %0d", iteration,
+               frame_guarantee);
+    end
+`endif
 
   // read pipeline: decision, table ROM, rotation, memory address
   typedef struct packed {

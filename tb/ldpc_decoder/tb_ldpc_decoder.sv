@@ -22,6 +22,7 @@ module tb_ldpc_decoder;
   logic [2:0]               in_abort = '0;
   logic [3:0]               in_constellation [3];
   logic [3:0]               in_rate [3];
+  logic [2:0]               credit_clear = '0;
   logic                     out_valid;
   logic                     out_ready = 1'b0;
   logic [63:0]              out_word;
@@ -39,37 +40,59 @@ module tb_ldpc_decoder;
     .clk(clk), .rst_n(rst_n),
     .in_valid(in_valid), .in_ready(in_ready), .in_word(in_word), .in_first(in_first),
     .in_last(in_last), .in_abort(in_abort), .in_constellation(in_constellation), .in_rate(in_rate),
+    .credit_clear(credit_clear),
     .out_valid(out_valid), .out_ready(out_ready), .out_word(out_word), .out_first(out_first),
     .out_last(out_last), .out_slice(out_slice), .out_ok(out_ok), .out_iterations(out_iterations),
     .out_rate(out_rate),
     .ev_frame_ok(ev_frame_ok), .ev_frame_failed(ev_frame_failed), .ev_frame_max_iter(ev_frame_max_iter)
   );
 
-  // vectors
+  // vectors; a frame holds one result for every limit E that the pool can
+  // give it, G upwards, with the words of all results in one queue
   typedef struct {
     string                    source;
+    string                    name;
+    int                       number;
     logic [3:0]               constellation;
     logic [3:0]               rate;
-    int                       max_iterations;
+    int                       guarantee;
     logic [WORD_LLR_BITS-1:0] llr [WORDS_IN];
-    int                       iterations;
-    bit                       ok;
+    int                       results;
+    int                       iterations [3];
+    bit                       ok [3];
     logic [63:0]              data [$];
   } frame_t;
 
   frame_t frames [$];
+  int     frame_by_name [string];
+
+  function automatic int pool_limits(input logic [3:0] constellation, input logic [3:0] rate);
+    int top;
+    top = int'(max_iterations(constellation, rate)) + CREDIT_MAX / (CYCLES_PER_ITERATION[rate] + SCHEDULE_OVERHEAD);
+    if (top > int'(iteration_ceiling(constellation, rate))) top = int'(iteration_ceiling(constellation, rate));
+    return top - int'(max_iterations(constellation, rate)) + 1;
+  endfunction
 
   function automatic int info_words(input logic [3:0] rate);
     return (LDPC_COLUMNS - block_rows(rate)) * LDPC_Z / 64;
   endfunction
 
   task automatic read_vector_file(input string path);
-    int     fd, words, line_number, ok_field, count;
-    string  line;
+    int     fd, words, line_number, ok_field, count, limit, number;
+    string  line, name;
     frame_t frame;
     frame_t blank;
     bit     open_frame;
     byte    tag;
+
+    name = path;
+    for (int index = path.len() - 1; index >= 0; index--)
+      if (path[index] == "/") begin
+        name = path.substr(index + 1, path.len() - 1);
+        break;
+      end
+    name = name.substr(0, name.len() - 5);
+    number = 0;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -87,7 +110,9 @@ module tb_ldpc_decoder;
           if (open_frame) finish_frame(frame, path, line_number);
           frame = blank;
           frame.source = $sformatf("%s:%0d", path, line_number);
-          count = $sscanf(line, "F %d %d %d", frame.constellation, frame.rate, frame.max_iterations);
+          frame.name = name;
+          frame.number = number++;
+          count = $sscanf(line, "F %d %d %d", frame.constellation, frame.rate, frame.guarantee);
           if (count != 3) vector_error(path, line_number, "bad F line");
           words = 0;
           open_frame = 1'b1;
@@ -99,12 +124,18 @@ module tb_ldpc_decoder;
         end
         "E": begin
           if (!open_frame || words != WORDS_IN) vector_error(path, line_number, "E line before 60 L lines");
-          if ($sscanf(line, "E %d %d", frame.iterations, ok_field) != 2) vector_error(path, line_number, "bad E line");
-          frame.ok = ok_field != 0;
+          if (frame.data.size() != frame.results * info_words(frame.rate))
+            vector_error(path, line_number, "E line before the D lines of the result before");
+          if ($sscanf(line, "E %d %d %d", limit, count, ok_field) != 3) vector_error(path, line_number, "bad E line");
+          if (frame.results >= 3 || limit != frame.guarantee + frame.results)
+            vector_error(path, line_number, $sformatf("limit %0d out of order", limit));
+          frame.iterations[frame.results] = count;
+          frame.ok[frame.results] = ok_field != 0;
+          frame.results++;
         end
         "D": begin
           logic [63:0] word;
-          if (!open_frame) vector_error(path, line_number, "D line outside a frame");
+          if (!open_frame || frame.results == 0) vector_error(path, line_number, "D line outside a result");
           if ($sscanf(line, "D %h", word) != 1) vector_error(path, line_number, "bad D line");
           frame.data.push_back(word);
         end
@@ -116,9 +147,67 @@ module tb_ldpc_decoder;
   endtask
 
   task automatic finish_frame(input frame_t frame, input string path, input int line_number);
-    if (frame.data.size() != info_words(frame.rate))
-      vector_error(path, line_number, $sformatf("%0d D lines, K/64 is %0d", frame.data.size(), info_words(frame.rate)));
+    if (frame.data.size() != frame.results * info_words(frame.rate))
+      vector_error(path, line_number, $sformatf("%0d D lines for %0d results, K/64 is %0d", frame.data.size(),
+                                                frame.results, info_words(frame.rate)));
+    if (frame.guarantee != int'(max_iterations(frame.constellation, frame.rate)) ||
+        frame.results != pool_limits(frame.constellation, frame.rate))
+      vector_error(path, line_number, $sformatf("G %0d with %0d results, the tables give G %0d and %0d limits",
+                                                frame.guarantee, frame.results,
+                                                max_iterations(frame.constellation, frame.rate),
+                                                pool_limits(frame.constellation, frame.rate)));
+    frame_by_name[$sformatf("%s %0d", frame.name, frame.number)] = frames.size();
     frames.push_back(frame);
+  endtask
+
+  // pool streams: a frame of a vector file with its expected limit,
+  // iterations and ok, or a clear of the slice's credit
+  typedef struct {
+    string source;
+    bit    clear;
+    int    slice;
+    int    frame;
+    int    limit;
+    int    iterations;
+    bit    ok;
+  } stream_t;
+
+  stream_t stream [$];
+
+  task automatic read_stream_file(input string path);
+    int      fd, line_number, number, ok_field;
+    string   line, name;
+    stream_t item;
+    stream_t blank;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("ldpc_decoder: cannot open %s", path);
+      $fatal(1, "stream file missing");
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (line.len() < 2 || line[0] == "#") continue;
+      item = blank;
+      item.source = $sformatf("%s:%0d", path, line_number);
+      if (line[0] == "C") begin
+        if ($sscanf(line, "C %d", item.slice) != 1) vector_error(path, line_number, "bad C line");
+        item.clear = 1'b1;
+      end else if (line[0] == "S") begin
+        if ($sscanf(line, "S %d %s %d %d %d %d", item.slice, name, number, item.limit, item.iterations,
+                    ok_field) != 6)
+          vector_error(path, line_number, "bad S line");
+        if (!frame_by_name.exists($sformatf("%s %0d", name, number)))
+          vector_error(path, line_number, $sformatf("no frame %0d in %s", number, name));
+        item.frame = frame_by_name[$sformatf("%s %0d", name, number)];
+        item.ok = ok_field != 0;
+      end else begin
+        vector_error(path, line_number, "unknown line");
+      end
+      if (item.slice < 0 || item.slice > 2) vector_error(path, line_number, "slice out of range");
+      stream.push_back(item);
+    end
+    $fclose(fd);
   endtask
 
   // a vector that cannot be read stops the bench without a summary line, so
@@ -130,6 +219,7 @@ module tb_ldpc_decoder;
 
   task automatic load_vectors();
     string listing, path;
+    string streams [$];
     int    fd;
     if (!$value$plusargs("vectors=%s", listing)) begin
       $display("ldpc_decoder: no +vectors=<list file>");
@@ -144,9 +234,11 @@ module tb_ldpc_decoder;
       while (path.len() > 0 && (path[path.len() - 1] == "\n" || path[path.len() - 1] == "\r"
                                 || path[path.len() - 1] == " "))
         path = path.substr(0, path.len() - 2);
-      if (path.len() > 0) read_vector_file(path);
+      if (path.len() > 7 && path.substr(path.len() - 7, path.len() - 1) == ".stream") streams.push_back(path);
+      else if (path.len() > 0) read_vector_file(path);
     end
     $fclose(fd);
+    foreach (streams[index]) read_stream_file(streams[index]);
     if (frames.size() == 0) begin
       $display("ldpc_decoder: the vector files hold no frame");
       $fatal(1, "no vectors");
@@ -155,12 +247,17 @@ module tb_ldpc_decoder;
 
   // input drivers, one per slice. A queue entry is a frame index in bits
   // 15:0, and for a cut frame the words to send in bits 23:16 and how the
-  // frame ends in bits 27:24.
+  // frame ends in bits 27:24. An entry from a pool stream has bit 28 set and
+  // its stream index in bits 47:32. A clear entry raises credit_clear of the
+  // slice for a few cycles. Clears and cut frames wait until every earlier
+  // frame of the slice has come out, so that they fall between two frames.
   localparam int END_NORMAL = 0;
   localparam int END_ABORT = 1;
   localparam int END_EARLY_LAST = 2;
   localparam int END_RESTART = 3;
   localparam int END_BAD_MODE = 4;
+  localparam int END_CLEAR = 5;
+  localparam int CLEAR_CYCLES = 6;
 
   value_queue  to_send [3];
   int unsigned sent_count [3];
@@ -172,14 +269,68 @@ module tb_ldpc_decoder;
   int          current_word [3];
   int          current_length [3];
   int          current_end [3];
+  longint      current_entry [3];
+  int          clear_cycles [3];
   bit          busy [3];
 
   function automatic longint cut_frame(input int index, input int words, input int ending);
     return longint'(index) | (longint'(words) << 16) | (longint'(ending) << 24);
   endfunction
 
-  // frames sent and not yet seen at the output, per slice
+  function automatic longint stream_entry(input int index);
+    return stream[index].clear ? cut_frame(0, 0, END_CLEAR) | (64'd1 << 28) | (longint'(index) << 32)
+                               : longint'(stream[index].frame) | (64'd1 << 28) | (longint'(index) << 32);
+  endfunction
+
+  // frames sent and not yet seen at the output, per slice, each with its
+  // limit E in bits 20:16
   value_queue  expected [3];
+
+  // the pool rule, run on each slice's frames in the order they are sent
+  int pool_credit [3];
+  int pool_frames [3];
+
+  function automatic int pool_limit(input int slice, input frame_t frame);
+    int cycles, limit;
+    cycles = CYCLES_PER_ITERATION[frame.rate] + SCHEDULE_OVERHEAD;
+    limit = frame.guarantee + pool_credit[slice] / cycles;
+    if (limit > int'(iteration_ceiling(frame.constellation, frame.rate)))
+      limit = int'(iteration_ceiling(frame.constellation, frame.rate));
+    return limit;
+  endfunction
+
+  function automatic void pool_settle(input int slice, input frame_t frame, input int limit);
+    int cycles, iterations, credit;
+    cycles = CYCLES_PER_ITERATION[frame.rate] + SCHEDULE_OVERHEAD;
+    iterations = frame.iterations[limit - frame.guarantee];
+    credit = pool_credit[slice] + (frame.guarantee - iterations) * cycles;
+    if (frame.ok[limit - frame.guarantee] && iterations < limit) credit -= STOP_OVERSHOOT[frame.rate];
+    check(credit >= 0, $sformatf("%s: the pool rule gives slice %0d a credit of %0d", frame.source, slice, credit));
+    pool_credit[slice] = credit > CREDIT_MAX ? CREDIT_MAX : credit;
+    pool_frames[slice]++;
+  endfunction
+
+  function automatic void frame_complete(input int slice, input longint entry);
+    frame_t frame;
+    int     limit;
+    frame = frames[entry[15:0]];
+    limit = pool_limit(slice, frame);
+    if (entry[28]) begin
+      stream_t item;
+      item = stream[entry[47:32]];
+      check(item.limit == limit && item.iterations == frame.iterations[limit - frame.guarantee] &&
+            item.ok == frame.ok[limit - frame.guarantee],
+            $sformatf("%s: the model gives limit %0d, %0d iterations, ok %0d; the bench %0d, %0d, %0d", item.source,
+                      item.limit, item.iterations, item.ok, limit, frame.iterations[limit - frame.guarantee],
+                      frame.ok[limit - frame.guarantee]));
+    end
+    pool_settle(slice, frame, limit);
+    expected[slice].push(longint'(entry[15:0]) | (longint'(limit) << 16));
+  endfunction
+
+  function automatic bit needs_quiet(input longint entry);
+    return int'(entry[27:24]) inside {END_ABORT, END_EARLY_LAST, END_RESTART, END_CLEAR};
+  endfunction
 
   for (genvar slice = 0; slice < 3; slice++) begin : gen_driver
     initial begin
@@ -196,25 +347,41 @@ module tb_ldpc_decoder;
           if (current_word[slice] >= current_length[slice] + (current_end[slice] == END_ABORT)) begin
             busy[slice] = 1'b0;
             if (current_end[slice] == END_NORMAL) begin
-              expected[slice].push(current_frame[slice]);
+              frame_complete(slice, current_entry[slice]);
               sent_count[slice]++;
+            end else if (current_end[slice] != END_BAD_MODE) begin
+              pool_credit[slice] = 0;
             end
           end
         end
         if (in_reset) begin
           if (busy[slice] && current_word[slice] > 0) busy[slice] = 1'b0;
         end
+        if (clear_cycles[slice] > 0) begin
+          clear_cycles[slice]--;
+          if (clear_cycles[slice] == 0) begin
+            credit_clear[slice] = 1'b0;
+            busy[slice] = 1'b0;
+          end
+        end
         #0.1;
-        if (!busy[slice] && to_send[slice].size() > 0) begin
+        if (!busy[slice] && to_send[slice].size() > 0 &&
+            !(needs_quiet(to_send[slice].front()) && expected[slice].size() > 0)) begin
           longint entry;
           entry = to_send[slice].pop();
+          current_entry[slice] = entry;
           current_frame[slice] = entry[15:0];
           current_length[slice] = entry[23:16] == 0 ? WORDS_IN : int'(entry[23:16]);
           current_end[slice] = int'(entry[27:24]);
           current_word[slice] = 0;
           busy[slice] = 1'b1;
+          if (current_end[slice] == END_CLEAR) begin
+            credit_clear[slice] = 1'b1;
+            clear_cycles[slice] = CLEAR_CYCLES;
+            pool_credit[slice] = 0;
+          end
         end
-        if (busy[slice]) begin
+        if (busy[slice] && clear_cycles[slice] == 0) begin
           frame_t frame;
           bit     abort_word;
           frame = frames[current_frame[slice]];
@@ -242,7 +409,7 @@ module tb_ldpc_decoder;
   int unsigned received_slice [3];
   int unsigned ok_frames [3];
   int unsigned failed_frames [3];
-  int unsigned max_frames [3];
+  int unsigned extended_frames [3];
   int unsigned ev_ok_count [3];
   int unsigned ev_failed_count [3];
   int unsigned ev_max_count [3];
@@ -250,6 +417,7 @@ module tb_ldpc_decoder;
   int          out_index = 0;
   int          out_frame_slice = 0;
   int unsigned out_frame_index = 0;
+  int          out_frame_limit = 0;
   bit          flip_expected = 1'b0;
   longint      last_cycles [$];
   longint      cycle = 0;
@@ -272,6 +440,7 @@ module tb_ldpc_decoder;
   task automatic output_word();
     frame_t      frame;
     logic [63:0] word;
+    int          result, words;
     if (out_first) begin
       if (in_frame) fail($sformatf("out_first inside a frame of slice %0d", out_frame_slice));
       in_frame = 1'b1;
@@ -287,36 +456,45 @@ module tb_ldpc_decoder;
         in_frame = 1'b0;
         return;
       end
-      out_frame_index = expected[out_frame_slice].pop();
+      begin
+        longint unsigned entry;
+        entry = expected[out_frame_slice].pop();
+        out_frame_index = entry[15:0];
+        out_frame_limit = int'(entry[20:16]);
+      end
     end else if (!in_frame) begin
       fail("output word outside a frame");
       return;
     end
 
     frame = frames[out_frame_index];
+    result = out_frame_limit - frame.guarantee;
+    words = info_words(frame.rate);
     check(out_slice == out_frame_slice, $sformatf("out_slice changed inside a frame (%0d, %0d)", out_frame_slice, out_slice));
     check(out_rate == frame.rate, $sformatf("%s: out_rate %0d, expected %0d", frame.source, out_rate, frame.rate));
-    check(out_ok == frame.ok, $sformatf("%s: out_ok %0d, expected %0d", frame.source, out_ok, frame.ok));
-    check(out_iterations == 5'(frame.iterations),
-          $sformatf("%s: out_iterations %0d, expected %0d", frame.source, out_iterations, frame.iterations));
-    if (out_index < frame.data.size()) begin
-      word = frame.data[out_index];
+    check(out_ok == frame.ok[result], $sformatf("%s: out_ok %0d, expected %0d at limit %0d", frame.source, out_ok,
+                                                frame.ok[result], out_frame_limit));
+    check(out_iterations == 5'(frame.iterations[result]),
+          $sformatf("%s: out_iterations %0d, expected %0d at limit %0d", frame.source, out_iterations,
+                    frame.iterations[result], out_frame_limit));
+    if (out_index < words) begin
+      word = frame.data[result * words + out_index];
       if (flip_expected && received == 3 && out_index == 7) word[0] = ~word[0];
       check(out_word == word, $sformatf("%s slice %0d word %0d: %h, expected %h", frame.source, out_frame_slice,
                                         out_index, out_word, word));
     end else begin
-      fail($sformatf("%s: more than %0d output words", frame.source, frame.data.size()));
+      fail($sformatf("%s: more than %0d output words", frame.source, words));
     end
-    check(out_last == (out_index == frame.data.size() - 1),
-          $sformatf("%s: out_last %0d at word %0d of %0d", frame.source, out_last, out_index, frame.data.size()));
+    check(out_last == (out_index == words - 1),
+          $sformatf("%s: out_last %0d at word %0d of %0d", frame.source, out_last, out_index, words));
     out_index++;
     if (out_last) begin
       in_frame = 1'b0;
       received++;
       received_slice[out_frame_slice]++;
-      if (frame.ok) ok_frames[out_frame_slice]++;
+      if (frame.ok[result]) ok_frames[out_frame_slice]++;
       else failed_frames[out_frame_slice]++;
-      if (frame.iterations == frame.max_iterations) max_frames[out_frame_slice]++;
+      if (frame.iterations[result] > frame.guarantee) extended_frames[out_frame_slice]++;
       last_cycles.push_back(cycle);
     end
   endtask
@@ -325,15 +503,15 @@ module tb_ldpc_decoder;
     for (int slice = 0; slice < 3; slice++) begin
       ok_frames[slice] = 0;
       failed_frames[slice] = 0;
-      max_frames[slice] = 0;
+      extended_frames[slice] = 0;
       ev_ok_count[slice] = 0;
       ev_failed_count[slice] = 0;
       ev_max_count[slice] = 0;
     end
   endtask
 
-  // frame_max_iter is not tied to ok, so it is bounded by the failed frames
-  // and by the frames that ran to the maximum
+  // a frame without a clean iteration always ends at its limit, so
+  // frame_max_iter counts exactly the failed frames
   task automatic check_counts(input string what);
     repeat (20) @(posedge clk);
     for (int slice = 0; slice < 3; slice++) begin
@@ -343,9 +521,9 @@ module tb_ldpc_decoder;
       check(ev_failed_count[slice] == failed_frames[slice],
             $sformatf("%s, slice %0d: %0d frame_failed events for %0d failed frames", what, slice,
                       ev_failed_count[slice], failed_frames[slice]));
-      check(ev_max_count[slice] >= failed_frames[slice] && ev_max_count[slice] <= max_frames[slice],
-            $sformatf("%s, slice %0d: %0d max_iter events, %0d failed frames, %0d at the maximum", what, slice,
-                      ev_max_count[slice], failed_frames[slice], max_frames[slice]));
+      check(ev_max_count[slice] == failed_frames[slice],
+            $sformatf("%s, slice %0d: %0d max_iter events for %0d failed frames", what, slice, ev_max_count[slice],
+                      failed_frames[slice]));
     end
   endtask
 
@@ -375,7 +553,10 @@ module tb_ldpc_decoder;
     #($urandom_range(1, 9) * 1.0);
     rst_n = 1'b0;
     in_reset = 1'b1;
-    for (int slice = 0; slice < 3; slice++) expected[slice].clear();
+    for (int slice = 0; slice < 3; slice++) begin
+      expected[slice].clear();
+      pool_credit[slice] = 0;
+    end
     in_frame = 1'b0;
     repeat (cycles) @(posedge clk);
     #(PERIOD / 4.0);
@@ -401,8 +582,8 @@ module tb_ldpc_decoder;
     real    per_frame, load;
     iterations = int'(max_iterations(constellation, rate));
     foreach (frames[index])
-      if (frames[index].constellation == constellation && frames[index].rate == rate && !frames[index].ok
-          && frames[index].iterations == iterations)
+      if (frames[index].constellation == constellation && frames[index].rate == rate
+          && !frames[index].ok[frames[index].results - 1])
         limited.push_back(index);
     if (limited.size() == 0) begin
       fail($sformatf("constellation %0d rate %0d: no vector frame runs to the limit of %0d", constellation, rate,
@@ -412,9 +593,11 @@ module tb_ldpc_decoder;
     cycles_per_iteration = CYCLES_PER_ITERATION[rate] + SCHEDULE_OVERHEAD;
     budget = budget_cycles(constellation);
 
-    // the slices start a random distance apart
+    // the slices start a random distance apart, with no credit, so that
+    // every frame runs G iterations
     last_cycles.delete();
     for (int slice = 0; slice < 3; slice++) begin
+      to_send[slice].push(cut_frame(0, 0, END_CLEAR));
       for (int index = slice; index < count; index += 3) begin
         int pick;
         pick = limited[$urandom_range(0, limited.size() - 1)];
@@ -441,6 +624,15 @@ module tb_ldpc_decoder;
           $sformatf("constellation %0d rate %0d: %.1f loading cycles per frame over the %0d of the limit",
                     constellation, rate, load, load_cycles(constellation, rate)));
   endtask
+
+  // longest clean stop per rate, read from the schedule
+  int stop_longest [5];
+
+  always @(posedge clk)
+    if (rst_n && (dut.u_schedule.end_now ||
+                  (dut.u_schedule.frame_end && (dut.u_schedule.stopping || dut.u_schedule.kill))))
+      if (dut.u_schedule.overshoot > stop_longest[dut.u_schedule.rate])
+        stop_longest[dut.u_schedule.rate] = dut.u_schedule.overshoot;
 
   int     rounds;
   int     load_frames;
@@ -478,7 +670,7 @@ module tb_ldpc_decoder;
     begin
       int failing;
       failing = 0;
-      foreach (frames[index]) failing += !frames[index].ok;
+      foreach (frames[index]) failing += !frames[index].ok[frames[index].results - 1];
       check(failing > 0, "no vector frame that fails to converge");
     end
 
@@ -504,6 +696,19 @@ module tb_ldpc_decoder;
     end
     drain("interleaved frames", 3000000);
     check_counts("interleaved frames");
+
+    // pool streams, each frame checked against the model's pool of its slice
+    clear_counts();
+    foreach (stream[index]) to_send[stream[index].slice].push(stream_entry(index));
+    drain("pool streams", 3000000);
+    check_counts("pool streams");
+    check(stream.size() > 0, "no pool stream");
+    begin
+      int extended;
+      extended = extended_frames[0] + extended_frames[1] + extended_frames[2];
+      check(extended > 0, "no frame of the pool streams ran beyond its guarantee");
+      note($sformatf("pool streams: %0d entries, %0d frames beyond G", stream.size(), extended));
+    end
 
     // resets in mid-frame
     for (int trial = 0; trial < 3; trial++) begin
@@ -549,6 +754,9 @@ module tb_ldpc_decoder;
     check_counts("full load");
     note($sformatf("%0d frames received (%0d, %0d, %0d per slice)", received, received_slice[0],
                    received_slice[1], received_slice[2]));
+    for (int rate = 0; rate < 5; rate++)
+      note($sformatf("rate %0d: longest clean stop %0d cycles after the clean iteration, O = %0d", rate,
+                     stop_longest[rate], STOP_OVERSHOOT[rate]));
     finish_bench();
   end
 
