@@ -85,9 +85,22 @@ frame sent on its ``out_slice``, and every word, ``out_ok``,
 ``out_iterations`` and ``out_rate`` (checked on every word), ``out_first``
 and ``out_last`` are compared. The frame events are counted per slice:
 ``ev_frame_ok`` and ``ev_frame_failed`` must equal the ok and failed frames,
-and ``ev_frame_max_iter`` must lie between the failed frames and the frames
-that ran to their limit. The bench also checks that the vectors hold every
+and so must ``ev_frame_max_iter`` the failed frames, because a frame without
+a clean iteration always ends at its limit. The bench also checks that the vectors hold every
 allowed pair of variant A and at least one frame that does not converge.
+
+Each vector frame holds one result for every limit that the iteration pool
+can give it (G to G + 2, at most H). The bench runs the pool rule of the unit
+document on each slice's frames in the order they are sent and expects the
+result at the limit that the rule gives. Clears from ``credit_clear`` and cut
+frames are sent only when every earlier frame of the slice has come out, so
+that each falls between two frames of the slice. ``tests/cases/ldpc/pool.stream``
+holds three runs of three slices with the limit, iterations and ``ok`` that
+``model/ldpc.py`` gives each frame from its slice's stream alone: one slice
+whose frames all fail beside two near their threshold at 1024-QAM 9/10 (R14),
+a 16-QAM slice beside two 4096-QAM slices (R17), and mode changes and clears
+within a slice. The bench checks that its own rule agrees with the model on
+every frame of these runs, and that some frames run beyond G.
 
 Three resets are asserted at random points of a busy run. During reset
 ``in_ready`` and ``out_valid`` must be low. Every slice offers the first word

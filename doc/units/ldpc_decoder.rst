@@ -182,27 +182,32 @@ O       overshoot of a clean stop, the schedule cycles from the last read of the
 ======  ===========================================================================
 
 L is the loading and unloading allowance of the mode (``load_cycles()``).
-O depends on the rate only. It is the sum of the two-cycle hold between
-iterations and the layers of the next iteration that the schedule reads
-before the stop reaches it. The stop comes d + P + 8 cycles after the last
-read of an iteration whose last layer has d circulants: 5 cycles to the read
-address, d + P to the last write and 3 to the stop request. The generator derives O from the same timeline as the
-schedule's holds, and the schedule asserts in simulation that no clean stop
-takes longer.
+O depends on the rate only. After the last read of a clean iteration the
+schedule goes on with the two-cycle hold between iterations and the layers
+of the next iteration until the stop reaches it, and then finishes the layer
+it is reading. The stop comes d + P + 8 cycles after the last read of an
+iteration whose last layer has d circulants: 5 cycles to the read address,
+d + P to the last write and 3 to the stop request. The generator derives O
+from the same timeline as the schedule's holds, with the 4 idle cycles of a
+load or unload steal at any layer end that the 48-cycle spacing allows. The
+schedule asserts in simulation that no clean stop takes longer, and the
+decoder bench reaches O in four of the five rates.
 
 Limit
 ~~~~~
 
-When a frame of slice *s* has completed its first iteration, the decoder
-takes the slice's credit C and sets the frame's limit to
+At the end of a frame's first iteration, in the cycle in which its last read
+is issued, the decoder takes the credit C of the frame's slice *s* and sets
+the frame's limit to
 
     E = min(H, G + floor(C / I)).
 
-Because I is at least 328 and C at most 800, floor(C / I) is 0, 1 or 2. Every
-earlier frame of the slice has been settled by then, because the decoder
-takes one frame at a time and settles a frame within a few tens of cycles of
-its last read. The frame stops at its first clean iteration n ≤ E. If no
-iteration up to E is clean, it ends after E iterations with ``out_ok`` low.
+The new limit reaches the schedule two cycles later. Because I is at least
+328 and C at most 800, floor(C / I) is 0, 1 or 2. Every earlier frame of the
+slice has been settled by then, because the decoder takes one frame at a time
+and settles a frame within 50 cycles of its last read. The frame stops at its
+first clean iteration n ≤ E. If no iteration up to E is clean, it ends after
+E iterations with ``out_ok`` low.
 A frame never ends below G without a clean iteration.
 
 Settlement
@@ -410,7 +415,7 @@ cycles for 54 words.
 Reset
 -----
 
-``rst_n`` clears every slot, queue and buffer. In reset ``in_ready`` and
+``rst_n`` clears every slot, queue, buffer and credit. In reset ``in_ready`` and
 ``out_valid`` are low and no event is pulsed. Frames that were loading,
 queued, decoding or waiting for output are lost without an event. After
 release every slot is free, ``in_ready`` rises in the third cycle and a word

@@ -470,8 +470,8 @@ module ldpc_decoder
 
   // iteration pool, one credit per slice in cycles. A frame takes its slice's
   // credit when its first iteration has been read and settles it when its
-  // decoding ends. Frames are decoded one at a time and settle within about
-  // 40 cycles of their last read, so one set of pool registers serves all.
+  // decoding ends. Frames are decoded one at a time and settle within 50
+  // cycles of their last read, so one set of pool registers serves all.
   logic [2:0]         clear_level, input_clear, credit_zero;
   logic [9:0]         credit [3];
   logic               pool_busy, pool_cleared, pool_extend, settle, pool_stop;
