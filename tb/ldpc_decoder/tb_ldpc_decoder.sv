@@ -694,7 +694,7 @@ module tb_ldpc_decoder;
         to_send[slice].push(order[index]);
       end
     end
-    drain("interleaved frames", 3000000);
+    drain("interleaved frames", longint'(rounds) * frames.size() * 8000);
     check_counts("interleaved frames");
 
     // pool streams, each frame checked against the model's pool of its slice
