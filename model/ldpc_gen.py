@@ -22,14 +22,15 @@ SCHEDULE_OVERHEAD = 2
 # one 4096-QAM frame period of a slice, the longest that any frame may decode
 FRAME_CYCLES_LIMIT = 7200
 
-# loading and unloading cycles per frame of each allowed mode (constellation, rate), the
-# largest of the long decoder bench plus its margin (runs/ldpc_decoder_32.md)
+# loading and unloading cycles per frame of each allowed mode (constellation, rate): twice the
+# largest figure of the long decoder bench on three seeds, rounded up to a multiple of 8
+# (runs/ldpc_decoder_32.md)
 LOAD_CYCLES = {
-    (0, 0): 134, (0, 1): 134, (0, 2): 134, (0, 3): 134, (0, 4): 134,
-    (1, 0): 134, (1, 1): 134, (1, 2): 134, (1, 3): 134, (1, 4): 134,
-    (2, 0): 134, (2, 1): 134, (2, 2): 134, (2, 3): 134, (2, 4): 134,
-    (3, 1): 134, (3, 2): 134, (3, 3): 134, (3, 4): 134,
-    (4, 3): 134, (4, 4): 134,
+    (0, 0): 120, (0, 1): 160, (0, 2): 160, (0, 3): 160, (0, 4): 104,
+    (1, 0): 120, (1, 1): 160, (1, 2): 136, (1, 3): 128, (1, 4): 72,
+    (2, 0): 120, (2, 1): 136, (2, 2): 104, (2, 3): 80, (2, 4): 96,
+    (3, 1): 104, (3, 2): 96, (3, 3): 96, (3, 4): 104,
+    (4, 3): 104, (4, 4): 104,
 }
 MAX_GAP = 31
 PIPE_WRITE_DELAY = 10
@@ -40,9 +41,10 @@ CREDIT_MAX = 800
 # iteration to the stop request in the schedule
 READ_ISSUE_DELAY = 5
 STOP_DELAY = 3
-# ldpc_schedule: idle cycles added at a layer end for loading and unloading, and their spacing
-STEAL_CYCLES = 4
-STEAL_HOLDOFF = 48
+# idle cycles that ldpc_schedule adds at a layer end for loading and unloading, and their
+# least spacing (runs/ldpc_decoder_32.md)
+STEAL_CYCLES = 1
+STEAL_HOLDOFF = 32
 SEED = 20261221
 MATRIX_ATTEMPTS = 3
 WEIGHT_CANDIDATES = 64
@@ -388,8 +390,9 @@ def stop_overshoot(layers, gaps, pipe):
     Every choice of steals that keeps their spacing is tried. Those before the clean iteration's
     last layer end are left free, which can only raise the figure."""
     worst = 0
-    for size in range(4):
-        for steals in itertools.combinations(range(4), size):
+    ends = range(min(len(layers), 8))
+    for size in range(len(ends) + 1):
+        for steals in itertools.combinations(ends, size):
             cycles, times = stop_timeline(layers, gaps, pipe, steals)
             if all(b - a >= STEAL_HOLDOFF for a, b in zip(times, times[1:])):
                 worst = max(worst, cycles)
@@ -612,6 +615,8 @@ def write_package(codes, pipe, read_after, path):
         f"  localparam int ITERATION_CYCLES [5] = {array(c['cycles'] + SCHEDULE_OVERHEAD for c in codes)};",
         f"  localparam int STOP_OVERSHOOT [5] = {array(c['overshoot'] for c in codes)};",
         f"  localparam int CREDIT_MAX = {CREDIT_MAX};",
+        f"  localparam int STEAL_CYCLES = {STEAL_CYCLES};",
+        f"  localparam int STEAL_HOLDOFF = {STEAL_HOLDOFF};",
         "",
         "  typedef struct packed {",
         "    logic       layer_last;",

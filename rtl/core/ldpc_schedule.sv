@@ -54,10 +54,13 @@ module ldpc_schedule
   localparam int RATES = 5;
 
   // extra idle cycles added at a layer end when loading or unloading has
-  // waited too long, and the minimum spacing of such steals
+  // waited too long (STEAL_CYCLES), and the minimum spacing of such steals
+  // (STEAL_HOLDOFF), both from the table package because the overshoot of a
+  // clean stop is derived from them. One cycle at a time wastes least: at
+  // full load only one slice is loading as a rule, and its input register
+  // refills every second cycle, so longer steals went half unused
+  // (runs/ldpc_decoder_32.md).
   localparam int SERVICE_PATIENCE = 16;
-  localparam int STEAL_CYCLES = 4;
-  localparam int STEAL_HOLDOFF = 48;
 
   // code tables
   typedef struct packed {

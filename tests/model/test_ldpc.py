@@ -241,14 +241,15 @@ def test_stop_overshoot_covers_every_steal_choice():
         gaps = [gap for _, gap, _ in code.layers]
         plain, _ = ldpc_gen.stop_timeline(layers, gaps, ldpc_gen.PIPE_WRITE_DELAY, ())
         worst = ldpc.stop_overshoot(rate)
-        assert plain <= worst <= plain + ldpc_gen.STEAL_CYCLES
+        # the stop comes within two steal spacings, so two steals at most delay it
+        assert plain <= worst <= plain + 2 * ldpc_gen.STEAL_CYCLES
         # the stop comes after the hold between iterations and within the next iteration
         assert plain > ldpc_gen.SCHEDULE_OVERHEAD
 
 
 def test_pool_rule_by_hand():
-    # 4096-QAM 9/10: G = 6, I = 352, O = 62, H = 20
-    assert (ldpc.max_iterations(4, 4), ldpc.iteration_cycles(4), ldpc.stop_overshoot(4)) == (6, 352, 62)
+    # 4096-QAM 9/10: G = 6, I = 352, O = 59, H = 20
+    assert (ldpc.max_iterations(4, 4), ldpc.iteration_cycles(4), ldpc.stop_overshoot(4)) == (6, 352, 59)
     pool = ldpc.IterationPool()
     assert pool.limit(4, 4) == 6
     pool.settle(4, 4, 6, 2, True)
@@ -260,14 +261,17 @@ def test_pool_rule_by_hand():
     pool.settle(4, 4, 6, 6, False)
     assert pool.credit == 96
     pool.settle(4, 4, 6, 5, True)
-    assert pool.credit == 96 + 352 - 62
+    assert pool.credit == 96 + 352 - 59
     assert pool.limit(4, 4) == 7
     pool.settle(4, 4, 7, 6, True)
-    assert pool.credit == 386 - 62
+    assert pool.credit == 389 - 59
     pool.settle(4, 4, 6, 6, True)
-    assert pool.credit == 324
-    # a mode change keeps the cycles: 1024-QAM 5/6 has I = 344, G = 7
-    assert pool.limit(3, 3) == 7 + 324 // 344
+    assert pool.credit == 330
+    # a mode change keeps the cycles: 256-QAM 9/10 has I = 352, G = 9
+    assert pool.limit(2, 4) == 9
+    pool.settle(2, 4, 9, 3, True)
+    assert pool.credit == 800
+    assert pool.limit(4, 4) == 8
     pool.clear()
     assert pool.credit == 0 and pool.limit(4, 4) == 6
 
