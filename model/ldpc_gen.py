@@ -37,9 +37,9 @@ PIPE_WRITE_DELAY = 10
 
 # iteration pool: the most credit a slice may hold, in cycles
 CREDIT_MAX = 800
-# ldpc_schedule: cycles from a read's issue to its read address, and from the last write of an
+# ldpc_schedule: cycles from a read's decision to its read address, and from the last write of an
 # iteration to the stop request in the schedule
-READ_ISSUE_DELAY = 5
+READ_DELAY = 5
 STOP_DELAY = 3
 # idle cycles that ldpc_schedule adds at a layer end for loading and unloading, and their
 # least spacing (runs/ldpc_decoder_32.md)
@@ -364,7 +364,7 @@ def stop_timeline(layers, gaps, pipe, steals):
     d = len(layers[-1])
     start = layer_starts(layers, gaps, pipe, 2)[-1]
     last = start + PASSES * d - 1
-    stop = last + READ_ISSUE_DELAY + d + pipe + STOP_DELAY
+    stop = last + READ_DELAY + d + pipe + STOP_DELAY
     port_free = start + (PASSES + 1) * d + pipe + 1
     boundary = last
     times = []

@@ -226,9 +226,9 @@ decoder bench comes within one cycle of O in every rate.
 Limit
 ~~~~~
 
-At the end of a frame's first iteration, in the cycle in which its last read
-is issued, the decoder takes the credit C of the frame's slice *s* and sets
-the frame's limit to
+At the end of a frame's first iteration, in the cycle in which the schedule
+decides its last read, the decoder takes the credit C of the frame's slice *s*
+and sets the frame's limit to
 
     E = min(H, G + floor(C / I)).
 
