@@ -55,6 +55,22 @@ BENCHES = [
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_load.sv"],
           vectors="tests/cases/ldpc_load/*.load", quick=False, timeout=3600,
           plusargs=["+time_limit_us=400000"]),
+    Bench("ldpc_pool", "tb_ldpc_pool",
+          ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],
+          vectors=" ".join(f"tests/cases/ldpc_pool/{name}.pool" for name in
+                           ("converge_seed1", "converge_seed2", "failing_slice_0", "failing_slice_2", "mode_changes",
+                            "dropped_idle", "reset", "credit_clear", "clear_in_frame")),
+          quick=False, timeout=3600, plusargs=["+time_limit_us=400000"]),
+    Bench("ldpc_pool_dropped_queued", "tb_ldpc_pool",
+          ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],
+          vectors="tests/cases/ldpc_pool/dropped_queued.pool", quick=False, plusargs=["+time_limit_us=400000"]),
+    Bench("ldpc_pool_refused", "tb_ldpc_pool",
+          ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],
+          vectors="tests/cases/ldpc_pool/refused.pool", quick=False, plusargs=["+time_limit_us=400000"]),
+    # one frame of this case is expected an iteration late, and the bench must see it
+    Bench("ldpc_pool_planted", "tb_ldpc_pool",
+          ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],
+          vectors="tests/cases/ldpc_pool_planted/*.pool", must_fail_with="ldpc_pool_frames"),
     Bench("hyperram_model", "tb_hyperram_model",
           ["tb/models/hyperram_model.sv", "tb/hyperram_model/tb_hyperram_model.sv"]),
     Bench("hyperram_ctrl", "tb_hyperram_ctrl", HRAM_SOURCES, ecp5=True, plusargs=["+time_limit_us=40000"]),
@@ -206,6 +222,13 @@ KNOWN_MISSES = {
                      "while the model takes the packets as still followed (doc/units/bb_parser.rst, Lost packets)",
     "top_b/b_stats": "STATS_FRAME_LOSS of group 1 reads 1 where the lost-packet rule gives 3, and group event 4 reads 2 "
                      "where 4 are due: the spoiled frame of slice 1 follows two empty data fields, as in a_noise",
+    "ldpc_pool_dropped_queued": "a frame dropped at the input clears its slice's credit at once, before a frame of the "
+                                "slice queued ahead of it has taken its credit, so that frame ends at G where the "
+                                "reference gives it the slice's credit (four frames back to back; the paced run "
+                                "passes)",
+    "ldpc_pool_refused": "frames offered back to back after a frame of a refused mode find their slice's credit "
+                         "cleared, where a refused frame must leave it as it is (twelve frames in the three "
+                         "slices; the paced run passes)",
 }
 
 
