@@ -120,6 +120,17 @@ measured over the last three quarters of 24 frames, must not exceed the
 cycles per frame of the specification, 28,800 / m ``dec_clk`` cycles for m
 bits per cell (2,400 at 4096-QAM).
 
+The pool bench (``tb_ldpc_pool``) checks the iteration pool against a
+reference written from the unit document alone
+(``tests/model/pool_reference.py``). Its cases in ``tests/cases/ldpc_pool/``
+are written by ``tests/model/pool_vectors.py`` from frames whose first clean
+iteration is known, and each is run twice, once paced at the frame rate and
+once with every frame offered back to back. They cover three slices
+converging near threshold, a slice whose frames all fail, mode changes,
+frames dropped at the input with and without a frame of the slice queued
+ahead, refused frames, resets, and ``credit_clear`` between and inside
+frames. A planted case with one expected count off by one must fail.
+
 HyperRAM model
 ~~~~~~~~~~~~~~
 

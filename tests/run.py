@@ -222,13 +222,6 @@ KNOWN_MISSES = {
                      "while the model takes the packets as still followed (doc/units/bb_parser.rst, Lost packets)",
     "top_b/b_stats": "STATS_FRAME_LOSS of group 1 reads 1 where the lost-packet rule gives 3, and group event 4 reads 2 "
                      "where 4 are due: the spoiled frame of slice 1 follows two empty data fields, as in a_noise",
-    "ldpc_pool_dropped_queued": "a frame dropped at the input clears its slice's credit at once, before a frame of the "
-                                "slice queued ahead of it has taken its credit, so that frame ends at G where the "
-                                "reference gives it the slice's credit (four frames back to back; the paced run "
-                                "passes)",
-    "ldpc_pool_refused": "frames offered back to back after a frame of a refused mode find their slice's credit "
-                         "cleared, where a refused frame must leave it as it is (twelve frames in the three "
-                         "slices; the paced run passes)",
 }
 
 

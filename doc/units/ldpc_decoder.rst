@@ -219,9 +219,9 @@ iteration whose last layer has d circulants: 5 cycles to the read address,
 d + P to the last write and 3 to the stop request. The generator derives O
 from the same timeline as the schedule's holds, with a load or unload steal
 of any length from 1 to ``STEAL_CYCLES`` cycles at any layer end that their
-spacing (``STEAL_HOLDOFF``) allows. O is 37, 49, 58, 38 and 62 cycles for
-rates 2/3 to 9/10. The schedule asserts in simulation that no clean stop takes longer, and the
-decoder bench comes within one cycle of O in every rate.
+spacing (``STEAL_HOLDOFF``) allows. The schedule asserts in simulation
+that no clean stop takes longer, and the decoder bench reports the longest
+clean stop of every rate.
 
 Limit
 ~~~~~
@@ -267,11 +267,15 @@ The credit of slice *s* is set to 0:
   slice's link is not locked and when the merger marks the slice absent. The
   decoder synchronizes it into ``dec_clk`` with two flip-flops.
 
-A clear between the take of a frame's credit and its settlement makes the
-settlement 0, as if the clear came after the frame. A clear therefore always
-falls between two frames of the slice in the model. A frame whose mode has no
-iterations is dropped without a change of credit. A change of mode leaves the
-credit as it is, since credit is kept in cycles.
+A dropped frame clears the credit at its own place in the slice's stream.
+Frames of the slice that were loaded before it still take and settle the
+credit, and the next frame of the slice that is loaded whole takes 0. The
+decoder keeps the clear pending per slice and hands it to that frame with its
+slot. A ``credit_clear`` between the take of a frame's credit and its
+settlement makes the settlement 0, as if the clear came after the frame. A
+clear therefore always falls between two frames of the slice in the model.
+A frame whose mode has no iterations is dropped without a change of credit.
+A change of mode leaves the credit as it is, since credit is kept in cycles.
 
 Figures
 ~~~~~~~
@@ -281,27 +285,27 @@ With the committed tables H is 20 in every mode.
 =============  =====  ===  ==  ==  ==
 Mode           Rate   I    G   H   O
 =============  =====  ===  ==  ==  ==
-16-QAM         2/3    328  20  20  34
-16-QAM         3/4    334  20  20  46
+16-QAM         2/3    328  20  20  37
+16-QAM         3/4    334  20  20  49
 16-QAM         4/5    340  20  20  58
-16-QAM         5/6    344  20  20  35
-16-QAM         9/10   352  20  20  59
-64-QAM         2/3    328  14  20  34
-64-QAM         3/4    334  13  20  46
+16-QAM         5/6    344  20  20  38
+16-QAM         9/10   352  20  20  62
+64-QAM         2/3    328  14  20  37
+64-QAM         3/4    334  13  20  49
 64-QAM         4/5    340  13  20  58
-64-QAM         5/6    344  13  20  35
-64-QAM         9/10   352  13  20  59
-256-QAM        2/3    328  10  20  34
-256-QAM        3/4    334  10  20  46
+64-QAM         5/6    344  13  20  38
+64-QAM         9/10   352  13  20  62
+256-QAM        2/3    328  10  20  37
+256-QAM        3/4    334  10  20  49
 256-QAM        4/5    340  10  20  58
-256-QAM        5/6    344  10  20  35
-256-QAM        9/10   352  9   20  59
-1024-QAM       3/4    334  8   20  46
+256-QAM        5/6    344  10  20  38
+256-QAM        9/10   352  9   20  62
+1024-QAM       3/4    334  8   20  49
 1024-QAM       4/5    340  8   20  58
-1024-QAM       5/6    344  8   20  35
-1024-QAM       9/10   352  7   20  59
-4096-QAM       5/6    344  6   20  35
-4096-QAM       9/10   352  6   20  59
+1024-QAM       5/6    344  7   20  38
+1024-QAM       9/10   352  7   20  62
+4096-QAM       5/6    344  6   20  38
+4096-QAM       9/10   352  6   20  62
 =============  =====  ===  ==  ==  ==
 
 Lane groups

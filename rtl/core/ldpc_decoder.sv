@@ -87,7 +87,7 @@ module ldpc_decoder
   logic [4:0] slice_limit [3];
   logic [1:0] slice_headroom [3];
   logic [5:0] hold_index [3];
-  logic [2:0] eligible, discard;
+  logic [2:0] eligible, discard, clear_pending;
 
   always_comb
     for (int slice = 0; slice < 3; slice++) begin
@@ -108,6 +108,7 @@ module ldpc_decoder
   logic [2:0]               stage_rate;
   logic [4:0]               stage_limit;
   logic [1:0]               stage_headroom;
+  logic                     stage_cleared;
 
   assign consume = pick_valid && (!stage_valid || load_accept);
 
@@ -145,6 +146,7 @@ module ldpc_decoder
   logic [2:0]       slot_rate [SLOTS];
   logic [4:0]       slot_limit [SLOTS];
   logic [1:0]       slot_headroom [SLOTS];
+  logic             slot_cleared [SLOTS];
   logic             slot_ok [SLOTS];
   logic [4:0]       slot_iterations [SLOTS];
   logic [2:0]       free_slot;
@@ -453,6 +455,7 @@ module ldpc_decoder
       stage_rate     <= slice_rate[load_pick];
       stage_limit    <= slice_limit[load_pick];
       stage_headroom <= slice_headroom[load_pick];
+      stage_cleared  <= clear_pending[load_pick];
     end
 
     if (allocate) slice_slot[allocate_pick] <= free_slot;
@@ -462,6 +465,7 @@ module ldpc_decoder
       slot_rate[stage_address[8:6]]  <= stage_rate;
       slot_limit[stage_address[8:6]]    <= stage_limit;
       slot_headroom[stage_address[8:6]] <= stage_headroom;
+      slot_cleared[stage_address[8:6]]  <= stage_cleared;
       ready_queue[ready_tail]        <= stage_address[8:6];
     end
 
@@ -476,7 +480,7 @@ module ldpc_decoder
   // credit when its first iteration has been read and settles it when its
   // decoding ends. Frames are decoded one at a time and settle within 50
   // cycles of their last read, so one set of pool registers serves all.
-  logic [2:0]         clear_level, input_clear, credit_zero;
+  logic [2:0]         clear_level, input_clear;
   logic [9:0]         credit [3];
   logic               pool_busy, pool_cleared, pool_extend, settle, pool_stop;
   logic [1:0]         pool_slice, pool_headroom, extension;
@@ -489,7 +493,6 @@ module ldpc_decoder
 
   sync_bits #(.WIDTH(3)) u_credit_clear (.clk, .rst_n(control_rst_n), .d(credit_clear), .q(clear_level));
 
-  assign credit_zero = clear_level | input_clear;
   assign step = rate_cycles(pool_rate);
 
   always_comb begin
@@ -517,19 +520,29 @@ module ldpc_decoder
 
   always_ff @(posedge clk or negedge control_rst_n)
     if (!control_rst_n) begin
-      input_clear  <= '0;
-      credit       <= '{default: '0};
-      pool_busy    <= 1'b0;
-      pool_cleared <= 1'b0;
-      pool_extend  <= 1'b0;
-      limit_raise  <= 1'b0;
-      settle       <= 1'b0;
+      input_clear   <= '0;
+      clear_pending <= '0;
+      credit        <= '{default: '0};
+      pool_busy     <= 1'b0;
+      pool_cleared  <= 1'b0;
+      pool_extend   <= 1'b0;
+      limit_raise   <= 1'b0;
+      settle        <= 1'b0;
     end else begin
       // an abort, a last word before the 60th or a first word inside a frame
       for (int slice = 0; slice < 3; slice++)
         input_clear[slice] <= in_valid[slice] && in_ready[slice] &&
                               (in_abort[slice] || (in_first[slice] && receiving[slice]) ||
                                (in_last[slice] && (in_first[slice] || word_count[slice] != 6'(LAST_WORD))));
+
+      // a dropped frame clears the credit for the next complete frame of its
+      // slice and not at once, because frames of the slice queued ahead of
+      // the drop must still take the credit that they earned
+      for (int slice = 0; slice < 3; slice++)
+        if (input_clear[slice])
+          clear_pending[slice] <= 1'b1;
+        else if (consume && load_pick == 2'(slice) && hold_complete[slice] && slice_limit[slice] != 5'd0)
+          clear_pending[slice] <= 1'b0;
 
       pool_extend <= limit_take;
       limit_raise <= pool_extend;
@@ -538,13 +551,13 @@ module ldpc_decoder
       if (limit_take) begin
         pool_busy    <= 1'b1;
         pool_cleared <= 1'b0;
-      end else if (pool_busy && credit_zero[pool_slice]) begin
+      end else if (pool_busy && clear_level[pool_slice]) begin
         pool_cleared <= 1'b1;
       end
       if (settle) pool_busy <= 1'b0;
 
       for (int slice = 0; slice < 3; slice++)
-        if (credit_zero[slice])
+        if (clear_level[slice])
           credit[slice] <= '0;
         else if (settle && pool_slice == 2'(slice))
           credit[slice] <= pool_cleared ? '0 : settled_credit;
@@ -556,7 +569,8 @@ module ldpc_decoder
       pool_rate      <= slot_rate[limit_slot];
       pool_guarantee <= slot_limit[limit_slot];
       pool_headroom  <= slot_headroom[limit_slot];
-      pool_credit    <= credit_zero[slot_slice[limit_slot]] ? '0 : credit[slot_slice[limit_slot]];
+      pool_credit    <= clear_level[slot_slice[limit_slot]] || slot_cleared[limit_slot] ? '0 :
+                        credit[slot_slice[limit_slot]];
     end
     if (pool_extend) raised_limit <= pool_guarantee + 5'(extension);
     if (done_valid) begin

@@ -285,8 +285,11 @@ module tb_ldpc_pool;
     return constellation == 2 ? 5 : cells_per_frame(4'(constellation)) / 64;
   endfunction
 
+  // the inputs must not change in the time step of a clock edge, or the
+  // decoder can take a word that the bench does not count as sent
   task automatic wait_idle(input int slice);
     while (expected[slice].size() != 0) @(posedge clk);
+    #0.1;
   endtask
 
   // words first to last - 1 of a frame, paced from start as the crossing delivers blocks
@@ -361,7 +364,10 @@ module tb_ldpc_pool;
           next_start = start + frame_period(frame.constellation);
         end
         "W": wait_idle(slice);
-        "G": repeat (entry.values[0]) @(posedge clk);
+        "G": begin
+          repeat (entry.values[0]) @(posedge clk);
+          #0.1;
+        end
         "C": begin
           wait_idle(slice);
           credit_clear[slice] = 1'b1;
