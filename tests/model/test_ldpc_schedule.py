@@ -203,6 +203,10 @@ def package_entries(text):
 
 
 def package_iterations(text):
+    # only the body of max_iterations(), since iteration_ceiling() uses the same case items
+    body = re.search(r"function\s+automatic\s+logic\s*\[4:0\]\s*max_iterations\b(.*?)endfunction", text, re.S)
+    assert body, "no max_iterations function in the package"
+    text = body.group(1)
     found = {}
     for constellation, rate, value in re.findall(r"\{4'd(\d+),\s*4'd(\d+)\}\s*:\s*iterations\s*=\s*5'd(\d+)\s*;", text):
         found[(int(constellation), int(rate))] = int(value)
