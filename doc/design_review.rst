@@ -581,7 +581,17 @@ and the layer-to-layer order is that of the single-pass tables.
        800 cycles, charged by the iterations used and the overshoot of a
        clean stop, and cleared by a ``dec_clk`` reset, a cut or dropped frame
        of the slice, and the slice's absence or loss of lock.
-     - POOL_COVERAGE
+     - ``ldpc_pool`` (cases written from the unit document apart from the RTL,
+       with an independent reference of the rule): random convergence, one
+       slice failing every frame beside two near threshold with each frame's
+       iterations equal to the reference on its own slice's stream, mode
+       changes, cut, dropped and refused frames, ``dec_clk`` resets and
+       clears; the dropped and refused cases failed first and pass since the
+       clear follows the stream order. The decoder bench checks every frame
+       against the model's pool, and simulation checks that no frame ends
+       below G unclean and no clean stop overshoots O (each seen failing
+       once). The margins with the pool are in ``runs/ldpc_fer.md``: 9 modes
+       still lose more than 0.1 dB (known issue 9).
    * - R15
      - A cell-count target does not follow the recorded cause of the
        congestion: cutting the decoders' cells by a fifth with the same

@@ -54,166 +54,100 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-This is release 1.0 of both variants, with the closure work that followed
-it. What is met and what is open is listed below, and every figure names the
-run or command it comes from; the run records are in `runs/`. The RTL of
-release 1.0 is that of commit fe2a789. Since then the merger takes its
-release tests once per group and orders its slices with one carry chain per
-pair (commit d010213, `runs/ooc_merger.md`), the MAC's loader and
-transmitter are pipelined and the register file decodes its read address a
-cycle early (commit e999e76, `runs/shell_mac_timing.md`), and a decoder
-rebuilt for fewer logic cells was placed and taken out again (commit 081bb79,
-`runs/ldpc_decoder_cells.md`). After that the paths that the shell-only
-build and the merger's region showed a third above their clocks were
-pipelined: the MAC's buffer read, sequence number, receive FCS check and
-packet crossing ready, the HyperRAM controller's record update and command
-read, the SPI frame's inputs, the permission of the boundary receive buffers,
-and the merger's admission operands and hold test (commits 8359114 to
-c13fd75, `runs/shell_mac_timing.md`, `runs/ooc_merger.md`). The RTL of this
-state is that of commit c13fd75; the commits after it change documents,
-records and flow scripts only, up to the per-group packet-error and
-arrival-deviation statistics that the requirements add after the release
-(commits d900eb1 to 983b787, `doc/interface.rst`, Group statistics), whose
-runs are given in their rows below. `.ci/run` on a clean clone of commit fff9ff7
-(RTL of c13fd75) with an empty HOME passed in 25 minutes 59 seconds on a
-machine loaded by four full-size runs and six groups of top-level cases
-(load average about 16 on 15 cores): the model and flow tests, the 38
-benches of the quick set with `a_ci` and `b_ci`, lint, synthesis and packing
-of both variants, the boundary and copy checks, and the 9 planted faults.
-Earlier, on the RTL of 5a52aca, a clean clone of commit 30a6372 on a newly
-installed machine with empty build caches passed in 20 minutes 26 seconds.
-Line coverage, the netlist tests and the full-length runs were not run again
-on the RTL of c13fd75, and their rows below name the RTL they ran on.
-`make release`
-was not run as one command: its place-and-route step does not finish, and
-its other parts ran one by one as the rows below say.
+This is release 1.0 of both variants with the closure work that followed it,
+the 32-lane LDPC decoder and the per-group statistics. Every figure below
+names the run or command it comes from; the run records are in `runs/`.
 
-Closure is not met. No netlist since run 19 routes on the LFE5U-85F, so no
-clock is met at full size, and the routed checks (hold, crossings, I/O
-budgets and the shell comparison after routing) have not run on this
-revision (known issue 1).
+The decoders now have 32 lanes and read each layer in two passes of 32
+check rows, bit-exact with the model at the new iteration limits
+(`runs/ldpc_decoder_32.md`, `doc/units/ldpc_decoder.rst`). Each decoder keeps a per-slice iteration pool, which lets a frame run up to two iterations beyond its guarantee on credit that its own slice's earlier frames left (`doc/units/ldpc_decoder.rst`, Iteration pool). The
+register file has per-group packet-error counts by cause and arrival
+deviation peaks with snapshot and clear (`doc/interface.rst`, Group
+statistics). With the 32-lane decoders both variants route on every seed
+tried, and timing-driven placement meets every clock but `core_clk`
+(and `dec_clk` of variant B on some seeds), so closure is not met (known
+issue 1).
+
+The RTL of this state is that of commit cc4fc0a (the pool merged onto the 32-lane decoder, the statistics and the reset copies). `make release` was not run as one command; its parts ran one by one as the rows below say, and the rows name the RTL they ran on.
 
 | Requirement | State |
 |---|---|
-| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers), `constraints/c2rx.lpf` |
+| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| Bit-exact model and vectors | `model/`, every unit boundary; frame-error and iteration runs in `runs/ldpc_fer.md`, `runs/ldpc_iterations.md` |
-| Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`) |
-| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases: each domain reset alone, broadcasts, 256-QAM, silent member, relock over a BLOCK_START, held output and parsers | all 36 cases of `tests/cases/top` ran on the RTL of commit c13fd75 (a clone of commit fff9ff7, 34 cases in six groups side by side with `python3 tests/run.py --only top_a` or `top_b` and `--case`, 36 to 66 minutes per group, and `a_ci` and `b_ci` in its CI run): 34 pass, as on commit 1ca43cd and release 1.0 (commit fe2a789), among them every domain reset alone (`a_reset_hram` and `b_reset_hram` included), `b_reset_links`, broadcasts checked bit by bit, 256-QAM, a member silent from power-up, `a_relock_start`, `b_relock_start` and the output and parser holds; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13) |
-| Review findings | every finding R1 to R13 of the architecture review and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2) |
-| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); at the top level on a clone of commit 1ca43cd (and before on release 1.0) `top_a_hram_early`, `top_a_hram_late`, `top_b_hram_early` and `top_b_hram_late` pass (248 and 270 checks each) and `top_a_hram_untrained` and `top_b_hram_untrained` fail as they must |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); `ldpc_decoder` (408,433 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 5,837,017 checks, 1,966 s) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s with frames at their limit, two seeds, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) pass on the RTL of commit 4984859; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763; in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
+| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane budget at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
+| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool (463,612 checks), `ldpc_pool` runs 11 cases written from the unit document with an independent reference (R14's failing slice beside two near threshold, drops, refusals, resets, clears), and the quick set passed on the pool's branch before the merge; about 300 logic cells per decoder; the top-level cases beyond the quick set ran on the RTL before the pool (known issue 17) |
+| Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
+| Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`); not run again, because no decision order of the merger changed |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic` |
+| Top-level cases | all 38 cases of `tests/cases/top` (`a_*` and `b_*`) ran on the RTL of commit 4984859, the 32-lane decoder with the statistics and before the pool, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 23 to 48 minutes per group): 36 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds, `a_noise` and the statistics cases; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13). With the pool only the quick set (`a_basic`, `a_ci`, `b_basic`, `b_ci`) has run |
+| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass on the RTL of commit 4984859 |
+| Review findings | every finding R1 to R18 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2), R17 in part (known issue 13) |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches last ran on a clone of commit 1ca43cd |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
-| Head-of-line blocking | measured at the full cell rate by output and parser holds (`a_stall_*`, `b_stall_*`): no loss of another slice; parser holds just over the arithmetic margin lose nothing (two listed misses, known issue 13) |
-| I/O budgets | every interface passes on the shell routed with a stand-in core (`doc/io_budgets.rst`: HyperRAM read 0.275 ns at the trained tap, MOSI 6.73 ns, MISO 7.58 ns of margin); not run on a routed full-size variant of this revision |
+| Head-of-line blocking | worked again for the 32-lane decoder (`doc/specification.rst`, Blocking between slices): 92 us of decoder latency and a parser-hold margin of 233 us in one mode, 202 us and 123 us in the worst mix of modes; the `a_stall_*` and `b_stall_*` cases pass on the 32-lane decoder with the two listed misses, but run every slice in one mode (known issue 13) |
+| I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read 0.275 ns at the trained tap, SPI, RGMII, timestamp broadcast) |
 | Lint, synthesis and packing of both variants | in CI |
-| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (474 copies in 10 groups) in CI on both variants |
-| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics, with the causes, when their sum with the released packets is exact, and the deviation against the tracked offset) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); `make lint`, `make synth-a synth-b pack-a pack-b boundary-refuses` (542 and 608 boundary nets, all registered), the 181 model and flow tests and the 38 benches of the quick set (`python3 tests/run.py --quick --jobs 1`, 52 minutes) pass on commit 983b787, and the statistics are checked against the model (`model/c2rx/stats.py`, `doc/units/model.rst`, Group statistics) on the merge of that RTL: `merger` (deviations of every admission, late drops, lost records by slice) and the quick set pass, 38 of 38 benches; `a_stats` (390 checks), `a_faults` (322), `b_faults` (306) and `b_ci` (451) pass; `a_noise` and `b_stats` fail on the lost-packet estimate after an empty data field and are listed misses (known issue 16) |
-| Planted faults | F1 to F9: 9 of 9 caught, each check run to a failing verdict (`make faults` on a clone of commit 9a0723d, and in the CI runs of commits dc0e8c1 and 5b8dba8, the latter on the rewritten merger and MAC, where the lines of F6 and F8 are unchanged); F8 and F9 were drawn in the merger and deinterleaver files of this revision; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics (its mutant passed `top_b`, 673 checks, 1,059 s); `b_ci` now reads them, and a copy of the tree with the F10 mutant fails `b_ci` with 2 failures (STATS_FRAME_LOSS of groups 1 and 2), while `make faults` itself was not run again |
-| Unit timing out of context, inside each unit's region | `flow/ooc.py` (`runs/ooc_summary.md`, `runs/ooc_merger.md`): the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (closest 134.44 MHz), and the merger meets 133.33 MHz in its region on seeds 1 to 4 with its admission operands and hold test registered (commit 584b257: variant A 140.04 to 151.42 MHz, variant B 140.86 to 146.80; before, variant B missed on seed 3 at 132.64); the decoders did not finish placement inside their regions (RTL of commit b3375e8), and the shell regions cannot hold the HyperRAM controller, so neither has an in-region figure (known issue 2) |
-| Shell-only build with the real LPF (R12) | a third above every clock, `flow/ooc.py --only shell --no-shell-regions` on seeds 1 to 4, RTL of commit c13fd75, shell placed anywhere on the die with a stand-in core: every shell clock met, `eth_clk` 173.88 to 178.92 MHz and RXC 202.35 to 214.96 against 167, `core_clk` 134.48 to 146.33 and `hram_clk` 149.12 to 156.05 against 133.33, links 238.3 to 322.2 (`runs/shell_mac_timing.md`, `doc/design_review.rst` R12); before the MAC buffer, sequence number and receive FCS paths, the HyperRAM record update, the SPI frame inputs and the stream buffer permission were pipelined, the MAC missed 167 MHz on both seeds (165.48 at best) and `core_clk` reached 103.67 to 120.02; at the nominal clocks, commit e999e76 met every shell clock on seeds 1 and 2 |
-| Full-size place and route | variant A of commit c13fd75 (79.1% of the logic cells) on seeds 1 to 4 (`runs/pnr_a.md`, run 38): placed, `core_clk` 48.6 to 49.4 MHz and `dec_clk` 48.0 to 59.8 in the placement estimates, router2 as in run 35 (4,852 to 6,866 overused wires at iteration 100, not converging when stopped after 397 to 936 iterations, fewest 1,045 on seed 4); the heap placer does not place the design by wire length (run 37); variant A of commit 1ca43cd (79.3%) on seeds 1 to 4 (run 35): placed, every link clock met in the placement estimates, router2 not converging (best seed 3 at 807 overused wires after 1,772 iterations, 1,057 when stopped at 1,807; seed 1 at 2,695 after 1,156), variant B of the same commit at 4,697 after 478 (`runs/pnr_b.md`, run 7); with the smaller decoder (71.3%, run 34) the overuse doubled; variant A of commit ff77d07 (83.4%) did not converge on four seeds (run 33) |
-| Shell placed once, identical in both variants | variant B of commit 1ca43cd locked to variant A's seed 2 of run 35: all 23,871 shell cells placed alike in the placement dumps (`runs/pnr_b.md`, run 7; run 6 on commit ff77d07: 23,817); not compared after routing, since neither routed |
-| Every clock met at full size, hold, both variants | not met (known issue 1) |
-| Clock crossings and hold from routed delays | checks written and shown failing on bad inputs; last full-size figures from run 19 (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.7% of Verilator's line points (5,217 of 5,285) under the quick set, `python3 tests/run.py --quick --coverage` on a clone of commit 5b8dba8 (RTL of 5a52aca, 38 benches pass); 98.8% on release 1.0 |
-| Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks); before, on the netlists of commit fe2a789 (`tests/netlist.py`): the smoke test passes on variant A (114 checks, 693 s to build, 851 s to run) and variant B (140 checks), with the project's own `TRELLIS_IO` model for the HyperRAM and MDIO pins; the four-state run passes on variant A (74,496 checks); a netlist with `rgmii_txd[0]` inverted fails the smoke test (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | `make full-length` on a clone of commit 1ca43cd: all three pass with the figures of the RTL of commit 513d5d8 (`runs/full_length.md`), 5,484, 1,290 and 2,288 checks; variant A at D = 140 ms 249.4 Mb/s with six slices and a ring peak of 7,158 of 7,281 records with the 20 ms hold on top of D + 99.5 ms; variant A at D = 105 ms catch-up at 408.2 Mb/s after its hold; variant B 207.3 Mb/s at best; no loss in any (known issue 11) |
+| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (13 groups, with the new `core_reset`, `record_reset` and `shell_reset` copies) in CI on both variants |
+| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); FAULT_CI |
+| Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`, known issue 2) |
+| Full-size place and route | with the 32-lane decoder both variants route on every seed tried: variant A by wire length (run 39 of `runs/pnr_a.md`) and timing-driven (runs 40 to 42), variant B likewise (runs 8 to 11 of `runs/pnr_b.md`); run 42 is `make pnr`'s reference run and three seeds locked to its shell, run 11 variant B's seeds 1 and 2 locked to it; every run used `--timing-allow-fail`; variant A has 244,412 routed input pins against 285,393 for the 64-lane netlist (`flow/pin_count.py`) |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,672 shell cells alike on the three locked seeds of variant A; on variant B one cell differs, the timestamp crossing's reset stage whose constant the lock moves to M (known issue 7) |
+| Every clock met at full size, hold, both variants | not met: `core_clk` fails on every routed run (best 94.59 MHz in variant A, run 40, and 96.60 in B, run 9) and variant B's `dec_clk` on some seeds; hold passes on every routed run (known issue 1) |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure on every routed run of this revision (runs 39 to 42 of `runs/pnr_a.md`, runs 8 to 11 of `runs/pnr_b.md`) |
+| Line coverage of the RTL, 90% wanted | 98.7% of Verilator's line points under the quick set on a clone of commit 5b8dba8 (RTL of 5a52aca); not run on this revision |
+| Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks) (`doc/netlist_tests.rst`); not run on this revision |
+| Full-length runs with the 27 MHz reference at its rate | on a clone of commit 1ca43cd (`runs/full_length.md`): all three pass; not run with the 32-lane decoder |
 
-Synthesized resources (Yosys, `make synth-a synth-b pack-a pack-b`; logic
-cells from nextpnr's packer) with the group statistics (commit 983b787), on
-commit c13fd75 before them, and with the RTL of 5a52aca (CI run of commit
-5b8dba8) and release 1.0 (commit fe2a789) for comparison:
-
-| Variant | LUT4 | CCU2C | LUT RAM | FF | EBR | MULT18X18D | Logic cells packed |
-|---|---|---|---|---|---|---|---|
-| A, statistics | 50,344 | 5,279 | 491 | 58,993 | 188 | 6 | 68,243 (81.6%) |
-| B, statistics | 51,376 | 5,433 | 491 | 59,505 | 188 | 6 | 69,639 (83.3%) |
-| A, c13fd75 | 49,210 | 4,912 | 491 | 57,538 | 188 | 6 | 66,163 (79.1%) |
-| B, c13fd75 | 50,101 | 5,066 | 491 | 58,044 | 188 | 6 | 67,418 (80.6%) |
-| A, 5a52aca | 49,385 | 4,873 | 491 | 57,488 | 188 | 6 | 66,220 (79.2%) |
-| B, 5a52aca | 50,223 | 5,027 | 491 | 57,994 | 188 | 6 | 67,422 (80.6%) |
-| A, release 1.0 | 50,613 | 5,833 | 491 | 57,511 | 188 | 6 | 69,760 (83.4%) |
-| B, release 1.0 | 52,219 | 5,987 | 491 | 58,073 | 188 | 6 | 71,730 (85.8%) |
-
-The statistics add 2,080 logic cells and 1,455 flip-flops to variant A and
-2,221 and 1,461 to variant B. Of these, the register file's `group_stats`
-takes 823 LUT4, 289 CCU2C and 1,113 flip-flops synthesized alone, the same in
-both variants because they use one shell netlist, and its snapshot read multiplexer
-is the largest part. The six parsers' lost packet estimate and the merger's
-per-slice lost records take the rest. No place and route has run on this
-netlist.
-
-Run 35 of variant A and run 7 of variant B used the netlists of commit
-1ca43cd, which differ only in the register read decode and the ARP checks
-(66,290 and 67,492 logic cells).
+Resources as packed by nextpnr in run 42 (commit 99eaab7, before the pool, which adds 649 logic cells to variant A (57,201 packed)): variant A 56,555 logic cells (67.6%), variant B 57,924 (69.3%), 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Timing not met at full size; no netlist since run 19 routes.** The
-   last routed full-size run is run 19 (commit 5d1c1ae, variant A, 74% of
-   the logic cells, `--timing-allow-fail`): `core_clk` 67.48 MHz, `dec_clk`
-   69.83, `eth_clk` 66.56, RXC 114.73, three links at 90 to 95, against 100,
-   90, 125, 125 and 100 MHz. These are the best routed figures. The failing
-   paths found there were pipelined (register file to MAC configuration, MAC
-   header and loader, link capture, decoder controls, register read decode),
-   every link clock meets its target in the placement estimates, and every
-   shell clock meets its target in the shell-only build, but the design grew
-   with the HyperRAM training and the fixes of release 1.0 to 83.4% of the
-   logic cells in variant A, where router2 did not converge (run 33). The
-   smaller merger and the pipelined MAC bring variant A to 79.3% (run 35),
-   where router2 comes closer but still stalls: the best seed went down to 807 overused wires and stood at 1,057 after 1,807 iterations (run 35), and the overuse left sits in the decoders (60%, run 36). The netlist with the shell and merger paths pipelined (79.1%, run 38) routes no better. The attempts at routability and locality, each recorded
-   with its cause in `runs/pnr_a.md`: timing-driven placement doubled the
-   routing demand (run 21); the heap and static placers did not finish with
-   the regions as constraints (runs 22 to 26); block RAM plans by unit made
-   run 19 route at 74% but no later netlist (runs 11 to 20, 28); moving the
-   decoders' APP words to the middle of their regions doubled their overuse
-   (run 32); a decoder with a fifth fewer logic cells but the same
-   connections doubled the overuse, because the placer gave it less area
-   (run 34, reverted); taking the reset off the datapath registers cut the
-   logic cells by 0.4% (`runs/resets.md`); synthesis with `-abc9`,
-   flattening or wide LUTs frees no logic cells, and wide LUTs add 7% to
-   the decoders' routed input pins; and the heap placer does not place the
-   design by wire length, with or without a lower density cap (run 37). The
-   overuse sits in the decoders, which hold 49% of the cells and 48.6% of
-   the routed input pins (`flow/pin_count.py`), spread over the barrel
-   shifter, the lane arithmetic, the minimum search and the check state, so
-   no cut that keeps 64 lanes takes more than a few percent off. A decoder
-   with fewer lanes per cycle, or a shifter that crosses fewer bits per
-   stage, is the lever left, and it changes the decoder that the
-   architecture fixes (64 lanes, one circulant per `dec_clk` cycle, at least
-   8 iterations in every allowed mode): with 32 lanes 4096-QAM 9/10 would
-   get 6 iterations, with 48 lanes 9 (arithmetic in `runs/pnr_a.md`, Next
-   steps). Closure therefore waits on a change of the architecture, which
-   needs its own review. The placement estimates with
-   wire-length placement are 45 to 52 MHz for `core_clk` and `dec_clk`
-   (run 35), so routing alone would not meet those clocks. No run was made
-   without `--timing-allow-fail`, and no routed figure, hold check, crossing
-   check or I/O budget exists for the netlists since run 19.
-2. **Floorplan regions not met** (review finding R13). The regions cover
-   the die without overlap and hold their units' memories, but they act
-   only through the locked memories (run 35: decoders 76 to 79% of their
-   cells inside, shell units 0 to 28%). At the present sizes the HyperRAM
-   controller needs 270% of its region and the register file 110%, while
-   the merger now fits at 62% in variant A and 79% in B
-   (`doc/floorplan.rst`). In their regions the decoders did not finish
-   placement and the shell is refused before placement (the HyperRAM
-   controller needs 2,874 cells in 1,064 sites), so neither has an
-   in-region out-of-context figure (`runs/ooc_summary.md`,
-   `runs/shell_mac_timing.md`); the shell's figures come from the shell
-   placed anywhere on the die.
+1. **Timing not met at full size.** With the 32-lane decoders every netlist
+   routes on every seed tried, by wire length (run 39 of `runs/pnr_a.md`,
+   run 8 of `runs/pnr_b.md`) and timing-driven (runs 40 to 42 and 9 to 11),
+   and hold, the crossing bounds and the I/O budgets pass on every routed
+   run. `core_clk` fails on every run, and `dec_clk` of variant B on some
+   seeds. Best figures: `core_clk` 94.59 MHz in variant A (run 40, seed 3)
+   and 96.60 in variant B (run 9, seed 4), against 100; `dec_clk` of B
+   89.03 to 89.76 in run 10, against 90. Each limiting path was found in the
+   routed report and fixed in turn: the reset net into 718 core and 726
+   shell flip-flops (runs 39 and 40, fixed by a reset copy per unit), the
+   group statistics' error sum into the backlog (run 41, registered on
+   entry and ahead of the backlog), and the decoder input hold's enable
+   from the slice band (run 10 of B, now a local flip-flop). In `make pnr` (run 42) `core_clk` reaches 84.41 to 89.13 MHz in variant A and 80.19 and 81.16 in variant B (run 11), on the merger's admission from the record receive buffers and the register file's event counters, with 9.4 to 11.0 ns of routing; `dec_clk` meets in both. The
+   paths that remain are wire between cells of one unit that the placer
+   spreads, because the unit regions act only through the locked block RAMs
+   (known issue 2). No run was made without `--timing-allow-fail`.
+2. **Floorplan regions not met** (review finding R13). The shell's regions
+   hold their units in the shell-only build, beside their pins: every shell
+   cell lies inside its region on seeds 1 to 4, the HyperRAM controller and
+   the MAC at about half fill, the link receivers at 17 to 34% and the
+   register file at 70% (`doc/floorplan.rst`, `runs/shell_mac_timing.md`).
+   In these regions `core_clk` misses 133.33 MHz (95.93 to 101.81 MHz) on
+   the register file's read-back of the MAC configuration, and the reset of
+   the shell's top level then still drove several regions; the reset copies
+   per unit came after that run, and the read-back is not changed. The
+   core's regions were only moved out of the shell's way and are not sized
+   again for the 32-lane decoder, so the merger, the decoders and four
+   slices are over or near their regions, and in the full-size runs the
+   regions act only through the locked block RAMs. The legalisation run of
+   variant B with the regions has not been made.
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
-   keeps a gap mark per slice at its newest lost record. A host that holds
-   SOFT_RESET bit 2 for more than about 68 us stops the decoders, and
-   beyond about 76 us frames are dropped (arithmetic, not measured). A
+   keeps a gap mark per slice at its newest lost record. With the 32-lane
+   decoder a host that holds SOFT_RESET bit 2 for more than about 63 us
+   stops the decoders, and beyond about 71 us frames are dropped; in the
+   worst mix of modes on one decoder a 5 us reset can already drop a frame
+   (arithmetic, `doc/specification.rst`, Blocking between slices). A
    second restart that loses records of a slice before its first mark is
    released can leave the later loss unflagged.
 4. **Review findings open in part.** A2: a training whose tap lies within
@@ -233,56 +167,57 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Small out-of-context margins.** The merger now meets 133.33 MHz in
-   its region on seeds 1 to 4, but variant B's worst path has 0.40 ns to
-   spare, and the merger was not timed again placed anywhere on the die.
-   In the shell-only build `eth_clk` has 0.2 to 0.4 ns to spare on the MAC
-   buffer's block RAM read, because the placer puts the register behind the
-   block RAM 11 to 17 rows away; the DP16KD's own output register would
-   take most of its 4.26 ns clock-to-output away but needs a direct
-   instance and is not used (`runs/shell_mac_timing.md`).
-6. **Block RAM and logic over the plan.** 188 of 208 EBRs; 66,163 logic
-   cells in variant A against the estimate of about 51,000 LUTs, with the
-   HyperRAM controller at about 2,900 against 1,500, the merger at about
-   5,000 against 4,000 and the register file at about 4,500 against 1,800.
-   The estimates are not targets. The merger and the MAC were changed for
-   timing and routing, and nothing was padded or cut to meet an estimate.
-7. **Full-size checks on the routed design** (crossings, hold, I/O budgets,
-   shell comparison after routing) have not run since run 19, because no
-   later netlist routed. The shell comparison passes on the placement dumps
-   (23,871 cells, run 7 of `runs/pnr_b.md`).
+5. **Small out-of-context margins.** The merger meets 133.33 MHz in its
+   region on seeds 1 to 4 (variant B's worst path with 0.40 ns to spare) but
+   limits `core_clk` at full size, where its cells spread (known issue 1).
+   The decoder's first rotation step takes the APP block RAM's 4.26 ns
+   clock-to-output, with 0.9 ns to spare at 120 MHz in its region.
+6. **Logic over the plan.** 56,555 logic cells in variant A and 57,924 in B
+   (run 42), with the pool 649 more in A, against the estimate of about
+   51,000 LUTs; the register file with the statistics holds 22,155 routed
+   input pins (9.1%). The estimates are not targets, and nothing was padded
+   or cut to meet them.
+7. **Shell placement not identical in variant B.** After routing, one of
+   26,672 shell cells of variant B differs from the reference (run 11 of
+   `runs/pnr_b.md`): the lock moves the constant of the timestamp crossing's
+   reset stage to M, but the placer still moved that flip-flop with the
+   packed constant driver. Variant B's seeds 3 and 4 were not run.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.
-9. **Decoder margins.** Loading and unloading take 95 to 134 cycles per
-   frame, at the 5% allowance at 4096-QAM; only one seed of the long decoder
-   bench was run.
+9. **Decoder margins below the 64-lane budget.** In the paired sweep at the
+   committed limits 11 of 21 modes lose more than 0.1 dB at FER 1e-4 at G
+   and 9 still do with the pool: 4096-QAM 5/6 0.60 dB (0.30 to 0.55 with
+   the pool), 1024-QAM 3/4 0.40 (0.24), 256-QAM 3/4 0.41 (0.25)
+   (`runs/ldpc_fer.md`, Results at the committed limits). The pool's
+   800-cycle cap allows two iterations beyond G; without the cap the sweep
+   came within 0.01 dB of the 64-lane figure in every mode. The sweep
+   models the pool with a fixed charge of 62 cycles at a clean stop and
+   one slice per Es/N0 point, not a mix of modes.
 10. **Interface budgets rest on assumed figures.** The HyperRAM, RGMII,
     SPI host and MDIO board figures, the PHY's reset recovery, the DELAYF
     step, the eye half-width and the CK-to-data range and drift are assumed
     and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs** were made on a clone of commit 1ca43cd, on one seed
-    each. The two 105 ms runs do not show a steady six-slice or three-group
-    rate because their holds come early, and the exact 100 ms skew is shown
-    only in the merger benches (`full_a_140` uses 99.5 ms).
+11. **Full-length runs** were made on a clone of commit 1ca43cd with the
+    64-lane decoder and have not been run with the 32-lane one. The two
+    105 ms runs do not show a steady six-slice or three-group rate because
+    their holds come early.
 12. **Reset and stall cases are weaker than exact.** The top-level reset
     cases check loss windows, gap flags and counter moves, not exact
     output; the RGMII receive domain is reset there by a bench `force`;
     RGMII pauses are not driven, MAC back-pressure only by forcing
     `ts_ready` low and a held parser by forcing its record permission
     (`doc/verification.rst`).
-13. **Head-of-line blocking margin.** The specification's margins (a
-    parser held 242 us stops its decoder, and 13.6 us more drops a frame)
-    are arithmetic. In the `a_stall_*` and `b_stall_*` cases the decoder
-    stops only from about 324 us (384 us in B), and its eight slots absorb
-    at least 124 us more, so parser holds just over the arithmetic margin
-    (262 us in A, 310 us in B) lose no frame: `top_a/a_stall_parser_262`
+13. **Head-of-line blocking margin.** The margins are arithmetic
+    (`doc/specification.rst`, Blocking between slices): a parser held 233 us
+    stops its decoder in one mode, 123 us in the worst mix of modes. The
+    `a_stall_*` and `b_stall_*` cases run every slice in one mode and do not
+    follow the worst mix. Parser holds over the margin (262 us in A, 310 us
+    in B) lose no frame in the simulated traffic: `top_a/a_stall_parser_262`
     and `top_b/b_stall_parser_310` are listed misses. Holds of 600 and
-    700 us lose two frames of each slice of the decoder, flagged, and no
-    other slice loses anything. The worst case of the arithmetic is not
-    reached by the simulated traffic.
+    700 us lose frames of the held decoder only, flagged.
 14. **Link lock.** Lock on the eighth good message in a row (mean time to a
     false lock about 460 years in random data). Real traffic can repeat a
     false start in step with the true messages, and no bench measures that
@@ -295,19 +230,18 @@ test set as a listed miss and is named here.
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
     slice pending is not driven; the `mdio_regs` bench now simulates 100 ms.
-16. **Lost-packet estimate after an empty data field.** The parser starts
-    no lost-packet estimate for a failed frame that follows a data field
-    skipped whole (DFL 0, SYNCD 0xFFFF), while the model takes the packets
-    as still followed, as the rule of `doc/units/bb_parser.rst` (Lost
-    packets) does not list that case among those that stop it. The headend
-    of the model leaves such fields at the end of most interleaver blocks, so
-    `a_noise` reads STATS_FRAME_LOSS 1 where the rule gives 532, and
-    `b_stats` reads 1 where it gives 3 (group event 4: 2 where 4 are due);
-    both are listed misses. The specification must settle the case. The
-    top-level deviation peaks carry the model's range over the ACQUIRE
-    lengths that the window phase allows and 40 us of decoding latency, up
-    to about ±1,400 units at S = 10. Packets that the MAC loader drops (global event
-    7) and datagrams lost in a reset are not counted per group. The
-    statistics add 2,080 logic cells to variant A and 2,221 to B (81.6% and
-    83.3% of the device), above the density at which no netlist has routed
-    (known issue 1), and no place and route has run with them.
+16. **Statistics limits.** The count of packets in a failed frame assumes a
+    full data field and is exact only under the conditions of
+    `doc/interface.rst`, Group statistics. The deviation peaks include each
+    slice's fixed skew behind the earliest member, so they mostly show skew.
+    The top-level peaks are checked to about ±1,400 units at time scale 10.
+    Packets that the MAC loader drops (global event 7) and datagrams lost in
+    a reset are not counted per group. The statistics had no review of
+    their own, as the architecture does not describe them.
+17. **Not run on this RTL.** The top-level cases beyond the quick set ran
+    before the pool (commit 4984859); line coverage, the netlist smoke and
+    four-state runs, the full-length runs and `make model` were not run on
+    the 32-lane decoder; the out-of-context runs of the slices and merger
+    and the shell-only build in its regions predate the reset copies; the
+    decoder's clears follow a slice's absence only as a short pulse,
+    because the merger has no absence level.

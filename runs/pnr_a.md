@@ -457,6 +457,19 @@ The netlist of commit 09f004b (synthesized from the tree of commit bf4e6d5 with 
 
 The reset no longer limits `core_clk`. Its critical path on both seeds is new logic of the group statistics: from an event register of the register file through the group membership, the per-cause sums and the error backlog into the backlog's synchronous reset, ten LUT levels and a carry chain, 12.34 ns with 3.13 ns of logic. Hold (109,627 register inputs, worst slack 0.215 ns), the crossings and the I/O budgets pass on both seeds. The statistics now register every event once on entry and the error sum once more ahead of the backlog (commits 09f004b and 8acc754).
 
+## Run 42: the shell placed once, from `make pnr`
+
+`ALLOW_FAIL=1 make -j2 pnr` on commit 99eaab7 (the statistics registered on entry, the parser fix, the MAC buffer on the block RAM's output register; 56,555 logic cells) placed and routed the reference run, seed 2, with timing-driven placement, wrote its shell placement (26,672 cells) and then ran seeds 1, 3 and 4 with the shell locked to it, side by side on a machine loaded by about 20 other jobs. All four routed.
+
+| Seed | Router2 iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 2 (reference) | 466 | 84.41 | 92.17 | 160.85 | 156.54 | 132.63 | 146.65 | 208.38 |
+| 1 | 506 | 85.15 | 98.53 | 156.81 | 171.61 | 134.28 | 146.41 | 211.10 |
+| 3 | 614 | 86.36 | 96.93 | 132.87 | 153.56 | 135.28 | 135.43 | 223.76 |
+| 4 | 343 | 89.13 | 100.19 | 153.87 | 172.27 | 124.33 | 135.52 | 207.86 |
+
+Only `core_clk` fails. Its paths are wire inside units that the placer spreads: the merger's admission from the record receive buffers (seeds 1 and 2, 11.74 and 11.85 ns with 9.91 and 10.37 ns of routing across 40 tile rows) and the event counters of the register file (seeds 3 and 4, 11.58 and 11.22 ns with 9.61 and 9.42 ns of routing). On all four seeds hold passes (109,745 register inputs, worst slack 0.215 ns), every listed crossing is within its bound, the I/O budgets pass and `flow/compare_shell.py` finds all 26,672 shell cells placed alike. The lock of variant B first failed on a constant driver that the packer paired with a shell flip-flop only in B; `flow/shell_lock.py` now moves that flip-flop's constant to M (commit 66e115e).
+
 ## Cause
 
 The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.

@@ -117,3 +117,14 @@ The netlist of commit 09f004b packs to 57,842 logic cells (69.2%). Seeds 1 and 2
 
 `core_clk` fails on the group statistics as in variant A's run 41 (13.04 ns on seed 2, from a pending event count of the register file into the error backlog). `dec_clk` misses by 0.24 and 0.97 MHz: its path runs from the demapper's output valid in the slice band to the enable of the decoder's 400-bit input hold, with 10.57 ns of routing. The hold now takes its input in every cycle while it is empty, so its enable is a local flip-flop (commit 9b77a37). Hold (110,792 register inputs, worst slack 0.215 ns), crossings and I/O budgets pass.
 
+## Run 11: the shell locked to variant A's run 42
+
+Seeds 1 and 2 of commit 99eaab7 (57,924 logic cells) ran timing-driven with `SHELL_LOCK` naming the shell placement of variant A's run 42, seed 2. The lock placed 26,672 shell cells and moved one flip-flop's constant to M. Both routed, after 757 and 663 iterations.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 80.19 | 96.54 | 159.21 | 169.66 | 132.05 | 147.38 | 187.44 |
+| 2 | 81.16 | 100.26 | 131.42 | 164.15 | 134.99 | 134.32 | 226.04 |
+
+`dec_clk` now meets its target with the decoder input hold's local enable. `core_clk` fails on the merger's admission path as in variant A (seed 1, 12.47 ns with 11.00 ns of routing). Hold (110,910 register inputs, worst slack 0.215 ns), the crossings and the I/O budgets pass. `flow/compare_shell.py` fails on both seeds on one cell: the timestamp crossing's reset stage, whose constant the lock moved to M, was placed at X43/Y21/SLICEB.FF0 instead of the reference's X44/Y16/SLICED.FF1, because the placer moved it with the unlocked constant driver of its packed pair; the other 26,671 shell cells are placed alike. Seeds 3 and 4 were not run.
+
