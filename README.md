@@ -68,7 +68,7 @@ tried, and timing-driven placement meets every clock but `core_clk`
 (and `dec_clk` of variant B on some seeds), so closure is not met (known
 issue 1).
 
-The RTL of this state is that of commit cc4fc0a (the pool merged onto the 32-lane decoder, the statistics and the reset copies). `make release` was not run as one command; its parts ran one by one as the rows below say, and the rows name the RTL they ran on.
+The RTL of this state is that of commit cc4fc0a (the pool merged onto the 32-lane decoder, the statistics and the reset copies). `.ci/run` on a clean clone of commit e85bd52 with an empty HOME passed in 41 minutes 40 seconds on an otherwise idle machine: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants (57,201 logic cells in variant A), the boundary and copy checks, and the 10 planted faults, of which the statistics fault's `top_b` check takes 993 s; the commit after it changes the README only. `make release` was not run as one command; its parts ran one by one as the rows below say, and the rows name the RTL they ran on.
 
 | Requirement | State |
 |---|---|
@@ -92,7 +92,7 @@ The RTL of this state is that of commit cc4fc0a (the pool merged onto the 32-lan
 | I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read 0.275 ns at the trained tap, SPI, RGMII, timestamp broadcast) |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (13 groups, with the new `core_reset`, `record_reset` and `shell_reset` copies) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); FAULT_CI |
+| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit e85bd52 all 10 are caught (F10 by `top_b` in 993 s) |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
 | Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`, known issue 2) |
 | Full-size place and route | with the 32-lane decoder both variants route on every seed tried: variant A by wire length (run 39 of `runs/pnr_a.md`) and timing-driven (runs 40 to 42), variant B likewise (runs 8 to 11 of `runs/pnr_b.md`); run 42 is `make pnr`'s reference run and three seeds locked to its shell, run 11 variant B's seeds 1 and 2 locked to it; every run used `--timing-allow-fail`; variant A has 244,412 routed input pins against 285,393 for the 64-lane netlist (`flow/pin_count.py`) |
