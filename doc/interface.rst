@@ -575,7 +575,7 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` returns every register to its reset value and every counter to 0. The
-counters are set to 0 by the first sweep after the reset, which ends 144 cycles after
+counters are set to 0 by the first sweep after the reset, which ends 145 cycles after
 the release. A counter read cannot be requested earlier, because a read frame needs at
 least 24 SCK periods (1.92 us) before its address is complete. Resets of the other
 domains do not change any register.

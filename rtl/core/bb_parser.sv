@@ -206,9 +206,25 @@ module bb_parser
 
   assign flush_now = flush || (flush_held && parse_rst_n);
 
-  always_comb
+  function automatic logic [7:0] byte_of(input logic [31:0] word, input logic [1:0] index);
+    logic [7:0] value;
     for (int bit_index = 0; bit_index < 8; bit_index++)
-      current_byte[7 - bit_index] = entry[{byte_select, 3'(bit_index)}];
+      value[7 - bit_index] = word[{index, 3'(bit_index)}];
+    return value;
+  endfunction
+
+  // The byte is registered as it is selected, so that the CRC and field
+  // logic starts from a flip-flop. It equals the selected byte of entry
+  // whenever entry_valid is set, and every use waits for take_byte.
+  always_ff @(posedge clk)
+    if (read_pending)   current_byte <= byte_of(read_data, 2'd0);
+    else if (take_byte) current_byte <= byte_of(entry, byte_select + 2'd1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (parse_rst_n && entry_valid && current_byte != byte_of(entry, byte_select))
+      $error("bb_parser: registered byte %02x differs from byte %0d of the entry", current_byte, byte_select);
+`endif
 
   // the descriptor is held by the write side until the slot is released, and
   // is copied into parse registers before any logic uses it so that the

@@ -133,9 +133,6 @@ module ldpc_decoder
   assign candidates  = consume ? others : eligible;
   assign next_pick   = consume ? pick_others : pick_all;
 
-  always_ff @(posedge clk)
-    if (consume) stage_word <= hold_word[load_pick];
-
   logic load_complete;
 
   assign load_complete = load_accept && stage_complete && stage_limit != 5'd0;
@@ -194,6 +191,38 @@ module ldpc_decoder
   keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
   keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
   keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
+
+  // the word select takes its own copies of the pick, one per 48 bits, as a
+  // single register does not reach 384 selects across the region in a cycle
+  localparam int PICK_COPIES = 8;
+  localparam int PICK_SPAN = WORD_LLR_BITS / PICK_COPIES;
+
+  // with copies of the two valid flags for its own enable
+  logic [1:0] pick_copy [PICK_COPIES];
+  logic       pick_valid_copy [PICK_COPIES], stage_valid_copy [PICK_COPIES], consume_copy [PICK_COPIES];
+
+  for (genvar copy = 0; copy < PICK_COPIES; copy++) begin : g_pick
+    keep_register #(.WIDTH(4), .NAME("ldpc_load_pick")) u_pick (
+      .clk, .rst_n(control_rst_n),
+      .d({!pick_valid || consume ? next_pick : pick_copy[copy],
+          !pick_valid || consume ? candidates != 3'b000 : pick_valid,
+          consume || (stage_valid && !load_accept)}),
+      .q({pick_copy[copy], pick_valid_copy[copy], stage_valid_copy[copy]})
+    );
+
+    assign consume_copy[copy] = pick_valid_copy[copy] && (!stage_valid_copy[copy] || load_accept);
+
+    always_ff @(posedge clk)
+      if (consume_copy[copy])
+        stage_word[copy * PICK_SPAN +: PICK_SPAN] <= hold_word[pick_copy[copy]][copy * PICK_SPAN +: PICK_SPAN];
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int copy = 0; copy < PICK_COPIES; copy++)
+      if (control_rst_n && (pick_copy[copy] != load_pick || consume_copy[copy] != consume))
+        $error("ldpc_decoder: copy %0d of the load pick differs from the pick", copy);
+`endif
 
   // datapath and schedule
   logic                read_valid, read_unload, read_layer_first, read_layer_last;

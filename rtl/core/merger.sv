@@ -226,11 +226,12 @@ module merger
   iscr_t half_iscr [2];
   logic [22:0] half_addr [2];
 
-  logic input_busy, input_half, input_bad;
+  logic input_busy, input_half, input_bad, input_drain;
   slice_t input_slice, input_last_grant;
   logic [5:0] input_word;
   logic input_accept, input_end;
   logic [31:0] input_data;
+  logic pop_valid, pop_last;
   logic stage_we;
   logic [6:0] stage_waddr;
 
@@ -250,13 +251,30 @@ module merger
     {grant_found, grant} = round_robin(rec_valid, input_last_grant);
   end
 
+  // The six receive buffers lie along the record buses, far apart, so the word
+  // of the granted slice is registered before the capture. The pops stop at the
+  // record's last word and the grant waits for its capture.
   always_comb
     for (int k = 0; k < S; k++)
-      rec_ready[k] = input_busy && input_slice == slice_t'(k);
+      rec_ready[k] = input_busy && !input_drain && input_slice == slice_t'(k);
 
-  assign input_data   = rec_word[input_slice];
-  assign input_accept = input_busy && rec_valid[input_slice];
-  assign input_end    = input_accept && rec_last[input_slice];
+  assign pop_valid = input_busy && !input_drain && rec_valid[input_slice];
+  assign pop_last  = rec_last[input_slice];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      input_accept <= 1'b0;
+      input_end    <= 1'b0;
+      input_drain  <= 1'b0;
+    end else begin
+      input_accept <= pop_valid;
+      input_end    <= pop_valid && pop_last;
+      if (input_end)                  input_drain <= 1'b0;
+      else if (pop_valid && pop_last) input_drain <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    input_data <= rec_word[input_slice];
   assign stage_we     = input_accept && input_word < 6'd48;
   assign stage_waddr  = {input_half, input_word};
 

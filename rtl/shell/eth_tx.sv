@@ -85,6 +85,10 @@ module eth_tx (
   logic [31:0] job_ip, job_own_ip;
   logic [15:0] job_source_port, job_dest_port, job_udp_length, job_ip_length, job_sequence;
   logic [15:0] job_sequence_next;
+  logic [47:0] pick_mac;
+  logic [31:0] pick_ip;
+  logic [15:0] pick_source_port, pick_dest_port;
+  logic        pick_rtp;
   logic [2:0]  sequence_step;
   logic        sum_done;
   logic [3:0]  sum_index;
@@ -256,17 +260,26 @@ module eth_tx (
         job_sequence <= sequence_number[job_stream];
         job_own_mac  <= own_mac;
         job_own_ip   <= own_ip;
-        if (!job_arp) begin
-          job_mac         <= dest_mac[job_stream];
-          job_ip          <= dest_ip[job_stream];
-          job_source_port <= src_port[job_stream];
-          job_dest_port   <= dest_port[job_stream];
-          job_rtp         <= rtp_enable[job_stream];
-          job_udp_length  <= rtp_enable[job_stream] ? 16'd1336 : 16'd1324;
-          job_ip_length   <= rtp_enable[job_stream] ? 16'd1356 : 16'd1344;
-        end
+        pick_mac         <= dest_mac[job_stream];
+        pick_ip          <= dest_ip[job_stream];
+        pick_source_port <= src_port[job_stream];
+        pick_dest_port   <= dest_port[job_stream];
+        pick_rtp         <= rtp_enable[job_stream];
       end
-      PREPARE_SUM:
+      PREPARE_SUM: begin
+        // The stream's settings are picked beside the configuration and taken
+        // in the first sum cycle, so that no multiplexer output crosses the MAC
+        // in the cycle that selects it. The sum reads them from index 1.
+        if (sum_index == 4'd0 && !job_arp) begin
+          job_mac         <= pick_mac;
+          job_ip          <= pick_ip;
+          job_source_port <= pick_source_port;
+          job_dest_port   <= pick_dest_port;
+          job_rtp         <= pick_rtp;
+          job_udp_length  <= pick_rtp ? 16'd1336 : 16'd1324;
+          job_ip_length   <= pick_rtp ? 16'd1356 : 16'd1344;
+        end
+
         // the terms are registered and summed wide, then the carries are folded twice
         if (!sum_done) begin
           sum_addend <= sum_term;
@@ -282,6 +295,7 @@ module eth_tx (
           next_header_count  <= job_arp || !job_rtp ? 6'd49 : 6'(HEADER_BYTES - 1);
           next_payload_count <= job_arp ? 11'(ARP_PADDING - 1) : 11'(PAYLOAD_BYTES - 1);
         end
+      end
       default: ;
     endcase
 

@@ -634,17 +634,19 @@ module spi_regs
 
   assign tap_value = hram_train_taps[tap_index];
 
+  // read from the registers ahead of the variant mask, which group_hit
+  // applies, so the read path does not share the mask with the MAC's copy
   always_comb begin
     group_value = '0;
     for (int group = 0; group < NUM_GROUPS; group++)
       if (group_index == 2'(group))
         case (group_field)
-          GROUP_DELAY:   group_value = {10'd0, group_delay[group]};
-          GROUP_DEST_IP: group_value = dest_ip[group];
-          GROUP_PORTS:   group_value = {dest_port[group], src_port[group]};
-          GROUP_CONTROL: group_value = {30'd0, rtp_enable[group], group_enable[group]};
-          GROUP_MAC_HI:  group_value = {16'd0, dest_mac[group][47:32]};
-          GROUP_MAC_LO:  group_value = dest_mac[group][31:0];
+          GROUP_DELAY:   group_value = {10'd0, group_delay_q[group]};
+          GROUP_DEST_IP: group_value = dest_ip_q[group];
+          GROUP_PORTS:   group_value = {dest_port_q[group], src_port_q[group]};
+          GROUP_CONTROL: group_value = {30'd0, rtp_enable_q[group], group_enable_q[group]};
+          GROUP_MAC_HI:  group_value = {16'd0, dest_mac_q[group][47:32]};
+          GROUP_MAC_LO:  group_value = dest_mac_q[group][31:0];
           default: ;
         endcase
   end
