@@ -52,12 +52,15 @@ def lock(ctx, path):
             continue
         targets.append((cell, bel))
 
-    # A constant driver that the packer paired with a shell flip-flop goes to
-    # the LUT beside it. It is in no dump, but the pair cannot be split from
-    # here, and the placer fails on a locked flip-flop whose LUT it may move.
+    # A constant driver that the packer paired with a shell flip-flop stays the
+    # root of the pair after the flip-flop moves to M below, and the placer
+    # moves a pair with its root, locked flip-flop included. The driver is
+    # locked beside the flip-flop, or on the nearest empty slice where the
+    # reference put a shell LUT there.
     bel_of = {cell.name: bel for cell, bel in targets}
     taken = {bel: cell.name for cell, bel in targets}
     constants = 0
+    apart = 0
     for name in CONSTANT_CELLS:
         if name not in ctx.cells:
             continue
@@ -69,15 +72,21 @@ def lock(ctx, path):
             continue
         bel = bel_of[partners[0]].replace(".FF", ".K")
         if bel in taken:
-            # the reference put another shell LUT there, so the flip-flop
-            # takes its constant on M below, like any flip-flop away from its LUT
-            continue
-        holder = ctx.getBoundBelCell(bel)
-        if holder is not None and holder.name not in locked:
-            errors.append(f"{bel} for {name} beside {partners[0]} is taken by {holder.name}")
-            continue
+            beside = taken[bel]
+            bel = free_lut(ctx, bel, set(placement.values()) | set(taken), bels)
+            if bel is None:
+                errors.append(f"{name} is paired with {partners[0]}, the dump puts {beside} beside it, "
+                              f"and no empty slice near it is left for {name}")
+                continue
+            apart += 1
+        else:
+            holder = ctx.getBoundBelCell(bel)
+            if holder is not None and holder.name not in locked:
+                errors.append(f"{bel} for {name} beside {partners[0]} is taken by {holder.name}")
+                continue
+            constants += 1
         targets.append((ctx.cells[name], bel))
-        constants += 1
+        taken[bel] = name
 
     if errors:
         raise ShellError(f"shell_lock: {len(errors)} problems with {path}:\n  " + "\n  ".join(errors))
@@ -118,8 +127,24 @@ def lock(ctx, path):
             invalid.append(bel)
     if invalid:
         raise ShellError(f"shell_lock: the locked cells make {len(invalid)} sites illegal, first {invalid[0]}")
-    print(f"shell_lock: {len(targets) - constants} shell cells locked from {path}, {constants} constant drivers "
-          f"beside them, {rewired} flip-flops moved from DI to M")
+    print(f"shell_lock: {len(targets) - constants - apart} shell cells locked from {path}, {constants} constant "
+          f"drivers beside them and {apart} apart, {rewired} flip-flops moved from DI to M")
+
+
+def free_lut(ctx, near, reserved, bels):
+    # first LUT of the nearest slice with no cell of the dump and nothing bound
+    x, y = (int(part[1:]) for part in near.split("/")[:2])
+    candidates = []
+    for column in range(x - 12, x + 13):
+        for row in range(y - 12, y + 13):
+            for letter in "ABCD":
+                site = f"X{column}/Y{row}/SLICE{letter}"
+                slice_bels = [f"{site}.{kind}{index}" for kind in ("K", "FF") for index in (0, 1)]
+                if slice_bels[0] not in bels or any(bel in reserved for bel in slice_bels):
+                    continue
+                if all(ctx.checkBelAvail(bel) for bel in slice_bels):
+                    candidates.append((abs(column - x) + abs(row - y), row, column, letter, slice_bels[0]))
+    return min(candidates)[-1] if candidates else None
 
 
 def slot(bel):

@@ -257,8 +257,29 @@ def write_placement(ctx, path):
     print(f"shell_place_dump: {len(lines)} shell cells written to {path}")
 
 
+def check_locked(ctx, path, reference):
+    # A placer that moves a locked cell with its cluster leaves the old bel
+    # bound to it, so the cell is reported with both bels. The run stops here
+    # rather than after routing.
+    placed = read_placement(path)
+    locked = read_placement(reference)
+    moved = []
+    for key in sorted(set(placed) | set(locked)):
+        if placed.get(key) == locked.get(key):
+            continue
+        holder = ctx.getBoundBelCell(locked[key]) if key in locked else None
+        still = f", {locked[key]} bound to {holder.name}" if holder is not None else ""
+        moved.append(f"{key}: {locked.get(key, '(absent)')} in {reference}, {placed.get(key, '(absent)')} here{still}")
+    if moved:
+        raise ShellError(f"shell_place_dump: the placer moved {len(moved)} of {len(locked)} locked shell cells:\n  "
+                         + "\n  ".join(moved))
+    print(f"shell_place_dump: all {len(locked)} locked shell cells where {reference} has them")
+
+
 if __name__ == "__main__" and "ctx" in globals():
     path = os.environ.get("SHELL_DUMP")
     if not path:
         raise ShellError("shell_place_dump: set SHELL_DUMP to the file to write")
     write_placement(ctx, path)
+    if os.environ.get("SHELL_LOCK"):
+        check_locked(ctx, path, os.environ["SHELL_LOCK"])

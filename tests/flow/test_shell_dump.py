@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "flow"
 sys.path.insert(0, str(ROOT / "flow"))
 
-from shell_place_dump import ShellError, read_placement, write_placement  # noqa: E402
+from shell_place_dump import ShellError, check_locked, read_placement, write_placement  # noqa: E402
 
 
 # stand-ins for the objects of the nextpnr-ecp5 python bindings
@@ -69,6 +69,9 @@ class Context:
     def getChipName(self):
         return "LFE5U-85F"
 
+    def getBoundBelCell(self, bel):
+        return next((cell for cell in self.cells.values() if cell.bel == bel), None)
+
 
 def design(constant_to_shell):
     # one constant driver, paired by the packer with the shell's or the core's
@@ -116,6 +119,21 @@ def test_shell_cell_beside_constant_driver_still_compared(tmp_path):
     result = compare(reference, moved)
     assert result.returncode == 1
     assert "u_shell.u_sync.stages_TRELLIS_FF_Q\tX38/Y12/SLICEA.FF0\tX38/Y13/SLICEA.FF0" in result.stdout
+
+
+def test_locked_cell_moved_by_placer_fails(tmp_path):
+    reference = tmp_path / "reference.txt"
+    write_placement(design(False), reference)
+    placed = tmp_path / "placed.txt"
+    write_placement(design(False), placed)
+    check_locked(design(False), placed, reference)
+
+    moved_design = design(False)
+    moved_design.cells["u_shell.u_sync.stages_TRELLIS_FF_Q"].bel = "X41/Y12/SLICEC.FF1"
+    write_placement(moved_design, placed)
+    with pytest.raises(ShellError, match="moved 1 of 2 locked shell cells:\n  u_shell.u_sync.stages_TRELLIS_FF_Q: "
+                                         "X38/Y12/SLICEA.FF0 in .*, X41/Y12/SLICEC.FF1 here"):
+        check_locked(moved_design, placed, reference)
 
 
 def test_core_cell_in_shell_cluster_still_refused(tmp_path):
@@ -200,6 +218,73 @@ def test_lock_places_constant_driver_beside_shell_flip_flop(constant_design):
     assert "$PACKER" not in reference.read_text()
     result, dump = place(work, 1, "b_locked", lock=reference)
     assert result.returncode == 0, result.stderr[-3000:]
-    assert "1 constant drivers beside them, 0 flip-flops moved" in result.stdout
+    assert "1 constant drivers beside them and 0 apart, 0 flip-flops moved" in result.stdout
     check = compare(reference, dump)
     assert check.returncode == 0, check.stdout
+
+
+def test_lock_holds_shell_flip_flop_when_its_lut_is_taken(constant_design, tmp_path):
+    # as in variant B locked to run 42: the reference put another shell LUT
+    # beside the flip-flop that the packer pairs with the constant driver here
+    work, reference = constant_design
+    lines = reference.read_text().splitlines()
+    flop = next(line.split("\t")[1] for line in lines if line.startswith("u_shell.reset_pipe_TRELLIS_FF_Q\t"))
+    beside = flop.replace(".FF", ".K")
+    assert not any(line.endswith("\t" + beside) for line in lines)
+    index = next(number for number, line in enumerate(lines) if line.startswith("u_shell.dq_phase_") and ".K" in line)
+    lines[index] = lines[index].split("\t")[0] + "\t" + beside
+    taken = tmp_path / "taken.txt"
+    taken.write_text("\n".join(lines) + "\n")
+
+    result, dump = place(work, 1, "b_taken", lock=taken)
+    assert result.returncode == 0, result.stderr[-3000:]
+    check = compare(taken, dump)
+    assert check.returncode == 0, check.stdout
+    assert "0 constant drivers beside them and 1 apart, 2 flip-flops moved" in result.stdout
+
+
+def test_lock_refuses_constant_driver_without_empty_slice(constant_design, tmp_path):
+    work, reference = constant_design
+    lines = reference.read_text().splitlines()
+    flop = next(line.split("\t")[1] for line in lines if line.startswith("u_shell.reset_pipe_TRELLIS_FF_Q\t"))
+    index = next(number for number, line in enumerate(lines) if line.startswith("u_shell.dq_phase_") and ".K" in line)
+    neighbour = lines[index].split("\t")[0]
+    lines[index] = neighbour + "\t" + flop.replace(".FF", ".K")
+
+    # every other slice near the flip-flop holds a cell of the dump
+    x, y = (int(part[1:]) for part in flop.split("/")[:2])
+    used = {line.split("\t")[1].rsplit(".", 1)[0] for line in lines if not line.startswith("#")}
+    for column in range(x - 12, x + 13):
+        for row in range(y - 12, y + 13):
+            for letter in "ABCD":
+                if f"X{column}/Y{row}/SLICE{letter}" not in used:
+                    lines.append(f"u_shell.filler_{column}_{row}_{letter}\tX{column}/Y{row}/SLICE{letter}.K0")
+    full = tmp_path / "full.txt"
+    full.write_text("\n".join(lines) + "\n")
+
+    result, _ = place(work, 1, "b_full", lock=full)
+    assert result.returncode != 0
+    assert (f"$PACKER_VCC is paired with u_shell.reset_pipe_TRELLIS_FF_Q, the dump puts {neighbour} beside it, "
+            "and no empty slice near it is left for $PACKER_VCC") in result.stderr
+
+
+class SliceContext:
+    def __init__(self, busy=()):
+        self.busy = set(busy)
+
+    def checkBelAvail(self, bel):
+        return bel not in self.busy
+
+
+def test_free_lut_takes_nearest_empty_slice():
+    sys.path.insert(0, str(ROOT / "flow"))
+    from shell_lock import free_lut
+
+    bels = {f"X{x}/Y{y}/SLICE{letter}.{kind}{index}" for x in range(40, 50) for y in range(10, 20)
+            for letter in "ABCD" for kind in ("K", "FF") for index in (0, 1)}
+    near = "X44/Y16/SLICED.K1"
+    reserved = {f"X44/Y16/SLICE{letter}.K0" for letter in "ABCD"}
+    assert free_lut(SliceContext(), near, reserved, bels) == "X44/Y15/SLICEA.K0"
+    busy = SliceContext({"X44/Y15/SLICEA.FF1"})
+    assert free_lut(busy, near, reserved, bels) == "X44/Y15/SLICEB.K0"
+    assert free_lut(SliceContext(), near, set(bels), bels) is None
