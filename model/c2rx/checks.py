@@ -3,7 +3,7 @@ import sys
 
 import numpy as np
 
-from . import bbframe, interleave, modes, qam
+from . import bbframe, interleave, modes, qam, system
 from .. import channel, ldpc
 from .link import LOCK_MESSAGES, LinkReceiver, LinkStream, Message, block_start_data
 
@@ -118,6 +118,37 @@ def bbframe_round_trip(rate, rng, corrupt=False):
     return got == sent[:len(got)] and len(got) >= len(sent) - 3
 
 
+MIXED_GROUP = {"variant": "A", "groups": [[0, 1, 2, 3, 4, 5]], "constellation": modes.QAM4096,
+               "rate": modes.RATE_9_10, "slice_modes": [[modes.QAM16, modes.RATE_9_10], None,
+                                                        [modes.QAM16, modes.RATE_9_10]],
+               "es_n0_db": 38.0, "skew_ms": [0.0] * 6, "link_ppm": [0] * 6, "traffic_ms": 8.0, "load": 1.0}
+
+
+def split_follows_capacity(split):
+    """Packets sent to each member and not yet carried by its frames at the end, in packets of one of its blocks."""
+    case = system.prepare_case(dict(MIXED_GROUP, split="capacity"))
+    case["split"] = split
+    blocks, packets, _ = system.headend(case)
+    worst = 0.0
+    for s in range(6):
+        constellation, rate = case["modes"][s]
+        parser = bbframe.Parser()
+        for frame in (frame for block in blocks[s] for frame in block):
+            parser.frame(rate, True, bbframe.bits_to_words(bbframe.frame_to_bits(frame)))
+        sent = sum(1 for _, _, target, _ in packets[0] if target == s)
+        block = (modes.info_bits(rate) - 80) * modes.FRAMES_PER_BLOCK[constellation] / (8 * bbframe.UP_BYTES)
+        worst = max(worst, (sent - len(parser.records)) / block)
+    return worst <= 1.0, worst
+
+
+def refuses_mode(variant, slice_modes):
+    try:
+        system.prepare_case(dict(MIXED_GROUP, variant=variant, slice_modes=slice_modes, split="capacity"))
+    except ValueError:
+        return True
+    return False
+
+
 def margin_sweep(constellation, rate, points, frames=150, seed=5):
     code = ldpc.code(rate)
     budget = ldpc.max_iterations(constellation, rate)
@@ -195,6 +226,10 @@ def run(out=print, bad=True):
                demapper_agrees(constellation, rng))
         report(f"Gray axis map {modes.CONSTELLATION_NAMES[constellation]}",
                qam.check_gray(modes.bits_per_cell(constellation) // 2))
+    passed, worst = split_follows_capacity("capacity")
+    report("capacity split of two 16-QAM and four 4096-QAM members", passed,
+           f"largest backlog {worst:.2f} blocks of its member")
+    report("4096-QAM member refused in variant B", refuses_mode("B", [None, [modes.QAM4096, modes.RATE_9_10]]))
     report("link message framing", link_round_trip(rng))
     for rate in range(5):
         report(f"baseband frame and parser rate {modes.RATE_NAMES[rate]}", bbframe_round_trip(rate, rng))
@@ -210,6 +245,10 @@ def run(out=print, bad=True):
         report_bad("QAM map with I mirrored", qam_round_trip(modes.QAM64, rng, bad_table=True))
         report_bad("link bit flipped in the idle bit", link_round_trip(rng, corrupt=True))
         report_bad("baseband frame byte flipped", bbframe_round_trip(4, rng, corrupt=True))
+        passed, worst = split_follows_capacity("round_robin")
+        report_bad("even split of two 16-QAM and four 4096-QAM members", passed,
+                   f"largest backlog {worst:.2f} blocks of its member")
+        report_bad("allowed 4096-QAM member of variant A", refuses_mode("A", [None, [modes.QAM4096, modes.RATE_9_10]]))
 
     out(f"{len(failures)} failure(s)")
     return failures

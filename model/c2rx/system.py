@@ -43,15 +43,21 @@ DEFAULTS = {
     "flag_losses": False,
     "disabled_groups": [],
     "stats": None,
+    "slice_modes": None,
 }
 REQUIRED = ("groups", "constellation", "rate", "es_n0_db", "skew_ms", "link_ppm", "traffic_ms")
 EVENTS = ("bad_mode", "outage", "stop", "noise", "packet_crc", "bad_frames", "shift")
+SPLITS = ("round_robin", "load", "capacity")
 
 
 def load_case(path):
     with open(path) as handle:
-        case = dict(DEFAULTS)
-        case.update(json.load(handle))
+        return prepare_case(json.load(handle), path)
+
+
+def prepare_case(description, path="case"):
+    case = dict(DEFAULTS)
+    case.update(description)
     case["name"] = case.get("name") or os.path.splitext(os.path.basename(path))[0]
     missing = [field for field in REQUIRED if field not in case]
     if missing:
@@ -76,10 +82,55 @@ def load_case(path):
         raise ValueError("variant A has one group")
     if not modes.mode_allowed(case["variant_index"], case["constellation"], case["rate"]):
         raise ValueError("mode not allowed in this variant")
+    case["modes"] = slice_modes(case, slices)
+    check_split(case)
     delay = delay_units(case["delay_ms"])
     if not modes.DELAY_MIN <= delay <= modes.DELAY_MAX:
         raise ValueError(f"delay {delay} outside {modes.DELAY_MIN}..{modes.DELAY_MAX}")
     return case
+
+
+def slice_modes(case, slices):
+    """(constellation, rate) of every slice, the case's own where slice_modes gives none."""
+    listed = case["slice_modes"]
+    if listed is None:
+        listed = []
+    if not isinstance(listed, list) or len(listed) > 6:
+        raise ValueError("slice_modes must be a list of at most six entries")
+    out = {}
+    for s in slices:
+        entry = listed[s] if s < len(listed) else None
+        if entry is None:
+            out[s] = (case["constellation"], case["rate"])
+            continue
+        if not isinstance(entry, list) or len(entry) != 2:
+            raise ValueError(f"slice_modes entry {entry} of slice {s} is not [constellation, rate]")
+        if not modes.mode_allowed(case["variant_index"], *entry):
+            raise ValueError(f"mode {entry} of slice {s} not allowed in this variant")
+        out[s] = tuple(entry)
+    return out
+
+
+def block_period(case, slice_number):
+    return modes.block_length(case["modes"][slice_number][0]) / CELL_RATE
+
+
+def slice_capacity(case, slice_number):
+    """Payload bits per second that the frames of a slice carry after their headers."""
+    constellation, rate = case["modes"][slice_number]
+    return (modes.info_bits(rate) - 80) * modes.FRAMES_PER_BLOCK[constellation] / block_period(case, slice_number)
+
+
+def check_split(case):
+    if case["split"] not in SPLITS:
+        raise ValueError(f"split {case['split']} is none of {', '.join(SPLITS)}")
+    if case["split"] == "capacity":
+        return
+    # an even split overloads the slower members of a group, and one by queue level lets them lag by
+    # a few of their blocks
+    for group in case["groups"]:
+        if len({slice_capacity(case, s) for s in group if s not in case["silent"]}) > 1:
+            raise ValueError(f"group {group} mixes capacities, so its split must be capacity")
 
 
 def delay_units(delay_ms):
@@ -93,12 +144,7 @@ def slice_delay(case, slice_number):
 # headend
 
 def headend(case):
-    constellation, rate = case["constellation"], case["rate"]
-    length = modes.block_length(constellation)
-    frames_per_block = modes.FRAMES_PER_BLOCK[constellation]
     headend_rate = 1 + case["headend_ppm"] * 1e-6
-    block_period = length / CELL_RATE
-    capacity = (modes.info_bits(rate) - 80) * frames_per_block / block_period
     traffic = case["traffic_ms"] * 1e-3
     scale = case["ts_scale"]
 
@@ -108,43 +154,53 @@ def headend(case):
         adapters = {s: bbframe.ModeAdapter(matype2=group_number) for s in group}
         # a silent member never locks, so the headend's packets go to the others
         senders = [s for s in group if s not in case["silent"]]
-        count = {s: 1 + math.ceil((traffic - slice_delay(case, s)) / block_period) for s in group}
+        period = {s: block_period(case, s) for s in group}
+        capacity = {s: slice_capacity(case, s) for s in group}
+        count = {s: 1 + math.ceil((traffic - slice_delay(case, s)) / period[s]) for s in group}
         for s in group:
             blocks[s] = []
-        packet_rate = case["load"] * capacity * len(senders) / bbframe.UPL
+
+        # fsum, so that members of one mode give load × capacity × members to the last bit
+        packet_rate = math.fsum(case["load"] * capacity[s] for s in senders) / bbframe.UPL
         sent = []
         number = 0
         start = case["ts_start_ms"] * 1e-3
         shifts = {event["slice"]: event for event in case["events"] if event["type"] == "shift"}
         corrupt = {(event["slice"], event["block"]) for event in case["events"] if event["type"] == "packet_crc"}
-        for block in range(max(count.values())):
-            formed = block * block_period
+        assigned = {s: 0 for s in senders}
+        order = sorted((block * period[s], block, group.index(s), s) for s in group for block in range(count[s]))
+        for formed, block, _, s in order:
             while start + number / packet_rate <= formed:
                 arrival = start + number / packet_rate
                 ticks = math.floor(arrival * REFERENCE * scale / 16)
                 iscr = (case["iscr_start"] + ticks) % modes.ISCR_MODULUS
                 if case["split"] == "load":
                     target = min(senders, key=lambda s: (adapters[s].queued_bits(), s))
+                elif case["split"] == "capacity":
+                    target = min(senders, key=lambda s: ((assigned[s] + 1) / capacity[s], s))
                 else:
                     target = senders[number % len(senders)]
+                assigned[target] += 1
                 packet = bbframe.ts_packet(group_number, number, 0x100 + group_number, case["seed"])
-                if target in shifts and 0 <= block - shifts[target]["block"] < shifts[target].get("blocks", 1 << 30):
+                # the packet goes into the next block that its slice forms, or a later one
+                due = len(blocks[target])
+                if target in shifts and 0 <= due - shifts[target]["block"] < shifts[target].get("blocks", 1 << 30):
                     iscr = (iscr - shifts[target]["units"]) % modes.ISCR_MODULUS
                 adapters[target].add(packet, iscr)
                 sent.append((number, iscr, target, packet))
                 number += 1
-            for s in group:
-                # a payload byte of the newest queued packet is flipped after its CRC-8 was taken
-                if (s, block) in corrupt and len(adapters[s].queue) >= bbframe.UP_BYTES:
-                    adapters[s].queue[-100] ^= 0x01
-                if block < count[s]:
-                    blocks[s].append([adapters[s].frame(rate) for _ in range(frames_per_block)])
+
+            # a payload byte of the newest queued packet is flipped after its CRC-8 was taken
+            if (s, block) in corrupt and len(adapters[s].queue) >= bbframe.UP_BYTES:
+                adapters[s].queue[-100] ^= 0x01
+            constellation, rate = case["modes"][s]
+            blocks[s].append([adapters[s].frame(rate) for _ in range(modes.FRAMES_PER_BLOCK[constellation])])
         packets[group_number] = sent
     return blocks, packets, headend_rate
 
 
-def modulate_block(case, frames, rng, spoiled=()):
-    constellation, rate = case["constellation"], case["rate"]
+def modulate_block(case, slice_number, frames, rng, spoiled=()):
+    constellation, rate = case["modes"][slice_number]
     code = ldpc.code(rate)
     sigma2 = channel.sigma2_for(constellation, case["es_n0_db"])
     csi = channel.csi_for(sigma2)
@@ -152,7 +208,7 @@ def modulate_block(case, frames, rng, spoiled=()):
     for index, frame in enumerate(frames):
         if index in spoiled:
             # random cells, which no decoding turns into a codeword
-            cells.extend(noise_cells(case, modes.cells_per_frame(constellation), rng))
+            cells.extend(noise_cells(case, slice_number, modes.cells_per_frame(constellation), rng))
             continue
         codeword = code.encode(bbframe.frame_to_bits(frame))
         bits = interleave.interleave_bits(codeword, constellation)
@@ -164,14 +220,14 @@ def modulate_block(case, frames, rng, spoiled=()):
     return interleave.interleave_block(cells)
 
 
-def noise_cells(case, count, rng):
-    csi = channel.csi_for(channel.sigma2_for(case["constellation"], case["es_n0_db"]))
+def noise_cells(case, slice_number, count, rng):
+    csi = channel.csi_for(channel.sigma2_for(case["modes"][slice_number][0], case["es_n0_db"]))
     values = rng.integers(-2048, 2048, (2, count))
     return [cell_data(int(i), int(q), csi) for i, q in zip(values[0], values[1])]
 
 
 def link_messages(case, slice_number, blocks, headend_rate, rng):
-    constellation, rate = case["constellation"], case["rate"]
+    constellation, rate = case["modes"][slice_number]
     length = modes.block_length(constellation)
     cell_period = 1 / (CELL_RATE * headend_rate)
     start = slice_delay(case, slice_number)
@@ -201,9 +257,9 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
             announced = (bad_mode[number]["constellation"], bad_mode[number]["rate"])
             cells = [int(value) for value in rng.integers(0, 1 << 32, length)]
         elif number >= noise_from:
-            cells = noise_cells(case, length, rng)
+            cells = noise_cells(case, slice_number, length, rng)
         else:
-            cells = modulate_block(case, frames, rng, spoiled.get(number, ()))
+            cells = modulate_block(case, slice_number, frames, rng, spoiled.get(number, ()))
         out.append((due, Message(slice_number, modes.CMD_BLOCK_START, block_start_data(*announced, number))))
 
         count = len(cells)
@@ -473,8 +529,8 @@ def write_top_case(path, out):
     extra = []
     if table:
         # new kinds of case only, so that the earlier cases keep their files
-        block_s = modes.block_length(case["constellation"]) / CELL_RATE
         slices = sorted(s for group in case["groups"] for s in group)
+        block_s = max(block_period(case, s) for s in slices)
         counters = disturb.adjust_counters(case, counters, case["groups"], slices,
                                            (slice_counter, group_counter, global_counter))
         # the testbench gives a TS_RESET in the first cycle after every ts_clk reset, and sends

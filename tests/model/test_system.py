@@ -28,7 +28,7 @@ def lines(path):
 def test_model_checks_pass_and_catch_bad_inputs():
     output = []
     assert checks.run(out=output.append) == []
-    assert sum(line.startswith("caught") for line in output) == 7
+    assert sum(line.startswith("caught") for line in output) == 9
 
 
 def test_r4_check_fails_on_32_cell_blocks():
