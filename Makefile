@@ -64,7 +64,7 @@ faults:
 
 # full-size place and route, outside CI. Variant A on the committed seed
 # places the shell, and every other run locks the shell to that placement.
-REFERENCE_SEED := 2
+REFERENCE_SEED := 1
 SHELL_REFERENCE := build/pnr/a/seed$(REFERENCE_SEED)/shell_placement.txt
 PNR_INPUTS := constraints/c2rx.lpf flow/pnr.sh flow/floorplan.py flow/shell_lock.py flow/io_delays.py \
   flow/crossings_dump.py flow/shell_place_dump.py flow/unit_map.py

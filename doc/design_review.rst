@@ -44,7 +44,7 @@ Findings on the plan
      - Every shell and core boundary signal is registered on both sides,
        and the pre-place script fails on a locked cell whose cluster root
        is outside the shell.
-     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. At full size, variant B of commit ff77d07 was placed with its shell locked to variant A's seed 2 (``runs/pnr_b.md``, run 6), and ``flow/compare_shell.py`` found all 23,817 shell cells placed alike in the two placement dumps. Neither variant finished routing, so the comparison after routing has not run.
+     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. At full size, variant B of commit ff77d07 was placed with its shell locked to variant A's seed 2 (``runs/pnr_b.md``, run 6), and ``flow/compare_shell.py`` found all 23,817 shell cells placed alike in the two placement dumps. With the 32-lane decoder both variants route: in ``make pnr`` on commit 025419f (``runs/pnr_a.md`` run 46, ``runs/pnr_b.md`` run 12) every locked run of both variants placed all 26,854 shell cells as variant A's reference (run 45, seed 1) did, after routing, and the lock now binds the constant driver whose move left one cell off in run 11 (``runs/shell_lock.md``). Hold, every listed crossing and the I/O budgets pass on the routed runs of both variants.
    * - R4
      - A 256-QAM frame is 7.5 blocks of 64 cells, and 32-cell blocks would
        put two bits of a cell into one column group.
@@ -231,7 +231,9 @@ the four-state run of ``tests/netlist.py`` on the synthesized netlist.
        counts one ``core_clk`` period of sampling uncertainty, not two.
        The host timing is unchanged.
      - ``flow/io_budget.py`` on the routed shell: MOSI met by 6.6 ns, MISO
-       by 7.6 ns. The full variants have not been routed with the fix.
+       by 7.6 ns. On the full variants routed with the fix (runs 39 to 46
+       of ``runs/pnr_a.md``, runs 8 to 12 of ``runs/pnr_b.md``) every I/O
+       budget passes.
    * - C3
      - ``mdio`` was an inout released with ``1'bz`` inside the shell. The
        shell is synthesized without I/O buffers, so the netlist drove the
@@ -347,7 +349,17 @@ plan and the run records.
        regions are sized again from the next core. Placement of the full
        design with the regions as constraints did not finish with either
        placer (``runs/pnr_a.md``, runs 23, 24 and 26), so there the regions
-       steer placement through the locked block RAMs only.
+       steer placement through the locked block RAMs only. With the 32-lane
+       netlists the core's regions were sized again and variant B was placed
+       with every region as a constraint (``runs/pnr_regions.md``): the
+       frozen shell regions hold 47% of their tiles, so the core's average
+       is 77 to 80% and the decoders 93.5%; the static placer stalled at a
+       third overlap, the heap placer failed on the register file (92.9%)
+       and a decoder (93.5%), and a plan with every region at or below 79%
+       did not legalise either. The merger's region alone legalised and
+       routed (``core_clk`` 88.14 and 87.00 MHz in A and B on seed 2), but
+       the new decoder shapes cost ``dec_clk`` (77 to 82 MHz), so those
+       sizes were not kept.
 
 Review of the as-built revision
 -------------------------------
@@ -636,10 +648,17 @@ and the layer-to-layer order is that of the single-pass tables.
        Blocking between slices): 202 µs of latency and a 123 µs parser-hold
        margin in the worst mix, 92 µs and 233 µs in one mode.
      - ``ldpc_load``'s mixed cases (16-QAM 2/3 beside two 4096-QAM 9/10
-       slices, three offsets) lose no frame or block. The ``a_stall_*`` and
-       ``b_stall_*`` cases still run every slice in one mode and do not
-       follow the worst mix, and the HyperRAM reset alone drops a frame in
-       that mix by the arithmetic; both are known issues.
+       slices, three offsets) lose no frame or block. The ``a_stall_mix_*``
+       and ``b_stall_mix_*`` cases run the worst mix on one decoder, with one
+       frame of each 16-QAM slice spoiled so that it runs to 20 iterations
+       just ahead of the held frame (``doc/verification.rst``, Worst mix of
+       modes): without a hold and with holds under the mix margin (110 µs in
+       A, 170 µs in B) nothing is lost, and holds of 600 and 700 µs lose
+       frames of the held decoder only, flagged. Holds just over the margin
+       and at 300 and 360 µs lose nothing and are listed misses, because the
+       held frame stops early and the fifth frame comes later than in the
+       worst case. That a HyperRAM reset alone drops a frame in the mix is
+       arithmetic only (known issue).
    * - R18
      - Two separate frame-error sweeps differ by about ±0.14 dB on noise
        alone, so a 0.2 dB loss can read under 0.1 dB and the pool then not be

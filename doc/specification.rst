@@ -721,23 +721,41 @@ Decoding margins
 ~~~~~~~~~~~~~~~~
 
 The Es/N0 at a frame error rate of 1e-4 on the AWGN channel, through the
-bit-exact C model of the whole receive path (``runs/ldpc_fer.md``, uncertain
-by about ±0.1 dB), at the iteration limits of the 64-lane decoder (12 to 20).
-They have not been measured again at the guarantees above, which are lower
-in every mode above 16-QAM:
+bit-exact C model of the whole receive path (``runs/ldpc_fer.md``, Results at
+the committed limits, uncertain by about ±0.1 dB). Each frame is decoded once
+to 20 iterations, and the three columns are read from the same frames: at the
+guarantee G, with the iteration pool, and at the iteration limits of the
+earlier 64-lane decoder (12 to 20), which the architecture's margins were
+budgeted on. Two figures mark a point that lies between them.
 
-=============  =====  =====  =====  =====  =====
-Constellation  2/3    3/4    4/5    5/6    9/10
-=============  =====  =====  =====  =====  =====
-16-QAM         10.08  11.12  11.89  12.47  13.78
-64-QAM         15.1   16.43  17.47  18.00  19.44
-256-QAM        20.32  22.00  22.87  23.47  25.12
-1024-QAM       .      26.79  28.18  28.88  30.79
-4096-QAM       .      .      .      34.25  36.41
-=============  =====  =====  =====  =====  =====
+=============  =====  ===  ============  ==============  ==============
+Constellation  Rate   G    At G          With pool       64-lane limit
+=============  =====  ===  ============  ==============  ==============
+16-QAM         2/3    20   10.08         10.08           10.08
+16-QAM         3/4    20   11.10         11.10           11.10
+16-QAM         4/5    20   11.87         11.87           11.87
+16-QAM         5/6    20   12.41         12.41           12.41
+16-QAM         9/10   20   13.67         13.67           13.67
+64-QAM         2/3    14   15.29         15.25           15.07
+64-QAM         3/4    13   16.60         16.57           16.38
+64-QAM         4/5    13   17.48         17.45           17.41
+64-QAM         5/6    13   18.03         17.98           17.95
+64-QAM         9/10   13   19.60         19.58           19.50
+256-QAM        2/3    10   20.50         20.43           20.29
+256-QAM        3/4    10   22.25         22.08           21.84
+256-QAM        4/5    10   23.03         23.03           22.75
+256-QAM        5/6    10   23.75         23.60           23.47
+256-QAM        9/10   9    25.38         25.31           25.25 to 25.50
+1024-QAM       3/4    8    27.22         27.07           26.83
+1024-QAM       4/5    8    28.40         28.22           28.04
+1024-QAM       5/6    7    29.19         29.03           28.75 to 29.00
+1024-QAM       9/10   7    30.87         30.82           30.78
+4096-QAM       5/6    6    34.81         34.50 to 34.75  34.20
+4096-QAM       9/10   6    36.67         36.45           36.37
+=============  =====  ===  ============  ==============  ==============
 
-All figures are in dB. A dot marks a pair that is not allowed. 64-QAM 2/3
-lies between 15.0 and 15.25 dB (no error in 50,000 frames at 15.25 dB).
+All figures are in dB. At G, 11 modes lose more than 0.1 dB against the
+64-lane limits, and 9 still do with the pool, most at 4096-QAM 5/6.
 
 Payload
 ~~~~~~~
@@ -866,7 +884,10 @@ in that mix. The load bench's mixed case (one slice at 16-QAM 2/3 beside two
 at 4096-QAM 9/10, the 16-QAM frame 30, 600 or 2,400 cycles ahead) loses no
 frame and no block, and its worst 4096-QAM latency is 11,785 cycles
 (130.9 µs, the 16-QAM frame 30 cycles ahead), within the 13,232 cycles
-(147 µs) that the same arithmetic gives for one 16-QAM slice. With every
+(147 µs) that the same arithmetic gives for one 16-QAM slice. In variant B the
+worst mix puts the two 16-QAM 9/10 slices beside one at 1024-QAM 9/10, whose
+latency then reaches 2 · 7,184 + 2,576 + 1,600 = 18,544 cycles, 206 µs, and
+the fifth frame can arrive 4 × 96 − 201 = 183 µs after the first. With every
 slice at 4096-QAM 9/10 the bench's worst latency is 6,070 cycles (67.4 µs). No frame of any mode decodes for more
 than 7,200 cycles, one frame period of a 4096-QAM slice, so a slow frame
 delays the others of its decoder by one frame period at most. The eight
@@ -919,24 +940,23 @@ By the same rule, in variant B at 1024-QAM 9/10 (a frame every 96 µs, at
 most 7 iterations of 352 cycles, L = 112, 10 words per block) the latency is
 at most 3 · 2,576 + 1,600 = 9,328 cycles, 104 µs, the fifth frame can arrive
 4 × 96 − 99 = 285 µs after the first, and the demappers take a stop of
-14.0 µs. The following measurements were made with the 64-lane decoder and
-have not been repeated with the 32-lane one, and the stall cases still run
-every slice in one mode rather than the worst mix above. The
-top-level cases ``a_stall_*`` and ``b_stall_*`` measured the blocking in
-traffic at load 1.0, where decoding stops after two or three iterations
-(``doc/verification.rst``, Held output and records). A parser held for 600
-µs (A) or 700 µs (B) took three more frames into its store, and the fifth
-frame stopped its decoder 324 µs (A) or 384 µs (B) after the first, for 281
-µs or 321 µs. The decoder's free slots took the first 124 µs or more of that
-stop. The demappers then waited 103 to 172 µs, and each slice of that
-decoder lost two frames, counted and flagged. Holds of 250 and 262 µs (A)
-and of 295 and 310 µs (B) stopped no decoder, because the fifth frame came
-four frame periods after the first. The holds of 262 and 310 µs lie over the
-margin and lost nothing, so the simulation neither reaches nor confirms the
-worst case of 242 µs (288 µs in B) or the demappers' margin. Holding
-``ts_ready`` low for 67 and 200 µs stopped no parser and no decoder in
-either variant and lost nothing, while the merger wrote 11 to 33 records and
-read none.
+14.0 µs. The top-level cases ``a_stall_*`` and ``b_stall_*`` measured the
+blocking in traffic at load 1.0, where decoding stops after two or three
+iterations (``doc/verification.rst``, Held output and records); the figures
+below are from the run on commit 13f78fc with the 32-lane decoder. A parser
+held for 600 µs (A) or 700 µs (B) took three more frames into its store, and
+the fifth frame stopped its decoder 325.9 µs (A) or 384.1 µs (B) after the
+first, for 279.5 µs or 321.1 µs. The demappers then waited 121 to 161 µs
+(A) or 107 to 176 µs (B), and each slice of that decoder lost two or three
+frames, counted and flagged. Holds of 250 and 262 µs (A) and of 295 and 310
+µs (B) stopped no decoder for more than 0.08 µs, because the fifth frame came
+four frame periods after the first. The holds of 262 and 310 µs lie over
+the one-mode margin and lost nothing, so these cases neither reach nor
+confirm the worst case of 233 µs (285 µs in B) or the demappers' margin.
+The cases ``a_stall_mix_*`` and ``b_stall_mix_*`` run the worst mix of
+modes on one decoder (``doc/verification.rst``). Holding ``ts_ready`` low
+for 67 and 200 µs stopped no parser and no decoder in either variant and
+lost nothing, while the merger wrote records and read none.
 
 Release delay
 ~~~~~~~~~~~~~

@@ -435,6 +435,13 @@ Key                Meaning
                    ``at_ms``, ``length_us`` and the figures it is checked
                    against: ``wait_us`` for ``mac``, ``store_us`` and
                    ``margin_us`` for ``parser`` (see Held output and records)
+``slice_modes``    list by slice of ``[constellation, rate]``, or ``null``
+                   for the case's own mode. Each slice's blocks are formed
+                   at its own block period
+``split``          ``capacity`` hands each packet to the member with the
+                   fewest packets for its capacity, as a headend loads a
+                   group whose members differ in mode. A group that mixes
+                   capacities is refused with any other split
 =================  ===========================================================
 
 Group statistics
@@ -820,18 +827,19 @@ Case                    What it checks                                        La
 ``b_relock_start``      the same on ``cap_clk[4]`` in variant B               pass, 602 checks, 507bff2
 ``a_stall_mac``         ``ts_ready`` held low for 67 µs at 14.5 ms and 200    pass, 792 checks, no packet lost,
                         µs at 16 ms, 4096-QAM 9/10 at load 1.0                807d241 (6)
-``a_stall_parser_250``  parser 1 held for 250 µs from a frame's arrival,      pass, 779 checks, no packet lost,
-                        under the margin (T + M = 255.6 µs)                   807d241 (6)
-``a_stall_parser_262``  the same for 262 µs, 6.4 µs over the margin           miss, no frame lost, 807d241 (6)
-``a_stall_parser_600``  the same for 600 µs                                   pass, 781 checks, 14 of 672 packets
-                                                                              lost in windows, 807d241 (6)
+``a_stall_parser_240``  parser 1 held for 240 µs from a frame's arrival,      pass, 779 checks, no packet lost,
+                        under the margin (T + M = 246.6 µs)                   fdcbf26 (7)
+``a_stall_parser_250``  the same for 250 µs, 3.4 µs over the margin           miss, no frame lost, fdcbf26 (7)
+``a_stall_parser_262``  the same for 262 µs, 15.4 µs over the margin          miss, no frame lost, fdcbf26 (7)
+``a_stall_parser_600``  the same for 600 µs                                   pass, 781 checks, 16 of 672 packets
+                                                                              lost in windows, fdcbf26 (7)
 ``b_stall_mac``         the output holds of ``a_stall_mac`` in three groups   pass, 596 checks, no packet lost,
                         of variant B at 1024-QAM 9/10, at 15 and 16.5 ms      807d241 (6)
 ``b_stall_parser_295``  parser 4 held for 295 µs, under the margin (T + M =   pass, 583 checks, no packet lost,
-                        302 µs)                                               807d241 (6)
-``b_stall_parser_310``  the same for 310 µs, 8 µs over the margin             miss, no frame lost, 807d241 (6)
+                        299 µs)                                               fdcbf26 (7)
+``b_stall_parser_310``  the same for 310 µs, 11 µs over the margin            miss, no frame lost, fdcbf26 (7)
 ``b_stall_parser_700``  the same for 700 µs                                   pass, 585 checks, 20 of 462 packets
-                                                                              lost in windows, 807d241 (6)
+                                                                              lost in windows, fdcbf26 (7)
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -863,6 +871,16 @@ bench. The other top-level cases were not run again after the change.
 top_a --case "tests/cases/top/a_stall_*.json"``, and the same for ``top_b``),
 each case in 370 to 410 s of wall time, both benches side by side on a shared
 machine (1,641 s and 1,651 s for the four cases of each, with the build).
+(7) With the store figures of the 32-lane decoder (233 µs in A, 285 µs in
+B), through the runner on commit fdcbf26 in four groups side by side with
+the mix cases. With 233 µs the 250 µs hold lies over the margin of variant
+A, loses nothing and is a listed miss, and the 240 µs case takes its place
+under the margin. Every other ``a_*`` and ``b_*`` case ran on commit
+13f78fc in seven groups (``--case`` with five or six files each, 2,573 to
+4,241 s per group): all pass but the listed misses.
+All 49 cases, these and the worst-mix cases, ran again on commit 57c58e9
+(the RTL of 025419f, with the last timing changes) in ten groups, 1,949 to
+3,335 s each: all pass but the seven listed misses.
 
 Notes on the runs:
 
@@ -914,19 +932,23 @@ Measured blocking
 The bench notes of the stall runs above give the figures below. Frame times
 count from the arrival of the held frame, and a time in parentheses is that
 of the first frame that entered the parser after the hold ended. T + M is
-255.6 µs in variant A and 302 µs in variant B.
+246.6 µs in variant A and 299 µs in variant B. The frame times come from
+traces of the 64-lane runs (commit 807d241) and were not traced again; the
+stop, wait and loss columns are from the runs on commit fdcbf26, with the
+32-lane decoder.
 
 ======================  ======  =======================  ================  ===============  ==================
 Case                    H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost
                                 store (µs)               (µs, from µs)     demapper wait
                                                                            (µs)
 ======================  ======  =======================  ================  ===============  ==================
-``a_stall_parser_250``  250     80, 160, 240, (320)      no                0.61             none
-``a_stall_parser_262``  262     80, 158, 238, (318)      no                0.61             none
-``a_stall_parser_600``  600     80, 160, 242, (605)      281 from 324      117 to 157       2 of each slice
-``b_stall_parser_295``  295     98, 192, 288, (384)      no                0.30             none
-``b_stall_parser_310``  310     96, 192, 288, (384)      no                0.30             none
-``b_stall_parser_700``  700     96, 192, 288, (705)      321 from 384      103 to 172       2 of each slice
+``a_stall_parser_240``  240     not recorded             no                1.11             none
+``a_stall_parser_250``  250     80, 160, 240, (320)      no                1.11             none
+``a_stall_parser_262``  262     80, 158, 238, (318)      no                1.11             none
+``a_stall_parser_600``  600     80, 160, 242, (605)      280 from 326      121 to 161       2, 2 and 3
+``b_stall_parser_295``  295     98, 192, 288, (384)      no                1.13             none
+``b_stall_parser_310``  310     96, 192, 288, (384)      no                1.54             none
+``b_stall_parser_700``  700     96, 192, 288, (705)      321 from 384      107 to 176       2 of each slice
 ======================  ======  =======================  ================  ===============  ==================
 
 "No" means that no decoder output waited longer than 0.08 µs, as in the
@@ -973,6 +995,130 @@ Notes on these runs:
   the store in 480 µs, the decoder stopped 576 µs after the first for 128
   µs, no demapper waited, and the loss check failed. The parser cases of
   variant B therefore start at 5.25 ms, after such a gap.
+
+Worst mix of modes
+^^^^^^^^^^^^^^^^^^
+
+Decoder k serves slices 3k to 3k + 2 (``rtl/core/c2rx_core.sv``), so the
+``a_stall_mix_*`` cases put the mix on decoder 0 and the ``b_stall_mix_*``
+cases on decoder 1. Two slices of that decoder run 16-QAM 9/10 (slices 0 and
+2 in A, 3 and 5 in B), and the held slice and every other slice run the
+variant's highest mode at 9/10 (4096-QAM at 38 dB in A, 1024-QAM at 33 dB in
+B). The packets of each group are split by capacity, so a 16-QAM member
+carries fewer packets than the others (164 against 479 in A, 151 and 164
+against 445 in B).
+
+At these Es/N0 a 16-QAM frame stops after one iteration, so each case spoils
+one frame of each 16-QAM slice (``bad_frames``). A frame of random cells runs
+to its limit of 20 iterations, 7,184 cycles with loading, which is the frame
+that the specification puts ahead of the held one in the worst mix. The
+skews place the last cells of the two spoiled frames 8 µs and 4 µs before
+those of a frame of the held slice, and ``at_ms`` lies between the arrival of
+that frame and the arrival of the frame before it, so the hold starts at the
+frame that waits behind both. The spoiled frames lose their packets in the
+model too, so the output is still compared datagram for datagram. The cases
+of one variant share their seed and stimulus and differ only in the hold.
+
+T and M follow the specification's arithmetic (Blocking between slices) for
+the held slice's mode. The latency of the held frame is two 16-QAM frames,
+its own frame at its limit and the largest unloading spread of 1,600 cycles,
+and the fifth frame can arrive four frame periods after the first less that
+latency and the 5 µs of an early stop.
+
+=======  ======================  ===============================  ======  ======  =====
+Variant  Held slice              Latency (cycles, µs)             T (µs)  M (µs)  T + M
+=======  ======================  ===============================  ======  ======  =====
+A        1, 4096-QAM 9/10        2 · 7,184 + 2,224 + 1,600 =      123     13.6    136.6
+                                 18,192, 202
+B        4, 1024-QAM 9/10        2 · 7,184 + 2,576 + 1,600 =      183     14.0    197
+                                 18,544, 206
+=======  ======================  ===============================  ======  ======  =====
+
+In variant B a 1024-QAM frame runs at most 7 iterations of 352 cycles with
+L = 112 (2,576 cycles) and comes every 96 µs, so T = 4 · 96 − (206 − 5) =
+183 µs, against 285 µs with every slice in that mode. M is the held slice's
+margin. The 16-QAM slices send 4 words per block of 16 µs and could wait
+15.2 µs, but the bench gives all three slices of the held decoder one M, so
+their demapper check is 1.6 µs stricter than the specification.
+
+The model's checks (``python3 -m model.c2rx.checks``) include the capacity
+split of a group of two 16-QAM and four 4096-QAM members: after 8 ms no
+member holds more than one of its blocks of packets that its frames have not
+carried (0.45 blocks at most). An even split of the same group is caught with
+7.85 blocks, and a 4096-QAM member is refused in variant B. Without
+``slice_modes`` the model writes every earlier case as before: all 38
+``a_*`` and ``b_*`` cases were written again and compared byte for byte.
+
+The cases ran through the runner on the RTL and bench of commit 40ef5ab
+(whose RTL is that of cc4fc0a, the pool merged onto the 32-lane decoder), in
+six runner calls, three at a time, each with its own ``--build`` folder
+(``python3 tests/run.py --build build/t1 --only top_a --case
+"tests/cases/top/a_stall_mix_none.json tests/cases/top/a_stall_mix_110.json"``
+and so on), 383 to 424 s of wall time per case. Frame times count from the
+arrival of the held frame, and a time in parentheses is that of the first
+frame that entered the parser after the hold ended.
+
+======================  ======  =======================  ================  ===============  ==============  ==================
+Case                    H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost     Result
+                                store (µs)               (µs, from µs)     demapper wait    (by slice)
+                                                                           (µs)
+======================  ======  =======================  ================  ===============  ==============  ==================
+``a_stall_mix_none``    .       .                        .                 .                none            pass, 252 checks
+``a_stall_mix_110``     110     10.3, 19.5, 93.1,        no                0.87             none            pass, 653 checks
+                                (167.2)
+``a_stall_mix_140``     140     10.3, 19.5, 93.1,        no                0.87             none            miss, 653 passed,
+                                (167.2)                                                                     1 failed
+``a_stall_mix_300``     300     10.3, 19.5, 93.1,        138.8 from 167.3  0.89             none            miss, 654 passed,
+                                (306.0)                                                                     1 failed
+``a_stall_mix_600``     600     10.3, 19.5, 93.1,        438.8 from 167.3  37.5 to 202.9    1, 3, 1         pass, 655 checks,
+                                (606.0)                                                                     15 of 546 packets
+                                                                                                            lost in windows
+``b_stall_mix_none``    .       .                        .                 .                none            pass, 206 checks
+``b_stall_mix_170``     170     6.7, 39.6, 135.6,        no                0.82             none            pass, 478 checks
+                                (235.6)
+``b_stall_mix_200``     200     6.7, 39.6, 135.6,        no                0.82             none            miss, 478 passed,
+                                (235.6)                                                                     1 failed
+``b_stall_mix_360``     360     6.7, 39.6, 135.6,        130.1 from 235.6  1.10             none            miss, 479 passed,
+                                (365.7)                                                                     1 failed
+``b_stall_mix_700``     700     6.7, 39.6, 135.6,        470.1 from 235.6  137.6 to 183.4   1, 2, 1         pass, 480 checks,
+                                (705.7)                                                                     15 of 357 packets
+                                                                                                            lost in windows
+======================  ======  =======================  ================  ===============  ==============  ==================
+
+"No" means that no decoder output waited longer than 0.10 µs, as in the
+traffic before the hold. The lost frames (by slice of the held decoder) were
+counted as crossing drops, and every lost packet left its gap flag. The
+demappers of the other decoder waited no longer than in the traffic before
+the hold in every case.
+
+The four misses fail the one check that a hold over T + M must lose a frame
+of the held decoder. Every other check passes in them, so no packet is lost
+and the output is exact. The held frame reached its parser 164 µs after its
+last cell left the model's deinterleaver in both variants, where the
+arithmetic allows 202 and 206 µs, and the fifth frame entered 167 µs (A) and
+236 µs (B) after the held one, against T = 123 and 183 µs. The spoiled frames
+ran their 20 iterations, but the first of them started 8 µs before the held
+frame was complete, the held slice's frames stop after two to four
+iterations in the model (about 1,000 cycles, against 2,224 and 2,576 at the
+limit), and the fifth frame took about 11 µs (A) and 15 µs (B) where the
+arithmetic takes 5 µs. A held frame at its limit would have to be spoiled
+too, and a spoiled frame has no packet with which to hold the parser, so the
+cases leave the held frame at its own count. The frames behind the held one
+also waited behind the spoiled frames and entered the store within 20 µs (A)
+or 40 µs (B) of it, so the store fills early, but the fifth frame does not
+come sooner. The four cases are listed misses of the runner. Run again
+through it alone, ``a_stall_mix_140`` and ``b_stall_mix_200`` reported MISS
+with the same figures (499 s and 500 s with the build).
+
+The eight frame slots take much more of a stop in the mix than in one mode,
+because the 16-QAM slices complete a frame only every 240 µs. The holds of
+300 and 360 µs stopped the decoder for 139 and 130 µs, and no demapper
+waited. In ``a_stall_mix_600`` the demappers began to wait about 236 µs after
+the decoder stopped, against 124 µs in ``a_stall_parser_600``. By these
+figures a hold in the mix of variant A loses a frame from about
+167 + 236 + 13.6 = 417 µs. In ``b_stall_mix_700`` the demappers began to wait
+about 287 µs after the decoder stopped, so in variant B from about
+236 + 287 + 14 = 537 µs. Both are estimates and were not run.
 
 How the top-level checks were seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

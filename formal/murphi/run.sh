@@ -7,7 +7,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-build/model}
 models=${MODELS:-"release release_drops buffer_pipeline"}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-900}
 threads=${MODEL_THREADS:-2}
 
 command -v rumur >/dev/null || { echo "rumur not found"; exit 2; }

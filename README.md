@@ -55,91 +55,103 @@ inputs changes (`flow/stage.py`).
 ## Status
 
 This is release 1.0 of both variants with the closure work that followed it,
-the 32-lane LDPC decoder and the per-group statistics. Every figure below
-names the run or command it comes from; the run records are in `runs/`.
+the 32-lane LDPC decoder, the iteration pool and the per-group statistics.
+Every figure below names the run or command it comes from; the run records
+are in `runs/`.
 
-The decoders now have 32 lanes and read each layer in two passes of 32
-check rows, bit-exact with the model at the new iteration limits
-(`runs/ldpc_decoder_32.md`, `doc/units/ldpc_decoder.rst`). Each decoder keeps a per-slice iteration pool, which lets a frame run up to two iterations beyond its guarantee on credit that its own slice's earlier frames left (`doc/units/ldpc_decoder.rst`, Iteration pool). The
-register file has per-group packet-error counts by cause and arrival
-deviation peaks with snapshot and clear (`doc/interface.rst`, Group
-statistics). With the 32-lane decoders both variants route on every seed
-tried, and timing-driven placement meets every clock but `core_clk`
-(and `dec_clk` of variant B on some seeds), so closure is not met (known
-issue 1).
+The decoders have 32 lanes and read each layer in two passes of 32 check
+rows, bit-exact with the model at the new iteration limits
+(`runs/ldpc_decoder_32.md`, `doc/units/ldpc_decoder.rst`). Each decoder
+keeps a per-slice iteration pool, which lets a frame run up to two
+iterations beyond its guarantee on credit that its own slice's earlier
+frames left (`doc/units/ldpc_decoder.rst`, Iteration pool). The register
+file has per-group packet-error counts by cause and arrival deviation peaks
+with snapshot and clear (`doc/interface.rst`, Group statistics). At full
+size, variant A meets every clock on its reference seed (run 45 of
+`runs/pnr_a.md`, seed 1, now the committed seed), also without
+`--timing-allow-fail`, and variant B meets every clock on seed 1 with its
+shell locked to that run (run 12 of `runs/pnr_b.md`), every shell cell
+placed alike. The other seeds of both variants miss `core_clk`, so the
+target of two seeds per variant is not met (known issue 1).
 
-The RTL of this state is that of commit cc4fc0a (the pool merged onto the 32-lane decoder, the statistics and the reset copies). `.ci/run` on a clean clone of commit e85bd52 with an empty HOME passed in 41 minutes 40 seconds on an otherwise idle machine: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants (57,201 logic cells in variant A), the boundary and copy checks, and the 10 planted faults, of which the statistics fault's `top_b` check takes 993 s; the commit after it changes the README only. `make release` was not run as one command; its parts ran one by one as the rows below say, and the rows name the RTL they ran on.
+The RTL of this state is that of commit 025419f. `.ci/run` on a clean clone of commit 57c58e9 with an empty HOME passed in 47 minutes 3 seconds on a machine loaded with about ten other simulations: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 983 s); the commits after it change the README and `doc/verification.rst` only. `make release` was
+not run as one command; its parts ran one by one as the rows below say, and
+the rows name the RTL they ran on.
 
 | Requirement | State |
 |---|---|
 | Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); `ldpc_decoder` (408,433 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 5,837,017 checks, 1,966 s) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s with frames at their limit, two seeds, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) pass on the RTL of commit 4984859; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763; in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
-| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane budget at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
-| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool (463,612 checks), `ldpc_pool` runs 11 cases written from the unit document with an independent reference (R14's failing slice beside two near threshold, drops, refusals, resets, clears), and the quick set passed on the pool's branch before the merge; about 300 logic cells per decoder; the top-level cases beyond the quick set ran on the RTL before the pool (known issue 17) |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); on the RTL of commit 13f78fc `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; `ldpc_decoder` (463,612 checks) passes on commit 025419f, whose decoder adds only the copies of the load pick; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
+| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, and the table in `doc/specification.rst`, Decoding margins) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
+| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass on commit 13f78fc; about 300 logic cells per decoder |
 | Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
-| Merger protocol models | `make model` passes, with the read repeat and drop of a HyperRAM read with a strobe error (`runs/model_murphi.md`); not run again, because no decision order of the merger changed |
-| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic` |
-| Top-level cases | all 38 cases of `tests/cases/top` (`a_*` and `b_*`) ran on the RTL of commit 4984859, the 32-lane decoder with the statistics and before the pool, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 23 to 48 minutes per group): 36 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds, `a_noise` and the statistics cases; `a_stall_parser_262` and `b_stall_parser_310` fail as listed misses (known issue 13). With the pool only the quick set (`a_basic`, `a_ci`, `b_basic`, `b_ci`) has run |
+| Merger protocol models | `make model` passes on commit 13f78fc with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, last on commit 025419f under coverage |
+| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran on a clone of commit 57c58e9, whose RTL is that of 025419f, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 32 to 56 minutes per group, 29,685 checks): 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13) |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass on the RTL of commit 4984859 |
 | Review findings | every finding R1 to R18 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2), R17 in part (known issue 13) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches last ran on a clone of commit 1ca43cd |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
-| Head-of-line blocking | worked again for the 32-lane decoder (`doc/specification.rst`, Blocking between slices): 92 us of decoder latency and a parser-hold margin of 233 us in one mode, 202 us and 123 us in the worst mix of modes; the `a_stall_*` and `b_stall_*` cases pass on the 32-lane decoder with the two listed misses, but run every slice in one mode (known issue 13) |
-| I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read 0.275 ns at the trained tap, SPI, RGMII, timestamp broadcast) |
+| Head-of-line blocking | worked again for the 32-lane decoder (`doc/specification.rst`, Blocking between slices): 92 us of decoder latency and a parser-hold margin of 233 us in one mode, 202 us and 123 us in the worst mix of modes of variant A, 206 us and 183 us in that of B; the `a_stall_mix_*` and `b_stall_mix_*` cases run the worst mix on one decoder (`doc/verification.rst`, Worst mix of modes), and the holds over the margins that lose nothing are listed misses (known issue 13) |
+| I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants |
 | Lint, synthesis and packing of both variants | in CI |
-| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (13 groups, with the new `core_reset`, `record_reset` and `shell_reset` copies) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit e85bd52 all 10 are caught (F10 by `top_b` in 993 s) |
+| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
+| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 57c58e9 all 10 are caught (F10 by `top_b` in 983 s) |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
-| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`, known issue 2) |
-| Full-size place and route | with the 32-lane decoder both variants route on every seed tried: variant A by wire length (run 39 of `runs/pnr_a.md`) and timing-driven (runs 40 to 42), variant B likewise (runs 8 to 11 of `runs/pnr_b.md`); run 42 is `make pnr`'s reference run and three seeds locked to its shell, run 11 variant B's seeds 1 and 2 locked to it; every run used `--timing-allow-fail`; variant A has 244,412 routed input pins against 285,393 for the 64-lane netlist (`flow/pin_count.py`) |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,672 shell cells alike on the three locked seeds of variant A; on variant B one cell differs, the timestamp crossing's reset stage whose constant the lock moves to M (known issue 7) |
-| Every clock met at full size, hold, both variants | not met: `core_clk` fails on every routed run (best 94.59 MHz in variant A, run 40, and 96.60 in B, run 9) and variant B's `dec_clk` on some seeds; hold passes on every routed run (known issue 1) |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure on every routed run of this revision (runs 39 to 42 of `runs/pnr_a.md`, runs 8 to 11 of `runs/pnr_b.md`) |
-| Line coverage of the RTL, 90% wanted | 98.7% of Verilator's line points under the quick set on a clone of commit 5b8dba8 (RTL of 5a52aca); not run on this revision |
-| Netlist smoke test, four-state run | on the netlists of commit 5b8dba8 (RTL of 5a52aca): the smoke test passes on variant A (114 checks) and variant B (140 checks) and the four-state run on variant A (74,496 checks) (`doc/netlist_tests.rst`); not run on this revision |
-| Full-length runs with the 27 MHz reference at its rate | on a clone of commit 1ca43cd (`runs/full_length.md`): all three pass; not run with the 32-lane decoder |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask (commit 13f78fc), and the shell-only build was not run again |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 46 of `runs/pnr_a.md`, runs 8 to 12 of `runs/pnr_b.md`); `make pnr` on commit 025419f (run 46 and run 12) took run 45's seed 1 as the reference, now the committed seed, and ran seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it; the locked runs used `--timing-allow-fail` so that failing seeds report their paths, and the reference was also run without it (exit status 0, the same frequencies); the bitstreams pack |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
+| Every clock met at full size, hold, both variants | met on one seed of each variant, not on two: variant A on its committed seed 1 (run 45: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76 MHz, every other clock with more margin) and variant B on seed 1 locked to it (run 12: 101.17, 96.71, 143.29); the other seeds miss `core_clk` (A 88.88 to 96.33, B 86.48 to 94.85) and B's seed 2 also `dec_clk` (87.67); hold passes on every routed run (known issue 1) |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 46 and 12; `flow/check_crossings.py` passes outright on run 45 seed 1 and run 12 seed 1, and on the others fails only on the clocks that miss |
+| Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 025419f (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
+| Netlist smoke test, four-state run | `make netlist` on commit 025419f: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
+| Full-length runs with the 27 MHz reference at its rate | on a clone of commit fdcbf26 (RTL of 37ea68e, the 32-lane decoder with the pool): all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
 
-Resources as packed by nextpnr in run 42 (commit 99eaab7, before the pool, which adds 649 logic cells to variant A (57,201 packed)): variant A 56,555 logic cells (67.6%), variant B 57,924 (69.3%), 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
+Resources as packed by nextpnr in runs 45 and 12 (commit 025419f): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Timing not met at full size.** With the 32-lane decoders every netlist
-   routes on every seed tried, by wire length (run 39 of `runs/pnr_a.md`,
-   run 8 of `runs/pnr_b.md`) and timing-driven (runs 40 to 42 and 9 to 11),
-   and hold, the crossing bounds and the I/O budgets pass on every routed
-   run. `core_clk` fails on every run, and `dec_clk` of variant B on some
-   seeds. Best figures: `core_clk` 94.59 MHz in variant A (run 40, seed 3)
-   and 96.60 in variant B (run 9, seed 4), against 100; `dec_clk` of B
-   89.03 to 89.76 in run 10, against 90. Each limiting path was found in the
-   routed report and fixed in turn: the reset net into 718 core and 726
-   shell flip-flops (runs 39 and 40, fixed by a reset copy per unit), the
-   group statistics' error sum into the backlog (run 41, registered on
-   entry and ahead of the backlog), and the decoder input hold's enable
-   from the slice band (run 10 of B, now a local flip-flop). In `make pnr` (run 42) `core_clk` reaches 84.41 to 89.13 MHz in variant A and 80.19 and 81.16 in variant B (run 11), on the merger's admission from the record receive buffers and the register file's event counters, with 9.4 to 11.0 ns of routing; `dec_clk` meets in both. The
-   paths that remain are wire between cells of one unit that the placer
-   spreads, because the unit regions act only through the locked block RAMs
-   (known issue 2). No run was made without `--timing-allow-fail`.
+1. **Timing met on one seed per variant, not on two.** Variant A meets
+   every clock on its committed seed (run 45 of `runs/pnr_a.md`, seed 1 of
+   commit 025419f: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76,
+   RXC 166.14, `hram_clk` 128.01, links 137.32 and up, `ts_clk` 195.12 MHz),
+   also without `--timing-allow-fail` (run 46), and variant B meets every
+   clock on seed 1 with its shell locked to that run (run 12 of
+   `runs/pnr_b.md`: `core_clk` 101.17, `dec_clk` 96.71, `eth_clk` 143.29).
+   The other seeds miss: variant A's seeds 2 to 4 locked to the reference
+   reach `core_clk` 96.33, 92.84 and 88.88 MHz, variant B's seeds 2 to 4
+   reach 94.68, 86.48 and 94.85 (and `dec_clk` 87.67 on seed 2). The target asks
+   for a second seed in both variants, so closure is not met. Each limiting
+   path of runs 40 to 45 was read in the routed report and fixed at its
+   cause (the reset fan-out, the statistics' error sum, the merger's record
+   input and the register file's group select, the counters' slot and the
+   decoders' load pick, the decoders' staged-word enable, the counters'
+   reset, the MAC's stream settings and the parser's CRC byte). The paths
+   left are of the same kind, a register with a wide fan-out or a crossing
+   of the die routed around congestion: the register file's read-back of
+   the group settings through the MAC region and a statistics write, a
+   demapper's enables, the merger's logic behind the core's boundary
+   registers of `hr_restart` and the slice groups, and in B a decoder's
+   input hold enable (`runs/pnr_a.md`, Next steps). Hold, the crossing
+   bounds and the I/O budgets pass on every routed run.
 2. **Floorplan regions not met** (review finding R13). The shell's regions
-   hold their units in the shell-only build, beside their pins: every shell
-   cell lies inside its region on seeds 1 to 4, the HyperRAM controller and
-   the MAC at about half fill, the link receivers at 17 to 34% and the
-   register file at 70% (`doc/floorplan.rst`, `runs/shell_mac_timing.md`).
-   In these regions `core_clk` misses 133.33 MHz (95.93 to 101.81 MHz) on
-   the register file's read-back of the MAC configuration, and the reset of
-   the shell's top level then still drove several regions; the reset copies
-   per unit came after that run, and the read-back is not changed. The
-   core's regions were only moved out of the shell's way and are not sized
-   again for the 32-lane decoder, so the merger, the decoders and four
-   slices are over or near their regions, and in the full-size runs the
-   regions act only through the locked block RAMs. The legalisation run of
-   variant B with the regions has not been made.
+   hold their units in the shell-only build, beside their pins. The core's
+   regions were sized again for the 32-lane netlists, but beside the
+   frozen shell regions (47% full) the core averages 77 to 80% and the
+   decoders 93.5%, and no placement with every region as a constraint
+   legalised: the static placer stalled at a third overlap, the heap
+   placer failed on the register file (92.9%) and a decoder, and a plan
+   with every region at or below 79% failed too (`runs/pnr_regions.md`).
+   The merger's region alone legalised and routed, but the new decoder
+   shapes cost `dec_clk`, so those sizes were not kept, and at full size
+   the regions act only through the locked block RAMs.
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
@@ -167,21 +179,25 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Small out-of-context margins.** The merger meets 133.33 MHz in its
-   region on seeds 1 to 4 (variant B's worst path with 0.40 ns to spare) but
-   limits `core_clk` at full size, where its cells spread (known issue 1).
-   The decoder's first rotation step takes the APP block RAM's 4.26 ns
-   clock-to-output, with 0.9 ns to spare at 120 MHz in its region.
-6. **Logic over the plan.** 56,555 logic cells in variant A and 57,924 in B
-   (run 42), with the pool 649 more in A, against the estimate of about
-   51,000 LUTs; the register file with the statistics holds 22,155 routed
-   input pins (9.1%). The estimates are not targets, and nothing was padded
-   or cut to meet them.
-7. **Shell placement not identical in variant B.** After routing, one of
-   26,672 shell cells of variant B differs from the reference (run 11 of
-   `runs/pnr_b.md`): the lock moves the constant of the timestamp crossing's
-   reset stage to M, but the placer still moved that flip-flop with the
-   packed constant driver. Variant B's seeds 3 and 4 were not run.
+5. **Out-of-context figures predate the last changes.** The merger met
+   133.33 MHz in its region on seeds 1 to 4 before its registered record
+   input, the slices before the registered parser byte, and the decoder
+   (133.96 and 133.42 MHz at 120) before its load pick copies; none of these
+   was run again out of context. The decoder's first rotation step takes the
+   APP block RAM's 4.26 ns clock-to-output, with 0.9 ns to spare at 120 MHz
+   in its region.
+6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
+   58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
+   register file with the statistics holds 22,155 routed input pins (9.1%,
+   run 42). The estimates are not targets, and nothing was padded or cut to
+   meet them.
+7. **Shell lock limits.** The lock binds the constant driver that the
+   packer pairs with a shell flip-flop beside it, or on the nearest slice
+   within 12 tiles that the reference left empty, and refuses the run
+   otherwise; a locked run stops before routing when any shell cell moved
+   (`runs/shell_lock.md`). Every locked run of runs 46 and 12 placed all
+   26,854 shell cells as the reference did. A refusal for want of an
+   empty slice was seen only on a small test design.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.
@@ -200,10 +216,9 @@ test set as a listed miss and is named here.
     and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs** were made on a clone of commit 1ca43cd with the
-    64-lane decoder and have not been run with the 32-lane one. The two
-    105 ms runs do not show a steady six-slice or three-group rate because
-    their holds come early.
+11. **Full-length runs** ran on the RTL of commit 37ea68e, before the last
+    timing changes. The two 105 ms runs do not show a steady six-slice or
+    three-group rate because their holds come early.
 12. **Reset and stall cases are weaker than exact.** The top-level reset
     cases check loss windows, gap flags and counter moves, not exact
     output; the RGMII receive domain is reset there by a bench `force`;
@@ -212,12 +227,14 @@ test set as a listed miss and is named here.
     (`doc/verification.rst`).
 13. **Head-of-line blocking margin.** The margins are arithmetic
     (`doc/specification.rst`, Blocking between slices): a parser held 233 us
-    stops its decoder in one mode, 123 us in the worst mix of modes. The
-    `a_stall_*` and `b_stall_*` cases run every slice in one mode and do not
-    follow the worst mix. Parser holds over the margin (262 us in A, 310 us
-    in B) lose no frame in the simulated traffic: `top_a/a_stall_parser_262`
-    and `top_b/b_stall_parser_310` are listed misses. Holds of 600 and
-    700 us lose frames of the held decoder only, flagged.
+    stops its decoder in one mode, 123 us in the worst mix of modes of
+    variant A and 183 us in that of B. Holds over these margins lose no frame
+    in the simulated traffic, because the held frame stops early and the
+    fifth frame comes later than in the worst case, so
+    `top_a/a_stall_parser_250`, `a_stall_parser_262`, `a_stall_mix_140`,
+    `a_stall_mix_300`, `top_b/b_stall_parser_310`, `b_stall_mix_200` and
+    `b_stall_mix_360` are listed misses. Holds of 600 and 700 us lose frames
+    of the held decoder only, flagged, in one mode and in the mix.
 14. **Link lock.** Lock on the eighth good message in a row (mean time to a
     false lock about 460 years in random data). Real traffic can repeat a
     false start in step with the true messages, and no bench measures that
@@ -238,10 +255,8 @@ test set as a listed miss and is named here.
     Packets that the MAC loader drops (global event 7) and datagrams lost in
     a reset are not counted per group. The statistics had no review of
     their own, as the architecture does not describe them.
-17. **Not run on this RTL.** The top-level cases beyond the quick set ran
-    before the pool (commit 4984859); line coverage, the netlist smoke and
-    four-state runs, the full-length runs and `make model` were not run on
-    the 32-lane decoder; the out-of-context runs of the slices and merger
-    and the shell-only build in its regions predate the reset copies; the
-    decoder's clears follow a slice's absence only as a short pulse,
-    because the merger has no absence level.
+17. **Not run on the final RTL.** The full set of unit benches, `make model`
+    and the full-length runs ran before the last timing changes (commits
+    13f78fc and 37ea68e), the out-of-context runs and the shell-only build
+    earlier still (known issue 5). The decoder's clears follow a slice's
+    absence only as a short pulse, because the merger has no absence level.

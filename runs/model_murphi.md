@@ -1,6 +1,6 @@
 # Murphi models of the bonding merger
 
-Both models were written and first run with rumur 2025.02.02 before the merger RTL. Runs 10 to 12 of `release.m` below were made while the RTL was written, and the RTL was changed with them. The final files were run again at the end. The read-error rules (a HyperRAM read repeated after a strobe error, a record dropped after a second one) were added to both models before the RTL that carries them (section Read errors). The verifier C was compiled with `cc -O2 -mcx16` and run with two threads. `make model` (that is `formal/murphi/run.sh build/model`) runs `release.m`, `release.m` a second time with read drops (`release_drops`, constants set by the script) and `buffer_pipeline.m`, and fails on any error, deadlock, liveness failure, time-out (300 s each) or missing summary.
+Both models were written and first run with rumur 2025.02.02 before the merger RTL. Runs 10 to 12 of `release.m` below were made while the RTL was written, and the RTL was changed with them. The final files were run again at the end. The read-error rules (a HyperRAM read repeated after a strobe error, a record dropped after a second one) were added to both models before the RTL that carries them (section Read errors). The verifier C was compiled with `cc -O2 -mcx16` and run with two threads. `make model` (that is `formal/murphi/run.sh build/model`) runs `release.m`, `release.m` a second time with read drops (`release_drops`, constants set by the script) and `buffer_pipeline.m`, and fails on any error, deadlock, liveness failure, time-out (300 s each at the time, 900 s since the run on the 32-lane revision) or missing summary.
 
 ```
 rumur --threads 2 --deadlock-detection stuck --output build/model/<model>.c formal/murphi/<model>.m
@@ -36,6 +36,18 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 109s., 109 s wall
 ```
 
 `release.m` reaches 9,775,814 states against 5,163,930 before, and 241 s of the 300 s limit. `buffer_pipeline.m` has no ISCR order and is unchanged.
+
+## On the 32-lane revision
+
+`make model` ran again on commit 13f78fc (the 32-lane decoders, the iteration pool, the group statistics and the merger's registered record input), with rumur v2025.02.02-1 installed by apt, on a machine loaded by two place-and-route runs and about 15 simulations:
+
+```
+release: pass, 9775814 states, 197194270 rules fired in 292s., 292 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 7s., 7 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 131s., 131 s wall
+```
+
+The state counts are those of the run above, since no decision of the merger changed. `release.m` took 292 s of the script's 300 s limit on the loaded machine, so the limit is now 900 s (`MODEL_TIME_LIMIT`); a run that reaches it still fails.
 
 ## Read errors
 

@@ -362,9 +362,7 @@ Seed 1 of the netlist of commit 5a52aca (run 35's with the register index decode
 
 ![router2 overuse at iteration 836 of run 36, blue to red](pnr_a_heat36.png)
 
-![placement of run 35 seed 1, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the placement of run 35 seed 1: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. The unit fill after placement (`flow/region_check.py`, seed 1): decoders 78.7% and 76.0% of their cells inside their regions, slices 44.3 to 72.6%, merger 57.4%, MAC, register file and HyperRAM controller 27.5%, 19.4% and 7.9%, links and timestamp 0%.
+The placement picture of run 35 was replaced by that of run 45. Its unit fill after placement (`flow/region_check.py`, seed 1): decoders 78.7% and 76.0% of their cells inside their regions, slices 44.3 to 72.6%, merger 57.4%, MAC, register file and HyperRAM controller 27.5%, 19.4% and 7.9%, links and timestamp 0%.
 
 ## Routed input pins by unit
 
@@ -470,14 +468,86 @@ The reset no longer limits `core_clk`. Its critical path on both seeds is new lo
 
 Only `core_clk` fails. Its paths are wire inside units that the placer spreads: the merger's admission from the record receive buffers (seeds 1 and 2, 11.74 and 11.85 ns with 9.91 and 10.37 ns of routing across 40 tile rows) and the event counters of the register file (seeds 3 and 4, 11.58 and 11.22 ns with 9.61 and 9.42 ns of routing). On all four seeds hold passes (109,745 register inputs, worst slack 0.215 ns), every listed crossing is within its bound, the I/O budgets pass and `flow/compare_shell.py` finds all 26,672 shell cells placed alike. The lock of variant B first failed on a constant driver that the packer paired with a shell flip-flop only in B; `flow/shell_lock.py` now moves that flip-flop's constant to M (commit 66e115e).
 
+## Run 43: the merger's input registered, from `make pnr`
+
+`ALLOW_FAIL=1 make -j2 pnr` on commit 13f78fc (the pool, the merger's record input registered, the register file's group select behind a register, the group settings read ahead of the variant mask, and the shell regions of `doc/floorplan.rst` locking the shell's block RAMs) packed 56,970 logic cells (68.1%), 49,002 flip-flops and 168 EBRs. The reference run, seed 2, routed after 671 iterations (35 minutes on a machine loaded with about 25 jobs):
+
+| Clock | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| placement estimate | 86.77 | 107.60 | 133.21 | 128.22 | 99.02 | 102.15 | 196.93 |
+| routed | 80.85 | 81.60 | 118.88 | 127.19 | 114.33 | 140.75 | 226.40 |
+
+The merger's admission no longer appears. Each failing path is one long net after a register with a wide fan-out, routed around congestion: the register file's slot index into the capture multiplexers of a counter group (8.30 ns for 13 columns and 12 rows), a decoder's load pick into the select of its 384-bit staged word (10.54 ns), and the MAC's job slot into the destination address multiplexer (5.14 ns). Hold passes (110,873 register inputs, worst slack 0.215 ns), every listed crossing is within its bound, and the I/O budgets pass. The locked seeds placed with `core_clk` estimated at 86.77 MHz on every seed of A and two of B, the register file's path in the locked shell, and were stopped before routing ended.
+
+The fix gives each group of 16 event counters its own registered copy of the slot (`counter_pick`, 45 flip-flops) and each decoder eight copies of its load pick, one per 48 bits of the word (`ldpc_load_pick`, 32 flip-flops), both listed in `flow/copies.tsv` (commit 37ea68e). The counter memory is read two cycles later, so that the same two counters as before are in flight.
+
+## Run 44: four reference candidates
+
+The netlist of commit 37ea68e (the slot copies of the event counters and the decoders' load pick copies; 57,110 logic cells, 68.3%, 49,060 flip-flops) ran on seeds 1 to 4 without a shell lock, side by side, as candidates for the reference (`env FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> <netlist> <out>`, 45 to 60 minutes each on a machine loaded with about 15 jobs). All four routed, after 1,208, 765, 668 and 636 iterations.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 84.58 | 86.79 | 123.12 | 192.53 | 128.32 | 142.03 | 188.96 |
+| 2 | 95.98 | 88.64 | 138.75 | 170.47 | 127.84 | 146.46 | 192.23 |
+| 3 | 91.71 | 100.10 | 118.68 | 176.37 | 116.25 | 147.99 | 215.05 |
+| 4 | 90.69 | 94.11 | 143.23 | 167.87 | 128.73 | 133.14 | 211.91 |
+
+The fan-outs of run 43 are gone, and seed 4 fails `core_clk` alone. The limiting paths:
+
+* `dec_clk`, seeds 1 and 2 (11.52 and 11.28 ns): the decoder's `consume`, the enable of all 384 bits of the staged word, 9.6 to 9.9 ns of routing in one net. Seed 3 meets with the same net at 8.79 ns.
+* `core_clk`, seeds 2 and 4 (10.42 and 11.03 ns): a parser's packet CRC-8, the byte select of the frame-store word and the CRC update in 8 LUT levels with 8.2 to 9.0 ns of routing inside the slice.
+* `core_clk`, seed 3 (10.90 ns): the register file's reset through one LUT to the event counters' `clearing` register, 8.42 ns of routing across the die.
+* `core_clk`, seed 1 (11.82 ns): the core's boundary register of `hr_restart` into the merger's read logic, 5.21 ns of routing from the HyperRAM side to the merger at the left edge.
+* `eth_clk`, seeds 1 and 3 (8.12 and 8.43 ns): the MAC's job slot selecting a stream's destination address into the job registers, 5.1 to 5.4 ns of routing.
+
+Hold passes on every seed (110,988 register inputs, worst slack 0.215 ns), every listed crossing is within its bound and the I/O budgets pass. Commit c82fe28 gives each load pick copy its own valid flags, so that every 48 bits of the staged word have a local enable, gives the counters a reset copy of their own, and picks the MAC's stream settings one cycle ahead into registers beside the configuration. The parser's CRC and the merger's restart input are not changed.
+
+## Run 45: every clock met on seed 1
+
+The netlist of commit 025419f (the decoders' pick copies with their own enables, the counters' reset copy, the MAC's stream settings picked a cycle ahead and the parser's registered byte; 57,066 logic cells, 68.2%, 49,252 flip-flops, 168 EBRs) ran as four reference candidates, each through `make pnr-shell REFERENCE_SEED=<seed> ALLOW_FAIL=1`, side by side on a machine loaded with about 15 jobs (40 to 55 minutes each).
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 737 | **101.48** | **93.25** | **133.76** | 166.14 | 128.01 | 137.32 | 195.12 |
+| 2 | 518 | 86.38 | 98.43 | 160.13 | 179.31 | 124.75 | 147.80 | 193.91 |
+| 3 | 869 | 98.66 | 92.19 | 133.14 | 171.70 | 114.48 | 151.06 | 180.96 |
+| 4 | 585 | 75.60 | 65.17 | 147.45 | 153.75 | 115.33 | 159.11 | 168.83 |
+
+Seed 1 meets every clock: `check_crossings.py` passes with no failure (every clock at its target, 111,369 register inputs without a hold failure, worst slack 0.215 ns, every listed crossing within its bound) and `io_budget.py` passes. Its worst `core_clk` path (9.85 ns) is the register file's read-back of the group settings, whose select runs 6.59 ns to the MAC region. Seed 3 misses `core_clk` by 0.14 ns, on the merger's group start logic from the core's boundary register of the slice enables (8.48 ns of routing). The other two fail on the core's boundary register of `hr_restart` into the merger's read logic (seeds 2 and 4, 4.3 and 6.2 ns to the merger at the left edge, 11.58 and 13.23 ns in all) and, on seed 4, a demapper's `shift_in` into the enable of its decoder-side output word, 14.95 ns of routing across the die. Hold, crossings and I/O budgets pass on every seed.
+
+![placement of run 45 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the placement of run 45 seed 1: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows.
+
+Seed 1 became the committed reference seed (`REFERENCE_SEED` in the Makefile), so `make pnr` takes its run as the reference and locks every other run to its shell.
+
+## Run 46: `make pnr` with seed 1 as the reference
+
+`ALLOW_FAIL=1 make -j2 pnr` on commit 025419f took run 45's seed 1 as its reference (its stage was up to date) and placed seeds 2 to 4 of variant A and seeds 1 to 4 of variant B with the shell locked to its dump, side by side with seed 1 run again without `--timing-allow-fail` (`env FLOORPLAN=1 flow/pnr.sh a 1 ...`). That run ended with exit status 0, its bitstream packed, and its frequencies equal run 45's to the last digit, so the reference meets every clock without the flag. The locked runs:
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 2 | 742 | 96.33 | 91.89 | 133.23 | 168.27 | 117.25 | 128.82 | 181.65 |
+| 3 | 703 | 92.84 | 92.53 | 143.39 | 171.14 | 116.58 | 140.94 | 211.42 |
+| 4 | 767 | 88.88 | 91.73 | 133.10 | 159.87 | 120.79 | 136.82 | 185.32 |
+
+Only `core_clk` fails, on three paths. Seed 4 fails on the register file's read-back of the group settings (11.25 ns): its field select runs 7.28 ns into the MAC region, where the packer put the multiplexer beside the MAC's copy of the settings, and back. That path is in the locked shell, and seed 1 meets it at 9.85 ns only because its core cells leave that wire free. Seed 2 fails on a statistics write (10.38 ns): the applied field of a register write through the deviation wait into a group's peak counter, 3.02 ns of routing in its first net. Seed 3 fails on a demapper's enable of its distance registers from its cell counter (10.77 ns, 8.94 ns of routing). Every run placed all 26,854 shell cells where the reference has them (the pre-route check and `flow/compare_shell.py`), hold passes (111,369 register inputs, worst slack 0.215 ns), every listed crossing is within its bound and the I/O budgets pass.
+
+`make pnr` ended with status 2, since `flow/report.py` found the missed targets:
+
+    report: 3 clock or hold targets missed in build/pnr/a
+    report: 4 clock or hold targets missed in build/pnr/b
+
 ## Cause
 
-The design has outgrown the routing of this device with these tools, and the limit is its connections per area more than its logic cells. Run 19 routed at 74% of the logic cells; run 28, at 77% with a less compact block RAM plan, stalled near 1,000 overused wires; run 31, at 81%, stalled near 5,000; the netlist of commit ff77d07 at 83.4% did not converge (run 33); and the netlist of commit 1ca43cd at 79.3% stalled between 800 and 2,700 overused wires after 1,000 to 1,800 iterations (run 35). The overuse sits in the decoders, under the block RAM row of their APP words, and in the top band that the merger, MAC and HyperRAM controller share (run 31). Cutting the decoders' cells by a fifth without cutting their connections doubled the overuse (run 34), because the static placer sizes each unit's area by its cells; cutting 3,500 cells of the merger and the top band lowered it by a quarter at iteration 10 and by half at iteration 100 (run 35). Timing-driven placement, which gives the better estimates, doubles the routing demand (run 21); neither placer finishes with the unit regions as constraints (runs 23 to 26); moving the APP words into the middle of the decoder regions doubled the decoders' overuse (run 32); and taking the reset off the datapath registers cut the logic cells by only 0.4% (`runs/resets.md`). Every clock that fails in the placement estimates fails on routing between placed cells. The shell's clocks meet their targets in the shell-only build (`runs/shell_mac_timing.md`), and every core unit meets its clock a third above it alone except where `runs/ooc_summary.md` says otherwise.
+With the 64-lane decoders the design outgrew the routing of this device with these tools (runs 19 to 38): the overuse sat in the decoders under the block RAM row of their APP words and in the top band, and the netlists at 79% and more of the logic cells stalled in router2. The 32-lane decoders cut a third of the decoders' cells and routed input pins, and every netlist since run 39 routes at 67 to 68% of the logic cells.
+
+What limited the clocks after that was wire between cells of one unit, or between a register with a wide fan-out and its loads, routed around congestion, because the unit regions act only through the locked block RAMs (`runs/pnr_regions.md`: the regions as constraints do not legalise). Each limiting path was read in the routed report and given a register or a copy at its cause: the reset into 718 core and 726 shell flip-flops (run 40), the statistics' error sum (run 41), the merger's record input and the register file's group select (run 42), the counters' slot and the decoders' load pick (run 43), the decoders' staged-word enable, the counters' reset, the MAC's stream settings and the parser's CRC byte (run 44). With these, seed 1 of run 45 meets every clock, with and without `--timing-allow-fail`, and so does seed 1 of variant B locked to its shell (run 12 of `runs/pnr_b.md`), but none of the three other seeds of A (run 46). The paths that limit them are of the same kind: the register file's read-back of the group settings through the MAC region and a statistics write, a demapper's enables from its cell counter, the merger's read logic behind the core's boundary register of `hr_restart` and its group start behind the slice enables, and in B the decoder input hold's enable.
 
 ## Next steps
 
-Routing needs fewer connections in the decoders or more area for them. The decoders hold 49.6% of the logic cells and 48.6% of the routed input pins, spread over the shifter, the lane arithmetic, the minimum search and the check state (Routed input pins, above), so only a decoder with fewer lanes per cycle at the same 90 MHz, or a shifter that crosses fewer bits per stage, takes a large share off. The architecture fixes the decoder at 64 lanes and one circulant per `dec_clk` cycle, with 9-bit APP words and one barrel shifter, and requires at least 8 iterations in every allowed mode. With 32 lanes each circulant would take two cycles, an iteration at rate 9/10 about 2 × 175 + 1 + 2 = 353 cycles, and 4096-QAM 9/10 would get 2,280 / 353 = 6.5, so 6 iterations. With 48 lanes (three circulants in four cycles, each rotation then crossing word boundaries) it would get about 2,280 / 236 = 9.7, so 9 iterations, at three quarters of the datapath. Either is a change of the architecture that needs its own review, and neither was built. Placement that gives the decoders their regions at a lower fill than the rest of the die would help without an architecture change, but neither placer of nextpnr 0.11.1 has finished with regions on this design, and the heap placer does not finish even without them (run 37).
+Read the group settings back from a copy kept beside the register file, so that the read-back no longer reaches into the MAC region; give each demapper local copies of its enables; give the merger a registered copy of the HyperRAM events beside its read logic, or a pipeline stage after them, with its restart cancel proved again; and give the decoder input hold's enable a copy per word group. Each is a fan-out or a crossing of the die that the reports of runs 45 and 46 name. The shell's change needs a new reference run.
 
 ## Not checked
 
-Clock skew on the primary clock network (nextpnr models none), any routed figure of the netlists since run 19, and any run without `--timing-allow-fail`.
+Clock skew on the primary clock network (nextpnr models none), and the I/O buffers' own delays, which nextpnr does not model.

@@ -82,9 +82,7 @@ compare_shell: 23871 shell cells placed alike
 
 Legalisation ended at HPWL 653,347 (variant A, seed 2: 642,307). The shell clocks' estimates equal those of variant A's seed 2, and the core's were `core_clk` 44.83 and `dec_clk` 52.21 MHz. Router2 had 60,075, 17,218 and 9,334 overused wires after 1, 10 and 50 iterations (run 6: 68,091, 31,376 and 23,690). It went down to 4,578 at iteration 372 and stood at 4,697 after 478 iterations when it was stopped before the session ended. The shell placement was therefore not compared after routing.
 
-![placement of variant B, run 7, coloured by unit](pnr_b_placement.png)
-
-The picture of run 7 is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+The placement picture of run 7 was replaced by that of run 12.
 
 ## Run 8: the 32-lane decoder, by wire length
 
@@ -127,4 +125,21 @@ Seeds 1 and 2 of commit 99eaab7 (57,924 logic cells) ran timing-driven with `SHE
 | 2 | 81.16 | 100.26 | 131.42 | 164.15 | 134.99 | 134.32 | 226.04 |
 
 `dec_clk` now meets its target with the decoder input hold's local enable. `core_clk` fails on the merger's admission path as in variant A (seed 1, 12.47 ns with 11.00 ns of routing). Hold (110,910 register inputs, worst slack 0.215 ns), the crossings and the I/O budgets pass. `flow/compare_shell.py` fails on both seeds on one cell: the timestamp crossing's reset stage, whose constant the lock moved to M, was placed at X43/Y21/SLICEB.FF0 instead of the reference's X44/Y16/SLICED.FF1, because the placer moved it with the unlocked constant driver of its packed pair; the other 26,671 shell cells are placed alike. Seeds 3 and 4 were not run.
+
+## Run 12: the shell locked to variant A's run 45, seed 1
+
+`ALLOW_FAIL=1 make -j2 pnr` on commit 025419f (58,397 logic cells, 69.8%, 49,764 flip-flops, 168 EBRs) placed seeds 1 to 4 of variant B with every shell cell locked to variant A's reference, run 45 seed 1 of `runs/pnr_a.md`, side by side with the locked seeds of variant A (run 46) on a machine loaded with about 15 jobs. The lock bound 26,854 shell cells and one or two constant drivers beside their flip-flops, and the pre-route check found every shell cell where the reference has it.
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 950 | **101.17** | **96.71** | **143.29** | 167.50 | 126.47 | 139.08 | 193.65 |
+| 2 | 798 | 94.68 | 87.67 | 132.43 | 157.63 | 120.85 | 137.95 | 185.63 |
+| 3 | 937 | 86.48 | 97.35 | 136.35 | 166.56 | 120.85 | 139.35 | 184.20 |
+| 4 | 1541 | 94.85 | 92.64 | 129.00 | 170.39 | 125.99 | 141.24 | 190.40 |
+
+Seed 1 meets every clock: `check_crossings.py` passes with no failure (112,534 register inputs without a hold failure, worst slack 0.215 ns, every listed crossing within its bound), `io_budget.py` passes and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A. Its worst `core_clk` path is a parser's registered byte into the enable of its packet position (9.88 ns). Seed 2 fails `core_clk` on a demapper's enable of its distance registers from its frame mode and cell counter (10.56 ns, 8.37 ns of routing) and `dec_clk` on decoder 1's input hold, whose full flag reaches the enable of the hold word across the die (11.41 ns, one net of 11.01 ns). Seed 3 fails `core_clk` in the merger, from the core's boundary register of the slice groups into its ring keys (11.56 ns, 9.73 ns of routing), and seed 4 in the merger's admission operands (10.54 ns, 9.07 ns of routing). On every seed hold, the crossings and the I/O budgets pass, and `flow/compare_shell.py` finds every shell cell placed as in the reference, so the one-cell difference of run 11 is gone (`runs/shell_lock.md`).
+
+![placement of variant B, run 12 seed 1, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
 
