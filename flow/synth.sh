@@ -28,6 +28,12 @@ yosys -q -l "$out/core.log" -p "
   select c2rx_core;
   write_json -selected $out/c2rx_core.json"
 
+# a net read before its declaration comes out of read_slang undriven
+if grep "is used but has no driver" "$out/core.log"; then
+  echo "synth: undriven nets in the core of variant $variant" >&2
+  exit 1
+fi
+
 # top: the shell netlist and this core joined as they are; no clean-up runs
 # after the join, because it would drop the shell registers that this
 # variant's core leaves unread, and the shell must be the same in both

@@ -18,3 +18,9 @@ yosys -q -l "$out/synth.log" -p "
   tee -q -o $out/stat.txt stat;
   select c2rx_shell;
   write_json -selected $out/c2rx_shell.json"
+
+# a net read before its declaration comes out of read_slang undriven
+if grep "is used but has no driver" "$out/synth.log"; then
+  echo "synth: undriven nets in the shell" >&2
+  exit 1
+fi

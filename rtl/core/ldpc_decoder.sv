@@ -58,6 +58,15 @@ module ldpc_decoder
     return cycles;
   endfunction
 
+  // local resets of the control, the schedule and the datapath, released
+  // together one cycle after rst_n. ready_enable keeps the inputs closed for
+  // a further cycle.
+  logic control_rst_n, schedule_rst_n, datapath_rst_n;
+
+  keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
+  keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
+  keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
+
   // input hold registers, one word per slice
   logic [2:0]               hold_full, hold_first, hold_writable, hold_complete, hold_ends_frame;
   logic [WORD_LLR_BITS-1:0] hold_word [3];
@@ -215,14 +224,6 @@ module ldpc_decoder
   assign frame_slot  = ready_queue[ready_head];
   assign unload_slot = done_queue[done_head];
 
-  // local resets of the control, the schedule and the datapath, released
-  // together one cycle after rst_n. ready_enable keeps the inputs closed for
-  // a further cycle.
-  logic control_rst_n, schedule_rst_n, datapath_rst_n;
-
-  keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
-  keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
-  keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
 
   // the word select takes its own copies of the pick, one per 48 bits, as a
   // single register does not reach 384 selects across the region in a cycle
