@@ -943,7 +943,7 @@ at most 3 · 2,576 + 1,600 = 9,328 cycles, 104 µs, the fifth frame can arrive
 14.0 µs. The top-level cases ``a_stall_*`` and ``b_stall_*`` measured the
 blocking in traffic at load 1.0, where decoding stops after two or three
 iterations (``doc/verification.rst``, Held output and records); the figures
-below are from the run on commit 13f78fc with the 32-lane decoder. A parser
+below are from the run on an earlier 32-lane RTL that is not in the history. A parser
 held for 600 µs (A) or 700 µs (B) took three more frames into its store, and
 the fifth frame stopped its decoder 325.9 µs (A) or 384.1 µs (B) after the
 first, for 279.5 µs or 321.1 µs. The demappers then waited 121 to 161 µs

@@ -828,18 +828,18 @@ Case                    What it checks                                        La
 ``a_stall_mac``         ``ts_ready`` held low for 67 µs at 14.5 ms and 200    pass, 792 checks, no packet lost,
                         µs at 16 ms, 4096-QAM 9/10 at load 1.0                807d241 (6)
 ``a_stall_parser_240``  parser 1 held for 240 µs from a frame's arrival,      pass, 779 checks, no packet lost,
-                        under the margin (T + M = 246.6 µs)                   fdcbf26 (7)
-``a_stall_parser_250``  the same for 250 µs, 3.4 µs over the margin           miss, no frame lost, fdcbf26 (7)
-``a_stall_parser_262``  the same for 262 µs, 15.4 µs over the margin          miss, no frame lost, fdcbf26 (7)
+                        under the margin (T + M = 246.6 µs)                   32-lane (7)
+``a_stall_parser_250``  the same for 250 µs, 3.4 µs over the margin           miss, no frame lost, 32-lane (7)
+``a_stall_parser_262``  the same for 262 µs, 15.4 µs over the margin          miss, no frame lost, 32-lane (7)
 ``a_stall_parser_600``  the same for 600 µs                                   pass, 781 checks, 16 of 672 packets
-                                                                              lost in windows, fdcbf26 (7)
+                                                                              lost in windows, 32-lane (7)
 ``b_stall_mac``         the output holds of ``a_stall_mac`` in three groups   pass, 596 checks, no packet lost,
                         of variant B at 1024-QAM 9/10, at 15 and 16.5 ms      807d241 (6)
 ``b_stall_parser_295``  parser 4 held for 295 µs, under the margin (T + M =   pass, 583 checks, no packet lost,
-                        299 µs)                                               fdcbf26 (7)
-``b_stall_parser_310``  the same for 310 µs, 11 µs over the margin            miss, no frame lost, fdcbf26 (7)
+                        299 µs)                                               32-lane (7)
+``b_stall_parser_310``  the same for 310 µs, 11 µs over the margin            miss, no frame lost, 32-lane (7)
 ``b_stall_parser_700``  the same for 700 µs                                   pass, 585 checks, 20 of 462 packets
-                                                                              lost in windows, fdcbf26 (7)
+                                                                              lost in windows, 32-lane (7)
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -872,14 +872,14 @@ top_a --case "tests/cases/top/a_stall_*.json"``, and the same for ``top_b``),
 each case in 370 to 410 s of wall time, both benches side by side on a shared
 machine (1,641 s and 1,651 s for the four cases of each, with the build).
 (7) With the store figures of the 32-lane decoder (233 µs in A, 285 µs in
-B), through the runner on commit fdcbf26 in four groups side by side with
+B), through the runner on a 32-lane RTL that is not in the history, in four groups side by side with
 the mix cases. With 233 µs the 250 µs hold lies over the margin of variant
 A, loses nothing and is a listed miss, and the 240 µs case takes its place
-under the margin. Every other ``a_*`` and ``b_*`` case ran on commit
-13f78fc in seven groups (``--case`` with five or six files each, 2,573 to
+under the margin. Every other ``a_*`` and ``b_*`` case ran on a
+later such RTL in seven groups (``--case`` with five or six files each, 2,573 to
 4,241 s per group): all pass but the listed misses.
-All 49 cases, these and the worst-mix cases, ran again on commit 57c58e9
-(the RTL of 025419f, with the last timing changes) in ten groups, 1,949 to
+All 49 cases, these and the worst-mix cases, ran again on the RTL
+of commit 0e141bc (with the last timing changes) in ten groups, 1,949 to
 3,335 s each: all pass but the seven listed misses.
 
 Notes on the runs:
@@ -934,7 +934,7 @@ count from the arrival of the held frame, and a time in parentheses is that
 of the first frame that entered the parser after the hold ended. T + M is
 246.6 µs in variant A and 299 µs in variant B. The frame times come from
 traces of the 64-lane runs (commit 807d241) and were not traced again; the
-stop, wait and loss columns are from the runs on commit fdcbf26, with the
+stop, wait and loss columns are from the runs on that first 32-lane RTL, with the
 32-lane decoder.
 
 ======================  ======  =======================  ================  ===============  ==================

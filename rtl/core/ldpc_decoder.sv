@@ -58,15 +58,6 @@ module ldpc_decoder
     return cycles;
   endfunction
 
-  // local resets of the control, the schedule and the datapath, released
-  // together one cycle after rst_n. ready_enable keeps the inputs closed for
-  // a further cycle.
-  logic control_rst_n, schedule_rst_n, datapath_rst_n;
-
-  keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
-  keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
-  keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
-
   // input hold registers, one word per slice
   logic [2:0]               hold_full, hold_first, hold_writable, hold_complete, hold_ends_frame;
   logic [WORD_LLR_BITS-1:0] hold_word [3];
@@ -79,38 +70,13 @@ module ldpc_decoder
   // an empty hold takes its input in every cycle, so that its enable is a
   // local flip-flop and not the input valid from the slice band; only a
   // transfer makes the hold full
-  // each 48 bits of a hold word take their enable from an own copy of the
-  // full flag, as one flag does not reach 384 enables across the region
-  localparam int HOLD_COPIES = 8;
-  localparam int HOLD_SPAN = WORD_LLR_BITS / HOLD_COPIES;
-
-  logic [2:0]             hold_full_next;
-  logic [HOLD_COPIES-1:0] hold_full_copy [3];
-
-  for (genvar slice = 0; slice < 3; slice++) begin : g_hold
-    for (genvar copy = 0; copy < HOLD_COPIES; copy++) begin : g_copy
-      keep_register #(.NAME("ldpc_hold_full")) u_full (
-        .clk, .rst_n(control_rst_n), .d(hold_full_next[slice]), .q(hold_full_copy[slice][copy])
-      );
-
-      always_ff @(posedge clk)
-        if (!hold_full_copy[slice][copy])
-          hold_word[slice][copy * HOLD_SPAN +: HOLD_SPAN] <= in_word[slice][copy * HOLD_SPAN +: HOLD_SPAN];
-    end
-
-    always_ff @(posedge clk)
+  always_ff @(posedge clk)
+    for (int slice = 0; slice < 3; slice++)
       if (!hold_full[slice]) begin
+        hold_word[slice]          <= in_word[slice];
         hold_constellation[slice] <= in_constellation[slice];
         hold_rate[slice]          <= in_rate[slice];
       end
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    for (int slice = 0; slice < 3; slice++)
-      if (control_rst_n && hold_full_copy[slice] != {HOLD_COPIES{hold_full[slice]}})
-        $error("ldpc_decoder: a copy of the hold full flag of slice %0d differs from the flag", slice);
-`endif
 
   // frame assembly per slice; a word is classified as it enters its hold
   // register, because the frame state cannot change while the hold is full
@@ -134,13 +100,6 @@ module ldpc_decoder
   // made a cycle ahead and registered because it selects 384 bits
   logic [1:0]               load_turn, load_pick, next_pick;
   logic                     pick_valid, consume, load_accept;
-
-  always_comb
-    for (int slice = 0; slice < 3; slice++)
-      if (in_valid[slice] && in_ready[slice])                          hold_full_next[slice] = 1'b1;
-      else if (discard[slice] || (consume && load_pick == 2'(slice))) hold_full_next[slice] = 1'b0;
-      else                                                             hold_full_next[slice] = hold_full[slice];
-
   logic [2:0]               candidates;
   logic                     stage_valid, stage_complete;
   logic [WORD_LLR_BITS-1:0] stage_word;
@@ -224,6 +183,14 @@ module ldpc_decoder
   assign frame_slot  = ready_queue[ready_head];
   assign unload_slot = done_queue[done_head];
 
+  // local resets of the control, the schedule and the datapath, released
+  // together one cycle after rst_n. ready_enable keeps the inputs closed for
+  // a further cycle.
+  logic control_rst_n, schedule_rst_n, datapath_rst_n;
+
+  keep_register #(.NAME("ldpc_reset")) u_control_reset (.clk, .rst_n, .d(1'b1), .q(control_rst_n));
+  keep_register #(.NAME("ldpc_reset")) u_schedule_reset (.clk, .rst_n, .d(1'b1), .q(schedule_rst_n));
+  keep_register #(.NAME("ldpc_reset")) u_datapath_reset (.clk, .rst_n, .d(1'b1), .q(datapath_rst_n));
 
   // the word select takes its own copies of the pick, one per 48 bits, as a
   // single register does not reach 384 selects across the region in a cycle
@@ -420,7 +387,11 @@ module ldpc_decoder
 
       // input transfers and words that are dropped without a write
       for (int slice = 0; slice < 3; slice++) begin
-        hold_full[slice] <= hold_full_next[slice];
+        if (in_valid[slice] && in_ready[slice]) begin
+          hold_full[slice] <= 1'b1;
+        end else if (discard[slice] || (consume && load_pick == 2'(slice))) begin
+          hold_full[slice] <= 1'b0;
+        end
 
         if (discard[slice] && hold_ends_frame[slice]) begin
           receiving[slice]  <= 1'b0;

@@ -174,17 +174,13 @@ module merger
   logic [S-1:0] member [NUM_GROUPS];
   logic [S-1:0] own_member;
 
-  // decoded a cycle after the settings and outside reset, so that every
-  // user of the membership starts at a register and the decode is valid in
-  // the first cycle after a reset
-  always_ff @(posedge clk)
+  always_comb
     for (int k = 0; k < S; k++) begin
-      automatic logic [1:0] group = VARIANT == 0 || 32'(slice_group[k]) >= GROUPS ? 2'd0 : slice_group[k];
-      automatic logic       valid = VARIANT == 0 || 32'(slice_group[k]) < GROUPS;
-      group_of[k] <= group;
+      group_of[k] = VARIANT == 0 || 32'(slice_group[k]) >= GROUPS ? 2'd0 : slice_group[k];
       for (int g = 0; g < NUM_GROUPS; g++)
-        member[g][k] <= g < GROUPS && slice_enable[k] && group == 2'(g) && valid;
-      own_member[k] <= slice_enable[k] && valid;
+        member[g][k] = g < GROUPS && slice_enable[k] && group_of[k] == 2'(g)
+                       && (VARIANT == 0 || 32'(slice_group[k]) < GROUPS);
+      own_member[k] = member[group_of[k]][k];
     end
 
   // slice and group state

@@ -87,24 +87,14 @@ module slice_demap
   logic [6:0] cells_m1;
   logic       wide;
 
-  function automatic logic [3:0] cell_bits_m1(input logic [3:0] mode);
-    case (mode)
-      QAM16:   return 4'd3;
-      QAM64:   return 4'd5;
-      QAM256:  return 4'd7;
-      QAM1024: return 4'd9;
-      default: return 4'd11;
-    endcase
-  endfunction
-
   always_comb begin
     wide = frame_constellation == QAM256;
     case (frame_constellation)
-      QAM16:   begin words_m1 = 4'd3;  blocks_m1 = 4'd14; end
-      QAM64:   begin words_m1 = 4'd5;  blocks_m1 = 4'd9;  end
-      QAM256:  begin words_m1 = 4'd11; blocks_m1 = 4'd4;  end
-      QAM1024: begin words_m1 = 4'd9;  blocks_m1 = 4'd5;  end
-      default: begin words_m1 = 4'd11; blocks_m1 = 4'd4;  end
+      QAM16:   begin bits_per_cell_m1 = 4'd3;  words_m1 = 4'd3;  blocks_m1 = 4'd14; end
+      QAM64:   begin bits_per_cell_m1 = 4'd5;  words_m1 = 4'd5;  blocks_m1 = 4'd9;  end
+      QAM256:  begin bits_per_cell_m1 = 4'd7;  words_m1 = 4'd11; blocks_m1 = 4'd4;  end
+      QAM1024: begin bits_per_cell_m1 = 4'd9;  words_m1 = 4'd9;  blocks_m1 = 4'd5;  end
+      default: begin bits_per_cell_m1 = 4'd11; words_m1 = 4'd11; blocks_m1 = 4'd4;  end
     endcase
     cells_m1 = wide ? 7'd95 : 7'd63;
     shift    = 4'd14 - 4'((bits_per_cell_m1 + 1'b1) >> 1);
@@ -180,7 +170,6 @@ module slice_demap
       block_index         <= '0;
       fill_buffer         <= 1'b0;
       frame_constellation <= QAM4096;
-      bits_per_cell_m1    <= cell_bits_m1(QAM4096);
       frame_rate          <= '0;
       sent_any            <= 1'b0;
       lost                <= 1'b0;
@@ -253,7 +242,6 @@ module slice_demap
         if (take_start) begin
           frame_active        <= 1'b1;
           frame_constellation <= head_constellation;
-          bits_per_cell_m1    <= cell_bits_m1(head_constellation);
           frame_rate          <= head_rate;
           block_index         <= '0;
           sent_any            <= 1'b0;
@@ -297,16 +285,12 @@ module slice_demap
     end
 
   // cell values and the first LLR stage
-  // the cell registers load on every pop and step in every other cycle,
-  // taken or not, because their values count only while cell_busy, which
-  // rises with a taken cell; this keeps the frame state and the queue head
-  // out of their enables
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (take_cell) begin
       distance_i <= 13'(signed'(head_i));
       distance_q <= 13'(signed'(head_q));
       csi        <= head_csi;
-    end else begin
+    end else if (cell_busy) begin
       if (bit_index[0]) distance_q <= distance_next;
       else              distance_i <= distance_next;
     end
@@ -511,32 +495,10 @@ module slice_demap
     end
 
   // output word, outside the crossing reset so a word on offer is never withdrawn
-  // each 48 bits of the word shift on their own copy of shift_in, as one
-  // register does not reach 384 enables on the way to the decoder in a cycle
-  localparam int SHIFT_COPIES = 8;
-  localparam int SHIFT_SPAN = WORD_LLR_BITS / SHIFT_COPIES;
-
-  logic [WORD_LLR_BITS-1:0] word_shifted;
-  logic [SHIFT_COPIES-1:0]  shift_copy;
-
-  assign word_shifted = {read_data[32:27], read_data[23:18], read_data[14:9], read_data[5:0],
-                         word[WORD_LLR_BITS-1:24]};
-
-  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift
-    keep_register #(.NAME("demap_shift")) u_shift (
-      .clk(dec_clk), .rst_n(read_rst_n), .d(read_enable), .q(shift_copy[copy])
-    );
-
-    always_ff @(posedge dec_clk)
-      if (shift_copy[copy])
-        word[copy * SHIFT_SPAN +: SHIFT_SPAN] <= word_shifted[copy * SHIFT_SPAN +: SHIFT_SPAN];
-  end
-
-`ifndef SYNTHESIS
   always_ff @(posedge dec_clk)
-    if (read_rst_n && shift_copy != {SHIFT_COPIES{shift_in}})
-      $error("slice_demap: a copy of shift_in differs from shift_in");
-`endif
+    if (shift_in)
+      word <= {read_data[32:27], read_data[23:18], read_data[14:9], read_data[5:0],
+               word[WORD_LLR_BITS-1:24]};
 
   logic word_rst_n;
 

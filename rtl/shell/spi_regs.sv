@@ -263,19 +263,6 @@ module spi_regs
     if (!regs_rst_n) apply_valid <= 1'b0;
     else        apply_valid <= write_valid;
 
-  // the statistics control is decoded ahead and takes its own copy of the
-  // two command bits, as it reaches the peak registers of every group in
-  // the cycle it is applied
-  logic       stats_control_hit, stats_snapshot, stats_clear;
-  logic [1:0] stats_control_group;
-
-  keep_register #(.WIDTH(5), .NAME("regs_stats_control"), .RESET(1'b0)) u_stats_control (
-    .clk, .rst_n(regs_rst_n),
-    .d({is_stats(write_address[15:6]) && write_address[7:6] < group_count && write_address[5:2] == STATS_CONTROL,
-        write_address[7:6], write_data[1:0]}),
-    .q({stats_control_hit, stats_control_group, stats_clear, stats_snapshot})
-  );
-
   always_ff @(posedge clk) begin
     apply_data       <= write_data;
     apply_field      <= write_address[4:2];
@@ -379,11 +366,6 @@ module spi_regs
   logic [15:0] dest_port_q [NUM_GROUPS], src_port_q [NUM_GROUPS];
   logic [47:0] dest_mac_q [NUM_GROUPS];
   logic [NUM_GROUPS-1:0] group_enable_q, rtp_enable_q;
-  logic [21:0] group_delay_read [NUM_GROUPS];
-  logic [31:0] dest_ip_read [NUM_GROUPS];
-  logic [15:0] dest_port_read [NUM_GROUPS], src_port_read [NUM_GROUPS];
-  logic [47:0] dest_mac_read [NUM_GROUPS];
-  logic [NUM_GROUPS-1:0] group_enable_read, rtp_enable_read;
 
   for (genvar group = 0; group < NUM_GROUPS; group++) begin : gen_group
     always_ff @(posedge clk or negedge regs_rst_n)
@@ -412,45 +394,6 @@ module spi_regs
           default: ;
         endcase
       end
-
-    // read-back copy beside the read multiplexer, as the settings above sit
-    // by the MAC that takes them
-    (* keep, register_copy = "regs_group_read" *)
-    always_ff @(posedge clk or negedge regs_rst_n)
-      if (!regs_rst_n) begin
-        group_delay_read[group]  <= DELAY_RESET;
-        dest_ip_read[group]      <= 32'hEF00_0001 + 32'(group);
-        dest_port_read[group]    <= 16'(5000 + group);
-        src_port_read[group]     <= 16'(5000 + group);
-        group_enable_read[group] <= group == 0;
-        rtp_enable_read[group]   <= 1'b1;
-        dest_mac_read[group]     <= 48'h01_00_5E_00_00_01 + 48'(group);
-      end else if (apply_valid && hit_group[group]) begin
-        case (apply_field)
-          GROUP_DELAY:   if (!delay_bad) group_delay_read[group] <= apply_data[21:0];
-          GROUP_DEST_IP: dest_ip_read[group] <= apply_data;
-          GROUP_PORTS: begin
-            dest_port_read[group] <= apply_data[31:16];
-            src_port_read[group]  <= apply_data[15:0];
-          end
-          GROUP_CONTROL: begin
-            group_enable_read[group] <= apply_data[0];
-            rtp_enable_read[group]   <= apply_data[1];
-          end
-          GROUP_MAC_HI:  dest_mac_read[group][47:32] <= apply_data[15:0];
-          GROUP_MAC_LO:  dest_mac_read[group][31:0] <= apply_data;
-          default: ;
-        endcase
-      end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk)
-      if (regs_rst_n && {group_delay_read[group], dest_ip_read[group], dest_port_read[group], src_port_read[group],
-                         group_enable_read[group], rtp_enable_read[group], dest_mac_read[group]}
-                     != {group_delay_q[group], dest_ip_q[group], dest_port_q[group], src_port_q[group],
-                         group_enable_q[group], rtp_enable_q[group], dest_mac_q[group]})
-        $error("spi_regs: the read-back copy of group %0d differs from its settings", group);
-`endif
 
     assign group_delay[group]  = group < group_count ? group_delay_q[group] : '0;
     assign dest_ip[group]      = group < group_count ? dest_ip_q[group] : '0;
@@ -489,10 +432,10 @@ module spi_regs
     .jitter_valid    (jitter_valid_q),
     .jitter_group    (jitter_group_q),
     .jitter_value    (jitter_value_q),
-    .control_valid   (apply_valid && stats_control_hit),
-    .control_group   (stats_control_group),
-    .control_snapshot(stats_snapshot),
-    .control_clear   (stats_clear),
+    .control_valid   (apply_valid && hit_stats && apply_stats_field == STATS_CONTROL),
+    .control_group   (apply_stats_group),
+    .control_snapshot(apply_data[0]),
+    .control_clear   (apply_data[1]),
     .limit_valid     (apply_valid && hit_stats && apply_stats_field == STATS_LIMIT),
     .limit_group     (apply_stats_group),
     .limit_value     (apply_data[25:4]),
@@ -691,19 +634,19 @@ module spi_regs
 
   assign tap_value = hram_train_taps[tap_index];
 
-  // read from the read-back copy ahead of the variant mask, which group_hit
-  // applies
+  // read from the registers ahead of the variant mask, which group_hit
+  // applies, so the read path does not share the mask with the MAC's copy
   always_comb begin
     group_value = '0;
     for (int group = 0; group < NUM_GROUPS; group++)
       if (group_index == 2'(group))
         case (group_field)
-          GROUP_DELAY:   group_value = {10'd0, group_delay_read[group]};
-          GROUP_DEST_IP: group_value = dest_ip_read[group];
-          GROUP_PORTS:   group_value = {dest_port_read[group], src_port_read[group]};
-          GROUP_CONTROL: group_value = {30'd0, rtp_enable_read[group], group_enable_read[group]};
-          GROUP_MAC_HI:  group_value = {16'd0, dest_mac_read[group][47:32]};
-          GROUP_MAC_LO:  group_value = dest_mac_read[group][31:0];
+          GROUP_DELAY:   group_value = {10'd0, group_delay_q[group]};
+          GROUP_DEST_IP: group_value = dest_ip_q[group];
+          GROUP_PORTS:   group_value = {dest_port_q[group], src_port_q[group]};
+          GROUP_CONTROL: group_value = {30'd0, rtp_enable_q[group], group_enable_q[group]};
+          GROUP_MAC_HI:  group_value = {16'd0, dest_mac_q[group][47:32]};
+          GROUP_MAC_LO:  group_value = dest_mac_q[group][31:0];
           default: ;
         endcase
   end

@@ -74,7 +74,7 @@ shell locked to that run (run 12 of `runs/pnr_b.md`), every shell cell
 placed alike. The other seeds of both variants miss `core_clk`, so the
 target of two seeds per variant is not met (known issue 1).
 
-The RTL of this state is that of commit 025419f. `.ci/run` on a clean clone of commit 57c58e9 with an empty HOME passed in 47 minutes 3 seconds on a machine loaded with about ten other simulations: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 983 s); the commits after it change the README and `doc/verification.rst` only. `make release` was
+The RTL of this state is that of commit 0e141bc, on which runs 45 to 47 of `runs/pnr_a.md` and runs 12 and 13 of `runs/pnr_b.md` were made (run 47 and run 13 repeated `make pnr` on commit 9fe553b with the same figures to the last digit). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted; the final commit keeps from it only the synthesis check for undriven nets. `.ci/run` on a clean clone of commit 90d73fb with an empty HOME passed in 97 minutes 10 seconds on a machine loaded with four place-and-route runs and the top-level cases: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 1,979 s). The final commit, with the RTL of 0e141bc, had its CI run started as the last step before the hand-in. `make release` was
 not run as one command; its parts ran one by one as the rows below say, and
 the rows name the RTL they ran on.
 
@@ -83,13 +83,13 @@ the rows name the RTL they ran on.
 | Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); on the RTL of commit 13f78fc `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; `ldpc_decoder` (463,612 checks) passes on commit 025419f, whose decoder adds only the copies of the load pick; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); on a 32-lane RTL that is not in the history, before the last timing changes, `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; `ldpc_decoder` (463,612 checks) passes on commit 0e141bc, whose decoder adds only the copies of the load pick; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
 | Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, and the table in `doc/specification.rst`, Decoding margins) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
-| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass on commit 13f78fc; about 300 logic cells per decoder |
+| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass on a 32-lane RTL that is not in the history; about 300 logic cells per decoder |
 | Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
-| Merger protocol models | `make model` passes on commit 13f78fc with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
-| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, last on commit 025419f under coverage |
-| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran on a clone of commit 57c58e9, whose RTL is that of 025419f, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 32 to 56 minutes per group, 29,685 checks): 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13) |
+| Merger protocol models | `make model` passes on commit 90d73fb with rumur v2025.02.02 (the models do not depend on the RTL) (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, last on commit 0e141bc under coverage |
+| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran on the RTL of commit 0e141bc with the cases of commit 722b96a, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 32 to 56 minutes per group, 29,685 checks): 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13) |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass on the RTL of commit 4984859 |
 | Review findings | every finding R1 to R18 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2), R17 in part (known issue 13) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches last ran on a clone of commit 1ca43cd |
@@ -100,18 +100,18 @@ the rows name the RTL they ran on.
 | I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 57c58e9 all 10 are caught (F10 by `top_b` in 983 s) |
+| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 90d73fb all 10 are caught (F10 by `top_b` in 1,979 s) |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
-| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask (commit 13f78fc), and the shell-only build was not run again |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 46 of `runs/pnr_a.md`, runs 8 to 12 of `runs/pnr_b.md`); `make pnr` on commit 025419f (run 46 and run 12) took run 45's seed 1 as the reference, now the committed seed, and ran seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it; the locked runs used `--timing-allow-fail` so that failing seeds report their paths, and the reference was also run without it (exit status 0, the same frequencies); the bitstreams pack |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask, and the shell-only build was not run again |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 46 of `runs/pnr_a.md`, runs 8 to 12 of `runs/pnr_b.md`); `make pnr` on commit 0e141bc (run 46 and run 12) took run 45's seed 1 as the reference, now the committed seed, and ran seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it; the locked runs used `--timing-allow-fail` so that failing seeds report their paths, and the reference was also run without it (exit status 0, the same frequencies); the bitstreams pack |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
 | Every clock met at full size, hold, both variants | met on one seed of each variant, not on two: variant A on its committed seed 1 (run 45: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76 MHz, every other clock with more margin) and variant B on seed 1 locked to it (run 12: 101.17, 96.71, 143.29); the other seeds miss `core_clk` (A 88.88 to 96.33, B 86.48 to 94.85) and B's seed 2 also `dec_clk` (87.67); hold passes on every routed run (known issue 1) |
 | Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 46 and 12; `flow/check_crossings.py` passes outright on run 45 seed 1 and run 12 seed 1, and on the others fails only on the clocks that miss |
-| Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 025419f (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
-| Netlist smoke test, four-state run | `make netlist` on commit 025419f: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | on a clone of commit fdcbf26 (RTL of 37ea68e, the 32-lane decoder with the pool): all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
+| Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 0e141bc (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
+| Netlist smoke test, four-state run | `make netlist` on commit 0e141bc: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
+| Full-length runs with the 27 MHz reference at its rate | on a 32-lane RTL with the pool that is not in the history: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
 
-Resources as packed by nextpnr in runs 45 and 12 (commit 025419f): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
+Resources as packed by nextpnr in runs 45 and 12 (commit 0e141bc): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
 ## Known issues
 
@@ -120,7 +120,7 @@ test set as a listed miss and is named here.
 
 1. **Timing met on one seed per variant, not on two.** Variant A meets
    every clock on its committed seed (run 45 of `runs/pnr_a.md`, seed 1 of
-   commit 025419f: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76,
+   commit 0e141bc: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76,
    RXC 166.14, `hram_clk` 128.01, links 137.32 and up, `ts_clk` 195.12 MHz),
    also without `--timing-allow-fail` (run 46), and variant B meets every
    clock on seed 1 with its shell locked to that run (run 12 of
@@ -140,7 +140,11 @@ test set as a listed miss and is named here.
    demapper's enables, the merger's logic behind the core's boundary
    registers of `hr_restart` and the slice groups, and in B a decoder's
    input hold enable (`runs/pnr_a.md`, Next steps). Hold, the crossing
-   bounds and the I/O budgets pass on every routed run.
+   bounds and the I/O budgets pass on every routed run. Run 47 repeated
+   these runs with the same figures. Run 48 shortened those enables and
+   copied those registers (commit 90d73fb), and none of its four reference
+   candidates met `core_clk` (best 98.28 MHz), so that change was reverted;
+   its limiting paths were not read.
 2. **Floorplan regions not met** (review finding R13). The shell's regions
    hold their units in the shell-only build, beside their pins. The core's
    regions were sized again for the 32-lane netlists, but beside the
@@ -216,7 +220,7 @@ test set as a listed miss and is named here.
     and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs** ran on the RTL of commit 37ea68e, before the last
+11. **Full-length runs** ran on a 32-lane RTL that is not in the history, before the last
     timing changes. The two 105 ms runs do not show a steady six-slice or
     three-group rate because their holds come early.
 12. **Reset and stall cases are weaker than exact.** The top-level reset
@@ -256,7 +260,7 @@ test set as a listed miss and is named here.
     a reset are not counted per group. The statistics had no review of
     their own, as the architecture does not describe them.
 17. **Not run on the final RTL.** The full set of unit benches, `make model`
-    and the full-length runs ran before the last timing changes (commits
-    13f78fc and 37ea68e), the out-of-context runs and the shell-only build
+    and the full-length runs ran before the last timing changes, on commits
+    that are not in the history, the out-of-context runs and the shell-only build
     earlier still (known issue 5). The decoder's clears follow a slice's
     absence only as a short pulse, because the merger has no absence level.

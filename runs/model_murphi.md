@@ -39,7 +39,7 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 109s., 109 s wall
 
 ## On the 32-lane revision
 
-`make model` ran again on commit 13f78fc (the 32-lane decoders, the iteration pool, the group statistics and the merger's registered record input), with rumur v2025.02.02-1 installed by apt, on a machine loaded by two place-and-route runs and about 15 simulations:
+`make model` ran again on a commit that is not in the history (the 32-lane decoders, the iteration pool, the group statistics and the merger's registered record input), with rumur v2025.02.02-1 installed by apt, on a machine loaded by two place-and-route runs and about 15 simulations:
 
 ```
 release: pass, 9775814 states, 197194270 rules fired in 292s., 292 s wall
@@ -48,6 +48,16 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 131s., 131 s wall
 ```
 
 The state counts are those of the run above, since no decision of the merger changed. `release.m` took 292 s of the script's 300 s limit on the loaded machine, so the limit is now 900 s (`MODEL_TIME_LIMIT`); a run that reaches it still fails.
+
+It ran again on commit 90d73fb (a timing change that was later reverted; the models do not depend on the RTL), with rumur v2025.02.02-1 from apt, beside four place-and-route runs, CI and the full-length runs:
+
+```
+release: pass, 9775814 states, 197194270 rules fired in 451s., 451 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 10s., 10 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 262s., 262 s wall
+```
+
+The state counts are unchanged. On this loaded machine `release.m` ran 451 s, past the five minutes that the model rule allows, against 241 s on a quieter machine; it was not cut down.
 
 ## Read errors
 

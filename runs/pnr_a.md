@@ -470,7 +470,9 @@ Only `core_clk` fails. Its paths are wire inside units that the placer spreads: 
 
 ## Run 43: the merger's input registered, from `make pnr`
 
-`ALLOW_FAIL=1 make -j2 pnr` on commit 13f78fc (the pool, the merger's record input registered, the register file's group select behind a register, the group settings read ahead of the variant mask, and the shell regions of `doc/floorplan.rst` locking the shell's block RAMs) packed 56,970 logic cells (68.1%), 49,002 flip-flops and 168 EBRs. The reference run, seed 2, routed after 671 iterations (35 minutes on a machine loaded with about 25 jobs):
+Runs 43 to 46, like run 12 of `runs/pnr_b.md`, were made on commits that are not in the history. Their sources entered it again as commits 0e141bc (the RTL of runs 45, 46 and 12) to 9fe553b (the flow and records), and run 47 repeated runs 46 and 12 on commit 9fe553b.
+
+`ALLOW_FAIL=1 make -j2 pnr` on the netlist with the pool, the merger's record input registered, the register file's group select behind a register, the group settings read ahead of the variant mask, and the shell regions of `doc/floorplan.rst` locking the shell's block RAMs packed 56,970 logic cells (68.1%), 49,002 flip-flops and 168 EBRs. The reference run, seed 2, routed after 671 iterations (35 minutes on a machine loaded with about 25 jobs):
 
 | Clock | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
 |---|---|---|---|---|---|---|---|
@@ -479,11 +481,11 @@ Only `core_clk` fails. Its paths are wire inside units that the placer spreads: 
 
 The merger's admission no longer appears. Each failing path is one long net after a register with a wide fan-out, routed around congestion: the register file's slot index into the capture multiplexers of a counter group (8.30 ns for 13 columns and 12 rows), a decoder's load pick into the select of its 384-bit staged word (10.54 ns), and the MAC's job slot into the destination address multiplexer (5.14 ns). Hold passes (110,873 register inputs, worst slack 0.215 ns), every listed crossing is within its bound, and the I/O budgets pass. The locked seeds placed with `core_clk` estimated at 86.77 MHz on every seed of A and two of B, the register file's path in the locked shell, and were stopped before routing ended.
 
-The fix gives each group of 16 event counters its own registered copy of the slot (`counter_pick`, 45 flip-flops) and each decoder eight copies of its load pick, one per 48 bits of the word (`ldpc_load_pick`, 32 flip-flops), both listed in `flow/copies.tsv` (commit 37ea68e). The counter memory is read two cycles later, so that the same two counters as before are in flight.
+The fix gives each group of 16 event counters its own registered copy of the slot (`counter_pick`, 45 flip-flops) and each decoder eight copies of its load pick, one per 48 bits of the word (`ldpc_load_pick`, 32 flip-flops), both listed in `flow/copies.tsv`. The counter memory is read two cycles later, so that the same two counters as before are in flight.
 
 ## Run 44: four reference candidates
 
-The netlist of commit 37ea68e (the slot copies of the event counters and the decoders' load pick copies; 57,110 logic cells, 68.3%, 49,060 flip-flops) ran on seeds 1 to 4 without a shell lock, side by side, as candidates for the reference (`env FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> <netlist> <out>`, 45 to 60 minutes each on a machine loaded with about 15 jobs). All four routed, after 1,208, 765, 668 and 636 iterations.
+The netlist with the slot copies of the event counters and the decoders' load pick copies (57,110 logic cells, 68.3%, 49,060 flip-flops) ran on seeds 1 to 4 without a shell lock, side by side, as candidates for the reference (`env FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a <seed> <netlist> <out>`, 45 to 60 minutes each on a machine loaded with about 15 jobs). All four routed, after 1,208, 765, 668 and 636 iterations.
 
 | Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
 |---|---|---|---|---|---|---|---|
@@ -500,11 +502,11 @@ The fan-outs of run 43 are gone, and seed 4 fails `core_clk` alone. The limiting
 * `core_clk`, seed 1 (11.82 ns): the core's boundary register of `hr_restart` into the merger's read logic, 5.21 ns of routing from the HyperRAM side to the merger at the left edge.
 * `eth_clk`, seeds 1 and 3 (8.12 and 8.43 ns): the MAC's job slot selecting a stream's destination address into the job registers, 5.1 to 5.4 ns of routing.
 
-Hold passes on every seed (110,988 register inputs, worst slack 0.215 ns), every listed crossing is within its bound and the I/O budgets pass. Commit c82fe28 gives each load pick copy its own valid flags, so that every 48 bits of the staged word have a local enable, gives the counters a reset copy of their own, and picks the MAC's stream settings one cycle ahead into registers beside the configuration. The parser's CRC and the merger's restart input are not changed.
+Hold passes on every seed (110,988 register inputs, worst slack 0.215 ns), every listed crossing is within its bound and the I/O budgets pass. The next revision gives each load pick copy its own valid flags, so that every 48 bits of the staged word have a local enable, gives the counters a reset copy of their own, and picks the MAC's stream settings one cycle ahead into registers beside the configuration. The parser's CRC and the merger's restart input are not changed.
 
 ## Run 45: every clock met on seed 1
 
-The netlist of commit 025419f (the decoders' pick copies with their own enables, the counters' reset copy, the MAC's stream settings picked a cycle ahead and the parser's registered byte; 57,066 logic cells, 68.2%, 49,252 flip-flops, 168 EBRs) ran as four reference candidates, each through `make pnr-shell REFERENCE_SEED=<seed> ALLOW_FAIL=1`, side by side on a machine loaded with about 15 jobs (40 to 55 minutes each).
+The netlist of the RTL of commit 0e141bc (the decoders' pick copies with their own enables, the counters' reset copy, the MAC's stream settings picked a cycle ahead and the parser's registered byte; 57,066 logic cells, 68.2%, 49,252 flip-flops, 168 EBRs) ran as four reference candidates, each through `make pnr-shell REFERENCE_SEED=<seed> ALLOW_FAIL=1`, side by side on a machine loaded with about 15 jobs (40 to 55 minutes each).
 
 | Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
 |---|---|---|---|---|---|---|---|---|
@@ -523,7 +525,7 @@ Seed 1 became the committed reference seed (`REFERENCE_SEED` in the Makefile), s
 
 ## Run 46: `make pnr` with seed 1 as the reference
 
-`ALLOW_FAIL=1 make -j2 pnr` on commit 025419f took run 45's seed 1 as its reference (its stage was up to date) and placed seeds 2 to 4 of variant A and seeds 1 to 4 of variant B with the shell locked to its dump, side by side with seed 1 run again without `--timing-allow-fail` (`env FLOORPLAN=1 flow/pnr.sh a 1 ...`). That run ended with exit status 0, its bitstream packed, and its frequencies equal run 45's to the last digit, so the reference meets every clock without the flag. The locked runs:
+`ALLOW_FAIL=1 make -j2 pnr` on the sources of commit 9fe553b took run 45's seed 1 as its reference (its stage was up to date) and placed seeds 2 to 4 of variant A and seeds 1 to 4 of variant B with the shell locked to its dump, side by side with seed 1 run again without `--timing-allow-fail` (`env FLOORPLAN=1 flow/pnr.sh a 1 ...`). That run ended with exit status 0, its bitstream packed, and its frequencies equal run 45's to the last digit, so the reference meets every clock without the flag. The locked runs:
 
 | Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
 |---|---|---|---|---|---|---|---|---|
@@ -537,6 +539,23 @@ Only `core_clk` fails, on three paths. Seed 4 fails on the register file's read-
 
     report: 3 clock or hold targets missed in build/pnr/a
     report: 4 clock or hold targets missed in build/pnr/b
+
+## Run 47: run 46 repeated on commit 9fe553b
+
+`ALLOW_FAIL=1 make -j2 pnr` on a clone of commit 9fe553b, with an empty build folder, synthesized both variants, placed the reference (seed 1, 60 minutes) and then the seven locked runs side by side (68 to 110 minutes each, beside CI and simulations). Every run reproduced its figure of runs 45, 46 and 12 to the last digit, with the same router2 iteration counts (737 for the reference, 742, 703 and 767 for seeds 2 to 4 of A, 950, 798, 937 and 1,541 for seeds 1 to 4 of B), so synthesis and nextpnr gave the same result from the same sources. `make pnr` stopped at `flow/report.py` on the missed targets, and the routed checks were then run by hand on all eight results: `flow/compare_shell.py` finds all 26,854 shell cells placed as in the reference on every run, `flow/io_budget.py` passes on every run, and `flow/check_crossings.py` passes outright on A seed 1 and B seed 1 and fails on the others only on the missed clocks.
+
+## Run 48: shorter enables, four reference candidates, reverted
+
+Commit 90d73fb shortened the paths that runs 45 and 46 name on the seeds that miss: the demapper's cell registers loaded on every pop, with its bits per cell registered and its output word shifted by eight copies of `shift_in`, each decoder's hold words took eight copies of their full flag per slice, the merger registered its group membership, and the register file read the group settings back from its own copy and decoded the statistics control a cycle ahead (57,112 logic cells in A). Its benches and CI passed. Its netlist ran as four reference candidates (`make pnr-shell REFERENCE_SEED=<seed> ALLOW_FAIL=1`, side by side with CI and the top-level cases):
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link |
+|---|---|---|---|---|---|---|
+| 1 | 98.28 | 93.72 | 125.55 | 166.56 | 115.71 | 132.49 |
+| 2 | 92.38 | 95.17 | 134.54 | 129.40 | 126.15 | 121.62 |
+| 3 | 93.55 | 100.85 | 145.45 | 169.20 | 122.58 | 141.02 |
+| 4 | 93.14 | 94.42 | 136.86 | 168.12 | 104.68 | 135.87 |
+
+No candidate meets `core_clk`, against one of four in run 45, so no reference came of it, and the RTL went back to that of commit 0e141bc. The limiting paths of these candidates were not read before the runs were stopped. The first synthesis of this change also showed that `read_slang` leaves a net undriven when it is read before its declaration (the decoder's local reset in the new copies, 48 nets per variant), which the benches did not see. `flow/synth.sh` and `flow/synth_shell.sh` now fail on any net that Yosys reports used without a driver, and the check failed on that netlist (`synth: undriven nets in the core of variant a`).
 
 ## Cause
 

@@ -128,7 +128,7 @@ Seeds 1 and 2 of commit 99eaab7 (57,924 logic cells) ran timing-driven with `SHE
 
 ## Run 12: the shell locked to variant A's run 45, seed 1
 
-`ALLOW_FAIL=1 make -j2 pnr` on commit 025419f (58,397 logic cells, 69.8%, 49,764 flip-flops, 168 EBRs) placed seeds 1 to 4 of variant B with every shell cell locked to variant A's reference, run 45 seed 1 of `runs/pnr_a.md`, side by side with the locked seeds of variant A (run 46) on a machine loaded with about 15 jobs. The lock bound 26,854 shell cells and one or two constant drivers beside their flip-flops, and the pre-route check found every shell cell where the reference has it.
+`ALLOW_FAIL=1 make -j2 pnr` on the sources of commit 9fe553b (58,397 logic cells, 69.8%, 49,764 flip-flops, 168 EBRs) placed seeds 1 to 4 of variant B with every shell cell locked to variant A's reference, run 45 seed 1 of `runs/pnr_a.md`, side by side with the locked seeds of variant A (run 46) on a machine loaded with about 15 jobs. The lock bound 26,854 shell cells and one or two constant drivers beside their flip-flops, and the pre-route check found every shell cell where the reference has it.
 
 | Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
 |---|---|---|---|---|---|---|---|---|
@@ -142,4 +142,8 @@ Seed 1 meets every clock: `check_crossings.py` passes with no failure (112,534 r
 ![placement of variant B, run 12 seed 1, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 13: run 12 repeated on commit 9fe553b
+
+Run 47 of `runs/pnr_a.md` repeated `make pnr` on commit 9fe553b. The four locked seeds of variant B gave the figures of run 12 to the last digit, after the same numbers of router2 iterations, and the routed checks gave the same results: every shell cell placed as in the reference, the I/O budgets passing, and `flow/check_crossings.py` passing outright on seed 1.
 
