@@ -104,6 +104,14 @@ module tb_spi_regs #(
     expect_read(address, value, what);
   endtask
 
+  task automatic expect_dest_ip(input int group, input logic [31:0] written, input string what);
+    logic [31:0] expected;
+    expected = group < GROUPS ? written : 32'h0;
+    expect_read(16'h044 + 16'(32 * group), expected, what);
+    check(dest_ip[group] == expected, $sformatf("%s: dest_ip[%0d] is %h, expected %h", what, group, dest_ip[group],
+                                                expected));
+  endtask
+
   task automatic pulse_event(input int index, input int count);
     repeat (count) begin
       @(posedge clk);
@@ -131,6 +139,8 @@ module tb_spi_regs #(
       expect_read(base + 12, present ? (group == 0 ? 32'h3 : 32'h2) : 32'h0, what);
       expect_read(base + 16, present ? 32'h0000_0100 : 32'h0, what);
       expect_read(base + 20, present ? 32'h5E00_0001 + group : 32'h0, what);
+      check(dest_ip[group] == (present ? 32'hEF00_0001 + group : 32'h0),
+            $sformatf("%s: dest_ip[%0d] output %h", what, group, dest_ip[group]));
     end
     expect_read(16'h0A0, 32'h0000_0200, what);
     expect_read(16'h0A4, 32'h0000_0001, what);
@@ -199,6 +209,31 @@ module tb_spi_regs #(
             && src_port[0] == 16'h1389 && group_enable[0] && !rtp_enable[0] && dest_mac[0] == 48'h1234_5678_9ABC,
             "group 0 outputs differ from the burst written");
     end
+
+    // destination address of each group
+    // Group 1 takes a word and then its complement, so every bit of its
+    // register and output is seen at 0 and at 1.
+    host.write(16'h044, 32'hEF00_0A01);
+    host.write(16'h084, 32'hEF00_0A03);
+    host.write(16'h064, 32'hEF5A_A5C3);
+    repeat (4) @(posedge clk);
+    expect_dest_ip(1, 32'hEF5A_A5C3, "group 1 destination written");
+    expect_dest_ip(0, 32'hEF00_0A01, "group 0 destination beside group 1");
+    expect_dest_ip(2, 32'hEF00_0A03, "group 2 destination beside group 1");
+
+    host.write(16'h064, 32'h10A5_5A3C);
+    repeat (4) @(posedge clk);
+    expect_dest_ip(1, 32'h10A5_5A3C, "group 1 destination complemented");
+    expect_dest_ip(0, 32'hEF00_0A01, "group 0 destination after group 1 changed");
+    expect_dest_ip(2, 32'hEF00_0A03, "group 2 destination after group 1 changed");
+
+    host.write(16'h044, 32'hEF00_0B01);
+    host.write(16'h084, 32'hEF00_0B03);
+    repeat (4) @(posedge clk);
+    expect_dest_ip(1, 32'h10A5_5A3C, "group 1 destination after groups 0 and 2 changed");
+    expect_dest_ip(0, 32'hEF00_0B01, "group 0 destination rewritten");
+    expect_dest_ip(2, 32'hEF00_0B03, "group 2 destination rewritten");
+
     expect_taken(16'h0A8, 32'h0A00_0001, "OWN_IP");
     check(own_ip == 32'h0A00_0001, "own_ip output not updated");
 
