@@ -350,13 +350,16 @@ of a value with upper bits set, with the register kept, ``ev_refused``
 pulsed and IRQ_STATUS bit 0 set, the acceptance of both limits, the
 interrupt with its enable and its write-1 clear, TS_COMMAND passed on
 once for 9 and refused for 5 and while ``ts_busy`` is 1, a burst frame of six
-group registers and their outputs, the SLICE_CONFIG group fields (refused
-with a group of 3 in variant B), STATUS, the high words captured with the
-low word, counters of single pulses and of an input high in every cycle
-for 1,000 cycles, a counter clear, a frame with an unknown first byte, the
-SOFT_RESET levels and the 16-cycle pulse of bit 0, and the reset values
-again after a core reset, with a write frame that starts in the first
-cycle after it. MISO must be 0 from the fourth cycle after CS_N rises.
+group registers and their outputs, GROUP_DEST_IP of group 1 written with a
+word and then its complement between writes of groups 0 and 2, with every
+group read back and seen on ``dest_ip`` (0 for the groups that variant A
+lacks), the SLICE_CONFIG group fields (refused with a group of 3 in variant
+B), STATUS, the high words captured with the low word, counters of single
+pulses and of an input high in every cycle for 1,000 cycles, a counter
+clear, a frame with an unknown first byte, the SOFT_RESET levels and the
+16-cycle pulse of bit 0, and the reset values again after a core reset, with
+a write frame that starts in the first cycle after it. MISO must be 0 from
+the fourth cycle after CS_N rises.
 
 Timestamp
 ~~~~~~~~~
