@@ -262,7 +262,8 @@ def build(bench, directory, coverage, build_jobs):
     libraries = LIBRARIES + (["sim/ecp5"] if bench.ecp5 else [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench.top, "--timescale", "1ns/1ps", "-Mdir", str(directory / "obj"),
-               "-o", "sim", "-j", str(build_jobs), "--x-assign", "unique", "--x-initial", "unique",
+               "-o", "sim", "-j", str(build_jobs), "-MAKEFLAGS", "OPT_FAST=-O2",
+               "--x-assign", "unique", "--x-initial", "unique",
                "-I" + str(ROOT / "tb" / "common")]
     for library in libraries:
         command += ["-y", str(ROOT / library)]
@@ -415,6 +416,8 @@ def main():
     selection.add_argument("--full", action="store_true", help="every bench with long runs")
     selection.add_argument("--only", metavar="NAME", action="append", help="one bench, repeatable")
     parser.add_argument("--jobs", type=int, default=8, help="benches built and run at once")
+    parser.add_argument("--build-jobs", type=int,
+                        help="compiler jobs of a build (default 4 for a bench alone or a top-level bench, else 1)")
     parser.add_argument("--coverage", action="store_true", help="collect line coverage")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
     parser.add_argument("--case", metavar="PATTERN", help="top-level cases to run instead of the set's")
@@ -451,11 +454,13 @@ def main():
     os.environ.setdefault("TMPDIR", "/tmp")
     BUILD.mkdir(parents=True, exist_ok=True)
     quick = not options.full
-    build_jobs = 1 if options.jobs > 1 else 2
+    alone = options.jobs == 1 or len(chosen) == 1
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        futures = {pool.submit(run_bench, b, quick, options.coverage, build_jobs, options.case): b
-                   for b in chosen}
+        futures = {}
+        for bench in chosen:
+            build_jobs = options.build_jobs or (4 if alone or bench.top_cases else 1)
+            futures[pool.submit(run_bench, bench, quick, options.coverage, build_jobs, options.case)] = bench
         for future in concurrent.futures.as_completed(futures):
             bench = futures[future]
             try:
