@@ -294,7 +294,26 @@ def generate_case(case_json, directory):
     return out if code == 0 else None
 
 
-def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
+def run_case(bench, directory, plusargs, case, coverage):
+    arguments = list(plusargs)
+    log = directory / "run.log"
+    if case:
+        case_directory = directory / Path(case).stem
+        case_directory.mkdir(exist_ok=True)
+        generated = generate_case(case, case_directory)
+        if generated is None:
+            return f"case generator failed for {Path(case).name}", None, "", log
+        arguments.append(f"+case={generated}")
+        log = case_directory / "run.log"
+    if log.with_suffix(".dat").exists():
+        log.with_suffix(".dat").unlink()
+    if coverage:
+        arguments.append(f"+verilator+coverage+file+{log.with_suffix('.dat')}")
+    code = run_logged([str(directory / "obj" / "sim")] + arguments, log, bench.timeout)
+    return None, code, log.read_text(errors="replace"), log
+
+
+def run_bench(bench, quick, coverage, build_jobs, case_jobs, case_pattern=None):
     directory = BUILD / bench.name
     directory.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -321,26 +340,15 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
         if not cases:
             return bench.name, "ERROR", f"no cases match {pattern}", started
 
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, case_jobs)) as pool:
+        outcomes = list(pool.map(lambda case: run_case(bench, directory, plusargs, case, coverage), cases))
+
     passed = failed = 0
     notes = []
     misses = []
-    for case in cases:
-        arguments = list(plusargs)
-        log = directory / "run.log"
-        if case:
-            case_directory = directory / Path(case).stem
-            case_directory.mkdir(exist_ok=True)
-            generated = generate_case(case, case_directory)
-            if generated is None:
-                return bench.name, "ERROR", f"case generator failed for {Path(case).name}", started
-            arguments.append(f"+case={generated}")
-            log = case_directory / "run.log"
-        if log.with_suffix(".dat").exists():
-            log.with_suffix(".dat").unlink()
-        if coverage:
-            arguments.append(f"+verilator+coverage+file+{log.with_suffix('.dat')}")
-        code = run_logged([str(directory / "obj" / "sim")] + arguments, log, bench.timeout)
-        text = log.read_text(errors="replace")
+    for case, (error, code, text, log) in zip(cases, outcomes):
+        if error:
+            return bench.name, "ERROR", error, started
         counts = [SUMMARY.match(line) for line in text.splitlines()]
         counts = [m for m in counts if m]
         if code is None:
@@ -418,6 +426,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=8, help="benches built and run at once")
     parser.add_argument("--build-jobs", type=int,
                         help="compiler jobs of a build (default 4 for a bench alone or a top-level bench, else 1)")
+    parser.add_argument("--case-jobs", type=int, default=2, help="top-level cases of one bench run at once")
     parser.add_argument("--coverage", action="store_true", help="collect line coverage")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
     parser.add_argument("--case", metavar="PATTERN", help="top-level cases to run instead of the set's")
@@ -456,11 +465,16 @@ def main():
     quick = not options.full
     alone = options.jobs == 1 or len(chosen) == 1
     results = {}
+
+    # the top-level benches run longest, so they are started first and get
+    # more compiler jobs
+    order = sorted(chosen, key=lambda bench: not bench.top_cases)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         futures = {}
-        for bench in chosen:
+        for bench in order:
             build_jobs = options.build_jobs or (4 if alone or bench.top_cases else 1)
-            futures[pool.submit(run_bench, bench, quick, options.coverage, build_jobs, options.case)] = bench
+            futures[pool.submit(run_bench, bench, quick, options.coverage, build_jobs, options.case_jobs,
+                                options.case)] = bench
         for future in concurrent.futures.as_completed(futures):
             bench = futures[future]
             try:
