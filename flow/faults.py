@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -35,6 +37,8 @@ def verdict(result):
     output = result.stdout + result.stderr
     if result.returncode == 0:
         return "MISSED"
+    if result.returncode is None:
+        return "NO VERDICT"
     if any(crash.search(output) for crash in CRASHES) or not any(found.search(output) for found in VERDICTS):
         return "NO VERDICT"
     return "caught"
@@ -106,6 +110,54 @@ def draw(arguments):
             print(f"faults: drew {row['id']} {row['operator']} in {row['file']}: {row['line']}")
 
 
+def make_copy(work, name):
+    copy = os.path.join(work, name)
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(".", copy, ignore=shutil.ignore_patterns(".git", "build"))
+    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    return copy
+
+
+def run_check(check, copy, timeout):
+    # the check runs in its own session, so that a time-out ends the
+    # simulators below the shell as well
+    start = time.time()
+    process = subprocess.Popen(check, shell=True, cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                               text=True, start_new_session=True)
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
+        code = process.returncode
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        stdout, stderr = process.communicate()
+        stderr += f"\nfaults: '{check}' timed out after {timeout} s\n"
+        code = None
+    return subprocess.CompletedProcess(check, code, stdout, stderr), time.time() - start
+
+
+def control(check, work, name, timeout):
+    copy = make_copy(work, name)
+    result, elapsed = run_check(check, copy, timeout)
+    shutil.rmtree(copy, ignore_errors=True)
+    return result, elapsed
+
+
+def planted(row, index, work, timeout):
+    copy = make_copy(work, row["id"])
+    target = os.path.join(copy, row["file"])
+    lines = open(target).read().split("\n")
+    lines[index] = mutate(lines[index], row["operator"])
+    open(target, "w").write("\n".join(lines))
+    result, elapsed = run_check(row["check"], copy, timeout)
+    shutil.rmtree(copy, ignore_errors=True)
+    return result, elapsed
+
+
+def check_of(entry):
+    kind, item = entry
+    return item if kind == "control" else item["check"]
+
+
 def run(arguments):
     rows = read_table(arguments.table)
     active = [row for row in rows if row["status"] == "active"]
@@ -113,32 +165,11 @@ def run(arguments):
         sys.exit(f"faults: {len(active)} active faults, at least 3 are needed")
     if not any(row["file"].startswith("constraints/") or row["file"].startswith("flow/") for row in active):
         sys.exit("faults: no fault in constraints or flow settings")
-    os.makedirs(arguments.work, exist_ok=True)
 
-    # every check must pass on an unchanged copy, or a broken copy would
-    # look like a caught fault
-    control = os.path.join(arguments.work, "control")
-    shutil.rmtree(control, ignore_errors=True)
-    shutil.copytree(".", control, ignore=shutil.ignore_patterns(".git", "build"))
-    os.makedirs(os.path.join(control, "build"), exist_ok=True)
-    for check in sorted({row["check"] for row in active}):
-        result = subprocess.run(check, shell=True, cwd=control, capture_output=True, text=True,
-                                timeout=arguments.timeout)
-        if result.returncode != 0:
-            print(result.stdout[-2000:])
-            sys.exit(f"faults: '{check}' fails on the unchanged tree, so it cannot judge a fault")
-        print(f"faults: control '{check}' passes on the unchanged tree")
-    shutil.rmtree(control, ignore_errors=True)
-
-    caught = 0
+    # every row must still find its line before any check starts
+    places = {}
     for row in active:
-        copy = os.path.join(arguments.work, row["id"])
-        shutil.rmtree(copy, ignore_errors=True)
-        subprocess.run(["git", "worktree", "prune"], check=False)
-        shutil.copytree(".", copy, ignore=shutil.ignore_patterns(".git", "build"))
-        os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-        target = os.path.join(copy, row["file"])
-        lines = open(target).read().split("\n")
+        lines = open(row["file"]).read().split("\n")
         matches = [index for index, text in enumerate(lines) if text.strip() == row["line"]]
         if len(matches) != 1:
             sys.exit(f"faults: {row['id']}: line '{row['line']}' found {len(matches)} times in {row['file']}; "
@@ -146,21 +177,64 @@ def run(arguments):
         mutated = mutate(lines[matches[0]], row["operator"])
         if mutated is None or mutated == lines[matches[0]]:
             sys.exit(f"faults: {row['id']}: operator {row['operator']} does not apply to its line")
-        lines[matches[0]] = mutated
-        open(target, "w").write("\n".join(lines))
-        start = time.time()
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=arguments.timeout)
-        elapsed = time.time() - start
-        outcome = verdict(result)
-        caught += outcome == "caught"
-        print(f"faults: {row['id']} {row['operator']:20s} {row['file']}: {outcome} by '{row['check']}' "
-              f"in {elapsed:.0f} s")
-        if outcome != "caught":
-            print((result.stdout + result.stderr)[-2000:])
-        shutil.rmtree(copy, ignore_errors=True)
+        places[row["id"]] = matches[0]
+    os.makedirs(arguments.work, exist_ok=True)
+    subprocess.run(["git", "worktree", "prune"], check=False)
+
+    # every check must pass on an unchanged copy, or a broken copy would
+    # look like a caught fault. The controls and the faults run side by side,
+    # each in its own copy, and a fault counts only once its control passed.
+    checks = sorted({row["check"] for row in active})
+    work = [("control", check) for check in checks] + [("fault", row) for row in active]
+    work.sort(key=lambda entry: not any(text in check_of(entry) for text in arguments.first))
+    passes = {}
+    outcomes = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = {}
+        for kind, item in work:
+            if kind == "control":
+                name = f"control{checks.index(item) + 1}"
+                future = pool.submit(control, item, arguments.work, name, arguments.timeout)
+            else:
+                future = pool.submit(planted, item, places[item["id"]], arguments.work, arguments.timeout)
+            futures[future] = (kind, item)
+
+        for future in concurrent.futures.as_completed(futures):
+            kind, item = futures[future]
+            if future.cancelled():
+                continue
+            try:
+                result, elapsed = future.result()
+            except Exception as error:
+                result, elapsed = subprocess.CompletedProcess(item, None, "", f"faults: {error}\n"), 0
+
+            if kind == "control":
+                passes[item] = result.returncode == 0
+                if passes[item]:
+                    print(f"faults: control '{item}' passes on the unchanged tree in {elapsed:.0f} s", flush=True)
+                    continue
+                print((result.stdout + result.stderr)[-2000:])
+                print(f"faults: control '{item}' fails on the unchanged tree, so it cannot judge a fault",
+                      flush=True)
+                for pending, (other_kind, other) in futures.items():
+                    if other_kind == "fault" and other["check"] == item:
+                        pending.cancel()
+                continue
+
+            outcomes[item["id"]] = verdict(result)
+            print(f"faults: {item['id']} {item['operator']:20s} {item['file']}: {outcomes[item['id']]} "
+                  f"by '{item['check']}' in {elapsed:.0f} s", flush=True)
+            if outcomes[item["id"]] != "caught":
+                print((result.stdout + result.stderr)[-2000:], flush=True)
+
+    caught = 0
+    for row in active:
+        if not passes.get(row["check"]):
+            print(f"faults: {row['id']} is not counted, because its control '{row['check']}' failed")
+        elif outcomes.get(row["id"]) == "caught":
+            caught += 1
     print(f"faults: {caught} passed, {len(active) - caught} failed")
-    if caught != len(active):
+    if caught != len(active) or not all(passes.get(check) for check in checks):
         sys.exit(1)
 
 
@@ -171,6 +245,9 @@ def main():
     parser.add_argument("--draw", nargs="*", help="file:check:kind, one fault each")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=2400)
+    parser.add_argument("--jobs", type=int, default=1, help="controls and faults run at once")
+    parser.add_argument("--first", action="append", default=[], metavar="TEXT",
+                        help="checks that contain TEXT start ahead of the others, repeatable")
     arguments = parser.parse_args()
     if arguments.draw:
         draw(arguments)

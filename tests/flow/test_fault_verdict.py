@@ -33,3 +33,8 @@ def test_missing_tool_is_no_verdict():
 
 def test_silent_failure_is_no_verdict():
     assert verdict(result(2, "")) == "NO VERDICT"
+
+
+def test_time_out_is_no_verdict():
+    timed_out = "FAIL  top_b  700 passed, 2 failed (2400 s)\ntests: 0 passed, 1 failed\n"
+    assert verdict(result(None, timed_out, "faults: 'check' timed out after 2400 s\n")) == "NO VERDICT"
