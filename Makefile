@@ -9,9 +9,10 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-benches test-full pins synth pack faults pnr ooc model vectors coverage release clean
 
-ci: pins lint test synth pack boundary-refuses faults
+# the longest chains come first, so that make -j starts them at once
+ci: faults test-benches synth pack test-model lint boundary-refuses pins
 
 pins:
 	$(PYTHON) flow/pins.py --check constraints/c2rx.lpf
@@ -21,8 +22,12 @@ lint: $(foreach v,$(VARIANTS),lint-$(v))
 lint-%:
 	verilator --lint-only -Wall $(LINT_WAIVERS) -Wno-TIMESCALEMOD $(SIM_MODELS) $(RTL) --top-module c2rx_top_$*
 
-test:
+test: test-model test-benches
+
+test-model:
 	$(PYTHON) -m pytest -q tests/model tests/flow
+
+test-benches:
 	$(PYTHON) tests/run.py --quick
 
 test-full:
@@ -60,7 +65,7 @@ boundary-refuses:
 	! $(PYTHON) flow/boundary.py build/boundary/unregistered.json
 
 faults:
-	$(PYTHON) flow/faults.py --table flow/faults.tsv --work build/faults
+	$(PYTHON) flow/faults.py --table flow/faults.tsv --work build/faults --jobs 6 --first top_
 
 # full-size place and route, outside CI. Variant A on the committed seed
 # places the shell, and every other run locks the shell to that placement.

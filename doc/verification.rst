@@ -27,9 +27,17 @@ Option                  Effect
 ``--full``              every bench, with the long runs and every top-level case
 ``--only NAME``         one bench, may be repeated
 ``--jobs N``            benches built and run at once (default 8)
+``--build-jobs N``      compiler jobs of each build (default 4 for a bench that runs
+                        alone or has top-level cases, 1 otherwise)
+``--case-jobs N``       top-level cases of one bench run at once (default 2)
 ``--coverage``          line coverage of the RTL, merged into ``build/tests/coverage``
 ``--list``              the benches and their sets
 ======================  ==============================================================
+
+The generated C++ is compiled at ``-O2`` (Verilator's ``OPT_FAST``) rather
+than Verilator's default ``-Os``, because the top-level benches spend most of
+their time in simulation and run 1.46 times as fast at ``-O2``. The top-level
+benches are started first, since they run longest.
 
 The runner prints one line per bench, PASS, FAIL or ERROR with the bench's
 own counts, and then ``tests: N passed, M failed`` over benches. It exits
@@ -702,22 +710,27 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 ``make faults`` applies each active row of ``flow/faults.tsv`` to a copy of
-the tree and runs the row's check, after every check has passed on an
-unchanged copy. A fault counts as caught only when its check runs to a
-failing verdict (a ``tests:`` summary with failures, or a pin plan
-difference); a traceback, a missing Verilator or a check that prints no
-verdict is reported as ``NO VERDICT`` and fails the run. Before that rule, a
-run whose copies were taken while the tree held merge conflict markers in
-``tests/run.py`` counted F3 to F9 as caught in under a second each.
-``tests/flow/test_fault_verdict.py`` shows the rule on crashed, silent and
-failing checks. F8 (merger) and F9 (deinterleaver) were drawn by
-``flow/faults.py --draw`` in the files of the read repeat and the outage
+the tree and runs the row's check, and runs every check once on an unchanged
+copy as its control. The controls and the faults run side by side, six at a
+time (``--jobs``), each in its own copy with its own ``build/``, and the
+checks of the top-level benches start first (``--first``). A fault counts
+only when the control of its check passed. A fault counts as caught only
+when its check runs to a failing verdict (a ``tests:`` summary with
+failures, or a pin plan difference); a traceback, a missing Verilator or a
+check that prints no verdict is reported as ``NO VERDICT`` and fails the
+run. Before that rule, a run whose copies were taken while the tree held
+merge conflict markers in ``tests/run.py`` counted F3 to F9 as caught in
+under a second each. A check that runs past ``--timeout`` (2,400 s) is ended
+with every process below it and is judged ``NO VERDICT`` as well.
+``tests/flow/test_fault_verdict.py`` shows the rule on crashed, silent,
+timed-out and failing checks. F8 (merger) and F9 (deinterleaver) were drawn
+by ``flow/faults.py --draw`` in the files of the read repeat and the outage
 rules before any run. On a clone of commit 9a0723d all 9 are caught, in 0 to
 157 s each. F10 was drawn the same way in ``rtl/shell/group_stats.sv``, the
 group statistics of the register file, with ``top_b`` as its check. No bench
-reads the statistics block or group events 4 and 5 yet, so ``top_b`` does not
-catch it, and ``make faults`` fails on that row until the top-level cases
-check the statistics.
+reads the statistics block or group events 4 and 5 yet, so ``top_b`` does
+not catch it, and ``make faults`` fails on that row until the top-level
+cases check the statistics.
 
 Results
 -------

@@ -17,7 +17,7 @@ variant B runs up to three groups at up to 1024-QAM.
 variants with Verilator, runs the model tests and the testbenches, synthesizes
 both variants with Yosys, packs them with nextpnr for the real device and
 package, and checks that the planted faults in `flow/faults.tsv` are caught.
-`.ci/run` installs what it needs and runs `make -j4 ci`.
+`.ci/run` installs what it needs and runs `make -j6 ci`.
 
 Full-size runs are outside CI:
 
