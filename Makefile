@@ -9,10 +9,10 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-benches test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-flow test-benches test-full pins synth pack faults pnr ooc model vectors coverage release clean
 
 # the longest chains come first, so that make -j starts them at once
-ci: faults test-benches synth pack test-model lint boundary-refuses pins
+ci: faults test-benches synth pack test-flow test-model lint boundary-refuses pins
 
 pins:
 	$(PYTHON) flow/pins.py --check constraints/c2rx.lpf
@@ -22,10 +22,13 @@ lint: $(foreach v,$(VARIANTS),lint-$(v))
 lint-%:
 	verilator --lint-only -Wall $(LINT_WAIVERS) -Wno-TIMESCALEMOD $(SIM_MODELS) $(RTL) --top-module c2rx_top_$*
 
-test: test-model test-benches
+test: test-model test-flow test-benches
 
 test-model:
-	$(PYTHON) -m pytest -q tests/model tests/flow
+	$(PYTHON) -m pytest -q tests/model
+
+test-flow:
+	$(PYTHON) -m pytest -q tests/flow
 
 test-benches:
 	$(PYTHON) tests/run.py --quick

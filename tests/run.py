@@ -243,13 +243,13 @@ def expand(patterns):
     return files
 
 
-def run_logged(command, log, timeout, cwd=None):
+def run_logged(command, log, timeout, cwd=None, env=None):
     with open(log, "w") as handle:
         handle.write("$ " + " ".join(str(c) for c in command) + "\n")
         handle.flush()
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=cwd)
+                                    timeout=timeout, cwd=cwd, env=env)
         except subprocess.TimeoutExpired:
             return None
     return result.returncode
@@ -273,7 +273,11 @@ def build(bench, directory, coverage, build_jobs):
     for name, value in bench.parameters.items():
         command.append(f"-G{name}={value}")
     command += files
-    return run_logged(command, directory / "build.log", 1200, cwd=directory)
+
+    # drop the jobserver of a make above the runner, or Verilator's make
+    # takes its tokens and holds back the other stages of make -j ci
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS")}
+    return run_logged(command, directory / "build.log", 1200, cwd=directory, env=environment)
 
 
 def vector_list(bench, directory):
