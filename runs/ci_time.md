@@ -1,0 +1,79 @@
+# CI wall time
+
+`.ci/run` on a clean clone of commit 90d73fb passed in 97 minutes 10 seconds. The planted faults took most of it, because `flow/faults.py` ran the controls and then the ten faults one after another, and the control of `top_b` and the check of F10 (`python3 tests/run.py --jobs 1 --only top_b`) took about 2,000 s each. The stages were timed alone on a clone of commit 30badc3, on a machine that was shared with 8 to 17 single-core place-and-route runs of other work (load average 2 at the start, 15 to 35 later).
+
+## Where the top_b time went
+
+| Step of `--only top_b` | Time |
+|---|---|
+| Verilator build, 2 jobs, `-Os` | 210 s |
+| `b_basic`, case generation and simulation (22 ms simulated) | 39 s and 996 s |
+| `b_ci`, case generation and simulation (20 ms simulated) | 36 s and 984 s |
+| Whole bench, 721 checks | 2,264 s |
+
+Simulation is 87% of the bench. The two cases ran one after the other, and the C++ was compiled at Verilator's default `-Os`. The same binary was timed on 2 ms of `b_basic` (`+time_limit_ms=2`) at each optimisation level, all four side by side:
+
+| `OPT_FAST` | Build, 6 jobs | 2 ms of `b_basic` |
+|---|---|---|
+| `-Os` (default) | | 77 s |
+| `-O2` | 74 s | 53 s |
+| `-O2`, runtime library also `-O2` | 93 s | 56 s |
+| `-O3`, runtime library `-O2` | 72 s | 50 s |
+
+`-O3` is within the spread of `-O2`, so `-O2` is used. With `-O2`, 4 compiler jobs for a bench that builds alone or has top-level cases, and the two cases side by side, `--only top_b` took 783 s with the same 721 checks (`b_basic` 643 s, `b_ci` 568 s), and the case logs are the same apart from their wall times.
+
+## Jobserver
+
+In the first CI run of the new stage order (commit 579a7db), synthesis of both variants started 120 s after the shell netlist was written and `boundary-refuses` started 220 s after lint ended. Every Verilator build had joined the jobserver of `make -j6 ci` and held its tokens. Under a foreign jobserver the bench's make reported:
+
+```
+make: cannot open jobserver /tmp/no_such_fifo: No such file or directory
+make: warning: jobserver unavailable: using -j1.  Add '+' to parent make rule.
+```
+
+`tests/run.py` now drops `MAKEFLAGS` and `MFLAGS` for the build, so that Verilator's own `-j` holds.
+
+## Stages
+
+Before, each stage was run alone with `make <stage>`. After, the stages ran together under `.ci/run` on a clean clone of commit 3c04398 with an empty HOME, and each figure is the time from the start of `make -j6 ci` to the end of the stage.
+
+| Stage | Before, alone | After, in `.ci/run` |
+|---|---|---|
+| `pins` | 0.3 s | 178 s |
+| `lint` (both variants) | 24 s | 170 s |
+| `boundary-refuses` | 2 s | 176 s |
+| `synth-shell` | 143 s | 649 s |
+| `synth-a`, `synth-b` | 526 s, 639 s | 1,797 s, 1,772 s |
+| `pack-a`, `pack-b` | 38 s, 39 s | 1,828 s, 1,798 s |
+| `pytest` of `tests/model` and `tests/flow` | 344 s | 554 s (flow), 713 s (model) |
+| Quick benches (`--jobs 6` before) | 2,490 s (`top_a` 1,919 s, `top_b` 2,211 s) | 2,210 s (`top_a` 1,750 s, `top_b` 1,842 s), 39 passed |
+| `faults` | not timed whole (two `top_b` runs of 2,264 s and 17 checks of 60 to 290 s in sequence) | 871 s, 10 of 10 caught |
+| Whole `.ci/run` | 97 min 10 s (commit 90d73fb) | 36 min 50 s, passed |
+
+The machine was loaded with 17 place-and-route runs of other work during the run after (load average 36 to 44), so every stage there ran slower than alone. The top-level simulations had about 55% of a core each, and the quick benches were the last stage to end. In that run F10 was caught by `top_b` in 836 s and its control passed in 864 s. The 20-minute aim was not met on that machine, and no run was made on an unloaded one.
+
+## Failure of the faults runner
+
+A table in `/tmp` with three rows, one of them a pin move checked by the `relay_chain_0` bench, which cannot see it:
+
+```
+faults: D2 site_to_neighbour    constraints/c2rx.lpf: MISSED by 'python3 tests/run.py --jobs 1 --only relay_chain_0' in 11 s
+faults: 2 passed, 1 failed
+```
+
+The exit status was 1. With a check that fails on the unchanged tree (`python3 tests/run.py --jobs 1 --only hyperram_ctrl && false`), the fault is reported as caught and not counted:
+
+```
+faults: control 'python3 tests/run.py --jobs 1 --only hyperram_ctrl && false' fails on the unchanged tree, so it cannot judge a fault
+faults: D2 increment_constant   rtl/shell/hyperram_ctrl.sv: caught by 'python3 tests/run.py --jobs 1 --only hyperram_ctrl && false' in 143 s
+faults: D2 is not counted, because its control 'python3 tests/run.py --jobs 1 --only hyperram_ctrl && false' failed
+faults: 2 passed, 1 failed
+```
+
+With `--timeout 30` the `hyperram_ctrl` control and its fault were ended with their simulators, the fault was judged `NO VERDICT` and the run failed (`faults: 1 passed, 2 failed`).
+
+## Not done
+
+The core synthesis of each variant does not read the shell netlist, but `flow/synth.sh` runs it after `synth-shell` together with the join. Splitting the join into its own stage would let both cores start at once and take about the shell's time off the synthesis chain. That split was not made.
+
+`eth_mac_spec` generates about 45 MB of C++, which is compiled as one unit at `-j 1` in the quick set (about 600 s on the loaded machine, 1.5 GB). It is one of the last benches to start. Giving it more compiler jobs or starting it earlier would shorten the tail of the quick set, and neither was done.
