@@ -243,13 +243,13 @@ def expand(patterns):
     return files
 
 
-def run_logged(command, log, timeout, cwd=None):
+def run_logged(command, log, timeout, cwd=None, env=None):
     with open(log, "w") as handle:
         handle.write("$ " + " ".join(str(c) for c in command) + "\n")
         handle.flush()
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=cwd)
+                                    timeout=timeout, cwd=cwd, env=env)
         except subprocess.TimeoutExpired:
             return None
     return result.returncode
@@ -262,7 +262,8 @@ def build(bench, directory, coverage, build_jobs):
     libraries = LIBRARIES + (["sim/ecp5"] if bench.ecp5 else [])
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench.top, "--timescale", "1ns/1ps", "-Mdir", str(directory / "obj"),
-               "-o", "sim", "-j", str(build_jobs), "--x-assign", "unique", "--x-initial", "unique",
+               "-o", "sim", "-j", str(build_jobs), "-MAKEFLAGS", "OPT_FAST=-O2",
+               "--x-assign", "unique", "--x-initial", "unique",
                "-I" + str(ROOT / "tb" / "common")]
     for library in libraries:
         command += ["-y", str(ROOT / library)]
@@ -272,7 +273,11 @@ def build(bench, directory, coverage, build_jobs):
     for name, value in bench.parameters.items():
         command.append(f"-G{name}={value}")
     command += files
-    return run_logged(command, directory / "build.log", 1200, cwd=directory)
+
+    # drop the jobserver of a make above the runner, or Verilator's make
+    # takes its tokens and holds back the other stages of make -j ci
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS")}
+    return run_logged(command, directory / "build.log", 1200, cwd=directory, env=environment)
 
 
 def vector_list(bench, directory):
@@ -293,7 +298,26 @@ def generate_case(case_json, directory):
     return out if code == 0 else None
 
 
-def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
+def run_case(bench, directory, plusargs, case, coverage):
+    arguments = list(plusargs)
+    log = directory / "run.log"
+    if case:
+        case_directory = directory / Path(case).stem
+        case_directory.mkdir(exist_ok=True)
+        generated = generate_case(case, case_directory)
+        if generated is None:
+            return f"case generator failed for {Path(case).name}", None, "", log
+        arguments.append(f"+case={generated}")
+        log = case_directory / "run.log"
+    if log.with_suffix(".dat").exists():
+        log.with_suffix(".dat").unlink()
+    if coverage:
+        arguments.append(f"+verilator+coverage+file+{log.with_suffix('.dat')}")
+    code = run_logged([str(directory / "obj" / "sim")] + arguments, log, bench.timeout)
+    return None, code, log.read_text(errors="replace"), log
+
+
+def run_bench(bench, quick, coverage, build_jobs, case_jobs, case_pattern=None):
     directory = BUILD / bench.name
     directory.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -320,26 +344,15 @@ def run_bench(bench, quick, coverage, build_jobs, case_pattern=None):
         if not cases:
             return bench.name, "ERROR", f"no cases match {pattern}", started
 
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, case_jobs)) as pool:
+        outcomes = list(pool.map(lambda case: run_case(bench, directory, plusargs, case, coverage), cases))
+
     passed = failed = 0
     notes = []
     misses = []
-    for case in cases:
-        arguments = list(plusargs)
-        log = directory / "run.log"
-        if case:
-            case_directory = directory / Path(case).stem
-            case_directory.mkdir(exist_ok=True)
-            generated = generate_case(case, case_directory)
-            if generated is None:
-                return bench.name, "ERROR", f"case generator failed for {Path(case).name}", started
-            arguments.append(f"+case={generated}")
-            log = case_directory / "run.log"
-        if log.with_suffix(".dat").exists():
-            log.with_suffix(".dat").unlink()
-        if coverage:
-            arguments.append(f"+verilator+coverage+file+{log.with_suffix('.dat')}")
-        code = run_logged([str(directory / "obj" / "sim")] + arguments, log, bench.timeout)
-        text = log.read_text(errors="replace")
+    for case, (error, code, text, log) in zip(cases, outcomes):
+        if error:
+            return bench.name, "ERROR", error, started
         counts = [SUMMARY.match(line) for line in text.splitlines()]
         counts = [m for m in counts if m]
         if code is None:
@@ -415,6 +428,9 @@ def main():
     selection.add_argument("--full", action="store_true", help="every bench with long runs")
     selection.add_argument("--only", metavar="NAME", action="append", help="one bench, repeatable")
     parser.add_argument("--jobs", type=int, default=8, help="benches built and run at once")
+    parser.add_argument("--build-jobs", type=int,
+                        help="compiler jobs of a build (default 4 for a bench alone or a top-level bench, else 1)")
+    parser.add_argument("--case-jobs", type=int, default=2, help="top-level cases of one bench run at once")
     parser.add_argument("--coverage", action="store_true", help="collect line coverage")
     parser.add_argument("--list", action="store_true", help="list the benches and stop")
     parser.add_argument("--case", metavar="PATTERN", help="top-level cases to run instead of the set's")
@@ -451,11 +467,18 @@ def main():
     os.environ.setdefault("TMPDIR", "/tmp")
     BUILD.mkdir(parents=True, exist_ok=True)
     quick = not options.full
-    build_jobs = 1 if options.jobs > 1 else 2
+    alone = options.jobs == 1 or len(chosen) == 1
     results = {}
+
+    # the top-level benches run longest, so they are started first and get
+    # more compiler jobs
+    order = sorted(chosen, key=lambda bench: not bench.top_cases)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        futures = {pool.submit(run_bench, b, quick, options.coverage, build_jobs, options.case): b
-                   for b in chosen}
+        futures = {}
+        for bench in order:
+            build_jobs = options.build_jobs or (4 if alone or bench.top_cases else 1)
+            futures[pool.submit(run_bench, bench, quick, options.coverage, build_jobs, options.case_jobs,
+                                options.case)] = bench
         for future in concurrent.futures.as_completed(futures):
             bench = futures[future]
             try:
