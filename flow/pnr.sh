@@ -14,6 +14,10 @@ mkdir -p "$out"
 # way, and only timing-driven placement brings the clocks near their targets
 # (runs/pnr_a.md, runs 39 and 40). TIMING_DRIVEN=0 places by wire length, and
 # PLACER=heap selects the other placer.
+# The router rips up and reroutes the arcs that fail timing (--tmg-ripup):
+# without it the same placed net took 2.9 to 7.3 ns on different seeds, and
+# three of four seeds of each variant missed core_clk (runs/pnr_a.md, run 49).
+# TMG_RIPUP=0 routes without it.
 # SHELL_LOCK names a shell placement dump to reproduce (flow/shell_lock.py).
 # ALLOW_FAIL=1 lets a diagnostic run finish with timing failed, so that its
 # routed delays can be read; release runs never set it.
@@ -27,6 +31,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
   $([ "${TIMING_DRIVEN:-1}" = 1 ] || echo --no-tmdriv) \
   $([ "${DEFAULT_WEIGHTS:-0}" = 1 ] || echo --router2-alt-weights) \
+  $([ "${TMG_RIPUP:-1}" = 0 ] || echo --tmg-ripup) \
   ${ALLOW_FAIL:+--timing-allow-fail} ${PNR_OPTIONS:-} \
   ${SHELL_LOCK:+--pre-place flow/shell_lock.py} ${FLOORPLAN:+--pre-place flow/floorplan.py} \
   --pre-route flow/unit_map.py --pre-route flow/shell_place_dump.py --pre-route flow/region_check.py \

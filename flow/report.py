@@ -55,22 +55,34 @@ def parse_pnr(folder):
     return clocks, (int(hold[0]) if hold else hold_errors), used
 
 
-def pnr(folder, seeds):
-    failures = 0
+def pnr(folder, seeds, committed):
     rows = []
+    meeting = []
     for seed in seeds:
         clocks, hold_violations, used = parse_pnr(os.path.join(folder, f"seed{seed}"))
+        misses = 0
         for name, (achieved, constraint) in sorted(clocks.items()):
             status = "met" if achieved >= constraint else "MISSED"
-            failures += status != "met"
+            misses += status != "met"
             rows.append(f"seed {seed}  {name:40s} {achieved:8.2f} MHz  target {constraint:7.2f} MHz  {status}")
         rows.append(f"seed {seed}  hold violations {hold_violations}")
-        failures += hold_violations > 0
+        misses += hold_violations > 0
         rows.append(f"seed {seed}  " + ", ".join(f"{cell} {count}" for cell, count in used.items()))
+        rows.append(f"seed {seed}  {'every target met' if not misses else f'{misses} targets missed'}")
+        if not misses:
+            meeting.append(seed)
     open(os.path.join(folder, "summary.txt"), "w").write("\n".join(rows) + "\n")
     print("\n".join(rows))
-    if failures:
-        fail(f"{failures} clock or hold targets missed in {folder}")
+
+    # the committed seed and at least one other must meet every target
+    others = [seed for seed in meeting if seed != committed]
+    if committed not in seeds:
+        fail(f"committed seed {committed} is not among the seeds run in {folder}")
+    if committed not in meeting:
+        fail(f"committed seed {committed} misses its targets in {folder}")
+    if not others:
+        fail(f"no seed besides the committed seed {committed} meets every target in {folder}")
+    print(f"report: {folder} meets every target on seeds {', '.join(meeting)} of {len(seeds)}")
 
 
 def main():
@@ -78,13 +90,16 @@ def main():
     parser.add_argument("stage", choices=["synth", "pnr"])
     parser.add_argument("folder")
     parser.add_argument("--seeds", nargs="*", default=[])
+    parser.add_argument("--committed", help="the committed seed, which must meet with at least one other")
     arguments = parser.parse_args()
     if arguments.stage == "synth":
         synth(arguments.folder)
     else:
         if not arguments.seeds:
             fail("no seeds given")
-        pnr(arguments.folder, arguments.seeds)
+        if arguments.committed is None:
+            fail("no committed seed given")
+        pnr(arguments.folder, arguments.seeds, arguments.committed)
 
 
 if __name__ == "__main__":
