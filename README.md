@@ -67,14 +67,14 @@ iterations beyond its guarantee on credit that its own slice's earlier
 frames left (`doc/units/ldpc_decoder.rst`, Iteration pool). The register
 file has per-group packet-error counts by cause and arrival deviation peaks
 with snapshot and clear (`doc/interface.rst`, Group statistics). At full
-size, variant A meets every clock on its reference seed (run 45 of
-`runs/pnr_a.md`, seed 1, now the committed seed), also without
-`--timing-allow-fail`, and variant B meets every clock on seed 1 with its
-shell locked to that run (run 12 of `runs/pnr_b.md`), every shell cell
-placed alike. The other seeds of both variants miss `core_clk`, so the
-target of two seeds per variant is not met (known issue 1).
+size, with timing-driven rip-up in the router, variant A meets every clock
+on its committed seed 1 and on seed 4 (run 49 of `runs/pnr_a.md`), and
+variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
+`runs/pnr_b.md`), every shell cell placed alike. These runs used
+`--timing-allow-fail`, and B's committed seed 4 was chosen from run 14
+(known issue 1).
 
-The RTL of this state is that of commit 0e141bc, on which runs 45 to 47 of `runs/pnr_a.md` and runs 12 and 13 of `runs/pnr_b.md` were made (run 47 and run 13 repeated `make pnr` on commit 9fe553b with the same figures to the last digit). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted; the final commit keeps from it only the synthesis check for undriven nets. `.ci/run` on a clean clone of commit 90d73fb with an empty HOME passed in 97 minutes 10 seconds on a machine loaded with four place-and-route runs and the top-level cases: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 1,979 s). The final commit, with the RTL of 0e141bc, had its CI run started as the last step before the hand-in. `make release` was
+The RTL of this state is that of commit 0e141bc, on which runs 45 to 49 of `runs/pnr_a.md` and runs 12 to 14 of `runs/pnr_b.md` were made (runs 47 to 49 and 13 and 14 on netlists synthesized from commit 9fe553b, with the same RTL). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted. The flow of the final commit adds `--tmg-ripup` to every place-and-route run. `.ci/run` now runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 3c04398 with an empty HOME it passed in 36 minutes 50 seconds on a machine loaded with 17 place-and-route runs: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 836 s). This file does not give the CI time of its own commit, whose CI ran after it was written. `make release` was
 not run as one command; its parts ran one by one as the rows below say, and
 the rows name the RTL they ran on.
 
@@ -100,13 +100,13 @@ the rows name the RTL they ran on.
 | I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 90d73fb all 10 are caught (F10 by `top_b` in 1,979 s) |
+| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 3c04398 all 10 are caught (F10 by `top_b` in 836 s), with the faults run side by side in `flow/faults.py --jobs 6` |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
 | Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask, and the shell-only build was not run again |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 46 of `runs/pnr_a.md`, runs 8 to 12 of `runs/pnr_b.md`); `make pnr` on commit 0e141bc (run 46 and run 12) took run 45's seed 1 as the reference, now the committed seed, and ran seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it; the locked runs used `--timing-allow-fail` so that failing seeds report their paths, and the reference was also run without it (exit status 0, the same frequencies); the bitstreams pack |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
-| Every clock met at full size, hold, both variants | met on one seed of each variant, not on two: variant A on its committed seed 1 (run 45: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76 MHz, every other clock with more margin) and variant B on seed 1 locked to it (run 12: 101.17, 96.71, 143.29); the other seeds miss `core_clk` (A 88.88 to 96.33, B 86.48 to 94.85) and B's seed 2 also `dec_clk` (87.67); hold passes on every routed run (known issue 1) |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 46 and 12; `flow/check_crossings.py` passes outright on run 45 seed 1 and run 12 seed 1, and on the others fails only on the clocks that miss |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths, and the four seeds that meet were started again without it and had not finished at this record (run 46 showed the same frequencies with and without the flag); the bitstreams pack |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
+| Every clock met at full size, hold, both variants | met on two of four seeds of each variant, with `--timing-allow-fail` set (known issue 1): variant A on its committed seed 1 (run 49: `core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (run 14: 100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 49 and 12 to 14; `flow/check_crossings.py` passes outright on seeds 1 and 4 of run 49 and seeds 3 and 4 of run 14, and on the others fails only on the clock that misses |
 | Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 0e141bc (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
 | Netlist smoke test, four-state run | `make netlist` on commit 0e141bc: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | on a 32-lane RTL with the pool that is not in the history: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
@@ -118,33 +118,19 @@ Resources as packed by nextpnr in runs 45 and 12 (commit 0e141bc): variant A 57,
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Timing met on one seed per variant, not on two.** Variant A meets
-   every clock on its committed seed (run 45 of `runs/pnr_a.md`, seed 1 of
-   commit 0e141bc: `core_clk` 101.48, `dec_clk` 93.25, `eth_clk` 133.76,
-   RXC 166.14, `hram_clk` 128.01, links 137.32 and up, `ts_clk` 195.12 MHz),
-   also without `--timing-allow-fail` (run 46), and variant B meets every
-   clock on seed 1 with its shell locked to that run (run 12 of
-   `runs/pnr_b.md`: `core_clk` 101.17, `dec_clk` 96.71, `eth_clk` 143.29).
-   The other seeds miss: variant A's seeds 2 to 4 locked to the reference
-   reach `core_clk` 96.33, 92.84 and 88.88 MHz, variant B's seeds 2 to 4
-   reach 94.68, 86.48 and 94.85 (and `dec_clk` 87.67 on seed 2). The target asks
-   for a second seed in both variants, so closure is not met. Each limiting
-   path of runs 40 to 45 was read in the routed report and fixed at its
-   cause (the reset fan-out, the statistics' error sum, the merger's record
-   input and the register file's group select, the counters' slot and the
-   decoders' load pick, the decoders' staged-word enable, the counters'
-   reset, the MAC's stream settings and the parser's CRC byte). The paths
-   left are of the same kind, a register with a wide fan-out or a crossing
-   of the die routed around congestion: the register file's read-back of
-   the group settings through the MAC region and a statistics write, a
-   demapper's enables, the merger's logic behind the core's boundary
-   registers of `hr_restart` and the slice groups, and in B a decoder's
-   input hold enable (`runs/pnr_a.md`, Next steps). Hold, the crossing
-   bounds and the I/O budgets pass on every routed run. Run 47 repeated
-   these runs with the same figures. Run 48 shortened those enables and
-   copied those registers (commit 90d73fb), and none of its four reference
-   candidates met `core_clk` (best 98.28 MHz), so that change was reverted;
-   its limiting paths were not read.
+1. **Closure shown with `--timing-allow-fail` set, release not run.**
+   With timing-driven rip-up, variant A meets every clock on seeds 1 and 4
+   and variant B on seeds 3 and 4 (run 49 of `runs/pnr_a.md`, run 14 of
+   `runs/pnr_b.md`), but these runs used `--timing-allow-fail`, and their
+   runs without it had not finished at this record. Run 46 had shown the
+   same frequencies to the last digit with and without the flag. Variant
+   B's committed seed was 1 until run 14, in which seed 1 misses `core_clk`
+   by 0.074 ns (99.27 MHz), and it was set to 4 from those results. The
+   seeds that miss are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on
+   the deinterleaver's message decode into its read start, B's seed 2 at
+   96.30 MHz on a demapper's frame mode into its distance registers. Before
+   rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz.
+   `make release` was not run on this state.
 2. **Floorplan regions not met** (review finding R13). The shell's regions
    hold their units in the shell-only build, beside their pins. The core's
    regions were sized again for the 32-lane netlists, but beside the
@@ -250,7 +236,10 @@ test set as a listed miss and is named here.
     `core_clk` is argued in `flow/crossings.tsv`, not checked; all 15 clocks
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
-    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms.
+    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms; `spi_regs_b` checks group
+    1's destination address on write, read-back and `dest_ip`, but
+    `spi_regs_spec_b` does not read it back, and no bench checks the ports
+    or destination MAC addresses of groups 1 and 2 on their outputs.
 16. **Statistics limits.** The count of packets in a failed frame assumes a
     full data field and is exact only under the conditions of
     `doc/interface.rst`, Group statistics. The deviation peaks include each

@@ -557,15 +557,41 @@ Commit 90d73fb shortened the paths that runs 45 and 46 name on the seeds that mi
 
 No candidate meets `core_clk`, against one of four in run 45, so no reference came of it, and the RTL went back to that of commit 0e141bc. The limiting paths of these candidates were not read before the runs were stopped. The first synthesis of this change also showed that `read_slang` leaves a net undriven when it is read before its declaration (the decoder's local reset in the new copies, 48 nets per variant), which the benches did not see. `flow/synth.sh` and `flow/synth_shell.sh` now fail on any net that Yosys reports used without a driver, and the check failed on that netlist (`synth: undriven nets in the core of variant a`).
 
+## Run 49: timing-driven rip-up in the router
+
+`flow/endpoint_slack.py` reads every `core_clk` register input from a routed SDF. On the seeds of run 47 that miss, it finds only 25 to 85 failing inputs each, in small groups (the register file's statistics and read-back, a demapper's enables, the merger behind the boundary register of `hr_restart`, a parser and a deinterleaver), and one net of the locked shell, the register file's group field into its read-back multiplexer, took 2.88, 4.57, 6.20 and 7.28 ns on seeds 3, 2, 1 and 4 between the same two placed cells. The placement estimate of `core_clk` was 79.18 to 79.49 MHz on every seed, so the placement does not tell the seeds apart, and the spread comes from the routing of a few critical nets through congestion.
+
+The same netlists (synthesized from commit 9fe553b, RTL of 0e141bc) ran again with `--tmg-ripup`, which makes router2 rip up and reroute the arcs that fail timing (`env FLOORPLAN=1 ALLOW_FAIL=1 PNR_OPTIONS="--tmg-ripup --detailed-timing-report" flow/pnr.sh a <seed> ...`, seeds 2 to 4 with the shell locked to run 47's seed 1). Seed 1 ran without a lock and placed the shell exactly as before, since placement does not depend on the router. The packed design is that of run 45 (57,066 logic cells, 49,252 flip-flops, 168 EBRs, 6 multipliers, 3 PLLs, 15 global clocks). All eight runs of this record and of run 14 of `runs/pnr_b.md` went side by side with about 20 other jobs (load average 20 to 44 on 15 cores), and router2 took 5,586 to 7,645 s.
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 803 | **102.02** | **94.13** | **131.58** | 165.43 | 124.30 | 135.54 | 187.48 |
+| 2 | 479 | 98.27 | 92.46 | 143.60 | 166.56 | 128.40 | 128.83 | 190.80 |
+| 3 | 673 | 99.46 | 90.66 | 126.47 | 156.86 | 130.53 | 139.76 | 189.39 |
+| 4 | 637 | **103.16** | **91.07** | **160.23** | 166.69 | 123.46 | 138.91 | 187.51 |
+
+Against run 47, `core_clk` rose from 101.48, 96.33, 92.84 and 88.88 MHz, and seeds 1 and 4 meet every clock. On both, `flow/check_crossings.py` passes with no failure (111,369 register inputs without a hold failure, worst slack 0.215 ns, every listed crossing within its bound), `flow/io_budget.py` passes, and `flow/compare_shell.py` finds all 26,854 shell cells placed as in run 47's seed 1. The two seeds that miss are close:
+
+    seed 2  core_clk: 52129 register inputs, 5 failing, worst slack -0.176 ns
+            -0.176 ns    3  u_core.g_slice[4].u_deinterleaver.lose -> u_core.g_slice[4].u_deinterleaver.read_start
+    seed 3  core_clk: 52129 register inputs, 10 failing, worst slack -0.054 ns
+            -0.054 ns    2  u_core.g_slice[4].u_deinterleaver.in_data -> u_core.g_slice[4].u_deinterleaver.read_start
+
+Both run through the deinterleaver's message decode into its read start, ten LUT levels with short nets, which rip-up cannot shorten. Their hold, crossings, I/O budgets and shell placement pass as on the others. The placement picture of run 45 is also that of seed 1 here, whose placement and picture file are the same. `flow/pnr.sh` now routes with `--tmg-ripup` (`TMG_RIPUP=0` turns it off), and `flow/report.py` passes when the committed seed and one other meet every target.
+
+These runs used `--timing-allow-fail`. Seeds 1 and 4 were started again without it on the committed flow, and had not finished when this record was written. Run 46 showed that the flag changes neither the placement nor the routing (the same frequencies to the last digit).
+
+A candidate RTL change was prepared beside these runs from the same endpoint lists: the demapper's end-of-cell, end-of-block and frame-mode decode registered a cycle ahead, four copies of the boundary register of `hr_restart` for the parts of the merger, and the merger's group membership registered. Its benches passed (`slice_demap`, `merger`, `merger_spec_a`, `merger_spec_b`, `merger_restart`, `decoder_parser`, `deinterleaver_outage_a`, `top_a`, `top_b`), but its eight runs were stopped early in routing once the runs above met, and it was not kept.
+
 ## Cause
 
 With the 64-lane decoders the design outgrew the routing of this device with these tools (runs 19 to 38): the overuse sat in the decoders under the block RAM row of their APP words and in the top band, and the netlists at 79% and more of the logic cells stalled in router2. The 32-lane decoders cut a third of the decoders' cells and routed input pins, and every netlist since run 39 routes at 67 to 68% of the logic cells.
 
-What limited the clocks after that was wire between cells of one unit, or between a register with a wide fan-out and its loads, routed around congestion, because the unit regions act only through the locked block RAMs (`runs/pnr_regions.md`: the regions as constraints do not legalise). Each limiting path was read in the routed report and given a register or a copy at its cause: the reset into 718 core and 726 shell flip-flops (run 40), the statistics' error sum (run 41), the merger's record input and the register file's group select (run 42), the counters' slot and the decoders' load pick (run 43), the decoders' staged-word enable, the counters' reset, the MAC's stream settings and the parser's CRC byte (run 44). With these, seed 1 of run 45 meets every clock, with and without `--timing-allow-fail`, and so does seed 1 of variant B locked to its shell (run 12 of `runs/pnr_b.md`), but none of the three other seeds of A (run 46). The paths that limit them are of the same kind: the register file's read-back of the group settings through the MAC region and a statistics write, a demapper's enables from its cell counter, the merger's read logic behind the core's boundary register of `hr_restart` and its group start behind the slice enables, and in B the decoder input hold's enable.
+What limited the clocks after that was wire between cells of one unit, or between a register with a wide fan-out and its loads, routed around congestion, because the unit regions act only through the locked block RAMs (`runs/pnr_regions.md`: the regions as constraints do not legalise). Each limiting path was read in the routed report and given a register or a copy at its cause: the reset into 718 core and 726 shell flip-flops (run 40), the statistics' error sum (run 41), the merger's record input and the register file's group select (run 42), the counters' slot and the decoders' load pick (run 43), the decoders' staged-word enable, the counters' reset, the MAC's stream settings and the parser's CRC byte (run 44). With these, seed 1 of run 45 meets every clock, with and without `--timing-allow-fail`, and so does seed 1 of variant B locked to its shell (run 12 of `runs/pnr_b.md`), but none of the three other seeds of A (run 46). The paths that limit them are of the same kind: the register file's read-back of the group settings through the MAC region and a statistics write, a demapper's enables from its cell counter, the merger's read logic behind the core's boundary register of `hr_restart` and its group start behind the slice enables, and in B the decoder input hold's enable. Run 49 showed that most of the spread between seeds came from the router: with timing-driven rip-up the failing inputs of the missed seeds fell to 5 and 10, and seeds 1 and 4 meet every clock.
 
 ## Next steps
 
-Read the group settings back from a copy kept beside the register file, so that the read-back no longer reaches into the MAC region; give each demapper local copies of its enables; give the merger a registered copy of the HyperRAM events beside its read logic, or a pipeline stage after them, with its restart cancel proved again; and give the decoder input hold's enable a copy per word group. Each is a fan-out or a crossing of the die that the reports of runs 45 and 46 name. The shell's change needs a new reference run.
+Run the committed seeds without `--timing-allow-fail` to the end, then `make release` from a clean checkout. The remaining misses of seeds 2 and 3 are the deinterleaver's message decode into its read start, which wants a pipeline stage between the decode of a link message and the start of a read.
 
 ## Not checked
 
