@@ -70,11 +70,11 @@ with snapshot and clear (`doc/interface.rst`, Group statistics). At full
 size, with timing-driven rip-up in the router, variant A meets every clock
 on its committed seed 1 and on seed 4 (run 49 of `runs/pnr_a.md`), and
 variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
-`runs/pnr_b.md`), every shell cell placed alike. These runs used
-`--timing-allow-fail`, and B's committed seed 4 was chosen from run 14
-(known issue 1).
+`runs/pnr_b.md`), every shell cell placed alike, also without
+`--timing-allow-fail`. B's committed seed 4 was chosen from run 14, and
+`make release` was not run (known issue 1).
 
-The RTL of this state is that of commit 0e141bc, on which runs 45 to 49 of `runs/pnr_a.md` and runs 12 to 14 of `runs/pnr_b.md` were made (runs 47 to 49 and 13 and 14 on netlists synthesized from commit 9fe553b, with the same RTL). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted. The flow of the final commit adds `--tmg-ripup` to every place-and-route run. `.ci/run` now runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 3c04398 with an empty HOME it passed in 36 minutes 50 seconds on a machine loaded with 17 place-and-route runs: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 836 s). This file does not give the CI time of its own commit, whose CI ran after it was written. `make release` was
+The RTL of this state is that of commit 0e141bc, on which runs 45 to 49 of `runs/pnr_a.md` and runs 12 to 14 of `runs/pnr_b.md` were made (runs 47 to 49 and 13 and 14 on netlists synthesized from commit 9fe553b, with the same RTL). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted. The flow of the final commit adds `--tmg-ripup` to every place-and-route run. `.ci/run` now runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 3c04398 with an empty HOME it passed in 36 minutes 50 seconds on a machine loaded with 17 place-and-route runs: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 836 s). On a clean clone of commit 222e707 it passed in 24 minutes 1 second beside four place-and-route runs, with all 10 planted faults caught. This file does not give the CI time of its own commit, whose CI ran after it was written. `make release` was
 not run as one command; its parts ran one by one as the rows below say, and
 the rows name the RTL they ran on.
 
@@ -103,9 +103,9 @@ the rows name the RTL they ran on.
 | Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 3c04398 all 10 are caught (F10 by `top_b` in 836 s), with the faults run side by side in `flow/faults.py --jobs 6` |
 | Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
 | Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask, and the shell-only build was not run again |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths, and the four seeds that meet were started again without it and had not finished at this record (run 46 showed the same frequencies with and without the flag); the bitstreams pack |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths, and the four seeds that meet ran again without it with the same figures and exit status 0; the bitstreams pack |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
-| Every clock met at full size, hold, both variants | met on two of four seeds of each variant, with `--timing-allow-fail` set (known issue 1): variant A on its committed seed 1 (run 49: `core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (run 14: 100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
+| Every clock met at full size, hold, both variants | met on two of four seeds of each variant, also without `--timing-allow-fail`: variant A on its committed seed 1 (run 49: `core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (run 14: 100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
 | Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 49 and 12 to 14; `flow/check_crossings.py` passes outright on seeds 1 and 4 of run 49 and seeds 3 and 4 of run 14, and on the others fails only on the clock that misses |
 | Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 0e141bc (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
 | Netlist smoke test, four-state run | `make netlist` on commit 0e141bc: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
@@ -118,12 +118,11 @@ Resources as packed by nextpnr in runs 45 and 12 (commit 0e141bc): variant A 57,
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Closure shown with `--timing-allow-fail` set, release not run.**
+1. **Closure met on two seeds, release not run.**
    With timing-driven rip-up, variant A meets every clock on seeds 1 and 4
    and variant B on seeds 3 and 4 (run 49 of `runs/pnr_a.md`, run 14 of
-   `runs/pnr_b.md`), but these runs used `--timing-allow-fail`, and their
-   runs without it had not finished at this record. Run 46 had shown the
-   same frequencies to the last digit with and without the flag. Variant
+   `runs/pnr_b.md`), and those four runs ran again without
+   `--timing-allow-fail` with the same figures. Variant
    B's committed seed was 1 until run 14, in which seed 1 misses `core_clk`
    by 0.074 ns (99.27 MHz), and it was set to 4 from those results. The
    seeds that miss are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on

@@ -579,7 +579,7 @@ Against run 47, `core_clk` rose from 101.48, 96.33, 92.84 and 88.88 MHz, and see
 
 Both run through the deinterleaver's message decode into its read start, ten LUT levels with short nets, which rip-up cannot shorten. Their hold, crossings, I/O budgets and shell placement pass as on the others. The placement picture of run 45 is also that of seed 1 here, whose placement and picture file are the same. `flow/pnr.sh` now routes with `--tmg-ripup` (`TMG_RIPUP=0` turns it off), and `flow/report.py` passes when the committed seed and one other meet every target.
 
-These runs used `--timing-allow-fail`. Seeds 1 and 4 were started again without it on the committed flow, and had not finished when this record was written. Run 46 showed that the flag changes neither the placement nor the routing (the same frequencies to the last digit).
+These runs used `--timing-allow-fail`. Seeds 1 and 4 then ran again on the committed flow without it (`env FLOORPLAN=1 flow/pnr.sh a <seed> ...`, seed 4 with the shell locked, router2 3,509 and 2,877 s with four runs on the machine). Both ended with "Program finished normally", every clock passing and the bitstream packed, after the same 803 and 637 iterations and with the same frequencies to the last digit. The routed checks pass on both again, and every shell cell is placed alike.
 
 A candidate RTL change was prepared beside these runs from the same endpoint lists: the demapper's end-of-cell, end-of-block and frame-mode decode registered a cycle ahead, four copies of the boundary register of `hr_restart` for the parts of the merger, and the merger's group membership registered. Its benches passed (`slice_demap`, `merger`, `merger_spec_a`, `merger_spec_b`, `merger_restart`, `decoder_parser`, `deinterleaver_outage_a`, `top_a`, `top_b`), but its eight runs were stopped early in routing once the runs above met, and it was not kept.
 
@@ -591,7 +591,7 @@ What limited the clocks after that was wire between cells of one unit, or betwee
 
 ## Next steps
 
-Run the committed seeds without `--timing-allow-fail` to the end, then `make release` from a clean checkout. The remaining misses of seeds 2 and 3 are the deinterleaver's message decode into its read start, which wants a pipeline stage between the decode of a link message and the start of a read.
+Run `make release` from a clean checkout. The remaining misses of seeds 2 and 3 are the deinterleaver's message decode into its read start, which wants a pipeline stage between the decode of a link message and the start of a read.
 
 ## Not checked
 

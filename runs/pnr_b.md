@@ -157,7 +157,7 @@ Seeds 1 to 4 of the netlist of run 13 ran with `--tmg-ripup`, the shell locked t
 
 Seeds 3 and 4 meet every clock. On both, `flow/check_crossings.py` passes (112,534 register inputs without a hold failure, worst slack 0.215 ns, every listed crossing within its bound), `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A. Seed 1, which met in run 12, now misses by one register input (the register file's statistics field into its held value, -0.074 ns), and seed 2 by eight (a demapper's frame mode into its distance registers, -0.384 ns). `COMMITTED_SEED_b` in the Makefile is now 4. It was set from these results, where seed 1 had been the committed seed of variant B before.
 
-These runs used `--timing-allow-fail`. Seeds 3 and 4 were started again without it and had not finished when this record was written.
+These runs used `--timing-allow-fail`. Seeds 3 and 4 then ran again without it, with the shell locked (router2 3,487 and 3,716 s). Both ended with "Program finished normally", every clock passing and the bitstream packed, with the iteration counts and frequencies of the table, and the routed checks and the shell comparison pass on both again.
 
 ![placement of variant B, run 14 seed 4, coloured by unit](pnr_b_placement.png)
 
