@@ -33,11 +33,14 @@ test-flow:
 test-benches:
 	$(PYTHON) tests/run.py --quick
 
+# each set has its own build folder, so that make -j runs them side by side
 test-full:
-	$(PYTHON) tests/run.py --full
+	$(PYTHON) tests/run.py --full --build build/tests-full
 
+# every bench of the full set with line coverage: the release runs this and
+# not test-full, whose benches and cases are the same
 coverage:
-	$(PYTHON) tests/run.py --full --coverage
+	$(PYTHON) tests/run.py --full --coverage --build build/coverage
 
 synth: $(foreach v,$(VARIANTS),synth-$(v))
 
@@ -115,7 +118,7 @@ netlist: synth-a synth-b
 
 # top level at the real 27 MHz reference, one case per bench, side by side
 full-length:
-	$(PYTHON) tests/run.py --only full_a_140 --only full_a_105 --only full_b_105 --jobs 3
+	$(PYTHON) tests/run.py --only full_a_140 --only full_a_105 --only full_b_105 --jobs 3 --build build/full-length
 
 # every core unit in its own region and the shell-only build with the real
 # pins, outside CI; block RAM sites follow the full netlists of both variants
@@ -128,7 +131,19 @@ model:
 vectors:
 	$(PYTHON) -m model.gen_vectors --out tests/cases
 
-release: ci test-full coverage netlist full-length pnr model
+# The netlists are made first. Place and route is the longest chain (the
+# reference seed, then the locked seeds), so it keeps full priority and the
+# simulations share the remaining cores at a lower one. Every stage runs to
+# its end, and the release fails if any of them failed.
+release:
+	$(MAKE) -j2 synth
+	mkdir -p build/release
+	$(MAKE) -j2 pnr > build/release/pnr.log 2>&1 & pnr=$$!; \
+	nice -n 10 $(MAKE) -k -j4 ci coverage netlist full-length model > build/release/checks.log 2>&1; checks=$$?; \
+	wait $$pnr; placed=$$?; \
+	tail -n 60 build/release/checks.log; tail -n 60 build/release/pnr.log; \
+	echo "release: place and route exit $$placed, other stages exit $$checks (build/release/*.log)"; \
+	[ $$placed = 0 ] && [ $$checks = 0 ]
 
 clean:
 	rm -rf build/*

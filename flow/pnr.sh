@@ -7,6 +7,8 @@ netlist=$3
 out=$4
 top=c2rx_top_$variant
 mkdir -p "$out"
+# a report left by an earlier run must not stand for this one
+rm -f "$out/report.json" "$out/pnr.log" "$out/timing.sdf" "$out/$top.bit"
 
 # FLOORPLAN=1 locks the block RAMs and multipliers to the sites of the unit
 # regions (flow/floorplan.py, doc/floorplan.rst). Placement is timing-driven

@@ -31,7 +31,7 @@ Full-size runs are outside CI:
 | `make vectors` | regenerates the committed test vectors from the model |
 | `make netlist` | smoke test on the synthesized netlists of both variants and four-state run on variant A's (`doc/netlist_tests.rst`) |
 | `make full-length` | top-level runs with the 27 MHz reference at its real rate (`runs/full_length.md`) |
-| `make release` | `ci`, `test-full`, `coverage`, `netlist`, `full-length`, `pnr` and `model` |
+| `make release` | the netlists, then `pnr` at full priority beside `ci`, `coverage` (the full set with line coverage), `netlist`, `full-length` and `model` at a lower one; logs in `build/release` |
 
 `build/` holds every result. Stages are redone when the content of their
 inputs changes (`flow/stage.py`).
