@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 STAGE := $(PYTHON) flow/stage.py
 RTL := rtl/c2rx_pkg.sv rtl/gen/*.sv rtl/common/*.sv rtl/shell/*.sv rtl/core/*.sv rtl/top/*.sv
+CORE_RTL := rtl/c2rx_pkg.sv rtl/gen/*.sv rtl/common/*.sv rtl/core/*.sv
 SIM_MODELS := sim/ecp5/*.sv
 VARIANTS := a b
 SEEDS ?= 1 2 3 4
@@ -49,10 +50,15 @@ synth-shell:
 	  flow/ecp5_blackbox.sv flow/compare_map.v flow/synth_shell.sh \
 	  --outputs build/synth/shell/c2rx_shell.json -- flow/synth_shell.sh build/synth/shell
 
-synth-%: synth-shell
-	$(STAGE) --stamp build/synth/$*/.stamp --inputs $(RTL) flow/ecp5_blackbox.sv flow/compare_map.v flow/synth.sh \
-	  build/synth/shell/c2rx_shell.json --outputs build/synth/$*/c2rx_top_$*.json \
-	  -- flow/synth.sh $* build/synth/shell build/synth/$*
+# each core is synthesized beside the shell and then joined with it
+synth-core-%:
+	$(STAGE) --stamp build/synth/$*/.core --inputs $(CORE_RTL) flow/ecp5_blackbox.sv flow/compare_map.v flow/synth.sh \
+	  --outputs build/synth/$*/c2rx_core.json -- flow/synth.sh core $* build/synth/$*
+
+synth-%: synth-core-% synth-shell
+	$(STAGE) --stamp build/synth/$*/.stamp --inputs rtl/c2rx_pkg.sv rtl/top/*.sv flow/synth.sh \
+	  build/synth/$*/c2rx_core.json build/synth/shell/c2rx_shell.json --outputs build/synth/$*/c2rx_top_$*.json \
+	  -- flow/synth.sh join $* build/synth/shell build/synth/$*
 	$(PYTHON) flow/report.py synth build/synth/$*
 	$(PYTHON) flow/boundary.py build/synth/$*/c2rx_top_$*.json
 	$(PYTHON) flow/check_copies.py --table flow/copies.tsv build/synth/$*/c2rx_top_$*.json
