@@ -525,8 +525,13 @@ module tb_spi_regs_spec #(
     repeat (2) @(posedge clk);
     check(group_enable == (VARIANT == 0 ? 3'b001 : 3'b111) && rtp_enable == 3'b000,
           $sformatf("group_enable %b and rtp_enable %b after GROUP_CONTROL writes", group_enable, rtp_enable));
-    check(dest_ip[0] == 32'h0A0B_0C00 && dest_ip[2] == (VARIANT == 0 ? 32'h0 : 32'h0A0B_0C02),
-          $sformatf("dest_ip outputs %h %h", dest_ip[0], dest_ip[2]));
+    for (int g = 0; g < 3; g++) begin
+      logic [31:0] address;
+      address = g < GROUPS ? 32'h0A0B_0C00 + g : 32'h0;
+      check(dest_ip[g] == address, $sformatf("dest_ip[%0d] output %h after its write, expected %h", g, dest_ip[g],
+                                             address));
+      expect_register(group_address(g, 4), address, $sformatf("GROUP_DEST_IP %0d after its write", g));
+    end
   endtask
 
   // core reset: a frame running at the release is ignored, a frame starting in
