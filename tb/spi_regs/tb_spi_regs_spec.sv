@@ -534,6 +534,89 @@ module tb_spi_regs_spec #(
     end
   endtask
 
+  // destination addresses of every group
+  logic [31:0] ip_written [3];
+  logic [31:0] ports_written [3];
+  logic [31:0] mac_high_written [3];
+  logic [31:0] mac_low_written [3];
+
+  task automatic write_group_addresses(input int g, input logic [31:0] ip, input logic [31:0] ports,
+                                       input logic [31:0] mac_high, input logic [31:0] mac_low);
+    write_register(group_address(g, 4), ip);
+    write_register(group_address(g, 8), ports);
+    write_register(group_address(g, 16), mac_high);
+    write_register(group_address(g, 20), mac_low);
+    ip_written[g] = ip;
+    ports_written[g] = ports;
+    mac_high_written[g] = mac_high;
+    mac_low_written[g] = mac_low;
+  endtask
+
+  // GROUP_DEST_MAC_HI bits 31:16 have no defined read value in a present group,
+  // so only bits 15:0 are compared there
+  task automatic expect_group_addresses(input string what);
+    repeat (2) @(posedge clk);
+    for (int g = 0; g < 3; g++) begin
+      bit          present;
+      logic [31:0] ip, ports, mac_high, mac_low;
+      logic [47:0] mac;
+      present = g < GROUPS;
+      ip = present ? ip_written[g] : 32'h0;
+      ports = present ? ports_written[g] : 32'h0;
+      mac_high = present ? mac_high_written[g] : 32'h0;
+      mac_low = present ? mac_low_written[g] : 32'h0;
+      mac = {mac_high[15:0], mac_low};
+
+      check(dest_ip[g] == ip, $sformatf("%s: dest_ip[%0d] output %h, expected %h", what, g, dest_ip[g], ip));
+      check(dest_port[g] == ports[31:16], $sformatf("%s: dest_port[%0d] output %h, expected %h", what, g,
+                                                    dest_port[g], ports[31:16]));
+      check(src_port[g] == ports[15:0], $sformatf("%s: src_port[%0d] output %h, expected %h", what, g, src_port[g],
+                                                  ports[15:0]));
+      check(dest_mac[g] == mac, $sformatf("%s: dest_mac[%0d] output %h, expected %h", what, g, dest_mac[g], mac));
+
+      expect_register(group_address(g, 4), ip, $sformatf("%s: GROUP_DEST_IP %0d", what, g));
+      expect_register(group_address(g, 8), ports, $sformatf("%s: GROUP_PORTS %0d", what, g));
+      expect_register(group_address(g, 16), mac_high, $sformatf("%s: GROUP_DEST_MAC_HI %0d", what, g),
+                      present ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+      expect_register(group_address(g, 20), mac_low, $sformatf("%s: GROUP_DEST_MAC_LO %0d", what, g));
+    end
+  endtask
+
+  // Group 1 is changed alone and then held while groups 0 and 2 change, because
+  // a write that also lands in a neighbour is hidden once the neighbour is
+  // written again.
+  task automatic group_addresses();
+    logic [31:0] ip [3], ports [3], mac_high [3], mac_low [3];
+    int          refusals_before;
+    ip = '{32'hEF5A_0F01, 32'hEFA5_3C02, 32'hEF0F_C303};
+    ports = '{32'h5A3C_0F96, 32'hC3A5_96F0, 32'h0FF0_A55A};
+    mac_high = '{32'h9E37_A5C3, 32'h4B1D_3CA5, 32'hE1F0_5AA5};
+    mac_low = '{32'h0102_5EA5, 32'h3C5A_C396, 32'hF00F_6699};
+    refusals_before = refusals;
+
+    for (int g = 0; g < 3; g++) write_group_addresses(g, ip[g], ports[g], mac_high[g], mac_low[g]);
+    expect_group_addresses("group addresses written");
+
+    write_group_addresses(1, ~ip[1], ~ports[1], ~mac_high[1], ~mac_low[1]);
+    expect_group_addresses("group 1 addresses complemented");
+
+    write_group_addresses(2, ~ip[2], ~ports[2], ~mac_high[2], ~mac_low[2]);
+    write_group_addresses(0, ~ip[0], ~ports[0], ~mac_high[0], ~mac_low[0]);
+    expect_group_addresses("group 0 and 2 addresses complemented");
+
+    check(refusals == refusals_before, $sformatf("%0d refusals for group address writes", refusals - refusals_before));
+  endtask
+
+  task automatic group_addresses_at_reset();
+    for (int g = 0; g < 3; g++) begin
+      ip_written[g] = 32'hEF00_0001 + g;
+      ports_written[g] = {16'(5000 + g), 16'(5000 + g)};
+      mac_high_written[g] = 32'h0000_0100;
+      mac_low_written[g] = 32'h5E00_0001 + g;
+    end
+    expect_group_addresses("group addresses after a core reset");
+  endtask
+
   // core reset: a frame running at the release is ignored, a frame starting in
   // the first cycle after the release is served
   task automatic reset_and_frames();
@@ -582,10 +665,12 @@ module tb_spi_regs_spec #(
     counters();
     interrupts();
     commands_and_config();
+    group_addresses();
     half_period = 200.0;
     expect_register(ADDR_ID, ID_VALUE, "ID at a slow SCK");
     half_period = 40.0;
     reset_and_frames();
+    group_addresses_at_reset();
     finish_bench();
   end
 
