@@ -293,7 +293,8 @@ GROUP_CONTROL
   header (reset 1).
 
 GROUP_DEST_MAC_HI, GROUP_DEST_MAC_LO
-  HI bits 15:0 are MAC bits 47:32 and LO is bits 31:0. Reset 01:00:5E:00:00:01 + g.
+  HI bits 15:0 are MAC bits 47:32 and LO is bits 31:0. HI bits 31:16 read 0 and ignore
+  writes. Reset 01:00:5E:00:00:01 + g.
 
 OWN_MAC_HI, OWN_MAC_LO, OWN_IP
   The receiver's own addresses, laid out as the group MAC. Reset 02:00:00:00:00:01 and

@@ -552,8 +552,6 @@ module tb_spi_regs_spec #(
     mac_low_written[g] = mac_low;
   endtask
 
-  // GROUP_DEST_MAC_HI bits 31:16 have no defined read value in a present group,
-  // so only bits 15:0 are compared there
   task automatic expect_group_addresses(input string what);
     repeat (2) @(posedge clk);
     for (int g = 0; g < 3; g++) begin
@@ -563,7 +561,7 @@ module tb_spi_regs_spec #(
       present = g < GROUPS;
       ip = present ? ip_written[g] : 32'h0;
       ports = present ? ports_written[g] : 32'h0;
-      mac_high = present ? mac_high_written[g] : 32'h0;
+      mac_high = present ? {16'h0, mac_high_written[g][15:0]} : 32'h0;
       mac_low = present ? mac_low_written[g] : 32'h0;
       mac = {mac_high[15:0], mac_low};
 
@@ -576,8 +574,7 @@ module tb_spi_regs_spec #(
 
       expect_register(group_address(g, 4), ip, $sformatf("%s: GROUP_DEST_IP %0d", what, g));
       expect_register(group_address(g, 8), ports, $sformatf("%s: GROUP_PORTS %0d", what, g));
-      expect_register(group_address(g, 16), mac_high, $sformatf("%s: GROUP_DEST_MAC_HI %0d", what, g),
-                      present ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+      expect_register(group_address(g, 16), mac_high, $sformatf("%s: GROUP_DEST_MAC_HI %0d", what, g));
       expect_register(group_address(g, 20), mac_low, $sformatf("%s: GROUP_DEST_MAC_LO %0d", what, g));
     end
   endtask
