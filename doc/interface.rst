@@ -213,8 +213,9 @@ Address            Name                Access  Reset           Used by
 Group g is 0 to 2 in variant B. Variant A has group 0 only. Its group 1 and 2
 registers, the statistics blocks at 0x140 and 0x180 included, read 0 and ignore
 writes, and the matching outputs are 0. Every register
-output is a ``core_clk`` flip-flop, and each unit takes a new setting at its own packet
-or datagram boundary.
+output is a ``core_clk`` flip-flop. The shell netlist serves both variants, so the group
+outputs then pass a gate on the static ``variant`` input that forces the missing groups to
+0. Each unit takes a new setting at its own packet or datagram boundary.
 
 Register fields
 ~~~~~~~~~~~~~~~
