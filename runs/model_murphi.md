@@ -59,6 +59,16 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 262s., 262 s wall
 
 The state counts are unchanged. On this loaded machine `release.m` ran 451 s, past the five minutes that the model rule allows, against 241 s on a quieter machine; it was not cut down.
 
+`make release` ran it again on a clean clone of commit eeff42d, with rumur v2025.02.02-1 from apt, beside the release's simulations and its eight place-and-route runs:
+
+```
+release: pass, 9775814 states, 197194270 rules fired in 627s., 627 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 8s., 8 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 277s., 277 s wall
+```
+
+The state counts are unchanged. `release.m` again ran past five minutes on the loaded machine.
+
 ## Read errors
 
 In `buffer_pipeline.m` a read of either slice can end with a strobe error. Its buffer then waits for a repeat (`RETRY`), a second flagged read marks it `FAILED`, and a failed head leaves the ring without being sent. A HyperRAM restart now turns a pending buffer into `RETRY` in place, as the RTL does. A new invariant requires every queued buffer to hold the record that its place in the queue names, and the repeat checks its slot against the slot of the first read.

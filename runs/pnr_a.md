@@ -583,6 +583,24 @@ These runs used `--timing-allow-fail`. Seeds 1 and 4 then ran again on the commi
 
 A candidate RTL change was prepared beside these runs from the same endpoint lists: the demapper's end-of-cell, end-of-block and frame-mode decode registered a cycle ahead, four copies of the boundary register of `hr_restart` for the parts of the merger, and the merger's group membership registered. Its benches passed (`slice_demap`, `merger`, `merger_spec_a`, `merger_spec_b`, `merger_restart`, `decoder_parser`, `deinterleaver_outage_a`, `top_a`, `top_b`), but its eight runs were stopped early in routing once the runs above met, and it was not kept.
 
+## Run 50: `make release` from a clean clone
+
+`make release` ran on a clean clone of commit eeff42d (RTL of 0e141bc, the flow with `--tmg-ripup`), with an empty build folder. It synthesized both variants (57,066 logic cells and 49,252 flip-flops after packing in A, as in run 45), placed and routed seed 1 of A as the reference and then seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, all without `--timing-allow-fail`, beside the simulations of the release at a lower priority. Synthesis of the shell and both variants took 4 minutes. The reference then took 38 minutes (router2 1,517 s) and the seven locked runs, side by side, 27 to 39 minutes each (router2 1,033 to 1,781 s), so place and route with its checks ended 78 minutes after synthesis.
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 803 | **102.02** | **94.13** | **131.58** | 165.43 | 124.30 | 135.54 | 187.48 |
+| 2 | 479 | 98.27 | 92.46 | 143.60 | 166.56 | 128.40 | 128.83 | 190.80 |
+| 3 | 673 | 99.46 | 90.66 | 126.47 | 156.86 | 130.53 | 139.76 | 189.39 |
+| 4 | 637 | **103.16** | **91.07** | **160.23** | 166.69 | 123.46 | 138.91 | 187.51 |
+
+Every figure and iteration count equals run 49, and the placement picture of seed 1 is the same file as that of run 45. The synthesized netlists differ from those of run 49 only in source paths. Seeds 2 and 3 ended with nextpnr's timing error, which writes the report, the routed delays and the post-route dumps and returns status 1, so `flow/pnr.sh` stopped before packing their bitstreams and `flow/report.py` listed them as missed. On seeds 1 and 4, `flow/check_crossings.py` passes (111,369 register inputs, worst hold slack 0.215 ns, every listed crossing within its bound) and the bitstreams pack. `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 26,854 shell cells placed alike on all four seeds. The report ended with `report: build/pnr/a meets every target on seeds 1, 4 of 4`.
+
+    seed 1  $glbnet$core_clk      102.02 MHz  target  100.00 MHz  met
+    seed 2  $glbnet$core_clk       98.27 MHz  target  100.00 MHz  MISSED
+    seed 3  $glbnet$core_clk       99.46 MHz  target  100.00 MHz  MISSED
+    seed 4  $glbnet$core_clk      103.16 MHz  target  100.00 MHz  met
+
 ## Cause
 
 With the 64-lane decoders the design outgrew the routing of this device with these tools (runs 19 to 38): the overuse sat in the decoders under the block RAM row of their APP words and in the top band, and the netlists at 79% and more of the logic cells stalled in router2. The 32-lane decoders cut a third of the decoders' cells and routed input pins, and every netlist since run 39 routes at 67 to 68% of the logic cells.
@@ -591,7 +609,7 @@ What limited the clocks after that was wire between cells of one unit, or betwee
 
 ## Next steps
 
-Run `make release` from a clean checkout. The remaining misses of seeds 2 and 3 are the deinterleaver's message decode into its read start, which wants a pipeline stage between the decode of a link message and the start of a read.
+The remaining misses of seeds 2 and 3 are the deinterleaver's message decode into its read start, which wants a pipeline stage between the decode of a link message and the start of a read.
 
 ## Not checked
 

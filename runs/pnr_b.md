@@ -159,6 +159,19 @@ Seeds 3 and 4 meet every clock. On both, `flow/check_crossings.py` passes (112,5
 
 These runs used `--timing-allow-fail`. Seeds 3 and 4 then ran again without it, with the shell locked (router2 3,487 and 3,716 s). Both ended with "Program finished normally", every clock passing and the bitstream packed, with the iteration counts and frequencies of the table, and the routed checks and the shell comparison pass on both again.
 
+## Run 15: `make release` from a clean clone
+
+The release run of `runs/pnr_a.md` (run 50, commit eeff42d) placed and routed seeds 1 to 4 of variant B with the shell locked to A's seed 1 of that run, without `--timing-allow-fail` (router2 1,560 to 1,781 s). The packed netlist has 58,397 logic cells and 49,764 flip-flops, as in run 12.
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 927 | 99.27 | 97.30 | 146.63 | 166.06 | 129.94 | 138.81 | 188.01 |
+| 2 | 836 | 96.30 | 91.68 | 126.09 | 166.89 | 129.68 | 142.49 | 185.63 |
+| 3 | 750 | **100.33** | **95.24** | **129.99** | 165.81 | 124.35 | 141.96 | 176.21 |
+| 4 | 735 | **100.31** | **96.53** | **142.15** | 166.44 | 122.93 | 138.52 | 191.72 |
+
+Every figure and iteration count equals run 14, and the placement picture of the committed seed 4 is the same file as run 14's. Seeds 3 and 4 meet every clock, pass `flow/check_crossings.py` (112,534 register inputs, worst hold slack 0.215 ns) and pack. Seeds 1 and 2 ended with nextpnr's timing error and no bitstream. `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A on all four seeds. The report ended with `report: build/pnr/b meets every target on seeds 3, 4 of 4`. Because these runs reproduce run 14 exactly, they do not remove the fact that seed 4 was made the committed seed after run 14 was seen.
+
 ![placement of variant B, run 14 seed 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
