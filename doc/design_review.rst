@@ -44,7 +44,7 @@ Findings on the plan
      - Every shell and core boundary signal is registered on both sides,
        and the pre-place script fails on a locked cell whose cluster root
        is outside the shell.
-     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. At full size, variant B of commit ff77d07 was placed with its shell locked to variant A's seed 2 (``runs/pnr_b.md``, run 6), and ``flow/compare_shell.py`` found all 23,817 shell cells placed alike in the two placement dumps. With the 32-lane decoder both variants route: in ``make pnr`` on the RTL of commit 0e141bc (``runs/pnr_a.md`` runs 46 and 47, ``runs/pnr_b.md`` runs 12 and 13) every locked run of both variants placed all 26,854 shell cells as variant A's reference (run 45, seed 1) did, after routing, and the lock now binds the constant driver whose move left one cell off in run 11 (``runs/shell_lock.md``). Hold, every listed crossing and the I/O budgets pass on the routed runs of both variants. With timing-driven rip-up (``runs/pnr_a.md`` run 49, ``runs/pnr_b.md`` run 14) all 26,854 shell cells are again placed alike on the eight runs, and seeds 1 and 4 of A and 3 and 4 of B meet every clock.
+     - ``flow/boundary.py`` on both joined netlists in CI (499 boundary nets, all registered), and ``make boundary-refuses``, which shows the check failing on a LUT between a core register and a shell register. At full size, variant B of commit ff77d07 was placed with its shell locked to variant A's seed 2 (``runs/pnr_b.md``, run 6), and ``flow/compare_shell.py`` found all 23,817 shell cells placed alike in the two placement dumps. With the 32-lane decoder both variants route: in ``make pnr`` on the RTL of commit 0e141bc (``runs/pnr_a.md`` runs 46 and 47, ``runs/pnr_b.md`` runs 12 and 13) every locked run of both variants placed all 26,854 shell cells as variant A's reference (run 45, seed 1) did, after routing, and the lock now binds the constant driver whose move left one cell off in run 11 (``runs/shell_lock.md``). Hold, every listed crossing and the I/O budgets pass on the routed runs of both variants. With timing-driven rip-up (``runs/pnr_a.md`` run 49, ``runs/pnr_b.md`` run 14) all 26,854 shell cells are again placed alike on the eight runs, and seeds 1 and 4 of A and 3 and 4 of B meet every clock. ``make release`` on a clean clone of commit eeff42d repeated these eight runs without ``--timing-allow-fail`` with the same figures and the same shell placement (``runs/pnr_a.md`` run 50, ``runs/pnr_b.md`` run 15).
    * - R4
      - A 256-QAM frame is 7.5 blocks of 64 cells, and 32-cell blocks would
        put two bits of a cell into one column group.

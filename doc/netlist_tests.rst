@@ -182,6 +182,24 @@ non-zero.
 Results
 -------
 
+``make release`` ran ``make netlist`` on a clean clone of commit eeff42d, whose
+RTL is that of commit 0e141bc, beside the release's other simulations and its
+place-and-route runs:
+
+=====================================  ==================================================  =========================
+Run                                    Outcome                                             Time
+=====================================  ==================================================  =========================
+smoke, netlist of variant A            passes, 114 checks                                  Verilator build 442 s,
+                                                                                           run 778 s
+four-state, netlist of variant A       passes, 74,496 checks                               Icarus build 150 s,
+                                                                                           run 293 s for 20 us
+smoke, netlist of variant B            passes, 140 checks                                  Verilator build 385 s,
+                                                                                           run 554 s
+smoke, variant A, ``wrong-expected``   fails with 1 failure, so the fault is caught        run 438 s
+four-state, variant A,                 fails with 252 failures, so the fault is caught     Icarus build 112 s,
+``unreset-hr-reset-n``                                                                     run 213 s
+=====================================  ==================================================  =========================
+
 The runs below used the netlists of the RTL of commit 513d5d8, synthesized
 side by side by ``make synth-a synth-b`` in 6 minutes, and the models and
 checks of this revision. The machine was shared with other jobs (load average
