@@ -45,10 +45,15 @@ module c2rx_core
 
   output logic                  variant,
   output logic [5:0]            locked,
-  output logic [NUM_EVENTS-1:0] events
+  output logic [NUM_EVENTS-1:0] events,
+  output logic [5:0]            packet_lost,
+  output logic [5:0]            record_lost,
+  output logic                  jitter_valid,
+  output logic [1:0]            jitter_group,
+  output logic [21:0]           jitter_value
 );
   localparam int IN_BITS  = 6 + 6 * $bits(link_msg_t) + 6 + 48 + 1 + 6 + 12 + 66 + 2 + 32 + 4 + 1;
-  localparam int OUT_BITS = 1 + 1 + 23 + 6 + 1 + 32 + 1 + 32 + 1 + 1 + 2 + 1 + 6 + NUM_EVENTS;
+  localparam int OUT_BITS = 1 + 1 + 23 + 6 + 1 + 32 + 1 + 32 + 1 + 1 + 2 + 1 + 6 + NUM_EVENTS + 6 + 6 + 1 + 2 + 22;
 
   logic [IN_BITS-1:0]  taken;
   logic [OUT_BITS-1:0] given;
@@ -72,7 +77,8 @@ module c2rx_core
                          ^ {given[OUT_BITS-2:0], given[OUT_BITS-1]};
 
   assign {hr_cmd_valid, hr_cmd_write, hr_cmd_addr, hr_cmd_words, hr_wdata_valid, hr_wdata, ts_valid, ts_word,
-          ts_first, ts_last, ts_stream, ts_gap, locked, events} = given;
+          ts_first, ts_last, ts_stream, ts_gap, locked, events, packet_lost, record_lost, jitter_valid, jitter_group,
+          jitter_value} = given;
   assign variant = VARIANT != 0;
 endmodule
 

@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -202,3 +203,26 @@ def test_block_ram_read_needs_net_timings(tmp_path):
         ooc.block_ram_reads({"fmax": {}}, netlist, targets)
     with pytest.raises(SystemExit, match="no target"):
         ooc.block_ram_reads(report, netlist, {})
+
+
+PORT = re.compile(r"^\s*(input|output)\s+(?:logic|link_msg_t)\s*(?:\[[^\]]*\]\s*)*(\w+)\s*[,)]?\s*$", re.MULTILINE)
+
+
+def core_ports(text):
+    header = text[text.index("module c2rx_core"):]
+    header = header[:header.index(");")]
+    return sorted(PORT.findall(header))
+
+
+def test_standin_has_the_core_ports():
+    real = core_ports((ROOT / "rtl" / "core" / "c2rx_core.sv").read_text())
+    standin = core_ports((ROOT / "flow" / "ooc_standins.sv").read_text())
+    assert len(real) >= 40
+    assert standin == real
+
+
+def test_standin_check_sees_a_missing_port():
+    text = (ROOT / "flow" / "ooc_standins.sv").read_text()
+    cut = text.replace("  output logic [21:0]           jitter_value\n", "").replace("jitter_value,\n", "")
+    assert cut != text
+    assert core_ports(cut) != core_ports((ROOT / "rtl" / "core" / "c2rx_core.sv").read_text())
