@@ -198,3 +198,7 @@ took 2.0 hours of wall time, inside the 3 hours aimed at.
 ## Rerun on the 32-lane decoder
 
 `make full-length` ran again on a commit that is not in the history (the 32-lane decoders with the iteration pool, the group statistics, the merger's registered record input and the register file's slot copies), beside full-size place-and-route runs and top-level cases (load average about 15 on 15 cores). All three pass: `full_a_140` 5,484 checks, 249.1 Mb/s at 360 ms with six slices, 408.2 Mb/s in catch-up and a ring peak of 7,158 of 7,281 records with no late, overflowed or lost record (7,949 s); `full_a_105` 1,290 checks and 408.2 Mb/s in catch-up (2,909 s); `full_b_105` 2,288 checks and 207.3 Mb/s at best (4,118 s). The later commits change only timing paths (the decoders' pick copies and enables, the counters' pipeline and reset copy, the MAC's settings pick and the parser's registered byte), and the full-length runs were not repeated on them.
+
+## Release run
+
+`make release` ran `make full-length` on a clean clone of commit eeff42d, whose RTL is that of commit 0e141bc, at a lower priority beside the release's place-and-route runs and its coverage run. All three pass with the figures of the run above: `full_a_140` 5,484 checks, 249.1 Mb/s at 360 ms with six slices, 408.2 Mb/s in catch-up and a ring peak of 7,158 of 7,281 records with no late, overflowed or lost record (7,404 s); `full_a_105` 1,290 checks and 408.2 Mb/s in catch-up (3,394 s); `full_b_105` 2,288 checks and 207.3 Mb/s at best (4,286 s).
