@@ -117,6 +117,25 @@ So no shell clock has a figure yet, and the paths from the I/O cells into the re
 
 Each link region of 6 by 9 tiles holds two clock domains (`link_clk[k]` and `core_clk`) in 26 flip-flop groups, and 90% of its slices are needed for the flip-flops alone. Only the region sizes of `flow/floorplan.py` can change that, and they were not changed here.
 
+## On the release RTL
+
+`make ooc` ran on commit 292e9b1, whose RTL is that of the release (commit 0e141bc), with the netlists of both variants from `make synth` and the regions of `flow/floorplan.py` as they stand. It ended after 646 s with `ooc: 26 clocks or runs missed`. The shell-only build could not be joined, because the core stand-in lacked the statistics ports that the core gained with the group statistics. With the stand-in given those ports (commit 099e0ed, and a flow test that compares its ports with the core's), the shell ran alone on seeds 1 to 4 (`python3 flow/ooc.py --work build/ooc --only shell --seeds 1 2 3 4 --jobs 4`) and failed to place on every seed.
+
+| Unit | Seed 1 | Seed 2 | Cause |
+|---|---|---|---|
+| slice0 A | `clk` 144.55, `dec_clk` 182.72 | no legal placement | parser cells |
+| slice0 B | no legal placement | `clk` 144.89, `dec_clk` 195.43 | as above |
+| slice1 A | `clk` 140.90, `dec_clk` 191.98 | `clk` 147.10, `dec_clk` 177.21 | met |
+| slice1 B | `clk` 145.79, `dec_clk` 187.09 | `clk` 143.60, `dec_clk` 187.27 | met |
+| slice2 to slice5, A and B | refused | refused | 1,848 or 2,024 LUT and FF sites for 2,516 to 2,526 cells |
+| decoder0 A | 109.58 | 110.49 | the iteration pool's stop limit, 3.35 ns logic and 5.77 ns routing |
+| decoder1 A | 107.08 | 116.35 | as above |
+| merger A | 132.75 | 140.57 | the jump decision, 1.65 ns logic and 5.88 ns routing |
+| merger B | refused | refused | 5,776 LUT and FF sites for 6,810 cells |
+| shell, seeds 1 to 4 | no legal placement | no legal placement | register file region 95.4% full |
+
+The figures are MHz against 133.33 (`clk`) and 120 (`dec_clk`). The slice regions were made lower when the shell regions were sized beside their pins (commit 66b8423), after the slice runs above, and the register file's region was sized before the group statistics were added to it, so both now hold less than their units. At full size the regions act only through the locked block RAMs (`runs/pnr_regions.md`), so these refusals do not touch runs 50 and 15 of the full-size records. The decoder's path from `pool_rate` into `pool_stop` (the limit E of the iteration pool, a carry chain and four LUT levels) came with the pool, after the decoder's in-region figures of 133.96 and 133.42 MHz. At full size `dec_clk` meets 90 MHz on every seed of runs 50 and 15 (90.66 to 97.30 MHz). No region and no RTL was changed after this run, because either would change the netlist or the block RAM sites of the release.
+
 ## Before and after
 
 The earlier figures (commit 34adf82, the decoder and merger after commit 5d1c1ae) were placed out of context anywhere on the die with the static placer, on the default seed, with fabric stand-ins for the I/O cells of the link receiver, the HyperRAM controller and the MAC. They are kept here for comparison. The in-region figures of the slices are a few MHz below the whole-die figures of their units, because a slice's three units now share 400 to 660 tiles.
