@@ -123,7 +123,7 @@ Each link region of 6 by 9 tiles holds two clock domains (`link_clk[k]` and `cor
 
 | Unit | Seed 1 | Seed 2 | Cause |
 |---|---|---|---|
-| slice0 A | `clk` 144.55, `dec_clk` 182.72 | no legal placement | parser cells |
+| slice0 A | `clk` 144.55, `dec_clk` 182.72 | no legal placement | a full region: the heap placer found no site for a parser flip-flop |
 | slice0 B | no legal placement | `clk` 144.89, `dec_clk` 195.43 | as above |
 | slice1 A | `clk` 140.90, `dec_clk` 191.98 | `clk` 147.10, `dec_clk` 177.21 | met |
 | slice1 B | `clk` 145.79, `dec_clk` 187.09 | `clk` 143.60, `dec_clk` 187.27 | met |
