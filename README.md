@@ -71,28 +71,27 @@ size, with timing-driven rip-up in the router, variant A meets every clock
 on its committed seed 1 and on seed 4 (run 49 of `runs/pnr_a.md`), and
 variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
 `runs/pnr_b.md`), every shell cell placed alike, also without
-`--timing-allow-fail`. B's committed seed 4 was chosen from run 14, and
-`make release` was not run (known issue 1).
+`--timing-allow-fail`. `make release` on a clean clone of commit eeff42d
+passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
+chosen from run 14 (known issue 1).
 
-The RTL of this state is that of commit 0e141bc, on which runs 45 to 49 of `runs/pnr_a.md` and runs 12 to 14 of `runs/pnr_b.md` were made (runs 47 to 49 and 13 and 14 on netlists synthesized from commit 9fe553b, with the same RTL). A later timing change (commit 90d73fb, run 48) gave no seed that meets `core_clk` and was reverted. The flow of the final commit adds `--tmg-ripup` to every place-and-route run. `.ci/run` now runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 3c04398 with an empty HOME it passed in 36 minutes 50 seconds on a machine loaded with 17 place-and-route runs: the model and flow tests, the 39 benches of the quick set, lint, synthesis and packing of both variants, the boundary and copy checks, and the 10 planted faults (F10 by `top_b` in 836 s). On a clean clone of commit 222e707 it passed in 24 minutes 1 second beside four place-and-route runs, with all 10 planted faults caught. This file does not give the CI time of its own commit, whose CI ran after it was written. `make release` was
-not run as one command; its parts ran one by one as the rows below say, and
-the rows name the RTL they ran on.
+The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, the compile jobs of one bench and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 222e707 with an empty HOME it passed in 24 minutes 1 second beside four place-and-route runs, with all 10 planted faults caught. This file does not give the CI time of its own commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
 | Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); on a 32-lane RTL that is not in the history, before the last timing changes, `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; `ldpc_decoder` (463,612 checks) passes on commit 0e141bc, whose decoder adds only the copies of the load pick; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region at 120 MHz out of context 133.96 and 133.42 MHz on seeds 1 and 2 |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); in the release, `ldpc_decoder` (463,612 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region out of context 133.96 and 133.42 MHz against 120 on seeds 1 and 2 before the iteration pool, and 107.08 to 116.35 MHz on the release RTL (known issue 5) |
 | Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, and the table in `doc/specification.rst`, Decoding margins) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
-| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass on a 32-lane RTL that is not in the history; about 300 logic cells per decoder |
+| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass in the release (7,242 and 4,715 checks for the last two); about 300 logic cells per decoder |
 | Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
-| Merger protocol models | `make model` passes on commit 90d73fb with rumur v2025.02.02 (the models do not depend on the RTL) (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
-| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, last on commit 0e141bc under coverage |
-| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran on the RTL of commit 0e141bc with the cases of commit 722b96a, in ten groups side by side (`python3 tests/run.py --only top_a` or `top_b` and `--case`, 32 to 56 minutes per group, 29,685 checks): 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13) |
-| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass on the RTL of commit 4984859 |
-| Review findings | every finding R1 to R18 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R13 is not met (known issue 2), R17 in part (known issue 13) |
-| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches last ran on a clone of commit 1ca43cd |
+| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
+| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13) |
+| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
+| Review findings | every finding R1 to R18 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13) |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches pass in the release |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
@@ -100,16 +99,16 @@ the rows name the RTL they ran on.
 | I/O budgets | pass on every routed full-size run of this revision (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`; F1 to F9 caught in earlier CI runs; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); in the CI run of commit 3c04398 all 10 are caught (F10 by `top_b` in 836 s), with the faults run side by side in `flow/faults.py --jobs 6` |
-| Unit timing out of context, inside each unit's region | `flow/ooc.py`: the six slices of both variants meet 133.3 and 120 MHz on seeds 1 and 2 on the core RTL of fe2a789 (`runs/ooc_summary.md`), the merger 133.33 MHz in its region on seeds 1 to 4 (commit 584b257, `runs/ooc_merger.md`), and the 32-lane decoder 120 MHz in its region (133.96 and 133.42 MHz, `runs/ldpc_decoder_32.md`) |
-| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask, and the shell-only build was not run again |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths, and the four seeds that meet ran again without it with the same figures and exit status 0; the bitstreams pack |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
-| Every clock met at full size, hold, both variants | met on two of four seeds of each variant, also without `--timing-allow-fail`: variant A on its committed seed 1 (run 49: `core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (run 14: 100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 49 and 12 to 14; `flow/check_crossings.py` passes outright on seeds 1 and 4 of run 49 and seeds 3 and 4 of run 14, and on the others fails only on the clock that misses |
-| Line coverage of the RTL, 90% wanted | 98.4% of Verilator's line points (5,653 of 5,747) under the quick set on commit 0e141bc (`python3 tests/run.py --quick --coverage`, 39 benches pass) |
-| Netlist smoke test, four-state run | `make netlist` on commit 0e141bc: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | on a 32-lane RTL with the pool that is not in the history: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
+| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
+| Unit timing out of context, inside each unit's region | not met on the release RTL (`make ooc` on commit 292e9b1, `runs/ooc_summary.md`, On the release RTL): slices 0 and 1 meet 133.33 and 120 MHz where they place, slices 2 to 5 and merger B are refused by regions smaller than the units, merger A reaches 132.75 and 140.57 MHz, the decoders 107.08 to 116.35 MHz against 120 (known issue 5); earlier, the six slices met on the core RTL of fe2a789, the merger on commit 584b257 (`runs/ooc_merger.md`) and the decoder before the pool (`runs/ldpc_decoder_32.md`) |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region (known issue 5) |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
+| Every clock met at full size, hold, both variants | met on two of four seeds of each variant without `--timing-allow-fail` in `make release` (runs 50 and 15, the figures of runs 49 and 14): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 50 and 12 to 15; `flow/check_crossings.py` passes outright on seeds 1 and 4 of A and seeds 3 and 4 of B in the release (111,369 and 112,534 register inputs), and on the others fails only on the clock that misses |
+| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses) |
+| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
+| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
 
 Resources as packed by nextpnr in runs 45 and 12 (commit 0e141bc): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
@@ -118,18 +117,17 @@ Resources as packed by nextpnr in runs 45 and 12 (commit 0e141bc): variant A 57,
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Closure met on two seeds, release not run.**
+1. **Closure met on two seeds of four.**
    With timing-driven rip-up, variant A meets every clock on seeds 1 and 4
-   and variant B on seeds 3 and 4 (run 49 of `runs/pnr_a.md`, run 14 of
-   `runs/pnr_b.md`), and those four runs ran again without
-   `--timing-allow-fail` with the same figures. Variant
-   B's committed seed was 1 until run 14, in which seed 1 misses `core_clk`
-   by 0.074 ns (99.27 MHz), and it was set to 4 from those results. The
-   seeds that miss are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on
-   the deinterleaver's message decode into its read start, B's seed 2 at
+   and variant B on seeds 3 and 4, in `make release` without
+   `--timing-allow-fail` (run 50 of `runs/pnr_a.md`, run 15 of
+   `runs/pnr_b.md`) as in runs 49 and 14. Variant B's committed seed was 1
+   until run 14, in which seed 1 misses `core_clk` by 0.074 ns
+   (99.27 MHz), and it was set to 4 from those results. The seeds that miss
+   are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on the
+   deinterleaver's message decode into its read start, B's seed 2 at
    96.30 MHz on a demapper's frame mode into its distance registers. Before
    rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz.
-   `make release` was not run on this state.
 2. **Floorplan regions not met** (review finding R13). The shell's regions
    hold their units in the shell-only build, beside their pins. The core's
    regions were sized again for the 32-lane netlists, but beside the
@@ -168,13 +166,21 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Out-of-context figures predate the last changes.** The merger met
-   133.33 MHz in its region on seeds 1 to 4 before its registered record
-   input, the slices before the registered parser byte, and the decoder
-   (133.96 and 133.42 MHz at 120) before its load pick copies; none of these
-   was run again out of context. The decoder's first rotation step takes the
-   APP block RAM's 4.26 ns clock-to-output, with 0.9 ns to spare at 120 MHz
-   in its region.
+5. **Out-of-context targets not met on the release RTL** (review finding
+   R12 in part). `make ooc` on the release RTL (`runs/ooc_summary.md`, On
+   the release RTL) refuses slices 2 to 5 and merger B, whose regions in
+   `flow/floorplan.py` hold 1,848 to 2,024 and 5,776 LUT and flip-flop sites
+   for 2,516 to 2,526 and 6,810 cells, and slice 0 finds no legal placement
+   on one seed of each variant. The decoders reach 107.08 to 116.35 MHz
+   against 120 on the iteration pool's stop limit (`pool_rate` into
+   `pool_stop`), and merger A 132.75 MHz on seed 1. The shell-only build
+   does not place, because the register file with the statistics fills
+   95.4% of its region, so the MAC's 167 MHz and the shell's in-region
+   figures rest on the older shell runs (`runs/shell_mac_timing.md`).
+   Neither the regions nor the RTL were changed after this run, because
+   both would change the release's netlist or block RAM sites. The
+   decoder's first rotation step takes the APP block RAM's 4.26 ns
+   clock-to-output.
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,
@@ -205,9 +211,8 @@ test set as a listed miss and is named here.
     and marked so in `doc/io_budgets.rst`, `doc/interface.rst` and
     `doc/units/hyperram_ctrl.rst`. nextpnr gives the primary clock network
     no delay and has no model of the I/O buffers.
-11. **Full-length runs** ran on a 32-lane RTL that is not in the history, before the last
-    timing changes. The two 105 ms runs do not show a steady six-slice or
-    three-group rate because their holds come early.
+11. **Full-length runs.** The two 105 ms runs do not show a steady
+    six-slice or three-group rate because their holds come early.
 12. **Reset and stall cases are weaker than exact.** The top-level reset
     cases check loss windows, gap flags and counter moves, not exact
     output; the RGMII receive domain is reset there by a bench `force`;
@@ -235,10 +240,11 @@ test set as a listed miss and is named here.
     `core_clk` is argued in `flow/crossings.tsv`, not checked; all 15 clocks
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
-    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms; `spi_regs_b` checks group
-    1's destination address on write, read-back and `dest_ip`, but
-    `spi_regs_spec_b` does not read it back, and no bench checks the ports
-    or destination MAC addresses of groups 1 and 2 on their outputs.
+    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms; a fault that lets variant A
+    write its hidden group 1 and 2 registers cannot be seen, because their
+    reads and outputs are forced to 0, and `spi_regs` and `spi_regs_b` do
+    not check the ports or destination MAC addresses of groups 1 and 2
+    (the spec benches do).
 16. **Statistics limits.** The count of packets in a failed frame assumes a
     full data field and is exact only under the conditions of
     `doc/interface.rst`, Group statistics. The deviation peaks include each
@@ -247,8 +253,5 @@ test set as a listed miss and is named here.
     Packets that the MAC loader drops (global event 7) and datagrams lost in
     a reset are not counted per group. The statistics had no review of
     their own, as the architecture does not describe them.
-17. **Not run on the final RTL.** The full set of unit benches, `make model`
-    and the full-length runs ran before the last timing changes, on commits
-    that are not in the history, the out-of-context runs and the shell-only build
-    earlier still (known issue 5). The decoder's clears follow a slice's
-    absence only as a short pulse, because the merger has no absence level.
+17. **Absence as a pulse.** The decoder's clears follow a slice's absence
+    only as a short pulse, because the merger has no absence level.
