@@ -54,10 +54,11 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-This is release 1.0 of both variants with the closure work that followed it,
-the 32-lane LDPC decoder, the iteration pool and the per-group statistics.
-Every figure below names the run or command it comes from; the run records
-are in `runs/`.
+This is release 1.1 of both variants, the release that closes timing at
+full size. It adds the 32-lane LDPC decoder, the iteration pool and the
+per-group statistics to release 1.0, and its figures come from `make
+release` on commit eeff42d (RTL of commit 0e141bc). Every figure below
+names the run or command it comes from; the run records are in `runs/`.
 
 The decoders have 32 lanes and read each layer in two passes of 32 check
 rows, bit-exact with the model at the new iteration limits
