@@ -334,7 +334,13 @@ plan and the run records.
        every shell clock meets its target except ``core_clk`` (95.93 to
        101.81 MHz, the register file's read-back through the MAC region and
        the top-level reset LUT), and the I/O budgets pass on the routed
-       delays. Not met for ``core_clk``.
+       delays. Not met for ``core_clk``. On the release RTL, with the group
+       statistics in the register file, the shell does not place in its
+       regions (the register file's region is 95.4% full); without them
+       every shell clock meets its target on seeds 1 to 4 (``eth_clk``
+       189.04 to 197.94 MHz against 167) except ``core_clk`` (116.39 to
+       126.10 MHz, the statistics' membership into a group's drop sum),
+       ``runs/ooc_summary.md``, On the release RTL.
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium

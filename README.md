@@ -102,7 +102,7 @@ The RTL of this state is that of commit 0e141bc. `make release` ran on a clean c
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
 | Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
 | Unit timing out of context, inside each unit's region | not met on the release RTL (`make ooc` on commit 292e9b1, `runs/ooc_summary.md`, On the release RTL): slices 0 and 1 meet 133.33 and 120 MHz where they place, slices 2 to 5 and merger B are refused by regions smaller than the units, merger A reaches 132.75 and 140.57 MHz, the decoders 107.08 to 116.35 MHz against 120 (known issue 5); earlier, the six slices met on the core RTL of fe2a789, the merger on commit 584b257 (`runs/ooc_merger.md`) and the decoder before the pool (`runs/ldpc_decoder_32.md`) |
-| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region (known issue 5) |
+| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in the regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, and without the regions every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
 | Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
 | Every clock met at full size, hold, both variants | met on two of four seeds of each variant without `--timing-allow-fail` in `make release` (runs 50 and 15, the figures of runs 49 and 14): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
@@ -175,9 +175,11 @@ test set as a listed miss and is named here.
    on one seed of each variant. The decoders reach 107.08 to 116.35 MHz
    against 120 on the iteration pool's stop limit (`pool_rate` into
    `pool_stop`), and merger A 132.75 MHz on seed 1. The shell-only build
-   does not place, because the register file with the statistics fills
-   95.4% of its region, so the MAC's 167 MHz and the shell's in-region
-   figures rest on the older shell runs (`runs/shell_mac_timing.md`).
+   does not place in its regions, because the register file with the
+   statistics fills 95.4% of its region. Without the regions it meets every
+   shell clock a third above its rate, the MAC's 167 MHz included, except
+   `core_clk` at 116.39 to 126.10 MHz against 133.33, on the statistics'
+   membership into a group's drop sum.
    Neither the regions nor the RTL were changed after this run, because
    both would change the release's netlist or block RAM sites. The
    decoder's first rotation step takes the APP block RAM's 4.26 ns

@@ -136,6 +136,20 @@ Each link region of 6 by 9 tiles holds two clock domains (`link_clk[k]` and `cor
 
 The figures are MHz against 133.33 (`clk`) and 120 (`dec_clk`). The slice regions were made lower when the shell regions were sized beside their pins (commit 66b8423), after the slice runs above, and the register file's region was sized before the group statistics were added to it, so both now hold less than their units. At full size the regions act only through the locked block RAMs (`runs/pnr_regions.md`), so these refusals do not touch runs 50 and 15 of the full-size records. The decoder's path from `pool_rate` into `pool_stop` (the limit E of the iteration pool, a carry chain and four LUT levels) came with the pool, after the decoder's in-region figures of 133.96 and 133.42 MHz. At full size `dec_clk` meets 90 MHz on every seed of runs 50 and 15 (90.66 to 97.30 MHz). No region and no RTL was changed after this run, because either would change the netlist or the block RAM sites of the release.
 
+Without the shell's regions (`python3 flow/ooc.py --work build/ooc_noregions --only shell --no-shell-regions --seeds 1 2 3 4 --jobs 4`, 620 s) the shell-only build places and routes on all four seeds. Every shell clock meets its target except `core_clk`:
+
+| Clock | Target | Seeds 1 to 4 |
+|---|---|---|
+| `core_clk` | 133.33 | 116.39, 123.64, 117.26, 126.10 (missed) |
+| `eth_clk` | 167 | 189.04 to 197.94 |
+| RXC | 167 | 196.08 to 232.40 |
+| `hram_clk` | 133.33 | 141.56 to 149.90 |
+| links | 133.33 | 206.48 to 301.20 |
+| `ts_clk` | 36 | 219.83 to 238.89 |
+
+The MAC buffer's reads keep 3.81 to 4.19 ns of margin behind the DP16KD output register. The `core_clk` path on seed 1 runs from a group's membership register of the statistics (`u_stats.member[2]`) through eight LUT levels into the carry chain of that group's dropped-packet sum, 5.9 of 8.6 ns of it routing. At full size `core_clk` meets 100 MHz on the seeds of runs 50 and 15, but the statistics leave the shell without the third of margin that the other shell clocks have.
+
+
 ## Before and after
 
 The earlier figures (commit 34adf82, the decoder and merger after commit 5d1c1ae) were placed out of context anywhere on the die with the static placer, on the default seed, with fabric stand-ins for the I/O cells of the link receiver, the HyperRAM controller and the MAC. They are kept here for comparison. The in-region figures of the slices are a few MHz below the whole-die figures of their units, because a slice's three units now share 400 to 660 tiles.
