@@ -38,8 +38,6 @@ class Bench:
     # the bench must run to its summary with failures, and its log must hold this
     # line with a count above zero; used where a case shows a fault that is needed
     must_fail_with: str = ""
-    # compiler jobs of the build, where the generated C++ is large
-    build_jobs: int = 0
 
 
 HRAM_SOURCES = ["rtl/shell/hyperram_ctrl.sv", "tb/models/hyperram_model.sv", "tb/hyperram_ctrl/tb_hyperram_ctrl.sv",
@@ -188,7 +186,7 @@ BENCHES = [
     Bench("merger_spec_b", "tb_merger_spec", ["rtl/core/merger.sv", "tb/merger/tb_merger_spec.sv"],
           parameters={"VARIANT": 1}),
     Bench("eth_mac_spec", "tb_eth_mac_spec", ["rtl/shell/eth_mac.sv", "tb/eth_mac/tb_eth_mac_spec.sv"],
-          ecp5=True, vectors="tests/cases/mac/*.txt", build_jobs=4),
+          ecp5=True, vectors="tests/cases/mac/*.txt"),
     Bench("spi_regs_spec_a", "tb_spi_regs_spec", ["rtl/shell/spi_regs.sv", "tb/spi_regs/tb_spi_regs_spec.sv"],
           parameters={"VARIANT": 0}),
     Bench("spi_regs_spec_b", "tb_spi_regs_spec", ["rtl/shell/spi_regs.sv", "tb/spi_regs/tb_spi_regs_spec.sv"],
@@ -472,13 +470,13 @@ def main():
     alone = options.jobs == 1 or len(chosen) == 1
     results = {}
 
-    # the top-level benches run longest and the large builds come next, so
-    # they are started first and get more compiler jobs
-    order = sorted(chosen, key=lambda bench: (not bench.top_cases, not bench.build_jobs))
+    # the top-level benches run longest, so they are started first and get
+    # more compiler jobs
+    order = sorted(chosen, key=lambda bench: not bench.top_cases)
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         futures = {}
         for bench in order:
-            build_jobs = options.build_jobs or bench.build_jobs or (4 if alone or bench.top_cases else 1)
+            build_jobs = options.build_jobs or (4 if alone or bench.top_cases else 1)
             futures[pool.submit(run_bench, bench, quick, options.coverage, build_jobs, options.case_jobs,
                                 options.case)] = bench
         for future in concurrent.futures.as_completed(futures):

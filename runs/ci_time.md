@@ -72,8 +72,16 @@ faults: 2 passed, 1 failed
 
 With `--timeout 30` the `hyperram_ctrl` control and its fault were ended with their simulators, the fault was judged `NO VERDICT` and the run failed (`faults: 1 passed, 2 failed`).
 
-## Not done
+## Synthesis beside the shell, and the last bench
 
-The core synthesis of each variant does not read the shell netlist, but `flow/synth.sh` runs it after `synth-shell` together with the join. Splitting the join into its own stage would let both cores start at once and take about the shell's time off the synthesis chain. That split was not made.
+Each core is now synthesized beside the shell and joined with it in a stage of its own (`synth-core-a`, `synth-core-b`), so the core synthesis no longer waits for the shell netlist. The joined netlists of both variants equal those of the one-step flow apart from source paths. `eth_mac_spec`, which generates the largest C++ of the unit benches, was also given four compiler jobs and started right after the top-level benches.
 
-`eth_mac_spec` generates about 45 MB of C++, which is compiled as one unit at `-j 1` in the quick set (about 600 s on the loaded machine, 1.5 GB). It is one of the last benches to start. Giving it more compiler jobs or starting it earlier would shorten the tail of the quick set, and neither was done.
+`.ci/run` ran on clean clones with an empty HOME on an otherwise idle machine, which is faster than the one of the runs above:
+
+| Commit | Whole `.ci/run` | `top_a` | `top_b` | `eth_mac_spec` | F10 |
+|---|---|---|---|---|---|
+| 103f6ab (before) | 599 s | 529 s | 585 s | 214 s | 447 s |
+| 2dc9db0 (both changes) | 641 s | 573 s | 639 s | 257 s | 469 s |
+
+A run of commit cc50468 (both changes) beside four out-of-context place-and-route runs took 688 s. On this machine `top_b` ends last, within a few seconds of the whole run, so the synthesis chain is not on the critical path and splitting it gains nothing here. The early `eth_mac_spec` build competed with the two top-level benches, which then ran longer. That change was taken back. The synthesis split is kept, because it shortens `make synth` and the place-and-route chain where synthesis is alone. Each figure is one run, so differences of a few tens of seconds are within what repeated runs could show.
+
