@@ -1415,7 +1415,12 @@ return the count of one cycle within 12 cycles of the request, and
 TS_COUNTER read across a carry into bit 32 in the same way. They also check
 IRQ_STATUS sources, write-1 clear and ``irq``, SOFT_RESET, TS_COMMAND,
 SLICE_CONFIG per variant, a frame running across a reset release and one
-starting in the first cycle after it. MISO may stay high for 3 cycles after
+starting in the first cycle after it. GROUP_DEST_IP, GROUP_PORTS and both
+GROUP_DEST_MAC halves of every group are written with a word and then its
+complement, group 1 alone first, and compared on read-back and on the
+``dest_ip``, ``dest_port``, ``src_port`` and ``dest_mac`` outputs after each
+step and after a core reset. In variant A groups 1 and 2 must read and drive
+0 and leave group 0 unchanged. MISO may stay high for 3 cycles after
 CS_N rises, the two synchronizer stages and the MISO flip-flop.
 
 Results of the independent benches
