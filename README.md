@@ -76,7 +76,7 @@ variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
 passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
 chosen from run 14 (known issue 1).
 
-The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On a clean clone of commit 2dc9db0 with an empty HOME it passed in 10 minutes 41 seconds on an otherwise idle machine, with all 10 planted faults caught, where commit 103f6ab took 9 minutes 59 seconds on the same machine; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
+The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|

@@ -82,6 +82,7 @@ Each core is now synthesized beside the shell and joined with it in a stage of i
 |---|---|---|---|---|---|
 | 103f6ab (before) | 599 s | 529 s | 585 s | 214 s | 447 s |
 | 2dc9db0 (both changes) | 641 s | 573 s | 639 s | 257 s | 469 s |
+| 3e06b2c (synthesis split only) | 727 s | 636 s | 685 s | | |
 
-A run of commit cc50468 (both changes) beside four out-of-context place-and-route runs took 688 s. On this machine `top_b` ends last, within a few seconds of the whole run, so the synthesis chain is not on the critical path and splitting it gains nothing here. The early `eth_mac_spec` build competed with the two top-level benches, which then ran longer. That change was taken back. The synthesis split is kept, because it shortens `make synth` and the place-and-route chain where synthesis is alone. Each figure is one run, so differences of a few tens of seconds are within what repeated runs could show.
+A run of commit cc50468 (both changes) beside four out-of-context place-and-route runs took 688 s. On this machine `top_b` ends last, within a few seconds of the whole run, so the synthesis chain is not on the critical path and splitting it gains nothing here. The early `eth_mac_spec` build was taken back, because it competes with the two top-level benches for cores and cannot shorten a run that they end. The run after that, with the synthesis split alone, took 727 s, so the three runs differ by no more than the spread between repeated runs of the same kind, and none of the changes is shown to have made CI faster or slower. The synthesis split is kept, because it shortens `make synth` and the place-and-route chain where synthesis is alone. Shortening CI further needs a shorter `top_b`, whose two cases run side by side after its build.
 
