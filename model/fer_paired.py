@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import glob
 import math
 import os
@@ -14,8 +15,7 @@ from model import ldpc, ldpc_gen  # noqa: E402
 
 CONSTELLATION_NAMES = ["16-QAM", "64-QAM", "256-QAM", "1024-QAM", "4096-QAM"]
 FER_TARGET = 1e-4
-SLICE_PERIOD_CYCLES = 7200
-CREDIT_CAP = 800
+CREDIT_CAP = ldpc.CREDIT_MAX
 LOAD_SHARE = 0.05
 
 # iterations of the 64-lane decoder at full load, as swept before the lanes were halved
@@ -62,11 +62,6 @@ def load_cycles(constellation):
 
 def formula_limit(constellation, rate):
     usable = 7.5 * ldpc.CELLS_PER_FRAME[constellation] - load_cycles(constellation)
-    return min(ldpc.MAX_ITERATIONS, math.floor(usable / cycles_per_iteration(rate) + 1e-9))
-
-
-def pool_ceiling(constellation, rate):
-    usable = SLICE_PERIOD_CYCLES - load_cycles(constellation)
     return min(ldpc.MAX_ITERATIONS, math.floor(usable / cycles_per_iteration(rate) + 1e-9))
 
 
@@ -137,34 +132,31 @@ def at_limit(records, limit):
     return iterations, wrong, wrong & clean
 
 
-def with_pool(records, limit, cycles, ceiling, cap=CREDIT_CAP, stop_cycles=0):
+def with_pool(records, limit, cycles, ceiling, cap=CREDIT_CAP, overshoot=0):
     """Iterations, frame error, undetected error and extension flag of every frame of one slice in stream order.
 
-    stop_cycles is charged at every clean stop, for the part of a layer read after the stop is decided.
+    The rule is the decoder's: the limit is E = min(H, G + floor(C / I)) from the credit C left by the slice's
+    earlier frames, and the credit after a frame of n iterations is min(cap, C + (G - n) I), less the overshoot
+    O when the frame stopped clean below E.
     """
     first_clean = records["first_clean"].astype(np.int64)
     iterations = np.empty(len(records), dtype=np.int64)
-    extended = np.zeros(len(records), dtype=bool)
     credit = 0
-    for n, k in enumerate(first_clean):
-        if 0 < k <= limit:
-            credit = min(cap, max(0, credit + (limit - k) * cycles - stop_cycles))
-            iterations[n] = k
-            continue
-
-        used = limit
-        while used < ceiling and credit >= cycles:
-            credit -= cycles
-            used += 1
-            extended[n] = True
-            if used == k:
-                credit = max(0, credit - stop_cycles)
-                break
+    for n, k in enumerate(first_clean.tolist()):
+        frame_limit = min(ceiling, limit + credit // cycles)
+        clean = 0 < k <= frame_limit
+        used = k if clean else frame_limit
+        credit += (limit - used) * cycles
+        if clean and used < frame_limit:
+            credit -= overshoot
+        if credit < 0:
+            raise ValueError(f"credit {credit} below 0")
+        credit = min(cap, credit)
         iterations[n] = used
 
     clean = (first_clean > 0) & (first_clean <= iterations)
     wrong = ~right_after(records, iterations)
-    return iterations, wrong, wrong & clean, extended
+    return iterations, wrong, wrong & clean, iterations > limit
 
 
 def points_of(records):
@@ -236,7 +228,8 @@ def loss_interval(points, replicates, seed=1):
     return {name: tuple(np.percentile(values, [5, 95])) if values else None for name, values in losses.items()}
 
 
-def evaluate(path, limit, stop_cycles=0, cap=CREDIT_CAP, replicates=0):
+def open_mode(path, limit):
+    """Mode and records of one paired run, checked against the committed tables and G."""
     header, records = read_records(path)
     constellation, rate = int(header["constellation"]), int(header["rate"])
     mode = (constellation, rate)
@@ -247,9 +240,18 @@ def evaluate(path, limit, stop_cycles=0, cap=CREDIT_CAP, replicates=0):
     # a sweep that stopped on FER at its counting limit may not reach the target at a lower G
     if header["limit"] > limit:
         raise ValueError(f"{path}: counted at {header['limit']} iterations, G is {limit}")
+    return header, records, mode
 
-    cycles = cycles_per_iteration(rate)
-    ceiling = pool_ceiling(constellation, rate)
+
+def pool_rule(mode):
+    """Cycles per iteration I, ceiling H and overshoot O of the decoder's pool for one mode."""
+    return cycles_per_iteration(mode[1]), ldpc.iteration_ceiling(*mode), ldpc.stop_overshoot(mode[1])
+
+
+def evaluate(path, limit, cap=CREDIT_CAP, replicates=0):
+    header, records, mode = open_mode(path, limit)
+    constellation, rate = mode
+    cycles, ceiling, overshoot = pool_rule(mode)
     budget = BUDGET_64_LANES[mode]
     result = {"mode": mode, "limit": limit, "budget": budget, "cycles": cycles, "ceiling": ceiling,
               "seed": int(header["seed"]), "points": []}
@@ -259,7 +261,7 @@ def evaluate(path, limit, stop_cycles=0, cap=CREDIT_CAP, replicates=0):
     for es_n0, point in points_of(records):
         at_g = at_limit(point, limit)
         at_budget = at_limit(point, budget)
-        pooled = with_pool(point, limit, cycles, ceiling, cap=cap, stop_cycles=stop_cycles)
+        pooled = with_pool(point, limit, cycles, ceiling, cap=cap, overshoot=overshoot)
         row = {"es_n0": es_n0, "frames": len(point), "seconds": None}
         for name, (iterations, wrong, undetected) in (("g", at_g), ("budget", at_budget), ("pool", pooled[:3])):
             row[name] = (int(wrong.sum()), float(iterations.mean()), int(undetected.sum()))
@@ -329,9 +331,9 @@ def loss_verdict(value, interval=None, margin=0.1):
     return verdict
 
 
-def report(results, source, stop_cycles, cap):
-    lines = [f"G from {source}; pool cap {cap} cycles per slice, "
-             f"{stop_cycles} cycles charged at a clean stop, one slice per Es/N0 point", ""]
+def report(results, source, cap):
+    lines = [f"G from {source}; pool cap {cap} cycles per slice, the decoder's overshoot at a clean stop "
+             "below the limit, one slice per Es/N0 point", ""]
     lines.append("| Mode | G | 64-lane | Pool ceiling | Es/N0 at 1e-4, G (dB) | 64-lane (dB) | Pool (dB) "
                  "| G - 64-lane (dB) | 90% interval | Pool - 64-lane (dB) | 90% interval "
                  "| Mean iterations at last point, G / 64-lane / pool "
@@ -364,6 +366,41 @@ def report(results, source, stop_cycles, cap):
     return "\n".join(lines)
 
 
+def cap_losses(path, limit, caps):
+    """Loss of the pool against the 64-lane budget at FER 1e-4 for every cap, from one mode's records."""
+    _, records, mode = open_mode(path, limit)
+    cycles, ceiling, overshoot = pool_rule(mode)
+    points = points_of(records)
+    es_n0 = [value for value, _ in points]
+    budget = crossing(es_n0, [at_limit(point, BUDGET_64_LANES[mode])[1].mean() for _, point in points])
+    losses = {}
+    for cap in caps:
+        fer = [with_pool(point, limit, cycles, ceiling, cap=cap, overshoot=overshoot)[1].mean()
+               for _, point in points]
+        losses[cap] = difference(crossing(es_n0, fer), budget)
+    return mode, losses
+
+
+def cap_table(found, limits, caps, jobs):
+    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(cap_losses, found[mode], limits[mode], caps) for mode in allowed_modes()]
+        rows = [future.result() for future in futures]
+    lines = ["| Mode | G | H | " + " | ".join(f"K = {cap:,}" for cap in caps) + " |",
+             "|" + "---|" * (len(caps) + 3)]
+    worst = {cap: [] for cap in caps}
+    for mode, losses in rows:
+        lines.append(f"| {mode_name(*mode)} | {limits[mode]} | {ldpc.iteration_ceiling(*mode)} | "
+                     + " | ".join(format_difference(losses[cap]) for cap in caps) + " |")
+        for cap in caps:
+            worst[cap].append((losses[cap], mode))
+    over = []
+    for cap in caps:
+        count = sum(1 for value, _ in worst[cap] if loss_verdict(value) != "no")
+        over.append(str(count))
+    lines.append("| Modes over 0.1 dB or open | | | " + " | ".join(over) + " |")
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="paired frame error rates at G, the 64-lane budget and the pool")
     parser.add_argument("--limits", choices=["auto", "model", "formula"], default="auto",
@@ -374,11 +411,13 @@ def main():
     commands.add_parser("modes", help="lines of constellation, rate, first Es/N0 and G for the sweep")
     evaluation = commands.add_parser("report", help="tables from the records of a sweep")
     evaluation.add_argument("directory")
-    evaluation.add_argument("--stop-cycles", default="0",
-                            help="cycles charged at every clean stop, or 'layer' for the longest layer's two passes")
     evaluation.add_argument("--cap", type=int, default=CREDIT_CAP, help="credit cap per slice in cycles")
     evaluation.add_argument("--replicates", type=int, default=2000,
                             help="resamples for the interval of each loss, 0 for none")
+    caps = commands.add_parser("caps", help="loss against the 64-lane budget for a list of credit caps")
+    caps.add_argument("directory")
+    caps.add_argument("caps", nargs="+", type=int)
+    caps.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     limits, source = guaranteed_limits(arguments.limits, arguments.limit)
@@ -398,14 +437,12 @@ def main():
         print(f"error: no records for {', '.join(missing)}", file=sys.stderr)
         return 1
 
-    results = []
-    for mode in allowed_modes():
-        if arguments.stop_cycles == "layer":
-            stop_cycles = 2 * max(len(edges) for _, _, edges in ldpc.code(mode[1]).layers)
-        else:
-            stop_cycles = int(arguments.stop_cycles)
-        results.append(evaluate(found[mode], limits[mode], stop_cycles, arguments.cap, arguments.replicates))
-    print(report(results, source, arguments.stop_cycles, arguments.cap))
+    if arguments.command == "caps":
+        print(cap_table(found, limits, arguments.caps, arguments.jobs))
+        return 0
+
+    results = [evaluate(found[mode], limits[mode], arguments.cap, arguments.replicates) for mode in allowed_modes()]
+    print(report(results, source, arguments.cap))
 
     open_modes = [mode_name(*r["mode"]) for r in results
                   if any(None in r[f"cross_{name}"] for name in ("g", "budget", "pool"))]

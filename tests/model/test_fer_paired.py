@@ -192,10 +192,16 @@ def test_pool_earns_caps_and_spends_per_slice():
     assert fer_paired.with_pool(records_of([1, 0]), 6, 354, 7)[0].tolist() == [1, 7]
 
     # a charge at every clean stop leaves less than one iteration after the second frame
-    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, stop_cycles=0)[0]
+    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, overshoot=0)[0]
     assert iterations.tolist() == [4, 8]
-    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, stop_cycles=100)[0]
+    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, overshoot=100)[0]
     assert iterations.tolist() == [4, 7]
+
+    # the overshoot is paid below the limit only: the second frame is clean at its limit of 8 and keeps 92
+    iterations = fer_paired.with_pool(records_of([3, 8, 4, 0]), 6, 354, 20, overshoot=100)[0]
+    assert iterations.tolist() == [3, 8, 4, 7]
+    iterations = fer_paired.with_pool(records_of([3, 7, 4, 0]), 6, 354, 20, overshoot=100)[0]
+    assert iterations.tolist() == [3, 7, 4, 8]
 
 
 def test_crossing():
