@@ -711,6 +711,18 @@ The other allowed modes get 10 at 256-QAM, 13 or 14 at 64-QAM and 20 at
 9/10, and every rate at 256-QAM and below. A block that announces any other
 pair is rejected, and its block is dropped and counted.
 
+A frame that reaches G without a clean iteration goes on while its slice's
+credit covers another iteration, up to H = min(20, floor((7,200 − L) /
+(C + S))) iterations, which is 20 in every allowed mode. The credit is
+earned by the slice's own early stops and capped at K = 2,408 cycles per
+slice (``doc/units/ldpc_decoder.rst``, Iteration pool). K is the smallest cap
+that brings every allowed mode within 0.1 dB of the 64-lane decoder's
+figure in the paired sweep (``runs/ldpc_fer.md``, Loss against the cap).
+It buys up to seven iterations beyond G, six at the rates of 352 cycles.
+A cap of 1,400 cycles, which eight frame slots would hold, leaves six modes
+more than 0.1 dB behind, up to 0.25 dB at 256-QAM 4/5 and 0.19 dB at
+4096-QAM 5/6, so the decoder has sixteen slots (Blocking between slices).
+
 The plan gave 354 cycles per iteration at 9/10 and 334 at 2/3, from
 2 (circulants + gaps) + S with the gaps of a write delay of 11. A layer's gap
 follows only its second pass, and with the decoder's write delay of 10 the
@@ -721,12 +733,14 @@ Decoding margins
 ~~~~~~~~~~~~~~~~
 
 The Es/N0 at a frame error rate of 1e-4 on the AWGN channel, through the
-bit-exact C model of the whole receive path (``runs/ldpc_fer.md``, Results at
-the committed limits, uncertain by about ±0.1 dB). Each frame is decoded once
-to 20 iterations, and the three columns are read from the same frames: at the
-guarantee G, with the iteration pool, and at the iteration limits of the
-earlier 64-lane decoder (12 to 20), which the architecture's margins were
-budgeted on. Two figures mark a point that lies between them.
+bit-exact C model of the whole receive path (``runs/ldpc_fer.md``, Loss
+against the cap, uncertain by about ±0.1 dB). Each frame is decoded once to
+20 iterations, and the three columns are read from the same frames: at the
+guarantee G, with the iteration pool at K = 2,408 cycles, and at the
+iteration limits of the earlier 64-lane decoder (12 to 20), which the
+architecture's margins were budgeted on. Two figures mark a point that lies
+between them. The rows of 256-QAM 9/10 and 1024-QAM 5/6 come from a run
+with 200,000 frames per point, the others from 50,000.
 
 =============  =====  ===  ============  ==============  ==============
 Constellation  Rate   G    At G          With pool       64-lane limit
@@ -736,26 +750,27 @@ Constellation  Rate   G    At G          With pool       64-lane limit
 16-QAM         4/5    20   11.87         11.87           11.87
 16-QAM         5/6    20   12.41         12.41           12.41
 16-QAM         9/10   20   13.67         13.67           13.67
-64-QAM         2/3    14   15.29         15.25           15.07
-64-QAM         3/4    13   16.60         16.57           16.38
-64-QAM         4/5    13   17.48         17.45           17.41
-64-QAM         5/6    13   18.03         17.98           17.95
-64-QAM         9/10   13   19.60         19.58           19.50
-256-QAM        2/3    10   20.50         20.43           20.29
-256-QAM        3/4    10   22.25         22.08           21.84
-256-QAM        4/5    10   23.03         23.03           22.75
-256-QAM        5/6    10   23.75         23.60           23.47
-256-QAM        9/10   9    25.38         25.31           25.25 to 25.50
-1024-QAM       3/4    8    27.22         27.07           26.83
-1024-QAM       4/5    8    28.40         28.22           28.04
-1024-QAM       5/6    7    29.19         29.03           28.75 to 29.00
-1024-QAM       9/10   7    30.87         30.82           30.78
-4096-QAM       5/6    6    34.81         34.50 to 34.75  34.20
-4096-QAM       9/10   6    36.67         36.45           36.37
+64-QAM         2/3    14   15.29         15.07           15.07
+64-QAM         3/4    13   16.60         16.38           16.38
+64-QAM         4/5    13   17.48         17.41           17.41
+64-QAM         5/6    13   18.03         17.95           17.95
+64-QAM         9/10   13   19.60         19.50           19.50
+256-QAM        2/3    10   20.50         20.33           20.29
+256-QAM        3/4    10   22.25         21.84           21.84
+256-QAM        4/5    10   23.03         22.85           22.75
+256-QAM        5/6    10   23.75         23.47           23.47
+256-QAM        9/10   9    25.31         25.18           25.15
+1024-QAM       3/4    8    27.22         26.87           26.83
+1024-QAM       4/5    8    28.40         28.07           28.04
+1024-QAM       5/6    7    29.18         28.85           28.82
+1024-QAM       9/10   7    30.87         30.78           30.78
+4096-QAM       5/6    6    34.81         34.23           34.20
+4096-QAM       9/10   6    36.67         36.37           36.37
 =============  =====  ===  ============  ==============  ==============
 
-All figures are in dB. At G, 11 modes lose more than 0.1 dB against the
-64-lane limits, and 9 still do with the pool, most at 4096-QAM 5/6.
+All figures are in dB. At G, 12 modes lose more than 0.1 dB against the
+64-lane limits, up to 0.60 dB at 4096-QAM 5/6. With the pool none does. The
+largest loss is 0.10 dB at 256-QAM 4/5, whose 90% interval reaches 0.25 dB.
 
 Payload
 ~~~~~~~
@@ -836,63 +851,87 @@ Blocking between slices
 
 A decoder serves three slices through one output, so a parser that cannot
 take its frames could stop the decoder for the other two. The figures below
-are for the full cell rate, 4 Mcells/s per slice at 4096-QAM 9/10, where a
-slice completes a frame every 80 µs and a frame ends at most 3 packets (422
-data bytes), and then for the worst mix of modes on one decoder. They are
-worked out from the rates of this specification and the unit documents;
-the decoder's part is checked against the load bench (``ldpc_load``).
+are worked from the rates of this specification and the unit documents for
+every allowed mode on all three slices of a decoder, and for each slice
+beside the worst pair of other slices. The decoder's part is checked against
+the load bench (``ldpc_load``).
 
 Nothing between the link and the demapper can wait. The link FIFO only
 bridges the clock difference, and the deinterleaver writes every cell in
 place as it arrives, so neither can hold cells back. The first buffer that
 can wait is the demapper's double buffer. A block of 64 cells arrives in
 16 µs and is sent to the decoder in 216 ``dec_clk`` cycles (2.4 µs), so the
-decoder may stop taking a slice's words for 13.6 µs before the next block
-finds the handshake busy and the frame is dropped. The decoder's eight frame
-slots add nothing in the worst case: at full rate three slots are being
-loaded, one frame is decoded and up to two wait for decoding or output, and
-the two slices that complete a frame first after the output stops can take
-the last two slots at once. A decoder output that stops for more than
-13.6 µs can therefore cost a frame of any of its slices.
+decoder may stop taking a slice's words for 13.6 µs (1,224 cycles) before
+the next block finds the handshake busy and the frame is dropped. A decoder
+output that stops for more than 13.6 µs can therefore cost a frame of any of
+its slices.
 
-Each parser's share of the decoder output ends in its own buffer, so a
-parser that is held back stops the decoder only when that buffer is full.
-The receive buffer (8 words) sends the decoder's permission per slice, and
-behind it the parser's frame store keeps four frames: one being parsed and
-three waiting. The frames of one slice leave the decoder in order, and they
-enter it 80 µs apart. A frame decodes in at most G · (C + S) + L cycles,
-2,224 at 4096-QAM 9/10, and waits behind at most one frame of each other
-slice of its decoder. At full load the unloading of its 48 information words
-runs in the decoder's idle read cycles and is spread over up to 1,600 cycles
-(``doc/units/ldpc_decoder.rst``, Throughput and latency). The decoder's
-latency therefore lies between about 5 µs (an early stop) and 3 · 2,224 +
-1,600 = 8,272 cycles, 92 µs, so the k-th frame after frame A reaches the
-parser no earlier than k × 80 − 87 µs after A. The decoder is stopped by
-this slice only when the fifth frame arrives while A is still being parsed,
-which is 233 µs after A at the earliest, so a parser held for H from the
-arrival of A stops its decoder for at most H − 233 µs. With the 64-lane
-decoder the figure was 242 µs.
+The iteration pool sets the decoder's worst backlog. A burst on the cable
+can make one frame of every slice of a decoder fail at once while each slice
+holds its full credit of K = 2,408 cycles. Each of these frames then runs to
+E = min(H, G + floor(K / I)) iterations, up to seven beyond G, and the
+decoder falls behind the arrivals by up to 3 K cycles. A frame waits behind
+at most one such frame of each other slice of its decoder, so its latency,
+from its last input word to its last output word, is at most
 
-The worst mix of modes puts the two other slices of the decoder at 16-QAM
-9/10, whose frames decode for up to 7,184 cycles (20 iterations of 352
-cycles and L = 144), beside one slice at 4096-QAM 9/10. A 4096-QAM frame then
-waits behind up to two such frames, and its latency reaches 2 · 7,184 +
-2,224 + 1,600 = 18,192 cycles, 202 µs, against 83 µs with the 64-lane
-decoder. The fifth frame then arrives 4 × 80 − 197 = 123 µs after the first
-at the earliest, so a parser held for more than 123 µs can stop the decoder
-in that mix. The load bench's mixed case (one slice at 16-QAM 2/3 beside two
-at 4096-QAM 9/10, the 16-QAM frame 30, 600 or 2,400 cycles ahead) loses no
-frame and no block, and its worst 4096-QAM latency is 11,785 cycles
-(130.9 µs, the 16-QAM frame 30 cycles ahead), within the 13,232 cycles
-(147 µs) that the same arithmetic gives for one 16-QAM slice. In variant B the
-worst mix puts the two 16-QAM 9/10 slices beside one at 1024-QAM 9/10, whose
-latency then reaches 2 · 7,184 + 2,576 + 1,600 = 18,544 cycles, 206 µs, and
-the fifth frame can arrive 4 × 96 − 201 = 183 µs after the first. With every
-slice at 4096-QAM 9/10 the bench's worst latency is 6,070 cycles (67.4 µs). No frame of any mode decodes for more
-than 7,200 cycles, one frame period of a 4096-QAM slice, so a slow frame
-delays the others of its decoder by one frame period at most. The eight
-frame slots cover this mix: three are being loaded, one frame is decoded, up
-to two wait for decoding and one or two are being unloaded.
+    D(own) + 2 · D(other) + 1,600 cycles,
+
+where D = E · I + L is the decoding time of a frame on full credit and 1,600
+cycles is the longest unloading spread at full load (``doc/units/ldpc_decoder.rst``,
+Throughput and latency). No frame decodes for more than 7,200 cycles. The
+longest is a 16-QAM 9/10 frame at 20 iterations (7,184 cycles), which needs
+no credit, so the worst pair of other slices is two 16-QAM 9/10 slices for
+every mode. A 64-QAM frame on credit takes at most 7,024 cycles.
+
+The frames of one slice leave the decoder in order, one frame period P
+apart at the full cell rate. With the shortest latency about 5 µs (an early
+stop), the k-th frame after frame A reaches its parser no earlier than
+k · P − (latency − 5 µs) after A. Each parser's share of the decoder output
+ends in its own receive buffer (8 words), and behind it the parser's frame
+store keeps four frames, one being parsed and three waiting. The decoder is
+stopped by this slice only when the fifth frame arrives while A is still
+being parsed, so a parser held for a time h from the arrival of A stops its
+decoder for at most h − T, with the hold margin
+
+    T = 4 · P − (latency − 5 µs).
+
+The table gives the modes with the shortest margins of each constellation.
+``python3 model/decoder_backlog.py margins`` prints every allowed mode.
+
+=============  ======  ========  =======  ================  ======  ================  ======
+Mode           P (µs)  E on K    D        One mode                  Beside two 16-QAM 9/10
+                                          ------------------------  ------------------------
+                                          Latency (µs)      T (µs)  Latency (µs)      T (µs)
+=============  ======  ========  =======  ================  ======  ================  ======
+4096-QAM 5/6   80      13        4,584    170.6             154.4   228.4             96.6
+4096-QAM 9/10  80      12        4,336    162.3             162.7   225.6             99.4
+1024-QAM 4/5   96      15        5,252    192.8             196.2   235.8             153.2
+1024-QAM 9/10  96      13        4,688    174.0             215.0   229.5             159.5
+256-QAM 5/6    120     17        5,992    217.5             267.5   244.0             241.0
+64-QAM 5/6     160     20        7,024    251.9             393.1   255.5             389.5
+16-QAM 9/10    240     20        7,184    257.2             707.8   257.2             707.8
+=============  ======  ========  =======  ================  ======  ================  ======
+
+The shortest margins are 96.6 µs in variant A, a 4096-QAM 5/6 slice beside
+two 16-QAM 9/10 slices, and 153.2 µs in variant B, a 1024-QAM 4/5 slice in
+the same mix. Without a burst, a frame at G behind two 16-QAM frames has a
+latency of 2 · 7,184 + 2,224 + 1,600 = 18,192 cycles (202 µs) at 4096-QAM
+9/10, and the margin is 123 µs. The earlier figures were worked at G without
+a burst. Against them, the margin at 4096-QAM 9/10 falls from 233 to
+162.7 µs in one mode and from 123 to 99.4 µs beside two 16-QAM 9/10 slices,
+and at 1024-QAM 9/10 from 285 to 215.0 µs and from 183 to 159.5 µs.
+
+The decoder holds sixteen frame slots. A slice takes a slot with the first
+word of a frame and keeps it through decoding and unloading, so a slot is
+held for a whole frame period while it loads, and three are loading at any
+time. The frame-level timeline of the burst
+(``python3 model/decoder_backlog.py timeline``, every allowed pair of modes
+with the slices at six phases each, loading for a frame period and unloading
+for 1,600 cycles) holds at most 10 slots in either variant, so a slice never
+waits for a slot. With eight slots, as before, the same timeline makes a
+slice wait up to 3,392 cycles for a slot at K = 2,408 (a 64-QAM 5/6 slice
+beside two 4096-QAM 5/6 slices), beyond the demappers' 1,224, while at K = 1,400 the
+wait is at most 336 cycles. This is why the APP memory has sixteen slots.
 
 The holds on a parser are the following.
 
@@ -909,37 +948,54 @@ The holds on a parser are the following.
   ahead of the first, a parser waits at most 3 × 6 × 2.34 + 5 × 2.34 = 54 µs
   for the records of one frame, 64 µs with its own parsing (about 1,000
   cycles). Frame k of a slice then leaves the parser at the latest
-  80k + 92 + 64 µs from the slice's frame clock, before frame k + 2 can
-  arrive (80k + 165 µs), so at most one frame waits behind the one being
-  parsed and the stall on a decoder is 0. In the worst mix of modes (latency
-  202 µs) frame k leaves at 80k + 266 µs, after frame k + 3 can arrive
-  (80k + 245 µs), and the four-frame store is full with no slot to spare.
+  k · P + latency + 64 µs from the slice's frame clock, and frame k + 4
+  arrives no earlier than (k + 4) · P + 5 µs, so the service stops a decoder
+  only if T is below 64 µs. The shortest T is 96.6 µs, so the stall on a
+  decoder is 0. In that case (4096-QAM 5/6 beside two 16-QAM 9/10 slices)
+  frame k leaves at 80k + 292 µs, after frame k + 3 can arrive (80k + 245 µs),
+  so the four-frame store is full with no frame to spare, and it is not grown.
 * A reset of ``hram_clk`` alone. The device is not reset, so the controller
   takes commands again one training after the reset ends, about 80 µs
   (78.7 µs in the controller bench). For a reset that lasts t, the six
   slices deliver (t + 80 µs) / 6.03 µs records in that time. They drain at 1
   per 2.34 µs against new arrivals of 1 per 6.03 µs, which takes
   0.63 (t + 80 µs) more, so every parser is held for about 1.63 (t + 80 µs).
-  A host that sets and clears SOFT_RESET bit 2 in two frames at the highest
-  SCK rate holds it for about 5 µs, and the parsers are then held for about
-  139 µs, 94 µs less than the 233 µs after which a parser stops its
-  decoder, so the stall on a decoder is 0. The decoders stop only when the
-  bit is held for more than about 63 µs, and frames are dropped beyond
-  about 71 µs. In the worst mix of modes the margin is 123 µs, so a 5 µs
-  reset stops the decoder for about 16 µs, over the demappers' 13.6 µs, and
-  can drop a frame of its slices. When the controller also reset the device (RESET#, the
-  150 µs wait and the training), it took commands about 230 µs after a
-  5 µs reset ended, the parsers were held for about 384 µs, and each decoder
-  stopped for about 142 µs, far beyond the 13.6 µs of the demappers. Frames
-  dropped this way are counted as crossing drops, and the packets around them
-  leave with the gap flag (see Lost blocks and frames).
+  A decoder stops when that exceeds T, and frames are dropped when it
+  exceeds T + 13.6 µs (14.0 µs at 1024-QAM). A host that sets and clears
+  SOFT_RESET bit 2 in two frames at the highest SCK rate holds it for about
+  5 µs, and the parsers are then held for about 139 µs.
+
+  ============================  ======  ==================  ===================  ===================
+  Case                          T (µs)  Decoder stops for   Frames dropped for   5 µs reset
+                                        t beyond (µs)       t beyond (µs)
+  ============================  ======  ==================  ===================  ===================
+  A, one mode, burst            154.4   14.7                23.1                 no stop
+  A, one mode, no burst         233     63                  71                   no stop
+  A, worst pair, burst          96.6    any t               any t                stop 42 µs, drops
+  A, worst pair, no burst       123     any t               any t                stop 16 µs, can drop
+  B, one mode, burst            196.2   40.4                49.0                 no stop
+  B, worst pair, burst          153.2   14.0                22.6                 no stop
+  ============================  ======  ==================  ===================  ===================
+
+  The one-mode rows of A are for 4096-QAM 5/6 with the burst and 4096-QAM
+  9/10 without it, and those of B for 1024-QAM 4/5. With the cap of 800
+  cycles and without a burst the tolerance in one mode of A was 63 µs before
+  a stop and 71 µs before a drop, so the burst takes it to 14.7 and 23.1 µs.
+  When the controller also reset the device (RESET#, the 150 µs wait and the
+  training), it took commands about 230 µs after a 5 µs reset ended, the
+  parsers were held for about 384 µs, and each decoder stopped for about
+  142 µs, far beyond the 13.6 µs of the demappers. Frames dropped this way
+  are counted as crossing drops, and the packets around them leave with the
+  gap flag (see Lost blocks and frames).
+
+In ordinary operation, which includes every allowed mode and the worst pair,
+the burst, the merger in service and MAC back-pressure up to 67 µs, no frame
+is lost. A parser hold beyond T, a reset of ``hram_clk`` alone and
+SOFT_RESET bit 2 are the tolerances given above.
 
 The two decoders are alike, so the figures hold for each of them.
 
-By the same rule, in variant B at 1024-QAM 9/10 (a frame every 96 µs, at
-most 7 iterations of 352 cycles, L = 112, 10 words per block) the latency is
-at most 3 · 2,576 + 1,600 = 9,328 cycles, 104 µs, the fifth frame can arrive
-4 × 96 − 99 = 285 µs after the first, and the demappers take a stop of
+In variant B the demappers take a stop of
 14.0 µs. The top-level cases ``a_stall_*`` and ``b_stall_*`` measured the
 blocking in traffic at load 1.0, where decoding stops after two or three
 iterations (``doc/verification.rst``, Held output and records); the figures
@@ -984,16 +1040,16 @@ Unit                                    Count  EBR each (plan)  EBR each (built)
 Link receiver FIFO                      6      1                0 (LUT RAM)
 Deinterleaver                           6      13               13
 Bit deinterleaver                       6      1                1
-LDPC decoder                            2      21               31
+LDPC decoder                            2      21               47
 Baseband frame parser                   6      1                2
 Merger                                  1      8                4
 HyperRAM controller                     1      4                1
 MAC                                     1      6                4
 Register bus and timestamp              1      2                1
-Total                                   158    168 of 208
+Total                                   158    200 of 208
 ======================================  =====  ===============  ================
 
-The decoder's 31 are the APP memory (16), the Q buffer that keeps each
+The decoder's 47 are the APP memory (32, sixteen frame slots), the Q buffer that keeps each
 edge's Q value from its read to its write (9), the check state (4), the
 edge signs (1) and the table ROM (1). The plan left out the Q buffer. The
 built figures are the synthesis counts of ``make ci``. The demappers use one

@@ -78,6 +78,75 @@ python3 model/fer_paired.py --limits model report build/fer_s8/full --stop-cycle
 
 At G, 11 modes lose more than 0.1 dB against the 64-lane budget ("yes" or "yes?", the latter when the 90% interval reaches below 0.1 dB) and 256-QAM 9/10 is open; the largest losses are 0.60 dB at 4096-QAM 5/6 and 0.41 dB at 256-QAM 3/4. With the pool 9 modes still lose more than 0.1 dB, 1024-QAM 5/6 is open, and the largest loss is 0.30 to 0.55 dB at 4096-QAM 5/6. The figures agree with the earlier runs below to within their intervals: the tables changed only in their gaps, which change no decoded bit.
 
+### Loss against the cap
+
+The records of the run above were not kept, so the sweep was run again with the same commands into `build/fer_k/full` on 12 processes of an otherwise idle machine (8 min, 3.97 million frames). `model/fer_paired.py` now applies the decoder's pool rule exactly: the limit E = min(H, G + floor(C / I)) with H from `model/ldpc.py`, and the credit after a frame of n iterations min(K, C + (G − n) I), less the overshoot O of its rate (37 to 62 cycles) when the frame stopped clean below E. The run above charged a fixed 62 cycles at every clean stop. At K = 800 the new run repeats every loss and interval of the table above. `fer_paired.py caps` then reads the loss of the pool against the 64-lane figure for a list of caps from the same records:
+
+```
+python3 model/fer_paired.py --limits model caps build/fer_k/full 800 1000 1200 1400 1600 1800 2000 2200 2380 2408 2464 2752 3400 5000
+```
+
+| Mode | G | H | K = 800 | K = 1,000 | K = 1,200 | K = 1,400 | K = 1,600 | K = 1,800 | K = 2,000 | K = 2,200 | K = 2,380 | K = 2,408 | K = 2,464 | K = 2,752 | K = 3,400 | K = 5,000 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 16-QAM 2/3 | 20 | 20 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 16-QAM 3/4 | 20 | 20 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 16-QAM 4/5 | 20 | 20 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 16-QAM 5/6 | 20 | 20 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 16-QAM 9/10 | 20 | 20 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 64-QAM 2/3 | 14 | 20 | +0.18 | +0.18 | +0.18 | +0.18 | +0.18 | +0.07 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 64-QAM 3/4 | 13 | 20 | +0.19 | +0.19 | +0.05 | +0.01 | +0.01 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 64-QAM 4/5 | 13 | 20 | +0.04 | +0.04 | +0.01 | +0.01 | +0.01 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 64-QAM 5/6 | 13 | 20 | +0.03 | +0.03 | +0.03 | +0.03 | +0.03 | +0.02 | +0.02 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 64-QAM 9/10 | 13 | 20 | +0.08 | +0.08 | +0.08 | +0.08 | +0.07 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 256-QAM 2/3 | 10 | 20 | +0.13 | +0.12 | +0.12 | +0.11 | +0.11 | +0.08 | +0.04 | +0.04 | +0.04 | +0.04 | +0.04 | +0.00 | +0.00 | +0.00 |
+| 256-QAM 3/4 | 10 | 20 | +0.25 | +0.25 | +0.13 | +0.06 | +0.06 | +0.04 | +0.04 | +0.01 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 |
+| 256-QAM 4/5 | 10 | 20 | +0.28 | +0.28 | +0.25 | +0.25 | +0.25 | +0.19 | +0.19 | +0.18 | +0.10 | +0.10 | +0.10 | +0.07 | +0.00 | +0.00 |
+| 256-QAM 5/6 | 10 | 20 | +0.13 | +0.13 | +0.09 | +0.01 | +0.01 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | -0.03 |
+| 256-QAM 9/10 | 9 | 20 | -0.19 to +0.06 | -0.19 to +0.06 | -0.19 to +0.06 | -0.19 to +0.06 | -0.19 to +0.06 | -0.19 to +0.06 | -0.19 to +0.06 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 |
+| 1024-QAM 3/4 | 8 | 20 | +0.24 | +0.24 | +0.15 | +0.09 | +0.09 | +0.08 | +0.08 | +0.07 | +0.05 | +0.05 | +0.05 | +0.00 | -0.02 | -0.05 |
+| 1024-QAM 4/5 | 8 | 20 | +0.18 | +0.18 | +0.11 | +0.11 | +0.11 | +0.06 | +0.06 | +0.06 | +0.02 | +0.02 | +0.02 | +0.00 | -0.02 | -0.04 |
+| 1024-QAM 5/6 | 7 | 20 | +0.03 to +0.28 | +0.03 to +0.28 | -0.03 to +0.22 | -0.06 to +0.19 | -0.06 to +0.19 | -0.07 to +0.18 | -0.07 to +0.18 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 | -0.25 to +0.25 |
+| 1024-QAM 9/10 | 7 | 20 | +0.04 | +0.04 | +0.02 | +0.02 | +0.02 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | +0.00 | -0.09 |
+| 4096-QAM 5/6 | 6 | 20 | +0.30 to +0.55 | +0.30 to +0.55 | +0.23 | +0.19 | +0.18 | +0.16 | +0.16 | +0.13 | +0.13 | +0.03 | +0.03 | -0.02 | -0.07 | -0.20 to +0.05 |
+| 4096-QAM 9/10 | 6 | 20 | +0.08 | +0.08 | +0.04 | +0.04 | +0.01 | +0.01 | +0.01 | +0.00 | +0.00 | +0.00 | -0.03 | -0.03 | -0.05 | -0.10 |
+| Modes over 0.1 dB or open | | | 10 | 10 | 8 | 6 | 6 | 3 | 3 | 4 | 3 | 2 | 2 | 2 | 2 | 2 |
+
+A mode's loss falls in steps, at the caps that buy it one more iteration. The smallest cap with no loss over 0.1 dB is 2,408 cycles, seven iterations of 344 cycles, which takes 4096-QAM 5/6 from 0.13 dB with six extra iterations to 0.03 dB. 256-QAM 4/5 then lies at 0.0993 dB and comes to 0.07 dB only at 2,752. With 1,400 cycles, the most that eight frame slots hold (`doc/specification.rst`, Blocking between slices), six modes lose more than 0.1 dB: 256-QAM 4/5 0.25 dB, 4096-QAM 5/6 0.19, 64-QAM 2/3 0.18, 256-QAM 2/3 and 1024-QAM 4/5 0.11, and 1024-QAM 5/6 0.13 in the run below.
+
+256-QAM 9/10 and 1024-QAM 5/6 are open at most caps, because the 64-lane crossing and, from 2,200 cycles, the pool's fall between the same two points, the second without an error. Both modes were run again with 200,000 frames per point (`-f 200000`, otherwise the same command, into `build/fer_k/long`, 15 min). There 256-QAM 9/10 loses 0.16 dB at G (90% interval 0.10 to 0.22) and 0.03 dB with the pool at K = 2,408 (0.01 to 0.07), and 1024-QAM 5/6 loses 0.35 dB at G (0.29 to 0.40) and 0.02 dB with the pool (−0.05 to +0.04). At 1,400 cycles these two lose 0.08 and 0.13 dB.
+
+K = 2,408 is the decoder's cap (`CREDIT_MAX` in `model/ldpc_gen.py`), one value for all modes. The report at that cap, with 2,000 resamples per mode:
+
+```
+python3 model/fer_paired.py --limits model report build/fer_k/full --cap 2408
+```
+
+| Mode | G | Es/N0 at 1e-4, G (dB) | 64-lane (dB) | Pool (dB) | G - 64-lane (dB) | 90% interval | Pool - 64-lane (dB) | 90% interval | Loss over 0.1 dB, G / pool |
+|---|---|---|---|---|---|---|---|---|---|
+| 16-QAM 2/3 | 20 | 10.08 | 10.08 | 10.08 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | no / no |
+| 16-QAM 3/4 | 20 | 11.10 | 11.10 | 11.10 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | no / no |
+| 16-QAM 4/5 | 20 | 11.87 | 11.87 | 11.87 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | no / no |
+| 16-QAM 5/6 | 20 | 12.41 | 12.41 | 12.41 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | no / no |
+| 16-QAM 9/10 | 20 | 13.67 | 13.67 | 13.67 | +0.00 | +0.00 to +0.00 | +0.00 | +0.00 to +0.00 | no / no |
+| 64-QAM 2/3 | 14 | 15.29 | 15.07 | 15.07 | +0.22 | +0.06 to +0.39 | +0.00 | +0.00 to +0.00 | yes? / no |
+| 64-QAM 3/4 | 13 | 16.60 | 16.38 | 16.38 | +0.22 | +0.11 to +0.31 | +0.00 | +0.00 to +0.00 | yes / no |
+| 64-QAM 4/5 | 13 | 17.48 | 17.41 | 17.41 | +0.07 | +0.01 to +0.12 | +0.00 | +0.00 to +0.00 | no? / no |
+| 64-QAM 5/6 | 13 | 18.03 | 17.95 | 17.95 | +0.07 | +0.01 to +0.18 | +0.00 | +0.00 to +0.00 | no? / no |
+| 64-QAM 9/10 | 13 | 19.60 | 19.50 | 19.50 | +0.10 | +0.00 to +0.20 | +0.00 | +0.00 to +0.00 | no? / no |
+| 256-QAM 2/3 | 10 | 20.50 | 20.29 | 20.33 | +0.21 | +0.05 to +0.37 | +0.04 | +0.00 to +0.23 | yes? / no? |
+| 256-QAM 3/4 | 10 | 22.25 | 21.84 | 21.84 | +0.41 | +0.21 to +0.42 | +0.00 | +0.00 to +0.00 | yes / no |
+| 256-QAM 4/5 | 10 | 23.03 | 22.75 | 22.85 | +0.28 | +0.06 to +0.43 | +0.10 | +0.00 to +0.25 | yes? / no? |
+| 256-QAM 5/6 | 10 | 23.75 | 23.47 | 23.47 | +0.28 | +0.04 to +0.33 | +0.00 | +0.00 to +0.01 | yes? / no |
+| 256-QAM 9/10 | 9 | 25.38 | 25.25 to 25.50 | 25.25 to 25.50 | -0.12 to +0.13 | -0.03 to +0.47 | -0.25 to +0.25 | +0.00 to +0.38 | open / open |
+| 1024-QAM 3/4 | 8 | 27.22 | 26.83 | 26.87 | +0.40 | +0.26 to +0.46 | +0.05 | -0.04 to +0.13 | yes / no? |
+| 1024-QAM 4/5 | 8 | 28.40 | 28.04 | 28.07 | +0.35 | +0.23 to +0.47 | +0.02 | +0.00 to +0.12 | yes / no? |
+| 1024-QAM 5/6 | 7 | 29.19 | 28.75 to 29.00 | 28.75 to 29.00 | +0.19 to +0.44 | +0.25 to +0.38 | -0.25 to +0.25 | +0.00 to +0.00 | yes / open |
+| 1024-QAM 9/10 | 7 | 30.87 | 30.78 | 30.78 | +0.09 | +0.00 to +0.21 | +0.00 | +0.00 to +0.01 | no? / no |
+| 4096-QAM 5/6 | 6 | 34.81 | 34.20 | 34.23 | +0.60 | +0.48 to +0.73 | +0.03 | +0.00 to +0.10 | yes / no? |
+| 4096-QAM 9/10 | 6 | 36.67 | 36.37 | 36.37 | +0.30 | +0.17 to +0.39 | +0.00 | +0.00 to +0.00 | yes / no |
+
+With the pool at K = 2,408 no mode loses more than 0.1 dB. The largest figures are 0.10 dB at 256-QAM 4/5 (interval 0.00 to 0.25), 0.05 dB at 1024-QAM 3/4 and 0.04 dB at 256-QAM 2/3, and the intervals of five modes reach 0.1 dB. The two open modes are settled by the 200,000-frame run above.
+
 ### Results at 50,000 frames per point
 
 | Mode | G | 64-lane budget | Pool ceiling H | Es/N0 at 1e-4 at G (dB) | At 64-lane budget (dB) | With pool (dB) | Loss at G (dB) | Loss with pool (dB) | Mean iterations at last point, G / 64-lane / pool | Undetected errors, G / 64-lane / pool | Loss over 0.1 dB, G / pool | CPU seconds |
@@ -157,7 +226,7 @@ The 64-lane column of the 200,000-frame run repeats the history table within 0.0
 
 ### Charging rule
 
-The simulated pool earns (G − k)(2 C + S) cycles for a frame clean at iteration k and charges 2 C + S for each iteration beyond G. The architecture charges the cycles actually used, including the rest of a layer read after an early stop, and the RTL will do so. This differs from the simulation in two ways. A frame that stops early earns a little less, and a frame that is extended pays a little more when it stops. The evaluation was repeated with a charge at every clean stop of the longest layer's two passes (`--stop-cycles layer`, 18 to 60 cycles by rate), and every figure stayed the same to 0.01 dB on both runs, because a slice's credit sits at its cap after more than 99% of the frames near FER 1e-4 (99.5% to 99.99% in the last three points of 4096-QAM 5/6 and 9/10, 1024-QAM 3/4 and 256-QAM 2/3). Loading and unloading are outside the pool in both. Credit clearing by a `dec_clk` reset, an absent slice or a lost link is not modelled, since the streams run without interruption.
+The simulated pool earns (G − k)(2 C + S) cycles for a frame clean at iteration k and charges 2 C + S for each iteration beyond G. The architecture charges the cycles actually used, including the rest of a layer read after an early stop, and the RTL will do so. This differs from the simulation in two ways. A frame that stops early earns a little less, and a frame that is extended pays a little more when it stops. The evaluation was repeated with a charge at every clean stop of the longest layer's two passes (`--stop-cycles layer`, 18 to 60 cycles by rate), and every figure stayed the same to 0.01 dB on both runs, because a slice's credit sits at its cap after more than 99% of the frames near FER 1e-4 (99.5% to 99.99% in the last three points of 4096-QAM 5/6 and 9/10, 1024-QAM 3/4 and 256-QAM 2/3). Loading and unloading are outside the pool in both. Credit clearing by a `dec_clk` reset, an absent slice or a lost link is not modelled, since the streams run without interruption. The script now follows the decoder's charge exactly (Loss against the cap), and at K = 800 its figures equal those of the fixed charge.
 
 ### Undetected errors
 
