@@ -115,6 +115,8 @@ Copy                Count  Reset and what it drives
 ``link_reset``      6      ``core_rst_n``: crossing-reset detector of a link receiver
 ``ldpc_reset``      6      ``dec_rst_n``: control, schedule and datapath of a decoder
 ``demap_reset``     6      ``dec_rst_n``: output register of a demapper
+``parser_reset``    6      ``dec_rst_n``: receive buffer, lost-frame marks and decoder side
+                           of a parser
 ==================  =====  ============================================================
 
 A domain whose clock is not running stays in reset until its clock runs, since the

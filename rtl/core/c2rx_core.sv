@@ -200,20 +200,32 @@ module c2rx_core
   logic [15:0] mark_queue [6];
   logic [4:0]  mark_write [6], mark_read [6];
   logic [5:0]  mark_pop;
+  logic [5:0]  parser_rst_n;
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_mark
-    logic taken;
+    logic        taken;
+    logic [15:0] queue;
+    logic [4:0]  write_pointer, read_pointer;
+
+    assign mark_queue[slice] = queue;
+    assign mark_write[slice] = write_pointer;
+    assign mark_read[slice]  = read_pointer;
+
+    // the shell's dec_clk reset reaches the parser side of every slice
+    // through a copy of its own, beside the slice
+    keep_register #(.NAME("parser_reset")) u_parser_reset (.clk(dec_clk), .rst_n(dec_rst_n), .d(1'b1),
+                                                          .q(parser_rst_n[slice]));
 
     assign taken = word_valid[slice] && word_ready[slice];
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n)
-      if (!dec_rst_n) begin
+    always_ff @(posedge dec_clk or negedge parser_rst_n[slice])
+      if (!parser_rst_n[slice]) begin
         frame_open[slice] <= 1'b0;
         open_mark[slice]  <= 1'b0;
         open_void[slice]  <= 1'b0;
         carry_mark[slice] <= 1'b0;
-        mark_write[slice] <= '0;
-        mark_read[slice]  <= '0;
+        write_pointer     <= '0;
+        read_pointer      <= '0;
       end else begin
         // the decoder drops an aborted frame and a frame of a mode without
         // an iteration limit, and the next frame of the slice then carries the mark
@@ -227,11 +239,11 @@ module c2rx_core
           if (word_abort[slice] || open_void[slice]) begin
             carry_mark[slice] <= 1'b1;
           end else begin
-            mark_queue[slice][mark_write[slice][3:0]] <= open_mark[slice];
-            mark_write[slice] <= mark_write[slice] + 1'b1;
+            queue[write_pointer[3:0]] <= open_mark[slice];
+            write_pointer <= write_pointer + 1'b1;
           end
         end
-        if (mark_pop[slice]) mark_read[slice] <= mark_read[slice] + 1'b1;
+        if (mark_pop[slice]) read_pointer <= read_pointer + 1'b1;
       end
   end
 
@@ -333,7 +345,7 @@ module c2rx_core
 
     boundary_rx #(.WIDTH(LINK_BITS), .RELAYS(0)) u_frame_in (
       .clk       (dec_clk),
-      .rst_n     (dec_rst_n),
+      .rst_n     (parser_rst_n[slice]),
       .link_valid(link_valid[DECODER] && link_slice[DECODER] == 2'(slice % 3)),
       .link_data (link_data[DECODER]),
       .link_ready(buffer_ready[slice]),
@@ -344,7 +356,8 @@ module c2rx_core
     );
 
     bb_parser u_parser (
-      .dec_clk, .dec_rst_n,
+      .dec_clk,
+      .dec_rst_n       (parser_rst_n[slice]),
       .in_valid        (parser_valid[slice]),
       .in_ready        (parser_ready[slice]),
       .in_word         (parser_word[slice]),
