@@ -673,7 +673,96 @@ and the layer-to-layer order is that of the single-pass tables.
      - Each frame is decoded once to 20 iterations and the frame error rates
        at G, at the 64-lane budget and with the pool are read from the same
        frames.
-     - ``runs/ldpc_fer.md``, Paired sweep: 14 of 21 modes lose more than
-       0.1 dB at G and 11 with the pool, whose 800-cycle cap limits it to
-       two iterations beyond G; 90% intervals come from resampling each
-       point's frames.
+     - ``runs/ldpc_fer.md``, Paired sweep and Loss against the cap: at the
+       committed limits 12 of 21 modes lose more than 0.1 dB at G and 10
+       with the first pool's cap of 800 cycles (two modes settled with
+       200,000 frames per point), and none with the cap of 2,408;
+       90% intervals come from resampling each point's frames.
+
+Review of the pool-cap and closure revision
+-------------------------------------------
+
+The revision that sets the iteration pool's cap from the paired sweep and
+the slot arithmetic together, and that gates closure on the median of four
+seeds, was reviewed with the requirements, the revised plan, the
+specification, the unit documents and the run records. Every figure of the
+failing cases below is arithmetic from those documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Variant A, one decoder, three slices at 4096-QAM 9/10 with full
+       credit and a cap of 3,400 cycles. A burst makes one frame of each
+       slice fail at once, each runs 15 iterations, and with eight frame
+       slots a slice waits for a slot past the demappers' 1,224 cycles, so a
+       frame is lost. With a large cap two 64-QAM slices beside a 4096-QAM
+       slice also become a worst mix, and the HyperRAM reset tolerance falls.
+     - high
+     - K is chosen from the sweep and the slot arithmetic together. K =
+       2,408 cycles is the smallest cap that brings every mode within 0.1 dB
+       of the 64-lane figure, and eight slots hold only about 1,400 (six
+       modes over 0.1 dB there), so the APP memory holds sixteen slots (32
+       EBRs, 200 of 208). The specification works the burst's latency and
+       hold margins for every mode and every pair of modes, and states the
+       tolerances that fall (``doc/specification.rst``, Blocking between
+       slices).
+     - ``python3 model/decoder_backlog.py timeline``: at most 10 of 16 slots
+       in every allowed pair of both variants, and up to 3,392 cycles of slot
+       wait with 8 slots at K = 2,408 (``tests/model/test_decoder_backlog.py``).
+       The load bench's burst cases are listed in ``doc/verification.rst``.
+   * - R20
+     - ``ldpc_decoder.sv`` refuses a cap of 3 × 328 cycles or more, extends
+       at most two iterations and settles only −2 to +2. Lifting the guard
+       settles a frame clean at iteration 3 to the full cap, and a one-cycle
+       quotient and settlement over ±19 iterations lengthen ``pool_rate``
+       into ``pool_stop``, which already limits the decoder to 107 to
+       116 MHz out of context against 120.
+     - medium
+     - The pool's arithmetic is serial: the credit is copied at the take and
+       the limit raised one iteration per cycle while the copy covers it,
+       and the settlement adds one iteration's cycles per cycle for each
+       unused iteration, then takes the overshoot and clamps. The results
+       equal the closed form of the model.
+     - The pool bench's cases from G to H and the decoder's out-of-context
+       run (``runs/ldpc_decoder_32.md``).
+   * - R21
+     - Variant B's seed 1 met at 101.17 MHz in one run and missed at
+       99.27 MHz when only a router option changed. With margins of 0.3 to
+       3.2% on ``core_clk`` against a spread of about 5% between seeds, a
+       committed seed fixed before the runs fails about half the time.
+     - medium
+     - A netlist is ready for closure when the median of its four seeds is
+       5% above ``core_clk`` and ``dec_clk`` (105 and 94.5 MHz), reached by
+       cutting logic depth at the recorded causes. The committed seeds are
+       set before the runs, and a change after the results is recorded.
+     - The four-seed tables of ``runs/pnr_a.md`` and ``runs/pnr_b.md``, with
+       the median beside the target.
+   * - R22
+     - Beside the frozen shell regions the core's out-of-context regions
+       must average 77 to 80%. Slices 2 to 5 and merger B are refused by
+       regions smaller than the units, and the register file's region is
+       95.4% full, so the gate blocks a larger decoder or is skipped.
+     - medium
+     - Each unit is timed in a box of its own per variant, sized at about
+       75% over its footprint in the reference run with its block RAM and
+       multiplier sites. Boxes may overlap. The shell's boxes are sized for
+       the shell-only build.
+     - ``make ooc`` in the boxes of ``flow/ooc_boxes.tsv``
+       (``runs/ooc_summary.md``).
+   * - R23
+     - With caps of 3,400 cycles at 256-QAM 4/5 and 1,400 at 4096-QAM 9/10,
+       a group switched to 4096-QAM brings 3,400 cycles per slice, and its
+       first hard frames run 15 iterations where that mode's figures assume
+       9.
+     - medium
+     - One cap for all modes, so credit carried over a mode change is never
+       above the cap of the new mode.
+     - The pool bench's mode change with every slice at full credit, checked
+       frame by frame against the model.
