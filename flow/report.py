@@ -9,6 +9,7 @@ SYNTH_CELLS = ["LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D", "TRELLIS_D
                "EHXPLLL", "IDDRX1F", "ODDRX1F", "DELAYG"]
 PNR_CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
              "EHXPLLL", "DCCA", "IOLOGIC", "SIOLOGIC", "TRELLIS_IO"]
+CLOCKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clocks.tsv")
 
 
 def fail(message):
@@ -30,6 +31,57 @@ def synth(folder):
     lines = [f"{cell:16s} {counts[cell]}" for cell in SYNTH_CELLS]
     open(os.path.join(folder, "summary.txt"), "w").write("\n".join(lines) + "\n")
     print(f"synth {folder}: " + ", ".join(f"{cell} {counts[cell]}" for cell in SYNTH_CELLS if counts[cell]))
+
+
+def expected_clocks(path):
+    expected = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        try:
+            name, mhz, role, presence = fields
+            mhz = float(mhz)
+        except ValueError:
+            fail(f"{path}:{number}: expected clock, MHz, role and presence: {line.strip()}")
+        if presence == "reported":
+            covered = None
+        elif presence.startswith("absent: ") and presence[8:].strip():
+            covered = presence[8:].strip()
+        else:
+            fail(f"{path}:{number}: presence must be 'reported' or 'absent: <check>', not {presence!r}")
+        if name in expected:
+            fail(f"{path}:{number}: {name} is listed twice")
+        expected[name] = (mhz, role, covered)
+    if not expected:
+        fail(f"{path} lists no clock")
+    return expected
+
+
+def clock_net(name):
+    # nextpnr reports a promoted clock under its global net, and an input pin's under its buffer output
+    return re.sub(r"^(\$glbnet\$)|\$TRELLIS_IO_IN$", "", name)
+
+
+def check_clocks(clocks, expected):
+    # rows for the summary and the faults that fail the report whatever the seeds
+    rows, faults = [], []
+    reported = {clock_net(name): name for name in clocks}
+    for net, name in sorted(reported.items()):
+        if net not in expected:
+            faults.append(f"clock {name} is not listed in {CLOCKS}")
+    for net, (mhz, role, covered) in expected.items():
+        if net in reported:
+            constraint = clocks[reported[net]][1]
+            if abs(constraint - mhz) > 0.01:
+                faults.append(f"{net} ({role}) is constrained to {constraint:.2f} MHz, listed at {mhz:g} MHz")
+            if covered:
+                rows.append(f"{net:40s} has register paths now, though listed as covered by {covered}")
+        elif covered:
+            rows.append(f"{net:40s} absent as listed, no register path in nextpnr, covered by {covered}")
+        else:
+            faults.append(f"{net} ({role}, {mhz:g} MHz) is absent from the report")
+    return rows, faults
 
 
 def parse_pnr(folder):
@@ -55,12 +107,18 @@ def parse_pnr(folder):
     return clocks, (int(hold[0]) if hold else hold_errors), used
 
 
-def pnr(folder, seeds, committed):
+def pnr(folder, seeds, committed, summary, table):
     rows = []
     meeting = []
+    expected = expected_clocks(table)
+    clock_faults = []
     for seed in seeds:
         clocks, hold_violations, used = parse_pnr(os.path.join(folder, f"seed{seed}"))
-        misses = 0
+        notes, faults = check_clocks(clocks, expected)
+        rows += [f"seed {seed}  {note}" for note in notes]
+        rows += [f"seed {seed}  {fault}  MISSED" for fault in faults]
+        clock_faults += [f"seed {seed}: {fault}" for fault in faults]
+        misses = len(faults)
         for name, (achieved, constraint) in sorted(clocks.items()):
             status = "met" if achieved >= constraint else "MISSED"
             misses += status != "met"
@@ -71,8 +129,10 @@ def pnr(folder, seeds, committed):
         rows.append(f"seed {seed}  {'every target met' if not misses else f'{misses} targets missed'}")
         if not misses:
             meeting.append(seed)
-    open(os.path.join(folder, "summary.txt"), "w").write("\n".join(rows) + "\n")
+    open(summary or os.path.join(folder, "summary.txt"), "w").write("\n".join(rows) + "\n")
     print("\n".join(rows))
+    if clock_faults:
+        fail(f"{folder}: {len(clock_faults)} clock faults, first {clock_faults[0]}")
 
     # the committed seed and at least one other must meet every target
     others = [seed for seed in meeting if seed != committed]
@@ -91,6 +151,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seeds", nargs="*", default=[])
     parser.add_argument("--committed", help="the committed seed, which must meet with at least one other")
+    parser.add_argument("--summary", help="where the pnr summary goes, instead of the run folder")
+    parser.add_argument("--clocks", default=CLOCKS, help="the expected clocks")
     arguments = parser.parse_args()
     if arguments.stage == "synth":
         synth(arguments.folder)
@@ -99,7 +161,7 @@ def main():
             fail("no seeds given")
         if arguments.committed is None:
             fail("no committed seed given")
-        pnr(arguments.folder, arguments.seeds, arguments.committed)
+        pnr(arguments.folder, arguments.seeds, arguments.committed, arguments.summary, arguments.clocks)
 
 
 if __name__ == "__main__":
