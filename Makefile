@@ -10,7 +10,7 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-flow test-benches test-full pins synth pack faults pnr ooc model vectors coverage release clean
+.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-flow test-benches test-full pins synth pack faults pnr ooc ooc-boxes model vectors coverage release clean
 
 # the longest chains come first, so that make -j starts them at once
 ci: faults test-benches synth pack test-flow test-model lint boundary-refuses pins
@@ -126,10 +126,20 @@ netlist: synth-a synth-b
 full-length:
 	$(PYTHON) tests/run.py --only full_a_140 --only full_a_105 --only full_b_105 --jobs 3 --build build/full-length
 
-# every core unit in its own region and the shell-only build with the real
-# pins, outside CI; block RAM sites follow the full netlists of both variants
+# every core unit in its own box of flow/ooc_boxes.tsv and the shell-only build
+# in the shell's boxes with the real pins, outside CI; block RAM sites follow
+# the full netlists of both variants
+OOC_JOBS ?= 4
 ooc: synth-a synth-b
-	$(PYTHON) flow/ooc.py --work build/ooc
+	$(PYTHON) flow/ooc.py --work build/ooc --jobs $(OOC_JOBS)
+
+# sizes the boxes again from the packed units and the routed reference runs of
+# both variants, whose netlists must be those in build/synth
+ooc-boxes: synth-a synth-b
+	$(PYTHON) flow/ooc.py --work build/ooc --jobs $(OOC_JOBS) --count build/ooc/counts.json
+	$(PYTHON) flow/ooc_boxes.py --counts build/ooc/counts.json \
+	  --reference-a build/pnr/a/seed$(REFERENCE_SEED) --netlist-a build/synth/a/c2rx_top_a.json \
+	  --reference-b build/pnr/b/seed$(COMMITTED_SEED_b) --netlist-b build/synth/b/c2rx_top_b.json
 
 model:
 	bash formal/murphi/run.sh build/model

@@ -43,22 +43,22 @@ def target(nominal):
     return round(max(nominal * 4 / 3, STATED.get(nominal, 0.0)), 3)
 
 
-# core units: synthesis top, its region in flow/floorplan.py, the prefix
-# that turns its cell names into those of the full design, nominal clocks
+# core units: synthesis top, the prefix that turns its cell names into those
+# of the full design, nominal clocks; each unit is the scope of its own box
 CORE = {}
-CORE["decoder0"] = dict(top="ldpc_decoder", region="decoder0", variants="a",
+CORE["decoder0"] = dict(top="ldpc_decoder", variants="a",
                         rename={"": "u_core.g_decoder[0].u_decoder."}, clocks={"clk": 90.0})
-CORE["decoder1"] = dict(top="ldpc_decoder", region="decoder1", variants="a",
+CORE["decoder1"] = dict(top="ldpc_decoder", variants="a",
                         rename={"": "u_core.g_decoder[1].u_decoder."}, clocks={"clk": 90.0})
 for slice_number in range(6):
     CORE[f"slice{slice_number}"] = dict(
-        top="ooc_slice", region=f"slice{slice_number}", variants="ab", parameters={"SLICE": slice_number},
+        top="ooc_slice", variants="ab", parameters={"SLICE": slice_number},
         rename={"u_deinterleaver.": f"u_core.g_slice[{slice_number}].u_deinterleaver.",
                 "u_demap.": f"u_core.g_slice[{slice_number}].u_demap.",
                 "u_frame_in.": f"u_core.g_parser[{slice_number}].u_frame_in.",
                 "u_parser.": f"u_core.g_parser[{slice_number}].u_parser."},
         clocks={"clk": 100.0, "dec_clk": 90.0})
-CORE["merger"] = dict(top="merger", region="merger", variants="ab",
+CORE["merger"] = dict(top="merger", variants="ab",
                       rename={"": "u_core.u_merger."}, clocks={"clk": 100.0})
 
 CORE_SOURCES = ["flow/ecp5_blackbox.sv", "rtl/c2rx_pkg.sv", "rtl/gen/*.sv", "rtl/common/*.sv",
@@ -222,7 +222,8 @@ def clock_script(path, clocks, targets, plls):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None, box=None, regions=True):
+def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None, box=None, regions=True,
+          variant="a", count=None):
     os.makedirs(folder, exist_ok=True)
     script = os.path.join(folder, "clocks.py")
     targets = os.path.join(folder, "targets.json")
@@ -239,9 +240,13 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
     if regions:
         command += ["--pre-place", os.path.join(FLOW, "ooc_region.py"),
                     "--pre-route", os.path.join(FLOW, "ooc_check.py")]
-    environment = {"OOC_SCOPE": scope, "OOC_HARD_CELLS": hard}
+    environment = {"OOC_SCOPE": scope, "OOC_HARD_CELLS": hard, "OOC_VARIANT": variant}
     if box:
         environment["OOC_BOX"] = box
+    if count:
+        environment["OOC_COUNT"] = count
+        if os.path.exists(count):
+            os.remove(count)
     if lpf:
         command += ["--lpf", lpf, "--post-route", os.path.join(FLOW, "io_delays.py")]
         environment["IO_DELAYS"] = os.path.join(folder, "io_delays.txt")
@@ -251,6 +256,10 @@ def place(name, netlist, folder, seed, scope, hard, clocks, plls=False, lpf=None
         code = run(command, os.path.join(folder, "pnr.out"), environment, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return name, seed, None, f"nextpnr ran past {TIMEOUT} s"
+    if count:
+        if not os.path.exists(count):
+            return name, seed, None, f"nextpnr wrote no counts ({failure(folder)})"
+        return name, seed, json.load(open(count)), None
     if code != 0:
         return name, seed, None, f"nextpnr failed ({failure(folder)})"
     if not os.path.exists(report) or not os.path.exists(targets):
@@ -396,6 +405,8 @@ def main():
     parser.add_argument("--no-shell-regions", action="store_true",
                         help="places the shell-only build anywhere on the die, in the folder shell_anywhere")
     parser.add_argument("--timeout", type=int, default=TIMEOUT, help="seconds for each nextpnr run")
+    parser.add_argument("--count", help="writes the packed counts and locked sites of every unit to this file "
+                        "for flow/ooc_boxes.py, instead of placing")
     arguments = parser.parse_args()
     globals()["TIMEOUT"] = arguments.timeout
 
@@ -417,8 +428,9 @@ def main():
     shell_folder = os.path.join(work, "shell_anywhere" if arguments.no_shell_regions else "shell_a")
     jobs = [(name, variant) for name in names if name in CORE
             for variant in CORE[name]["variants"] if variant in arguments.variants]
-    rows, misses, io, reads = [], 0, {}, {}
+    rows, misses, io, reads, counts, fills = [], 0, {}, {}, {}, []
     shell_netlist = None
+    seeds = [arguments.seeds[0]] if arguments.count else arguments.seeds
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         synthesis = {pool.submit(synth_core, name, variant, work): (name, variant) for name, variant in jobs}
         if "shell" in names:
@@ -433,23 +445,32 @@ def main():
                 rows.append((label, "-", "-", None, None, f"synthesis failed: {error}"))
                 misses += 1
                 continue
-            for seed in arguments.seeds:
+            for seed in seeds:
                 folder = os.path.join(work, f"{name}_{variant}", f"seed{seed}")
                 if name == "shell":
                     shell_netlist = netlist
                     folder = os.path.join(shell_folder, f"seed{seed}")
+                count = os.path.join(work, f"{name}_{variant}", "count.json") if arguments.count else None
+                if name == "shell":
                     placements.append(pool.submit(place, label, netlist, folder, seed, "shell", hard["a"],
                                                   lpf_clocks(arguments.lpf), plls=True, lpf=arguments.lpf,
-                                                  regions=not arguments.no_shell_regions))
+                                                  regions=not arguments.no_shell_regions, count=count))
                 else:
-                    placements.append(pool.submit(place, label, netlist, folder, seed, CORE[name]["region"],
-                                                  hard[variant], CORE[name]["clocks"], box=arguments.box))
+                    placements.append(pool.submit(place, label, netlist, folder, seed, name, hard[variant],
+                                                  CORE[name]["clocks"], box=arguments.box, variant=variant,
+                                                  count=count))
         for future in concurrent.futures.as_completed(placements):
             label, seed, result, error = future.result()
             if error:
                 rows.append((label, "-", seed, None, None, error))
                 misses += 1
                 continue
+            if arguments.count:
+                counts[label] = result
+                continue
+            log = open(os.path.join(shell_folder if label == "shell" else
+                                    os.path.join(work, "_".join(label.lower().split())), f"seed{seed}", "pnr.out")).read()
+            fills += [f"{label:12s} seed {seed}  {line}" for line in re.findall(r"^ooc region \w+ \d.*$", log, re.MULTILINE)]
             found, missed = verdicts(label, seed, result)
             rows += found
             misses += missed
@@ -457,12 +478,23 @@ def main():
                 io[seed] = io_paths(os.path.join(shell_folder, f"seed{seed}", "io_delays.txt"))
                 reads[seed] = block_ram_reads(result[0], shell_netlist, result[1])
 
+    if arguments.count:
+        for label, _, seed, _, _, error in rows:
+            print(f"ooc: {label} seed {seed}: {error}")
+        if rows:
+            raise SystemExit(f"ooc: {len(rows)} units were not counted")
+        with open(arguments.count, "w") as handle:
+            json.dump(counts, handle, indent=1, sort_keys=True)
+        print(f"ooc: counts of {len(counts)} runs written to {arguments.count}")
+        return
+
     lines = [f"{'unit':12s} {'clock':34s} {'seed':>4s} {'fmax':>8s} {'target':>8s}  result"]
     for label, clock, seed, mhz, goal, status, *path in sorted(rows, key=lambda row: [str(field) for field in row[:3]]):
         shown = f"{mhz:8.2f}" if mhz is not None else f"{'-':>8s}"
         wanted = f"{goal:8.2f}" if goal is not None else f"{'-':>8s}"
         ending = f"  ({path[0]})" if path and path[0] else ""
         lines.append(f"{label:12s} {clock:34s} {seed!s:>4s} {shown} {wanted}  {status}{ending}")
+    lines += sorted(fills)
     for seed, worst in sorted(io.items()):
         lines.append(f"shell seed {seed}: longest routed net between an I/O cell and each region (ns)")
         for (unit, direction), (delay, net) in sorted(worst.items(), key=lambda item: str(item[0])):

@@ -9,7 +9,7 @@ from ooc_floorplan import HARD_TYPES, FloorplanError, boxes, cell_units, full_de
 
 scope = os.environ["OOC_SCOPE"]
 floorplan = load_floorplan(ctx)
-rectangles = boxes(floorplan, scope, os.environ.get("OOC_BOX"))
+rectangles = boxes(floorplan, scope, os.environ.get("OOC_VARIANT", "a"), os.environ.get("OOC_BOX"))
 units = cell_units(ctx, floorplan, scope)
 sites = full_design_sites(ctx, os.environ["OOC_HARD_CELLS"])
 

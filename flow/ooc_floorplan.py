@@ -6,7 +6,9 @@ import sys
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
 FLOORPLAN = os.path.join(FLOW, "floorplan.py")
+BOXES = os.path.join(FLOW, "ooc_boxes.tsv")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
+BOX_COLUMNS = ("unit", "variant", "x0", "y0", "x1", "y1", "lut", "ff", "sites", "fill", "hard", "carry", "centre")
 
 
 class FloorplanError(Exception):
@@ -104,13 +106,68 @@ def parse_box(text):
     return box
 
 
-def boxes(floorplan, scope, override=None):
+def read_boxes(path=BOXES):
+    # rows of the generated box table, keyed by unit and variant
+    rows = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                if tuple(fields) != BOX_COLUMNS:
+                    raise FloorplanError(f"{path}:{number}: header is not {' '.join(BOX_COLUMNS)}")
+                header = fields
+                continue
+            if len(fields) != len(BOX_COLUMNS):
+                raise FloorplanError(f"{path}:{number}: {len(fields)} fields, expected {len(BOX_COLUMNS)}")
+            row = dict(zip(BOX_COLUMNS, fields))
+            try:
+                for key in ("x0", "y0", "x1", "y1", "lut", "ff", "sites", "carry"):
+                    row[key] = int(row[key])
+                row["fill"] = float(row["fill"])
+                row["hard"] = None if row["hard"] == "-" else parse_box(row["hard"])
+                row["centre"] = tuple(float(value) for value in row["centre"].split(","))
+            except ValueError as error:
+                raise FloorplanError(f"{path}:{number}: {error}")
+            if (row["unit"], row["variant"]) in rows:
+                raise FloorplanError(f"{path}:{number}: {row['unit']} {row['variant']} is listed twice")
+            rows[(row["unit"], row["variant"])] = row
+    if not rows:
+        raise FloorplanError(f"{path} lists no box")
+    return rows
+
+
+def boxes(floorplan, scope, variant, override=None, path=BOXES):
     # the rectangle of every unit that this run constrains
-    if scope == "shell":
-        return {unit: floorplan["REGIONS"][unit] for unit in floorplan["SHELL_UNITS"]}
-    if scope not in floorplan["REGIONS"]:
-        raise FloorplanError(f"no region named {scope} in flow/floorplan.py")
-    return {scope: parse_box(override) if override else floorplan["REGIONS"][scope]}
+    table = read_boxes(path)
+    units = floorplan["SHELL_UNITS"] if scope == "shell" else (scope,)
+    found = {}
+    for unit in units:
+        if (unit, variant) not in table:
+            raise FloorplanError(f"{path} has no box for {unit} in variant {variant}")
+        row = table[(unit, variant)]
+        found[unit] = (row["x0"], row["y0"], row["x1"], row["y1"])
+    if override:
+        if scope == "shell":
+            raise FloorplanError("a box override needs a single unit")
+        found[scope] = parse_box(override)
+    return found
+
+
+def hard_units(context, floorplan, scope):
+    # the unit of every block RAM and multiplier of this run
+    units = floorplan["attribute"]()[0] if scope == "shell" else {}
+    owners = {}
+    for name, cell in context.cells:
+        if cell.type not in HARD_TYPES:
+            continue
+        if scope != "shell":
+            owners[name] = scope
+        elif units[name] in floorplan["SHELL_UNITS"]:
+            owners[name] = units[name]
+    return owners
 
 
 def cell_units(context, floorplan, scope):

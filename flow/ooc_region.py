@@ -1,20 +1,24 @@
-# nextpnr pre-place hook of flow/ooc.py: the region of one unit (OOC_SCOPE
-# names it in flow/floorplan.py) or those of the shell units (OOC_SCOPE=shell),
-# and the block RAMs and multipliers locked to the sites that floorplan.py
-# picks for the whole design listed in OOC_HARD_CELLS. OOC_BOX replaces the
-# unit's rectangle (x0,y0,x1,y1) for the flow tests.
+# nextpnr pre-place hook of flow/ooc.py: the box of one unit (OOC_SCOPE names
+# it) or those of the shell units (OOC_SCOPE=shell) from flow/ooc_boxes.tsv for
+# the variant OOC_VARIANT, and the block RAMs and multipliers locked to the
+# sites that floorplan.py picks for the whole design listed in OOC_HARD_CELLS.
+# OOC_BOX replaces the unit's rectangle (x0,y0,x1,y1) for the flow tests, and
+# OOC_COUNT names a file for the packed counts and locked sites, written
+# instead of placing, from which flow/ooc_boxes.py sizes the boxes.
 import collections
+import json
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ooc_floorplan import HARD_TYPES, FloorplanError, boxes, carry_lengths, cell_units, full_design_sites, load_floorplan
+from ooc_floorplan import (HARD_TYPES, FloorplanError, boxes, carry_lengths, cell_units, full_design_sites,
+                           hard_units, load_floorplan)
 from shell_place_dump import carry_in, parameter
 
 scope = os.environ["OOC_SCOPE"]
+variant = os.environ.get("OOC_VARIANT", "a")
 floorplan = load_floorplan(ctx)
 floorplan["check_regions"]()
-rectangles = boxes(floorplan, scope, os.environ.get("OOC_BOX"))
 
 # block RAMs and multipliers
 sites = full_design_sites(ctx, os.environ["OOC_HARD_CELLS"])
@@ -27,12 +31,29 @@ for name, cell in ctx.cells:
     cell.setAttr("BEL", sites[name])
     locked += 1
 
-# logic, after a count against each rectangle
+# packed counts
 units = cell_units(ctx, floorplan, scope)
 count = collections.defaultdict(collections.Counter)
 for name, unit in units.items():
     count[unit][ctx.cells[name].type] += 1
 chains = carry_lengths(ctx, units)
+owners = hard_units(ctx, floorplan, scope)
+held = collections.defaultdict(list)
+for name, unit in owners.items():
+    location = ctx.getBelLocation(sites[name])
+    held[unit].append((location.x, location.y, name))
+
+if os.environ.get("OOC_COUNT"):
+    counts = {}
+    for unit in sorted(set(count) | set(held)):
+        counts[unit] = {"lut": count[unit]["TRELLIS_COMB"], "ff": count[unit]["TRELLIS_FF"],
+                        "carry": chains.get(unit, 0), "hard": sorted(held[unit])}
+    with open(os.environ["OOC_COUNT"], "w") as handle:
+        json.dump(counts, handle, indent=1)
+    raise SystemExit(f"ooc region: counts of {len(counts)} units written, placement not started")
+
+# logic, after a count against each rectangle
+rectangles = boxes(floorplan, scope, variant, os.environ.get("OOC_BOX"))
 overfull = []
 for unit, (x0, y0, x1, y1) in rectangles.items():
     slots = 8 * floorplan["logic_tiles"](x0, y0, x1, y1)
@@ -44,6 +65,10 @@ for unit, (x0, y0, x1, y1) in rectangles.items():
         overfull.append(f"region {unit} has {slots} LUT and FF sites for {used} cells")
     if -(-chain // 8) >= x1 - x0 + 1:
         overfull.append(f"region {unit} is {x1 - x0 + 1} tiles wide for a carry chain of {chain} LUT cells and its start")
+    outside = [name for x, y, name in held[unit] if not (x0 <= x <= x1 and y0 <= y <= y1)]
+    if outside:
+        overfull.append(f"region {unit} does not hold the site of {len(outside)} of its block RAMs and "
+                        f"multipliers, first {outside[0]}")
     ctx.createRectangularRegion(unit, x0, y0, x1, y1)
 
 # every region is reported before the first refusal

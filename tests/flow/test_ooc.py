@@ -51,7 +51,7 @@ def place(small_unit, box=None, hooks=("ooc_region.py", "ooc_check.py"), placer=
 def test_unit_inside_its_region(small_unit):
     result = place(small_unit)
     assert result.returncode == 0, result.stderr[-3000:]
-    assert "ooc region slice0 21 71 38 93" in result.stdout
+    assert "ooc region slice0 21 58 37 85" in result.stdout
     assert "1 block RAMs and multipliers locked" in result.stdout
     assert "cells inside their regions" in result.stdout
 
@@ -78,6 +78,26 @@ def test_cells_off_their_region_fail(small_unit):
     assert "cells off their region or site" in result.stderr
 
 
+def test_box_without_the_block_ram_site_fails(small_unit):
+    # room enough for the cells, but the block RAM is locked far from the box
+    result = place(small_unit, box="2,2,20,20")
+    assert result.returncode != 0
+    assert "region slice0 does not hold the site of 1 of its block RAMs and multipliers" in result.stderr
+
+
+def test_count_mode_writes_counts_and_stops(small_unit, tmp_path):
+    work, netlist, hard, clocks = small_unit
+    counts = tmp_path / "count.json"
+    command = ["nextpnr-ecp5", *ooc.DEVICE, "--json", str(netlist), "--out-of-context", "--placer", "heap",
+               "--pre-pack", str(clocks), "--pre-place", str(ROOT / "flow" / "ooc_region.py")]
+    environment = {**os.environ, "TMPDIR": "/tmp", "OOC_SCOPE": "slice0", "OOC_HARD_CELLS": str(hard),
+                   "OOC_COUNT": str(counts)}
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600, env=environment)
+    assert result.returncode != 0 and "placement not started" in result.stderr
+    found = json.loads(counts.read_text())["slice0"]
+    assert found["ff"] > 0 and found["carry"] >= 32 and len(found["hard"]) == 1
+
+
 def test_bad_box_fails(small_unit):
     result = place(small_unit, box="38,71,21,93")
     assert result.returncode != 0
@@ -101,7 +121,7 @@ def test_place_with_and_without_regions(small_unit, tmp_path, regions):
                                           {"clk": 100.0}, regions=regions)
     assert error is None, error
     log = (tmp_path / "pnr.out").read_text()
-    assert ("ooc region slice0 21 71 38 93" in log) == regions
+    assert ("ooc region slice0 21 58 37 85" in log) == regions
     assert ("cells inside their regions" in log) == regions
     rows, misses = ooc.verdicts(name, seed, result)
     assert [row[1] for row in rows] == ["clk"] and rows[0][3] is not None
