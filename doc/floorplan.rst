@@ -13,13 +13,53 @@ the HyperRAM at the top left of centre (x 20 and 49 to 65), the RGMII port
 at the top right of centre (x 71 to 110), the timestamp pins on the left
 (y 20 and 47) and the SPI port at the bottom right (x 107 to 116).
 
-Regions
--------
+At full size two things are locked, and nothing else. Every block RAM and
+multiplier is locked to a site chosen per unit (``flow/floorplan.py``, run by
+``flow/pnr.sh`` with ``FLOORPLAN=1``), and every shell cell is locked to the
+site that it has in the reference run (``flow/shell_lock.py``). The logic of
+the core is placed freely by timing-driven placement around its locked
+memories. The unit rectangles below choose the memory sites and constrain no
+logic cell at full size.
+
+Block RAM and multiplier sites
+------------------------------
 
 ``flow/floorplan.py`` gives every unit one rectangle of logic tiles. The
-rectangles do not overlap and together cover every logic tile. The shell's
-rectangles are the same in both variants, and the core's fill the rest of the
-die.
+rectangles do not overlap and together cover every logic tile. A unit's block
+RAMs are locked to sites in the block RAM rows inside its rectangle or along
+its top and bottom edges. A row along an edge is shared with the rectangle on
+its other side, so the units with least spare take their sites first, and
+each unit takes the sites that fewest other units can use. A decoder keeps to
+rows 22 and 46, with APP word k and Q buffer word k in the same column of the
+two rows, so that a lane's two memories lie one above the other. The six
+demapper multipliers are locked to the free multiplier site nearest the centre
+of their slice's rectangle, on row 58.
+
+=============  ================  =======================================
+Unit           Tiles (x, y)      Block RAM and multiplier sites
+=============  ================  =======================================
+link0 to 5     2-13, 113-124     none
+hyperram       40-75, 2-21       1 on row 22
+mac            76-124, 2-21      4 on row 22
+regs           39-116, 83-93     1 on row 82
+timestamp      117-124, 83-93    none
+merger         2-39, 2-21        4 on row 22
+decoder0       14-62, 23-69      31 on rows 22 and 46, left of the spine
+decoder1       63-112, 23-69     31 on rows 22 and 46, right of the spine
+slice1         2-20, 71-93       16 on rows 70 and 82, 1 multiplier
+slice0         21-38, 71-93      as slice1
+slice2         39-59, 71-81      as slice1
+slice5         60-80, 71-81      as slice1
+slice3         81-101, 71-81     as slice1
+slice4         102-124, 71-81    as slice1
+=============  ================  =======================================
+
+The link rectangles are 23-33, 35-45 and 47-69 in y on each side (links 1,
+0 and 2 on the left, 4, 3 and 5 on the right). The block RAM budget sets the
+plan. The design uses 168 of 208 sites. A slice needs 16 (13 for the
+deinterleaver, 1 for the bit deinterleaver and 2 for the parser), which is 8
+columns of rows 70 and 82, so the six slices fill the width of the slice band,
+and the register file takes only the rows below row 82.
 
 A packed cell belongs to a unit as follows. Flip-flops, LUT RAMs and block RAMs
 take the unit of their names, which Yosys derives from the registers and
@@ -27,168 +67,113 @@ memories of the RTL. A register whose source file belongs to one unit only
 (``SOURCE_UNITS``, for example ``spi_regs.sv`` for the register file) takes that
 unit instead, because Yosys often names a register after the port of the unit
 that it feeds. A cluster that the packer built (a LUT with its flip-flop, a
-LUT RAM) takes the unit of most of its registers and memories, so that it is
-never split over two regions. A LUT is named after one of its nets, often an
-input from another unit, so a LUT or carry chain without a register takes the
-unit of most of the logic that it feeds. The event selects of the register
-file therefore stay with the register file although they carry the names of
-the link events. Cells that belong to no unit (1,085 LUTs in variant A, most
-of them the relay stages of the parser record buses, the shell's boundary
-registers and event pulses) are left free.
+LUT RAM) takes the unit of most of its registers and memories. A LUT is named
+after one of its nets, often an input from another unit, so a LUT or carry
+chain without a register takes the unit of most of the logic that it feeds.
+Cells of no unit (1,085 LUTs in variant A, most of them the relay stages of
+the parser record buses) are left free.
 
-The die is cut into three bands along the block RAM rows:
+Shell placement
+---------------
 
-* The top band (y 2 to 21) holds the HyperRAM controller and the MAC beside
-  banks 0 and 1, and the merger to their left.
-* The decoder band (y 23 to 69) holds the two decoders, left and right of the
-  centre, on block RAM rows 22 and 46, and the link receivers in blocks of 12
-  columns at both sides.
-* The slice band (y 71 to 93) holds the six slices on rows 70 and 82, and
-  below row 82 the register file and the timestamp beside bank 4.
+The reference run (variant A on its committed seed 1) places the shell with
+the rest of the design, and ``flow/shell_place_dump.py`` writes the site of
+every shell cell. Every other full-size run, variant B included, locks each
+shell cell to that site before placement, together with the constant driver
+that the packer pairs with a shell flip-flop. ``flow/compare_shell.py`` fails
+on any shell cell placed elsewhere. The I/O-facing registers of the links,
+the HyperRAM and RGMII sit in their I/O cells, so their timing does not
+depend on the fabric placement.
 
-=============  ================  =======================================
-Unit           Tiles (x, y)      Beside
-=============  ================  =======================================
-link1          2-13, 23-33       bank 7, data pin at y 35
-link0          2-13, 35-45       bank 7
-link2          2-13, 47-69       bank 6
-link4          113-124, 23-33    bank 2, data pin at y 35
-link3          113-124, 35-45    bank 2
-link5          113-124, 47-69    bank 3
-hyperram       40-75, 2-21       bank 0
-mac            76-124, 2-21      bank 1
-regs           39-116, 83-93     bank 4 (SPI, interrupt, reset, LEDs)
-timestamp      117-124, 83-93    bank 4, beside the register file
-merger         2-39, 2-21        top left
-decoder0       14-62, 23-69      rows 22 and 46, left of the spine
-decoder1       63-112, 23-69     rows 22 and 46, right of the spine
-slice1         2-20, 71-93       rows 70 and 82
-slice0         21-38, 71-93      rows 70 and 82
-slice2         39-59, 71-81      rows 70 and 82
-slice5         60-80, 71-81      rows 70 and 82
-slice3         81-101, 71-81     rows 70 and 82
-slice4         102-124, 71-81    rows 70 and 82
-=============  ================  =======================================
+The timestamp's pins (the broadcast output in bank 7 and the 27 MHz
+reference in bank 6) are on the left, but its rectangle lies beside the
+register file, because the register file drives the timestamp's command
+register through logic that the packer pairs with a timestamp flip-flop. The
+broadcast output runs at 27 MHz, so its route to the left edge (8.0 to
+8.6 ns) is of no concern.
 
-The timestamp's own pins (the broadcast output in bank 7 and the 27 MHz
-reference in bank 6) are on the left. Its region is placed beside the register
-file instead, because the register file drives its command register through
-logic that the packer pairs with a timestamp flip-flop, and that path crosses
-the die twice when the two lie apart (core_clk 73 to 77 MHz in the shell-only
-build). The broadcast output runs at 27 MHz, so its route to the left edge
-(8.0 to 8.6 ns) is of no concern.
+Placement at full size
+----------------------
 
-Shell regions
--------------
+Neither placer of nextpnr 0.11.1 legalised the full design with the
+rectangles as constraints on the logic (``runs/pnr_a.md``, runs 23, 24 and 26,
+and three sizings in ``runs/pnr_regions.md``). The static placer ignores
+regions in global placement and enforces them only when it legalises, and the
+heap placer failed on the fullest rectangles. The locked memories draw each
+unit's logic towards its rectangle, and ``flow/region_check.py`` reports after
+placement the share of each unit's logic cells inside it. In the reference run
+of release 1.1:
 
-The shell's regions are sized from the packed cells of the shell-only build
-(``flow/ooc.py --only shell``) and checked by it: every shell cell must lie
-inside its rectangle after placement. The heap placer of nextpnr 0.11.1 does
-not legalise the shell units near the die's average fill. The HyperRAM
-controller failed at 62% and 78% of its region, and a link receiver at 51% and
-70%, on a reset synchronizer flip-flop that found no legal site. The shell
-units have many clocks and resets, and a slice holds flip-flops of one clock,
-one set or reset and one clock enable only. The HyperRAM controller and the MAC
-are therefore given about half fill, and the link receivers about a third.
-The register file, with one clock, legalises at 70 to 80%.
+=============  ======  ======  =====  ==========
+Unit           LUT     FF      EBR    Inside
+=============  ======  ======  =====  ==========
+decoder0       10,872  9,541   31     86.7%
+decoder1       10,871  9,541   31     77.1%
+merger         5,552   3,180   4      69.6%
+slice0 to 5    2,495   2,019   16     39 to 63%
+               to      to
+               2,504   2,089
+mac            2,410   3,723   4      77.9%
+hyperram       2,850   1,787   1      65.8%
+regs           6,547   4,218   1      10.4%
+links          255     357     0      0 to 0.2%
+               to 260  to 359
+timestamp      333     391     0      0%
+=============  ======  ======  =====  ==========
 
-A region must also be wider than the unit's longest carry chain, which runs
-along x, eight LUTs to a tile. The timestamp's 48-bit counters make chains of
-52 LUTs (7 tiles), and the heap placer searched without end in regions 4 and 6
-tiles wide. ``flow/ooc_region.py`` refuses such a region before placement, and
-it gives the start of every chain a region narrowed by that length, because
-nextpnr keeps only the start of a chain inside a region.
+``FLOORPLAN_REGIONS=all`` (or ``shell``) applies the rectangles as
+constraints for an experiment. No release run sets it.
 
-Fill of the shell regions in the shell-only build (variant A's netlists for
-the block RAM sites):
+Out-of-context boxes
+--------------------
 
-=============  ========  ======  ======  ======  =================
-Unit           Tiles     LUT     FF      Fill    Longest chain
-=============  ========  ======  ======  ======  =================
-link0 to 5     132-264   255-258 357-359 17-34%  12 LUTs
-hyperram       684       2,852   1,787   52%     24 LUTs
-mac            931       2,613   3,610   48%     36 LUTs
-regs           858       4,776   2,792   70%     36 LUTs
-timestamp      88        332     391     56%     52 LUTs
-=============  ========  ======  ======  ======  =================
+Each unit is also timed alone at a third above its clock (``make ooc``,
+``flow/ooc.py``). These runs use boxes of their own, which serve that timing
+only and play no part at full size. Every core unit (slice0 to 5, decoder0 and
+1, merger) has one box per variant, and the shell units have one box each for
+the shell-only build. The boxes are kept in ``flow/ooc_boxes.tsv``, which
+``flow/ooc_boxes.py`` generates (``make ooc-boxes``) from the packed counts of
+``flow/ooc.py --count`` and the routed reference runs (variant A seed 1,
+variant B seed 4), so that ``make ooc`` needs no routed run.
 
-Block RAMs and multipliers
---------------------------
+A box is sized and placed by these rules, which ``tests/flow/test_ooc_boxes.py``
+checks on every row:
 
-A unit's block RAMs are locked to sites in the block RAM rows inside its
-rectangle or along its top and bottom edges. A row along an edge is shared
-with the region on its other side, so the units with least spare take their
-sites first, and each unit takes the sites that fewest other units can use.
-A decoder's APP word k and Q buffer word k take the same column in its two
-rows, so that a lane's two memories are one above the other. The six
-demapper multipliers are locked to the free multiplier site nearest the
-centre of their slice's region.
+* Its fill, the larger count of packed LUTs or flip-flops over eight times its
+  logic tiles, lies between 70 and 75%. A box that must span the unit's
+  locked sites may be emptier, but then it is exactly their bounding box.
+* It holds every block RAM and multiplier site of the unit, as locked at full
+  size for the same variant.
+* It is at least four tiles wider than the unit's longest carry chain, which
+  runs along x, eight LUTs to a tile.
+* It lies within the die's logic tiles.
 
-The block RAM budget sets the plan. The design uses 188 of 208 sites, so
-only 20 may lie unused inside the regions, and a region that needs few block
-RAMs must not enclose a block RAM row. The three bands follow from that:
-every region of the top band, of the link blocks and below row 82 touches a
-block RAM row only at its edge, and the rows that it does not use go to the
-regions on its other side. The link blocks leave row 46 between them, but its
-9 sites at x 2 to 13 and 113 to 124 lie outside every region that holds block
-RAMs and stay unused, which leaves 11 spare sites. A slice needs 16 sites (13
-for the deinterleaver, 1 for the bit deinterleaver and 2 for the parser),
-which is 8 columns of rows 70 and 82, about 18 tiles wide. The six slices
-therefore fill the width of the slice band, and the register file can take
-only the rows below row 82, never row 82 itself.
+A core unit's box is centred as near as the rules allow on the median tile of
+the unit's logic cells in the reference run of its variant. The tile dump of
+that run (``unit_map.txt``) groups the slices by side, so each line is named
+from the packed cell list of the same netlist, whose order is the dump's
+order (``flow/cell_order.py``), and every line's group must match its name.
+Core boxes may overlap each other and the full-size rectangles, because each
+run places one unit.
 
-Placement
----------
+The shell units share the shell-only build, so their boxes must not overlap.
+Each is sized from that build's packed counts and centred on its full-size
+rectangle, beside its pins. The cells of no unit are held to the logic sites
+outside the shell's boxes, because nextpnr's annealing after the heap placer
+moves a cell into an occupied site without testing the region of the cell
+that it displaces.
 
-Neither placer of nextpnr 0.11.1 finished with the regions as constraints on
-the full design (``runs/pnr_a.md``, runs 23, 24 and 26). The static placer
-ignores regions in global placement and enforces them only when it
-legalises, by a random search outward from each cell's solver position, and
-the heap placer did not finish its first iteration. In the full design the
-regions therefore act through the locked block RAMs and multipliers, which
-draw each unit's logic towards its rectangle, and ``flow/region_check.py``
-reports after placement the share of each unit's cells that lie inside it.
-``FLOORPLAN_REGIONS=all`` (or ``shell``) applies them as constraints for an
-experiment.
+A slice packs to 2,526 LUTs (2,516 in variant B), which needs 3,368 sites at
+75%, or 421 tiles. Its 16 block RAMs span rows 70 and 82 and its multiplier
+row 58, so the box runs from y 58 to 83 or 85 and is 17 to 19 tiles wide.
+Slice5's sites span 21 columns, and its box is their bounding box at 68% fill.
+A decoder packs to 10,889 LUTs, 1,815 tiles at 75%, and its block RAMs span 48
+columns of rows 22 and 46, so its box is 49 to 55 tiles wide and reaches
+y 57 to 60.
 
-The shell-only build applies the shell's regions as constraints to the logic
-cells, and leaves the I/O cells on their pins. The annealing refinement that
-follows the heap placer moves a cell into an occupied site without testing the
-region of the cell that it displaces, which pushed 37 to 55 shell cells out of
-their regions on seeds 1 to 4. The cells of no unit are therefore held to the
-logic sites outside the shell's rectangles during that build. After placement
-``flow/ooc_check.py`` fails the run if any shell cell lies outside its
-rectangle.
-
-Fill
-----
-
-The fill of a region is its larger count of LUTs or flip-flops over eight
-times its tiles. The figures below come from the floorplan report
-(``FLOORPLAN_REPORT`` with ``FLOORPLAN_DRY=1``) on the netlists of
-``make synth-a synth-b`` at the RTL of this floorplan, which pack to 66,141
-logic cells in variant A (79.1%) and 67,396 in variant B (80.6%).
-
-=============  ========  ===========  ========  ===========  ========
-Unit           Tiles     LUT A        Fill A    LUT B        Fill B
-=============  ========  ===========  ========  ===========  ========
-link0 to 5     132-264   255-258      17-34%    255-258      17-34%
-hyperram       684       2,853        52%       2,852        52%
-mac            931       2,613        48%       2,613        48%
-regs           858       4,775        70%       4,775        70%
-timestamp      88        332          56%       332          56%
-merger         722       5,337        92%       6,668        115%
-decoder0       2,156     16,413       95%       16,383       95%
-decoder1       2,200     16,397       93%       16,555       94%
-slice0, 1      396-418   2,468-2,470  74-78%    2,462-2,499  74-79%
-slice2 to 5    231-253   2,445-2,474  122-134%  2,439-2,487  121-135%
-whole die      10,455    66,141       79%       67,396       81%
-=============  ========  ===========  ========  ===========  ========
-
-The shell's regions hold their units, at the same fill in both variants. At
-79% over the whole die, the shell's regions at about half fill leave the core
-too little room. The merger, the decoders and the four slices beside and above
-the register file are over their regions, and the core's regions will be sized
-again from the next core netlist, whose decoders are expected to be about
-11,000 cells smaller. Their block RAMs still find sites inside their
-rectangles in both variants, which the pre-place script checks.
+``flow/ooc_region.py`` refuses a box with fewer sites than the unit's cells,
+narrower than its longest carry chain, or without one of its locked sites,
+before placement starts. It gives the start of every carry chain a box
+narrowed by the chain's length, because nextpnr keeps only the start of a
+chain inside a region. After placement ``flow/ooc_check.py`` fails the run if
+any cell lies outside its box or any block RAM or multiplier is off its site.

@@ -1002,9 +1002,9 @@ built figures are the synthesis counts of ``make ci``. The demappers use one
 Floorplan
 ---------
 
-Every unit has a rectangular region, its block RAMs and multipliers are
-locked to sites inside or along the edge of it, and the shell's placement
-is made once on variant A and reproduced in every other run
-(``flow/shell_lock.py``). The regions, the block RAM plan, their fill and
-how the placers treat them are in ``doc/floorplan.rst``.
+At full size every block RAM and multiplier is locked to a site chosen from
+its unit's rectangle, and the shell's placement is made once on variant A and
+reproduced in every other run (``flow/shell_lock.py``). The core's logic is
+placed freely. The rectangles, the block RAM plan and the out-of-context boxes,
+which serve unit timing only, are in ``doc/floorplan.rst``.
 

@@ -14,8 +14,8 @@ capture clock ``cap_clk`` on a primary clock net. The data pin passes through a
 ``DELAYG`` and is sampled by an ``IDDRX1F`` in the I/O cell. ``Q0`` holds the bit sampled
 on the rising edge, which is the earlier bit of the pair, and ``Q1`` the bit sampled on
 the following falling edge. Both outputs are registered once more in the fabric, so the
-only net that leaves the I/O cell ends in a flip-flop, and the unit's floorplan region
-places that flip-flop beside the pin.
+only net that leaves the I/O cell ends in a flip-flop, whose routed delay is part of the
+link clock's figure in every routed run.
 
 ``link_deframer`` applies the lock rule of the specification (Link alignment) to two
 line bits per ``cap_clk`` cycle. It shifts the bits into a 42-bit window, so every

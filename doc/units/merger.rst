@@ -494,8 +494,8 @@ release and not per slice: the release time and the catch-up limit in the
 fourth stage, the gap marks after the take. The pair order is formed for
 k < m only, and the hold test and the gap-mark offer each use one comparator
 shared by the slices. The figures below come from ``python3 flow/ooc.py
---only merger``, which synthesizes the merger alone with the comparison map
-and places it in its region.
+--only merger`` at the time, which synthesized the merger alone with the
+comparison map and placed it in an out-of-context region of 8,056 sites.
 
 =================================  =========  =========
 Resource                           Variant A  Variant B
@@ -506,7 +506,7 @@ TRELLIS_DPR16X4                    24         24
 Flip-flops                         2,961      3,395
 DP16KD                             4          4
 LUT cells after packing            5,326      6,659
-Fill of the region (8,056 sites)   66.1%      82.7%
+Fill of that region                66.1%      82.7%
 =================================  =========  =========
 
 Protocol models

@@ -115,13 +115,13 @@ The widest reset nets of variant A before and after:
      709  u_core.rst_n_LUT4_D_Z  (core other 696, parser 6, slice 6, merger 1)
      701  u_shell.core_rst_n_LUT4_D_Z  (shell other 505, regs 144, hyperram 27, mac 14)
 
-The 2,525 are the merger's own copy, inside its region, and the 792 the register
+The 2,525 are the merger's own copy, whose loads are all in the merger, and the 792 the register
 file's copy, most of them configuration registers whose reset values the register map
 states. The remaining core and shell nets drive the boundary registers and relays of
 `c2rx_core` and `c2rx_shell`, most of them data, which this change did not touch.
 
 The asynchronous reset pins fell by a third, and the widest reset net that spans
-regions now has 709 loads against 5,464. The packed logic cells fell by only 277 in
+units now has 709 loads against 5,464. The packed logic cells fell by only 277 in
 variant A and 320 in B, and the slices that the flip-flops need did not fall, because a
 register that loses its reset keeps its flip-flop and its clock enable, and Yosys maps a
 constant load of a now reset-free register (a CRC or a byte default cleared at a packet
