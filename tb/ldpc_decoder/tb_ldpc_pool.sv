@@ -7,7 +7,7 @@ module tb_ldpc_pool;
 
   localparam realtime PERIOD = 1000.0 / 90.0;
   localparam int WORDS_IN = LDPC_COLUMNS;
-  localparam int DRAIN_CYCLES = 8 * 7200 + 20000;
+  localparam int DRAIN_CYCLES = 16 * 7200 + 20000;
   localparam int SYNC_CYCLES = 4;
 
   logic clk = 1'b0;
@@ -71,6 +71,7 @@ module tb_ldpc_pool;
   event_t      events [$];
   figures_t    figures [5][5];
   int          offsets [3];
+  int          credit_cap;
   logic [63:0] output_words [$];
   int          output_start [int];
   int          output_length [int];
@@ -121,6 +122,7 @@ module tb_ldpc_pool;
     output_length.delete();
     foreach (figures[c, r]) figures[c][r].given = 1'b0;
     offset_given = '{default: 1'b0};
+    credit_cap = -1;
     id = -1;
     key = -1;
     words = 0;
@@ -131,6 +133,7 @@ module tb_ldpc_pool;
       line_number++;
       if (line.len() < 2 || line[0] == "#") continue;
       case (line[0])
+        "C": if ($sscanf(line, "C %d", credit_cap) != 1 || credit_cap < 0) case_error(line_number, "bad C line");
         "P": begin
           if ($sscanf(line, "P %d %d %d %d %d %d", constellation, rate, values[0], values[1], values[2], values[3]) != 6
               || constellation < 0 || constellation > 4 || rate < 0 || rate > 4)
@@ -211,6 +214,7 @@ module tb_ldpc_pool;
     $fclose(fd);
     if (!offset_given[0] || !offset_given[1] || !offset_given[2]) case_error(line_number, "an S line per slice is needed");
     if (events.size() == 0) case_error(line_number, "no events");
+    if (credit_cap < 0) case_error(line_number, "no C line");
   endtask
 
   // the case must have been written for the figures that the decoder takes from the table package
@@ -241,7 +245,9 @@ module tb_ldpc_pool;
                       case_name, c, r, ldpc_tables_pkg::ITERATION_CYCLES[r], ldpc_tables_pkg::iteration_ceiling(4'(c), 4'(r)),
                       cycles_per_iteration(c, r), most_iterations(c, r)));
     end
-    check(ldpc_tables_pkg::CREDIT_MAX == 800, $sformatf("CREDIT_MAX is %0d", ldpc_tables_pkg::CREDIT_MAX));
+    check(ldpc_tables_pkg::CREDIT_MAX == credit_cap,
+          $sformatf("%s: written for a credit cap of %0d, the table package gives %0d", case_name, credit_cap,
+                    ldpc_tables_pkg::CREDIT_MAX));
     foreach (events[index])
       if (events[index].kind == "F") begin
         frame_t frame;

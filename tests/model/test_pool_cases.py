@@ -20,14 +20,16 @@ FRAME_EVENTS = ("F", "A", "T", "N", "Z")
 
 
 def read_case(lines):
-    case = {"figures": {}, "offsets": {}, "frames": {}, "outputs": {}, "events": {0: [], 1: [], 2: []}}
+    case = {"cap": None, "figures": {}, "offsets": {}, "frames": {}, "outputs": {}, "events": {0: [], 1: [], 2: []}}
     frame = output = None
     for number, line in enumerate(lines, 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         kind, values = fields[0], fields[1:]
-        if kind == "P" and len(values) == 6:
+        if kind == "C" and len(values) == 1:
+            case["cap"] = int(values[0])
+        elif kind == "P" and len(values) == 6:
             numbers = [int(v) for v in values]
             case["figures"][tuple(numbers[:2])] = pool_reference.Figures(*numbers[2:])
         elif kind == "S" and len(values) == 2:
@@ -119,7 +121,8 @@ def load(path):
 def test_the_cases_are_there():
     names = {os.path.basename(p) for p in case_paths()}
     for name in ("converge_seed1", "converge_seed2", "failing_slice_0", "failing_slice_2", "mode_changes",
-                 "dropped_idle", "dropped_queued", "refused", "reset", "credit_clear", "clear_in_frame"):
+                 "dropped_idle", "dropped_queued", "refused", "reset", "credit_clear", "clear_in_frame",
+                 "ladder_a", "ladder_b", "ladder_c", "burst_full_credit", "mode_change_full_credit"):
         assert f"{name}.pool" in names
 
 
@@ -127,6 +130,7 @@ def test_the_cases_are_there():
 def test_case_matches_the_reference(path):
     case = load(path)
     assert sorted(case["offsets"]) == [0, 1, 2]
+    assert case["cap"] == pool_reference.CREDIT_MAX
     assert expectation_errors(case) == []
 
 
@@ -167,8 +171,8 @@ def test_a_changed_expectation_is_seen():
     assert len(errors) == 1 and errors[0].startswith("slice 1 frame 0")
 
 
-def test_a_cap_of_801_is_seen_in_the_cases():
-    assert any(expectation_errors(load(path), cap=801) for path in case_paths())
+def test_a_cap_one_above_is_seen_in_the_cases():
+    assert any(expectation_errors(load(path), cap=pool_reference.CREDIT_MAX + 1) for path in case_paths())
 
 
 def test_the_planted_case_differs_in_one_frame():

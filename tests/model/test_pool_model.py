@@ -82,7 +82,11 @@ def test_case_streams_agree(path, figures):
         assert model_stream(stream) == reference_stream(stream, figures), f"slice {slice_index}"
 
 
-@pytest.mark.parametrize("path", [p for p in CASES if "converge" in p], ids=os.path.basename)
+FRAME_STREAMS = ("converge", "ladder", "burst", "full_credit")
+
+
+@pytest.mark.parametrize("path", [p for p in CASES if any(name in os.path.basename(p) for name in FRAME_STREAMS)],
+                         ids=os.path.basename)
 def test_model_decodes_the_case_frames_as_the_reference(path):
     case = load(path)
     for slice_index, events in case["events"].items():
@@ -101,4 +105,4 @@ def test_model_decodes_the_case_frames_as_the_reference(path):
 
 def test_a_wrong_cap_is_seen(figures):
     stream = random_stream(0, figures)
-    assert model_stream(stream) != reference_stream(stream, figures, cap=801)
+    assert model_stream(stream) != reference_stream(stream, figures, cap=pool_reference.CREDIT_MAX + 1)
