@@ -8,10 +8,11 @@ module tb_ldpc_load;
   localparam realtime PERIOD = 1000.0 / 90.0;
   localparam int WORDS_IN = LDPC_COLUMNS;
   localparam int MAX_FRAMES = 16;
+  localparam int MAX_ORDER = 64;
 
   // every slot may still hold a frame at its cap of one 4096-QAM frame period
   // when the last word goes in
-  localparam int DRAIN_CYCLES = 8 * 7200 + 20000;
+  localparam int DRAIN_CYCLES = 16 * 7200 + 20000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -86,6 +87,12 @@ module tb_ldpc_load;
   int     pool [3][MAX_FRAMES];
   int     pool_size [3];
 
+  // with Q lines each slice sends its own list of frames, whose results depend on
+  // the credit that the slice's earlier frames left
+  int     frame_order [3][MAX_ORDER];
+  int     order_size [3];
+  bit     ordered;
+
   function automatic int info_words(input logic [3:0] rate);
     return (LDPC_COLUMNS - block_rows(rate)) * LDPC_Z / 64;
   endfunction
@@ -113,7 +120,11 @@ module tb_ldpc_load;
     bit     saturated_given;
 
     frames.delete();
-    for (int s = 0; s < 3; s++) plan_given[s] = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      plan_given[s] = 1'b0;
+      order_size[s] = 0;
+    end
+    ordered = 1'b0;
     saturated_given = 1'b0;
     fd = $fopen(path, "r");
     if (fd == 0) case_error(path, 0, "cannot open");
@@ -156,6 +167,17 @@ module tb_ldpc_load;
           if ($sscanf(line, "E %d %d", frame.iterations, ok_field) != 2) case_error(path, line_number, "bad E line");
           frame.ok = ok_field != 0;
         end
+        "Q": begin
+          int index;
+          if (open_frame) finish_frame(frame, path, line_number);
+          open_frame = 1'b0;
+          if ($sscanf(line, "Q %d %d", slice, index) != 2 || slice < 0 || slice > 2 || index < 0
+              || index >= frames.size() || order_size[slice] >= MAX_ORDER)
+            case_error(path, line_number, "bad Q line");
+          frame_order[slice][order_size[slice]] = index;
+          order_size[slice]++;
+          ordered = 1'b1;
+        end
         "D": begin
           logic [63:0] word;
           if (!open_frame) case_error(path, line_number, "D line outside a frame");
@@ -179,11 +201,18 @@ module tb_ldpc_load;
           pool_size[s]++;
         end
       if (pool_size[s] == 0) case_error(path, line_number, $sformatf("no frame in the mode of slice %0d", s));
+      if (ordered && (order_size[s] != plan[s].count || saturated_count != 0))
+        case_error(path, line_number, $sformatf("slice %0d has %0d Q lines for %0d frames, or a saturated phase",
+                                                s, order_size[s], plan[s].count));
+      for (int k = 0; k < order_size[s]; k++)
+        if (frames[frame_order[s][k]].constellation != plan[s].constellation || frames[frame_order[s][k]].rate != plan[s].rate)
+          case_error(path, line_number, $sformatf("frame %0d of slice %0d is not in the slice's mode", k, s));
     end
   endtask
 
   // every frame must be one that runs to its limit, and the limit must be the
-  // one that the decoder takes from the table package
+  // one that the decoder takes from the table package; a frame of a Q list
+  // may stop early or run on credit up to H
   task automatic check_frames();
     foreach (frames[index]) begin
       frame_t frame;
@@ -193,9 +222,15 @@ module tb_ldpc_load;
       check(frame.max_iterations == int'(ldpc_tables_pkg::max_iterations(frame.constellation, frame.rate)),
             $sformatf("%s: the case was written for a limit of %0d, the table package gives %0d, so the case must be written again by model/ldpc_load_vectors.py",
                       frame.source, frame.max_iterations, ldpc_tables_pkg::max_iterations(frame.constellation, frame.rate)));
-      check(!frame.ok && frame.iterations == frame.max_iterations,
-            $sformatf("%s: frame does not run to its limit (%0d iterations, ok %0d)", frame.source, frame.iterations,
-                      frame.ok));
+      if (ordered)
+        check((frame.ok || frame.iterations >= frame.max_iterations) && frame.iterations >= 1
+              && frame.iterations <= int'(ldpc_tables_pkg::iteration_ceiling(frame.constellation, frame.rate)),
+              $sformatf("%s: %0d iterations, ok %0d, outside G %0d to H %0d", frame.source, frame.iterations, frame.ok,
+                        frame.max_iterations, ldpc_tables_pkg::iteration_ceiling(frame.constellation, frame.rate)));
+      else
+        check(!frame.ok && frame.iterations == frame.max_iterations,
+              $sformatf("%s: frame does not run to its limit (%0d iterations, ok %0d)", frame.source, frame.iterations,
+                        frame.ok));
     end
   endtask
 
@@ -227,7 +262,7 @@ module tb_ldpc_load;
       frame_t frame;
       longint start;
 
-      index = pool[slice][(k + slice) % pool_size[slice]];
+      index = ordered ? frame_order[slice][k] : pool[slice][(k + slice) % pool_size[slice]];
       frame = frames[index];
       start = drive_base + entry.offset + longint'(k) * entry.period;
       for (int block = 0; block < entry.blocks; block++) begin
@@ -393,13 +428,18 @@ module tb_ldpc_load;
 
   task automatic check_phase(input string what);
     for (int slice = 0; slice < 3; slice++) begin
+      int unsigned clean;
+      clean = 0;
+      if (ordered)
+        for (int k = 0; k < drive_count[slice]; k++) clean += frames[frame_order[slice][k]].ok;
       check(received[slice] == drive_count[slice],
             $sformatf("%s, %s, slice %0d: %0d frames out of %0d", case_name, what, slice, received[slice],
                       drive_count[slice]));
-      check(ev_ok_count[slice] == 0 && ev_failed_count[slice] == received[slice] && ev_max_count[slice] == received[slice],
-            $sformatf("%s, %s, slice %0d: events ok %0d, failed %0d, max_iter %0d for %0d frames at their limit",
+      check(ev_ok_count[slice] == clean && ev_failed_count[slice] == received[slice] - clean
+            && ev_max_count[slice] == received[slice] - clean,
+            $sformatf("%s, %s, slice %0d: events ok %0d, failed %0d, max_iter %0d for %0d frames, %0d of them clean",
                       case_name, what, slice, ev_ok_count[slice], ev_failed_count[slice], ev_max_count[slice],
-                      received[slice]));
+                      received[slice], clean));
     end
   endtask
 

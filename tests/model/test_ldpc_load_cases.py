@@ -19,6 +19,7 @@ def read_case(path):
     slices = {}
     saturated = None
     frames = []
+    sequences = {}
     with open(path) as f:
         for number, line in enumerate(f, 1):
             fields = line.split()
@@ -39,16 +40,22 @@ def read_case(path):
                                       for lane in range(ldpc.Z)]
             elif kind == "E" and frames and len(fields) == 3:
                 frames[-1]["end"] = (int(fields[1]), int(fields[2]))
+            elif kind == "Q" and len(fields) == 3 and int(fields[2]) < len(frames):
+                sequences.setdefault(int(fields[1]), []).append(int(fields[2]))
             elif kind == "D" and frames and len(fields) == 2 and len(fields[1]) == 16:
                 value = int(fields[1], 16)
                 frames[-1]["bits"] += [(value >> lane) & 1 for lane in range(ldpc.Z)]
             else:
                 raise ValueError(f"{path}:{number}: cannot parse: {line.strip()}")
-    return slices, saturated, frames
+    return slices, saturated, frames, sequences
 
 
 def case_files():
     return sorted(os.path.basename(p) for p in glob.glob(os.path.join(CASES, "*.load")))
+
+
+def backlog_files():
+    return [name for name in case_files() if name.startswith("backlog_")]
 
 
 def test_every_mode_on_two_seeds_and_the_mixed_case():
@@ -59,17 +66,25 @@ def test_every_mode_on_two_seeds_and_the_mixed_case():
     mixed = [n for n in names if n.startswith("mixed_")]
     assert mixed
     for name in mixed:
-        slices, _, _ = read_case(os.path.join(CASES, name))
+        slices, _, _, _ = read_case(os.path.join(CASES, name))
         modes = sorted((s["constellation"], s["rate"]) for s in slices.values())
         assert modes == [(0, 0), (4, 4), (4, 4)], name
 
 
-@pytest.mark.parametrize("name", case_files())
+def test_backlog_cases_on_two_seeds():
+    names = set(backlog_files())
+    for mix in ("qam4096_9_10", "qam4096_5_6", "mixed_qam16_9_10_qam4096_9_10"):
+        for seed in (1, 2):
+            assert f"backlog_{mix}_seed{seed}.load" in names
+
+
+@pytest.mark.parametrize("name", [name for name in case_files() if not name.startswith("backlog_")])
 def test_case_matches_the_model(name):
     path = os.path.join(CASES, name)
     with open(path) as f:
         assert f.readline() == FIRST_LINE
-    slices, saturated, frames = read_case(path)
+    slices, saturated, frames, sequences = read_case(path)
+    assert not sequences
     assert sorted(slices) == [0, 1, 2] and saturated is not None and frames
 
     for entry in slices.values():
@@ -90,3 +105,42 @@ def test_case_matches_the_model(name):
         assert (bits == np.array(frame["bits"])).all()
         _, _, ok = code.decode(llr, ldpc.MAX_ITERATIONS)
         assert not ok, "the frame converges within 20 iterations"
+
+
+def model_results(frames, sequence):
+    pool = ldpc.IterationPool()
+    results = []
+    for index in sequence:
+        constellation, rate, _ = frames[index]["mode"]
+        credit = pool.credit
+        bits, iterations, ok, limit = pool.decode(np.array(frames[index]["llr"]), constellation, rate)
+        results.append((credit, limit, iterations, ok, bits))
+    return results
+
+
+@pytest.mark.parametrize("name", backlog_files())
+def test_backlog_case_matches_the_model(name):
+    path = os.path.join(CASES, name)
+    with open(path) as f:
+        assert f.readline() == FIRST_LINE
+    slices, saturated, frames, sequences = read_case(path)
+    assert sorted(slices) == [0, 1, 2] and saturated == 0 and sorted(sequences) == [0, 1, 2]
+
+    # the burst: each slice's first failing frame comes on full credit and runs to the top limit
+    completions = []
+    for slice_index, entry in slices.items():
+        sequence = sequences[slice_index]
+        assert len(sequence) == entry["count"]
+        constellation, rate = entry["constellation"], entry["rate"]
+        results = model_results(frames, sequence)
+        for index, (_, _, iterations, ok, bits) in zip(sequence, results):
+            assert frames[index]["mode"][:2] == (constellation, rate)
+            assert frames[index]["end"] == (iterations, int(ok)), f"slice {slice_index} frame {index}"
+            assert (bits == np.array(frames[index]["bits"])).all()
+        burst = next(k for k, result in enumerate(results) if not result[3])
+        credit, limit, _, _, _ = results[burst]
+        top = min(ldpc.iteration_ceiling(constellation, rate),
+                  ldpc.max_iterations(constellation, rate) + ldpc.CREDIT_MAX // ldpc.iteration_cycles(rate))
+        assert (credit, limit) == (ldpc.CREDIT_MAX, top), f"slice {slice_index}"
+        completions.append(entry["offset"] + (burst + 1) * entry["period"])
+    assert max(completions) - min(completions) < 100, "the burst frames do not complete together"
