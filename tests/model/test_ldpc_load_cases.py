@@ -73,7 +73,7 @@ def test_every_mode_on_two_seeds_and_the_mixed_case():
 
 def test_backlog_cases_on_two_seeds():
     names = set(backlog_files())
-    for mix in ("qam4096_9_10", "qam4096_5_6", "mixed_qam16_9_10_qam4096_9_10"):
+    for mix in ("qam4096_9_10", "qam4096_5_6", "mixed_qam16_9_10_qam4096_9_10", "mixed_qam64_5_6_qam4096_9_10"):
         for seed in (1, 2):
             assert f"backlog_{mix}_seed{seed}.load" in names
 
