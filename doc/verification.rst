@@ -139,6 +139,71 @@ frames dropped at the input with and without a frame of the slice queued
 ahead, refused frames, resets, and ``credit_clear`` between and inside
 frames. A planted case with one expected count off by one must fail.
 
+Every pool case names the credit cap it was written for (2,408 cycles), and
+the bench fails when ``CREDIT_MAX`` in the table package differs. The
+following cases start each failing frame on full credit, so that frames run
+up to the top limit min(H, G + floor(K / I)), which is G + 7 at 328 to 344
+cycles per iteration and G + 6 at 352.
+
+===========================  ===============================================================
+Case                         Stimulus
+===========================  ===============================================================
+``ladder_a``, ``ladder_b``,  one mode per slice: 4096-QAM 5/6, 1024-QAM 9/10 and 256-QAM 2/3;
+``ladder_c``                 64-QAM 2/3, 4096-QAM 9/10 and 64-QAM 5/6; 1024-QAM 4/5, 256-QAM
+                             9/10 and 64-QAM 9/10. For every count n from G − 1 to the top
+                             limit the slice refills its credit with early stops, a frame
+                             stops clean at n, and a frame that never converges follows and
+                             runs to the limit that the rest of the credit buys, so every
+                             limit from G to the top is met. Then come a failing frame on
+                             full credit, a frame clean one iteration beyond the top limit,
+                             and two frames clean exactly at a limit that part of the credit
+                             buys. At 64-QAM 2/3 the limit stops at H = 20, below G + 7.
+``burst_full_credit``        three slices at 4096-QAM 5/6 fill their credit and each fails a
+                             frame in the same frame period (offsets 0, 37 and 74 cycles),
+                             three times, followed by frames near threshold
+``mode_change_full_credit``  each slice carries full credit from a mode of 352 cycles per
+                             iteration to one of 328 and back (4096-QAM 9/10 and 256-QAM 2/3,
+                             1024-QAM 9/10 and 64-QAM 2/3, 64-QAM 9/10 and 16-QAM 2/3), with
+                             failing frames, frames clean at the new mode's top limit and
+                             frames one iteration short of the old mode's
+===========================  ===============================================================
+
+The limit of a frame is not seen at the ports, so it is checked through the
+iterations of the frames that run to it. The generator checks every frame of
+these cases against the pool of ``model/ldpc.py`` as well as the reference,
+and ``tests/model/test_pool_model.py`` decodes them again with the model's
+pool and compares the information bits.
+
+The load bench (``tb_ldpc_load``) sends every allowed mode on three slices
+at 4 Mcells/s, with frames that never converge, and checks every word,
+``out_iterations`` and ``out_ok``. A block is late when its last word is not
+taken within one block period of its last cell (16 µs, which leaves the
+demapper's 13.6 µs after a 2.4 µs transfer). Its backlog cases
+(``backlog_*.load``, from ``model/ldpc_load_vectors.py``) give each slice a
+list of frames whose results the model's pool gives from the slice's own
+stream. Each slice fills its credit with frames that stop at least two
+iterations below G, then fails one frame on full credit, with the last
+blocks of the three failing frames within 74 cycles of each other, and goes
+on with failing frames (six at 4096-QAM, two or three at 16-QAM and 64-QAM)
+and a few early stops.
+
+=============================================  ================================================
+Cases                                          Modes of slices 0, 1 and 2
+=============================================  ================================================
+``backlog_qam4096_9_10_seed1`` and ``_seed2``  4096-QAM 9/10 on all three, failing frames at 12
+``backlog_qam4096_5_6_seed1`` and ``_seed2``   4096-QAM 5/6 on all three, failing frames at 13
+``backlog_mixed_qam16_9_10_qam4096_9_10_*``    16-QAM 9/10, 16-QAM 9/10 and 4096-QAM 9/10
+``backlog_mixed_qam64_5_6_qam4096_9_10_*``     64-QAM 5/6 (20 iterations on full credit),
+                                               64-QAM 5/6 and 4096-QAM 9/10
+=============================================  ================================================
+
+Seed 1 offers the words back to back with slice 2's failing frame last, and
+seed 2 spaces them 18 cycles apart as the crossing does, with slice 1's
+failing frame last. No block may be late and no frame lost, the events must
+match the clean and failed frames, and the bench prints the worst latency of
+each slice, from the last input word of a frame to its last output word, for
+comparison with the specification (Blocking between slices).
+
 HyperRAM model
 ~~~~~~~~~~~~~~
 
