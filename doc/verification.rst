@@ -166,6 +166,10 @@ Case                         Stimulus
                              1024-QAM 9/10 and 64-QAM 2/3, 64-QAM 9/10 and 16-QAM 2/3), with
                              failing frames, frames clean at the new mode's top limit and
                              frames one iteration short of the old mode's
+``pool_timing``              slice 0 stops clean at iteration 2 on full credit at 64-QAM 2/3
+                             (limit 20), the longest settlement, while slices 1 and 2 fail on
+                             full credit with seven raises at 256-QAM 2/3 and 4096-QAM 5/6,
+                             the shortest iteration and the smallest G
 ===========================  ===============================================================
 
 The limit of a frame is not seen at the ports, so it is checked through the

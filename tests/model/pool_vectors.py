@@ -589,6 +589,22 @@ def full_credit_mode_change_case(bank, pairs):
     return streams
 
 
+def pool_timing_case(bank, rounds):
+    """The longest settlement and the longest raise, with the next frame queued behind.
+
+    Slice 0 stops clean at iteration 2 on full credit at 64-QAM 2/3, so each of its
+    frames refunds 18 iterations while the next frame's first iteration takes 328
+    cycles. Slices 1 and 2 fail on full credit with seven raises, at 328 cycles an
+    iteration and at the smallest G.
+    """
+    streams = [Stream(bank) for _ in range(3)]
+    for stream, mode in zip(streams, (QAM64_2_3, QAM256_2_3, QAM4096_5_6)):
+        for _ in range(rounds):
+            stream.fill(mode)
+            stream.clean_at(mode, FILL_CLEAN if mode == QAM64_2_3 else None)
+    return streams
+
+
 def model_errors(stream):
     """Frames whose reference result differs from model/ldpc.py's pool."""
     pool = ldpc.IterationPool()
@@ -650,15 +666,19 @@ def main():
     # full-credit cases from a bank of their own, so the cases above keep their frames
     rng = np.random.default_rng(FULL_CREDIT_SEED)
     bank = FrameBank(figures, rng)
+    # each case is drawn and written before the next, so that a case added at the end
+    # leaves the others as they are
     cases = {
-        "ladder_a": ladder_case(bank, [QAM4096_5_6, QAM1024_9_10, QAM256_2_3]),
-        "ladder_b": ladder_case(bank, [QAM64_2_3, QAM4096_9_10, QAM64_5_6]),
-        "ladder_c": ladder_case(bank, [QAM1024_4_5, QAM256_9_10, QAM64_9_10]),
-        "burst_full_credit": burst_case(bank, QAM4096_5_6, 3),
-        "mode_change_full_credit": full_credit_mode_change_case(
+        "ladder_a": lambda: ladder_case(bank, [QAM4096_5_6, QAM1024_9_10, QAM256_2_3]),
+        "ladder_b": lambda: ladder_case(bank, [QAM64_2_3, QAM4096_9_10, QAM64_5_6]),
+        "ladder_c": lambda: ladder_case(bank, [QAM1024_4_5, QAM256_9_10, QAM64_9_10]),
+        "burst_full_credit": lambda: burst_case(bank, QAM4096_5_6, 3),
+        "mode_change_full_credit": lambda: full_credit_mode_change_case(
             bank, [(QAM4096_9_10, QAM256_2_3), (QAM1024_9_10, QAM64_2_3), (QAM64_9_10, QAM16_2_3)]),
+        "pool_timing": lambda: pool_timing_case(bank, 12),
     }
-    for name, streams in cases.items():
+    for name, draw in cases.items():
+        streams = draw()
         for slice_index, stream in enumerate(streams):
             errors = model_errors(stream)
             if errors:

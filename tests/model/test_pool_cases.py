@@ -122,7 +122,8 @@ def test_the_cases_are_there():
     names = {os.path.basename(p) for p in case_paths()}
     for name in ("converge_seed1", "converge_seed2", "failing_slice_0", "failing_slice_2", "mode_changes",
                  "dropped_idle", "dropped_queued", "refused", "reset", "credit_clear", "clear_in_frame",
-                 "ladder_a", "ladder_b", "ladder_c", "burst_full_credit", "mode_change_full_credit"):
+                 "ladder_a", "ladder_b", "ladder_c", "burst_full_credit", "mode_change_full_credit",
+                 "pool_timing"):
         assert f"{name}.pool" in names
 
 

@@ -82,7 +82,7 @@ def test_case_streams_agree(path, figures):
         assert model_stream(stream) == reference_stream(stream, figures), f"slice {slice_index}"
 
 
-FRAME_STREAMS = ("converge", "ladder", "burst", "full_credit")
+FRAME_STREAMS = ("converge", "ladder", "burst", "full_credit", "pool_timing")
 
 
 @pytest.mark.parametrize("path", [p for p in CASES if any(name in os.path.basename(p) for name in FRAME_STREAMS)],
