@@ -35,8 +35,8 @@ LOAD_CYCLES = {
 MAX_GAP = 31
 PIPE_WRITE_DELAY = 10
 
-# iteration pool: the most credit a slice may hold, in cycles
-CREDIT_MAX = 800
+# iteration pool: the most credit a slice may hold, in cycles, seven iterations at rate 5/6
+CREDIT_MAX = 2408
 # ldpc_schedule: cycles from a read's decision to its read address, and from the last write of an
 # iteration to the stop request in the schedule
 READ_DELAY = 5

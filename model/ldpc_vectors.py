@@ -112,7 +112,7 @@ def find_extended_frames(constellation, rate):
 
 
 def pool_limits(constellation, rate):
-    """The limits that a frame of the mode can get from the pool, G to min(H, G + 2)."""
+    """The limits that a frame of the mode can get from the pool, G to min(H, G + floor(K / I))."""
     guaranteed = ldpc.max_iterations(constellation, rate)
     top = min(ldpc.iteration_ceiling(constellation, rate),
               guaranteed + ldpc.CREDIT_MAX // ldpc.iteration_cycles(rate))

@@ -59,7 +59,7 @@ BENCHES = [
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],
           vectors=" ".join(f"tests/cases/ldpc_pool/{name}.pool" for name in
                            ("converge_seed1", "converge_seed2", "failing_slice_0", "failing_slice_2", "mode_changes",
-                            "dropped_idle", "reset", "credit_clear", "clear_in_frame")),
+                            "dropped_idle", "reset", "credit_clear", "clear_in_frame", "every_limit")),
           quick=False, timeout=3600, plusargs=["+time_limit_us=400000"]),
     Bench("ldpc_pool_dropped_queued", "tb_ldpc_pool",
           ["rtl/core/ldpc_decoder.sv", "tb/ldpc_decoder/tb_ldpc_pool.sv"],

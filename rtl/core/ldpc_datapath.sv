@@ -8,7 +8,7 @@ module ldpc_datapath
 
   input  logic                read_valid,
   input  logic                read_unload,
-  input  logic [8:0]          read_address,
+  input  logic [9:0]          read_address,
   input  logic [5:0]          read_delta,
   input  logic                read_pass,
   input  logic [8:0]          read_edge,
@@ -31,12 +31,12 @@ module ldpc_datapath
   output logic [TAG_BITS-1:0] unload_tag,
 
   input  logic                load_valid,
-  input  logic [8:0]          load_address,
+  input  logic [9:0]          load_address,
   input  logic [383:0]        load_word,
   output logic                load_accept,
 
   output logic                done_valid,
-  output logic [2:0]          done_slot,
+  output logic [3:0]          done_slot,
   output logic                done_tag,
   output logic                done_ok,
   output logic                done_final,
@@ -81,7 +81,7 @@ module ldpc_datapath
   } side_t;
 
   typedef struct packed {
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic       pass;
     logic [4:0] degree;
     logic       tag;
@@ -92,7 +92,7 @@ module ldpc_datapath
 
   typedef struct packed {
     logic [4:0] position;
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic       pass;
     logic       tag;
     logic [4:0] iteration;
@@ -101,7 +101,7 @@ module ldpc_datapath
   } write_side_t;
 
   typedef struct packed {
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic       tag;
     logic [4:0] iteration;
     logic       iteration_end;
@@ -209,14 +209,14 @@ module ldpc_datapath
     );
   end
 
-  // APP memory: 8 frame slots of 64 column-group words, rows 0 to 31 of the
+  // APP memory: 16 frame slots of 64 column-group words, rows 0 to 31 of the
   // word in the lower half and rows 32 to 63 in the upper half
   logic                  app_write_low, app_write_high;
-  logic [8:0]            app_write_address;
+  logic [9:0]            app_write_address;
   logic [HALF_WIDTH-1:0] app_write_data_low, app_write_data_high;
   logic [APP_WIDTH-1:0]  app_raw;
 
-  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(512)) u_app_low (
+  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(1024)) u_app_low (
     .clk           (clk),
     .write_enable  (app_write_low),
     .write_address (app_write_address),
@@ -225,7 +225,7 @@ module ldpc_datapath
     .read_data     (app_raw[0 +: HALF_WIDTH])
   );
 
-  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(512)) u_app_high (
+  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(1024)) u_app_high (
     .clk           (clk),
     .write_enable  (app_write_high),
     .write_address (app_write_address),
@@ -234,7 +234,8 @@ module ldpc_datapath
     .read_data     (app_raw[HALF_WIDTH +: HALF_WIDTH])
   );
 
-  // one sign bit per edge and lane, the sign of Q
+  // one sign bit per edge and lane, the sign of Q. One frame is decoded at a
+  // time, so the read index within the iteration addresses it without the slot.
   logic [LANES-1:0] sign_raw;
   logic [8:0]       sign_write_address;
   logic [LANES-1:0] sign_write_data;
@@ -534,7 +535,7 @@ module ldpc_datapath
 
   always_comb begin
     token_in                 = '0;
-    token_in.slot            = read_address[8:6];
+    token_in.slot            = read_address[9:6];
     token_in.pass            = read_pass;
     token_in.degree          = read_degree;
     token_in.tag             = read_tag;
@@ -629,7 +630,7 @@ module ldpc_datapath
   // enter the adder with R = 0, which leaves an LLR unchanged, and its upper
   // 32 lanes bypass the adder into the upper half's write data.
   logic       load_sum;
-  logic [8:0] load_address_sum;
+  logic [9:0] load_address_sum;
 
   assign load_accept = load_valid && !write_rnew_valid;
 

@@ -29,26 +29,30 @@ module ldpc_decoder
   output logic [2:0]               ev_frame_failed,
   output logic [2:0]               ev_frame_max_iter
 );
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 16;
+  localparam int SLOT_BITS = 4;
   localparam int LAST_WORD = LDPC_COLUMNS - 1;
   localparam int OUTPUT_DEPTH = 16;
-  localparam int TAG_BITS = 14;
-  localparam int OUTPUT_WIDTH = TAG_BITS - 1 + 64;
+  localparam int TAG_BITS = SLOT_BITS + 11;
+  localparam int OUTPUT_WIDTH = TAG_BITS - SLOT_BITS + 2 + 64;
+  localparam int CREDIT_BITS = 12;
+  localparam int WORK_BITS = 14;
 
-  // the pool gives at most two iterations beyond G
-  if (CREDIT_MAX >= 3 * ITERATION_CYCLES[0] || CREDIT_MAX >= 1024) begin : g_pool_check
-    $error("ldpc pool credit buys more than two iterations or does not fit 10 bits");
-  end
-
-  function automatic logic [1:0] headroom(input logic [3:0] constellation, input logic [3:0] rate);
-    logic [4:0] spare;
-    spare = iteration_ceiling(constellation, rate) - max_iterations(constellation, rate);
-    return spare > 5'd2 ? 2'd2 : spare[1:0];
+  function automatic int longest_iteration();
+    int cycles = 0;
+    for (int index = 0; index < 5; index++) if (ITERATION_CYCLES[index] > cycles) cycles = ITERATION_CYCLES[index];
+    return cycles;
   endfunction
 
-  function automatic logic [10:0] rate_cycles(input logic [2:0] rate);
-    logic [10:0] cycles = '0;
-    for (int index = 0; index < 5; index++) if (rate == 3'(index)) cycles = 11'(ITERATION_CYCLES[index]);
+  // the working credit holds the cap plus a refund of 19 unused iterations
+  if (CREDIT_MAX >= 2 ** CREDIT_BITS || longest_iteration() >= 512 ||
+      CREDIT_MAX + 19 * longest_iteration() >= 2 ** WORK_BITS) begin : g_pool_width
+    $error("ldpc pool credit cap or iteration length does not fit the pool registers");
+  end
+
+  function automatic logic [8:0] rate_cycles(input logic [2:0] rate);
+    logic [8:0] cycles = '0;
+    for (int index = 0; index < 5; index++) if (rate == 3'(index)) cycles = 9'(ITERATION_CYCLES[index]);
     return cycles;
   endfunction
 
@@ -81,11 +85,11 @@ module ldpc_decoder
   // frame assembly per slice; a word is classified as it enters its hold
   // register, because the frame state cannot change while the hold is full
   logic [2:0] receiving, slot_valid;
-  logic [5:0] word_count [3];
-  logic [2:0] slice_slot [3];
-  logic [2:0] slice_rate [3];
-  logic [4:0] slice_limit [3];
-  logic [1:0] slice_headroom [3];
+  logic [5:0]           word_count [3];
+  logic [SLOT_BITS-1:0] slice_slot [3];
+  logic [2:0]           slice_rate [3];
+  logic [4:0]           slice_limit [3];
+  logic [4:0]           slice_ceiling [3];
   logic [5:0] hold_index [3];
   logic [2:0] eligible, discard, clear_pending;
 
@@ -103,11 +107,11 @@ module ldpc_decoder
   logic [2:0]               candidates;
   logic                     stage_valid, stage_complete;
   logic [WORD_LLR_BITS-1:0] stage_word;
-  logic [8:0]               stage_address;
+  logic [SLOT_BITS+5:0]     stage_address;
   logic [1:0]               stage_slice;
   logic [2:0]               stage_rate;
   logic [4:0]               stage_limit;
-  logic [1:0]               stage_headroom;
+  logic [4:0]               stage_ceiling;
   logic                     stage_cleared;
 
   assign consume = pick_valid && (!stage_valid || load_accept);
@@ -138,24 +142,24 @@ module ldpc_decoder
   assign load_complete = load_accept && stage_complete && stage_limit != 5'd0;
 
   // frame slots
-  logic [SLOTS-1:0] slot_busy;
-  logic [1:0]       slot_slice [SLOTS];
-  logic [2:0]       slot_rate [SLOTS];
-  logic [4:0]       slot_limit [SLOTS];
-  logic [1:0]       slot_headroom [SLOTS];
-  logic             slot_cleared [SLOTS];
-  logic             slot_ok [SLOTS];
-  logic [4:0]       slot_iterations [SLOTS];
-  logic [2:0]       free_slot;
-  logic             free_found, allocate;
-  logic [1:0]       allocate_turn, allocate_pick;
+  logic [SLOTS-1:0]     slot_busy;
+  logic [1:0]           slot_slice [SLOTS];
+  logic [2:0]           slot_rate [SLOTS];
+  logic [4:0]           slot_limit [SLOTS];
+  logic [4:0]           slot_ceiling [SLOTS];
+  logic                 slot_cleared [SLOTS];
+  logic                 slot_ok [SLOTS];
+  logic [4:0]           slot_iterations [SLOTS];
+  logic [SLOT_BITS-1:0] free_slot;
+  logic                 free_found, allocate;
+  logic [1:0]           allocate_turn, allocate_pick;
 
   always_comb begin
     free_slot  = '0;
     free_found = 1'b0;
     for (int slot = SLOTS - 1; slot >= 0; slot--)
       if (!slot_busy[slot]) begin
-        free_slot  = 3'(slot);
+        free_slot  = SLOT_BITS'(slot);
         free_found = 1'b1;
       end
 
@@ -170,15 +174,15 @@ module ldpc_decoder
   assign allocate = free_found && slot_valid != 3'b111;
 
   // decode and unload queues, in order of completion
-  logic [2:0] ready_queue [SLOTS];
-  logic [2:0] ready_head, ready_tail;
-  logic [3:0] ready_count;
-  logic [2:0] done_queue [SLOTS];
-  logic [2:0] done_head, done_tail;
-  logic [3:0] done_count;
+  logic [SLOT_BITS-1:0] ready_queue [SLOTS];
+  logic [SLOT_BITS-1:0] ready_head, ready_tail;
+  logic [SLOT_BITS:0]   ready_count;
+  logic [SLOT_BITS-1:0] done_queue [SLOTS];
+  logic [SLOT_BITS-1:0] done_head, done_tail;
+  logic [SLOT_BITS:0]   done_count;
 
-  logic       frame_take, unload_take, unload_issue;
-  logic [2:0] frame_slot, unload_slot;
+  logic                 frame_take, unload_take, unload_issue;
+  logic [SLOT_BITS-1:0] frame_slot, unload_slot;
 
   assign frame_slot  = ready_queue[ready_head];
   assign unload_slot = done_queue[done_head];
@@ -225,27 +229,28 @@ module ldpc_decoder
 `endif
 
   // datapath and schedule
-  logic                read_valid, read_unload, read_layer_first, read_layer_last;
-  logic                read_first_iteration, read_frame_first, read_tag;
-  logic                read_iteration_last, read_final, read_pass;
-  logic [8:0]          read_address, read_edge;
-  logic [5:0]          read_delta, read_state, read_next_state;
-  logic [4:0]          read_position, read_degree, read_iteration;
-  logic [TAG_BITS+1:0] read_unload_tag, unload_tag;
-  logic                unload_valid;
-  logic [63:0]         unload_word;
-  logic                done_valid, done_tag, done_ok, done_final;
-  logic [2:0]          done_slot;
-  logic [4:0]          done_iterations;
-  logic [4:0]          output_credit;
-  logic                limit_take, limit_raise;
-  logic [2:0]          limit_slot;
-  logic [4:0]          raised_limit;
+  logic                 read_valid, read_unload, read_layer_first, read_layer_last;
+  logic                 read_first_iteration, read_frame_first, read_tag;
+  logic                 read_iteration_last, read_final, read_pass;
+  logic [SLOT_BITS+5:0] read_address;
+  logic [8:0]           read_edge;
+  logic [5:0]           read_delta, read_state, read_next_state;
+  logic [4:0]           read_position, read_degree, read_iteration;
+  logic [TAG_BITS+1:0]  read_unload_tag, unload_tag;
+  logic                 unload_valid;
+  logic [63:0]          unload_word;
+  logic                 done_valid, done_tag, done_ok, done_final;
+  logic [SLOT_BITS-1:0] done_slot;
+  logic [4:0]           done_iterations;
+  logic [4:0]           output_credit;
+  logic                 limit_take, limit_raise;
+  logic [SLOT_BITS-1:0] limit_slot;
+  logic [4:0]           raised_limit;
 
   ldpc_schedule #(.TAG_BITS(TAG_BITS)) u_schedule (
     .clk                   (clk),
     .rst_n                 (schedule_rst_n),
-    .frame_valid           (ready_count != 4'd0),
+    .frame_valid           (ready_count != '0),
     .frame_take            (frame_take),
     .frame_slot            (frame_slot),
     .frame_rate            (slot_rate[frame_slot]),
@@ -256,7 +261,7 @@ module ldpc_decoder
     .raised_limit          (raised_limit),
     .stop                  (done_valid && !done_final),
     .stop_tag              (done_tag),
-    .unload_valid          (done_count != 4'd0),
+    .unload_valid          (done_count != '0),
     .unload_take           (unload_take),
     .unload_slot           (unload_slot),
     .unload_rate           (slot_rate[unload_slot]),
@@ -337,7 +342,8 @@ module ldpc_decoder
 
   always_ff @(posedge clk)
     if (unload_valid)
-      output_memory[output_write_pointer] <= {unload_tag[TAG_BITS+1:TAG_BITS], unload_tag[TAG_BITS-4:0], unload_word};
+      output_memory[output_write_pointer] <= {unload_tag[TAG_BITS+1:TAG_BITS], unload_tag[TAG_BITS-SLOT_BITS-1:0],
+                                              unload_word};
 
   always_ff @(posedge clk or negedge control_rst_n)
     if (!control_rst_n)      out_valid <= 1'b0;
@@ -423,7 +429,7 @@ module ldpc_decoder
 
       // the frame is queued when its last word is accepted, two cycles before
       // the write, and starting a frame takes longer than that
-      if (load_complete) ready_tail <= ready_tail + 3'd1;
+      if (load_complete) ready_tail <= ready_tail + 1'b1;
 
       if (allocate) begin
         slot_valid[allocate_pick] <= 1'b1;
@@ -431,26 +437,26 @@ module ldpc_decoder
         allocate_turn             <= allocate_pick == 2'd2 ? 2'd0 : allocate_pick + 2'd1;
       end
 
-      if (frame_take) ready_head <= ready_head + 3'd1;
-      ready_count <= ready_count + 4'(load_complete) - 4'(frame_take);
+      if (frame_take) ready_head <= ready_head + 1'b1;
+      ready_count <= ready_count + (SLOT_BITS+1)'(load_complete) - (SLOT_BITS+1)'(frame_take);
 
       // decoded frames
       ev_frame_ok       <= '0;
       ev_frame_failed   <= '0;
       ev_frame_max_iter <= '0;
       if (done_valid) begin
-        done_tail                                <= done_tail + 3'd1;
+        done_tail                                <= done_tail + 1'b1;
         ev_frame_ok[slot_slice[done_slot]]       <= done_ok;
         ev_frame_failed[slot_slice[done_slot]]   <= !done_ok;
         ev_frame_max_iter[slot_slice[done_slot]] <= done_final && !done_ok;
       end
-      if (unload_take) done_head <= done_head + 3'd1;
-      done_count <= done_count + 4'(done_valid) - 4'(unload_take);
+      if (unload_take) done_head <= done_head + 1'b1;
+      done_count <= done_count + (SLOT_BITS+1)'(done_valid) - (SLOT_BITS+1)'(unload_take);
 
       // unloaded words; the slot is free once its last word is out of the memory
       if (unload_valid) begin
         output_write_pointer <= output_write_pointer + 4'd1;
-        if (unload_tag[TAG_BITS]) slot_busy[unload_tag[TAG_BITS-1 -: 3]] <= 1'b0;
+        if (unload_tag[TAG_BITS]) slot_busy[unload_tag[TAG_BITS-1 -: SLOT_BITS]] <= 1'b0;
       end
       if (output_advance) output_read_pointer <= output_read_pointer + 4'd1;
       output_count  <= output_count + 5'(unload_valid) - 5'(output_advance);
@@ -473,7 +479,7 @@ module ldpc_decoder
       if (consume && load_pick == 2'(slice) && hold_first[slice]) begin
         slice_rate[slice]  <= hold_rate[slice][2:0];
         slice_limit[slice] <= max_iterations(hold_constellation[slice], hold_rate[slice]);
-        slice_headroom[slice] <= headroom(hold_constellation[slice], hold_rate[slice]);
+        slice_ceiling[slice] <= iteration_ceiling(hold_constellation[slice], hold_rate[slice]);
       end
     end
 
@@ -483,19 +489,19 @@ module ldpc_decoder
       stage_complete <= hold_complete[load_pick];
       stage_rate     <= slice_rate[load_pick];
       stage_limit    <= slice_limit[load_pick];
-      stage_headroom <= slice_headroom[load_pick];
+      stage_ceiling  <= slice_ceiling[load_pick];
       stage_cleared  <= clear_pending[load_pick];
     end
 
     if (allocate) slice_slot[allocate_pick] <= free_slot;
 
     if (load_complete) begin
-      slot_slice[stage_address[8:6]] <= stage_slice;
-      slot_rate[stage_address[8:6]]  <= stage_rate;
-      slot_limit[stage_address[8:6]]    <= stage_limit;
-      slot_headroom[stage_address[8:6]] <= stage_headroom;
-      slot_cleared[stage_address[8:6]]  <= stage_cleared;
-      ready_queue[ready_tail]        <= stage_address[8:6];
+      slot_slice[stage_address[SLOT_BITS+5:6]]   <= stage_slice;
+      slot_rate[stage_address[SLOT_BITS+5:6]]    <= stage_rate;
+      slot_limit[stage_address[SLOT_BITS+5:6]]   <= stage_limit;
+      slot_ceiling[stage_address[SLOT_BITS+5:6]] <= stage_ceiling;
+      slot_cleared[stage_address[SLOT_BITS+5:6]] <= stage_cleared;
+      ready_queue[ready_tail]                    <= stage_address[SLOT_BITS+5:6];
     end
 
     if (done_valid) begin
@@ -507,56 +513,39 @@ module ldpc_decoder
 
   // iteration pool, one credit per slice in cycles. A frame takes its slice's
   // credit when its first iteration has been read and settles it when its
-  // decoding ends. Frames are decoded one at a time and settle within 50
-  // cycles of their last read, so one set of pool registers serves all.
-  logic [2:0]         clear_level, input_clear;
-  logic [9:0]         credit [3];
-  logic               pool_busy, pool_cleared, pool_extend, settle, pool_stop;
-  logic [1:0]         pool_slice, pool_headroom, extension;
-  logic [2:0]         pool_rate;
-  logic [4:0]         pool_guarantee, pool_iterations;
-  logic [9:0]         pool_credit;
-  logic [10:0]        step;
-  logic signed [12:0] settled;
-  logic [9:0]         settled_credit;
+  // decoding ends. Frames are decoded one at a time and settle within about
+  // 25 cycles of their end, so one set of pool registers serves all. The
+  // limit and the settlement are worked one iteration per cycle in the
+  // working credit, to keep a quotient and a wide settlement off the
+  // decoder's slowest paths.
+  typedef enum logic [2:0] {POOL_IDLE, POOL_TAKE, POOL_EXTEND, POOL_DECODE, POOL_REFUND, POOL_STORE} pool_state_t;
+
+  pool_state_t            pool_state;
+  logic [2:0]             clear_level, input_clear;
+  logic [CREDIT_BITS-1:0] credit [3];
+  logic                   pool_cleared, pool_zero, pool_done, pool_stop, pool_final;
+  logic [1:0]             pool_slice;
+  logic [8:0]             pool_step;
+  logic [6:0]             pool_overshoot;
+  logic [4:0]             pool_limit, pool_ceiling, pool_iterations;
+  logic [WORK_BITS-1:0]   work;
+  logic [WORK_BITS:0]     work_less_step;
+  logic                   extend;
 
   sync_bits #(.WIDTH(3)) u_credit_clear (.clk, .rst_n(control_rst_n), .d(credit_clear), .q(clear_level));
 
-  assign step = rate_cycles(pool_rate);
-
-  always_comb begin
-    if (11'(pool_credit) >= 2 * step)  extension = 2'd2;
-    else if (11'(pool_credit) >= step) extension = 2'd1;
-    else                               extension = 2'd0;
-    if (extension > pool_headroom) extension = pool_headroom;
-  end
-
-  // a frame that stops three or more iterations below G fills the credit
-  always_comb begin
-    settled = $signed(13'(pool_credit)) - (pool_stop ? $signed(13'(rate_overshoot(pool_rate))) : 13'sd0);
-    case (5'(pool_iterations - pool_guarantee))
-      5'd2:    settled = settled - $signed(13'(2 * step));
-      5'd1:    settled = settled - $signed(13'(step));
-      5'd0:    settled = settled;
-      5'd31:   settled = settled + $signed(13'(step));
-      5'd30:   settled = settled + $signed(13'(2 * step));
-      default: settled = 13'(CREDIT_MAX);
-    endcase
-    if (settled > 13'(CREDIT_MAX)) settled_credit = 10'(CREDIT_MAX);
-    else if (settled < 0)          settled_credit = '0;
-    else                           settled_credit = settled[9:0];
-  end
+  assign work_less_step = {1'b0, work} - (WORK_BITS+1)'(pool_step);
+  assign extend = !work_less_step[WORK_BITS] && pool_limit != pool_ceiling;
 
   always_ff @(posedge clk or negedge control_rst_n)
     if (!control_rst_n) begin
       input_clear   <= '0;
       clear_pending <= '0;
       credit        <= '{default: '0};
-      pool_busy     <= 1'b0;
+      pool_state    <= POOL_IDLE;
       pool_cleared  <= 1'b0;
-      pool_extend   <= 1'b0;
+      pool_done     <= 1'b0;
       limit_raise   <= 1'b0;
-      settle        <= 1'b0;
     end else begin
       // an abort, a last word before the 60th or a first word inside a frame
       for (int slice = 0; slice < 3; slice++)
@@ -573,53 +562,87 @@ module ldpc_decoder
         else if (consume && load_pick == 2'(slice) && hold_complete[slice] && slice_limit[slice] != 5'd0)
           clear_pending[slice] <= 1'b0;
 
-      pool_extend <= limit_take;
-      limit_raise <= pool_extend;
-      settle      <= done_valid;
-
       if (limit_take) begin
-        pool_busy    <= 1'b1;
         pool_cleared <= 1'b0;
-      end else if (pool_busy && clear_level[pool_slice]) begin
+      end else if (pool_state != POOL_IDLE && clear_level[pool_slice]) begin
         pool_cleared <= 1'b1;
       end
-      if (settle) pool_busy <= 1'b0;
+
+      if (limit_take)      pool_done <= 1'b0;
+      else if (done_valid) pool_done <= 1'b1;
+
+      limit_raise <= pool_state == POOL_EXTEND && !extend;
+
+      case (pool_state)
+        POOL_IDLE:   if (limit_take) pool_state <= POOL_TAKE;
+        POOL_TAKE:   pool_state <= POOL_EXTEND;
+        POOL_EXTEND: if (!extend) pool_state <= POOL_DECODE;
+        POOL_DECODE: if (pool_done) pool_state <= POOL_REFUND;
+        POOL_REFUND: if (pool_iterations == pool_limit) pool_state <= POOL_STORE;
+        default:     pool_state <= POOL_IDLE;
+      endcase
 
       for (int slice = 0; slice < 3; slice++)
         if (clear_level[slice])
           credit[slice] <= '0;
-        else if (settle && pool_slice == 2'(slice))
-          credit[slice] <= pool_cleared ? '0 : settled_credit;
+        else if (pool_state == POOL_STORE && pool_slice == 2'(slice))
+          credit[slice] <= pool_cleared ? '0 :
+                           work >= WORK_BITS'(CREDIT_MAX) ? CREDIT_BITS'(CREDIT_MAX) : work[CREDIT_BITS-1:0];
     end
 
+  // take: the credit is read a cycle after the frame's fields, and a clear in
+  // the take cycle has already reached it
   always_ff @(posedge clk) begin
     if (limit_take) begin
       pool_slice     <= slot_slice[limit_slot];
-      pool_rate      <= slot_rate[limit_slot];
-      pool_guarantee <= slot_limit[limit_slot];
-      pool_headroom  <= slot_headroom[limit_slot];
-      pool_credit    <= clear_level[slot_slice[limit_slot]] || slot_cleared[limit_slot] ? '0 :
-                        credit[slot_slice[limit_slot]];
+      pool_step      <= rate_cycles(slot_rate[limit_slot]);
+      pool_overshoot <= rate_overshoot(slot_rate[limit_slot]);
+      pool_limit     <= slot_limit[limit_slot];
+      pool_ceiling   <= slot_ceiling[limit_slot];
+      pool_zero      <= slot_cleared[limit_slot];
     end
-    if (pool_extend) raised_limit <= pool_guarantee + 5'(extension);
+
+    // extension by one iteration per cycle while the credit covers it
+    if (pool_state == POOL_TAKE) work <= pool_zero ? '0 : WORK_BITS'(credit[pool_slice]);
+    if (pool_state == POOL_EXTEND && extend) begin
+      work       <= work_less_step[WORK_BITS-1:0];
+      pool_limit <= pool_limit + 5'd1;
+    end
+    if (pool_state == POOL_EXTEND && !extend) raised_limit <= pool_limit;
+
     if (done_valid) begin
       pool_iterations <= done_iterations;
       pool_stop       <= done_ok && !done_final;
+      pool_final      <= done_final;
+    end
+
+    // settlement: a refund per unused iteration, then the overshoot
+    if (pool_state == POOL_REFUND) begin
+      if (pool_iterations != pool_limit) begin
+        work            <= work + WORK_BITS'(pool_step);
+        pool_iterations <= pool_iterations + 5'd1;
+      end else if (pool_stop) begin
+        work <= work - WORK_BITS'(pool_overshoot);
+      end
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (control_rst_n) begin
-      if (limit_take && pool_busy)
+      if (limit_take && pool_state != POOL_IDLE)
         $error("ldpc_decoder: a frame takes its credit before the frame ahead of it is settled");
-      if (done_valid && (!pool_busy || slot_slice[done_slot] != pool_slice))
+      if (done_valid && (pool_state == POOL_IDLE || pool_done || slot_slice[done_slot] != pool_slice))
         $error("ldpc_decoder: a frame of slot %0d ends without having taken its credit", done_slot);
       if (done_valid && !done_ok && done_iterations < slot_limit[done_slot])
         $error("ldpc_decoder: a frame of slot %0d ends after %0d iterations, none clean, below its guarantee of %0d",
                done_slot, done_iterations, slot_limit[done_slot]);
-      if (settle && settled < 0)
-        $error("ldpc_decoder: slice %0d settles at a credit of %0d", pool_slice, settled);
+      if (pool_state == POOL_DECODE && pool_done && pool_final != (pool_iterations == pool_limit))
+        $error("ldpc_decoder: a frame ends after %0d iterations, final %0d, under a pool limit of %0d",
+               pool_iterations, pool_final, pool_limit);
+      if (pool_state == POOL_REFUND && pool_iterations == pool_limit && pool_stop && work < WORK_BITS'(pool_overshoot))
+        $error("ldpc_decoder: slice %0d settles below 0, %0d cycles less an overshoot of %0d", pool_slice, work,
+               pool_overshoot);
     end
 `endif
 endmodule

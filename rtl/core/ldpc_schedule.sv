@@ -8,12 +8,12 @@ module ldpc_schedule
 
   input  logic                frame_valid,
   output logic                frame_take,
-  input  logic [2:0]          frame_slot,
+  input  logic [3:0]          frame_slot,
   input  logic [2:0]          frame_rate,
   input  logic [4:0]          frame_iteration_limit,
 
   output logic                limit_take,
-  output logic [2:0]          limit_slot,
+  output logic [3:0]          limit_slot,
   input  logic                limit_raise,
   input  logic [4:0]          raised_limit,
 
@@ -22,7 +22,7 @@ module ldpc_schedule
 
   input  logic                unload_valid,
   output logic                unload_take,
-  input  logic [2:0]          unload_slot,
+  input  logic [3:0]          unload_slot,
   input  logic [2:0]          unload_rate,
   input  logic [TAG_BITS-1:0] unload_tag,
   input  logic                unload_credit,
@@ -34,7 +34,7 @@ module ldpc_schedule
 
   output logic                read_valid,
   output logic                read_unload,
-  output logic [8:0]          read_address,
+  output logic [9:0]          read_address,
   output logic [5:0]          read_delta,
   output logic                read_pass,
   output logic [8:0]          read_edge,
@@ -122,7 +122,8 @@ module ldpc_schedule
 
   // next frame, taken from the queue ahead of its start
   logic       pending, pending_take, start;
-  logic [2:0] pending_slot, pending_rate;
+  logic [3:0] pending_slot;
+  logic [2:0] pending_rate;
   logic [4:0] pending_limit;
 
   assign pending_take = frame_valid && !pending;
@@ -146,7 +147,8 @@ module ldpc_schedule
   // issue state; the table values of the next two layers are looked up ahead
   logic       active, stopping, tag, frame_first, kill_request, last_layer, final_iteration, pass;
   logic       at_first, at_last, gap_zero, clear_to_start, service_due, next_final;
-  logic [2:0] slot, rate;
+  logic [3:0] slot;
+  logic [2:0] rate;
   logic [4:0] iteration_limit, iteration, layers, position, last_position, degree, collision;
   logic [4:0] layer, layer_following, layer_after, next_degree, layer_gap;
   logic [9:0] index, base, layer_index;
@@ -173,9 +175,11 @@ module ldpc_schedule
   assign frame_end = layer_end && (stopping || kill || (last_layer && final_iteration));
   assign steal = layer_end && !frame_end && service_due && steal_holdoff == 6'd0;
 
-  // the pool raises the limit a few cycles into the second iteration. The
-  // schedule has then decided only that the second and third iterations are
-  // not the last, which holds because every guarantee is at least 4.
+  // the pool raises the limit within about ten cycles of the second
+  // iteration's start. The schedule has then decided only that the second and
+  // third iterations are not the last, which holds because every guarantee is
+  // at least 4. A raise is taken in the second iteration only, so that one
+  // for a frame that has already stopped cannot reach the next frame.
   assign limit_take = iteration_end && iteration == 5'd1;
   assign limit_slot = slot;
 
@@ -265,7 +269,7 @@ module ldpc_schedule
         stopping <= 1'b1;
       end
 
-      if (limit_raise && active) iteration_limit <= raised_limit;
+      if (limit_raise && active && iteration == 5'd2) iteration_limit <= raised_limit;
 
       // read issue; the second pass reads the layer's entries again
       if (issue) begin
@@ -368,12 +372,15 @@ module ldpc_schedule
       if (frame_end && !(stopping || kill) && int'(iteration) < frame_guarantee)
         $error("ldpc_schedule: a frame ends after %0d iterations, below its guarantee of %0d", iteration,
                frame_guarantee);
+      if (limit_raise && active && iteration > 5'd2)
+        $error("ldpc_schedule: the limit is raised in iteration %0d, after the last iteration was chosen",
+               iteration);
     end
 `endif
 
   // read pipeline: decision, table ROM, rotation, memory address
   typedef struct packed {
-    logic [2:0]          slot;
+    logic [3:0]          slot;
     logic [5:0]          column;
     logic [5:0]          shift;
     logic                pass;

@@ -13,7 +13,7 @@ package ldpc_tables_pkg;
   localparam int SCHEDULE_OVERHEAD = 2;
   localparam int ITERATION_CYCLES [5] = '{328, 334, 340, 344, 352};
   localparam int STOP_OVERSHOOT [5] = '{37, 49, 58, 38, 62};
-  localparam int CREDIT_MAX = 800;
+  localparam int CREDIT_MAX = 2408;
   localparam int STEAL_CYCLES = 4;
   localparam int STEAL_HOLDOFF = 32;
 

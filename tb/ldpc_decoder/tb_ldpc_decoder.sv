@@ -49,6 +49,8 @@ module tb_ldpc_decoder;
 
   // vectors; a frame holds one result for every limit E that the pool can
   // give it, G upwards, with the words of all results in one queue
+  localparam int MOST_RESULTS = 21;
+
   typedef struct {
     string                    source;
     string                    name;
@@ -58,8 +60,8 @@ module tb_ldpc_decoder;
     int                       guarantee;
     logic [WORD_LLR_BITS-1:0] llr [WORDS_IN];
     int                       results;
-    int                       iterations [3];
-    bit                       ok [3];
+    int                       iterations [MOST_RESULTS];
+    bit                       ok [MOST_RESULTS];
     logic [63:0]              data [$];
   } frame_t;
 
@@ -127,7 +129,7 @@ module tb_ldpc_decoder;
           if (frame.data.size() != frame.results * info_words(frame.rate))
             vector_error(path, line_number, "E line before the D lines of the result before");
           if ($sscanf(line, "E %d %d %d", limit, count, ok_field) != 3) vector_error(path, line_number, "bad E line");
-          if (frame.results >= 3 || limit != frame.guarantee + frame.results)
+          if (frame.results >= MOST_RESULTS || limit != frame.guarantee + frame.results)
             vector_error(path, line_number, $sformatf("limit %0d out of order", limit));
           frame.iterations[frame.results] = count;
           frame.ok[frame.results] = ok_field != 0;

@@ -11,7 +11,7 @@ module tb_ldpc_load;
 
   // every slot may still hold a frame at its cap of one 4096-QAM frame period
   // when the last word goes in
-  localparam int DRAIN_CYCLES = 8 * 7200 + 20000;
+  localparam int DRAIN_CYCLES = 16 * 7200 + 20000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

@@ -7,7 +7,7 @@ module tb_ldpc_pool;
 
   localparam realtime PERIOD = 1000.0 / 90.0;
   localparam int WORDS_IN = LDPC_COLUMNS;
-  localparam int DRAIN_CYCLES = 8 * 7200 + 20000;
+  localparam int DRAIN_CYCLES = 16 * 7200 + 20000;
   localparam int SYNC_CYCLES = 4;
 
   logic clk = 1'b0;
@@ -241,7 +241,7 @@ module tb_ldpc_pool;
                       case_name, c, r, ldpc_tables_pkg::ITERATION_CYCLES[r], ldpc_tables_pkg::iteration_ceiling(4'(c), 4'(r)),
                       cycles_per_iteration(c, r), most_iterations(c, r)));
     end
-    check(ldpc_tables_pkg::CREDIT_MAX == 800, $sformatf("CREDIT_MAX is %0d", ldpc_tables_pkg::CREDIT_MAX));
+    check(ldpc_tables_pkg::CREDIT_MAX == 2408, $sformatf("CREDIT_MAX is %0d", ldpc_tables_pkg::CREDIT_MAX));
     foreach (events[index])
       if (events[index].kind == "F") begin
         frame_t frame;

@@ -2,7 +2,7 @@ import collections
 import os
 import sys
 
-CREDIT_MAX = 800
+CREDIT_MAX = 2408
 MOST_ITERATIONS = 20
 LONGEST_FRAME = 7200
 

@@ -440,6 +440,63 @@ def clear_in_frame_case(bank):
     return streams
 
 
+def settle(credit, figures, first_clean):
+    slice_credit = pool_reference.SliceCredit()
+    slice_credit.credit = credit
+    result = slice_credit.frame(figures, first_clean)
+    return slice_credit.credit, result
+
+
+def limit_plan(bank, mode, credit):
+    """Frames of the mode that end after every count from G to the highest limit that full credit
+    gives, from the given credit: each step is the shortest run of the mode's frames that ends a
+    frame on a count not yet seen."""
+    figures = bank.figures[mode]
+    top = min(figures.most, figures.guaranteed + pool_reference.CREDIT_MAX // figures.cycles)
+    wanted = set(range(figures.guaranteed, top + 1))
+    choices = {}
+    for index in sorted(i for name in CLASSES for i in bank.by_class.get((mode, name), [])):
+        choices.setdefault(bank.frames[index]["first_clean"], index)
+    plan = []
+    while wanted:
+        paths = {credit: []}
+        queue = [credit]
+        found = None
+        while queue and found is None:
+            start = queue.pop(0)
+            for first_clean, index in choices.items():
+                after, result = settle(start, figures, first_clean)
+                if result.iterations in wanted:
+                    found = paths[start] + [index]
+                    wanted.discard(result.iterations)
+                    credit = after
+                    break
+                if after not in paths:
+                    paths[after] = paths[start] + [index]
+                    queue.append(after)
+        if found is None:
+            raise RuntimeError(f"{ldpc_vectors.mode_name(*mode)}: counts {sorted(wanted)} cannot be reached")
+        plan += found
+    return plan, credit
+
+
+def every_limit_case(bank):
+    """Every allowed mode, one after another on the slices in turn, with its frames chosen so that
+    frames end after every count from G to the highest limit that full credit gives."""
+    streams = [Stream(bank) for _ in range(3)]
+    credits = [0, 0, 0]
+    modes = sorted(bank.figures)
+    for number, mode in enumerate(modes):
+        figures = bank.figures[mode]
+        bank.find(mode, ["easy", "edge", "over1", "over2", "fail"] if figures.guaranteed + 2 <= figures.most
+                  else ["easy", "fail"])
+        slice_index = number % 3
+        plan, credits[slice_index] = limit_plan(bank, mode, credits[slice_index])
+        for index in plan:
+            streams[slice_index].events.append(["F", index])
+    return streams
+
+
 def planted_case(bank):
     """Frames that stop below their guarantee, with one expected count off by one."""
     modes = [QAM1024_9_10, QAM4096_5_6, QAM256_9_10]
@@ -485,15 +542,22 @@ def main():
         "clear_in_frame": clear_in_frame_case(bank),
     }
     for name, streams in cases.items():
-        path = os.path.join(args.out, f"{name}.pool")
-        write_case(path, bank, streams, offsets_for(rng, streams, bank))
-        counts = summary(streams)
-        print(f"{name:<18} " + ", ".join(f"{value} {key}" for key, value in counts.items()))
+        write_summary(args.out, name, bank, streams, offsets_for(rng, streams, bank))
 
     streams = planted_case(bank)
     path = os.path.join(args.planted_out, "off_by_one.pool")
     write_case(path, bank, streams, [0, 100, 200], planted=(1, 2))
     print(f"off_by_one         frame 2 of slice 1 expected one iteration late")
+
+    # drawn last, so that the frames and offsets of the cases before it stay as they are
+    streams = every_limit_case(bank)
+    write_summary(args.out, "every_limit", bank, streams, offsets_for(rng, streams, bank))
+
+
+def write_summary(directory, name, bank, streams, offsets):
+    write_case(os.path.join(directory, f"{name}.pool"), bank, streams, offsets)
+    counts = summary(streams)
+    print(f"{name:<18} " + ", ".join(f"{value} {key}" for key, value in counts.items()))
 
 
 if __name__ == "__main__":

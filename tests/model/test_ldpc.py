@@ -231,7 +231,12 @@ def test_pool_figures():
             assert ldpc_gen.MIN_ITERATIONS <= guaranteed <= ceiling <= ldpc.MAX_ITERATIONS
             assert ceiling * cycles + ldpc_gen.LOAD_CYCLES[(constellation, rate)] <= ldpc_gen.FRAME_CYCLES_LIMIT
             assert 0 < ldpc.stop_overshoot(rate) < cycles
-            assert ldpc.CREDIT_MAX // cycles <= 2
+            # the decoder's credit registers and its working credit, which takes a refund of up to
+            # 19 unused iterations, and an extension of one iteration per cycle that raises the
+            # limit within the second iteration
+            assert ldpc.CREDIT_MAX < 2 ** 12
+            assert ldpc.CREDIT_MAX + (ldpc.MAX_ITERATIONS - 1) * cycles < 2 ** 14
+            assert min(ldpc.CREDIT_MAX // cycles, ceiling - guaranteed) + 4 < cycles
 
 
 def test_stop_overshoot_covers_every_steal_choice():
@@ -250,28 +255,40 @@ def test_stop_overshoot_covers_every_steal_choice():
 def test_pool_rule_by_hand():
     # 4096-QAM 9/10: G = 6, I = 352, O = 62, H = 20
     assert (ldpc.max_iterations(4, 4), ldpc.iteration_cycles(4), ldpc.stop_overshoot(4)) == (6, 352, 62)
+    assert ldpc.CREDIT_MAX == 2408
     pool = ldpc.IterationPool()
     assert pool.limit(4, 4) == 6
     pool.settle(4, 4, 6, 2, True)
-    assert pool.credit == 800
-    assert pool.limit(4, 4) == 8
-    pool.settle(4, 4, 8, 8, True)
-    assert pool.credit == 96
+    assert pool.credit == 4 * 352 - 62
+    assert pool.limit(4, 4) == 9
+    pool.settle(4, 4, 9, 9, True)
+    assert pool.credit == 1346 - 3 * 352
     assert pool.limit(4, 4) == 6
     pool.settle(4, 4, 6, 6, False)
-    assert pool.credit == 96
+    assert pool.credit == 290
     pool.settle(4, 4, 6, 5, True)
-    assert pool.credit == 96 + 352 - 62
+    assert pool.credit == 290 + 352 - 62
     assert pool.limit(4, 4) == 7
     pool.settle(4, 4, 7, 6, True)
-    assert pool.credit == 386 - 62
-    pool.settle(4, 4, 6, 6, True)
-    assert pool.credit == 324
+    assert pool.credit == 580 - 62
+    pool.settle(4, 4, 7, 1, True)
+    assert pool.credit == 518 + 5 * 352 - 62
+    assert pool.limit(4, 4) == 12
+    pool.settle(4, 4, 12, 1, True)
+    assert pool.credit == 2408
+    assert pool.limit(4, 4) == 12
+    pool.settle(4, 4, 12, 12, False)
+    assert pool.credit == 2408 - 6 * 352
     # a mode change keeps the cycles: 256-QAM 9/10 has I = 352, G = 9
     assert pool.limit(2, 4) == 9
     pool.settle(2, 4, 9, 3, True)
-    assert pool.credit == 800
-    assert pool.limit(4, 4) == 8
+    assert pool.credit == 296 + 6 * 352 - 62
+    assert pool.limit(4, 4) == 12
+    # 64-QAM 2/3 (G = 14, I = 328) is cut to H = 20 on full credit
+    assert pool.limit(2, 4) == 15
+    pool.settle(2, 4, 15, 1, True)
+    assert pool.credit == 2408
+    assert pool.limit(1, 0) == 20
     pool.clear()
     assert pool.credit == 0 and pool.limit(4, 4) == 6
 
@@ -294,7 +311,8 @@ def test_pool_stays_in_range():
         constellation, rate = modes[rng.integers(len(modes))]
         guaranteed = ldpc.max_iterations(constellation, rate)
         limit = pool.limit(constellation, rate)
-        assert guaranteed <= limit <= min(ldpc.iteration_ceiling(constellation, rate), guaranteed + 2)
+        assert guaranteed <= limit <= min(ldpc.iteration_ceiling(constellation, rate),
+                                          guaranteed + ldpc.CREDIT_MAX // ldpc.iteration_cycles(rate))
         if rng.random() < 0.3:
             iterations, ok = limit, False
         else:
@@ -464,5 +482,5 @@ def test_pool_stream_extends_and_clears():
                 limits.add(int(fields[4]) - ldpc.max_iterations(constellation, rate))
             elif fields and fields[0] == "C":
                 clears += 1
-    assert limits == {0, 1, 2}
+    assert limits == set(range(ldpc.CREDIT_MAX // min(ldpc.iteration_cycles(rate) for rate in RATES) + 1))
     assert clears > 9

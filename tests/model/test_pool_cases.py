@@ -119,7 +119,8 @@ def load(path):
 def test_the_cases_are_there():
     names = {os.path.basename(p) for p in case_paths()}
     for name in ("converge_seed1", "converge_seed2", "failing_slice_0", "failing_slice_2", "mode_changes",
-                 "dropped_idle", "dropped_queued", "refused", "reset", "credit_clear", "clear_in_frame"):
+                 "dropped_idle", "dropped_queued", "refused", "reset", "credit_clear", "clear_in_frame",
+                 "every_limit"):
         assert f"{name}.pool" in names
 
 
@@ -167,8 +168,8 @@ def test_a_changed_expectation_is_seen():
     assert len(errors) == 1 and errors[0].startswith("slice 1 frame 0")
 
 
-def test_a_cap_of_801_is_seen_in_the_cases():
-    assert any(expectation_errors(load(path), cap=801) for path in case_paths())
+def test_a_cap_one_higher_is_seen_in_the_cases():
+    assert any(expectation_errors(load(path), cap=pool_reference.CREDIT_MAX + 1) for path in case_paths())
 
 
 def test_the_planted_case_differs_in_one_frame():
@@ -177,3 +178,30 @@ def test_the_planted_case_differs_in_one_frame():
     for path in paths:
         errors = expectation_errors(load(path))
         assert len(errors) == 1, errors
+
+
+def missing_counts(paths):
+    """Counts from G to the highest limit of full credit that no frame of the cases ends after."""
+    generated = pool_reference.generated_figures()
+    seen = {mode: set() for mode in generated}
+    for path in paths:
+        case = load(path)
+        for events in case["events"].values():
+            for event in events:
+                if event[0] == "F":
+                    seen[case["frames"][event[1]]["mode"]].add(event[3])
+    missing = {}
+    for mode, figures in generated.items():
+        top = min(figures.most, figures.guaranteed + pool_reference.CREDIT_MAX // figures.cycles)
+        wanted = set(range(figures.guaranteed, top + 1)) - seen[mode]
+        if wanted:
+            missing[mode] = sorted(wanted)
+    return missing
+
+
+def test_every_count_up_to_full_credit_is_reached():
+    assert missing_counts(case_paths()) == {}
+
+
+def test_a_missing_count_is_seen():
+    assert missing_counts([path for path in case_paths() if "every_limit" not in path])

@@ -101,4 +101,4 @@ def test_model_decodes_the_case_frames_as_the_reference(path):
 
 def test_a_wrong_cap_is_seen(figures):
     stream = random_stream(0, figures)
-    assert model_stream(stream) != reference_stream(stream, figures, cap=801)
+    assert model_stream(stream) != reference_stream(stream, figures, cap=pool_reference.CREDIT_MAX + 1)
