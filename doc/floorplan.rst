@@ -60,8 +60,8 @@ mac            76-124, 2-21      bank 1
 regs           39-116, 83-93     bank 4 (SPI, interrupt, reset, LEDs)
 timestamp      117-124, 83-93    bank 4, beside the register file
 merger         2-39, 2-21        top left
-decoder0       14-62, 23-69      rows 22 and 46, left of the spine
-decoder1       63-112, 23-69     rows 22 and 46, right of the spine
+decoder0       14-62, 23-69      rows 22 and 46 from x 2 to 61
+decoder1       63-112, 23-69     rows 22 and 46 from x 62 to 124
 slice1         2-20, 71-93       rows 70 and 82
 slice0         21-38, 71-93      rows 70 and 82
 slice2         39-59, 71-81      rows 70 and 82
@@ -119,19 +119,27 @@ A unit's block RAMs are locked to sites in the block RAM rows inside its
 rectangle or along its top and bottom edges. A row along an edge is shared
 with the region on its other side, so the units with least spare take their
 sites first, and each unit takes the sites that fewest other units can use.
-A decoder's APP word k and Q buffer word k take the same column in its two
-rows, so that a lane's two memories are one above the other. The six
+The decoders are the exception, because with sixteen frame slots each has 47
+block RAMs, more than the rows along its region hold beside the other units.
+They choose after every other unit, from the sites of rows 22, 46 and 70
+across their half of the die out to its edge, the halves meeting at x 61,
+and they prefer rows 22 and 46 within the width of their region. The two
+halves of the APP memory (16 block RAMs each) take the same 16 columns of
+rows 22 and 46 nearest the region's centre, one above the other, so that the
+datapath between the rows reads both. The Q buffer, the check state, the
+signs and the table ROM take the sites left over. The six
 demapper multipliers are locked to the free multiplier site nearest the
 centre of their slice's region.
 
-The block RAM budget sets the plan. The design uses 188 of 208 sites, so
-only 20 may lie unused inside the regions, and a region that needs few block
+The block RAM budget sets the plan. The design uses 200 of 208 sites, so
+only 8 may lie unused, and a region that needs few block
 RAMs must not enclose a block RAM row. The three bands follow from that:
 every region of the top band, of the link blocks and below row 82 touches a
 block RAM row only at its edge, and the rows that it does not use go to the
-regions on its other side. The link blocks leave row 46 between them, but its
-9 sites at x 2 to 13 and 113 to 124 lie outside every region that holds block
-RAMs and stay unused, which leaves 11 spare sites. A slice needs 16 sites (13
+regions on its other side. The link blocks leave row 46 between them, and its
+9 sites at x 2 to 13 and 113 to 124 go to the decoders. In variant A, rows 22
+and 46 keep 95 sites for the decoders' 94 block RAMs once the merger (4), the
+HyperRAM controller (1) and the MAC (4) have theirs. A slice needs 16 sites (13
 for the deinterleaver, 1 for the bit deinterleaver and 2 for the parser),
 which is 8 columns of rows 70 and 82, about 18 tiles wide. The six slices
 therefore fill the width of the slice band, and the register file can take

@@ -81,6 +81,15 @@ REGIONS = {
     "slice4": (102, 71, 124, 81),
 }
 
+# With sixteen frame slots a decoder has 47 block RAMs, more than the rows
+# along its region hold beside the other units. Its memories therefore take
+# sites of its three rows across its half of the die, out to the die's edge,
+# and choose after every other unit. The halves meet at x 61, where rows 22
+# and 46 keep exactly the 47 sites that decoder 0 needs once the merger and
+# the HyperRAM controller have theirs.
+DECODER_BLOCK_RAM_SPANS = {"decoder0": (2, 61), "decoder1": (62, 124)}
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -212,6 +221,14 @@ def candidate_sites(unit, sites):
     return [(x, y) for (x, y) in sites if x0 <= x <= x1 and (y in inside or y in edges)], inside
 
 
+def decoder_sites(unit, sites):
+    x0, y0, x1, y1 = REGIONS[unit]
+    inside = [y for y in BLOCK_RAM_ROWS if y0 <= y <= y1]
+    rows = inside + [y for y in BLOCK_RAM_ROWS if y == y0 - 1 or y == y1 + 1]
+    left, right = DECODER_BLOCK_RAM_SPANS[unit]
+    return [(x, y) for (x, y) in sites if left <= x <= right and y in rows], inside
+
+
 def place_block_rams(units, sites):
     memories = collections.defaultdict(list)
     for name, cell in ctx.cells:
@@ -223,23 +240,28 @@ def place_block_rams(units, sites):
     demand = collections.Counter(site for found, _ in candidates.values() for site in found)
 
     # the unit with the least spare takes its sites first, and every unit
-    # prefers the sites that fewest others can use
+    # prefers the sites that fewest others can use; the decoders come last
     taken = {}
-    order = sorted(memories, key=lambda unit: (len(candidates[unit][0]) - len(memories[unit]), unit))
+    order = sorted(memories, key=lambda unit: (unit in DECODER_BLOCK_RAM_SPANS,
+                                               len(candidates[unit][0]) - len(memories[unit]), unit))
     for unit in order:
-        found, inside = candidates[unit]
+        decoder = unit in DECODER_BLOCK_RAM_SPANS
+        found, inside = decoder_sites(unit, sites) if decoder else candidates[unit]
         x0, _, x1, _ = REGIONS[unit]
         centre = (x0 + x1) / 2
         free = [site for site in found if site not in taken]
-        # a decoder keeps to its own two rows, where APP and Q words pair up
-        far = (lambda site: site[1] == BLOCK_RAM_ROWS[2]) if unit.startswith("decoder") else (lambda site: False)
-        free.sort(key=lambda site: (far(site), demand[site], site[1] not in inside, abs(site[0] - centre)))
+
+        # a decoder keeps to rows 22 and 46 and to the width of its region where it can
+        def away(site):
+            return decoder and (site[1] == BLOCK_RAM_ROWS[2], not x0 <= site[0] <= x1)
+
+        free.sort(key=lambda site: (away(site), demand[site], site[1] not in inside, abs(site[0] - centre)))
         names = sorted(memories[unit], key=natural)
         if len(free) < len(names):
             raise RuntimeError(f"floorplan: {unit} has {len(names)} block RAMs and {len(free)} free sites")
         chosen = sorted(free[:len(names)], key=lambda site: (site[1], site[0]))
-        if unit.startswith("decoder"):
-            chosen = decoder_order(names, chosen)
+        if decoder:
+            chosen = decoder_order(names, chosen, centre)
         for name, site in zip(names, chosen):
             taken[site] = name
             cell = ctx.cells[name]
@@ -249,39 +271,28 @@ def place_block_rams(units, sites):
     return len(taken)
 
 
-def decoder_order(names, free):
-    # the APP words and the Q buffer words of one lane share columns, one
-    # above the other, and the small memories take what is left
-    rows = sorted({y for _, y in free})
+def decoder_order(names, chosen, centre):
+    # the two halves of the APP memory take the same columns in the decoder's
+    # two main rows, nearest its centre, and the other memories the sites left
+    counts = collections.Counter(y for _, y in chosen)
+    rows = sorted(y for y, _ in counts.most_common(2))
+    high = [name for name in names if ".u_app_high." in name]
+    low = [name for name in names if ".u_app_low." in name]
     if len(rows) < 2:
-        return free
-    upper = sorted(x for x, y in free if y == rows[0])
-    lower = sorted(x for x, y in free if y == rows[1])
-    shared = [x for x in upper if x in lower]
-    app = [name for name in names if ".u_app." in name]
-    queue = [name for name in names if ".u_fifo." in name]
-    if len(shared) < len(app):
-        return free
-    # FLOORPLAN_APP_ROW=lower puts the APP words in the row nearer the middle
-    # of the region and the Q buffer words on its edge
-    app_row, queue_row = rows[0], rows[1]
-    if os.environ.get("FLOORPLAN_APP_ROW", "upper") == "lower":
-        app_row, queue_row = rows[1], rows[0]
-    queue_columns = lower if queue_row == rows[1] else upper
+        return chosen
+    shared = {x for x, y in chosen if y == rows[0]} & {x for x, y in chosen if y == rows[1]}
+    width = max(len(high), len(low))
+    if len(shared) < width:
+        return chosen
+    columns = sorted(sorted(shared, key=lambda x: (abs(x - centre), x))[:width])
     order = {}
-    for name, x in zip(app, shared):
-        order[name] = (x, app_row)
-    for name, x in zip(queue, shared[:len(app)]):
-        order[name] = (x, queue_row)
-    for name in queue[len(app):]:
-        spare = [x for x in queue_columns if (x, queue_row) not in order.values()]
-        if spare:
-            order[name] = (spare[0], queue_row)
-    rest = [site for site in free if site not in order.values()]
-    ordered = []
-    for name in names:
-        ordered.append(order[name] if name in order else rest.pop(0))
-    return ordered
+    for name, x in zip(high, columns):
+        order[name] = (x, rows[0])
+    for name, x in zip(low, columns):
+        order[name] = (x, rows[1])
+    rest = sorted((site for site in chosen if site not in order.values()),
+                  key=lambda site: (abs(site[0] - centre), site))
+    return [order[name] if name in order else rest.pop(0) for name in names]
 
 
 def place_multipliers(units):
