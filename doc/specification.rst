@@ -984,18 +984,19 @@ Unit                                    Count  EBR each (plan)  EBR each (built)
 Link receiver FIFO                      6      1                0 (LUT RAM)
 Deinterleaver                           6      13               13
 Bit deinterleaver                       6      1                1
-LDPC decoder                            2      21               31
+LDPC decoder                            2      21               47
 Baseband frame parser                   6      1                2
 Merger                                  1      8                4
 HyperRAM controller                     1      4                1
 MAC                                     1      6                4
 Register bus and timestamp              1      2                1
-Total                                   158    168 of 208
+Total                                   158    200 of 208
 ======================================  =====  ===============  ================
 
-The decoder's 31 are the APP memory (16), the Q buffer that keeps each
-edge's Q value from its read to its write (9), the check state (4), the
-edge signs (1) and the table ROM (1). The plan left out the Q buffer. The
+The decoder's 47 are the APP memory of sixteen frame slots (32), the Q
+buffer that keeps each edge's Q value from its read to its write (9), the
+check state (4), the edge signs (1) and the table ROM (1). The plan left out
+the Q buffer. The
 built figures are the synthesis counts of ``make ci``. The demappers use one
 18 × 18 multiplier each, because the LLRs are computed one at a time.
 

@@ -137,7 +137,12 @@ once with every frame offered back to back. They cover three slices
 converging near threshold, a slice whose frames all fail, mode changes,
 frames dropped at the input with and without a frame of the slice queued
 ahead, refused frames, resets, and ``credit_clear`` between and inside
-frames. A planted case with one expected count off by one must fail.
+frames. In the case ``every_limit`` every allowed mode takes a turn on one of
+the slices, with frames chosen so that in each mode some frame ends after
+every iteration count from G to the highest limit that full credit gives
+(``doc/units/ldpc_decoder.rst``, Figures), and a model test fails when the
+cases leave a count out. A planted case with one expected count off by one
+must fail.
 
 HyperRAM model
 ~~~~~~~~~~~~~~

@@ -83,7 +83,7 @@ slot, so the partial frame is lost.
 Frame slots
 -----------
 
-The APP memory holds eight frame slots of 64 column-group words. A slot is
+The APP memory holds sixteen frame slots of 64 column-group words. A slot is
 owned by one of the following in turn:
 
 1. a slice, while its frame is loaded;
@@ -188,7 +188,8 @@ Iteration pool
 A frame is guaranteed G iterations. Most frames stop well before G, and the
 cycles they leave are kept as credit for the later hard frames of the same
 slice. Each decoder keeps one credit per slice it serves, counted in
-``dec_clk`` cycles from 0 to ``CREDIT_MAX`` = 800. The credit of a slice is
+``dec_clk`` cycles from 0 to K = ``CREDIT_MAX`` = 2,408, seven iterations of
+344 cycles. The credit of a slice is
 earned and spent only by that slice's own frames, so the iteration count of a
 frame depends only on the frames of its slice that the decoder decoded before
 it and on the clears below. ``model/ldpc.py`` gives every frame's limit and
@@ -227,33 +228,53 @@ Limit
 ~~~~~
 
 At the end of a frame's first iteration, in the cycle in which the schedule
-decides its last read, the decoder takes the credit C of the frame's slice *s*
-and sets the frame's limit to
+decides its last read (``limit_take``), the decoder copies the credit C of
+the frame's slice *s* into a working register W and starts the frame's limit
+at G. In each following cycle it raises the limit by one iteration and
+subtracts I from W, as long as W ≥ I and the limit is below H. When these
+steps end, the limit goes to the schedule (``limit_raise``,
+``raised_limit``). The result is
 
     E = min(H, G + floor(C / I)).
 
-The new limit reaches the schedule two cycles later. Because I is at least
-328 and C at most 800, floor(C / I) is 0, 1 or 2. Every earlier frame of the
-slice has been settled by then, because the decoder takes one frame at a time
-and settles a frame within 50 cycles of its last read. The frame stops at its
-first clean iteration n ≤ E. If no iteration up to E is clean, it ends after
-E iterations with ``out_ok`` low.
+K buys at most seven iterations (floor(2,408 / 328)), so the limit reaches
+the schedule at most 11 cycles after the take. The schedule decides that an
+iteration is the last at the end of the iteration two before it, so by then
+it has decided only that the second and third iterations are not the last,
+which holds because every G is at least 6. The schedule takes a raise only
+in the frame's second iteration, and asserts in simulation that none comes
+later. Every earlier frame of the slice has been settled by the take,
+because the decoder takes one frame at a time and settles a frame within 25
+cycles of its end. The frame stops at its first clean iteration n ≤ E. If no
+iteration up to E is clean, it ends after E iterations with ``out_ok`` low.
 A frame never ends below G without a clean iteration.
 
 Settlement
 ~~~~~~~~~~
 
-When the frame ends after n iterations, the credit of its slice becomes
+When the frame ends after n iterations, W is raised by I once per cycle for
+each of the E − n iterations that the frame did not use. If the frame
+stopped on a clean iteration with n < E, the overshoot O is then subtracted,
+and in the next cycle the credit of the slice becomes min(K, W). Since W
+held C − (E − G) × I after the limit was set, the new credit is
 
-    C' = min(800, C + (G − n) × I − O)  for a clean stop with n < E,
+    C' = min(K, C + (G − n) × I − O)  for a clean stop with n < E,
 
-    C' = min(800, C + (G − n) × I)      otherwise.
+    C' = min(K, C + (G − n) × I)      otherwise.
 
 A frame that stops early therefore earns the unused cycles of its guarantee,
 and a frame that runs beyond G pays for the iterations it used. A clean stop
 below E has already read part of iteration n + 1, and pays O for it. A frame
 that runs to E pays exactly its iterations. C' is never below 0, because
 n > G needs C ≥ (n − G) × I, and O is less than I.
+
+The settlement ends at most E − n + 3 cycles (22) after the frame's result,
+long before the next take, which comes one iteration after the next frame
+starts. The decoder asserts in simulation that a take never finds a
+settlement unfinished and that W is never below O when O is subtracted. W
+reaches at most K + 19 × 352 = 9,096 cycles and has 14 bits, and the credit
+of a slice has 12 bits. An elaboration check fails when ``CREDIT_MAX`` or the
+longest iteration does not fit them.
 
 Clears
 ~~~~~~
@@ -280,33 +301,35 @@ A change of mode leaves the credit as it is, since credit is kept in cycles.
 Figures
 ~~~~~~~
 
-With the committed tables H is 20 in every mode.
+With the committed tables H is 20 in every mode. The highest limit that
+full credit gives is min(H, G + floor(K / I)), so counts above it are never
+reached.
 
-=============  =====  ===  ==  ==  ==
-Mode           Rate   I    G   H   O
-=============  =====  ===  ==  ==  ==
-16-QAM         2/3    328  20  20  37
-16-QAM         3/4    334  20  20  49
-16-QAM         4/5    340  20  20  58
-16-QAM         5/6    344  20  20  38
-16-QAM         9/10   352  20  20  62
-64-QAM         2/3    328  14  20  37
-64-QAM         3/4    334  13  20  49
-64-QAM         4/5    340  13  20  58
-64-QAM         5/6    344  13  20  38
-64-QAM         9/10   352  13  20  62
-256-QAM        2/3    328  10  20  37
-256-QAM        3/4    334  10  20  49
-256-QAM        4/5    340  10  20  58
-256-QAM        5/6    344  10  20  38
-256-QAM        9/10   352  9   20  62
-1024-QAM       3/4    334  8   20  49
-1024-QAM       4/5    340  8   20  58
-1024-QAM       5/6    344  7   20  38
-1024-QAM       9/10   352  7   20  62
-4096-QAM       5/6    344  6   20  38
-4096-QAM       9/10   352  6   20  62
-=============  =====  ===  ==  ==  ==
+=============  =====  ===  ==  ==  ==  ===========
+Mode           Rate   I    G   H   O   Full credit
+=============  =====  ===  ==  ==  ==  ===========
+16-QAM         2/3    328  20  20  37  20
+16-QAM         3/4    334  20  20  49  20
+16-QAM         4/5    340  20  20  58  20
+16-QAM         5/6    344  20  20  38  20
+16-QAM         9/10   352  20  20  62  20
+64-QAM         2/3    328  14  20  37  20
+64-QAM         3/4    334  13  20  49  20
+64-QAM         4/5    340  13  20  58  20
+64-QAM         5/6    344  13  20  38  20
+64-QAM         9/10   352  13  20  62  19
+256-QAM        2/3    328  10  20  37  17
+256-QAM        3/4    334  10  20  49  17
+256-QAM        4/5    340  10  20  58  17
+256-QAM        5/6    344  10  20  38  17
+256-QAM        9/10   352  9   20  62  15
+1024-QAM       3/4    334  8   20  49  15
+1024-QAM       4/5    340  8   20  58  15
+1024-QAM       5/6    344  7   20  38  14
+1024-QAM       9/10   352  7   20  62  13
+4096-QAM       5/6    344  6   20  38  13
+4096-QAM       9/10   352  6   20  62  12
+=============  =====  ===  ==  ==  ==  ===========
 
 Lane groups
 -----------
@@ -352,7 +375,7 @@ Memories
 ================  ================  ====  ============================================================
 Memory            Size              EBR   Contents
 ================  ================  ====  ============================================================
-APP               2 × 512 × 288     16    8 slots of 64 column groups, 9 bits per row, rows 0 to 31
+APP               2 × 1,024 × 288   32    16 slots of 64 column groups, 9 bits per row, rows 0 to 31
                                           and rows 32 to 63 in separate halves
 Q buffer          64 × 320          9     Q and hard decision of each edge in flight, per pass
 Column            64 × 6            0     column of each edge in flight (LUT RAM)
@@ -395,8 +418,15 @@ the 4 beats with the memory's output register are done within 7 cycles. The
 new state is written back in 4 beats after the pass ends. In the first
 iteration R old is forced to 0 and the stored state is not used.
 
-The decoder uses 31 EBRs. The 64-lane decoder used 41 (APP 16, Q buffer 18,
-check state 4, signs 2, ROM 1).
+Each half of the APP memory is 16 DP16KD in the 1,024 × 18 mode. Its
+outputs are the DOB pins, whose clock-to-output in nextpnr's timing (4.26 ns)
+is that of the slower half of the 512 × 36 mode of the eight-slot memory, so
+the first rotation step still takes the outputs directly. The edge signs are
+addressed by the read index within the iteration alone, because only one
+frame is decoded at a time, so they do not grow with the slots.
+
+The decoder uses 47 EBRs. The eight-slot decoder used 31 (APP 16), and the
+64-lane decoder 41 (APP 16, Q buffer 18, check state 4, signs 2, ROM 1).
 
 Output
 ------
@@ -478,7 +508,8 @@ after release. Only control state, counters and valid flags are reset. The
 hold registers' fields, the staging register, the slot and queue contents,
 the output word and its fields, the sideband of the read pipeline, the
 write sequencer's token, the memory addresses, the layer tokens, the check-state
-registers, the lane arithmetic and the result fields are not, and each of
-them is used only under a valid flag or a count. The rate registers of the
+registers, the lane arithmetic, the result fields and the pool's working
+registers are not, and each of them is used only under a valid flag, a count
+or the pool's state. The rate registers of the
 unload table keep their reset only so that Yosys leaves the table in logic
 instead of a block RAM.
