@@ -20,26 +20,33 @@ REFUSED = Figures(cycles=352, guaranteed=0, most=0, overshoot=0)
 
 # worked by hand from the specification
 WORKED = [
-    (("frame", QAM1024_9_10, 3), Result(7, 3, True, 1346)),     # 4 x 352 - 62
-    (("frame", QAM1024_9_10, 3), Result(10, 3, True, 2408)),    # 1,346 buys 3, 2,692 capped
-    (("frame", QAM1024_9_10, 13), Result(13, 13, True, 296)),   # 2,408 / 352 gives 6, stops at E, no overshoot
-    (("frame", QAM1024_9_10, 8), Result(7, 7, False, 296)),     # 296 buys no iteration
-    (("frame", QAM1024_9_10, 5), Result(7, 5, True, 938)),      # 296 + 2 x 352 - 62
-    (("frame", QAM1024_9_10, None), Result(9, 9, False, 234)),  # 938 - 2 x 352
-    (("frame", QAM1024_9_10, 1), Result(7, 1, True, 2284)),     # 234 + 6 x 352 - 62
-    (("frame", QAM1024_9_10, 12), Result(13, 12, True, 462)),   # clean below E: 2,284 - 5 x 352 - 62
-    (("frame", QAM1024_9_10, 8), Result(8, 8, True, 110)),      # clean at E: 462 - 352
+    (("frame", QAM1024_9_10, 3), Result(7, 3, True, 1346)),       # 4 x 352 - 62
+    (("frame", QAM1024_9_10, 1), Result(10, 1, True, 2408)),      # 1,346 + 6 x 352 - 62 = 3,396, capped
+    (("frame", QAM1024_9_10, 13), Result(13, 13, True, 296)),     # 2,408 / 352 gives 6, stops at E, no overshoot
+    (("frame", QAM1024_9_10, 9), Result(7, 7, False, 296)),       # 296 buys no iteration
+    (("frame", QAM1024_9_10, 5), Result(7, 5, True, 938)),        # 296 + 2 x 352 - 62
+    (("frame", QAM1024_9_10, None), Result(9, 9, False, 234)),    # 938 - 2 x 352
+    (("frame", QAM1024_9_10, 2), Result(7, 2, True, 1932)),       # 234 + 5 x 352 - 62
+    (("frame", QAM1024_9_10, 10), Result(12, 10, True, 814)),     # clean below E: 1,932 - 3 x 352 - 62
+    (("frame", QAM1024_9_10, 9), Result(9, 9, True, 110)),        # clean at E: 814 - 2 x 352
     (("clear",), None),
     (("frame", QAM1024_9_10, 8), Result(7, 7, False, 0)),
     (("frame", QAM1024_9_10, 2), Result(7, 2, True, 1698)),
     (("frame", REFUSED, 2), None),
-    (("frame", QAM16_2_3, None), Result(20, 20, False, 1698)),  # H holds a 16-QAM frame at 20
-    (("frame", SHORT_CAP, 9), Result(8, 8, False, 1346)),       # H = 8 below G + 4
-    (("frame", QAM1024_9_10, 9), Result(10, 9, True, 580)),     # 1,346 - 2 x 352 - 62
-    (("frame", QAM1024_9_10, 1), Result(8, 1, True, 2408)),
+    (("frame", QAM16_2_3, None), Result(20, 20, False, 1698)),    # H holds a 16-QAM frame at 20
+    (("frame", SHORT_CAP, 9), Result(8, 8, False, 1346)),         # H = 8 below G + 4
+    (("frame", QAM1024_9_10, 20), Result(10, 10, False, 290)),    # 1,346 - 3 x 352
+    (("frame", QAM1024_9_10, 1), Result(7, 1, True, 2340)),       # 290 + 6 x 352 - 62
+    (("frame", QAM64_2_3, None), Result(20, 20, False, 372)),     # 14 + 7 cut to H, 2,340 - 6 x 328
+]
+
+# full credit, worked by hand as well
+FULL_CREDIT = [
+    (("frame", QAM4096_5_6, 2), Result(6, 2, True, 1338)),      # 4 x 344 - 38
+    (("frame", QAM4096_5_6, 2), Result(9, 2, True, 2408)),      # 1,338 buys 3, 2,676 capped
     (("frame", QAM4096_5_6, None), Result(13, 13, False, 0)),   # 2,408 is exactly 7 x 344
-    (("frame", QAM64_2_3, 2), Result(14, 2, True, 2408)),
-    (("frame", QAM64_2_3, None), Result(20, 20, False, 440)),   # G + 7 = 21 held at H, 2,408 - 6 x 328
+    (("frame", QAM64_2_3, 2), Result(14, 2, True, 2408)),       # 12 x 328 - 37 capped
+    (("frame", QAM64_2_3, None), Result(20, 20, False, 440)),   # 14 + 7 cut to H, 2,408 - 6 x 328
 ]
 
 
@@ -54,7 +61,11 @@ def test_worked_stream():
     assert worked_errors(pool_reference.CREDIT_MAX) == []
 
 
-def test_worked_stream_rejects_a_cap_of_2409():
+def test_full_credit_stream():
+    assert run_stream([event for event, _ in FULL_CREDIT]) == [result for _, result in FULL_CREDIT]
+
+
+def test_worked_stream_rejects_a_cap_one_higher():
     errors = worked_errors(2409)
     assert errors, "a reference that caps the credit at 2,409 must disagree with the worked stream"
     assert errors[0][0] == 1 and errors[0][1].credit == 2409
