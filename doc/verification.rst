@@ -183,6 +183,14 @@ these cases against the pool of ``model/ldpc.py`` as well as the reference,
 and ``tests/model/test_pool_model.py`` decodes them again with the model's
 pool and compares the information bits.
 
+The decoder asserts in simulation that a take never finds the settlement of
+the frame before it unfinished, and the schedule that no raise comes after
+the second iteration. A copy of the decoder that refunds one iteration per
+20 cycles stops on the first assertion in ``pool_timing`` alone of the pool
+cases, and a copy that takes 42 cycles per raise step stops on the second
+in the cases that raise by seven iterations at 328 or 334 cycles per
+iteration, ``pool_timing`` among them.
+
 The load bench (``tb_ldpc_load``) sends every allowed mode on three slices
 at 4 Mcells/s, with frames that never converge, and checks every word,
 ``out_iterations`` and ``out_ok``. A block is late when its last word is not
@@ -212,6 +220,25 @@ failing frame last. No block may be late and no frame lost, the events must
 match the clean and failed frames, and the bench prints the worst latency of
 each slice, from the last input word of a frame to its last output word, for
 comparison with the specification (Blocking between slices).
+
+On the sixteen-slot RTL with the cap of 2,408 cycles every backlog case
+passes, with no block late and no frame lost. The worst latencies, over the
+slices of each case, are:
+
+=============================================  =================  =================  ==============
+Case                                           Seed 1             Seed 2             Latest block
+=============================================  =================  =================  ==============
+``backlog_qam4096_9_10``                       13,835 (153.7 µs)  14,330 (159.2 µs)  1,133 of 1,440
+``backlog_qam4096_5_6``                        13,871 (154.1 µs)  14,309 (159.0 µs)  713 of 1,440
+``backlog_mixed_qam16_9_10_qam4096_9_10``      18,923 (210.3 µs)  19,495 (216.6 µs)  834 of 1,440
+``backlog_mixed_qam64_5_6_qam4096_9_10``       19,011 (211.2 µs)  19,358 (215.1 µs)  885 of 1,440
+=============================================  =================  =================  ==============
+
+Latencies are in ``dec_clk`` cycles. The last column gives the cycle, after
+its last cell, in which the latest block of either seed was taken, against
+the block period. In the mixed cases the worst latency is that of a 4096-QAM
+frame. The figures exceed the specification's 92 µs for one mode and 202 µs
+for the worst mix, which do not count frames that run beyond G on credit.
 
 HyperRAM model
 ~~~~~~~~~~~~~~
