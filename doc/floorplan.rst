@@ -29,10 +29,16 @@ rectangles do not overlap and together cover every logic tile. A unit's block
 RAMs are locked to sites in the block RAM rows inside its rectangle or along
 its top and bottom edges. A row along an edge is shared with the rectangle on
 its other side, so the units with least spare take their sites first, and
-each unit takes the sites that fewest other units can use. A decoder keeps to
-rows 22 and 46, with APP word k and Q buffer word k in the same column of the
-two rows, so that a lane's two memories lie one above the other. The six
-demapper multipliers are locked to the free multiplier site nearest the centre
+each unit takes the sites that fewest other units can use. The decoders are
+the exception, because with sixteen frame slots each has 47 block RAMs, more
+than the rows along its rectangle hold beside the other units. They choose
+after every other unit, from the sites of rows 22, 46 and 70 across their
+half of the die out to its edge, the halves meeting at x 61, and they prefer
+rows 22 and 46 within the width of their rectangle. The two halves of the APP
+memory (16 block RAMs each) take the same 16 columns of rows 22 and 46
+nearest the rectangle's centre, one above the other, so that the datapath
+between the rows reads both. The Q buffer, the check state, the signs and
+the table ROM take the sites left over. The six demapper multipliers are locked to the free multiplier site nearest the centre
 of their slice's rectangle, on row 58.
 
 =============  ================  =======================================
@@ -44,8 +50,8 @@ mac            76-124, 2-21      4 on row 22
 regs           39-116, 83-93     1 on row 82
 timestamp      117-124, 83-93    none
 merger         2-39, 2-21        4 on row 22
-decoder0       14-62, 23-69      31 on rows 22 and 46, left of the spine
-decoder1       63-112, 23-69     31 on rows 22 and 46, right of the spine
+decoder0       14-62, 23-69      47 on rows 22 and 46 from x 2 to 61
+decoder1       63-112, 23-69     47 on rows 22 and 46 from x 62 to 124
 slice1         2-20, 71-93       16 on rows 70 and 82, 1 multiplier
 slice0         21-38, 71-93      as slice1
 slice2         39-59, 71-81      as slice1
@@ -56,7 +62,11 @@ slice4         102-124, 71-81    as slice1
 
 The link rectangles are 23-33, 35-45 and 47-69 in y on each side (links 1,
 0 and 2 on the left, 4, 3 and 5 on the right). The block RAM budget sets the
-plan. The design uses 168 of 208 sites. A slice needs 16 (13 for the
+plan. The design uses 200 of 208 sites. The link rectangles leave row 46
+between them, and its 9 sites at x 2 to 13 and 113 to 124 go to the
+decoders. In variant A, rows 22 and 46 keep 95 sites for the decoders' 94
+block RAMs once the merger (4), the HyperRAM controller (1) and the MAC (4)
+have theirs. A slice needs 16 (13 for the
 deinterleaver, 1 for the bit deinterleaver and 2 for the parser), which is 8
 columns of rows 70 and 82, so the six slices fill the width of the slice band,
 and the register file takes only the rows below row 82.
