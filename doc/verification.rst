@@ -1299,7 +1299,7 @@ Deinterleaver
 ``VARIANT`` 0 and 1 and run the vector files whose ``V`` line matches, with a
 reset before each file. Half of the messages come back to back, most others
 1 to 30 cycles apart and 3% up to 1,000 cycles apart. Every output cell must
-follow a CELL message by exactly 4 cycles. Outputs, aborts and the four
+follow a CELL message by exactly 5 cycles. Outputs, aborts and the four
 counts are compared as in ``doc/units/model.rst``. Blocks built by the bench
 from the interleaving rule (cell n sent in position 1,031 n mod L) then
 cover:
@@ -1318,6 +1318,9 @@ cover:
   next block is accepted with sequence number 700 (A5)
 * a refused pair whose sequence number does not follow, which must drop the
   stored block, and a repeated sequence number (A5)
+* BLOCK_STARTs back to back: a refused one followed at once by the next
+  number, which must continue the run, and an accepted one cut short at once
+  by the next, which must drop it and the stored block
 
 Parser
 ~~~~~~

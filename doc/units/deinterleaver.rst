@@ -48,13 +48,18 @@ Operation
 ---------
 
 Messages are registered on entry, so back-to-back messages are accepted at
-one per cycle. A cell leaves ``cell_data`` 4 cycles after its CELL message is
-presented at ``msg``. Every CELL of an accepted block that arrives while a
-stored block exists produces exactly one output cell, so the output rate
-equals the input rate. ``frame_start``, ``constellation`` and ``rate`` belong
-to the stored block being read out, and a frame starts at every multiple of
-that constellation's cells per frame. A 64-QAM block and a 4096-QAM block
-both have L = 6,400, so a change between them continues the run.
+one per cycle. A second register stage holds each message with its decode
+(command, allowed pair, block length, whether L equals the current block's L,
+and whether the sequence number follows), and the block state acts on it
+there. ``link_sync`` passes one flip-flop more, so the rules of Outage hold
+at ``msg`` as written. A cell leaves ``cell_data`` 5 cycles after its CELL
+message is presented at ``msg``. Every CELL of an accepted block that arrives
+while a stored block exists produces exactly one output cell, so the output
+rate equals the input rate. ``frame_start``, ``constellation`` and ``rate``
+belong to the stored block being read out, and a frame starts at every
+multiple of that constellation's cells per frame. A 64-QAM block and a
+4096-QAM block both have L = 6,400, so a change between them continues the
+run.
 
 A BLOCK_START is handled as follows:
 

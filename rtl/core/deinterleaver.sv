@@ -54,54 +54,16 @@ module deinterleaver
       in_data    <= msg.data;
     end
 
-  logic is_cell, is_block_start, is_lock;
-  assign is_cell        = in_valid && in_command == CMD_CELL;
-  assign is_block_start = in_valid && in_command == CMD_BLOCK_START;
-  assign is_lock        = in_valid && in_command == CMD_LOCK;
-
-  // silence timer
-  logic [16:0] silent_cycles;
-  logic        timeout;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                               silent_cycles <= '0;
-    else if (in_valid)                        silent_cycles <= '0;
-    else if (silent_cycles != TIMEOUT_CYCLES) silent_cycles <= silent_cycles + 1'b1;
-
-  assign timeout = !in_valid && silent_cycles == TIMEOUT_CYCLES - 1;
-
-  // link left SYNC. The fall is held back so that the messages the link
-  // receiver delivered before it, which take the longer path through its
-  // FIFO, are handled first, and it then acts in a cycle without a message.
-  logic       sync_last, sync_pending, sync_lost;
-  logic [5:0] sync_wait;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sync_last    <= 1'b0;
-      sync_pending <= 1'b0;
-      sync_wait    <= '0;
-    end else begin
-      sync_last <= link_sync;
-      if (sync_last && !link_sync) begin
-        sync_pending <= 1'b1;
-        sync_wait    <= SYNC_FALL_WAIT;
-      end else if (sync_pending) begin
-        if (sync_wait != 0) sync_wait    <= sync_wait - 1'b1;
-        else if (!in_valid) sync_pending <= 1'b0;
-      end
-    end
-
-  assign sync_lost = sync_pending && sync_wait == 0 && !in_valid;
-
-  // announced mode
+  // message decode, a cycle ahead of the block state. A BLOCK_START in the
+  // block state sets the number that the message behind it must carry, so
+  // the compare takes that number from the decode stage. The length compare
+  // needs no such bypass, because after an accepted BLOCK_START the block is
+  // being received and a run cannot continue.
   logic [3:0]  new_constellation, new_rate;
-  logic        new_allowed;
   logic [12:0] new_length;
 
   assign new_constellation = in_data[31:28];
   assign new_rate          = in_data[27:24];
-  assign new_allowed       = mode_allowed(VARIANT, new_constellation, new_rate);
 
   always_comb
     case (new_constellation)
@@ -112,10 +74,96 @@ module deinterleaver
       default: new_length = 13'd6400;
     endcase
 
+  logic        message_valid, is_cell, is_block_start, is_lock;
+  logic [31:0] message_data;
+  logic [12:0] message_length, message_final, length, final_count;
+  logic        message_allowed, message_same_length, message_in_sequence;
+  logic [15:0] message_successor, sequence_next, expected_sequence;
+
+  assign expected_sequence = is_block_start ? message_successor : sequence_next;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      message_valid       <= 1'b0;
+      is_cell             <= 1'b0;
+      is_block_start      <= 1'b0;
+      is_lock             <= 1'b0;
+      message_data        <= '0;
+      message_length      <= '0;
+      message_final       <= '0;
+      message_allowed     <= 1'b0;
+      message_same_length <= 1'b0;
+      message_in_sequence <= 1'b0;
+      message_successor   <= '0;
+    end else begin
+      message_valid       <= in_valid;
+      is_cell             <= in_valid && in_command == CMD_CELL;
+      is_block_start      <= in_valid && in_command == CMD_BLOCK_START;
+      is_lock             <= in_valid && in_command == CMD_LOCK;
+      message_data        <= in_data;
+      message_length      <= new_length;
+      message_final       <= new_length - 1'b1;
+      message_allowed     <= mode_allowed(VARIANT, new_constellation, new_rate);
+      message_same_length <= new_length == length;
+      message_in_sequence <= in_data[15:0] == expected_sequence;
+      message_successor   <= in_data[15:0] + 1'b1;
+    end
+
+  // silence timer
+  logic [16:0] silent_cycles;
+  logic        silent_last, timeout;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      silent_cycles <= '0;
+      silent_last   <= 1'b0;
+    end else if (message_valid) begin
+      silent_cycles <= '0;
+      silent_last   <= 1'b0;
+    end else if (silent_cycles != TIMEOUT_CYCLES) begin
+      silent_cycles <= silent_cycles + 1'b1;
+      silent_last   <= silent_cycles == TIMEOUT_CYCLES - 2;
+    end
+
+  assign timeout = !message_valid && silent_last;
+
+  // link left SYNC. The fall is held back so that the messages the link
+  // receiver delivered before it, which take the longer path through its
+  // FIFO, are handled first, and it then acts in a cycle without a message.
+  // link_sync passes one flip-flop more to stay in step with the decode stage.
+  logic       sync_now, sync_last, sync_pending, sync_due, sync_lost;
+  logic [5:0] sync_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sync_now     <= 1'b0;
+      sync_last    <= 1'b0;
+      sync_pending <= 1'b0;
+      sync_due     <= 1'b0;
+      sync_wait    <= '0;
+    end else begin
+      sync_now  <= link_sync;
+      sync_last <= sync_now;
+      if (sync_last && !sync_now) begin
+        sync_pending <= 1'b1;
+        sync_due     <= 1'b0;
+        sync_wait    <= SYNC_FALL_WAIT;
+      end else if (sync_pending) begin
+        if (sync_wait != 0) begin
+          sync_wait <= sync_wait - 1'b1;
+          sync_due  <= sync_wait == 1;
+        end else if (!message_valid) begin
+          sync_pending <= 1'b0;
+          sync_due     <= 1'b0;
+        end
+      end
+    end
+
+  assign sync_lost = sync_due && !message_valid;
+
   // block state
   state_t      state;
   logic        outage;
-  logic [12:0] length;
   logic [12:0] stride, length_minus_stride;
   logic        next_stride_ready;
   logic [12:0] count;
@@ -125,29 +173,28 @@ module deinterleaver
 
   logic        stored_valid;
   logic [3:0]  stored_constellation, stored_rate;
-  logic [9:0]  frame_cell, frame_cells;
-  logic        output_frame_open;
+  logic [9:0]  frame_cell, frame_penultimate;
+  logic        frame_last, output_frame_open;
 
   logic        lose, recover, start_accept, start_reject, continue_run;
   logic        sequence_known, sequence_gap;
-  logic [15:0] sequence_next;
   logic        take_cell, last_cell, cut_block, cut_stored;
   logic [1:0]  drops;
 
   // an outage starts on loss of lock, on silence while a block is held, or
   // when the link leaves SYNC. A BLOCK_START out of sequence starts one and
   // ends it in the same cycle.
-  assign lose         = (is_lock && !in_data[0] && !outage)
+  assign lose         = (is_lock && !message_data[0] && !outage)
                       || (timeout && (stored_valid || state == RECEIVE))
                       || sync_lost;
-  assign recover      = outage && (is_block_start || (is_lock && in_data[0]));
-  assign sequence_gap = is_block_start && sequence_known && in_data[15:0] != sequence_next;
-  assign start_accept = is_block_start && new_allowed;
-  assign start_reject = is_block_start && !new_allowed;
-  assign continue_run = stored_valid && state != RECEIVE && new_length == length && next_stride_ready
+  assign recover      = outage && (is_block_start || (is_lock && message_data[0]));
+  assign sequence_gap = is_block_start && sequence_known && !message_in_sequence;
+  assign start_accept = is_block_start && message_allowed;
+  assign start_reject = is_block_start && !message_allowed;
+  assign continue_run = stored_valid && state != RECEIVE && message_same_length && next_stride_ready
                       && !sequence_gap;
   assign take_cell    = is_cell && state == RECEIVE;
-  assign last_cell    = take_cell && count == length - 1'b1;
+  assign last_cell    = take_cell && count == final_count;
 
   // a refused block leaves the stored block alone, so the next allowed block
   // with the same length still reads it out
@@ -161,6 +208,7 @@ module deinterleaver
       outage               <= 1'b0;
       locked               <= 1'b0;
       length               <= '0;
+      final_count          <= '0;
       stride               <= 13'd1;
       length_minus_stride  <= '0;
       count                <= '0;
@@ -173,13 +221,13 @@ module deinterleaver
       sequence_known       <= 1'b0;
       sequence_next        <= '0;
     end else begin
-      if (is_lock) locked <= in_data[0];
+      if (is_lock) locked <= message_data[0];
 
       if (lose) begin
         sequence_known <= 1'b0;
       end else if (is_block_start) begin
         sequence_known <= 1'b1;
-        sequence_next  <= in_data[15:0] + 1'b1;
+        sequence_next  <= message_successor;
       end
 
       if (recover) outage <= 1'b0;
@@ -191,17 +239,18 @@ module deinterleaver
         state <= SKIP;
       end else if (start_accept) begin
         state               <= RECEIVE;
-        length              <= new_length;
+        length              <= message_length;
+        final_count         <= message_final;
         count               <= '0;
         address             <= '0;
-        block_constellation <= new_constellation;
-        block_rate          <= new_rate;
+        block_constellation <= message_data[31:28];
+        block_rate          <= message_data[27:24];
         if (continue_run) begin
           stride              <= product;
-          length_minus_stride <= new_length - product;
+          length_minus_stride <= message_length - product;
         end else begin
           stride              <= 13'd1;
-          length_minus_stride <= new_length - 1'b1;
+          length_minus_stride <= message_length - 1'b1;
         end
       end else if (take_cell) begin
         count <= count + 1'b1;
@@ -247,14 +296,19 @@ module deinterleaver
       end
     end
 
-  // frame position of the cells read out
+  // frame position of the cells read out, open exactly while it is not 0.
+  // Only an accepted BLOCK_START clears it. A cut leaves no stored block, and
+  // no cell is read out again before the next accepted BLOCK_START, so the
+  // cut need not reach these registers. For the same reason the stored
+  // constellation, which changes at the end of a block, stays valid for
+  // frame_last, decoded a cell ahead.
   always_comb
     case (stored_constellation)
-      QAM16:   frame_cells = 10'd960;
-      QAM64:   frame_cells = 10'd640;
-      QAM256:  frame_cells = 10'd480;
-      QAM1024: frame_cells = 10'd384;
-      default: frame_cells = 10'd320;
+      QAM16:   frame_penultimate = 10'd958;
+      QAM64:   frame_penultimate = 10'd638;
+      QAM256:  frame_penultimate = 10'd478;
+      QAM1024: frame_penultimate = 10'd382;
+      default: frame_penultimate = 10'd318;
     endcase
 
   logic emit, abort_now;
@@ -264,16 +318,20 @@ module deinterleaver
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_cell        <= '0;
+      frame_last        <= 1'b0;
       output_frame_open <= 1'b0;
-    end else if (cut_stored || start_accept) begin
+    end else if (start_accept) begin
       frame_cell        <= '0;
+      frame_last        <= 1'b0;
       output_frame_open <= 1'b0;
     end else if (emit) begin
-      if (frame_cell == frame_cells - 1'b1) begin
+      if (frame_last) begin
         frame_cell        <= '0;
+        frame_last        <= 1'b0;
         output_frame_open <= 1'b0;
       end else begin
         frame_cell        <= frame_cell + 1'b1;
+        frame_last        <= frame_cell == frame_penultimate;
         output_frame_open <= 1'b1;
       end
     end
@@ -295,7 +353,7 @@ module deinterleaver
       write_enable <= take_cell;
       write_bank   <= address[12:9];
       write_offset <= address[8:0];
-      write_data   <= in_data;
+      write_data   <= message_data;
     end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -339,7 +397,7 @@ module deinterleaver
       pair_rate          <= '0;
     end else begin
       read_valid         <= emit;
-      read_start         <= emit && frame_cell == 0;
+      read_start         <= emit && !output_frame_open;
       read_abort         <= abort_now;
       read_select        <= BANKS'(1) << address[12:9];
       read_constellation <= stored_constellation;

@@ -6,7 +6,7 @@ module tb_deinterleaver_spec #(
   import c2rx_pkg::*;
   import tb_report_pkg::*;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
   localparam int TIME_OUT = 100_000;
   localparam int SYNC_FALL_WAIT = 32;
 
@@ -493,6 +493,27 @@ module tb_deinterleaver_spec #(
     drain_and_check(5, 0, 1, 1'b1);
   endtask
 
+  // BLOCK_STARTs back to back: a refused one sets the number that the next
+  // must carry, and an accepted one is cut short by the next
+  task automatic back_to_back_starts();
+    logic [3:0] bad_rate;
+    bad_rate = VARIANT == 0 ? RATE_4_5 : RATE_5_6;
+    restart_unit();
+    context_name = "BLOCK_STARTs back to back";
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h71, 0);
+    expect_block(run_mode, run_rate, 8'h71);
+    present(make_message(CMD_BLOCK_START, {QAM4096, bad_rate, 8'd0, 16'd1}));
+    send_block(run_mode, run_rate, 8'h72, 2);
+    expect_block(run_mode, run_rate, 8'h72);
+    send_block(run_mode, run_rate, 8'h73, 3);
+    present(make_message(CMD_BLOCK_START, {run_mode, run_rate, 8'd0, 16'd4}));
+    send_block(run_mode, run_rate, 8'h75, 5);
+    expect_block(run_mode, run_rate, 8'h75);
+    send_block(run_mode, run_rate, 8'h76, 6);
+    drain_and_check(5, 1, 2, 1'b1);
+  endtask
+
   string listing;
   int    time_limit_us;
   int    files_run = 0;
@@ -537,6 +558,7 @@ module tb_deinterleaver_spec #(
     sync_fall_timing(SYNC_FALL_WAIT + 1, 1'b0);
     refused_out_of_sequence();
     repeated_number();
+    back_to_back_starts();
     finish_bench();
   end
 
