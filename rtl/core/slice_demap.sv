@@ -47,11 +47,11 @@ module slice_demap
   // cell queue
   logic [ENTRY_BITS-1:0] queue [1 << FIFO_LOG2];
   logic [FIFO_LOG2:0]    queue_write, queue_read;
-  logic                  queue_full, queue_empty, push, pop, overrun, owe_abort;
+  logic                  queue_full, queue_single, queue_empty, push, pop, overrun, owe_abort;
   logic [ENTRY_BITS-1:0] head;
 
-  assign queue_full  = (queue_write - queue_read) == (FIFO_LOG2 + 1)'(1 << FIFO_LOG2);
-  assign queue_empty = queue_write == queue_read;
+  assign queue_full   = (queue_write - queue_read) == (FIFO_LOG2 + 1)'(1 << FIFO_LOG2);
+  assign queue_single = (queue_write - queue_read) == (FIFO_LOG2 + 1)'(1);
   assign push        = (cell_valid || frame_abort || owe_abort) && !queue_full;
   assign overrun     = (cell_valid || frame_abort) && queue_full;
   assign head        = queue[queue_read[FIFO_LOG2-1:0]];
@@ -61,14 +61,18 @@ module slice_demap
       queue[queue_write[FIFO_LOG2-1:0]] <= {frame_mark && frame_start, frame_abort || owe_abort, cell_valid,
                                             frame_start, constellation, rate, cell_data};
 
+  // empty is kept in a flip-flop, because it gates every pop
   always_ff @(posedge clk or negedge core_rst_n)
     if (!core_rst_n) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_empty <= 1'b1;
       owe_abort   <= 1'b0;
     end else begin
       if (push) queue_write <= queue_write + 1'b1;
       if (pop)  queue_read  <= queue_read + 1'b1;
+      if (push)     queue_empty <= 1'b0;
+      else if (pop) queue_empty <= queue_single;
       if (overrun)   owe_abort <= 1'b1;
       else if (push) owe_abort <= 1'b0;
     end
@@ -81,24 +85,26 @@ module slice_demap
   assign {head_mark, head_abort, head_cell, head_start, head_constellation, head_rate,
           head_i, head_q, head_csi} = head;
 
-  // mode of the frame being filled
+  // mode of the frame being filled, decoded from the head of the queue and
+  // loaded when the frame starts. The bit and block counts are kept two below
+  // their totals, because the ends of a cell and of a block are registered a
+  // step ahead.
   logic [3:0] frame_constellation, frame_rate;
-  logic [3:0] bits_per_cell_m1, words_m1, blocks_m1, shift;
+  logic [3:0] bits_per_cell_m2, words_m1, blocks_m2, shift;
   logic [6:0] cells_m1;
   logic       wide;
+  logic [3:0] head_bits_per_cell_m2, head_words_m1, head_blocks_m2, head_shift;
 
-  always_comb begin
-    wide = frame_constellation == QAM256;
-    case (frame_constellation)
-      QAM16:   begin bits_per_cell_m1 = 4'd3;  words_m1 = 4'd3;  blocks_m1 = 4'd14; end
-      QAM64:   begin bits_per_cell_m1 = 4'd5;  words_m1 = 4'd5;  blocks_m1 = 4'd9;  end
-      QAM256:  begin bits_per_cell_m1 = 4'd7;  words_m1 = 4'd11; blocks_m1 = 4'd4;  end
-      QAM1024: begin bits_per_cell_m1 = 4'd9;  words_m1 = 4'd9;  blocks_m1 = 4'd5;  end
-      default: begin bits_per_cell_m1 = 4'd11; words_m1 = 4'd11; blocks_m1 = 4'd4;  end
+  always_comb
+    case (head_constellation)
+      QAM16:   begin head_bits_per_cell_m2 = 4'd2;  head_words_m1 = 4'd3;  head_blocks_m2 = 4'd13; head_shift = 4'd12; end
+      QAM64:   begin head_bits_per_cell_m2 = 4'd4;  head_words_m1 = 4'd5;  head_blocks_m2 = 4'd8;  head_shift = 4'd11; end
+      QAM256:  begin head_bits_per_cell_m2 = 4'd6;  head_words_m1 = 4'd11; head_blocks_m2 = 4'd3;  head_shift = 4'd10; end
+      QAM1024: begin head_bits_per_cell_m2 = 4'd8;  head_words_m1 = 4'd9;  head_blocks_m2 = 4'd4;  head_shift = 4'd9;  end
+      default: begin head_bits_per_cell_m2 = 4'd10; head_words_m1 = 4'd11; head_blocks_m2 = 4'd3;  head_shift = 4'd8;  end
     endcase
-    cells_m1 = wide ? 7'd95 : 7'd63;
-    shift    = 4'd14 - 4'((bits_per_cell_m1 + 1'b1) >> 1);
-  end
+
+  assign cells_m1 = wide ? 7'd95 : 7'd63;
 
   // handshake towards dec_clk
   logic request, acknowledge, acknowledge_core, acknowledge_last, busy;
@@ -116,20 +122,21 @@ module slice_demap
   logic [3:0]  bit_index, word_index;
   logic signed [12:0] distance_i, distance_q;
   logic [7:0]  csi;
-  logic [6:0]  cell_index, next_cell;
+  logic [5:0]  cell_index;
+  logic [6:0]  next_cell;
   logic [3:0]  next_residue;
   logic [2:0]  cell_group, next_group;
   logic [3:0]  block_index;
   logic        fill_buffer;
   logic        lost, frame_marked;
+  logic        bit_last, cell_last, block_last;
 
-  logic bit_last, block_end, frame_end, can_hand, overflow, frame_live, drop_frame;
+  logic block_end, frame_end, can_hand, overflow, frame_live, drop_frame;
   logic write_enable, write_hand;
   logic take_start, take_cell;
 
-  assign bit_last   = cell_busy && bit_index == bits_per_cell_m1;
-  assign block_end  = bit_last && cell_index == cells_m1;
-  assign frame_end  = block_end && block_index == blocks_m1;
+  assign block_end  = bit_last && cell_last;
+  assign frame_end  = block_end && block_last;
   assign can_hand   = !busy && !handover_pending;
   assign overflow   = block_end && !can_hand;
   assign frame_live = frame_active && !overflow && !frame_end;
@@ -171,6 +178,14 @@ module slice_demap
       fill_buffer         <= 1'b0;
       frame_constellation <= QAM4096;
       frame_rate          <= '0;
+      bits_per_cell_m2    <= 4'd10;
+      words_m1            <= 4'd11;
+      blocks_m2           <= 4'd3;
+      shift               <= 4'd8;
+      wide                <= 1'b0;
+      bit_last            <= 1'b0;
+      cell_last           <= 1'b0;
+      block_last          <= 1'b0;
       sent_any            <= 1'b0;
       lost                <= 1'b0;
       frame_marked        <= 1'b0;
@@ -192,6 +207,7 @@ module slice_demap
       // per bit
       s2_valid <= cell_busy;
       s2_hand  <= block_end && can_hand;
+      bit_last <= cell_busy && !bit_last && bit_index == bits_per_cell_m2;
       if (cell_busy) begin
         bit_index  <= bit_index + 1'b1;
         word_index <= word_next;
@@ -214,6 +230,7 @@ module slice_demap
           abort_pending      <= 1'b0;
           fill_buffer        <= !fill_buffer;
           block_index        <= block_index + 1'b1;
+          block_last         <= block_index == blocks_m2;
           sent_any           <= !frame_end;
           if (frame_end) frame_active <= 1'b0;
         end else begin
@@ -243,16 +260,24 @@ module slice_demap
           frame_active        <= 1'b1;
           frame_constellation <= head_constellation;
           frame_rate          <= head_rate;
+          bits_per_cell_m2    <= head_bits_per_cell_m2;
+          words_m1            <= head_words_m1;
+          blocks_m2           <= head_blocks_m2;
+          shift               <= head_shift;
+          wide                <= head_constellation == QAM256;
           block_index         <= '0;
+          block_last          <= 1'b0;
           sent_any            <= 1'b0;
           cell_index          <= '0;
+          cell_last           <= 1'b0;
           cell_group          <= '0;
           word_index          <= '0;
           next_cell           <= 7'd1;
           next_residue        <= 4'd1;
           next_group          <= '0;
         end else begin
-          cell_index   <= next_cell;
+          cell_index   <= next_cell[5:0];
+          cell_last    <= next_cell == cells_m1;
           cell_group   <= next_group;
           word_index   <= next_residue;
           if (next_cell == cells_m1) begin
