@@ -182,25 +182,25 @@ def test_pool_earns_caps_and_spends_per_slice():
     # G = 6 at 354 cycles per iteration: 1,062 cycles earned and 800 kept, two iterations bought (92 left),
     # none, 354 earned, one bought, none
     records = records_of([3, 8, 0, 5, 0, 0])
-    iterations, wrong, undetected, extended = fer_paired.with_pool(records, 6, 354, 20)
+    iterations, wrong, undetected, extended = fer_paired.with_pool(records, 6, 354, 20, cap=800)
     assert iterations.tolist() == [3, 8, 6, 5, 7, 6]
     assert wrong.tolist() == [False, False, True, False, True, True]
     assert extended.tolist() == [False, True, False, False, True, False]
 
     # the ceiling stops a frame with credit left
-    assert fer_paired.with_pool(records_of([1, 0]), 6, 354, 20)[0].tolist() == [1, 8]
-    assert fer_paired.with_pool(records_of([1, 0]), 6, 354, 7)[0].tolist() == [1, 7]
+    assert fer_paired.with_pool(records_of([1, 0]), 6, 354, 20, cap=800)[0].tolist() == [1, 8]
+    assert fer_paired.with_pool(records_of([1, 0]), 6, 354, 7, cap=800)[0].tolist() == [1, 7]
 
     # a charge at every clean stop leaves less than one iteration after the second frame
-    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, overshoot=0)[0]
+    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, cap=800, overshoot=0)[0]
     assert iterations.tolist() == [4, 8]
-    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, overshoot=100)[0]
+    iterations = fer_paired.with_pool(records_of([4, 0]), 6, 354, 20, cap=800, overshoot=100)[0]
     assert iterations.tolist() == [4, 7]
 
     # the overshoot is paid below the limit only: the second frame is clean at its limit of 8 and keeps 92
-    iterations = fer_paired.with_pool(records_of([3, 8, 4, 0]), 6, 354, 20, overshoot=100)[0]
+    iterations = fer_paired.with_pool(records_of([3, 8, 4, 0]), 6, 354, 20, cap=800, overshoot=100)[0]
     assert iterations.tolist() == [3, 8, 4, 7]
-    iterations = fer_paired.with_pool(records_of([3, 7, 4, 0]), 6, 354, 20, overshoot=100)[0]
+    iterations = fer_paired.with_pool(records_of([3, 7, 4, 0]), 6, 354, 20, cap=800, overshoot=100)[0]
     assert iterations.tolist() == [3, 7, 4, 8]
 
 
