@@ -329,14 +329,15 @@ plan and the run records.
        were pipelined: ``eth_clk`` 173.88 to 178.92 MHz and RXC 202.35 to
        214.96 against 167, ``core_clk`` 134.48 to 146.33 and ``hram_clk``
        149.12 to 156.05 against 133.33 (``runs/shell_mac_timing.md``). In
-       the shell's regions of ``doc/floorplan.rst`` (``flow/ooc.py --only
+       the shell's out-of-context regions of that time (``flow/ooc.py --only
        shell``, seeds 1 to 4) every shell cell lies inside its region and
        every shell clock meets its target except ``core_clk`` (95.93 to
        101.81 MHz, the register file's read-back through the MAC region and
        the top-level reset LUT), and the I/O budgets pass on the routed
        delays. Not met for ``core_clk``. On the release RTL, with the group
-       statistics in the register file, the shell does not place in its
-       regions (the register file's region is 95.4% full); without them
+       statistics in the register file, the shell does not place in those
+       regions (the register file's region is 95.4% full), nor within an
+       hour in its own boxes at about 75% fill on seeds 1 and 2; without them
        every shell clock meets its target on seeds 1 to 4 (``eth_clk``
        189.04 to 197.94 MHz against 167) except ``core_clk`` (116.39 to
        126.10 MHz, the statistics' membership into a group's drop sum),

@@ -163,12 +163,21 @@ outside the shell's boxes, because nextpnr's annealing after the heap placer
 moves a cell into an occupied site without testing the region of the cell
 that it displaces.
 
+Note that the fill rule counts cells, not control sets. A slice holds two
+flip-flops only when they share clock, enable and set or reset, and the shell
+units have many of each. In their boxes the link receivers' flip-flops alone
+need 80% of the slices, and the MAC's and the timestamp's 77%
+(``flow/ooc_control_sets.py --boxes a``). The heap placer of nextpnr 0.11.1
+did not legalise the shell-only build in these boxes within an hour
+(``runs/ooc_summary.md``, In boxes of their own), as it had failed before on
+the HyperRAM controller at 62% and a link receiver at 51%.
+
 A slice packs to 2,526 LUTs (2,516 in variant B), which needs 3,368 sites at
 75%, or 421 tiles. Its 16 block RAMs span rows 70 and 82 and its multiplier
 row 58, so the box runs from y 58 to 83 or 85 and is 17 to 19 tiles wide.
 Slice5's sites span 21 columns, and its box is their bounding box at 68% fill.
 A decoder packs to 10,889 LUTs, 1,815 tiles at 75%, and its block RAMs span 48
-columns of rows 22 and 46, so its box is 49 to 55 tiles wide and reaches
+columns of rows 22 and 46, so the two boxes are 52 and 55 tiles wide and reach
 y 57 to 60.
 
 ``flow/ooc_region.py`` refuses a box with fewer sites than the unit's cells,

@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ooc_floorplan import load_floorplan
+from ooc_floorplan import load_floorplan, read_boxes
 
 SETTINGS = ("CLKMUX", "CEMUX", "LSRMUX", "SRMODE", "REGSET")
 
@@ -18,6 +18,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="synthesized netlist with full-design cell names")
     parser.add_argument("--region", help="count every flip-flop against this region, as for one unit")
+    parser.add_argument("--boxes", metavar="VARIANT", help="count against the out-of-context boxes of this variant "
+                        "in flow/ooc_boxes.tsv instead of the full-size rectangles")
     arguments = parser.parse_args()
 
     floorplan = load_floorplan(None)
@@ -44,7 +46,12 @@ def main():
 
     print("region      flip-flops  sets  slices needed")
     for unit, counter in sorted(sets.items()):
-        slices = 4 * floorplan["logic_tiles"](*floorplan["REGIONS"][unit])
+        if arguments.boxes:
+            row = read_boxes()[(unit, arguments.boxes)]
+            rectangle = (row["x0"], row["y0"], row["x1"], row["y1"])
+        else:
+            rectangle = floorplan["REGIONS"][unit]
+        slices = 4 * floorplan["logic_tiles"](*rectangle)
         needed = sum(math.ceil(count / 2) for count in counter.values())
         print(f"{unit:10s} {sum(counter.values()):11d} {len(counter):5d} {needed:6d} of {slices:6d} {needed / slices:5.0%}")
 

@@ -24,7 +24,7 @@ Full-size runs are outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of both variants on seeds 1 to 4, side by side |
-| `make ooc` | out-of-context timing of each unit at a third above its clock |
+| `make ooc` | out-of-context timing of each unit in its own box at a third above its clock (`make ooc-boxes` sizes the boxes again from a routed reference run) |
 | `make test-full` | long testbench runs |
 | `make coverage` | line coverage of the RTL under the testbenches |
 | `make model` | the Murphi protocol models with rumur |
@@ -76,14 +76,14 @@ variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
 passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
 chosen from run 14 (known issue 1).
 
-The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
+The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, the core stand-in of the shell-only build, the out-of-context boxes and the clock list that `flow/report.py` checks in every routed report), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
 | Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); in the release, `ldpc_decoder` (463,612 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region out of context 133.96 and 133.42 MHz against 120 on seeds 1 and 2 before the iteration pool, and 107.08 to 116.35 MHz on the release RTL (known issue 5) |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); in the release, `ldpc_decoder` (463,612 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region out of context 133.96 and 133.42 MHz against 120 on seeds 1 and 2 before the iteration pool, and 107.08 to 116.35 MHz on the release RTL in its region and 105.53 to 112.85 MHz in its own box (known issue 5) |
 | Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, and the table in `doc/specification.rst`, Decoding margins) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
 | Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass in the release (7,242 and 4,715 checks for the last two); about 300 logic cells per decoder |
 | Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
@@ -101,8 +101,8 @@ The RTL of this state is that of commit 0e141bc. `make release` ran on a clean c
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
 | Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
-| Unit timing out of context, inside each unit's region | not met on the release RTL (`make ooc` on commit 292e9b1, `runs/ooc_summary.md`, On the release RTL): slices 0 and 1 meet 133.33 and 120 MHz where they place, slices 2 to 5 and merger B are refused by regions smaller than the units, merger A reaches 132.75 and 140.57 MHz, the decoders 107.08 to 116.35 MHz against 120 (known issue 5); earlier, the six slices met on the core RTL of fe2a789, the merger on commit 584b257 (`runs/ooc_merger.md`) and the decoder before the pool (`runs/ldpc_decoder_32.md`) |
-| Shell-only build with the real LPF (R12) | in the shell's regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in the regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, and without the regions every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
+| Unit timing out of context, each unit in a box of its own | not met on the release RTL (`make ooc` with the flow of commit 21744f4, `runs/ooc_summary.md`, In boxes of their own): every core unit places in its box of `flow/ooc_boxes.tsv` (about 75% fill, over its footprint in the reference run, holding its locked sites), and the six slices of variant B, slices 1 to 5 of A and both mergers meet a third above their clocks on seeds 1 and 2 (merger A 145.35 and 149.30 MHz, B 141.90 and 146.99); slice0 A misses `clk` at 132.38 and 131.06 MHz on the parser's frame check, the decoders reach 105.53 to 112.85 MHz against 120 on the iteration pool's stop limit, and the shell-only build does not place in its boxes (known issue 5); earlier, the six slices met on the core RTL of fe2a789, the merger on commit 584b257 (`runs/ooc_merger.md`) and the decoder before the pool (`runs/ldpc_decoder_32.md`) |
+| Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
 | Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`) |
 | Every clock met at full size, hold, both variants | met on two of four seeds of each variant without `--timing-allow-fail` in `make release` (runs 50 and 15, the figures of runs 49 and 14): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz, every other clock with more margin) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); the other seeds miss `core_clk` only (A 98.27 and 99.46, B 99.27 and 96.30); hold passes on every routed run |
@@ -129,8 +129,9 @@ test set as a listed miss and is named here.
    deinterleaver's message decode into its read start, B's seed 2 at
    96.30 MHz on a demapper's frame mode into its distance registers. Before
    rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz.
-2. **Floorplan regions not met** (review finding R13). The shell's regions
-   hold their units in the shell-only build, beside their pins. The core's
+2. **Floorplan regions not met** (review finding R13). At full size the
+   unit rectangles of `flow/floorplan.py` only choose the locked block RAM
+   and multiplier sites (`doc/floorplan.rst`). The core's
    regions were sized again for the 32-lane netlists, but beside the
    frozen shell regions (47% full) the core averages 77 to 80% and the
    decoders 93.5%, and no placement with every region as a constraint
@@ -168,22 +169,24 @@ test set as a listed miss and is named here.
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
 5. **Out-of-context targets not met on the release RTL** (review finding
-   R12 in part). `make ooc` on the release RTL (`runs/ooc_summary.md`, On
-   the release RTL) refuses slices 2 to 5 and merger B, whose regions in
-   `flow/floorplan.py` hold 1,848 to 2,024 and 5,776 LUT and flip-flop sites
-   for 2,516 to 2,526 and 6,810 cells, and slice 0 finds no legal placement
-   on one seed of each variant. The decoders reach 107.08 to 116.35 MHz
-   against 120 on the iteration pool's stop limit (`pool_rate` into
-   `pool_stop`), and merger A 132.75 MHz on seed 1. The shell-only build
-   does not place in its regions, because the register file with the
-   statistics fills 95.4% of its region. Without the regions it meets every
-   shell clock a third above its rate, the MAC's 167 MHz included, except
-   `core_clk` at 116.39 to 126.10 MHz against 133.33, on the statistics'
-   membership into a group's drop sum.
-   Neither the regions nor the RTL were changed after this run, because
-   both would change the release's netlist or block RAM sites. The
-   decoder's first rotation step takes the APP block RAM's 4.26 ns
-   clock-to-output.
+   R12 in part). Every core unit is timed in a box of its own
+   (`flow/ooc_boxes.tsv`, `doc/floorplan.rst`), and `make ooc` on the
+   release RTL (`runs/ooc_summary.md`, In boxes of their own) places every
+   core unit in its box. The decoders reach 105.53 to 112.85 MHz against
+   120 on the iteration pool's stop limit (`pool_rate` into `pool_stop`
+   and the slot selection), and slice0 A 132.38 and 131.06 MHz against
+   133.33 on the parser's frame check (`parse_rate` through `frame_good`
+   into the enable of `up_position`). The shell-only build does not finish
+   placement in its boxes within 3600 s. The likely cause is that at 75%
+   fill the link, MAC and timestamp flip-flops alone need 77 to 81% of
+   their boxes' slices, grouped by clock, enable and reset, and a
+   placement in boxes sized by control sets was not tried. Without boxes
+   it meets every shell clock a
+   third above its rate, the MAC's 167 MHz included, except `core_clk` at
+   116.39 to 126.10 MHz against 133.33, on the statistics' membership into
+   a group's drop sum. The RTL was not changed after these runs, because
+   that would change the release's netlist. The decoder's first rotation
+   step takes the APP block RAM's 4.26 ns clock-to-output.
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,

@@ -1,6 +1,6 @@
-# Out-of-context timing in the floorplan regions
+# Out-of-context timing in regions and boxes
 
-`make ooc` (`flow/ooc.py`) times every core unit inside its own rectangle of `flow/floorplan.py` and the shell units in the shell-only build with the real pins. The figures below come from the RTL of commit b3375e8 and the flow of commit 75eaef6, with Yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 and 2. That flow placed the shell with the static placer and every core unit with the heap placer, and the flow now uses the heap placer for the shell as well.
+`make ooc` (`flow/ooc.py`) timed every core unit inside its own rectangle of `flow/floorplan.py` and the shell units in the shell-only build with the real pins, until the boxes of the section In boxes of their own replaced those rectangles for this timing. The figures below come from the RTL of commit b3375e8 and the flow of commit 75eaef6, with Yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 and 2. That flow placed the shell with the static placer and every core unit with the heap placer, and the flow now uses the heap placer for the shell as well.
 
 ## Method
 
@@ -149,6 +149,89 @@ Without the shell's regions (`python3 flow/ooc.py --work build/ooc_noregions --o
 
 The MAC buffer's reads keep 3.81 to 4.19 ns of margin behind the DP16KD output register. The `core_clk` path on seed 1 runs from a group's membership register of the statistics (`u_stats.member[2]`) through eight LUT levels into the carry chain of that group's dropped-packet sum, 5.9 of 8.6 ns of it routing. At full size `core_clk` meets 100 MHz on the seeds of runs 50 and 15, but the statistics leave the shell without the third of margin that the other shell clocks have.
 
+
+
+## In boxes of their own
+
+The floorplan regions tile the die, so on the release RTL they no longer held slices 2 to 5, merger B or the register file. Every unit is now timed in a box of its own instead (`doc/floorplan.rst`, Out-of-context boxes). `flow/ooc.py --count` packed every unit and the shell-only build and wrote their LUT and flip-flop counts, longest carry chains and locked block RAM and multiplier sites, and `flow/ooc_boxes.py` sized the boxes of `flow/ooc_boxes.tsv` from them at about 75% fill, over each unit's median tile in the release's reference runs (variant A seed 1, variant B seed 4). The full-size rectangles of `flow/floorplan.py`, which choose the locked sites, did not change.
+
+`make ooc` then ran on the release RTL with the flow of commit 21744f4, on seeds 1 and 2 with four jobs. It took 72 minutes and ended with `ooc: 8 clocks or runs missed` and exit status 2. Figures in MHz after routing:
+
+| Unit | Variant | Clock | Seed 1 | Seed 2 | Target | Result |
+|---|---|---|---|---|---|---|
+| slice0 | A | `clk` | 132.38 | 131.06 | 133.33 | missed |
+| slice0 | A | `dec_clk` | 186.85 | 191.83 | 120.00 | met |
+| slice0 | B | `clk`, `dec_clk` | 144.68, 176.93 | 146.48, 194.59 | 133.33, 120.00 | met |
+| slice1 | A | `clk`, `dec_clk` | 145.43, 196.97 | 144.78, 184.47 | 133.33, 120.00 | met |
+| slice1 | B | `clk`, `dec_clk` | 141.38, 180.57 | 151.98, 195.12 | 133.33, 120.00 | met |
+| slice2 | A | `clk`, `dec_clk` | 137.16, 171.44 | 138.60, 185.01 | 133.33, 120.00 | met |
+| slice2 | B | `clk`, `dec_clk` | 145.24, 190.44 | 144.63, 163.77 | 133.33, 120.00 | met |
+| slice3 | A | `clk`, `dec_clk` | 142.82, 196.23 | 142.07, 191.64 | 133.33, 120.00 | met |
+| slice3 | B | `clk`, `dec_clk` | 138.75, 178.03 | 139.80, 198.57 | 133.33, 120.00 | met |
+| slice4 | A | `clk`, `dec_clk` | 139.12, 195.24 | 134.92, 197.01 | 133.33, 120.00 | met |
+| slice4 | B | `clk`, `dec_clk` | 138.87, 192.64 | 144.22, 185.91 | 133.33, 120.00 | met |
+| slice5 | A | `clk`, `dec_clk` | 140.85, 175.56 | 145.07, 176.43 | 133.33, 120.00 | met |
+| slice5 | B | `clk`, `dec_clk` | 145.96, 181.79 | 144.51, 184.64 | 133.33, 120.00 | met |
+| decoder0 | A | `clk` (`dec_clk`) | 112.85 | 105.53 | 120.00 | missed |
+| decoder1 | A | `clk` (`dec_clk`) | 109.78 | 108.81 | 120.00 | missed |
+| merger | A | `clk` | 145.35 | 149.30 | 133.33 | met |
+| merger | B | `clk` | 141.90 | 146.99 | 133.33 | met |
+| shell | | every clock | no figure | no figure | | nextpnr ran past 3600 s |
+
+Every core unit now places and routes in its box, merger B and slices 2 to 5 included, and `flow/ooc_check.py` found every cell inside its box and every block RAM and multiplier on its full-size site. The misses are those of the RTL:
+
+* The decoders miss on the iteration pool's stop limit, as in their regions. Decoder0 runs from `pool_rate` into the carry chain of `pool_stop` (8.86 ns, 5.6 of it routing, on seed 1), and decoder1 from `pool_rate` and `pool_stop` on into the slot selection (`slot_slice`, 9.11 and 9.19 ns, 17 and 18 LUT levels with the carry cells).
+* Slice0 A misses by 0.95 and 2.27 MHz on the parser's frame check. Its worst path runs from `parse_rate` through a carry compare and the `frame_good` logic into the enable of `up_position`, 7.6 ns with 5.2 ns of routing on both seeds. In its region it met on seed 1 (144.55 MHz). Slice0 B meets with the same box.
+* The shell-only build did not finish the heap placer's first iteration on either seed within the 3600 s limit, so no shell clock has a figure, and the statistics' drop sum (116.39 to 126.10 MHz without regions, above) could not be timed in the boxes.
+
+The shell's boxes are at 74.1 to 75.0% fill by LUT or flip-flop count, but its units have many clocks, resets and enables, and a slice holds two flip-flops only when they share them. Counted against the boxes (`python3 flow/ooc_control_sets.py build/ooc/synth/shell/c2rx_shell_only.json --boxes a`), the flip-flops alone need 80 to 81% of the slices of every link box, 77% of the MAC and timestamp boxes, 51% of the HyperRAM box and 48% of the register file's, before the LUTs that share those slices. The regions that placed the shell before gave the links a third and the HyperRAM controller and MAC about half of their tiles, and the controller failed at 62% and 78% and a link at 51% and 70% (`runs/shell_mac_timing.md`). The rule of about 75% therefore does not legalise the shell units with nextpnr 0.11.1, and the shell stays without an in-box figure (known issue 5).
+
+Boxes of `flow/ooc_boxes.tsv`, with the fill of the packed count and the span of the locked sites:
+
+| Unit | Variant | Box (x, y) | LUT | FF | Fill | Locked sites (x, y) |
+|---|---|---|---|---|---|---|
+| decoder0 | A | 11-62, 22-60 | 10,889 | 9,592 | 74.8% | 15-62, 22-46 |
+| decoder1 | A | 64-118, 22-57 | 10,889 | 9,592 | 75.0% | 64-111, 22-46 |
+| merger | A | 2-35, 2-30 | 5,481 | 3,099 | 74.6% | 6-13, 22 |
+| merger | B | 2-39, 2-33 | 6,810 | 3,535 | 74.7% | 6-13, 22 |
+| slice0 | A, B | 21-37, 58-85 | 2,526, 2,516 | 2,058 | 74.3%, 74.0% | 22-37, 58-82 |
+| slice1 | A, B | 3-19, 58-85 | 2,526, 2,516 | 2,058 | 74.3%, 74.0% | 4-19, 58-82 |
+| slice2 | A, B | 40-58, 58-83 | 2,526, 2,516 | 2,058 | 72.3%, 72.0% | 40-58, 58-82 |
+| slice3 | A, B | 82-100, 58-83 | 2,526, 2,516 | 2,058 | 72.3%, 72.0% | 82-100, 58-82 |
+| slice4 | A, B | 105-121, 58-85 | 2,526, 2,516 | 2,058 | 74.3%, 74.0% | 105-120, 58-82 |
+| slice5 | A, B | 60-80, 58-82 | 2,526, 2,516 | 2,058 | 68.3%, 68.1% | 60-80, 58-82 |
+| regs | shell | 52-103, 72-93 | 6,547 | 4,218 | 74.9% | 80, 82 |
+| mac | shell | 82-120, 5-22 | 2,411 | 3,723 | 74.6% | 114-120, 22 |
+| hyperram | shell | 45-69, 2-22 | 2,850 | 1,787 | 75.0% | 58, 22 |
+| timestamp | shell | 114-124, 85-90 | 333 | 391 | 74.1% | none |
+| link0, link1, link2 | shell | 3-12; 37-42, 25-30, 55-61 | 255 to 259 | 357, 358 | 74.4 to 74.6% | none |
+| link3, link4, link5 | shell | 114-123; 37-42, 25-30, 55-61 | 258, 260 | 357 to 359 | 74.4 to 74.8% | none |
+
+Slice5's locked sites span 21 columns and 22 logic rows, so its box is their bounding box at 68%. The slices' boxes reach down to row 58 for the demapper's multiplier. Seed 1 report lines:
+
+```
+slice0 A  ooc region slice0 21 58 37 85: 2526 LUT, 2058 FF, 3400 sites, fill 74.3%, longest carry chain 26 LUT
+slice0 A  Warning: Max frequency for clock     'clk': 132.38 MHz (FAIL at 133.33 MHz)
+merger B  ooc region merger 2 2 39 33: 6810 LUT, 3535 FF, 9120 sites, fill 74.7%, longest carry chain 28 LUT
+decoder0 A  ooc region decoder0 11 22 62 60: 10889 LUT, 9592 FF, 14560 sites, fill 74.8%, longest carry chain 16 LUT
+decoder0 A  Warning: Max frequency for clock 'clk': 112.85 MHz (FAIL at 120.00 MHz)
+shell     nextpnr ran past 3600 s
+```
+
+Against the regions on the same RTL (above, On the release RTL), worst of seeds 1 and 2:
+
+| Unit | In its region | In its box |
+|---|---|---|
+| slice0 A, `clk` | 144.55 (seed 2 not placed) | 131.06 |
+| slice0 B, `clk` | 144.89 (seed 1 not placed) | 144.68 |
+| slice1 A, B, `clk` | 140.90, 143.60 | 144.78, 141.38 |
+| slices 2 to 5, A and B, `clk` | refused | 134.92 to 145.96 |
+| decoder0, decoder1 | 109.58, 107.08 | 105.53, 108.81 |
+| merger A | 132.75 | 145.35 |
+| merger B | refused | 141.90 |
+| shell | no legal placement (register file region 95.4% full) | ran past 3600 s |
+
+Not checked: hold is not reported out of context, the decoders were run in variant A only, and the shell boxes were run on seeds 1 and 2 only. The boxes of the slices, the decoders and the merger were not tried at any other fill.
 
 ## Before and after
 
