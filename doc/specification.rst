@@ -862,9 +862,10 @@ place as it arrives, so neither can hold cells back. The first buffer that
 can wait is the demapper's double buffer. A block of 64 cells arrives in
 16 µs and is sent to the decoder in 216 ``dec_clk`` cycles (2.4 µs), so the
 decoder may stop taking a slice's words for 13.6 µs (1,224 cycles) before
-the next block finds the handshake busy and the frame is dropped. A decoder
-output that stops for more than 13.6 µs can therefore cost a frame of any of
-its slices.
+the next block finds the handshake busy and the frame is dropped. This
+wait M is 13.6 µs at 4096-QAM and 14.0 µs at 1024-QAM. The decoder stops
+taking words only when a slice finds no free frame slot, so a stop of its
+output first uses up the free slots (see below).
 
 The iteration pool sets the decoder's worst backlog. A burst on the cable
 can make one frame of every slice of a decoder fail at once while each slice
@@ -891,26 +892,27 @@ ends in its own receive buffer (8 words), and behind it the parser's frame
 store keeps four frames, one being parsed and three waiting. The decoder is
 stopped by this slice only when the fifth frame arrives while A is still
 being parsed, so a parser held for a time h from the arrival of A stops its
-decoder for at most h − T, with the hold margin
+decoder output for at most h − T, with the hold margin
 
     T = 4 · P − (latency − 5 µs).
 
-The table gives the modes with the shortest margins of each constellation.
-``python3 model/decoder_backlog.py margins`` prints every allowed mode.
+The table gives the modes with the shortest margins of each constellation,
+with all three slices in the mode (one mode) and beside two 16-QAM 9/10
+slices (worst pair). ``python3 model/decoder_backlog.py margins`` prints
+every allowed mode.
 
-=============  ======  ========  =======  ================  ======  ================  ======
-Mode           P (µs)  E on K    D        One mode                  Beside two 16-QAM 9/10
-                                          ------------------------  ------------------------
-                                          Latency (µs)      T (µs)  Latency (µs)      T (µs)
-=============  ======  ========  =======  ================  ======  ================  ======
-4096-QAM 5/6   80      13        4,584    170.6             154.4   228.4             96.6
-4096-QAM 9/10  80      12        4,336    162.3             162.7   225.6             99.4
-1024-QAM 4/5   96      15        5,252    192.8             196.2   235.8             153.2
-1024-QAM 9/10  96      13        4,688    174.0             215.0   229.5             159.5
-256-QAM 5/6    120     17        5,992    217.5             267.5   244.0             241.0
-64-QAM 5/6     160     20        7,024    251.9             393.1   255.5             389.5
-16-QAM 9/10    240     20        7,184    257.2             707.8   257.2             707.8
-=============  ======  ========  =======  ================  ======  ================  ======
+=============  ======  ========  =======  ==============  ===========  ================  =============
+Mode           P (µs)  E on K    D        Latency, one    T, one mode  Latency, worst    T, worst pair
+                                          mode (µs)       (µs)         pair (µs)         (µs)
+=============  ======  ========  =======  ==============  ===========  ================  =============
+4096-QAM 5/6   80      13        4,584    170.6           154.4        228.4             96.6
+4096-QAM 9/10  80      12        4,336    162.3           162.7        225.6             99.4
+1024-QAM 4/5   96      15        5,252    192.8           196.2        235.8             153.2
+1024-QAM 9/10  96      13        4,688    174.0           215.0        229.5             159.5
+256-QAM 5/6    120     17        5,992    217.5           267.5        244.0             241.0
+64-QAM 5/6     160     20        7,024    251.9           393.1        255.5             389.5
+16-QAM 9/10    240     20        7,184    257.2           707.8        257.2             707.8
+=============  ======  ========  =======  ==============  ===========  ================  =============
 
 The shortest margins are 96.6 µs in variant A, a 4096-QAM 5/6 slice beside
 two 16-QAM 9/10 slices, and 153.2 µs in variant B, a 1024-QAM 4/5 slice in
@@ -932,6 +934,26 @@ waits for a slot. With eight slots, as before, the same timeline makes a
 slice wait up to 3,392 cycles for a slot at K = 2,408 (a 64-QAM 5/6 slice
 beside two 4096-QAM 5/6 slices), beyond the demappers' 1,224, while at K = 1,400 the
 wait is at most 336 cycles. This is why the APP memory has sixteen slots.
+
+The free slots also carry the decoder through a stop of its output. Frames
+go on loading and decoding while the output waits, and a decoded frame keeps
+its slot until it is unloaded. At most 10 slots are in use when the output
+stops, and the three slices take one slot each per frame period, so the 6
+free slots last at least S = 2 P at the shortest period of the decoder's
+slices (160 µs at 4096-QAM, 192 µs at 1024-QAM) before a slice finds none,
+and the demapper's wait M begins only then. A decoder output that stops for
+up to S + M loses no frame, and a parser hold h loses frames of its decoder
+only beyond T + S + M.
+
+=========================  ======  ===========
+Case                       T (µs)  Loss beyond
+                                   h (µs)
+=========================  ======  ===========
+A, one mode, 4096-QAM 5/6  154.4   328.0
+A, worst pair              96.6    270.2
+B, one mode, 1024-QAM 4/5  196.2   402.2
+B, worst pair              153.2   359.2
+=========================  ======  ===========
 
 The holds on a parser are the following.
 
@@ -960,8 +982,8 @@ The holds on a parser are the following.
   slices deliver (t + 80 µs) / 6.03 µs records in that time. They drain at 1
   per 2.34 µs against new arrivals of 1 per 6.03 µs, which takes
   0.63 (t + 80 µs) more, so every parser is held for about 1.63 (t + 80 µs).
-  A decoder stops when that exceeds T, and frames are dropped when it
-  exceeds T + 13.6 µs (14.0 µs at 1024-QAM). A host that sets and clears
+  A decoder's output stops when that exceeds T, and frames are dropped when
+  it exceeds T + S + M. A host that sets and clears
   SOFT_RESET bit 2 in two frames at the highest SCK rate holds it for about
   5 µs, and the parsers are then held for about 139 µs.
 
@@ -969,22 +991,23 @@ The holds on a parser are the following.
   Case                          T (µs)  Decoder stops for   Frames dropped for   5 µs reset
                                         t beyond (µs)       t beyond (µs)
   ============================  ======  ==================  ===================  ===================
-  A, one mode, burst            154.4   14.7                23.1                 no stop
-  A, one mode, no burst         233     63                  71                   no stop
-  A, worst pair, burst          96.6    any t               any t                stop 42 µs, drops
-  A, worst pair, no burst       123     any t               any t                stop 16 µs, can drop
-  B, one mode, burst            196.2   40.4                49.0                 no stop
-  B, worst pair, burst          153.2   14.0                22.6                 no stop
+  A, one mode, burst            154.4   14.7                121.2                no stop
+  A, one mode, no burst         233     63                  169.4                no stop
+  A, worst pair, burst          96.6    any t               85.8                 stop 42 µs, no loss
+  A, worst pair, no burst       123     any t               102.0                stop 16 µs, no loss
+  B, one mode, burst            196.2   40.4                166.7                no stop
+  B, worst pair, burst          153.2   14.0                140.4                no stop
   ============================  ======  ==================  ===================  ===================
 
   The one-mode rows of A are for 4096-QAM 5/6 with the burst and 4096-QAM
-  9/10 without it, and those of B for 1024-QAM 4/5. With the cap of 800
-  cycles and without a burst the tolerance in one mode of A was 63 µs before
-  a stop and 71 µs before a drop, so the burst takes it to 14.7 and 23.1 µs.
+  9/10 without it, and those of B for 1024-QAM 4/5. With eight slots, the
+  cap of 800 cycles and no burst, the tolerance in one mode of A was 63 µs
+  before a stop and 71 µs before a drop. The burst takes the first to
+  14.7 µs, and the free slots take the second to 121.2 µs.
   When the controller also reset the device (RESET#, the 150 µs wait and the
   training), it took commands about 230 µs after a 5 µs reset ended, the
   parsers were held for about 384 µs, and each decoder stopped for about
-  142 µs, far beyond the 13.6 µs of the demappers. Frames dropped this way
+  142 µs, then beyond the 13.6 µs of the demappers with eight slots. Frames dropped this way
   are counted as crossing drops, and the packets around them leave with the
   gap flag (see Lost blocks and frames).
 
@@ -995,24 +1018,21 @@ SOFT_RESET bit 2 are the tolerances given above.
 
 The two decoders are alike, so the figures hold for each of them.
 
-In variant B the demappers take a stop of
-14.0 µs. The top-level cases ``a_stall_*`` and ``b_stall_*`` measured the
-blocking in traffic at load 1.0, where decoding stops after two or three
-iterations (``doc/verification.rst``, Held output and records); the figures
-below are from the run on an earlier 32-lane RTL that is not in the history. A parser
-held for 600 µs (A) or 700 µs (B) took three more frames into its store, and
-the fifth frame stopped its decoder 325.9 µs (A) or 384.1 µs (B) after the
-first, for 279.5 µs or 321.1 µs. The demappers then waited 121 to 161 µs
-(A) or 107 to 176 µs (B), and each slice of that decoder lost two or three
-frames, counted and flagged. Holds of 250 and 262 µs (A) and of 295 and 310
-µs (B) stopped no decoder for more than 0.08 µs, because the fifth frame came
-four frame periods after the first. The holds of 262 and 310 µs lie over
-the one-mode margin and lost nothing, so these cases neither reach nor
-confirm the worst case of 233 µs (285 µs in B) or the demappers' margin.
-The cases ``a_stall_mix_*`` and ``b_stall_mix_*`` run the worst mix of
-modes on one decoder (``doc/verification.rst``). Holding ``ts_ready`` low
-for 67 and 200 µs stopped no parser and no decoder in either variant and
-lost nothing, while the merger wrote records and read none.
+The top-level cases ``a_stall_*`` and ``b_stall_*`` measure the blocking in
+traffic (``doc/verification.rst``, Held output and records). On the
+sixteen-slot decoder, a parser held in the worst case of a hold (the held
+frame clean only at its limit on full credit, behind a 16-QAM 9/10 frame of
+each other slice at 20 iterations) stopped no decoder for holds of 95 µs (A)
+and 151 µs (B), just under T. The fifth frame came 119.9 µs (A) and
+177.6 µs (B) after the held frame's first word, which the bench takes as the
+start of the hold, against T plus the unloading spread of 17.8 µs that the
+latency above includes. Holds of 900 and 1,000 µs stopped the decoder for
+785.5 and 828.8 µs, and the demappers first waited about 640 µs (A) and
+679 µs (B) after the stop began, far beyond S + M, because the slices did
+not start frames in step as the bound assumes. The frames lost then were
+counted and flagged. Holding ``ts_ready`` low for 67 and 200 µs stopped no
+parser and no decoder in either variant and lost nothing, while the merger
+wrote records and read none.
 
 Release delay
 ~~~~~~~~~~~~~
