@@ -369,6 +369,11 @@ Event             Effect on the link of ``slice``
                   so the parser drops it for its CRC
 ``bad_frames``    the frames ``frames`` of block ``block`` carry random cells and
                   fail decoding
+``hard_frames``   the frames ``frames`` of block ``block`` carry noise at
+                  ``es_n0_db``, drawn until the model's decoder first finds a
+                  clean iteration at iteration ``iterations``. The generator
+                  fails unless each of them gets exactly that limit E from
+                  its slice's credit, so it ends clean at its limit
 ``shift``         the packets that the headend hands to the slice while it frames
                   blocks ``block`` to ``block`` + ``blocks`` − 1 carry ISCRs
                   ``units`` lower. The first of them fall behind the slice's

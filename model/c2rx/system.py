@@ -46,7 +46,8 @@ DEFAULTS = {
     "slice_modes": None,
 }
 REQUIRED = ("groups", "constellation", "rate", "es_n0_db", "skew_ms", "link_ppm", "traffic_ms")
-EVENTS = ("bad_mode", "outage", "stop", "noise", "packet_crc", "bad_frames", "shift")
+EVENTS = ("bad_mode", "outage", "stop", "noise", "packet_crc", "bad_frames", "hard_frames", "shift")
+HARD_FRAME_DRAWS = 2000
 SPLITS = ("round_robin", "load", "capacity")
 
 
@@ -199,11 +200,12 @@ def headend(case):
     return blocks, packets, headend_rate
 
 
-def modulate_block(case, slice_number, frames, rng, spoiled=()):
+def modulate_block(case, slice_number, frames, rng, spoiled=(), hard=None, block=0):
     constellation, rate = case["modes"][slice_number]
     code = ldpc.code(rate)
     sigma2 = channel.sigma2_for(constellation, case["es_n0_db"])
     csi = channel.csi_for(sigma2)
+    hard = hard or {}
     cells = []
     for index, frame in enumerate(frames):
         if index in spoiled:
@@ -213,11 +215,39 @@ def modulate_block(case, slice_number, frames, rng, spoiled=()):
         codeword = code.encode(bbframe.frame_to_bits(frame))
         bits = interleave.interleave_bits(codeword, constellation)
         i_levels, q_levels = qam.map_bits(bits, constellation)
+        if index in hard:
+            cells.extend(hard_frame_cells(case, slice_number, block, index, i_levels, q_levels, hard[index]))
+            continue
         noise = rng.normal(0, math.sqrt(sigma2), (2, len(i_levels)))
         i_raw = qam.to_raw(i_levels, constellation, noise[0])
         q_raw = qam.to_raw(q_levels, constellation, noise[1])
         cells.extend(cell_data(int(i), int(q), csi) for i, q in zip(i_raw, q_raw))
     return interleave.interleave_block(cells)
+
+
+def hard_frame_cells(case, slice_number, block, index, i_levels, q_levels, event):
+    """Cells of a frame whose first clean iteration is exactly the event's iteration count.
+
+    Noise is drawn at the event's Es/N0 from a generator of its own, one draw after another,
+    and the frame is decoded by the receiver model's own path until a draw fits."""
+    constellation, rate = case["modes"][slice_number]
+    wanted = event["iterations"]
+    sigma2 = channel.sigma2_for(constellation, event["es_n0_db"])
+    csi = channel.csi_for(sigma2)
+    for draw in range(HARD_FRAME_DRAWS):
+        rng = np.random.default_rng([case["seed"], slice_number, block, index, draw])
+        noise = rng.normal(0, math.sqrt(sigma2), (2, len(i_levels)))
+        i_raw = qam.to_raw(i_levels, constellation, noise[0])
+        q_raw = qam.to_raw(q_levels, constellation, noise[1])
+        cells = [cell_data(int(i), int(q), csi) for i, q in zip(i_raw, q_raw)]
+        fields = np.array([split_cell(data) for data in cells])
+        llrs = interleave.deinterleave_llrs(qam.demap(fields[:, 0], fields[:, 1], fields[:, 2], constellation),
+                                            constellation)
+        _, used, ok = ldpc.code(rate).decode(llrs, wanted)
+        if ok and used == wanted:
+            return cells
+    raise RuntimeError(f"slice {slice_number}: no noise draw in {HARD_FRAME_DRAWS} at {event['es_n0_db']} dB makes "
+                       f"frame {index} of block {block} clean first at iteration {wanted}")
 
 
 def noise_cells(case, slice_number, count, rng):
@@ -237,9 +267,12 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
     stop = {event["block"]: event for event in events if event["type"] == "stop"}
     noise_from = min((event["block"] for event in events if event["type"] == "noise"), default=len(blocks))
     spoiled = {}
+    hard = {}
     for event in events:
         if event["type"] == "bad_frames":
             spoiled.setdefault(event["block"], set()).update(event["frames"])
+        if event["type"] == "hard_frames":
+            hard.setdefault(event["block"], {}).update({frame: event for frame in event["frames"]})
 
     if slice_number in case["silent"]:
         return []
@@ -259,7 +292,7 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
         elif number >= noise_from:
             cells = noise_cells(case, slice_number, length, rng)
         else:
-            cells = modulate_block(case, slice_number, frames, rng, spoiled.get(number, ()))
+            cells = modulate_block(case, slice_number, frames, rng, spoiled.get(number, ()), hard.get(number), number)
         out.append((due, Message(slice_number, modes.CMD_BLOCK_START, block_start_data(*announced, number))))
 
         count = len(cells)
@@ -324,6 +357,7 @@ def receive(case, messages, times, stopped=False):
     delivered = []
     failed = 0
     iterations = {}
+    decoded = []
     relocks = list(model.relocks)
     # iteration credit of the slice, cleared at a relock and before a frame
     # after a loss. The decoder clears it only for a frame cut short at its
@@ -346,8 +380,9 @@ def receive(case, messages, times, stopped=False):
         q_raw = np.array([cell[1] for cell in cells])
         csi = np.array([cell[2] for cell in cells])
         llrs = interleave.deinterleave_llrs(qam.demap(i_raw, q_raw, csi, constellation), constellation)
-        info, used, ok, _ = pool.decode(llrs, constellation, rate)
+        info, used, ok, limit = pool.decode(llrs, constellation, rate)
         iterations[used] = iterations.get(used, 0) + 1
+        decoded.append((used, ok, limit))
         failed += not ok
         before = len(parser.records)
         parser.frame(rate, ok, bbframe.bits_to_words(info), frame["mark"])
@@ -355,7 +390,7 @@ def receive(case, messages, times, stopped=False):
             delivered.append((time + DECODE_LATENCY_S, record))
         if (parser.packet_crc, parser.lost) != counted:
             parser.events.append((time + DECODE_LATENCY_S, parser.packet_crc - counted[0], parser.lost - counted[1]))
-    return delivered, model, parser, failed, iterations
+    return delivered, model, parser, failed, iterations, decoded
 
 
 def slice_counter(slice_number, event):
@@ -392,8 +427,9 @@ def write_top_case(path, out):
             for line in stream.lines():
                 handle.write(line + "\n")
         stopped = "stop" in kinds[slice_number]
-        delivered, model, parser, failed, iterations = receive(case, messages, times, stopped)
+        delivered, model, parser, failed, iterations, decoded = receive(case, messages, times, stopped)
         frames = sum(iterations.values())
+        check_hard_frames(case, slice_number, decoded, summary)
         spoiled = spoiled_frames(case, slice_number)
         if failed and "noise" not in kinds[slice_number] and failed != spoiled:
             raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode, "
@@ -639,12 +675,38 @@ def spoiled_frames(case, slice_number):
                if event["type"] == "bad_frames" and event["slice"] == slice_number)
 
 
+def check_hard_frames(case, slice_number, decoded, summary):
+    """A hard frame must take exactly its iterations as its limit E, on the credit that its slice holds."""
+    constellation = case["modes"][slice_number][0]
+    for event in case["events"]:
+        if event["type"] != "hard_frames" or event["slice"] != slice_number:
+            continue
+        for frame in event["frames"]:
+            number = event["block"] * modes.FRAMES_PER_BLOCK[constellation] + frame
+            if number >= len(decoded):
+                raise RuntimeError(f"slice {slice_number}: hard frame {frame} of block {event['block']} never decoded")
+            used, ok, limit = decoded[number]
+            if not ok or used != event["iterations"] or limit != event["iterations"]:
+                raise RuntimeError(f"slice {slice_number}: hard frame {frame} of block {event['block']} took {used} "
+                                   f"iterations ({'clean' if ok else 'failed'}) under a limit of {limit}, "
+                                   f"not {event['iterations']} at its limit")
+            summary.append(f"slice {slice_number}: hard frame {frame} of block {event['block']} clean at its limit "
+                           f"of {limit} iterations")
+
+
 def check_stats_case(case):
     for event in case["events"]:
-        if event["type"] in ("packet_crc", "bad_frames", "shift") and event.get("block", -1) < 0:
+        if event["type"] in ("packet_crc", "bad_frames", "hard_frames", "shift") and event.get("block", -1) < 0:
             raise ValueError(f"event {event} needs a block")
-        if event["type"] == "bad_frames" and not event.get("frames"):
+        if event["type"] in ("bad_frames", "hard_frames") and not event.get("frames"):
             raise ValueError(f"event {event} names no frame")
+        if event["type"] == "hard_frames":
+            if not 1 <= event.get("iterations", 0) <= 20 or "es_n0_db" not in event:
+                raise ValueError(f"event {event} needs iterations from 1 to 20 and es_n0_db")
+            # frames are counted from the start of the link, so nothing on it may be lost
+            if any(other["slice"] == event["slice"] and other["type"] in ("bad_mode", "outage", "stop", "noise")
+                   for other in case["events"]):
+                raise ValueError(f"event {event} on a slice that loses blocks")
         if event["type"] == "shift" and not 0 < abs(event.get("units", 0)) < modes.ISCR_MODULUS // 2:
             raise ValueError(f"event {event} needs units of a shift")
     for group in case["disabled_groups"]:

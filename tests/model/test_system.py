@@ -10,7 +10,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import channel  # noqa: E402
+from model import channel, ldpc  # noqa: E402
 from model.c2rx import bbframe, cases, checks, interleave, modes, system  # noqa: E402
 from model.c2rx.link import LinkReceiver, read_link_file, parse_message  # noqa: E402
 from model.c2rx.merger import Merger  # noqa: E402
@@ -241,3 +241,29 @@ def test_small_top_case_with_faults(tmp_path):
     assert counters[f"{system.slice_counter(2, 10):03X}"] == ["0", "0"]
     assert counters[f"{system.slice_counter(1, 13):03X}"] == ["1", "1"]
     assert counters[f"{system.group_counter(0, 1):03X}"] == ["2", "2"]
+
+
+def hard_frame_case(tmp_path, iterations):
+    description = {
+        "name": "hard", "variant": "A", "seed": 5, "groups": [[0]],
+        "constellation": 4, "rate": 4, "es_n0_db": 46.0, "ts_scale": 40, "delay_ms": 105.0,
+        "skew_ms": [0.0], "link_ppm": [0], "traffic_ms": 10.0, "min_datagrams": 1,
+        "events": [{"type": "hard_frames", "slice": 0, "block": 1, "frames": [3], "iterations": iterations,
+                    "es_n0_db": 35.4}],
+    }
+    path = tmp_path / "hard.json"
+    path.write_text(json.dumps(description))
+    return system.write_top_case(str(path), str(tmp_path / "out"))
+
+
+def test_hard_frame_runs_to_its_limit_on_full_credit(tmp_path):
+    # easy frames fill the credit, so the hard frame gets E = G + floor(K / I)
+    limit = 6 + ldpc.CREDIT_MAX // ldpc.iteration_cycles(4)
+    summary = hard_frame_case(tmp_path, limit)
+    assert f"slice 0: hard frame 3 of block 1 clean at its limit of {limit} iterations" in summary
+
+
+def test_hard_frame_below_its_limit_is_refused(tmp_path):
+    limit = 6 + ldpc.CREDIT_MAX // ldpc.iteration_cycles(4)
+    with pytest.raises(RuntimeError, match="not .* at its limit"):
+        hard_frame_case(tmp_path, limit - 1)
