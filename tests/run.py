@@ -211,22 +211,22 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_stall_parser_250": "a parser hold of 250 us, over the blocking margin of 233 us and the demappers' 13.6 us, "
+    "top_a/a_stall_parser_250": "a parser hold of 250 us, over the blocking margin of 162.7 us and the demappers' 13.6 us, "
                                 "loses no frame, because in the simulated traffic the fifth frame reaches the parser "
                                 "later than in the worst case (doc/specification.rst, Blocking between slices)",
-    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 233 us, loses no frame, because "
+    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 162.7 us, loses no frame, because "
                                 "in the simulated traffic the fifth frame reaches the parser later than in the worst "
                                 "case (doc/specification.rst, Blocking between slices)",
-    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 285 us in variant B, loses no "
+    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 215 us in variant B, loses no "
                                 "frame, because in the simulated traffic the fifth frame reaches the parser later than "
                                 "in the worst case",
-    "top_a/a_stall_mix_140": "a parser hold of 140 us in the worst mix of modes, over the mix margin of 123 us, loses "
+    "top_a/a_stall_mix_140": "a parser hold of 140 us in the worst mix of modes, over the mix margin of 99.4 us, loses "
                              "no frame, because the fifth frame reaches the parser 167 us after the held one "
                              "(doc/verification.rst, Worst mix of modes)",
     "top_a/a_stall_mix_300": "a parser hold of 300 us in the worst mix of modes stops the decoder for 139 us, which its "
                              "free frame slots take without a demapper waiting, so no frame is lost",
     "top_b/b_stall_mix_200": "a parser hold of 200 us in the worst mix of modes of variant B, over the mix margin of "
-                             "183 us, loses no frame, because the fifth frame reaches the parser 236 us after the held "
+                             "159.5 us, loses no frame, because the fifth frame reaches the parser 236 us after the held "
                              "one",
     "top_b/b_stall_mix_360": "a parser hold of 360 us in the worst mix of modes of variant B stops the decoder for "
                              "130 us, which its free frame slots take without a demapper waiting, so no frame is lost",
