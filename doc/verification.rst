@@ -691,8 +691,29 @@ Packets of the other decoder's slices may never be lost. The 1 µs covers the
 few cycles in which a receive buffer of the decoder output withholds its
 permission in normal flow (0.08 µs in every run below). The plusargs
 ``+wait_tolerance_us`` and ``+output_in_flight`` override the 1 µs and the
-5 words, to show that the checks fail. Each case takes T and M from the
-specification (Blocking between slices) for its variant at its highest mode.
+5 words, to show that the checks fail.
+
+Each case takes T and M from the specification (Blocking between slices).
+The held frame's latency is D(own) + 2 D(other) + 1,600 cycles with
+D = E I + L, at the limit E that the frames of the held decoder reach on
+their slices' credit in the case. In every stall case these slices build
+full credit on frames that stop after one to four iterations, and the model
+gives their frames E = G + floor(2,408 / I) from the third frame on. M is
+the demappers' margin, 13.6 µs in variant A and 14.0 µs in B. The one-mode
+cases run one mode on all three slices of the held decoder:
+
+======================  =============  ==  ===========================  ======  ======  =====
+Cases                   Mode           E   Latency (cycles, µs)         T (µs)  M (µs)  T + M
+======================  =============  ==  ===========================  ======  ======  =====
+``a_stall_parser_*``    4096-QAM 9/10  12  3 · 4,336 + 1,600 =          162.7   13.6    176.3
+                                           14,608, 162.3
+``b_stall_parser_*``    1024-QAM 9/10  13  3 · 4,688 + 1,600 =          215.0   14.0    229.0
+                                           15,664, 174.0
+======================  =============  ==  ===========================  ======  ======  =====
+
+With the cap of 800 cycles these cases took the margins at G without a
+burst, 233 µs in A and 285 µs in B. The holds of 240 and 295 µs were written
+under those margins and now lie over T + M.
 
 Flow checks
 -----------
@@ -1035,27 +1056,28 @@ frame that waits behind both. The spoiled frames lose their packets in the
 model too, so the output is still compared datagram for datagram. The cases
 of one variant share their seed and stimulus and differ only in the hold.
 
-T and M follow the specification's arithmetic (Blocking between slices) for
-the held slice's mode. The latency of the held frame is two 16-QAM frames,
-its own frame at its limit and the largest unloading spread of 1,600 cycles,
-and the fifth frame can arrive four frame periods after the first less that
-latency and the 5 µs of an early stop.
+The latency of the held frame is two 16-QAM frames at 20 iterations, its own
+frame at the limit E of full credit and the largest unloading spread of
+1,600 cycles, and the fifth frame can arrive four frame periods after the
+first less that latency and the 5 µs of an early stop.
 
 =======  ======================  ===============================  ======  ======  =====
-Variant  Held slice              Latency (cycles, µs)             T (µs)  M (µs)  T + M
+Variant  Held slice, E           Latency (cycles, µs)             T (µs)  M (µs)  T + M
 =======  ======================  ===============================  ======  ======  =====
-A        1, 4096-QAM 9/10        2 · 7,184 + 2,224 + 1,600 =      123     13.6    136.6
-                                 18,192, 202
-B        4, 1024-QAM 9/10        2 · 7,184 + 2,576 + 1,600 =      183     14.0    197
-                                 18,544, 206
+A        1, 4096-QAM 9/10, 12    2 · 7,184 + 4,336 + 1,600 =      99.4    13.6    113.0
+                                 20,304, 225.6
+B        4, 1024-QAM 9/10, 13    2 · 7,184 + 4,688 + 1,600 =      159.5   14.0    173.5
+                                 20,656, 229.5
 =======  ======================  ===============================  ======  ======  =====
 
-In variant B a 1024-QAM frame runs at most 7 iterations of 352 cycles with
-L = 112 (2,576 cycles) and comes every 96 µs, so T = 4 · 96 − (206 − 5) =
-183 µs, against 285 µs with every slice in that mode. M is the held slice's
-margin. The 16-QAM slices send 4 words per block of 16 µs and could wait
-15.2 µs, but the bench gives all three slices of the held decoder one M, so
-their demapper check is 1.6 µs stricter than the specification.
+In variant B a 1024-QAM 9/10 frame on full credit runs 13 iterations of 352
+cycles with L = 112 (4,688 cycles) and comes every 96 µs, so
+T = 4 · 96 − (229.5 − 5) = 159.5 µs, against 215.0 µs with every slice in
+that mode. With the cap of 800 cycles the mix cases took the figures at G,
+123 µs in A and 183 µs in B. M is the held slice's margin. The 16-QAM slices
+send 4 words per block of 16 µs and could wait 15.2 µs, but the bench gives
+all three slices of the held decoder one M, so their demapper check is
+1.6 µs stricter than the specification.
 
 The model's checks (``python3 -m model.c2rx.checks``) include the capacity
 split of a group of two 16-QAM and four 4096-QAM members: after 8 ms no
@@ -1135,6 +1157,53 @@ figures a hold in the mix of variant A loses a frame from about
 167 + 236 + 13.6 = 417 µs. In ``b_stall_mix_700`` the demappers began to wait
 about 287 µs after the decoder stopped, so in variant B from about
 236 + 287 + 14 = 537 µs. Both are estimates and were not run.
+
+Worst case of a parser hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``a_stall_worst_*`` and ``b_stall_worst_*`` cases drive the mix of the
+specification's shortest margins. The held slice runs 4096-QAM 5/6 (slice 1
+in A) or 1024-QAM 4/5 (slice 4 in B), the other two slices of its decoder run
+16-QAM 9/10, and every other slice runs 4096-QAM 9/10 or 1024-QAM 9/10. At
+the cases' Es/N0 of 46 dB (A) and 40 dB (B) every ordinary frame stops after
+one iteration, so the held slice has full credit from its third frame, and
+a frame behind no other reaches its parser about 5 µs after its last cell.
+
+One frame of each 16-QAM slice is spoiled and runs 20 iterations (7,184
+cycles). The held frame is a ``hard_frames`` frame, with noise at 32.8 dB (A)
+or 26.8 dB (B) drawn so that its first clean iteration is its limit on full
+credit, 6 + floor(2,408 / 344) = 13 in A and 8 + floor(2,408 / 340) = 15 in
+B. It therefore decodes for 4,584 or 5,252 cycles and still carries its
+packets. A spoiled held frame would not hold the parser, because a frame that
+is not ok is dropped without records and its store slot is free at once. The
+skews put the last cells of the two spoiled frames 5.0 and 2.5 µs before that
+of the held frame in the model, so the held frame waits behind both.
+
+========  ========================  =====================  ================  =============================
+Variant   Spoiled frames            Held frame             Last cells (µs)   Holds (µs)
+          (slice, block, frame)     (slice, block, frame)
+========  ========================  =====================  ================  =============================
+A         0, 2, 2 and 2, 2, 1       1, 1, 12               5,139.6,          95 (under T), 112 (over T + M)
+                                                           5,142.1, 5,144.6
+B         3, 1, 4 and 5, 2, 0       4, 2, 2                5,379.9,          151 (under T), 169 (over T + M)
+                                                           5,382.4, 5,385.0
+========  ========================  =====================  ================  =============================
+
+T and M are the specification's for the held slice's mode beside two 16-QAM
+9/10 slices:
+
+=======  ======================  ===============================  ======  ======  =====
+Variant  Held slice, E           Latency (cycles, µs)             T (µs)  M (µs)  T + M
+=======  ======================  ===============================  ======  ======  =====
+A        1, 4096-QAM 5/6, 13     2 · 7,184 + 4,584 + 1,600 =      96.6    13.6    110.2
+                                 20,552, 228.4
+B        4, 1024-QAM 4/5, 15     2 · 7,184 + 5,252 + 1,600 =      153.2   14.0    167.2
+                                 21,220, 235.8
+=======  ======================  ===============================  ======  ======  =====
+
+The holds under T must stop no decoder for more than 1 µs and lose nothing.
+Over T + M the checks of Held output and records require a lost frame of the
+held decoder, counted as a crossing drop, with every lost packet flagged.
 
 How the top-level checks were seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
