@@ -863,20 +863,23 @@ Case                    What it checks                                        La
                         (A5), 2 or 3 blocks dropped on slice 2                lost in windows, 507bff2 (4)
 ``b_relock_start``      the same on ``cap_clk[4]`` in variant B               pass, 602 checks, 507bff2
 ``a_stall_mac``         ``ts_ready`` held low for 67 µs at 14.5 ms and 200    pass, 792 checks, no packet lost,
-                        µs at 16 ms, 4096-QAM 9/10 at load 1.0                807d241 (6)
-``a_stall_parser_240``  parser 1 held for 240 µs from a frame's arrival,      pass, 779 checks, no packet lost,
-                        under the margin (T + M = 246.6 µs)                   32-lane (7)
-``a_stall_parser_250``  the same for 250 µs, 3.4 µs over the margin           miss, no frame lost, 32-lane (7)
-``a_stall_parser_262``  the same for 262 µs, 15.4 µs over the margin          miss, no frame lost, 32-lane (7)
-``a_stall_parser_600``  the same for 600 µs                                   pass, 781 checks, 16 of 672 packets
-                                                                              lost in windows, 32-lane (7)
+                        µs at 16 ms, 4096-QAM 9/10 at load 1.0                16 slots (8)
+``a_stall_parser_240``  parser 1 held for 240 µs from a frame's arrival,      miss, 779 passed, 1 failed, no frame
+                        63.7 µs over the margin (T + M = 176.3 µs)            lost, 16 slots (8)
+``a_stall_parser_250``  the same for 250 µs, 73.7 µs over the margin          miss, 779 passed, 1 failed, no frame
+                                                                              lost, 16 slots (8)
+``a_stall_parser_262``  the same for 262 µs, 85.7 µs over the margin          miss, 779 passed, 1 failed, no frame
+                                                                              lost, 16 slots (8)
+``a_stall_parser_600``  the same for 600 µs                                   miss, 780 passed, 1 failed, no frame
+                                                                              lost, 16 slots (8)
 ``b_stall_mac``         the output holds of ``a_stall_mac`` in three groups   pass, 596 checks, no packet lost,
-                        of variant B at 1024-QAM 9/10, at 15 and 16.5 ms      807d241 (6)
-``b_stall_parser_295``  parser 4 held for 295 µs, under the margin (T + M =   pass, 583 checks, no packet lost,
-                        299 µs)                                               32-lane (7)
-``b_stall_parser_310``  the same for 310 µs, 11 µs over the margin            miss, no frame lost, 32-lane (7)
-``b_stall_parser_700``  the same for 700 µs                                   pass, 585 checks, 20 of 462 packets
-                                                                              lost in windows, 32-lane (7)
+                        of variant B at 1024-QAM 9/10, at 15 and 16.5 ms      16 slots (8)
+``b_stall_parser_295``  parser 4 held for 295 µs, 66 µs over the margin       miss, 583 passed, 1 failed, no frame
+                        (T + M = 229 µs)                                      lost, 16 slots (8)
+``b_stall_parser_310``  the same for 310 µs, 81 µs over the margin            miss, 583 passed, 1 failed, no frame
+                                                                              lost, 16 slots (8)
+``b_stall_parser_700``  the same for 700 µs                                   miss, 584 passed, 1 failed, no frame
+                                                                              lost, 16 slots (8)
 ======================  ====================================================  ========================================
 
 (1) The bench lacked the ``+plant_in_reset`` and timing override plusargs,
@@ -918,6 +921,14 @@ later such RTL in seven groups (``--case`` with five or six files each, 2,573 to
 All 49 cases, these and the worst-mix cases, ran again on the RTL
 of commit 0e141bc (with the last timing changes) in ten groups, 1,949 to
 3,335 s each: all pass but the seven listed misses.
+(8) On the decoder with sixteen frame slots, the serial iteration pool and
+K = 2,408 (RTL of commit 66e90fe), with T at the limit E of full credit
+(Held output and records). Every ``a_stall_*`` and ``b_stall_*`` case ran
+through the runner in three calls per variant with two cases at a time
+(``python3 tests/run.py --build build/ta --only top_a --build-jobs 2
+--case-jobs 2 --case "..."``), 1,116 s for four cases and 1,745 to 1,770 s
+for seven or eight, each with the build, on a shared machine. The other
+top-level cases were not run on this RTL.
 
 Notes on the runs:
 
@@ -966,65 +977,62 @@ Notes on the runs:
 Measured blocking
 ^^^^^^^^^^^^^^^^^
 
-The bench notes of the stall runs above give the figures below. Frame times
-count from the arrival of the held frame, and a time in parentheses is that
-of the first frame that entered the parser after the hold ended. T + M is
-246.6 µs in variant A and 299 µs in variant B. The frame times come from
-traces of the 64-lane runs (commit 807d241) and were not traced again; the
-stop, wait and loss columns are from the runs on that first 32-lane RTL, with the
-32-lane decoder.
+The bench notes of the stall runs on the 16-slot decoder (note 8) give the
+figures below. Frame times count from the arrival of the held frame, and a
+time in parentheses is that of the first frame that entered the parser after
+the hold ended. T + M is 176.3 µs in variant A and 229 µs in variant B.
 
 ======================  ======  =======================  ================  ===============  ==================
 Case                    H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost
                                 store (µs)               (µs, from µs)     demapper wait
                                                                            (µs)
 ======================  ======  =======================  ================  ===============  ==================
-``a_stall_parser_240``  240     not recorded             no                1.11             none
+``a_stall_parser_240``  240     80, 160, 240, (320)      no                1.11             none
 ``a_stall_parser_250``  250     80, 160, 240, (320)      no                1.11             none
-``a_stall_parser_262``  262     80, 158, 238, (318)      no                1.11             none
-``a_stall_parser_600``  600     80, 160, 242, (605)      280 from 326      121 to 161       2, 2 and 3
-``b_stall_parser_295``  295     98, 192, 288, (384)      no                1.13             none
+``a_stall_parser_262``  262     80, 156, 236, (316)      no                1.11             none
+``a_stall_parser_600``  600     80, 160, 244, (605)      279.5 from 325.9  1.11             none
+``b_stall_parser_295``  295     100, 192, 288, (384)     no                1.34             none
 ``b_stall_parser_310``  310     96, 192, 288, (384)      no                1.54             none
-``b_stall_parser_700``  700     96, 192, 288, (705)      321 from 384      107 to 176       2 of each slice
+``b_stall_parser_700``  700     96, 192, 288, (705)      321.1 from 384.1  1.50             none
 ======================  ======  =======================  ================  ===============  ==================
 
 "No" means that no decoder output waited longer than 0.08 µs, as in the
-traffic before the hold. The lost frames are counted as crossing drops of
-all three slices of the decoder, the held one too, and every lost packet
-left its gap flag.
+traffic before the hold. On the decoder with eight slots the holds of 600
+and 700 µs stopped the decoder for the same 280 and 321 µs, the demappers
+then waited 121 to 161 µs (A) and 107 to 176 µs (B), and every slice of the
+held decoder lost two or three frames, counted as crossing drops and
+flagged.
 
 ==================  ========  ======================  ====================  ===================
 Case                Hold      HyperRAM writes and     Longest parser        Longest decoder
                     (µs)      reads in the hold       record wait (µs)      output wait (µs)
 ==================  ========  ======================  ====================  ===================
-``a_stall_mac``     67        13, 0                   0.99                  0.08
-``a_stall_mac``     200       33, 0                   0.89                  0.08
-``b_stall_mac``     67        11, 0                   0.00                  0.08
+``a_stall_mac``     67        13, 0                   0.57                  0.08
+``a_stall_mac``     200       28, 0                   0.50                  0.08
+``b_stall_mac``     67        12, 0                   0.13                  0.08
 ``b_stall_mac``     200       25, 0                   0.00                  0.08
 ==================  ========  ======================  ====================  ===================
 
 The merger wrote records of every slice during the output holds and read
 none, as the specification describes, and no parser waited longer than in
-traffic without a hold (up to 1.01 µs). The 200 µs holds delayed the output
-by about 195 µs, the largest release offset against the model being 176.0
-µs in variant A and 168.3 µs in variant B, against about −20 µs and −27 µs
+traffic without a hold (up to 0.82 µs). The 200 µs holds delayed the output
+by about 190 µs, the largest release offset against the model being 179.3
+µs in variant A and 168.3 µs in variant B, against about −13 µs and −23 µs
 without a hold.
 
 Notes on these runs:
 
-* The holds just over the margin lose nothing in either variant, which
-  disagrees with the specification's arithmetic, so the two cases are listed
-  misses. In this traffic every frame stops decoding after two or three
-  iterations, and the decoding latency hardly varies, so the fifth frame of
-  a slice enters the parser four frame periods after the first (320 µs in
-  A, 384 µs in B) and not at the worst case of 242 µs (288 µs). The worst
-  case needs the held frame to wait behind two frames that run to their
-  limit while the next frames stop early, which no case drives.
-* The decoder's eight slots also absorb part of a stop in this traffic. In
-  ``a_stall_parser_600`` the demappers waited only from 124 µs or more after
-  the decoder stopped, in ``b_stall_parser_700`` from 149 µs. By these
-  figures a parser hold in variant A loses a frame from about 460 µs
-  (324 + 124 + 13.6), which is an estimate and was not run.
+* Every hold over T + M loses nothing, so all seven parser cases are
+  listed misses. In this traffic every frame stops decoding after two or
+  three iterations, and the decoding latency hardly varies, so the fifth
+  frame of a slice enters the parser four frame periods after the first
+  (320 µs in A, 384 µs in B) and not at T. The worst case, in which the held
+  frame waits behind two frames that run to their limit while the next
+  frames stop early, is driven by the ``a_stall_worst_*`` and
+  ``b_stall_worst_*`` cases (Worst case of a parser hold).
+* The sixteen slots take the whole stop of 280 µs (A) and 321 µs (B) in one
+  mode. With eight slots the demappers began to wait 124 µs and 149 µs
+  after the decoder stopped.
 * The first run of ``b_stall_parser_700`` held parser 4 from 5.0 ms. The
   frames after the held one carried no packet, because at load 1.0 the
   model's headend leaves the last frames of each block of 17 frames padded,
@@ -1087,14 +1095,11 @@ carried (0.45 blocks at most). An even split of the same group is caught with
 ``slice_modes`` the model writes every earlier case as before: all 38
 ``a_*`` and ``b_*`` cases were written again and compared byte for byte.
 
-The cases ran through the runner on the RTL and bench of commit 40ef5ab
-(whose RTL is that of cc4fc0a, the pool merged onto the 32-lane decoder), in
-six runner calls, three at a time, each with its own ``--build`` folder
-(``python3 tests/run.py --build build/t1 --only top_a --case
-"tests/cases/top/a_stall_mix_none.json tests/cases/top/a_stall_mix_110.json"``
-and so on), 383 to 424 s of wall time per case. Frame times count from the
-arrival of the held frame, and a time in parentheses is that of the first
-frame that entered the parser after the hold ended.
+The cases ran through the runner on the 16-slot decoder with K = 2,408, as
+the one-mode cases (note 8 of Top-level cases). On the earlier RTL with eight
+slots and a cap of 800 cycles they gave the same frame times and stops. Frame
+times count from the arrival of the held frame, and a time in parentheses is
+that of the first frame that entered the parser after the hold ended.
 
 ======================  ======  =======================  ================  ===============  ==============  ==================
 Case                    H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost     Result
@@ -1108,9 +1113,8 @@ Case                    H (µs)  Frames entering the      Decoder stopped   Long
                                 (167.2)                                                                     1 failed
 ``a_stall_mix_300``     300     10.3, 19.5, 93.1,        138.8 from 167.3  0.89             none            miss, 654 passed,
                                 (306.0)                                                                     1 failed
-``a_stall_mix_600``     600     10.3, 19.5, 93.1,        438.8 from 167.3  37.5 to 202.9    1, 3, 1         pass, 655 checks,
-                                (606.0)                                                                     15 of 546 packets
-                                                                                                            lost in windows
+``a_stall_mix_600``     600     10.3, 19.5, 93.1,        438.8 from 167.3  0.94             none            miss, 654 passed,
+                                (606.0)                                                                     1 failed
 ``b_stall_mix_none``    .       .                        .                 .                none            pass, 206 checks
 ``b_stall_mix_170``     170     6.7, 39.6, 135.6,        no                0.82             none            pass, 478 checks
                                 (235.6)
@@ -1118,45 +1122,40 @@ Case                    H (µs)  Frames entering the      Decoder stopped   Long
                                 (235.6)                                                                     1 failed
 ``b_stall_mix_360``     360     6.7, 39.6, 135.6,        130.1 from 235.6  1.10             none            miss, 479 passed,
                                 (365.7)                                                                     1 failed
-``b_stall_mix_700``     700     6.7, 39.6, 135.6,        470.1 from 235.6  137.6 to 183.4   1, 2, 1         pass, 480 checks,
-                                (705.7)                                                                     15 of 357 packets
-                                                                                                            lost in windows
+``b_stall_mix_700``     700     6.7, 39.6, 135.6,        470.1 from 235.6  1.10             none            miss, 479 passed,
+                                (705.7)                                                                     1 failed
 ======================  ======  =======================  ================  ===============  ==============  ==================
 
 "No" means that no decoder output waited longer than 0.10 µs, as in the
-traffic before the hold. The lost frames (by slice of the held decoder) were
-counted as crossing drops, and every lost packet left its gap flag. The
-demappers of the other decoder waited no longer than in the traffic before
-the hold in every case.
+traffic before the hold. The demappers of the other decoder waited no longer
+than in the traffic before the hold in every case.
 
-The four misses fail the one check that a hold over T + M must lose a frame
+The six misses fail the one check that a hold over T + M must lose a frame
 of the held decoder. Every other check passes in them, so no packet is lost
 and the output is exact. The held frame reached its parser 164 µs after its
 last cell left the model's deinterleaver in both variants, where the
-arithmetic allows 202 and 206 µs, and the fifth frame entered 167 µs (A) and
-236 µs (B) after the held one, against T = 123 and 183 µs. The spoiled frames
-ran their 20 iterations, but the first of them started 8 µs before the held
-frame was complete, the held slice's frames stop after two to four
-iterations in the model (about 1,000 cycles, against 2,224 and 2,576 at the
-limit), and the fifth frame took about 11 µs (A) and 15 µs (B) where the
-arithmetic takes 5 µs. A held frame at its limit would have to be spoiled
-too, and a spoiled frame has no packet with which to hold the parser, so the
-cases leave the held frame at its own count. The frames behind the held one
-also waited behind the spoiled frames and entered the store within 20 µs (A)
-or 40 µs (B) of it, so the store fills early, but the fifth frame does not
-come sooner. The four cases are listed misses of the runner. Run again
-through it alone, ``a_stall_mix_140`` and ``b_stall_mix_200`` reported MISS
-with the same figures (499 s and 500 s with the build).
+arithmetic allows 225.6 and 229.5 µs, and the fifth frame entered 167 µs (A)
+and 236 µs (B) after the held one, against T = 99.4 and 159.5 µs. The spoiled
+frames ran their 20 iterations, but the first of them started 8 µs before the
+held frame was complete, the held slice's frames stop after two to four
+iterations in the model (about 1,000 cycles, against 4,336 and 4,688 at the
+limit of full credit), and the fifth frame took about 11 µs (A) and 15 µs (B)
+where the arithmetic takes 5 µs. The frames behind the held one also waited
+behind the spoiled frames and entered the store within 20 µs (A) or 40 µs (B)
+of it, so the store fills early, but the fifth frame does not come sooner.
 
-The eight frame slots take much more of a stop in the mix than in one mode,
+The frame slots take much more of a stop in the mix than in one mode,
 because the 16-QAM slices complete a frame only every 240 µs. The holds of
 300 and 360 µs stopped the decoder for 139 and 130 µs, and no demapper
-waited. In ``a_stall_mix_600`` the demappers began to wait about 236 µs after
-the decoder stopped, against 124 µs in ``a_stall_parser_600``. By these
-figures a hold in the mix of variant A loses a frame from about
-167 + 236 + 13.6 = 417 µs. In ``b_stall_mix_700`` the demappers began to wait
-about 287 µs after the decoder stopped, so in variant B from about
-236 + 287 + 14 = 537 µs. Both are estimates and were not run.
+waited. With eight slots ``a_stall_mix_600`` and ``b_stall_mix_700`` lost
+five and four frames, and the demappers began to wait about 236 µs and
+287 µs after the decoder stopped. Each of the eight added slots holds one
+more frame, and the three slices of the held decoder complete one every
+48 µs in the mix of A and every 53 µs in that of B, so by this count the
+demappers wait from about 236 + 8 · 48 = 620 µs (A) and 287 + 8 · 53 =
+711 µs (B) after the decoder stops. A hold in the mix then loses a frame
+from about 167 + 620 + 13.6 = 801 µs in A and 236 + 711 + 14 = 961 µs in B.
+These are estimates and were not run.
 
 Worst case of a parser hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
