@@ -926,9 +926,9 @@ K = 2,408 (RTL of commit 66e90fe), with T at the limit E of full credit
 (Held output and records). Every ``a_stall_*`` and ``b_stall_*`` case ran
 through the runner in three calls per variant with two cases at a time
 (``python3 tests/run.py --build build/ta --only top_a --build-jobs 2
---case-jobs 2 --case "..."``), 1,116 s for four cases and 1,745 to 1,770 s
-for seven or eight, each with the build, on a shared machine. The other
-top-level cases were not run on this RTL.
+--case-jobs 2 --case "..."``), 1,094 and 1,116 s for four cases, 1,745 and
+1,770 s for seven and eight, and 304 and 305 s for one, each with the build,
+on a shared machine. The other top-level cases were not run on this RTL.
 
 Notes on the runs:
 
@@ -1182,10 +1182,10 @@ of the held frame in the model, so the held frame waits behind both.
 Variant   Spoiled frames            Held frame             Last cells (µs)   Holds (µs)
           (slice, block, frame)     (slice, block, frame)
 ========  ========================  =====================  ================  =============================
-A         0, 2, 2 and 2, 2, 1       1, 1, 12               5,139.6,          95 (under T), 112 (over T + M)
-                                                           5,142.1, 5,144.6
-B         3, 1, 4 and 5, 2, 0       4, 2, 2                5,379.9,          151 (under T), 169 (over T + M)
-                                                           5,382.4, 5,385.0
+A         0, 2, 2 and 2, 2, 1       1, 1, 12               5,139.6,          95 (under T), 112 (over T + M),
+                                                           5,142.1, 5,144.6  900
+B         3, 1, 4 and 5, 2, 0       4, 2, 2                5,379.9,          151 (under T), 169 (over T + M),
+                                                           5,382.4, 5,385.0  1,000
 ========  ========================  =====================  ================  =============================
 
 T and M are the specification's for the held slice's mode beside two 16-QAM
@@ -1202,7 +1202,57 @@ B        4, 1024-QAM 4/5, 15     2 · 7,184 + 5,252 + 1,600 =      153.2   14.0 
 
 The holds under T must stop no decoder for more than 1 µs and lose nothing.
 Over T + M the checks of Held output and records require a lost frame of the
-held decoder, counted as a crossing drop, with every lost packet flagged.
+held decoder, counted as a crossing drop, with every lost packet flagged. The
+holds of 900 and 1,000 µs are long enough for the sixteen slots to fill, by
+the count of Worst mix of modes, so that the loss checks also run in this
+case.
+
+The cases ran on the 16-slot decoder (note 8 of Top-level cases), the first
+two of each variant in a runner call with two other stall cases and the last
+one alone.
+
+=======================  ======  =======================  ================  ===============  ==============  ===================
+Case                     H (µs)  Frames entering the      Decoder stopped   Longest          Frames lost     Result
+                                 store (µs)               (µs, from µs)     demapper wait    (by slice)
+                                                                            (µs)
+=======================  ======  =======================  ================  ===============  ==============  ===================
+``a_stall_worst_95``     95      8.3, 9.4, 45.0, (119.9)  no                1.10             none            pass, 639 checks
+``a_stall_worst_112``    112     8.3, 9.4, 45.0, (119.9)  no                1.10             none            miss, 639 passed,
+                                                                                                             1 failed
+``a_stall_worst_900``    900     8.3, 9.4, 45.0, (905.4)  785.5 from 120.0  0 to 145.3      0, 2, 1         pass, 641 checks,
+                                                                                                             10 of 532 packets
+                                                                                                             lost in windows
+``b_stall_worst_151``    151     6.9, 9.1, 81.6, (177.6)  no                1.10             none            pass, 464 checks
+``b_stall_worst_169``    169     6.9, 9.1, 81.6, (177.6)  no                1.10             none            miss, 464 passed,
+                                                                                                             1 failed
+``b_stall_worst_1000``   1,000   6.9, 9.1, 81.6,          828.8 from 177.7  6.6 to 149.9    0, 2, 0         pass, 466 checks,
+                                 (1,006.4)                                                                   6 of 140 packets of
+                                                                                                             group 1 lost in
+                                                                                                             windows
+=======================  ======  =======================  ================  ===============  ==============  ===================
+
+"No" means that no decoder output waited longer than 0.10 µs. The lost
+frames were counted as crossing drops, and every lost packet left its gap
+flag. In ``b_stall_worst_1000`` the 16-QAM slices waited 9.4 and 6.6 µs,
+under their margin, and dropped nothing.
+
+The holds just over T + M are listed misses. They stop no decoder, because
+the fifth frame enters the store 119.9 µs (A) and 177.6 µs (B) after the held
+frame, 23.3 and 24.4 µs after T. The held frame's first word reached its
+parser 206.9 µs (A) and 213.6 µs (B) after its last cell in the model,
+against the specification's latency of 228.4 and 235.8 µs, and the fifth
+frame took 6.8 and 7.1 µs against 5 µs. Most of the difference is the
+unloading spread of 1,600 cycles (17.8 µs), which the specification counts
+to the held frame's last word while the bench times the hold from its first
+word, and the first spoiled frame started 5 µs before the held frame was
+complete. The store time measured from the first word therefore stays about
+23 µs above T, more than M, so a hold of T + M does not reach the fifth frame.
+
+Once the decoder stops, its free slots take the stop. In the long holds the
+demappers began to wait about 640 µs (A) and 679 µs (B) after the decoder
+stopped, so a hold in the worst case loses a frame from about
+120 + 640 + 13.6 = 774 µs in A and 178 + 679 + 14 = 871 µs in B, where the
+specification's arithmetic gives 110.2 and 167.2 µs.
 
 How the top-level checks were seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
