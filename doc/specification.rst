@@ -1049,9 +1049,10 @@ Register bus and timestamp              1      2                1
 Total                                   158    200 of 208
 ======================================  =====  ===============  ================
 
-The decoder's 47 are the APP memory (32, sixteen frame slots), the Q buffer that keeps each
-edge's Q value from its read to its write (9), the check state (4), the
-edge signs (1) and the table ROM (1). The plan left out the Q buffer. The
+The decoder's 47 are the APP memory of sixteen frame slots (32), the Q
+buffer that keeps each edge's Q value from its read to its write (9), the
+check state (4), the edge signs (1) and the table ROM (1). The plan left out
+the Q buffer. The
 built figures are the synthesis counts of ``make ci``. The demappers use one
 18 × 18 multiplier each, because the LLRs are computed one at a time.
 
