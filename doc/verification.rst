@@ -1224,13 +1224,13 @@ Case                     H (µs)  Frames entering the      Decoder stopped   Lon
 ``a_stall_worst_95``     95      8.3, 9.4, 45.0, (119.9)  no                1.10             none            pass, 639 checks
 ``a_stall_worst_112``    112     8.3, 9.4, 45.0, (119.9)  no                1.10             none            miss, 639 passed,
                                                                                                              1 failed
-``a_stall_worst_900``    900     8.3, 9.4, 45.0, (905.4)  785.5 from 120.0  0 to 145.3      0, 2, 1         pass, 641 checks,
+``a_stall_worst_900``    900     8.3, 9.4, 45.0, (905.4)  785.5 from 120.0  0 to 145.3       0, 2, 1         pass, 641 checks,
                                                                                                              10 of 532 packets
                                                                                                              lost in windows
 ``b_stall_worst_151``    151     6.9, 9.1, 81.6, (177.6)  no                1.10             none            pass, 464 checks
 ``b_stall_worst_169``    169     6.9, 9.1, 81.6, (177.6)  no                1.10             none            miss, 464 passed,
                                                                                                              1 failed
-``b_stall_worst_1000``   1,000   6.9, 9.1, 81.6,          828.8 from 177.7  6.6 to 149.9    0, 2, 0         pass, 466 checks,
+``b_stall_worst_1000``   1,000   6.9, 9.1, 81.6,          828.8 from 177.7  6.6 to 149.9     0, 2, 0         pass, 466 checks,
                                  (1,006.4)                                                                   6 of 140 packets of
                                                                                                              group 1 lost in
                                                                                                              windows
