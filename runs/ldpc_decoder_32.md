@@ -146,3 +146,124 @@ The first run of the new long bench failed: its 20 rounds of interleaved frames 
 ## Not checked
 
 The top-level cases beyond the quick set (the stall, reset and 256-QAM cases of `tests/cases/top`) and the full-size place and route were not run on this RTL. No bench drives the decoder at the real arrival rate of one block per slice every 16 µs apart from the four top-level quick cases, so L is known only at full load. The frame error rates at the new limits are not measured, and the specification's margins table still gives those of the 64-lane limits. The specification's blocking and latency figures (Blocking between slices) were worked out for the 64-lane decoder and were not worked again.
+
+## Sixteen frame slots and the serial pool
+
+The iteration pool's cap K (`CREDIT_MAX`) is 2,408 cycles, seven iterations of 344, for every mode. Eight frame slots do not hold the backlog that three slices can build on full credit, so the APP memory now has sixteen slots: each half is 1,024 × 288, 16 DP16KD in the 1,024 × 18 mode, and the slot indices, queues, pointers, tokens and APP addresses are a bit wider. The edge signs keep 512 × 32, because they are addressed by the read index within the iteration and only one frame is decoded at a time.
+
+The old pool formed the extension as a quotient of the credit and settled over −2 to +2 iterations in one cycle, and out of context that path (`pool_rate` into `pool_stop`) held the decoder at 107 to 116 MHz against 120. With K = 2,408 a quotient and a settlement over 19 iterations would have been longer still. The pool now copies the credit into a 14-bit working register at the take, raises the limit by one iteration per cycle while the register covers it, and settles with one refund of I per unused iteration per cycle, then the overshoot and the clamp (`doc/units/ldpc_decoder.rst`, Iteration pool). The limit reaches the schedule at most 11 cycles after the take, and the settlement ends at most 22 cycles after the frame's result. The schedule takes a raise only in the frame's second iteration.
+
+### Size
+
+One decoder alone is the netlist that `flow/ooc.py` synthesizes for `decoder0`, with its nextpnr utilisation. The variants were packed with `make pack-a pack-b`. Routed input pins are from `flow/pin_count.py`. "Before" is the RTL of commit 7d2a8c1, synthesized from an export of that commit, and "after" that of commit 66e90fe.
+
+| | Logic cells | Flip-flops | EBR | Routed input pins |
+|---|---|---|---|---|
+| one decoder alone, before | 10,889 | 9,592 | 31 | 45,930 |
+| one decoder alone, after | 10,952 | 9,642 | 47 | 46,748 |
+| decoder 0 in variant A, before | | 9,541 | 31 | 45,829 |
+| decoder 0 in variant A, after | | 9,591 | 47 | 46,616 |
+| decoder 0 in variant B, before | | 9,541 | 31 | 45,899 |
+| decoder 0 in variant B, after | | 9,591 | 47 | 46,640 |
+| variant A, before | 57,066 (68.2%) | 49,252 | 168 | 246,483 |
+| variant A, after | 57,211 (68.4%) | 49,352 | 200 | 248,420 |
+| variant B, before | 58,397 (69.8%) | 49,764 | 168 | 251,484 |
+| variant B, after | 58,527 (70.0%) | 49,864 | 200 | 253,199 |
+
+A decoder grows by 63 logic cells, 50 flip-flops and 818 pins. The core is synthesized as one netlist, so the other units moved by a few pins as well without a change of their RTL (the merger from 19,323 to 19,601). `make synth-a` maps the APP halves to DP16KD with 18-bit ports, and `flow/check_copies.py` passes on both variants.
+
+### Out of context
+
+`python3 flow/ooc.py --only decoder0 --variants a --seeds 1 2 --jobs 2 --box 17,23,58,69` at 120 MHz, on the same box before and after. The box is 42 tiles wide and spans rows 23 to 69, between block RAM rows 22 and 70, which holds the decoder at 74% fill (10,889 and 10,952 LUT cells in 14,784 sites) and 19 block RAM columns on each row. The block RAMs are locked to the sites that `flow/floorplan.py` gives the full netlist of each revision.
+
+| RTL | Seed | Fmax | Worst path |
+|---|---|---|---|
+| before | 1 | 109.79 MHz | `pool_rate` into a credit register through `pool_stop`, 3.37 ns logic and 5.73 ns routing |
+| before | 2 | 106.09 MHz | the same, 3.26 ns logic and 6.16 ns routing |
+| after | 1 | 123.35 MHz | APP block RAM output to the first rotation step (`shifted1`), 4.62 ns logic and 3.48 ns routing |
+| after | 2 | 124.78 MHz | the same, 4.62 ns logic and 3.39 ns routing |
+
+```
+before, seed 1
+Info:   clk-to-q  0.40  0.40 Source u_core.g_decoder[0].u_decoder.pool_rate_TRELLIS_FF_Q.Q
+Info: 3.37 ns logic, 5.73 ns routing
+Warning: Max frequency for clock 'clk': 109.79 MHz (FAIL at 120.00 MHz)
+after, seed 1
+Info:   clk-to-q  4.26  4.26 Source u_core.g_decoder[0].u_decoder.u_datapath.u_app_high.memory.0.1.DOB3
+Info:      setup  0.00  8.11 Source u_core.g_decoder[0].u_decoder.u_datapath.shifted1_TRELLIS_FF_Q_163.DI
+Info: 4.62 ns logic, 3.48 ns routing
+```
+
+The decoder meets 120 MHz again on both seeds, on the path that limited it before the pool. The 1,024 × 18 mode reads on the DOB pins with 4.26 ns from clock to output, as the DOB half of the 512 × 36 mode did before. A single block RAM of each mode placed alone gave 4.26 ns on DOB and 4.10 ns on DOA of the 36-bit word.
+
+### Block RAM sites
+
+The decoders need 94 of the 95 sites that rows 22 and 46 keep once the merger (4), the HyperRAM controller (1) and the MAC (4) have theirs, and the rows along each decoder region hold only 43 or 42 of them. `flow/floorplan.py` therefore lets each decoder choose after every other unit, from its three rows across its half of the die, split at x 61, and stacks the two APP halves in the same 16 columns of rows 22 and 46. The other units keep the sites they had. On the new netlist the previous site choice stopped with `floorplan: decoder1 has 47 block RAMs and 43 free sites`, and a flow test that places variant A's 200 block RAMs on the device's sites fails on it.
+
+### Vectors
+
+`python3 model/ldpc_vectors.py` kept every frame and every earlier result. The 16 vector files of the modes with G < 20 gained the results at the limits from G + 3 up to the highest limit of full credit (20 or 25 results per file), and the five 16-QAM files are unchanged, because G = H = 20. In `pool.stream` 80 of the 117 frames get a higher limit and 16 of them a different iteration count or ok. `python3 tests/model/pool_vectors.py` kept the frames, events and offsets of every case, and changed the written expectations only: the limit where the credit now buys more iterations, the iterations and ok of the frames whose first clean iteration lies between the old and the new limit, and the credit after every frame whose credit now goes beyond 800. The planted case still differs from the reference in one frame.
+
+The earlier cases left most counts beyond G unreached, because their frames seldom fail on full credit. A new case, `every_limit`, runs every allowed mode in turn on the three slices, each with a run of its frames chosen by a search over the credit so that some frame ends after every count from G to the highest limit that full credit gives. `tests/model/test_pool_cases.py` now fails when the cases leave such a count out, and it lists 19 modes with missing counts when `every_limit` is left out. Counts from G, as the written expectations give them:
+
+| Mode | G | Full credit | `pool.stream` | Pool cases | Never reached |
+|---|---|---|---|---|---|
+| 16-QAM 2/3 | 20 | 20 | 20 | 20 | |
+| 16-QAM 3/4, 4/5, 5/6, 9/10 | 20 | 20 | none | 20 | |
+| 64-QAM 2/3 | 14 | 20 | 15 to 17 | 14 to 20 | |
+| 64-QAM 3/4, 4/5, 5/6 | 13 | 20 | none | 13 to 20 | |
+| 64-QAM 9/10 | 13 | 19 | 13 | 13 to 19 | 20 |
+| 256-QAM 2/3 | 10 | 17 | 10 to 12 | 10 to 17 | 18 to 20 |
+| 256-QAM 3/4, 4/5, 5/6 | 10 | 17 | none | 10 to 17 | 18 to 20 |
+| 256-QAM 9/10 | 9 | 15 | 11 | 9 to 15 | 16 to 20 |
+| 1024-QAM 3/4 | 8 | 15 | none | 8 to 15 | 16 to 20 |
+| 1024-QAM 4/5 | 8 | 15 | 8 to 10 | 8 to 15 | 16 to 20 |
+| 1024-QAM 5/6 | 7 | 14 | none | 7 to 14 | 15 to 20 |
+| 1024-QAM 9/10 | 7 | 13 | 7 to 9, 11, 13 | 7 to 13 | 14 to 20 |
+| 4096-QAM 5/6 | 6 | 13 | 6 to 9, 13 | 6 to 13 | 14 to 20 |
+| 4096-QAM 9/10 | 6 | 12 | 7, 8, 10 | 6 to 12 | 13 to 20 |
+
+Counts above the highest limit of full credit cannot occur with K = 2,408, so no vector reaches them. The decoder bench also sends every frame of the vector files under its own run of the pool model, so the counts it meets are not only those of `pool.stream`.
+
+### Checks seen failing
+
+Each new check was run once on a copy with a fault:
+
+| Copy | Result |
+|---|---|
+| `CREDIT_MAX` = 9,000 in the package | Verilator and `read_slang` refuse to elaborate: `ldpc pool credit cap or iteration length does not fit the pool registers` |
+| the raise sent at the next iteration end of the read pipeline | `ldpc_decoder` stops: `ldpc_schedule: the limit is raised in iteration 3, after the last iteration was chosen` |
+| no refund in the settlement | `ldpc_decoder` stops: `ldpc_decoder: slice 0 settles below 0, 0 cycles less an overshoot of 49` |
+| `every_limit.pool` left out | `test_a_missing_count_is_seen` finds 19 modes with counts missing |
+| the previous block RAM site choice | `test_decoders_hold_47_block_rams_with_the_app_halves_stacked` fails |
+
+### Full size
+
+`env FLOORPLAN=1 ALLOW_FAIL=1 flow/pnr.sh a 1 build/synth/a/c2rx_top_a.json build/pnr_try/a1` placed and routed variant A on seed 1 with the shell placed freely, as the reference run places it, in about 45 minutes on a loaded machine. The pre-place script locked 200 block RAMs and 6 multipliers, and every clock met its target:
+
+| Clock | Fmax | Target |
+|---|---|---|
+| `dec_clk` | 106.61 MHz | 90 |
+| `core_clk` | 100.13 MHz | 100 |
+| `eth_clk` | 160.54 MHz | 125 |
+| `hram_clk` | 124.97 MHz | 100 |
+| links | 155.38 to 206.91 MHz | 100 |
+
+`flow/io_budget.py` and `flow/check_crossings.py` passed on its routed delays. The release's seed 1 had `dec_clk` at 94.13 MHz and `core_clk` at 102.02 MHz, so `core_clk` here meets with 0.13% to spare. This run is a placement check only. It was not repeated with the shell locked or on other seeds, and it does not stand for the four-seed closure rule.
+
+### Benches run
+
+| Command | Result |
+|---|---|
+| `python3 tests/run.py --only ldpc_decoder` | PASS, 463,217 passed, 0 failed |
+| `python3 tests/run.py --only ldpc_pool --only ldpc_pool_planted --only ldpc_pool_dropped_queued --only ldpc_pool_refused` | `ldpc_pool` 104,415, `ldpc_pool_dropped_queued` 7,242 and `ldpc_pool_refused` 4,715 passed, 0 failed; `ldpc_pool_planted` fails as planted (2 failures) |
+| `python3 tests/run.py --only ldpc_load --only decoder_parser` | `ldpc_load` 676,689 and `decoder_parser` 4 passed, 0 failed |
+| `python3 tests/run.py --only ldpc_decoder_long` | PASS, 6,078,524 passed, 0 failed (756 s) |
+| `python3 tests/run.py --quick --jobs 3` | 39 benches pass (`top_a` 852 and `top_b` 721 checks) |
+| `python3 -m pytest -q tests/model` | 297 passed |
+| `python3 -m pytest -q tests/flow` | 106 passed |
+| `make lint` | clean |
+
+### Not checked
+
+The full-size run used seed 1 of variant A only, and variant B was packed but not placed. The HyperRAM and parser hold figures of the specification (Blocking between slices) were not worked again for the backlog of the new cap, and no bench runs three slices that fail together on full credit. The frame error rates at K = 2,408 were not measured here. `make coverage`, the netlist tests and the planted faults of `flow/faults.tsv` were not run.
