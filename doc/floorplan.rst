@@ -137,7 +137,7 @@ RAMs must not enclose a block RAM row. The three bands follow from that:
 every region of the top band, of the link blocks and below row 82 touches a
 block RAM row only at its edge, and the rows that it does not use go to the
 regions on its other side. The link blocks leave row 46 between them, and its
-9 sites at x 2 to 13 and 113 to 124 go to the decoders. In variant A, rows 22
+9 sites at x 2 to 13 and 113 to 124 go to the decoders. In both variants, rows 22
 and 46 keep 95 sites for the decoders' 94 block RAMs once the merger (4), the
 HyperRAM controller (1) and the MAC (4) have theirs. A slice needs 16 sites (13
 for the deinterleaver, 1 for the bit deinterleaver and 2 for the parser),

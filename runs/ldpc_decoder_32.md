@@ -266,4 +266,4 @@ Each new check was run once on a copy with a fault:
 
 ### Not checked
 
-The full-size run used seed 1 of variant A only, and variant B was packed but not placed. The HyperRAM and parser hold figures of the specification (Blocking between slices) were not worked again for the backlog of the new cap, and no bench runs three slices that fail together on full credit. The frame error rates at K = 2,408 were not measured here. `make coverage`, the netlist tests and the planted faults of `flow/faults.tsv` were not run.
+The full-size run used seed 1 of variant A only. Variant B was packed but not placed, and its 200 block RAMs were only given their sites by the site choice of `flow/ooc.py` on its netlist, which put every unit's memories where variant A's go. The HyperRAM and parser hold figures of the specification (Blocking between slices) were not worked again for the backlog of the new cap, and no bench runs three slices that fail together on full credit. The frame error rates at K = 2,408 were not measured here. `make coverage`, the netlist tests and the planted faults of `flow/faults.tsv` were not run.
