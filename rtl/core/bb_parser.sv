@@ -29,11 +29,35 @@ module bb_parser
   localparam logic [7:0] SYNC_BYTE = 8'h47;
   localparam int PACKET_BYTES = 191;
 
-  function automatic logic [7:0] crc8(input logic [7:0] crc, input logic [7:0] data);
+  function automatic logic [7:0] crc8_serial(input logic [7:0] crc, input logic [7:0] data);
     logic [7:0] value;
     value = crc;
     for (int bit_index = 7; bit_index >= 0; bit_index--)
       value = {value[6:0], 1'b0} ^ ((value[7] ^ data[bit_index]) ? 8'hD5 : 8'h00);
+    return value;
+  endfunction
+
+  // The CRC step is linear, so each result bit is taken as one XOR over a
+  // mask of {data, crc}. Written bit by bit, it maps to a chain of eight
+  // dependent steps (nine LUT levels).
+  function automatic logic [7:0][15:0] crc8_masks();
+    logic [7:0][15:0] masks;
+    logic [15:0]      unit;
+    logic [7:0]       value;
+    for (int input_bit = 0; input_bit < 16; input_bit++) begin
+      unit  = 16'(1) << input_bit;
+      value = crc8_serial(unit[7:0], unit[15:8]);
+      for (int output_bit = 0; output_bit < 8; output_bit++) masks[output_bit][input_bit] = value[output_bit];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7:0][15:0] CRC8_MASKS = crc8_masks();
+
+  function automatic logic [7:0] crc8(input logic [7:0] crc, input logic [7:0] data);
+    logic [7:0] value;
+    for (int output_bit = 0; output_bit < 8; output_bit++)
+      value[output_bit] = ^({data, crc} & CRC8_MASKS[output_bit]);
     return value;
   endfunction
 
@@ -190,21 +214,29 @@ module bb_parser
   logic [3:0]  position;
   logic [8:0]  field_limit;
   logic [7:0]  header_crc;
-  logic [15:0] data_length, sync_distance;
+  logic        header_match, fields_valid, field_empty, sync_none, sync_skip;
+  logic [15:0] data_length;
+  logic [15:3] sync_distance;
   logic [8:0]  data_bytes, data_index;
   logic [7:0]  current_byte;
   logic        take_byte, emitter_busy, take_frame;
 
-  // the parse side leaves its crossing reset two cycles after rst_n, so a
-  // flush that arrives in between is held for it
-  logic flush_held, flush_now;
+  // flush comes from the deinterleaver's lock in the core, so it is registered
+  // here before it gates take_byte, and acts one cycle after its pulse
+  logic flush_taken, flush_held, flush_now;
 
   always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) flush_taken <= 1'b0;
+    else        flush_taken <= flush;
+
+  // the parse side leaves its crossing reset two cycles after rst_n, so a
+  // flush that arrives in between is held for it
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)            flush_held <= 1'b0;
-    else if (!parse_rst_n) flush_held <= flush_held || flush;
+    else if (!parse_rst_n) flush_held <= flush_held || flush_taken;
     else                   flush_held <= 1'b0;
 
-  assign flush_now = flush || (flush_held && parse_rst_n);
+  assign flush_now = flush_taken || (flush_held && parse_rst_n);
 
   function automatic logic [7:0] byte_of(input logic [31:0] word, input logic [1:0] index);
     logic [7:0] value;
@@ -236,15 +268,16 @@ module bb_parser
   assign read_address = {frame_slot, entry_index};
   assign take_byte    = (parse_state == HEADER || parse_state == DATA) && entry_valid && !emitter_busy && !flush_now;
 
-  // longest data field in bytes, K / 8 - 10
-  always_comb
-    case (parse_rate)
-      RATE_2_3: field_limit = 9'd310;
-      RATE_3_4: field_limit = 9'd350;
-      RATE_4_5: field_limit = 9'd374;
-      RATE_5_6: field_limit = 9'd390;
-      default:  field_limit = 9'd422;
-    endcase
+  // longest data field in bytes, K / 8 - 10, taken in START from the copied rate
+  always_ff @(posedge clk)
+    if (parse_state == START)
+      case (parse_rate)
+        RATE_2_3: field_limit <= 9'd310;
+        RATE_3_4: field_limit <= 9'd350;
+        RATE_4_5: field_limit <= 9'd374;
+        RATE_5_6: field_limit <= 9'd390;
+        default:  field_limit <= 9'd422;
+      endcase
 
 `ifndef SYNTHESIS
   // bench hook standing for a chance CRC-8 match
@@ -265,12 +298,12 @@ module bb_parser
   logic [31:0] record_data;
   logic        header_bad, packet_bad, packet_good, frame_done;
 
-  logic sync_none, data_byte, lose, complete, complete_valid, header_valid;
+  logic data_byte, lose, complete, complete_valid, header_valid, header_end;
   logic at_start, field_last, before_start;
   logic [8:0] next_index;
 
-  assign sync_none = sync_distance == 16'hFFFF;
-  assign data_byte = parse_state == DATA && take_byte;
+  assign data_byte  = parse_state == DATA && take_byte;
+  assign header_end = parse_state == HEADER && take_byte && position == 4'd9;
 
   // position flags of the next data byte, registered to keep the index
   // compares off the packet path
@@ -294,11 +327,9 @@ module bb_parser
   // the next one, otherwise it and the packet waiting for its CRC are lost
   assign complete       = data_byte && !at_start && consuming && up_position == 8'(PACKET_BYTES - 1);
   assign complete_valid = sync_none ? field_last : !before_start;
-  assign header_valid   = current_byte == header_crc && data_length[2:0] == 0
-                          && data_length[15:3] <= {4'd0, field_limit}
-                          && (sync_none || (sync_distance[2:0] == 0 && sync_distance < data_length));
+  assign header_valid   = header_match && fields_valid;
   assign lose = (parse_state == START && (!frame_good || frame_marked))
-             || (parse_state == HEADER && take_byte && position == 4'd9 && !header_valid)
+             || (header_end && !header_valid)
              || (data_byte && at_start && up_position != 0)
              || (complete && !complete_valid);
 
@@ -351,7 +382,7 @@ module bb_parser
             position   <= position + 1'b1;
             data_index <= '0;
             if (position == 4'd9) begin
-              if (!header_valid || data_length[15:3] == 0) begin
+              if (!header_valid || field_empty) begin
                 header_bad  <= !header_valid;
                 frame_done  <= 1'b1;
                 parse_state <= IDLE;
@@ -364,7 +395,7 @@ module bb_parser
         DATA:
           if (take_byte) begin
             data_index <= data_index + 1'b1;
-            if (data_index == data_bytes - 1'b1) begin
+            if (field_last) begin
               frame_done  <= 1'b1;
               parse_state <= IDLE;
               released    <= released + 1'b1;
@@ -373,6 +404,14 @@ module bb_parser
         default: ;
       endcase
     end
+
+  // The header checks are taken with header byte 8, a cycle before the CRC
+  // byte is parsed, so that the header decision leaves a flip-flop. The CRC
+  // byte is byte 1 of the entry that holds byte 8, because the header starts
+  // an entry.
+  logic [15:0] sync_value;
+
+  assign sync_value = {sync_distance[15:8], current_byte};
 
   // fields of the frame being parsed
   always_ff @(posedge clk) begin
@@ -389,10 +428,19 @@ module bb_parser
         4'd4: data_length[15:8]   <= current_byte;
         4'd5: data_length[7:0]    <= current_byte;
         4'd7: sync_distance[15:8] <= current_byte;
-        4'd8: sync_distance[7:0]  <= current_byte;
+        4'd8: sync_distance[7:3]  <= current_byte[7:3];
         default: ;
       endcase
       data_bytes <= data_length[11:3];
+    end
+
+    if (parse_state == HEADER && take_byte && position == 4'd8) begin
+      sync_none    <= sync_value == 16'hFFFF;
+      sync_skip    <= sync_value != 16'hFFFF && sync_value[15:3] != 0;
+      header_match <= crc8(header_crc, current_byte) == byte_of(entry, 2'd1);
+      fields_valid <= data_length[2:0] == 0 && data_length[15:3] <= {4'd0, field_limit}
+                      && (sync_value == 16'hFFFF || (sync_value[2:0] == 0 && sync_value < data_length));
+      field_empty  <= data_length[15:3] == 0;
     end
   end
 
@@ -422,9 +470,9 @@ module bb_parser
       end
 
       // a new field continues a partial packet, or waits for SYNCD
-      if (parse_state == HEADER && take_byte && position == 4'd9) begin
+      if (header_end) begin
         consuming <= up_position != 0;
-        if (up_position == 0 && !sync_none && sync_distance[15:3] != 0) gap <= 1'b1;
+        if (up_position == 0 && sync_skip) gap <= 1'b1;
       end
 
       if (data_byte && (consuming || at_start)) begin
@@ -490,9 +538,9 @@ module bb_parser
   logic [1:0] dropped;
 
   assign estimate_frame = (parse_state == START && !frame_good && !frame_marked)
-                       || (parse_state == HEADER && take_byte && position == 4'd9 && !header_valid);
+                       || (header_end && !header_valid);
   assign estimate_end   = flush_now || (parse_state == START && frame_marked)
-                       || (parse_state == HEADER && take_byte && position == 4'd9 && header_valid);
+                       || (header_end && header_valid);
   assign dropped        = lose || flush_now ? 2'(pending_valid) + 2'(up_position != 0) : 2'd0;
   assign phase_over     = phase > 10'(PACKET_BYTES);
   assign phase_step     = field_due ? {1'b0, field_limit} : -10'(PACKET_BYTES);
