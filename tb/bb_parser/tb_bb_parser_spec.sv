@@ -564,6 +564,62 @@ module tb_bb_parser_spec;
     final_checks(0, 0, complete - 1, 0);
   endtask
 
+  // header bytes 0 to 9 into the first two words of a frame
+  task automatic put_header(inout frame_t frame, input logic [7:0] head [$]);
+    foreach (head[index])
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        frame.words[index / 8][8 * (index % 8) + bit_index] = head[index][7 - bit_index];
+  endtask
+
+  // one frame whose header breaks exactly one rule, between full frames. It is
+  // a loss: the cut packet and the packet waiting for its CRC-8 are dropped,
+  // one header error is counted, and the next record carries the gap flag.
+  task automatic invalid_header(input int fault);
+    frame_t     ahead [$], faulty [$], behind [$];
+    int         complete_before, complete_after, unused, field_bytes, released, length, syncd;
+    logic [7:0] head [$];
+    reset_both();
+    field_bytes = (info_words(RATE_3_4) * 64 - 80) / 8;
+    build_frames(RATE_3_4, 700, 3, ahead, complete_before);
+    build_frames(RATE_3_4, 900, 1, faulty, unused);
+    build_frames(RATE_3_4, 800, 4, behind, complete_after, 50);
+
+    length = 8 * field_bytes;
+    syncd = 0;
+    case (fault)
+      0: context_name = "header with a wrong CRC-8 byte";
+      1: begin
+        context_name = "header with DFL not a multiple of 8";
+        length -= 4;
+      end
+      2: begin
+        context_name = "header with DFL above K - 80";
+        length += 8;
+      end
+      3: begin
+        context_name = "header with SYNCD not a multiple of 8";
+        syncd = 8 * 20 + 3;
+      end
+      default: begin
+        context_name = "header with SYNCD equal to DFL";
+        syncd = length;
+      end
+    endcase
+    head = {8'hD8, 8'h00, 8'h05, 8'hF8, 8'(length >> 8), 8'(length), 8'h47, 8'(syncd >> 8), 8'(syncd)};
+    head.push_back(crc8(head) ^ (fault == 0 ? 8'h10 : 8'h00));
+    put_header(faulty[0], head);
+
+    released = 3 * field_bytes / USER_PACKET_BYTES - 1;
+    for (int packet = 700; packet < 700 + released; packet++) expected.push_back(packet_record(packet, 8'h00));
+    expect_from(behind, 0, complete_after, 800, 8'h01);
+
+    foreach (ahead[index]) send_frame(ahead[index]);
+    send_frame(faulty[0]);
+    foreach (behind[index]) send_frame(behind[index]);
+    wait_quiet();
+    final_checks(1, 0, released + complete_after - 1, 0);
+  endtask
+
   // lost frames with every packet CRC-8 check forced to pass, as a chance match
   // would. The next frame after the loss is marked and its SYNCD ends the cut
   // packet exactly (lead) or elsewhere, so only the mark keeps the cut packet
@@ -629,6 +685,7 @@ module tb_bb_parser_spec;
     check(files_run > 0, "no vector files");
 
     own_frames();
+    for (int fault = 0; fault < 5; fault++) invalid_header(fault);
     foreach (lost_rates[index])
       for (int kept = 1; kept <= 3; kept++) begin
         lost_frames_forced_match(lost_rates[index], kept, 0);
