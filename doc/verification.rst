@@ -1334,6 +1334,15 @@ record waits on ``rec_ready``, a frame is offered in the first ``dec_clk``
 cycle, exactly one crossing drop must be counted, and only the record on
 offer and the packets of frames given after the reset may come out.
 
+Five more cases each put one frame whose header breaks exactly one rule
+between full frames at rate 3/4: a wrong CRC-8 byte, DFL not a multiple of 8,
+DFL one byte above K − 80, SYNCD not a multiple of 8, and SYNCD equal to DFL.
+Apart from that rule the header is valid, with a correct CRC-8 in the other
+four cases. Each such frame must be a loss with exactly one header count, and
+the records must be the packets before it less the one waiting for its CRC-8,
+then the packets of the next stream with the gap flag on the first. Each case
+fails alone when its rule is taken out of the parser.
+
 Merger
 ~~~~~~
 

@@ -85,6 +85,12 @@ following hold:
 An invalid header pulses ``ev_header_crc``. The data field is DFL/8 bytes
 after the header, and the padding behind it is not read.
 
+The checks are evaluated when header byte 8 is parsed. The CRC-8 byte is
+then taken from the fetched entry, which also holds byte 8, because the
+header starts an entry. The decision at byte 9 therefore comes from
+registers, as does the longest field K/8 − 10, which is decoded from the rate
+in the cycle after the frame is taken.
+
 Packets
 -------
 
@@ -108,7 +114,10 @@ A loss drops the partial packet and the waiting packet and sets the gap
 flag. Losses are a marked frame, a frame that is not ok, an invalid header
 and a packet boundary that disagrees with SYNCD. ``flush`` drops both packets
 too, sets the gap flag if it dropped any bytes, and sets the relock flag.
-Parsing then resumes at the next SYNCD.
+Parsing then resumes at the next SYNCD. ``flush`` is registered at the input,
+because it comes from the deinterleaver's lock in another unit, so it acts in
+the cycle after its pulse, and a byte can still be parsed in the cycle of the
+pulse.
 
 Lost blocks and frames
 ----------------------
@@ -198,11 +207,11 @@ The two sides of the frame crossing are reset as a unit by
 ``crossing_reset``. The record output is outside the crossing reset, so a
 record that has started is always sent to the end unless ``rst_n`` itself is
 asserted. Only the states, the slot counts, the valid and pending flags and
-the counters that decide a transition are reset. The frame fields (rate, OK
-and mark flags, slot), the fetched word, the header fields and CRC, the
-packet CRCs, the byte gather and ISSY registers, the record write data and
-the output word are not, because each is loaded before the state or flag
-that reads it is set.
+the counters that decide a transition are reset. The frame fields (rate,
+longest field, OK and mark flags, slot), the fetched word, the header fields,
+their CRC and checks, the packet CRCs, the byte gather and ISSY registers,
+the record write data and the output word are not, because each is loaded
+before the state or flag that reads it is set.
 
 =================  ===========================================================================
 Reset alone        Effect
