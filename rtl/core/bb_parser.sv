@@ -289,6 +289,7 @@ module bb_parser
 
   // packet state
   logic        consuming, following, pending_valid, pending_slot, write_slot, crc_match, gap, relock;
+  logic        partial, completing;
   logic [7:0]  up_position, packet_crc, pending_crc;
   logic [23:0] gather;
   logic [15:0] issy;
@@ -325,12 +326,12 @@ module bb_parser
 
   // a packet that ends inside a field must end exactly where SYNCD places
   // the next one, otherwise it and the packet waiting for its CRC are lost
-  assign complete       = data_byte && !at_start && consuming && up_position == 8'(PACKET_BYTES - 1);
+  assign complete       = data_byte && !at_start && consuming && completing;
   assign complete_valid = sync_none ? field_last : !before_start;
   assign header_valid   = header_match && fields_valid;
   assign lose = (parse_state == START && (!frame_good || frame_marked))
              || (header_end && !header_valid)
-             || (data_byte && at_start && up_position != 0)
+             || (data_byte && at_start && partial)
              || (complete && !complete_valid);
 
   always_ff @(posedge clk or negedge parse_rst_n)
@@ -455,6 +456,8 @@ module bb_parser
       gap            <= 1'b0;
       relock         <= 1'b0;
       up_position    <= '0;
+      partial        <= 1'b0;
+      completing     <= 1'b0;
       record_write   <= 1'b0;
       emit_start     <= 1'b0;
       packet_bad     <= 1'b0;
@@ -471,18 +474,22 @@ module bb_parser
 
       // a new field continues a partial packet, or waits for SYNCD
       if (header_end) begin
-        consuming <= up_position != 0;
-        if (up_position == 0 && sync_skip) gap <= 1'b1;
+        consuming <= partial;
+        if (!partial && sync_skip) gap <= 1'b1;
       end
 
       if (data_byte && (consuming || at_start)) begin
-        if (at_start || up_position == 0) begin
+        if (at_start || !partial) begin
           crc_match   <= current_byte == pending_crc || force_crc_match;
           up_position <= 8'd1;
+          partial     <= 1'b1;
+          completing  <= 1'b0;
           consuming   <= 1'b1;
           following   <= 1'b1;
         end else begin
-          up_position <= up_position == 8'(PACKET_BYTES - 1) ? 8'd0 : up_position + 1'b1;
+          up_position <= completing ? 8'd0 : up_position + 1'b1;
+          partial     <= !completing;
+          completing  <= up_position == 8'(PACKET_BYTES - 2);
           if (up_position < 8'd188 && up_position[1:0] == 2'd3) record_write <= 1'b1;
         end
       end
@@ -507,23 +514,34 @@ module bb_parser
         following     <= 1'b0;
         pending_valid <= 1'b0;
         up_position   <= '0;
+        partial       <= 1'b0;
+        completing    <= 1'b0;
         gap           <= 1'b1;
         if (data_byte && at_start) begin
           consuming   <= 1'b1;
           following   <= 1'b1;
           up_position <= 8'd1;
+          partial     <= 1'b1;
         end
       end
 
       if (flush_now) begin
-        if (up_position != 0 || pending_valid) gap <= 1'b1;
+        if (partial || pending_valid) gap <= 1'b1;
         relock        <= 1'b1;
         consuming     <= 1'b0;
         following     <= 1'b0;
         pending_valid <= 1'b0;
         up_position   <= '0;
+        partial       <= 1'b0;
+        completing    <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (parse_rst_n && (partial != (up_position != 0) || completing != (up_position == 8'(PACKET_BYTES - 1))))
+      $error("bb_parser: packet flags %b%b disagree with up_position %0d", partial, completing, up_position);
+`endif
 
   // lost packets
   // packets that begin inside a frame with an untrusted header are estimated
@@ -541,7 +559,7 @@ module bb_parser
                        || (header_end && !header_valid);
   assign estimate_end   = flush_now || (parse_state == START && frame_marked)
                        || (header_end && header_valid);
-  assign dropped        = lose || flush_now ? 2'(pending_valid) + 2'(up_position != 0) : 2'd0;
+  assign dropped        = lose || flush_now ? 2'(pending_valid) + 2'(partial) : 2'd0;
   assign phase_over     = phase > 10'(PACKET_BYTES);
   assign phase_step     = field_due ? {1'b0, field_limit} : -10'(PACKET_BYTES);
   assign packet_lost    = lost_held != 0 || (!field_due && phase_over);
@@ -557,7 +575,7 @@ module bb_parser
       lost_held <= lost_held + 3'(dropped) - 3'(lost_held != 0);
       field_due <= estimate_frame && (estimating || following);
       if (estimate_frame && !estimating && following)
-        phase <= up_position == 0 ? 10'(PACKET_BYTES) : {2'd0, up_position};
+        phase <= partial ? {2'd0, up_position} : 10'(PACKET_BYTES);
       else if (field_due || (lost_held == 0 && phase_over))
         phase <= phase + phase_step;
       if (estimate_frame && (estimating || following)) estimating <= 1'b1;
@@ -567,7 +585,7 @@ module bb_parser
   // packet bytes, CRCs and timestamps
   always_ff @(posedge clk) begin
     if (data_byte && (consuming || at_start)) begin
-      if (at_start || up_position == 0) begin
+      if (at_start || !partial) begin
         packet_crc <= '0;
         gather     <= {16'd0, SYNC_BYTE};
       end else begin
