@@ -217,7 +217,7 @@ module bb_parser
   logic        header_match, fields_valid, field_empty, sync_none, sync_skip;
   logic [15:0] data_length;
   logic [15:3] sync_distance;
-  logic [8:0]  data_bytes, data_index;
+  logic [8:0]  data_bytes;
   logic [7:0]  current_byte;
   logic        take_byte, emitter_busy, take_frame;
 
@@ -301,17 +301,16 @@ module bb_parser
 
   logic data_byte, lose, complete, complete_valid, header_valid, header_end;
   logic at_start, field_last, before_start;
-  logic [8:0] next_index;
 
   assign data_byte  = parse_state == DATA && take_byte;
   assign header_end = parse_state == HEADER && take_byte && position == 4'd9;
 
-  // position flags of the next data byte, registered to keep the index
-  // compares off the packet path
-  always_comb begin
-    next_index = data_index + 1'b1;
-    if (parse_state == HEADER) next_index = '0;
-  end
+  // Position flags of the next data byte, registered to keep the index
+  // compares off the packet path. The bytes left to SYNCD and to the end of
+  // the field are counted down from the header, so that each flag compares a
+  // counter with a constant.
+  logic signed [13:0] start_left;
+  logic        [8:0]  field_left;
 
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
@@ -319,9 +318,26 @@ module bb_parser
       field_last   <= 1'b0;
       before_start <= 1'b0;
     end else if (take_byte) begin
-      at_start     <= !sync_none && {4'd0, next_index} == sync_distance[15:3];
-      field_last   <= next_index == data_bytes - 1'b1;
-      before_start <= {4'd0, next_index} + 13'd1 < sync_distance[15:3];
+      if (parse_state == HEADER) begin
+        at_start     <= !sync_none && sync_distance[15:3] == 0;
+        field_last   <= data_bytes == 9'd1;
+        before_start <= sync_distance[15:3] > 13'd1;
+      end else begin
+        at_start     <= !sync_none && start_left == 14'sd1;
+        field_last   <= field_left == 9'd2;
+        before_start <= start_left > 14'sd2;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (take_byte) begin
+      if (parse_state == HEADER) begin
+        start_left <= 14'(sync_distance[15:3]);
+        field_left <= data_bytes;
+      end else begin
+        start_left <= start_left - 14'sd1;
+        field_left <= field_left - 9'd1;
+      end
     end
 
   // a packet that ends inside a field must end exactly where SYNCD places
@@ -343,7 +359,6 @@ module bb_parser
       read_pending   <= 1'b0;
       byte_select    <= '0;
       position       <= '0;
-      data_index     <= '0;
       frame_done     <= 1'b0;
       header_bad     <= 1'b0;
     end else begin
@@ -380,8 +395,7 @@ module bb_parser
           end
         HEADER:
           if (take_byte) begin
-            position   <= position + 1'b1;
-            data_index <= '0;
+            position <= position + 1'b1;
             if (position == 4'd9) begin
               if (!header_valid || field_empty) begin
                 header_bad  <= !header_valid;
@@ -395,7 +409,6 @@ module bb_parser
           end
         DATA:
           if (take_byte) begin
-            data_index <= data_index + 1'b1;
             if (field_last) begin
               frame_done  <= 1'b1;
               parse_state <= IDLE;
