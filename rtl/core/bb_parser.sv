@@ -329,8 +329,11 @@ module bb_parser
       end
     end
 
-  always_ff @(posedge clk)
-    if (take_byte) begin
+  always_ff @(posedge clk or negedge parse_rst_n)
+    if (!parse_rst_n) begin
+      start_left <= '0;
+      field_left <= '0;
+    end else if (take_byte) begin
       if (parse_state == HEADER) begin
         start_left <= 14'(sync_distance[15:3]);
         field_left <= data_bytes;
