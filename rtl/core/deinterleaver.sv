@@ -179,7 +179,6 @@ module deinterleaver
   logic        lose, recover, start_accept, start_reject, continue_run;
   logic        sequence_known, sequence_gap;
   logic        take_cell, last_cell, cut_block, cut_stored;
-  logic [1:0]  drops;
 
   // an outage starts on loss of lock, on silence while a block is held, or
   // when the link leaves SYNC. A BLOCK_START out of sequence starts one and
@@ -200,7 +199,6 @@ module deinterleaver
   // with the same length still reads it out
   assign cut_block  = (lose || is_block_start) && state == RECEIVE;
   assign cut_stored = stored_valid && (lose || cut_block || sequence_gap || (start_accept && !continue_run));
-  assign drops      = 2'(cut_block) + 2'(cut_stored);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -442,7 +440,7 @@ module deinterleaver
       end
     end
 
-  // events
+  // events, a second drop in one cycle is sent in the next
   logic [1:0] drops_pending;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -452,8 +450,9 @@ module deinterleaver
       ev_block_ok       <= 1'b0;
       ev_block_bad_mode <= 1'b0;
     end else begin
-      ev_block_dropped  <= drops != 0 || drops_pending != 0;
-      drops_pending     <= drops_pending + drops - ((drops != 0 || drops_pending != 0) ? 2'd1 : 2'd0);
+      ev_block_dropped  <= cut_block || cut_stored || drops_pending != 0;
+      if (cut_block && cut_stored)                              drops_pending <= drops_pending + 1'b1;
+      else if (!cut_block && !cut_stored && drops_pending != 0) drops_pending <= drops_pending - 1'b1;
       ev_block_ok       <= last_cell;
       ev_block_bad_mode <= start_reject;
     end
