@@ -1325,17 +1325,20 @@ cover:
 Parser
 ~~~~~~
 
-``bb_parser_spec`` runs the parser vectors with a reset of both sides
-before each file, random gaps on ``in_valid`` and 30% of ``rec_ready`` low,
-and pulses ``flush`` at each ``U`` after 4,000 quiet cycles. Frames built by
-the bench from the baseband frame rules, with full data fields so that
-packets span frames, then cover a stall of ``rec_ready`` for 30,000 cycles
-and a reset of each side alone in mid-frame. After the ``core_clk`` reset a
-flush is given in the first cycle after the release, and the first record
-must carry the relock flag. After the ``dec_clk`` reset, taken while a
-record waits on ``rec_ready``, a frame is offered in the first ``dec_clk``
-cycle, exactly one crossing drop must be counted, and only the record on
-offer and the packets of frames given after the reset may come out.
+``bb_parser_spec`` runs the parser vectors with a reset of both sides before
+each file, random gaps on ``in_valid`` and 30% of ``rec_ready`` low, and
+pulses ``flush`` at each ``U`` after 4,000 quiet cycles. Frames built by the
+bench from the baseband frame rules, with full data fields so that packets
+span frames, then cover a stall of ``rec_ready`` for 30,000 cycles and a
+reset of each side alone in mid-frame. Four single frames at rate 9/10 carry
+a header with a matching CRC that breaks one field rule each (DFL K − 84 or
+K − 72, SYNCD 12, SYNCD equal to DFL), and each must count one header error
+and give no packet. After the ``core_clk`` reset a flush is given in the
+first cycle after the release, and the first record must carry the relock
+flag. After the ``dec_clk`` reset, taken while a record waits on
+``rec_ready``, a frame is offered in the first ``dec_clk`` cycle, exactly
+one crossing drop must be counted, and only the record on offer and the
+packets of frames given after the reset may come out.
 
 Merger
 ~~~~~~

@@ -190,7 +190,8 @@ module bb_parser
   logic [3:0]  position;
   logic [8:0]  field_limit;
   logic [7:0]  header_crc;
-  logic [15:0] data_length, sync_distance;
+  logic [15:0] data_length, sync_distance, arriving_sync;
+  logic        fields_valid;
   logic [8:0]  data_bytes, data_index;
   logic [7:0]  current_byte;
   logic        take_byte, emitter_busy, take_frame;
@@ -294,9 +295,7 @@ module bb_parser
   // the next one, otherwise it and the packet waiting for its CRC are lost
   assign complete       = data_byte && !at_start && consuming && up_position == 8'(PACKET_BYTES - 1);
   assign complete_valid = sync_none ? field_last : !before_start;
-  assign header_valid   = current_byte == header_crc && data_length[2:0] == 0
-                          && data_length[15:3] <= {4'd0, field_limit}
-                          && (sync_none || (sync_distance[2:0] == 0 && sync_distance < data_length));
+  assign header_valid   = current_byte == header_crc && fields_valid;
   assign lose = (parse_state == START && (!frame_good || frame_marked))
              || (parse_state == HEADER && take_byte && position == 4'd9 && !header_valid)
              || (data_byte && at_start && up_position != 0)
@@ -374,7 +373,10 @@ module bb_parser
       endcase
     end
 
-  // fields of the frame being parsed
+  // fields of the frame being parsed. The length and sync fields are checked
+  // as the last byte of SYNCD arrives, to keep the compares off the CRC byte.
+  assign arriving_sync = {sync_distance[15:8], current_byte};
+
   always_ff @(posedge clk) begin
     if (read_pending) entry <= read_data;
     if (take_frame) begin
@@ -385,6 +387,9 @@ module bb_parser
       header_crc   <= '0;
     end else if (parse_state == HEADER && take_byte) begin
       if (position != 4'd9) header_crc <= crc8(header_crc, current_byte);
+      if (position == 4'd8)
+        fields_valid <= data_length[2:0] == 0 && data_length[15:3] <= {4'd0, field_limit}
+                        && (arriving_sync == 16'hFFFF || (arriving_sync[2:0] == 0 && arriving_sync < data_length));
       case (position)
         4'd4: data_length[15:8]   <= current_byte;
         4'd5: data_length[7:0]    <= current_byte;

@@ -446,6 +446,36 @@ module tb_bb_parser_spec;
     final_checks(0, 0, complete - 1, 0);
   endtask
 
+  // a header with a matching CRC whose DFL or SYNCD breaks a rule of the header
+  function automatic frame_t with_header(input frame_t frame, input logic [15:0] dfl, input logic [15:0] syncd);
+    logic [7:0] head [$];
+    head = {8'hD8, 8'h00, 8'h05, 8'hF8, dfl[15:8], dfl[7:0], 8'h47, syncd[15:8], syncd[7:0]};
+    head.push_back(crc8(head));
+    foreach (head[position])
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        frame.words[position / 8][8 * (position % 8) + bit_index] = head[position][7 - bit_index];
+    return frame;
+  endfunction
+
+  task automatic bad_header_fields();
+    frame_t      built [$];
+    int          complete;
+    logic [15:0] limit;
+    logic [15:0] dfl [4];
+    logic [15:0] syncd [4];
+    limit = 16'(info_words(RATE_9_10) * 64 - 80);
+    dfl = '{limit - 16'd4, limit + 16'd8, limit, limit};
+    syncd = '{16'd0, 16'd0, 16'd12, limit};
+    foreach (dfl[index]) begin
+      reset_both();
+      context_name = $sformatf("header with DFL %0d and SYNCD %0d", dfl[index], syncd[index]);
+      build_frames(RATE_9_10, 0, 1, built, complete);
+      send_frame(with_header(built[0], dfl[index], syncd[index]));
+      wait_quiet();
+      final_checks(1, 0, 0, 0);
+    end
+  endtask
+
   // core_clk reset alone while the dec_clk side writes a frame and the core side
   // parses the one before, then a flush in the first cycle after the reset ends
   task automatic core_reset_mid_frame();
@@ -629,6 +659,7 @@ module tb_bb_parser_spec;
     check(files_run > 0, "no vector files");
 
     own_frames();
+    bad_header_fields();
     foreach (lost_rates[index])
       for (int kept = 1; kept <= 3; kept++) begin
         lost_frames_forced_match(lost_rates[index], kept, 0);
