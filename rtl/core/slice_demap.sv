@@ -145,12 +145,14 @@ module slice_demap
   assign take_cell  = pop && head_cell && (head_start || (frame_live && !head_abort));
   assign drop_frame = overflow || (pop && frame_live && (head_abort || head_start));
 
-  logic signed [12:0] distance, distance_next;
+  logic signed [12:0] distance, distance_term, distance_next;
   logic [3:0]  axis_level;
 
+  // 2^k - |d| in one carry chain: 2^k + d for a negative d, else 2^k + ~d + 1
   assign distance      = bit_index[0] ? distance_q : distance_i;
   assign axis_level    = 4'd10 - 4'(bit_index >> 1);
-  assign distance_next = $signed(13'(1) << axis_level) - (distance < 0 ? -distance : distance);
+  assign distance_term = distance[12] ? distance : ~distance;
+  assign distance_next = $signed(13'(1) << axis_level) + distance_term + 13'(!distance[12]);
 
   logic [3:0] word_next;
   assign word_next = word_index == words_m1 ? 4'd0 : word_index + 1'b1;
