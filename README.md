@@ -76,7 +76,7 @@ variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
 passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
 chosen from run 14 (known issue 1).
 
-The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
+The RTL of the release is that of commit 0e141bc. After it, the deinterleaver, the demapper and the parser were changed to shorten their `core_clk` paths (`runs/slice_paths.md`), with the quick set, the unit benches, lint, synthesis and slice 4 out of context run on the result, but no full-size run. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d up to 7d2a8c1 change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
@@ -128,7 +128,13 @@ test set as a listed miss and is named here.
    are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on the
    deinterleaver's message decode into its read start, B's seed 2 at
    96.30 MHz on a demapper's frame mode into its distance registers. Before
-   rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz.
+   rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz. After
+   the release both paths were given a register stage or a decode a cycle
+   ahead, and slice 4 out of context reaches 144.78 to 149.05 MHz against
+   133.33 on seeds 1 and 2 of both variants, from 137.95 to 148.52
+   (`runs/slice_paths.md`). The deinterleaver then passes a cell 5 cycles
+   after its message instead of 4. The full-size runs have not been repeated
+   on that RTL, so these misses stand.
 2. **Floorplan regions not met** (review finding R13). The shell's regions
    hold their units in the shell-only build, beside their pins. The core's
    regions were sized again for the 32-lane netlists, but beside the
