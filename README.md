@@ -128,7 +128,13 @@ test set as a listed miss and is named here.
    are close: A's seeds 2 and 3 at 98.27 and 99.46 MHz on the
    deinterleaver's message decode into its read start, B's seed 2 at
    96.30 MHz on a demapper's frame mode into its distance registers. Before
-   rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz.
+   rip-up (run 47) the other seeds reached only 88.88 to 96.33 MHz. After
+   the release both paths were given a register stage or a decode a cycle
+   ahead, and slice 4 out of context reaches 144.78 to 149.05 MHz against
+   133.33 on seeds 1 and 2 of both variants, from 137.95 to 148.52
+   (`runs/slice_paths.md`). The deinterleaver then passes a cell 5 cycles
+   after its message instead of 4. The full-size runs have not been repeated
+   on that RTL, so these misses stand.
 2. **Floorplan regions not met** (review finding R13). At full size the
    unit rectangles of `flow/floorplan.py` only choose the locked block RAM
    and multiplier sites (`doc/floorplan.rst`). The core's
