@@ -18,10 +18,8 @@ module group_stats
   input  logic [1:0]  jitter_group,
   input  logic [21:0] jitter_value,
 
-  input  logic        control_valid,
-  input  logic [1:0]  control_group,
-  input  logic        control_snapshot,
-  input  logic        control_clear,
+  input  logic [2:0]  control_snapshot,
+  input  logic [2:0]  control_clear,
   input  logic        limit_valid,
   input  logic [1:0]  limit_group,
   input  logic [21:0] limit_value,
@@ -45,51 +43,48 @@ module group_stats
     return count;
   endfunction
 
-  // every event and deviation is registered once on entry, so that the
-  // membership, sums and backlog start from flip-flops
+  // every event and deviation is registered once on entry, and the slice
+  // events are masked and summed per group there with the membership of the
+  // next cycle, so the counters' carry chains start from flip-flops
   logic [2:0]  packet_out_q, mac_discard_q;
-  logic [5:0]  packet_crc_q, packet_lost_q, packet_late_q, ring_overflow_q, record_lost_q;
+  logic [2:0]  crc_events [G], frame_events [G], drop_events [G];
   logic        jitter_valid_q;
   logic [1:0]  jitter_group_q;
   logic [21:0] jitter_value_q;
+  logic [S-1:0] member [G];
+
+  always_comb
+    for (int g = 0; g < G; g++)
+      for (int k = 0; k < S; k++)
+        member[g][k] = slice_enable[k] && slice_group[k] == 2'(g) && 2'(g) < group_count;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      packet_out_q    <= '0;
-      mac_discard_q   <= '0;
-      packet_crc_q    <= '0;
-      packet_lost_q   <= '0;
-      packet_late_q   <= '0;
-      ring_overflow_q <= '0;
-      record_lost_q   <= '0;
-      jitter_valid_q  <= 1'b0;
+      packet_out_q   <= '0;
+      mac_discard_q  <= '0;
+      jitter_valid_q <= 1'b0;
+      for (int g = 0; g < G; g++) begin
+        crc_events[g]   <= '0;
+        frame_events[g] <= '0;
+        drop_events[g]  <= '0;
+      end
     end else begin
-      packet_out_q    <= packet_out;
-      mac_discard_q   <= mac_discard;
-      packet_crc_q    <= packet_crc;
-      packet_lost_q   <= packet_lost;
-      packet_late_q   <= packet_late;
-      ring_overflow_q <= ring_overflow;
-      record_lost_q   <= record_lost;
-      jitter_valid_q  <= jitter_valid;
+      packet_out_q   <= packet_out;
+      mac_discard_q  <= mac_discard;
+      jitter_valid_q <= jitter_valid;
+      // late and overflow drops come from one admission per cycle, so at
+      // most one of them is set across the slices
+      for (int g = 0; g < G; g++) begin
+        crc_events[g]   <= ones(packet_crc & member[g]);
+        frame_events[g] <= ones(packet_lost & member[g]);
+        drop_events[g]  <= ones(record_lost & member[g]) + 3'(|((packet_late | ring_overflow) & member[g]));
+      end
     end
 
   always_ff @(posedge clk) begin
     jitter_group_q <= jitter_group;
     jitter_value_q <= jitter_value;
   end
-
-  // membership from the register file's own settings
-  logic [S-1:0] member [G];
-
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      for (int g = 0; g < G; g++) member[g] <= '0;
-    end else begin
-      for (int g = 0; g < G; g++)
-        for (int k = 0; k < S; k++)
-          member[g][k] <= slice_enable[k] && slice_group[k] == 2'(g) && 2'(g) < group_count;
-    end
 
   // deviation, magnitude and limit
   // a deviation that meets a snapshot or clear of its group waits one cycle,
@@ -99,8 +94,10 @@ module group_stats
   deviation_t deviation, magnitude, limit_selected;
   deviation_t limit [G];
 
-  assign deviation_waits = deviation_valid && control_valid && control_group == deviation_group
-                           && (control_snapshot || control_clear);
+  logic [3:0] touched;
+
+  assign touched = {1'b0, control_snapshot | control_clear};
+  assign deviation_waits = deviation_valid && touched[deviation_group];
 
   always_ff @(posedge clk)
     if (!rst_n) deviation_valid <= 1'b0;
@@ -142,14 +139,12 @@ module group_stats
     logic [24:0] packets;
     logic [16:0] crc, frame, drop, mac, count;
 
-    // late and overflow drops come from one admission per cycle, so at most
-    // one of them is set across the slices
     assign add_packet = packet_out_q[g];
-    assign add_crc    = ones(packet_crc_q & member[g]);
-    assign add_frame  = ones(packet_lost_q & member[g]);
-    assign add_drop   = ones(record_lost_q & member[g]) + 3'(|((packet_late_q | ring_overflow_q) & member[g]));
+    assign add_crc    = crc_events[g];
+    assign add_frame  = frame_events[g];
+    assign add_drop   = drop_events[g];
     assign add_mac    = mac_discard_q[g];
-    assign measured   = deviation_valid && !deviation_waits && deviation_group == 2'(g);
+    assign measured   = deviation_valid && deviation_group == 2'(g) && !touched[g];
     assign over       = measured && magnitude > limit_selected;
     assign errors     = 5'(add_crc) + 5'(add_frame) + 5'(add_drop) + 5'(add_mac);
 
@@ -158,18 +153,20 @@ module group_stats
     assign frame   = {1'b0, live[g].frame} + 17'(add_frame);
     assign drop    = {1'b0, live[g].drop} + 17'(add_drop);
     assign mac     = {1'b0, live[g].mac} + 17'(add_mac);
-    assign count   = {1'b0, live[g].count} + 17'(over);
+    // over comes late, from a snapshot or clear in the same cycle, so the
+    // deviation count is incremented ahead and over only selects it
+    assign count   = {1'b0, live[g].count} + 17'd1;
 
     always_comb begin
       next[g]          = live[g];
       next[g].measured = live[g].measured || measured;
-      next[g].wrapped  = live[g].wrapped | {count[16], mac[16], drop[16], frame[16], crc[16], packets[24]};
+      next[g].wrapped  = live[g].wrapped | {over && count[16], mac[16], drop[16], frame[16], crc[16], packets[24]};
       next[g].packets  = packets[23:0];
       next[g].crc      = crc[15:0];
       next[g].frame    = frame[15:0];
       next[g].drop     = drop[15:0];
       next[g].mac      = mac[15:0];
-      next[g].count    = count[15:0];
+      next[g].count    = over ? count[15:0] : live[g].count;
       if (raise) next[g].late = deviation;
       if (lower) next[g].early = deviation;
     end
@@ -177,8 +174,8 @@ module group_stats
     assign raise = measured && $signed(deviation) > $signed(live[g].late);
     assign lower = measured && $signed(deviation) < $signed(live[g].early);
 
-    assign snapshot[g] = control_valid && control_group == 2'(g) && control_snapshot;
-    assign clear[g]    = control_valid && control_group == 2'(g) && control_clear;
+    assign snapshot[g] = control_snapshot[g];
+    assign clear[g]    = control_clear[g];
 
     // a snapshot takes this cycle's events, and a clear starts the next
     // interval after them, so a snapshot with a clear loses nothing

@@ -246,9 +246,7 @@ module spi_regs
   logic        hit_own_mac_hi, hit_own_mac_lo, hit_own_ip, hit_mdio_command, hit_phy_control, hit_phy_ready;
   logic        hit_hram_control, hit_hram_period, hit_hram_status;
   logic [NUM_GROUPS-1:0] hit_group;
-  logic        hit_stats;
   logic [1:0]  apply_stats_group;
-  logic [3:0]  apply_stats_field;
   logic        slice_config_bad, command_bad, delay_bad, mdio_bad, period_bad;
   logic        group_value_bad;
   logic        phy_waiting;
@@ -259,9 +257,29 @@ module spi_regs
       group_value_bad |= write_data[7 + 2 * slice -: 2] == 2'd3;
   end
 
+  // the statistics take a snapshot and clear strobe per group from
+  // flip-flops of their own, because those strobes reach the statistics'
+  // counters and snapshot registers in their cycle
+  logic [NUM_GROUPS-1:0] apply_stats_snapshot, apply_stats_clear;
+  logic                  apply_stats_limit;
+
   always_ff @(posedge clk or negedge regs_rst_n)
-    if (!regs_rst_n) apply_valid <= 1'b0;
-    else        apply_valid <= write_valid;
+    if (!regs_rst_n) begin
+      apply_valid          <= 1'b0;
+      apply_stats_snapshot <= '0;
+      apply_stats_clear    <= '0;
+      apply_stats_limit    <= 1'b0;
+    end else begin
+      apply_valid <= write_valid;
+      for (int group = 0; group < NUM_GROUPS; group++) begin
+        automatic logic control = write_valid && is_stats(write_address[15:6]) && write_address[7:6] == 2'(group)
+                                  && group < group_count && write_address[5:2] == STATS_CONTROL;
+        apply_stats_snapshot[group] <= control && write_data[0];
+        apply_stats_clear[group]    <= control && write_data[1];
+      end
+      apply_stats_limit <= write_valid && is_stats(write_address[15:6]) && write_address[7:6] < group_count
+                           && write_address[5:2] == STATS_LIMIT;
+    end
 
   always_ff @(posedge clk) begin
     apply_data       <= write_data;
@@ -283,9 +301,7 @@ module spi_regs
     for (int group = 0; group < NUM_GROUPS; group++)
       hit_group[group] <= is_group(write_address[15:5]) && group_of(write_address[7:5]) == group
                           && group < group_count;
-    hit_stats        <= is_stats(write_address[15:6]) && write_address[7:6] < group_count;
     apply_stats_group <= write_address[7:6];
-    apply_stats_field <= write_address[5:2];
     slice_config_bad <= variant && group_value_bad;
     command_bad      <= ts_busy || !(write_data[3:0] == CMD_TS_RESET || write_data[3:0] == CMD_TS_START
                                      || write_data[3:0] == CMD_TS_STOP);
@@ -432,11 +448,9 @@ module spi_regs
     .jitter_valid    (jitter_valid_q),
     .jitter_group    (jitter_group_q),
     .jitter_value    (jitter_value_q),
-    .control_valid   (apply_valid && hit_stats && apply_stats_field == STATS_CONTROL),
-    .control_group   (apply_stats_group),
-    .control_snapshot(apply_data[0]),
-    .control_clear   (apply_data[1]),
-    .limit_valid     (apply_valid && hit_stats && apply_stats_field == STATS_LIMIT),
+    .control_snapshot(apply_stats_snapshot),
+    .control_clear   (apply_stats_clear),
+    .limit_valid     (apply_stats_limit),
     .limit_group     (apply_stats_group),
     .limit_value     (apply_data[25:4]),
     .read_group      (stats_group),
