@@ -447,7 +447,9 @@ Requirements on neighbours
 * Commands execute in order, and the 48 data words of a write follow their
   command on ``hr_wdata`` in command order.
 * ``slice_enable``, ``slice_group`` and ``group_delay`` change only while the
-  slices concerned are absent. A change in service is not supported.
+  slices concerned are absent. A change in service is not supported. The
+  merger registers its decode of ``slice_enable`` and ``slice_group``, so a
+  change takes effect one cycle after it reaches the inputs.
 * A parser delivers the records of one slice with rising ISCR. A record with a
   falling ISCR is treated as a discontinuity.
 

@@ -169,18 +169,27 @@ module merger
     end
 
   // group membership
+  // the settings come from the core's boundary register across the die, so
+  // they are decoded into registers here, which every stage reads alike; a
+  // change reaches the merger one cycle later
 
   logic [1:0] group_of [S];
   logic [S-1:0] member [NUM_GROUPS];
   logic [S-1:0] own_member;
 
-  always_comb
-    for (int k = 0; k < S; k++) begin
-      group_of[k] = VARIANT == 0 || 32'(slice_group[k]) >= GROUPS ? 2'd0 : slice_group[k];
-      for (int g = 0; g < NUM_GROUPS; g++)
-        member[g][k] = g < GROUPS && slice_enable[k] && group_of[k] == 2'(g)
-                       && (VARIANT == 0 || 32'(slice_group[k]) < GROUPS);
-      own_member[k] = member[group_of[k]][k];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int k = 0; k < S; k++) group_of[k] <= '0;
+      for (int g = 0; g < NUM_GROUPS; g++) member[g] <= '0;
+      own_member <= '0;
+    end else begin
+      for (int k = 0; k < S; k++) begin
+        automatic logic [1:0] group = VARIANT == 0 || 32'(slice_group[k]) >= GROUPS ? 2'd0 : slice_group[k];
+        automatic logic enabled = slice_enable[k] && (VARIANT == 0 || 32'(slice_group[k]) < GROUPS);
+        group_of[k] <= group;
+        for (int g = 0; g < NUM_GROUPS; g++) member[g][k] <= g < GROUPS && enabled && group == 2'(g);
+        own_member[k] <= enabled;
+      end
     end
 
   // slice and group state
@@ -862,9 +871,8 @@ module merger
 
   // a pending absence or drop holds the pick back, so neither meets a pick
   // in a cycle, and the expired hold holds the drop back in turn
-  logic drop_blocked;
-  assign drop_blocked = prepare_valid || apply_valid || hr_restart || scan_active || scan_valid || restart_busy
-                        || time_jump || hold_any || take_valid;
+  logic drop_blocked, drop_held;
+  assign drop_blocked = drop_held || hold_any || hr_restart;
   assign drop_now = drop_any && !drop_blocked;
   assign event_now_except_pick = drop_blocked || drop_any;
 
@@ -943,8 +951,10 @@ module merger
   logic [1:0] operand_group;
   index_t operand_index;
   logic [4:0] operand_log_slot;
-  logic error_valid, error_min_valid;
+  logic error_valid, error_min_valid, prepare_next;
   iscr_t error_value, error_min;
+
+  assign prepare_next = error_valid && !decide_now && !apply_valid && !disturb_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1012,7 +1022,7 @@ module merger
       error_min <= operand_min;
       error_min_valid <= operand_min_valid;
 
-      prepare_valid <= error_valid && !decide_now && !apply_valid && !disturb_now;
+      prepare_valid <= prepare_next;
       decide_error <= error_value;
       decide_early <= $signed(error_value) < -ISCR_BITS'(SKEW_LIMIT);
       decide_below_min <= !error_min_valid || $signed(error_value) < $signed(error_min);
@@ -1031,6 +1041,17 @@ module merger
       decide_addr <= ring_address(operand_slice, operand_index);
       decide_next <= ring_step(operand_index);
     end
+
+  // drop_held stands for prepare_valid, apply_valid, take_valid, time_jump,
+  // the scan and the restart wait in drop_blocked, registered from the next
+  // value of each, which keeps the wide or off the path from a drop to the
+  // per-slice enables
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) drop_held <= 1'b0;
+    else drop_held <= prepare_next || decide_now || pick_now || jump_next
+                      || hr_restart || (scan_active && scan_slice != slice_t'(S - 1))
+                      || (scan_active && scan_lost[scan_slice])
+                      || time_restart || (restart_busy && restart_wait != 6'd1);
 
   // output of released records
   logic prefetch_we;
