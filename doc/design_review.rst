@@ -340,7 +340,10 @@ plan and the run records.
        every shell clock meets its target on seeds 1 to 4 (``eth_clk``
        189.04 to 197.94 MHz against 167) except ``core_clk`` (116.39 to
        126.10 MHz, the statistics' membership into a group's drop sum),
-       ``runs/ooc_summary.md``, On the release RTL.
+       ``runs/ooc_summary.md``, On the release RTL. After the statistics'
+       events were summed per group on entry and their snapshot and clear
+       strobes decoded into flip-flops, ``core_clk`` meets 134.01 and
+       134.57 MHz there on seeds 1 and 2 (``runs/stats_merger_paths.md``).
    * - R13
      - At 80% per region variant B's regions would need 97% of the die.
      - medium

@@ -43,9 +43,9 @@ module group_stats
     return count;
   endfunction
 
-  // every event and deviation is registered once on entry, and the slice
-  // events are masked and summed per group there with the membership of the
-  // next cycle, so the counters' carry chains start from flip-flops
+  // every event and deviation is registered once on entry, the slice events
+  // already masked and summed per group, so the counters' carry chains start
+  // from flip-flops
   logic [2:0]  packet_out_q, mac_discard_q;
   logic [2:0]  crc_events [G], frame_events [G], drop_events [G];
   logic        jitter_valid_q;

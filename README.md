@@ -76,7 +76,7 @@ variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
 passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
 chosen from run 14 (known issue 1).
 
-The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
+The release's RTL is that of commit 0e141bc. After it, the group statistics and the merger were changed to cut their longest paths, keeping every decision in its cycle, and timed out of context only (`runs/stats_merger_paths.md`). `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, and the core stand-in of the shell-only build), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
@@ -180,10 +180,17 @@ test set as a listed miss and is named here.
    shell clock a third above its rate, the MAC's 167 MHz included, except
    `core_clk` at 116.39 to 126.10 MHz against 133.33, on the statistics'
    membership into a group's drop sum.
-   Neither the regions nor the RTL were changed after this run, because
-   both would change the release's netlist or block RAM sites. The
-   decoder's first rotation step takes the APP block RAM's 4.26 ns
-   clock-to-output.
+   The regions were not changed, because that would change the release's
+   block RAM sites. The decoder's first rotation step takes the APP block
+   RAM's 4.26 ns clock-to-output. After the release, with the statistics'
+   events summed per group on entry and their snapshot and clear strobes
+   decoded into flip-flops, the shell-only build without regions meets
+   `core_clk` at 134.01 and 134.57 MHz on seeds 1 and 2, and with the
+   merger's drop hold-off and membership registered, merger A reaches
+   138.50 and 146.84 MHz in its region (`runs/stats_merger_paths.md`).
+   Merger B reaches 141.12 to 147.17 MHz in a box of the merger's earlier
+   size, before and after. Seeds 3 and 4 and the full design were not run
+   on this RTL.
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,

@@ -149,6 +149,8 @@ Without the shell's regions (`python3 flow/ooc.py --work build/ooc_noregions --o
 
 The MAC buffer's reads keep 3.81 to 4.19 ns of margin behind the DP16KD output register. The `core_clk` path on seed 1 runs from a group's membership register of the statistics (`u_stats.member[2]`) through eight LUT levels into the carry chain of that group's dropped-packet sum, 5.9 of 8.6 ns of it routing. At full size `core_clk` meets 100 MHz on the seeds of runs 50 and 15, but the statistics leave the shell without the third of margin that the other shell clocks have.
 
+The statistics and the merger were changed after this run, and their paths and figures before and after are in `runs/stats_merger_paths.md`.
+
 
 ## Before and after
 
