@@ -154,7 +154,9 @@ and without the membership mask of the frame-loss sum, `b_ci` stopped after
 7.34 ms with `MONITOR group_stats events differ at 7342810000`.
 
 The planted fault F10 follows its line into the new membership decode in
-`flow/faults.tsv`, and `flow/faults.py` still finds the line exactly once.
+`flow/faults.tsv`. `flow/faults.py` on a table of F1, F4 and F10 alone (`--jobs
+2 --first top_`) passed its controls and caught all three, F10 by `top_b` in
+398 s.
 `make lint` is clean.
 
 ## Not checked
