@@ -193,6 +193,12 @@ test set as a listed miss and is named here.
    a group's drop sum. The RTL was not changed after these runs, because
    that would change the release's netlist. The decoder's first rotation
    step takes the APP block RAM's 4.26 ns clock-to-output.
+   After the release, with the statistics' events summed per group on
+   entry and their snapshot and clear strobes decoded into flip-flops, the
+   shell-only build without boxes meets `core_clk` at 134.01 and 134.57 MHz
+   on seeds 1 and 2, and with the merger's drop hold-off and membership
+   registered, merger A reaches 138.50 and 146.84 MHz
+   (`runs/stats_merger_paths.md`).
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,
