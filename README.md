@@ -83,10 +83,10 @@ The RTL of this state is that of commit 0e141bc. `make release` ran on a clean c
 | Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
 | Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); in the release, `ldpc_decoder` (463,612 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,308 checks), `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, and 16-QAM 2/3 beside two 4096-QAM 9/10 slices: no block late, no frame lost, 676,689 checks) and the other long benches pass; one decoder 10,840 logic cells, 9,474 flip-flops, 31 EBRs and 45,062 routed input pins against 16,900, 14,684, 41 and 68,763 (`runs/ldpc_decoder_32.md`); in its region out of context 133.96 and 133.42 MHz against 120 on seeds 1 and 2 before the iteration pool, and 107.08 to 116.35 MHz on the release RTL in its region and 105.53 to 112.85 MHz in its own box (known issue 5) |
-| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, and the table in `doc/specification.rst`, Decoding margins) at the committed limits: 11 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits at G and 9 with the pool, 4096-QAM 5/6 the most (0.60 dB at G, 0.30 to 0.55 with the pool) (known issue 9) |
-| Iteration pool | built: credit per slice up to 800 cycles, limit E = min(H, G + floor(C / I)) taken after the first iteration, settlement by the iterations used and the overshoot O of a clean stop, clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (76,429 checks), `ldpc_pool_dropped_queued` and `ldpc_pool_refused`, written from the unit document with an independent reference, pass in the release (7,242 and 4,715 checks for the last two); about 300 logic cells per decoder |
-| Bit-exact model and vectors | `model/`, every unit boundary; decoder vectors relabelled at the new limits (16 of 21 files, only frames that reach their limit) |
+| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); sixteen frame slots since commit 66e90fe (APP memory of 32 EBRs as 1,024 × 18); on that RTL `ldpc_decoder` (463,217 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,524 checks) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, the mixed cases and the burst cases below: no block late, no frame lost, 767,685 checks) pass; one decoder 10,952 logic cells, 9,642 flip-flops, 47 EBRs and 46,748 routed input pins, against 10,889, 9,592, 31 and 45,930 with eight slots (`runs/ldpc_decoder_32.md`); out of context in its own box (17,23 to 58,69, 74% fill) 123.35 and 124.78 MHz against 120 on seeds 1 and 2, against 109.79 and 106.09 MHz on the release RTL in the same box, where the pool's stop limit limited it |
+| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and the table in `doc/specification.rst`, Decoding margins): at G 12 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits (up to 0.60 dB at 4096-QAM 5/6); with the pool at K = 2,408 none does, the largest loss being 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB) and 0.03 dB at 4096-QAM 5/6 (known issue 9); with the former cap of 800 cycles 10 modes lost more |
+| Iteration pool | built: credit per slice up to K = 2,408 cycles, one cap for every mode, chosen as the smallest cap that brings every mode within 0.1 dB (`runs/ldpc_fer.md`, Loss against the cap); the arithmetic is serial (the limit raised one iteration per cycle after the take while the copied credit covers it, and the settlement refunded one iteration per cycle, then the overshoot and the clamp) and equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E); clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (164,842 checks, with cases at every iteration count from G to the highest limit of full credit, full credit on three slices at once and a mode change at full credit), `ldpc_pool_dropped_queued` (7,242) and `ldpc_pool_refused` (4,715), written from the unit document with an independent reference, pass; `ldpc_load`'s burst cases (three slices fill their credit and then fail one frame each at once, at 4096-QAM 9/10 and 5/6 and beside two 16-QAM 9/10 or 64-QAM 5/6 slices, two seeds each) lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us |
+| Bit-exact model and vectors | `model/`, every unit boundary; at K = 2,408 the decoder vectors of the 16 modes with G below 20 gained results at the new limits, with no earlier result changed, and the pool cases were written again from the model (`runs/ldpc_decoder_32.md`) |
 | Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
 | Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the 16-slot decoder with K = 2,408 the 25 stall cases ran again with T at the limit E of full credit, among them the new worst-case holds `a_stall_worst_*` and `b_stall_worst_*`: 10 pass and 15 fail as listed misses, every other case was not run on that RTL (`doc/verification.rst`, Top-level cases) |
@@ -150,13 +150,17 @@ test set as a listed miss and is named here.
 3. **Limits of the `hram_clk` reset alone.** The reset cases pass, since
    the shell's receive buffers are reset with the controller's crossing, a
    `hram_clk` reset alone no longer resets the device (A1), and the merger
-   keeps a gap mark per slice at its newest lost record. With the 32-lane
-   decoder a host that holds SOFT_RESET bit 2 for more than about 63 us
-   stops the decoders, and beyond about 71 us frames are dropped; in the
-   worst mix of modes on one decoder a 5 us reset can already drop a frame
-   (arithmetic, `doc/specification.rst`, Blocking between slices). A
-   second restart that loses records of a slice before its first mark is
-   released can leave the later loss unflagged.
+   keeps a gap mark per slice at its newest lost record. With the pool's
+   burst (one frame of every slice failing at once on full credit), a host
+   that holds SOFT_RESET bit 2 for more than 14.7 us stops a decoder in one
+   mode at 4096-QAM 5/6 (63 us without the burst), and in the worst pair of
+   modes any reset stops it, for 42 us after a 5 us reset. The sixteen
+   frame slots carry such stops, so frames are dropped only beyond a reset
+   of 121.2 us in one mode and 85.8 us in the worst pair (arithmetic,
+   `doc/specification.rst`, Blocking between slices; with eight slots and
+   no burst the drop began at 71 us). A second restart that loses records
+   of a slice before its first mark is released can leave the later loss
+   unflagged.
 4. **Review findings open in part.** A2: a training whose tap lies within
    4 taps (100 ps) of a window edge now fails, but the coarse step that
    would move the sampling point out of the gap between the two alignments
@@ -214,15 +218,14 @@ test set as a listed miss and is named here.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
    packet CRC-8 catches them.
-9. **Decoder margins below the 64-lane budget.** In the paired sweep at the
-   committed limits 11 of 21 modes lose more than 0.1 dB at FER 1e-4 at G
-   and 9 still do with the pool: 4096-QAM 5/6 0.60 dB (0.30 to 0.55 with
-   the pool), 1024-QAM 3/4 0.40 (0.24), 256-QAM 3/4 0.41 (0.25)
-   (`runs/ldpc_fer.md`, Results at the committed limits). The pool's
-   800-cycle cap allows two iterations beyond G; without the cap the sweep
-   came within 0.01 dB of the 64-lane figure in every mode. The sweep
-   models the pool with a fixed charge of 62 cycles at a clean stop and
-   one slice per Es/N0 point, not a mix of modes.
+9. **Decoder margins at the 0.1 dB limit.** With the pool at K = 2,408
+   every allowed mode is within 0.1 dB of the 64-lane figure at FER 1e-4
+   (`runs/ldpc_fer.md`, Loss against the cap), but 256-QAM 4/5 lies at
+   0.10 dB with a 90% interval reaching 0.25 dB, and the intervals of five
+   modes reach 0.1 dB. The sweep models one slice per Es/N0 point on the
+   AWGN channel, not a mix of modes, and two modes were settled only with
+   200,000 frames per point. At G, without the pool, 12 modes lose more than
+   0.1 dB, up to 0.60 dB at 4096-QAM 5/6.
 10. **Interface budgets rest on assumed figures.** The HyperRAM, RGMII,
     SPI host and MDIO board figures, the PHY's reset recovery, the DELAYF
     step, the eye half-width and the CK-to-data range and drift are assumed
