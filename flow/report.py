@@ -107,9 +107,30 @@ def parse_pnr(folder):
     return clocks, (int(hold[0]) if hold else hold_errors), used
 
 
+# a netlist is ready for closure when the median of its seeds lies this far
+# above the clock; the other clocks keep the margin that they have
+READINESS = {"core_clk": 1.05, "dec_clk": 1.05}
+
+
+def medians(achieved, expected):
+    rows = []
+    for net, values in sorted(achieved.items()):
+        values = sorted(values)
+        middle = len(values) // 2
+        median = values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+        mhz, role, _ = expected[net]
+        line = f"median {role:16s} {median:8.2f} MHz  target {mhz:7.2f} MHz"
+        if net in READINESS:
+            wanted = mhz * READINESS[net]
+            line += f"  readiness {wanted:7.2f} MHz  {'ready' if median >= wanted else 'NOT READY'}"
+        rows.append(line)
+    return rows
+
+
 def pnr(folder, seeds, committed, summary, table):
     rows = []
     meeting = []
+    achieved = {}
     expected = expected_clocks(table)
     clock_faults = []
     for seed in seeds:
@@ -119,16 +140,19 @@ def pnr(folder, seeds, committed, summary, table):
         rows += [f"seed {seed}  {fault}  MISSED" for fault in faults]
         clock_faults += [f"seed {seed}: {fault}" for fault in faults]
         misses = len(faults)
-        for name, (achieved, constraint) in sorted(clocks.items()):
-            status = "met" if achieved >= constraint else "MISSED"
+        for name, (frequency, constraint) in sorted(clocks.items()):
+            status = "met" if frequency >= constraint else "MISSED"
             misses += status != "met"
-            rows.append(f"seed {seed}  {name:40s} {achieved:8.2f} MHz  target {constraint:7.2f} MHz  {status}")
+            rows.append(f"seed {seed}  {name:40s} {frequency:8.2f} MHz  target {constraint:7.2f} MHz  {status}")
+            if clock_net(name) in expected:
+                achieved.setdefault(clock_net(name), []).append(frequency)
         rows.append(f"seed {seed}  hold violations {hold_violations}")
         misses += hold_violations > 0
         rows.append(f"seed {seed}  " + ", ".join(f"{cell} {count}" for cell, count in used.items()))
         rows.append(f"seed {seed}  {'every target met' if not misses else f'{misses} targets missed'}")
         if not misses:
             meeting.append(seed)
+    rows += medians(achieved, expected)
     open(summary or os.path.join(folder, "summary.txt"), "w").write("\n".join(rows) + "\n")
     print("\n".join(rows))
     if clock_faults:

@@ -95,3 +95,16 @@ def test_table_covers_every_lpf_clock():
     ports = {line.split('"')[1] for line in lpf.splitlines() if line.startswith("FREQUENCY PORT")}
     # the board oscillator feeds the PLLs only
     assert ports - listed == {"osc_25m"}
+
+
+def test_median_and_readiness(tmp_path):
+    def slower(report):
+        report["fmax"]["$glbnet$core_clk"]["achieved"] = 101.0
+
+    folder = routed(tmp_path, slower)
+    first = json.loads(CASE.read_text())["fmax"]["$glbnet$core_clk"]["achieved"]
+    result = report(folder)
+    assert result.returncode == 0, result.stderr
+    line = next(line for line in result.stdout.splitlines() if line.startswith("median core_clk"))
+    assert f"{(first + 101.0) / 2:8.2f} MHz" in line
+    assert ("NOT READY" in line) == ((first + 101.0) / 2 < 105.0)
