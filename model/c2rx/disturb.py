@@ -51,9 +51,24 @@ def check_case(case, slices):
         if stall["point"] == "parser" and stall.get("slice") not in slices:
             raise ValueError(f"stall {stall} holds a parser of no slice in a group")
         # the figures that the testbench checks the hold against
-        wanted = ("store_us", "margin_us") if stall["point"] == "parser" else ("wait_us",)
+        wanted = ("store_us", "margin_us", "slots_us") if stall["point"] == "parser" else ("wait_us",)
         if any(stall.get(figure, 0) <= 0 for figure in wanted):
             raise ValueError(f"stall {stall} needs {' and '.join(wanted)} above 0")
+        if stall["point"] == "parser" and 0 < stall.get("stop_us", 0) <= stall["store_us"]:
+            raise ValueError(f"stall {stall} expects a stop from a hold shorter than its store time")
+
+
+def check_slots(case, frame_period):
+    """A parser hold's slot time must be two frame periods of the fastest slice on its decoder."""
+    for stall in case["stalls"]:
+        if stall["point"] != "parser":
+            continue
+        decoder = stall["slice"] // 3
+        periods = [frame_period(case, s) for s in case["modes"] if s // 3 == decoder]
+        slots_us = 2 * min(periods) * 1e6
+        if abs(stall["slots_us"] - slots_us) > 0.05:
+            raise ValueError(f"stall {stall} gives slots_us {stall['slots_us']}, and its decoder's slices "
+                             f"give 2 P = {slots_us:.1f}")
 
 
 def packet_checks(case):
@@ -203,5 +218,5 @@ def case_lines(case, scale):
     for stall in case["stalls"]:
         lines.append(f"stall {stall['point']} {stall.get('slice', -1)} {stall['at_ms'] * 1e3:.3f} "
                      f"{stall['length_us']:.3f} {stall.get('store_us', 0):.3f} {stall.get('margin_us', 0):.3f} "
-                     f"{stall.get('wait_us', 0):.3f}")
+                     f"{stall.get('slots_us', 0):.3f} {stall.get('stop_us', 0):.3f} {stall.get('wait_us', 0):.3f}")
     return lines

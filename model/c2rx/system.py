@@ -84,6 +84,7 @@ def prepare_case(description, path="case"):
     if not modes.mode_allowed(case["variant_index"], case["constellation"], case["rate"]):
         raise ValueError("mode not allowed in this variant")
     case["modes"] = slice_modes(case, slices)
+    disturb.check_slots(case, frame_period)
     check_split(case)
     delay = delay_units(case["delay_ms"])
     if not modes.DELAY_MIN <= delay <= modes.DELAY_MAX:
@@ -110,6 +111,10 @@ def slice_modes(case, slices):
             raise ValueError(f"mode {entry} of slice {s} not allowed in this variant")
         out[s] = tuple(entry)
     return out
+
+
+def frame_period(case, slice_number):
+    return modes.cells_per_frame(case["modes"][slice_number][0]) / CELL_RATE
 
 
 def block_period(case, slice_number):

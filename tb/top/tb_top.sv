@@ -123,6 +123,7 @@ module tb_top #(
     real released_from, released_to, delivered_from, delivered_to;
     bit  marked;
     real reset_us;
+    bit  stall;
   } loss_t;
   typedef struct {
     int  command;
@@ -131,7 +132,7 @@ module tb_top #(
   typedef struct {
     string point;
     int    slice;
-    real   at_us, length_us, store_us, margin_us, wait_us;
+    real   at_us, length_us, store_us, margin_us, slots_us, stop_us, wait_us;
   } stall_t;
   reset_t     resets [$];
   stall_t     stalls [$];
@@ -233,8 +234,9 @@ module tb_top #(
         broadcasts.push_back(broadcast);
       end else if (key == "stall") begin
         stall_t stall;
-        if ($sscanf(line, "stall %s %d %f %f %f %f %f", stall.point, stall.slice, stall.at_us, stall.length_us,
-                    stall.store_us, stall.margin_us, stall.wait_us) != 7) bad_line(line);
+        if ($sscanf(line, "stall %s %d %f %f %f %f %f %f %f", stall.point, stall.slice, stall.at_us, stall.length_us,
+                    stall.store_us, stall.margin_us, stall.slots_us, stall.stop_us, stall.wait_us) != 9)
+          bad_line(line);
         if (stall.point != "mac" && !(stall.point == "parser" && stall.slice >= 0 && stall.slice < 6)) bad_line(line);
         stalls.push_back(stall);
       end
@@ -951,8 +953,8 @@ module tb_top #(
   localparam real SETTLE_US = 500.0;
 
   bit  stalls_done = 1'b0;
-  bit  loss_expected [2];
-  real loss_excess_us [2];
+  bit  loss_permitted [2];
+  int  stall_lost_packets [6];
   real decoder_stall_us [2];
   real demapper_worst_us [6];
   real demapper_margin_us [6];
@@ -1112,7 +1114,7 @@ module tb_top #(
   task automatic hold_parser(input stall_t stall);
     int      decoder = stall.slice / 3;
     realtime arrival, limit;
-    real     stall_us, start_us, bound_us, excess_us, from_us;
+    real     stall_us, start_us, bound_us, from_us;
     string   arrivals = "";
 
     // timed from the arrival of a frame, as the specification counts the hold
@@ -1139,12 +1141,11 @@ module tb_top #(
     stall_us = decoder_longest[decoder] / 1000.0;
     start_us = (decoder_longest_at[decoder] - arrival) / 1000.0;
     bound_us = stall.length_us > stall.store_us ? stall.length_us - stall.store_us : 0.0;
-    excess_us = stall.length_us - stall.store_us - stall.margin_us;
     foreach (held_arrivals[index]) arrivals = {arrivals, $sformatf(" %.1f", (held_arrivals[index] - arrival) / 1000.0)};
     note($sformatf("parser %0d held for %.1f us from the frame that arrived at %.1f us, its frames arrived at%s us",
                    stall.slice, stall.length_us, (arrival - started) / 1000.0, arrivals));
-    note($sformatf("decoder %0d stopped for %.2f us from %.1f us after that arrival, bound %.1f us, margin %.1f us",
-                   decoder, stall_us, start_us, bound_us, stall.margin_us));
+    note($sformatf("decoder %0d stopped for %.2f us from %.1f us after that arrival, bound %.1f us, loss beyond %.1f us",
+                   decoder, stall_us, start_us, bound_us, stall.store_us + stall.slots_us + stall.margin_us));
     for (int slice = 3 * decoder; slice < 3 * decoder + 3; slice++)
       if (demapper_longest[slice] / 1000.0 > demapper_worst_us[slice])
         demapper_worst_us[slice] = demapper_longest[slice] / 1000.0;
@@ -1159,12 +1160,15 @@ module tb_top #(
       check(start_us >= stall.store_us - wait_tolerance_us,
             $sformatf("decoder %0d stopped %.1f us after the held frame arrived, the store should last %.1f us",
                       decoder, start_us, stall.store_us));
+    if (stall.stop_us > 0.0 && stall.length_us > stall.stop_us)
+      check(stall_us > wait_tolerance_us,
+            $sformatf("decoder %0d stopped for %.2f us in a hold of %.1f us, and the store is full from %.1f us",
+                      decoder, stall_us, stall.length_us, stall.stop_us));
     if (stall_us > decoder_stall_us[decoder]) decoder_stall_us[decoder] = stall_us;
 
-    // over the margin the specification lets a frame of any slice of this decoder go
-    if (excess_us > 0.0) begin
-      loss_expected[decoder] = 1'b1;
-      if (excess_us > loss_excess_us[decoder]) loss_excess_us[decoder] = excess_us;
+    // only beyond the free slots and the demappers' wait may a frame of this decoder go
+    if (stall.length_us > stall.store_us + stall.slots_us + stall.margin_us) begin
+      loss_permitted[decoder] = 1'b1;
       from_us = (arrival - started) / 1000.0;
       for (int slice = 3 * decoder; slice < 3 * decoder + 3; slice++) begin
         loss_t loss;
@@ -1175,6 +1179,7 @@ module tb_top #(
         loss.delivered_to = from_us + stall.length_us + 1000.0;
         loss.marked = 1'b1;
         loss.reset_us = -1.0;
+        loss.stall = 1'b1;
         losses.push_back(loss);
         widened[16'h400 + 4 * (16 * slice + 11)] = 1'b1;
         widened[16'h400 + 4 * (16 * slice + 15)] = 1'b1;
@@ -1202,12 +1207,14 @@ module tb_top #(
       if (demapper_worst_us[slice] < demapper_margin_us[slice] - wait_tolerance_us)
         check(value == 0, $sformatf("slice %0d dropped %0d frames after waiting only %.2f us for its decoder", slice,
                                     value, demapper_worst_us[slice]));
+      if (stall_lost_packets[slice] > 0)
+        check(value > 0, $sformatf("slice %0d lost %0d packets in a parser hold and counted no crossing drop", slice,
+                                   stall_lost_packets[slice]));
     end
-    foreach (loss_expected[decoder])
-      if (loss_expected[decoder])
-        check(drops[decoder] > 0,
-              $sformatf("decoder %0d: the hold exceeds the specification's margin by %.1f us, and no frame of its slices was lost (decoder stopped for %.2f us at most)",
-                        decoder, loss_excess_us[decoder], decoder_stall_us[decoder]));
+    foreach (loss_permitted[decoder])
+      if (demapper_margin_us[3 * decoder] != 0.0)
+        note($sformatf("decoder %0d: %0d frames dropped, %s, longest stop %.2f us", decoder, drops[decoder],
+                       loss_permitted[decoder] ? "loss permitted" : "no loss permitted", decoder_stall_us[decoder]));
   endtask
 
   initial begin
@@ -1229,12 +1236,13 @@ module tb_top #(
   // release windows are compared with the model's release time moved by the offset that the
   // first datagram shows, because the model's decoding latency is an estimate
   function automatic bit loss_allowed(input int group, input int number, input real shift, output bit marked,
-                                      output real reset_us);
+                                      output real reset_us, output bit stall);
     int  key = group * KEY_STEP + number;
     real released = model_released[key] + shift;
     bit  found = 1'b0;
     marked = 1'b0;
     reset_us = -1.0;
+    stall = 1'b0;
     foreach (losses[index]) begin
       if (losses[index].slice >= 0 && losses[index].slice != model_slice[key]) continue;
       if (released < losses[index].released_from || released > losses[index].released_to) continue;
@@ -1242,6 +1250,7 @@ module tb_top #(
         continue;
       found = 1'b1;
       marked |= losses[index].marked;
+      stall |= losses[index].stall;
       if (losses[index].marked && losses[index].reset_us >= 0.0 && (reset_us < 0.0 || losses[index].reset_us < reset_us))
         reset_us = losses[index].reset_us;
     end
@@ -1300,7 +1309,7 @@ module tb_top #(
   task automatic check_packets(input int group);
     bit explained [int];
     int  lost = 0, unresolved = 0, key, number;
-    bit  marked;
+    bit  marked, stall;
     real shift, reset_us;
     if (got_count[group] == 0) begin
       fail($sformatf("group %0d: no packet received", group));
@@ -1319,12 +1328,13 @@ module tb_top #(
       key = group * KEY_STEP + number;
       if (!model_packet.exists(key) || got_index.exists(key)) continue;
       lost++;
-      if (!loss_allowed(group, number, shift, marked, reset_us)) begin
+      if (!loss_allowed(group, number, shift, marked, reset_us, stall)) begin
         fail($sformatf("group %0d packet %0d of slice %0d (delivered %.1f us, released %.1f us) lost outside every reset",
                        group, number, model_slice[key], model_delivered[key], model_released[key]));
         continue;
       end
       if (marked) require_marker(group, number, model_slice[key], reset_us, explained, unresolved);
+      if (stall) stall_lost_packets[model_slice[key]]++;
     end
 
     // packets that the model loses too must still leave a flagged gap

@@ -83,7 +83,20 @@ def test_restart_keeps_only_the_counts_that_it_fixes():
     assert (system.group_counter(0, 3), 1, 1) in out and (0x580, 10, None) not in out
 
 
+def test_a_parser_hold_carries_its_slot_time_and_stop(tmp_path):
+    stall = {"point": "parser", "slice": 1, "at_ms": 5.0, "length_us": 300, "store_us": 200.0, "margin_us": 15.2,
+             "slots_us": 480, "stop_us": 230.0}
+    system.write_top_case(str(small_case(tmp_path, stalls=[stall])), str(tmp_path / "out"))
+    assert "stall parser 1 5000.000 300.000 200.000 15.200 480.000 230.000 0.000" in lines(tmp_path / "out" / "case.txt")
+
+
+HOLD = {"point": "parser", "slice": 1, "at_ms": 5.0, "length_us": 300, "store_us": 200.0, "margin_us": 15.2}
+
+
 @pytest.mark.parametrize("change", [
+    {"stalls": [HOLD]},
+    {"stalls": [dict(HOLD, slots_us=160)]},
+    {"stalls": [dict(HOLD, slots_us=480, stop_us=150.0)]},
     {"resets": [{"domain": "cap9", "at_ms": 1.0, "length_us": 1}]},
     {"resets": [{"domain": "cap5", "at_ms": 1.0, "length_us": 1}]},
     {"resets": [{"domain": "dec", "at_ms": 0.0, "length_us": 1}]},
