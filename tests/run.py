@@ -212,46 +212,6 @@ TOP_SOURCES = ["tb/models/hyperram_model.sv", "tb/top/*.sv"]
 # each runs every time, is reported as MISS with its reason, and must be
 # taken off this list once it passes. A top-level case is named bench/case.
 KNOWN_MISSES = {
-    "top_a/a_stall_parser_240": "a parser hold of 240 us, over the one-mode margin of 162.7 us and the demappers' 13.6 "
-                                "us, stops no decoder and loses no frame, because the fifth frame reaches the parser "
-                                "320 us after the held one (doc/verification.rst, Measured blocking)",
-    "top_a/a_stall_parser_250": "a parser hold of 250 us, over the blocking margin of 162.7 us and the demappers' 13.6 us, "
-                                "loses no frame, because in the simulated traffic the fifth frame reaches the parser "
-                                "later than in the worst case (doc/specification.rst, Blocking between slices)",
-    "top_a/a_stall_parser_262": "a parser hold of 262 us, over the blocking margin of 162.7 us, loses no frame, because "
-                                "in the simulated traffic the fifth frame reaches the parser later than in the worst "
-                                "case (doc/specification.rst, Blocking between slices)",
-    "top_a/a_stall_parser_600": "a parser hold of 600 us stops the decoder for 280 us, which its sixteen frame slots "
-                                "take without a demapper waiting, so no frame is lost",
-    "top_b/b_stall_parser_295": "a parser hold of 295 us, over the one-mode margin of 215.0 us and the demappers' 14.0 "
-                                "us, stops no decoder and loses no frame, because the fifth frame reaches the parser "
-                                "384 us after the held one",
-    "top_b/b_stall_parser_310": "a parser hold of 310 us, over the blocking margin of 215 us in variant B, loses no "
-                                "frame, because in the simulated traffic the fifth frame reaches the parser later than "
-                                "in the worst case",
-    "top_b/b_stall_parser_700": "a parser hold of 700 us stops the decoder for 321 us, which its sixteen frame slots "
-                                "take without a demapper waiting, so no frame is lost",
-    "top_a/a_stall_mix_140": "a parser hold of 140 us in the worst mix of modes, over the mix margin of 99.4 us, loses "
-                             "no frame, because the fifth frame reaches the parser 167 us after the held one "
-                             "(doc/verification.rst, Worst mix of modes)",
-    "top_a/a_stall_mix_300": "a parser hold of 300 us in the worst mix of modes stops the decoder for 139 us, which its "
-                             "free frame slots take without a demapper waiting, so no frame is lost",
-    "top_a/a_stall_mix_600": "a parser hold of 600 us in the worst mix of modes stops the decoder for 439 us, which its "
-                             "sixteen frame slots take without a demapper waiting, so no frame is lost",
-    "top_b/b_stall_mix_200": "a parser hold of 200 us in the worst mix of modes of variant B, over the mix margin of "
-                             "159.5 us, loses no frame, because the fifth frame reaches the parser 236 us after the "
-                             "held one",
-    "top_b/b_stall_mix_360": "a parser hold of 360 us in the worst mix of modes of variant B stops the decoder for "
-                             "130 us, which its free frame slots take without a demapper waiting, so no frame is lost",
-    "top_b/b_stall_mix_700": "a parser hold of 700 us in the worst mix of modes of variant B stops the decoder for "
-                             "470 us, which its sixteen frame slots take without a demapper waiting, so no frame is lost",
-    "top_a/a_stall_worst_112": "a parser hold of 112 us in the worst case of variant A, over T + M = 110.2 us, stops no "
-                               "decoder, because the fifth frame reaches the parser 119.9 us after the held one, whose "
-                               "first word comes 206.9 us after its last cell against the specification's 228.4 us to "
-                               "its last word (doc/verification.rst, Worst case of a parser hold)",
-    "top_b/b_stall_worst_169": "a parser hold of 169 us in the worst case of variant B, over T + M = 167.2 us, stops no "
-                               "decoder, because the fifth frame reaches the parser 177.6 us after the held one, whose "
-                               "first word comes 213.6 us after its last cell against the specification's 235.8 us",
 }
 
 
