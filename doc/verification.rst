@@ -1046,8 +1046,12 @@ records). All 27 ``a_stall_*`` and ``b_stall_*`` cases ran through the runner
 in one call per variant, the two calls side by side with two cases at a time
 (``python3 tests/run.py --build build/ta --only top_a --jobs 1 --build-jobs 2
 --case-jobs 2 --case "tests/cases/top/a_stall_*.json"``, and the same for
-``top_b``), about 300 s per case on a shared machine. Every case passes, and
-none is a listed miss. The other top-level cases were not run on this RTL.
+``top_b``), 2,190 s for the 14 cases of A and 2,149 s for the 13 of B, each
+with the build, on a shared machine. Every case passes, and
+none is a listed miss. The quick set (``python3 tests/run.py --quick --jobs
+2 --build-jobs 2 --case-jobs 2``) passed on commit cc349dc, 39 benches with
+``a_basic``, ``a_ci``, ``b_basic`` and ``b_ci`` among them. The other
+top-level cases were not run on this RTL.
 
 Notes on the runs:
 
@@ -1440,6 +1444,11 @@ Each check of the top-level bench was seen to fail on a bad input:
 * ``a_stall_worst_112`` with F = 100 µs, under its hold, fails ``decoder 0
   stopped for 0.10 us in a hold of 112.0 us, and the store is full from
   100.0 us`` (commit 52b3721, ``+time_limit_ms=7``).
+* A copy of the RTL whose demappers never pulse the crossing drop event
+  fails ``a_stall_worst_900`` with 4 failures, ``slice 1 lost 6 packets in
+  a parser hold and counted no crossing drop``, the same for slice 2 with
+  4 packets, and the demapper check of both slices, which waited 136.73 and
+  145.31 µs.
 
 Review findings
 ---------------

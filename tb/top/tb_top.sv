@@ -1211,10 +1211,13 @@ module tb_top #(
         check(value > 0, $sformatf("slice %0d lost %0d packets in a parser hold and counted no crossing drop", slice,
                                    stall_lost_packets[slice]));
     end
-    foreach (loss_permitted[decoder])
+    foreach (loss_permitted[decoder]) begin
+      string permitted = "no loss permitted";
+      if (loss_permitted[decoder]) permitted = "loss permitted";
       if (demapper_margin_us[3 * decoder] != 0.0)
         note($sformatf("decoder %0d: %0d frames dropped, %s, longest stop %.2f us", decoder, drops[decoder],
-                       loss_permitted[decoder] ? "loss permitted" : "no loss permitted", decoder_stall_us[decoder]));
+                       permitted, decoder_stall_us[decoder]));
+    end
   endtask
 
   initial begin
