@@ -662,13 +662,11 @@ and the layer-to-layer order is that of the single-pass tables.
        and ``b_stall_mix_*`` cases run the worst mix on one decoder, with one
        frame of each 16-QAM slice spoiled so that it runs to 20 iterations
        just ahead of the held frame (``doc/verification.rst``, Worst mix of
-       modes): without a hold and with holds under the mix margin (110 µs in
-       A, 170 µs in B) nothing is lost, and holds of 600 and 700 µs lose
-       frames of the held decoder only, flagged. Holds just over the margin
-       and at 300 and 360 µs lose nothing and are listed misses, because the
-       held frame stops early and the fifth frame comes later than in the
-       worst case. That a HyperRAM reset alone drops a frame in the mix is
-       arithmetic only (known issue).
+       modes). With sixteen frame slots and K = 2,408 the margins were worked
+       again (R19), a hold loses frames only beyond T + S + M, and every
+       stall case of both variants passes, the worst case of a hold
+       (``a_stall_worst_*``, ``b_stall_worst_*``) reaching the stop within
+       5 µs of the specification's figure.
    * - R18
      - Two separate frame-error sweeps differ by about ±0.14 dB on noise
        alone, so a 0.2 dB loss can read under 0.1 dB and the pool then not be

@@ -1020,19 +1020,22 @@ The two decoders are alike, so the figures hold for each of them.
 
 The top-level cases ``a_stall_*`` and ``b_stall_*`` measure the blocking in
 traffic (``doc/verification.rst``, Held output and records). On the
-sixteen-slot decoder, a parser held in the worst case of a hold (the held
-frame clean only at its limit on full credit, behind a 16-QAM 9/10 frame of
-each other slice at 20 iterations) stopped no decoder for holds of 95 µs (A)
-and 151 µs (B), just under T. The fifth frame came 119.9 µs (A) and
-177.6 µs (B) after the held frame's first word, which the bench takes as the
-start of the hold, against T plus the unloading spread of 17.8 µs that the
-latency above includes. Holds of 900 and 1,000 µs stopped the decoder for
-785.5 and 828.8 µs, and the demappers first waited about 640 µs (A) and
-679 µs (B) after the stop began, far beyond S + M, because the slices did
-not start frames in step as the bound assumes. The frames lost then were
-counted and flagged. Holding ``ts_ready`` low for 67 and 200 µs stopped no
-parser and no decoder in either variant and lost nothing, while the merger
-wrote records and read none.
+sixteen-slot decoder every stall case of both variants passes. In the worst
+case of a hold (the held frame clean only at its limit on full credit,
+behind a 16-QAM 9/10 frame of each other slice at 20 iterations), holds of
+95 and 112 µs (A) and 151 and 169 µs (B) stopped no decoder, and holds of
+125 and 183 µs stopped it 120.0 and 177.7 µs after the held frame's first
+word, which the bench takes as the start of the hold. That is T plus the
+unloading spread of 17.8 µs that the latency includes, less 3.7 and 4.4 µs.
+No hold below T + S + M lost a frame, among them the one-mode holds of 600
+and 700 µs and the mix holds of 300, 360, 600 and 700 µs, which stopped their
+decoder for up to 470.1 µs. Holds of 900 and 1,000 µs in the worst case
+stopped the decoder for 785.5 and 828.8 µs, and the demappers first waited
+about 640 µs (A) and 679 µs (B) after the stop began, far beyond S + M,
+because the slices did not start frames in step as the bound assumes. The
+frames lost then were counted and flagged. Holding ``ts_ready`` low for 67
+and 200 µs stopped no parser and no decoder in either variant and lost
+nothing, while the merger wrote records and read none.
 
 Release delay
 ~~~~~~~~~~~~~
