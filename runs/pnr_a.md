@@ -517,9 +517,7 @@ The netlist of the RTL of commit 0e141bc (the decoders' pick copies with their o
 
 Seed 1 meets every clock: `check_crossings.py` passes with no failure (every clock at its target, 111,369 register inputs without a hold failure, worst slack 0.215 ns, every listed crossing within its bound) and `io_budget.py` passes. Its worst `core_clk` path (9.85 ns) is the register file's read-back of the group settings, whose select runs 6.59 ns to the MAC region. Seed 3 misses `core_clk` by 0.14 ns, on the merger's group start logic from the core's boundary register of the slice enables (8.48 ns of routing). The other two fail on the core's boundary register of `hr_restart` into the merger's read logic (seeds 2 and 4, 4.3 and 6.2 ns to the merger at the left edge, 11.58 and 13.23 ns in all) and, on seed 4, a demapper's `shift_in` into the enable of its decoder-side output word, 14.95 ns of routing across the die. Hold, crossings and I/O budgets pass on every seed.
 
-![placement of run 45 seed 1, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the placement of run 45 seed 1: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows.
+The placement picture of this run was replaced by that of run 51.
 
 Seed 1 became the committed reference seed (`REFERENCE_SEED` in the Makefile), so `make pnr` takes its run as the reference and locks every other run to its shell.
 
@@ -600,6 +598,38 @@ Every figure and iteration count equals run 49, and the placement picture of see
     seed 2  $glbnet$core_clk       98.27 MHz  target  100.00 MHz  MISSED
     seed 3  $glbnet$core_clk       99.46 MHz  target  100.00 MHz  MISSED
     seed 4  $glbnet$core_clk      103.16 MHz  target  100.00 MHz  met
+
+## Run 51: sixteen frame slots, the serial pool and the first path cuts
+
+`make -j2 -k pnr` on commit 4704eae: the decoders with sixteen frame slots and the serial iteration pool (K = 2,408), the deinterleaver's message decode stage, the demapper's frame-mode decode registered ahead, the first parser cuts (header checks with byte 8) and a registered copy of the decoder reset for each parser (`runs/slice_paths.md`, `runs/parser_paths.md`, `runs/ldpc_decoder_32.md`). The committed seeds were those of the Makefile before the run (A 1, B 4). Seed 1 of A placed the shell as the reference, and seeds 2 to 4 of A and 1 to 4 of B were locked to it, without `--timing-allow-fail`, beside other work on the machine (load 11 to 60). The whole target took 1 h 44 min, the reference 52 min of it. Packed, variant A has 57,011 logic cells, 49,892 flip-flops, 521 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks (68.1% of the logic cells).
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` | Router2 (s) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,128 | **103.35** | **105.06** | **146.93** | 168.32 | 113.95 | 154.23 | 203.54 | 2,210 |
+| 2 | 1,026 | 99.28 | 105.90 | 137.97 | 180.15 | 114.98 | 155.30 | 170.56 | 1,990 |
+| 3 | 603 | **101.73** | **107.65** | **138.66** | 179.37 | 114.74 | 147.08 | 186.85 | 1,385 |
+| 4 | 752 | **103.56** | **109.82** | **153.78** | 160.64 | 114.98 | 144.07 | 208.20 | 1,772 |
+| Median | | 102.54 | 106.78 | 142.79 | 173.85 | 114.86 | | 195.19 | |
+
+    median core_clk           102.54 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            106.78 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: build/pnr/a meets every target on seeds 1, 3, 4 of 4
+
+Seeds 1, 3 and 4 meet every clock and pack. Seed 2 misses `core_clk` by 0.07 ns and ended on nextpnr's timing error. Hold passes on all four (113,843 register inputs, worst slack 0.215 ns), `flow/check_crossings.py` passes on the seeds that meet, `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 26,854 shell cells placed alike. Against the release (run 50), the median of `dec_clk` rose from 91.77 to 106.78 MHz, because the pool's stop limit and the decoder reset into the parsers are gone, and that of `core_clk` from 100.74 to 102.54 MHz, still short of the 105 MHz of readiness. The median of `hram_clk` fell from 126.35 to 114.86 MHz and that of `eth_clk` rose from 137.59 to 142.79 MHz. `hram_clk` is now limited by the HyperRAM controller's training state into itself (seed 1, -0.276 ns at 117.6 MHz), and the shell's placement changed with the new reference, so its margin is below that of the release, against the readiness rule.
+
+At 105 MHz (`flow/endpoint_slack.py --period 9.524`) only 2 to 7 register inputs of each seed fail, all of them in the merger and the register file:
+
+    seed 1  -0.152 ns    1  u_core.u_merger.input_slice -> u_core.u_merger.operand_full
+    seed 2  -0.549 ns    3  u_core.restart -> u_core.ev_retry_read
+    seed 2  -0.134 ns    1  u_core.u_merger.u_prefetch.memory -> u_core.u_merger.u_out_reader.skid_data
+    seed 3  -0.306 ns    2  u_core.restart -> u_core.ev_retry_read
+    seed 4  -0.132 ns    1  u_shell.u_regs.fetch_decoded -> u_shell.u_regs.named_held
+
+The core's boundary register of the HyperRAM restart fans out into the merger, the merger's prefetch LUT RAM feeds its output skid, and the register file's read-back ends in its held value. The merger's registered membership and drop hold-off and the statistics' entry sums were not yet in this netlist (run 52).
+
+![placement of run 51 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the reference run: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Each decoder's 47 block RAMs take rows 22 and 46 across its half of the die.
 
 ## Cause
 

@@ -172,6 +172,26 @@ The release run of `runs/pnr_a.md` (run 50, commit eeff42d) placed and routed se
 
 Every figure and iteration count equals run 14, and the placement picture of the committed seed 4 is the same file as run 14's. Seeds 3 and 4 meet every clock, pass `flow/check_crossings.py` (112,534 register inputs, worst hold slack 0.215 ns) and pack. Seeds 1 and 2 ended with nextpnr's timing error and no bitstream. `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A on all four seeds. The report ended with `report: build/pnr/b meets every target on seeds 3, 4 of 4`. Because these runs reproduce run 14 exactly, they do not remove the fact that seed 4 was made the committed seed after run 14 was seen.
 
-![placement of variant B, run 14 seed 4, coloured by unit](pnr_b_placement.png)
+The placement picture of run 14 was replaced by that of run 16.
+
+## Run 16: sixteen frame slots, the serial pool and the first path cuts
+
+The run 51 of `runs/pnr_a.md` (commit 4704eae) placed and routed seeds 1 to 4 of variant B with the shell locked to A's seed 1 of that run, without `--timing-allow-fail`. The committed seed 4 was set in the Makefile before the run. Packed, variant B has 58,358 logic cells, 50,404 flip-flops, 521 LUT RAMs, 200 EBRs, 6 multipliers, 3 PLLs and 15 global clocks (69.8%).
+
+| Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` | Router2 (s) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,123 | **100.00** | **109.21** | **161.47** | 158.86 | 114.23 | 142.80 | 169.18 | 2,234 |
+| 2 | 1,047 | 99.61 | 109.73 | 147.17 | 170.07 | 114.10 | 148.96 | 164.02 | 2,109 |
+| 3 | 1,086 | **101.60** | **113.86** | **147.71** | 165.04 | 112.30 | 147.36 | 190.91 | 2,447 |
+| 4 | 707 | **100.51** | **107.23** | **162.18** | 171.17 | 111.43 | 149.63 | 190.91 | 1,628 |
+| Median | | 100.26 | 109.47 | 154.59 | 167.56 | 113.20 | | 180.04 | |
+
+    median core_clk           100.26 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            109.47 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: build/pnr/b meets every target on seeds 1, 3, 4 of 4
+
+Seeds 1, 3 and 4 meet every clock, the committed seed 4 among them, and seed 2 misses `core_clk` by 0.04 ns. Hold passes on all four (115,008 register inputs, worst slack 0.215 ns), `flow/check_crossings.py` passes on the seeds that meet, `flow/io_budget.py` passes on all four, and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A. At 105 MHz 4 to 16 register inputs fail per seed, in the merger (the core's boundary register of the slice groups into the ring keys and the group-gap event, the decision into the slice enables, the prefetch LUT RAM into the output skid) and in the statistics' read-back into the held value (`u_stats.member[0]` and `record_lost_q` into `held[0]`, -0.515 and -0.425 ns). The median of `hram_clk` fell from 127.02 to 113.20 MHz with the new shell placement, as in variant A.
+
+![placement of variant B, run 16 seed 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
