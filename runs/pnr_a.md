@@ -601,7 +601,7 @@ Every figure and iteration count equals run 49, and the placement picture of see
 
 ## Run 51: sixteen frame slots, the serial pool and the first path cuts
 
-`make -j2 -k pnr` on commit 4704eae: the decoders with sixteen frame slots and the serial iteration pool (K = 2,408), the deinterleaver's message decode stage, the demapper's frame-mode decode registered ahead, the first parser cuts (header checks with byte 8) and a registered copy of the decoder reset for each parser (`runs/slice_paths.md`, `runs/parser_paths.md`, `runs/ldpc_decoder_32.md`). The committed seeds were those of the Makefile before the run (A 1, B 4). Seed 1 of A placed the shell as the reference, and seeds 2 to 4 of A and 1 to 4 of B were locked to it, without `--timing-allow-fail`, beside other work on the machine (load 11 to 60). The whole target took 1 h 44 min, the reference 52 min of it. Packed, variant A has 57,011 logic cells, 49,892 flip-flops, 521 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks (68.1% of the logic cells).
+`make -j2 -k pnr` on commit 4704eae: the decoders with sixteen frame slots and the serial iteration pool (K = 2,408), the deinterleaver's message decode stage, the demapper's frame-mode decode registered ahead, the first parser cuts (header checks with byte 8) and a registered copy of the decoder reset for each parser (`runs/slice_paths.md`, `runs/parser_paths.md`, `runs/ldpc_decoder_32.md`). The committed seeds were those of the Makefile before the run (A 1, B 4). Seed 1 of A placed the shell as the reference, and seeds 2 to 4 of A and 1 to 4 of B were locked to it, without `--timing-allow-fail`, beside other work on the machine (load 11 to 60). The whole target took 1 h 44 min, the reference about 47 min of it. Packed, variant A has 57,011 logic cells, 49,892 flip-flops, 521 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks (68.1% of the logic cells).
 
 | Seed | Iterations | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | Worst link | `ts_clk` | Router2 (s) |
 |---|---|---|---|---|---|---|---|---|---|
