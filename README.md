@@ -54,29 +54,48 @@ inputs changes (`flow/stage.py`).
 
 ## Status
 
-This is release 1.1 of both variants, the release that closes timing at
-full size. It adds the 32-lane LDPC decoder, the iteration pool and the
-per-group statistics to release 1.0, and its figures come from `make
-release` on commit eeff42d (RTL of commit 0e141bc). Every figure below
-names the run or command it comes from; the run records are in `runs/`.
+The last release is 1.1 of both variants, cut from `make release` on commit
+eeff42d (RTL of commit 0e141bc). Its figures are kept in the rows below
+that name it. Since then the RTL has changed in three ways, and release 1.2
+has not been cut:
 
-The decoders have 32 lanes and read each layer in two passes of 32 check
-rows, bit-exact with the model at the new iteration limits
-(`runs/ldpc_decoder_32.md`, `doc/units/ldpc_decoder.rst`). Each decoder
-keeps a per-slice iteration pool, which lets a frame run up to two
-iterations beyond its guarantee on credit that its own slice's earlier
-frames left (`doc/units/ldpc_decoder.rst`, Iteration pool). The register
-file has per-group packet-error counts by cause and arrival deviation peaks
-with snapshot and clear (`doc/interface.rst`, Group statistics). At full
-size, with timing-driven rip-up in the router, variant A meets every clock
-on its committed seed 1 and on seed 4 (run 49 of `runs/pnr_a.md`), and
-variant B, with its shell locked to A's, on seeds 3 and 4 (run 14 of
-`runs/pnr_b.md`), every shell cell placed alike, also without
-`--timing-allow-fail`. `make release` on a clean clone of commit eeff42d
-passed and repeated these figures (runs 50 and 15). B's committed seed 4 was
-chosen from run 14 (known issue 1).
+* The LDPC decoders hold sixteen frame slots, and their per-slice iteration
+  pool has a cap of K = 2,408 cycles with serial arithmetic
+  (`doc/units/ldpc_decoder.rst`, Iteration pool). K was chosen from the
+  paired frame-error sweep as the smallest cap that brings every allowed
+  mode within 0.1 dB of the 64-lane figure, and sixteen slots hold its
+  backlog when one frame of every slice fails at once on full credit
+  (`runs/ldpc_fer.md`, Loss against the cap; `doc/specification.rst`,
+  Blocking between slices).
+* Logic depth was cut at the recorded causes of the seeds that missed: the
+  deinterleaver's message decode, the demapper's frame mode, the parser's
+  header checks, the merger's membership and drop hold-off, the statistics'
+  entry sums and a copy of the decoder reset per parser
+  (`runs/slice_paths.md`, `runs/parser_paths.md`,
+  `runs/stats_merger_paths.md`).
+* Every stall case follows the new arithmetic, and each variant has a
+  worst-case parser hold (`doc/verification.rst`).
 
-The RTL of this state is that of commit 0e141bc. `make release` ran on a clean clone of commit eeff42d, which has that RTL, with an empty build folder, and ended with exit status 0 after 2 hours 29 minutes. It synthesized both variants, placed and routed four seeds of each without `--timing-allow-fail` (runs 50 and 15), and at a lower priority beside them ran `ci` (39 benches, lint, synthesis, packing, the boundary and copy checks and the 10 planted faults, all caught), every bench of the full set under line coverage, the netlist tests, the full-length runs and `make model`. The figures of the table below come from that run unless a row names another. The commits after eeff42d change the flow (each core synthesized beside the shell and joined after it, whose netlists equal the release's apart from source paths, the core stand-in of the shell-only build, the out-of-context boxes and the clock list that `flow/report.py` checks in every routed report), the register benches and the documents, not the RTL. `.ci/run` runs the benches at -O2 with their top-level cases side by side and the planted faults six at a time (`runs/ci_time.md`). On clean clones with an empty HOME on an otherwise idle machine it passed in 12 minutes 7 seconds on commit 3e06b2c, with all 10 planted faults caught, and in 9 minutes 59 seconds and 10 minutes 41 seconds on commits 103f6ab and 2dc9db0; the top-level bench of variant B ends last. This file does not give the CI time of its own commit, whose CI ran after it was written.
+On the RTL of commit 4704eae (the decoder and the first cuts), `make pnr`
+meets every clock on seeds 1, 3 and 4 of both variants without
+`--timing-allow-fail`, the committed seeds among them, with every shell cell
+placed alike, hold and the crossings passing and the I/O budgets met (run 51
+of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`). The medians of `dec_clk`
+(106.78 and 109.47 MHz) meet the readiness of 94.5 MHz, but those of
+`core_clk` (102.54 and 100.26 MHz) fall short of 105 MHz, and `hram_clk`
+fell below the release's margin (known issue 1). The figures of this
+section and of the rows that name no other run come from those runs and
+from the benches on the commits they name. Every figure names the run or
+command it comes from; the run records are in `runs/`.
+
+`.ci/run` runs the benches at -O2 with their top-level cases side by side
+and the planted faults six at a time (`runs/ci_time.md`). On clean clones
+with an empty HOME on an otherwise idle machine it passed in 12 minutes
+7 seconds on commit 3e06b2c and in 9 minutes 59 seconds and 10 minutes
+41 seconds on commits 103f6ab and 2dc9db0, and on a clean clone of commit
+2864739, beside eight full-size runs, in 15 minutes 44 seconds with all 10
+planted faults caught. This file does not give the CI time of its own
+commit, whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
