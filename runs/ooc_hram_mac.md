@@ -127,3 +127,7 @@ eth_mac_spec: FAIL loader drops on consecutive cycles: 20 loader drops counted f
 ## Not checked
 
 The full design has not been placed and routed since these changes, so the run 19 figures stand until it is; `make synth-a` passed on them (LUT4 46,193 and TRELLIS_FF 53,422, against 46,620 and 52,782 in the CI run of commit db67dcf named in the README; the boundary check passed on 499 nets, and the netlist holds all 28 `eth_copy` flip-flops, 22 in the transmitter and 6 in the receiver). Hold is not reported out of context. Only the default seed was run. Nets with large fan-out remain: the configuration crossing's enables reach 420 flip-flops from one LUT on each side, two bits of the transmitter's job slot reach 266 and 143 inputs through the stream select of the job fields, and the prepare state 181.
+
+## Training sequencer, not kept
+
+In runs 51 and 16 (`runs/pnr_a.md`, `runs/pnr_b.md`) `hram_clk` fell to medians of 114.86 and 113.20 MHz, against 126.35 and 127.02 in the release, on the controller's retry wait after a failed training (`wait_count`, 17 inputs sharing one clock enable, 6 LUTs through its zero compare, the retrain request and the failed-state decode) and, on variant B, the window check. A change set every next-state condition of the training sequencer from its compare one cycle ahead and judged both windows before choosing. Every cycle at the ports stayed the same (the training monitor's log was identical before and after, 23 trainings and 285 tracking rounds), and the controller benches, the quick set and `top_a_hram_early` passed. In the shell-only build without boxes `hram_clk` stayed where it was (148.50 and 156.84 MHz before, 150.40 and 156.74 after, against 133.33), now limited by the serial unit's window write bus, and `core_clk` missed on seed 1 at 131.18 MHz on logic that the change did not touch. With no measurable gain the change was not merged. The reference run of run 52 then reached 132.14 MHz on `hram_clk` without it, so the fall of runs 51 and 16 came with that placement.

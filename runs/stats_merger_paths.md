@@ -166,3 +166,7 @@ paths of run 12 are cut at their cause but not timed again. Out of context the
 merger's inputs are ports, and the core's boundary register is not there. The shell
 was placed without its regions, which cannot hold the register file with the
 statistics. Hold is not reported out of context.
+
+## Restart copies and the prefetch register, not kept
+
+The full-size runs 51 and 16 (`runs/pnr_a.md`, `runs/pnr_b.md`) still fail a few `core_clk` inputs at 105 MHz in the merger: the core's boundary register of the HyperRAM restart into the prefetch queues' state (-0.549 ns on A seed 2), the prefetch LUT RAM into the out reader's skid, and the arrived slice's ring count into the admission operand. A change gave the merger four registered copies of the restart (one each for the command and write side, the read tracking, the slice pointers and the admission control, 43, 18, 318 and 11 inputs against 351 on the one register), read the prefetch RAM through the block RAM's output register with a skid one word deeper, and registered the ring count ahead of its compare. Every merger and register bench and the quick set passed on it. Out of context merger A then reached 128.06 and 135.19 MHz on seeds 1 and 2, against 141.66 and 148.48 on the same box (2,2 to 54,22) before, on the read-word count into a slice's buffer state (5 LUTs, 6.51 ns of routing), and merger B 139.33 and 137.93 against 145.50 and 137.32. Because merger A lost its out-of-context margin, the change was not merged. Its full-size effect was not measured.
