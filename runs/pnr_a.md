@@ -631,6 +631,12 @@ The core's boundary register of the HyperRAM restart fans out into the merger, t
 
 The picture is drawn by `flow/placement_png.py --units` from the reference run: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Each decoder's 47 block RAMs take rows 22 and 46 across its half of the die.
 
+## Run 52: the merger's and the statistics' cuts
+
+`make -j2 -k pnr` on a clean clone of commit 26f51a2, which adds to run 51 the merger's registered membership and drop hold-off, the statistics' per-group entry sums and strobes, and the later parser and slice cuts (`runs/stats_merger_paths.md`, `runs/parser_paths.md`, `runs/slice_paths.md`). The committed seeds were unchanged. The reference seed 1 packed to 56,990 logic cells, 49,967 flip-flops and 200 EBRs. Router2 needed 2,364 iterations and 5,303 s to reach no overuse: the overused wires fell to 75 by iteration 561 and then swung between 34 and 403 for 1,800 iterations, while run 51's reference converged after 1,128. It met every clock: `core_clk` 100.38 MHz, `dec_clk` 108.03, `eth_clk` 153.52, RXC 187.23, `hram_clk` 132.14, worst link 158.10, `ts_clk` 175.84.
+
+The seven locked runs started after it, beside other work, and had reached only 300 to 390 router2 iterations 15 minutes later. Their figures are not in this record.
+
 ## Cause
 
 With the 64-lane decoders the design outgrew the routing of this device with these tools (runs 19 to 38): the overuse sat in the decoders under the block RAM row of their APP words and in the top band, and the netlists at 79% and more of the logic cells stalled in router2. The 32-lane decoders cut a third of the decoders' cells and routed input pins, and every netlist since run 39 routes at 67 to 68% of the logic cells.
