@@ -133,8 +133,14 @@ def span(sites):
     return min(xs), min(ys), max(xs), max(ys)
 
 
+def need(count):
+    # flip-flops of one tile share clock and set or reset, so a unit of many
+    # control sets needs more sites than it has cells
+    return max(count["lut"], count["ff"], 8 * count["ff_tiles"])
+
+
 def size(die, unit, variant, count, centre, taken=()):
-    cells = max(count["lut"], count["ff"])
+    cells = need(count)
     hard = span(count["hard"])
     # a unit whose locked sites span more than its share takes the smallest box around them
     found = search(die, cells, hard, count["carry"], centre, taken) or \
@@ -143,7 +149,7 @@ def size(die, unit, variant, count, centre, taken=()):
         raise SystemExit(f"ooc_boxes: no box for {unit} {variant}")
     _, box, sites = found
     return {"unit": unit, "variant": variant, "x0": box[0], "y0": box[1], "x1": box[2], "y1": box[3],
-            "lut": count["lut"], "ff": count["ff"], "sites": sites, "fill": f"{cells / sites:.3f}",
+            "lut": count["lut"], "ff": count["ff"], "ff_tiles": count["ff_tiles"], "sites": sites, "fill": f"{cells / sites:.3f}",
             "hard": ",".join(map(str, hard)) if hard else "-", "carry": count["carry"],
             "centre": f"{centre[0]:g},{centre[1]:g}"}
 
@@ -161,6 +167,11 @@ def main():
     arguments = parser.parse_args()
 
     counts = json.load(open(arguments.counts))
+    for label, units in counts.items():
+        for unit, count in units.items():
+            if "ff_tiles" not in count:
+                raise SystemExit(f"ooc_boxes: {arguments.counts} gives no flip-flop tiles for {unit} of {label}, "
+                                 "count again with flow/ooc.py --count")
     floorplan = load_floorplan(None)
     die = Die(floorplan)
     references = {"a": (arguments.reference_a, arguments.netlist_a), "b": (arguments.reference_b, arguments.netlist_b)}
@@ -186,7 +197,7 @@ def main():
         raise SystemExit("ooc_boxes: no counts of the shell-only build")
     shell = counts["shell"]
     taken = []
-    for unit in sorted(floorplan["SHELL_UNITS"], key=lambda unit: -max(shell[unit]["lut"], shell[unit]["ff"])):
+    for unit in sorted(floorplan["SHELL_UNITS"], key=lambda unit: -need(shell[unit])):
         x0, y0, x1, y1 = floorplan["REGIONS"][unit]
         row = size(die, unit, "a", shell[unit], ((x0 + x1) / 2, (y0 + y1) / 2), taken)
         taken.append((row["x0"], row["y0"], row["x1"], row["y1"]))
@@ -197,7 +208,7 @@ def main():
                      "routed reference runs; do not edit\n")
         runs = [os.path.join(*os.path.normpath(path).split(os.sep)[-3:]) for path in (arguments.reference_a,
                                                                                     arguments.reference_b)]
-        handle.write(f"# reference runs {runs[0]} and {runs[1]}, fill {FILL:.0%} of the LUT or FF sites\n")
+        handle.write(f"# reference runs {runs[0]} and {runs[1]}, fill {FILL:.0%} of the LUT, FF or flip-flop tile need\n")
         handle.write("\t".join(BOX_COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(str(row[column]) for column in BOX_COLUMNS) + "\n")

@@ -8,7 +8,7 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 FLOORPLAN = os.path.join(FLOW, "floorplan.py")
 BOXES = os.path.join(FLOW, "ooc_boxes.tsv")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
-BOX_COLUMNS = ("unit", "variant", "x0", "y0", "x1", "y1", "lut", "ff", "sites", "fill", "hard", "carry", "centre")
+BOX_COLUMNS = ("unit", "variant", "x0", "y0", "x1", "y1", "lut", "ff", "ff_tiles", "sites", "fill", "hard", "carry", "centre")
 
 
 class FloorplanError(Exception):
@@ -124,7 +124,7 @@ def read_boxes(path=BOXES):
                 raise FloorplanError(f"{path}:{number}: {len(fields)} fields, expected {len(BOX_COLUMNS)}")
             row = dict(zip(BOX_COLUMNS, fields))
             try:
-                for key in ("x0", "y0", "x1", "y1", "lut", "ff", "sites", "carry"):
+                for key in ("x0", "y0", "x1", "y1", "lut", "ff", "ff_tiles", "sites", "carry"):
                     row[key] = int(row[key])
                 row["fill"] = float(row["fill"])
                 row["hard"] = None if row["hard"] == "-" else parse_box(row["hard"])

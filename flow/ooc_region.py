@@ -3,8 +3,8 @@
 # the variant OOC_VARIANT, and the block RAMs and multipliers locked to the
 # sites that floorplan.py picks for the whole design listed in OOC_HARD_CELLS.
 # OOC_BOX replaces the unit's rectangle (x0,y0,x1,y1) for the flow tests, and
-# OOC_COUNT names a file for the packed counts and locked sites, written
-# instead of placing, from which flow/ooc_boxes.py sizes the boxes.
+# OOC_COUNT names a file for the packed counts, the tiles that the flip-flops
+# need and the locked sites, written instead of placing, from which flow/ooc_boxes.py sizes the boxes.
 import collections
 import json
 import os
@@ -13,7 +13,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ooc_floorplan import (HARD_TYPES, FloorplanError, boxes, carry_lengths, cell_units, full_design_sites,
                            hard_units, load_floorplan)
-from shell_place_dump import carry_in, parameter
+from ooc_control_sets import SLICE_SETTINGS, TILE_SETTINGS, needs
+from shell_place_dump import carry_in, connections, parameter
 
 scope = os.environ["OOC_SCOPE"]
 variant = os.environ.get("OOC_VARIANT", "a")
@@ -43,10 +44,21 @@ for name, unit in owners.items():
     location = ctx.getBelLocation(sites[name])
     held[unit].append((location.x, location.y, name))
 
+flip_flops = []
+for name, unit in units.items():
+    cell = ctx.cells[name]
+    if cell.type != "TRELLIS_FF":
+        continue
+    nets = connections(cell)
+    flip_flops.append((unit, *(nets[port].name if port in nets else None for port in ("CLK", "CE", "LSR")),
+                       {setting: parameter(cell, setting) for setting in TILE_SETTINGS + SLICE_SETTINGS}))
+control = needs(flip_flops)
+
 if os.environ.get("OOC_COUNT"):
     counts = {}
     for unit in sorted(set(count) | set(held)):
         counts[unit] = {"lut": count[unit]["TRELLIS_COMB"], "ff": count[unit]["TRELLIS_FF"],
+                        "ff_tiles": control.get(unit, {}).get("tiles", 0),
                         "carry": chains.get(unit, 0), "hard": sorted(held[unit])}
     with open(os.environ["OOC_COUNT"], "w") as handle:
         json.dump(counts, handle, indent=1)
@@ -57,12 +69,17 @@ rectangles = boxes(floorplan, scope, variant, os.environ.get("OOC_BOX"))
 overfull = []
 for unit, (x0, y0, x1, y1) in rectangles.items():
     slots = 8 * floorplan["logic_tiles"](x0, y0, x1, y1)
-    used = max(count[unit]["TRELLIS_COMB"], count[unit]["TRELLIS_FF"])
+    cells = max(count[unit]["TRELLIS_COMB"], count[unit]["TRELLIS_FF"])
+    tiles = control.get(unit, {}).get("tiles", 0)
+    used = max(cells, 8 * tiles)
     chain = chains.get(unit, 0)
     print(f"ooc region {unit} {x0} {y0} {x1} {y1}: {count[unit]['TRELLIS_COMB']} LUT, "
-          f"{count[unit]['TRELLIS_FF']} FF, {slots} sites, fill {used / slots:.1%}, longest carry chain {chain} LUT")
-    if used > slots:
-        overfull.append(f"region {unit} has {slots} LUT and FF sites for {used} cells")
+          f"{count[unit]['TRELLIS_FF']} FF, {slots} sites, fill {used / slots:.1%}, longest carry chain {chain} LUT, "
+          f"flip-flops in {tiles} of {slots // 8} tiles")
+    if cells > slots:
+        overfull.append(f"region {unit} has {slots} LUT and FF sites for {cells} cells")
+    if tiles > slots // 8:
+        overfull.append(f"region {unit} has {slots // 8} tiles, and its flip-flops need {tiles} by clock and set or reset")
     if -(-chain // 8) >= x1 - x0 + 1:
         overfull.append(f"region {unit} is {x1 - x0 + 1} tiles wide for a carry chain of {chain} LUT cells and its start")
     outside = [name for x, y, name in held[unit] if not (x0 <= x <= x1 and y0 <= y <= y1)]

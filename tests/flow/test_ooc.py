@@ -13,6 +13,7 @@ CASES = ROOT / "tests" / "cases" / "flow"
 sys.path.insert(0, str(ROOT / "flow"))
 
 import ooc  # noqa: E402
+from ooc_floorplan import read_boxes  # noqa: E402
 
 PREFIX = "u_core.g_slice[0].u_deinterleaver."
 
@@ -48,10 +49,15 @@ def place(small_unit, box=None, hooks=("ooc_region.py", "ooc_check.py"), placer=
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600, env=environment)
 
 
+def slice0_box():
+    row = read_boxes()[("slice0", "a")]
+    return f"ooc region slice0 {row['x0']} {row['y0']} {row['x1']} {row['y1']}:"
+
+
 def test_unit_inside_its_region(small_unit):
     result = place(small_unit)
     assert result.returncode == 0, result.stderr[-3000:]
-    assert "ooc region slice0 21 58 37 85" in result.stdout
+    assert slice0_box() in result.stdout
     assert "1 block RAMs and multipliers locked" in result.stdout
     assert "cells inside their regions" in result.stdout
 
@@ -69,6 +75,13 @@ def test_region_without_room_fails(small_unit):
     result = place(small_unit, box="21,71,21,71")
     assert result.returncode != 0
     assert "region slice0 has 8 LUT and FF sites for 139 cells" in result.stderr
+
+
+def test_region_short_of_flip_flop_tiles_fails(small_unit):
+    # 17 tiles in one row, where the counter's flip-flops need 18 by clock and reset
+    result = place(small_unit, box="21,71,37,71")
+    assert result.returncode != 0
+    assert "region slice0 has 17 tiles, and its flip-flops need 18 by clock and set or reset" in result.stderr
 
 
 def test_cells_off_their_region_fail(small_unit):
@@ -96,6 +109,7 @@ def test_count_mode_writes_counts_and_stops(small_unit, tmp_path):
     assert result.returncode != 0 and "placement not started" in result.stderr
     found = json.loads(counts.read_text())["slice0"]
     assert found["ff"] > 0 and found["carry"] >= 32 and len(found["hard"]) == 1
+    assert found["ff_tiles"] >= -(-found["ff"] // 8)
 
 
 def test_bad_box_fails(small_unit):
@@ -121,7 +135,7 @@ def test_place_with_and_without_regions(small_unit, tmp_path, regions):
                                           {"clk": 100.0}, regions=regions)
     assert error is None, error
     log = (tmp_path / "pnr.out").read_text()
-    assert ("ooc region slice0 21 58 37 85" in log) == regions
+    assert (slice0_box() in log) == regions
     assert ("cells inside their regions" in log) == regions
     rows, misses = ooc.verdicts(name, seed, result)
     assert [row[1] for row in rows] == ["clk"] and rows[0][3] is not None

@@ -7,10 +7,15 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 
 import ooc  # noqa: E402
+from ooc_control_sets import needs  # noqa: E402
 from ooc_floorplan import BOX_COLUMNS, BOXES, FloorplanError, load_floorplan, read_boxes  # noqa: E402
 
 FLOORPLAN = load_floorplan(None)
 FILL = (0.70, 0.76)
+
+
+def need(row):
+    return max(row["lut"], row["ff"], 8 * row["ff_tiles"])
 
 
 def faults(rows):
@@ -26,7 +31,7 @@ def faults(rows):
         sites = 8 * FLOORPLAN["logic_tiles"](x0, y0, x1, y1)
         if sites != row["sites"]:
             found.append(f"{label}: the box has {sites} sites, the row says {row['sites']}")
-        fill = max(row["lut"], row["ff"]) / sites
+        fill = need(row) / sites
         if abs(fill - row["fill"]) > 0.001:
             found.append(f"{label}: fill {fill:.3f}, the row says {row['fill']}")
         # a box that is exactly the span of its locked sites may be emptier
@@ -63,7 +68,7 @@ def test_emptier_box_beyond_its_sites_fails():
     row = read_boxes()[("slice5", "a")]
     assert row["hard"] == (row["x0"], row["y0"], row["x1"], row["y1"])
     sites = 8 * FLOORPLAN["logic_tiles"](row["x0"], row["y0"], row["x1"] + 1, row["y1"])
-    fill = round(max(row["lut"], row["ff"]) / sites, 3)
+    fill = round(need(row) / sites, 3)
     found = faults(changed("slice5", "a", x1=row["x1"] + 1, sites=sites, fill=fill))
     assert found == [f"slice5 a: fill {fill:.1%} is not about 75%"]
 
@@ -83,7 +88,7 @@ def test_overfull_box_fails():
     row = read_boxes()[("slice2", "a")]
     x1 = row["x1"] - 4
     sites = 8 * FLOORPLAN["logic_tiles"](row["x0"], row["y0"], x1, row["y1"])
-    fill = round(max(row["lut"], row["ff"]) / sites, 3)
+    fill = round(need(row) / sites, 3)
     found = faults(changed("slice2", "a", x1=x1, sites=sites, fill=fill))
     assert any("slice2 a: fill" in fault and "not about 75%" in fault for fault in found)
 
@@ -110,6 +115,27 @@ def test_missing_row_and_overlapping_shell_boxes_fail():
     found = faults(rows)
     assert "slice5 b: no box" in found
     assert any("shell boxes link0 and link1 overlap" in fault for fault in found)
+
+
+def test_box_short_of_flip_flop_tiles_fails():
+    # a link box sized by its cell count alone, where its flip-flops need 92% of the tiles
+    row = read_boxes()[("link0", "a")]
+    tiles = FLOORPLAN["logic_tiles"](row["x0"], row["y0"], row["x1"], row["y1"])
+    ff_tiles = round(0.92 * tiles)
+    found = faults(changed("link0", "a", ff_tiles=ff_tiles))
+    assert f"link0 a: fill {8 * ff_tiles / row['sites']:.3f}, the row says {row['fill']}" in found
+    assert f"link0 a: fill {8 * ff_tiles / row['sites']:.1%} is not about 75%" in found
+
+
+def test_flip_flop_tiles_follow_clock_and_reset():
+    # eight resets take a tile each, one clock and reset with four enables takes one
+    settings = {"CLKMUX": "CLK", "LSRMUX": "LSR", "SRMODE": "LSR_OVER_CE", "CEMUX": "CE", "GSR": "DISABLED"}
+    apart = [("unit", "clk", "ce", f"reset{index}", settings) for index in range(8)]
+    shared = [("unit", "clk", f"ce{index // 2}", "reset", settings) for index in range(8)]
+    assert needs(apart)["unit"] == {"ff": 8, "sets": 8, "slices": 8, "tiles": 8}
+    assert needs(shared)["unit"] == {"ff": 8, "sets": 4, "slices": 4, "tiles": 1}
+    odd = [("unit", "clk", f"ce{index}", "reset", settings) for index in range(5)]
+    assert needs(odd)["unit"]["tiles"] == 2
 
 
 def test_unreadable_table_fails(tmp_path):
