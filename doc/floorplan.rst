@@ -149,9 +149,11 @@ variant B seed 4), so that ``make ooc`` needs no routed run.
 A box is sized and placed by these rules, which ``tests/flow/test_ooc_boxes.py``
 checks on every row:
 
-* Its fill, the larger count of packed LUTs or flip-flops over eight times its
-  logic tiles, lies between 70 and 75%. A box that must span the unit's
-  locked sites may be emptier, but then it is exactly their bounding box.
+* Its fill lies between 70 and 75%. The fill is the unit's need over eight
+  times the box's logic tiles, and the need is the largest of its packed
+  LUTs, its packed flip-flops and eight times the tiles that its flip-flops
+  take (below). A box that must span the unit's locked sites may be
+  emptier, but then it is exactly their bounding box.
 * It holds every block RAM and multiplier site of the unit, as locked at full
   size for the same variant.
 * It is at least four tiles wider than the unit's longest carry chain, which
@@ -173,26 +175,34 @@ outside the shell's boxes, because nextpnr's annealing after the heap placer
 moves a cell into an occupied site without testing the region of the cell
 that it displaces.
 
-Note that the fill rule counts cells, not control sets. A slice holds two
-flip-flops only when they share clock, enable and set or reset, and the shell
-units have many of each. In their boxes the link receivers' flip-flops alone
-need 80% of the slices, and the MAC's and the timestamp's 77%
-(``flow/ooc_control_sets.py --boxes a``). The heap placer of nextpnr 0.11.1
-did not legalise the shell-only build in these boxes within an hour
-(``runs/ooc_summary.md``, In boxes of their own), as it had failed before on
-the HyperRAM controller at 62% and a link receiver at 51%.
+nextpnr-ecp5 legalises a logic tile only when all its flip-flops share the
+clock and the set or reset net, with their inversion and mode, and the two
+flip-flops of a slice share the clock enable. The flip-flops of one clock and
+reset therefore take whole tiles, four slices each, and each enable takes
+whole slices (``flow/ooc_control_sets.py``, and ``flow/ooc_region.py`` counts
+the packed flip-flops the same way). A shell unit has many clocks, resets
+and enables for its size, so this need sets its box. A link receiver packs to
+about 257 LUTs and 358 flip-flops, which fill 45 tiles, but its flip-flops
+take 53 to 55 tiles, and its box holds 72 or 77. The MAC's flip-flops take
+492 tiles (3,723 flip-flops would fill 466), and the timestamp's 55 (49). The
+core units, the HyperRAM controller and the register file are set by their
+LUTs. Boxes sized by the cell count alone left the link flip-flops 88 to 92%
+of their tiles, and the shell-only build did not finish its first placement
+iteration in them within an hour (``runs/ooc_summary.md``, In boxes of their
+own).
 
-A slice packs to 2,526 LUTs (2,516 in variant B), which needs 3,368 sites at
-75%, or 421 tiles. Its 16 block RAMs span rows 70 and 82 and its multiplier
-row 58, so the box runs from y 58 to 83 or 85 and is 17 to 19 tiles wide.
-Slice5's sites span 21 columns, and its box is their bounding box at 68% fill.
-A decoder packs to 10,889 LUTs, 1,815 tiles at 75%, and its block RAMs span 48
-columns of rows 22 and 46, so the two boxes are 52 and 55 tiles wide and reach
-y 57 to 60.
+A slice packs to 2,472 LUTs in both variants, which need 3,296 sites at 75%,
+or 412 tiles. Its 16 block RAMs span rows 70 and 82 and its multiplier row 58,
+so the box runs from y 58 to 82 or 83 and is 18 or 19 tiles wide. Slice5's
+sites span 21 columns, and its box is their bounding box at 66.9% fill. A
+decoder packs to 10,952 LUTs, 1,826 tiles at 75%. Its 47 block RAMs span 57
+columns of rows 22 and 46 (x 4 to 60) for decoder0 and 59 (x 62 to 120) for
+decoder1, so the boxes are 59 and 63 tiles wide, reach y 55 and 53, and hold
+every locked site at 74.8 and 74.9% fill.
 
 ``flow/ooc_region.py`` refuses a box with fewer sites than the unit's cells,
-narrower than its longest carry chain, or without one of its locked sites,
-before placement starts. It gives the start of every carry chain a box
-narrowed by the chain's length, because nextpnr keeps only the start of a
-chain inside a region. After placement ``flow/ooc_check.py`` fails the run if
+fewer tiles than its flip-flops take, narrower than its longest carry chain,
+or without one of its locked sites, before placement starts. It gives the
+start of every carry chain a box narrowed by the chain's length, because
+nextpnr keeps only the start of a chain inside a region. After placement ``flow/ooc_check.py`` fails the run if
 any cell lies outside its box or any block RAM or multiplier is off its site.
