@@ -183,12 +183,8 @@ test set as a listed miss and is named here.
    and the slot selection), and slice0 A 132.38 and 131.06 MHz against
    133.33 on the parser's frame check (`parse_rate` through `frame_good`
    into the enable of `up_position`). The shell-only build does not finish
-   placement in its boxes within 3600 s. The likely cause is that at 75%
-   fill the link, MAC and timestamp flip-flops alone need 77 to 81% of
-   their boxes' slices, grouped by clock, enable and reset, and a
-   placement in boxes sized by control sets was not tried. Without boxes
-   it meets every shell clock a
-   third above its rate, the MAC's 167 MHz included, except `core_clk` at
+   placement in its boxes within 3600 s. Without boxes it meets every
+   shell clock a third above its rate, the MAC's 167 MHz included, except `core_clk` at
    116.39 to 126.10 MHz against 133.33, on the statistics' membership into
    a group's drop sum. The RTL was not changed after these runs, because
    that would change the release's netlist. The decoder's first rotation
@@ -199,6 +195,14 @@ test set as a listed miss and is named here.
    on seeds 1 and 2, and with the merger's drop hold-off and membership
    registered, merger A reaches 138.50 and 146.84 MHz
    (`runs/stats_merger_paths.md`).
+   On that RTL, in boxes sized again and for the shell also by the tiles
+   that its flip-flops take, every core unit meets on seeds 1 and 2, the
+   decoders at 125.64 MHz or more, except merger B on seed 1 (131.23 MHz)
+   and slice4 B on seed 2, which the heap placer did not legalise. The
+   shell-only build still does not place, because the legaliser finds no
+   free tile for a flip-flop of a small clock and reset group in the link
+   and MAC boxes (`runs/ooc_summary.md`, Present RTL, boxes by flip-flop
+   tiles).
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,

@@ -258,3 +258,64 @@ The earlier figures (commit 34adf82, the decoder and merger after commit 5d1c1ae
 ## Not checked
 
 Hold is not reported out of context. The decoders, merger B and the shell have no in-region figure, so the paths from the I/O cells into the shell regions are still untimed, and R12 stays open. The core stand-in of the shell-only build places its boundary flip-flops freely, so the shell's paths to the core are not timed at the density of the full design. The demapper's multiplier sits on the multiplier row nearest its slice, outside the slice band (there is none inside), as in the full run, and `floorplan.py` chooses those sites in the order of the cell list, which can differ from nextpnr's order in the full run when two slices are equally near a site. Both decoders were placed with the netlist of variant A only, because their RTL is the same in both variants.
+
+## Present RTL, boxes by flip-flop tiles
+
+The RTL of commit 26f51a2 (the 47-block-RAM decoder and the timing cuts in the slices, parser, merger and group statistics) was timed in new boxes. `make synth-a synth-b`, `flow/ooc.py --count` and `flow/ooc_boxes.py` sized them over the full-size runs of variant A seed 1 and variant B seed 4. Those runs were synthesized from commit 4704eae, whose core RTL is older, so the tile dump was named from netlists of that commit, synthesized apart, and the counts came from the present netlists. Every core box keeps its rule, and the decoders hold their 47 locked sites at 74.8 and 74.9% fill (`doc/floorplan.rst`, Out-of-context boxes).
+
+The shell's boxes were then sized from the tiles that their flip-flops take, because nextpnr-ecp5 legalises a tile only when every flip-flop in it shares clock and set or reset. Boxes sized by count had left the link flip-flops 88 to 92% of their tiles. With the new boxes they take 71 to 75%, the MAC's 74% and the timestamp's 71%.
+
+The core units ran with `python3 flow/ooc.py --work build/ooc --jobs 3 --only decoder0 decoder1 merger slice0 slice1 slice2 slice3 slice4 slice5 --seeds 1 2` on the flow of commit f2def9c, in 20 minutes, and ended with `ooc: 2 clocks or runs missed`. The region hook gained its tile count while they ran, and no core box changed with it. The shell ran apart with `--only shell --seeds 1 2 --jobs 2` on the boxes of commit 2a793bf and ended with `ooc: 2 clocks or runs missed`. These are the runs of `make ooc`, split in two. Figures in MHz after routing:
+
+| Unit | Variant | Clock | Seed 1 | Seed 2 | Target | Result |
+|---|---|---|---|---|---|---|
+| decoder0 | A | `clk` (`dec_clk`) | 131.46 | 125.82 | 120.00 | met |
+| decoder1 | A | `clk` (`dec_clk`) | 129.48 | 125.64 | 120.00 | met |
+| merger | A | `clk` | 139.00 | 154.30 | 133.33 | met |
+| merger | B | `clk` | 131.23 | 145.43 | 133.33 | missed on seed 1 |
+| slice0 | A | `clk`, `dec_clk` | 159.31, 197.12 | 155.35, 193.50 | 133.33, 120.00 | met |
+| slice0 | B | `clk`, `dec_clk` | 155.11, 168.92 | 160.64, 195.69 | 133.33, 120.00 | met |
+| slice1 | A | `clk`, `dec_clk` | 157.06, 195.12 | 159.49, 183.18 | 133.33, 120.00 | met |
+| slice1 | B | `clk`, `dec_clk` | 156.37, 173.94 | 156.57, 179.82 | 133.33, 120.00 | met |
+| slice2 | A | `clk`, `dec_clk` | 149.39, 198.45 | 150.40, 175.16 | 133.33, 120.00 | met |
+| slice2 | B | `clk`, `dec_clk` | 146.09, 171.56 | 148.52, 197.75 | 133.33, 120.00 | met |
+| slice3 | A | `clk`, `dec_clk` | 145.94, 190.69 | 146.28, 197.75 | 133.33, 120.00 | met |
+| slice3 | B | `clk`, `dec_clk` | 147.51, 198.77 | 147.49, 198.45 | 133.33, 120.00 | met |
+| slice4 | A | `clk`, `dec_clk` | 158.60, 195.12 | 154.04, 194.21 | 133.33, 120.00 | met |
+| slice4 | B | `clk`, `dec_clk` | 154.99, 196.97 | no legal placement | 133.33, 120.00 | missed on seed 2 |
+| slice5 | A | `clk`, `dec_clk` | 142.94, 183.62 | 146.80, 188.15 | 133.33, 120.00 | met |
+| slice5 | B | `clk`, `dec_clk` | 147.73, 180.47 | 148.63, 190.04 | 133.33, 120.00 | met |
+| shell | | every clock | ran past 3600 s | no legal placement | | missed |
+
+Merger B misses on seed 1 by 2.10 MHz, from `decide_now` through the admission and `drop_overflow` terms into the carry chain of `pending`, 7.62 ns with 5.68 ns of routing and seven logic steps. Its box is 54 tiles wide and 21 logic rows high over the merger's median tile, and it meets on seed 2. Slice4 B on seed 2 stopped in the heap placer's legaliser at 74.6% fill, with its flip-flops in 284 of 414 tiles, and it routed on seed 1 in the same box. The decoders now meet on both seeds. Their worst path on seed 2 runs from `r_new_magnitude` into `app_write_data_high` (7.95 ns, 5.8 ns of it routing), and the pool's stop limit no longer leads.
+
+```
+merger B  ooc region merger 3 2 56 24: 6789 LUT, 3572 FF, 9072 sites, fill 74.8%, longest carry chain 28 LUT
+merger B  Warning: Max frequency for clock 'clk': 131.23 MHz (FAIL at 133.33 MHz)
+slice4 B  ooc region slice4 105 58 122 83: 2472 LUT, 2159 FF, 3312 sites, fill 74.6%, longest carry chain 26 LUT, flip-flops in 284 of 414 tiles
+slice4 B  ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+shell     ooc region link4 115 24 122 32: 256 LUT, 358 FF, 576 sites, fill 75.0%, longest carry chain 12 LUT, flip-flops in 54 of 72 tiles
+shell     ooc region mac 82 4 120 22: 2414 LUT, 3723 FF, 5304 sites, fill 74.2%, longest carry chain 36 LUT, flip-flops in 492 of 663 tiles
+```
+
+On seed 2 the heap placer's first iteration legalised in 11.6 s, where it had not finished within an hour in the earlier boxes, and the run stopped with the error above 12 minutes after it started. Seed 1 did not finish that first iteration within the 3600 s limit. To find which boxes fail, seed 2 was placed again by hand with only some shell boxes applied and the other units left free. The register file's box alone placed. The link and timestamp boxes together, the link boxes alone, and the MAC and HyperRAM boxes together stayed in the legaliser of a later iteration and were stopped after 7 to 15 minutes. With `--placer-heap-cell-placement-timeout 300000` they named the cell that found no site:
+
+```
+ERROR: Unable to find legal placement for cell 'u_shell.g_link[4].u_link.u_xrst_seen.q_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts
+ERROR: Unable to find legal placement for cell 'u_shell.u_mac.config_core_TRELLIS_FF_Q_59' of type 'TRELLIS_FF' after 10001 attempts
+```
+
+The link flip-flop is alone in its clock and reset group. Link4 has eleven such groups, six of them of one to four flip-flops, and the MAC has 37, nine of one flip-flop. The spreading step puts a few flip-flops of some group in nearly every tile of a box, and the legaliser rips up one cell at a time. A flip-flop whose group has no tile of its own left then finds no compatible site, however much room the box has by count. Sizing by tiles is therefore necessary but not enough at about 75%. Each small group also needs a tile kept free of the others, which the heap placer does not do. Boxes with more spare tiles, or the small reset groups merged in the RTL, were not tried.
+
+Against the release RTL in boxes (section In boxes of their own), worst of seeds 1 and 2:
+
+| Unit | Release RTL | Present RTL |
+|---|---|---|
+| slice0 A, `clk` | 131.06 | 155.35 |
+| slices 0 to 5, A and B, `clk` | 131.06 to 145.96 | 142.94 to 160.64 (slice4 B seed 2 not placed) |
+| decoder0, decoder1 | 105.53, 108.81 | 125.82, 125.64 |
+| merger A | 145.35 | 139.00 |
+| merger B | 141.90 | 131.23 |
+| shell | ran past 3600 s | no legal placement |
+
+Not checked: hold is not reported out of context, the decoders ran in variant A only, and no seed beyond 2 was tried. The hand-placed runs of subsets used a copy of the region hook outside the repository, stopped before routing and ran on seed 2 only. Whether the tile rule holds in the full design was checked on the shell of the reference run of variant A seed 1, where none of the 3,012 tiles with shell flip-flops mixes two clock and reset pairs.
