@@ -298,7 +298,7 @@ shell     ooc region link4 115 24 122 32: 256 LUT, 358 FF, 576 sites, fill 75.0%
 shell     ooc region mac 82 4 120 22: 2414 LUT, 3723 FF, 5304 sites, fill 74.2%, longest carry chain 36 LUT, flip-flops in 492 of 663 tiles
 ```
 
-On seed 2 the heap placer's first iteration legalised in 11.6 s, where it had not finished within an hour in the earlier boxes, and the run stopped with the error above 12 minutes after it started. Seed 1 did not finish that first iteration within the 3600 s limit. To find which boxes fail, seed 2 was placed again by hand with only some shell boxes applied and the other units left free. The register file's box alone placed. The link and timestamp boxes together, the link boxes alone, and the MAC and HyperRAM boxes together stayed in the legaliser of a later iteration and were stopped after 7 to 15 minutes. With `--placer-heap-cell-placement-timeout 300000` they named the cell that found no site:
+On seed 2 the heap placer's first iteration legalised in 11.6 s, where it had not finished within an hour in the earlier boxes, and the run stopped with the error above 12 minutes after it started. Seed 1 did not finish that first iteration within the 3600 s limit. To find which boxes fail, seed 2 was placed again by hand with only some shell boxes applied and the other units left free. The register file's box alone placed. The link and timestamp boxes together, the link boxes alone, and the MAC and HyperRAM boxes together stayed in the legaliser of a later iteration and were stopped after 10 to 21 minutes. With `--placer-heap-cell-placement-timeout 300000` they named the cell that found no site:
 
 ```
 ERROR: Unable to find legal placement for cell 'u_shell.g_link[4].u_link.u_xrst_seen.q_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts
