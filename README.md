@@ -120,7 +120,7 @@ commit, whose CI ran after it was written.
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
 | Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
-| Unit timing out of context, each unit in a box of its own | not met on the release RTL (`make ooc` with the flow of commit 21744f4, `runs/ooc_summary.md`, In boxes of their own): every core unit places in its box of `flow/ooc_boxes.tsv` (about 75% fill, over its footprint in the reference run, holding its locked sites), and the six slices of variant B, slices 1 to 5 of A and both mergers meet a third above their clocks on seeds 1 and 2 (merger A 145.35 and 149.30 MHz, B 141.90 and 146.99); slice0 A misses `clk` at 132.38 and 131.06 MHz on the parser's frame check, the decoders reach 105.53 to 112.85 MHz against 120 on the iteration pool's stop limit, and the shell-only build does not place in its boxes (known issue 5); earlier, the six slices met on the core RTL of fe2a789, the merger on commit 584b257 (`runs/ooc_merger.md`) and the decoder before the pool (`runs/ldpc_decoder_32.md`) |
+| Unit timing out of context, each unit in a box of its own | met in part on the RTL of commit 26f51a2 (`make ooc`'s script, seeds 1 and 2, `runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles): every core unit places in its box at about 75% fill over its footprint in the reference run, holding its locked sites; decoders 131.46 and 125.82 MHz (decoder 0) and 129.48 and 125.64 (decoder 1) against 120, merger A 139.00 and 154.30, the slices 142.94 to 160.64 on `clk` and 168.92 or more on `dec_clk`; merger B misses on seed 1 at 131.23 MHz and slice4 B on seed 2 did not legalise, and the shell-only build does not place in its boxes (known issue 5); the release RTL missed on the decoders' pool path (105.53 to 112.85 MHz) |
 | Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
 | Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`) |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants |
@@ -199,35 +199,22 @@ test set as a listed miss and is named here.
    by SOFT_RESET bit 0 also starts the 100 ms PHY wait, and a command at
    the nominal end of the wait is refused until 30 ns after it, exactly
    the documented tolerance.
-5. **Out-of-context targets not met on the release RTL** (review finding
-   R12 in part). Every core unit is timed in a box of its own
-   (`flow/ooc_boxes.tsv`, `doc/floorplan.rst`), and `make ooc` on the
-   release RTL (`runs/ooc_summary.md`, In boxes of their own) places every
-   core unit in its box. The decoders reach 105.53 to 112.85 MHz against
-   120 on the iteration pool's stop limit (`pool_rate` into `pool_stop`
-   and the slot selection), and slice0 A 132.38 and 131.06 MHz against
-   133.33 on the parser's frame check (`parse_rate` through `frame_good`
-   into the enable of `up_position`). The shell-only build does not finish
-   placement in its boxes within 3600 s. Without boxes it meets every
-   shell clock a third above its rate, the MAC's 167 MHz included, except `core_clk` at
-   116.39 to 126.10 MHz against 133.33, on the statistics' membership into
-   a group's drop sum. The RTL was not changed after these runs, because
-   that would change the release's netlist. The decoder's first rotation
-   step takes the APP block RAM's 4.26 ns clock-to-output.
-   After the release, with the statistics' events summed per group on
-   entry and their snapshot and clear strobes decoded into flip-flops, the
-   shell-only build without boxes meets `core_clk` at 134.01 and 134.57 MHz
-   on seeds 1 and 2, and with the merger's drop hold-off and membership
-   registered, merger A reaches 138.50 and 146.84 MHz
-   (`runs/stats_merger_paths.md`).
-   On that RTL, in boxes sized again and for the shell also by the tiles
-   that its flip-flops take, every core unit meets on seeds 1 and 2, the
-   decoders at 125.64 MHz or more, except merger B on seed 1 (131.23 MHz)
-   and slice4 B on seed 2, which the heap placer did not legalise. The
-   shell-only build still does not place, because the legaliser finds no
-   free tile for a flip-flop of a small clock and reset group in the link
-   and MAC boxes (`runs/ooc_summary.md`, Present RTL, boxes by flip-flop
-   tiles).
+5. **Out-of-context targets met in part** (review findings R12 and R22 in
+   part). Every unit is timed in a box of its own (`flow/ooc_boxes.tsv`,
+   `doc/floorplan.rst`, Out-of-context boxes). On the RTL of commit 26f51a2,
+   in boxes sized for the present netlists, every core unit meets a third
+   above its clock on seeds 1 and 2, the decoders at 125.64 to 131.46 MHz
+   against 120, except merger B on seed 1 (131.23 MHz, the decision through
+   the drop-overflow logic into the pending count) and slice4 B on seed 2,
+   which the heap placer did not legalise at 74.6% (`runs/ooc_summary.md`,
+   Present RTL, boxes by flip-flop tiles). The shell-only build does not
+   place in its boxes, even sized by the tiles that its flip-flops take,
+   because the legaliser finds no tile free for a flip-flop of a small
+   clock and reset group in the link and MAC boxes; merging those groups in
+   the RTL was not tried. Without boxes it meets every shell clock a third
+   above its rate, `core_clk` at 134.01 and 134.57 MHz on seeds 1 and 2
+   since the statistics' cut (`runs/stats_merger_paths.md`). The decoder's
+   first rotation step takes the APP block RAM's 4.26 ns clock-to-output.
 6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
    58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
    register file with the statistics holds 22,155 routed input pins (9.1%,
