@@ -86,3 +86,7 @@ Each core is now synthesized beside the shell and joined with it in a stage of i
 
 A run of commit cc50468 (both changes) beside four out-of-context place-and-route runs took 688 s. On this machine `top_b` ends last, within a few seconds of the whole run, so the synthesis chain is not on the critical path and splitting it gains nothing here. The early `eth_mac_spec` build was taken back, because it competes with the two top-level benches for cores and cannot shorten a run that they end. The run after that, with the synthesis split alone, took 727 s, so the three runs differ by no more than the spread between repeated runs of the same kind, and none of the changes is shown to have made CI faster or slower. The synthesis split is kept, because it shortens `make synth` and the place-and-route chain where synthesis is alone. Shortening CI further needs a shorter `top_b`, whose two cases run side by side after its build.
 
+
+## Sixteen frame slots and the stall cases
+
+A clean clone of commit 2864739, with the sixteen-slot decoder, the new pool and stall cases and the path cuts, passed `.ci/run` with an empty HOME in 944 s (15 min 44 s), beside the eight full-size runs of runs 51 and 16 of `runs/pnr_a.md` and `runs/pnr_b.md` and other benches (load average about 20 to 25 on 15 cores). All 10 planted faults were caught, F10 by `top_b` in 522 s. The time on an idle machine was not measured on this RTL.
