@@ -83,7 +83,10 @@ placed alike, hold and the crossings passing and the I/O budgets met (run 51
 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`). The medians of `dec_clk`
 (106.78 and 109.47 MHz) meet the readiness of 94.5 MHz, but those of
 `core_clk` (102.54 and 100.26 MHz) fall short of 105 MHz, and `hram_clk`
-fell below the release's margin (known issue 1). The figures of this
+fell below the release's margin. On the present RTL (commit 26f51a2, runs
+52 and 17) variant A meets every clock on all four seeds, with medians of
+103.93 MHz on `core_clk` and 131.15 on `hram_clk`, while variant B's
+committed seed 4 misses `core_clk` at 98.93 MHz (known issue 1). The figures of this
 section and of the rows that name no other run come from those runs and
 from the benches on the commits they name. Every figure names the run or
 command it comes from; the run records are in `runs/`.
@@ -151,10 +154,13 @@ test set as a listed miss and is named here.
    126.35 and 127.02 MHz in the release to 114.86 and 113.20 with the new
    shell placement, on the HyperRAM training sequencer. Two cuts made for
    these paths were not kept (`runs/stats_merger_paths.md`,
-   `runs/ooc_hram_mac.md`). The netlist with the merger's and the
-   statistics' cuts (commit 26f51a2) routed its reference seed only after
-   2,364 router2 iterations, with `core_clk` at 100.38 MHz, `dec_clk`
-   108.03 and `hram_clk` 132.14 (run 52). Release 1.1's figures stay those
+   `runs/ooc_hram_mac.md`). On the present RTL (commit 26f51a2, runs 52
+   and 17) variant A meets every clock on all four seeds (`core_clk`
+   median 103.93 MHz, `dec_clk` 108.63, `hram_clk` 131.15), but variant B
+   meets on seeds 1 and 2 only, and its committed seed 4 misses `core_clk`
+   at 98.93 MHz (seed 3 at 99.65, median 99.92), so B fails the release
+   rule on this netlist; the paths of B's seeds 3 and 4 were not read. The
+   reference seed needed 2,364 router2 iterations. Release 1.1's figures stay those
    of runs 50 and 15, where B's committed seed 4 was chosen after run 14.
 2. **Floorplan regions not met** (review finding R13). At full size the
    unit rectangles of `flow/floorplan.py` only choose the locked block RAM

@@ -635,7 +635,22 @@ The picture is drawn by `flow/placement_png.py --units` from the reference run: 
 
 `make -j2 -k pnr` on a clean clone of commit 26f51a2, which adds to run 51 the merger's registered membership and drop hold-off, the statistics' per-group entry sums and strobes, and the later parser and slice cuts (`runs/stats_merger_paths.md`, `runs/parser_paths.md`, `runs/slice_paths.md`). The committed seeds were unchanged. The reference seed 1 packed to 56,990 logic cells, 49,967 flip-flops and 200 EBRs. Router2 needed 2,364 iterations and 5,303 s to reach no overuse: the overused wires fell to 75 by iteration 561 and then swung between 34 and 403 for 1,800 iterations, while run 51's reference converged after 1,128. It met every clock: `core_clk` 100.38 MHz, `dec_clk` 108.03, `eth_clk` 153.52, RXC 187.23, `hram_clk` 132.14, worst link 158.10, `ts_clk` 175.84.
 
-The seven locked runs started after it, beside other work, and had reached only 300 to 390 router2 iterations 15 minutes later. Their figures are not in this record.
+The seven locked runs then routed beside the benches (router2 739 to 1,337 iterations). Variant A meets every clock on all four seeds, for the first time, and variant B's committed seed 4 misses.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` |
+|---|---|---|---|
+| 1 | **100.38** | **108.03** | **153.52** |
+| 2 | **103.05** | **105.83** | **146.24** |
+| 3 | **104.81** | **113.56** | **155.21** |
+| 4 | **106.33** | **109.23** | **160.51** |
+| Median | 103.93 | 108.63 | 154.36 |
+
+    median core_clk           103.93 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            108.63 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    median hram_clk           131.15 MHz  target  100.00 MHz
+    report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
+
+The median of `hram_clk` is back above the release's (131.15 against 126.35 MHz), so its fall in run 51 came with that shell placement. The routed checks of these runs were run by `make pnr` and its log ends on variant B's report; they were not read one by one for this record.
 
 ## Cause
 

@@ -195,3 +195,21 @@ Seeds 1, 3 and 4 meet every clock, the committed seed 4 among them, and seed 2 m
 ![placement of variant B, run 16 seed 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 17: the merger's and the statistics' cuts
+
+The run 52 of `runs/pnr_a.md` (commit 26f51a2) placed and routed seeds 1 to 4 of variant B with the shell locked to A's seed 1 of that run, without `--timing-allow-fail`.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` |
+|---|---|---|---|
+| 1 | **100.19** | **109.40** | **169.00** |
+| 2 | **103.03** | **110.14** | **155.09** |
+| 3 | 99.65 | 112.01 | 144.57 |
+| 4 | 98.93 | 109.76 | 127.89 |
+| Median | 99.92 | 109.95 | 149.83 |
+
+    median core_clk            99.92 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    report: committed seed 4 misses its targets in build/pnr/b
+
+Seeds 1 and 2 meet every clock. The committed seed 4, set before the run, misses `core_clk` at 98.93 MHz, and seed 3 at 99.65, so variant B fails the release rule on this netlist. The limiting paths of seeds 3 and 4 were not read before this record was written. The median of `hram_clk` is 128.25 MHz.
+
