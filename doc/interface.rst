@@ -69,10 +69,10 @@ spi_mosi      in     AB24  4     LVCMOS33      core_clk (sampled)  SPI data in
 spi_miso      out    AA24  4     LVCMOS33      spi_sck falling     SPI data out
 irq_n         out    AB25  4     LVCMOS33      core_clk            interrupt to the host, active low
 reset_n       in     AA25  4     LVCMOS33      none                board reset, active low, asynchronous
-led[0]        out    AE25  4     LVCMOS33      core_clk            status: ts running, PLLs locked, link aligned, HyperRAM ready
-led[1]        out    AD25  4     LVCMOS33      core_clk            status: ts running, PLLs locked, link aligned, HyperRAM ready
-led[2]        out    AF25  4     LVCMOS33      core_clk            status: ts running, PLLs locked, link aligned, HyperRAM ready
-led[3]        out    AE26  4     LVCMOS33      core_clk            status: ts running, PLLs locked, link aligned, HyperRAM ready
+led[0]        out    AE25  4     LVCMOS33      core_clk            timestamp counter running
+led[1]        out    AD25  4     LVCMOS33      core_clk            PLLs A, B and C locked
+led[2]        out    AF25  4     LVCMOS33      core_clk            at least one link aligned
+led[3]        out    AE26  4     LVCMOS33      core_clk            HyperRAM ready
 ============  =====  ====  ====  ============  ==================  =============================================================
 
 The differential ports are given by their true pin. The complement pin of
@@ -220,6 +220,8 @@ outputs then pass a gate on the static ``variant`` input that forces the missing
 Register fields
 ~~~~~~~~~~~~~~~
 
+Bits that a register's description does not name read 0 and ignore writes.
+
 ID
   0xC2A00001 in variant A, 0xC2B00001 in variant B.
 
@@ -276,7 +278,8 @@ TIME_BASE_LO, TIME_BASE_HI
 
 TS_COMMAND
   Bits 3:0: 8 sends TS_RESET, 9 TS_START, 10 TS_STOP. Any other value, and any write
-  while STATUS bit 17 (timestamp command busy) is 1, is refused. Reads return 0.
+  while STATUS bit 17 (timestamp command busy) is 1, is refused. Bits 31:4 are ignored.
+  Reads return 0.
 
 GROUP_DELAY
   Bits 21:0 are the release delay D in ISCR units (16 periods of 27 MHz). The reset
@@ -402,7 +405,7 @@ sets IRQ_STATUS bit 0. The top level connects ``ev_refused`` to ``events[130]``
 
 * GROUP_DELAY outside 177,188 to 236,250, for a group that the variant has,
 * SLICE_CONFIG with a group value of 3, in variant B,
-* TS_COMMAND with a value other than 8, 9 or 10, or while the command is busy,
+* TS_COMMAND with bits 3:0 other than 8, 9 or 10, or while the command is busy,
 * MDIO_COMMAND while a frame runs, while PHY_CONTROL bit 0 is 1 or during the PHY wait,
 * HRAM_TRAIN_PERIOD below 20 or above 1,000,000.
 

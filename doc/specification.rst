@@ -135,7 +135,7 @@ SYNC     Messages are framed as in VERIFY and delivered. A stop bit of 1 is
 Nothing is delivered or counted in HUNT or VERIFY, except that the eighth
 good message, which ends VERIFY, is delivered. In SYNC a message whose
 address or command does not fit is dropped and counted as an address or
-command error, not as a framing error. A new state applies from the bit
+command error, and also as a framing error when its stop bit is 1. A new state applies from the bit
 after the stop bit that caused it. A receiver leaves reset in HUNT. Line
 bits received before its capture side leaves reset, or in the first 6 bit
 times after a stopped link clock returns, are never tested.
@@ -456,6 +456,20 @@ dropped without a packet CRC count. A reset of ``dec_clk`` alone is a loss of
 the same kind: frames in the decoder and in the parser's store are lost, and
 the first record after the reset carries the gap flag.
 
+The end of every outage flushes the parser in stream order, between the last
+frame read out before the outage and the first frame read out after it. The
+deinterleaver pulses ``outage_end`` in the order of its cells, and the first
+frame read out after the pulse carries a relock bit. The bit follows the
+frame exactly as the mark does, through the demapper, the queue beside the
+decoder and the parser's store, and a frame that the demapper drops or the
+decoder discards passes it on to the next frame of its slice. When the parser
+takes the frame, it drops the partial packet and the packet waiting for its
+CRC-8 and flags the next record with the relock bit (see Packet record). A
+LOCK with locked = 1 outside an outage does not flush. A reset of
+``dec_clk`` alone drops the relock bits of the frames that it drops, in the
+demapper, the decoder and the parser's store, and the next record then
+carries the gap flag only.
+
 Shell and core boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -624,13 +638,30 @@ Each clock domain has its own active-low reset, asserted asynchronously
 and released synchronously in its own clock. A domain's reset is asserted
 by the ``reset_n`` pin, by its PLL out of lock, and by its bit of the
 SOFT_RESET register. No port accepts a transfer while the logic behind it
-is in reset, and every ready output is low during reset.
+is in reset, and every ready output is low during reset. For the reset of
+another domain behind a crossing this holds from the second edge of the
+port's clock after that reset asserts.
 
-A crossing is reset as a unit (``crossing_reset``). When either side's
-domain enters reset, both sides of the crossing are reset at once, and each
-side leaves reset in its own clock only after both domain resets have
-ended. A stale toggle or pointer can therefore never make a phantom
-transfer. The transfer in flight is dropped and counted.
+Within one clock domain, every asynchronous clear comes from that domain's
+own reset. Another domain's reset is caught by a ``reset_sync`` in the
+receiving clock and passes one more flip-flop there, so it clears the
+registers of that clock at its second edge after the reset asserts (the
+third if the catching flip-flop resolves late) and never at a time set by
+another clock. A register can then take data from any register of its own
+clock without seeing a clear in its setup window. The second edge is also the
+first at which a two-stage synchronizer shows the other side's reset values,
+so a cleared side never acts on them.
+
+A crossing is reset as a unit (``crossing_reset``). Each side is cleared at
+once by its own domain's reset and, as above, by the other's. A side leaves
+reset two cycles of its clock after its own reset ends, once it has seen the
+far side in reset, and four cycles after the other domain's reset ends. Both
+sides are therefore in reset together, and neither leaves reset before both
+domain resets have ended. A stale toggle or pointer can never make a phantom
+transfer. Because a side runs on for two cycles after the other domain's
+reset asserts, its ports can take a transfer in those cycles. Such a
+transfer is dropped with the crossing, as is the transfer in flight, and
+counted where the transfer in flight is counted.
 
 =================  ========================================================================
 Reset alone        Effect

@@ -15,6 +15,7 @@ module ooc_slice
   input  link_msg_t                msg,
   input  logic                     link_sync,
   input  logic                     frame_mark,
+  input  logic                     frame_relock,
   output logic                     locked,
   output logic                     ev_block_ok,
   output logic                     ev_block_bad_mode,
@@ -27,14 +28,14 @@ module ooc_slice
   output logic                     word_last,
   output logic                     word_abort,
   output logic                     word_mark,
+  output logic                     word_relock,
   output logic [3:0]               word_constellation,
   output logic [3:0]               word_rate,
   output logic                     ev_demap_drop,
 
   input  logic                     link_valid,
-  input  logic [71:0]              link_data,
+  input  logic [72:0]              link_data,
   output logic                     link_ready,
-  input  logic                     flush,
   output logic                     rec_valid,
   input  logic                     rec_ready,
   output logic [31:0]              rec_word,
@@ -45,42 +46,42 @@ module ooc_slice
   output logic                     ev_parser_drop
 );
   // deinterleaver and demapper
-  logic        cell_valid, frame_start, frame_abort;
+  logic        cell_valid, frame_start, frame_abort, outage_end;
   logic [31:0] cell_data;
   logic [3:0]  constellation, rate;
 
   deinterleaver #(.VARIANT(VARIANT), .SLICE(SLICE)) u_deinterleaver (
     .clk, .rst_n, .msg_valid, .msg, .link_sync,
-    .cell_valid, .cell_data, .frame_start, .constellation, .rate, .frame_abort,
+    .cell_valid, .cell_data, .frame_start, .constellation, .rate, .frame_abort, .outage_end,
     .locked, .ev_block_ok, .ev_block_bad_mode, .ev_block_dropped
   );
 
   slice_demap u_demap (
     .clk, .rst_n,
-    .cell_valid, .cell_data, .frame_start, .constellation, .rate, .frame_abort, .frame_mark,
+    .cell_valid, .cell_data, .frame_start, .constellation, .rate, .frame_abort, .frame_mark, .frame_relock,
     .dec_clk, .dec_rst_n,
-    .word_valid, .word_ready, .word, .word_first, .word_last, .word_abort, .word_mark,
+    .word_valid, .word_ready, .word, .word_first, .word_last, .word_abort, .word_mark, .word_relock,
     .word_constellation, .word_rate,
     .ev_crossing_drop(ev_demap_drop)
   );
 
   // receive buffer and parser
-  logic        parser_valid, parser_ready, parser_first, parser_last, parser_ok, parser_mark;
+  logic        parser_valid, parser_ready, parser_first, parser_last, parser_ok, parser_mark, parser_relock;
   logic [63:0] parser_word;
   logic [3:0]  parser_rate;
 
-  boundary_rx #(.WIDTH(72), .RELAYS(0)) u_frame_in (
+  boundary_rx #(.WIDTH(73), .RELAYS(0)) u_frame_in (
     .clk(dec_clk), .rst_n(dec_rst_n),
     .link_valid, .link_data, .link_ready,
     .out_valid(parser_valid), .out_ready(parser_ready),
-    .out_data ({parser_word, parser_first, parser_last, parser_ok, parser_mark, parser_rate})
+    .out_data ({parser_word, parser_first, parser_last, parser_ok, parser_mark, parser_relock, parser_rate})
   );
 
   bb_parser u_parser (
     .dec_clk, .dec_rst_n,
     .in_valid(parser_valid), .in_ready(parser_ready), .in_word(parser_word), .in_first(parser_first),
     .in_last(parser_last), .in_ok(parser_ok), .in_rate(parser_rate), .in_mark(parser_mark),
-    .clk, .rst_n, .flush,
+    .in_relock(parser_relock), .clk, .rst_n,
     .rec_valid, .rec_ready, .rec_word, .rec_last,
     .ev_header_crc, .ev_packet_crc, .ev_packet,
     .ev_crossing_drop(ev_parser_drop)

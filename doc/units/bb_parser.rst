@@ -44,9 +44,9 @@ Port                  Width  Dir  Description
 ``in_ok``             1      in   decoding stopped on a clean iteration
 ``in_rate``           4      in   code rate of the frame
 ``in_mark``           1      in   the frame is the first after a lost block or frame, with ``in_first``
+``in_relock``         1      in   the frame is the first after an outage, with ``in_first``
 ``clk``               1      in   ``core_clk``
 ``rst_n``             1      in   ``core_clk`` reset, active low
-``flush``             1      in   pulse, drop the partial packet and flag the next record
 ``rec_valid``         1      out  a record word is on offer
 ``rec_ready``         1      in   the merger takes it
 ``rec_word``          32     out  record word, see the specification's packet record
@@ -68,8 +68,10 @@ cycles. Words before the first ``in_first`` are taken and ignored, and an
 cycles after its last word is taken, and ``in_ready`` stays low from that word
 until the cycle after the handover. It is also low while all four slots hold
 frames that the ``core_clk`` side has not released. A frame is marked not ok when any of its words has ``in_ok``
-low or when it does not have K/64 words for its rate. ``in_mark`` is taken
-from the word with ``in_first``.
+low or when it does not have K/64 words for its rate. ``in_mark`` and
+``in_relock`` are taken from the word with ``in_first``. A relock stays with
+the write side until a frame is handed over, so a frame that an ``in_first``
+restarts passes its relock to the frame that restarts it.
 
 Header
 ------
@@ -112,12 +114,11 @@ and 0xFFFF). A field with SYNCD = 0xFFFF is skipped whole.
 
 A loss drops the partial packet and the waiting packet and sets the gap
 flag. Losses are a marked frame, a frame that is not ok, an invalid header
-and a packet boundary that disagrees with SYNCD. ``flush`` drops both packets
-too, sets the gap flag if it dropped any bytes, and sets the relock flag.
-Parsing then resumes at the next SYNCD. ``flush`` is registered at the input,
-because it comes from the deinterleaver's lock in another unit, so it acts in
-the cycle after its pulse, and a byte can still be parsed in the cycle of the
-pulse.
+and a packet boundary that disagrees with SYNCD. A frame with relock flushes
+the parser when it is taken from the store, before its ok bit, mark and
+header are looked at. The flush drops both packets too, sets the gap flag if
+it dropped any bytes, and sets the relock flag. The frame is then handled as
+any other, and parsing resumes at the next SYNCD.
 
 Lost blocks and frames
 ----------------------
@@ -153,7 +154,7 @@ Lost packets
 can add them to the released packets (``doc/interface.rst``, Group statistics). It
 counts two kinds of packet.
 
-* Packets dropped with their bytes in hand. At every loss and at ``flush``, the packet
+* Packets dropped with their bytes in hand. At every loss and at a flush, the packet
   waiting for its CRC and the partial packet (``up_position`` not 0) count one each,
   so a loss counts 0 to 2. The packet completed against SYNCD counts as the partial
   one. A loss and a flush in the same cycle count these packets once.
@@ -166,9 +167,10 @@ counts two kinds of packet.
   at the first byte. The frame adds L to P, and each time P exceeds 191 a packet is
   counted and 191 taken off. Frames of this kind that follow go on from the P that
   is left. The estimate ends at the next frame that has a valid header, at a marked
-  frame (also when it is not ok) and at ``flush``. It does not start when no packet was being followed at the
-  loss (after a reset, a flush or a marked frame, before the first SYNCD). A field
-  that ends on a packet boundary, or an empty one, does not stop the following.
+  frame (also when it is not ok) and at a flush. No packet is followed after a reset, a
+  flush or any loss until a packet start is taken at a SYNCD, and the estimate does not
+  start while none is followed. A field that ends on a packet boundary, or an empty one,
+  does not stop the following.
 
 When the frames in question were full and the packets ran back to back, the
 estimate counts exactly the packets that began in them, so the packet at SYNCD of
@@ -190,7 +192,7 @@ the packet with 0x47 restored in bits 31:24 of word 0, and word 47 holds the
 flags in bits 31:24 and the ISSY in bits 23:0. Flag bit 0 (gap) is set on
 the first record after any loss, CRC failure, skipped bytes, flush that
 dropped data or reset of ``dec_clk`` alone.
-Flag bit 2 is set on the first record after ``flush``. Flag bit 1 is never
+Flag bit 2 is set on the first record after a flush. Flag bit 1 is never
 set, because a packet that fails its CRC is dropped, not flagged. Parsing
 stops while a record is being sent, so ``rec_ready`` held low stops the
 parser and, once all four slots are full, ``in_ready``.

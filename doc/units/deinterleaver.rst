@@ -35,6 +35,7 @@ Port                   Width  Dir      Description
 ``constellation``      4      out      constellation of the block being read out
 ``rate``               4      out      rate of the block being read out
 ``frame_abort``        1      out      pulse, the frame in progress or before an outage is void
+``outage_end``         1      out      pulse in cell order, an outage has ended
 ``locked``             1      out      ``locked`` bit of the last LOCK message
 ``ev_block_ok``        1      out      pulse per block that received all L cells
 ``ev_block_bad_mode``  1      out      pulse per BLOCK_START with a refused pair
@@ -129,8 +130,16 @@ run and the next correct one ends it.
 a frame (short block, loss of lock, time-out, fall of ``link_sync``) and again
 when an outage ends, so two pulses can follow each other. An outage started
 and ended by one BLOCK_START gives a single pulse. The demapper drops its
-partial frame on the first, and the relock flush of the parser follows the
-second. A pulse with no frame open has no effect in the demapper.
+partial frame on the first. A pulse with no frame open has no effect in the
+demapper.
+
+``outage_end`` is pulsed with the ``frame_abort`` pulse of every outage end,
+also for an outage that one BLOCK_START starts and ends, and at no other
+time. It passes the same pipeline as the cells, so it comes after every cell
+read out before the outage and before any cell read out after it. The core
+gives the next frame that starts a relock bit, which flushes the parser when
+that frame reaches it (specification, Lost blocks and frames). A LOCK with
+``locked`` = 1 outside an outage pulses nothing.
 
 Counting
 --------

@@ -526,8 +526,9 @@ Resets and restart
 
 ``crossing_reset`` joins ``rst_n`` and ``hram_rst_n``. Either reset clears the
 FIFOs, the write-done and training crossings, the held command, the transaction
-engine and the training state, and both sides are released in their own clocks
-after both resets have ended. Every ``DELAYF`` is loaded to tap 0 during the reset.
+engine and the training state, its own side at once and the other side at an edge of
+that side's clock, and both sides are released in their own clocks after both resets
+have ended (specification, Resets). Every ``DELAYF`` is loaded to tap 0 during the reset.
 The device initialization (RESET#, power-up wait, CR0) follows ``device_rst_n`` only.
 
 ==========================  ==================================================================

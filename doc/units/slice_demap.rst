@@ -45,6 +45,7 @@ Port                    Width  Dir  Description
 ``rate``                4      in   rate of the frame, sampled with ``frame_start``
 ``frame_abort``         1      in   pulse, the partial frame is dropped on both sides
 ``frame_mark``          1      in   with ``frame_start``, the frame follows a lost block
+``frame_relock``        1      in   with ``frame_start``, the frame is the first after an outage
 ``dec_clk``             1      in   ``dec_clk``
 ``dec_rst_n``           1      in   ``dec_clk`` reset, active low
 ``word_valid``          1      out  a word or an abort is on offer
@@ -54,6 +55,7 @@ Port                    Width  Dir  Description
 ``word_last``           1      out  column group 59 of a frame
 ``word_abort``          1      out  the decoder must drop its partial frame of this slice
 ``word_mark``           1      out  with ``word_first``, the frame follows a lost block or frame
+``word_relock``         1      out  with ``word_first``, the frame is the first after an outage
 ``word_constellation``  4      out  constellation of the frame
 ``word_rate``           4      out  rate of the frame
 ``ev_crossing_drop``    1      out  ``core_clk`` pulse per frame dropped, see Counting
@@ -102,10 +104,29 @@ that the unit drops (abort, unexpected start, crossing overflow, queue
 overrun) is marked too, so the parser never joins packets across the lost
 frame (specification, Lost blocks and frames).
 
+``frame_relock`` travels in the same way and is given out as ``word_relock``.
+A frame that the unit drops passes its relock on to the next frame that it
+starts, also when the dropped frame's first word has already been given out
+with ``word_relock``, because the decoder then discards that frame and the
+core passes the bit on to the same next frame. A dropped frame without relock
+passes nothing on.
+
 Reset
 -----
 
-The two sides of the crossing are reset as a unit by ``crossing_reset``.
+The ``dec_clk`` read side is reset as a side of a crossing (specification,
+Resets). It is cleared at once by ``dec_rst_n`` and, at a ``dec_clk`` edge,
+within three ``dec_clk`` periods of a ``core_clk`` reset. The ``core_clk``
+side is cleared at once by ``rst_n`` and leaves reset with it, so a frame
+that starts in the first cycle after a ``core_clk`` reset is kept. A
+``dec_clk`` reset reaches it through a ``reset_sync`` and one more flip-flop
+and clears it at a ``core_clk`` edge, and it leaves reset three ``core_clk``
+cycles after ``dec_rst_n`` ends. Because the core side does not wait for
+the read side, a short ``core_clk`` reset can end up to three ``dec_clk``
+periods before the read side is cleared. The crossing is quiet in that time,
+because the core side hands over its first block no earlier than 64 cells
+after the frame starts, and a stale acknowledge that it sees in between only
+holds the handover until the read side has cleared.
 
 =================  ===========================================================================
 Reset alone        Effect

@@ -6,11 +6,9 @@ module crossing_reset (
   output logic xrst_a_n,
   output logic xrst_b_n
 );
-  // either domain's reset clears both sides at once, and each side leaves
-  // reset in its own clock only after both resets have ended
-  logic both_n;
-  assign both_n = rst_a_n & rst_b_n;
-
-  reset_sync u_a (.clk(clk_a), .arst_n(both_n), .rst_n(xrst_a_n));
-  reset_sync u_b (.clk(clk_b), .arst_n(both_n), .rst_n(xrst_b_n));
+  // each side is cleared at once by its own domain's reset and at an edge of
+  // its own clock by the other's, and neither leaves reset before both
+  // resets have ended and the far side has been cleared
+  side_reset u_a (.clk(clk_a), .own_rst_n(rst_a_n), .other_rst_n(rst_b_n), .far_rst_n(xrst_b_n), .rst_n(xrst_a_n));
+  side_reset u_b (.clk(clk_b), .own_rst_n(rst_b_n), .other_rst_n(rst_a_n), .far_rst_n(xrst_a_n), .rst_n(xrst_b_n));
 endmodule

@@ -11,10 +11,10 @@ module bb_parser
   input  logic        in_ok,
   input  logic [3:0]  in_rate,
   input  logic        in_mark,
+  input  logic        in_relock,
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        flush,
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [31:0] rec_word,
@@ -102,12 +102,13 @@ module bb_parser
   );
 
   // descriptors, held from the handover until the slot is released
-  logic       desc_ok [4], desc_mark [4];
+  logic       desc_ok [4], desc_mark [4], desc_relock [4];
   logic [3:0] desc_rate [4];
 
   // write side
   logic [1:0]  slot;
   logic        accept, filling, high_pending, hold_last, hold_write, frame_ok, frame_mark, frame_complete;
+  logic        frame_relock;
   logic [31:0] hold_high;
   logic [6:0]  word_count;
   logic [3:0]  frame_rate;
@@ -138,9 +139,15 @@ module bb_parser
       word_count     <= '0;
       frame_complete <= 1'b0;
       write_enable   <= 1'b0;
+      frame_relock   <= 1'b0;
     end else begin
       write_enable <= 1'b0;
       high_pending <= 1'b0;
+
+      // a relock stays with the next frame handed over, also when its own
+      // frame is restarted
+      if (accept && in_first && in_relock) frame_relock <= 1'b1;
+      else if (frame_complete)             frame_relock <= 1'b0;
 
       // one word takes two write cycles
       if (accept) begin
@@ -190,7 +197,8 @@ module bb_parser
     end
     if (frame_complete) begin
       desc_ok[slot]   <= frame_ok && word_count == expected_words;
-      desc_mark[slot] <= frame_mark;
+      desc_mark[slot]   <= frame_mark;
+      desc_relock[slot] <= frame_relock;
       desc_rate[slot] <= frame_rate;
     end
   end
@@ -205,7 +213,7 @@ module bb_parser
 
   parse_state_t parse_state;
   logic [1:0]  frame_slot;
-  logic        frame_good, frame_marked;
+  logic        frame_good, frame_marked, frame_relocked;
   logic [3:0]  parse_rate;
   logic [6:0]  entry_index;
   logic        entry_valid, read_pending;
@@ -221,22 +229,10 @@ module bb_parser
   logic [7:0]  current_byte;
   logic        take_byte, emitter_busy, take_frame;
 
-  // flush comes from the deinterleaver's lock in the core, so it is registered
-  // here before it gates take_byte, and acts one cycle after its pulse
-  logic flush_taken, flush_held, flush_now;
+  // the first frame after an outage flushes the packet state as it is taken
+  logic flush_now;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) flush_taken <= 1'b0;
-    else        flush_taken <= flush;
-
-  // the parse side leaves its crossing reset two cycles after rst_n, so a
-  // flush that arrives in between is held for it
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)            flush_held <= 1'b0;
-    else if (!parse_rst_n) flush_held <= flush_held || flush_taken;
-    else                   flush_held <= 1'b0;
-
-  assign flush_now = flush_taken || (flush_held && parse_rst_n);
+  assign flush_now = parse_state == START && frame_relocked;
 
   function automatic logic [7:0] byte_of(input logic [31:0] word, input logic [1:0] index);
     logic [7:0] value;
@@ -266,7 +262,7 @@ module bb_parser
   assign take_frame   = parse_state == IDLE && handed_parse != released && lost_idle;
   assign read_enable  = (parse_state == HEADER || parse_state == DATA) && !entry_valid && !read_pending;
   assign read_address = {frame_slot, entry_index};
-  assign take_byte    = (parse_state == HEADER || parse_state == DATA) && entry_valid && !emitter_busy && !flush_now;
+  assign take_byte    = (parse_state == HEADER || parse_state == DATA) && entry_valid && !emitter_busy;
 
   // longest data field in bytes, K / 8 - 10, taken in START from the copied rate
   always_ff @(posedge clk)
@@ -436,7 +432,8 @@ module bb_parser
     if (take_frame) begin
       frame_slot   <= released[1:0];
       frame_good   <= desc_ok[released[1:0]];
-      frame_marked <= desc_mark[released[1:0]];
+      frame_marked   <= desc_mark[released[1:0]];
+      frame_relocked <= desc_relock[released[1:0]];
       parse_rate   <= desc_rate[released[1:0]];
       header_crc   <= '0;
     end else if (parse_state == HEADER && take_byte) begin

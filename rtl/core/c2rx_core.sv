@@ -91,19 +91,17 @@ module c2rx_core
   end
 
   // slice front ends
-  logic [5:0]               cell_valid, frame_start, frame_abort;
+  logic [5:0]               cell_valid, frame_start, frame_abort, outage_end;
   logic [31:0]              cells [6];
   logic [3:0]               cell_constellation [6], cell_rate [6];
   logic [5:0]               slice_locked;
   logic [5:0]               ev_block_ok, ev_block_bad_mode, ev_block_dropped;
 
-  logic [5:0]               frame_mark;
-  logic [5:0]               word_valid, word_ready, word_first, word_last, word_abort, word_mark;
+  logic [5:0]               frame_mark, frame_relock;
+  logic [5:0]               word_valid, word_ready, word_first, word_last, word_abort, word_mark, word_relock;
   logic [WORD_LLR_BITS-1:0] word [6];
   logic [3:0]               word_constellation [6], word_rate [6];
   logic [5:0]               ev_demap_drop;
-
-  logic [5:0]               relock;
 
   // local reset copies in each slice region and the merger's, released one
   // cycle after rst_n, which is before a cell can reach the deinterleaver
@@ -127,6 +125,7 @@ module c2rx_core
       .constellation    (cell_constellation[slice]),
       .rate             (cell_rate[slice]),
       .frame_abort      (frame_abort[slice]),
+      .outage_end       (outage_end[slice]),
       .locked           (slice_locked[slice]),
       .ev_block_ok      (ev_block_ok[slice]),
       .ev_block_bad_mode(ev_block_bad_mode[slice]),
@@ -143,6 +142,7 @@ module c2rx_core
       .rate              (cell_rate[slice]),
       .frame_abort       (frame_abort[slice]),
       .frame_mark        (frame_mark[slice]),
+      .frame_relock      (frame_relock[slice]),
       .dec_clk, .dec_rst_n,
       .word_valid        (word_valid[slice]),
       .word_ready        (word_ready[slice]),
@@ -151,6 +151,7 @@ module c2rx_core
       .word_last         (word_last[slice]),
       .word_abort        (word_abort[slice]),
       .word_mark         (word_mark[slice]),
+      .word_relock       (word_relock[slice]),
       .word_constellation(word_constellation[slice]),
       .word_rate         (word_rate[slice]),
       .ev_crossing_drop  (ev_demap_drop[slice])
@@ -161,14 +162,14 @@ module c2rx_core
   // refused or dropped block is marked, because a refused block leaves the
   // stored block to be read out before the gap
   for (genvar slice = 0; slice < 6; slice++) begin : g_lost
-    logic block_lost, stored_marked, mark_armed, locked_last;
+    logic block_lost, stored_marked, mark_armed, relock_armed;
 
     always_ff @(posedge clk or negedge slice_rst_n[slice])
       if (!slice_rst_n[slice]) begin
         block_lost    <= 1'b0;
         stored_marked <= 1'b0;
         mark_armed    <= 1'b0;
-        locked_last   <= 1'b0;
+        relock_armed  <= 1'b0;
       end else begin
         if (ev_block_ok[slice]) begin
           stored_marked <= block_lost || ev_block_bad_mode[slice] || ev_block_dropped[slice];
@@ -178,13 +179,14 @@ module c2rx_core
           if (ev_block_bad_mode[slice] || ev_block_dropped[slice]) block_lost <= 1'b1;
           if (cell_valid[slice] && frame_start[slice])            mark_armed <= 1'b0;
         end
-        locked_last <= slice_locked[slice];
+        // the end of an outage comes in cell order, so the next frame start
+        // is the first frame read out after it
+        if (outage_end[slice])                          relock_armed <= 1'b1;
+        else if (cell_valid[slice] && frame_start[slice]) relock_armed <= 1'b0;
       end
 
-    assign frame_mark[slice] = mark_armed && stored_marked;
-
-    // relock flush for the parsers
-    assign relock[slice] = slice_locked[slice] && !locked_last;
+    assign frame_mark[slice]   = mark_armed && stored_marked;
+    assign frame_relock[slice] = relock_armed;
   end
 
   // decoders, three slices each
@@ -195,19 +197,21 @@ module c2rx_core
   logic [2:0]  dec_ev_ok [2], dec_ev_failed [2], dec_ev_max_iter [2];
   logic [5:0]  credit_clear;
 
-  // marks of the frames inside each decoder, queued per slice in arrival order
-  logic [5:0]  frame_open, open_mark, open_void, carry_mark;
-  logic [15:0] mark_queue [6];
+  // marks and relocks of the frames inside each decoder, queued per slice in
+  // arrival order
+  logic [5:0]  frame_open, open_mark, open_relock, open_void, carry_mark, carry_relock;
+  logic [15:0] mark_queue [6], relock_queue [6];
   logic [4:0]  mark_write [6], mark_read [6];
   logic [5:0]  mark_pop;
   logic [5:0]  parser_rst_n;
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_mark
     logic        taken;
-    logic [15:0] queue;
+    logic [15:0] queue, relocks;
     logic [4:0]  write_pointer, read_pointer;
 
-    assign mark_queue[slice] = queue;
+    assign mark_queue[slice]   = queue;
+    assign relock_queue[slice] = relocks;
     assign mark_write[slice] = write_pointer;
     assign mark_read[slice]  = read_pointer;
 
@@ -221,25 +225,32 @@ module c2rx_core
     always_ff @(posedge dec_clk or negedge parser_rst_n[slice])
       if (!parser_rst_n[slice]) begin
         frame_open[slice] <= 1'b0;
-        open_mark[slice]  <= 1'b0;
-        open_void[slice]  <= 1'b0;
-        carry_mark[slice] <= 1'b0;
-        write_pointer     <= '0;
+        open_mark[slice]    <= 1'b0;
+        open_relock[slice]  <= 1'b0;
+        open_void[slice]    <= 1'b0;
+        carry_mark[slice]   <= 1'b0;
+        carry_relock[slice] <= 1'b0;
+        write_pointer       <= '0;
         read_pointer      <= '0;
       end else begin
         // the decoder drops an aborted frame and a frame of a mode without
-        // an iteration limit, and the next frame of the slice then carries the mark
+        // an iteration limit, and the next frame of the slice then carries the
+        // mark and any relock of the dropped one
         if (taken && word_first[slice]) begin
-          frame_open[slice] <= 1'b1;
-          open_mark[slice]  <= word_mark[slice] || carry_mark[slice] || frame_open[slice];
-          open_void[slice]  <= max_iterations(word_constellation[slice], word_rate[slice]) == 5'd0;
-          carry_mark[slice] <= 1'b0;
+          frame_open[slice]   <= 1'b1;
+          open_mark[slice]    <= word_mark[slice] || carry_mark[slice] || frame_open[slice];
+          open_relock[slice]  <= word_relock[slice] || carry_relock[slice] || (frame_open[slice] && open_relock[slice]);
+          open_void[slice]    <= max_iterations(word_constellation[slice], word_rate[slice]) == 5'd0;
+          carry_mark[slice]   <= 1'b0;
+          carry_relock[slice] <= 1'b0;
         end else if (taken && frame_open[slice] && (word_last[slice] || word_abort[slice])) begin
           frame_open[slice] <= 1'b0;
           if (word_abort[slice] || open_void[slice]) begin
-            carry_mark[slice] <= 1'b1;
+            carry_mark[slice]   <= 1'b1;
+            carry_relock[slice] <= open_relock[slice];
           end else begin
-            queue[write_pointer[3:0]] <= open_mark[slice];
+            queue[write_pointer[3:0]]   <= open_mark[slice];
+            relocks[write_pointer[3:0]] <= open_relock[slice];
             write_pointer <= write_pointer + 1'b1;
           end
         end
@@ -248,16 +259,16 @@ module c2rx_core
   end
 
   // decoder output, registered towards the parsers' receive buffers
-  localparam int LINK_BITS = 64 + 4 + 4;
+  localparam int LINK_BITS = 64 + 5 + 4;
 
   logic [1:0]           link_valid;
   logic [1:0]           link_slice [2];
   logic [LINK_BITS-1:0] link_data [2];
   logic [2:0]           slice_ready [2];
-  logic [1:0]           out_mark;
+  logic [1:0]           out_mark, out_relock;
   logic [5:0]           buffer_ready;
 
-  logic [5:0]  parser_valid, parser_ready, parser_first, parser_last, parser_ok, parser_mark;
+  logic [5:0]  parser_valid, parser_ready, parser_first, parser_last, parser_ok, parser_mark, parser_relock;
   logic [63:0] parser_word [6];
   logic [3:0]  parser_rate [6];
 
@@ -307,12 +318,15 @@ module c2rx_core
     // decoder, and is taken as a loss
     always_comb begin
       queue_empty = 1'b1;
-      out_mark[decoder] = 1'b1;
+      out_mark[decoder]   = 1'b1;
+      out_relock[decoder] = 1'b0;
       for (int local_slice = 0; local_slice < 3; local_slice++)
         if (dec_out_slice[decoder] == 2'(local_slice)) begin
           queue_empty = mark_write[FIRST + local_slice] == mark_read[FIRST + local_slice];
-          out_mark[decoder] = queue_empty ||
-                              mark_queue[FIRST + local_slice][mark_read[FIRST + local_slice][3:0]];
+          out_mark[decoder]   = queue_empty ||
+                                mark_queue[FIRST + local_slice][mark_read[FIRST + local_slice][3:0]];
+          out_relock[decoder] = !queue_empty &&
+                                relock_queue[FIRST + local_slice][mark_read[FIRST + local_slice][3:0]];
         end
     end
 
@@ -329,7 +343,7 @@ module c2rx_core
       link_slice[decoder] <= dec_out_slice[decoder];
       link_data[decoder]  <= {dec_out_word[decoder], dec_out_first[decoder], dec_out_last[decoder],
                               dec_out_ok[decoder], out_mark[decoder] && dec_out_first[decoder],
-                              dec_out_rate[decoder]};
+                              out_relock[decoder] && dec_out_first[decoder], dec_out_rate[decoder]};
     end
   end
 
@@ -352,7 +366,7 @@ module c2rx_core
       .out_valid (parser_valid[slice]),
       .out_ready (parser_ready[slice]),
       .out_data  ({parser_word[slice], parser_first[slice], parser_last[slice], parser_ok[slice],
-                   parser_mark[slice], parser_rate[slice]})
+                   parser_mark[slice], parser_relock[slice], parser_rate[slice]})
     );
 
     bb_parser u_parser (
@@ -366,9 +380,9 @@ module c2rx_core
       .in_ok           (parser_ok[slice]),
       .in_rate         (parser_rate[slice]),
       .in_mark         (parser_mark[slice]),
+      .in_relock       (parser_relock[slice]),
       .clk,
       .rst_n           (slice_rst_n[slice]),
-      .flush           (relock[slice]),
       .rec_valid       (record_valid[slice]),
       .rec_ready       (record_ready[slice]),
       .rec_word        (record_word[slice]),

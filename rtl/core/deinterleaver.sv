@@ -21,6 +21,7 @@ module deinterleaver
   output logic [3:0]  constellation,
   output logic [3:0]  rate,
   output logic        frame_abort,
+  output logic        outage_end,
 
   output logic        locked,
   output logic        ev_block_ok,
@@ -372,10 +373,10 @@ module deinterleaver
   // select is split over two register stages to meet 133 MHz
   localparam int PAIRS = (BANKS + 1) / 2;
 
-  logic             read_valid, read_start, read_abort;
+  logic             read_valid, read_start, read_abort, read_end;
   logic [3:0]       read_constellation, read_rate;
   logic [BANKS-1:0] read_select;
-  logic             pair_valid, pair_start, pair_abort;
+  logic             pair_valid, pair_start, pair_abort, pair_end;
   logic [3:0]       pair_constellation, pair_rate;
   logic [31:0]      pair_data [PAIRS];
   logic [31:0]      merged;
@@ -385,18 +386,21 @@ module deinterleaver
       read_valid         <= 1'b0;
       read_start         <= 1'b0;
       read_abort         <= 1'b0;
+      read_end           <= 1'b0;
       read_select        <= '0;
       read_constellation <= '0;
       read_rate          <= '0;
       pair_valid         <= 1'b0;
       pair_start         <= 1'b0;
       pair_abort         <= 1'b0;
+      pair_end           <= 1'b0;
       pair_constellation <= '0;
       pair_rate          <= '0;
     end else begin
       read_valid         <= emit;
       read_start         <= emit && !output_frame_open;
       read_abort         <= abort_now;
+      read_end           <= recover || sequence_gap;
       read_select        <= BANKS'(1) << address[12:9];
       read_constellation <= stored_constellation;
       read_rate          <= stored_rate;
@@ -404,6 +408,7 @@ module deinterleaver
       pair_valid         <= read_valid;
       pair_start         <= read_start;
       pair_abort         <= read_abort;
+      pair_end           <= read_end;
       pair_constellation <= read_constellation;
       pair_rate          <= read_rate;
     end
@@ -429,10 +434,12 @@ module deinterleaver
       constellation <= '0;
       rate          <= '0;
       frame_abort   <= 1'b0;
+      outage_end    <= 1'b0;
     end else begin
       cell_valid  <= pair_valid;
       frame_start <= pair_start;
       frame_abort <= pair_abort;
+      outage_end  <= pair_end;
       if (pair_valid) begin
         cell_data     <= merged;
         constellation <= pair_constellation;

@@ -10,6 +10,7 @@ module slice_demap
   input  logic [3:0]               rate,
   input  logic                     frame_abort,
   input  logic                     frame_mark,
+  input  logic                     frame_relock,
 
   input  logic                     dec_clk,
   input  logic                     dec_rst_n,
@@ -20,29 +21,38 @@ module slice_demap
   output logic                     word_last,
   output logic                     word_abort,
   output logic                     word_mark,
+  output logic                     word_relock,
   output logic [3:0]               word_constellation,
   output logic [3:0]               word_rate,
 
   output logic                     ev_crossing_drop
 );
   localparam int FIFO_LOG2 = 4;
-  localparam int ENTRY_BITS = 44;
+  localparam int ENTRY_BITS = 45;
 
   // core_rst_n is also sampled as data to count a crossing reset
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n, read_rst_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  // the crossing is reset as a unit, but the core side leaves reset with rst_n
-  // itself, which is already released in core_clk, so that a frame starting
-  // in the first cycle after a core_clk reset is kept; after a dec_clk reset
-  // it waits for the two synchronizer stages
+  // The core side leaves reset with rst_n itself, which is already released
+  // in core_clk, so that a frame starting in the first cycle after a core_clk
+  // reset is kept. A dec_clk reset is caught and taken into core_clk by one
+  // more stage, so it clears the core side at a core_clk edge. The read side
+  // can clear up to three dec_clk periods after a short core_clk reset, when
+  // the core side cannot yet have handed over a block.
   logic dec_held_n;
 
-  reset_sync u_dec_held (.clk(clk), .arst_n(dec_rst_n), .rst_n(dec_held_n));
-  reset_sync u_read_reset (.clk(dec_clk), .arst_n(rst_n && dec_rst_n), .rst_n(read_rst_n));
+  (* keep *) logic dec_seen = 1'b0;
 
-  assign core_rst_n = rst_n && dec_held_n;
+  reset_sync u_dec_held (.clk(clk), .arst_n(dec_rst_n), .rst_n(dec_held_n));
+
+  always_ff @(posedge clk) dec_seen <= dec_held_n;
+
+  assign core_rst_n = rst_n && dec_seen;
+
+  side_reset u_read_reset (.clk(dec_clk), .own_rst_n(dec_rst_n), .other_rst_n(rst_n), .far_rst_n(core_rst_n),
+                           .rst_n(read_rst_n));
 
   // cell queue
   logic [ENTRY_BITS-1:0] queue [1 << FIFO_LOG2];
@@ -58,8 +68,9 @@ module slice_demap
 
   always_ff @(posedge clk)
     if (push)
-      queue[queue_write[FIFO_LOG2-1:0]] <= {frame_mark && frame_start, frame_abort || owe_abort, cell_valid,
-                                            frame_start, constellation, rate, cell_data};
+      queue[queue_write[FIFO_LOG2-1:0]] <= {frame_relock && frame_start, frame_mark && frame_start,
+                                            frame_abort || owe_abort, cell_valid, frame_start, constellation,
+                                            rate, cell_data};
 
   // empty is kept in a flip-flop, because it gates every pop
   always_ff @(posedge clk or negedge core_rst_n)
@@ -77,12 +88,12 @@ module slice_demap
       else if (push) owe_abort <= 1'b0;
     end
 
-  logic       head_mark, head_abort, head_cell, head_start;
+  logic       head_relock, head_mark, head_abort, head_cell, head_start;
   logic [3:0] head_constellation, head_rate;
   logic [11:0] head_i, head_q;
   logic [7:0] head_csi;
 
-  assign {head_mark, head_abort, head_cell, head_start, head_constellation, head_rate,
+  assign {head_relock, head_mark, head_abort, head_cell, head_start, head_constellation, head_rate,
           head_i, head_q, head_csi} = head;
 
   // mode of the frame being filled, decoded from the head of the queue and
@@ -114,7 +125,7 @@ module slice_demap
 
   assign busy = request != acknowledge_core;
 
-  logic       desc_abort, desc_data, desc_buffer, desc_first, desc_last, desc_mark;
+  logic       desc_abort, desc_data, desc_buffer, desc_first, desc_last, desc_mark, desc_relock;
   logic [3:0] desc_words_m1, desc_constellation, desc_rate;
 
   // sequencer, one LLR per cycle
@@ -128,7 +139,7 @@ module slice_demap
   logic [2:0]  cell_group, next_group;
   logic [3:0]  block_index;
   logic        fill_buffer;
-  logic        lost, frame_marked;
+  logic        lost, frame_marked, relock_owed, frame_relocked;
   logic        bit_last, cell_last, block_last;
 
   logic block_end, frame_end, can_hand, overflow, frame_live, drop_frame;
@@ -191,6 +202,8 @@ module slice_demap
       sent_any            <= 1'b0;
       lost                <= 1'b0;
       frame_marked        <= 1'b0;
+      relock_owed         <= 1'b0;
+      frame_relocked      <= 1'b0;
       abort_pending       <= 1'b0;
       handover_pending    <= 1'b0;
       desc_abort          <= 1'b0;
@@ -199,6 +212,7 @@ module slice_demap
       desc_first          <= 1'b0;
       desc_last           <= 1'b0;
       desc_mark           <= 1'b0;
+      desc_relock         <= 1'b0;
       desc_words_m1       <= '0;
       desc_constellation  <= '0;
       desc_rate           <= '0;
@@ -226,6 +240,7 @@ module slice_demap
           desc_first         <= block_index == 0;
           desc_last          <= frame_end;
           desc_mark          <= frame_marked && block_index == 0;
+          desc_relock        <= frame_relocked && block_index == 0;
           desc_words_m1      <= words_m1;
           desc_constellation <= frame_constellation;
           desc_rate          <= frame_rate;
@@ -246,12 +261,16 @@ module slice_demap
         sent_any <= 1'b0;
       end
 
-      // the next frame after one that is dropped here is marked as following a loss
+      // the next frame after one that is dropped here is marked as following a
+      // loss, and takes over the relock of the dropped frame
       if (take_start) begin
-        frame_marked <= head_mark || lost || drop_frame;
-        lost         <= 1'b0;
+        frame_marked   <= head_mark || lost || drop_frame;
+        frame_relocked <= head_relock || relock_owed || (drop_frame && frame_relocked);
+        lost           <= 1'b0;
+        relock_owed    <= 1'b0;
       end else if (drop_frame) begin
         lost <= 1'b1;
+        if (frame_relocked) relock_owed <= 1'b1;
       end
 
       // next cell
@@ -307,6 +326,7 @@ module slice_demap
         desc_first    <= 1'b0;
         desc_last     <= 1'b0;
         desc_mark     <= 1'b0;
+        desc_relock   <= 1'b0;
         abort_pending <= 1'b0;
       end
     end
@@ -441,7 +461,7 @@ module slice_demap
 
   read_state_t read_state;
   logic        request_read;
-  logic        take_abort, take_data, take_buffer, take_first, take_last, take_mark;
+  logic        take_abort, take_data, take_buffer, take_first, take_last, take_mark, take_relock;
   logic [3:0]  take_words_m1, take_constellation, take_rate;
   logic [3:0]  read_word, read_group;
   logic        shift_in, shift_load, shift_first, shift_last;
@@ -464,6 +484,7 @@ module slice_demap
       take_first         <= 1'b0;
       take_last          <= 1'b0;
       take_mark          <= 1'b0;
+      take_relock        <= 1'b0;
       take_words_m1      <= '0;
       take_constellation <= '0;
       take_rate          <= '0;
@@ -510,6 +531,7 @@ module slice_demap
             take_first         <= desc_first;
             take_last          <= desc_last;
             take_mark          <= desc_mark;
+            take_relock        <= desc_relock;
             take_words_m1      <= desc_words_m1;
             take_constellation <= desc_constellation;
             take_rate          <= desc_rate;
@@ -538,6 +560,7 @@ module slice_demap
       word_last          <= 1'b0;
       word_abort         <= 1'b0;
       word_mark          <= 1'b0;
+      word_relock        <= 1'b0;
       word_constellation <= '0;
       word_rate          <= '0;
       decoder_open       <= 1'b0;
@@ -552,6 +575,7 @@ module slice_demap
         word_last          <= shift_load && shift_last;
         word_abort         <= load_abort;
         word_mark          <= shift_load && shift_first && take_mark;
+        word_relock        <= shift_load && shift_first && take_relock;
         word_constellation <= take_constellation;
         word_rate          <= take_rate;
       end else if (word_ready) begin
