@@ -9,15 +9,16 @@ module side_reset (
   // clock by one more stage, so it clears the side at its second edge and
   // never at a time set by the other clock. That is also the first edge at
   // which a two-stage synchronizer of the side shows the far side's reset
-  // values, so the side never acts on them.
-  logic own_done_n, caught_n, far_caught_n;
+  // values, so the side never acts on them. own_rst_n is released in this
+  // clock already, and clears the side at once.
+  logic caught_n, far_caught_n;
 
-  reset_sync u_own (.clk, .arst_n(own_rst_n), .rst_n(own_done_n));
   reset_sync u_catch (.clk, .arst_n(other_rst_n), .rst_n(caught_n));
   reset_sync u_far (.clk, .arst_n(far_rst_n), .rst_n(far_caught_n));
 
   (* keep *) logic seen = 1'b0;
   (* keep *) logic far_cleared = 1'b0;
+  (* keep *) logic released = 1'b0;
 
   always_ff @(posedge clk or negedge own_rst_n)
     if (!own_rst_n) seen <= 1'b0;
@@ -29,11 +30,9 @@ module side_reset (
     if (!own_rst_n)         far_cleared <= 1'b0;
     else if (!far_caught_n) far_cleared <= 1'b1;
 
-  (* keep *) logic released = 1'b0;
-
   always_ff @(posedge clk or negedge own_rst_n)
     if (!own_rst_n) released <= 1'b0;
     else            released <= seen && far_cleared;
 
-  assign rst_n = own_done_n && released;
+  assign rst_n = own_rst_n && released;
 endmodule

@@ -78,8 +78,17 @@ module clk_reset (
                            .rst_n(core_rst_n));
   reset_sync u_dec_reset  (.clk(dec_clk), .arst_n(rst_pad_n && pll_locked[1] && !soft_reset[1]),
                            .rst_n(dec_rst_n));
-  reset_sync u_hram_reset (.clk(hram_clk), .arst_n(rst_pad_n && pll_locked[0] && !soft_reset[2]),
-                           .rst_n(hram_rst_n));
+
+  // the HyperRAM device's reset in the shell follows the pin and PLL A only,
+  // so the soft reset reaches hram_clk through a synchronizer and clears the
+  // controller at one of its edges, never at a time set by core_clk
+  logic hram_hard_n, hram_soft_n;
+
+  reset_sync u_hram_reset (.clk(hram_clk), .arst_n(rst_pad_n && pll_locked[0]), .rst_n(hram_hard_n));
+  sync_bits u_hram_soft (.clk(hram_clk), .rst_n(hram_hard_n), .d(!soft_reset[2]), .q(hram_soft_n));
+
+  assign hram_rst_n = hram_hard_n && hram_soft_n;
+
   reset_sync u_eth_reset  (.clk(eth_clk), .arst_n(rst_pad_n && pll_locked[2] && !soft_reset[3]),
                            .rst_n(eth_rst_n));
   reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .arst_n(rst_pad_n && !soft_reset[11]), .rst_n(eth_rx_rst_n));

@@ -87,12 +87,15 @@ module hyperram_ctrl #(
   // receive buffers ahead of cmd and wdata
   // they are reset with the crossing and released 4 cycles after it, so a word
   // that the requester sent before restart reached it (two boundary registers
-  // on the way) dies in them and never runs after the restart
+  // on the way) dies in them and never runs after the restart. A hram_clk
+  // reset clears the crossing at a clk edge, and reaches the release here as
+  // data, so the buffers' clear is launched by this register alone.
   logic [3:0] buffer_release;
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) buffer_release <= '0;
-    else              buffer_release <= {buffer_release[2:0], 1'b1};
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)            buffer_release <= '0;
+    else if (!core_xrst_n) buffer_release <= '0;
+    else                   buffer_release <= {buffer_release[2:0], 1'b1};
 
   assign buffer_rst_n = buffer_release[3];
 
