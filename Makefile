@@ -62,6 +62,7 @@ synth-%: synth-core-% synth-shell
 	$(PYTHON) flow/report.py synth build/synth/$*
 	$(PYTHON) flow/boundary.py build/synth/$*/c2rx_top_$*.json
 	$(PYTHON) flow/check_copies.py --table flow/copies.tsv build/synth/$*/c2rx_top_$*.json
+	$(PYTHON) flow/check_reset_domains.py --table flow/crossings.tsv build/synth/$*/c2rx_top_$*.json
 
 pack: $(foreach v,$(VARIANTS),pack-$(v))
 

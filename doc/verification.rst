@@ -840,7 +840,13 @@ committed in ``tests/cases/flow``. ``test_checks.py`` runs
 routed designs, good and bad: a bus crossed without a synchronizer, a LUT
 ahead of a synchronizer, a path over one destination period, a hold
 violation, a wrong clock period, a missed HyperRAM window, and cut-off or
-unreadable dumps, each of which must fail. ``test_shell_lock.py`` compares
+unreadable dumps, each of which must fail. ``test_reset_domains.py`` runs
+``flow/check_reset_domains.py`` on small netlists written by hand. A
+synchronized crossing reset passes, and a register with an asynchronous
+clear that takes data, an enable or a LUT RAM read address from a register
+of its own clock cleared by another domain's reset fails, as do an
+unmatched ``reset_entry`` row and an unreadable netlist. ``make synth`` runs
+the same check on the netlist of each variant. ``test_shell_lock.py`` compares
 shell placement dumps and runs the lock end to end on a small design with a
 shell and two cores, and ``test_compare_map.py`` proves
 ``flow/compare_map.v`` equal to the comparisons it replaces with a Yosys

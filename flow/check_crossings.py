@@ -71,7 +71,7 @@ class CellFigures:
 # crossing table
 
 def read_table(path):
-    clocks, rows = [], []
+    clocks, rows, entries = [], [], []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -90,13 +90,16 @@ def read_table(path):
                 rows.append({"line": number, "instance": fields[1], "pattern": re.compile(fields[1] + r"(?=[._\[$]|$)"),
                              "structure": fields[2], "from": fields[3], "to": fields[4], "budget": budget,
                              "used": 0})
+            elif fields[0] == "reset_entry" and len(fields) == 3:
+                re.compile(fields[1])
+                entries.append({"line": number, "instance": fields[1], "file": fields[2], "used": 0})
             else:
                 raise ValueError("unknown record")
         except (ValueError, re.error) as error:
             raise InputError(f"{path}:{number}: {error}")
     if not clocks or not rows:
         raise InputError(f"{path}: no clocks or no crossings")
-    return clocks, rows
+    return clocks, rows, entries
 
 
 # structure rules: where a clock-to-clock connection may land and through how many LUTs
@@ -328,7 +331,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        table_clocks, rows = read_table(arguments.table)
+        table_clocks, rows, _ = read_table(arguments.table)
         clocks, crossings, holds = read_dump(arguments.dump)
         figures = CellFigures(arguments.sdf)
         report, failures = check(table_clocks, rows, clocks, crossings, holds, figures)
