@@ -839,8 +839,10 @@ committed in ``tests/cases/flow``. ``test_checks.py`` runs
 ``flow/check_crossings.py`` and ``flow/io_budget.py`` on dumps of small
 routed designs, good and bad: a bus crossed without a synchronizer, a LUT
 ahead of a synchronizer, a path over one destination period, a hold
-violation, a wrong clock period, a missed HyperRAM window, and cut-off or
-unreadable dumps, each of which must fail. ``test_reset_domains.py`` runs
+violation, a wrong clock period, a missed HyperRAM window, a clear launched
+at an edge of its own clock that settles behind the cleared register too
+late, a missing cell figure, and cut-off or unreadable dumps, each of which
+must fail. ``test_reset_domains.py`` runs
 ``flow/check_reset_domains.py`` on small netlists written by hand. A
 synchronized crossing reset passes, and a register with an asynchronous
 clear that takes data, an enable or a LUT RAM read address from a register

@@ -62,6 +62,13 @@ class CellFigures:
             raise InputError(f"no clock-to-output figure for {kind} in the SDF")
         return min(pair[0] for pair in rows), max(pair[1] for pair in rows)
 
+    def clear_to_out(self, kind):
+        # nextpnr writes no LSR-to-Q arc for TRELLIS_FF, so the clock-to-Q figure stands in
+        rows = [pair for (source, sink), pair in self.paths.get(kind, {}).items() if source == "LSR"]
+        if rows:
+            return max(pair[1] for pair in rows), False
+        return self.clock_to_out(kind)[1], True
+
     def setup_hold(self, kind):
         if kind not in self.checks:
             raise InputError(f"no setup and hold figures for {kind} in the SDF")
@@ -184,13 +191,13 @@ STRUCTURES = {
 # dump
 
 def read_dump(path):
-    clocks, crossings, holds = {}, [], []
+    clocks, crossings, holds, launches, cleared = {}, [], [], [], []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}")
     body = [(number, line) for number, line in enumerate(lines, 1) if not line.startswith("#")]
-    if not body or body[0][1] != "format\tcrossings\t1":
+    if not body or body[0][1] != "format\tcrossings\t2":
         raise InputError(f"{path}: not a crossings dump")
     if not body[-1][1].startswith("end\t"):
         raise InputError(f"{path}: no end record, the dump was cut off")
@@ -210,14 +217,28 @@ def read_dump(path):
                 holds.append({"sink": fields[1], "sink_type": fields[2], "sink_port": fields[3], "clock": fields[4],
                               "route_min": float(fields[5]), "levels_min": int(fields[6]),
                               "capture": float(fields[7])})
+            elif fields[0] == "launch" and len(fields) == 14:
+                launches.append({
+                    "source": fields[1], "source_type": fields[2], "source_port": fields[3],
+                    "source_clock": fields[4], "cleared": fields[5], "cleared_type": fields[6],
+                    "clock": fields[7], "route_min": float(fields[8]), "route_max": float(fields[9]),
+                    "levels_min": int(fields[10]), "levels_max": int(fields[11])})
+            elif fields[0] == "cleared" and len(fields) == 9:
+                cleared.append({"cleared": fields[1], "cleared_type": fields[2], "sink": fields[3],
+                                "sink_type": fields[4], "sink_port": fields[5], "clock": fields[6],
+                                "route_max": float(fields[7]), "levels_max": int(fields[8])})
             else:
                 raise ValueError("unknown record")
         except ValueError as error:
             raise InputError(f"{path}:{number}: {error}")
     counts = body[-1][1].split("\t")[1:]
-    if counts != [str(len(clocks)), str(len(crossings)), str(len(holds))]:
+    if counts != [str(len(records)) for records in (clocks, crossings, holds, launches, cleared)]:
         raise InputError(f"{path}: end record {counts} does not match the records read")
-    return clocks, crossings, holds
+    launched = {line["cleared"] for line in launches}
+    for line in cleared:
+        if line["cleared"] not in launched:
+            raise InputError(f"{path}: {line['cleared']} has cleared lines but no launch line")
+    return clocks, crossings, holds, launches, cleared
 
 
 def clock_name(net, clocks):
@@ -230,6 +251,59 @@ def clock_name(net, clocks):
 
 def bus_name(cell):
     return re.sub(r"(_TRELLIS_FF.*|\$DPRAM.*|\.\d+\.\d+$|\[\d+\]$)", "", cell)
+
+
+def edge(clock):
+    return clock.split(":", 1)[0]
+
+
+def check_clears(table_clocks, launches, cleared, figures):
+    # A clear launched at an edge of its own clock must reach the cleared
+    # register, change its output and settle at every register of the clock
+    # behind it before the next edge, because nextpnr times neither the clear
+    # net nor the clear-to-output arc. The clear's release must also reach the
+    # cleared register a setup time ahead of that edge.
+    failures, report = [], []
+    sinks = defaultdict(list)
+    for line in cleared:
+        sinks[line["cleared"]].append(line)
+    worst = None
+    fallback = set()
+    for launch in launches:
+        name, period = clock_name(launch["clock"], table_clocks)
+        if name is None:
+            failures.append(f"clear {launch['source']} -> {launch['cleared']}.LSR ({launch['clock']}): "
+                            f"clock not in the table")
+            continue
+        _, high_out = figures.clock_to_out(launch["source_type"])
+        arrival = launch["route_max"] + high_out + launch["levels_max"] * figures.lut_max
+        setup, _ = figures.setup_hold(launch["cleared_type"])
+        paths = [(arrival + setup, f"{launch['cleared']}.LSR", launch["clock"])]
+        clear_out, substituted = figures.clear_to_out(launch["cleared_type"])
+        if substituted:
+            fallback.add(launch["cleared_type"])
+        for sink in sinks[launch["cleared"]]:
+            sink_setup, _ = figures.setup_hold(sink["sink_type"])
+            total = arrival + clear_out + sink["route_max"] + sink["levels_max"] * figures.lut_max + sink_setup
+            paths.append((total, f"{launch['cleared']} -> {sink['sink']}.{sink['sink_port']}", sink["clock"]))
+        for total, path, sink_clock in paths:
+            # a sink on the other edge of the clock has half a period
+            budget = period if edge(sink_clock) == edge(launch["source_clock"]) else period / 2
+            if worst is None or budget - total < worst[0]:
+                worst = (budget - total, launch["source"], path, total, budget)
+            if total >= budget:
+                failures.append(f"clear {launch['source']} -> {path} ({name}): {total:.3f} ns against {budget:.3f} ns")
+    if worst is not None:
+        cleared_count = len({line["cleared"] for line in launches})
+        launching = len({line["source"] for line in launches})
+        report.append(f"clears {cleared_count} registers cleared at an edge of their own clock from {launching} "
+                      f"launching registers, worst {worst[3]:.3f} ns against {worst[4]:.3f} ns on "
+                      f"{worst[1]} -> {worst[2]}")
+    else:
+        report.append("clears no register is cleared at an edge of its own clock")
+    for kind in sorted(fallback):
+        report.append(f"clears the SDF has no clear-to-output arc for {kind}, so its clock-to-output figure is used")
+    return report, failures
 
 
 def check(table_clocks, rows, clocks, crossings, holds, figures):
@@ -332,9 +406,12 @@ def main():
 
     try:
         table_clocks, rows, _ = read_table(arguments.table)
-        clocks, crossings, holds = read_dump(arguments.dump)
+        clocks, crossings, holds, launches, cleared = read_dump(arguments.dump)
         figures = CellFigures(arguments.sdf)
         report, failures = check(table_clocks, rows, clocks, crossings, holds, figures)
+        clear_report, clear_failures = check_clears(table_clocks, launches, cleared, figures)
+        report += clear_report
+        failures += clear_failures
     except InputError as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         return 2

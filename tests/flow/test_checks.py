@@ -209,3 +209,99 @@ def test_missing_net_fails(tmp_path):
     code, output = budget(dump)
     assert code == 2
     assert "no routed net for hr_rwds pad" in output
+
+
+# clears launched at an edge of their own clock
+
+def clears(dump=None, sdf=None, table=None):
+    return crossings(dump or os.path.join(CASES, "clears.crossings"), table=table, sdf=sdf)
+
+
+def test_edge_launched_clears_pass():
+    code, output = clears()
+    assert code == 0, output
+    assert re.search(r"^clears 2 registers cleared at an edge of their own clock from 1 launching registers, "
+                     r"worst 3\.487 ns against 4\.000 ns", output, re.M)
+    assert "the SDF has no clear-to-output arc for TRELLIS_FF, so its clock-to-output figure is used" in output
+
+
+def routed_clear(text, record, sink, route):
+    # the max route of the one launch or cleared record that ends at this sink
+    lines = text.splitlines(True)
+    changed = 0
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "launch" == record and fields[5] == sink:
+            fields[9] = route
+        elif fields[0] == "cleared" == record and f"{fields[3]}.{fields[5]}" == sink:
+            fields[7] = route
+        else:
+            continue
+        lines[index] = "\t".join(fields) + "\n"
+        changed += 1
+    assert changed == 1, (record, sink)
+    return "".join(lines)
+
+
+@pytest.mark.parametrize("record, sink, route, failure", [
+    # the cleared output settles too late at a register behind it
+    ("cleared", "u_side.total_TRELLIS_FF_Q.DI", "6.500",
+     r"u_xrst\.side_n_TRELLIS_FF_Q -> u_side\.count_TRELLIS_FF_Q -> u_side\.total_TRELLIS_FF_Q\.DI \(clk_a\): "
+     r"10\.197 ns against 8\.000 ns"),
+    # a register on the falling edge has half a period
+    ("cleared", "u_side.shadow_TRELLIS_FF_Q.DI", "1.200",
+     r"u_xrst\.side_n_TRELLIS_FF_Q -> u_side\.count_TRELLIS_FF_Q_1 -> u_side\.shadow_TRELLIS_FF_Q\.DI \(clk_a\): "
+     r"4\.087 ns against 4\.000 ns"),
+    # the release reaches the cleared register too late
+    ("launch", "u_side.count_TRELLIS_FF_Q_1", "7.500",
+     r"u_xrst\.side_n_TRELLIS_FF_Q -> u_side\.count_TRELLIS_FF_Q_1\.LSR \(clk_a\): 8\.537 ns against 8\.000 ns"),
+])
+def test_late_edge_launched_clear_fails(tmp_path, record, sink, route, failure):
+    dump = edited(tmp_path, os.path.join(CASES, "clears.crossings"), "late.crossings",
+                  lambda text: routed_clear(text, record, sink, route))
+    code, output = clears(dump)
+    assert code == 1
+    assert re.search(rf"^FAIL clear {failure}", output, re.M), output
+
+
+def test_clear_to_output_arc_is_used_when_the_sdf_has_one(tmp_path):
+    def with_arc(text):
+        return text.replace("(IOPATH CLK Q (329:362:395) (329:362:395))",
+                            "(IOPATH CLK Q (329:362:395) (329:362:395))\n        (IOPATH LSR Q (400:500:1000) (400:500:1000))", 1)
+    # 0.605 ns more than the clock-to-output figure takes the falling-edge sink over half a period
+    sdf = edited(tmp_path, os.path.join(CASES, "xing.sdf"), "arc.sdf", with_arc)
+    code, output = clears(sdf=sdf)
+    assert code == 1, output
+    assert re.search(r"^FAIL clear .* -> u_side\.shadow_TRELLIS_FF_Q\.DI \(clk_a\): 4\.092 ns against 4\.000 ns",
+                     output, re.M)
+    assert "clock-to-output figure is used" not in output
+
+
+@pytest.mark.parametrize("change, message", [
+    # a launching register or a sink without figures in the SDF
+    (lambda text: text.replace("\tu_xrst.side_n_TRELLIS_FF_Q\tTRELLIS_FF\t", "\tu_xrst.side_n_TRELLIS_FF_Q\tDP16KD\t"),
+     "no clock-to-output figure for DP16KD in the SDF"),
+    (lambda text: text.replace("\tu_side.shadow_TRELLIS_FF_Q\tTRELLIS_FF\t", "\tu_side.shadow_TRELLIS_FF_Q\tMULT18X18D\t"),
+     "no setup and hold figures for MULT18X18D in the SDF"),
+    # cleared lines of a register that no launch line names
+    (lambda text: re.sub(r"^launch\t[^\n]*u_side\.count_TRELLIS_FF_Q_1\t[^\n]*\n", "", text, flags=re.M)
+     .replace("end\t2\t0\t1\t2\t4", "end\t2\t0\t1\t1\t4"), "has cleared lines but no launch line"),
+    (lambda text: text.replace("\ncleared\t", "\ncleared\tx\t", 1), "unknown record"),
+    (lambda text: text.replace("end\t2\t0\t1\t2\t4", "end\t2\t0\t1\t2"), "does not match"),
+    # a dump of the first format, which did not look for these clears
+    (lambda text: text.replace("format\tcrossings\t2", "format\tcrossings\t1"), "not a crossings dump"),
+])
+def test_clear_figures_missing_fail(tmp_path, change, message):
+    dump = edited(tmp_path, os.path.join(CASES, "clears.crossings"), "broken.crossings", change)
+    code, output = clears(dump)
+    assert code == 2, output
+    assert message in output
+
+
+def test_edge_launched_clear_of_unlisted_clock_fails(tmp_path):
+    table = edited(tmp_path, os.path.join(CASES, "xing_crossings.tsv"), "table.tsv",
+                   lambda text: text.replace("^rgmii_rxc", "^other_clock"))
+    code, output = clears(table=table)
+    assert code == 1
+    assert re.search(r"^FAIL clear u_xrst\.side_n_TRELLIS_FF_Q -> u_side\.count_TRELLIS_FF_Q\.LSR "
+                     r"\(posedge:\$glbnet\$rgmii_rxc\$TRELLIS_IO_IN\): clock not in the table", output, re.M)
