@@ -267,8 +267,13 @@ def check_clears(table_clocks, launches, cleared, figures):
     sinks = defaultdict(list)
     for line in cleared:
         sinks[line["cleared"]].append(line)
+    held = defaultdict(set)
+    for launch in launches:
+        held[(launch["source"], edge(launch["clock"]))].add(launch["cleared"])
     worst = None
     fallback = set()
+    skipped = 0
+    memory_pins = set()
     for launch in launches:
         name, period = clock_name(launch["clock"], table_clocks)
         if name is None:
@@ -283,6 +288,15 @@ def check_clears(table_clocks, launches, cleared, figures):
         if substituted:
             fallback.add(launch["cleared_type"])
         for sink in sinks[launch["cleared"]]:
+            # a register that the same edge clears is held in reset at the next
+            # edge, and its own launch line times its clear
+            if sink["sink"] in held[(launch["source"], edge(sink["clock"]))]:
+                skipped += 1
+                continue
+            # memories hold no reset state, so their write and address pins are counted, not timed
+            if sink["sink_type"] in ("TRELLIS_COMB", "DP16KD"):
+                memory_pins.add((sink["sink"], sink["sink_port"]))
+                continue
             sink_setup, _ = figures.setup_hold(sink["sink_type"])
             total = arrival + clear_out + sink["route_max"] + sink["levels_max"] * figures.lut_max + sink_setup
             paths.append((total, f"{launch['cleared']} -> {sink['sink']}.{sink['sink_port']}", sink["clock"]))
@@ -297,8 +311,9 @@ def check_clears(table_clocks, launches, cleared, figures):
         cleared_count = len({line["cleared"] for line in launches})
         launching = len({line["source"] for line in launches})
         report.append(f"clears {cleared_count} registers cleared at an edge of their own clock from {launching} "
-                      f"launching registers, worst {worst[3]:.3f} ns against {worst[4]:.3f} ns on "
-                      f"{worst[1]} -> {worst[2]}")
+                      f"launching registers, {skipped} paths into registers cleared with them and "
+                      f"{len(memory_pins)} memory pins behind them not timed, worst "
+                      f"{worst[3]:.3f} ns against {worst[4]:.3f} ns on {worst[1]} -> {worst[2]}")
     else:
         report.append("clears no register is cleared at an edge of its own clock")
     for kind in sorted(fallback):

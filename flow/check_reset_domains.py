@@ -327,8 +327,9 @@ def under(pattern, name):
 
 
 def entry_for(netlist, entries, source, sink, levels):
-    # a synchronizer's first stage takes the reset straight on its D input
-    if levels != 0 or netlist.driver.get(netlist.registers[sink]["data"]) != (source, "Q"):
+    # a synchronizer's first stage takes the reset straight on its D or enable input
+    taken = [netlist.driver.get(bit) for bit in netlist.registers[sink]["inputs"]]
+    if levels != 0 or (source, "Q") not in taken:
         return None
     for entry in entries:
         if under(entry["instance"], sink) and netlist.source_file(sink) == entry["file"]:

@@ -220,7 +220,9 @@ def clears(dump=None, sdf=None, table=None):
 def test_edge_launched_clears_pass():
     code, output = clears()
     assert code == 0, output
+    # the cleared register's path to itself is held in reset, and a LUT RAM write enable is only counted
     assert re.search(r"^clears 2 registers cleared at an edge of their own clock from 1 launching registers, "
+                     r"1 paths into registers cleared with them and 1 memory pins behind them not timed, "
                      r"worst 3\.487 ns against 4\.000 ns", output, re.M)
     assert "the SDF has no clear-to-output arc for TRELLIS_FF, so its clock-to-output figure is used" in output
 
@@ -264,6 +266,13 @@ def test_late_edge_launched_clear_fails(tmp_path, record, sink, route, failure):
     assert re.search(rf"^FAIL clear {failure}", output, re.M), output
 
 
+def test_paths_into_registers_cleared_at_the_same_edge_are_not_timed(tmp_path):
+    dump = edited(tmp_path, os.path.join(CASES, "clears.crossings"), "late.crossings",
+                  lambda text: routed_clear(text, "cleared", "u_side.count_TRELLIS_FF_Q.DI", "20.000"))
+    code, output = clears(dump)
+    assert code == 0, output
+
+
 def test_clear_to_output_arc_is_used_when_the_sdf_has_one(tmp_path):
     def with_arc(text):
         return text.replace("(IOPATH CLK Q (329:362:395) (329:362:395))",
@@ -285,9 +294,9 @@ def test_clear_to_output_arc_is_used_when_the_sdf_has_one(tmp_path):
      "no setup and hold figures for MULT18X18D in the SDF"),
     # cleared lines of a register that no launch line names
     (lambda text: re.sub(r"^launch\t[^\n]*u_side\.count_TRELLIS_FF_Q_1\t[^\n]*\n", "", text, flags=re.M)
-     .replace("end\t2\t0\t1\t2\t4", "end\t2\t0\t1\t1\t4"), "has cleared lines but no launch line"),
+     .replace("end\t2\t0\t1\t2\t5", "end\t2\t0\t1\t1\t5"), "has cleared lines but no launch line"),
     (lambda text: text.replace("\ncleared\t", "\ncleared\tx\t", 1), "unknown record"),
-    (lambda text: text.replace("end\t2\t0\t1\t2\t4", "end\t2\t0\t1\t2"), "does not match"),
+    (lambda text: text.replace("end\t2\t0\t1\t2\t5", "end\t2\t0\t1\t2"), "does not match"),
     # a dump of the first format, which did not look for these clears
     (lambda text: text.replace("format\tcrossings\t2", "format\tcrossings\t1"), "not a crossings dump"),
 ])

@@ -35,10 +35,11 @@ def edited_netlist(tmp_path, change):
 
 def test_synchronized_crossing_passes():
     # the capture pair is cleared by clk_b's reset, the first synchronizer
-    # stage is allowed, and the side clear is launched by a clk_a register
+    # stages take it on D and on an enable, and the side clear is launched by
+    # a clk_a register
     code, output = check(GOOD)
     assert code == 0, output
-    assert "1 clears launched by a register of their own clock, 1 synchronizer entries allowed" in output
+    assert "1 clears launched by a register of their own clock, 2 synchronizer entries allowed" in output
 
 
 @pytest.mark.parametrize("source, sink, levels, leaf", [
