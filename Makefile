@@ -10,10 +10,10 @@ VARIANTS := a b
 SEEDS ?= 1 2 3 4
 LINT_WAIVERS := -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT
 
-.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-flow test-benches test-full pins synth pack faults pnr ooc ooc-boxes model vectors coverage release clean
+.PHONY: netlist full-length pnr-shell synth-shell boundary-refuses ci lint test test-model test-flow test-benches test-full pins synth pack reset-domains faults pnr ooc ooc-boxes model vectors coverage release clean
 
 # the longest chains come first, so that make -j starts them at once
-ci: faults test-benches synth pack test-flow test-model lint boundary-refuses pins
+ci: faults test-benches synth pack reset-domains test-flow test-model lint boundary-refuses pins
 
 pins:
 	$(PYTHON) flow/pins.py --check constraints/c2rx.lpf
@@ -62,6 +62,11 @@ synth-%: synth-core-% synth-shell
 	$(PYTHON) flow/report.py synth build/synth/$*
 	$(PYTHON) flow/boundary.py build/synth/$*/c2rx_top_$*.json
 	$(PYTHON) flow/check_copies.py --table flow/copies.tsv build/synth/$*/c2rx_top_$*.json
+
+# a target of its own, so that a failing check does not hold up packing or place and route
+reset-domains: $(foreach v,$(VARIANTS),reset-domains-$(v))
+
+reset-domains-%: synth-%
 	$(PYTHON) flow/check_reset_domains.py --table flow/crossings.tsv build/synth/$*/c2rx_top_$*.json
 
 pack: $(foreach v,$(VARIANTS),pack-$(v))

@@ -847,8 +847,9 @@ must fail. ``test_reset_domains.py`` runs
 synchronized crossing reset passes, and a register with an asynchronous
 clear that takes data, an enable or a LUT RAM read address from a register
 of its own clock cleared by another domain's reset fails, as do an
-unmatched ``reset_entry`` row and an unreadable netlist. ``make synth`` runs
-the same check on the netlist of each variant. ``test_shell_lock.py`` compares
+unmatched ``reset_entry`` row and an unreadable netlist. ``make
+reset-domains``, a stage of ``make ci``, runs the same check on the netlist
+of each variant. ``test_shell_lock.py`` compares
 shell placement dumps and runs the lock end to end on a small design with a
 shell and two cores, and ``test_compare_map.py`` proves
 ``flow/compare_map.v`` equal to the comparisons it replaces with a Yosys
