@@ -375,9 +375,9 @@ def check(netlist, entries):
                                  "sink_clear": netlist.clear_label(register["clear"]), "leaves": verdicts[key]})
 
     launched = set()
-    for (clear, clock), (_, registers) in clears.memo.items():
-        if registers:
-            launched.add(clear)
+    for register in netlist.registers.values():
+        if register["clear"] is not None and clears.leaves(register["clear"], register["clock"])[1]:
+            launched.add(register["clear"])
     return {"failures": failures, "allowed": allowed, "checked": checked, "relays": len(relays),
             "launched": len(launched)}
 
