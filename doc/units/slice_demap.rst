@@ -140,20 +140,14 @@ Reset alone        Effect
 ``dec_clk``        The output register and both sides of the crossing restart. Every frame
                    that had started on the ``core_clk`` side and was not yet fully
                    acknowledged is counted once in ``ev_crossing_drop``. The ``core_clk``
-                   side leaves reset two ``core_clk`` cycles after ``dec_rst_n`` is
-                   synchronized, and cells are ignored up to the next ``frame_start`` after
+                   side leaves reset three ``core_clk`` cycles after ``dec_rst_n`` ends,
+                   and cells are ignored up to the next ``frame_start`` after
                    that. A frame whose first cell comes before then is lost without a
                    count, because its start is never seen. The parser flags the gap after
                    a reset of ``dec_clk`` alone.
 =================  ===========================================================================
 
-Cells that arrive while the ``core_clk`` side is in reset are lost. The
-side used to leave reset two cycles after ``rst_n`` as well, so a frame
-starting in the first cycle after a ``core_clk`` reset was dropped, against
-the rule that an access in the first cycle after a reset is served. It now
-leaves reset with ``rst_n``, which is already released in ``core_clk``, and
-the ``dec_clk`` side still waits for both resets through its own
-synchronizer.
+Cells that arrive while the ``core_clk`` side is in reset are lost.
 
 The flags of the output register are reset by a registered copy of
 ``dec_rst_n`` (``demap_reset`` in ``flow/copies.tsv``), asserted with it and

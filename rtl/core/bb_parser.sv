@@ -568,7 +568,7 @@ module bb_parser
   logic [9:0] phase, phase_step;
   logic [1:0] dropped;
 
-  assign estimate_frame = (parse_state == START && !frame_good && !frame_marked)
+  assign estimate_frame = (parse_state == START && !frame_good && !frame_marked && !frame_relocked)
                        || (header_end && !header_valid);
   assign estimate_end   = flush_now || (parse_state == START && frame_marked)
                        || (header_end && header_valid);
