@@ -19,6 +19,7 @@ module tb_deinterleaver;
   logic [3:0]  constellation [2];
   logic [3:0]  rate [2];
   logic        frame_abort [2];
+  logic        outage_end [2];
   logic        locked [2];
   logic        ev_block_ok [2];
   logic        ev_block_bad_mode [2];
@@ -29,8 +30,8 @@ module tb_deinterleaver;
       .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid[variant]), .msg(msg), .link_sync(link_sync[variant]),
       .cell_valid(cell_valid[variant]), .cell_data(cell_data[variant]), .frame_start(frame_start[variant]),
       .constellation(constellation[variant]), .rate(rate[variant]), .frame_abort(frame_abort[variant]),
-      .locked(locked[variant]), .ev_block_ok(ev_block_ok[variant]), .ev_block_bad_mode(ev_block_bad_mode[variant]),
-      .ev_block_dropped(ev_block_dropped[variant])
+      .outage_end(outage_end[variant]), .locked(locked[variant]), .ev_block_ok(ev_block_ok[variant]),
+      .ev_block_bad_mode(ev_block_bad_mode[variant]), .ev_block_dropped(ev_block_dropped[variant])
     );
   end
 
@@ -153,19 +154,39 @@ module tb_deinterleaver;
   // frame read out of the next block stored after a refused or dropped block
   bit block_lost, stored_marked, mark_armed;
 
+  // an abort with no frame open can only end an outage, because a cut aborts
+  // only inside a frame. Inside a frame a BLOCK_START out of sequence also
+  // ends one, so there only the count of outage ends decides.
+  int ends_seen;
+  int frame_cells_out;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (outage_end[0] || outage_end[1]) fail("outage_end during reset");
+    end else begin
       ok_seen += ev_block_ok[active];
       bad_mode_seen += ev_block_bad_mode[active];
       dropped_seen += ev_block_dropped[active];
-      if (frame_abort[active]) expect_item(ABORT, "abort");
+      if (outage_end[active]) begin
+        ends_seen++;
+        if (!frame_abort[active]) fail($sformatf("outage_end without frame_abort at output item %0d", position));
+      end
+      if (frame_abort[active]) begin
+        if (frame_cells_out == 0 && !outage_end[active])
+          fail($sformatf("frame_abort with no frame open and without outage_end at output item %0d", position));
+        frame_cells_out = 0;
+        expect_item(ABORT, "abort");
+      end
       if (cell_valid[active]) begin
         if (frame_start[active])
           expect_item(START | (mark_armed && stored_marked ? MARK : 0) | (constellation[active] << 4)
                       | rate[active], "frame start");
         expect_item(longint'(cell_data[active]), "cell");
+        frame_cells_out = frame_start[active] ? 1 : frame_cells_out + 1;
+        if (frame_cells_out == cells_per_frame(constellation[active])) frame_cells_out = 0;
       end
-      if (cell_valid[1 - active] || frame_abort[1 - active]) fail("output from the idle instance");
+      if (cell_valid[1 - active] || frame_abort[1 - active] || outage_end[1 - active])
+        fail("output from the idle instance");
 
       if (ev_block_ok[active]) begin
         stored_marked = block_lost || ev_block_bad_mode[active] || ev_block_dropped[active];
@@ -177,6 +198,56 @@ module tb_deinterleaver;
       end
     end
   end
+
+  // outage state followed from the messages sent, to count the outage ends
+  bit          in_outage, number_free, receiving, stored, link_sync_before;
+  logic [15:0] number_next;
+  int          received, length;
+  int          ends_expected;
+
+  function automatic void begin_outage();
+    in_outage = 1'b1;
+    number_free = 1'b1;
+    receiving = 1'b0;
+    stored = 1'b0;
+  endfunction
+
+  function automatic void track(input link_msg_t message);
+    case (message.cmd)
+      CMD_LOCK:
+        if (!message.data[0]) begin
+          if (!in_outage) begin_outage();
+        end else if (in_outage) begin
+          in_outage = 1'b0;
+          ends_expected++;
+        end
+      CMD_BLOCK_START: begin
+        if (in_outage) begin
+          in_outage = 1'b0;
+          ends_expected++;
+        end else if (!number_free && message.data[15:0] != number_next) begin
+          ends_expected++;
+          receiving = 1'b0;
+          stored = 1'b0;
+        end
+        number_free = 1'b0;
+        number_next = message.data[15:0] + 16'd1;
+        if (receiving) stored = 1'b0;
+        receiving = mode_allowed(active, message.data[31:28], message.data[27:24]);
+        received = 0;
+        length = block_length(message.data[31:28]);
+      end
+      CMD_CELL:
+        if (receiving && !in_outage) begin
+          received++;
+          if (received == length) begin
+            receiving = 1'b0;
+            stored = 1'b1;
+          end
+        end
+      default: ;
+    endcase
+  endfunction
 
   // every call starts just after a clock edge, so that each message is seen
   // on exactly one edge
@@ -194,8 +265,13 @@ module tb_deinterleaver;
     for (int index = first; index < last; index++) begin
       for (int step = 0; step < messages[index].sync_steps; step++) begin
         link_sync[active] = messages[index].sync_levels[step];
-        if (!messages[index].sync_levels[step]) idle_cycles(SYNC_QUIET);
+        if (!messages[index].sync_levels[step]) begin
+          if (link_sync_before) begin_outage();
+          idle_cycles(SYNC_QUIET);
+        end
+        link_sync_before = messages[index].sync_levels[step];
       end
+      if (messages[index].idle_before >= 100_000 && (receiving || stored) && !in_outage) begin_outage();
       idle_cycles(messages[index].idle_before);
       if (messages[index].idle_before < 100_000) idle_cycles($urandom_range(0, gap_limit));
       send_one(index);
@@ -203,8 +279,13 @@ module tb_deinterleaver;
   endtask
 
   task automatic send_one(input int index);
+    send_value(messages[index].value);
+  endtask
+
+  task automatic send_value(input logic [39:0] value);
+    track(value);
     msg_valid[active] = 1'b1;
-    msg = messages[index].value;
+    msg = value;
     @(posedge clk);
     #0.1;
     msg_valid[active] = 1'b0;
@@ -219,6 +300,14 @@ module tb_deinterleaver;
     block_lost = 1'b0;
     stored_marked = 1'b0;
     mark_armed = 1'b0;
+    ends_seen = 0;
+    frame_cells_out = 0;
+    ends_expected = 0;
+    in_outage = 1'b0;
+    number_free = 1'b1;
+    receiving = 1'b0;
+    stored = 1'b0;
+    link_sync_before = 1'b1;
   endtask
 
   task automatic check_end(input string what);
@@ -229,6 +318,8 @@ module tb_deinterleaver;
                     bad_mode_seen, dropped_seen, expected_ok, expected_bad_mode, expected_dropped));
     check(locked[active] == expected_locked, $sformatf("%s: locked %0d, expected %0d", what, locked[active],
                                                        expected_locked));
+    check(ends_seen == ends_expected, $sformatf("%s: %0d outage_end pulses, expected %0d", what, ends_seen,
+                                                ends_expected));
   endtask
 
   task automatic reset_pulse();
@@ -311,6 +402,16 @@ module tb_deinterleaver;
       send_one(0);
       send_messages(1, messages.size());
       check_end({files[index], " after a reset in mid-run"});
+
+      // a reset in an outage, then a LOCK 1 that ends none
+      send_value({messages[0].value[39:36], CMD_LOCK, 32'd0});
+      idle_cycles(5);
+      reset_pulse();
+      send_value({messages[0].value[39:36], CMD_LOCK, 32'd1});
+      idle_cycles(20);
+      check(ends_seen == 0 && position == 0,
+            $sformatf("LOCK 1 after a reset in an outage: %0d outage_end pulses and %0d output items", ends_seen,
+                      position));
     end
     finish_bench();
   end

@@ -28,7 +28,7 @@ module tb_deinterleaver_outage #(
   link_msg_t msg = '0;
   logic      link_sync = 1'b1;
 
-  logic        out_valid, out_start, out_abort, out_mark, out_locked;
+  logic        out_valid, out_start, out_abort, out_end, out_mark, out_locked;
   logic [31:0] out_data;
   logic [3:0]  out_constellation, out_rate;
   logic        out_ok, out_bad_mode, out_dropped;
@@ -68,6 +68,7 @@ module tb_deinterleaver_outage #(
     assign out_constellation = core.cell_constellation[0];
     assign out_rate          = core.cell_rate[0];
     assign out_abort         = core.frame_abort[0];
+    assign out_end           = core.g_slice[0].u_deinterleaver.outage_end;
     assign out_mark          = core.frame_mark[0];
     assign out_locked        = core.slice_locked[0];
     assign out_ok            = core.ev_block_ok[0];
@@ -78,7 +79,7 @@ module tb_deinterleaver_outage #(
       .clk, .rst_n, .msg_valid, .msg, .link_sync,
       .cell_valid(out_valid), .cell_data(out_data), .frame_start(out_start),
       .constellation(out_constellation), .rate(out_rate), .frame_abort(out_abort),
-      .locked(out_locked), .ev_block_ok(out_ok), .ev_block_bad_mode(out_bad_mode),
+      .outage_end(out_end), .locked(out_locked), .ev_block_ok(out_ok), .ev_block_bad_mode(out_bad_mode),
       .ev_block_dropped(out_dropped)
     );
     assign out_mark = 1'b0;
@@ -112,7 +113,8 @@ module tb_deinterleaver_outage #(
     return 1'b1;
   endfunction
 
-  // reference model, fed with what the unit samples in every cycle
+  // reference model, fed with what the unit samples in every cycle. Kind E is
+  // the frame_abort that ends an outage, given with outage_end.
   typedef struct {
     byte         kind;
     logic [31:0] value;
@@ -128,7 +130,7 @@ module tb_deinterleaver_outage #(
   logic [15:0] next_number;
   int         current_count, current_length, stored_length;
   logic [3:0] current_mode, current_rate, stored_mode, stored_rate;
-  int         model_ok, model_bad_mode, model_dropped;
+  int         model_ok, model_bad_mode, model_dropped, model_ends;
   int         silent;
   bit         sync_before, fall_pending, message_before;
   int         fall_age;
@@ -147,6 +149,7 @@ module tb_deinterleaver_outage #(
     model_ok = 0;
     model_bad_mode = 0;
     model_dropped = 0;
+    model_ends = 0;
     silent = 0;
     sync_before = 1'b1;
     fall_pending = 1'b0;
@@ -156,12 +159,13 @@ module tb_deinterleaver_outage #(
     expected_groups.delete();
   endtask
 
-  function automatic void expect_abort();
+  function automatic void expect_abort(input bit ending = 1'b0);
     event_t entry;
-    entry.kind = "A";
+    entry.kind = ending ? "E" : "A";
     entry.value = '0;
     entry.mark = 2;
     expected.push_back(entry);
+    model_ends += ending;
   endfunction
 
   function automatic void drop(input int blocks);
@@ -185,13 +189,13 @@ module tb_deinterleaver_outage #(
     any_number = 1'b1;
     // one pulse for an outage that a BLOCK_START starts and ends
     if (by_number) begin
-      expect_abort();
+      expect_abort(1'b1);
       outage = 1'b0;
     end
   endfunction
 
   function automatic void end_outage();
-    expect_abort();
+    expect_abort(1'b1);
     outage = 1'b0;
   endfunction
 
@@ -316,9 +320,10 @@ module tb_deinterleaver_outage #(
   end
 
   // output monitor
-  int      seen_ok, seen_bad_mode, seen_dropped, seen_aborts, mismatches;
+  int      seen_ok, seen_bad_mode, seen_dropped, seen_aborts, seen_ends, mismatches;
   int      seen_groups [$];
   int      marks_checked = 0;
+  int      ends_total = 0;
   int      last_drop_cycle;
   longint  cycle = 0;
   string   scenario = "";
@@ -326,9 +331,14 @@ module tb_deinterleaver_outage #(
   function automatic string kind_name(input byte kind);
     case (kind)
       "A":     return "frame_abort";
+      "E":     return "frame_abort with outage_end";
       "S":     return "frame start";
       default: return "cell";
     endcase
+  endfunction
+
+  function automatic bit is_abort(input byte kind);
+    return kind == "A" || kind == "E";
   endfunction
 
   function automatic void mismatch(input string message);
@@ -346,9 +356,11 @@ module tb_deinterleaver_outage #(
     if (entry.kind != kind) begin
       mismatch($sformatf("%s %h where a %s %h was expected", kind_name(kind), value, kind_name(entry.kind),
                          entry.value));
-      // resynchronize on an unexpected or missing abort
-      if (kind == "A") expected.push_front(entry);
-      else if (entry.kind == "A" && expected.size() > 0 && expected[0].kind == kind) void'(expected.pop_front());
+      // resynchronize on an unexpected or missing abort, while an abort of
+      // the wrong kind takes the expected one
+      if (is_abort(kind) && !is_abort(entry.kind)) expected.push_front(entry);
+      else if (!is_abort(kind) && is_abort(entry.kind) && expected.size() > 0 && expected[0].kind == kind)
+        void'(expected.pop_front());
       return;
     end
     if (entry.value != value)
@@ -362,10 +374,17 @@ module tb_deinterleaver_outage #(
 
   always @(posedge clk) begin
     cycle++;
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (out_end) mismatch("outage_end during reset");
+    end else begin
+      if (out_end) begin
+        seen_ends++;
+        ends_total++;
+        if (!out_abort) mismatch("outage_end without frame_abort");
+      end
       if (out_abort) begin
         seen_aborts++;
-        observe("A", '0, 1'b0);
+        observe(out_end ? "E" : "A", '0, 1'b0);
       end
       if (out_valid) begin
         if (out_start) observe("S", {24'd0, out_constellation, out_rate}, out_mark);
@@ -451,6 +470,7 @@ module tb_deinterleaver_outage #(
     seen_bad_mode = 0;
     seen_dropped = 0;
     seen_aborts = 0;
+    seen_ends = 0;
     seen_groups.delete();
     mismatches = 0;
     scenario = name;
@@ -476,6 +496,7 @@ module tb_deinterleaver_outage #(
     check(seen_groups == expected_groups,
           $sformatf("%s: drop pulses in runs of %p, expected %p", where, seen_groups, expected_groups));
     check(out_locked == model_locked, $sformatf("%s: locked %0d, expected %0d", where, out_locked, model_locked));
+    check(seen_ends == model_ends, $sformatf("%s: outage_end %0d, expected %0d", where, seen_ends, model_ends));
     check(scenario_errors == 0, $sformatf("%s: the stimulus met an unspecified case", where));
     mismatches = 0;
     expected.delete();
@@ -694,6 +715,61 @@ module tb_deinterleaver_outage #(
     checkpoint("blocks after the reset");
   endtask
 
+  // outages of one or two cycles right behind a cell of the read-out, at a
+  // frame start, inside a frame and at a frame end, so that outage_end must
+  // follow the cells still in the pipeline
+  task automatic outages_behind_cells();
+    restart_unit("outages right behind a cell");
+    lock(1);
+    block(mode, code_rate, 101, 0);
+    start(mode, code_rate, 1);
+    cells(mode, 102, 0, frame + 1, 0);
+    lock(0);
+    lock(1);
+    checkpoint("LOCK 0 and 1 behind a frame start");
+    block(mode, code_rate, 103, 10);
+    start(mode, code_rate, 11);
+    cells(mode, 104, 0, frame + 30, 0);
+    start(mode, code_rate, 90);
+    idle(5);
+    checkpoint("BLOCK_START out of sequence behind a cell");
+    cells(mode, 105, 0, length_of(mode), -1);
+    start(mode, code_rate, 91);
+    cells(mode, 106, 0, 2 * frame, 0);
+    lock(0);
+    start(mode, code_rate, 200);
+    idle(5);
+    checkpoint("LOCK 0 at a frame end and a BLOCK_START behind it");
+    cells(mode, 107, 0, length_of(mode), -1);
+    start(mode, code_rate, 201);
+    cells(mode, 108, 0, 3 * frame - 1, 0);
+    fall();
+    idle(FALL_WINDOW + 10);
+    link_sync = 1'b1;
+    lock(1);
+    checkpoint("fall one cell before a frame end, then LOCK 1");
+    block(mode, code_rate, 109, 300);
+    block(mode, code_rate, 110, 301);
+    checkpoint("new run");
+  endtask
+
+  // a reset ends no outage, and the LOCK 1 and BLOCK_START after it give no pulse
+  task automatic reset_in_outage();
+    restart_unit("reset in an outage");
+    lock(1);
+    block(mode, code_rate, 111, 0);
+    block(mode, code_rate, 112, 1);
+    partial(mode, code_rate, 113, 2, frame + 3);
+    lock(0);
+    checkpoint("LOCK 0");
+    restart_unit("reset in an outage");
+    idle(10);
+    lock(1);
+    block(mode, code_rate, 114, 700);
+    block(mode, code_rate, 115, 701);
+    checkpoint("LOCK 1 and blocks after the reset");
+  endtask
+
   // rounds of one block each, with a random disturbance in some of them; a
   // fall is followed by back-to-back cells and then a long idle, so that it
   // never meets the case that the documents leave open
@@ -767,9 +843,12 @@ module tb_deinterleaver_outage #(
     locks_in_outage();
     time_out_edges();
     reset_in_wait();
+    outages_behind_cells();
+    reset_in_outage();
     random_rounds(rounds);
     if (CORE) check(marks_checked > 0, "no marked frame was expected");
-    note($sformatf("%0d marked frames checked", marks_checked));
+    check(ends_total > 0, "no outage end was seen");
+    note($sformatf("%0d marked frames checked, %0d outage ends", marks_checked, ends_total));
     finish_bench();
   end
 

@@ -24,6 +24,7 @@ module tb_deinterleaver_spec #(
   logic [3:0]  constellation;
   logic [3:0]  rate;
   logic        frame_abort;
+  logic        outage_end;
   logic        locked;
   logic        ev_block_ok, ev_block_bad_mode, ev_block_dropped;
 
@@ -31,7 +32,7 @@ module tb_deinterleaver_spec #(
     .clk(clk), .rst_n(rst_n), .msg_valid(msg_valid), .msg(msg), .link_sync(link_sync),
     .cell_valid(cell_valid), .cell_data(cell_data), .frame_start(frame_start),
     .constellation(constellation), .rate(rate), .frame_abort(frame_abort),
-    .locked(locked), .ev_block_ok(ev_block_ok), .ev_block_bad_mode(ev_block_bad_mode),
+    .outage_end(outage_end), .locked(locked), .ev_block_ok(ev_block_ok), .ev_block_bad_mode(ev_block_bad_mode),
     .ev_block_dropped(ev_block_dropped)
   );
 
@@ -152,12 +153,18 @@ module tb_deinterleaver_spec #(
     fail($sformatf("%s: %s", context_name, message));
   endtask
 
+  // kind E is a frame_abort with outage_end, A one without
   function automatic string kind_name(input byte kind);
     case (kind)
       "A":     return "frame_abort";
+      "E":     return "frame_abort with outage_end";
       "S":     return "frame start";
       default: return "cell";
     endcase
+  endfunction
+
+  function automatic bit is_abort(input byte kind);
+    return kind == "A" || kind == "E";
   endfunction
 
   // a missing abort or frame start is reported once and skipped so that the
@@ -169,8 +176,8 @@ module tb_deinterleaver_spec #(
       return;
     end
     entry = expected[0];
-    if (kind != "A" && entry.kind == "A") begin
-      mismatch("expected frame_abort missing");
+    if (!is_abort(kind) && is_abort(entry.kind)) begin
+      mismatch($sformatf("expected %s missing", kind_name(entry.kind)));
       void'(expected.pop_front());
       expect_event(kind, value);
       return;
@@ -179,6 +186,11 @@ module tb_deinterleaver_spec #(
       mismatch("frame_start missing");
       void'(expected.pop_front());
       expect_event(kind, value);
+      return;
+    end
+    if (is_abort(kind) && is_abort(entry.kind) && kind != entry.kind) begin
+      mismatch($sformatf("%s where a %s was expected", kind_name(kind), kind_name(entry.kind)));
+      void'(expected.pop_front());
       return;
     end
     if (kind != entry.kind) begin
@@ -191,14 +203,24 @@ module tb_deinterleaver_spec #(
       mismatch($sformatf("%s %h, expected %h (output cell %0d)", kind_name(kind), value, entry.value, cells_out));
   endtask
 
+  // the vector files do not tell the aborts apart. An abort with no frame
+  // open can only end an outage, because a cut aborts only inside a frame.
+  bit vector_run = 1'b0;
+  int frame_cells = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (cell_valid || frame_abort || ev_block_ok || ev_block_bad_mode || ev_block_dropped)
+      if (cell_valid || frame_abort || outage_end || ev_block_ok || ev_block_bad_mode || ev_block_dropped)
         fail($sformatf("%s: output pulse during reset", context_name));
+      frame_cells = 0;
     end else begin
+      if (outage_end && !frame_abort) mismatch("outage_end without frame_abort");
       if (frame_abort) begin
         aborts++;
-        expect_event("A", '0);
+        if (vector_run && frame_cells == 0 && !outage_end)
+          mismatch("frame_abort with no frame open and without outage_end");
+        expect_event(outage_end && !vector_run ? "E" : "A", '0);
+        frame_cells = 0;
       end
       if (cell_valid) begin
         if (!cell_history[LATENCY - 1])
@@ -206,6 +228,8 @@ module tb_deinterleaver_spec #(
         if (frame_start) expect_event("S", {24'd0, constellation, rate});
         expect_event("C", cell_data);
         cells_out++;
+        frame_cells = frame_start ? 1 : frame_cells + 1;
+        if (frame_cells == cells_per_frame(constellation)) frame_cells = 0;
       end else if (frame_start) begin
         mismatch("frame_start without cell_valid");
       end
@@ -278,6 +302,7 @@ module tb_deinterleaver_spec #(
     restart_unit();
     context_name = path;
     expected = events;
+    vector_run = 1'b1;
     foreach (stimulus[index]) begin
       if (stimulus[index].idle) begin
         idle(stimulus[index].cycles);
@@ -292,6 +317,7 @@ module tb_deinterleaver_spec #(
       end
     end
     drain_and_check(expected_counts[0], expected_counts[1], expected_counts[2], expected_counts[3] != 0);
+    vector_run = 1'b0;
   endtask
 
   // own blocks, interleaved by the headend rule: data cell n is sent in position (G n) mod L
@@ -320,13 +346,18 @@ module tb_deinterleaver_spec #(
   // the first cells of a block, sent in headend order
   task automatic send_partial(input logic [3:0] mode, input logic [3:0] code_rate, input int tag,
                               input int number, input int cells);
+    present(make_message(CMD_BLOCK_START, {mode, code_rate, 8'd0, 16'(number)}));
+    send_cells(mode, tag, 0, cells);
+  endtask
+
+  // positions first to last - 1 of a block, in headend order
+  task automatic send_cells(input logic [3:0] mode, input int tag, input int first, input int last);
     int length;
     int data_of [];
     length = block_length(mode);
     data_of = new[length];
     for (int n = 0; n < length; n++) data_of[(INTERLEAVER_G * n) % length] = n;
-    present(make_message(CMD_BLOCK_START, {mode, code_rate, 8'd0, 16'(number)}));
-    for (int position = 0; position < cells; position++) begin
+    for (int position = first; position < last; position++) begin
       idle($urandom_range(0, 3));
       present(make_message(CMD_CELL, data_cell(tag, data_of[position])));
     end
@@ -354,6 +385,13 @@ module tb_deinterleaver_spec #(
   task automatic expect_abort();
     event_t entry;
     entry.kind = "A";
+    entry.value = '0;
+    expected.push_back(entry);
+  endtask
+
+  task automatic expect_outage_end();
+    event_t entry;
+    entry.kind = "E";
     entry.value = '0;
     expected.push_back(entry);
   endtask
@@ -407,7 +445,7 @@ module tb_deinterleaver_spec #(
     idle(TIME_OUT + 50 - 1);
     check(block_dropped == 1, $sformatf("%s: %0d blocks dropped by the time-out, expected 1", context_name,
                                         block_dropped));
-    expect_abort();
+    expect_outage_end();
     send_block(run_mode, run_rate, 8'h23, 2);
     expect_block(run_mode, run_rate, 8'h23);
     send_block(run_mode, run_rate, 8'h24, 3);
@@ -451,7 +489,7 @@ module tb_deinterleaver_spec #(
                                         block_dropped));
 
     // link_sync stays low: the level does not gate messages, and any number is taken
-    expect_abort();
+    expect_outage_end();
     send_block(run_mode, run_rate, 8'h43, 700);
     expect_block(run_mode, run_rate, 8'h43);
     send_block(run_mode, run_rate, 8'h44, 701);
@@ -468,7 +506,7 @@ module tb_deinterleaver_spec #(
     send_block(run_mode, run_rate, 8'h51, 0);
     expect_block(run_mode, run_rate, 8'h51);
     send_block(run_mode, run_rate, 8'h52, 1);
-    expect_abort();
+    expect_outage_end();
     send_partial(QAM4096, bad_rate, 8'h53, 5, 300);
     send_block(run_mode, run_rate, 8'h54, 6);
     expect_block(run_mode, run_rate, 8'h54);
@@ -484,7 +522,7 @@ module tb_deinterleaver_spec #(
     send_block(run_mode, run_rate, 8'h61, 16'hFFFF);
     expect_block(run_mode, run_rate, 8'h61);
     send_block(run_mode, run_rate, 8'h62, 0);
-    expect_abort();
+    expect_outage_end();
     send_block(run_mode, run_rate, 8'h63, 0);
     expect_block(run_mode, run_rate, 8'h63);
     send_block(run_mode, run_rate, 8'h64, 1);
@@ -512,6 +550,155 @@ module tb_deinterleaver_spec #(
     expect_block(run_mode, run_rate, 8'h75);
     send_block(run_mode, run_rate, 8'h76, 6);
     drain_and_check(5, 1, 2, 1'b1);
+  endtask
+
+  // a LOCK 1 outside an outage, in mid-frame, gives nothing. A LOCK 0 inside a
+  // frame cuts it, and the LOCK 1 that ends the outage gives outage_end.
+  task automatic lock_ends_outage();
+    int head;
+    restart_unit();
+    context_name = "outage ended by LOCK 1";
+    head = 2 * cells_per_frame(run_mode) + 7;
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h81, 0);
+    expect_block(run_mode, run_rate, 8'h81);
+    send_partial(run_mode, run_rate, 8'h82, 1, 1000);
+    present(make_message(CMD_LOCK, 32'd1));
+    send_cells(run_mode, 8'h82, 1000, block_length(run_mode));
+    expect_partial(run_mode, run_rate, 8'h82, head);
+    expect_abort();
+    expect_outage_end();
+    send_partial(run_mode, run_rate, 8'h83, 2, head);
+    present(make_message(CMD_LOCK, 32'd0));
+    send_cells(run_mode, 8'h83, head, head + 40);
+    idle(20);
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h84, 900);
+    expect_block(run_mode, run_rate, 8'h84);
+    send_block(run_mode, run_rate, 8'h85, 901);
+    drain_and_check(4, 0, 2, 1'b1);
+  endtask
+
+  // LOCK 0 right behind the last cell of a frame, and the BLOCK_START that
+  // ends the outage right behind it: outage_end after that cell
+  task automatic block_start_ends_outage();
+    int head;
+    restart_unit();
+    context_name = "outage ended by a BLOCK_START after LOCK 0";
+    head = 2 * cells_per_frame(run_mode);
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'h91, 0);
+    expect_partial(run_mode, run_rate, 8'h91, head);
+    expect_outage_end();
+    send_partial(run_mode, run_rate, 8'h92, 1, head);
+    present(make_message(CMD_LOCK, 32'd0));
+    send_block(run_mode, run_rate, 8'h93, 7);
+    expect_block(run_mode, run_rate, 8'h93);
+    send_block(run_mode, run_rate, 8'h94, 8);
+    drain_and_check(3, 0, 2, 1'b0);
+  endtask
+
+  // an outage of two cycles right behind the first cell of a frame
+  task automatic short_outage_order();
+    int head;
+    restart_unit();
+    context_name = "LOCK 0 and LOCK 1 right behind a frame start";
+    head = cells_per_frame(run_mode) + 1;
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hA1, 0);
+    expect_partial(run_mode, run_rate, 8'hA1, head);
+    expect_abort();
+    expect_outage_end();
+    send_partial(run_mode, run_rate, 8'hA2, 1, head);
+    present(make_message(CMD_LOCK, 32'd0));
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hA3, 50);
+    expect_block(run_mode, run_rate, 8'hA3);
+    send_block(run_mode, run_rate, 8'hA4, 51);
+    drain_and_check(3, 0, 2, 1'b1);
+  endtask
+
+  // a BLOCK_START out of sequence right behind a cell inside a frame starts
+  // and ends an outage with one pulse, which carries outage_end
+  task automatic number_break_in_frame();
+    int head;
+    restart_unit();
+    context_name = "BLOCK_START out of sequence inside a frame";
+    head = cells_per_frame(run_mode) + 9;
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hB1, 10);
+    expect_partial(run_mode, run_rate, 8'hB1, head);
+    expect_outage_end();
+    send_partial(run_mode, run_rate, 8'hB2, 11, head);
+    send_block(run_mode, run_rate, 8'hB3, 40);
+    expect_block(run_mode, run_rate, 8'hB3);
+    send_block(run_mode, run_rate, 8'hB4, 41);
+    drain_and_check(3, 0, 2, 1'b1);
+  endtask
+
+  // a time-out with only a stored block, ended by LOCK 1; a second LOCK 1 gives nothing
+  task automatic time_out_then_lock();
+    restart_unit();
+    context_name = "time-out ended by LOCK 1";
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hC1, 0);
+    expect_block(run_mode, run_rate, 8'hC1);
+    send_block(run_mode, run_rate, 8'hC2, 1);
+    idle(TIME_OUT + 20);
+    check(block_dropped == 1, $sformatf("%s: %0d blocks dropped by the time-out, expected 1", context_name,
+                                        block_dropped));
+    expect_outage_end();
+    present(make_message(CMD_LOCK, 32'd1));
+    idle(4);
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hC3, 77);
+    expect_block(run_mode, run_rate, 8'hC3);
+    send_block(run_mode, run_rate, 8'hC4, 78);
+    drain_and_check(4, 0, 1, 1'b1);
+  endtask
+
+  // a fall of link_sync inside a frame, ended by LOCK 1
+  task automatic fall_then_lock();
+    int head;
+    restart_unit();
+    context_name = "fall of link_sync ended by LOCK 1";
+    head = 500;
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hD1, 0);
+    expect_partial(run_mode, run_rate, 8'hD1, head);
+    expect_abort();
+    send_partial(run_mode, run_rate, 8'hD2, 1, head);
+    idle(3);
+    link_sync = 1'b0;
+    idle(SYNC_FALL_WAIT + 10);
+    check(block_dropped == 2, $sformatf("%s: %0d blocks dropped by the fall, expected 2", context_name,
+                                        block_dropped));
+    link_sync = 1'b1;
+    idle(5);
+    expect_outage_end();
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hD3, 3000);
+    expect_block(run_mode, run_rate, 8'hD3);
+    send_block(run_mode, run_rate, 8'hD4, 3001);
+    drain_and_check(3, 0, 2, 1'b1);
+  endtask
+
+  // a reset in an outage ends none: neither the reset nor the LOCK 1 and
+  // BLOCK_START after it give a pulse
+  task automatic reset_in_outage();
+    restart_unit();
+    context_name = "reset in an outage";
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hE1, 0);
+    present(make_message(CMD_LOCK, 32'd0));
+    drain_and_check(1, 0, 1, 1'b0);
+    restart_unit();
+    idle(10);
+    present(make_message(CMD_LOCK, 32'd1));
+    send_block(run_mode, run_rate, 8'hE2, 500);
+    expect_block(run_mode, run_rate, 8'hE2);
+    send_block(run_mode, run_rate, 8'hE3, 501);
+    drain_and_check(2, 0, 0, 1'b1);
   endtask
 
   string listing;
@@ -559,6 +746,13 @@ module tb_deinterleaver_spec #(
     refused_out_of_sequence();
     repeated_number();
     back_to_back_starts();
+    lock_ends_outage();
+    block_start_ends_outage();
+    short_outage_order();
+    number_break_in_frame();
+    time_out_then_lock();
+    fall_then_lock();
+    reset_in_outage();
     finish_bench();
   end
 
