@@ -23,20 +23,22 @@ module tb_slice_demap;
   logic [3:0]               constellation = '0;
   logic [3:0]               rate = '0;
   logic                     frame_abort = 1'b0;
+  logic                     frame_mark = 1'b0;
+  logic                     frame_relock = 1'b0;
   logic                     word_valid;
   logic                     word_ready = 1'b0;
   logic [WORD_LLR_BITS-1:0] word;
-  logic                     word_first, word_last, word_abort;
+  logic                     word_first, word_last, word_abort, word_mark, word_relock;
   logic [3:0]               word_constellation, word_rate;
   logic                     ev_crossing_drop;
 
   slice_demap dut (
     .clk(clk), .rst_n(rst_n), .cell_valid(cell_valid), .cell_data(cell_data),
     .frame_start(frame_start), .constellation(constellation), .rate(rate), .frame_abort(frame_abort),
-    .frame_mark(1'b0), .dec_clk(dec_clk), .dec_rst_n(dec_rst_n),
+    .frame_mark(frame_mark), .frame_relock(frame_relock), .dec_clk(dec_clk), .dec_rst_n(dec_rst_n),
     .word_valid(word_valid), .word_ready(word_ready), .word(word), .word_first(word_first),
-    .word_last(word_last), .word_abort(word_abort), .word_mark(), .word_constellation(word_constellation),
-    .word_rate(word_rate), .ev_crossing_drop(ev_crossing_drop)
+    .word_last(word_last), .word_abort(word_abort), .word_mark(word_mark), .word_relock(word_relock),
+    .word_constellation(word_constellation), .word_rate(word_rate), .ev_crossing_drop(ev_crossing_drop)
   );
 
   // vectors: input frames, and the expected frame of every complete one
@@ -131,8 +133,11 @@ module tb_slice_demap;
   int spacing_min = 21;
   int spacing_max = 30;
 
-  // with now set, the first cell goes out at once instead of after the next edge
-  task automatic send_cells(input int index, input int first, input int count, input bit now = 1'b0);
+  // with now set, the first cell goes out at once instead of after the next
+  // edge. The relock and mark inputs are taken with frame_start only, so they
+  // carry noise on every other cycle.
+  task automatic send_cells(input int index, input int first, input int count, input bit now = 1'b0,
+                            input bit relock = 1'b0, input bit mark = 1'b0);
     input_frame_t frame;
     frame = inputs[index];
     for (int position = first; position < first + count && position < frame.cells.size(); position++) begin
@@ -143,32 +148,63 @@ module tb_slice_demap;
       cell_valid = 1'b1;
       cell_data = frame.cells[position];
       frame_start = position == 0;
+      frame_relock = position == 0 ? relock : 1'($urandom);
+      frame_mark = position == 0 ? mark : 1'($urandom);
       constellation = frame.constellation;
       rate = frame.rate;
       @(posedge clk);
       #0.1;
       cell_valid = 1'b0;
       frame_start = 1'b0;
+      frame_relock = 1'($urandom);
+      frame_mark = 1'($urandom);
       repeat ($urandom_range(spacing_min, spacing_max) - 2) @(posedge clk);
     end
   endtask
 
-  task automatic send_frame(input int index);
-    send_cells(index, 0, inputs[index].cells.size());
+  task automatic pulse_abort();
+    repeat (5) @(posedge clk);
+    #0.1;
+    frame_abort = 1'b1;
+    @(posedge clk);
+    #0.1;
+    frame_abort = 1'b0;
+  endtask
+
+  // relock and mark of the next frame that the unit starts, carried over the
+  // frames that it drops: the mark after any drop, the relock only from a
+  // dropped frame that had one
+  bit carry_relock = 1'b0;
+  bit carry_mark = 1'b0;
+
+  function automatic void dropped(input bit relock);
+    carry_relock |= relock;
+    carry_mark = 1'b1;
+  endfunction
+
+  function automatic int delivered(input int index, input bit relock, input bit mark);
+    int entry;
+    entry = inputs[index].expected | ((relock || carry_relock) ? RELOCK : 0) | ((mark || carry_mark) ? MARK : 0);
+    carry_relock = 1'b0;
+    carry_mark = 1'b0;
+    return entry;
+  endfunction
+
+  task automatic send_frame(input int index, input bit relock = 1'b0, input bit mark = 1'b0);
+    send_cells(index, 0, inputs[index].cells.size(), 1'b0, relock, mark);
     if (inputs[index].aborted) begin
-      repeat (5) @(posedge clk);
-      #0.1;
-      frame_abort = 1'b1;
-      @(posedge clk);
-      #0.1;
-      frame_abort = 1'b0;
+      pulse_abort();
+      dropped(relock);
     end else begin
-      expected.push_back(inputs[index].expected);
+      expected.push_back(delivered(index, relock, mark));
     end
   endtask
 
   // output monitor with back-pressure
   int                       expected [$];
+  int                       firsts_seen = 0;
+  bit                       open_relock, open_mark;
+  int                       stray_relocks = 0;
   logic [WORD_LLR_BITS-1:0] candidate [$];
   bit                       open_frame = 1'b0;
   logic [3:0]               open_constellation, open_rate;
@@ -200,6 +236,10 @@ module tb_slice_demap;
   end
 
   task automatic take_word();
+    if (word_relock && !word_first) begin
+      stray_relocks++;
+      if (stray_relocks <= 5) fail($sformatf("word_relock on a word without word_first (abort %0d)", word_abort));
+    end
     if (word_abort) begin
       check(open_frame, "word_abort outside an open frame");
       check(!word_first && !word_last, "word_abort together with word_first or word_last");
@@ -213,6 +253,9 @@ module tb_slice_demap;
       open_frame = 1'b1;
       open_constellation = word_constellation;
       open_rate = word_rate;
+      open_relock = word_relock;
+      open_mark = word_mark;
+      firsts_seen++;
       candidate.delete();
     end else if (!open_frame) begin
       fail("word outside a frame");
@@ -225,7 +268,13 @@ module tb_slice_demap;
     end
   endtask
 
+  // an expected entry is the output index with these flags; UNCHECKED leaves
+  // word_relock and word_mark alone
   localparam int OPTIONAL = 1 << 30;
+  localparam int MARK = 1 << 29;
+  localparam int RELOCK = 1 << 28;
+  localparam int UNCHECKED = 1 << 27;
+  localparam int INDEX = UNCHECKED - 1;
   int optional_lost = 0;
   int optional_delivered = 0;
 
@@ -246,12 +295,18 @@ module tb_slice_demap;
     index = expected.pop_front();
 
     // a frame that may be lost is skipped when the words are not its own
-    if ((index & OPTIONAL) && expected.size() > 0 && !same_words(outputs[index & ~OPTIONAL])) begin
+    if ((index & OPTIONAL) && expected.size() > 0 && !same_words(outputs[index & INDEX])) begin
       optional_lost++;
       index = expected.pop_front();
     end
     if (index & OPTIONAL) optional_delivered++;
-    index &= ~OPTIONAL;
+    if (!(index & UNCHECKED)) begin
+      check(open_relock == ((index & RELOCK) != 0),
+            $sformatf("frame %0d word_relock %0d, expected %0d", index & INDEX, open_relock, (index & RELOCK) != 0));
+      check(open_mark == ((index & MARK) != 0),
+            $sformatf("frame %0d word_mark %0d, expected %0d", index & INDEX, open_mark, (index & MARK) != 0));
+    end
+    index &= INDEX;
     frame = outputs[index];
     check(candidate.size() == LDPC_COLUMNS, $sformatf("frame %0d has %0d words", index, candidate.size()));
     check(open_constellation == frame.constellation && open_rate == frame.rate,
@@ -284,6 +339,114 @@ module tb_slice_demap;
         return index;
     return -1;
   endfunction
+
+  // relock cases on full frames of index full
+  int full;
+
+  task automatic wait_first_word(input int firsts_before, input string what);
+    int waited = 0;
+    while (firsts_seen == firsts_before) begin
+      @(posedge dec_clk);
+      if (++waited > 200_000) begin
+        fail($sformatf("%s: first word of the frame not seen", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_first_word(input bit relock, input string what);
+    check(open_frame && open_relock == relock,
+          $sformatf("%s: first word of the dropped frame with word_relock %0d, expected %0d", what, open_relock,
+                    relock));
+  endtask
+
+  // the frame that follows a drop, then a check of the crossing drops counted
+  task automatic after_drop(input int drops_before, input int drops_expected, input string what);
+    send_frame(full);
+    drain(what);
+    check(drops == drops_before + drops_expected,
+          $sformatf("%s: %0d crossing drops, expected %0d", what, drops - drops_before, drops_expected));
+  endtask
+
+  // kind 0 abort, 1 unexpected start, 2 crossing overflow, 3 queue overrun;
+  // with late set the dropped frame has given out its first word
+  task automatic drop_case(input int kind, input bit late, input bit relock);
+    string what;
+    int    drops_before, firsts_before;
+    what = $sformatf("%s %s, dropped frame with relock %0d",
+                     kind == 0 ? "abort" : kind == 1 ? "unexpected start" : kind == 2 ? "crossing overflow"
+                                                                            : "queue overrun",
+                     late ? "after the first word" : "before the first word", relock);
+    drops_before = drops;
+    firsts_before = firsts_seen;
+    if (kind == 2 && !late) begin
+      // the last block of a frame still waits for its handshake when the
+      // first block of the next one is complete
+      send_frame(full);
+      stall_percent = 100;
+      send_cells(full, 0, 64 + 10, 1'b0, relock);
+      dropped(relock);
+      repeat (300) @(posedge clk);
+      stall_percent = 30;
+      after_drop(drops_before, 1, what);
+      return;
+    end
+    if (kind == 2) stall_percent = 100;
+    send_cells(full, 0, late ? 140 : 30, 1'b0, relock);
+    if (kind == 2) begin
+      repeat (300) @(posedge clk);
+      stall_percent = 30;
+    end
+    if (late) begin
+      wait_first_word(firsts_before, what);
+      check_first_word(relock, what);
+    end
+    case (kind)
+      0: pulse_abort();
+      3: begin
+        // back-to-back cells up to the first overrun only, because a cell
+        // after the abort has entered the queue can overrun it again
+        spacing_min = 2;
+        spacing_max = 2;
+        for (int position = late ? 140 : 30; position < 200 && drops == drops_before; position++)
+          send_cells(full, position, 1);
+        spacing_min = 21;
+        spacing_max = 30;
+        repeat (1000) @(posedge clk);
+      end
+      default: ;
+    endcase
+    dropped(relock);
+    after_drop(drops_before, kind >= 2 ? 1 : 0, what);
+  endtask
+
+  task automatic relock_cases();
+    string what;
+    full = complete_frame(4) >= 0 ? complete_frame(4) : complete_frame(-1);
+
+    // through, and not on the frame after
+    send_frame(full, 1'b1, 1'b0);
+    send_frame(full, 1'b0, 1'b1);
+    send_frame(full, 1'b1, 1'b1);
+    send_frame(full);
+    drain("relock through");
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int late = 0; late < 2; late++) begin
+        drop_case(kind, late, 1'b1);
+        drop_case(kind, late, 1'b0);
+      end
+
+    // two drops in a row pass the relock of the first on
+    what = "relock over two aborted frames";
+    send_cells(full, 0, 100, 1'b0, 1'b1);
+    pulse_abort();
+    dropped(1'b1);
+    send_cells(full, 0, 100);
+    pulse_abort();
+    dropped(1'b0);
+    after_drop(drops, 0, what);
+  endtask
 
   // a frame cut by a reset of one side, then a frame whose first cell comes
   // in the first cycle after that reset ends
@@ -322,8 +485,9 @@ module tb_slice_demap;
     // core side waits for the synchronizer, and cells that arrive before that
     // are lost, so the frame may be missing but never wrong
     send_cells(next, 0, inputs[next].cells.size(), 1'b1);
-    expected.push_back(dec_side ? inputs[next].expected | OPTIONAL : inputs[next].expected);
-    send_frame(cut);
+    expected.push_back(inputs[next].expected | UNCHECKED | (dec_side ? OPTIONAL : 0));
+    send_cells(cut, 0, inputs[cut].cells.size());
+    expected.push_back(inputs[cut].expected | UNCHECKED);
     drain(dec_side ? "after a dec_clk reset" : "after a core_clk reset");
     if (dec_side) check(drops == drops_before + 1,
                         $sformatf("%0d crossing drops counted for one frame cut by a dec_clk reset", drops - drops_before));
@@ -366,8 +530,9 @@ module tb_slice_demap;
     dec_rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
-    // every vector frame in file order, aborts included
-    foreach (inputs[index]) send_frame(index);
+    // every vector frame in file order, aborts included, with relock and mark
+    // on some of them
+    foreach (inputs[index]) send_frame(index, index % 3 == 1, index % 5 == 3);
     drain("vector frames");
     check(drops == 0, $sformatf("%0d crossing drops in the vector frames", drops));
 
@@ -381,14 +546,17 @@ module tb_slice_demap;
       spacing_min = 21;
       spacing_max = 30;
       send_cells(index, 16, inputs[index].cells.size() - 16);
-      expected.push_back(inputs[index].expected);
+      expected.push_back(delivered(index, 1'b0, 1'b0));
     end
     drain("burst of 16 cells");
+
+    relock_cases();
 
     // each reset alone in mid-frame
     reset_mid_frame(1'b0);
     reset_mid_frame(1'b1);
     check(frames_seen > 0, "no frame delivered");
+    check(stray_relocks == 0, $sformatf("%0d words without word_first carried word_relock", stray_relocks));
     note($sformatf("%0d frames, %0d aborts, %0d crossing drops", frames_seen, aborts_seen, drops));
     note($sformatf("of the frames started in the first cycle after a reset, %0d delivered and %0d lost",
                    optional_delivered, optional_lost));
