@@ -513,6 +513,80 @@ def parser_lost(rng):
     return case
 
 
+def parser_relock(rng):
+    # a flush before frames of each kind, so that the relock of the next frame
+    # meets a waiting and a partial packet, a waiting packet alone, nothing at
+    # all, and frames that are not ok, marked, have an invalid header, carry
+    # only the tail of a packet or an empty field
+    rate = modes.RATE_4_5
+    case = ParserCase(rng, stream=4)
+    case.flush()
+    for _ in range(3):
+        case.fill(rate)
+        case.frame(rate)
+
+    case.flush()
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    case.flush()
+    case.fill(rate)
+    case.frame(rate, ok=False)
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    case.fill(rate)
+    case.lose(rate)
+    case.flush()
+    case.fill(rate)
+    case.frame(rate, marked=True)
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    case.flush()
+    case.fill(rate)
+    case.frame(rate, corrupt=37)
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    # a frame that is not ok starts an estimate, and the flush at the next one ends it
+    case.fill(rate)
+    case.frame(rate, ok=False)
+    case.flush()
+    case.fill(rate)
+    case.frame(rate, ok=False)
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    # the last packet ends with the field, so only the waiting packet is dropped
+    case.exact_end(rate)
+    case.flush()
+    case.flush()
+    for _ in range(2):
+        case.fill(rate)
+        case.frame(rate)
+
+    # a frame with no packet start, then an empty field
+    while case.adapter.queued_bits():
+        case.frame(rate)
+    capacity = (modes.info_bits(rate) - 8 * bbframe.HEADER_BYTES) // 8
+    case.add_packets(-(-capacity // bbframe.UP_BYTES))
+    case.frame(rate)
+    case.flush()
+    case.frame(rate)
+    case.flush()
+    case.frame(rate)
+    for _ in range(3):
+        case.fill(rate)
+        case.frame(rate)
+    return case
+
+
 # MAC
 
 def mac_case(rng, name):
@@ -604,6 +678,9 @@ def write_unit_cases(directory):
     case = parser_lost(np.random.default_rng(SEED + 1))
     write_lines(os.path.join(directory, "parser", "lost.txt"), case.output())
     summary.append(f"parser/lost: {case.parser.counts()}")
+    case = parser_relock(np.random.default_rng(SEED + 3))
+    write_lines(os.path.join(directory, "parser", "relock.txt"), case.output())
+    summary.append(f"parser/relock: {case.parser.counts()}")
 
     rng = np.random.default_rng(SEED + 2)
     for name, builder in (("relock", deint_relock), ("gap", deint_gap), ("sync_fall", deint_sync_fall),

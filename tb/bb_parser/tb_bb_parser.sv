@@ -25,28 +25,28 @@ module tb_bb_parser;
   logic        in_ok = 1'b0;
   logic [3:0]  in_rate = '0;
   logic        in_mark = 1'b0;
-  logic        flush = 1'b0;
+  logic        in_relock = 1'b0;
   logic        rec_valid;
   logic        rec_ready = 1'b0;
   logic [31:0] rec_word;
   logic        rec_last;
-  logic        ev_header_crc, ev_packet_crc, ev_packet, ev_crossing_drop;
+  logic        ev_header_crc, ev_packet_crc, ev_packet, ev_packet_lost, ev_crossing_drop;
 
   bb_parser dut (
     .dec_clk(dec_clk), .dec_rst_n(dec_rst_n), .in_valid(in_valid), .in_ready(in_ready), .in_word(in_word),
     .in_first(in_first), .in_last(in_last), .in_ok(in_ok), .in_rate(in_rate),
-    .in_mark(in_mark), .clk(clk), .rst_n(rst_n), .flush(flush), .rec_valid(rec_valid), .rec_ready(rec_ready),
-    .rec_word(rec_word), .rec_last(rec_last),
+    .in_mark(in_mark), .in_relock(in_relock), .clk(clk), .rst_n(rst_n), .rec_valid(rec_valid),
+    .rec_ready(rec_ready), .rec_word(rec_word), .rec_last(rec_last),
     .ev_header_crc(ev_header_crc), .ev_packet_crc(ev_packet_crc), .ev_packet(ev_packet),
-    .ev_crossing_drop(ev_crossing_drop)
+    .ev_packet_lost(ev_packet_lost), .ev_crossing_drop(ev_crossing_drop)
   );
 
-  // one vector file: frames with flush marks, expected records and counts
+  // one vector file: frames with their relock, expected records and counts
   typedef struct {
     logic [3:0]  rate;
     bit          ok;
     bit          mark;
-    bit          flush_before;
+    bit          relock;
     logic [63:0] words [$];
   } frame_t;
 
@@ -58,7 +58,7 @@ module tb_bb_parser;
     int     fd, line_number, rate, ok, mark, offset;
     string  line;
     frame_t frame, blank;
-    bit     open_frame, pending_flush;
+    bit     open_frame, pending_relock;
 
     frames.delete();
     records.delete();
@@ -66,7 +66,7 @@ module tb_bb_parser;
     fd = $fopen(path, "r");
     if (fd == 0) vector_error(path, 0, "cannot open");
     open_frame = 1'b0;
-    pending_flush = 1'b0;
+    pending_relock = 1'b0;
     line_number = 0;
     while ($fgets(line, fd) > 0) begin
       logic [63:0] word;
@@ -82,15 +82,16 @@ module tb_bb_parser;
           frame.rate = 4'(rate);
           frame.ok = ok != 0;
           frame.mark = mark != 0;
-          frame.flush_before = pending_flush;
-          pending_flush = 1'b0;
+          frame.relock = pending_relock;
+          pending_relock = 1'b0;
           open_frame = 1'b1;
         end
         "D": begin
           if (!open_frame || $sscanf(line, "D %h", word) != 1) vector_error(path, line_number, "bad D line");
           frame.words.push_back(word);
         end
-        "U": pending_flush = 1'b1;
+        // a flush before the next frame is that frame's relock
+        "U": pending_relock = 1'b1;
         "R": begin
           logic [31:0] record [48];
           string       rest;
@@ -121,62 +122,68 @@ module tb_bb_parser;
     $fatal(1, "bad vector file");
   endtask
 
-  // frame driver in dec_clk, restarted from the first frame by any reset
+  // frame driver in dec_clk, restarted from the first frame by any reset.
+  // in_relock is taken from the word with in_first only, so it carries noise
+  // on the other words. A cut frame is the first CUT_WORDS words of a frame
+  // with in_first and without in_last, restarted by the frame itself: with
+  // restart_pass set every frame has one ahead of it, which carries the
+  // frame's relock in its place, and with cut_then_hold the driver offers one
+  // with in_relock ahead of the first frame and then waits.
+  localparam int CUT_WORDS = 5;
+
   int  next_frame = 0;
   int  next_word = 0;
   bit  driving = 1'b0;
   bit  restart_driver = 1'b0;
   int  gap_percent = 20;
   int  records_seen = 0;
-  int  record_count_at_flush = -1;
+  bit  restart_pass = 1'b0;
+  bit  cut_then_hold = 1'b0;
+  bit  cut_now = 1'b0;
+  bit  cut_done = 1'b0;
+  int  cut_taken = 0;
 
   always @(posedge dec_clk) begin
     if (in_valid && in_ready) begin
       if (!dec_rst_n || !rst_n) fail("input word taken during a reset");
-      next_word++;
-      if (next_word == frames[next_frame].words.size()) begin
-        next_word = 0;
-        next_frame++;
+      if (cut_now) begin
+        cut_taken++;
+        if (cut_taken == CUT_WORDS) cut_done = 1'b1;
+      end else begin
+        next_word++;
+        if (next_word == frames[next_frame].words.size()) begin
+          next_word = 0;
+          next_frame++;
+          cut_done = 1'b0;
+          cut_taken = 0;
+        end
       end
     end
     if (restart_driver) begin
       restart_driver = 1'b0;
       next_frame = 0;
       next_word = 0;
+      cut_done = 1'b0;
+      cut_taken = 0;
     end
     #0.1;
-    if (driving && next_frame < frames.size() && !(next_word == 0 && frames[next_frame].flush_before
-                                                   && record_count_at_flush != next_frame)) begin
+    cut_now = (restart_pass || cut_then_hold) && next_word == 0 && !cut_done;
+    if (driving && next_frame < frames.size() && !(cut_then_hold && cut_done)) begin
+      int index;
+      index = cut_now ? cut_taken : next_word;
       in_valid = $urandom_range(0, 99) >= gap_percent;
-      in_word = frames[next_frame].words[next_word];
-      in_first = next_word == 0;
-      in_last = next_word == frames[next_frame].words.size() - 1;
+      in_word = frames[next_frame].words[index];
+      in_first = index == 0;
+      in_last = !cut_now && index == frames[next_frame].words.size() - 1;
       in_ok = frames[next_frame].ok;
       in_rate = frames[next_frame].rate;
       in_mark = frames[next_frame].mark;
+      if (index != 0)         in_relock = 1'($urandom);
+      else if (cut_then_hold) in_relock = cut_now;
+      else if (restart_pass)  in_relock = cut_now && frames[next_frame].relock;
+      else                    in_relock = frames[next_frame].relock;
     end else begin
       in_valid = 1'b0;
-    end
-  end
-
-  // flush once the records of the earlier frames are out
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (driving && next_frame < frames.size() && next_word == 0 && frames[next_frame].flush_before
-          && record_count_at_flush != next_frame) begin
-        int seen;
-        seen = records_seen;
-        repeat (4000) @(posedge clk);
-        if (seen == records_seen && !in_valid) begin
-          #0.1;
-          flush = 1'b1;
-          @(posedge clk);
-          #0.1;
-          flush = 1'b0;
-          record_count_at_flush = next_frame;
-        end
-      end
     end
   end
 
@@ -187,10 +194,12 @@ module tb_bb_parser;
   int          packet_crc_seen = 0;
   int          packets_seen = 0;
   int          drops_seen = 0;
+  int          lost_seen = 0;
   bit          offered = 1'b0;
   logic [32:0] offered_value;
   bit          mask_flags = 1'b0;
   bit          gap_expected = 1'b0;
+  bit          relock_compared = 1'b0;
   bit          skip_record = 1'b0;
   bit          flip_expected;
 
@@ -201,6 +210,7 @@ module tb_bb_parser;
     packet_crc_seen += ev_packet_crc;
     packets_seen += ev_packet;
     drops_seen += ev_crossing_drop;
+    lost_seen += ev_packet_lost;
     if (!rst_n) begin
       offered = 1'b0;
       record_words.delete();
@@ -238,8 +248,10 @@ module tb_bb_parser;
         end
         if (gap_expected && index == 47) begin
           expected[24] = 1'b1;
-          expected[26] = 1'b0;
-          seen[26] = 1'b0;
+          if (!relock_compared) begin
+            expected[26] = 1'b0;
+            seen[26] = 1'b0;
+          end
         end
         check(seen == expected, $sformatf("record %0d word %0d is %h, expected %h", records_seen, index, seen,
                                           expected));
@@ -273,8 +285,8 @@ module tb_bb_parser;
     packet_crc_seen = 0;
     packets_seen = 0;
     drops_seen = 0;
+    lost_seen = 0;
     records_seen = 0;
-    record_count_at_flush = -1;
   endtask
 
   task automatic full_reset();
@@ -330,7 +342,6 @@ module tb_bb_parser;
     driving = 1'b0;
     #(120.0);
     records_seen = 0;
-    record_count_at_flush = -1;
     restart_driver = 1'b1;
     driving = 1'b1;
     if (dec_side) begin
@@ -352,6 +363,69 @@ module tb_bb_parser;
                                                     records.size()));
     if (dec_side) check(drops_seen - drops_before <= 1,
                         $sformatf("%0d crossing drops for one dec_clk reset", drops_seen - drops_before));
+  endtask
+
+  // every frame restarted once by itself, the cut frame ahead of it carrying
+  // its relock: the records must be the file's
+  task automatic run_file_restarted(input string path);
+    read_vector_file(path);
+    full_reset();
+    restart_pass = 1'b1;
+    driving = 1'b1;
+    wait_done({path, " with restarted frames"});
+    restart_pass = 1'b0;
+    check(records_seen == records.size(), $sformatf("%s with restarted frames: %0d records, %0d expected", path,
+                                                    records_seen, records.size()));
+    check(header_crc_seen == expected_header_crc && packet_crc_seen == expected_packet_crc
+          && packets_seen == expected_packets,
+          $sformatf("%s with restarted frames: counted header_crc %0d packet_crc %0d packet %0d, expected %0d %0d %0d",
+                    path, header_crc_seen, packet_crc_seen, packets_seen, expected_header_crc, expected_packet_crc,
+                    expected_packets));
+  endtask
+
+  // a cut frame with in_relock, then a reset of one side before any other
+  // word: the file sent again after the reset must come out without the
+  // relock flag, which is compared also after the dec_clk reset
+  task automatic reset_clears_relock(input string path, input bit dec_side);
+    int waited = 0;
+    string what;
+    what = $sformatf("%s after a cut frame with in_relock and a %s reset", path, dec_side ? "dec_clk" : "core_clk");
+    read_vector_file(path);
+    foreach (frames[index])
+      if (frames[index].relock) $fatal(1, "%s has a relock, which this case cannot use", path);
+    full_reset();
+    cut_then_hold = 1'b1;
+    driving = 1'b1;
+    while (!cut_done && waited < 100_000) begin
+      @(posedge dec_clk);
+      waited++;
+    end
+    check(cut_done, {what, ": the cut frame was not taken"});
+    repeat (20) @(posedge dec_clk);
+    driving = 1'b0;
+    cut_then_hold = 1'b0;
+    #1.0;
+    if (dec_side) dec_rst_n = 1'b0;
+    else rst_n = 1'b0;
+    #(120.0);
+    records_seen = 0;
+    restart_driver = 1'b1;
+    driving = 1'b1;
+    if (dec_side) begin
+      @(posedge dec_clk);
+      #0.05;
+      dec_rst_n = 1'b1;
+      gap_expected = 1'b1;
+      relock_compared = 1'b1;
+    end else begin
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    end
+    wait_done(what);
+    relock_compared = 1'b0;
+    check(records_seen == records.size(), $sformatf("%s: %0d records, %0d expected", what, records_seen,
+                                                    records.size()));
   endtask
 
   string files [$];
@@ -384,8 +458,11 @@ module tb_bb_parser;
     if (files.size() == 0) $fatal(1, "no vectors");
 
     foreach (files[index]) run_file(files[index]);
+    foreach (files[index]) run_file_restarted(files[index]);
     reset_alone(files[0], 1'b0);
     reset_alone(files[0], 1'b1);
+    reset_clears_relock(files[0], 1'b0);
+    reset_clears_relock(files[0], 1'b1);
     finish_bench();
   end
 

@@ -26,19 +26,20 @@ module tb_bb_parser_spec;
   logic        in_ok = 1'b0;
   logic [3:0]  in_rate = '0;
   logic        in_mark = 1'b0;
-  logic        flush = 1'b0;
+  logic        in_relock = 1'b0;
   logic        rec_valid;
   logic        rec_ready = 1'b0;
   logic [31:0] rec_word;
   logic        rec_last;
-  logic        ev_header_crc, ev_packet_crc, ev_packet, ev_crossing_drop;
+  logic        ev_header_crc, ev_packet_crc, ev_packet, ev_packet_lost, ev_crossing_drop;
 
   bb_parser dut (
     .dec_clk(dec_clk), .dec_rst_n(dec_rst_n), .in_valid(in_valid), .in_ready(in_ready),
     .in_word(in_word), .in_first(in_first), .in_last(in_last), .in_ok(in_ok), .in_rate(in_rate), .in_mark(in_mark),
-    .clk(clk), .rst_n(rst_n), .flush(flush), .rec_valid(rec_valid), .rec_ready(rec_ready),
+    .in_relock(in_relock), .clk(clk), .rst_n(rst_n), .rec_valid(rec_valid), .rec_ready(rec_ready),
     .rec_word(rec_word), .rec_last(rec_last), .ev_header_crc(ev_header_crc),
-    .ev_packet_crc(ev_packet_crc), .ev_packet(ev_packet), .ev_crossing_drop(ev_crossing_drop)
+    .ev_packet_crc(ev_packet_crc), .ev_packet(ev_packet), .ev_packet_lost(ev_packet_lost),
+    .ev_crossing_drop(ev_crossing_drop)
   );
 
   typedef logic [RECORD_WORDS-1:0][31:0] record_t;
@@ -47,7 +48,7 @@ module tb_bb_parser_spec;
     logic [3:0]  rate;
     bit          ok;
     bit          mark;
-    bit          flush_before;
+    bit          relock;
     logic [63:0] words [$];
     int          first_packet;
   } frame_t;
@@ -68,7 +69,7 @@ module tb_bb_parser_spec;
 
   task automatic read_vector_file(input string path);
     int          fd, line_number, r, ok, mark, count;
-    bit          flush_pending, has_counts;
+    bit          relock_pending, has_counts;
     string       line;
     logic [63:0] word;
     frame_t      frame, blank;
@@ -76,7 +77,7 @@ module tb_bb_parser_spec;
 
     frames.delete();
     expected.delete();
-    flush_pending = 1'b0;
+    relock_pending = 1'b0;
     has_counts = 1'b0;
     fd = $fopen(path, "r");
     if (fd == 0) vector_error(path, 0, "cannot open");
@@ -91,15 +92,16 @@ module tb_bb_parser_spec;
           frame.rate = 4'(r);
           frame.ok = ok != 0;
           if ($sscanf(line, "F %d %d %d", r, ok, mark) == 3) frame.mark = mark != 0;
-          frame.flush_before = flush_pending;
-          flush_pending = 1'b0;
+          frame.relock = relock_pending;
+          relock_pending = 1'b0;
           frames.push_back(frame);
         end
         "D": begin
           if (frames.size() == 0 || $sscanf(line, "D %h", word) != 1) vector_error(path, line_number, "bad D line");
           frames[frames.size() - 1].words.push_back(word);
         end
-        "U": flush_pending = 1'b1;
+        // the flush before a frame is the relock of that frame
+        "U": relock_pending = 1'b1;
         "R": begin
           count = 0;
           for (int index = 0; index < RECORD_WORDS; index++) begin
@@ -133,6 +135,7 @@ module tb_bb_parser_spec;
   int          packet_errors = 0;
   int          packets = 0;
   int          crossing_drops = 0;
+  int          packets_lost = 0;
   int          records_seen = 0;
   int          mismatches = 0;
   int          word_index = 0;
@@ -169,6 +172,7 @@ module tb_bb_parser_spec;
       packet_errors += ev_packet_crc;
       packets += ev_packet;
       crossing_drops += ev_crossing_drop;
+      packets_lost += ev_packet_lost;
     end
     rec_ready <= $urandom_range(0, 99) >= stall_percent;
   end
@@ -202,12 +206,14 @@ module tb_bb_parser_spec;
     end
   endtask
 
-  // frame driver on dec_clk
+  // frame driver on dec_clk. in_relock is taken with in_first only, so it
+  // carries noise on the other words. A cut frame has only its first words
+  // and no in_last.
   bit abort_send = 1'b0;
 
-  task automatic send_frame(input frame_t frame, input bit first_now = 1'b0);
+  task automatic send_frame(input frame_t frame, input bit first_now = 1'b0, input int cut = 0);
     foreach (frame.words[index]) begin
-      if (abort_send) break;
+      if (abort_send || (cut > 0 && index == cut)) break;
       if (!(first_now && index == 0)) begin
         @(posedge dec_clk);
         #0.1;
@@ -215,16 +221,18 @@ module tb_bb_parser_spec;
       in_valid = 1'b1;
       in_word = frame.words[index];
       in_first = index == 0;
-      in_last = index == frame.words.size() - 1;
+      in_last = cut == 0 && index == frame.words.size() - 1;
       in_ok = frame.ok;
       in_rate = frame.rate;
       in_mark = frame.mark;
+      in_relock = index == 0 ? frame.relock : 1'($urandom);
       do @(posedge dec_clk); while (!(in_ready && dec_rst_n) && !abort_send);
       #0.1;
       in_valid = 1'b0;
       in_word = {$urandom, $urandom};
       in_first = 1'b0;
       in_last = 1'b0;
+      in_relock = 1'($urandom);
       repeat ($urandom_range(0, 2)) @(posedge dec_clk);
     end
   endtask
@@ -238,13 +246,6 @@ module tb_bb_parser_spec;
     #0.1;
   endtask
 
-  task automatic pulse_flush();
-    flush = 1'b1;
-    @(posedge clk);
-    #0.1;
-    flush = 1'b0;
-  endtask
-
   task automatic reset_both();
     #1.0;
     rst_n = 1'b0;
@@ -254,6 +255,7 @@ module tb_bb_parser_spec;
     packet_errors = 0;
     packets = 0;
     crossing_drops = 0;
+    packets_lost = 0;
     records_seen = 0;
     mismatches = 0;
     @(posedge dec_clk);
@@ -267,7 +269,7 @@ module tb_bb_parser_spec;
   endtask
 
   task automatic final_checks(input int want_header, input int want_packet_crc, input int want_packets,
-                              input int want_drops);
+                              input int want_drops, input int want_lost = -1);
     check(mismatches == 0, $sformatf("%s: %0d record mismatches", context_name, mismatches));
     check(expected.size() == 0, $sformatf("%s: %0d expected records missing", context_name, expected.size()));
     check(header_errors == want_header, $sformatf("%s: %0d header errors counted, expected %0d", context_name,
@@ -278,6 +280,9 @@ module tb_bb_parser_spec;
                                              want_packets));
     check(crossing_drops == want_drops, $sformatf("%s: %0d crossing drops counted, expected %0d", context_name,
                                                   crossing_drops, want_drops));
+    if (want_lost >= 0)
+      check(packets_lost == want_lost, $sformatf("%s: %0d lost packets counted, expected %0d", context_name,
+                                                 packets_lost, want_lost));
   endtask
 
   task automatic run_vector_file(input string path);
@@ -286,13 +291,7 @@ module tb_bb_parser_spec;
     reset_both();
     expected = records;
     context_name = path;
-    foreach (frames[index]) begin
-      if (frames[index].flush_before) begin
-        wait_quiet();
-        pulse_flush();
-      end
-      send_frame(frames[index]);
-    end
+    foreach (frames[index]) send_frame(frames[index]);
     wait_quiet();
     final_checks(expected_counts[0], expected_counts[1], expected_counts[2], 0);
   endtask
@@ -392,7 +391,7 @@ module tb_bb_parser_spec;
       offset += field_bytes;
       frame.rate = code_rate;
       frame.ok = 1'b1;
-      frame.flush_before = 1'b0;
+      frame.relock = 1'b0;
       for (int word = 0; word < info_words(code_rate); word++) begin
         logic [63:0] value;
         for (int index = 0; index < 8; index++)
@@ -446,15 +445,18 @@ module tb_bb_parser_spec;
     final_checks(0, 0, complete - 1, 0);
   endtask
 
-  // core_clk reset alone while the dec_clk side writes a frame and the core side
-  // parses the one before, then a flush in the first cycle after the reset ends
-  task automatic core_reset_mid_frame();
+  // core_clk reset alone while the dec_clk side writes a frame with in_relock and
+  // the core side parses the one before. The reset clears that relock, and the
+  // frame offered in the first cycle after the reset ends carries one or not.
+  task automatic core_reset_mid_frame(input bit relock_after);
     frame_t built [$];
     int     complete, first_kept;
     reset_both();
-    context_name = "core_clk reset in mid-frame";
+    context_name = $sformatf("core_clk reset in mid-frame, relock after it %0d", relock_after);
     build_frames(RATE_9_10, 100, 8, built, complete);
     first_kept = 4;
+    built[3].relock = 1'b1;
+    built[4].relock = relock_after;
     for (int packet = 100; packet < 100 + complete_in(RATE_9_10, 3) - 1; packet++)
       expected.push_back(packet_record(packet, 8'h00));
     send_frame(built[0]);
@@ -479,26 +481,20 @@ module tb_bb_parser_spec;
     packet_errors = 0;
     packets = 0;
     records_seen = 0;
-    expect_from(built, first_kept, complete, 100, gap_if_skipped(built[first_kept]) | 8'h04);
+    expect_from(built, first_kept, complete, 100, gap_if_skipped(built[first_kept]) | (relock_after ? 8'h04 : 8'h00));
     @(posedge clk);
     #0.1;
     rst_n = 1'b1;
-    flush = 1'b1;
-    fork
-      begin
-        @(posedge clk);
-        #0.1;
-        flush = 1'b0;
-      end
-      send_frame(built[4]);
-    join
+    send_frame(built[4], 1'b1);
     for (int index = first_kept + 1; index < built.size(); index++) send_frame(built[index]);
     wait_quiet();
     final_checks(0, 0, complete - 1 - (built[first_kept].first_packet - 100), 0);
   endtask
 
   // dec_clk reset alone while the core side holds a taken frame behind a stalled
-  // record, then a new frame offered in the first dec_clk cycle after the reset ends
+  // record and a frame with in_relock is being written, then a new frame
+  // offered in the first dec_clk cycle after the reset ends. The reset clears
+  // the relock.
   task automatic dec_reset_mid_frame();
     frame_t  built [$];
     int      complete, first_kept;
@@ -507,6 +503,7 @@ module tb_bb_parser_spec;
     context_name = "dec_clk reset in mid-frame";
     build_frames(RATE_5_6, 200, 8, built, complete);
     first_kept = 3;
+    built[2].relock = 1'b1;
     stall_percent = 100;
     send_frame(built[0]);
     send_frame(built[1]);
@@ -654,6 +651,132 @@ module tb_bb_parser_spec;
     dut.force_crc_match = 1'b0;
   endtask
 
+  // relock cases on full frames. At the take of frame k the stream has used k
+  // fields, so complete_in(rate, k) packets are whole, the last of them waits
+  // for its CRC-8 and the rest of the field is the partial packet.
+  task automatic expect_packets(input int first, input int last, input logic [7:0] first_flags);
+    for (int packet = first; packet < last; packet++)
+      expected.push_back(packet_record(packet, packet == first ? first_flags : 8'h00));
+  endtask
+
+  // kind 0 ok, 1 not ok, 2 marked, 3 invalid header; frame 2 carries the relock
+  task automatic relock_kind(input int kind);
+    frame_t     built [$];
+    int         complete, whole, resume;
+    logic [3:0] code_rate;
+    logic [3:0] rates [4] = '{RATE_3_4, RATE_2_3, RATE_4_5, RATE_3_4};
+    reset_both();
+    code_rate = rates[kind];
+    context_name = $sformatf("relock on a frame %s at rate %0d",
+                             kind == 0 ? "that is ok" : kind == 1 ? "that is not ok" : kind == 2 ? "that is marked"
+                                                                                    : "with an invalid header",
+                             code_rate);
+    build_frames(code_rate, 1000, 6, built, complete);
+    built[2].relock = 1'b1;
+    case (kind)
+      1: built[2].ok = 1'b0;
+      2: built[2].mark = 1'b1;
+      3: built[2].words[1][12] = ~built[2].words[1][12];
+      default: ;
+    endcase
+    // an ok or marked frame is parsed from its own SYNCD, the others are lost
+    resume = kind == 0 || kind == 2 ? 2 : 3;
+    whole = complete_in(code_rate, 2);
+    expect_packets(1000, 1000 + whole - 1, 8'h00);
+    expect_packets(built[resume].first_packet, 1000 + complete - 1, 8'h05);
+    foreach (built[index]) send_frame(built[index]);
+    wait_quiet();
+    final_checks(kind == 3 ? 1 : 0, 0, whole - 1 + 1000 + complete - 1 - built[resume].first_packet, 0, 2);
+  endtask
+
+  // the relock frame reaches the store while the records of the frames ahead
+  // of it are held back, so the flush must wait for its take
+  task automatic relock_behind_stall();
+    frame_t built [$];
+    int     complete, whole;
+    reset_both();
+    context_name = "relock on a frame stored behind a record stall";
+    build_frames(RATE_9_10, 1100, 8, built, complete);
+    built[3].relock = 1'b1;
+    whole = complete_in(RATE_9_10, 3);
+    expect_packets(1100, 1100 + whole - 1, 8'h00);
+    expect_packets(built[3].first_packet, 1100 + complete - 1, 8'h05);
+    stall_percent = 100;
+    fork
+      foreach (built[index]) send_frame(built[index]);
+      begin
+        repeat (8000) @(posedge clk);
+        check(records_seen == 0, $sformatf("%s: %0d records taken with rec_ready low", context_name, records_seen));
+        stall_percent = 30;
+      end
+    join
+    wait_quiet();
+    final_checks(0, 0, whole - 1 + 1100 + complete - 1 - built[3].first_packet, 0, 2);
+  endtask
+
+  // relock on the first frame after reset: nothing is dropped, so no gap
+  task automatic relock_first_frame();
+    frame_t built [$];
+    int     complete;
+    reset_both();
+    context_name = "relock on the first frame";
+    build_frames(RATE_5_6, 1200, 4, built, complete);
+    built[0].relock = 1'b1;
+    expect_packets(1200, 1200 + complete - 1, 8'h04);
+    foreach (built[index]) send_frame(built[index]);
+    wait_quiet();
+    final_checks(0, 0, complete - 1, 0, 0);
+  endtask
+
+  // a frame that is not ok starts an estimate of the packets that begin in it,
+  // and the relock of the next frame, also not ok, ends it. Without the
+  // relock that frame would add its packets too.
+  task automatic relock_ends_estimate();
+    frame_t built [$];
+    int     complete, whole, field_bytes, phase, estimated;
+    reset_both();
+    context_name = "relock ends the lost packet estimate";
+    build_frames(RATE_2_3, 1300, 7, built, complete);
+    built[2].ok = 1'b0;
+    built[3].ok = 1'b0;
+    built[3].relock = 1'b1;
+    field_bytes = (info_words(RATE_2_3) * 64 - 80) / 8;
+    whole = complete_in(RATE_2_3, 2);
+    phase = 2 * field_bytes - whole * USER_PACKET_BYTES + field_bytes;
+    estimated = 0;
+    while (phase > USER_PACKET_BYTES) begin
+      estimated++;
+      phase -= USER_PACKET_BYTES;
+    end
+    expect_packets(1300, 1300 + whole - 1, 8'h00);
+    expect_packets(built[4].first_packet, 1300 + complete - 1, 8'h05);
+    foreach (built[index]) send_frame(built[index]);
+    wait_quiet();
+    final_checks(0, 0, whole - 1 + 1300 + complete - 1 - built[4].first_packet, 0, 2 + estimated);
+  endtask
+
+  // a cut frame with in_relock restarted by the next frame passes its relock
+  // to it, and a cut frame without one passes nothing
+  task automatic relock_restart();
+    frame_t built [$];
+    frame_t cut;
+    int     complete, whole;
+    reset_both();
+    context_name = "relock passed on by a restart";
+    build_frames(RATE_9_10, 1400, 7, built, complete);
+    whole = complete_in(RATE_9_10, 2);
+    expect_packets(1400, 1400 + whole - 1, 8'h00);
+    expect_packets(built[2].first_packet, 1400 + complete - 1, 8'h05);
+    for (int index = 0; index < built.size(); index++) begin
+      cut = built[index];
+      cut.relock = index == 2;
+      if (index == 2 || index == 4) send_frame(cut, 1'b0, 6);
+      send_frame(built[index]);
+    end
+    wait_quiet();
+    final_checks(0, 0, whole - 1 + 1400 + complete - 1 - built[2].first_packet, 0, 2);
+  endtask
+
   string listing;
   int    time_limit_us;
   int    files_run = 0;
@@ -692,8 +815,14 @@ module tb_bb_parser_spec;
         lost_frames_forced_match(lost_rates[index], kept, 9);
       end
     long_record_stall();
-    core_reset_mid_frame();
+    core_reset_mid_frame(1'b1);
+    core_reset_mid_frame(1'b0);
     dec_reset_mid_frame();
+    for (int kind = 0; kind < 4; kind++) relock_kind(kind);
+    relock_behind_stall();
+    relock_first_frame();
+    relock_ends_estimate();
+    relock_restart();
     finish_bench();
   end
 
