@@ -247,6 +247,7 @@ module tb_bb_parser_spec;
   endtask
 
   task automatic reset_both();
+    expected.delete();
     #1.0;
     rst_n = 1'b0;
     dec_rst_n = 1'b0;
@@ -665,12 +666,10 @@ module tb_bb_parser_spec;
     int         complete, whole, resume;
     logic [3:0] code_rate;
     logic [3:0] rates [4] = '{RATE_3_4, RATE_2_3, RATE_4_5, RATE_3_4};
+    string      names [4] = '{"that is ok", "that is not ok", "that is marked", "with an invalid header"};
     reset_both();
     code_rate = rates[kind];
-    context_name = $sformatf("relock on a frame %s at rate %0d",
-                             kind == 0 ? "that is ok" : kind == 1 ? "that is not ok" : kind == 2 ? "that is marked"
-                                                                                    : "with an invalid header",
-                             code_rate);
+    context_name = $sformatf("relock on a frame %s at rate %0d", names[kind], code_rate);
     build_frames(code_rate, 1000, 6, built, complete);
     built[2].relock = 1'b1;
     case (kind)

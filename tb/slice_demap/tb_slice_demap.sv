@@ -205,6 +205,7 @@ module tb_slice_demap;
   int                       firsts_seen = 0;
   bit                       open_relock, open_mark;
   int                       stray_relocks = 0;
+  string                    context_name = "vector frames";
   logic [WORD_LLR_BITS-1:0] candidate [$];
   bit                       open_frame = 1'b0;
   logic [3:0]               open_constellation, open_rate;
@@ -238,7 +239,8 @@ module tb_slice_demap;
   task automatic take_word();
     if (word_relock && !word_first) begin
       stray_relocks++;
-      if (stray_relocks <= 5) fail($sformatf("word_relock on a word without word_first (abort %0d)", word_abort));
+      if (stray_relocks <= 5)
+        fail($sformatf("%s: word_relock on a word without word_first (abort %0d)", context_name, word_abort));
     end
     if (word_abort) begin
       check(open_frame, "word_abort outside an open frame");
@@ -302,9 +304,11 @@ module tb_slice_demap;
     if (index & OPTIONAL) optional_delivered++;
     if (!(index & UNCHECKED)) begin
       check(open_relock == ((index & RELOCK) != 0),
-            $sformatf("frame %0d word_relock %0d, expected %0d", index & INDEX, open_relock, (index & RELOCK) != 0));
+            $sformatf("%s: frame %0d word_relock %0d, expected %0d", context_name, index & INDEX, open_relock,
+                      (index & RELOCK) != 0));
       check(open_mark == ((index & MARK) != 0),
-            $sformatf("frame %0d word_mark %0d, expected %0d", index & INDEX, open_mark, (index & MARK) != 0));
+            $sformatf("%s: frame %0d word_mark %0d, expected %0d", context_name, index & INDEX, open_mark,
+                      (index & MARK) != 0));
     end
     index &= INDEX;
     frame = outputs[index];
@@ -371,12 +375,17 @@ module tb_slice_demap;
   // kind 0 abort, 1 unexpected start, 2 crossing overflow, 3 queue overrun;
   // with late set the dropped frame has given out its first word
   task automatic drop_case(input int kind, input bit late, input bit relock);
-    string what;
+    string what, cause, timing;
     int    drops_before, firsts_before;
-    what = $sformatf("%s %s, dropped frame with relock %0d",
-                     kind == 0 ? "abort" : kind == 1 ? "unexpected start" : kind == 2 ? "crossing overflow"
-                                                                            : "queue overrun",
-                     late ? "after the first word" : "before the first word", relock);
+    case (kind)
+      0:       cause = "abort";
+      1:       cause = "unexpected start";
+      2:       cause = "crossing overflow";
+      default: cause = "queue overrun";
+    endcase
+    timing = late ? "after the first word" : "before the first word";
+    what = $sformatf("%s %s, dropped frame with relock %0d", cause, timing, relock);
+    context_name = what;
     drops_before = drops;
     firsts_before = firsts_seen;
     if (kind == 2 && !late) begin
@@ -425,6 +434,7 @@ module tb_slice_demap;
     full = complete_frame(4) >= 0 ? complete_frame(4) : complete_frame(-1);
 
     // through, and not on the frame after
+    context_name = "relock through";
     send_frame(full, 1'b1, 1'b0);
     send_frame(full, 1'b0, 1'b1);
     send_frame(full, 1'b1, 1'b1);
@@ -439,6 +449,7 @@ module tb_slice_demap;
 
     // two drops in a row pass the relock of the first on
     what = "relock over two aborted frames";
+    context_name = what;
     send_cells(full, 0, 100, 1'b0, 1'b1);
     pulse_abort();
     dropped(1'b1);
@@ -452,6 +463,7 @@ module tb_slice_demap;
   // in the first cycle after that reset ends
   task automatic reset_mid_frame(input bit dec_side);
     int cut, next, drops_before;
+    context_name = dec_side ? "dec_clk reset in mid-frame" : "core_clk reset in mid-frame";
     cut = complete_frame(4);
     next = complete_frame(-1);
     if (cut < 0) cut = next;
@@ -535,6 +547,7 @@ module tb_slice_demap;
     foreach (inputs[index]) send_frame(index, index % 3 == 1, index % 5 == 3);
     drain("vector frames");
     check(drops == 0, $sformatf("%0d crossing drops in the vector frames", drops));
+    context_name = "burst of 16 cells";
 
     // a burst of 16 back-to-back cells after the queue drained
     spacing_min = 2;
