@@ -359,7 +359,12 @@ output with the expected lines and the final counts.
   file's ``V`` line names. Messages come 0 to 3 idle cycles apart plus the
   file's ``I`` lines, and ``run_4096.txt`` is also sent one message per cycle.
   A reset in the middle of that file is followed by the file again from its
-  first message in the first cycle after the reset.
+  first message in the first cycle after the reset. ``outage_end`` must come
+  in the cycle of a ``frame_abort``, and with every abort that finds no frame
+  open, because a cut aborts only inside a frame. Its pulses in each file must
+  equal the outage ends that the bench counts from the messages by the rules
+  of Deinterleaver, Outage. A LOCK with locked = 0, a reset and a LOCK with
+  locked = 1 must then give none.
 * ``slice_demap`` sends one cell every 21 to 30 cycles, one burst of 16
   back-to-back cells, and stalls ``word_ready`` on 30% of cycles. A word on
   offer must not change until it is taken. Words of an aborted frame must
@@ -367,13 +372,28 @@ output with the expected lines and the final counts.
   a frame starts in the first cycle after the reset and another follows. The
   first may be lost, because cells that reach the crossing before it leaves
   reset are dropped, but it must not be wrong. After the ``dec_clk`` reset
-  one crossing drop must be counted.
+  one crossing drop must be counted. ``frame_relock`` and ``frame_mark`` are
+  set on some vector frames and carry noise on the cycles without
+  ``frame_start``. ``word_relock`` and ``word_mark`` are compared on the first
+  word of every frame delivered outside the reset cases, and ``word_relock``
+  must be 0 on every other word, aborts included. A frame with relock and one
+  without are then dropped by an abort, an unexpected start, a crossing
+  overflow (``word_ready`` held low) and a queue overrun (cells 2 cycles apart
+  up to the first drop counted), each before and after the dropped frame's
+  first word was given out. The next frame must carry the relock exactly when
+  the dropped frame had it, and always the mark, and one crossing drop must be
+  counted for the last two causes.
 * ``bb_parser`` offers words with 20% gaps, stalls ``rec_ready`` on 25% of
-  cycles and pulses ``flush`` where the file has ``U``, once the output has
-  been quiet for 4,000 cycles. A record word on offer must not change. After a
-  reset of each side alone the file is sent again from its first frame, and
-  the records must equal the file's, with flag bits 0 and 2 of the first
-  record not compared after the ``dec_clk`` reset.
+  cycles and drives ``in_relock`` on the first word of the frame after each
+  ``U``, with noise on the other words. A record word on offer must not
+  change. Every file is sent a second time with each frame restarted once:
+  its first 5 words go ahead of it without ``in_last``, and this cut frame
+  carries the frame's relock in its place. After a reset of each side alone
+  the file is sent again from its first frame, and the records must equal
+  the file's, with flag bits 0 and 2 of the first record not compared after
+  the ``dec_clk`` reset. A cut frame with ``in_relock`` followed by a reset
+  of either side must leave no relock flag, which is then compared after the
+  ``dec_clk`` reset too.
 
 Merger
 ~~~~~~
@@ -1589,21 +1609,64 @@ cover:
 * BLOCK_STARTs back to back: a refused one followed at once by the next
   number, which must continue the run, and an accepted one cut short at once
   by the next, which must drop it and the stored block
+* outage ends: LOCK 1 after a LOCK 0 inside a frame, a BLOCK_START right
+  behind a LOCK 0 that comes right behind the last cell of a frame, LOCK 0 and
+  LOCK 1 right behind the first cell of a frame, LOCK 1 after a time-out with
+  only a stored block and after a fall inside a frame, and a BLOCK_START out
+  of sequence right behind a cell inside a frame, which must give a single
+  abort. A LOCK 1 inside a frame outside an outage, a second LOCK 1, and the
+  LOCK 1 and BLOCK_START after a reset in an outage must give nothing.
+
+The abort that ends an outage is expected with ``outage_end`` and every other
+abort without it, so ``outage_end`` is compared in order with the cells.
+The vector files do not tell the aborts apart, and there an abort with no
+frame open must carry ``outage_end``.
 
 Parser
 ~~~~~~
 
 ``bb_parser_spec`` runs the parser vectors with a reset of both sides
 before each file, random gaps on ``in_valid`` and 30% of ``rec_ready`` low,
-and pulses ``flush`` at each ``U`` after 4,000 quiet cycles. Frames built by
-the bench from the baseband frame rules, with full data fields so that
-packets span frames, then cover a stall of ``rec_ready`` for 30,000 cycles
-and a reset of each side alone in mid-frame. After the ``core_clk`` reset a
-flush is given in the first cycle after the release, and the first record
-must carry the relock flag. After the ``dec_clk`` reset, taken while a
-record waits on ``rec_ready``, a frame is offered in the first ``dec_clk``
-cycle, exactly one crossing drop must be counted, and only the record on
-offer and the packets of frames given after the reset may come out.
+and drives ``in_relock`` on the first word of the frame after each ``U``,
+with noise on the other words. Frames built by the bench from the baseband
+frame rules, with full data fields so that packets span frames, then cover a
+stall of ``rec_ready`` for 30,000 cycles and a reset of each side alone in
+mid-frame. The frame that each reset cuts carries ``in_relock``, which the
+reset must clear. After the ``core_clk`` reset the next frame is offered in
+the first cycle after the release, once with ``in_relock`` and once without,
+and the first record must carry the relock flag only in the first run. After
+the ``dec_clk`` reset, taken while a record waits on ``rec_ready``, a frame
+is offered in the first ``dec_clk`` cycle, exactly one crossing drop must be
+counted, and only the record on offer and the packets of frames given after
+the reset may come out.
+
+Further cases put the relock on one frame of a run of full frames. At the
+take of frame k the stream has used k fields, so the packets that are whole
+then, less the last, which waits for its CRC-8, must come out without flags,
+and ``ev_packet_lost`` must count that packet and the partial one. The
+records then start at the first packet after the next SYNCD with flags 0x05.
+
+=============================  =====================================================
+Case                           Relock frame and what follows it
+=============================  =====================================================
+ok                             frame 2 at 3/4, parsed from its own SYNCD
+not ok                         frame 2 at 2/3, dropped, and no estimate starts, so the
+                               lost count is 2
+marked                         frame 2 at 4/5, parsed from its own SYNCD, and the loss
+                               and the flush count the two packets once
+invalid header                 frame 2 at 3/4 with a wrong CRC-8 byte, one header count
+behind a record stall          frame 3 at 9/10, sent while ``rec_ready`` is held low,
+                               so it waits in the store behind the frames ahead of it
+first frame                    frame 0 at 5/6 with SYNCD 0, so nothing is dropped, the
+                               flags are 0x04 and no packet is lost
+end of an estimate             frame 2 at 2/3, not ok and without relock, starts an
+                               estimate, and frame 3, not ok and with relock, ends it,
+                               so only the two dropped packets and the packets that
+                               begin in frame 2 are lost
+restart                        frame 2 at 9/10 behind a cut frame of 6 words with
+                               ``in_relock`` and without one of its own, and frame 4
+                               behind a cut frame without
+=============================  =====================================================
 
 Five more cases each put one frame whose header breaks exactly one rule
 between full frames at rate 3/4: a wrong CRC-8 byte, DFL not a multiple of 8,
@@ -2036,7 +2099,9 @@ every ``frame_abort`` in order with the cells, the three counts and
 after every step of a case, 40 idle cycles after it. With ``CORE`` set the
 unit runs as slice 0 of ``c2rx_core``, and ``frame_mark`` must be 1 on the
 first frame read out of the first block stored after a dropped or refused
-block, and 0 on every other frame start.
+block, and 0 on every other frame start. The abort that ends an outage must
+come with ``outage_end``, every other abort without it, and ``outage_end``
+never without an abort or in reset.
 
 Where the documents could be read two ways the bench takes these readings:
 
@@ -2084,6 +2149,13 @@ time-out edges                     two messages each in the 99,999th cycle after
                                    next message in the 100,001st cycle, and 100,005 idle
                                    cycles with nothing held
 reset in the wait                  a reset 10 cycles after a fall clears it
+outages right behind a cell        LOCK 0 and LOCK 1 right behind the first cell of a
+                                   frame, a BLOCK_START out of sequence right behind a
+                                   cell, LOCK 0 right behind the last cell of a frame
+                                   with a BLOCK_START behind it, and a fall one cell
+                                   before a frame end ended by LOCK 1
+reset in an outage                 LOCK 0 inside a frame, a reset, then LOCK 1 and two
+                                   blocks, which end no outage
 random rounds                      one block per round from a random number, half of them
                                    disturbed: LOCK 0 in the block (8%), a fall with up to
                                    50 cells back to back after it (8%), a number break
@@ -2189,3 +2261,96 @@ Verilator command and one source replaced:
   it: 9 of 151 checks fail, among them the reads 40 to 60 ns before the end,
   and the write after the end of the first wait, inside the second, which
   are taken
+
+Relock in stream order
+----------------------
+
+The checks of ``outage_end``, ``frame_relock``, ``word_relock`` and
+``in_relock`` in the benches above were written from the rules for these
+ports that the documents Deinterleaver, Demapper and bit deinterleaver and
+Baseband frame parser give, before the RTL of the change was read. Where the
+rules could be read two ways the benches take these readings:
+
+* ``outage_end`` comes in a later cycle than the last cell read out before the
+  outage, as ``frame_abort`` does.
+* A reset leaves no outage, so the first LOCK with locked = 1 and the first
+  BLOCK_START after it end none.
+* The documents do not say what becomes of the relock of a frame whose first
+  cell the demapper loses to a full queue, and no case depends on it.
+* The demapper's relock and mark after a reset of either side are not
+  compared.
+* The frame with relock that is not ok or has an invalid header is taken
+  after the flush, when no packet is followed, so it starts no lost-packet
+  estimate, as the rule for the estimate after a flush says.
+
+The relock vector file ``tests/cases/parser/relock.txt`` is made by
+``model/c2rx/cases.py`` from its own seed. The expectations of the other
+parser vectors did not change: their one ``U`` line comes between whole
+frames, where a flush at the take of the next frame meets the same parser
+state as the pulse did.
+
+Results
+~~~~~~~
+
+Run with ``python3 tests/run.py --jobs 3 --only <bench>`` for the nine
+benches below on the merge of the relock RTL (commit 3b298c2) into the bench
+branch.
+
+===========================  ======  ====================================================
+Bench                        Result  Note
+===========================  ======  ====================================================
+deinterleaver                pass    119,754 checks
+deinterleaver_spec_a         pass    146 checks
+deinterleaver_spec_b         pass    122 checks
+deinterleaver_outage_a       pass    937 checks
+deinterleaver_outage_b       pass    937 checks
+deinterleaver_outage_core    pass    938 checks
+slice_demap                  pass    12,420 checks
+bb_parser                    pass    40,401 checks
+bb_parser_spec               fail    255 passed, 2 failed: ``relock on a frame that is
+                                     not ok at rate 0: 3 lost packets counted, expected
+                                     2`` and ``relock ends the lost packet estimate: 5 lost
+                                     packets counted, expected 3``
+===========================  ======  ====================================================
+
+Both failures come from the parser, which flushes in the START cycle of the
+frame but decides there, from the ``following`` and ``estimating`` flags
+that the flush clears only at the end of that cycle, that a frame which is
+not ok continues the estimate. With the flush gating the three estimate
+updates in a copy of the parser, ``bb_parser_spec`` passes with 257 checks.
+The ``bb_parser`` bench does not see this, because its vectors carry no
+count of lost packets.
+
+Each new check was seen to fail on a unit with one planted fault, run through
+``tests/run.py`` in a copy of the tree. The faults were planted in a stand-in
+of the three units with the new ports, and those marked (RTL) again in the
+RTL of commit 3b298c2:
+
+* ``outage_end`` held at 0 (RTL), taken from ``frame_abort``, one cycle
+  early, without the pulse of a BLOCK_START out of sequence (RTL), pulsed by
+  every LOCK with locked = 1, set in reset, and a reset that leaves an
+  outage. Each fails ``deinterleaver``, ``deinterleaver_spec_a`` and
+  ``deinterleaver_outage_a``, for example with ``gap.txt: 0 outage_end
+  pulses, expected 1``, ``frame_abort where a frame_abort with outage_end was
+  expected``, ``outage_end without frame_abort`` and ``LOCK 1 after a reset in
+  an outage: 1 outage_end pulses and 1 output items``.
+* ``word_relock`` held at 0 (RTL), not carried over a drop (RTL), made by
+  every drop (RTL), on every word of the first block, taken from any cell,
+  lost once the first word is out, taken from the mark, and not carried over
+  each of the four kinds of drop alone. Each fails ``slice_demap``, for
+  example with ``unexpected start after the first word, dropped frame with
+  relock 1: frame 1 word_relock 0, expected 1`` and ``287 words without
+  word_first carried word_relock``.
+* ``in_relock`` ignored (RTL), ignored on frames that are not ok, a flush
+  that does not end the estimate, a loss and a flush that both count, a gap
+  flag at every flush, no relock flag, no relock passed on by a restart
+  (RTL), a relock kept through a reset (RTL), ``in_relock`` taken from the
+  last word, and a flush when the frame reaches the store instead of when it
+  is taken. Each fails ``bb_parser_spec``, for example with ``relock on a
+  frame stored behind a record stall: record 0 ... flags 05``, ``relock ends
+  the lost packet estimate: 5 lost packets counted, expected 3`` and
+  ``dec_clk reset in mid-frame: record 0 ... flags 05``. All but the two count
+  faults also fail ``bb_parser``, where the last fault was not run.
+
+The top-level benches and ``decoder_parser``, which also build ``c2rx_core``,
+were not run with this change.
