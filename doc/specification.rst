@@ -654,7 +654,7 @@ so a cleared side never acts on them.
 
 A crossing is reset as a unit (``crossing_reset``). Each side is cleared at
 once by its own domain's reset and, as above, by the other's. A side leaves
-reset three cycles of its clock after its own reset ends, once it has seen
+reset two cycles of its clock after its own reset ends, once it has seen
 the far side in reset since that reset began, and four cycles after the
 other domain's reset ends. Both
 sides are therefore in reset together, and neither leaves reset before both

@@ -144,7 +144,7 @@ Resets and stopped clocks
 The capture logic, the FIFO and the three event crossings form one crossing, reset by
 ``crossing_reset`` from ``cap_rst_n`` and ``rst_n``. Either reset clears its own side at
 once and the other side at an edge of that side's clock, and each side is released in
-its own clock three cycles after its own reset ends and four after the other one ends
+its own clock two cycles after its own reset ends and four after the other one ends
 (specification, Resets).
 
 =====================  ===============================================================

@@ -11,16 +11,21 @@ module side_reset (
   // which a two-stage synchronizer of the side shows the far side's reset
   // values, so the side never acts on them. own_rst_n is released in this
   // clock already, and clears the side at once.
-  logic caught_n, far_caught_n, own_done_n;
+  logic caught_n, far_caught_n;
 
   reset_sync u_catch (.clk, .arst_n(other_rst_n), .rst_n(caught_n));
   reset_sync u_far (.clk, .arst_n(far_rst_n), .rst_n(far_caught_n));
-  reset_sync u_own (.clk, .arst_n(own_rst_n), .rst_n(own_done_n));
 
-  // These registers have no clear, because own_rst_n may itself be a clear
-  // launched at an edge, and a register that it cleared would pass it on one
-  // step later. own_rst_n holds the side directly, and they follow it through
-  // u_own.
+  // own_rst_n holds the side directly. The registers below follow it as data
+  // through own_done and carry no clear, because own_rst_n may itself be a
+  // clear launched at an edge, and a register that it cleared would pass it
+  // on one step later.
+  (* keep *) logic own_done = 1'b0;
+
+  always_ff @(posedge clk or negedge own_rst_n)
+    if (!own_rst_n) own_done <= 1'b0;
+    else            own_done <= 1'b1;
+
   (* keep *) logic seen = 1'b0;
   (* keep *) logic own_held = 1'b0;
   (* keep *) logic far_cleared = 1'b0;
@@ -31,13 +36,13 @@ module side_reset (
   // after a reset of its own, the side waits until it has seen the far side
   // of the crossing in reset since that reset began, which a short reset can
   // end before
-  always_ff @(posedge clk) own_held <= !own_done_n;
+  always_ff @(posedge clk) own_held <= !own_done;
 
   always_ff @(posedge clk)
-    if (!own_done_n && !own_held) far_cleared <= !far_caught_n;
-    else                          far_cleared <= far_cleared || !far_caught_n;
+    if (!own_done && !own_held) far_cleared <= !far_caught_n;
+    else                        far_cleared <= far_cleared || !far_caught_n;
 
-  always_ff @(posedge clk) released <= own_done_n && seen && far_cleared;
+  always_ff @(posedge clk) released <= own_done && seen && far_cleared;
 
   assign rst_n = own_rst_n && released;
 endmodule

@@ -87,9 +87,10 @@ module hyperram_ctrl #(
   // receive buffers ahead of cmd and wdata
   // they are reset with the crossing and released 4 cycles after it, so a word
   // that the requester sent before restart reached it (two boundary registers
-  // on the way) dies in them and never runs after the restart. A hram_clk
-  // reset clears the crossing at a clk edge, and reaches the release here as
-  // data, so the buffers' clear is launched by this register alone.
+  // on the way) dies in them and never runs after the restart. The release
+  // takes the crossing's clear as data and the buffers take it directly, so
+  // a clear that the crossing launches at a clk edge passes no other
+  // register's clear on its way.
   logic [3:0] buffer_release;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -97,7 +98,7 @@ module hyperram_ctrl #(
     else if (!core_xrst_n) buffer_release <= '0;
     else                   buffer_release <= {buffer_release[2:0], 1'b1};
 
-  assign buffer_rst_n = buffer_release[3];
+  assign buffer_rst_n = core_xrst_n && buffer_release[3];
 
   logic device_ready;
 
