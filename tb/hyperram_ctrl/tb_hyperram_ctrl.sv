@@ -208,9 +208,28 @@ module tb_hyperram_ctrl;
     end
   end
 
+  // the clk side of the crossing is cleared at once by rst_n, but by hram_rst_n
+  // only at the second clk edge after it asserts (the third if the catching
+  // flip-flop resolves late), so the clk ports may move a word up to that edge
+  localparam int FAR_EDGES = 3;
+
+  // counted with a nonblocking update, so every check at an edge sees the same count
+  int unsigned hram_edges = 0;
+
+  always @(posedge clk) hram_edges <= hram_rst_n ? 0 : hram_edges + 1;
+
+  // number of the present clk edge after a hram_clk reset asserted, 0 outside one
+  function automatic int unsigned far_edge();
+    return hram_rst_n ? 0 : hram_edges + 1;
+  endfunction
+
+  function automatic bit side_in_reset();
+    return !rst_n || far_edge() > FAR_EDGES;
+  endfunction
+
   always @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      if (!rst_n || !hram_rst_n) fail("command accepted while a reset is asserted");
+      if (side_in_reset()) fail("command accepted while a reset is asserted");
       accept(presented);
       presenting = 1'b0;
     end
@@ -221,7 +240,7 @@ module tb_hyperram_ctrl;
     forever begin
       @(posedge clk);
       if (wdata_valid && wdata_ready) begin
-        if (!rst_n || !hram_rst_n) fail("write data accepted while a reset is asserted");
+        if (side_in_reset()) fail("write data accepted while a reset is asserted");
         void'(write_queue.pop_front());
       end
       #0.1;
@@ -232,7 +251,9 @@ module tb_hyperram_ctrl;
 
   // read data and write completion
   always @(posedge clk) begin
-    if (rdata_valid) begin
+    if (rdata_valid && side_in_reset()) begin
+      fail($sformatf("read data %h delivered during a reset", rdata));
+    end else if (rdata_valid) begin
       if (reads_open.size() == 0) begin
         fail($sformatf("read data %h with no read outstanding", rdata));
       end else begin
@@ -258,7 +279,9 @@ module tb_hyperram_ctrl;
         end
       end
     end
-    if (write_done) begin
+    if (write_done && side_in_reset()) begin
+      fail("write_done during a reset");
+    end else if (write_done) begin
       if (writes_open.size() == 0) begin
         fail("write_done with no write outstanding");
       end else begin
@@ -275,10 +298,26 @@ module tb_hyperram_ctrl;
 
   // no port takes a transfer while the logic behind it is in reset
   always @(posedge clk)
-    if (!rst_n || !hram_rst_n) begin
+    if (side_in_reset()) begin
       if (cmd_ready) fail("cmd_ready asserted during a reset");
       if (wdata_ready) fail("wdata_ready asserted during a reset");
     end
+
+  // and a hram_clk reset must have cleared the clk side by the third edge
+  int unsigned far_clears = 0;
+  int unsigned far_transfers = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && far_edge() > 0 && !side_in_reset())
+      far_transfers += int'(cmd_valid && cmd_ready) + int'(wdata_valid && wdata_ready) + int'(rdata_valid)
+                       + int'(write_done);
+    if (rst_n && far_edge() == FAR_EDGES + 1) begin
+      check(!cmd_ready && !wdata_ready && !buffer_rst_n,
+            $sformatf("hram_clk reset not at the clk side by edge %0d (cmd_ready %b, wdata_ready %b, buffer_rst_n %b)",
+                      FAR_EDGES, cmd_ready, wdata_ready, buffer_rst_n));
+      far_clears++;
+    end
+  end
 
   // the receive buffers ahead of the ports stay in reset until restart has pulsed
   bit restart_seen = 1'b0;
@@ -286,8 +325,8 @@ module tb_hyperram_ctrl;
   always @(posedge clk) begin
     if (!rst_n || !hram_rst_n) restart_seen = 1'b0;
     else if (restart) restart_seen = 1'b1;
-    if (buffer_rst_n && (!rst_n || !hram_rst_n)) fail("buffer_rst_n high during a reset");
-    else if (buffer_rst_n && !restart_seen) fail("buffer_rst_n high before the restart pulse");
+    if (buffer_rst_n && side_in_reset()) fail("buffer_rst_n high during a reset");
+    else if (buffer_rst_n && rst_n && hram_rst_n && !restart_seen) fail("buffer_rst_n high before the restart pulse");
   end
 
   int unsigned device_resets = 0;
@@ -367,14 +406,19 @@ module tb_hyperram_ctrl;
     end
   endtask
 
-  // a reset drops everything outstanding, and the slots whose writes were
-  // cut leave the set that later reads may use
+  // a reset drops everything outstanding. The slots whose writes had no
+  // write_done leave the set that later reads may use, and every read that did
+  // not complete is offered again after the restart
   task automatic drop_outstanding();
+    command_t repeated [$];
     foreach (writes_open[index]) begin
       shadow.delete(writes_open[index].slot);
       for (int known = known_slots.size() - 1; known >= 0; known--)
         if (known_slots[known] == writes_open[index].slot) known_slots.delete(known);
     end
+    foreach (reads_open[index])
+      if (shadow.exists(reads_open[index].slot))
+        repeated.push_back(make_read(reads_open[index].slot, reads_open[index].words));
     writes_open.delete();
     reads_open.delete();
     bursts_expected.delete();
@@ -386,7 +430,7 @@ module tb_hyperram_ctrl;
     end
     if (presenting && presented.write)
       foreach (presented.data[index]) write_queue.push_back(presented.data[index]);
-    pending.delete();
+    pending = repeated;
     for (int known = known_slots.size() - 1; known >= 0; known--)
       if (!shadow.exists(known_slots[known]) && !(presenting && presented.slot == known_slots[known]))
         known_slots.delete(known);
@@ -399,7 +443,7 @@ module tb_hyperram_ctrl;
   realtime released_at;
 
   task automatic reset_mid_traffic(input bit hram_side, input int unsigned hold_ns);
-    int unsigned restarts_before, device_resets_before;
+    int unsigned restarts_before, device_resets_before, clears_before;
     command_t    first;
     int unsigned slot;
     real         restart_us;
@@ -408,16 +452,25 @@ module tb_hyperram_ctrl;
     repeat ($urandom_range(300, 2500)) @(posedge clk);
     restarts_before = restarts;
     device_resets_before = device_resets;
+    clears_before = far_clears;
     memory.allow_abort = 1'b1;
 
     #($urandom_range(0, 9) * 1.0);
     if (hram_side) hram_rst_n = 1'b0;
     else rst_n = 1'b0;
     if (hram_side && device_with_hram) device_rst_n = 1'b0;
-    #(1.0);
+
+    // a hram_clk reset reaches the clk side only at one of the next FAR_EDGES
+    // edges, and what the ports take until then is dropped with the crossing
+    if (hram_side) begin
+      repeat (FAR_EDGES) @(posedge clk);
+      #0.05;
+    end else begin
+      #(1.0);
+    end
     drop_outstanding();
 
-    // the first command after the reset is presented before the release edge
+    // a new record, presented before the release edge
     slot = random_slot();
     first = make_write(slot, RECORD_WORDS);
     pending.push_back(first);
@@ -437,6 +490,7 @@ module tb_hyperram_ctrl;
     end
     memory.allow_abort = 1'b0;
     released_at = $realtime;
+    if (hram_side) check(far_clears == clears_before + 1, "no check of the clk side during a hram_clk reset");
 
     wait_ready(400_000.0, hram_side ? "hram reset" : "core reset");
     restart_us = ($realtime - released_at) / 1000.0;
@@ -901,6 +955,7 @@ module tb_hyperram_ctrl;
 
     note($sformatf("%0d commands, %0d reads, %0d writes, %0d device reads, %0d device writes, %0d cut by resets",
                    commands_accepted, reads_done, writes_done, memory.reads, memory.writes, memory.aborted));
+    note($sformatf("%0d transfers at the clk ports after hram_clk resets asserted", far_transfers));
     finish_bench();
   end
 
