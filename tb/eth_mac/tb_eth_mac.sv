@@ -191,12 +191,29 @@ module tb_eth_mac;
     repeat (16) @(posedge eth_rx_clk);
   endtask
 
+  // the clk side of the packet FIFO is cleared at once by rst_n, but by eth_rst_n
+  // only at the second clk edge after it asserts (the third if the catching
+  // flip-flop resolves late), so ts_ready may stay high up to that edge
+  localparam int FAR_EDGES = 3;
+
+  // counted with a nonblocking update, so every check at an edge sees the same count
+  int eth_edges = 0;
+
+  always @(posedge clk) eth_edges <= eth_rst_n ? 0 : eth_edges + 1;
+
+  // number of the present clk edge after an eth_clk reset asserted, 0 outside one
+  function automatic int far_edge();
+    return eth_rst_n ? 0 : eth_edges + 1;
+  endfunction
+
   // events
   int datagrams_seen [3];
   int frames_tx = 0;
   int replies = 0;
   int drops = 0;
   int fifo_drops = 0;
+  int far_clears = 0;
+  int far_words = 0;
 
   always @(posedge clk) begin
     for (int stream = 0; stream < 3; stream++) datagrams_seen[stream] += ev_datagram[stream];
@@ -204,7 +221,12 @@ module tb_eth_mac;
     replies += ev_arp_reply;
     drops += ev_rx_drop;
     fifo_drops += ev_fifo_drop;
-    if ((!rst_n || !eth_rst_n) && ts_ready) fail("ts_ready high during a reset");
+    if ((!rst_n || far_edge() > FAR_EDGES) && ts_ready) fail("ts_ready high during a reset");
+    if (rst_n && far_edge() > 0 && far_edge() <= FAR_EDGES) far_words += int'(ts_valid && ts_ready);
+    if (rst_n && far_edge() == FAR_EDGES + 1) begin
+      check(!ts_ready, $sformatf("eth_clk reset not at the clk side by edge %0d", FAR_EDGES));
+      far_clears++;
+    end
   end
 
   task automatic clear_counts();
@@ -321,12 +343,15 @@ module tb_eth_mac;
         #($urandom_range(10, 90) * 0.1);
         wire_side.allow_errors = 1'b1;
         if (eth_side) begin
+          int clears_before;
+          clears_before = far_clears;
           eth_rst_n = 1'b0;
           stop_after_packet = 1'b1;
           #(100.0);
           @(posedge eth_clk);
           #0.1;
           eth_rst_n = 1'b1;
+          check(far_clears == clears_before + 1, "no check of ts_ready during an eth_clk reset");
           wait (!sending);
           stop_after_packet = 1'b0;
           check(fifo_drops <= 1, $sformatf("%0d loader drops for the packet cut by an eth_clk reset", fifo_drops));
@@ -397,6 +422,7 @@ module tb_eth_mac;
       end
     check(wire_side.fcs_errors == 0, $sformatf("%0d frames with a bad FCS", wire_side.fcs_errors));
     note($sformatf("%0d frames seen, %0d cut by resets", wire_side.frames, wire_side.errors_allowed));
+    note($sformatf("%0d packet words taken after eth_clk resets asserted", far_words));
     finish_bench();
   end
 
