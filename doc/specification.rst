@@ -639,8 +639,10 @@ and released synchronously in its own clock. A domain's reset is asserted
 by the ``reset_n`` pin, by its PLL out of lock, and by its bit of the
 SOFT_RESET register. No port accepts a transfer while the logic behind it
 is in reset, and every ready output is low during reset. For the reset of
-another domain behind a crossing this holds from the second edge of the
-port's clock after that reset asserts.
+another domain behind a crossing this holds once the side is cleared, just
+after the second edge of the port's clock after that reset asserts (the
+third if the catching flip-flop resolves late), so a transfer can still be
+taken at those edges.
 
 Within one clock domain, every asynchronous clear comes from that domain's
 own reset. Another domain's reset is caught by a ``reset_sync`` in the
@@ -660,7 +662,8 @@ other domain's reset ends. Both
 sides are therefore in reset together, and neither leaves reset before both
 domain resets have ended. A stale toggle or pointer can never make a phantom
 transfer. Because a side runs on for two cycles after the other domain's
-reset asserts, its ports can take a transfer in those cycles. Such a
+reset asserts (three if the catching flip-flop resolves late), its ports can
+take a transfer in those cycles. Such a
 transfer is dropped with the crossing, as is the transfer in flight, and
 counted where the transfer in flight is counted.
 

@@ -316,9 +316,12 @@ Event                  Outcome
                        identification and sequence numbers restart at 0. The receive
                        side is held as under ``eth_rx_rst_n`` below, and nothing that it
                        loses is counted.
-``eth_rst_n`` alone    the same, and the merger's packet in flight continues after the
-                       release without its first words, which counts one
-                       ``ev_fifo_drop``
+``eth_rst_n`` alone    the same. Words that the merger offers in the two ``clk`` cycles
+                       after ``eth_rst_n`` asserts (three if the catching flip-flop
+                       resolves late) can still be taken and are lost with the
+                       crossing. The rest of the packet in flight follows after the
+                       release without its first words and counts one
+                       ``ev_fifo_drop``, unless the packet ended in those cycles
 ``eth_rx_rst_n``       the frame being received is lost, and so are the requests in the
 alone                  ARP FIFO, without a count. A reply waiting for the wire is dropped
                        and counts one ``ev_rx_drop``. A reply whose frame is already being

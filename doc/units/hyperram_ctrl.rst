@@ -37,7 +37,9 @@ words can be ahead of their commands.
 
 The requester's receive buffers ahead of ``cmd_*`` and ``wdata_*`` (the shell's
 ``boundary_rx`` cells) take their reset from ``buffer_rst_n``. It falls with the
-crossing reset and rises 4 ``clk`` cycles after the crossing leaves reset, which is
+``clk`` side of the crossing reset (at once for ``rst_n``, at the second ``clk``
+edge after ``hram_rst_n`` asserts, or the third if the catching flip-flop resolves
+late) and rises 4 ``clk`` cycles after the crossing leaves reset, which is
 after ``restart`` has reached the merger through its two boundary registers. Words
 that the merger sent before it saw ``restart`` are therefore dropped in those
 buffers, together with the words still in the core's relays, and never run after
@@ -473,7 +475,8 @@ Port                       Dir    Clock           Description
 ``restart``                out    ``clk``         one pulse after each crossing reset
 ``ready``                  out    ``clk``         device initialized and read capture trained
 ``buffer_rst_n``           out    ``clk``         reset of the requester's receive buffers, low from
-                                                  the crossing reset to 4 cycles after its release
+                                                  the ``clk`` side's crossing reset to 4 cycles after
+                                                  its release
 ``train_enable``           in     ``clk``         see Read training
 ``train_interval``         in     ``clk``         see Read training
 ``train_start``            in     ``clk``         see Read training
