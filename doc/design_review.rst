@@ -768,3 +768,39 @@ failing cases below is arithmetic from those documents.
        above the cap of the new mode.
      - The pool bench's mode change with every slice at full credit, checked
        frame by frame against the model.
+   * - R24
+     - Variant A, slice 0 alone at 16-QAM 9/10. After a LOCK with locked =
+       0, the front-end resumes with a BLOCK_START and sends LOCK 1 later as
+       status. The first record after the outage carries the gap flag but
+       not the relock flag, and the LOCK 1 in mid-block flushes the running
+       parser and loses two packets, because the flush followed the rising
+       edge of the ``locked`` level.
+     - high
+     - The deinterleaver pulses ``outage_end`` in cell order at the end of
+       every outage, and the next frame carries a relock bit beside its
+       mark through the demapper, the decoder queue and the parser's store,
+       where it flushes the parser as the frame is taken
+       (``doc/specification.rst``, Lost blocks and frames).
+     - ``a_relock_flag``, ``a_relock_timeout`` and ``a_relock_status`` in
+       ``tests/cases/top``, which fail on the former RTL; the relock checks
+       of the deinterleaver, demapper and parser benches
+       (``doc/verification.rst``).
+   * - R25
+     - SOFT_RESET bit 0 in traffic. The parser's write side, cleared by the
+       ``core_clk`` reset at a time set by ``core_clk``, feeds the pop of
+       the ``dec_clk`` receive buffer in front of it, which that reset does
+       not clear. When the clear lands in the setup window of a ``dec_clk``
+       edge, the buffer's count and ring disagree until the next ``dec_clk``
+       reset. The MAC's packet FIFO under an ``eth_clk`` reset and the
+       demapper's read side under a ``core_clk`` reset have the same fault.
+     - high
+     - Within one clock domain every asynchronous clear comes from that
+       domain's own reset, and another domain's reset reaches a crossing side
+       through a synchronizer and clears it at an edge of its own clock
+       (``side_reset``; ``doc/specification.rst``, Resets). The HyperRAM
+       controller takes SOFT_RESET bit 2 the same way, because the device
+       block beside it follows the pin and PLL A only.
+     - ``flow/check_reset_domains.py`` in ``make ci`` on both synthesized
+       netlists, which fails on 574 register pairs of the former RTL and on
+       none now, and the timing of the clears launched at an edge in
+       ``flow/check_crossings.py`` on every routed run.
