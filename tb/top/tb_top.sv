@@ -584,6 +584,11 @@ module tb_top #(
     return 1'b1;
   endfunction
 
+  // a far domain's reset clears a side of a crossing at the second edge of
+  // the side's clock, or the third if the catching flip-flop resolves late,
+  // and a transfer up to then is dropped with the crossing
+  localparam int FAR_RESET_EDGES = 3;
+
   // domain resets as the clocking block gives them; a synthesized netlist
   // has no hierarchy to read them from, so there they read as released and
   // the reset assertions below are left out
@@ -597,6 +602,8 @@ module tb_top #(
   wire       eth_rx_rst_n = 1'b1;
   wire       core_clk = 1'b0;
   wire       dec_clk = 1'b0;
+  wire       hram_clk = 1'b0;
+  wire       eth_clk = 1'b0;
 `else
   wire       core_rst_n = dut.u_shell.core_rst_n;
   wire       dec_rst_n = dut.u_shell.dec_rst_n;
@@ -607,35 +614,87 @@ module tb_top #(
   wire       eth_rx_rst_n = dut.u_shell.u_clk_reset.eth_rx_rst_n;
   wire       core_clk = dut.core_clk;
   wire       dec_clk = dut.dec_clk;
+  wire       hram_clk = dut.u_shell.hram_clk;
+  wire       eth_clk = dut.u_shell.eth_clk;
 
-  // no port takes a transfer while the logic behind it is in reset
+  // core_clk edges since each far reset of a core side asserted
+  int cap_reset_edges [6];
+  int hram_reset_edges = 0;
+  int eth_reset_edges = 0;
+  int mac_dropped_words = 0;
+
+  always @(posedge core_clk) begin
+    foreach (cap_reset_edges[link]) cap_reset_edges[link] = cap_rst_n[link] ? 0 : cap_reset_edges[link] + 1;
+    hram_reset_edges = hram_rst_n ? 0 : hram_reset_edges + 1;
+    eth_reset_edges = eth_rst_n ? 0 : eth_reset_edges + 1;
+  end
+
+  // no port takes a transfer while the logic behind it is in reset. What is
+  // sampled here is taken at the next edge, so the checks of a far reset
+  // start after its third edge.
   always @(negedge core_clk) begin
+    bit mac_ready, mac_taken;
+
     for (int link = 0; link < 6; link++)
-      if (dut.u_shell.link_valid[link] && !(cap_rst_n[link] && core_rst_n))
+      if (dut.u_shell.link_valid[link]
+          && !(core_rst_n && (cap_rst_n[link] || cap_reset_edges[link] < FAR_RESET_EDGES)))
         fail($sformatf("link %0d delivers a message while its crossing is in reset", link));
     if (!core_rst_n && spi_miso) fail("MISO driven while core_clk is in reset");
     if (!core_rst_n && (dut.hr_cmd_ready || dut.hr_wdata_ready || dut.ts_ready))
       fail("a shell boundary buffer is ready while core_clk is in reset");
     if (!core_rst_n && |dut.u_core.rec_ready) fail("the merger takes a record while core_clk is in reset");
-    if (!(hram_rst_n && core_rst_n) && (dut.u_shell.cmd_ready || dut.u_shell.wdata_ready))
+    if ((dut.u_shell.cmd_ready || dut.u_shell.wdata_ready)
+        && !(core_rst_n && (hram_rst_n || hram_reset_edges < FAR_RESET_EDGES)))
       fail("the HyperRAM controller is ready while its crossing is in reset");
-    if (!(eth_rst_n && core_rst_n) && dut.u_shell.mac_ready)
-      fail("the MAC takes a packet word while its crossing is in reset");
+
+    // packet words into the MAC
+    mac_ready = dut.u_shell.mac_ready;
+    mac_taken = mac_ready && dut.u_shell.u_mac.ts_valid;
+    if (!eth_rst_n && eth_reset_edges == FAR_RESET_EDGES && mac_dropped_words > 0) begin
+      note($sformatf("%0d packet words taken in the first core_clk edges of the eth_clk reset, dropped with the crossing",
+                     mac_dropped_words));
+      mac_dropped_words = 0;
+    end
+    if (!core_rst_n) begin
+      if (mac_ready) fail("the MAC takes a packet word while core_clk is in reset");
+    end else if (!eth_rst_n) begin
+      if (eth_reset_edges < FAR_RESET_EDGES) mac_dropped_words += int'(mac_taken);
+      else if (mac_taken)
+        fail($sformatf("the MAC takes a packet word at core_clk edge %0d after an eth_clk reset asserts",
+                       eth_reset_edges + 1));
+      else if (eth_reset_edges == FAR_RESET_EDGES)
+        check(!mac_ready, "the MAC is still ready after the third core_clk edge of an eth_clk reset");
+      else if (mac_ready)
+        fail($sformatf("the MAC is ready again at core_clk edge %0d after an eth_clk reset asserts",
+                       eth_reset_edges + 1));
+    end
   end
 
   always @(negedge dec_clk)
     if (!dec_rst_n && (|dut.u_core.word_ready || |dut.u_core.parser_ready))
       fail("a decoder or parser input is ready while dec_clk is in reset");
 
+  // the output cells take the side's pin value at each edge, so a pin may
+  // change after the third edge of a far reset but not after the fourth
+  int core_reset_hram_edges = 0;
+
+  always @(posedge hram_clk) core_reset_hram_edges = core_rst_n ? 0 : core_reset_hram_edges + 1;
+
   always @(negedge hr_cs_n) begin
     #0.1;
-    if (!hr_cs_n && !(hram_rst_n && core_rst_n)) fail("HyperRAM CS_N falls while the controller is in reset");
+    if (!hr_cs_n && !(hram_rst_n && (core_rst_n || core_reset_hram_edges <= FAR_RESET_EDGES)))
+      fail("HyperRAM CS_N falls while the controller is in reset");
   end
 `endif
 
+  int core_reset_eth_edges = 0;
+
+  always @(posedge eth_clk) core_reset_eth_edges = core_rst_n ? 0 : core_reset_eth_edges + 1;
+
   always @(posedge rgmii_tx_ctl) begin
     #0.1;
-    if (rgmii_tx_ctl && !(eth_rst_n && core_rst_n)) fail("an RGMII frame starts while the MAC is in reset");
+    if (rgmii_tx_ctl && !(eth_rst_n && (core_rst_n || core_reset_eth_edges <= FAR_RESET_EDGES)))
+      fail("an RGMII frame starts while the MAC is in reset");
   end
 
   always @(negedge ref_27m)
