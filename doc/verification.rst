@@ -711,7 +711,13 @@ inputs, the HyperRAM controller and the MAC are not ready during the resets
 of their crossings, no decoder or parser input is ready while ``dec_clk`` is
 in reset, HyperRAM CS_N does not fall and no RGMII frame starts while the
 controller or the MAC is in reset, and the broadcast line stays low while
-``ts_clk`` is in reset. Frames cut on the wire by an ``eth_clk``, core or pin
+``ts_clk`` is in reset. For the reset of the far domain of a crossing the
+side is allowed its three clock edges (specification, Resets): a link may
+still deliver, the HyperRAM controller and the MAC may still take a command
+or a word, CS_N may fall and a frame may start up to the third edge of the
+side's clock after that reset asserts, what is taken then counts as dropped
+with the crossing, and the bench fails when the side's ready has not fallen
+after that edge. Frames cut on the wire by an ``eth_clk``, core or pin
 reset, and HyperRAM transactions cut by a ``hram_clk``, core or pin reset,
 are counted, not reported, until 50 µs after the release.
 
