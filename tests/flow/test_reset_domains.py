@@ -78,11 +78,11 @@ def test_unmatched_entry_fails(tmp_path):
 
 
 def test_project_table_reads():
-    # none of the project's entries is in the test netlist
+    # the project's table parses and allows none of the test netlist's entries
     code, output = check(GOOD, os.path.join(ROOT, "flow", "crossings.tsv"))
     assert code == 1
-    assert re.search(r"^FAIL \S+crossings\.tsv:\d+: reset_entry ", output, re.M)
-    assert "failing pairs" in output
+    assert not re.search(r"^FAIL \S+crossings\.tsv:\d+:", output, re.M)
+    assert re.search(r"^check_reset_domains: FAILED, .* 0 synchronizer entries allowed, [1-9]\d* failing pairs", output, re.M)
 
 
 def drop_direction(module):
