@@ -344,12 +344,17 @@ every expected datagram is out. Datagrams after the last expected one are not
 compared. ``run_ms`` is 1 ms after the model's last release plus one hold for
 every hold, and is a guide for the testbench's time limit.
 
-The receiver model follows the core where a top-level case needs it. Each
-relock of a slice flushes its parser between the last frame read out before
-the relock and the first after it, as the core's flush on the rising edge of
-``locked`` does, and the expected header and packet CRC counts are the model
-parser's own counts. A relock less than one decoding latency after the loss
-of lock is not modelled.
+The receiver model follows the core where a top-level case needs it. The end
+of every outage flushes the slice's parser between the last frame read out
+before the outage and the first frame read out after it, and so does a
+BLOCK_START out of sequence, which starts and ends an outage. The core carries
+the flush with that first frame, so its place in the stream does not depend
+on timing. A LOCK with locked = 1 outside an outage gives no flush, and
+neither does the first lock after reset. The iteration credit of the slice is
+cleared where ``locked`` rises and before a frame that follows a loss. The
+core holds that clear for as long as ``locked`` is 0, which makes no
+difference to frames that end clean below G. The expected header and packet
+CRC counts are the model parser's own counts.
 
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 

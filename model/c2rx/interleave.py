@@ -116,7 +116,9 @@ class Deinterleaver:
         self.block_bad_mode = 0
         self.block_dropped = 0
         self.addresses = []
-        self.relocks = []
+        # output positions at which an outage ended (parser flush) and at which locked rose
+        self.flushes = []
+        self.lock_rises = []
         # a refused or dropped block marks the first frame of the next block stored
         self.lost = False
         # number that the next BLOCK_START must carry, None after reset and outages
@@ -148,6 +150,7 @@ class Deinterleaver:
         if self.outage:
             self.outage = False
             self.outputs.append(("A",))
+            self.flushes.append(len(self.outputs))
 
     def idle(self, cycles):
         if cycles >= TIMEOUT_CYCLES:
@@ -161,6 +164,7 @@ class Deinterleaver:
             # an outage that this BLOCK_START starts and ends, with one abort
             self.cut(abort=False)
             self.outputs.append(("A",))
+            self.flushes.append(len(self.outputs))
         self.sequence = (sequence + 1) & 0xFFFF
         self.leave_outage()
         if self.current is not None and self.current["accepted"]:
@@ -209,7 +213,7 @@ class Deinterleaver:
 
     def lock(self, data):
         if data & 1 and not self.locked:
-            self.relocks.append(len(self.outputs))
+            self.lock_rises.append(len(self.outputs))
         self.locked = bool(data & 1)
         if self.locked:
             self.leave_outage()

@@ -363,19 +363,22 @@ def receive(case, messages, times, stopped=False):
     failed = 0
     iterations = {}
     decoded = []
-    relocks = list(model.relocks)
-    # iteration credit of the slice, cleared at a relock and before a frame
-    # after a loss. The decoder clears it only for a frame cut short at its
-    # input, which makes no difference while frames stop below G.
+    flushes = list(model.flushes)
+    lock_rises = list(model.lock_rises)
+    # iteration credit of the slice, cleared when locked rises and before a
+    # frame after a loss. The decoder clears it only for a frame cut short at
+    # its input, which makes no difference while frames stop below G.
     pool = ldpc.IterationPool()
     for frame in interleave.frames_from_outputs(model.outputs, output_times):
-        # a relock comes at least one outage after the last frame before it,
-        # so its flush reaches the parser between the two frames
+        # the end of an outage travels with the next frame read out, so its
+        # flush reaches the parser ahead of that frame whatever the timing
         time = frame["time"]
         counted = (parser.packet_crc, parser.lost)
-        while relocks and relocks[0] <= frame["start"]:
+        while flushes and flushes[0] <= frame["start"]:
             parser.flush()
-            relocks.pop(0)
+            flushes.pop(0)
+        while lock_rises and lock_rises[0] <= frame["start"]:
+            lock_rises.pop(0)
             pool.clear()
         if frame["mark"]:
             pool.clear()

@@ -12,7 +12,7 @@ sys.path.insert(0, ROOT)
 
 from model import channel, ldpc  # noqa: E402
 from model.c2rx import bbframe, cases, checks, interleave, modes, system  # noqa: E402
-from model.c2rx.link import LinkReceiver, read_link_file, parse_message  # noqa: E402
+from model.c2rx.link import LinkReceiver, Message, block_start_data, read_link_file, parse_message  # noqa: E402
 from model.c2rx.merger import Merger  # noqa: E402
 
 CASES = os.environ.get("C2RX_CASES", os.path.join(ROOT, "tests", "cases"))
@@ -267,3 +267,45 @@ def test_hard_frame_below_its_limit_is_refused(tmp_path):
     limit = 6 + ldpc.CREDIT_MAX // ldpc.iteration_cycles(4)
     with pytest.raises(RuntimeError, match="not .* at its limit"):
         hard_frame_case(tmp_path, limit - 1)
+
+
+# relock flush
+
+def test_deinterleaver_flushes_at_the_end_of_every_outage():
+    model = interleave.Deinterleaver()
+    cells = modes.block_length(modes.QAM16)
+
+    def block(number):
+        model.message(Message(0, modes.CMD_BLOCK_START, block_start_data(modes.QAM16, modes.RATE_9_10, number)))
+        for _ in range(cells):
+            model.message(Message(0, modes.CMD_CELL, 0))
+
+    def lock(value):
+        model.message(Message(0, modes.CMD_LOCK, value))
+
+    # the first lock and a LOCK 1 outside an outage give no flush
+    lock(1)
+    block(0)
+    lock(1)
+    block(1)
+    assert model.flushes == [] and model.lock_rises == [0]
+
+    # LOCK 0 ended by a BLOCK_START, a time-out ended by one, and a sequence jump
+    lock(0)
+    block(9)
+    assert len(model.flushes) == 1
+    model.idle(interleave.TIMEOUT_CYCLES)
+    block(10)
+    assert len(model.flushes) == 2
+    block(12)
+    assert len(model.flushes) == 3
+
+    # LOCK 1 outside the outage only raises locked, and LOCK 0 then LOCK 1 flushes once
+    lock(1)
+    assert len(model.flushes) == 3 and len(model.lock_rises) == 2
+    lock(0)
+    lock(1)
+    block(20)
+    assert len(model.flushes) == 4 and len(model.lock_rises) == 3
+    assert model.flushes == sorted(model.flushes) and model.outputs[model.flushes[-1] - 1] == ("A",)
+
