@@ -55,7 +55,8 @@ Information bit *t* of a frame is bit 7 − (*t* mod 8) of frame byte
 goes through the bit interleaver of the specification, and each cell is
 mapped with the Gray axis map and scaled to 12 bits. Noise is added per axis
 in grid units with variance σ² = Es / (2 · Es/N0), and every cell carries the
-CSI of ``channel.csi_for(σ²)``. The cells of a block are sent in the order of
+CSI of ``channel.csi_for(σ²)``. A case whose ``es_n0_db`` is null has no
+noise, and every cell lies on its constellation point with CSI 255. The cells of a block are sent in the order of
 the cell permutation (G = 1,031).
 
 Links
@@ -318,7 +319,8 @@ written at test time into a folder of their own.
 ==========================  =====================================================
 File                        Content
 ==========================  =====================================================
-``link<k>.msg``             the bit stream of link *k*, in the link format above
+``link<k>.msg``             the bit stream of link *k*, in the link format above.
+                            A link that carries no slice of the case idles
 ``case.txt``                ``variant``, ``ts_scale``, ``ref_period_ps`` (the
                             scaled reference), ``link<k>_period_ps`` (each link
                             clock), ``stop_link <k>`` (the testbench stops that
@@ -365,7 +367,13 @@ Event             Effect on the link of ``slice``
                   carries L random cells
 ``outage``        after ``cells`` cells of block ``block`` a LOCK with locked = 0
                   is sent, the link idles, and a LOCK with locked = 1 precedes
-                  block ``block`` + ``blocks``
+                  block ``block`` + ``blocks``. With ``start`` ``silence`` no
+                  LOCK is sent, and the idle must last 1.1 times the time-out
+                  of 100,000 cycles. With ``end`` ``block_start`` the
+                  BLOCK_START of block ``block`` + ``blocks`` ends the outage
+                  and no LOCK follows
+``lock``          a LOCK with locked = 1 is sent ahead of cell ``cells`` of
+                  block ``block``
 ``stop``          the file ends after ``cells`` cells of block ``block``
 ``noise``         from block ``block`` on, every cell has random I and Q, so no
                   frame decodes while the slice keeps reporting lock

@@ -46,8 +46,11 @@ DEFAULTS = {
     "slice_modes": None,
 }
 REQUIRED = ("groups", "constellation", "rate", "es_n0_db", "skew_ms", "link_ppm", "traffic_ms")
-EVENTS = ("bad_mode", "outage", "stop", "noise", "packet_crc", "bad_frames", "hard_frames", "shift")
+EVENTS = ("bad_mode", "outage", "lock", "stop", "noise", "packet_crc", "bad_frames", "hard_frames", "shift")
+OUTAGE_STARTS = ("lock", "silence")
+OUTAGE_ENDS = ("lock", "block_start")
 HARD_FRAME_DRAWS = 2000
+SILENCE_MARGIN = 1.1
 SPLITS = ("round_robin", "load", "capacity")
 
 
@@ -78,6 +81,7 @@ def prepare_case(description, path="case"):
         if event.get("type") not in EVENTS or event.get("slice") not in slices:
             raise ValueError(f"event {event} has an unknown type or slice")
     disturb.check_case(case, slices)
+    check_link_events(case)
     check_stats_case(case)
     if case["variant"] == "A" and len(case["groups"]) != 1:
         raise ValueError("variant A has one group")
@@ -205,11 +209,17 @@ def headend(case):
     return blocks, packets, headend_rate
 
 
+def channel_csi(case, constellation):
+    # without an Es/N0 every cell lies on its point
+    if case["es_n0_db"] is None:
+        return 255
+    return channel.csi_for(channel.sigma2_for(constellation, case["es_n0_db"]))
+
+
 def modulate_block(case, slice_number, frames, rng, spoiled=(), hard=None, block=0):
     constellation, rate = case["modes"][slice_number]
     code = ldpc.code(rate)
-    sigma2 = channel.sigma2_for(constellation, case["es_n0_db"])
-    csi = channel.csi_for(sigma2)
+    csi = channel_csi(case, constellation)
     hard = hard or {}
     cells = []
     for index, frame in enumerate(frames):
@@ -223,7 +233,10 @@ def modulate_block(case, slice_number, frames, rng, spoiled=(), hard=None, block
         if index in hard:
             cells.extend(hard_frame_cells(case, slice_number, block, index, i_levels, q_levels, hard[index]))
             continue
-        noise = rng.normal(0, math.sqrt(sigma2), (2, len(i_levels)))
+        if case["es_n0_db"] is None:
+            noise = np.zeros((2, len(i_levels)))
+        else:
+            noise = rng.normal(0, math.sqrt(channel.sigma2_for(constellation, case["es_n0_db"])), (2, len(i_levels)))
         i_raw = qam.to_raw(i_levels, constellation, noise[0])
         q_raw = qam.to_raw(q_levels, constellation, noise[1])
         cells.extend(cell_data(int(i), int(q), csi) for i, q in zip(i_raw, q_raw))
@@ -256,7 +269,7 @@ def hard_frame_cells(case, slice_number, block, index, i_levels, q_levels, event
 
 
 def noise_cells(case, slice_number, count, rng):
-    csi = channel.csi_for(channel.sigma2_for(case["modes"][slice_number][0], case["es_n0_db"]))
+    csi = channel_csi(case, case["modes"][slice_number][0])
     values = rng.integers(-2048, 2048, (2, count))
     return [cell_data(int(i), int(q), csi) for i, q in zip(values[0], values[1])]
 
@@ -269,6 +282,7 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
     events = [event for event in case["events"] if event["slice"] == slice_number]
     bad_mode = {event["block"]: event for event in events if event["type"] == "bad_mode"}
     outage = {event["block"]: event for event in events if event["type"] == "outage"}
+    status = {(event["block"], event["cells"]) for event in events if event["type"] == "lock"}
     stop = {event["block"]: event for event in events if event["type"] == "stop"}
     noise_from = min((event["block"] for event in events if event["type"] == "noise"), default=len(blocks))
     spoiled = {}
@@ -283,11 +297,12 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
         return []
     out = [(start, Message(slice_number, modes.CMD_LOCK, 1))]
     resume = 0
+    ended_by_lock = True
     for number, frames in enumerate(blocks):
         due = start + number * length * cell_period
         if number < resume:
             continue
-        if number == resume and number:
+        if number == resume and number and ended_by_lock:
             out.append((due, Message(slice_number, modes.CMD_LOCK, 1)))
 
         announced = (constellation, rate)
@@ -304,14 +319,27 @@ def link_messages(case, slice_number, blocks, headend_rate, rng):
         if number in outage:
             count = outage[number]["cells"]
             resume = number + outage[number]["blocks"]
+            ended_by_lock = outage[number].get("end", "lock") == "lock"
         if number in stop:
             count = stop[number]["cells"]
         for index in range(count):
+            if (number, index) in status:
+                out.append((due + index * cell_period, Message(slice_number, modes.CMD_LOCK, 1)))
             out.append((due + index * cell_period, Message(slice_number, modes.CMD_CELL, cells[index])))
-        if number in outage:
+        if number in outage and outage[number].get("start", "lock") == "lock":
             out.append((due + count * cell_period, Message(slice_number, modes.CMD_LOCK, 0)))
+        if number in outage and outage[number].get("start") == "silence":
+            # the time-out must fire well inside the silence, whatever the clocks
+            silence = (outage[number]["blocks"] * length - count) * cell_period
+            if silence < SILENCE_MARGIN * interleave.TIMEOUT_CYCLES / CORE_CLOCK:
+                raise ValueError(f"slice {slice_number}: the silence after block {number} lasts "
+                                 f"{silence * 1e6:.0f} us, too short for the time-out")
+        placed = {(b, c) for b, c in status if b == number and c < count}
+        status -= placed
         if number in stop:
             break
+    if status:
+        raise ValueError(f"slice {slice_number}: LOCK events at (block, cell) {sorted(status)} fall on no cell sent")
     return out
 
 
@@ -448,6 +476,15 @@ def write_top_case(path, out):
         summary.append(f"slice {slice_number}: {len(messages)} messages, {frames} frames, {failed} failed, "
                        f"{parser.packets} packets, {parser.packet_crc} packet CRC errors, iterations {dict(sorted(iterations.items()))}, "
                        f"deinterleaver {model.counts()}")
+
+    # a link that carries no slice idles on its nominal clock
+    for slice_number in sorted(set(range(6)) - set(blocks)):
+        stream = LinkStream()
+        stream.idle(64)
+        with open(os.path.join(out, f"link{slice_number}.msg"), "w") as handle:
+            handle.write(header + "\n")
+            for line in stream.lines():
+                handle.write(line + "\n")
 
     traffic_end = case["traffic_ms"] * 1e-3
     holds_allowed = any(kinds[s] & {"stop", "noise"} for s in kinds)
@@ -634,8 +671,8 @@ def write_top_case(path, out):
         handle.write(f"variant {case['variant']}\n")
         handle.write(f"ts_scale {scale}\n")
         handle.write(f"ref_period_ps {1e12 / (REFERENCE * scale):.3f}\n")
-        for s in sorted(blocks):
-            period = 2e12 / (LINK_BIT_RATE * (1 + case["link_ppm"][s] * 1e-6))
+        for s in range(6):
+            period = 2e12 / (LINK_BIT_RATE * (1 + (case["link_ppm"][s] if s in blocks else 0) * 1e-6))
             handle.write(f"link{s}_period_ps {period:.4f}\n")
         for s in sorted(blocks):
             if "stop" in kinds[s]:
@@ -700,6 +737,18 @@ def check_hard_frames(case, slice_number, decoded, summary):
                                    f"not {event['iterations']} at its limit")
             summary.append(f"slice {slice_number}: hard frame {frame} of block {event['block']} clean at its limit "
                            f"of {limit} iterations")
+
+
+def check_link_events(case):
+    for event in case["events"]:
+        if event["type"] == "outage":
+            if event.get("start", "lock") not in OUTAGE_STARTS or event.get("end", "lock") not in OUTAGE_ENDS:
+                raise ValueError(f"event {event} needs a start of {' or '.join(OUTAGE_STARTS)} and an end of "
+                                 f"{' or '.join(OUTAGE_ENDS)}")
+            if event.get("blocks", 0) < 1:
+                raise ValueError(f"event {event} needs blocks of 1 or more")
+        if event["type"] == "lock" and (event.get("block", -1) < 0 or event.get("cells", 0) < 1):
+            raise ValueError(f"event {event} needs a block and cells above 0")
 
 
 def check_stats_case(case):

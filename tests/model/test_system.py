@@ -309,3 +309,26 @@ def test_deinterleaver_flushes_at_the_end_of_every_outage():
     assert len(model.flushes) == 4 and len(model.lock_rises) == 3
     assert model.flushes == sorted(model.flushes) and model.outputs[model.flushes[-1] - 1] == ("A",)
 
+
+def relock_case(tmp_path, events):
+    description = {
+        "name": "relock", "variant": "A", "seed": 6, "groups": [[0]],
+        "constellation": 0, "rate": 4, "es_n0_db": None, "delay_ms": 105.0,
+        "skew_ms": [0.0], "link_ppm": [0], "load": 0.7, "traffic_ms": 24.0, "min_datagrams": 1,
+        "events": events,
+    }
+    path = tmp_path / "relock.json"
+    path.write_text(json.dumps(description))
+    system.write_top_case(str(path), str(tmp_path / "out"))
+    return [(int(line.split()[0]), int(line.split()[1], 16)) for line in lines(tmp_path / "out" / "records0.txt")]
+
+
+def test_relock_events_are_checked(tmp_path):
+    short = {"type": "outage", "slice": 0, "block": 2, "cells": 5760, "blocks": 1, "start": "silence"}
+    with pytest.raises(ValueError, match="too short for the time-out"):
+        relock_case(tmp_path, [short])
+    lost = {"type": "outage", "slice": 0, "block": 2, "cells": 100, "blocks": 2}
+    with pytest.raises(ValueError, match="fall on no cell sent"):
+        relock_case(tmp_path, [lost, {"type": "lock", "slice": 0, "block": 3, "cells": 10}])
+    with pytest.raises(ValueError, match="an end of"):
+        relock_case(tmp_path, [dict(lost, end="lock_zero")])
