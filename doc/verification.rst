@@ -504,7 +504,19 @@ exactly on the datagrams after a ``GAP`` line. The bench passes when every
 expected datagram has been seen, no frame had a bad FCS, and every counter
 in ``counters.txt`` read over SPI lies in its range. Datagrams after the last
 expected one are not compared. The HyperRAM model runs with the same RWDS
-lag as in ``hyperram_ctrl``. The quick set runs ``a_basic``, ``a_ci``,
+lag as in ``hyperram_ctrl``.
+
+The relock flag reaches no output pin, so the bench also reads the records
+that the merger writes to HyperRAM. When a write transaction ends, every
+record whose last byte it wrote is taken from the HyperRAM model (ring *k*
+from byte *k* × 1,397,952, 192 bytes per record, the packet number in bytes
+4 to 7 and the flags in byte 188). Transactions cut by a reset are left out.
+At the end each record is compared with the record table of its slice
+(``records<k>.txt``): it must be a packet that the model's parser gives, the
+packet numbers of a slice must rise, and the flags must equal the model's.
+Inside a ``record_window``, and in the delivery window of a parser hold that
+may lose frames, flag bits 0 and 2 are not compared. Every slice that the
+model gives records must have written one. The quick set runs ``a_basic``, ``a_ci``,
 ``b_basic`` and ``b_ci``, and ``--full`` runs every case. ``a_basic`` takes
 about 6 minutes of wall time and ``b_basic`` about 7. ``a_ci`` and ``b_ci``
 took 390 to 410 s of processor time each on a shared machine, so each top

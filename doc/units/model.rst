@@ -326,7 +326,13 @@ File                        Content
                             clock), ``stop_link <k>`` (the testbench stops that
                             link clock at the end of its file),
                             ``group<g>_port`` (destination UDP port of the
-                            group) and ``run_ms``
+                            group), ``records <k>`` (slice *k* has a record
+                            table), ``record_window <k> <from_us> <to_us>``
+                            (see below) and ``run_ms``
+``records<k>.txt``          the records of the model's parser of slice *k* in
+                            order, ``<packet> <flags> <delivered_us>``: the
+                            headend packet number, the flags in hex and the
+                            time at which the model delivers the record
 ``config.txt``              register writes, ``<address> <value>`` in hex
 ``expected_group<g>.txt``   UDP payloads of group *g* in order, one datagram per
                             line, with a ``GAP`` line before each datagram whose
@@ -357,6 +363,14 @@ cleared where ``locked`` rises and before a frame that follows a loss. The
 core holds that clear for as long as ``locked`` is 0, which makes no
 difference to frames that end clean below G. The expected header and packet
 CRC counts are the model parser's own counts.
+
+A reset can change the gap and relock flags of the records near it, because
+the design loses data there that the model does not. Each such reset gets a
+``record_window`` of model delivery times: on slice *k* from 2 blocks before
+to 3 blocks after a ``cap_clk[k]`` reset, on every slice (*k* = −1) from 1 ms
+before to 1 ms after a ``dec_clk`` or HyperRAM reset, and on every slice from
+1 ms before a core or pin reset to 1 ms and 3 blocks after it. A block is
+that of the slowest slice.
 
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 

@@ -104,6 +104,23 @@ def loss_windows(case, block_s):
     return windows
 
 
+def record_windows(case, block_s):
+    """(slice or -1, delivered from, to) of the parser records whose flags a reset may change."""
+    windows = []
+    for reset in case["resets"]:
+        domain = reset["domain"]
+        start = reset["at_ms"] * 1e-3
+        end = start + reset["length_us"] * 1e-6
+        if domain.startswith("cap"):
+            windows.append((int(domain[3]), start - 2 * block_s, end + 3 * block_s))
+        elif domain in ("dec", "hram"):
+            # a HyperRAM restart holds the records back, and the decoders can drop frames meanwhile
+            windows.append((-1, start - FRAME_MARGIN_S, end + FRAME_MARGIN_S))
+        elif domain in RESTARTS:
+            windows.append((-1, start - FRAME_MARGIN_S, end + CONFIG_S + 3 * block_s))
+    return windows
+
+
 def check_block_start_resets(case, slice_number, messages, times):
     """A link reset marked block_start must hold its link in reset over a BLOCK_START."""
     for reset in case["resets"]:

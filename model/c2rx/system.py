@@ -471,6 +471,11 @@ def write_top_case(path, out):
             raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode, "
                                f"{spoiled} spoiled")
         deliveries[slice_number] = delivered
+        with open(os.path.join(out, f"records{slice_number}.txt"), "w") as handle:
+            handle.write(header + "\n")
+            for time, record in delivered:
+                number = int.from_bytes(bbframe.record_packet(record)[4:8], "big")
+                handle.write(f"{number} {record[47] >> 24:02X} {time * 1e6:.3f}\n")
         statistics[slice_number] = {"deinterleaver": model.counts(), "parser": parser.counts(), "failed": failed,
                                     "lost": parser.lost, "events": parser.events}
         summary.append(f"slice {slice_number}: {len(messages)} messages, {frames} frames, {failed} failed, "
@@ -607,11 +612,13 @@ def write_top_case(path, out):
 
     for event in (2, 3, 6, 7, 10):
         counters.append((global_counter(event), 0, 0))
-    extra = []
+    extra = [f"records {s}" for s in sorted(blocks)]
+    block_s = max(block_period(case, s) for s in blocks)
+    for window in disturb.record_windows(case, block_s):
+        extra.append(f"record_window {window[0]} {window[1] * 1e6:.3f} {window[2] * 1e6:.3f}")
     if table:
         # new kinds of case only, so that the earlier cases keep their files
         slices = sorted(s for group in case["groups"] for s in group)
-        block_s = max(block_period(case, s) for s in slices)
         counters = disturb.adjust_counters(case, counters, case["groups"], slices,
                                            (slice_counter, group_counter, global_counter))
         # the testbench gives a TS_RESET in the first cycle after every ts_clk reset, and sends

@@ -98,6 +98,12 @@ module tb_top #(
   int      model_count [GROUPS];
   int      model_lost [int];
 
+  // the model parser's records of each slice, keyed by slice * KEY_STEP + headend packet number
+  int      record_slices [$];
+  int      model_record_flags [int];
+  real     model_record_delivered [int];
+  int      model_record_count [6];
+
   // what was received, keyed by group * KEY_STEP + index
   int      got_number [int];
   int      got_datagram [int];
@@ -134,10 +140,15 @@ module tb_top #(
     int    slice;
     real   at_us, length_us, store_us, margin_us, slots_us, stop_us, wait_us;
   } stall_t;
+  typedef struct {
+    int  slice;
+    real from_us, to_us;
+  } record_window_t;
   reset_t     resets [$];
   stall_t     stalls [$];
   loss_t      losses [$];
   broadcast_t broadcasts [$];
+  record_window_t record_windows [$];
   real        arp_times [$];
   real        marker_from [$];
   real        marker_to [$];
@@ -228,6 +239,10 @@ module tb_top #(
         if ($sscanf(line, "marker %f %f", from_us, to_us) != 2) bad_line(line);
         marker_from.push_back(from_us);
         marker_to.push_back(to_us);
+      end else if (key == "record_window") begin
+        record_window_t window;
+        if ($sscanf(line, "record_window %d %f %f", window.slice, window.from_us, window.to_us) != 3) bad_line(line);
+        record_windows.push_back(window);
       end else if (key == "broadcast") begin
         broadcast_t broadcast;
         if ($sscanf(line, "broadcast %d %f", broadcast.command, broadcast.at_us) != 2) bad_line(line);
@@ -240,6 +255,7 @@ module tb_top #(
         if (stall.point != "mac" && !(stall.point == "parser" && stall.slice >= 0 && stall.slice < 6)) bad_line(line);
         stalls.push_back(stall);
       end
+      else if (key == "records") record_slices.push_back(text.atoi());
       else if (key == "stats") stats_mode = text.atoi() != 0;
       else if (key == "ts_scale") note($sformatf("time scale %s", text));
       else if (key.len() == 15 && key.substr(0, 3) == "link" && key.substr(5, 14) == "_period_ps")
@@ -281,6 +297,11 @@ module tb_top #(
       if (flag_model_losses) read_lost_table(group);
     end
     if (stats_mode) read_stats();
+    if (record_slices.size() == 0) begin
+      $display("tb_top: case.txt names no record table");
+      $fatal(1, "bad case file");
+    end
+    foreach (record_slices[index]) read_record_table(record_slices[index]);
     if (packet_mode && !packet_table) begin
       $display("tb_top: packet checks need the packet table");
       $fatal(1, "bad case file");
@@ -342,6 +363,24 @@ module tb_top #(
         $fatal(1, "bad case file");
       end
       model_lost[group * KEY_STEP + number] = slice;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_record_table(input int slice);
+    int    fd, number, flags;
+    real   delivered;
+    string line;
+    fd = open_case_file($sformatf("records%0d.txt", slice));
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %h %f", number, flags, delivered) != 3) begin
+        $display("tb_top: records%0d.txt line not understood: %s", slice, line);
+        $fatal(1, "bad case file");
+      end
+      model_record_flags[slice * KEY_STEP + number] = flags;
+      model_record_delivered[slice * KEY_STEP + number] = delivered;
+      model_record_count[slice]++;
     end
     $fclose(fd);
   endtask
@@ -1428,6 +1467,96 @@ module tb_top #(
     end
   endtask
 
+  // records as the merger writes them to the rings. Ring k starts at byte k * 1,397,952 and
+  // record i lies 192 i bytes into it, with the packet number in bytes 4 to 7 and the flags in
+  // byte 188. A record is taken when the write that holds its last byte ends.
+  localparam int RING_BYTES = 1_397_952;
+  localparam int RECORD_BYTES = 192;
+
+  int written_number [int];
+  int written_flags [int];
+  int written_count [6];
+
+  function automatic void take_record(input int unsigned base);
+    int slice = int'(base / RING_BYTES);
+    int number = 0;
+    if (slice > 5) begin
+      fail($sformatf("record written at byte %h, beyond the rings", base));
+      return;
+    end
+    if (memory.peek(base) != 8'h47) begin
+      fail($sformatf("record of slice %0d at byte %h starts with %h, not 47", slice, base, memory.peek(base)));
+      return;
+    end
+    for (int index = 4; index < 8; index++) number = (number << 8) | int'(memory.peek(base + index));
+    written_number[slice * KEY_STEP + written_count[slice]] = number;
+    written_flags[slice * KEY_STEP + written_count[slice]] = int'(memory.peek(base + 188));
+    written_count[slice]++;
+  endfunction
+
+  // The log is polled, which is far shorter than the time in which a ring slot can be written
+  // again. Transactions cut by a reset are left out, as the model counts them.
+  initial begin
+    memory.keep_log = 1'b1;
+    forever begin
+      #(100.0);
+      while (memory.log.size() > 0) begin
+        if (!memory.log[0].read && !memory.log[0].register_space && !memory.log[0].cut)
+          for (int unsigned address = 2 * memory.log[0].word_address;
+               address < 2 * memory.log[0].word_address + memory.log[0].data_edges; address++)
+            if (address % RECORD_BYTES == RECORD_BYTES - 1) take_record(address - (RECORD_BYTES - 1));
+        memory.log.delete(0);
+      end
+    end
+  end
+
+  // A reset or a parser hold can move the gap and relock flags of the records that the model
+  // delivers near it, so there only the other flag bits are compared.
+  function automatic bit record_windowed(input int slice, input real delivered);
+    foreach (record_windows[index])
+      if ((record_windows[index].slice < 0 || record_windows[index].slice == slice)
+          && delivered >= record_windows[index].from_us && delivered <= record_windows[index].to_us) return 1'b1;
+    foreach (losses[index])
+      if (losses[index].stall && losses[index].slice == slice
+          && delivered >= losses[index].delivered_from && delivered <= losses[index].delivered_to) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_records();
+    foreach (record_slices[index]) begin
+      int slice = record_slices[index];
+      int previous = -1, differing = 0, windowed = 0;
+      for (int position = 0; position < written_count[slice]; position++) begin
+        int number = written_number[slice * KEY_STEP + position];
+        int flags = written_flags[slice * KEY_STEP + position];
+        int wanted;
+        bit loose;
+        if (!model_record_flags.exists(slice * KEY_STEP + number)) begin
+          fail($sformatf("slice %0d record %0d in its ring is packet %0d, which the model's parser does not give",
+                         slice, position, number));
+          continue;
+        end
+        if (number <= previous)
+          fail($sformatf("slice %0d record %0d in its ring is packet %0d, after packet %0d", slice, position, number,
+                         previous));
+        previous = number;
+        wanted = model_record_flags[slice * KEY_STEP + number];
+        loose = record_windowed(slice, model_record_delivered[slice * KEY_STEP + number]);
+        windowed += loose;
+        if (loose ? ((flags ^ wanted) & ~(32'h5)) != 0 : flags != wanted) begin
+          differing++;
+          fail($sformatf("slice %0d record %0d in its ring (packet %0d, delivered by the model at %.1f us) has flags %02h, the model gives %02h",
+                         slice, position, number, model_record_delivered[slice * KEY_STEP + number], flags, wanted));
+        end
+      end
+      check(written_count[slice] > 0 || model_record_count[slice] == 0,
+            $sformatf("slice %0d wrote no record to its ring, the model's parser gives %0d", slice,
+                      model_record_count[slice]));
+      note($sformatf("slice %0d: %0d records in its ring, %0d near a disturbance, %0d with other flags than the model's",
+                     slice, written_count[slice], windowed, differing));
+    end
+  endtask
+
   int time_limit_ms;
 
   initial begin
@@ -1486,6 +1615,7 @@ module tb_top #(
     check_counters();
     if (packet_mode) check_output_counters();
     check_stall_losses();
+    check_records();
     finish_bench();
   end
 

@@ -323,6 +323,15 @@ def relock_case(tmp_path, events):
     return [(int(line.split()[0]), int(line.split()[1], 16)) for line in lines(tmp_path / "out" / "records0.txt")]
 
 
+def test_outage_ended_by_a_block_start_flags_its_first_record(tmp_path):
+    outage = {"type": "outage", "slice": 0, "block": 2, "cells": 5760, "blocks": 1, "end": "block_start"}
+    status = {"type": "lock", "slice": 0, "block": 5, "cells": 2880}
+    records = relock_case(tmp_path, [outage, status])
+    holes = [index for index in range(1, len(records)) if records[index][0] != records[index - 1][0] + 1]
+    assert len(holes) == 1 and records[holes[0]][1] == modes.FLAG_GAP | modes.FLAG_RELOCK
+    assert all(flags == 0 for index, (_, flags) in enumerate(records) if index != holes[0])
+
+
 def test_relock_events_are_checked(tmp_path):
     short = {"type": "outage", "slice": 0, "block": 2, "cells": 5760, "blocks": 1, "start": "silence"}
     with pytest.raises(ValueError, match="too short for the time-out"):
