@@ -1109,6 +1109,66 @@ Notes on the runs:
   (``a_reset_shell``: −104.1 to −94.6 µs), and is −103 µs for the silent
   member case, so the group was not held at its start.
 
+Relock flush
+^^^^^^^^^^^^
+
+The parser is flushed at the end of every outage, in stream order
+(specification, Lost blocks and frames). Three cases show the outages that
+end without a LOCK with locked = 1 and a LOCK 1 sent as status in traffic.
+Each has slice 0 alone in variant A at 16-QAM 9/10, 70% load and clean cells,
+and blocks 0 and 1 are read out before the outage. Without a record ahead of
+the outage the relock flag of the first lock after reset would stay pending
+in the earlier RTL, which then passes (seen with the outage after block 1).
+
+======================  ==============================================  =================================  ===============
+Case                    Link                                            RTL of a0f4ef0                     Merge 2debced
+======================  ==============================================  =================================  ===============
+``a_relock_flag``       LOCK 0 after block 2, the BLOCK_START of        fail 2: record 0 has flags 04      pass, 39 checks
+                        block 3 ends the outage                         (00 due), record 7 (packet 18) 01
+                                                                        (05 due)
+``a_relock_timeout``    1.44 ms of silence after block 2, block 3 not   fail 2: record 0 04, record 7      pass, 35 checks
+                        sent, the BLOCK_START of block 4 ends the       (packet 27) 01
+                        time-out
+``a_relock_status``     as ``a_relock_flag``, and LOCK 1 ahead of cell  fail 9: datagrams 2 to 5 differ,   pass, 39 checks
+                        2,880 of block 5                                datagram 2 marked, counter 0x584
+                                                                        reads 3 (2 due), record 19
+                                                                        (packet 32) 05 after a hole, and
+                                                                        records 0 and 7 as above
+======================  ==============================================  =================================  ===============
+
+The RTL of a0f4ef0 ran with the bench and model of this change. There the
+first record of every slice carries the relock flag of the first lock, which
+the model no longer gives, so the earlier cases would fail the record check
+too. That was seen in the three cases above only. On the merge of the stream
+order flush (commit 3b298c2) with this change, the cases below ran through the
+runner, three at a time on a shared machine (top_a 1,712 s for nine cases,
+top_b 942 s for four, each with its build). Every record outside a window
+carries the model's flags.
+
+======================  ===============  ===================================
+Case                    Result           Records in the rings (near a reset)
+======================  ===============  ===================================
+``a_relock``            pass, 294        2,052
+``a_relock_start``      pass, 867        2,065 (72)
+``a_faults``            pass, 328        2,592
+``a_lost_block``        pass, 863        2,093
+``a_reset_core``        pass, 3,171      3,875 (1,180)
+``a_reset_links``       pass, 877        1,843 (521)
+``b_relock_start``      pass, 608        1,458 (47)
+``b_faults``            pass, 312        1,916
+``b_reset_core``        pass, 2,084      2,636 (794)
+``b_reset_links``       fail 1 of 524    1,274 (340)
+======================  ===============  ===================================
+
+``b_reset_links`` fails the port assertion ``link 4 delivers a message while
+its crossing is in reset`` at 5,293.7 µs, in the ``cap_clk[4]`` reset. A
+second run with the time since the fall of ``cap_rst_n[4]`` in the message
+put the sample 5 ns after the fall, before the next ``core_clk`` edge. The
+specification (Resets) now lets a port take a transfer up to the second edge
+of its clock after another domain's reset asserts, and the assertion does not
+allow for it yet. The other top-level cases, the unit benches and the netlist
+smoke test were not run with the record check.
+
 Measured blocking
 ^^^^^^^^^^^^^^^^^
 

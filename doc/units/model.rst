@@ -142,7 +142,7 @@ Parser:
   start (SYNCD = 0xFFFF). It is complete, and ``parser/errors.txt`` contains
   such a frame.
 * Flag bit 0 marks the first record after any loss of data in the parser.
-  Flag bit 2 marks the first record after ``flush``.
+  Flag bit 2 marks the first record after a flush.
 
 Merger, at packet level:
 
@@ -281,8 +281,8 @@ Line                   Meaning
 ``F <r> <ok>``         input frame of rate *r*, ``in_ok`` for the whole frame
 ``D <16 hex>``         information word, bit *i* is information bit 64*g* + *i*
                        (K/64 lines per frame)
-``U``                  ``flush`` pulse, given after the records of the earlier
-                       frames are out
+``U``                  flush: the next frame is the first after an outage
+                       (``in_relock``)
 ``R <48 words>``       expected record, 48 words of 8 hex digits
 ``X ...``              expected counts of header CRC errors, packet CRC errors
                        and packets
