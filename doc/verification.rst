@@ -1172,7 +1172,9 @@ too. That was seen in the three cases above only. On the merge of the stream
 order flush (commit 3b298c2) with this change, the cases below ran through the
 runner, three at a time on a shared machine (top_a 1,712 s for nine cases,
 top_b 942 s for four, each with its build). Every record outside a window
-carries the model's flags.
+carries the model's flags. On the later merge 9b780f8, with the side reset
+and parser estimate changes that followed, every case gave the same counts
+and the same failure (top_a 1,398 s, top_b 763 s).
 
 ======================  ===============  ===================================
 Case                    Result           Records in the rings (near a reset)
