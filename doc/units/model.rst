@@ -55,7 +55,8 @@ Information bit *t* of a frame is bit 7 − (*t* mod 8) of frame byte
 goes through the bit interleaver of the specification, and each cell is
 mapped with the Gray axis map and scaled to 12 bits. Noise is added per axis
 in grid units with variance σ² = Es / (2 · Es/N0), and every cell carries the
-CSI of ``channel.csi_for(σ²)``. The cells of a block are sent in the order of
+CSI of ``channel.csi_for(σ²)``. A case whose ``es_n0_db`` is null has no
+noise, and every cell lies on its constellation point with CSI 255. The cells of a block are sent in the order of
 the cell permutation (G = 1,031).
 
 Links
@@ -141,7 +142,7 @@ Parser:
   start (SYNCD = 0xFFFF). It is complete, and ``parser/errors.txt`` contains
   such a frame.
 * Flag bit 0 marks the first record after any loss of data in the parser.
-  Flag bit 2 marks the first record after ``flush``.
+  Flag bit 2 marks the first record after a flush.
 
 Merger, at packet level:
 
@@ -280,8 +281,8 @@ Line                   Meaning
 ``F <r> <ok>``         input frame of rate *r*, ``in_ok`` for the whole frame
 ``D <16 hex>``         information word, bit *i* is information bit 64*g* + *i*
                        (K/64 lines per frame)
-``U``                  ``flush`` pulse, given after the records of the earlier
-                       frames are out
+``U``                  flush: the next frame is the first after an outage
+                       (``in_relock``)
 ``R <48 words>``       expected record, 48 words of 8 hex digits
 ``X ...``              expected counts of header CRC errors, packet CRC errors
                        and packets
@@ -318,13 +319,20 @@ written at test time into a folder of their own.
 ==========================  =====================================================
 File                        Content
 ==========================  =====================================================
-``link<k>.msg``             the bit stream of link *k*, in the link format above
+``link<k>.msg``             the bit stream of link *k*, in the link format above.
+                            A link that carries no slice of the case idles
 ``case.txt``                ``variant``, ``ts_scale``, ``ref_period_ps`` (the
                             scaled reference), ``link<k>_period_ps`` (each link
                             clock), ``stop_link <k>`` (the testbench stops that
                             link clock at the end of its file),
                             ``group<g>_port`` (destination UDP port of the
-                            group) and ``run_ms``
+                            group), ``records <k>`` (slice *k* has a record
+                            table), ``record_window <k> <from_us> <to_us>``
+                            (see below) and ``run_ms``
+``records<k>.txt``          the records of the model's parser of slice *k* in
+                            order, ``<packet> <flags> <delivered_us>``: the
+                            headend packet number, the flags in hex and the
+                            time at which the model delivers the record
 ``config.txt``              register writes, ``<address> <value>`` in hex
 ``expected_group<g>.txt``   UDP payloads of group *g* in order, one datagram per
                             line, with a ``GAP`` line before each datagram whose
@@ -344,12 +352,25 @@ every expected datagram is out. Datagrams after the last expected one are not
 compared. ``run_ms`` is 1 ms after the model's last release plus one hold for
 every hold, and is a guide for the testbench's time limit.
 
-The receiver model follows the core where a top-level case needs it. Each
-relock of a slice flushes its parser between the last frame read out before
-the relock and the first after it, as the core's flush on the rising edge of
-``locked`` does, and the expected header and packet CRC counts are the model
-parser's own counts. A relock less than one decoding latency after the loss
-of lock is not modelled.
+The receiver model follows the core where a top-level case needs it. The end
+of every outage flushes the slice's parser between the last frame read out
+before the outage and the first frame read out after it, and so does a
+BLOCK_START out of sequence, which starts and ends an outage. The core carries
+the flush with that first frame, so its place in the stream does not depend
+on timing. A LOCK with locked = 1 outside an outage gives no flush, and
+neither does the first lock after reset. The iteration credit of the slice is
+cleared where ``locked`` rises and before a frame that follows a loss. The
+core holds that clear for as long as ``locked`` is 0, which makes no
+difference to frames that end clean below G. The expected header and packet
+CRC counts are the model parser's own counts.
+
+A reset can change the gap and relock flags of the records near it, because
+the design loses data there that the model does not. Each such reset gets a
+``record_window`` of model delivery times: on slice *k* from 2 blocks before
+to 3 blocks after a ``cap_clk[k]`` reset, on every slice (*k* = −1) from 1 ms
+before to 1 ms after a ``dec_clk`` or HyperRAM reset, and on every slice from
+1 ms before a core or pin reset to 1 ms and 3 blocks after it. A block is
+that of the slowest slice.
 
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 
@@ -360,7 +381,13 @@ Event             Effect on the link of ``slice``
                   carries L random cells
 ``outage``        after ``cells`` cells of block ``block`` a LOCK with locked = 0
                   is sent, the link idles, and a LOCK with locked = 1 precedes
-                  block ``block`` + ``blocks``
+                  block ``block`` + ``blocks``. With ``start`` ``silence`` no
+                  LOCK is sent, and the idle must last 1.1 times the time-out
+                  of 100,000 cycles. With ``end`` ``block_start`` the
+                  BLOCK_START of block ``block`` + ``blocks`` ends the outage
+                  and no LOCK follows
+``lock``          a LOCK with locked = 1 is sent ahead of cell ``cells`` of
+                  block ``block``
 ``stop``          the file ends after ``cells`` cells of block ``block``
 ``noise``         from block ``block`` on, every cell has random I and Q, so no
                   frame decodes while the slice keeps reporting lock
