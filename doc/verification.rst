@@ -1201,10 +1201,14 @@ Case                    Result           Records in the rings (near a reset)
 its crossing is in reset`` at 5,293.7 µs, in the ``cap_clk[4]`` reset. A
 second run with the time since the fall of ``cap_rst_n[4]`` in the message
 put the sample 5 ns after the fall, before the next ``core_clk`` edge. The
-specification (Resets) now lets a port take a transfer up to the second edge
-of its clock after another domain's reset asserts, and the assertion does not
-allow for it yet. The other top-level cases, the unit benches and the netlist
-smoke test were not run with the record check.
+specification (Resets) lets a port take a transfer in the first edges of its
+clock after another domain's reset asserts, and the assertion of that bench
+did not allow for it. On the merge 2ce0d77, whose bench allows the far reset's
+edges, ``b_reset_links`` passes with 523 checks and the same 1,274 records
+(340 near a reset), and the three relock cases pass with 39, 35 and 39
+checks. The other cases of the table were not run on that merge. The other
+top-level cases, the unit benches and the netlist smoke test were not run
+with the record check.
 
 Measured blocking
 ^^^^^^^^^^^^^^^^^
