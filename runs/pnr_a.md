@@ -665,3 +665,49 @@ The remaining misses of seeds 2 and 3 are the deinterleaver's message decode int
 ## Not checked
 
 Clock skew on the primary clock network (nextpnr models none), and the I/O buffers' own delays, which nextpnr does not model.
+
+## Run 53: the relock bit and the reset domains
+
+`make -j2 -k pnr` on a clean clone of commit 4e5ed43, with an empty build. Against run 52 the RTL adds the relock bit beside the lost-frame mark (deinterleaver, demapper, decoder queue, parser store) and `side_reset`, which clears each side of a crossing at once by its own domain's reset and at an edge of its own clock by the other's; the HyperRAM controller takes SOFT_RESET bit 2 through a synchronizer (`runs/reset_domains.md`). The flow adds the launch and cleared lines to the routed dump and their timing to `flow/check_crossings.py`. The committed seeds were unchanged (A 1, B 4).
+
+The reference seed 1 packed to 57,331 logic cells, 50,381 flip-flops, 533 LUT RAMs, 200 EBRs, 6 multipliers, 3 PLLs and 15 global clocks. The static placer estimated `core_clk` at 92.27 MHz; router2 needed 2,116 iterations (2,924 s), oscillating between about 60 and 200 overused wires from iteration 400 to 2,000, as in run 52. The three locked seeds routed beside variant B's four and the release checks.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | **104.13** | **110.22** | **148.35** | **142.33** | **111.21** | 2,116 it, 2,924 s |
+| 2 | **107.04** | **108.60** | **157.21** | **139.37** | **115.92** | 844 it, 1,895 s |
+| 3 | **100.79** | **105.91** | **148.65** | **139.37** | **110.45** | 461 it, 1,190 s |
+| 4 | **105.50** | **106.18** | **154.99** | **139.98** | **104.85** | 746 it, 1,717 s |
+| Median | 104.82 | 107.39 | 151.82 | 139.68 | 110.83 | |
+
+    median core_clk           104.82 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            107.39 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    median hram_clk           110.83 MHz  target  100.00 MHz
+    report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (114,910 register inputs, worst slack 0.215 ns on seed 1). `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 27,050 shell cells placed as in the reference. The `core_clk` median is 0.18 MHz short of readiness. `hram_clk` fell to a median of 110.83 MHz, below the release's 126.35.
+
+`flow/check_crossings.py` fails on every seed, on two kinds of line that the new checks brought and on one new crossing:
+
+    clears 4434 registers cleared at an edge of their own clock from 42 launching registers, 57347 paths into registers
+      cleared with them and 5229 memory pins behind them not timed, worst 17.792 ns against 10.000 ns on
+      u_core.g_slice[5].u_demap.dec_seen_TRELLIS_FF_Q -> u_core.g_slice[2].u_demap.cell_busy_LUT4_C_Z_TRELLIS_FF_CE
+      -> u_core.g_slice[2].u_demap.distance_i_TRELLIS_FF_Q_11.DI
+    check_crossings: FAILED, 14057 failures
+
+| Seed | clear paths over one period | crossing lines |
+|---|---|---|
+| 1 | 13,962 | 95 |
+| 2 | 14,024 | 95 |
+| 3 | 14,698 | 95 |
+| 4 | 14,730 | 95 |
+
+* **Clears launched at an edge.** The route of the clear net, clock-to-output, the clear's step to the output (taken as clock-to-output, since the SDF has no such arc) and the path behind the cleared register exceed one period. The worst launches are wide: synthesis merged the six demappers' `dec_seen` registers into one, which clears all six core sides (4,635 failing paths on seed 1), and one `released` register clears the MAC's whole `eth_clk` side (3,530), each parser's core side (331 to 1,264) and the HyperRAM controller's sides. The fix is a launching copy per region, kept apart like the other reset copies of `flow/copies.tsv`, so that each clear net stays short; it was not made or run.
+* **Reset assertion through two LUTs.** The far catch of each `side_reset` takes the far side's clear, which is its own reset ANDed with its release register, and the packer puts an inverter behind it, so the `reset` rule (one LUT) fails on every crossing (94 lines). The AND's inputs never move in opposite directions in one cycle, so the assertion does not glitch, but nothing here checks that. Taking the far side's release register alone, a flip-flop, would meet the rule; it was not made or run.
+* **The soft reset's synchronizer.** `u_clk_reset.u_hram_soft` takes the inverted SOFT_RESET bit 2, so a LUT stands ahead of its first stage (1 line). It should take the bit itself and invert after the second stage; it was not made or run.
+
+The clock crossings listed before (56 of the 58 rows seen) and hold pass on every seed.
+
+![placement of run 53 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours of run 51.

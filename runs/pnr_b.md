@@ -192,9 +192,7 @@ The run 51 of `runs/pnr_a.md` (commit 4704eae) placed and routed seeds 1 to 4 of
 
 Seeds 1, 3 and 4 meet every clock, the committed seed 4 among them, and seed 2 misses `core_clk` by 0.04 ns. Hold passes on all four (115,008 register inputs, worst slack 0.215 ns), `flow/check_crossings.py` passes on the seeds that meet, `flow/io_budget.py` passes on all four, and `flow/compare_shell.py` finds all 26,854 shell cells placed as in variant A. At 105 MHz 4 to 16 register inputs fail per seed, in the merger (the core's boundary register of the slice groups into the ring keys and the group-gap event, the decision into the slice enables, the prefetch LUT RAM into the output skid) and in the statistics' read-back into the held value (`u_stats.member[0]` and `record_lost_q` into `held[0]`, -0.515 and -0.425 ns). The median of `hram_clk` fell from 127.02 to 113.20 MHz with the new shell placement, as in variant A.
 
-![placement of variant B, run 16 seed 4, coloured by unit](pnr_b_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+The placement picture of run 16 was replaced by that of run 18 below.
 
 ## Run 17: the merger's and the statistics' cuts
 
@@ -213,3 +211,28 @@ The run 52 of `runs/pnr_a.md` (commit 26f51a2) placed and routed seeds 1 to 4 of
 
 Seeds 1 and 2 meet every clock. The committed seed 4, set before the run, misses `core_clk` at 98.93 MHz, and seed 3 at 99.65, so variant B fails the release rule on this netlist. The limiting paths of seeds 3 and 4 were not read before this record was written. The median of `hram_clk` is 128.25 MHz.
 
+
+## Run 18: the relock bit and the reset domains
+
+The same `make -j2 -k pnr` as run 53 of `runs/pnr_a.md` (commit 4e5ed43, empty build), all four seeds locked to that run's reference shell. Seed 1 packed to 58,659 logic cells and 50,923 flip-flops, with 200 EBRs, 6 multipliers, 3 PLLs and 15 global clocks.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | **103.00** | **104.99** | **139.86** | **141.78** | **113.28** | 1,023 it, 2,316 s |
+| 2 | **105.13** | **108.60** | **148.28** | **137.49** | **115.50** | 1,011 it, 2,253 s |
+| 3 | **101.07** | **113.19** | **152.84** | **139.06** | **114.01** | 1,141 it, 2,502 s |
+| 4 | **102.20** | **110.05** | **156.99** | **136.31** | **118.19** | 479 it, 1,271 s |
+| Median | 102.60 | 109.32 | 150.56 | 138.28 | 114.76 | |
+
+    median core_clk           102.60 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            109.32 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    median hram_clk           114.76 MHz  target  100.00 MHz
+    report: build/pnr/b meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock without `--timing-allow-fail` and packs, the committed seed 4 among them, with no hold violation (116,135 register inputs on seed 4, worst slack 0.215 ns). `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 27,050 shell cells placed as in variant A on all four. The `core_clk` median misses readiness, and `hram_clk` stays below the release's margin.
+
+`flow/check_crossings.py` fails on every seed for the causes of run 53: 13,521 to 16,484 clear paths over one period (worst 16.695 ns against 10 ns on seed 4, from the merged `dec_seen` register into a demapper two slices away), 94 crossings whose reset assertion passes two LUTs in the far catches of `side_reset`, and the LUT ahead of the soft reset's synchronizer. The clock crossings listed before and hold pass.
+
+![placement of variant B, run 18 seed 4, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
