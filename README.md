@@ -56,7 +56,7 @@ inputs changes (`flow/stage.py`).
 
 The last release is 1.1 of both variants, cut from `make release` on commit
 eeff42d (RTL of commit 0e141bc). Its figures are kept in the rows below
-that name it. Since then the RTL has changed in three ways, and release 1.2
+that name it. Since then the RTL has changed in these ways, and release 1.2
 has not been cut:
 
 * The LDPC decoders hold sixteen frame slots, and their per-slice iteration
@@ -73,23 +73,33 @@ has not been cut:
   entry sums and a copy of the decoder reset per parser
   (`runs/slice_paths.md`, `runs/parser_paths.md`,
   `runs/stats_merger_paths.md`).
-* Every stall case follows the new arithmetic, and each variant has a
-  worst-case parser hold (`doc/verification.rst`).
+* The parser's relock flush follows the end of every outage in stream order:
+  the deinterleaver pulses `outage_end` in cell order and the next frame
+  carries a relock bit beside its mark to the parser (`doc/specification.rst`,
+  Lost blocks and frames). A LOCK 1 outside an outage no longer flushes.
+* Within one clock domain every asynchronous clear comes from that domain's
+  own reset; another domain's reset reaches a crossing side through
+  `side_reset` and clears it at an edge of its own clock
+  (`doc/specification.rst`, Resets). `flow/check_reset_domains.py` checks this
+  on both synthesized netlists in `make ci` (`runs/reset_domains.md`).
 
-On the RTL of commit 4704eae (the decoder and the first cuts), `make pnr`
-meets every clock on seeds 1, 3 and 4 of both variants without
-`--timing-allow-fail`, the committed seeds among them, with every shell cell
-placed alike, hold and the crossings passing and the I/O budgets met (run 51
-of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`). The medians of `dec_clk`
-(106.78 and 109.47 MHz) meet the readiness of 94.5 MHz, but those of
-`core_clk` (102.54 and 100.26 MHz) fall short of 105 MHz, and `hram_clk`
-fell below the release's margin. On the present RTL (commit 26f51a2, runs
-52 and 17) variant A meets every clock on all four seeds, with medians of
-103.93 MHz on `core_clk` and 131.15 on `hram_clk`, while variant B's
-committed seed 4 misses `core_clk` at 98.93 MHz (known issue 1). The figures of this
-section and of the rows that name no other run come from those runs and
-from the benches on the commits they name. Every figure names the run or
-command it comes from; the run records are in `runs/`.
+The present RTL is that of commit 4e5ed43 (later commits change benches,
+checks and documents only). On it `make -j2 -k pnr` from a clean clone with
+an empty build met every clock on all four seeds of both variants without
+`--timing-allow-fail`, the committed seeds among them, with no hold
+violation, the I/O budgets met and all 27,050 shell cells placed alike, and
+every seed packed (run 53 of `runs/pnr_a.md`, run 18 of `runs/pnr_b.md`).
+The `core_clk` medians are 104.82 (A) and 102.60 MHz (B), short of the
+105 MHz readiness, `dec_clk` 107.39 and 109.32, and `hram_clk` 110.83 and
+114.76, below the release's margin. The routed crossing check fails on every
+seed, on the clears launched at an edge and on the far catches of
+`side_reset` (known issue 1). The release checks ran on the same RTL from a
+clean clone of commit 6eece6b (`make -k -j4 ci coverage netlist full-length
+model` beside the runs): their figures are in the rows below that name
+commit 6eece6b. The figures of this section and of the rows that name no
+other run come from those runs and from the benches on the commits they
+name. Every figure names the run or command it comes from; the run records
+are in `runs/`.
 
 `.ci/run` runs the benches at -O2 with their top-level cases side by side
 and the planted faults six at a time (`runs/ci_time.md`). On clean clones
@@ -113,55 +123,65 @@ commit, whose CI ran after it was written.
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
 | Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases) |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
-| Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (the `core_clk` medians miss readiness, known issue 1) and R22 in part (known issue 5) |
+| Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (the `core_clk` medians miss readiness, known issue 1) and R22 in part (known issue 5); R24 (the relock flush on the LOCK level) and R25 (a clear at a time set by another clock in front of a register of another reset domain) have their rows: R24 is fixed with its cases, R25 is fixed in the netlist check and open in the routed clear timing (known issue 1) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches pass in the release |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
+| Relock flush in stream order (R24) | the end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark; `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 (flags 01 where 05 is due, and a hole before a record flagged 05 in mid-stream) and pass on the present RTL (39, 35 and 39 checks); the deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock` (each check seen failing on planted faults; `doc/verification.rst`); the top-level bench compares every record's flags written to HyperRAM with the model's |
+| Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` on both synthesized netlists: 574 failing register pairs on commit a0f4ef0 (among them the parser's `in_ready`, the MAC FIFO's `wready` and the demapper's read side), none on the present RTL (13,091 and 13,567 registers with a clear, 47 clears launched at an edge; `runs/reset_domains.md`); the unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth; the routed timing of the launched clears fails (known issue 1) |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
 | Head-of-line blocking | worked for K = 2,408 and sixteen slots (`doc/specification.rst`, Blocking between slices): a parser-hold margin T of 162.7 us in one mode at 4096-QAM 9/10 and 99.4 us beside two 16-QAM 9/10 slices, 96.6 us at 4096-QAM 5/6 and 153.2 us at 1024-QAM 4/5 in the worst pair; the `a_stall_mix_*` and `b_stall_mix_*` cases run the worst mix on one decoder, and `a_stall_worst_*` and `b_stall_worst_*` the worst case with a held frame clean only at its limit of full credit (`doc/verification.rst`, Worst mix of modes, Worst case of a parser hold); a hold may lose frames only beyond T + S + M (270.2 us in A and 359.2 us in B in the worst pair), and every stall case meets that rule (known issue 13) |
-| I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants |
+| I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants; and of runs 53 and 18 |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
 | Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
 | Unit timing out of context, each unit in a box of its own | met in part on the RTL of commit 26f51a2 (`make ooc`'s script, seeds 1 and 2, `runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles): every core unit places in its box at about 75% fill over its footprint in the reference run, holding its locked sites; decoders 131.46 and 125.82 MHz (decoder 0) and 129.48 and 125.64 (decoder 1) against 120, merger A 139.00 and 154.30, the slices 142.94 to 160.64 on `clk` and 168.92 or more on `dec_clk`; merger B misses on seed 1 at 131.23 MHz and slice4 B on seed 2 did not legalise, and the shell-only build does not place in its boxes (known issue 5); the release RTL missed on the decoders' pool path (105.53 to 112.85 MHz) |
 | Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`) |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants |
-| Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`); on the RTL of commit 4e5ed43 `make -j2 -k pnr` from an empty build routed all eight (router2 461 to 2,116 iterations, 1,190 to 2,924 s; runs 53 and 18) and packed every bitstream |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants; in runs 53 and 18 all 27,050 shell cells of the new reference are placed alike on every seed of both variants |
+| Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run; on the RTL of commit 4e5ed43 (runs 53 and 18) met on all four seeds of both variants: `core_clk` 104.13, 107.04, 100.79, 105.50 (A) and 103.00, 105.13, 101.07, 102.20 MHz (B), medians 104.82 and 102.60 against a readiness of 105, `dec_clk` medians 107.39 and 109.32, `eth_clk` 151.82 and 150.56, `hram_clk` 110.83 and 114.76 |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses; on the RTL of commit 4e5ed43 (runs 53 and 18) hold passes on every seed (worst slack 0.215 ns) and the 56 listed crossings seen stay within their bounds, but the check fails on every seed on 13,521 to 16,484 paths behind clears launched at an edge that exceed one period (worst 17.79 ns against 10 ns) and on 95 crossing lines (the far catches of `side_reset` through two LUTs, a LUT ahead of the soft reset's synchronizer) (known issue 1) |
 | Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses) |
 | Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
 | Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
 
-Resources as packed by nextpnr in runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
+Resources as packed by nextpnr in runs 53 and 18 (commit 4e5ed43): variant A 57,331 logic cells (68.5%) and 50,381 flip-flops, variant B 58,659 (70.1%) and 50,923, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Closure short of readiness.** On the RTL of commit 4704eae both
-   variants meet every clock on seeds 1, 3 and 4 without
-   `--timing-allow-fail` (runs 51 and 16), and seed 2 of each misses
-   `core_clk` by 0.07 and 0.04 ns (99.28 and 99.61 MHz). The target of every
-   seed met is not reached. The medians of `core_clk` are 102.54 (A) and
-   100.26 MHz (B), against the 105 MHz at which a netlist is ready for
-   closure, so that target is not met. At 105 MHz only 2 to 16 register
-   inputs fail per seed, in the merger (the HyperRAM restart's boundary
-   register into the prefetch queues, the slice groups into the ring keys,
-   the prefetch LUT RAM into the output skid) and in the statistics'
-   read-back (`runs/pnr_a.md`, run 51). `hram_clk` fell from medians of
-   126.35 and 127.02 MHz in the release to 114.86 and 113.20 with the new
-   shell placement, on the HyperRAM training sequencer. Two cuts made for
-   these paths were not kept (`runs/stats_merger_paths.md`,
-   `runs/ooc_hram_mac.md`). On the present RTL (commit 26f51a2, runs 52
-   and 17) variant A meets every clock on all four seeds (`core_clk`
-   median 103.93 MHz, `dec_clk` 108.63, `hram_clk` 131.15), but variant B
-   meets on seeds 1 and 2 only, and its committed seed 4 misses `core_clk`
-   at 98.93 MHz (seed 3 at 99.65, median 99.92), so B fails the release
-   rule on this netlist; the paths of B's seeds 3 and 4 were not read. The
-   reference seed needed 2,364 router2 iterations. Release 1.1's figures stay those
-   of runs 50 and 15, where B's committed seed 4 was chosen after run 14.
+1. **Routed crossing check fails; closure short of readiness.** On the
+   present RTL (commit 4e5ed43, runs 53 and 18) both variants meet every
+   clock on all four seeds, but `flow/check_crossings.py` fails on every
+   seed for three causes found by its new checks:
+   * Clears launched at an edge: the route of the clear net, clock-to-output,
+     the clear's step to the output (taken as clock-to-output, because the
+     SDF has no such arc) and the path behind the cleared register exceed
+     one period on 13,521 to 16,484 paths per seed, worst 17.79 ns against
+     10 ns. Synthesis merged the six demappers' `dec_seen` registers into
+     one, because their `keep` attribute sits on the variable and is lost as
+     in `keep_register`, and one `released` register clears the whole MAC
+     `eth_clk` side, each parser's core side and the HyperRAM controller's
+     sides. A launching copy per region, kept apart as in `flow/copies.tsv`,
+     is the identified fix; it was not made or run, so R25 is fixed in the
+     netlist but not in the routed delays.
+   * The far catch of each `side_reset` takes the far side's clear through
+     two LUTs (94 lines of the `reset` rule). The AND in it never sees its
+     inputs move in opposite directions in one cycle, so it does not glitch,
+     but that is argued, not checked. Taking the far side's release register
+     alone would meet the rule; not made or run.
+   * `u_clk_reset.u_hram_soft` takes the inverted SOFT_RESET bit 2, so a LUT
+     stands ahead of its first stage (1 line); not made or run.
+   The medians of `core_clk` are 104.82 (A) and 102.60 MHz (B), against the
+   105 MHz at which a netlist is ready for closure, so that target is not
+   met; `hram_clk` fell to medians of 110.83 and 114.76 MHz, below the
+   release's 126.35 and 127.02, on the new shell placement. The causes of
+   run 51 at 105 MHz (the merger's restart and prefetch paths and the
+   statistics' read-back, `runs/pnr_a.md`) were not read again on these runs.
+   Release 1.1's figures stay those of runs 50 and 15, where B's committed
+   seed 4 was chosen after run 14.
 2. **Floorplan regions not met** (review finding R13). At full size the
    unit rectangles of `flow/floorplan.py` only choose the locked block RAM
    and multiplier sites (`doc/floorplan.rst`). The core's
@@ -300,3 +320,25 @@ test set as a listed miss and is named here.
     their own, as the architecture does not describe them.
 17. **Absence as a pulse.** The decoder's clears follow a slice's absence
     only as a short pulse, because the merger has no absence level.
+18. **Limits of the reset-domain checks.** `flow/check_reset_domains.py`
+    checks only registers with an asynchronous clear, as source and as
+    sink, so a register without a reset that takes data from a side cleared
+    by another domain's reset is not seen. The benches allow a port three
+    edges of its clock after a far domain's reset asserts, but the
+    simulation models of `reset_sync` never resolve late, so a side that
+    always cleared one edge late would still pass them. The timing of the
+    clears launched at an edge uses the clock-to-output figure for the
+    clear-to-output step, because nextpnr's SDF has no such arc, and leaves
+    out paths into registers that the same edge clears.
+19. **Relock and the iteration credit.** The decoder holds a slice's credit
+    clear while its `locked` bit is 0, so after an outage ended by a
+    BLOCK_START the credit stays clear until a LOCK 1 comes, while the
+    model clears it only on the rise of `locked`. Every relock case decodes
+    its frames in one iteration, so the difference is not exercised. A
+    reset of `dec_clk` alone drops the relock bit of the frames it drops,
+    and the next record then carries the gap flag only.
+20. **Demapper drop count in an overrun burst.** A stand-in of the demapper
+    written for the relock benches counted four crossing drops for one
+    frame in a burst of 40 cells into a full queue, where the unit document
+    gives one per frame. The real RTL was not driven that way, and the
+    demapper bench's overrun case stops at the first drop.
