@@ -90,3 +90,7 @@ A run of commit cc50468 (both changes) beside four out-of-context place-and-rout
 ## Sixteen frame slots and the stall cases
 
 A clean clone of commit 2864739, with the sixteen-slot decoder, the new pool and stall cases and the path cuts, passed `.ci/run` with an empty HOME in 944 s (15 min 44 s), beside the eight full-size runs of runs 51 and 16 of `runs/pnr_a.md` and `runs/pnr_b.md` and other benches (load average about 20 to 25 on 15 cores). All 10 planted faults were caught, F10 by `top_b` in 522 s. The time on an idle machine was not measured on this RTL.
+
+## Relock and reset-domain checks
+
+A clean clone of commit 7b89c84 ran `.ci/run` with an empty HOME in 815 s (13 min 36 s) beside the locked seeds of runs 53 and 18, and failed: every bench, the planted faults (10 caught), synthesis, packing and the new reset-domain stage passed, but `tests/flow/test_reset_domains.py::test_project_table_reads` still expected the project's table to hold an entry row, which the last RTL change had made unneeded and which had been removed. The test now checks that the table parses and allows none of the test netlist's entries. A clean clone of commit 3f5ae3e then passed in 938 s (15 min 38 s) beside the release checks and two top-level case runs, with all 39 benches and all 10 planted faults.
