@@ -89,7 +89,10 @@ A further reset in ``hram_clk``, ``hram_device_rst_n``, follows PLL A's lock and
 the reset pad only, and starts the HyperRAM device's own power-up sequence
 (RESET#, the 150 µs wait and the CR0 write). A reset of ``hram_clk`` alone by
 SOFT_RESET bit 2 restarts the controller and its training without it
-(``doc/units/hyperram_ctrl.rst``).
+(``doc/units/hyperram_ctrl.rst``). Because the device block and the controller
+share ``hram_clk``, bit 2 passes a two-flip-flop synchronizer (``u_hram_soft``)
+and clears ``hram_rst_n`` at a ``hram_clk`` edge, two edges later than the
+other sources, which act at once.
 
 The RGMII receive clock comes from the PHY, so its reset waits for no PLL. Inside the
 MAC the receive crossing joins ``eth_rx_rst_n`` with the MAC's other resets, so a
