@@ -119,7 +119,7 @@ commit, whose CI ran after it was written.
 | Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and the table in `doc/specification.rst`, Decoding margins): at G 12 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits (up to 0.60 dB at 4096-QAM 5/6); with the pool at K = 2,408 none does, the largest loss being 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB) and 0.03 dB at 4096-QAM 5/6 (known issue 9); with the former cap of 800 cycles 10 modes lost more |
 | Iteration pool | built: credit per slice up to K = 2,408 cycles, one cap for every mode, chosen as the smallest cap that brings every mode within 0.1 dB (`runs/ldpc_fer.md`, Loss against the cap); the arithmetic is serial (the limit raised one iteration per cycle after the take while the copied credit covers it, and the settlement refunded one iteration per cycle, then the overshoot and the clamp) and equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E); clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (164,842 checks, with cases at every iteration count from G to the highest limit of full credit, full credit on three slices at once and a mode change at full credit), `ldpc_pool_dropped_queued` (7,242) and `ldpc_pool_refused` (4,715), written from the unit document with an independent reference, pass; `ldpc_load`'s burst cases (three slices fill their credit and then fail one frame each at once, at 4096-QAM 9/10 and 5/6 and beside two 16-QAM 9/10 or 64-QAM 5/6 slices, two seeds each) lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us |
 | Bit-exact model and vectors | `model/`, every unit boundary; at K = 2,408 the decoder vectors of the 16 modes with G below 20 gained results at the new limits, with no earlier result changed, and the pool cases were written again from the model (`runs/ldpc_decoder_32.md`) |
-| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`) |
+| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`); on a clean clone of commit 6eece6b `make model` passes again with the same state counts (release 483 s, over the five-minute rule as before) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
 | Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases) |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
@@ -134,16 +134,16 @@ commit, whose CI ran after it was written.
 | I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants; and of runs 53 and 18 |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci` |
+| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci`; all 10 caught by `.ci/run` on clean clones of commits 7b89c84 and 3f5ae3e |
 | Unit timing out of context, each unit in a box of its own | met in part on the RTL of commit 26f51a2 (`make ooc`'s script, seeds 1 and 2, `runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles): every core unit places in its box at about 75% fill over its footprint in the reference run, holding its locked sites; decoders 131.46 and 125.82 MHz (decoder 0) and 129.48 and 125.64 (decoder 1) against 120, merger A 139.00 and 154.30, the slices 142.94 to 160.64 on `clk` and 168.92 or more on `dec_clk`; merger B misses on seed 1 at 131.23 MHz and slice4 B on seed 2 did not legalise, and the shell-only build does not place in its boxes (known issue 5); the release RTL missed on the decoders' pool path (105.53 to 112.85 MHz) |
 | Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
 | Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`); on the RTL of commit 4e5ed43 `make -j2 -k pnr` from an empty build routed all eight (router2 461 to 2,116 iterations, 1,190 to 2,924 s; runs 53 and 18) and packed every bitstream |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants; in runs 53 and 18 all 27,050 shell cells of the new reference are placed alike on every seed of both variants |
 | Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run; on the RTL of commit 4e5ed43 (runs 53 and 18) met on all four seeds of both variants: `core_clk` 104.13, 107.04, 100.79, 105.50 (A) and 103.00, 105.13, 101.07, 102.20 MHz (B), medians 104.82 and 102.60 against a readiness of 105, `dec_clk` medians 107.39 and 109.32, `eth_clk` 151.82 and 150.56, `hram_clk` 110.83 and 114.76 |
 | Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses; on the RTL of commit 4e5ed43 (runs 53 and 18) hold passes on every seed (worst slack 0.215 ns) and the 56 listed crossings seen stay within their bounds, but the check fails on every seed on 13,521 to 16,484 paths behind clears launched at an edge that exceed one period (worst 17.79 ns against 10 ns) and on 95 crossing lines (the far catches of `side_reset` through two LUTs, a LUT ahead of the soft reset's synchronizer) (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses) |
-| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`) |
-| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`) |
+| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses); not measured on the RTL of commit 4e5ed43: `make coverage` was started on a clean clone of commit 6eece6b and stopped unfinished, because its top-level cases under coverage would not end before this landing, and the top-level cases were run without coverage instead |
+| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`); on a clean clone of commit 6eece6b (RTL of 4e5ed43) `make netlist` passes: smoke test on variant A (120 checks) and variant B (146), four-state run on variant A (74,400 checks), both planted faults caught (1 and 246 failures) |
+| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`); on a clean clone of commit 6eece6b `full_a_105` (1,296 checks, ring peak 3,447 records) and `full_b_105` (2,294 checks, peak 2,871) pass; `full_a_140`, which takes about two hours alone, was still running at this landing and has no result on this RTL |
 
 Resources as packed by nextpnr in runs 53 and 18 (commit 4e5ed43): variant A 57,331 logic cells (68.5%) and 50,381 flip-flops, variant B 58,659 (70.1%) and 50,923, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
