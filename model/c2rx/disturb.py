@@ -121,6 +121,26 @@ def record_windows(case, block_s):
     return windows
 
 
+def reset_gaps(case, times):
+    """Positions of the records of one slice, delivered at times in seconds, that the gap flag of a
+    dec_clk reset must fall on.
+
+    The first record of every slice after a dec_clk reset carries the gap flag. On a slice with
+    no record in the reset's record window that is its first record after the window. Elsewhere
+    the flagged record lies in the window, where the flag is not compared.
+    """
+    positions = set()
+    for reset in case["resets"]:
+        if reset["domain"] != "dec":
+            continue
+        start = reset["at_ms"] * 1e-3
+        end = start + reset["length_us"] * 1e-6
+        later = [position for position, time in enumerate(times) if time >= start - FRAME_MARGIN_S]
+        if later and times[later[0]] > end + FRAME_MARGIN_S:
+            positions.add(later[0])
+    return positions
+
+
 def check_block_start_resets(case, slice_number, messages, times):
     """A link reset marked block_start must hold its link in reset over a BLOCK_START."""
     for reset in case["resets"]:

@@ -471,11 +471,13 @@ def write_top_case(path, out):
             raise RuntimeError(f"slice {slice_number}: {failed} of {frames} frames did not decode, "
                                f"{spoiled} spoiled")
         deliveries[slice_number] = delivered
+        flagged = disturb.reset_gaps(case, [time for time, _ in delivered])
         with open(os.path.join(out, f"records{slice_number}.txt"), "w") as handle:
             handle.write(header + "\n")
-            for time, record in delivered:
+            for position, (time, record) in enumerate(delivered):
                 number = int.from_bytes(bbframe.record_packet(record)[4:8], "big")
-                handle.write(f"{number} {record[47] >> 24:02X} {time * 1e6:.3f}\n")
+                flags = (record[47] >> 24) | (modes.FLAG_GAP if position in flagged else 0)
+                handle.write(f"{number} {flags:02X} {time * 1e6:.3f}\n")
         statistics[slice_number] = {"deinterleaver": model.counts(), "parser": parser.counts(), "failed": failed,
                                     "lost": parser.lost, "events": parser.events}
         summary.append(f"slice {slice_number}: {len(messages)} messages, {frames} frames, {failed} failed, "
