@@ -370,7 +370,10 @@ the design loses data there that the model does not. Each such reset gets a
 to 3 blocks after a ``cap_clk[k]`` reset, on every slice (*k* = −1) from 1 ms
 before to 1 ms after a ``dec_clk`` or HyperRAM reset, and on every slice from
 1 ms before a core or pin reset to 1 ms and 3 blocks after it. A block is
-that of the slowest slice.
+that of the slowest slice. The first record of every slice after a
+``dec_clk`` reset carries the gap flag (specification, Resets), so for a
+slice with no record in that reset's window the model sets the flag in
+``records<k>.txt`` on the first record after the window.
 
 A case can list faults in ``events``. Blocks are numbered from 0 on each link.
 

@@ -122,12 +122,11 @@ def record_windows(case, block_s):
 
 
 def reset_gaps(case, times):
-    """Positions of the records of one slice, delivered at times in seconds, that the gap flag of a
-    dec_clk reset must fall on.
+    """Positions of the records of one slice, delivered at times in seconds, that carry the gap flag
+    of a dec_clk reset.
 
-    The first record of every slice after a dec_clk reset carries the gap flag. On a slice with
-    no record in the reset's record window that is its first record after the window. Elsewhere
-    the flagged record lies in the window, where the flag is not compared.
+    A slice with no record in the reset's record window has its first record after the reset
+    just past the window. Otherwise that record lies in the window, where the flag is not compared.
     """
     positions = set()
     for reset in case["resets"]:

@@ -75,6 +75,15 @@ def test_packet_table_matches_the_expected_datagrams(tmp_path):
     assert "broadcast 8 5000.000" in lines(tmp_path / "out" / "case.txt")
 
 
+def test_dec_reset_flags_the_first_record_after_an_empty_window():
+    case = dict(system.DEFAULTS, resets=[{"domain": "dec", "at_ms": 5.0, "length_us": 3},
+                                         {"domain": "hram", "at_ms": 12.0, "length_us": 3}])
+    assert disturb.reset_gaps(case, [3.5e-3, 6.1e-3, 6.2e-3, 13.5e-3]) == {1}
+    assert disturb.reset_gaps(case, [6.4e-3, 6.5e-3]) == {0}
+    assert disturb.reset_gaps(case, [3.5e-3, 5.5e-3, 6.5e-3]) == set()
+    assert disturb.reset_gaps(case, [3.5e-3, 3.9e-3]) == set()
+
+
 def test_restart_keeps_only_the_counts_that_it_fixes():
     case = dict(system.DEFAULTS, resets=[{"domain": "core", "at_ms": 2.0, "length_us": 1}])
     counters = [(0x400, 0, 0), (0x580, 10, None)]
