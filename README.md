@@ -121,7 +121,7 @@ commit, whose CI ran after it was written.
 | Bit-exact model and vectors | `model/`, every unit boundary; at K = 2,408 the decoder vectors of the 16 modes with G below 20 gained results at the new limits, with no earlier result changed, and the pool cases were written again from the model (`runs/ldpc_decoder_32.md`) |
 | Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`); on a clean clone of commit 6eece6b `make model` passes again with the same state counts (release 483 s, over the five-minute rule as before) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
-| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases); on a clean clone of commit 6eece6b (RTL of 4e5ed43), without coverage, all 25 `b_*` cases pass (13,265 checks) and 33 of the 35 `a_*` cases pass, among them the three relock cases, every reset case but one, every stall case and the worst-case holds; `a_reset_dec_rgmii` failed the new record-flag check once (slice 3's first record after the `dec_clk` reset carried the gap flag that the specification asks for, outside the model's record window), and passes (649 checks) since the model gives that flag (commit 5f5931f); `a_stats` was still running at this landing |
+| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases); on a clean clone of commit 6eece6b (RTL of 4e5ed43), without coverage, all 25 `b_*` cases pass (13,265 checks) and 33 of the 35 `a_*` cases pass, among them the three relock cases, every reset case but one, every stall case and the worst-case holds; `a_reset_dec_rgmii` failed the new record-flag check once (slice 3's first record after the `dec_clk` reset carried the gap flag that the specification asks for, outside the model's record window), and passes (649 checks) since the model gives that flag (commit 5f5931f); `a_stats` was stopped unfinished before this landing |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
 | Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (the `core_clk` medians miss readiness, known issue 1) and R22 in part (known issue 5); R24 (the relock flush on the LOCK level) and R25 (a clear at a time set by another clock in front of a register of another reset domain) have their rows: R24 is fixed with its cases, R25 is fixed in the netlist check and open in the routed clear timing (known issue 1) |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches pass in the release |
@@ -342,3 +342,8 @@ test set as a listed miss and is named here.
     frame in a burst of 40 cells into a full queue, where the unit document
     gives one per frame. The real RTL was not driven that way, and the
     demapper bench's overrun case stops at the first drop.
+21. **Release checks not finished on the present RTL.** Line coverage,
+    `full_a_140` and `a_stats` were started on a clean clone of commit
+    6eece6b and stopped unfinished before this landing, because they would
+    not end in time; they have no result on the RTL of commit 4e5ed43.
+    Release 1.2 is not cut.
