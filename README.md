@@ -107,7 +107,8 @@ with an empty HOME on an otherwise idle machine it passed in 12 minutes
 7 seconds on commit 3e06b2c and in 9 minutes 59 seconds and 10 minutes
 41 seconds on commits 103f6ab and 2dc9db0, and on a clean clone of commit
 2864739, beside eight full-size runs, in 15 minutes 44 seconds with all 10
-planted faults caught. This file does not give the CI time of its own
+planted faults caught, and on a clean clone of commit 003b5c9 in 12 minutes
+29 seconds. This file does not give the CI time of its own
 commit, whose CI ran after it was written.
 
 | Requirement | State |

@@ -93,4 +93,4 @@ A clean clone of commit 2864739, with the sixteen-slot decoder, the new pool and
 
 ## Relock and reset-domain checks
 
-A clean clone of commit 7b89c84 ran `.ci/run` with an empty HOME in 815 s (13 min 36 s) beside the locked seeds of runs 53 and 18, and failed: every bench, the planted faults (10 caught), synthesis, packing and the new reset-domain stage passed, but `tests/flow/test_reset_domains.py::test_project_table_reads` still expected the project's table to hold an entry row, which the last RTL change had made unneeded and which had been removed. The test now checks that the table parses and allows none of the test netlist's entries. A clean clone of commit 3f5ae3e then passed in 938 s (15 min 38 s) beside the release checks and two top-level case runs, with all 39 benches and all 10 planted faults.
+A clean clone of commit 7b89c84 ran `.ci/run` with an empty HOME in 815 s (13 min 36 s) beside the locked seeds of runs 53 and 18, and failed: every bench, the planted faults (10 caught), synthesis, packing and the new reset-domain stage passed, but `tests/flow/test_reset_domains.py::test_project_table_reads` still expected the project's table to hold an entry row, which the last RTL change had made unneeded and which had been removed. The test now checks that the table parses and allows none of the test netlist's entries. A clean clone of commit 3f5ae3e then passed in 938 s (15 min 38 s) beside the release checks and two top-level case runs, with all 39 benches and all 10 planted faults. A clean clone of commit 003b5c9, with the model's gap flag after a `dec_clk` reset, passed in 749 s (12 min 29 s) on a machine with no other runs, with all 39 benches and all 10 planted faults.
