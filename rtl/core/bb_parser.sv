@@ -699,19 +699,26 @@ module bb_parser
     if (!parse_rst_n) flight_set <= 1'b0;
     else              flight_set <= parse_state == START && frame_good;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      in_flight        <= 1'b0;
+  // the parse side's events are cleared with it, so no register of another
+  // reset takes its logic in the cycle in which its clear lands
+  always_ff @(posedge clk or negedge parse_rst_n)
+    if (!parse_rst_n) begin
       ev_header_crc    <= 1'b0;
       ev_packet_crc    <= 1'b0;
       ev_packet        <= 1'b0;
       ev_packet_lost   <= 1'b0;
-      ev_crossing_drop <= 1'b0;
     end else begin
       ev_header_crc    <= header_bad;
       ev_packet_crc    <= packet_bad;
       ev_packet        <= packet_good;
       ev_packet_lost   <= packet_lost;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_flight        <= 1'b0;
+      ev_crossing_drop <= 1'b0;
+    end else begin
       ev_crossing_drop <= !crossing_held_n && in_flight;
       if (!crossing_held_n) in_flight <= 1'b0;
       else if (flight_set)  in_flight <= 1'b1;

@@ -41,18 +41,23 @@ module slice_demap
   // more stage, so it clears the core side at a core_clk edge. The read side
   // can clear up to three dec_clk periods after a short core_clk reset, when
   // the core side cannot yet have handed over a block.
+  // The read side takes dec_seen alone as the far side's reset: the core
+  // side is in reset after every dec_clk reset through it, and u_catch of the
+  // read side takes a core_clk reset.
   logic dec_held_n;
-
-  (* keep *) logic dec_seen = 1'b0;
+  logic dec_seen = 1'b0;
 
   reset_sync u_dec_held (.clk(clk), .arst_n(dec_rst_n), .rst_n(dec_held_n));
 
+  // keep on the always_ff, as in keep_register, so that Yosys does not fold
+  // the demappers' registers into one
+  (* keep *)
   always_ff @(posedge clk) dec_seen <= dec_held_n;
 
   assign core_rst_n = rst_n && dec_seen;
 
-  side_reset u_read_reset (.clk(dec_clk), .own_rst_n(dec_rst_n), .other_rst_n(rst_n), .far_rst_n(core_rst_n),
-                           .rst_n(read_rst_n));
+  side_reset u_read_reset (.clk(dec_clk), .own_rst_n(dec_rst_n), .other_rst_n(rst_n), .far_released(dec_seen),
+                           .rst_n(read_rst_n), .released());
 
   // cell queue
   logic [ENTRY_BITS-1:0] queue [1 << FIFO_LOG2];

@@ -429,6 +429,6 @@ module c2rx_shell
       status_led <= '0;
     end else begin
       irq_n      <= ~irq;
-      status_led <= {hram_ready, |link_aligned, &pll_locked, ts_running};
+      status_led <= {hram_ready, |link_sync, &pll_locked, ts_running};
     end
 endmodule

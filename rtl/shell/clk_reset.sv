@@ -81,13 +81,24 @@ module clk_reset (
 
   // the HyperRAM device's reset in the shell follows the pin and PLL A only,
   // so the soft reset reaches hram_clk through a synchronizer and clears the
-  // controller at one of its edges, never at a time set by core_clk
-  logic hram_hard_n, hram_soft_n;
+  // controller at one of its edges, never at a time set by core_clk. The bit
+  // enters the synchronizer as it leaves its register, with no logic ahead of
+  // the first stage, and the synchronizer holds the reset until it has taken
+  // the bit twice after the hard reset. hram_rst_n comes from one register,
+  // so that the controller's crossing catches it with no logic between.
+  logic hram_hard_n, hram_soft;
+  logic hram_live = 1'b0;
 
   reset_sync u_hram_reset (.clk(hram_clk), .arst_n(rst_pad_n && pll_locked[0]), .rst_n(hram_hard_n));
-  sync_bits u_hram_soft (.clk(hram_clk), .rst_n(hram_hard_n), .d(!soft_reset[2]), .q(hram_soft_n));
+  sync_bits #(.RESET_VALUE(1'b1)) u_hram_soft (.clk(hram_clk), .rst_n(hram_hard_n), .d(soft_reset[2]),
+                                                .q(hram_soft));
 
-  assign hram_rst_n = hram_hard_n && hram_soft_n;
+  (* keep *)
+  always_ff @(posedge hram_clk or negedge hram_hard_n)
+    if (!hram_hard_n) hram_live <= 1'b0;
+    else              hram_live <= !hram_soft;
+
+  assign hram_rst_n = hram_live;
 
   reset_sync u_eth_reset  (.clk(eth_clk), .arst_n(rst_pad_n && pll_locked[2] && !soft_reset[3]),
                            .rst_n(eth_rst_n));
