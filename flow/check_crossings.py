@@ -192,12 +192,14 @@ STRUCTURES = {
 
 def read_dump(path):
     clocks, crossings, holds, launches, cleared = {}, [], [], [], []
+    roots = defaultdict(set)
+    clear_count = 0
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}")
     body = [(number, line) for number, line in enumerate(lines, 1) if not line.startswith("#")]
-    if not body or body[0][1] != "format\tcrossings\t2":
+    if not body or body[0][1] != "format\tcrossings\t3":
         raise InputError(f"{path}: not a crossings dump")
     if not body[-1][1].startswith("end\t"):
         raise InputError(f"{path}: no end record, the dump was cut off")
@@ -223,22 +225,31 @@ def read_dump(path):
                     "source_clock": fields[4], "cleared": fields[5], "cleared_type": fields[6],
                     "clock": fields[7], "route_min": float(fields[8]), "route_max": float(fields[9]),
                     "levels_min": int(fields[10]), "levels_max": int(fields[11])})
-            elif fields[0] == "cleared" and len(fields) == 9:
+            elif fields[0] == "cleared" and len(fields) == 10 and fields[9] in ("async", "none"):
                 cleared.append({"cleared": fields[1], "cleared_type": fields[2], "sink": fields[3],
                                 "sink_type": fields[4], "sink_port": fields[5], "clock": fields[6],
-                                "route_max": float(fields[7]), "levels_max": int(fields[8])})
+                                "route_max": float(fields[7]), "levels_max": int(fields[8]),
+                                "sink_clear": fields[9]})
+            elif fields[0] == "clear" and len(fields) == 3:
+                roots[fields[1]].add(fields[2])
+                clear_count += 1
             else:
                 raise ValueError("unknown record")
         except ValueError as error:
             raise InputError(f"{path}:{number}: {error}")
     counts = body[-1][1].split("\t")[1:]
-    if counts != [str(len(records)) for records in (clocks, crossings, holds, launches, cleared)]:
+    if counts != [str(len(records)) for records in (clocks, crossings, holds, launches, cleared)] + [str(clear_count)]:
         raise InputError(f"{path}: end record {counts} does not match the records read")
     launched = {line["cleared"] for line in launches}
     for line in cleared:
         if line["cleared"] not in launched:
             raise InputError(f"{path}: {line['cleared']} has cleared lines but no launch line")
-    return clocks, crossings, holds, launches, cleared
+        if line["sink_clear"] == "async" and not roots[line["sink"]]:
+            raise InputError(f"{path}: {line['sink']} has an asynchronous clear but no clear line")
+    for launch in launches:
+        if launch["source"] not in roots[launch["cleared"]]:
+            raise InputError(f"{path}: no clear line names {launch['source']} behind {launch['cleared']}")
+    return clocks, crossings, holds, launches, cleared, roots
 
 
 def clock_name(net, clocks):
@@ -257,22 +268,26 @@ def edge(clock):
     return clock.split(":", 1)[0]
 
 
-def check_clears(table_clocks, launches, cleared, figures):
+def check_clears(table_clocks, launches, cleared, roots, figures):
     # A clear launched at an edge of its own clock must reach the cleared
     # register, change its output and settle at every register of the clock
-    # behind it before the next edge, because nextpnr times neither the clear
-    # net nor the clear-to-output arc. The clear's release must also reach the
-    # cleared register a setup time ahead of that edge.
+    # behind it that has an asynchronous clear of another reset, before the
+    # next edge, because nextpnr times neither the clear net nor the
+    # clear-to-output arc. Such a register goes on running while the cleared
+    # side is in reset, so it must see the side change at an edge. A register
+    # that the same launch clears, directly or through the clear of a copy or
+    # a synchronizer, is held in reset and is not timed. A register without an
+    # asynchronous clear belongs to no reset domain and is counted, not timed,
+    # as in flow/check_reset_domains.py. The clear's release must also reach
+    # the cleared register a setup time ahead of the edge.
     failures, report = [], []
     sinks = defaultdict(list)
     for line in cleared:
         sinks[line["cleared"]].append(line)
-    held = defaultdict(set)
-    for launch in launches:
-        held[(launch["source"], edge(launch["clock"]))].add(launch["cleared"])
     worst = None
     fallback = set()
     skipped = 0
+    unreset = 0
     memory_pins = set()
     for launch in launches:
         name, period = clock_name(launch["clock"], table_clocks)
@@ -288,14 +303,17 @@ def check_clears(table_clocks, launches, cleared, figures):
         if substituted:
             fallback.add(launch["cleared_type"])
         for sink in sinks[launch["cleared"]]:
-            # a register that the same edge clears is held in reset at the next
-            # edge, and its own launch line times its clear
-            if sink["sink"] in held[(launch["source"], edge(sink["clock"]))]:
+            # a register that the same launch clears is held in reset at the
+            # next edge, and its own launch line times its clear
+            if launch["source"] in roots.get(sink["sink"], ()):
                 skipped += 1
                 continue
             # memories hold no reset state, so their write and address pins are counted, not timed
             if sink["sink_type"] in ("TRELLIS_COMB", "DP16KD"):
                 memory_pins.add((sink["sink"], sink["sink_port"]))
+                continue
+            if sink["sink_clear"] == "none":
+                unreset += 1
                 continue
             sink_setup, _ = figures.setup_hold(sink["sink_type"])
             total = arrival + clear_out + sink["route_max"] + sink["levels_max"] * figures.lut_max + sink_setup
@@ -311,8 +329,9 @@ def check_clears(table_clocks, launches, cleared, figures):
         cleared_count = len({line["cleared"] for line in launches})
         launching = len({line["source"] for line in launches})
         report.append(f"clears {cleared_count} registers cleared at an edge of their own clock from {launching} "
-                      f"launching registers, {skipped} paths into registers cleared with them and "
-                      f"{len(memory_pins)} memory pins behind them not timed, worst "
+                      f"launching registers, {skipped} paths into registers cleared with them, {unreset} paths "
+                      f"into registers without an asynchronous clear and {len(memory_pins)} memory pins behind "
+                      f"them not timed, worst "
                       f"{worst[3]:.3f} ns against {worst[4]:.3f} ns on {worst[1]} -> {worst[2]}")
     else:
         report.append("clears no register is cleared at an edge of its own clock")
@@ -421,10 +440,10 @@ def main():
 
     try:
         table_clocks, rows, _ = read_table(arguments.table)
-        clocks, crossings, holds, launches, cleared = read_dump(arguments.dump)
+        clocks, crossings, holds, launches, cleared, roots = read_dump(arguments.dump)
         figures = CellFigures(arguments.sdf)
         report, failures = check(table_clocks, rows, clocks, crossings, holds, figures)
-        clear_report, clear_failures = check_clears(table_clocks, launches, cleared, figures)
+        clear_report, clear_failures = check_clears(table_clocks, launches, cleared, roots, figures)
         report += clear_report
         failures += clear_failures
     except InputError as error:

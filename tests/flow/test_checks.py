@@ -220,9 +220,11 @@ def clears(dump=None, sdf=None, table=None):
 def test_edge_launched_clears_pass():
     code, output = clears()
     assert code == 0, output
-    # the cleared register's path to itself is held in reset, and a LUT RAM write enable is only counted
+    # the cleared register's path to itself and the register cleared through a copy are held in reset, and a
+    # register without a clear and a LUT RAM write enable are only counted
     assert re.search(r"^clears 2 registers cleared at an edge of their own clock from 1 launching registers, "
-                     r"1 paths into registers cleared with them and 1 memory pins behind them not timed, "
+                     r"2 paths into registers cleared with them, 1 paths into registers without an asynchronous "
+                     r"clear and 1 memory pins behind them not timed, "
                      r"worst 3\.487 ns against 4\.000 ns", output, re.M)
     assert "the SDF has no clear-to-output arc for TRELLIS_FF, so its clock-to-output figure is used" in output
 
@@ -273,6 +275,24 @@ def test_paths_into_registers_cleared_at_the_same_edge_are_not_timed(tmp_path):
     assert code == 0, output
 
 
+@pytest.mark.parametrize("change, failure", [
+    # the register without a clear takes one from another reset
+    (lambda text: text.replace("TRELLIS_FF\tDI\tposedge:$glbnet$rgmii_rxc$TRELLIS_IO_IN\t20.000\t4\tnone",
+                               "TRELLIS_FF\tDI\tposedge:$glbnet$rgmii_rxc$TRELLIS_IO_IN\t20.000\t4\tasync")
+     .replace("end\t2\t0\t1\t2\t7\t6", "clear\tu_side.data_TRELLIS_FF_Q\tu_other.rst_n_TRELLIS_FF_Q\nend\t2\t0\t1\t2\t7\t7"),
+     r"u_side\.count_TRELLIS_FF_Q -> u_side\.data_TRELLIS_FF_Q\.DI \(clk_a\): 24\.052 ns against 8\.000 ns"),
+    # the copy that clears late is no longer cleared by the side's reset
+    (lambda text: text.replace("clear\tu_side.late_TRELLIS_FF_Q\tu_xrst.side_n_TRELLIS_FF_Q\n", "")
+     .replace("end\t2\t0\t1\t2\t7\t6", "end\t2\t0\t1\t2\t7\t5"),
+     r"u_side\.count_TRELLIS_FF_Q_1 -> u_side\.late_TRELLIS_FF_Q\.DI \(clk_a\): 23\.952 ns against 8\.000 ns"),
+])
+def test_registers_of_another_reset_are_timed(tmp_path, change, failure):
+    dump = edited(tmp_path, os.path.join(CASES, "clears.crossings"), "other.crossings", change)
+    code, output = clears(dump)
+    assert code == 1, output
+    assert re.search(rf"^FAIL clear u_xrst\.side_n_TRELLIS_FF_Q -> {failure}", output, re.M), output
+
+
 def test_clear_to_output_arc_is_used_when_the_sdf_has_one(tmp_path):
     def with_arc(text):
         return text.replace("(IOPATH CLK Q (329:362:395) (329:362:395))",
@@ -294,11 +314,19 @@ def test_clear_to_output_arc_is_used_when_the_sdf_has_one(tmp_path):
      "no setup and hold figures for MULT18X18D in the SDF"),
     # cleared lines of a register that no launch line names
     (lambda text: re.sub(r"^launch\t[^\n]*u_side\.count_TRELLIS_FF_Q_1\t[^\n]*\n", "", text, flags=re.M)
-     .replace("end\t2\t0\t1\t2\t5", "end\t2\t0\t1\t1\t5"), "has cleared lines but no launch line"),
+     .replace("end\t2\t0\t1\t2\t7\t6", "end\t2\t0\t1\t1\t7\t6"), "has cleared lines but no launch line"),
     (lambda text: text.replace("\ncleared\t", "\ncleared\tx\t", 1), "unknown record"),
-    (lambda text: text.replace("end\t2\t0\t1\t2\t5", "end\t2\t0\t1\t2"), "does not match"),
-    # a dump of the first format, which did not look for these clears
-    (lambda text: text.replace("format\tcrossings\t2", "format\tcrossings\t1"), "not a crossings dump"),
+    (lambda text: text.replace("end\t2\t0\t1\t2\t7\t6", "end\t2\t0\t1\t2\t7"), "does not match"),
+    # a sink with a clear that no clear line explains, or a launch that no clear line names
+    (lambda text: text.replace("clear\tu_side.total_TRELLIS_FF_Q\tu_other.rst_n_TRELLIS_FF_Q\n", "")
+     .replace("end\t2\t0\t1\t2\t7\t6", "end\t2\t0\t1\t2\t7\t5"),
+     "u_side.total_TRELLIS_FF_Q has an asynchronous clear but no clear line"),
+    (lambda text: text.replace("clear\tu_side.count_TRELLIS_FF_Q\tu_xrst.side_n_TRELLIS_FF_Q\n",
+                               "clear\tu_side.count_TRELLIS_FF_Q\tu_other.rst_n_TRELLIS_FF_Q\n"),
+     "no clear line names u_xrst.side_n_TRELLIS_FF_Q behind u_side.count_TRELLIS_FF_Q"),
+    (lambda text: text.replace("\tasync\n", "\tmaybe\n", 1), "unknown record"),
+    # a dump of the second format, which did not say which sinks have a clear
+    (lambda text: text.replace("format\tcrossings\t3", "format\tcrossings\t2"), "not a crossings dump"),
 ])
 def test_clear_figures_missing_fail(tmp_path, change, message):
     dump = edited(tmp_path, os.path.join(CASES, "clears.crossings"), "broken.crossings", change)
