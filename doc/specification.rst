@@ -649,13 +649,18 @@ own reset. Another domain's reset is caught by a ``reset_sync`` in the
 receiving clock and passes one more flip-flop there, so it clears the
 registers of that clock at its second edge after the reset asserts (the
 third if the catching flip-flop resolves late) and never at a time set by
-another clock. A register can then take data from any register of its own
-clock without seeing a clear in its setup window. The second edge is also the
-first at which a two-stage synchronizer shows the other side's reset values,
-so a cleared side never acts on them.
+another clock. A register of another reset can then take data from any
+register of its own clock without seeing a clear in its setup window, and
+the routed crossing check times that path from the launching edge. A
+register without a clear belongs to no reset: it may take a mixed value in
+the cycle in which a clear lands and is loaded again before its value is
+used. The second edge is also the first at which a two-stage synchronizer
+shows the other side's reset values, so a cleared side never acts on them.
 
 A crossing is reset as a unit (``crossing_reset``). Each side is cleared at
-once by its own domain's reset and, as above, by the other's. A side leaves
+once by its own domain's reset and, as above, by the other's, through one
+register of the side (``side_reset``), which the far side catches with no
+logic between. A side leaves
 reset two cycles of its clock after its own reset ends, once it has seen
 the far side in reset since that reset began, and four cycles after the
 other domain's reset ends. Both

@@ -878,9 +878,15 @@ committed in ``tests/cases/flow``. ``test_checks.py`` runs
 routed designs, good and bad: a bus crossed without a synchronizer, a LUT
 ahead of a synchronizer, a path over one destination period, a hold
 violation, a wrong clock period, a missed HyperRAM window, a clear launched
-at an edge of its own clock that settles behind the cleared register too
-late, a missing cell figure, and cut-off or unreadable dumps, each of which
-must fail. ``test_reset_domains.py`` runs
+at an edge of its own clock that settles too late at a register of another
+reset behind the cleared register, a register cleared through a copy of the
+reset that no longer names the launching register, a missing cell figure,
+and cut-off or unreadable dumps, each of which must fail. The clear check
+times the registers behind a cleared register that have an asynchronous
+clear of another reset; registers that the same launch clears, directly or
+through a copy or synchronizer of the reset, and registers without an
+asynchronous clear are counted and not timed, as in
+``flow/check_reset_domains.py``. ``test_reset_domains.py`` runs
 ``flow/check_reset_domains.py`` on small netlists written by hand. A
 synchronized crossing reset passes, and a register with an asynchronous
 clear that takes data, an enable or a LUT RAM read address from a register

@@ -91,8 +91,13 @@ the reset pad only, and starts the HyperRAM device's own power-up sequence
 SOFT_RESET bit 2 restarts the controller and its training without it
 (``doc/units/hyperram_ctrl.rst``). Because the device block and the controller
 share ``hram_clk``, bit 2 passes a two-flip-flop synchronizer (``u_hram_soft``)
-and clears ``hram_rst_n`` at a ``hram_clk`` edge, two edges later than the
-other sources, which act at once.
+and one more register (``hram_live``), and clears ``hram_rst_n`` at the
+third ``hram_clk`` edge after the bit is set; the pad and PLL A act at once.
+The bit enters the synchronizer as it leaves the register file, with no
+logic ahead of the first stage, and ``hram_rst_n`` comes from
+``hram_live`` alone, so the controller's crossing catches it with no logic
+between. The synchronizer starts in reset, so ``hram_rst_n`` leaves reset
+three edges after the pad and PLL reset at the earliest.
 
 The RGMII receive clock comes from the PHY, so its reset waits for no PLL. Inside the
 MAC the receive crossing joins ``eth_rx_rst_n`` with the MAC's other resets, so a
