@@ -711,3 +711,46 @@ The clock crossings listed before (56 of the 58 rows seen) and hold pass on ever
 ![placement of run 53 seed 1, coloured by unit](pnr_a_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours of run 51.
+
+## Run 54: the far catch from the released register, the clear check on registers of another reset
+
+Commit b52c9d7 against run 53: the far side of each crossing catches the other side's released register with no logic between, the registers of `side_reset` and each demapper's `dec_seen` carry `keep` on their process (so six `dec_seen` registers are no longer one), SOFT_RESET bit 2 enters its synchronizer uninverted and `hram_rst_n` comes from one register, the parsers' events take the parse side's reset, and the status LED takes `link_sync`. The routed dump (format 3) names the registers behind each clear, and `flow/check_crossings.py` times a launched clear only into registers with an asynchronous clear of another reset (`runs/reset_domains.md`).
+
+`make -j2 -k pnr` from the build of the earlier synthesis placed the reference seed 1 (router2 1,044 iterations, 2,678 s). It packed to 57,425 logic cells, 50,413 flip-flops, 533 LUT RAMs and 200 EBRs and missed `core_clk`:
+
+    ERROR: Max frequency for clock '$glbnet$core_clk': 98.87 MHz (FAIL at 100.00 MHz)
+
+    routing  3.28  3.67 Net u_core.hr_rdata_valid_TRELLIS_FF_DI_Q[2] (48,15) -> (6,20)
+                          Sink u_core.u_merger.read_data_now_LUT4_Z.C
+    ...
+    setup    0.00 10.11 Source u_core.u_merger.fetch_want_LUT4_Z_2_C_LUT4_Z_C_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+    1.48 ns logic, 8.64 ns routing
+
+The path starts at the core's boundary register of `hr_restart`, placed 42 columns from the merger, and runs through the merger's read logic to its fetch decision (six LUTs), the family named in the Cause section. Make then stopped, because every other run waits for the reference. Its shell placement was complete, so the seven other runs were started by hand with the Makefile's settings and the shell locked to it (`env FLOORPLAN=1 SHELL_LOCK=build/pnr/a/seed1/shell_placement.txt flow/pnr.sh <variant> <seed> ...`, without `--timing-allow-fail`), side by side with the release checks.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 (reference) | 98.87 | **110.25** | **126.69** | **139.98** | **127.49** | 1,044 it, 2,678 s |
+| 2 | **103.24** | **111.62** | **125.82** | **132.50** | **128.88** | 438 it |
+| 3 | **106.22** | **107.49** | **165.15** | **150.92** | **129.62** | 496 it |
+| 4 | **106.21** | **107.79** | **135.81** | **136.13** | **118.50** | 803 it |
+| Median | 104.73 | 109.02 | 131.25 | 138.05 | 128.18 | |
+
+    median core_clk           104.73 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    report: committed seed 1 misses its targets in build/pnr/a
+
+Seeds 2 to 4 meet every clock and pack. Hold passes on all four (114,943 register inputs, worst slack 0.215 ns), `flow/io_budget.py` passes and `flow/compare_shell.py` finds all 27,089 shell cells placed as in the reference.
+
+`flow/check_crossings.py` finds no far catch through more than one LUT and no LUT ahead of a synchronizer any more. Its clear check passes on seeds 1, 3 and 4 and fails on seed 2 on one path:
+
+    clears 4458 registers cleared at an edge of their own clock from 47 launching registers, 57872 paths into
+      registers cleared with them, 48768 paths into registers without an asynchronous clear and 5229 memory pins
+      behind them not timed, worst 9.193 ns against 10.000 ns on
+      u_shell.g_link[1].u_link.u_crossing_reset.u_b.released_q_TRELLIS_FF_Q -> u_shell.g_link[1].u_link.aligned_TRELLIS_FF_Q
+      -> u_shell.u_regs.u_status.meta_TRELLIS_FF_Q_13.M                                            (seed 1)
+    FAIL clear u_shell.g_link[1].u_link.u_crossing_reset.u_b.released_q_TRELLIS_FF_Q -> u_shell.g_link[1].u_link.aligned_TRELLIS_FF_Q
+      -> u_shell.u_regs.u_status.meta_TRELLIS_FF_Q_13.M (core_clk): 10.494 ns against 10.000 ns     (seed 2)
+
+The status word took the links' `aligned` bits from the link's core side, whose clear is launched at a `core_clk` edge, straight into the register file's synchronizer across the die. The paths within 1.5 ns of the period on seeds 1 to 3 are all clears of a link's, the timestamp's or a parser's core side into a boundary register, an event register or the status LED.
+
+Two changes followed, in commits cb862ac and 134e80d: a kept copy of the core's `hr_restart` boundary register feeds the merger's read logic alone, and the status word takes `link_sync`, the boundary copy beside the core.

@@ -236,3 +236,20 @@ Every seed meets every clock without `--timing-allow-fail` and packs, the commit
 ![placement of variant B, run 18 seed 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 19: the far catch from the released register
+
+The RTL of run 54 of `runs/pnr_a.md` (commit b52c9d7), all four seeds locked to the shell of that run's reference (which missed `core_clk`) and started by hand with the Makefile's settings, without `--timing-allow-fail`. Seed 1 packed to 58,703 logic cells.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | **102.16** | **111.42** | **127.44** | **154.61** | **122.71** | 852 it |
+| 2 | **102.75** | **105.44** | **155.84** | **153.47** | **138.83** | 1,337 it |
+| 3 | **110.29** | **111.36** | **134.48** | **152.21** | **117.69** | 610 it |
+| 4 | **105.71** | **105.15** | **130.70** | **152.23** | **128.85** | 1,045 it |
+| Median | 104.23 | 108.40 | 132.59 | 152.85 | 125.78 | |
+
+    median core_clk           104.23 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    report: build/pnr/b meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock and packs, with no hold violation (116,168 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes and all 27,089 shell cells are placed as in variant A's reference. `flow/check_crossings.py` passes on seeds 1, 2 and 4 and fails on seed 3 on the path of run 54's seed 2 (`aligned` of link 1 into the status synchronizer, 10.073 ns against 10 ns).

@@ -13,6 +13,7 @@ reset-domains` runs it on both variants, and `make ci` includes it.
 | 3b298c2, `side_reset` with the far reset caught and taken in one stage | 18 pairs in 5 lines | same |
 | 8e76237, own reset straight into the side, HyperRAM buffers and soft reset at an edge | 6 pairs in 3 lines | not run |
 | 80a5a6b and later, no clear on the side's own registers | 0 pairs | 0 pairs (4e5ed43) |
+| d55b1a9, far catch from the released register, unmerged release registers, soft reset from one register | 0 pairs | 0 pairs |
 
 On a0f4ef0 the check found the three places of the fault (the demapper's
 read side into its word registers, 228 pairs; the parser's `in_ready` into
@@ -35,6 +36,22 @@ an edge.
     47 clears launched by a register of their own clock, 0 synchronizer entries allowed, 0 failing pairs in 0 lines
     check_reset_domains: passed, 13567 registers with an asynchronous clear, 297 reset relays,
     47 clears launched by a register of their own clock, 0 synchronizer entries allowed, 0 failing pairs in 0 lines
+
+On d55b1a9:
+
+    check_reset_domains: passed, 13102 registers with an asynchronous clear, 313 reset relays,
+    47 clears launched by a register of their own clock, 0 synchronizer entries allowed, 0 failing pairs in 0 lines
+    check_reset_domains: passed, 13578 registers with an asynchronous clear, 307 reset relays,
+    47 clears launched by a register of their own clock, 0 synchronizer entries allowed, 0 failing pairs in 0 lines
+
+A first try on the way to d55b1a9 drove each side's clear from one register
+cleared by the own reset (no LUT between it and the side). The check failed on
+it (21 pairs in 6 lines): the soft reset's synchronizer, a register of
+`hram_clk`, then reached the HyperRAM controller's registers only through
+that register's clear, which the check does not count as launched at an edge,
+and the routed check would not have timed that path either. The side's clear
+stays `own_rst_n && released`, and only the far catch takes the released
+register alone.
 
 Registers without an asynchronous clear are not checked, as source or as
 sink. The routed timing of the 47 clears launched at an edge, which nextpnr
@@ -61,3 +78,37 @@ reset, and `link_rx` then lost the eighth message after a capture-side reset
 (the first one the specification lets it deliver). The side now leaves reset
 two cycles after its own reset, as before, and `link_rx` passes (21,354
 checks).
+
+## Routed timing of the launched clears
+
+`flow/check_crossings.py` first timed a launched clear into every register of
+the clock behind the cleared register that the same launch did not clear. On
+the routed runs of 4e5ed43 (runs 53 and 18) that failed on 13,521 to 16,484
+paths per seed. On seed 1 of variant A (14,419 failing lines), sorted by the
+sink's clear in the synthesized netlist of the same RTL:
+
+| Sink | Failing paths |
+|---|---|
+| no clear (data registers of the side, read-back holds of the register file) | 13,097 |
+| synchronous clear from logic (`LSR_OVER_CE`) | 828 |
+| asynchronous clear of another reset, or of the same reset through a copy | 37 |
+| the cleared register's own clear pin too late | 0 |
+
+4,635 of them came from one `dec_seen` register that synthesis had made of
+the six demappers' registers, whose `keep` sat on the variable. The 37 were
+the parsers' events (core reset) behind the parse side (`ev_packet_lost`,
+up to 11.44 ns), the status LED behind a link's `aligned`, the link core
+side and the MAC's `out_enable` reached through the core reset's
+synchronizer and the MAC's output copy, which the check did not see as
+cleared by the same launch.
+
+A register without an asynchronous clear belongs to no reset domain, as in
+`flow/check_reset_domains.py`: after any reset its value is arbitrary until it
+is loaded again. The check now times only the registers with an asynchronous
+clear of another reset, which run on while the side is in reset, and counts
+the others. The dump names every register behind each clear, through the
+clears of copies and synchronizers, so a register cleared through a copy of
+the same reset is held with the side. The RTL moved the parsers' events into
+the parse side's reset and takes the status LED from the registered
+`link_sync`. Whether a register without a clear is loaded before its value
+is used after a reset in traffic is argued, not checked (known issues).
