@@ -487,6 +487,13 @@ module c2rx_core
 
   always_ff @(posedge clk) rdata <= hr_rdata;
 
+  // a copy of restart for the merger's read logic, which the placer can put
+  // beside it; it equals restart in every cycle
+  logic read_restart;
+
+  keep_register #(.NAME("read_restart")) u_read_restart (.clk, .rst_n(boundary_rst_n), .d(hr_restart),
+                                                          .q(read_restart));
+
   merger #(.VARIANT(VARIANT)) u_merger (
     .clk,
     .rst_n          (merger_rst_n),
@@ -507,6 +514,7 @@ module c2rx_core
     .hr_rdata_error (rdata_error),
     .hr_write_done  (write_done),
     .hr_restart     (restart),
+    .hr_restart_read(read_restart),
     .ts_valid       (stream_valid),
     .ts_ready       (stream_ready),
     .ts_word        (stream_word),

@@ -32,6 +32,7 @@ module merger
   input  logic        hr_rdata_error,
   input  logic        hr_write_done,
   input  logic        hr_restart,
+  input  logic        hr_restart_read,
 
   output logic        ts_valid,
   input  logic        ts_ready,
@@ -492,7 +493,8 @@ module merger
 
   assign read_track_full = read_track_count[TRACK_LOG2];
   assign {fill_slice, fill_buffer} = read_track[read_track_rd];
-  assign read_data_now = hr_rdata_valid && !hr_restart && read_track_count != '0;
+  // hr_restart_read is a copy of hr_restart placed at this logic
+  assign read_data_now = hr_rdata_valid && !hr_restart_read && read_track_count != '0;
   assign read_end = read_data_now && read_word == 6'd47;
 
   // writer: one admitted half at a time, command then 48 words

@@ -70,7 +70,7 @@ module tb_merger_spec #(
     .hr_cmd_addr(hr_cmd_addr), .hr_cmd_words(hr_cmd_words),
     .hr_wdata_valid(hr_wdata_valid), .hr_wdata_ready(hr_wdata_ready), .hr_wdata(hr_wdata),
     .hr_rdata_valid(hr_rdata_valid), .hr_rdata(hr_rdata), .hr_rdata_error(hr_rdata_error),
-    .hr_write_done(hr_write_done), .hr_restart(hr_restart),
+    .hr_write_done(hr_write_done), .hr_restart(hr_restart), .hr_restart_read(hr_restart),
     .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_word(ts_word), .ts_first(ts_first),
     .ts_last(ts_last), .ts_stream(ts_stream), .ts_gap(ts_gap),
     .ev_packet_late(ev_packet_late), .ev_absent(ev_absent), .ev_ring_overflow(ev_ring_overflow),
