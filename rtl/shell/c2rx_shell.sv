@@ -334,7 +334,10 @@ module c2rx_shell
     events[global_event(EV_REG_REFUSED)]     = ev_refused;
   end
 
-  assign status = {14'd0, ts_busy, ts_running, hram_ready, locked_q, link_aligned, pll_locked};
+  // the links' bits come from the boundary copy, beside the core, and not from
+  // the link's core side, whose crossing clear would otherwise be timed up to
+  // the register file
+  assign status = {14'd0, ts_busy, ts_running, hram_ready, locked_q, link_sync, pll_locked};
 
   // the shell is one netlist for both variants, so the variant arrives as a signal
   spi_regs u_regs (
