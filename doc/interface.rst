@@ -244,7 +244,7 @@ SOFT_RESET
 
 STATUS
   The ``status`` input through two flip-flops: bits 2:0 PLL A, B and C locked, bits 8:3
-  link 0 to 5 aligned, bits 14:9 front-end 0 to 5 locked, bit 15 HyperRAM ready (configured and read capture
+  link 0 to 5 aligned (taken from the core's boundary copy, one cycle later), bits 14:9 front-end 0 to 5 locked, bit 15 HyperRAM ready (configured and read capture
   trained), bit 16
   timestamp counter running, bit 17 timestamp command busy. Bits 31:18 are as driven
   by the top level (0).

@@ -60,6 +60,7 @@ Port                        Dir  Description
 ``hr_rdata_error``          in   with word 47 of a read, the read saw a strobe error
 ``hr_write_done``           in   one pulse per completed write command, in order
 ``hr_restart``              in   one pulse, the controller dropped its queue
+``hr_restart_read``         in   copy of ``hr_restart`` for the read logic, equal in every cycle
 ``ts_valid``                out  packet word valid
 ``ts_ready``                in   packet word taken
 ``ts_word``                 out  packet word, 47 per packet
