@@ -797,10 +797,13 @@ failing cases below is arithmetic from those documents.
      - Within one clock domain every asynchronous clear comes from that
        domain's own reset, and another domain's reset reaches a crossing side
        through a synchronizer and clears it at an edge of its own clock
-       (``side_reset``; ``doc/specification.rst``, Resets). The HyperRAM
+       (``side_reset``; ``doc/specification.rst``, Resets). The far side of
+       a crossing catches the other side's released register with no logic
+       between. The HyperRAM
        controller takes SOFT_RESET bit 2 the same way, because the device
        block beside it follows the pin and PLL A only.
      - ``flow/check_reset_domains.py`` in ``make ci`` on both synthesized
        netlists, which fails on 574 register pairs of the former RTL and on
-       none now, and the timing of the clears launched at an edge in
-       ``flow/check_crossings.py`` on every routed run.
+       none now, and the timing of the clears launched at an edge into
+       every register of another reset in ``flow/check_crossings.py`` on
+       every routed run.
