@@ -627,9 +627,7 @@ At 105 MHz (`flow/endpoint_slack.py --period 9.524`) only 2 to 7 register inputs
 
 The core's boundary register of the HyperRAM restart fans out into the merger, the merger's prefetch LUT RAM feeds its output skid, and the register file's read-back ends in its held value. The merger's registered membership and drop hold-off and the statistics' entry sums were not yet in this netlist (run 52).
 
-![placement of run 51 seed 1, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the reference run: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Each decoder's 47 block RAMs take rows 22 and 46 across its half of the die.
+The placement picture of this file (now that of run 55) is drawn by `flow/placement_png.py --units` from the reference run: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple, shaded by the share of used bels per tile; the light lines are the block RAM and multiplier rows. Each decoder's 47 block RAMs take rows 22 and 46 across its half of the die.
 
 ## Run 52: the merger's and the statistics' cuts
 
@@ -708,9 +706,6 @@ Every seed meets every clock without `--timing-allow-fail` and packs, with no ho
 
 The clock crossings listed before (56 of the 58 rows seen) and hold pass on every seed.
 
-![placement of run 53 seed 1, coloured by unit](pnr_a_placement.png)
-
-The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours of run 51.
 
 ## Run 54: the far catch from the released register, the clear check on registers of another reset
 
@@ -754,3 +749,36 @@ Seeds 2 to 4 meet every clock and pack. Hold passes on all four (114,943 registe
 The status word took the links' `aligned` bits from the link's core side, whose clear is launched at a `core_clk` edge, straight into the register file's synchronizer across the die. The paths within 1.5 ns of the period on seeds 1 to 3 are all clears of a link's, the timestamp's or a parser's core side into a boundary register, an event register or the status LED.
 
 Two changes followed, in commits cb862ac and 134e80d: a kept copy of the core's `hr_restart` boundary register feeds the merger's read logic alone, and the status word takes `link_sync`, the boundary copy beside the core.
+
+## Run 55: the merger's restart copy and the status bits from the boundary
+
+`make -j2 -k pnr` on commit 134e80d (run 54's RTL with the kept copy of the core's `hr_restart` boundary register for the merger's read logic and the status word's link bits from `link_sync`), with its own empty build folder, beside the release checks and the last seeds of run 54. The committed seeds were unchanged (A 1, B 4). The reference seed 1 packed to 57,367 logic cells, 50,413 flip-flops, 533 LUT RAMs and 200 EBRs, and router2 needed 833 iterations (1,748 s).
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 (reference) | **103.40** | **113.37** | **133.74** | **156.35** | **124.19** | 833 it, 1,748 s |
+| 2 | **106.18** | **112.01** | **151.17** | **162.81** | **135.30** | 753 it, 1,463 s |
+| 3 | **101.18** | **106.81** | **135.94** | **143.43** | **131.42** | 1,204 it, 2,237 s |
+| 4 | **106.87** | **107.10** | **141.68** | **155.13** | **131.18** | 707 it, 1,403 s |
+| Median | 104.79 | 109.55 | 138.81 | 155.74 | 131.30 | |
+
+    median core_clk           104.79 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk            109.55 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    median hram_clk           131.30 MHz  target  100.00 MHz
+    report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (114,943 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 27,108 shell cells placed as in the reference. The `core_clk` median is 0.21 MHz short of readiness, and `hram_clk` is back above the release's 126.35.
+
+`flow/check_crossings.py` passes on seeds 3 and 4. On seeds 1 and 2 one path fails, by 0.099 and 0.018 ns:
+
+    clears 4458 registers cleared at an edge of their own clock from 47 launching registers, 57857 paths into
+      registers cleared with them, 48666 paths into registers without an asynchronous clear and 5229 memory pins
+      behind them not timed, worst 10.099 ns against 10.000 ns
+    FAIL clear u_shell.g_link[1].u_link.u_crossing_reset.u_b.released_q_TRELLIS_FF_Q -> u_shell.g_link[1].u_link.ev_command_TRELLIS_FF_Q
+      -> u_shell.g_link[1].u_link.ev_command_TRELLIS_FF_DI.M (core_clk): 10.099 ns against 10.000 ns
+
+Link 1's core side is cleared through its own reset's AND and an inverter, with 6.99 ns of route to its farthest register, because that side's registers lie between the link's pins and the core. The path behind it runs from the side's `ev_command` register into the register file's event input register (`events_q`, regs reset). The shell is placed alike in every run, so the same path is within 0.2 ns of the period on the other seeds. Taking the link events into the register file from a register beside the register file that is cleared with the link's core side, or giving that side's clear a copy placed at its registers, would remove it; neither was made or run, because a further full run did not fit.
+
+![placement of run 55 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours given under run 51.

@@ -233,9 +233,7 @@ Every seed meets every clock without `--timing-allow-fail` and packs, the commit
 
 `flow/check_crossings.py` fails on every seed for the causes of run 53: 13,521 to 16,484 clear paths over one period (worst 16.695 ns against 10 ns on seed 4, from the merged `dec_seen` register into a demapper two slices away), 94 crossings whose reset assertion passes two LUTs in the far catches of `side_reset`, and the LUT ahead of the soft reset's synchronizer. The clock crossings listed before and hold pass.
 
-![placement of variant B, run 18 seed 4, coloured by unit](pnr_b_placement.png)
 
-The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
 
 ## Run 19: the far catch from the released register
 
@@ -253,3 +251,20 @@ The RTL of run 54 of `runs/pnr_a.md` (commit b52c9d7), all four seeds locked to 
     report: build/pnr/b meets every target on seeds 1, 2, 3, 4 of 4
 
 Every seed meets every clock and packs, with no hold violation (116,168 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes and all 27,089 shell cells are placed as in variant A's reference. `flow/check_crossings.py` passes on seeds 1, 2 and 4 and fails on seed 3 on the path of run 54's seed 2 (`aligned` of link 1 into the status synchronizer, 10.073 ns against 10 ns).
+
+## Run 20: the merger's restart copy and the status bits from the boundary
+
+The `make -j2 -k pnr` of run 55 of `runs/pnr_a.md` (commit 134e80d, own empty build), all four seeds locked to that run's reference shell, without `--timing-allow-fail`. Seed 1 packed to 58,576 logic cells, 50,955 flip-flops, 533 LUT RAMs and 200 EBRs.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | **105.09** | **109.12** | **147.97** | **147.38** | **123.06** | 781 it, 1,634 s |
+| 2 | **100.73** | **111.73** | **146.01** | **147.65** | **133.83** | 1,031 it, 2,174 s |
+| 3 | **105.89** | **108.83** | **154.68** | **160.10** | **124.24** | 554 it, 1,244 s |
+| 4 | still routing at this record (router2 past 1,300 iterations) | | | | | |
+
+Seeds 1 to 3 meet every clock and pack, with no hold violation (116,168 register inputs, worst slack 0.215 ns); `flow/io_budget.py` passes and all 27,108 shell cells are placed as in variant A's reference. `flow/check_crossings.py` passes on all three (worst launched clear 9.482, 9.807 and 9.782 ns against 10 ns). The committed seed 4 had not finished routing when this record was written, so it has no figure here.
+
+![placement of variant B, run 20 seed 1, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
