@@ -115,7 +115,8 @@ with an empty HOME on an otherwise idle machine it passed in 12 minutes
 41 seconds on commits 103f6ab and 2dc9db0, and on a clean clone of commit
 2864739, beside eight full-size runs, in 15 minutes 44 seconds with all 10
 planted faults caught, and on a clean clone of commit 003b5c9 in 12 minutes
-29 seconds. This file does not give the CI time of its own
+29 seconds, and on a clean clone of commit f0c5174, beside one routing run,
+in 11 minutes 17 seconds. This file does not give the CI time of its own
 commit, whose CI ran after it was written.
 
 | Requirement | State |
@@ -352,7 +353,10 @@ test set as a listed miss and is named here.
     written for the relock benches counted four crossing drops for one
     frame in a burst of 40 cells into a full queue, where the unit document
     gives one per frame. The real RTL was not driven that way, and the
-    demapper bench's overrun case stops at the first drop.
+    demapper bench's overrun case stops at the first drop because, as its
+    comment says, a cell that enters the queue after the abort can overrun
+    it again, so the RTL may count more than one drop for one frame in such
+    a burst.
 21. **Release checks not run on the present RTL.** The release checks
     (`make coverage netlist full-length model`) ran and passed on a clean
     clone of commit b52c9d7, whose RTL lacks the present RTL's merger copy

@@ -94,3 +94,7 @@ A clean clone of commit 2864739, with the sixteen-slot decoder, the new pool and
 ## Relock and reset-domain checks
 
 A clean clone of commit 7b89c84 ran `.ci/run` with an empty HOME in 815 s (13 min 36 s) beside the locked seeds of runs 53 and 18, and failed: every bench, the planted faults (10 caught), synthesis, packing and the new reset-domain stage passed, but `tests/flow/test_reset_domains.py::test_project_table_reads` still expected the project's table to hold an entry row, which the last RTL change had made unneeded and which had been removed. The test now checks that the table parses and allows none of the test netlist's entries. A clean clone of commit 3f5ae3e then passed in 938 s (15 min 38 s) beside the release checks and two top-level case runs, with all 39 benches and all 10 planted faults. A clean clone of commit 003b5c9, with the model's gap flag after a `dec_clk` reset, passed in 749 s (12 min 29 s) on a machine with no other runs, with all 39 benches and all 10 planted faults.
+
+## Far catch and the clear check on registers of another reset
+
+A clean clone of commit f0c5174 (RTL of 134e80d, the crossing dump of format 3) passed `.ci/run` with an empty HOME in 677 s (11 min 17 s), beside one routing run of variant B: all 39 benches, all 10 planted faults (F10 by `top_b` in 488 s), 163 flow tests and 349 model tests, and the reset-domain stage on both netlists.
