@@ -799,7 +799,9 @@ failing cases below is arithmetic from those documents.
        through a synchronizer and clears it at an edge of its own clock
        (``side_reset``; ``doc/specification.rst``, Resets). The far side of
        a crossing catches the other side's released register with no logic
-       between. The HyperRAM
+       between. The registers through which a side passes its state to
+       registers of another reset carry no clear and take the side's clear
+       as data, so nextpnr times that path. The HyperRAM
        controller takes SOFT_RESET bit 2 the same way, because the device
        block beside it follows the pin and PLL A only.
      - ``flow/check_reset_domains.py`` in ``make ci`` on both synthesized

@@ -651,8 +651,14 @@ registers of that clock at its second edge after the reset asserts (the
 third if the catching flip-flop resolves late) and never at a time set by
 another clock. A register of another reset can then take data from any
 register of its own clock without seeing a clear in its setup window, and
-the routed crossing check times that path from the launching edge. A
-register without a clear belongs to no reset: it may take a mixed value in
+the routed crossing check times that path from the launching edge. The
+registers through which a crossing side passes its state to registers of
+another reset (the links' messages, ``aligned`` bits and events, the
+HyperRAM controller's ``restart``, ``ready``, ``write_done`` and events,
+the time stamp's running flag and events, and the parser's start of a
+record) carry no clear. They take the side's clear as data, in its clock,
+so it reaches them on a path that nextpnr times, and they change only at
+clock edges. A register without a clear belongs to no reset: it may take a mixed value in
 the cycle in which a clear lands and is loaded again before its value is
 used. The second edge is also the first at which a two-stage synchronizer
 shows the other side's reset values, so a cleared side never acts on them.

@@ -208,7 +208,10 @@ Reset
 The two sides of the frame crossing are reset as a unit by
 ``crossing_reset``. The record output is outside the crossing reset, so a
 record that has started is always sent to the end unless ``rst_n`` itself is
-asserted. Only the states, the slot counts, the valid and pending flags and
+asserted. The start of a record passes from the parse side to the output through a
+register without a clear that takes the parse side's clear as data, and the output
+gates it with that clear once more, so a record never starts in the cycle in which
+the clear lands, and the path is one that nextpnr times (specification, Resets). Only the states, the slot counts, the valid and pending flags and
 the counters that decide a transition are reset. The frame fields (rate,
 longest field, OK and mark flags, slot), the fetched word, the header fields,
 their CRC and checks, the packet CRCs, the byte gather and ISSY registers,

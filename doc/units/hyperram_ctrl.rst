@@ -29,6 +29,13 @@ training start      ``pulse_sync``              one toggle per request
 training events     ``pulse_sync``              one toggle per event, three cells
 ==================  ==========================  ====================================
 
+The outputs that registers of other resets take in ``clk`` (``restart``, ``ready``,
+``write_done``, ``ev_strobe_error``, ``ev_train_failed`` and ``ev_align_moved``) are
+registers without a clear, one behind the crossing, that take the ``clk`` side's clear
+as data, so they change only at a clock edge (specification, Resets). ``ready`` is
+therefore one cycle later than the level that the controller's own ready outputs
+follow.
+
 A write command is held in ``core_clk`` until all of its words are in the write
 FIFO, and only then passed to ``hram_clk``. The engine therefore never waits for
 data inside a burst. The words can be sent before or after their command, but the

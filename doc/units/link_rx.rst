@@ -47,8 +47,11 @@ free. The read side is never stalled, because ``msg_valid`` has no ready signal,
 ``cap_clk`` cycles, so the FIFO holds one or two entries in normal operation.
 
 The window, the cut message, the FIFO data and output register and the ``msg`` register
-carry no reset. Only the lock state, the framer, the valid flags and the event flags are
-reset. The detector of crossing resets in ``core_clk`` is reset by a registered copy of
+carry no reset. Only the lock state, the framer, the FIFO's valid flag and the event
+crossings are reset. The outputs ``msg_valid``, ``aligned`` and the three event flags
+carry no clear either: they take the core side's clear as data, so that the registers of
+other resets behind them see a change only at a clock edge, on a path that nextpnr
+times (specification, Resets). The detector of crossing resets in ``core_clk`` is reset by a registered copy of
 ``rst_n`` (``link_reset``), asserted with it and released one cycle after it.
 
 ``aligned`` is the SYNC state, synchronized to ``core_clk`` and gated by a watchdog on

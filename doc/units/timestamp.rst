@@ -95,7 +95,10 @@ event crossing are one crossing, reset by ``crossing_reset`` from ``ts_rst_n`` a
 by ``ts_rst_n`` only, so a reset of ``core_clk`` never disturbs the front-ends. The
 broadcast shift register, the command being sent, the held host command and the held
 counter snapshot carry no reset, because each is loaded before the flag or toggle that
-makes it read.
+makes it read. The outputs ``counter_running``, ``ev_broadcast`` and ``ev_event`` carry
+no clear: they take the core side's clear as data, one register behind the crossing, so
+that the registers of other resets behind them change only at a clock edge
+(specification, Resets).
 
 ================  ====================================================================
 Event             Outcome

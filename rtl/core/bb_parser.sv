@@ -458,6 +458,18 @@ module bb_parser
     end
   end
 
+  // emit_start leaves the parse side for the record output, which the crossing
+  // does not reset. It takes the parse side's clear as data, in this clock, and
+  // the output takes it as emit_go, gated by that clear again, so an emission
+  // never starts in the cycle in which the clear lands. Both are paths that
+  // nextpnr times. packet_good is the same decision on the parse side.
+  logic emit_go;
+
+  always_ff @(posedge clk)
+    emit_start <= parse_rst_n && complete && complete_valid && pending_valid && crc_match;
+
+  assign emit_go = emit_start && parse_rst_n;
+
   // packets
   always_ff @(posedge clk or negedge parse_rst_n)
     if (!parse_rst_n) begin
@@ -472,12 +484,10 @@ module bb_parser
       partial        <= 1'b0;
       completing     <= 1'b0;
       record_write   <= 1'b0;
-      emit_start     <= 1'b0;
       packet_bad     <= 1'b0;
       packet_good    <= 1'b0;
     end else begin
       record_write <= 1'b0;
-      emit_start   <= 1'b0;
       packet_bad   <= 1'b0;
       packet_good  <= 1'b0;
       if (emit_start) begin
@@ -510,7 +520,6 @@ module bb_parser
       if (complete && complete_valid) begin
         if (pending_valid) begin
           if (crc_match) begin
-            emit_start  <= 1'b1;
             packet_good <= 1'b1;
           end else begin
             packet_bad <= 1'b1;
@@ -653,7 +662,7 @@ module bb_parser
   // the read is registered, so the address is the word that the output
   // register takes in the next cycle
   assign emit_advance = emitting && (!rec_valid || rec_ready);
-  assign emit_address = emit_start   ? {emit_slot, 6'd0}
+  assign emit_address = emit_go      ? {emit_slot, 6'd0}
                       : emit_advance ? {emit_from, emit_index + 6'd1}
                       :                {emit_from, emit_index};
 
@@ -669,8 +678,8 @@ module bb_parser
       reset_gap  <= 1'b0;
     end else begin
       if (crossing_entered) reset_gap <= 1'b1;
-      else if (emit_start)  reset_gap <= 1'b0;
-      if (emit_start) begin
+      else if (emit_go)     reset_gap <= 1'b0;
+      if (emit_go) begin
         emitting   <= 1'b1;
         emit_index <= '0;
       end else if (emit_advance) begin
@@ -683,7 +692,7 @@ module bb_parser
     end
 
   always_ff @(posedge clk)
-    if (emit_start) begin
+    if (emit_go) begin
       emit_from  <= emit_slot;
       emit_issy  <= released_issy;
       emit_flags <= (8'(relock) << FLAG_RELOCK) | (8'(gap || reset_gap) << FLAG_GAP);

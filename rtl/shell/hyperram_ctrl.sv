@@ -74,13 +74,12 @@ module hyperram_ctrl #(
   logic started;
 
   always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) begin
-      started <= 1'b0;
-      restart <= 1'b0;
-    end else begin
-      started <= 1'b1;
-      restart <= !started;
-    end
+    if (!core_xrst_n) started <= 1'b0;
+    else              started <= 1'b1;
+
+  // restart, write_done and the events feed registers of other resets, so they
+  // take the crossing's clear as data, in this clock, where nextpnr times it
+  always_ff @(posedge clk) restart <= core_xrst_n && !started;
 
   assign ev_crossing_reset = restart;
 
@@ -102,7 +101,13 @@ module hyperram_ctrl #(
 
   logic device_ready;
 
-  sync_bits u_ready (.clk(clk), .rst_n(core_xrst_n), .d(device_ready), .q(ready));
+  logic ready_core;
+
+  sync_bits u_ready (.clk(clk), .rst_n(core_xrst_n), .d(device_ready), .q(ready_core));
+
+  // ready is read as status, in registers of other resets, so it takes the
+  // crossing's clear as data, in this clock, where nextpnr times it
+  always_ff @(posedge clk) ready <= core_xrst_n && ready_core;
 
   // boundary registers
   logic        command_valid_in, command_write_in, cmd_ready_last;
@@ -154,8 +159,8 @@ module hyperram_ctrl #(
       data_count  <= '0;
     end else begin
       pending     <= pending_next;
-      cmd_ready   <= ready && !cmd_ready && !pending_next;
-      wdata_ready <= ready && data_level <= (DATA_DEPTH_LOG2 + 1)'(DATA_DEPTH - 4);
+      cmd_ready   <= ready_core && !cmd_ready && !pending_next;
+      wdata_ready <= ready_core && data_level <= (DATA_DEPTH_LOG2 + 1)'(DATA_DEPTH - 4);
       data_count  <= data_count + 8'(data_taken) - (pending_push && pending_write ? 8'(pending_words) : 8'd0);
     end
 
@@ -205,9 +210,7 @@ module hyperram_ctrl #(
     .clk_b(clk), .rst_b_n(core_xrst_n), .pulse_b(write_finished_core)
   );
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) write_done <= 1'b0;
-    else              write_done <= write_finished_core;
+  always_ff @(posedge clk) write_done <= core_xrst_n && write_finished_core;
 
   // training settings, events and snapshot
   logic        track_enable, retrain_hram, strobe_error, train_failed, align_moved;
@@ -266,16 +269,11 @@ module hyperram_ctrl #(
     .clk_b(clk), .rst_b_n(core_xrst_n), .pulse_b(align_moved_core)
   );
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) begin
-      ev_strobe_error <= 1'b0;
-      ev_train_failed <= 1'b0;
-      ev_align_moved  <= 1'b0;
-    end else begin
-      ev_strobe_error <= strobe_error_core;
-      ev_train_failed <= train_failed_core;
-      ev_align_moved  <= align_moved_core;
-    end
+  always_ff @(posedge clk) begin
+    ev_strobe_error <= core_xrst_n && strobe_error_core;
+    ev_train_failed <= core_xrst_n && train_failed_core;
+    ev_align_moved  <= core_xrst_n && align_moved_core;
+  end
 
   // device initialization
   // the device keeps its configuration through a reset of hram_clk alone, so

@@ -174,18 +174,16 @@ module link_rx
   // core outputs
   always_ff @(posedge clk) msg <= {ADDRESS, fifo_data};
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) begin
-      msg_valid   <= 1'b0;
-      aligned     <= 1'b0;
-      ev_framing  <= 1'b0;
-      ev_command  <= 1'b0;
-      ev_overflow <= 1'b0;
-    end else begin
-      msg_valid   <= fifo_valid;
-      aligned     <= sync_core && !link_dead;
-      ev_framing  <= framing_core;
-      ev_command  <= command_core;
-      ev_overflow <= overflow_core;
-    end
+  // The outputs feed registers of other resets. They take the side's clear as
+  // data, in this clock, so it reaches them as a path that nextpnr times, and
+  // they change only at clock edges. A register that the side's clear clears
+  // asynchronously would pass that clear on through its clear-to-output
+  // delay, which nextpnr does not time.
+  always_ff @(posedge clk) begin
+    msg_valid   <= core_xrst_n && fifo_valid;
+    aligned     <= core_xrst_n && sync_core && !link_dead;
+    ev_framing  <= core_xrst_n && framing_core;
+    ev_command  <= core_xrst_n && command_core;
+    ev_overflow <= core_xrst_n && overflow_core;
+  end
 endmodule

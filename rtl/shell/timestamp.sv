@@ -123,13 +123,18 @@ module timestamp
       aligned_count <= aligned_count + 48'd1;
     end
 
-  logic update_unused;
+  logic update_unused, running_core;
 
   handshake_sync #(.WIDTH(49), .RESET_HELD(1'b0)) u_counter_sync (
     .clk_a(ts_clk), .rst_a_n(ts_xrst_n), .value_a({running, aligned_count}),
-    .clk_b(clk), .rst_b_n(core_xrst_n), .value_b({counter_running, counter}),
+    .clk_b(clk), .rst_b_n(core_xrst_n), .value_b({running_core, counter}),
     .update_b(update_unused)
   );
+
+  // the running flag feeds the status word and the LEDs, registers of other
+  // resets, so it takes the crossing's clear as data, in this clock, where
+  // nextpnr times it
+  always_ff @(posedge clk) counter_running <= core_xrst_n && running_core;
 
   // release time base, crossed in ISCR units
   logic [47:0] base;
@@ -172,12 +177,10 @@ module timestamp
     .clk_b(clk), .rst_b_n(core_xrst_n), .pulse_b(applied_core)
   );
 
-  always_ff @(posedge clk or negedge core_xrst_n)
-    if (!core_xrst_n) begin
-      ev_broadcast <= 1'b0;
-      ev_event     <= 1'b0;
-    end else begin
-      ev_broadcast <= applied_core;
-      ev_event     <= applied_core;
-    end
+  // the events feed registers of other resets, so they take the crossing's
+  // clear as data, in this clock, where nextpnr times it
+  always_ff @(posedge clk) begin
+    ev_broadcast <= core_xrst_n && applied_core;
+    ev_event     <= core_xrst_n && applied_core;
+  end
 endmodule
