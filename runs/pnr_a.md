@@ -782,3 +782,35 @@ Link 1's core side is cleared through its own reset's AND and an inverter, with 
 ![placement of run 55 seed 1, coloured by unit](pnr_a_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours given under run 51.
+
+## Run 56: crossing outputs that take their side's clear as data
+
+`make -j2 -k pnr` on commit 58c964d (run 55's RTL, with the registers through which a crossing side passes its state to registers of another reset given no clear and the side's clear as data: the links' outputs, the HyperRAM controller's `restart`, `ready`, `write_done` and events, the time stamp's running flag and events, the parser's record start; `runs/reset_domains.md`, Clears that leave a side). Build folder of the main clone, whose results were those of commit b52c9d7, so every stage ran again. The committed seeds were unchanged (A 1, B 4). The reference seed 1 packed to 57,255 logic cells, 50,421 flip-flops, 533 LUT RAMs and 200 EBRs.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 (reference) | **105.16** | **93.12** | **146.39** | **155.40** | **126.76** | 1,956 it, 3,810 s |
+| 2 | **100.12** | **108.64** | **126.41** | **172.15** | **126.44** | 1,911 it, 2,824 s |
+| 3 | **107.17** | **115.23** | **132.54** | **167.17** | **118.82** | 1,474 it, 2,557 s |
+| 4 | **104.88** | **105.71** | **142.84** | **159.72** | **104.05** | 1,099 it, 1,947 s |
+| Median | 105.02 | 107.17 | 137.69 | 163.44 | 122.63 | |
+
+    median core_clk           105.02 MHz  target  100.00 MHz  readiness  105.00 MHz  ready
+    median dec_clk            107.17 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (114,915 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 27,091 shell cells placed as in the reference. The `core_clk` median reaches readiness for the first time since the 32-lane decoder.
+
+`flow/check_crossings.py` passes on all four seeds:
+
+    clears 4422 registers cleared at an edge of their own clock from 47 launching registers, 57110 paths into
+      registers cleared with them, 46894 paths into registers without an asynchronous clear and 5187 memory pins
+      behind them not timed, worst 8.319 ns against 10.000 ns
+
+The worst launched clear into a register of another reset is 8.319, 8.139, 7.824 and 8.197 ns on seeds 1 to 4 (the HyperRAM read FIFO's `rdata_error` into its boundary register, and the parsers' events), against 10.099 to 9.299 ns on the same class of paths in run 55. The worst clear overall is on seed 4, 9.786 ns from `hram_live` to the clear pins of the controller's delay-step registers in `hram_clk`, a path that nextpnr times as well.
+
+Router2 needed more iterations than in run 55 (1,099 to 1,956 against 707 to 1,204). The reference's `dec_clk` of 93.12 MHz is one net: decoder 1's schedule register `read_address[1]` at (118,31) to an APP block RAM's address pin at (91,46), 10.17 ns of route. The other three seeds keep `dec_clk` above 105 MHz.
+
+![placement of run 56 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours given under run 51.

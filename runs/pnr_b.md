@@ -268,3 +268,32 @@ Seeds 1 to 3 meet every clock and pack, with no hold violation (116,168 register
 ![placement of variant B, run 20 seed 1, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 21: crossing outputs that take their side's clear as data
+
+The `make -j2 -k pnr` of run 56 of `runs/pnr_a.md` (commit 58c964d), all four seeds locked to that run's reference shell, without `--timing-allow-fail`. Seed 1 packed to 58,664 logic cells, 50,963 flip-flops, 533 LUT RAMs and 200 EBRs.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 99.07 missed | **101.37** | **131.08** | **161.68** | **130.11** | 1,476 it, 2,449 s |
+| 2 | **101.51** | **92.90** | **141.62** | **152.84** | **125.85** | 1,284 it, 2,159 s |
+| 3 | **101.09** | **96.94** | **136.50** | **165.18** | **130.45** | 1,006 it, 1,801 s |
+| 4 (committed) | **104.19** | 89.43 missed | **133.49** | **173.22** | **128.39** | 1,845 it, 2,996 s |
+| Median | 101.30 | 94.92 | 135.00 | 163.43 | 129.25 | |
+
+    median core_clk           101.30 MHz  target  100.00 MHz  readiness  105.00 MHz  NOT READY
+    median dec_clk             94.92 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: committed seed 4 misses its targets in build/pnr/b
+
+Seeds 2 and 3 meet every clock and pack. The committed seed 4 misses `dec_clk` by 0.57 MHz and seed 1 misses `core_clk` by 0.93 MHz, so variant B fails the release rule (the committed seed and one other) on this netlist. Make stopped at the report, so the checks below were run by hand with the Makefile's commands on all four seeds: hold passes on every seed (116,140 register inputs, worst slack 0.215 ns), `flow/io_budget.py` passes, all 27,091 shell cells are placed as in variant A's reference, and `flow/check_crossings.py` finds no failing clear or crossing on any seed (worst launched clear into a register of another reset 9.555, 8.986, 9.100 and 8.817 ns, the HyperRAM read FIFO's `rdata_valid` and `rdata_error` into their boundary registers); on seeds 1 and 4 it fails only on the missed clock.
+
+The limiting paths, read from each seed's nextpnr report:
+- seed 4, `dec_clk`: decoder 1's schedule register `read_address[2]` at (107,35) to an APP block RAM's address pin at (105,22), one net with 10.61 ns of route over 13 rows, a detour of the router;
+- seed 1, `core_clk`: the register file's statistics field select (`stats_field`) through the group read-back (`group_value`) into `group_held`, with 6.48 ns of route from (71,18) to (92,14);
+- seeds 2 and 3, `dec_clk` (met, 92.90 and 96.94 MHz): decoder 0's `hold_full` into its pick logic (5.60 ns of route, then six LUTs) and decoder 0's `writeback_beat` at (17,53) into the check-node write data at (52,40) (8.23 ns of route).
+
+All four are long routes between cells of one unit, of the kinds recorded under runs 40 to 49 of `runs/pnr_a.md`. None passes a register that commit 58c964d changed. No fix was made or run, because a further full run and the release checks on its RTL did not fit.
+
+![placement of variant B, run 21 seed 4, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.

@@ -112,3 +112,40 @@ the same reset is held with the side. The RTL moved the parsers' events into
 the parse side's reset and takes the status LED from the registered
 `link_sync`. Whether a register without a clear is loaded before its value
 is used after a reset in traffic is argued, not checked (known issues).
+
+## Clears that leave a side
+
+On runs 55 and 20 (commit 134e80d) the check failed on seeds 1 and 2 of A,
+and the paths within 1.5 ns of the period all had one shape: a side's
+released register launches its clear, the clear reaches a register of the
+side that passes the side's state on, and from that register's output the
+path runs into a register of another reset, such as the register file's
+event input or the boundary copies. nextpnr times the clear as far as the
+clear pin but not the step from there to the output, so neither placement nor
+routing worked on these paths. The worst path of each group, read with the
+check's threshold lowered (ns, against 10 ns):
+
+| Seed | link 1 events | parser record start | HyperRAM outputs | time stamp outputs |
+|---|---|---|---|---|
+| A 1 | 10.099 | 9.474 | 8.709 | 9.062 |
+| A 2 | 10.018 | 9.302 | 8.843 | 8.490 |
+| A 3 | 9.726 | 7.564 | 8.347 | 9.014 |
+| A 4 | 9.299 | 9.504 | 9.146 | 9.300 |
+| B 1 | 9.420 | 8.671 | 9.482 | 8.755 |
+| B 2 | 9.807 | 8.236 | 8.900 | 8.721 |
+| B 3 | 9.782 | 8.882 | 8.400 | 8.014 |
+
+Link 1 was the worst on six of the seven seeds: its pins lie far from the
+register file, and its core side spans the distance. The HyperRAM column is
+the events, `restart` and `ready` except on B 2 and B 3, where it is the read
+FIFO's `rdata_error` and `rdata_valid`; those come from the FIFO's read side
+and were left with their clear, so the check goes on timing them.
+
+Commit 58c964d gives these registers no clear. Each takes the side's clear as
+data in the side's clock (`ev_command <= core_xrst_n && command_core`), so
+the path from the launching register to it is one that nextpnr times, and it
+changes only at clock edges. Its input is 0 once the clear's data path
+arrives, whatever the cleared register before it does, and that arrival is
+timed. The parser's record output gates the start once more with the clear,
+so that a record never starts in the cycle in which the clear lands, as
+before. `make reset-domains` and the quick set pass on that commit.
