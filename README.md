@@ -84,29 +84,31 @@ has not been cut:
   between (`doc/specification.rst`, Resets). `flow/check_reset_domains.py`
   checks this on both synthesized netlists in `make ci`, and
   `flow/check_crossings.py` times each clear launched at an edge into the
-  registers of another reset behind it (`runs/reset_domains.md`).
+  registers of another reset behind it (`runs/reset_domains.md`). The
+  registers through which a crossing side passes its state to registers of
+  another reset carry no clear and take the side's clear as data, so that
+  nextpnr times that path (`runs/reset_domains.md`, Clears that leave a
+  side).
 
-The present RTL is that of commit 134e80d (later commits change documents
-and run records only). On it `make -j2 -k pnr` with an empty build placed
-seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to
-its shell, without `--timing-allow-fail` (run 55 of `runs/pnr_a.md`, run 20
-of `runs/pnr_b.md`). All four seeds of A meet every clock with no hold
-violation, the I/O budgets met and all 27,108 shell cells placed alike, and
-pack. Seeds 1 to 3 of B do too; B's committed seed 4 was still routing at
-this landing and has no figure. The `core_clk` medians are 104.79 (A) and
-105.09 MHz (B, three seeds), `dec_clk` 109.55 and 109.12, and `hram_clk`
-131.30 and 124.24. The routed crossing check passes on five of the seven
-finished seeds and fails on two by 0.099 and 0.018 ns on one clear path of
-link 1's core side (known issue 1). The release checks ran on a clean clone
-of commit b52c9d7 (`make -k -j4 coverage netlist full-length model` beside
-the runs), whose RTL differs from the present one only by the merger's copy
-of the `hr_restart` boundary register and the STATUS link bits taken from
-the boundary copy; the quick set and the merger benches pass on the present
-RTL. Their figures are in the rows below that name commit b52c9d7. The
-figures of this section and of the rows that name no
-other run come from those runs and from the benches on the commits they
-name. Every figure names the run or command it comes from; the run records
-are in `runs/`.
+The present RTL is that of commit 58c964d (later commits change documents
+and run records only). On it `make -j2 -k pnr` placed seed 1 of A as the
+reference and locked seeds 2 to 4 of A and 1 to 4 of B to its shell, without
+`--timing-allow-fail` (run 56 of `runs/pnr_a.md`, run 21 of
+`runs/pnr_b.md`). All four seeds of A meet every clock, with a `core_clk`
+median of 105.02 MHz, which reaches the readiness of 105 MHz, `dec_clk`
+107.17 and `hram_clk` 122.63. In B seeds 2 and 3 meet every clock, and the
+committed seed 4 misses `dec_clk` at 89.43 MHz and seed 1 `core_clk` at
+99.07 MHz, so B fails the release rule on this netlist (known issue 1). On
+all eight seeds hold passes (worst slack 0.215 ns), the I/O budgets pass, all
+27,091 shell cells are placed alike, and `flow/check_crossings.py` finds no
+failing clear or crossing (worst launched clear into a register of another
+reset 9.555 ns against 10 ns). The release checks ran on a clean clone of
+the same commit (`make -k -j4 coverage netlist full-length model` beside
+the runs) and pass; their figures are in the rows below that name commit
+58c964d. The figures of this section and of the rows that name no other run
+come from those runs and from the benches on the commits they name. Every
+figure names the run or command it comes from; the run records are in
+`runs/`.
 
 `.ci/run` runs the benches at -O2 with their top-level cases side by side
 and the planted faults six at a time (`runs/ci_time.md`). On clean clones
@@ -116,7 +118,8 @@ with an empty HOME on an otherwise idle machine it passed in 12 minutes
 2864739, beside eight full-size runs, in 15 minutes 44 seconds with all 10
 planted faults caught, and on a clean clone of commit 003b5c9 in 12 minutes
 29 seconds, and on a clean clone of commit f0c5174, beside one routing run,
-in 11 minutes 17 seconds. This file does not give the CI time of its own
+in 11 minutes 17 seconds, and on a clean clone of commit 98b20a4, beside
+the coverage run, in 10 minutes 31 seconds. This file does not give the CI time of its own
 commit, whose CI ran after it was written.
 
 | Requirement | State |
@@ -128,63 +131,58 @@ commit, whose CI ran after it was written.
 | Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and the table in `doc/specification.rst`, Decoding margins): at G 12 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits (up to 0.60 dB at 4096-QAM 5/6); with the pool at K = 2,408 none does, the largest loss being 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB) and 0.03 dB at 4096-QAM 5/6 (known issue 9); with the former cap of 800 cycles 10 modes lost more |
 | Iteration pool | built: credit per slice up to K = 2,408 cycles, one cap for every mode, chosen as the smallest cap that brings every mode within 0.1 dB (`runs/ldpc_fer.md`, Loss against the cap); the arithmetic is serial (the limit raised one iteration per cycle after the take while the copied credit covers it, and the settlement refunded one iteration per cycle, then the overshoot and the clamp) and equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E); clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (164,842 checks, with cases at every iteration count from G to the highest limit of full credit, full credit on three slices at once and a mode change at full credit), `ldpc_pool_dropped_queued` (7,242) and `ldpc_pool_refused` (4,715), written from the unit document with an independent reference, pass; `ldpc_load`'s burst cases (three slices fill their credit and then fail one frame each at once, at 4096-QAM 9/10 and 5/6 and beside two 16-QAM 9/10 or 64-QAM 5/6 slices, two seeds each) lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us |
 | Bit-exact model and vectors | `model/`, every unit boundary; at K = 2,408 the decoder vectors of the 16 modes with G below 20 gained results at the new limits, with no earlier result changed, and the pool cases were written again from the model (`runs/ldpc_decoder_32.md`) |
-| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`); on a clean clone of commit 6eece6b `make model` passes again with the same state counts (release 483 s, over the five-minute rule as before), and on a clean clone of commit b52c9d7 too (release 334 s, still over it) |
+| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`); on a clean clone of commit 6eece6b `make model` passes again with the same state counts (release 483 s, over the five-minute rule as before), and on a clean clone of commit b52c9d7 too (release 334 s, still over it), and on a clean clone of commit 58c964d with the same state counts (release 295 s, within it) |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
-| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases); on a clean clone of commit 6eece6b (RTL of 4e5ed43), without coverage, all 25 `b_*` cases pass (13,265 checks) and 33 of the 35 `a_*` cases pass, among them the three relock cases, every reset case but one, every stall case and the worst-case holds; `a_reset_dec_rgmii` failed the new record-flag check once (slice 3's first record after the `dec_clk` reset carried the gap flag that the specification asks for, outside the model's record window), and passes (649 checks) since the model gives that flag (commit 5f5931f); on a clean clone of commit b52c9d7, under coverage, all 35 `a_*` cases (21,298 checks, `a_stats` among them) and all 25 `b_*` cases (13,265 checks) pass, with none a listed miss |
+| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases); on a clean clone of commit 6eece6b (RTL of 4e5ed43), without coverage, all 25 `b_*` cases pass (13,265 checks) and 33 of the 35 `a_*` cases pass, among them the three relock cases, every reset case but one, every stall case and the worst-case holds; `a_reset_dec_rgmii` failed the new record-flag check once (slice 3's first record after the `dec_clk` reset carried the gap flag that the specification asks for, outside the model's record window), and passes (649 checks) since the model gives that flag (commit 5f5931f); on a clean clone of commit b52c9d7, under coverage, all 35 `a_*` cases (21,298 checks, `a_stats` among them) and all 25 `b_*` cases (13,265 checks) pass, with none a listed miss, and on a clean clone of commit 58c964d, under coverage, all of them pass again with the same check counts |
 | Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
-| Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (the `core_clk` medians miss readiness, known issue 1) and R22 in part (known issue 5); R24 (the relock flush on the LOCK level) and R25 (a clear at a time set by another clock in front of a register of another reset domain) have their rows: R24 is fixed with its cases, R25 is fixed in the netlist check and in the routed clear timing on five of the seven finished seeds of runs 55 and 20, and fails there by up to 0.099 ns on one path on two seeds (known issue 1) |
+| Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (on runs 56 and 21 A's `core_clk` median reaches readiness and B's does not, known issue 1) and R22 in part (known issue 5); R24 (the relock flush on the LOCK level) and R25 (a clear at a time set by another clock in front of a register of another reset domain) have their rows: R24 is fixed with its cases, R25 is fixed, with the netlist check passing on both netlists and the routed clear timing passing on all eight seeds of runs 56 and 21 |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches pass in the release |
 | A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
 | Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
 | Relock flush in stream order (R24) | the end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark; `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 (flags 01 where 05 is due, and a hole before a record flagged 05 in mid-stream) and pass on the present RTL (39, 35 and 39 checks); the deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock` (each check seen failing on planted faults; `doc/verification.rst`); the top-level bench compares every record's flags written to HyperRAM with the model's |
-| Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` on both synthesized netlists: 574 failing register pairs on commit a0f4ef0 (among them the parser's `in_ready`, the MAC FIFO's `wready` and the demapper's read side), none on the present RTL (13,102 and 13,578 registers with a clear, 47 clears launched at an edge; `runs/reset_domains.md`); the unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth; the routed check times each launched clear into the registers of another reset behind it (4,458 cleared registers, 47 launching registers) and passes on seeds 3 and 4 of A and 1 to 3 of B in runs 55 and 20, and fails on seeds 1 and 2 of A on one path, at 10.099 and 10.018 ns against 10 ns (known issue 1); on run 53's RTL it had failed on 13,521 to 16,484 paths per seed |
+| Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` on both synthesized netlists: 574 failing register pairs on commit a0f4ef0 (among them the parser's `in_ready`, the MAC FIFO's `wready` and the demapper's read side), none on the present RTL (13,066 and 13,542 registers with a clear in A and B on commit 58c964d, 47 clears launched at an edge; `runs/reset_domains.md`); the unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth; the routed check times each launched clear into the registers of another reset behind it (4,422 cleared registers, 47 launching registers) and passes on all eight seeds of runs 56 and 21 (commit 58c964d), with the worst such path at 7.824 to 9.555 ns against 10 ns; on run 55's RTL it failed on seeds 1 and 2 of A on one path (10.099 and 10.018 ns), and on run 53's on 13,521 to 16,484 paths per seed |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
 | Head-of-line blocking | worked for K = 2,408 and sixteen slots (`doc/specification.rst`, Blocking between slices): a parser-hold margin T of 162.7 us in one mode at 4096-QAM 9/10 and 99.4 us beside two 16-QAM 9/10 slices, 96.6 us at 4096-QAM 5/6 and 153.2 us at 1024-QAM 4/5 in the worst pair; the `a_stall_mix_*` and `b_stall_mix_*` cases run the worst mix on one decoder, and `a_stall_worst_*` and `b_stall_worst_*` the worst case with a held frame clean only at its limit of full credit (`doc/verification.rst`, Worst mix of modes, Worst case of a parser hold); a hold may lose frames only beyond T + S + M (270.2 us in A and 359.2 us in B in the worst pair), and every stall case meets that rule (known issue 13) |
-| I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants; and of runs 53, 18, 54, 19, 55 and 20 (seven finished seeds) |
+| I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants; and of runs 53, 18, 54, 19, 55 and 20 (seven finished seeds), and of runs 56 and 21 (all eight seeds) |
 | Lint, synthesis and packing of both variants | in CI |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
 | Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci`; all 10 caught by `.ci/run` on clean clones of commits 7b89c84 and 3f5ae3e |
 | Unit timing out of context, each unit in a box of its own | met in part on the RTL of commit 26f51a2 (`make ooc`'s script, seeds 1 and 2, `runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles): every core unit places in its box at about 75% fill over its footprint in the reference run, holding its locked sites; decoders 131.46 and 125.82 MHz (decoder 0) and 129.48 and 125.64 (decoder 1) against 120, merger A 139.00 and 154.30, the slices 142.94 to 160.64 on `clk` and 168.92 or more on `dec_clk`; merger B misses on seed 1 at 131.23 MHz and slice4 B on seed 2 did not legalise, and the shell-only build does not place in its boxes (known issue 5); the release RTL missed on the decoders' pool path (105.53 to 112.85 MHz) |
 | Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`); on the RTL of commit 4e5ed43 `make -j2 -k pnr` from an empty build routed all eight (router2 461 to 2,116 iterations, 1,190 to 2,924 s; runs 53 and 18) and packed every bitstream; on commit b52c9d7 the reference missed `core_clk` and the seven other runs were started by hand, locked to its shell (runs 54 and 19); on commit 134e80d `make -j2 -k pnr` routed the reference and six locked runs (router2 554 to 1,204 iterations, 1,244 to 2,237 s), and B's seed 4 was still routing at this landing (runs 55 and 20) |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants; in runs 53 and 18 all 27,050 shell cells of the new reference are placed alike on every seed of both variants, in runs 54 and 19 all 27,089, and in runs 55 and 20 all 27,108 on every finished seed |
-| Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run; on the RTL of commit 4e5ed43 (runs 53 and 18) met on all four seeds of both variants: `core_clk` 104.13, 107.04, 100.79, 105.50 (A) and 103.00, 105.13, 101.07, 102.20 MHz (B), medians 104.82 and 102.60 against a readiness of 105, `dec_clk` medians 107.39 and 109.32, `eth_clk` 151.82 and 150.56, `hram_clk` 110.83 and 114.76; on commit b52c9d7 (runs 54 and 19) the reference seed 1 of A, its committed seed, missed `core_clk` at 98.87 MHz on the merger's read logic behind the core's `hr_restart` boundary register, and the other seven met every clock; on the present RTL (commit 134e80d, runs 55 and 20) met on all four seeds of A, `core_clk` 103.40, 106.18, 101.18 and 106.87 MHz (median 104.79 against a readiness of 105), `dec_clk` median 109.55, `eth_clk` 138.81, `hram_clk` 131.30, and on seeds 1 to 3 of B (105.09, 100.73 and 105.89 MHz); B's committed seed 4 has no figure (still routing at this landing) |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses; on the RTL of commit 4e5ed43 (runs 53 and 18) hold passes on every seed (worst slack 0.215 ns) and the 56 listed crossings seen stay within their bounds, but the check fails on every seed on 13,521 to 16,484 paths behind clears launched at an edge that exceed one period (worst 17.79 ns against 10 ns) and on 95 crossing lines (the far catches of `side_reset` through two LUTs, a LUT ahead of the soft reset's synchronizer); on the present RTL (runs 55 and 20) hold passes on every finished seed (worst slack 0.215 ns), the 57 listed crossings seen stay within their bounds, no far catch passes more than one LUT, and the clear timing fails on seeds 1 and 2 of A on one path (known issue 1) |
-| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses); on a clean clone of commit b52c9d7: 98.3% (5,824 of 5,927), with all 55 benches of the full set passing (`make coverage`, 191 minutes beside the runs); the present RTL adds the merger's copy of `hr_restart` and the STATUS link bits from the boundary copy and was not measured |
-| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`); on a clean clone of commit 6eece6b (RTL of 4e5ed43) `make netlist` passes: smoke test on variant A (120 checks) and variant B (146), four-state run on variant A (74,400 checks), both planted faults caught (1 and 246 failures); on a clean clone of commit b52c9d7 it passes again: smoke test on A (120 checks) and B (146), four-state run on A (74,368 checks), both planted faults caught (1 and 244 failures) |
-| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`); on a clean clone of commit 6eece6b `full_a_105` (1,296 checks, ring peak 3,447 records) and `full_b_105` (2,294 checks, peak 2,871) pass; on a clean clone of commit b52c9d7 all three pass: `full_a_140` 5,490 checks with a ring peak of 7,158 records (8,363 s), `full_a_105` 1,296 (peak 3,447) and `full_b_105` 2,294 (peak 2,871) |
+| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`); on the RTL of commit 4e5ed43 `make -j2 -k pnr` from an empty build routed all eight (router2 461 to 2,116 iterations, 1,190 to 2,924 s; runs 53 and 18) and packed every bitstream; on commit b52c9d7 the reference missed `core_clk` and the seven other runs were started by hand, locked to its shell (runs 54 and 19); on commit 134e80d `make -j2 -k pnr` routed the reference and six locked runs (router2 554 to 1,204 iterations, 1,244 to 2,237 s), and B's seed 4 was still routing at that landing (runs 55 and 20); on commit 58c964d `make -j2 -k pnr` routed all eight (router2 1,006 to 1,956 iterations, 1,801 to 3,810 s), packed the six seeds that meet every clock and stopped at B's report (runs 56 and 21) |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants; in runs 53 and 18 all 27,050 shell cells of the new reference are placed alike on every seed of both variants, in runs 54 and 19 all 27,089, in runs 55 and 20 all 27,108 on every finished seed, and in runs 56 and 21 all 27,091 on every seed of both variants |
+| Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run; on the RTL of commit 4e5ed43 (runs 53 and 18) met on all four seeds of both variants: `core_clk` 104.13, 107.04, 100.79, 105.50 (A) and 103.00, 105.13, 101.07, 102.20 MHz (B), medians 104.82 and 102.60 against a readiness of 105, `dec_clk` medians 107.39 and 109.32, `eth_clk` 151.82 and 150.56, `hram_clk` 110.83 and 114.76; on commit b52c9d7 (runs 54 and 19) the reference seed 1 of A, its committed seed, missed `core_clk` at 98.87 MHz on the merger's read logic behind the core's `hr_restart` boundary register, and the other seven met every clock; on commit 134e80d (runs 55 and 20) met on all four seeds of A (`core_clk` median 104.79) and on seeds 1 to 3 of B, and B's seed 4 had no figure; on the present RTL (commit 58c964d, runs 56 and 21) met on all four seeds of A, `core_clk` 105.16, 100.12, 107.17 and 104.88 MHz (median 105.02, at the readiness of 105), `dec_clk` 93.12, 108.64, 115.23 and 105.71 (median 107.17), `eth_clk` median 137.69, `hram_clk` 122.63; in B met on seeds 2 and 3 only: the committed seed 4 misses `dec_clk` at 89.43 MHz and seed 1 `core_clk` at 99.07 MHz, so B fails the release rule on this netlist (known issue 1); B's medians `core_clk` 101.30, `dec_clk` 94.92, `eth_clk` 135.00, `hram_clk` 129.25; hold passes on all eight seeds |
+| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses; on the RTL of commit 4e5ed43 (runs 53 and 18) hold passes on every seed (worst slack 0.215 ns) and the 56 listed crossings seen stay within their bounds, but the check fails on every seed on 13,521 to 16,484 paths behind clears launched at an edge that exceed one period (worst 17.79 ns against 10 ns) and on 95 crossing lines (the far catches of `side_reset` through two LUTs, a LUT ahead of the soft reset's synchronizer); on commit 134e80d (runs 55 and 20) the clear timing failed on seeds 1 and 2 of A on one path; on the present RTL (commit 58c964d, runs 56 and 21) hold passes on all eight seeds (worst slack 0.215 ns, 114,915 register inputs in A and 116,140 in B), and `flow/check_crossings.py` finds no failing crossing or clear on any seed; it fails on seeds 1 and 4 of B only on their missed clocks |
+| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses); on a clean clone of commit b52c9d7: 98.3% (5,824 of 5,927), with all 55 benches of the full set passing (`make coverage`, 191 minutes beside the runs); on a clean clone of the present RTL's commit 58c964d: 98.3% (5,804 of 5,907), with all 55 benches passing (`make -k -j4 coverage netlist full-length model` in 164 minutes beside the runs) |
+| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`); on a clean clone of commit 6eece6b (RTL of 4e5ed43) `make netlist` passes: smoke test on variant A (120 checks) and variant B (146), four-state run on variant A (74,400 checks), both planted faults caught (1 and 246 failures); on a clean clone of commit b52c9d7 it passes again: smoke test on A (120 checks) and B (146), four-state run on A (74,368 checks), both planted faults caught (1 and 244 failures), and on a clean clone of commit 58c964d with the same figures |
+| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`); on a clean clone of commit 6eece6b `full_a_105` (1,296 checks, ring peak 3,447 records) and `full_b_105` (2,294 checks, peak 2,871) pass; on a clean clone of commit b52c9d7 all three pass: `full_a_140` 5,490 checks with a ring peak of 7,158 records (8,363 s), `full_a_105` 1,296 (peak 3,447) and `full_b_105` 2,294 (peak 2,871); on a clean clone of commit 58c964d all three pass with the same checks and peaks (`runs/full_length.md`, Rerun on the reset-domain mends) |
 
-Resources as packed by nextpnr in runs 55 and 20 (commit 134e80d): variant A 57,367 logic cells (68.6%) and 50,413 flip-flops, variant B 58,576 (70.0%) and 50,955, 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 53 and 18 (commit 4e5ed43): variant A 57,331 logic cells (68.5%) and 50,381 flip-flops, variant B 58,659 (70.1%) and 50,923, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
+Resources as packed by nextpnr in runs 56 and 21 (commit 58c964d): variant A 57,255 logic cells (68.5%) and 50,421 flip-flops, variant B 58,664 (70.1%) and 50,963, 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 55 and 20 (commit 134e80d): variant A 57,367 logic cells (68.6%) and 50,413 flip-flops, variant B 58,576 (70.0%) and 50,955, 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 53 and 18 (commit 4e5ed43): variant A 57,331 logic cells (68.5%) and 50,381 flip-flops, variant B 58,659 (70.1%) and 50,923, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Routed clear timing fails on one path; closure short of readiness.**
-   On the present RTL (commit 134e80d, runs 55 and 20) all four seeds of A
-   and seeds 1 to 3 of B meet every clock, and B's committed seed 4 was
-   still routing at this landing. `flow/check_crossings.py` passes on seeds
-   3 and 4 of A and 1 to 3 of B and fails on seeds 1 and 2 of A on one path,
-   at 10.099 and 10.018 ns against 10 ns: the clear of link 1's core side,
-   launched at a `core_clk` edge by its released register, passes the
-   side's AND and an inverter and 6.99 ns of route, because that side's
-   registers lie between the link's pins and the core, and the path behind
-   it runs from the side's `ev_command` register into the register file's
-   event input register. The shell is placed alike in every run, so the
-   path stays within 0.2 ns of the period on the other seeds. Taking the
-   link events into the register file through a register cleared with the
-   link's core side, or a copy of that side's clear placed at its
-   registers, would remove it; neither was made or run, because a further
-   full run did not fit before this landing. On commit b52c9d7 (runs 54
-   and 19) the check had failed on two seeds on the links' `aligned` bits
-   into the status synchronizer, now taken from the boundary copy, and the
-   reference seed 1 of A missed `core_clk` at 98.87 MHz on the merger's
-   read logic behind the core's `hr_restart` boundary register, now given
-   a copy of its own. The `core_clk` medians are 104.79 (A) and 105.09 MHz
-   (B, three seeds), so A stays 0.21 MHz short of the 105 MHz at which a
-   netlist is ready for closure. `hram_clk` is back at medians of 131.30
-   and 124.24 MHz.
+1. **Variant B misses the release rule; B short of readiness.** On the
+   present RTL (commit 58c964d, runs 56 and 21) all four seeds of A meet
+   every clock, with a `core_clk` median of 105.02 MHz, at readiness. In B
+   only seeds 2 and 3 do: the committed seed 4 misses `dec_clk` at
+   89.43 MHz (target 90) and seed 1 misses `core_clk` at 99.07 MHz, so B
+   does not meet the rule of the committed seed and one other on this
+   netlist, and its `core_clk` median of 101.30 MHz is short of readiness.
+   The limiting paths are long routes inside one unit: on seed 4 decoder 1's
+   schedule register `read_address` to an APP block RAM's address pin,
+   one net with 10.61 ns of route over 13 rows; on seed 1 the register
+   file's statistics field select through the group read-back, with
+   6.48 ns of route (`runs/pnr_b.md`, run 21). The reference seed of A has
+   the same decoder net at 10.17 ns (`dec_clk` 93.12 MHz). Router2 needed
+   1,006 to 1,956 iterations, against 554 to 1,204 in runs 55 and 20 on the
+   RTL before, which differs only in the registers that commit 58c964d
+   changed, none of which is on these paths. A copy of the decoder's read
+   address per group of APP block RAMs would address the decoder net; it was
+   not made or run, because a further full run and the release checks on
+   its RTL did not fit. The routed clear check passes on all eight seeds.
    Release 1.1's figures stay those of runs 50 and 15, where B's committed
    seed 4 was chosen after run 14.
 2. **Floorplan regions not met** (review finding R13). At full size the
@@ -341,7 +339,14 @@ test set as a listed miss and is named here.
     value is used after a reset in traffic is argued, not checked, and the
     register file's read-back holds (`tap_held`, `named_held`) are such
     registers, so a read that meets a reset of the unit it reads may return
-    a mixed word.
+    a mixed word. The registers through which a crossing side passes its
+    state to registers of another reset (the links' outputs, the HyperRAM
+    controller's `restart`, `ready`, `write_done` and events, the time
+    stamp's running flag and events, the parser's record start) are such
+    registers too: each takes the side's clear as data, which forces its
+    input to 0 on a path that nextpnr times whatever the cleared register
+    before it does; that every such register has that gate is read in the
+    RTL, not checked.
 19. **Relock and the iteration credit.** The decoder holds a slice's credit
     clear while its `locked` bit is 0, so after an outage ended by a
     BLOCK_START the credit stays clear until a LOCK 1 comes, while the
@@ -357,10 +362,7 @@ test set as a listed miss and is named here.
     comment says, a cell that enters the queue after the abort can overrun
     it again, so the RTL may count more than one drop for one frame in such
     a burst.
-21. **Release checks not run on the present RTL.** The release checks
-    (`make coverage netlist full-length model`) ran and passed on a clean
-    clone of commit b52c9d7, whose RTL lacks the present RTL's merger copy
-    of `hr_restart` and the STATUS link bits from the boundary copy; on the
-    present RTL only the quick set (39 benches) and the merger benches ran.
-    B's committed seed 4 of run 20 has no figure, because it was still
-    routing at this landing. Release 1.2 is not cut.
+21. **Release 1.2 not cut.** The release checks (`make coverage netlist
+    full-length model`) pass on a clean clone of the present RTL's commit
+    58c964d, but variant B misses the release rule on the same RTL (known
+    issue 1), so release 1.2 is not cut.

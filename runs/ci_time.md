@@ -98,3 +98,7 @@ A clean clone of commit 7b89c84 ran `.ci/run` with an empty HOME in 815 s (13 mi
 ## Far catch and the clear check on registers of another reset
 
 A clean clone of commit f0c5174 (RTL of 134e80d, the crossing dump of format 3) passed `.ci/run` with an empty HOME in 677 s (11 min 17 s), beside one routing run of variant B: all 39 benches, all 10 planted faults (F10 by `top_b` in 488 s), 163 flow tests and 349 model tests, and the reset-domain stage on both netlists.
+
+## Crossing outputs that take their side's clear as data
+
+A clean clone of commit 98b20a4 (RTL of 58c964d) passed `.ci/run` with an empty HOME in 631 s (10 min 31 s), beside the release checks' coverage run: all 39 benches, all 10 planted faults (F10 by `top_b` in 464 s), 163 flow tests and 349 model tests, and the reset-domain stage on both netlists.

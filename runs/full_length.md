@@ -202,3 +202,7 @@ took 2.0 hours of wall time, inside the 3 hours aimed at.
 ## Release run
 
 `make release` ran `make full-length` on a clean clone of commit eeff42d, whose RTL is that of commit 0e141bc, at a lower priority beside the release's place-and-route runs and its coverage run. All three pass with the figures of the run above: `full_a_140` 5,484 checks, 249.1 Mb/s at 360 ms with six slices, 408.2 Mb/s in catch-up and a ring peak of 7,158 of 7,281 records with no late, overflowed or lost record (7,404 s); `full_a_105` 1,290 checks and 408.2 Mb/s in catch-up (3,394 s); `full_b_105` 2,288 checks and 207.3 Mb/s at best (4,286 s).
+
+## Rerun on the reset-domain mends
+
+`make full-length` ran on a clean clone of commit 58c964d, as part of `make -k -j4 coverage netlist full-length model` beside eight full-size place-and-route runs. All three pass: `full_a_140` 5,490 checks with a ring peak of 7,158 of 7,281 records (slice 0 at 389.9 ms) and no late, overflowed or lost record (6,685 s); `full_a_105` 1,296 checks, peak 3,447 (2,435 s); `full_b_105` 2,294 checks, peak 2,871 (3,390 s).

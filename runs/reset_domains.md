@@ -148,4 +148,14 @@ changes only at clock edges. Its input is 0 once the clear's data path
 arrives, whatever the cleared register before it does, and that arrival is
 timed. The parser's record output gates the start once more with the clear,
 so that a record never starts in the cycle in which the clear lands, as
-before. `make reset-domains` and the quick set pass on that commit.
+before. `make reset-domains` passes on that commit (13,066 and 13,542
+registers with an asynchronous clear in A and B, 47 launched clears, no
+failing pair), and so does the quick set.
+
+On runs 56 and 21 (commit 58c964d) the check passes on all eight seeds. The
+worst launched clear into a register of another reset is 7.824 to 9.555 ns,
+on the HyperRAM read FIFO's `rdata_valid` and `rdata_error`, which kept their
+clear, and on the parsers' events; the paths through the changed registers
+no longer appear, because nextpnr times them as data paths of their clocks.
+The limiting path of each seed that misses a clock (B 1 and B 4) passes none
+of them.
