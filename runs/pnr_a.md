@@ -799,7 +799,7 @@ The picture is drawn by `flow/placement_png.py --units` from the reference run, 
     median dec_clk            107.17 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
     report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
 
-Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (114,915 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 27,091 shell cells placed as in the reference. The `core_clk` median reaches readiness for the first time since the 32-lane decoder.
+Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (114,915 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes on all four and `flow/compare_shell.py` finds all 27,091 shell cells placed as in the reference. The `core_clk` median reaches readiness, for the first time among the runs whose report gives the median (runs 51 to 56).
 
 `flow/check_crossings.py` passes on all four seeds:
 
