@@ -110,10 +110,16 @@ def draw(arguments):
             print(f"faults: drew {row['id']} {row['operator']} in {row['file']}: {row['line']}")
 
 
+# Python's byte-code caches are written and renamed by the flow tests that
+# make ci runs beside the faults, so a copy that took them could meet a file
+# that vanished while it was copied; they are never an input of a check.
+COPY_IGNORED = (".git", "build", "__pycache__", ".pytest_cache")
+
+
 def make_copy(work, name):
     copy = os.path.join(work, name)
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(".", copy, ignore=shutil.ignore_patterns(".git", "build"))
+    shutil.copytree(".", copy, ignore=shutil.ignore_patterns(*COPY_IGNORED))
     os.makedirs(os.path.join(copy, "build"), exist_ok=True)
     return copy
 

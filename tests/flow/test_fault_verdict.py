@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
-from faults import verdict  # noqa: E402
+from faults import make_copy, verdict  # noqa: E402
 
 
 def result(code, stdout, stderr=""):
@@ -38,3 +38,17 @@ def test_silent_failure_is_no_verdict():
 def test_time_out_is_no_verdict():
     timed_out = "FAIL  top_b  700 passed, 2 failed (2400 s)\ntests: 0 passed, 1 failed\n"
     assert verdict(result(None, timed_out, "faults: 'check' timed out after 2400 s\n")) == "NO VERDICT"
+
+
+def test_copy_leaves_out_byte_code_caches(tmp_path, monkeypatch):
+    tree = tmp_path / "tree"
+    (tree / "tests" / "flow" / "__pycache__").mkdir(parents=True)
+    (tree / "tests" / "flow" / "__pycache__" / "test_x.pyc").write_text("cache")
+    (tree / "tests" / "flow" / "test_x.py").write_text("source")
+    (tree / "build").mkdir()
+    (tree / "build" / "result").write_text("result")
+    monkeypatch.chdir(tree)
+    copy = Path(make_copy(str(tmp_path / "work"), "control"))
+    assert (copy / "tests" / "flow" / "test_x.py").read_text() == "source"
+    assert not (copy / "tests" / "flow" / "__pycache__").exists()
+    assert (copy / "build").is_dir() and not (copy / "build" / "result").exists()

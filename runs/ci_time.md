@@ -102,3 +102,7 @@ A clean clone of commit f0c5174 (RTL of 134e80d, the crossing dump of format 3) 
 ## Crossing outputs that take their side's clear as data
 
 A clean clone of commit 98b20a4 (RTL of 58c964d) passed `.ci/run` with an empty HOME in 631 s (10 min 31 s), beside the release checks' coverage run: all 39 benches, all 10 planted faults (F10 by `top_b` in 464 s), 163 flow tests and 349 model tests, and the reset-domain stage on both netlists.
+
+## A copy that met a vanishing cache file
+
+A clean clone of commit 7b6ecf1 (documents only since 1fc27aa, which had passed in 680 s) failed `.ci/run` with an empty HOME in 606 s. All 39 benches passed and nine planted faults were caught, but the control copy for F9 failed: `flow/faults.py` copied the tree while the flow tests, which `make ci` runs beside it, were writing a byte-code cache in `tests/flow/__pycache__`, and the copy met a temporary file that had already been renamed. The control then counted as failing on the unchanged tree, and F9 had no verdict. Commit 7b6ecf1's successor leaves `__pycache__` and `.pytest_cache` out of the fault copies, which are never an input of a check, and a flow test checks that (seen failing with the old patterns).
