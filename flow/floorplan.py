@@ -276,8 +276,10 @@ def decoder_order(names, chosen, centre):
     # two main rows, nearest its centre, and the other memories the sites left
     counts = collections.Counter(y for _, y in chosen)
     rows = sorted(y for y, _ in counts.most_common(2))
-    high = [name for name in names if ".u_app_high." in name]
-    low = [name for name in names if ".u_app_low." in name]
+    # each half is four groups of four block RAMs, each group read at its own
+    # copy of the read address; the natural order keeps a group's columns together
+    high = [name for name in names if ".g_app_high[" in name]
+    low = [name for name in names if ".g_app_low[" in name]
     if len(rows) < 2:
         return chosen
     shared = {x for x, y in chosen if y == rows[0]} & {x for x, y in chosen if y == rows[1]}

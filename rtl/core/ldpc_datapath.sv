@@ -1,7 +1,8 @@
 module ldpc_datapath
   import ldpc_tables_pkg::*;
 #(
-  parameter int TAG_BITS = 16
+  parameter int TAG_BITS = 16,
+  parameter int APP_COPIES = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -9,6 +10,7 @@ module ldpc_datapath
   input  logic                read_valid,
   input  logic                read_unload,
   input  logic [9:0]          read_address,
+  input  logic [9:0]          app_read_address [APP_COPIES],
   input  logic [5:0]          read_delta,
   input  logic                read_pass,
   input  logic [8:0]          read_edge,
@@ -210,29 +212,42 @@ module ldpc_datapath
   end
 
   // APP memory: 16 frame slots of 64 column-group words, rows 0 to 31 of the
-  // word in the lower half and rows 32 to 63 in the upper half
+  // word in the lower half and rows 32 to 63 in the upper half. Each half is
+  // built of APP_COPIES / 2 groups of rows (with 8 copies, 8 rows in four
+  // block RAMs), and each group reads at its own copy of the read address.
+  localparam int APP_HALF_GROUPS = APP_COPIES / 2;
+  localparam int APP_GROUP_WIDTH = HALF_WIDTH / APP_HALF_GROUPS;
+
+  if (APP_COPIES % 2 != 0 || LANES % APP_HALF_GROUPS != 0) begin : g_app_copies_mismatch
+    $error("ldpc_datapath: %0d APP read address copies do not divide the two halves", APP_COPIES);
+  end
+
   logic                  app_write_low, app_write_high;
   logic [9:0]            app_write_address;
   logic [HALF_WIDTH-1:0] app_write_data_low, app_write_data_high;
   logic [APP_WIDTH-1:0]  app_raw;
 
-  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(1024)) u_app_low (
-    .clk           (clk),
-    .write_enable  (app_write_low),
-    .write_address (app_write_address),
-    .write_data    (app_write_data_low),
-    .read_address  (read_address),
-    .read_data     (app_raw[0 +: HALF_WIDTH])
-  );
+  for (genvar group = 0; group < APP_HALF_GROUPS; group++) begin : g_app_low
+    ldpc_ram #(.WIDTH(APP_GROUP_WIDTH), .DEPTH(1024)) u_app (
+      .clk           (clk),
+      .write_enable  (app_write_low),
+      .write_address (app_write_address),
+      .write_data    (app_write_data_low[group * APP_GROUP_WIDTH +: APP_GROUP_WIDTH]),
+      .read_address  (app_read_address[group]),
+      .read_data     (app_raw[group * APP_GROUP_WIDTH +: APP_GROUP_WIDTH])
+    );
+  end
 
-  ldpc_ram #(.WIDTH(HALF_WIDTH), .DEPTH(1024)) u_app_high (
-    .clk           (clk),
-    .write_enable  (app_write_high),
-    .write_address (app_write_address),
-    .write_data    (app_write_data_high),
-    .read_address  (read_address),
-    .read_data     (app_raw[HALF_WIDTH +: HALF_WIDTH])
-  );
+  for (genvar group = 0; group < APP_HALF_GROUPS; group++) begin : g_app_high
+    ldpc_ram #(.WIDTH(APP_GROUP_WIDTH), .DEPTH(1024)) u_app (
+      .clk           (clk),
+      .write_enable  (app_write_high),
+      .write_address (app_write_address),
+      .write_data    (app_write_data_high[group * APP_GROUP_WIDTH +: APP_GROUP_WIDTH]),
+      .read_address  (app_read_address[APP_HALF_GROUPS + group]),
+      .read_data     (app_raw[HALF_WIDTH + group * APP_GROUP_WIDTH +: APP_GROUP_WIDTH])
+    );
+  end
 
   // one sign bit per edge and lane, the sign of Q. One frame is decoded at a
   // time, so the read index within the iteration addresses it without the slot.

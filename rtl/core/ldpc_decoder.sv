@@ -228,11 +228,15 @@ module ldpc_decoder
         $error("ldpc_decoder: copy %0d of the load pick differs from the pick", copy);
 `endif
 
-  // datapath and schedule
+  // datapath and schedule; the APP memory takes its read address from one
+  // copy per group of block RAMs (the datapath's APP_GROUP_LANES lanes each)
+  localparam int APP_COPIES = 8;
+
   logic                 read_valid, read_unload, read_layer_first, read_layer_last;
   logic                 read_first_iteration, read_frame_first, read_tag;
   logic                 read_iteration_last, read_final, read_pass;
   logic [SLOT_BITS+5:0] read_address;
+  logic [SLOT_BITS+5:0] app_read_address [APP_COPIES];
   logic [8:0]           read_edge;
   logic [5:0]           read_delta, read_state, read_next_state;
   logic [4:0]           read_position, read_degree, read_iteration;
@@ -247,7 +251,7 @@ module ldpc_decoder
   logic [SLOT_BITS-1:0] limit_slot;
   logic [4:0]           raised_limit;
 
-  ldpc_schedule #(.TAG_BITS(TAG_BITS)) u_schedule (
+  ldpc_schedule #(.TAG_BITS(TAG_BITS), .APP_COPIES(APP_COPIES)) u_schedule (
     .clk                   (clk),
     .rst_n                 (schedule_rst_n),
     .frame_valid           (ready_count != '0),
@@ -275,6 +279,7 @@ module ldpc_decoder
     .read_valid            (read_valid),
     .read_unload           (read_unload),
     .read_address          (read_address),
+    .app_read_address      (app_read_address),
     .read_delta            (read_delta),
     .read_pass             (read_pass),
     .read_edge             (read_edge),
@@ -293,12 +298,20 @@ module ldpc_decoder
     .read_unload_tag       (read_unload_tag)
   );
 
-  ldpc_datapath #(.TAG_BITS(TAG_BITS + 2)) u_datapath (
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int copy = 0; copy < APP_COPIES; copy++)
+      if (app_read_address[copy] !== read_address)
+        $error("ldpc_decoder: copy %0d of the APP read address differs from the read address", copy);
+`endif
+
+  ldpc_datapath #(.TAG_BITS(TAG_BITS + 2), .APP_COPIES(APP_COPIES)) u_datapath (
     .clk                  (clk),
     .rst_n                (datapath_rst_n),
     .read_valid           (read_valid),
     .read_unload          (read_unload),
     .read_address         (read_address),
+    .app_read_address     (app_read_address),
     .read_delta           (read_delta),
     .read_pass            (read_pass),
     .read_edge            (read_edge),

@@ -1,7 +1,8 @@
 module ldpc_schedule
   import ldpc_tables_pkg::*;
 #(
-  parameter int TAG_BITS = 14
+  parameter int TAG_BITS = 14,
+  parameter int APP_COPIES = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -35,6 +36,7 @@ module ldpc_schedule
   output logic                read_valid,
   output logic                read_unload,
   output logic [9:0]          read_address,
+  output logic [9:0]          app_read_address [APP_COPIES],
   output logic [5:0]          read_delta,
   output logic                read_pass,
   output logic [8:0]          read_edge,
@@ -516,6 +518,17 @@ module ldpc_schedule
       read_layer_last  <= stage_valid[4] && stage4.layer_last;
       read_frame_first <= stage_valid[4] && stage4.frame_first;
     end
+
+  // one kept copy of the read address for each group of APP block RAMs, so
+  // that each copy can sit beside its own group; the copies hold the same value
+  // as read_address, which stays for the sideband
+  for (genvar copy = 0; copy < APP_COPIES; copy++) begin : g_app_read
+    keep_register #(.WIDTH(10), .NAME("ldpc_app_read"), .RESET(1'b0)) u_address (
+      .clk, .rst_n,
+      .d ({stage4.slot, stage4.column}),
+      .q (app_read_address[copy])
+    );
+  end
 
   always_ff @(posedge clk) begin
     read_address         <= {stage4.slot, stage4.column};

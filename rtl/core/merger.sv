@@ -345,7 +345,26 @@ module merger
   // half and its slice are those of the last grant, taken from the grant
   // registers to keep the half states off the operand paths
   assign arrived_half = input_half;
-  assign arrived_slice = input_slice;
+
+  // the operand logic takes its own kept copy of input_slice, loaded by the
+  // same grant, so that the copy sits beside the operand registers and
+  // input_slice beside the record inputs it selects
+  logic take_grant;
+
+  assign take_grant = !input_busy && grant_found && free_half_found && half_state[0] != HALF_DECIDE
+                      && half_state[1] != HALF_DECIDE;
+
+  keep_register #(.WIDTH($bits(slice_t)), .NAME("merger_arrived")) u_arrived_slice (
+    .clk, .rst_n,
+    .d (take_grant ? grant : arrived_slice),
+    .q (arrived_slice)
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && arrived_slice != input_slice)
+      $error("merger: the operand copy of the input slice differs from input_slice");
+`endif
   assign arrived_iscr = half_iscr[arrived_half];
   assign arrived_group = group_of[arrived_slice];
 

@@ -567,11 +567,14 @@ module spi_regs
     ADDR_HRAM_STATUS
   };
 
+  localparam int GROUP_READ_COPIES = 2;
+  localparam int GROUP_READ_SPAN = 32 / GROUP_READ_COPIES;
+
   // an index, not a state, and Yosys would try to extract it as an FSM
   (* fsm_encoding = "none" *) logic [4:0] named_index;
   logic [3:0]  tap_index;
-  logic [1:0]  group_index;
-  logic [2:0]  group_field;
+  logic [1:0]  group_index [GROUP_READ_COPIES];
+  logic [2:0]  group_field [GROUP_READ_COPIES];
   logic        named_hit, tap_hit, group_hit, stats_hit, fetch_decoded;
   logic [31:0] named_value, tap_value, group_value;
   logic [31:0] named_held, tap_held, group_held, stats_held;
@@ -598,8 +601,6 @@ module spi_regs
     tap_hit     <= fetch_address >= ADDR_HRAM_TAP && fetch_address <= ADDR_HRAM_TAP + 16'd32;
     tap_index   <= 4'((fetch_address - ADDR_HRAM_TAP) >> 2);
     group_hit   <= is_group(fetch_address[15:5]) && group_of(fetch_address[7:5]) < group_count;
-    group_index <= 2'(group_of(fetch_address[7:5]));
-    group_field <= fetch_address[4:2];
     stats_hit   <= is_stats(fetch_address[15:6]) && fetch_address[7:6] < group_count;
     stats_group <= fetch_address[7:6];
     stats_field <= fetch_address[5:2];
@@ -648,21 +649,37 @@ module spi_regs
 
   assign tap_value = hram_train_taps[tap_index];
 
+  // the group and field of a group register read, in one kept copy for each
+  // half of the word, so that each copy can sit beside the group registers
+  // it selects and shares no register with the statistics field select
+  for (genvar copy = 0; copy < GROUP_READ_COPIES; copy++) begin : g_group_read
+    keep_register #(.WIDTH(5), .NAME("group_read"), .RESET(1'b0)) u_select (
+      .clk, .rst_n(regs_rst_n),
+      .d ({2'(group_of(fetch_address[7:5])), fetch_address[4:2]}),
+      .q ({group_index[copy], group_field[copy]})
+    );
+  end
+
   // read from the registers ahead of the variant mask, which group_hit
   // applies, so the read path does not share the mask with the MAC's copy
   always_comb begin
     group_value = '0;
-    for (int group = 0; group < NUM_GROUPS; group++)
-      if (group_index == 2'(group))
-        case (group_field)
-          GROUP_DELAY:   group_value = {10'd0, group_delay_q[group]};
-          GROUP_DEST_IP: group_value = dest_ip_q[group];
-          GROUP_PORTS:   group_value = {dest_port_q[group], src_port_q[group]};
-          GROUP_CONTROL: group_value = {30'd0, rtp_enable_q[group], group_enable_q[group]};
-          GROUP_MAC_HI:  group_value = {16'd0, dest_mac_q[group][47:32]};
-          GROUP_MAC_LO:  group_value = dest_mac_q[group][31:0];
-          default: ;
-        endcase
+    for (int copy = 0; copy < GROUP_READ_COPIES; copy++) begin
+      logic [31:0] word;
+      word = '0;
+      for (int group = 0; group < NUM_GROUPS; group++)
+        if (group_index[copy] == 2'(group))
+          case (group_field[copy])
+            GROUP_DELAY:   word = {10'd0, group_delay_q[group]};
+            GROUP_DEST_IP: word = dest_ip_q[group];
+            GROUP_PORTS:   word = {dest_port_q[group], src_port_q[group]};
+            GROUP_CONTROL: word = {30'd0, rtp_enable_q[group], group_enable_q[group]};
+            GROUP_MAC_HI:  word = {16'd0, dest_mac_q[group][47:32]};
+            GROUP_MAC_LO:  word = dest_mac_q[group][31:0];
+            default: ;
+          endcase
+      group_value[copy * GROUP_READ_SPAN +: GROUP_READ_SPAN] = word[copy * GROUP_READ_SPAN +: GROUP_READ_SPAN];
+    end
   end
 
   always_ff @(posedge clk)

@@ -112,7 +112,8 @@ BLOCK_RAM_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37
 # variant A's block RAMs per unit, with the decoders' memories by name
 OTHER_BLOCK_RAMS = {"merger": 4, "hyperram": 1, "mac": 4, "regs": 1, "slice0": 16, "slice1": 16, "slice2": 16,
                     "slice3": 16, "slice4": 16, "slice5": 16}
-DECODER_MEMORIES = {"u_datapath.u_app_high.memory.0": 16, "u_datapath.u_app_low.memory.0": 16,
+DECODER_MEMORIES = {**{f"u_datapath.g_app_{half}[{group}].u_app.memory.0": 4
+                       for half in ("high", "low") for group in range(4)},
                     "u_datapath.u_fifo.memory.0": 9, "u_datapath.u_check.memory.0": 4,
                     "u_datapath.u_sign.memory.0": 1, "u_schedule.rom.0": 1}
 
@@ -142,10 +143,19 @@ def test_decoders_hold_47_block_rams_with_the_app_halves_stacked():
         mine = {name: site for name, site in chosen.items() if units[name] == decoder}
         assert len(mine) == 47
         assert all(left <= x <= right and y in (22, 46) for x, y in mine.values())
-        high = sorted(site for name, site in mine.items() if ".u_app_high." in name)
-        low = sorted(site for name, site in mine.items() if ".u_app_low." in name)
+        high = sorted(site for name, site in mine.items() if ".g_app_high[" in name)
+        low = sorted(site for name, site in mine.items() if ".g_app_low[" in name)
+        assert len(high) == len(low) == 16
         assert [x for x, _ in high] == [x for x, _ in low]
         assert {y for _, y in high} == {22} and {y for _, y in low} == {46}
+        # each group of four, read at one copy of the read address, takes four
+        # neighbouring columns of the sixteen
+        columns = [x for x, _ in high]
+        for half in ("high", "low"):
+            for group in range(4):
+                group_columns = sorted(site[0] for name, site in mine.items()
+                                       if f".g_app_{half}[{group}]." in name)
+                assert group_columns == columns[4 * group:4 * group + 4]
 
 
 def test_a_decoder_short_of_sites_is_refused():
