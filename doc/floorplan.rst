@@ -37,7 +37,9 @@ half of the die out to its edge, the halves meeting at x 61, and they prefer
 rows 22 and 46 within the width of their rectangle. The two halves of the APP
 memory (16 block RAMs each) take the same 16 columns of rows 22 and 46
 nearest the rectangle's centre, one above the other, so that the datapath
-between the rows reads both. The Q buffer, the check state, the signs and
+between the rows reads both. Each half is four groups of four block RAMs,
+each read at its own copy of the read address, and a group takes four
+neighbouring columns of the sixteen. The Q buffer, the check state, the signs and
 the table ROM take the sites left over. The six demapper multipliers are locked to the free multiplier site nearest the centre
 of their slice's rectangle, on row 58.
 

@@ -118,7 +118,8 @@ With the read address presented at cycle *a*, the datapath runs:
 =======  ================================================================
 Cycle    Step
 =======  ================================================================
-a        read address to both APP halves, edge index to the sign memory
+a        read address (one copy per block RAM group) to both APP halves,
+         edge index to the sign memory
 a + 1    rotation by 0, 16, 32 or 48 lanes taken from the block RAM outputs
          into 47 lanes, sign bits registered
 a + 2    rotation by 0, 4, 8 or 12 lanes into 35 lanes
@@ -361,6 +362,16 @@ from the read pipeline's sideband. Each decoder also has three copies of its
 reset (``ldpc_reset``), one each for the control state, the schedule and the
 datapath (see Reset).
 
+The APP memory's read address has copies of its own (``ldpc_app_read``),
+eight of 10 bits, one per group of four block RAMs (see Memories). The
+schedule registers them from the same stage as ``read_address``, which
+still carries the column and slot to the sideband, and a simulation check
+in ``ldpc_decoder.sv`` fails when a copy differs from it. The floorplan
+places the two halves in rows 22 and 46, so a single register would have to
+reach both rows; each copy reaches only its own four block RAMs, which
+``flow/floorplan.py`` keeps in neighbouring columns. The copies carry no
+reset, as ``read_address`` has none.
+
 The copies are ``keep_register`` instances. This module puts ``keep`` and a
 ``register_copy`` attribute with the copy's name on its flip-flops, because
 Yosys merges registers with the same inputs, and ``read_slang`` flattens the
@@ -418,7 +429,9 @@ the 4 beats with the memory's output register are done within 7 cycles. The
 new state is written back in 4 beats after the pass ends. In the first
 iteration R old is forced to 0 and the stored state is not used.
 
-Each half of the APP memory is 16 DP16KD in the 1,024 × 18 mode. Its
+Each half of the APP memory is 16 DP16KD in the 1,024 × 18 mode, built as
+four groups of 8 rows (72 bits, four block RAMs), each read at its own copy
+of the read address and all written at one write address. Its
 outputs are the DOB pins, whose clock-to-output in nextpnr's timing (4.26 ns)
 is that of the slower half of the 512 × 36 mode of the eight-slot memory, so
 the first rotation step still takes the outputs directly. The edge signs are

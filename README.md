@@ -347,9 +347,9 @@ test set as a listed miss and is named here.
     input to 0 on a path that nextpnr times whatever the cleared register
     before it does; that every such register has that gate is read in the
     RTL, not checked. A link message or event that such a register loads at
-    the edge at which its side's clear is launched now reaches the register
-    behind it, where before it was cleared in that cycle; this follows from
-    the RTL, and no case was written to drive a reset at that edge.
+    the edge at which its side's clear is launched reaches the register
+    behind it in the next cycle; this follows from the RTL, and no case
+    drives a reset at that edge.
 19. **Relock and the iteration credit.** The decoder holds a slice's credit
     clear while its `locked` bit is 0, so after an outage ended by a
     BLOCK_START the credit stays clear until a LOCK 1 comes, while the

@@ -319,3 +319,22 @@ Against the release RTL in boxes (section In boxes of their own), worst of seeds
 | shell | ran past 3600 s | no legal placement |
 
 Not checked: hold is not reported out of context, the decoders ran in variant A only, and no seed beyond 2 was tried. The hand-placed runs of subsets used a copy of the region hook outside the repository, stopped before routing and ran on seed 2 only. Whether the tile rule holds in the full design was checked on the shell of the reference run of variant A seed 1, where none of the 3,012 tiles with shell flip-flops mixes two clock and reset pairs.
+
+## Kept copies for long routes (commit 98479d3)
+
+Commit 98479d3 gave each decoder eight kept copies of the APP read address, one per group of four APP block RAMs, and the merger a kept copy of its input slice for the admission's operands. Both decoders and both mergers were timed again in their boxes on seed 1 only, with `python3 flow/ooc.py --work build/ooc_copies --only decoder0 decoder1 merger --variants ab --seeds 1 --jobs 4 --timeout 3000` (about 7 minutes), which ended with `ooc: 1 clocks or runs missed`. The slices and the shell were not run on this RTL.
+
+| Unit | Variant | Clock | Seed 1 | Target | Result |
+|---|---|---|---|---|---|
+| decoder0 | A | `clk` (`dec_clk`) | 127.02 | 120.00 | met |
+| decoder1 | A | `clk` (`dec_clk`) | 128.67 | 120.00 | met |
+| merger | A | `clk` | 136.46 | 133.33 | met |
+| merger | B | `clk` | 133.30 | 133.33 | missed by 0.03 MHz |
+
+```
+decoder0 A   seed 1  ooc region decoder0 2 22 60 55: 10929 LUT, 9712 FF, 14632 sites, fill 74.7%, longest carry chain 18 LUT, flip-flops in 1257 of 1829 tiles
+merger B     seed 1  ooc region merger 3 2 56 24: 6789 LUT, 3575 FF, 9072 sites, fill 74.8%, longest carry chain 28 LUT, flip-flops in 460 of 1134 tiles
+merger B     Warning: Max frequency for clock 'clk': 133.30 MHz (FAIL at 133.33 MHz)
+```
+
+Merger B misses on the path of the section above, from `decide_now` through `admit_now` and the ring-overflow term into the carry chain of `pending` (7.50 ns, 5.52 ns of it routing), which the copy does not touch. Decoder 0's worst path ends at the pool's `pool_step` clear and decoder 1's runs from an APP block RAM output of the first group of the upper half into `hard_far` (7.8 ns); neither passes a read address copy. The decoders ran in variant A only, as their RTL is the same in both variants.
