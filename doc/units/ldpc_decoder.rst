@@ -364,11 +364,13 @@ datapath (see Reset).
 
 The APP memory's read address has copies of its own (``ldpc_app_read``),
 eight of 10 bits, one per group of four block RAMs (see Memories). The
-schedule registers them from the same stage as ``read_address``, which
-still carries the column and slot to the sideband, and a simulation check
-in ``ldpc_decoder.sv`` fails when a copy differs from it. The floorplan
+schedule registers them from the same stage as ``read_address``, and a
+simulation check in ``ldpc_decoder.sv`` fails when a copy differs from it.
+``read_address`` carries the column and slot to the sideband. It has the
+same inputs as the copies and no ``keep``, so synthesis folds it into one of
+them, which then drives its four block RAMs and the sideband. The floorplan
 places the two halves in rows 22 and 46, so a single register would have to
-reach both rows; each copy reaches only its own four block RAMs, which
+reach both rows. Each copy reaches only its own four block RAMs, which
 ``flow/floorplan.py`` keeps in neighbouring columns. The copies carry no
 reset, as ``read_address`` has none.
 

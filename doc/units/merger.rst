@@ -18,11 +18,12 @@ admitted record gets the next slot of its slice's ring and is written to
 HyperRAM with one write command of 48 words from the staging buffer. While one
 half is written, the other can take the next record. No slice is granted while
 a record waits for its decision, so the admission takes the waiting half and
-its slice from the registers of the last grant. The slice comes from a kept
-copy of the granted slice (``merger_arrived`` in ``flow/copies.tsv``), loaded
-by the same grant, so that the record inputs and the admission's operands
-each have a register of their own; a simulation check fails when the copy
-differs from ``input_slice``.
+its slice from the registers of the last grant. The RTL gives the admission
+a kept copy of the granted slice (``merger_arrived`` in ``flow/copies.tsv``),
+loaded by the same grant, and a simulation check fails when the copy differs
+from ``input_slice``. Synthesis folds ``input_slice`` into the copy, because
+both have the same inputs and only the copy is kept, so one register drives
+the record inputs and the admission's operands.
 
 Each slice has a prefetch queue of two record buffers in the prefetch RAM (two
 EBRs, addressed by slice, buffer and word). A record is read back once its

@@ -519,9 +519,9 @@ module ldpc_schedule
       read_frame_first <= stage_valid[4] && stage4.frame_first;
     end
 
-  // one kept copy of the read address for each group of APP block RAMs, so
-  // that each copy can sit beside its own group; the copies hold the same value
-  // as read_address, which stays for the sideband
+  // one kept copy of the read address per group of APP block RAMs, placed
+  // beside its group. read_address has the same inputs and no keep, so
+  // synthesis folds it into one copy, which then feeds the sideband too
   for (genvar copy = 0; copy < APP_COPIES; copy++) begin : g_app_read
     keep_register #(.WIDTH(10), .NAME("ldpc_app_read"), .RESET(1'b0)) u_address (
       .clk, .rst_n,

@@ -346,9 +346,9 @@ module merger
   // registers to keep the half states off the operand paths
   assign arrived_half = input_half;
 
-  // the operand logic takes its own kept copy of input_slice, loaded by the
-  // same grant, so that the copy sits beside the operand registers and
-  // input_slice beside the record inputs it selects
+  // a kept copy of input_slice for the operand logic, loaded by the same
+  // grant. Synthesis folds input_slice into it, as both have the same inputs,
+  // so one register still drives the record inputs and the operands
   logic take_grant;
 
   assign take_grant = !input_busy && grant_found && free_half_found && half_state[0] != HALF_DECIDE

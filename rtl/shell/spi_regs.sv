@@ -649,9 +649,9 @@ module spi_regs
 
   assign tap_value = hram_train_taps[tap_index];
 
-  // the group and field of a group register read, in one kept copy for each
-  // half of the word, so that each copy can sit beside the group registers
-  // it selects and shares no register with the statistics field select
+  // group and field of a group register read, one kept copy per half word,
+  // each placed beside the group registers it selects. Synthesis folds the
+  // statistics select's three low bits into one copy, which both reads share
   for (genvar copy = 0; copy < GROUP_READ_COPIES; copy++) begin : g_group_read
     keep_register #(.WIDTH(5), .NAME("group_read"), .RESET(1'b0)) u_select (
       .clk, .rst_n(regs_rst_n),

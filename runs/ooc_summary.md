@@ -322,7 +322,7 @@ Not checked: hold is not reported out of context, the decoders ran in variant A 
 
 ## Kept copies for long routes (commit 98479d3)
 
-Commit 98479d3 gave each decoder eight kept copies of the APP read address, one per group of four APP block RAMs, and the merger a kept copy of its input slice for the admission's operands. Both decoders and both mergers were timed again in their boxes on seed 1 only, with `python3 flow/ooc.py --work build/ooc_copies --only decoder0 decoder1 merger --variants ab --seeds 1 --jobs 4 --timeout 3000` (about 7 minutes), which ended with `ooc: 1 clocks or runs missed`. The slices and the shell were not run on this RTL.
+Commit 98479d3 gave each decoder eight kept copies of the APP read address, one per group of four APP block RAMs, and the merger a kept copy of its input slice for the admission's operands. Synthesis folds the merger's `input_slice` into that copy, so the merger still has one register there. Both decoders and both mergers were timed again in their boxes on seed 1 only, with `python3 flow/ooc.py --work build/ooc_copies --only decoder0 decoder1 merger --variants ab --seeds 1 --jobs 4 --timeout 3000` (about 7 minutes), which ended with `ooc: 1 clocks or runs missed`. The slices and the shell were not run on this RTL.
 
 | Unit | Variant | Clock | Seed 1 | Target | Result |
 |---|---|---|---|---|---|
@@ -337,4 +337,4 @@ merger B     seed 1  ooc region merger 3 2 56 24: 6789 LUT, 3575 FF, 9072 sites,
 merger B     Warning: Max frequency for clock 'clk': 133.30 MHz (FAIL at 133.33 MHz)
 ```
 
-Merger B misses on the path of the section above, from `decide_now` through `admit_now` and the ring-overflow term into the carry chain of `pending` (7.50 ns, 5.52 ns of it routing), which the copy does not touch. Decoder 0's worst path ends at the pool's `pool_step` clear and decoder 1's runs from an APP block RAM output of the first group of the upper half into `hard_far` (7.8 ns); neither passes a read address copy. The decoders ran in variant A only, as their RTL is the same in both variants.
+Merger B misses on the path of the section above, from `decide_now` through `admit_now` and the ring-overflow term into the carry chain of `pending` (7.50 ns, 5.52 ns of it routing), which the copy would not touch. Decoder 0's worst path ends at the pool's `pool_step` clear and decoder 1's runs from an APP block RAM output of the first group of the upper half into `hard_far` (7.8 ns); neither passes a read address copy. The decoders ran in variant A only, as their RTL is the same in both variants.
