@@ -814,3 +814,33 @@ Router2 needed more iterations than in run 55 (1,099 to 1,956 against 707 to 1,2
 ![placement of run 56 seed 1, coloured by unit](pnr_a_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours given under run 51.
+
+## Run 57: kept copies for three long routes
+
+`make -j2 -k pnr` on commit 98479d3, in the build folder of the main clone, whose results were those of run 56, so every stage ran again. The RTL differs from run 56's in three sets of kept copies: eight copies of each decoder's APP read address, one per group of four block RAMs, two copies of the register file's group read select, and a copy of the merger's granted slice for its admission. Commit c2ad4b1 changes comments only, and its netlists are those of this run (synthesized apart and compared). The committed seeds were unchanged (A 1, B 4). The reference seed 1 packed to 57,377 logic cells, 50,569 flip-flops, 533 LUT RAMs and 200 EBRs.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 (reference) | **111.82** | **110.98** | **157.31** | **146.78** | **129.87** | 1,053 it, 2,128 s |
+| 2 | **112.75** | **107.90** | **130.11** | **158.60** | **132.47** | 693 it, 1,390 s |
+| 3 | **110.13** | **98.14** | **146.09** | **156.15** | **133.07** | 796 it, 1,495 s |
+| 4 | **112.74** | **108.79** | **137.21** | **154.58** | **126.34** | 703 it, 1,375 s |
+| Median | 112.28 | 108.34 | 141.65 | 155.37 | 131.17 | |
+
+    median core_clk           112.28 MHz  target  100.00 MHz  readiness  105.00 MHz  ready
+    median dec_clk            108.34 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: build/pnr/a meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock without `--timing-allow-fail` and packs, with no hold violation (115,069 register inputs, worst slack 0.215 ns). `flow/io_budget.py` passes on all four, `flow/compare_shell.py` finds all 27,103 shell cells placed as in the reference, and `flow/check_crossings.py` passes on all four, with the worst launched clear at 8.373, 8.580, 6.273 and 6.262 ns against 10 ns:
+
+    clears 4422 registers cleared at an edge of their own clock from 47 launching registers, 57075 paths into
+      registers cleared with them, 46894 paths into registers without an asynchronous clear and 5187 memory pins
+      behind them not timed, worst 8.373 ns
+
+On run 56 the reference's `dec_clk` was 93.12 MHz on decoder 1's `read_address` to an APP block RAM, 10.17 ns of route. With the copies the reference has 2.100 ns of slack on `dec_clk`, and the read address copies have 6.51 ns or more of slack into their block RAMs (6.99 ns on seed 3). The limit of seeds 1, 2 and 4 is now the APP block RAM's 4.26 ns clock-to-output with 3.7 to 4.1 ns of route into the first rotation step. On seed 3 it is decoder 1's `app_write_address[0]` at (108,49) to a block RAM at (87,22), one net with 9.59 ns of route. The write address has the shape that the read address had, one register for the block RAMs of both rows, and no copy.
+
+The register file's read-back is off the limiting paths: its two select copies have 2.09 ns of slack into `group_held` on the reference. The routed netlist shows that synthesis folded three bits of the statistics field select into the second copy and the merger's `input_slice` into its copy, because each pair has the same inputs and only the copy carries `keep`. The merger therefore keeps one register for the record inputs and the admission, as before. The reference's `core_clk` limit is the demapper's clear into parser 3's record memory write (8.94 ns, 7.29 ns of it route), and seeds 3 and 4 run from the core's `read_restart` copy into the merger's fetch logic.
+
+![placement of run 57 seed 1, coloured by unit](pnr_a_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units` from the reference run, in the colours given under run 51.

@@ -297,3 +297,29 @@ All four are long routes between cells of one unit, of the kinds recorded under 
 ![placement of variant B, run 21 seed 4, coloured by unit](pnr_b_placement.png)
 
 The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
+
+## Run 22: kept copies for three long routes
+
+The `make -j2 -k pnr` of run 57 of `runs/pnr_a.md` (commit 98479d3), all four seeds locked to that run's reference shell, without `--timing-allow-fail`. Seed 4 packed to 58,685 logic cells, 51,111 flip-flops, 533 LUT RAMs and 200 EBRs.
+
+| Seed | `core_clk` | `dec_clk` | `eth_clk` | RXC | `hram_clk` | router2 |
+|---|---|---|---|---|---|---|
+| 1 | **107.69** | **109.67** | **148.46** | **130.45** | **129.65** | 849 it, 1,665 s |
+| 2 | **107.89** | **101.06** | **137.51** | **141.40** | **132.42** | 648 it, 1,298 s |
+| 3 | **111.46** | **107.56** | **159.11** | **142.21** | **132.24** | 937 it, 1,762 s |
+| 4 (committed) | **101.03** | **99.64** | **144.18** | **134.35** | **128.82** | 999 it, 1,845 s |
+| Median | 107.79 | 104.31 | 146.32 | 137.88 | 130.95 | |
+
+    median core_clk           107.79 MHz  target  100.00 MHz  readiness  105.00 MHz  ready
+    median dec_clk            104.31 MHz  target   90.00 MHz  readiness   94.50 MHz  ready
+    report: build/pnr/b meets every target on seeds 1, 2, 3, 4 of 4
+
+Every seed meets every clock and packs, so variant B meets the release rule of the committed seed and one other, which it missed in run 21. Make ran to its end with exit status 0. On all four seeds hold passes (116,294 register inputs, worst slack 0.215 ns), `flow/io_budget.py` passes, all 27,103 shell cells are placed as in variant A's reference, and `flow/check_crossings.py` passes, with the worst launched clear at 9.042, 6.635, 6.257 and 6.249 ns against 10 ns.
+
+On run 21 the committed seed 4 missed `dec_clk` at 89.43 MHz on decoder 1's `read_address`, with −0.071 ns of slack into an APP block RAM. On this run the read address copies of seed 4 have 6.75 ns or more of slack into their block RAMs, and seed 4's `dec_clk` limit is decoder 1's schedule (`stage2` into `unload_delta`, 1.075 ns of slack). Seed 1 had missed `core_clk` at 99.07 MHz on the register file's group read-back. On this run the group read-back has 1.53 to 2.54 ns of slack into `group_held` on the four seeds. The statistics read, whose select shares three bits with the second group read copy after synthesis, has 0.90 to 1.70 ns into `stats_held`, the least on seed 4.
+
+The committed seed's `core_clk` has 1% of margin (101.03 MHz). Its limit is the core's `read_restart` copy at (52,16) into the merger's fetch retry logic (0.102 ns of slack), with 3.12 ns of route to (6,26). Seed 1's `core_clk` limit is the merger's granted slice at (43,26) to an operand register at (3,23), one net with 7.33 ns of route. That is the net that the merger's copy was meant to split; synthesis folded `input_slice` into the copy, so one register still drives both (`runs/pnr_a.md`, run 57).
+
+![placement of variant B, run 22 seed 4, coloured by unit](pnr_b_placement.png)
+
+The picture is drawn by `flow/placement_png.py --units`: decoder 0 red, decoder 1 orange, slices 0 to 2 blue, slices 3 to 5 cyan, merger green, shell purple.
