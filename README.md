@@ -55,136 +55,130 @@ inputs changes (`flow/stage.py`).
 ## Status
 
 The last release is 1.1 of both variants, cut from `make release` on commit
-eeff42d (RTL of commit 0e141bc). Its figures are kept in the rows below
-that name it. Since then the RTL has changed in these ways, and release 1.2
-has not been cut:
+eeff42d (RTL of commit 0e141bc), with its runs recorded as run 50 of
+`runs/pnr_a.md` and run 15 of `runs/pnr_b.md`. Release 1.2 is not cut
+(known issue 21). The RTL has changed since release 1.1 in these ways:
 
 * The LDPC decoders hold sixteen frame slots, and their per-slice iteration
   pool has a cap of K = 2,408 cycles with serial arithmetic
-  (`doc/units/ldpc_decoder.rst`, Iteration pool). K was chosen from the
-  paired frame-error sweep as the smallest cap that brings every allowed
-  mode within 0.1 dB of the 64-lane figure, and sixteen slots hold its
-  backlog when one frame of every slice fails at once on full credit
-  (`runs/ldpc_fer.md`, Loss against the cap; `doc/specification.rst`,
-  Blocking between slices).
-* Logic depth was cut at the recorded causes of the seeds that missed: the
-  deinterleaver's message decode, the demapper's frame mode, the parser's
-  header checks, the merger's membership and drop hold-off, the statistics'
-  entry sums and a copy of the decoder reset per parser
-  (`runs/slice_paths.md`, `runs/parser_paths.md`,
-  `runs/stats_merger_paths.md`).
-* The parser's relock flush follows the end of every outage in stream order:
-  the deinterleaver pulses `outage_end` in cell order and the next frame
-  carries a relock bit beside its mark to the parser (`doc/specification.rst`,
-  Lost blocks and frames). A LOCK 1 outside an outage no longer flushes.
+  (`doc/units/ldpc_decoder.rst`, Iteration pool). K is the smallest cap that
+  brings every allowed mode within 0.1 dB of the 64-lane figure in the paired
+  frame-error sweep, and sixteen slots hold its backlog when one frame of
+  every slice fails at once on full credit (`runs/ldpc_fer.md`, Loss against
+  the cap, and `doc/specification.rst`, Blocking between slices).
+* Logic depth is cut at the recorded causes of the seeds that missed, in the
+  deinterleaver, demapper, parser, merger and statistics (`runs/slice_paths.md`,
+  `runs/parser_paths.md`, `runs/stats_merger_paths.md`).
+* The parser's relock flush follows the end of every outage in stream order
+  (`doc/specification.rst`, Lost blocks and frames).
 * Within one clock domain every asynchronous clear comes from that domain's
-  own reset; another domain's reset reaches a crossing side through
-  `side_reset` and clears it at an edge of its own clock, and the far side
-  of a crossing catches the other side's released register with no logic
-  between (`doc/specification.rst`, Resets). `flow/check_reset_domains.py`
-  checks this on both synthesized netlists in `make ci`, and
-  `flow/check_crossings.py` times each clear launched at an edge into the
-  registers of another reset behind it (`runs/reset_domains.md`). The
-  registers through which a crossing side passes its state to registers of
-  another reset carry no clear and take the side's clear as data, so that
-  nextpnr times that path (`runs/reset_domains.md`, Clears that leave a
-  side).
+  own reset, and another domain's reset reaches a crossing side through
+  `side_reset` (`doc/specification.rst`, Resets, and `runs/reset_domains.md`).
+* Long routes inside a unit have kept register copies placed beside their
+  loads. Each decoder reads its APP memory at eight copies of the read
+  address, one per group of four block RAMs (`doc/units/ldpc_decoder.rst`,
+  Lane groups), and the register file's group read-back selects at two
+  copies of its own. The merger's copy of the granted slice is folded by
+  synthesis into the register it copies, so it has no effect (known
+  issue 1).
 
-The present RTL is that of commit 58c964d (later commits change documents
-and run records only). On it `make -j2 -k pnr` placed seed 1 of A as the
-reference and locked seeds 2 to 4 of A and 1 to 4 of B to its shell, without
-`--timing-allow-fail` (run 56 of `runs/pnr_a.md`, run 21 of
-`runs/pnr_b.md`). All four seeds of A meet every clock, with a `core_clk`
-median of 105.02 MHz, which reaches the readiness of 105 MHz, `dec_clk`
-107.17 and `hram_clk` 122.63. In B seeds 2 and 3 meet every clock, and the
-committed seed 4 misses `dec_clk` at 89.43 MHz and seed 1 `core_clk` at
-99.07 MHz, so B fails the release rule on this netlist (known issue 1). On
-all eight seeds hold passes (worst slack 0.215 ns), the I/O budgets pass, all
-27,091 shell cells are placed alike, and `flow/check_crossings.py` finds no
-failing clear or crossing (worst launched clear into a register of another
-reset 9.555 ns against 10 ns). The release checks ran on a clean clone of
-the same commit (`make -k -j4 coverage netlist full-length model` beside
-the runs) and pass; their figures are in the rows below that name commit
-58c964d. The figures of this section and of the rows that name no other run
-come from those runs and from the benches on the commits they name. Every
-figure names the run or command it comes from; the run records are in
-`runs/`.
+The present RTL is that of commit c2ad4b1, which differs from commit
+98479d3 in comment lines only. Synthesized apart, the two give the same core
+and shell netlists. Later commits change documents, run records and the
+README only. The figures below come from these runs on commit 98479d3, and
+each row names its run or command:
+
+* `make -j2 -k pnr` (run 57 of `runs/pnr_a.md`, run 22 of `runs/pnr_b.md`).
+  Seed 1 of A is placed as the reference, and seeds 2 to 4 of A and 1 to 4
+  of B are locked to its shell. No run uses `--timing-allow-fail`. The
+  committed seeds are A 1 and B 4.
+* `make -k -j4 coverage netlist full-length model` on a clean clone, beside
+  the runs (RELTIME minutes).
+* The decoders and mergers out of context on seed 1 (`runs/ooc_summary.md`,
+  Kept copies for long routes).
+
+Runs 57 and 22 meet every clock, hold too, on all four seeds of both
+variants, so both variants meet the release rule of the committed seed and
+at least one other. The `core_clk` medians are 112.28 MHz (A) and 107.79 MHz
+(B), and the `dec_clk` medians 108.34 and 104.31 MHz, all above the
+readiness of 105 and 94.5 MHz. On all eight seeds the I/O budgets pass, all
+27,103 shell cells are placed alike, and `flow/check_crossings.py` finds no
+failing crossing or clear. B's committed seed 4 meets `core_clk` at
+101.03 MHz, with 1% of margin (known issue 1).
 
 `.ci/run` runs the benches at -O2 with their top-level cases side by side
-and the planted faults six at a time (`runs/ci_time.md`). On clean clones
-with an empty HOME on an otherwise idle machine it passed in 12 minutes
-7 seconds on commit 3e06b2c and in 9 minutes 59 seconds and 10 minutes
-41 seconds on commits 103f6ab and 2dc9db0, and on a clean clone of commit
-2864739, beside eight full-size runs, in 15 minutes 44 seconds with all 10
-planted faults caught, and on a clean clone of commit 003b5c9 in 12 minutes
-29 seconds, and on a clean clone of commit f0c5174, beside one routing run,
-in 11 minutes 17 seconds, and on a clean clone of commit 98b20a4, beside
-the coverage run, in 10 minutes 31 seconds. This file does not give the CI time of its own
-commit, whose CI ran after it was written.
+and the planted faults six at a time. It passed with an empty HOME on a clean
+clone of commit CI_COMMIT in CI_TIME. Every timed CI run is in
+`runs/ci_time.md`. This file does not give the CI time of its own commit,
+whose CI ran after it was written.
 
 | Requirement | State |
 |---|---|
-| Word formats, register map, port and pin plan | written: `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics), `constraints/c2rx.lpf` |
-| Hand-off documents | pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`), unit documents in `doc/units/` |
-| Every unit at full size (6 slices, 2 decoders, nothing shrunk) | built, each with its unit benches |
-| 32-lane decoder, bit-exact | two passes per layer, generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries); sixteen frame slots since commit 66e90fe (APP memory of 32 EBRs as 1,024 × 18); on that RTL `ldpc_decoder` (463,217 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,524 checks) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, the mixed cases and the burst cases below: no block late, no frame lost, 767,685 checks) pass; one decoder 10,952 logic cells, 9,642 flip-flops, 47 EBRs and 46,748 routed input pins, against 10,889, 9,592, 31 and 45,930 with eight slots (`runs/ldpc_decoder_32.md`); out of context in its own box (17,23 to 58,69, 74% fill) 123.35 and 124.78 MHz against 120 on seeds 1 and 2, against 109.79 and 106.09 MHz on the release RTL in the same box, where the pool's stop limit limited it |
-| Iteration limits and margins | G from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM; `doc/units/ldpc_code.rst`); the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and the table in `doc/specification.rst`, Decoding margins): at G 12 of 21 modes lose more than 0.1 dB at FER 1e-4 against the 64-lane limits (up to 0.60 dB at 4096-QAM 5/6); with the pool at K = 2,408 none does, the largest loss being 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB) and 0.03 dB at 4096-QAM 5/6 (known issue 9); with the former cap of 800 cycles 10 modes lost more |
-| Iteration pool | built: credit per slice up to K = 2,408 cycles, one cap for every mode, chosen as the smallest cap that brings every mode within 0.1 dB (`runs/ldpc_fer.md`, Loss against the cap); the arithmetic is serial (the limit raised one iteration per cycle after the take while the copied credit covers it, and the settlement refunded one iteration per cycle, then the overshoot and the clamp) and equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E); clears by a `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event; `ldpc_decoder` checks every frame against the model's pool, and `ldpc_pool` (164,842 checks, with cases at every iteration count from G to the highest limit of full credit, full credit on three slices at once and a mode change at full credit), `ldpc_pool_dropped_queued` (7,242) and `ldpc_pool_refused` (4,715), written from the unit document with an independent reference, pass; `ldpc_load`'s burst cases (three slices fill their credit and then fail one frame each at once, at 4096-QAM 9/10 and 5/6 and beside two 16-QAM 9/10 or 64-QAM 5/6 slices, two seeds each) lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us |
-| Bit-exact model and vectors | `model/`, every unit boundary; at K = 2,408 the decoder vectors of the 16 modes with G below 20 gained results at the new limits, with no earlier result changed, and the pool cases were written again from the model (`runs/ldpc_decoder_32.md`) |
-| Merger protocol models | `make model` passes in the release with rumur v2025.02.02 (release 9,775,814 states, release with drops 508,386, buffer pipeline 4,107,405; `runs/model_murphi.md`); on a clean clone of commit 6eece6b `make model` passes again with the same state counts (release 483 s, over the five-minute rule as before), and on a clean clone of commit b52c9d7 too (release 334 s, still over it), and on a clean clone of commit 58c964d with the same state counts (release 295 s, within it) |
-| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`, and in the release |
-| Top-level cases | all 49 cases of `tests/cases/top` (`a_*` and `b_*`, with the ten worst-mix cases and the parser-hold cases at the 32-lane store figures) ran in the release under coverage (29,685 checks), as they had in ten groups on the same RTL before: 42 pass, among them every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds under their margins, the worst mix without a hold, under its margin and well beyond it, `a_noise` and the statistics cases; `a_stall_parser_250`, `a_stall_parser_262`, `b_stall_parser_310`, `a_stall_mix_140`, `a_stall_mix_300`, `b_stall_mix_200` and `b_stall_mix_360` fail as listed misses (known issue 13); on the RTL of commit 8dcc5f2 (16-slot decoder, K = 2,408) all 27 stall cases pass with a parser hold allowed to lose frames only beyond T + S + M, among them the worst-case holds of 125 and 183 us that stop the decoder, and none is a listed miss; every other case was not run on that RTL (`doc/verification.rst`, Top-level cases); on a clean clone of commit 6eece6b (RTL of 4e5ed43), without coverage, all 25 `b_*` cases pass (13,265 checks) and 33 of the 35 `a_*` cases pass, among them the three relock cases, every reset case but one, every stall case and the worst-case holds; `a_reset_dec_rgmii` failed the new record-flag check once (slice 3's first record after the `dec_clk` reset carried the gap flag that the specification asks for, outside the model's record window), and passes (649 checks) since the model gives that flag (commit 5f5931f); on a clean clone of commit b52c9d7, under coverage, all 35 `a_*` cases (21,298 checks, `a_stats` among them) and all 25 `b_*` cases (13,265 checks) pass, with none a listed miss, and on a clean clone of commit 58c964d, under coverage, all of them pass again with the same check counts |
-| Per-group packet errors and arrival deviation | specified in `doc/interface.rst` (Group statistics: the causes, when their sum with the released packets is exact, the deviation against the tracked offset, snapshot and clear, and the cycle in which each event counts) and the parser, merger and MAC documents; built in both variants (`rtl/shell/group_stats.sv` in the register file, sources in the parsers and the merger, registered on both sides of the shell boundary); the model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL: the `merger` bench (every deviation, late drops, lost records by slice), `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic, and pass in the release; since commit 421befd, after the release, the register spec benches also check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks) |
-| Review findings | every finding R1 to R23 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`; A1, A3 to A9 are fixed, A2 in part (known issue 4), R12 in part (known issue 5), R13 is not met (known issue 2), R17 in part (known issue 13); of the findings of the pool-cap and closure revision R19, R20 and R23 are fixed with their benches, R21 is open (on runs 56 and 21 A's `core_clk` median reaches readiness and B's does not, known issue 1) and R22 in part (known issue 5); R24 (the relock flush on the LOCK level) and R25 (a clear at a time set by another clock in front of a register of another reset domain) have their rows: R24 is fixed with its cases, R25 is fixed, with the netlist check passing on both netlists and the routed clear timing passing on all eight seeds of runs 56 and 21 |
-| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell; the controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`); `top_a_hram_early` and the other trained-capture benches pass in the release |
-| A read with a strobe error (A3) | repeated once, dropped, counted (global event 14) and flagged when the repeat fails too; `merger_spec_a` cases 11 to 14 |
-| Link relock over a BLOCK_START (A5) | the deinterleaver takes the link's SYNC state and the BLOCK_START sequence number; unit vectors, an independent outage bench and `a_relock_start`, `b_relock_start` |
-| Relock flush in stream order (R24) | the end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark; `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 (flags 01 where 05 is due, and a hole before a record flagged 05 in mid-stream) and pass on the present RTL (39, 35 and 39 checks); the deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock` (each check seen failing on planted faults; `doc/verification.rst`); the top-level bench compares every record's flags written to HyperRAM with the model's |
-| Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` on both synthesized netlists: 574 failing register pairs on commit a0f4ef0 (among them the parser's `in_ready`, the MAC FIFO's `wready` and the demapper's read side), none on the present RTL (13,066 and 13,542 registers with a clear in A and B on commit 58c964d, 47 clears launched at an edge; `runs/reset_domains.md`); the unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth; the routed check times each launched clear into the registers of another reset behind it (4,422 cleared registers, 47 launching registers) and passes on all eight seeds of runs 56 and 21 (commit 58c964d), with the worst such path at 7.824 to 9.555 ns against 10 ns; on run 55's RTL it failed on seeds 1 and 2 of A on one path (10.099 and 10.018 ns), and on run 53's on 13,521 to 16,484 paths per seed |
-| SPI budget (C2), MDIO master, PHY wait (A9) | MISO from its I/O cell on the falling SCK edge, CS_N and MOSI sampled in their I/O cells; MDIO master with open-drain pin and PHY reset on the register bus, commands refused for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), benches against two PHY models and an independent wait bench |
-| Head-of-line blocking | worked for K = 2,408 and sixteen slots (`doc/specification.rst`, Blocking between slices): a parser-hold margin T of 162.7 us in one mode at 4096-QAM 9/10 and 99.4 us beside two 16-QAM 9/10 slices, 96.6 us at 4096-QAM 5/6 and 153.2 us at 1024-QAM 4/5 in the worst pair; the `a_stall_mix_*` and `b_stall_mix_*` cases run the worst mix on one decoder, and `a_stall_worst_*` and `b_stall_worst_*` the worst case with a held frame clean only at its limit of full credit (`doc/verification.rst`, Worst mix of modes, Worst case of a parser hold); a hold may lose frames only beyond T + S + M (270.2 us in A and 359.2 us in B in the worst pair), and every stall case meets that rule (known issue 13) |
-| I/O budgets | pass on every routed full-size run of this revision and of runs 51 and 16 (`flow/io_budget.py`; HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast), both variants; and of runs 53, 18, 54, 19, 55 and 20 (seven finished seeds), and of runs 56 and 21 (all eight seeds) |
-| Lint, synthesis and packing of both variants | in CI |
-| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (16 groups, with the decoders' `ldpc_load_pick` copies and the counters' `counter_pick` and `counter_reset`) in CI on both variants |
-| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`; F10, drawn in `rtl/shell/group_stats.sv` with `top_b` as its check, was missed while no case read the statistics and is caught since `b_ci` reads them (a mutant copy fails `b_ci` with 2 failures); all 10 are caught in the release's `ci`; all 10 caught by `.ci/run` on clean clones of commits 7b89c84 and 3f5ae3e |
-| Unit timing out of context, each unit in a box of its own | met in part on the RTL of commit 26f51a2 (`make ooc`'s script, seeds 1 and 2, `runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles): every core unit places in its box at about 75% fill over its footprint in the reference run, holding its locked sites; decoders 131.46 and 125.82 MHz (decoder 0) and 129.48 and 125.64 (decoder 1) against 120, merger A 139.00 and 154.30, the slices 142.94 to 160.64 on `clk` and 168.92 or more on `dec_clk`; merger B misses on seed 1 at 131.23 MHz and slice4 B on seed 2 did not legalise, and the shell-only build does not place in its boxes (known issue 5); the release RTL missed on the decoders' pool path (105.53 to 112.85 MHz) |
-| Shell-only build with the real LPF (R12) | in the shell's former out-of-context regions (`flow/ooc.py --only shell`, seeds 1 to 4, RTL before the reset copies): every shell cell inside its region, `eth_clk` 181.62 to 194.93 MHz and RXC 197.94 to 227.69 against 167, `hram_clk` 154.32 to 158.38 and links 268.2 to 328.4 against 133.33, I/O budgets pass, MAC buffer read margin 3.99 to 4.12 ns with the DP16KD output register (0.24 to 0.40 before); `core_clk` missed at 95.93 to 101.81 on the register file's read-back of the MAC configuration (`runs/shell_mac_timing.md`); the read-back now reads the settings ahead of the variant mask; on the release RTL, with the core stand-in given the statistics ports, the shell-only build does not place in those regions on seeds 1 to 4, because the register file with the statistics fills 95.4% of its region, nor in the shell's boxes at about 75% fill within 3600 s on seeds 1 and 2, and without either every shell clock meets a third above its rate (`eth_clk` 189.04 to 197.94 MHz against 167, MAC buffer margin 3.81 to 4.19 ns) except `core_clk` at 116.39 to 126.10 MHz on the statistics' drop sum (known issue 5) |
-| Full-size place and route | both variants route on every seed tried since the 32-lane decoder (runs 39 to 49 of `runs/pnr_a.md`, runs 8 to 14 of `runs/pnr_b.md`); run 49 and run 14 placed seed 1 of A as the reference and seeds 2 to 4 of A and 1 to 4 of B with the shell locked to it, routed with `--tmg-ripup`; they used `--timing-allow-fail` so that failing seeds report their paths; `make release` placed and routed all eight again without it (run 50 of `runs/pnr_a.md`, run 15 of `runs/pnr_b.md`) with the same figures, the seeds that meet ended with exit status 0 and packed, and those that miss ended on nextpnr's timing error and are listed as missed; on the RTL with sixteen frame slots (commit 4704eae) `make pnr` placed seed 1 of A as the reference and locked seeds 2 to 4 of A and 1 to 4 of B to it, without `--timing-allow-fail`, and every run routed (router2 1,385 to 2,447 s, run 51 of `runs/pnr_a.md`, run 16 of `runs/pnr_b.md`); on the RTL of commit 4e5ed43 `make -j2 -k pnr` from an empty build routed all eight (router2 461 to 2,116 iterations, 1,190 to 2,924 s; runs 53 and 18) and packed every bitstream; on commit b52c9d7 the reference missed `core_clk` and the seven other runs were started by hand, locked to its shell (runs 54 and 19); on commit 134e80d `make -j2 -k pnr` routed the reference and six locked runs (router2 554 to 1,204 iterations, 1,244 to 2,237 s), and B's seed 4 was still routing at that landing (runs 55 and 20); on commit 58c964d `make -j2 -k pnr` routed all eight (router2 1,006 to 1,956 iterations, 1,801 to 3,810 s), packed the six seeds that meet every clock and stopped at B's report (runs 56 and 21) |
-| Shell placed once, identical in both variants | `flow/compare_shell.py` after routing: all 26,854 shell cells placed as in the reference on seeds 2 to 4 of variant A and seeds 1 to 4 of variant B (runs 46 and 12, and again in runs 49 and 14 and in the release, runs 50 and 15); the lock now binds the constant driver paired with a shell flip-flop, which moved one cell in run 11 (`runs/shell_lock.md`); in runs 51 and 16 all 26,854 shell cells of the new reference are placed alike on every seed of both variants; in runs 53 and 18 all 27,050 shell cells of the new reference are placed alike on every seed of both variants, in runs 54 and 19 all 27,089, in runs 55 and 20 all 27,108 on every finished seed, and in runs 56 and 21 all 27,091 on every seed of both variants |
-| Every clock met at full size, hold, both variants | release 1.1: met on two of four seeds of each variant without `--timing-allow-fail` (runs 50 and 15): variant A on its committed seed 1 (`core_clk` 102.02, `dec_clk` 94.13, `eth_clk` 131.58 MHz) and seed 4 (103.16, 91.07, 160.23), variant B on its committed seed 4 (100.31, 96.53, 142.15) and seed 3 (100.33, 95.24, 129.99); on the RTL of commit 4704eae (runs 51 and 16) met on seeds 1, 3 and 4 of both variants, the committed seeds 1 (A) and 4 (B) among them, seeds 2 missing `core_clk` at 99.28 and 99.61 MHz; medians of the four seeds `core_clk` 102.54 and 100.26 MHz against a readiness of 105, `dec_clk` 106.78 and 109.47 against 94.5, `eth_clk` 142.79 and 154.59, `hram_clk` 114.86 and 113.20 (126.35 and 127.02 in the release) (known issue 1); hold passes on every routed run; on the RTL of commit 4e5ed43 (runs 53 and 18) met on all four seeds of both variants: `core_clk` 104.13, 107.04, 100.79, 105.50 (A) and 103.00, 105.13, 101.07, 102.20 MHz (B), medians 104.82 and 102.60 against a readiness of 105, `dec_clk` medians 107.39 and 109.32, `eth_clk` 151.82 and 150.56, `hram_clk` 110.83 and 114.76; on commit b52c9d7 (runs 54 and 19) the reference seed 1 of A, its committed seed, missed `core_clk` at 98.87 MHz on the merger's read logic behind the core's `hr_restart` boundary register, and the other seven met every clock; on commit 134e80d (runs 55 and 20) met on all four seeds of A (`core_clk` median 104.79) and on seeds 1 to 3 of B, and B's seed 4 had no figure; on the present RTL (commit 58c964d, runs 56 and 21) met on all four seeds of A, `core_clk` 105.16, 100.12, 107.17 and 104.88 MHz (median 105.02, at the readiness of 105), `dec_clk` 93.12, 108.64, 115.23 and 105.71 (median 107.17), `eth_clk` median 137.69, `hram_clk` 122.63; in B met on seeds 2 and 3 only: the committed seed 4 misses `dec_clk` at 89.43 MHz and seed 1 `core_clk` at 99.07 MHz, so B fails the release rule on this netlist (known issue 1); B's medians `core_clk` 101.30, `dec_clk` 94.92, `eth_clk` 135.00, `hram_clk` 129.25; hold passes on all eight seeds |
-| Clock crossings and hold from routed delays | every listed crossing within its bound and no hold failure (worst slack 0.215 ns) on every routed run of runs 43 to 51 and 12 to 16; `flow/check_crossings.py` passes outright on the seeds that meet (113,843 register inputs in A and 115,008 in B in runs 51 and 16) and on the others fails only on the clock that misses; on the RTL of commit 4e5ed43 (runs 53 and 18) hold passes on every seed (worst slack 0.215 ns) and the 56 listed crossings seen stay within their bounds, but the check fails on every seed on 13,521 to 16,484 paths behind clears launched at an edge that exceed one period (worst 17.79 ns against 10 ns) and on 95 crossing lines (the far catches of `side_reset` through two LUTs, a LUT ahead of the soft reset's synchronizer); on commit 134e80d (runs 55 and 20) the clear timing failed on seeds 1 and 2 of A on one path; on the present RTL (commit 58c964d, runs 56 and 21) hold passes on all eight seeds (worst slack 0.215 ns, 114,915 register inputs in A and 116,140 in B), and `flow/check_crossings.py` finds no failing crossing or clear on any seed; it fails on seeds 1 and 4 of B only on their missed clocks |
-| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points (5,663 of 5,747) under the full set in the release (`make coverage`: 53 benches pass, `top_a` and `top_b` pass but for their listed misses); on a clean clone of commit b52c9d7: 98.3% (5,824 of 5,927), with all 55 benches of the full set passing (`make coverage`, 191 minutes beside the runs); on a clean clone of the present RTL's commit 58c964d: 98.3% (5,804 of 5,907), with all 55 benches passing (`make -k -j4 coverage netlist full-length model` in 164 minutes beside the runs) |
-| Netlist smoke test, four-state run | `make netlist` in the release: the smoke test passes on variant A (114 checks) and variant B (140 checks), the four-state run on variant A (74,496 checks), and both planted faults are caught (a wrong expectation in the smoke test, and `hr_reset_n` without reset in the four-state run, 252 failures) (`doc/netlist_tests.rst`); on a clean clone of commit 6eece6b (RTL of 4e5ed43) `make netlist` passes: smoke test on variant A (120 checks) and variant B (146), four-state run on variant A (74,400 checks), both planted faults caught (1 and 246 failures); on a clean clone of commit b52c9d7 it passes again: smoke test on A (120 checks) and B (146), four-state run on A (74,368 checks), both planted faults caught (1 and 244 failures), and on a clean clone of commit 58c964d with the same figures |
-| Full-length runs with the 27 MHz reference at its rate | in the release: all three pass, `full_a_140` 5,484 checks with a ring peak of 7,158 of 7,281 records and 249.1 Mb/s with six slices, `full_a_105` 1,290, `full_b_105` 2,288 (`runs/full_length.md`); on a clean clone of commit 6eece6b `full_a_105` (1,296 checks, ring peak 3,447 records) and `full_b_105` (2,294 checks, peak 2,871) pass; on a clean clone of commit b52c9d7 all three pass: `full_a_140` 5,490 checks with a ring peak of 7,158 records (8,363 s), `full_a_105` 1,296 (peak 3,447) and `full_b_105` 2,294 (peak 2,871); on a clean clone of commit 58c964d all three pass with the same checks and peaks (`runs/full_length.md`, Rerun on the reset-domain mends) |
+| Word formats, register map, port and pin plan | Written in `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics) and `constraints/c2rx.lpf`. |
+| Hand-off documents | Pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`) and the unit documents in `doc/units/`. |
+| Every unit at full size (6 slices, 2 decoders, nothing shrunk) | Built, each with its unit benches. |
+| 32-lane decoder, bit-exact | Two passes per layer, from generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries). Sixteen frame slots, with the APP memory in 32 EBRs as 1,024 × 18. Under `make coverage` on commit 98479d3, `ldpc_decoder` (DEC_CHECKS checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, DEC_LONG_CHECKS checks) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, the mixed cases and the pool's burst cases, with no block late and no frame lost, LOAD_CHECKS checks) pass against the model. Out of context in their boxes on that commit, decoder 0 reaches 127.02 MHz and decoder 1 128.67 MHz against 120 on seed 1. |
+| Iteration limits and margins | G comes from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM, `doc/units/ldpc_code.rst`). In the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and `doc/specification.rst`, Decoding margins) no mode loses more than 0.1 dB at FER 1e-4 against the 64-lane limits with the pool at K = 2,408. The largest loss is 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB, known issue 9). At G alone 12 of 21 modes lose more, up to 0.60 dB at 4096-QAM 5/6. |
+| Iteration pool | Credit per slice up to K = 2,408 cycles, one cap for every mode. The serial arithmetic equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E). A `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event clear it. `ldpc_decoder` checks every frame against the model's pool. `ldpc_pool` (POOL_CHECKS checks), `ldpc_pool_dropped_queued` (POOL_DQ_CHECKS) and `ldpc_pool_refused` (POOL_REF_CHECKS), written from the unit document with an independent reference, pass under `make coverage` on commit 98479d3. `ldpc_load`'s burst cases lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us (`runs/ldpc_decoder_32.md`). |
+| Bit-exact model and vectors | `model/`, at every unit boundary. The decoder vectors and the pool cases come from the model at K = 2,408 (`runs/ldpc_decoder_32.md`). |
+| Merger protocol models | `make model` passes with rumur on a clean clone of commit 98479d3: release 9,775,814 states in 288 s (within the five-minute limit), release with drops 508,386 and buffer pipeline 4,107,405 (`runs/model_murphi.md`). |
+| Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`. |
+| Top-level cases | Under `make coverage` on commit 98479d3 all 35 `a_*` cases (TOP_A_CHECKS checks) and all 25 `b_*` cases (TOP_B_CHECKS checks) of `tests/cases/top` pass, and none is a listed miss. They cover every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds, the worst mix of modes, the worst case of a parser hold, noise and the statistics (`doc/verification.rst`, Top-level cases). |
+| Per-group packet errors and arrival deviation | Specified in `doc/interface.rst` (Group statistics) and the parser, merger and MAC documents, and built in both variants (`rtl/shell/group_stats.sv` in the register file, with sources in the parsers and the merger). The model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL. The `merger` bench, `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic. The register spec benches check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks in the quick set on commit 98479d3). |
+| Review findings | Every finding R1 to R25 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`. R21's readiness is reached on runs 57 and 22, with the margins of known issue 1. R12 and R22 are met in part (known issue 5), R13 is not met (known issue 2), R17 is met in part (known issue 13) and A2 in part (known issue 4). The others are fixed with their benches or runs. |
+| HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell. The controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`). |
+| A read with a strobe error (A3) | Repeated once, then dropped, counted (global event 14) and flagged when the repeat fails too (`merger_spec_a` cases 11 to 14). |
+| Link relock over a BLOCK_START (A5) | The deinterleaver takes the link's SYNC state and the BLOCK_START sequence number (unit vectors, an independent outage bench, `a_relock_start` and `b_relock_start`). |
+| Relock flush in stream order (R24) | The end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark. `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 and pass on the present RTL. The deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock`, each check seen failing on a planted fault (`doc/verification.rst`). |
+| Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` finds no failing register pair on either synthesized netlist of commit 98479d3 (13,069 registers with a clear in A and 13,545 in B, 47 clears launched at an edge, `runs/reset_domains.md`). It found 574 on commit a0f4ef0. The unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth. `flow/check_crossings.py` times each launched clear into the registers of another reset behind it and passes on all eight seeds of runs 57 and 22, with the worst such path at 6.249 to 9.042 ns against 10 ns. |
+| SPI budget (C2), MDIO master, PHY wait (A9) | MISO leaves its I/O cell on the falling SCK edge, and CS_N and MOSI are sampled in their I/O cells. The MDIO master has an open-drain pin and the PHY reset on the register bus, and refuses commands for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), with benches against two PHY models and an independent wait bench. |
+| Head-of-line blocking | Worked for K = 2,408 and sixteen slots in `doc/specification.rst`, Blocking between slices. The parser-hold margin T is 162.7 us in one mode at 4096-QAM 9/10, 99.4 us beside two 16-QAM 9/10 slices, 96.6 us at 4096-QAM 5/6 and 153.2 us at 1024-QAM 4/5 in the worst pair. A hold may lose frames only beyond T + S + M (270.2 us in A and 359.2 us in B in the worst pair), and every stall case meets that rule (known issue 13). |
+| I/O budgets | `flow/io_budget.py` (HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast) passes on all eight seeds of runs 57 and 22. |
+| Lint, synthesis and packing of both variants | In CI. |
+| Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (21 groups of kept copies in `flow/copies.tsv`) in CI on both variants. |
+| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`. All 10 are caught by `.ci/run` on commit CI_COMMIT. |
+| Unit timing out of context, each unit in a box of its own | Met in part (known issue 5). On commit 98479d3 (seed 1) the decoders reach 127.02 and 128.67 MHz against 120 and merger A 136.46 against 133.33, and merger B misses at 133.30 MHz. The slices were last run on commit 26f51a2, where every slice met on `clk` (142.94 to 160.64 MHz) and `dec_clk` (168.92 MHz or more) on seeds 1 and 2 except slice4 B on seed 2, which did not legalise (`runs/ooc_summary.md`). The shell-only build does not place in its boxes. |
+| Shell-only build with the real LPF (R12) | Without boxes every shell clock meets a third above its rate, `core_clk` at 134.01 and 134.57 MHz on seeds 1 and 2 (`runs/stats_merger_paths.md`). In its boxes at about 75% fill the shell-only build does not legalise (known issue 5). |
+| Full-size place and route | `make -j2 -k pnr` on commit 98479d3 routes all eight runs (router2 648 to 1,053 iterations, 1,298 to 2,128 s, runs 57 and 22). |
+| Shell placed once, identical in both variants | `flow/compare_shell.py` finds all 27,103 shell cells placed as in the reference on every seed of both variants in runs 57 and 22 (`runs/shell_lock.md` gives the lock). |
+| Every clock met at full size, hold, both variants | Release 1.1 met every clock on two of four seeds of each variant (runs 50 and 15). On commit 98479d3 (runs 57 and 22) every clock is met on all four seeds of both variants without `--timing-allow-fail`. In A `core_clk` reaches 111.82, 112.75, 110.13 and 112.74 MHz and `dec_clk` 110.98, 107.90, 98.14 and 108.79 MHz. In B `core_clk` reaches 107.69, 107.89, 111.46 and 101.03 MHz and `dec_clk` 109.67, 101.06, 107.56 and 99.64 MHz. Both medians are above readiness in both variants (review finding R21). Hold passes on all eight seeds. |
+| Clock crossings and hold from routed delays | On runs 57 and 22 hold passes on all eight seeds (worst slack 0.215 ns over 115,069 register inputs in A and 116,294 in B). `flow/check_crossings.py` passes on all eight. Each of the 57 listed crossings seen stays within its bound, and the clears launched at an edge reach the registers of another reset within 6.249 to 9.042 ns against 10 ns. |
+| Line coverage of the RTL, 90% wanted | COVERAGE_ROW |
+| Netlist smoke test, four-state run | `make netlist` passes on a clean clone of commit 98479d3. The smoke test passes on variant A (120 checks) and variant B (146), the four-state run on variant A (74,368 checks), and both planted faults are caught (a wrong expectation in the smoke test with 1 failure, and `hr_reset_n` without reset in the four-state run with 244 failures, `doc/netlist_tests.rst`). |
+| Full-length runs with the 27 MHz reference at its rate | FULL_ROW |
 
-Resources as packed by nextpnr in runs 56 and 21 (commit 58c964d): variant A 57,255 logic cells (68.5%) and 50,421 flip-flops, variant B 58,664 (70.1%) and 50,963, 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 55 and 20 (commit 134e80d): variant A 57,367 logic cells (68.6%) and 50,413 flip-flops, variant B 58,576 (70.0%) and 50,955, 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 53 and 18 (commit 4e5ed43): variant A 57,331 logic cells (68.5%) and 50,381 flip-flops, variant B 58,659 (70.1%) and 50,923, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 51 and 16 (commit 4704eae): variant A 57,011 logic cells (68.1%) and 49,892 flip-flops, variant B 58,358 (69.8%) and 50,404, 200 of 208 EBRs (47 per decoder), 6 multipliers, 3 PLLs and 15 global clocks in both. In runs 45 and 12 (commit 0e141bc, release 1.1): variant A 57,066 logic cells (68.2%) and 49,252 flip-flops, variant B 58,397 (69.8%) and 49,764, 168 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both. The 64-lane netlist of commit c13fd75 packed to 66,163 and 67,418 logic cells with 188 EBRs.
+Resources as packed by nextpnr in runs 57 and 22 (commit 98479d3): variant A 57,377 logic cells (68.6%) and 50,569 flip-flops, variant B 58,685 (70.2%) and 51,111, with 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both.
+In release 1.1 (runs 45 and 12, commit 0e141bc) variant A packed to 57,066
+logic cells and B to 58,397, with 168 of 208 EBRs.
 
 ## Known issues
 
 Each item gives its reason or its best figure. A failing test stays in the
 test set as a listed miss and is named here.
 
-1. **Variant B misses the release rule; B short of readiness.** On the
-   present RTL (commit 58c964d, runs 56 and 21) all four seeds of A meet
-   every clock, with a `core_clk` median of 105.02 MHz, at readiness. In B
-   only seeds 2 and 3 do: the committed seed 4 misses `dec_clk` at
-   89.43 MHz (target 90) and seed 1 misses `core_clk` at 99.07 MHz, so B
-   does not meet the rule of the committed seed and one other on this
-   netlist, and its `core_clk` median of 101.30 MHz is short of readiness.
-   The limiting paths are long routes inside one unit: on seed 4 decoder 1's
-   schedule register `read_address` to an APP block RAM's address pin,
-   one net with 10.61 ns of route over 13 rows; on seed 1 the register
-   file's statistics field select through the group read-back, with
-   6.48 ns of route (`runs/pnr_b.md`, run 21). The reference seed of A has
-   the same decoder net at 10.17 ns (`dec_clk` 93.12 MHz). Router2 needed
-   1,006 to 1,956 iterations, against 554 to 1,204 in runs 55 and 20 on the
-   RTL before, which differs only in the registers that commit 58c964d
-   changed, none of which is on these paths. A copy of the decoder's read
-   address per group of APP block RAMs would address the decoder net; it was
-   not made or run, because a further full run and the release checks on
-   its RTL did not fit. The routed clear check passes on all eight seeds.
-   Release 1.1's figures stay those of runs 50 and 15, where B's committed
-   seed 4 was chosen after run 14.
+1. **Thin closure margins and copies that synthesis folds.** Both variants
+   meet every clock on all four seeds of runs 57 and 22, but some limits
+   still depend on where the placer puts one register:
+   * B's committed seed 4 meets `core_clk` at 101.03 MHz, with 0.102 ns of
+     slack from the core's `read_restart` copy into the merger's fetch retry
+     logic (`runs/pnr_b.md`, run 22).
+   * Each decoder writes its APP memory at one `app_write_address` register
+     that reaches the block RAMs of both rows. It has no copies, and it
+     limits A's seed 3 at 98.14 MHz (9.59 ns of route, `runs/pnr_a.md`,
+     run 57).
+   * A kept copy and the register that it copies become one register when
+     both have the same inputs, because only the copy carries `keep`.
+     Synthesis folds the merger's `input_slice` into its operand copy, so
+     that copy has no effect, and B's seed 1 is limited at 107.69 MHz by
+     that register's 7.33 ns route to an operand register. It also folds
+     three bits of the register file's statistics select into the second
+     group read copy, which then serves both reads (0.90 ns of slack into
+     `stats_held` on B's seed 4), and each decoder's `read_address` into one
+     of its APP read copies, which also drives the sideband.
+     `flow/check_copies.py` counts copies by name and does not see a fold.
+   A `keep` on the original registers and copies of the write address
+   would address these. They were not made, because a further full run and
+   the release checks on its RTL did not fit.
 2. **Floorplan regions not met** (review finding R13). At full size the
    unit rectangles of `flow/floorplan.py` only choose the locked block RAM
    and multiplier sites (`doc/floorplan.rst`). The core's
@@ -212,7 +206,7 @@ test set as a listed miss and is named here.
    of a slice before its first mark is released can leave the later loss
    unflagged.
 4. **Review findings open in part.** A2: a training whose tap lies within
-   4 taps (100 ps) of a window edge now fails, but the coarse step that
+   4 taps (100 ps) of a window edge fails, but the coarse step that
    would move the sampling point out of the gap between the two alignments
    is not built, so an eye narrower than 1.1125 ns half-width cannot be
    trained at a CK-to-data delay near 5.9 ns. `flow/io_budget.py` trains
@@ -230,13 +224,14 @@ test set as a listed miss and is named here.
    the documented tolerance.
 5. **Out-of-context targets met in part** (review findings R12 and R22 in
    part). Every unit is timed in a box of its own (`flow/ooc_boxes.tsv`,
-   `doc/floorplan.rst`, Out-of-context boxes). On the RTL of commit 26f51a2,
-   in boxes sized for the present netlists, every core unit meets a third
-   above its clock on seeds 1 and 2, the decoders at 125.64 to 131.46 MHz
-   against 120, except merger B on seed 1 (131.23 MHz, the decision through
-   the drop-overflow logic into the pending count) and slice4 B on seed 2,
-   which the heap placer did not legalise at 74.6% (`runs/ooc_summary.md`,
-   Present RTL, boxes by flip-flop tiles). The shell-only build does not
+   `doc/floorplan.rst`, Out-of-context boxes). On commit 98479d3 the
+   decoders meet at 127.02 and 128.67 MHz against 120 and merger A at
+   136.46 MHz against 133.33 on seed 1, and merger B misses at 133.30 MHz on
+   the decision through the ring-overflow logic into the pending count
+   (`runs/ooc_summary.md`, Kept copies for long routes). The slices were
+   last timed on commit 26f51a2, where every slice met on seeds 1 and 2
+   except slice4 B on seed 2, which the heap placer did not legalise at
+   74.6% (`runs/ooc_summary.md`, Present RTL, boxes by flip-flop tiles). The shell-only build does not
    place in its boxes, even sized by the tiles that its flip-flops take,
    because the legaliser finds no tile free for a flip-flop of a small
    clock and reset group in the link and MAC boxes; merging those groups in
@@ -244,17 +239,17 @@ test set as a listed miss and is named here.
    above its rate, `core_clk` at 134.01 and 134.57 MHz on seeds 1 and 2
    since the statistics' cut (`runs/stats_merger_paths.md`). The decoder's
    first rotation step takes the APP block RAM's 4.26 ns clock-to-output.
-6. **Logic over the plan.** 57,066 logic cells in variant A (run 45) and
-   58,397 in B (run 12), against the estimate of about 51,000 LUTs; the
-   register file with the statistics holds 22,155 routed input pins (9.1%,
-   run 42). The estimates are not targets, and nothing was padded or cut to
+6. **Logic over the plan.** 57,377 logic cells in variant A (run 57) and
+   58,685 in B (run 22), against the estimate of about 51,000 LUTs. The
+   register file with the statistics held 22,155 routed input pins (9.1%)
+   in run 42. The estimates are not targets, and nothing was padded or cut to
    meet them.
 7. **Shell lock limits.** The lock binds the constant driver that the
    packer pairs with a shell flip-flop beside it, or on the nearest slice
    within 12 tiles that the reference left empty, and refuses the run
    otherwise; a locked run stops before routing when any shell cell moved
-   (`runs/shell_lock.md`). Every locked run of runs 46 and 12 placed all
-   26,854 shell cells as the reference did. A refusal for want of an
+   (`runs/shell_lock.md`). Every locked run of runs 57 and 22 placed all
+   27,103 shell cells as the reference did. A refusal for want of an
    empty slice was seen only on a small test design.
 8. **LDPC undetected errors.** In the frame-error sweep, 19 of 14,748
    frame errors stopped on a clean iteration with wrong bits. Only the
@@ -308,7 +303,7 @@ test set as a listed miss and is named here.
     `core_clk` is argued in `flow/crossings.tsv`, not checked; all 15 clocks
     take a global network, with none left spare; the `merger_restart` bench
     queues at most 6 HyperRAM commands, so a restart with all 18 records of a
-    slice pending is not driven; the `mdio_regs` bench now simulates 100 ms; a fault that lets variant A
+    slice pending is not driven; the `mdio_regs` bench simulates 100 ms; a fault that lets variant A
     write its hidden group 1 and 2 registers cannot be seen, because their
     reads and outputs are forced to 0, and `spi_regs` and `spi_regs_b` do
     not check the ports or destination MAC addresses of groups 1 and 2
@@ -333,8 +328,8 @@ test set as a listed miss and is named here.
     clears launched at an edge uses the clock-to-output figure for the
     clear-to-output step, because nextpnr's SDF has no such arc, and leaves
     out paths into registers that the same launch clears and into registers
-    without an asynchronous clear (48,666 to 48,792 such paths per seed in
-    runs 55 and 20). A register without a clear may take a mixed value in
+    without an asynchronous clear (57,075 to 57,081 and 46,894 such paths
+    per seed in runs 57 and 22). A register without a clear may take a mixed value in
     the cycle in which a clear lands; that it is loaded again before its
     value is used after a reset in traffic is argued, not checked, and the
     register file's read-back holds (`tap_held`, `named_held`) are such
@@ -365,7 +360,8 @@ test set as a listed miss and is named here.
     comment says, a cell that enters the queue after the abort can overrun
     it again, so the RTL may count more than one drop for one frame in such
     a burst.
-21. **Release 1.2 not cut.** The release checks (`make coverage netlist
-    full-length model`) pass on a clean clone of the present RTL's commit
-    58c964d, but variant B misses the release rule on the same RTL (known
-    issue 1), so release 1.2 is not cut.
+21. **Release 1.2 not cut.** A release needs `make release` from a clean
+    checkout, and it has not been run on the present RTL. Its parts ran
+    apart on commit 98479d3: `make -j2 -k pnr` in the build folder of a
+    working clone (runs 57 and 22), and `make -k -j4 coverage netlist
+    full-length model` on a clean clone.

@@ -79,6 +79,16 @@ buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 125s., 125 s wall
 
 The state counts are unchanged, and `release.m` ran within five minutes.
 
+It ran again on a clean clone of commit 98479d3 in the same way, beside the place-and-route runs 57 and 22 and the other release checks:
+
+```
+release: pass, 9775814 states, 197194270 rules fired in 288s., 288 s wall
+release_drops: pass, 508386 states, 2769262 rules fired in 4s., 4 s wall
+buffer_pipeline: pass, 4107405 states, 19827938 rules fired in 125s., 125 s wall
+```
+
+The state counts are unchanged, and `release.m` ran within five minutes.
+
 ## Read errors
 
 In `buffer_pipeline.m` a read of either slice can end with a strobe error. Its buffer then waits for a repeat (`RETRY`), a second flagged read marks it `FAILED`, and a failed head leaves the ring without being sent. A HyperRAM restart now turns a pending buffer into `RETRY` in place, as the RTL does. A new invariant requires every queued buffer to hold the record that its place in the queue names, and the repeat checks its slot against the slot of the first read.

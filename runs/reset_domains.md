@@ -159,3 +159,9 @@ clear, and on the parsers' events; the paths through the changed registers
 no longer appear, because nextpnr times them as data paths of their clocks.
 The limiting path of each seed that misses a clock (B 1 and B 4) passes none
 of them.
+
+On runs 57 and 22 (commit 98479d3, kept copies for three long routes) the
+netlist check passes on both variants (13,069 and 13,545 registers with an
+asynchronous clear, 47 launched clears, no failing pair), and the routed
+check passes on all eight seeds, with the worst clear at 6.249 to 9.042 ns
+against 10 ns.
