@@ -307,7 +307,9 @@ test set as a listed miss and is named here.
     write its hidden group 1 and 2 registers cannot be seen, because their
     reads and outputs are forced to 0, and `spi_regs` and `spi_regs_b` do
     not check the ports or destination MAC addresses of groups 1 and 2
-    (the spec benches do).
+    (the spec benches do). `doc/verification.rst`, `doc/netlist_tests.rst`
+    and some rows of `doc/design_review.rst` still give the runs of earlier
+    commits beside the present state, where the run records would hold them.
 16. **Statistics limits.** The count of packets in a failed frame assumes a
     full data field and is exact only under the conditions of
     `doc/interface.rst`, Group statistics. The deviation peaks include each

@@ -106,3 +106,7 @@ A clean clone of commit 98b20a4 (RTL of 58c964d) passed `.ci/run` with an empty 
 ## A copy that met a vanishing cache file
 
 A clean clone of commit 7b6ecf1 (documents only since 1fc27aa, which had passed in 680 s) failed `.ci/run` with an empty HOME in 606 s. All 39 benches passed and nine planted faults were caught, but the control copy for F9 failed: `flow/faults.py` copied the tree while the flow tests, which `make ci` runs beside it, were writing a byte-code cache in `tests/flow/__pycache__`, and the copy met a temporary file that had already been renamed. The control then counted as failing on the unchanged tree, and F9 had no verdict. Commit 7b6ecf1's successor leaves `__pycache__` and `.pytest_cache` out of the fault copies, which are never an input of a check, and a flow test checks that (seen failing with the old patterns).
+
+## Kept copies for long routes
+
+A clean clone of commit 29bf1da (RTL of 98479d3 with comment changes) passed `.ci/run` with an empty HOME in 776 s (12 min 56 s), beside the release checks' coverage and full-length runs: all 39 benches, all 10 planted faults (F10 by `top_b` in 586 s), 164 flow tests and 349 model tests, and the reset-domain stage on both netlists.
