@@ -93,7 +93,7 @@ each row names its run or command:
   of B are locked to its shell. No run uses `--timing-allow-fail`. The
   committed seeds are A 1 and B 4.
 * `make -k -j4 coverage netlist full-length model` on a clean clone, beside
-  the runs (RELTIME minutes).
+  the runs (174 minutes).
 * The decoders and mergers out of context on seed 1 (`runs/ooc_summary.md`,
   Kept copies for long routes).
 
@@ -108,44 +108,45 @@ failing crossing or clear. B's committed seed 4 meets `core_clk` at
 
 `.ci/run` runs the benches at -O2 with their top-level cases side by side
 and the planted faults six at a time. It passed with an empty HOME on a clean
-clone of commit CI_COMMIT in CI_TIME. Every timed CI run is in
-`runs/ci_time.md`. This file does not give the CI time of its own commit,
-whose CI ran after it was written.
+clone of commit 29bf1da (RTL of commit c2ad4b1) in 12 minutes 56 seconds,
+beside the coverage run. Every timed CI run is in `runs/ci_time.md`. This
+file does not give the CI time of its own commit, whose CI ran after it was
+written.
 
 | Requirement | State |
 |---|---|
 | Word formats, register map, port and pin plan | Written in `doc/specification.rst`, `doc/interface.rst` (with the HyperRAM training, MDIO and PHY wait registers and the group statistics) and `constraints/c2rx.lpf`. |
 | Hand-off documents | Pin and bank plan (`doc/interface.rst`, Ports), clock and reset plan with the effect of each reset alone (`doc/specification.rst`, `doc/units/clocking.rst`), floorplan (`doc/floorplan.rst`) and the unit documents in `doc/units/`. |
 | Every unit at full size (6 slices, 2 decoders, nothing shrunk) | Built, each with its unit benches. |
-| 32-lane decoder, bit-exact | Two passes per layer, from generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries). Sixteen frame slots, with the APP memory in 32 EBRs as 1,024 × 18. Under `make coverage` on commit 98479d3, `ldpc_decoder` (DEC_CHECKS checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, DEC_LONG_CHECKS checks) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, the mixed cases and the pool's burst cases, with no block late and no frame lost, LOAD_CHECKS checks) pass against the model. Out of context in their boxes on that commit, decoder 0 reaches 127.02 MHz and decoder 1 128.67 MHz against 120 on seed 1. |
+| 32-lane decoder, bit-exact | Two passes per layer, from generated two-pass tables whose read-after-write order the generator proves and `tests/model/test_ldpc_schedule.py` checks again cycle by cycle (seen failing on a lowered gap and on swapped entries). Sixteen frame slots, with the APP memory in 32 EBRs as 1,024 × 18, in eight groups of four that each read at their own copy of the read address. Under `make coverage` on commit 98479d3, `ldpc_decoder` (463,217 checks), `ldpc_decoder_long` (every allowed mode at full load on three seeds, 6,078,524 checks) and `ldpc_load` (every allowed mode on three slices at 4 Mcells/s, the mixed cases and the pool's burst cases, with no block late and no frame lost, 767,685 checks) pass against the model. Out of context in their boxes on that commit, decoder 0 reaches 127.02 MHz and decoder 1 128.67 MHz against 120 on seed 1. |
 | Iteration limits and margins | G comes from the measured loading cycles per mode (6 at 4096-QAM, 7 at 1024-QAM 9/10 and 5/6, 8 at 1024-QAM 4/5 and 3/4, 9 or 10 at 256-QAM, 13 or 14 at 64-QAM, 20 at 16-QAM, `doc/units/ldpc_code.rst`). In the paired frame-error sweep (`runs/ldpc_fer.md`, Loss against the cap, and `doc/specification.rst`, Decoding margins) no mode loses more than 0.1 dB at FER 1e-4 against the 64-lane limits with the pool at K = 2,408. The largest loss is 0.10 dB at 256-QAM 4/5 (90% interval 0.00 to 0.25 dB, known issue 9). At G alone 12 of 21 modes lose more, up to 0.60 dB at 4096-QAM 5/6. |
-| Iteration pool | Credit per slice up to K = 2,408 cycles, one cap for every mode. The serial arithmetic equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E). A `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event clear it. `ldpc_decoder` checks every frame against the model's pool. `ldpc_pool` (POOL_CHECKS checks), `ldpc_pool_dropped_queued` (POOL_DQ_CHECKS) and `ldpc_pool_refused` (POOL_REF_CHECKS), written from the unit document with an independent reference, pass under `make coverage` on commit 98479d3. `ldpc_load`'s burst cases lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us (`runs/ldpc_decoder_32.md`). |
+| Iteration pool | Credit per slice up to K = 2,408 cycles, one cap for every mode. The serial arithmetic equals E = min(H, G + floor(C / I)) and C' = min(K, C + (G − n) I − O at a clean stop below E). A `dec_clk` reset, a cut or dropped frame of the slice and its loss of lock or absence event clear it. `ldpc_decoder` checks every frame against the model's pool. `ldpc_pool` (164,842 checks), `ldpc_pool_dropped_queued` (7,242) and `ldpc_pool_refused` (4,715), written from the unit document with an independent reference, pass under `make coverage` on commit 98479d3. `ldpc_load`'s burst cases lose no frame and no block, with a worst latency of 216.6 us against the specification's bound of 228.4 us (`runs/ldpc_decoder_32.md`). |
 | Bit-exact model and vectors | `model/`, at every unit boundary. The decoder vectors and the pool cases come from the model at K = 2,408 (`runs/ldpc_decoder_32.md`). |
 | Merger protocol models | `make model` passes with rumur on a clean clone of commit 98479d3: release 9,775,814 states in 288 s (within the five-minute limit), release with drops 508,386 and buffer pipeline 4,107,405 (`runs/model_murphi.md`). |
 | Top-level testbench, short faulty case in CI | `a_ci` and `b_ci` (refused block, outage, a link capture reset, an `eth_clk` reset, ARP requests, drifting clocks, and in `b_ci` the group statistics) pass in the quick set with `a_basic` and `b_basic`. |
-| Top-level cases | Under `make coverage` on commit 98479d3 all 35 `a_*` cases (TOP_A_CHECKS checks) and all 25 `b_*` cases (TOP_B_CHECKS checks) of `tests/cases/top` pass, and none is a listed miss. They cover every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds, the worst mix of modes, the worst case of a parser hold, noise and the statistics (`doc/verification.rst`, Top-level cases). |
+| Top-level cases | Under `make coverage` on commit 98479d3 all 35 `a_*` cases (21,298 checks) and all 25 `b_*` cases (13,265 checks) of `tests/cases/top` pass, and none is a listed miss. They cover every domain reset alone, broadcasts, 256-QAM, silent members, relocks, output and parser holds, the worst mix of modes, the worst case of a parser hold, noise and the statistics (`doc/verification.rst`, Top-level cases). |
 | Per-group packet errors and arrival deviation | Specified in `doc/interface.rst` (Group statistics) and the parser, merger and MAC documents, and built in both variants (`rtl/shell/group_stats.sv` in the register file, with sources in the parsers and the merger). The model (`model/c2rx/stats.py`) and the checks were written from the specification apart from the RTL. The `merger` bench, `a_stats`, `b_stats`, `a_faults`, `b_faults`, `a_noise` and `b_ci` compare every field and group events 4 and 5 with the model, with clears and snapshot-and-clear in mid-traffic. The register spec benches check the destination address, ports and destination MAC of every group on read-back and on the register file's outputs (327 and 328 checks in the quick set on commit 98479d3). |
 | Review findings | Every finding R1 to R25 of the architecture reviews and A1 to A9 of the review of the as-built revision has its row in `doc/design_review.rst`. R21's readiness is reached on runs 57 and 22, with the margins of known issue 1. R12 and R22 are met in part (known issue 5), R13 is not met (known issue 2), R17 is met in part (known issue 13) and A2 in part (known issue 4). The others are fixed with their benches or runs. |
 | HyperRAM read capture (V1, R11) and restart (A1) | IDDRX1F on `hram_clk` behind a trained DELAYF in every DQ and RWDS I/O cell. The controller bench passes across the assumed 2.0 to 8.5 ns CK-to-data range and a 5 ns drift in traffic, restarts 78.7 us after a `hram_clk` reset alone, refuses a training too close to a window edge, and fails with training disabled outside the untrained window (`runs/hram_reset.md`, `runs/hram_training.md`). |
 | A read with a strobe error (A3) | Repeated once, then dropped, counted (global event 14) and flagged when the repeat fails too (`merger_spec_a` cases 11 to 14). |
 | Link relock over a BLOCK_START (A5) | The deinterleaver takes the link's SYNC state and the BLOCK_START sequence number (unit vectors, an independent outage bench, `a_relock_start` and `b_relock_start`). |
-| Relock flush in stream order (R24) | The end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark. `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 and pass on the present RTL. The deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock`, each check seen failing on a planted fault (`doc/verification.rst`). |
+| Relock flush in stream order (R24) | The end of every outage flushes the parser between the last frame before it and the first after it, with the relock bit carried beside the mark. `a_relock_flag`, `a_relock_timeout` and `a_relock_status` fail on commit a0f4ef0 and pass under `make coverage` on commit 98479d3. The deinterleaver, demapper and parser benches check `outage_end`, `frame_relock`/`word_relock` over every drop and `in_relock`, each check seen failing on a planted fault (`doc/verification.rst`). |
 | Reset domains inside one clock (R25) | `flow/check_reset_domains.py` in `make ci` finds no failing register pair on either synthesized netlist of commit 98479d3 (13,069 registers with a clear in A and 13,545 in B, 47 clears launched at an edge, `runs/reset_domains.md`). It found 574 on commit a0f4ef0. The unit and top-level benches allow a port three edges after a far domain's reset and fail when its side is not cleared by the fourth. `flow/check_crossings.py` times each launched clear into the registers of another reset behind it and passes on all eight seeds of runs 57 and 22, with the worst such path at 6.249 to 9.042 ns against 10 ns. |
 | SPI budget (C2), MDIO master, PHY wait (A9) | MISO leaves its I/O cell on the falling SCK edge, and CS_N and MOSI are sampled in their I/O cells. The MDIO master has an open-drain pin and the PHY reset on the register bus, and refuses commands for PHY_READY_TIME after a PHY reset (100 ms by default, assumed), with benches against two PHY models and an independent wait bench. |
 | Head-of-line blocking | Worked for K = 2,408 and sixteen slots in `doc/specification.rst`, Blocking between slices. The parser-hold margin T is 162.7 us in one mode at 4096-QAM 9/10, 99.4 us beside two 16-QAM 9/10 slices, 96.6 us at 4096-QAM 5/6 and 153.2 us at 1024-QAM 4/5 in the worst pair. A hold may lose frames only beyond T + S + M (270.2 us in A and 359.2 us in B in the worst pair), and every stall case meets that rule (known issue 13). |
 | I/O budgets | `flow/io_budget.py` (HyperRAM read at the trained tap, SPI, RGMII, timestamp broadcast) passes on all eight seeds of runs 57 and 22. |
 | Lint, synthesis and packing of both variants | In CI. |
 | Shell and core boundary registered on both sides, register and reset copies kept | `flow/boundary.py` and `flow/check_copies.py` (21 groups of kept copies in `flow/copies.tsv`) in CI on both variants. |
-| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`. All 10 are caught by `.ci/run` on commit CI_COMMIT. |
+| Planted faults | F1 to F10 in `flow/faults.tsv`, run side by side by `flow/faults.py --jobs 6`. All 10 are caught by `.ci/run` on commit 29bf1da. |
 | Unit timing out of context, each unit in a box of its own | Met in part (known issue 5). On commit 98479d3 (seed 1) the decoders reach 127.02 and 128.67 MHz against 120 and merger A 136.46 against 133.33, and merger B misses at 133.30 MHz. The slices were last run on commit 26f51a2, where every slice met on `clk` (142.94 to 160.64 MHz) and `dec_clk` (168.92 MHz or more) on seeds 1 and 2 except slice4 B on seed 2, which did not legalise (`runs/ooc_summary.md`). The shell-only build does not place in its boxes. |
 | Shell-only build with the real LPF (R12) | Without boxes every shell clock meets a third above its rate, `core_clk` at 134.01 and 134.57 MHz on seeds 1 and 2 (`runs/stats_merger_paths.md`). In its boxes at about 75% fill the shell-only build does not legalise (known issue 5). |
 | Full-size place and route | `make -j2 -k pnr` on commit 98479d3 routes all eight runs (router2 648 to 1,053 iterations, 1,298 to 2,128 s, runs 57 and 22). |
 | Shell placed once, identical in both variants | `flow/compare_shell.py` finds all 27,103 shell cells placed as in the reference on every seed of both variants in runs 57 and 22 (`runs/shell_lock.md` gives the lock). |
 | Every clock met at full size, hold, both variants | Release 1.1 met every clock on two of four seeds of each variant (runs 50 and 15). On commit 98479d3 (runs 57 and 22) every clock is met on all four seeds of both variants without `--timing-allow-fail`. In A `core_clk` reaches 111.82, 112.75, 110.13 and 112.74 MHz and `dec_clk` 110.98, 107.90, 98.14 and 108.79 MHz. In B `core_clk` reaches 107.69, 107.89, 111.46 and 101.03 MHz and `dec_clk` 109.67, 101.06, 107.56 and 99.64 MHz. Both medians are above readiness in both variants (review finding R21). Hold passes on all eight seeds. |
 | Clock crossings and hold from routed delays | On runs 57 and 22 hold passes on all eight seeds (worst slack 0.215 ns over 115,069 register inputs in A and 116,294 in B). `flow/check_crossings.py` passes on all eight. Each of the 57 listed crossings seen stays within its bound, and the clears launched at an edge reach the registers of another reset within 6.249 to 9.042 ns against 10 ns. |
-| Line coverage of the RTL, 90% wanted | COVERAGE_ROW |
+| Line coverage of the RTL, 90% wanted | 98.5% of Verilator's line points in release 1.1 (5,663 of 5,747). On a clean clone of commit 98479d3, 98.3% (5,811 of 5,914), with all 55 benches of the full set passing (`make coverage`). |
 | Netlist smoke test, four-state run | `make netlist` passes on a clean clone of commit 98479d3. The smoke test passes on variant A (120 checks) and variant B (146), the four-state run on variant A (74,368 checks), and both planted faults are caught (a wrong expectation in the smoke test with 1 failure, and `hr_reset_n` without reset in the four-state run with 244 failures, `doc/netlist_tests.rst`). |
-| Full-length runs with the 27 MHz reference at its rate | FULL_ROW |
+| Full-length runs with the 27 MHz reference at its rate | On a clean clone of commit 98479d3 all three pass (`make full-length`): `full_a_140` 5,490 checks with a ring peak of 7,158 of 7,281 records, `full_a_105` 1,296 checks (peak 3,447) and `full_b_105` 2,294 (peak 2,871), with no lost write (`runs/full_length.md`). In release 1.1 `full_a_140` showed 249.1 Mb/s with six slices. |
 
 Resources as packed by nextpnr in runs 57 and 22 (commit 98479d3): variant A 57,377 logic cells (68.6%) and 50,569 flip-flops, variant B 58,685 (70.2%) and 51,111, with 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both.
 In release 1.1 (runs 45 and 12, commit 0e141bc) variant A packed to 57,066

@@ -206,3 +206,7 @@ took 2.0 hours of wall time, inside the 3 hours aimed at.
 ## Rerun on the reset-domain mends
 
 `make full-length` ran on a clean clone of commit 58c964d, as part of `make -k -j4 coverage netlist full-length model` beside eight full-size place-and-route runs. All three pass: `full_a_140` 5,490 checks with a ring peak of 7,158 of 7,281 records (slice 0 at 389.9 ms) and no late, overflowed or lost record (6,685 s); `full_a_105` 1,296 checks, peak 3,447 (2,435 s); `full_b_105` 2,294 checks, peak 2,871 (3,390 s).
+
+## Rerun on the kept copies
+
+`make full-length` ran on a clean clone of commit 98479d3, as part of `make -k -j4 coverage netlist full-length model` beside the full-size runs 57 and 22. All three pass with the checks and ring peaks of the rerun above: `full_a_140` 5,490 checks with a ring peak of 7,158 of 7,281 records and no lost write (7,626 s), `full_a_105` 1,296 checks, peak 3,447 (2,812 s), and `full_b_105` 2,294 checks, peak 2,871 (3,702 s).
