@@ -148,8 +148,10 @@ written.
 | Netlist smoke test, four-state run | `make netlist` passes on a clean clone of commit 98479d3. The smoke test passes on variant A (120 checks) and variant B (146), the four-state run on variant A (74,368 checks), and both planted faults are caught (a wrong expectation in the smoke test with 1 failure, and `hr_reset_n` without reset in the four-state run with 244 failures, `doc/netlist_tests.rst`). |
 | Full-length runs with the 27 MHz reference at its rate | On a clean clone of commit 98479d3 all three pass (`make full-length`): `full_a_140` 5,490 checks with a ring peak of 7,158 of 7,281 records, `full_a_105` 1,296 checks (peak 3,447) and `full_b_105` 2,294 (peak 2,871), with no lost write (`runs/full_length.md`). In release 1.1 `full_a_140` showed 249.1 Mb/s with six slices. |
 
-Resources as packed by nextpnr in runs 57 and 22 (commit 98479d3): variant A 57,377 logic cells (68.6%) and 50,569 flip-flops, variant B 58,685 (70.2%) and 51,111, with 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15 global clocks in both.
-In release 1.1 (runs 45 and 12, commit 0e141bc) variant A packed to 57,066
+Resources as packed by nextpnr in runs 57 and 22 (commit 98479d3): variant
+A 57,377 logic cells (68.6%) and 50,569 flip-flops, variant B 58,685 (70.2%)
+and 51,111, with 533 LUT RAMs, 200 of 208 EBRs, 6 multipliers, 3 PLLs and 15
+global clocks in both. In release 1.1 (runs 45 and 12, commit 0e141bc) variant A packed to 57,066
 logic cells and B to 58,397, with 168 of 208 EBRs.
 
 ## Known issues
@@ -177,9 +179,9 @@ test set as a listed miss and is named here.
      `stats_held` on B's seed 4), and each decoder's `read_address` into one
      of its APP read copies, which also drives the sideband.
      `flow/check_copies.py` counts copies by name and does not see a fold.
-   A `keep` on the original registers and copies of the write address
-   would address these. They were not made, because a further full run and
-   the release checks on its RTL did not fit.
+   Copies of the write address and a `keep` on the original registers would
+   address the last two items. They were not made, because a further full
+   run and the release checks on its RTL did not fit.
 2. **Floorplan regions not met** (review finding R13). At full size the
    unit rectangles of `flow/floorplan.py` only choose the locked block RAM
    and multiplier sites (`doc/floorplan.rst`). The core's
