@@ -110,3 +110,5 @@ A clean clone of commit 7b6ecf1 (documents only since 1fc27aa, which had passed 
 ## Kept copies for long routes
 
 A clean clone of commit 29bf1da (RTL of 98479d3 with comment changes) passed `.ci/run` with an empty HOME in 776 s (12 min 56 s), beside the release checks' coverage and full-length runs: all 39 benches, all 10 planted faults (F10 by `top_b` in 586 s), 164 flow tests and 349 model tests, and the reset-domain stage on both netlists.
+
+A clean clone of commit 1aad4f3 (the same RTL, with the run records and README of runs 57 and 22) passed `.ci/run` with an empty HOME in 668 s (11 min 8 s) on an otherwise idle machine: all 39 benches, all 10 planted faults (F10 by `top_b` in 466 s), 164 flow tests and 349 model tests.
